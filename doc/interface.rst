@@ -1,0 +1,225 @@
+.. ===========================================================================
+.. interface.rst   ports, registers, host protocol and link frame
+.. ===========================================================================
+
+==========================================
+Javelina PFB Interface
+==========================================
+
+1. Ports
+========
+
+The top level ``javelina_top`` has the ports below. Pins and banks are given
+in the pin plan (``doc/pin_plan.rst``) and in ``flow/javelina.lpf``. LVDS
+ports are listed once by their positive leg. Every LVDS port is ``LVDS`` on
+a 2.5 V bank of the left or right side, and every single-ended port is
+``LVCMOS33`` on a 3.3 V bank of the top or bottom side.
+
+=====================  =====  ===========  ======================================
+Port                   Dir    Width        Function
+=====================  =====  ===========  ======================================
+``adc0_clk_p``         in     1            ADC0 data clock, 100 MHz
+``adc0_data_p``        in     7            ADC0 DDR data pairs
+``adc0_strobe_p``      in     1            alignment strobe copy, ADC0 bank
+``adc1_clk_p``         in     1            ADC1 data clock, 100 MHz
+``adc1_data_p``        in     7            ADC1 DDR data pairs
+``adc1_strobe_p``      in     1            alignment strobe copy, ADC1 bank
+``dsp_strobe_p``       in     1            alignment strobe copy, dsp domain
+``ref_10m``            in     1            10 MHz reference, PLL input
+``ref_los``            in     1            reference lost, from the board
+``pps``                in     1            pulse per second
+``qspi_sck``           in     1            host clock, up to 50 MHz
+``qspi_cs_n``          in     1            host chip select
+``qspi_io``            inout  4            host data
+``host_irq``           out    1            interrupt, active high
+``link_data_p``        out    8            link data pairs, 400 Mb/s
+``link_clk_p``         out    1            link forwarded clock, 200 MHz
+``link_frame_p``       out    1            link frame pair, high for word 0
+``dac_data_p``         out    7            DAC DDR data pairs
+``dac_clk_p``          out    1            DAC clock pair, 100 MHz
+``sram_clk``           out    1            SRAM clock
+``sram_addr``          out    21           SRAM address
+``sram_dq``            inout  36           SRAM data
+``sram_ce_n``          out    1            SRAM chip enable
+``sram_we_n``          out    1            SRAM write enable
+``sram_oe_n``          out    1            SRAM output enable
+``sram_adv_n``         out    1            SRAM burst advance / load
+``fe_spi_sck``         out    1            front-end SPI clock
+``fe_spi_mosi``        out    1            front-end SPI data out
+``fe_spi_miso``        in     1            front-end SPI data in
+``fe_spi_cs_n``        out    3            chip selects: ADC0, ADC1, synthesizer
+``fe_ctrl``            out    4            front-end control levels
+=====================  =====  ===========  ======================================
+
+2. Host Protocol
+================
+
+The host port is a quad SPI slave in mode 0. Every phase uses all four data
+lines, most significant nibble first, with ``qspi_io[3]`` as the most
+significant bit of each nibble. The host drives on the falling edge of
+``qspi_sck`` and the device samples on the rising edge, and the device drives
+read data on the falling edge.
+
+The transactions are listed below in SCK cycles.
+
+=========  =======  =======  ============  ========  ========
+Command    Code     Address  Turnaround    Data      Status
+=========  =======  =======  ============  ========  ========
+Write      ``02h``  4        none          8 in      none
+Read       ``0Bh``  4        16            8 out     2 out
+=========  =======  =======  ============  ========  ========
+
+The address is a 16-bit word address and data words are 32 bits. A write is
+carried out after its last SCK edge, and the host must keep ``qspi_cs_n``
+high for at least 200 ns before the next transaction. A read request is
+issued after the last address nibble, and the 16 turnaround cycles give the
+target domain time to answer.
+
+The status byte of a read is defined below.
+
+======  ===========================================================
+Bit     Meaning
+======  ===========================================================
+0       data valid
+1       error: target domain in reset, unmapped address, or no answer
+2       a write since the last read failed (target domain in reset)
+7:4     ``1010b``
+======  ===========================================================
+
+A write to a domain in reset is dropped and sets status bit 2. A read of a
+domain in reset returns zero data with bit 1 set.
+
+3. Register Map
+===============
+
+Registers of the dsp domain are at ``0000h`` to ``0FFFh`` and those of the
+comb domain at ``1000h`` to ``1FFFh``. Unlisted addresses read zero with the
+error bit set. Reset values are zero unless given.
+
+3.1 dsp domain
+--------------
+
+The dsp domain registers are listed below.
+
+=========  ==================  ======  =================================================
+Address    Name                Access  Fields
+=========  ==================  ======  =================================================
+``0000h``  ``ID``              RO      ``4A504642h``
+``0001h``  ``PARAM``           RO      [7:0] ``L``, [11:8] active ``P``, [23:16] version
+``0002h``  ``CONTROL``         RW      [0] ``ALIGN_ENABLE``, [1] ``COMB_RUN``,
+                                       [2] ``TRAIN_ENABLE``, [3] ``UNTRAINED_INVALID``
+                                       (reset 1), [4] ``IRQ_ENABLE``
+``0003h``  ``STATUS``          RO      [0] aligned, [1] band 0 released,
+                                       [2] band 1 released, [3] reference lost,
+                                       [4] ADC0 lost, [5] ADC1 lost, [6] training
+                                       frozen, [7] comb playing, [8] link phase good
+``0004h``  ``FRAME_COUNT``     RO      frame counter
+``0005h``  ``COMB_PERIOD``     RW      [3:0] ``P``, 8 to 13 (reset 13), taken at the
+                                       next global alignment
+``0006h``  ``BIN_FLIP``        W/RO    [0] band 0, [1] band 1: flip the crossbar bank
+                                       at the next frame boundary; reads pending bits
+``0007h``  ``EVENT``           W1C     [0] band 0 fault, [1] band 1 fault, [2] global
+                                       realignment, [3] overrun, [4] reference lost,
+                                       [5] ADC0 lost, [6] ADC1 lost, [7] apply cancelled
+``0008h``  ``SAT_COUNT0``      RO/WC   band 0 saturated components, write clears
+``0009h``  ``SAT_COUNT1``      RO/WC   band 1 saturated components, write clears
+``000Ah``  ``EPOCH``           RO      [7:0] coefficient epoch, [31:16] applies done
+``000Bh``  ``APPLY_ERRORS``    RO      [15:0] overruns, [31:16] cancelled applies
+``000Ch``  ``STROBES``         RO      [15:0] strobes seen, [31:16] failed checks
+``000Dh``  ``ADC0_CLOCK``      RO      ADC0 clock / 8 counted over 1 ms
+``000Eh``  ``ADC1_CLOCK``      RO      ADC1 clock / 8 counted over 1 ms
+``000Fh``  ``RESET_REQUEST``   W       [0] adc0, [1] adc1, [2] sram, [3] link,
+                                       [4] comb: hold the domain in reset for 64
+                                       cycles of its clock
+``0010h``  ``FE_SPI``          RW      [0] SCK, [1] MOSI, [4:2] CS_N (reset 7),
+                                       [8] MISO (RO)
+``0011h``  ``FE_CTRL``         RW      [3:0] front-end control levels
+``0012h``  ``PPS_TAG``         RO      frame counter at the last PPS edge
+``0020h``  ``DELAY``           RW      input delay steps (0 to 127): ``0020h`` +
+                                       ``i`` ADC0 pair ``i``, ``0027h`` ADC0 strobe,
+                                       ``0028h`` + ``i`` ADC1 pair ``i``, ``002Fh``
+                                       ADC1 strobe, ``0030h`` dsp strobe
+``0100h``  ``BIN_TABLE0``      RW      32 entries, lane slot ``t`` at ``0100h + t``:
+                                       [4:0] bin, [8] enable (shadow bank)
+``0120h``  ``BIN_TABLE1``      RW      same for band 1
+``0200h``  ``REQ_SHIFT0``      RW      32 entries: [3:0] requantizer shift, band 0
+``0220h``  ``REQ_SHIFT1``      RW      same for band 1
+``0300h``  ``LANE_STATE``      RO      channel ``c`` at ``0300h + c``: [15:0] ``f``,
+                                       [18:16] ``D``, [24] untrained, [25] bank
+=========  ==================  ======  =================================================
+
+3.2 comb domain
+---------------
+
+The comb domain registers are listed below. Their use is defined in
+``doc/units/update_engine.rst``.
+
+=========  ==================  ======  =================================================
+Address    Name                Access  Fields
+=========  ==================  ======  =================================================
+``1000h``  ``ENGINE_CONTROL``  RW      [2:0] loop gain shift ``k`` (reset 1), [8] phase
+                                       loop enable (reset 1)
+``1001h``  ``TARGET_DELAY``    RW      [23:0] group-delay target, frames x ``2**16``
+``1004h``  ``TONE_OFFSET``     RW      four entries, signed 14-bit grid steps
+``1008h``  ``FIT_WEIGHT``      RW      four entries, signed 18-bit delay fit weights
+``100Ch``  ``CENTER_WEIGHT``   RW      four entries, signed 18-bit phase fit weights
+``1010h``  ``WINDOWS``         RO      [15:0] windows completed, [31:16] discarded
+=========  ==================  ======  =================================================
+
+4. Link Frame
+=============
+
+Each frame is 32 words of 32 bits, one word per link clock, so one frame
+takes 320 ns. Bits ``[4j+3:4j]`` of a word go out on pair ``j``, bit
+``4j+3`` first. The frame pair is high for the four bit times of word 0, and
+the clock pair carries a 200 MHz clock whose edges are centred on the data.
+
+The words of a frame are listed below.
+
+============  =================================================================
+Word          Content
+============  =================================================================
+0             [31:24] sync ``BCh``, [23:8] frame counter [15:0], [7:5] zero,
+              [4] training frozen, [3] aligned, [2] ADC1 lost, [1] ADC0 lost,
+              [0] reference lost
+1             invalid flags of channels 0 to 31, bit ``c``
+2             invalid flags of channels 32 to 63, bit ``c - 32``
+3 to L + 2    channel samples, word ``3 + i`` holds channel ``2i`` in [31:16]
+              and channel ``2i + 1`` in [15:0], each as I in the upper byte
+              and Q in the lower byte
+L + 3         [31:8] frames since the last PPS edge (saturating), [7:0]
+              coefficient epoch
+L + 4 to 30   zero
+31            CRC-32 over words 0 to 30
+============  =================================================================
+
+The CRC uses the polynomial ``04C11DB7h``, starts from all ones, takes each
+word most significant bit first, is not reflected and is inverted at the
+end. Flags of channels ``2L`` to 63 are zero.
+
+With ``L = 24`` the payload is 768 bits per frame (2.4 Gb/s) and with
+``L = 26`` it is 832 bits (2.6 Gb/s), in a line rate of 3.2 Gb/s.
+
+5. Test Vectors
+===============
+
+A test case is a directory with the files below. Case definitions are kept
+in ``tests/cases``, and ``make cases`` writes the vector files from them with
+the bit-exact model.
+
+=============  ================================================================
+File           Content
+=============  ================================================================
+``case.json``  parameters: ``L``, ``P``, number of samples, strobe sample
+               indices, host writes (sample index, address, data), clock
+               drift, faults, first and last compared frame
+``adc0.hex``   ADC0 samples in pin order, one per line, four hex digits, 14-bit
+               two's complement zero-extended
+``adc1.hex``   same for ADC1
+``frames.hex`` expected link frames in order, 32 lines of eight hex digits per
+               frame
+=============  ================================================================
+
+Sample 0 of a file is the first sample driven on the pins. A strobe at sample
+index ``S`` is high on all three copies from sample ``S`` to ``S + 3``, and
+sample ``S`` becomes sample 0 of frame 0 at the global alignment.
