@@ -1,0 +1,81 @@
+# ============================================================================
+# Makefile   build, test and implementation targets
+# ============================================================================
+
+BUILD   ?= build
+L       ?= 24
+GRADE   ?= 8
+SEED    ?= 1
+SEEDS   ?= 1 2 3 4
+PYTHON  ?= python3
+TOP     := javelina_top
+DEVICE  := --85k --package CABGA554
+CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+RTL     := $(shell find rtl -name '*.sv' | sort)
+CASES   := $(basename $(notdir $(wildcard tests/cases/*.json)))
+
+.PHONY: help lint model-test cases unit tb icarus synth pack pins pnr release model mutants ci clean
+
+help:
+	@echo "targets: lint model-test cases unit tb icarus synth pack pins pnr release model mutants ci"
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    -Wno-PINCONNECTEMPTY -Wno-MULTITOP --top-module $(TOP) -GL=$(L) \
+	    tb/models/*.sv $(RTL)
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	@mkdir -p $(BUILD)/cases
+	@for c in $(CASES); do \
+	    $(PYTHON) -m model.cases tests/cases/$$c.json $(BUILD)/cases/$$c || exit 1; \
+	done
+
+unit:
+	@for t in tb/unit/*/run.sh; do echo "== $$t"; bash $$t || exit 1; done
+
+tb: cases
+	@for c in $(CASES); do bash tb/top/run.sh $(BUILD)/cases/$$c || exit 1; done
+
+icarus: cases
+	bash tb/top/run_icarus.sh $(BUILD)/cases/smoke
+
+pins:
+	$(PYTHON) tools/check_lpf.py flow/javelina.lpf doc/interface.rst
+
+# ----------------------------------------------------------------------------
+# Synthesis and implementation
+# ----------------------------------------------------------------------------
+$(BUILD)/synth/L$(L)/$(TOP).json: $(RTL) $(wildcard rtl/gen/*.mem)
+	@mkdir -p $(dir $@)
+	yosys -q -l $(dir $@)yosys.log -p "read_slang -D SYNTHESIS -G L=$(L) --top $(TOP) $(RTL); \
+	    synth_ecp5 -top $(TOP) -json $@; tee -o $(dir $@)stat.txt stat"
+
+synth: $(BUILD)/synth/L$(L)/$(TOP).json
+
+pack: synth pins
+	nextpnr-ecp5 $(DEVICE) --speed $(GRADE) --json $(BUILD)/synth/L$(L)/$(TOP).json \
+	    --lpf flow/javelina.lpf --pack-only -l $(BUILD)/synth/L$(L)/pack.log
+
+pnr: synth pins
+	bash flow/pnr.sh $(BUILD)/synth/L$(L)/$(TOP).json $(BUILD)/pnr/L$(L)_g$(GRADE)_s$(SEED) $(GRADE) $(SEED)
+
+release:
+	bash flow/release.sh
+
+model:
+	bash formal/murphi/run.sh
+
+mutants:
+	$(PYTHON) tools/mutants.py run tests/mutants.tsv
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# ============================================================================
+# pnr.sh   place, route and pack one seed of the full design
+# ============================================================================
+set -euo pipefail
+
+netlist=$1
+out=$2
+grade=$3
+seed=$4
+mkdir -p "$out"
+
+# Place and route
+status=0
+nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
+    --json "$netlist" --lpf flow/javelina.lpf \
+    --placer static --seed "$seed" \
+    --report "$out/report.json" --detailed-timing-report \
+    --textcfg "$out/javelina.config" \
+    --placed-svg "$out/placement.svg" \
+    --sdf "$out/javelina.sdf" \
+    -l "$out/nextpnr.log" || status=$?
+
+# Figures, also for a failed run
+python3 tools/timing_summary.py "$out/nextpnr.log" "$out/report.json" flow/crossings.tsv \
+    > "$out/summary.txt" || status=1
+python3 tools/hold_check.py "$out/javelina.sdf" > "$out/hold.txt" || status=1
+cat "$out/summary.txt" "$out/hold.txt"
+[ "$status" -eq 0 ] || { echo "pnr: nextpnr or timing failed (status $status)"; exit "$status"; }
+
+# Bitstream
+ecppack --compress "$out/javelina.config" "$out/javelina.bit"

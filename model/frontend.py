@@ -1,0 +1,140 @@
+# ============================================================================
+# frontend.py   synthetic analog front end of one band
+# ============================================================================
+
+import numpy as np
+
+from . import comb
+from .coefficients import round_half_up
+from .fixed import sat
+
+FRAME = 32
+NYQUIST = 0.5
+COMMON_DELAY = 48.0
+GAIN = 0.5
+DISPERSION = 64.0
+RIPPLE_DB = 0.5
+NOISE_RMS = 1.0
+TERMS = 3
+
+
+class FrontEnd:
+    """Dispersive front end of one band, sampled by its 14-bit ADC.
+
+    Group delay in samples is COMMON_DELAY plus a smooth zero-mean variation
+    of the given peak-to-peak size over 0 to 50 MHz, drawn per band and seed.
+    The gain is 6 dB down because dispersion undoes the comb's low crest
+    factor and would clip the ADC.
+    """
+
+    def __init__(self, band, seed, dispersion=DISPERSION, common=COMMON_DELAY,
+                 ripple_db=RIPPLE_DB, noise_rms=NOISE_RMS):
+        self.band = band
+        self.seed = seed
+        self.common = common
+        self.noise_rms = noise_rms
+        rng = np.random.default_rng([seed, band, 0x6664])
+
+        # dispersion terms
+        self.delay_amplitude = rng.uniform(0.3, 1.0, TERMS) / np.arange(1, TERMS + 1)
+        self.delay_phase = rng.uniform(0, 2 * np.pi, TERMS)
+        grid = np.linspace(0, NYQUIST, 4097)
+        shape = self._variation(grid, self.delay_amplitude, self.delay_phase)
+        self.delay_scale = dispersion / np.ptp(shape) if dispersion > 0 else 0.0
+        self.delay_mean = np.mean(shape)
+
+        # gain ripple
+        self.gain_amplitude = rng.uniform(-1, 1, TERMS)
+        self.gain_phase = rng.uniform(0, 2 * np.pi, TERMS)
+        ripple = self._variation(grid, self.gain_amplitude, self.gain_phase)
+        self.gain_scale = (ripple_db / 20) / max(np.max(np.abs(ripple)), 1e-12)
+
+    @staticmethod
+    def _variation(f, amplitude, phase):
+        q = np.arange(1, TERMS + 1)[:, None]
+        return np.sum(amplitude[:, None] * np.cos(2 * np.pi * q * f[None, :] / NYQUIST + phase[:, None]), axis=0)
+
+    def group_delay(self, f):
+        """Group delay in samples at f cycles per sample."""
+        f = np.atleast_1d(np.asarray(f, dtype=np.float64))
+        shape = self._variation(f, self.delay_amplitude, self.delay_phase)
+        return self.common + self.delay_scale * (shape - self.delay_mean)
+
+    def phase(self, f):
+        """Phase in turns, minus the integral of the group delay from 0 to f."""
+        f = np.atleast_1d(np.asarray(f, dtype=np.float64))
+        q = np.arange(1, TERMS + 1)[:, None]
+        arg = 2 * np.pi * q * f[None, :] / NYQUIST + self.delay_phase[:, None]
+        start = np.sin(self.delay_phase)[:, None]
+        integral = np.sum(self.delay_amplitude[:, None] * (np.sin(arg) - start) * NYQUIST / (2 * np.pi * q), axis=0)
+        delay_integral = self.common * f + self.delay_scale * (integral - self.delay_mean * f)
+        return -delay_integral
+
+    def gain(self, f):
+        f = np.atleast_1d(np.asarray(f, dtype=np.float64))
+        ripple = self._variation(f, self.gain_amplitude, self.gain_phase)
+        return GAIN * 10.0 ** (self.gain_scale * ripple)
+
+    def response(self, f):
+        return self.gain(f) * np.exp(2j * np.pi * self.phase(f))
+
+    def apply_period(self, x):
+        """Front-end output for one period of a periodic input (float)."""
+        x = np.asarray(x, dtype=np.float64)
+        f = np.arange(x.size // 2 + 1) / x.size
+        return np.fft.irfft(np.fft.rfft(x) * self.response(f), x.size)
+
+
+class AdcStream:
+    """14-bit ADC words of one band for a periodic front-end input.
+
+    The noise of each period is drawn from its own generator, so any stretch of
+    the stream can be produced alone and always gives the same words.
+    """
+
+    def __init__(self, front_end, period_input):
+        self.front_end = front_end
+        self.clean = front_end.apply_period(period_input)
+        self.period = self.clean.size
+        self._cache = {}
+
+    def _period_words(self, index):
+        if index not in self._cache:
+            rng = np.random.default_rng([self.front_end.seed, self.front_end.band, index, 0x6164])
+            noisy = self.clean + self.front_end.noise_rms * rng.standard_normal(self.period)
+            if len(self._cache) > 4:
+                self._cache.clear()
+            self._cache[index] = sat(round_half_up(noisy), 14)
+        return self._cache[index]
+
+    def samples(self, start, count):
+        """Words start .. start + count - 1 of the stream, zero before sample 0."""
+        out = np.zeros(count, dtype=np.int64)
+        position = max(start, 0)
+        end = start + count
+        while position < end:
+            index, offset = divmod(position, self.period)
+            take = min(self.period - offset, end - position)
+            out[position - start:position - start + take] = self._period_words(index)[offset:offset + take]
+            position += take
+        return out
+
+
+def dac_input(dac_words, signal=None):
+    """Front-end input: the DAC comb plus an optional periodic signal."""
+    x = np.asarray(dac_words, dtype=np.float64)
+    if signal is not None:
+        x = x + np.asarray(signal, dtype=np.float64)
+    return x
+
+
+def case_stimulus(case, adc_index, n, align, seed=1, dispersion=DISPERSION, offsets=None):
+    """Noise-free front-end output of the training comb at pin samples n (float).
+
+    The comb period starts at the alignment sample, as the play-out does.
+    """
+    P = case["P"]
+    offsets = comb.default_offsets(P) if offsets is None else offsets
+    front_end = FrontEnd(adc_index, seed, dispersion=dispersion)
+    clean = front_end.apply_period(comb.dac_samples(offsets, P))
+    return clean[np.mod(np.asarray(n) - align, clean.size)]

@@ -1,0 +1,290 @@
+# ============================================================================
+# train.py   full-size calibration training run with probe tones
+# ============================================================================
+
+import argparse
+import json
+import os
+import sys
+import time
+
+import numpy as np
+
+from . import comb, loop
+from .coefficients import round_half_up
+from .filterbank import filterbank
+from .frontend import AdcStream, FrontEnd
+from .lanes import equalizer_lanes, farrow_lanes
+
+FRAME = 32
+HISTORY = 32
+LINK_RELEASE = 512
+PROBE_FRACTIONS = (-0.2, -0.175, -0.125, -0.075, -0.025, 0.025, 0.075, 0.125, 0.175, 0.2)
+
+
+def lane_bins(L):
+    """Bins of the lanes of one band, spread over 0 to 31 so the band edges are trained."""
+    return [int(b) for b in round_half_up(np.linspace(0, 31, L))]
+
+
+def probe_offsets(P):
+    return [int(v) for v in round_half_up(np.array(PROBE_FRACTIONS) * (1 << P))]
+
+
+# ----------------------------------------------------------------------------
+# probe comb
+# ----------------------------------------------------------------------------
+
+def probe_comb(P):
+    """DAC probe comb on every bin, and the grid index and phase of every probe."""
+    offsets = probe_offsets(P)
+    grid = []
+    phase = []
+    for k in range(comb.BINS):
+        for t, o in enumerate(offsets):
+            i = len(offsets) * k + t
+            grid.append(comb.bin_centre(k, P) + o)
+            phase.append((i * i) / 256.0)
+    grid = np.array(grid)
+    phase = np.array(phase)
+    u = comb.synthesize(grid, phase, P)
+    words = round_half_up(comb.PEAK * u / np.max(np.abs(u)))
+    return words, grid.reshape(comb.BINS, -1), phase.reshape(comb.BINS, -1)
+
+
+# ----------------------------------------------------------------------------
+# bench
+# ----------------------------------------------------------------------------
+
+class Bench:
+    """Both bands from ADC words to equalizer outputs, with the update loop."""
+
+    def __init__(self, L, P, seed, dispersion, registers=None):
+        self.L = L
+        self.P = P
+        self.frames = 1 << P
+        self.bins = np.array(lane_bins(L) * 2)
+        self.registers = registers or loop.default_registers(L, P)
+        offsets = comb.comb_registers_offsets(self.registers)
+        self.target = self.registers[loop.TARGET_DELAY] / 65536.0
+
+        self.front_ends = [FrontEnd(band, seed, dispersion=dispersion) for band in range(2)]
+        training = comb.dac_samples(offsets, P)
+        probes, self.probe_grid, self.probe_phase = probe_comb(P)
+        self.training = [AdcStream(fe, training) for fe in self.front_ends]
+        self.probes = [AdcStream(fe, probes) for fe in self.front_ends]
+
+        self.engine = loop.UpdateLoop(L, P, self.registers)
+        channels = 2 * L
+        default_i, default_q = loop.default_taps()
+        self.delay = np.full(channels, loop.DEFAULT_DELTA >> 16, dtype=np.int64)
+        self.fraction = np.zeros(channels, dtype=np.int64)
+        self.taps_i = np.tile(default_i, (channels, 1))
+        self.taps_q = np.tile(default_q, (channels, 1))
+        self.untrained = np.ones(channels, dtype=bool)
+
+    def lane_outputs(self, stream, band, channels, first_frame):
+        """Equalizer outputs (rows, 2**P) of the given channels of one band."""
+        count = self.frames + HISTORY
+        x = stream.samples(FRAME * (first_frame - HISTORY), FRAME * count)
+        bins_i, bins_q = filterbank(x, count)
+        rows = np.array(channels)
+        x_i = bins_i[:, self.bins[rows]].T.copy()
+        x_q = bins_q[:, self.bins[rows]].T.copy()
+        local = np.arange(count)
+        y_i, y_q = farrow_lanes(x_i, x_q, local, self.delay[rows], self.fraction[rows])
+        e_i, e_q = equalizer_lanes(y_i, y_q, local, self.taps_i[rows], self.taps_q[rows])
+        return e_i[:, HISTORY:], e_q[:, HISTORY:]
+
+    def state(self):
+        return {"D": self.delay, "f": self.fraction, "taps_i": self.taps_i, "taps_q": self.taps_q,
+                "untrained": self.untrained, "bin": self.bins}
+
+    def train_window(self, w):
+        channels = 2 * self.L
+        eq_i = np.zeros((channels, self.frames), dtype=np.int64)
+        eq_q = np.zeros((channels, self.frames), dtype=np.int64)
+        subset = self.engine.subset(w)
+        for band in range(2):
+            rows = [c for c in subset if c // self.L == band]
+            if rows:
+                e_i, e_q = self.lane_outputs(self.training[band], band, rows, w * self.frames)
+                eq_i[rows] = e_i
+                eq_q[rows] = e_q
+        writes, apply = self.engine.end_of_window(w, eq_i, eq_q, self.state())
+        self.land(writes)
+        if apply is not None:
+            for band in range(2):
+                for slot in range(self.L):
+                    if apply["mask"][band] >> slot & 1:
+                        self.untrained[band * self.L + slot] = False
+        self.engine.commit(apply, True)
+
+    def land(self, writes):
+        """Coefficient port writes, taken as flipped at the apply frame."""
+        for band, slot, sel, data in writes:
+            c = band * self.L + slot
+            if sel == 0:
+                self.delay[c] = data >> 16
+                self.fraction[c] = data & 0xFFFF
+            else:
+                self.taps_i[c, sel - 1] = loop.wrap(data >> 18, 18)
+                self.taps_q[c, sel - 1] = loop.wrap(data & 0x3FFFF, 18)
+
+    def probe_delays(self, w):
+        """Group delay (frames) of every channel from the probe tones of window w."""
+        delays = np.zeros(2 * self.L)
+        m = np.arange(self.frames)
+        for band in range(2):
+            rows = list(range(band * self.L, (band + 1) * self.L))
+            e_i, e_q = self.lane_outputs(self.probes[band], band, rows, w * self.frames)
+            e = e_i.astype(np.float64) + 1j * e_q
+            for n, c in enumerate(rows):
+                k = self.bins[c]
+                grid = self.probe_grid[k]
+                offsets = grid - comb.bin_centre(k, self.P)
+                basis = np.exp(-2j * np.pi * np.outer(offsets, m) / self.frames)
+                measured = np.angle(basis @ e[n]) / (2 * np.pi)
+                residual = measured - self.probe_phase[k] + grid * self.target / self.frames
+                residual = np.unwrap(residual * 2 * np.pi) / (2 * np.pi)
+                slope = np.polyfit(grid.astype(np.float64), residual, 1)[0]
+                delays[c] = self.target - slope * self.frames
+        return delays
+
+    def front_end_delays(self):
+        """Front-end group delay (frames) at each channel's bin centre."""
+        out = np.zeros(2 * self.L)
+        for c in range(2 * self.L):
+            f = (self.bins[c] + 0.5) / 64.0
+            out[c] = self.front_ends[c // self.L].group_delay(f)[0] / FRAME
+        return out
+
+
+# ----------------------------------------------------------------------------
+# run
+# ----------------------------------------------------------------------------
+
+def summarize(delays):
+    spread = float(np.ptp(delays))
+    return {"spread_frames": spread, "spread_ns": spread * 320.0,
+            "min_frames": float(delays.min()), "max_frames": float(delays.max())}
+
+
+def run(L, P, passes, seed, dispersion, report=print, overrides=None):
+    registers = loop.default_registers(L, P)
+    registers.update(overrides or {})
+    bench = Bench(L, P, seed, dispersion, registers)
+    front = bench.front_end_delays()
+    report("L=%d P=%d seed=%d dispersion=%.1f samples, target %.6f frames"
+           % (L, P, seed, dispersion, bench.target))
+    report("front-end group delay at bin centres: %.4f to %.4f frames" % (front.min(), front.max()))
+
+    history = []
+    w = 0
+    delays = bench.probe_delays(0)
+    history.append(dict(pass_index=0, windows=0, **summarize(delays)))
+    report("pass %2d  spread %.5f frames (%.3f ns)" % (0, history[-1]["spread_frames"], history[-1]["spread_ns"]))
+    for p in range(1, passes + 1):
+        start = time.time()
+        for _ in range(3):
+            bench.train_window(w)
+            w += 1
+        delays = bench.probe_delays(w)
+        history.append(dict(pass_index=p, windows=w, **summarize(delays)))
+        report("pass %2d  spread %.5f frames (%.3f ns)  mean error %+.5f  %.0f s"
+               % (p, history[-1]["spread_frames"], history[-1]["spread_ns"],
+                  float(np.mean(delays) - bench.target), time.time() - start))
+
+    converter = delays - front
+    pin_to_link = converter * FRAME + LINK_RELEASE
+    result = {
+        "L": L, "P": P, "seed": seed, "dispersion_samples": dispersion, "passes": passes,
+        "target_frames": bench.target,
+        "registers": {"%04x" % a: v for a, v in sorted(bench.registers.items())},
+        "history": history,
+        "final": summarize(delays),
+        "channel_delay_frames": [round(float(v), 6) for v in delays],
+        "channel_D": [int(v) for v in bench.delay],
+        "channel_f": [int(v) for v in bench.fraction],
+        "front_end_frames": [round(float(v), 6) for v in front],
+        "adc_to_equalizer_frames": {"min": float(converter.min()), "max": float(converter.max())},
+        "pin_to_link_samples_without_capture": {"min": float(pin_to_link.min()), "max": float(pin_to_link.max())},
+    }
+    return result
+
+
+# ----------------------------------------------------------------------------
+# short testbench case
+# ----------------------------------------------------------------------------
+
+SHORT_WINDOWS = 7
+WRITE_SPACING = 64
+STROBE_SPACING = 256 * FRAME
+
+
+def short_case(L=24, P=8, seed=1, windows=SHORT_WINDOWS):
+    """Training case for the top-level testbench: cold start, two passes at P = 8."""
+    writes = [(0x0005, P)]
+    for band, base in enumerate((0x0100, 0x0120)):
+        writes += [(base + slot, bin_number | 0x100) for slot, bin_number in enumerate(lane_bins(L))]
+    for base in (0x0200, 0x0220):
+        writes += [(base + slot, 6) for slot in range(L)]
+    writes += sorted(loop.default_registers(L, P).items())
+    writes += [(0x0006, 3), (0x0002, 0xF)]
+    timed = [[WRITE_SPACING * (n + 1), address, value] for n, (address, value) in enumerate(writes)]
+
+    align = STROBE_SPACING * (1 + timed[-1][0] // STROBE_SPACING)
+    period = 1 << P
+    last_frame = windows * period + (period >> 2) + 63
+    samples = align + FRAME * (last_frame + 1) + 1024
+    front_end = {"kind": "function", "module": "model.frontend", "name": "case_stimulus",
+                 "args": {"seed": seed, "dispersion": 64.0}}
+    return {
+        "name": "train_short",
+        "generator": "python3 -m model.train --short-case tests/cases/train_short.json",
+        "L": L, "P": P, "seed": seed, "samples": samples,
+        "strobes": list(range(align, samples - 1024, STROBE_SPACING)),
+        "writes": timed,
+        "stimulus": {"adc0": [front_end, {"kind": "noise", "rms": 1.0}],
+                     "adc1": [front_end, {"kind": "noise", "rms": 1.0}]},
+        "compare": {"first_frame": 0, "last_frame": last_frame},
+    }
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="train the calibration loop against the synthetic front end")
+    parser.add_argument("--passes", type=int, default=10)
+    parser.add_argument("--lanes", type=int, default=24)
+    parser.add_argument("--comb-period", type=int, default=13, dest="P")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--dispersion", type=float, default=64.0, help="peak-to-peak group delay, samples")
+    parser.add_argument("--set", action="append", default=[], metavar="ADDRESS=VALUE",
+                        help="override a comb-domain register, hex address")
+    parser.add_argument("--short-case", metavar="PATH", help="write the short testbench case and stop")
+    parser.add_argument("--out")
+    args = parser.parse_args(argv)
+    if args.short_case:
+        with open(args.short_case, "w") as handle:
+            json.dump(short_case(), handle, indent=1)
+            handle.write("\n")
+        return 0
+    if not args.out:
+        parser.error("--out is required")
+    overrides = {}
+    for item in args.set:
+        address, value = item.split("=")
+        overrides[int(address, 16)] = int(value, 0)
+
+    os.makedirs(args.out, exist_ok=True)
+    result = run(args.lanes, args.P, args.passes, args.seed, args.dispersion,
+                 report=lambda line: print(line, flush=True), overrides=overrides)
+    with open(os.path.join(args.out, "result.json"), "w") as handle:
+        json.dump(result, handle, indent=1)
+        handle.write("\n")
+    final = result["final"]
+    print("final spread %.5f frames (%.3f ns), target below 0.01 frame" % (final["spread_frames"], final["spread_ns"]))
+    return 0 if final["spread_frames"] < 0.01 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,110 @@
+// ============================================================================
+// cdc_fifo.sv   asynchronous FIFO, Gray pointers, show-ahead read
+// ============================================================================
+
+module cdc_fifo #(
+    parameter int WIDTH      = 16,
+    parameter int DEPTH_LOG2 = 4
+) (
+    input  logic                  wr_clk,
+    input  logic                  wr_rst,
+    input  logic                  wr_en,
+    input  logic [WIDTH-1:0]      wr_data,
+    output logic                  wr_full,
+    output logic                  wr_overflow,
+
+    input  logic                  rd_clk,
+    input  logic                  rd_rst,
+    input  logic                  rd_en,
+    output logic [WIDTH-1:0]      rd_data,
+    output logic                  rd_empty,
+    output logic                  rd_underflow,
+    output logic [DEPTH_LOG2:0]   rd_level
+);
+
+    localparam int DEPTH = 1 << DEPTH_LOG2;
+
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] b);
+        return b ^ (b >> 1);
+    endfunction
+
+    function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] g);
+        logic [DEPTH_LOG2:0] b;
+        b[DEPTH_LOG2] = g[DEPTH_LOG2];
+        for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+        return b;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------------
+    logic [DEPTH_LOG2:0] wr_ptr;
+    logic [DEPTH_LOG2:0] wr_ptr_gray;
+    logic [DEPTH_LOG2:0] rd_ptr_gray_sync;
+    logic [DEPTH_LOG2:0] rd_ptr_at_wr;
+
+    assign rd_ptr_at_wr = from_gray(rd_ptr_gray_sync);
+    assign wr_full      = (wr_ptr - rd_ptr_at_wr) == DEPTH[DEPTH_LOG2:0];
+
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
+        if (wr_rst) begin
+            wr_ptr      <= '0;
+            wr_ptr_gray <= '0;
+            wr_overflow <= 1'b0;
+        end else begin
+            wr_overflow <= wr_en && wr_full;
+            if (wr_en && !wr_full) begin
+                wr_ptr      <= wr_ptr + 1'b1;
+                wr_ptr_gray <= to_gray(wr_ptr + 1'b1);
+            end
+        end
+    end
+
+    always_ff @(posedge wr_clk) begin
+        if (wr_en && !wr_full) memory[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_rd_ptr_sync (
+        .clk (wr_clk),
+        .rst (wr_rst),
+        .d   (rd_ptr_gray),
+        .q   (rd_ptr_gray_sync)
+    );
+
+    // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+    logic [DEPTH_LOG2:0] rd_ptr;
+    logic [DEPTH_LOG2:0] rd_ptr_gray;
+    logic [DEPTH_LOG2:0] wr_ptr_gray_sync;
+    logic [DEPTH_LOG2:0] wr_ptr_at_rd;
+
+    assign wr_ptr_at_rd = from_gray(wr_ptr_gray_sync);
+    assign rd_level     = wr_ptr_at_rd - rd_ptr;
+    assign rd_empty     = rd_level == '0;
+    assign rd_data      = memory[rd_ptr[DEPTH_LOG2-1:0]];
+
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+        if (rd_rst) begin
+            rd_ptr       <= '0;
+            rd_ptr_gray  <= '0;
+            rd_underflow <= 1'b0;
+        end else begin
+            rd_underflow <= rd_en && rd_empty;
+            if (rd_en && !rd_empty) begin
+                rd_ptr      <= rd_ptr + 1'b1;
+                rd_ptr_gray <= to_gray(rd_ptr + 1'b1);
+            end
+        end
+    end
+
+    cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_ptr_sync (
+        .clk (rd_clk),
+        .rst (rd_rst),
+        .d   (wr_ptr_gray),
+        .q   (wr_ptr_gray_sync)
+    );
+
+endmodule

@@ -1,0 +1,38 @@
+// ============================================================================
+// cdc_pulse.sv   toggle-based single-pulse crossing
+// ============================================================================
+
+module cdc_pulse (
+    input  logic src_clk,
+    input  logic src_rst,
+    input  logic src_pulse,
+    input  logic dst_clk,
+    input  logic dst_rst,
+    output logic dst_pulse
+);
+
+    // Pulses closer than three destination cycles merge.
+    logic toggle;
+    logic toggle_sync;
+    logic toggle_last;
+
+    always_ff @(posedge src_clk or posedge src_rst) begin
+        if (src_rst)        toggle <= 1'b0;
+        else if (src_pulse) toggle <= ~toggle;
+    end
+
+    cdc_sync u_sync (
+        .clk (dst_clk),
+        .rst (dst_rst),
+        .d   (toggle),
+        .q   (toggle_sync)
+    );
+
+    always_ff @(posedge dst_clk or posedge dst_rst) begin
+        if (dst_rst) toggle_last <= 1'b0;
+        else         toggle_last <= toggle_sync;
+    end
+
+    assign dst_pulse = toggle_sync ^ toggle_last;
+
+endmodule
