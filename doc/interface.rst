@@ -197,6 +197,16 @@ The CRC uses the polynomial ``04C11DB7h``, starts from all ones, takes each
 word most significant bit first, is not reflected and is inverted at the
 end. Flags of channels ``2L`` to 63 are zero.
 
+The status bits and word ``L + 3`` describe frame ``m`` as it stands when
+its sample ``32m`` enters the filterbank. The reference-lost and ADC-lost
+bits cover the frames given in section 2.1.1 of the specification. The
+aligned bit is set in every frame after the global alignment. Training
+frozen is set while ``TRAIN_ENABLE`` is set and a loss is flagged, either
+band frame is bad or the comb is not playing. The PPS count is 0 in the
+frame that sees the edge, counts up by one per frame and is ``FFFFFFh``
+before the first edge. The epoch is that of the last apply that landed at or
+before frame ``m``.
+
 With ``L = 24`` the payload is 768 bits per frame (2.4 Gb/s) and with
 ``L = 26`` it is 832 bits (2.6 Gb/s), in a line rate of 3.2 Gb/s.
 
@@ -204,22 +214,142 @@ With ``L = 24`` the payload is 768 bits per frame (2.4 Gb/s) and with
 ===============
 
 A test case is a directory with the files below. Case definitions are kept
-in ``tests/cases``, and ``make cases`` writes the vector files from them with
-the bit-exact model.
+in ``tests/cases`` (those of the signal path are written by
+``tests/cases/generate.py``), and ``make cases`` writes the vector files from
+each of them with ``python3 -m model.cases tests/cases/NAME.json OUTDIR``.
 
-=============  ================================================================
-File           Content
-=============  ================================================================
-``case.json``  parameters: ``L``, ``P``, number of samples, strobe sample
-               indices, host writes (sample index, address, data), clock
-               drift, faults, first and last compared frame
-``adc0.hex``   ADC0 samples in pin order, one per line, four hex digits, 14-bit
-               two's complement zero-extended
-``adc1.hex``   same for ADC1
-``frames.hex`` expected link frames in order, 32 lines of eight hex digits per
-               frame
-=============  ================================================================
+==============  ================================================================
+File            Content
+==============  ================================================================
+``case.json``   the case definition of section 5.1, with a ``derived`` object
+                added by the model: ``align_sample`` (``S``), ``frames``
+                (number of frames in ``frames.hex``), ``saturated`` (saturated
+                components per band) and ``applies`` (one record per apply)
+``adc0.hex``    ADC0 samples in pin order, one per line, four hex digits, 14-bit
+                two's complement zero-extended
+``adc1.hex``    same for ADC1
+``frames.hex``  expected link frames ``first_frame`` to ``last_frame`` in order,
+                32 lines of eight hex digits per frame, word 0 first
+==============  ================================================================
 
-Sample 0 of a file is the first sample driven on the pins. A strobe at sample
-index ``S`` is high on all three copies from sample ``S`` to ``S + 3``, and
-sample ``S`` becomes sample 0 of frame 0 at the global alignment.
+Sample 0 of a file is the first sample driven on the pins, and the sample
+index is the time base of every event of a case (10 ns per sample). A strobe
+at sample index ``S`` is high on all three copies from sample ``S`` to
+``S + 3``, and sample ``S`` of the strobe that completes the global alignment
+becomes sample 0 of frame 0.
+
+5.1 Case definition
+-------------------
+
+A case definition is a JSON object with the keys below. ``pps``, ``faults``,
+``drift``, ``skip`` and ``generator`` may be left out, and the model then
+takes an empty list, no drift or no generator.
+
+===============  ====================  ========================================================
+Key              Type                  Content
+===============  ====================  ========================================================
+``name``         string                case name, the file name without ``.json``
+``L``            integer               lanes per band, 24 or 26
+``P``            integer               comb period exponent, 8 to 13, equal to the
+                                       ``COMB_PERIOD`` value in force at the alignment
+``samples``      integer               samples in each ADC file
+``seed``         integer               seed of the stimulus noise
+``strobes``      list of integers      strobe sample indices, ascending
+``writes``       list of triples       ``[sample, address, data]`` host writes in order, the
+                                       QSPI write transaction starting at ``sample``
+``pps``          list of integers      sample indices of PPS rising edges
+``faults``       list of objects       faults, in the table below
+``drift``        object                ``adc0_ns`` and ``adc1_ns``, amplitudes of a sinusoidal
+                                       phase wander of each ADC clock against the dsp clock,
+                                       and ``period_samples``, its period (0 for none)
+``compare``      object                ``first_frame``, ``last_frame`` and ``skip``, a list of
+                                       ``[a, b]`` frame ranges (both ends included)
+``stimulus``     object                ``adc0`` and ``adc1``, lists of stimulus components
+``generator``    string                command that wrote the definition
+===============  ====================  ========================================================
+
+The fault objects are listed below. Their effect on the bands is given in
+section 2.1.1 of the specification.
+
+===========  ====================================  ==============================================
+``kind``     Fields                                Testbench action
+===========  ====================================  ==============================================
+``adc_gap``  ``band``, ``start``, ``length``       the ADC clock of the band stops for ``length``
+                                                   samples, and the samples of the gap are not
+                                                   driven, so file index and time stay equal
+``ref_los``  ``start``, ``length``                 ``ref_los`` high for ``length`` samples
+``reset``    ``domain``, ``start``, ``length``     reset of the domain (``adc0``, ``adc1``,
+                                                   ``link``, ``comb``, ``sram`` or ``host``)
+                                                   asserted for ``length`` samples
+===========  ====================================  ==============================================
+
+A link reset loses frames, which the case lists in ``skip``. A comb reset
+resets both sides of the comb crossings and drops the training records of
+the update protocol. An sram reset stops the comb play-out, which restarts
+at the next comb-period boundary. A host write that starts during a host
+reset is dropped. The stimulus components of one ADC are summed, rounded
+half up and clipped to 14 bits. They are listed below, with ``n`` the sample
+index.
+
+============  ================================  =================================================
+``kind``      Fields                            Samples
+============  ================================  =================================================
+``tone``      ``bin``, ``amplitude``,           ``amplitude * cos(2 pi ((bin + 1/2) n / 64 +
+              ``phase``                         phase))``, so an integer ``bin`` is a bin centre
+``noise``     ``rms``                           Gaussian, NumPy ``default_rng([seed, adc])``
+``comb``      ``amplitude``, ``offsets``,       the comb of specification section 4.1 for the
+              ``bins``                          listed bins, time counted from ``S``
+``function``  ``module``, ``name``, ``args``    ``module.name(case, adc, n, S, **args)``
+============  ================================  =================================================
+
+5.2 Timing rules
+----------------
+
+The model works at frame level, so a case keeps every event clear of the
+boundary at which its effect starts. ``python3 -m model.cases`` rejects a
+case that breaks one of the rules below.
+
+1. A host write at sample ``i`` is in force from sample ``i + 200``. A write
+   in force 64 samples before the alignment strobe acts from frame 0. A
+   later write acts at frame ``m_w = ceil((i + 200 - S) / 32)`` in the model,
+   and the RTL may act up to 8 frames earlier. A case that changes the data
+   path with such a write (``BIN_FLIP``, ``REQ_SHIFT``, ``CONTROL``) lists
+   frames ``m_w - 8`` to ``m_w + 14`` in ``skip``, which covers 13 frames of
+   Farrow and equalizer history.
+2. The global alignment takes place at the first strobe at or after
+   ``i + 200`` of the write that sets ``ALIGN_ENABLE``, and no strobe may lie
+   in ``[i, i + 264)``.
+3. Strobes after the alignment lie on the 256-frame grid of the frame
+   counter. A strobe off the grid repeats the global alignment, which the
+   case runner does not model.
+4. Faults and PPS edges start at least 64 samples after the alignment
+   strobe, and an event at ``tau`` must have ``(tau - S - 8) mod 32`` from 8
+   to 23, so that it acts on one frame in both the RTL and the model.
+5. No strobe lies within 64 samples of the end of a clock gap or of a
+   qualification time (gap or ``REF_LOS`` end plus 100,000).
+6. A ``COMB_RUN`` write keeps ``[m_w - 8, m_w + 2]`` clear of comb-period
+   boundaries.
+7. The ADC files extend at least 1024 samples past the last compared frame.
+8. The drift changes the sample timing only, never the expected frames. The
+   cases keep it within 2.5 ns.
+
+5.3 Comparison rules
+--------------------
+
+The testbench checks the received link frames against ``frames.hex`` as
+follows.
+
+1. Every received frame has a good CRC, inside or outside the compared range
+   and the skip ranges.
+2. A received frame is matched to the expected frame with the same frame
+   counter bits of word 0, so frames lost in a link reset cause no offset.
+3. Every frame from ``first_frame`` to ``last_frame`` outside the skip
+   ranges is received and compared word by word.
+4. The channel sample of a channel whose invalid flag is set in the expected
+   frame is not compared: bits [31:16] of word ``3 + c/2`` for an even
+   channel ``c`` and bits [15:0] for an odd one. Word 31 is not compared,
+   because its CRC covers those samples, and rule 1 checks it instead. Every
+   other bit, the flags included, is compared.
+
+``model.link.compare_frames`` applies the same rules to frames captured from
+a simulation.

@@ -98,6 +98,38 @@ filterbank input timeline as follows.
    training window and pending apply is cancelled, and both bands are
    re-armed.
 
+2.1.1 Loss and return
+~~~~~~~~~~~~~~~~~~~~~
+
+Times in this section are pin times in samples, counted like the sample
+index of the ADC files, and ``S`` is the alignment strobe. An asynchronous
+event at pin time ``tau`` acts on the frame that holds timeline sample
+``tau - S - 8``, because capture, synchronizer and FIFO latency put the
+affected sample between ``tau - S - 16`` and ``tau - S``. The rules below
+state when a band is bad and when it returns. A band that is not released
+delivers zero samples, and every one of them is bad.
+
+================================  ==============================================  ===========================================
+Event (start ``tau``, length n)   Band state                                      Status
+================================  ==============================================  ===========================================
+ADC clock gap, ``n < 100``        band bad from the frame of ``tau``, released    none
+                                  at the first strobe at or after ``tau + n``
+ADC clock gap, ``n >= 100``       band bad from the frame of ``tau``, released    ADC lost from the frame of ``tau + 100``
+                                  at the first strobe at or after                 up to the frame before the frame of
+                                  ``tau + n + 100000``                            ``tau + n + 100000``
+ADC domain reset                  as a clock gap with ``n < 100``                 none
+``REF_LOS`` asserted              both bands bad from the frame of ``tau`` up to  reference lost over the same frames
+                                  the first strobe at or after
+                                  ``tau + n + 100000`` whose check passes
+================================  ==============================================  ===========================================
+
+A clock gap underflows the FIFO about 8 samples after the clock stops, and
+its first missing sample is the first bad one. A gap of 100 samples (1 us)
+or more declares the clock lost, and its return is qualified for 100,000
+samples (1 ms) before the band can be released. After a reference loss the
+ADC clocks keep running on the held-over reference, so the strobe checks
+pass and the first check after the 1 ms qualification clears the flags.
+
 2.2 Filterbank
 --------------
 
