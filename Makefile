@@ -53,7 +53,7 @@ pins:
 # ----------------------------------------------------------------------------
 $(BUILD)/synth/L$(L)/$(TOP).json: $(RTL) $(wildcard rtl/gen/*.mem)
 	@mkdir -p $(dir $@)
-	yosys -q -l $(dir $@)yosys.log -p "read_slang -D SYNTHESIS -G L=$(L) --top $(TOP) $(RTL); \
+	yosys -q -l $(dir $@)yosys.log -p "read_slang -D SYNTHESIS -v $(CELLS) -G L=$(L) --top $(TOP) $(RTL); \
 	    synth_ecp5 -top $(TOP) -json $@; tee -o $(dir $@)stat.txt stat"
 
 synth: $(BUILD)/synth/L$(L)/$(TOP).json

@@ -71,9 +71,10 @@ Read       ``0Bh``  4        16            8 out     2 out
 
 The address is a 16-bit word address and data words are 32 bits. A write is
 carried out after its last SCK edge, and the host must keep ``qspi_cs_n``
-high for at least 200 ns before the next transaction. A read request is
-issued after the last address nibble, and the 16 turnaround cycles give the
-target domain time to answer.
+high for at least 200 ns before the next transaction. The first rising edge
+of ``qspi_sck`` must follow the falling edge of ``qspi_cs_n`` by at least
+10 ns. A read request is issued after the last address nibble, and the 16
+turnaround cycles give the target domain time to answer.
 
 The status byte of a read is defined below.
 
@@ -82,7 +83,8 @@ Bit     Meaning
 ======  ===========================================================
 0       data valid
 1       error: target domain in reset, unmapped address, or no answer
-2       a write since the last read failed (target domain in reset)
+2       a write since the last read failed (target domain in reset, unmapped
+        address, or no answer)
 7:4     ``1010b``
 ======  ===========================================================
 
@@ -120,7 +122,8 @@ Address    Name                Access  Fields
                                        at the next frame boundary; reads pending bits
 ``0007h``  ``EVENT``           W1C     [0] band 0 fault, [1] band 1 fault, [2] global
                                        realignment, [3] overrun, [4] reference lost,
-                                       [5] ADC0 lost, [6] ADC1 lost, [7] apply cancelled
+                                       [5] ADC0 lost, [6] ADC1 lost, [7] apply cancelled,
+                                       [8] late link frame
 ``0008h``  ``SAT_COUNT0``      RO/WC   band 0 saturated components, write clears
 ``0009h``  ``SAT_COUNT1``      RO/WC   band 1 saturated components, write clears
 ``000Ah``  ``EPOCH``           RO      [7:0] coefficient epoch, [31:16] applies done
@@ -135,6 +138,7 @@ Address    Name                Access  Fields
                                        [8] MISO (RO)
 ``0011h``  ``FE_CTRL``         RW      [3:0] front-end control levels
 ``0012h``  ``PPS_TAG``         RO      frame counter at the last PPS edge
+``0013h``  ``LINK_LATE``       RO      [15:0] late link frames, saturating
 ``0020h``  ``DELAY``           RW      input delay steps (0 to 127): ``0020h`` +
                                        ``i`` ADC0 pair ``i``, ``0027h`` ADC0 strobe,
                                        ``0028h`` + ``i`` ADC1 pair ``i``, ``002Fh``
@@ -179,9 +183,9 @@ The words of a frame are listed below.
 ============  =================================================================
 Word          Content
 ============  =================================================================
-0             [31:24] sync ``BCh``, [23:8] frame counter [15:0], [7:5] zero,
-              [4] training frozen, [3] aligned, [2] ADC1 lost, [1] ADC0 lost,
-              [0] reference lost
+0             [31:24] sync ``BCh``, [23:8] frame counter [15:0], [7:6] zero,
+              [5] late frame, [4] training frozen, [3] aligned, [2] ADC1 lost,
+              [1] ADC0 lost, [0] reference lost
 1             invalid flags of channels 0 to 31, bit ``c``
 2             invalid flags of channels 32 to 63, bit ``c - 32``
 3 to L + 2    channel samples, word ``3 + i`` holds channel ``2i`` in [31:16]
@@ -196,6 +200,11 @@ L + 4 to 30   zero
 The CRC uses the polynomial ``04C11DB7h``, starts from all ones, takes each
 word most significant bit first, is not reflected and is inverted at the
 end. Flags of channels ``2L`` to 63 are zero.
+
+A frame that is not complete in the framer at its release time is still
+sent in its own slot, marked late by word 0 bit 5, with the flags of every
+channel set and words 3 to ``L + 2`` zero. The rule is given in
+``doc/units/link.rst``.
 
 The status bits and word ``L + 3`` describe frame ``m`` as it stands when
 its sample ``32m`` enters the filterbank. The reference-lost and ADC-lost

@@ -119,8 +119,8 @@ ADC clock gap, ``n >= 100``       band bad from the frame of ``tau``, released  
                                   ``tau + n + 100000``                            ``tau + n + 100000``
 ADC domain reset                  as a clock gap with ``n < 100``                 none
 ``REF_LOS`` asserted              both bands bad from the frame of ``tau`` up to  reference lost over the same frames
-                                  the first strobe at or after
-                                  ``tau + n + 100000`` whose check passes
+                                  the second of two consecutive passing strobe
+                                  checks at or after ``tau + n + 100000``
 ================================  ==============================================  ===========================================
 
 A clock gap underflows the FIFO about 8 samples after the clock stops, and
@@ -128,7 +128,14 @@ its first missing sample is the first bad one. A gap of 100 samples (1 us)
 or more declares the clock lost, and its return is qualified for 100,000
 samples (1 ms) before the band can be released. After a reference loss the
 ADC clocks keep running on the held-over reference, so the strobe checks
-pass and the first check after the 1 ms qualification clears the flags.
+pass. The flags clear at the second of two consecutive passing checks after
+the 1 ms qualification, and a failed check re-arms alignment at that strobe.
+With the strobe period limited to 2048 frames (0.655 ms) this takes at most
+1 ms plus three strobe periods (2.97 ms) after the reference returns.
+
+Both ADC clocks count as lost from the dsp reset until their first
+qualification, 1 ms after the reset ends, so a band is first released at a
+strobe after that.
 
 2.2 Filterbank
 --------------
@@ -339,8 +346,9 @@ delay and phase fit, the loop filter and the tap computation is given in
 5.1 Pin-to-link delay
 ---------------------
 
-The link emits word 0 of frame ``f`` a fixed number of dsp cycles after
-sample ``32f`` enters the filterbank. The number is ``LINK_RELEASE = 512``
-cycles (16 frames, 5.12 us). Every stage must deliver the frame before that
+The link framer releases word 0 of frame ``f`` a fixed number of dsp cycles
+after sample ``32f`` enters the filterbank. The number is
+``LINK_RELEASE = 512`` cycles (16 frames, 5.12 us). The link pins follow the
+release after a fixed latency, which is given in ``doc/units/link.rst``. Every stage must deliver the frame before that
 time, and a late word is an error, never a shift. The pin-to-link delay
 derivation is in section 5 of the interface document.

@@ -260,8 +260,13 @@ class BandState:
                 self.bad[band][timeline.span(first, release)] = True
                 self.zero[band].append((start - timeline.align, release * FRAME))
             elif kind == "ref_los":
+                # Two consecutive passing strobe checks after the qualification
                 first = timeline.event_frame(start, "REF_LOS assertion")
-                release = release_frame(end + QUALIFY, "the reference qualification")
+                guard_strobes(strobes, end + QUALIFY - MARGIN, end + QUALIFY + MARGIN,
+                              "the reference qualification")
+                check = first_strobe_at_or_after(strobes, end + QUALIFY)
+                second = None if check is None else first_strobe_at_or_after(strobes, check + 1)
+                release = timeline.frames if second is None else timeline.strobe_frame(second)
                 for band in range(2):
                     self.bad[band][timeline.span(first, release)] = True
                 self.ref_lost[timeline.span(first, release)] = True

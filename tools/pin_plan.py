@@ -286,7 +286,7 @@ CLOCKS = [
     ("NET", "clk_dsp", 100.0),
     ("NET", "clk_sram", 100.0),
     ("NET", "clk_link_edge", 200.0),
-    ("NET", "clk_link", 100.0),
+    ("NET", "u_link_tx.sclk", 100.0),
     ("NET", "clk_comb", 90.0),
 ]
 
@@ -306,7 +306,7 @@ def lpf_text(rows):
         "# ----------------------------------------------------------------------------",
     ]
     for kind, name, mhz in CLOCKS:
-        lines.append(f'FREQUENCY {kind:<4} "{name}"{" " * (14 - len(name))} {mhz:6.1f} MHz;')
+        lines.append(f'FREQUENCY {kind:<4} "{name}"{" " * max(1, 16 - len(name))} {mhz:6.1f} MHz;')
     groups = [
         ("ADC0, bank 7", ("adc0_",)),
         ("ADC1, bank 2", ("adc1_",)),

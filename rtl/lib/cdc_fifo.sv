@@ -33,17 +33,22 @@ module cdc_fifo #(
     function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] g);
         logic [DEPTH_LOG2:0] b;
         b[DEPTH_LOG2] = g[DEPTH_LOG2];
-        for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+        for (int n = DEPTH_LOG2 - 1; n >= 0; n--) b[n] = b[n+1] ^ g[n];
         return b;
     endfunction
 
-    // ------------------------------------------------------------------------
-    // Write side
-    // ------------------------------------------------------------------------
     logic [DEPTH_LOG2:0] wr_ptr;
     logic [DEPTH_LOG2:0] wr_ptr_gray;
     logic [DEPTH_LOG2:0] rd_ptr_gray_sync;
     logic [DEPTH_LOG2:0] rd_ptr_at_wr;
+    logic [DEPTH_LOG2:0] rd_ptr;
+    logic [DEPTH_LOG2:0] rd_ptr_gray;
+    logic [DEPTH_LOG2:0] wr_ptr_gray_sync;
+    logic [DEPTH_LOG2:0] wr_ptr_at_rd;
+
+    // ------------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------------
 
     assign rd_ptr_at_wr = from_gray(rd_ptr_gray_sync);
     assign wr_full      = (wr_ptr - rd_ptr_at_wr) == DEPTH[DEPTH_LOG2:0];
@@ -76,10 +81,6 @@ module cdc_fifo #(
     // ------------------------------------------------------------------------
     // Read side
     // ------------------------------------------------------------------------
-    logic [DEPTH_LOG2:0] rd_ptr;
-    logic [DEPTH_LOG2:0] rd_ptr_gray;
-    logic [DEPTH_LOG2:0] wr_ptr_gray_sync;
-    logic [DEPTH_LOG2:0] wr_ptr_at_rd;
 
     assign wr_ptr_at_rd = from_gray(wr_ptr_gray_sync);
     assign rd_level     = wr_ptr_at_rd - rd_ptr;

@@ -1,0 +1,254 @@
+.. ===========================================================================
+.. clocks_resets.rst   clock and reset plan of javelina_top
+.. ===========================================================================
+
+==========================================
+Javelina PFB Clock and Reset Plan
+==========================================
+
+1. Clocks
+=========
+
+The design has seven clock domains. The dsp, sram and link clocks come from
+PLL R and the comb clock from PLL C, both on ``ref_10m``. The board holds
+``ref_10m`` over on its local oscillator while the station reference is
+absent (an assumed board figure), so neither PLL loses lock on a reference
+loss. The ADC clocks come from the converters, which are clocked by a
+synthesizer locked to the same reference, so every ADC clock has the dsp
+frequency on average and an arbitrary, fixed phase.
+
+The clocks are listed below with the net names used in the constraints.
+
+===========  ==================  =========  ==============================================
+Domain       Net                 Frequency  Source
+===========  ==================  =========  ==============================================
+adc0         ``adc0_clk_p``      100 MHz    ADC0 clock pair on PCLKT7_1, used directly
+adc1         ``adc1_clk_p``      100 MHz    ADC1 clock pair on PCLKT2_1, used directly
+dsp          ``clk_dsp``         100 MHz    PLL R CLKOP
+sram         ``clk_sram``        100 MHz    PLL R CLKOS2, 2.5 ns after CLKOP
+link edge    ``clk_link_edge``   200 MHz    PLL R CLKOS through ECLKSYNCB in ``link_tx``
+link         ``u_link_tx.sclk``  100 MHz    CLKDIVF of the edge clock in ``link_tx``
+comb         ``clk_comb``        90 MHz     PLL C CLKOP
+host         ``qspi_sck``        50 MHz     QSPI clock on PCLKT0_0, only in transactions
+===========  ==================  =========  ==============================================
+
+Every clock has a ``FREQUENCY`` constraint in ``flow/javelina.lpf``.
+
+1.1 PLL settings
+----------------
+
+Both PLLs take the 10 MHz reference with ``CLKI_DIV = 1`` and feed back
+from CLKOP. A phase is set with ``CPHASE`` in VCO cycles, where
+``CPHASE = DIV - 1`` is zero phase.
+
+=======  ======  =========  =========  ====  ==========  =======
+PLL      Output  VCO (MHz)  CLKFB_DIV  DIV   CPHASE      Clock
+=======  ======  =========  =========  ====  ==========  =======
+PLL R    CLKOP   800        10         8     7 (0 ns)    dsp
+PLL R    CLKOS   800        10         4     3 (0 ns)    link edge
+PLL R    CLKOS2  800        10         8     9 (2.5 ns)  sram
+PLL C    CLKOP   720        9          8     7 (0 ns)    comb
+=======  ======  =========  =========  ====  ==========  =======
+
+PLL R is placed in the upper-left corner, next to its dedicated input and
+the link bank. The lowest comb clock from the 720 MHz VCO with a whole
+divider is 80 MHz (divide by 9), which is the floor for any later change.
+
+1.2 SRAM and DAC clock phase
+----------------------------
+
+``sram_clk`` is forwarded from ``clk_dsp`` through an ``ODDRX1F``, while
+every SRAM address, control and data register runs on ``clk_sram``, which is
+2.5 ns later. The read data then reaches the FPGA pins between 7.0 ns and
+10.6 ns after the ``clk_dsp`` edge and stays until at least 17.0 ns, so the
+input registers capture it at 12.5 ns with 1.9 ns of setup and 4.5 ns of hold
+margin before their own requirements. Writes reach the SRAM with 6.0 ns of
+setup and 1.0 ns of hold. The figures of the budget are given below. All of
+them are assumed and must be confirmed from the data sheets and the board.
+
+==================================================  ===============
+Figure (assumed)                                    Value
+==================================================  ===============
+FPGA output register clock to pad                   4.0 to 5.5 ns
+Board trace, each way                               1.0 ns
+SRAM clock to data valid (max) and hold (min)       3.1 ns, 1.0 ns
+SRAM setup and hold                                 1.4 ns, 0.4 ns
+==================================================  ===============
+
+The DAC data leave ``ODDRX1F`` registers on ``clk_sram`` at 200 Mb/s. The
+DAC clock comes from an ``ODDRX1F`` of the same clock through a ``DELAYG``
+of 100 steps (2.5 ns at an assumed 25 ps per step), so its edges are centred
+in the data bits.
+
+1.3 Link clock divider
+----------------------
+
+``CLKDIVF`` divides the 200 MHz edge clock by two, and after a reset its
+output can start in either of two phases, 5 ns apart, relative to
+``clk_dsp``. The word register between the framer and the gearing is timed
+for the phase in which the link clock edge follows the dsp edge by 5 ns.
+After every reset of the link domain ``link_tx`` checks the phase of the
+divided clock against ``clk_dsp``. In the wrong phase it resets the divider
+and checks again, and it sends no frame until the phase is right. The
+``link phase good`` bit of ``STATUS`` shows the result. Because the phase is
+always the same, the pin-to-link delay is identical after every power cycle.
+
+2. Clock Crossings
+==================
+
+Every signal that crosses between domains is listed below with its
+synchronizer. The bound is the largest routed delay allowed from the source
+register to the first synchronizer register, and the flow checks it from the
+routed timing report. It is one period of the destination clock unless
+stated otherwise.
+
+=====================================  ===========  =================================  ==========
+Signal                                 Direction    Synchronizer                       Bound
+=====================================  ===========  =================================  ==========
+ADCn FIFO write pointer                adcn to dsp  Gray, 2 flops (``cdc_fifo``)       10.0 ns
+ADCn FIFO read pointer                 dsp to adcn  Gray, 2 flops (``cdc_fifo``)       10.0 ns
+ADCn FIFO memory to read data          adcn to dsp  covered by the write pointer       10.0 ns
+ADCn FIFO overflow                     adcn to dsp  toggle, 2 flops (``cdc_pulse``)    10.0 ns
+ADCn clock divided by 8                adcn to dsp  2 flops (``cdc_sync``)             10.0 ns
+``ref_los``, ``pps``, ``fe_spi_miso``  pin to dsp   2 flops                            none
+``qspi_cs_n``                          pin to dsp   2 flops                            none
+Reset requests                         dsp to each  toggle, 2 flops (``cdc_pulse``)    one period
+Domain resets to dsp                   each to dsp  ``reset_sync``                     10.0 ns
+dsp reset and ADC loss to adcn         dsp to adcn  ``reset_sync``                     10.0 ns
+Input delay steps                      dsp to pins  none, ``DELAYF`` controls          none
+Host request toggle                    host to dsp  toggle, 3 flops (``host_bridge``)  10.0 ns
+Host request address and data          host to dsp  held stable under the toggle       10.0 ns
+Host answer toggle and data            dsp to host  toggle, held data                  20.0 ns
+Host request and answer                host, comb   as for dsp (``comb_regs``)         11.1 ns
+Host reset                             dsp to host  released with CS_N high            none
+Framer word to link                    dsp to link  timed, fixed phase (section 1.3)   timed
+Correlator samples                     dsp to comb  Gray FIFO                          11.1 ns
+Coefficient writes and applies         comb to dsp  Gray FIFO                          10.0 ns
+Comb play-out start                    dsp to sram  toggle, 2 flops                    10.0 ns
+=====================================  ===========  =================================  ==========
+
+The ADC FIFO data are read one cycle after the written word is visible
+through the two pointer flops, so a memory-to-read path shorter than one dsp
+period is safe. The pins listed without a bound are asynchronous at the
+board. The last three rows belong to units that are not built yet, and they
+will use ``cdc_fifo`` and ``cdc_pulse`` in the same way.
+
+3. Resets
+=========
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously to its own clock by ``reset_sync``. Every domain is also held
+in reset while the dsp domain is, so both sides of every crossing with dsp
+are reset together. For each domain other than dsp, ``reset_ctrl`` also
+gives a dsp-side copy of its reset (``rst_dsp_adc``, ``rst_dsp_sram``,
+``rst_dsp_link``, ``rst_dsp_comb``), which holds the dsp end of its crossings
+and releases three dsp cycles after the domain itself. A write from the host
+through ``RESET_REQUEST`` holds the named domain in reset for 64 cycles of its
+own clock. The link domain counts these cycles on ``clk_dsp``, which has the
+link frequency, and ``link_tx`` synchronizes the reset to its divided clock.
+
+The sources and effects of each reset are listed below.
+
+======  ==============================  ===================================  ========================================
+Domain  Sources                         Cleared                              Seen by the other domains
+======  ==============================  ===================================  ========================================
+dsp     PLL R lock low (power-up)       timeline, alignment, signal path,    every other domain is reset with it
+                                        registers, monitors
+adcn    dsp reset, ADCn clock lost,     capture word and marker, both sides  band n not released and its samples bad,
+        ``RESET_REQUEST`` bit n         of the band FIFO                     released again at the next strobe after
+                                                                             the reset; timeline unchanged
+sram    dsp reset, bit 2                SRAM and DAC outputs idle            ``rst_dsp_sram`` holds the dsp end
+link    dsp reset, bit 3                framer and ``link_tx``, divider      link output stops and restarts at word 0
+                                        phase check                          of a frame; frame counter unchanged
+comb    PLL C lock low, dsp reset,      comb registers, correlator, engine   training frozen, no apply, host access to
+        bit 4                           and the dsp ends of its crossings    ``1000h`` to ``1FFFh`` ends with an error
+host    dsp reset                       QSPI slave                           a transaction in progress is lost
+======  ==============================  ===================================  ========================================
+
+No port accepts a transfer while the logic behind it is in reset. The ADC
+FIFO is written only after the ADC domain has left reset, the band is read
+only after it is released, and a host access to a domain in reset completes
+with the error bit of the read status or bit 2 for a write.
+
+3.1 Host reset
+--------------
+
+SCK runs only during a transaction, so the host reset cannot be released on
+SCK. ``reset_ctrl`` releases ``rst_host`` from the dsp domain once
+``qspi_cs_n`` has been seen high for four dsp cycles, and the QSPI slave
+leaves its own reset at the next falling edge of ``qspi_cs_n``, ahead of the
+first SCK edge. The first transaction after every reset is therefore
+accepted. A release can meet a falling edge of CS_N only if CS_N falls within
+about 50 ns after it has been high for the minimum of 200 ns.
+
+4. Clock and Reference Loss
+===========================
+
+4.1 ADC clock
+-------------
+
+``clock_monitor`` divides each ADC clock by 8 in its own domain and counts
+the divided clock in the dsp domain over a gate of 100,000 dsp cycles (1 ms),
+which gives 12,500 counts. A clock is lost after 100 dsp cycles (1 us)
+without a toggle of the divided clock. A loss flags the band in every frame,
+freezes training and holds the ADC domain in reset. The gate restarts at the
+first toggle after a loss, and the clock is qualified when a full gate counts
+within two of 12,500. That window is 200 ppm less a count, so a clock within
+160 ppm is always accepted and one beyond 240 ppm is always refused. After
+qualification the ADC domain is released, and the band is released at the
+next strobe.
+
+A gap too short to be a loss empties or fills the band FIFO. A FIFO underflow,
+an overflow or a misplaced marker flags the band in the same cycle and
+re-arms that band alone, as for a failed strobe check.
+
+4.2 Reference
+-------------
+
+``ref_los`` flags every channel and freezes training while every clock keeps
+running. When it clears, the reference counts as lost for another 1 ms and
+then until two consecutive strobe checks have passed. A failed check repeats
+the global alignment at that strobe.
+
+4.3 Realignment budget
+----------------------
+
+The strobe period is at most 2048 frames (0.655 ms). After a qualified
+return, the design needs at most four strobe periods: the wait for the first
+strobe, a global realignment there if its check fails, and the two passing
+checks that follow, with one more period if a band misses its release at the
+realignment strobe. The budget below is counted from the return of the board
+reference to the end of realignment, against the limit of 10 ms.
+
+=============================================  ==========
+Step                                           Time
+=============================================  ==========
+Qualification (ADC clock gate or 1 ms hold)    1.000 ms
+Four strobe periods of 2048 frames             2.621 ms
+Design total                                   3.621 ms
+Board relock of the ADC clock (assumed)        at most 6.379 ms
+=============================================  ==========
+
+The board must therefore relock its ADC clocks within 6.3 ms of the
+reference returning.
+
+5. Strobe Capture
+=================
+
+Each strobe copy passes through ``DELAYF`` into ``IDDRX1F``, and only the
+rising-edge output is used. The dsp copy is registered once more, and the
+strobe cycle ``t_s`` is the first cycle in which that register is high. The
+alignment controller then acts at cycle ``t_s + R - 1``, so that the words
+it reads in that cycle enter the filterbank at ``t_s + R``.
+
+The marked word becomes visible at the FIFO read side about four dsp cycles
+after ``t_s`` (two ADC cycles of capture and marker, one write, two pointer
+flops, less the two dsp cycles of strobe capture). ``R = 12`` leaves seven
+cycles for skew between the strobe copies, the ADC clock phase and the input
+delays. A band is released with about eight words in its FIFO, so it
+tolerates a drift of seven samples in either direction before it faults.
+
+A global alignment re-arms both bands at the strobe that caused it, and a
+band whose marked word is at its FIFO head is released at that same strobe,
+as at the first alignment. The comb-period position is ``tl_frame`` modulo
+``2**P``, so clearing the frame counter also clears it.

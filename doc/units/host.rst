@@ -1,0 +1,319 @@
+.. ===========================================================================
+.. host.rst   QSPI host port and register endpoints
+.. ===========================================================================
+
+Host Port
+=========
+
+1. Design
+---------
+
+The host port is a quad SPI slave clocked by ``qspi_sck``, which runs only
+during transactions. ``qspi_slave`` decodes the transactions of section 2 of
+the interface document and passes each access to the register endpoint of
+its target domain. ``host_regs`` serves ``0000h`` to ``0FFFh`` in the dsp
+domain and masters the dsp register bus. ``comb_regs`` serves ``1000h`` to
+``1FFFh`` in the comb domain. Addresses from ``2000h`` go to the dsp
+endpoint, where no unit answers, so they fail. Both endpoints contain the
+same crossing logic, ``host_bridge``.
+
+Each access crosses by a request toggle. The host side holds the address,
+the write data and the direction stable and flips the toggle of the target
+domain. The target synchronizes the toggle, runs one bus cycle, stores the
+answer (read data and an error bit) and copies the toggle value into its done
+toggle. The host side synchronizes the done toggle back and takes the
+answer once both toggles agree. The answer registers are stable from before
+the done toggle moves, so they are sampled without a synchronizer.
+
+2. Protocol Timing
+------------------
+
+2.1 Transactions
+~~~~~~~~~~~~~~~~
+
+The SCK rising edges of a transaction are numbered from 1. The phases are
+listed below.
+
+=============  ========  =====================================================
+Phase          Edges     Action
+=============  ========  =====================================================
+Command        1, 2      ``02h`` write, ``0Bh`` read, others ignored
+Address        3 to 6    read request issued at edge 6
+Write data     7 to 14   write request issued when CS_N rises
+Turnaround     7 to 22   answer taken at edge 22
+Read data      23 to 30  driven on the falling edge before each
+Status         31, 32    driven on the falling edge before each
+=============  ========  =====================================================
+
+The host timing figures are listed below. ``t_CSS`` is new with this unit,
+and the others come from the interface document.
+
+==========  ======================================  =========
+Symbol      Parameter                               Value
+==========  ======================================  =========
+``f_SCK``   SCK frequency                           50 MHz max
+``t_CSS``   CS_N low to first SCK rising edge       10 ns min
+``t_CSH``   last SCK falling edge to CS_N high      0 ns min
+``t_CSW``   CS_N high between transactions          200 ns min
+``t_V``     SCK falling edge to read data valid     fabric and pad delay
+==========  ======================================  =========
+
+2.2 Resets
+~~~~~~~~~~
+
+Every reset of the host domain is released on the falling edge of CS_N,
+because SCK does not run while CS_N is high. The transaction logic is held
+in reset whenever CS_N is high. The state that lives across transactions
+(request toggles, held request, sticky write failure) is held by
+``arst_host`` and released at the next CS_N falling edge. Both are out of
+reset ``t_CSS`` before the first SCK edge, so the first transaction after
+power-up or after a host reset is served.
+
+A host reset returns the request toggles to zero. A target whose done toggle
+was one then sees a request with the held registers at zero, a read of
+``0000h`` (``ID``), and answers it. This read has no side effect, and it is
+over long before the first request of the next transaction arrives, which
+comes at least 100 ns after CS_N falls.
+
+3. Crossings
+------------
+
+3.1 Latency
+~~~~~~~~~~~
+
+The request toggle passes a three-stage synchronizer in the target domain,
+so a domain reset of the target can never produce a request. The done toggle
+passes a two-stage synchronizer on SCK. The worst-case read latency, from
+edge 6 to the answer being visible on SCK, is derived below for the comb
+domain at 90 MHz (11.1 ns).
+
+=========================================  ============  =========
+Step                                       Cycles        Time
+=========================================  ============  =========
+Request synchronizer                       4 comb        44.4 ns
+Bus cycle start                            1 comb        11.1 ns
+Bus answer, at most the time-out           8 comb        88.9 ns
+Answer and done registers                  1 comb        11.1 ns
+Done synchronizer before edge 22           2 SCK         40.0 ns
+Total                                                    195.5 ns
+=========================================  ============  =========
+
+The turnaround gives 16 SCK cycles (320 ns) from edge 6 to edge 22, so the
+margin is 124.5 ns. At the comb floor of 80 MHz the total is 215 ns. In the
+dsp domain (10 ns) the total is 180 ns. The testbench measures the slowest
+answer at 7 SCK cycles for the dsp domain, with a unit answering in four
+cycles, and at 6 for the comb domain.
+
+3.2 Writes
+~~~~~~~~~~
+
+A write is issued on the rising edge of CS_N by a flip-flop clocked by CS_N,
+so it does not need SCK to complete. The write lands within 160 ns of CS_N
+rising (the table above without the SCK synchronizer), which is less than
+``t_CSW``. A read that follows a write to the same register therefore returns
+the new value.
+
+The outcome of a write is checked at edge 4 of the next transaction. It has
+failed if its done toggle has not come back or if it came back with the error
+bit. A failed write sets the sticky bit 2 of the status byte, which is
+returned and cleared by the next read.
+
+3.3 Target in reset
+~~~~~~~~~~~~~~~~~~~
+
+The answer registers of ``host_bridge`` keep running while their domain is
+held in reset. In reset they copy every request toggle into the done toggle
+with the error bit set and zero data. The host therefore gets an immediate
+refusal: a read returns zero with status bit 1, and a write is dropped and
+sets status bit 2. A request that was being served when the reset came is
+refused in the same way. A reset of the target at any time between the
+request and the moment the host takes the answer (edge 22 for a read, edge 4
+of the next transaction for a write) also fails the access, even if it was
+served, because the reset overwrites the answer. A domain whose clock has stopped does not answer at
+all, and the access fails on the time-out at edge 22.
+
+4. Registers
+------------
+
+4.1 Bus
+~~~~~~~
+
+``host_regs`` drives ``rb_wr`` or ``rb_rd`` for one cycle with ``rb_addr``
+and ``rb_wdata``, which stay stable until the next access. A unit that owns
+the address answers with ``rb_ack`` for one cycle within 1 to 4 cycles, with
+``rb_rdata`` on reads, and drives zero at all other times. The top level ORs
+the units' answers into ``rb_rdata_in`` and ``rb_ack_in``. Writes must be
+acknowledged as well. An access without an acknowledgement within 8 cycles
+fails. ``comb_regs`` offers the same bus in the comb domain (``cb_*``) for
+registers added later.
+
+4.2 Own registers
+~~~~~~~~~~~~~~~~~
+
+``host_regs`` owns ``0000h`` to ``0013h`` and ``0020h`` to ``0030h`` and
+answers in one cycle. Writes to read-only registers are acknowledged and
+ignored. The following details are not visible from the register map.
+
+* A ``COMB_PERIOD`` write outside 8 to 13 is ignored.
+* ``BIN_FLIP``, ``SAT_COUNT0``, ``SAT_COUNT1`` and ``RESET_REQUEST`` writes
+  produce one-cycle pulses. The 64-cycle hold of a reset request is made by
+  the reset controller.
+* A ``DELAY`` write updates the 7-bit step of its entry and pulses its bit
+  of ``delay_load``. There are 17 entries (``0020h`` to ``0030h``).
+* ``FE_SPI`` bit 8 reads ``fe_spi_miso`` through a two-stage synchronizer.
+* ``host_irq`` is registered and is ``IRQ_ENABLE`` and any ``EVENT`` bit.
+
+``comb_regs`` returns the signed fields sign-extended to 32 bits.
+
+4.3 Ordering
+~~~~~~~~~~~~
+
+The rules below apply where a host write meets another update of the same
+register.
+
+===================  ========================================================
+Register             Rule
+===================  ========================================================
+``EVENT``            An event in the cycle of a clearing write stays set.
+``SAT_COUNTn``       The counter in the requantizer must take the clear first
+                     and then add that cycle's saturations.
+``BIN_FLIP``         The pulse goes to the crossbar, which owns the pending
+                     bit and the merge of a second flip.
+Host-only registers  Writes land in the order of their transactions, because
+                     each lands before the next transaction can begin.
+dsp and comb         A write to one domain lands before a later access to
+                     the other is issued, so the order is the issue order.
+===================  ========================================================
+
+5. Ports
+--------
+
+The ports of ``qspi_slave`` are listed below. The tristate buffer of
+``qspi_io`` is in the top level.
+
+=================  =====  =====  ============================================
+Port               Dir    Width  Function
+=================  =====  =====  ============================================
+``arst_host``      in     1      asynchronous host reset
+``qspi_sck``       in     1      host clock
+``qspi_cs_n``      in     1      chip select
+``qspi_io_in``     in     4      data from the pins
+``qspi_io_out``    out    4      data to the pins
+``qspi_io_oe``     out    1      output enable
+``req_dsp``        out    1      request toggle to ``host_regs``
+``req_comb``       out    1      request toggle to ``comb_regs``
+``req_write``      out    1      held direction
+``req_addr``       out    16     held address
+``req_wdata``      out    32     held write data
+``done_dsp``       in     1      done toggle from ``host_regs``
+``answer_dsp``     in     32     read data from ``host_regs``
+``error_dsp``      in     1      error from ``host_regs``
+``done_comb``      in     1      done toggle from ``comb_regs``
+``answer_comb``    in     32     read data from ``comb_regs``
+``error_comb``     in     1      error from ``comb_regs``
+=================  =====  =====  ============================================
+
+The ports of ``host_regs`` are listed below. The request ports connect to
+``qspi_slave``, and ``LANES`` and ``VERSION`` are its parameters.
+
+======================  =====  =====  ========================================
+Port                    Dir    Width  Function
+======================  =====  =====  ========================================
+``clk``, ``rst``        in     1      dsp clock and reset
+``req_*``               in     \-     request from ``qspi_slave``
+``done_toggle``         out    1      to ``done_dsp``
+``answer``, ``error``   out    33     to ``answer_dsp``, ``error_dsp``
+``rb_wr``, ``rb_rd``    out    1      bus strobes
+``rb_addr``             out    16     bus address
+``rb_wdata``            out    32     bus write data
+``rb_rdata_in``         in     32     OR of the units' read data
+``rb_ack_in``           in     1      OR of the units' acknowledgements
+``align_enable``        out    1      ``CONTROL`` [0]
+``comb_run``            out    1      ``CONTROL`` [1]
+``train_enable``        out    1      ``CONTROL`` [2]
+``untrained_invalid``   out    1      ``CONTROL`` [3]
+``irq_enable``          out    1      ``CONTROL`` [4]
+``active_period``       in     4      ``PARAM`` [11:8]
+``status``              in     9      ``STATUS`` [8:0]
+``frame_count``         in     32     ``FRAME_COUNT``
+``comb_period``         out    4      ``COMB_PERIOD``
+``bin_flip``            out    2      flip pulses per band
+``bin_flip_pending``    in     2      ``BIN_FLIP`` read
+``event_set``           in     9      event pulses, ``EVENT`` bits
+``sat_count0``, ``1``   in     32     ``SAT_COUNT0``, ``SAT_COUNT1``
+``sat_clear0``, ``1``   out    1      clear pulses
+``epoch_status``        in     32     ``EPOCH``
+``apply_errors``        in     32     ``APPLY_ERRORS``
+``strobes``             in     32     ``STROBES``
+``adc0_clock``, ``1``   in     32     ``ADC0_CLOCK``, ``ADC1_CLOCK``
+``reset_request``       out    5      reset pulses per domain
+``fe_spi_sck``          out    1      ``FE_SPI`` [0]
+``fe_spi_mosi``         out    1      ``FE_SPI`` [1]
+``fe_spi_cs_n``         out    3      ``FE_SPI`` [4:2]
+``fe_spi_miso``         in     1      ``FE_SPI`` [8]
+``fe_ctrl``             out    4      ``FE_CTRL``
+``pps_frame``           in     32     ``PPS_TAG``
+``link_late``           in     16     ``LINK_LATE``
+``delay_steps``         out    119    entry ``i`` in bits ``7i + 6`` to ``7i``
+``delay_load``          out    17     update pulse per entry
+``host_irq``            out    1      interrupt
+======================  =====  =====  ========================================
+
+``comb_regs`` has the same request, answer and bus ports (``cb_*``) in the
+comb domain, and the register outputs ``loop_gain_shift`` (3),
+``phase_loop_enable``, ``target_delay`` (24), ``tone_offset`` (4 x 14),
+``fit_weight`` (4 x 18) and ``center_weight`` (4 x 18), with entry ``i`` in
+the ``i``-th field from bit 0. ``windows`` (32) is its input.
+
+6. Verification
+---------------
+
+``tb/unit/host/run.sh`` runs the testbench ``tb_host`` in Icarus with a QSPI
+host model at 50 MHz, ``host_regs`` with a unit that answers in four cycles
+at ``0100h``, and ``comb_regs`` at 90 MHz. The cases are listed below.
+
+=================================================  ===========================
+Case                                               Check
+=================================================  ===========================
+First read 5 ns after power-up reset               ``ID``, status ``A1h``
+Readback of every own register of both domains     values, outputs, sign
+Unowned address in each domain and ``2000h``       zero, status ``A2h``
+Write to an unowned address                        next status ``A5h``
+Pulses, ``EVENT`` clear, interrupt                 counts, ``host_irq``
+Event in the cycle of the clearing write           bit stays set
+24 transactions at ``t_CSW`` = 200 ns              values
+Write and read with the dsp domain in reset        dropped, ``A5h``, ``A2h``
+Write and read with the comb domain in reset       dropped, ``A5h``, ``A2h``
+Host reset in mid-transaction, read 1 ns after     served
+Host reset, write as the first transaction         served
+Reads across the end of a dsp reset, 24 offsets    served or refused, never
+                                                   wrong data
+Reads across the end of a comb reset, 24 offsets   as above
+dsp reset of 30 ns during a slow read, 24 offsets  served after edge 22,
+                                                   refused before it
+=================================================  ===========================
+
+In four-state simulation the transaction logic leaves X only on an edge of
+``qspi_cs_n`` or of ``arst_host``, so a testbench must drive ``qspi_cs_n``
+high after time zero, as the pull-up does on the board.
+
+The script then runs the testbench on three planted faults, which must each
+fail it: the persistent reset released on SCK instead of CS_N (the fault of
+design review R12), a bridge that accepts requests in reset, and an answer
+taken at edge 10 instead of edge 22.
+
+``tb/unit/host/timing.sh`` places and routes the units alone, out of
+context, on LFE5U-85F, CABGA554, grade 8 with the static placer, and fails
+below the targets. The results are listed below.
+
+================  ============  =========  ========  ====  ====
+Unit              Clock         Target     Reached   LUT4  FF
+================  ============  =========  ========  ====  ====
+``qspi_slave``    ``qspi_sck``  67 MHz     143 MHz   242   165
+``host_regs``     dsp           133 MHz    164 MHz   879   301
+``comb_regs``     comb          120 MHz    204 MHz   451   354
+================  ============  =========  ========  ====  ====
+
+The ``qspi_sck`` figure includes the half-cycle paths into the falling-edge
+output registers. The pad delays of ``t_V`` are not included and need the
+top-level I/O timing.

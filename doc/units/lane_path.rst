@@ -1,0 +1,263 @@
+.. ===========================================================================
+.. lane_path.rst   lane path of one band
+.. ===========================================================================
+
+Lane Path
+=========
+
+1. Design
+---------
+
+``lane_path`` carries the bins of one band from the filterbank to the link
+samples. It contains the crossbar (``crossbar``), the Farrow resampler
+(``farrow``, ``farrow_path``, ``round_mult``), the equalizer (``equalizer``)
+and the requantizer with the channel flags (``requantizer``), all in
+``rtl/lanes``. Every stage handles one slot per dsp clock and has a fixed
+latency, so slot ``t`` of frame ``m`` leaves the unit a fixed number of
+cycles after the bins of frame ``m`` arrive. The arithmetic is that of
+sections 2.3 to 2.6 and 3 of the specification. The unit is instantiated
+once per band with the parameters below.
+
+================  ============  ================================================
+Parameter         Default       Meaning
+================  ============  ================================================
+``BAND``          0             band, selects the register addresses
+``L``             24            lanes of the band (24 or 26)
+``DEFAULT_TAPS``  table entry   taps of an untrained lane, tap ``k`` in bits
+                  at ``f = 0``  ``[36k+35:36k]`` as ``{I, Q}``
+================  ============  ================================================
+
+The default of ``DEFAULT_TAPS`` is entry 0 of ``rtl/gen/tap_table.mem``
+(I = -5294, 37871, 37912, -5309, Q = 0), which is what ``default_taps()`` of
+``model/loop.py`` returns.
+
+2. Ports
+--------
+
+The ports are listed below. The stream ports follow the internal stream
+document, and all ports are in the dsp domain.
+
+=====================  =====  =====  ==============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ==============================================
+``clk``, ``rst``       in     1      dsp clock, reset (asynchronous assert)
+``fb_*``               in            bin stream of the band
+``rb_wr``, ``rb_rd``   in     1      register bus strobes
+``rb_addr``            in     16     register address
+``rb_wdata``           in     32     write data
+``rb_rdata``           out    32     read data, zero except with a read ack
+``rb_ack``             out    1      ack, two cycles after the strobe
+``flip_request``       in     1      ``BIN_FLIP`` bit of this band written 1
+``flip_pending``       out    1      ``BIN_FLIP`` read value of this band
+``sat_clear``          in     1      ``SAT_COUNT`` of this band written
+``sat_count``          out    32     saturated components, saturating
+``untrained_invalid``  in     1      ``CONTROL`` bit 3
+``coef_*``             in            coefficient port
+``apply_valid``        in     1      pending apply present
+``apply_frame``        in     32     target frame ``F``
+``apply_mask``         in     32     lanes of this band that flip at ``F``
+``untrained_mask``     in     32     lanes of this band that are untrained
+``xb_start``           out    1      crossbar emits slot 0 of a frame
+``xb_frame``           out    32     frame number at the crossbar output
+``xb_flip``            out    1      the crossbar bank flipped with this frame
+``xb_flip_frame``      out    32     first frame of the new bank
+``xb_changed_mask``    out    32     lanes whose bin changed or that became
+                                     enabled at the flip, valid with ``xb_flip``
+``eq_*``               out           equalizer stream for the correlator
+``rq_*``               out           requantizer stream for the link framer
+=====================  =====  =====  ==============================================
+
+3. Registers
+------------
+
+The unit decodes the registers below and acks them two cycles after
+``rb_wr`` or ``rb_rd``. It never acks another address and never acks in
+reset. ``BIN_FLIP`` and ``SAT_COUNT`` are decoded by ``host_regs``, which
+drives ``flip_request`` and ``sat_clear``.
+
+=============================  ======  ============================================
+Address                        Access  Fields
+=============================  ======  ============================================
+``0100h + 20h*BAND + t``       RW      ``BIN_TABLE`` shadow entry of slot ``t``,
+                                       [4:0] bin, [8] enable
+``0200h + 20h*BAND + t``       RW      ``REQ_SHIFT`` of slot ``t``, [3:0]
+``0300h + L*BAND + t``         RO      ``LANE_STATE`` of lane ``t < L``, [15:0]
+                                       ``f`` and [18:16] ``D`` of the active
+                                       Farrow bank, [24] ``untrained_mask[t]``,
+                                       [25] Farrow bank bit
+=============================  ======  ============================================
+
+A write to ``LANE_STATE`` is acked and has no effect. ``REQ_SHIFT`` is not
+banked. A new shift applies from the next slot that the requantizer reads
+after the write.
+
+4. Operation
+------------
+
+4.1 Crossbar
+~~~~~~~~~~~~
+
+Bins are written into a reorder buffer of four frames (one EBR), addressed
+by a frame counter modulo 4 and the bin number. A frame is complete when 32
+bins of one frame number have arrived, and read-out starts two cycles later
+in slot order. Slot ``t`` reads the bin of entry ``t`` of the active table.
+A disabled entry and every slot ``t >= L`` give zero data with ``disabled``
+set. The bad mark of the frame is the OR of the ``fb_bad`` of its bins.
+
+The table holds two banks of 32 entries in registers. The host writes and
+reads the shadow bank. A flip request is taken when a frame is complete, so
+every slot of that frame and of the following frames uses the new bank. The
+frame number of the first frame with the new bank and the changed lanes are
+reported on ``xb_flip``.
+
+4.2 Farrow resampler
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps its last 16 crossbar samples in four EBR banks. Sample ``n``
+of lane ``t`` is stored in bank ``n mod 4`` at word ``{t, n[3:2]}``, where
+``n`` counts the frames read out by the crossbar since reset. The four
+samples ``x(m-D)`` to ``x(m-D-3)`` therefore lie in four different banks and
+are read in one cycle. The sample ``x(m)`` itself (``D = 0``) is taken from
+the stream. A sample older than the first frame after reset reads as zero,
+which matches a model whose history starts at zero.
+
+The terms ``q3`` to ``q0`` take three pipeline stages, each Horner step four
+(operand, product, rounding add, saturation) and the gain step four. The
+rounding half and the addend share one adder as ``product + {c, 8000h}``.
+The I and Q paths use four multipliers each.
+
+4.3 Equalizer
+~~~~~~~~~~~~~
+
+The last three Farrow outputs of each lane are kept as one 108-bit word per
+lane (three EBRs). The word is read with the slot and rewritten two cycles
+later with the new sample shifted in. The four taps of a lane are read from
+four tap RAMs (one EBR each) addressed by ``{bank, lane}``. The sixteen
+products are summed in two stages of two carry-chain levels, then rounded
+and saturated.
+
+4.4 Requantizer and flags
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requantizer adds the rounding half, shifts and saturates in three
+stages. The band counts frames since its last bad frame, updated with slot
+0, and a channel is invalid while that count is below 32, while its lane is
+disabled, or while it is untrained and ``untrained_invalid`` is set. After
+reset the count starts at zero, so the first 32 frames are invalid. A
+``sat_clear`` in the same cycle as a count wins, and that cycle's count is
+lost.
+
+5. Coefficients and Applies
+---------------------------
+
+The Farrow and the equalizer each keep one bank bit per lane. A write on the
+coefficient port with ``coef_band = BAND`` goes, one cycle later, to the
+bank of the lane that is not active in that stage. ``coef_sel`` 0 writes
+``{D, f}`` and 1 to 4 write taps 0 to 3.
+
+The apply is sampled once per slot, when the crossbar reads slot ``t``, and
+travels with the slot. Lane ``t`` flips in the Farrow and in the equalizer
+exactly with slot ``t`` of frame ``apply_frame`` when ``apply_valid`` is set
+and ``apply_mask[t]`` is set at that sample. ``untrained_mask[t]`` is
+sampled at the same point and travels with the slot too, so the Farrow, the
+equalizer and the flags of one frame always agree. Within that frame:
+
+* a lane in the apply counts as trained, so it runs on its new bank,
+* a lane that changed at a flip with this frame counts as untrained, also
+  when it is in the apply.
+
+The distributor must respect the rules below. The testbench checks them
+with a stand-in distributor.
+
+* The apply must be present when the crossbar reads the slot
+  (``READ`` in section 6) and may change only after frame ``F`` has passed
+  that point.
+* The ``untrained_mask`` bits of the lanes applied or changed in frame ``m``
+  must be updated after ``xb_start`` of frame ``m`` and before ``xb_start``
+  of frame ``m + 1``.
+* Lane ``t`` must not be written in the cycles from ``READ + t`` of frame
+  ``F`` to ``EQ_FLIP + t`` of frame ``F``, because its two stages are on
+  different banks then.
+
+A reset returns every bank bit to 0 but does not clear the coefficient RAMs.
+The distributor must treat every lane as untrained after a reset until it
+has written and applied the lane. Slots ``L`` to 31 always use the default
+coefficients.
+
+6. Latency
+----------
+
+The latencies below count dsp cycles from the cycle in which the first bin
+of frame ``m`` is on the ``fb_*`` port. The bins of a frame take 32
+consecutive cycles, so the last bin is at cycle 31.
+
+============  =====  ===========================================================
+Point         Cycle  Event
+============  =====  ===========================================================
+``DONE``      33     frame complete, a pending flip is taken
+``READ``      34     crossbar reads slot 0, apply and untrained mask sampled
+``XB``        38     slot 0 at the crossbar output, ``xb_start``, ``xb_flip``
+``FR_FLIP``   38     Farrow bank of slot 0 flips
+``FR``        61     slot 0 at the Farrow output
+``EQ_FLIP``   61     equalizer bank of slot 0 flips
+``EQ``        68     slot 0 on ``eq_*``
+``RQ``        72     slot 0 on ``rq_*``
+============  =====  ===========================================================
+
+Slot ``t`` follows slot 0 by ``t`` cycles at every point. From the last bin
+of frame ``m`` to slot 0 of frame ``m`` on ``rq_*`` the latency is 41
+cycles, and slot 31 leaves 72 cycles after it.
+
+7. Resources and Timing
+-----------------------
+
+The figures below are for ``BAND = 0``, ``L = 24`` from ``synth_ecp5`` and
+an out-of-context ``nextpnr-ecp5`` run at grade 8 with a 133 MHz target.
+The breakdown comes from synthesizing each stage as its own top.
+
+=============  ======  =====  ====  ======  ======
+Stage          LUT4    CCU2C  EBR   MULT    FF
+=============  ======  =====  ====  ======  ======
+crossbar       1427    9      1     0       997
+farrow         1339    374    4     8       3571
+equalizer      1054    124    7     16      1868
+requantizer    385     50     0     0       333
+lane_path      4229    591    12    24      6977
+=============  ======  =====  ====  ======  ======
+
+The Farrow also uses 40 ``TRELLIS_DPR16X4`` for its ``{D, f}`` banks, which
+are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 5889
+``TRELLIS_COMB`` cells.
+
+The maximum frequencies of three placement seeds are listed below.
+
+======  ===========
+Seed    Fmax (MHz)
+======  ===========
+1       139.02
+2       141.26
+3       141.96
+======  ===========
+
+The critical path on every seed runs from an operand register through a
+multiplier to its product register (3.07 ns in the ``MULT18X18D``). Yosys
+maps the operand and product registers to fabric flip-flops next to the
+multiplier, not into its input and output registers.
+
+8. Verification
+---------------
+
+``tb/unit/lanes/run.sh`` builds the testbench with Verilator for
+``BAND = 0, L = 24`` and ``BAND = 1, L = 26``. ``lanes_vectors.py`` writes a
+cycle-by-cycle stimulus, and computes the expected Farrow, equalizer and
+requantizer streams with the functions of ``model/lanes.py``, driven frame by
+frame with the table, banks and masks that the stimulus sets. Every slot of
+the ``fr``, ``eq`` and ``rq`` streams, every flip event, every bus ack and
+the saturation counter at probe points are compared bit for bit. The
+stimulus covers random bins with full-scale values, random tables and
+flips, shifts, applies every 12 frames with their coefficient writes,
+writes for the other band, untrained lanes, bad frames with the 32-frame
+flush, frame numbers that wrap, a gap in the bin stream and a reset in
+mid-traffic with bus and coefficient accesses during it and a read in the
+first cycle after it. The script is then run against a reference with a
+wrong rounding in the Farrow gain step and must fail.

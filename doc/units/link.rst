@@ -1,0 +1,343 @@
+.. ===========================================================================
+.. link.rst   link framer, transmitter and PPS timer
+.. ===========================================================================
+
+Link
+====
+
+1. Design
+---------
+
+The link sends one frame of 32 words per 320 ns on eight LVDS pairs at
+400 Mb/s, with a frame pair and a 200 MHz forwarded clock pair. The format of
+the frame is given in section 4 of the interface document. Three units make
+up the link.
+
+* ``link_framer`` (dsp domain) collects the requantizer streams of both
+  bands into a 16-frame buffer, adds the status, flag, tag and CRC words and
+  releases each frame on the timeline.
+* ``link_tx`` takes the released words into the link domain, gears them 4:1
+  in ``ODDRX2F`` cells and starts the edge clock divider in a fixed phase.
+* ``pps_timer`` (dsp domain) produces the PPS tag of word ``L + 3`` and the
+  ``PPS_TAG`` register value.
+
+The pin-to-link delay is fixed by the release schedule, never by the arrival
+time of the data. Frame ``f`` is released in the cycle in which the timeline
+shows ``tl_frame = f + 16`` and ``tl_slot = 0``, which is exactly
+``LINK_RELEASE = 512`` cycles after sample ``32f`` entered the filterbank. The
+path from the release to the pins has a fixed length in clock cycles, and the
+divider phase rule of section 4 keeps it fixed across power cycles, relocks
+and link resets.
+
+The payload follows from the frame format. Each channel sample is 16 bits,
+so ``2L`` channels give 768 bits per frame at ``L = 24`` and 832 bits at
+``L = 26``. At 3.125 M frames per second this is 2.4 Gb/s and 2.6 Gb/s
+in the line rate of 8 x 400 Mb/s = 3.2 Gb/s. The remaining words carry
+status, flags, tag, CRC and spare zeros.
+
+2. Framer
+---------
+
+2.1 Assembly
+~~~~~~~~~~~~
+
+Both requantizer streams deliver slot ``t`` of frame ``m`` in the same cycle.
+In an odd slot ``t < L`` the framer writes the band 0 word
+``3 + (t - 1) / 2`` into the frame buffer, and it writes the band 1 word
+``3 + L/2 + (t - 1) / 2`` one cycle later, so the single write port is never
+asked for two words at once. The invalid flags are collected in a 64-bit
+register and written as words 1 and 2 in slots ``L + 1`` and ``L + 2``. The
+buffer is one ``DP16KD`` of 512 words, 16 frames of 32 words, addressed by
+frame bits [3:0] and the word number.
+
+A frame is *complete* when both streams have delivered slots 0 to 31 in 32
+consecutive cycles, in order, with equal frame numbers. The completion is
+recorded with frame bits [11:4] as a tag, so a stale entry of an earlier
+frame can never pass for the frame being released.
+
+The status bits, the PPS tag and the epoch of frame ``f`` are sampled in the
+cycle in which sample ``32f`` enters the filterbank (``tl_slot = 0``,
+``tl_frame = f``) into a 16-entry header memory. The frame counter field of
+word 0 is the released frame number. Words ``L + 4`` to 30 are zero.
+
+2.2 Release and CRC
+~~~~~~~~~~~~~~~~~~~
+
+The read pipeline has four stages. The header and the completion mark are
+read in the release cycle, the buffer word one cycle later, and the words not
+taken from the buffer are prepared in parallel, so the buffer output sees one
+multiplexer. The CRC is computed over each outgoing word, 32 bits per clock,
+and word 31 is the inverted remainder after word 30. Word 0 of frame ``f``
+leaves the framer (``lf_valid`` and ``lf_first`` high) four cycles after the
+release cycle.
+
+2.3 Late frames
+~~~~~~~~~~~~~~~
+
+A frame that is not complete in its release cycle is *late*. It is sent in
+its slot with the following content, so the receiver sees the error in the
+frame itself and the delay never shifts.
+
+* Word 0 bit 5 is set.
+* Every flag of channels 0 to ``2L - 1`` is set.
+* Words 3 to ``L + 2`` are zero.
+* Word 0 status and word ``L + 3`` are sampled as usual, and the CRC covers
+  the words as sent.
+
+Each late frame pulses ``late_event`` (``EVENT`` bit 8) and increments the
+16-bit saturating ``late_count`` (``LINK_LATE``).
+
+2.4 Timeline restarts
+~~~~~~~~~~~~~~~~~~~~~
+
+A *restart* is any cycle in which the timeline does not continue from the
+previous one (the first cycle after a dsp reset, or a global alignment). At a
+restart the completion marks are cleared, and no frame is released until 16
+frame starts have passed, because the frames that would be due before then
+were never filled. The link is idle (frame pair low, data zero) for those
+16 frames, and the first frame sent after a restart is frame 0 of the new
+timeline.
+
+3. PPS Timer
+------------
+
+``pps_timer`` synchronizes ``pps`` with two flip-flops and detects its rising
+edge, three dsp cycles after the pin. In the detection cycle it stores
+``tl_frame`` as ``pps_frame`` (the ``PPS_TAG`` register). The tag of frame
+``f`` is zero if the edge was detected while the timeline showed frame
+``f - 1``, and it counts up by one per frame after that. It saturates at
+``FFFFFFh``, which is also its value before the first edge after a dsp reset.
+The tag moves in slot 31, so the value sampled in slot 0 belongs to the frame
+that starts there.
+
+4. Transmitter
+--------------
+
+4.1 Clocks and divider phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 200 MHz output of PLL R drives ``ECLKSYNCB`` and ``CLKDIVF`` (divide by
+2), which give the edge clock ``eclk`` and the 100 MHz link clock ``sclk``.
+The same 200 MHz clock also runs a small fabric phase detector. The divider
+can start on either of two edges of ``eclk``, so ``sclk`` is either in phase
+with the dsp clock or half a period later. The link requires the second
+phase, because it places the ``sclk`` edge midway between dsp edges and gives
+the dsp to link crossing 5 ns of setup and 5 ns of hold (section 4.2).
+
+The phase detector samples a dsp toggle and an ``sclk`` toggle at 200 MHz,
+each through two flip-flops. The phase is right when every move of the link
+toggle comes exactly one 200 MHz cycle after a move of the dsp toggle. The
+result is taken over windows of 16 cycles and must show at least one move and
+no wrong one.
+
+A sequencer in the dsp domain starts the divider as listed below. It runs
+after every dsp reset (power-up and relock) and again whenever a window shows
+the wrong phase.
+
+======  =========================  ========================================
+Step    Duration (dsp cycles)      Action
+======  =========================  ========================================
+HOLD    16                         ``STOP`` and ``RST`` asserted, link held
+DIVIDE  8                          ``RST`` released, edge clock still stopped
+RUN     64                         ``STOP`` released, detector settles
+CHECK   1                          right phase: LOCKED, otherwise HOLD and
+                                   ``phase_restarts`` counts
+LOCKED  until a wrong window       link domain released
+======  =========================  ========================================
+
+One attempt takes 89 cycles (0.89 us). The detector relies on the insertion
+delay between the primary clock tree and the ``sclk`` tree being less than
+3.5 ns, so that both toggles are captured by the next 200 MHz edge (assumed
+figure, to be confirmed by the routed top level).
+
+``link_phase_good`` is high in LOCKED while the link domain is out of reset.
+It drives ``STATUS`` bit 8, which is the only way the dsp side sees a link
+reset.
+
+4.2 Crossing
+~~~~~~~~~~~~
+
+The words cross from dsp to link by a timed synchronous path, not by the
+crossing FIFO. Both clocks come from PLL R at 100 MHz, and after the start
+sequence the ``sclk`` edge is 5 ns after the dsp edge. A FIFO would add a
+pointer synchronizer latency of two or three cycles that depends on that
+same phase, so it would need the phase rule anyway, and it is longer. The
+path from the framer output registers to the capture registers must meet
+the bound below in the routed top level.
+
+==========================================  ==========  ===================
+Item                                        Value       Note
+==========================================  ==========  ===================
+Launch to capture, nominal                  5.0 ns
+Clock skew dsp tree to ``sclk`` tree        1.0 ns      assumed figure
+Capture setup                               0.1 ns      routed report
+Allowed routed data delay                   3.9 ns      clock to Q included
+Hold: data delay must exceed skew           1.0 ns      assumed figure
+==========================================  ==========  ===================
+
+``lf_first`` is the marker of word 0. After a link reset the link domain
+passes nothing until it captures a word with ``lf_first`` set, so it never
+sends a partial frame.
+
+4.3 Gearing and forwarded clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight data pairs, the frame pair and the clock pair has an
+``ODDRX2F`` followed by a ``DELAYG``. Pair ``j`` gets ``D0`` to ``D3`` from
+word bits ``4j + 3`` down to ``4j``, so bit ``4j + 3`` leaves first. The frame
+pair sends its bit four times. The clock pair sends the pattern 1010, which
+toggles every bit time and gives 200 MHz with edges on the bit boundaries.
+Its ``DELAYG`` is set to 50 steps and the other pairs to 0, so the clock
+edges move by half a bit into the centre of the data eye, and every pair has
+the same delay cell in its path.
+
+The forwarded clock budget per edge is given below for the bit time of
+2.5 ns.
+
+==========================================  ==========  ===================
+Item                                        Value       Note
+==========================================  ==========  ===================
+Half bit, nominal window each side          1.250 ns
+``DELAYG`` 50 steps, step tolerance         0.375 ns    assumed figure (30%)
+Output skew between pairs of one bank       0.200 ns    assumed figure
+``ODDRX2F`` output variation                0.100 ns    assumed figure
+Board skew between pairs                    0.100 ns    assumed figure
+Receiver setup or hold                      0.300 ns    assumed figure
+Margin each side                            0.175 ns
+==========================================  ==========  ===================
+
+4.4 Link reset
+~~~~~~~~~~~~~~
+
+``arst_link`` resets the link domain alone (``RESET_REQUEST`` bit 3 through
+the reset controller). The reset is released on ``sclk`` by the unit's own
+synchronizer, because ``sclk`` is generated here. While it is held, the frame
+pair is low and the data pairs are zero within four ``sclk`` cycles, and the
+clock pair keeps running. When it is released, the link domain waits for
+the next word 0 and sends from there. The framer belongs to the dsp domain
+and does not need the link reset, so the next frame leaves the pins with the
+same delay as before. If the framer is reset together with the link, the
+link stays idle for 16 frames (section 2.4), still with the same delay, and
+``LINK_LATE`` is cleared.
+
+5. Latency
+----------
+
+The latency from the release cycle to the first bit of word 0 at the pins is
+listed below. It is the same for every frame, and it adds to
+``LINK_RELEASE``.
+
+==========================================  =========  ====================
+Step                                        Time       Cumulative
+==========================================  =========  ====================
+Framer pipeline, 4 dsp cycles               40 ns      40 ns
+Capture in link domain, half cycle          5 ns       45 ns
+``tx_word`` register                        10 ns      55 ns
+``ODDRX2F`` capture on ``sclk``             10 ns      65 ns
+First bit out after one ``eclk`` period     5 ns       70 ns
+==========================================  =========  ====================
+
+The last step is the figure of the testbench model of ``ODDRX2F`` (assumed
+figure, to be replaced by the vendor figure). The pin sees word 0 of frame
+``f`` 5190 ns after sample ``32f`` entered the filterbank.
+
+6. Ports
+--------
+
+The ports of ``link_framer`` are listed below, with ``LANES`` (24 or 26) as
+its parameter. The ``rq0_`` and ``rq1_`` ports follow the lane stream of the
+internal streams document, each with ``valid``, ``slot``, ``frame``, ``i``,
+``q`` and ``invalid``.
+
+=====================  =====  =====  =======================================
+Port                   Dir    Width  Function
+=====================  =====  =====  =======================================
+``clk``, ``rst``       in     1      dsp clock and reset
+``tl_slot``            in     5      timeline slot
+``tl_frame``           in     32     timeline frame
+``rq0_*``, ``rq1_*``   in     \-     requantizer streams of band 0 and 1
+``ref_lost``           in     1      word 0 bit 0
+``adc0_lost``          in     1      word 0 bit 1
+``adc1_lost``          in     1      word 0 bit 2
+``aligned``            in     1      word 0 bit 3
+``training_frozen``    in     1      word 0 bit 4
+``pps_tag``            in     24     from ``pps_timer``
+``epoch``              in     8      coefficient epoch
+``lf_valid``           out    1      a word is present
+``lf_first``           out    1      the word is word 0
+``lf_word``            out    32     frame word
+``late_event``         out    1      pulse per late frame
+``late_count``         out    16     late frames, saturating
+=====================  =====  =====  =======================================
+
+The ports of ``link_tx`` are listed below. ``CLOCK_DELAY`` (50) sets the
+clock pair delay in steps.
+
+=====================  =====  =====  =======================================
+Port                   Dir    Width  Function
+=====================  =====  =====  =======================================
+``clk_dsp``            in     1      dsp clock, PLL R CLKOP
+``rst_dsp``            in     1      dsp reset
+``clk_edge``           in     1      200 MHz, PLL R CLKOS
+``arst_link``          in     1      asynchronous link domain reset
+``lf_valid``           in     1      from the framer
+``lf_first``           in     1      from the framer
+``lf_word``            in     32     from the framer
+``link_phase_good``    out    1      divider phase right, link running
+``phase_restarts``     out    8      divider restarts since dsp reset
+``link_data``          out    8      to the LVDS buffers of the data pairs
+``link_frame``         out    1      to the LVDS buffer of the frame pair
+``link_clk``           out    1      to the LVDS buffer of the clock pair
+=====================  =====  =====  =======================================
+
+The ports of ``pps_timer`` are ``clk``, ``rst``, ``pps`` (pin), ``tl_slot``,
+``tl_frame``, ``pps_tag`` (24), ``pps_frame`` (32) and ``pps_event`` (pulse).
+
+7. Verification
+---------------
+
+``tb/unit/link/run.sh`` runs the testbench ``tb_link`` in Icarus at
+``L = 24`` and ``L = 26``. It drives the timeline and both requantizer
+streams, receives the frames at the pins on the forwarded clock and writes
+the stimulus and the received frames to files. ``check_link.py`` rebuilds
+every frame from the stimulus with its own bit-serial CRC and, for complete
+frames, with ``model/link.py``. The cases are listed below.
+
+==============================================  ==========================
+Case                                            Check
+==============================================  ==========================
+Power-up with the divider in the wrong phase    one restart, then locked
+Normal traffic, two PPS edges                   content, CRC, PPS tag
+A frame with a missing slot, three stalled      late status, late count 4
+Release to pin on every frame                   exactly 70 ns
+Link reset in mid-frame, 640 ns                 pins quiet, status low,
+                                                restart on word 0, same
+                                                latency
+Global alignment                                16 idle frames, frame 0
+Relock with two wrong divider starts            three restarts in total,
+                                                same latency
+==============================================  ==========================
+
+The script also feeds the checker a frame with one flipped bit and a frame
+moved by 2.5 ns, and runs the design with a planted CRC polynomial error.
+Each must be rejected, and the run fails otherwise.
+
+``tb/unit/link/timing.sh`` places and routes the units alone on LFE5U-85F,
+CABGA554, grade 8 with the static placer, and fails below the targets.
+``link_tx`` contains I/O cells, which nextpnr places only on constrained
+pins, so it runs as a top level with its ten pairs on bank 6 and the other
+ports unconstrained. The results are listed below.
+
+================  ===================  =========  ========  ====  =====
+Unit              Clock                Target     Reached   LUT4  FF
+================  ===================  =========  ========  ====  =====
+``link_framer``   dsp                  133 MHz    153 MHz   986   653
+``link_tx``       ``sclk``             133 MHz    367 MHz   83    115
+``link_tx``       200 MHz detector     267 MHz    415 MHz
+``link_tx``       dsp                  133 MHz    243 MHz
+``pps_timer``     dsp                  133 MHz    290 MHz   41    60
+================  ===================  =========  ========  ====  =====
+
+``link_framer`` also uses one ``DP16KD`` and ten ``TRELLIS_DPR16X4``. The
+crossing bound of section 4.2 and the detector skew of section 4.1 are not
+checked by the unit runs, because they need the routed top level.

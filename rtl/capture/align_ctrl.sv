@@ -1,0 +1,206 @@
+// ============================================================================
+// align_ctrl.sv   strobe timeline, band release and alignment checks
+// ============================================================================
+
+module align_ctrl #(
+    parameter int RELEASE = 12
+) (
+    input  logic             clk_dsp,
+    input  logic             rst_dsp,
+
+    input  logic             strobe_pad,
+    input  logic [6:0]       strobe_delay,
+    input  logic             align_enable,
+    input  logic             ref_hold,
+    input  logic [1:0]       band_lost,
+    input  logic [1:0]       band_reset,
+
+    output logic [1:0]       rd_en,
+    input  logic [1:0][13:0] rd_sample,
+    input  logic [1:0]       rd_marker,
+    input  logic [1:0]       rd_empty,
+    input  logic [1:0][4:0]  rd_level,
+    input  logic [1:0]       overflow,
+
+    output logic [4:0]       tl_slot,
+    output logic [31:0]      tl_frame,
+    output logic             tl_aligned,
+    output logic [1:0][13:0] in_sample,
+    output logic [1:0]       in_bad,
+
+    output logic             realign,
+    output logic             strobe_seen,
+    output logic             check_failed,
+    output logic [1:0]       band_fault,
+    output logic [1:0]       released,
+    output logic [31:0]      strobes,
+    output logic             ref_lost
+);
+
+    logic       strobe_rise;
+    logic       strobe_reg;
+    logic       strobe_last;
+    logic       strobe_edge;
+    logic       pending;
+    logic [4:0] countdown;
+    logic       decide;
+    logic       global_pass;
+    logic       global_align;
+    logic [1:0] head_marked;
+    logic [1:0] band_pass;
+    logic [1:0] band_release;
+    logic [1:0] fault;
+    logic [1:0] reading;
+    logic [1:0] passes;
+
+    // ------------------------------------------------------------------------
+    // Strobe capture
+    // ------------------------------------------------------------------------
+    ddr_input u_strobe (
+        .clk_dsp     (clk_dsp),
+        .rst_dsp     (rst_dsp),
+        .delay_steps (strobe_delay),
+        .pad         (strobe_pad),
+        .clk_capture (clk_dsp),
+        .q_rise      (strobe_rise),
+        .q_fall      ()
+    );
+
+    // The strobe cycle t_s is the first cycle with strobe_reg high.
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            strobe_reg  <= 1'b0;
+            strobe_last <= 1'b1;
+        end else begin
+            strobe_reg  <= strobe_rise;
+            strobe_last <= strobe_reg;
+        end
+    end
+
+    assign strobe_edge = strobe_reg && !strobe_last && align_enable;
+
+    // ------------------------------------------------------------------------
+    // Release countdown
+    // ------------------------------------------------------------------------
+    // decide is cycle t_s + R - 1, so the words read in it enter the
+    // filterbank at t_s + R. Strobes during a countdown are ignored.
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            pending   <= 1'b0;
+            countdown <= '0;
+        end else if (strobe_edge && !pending) begin
+            pending   <= 1'b1;
+            countdown <= 5'(RELEASE - 2);
+        end else if (pending) begin
+            countdown <= countdown - 1'b1;
+            if (countdown == '0) pending <= 1'b0;
+        end
+    end
+
+    assign decide       = pending && countdown == '0;
+    assign global_pass  = tl_aligned && tl_slot == 5'd31 && tl_frame[7:0] == 8'hFF;
+    assign global_align = decide && !global_pass;
+
+    // ------------------------------------------------------------------------
+    // Timeline
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            tl_slot    <= '0;
+            tl_frame   <= '0;
+            tl_aligned <= 1'b0;
+            realign    <= 1'b0;
+        end else begin
+            realign <= global_align;
+            if (global_align) begin
+                tl_slot    <= '0;
+                tl_frame   <= '0;
+                tl_aligned <= 1'b1;
+            end else begin
+                tl_slot <= tl_slot + 1'b1;
+                if (tl_slot == 5'd31) tl_frame <= tl_frame + 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Band read and release
+    // ------------------------------------------------------------------------
+    // An armed band drops words and holds a marked word only while a release
+    // is pending. A global alignment re-arms both bands at the same strobe.
+    for (genvar b = 0; b < 2; b++) begin : g_band
+        assign head_marked[b]  = rd_marker[b] && !rd_empty[b];
+        assign band_release[b] = decide && head_marked[b] && (!released[b] || global_align);
+        assign band_pass[b]    = !released[b] || head_marked[b];
+
+        always_comb begin
+            if (released[b])
+                rd_en[b] = 1'b1;
+            else if (band_release[b])
+                rd_en[b] = 1'b1;
+            else
+                rd_en[b] = !rd_empty[b] && !(rd_marker[b] && pending);
+        end
+
+        assign reading[b] = (released[b] && !band_lost[b] && !band_reset[b]) || band_release[b];
+
+        always_comb begin
+            fault[b] = 1'b0;
+            if (released[b] && !band_reset[b]) begin
+                if (rd_empty[b])                              fault[b] = 1'b1;
+                if (overflow[b] || rd_level[b][4])            fault[b] = 1'b1;
+                if (head_marked[b] && !decide)                fault[b] = 1'b1;
+                if (decide && !global_align && !head_marked[b]) fault[b] = 1'b1;
+            end
+        end
+
+        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+            if (rst_dsp) begin
+                released[b]   <= 1'b0;
+                in_sample[b]  <= '0;
+                in_bad[b]     <= 1'b1;
+                band_fault[b] <= 1'b0;
+            end else begin
+                band_fault[b] <= fault[b];
+                if (band_lost[b] || band_reset[b] || fault[b])
+                    released[b] <= 1'b0;
+                else if (decide)
+                    released[b] <= head_marked[b] && (released[b] || band_release[b]);
+
+                if (reading[b] && !fault[b]) begin
+                    in_sample[b] <= rd_sample[b];
+                    in_bad[b]    <= band_lost[b] || ref_lost;
+                end else begin
+                    in_sample[b] <= '0;
+                    in_bad[b]    <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Check results and reference qualification
+    // ------------------------------------------------------------------------
+    // After a reference loss two consecutive passing checks are required
+    // before the reference counts as good again.
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            strobe_seen  <= 1'b0;
+            check_failed <= 1'b0;
+            passes       <= 2'd2;
+            strobes      <= '0;
+        end else begin
+            if (strobe_seen)  strobes[15:0]  <= strobes[15:0] + 1'b1;
+            if (check_failed) strobes[31:16] <= strobes[31:16] + 1'b1;
+            strobe_seen  <= decide;
+            check_failed <= decide && tl_aligned && (!global_pass || !(&band_pass));
+            if (ref_hold)
+                passes <= '0;
+            else if (decide && passes != 2'd2)
+                passes <= (global_pass && &band_pass) ? passes + 1'b1 : 2'd0;
+        end
+    end
+
+    assign ref_lost = ref_hold || passes != 2'd2;
+
+endmodule

@@ -1,0 +1,227 @@
+// ============================================================================
+// filterbank.sv   odd-stacked 64-bin polyphase filterbank, one band
+// ============================================================================
+
+module filterbank #(
+    parameter string PROTOTYPE_FILE  = "rtl/gen/prototype.mem",
+    parameter string PRETWIDDLE_FILE = "rtl/gen/pretwiddle.mem",
+    parameter string TWIDDLE_FILE    = "rtl/gen/fft_twiddle.mem"
+) (
+    input  logic               clk,
+    input  logic               rst,
+    input  logic [4:0]         tl_slot,
+    input  logic [31:0]        tl_frame,
+    input  logic signed [13:0] in_sample,
+    input  logic               in_bad,
+    output logic               fb_valid,
+    output logic [4:0]         fb_bin,
+    output logic signed [17:0] fb_i,
+    output logic signed [17:0] fb_q,
+    output logic [31:0]        fb_frame,
+    output logic               fb_bad
+);
+
+    // Slot tag delay from the input to the FFT output
+    localparam int BRANCH_LATENCY  = 7;
+    localparam int TWIDDLE_LATENCY = 4;
+    localparam int FFT_LATENCY     = (16 + 6) + (8 + 6) + (4 + 6) + (2 + 3) + (1 + 3);
+    localparam int CORE_LATENCY    = BRANCH_LATENCY + TWIDDLE_LATENCY + FFT_LATENCY;
+    localparam int LAUNCH_DEPTH    = CORE_LATENCY - 31;
+
+    // ------------------------------------------------------------------------
+    // Datapath
+    // ------------------------------------------------------------------------
+
+    logic [4:0]         branch_slot;
+    logic signed [17:0] branch_low;
+    logic signed [17:0] branch_high;
+    logic [4:0]         twiddle_slot;
+    logic signed [17:0] twiddle_i;
+    logic signed [17:0] twiddle_q;
+    logic [4:0]         fft_pos;
+    logic signed [17:0] fft_i;
+    logic signed [17:0] fft_q;
+
+    pfb_branches #(
+        .PROTOTYPE_FILE (PROTOTYPE_FILE)
+    ) branches (
+        .clk       (clk),
+        .rst       (rst),
+        .in_slot   (tl_slot),
+        .in_sample (in_sample),
+        .out_slot  (branch_slot),
+        .out_low   (branch_low),
+        .out_high  (branch_high)
+    );
+
+    pfb_twiddle #(
+        .PRETWIDDLE_FILE (PRETWIDDLE_FILE)
+    ) twiddle (
+        .clk      (clk),
+        .rst      (rst),
+        .in_slot  (branch_slot),
+        .in_low   (branch_low),
+        .in_high  (branch_high),
+        .out_slot (twiddle_slot),
+        .out_i    (twiddle_i),
+        .out_q    (twiddle_q)
+    );
+
+    fft32_sdf #(
+        .TWIDDLE_FILE (TWIDDLE_FILE)
+    ) fft (
+        .clk     (clk),
+        .rst     (rst),
+        .in_pos  (twiddle_slot),
+        .in_i    (twiddle_i),
+        .in_q    (twiddle_q),
+        .out_pos (fft_pos),
+        .out_i   (fft_i),
+        .out_q   (fft_q)
+    );
+
+    // ------------------------------------------------------------------------
+    // Frame bookkeeping
+    // ------------------------------------------------------------------------
+
+    // Only a frame whose 32 slots arrive in consecutive cycles is emitted. The
+    // FFT still uses the slot tags of the next 16 cycles to finish it, so a
+    // break in the timeline during that tail marks the frame bad.
+    logic [4:0]  slot_last;
+    logic        run;
+    logic        bad_seen;
+    logic [4:0]  tail_left;
+    logic [31:0] hold_frame;
+    logic        hold_bad;
+    logic [31:0] wait_frame;
+    logic        wait_bad;
+    logic [LAUNCH_DEPTH-1:0] launch_line;
+
+    wire in_step   = tl_slot == slot_last + 5'd1;
+    wire in_run    = tl_slot == 5'd0 || (run && in_step);
+    wire frame_end = tl_slot == 5'd31 && in_run;
+    wire frame_bad = in_bad || (tl_slot != 5'd0 && bad_seen);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            slot_last   <= '0;
+            run         <= 1'b0;
+            bad_seen    <= 1'b0;
+            tail_left   <= '0;
+            hold_frame  <= '0;
+            hold_bad    <= 1'b0;
+            wait_frame  <= '0;
+            wait_bad    <= 1'b0;
+            launch_line <= '0;
+        end else begin
+            slot_last   <= tl_slot;
+            run         <= in_run;
+            bad_seen    <= frame_bad;
+            launch_line <= {launch_line[LAUNCH_DEPTH-2:0], frame_end};
+
+            if (frame_end) begin
+                tail_left  <= 5'd16;
+                hold_frame <= tl_frame;
+                hold_bad   <= frame_bad;
+            end else if (tail_left != 5'd0) begin
+                tail_left <= tail_left - 5'd1;
+                if (!in_step) hold_bad <= 1'b1;
+            end
+
+            if (launch_line[29]) begin
+                wait_frame <= hold_frame;
+                wait_bad   <= hold_bad;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output frame
+    // ------------------------------------------------------------------------
+
+    wire         start = launch_line[LAUNCH_DEPTH-1];
+    logic [4:0]  emit_left;
+    logic [31:0] emit_frame;
+    logic        emit_bad;
+    wire         emit_now = start || emit_left != 5'd0;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            emit_left  <= '0;
+            emit_frame <= '0;
+            emit_bad   <= 1'b0;
+        end else if (start) begin
+            emit_left  <= 5'd31;
+            emit_frame <= wait_frame;
+            emit_bad   <= wait_bad;
+        end else if (emit_left != 5'd0) begin
+            emit_left  <= emit_left - 5'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bin mapping
+    // ------------------------------------------------------------------------
+
+    // Position p holds Z(31 - bitrev5(p)). Z(q) feeds bin 2q conjugated for
+    // q < 16 and bin 63 - 2q for q >= 16.
+    function automatic logic signed [17:0] negate(input logic signed [17:0] value);
+        return value == -18'sd131072 ? 18'sd131071 : -value;
+    endfunction
+
+    logic [4:0]         source;
+    logic               map_valid;
+    logic [4:0]         map_bin;
+    logic signed [17:0] map_i;
+    logic signed [17:0] map_q;
+
+    always_comb begin
+        for (int b = 0; b < 5; b++) source[b] = !fft_pos[4-b];
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            map_valid <= 1'b0;
+            map_bin   <= '0;
+        end else begin
+            map_valid <= emit_now;
+            map_bin   <= source[4] ? 5'(6'd63 - {source, 1'b0}) : {source[3:0], 1'b0};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        map_i <= fft_i;
+        map_q <= source[4] ? fft_q : negate(fft_q);
+    end
+
+    // ------------------------------------------------------------------------
+    // Commutator correction
+    // ------------------------------------------------------------------------
+
+    // (-1)**(k m) (-j)**m is a quarter turn for odd m and a sign flip for
+    // odd k and odd m or for m mod 4 >= 2.
+    wire quarter = emit_frame[0];
+    wire flip    = (map_bin[0] && emit_frame[0]) ^ emit_frame[1];
+    wire signed [17:0] turn_i = quarter ? map_q : map_i;
+    wire signed [17:0] turn_q = quarter ? map_i : map_q;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fb_valid <= 1'b0;
+            fb_bin   <= '0;
+            fb_frame <= '0;
+            fb_bad   <= 1'b0;
+        end else begin
+            fb_valid <= map_valid;
+            fb_bin   <= map_bin;
+            fb_frame <= emit_frame;
+            fb_bad   <= emit_bad;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fb_i <= flip ? negate(turn_i) : turn_i;
+        fb_q <= (flip ^ quarter) ? negate(turn_q) : turn_q;
+    end
+
+endmodule

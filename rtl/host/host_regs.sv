@@ -1,0 +1,232 @@
+// ============================================================================
+// host_regs.sv   dsp register bus master and own registers
+// ============================================================================
+
+module host_regs #(
+    parameter int LANES   = 24,
+    parameter int VERSION = 1
+) (
+    input  logic         clk,
+    input  logic         rst,
+
+    input  logic         req_toggle,
+    input  logic         req_write,
+    input  logic [15:0]  req_addr,
+    input  logic [31:0]  req_wdata,
+    output logic         done_toggle,
+    output logic [31:0]  answer,
+    output logic         error,
+
+    output logic         rb_wr,
+    output logic         rb_rd,
+    output logic [15:0]  rb_addr,
+    output logic [31:0]  rb_wdata,
+    input  logic [31:0]  rb_rdata_in,
+    input  logic         rb_ack_in,
+
+    output logic         align_enable,
+    output logic         comb_run,
+    output logic         train_enable,
+    output logic         untrained_invalid,
+    output logic         irq_enable,
+    input  logic [3:0]   active_period,
+    input  logic [8:0]   status,
+    input  logic [31:0]  frame_count,
+    output logic [3:0]   comb_period,
+    output logic [1:0]   bin_flip,
+    input  logic [1:0]   bin_flip_pending,
+    input  logic [8:0]   event_set,
+    input  logic [31:0]  sat_count0,
+    input  logic [31:0]  sat_count1,
+    output logic         sat_clear0,
+    output logic         sat_clear1,
+    input  logic [31:0]  epoch_status,
+    input  logic [31:0]  apply_errors,
+    input  logic [31:0]  strobes,
+    input  logic [31:0]  adc0_clock,
+    input  logic [31:0]  adc1_clock,
+    output logic [4:0]   reset_request,
+    output logic         fe_spi_sck,
+    output logic         fe_spi_mosi,
+    output logic [2:0]   fe_spi_cs_n,
+    input  logic         fe_spi_miso,
+    output logic [3:0]   fe_ctrl,
+    input  logic [31:0]  pps_frame,
+    input  logic [15:0]  link_late,
+    output logic [118:0] delay_steps,
+    output logic [16:0]  delay_load,
+
+    output logic         host_irq
+);
+
+    // ========================================================================
+    // Bus master
+    // ========================================================================
+    logic [31:0] own_rdata;
+    logic        own_ack;
+
+    host_bridge u_bridge (
+        .clk         (clk),
+        .rst         (rst),
+        .req_toggle  (req_toggle),
+        .req_write   (req_write),
+        .req_addr    (req_addr),
+        .req_wdata   (req_wdata),
+        .done_toggle (done_toggle),
+        .answer      (answer),
+        .error       (error),
+        .bus_wr      (rb_wr),
+        .bus_rd      (rb_rd),
+        .bus_addr    (rb_addr),
+        .bus_wdata   (rb_wdata),
+        .bus_rdata   (rb_rdata_in | own_rdata),
+        .bus_ack     (rb_ack_in | own_ack)
+    );
+
+    // ========================================================================
+    // Own registers
+    // ========================================================================
+    localparam logic [15:0] ID            = 16'h0000;
+    localparam logic [15:0] PARAM         = 16'h0001;
+    localparam logic [15:0] CONTROL       = 16'h0002;
+    localparam logic [15:0] STATUS        = 16'h0003;
+    localparam logic [15:0] FRAME_COUNT   = 16'h0004;
+    localparam logic [15:0] COMB_PERIOD   = 16'h0005;
+    localparam logic [15:0] BIN_FLIP      = 16'h0006;
+    localparam logic [15:0] EVENT         = 16'h0007;
+    localparam logic [15:0] SAT_COUNT0    = 16'h0008;
+    localparam logic [15:0] SAT_COUNT1    = 16'h0009;
+    localparam logic [15:0] EPOCH         = 16'h000A;
+    localparam logic [15:0] APPLY_ERRORS  = 16'h000B;
+    localparam logic [15:0] STROBES       = 16'h000C;
+    localparam logic [15:0] ADC0_CLOCK    = 16'h000D;
+    localparam logic [15:0] ADC1_CLOCK    = 16'h000E;
+    localparam logic [15:0] RESET_REQUEST = 16'h000F;
+    localparam logic [15:0] FE_SPI        = 16'h0010;
+    localparam logic [15:0] FE_CTRL       = 16'h0011;
+    localparam logic [15:0] PPS_TAG       = 16'h0012;
+    localparam logic [15:0] LINK_LATE     = 16'h0013;
+    localparam logic [15:0] DELAY_FIRST   = 16'h0020;
+    localparam logic [15:0] DELAY_LAST    = 16'h0030;
+
+    logic [4:0]  control;
+    logic [8:0]  events;
+    logic [4:0]  fe_spi;
+    logic [6:0]  delay [17];
+    logic        miso;
+    logic        write_hit;
+    logic        read_hit;
+    logic        is_delay;
+    logic [4:0]  delay_index;
+
+    cdc_sync u_miso_sync (
+        .clk (clk),
+        .rst (rst),
+        .d   (fe_spi_miso),
+        .q   (miso)
+    );
+
+    assign {irq_enable, untrained_invalid, train_enable, comb_run, align_enable} = control;
+    assign fe_spi_sck  = fe_spi[0];
+    assign fe_spi_mosi = fe_spi[1];
+    assign fe_spi_cs_n = fe_spi[4:2];
+
+    assign is_delay    = rb_addr >= DELAY_FIRST && rb_addr <= DELAY_LAST;
+    assign delay_index = rb_addr[4:0];
+    assign write_hit   = rb_wr && (rb_addr <= LINK_LATE || is_delay);
+    assign read_hit    = rb_rd && (rb_addr <= LINK_LATE || is_delay);
+
+    for (genvar i = 0; i < 17; i++) begin : g_delay
+        assign delay_steps[7*i +: 7] = delay[i];
+    end
+
+    // writes
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            control       <= 5'b01000;
+            comb_period   <= 4'd13;
+            fe_spi        <= 5'b11100;
+            fe_ctrl       <= '0;
+            events        <= '0;
+            bin_flip      <= '0;
+            sat_clear0    <= 1'b0;
+            sat_clear1    <= 1'b0;
+            reset_request <= '0;
+            delay_load    <= '0;
+            for (int i = 0; i < 17; i++) delay[i] <= '0;
+        end else begin
+            bin_flip      <= '0;
+            sat_clear0    <= 1'b0;
+            sat_clear1    <= 1'b0;
+            reset_request <= '0;
+            delay_load    <= '0;
+
+            // An event in the cycle of a clearing write stays set.
+            if (write_hit && rb_addr == EVENT) events <= (events & ~rb_wdata[8:0]) | event_set;
+            else                               events <= events | event_set;
+
+            if (write_hit) begin
+                case (rb_addr)
+                    CONTROL:       control       <= rb_wdata[4:0];
+                    COMB_PERIOD:   if (rb_wdata[3:0] >= 4'd8 && rb_wdata[3:0] <= 4'd13)
+                                       comb_period <= rb_wdata[3:0];
+                    BIN_FLIP:      bin_flip      <= rb_wdata[1:0];
+                    SAT_COUNT0:    sat_clear0    <= 1'b1;
+                    SAT_COUNT1:    sat_clear1    <= 1'b1;
+                    RESET_REQUEST: reset_request <= rb_wdata[4:0];
+                    FE_SPI:        fe_spi        <= rb_wdata[4:0];
+                    FE_CTRL:       fe_ctrl       <= rb_wdata[3:0];
+                    default: ;
+                endcase
+                if (is_delay) begin
+                    delay[delay_index]      <= rb_wdata[6:0];
+                    delay_load[delay_index] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // reads
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            own_ack   <= 1'b0;
+            own_rdata <= '0;
+        end else begin
+            own_ack   <= write_hit || read_hit;
+            own_rdata <= '0;
+            if (read_hit) begin
+                case (rb_addr)
+                    ID:            own_rdata <= 32'h4A50_4642;
+                    PARAM:         own_rdata <= {8'd0, 8'(VERSION), 4'd0, active_period, 8'(LANES)};
+                    CONTROL:       own_rdata <= {27'd0, control};
+                    STATUS:        own_rdata <= {23'd0, status};
+                    FRAME_COUNT:   own_rdata <= frame_count;
+                    COMB_PERIOD:   own_rdata <= {28'd0, comb_period};
+                    BIN_FLIP:      own_rdata <= {30'd0, bin_flip_pending};
+                    EVENT:         own_rdata <= {23'd0, events};
+                    SAT_COUNT0:    own_rdata <= sat_count0;
+                    SAT_COUNT1:    own_rdata <= sat_count1;
+                    EPOCH:         own_rdata <= epoch_status;
+                    APPLY_ERRORS:  own_rdata <= apply_errors;
+                    STROBES:       own_rdata <= strobes;
+                    ADC0_CLOCK:    own_rdata <= adc0_clock;
+                    ADC1_CLOCK:    own_rdata <= adc1_clock;
+                    FE_SPI:        own_rdata <= {23'd0, miso, 3'd0, fe_spi};
+                    FE_CTRL:       own_rdata <= {28'd0, fe_ctrl};
+                    PPS_TAG:       own_rdata <= pps_frame;
+                    LINK_LATE:     own_rdata <= {16'd0, link_late};
+                    default:       if (is_delay) own_rdata <= {25'd0, delay[delay_index]};
+                endcase
+            end
+        end
+    end
+
+    // ========================================================================
+    // Interrupt
+    // ========================================================================
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) host_irq <= 1'b0;
+        else     host_irq <= control[4] && events != '0;
+    end
+
+endmodule

@@ -1,0 +1,199 @@
+// ============================================================================
+// qspi_slave.sv   quad SPI host port, request toggles
+// ============================================================================
+
+module qspi_slave (
+    input  logic        arst_host,
+
+    input  logic        qspi_sck,
+    input  logic        qspi_cs_n,
+    input  logic [3:0]  qspi_io_in,
+    output logic [3:0]  qspi_io_out,
+    output logic        qspi_io_oe,
+
+    output logic        req_dsp,
+    output logic        req_comb,
+    output logic        req_write,
+    output logic [15:0] req_addr,
+    output logic [31:0] req_wdata,
+
+    input  logic        done_dsp,
+    input  logic [31:0] answer_dsp,
+    input  logic        error_dsp,
+    input  logic        done_comb,
+    input  logic [31:0] answer_comb,
+    input  logic        error_comb
+);
+
+    localparam logic [7:0] WRITE = 8'h02;
+    localparam logic [7:0] READ  = 8'h0B;
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+    // SCK runs only inside a transaction, so every reset of this domain is
+    // released on the falling edge of CS_N, ahead of the first SCK edge.
+    logic held_reset;
+    logic transaction_reset;
+
+    always_ff @(negedge qspi_cs_n or posedge arst_host) begin
+        if (arst_host) held_reset <= 1'b1;
+        else           held_reset <= 1'b0;
+    end
+
+    assign transaction_reset = qspi_cs_n || held_reset;
+
+    // ========================================================================
+    // Transaction
+    // ========================================================================
+    logic [5:0]  count;
+    logic [27:0] shift_in;
+    logic [7:0]  command;
+    logic [15:0] address;
+    logic [39:0] shift_out;
+    logic [7:0]  command_now;
+    logic [15:0] address_now;
+    logic [31:0] data_now;
+
+    assign command_now = {shift_in[3:0], qspi_io_in};
+    assign address_now = {shift_in[11:0], qspi_io_in};
+    assign data_now    = {shift_in[27:0], qspi_io_in};
+
+    always_ff @(posedge qspi_sck or posedge transaction_reset) begin
+        if (transaction_reset) begin
+            count    <= '0;
+            shift_in <= '0;
+            command  <= '0;
+            address  <= '0;
+        end else begin
+            if (count != '1) count <= count + 1'b1;
+            shift_in <= {shift_in[23:0], qspi_io_in};
+            if (count == 6'd1) command <= command_now;
+            if (count == 6'd5) address <= address_now;
+        end
+    end
+
+    // ========================================================================
+    // Requests
+    // ========================================================================
+    logic        write_made;
+    logic        write_sent;
+    logic        target_comb;
+    logic        read_toggle_dsp;
+    logic        read_toggle_comb;
+    logic        write_toggle_dsp;
+    logic        write_toggle_comb;
+    logic        checked_dsp;
+    logic        checked_comb;
+    logic        write_failed;
+    logic        done_dsp_seen;
+    logic        done_comb_seen;
+    logic        read_to_comb;
+    logic        answered;
+    logic        answer_error;
+    logic [31:0] answer;
+
+    cdc_sync u_done_dsp_sync (
+        .clk (qspi_sck),
+        .rst (held_reset),
+        .d   (done_dsp),
+        .q   (done_dsp_seen)
+    );
+
+    cdc_sync u_done_comb_sync (
+        .clk (qspi_sck),
+        .rst (held_reset),
+        .d   (done_comb),
+        .q   (done_comb_seen)
+    );
+
+    // Only one of the two toggles moves at a time (SCK edge or CS_N rise),
+    // so the exclusive OR seen by the target never glitches.
+    assign req_dsp  = read_toggle_dsp  ^ write_toggle_dsp;
+    assign req_comb = read_toggle_comb ^ write_toggle_comb;
+
+    assign target_comb  = req_addr[15:12] == 4'h1;
+    assign read_to_comb = address_now[15:12] == 4'h1;
+
+    // writes leave when CS_N rises
+    always_ff @(posedge qspi_cs_n or posedge held_reset) begin
+        if (held_reset) begin
+            write_sent        <= 1'b0;
+            write_toggle_dsp  <= 1'b0;
+            write_toggle_comb <= 1'b0;
+        end else if (write_sent != write_made) begin
+            write_sent <= write_made;
+            if (target_comb) write_toggle_comb <= ~write_toggle_comb;
+            else             write_toggle_dsp  <= ~write_toggle_dsp;
+        end
+    end
+
+    assign answered     = target_comb ? done_comb_seen == req_comb : done_dsp_seen == req_dsp;
+    assign answer_error = target_comb ? error_comb  : error_dsp;
+    assign answer       = target_comb ? answer_comb : answer_dsp;
+
+    always_ff @(posedge qspi_sck or posedge held_reset) begin
+        if (held_reset) begin
+            write_made       <= 1'b0;
+            req_write        <= 1'b0;
+            req_addr         <= '0;
+            req_wdata        <= '0;
+            read_toggle_dsp  <= 1'b0;
+            read_toggle_comb <= 1'b0;
+            checked_dsp      <= 1'b0;
+            checked_comb     <= 1'b0;
+            write_failed     <= 1'b0;
+            shift_out        <= '0;
+        end else begin
+            // outcome of the previous write
+            if (count == 6'd3) begin
+                if (checked_dsp != write_toggle_dsp) begin
+                    checked_dsp <= write_toggle_dsp;
+                    if (done_dsp_seen != req_dsp || error_dsp) write_failed <= 1'b1;
+                end
+                if (checked_comb != write_toggle_comb) begin
+                    checked_comb <= write_toggle_comb;
+                    if (done_comb_seen != req_comb || error_comb) write_failed <= 1'b1;
+                end
+            end
+
+            if (count == 6'd5 && command == READ) begin
+                req_write <= 1'b0;
+                req_addr  <= address_now;
+                if (read_to_comb) read_toggle_comb <= ~read_toggle_comb;
+                else              read_toggle_dsp  <= ~read_toggle_dsp;
+            end
+
+            if (count == 6'd13 && command == WRITE) begin
+                write_made  <= ~write_made;
+                req_write   <= 1'b1;
+                req_addr    <= address;
+                req_wdata   <= data_now;
+            end
+
+            // read answer at the last turnaround edge
+            if (count == 6'd21 && command == READ) begin
+                shift_out    <= {(answered && !answer_error) ? answer : 32'd0,
+                                 4'b1010, 1'b0, write_failed,
+                                 !(answered && !answer_error), answered && !answer_error};
+                write_failed <= 1'b0;
+            end else if (count >= 6'd22) begin
+                shift_out <= {shift_out[35:0], 4'b0000};
+            end
+        end
+    end
+
+    // ========================================================================
+    // Read data, driven on falling edges
+    // ========================================================================
+    always_ff @(negedge qspi_sck or posedge transaction_reset) begin
+        if (transaction_reset) begin
+            qspi_io_oe  <= 1'b0;
+            qspi_io_out <= '0;
+        end else begin
+            qspi_io_oe  <= command == READ && count >= 6'd22 && count <= 6'd31;
+            qspi_io_out <= shift_out[39:36];
+        end
+    end
+
+endmodule

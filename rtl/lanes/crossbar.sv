@@ -1,0 +1,317 @@
+// ============================================================================
+// crossbar.sv   bin reorder buffer and double-banked lane table
+// ============================================================================
+
+module crossbar #(
+    parameter int L = 24
+) (
+    input  logic               clk,
+    input  logic               rst,
+
+    input  logic               fb_valid,
+    input  logic [4:0]         fb_bin,
+    input  logic signed [17:0] fb_i,
+    input  logic signed [17:0] fb_q,
+    input  logic [31:0]        fb_frame,
+    input  logic               fb_bad,
+
+    input  logic               table_we,
+    input  logic [4:0]         table_slot,
+    input  logic [5:0]         table_wdata,
+    input  logic [4:0]         table_read_slot,
+    output logic [5:0]         table_rdata,
+
+    input  logic               flip_request,
+    output logic               flip_pending,
+
+    input  logic               apply_valid,
+    input  logic [31:0]        apply_frame,
+    input  logic [31:0]        apply_mask,
+    input  logic [31:0]        untrained_mask,
+
+    output logic               xb_valid,
+    output logic [4:0]         xb_slot,
+    output logic [31:0]        xb_frame,
+    output logic signed [17:0] xb_i,
+    output logic signed [17:0] xb_q,
+    output logic               xb_bad,
+    output logic               xb_disabled,
+    output logic               xb_untrained,
+    output logic               xb_idle,
+    output logic               xb_apply,
+    output logic [3:0]         xb_seq,
+    output logic [3:0]         xb_hist,
+
+    output logic               xb_flip,
+    output logic [31:0]        xb_flip_frame,
+    output logic [31:0]        xb_changed_mask
+);
+
+    typedef struct packed {
+        logic        valid;
+        logic [4:0]  slot;
+        logic [31:0] frame;
+        logic        bad;
+        logic        disabled;
+        logic        untrained;
+        logic        idle;
+        logic        apply;
+        logic [3:0]  seq;
+        logic [3:0]  hist;
+        logic        flip;
+    } tag_t;
+
+    // ------------------------------------------------------------------------
+    // Input register
+    // ------------------------------------------------------------------------
+    logic               in_valid;
+    logic [4:0]         in_bin;
+    logic [35:0]        in_data;
+    logic [31:0]        in_frame;
+    logic               in_bad;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) in_valid <= 1'b0;
+        else     in_valid <= fb_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        in_bin   <= fb_bin;
+        in_data  <= {fb_i, fb_q};
+        in_frame <= fb_frame;
+        in_bad   <= fb_bad;
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame collection
+    // ------------------------------------------------------------------------
+    // Four frames are buffered although two would do, so the last read of a
+    // frame never meets the first write of the frame after next.
+    logic        write_open;
+    logic [31:0] write_frame;
+    logic [1:0]  write_quarter;
+    logic [5:0]  write_count;
+    logic        write_bad;
+
+    logic        new_frame;
+    logic [1:0]  quarter;
+    logic [5:0]  count;
+    logic        frame_bad;
+
+    assign new_frame = !write_open || in_frame != write_frame;
+    assign quarter   = new_frame ? write_quarter + 2'd1 : write_quarter;
+    assign count     = new_frame ? 6'd1 : write_count + 6'd1;
+    assign frame_bad = new_frame ? in_bad : write_bad | in_bad;
+
+    logic        done;
+    logic [1:0]  done_quarter;
+    logic [31:0] done_frame;
+    logic        done_bad;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            write_open    <= 1'b0;
+            write_frame   <= '0;
+            write_quarter <= '0;
+            write_count   <= '0;
+            write_bad     <= 1'b0;
+            done          <= 1'b0;
+            done_quarter  <= '0;
+            done_frame    <= '0;
+            done_bad      <= 1'b0;
+        end else begin
+            if (in_valid) begin
+                write_open    <= 1'b1;
+                write_frame   <= in_frame;
+                write_quarter <= quarter;
+                write_count   <= count;
+                write_bad     <= frame_bad;
+            end
+            done         <= in_valid && count == 6'd32;
+            done_quarter <= quarter;
+            done_frame   <= in_frame;
+            done_bad     <= frame_bad;
+        end
+    end
+
+    (* ram_style = "block" *) logic [35:0] buffer [0:127];
+
+    always_ff @(posedge clk) begin
+        if (in_valid) buffer[{quarter, in_bin}] <= in_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Read-out sequencer
+    // ------------------------------------------------------------------------
+    logic        read_active;
+    logic [4:0]  read_slot;
+    logic [1:0]  read_quarter;
+    logic [31:0] read_frame;
+    logic        read_bad;
+    logic [3:0]  read_seq;
+    logic [3:0]  read_hist;
+    logic [3:0]  frames_seen;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_active  <= 1'b0;
+            read_slot    <= '0;
+            read_quarter <= '0;
+            read_frame   <= '0;
+            read_bad     <= 1'b0;
+            read_seq     <= '0;
+            read_hist    <= '0;
+            frames_seen  <= '0;
+        end else if (done) begin
+            read_active  <= 1'b1;
+            read_slot    <= '0;
+            read_quarter <= done_quarter;
+            read_frame   <= done_frame;
+            read_bad     <= done_bad;
+            read_seq     <= frames_seen;
+            read_hist    <= frames_seen;
+            frames_seen  <= frames_seen + 4'd1;
+        end else if (read_active) begin
+            read_slot <= read_slot + 5'd1;
+            if (read_slot == 5'd31) read_active <= 1'b0;
+        end
+    end
+
+    // Sequence wraps modulo 16, history depth saturates at 15.
+    logic [4:0] frames_total;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)                               frames_total <= '0;
+        else if (done && frames_total != 5'd16) frames_total <= frames_total + 5'd1;
+    end
+
+    logic [3:0] hist_now;
+    assign hist_now = frames_total[4] ? 4'd15 : read_hist;
+
+    // ------------------------------------------------------------------------
+    // Lane table
+    // ------------------------------------------------------------------------
+    // The flip is decided when the frame is complete, one cycle ahead of
+    // slot 0, to keep the bank out of the table look-up path.
+    logic [5:0] lane_table [0:1][0:31];
+    logic       bank;
+    logic       flip_now;
+    logic       bank_now;
+    logic       frame_flip;
+
+    assign flip_now = done && flip_pending;
+    assign bank_now = bank ^ flip_now;
+
+    // A host write in the flip cycle lands in the new shadow bank.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int b = 0; b < 2; b++)
+                for (int t = 0; t < 32; t++) lane_table[b][t] <= '0;
+        end else if (table_we) begin
+            lane_table[!bank_now][table_slot] <= table_wdata;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bank         <= 1'b0;
+            flip_pending <= 1'b0;
+            frame_flip   <= 1'b0;
+        end else begin
+            bank <= bank_now;
+            if (flip_request)  flip_pending <= 1'b1;
+            else if (flip_now) flip_pending <= 1'b0;
+            if (done) frame_flip <= flip_pending;
+        end
+    end
+
+    assign table_rdata = lane_table[!bank][table_read_slot];
+
+    // changed lanes at a flip
+    logic [31:0] changed;
+
+    always_comb begin
+        for (int t = 0; t < 32; t++) begin
+            changed[t] = t < L && lane_table[!bank][t][5] &&
+                         (!lane_table[bank][t][5] || lane_table[!bank][t][4:0] != lane_table[bank][t][4:0]);
+        end
+    end
+
+    logic [31:0] frame_changed;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)       frame_changed <= '0;
+        else if (done) frame_changed <= flip_now ? changed : '0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot lookup
+    // ------------------------------------------------------------------------
+    logic [5:0] entry;
+    logic       apply_hit;
+    logic       untrained;
+    logic       in_range;
+
+    assign entry     = lane_table[bank][read_slot];
+    assign in_range  = 32'(read_slot) < L;
+    assign apply_hit = in_range && apply_valid && apply_frame == read_frame && apply_mask[read_slot];
+    assign untrained = in_range && ((untrained_mask[read_slot] && !apply_hit) || frame_changed[read_slot]);
+
+    logic [4:0]  entry_bin;
+    logic [1:0]  entry_quarter;
+    logic [35:0] read_data;
+
+    always_ff @(posedge clk) begin
+        entry_bin     <= entry[4:0];
+        entry_quarter <= read_quarter;
+        read_data     <= buffer[{entry_quarter, entry_bin}];
+    end
+
+    tag_t tag [1:4];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int k = 1; k <= 4; k++) tag[k] <= '0;
+        end else begin
+            tag[1].valid     <= read_active;
+            tag[1].slot      <= read_slot;
+            tag[1].frame     <= read_frame;
+            tag[1].bad       <= read_bad;
+            tag[1].disabled  <= !in_range || !entry[5];
+            tag[1].untrained <= untrained;
+            tag[1].idle      <= !in_range;
+            tag[1].apply     <= apply_hit;
+            tag[1].seq       <= read_seq;
+            tag[1].hist      <= hist_now;
+            tag[1].flip      <= read_active && read_slot == 5'd0 && frame_flip;
+            for (int k = 2; k <= 4; k++) tag[k] <= tag[k-1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+    logic [35:0] slot_data;
+
+    always_ff @(posedge clk) begin
+        slot_data <= read_data;
+        xb_i      <= tag[3].disabled ? '0 : slot_data[35:18];
+        xb_q      <= tag[3].disabled ? '0 : slot_data[17:0];
+    end
+
+    assign xb_valid     = tag[4].valid;
+    assign xb_slot      = tag[4].slot;
+    assign xb_frame     = tag[4].frame;
+    assign xb_bad       = tag[4].bad;
+    assign xb_disabled  = tag[4].disabled;
+    assign xb_untrained = tag[4].untrained;
+    assign xb_idle      = tag[4].idle;
+    assign xb_apply     = tag[4].apply;
+    assign xb_seq       = tag[4].seq;
+    assign xb_hist      = tag[4].hist;
+
+    assign xb_flip         = tag[4].flip;
+    assign xb_flip_frame   = tag[4].frame;
+    assign xb_changed_mask = tag[4].flip ? frame_changed : '0;
+
+endmodule

@@ -1,0 +1,197 @@
+// ============================================================================
+// equalizer.sv   four-tap complex group-delay equalizer per lane
+// ============================================================================
+
+module equalizer #(
+    parameter logic [143:0] DEFAULT_TAPS = '0
+) (
+    input  logic               clk,
+    input  logic               rst,
+
+    input  logic               fr_valid,
+    input  logic [4:0]         fr_slot,
+    input  logic [31:0]        fr_frame,
+    input  logic signed [17:0] fr_i,
+    input  logic signed [17:0] fr_q,
+    input  logic               fr_bad,
+    input  logic               fr_disabled,
+    input  logic               fr_untrained,
+    input  logic               fr_idle,
+    input  logic               fr_apply,
+    input  logic [3:0]         fr_hist,
+
+    input  logic               coef_we,
+    input  logic [1:0]         coef_tap,
+    input  logic [4:0]         coef_slot,
+    input  logic [35:0]        coef_data,
+
+    output logic               eq_valid,
+    output logic [4:0]         eq_slot,
+    output logic [31:0]        eq_frame,
+    output logic signed [17:0] eq_i,
+    output logic signed [17:0] eq_q,
+    output logic               eq_bad,
+    output logic               eq_disabled,
+    output logic               eq_untrained
+);
+
+    localparam int DEPTH = 7;
+
+    typedef struct packed {
+        logic        valid;
+        logic [4:0]  slot;
+        logic [31:0] frame;
+        logic        bad;
+        logic        disabled;
+        logic        untrained;
+        logic        idle;
+        logic        apply;
+        logic [3:0]  hist;
+    } tag_t;
+
+    tag_t tag [0:DEPTH];
+
+    assign tag[0] = '{valid: fr_valid, slot: fr_slot, frame: fr_frame, bad: fr_bad,
+                      disabled: fr_disabled, untrained: fr_untrained, idle: fr_idle, apply: fr_apply,
+                      hist: fr_hist};
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int k = 1; k <= DEPTH; k++) tag[k] <= '0;
+        end else begin
+            for (int k = 1; k <= DEPTH; k++) tag[k] <= tag[k-1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Taps, double-banked
+    // ------------------------------------------------------------------------
+    logic [31:0] bank;
+    logic        bank_now;
+    logic        write_bank;
+
+    assign bank_now   = bank[tag[0].slot] ^ (tag[0].valid && tag[0].apply);
+    assign write_bank = !(tag[0].valid && tag[0].slot == coef_slot ? bank_now : bank[coef_slot]);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)               bank <= '0;
+        else if (tag[0].valid) bank[tag[0].slot] <= bank_now;
+    end
+
+    logic [35:0] tap_data [0:3];
+
+    for (genvar k = 0; k < 4; k++) begin : g_tap
+        (* ram_style = "block" *) logic [35:0] taps [0:63];
+
+        always_ff @(posedge clk) begin
+            if (coef_we && coef_tap == 2'(k)) taps[{write_bank, coef_slot}] <= coef_data;
+            tap_data[k] <= taps[{bank_now, tag[0].slot}];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // History y(m-1) .. y(m-3), rewritten once per frame
+    // ------------------------------------------------------------------------
+    (* ram_style = "block" *) logic [107:0] history [0:31];
+    logic [107:0] history_data;
+
+    logic [35:0] sample [1:2];
+
+    always_ff @(posedge clk) begin
+        sample[1]    <= {fr_i, fr_q};
+        sample[2]    <= sample[1];
+        history_data <= history[tag[0].slot];
+    end
+
+    logic [35:0]  tap_reg [0:3];
+    logic [107:0] history_reg;
+
+    always_ff @(posedge clk) begin
+        tap_reg     <= tap_data;
+        history_reg <= history_data;
+    end
+
+    // history older than reset reads as zero
+    logic [35:0] y [0:3];
+    logic [35:0] g [0:3];
+
+    always_comb begin
+        y[0] = sample[2];
+        for (int k = 1; k < 4; k++)
+            y[k] = tag[2].hist >= 4'(k) ? history_reg[108-36*k +: 36] : '0;
+        for (int k = 0; k < 4; k++)
+            g[k] = tag[2].untrained || tag[2].idle ? DEFAULT_TAPS[36*k +: 36] : tap_reg[k];
+    end
+
+    always_ff @(posedge clk) begin
+        if (tag[2].valid) history[tag[2].slot] <= {y[0], y[1], y[2]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Complex products, four multipliers per tap
+    // ------------------------------------------------------------------------
+    logic signed [17:0] op_g [0:15];
+    logic signed [17:0] op_y [0:15];
+    logic signed [35:0] product [0:15];
+
+    // per tap: gI*yI, gQ*yQ, gI*yQ, gQ*yI
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) begin
+            op_g[4*k]   <= g[k][35:18];
+            op_y[4*k]   <= y[k][35:18];
+            op_g[4*k+1] <= g[k][17:0];
+            op_y[4*k+1] <= y[k][17:0];
+            op_g[4*k+2] <= g[k][35:18];
+            op_y[4*k+2] <= y[k][17:0];
+            op_g[4*k+3] <= g[k][17:0];
+            op_y[4*k+3] <= y[k][35:18];
+        end
+        for (int m = 0; m < 16; m++) product[m] <= op_g[m] * op_y[m];
+    end
+
+    // ------------------------------------------------------------------------
+    // Adder tree, round and saturate
+    // ------------------------------------------------------------------------
+    logic signed [39:0] part_i [0:1];
+    logic signed [39:0] part_q [0:1];
+
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            part_i[h] <= (40'(product[8*h])   - 40'(product[8*h+1]))
+                       + (40'(product[8*h+4]) - 40'(product[8*h+5]));
+            part_q[h] <= (40'(product[8*h+2]) + 40'(product[8*h+3]))
+                       + (40'(product[8*h+6]) + 40'(product[8*h+7]));
+        end
+    end
+
+    logic signed [39:0] sum_i, sum_q;
+
+    always_ff @(posedge clk) begin
+        sum_i <= part_i[0] + part_i[1] + 40'sd32768;
+        sum_q <= part_q[0] + part_q[1] + 40'sd32768;
+    end
+
+    function automatic logic signed [17:0] saturate(input logic signed [39:0] sum);
+        logic signed [23:0] r;
+        r = 24'(sum >>> 16);
+        if (r > 24'sd131071)       return 18'sd131071;
+        else if (r < -24'sd131072) return -18'sd131072;
+        else                       return 18'(r);
+    endfunction
+
+    always_ff @(posedge clk) begin
+        eq_i <= saturate(sum_i);
+        eq_q <= saturate(sum_q);
+    end
+
+    // ------------------------------------------------------------------------
+    // Output
+    // ------------------------------------------------------------------------
+    assign eq_valid     = tag[DEPTH].valid;
+    assign eq_slot      = tag[DEPTH].slot;
+    assign eq_frame     = tag[DEPTH].frame;
+    assign eq_bad       = tag[DEPTH].bad;
+    assign eq_disabled  = tag[DEPTH].disabled;
+    assign eq_untrained = tag[DEPTH].untrained;
+
+endmodule

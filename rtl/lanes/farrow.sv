@@ -1,0 +1,239 @@
+// ============================================================================
+// farrow.sv   cubic Lagrange Farrow resampler, lane-multiplexed
+// ============================================================================
+
+module farrow (
+    input  logic               clk,
+    input  logic               rst,
+
+    input  logic               xb_valid,
+    input  logic [4:0]         xb_slot,
+    input  logic [31:0]        xb_frame,
+    input  logic signed [17:0] xb_i,
+    input  logic signed [17:0] xb_q,
+    input  logic               xb_bad,
+    input  logic               xb_disabled,
+    input  logic               xb_untrained,
+    input  logic               xb_idle,
+    input  logic               xb_apply,
+    input  logic [3:0]         xb_seq,
+    input  logic [3:0]         xb_hist,
+
+    input  logic               coef_we,
+    input  logic [4:0]         coef_slot,
+    input  logic [18:0]        coef_data,
+
+    input  logic [4:0]         state_slot,
+    output logic [19:0]        state_data,
+
+    output logic               fr_valid,
+    output logic [4:0]         fr_slot,
+    output logic [31:0]        fr_frame,
+    output logic signed [17:0] fr_i,
+    output logic signed [17:0] fr_q,
+    output logic               fr_bad,
+    output logic               fr_disabled,
+    output logic               fr_untrained,
+    output logic               fr_idle,
+    output logic               fr_apply,
+    output logic [3:0]         fr_hist
+);
+
+    localparam int DEPTH = 23;
+
+    typedef struct packed {
+        logic        valid;
+        logic [4:0]  slot;
+        logic [31:0] frame;
+        logic        bad;
+        logic        disabled;
+        logic        untrained;
+        logic        idle;
+        logic        apply;
+        logic [3:0]  seq;
+        logic [3:0]  hist;
+    } tag_t;
+
+    tag_t tag [0:DEPTH];
+
+    assign tag[0] = '{valid: xb_valid, slot: xb_slot, frame: xb_frame, bad: xb_bad,
+                      disabled: xb_disabled, untrained: xb_untrained, idle: xb_idle, apply: xb_apply,
+                      seq: xb_seq, hist: xb_hist};
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int k = 1; k <= DEPTH; k++) tag[k] <= '0;
+        end else begin
+            for (int k = 1; k <= DEPTH; k++) tag[k] <= tag[k-1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Delay and fraction, double-banked
+    // ------------------------------------------------------------------------
+    logic [31:0] bank;
+    logic        bank_now;
+    logic [18:0] coef_mem [0:63];
+
+    assign bank_now = bank[tag[0].slot] ^ (tag[0].valid && tag[0].apply);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)               bank <= '0;
+        else if (tag[0].valid) bank[tag[0].slot] <= bank_now;
+    end
+
+    // A write in the cycle its lane flips goes to the new shadow bank.
+    logic write_bank;
+
+    assign write_bank = !(tag[0].valid && tag[0].slot == coef_slot ? bank_now : bank[coef_slot]);
+
+    always_ff @(posedge clk) begin
+        if (coef_we) coef_mem[{write_bank, coef_slot}] <= coef_data;
+    end
+
+    assign state_data = {bank[state_slot], coef_mem[{bank[state_slot], state_slot}]};
+
+    logic [18:0] coef;
+    logic [2:0]  delay;
+    logic [15:0] fraction;
+
+    assign coef = coef_mem[{bank_now, tag[0].slot}];
+
+    // untrained lanes run at D = 4, f = 0, and so do idle slots, whose RAM
+    // words are never written
+    logic use_default;
+
+    assign use_default = tag[0].untrained || tag[0].idle;
+
+    always_ff @(posedge clk) begin
+        delay    <= use_default ? 3'd4 : coef[18:16];
+        fraction <= use_default ? 16'd0 : coef[15:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // History, four banks interleaved by sequence number
+    // ------------------------------------------------------------------------
+    logic [35:0] sample [1:3];
+
+    always_ff @(posedge clk) begin
+        sample[1] <= {xb_i, xb_q};
+        sample[2] <= sample[1];
+        sample[3] <= sample[2];
+    end
+
+    // Sample n of lane t is kept in bank n mod 4 at word {t, n[3:2]}.
+    logic [3:0] oldest;
+    logic [3:0] index [0:3];
+    logic [1:0] select [0:3];
+    logic       zero [0:3];
+
+    assign oldest = tag[1].seq - {1'b0, delay} - 4'd3;
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) index[j] = oldest + 4'(2'(j - oldest[1:0]));
+        for (int k = 0; k < 4; k++) select[k] = 2'(tag[1].seq - {1'b0, delay} - 4'(k));
+    end
+
+    // sample s0 = x(n) is taken from the stream, and history older than reset is zero
+    logic [1:0] select_reg [0:3];
+    logic [3:0] zero_reg;
+    logic       bypass_reg;
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) begin
+            select_reg[k] <= select[k];
+            zero_reg[k]   <= 5'(delay) + 5'(k) > 5'(tag[1].hist);
+        end
+        bypass_reg <= delay == 3'd0;
+    end
+
+    logic [35:0] bank_data [0:3];
+
+    for (genvar j = 0; j < 4; j++) begin : g_bank
+        (* ram_style = "block" *) logic [35:0] history [0:127];
+
+        always_ff @(posedge clk) begin
+            if (tag[1].valid && tag[1].seq[1:0] == 2'(j))
+                history[{tag[1].slot, tag[1].seq[3:2]}] <= sample[1];
+            bank_data[j] <= history[{tag[1].slot, index[j][3:2]}];
+        end
+    end
+
+    // EBR output goes straight to a register, the select mux follows
+    logic [35:0] bank_reg [0:3];
+    logic [1:0]  select_d [0:3];
+    logic [3:0]  zero_d;
+    logic        bypass_d;
+
+    always_ff @(posedge clk) begin
+        bank_reg <= bank_data;
+        select_d <= select_reg;
+        zero_d   <= zero_reg;
+        bypass_d <= bypass_reg;
+    end
+
+    logic signed [17:0] s_i [0:3];
+    logic signed [17:0] s_q [0:3];
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) begin
+            if (zero_d[k]) begin
+                s_i[k] <= '0;
+                s_q[k] <= '0;
+            end else if (k == 0 && bypass_d) begin
+                s_i[k] <= sample[3][35:18];
+                s_q[k] <= sample[3][17:0];
+            end else begin
+                s_i[k] <= bank_reg[select_d[k]][35:18];
+                s_q[k] <= bank_reg[select_d[k]][17:0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Polynomial terms and Horner chain
+    // ------------------------------------------------------------------------
+    logic [15:0] fraction_d [2:15];
+
+    always_ff @(posedge clk) begin
+        fraction_d[2] <= fraction;
+        for (int k = 3; k <= 15; k++) fraction_d[k] <= fraction_d[k-1];
+    end
+
+    logic signed [17:0] y_i;
+    logic signed [17:0] y_q;
+
+    farrow_path u_path_i (
+        .clk      (clk),
+        .s        (s_i),
+        .f_step1  (fraction_d[7]),
+        .f_step2  (fraction_d[11]),
+        .f_step3  (fraction_d[15]),
+        .y        (y_i)
+    );
+
+    farrow_path u_path_q (
+        .clk      (clk),
+        .s        (s_q),
+        .f_step1  (fraction_d[7]),
+        .f_step2  (fraction_d[11]),
+        .f_step3  (fraction_d[15]),
+        .y        (y_q)
+    );
+
+    // ------------------------------------------------------------------------
+    // Output
+    // ------------------------------------------------------------------------
+    assign fr_valid     = tag[DEPTH].valid;
+    assign fr_slot      = tag[DEPTH].slot;
+    assign fr_frame     = tag[DEPTH].frame;
+    assign fr_i         = y_i;
+    assign fr_q         = y_q;
+    assign fr_bad       = tag[DEPTH].bad;
+    assign fr_disabled  = tag[DEPTH].disabled;
+    assign fr_untrained = tag[DEPTH].untrained;
+    assign fr_idle      = tag[DEPTH].idle;
+    assign fr_apply     = tag[DEPTH].apply;
+    assign fr_hist      = tag[DEPTH].hist;
+
+endmodule

@@ -1,0 +1,312 @@
+// ============================================================================
+// lane_path.sv   lane path of one band, crossbar to requantizer
+// ============================================================================
+
+module lane_path #(
+    parameter int           BAND = 0,
+    parameter int           L    = 24,
+    // tap table entry 0 (f = 0, zero phase), tap 3 in the top bits
+    parameter logic [143:0] DEFAULT_TAPS = {36'hFAD0C0000, 36'h250600000,
+                                            36'h24FBC0000, 36'hFAD480000}
+) (
+    input  logic               clk,
+    input  logic               rst,
+
+    // bin stream
+    input  logic               fb_valid,
+    input  logic [4:0]         fb_bin,
+    input  logic signed [17:0] fb_i,
+    input  logic signed [17:0] fb_q,
+    input  logic [31:0]        fb_frame,
+    input  logic               fb_bad,
+
+    // register bus
+    input  logic               rb_wr,
+    input  logic               rb_rd,
+    input  logic [15:0]        rb_addr,
+    input  logic [31:0]        rb_wdata,
+    output logic [31:0]        rb_rdata,
+    output logic               rb_ack,
+
+    // host_regs side
+    input  logic               flip_request,
+    output logic               flip_pending,
+    input  logic               sat_clear,
+    output logic [31:0]        sat_count,
+    input  logic               untrained_invalid,
+
+    // coefficient port and apply
+    input  logic               coef_we,
+    input  logic               coef_band,
+    input  logic [4:0]         coef_slot,
+    input  logic [2:0]         coef_sel,
+    input  logic [35:0]        coef_data,
+    input  logic               apply_valid,
+    input  logic [31:0]        apply_frame,
+    input  logic [31:0]        apply_mask,
+    input  logic [31:0]        untrained_mask,
+
+    // crossbar events
+    output logic               xb_start,
+    output logic [31:0]        xb_frame,
+    output logic               xb_flip,
+    output logic [31:0]        xb_flip_frame,
+    output logic [31:0]        xb_changed_mask,
+
+    // correlator tap
+    output logic               eq_valid,
+    output logic [4:0]         eq_slot,
+    output logic [31:0]        eq_frame,
+    output logic signed [17:0] eq_i,
+    output logic signed [17:0] eq_q,
+    output logic               eq_bad,
+    output logic               eq_disabled,
+    output logic               eq_untrained,
+
+    // link samples
+    output logic               rq_valid,
+    output logic [4:0]         rq_slot,
+    output logic [31:0]        rq_frame,
+    output logic signed [7:0]  rq_i,
+    output logic signed [7:0]  rq_q,
+    output logic               rq_invalid
+);
+
+    localparam logic [15:0] TABLE_BASE = 16'h0100 + 16'(32 * BAND);
+    localparam logic [15:0] SHIFT_BASE = 16'h0200 + 16'(32 * BAND);
+    localparam logic [15:0] STATE_BASE = 16'h0300 + 16'(L * BAND);
+
+    // ------------------------------------------------------------------------
+    // Register bus
+    // ------------------------------------------------------------------------
+    logic        req_wr, req_rd;
+    logic [15:0] req_addr;
+    logic [31:0] req_wdata;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            req_wr    <= 1'b0;
+            req_rd    <= 1'b0;
+            req_addr  <= '0;
+            req_wdata <= '0;
+        end else begin
+            req_wr    <= rb_wr;
+            req_rd    <= rb_rd;
+            req_addr  <= rb_addr;
+            req_wdata <= rb_wdata;
+        end
+    end
+
+    logic       hit_table, hit_shift, hit_state;
+    logic [4:0] req_slot;
+    logic [4:0] state_slot;
+
+    assign hit_table  = req_addr[15:5] == TABLE_BASE[15:5];
+    assign hit_shift  = req_addr[15:5] == SHIFT_BASE[15:5];
+    assign hit_state  = req_addr >= STATE_BASE && req_addr < STATE_BASE + 16'(L);
+    assign req_slot   = req_addr[4:0];
+    assign state_slot = 5'(req_addr - STATE_BASE);
+
+    logic [127:0] shift_table;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)                       shift_table <= '0;
+        else if (req_wr && hit_shift) shift_table[4*req_slot +: 4] <= req_wdata[3:0];
+    end
+
+    logic [5:0]  table_rdata;
+    logic [19:0] state_data;
+    logic [31:0] read_word;
+
+    always_comb begin
+        read_word = '0;
+        if (hit_table) read_word = {23'd0, table_rdata[5], 3'd0, table_rdata[4:0]};
+        if (hit_shift) read_word = {28'd0, shift_table[4*req_slot +: 4]};
+        if (hit_state) read_word = {6'd0, state_data[19], untrained_mask[state_slot], 5'd0, state_data[18:0]};
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rb_ack   <= 1'b0;
+            rb_rdata <= '0;
+        end else begin
+            rb_ack   <= (req_wr || req_rd) && (hit_table || hit_shift || hit_state);
+            rb_rdata <= req_rd ? read_word : '0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Coefficient port
+    // ------------------------------------------------------------------------
+    logic        farrow_we, taps_we;
+    logic [1:0]  taps_sel;
+    logic [4:0]  coef_slot_reg;
+    logic [35:0] coef_data_reg;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            farrow_we <= 1'b0;
+            taps_we   <= 1'b0;
+        end else begin
+            farrow_we <= coef_we && coef_band == 1'(BAND) && coef_sel == 3'd0;
+            taps_we   <= coef_we && coef_band == 1'(BAND) && coef_sel >= 3'd1 && coef_sel <= 3'd4;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        taps_sel      <= 2'(coef_sel - 3'd1);
+        coef_slot_reg <= coef_slot;
+        coef_data_reg <= coef_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Crossbar
+    // ------------------------------------------------------------------------
+    logic               xb_valid, xb_bad, xb_disabled, xb_untrained, xb_idle, xb_apply;
+    logic [4:0]         xb_slot;
+    logic signed [17:0] xb_i, xb_q;
+    logic [3:0]         xb_seq, xb_hist;
+
+    crossbar #(
+        .L (L)
+    ) u_crossbar (
+        .clk             (clk),
+        .rst             (rst),
+        .fb_valid        (fb_valid),
+        .fb_bin          (fb_bin),
+        .fb_i            (fb_i),
+        .fb_q            (fb_q),
+        .fb_frame        (fb_frame),
+        .fb_bad          (fb_bad),
+        .table_we        (req_wr && hit_table),
+        .table_slot      (req_slot),
+        .table_wdata     ({req_wdata[8], req_wdata[4:0]}),
+        .table_read_slot (req_slot),
+        .table_rdata     (table_rdata),
+        .flip_request    (flip_request),
+        .flip_pending    (flip_pending),
+        .apply_valid     (apply_valid),
+        .apply_frame     (apply_frame),
+        .apply_mask      (apply_mask),
+        .untrained_mask  (untrained_mask),
+        .xb_valid        (xb_valid),
+        .xb_slot         (xb_slot),
+        .xb_frame        (xb_frame),
+        .xb_i            (xb_i),
+        .xb_q            (xb_q),
+        .xb_bad          (xb_bad),
+        .xb_disabled     (xb_disabled),
+        .xb_untrained    (xb_untrained),
+        .xb_idle         (xb_idle),
+        .xb_apply        (xb_apply),
+        .xb_seq          (xb_seq),
+        .xb_hist         (xb_hist),
+        .xb_flip         (xb_flip),
+        .xb_flip_frame   (xb_flip_frame),
+        .xb_changed_mask (xb_changed_mask)
+    );
+
+    assign xb_start = xb_valid && xb_slot == 5'd0;
+
+    // ------------------------------------------------------------------------
+    // Farrow resampler
+    // ------------------------------------------------------------------------
+    logic               fr_valid, fr_bad, fr_disabled, fr_untrained, fr_idle, fr_apply;
+    logic [4:0]         fr_slot;
+    logic [31:0]        fr_frame;
+    logic signed [17:0] fr_i, fr_q;
+    logic [3:0]         fr_hist;
+
+    farrow u_farrow (
+        .clk          (clk),
+        .rst          (rst),
+        .xb_valid     (xb_valid),
+        .xb_slot      (xb_slot),
+        .xb_frame     (xb_frame),
+        .xb_i         (xb_i),
+        .xb_q         (xb_q),
+        .xb_bad       (xb_bad),
+        .xb_disabled  (xb_disabled),
+        .xb_untrained (xb_untrained),
+        .xb_idle      (xb_idle),
+        .xb_apply     (xb_apply),
+        .xb_seq       (xb_seq),
+        .xb_hist      (xb_hist),
+        .coef_we      (farrow_we),
+        .coef_slot    (coef_slot_reg),
+        .coef_data    (coef_data_reg[18:0]),
+        .state_slot   (state_slot),
+        .state_data   (state_data),
+        .fr_valid     (fr_valid),
+        .fr_slot      (fr_slot),
+        .fr_frame     (fr_frame),
+        .fr_i         (fr_i),
+        .fr_q         (fr_q),
+        .fr_bad       (fr_bad),
+        .fr_disabled  (fr_disabled),
+        .fr_untrained (fr_untrained),
+        .fr_idle      (fr_idle),
+        .fr_apply     (fr_apply),
+        .fr_hist      (fr_hist)
+    );
+
+    // ------------------------------------------------------------------------
+    // Equalizer
+    // ------------------------------------------------------------------------
+    equalizer #(
+        .DEFAULT_TAPS (DEFAULT_TAPS)
+    ) u_equalizer (
+        .clk          (clk),
+        .rst          (rst),
+        .fr_valid     (fr_valid),
+        .fr_slot      (fr_slot),
+        .fr_frame     (fr_frame),
+        .fr_i         (fr_i),
+        .fr_q         (fr_q),
+        .fr_bad       (fr_bad),
+        .fr_disabled  (fr_disabled),
+        .fr_untrained (fr_untrained),
+        .fr_idle      (fr_idle),
+        .fr_apply     (fr_apply),
+        .fr_hist      (fr_hist),
+        .coef_we      (taps_we),
+        .coef_tap     (taps_sel),
+        .coef_slot    (coef_slot_reg),
+        .coef_data    (coef_data_reg),
+        .eq_valid     (eq_valid),
+        .eq_slot      (eq_slot),
+        .eq_frame     (eq_frame),
+        .eq_i         (eq_i),
+        .eq_q         (eq_q),
+        .eq_bad       (eq_bad),
+        .eq_disabled  (eq_disabled),
+        .eq_untrained (eq_untrained)
+    );
+
+    // ------------------------------------------------------------------------
+    // Requantizer
+    // ------------------------------------------------------------------------
+    requantizer u_requantizer (
+        .clk               (clk),
+        .rst               (rst),
+        .eq_valid          (eq_valid),
+        .eq_slot           (eq_slot),
+        .eq_frame          (eq_frame),
+        .eq_i              (eq_i),
+        .eq_q              (eq_q),
+        .eq_bad            (eq_bad),
+        .eq_disabled       (eq_disabled),
+        .eq_untrained      (eq_untrained),
+        .shift_table       (shift_table),
+        .untrained_invalid (untrained_invalid),
+        .sat_clear         (sat_clear),
+        .sat_count         (sat_count),
+        .rq_valid          (rq_valid),
+        .rq_slot           (rq_slot),
+        .rq_frame          (rq_frame),
+        .rq_i              (rq_i),
+        .rq_q              (rq_q),
+        .rq_invalid        (rq_invalid)
+    );
+
+endmodule

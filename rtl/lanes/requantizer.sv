@@ -1,0 +1,143 @@
+// ============================================================================
+// requantizer.sv   lane shift to 8 bits, channel invalid flag
+// ============================================================================
+
+module requantizer (
+    input  logic               clk,
+    input  logic               rst,
+
+    input  logic               eq_valid,
+    input  logic [4:0]         eq_slot,
+    input  logic [31:0]        eq_frame,
+    input  logic signed [17:0] eq_i,
+    input  logic signed [17:0] eq_q,
+    input  logic               eq_bad,
+    input  logic               eq_disabled,
+    input  logic               eq_untrained,
+
+    input  logic [127:0]       shift_table,
+    input  logic               untrained_invalid,
+    input  logic               sat_clear,
+    output logic [31:0]        sat_count,
+
+    output logic               rq_valid,
+    output logic [4:0]         rq_slot,
+    output logic [31:0]        rq_frame,
+    output logic signed [7:0]  rq_i,
+    output logic signed [7:0]  rq_q,
+    output logic               rq_invalid
+);
+
+    localparam int DEPTH = 4;
+
+    typedef struct packed {
+        logic        valid;
+        logic [4:0]  slot;
+        logic [31:0] frame;
+        logic        invalid;
+    } tag_t;
+
+    // ------------------------------------------------------------------------
+    // Good frames since the last bad frame
+    // ------------------------------------------------------------------------
+    // Updated with slot 0, so the count seen one stage later covers frame m.
+    logic [5:0] good_frames;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            good_frames <= '0;
+        end else if (eq_valid && eq_slot == 5'd0) begin
+            if (eq_bad)                    good_frames <= '0;
+            else if (good_frames != 6'd32) good_frames <= good_frames + 6'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 1: shift and flags
+    // ------------------------------------------------------------------------
+    tag_t               tag [1:DEPTH];
+    logic [3:0]         shift [1:2];
+    logic signed [17:0] value_i, value_q;
+    logic               disabled_1;
+    logic               untrained_1;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int k = 1; k <= DEPTH; k++) tag[k] <= '0;
+        end else begin
+            tag[1].valid   <= eq_valid;
+            tag[1].slot    <= eq_slot;
+            tag[1].frame   <= eq_frame;
+            tag[1].invalid <= 1'b0;
+            for (int k = 2; k <= DEPTH; k++) tag[k] <= tag[k-1];
+            tag[2].invalid <= good_frames != 6'd32 || disabled_1 || (untrained_1 && untrained_invalid);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        shift[1]    <= shift_table[4*eq_slot +: 4];
+        value_i     <= eq_i;
+        value_q     <= eq_q;
+        disabled_1  <= eq_disabled;
+        untrained_1 <= eq_untrained;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: add rounding half, stage 3: arithmetic shift
+    // ------------------------------------------------------------------------
+    logic signed [18:0] rounded_i, rounded_q;
+    logic signed [18:0] half;
+    logic signed [18:0] shifted_i, shifted_q;
+
+    assign half = shift[1] == 4'd0 ? 19'sd0 : 19'sd1 <<< (shift[1] - 4'd1);
+
+    always_ff @(posedge clk) begin
+        rounded_i <= 19'(value_i) + half;
+        rounded_q <= 19'(value_q) + half;
+        shift[2]  <= shift[1];
+        shifted_i <= rounded_i >>> shift[2];
+        shifted_q <= rounded_q >>> shift[2];
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 4: saturate and count
+    // ------------------------------------------------------------------------
+    function automatic logic signed [7:0] clamp(input logic signed [18:0] v);
+        if (v > 19'sd127)       return 8'sd127;
+        else if (v < -19'sd128) return -8'sd128;
+        else                    return 8'(v);
+    endfunction
+
+    logic [1:0] saturated;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            saturated <= '0;
+        end else begin
+            saturated[0] <= tag[3].valid && (shifted_i > 19'sd127 || shifted_i < -19'sd128);
+            saturated[1] <= tag[3].valid && (shifted_q > 19'sd127 || shifted_q < -19'sd128);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        rq_i <= clamp(shifted_i);
+        rq_q <= clamp(shifted_q);
+    end
+
+    // A clear wins over the count of the same cycle.
+    logic [32:0] sat_next;
+
+    assign sat_next = 33'(sat_count) + 33'(saturated[0]) + 33'(saturated[1]);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)            sat_count <= '0;
+        else if (sat_clear) sat_count <= '0;
+        else                sat_count <= sat_next[32] ? 32'hFFFF_FFFF : sat_next[31:0];
+    end
+
+    assign rq_valid   = tag[DEPTH].valid;
+    assign rq_slot    = tag[DEPTH].slot;
+    assign rq_frame   = tag[DEPTH].frame;
+    assign rq_invalid = tag[DEPTH].invalid;
+
+endmodule

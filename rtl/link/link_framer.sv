@@ -1,0 +1,347 @@
+// ============================================================================
+// link_framer.sv   link frame assembly, CRC and timed release
+// ============================================================================
+
+module link_framer #(
+    parameter int LANES   = 24,
+    parameter int RELEASE = 512
+) (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic [4:0]  tl_slot,
+    input  logic [31:0] tl_frame,
+
+    input  logic        rq0_valid,
+    input  logic [4:0]  rq0_slot,
+    input  logic [31:0] rq0_frame,
+    input  logic [7:0]  rq0_i,
+    input  logic [7:0]  rq0_q,
+    input  logic        rq0_invalid,
+
+    input  logic        rq1_valid,
+    input  logic [4:0]  rq1_slot,
+    input  logic [31:0] rq1_frame,
+    input  logic [7:0]  rq1_i,
+    input  logic [7:0]  rq1_q,
+    input  logic        rq1_invalid,
+
+    input  logic        ref_lost,
+    input  logic        adc0_lost,
+    input  logic        adc1_lost,
+    input  logic        aligned,
+    input  logic        training_frozen,
+    input  logic [23:0] pps_tag,
+    input  logic [7:0]  epoch,
+
+    output logic        lf_valid,
+    output logic        lf_first,
+    output logic [31:0] lf_word,
+
+    output logic        late_event,
+    output logic [15:0] late_count
+);
+
+    localparam int         BUFFERED   = RELEASE / 32;
+    localparam int         TAG_WORD   = LANES + 3;
+    localparam logic [4:0] FLAGS_LOW  = 5'(LANES + 1);
+    localparam logic [4:0] FLAGS_HIGH = 5'(LANES + 2);
+    localparam logic [31:0] LATE_FLAGS_HIGH = 32'((64'd1 << (2 * LANES - 32)) - 1);
+
+    initial begin
+        assert (BUFFERED == 16) else $error("link_framer: buffer sized for 16 frames");
+        assert (LANES % 2 == 0 && LANES >= 16 && LANES <= 26)
+            else $error("link_framer: LANES must be even, 16 to 26");
+    end
+
+    function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [31:0] data);
+        logic [31:0] c;
+        c = crc;
+        for (int i = 31; i >= 0; i--) begin
+            if (c[31] ^ data[i]) c = {c[30:0], 1'b0} ^ 32'h04C11DB7;
+            else                 c = {c[30:0], 1'b0};
+        end
+        return c;
+    endfunction
+
+    // ========================================================================
+    // Arrival side
+    // ========================================================================
+    logic [31:0] frame_ram [512];
+    logic        ram_we;
+    logic [8:0]  ram_waddr;
+    logic [31:0] ram_wdata;
+
+    logic        in_frame;
+    logic        arrival_ok;
+    logic [4:0]  expect_slot;
+    logic [31:0] arrival_frame;
+    logic [15:0] even0;
+    logic [15:0] even1;
+    logic [63:0] flags;
+    logic        defer_we;
+    logic [8:0]  defer_addr;
+    logic [31:0] defer_data;
+
+    logic        bands_match;
+    logic        ok_now;
+    logic [3:0]  index_in;
+    logic [4:0]  word0_in;
+    logic [4:0]  word1_in;
+
+    assign bands_match = rq1_valid && rq1_slot == rq0_slot && rq1_frame == rq0_frame;
+    assign ok_now      = (rq0_slot == 5'd0) ? bands_match
+                       : arrival_ok && in_frame && bands_match
+                         && rq0_slot == expect_slot && rq0_frame == arrival_frame;
+    assign index_in    = rq0_frame[3:0];
+    assign word0_in    = 5'd3 + {1'b0, rq0_slot[4:1]};
+    assign word1_in    = 5'(3 + LANES / 2) + {1'b0, rq0_slot[4:1]};
+
+    // slot tracking
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            in_frame      <= 1'b0;
+            arrival_ok    <= 1'b0;
+            expect_slot   <= '0;
+            arrival_frame <= '0;
+        end else if (rq0_valid) begin
+            in_frame      <= rq0_slot != 5'd31;
+            arrival_ok    <= ok_now;
+            expect_slot   <= rq0_slot + 1'b1;
+            if (rq0_slot == 5'd0) arrival_frame <= rq0_frame;
+        end else begin
+            in_frame   <= 1'b0;
+            arrival_ok <= 1'b0;
+        end
+    end
+
+    // lane pairs and flags
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            even0      <= '0;
+            even1      <= '0;
+            flags      <= '0;
+            defer_we   <= 1'b0;
+            defer_addr <= '0;
+            defer_data <= '0;
+        end else begin
+            defer_we <= 1'b0;
+            if (rq0_valid && rq0_slot < 5'(LANES)) begin
+                flags[{1'b0, rq0_slot}]         <= rq0_invalid;
+                flags[6'(LANES) + {1'b0, rq0_slot}] <= rq1_invalid;
+                if (!rq0_slot[0]) begin
+                    even0 <= {rq0_i, rq0_q};
+                    even1 <= {rq1_i, rq1_q};
+                end else begin
+                    defer_we   <= 1'b1;
+                    defer_addr <= {index_in, word1_in};
+                    defer_data <= {even1, rq1_i, rq1_q};
+                end
+            end
+        end
+    end
+
+    // Band 0 is written in its odd slot and band 1 one cycle later, so the
+    // single write port never sees two words at once.
+    always_comb begin
+        ram_we    = 1'b0;
+        ram_waddr = defer_addr;
+        ram_wdata = defer_data;
+        if (rq0_valid && rq0_slot < 5'(LANES) && rq0_slot[0]) begin
+            ram_we    = 1'b1;
+            ram_waddr = {index_in, word0_in};
+            ram_wdata = {even0, rq0_i, rq0_q};
+        end else if (defer_we) begin
+            ram_we    = 1'b1;
+        end else if (rq0_valid && rq0_slot == FLAGS_LOW) begin
+            ram_we    = 1'b1;
+            ram_waddr = {index_in, 5'd1};
+            ram_wdata = flags[31:0];
+        end else if (rq0_valid && rq0_slot == FLAGS_HIGH) begin
+            ram_we    = 1'b1;
+            ram_waddr = {index_in, 5'd2};
+            ram_wdata = flags[63:32];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ram_we) frame_ram[ram_waddr] <= ram_wdata;
+    end
+
+    // ========================================================================
+    // Timeline side
+    // ========================================================================
+    logic        started;
+    logic [4:0]  last_slot;
+    logic [31:0] next_frame;
+    logic        restart;
+    logic [4:0]  history;
+    logic        release_now;
+
+    assign restart     = !started || tl_slot != last_slot + 1'b1
+                      || (tl_slot == 5'd0 && tl_frame != next_frame);
+    assign release_now = tl_slot == 5'd0 && !restart && history >= 5'(BUFFERED - 1);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            started    <= 1'b0;
+            last_slot  <= '0;
+            next_frame <= '0;
+            history    <= '0;
+        end else begin
+            started   <= 1'b1;
+            last_slot <= tl_slot;
+            if (tl_slot == 5'd0) next_frame <= tl_frame + 1'b1;
+            if (restart)                                        history <= '0;
+            else if (tl_slot == 5'd0 && history != 5'(BUFFERED)) history <= history + 1'b1;
+        end
+    end
+
+    // per-frame header, sampled when sample 32f enters the filterbank
+    logic [36:0] header [16];
+    logic [36:0] header_out;
+
+    assign header_out = header[tl_frame[3:0]];
+
+    always_ff @(posedge clk) begin
+        if (tl_slot == 5'd0)
+            header[tl_frame[3:0]] <= {training_frozen, aligned, adc1_lost, adc0_lost, ref_lost,
+                                      pps_tag, epoch};
+    end
+
+    // completion marks, tagged with frame bits [11:4]
+    logic [15:0] complete;
+    logic [7:0]  complete_tag [16];
+    logic [15:0] release_frame;
+    logic        release_late;
+
+    assign release_frame = tl_frame[15:0] - 16'(BUFFERED);
+    assign release_late  = !complete[tl_frame[3:0]]
+                        || complete_tag[tl_frame[3:0]] != release_frame[11:4];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            complete <= '0;
+            for (int i = 0; i < 16; i++) complete_tag[i] <= '0;
+        end else begin
+            if (restart) complete <= '0;
+            else if (rq0_valid && rq0_slot == 5'd31 && ok_now) begin
+                complete[index_in]     <= 1'b1;
+                complete_tag[index_in] <= rq0_frame[11:4];
+            end
+        end
+    end
+
+    // ========================================================================
+    // Read pipeline
+    // ========================================================================
+    // A: frame selected, B: RAM word, C: word assembled, D: CRC and output
+    logic        a_valid;
+    logic [4:0]  a_word;
+    logic [3:0]  a_index;
+    logic [15:0] a_frame;
+    logic        a_late;
+    logic [36:0] a_header;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            a_valid    <= 1'b0;
+            a_word     <= '0;
+            a_index    <= '0;
+            a_frame    <= '0;
+            a_late     <= 1'b0;
+            a_header   <= '0;
+            late_event <= 1'b0;
+            late_count <= '0;
+        end else begin
+            late_event <= 1'b0;
+            if (release_now) begin
+                a_valid    <= 1'b1;
+                a_word     <= '0;
+                a_index    <= tl_frame[3:0];
+                a_frame    <= release_frame;
+                a_late     <= release_late;
+                a_header   <= header_out;
+                late_event <= release_late;
+                if (release_late && late_count != '1) late_count <= late_count + 1'b1;
+            end else if (a_valid) begin
+                a_word  <= a_word + 1'b1;
+                a_valid <= a_word != 5'd31;
+            end
+        end
+    end
+
+    logic [31:0] ram_q;
+    logic        b_valid;
+    logic        b_first;
+    logic        b_last;
+    logic        b_use_ram;
+    logic [31:0] b_fixed;
+
+    always_ff @(posedge clk) begin
+        ram_q <= frame_ram[{a_index, a_word}];
+    end
+
+    // Words that do not come from the RAM are prepared a stage early, so
+    // the RAM output sees a single multiplexer.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            b_valid   <= 1'b0;
+            b_first   <= 1'b0;
+            b_last    <= 1'b0;
+            b_use_ram <= 1'b0;
+            b_fixed   <= '0;
+        end else begin
+            b_valid   <= a_valid;
+            b_first   <= a_valid && a_word == 5'd0;
+            b_last    <= a_valid && a_word == 5'd31;
+            b_use_ram <= !a_late && a_word != 5'd0 && a_word < 5'(TAG_WORD);
+            if (a_word == 5'd0)
+                b_fixed <= {8'hBC, a_frame, 2'b00, a_late, a_header[36:32]};
+            else if (a_word == 5'd1)
+                b_fixed <= 32'hFFFF_FFFF;
+            else if (a_word == 5'd2)
+                b_fixed <= LATE_FLAGS_HIGH;
+            else if (a_word == 5'(TAG_WORD))
+                b_fixed <= a_header[31:0];
+            else
+                b_fixed <= '0;
+        end
+    end
+
+    logic        c_valid;
+    logic        c_first;
+    logic        c_last;
+    logic [31:0] c_word;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            c_valid <= 1'b0;
+            c_first <= 1'b0;
+            c_last  <= 1'b0;
+            c_word  <= '0;
+        end else begin
+            c_valid <= b_valid;
+            c_first <= b_first;
+            c_last  <= b_last;
+            c_word  <= b_use_ram ? ram_q : b_fixed;
+        end
+    end
+
+    logic [31:0] crc;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            crc      <= '1;
+            lf_valid <= 1'b0;
+            lf_first <= 1'b0;
+            lf_word  <= '0;
+        end else begin
+            lf_valid <= c_valid;
+            lf_first <= c_first;
+            lf_word  <= c_last ? ~crc : c_word;
+            crc      <= crc_step(c_first ? 32'hFFFF_FFFF : crc, c_word);
+        end
+    end
+
+endmodule

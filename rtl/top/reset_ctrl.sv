@@ -1,0 +1,128 @@
+// ============================================================================
+// reset_ctrl.sv   per-domain resets from lock, loss and host requests
+// ============================================================================
+
+module reset_ctrl (
+    input  logic       clk_dsp,
+    input  logic       clk_sram,
+    input  logic       clk_link,
+    input  logic       clk_comb,
+    input  logic [1:0] clk_adc,
+    input  logic       lock_r,
+    input  logic       lock_c,
+
+    input  logic [1:0] adc_lost,
+    input  logic [4:0] reset_request,
+    input  logic       qspi_cs_n,
+
+    output logic       rst_dsp,
+    output logic       rst_sram,
+    output logic       rst_link,
+    output logic       rst_comb,
+    output logic [1:0] rst_adc,
+    output logic       rst_host,
+
+    output logic [1:0] rst_dsp_adc,
+    output logic       rst_dsp_sram,
+    output logic       rst_dsp_comb
+);
+
+    // ------------------------------------------------------------------------
+    // dsp
+    // ------------------------------------------------------------------------
+    reset_sync u_dsp (
+        .clk  (clk_dsp),
+        .arst (!lock_r),
+        .rst  (rst_dsp)
+    );
+
+    // ------------------------------------------------------------------------
+    // Requestable domains
+    // ------------------------------------------------------------------------
+    // Every domain is in reset while dsp is, so both sides of each crossing
+    // with dsp are reset together. The request counter is cleared only by
+    // the base reset, to avoid holding the domain in its own reset.
+    logic [4:0] domain_clk;
+    logic [4:0] domain_arst;
+    logic [4:0] domain_rst;
+
+    assign domain_clk  = {clk_comb, clk_link, clk_sram, clk_adc[1], clk_adc[0]};
+    assign domain_arst = {rst_dsp || !lock_c, rst_dsp, rst_dsp,
+                          rst_dsp || adc_lost[1], rst_dsp || adc_lost[0]};
+
+    for (genvar d = 0; d < 5; d++) begin : g_domain
+        logic       base_rst;
+        logic       request;
+        logic [6:0] hold;
+        logic       held;
+
+        reset_sync u_base (
+            .clk  (domain_clk[d]),
+            .arst (domain_arst[d]),
+            .rst  (base_rst)
+        );
+
+        cdc_pulse u_request (
+            .src_clk   (clk_dsp),
+            .src_rst   (rst_dsp),
+            .src_pulse (reset_request[d]),
+            .dst_clk   (domain_clk[d]),
+            .dst_rst   (base_rst),
+            .dst_pulse (request)
+        );
+
+        always_ff @(posedge domain_clk[d] or posedge base_rst) begin
+            if (base_rst)       hold <= '0;
+            else if (request)   hold <= 7'd64;
+            else if (hold != 0) hold <= hold - 1'b1;
+        end
+
+        always_ff @(posedge domain_clk[d] or posedge base_rst) begin
+            if (base_rst) held <= 1'b1;
+            else          held <= request || hold != 0;
+        end
+
+        assign domain_rst[d] = held;
+    end
+
+    assign rst_adc  = domain_rst[1:0];
+    assign rst_sram = domain_rst[2];
+    assign rst_link = domain_rst[3];
+    assign rst_comb = domain_rst[4];
+
+    // ------------------------------------------------------------------------
+    // dsp sides of the crossings
+    // ------------------------------------------------------------------------
+    reset_sync u_dsp_adc0 (.clk(clk_dsp), .arst(rst_adc[0]), .rst(rst_dsp_adc[0]));
+    reset_sync u_dsp_adc1 (.clk(clk_dsp), .arst(rst_adc[1]), .rst(rst_dsp_adc[1]));
+    reset_sync u_dsp_sram (.clk(clk_dsp), .arst(rst_sram),   .rst(rst_dsp_sram));
+    reset_sync u_dsp_comb (.clk(clk_dsp), .arst(rst_comb),   .rst(rst_dsp_comb));
+
+    // ------------------------------------------------------------------------
+    // host
+    // ------------------------------------------------------------------------
+    // SCK runs only inside a transaction, so the host reset is released from
+    // dsp while CS_N has been high for four cycles. A release can then meet
+    // an SCK edge only if CS_N falls within about 50 ns of it.
+    logic       cs_n_sync;
+    logic [1:0] cs_n_high;
+
+    cdc_sync #(.RESET_VALUE(1'b0)) u_cs_n (
+        .clk (clk_dsp),
+        .rst (rst_dsp),
+        .d   (qspi_cs_n),
+        .q   (cs_n_sync)
+    );
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            cs_n_high <= '0;
+            rst_host  <= 1'b1;
+        end else begin
+            if (!cs_n_sync)          cs_n_high <= '0;
+            else if (!(&cs_n_high))  cs_n_high <= cs_n_high + 1'b1;
+            if (&cs_n_high && cs_n_sync) rst_host <= 1'b0;
+        end
+    end
+
+endmodule

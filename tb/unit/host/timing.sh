@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# timing.sh   host units placed and routed alone, grade 8
+# ============================================================================
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=${BUILD_DIR:-$root/build/link-host}/host_timing
+mkdir -p "$work"
+cd "$work"
+lib="$root/rtl/lib/cdc_sync.sv $root/rtl/lib/reset_sync.sv"
+host=$root/rtl/host
+
+# --- synthesis
+yosys -q -l qspi_synth.log -p "read_slang $lib $host/qspi_slave.sv --top qspi_slave;
+    synth_ecp5 -top qspi_slave -json qspi_slave.json"
+yosys -q -l regs_synth.log -p "read_slang $lib $host/host_bridge.sv $host/host_regs.sv --top host_regs;
+    synth_ecp5 -top host_regs -json host_regs.json"
+yosys -q -l comb_synth.log -p "read_slang $lib $host/host_bridge.sv $host/comb_regs.sv --top comb_regs;
+    synth_ecp5 -top comb_regs -json comb_regs.json"
+
+# --- place and route
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --threads 1 \
+    --json qspi_slave.json --freq 67 > qspi_pnr.log 2>&1
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --threads 1 \
+    --json host_regs.json --freq 133 > regs_pnr.log 2>&1
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --threads 1 \
+    --json comb_regs.json --freq 120 > comb_pnr.log 2>&1
+
+# --- figures against targets, the last report of each clock counts
+python3 - <<'PY'
+import re, sys
+runs = [("qspi_pnr.log", "qspi_sck", 67.0), ("qspi_pnr.log", "qspi_cs_n", 67.0),
+        ("regs_pnr.log", "clk", 133.0), ("comb_pnr.log", "clk", 120.0)]
+status = 0
+for log, clock, target in runs:
+    text = open(log).read()
+    found = re.findall(r"Max frequency for clock +'([^']*)': ([0-9.]+) MHz", text)
+    figures = [float(f) for name, f in found if name == clock]
+    if not figures:
+        print(f"FAIL {log} {clock}: no figure")
+        status = 1
+        continue
+    verdict = "PASS" if figures[-1] >= target else "FAIL"
+    status |= verdict == "FAIL"
+    print(f"{verdict} {log:13s} {clock:9s} {figures[-1]:7.1f} MHz (target {target:.0f})")
+sys.exit(status)
+PY

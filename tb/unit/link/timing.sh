@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# ============================================================================
+# timing.sh   link units placed and routed alone, grade 8
+# ============================================================================
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=${BUILD_DIR:-$root/build/link-host}/link_timing
+mkdir -p "$work"
+cd "$work"
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+lib=("$root/rtl/lib/cdc_sync.sv" "$root/rtl/lib/reset_sync.sv")
+
+# --- synthesis
+yosys -q -l framer_synth.log -p "read_slang ${lib[*]} $root/rtl/link/link_framer.sv --top link_framer;
+    synth_ecp5 -top link_framer -json link_framer.json"
+yosys -q -l pps_synth.log -p "read_slang ${lib[*]} $root/rtl/link/pps_timer.sv --top pps_timer;
+    synth_ecp5 -top pps_timer -json pps_timer.json"
+yosys -q -l tx_synth.log -p "read_slang ${lib[*]} $cells $root/rtl/link/link_tx.sv --top link_tx;
+    synth_ecp5 -top link_tx -json link_tx.json"
+
+# --- place and route
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --threads 1 \
+    --json link_framer.json --freq 133 > framer_pnr.log 2>&1
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --threads 1 \
+    --json pps_timer.json --freq 133 > pps_pnr.log 2>&1
+
+# I/O cells are packed only on constrained pins, so link_tx runs as a top
+# level with its ten pairs on bank 6.
+cat > link_tx.lpf <<'LPF'
+LOCATE COMP "clk_edge"     SITE "H2";
+LOCATE COMP "clk_dsp"      SITE "K2";
+LOCATE COMP "link_data[0]" SITE "L2";
+LOCATE COMP "link_data[1]" SITE "N1";
+LOCATE COMP "link_data[2]" SITE "P4";
+LOCATE COMP "link_data[3]" SITE "R4";
+LOCATE COMP "link_data[4]" SITE "V4";
+LOCATE COMP "link_data[5]" SITE "W4";
+LOCATE COMP "link_data[6]" SITE "T3";
+LOCATE COMP "link_data[7]" SITE "P2";
+LOCATE COMP "link_frame"   SITE "V1";
+LOCATE COMP "link_clk"     SITE "V3";
+IOBUF  PORT "link_data[0]" IO_TYPE=LVDS;
+IOBUF  PORT "link_data[1]" IO_TYPE=LVDS;
+IOBUF  PORT "link_data[2]" IO_TYPE=LVDS;
+IOBUF  PORT "link_data[3]" IO_TYPE=LVDS;
+IOBUF  PORT "link_data[4]" IO_TYPE=LVDS;
+IOBUF  PORT "link_data[5]" IO_TYPE=LVDS;
+IOBUF  PORT "link_data[6]" IO_TYPE=LVDS;
+IOBUF  PORT "link_data[7]" IO_TYPE=LVDS;
+IOBUF  PORT "link_frame"   IO_TYPE=LVDS;
+IOBUF  PORT "link_clk"     IO_TYPE=LVDS;
+FREQUENCY PORT "clk_edge" 267 MHZ;
+FREQUENCY PORT "clk_dsp"  133 MHZ;
+LPF
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --threads 1 \
+    --json link_tx.json --lpf link_tx.lpf --lpf-allow-unconstrained > tx_pnr.log 2>&1 || true
+
+# --- figures against targets, the last report of each clock counts
+python3 - <<'PY'
+import re, sys
+runs = [("framer_pnr.log", "clk", 133.0), ("pps_pnr.log", "clk", 133.0),
+        ("tx_pnr.log", "sclk", 133.0), ("tx_pnr.log", "clk_edge", 267.0),
+        ("tx_pnr.log", "clk_dsp", 133.0)]
+status = 0
+for log, clock, target in runs:
+    text = open(log).read()
+    found = re.findall(r"Max frequency for clock +'([^']*)': ([0-9.]+) MHz", text)
+    figures = [float(f) for name, f in found if clock in name.split("$")]
+    if not figures:
+        print(f"FAIL {log} {clock}: no figure")
+        status = 1
+        continue
+    verdict = "PASS" if figures[-1] >= target else "FAIL"
+    status |= verdict == "FAIL"
+    print(f"{verdict} {log:16s} {clock:9s} {figures[-1]:7.1f} MHz (target {target:.0f})")
+sys.exit(status)
+PY
