@@ -207,13 +207,15 @@ channel set and words 3 to ``L + 2`` zero. The rule is given in
 ``doc/units/link.rst``.
 
 The status bits and word ``L + 3`` describe frame ``m`` as it stands when
-its sample ``32m`` enters the filterbank. The reference-lost and ADC-lost
-bits cover the frames given in section 2.1.1 of the specification. The
-aligned bit is set in every frame after the global alignment. Training
-frozen is set while ``TRAIN_ENABLE`` is set and a loss is flagged, either
-band frame is bad or the comb is not playing. The PPS count is 0 in the
-frame that sees the edge, counts up by one per frame and is ``FFFFFFh``
-before the first edge. The epoch is that of the last apply that landed at or
+its sample ``32m`` enters the filterbank, so an asynchronous event that acts
+inside frame ``m`` (section 2.1.1 of the specification) shows in these
+fields from frame ``m + 1``. The reference-lost and ADC-lost bits otherwise
+cover the frames given in section 2.1.1, and a release at a strobe clears
+them in the strobe's own frame. The aligned bit is set in every frame after
+the global alignment. Training frozen is set while ``TRAIN_ENABLE`` is set
+and a loss is flagged, either band frame is bad or the comb is not playing.
+The PPS count is 0 in the frame after the one in which the edge acts, counts
+up by one per frame and is ``FFFFFFh`` before the first edge. The epoch is that of the last apply that landed at or
 before frame ``m``.
 
 With ``L = 24`` the payload is 768 bits per frame (2.4 Gb/s) and with

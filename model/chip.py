@@ -494,10 +494,15 @@ def run(case, adc):
                                                       untrained_invalid)
 
     # status, time tag, frames
+    # Status is sampled as sample 32m enters the filterbank, so an event in
+    # the middle of frame m shows from frame m + 1. Strobe releases fall on
+    # frame boundaries and clear in their own frame.
+    ref_shown = bands.ref_lost & np.concatenate(([False], bands.ref_lost[:-1]))
+    adc_shown = [np.concatenate(([False], lost[:-1])) for lost in bands.adc_lost]
     status = np.full(frames, STATUS_ALIGNED, dtype=np.int64)
-    status |= np.where(bands.ref_lost, STATUS_REF_LOST, 0)
-    status |= np.where(bands.adc_lost[0], STATUS_ADC0_LOST, 0)
-    status |= np.where(bands.adc_lost[1], STATUS_ADC1_LOST, 0)
+    status |= np.where(ref_shown, STATUS_REF_LOST, 0)
+    status |= np.where(adc_shown[0], STATUS_ADC0_LOST, 0)
+    status |= np.where(adc_shown[1], STATUS_ADC1_LOST, 0)
     loss = bands.ref_lost | bands.adc_lost[0] | bands.adc_lost[1] | bands.bad[0] | bands.bad[1]
     frozen = train & (loss | ~bands.comb_playing)
     status |= np.where(frozen, STATUS_FROZEN, 0)
@@ -601,7 +606,7 @@ def pps_tags(case, timeline):
     for edge in sorted(case.get("pps", [])):
         if edge < timeline.align + MARGIN:
             raise CaseError("PPS edge at %d precedes the alignment" % edge)
-        frame = timeline.event_frame(edge, "PPS edge")
+        frame = timeline.event_frame(edge, "PPS edge") + 1
         after = m >= frame
         tag[after] = np.minimum(m[after] - frame, TAG_MAX)
     return tag

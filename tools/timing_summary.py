@@ -58,6 +58,8 @@ def main():
 
     # Crossings
     bounds = load_bounds(sys.argv[3]) if len(sys.argv) > 3 else {}
+    if len(sys.argv) > 3 and not bounds:
+        failures.append(f"crossing bound file {sys.argv[3]} has no entries")
     if crossings:
         print()
         print("crossing                                                       max_ns  bound_ns")

@@ -339,6 +339,9 @@ module javelina_top #(
     logic        apply_overrun;
     logic        apply_cancelled;
 
+    logic comb_run;
+    logic train_enable;
+
     always_comb begin : comb_units_idle
         coef_we         = 1'b0;
         coef_band       = 1'b0;
@@ -353,7 +356,7 @@ module javelina_top #(
         epoch_status    = '0;
         apply_errors    = '0;
         windows         = '0;
-        training_frozen = 1'b1;
+        training_frozen = train_enable;
         comb_playing    = 1'b0;
         apply_overrun   = 1'b0;
         apply_cancelled = 1'b0;
@@ -452,14 +455,8 @@ module javelina_top #(
     logic [1:0]  adc_lost_last;
     logic        ref_lost_last;
 
-    for (genvar i = 0; i < 4; i++) begin : g_qspi_io
-        BB u_buffer (
-            .I (qspi_io_out[i]),
-            .T (!qspi_io_oe),
-            .O (qspi_io_in[i]),
-            .B (qspi_io[i])
-        );
-    end
+    assign qspi_io    = qspi_io_oe ? qspi_io_out : 4'bzzzz;
+    assign qspi_io_in = qspi_io;
 
     qspi_slave u_qspi (
         .arst_host   (rst_host),
@@ -516,8 +513,8 @@ module javelina_top #(
         .rb_rdata_in       (lane_rdata[0] | lane_rdata[1]),
         .rb_ack_in         (|lane_ack),
         .align_enable      (align_enable),
-        .comb_run          (),
-        .train_enable      (),
+        .comb_run          (comb_run),
+        .train_enable      (train_enable),
         .untrained_invalid (untrained_invalid),
         .irq_enable        (),
         .active_period     (4'd13),
@@ -606,14 +603,8 @@ module javelina_top #(
         end
     end
 
-    for (genvar i = 0; i < 36; i++) begin : g_sram_dq
-        BB u_buffer (
-            .I (1'b0),
-            .T (1'b1),
-            .O (sram_dq_in[i]),
-            .B (sram_dq[i])
-        );
-    end
+    assign sram_dq    = {36{1'bz}};
+    assign sram_dq_in = sram_dq;
 
     assign sram_dq_unused = ^sram_dq_in;
 

@@ -135,7 +135,8 @@ def test_chip_frames_follow_format(name):
     words = result.frames.astype(np.int64)
     first = case["compare"]["first_frame"]
     align = result.align_sample
-    edges = [(p - align - 8) // 32 for p in case.get("pps", [])]
+    # the count starts in the frame after the one the edge acts on
+    edges = [(p - align - 8) // 32 + 1 for p in case.get("pps", [])]
     for row in range(words.shape[0]):
         m = first + row
         frame = words[row].tolist()

@@ -303,13 +303,15 @@ def test_loss_and_return(kind):
         # the flags clear at the second of two passing checks
         release += STROBE_SPACING // 32
     bad = (m >= frame_of(start)) & (m < release)
+    # status shows an event from the frame after the one it acts on
     if kind == "adc_gap":
-        lost = (m >= frame_of(start + 100)) & (m < frame_of(start + length + QUALIFY))
+        lost = (m >= frame_of(start + 100) + 1) & (m < frame_of(start + length + QUALIFY) + 1)
         assert status_bits(result, 2).tolist() == lost.astype(np.int64).tolist()
         assert not status_bits(result, 1).any() and not status_bits(result, 0).any()
         bands = [1]
     else:
-        assert status_bits(result, 0).tolist() == bad.astype(np.int64).tolist()
+        shown = (m >= frame_of(start) + 1) & (m < release)
+        assert status_bits(result, 0).tolist() == shown.astype(np.int64).tolist()
         assert not status_bits(result, 1).any() and not status_bits(result, 2).any()
         bands = [0, 1]
     flushed = np.array([bad[max(0, n - 31):n + 1].any() or n < 31 for n in m])

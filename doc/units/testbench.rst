@@ -1,0 +1,310 @@
+.. ===========================================================================
+.. testbench.rst   top-level testbench against the bit-exact model
+.. ===========================================================================
+
+Top-Level Testbench
+===================
+
+1. Design
+---------
+
+The testbench ``tb_top`` drives every port of ``javelina_top`` from the
+vectors of one case (interface section 5) and checks every link frame that
+comes back against ``frames.hex``. It runs the RTL unchanged. The ECP5
+primitives that the RTL instantiates are replaced by behavioural models, and
+the board is replaced by models of the two ADCs, the reference distribution,
+the host, the SRAM and a link receiver. The same source runs in Verilator for
+the signal-path cases and line coverage, and in Icarus for the four-state run.
+
+The files are listed below.
+
+============================  ==================================================
+File                          Content
+============================  ==================================================
+``tb/top/tb_top.sv``          stimulus, host model, link receiver and checks
+``tb/top/sram_stub.sv``       pipelined SRAM that keeps ``sram_dq`` defined
+``tb/models/ecp5_*.sv``       behavioural ECP5 primitives (section 4)
+``tb/tools/case_to_cmd.py``   ``case.json`` to command file (section 7)
+``tb/top/run.sh``             Verilator build, run and coverage
+``tb/top/run_icarus.sh``      Icarus four-state run
+============================  ==================================================
+
+2. Timeline
+-----------
+
+``ref_10m`` starts at 20 ns and never stops. The PLL models lock after 40
+reference cycles. The reset sequence is taken to end 20 reference cycles
+later (6.02 us), and from then on the host model may start transactions and
+the control outputs are checked for unknown values (section 6).
+
+Sample ``n`` of a case is at ``t(n) = t0 + 10 n`` ns on the nominal
+timeline. ``t0`` follows a pre-roll of 1.1 ms (``+preroll_us``), in which
+both ADC clocks run with zero data. The clock monitors start with both ADC
+clocks lost after the power-up reset and clear them only after a 1 ms gate
+within tolerance, so without the pre-roll every frame of a case would carry
+the ADC-lost flags. ``t0`` lies on a dsp clock edge, because the PLL model
+aligns ``CLKOP`` with ``ref_10m``. Host writes, strobes, PPS edges and faults
+of the case are placed on this timeline.
+
+The timing constants are listed below.
+
+=======================  ===============  ======================================
+Constant                 Value            Plusarg
+=======================  ===============  ======================================
+PLL lock                 40 ``ref_10m``   ``+pll_lock_cycles``
+                         cycles
+End of reset sequence    lock + 2 us
+Pre-roll                 1.1 ms           ``+preroll_us``
+ADC edge phase           0 ns after a     ``+adc_phase_ns``
+                         dsp edge
+CLKDIVF start phase      0                ``+clkdivf_phase``
+Time limit               ``t(samples +    ``+timeout_us``
+                         4096)``
+=======================  ===============  ======================================
+
+3. Stimulus
+-----------
+
+3.1 ADCs and strobes
+~~~~~~~~~~~~~~~~~~~~
+
+Each ADC model drives sample ``n`` with its rising clock edge at
+``t(n) + A sin(2 pi n / N)``, where ``A`` is the case's ``adc0_ns`` or
+``adc1_ns`` and ``N`` is ``period_samples``. Pair ``i`` carries bit ``2i``
+from 2.5 ns before the rising edge to 2.5 ns after it and bit ``2i + 1`` for
+the next 5 ns, so both edges are centred in their bits. The strobe copy of
+the ADC's bank changes with the even bits and is high for samples ``S`` to
+``S + 3``. The dsp strobe copy follows the same rule on the nominal timeline.
+Samples before 0 and after the end of the file are zero.
+
+During an ``adc_gap`` the clock stays low and the data pins hold their last
+value. The samples of the gap are not driven, so file index and time stay
+equal after the gap.
+
+3.2 Reference, PPS and host
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ref_los`` is high over each ``ref_los`` fault, and ``pps`` is high for 100
+samples from each PPS edge. ``fe_spi_miso`` is held low.
+
+The QSPI host runs ``qspi_sck`` at 50 MHz in mode 0 and follows interface
+section 2 nibble by nibble. It starts a transaction at the sample of the
+case, or 200 ns after the previous one ends if that is later. ``qspi_io`` is
+pulled up while nobody drives it. A write takes 14 SCK cycles and a read 32.
+The first two transactions after the reset sequence read ``ID``
+(``4A504642h``) and ``PARAM`` (``L`` in [7:0]), so the host port is checked
+in the first transaction after the power-up reset. Every read checks its
+status byte: [7:4] must be ``1010b``, bit 0 set, and bits 1 and 2 clear.
+
+A ``reset`` fault of the ``adc0``, ``adc1``, ``sram``, ``link`` or ``comb``
+domain is made through ``RESET_REQUEST``. The write is issued 29 samples
+early, so that ``qspi_cs_n`` rises at the fault's start, and repeated every
+64 samples for the length of the fault, because one request holds the
+domain for 64 of its cycles. A read 100 samples after the fault checks that
+the host port answers (``ENGINE_CONTROL`` after a comb reset, ``STATUS``
+otherwise). No pin or register resets the host domain alone, so a ``host``
+reset fault is refused by the converter.
+
+3.3 SRAM
+~~~~~~~~
+
+The SRAM stub registers the address and controls on every ``sram_clk``
+edge with ``sram_ce_n`` low. It drives read data from 0.5 ns after the
+second edge and takes write data on the second edge, and ``sram_adv_n``
+high continues the burst. It stores 2^17 words and aliases the rest of the
+address space onto them. ``sram_dq`` is pulled low while nobody drives it.
+
+4. Primitive Models
+-------------------
+
+The models have the port names of the Yosys ECP5 cell library, so the RTL
+instantiates them unchanged. They are listed below.
+
+==============  ================================================================
+Model           Behaviour
+==============  ================================================================
+``EHXPLLL``     Ideal outputs at ``f(CLKI) * CLKFB_DIV / CLKI_DIV`` times the
+                feedback divider over the output divider. The feedback output
+                is aligned with ``CLKI``. ``CPHASE = DIV - 1`` with
+                ``FPHASE = 0`` is zero phase, and every VCO period above it
+                delays the output. ``LOCK`` rises after the lock cycles and
+                falls when ``RST`` is high or a ``CLKI`` period moves by more
+                than 0.1%.
+``ECLKSYNCB``   ``ECLKO = ECLKI`` while ``STOP`` is low, with ``STOP`` taken
+                at the falling edge.
+``CLKDIVF``     Divide by 2. After ``RST`` the first rising edge of ``CDIVX``
+                comes on the first or second ``CLKI`` edge, set by
+                ``+clkdivf_phase``, so the link's divider-phase check can be
+                run in either phase. A rising ``ALIGNWD`` slips one ``CLKI``
+                cycle.
+``IDDRX1F``     ``Q0`` (rising-edge bit) and ``Q1`` (the following
+                falling-edge bit) change together on the next rising edge.
+``ODDRX1F``     ``D0`` and ``D1`` taken on the rising edge, ``D0`` out while
+                ``SCLK`` is high.
+``ODDRX2F``     ``D0`` to ``D3`` taken on the rising ``SCLK`` edge and sent
+                ``D0`` first on the next four ``ECLK`` edges, starting one
+                ``ECLK`` period after the ``SCLK`` edge.
+``DELAYF``      25 ps per step, 0 to 127. ``LOADN`` low reloads
+                ``DEL_VALUE``, and a rising ``MOVE`` steps up with
+                ``DIRECTION`` low and down with it high.
+``DELAYG``      ``DEL_VALUE`` steps of 25 ps, ``USER_DEFINED`` mode only.
+``BB``,         Tristate buffers.
+``TRELLIS_IO``
+==============  ================================================================
+
+``CDIVX`` changes with a blocking assignment, so logic clocked by it
+samples values from before the ``ECLK`` edge, as behind the real divider.
+``ODDRX2F`` decides its word handover from the level of ``SCLK`` at a
+falling ``ECLK`` edge, so the order of the two clock events in one time
+step does not matter.
+
+5. Link Receiver and Checks
+---------------------------
+
+5.1 Receiver
+~~~~~~~~~~~~
+
+The receiver samples ``link_data_p`` and ``link_frame_p`` on both edges of
+``link_clk_p``. A rising frame pair starts a frame, and bit ``b`` of the
+frame goes to bit ``4j + 3 - (b mod 4)`` of word ``b / 4`` for pair ``j``.
+After 128 bits the frame is checked. If the frame pair does not rise again
+at the next bit, the receiver waits for it, because the link may pause
+between whole frames after a link reset.
+
+With ``+dump=PATH`` every received frame is written in arrival order in the
+format of ``frames.hex``, so ``model.link.compare_frames`` can check it
+again. ``run.sh`` writes ``build/tb/run/NAME/received.hex``.
+
+A frame whose word 0 has the aligned bit set is numbered from its 16
+counter bits, taken nearest to the frame after the last one numbered, and
+compared with frame ``f - first_frame`` of ``frames.hex`` if ``f`` is in the
+compared range and outside the skip ranges (interface section 5.3).
+
+5.2 Checks
+~~~~~~~~~~
+
+Every check below fails the run. The run prints each error, a count of
+differing frames per word with the first difference, and then the summary
+line ``N passed, N failed``, which counts the compared frames. A missing
+compared frame counts as failed. The run ends with ``$fatal`` on any error
+and with ``$finish`` and ``PASS case NAME`` otherwise.
+
+======================================  ==============================================
+Check                                   Failure message
+======================================  ==============================================
+Case file missing                       ``case file ... is missing``
+Line of a case file not parsed          ``... line N: not a hex sample``, ``not a hex
+                                        word``, ``cannot parse``, ``unknown event``
+Case and testbench ``L`` differ         ``case L = ..., testbench built for L = ...``
+No frame received                       ``no link frame was received``, ``no aligned
+                                        link frame was received``
+Compared frame not received             ``N compared frames were never received``
+CRC of any received frame               ``frame after N received: CRC ..., computed ...``
+Frame cut by the next frame pair, or    ``framing: ...``
+frame pair high after word 0
+Frame numbers out of order              ``frame F received after frame G``
+Compared word differs                   ``frame F word W: ..., expected ..., mask ...``
+Delay differs between frames            ``pin-to-link delay ... earlier frames ...``
+Delay differs from ``+expect_delay``    ``pin-to-link delay ... expected ...``
+Link data within 0.5 ns of a            ``link data changes ... a link_clk edge``
+``link_clk_p`` edge
+Host read status or data                ``host read ...``
+Control output X or Z                   ``control output unknown ...``
+Time limit reached                      ``simulation time limit of ... us reached``
+======================================  ==============================================
+
+5.3 Pin-to-link delay
+~~~~~~~~~~~~~~~~~~~~~
+
+For every compared frame ``f`` the receiver takes the time at which
+``link_frame_p`` rose for word 0 and subtracts the time of the rising ADC0
+clock edge of sample ``S + 32 f`` at the pins, where ``S`` is the strobe of
+the global alignment (``align_sample`` of the case). The difference in ADC
+sample periods, rounded to the nearest whole number, is the frame's delay.
+It must be the same in every frame and, if ``+expect_delay`` is given, equal
+to it. The smallest and largest unrounded values are reported.
+
+Because the ADC edges sit on dsp edges, the drift-free difference is a
+whole number of samples, and the ADC0 wander of up to 2.5 ns allowed by the
+cases moves it by at most a quarter sample. An error in the release schedule
+moves it by whole samples.
+
+The expected delay of 533 samples is made up as follows, and ``run.sh``
+passes it as ``+expect_delay``.
+
+===========================================================  =======
+Step                                                         Samples
+===========================================================  =======
+Strobe pin edge to ``t_s`` (``IDDRX1F`` and ``strobe_reg``)  2
+``t_s`` to sample ``S`` entering the filterbank (``R``)      12
+Filterbank entry of sample ``32f`` to release                512
+Release to the first bit of word 0 at the pins               7
+Total                                                        533
+===========================================================  =======
+
+The last figure is the link latency of the link unit document (70 ns),
+which counts one ``ECLK`` period for the ``ODDRX2F`` model of section 4.
+
+6. Four-State Run
+-----------------
+
+In Icarus every variable starts unknown. From the end of the reset sequence
+the testbench checks ``host_irq``, ``link_frame_p``, ``link_clk_p``,
+``link_data_p``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n`` and
+``fe_spi_cs_n`` at that moment and at every change after it, and any X or
+Z fails the run. ``run_icarus.sh`` compares the first 16 frames of the
+range unless ``--last-frame`` is given.
+
+7. Command File
+---------------
+
+``case_to_cmd.py`` writes one event per line, ``sample keyword arguments``,
+with the header lines at sample 0 and the events sorted by sample. Events
+outside the case's samples are dropped. The lines are listed below.
+
+===================================  ==========================================
+Line                                 Meaning
+===================================  ==========================================
+``0 name NAME``                      case name
+``0 case L P SAMPLES``               case parameters
+``0 align S``                        strobe of the global alignment
+``0 compare FIRST LAST``             compared frames
+``0 skip A B``                       skipped frames, both ends included
+``0 drift ADC PS PERIOD``            wander amplitude in ps and period
+``n strobe``                         strobe on all three copies
+``n pps``                            PPS rising edge
+``n write ADDR DATA``                host write (hex)
+``n read ADDR DATA MASK``            host read, data compared under mask (hex)
+``n reset_begin ADDR DATA``          ``RESET_REQUEST`` write of a reset fault
+``n reset_end ADDR``                 status check read after a reset fault
+``n gap_begin ADC``, ``gap_end``     ADC clock gap over ``[begin, end)``
+``n ref_los_begin``, ``_end``        ``ref_los`` high over ``[begin, end)``
+===================================  ==========================================
+
+8. Running
+----------
+
+``tb/top/run.sh CASE_DIR`` builds the Verilator model in ``build/tb/obj``
+and runs one case. The model is rebuilt only when the SHA-256 digest of the
+tool version, the flags, the source list and the contents of the sources
+and memory files changes, and a lock lets several cases run in parallel.
+The log goes to ``build/tb/run/NAME/sim.log``. The options are listed
+below.
+
+=========================  =====================================================
+Option                     Effect
+=========================  =====================================================
+``--coverage``             line coverage, model in ``build/tb/obj_cov``, RTL
+                           summary in ``build/tb/coverage/NAME.summary``
+``--expect-delay N``       required pin-to-link delay in samples
+``--last-frame N``         end the comparison early
+``--timeout-us T``         time limit
+``--clkdivf-phase 0|1``    start phase of the link clock divider
+``--rtl DIR``              run on a copy of the RTL tree, such as a planted-bug
+                           copy
+``+name=value``            passed to the simulation
+=========================  =====================================================
+
+``tb/top/run_icarus.sh CASE_DIR`` builds the same testbench with
+``iverilog -g2012`` in ``build/tb/icarus/NAME`` and runs the four-state
+check of section 6.

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+# ============================================================================
+# case_to_cmd.py   case.json to testbench command file
+# ============================================================================
+
+import argparse
+import json
+import os
+import sys
+
+CONTROL = 0x0002
+STATUS = 0x0003
+RESET_REQUEST = 0x000F
+ENGINE_CONTROL = 0x1000
+ALIGN_ENABLE = 1
+WRITE_LATENCY = 200
+RESET_DOMAINS = ("adc0", "adc1", "sram", "link", "comb")
+
+# A write takes 14 SCK cycles of 20 ns plus half a cycle to CS_N high, so it
+# is issued 29 samples early to finish at the fault's start sample.
+WRITE_SAMPLES = 29
+RESET_REPEAT = 64
+RESET_CHECK = 100
+
+
+class CaseError(ValueError):
+    pass
+
+
+def need(record, key, where):
+    if key not in record:
+        raise CaseError("%s: field %r is missing" % (where, key))
+    return record[key]
+
+
+def integer(value, where):
+    if isinstance(value, bool) or not isinstance(value, int):
+        raise CaseError("%s: %r is not an integer" % (where, value))
+    return value
+
+
+def alignment_sample(case):
+    derived = case.get("derived", {})
+    if "align_sample" in derived:
+        return integer(derived["align_sample"], "derived.align_sample")
+    strobes = sorted(case["strobes"])
+    control = 1 << 3
+    for sample, address, data in case["writes"]:
+        if address != CONTROL:
+            continue
+        enabled = not (control & ALIGN_ENABLE) and (data & ALIGN_ENABLE)
+        control = data
+        if enabled:
+            for strobe in strobes:
+                if strobe >= sample + WRITE_LATENCY:
+                    return strobe
+            raise CaseError("no strobe after the ALIGN_ENABLE write")
+    raise CaseError("ALIGN_ENABLE is never written")
+
+
+def convert(case):
+    name = need(case, "name", "case")
+    lanes = integer(need(case, "L", "case"), "L")
+    period = integer(need(case, "P", "case"), "P")
+    samples = integer(need(case, "samples", "case"), "samples")
+    compare = need(case, "compare", "case")
+    first = integer(need(compare, "first_frame", "compare"), "compare.first_frame")
+    last = integer(need(compare, "last_frame", "compare"), "compare.last_frame")
+    drift = case.get("drift", {"adc0_ns": 0.0, "adc1_ns": 0.0, "period_samples": 0})
+    if samples <= 0 or not 0 <= first <= last:
+        raise CaseError("samples or compare range out of order")
+    if any(c.isspace() for c in name):
+        raise CaseError("case name %r holds white space" % name)
+
+    header = [
+        "0 name %s" % name,
+        "0 case %d %d %d" % (lanes, period, samples),
+        "0 align %d" % alignment_sample(case),
+        "0 compare %d %d" % (first, last),
+    ]
+    for index, span in enumerate(compare.get("skip", [])):
+        if len(span) != 2:
+            raise CaseError("compare.skip[%d] is not [first, last]" % index)
+        header.append("0 skip %d %d" % (integer(span[0], "skip"), integer(span[1], "skip")))
+
+    drift_period = integer(need(drift, "period_samples", "drift"), "drift.period_samples")
+    for adc in range(2):
+        amplitude = float(need(drift, "adc%d_ns" % adc, "drift"))
+        if amplitude != 0.0 and drift_period <= 0:
+            raise CaseError("drift amplitude without a period")
+        header.append("0 drift %d %d %d" % (adc, round(amplitude * 1000.0), max(drift_period, 1)))
+
+    # Events, kept in case order within one sample
+    events = []
+
+    def add(sample, text):
+        if 0 <= sample < samples:
+            events.append((sample, len(events), "%d %s" % (sample, text)))
+
+    for sample in need(case, "strobes", "case"):
+        add(integer(sample, "strobes"), "strobe")
+    for sample in case.get("pps", []):
+        add(integer(sample, "pps"), "pps")
+    for index, write in enumerate(case.get("writes", [])):
+        if len(write) != 3:
+            raise CaseError("writes[%d] is not [sample, address, data]" % index)
+        sample, address, data = (integer(v, "writes[%d]" % index) for v in write)
+        add(sample, "write %04x %08x" % (address & 0xFFFF, data & 0xFFFFFFFF))
+
+    for index, fault in enumerate(case.get("faults", [])):
+        where = "faults[%d]" % index
+        kind = need(fault, "kind", where)
+        start = integer(need(fault, "start", where), where + ".start")
+        length = integer(need(fault, "length", where), where + ".length")
+        end = start + length
+        if length <= 0:
+            raise CaseError("%s: length must be positive" % where)
+        if kind == "adc_gap":
+            band = integer(need(fault, "band", where), where + ".band")
+            if band not in (0, 1):
+                raise CaseError("%s: band %d" % (where, band))
+            add(start, "gap_begin %d" % band)
+            add(end, "gap_end %d" % band)
+        elif kind == "ref_los":
+            add(start, "ref_los_begin")
+            add(end, "ref_los_end")
+        elif kind == "reset":
+            domain = need(fault, "domain", where)
+            if domain not in RESET_DOMAINS:
+                raise CaseError("%s: no pin or register resets the %s domain alone" % (where, domain))
+            bit = 1 << RESET_DOMAINS.index(domain)
+            for offset in range(0, length, RESET_REPEAT):
+                add(start + offset - WRITE_SAMPLES, "reset_begin %04x %08x" % (RESET_REQUEST, bit))
+            check = ENGINE_CONTROL if domain == "comb" else STATUS
+            add(end + RESET_CHECK, "reset_end %04x" % check)
+        else:
+            raise CaseError("%s: unknown fault kind %r" % (where, kind))
+
+    events.sort()
+    return header + [text for _, _, text in events]
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="convert a case.json into a testbench command file")
+    parser.add_argument("case", help="case.json or a case directory")
+    parser.add_argument("output", help="command file to write")
+    args = parser.parse_args(argv)
+
+    path = os.path.join(args.case, "case.json") if os.path.isdir(args.case) else args.case
+    try:
+        with open(path) as handle:
+            case = json.load(handle)
+        lines = convert(case)
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print("case_to_cmd: %s: %s" % (path, error), file=sys.stderr)
+        return 1
+
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

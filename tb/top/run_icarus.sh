@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_icarus.sh   four-state run of the top-level testbench in Icarus
+# ============================================================================
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+
+usage() {
+    echo "usage: tb/top/run_icarus.sh CASE_DIR [--last-frame N] [--rtl DIR] [+plusarg ...]" >&2
+    exit 2
+}
+
+[ $# -ge 1 ] || usage
+case_dir=$(realpath -m "$1")
+shift
+rtl_dir=rtl
+frames=""
+plusargs=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --last-frame) frames=$2; shift ;;
+        --rtl)        rtl_dir=${2%/}; shift ;;
+        +*)           plusargs+=("$1") ;;
+        *)            usage ;;
+    esac
+    shift
+done
+
+[ "$rtl_dir" = rtl ] || rtl_dir=$(realpath -m "$rtl_dir")
+cd "$root"
+
+for tool in iverilog vvp python3; do
+    command -v "$tool" >/dev/null || { echo "run_icarus.sh: $tool is missing" >&2; exit 1; }
+done
+[ -f "$case_dir/case.json" ] || { echo "run_icarus.sh: $case_dir/case.json is missing" >&2; exit 1; }
+[ -f "$rtl_dir/top/javelina_top.sv" ] || { echo "run_icarus.sh: $rtl_dir/top/javelina_top.sv is missing" >&2; exit 1; }
+name=$(basename "$case_dir")
+read -r lanes first <<< "$(python3 -c 'import json, sys; c = json.load(open(sys.argv[1])); print(c["L"], c["compare"]["first_frame"])' "$case_dir/case.json")"
+
+# A short run compares 16 frames unless told otherwise
+[ -n "$frames" ] || frames=$((first + 15))
+
+# Build
+out=build/tb/icarus/$name
+mkdir -p "$out"
+mapfile -t rtl < <(find "$rtl_dir" -name '*.sv' | sort | awk '/_pkg\.sv$/ { print; next } { rest[++n] = $0 } END { for (i = 1; i <= n; i++) print rest[i] }')
+if ! iverilog -g2012 -s tb_top -P tb_top.L="$lanes" -o "$out/tb_top.vvp" \
+        tb/models/*.sv tb/top/sram_stub.sv tb/top/tb_top.sv "${rtl[@]}" > "$out/build.log" 2>&1; then
+    head -40 "$out/build.log" >&2
+    echo "run_icarus.sh: Icarus build failed, see $out/build.log" >&2
+    exit 1
+fi
+
+# Run
+python3 tb/tools/case_to_cmd.py "$case_dir" "$out/case.cmd"
+set +e
+vvp -n "$out/tb_top.vvp" "+case=$case_dir" "+commands=$out/case.cmd" "+last_frame=$frames" +expect_delay=533 \
+    "${plusargs[@]}" > "$out/sim.log" 2>&1
+status=$?
+set -e
+grep -E '^(ERROR|FATAL|INFO|PASS)|passed, .* failed' "$out/sim.log" | head -60 || true
+
+if [ $status -ne 0 ] || ! grep -qE '^[0-9]+ passed, 0 failed$' "$out/sim.log" ||
+   ! grep -q "^PASS    case $name\$" "$out/sim.log"; then
+    echo "run_icarus.sh: case $name FAILED (exit $status), log in $out/sim.log"
+    exit 1
+fi
+echo "run_icarus.sh: case $name passed, no unknown control output after reset"
