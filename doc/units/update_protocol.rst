@@ -1,0 +1,514 @@
+.. ===========================================================================
+.. update_protocol.rst   coefficient update protocol, engine to distributor
+.. ===========================================================================
+
+Coefficient Update Protocol
+===========================
+
+1. Design
+---------
+
+The update engine in the comb domain (``clk_comb``, 90 MHz) trains one subset
+of lanes per window. The distributor in the dsp domain (``clk_dsp``) owns the
+tap RAMs, the bank bit and the untrained bit of every lane, and it is the only
+writer of the coefficient port (section 4 of the internal streams document).
+The two sides talk through two crossings, both built from ``cdc_fifo``:
+
+* the coefficient FIFO (comb to dsp), which carries shadow writes and applies,
+* the status FIFO (dsp to comb), which carries window ends, apply outcomes,
+  untrained lanes and the lane state after a reset.
+
+The dsp side decides every outcome from frame numbers alone, and the engine
+follows what the status FIFO tells it. The engine's loop state (delay and
+phase of each lane) is double-banked like the coefficients. The engine keeps
+a copy of every lane's bank bit and untrained bit, and its committed loop
+state is always the bank named by that copy, so the loop state commits with
+the lane's flip. After any reset of the crossings the dsp side resends its
+lane state and the engine adopts it, which keeps the last applied epoch and
+every committed lane intact (specification, section 4.2).
+
+The host has no path to the coefficients or to the loop state. Its only
+influence on a lane is through the crossbar table, the control bits and the
+reset request, and their outcomes are given in section 8.
+
+2. Messages
+-----------
+
+2.1 Coefficient FIFO
+~~~~~~~~~~~~~~~~~~~~
+
+The coefficient FIFO is 48 bits wide and 16 entries deep. The entry kinds
+are listed below. Bits that no field uses are zero.
+
+=========  ========  =======================================================
+Kind       [47:46]   Fields
+=========  ========  =======================================================
+``WRITE``  ``00``    [44] band, [43:39] slot, [38:36] ``sel``, [35:0] data,
+                     as on the coefficient port
+``MASK``   ``01``    [44] band, [31:0] lanes of the band that flip
+``APPLY``  ``10``    [41:40] window tag, [39:32] epoch, [31:0] target frame F
+(none)     ``11``    reserved, a protocol error at the distributor
+=========  ========  =======================================================
+
+An apply is the sequence ``MASK`` (band 0), ``MASK`` (band 1), ``APPLY``. The
+distributor stages the two masks and takes the apply at the ``APPLY`` entry.
+
+2.2 Status FIFO
+~~~~~~~~~~~~~~~
+
+The status FIFO is 40 bits wide and 8 entries deep. The entry kinds are
+listed below.
+
+===============  ========  ==================================================
+Kind             [39:37]   Fields
+===============  ========  ==================================================
+``WINDOW_END``   ``000``   [35:34] window tag, [33:32] band good, [31:0] F
+``OUTCOME``      ``001``   [35:34] window tag, [33:32] band applied, [31]
+                           overrun, [7:0] epoch
+``UNTRAINED``    ``010``   [32] band, [31:0] lanes that became untrained
+``SYNC``         ``011``   [33] 0 bank bits, 1 untrained bits, [32] band,
+                           [31:0] one bit per lane
+``SYNC_DONE``    ``100``   [7:0] last applied epoch
+(none)           others    reserved, a protocol error at the engine
+===============  ========  ==================================================
+
+The window tag is a 2-bit count of the ``WINDOW_END`` entries sent since the
+dsp reset. The target frame of window ``w`` is
+``F = (w + 1) * 2**P + 2**(P-2)``, computed by the dsp side and echoed by
+the engine. ``OUTCOME`` band applied means that the band's flips were carried
+out at F, and overrun is set when the apply reached the distributor after F
+had started.
+
+2.3 Epoch
+~~~~~~~~~
+
+The epoch of an apply is one more (modulo 256) than the last applied epoch
+known to the engine. An apply lands if either band bit of its outcome is
+set, and then ``EPOCH[7:0]`` and the link epoch take its epoch at frame F.
+A cancelled apply leaves the epoch unchanged, so its number is used again by
+the next apply. After a reset the engine learns the last applied epoch from
+``SYNC_DONE``.
+
+3. States
+---------
+
+3.1 Engine
+~~~~~~~~~~
+
+The engine keeps the per-lane tables below. They are registers, one 32-bit
+word per band, except the loop-state RAM.
+
+==================  =========================================================
+Table               Content
+==================  =========================================================
+``lane_bank``       committed bank of the loop state, a copy of the
+                    distributor's bank bit
+``lane_restart``    the lane is untrained, so its next window starts from
+                    the default loop state
+``window_cancel``   lanes whose ``UNTRAINED`` arrived since the last
+                    ``WINDOW_END``
+``front_mask``      lanes of the window in the front stage
+``pending_mask``    lanes of the apply in the back stage that will commit
+``loop_state``      RAM of two banks per lane: integer delay, fraction and
+                    phase
+==================  =========================================================
+
+The engine runs a window in two stages. The front stage reads the loop
+state, computes, writes the shadow loop state and pushes the ``WRITE``
+entries. The back stage pushes ``MASK`` and ``APPLY``, waits for the outcome
+and commits. The states of the window control are listed below.
+
+==============  =============================================================
+State           Meaning
+==============  =============================================================
+``RESET``       comb side of the crossings in reset, tables not valid
+``SYNC_WAIT``   taking ``SYNC`` entries, the only entries expected here
+``IDLE``        no window in either stage
+``FRONT``       a window in the front stage, none in the back
+``WAIT``        a window in the back stage waiting for its ``OUTCOME``
+``FRONT_WAIT``  a window in each stage
+==============  =============================================================
+
+One ``WINDOW_END`` can also be held while the front stage is busy, together
+with its own copy of ``window_cancel``.
+
+3.2 Distributor
+~~~~~~~~~~~~~~~
+
+The distributor keeps a bank bit, an untrained bit and a shadow-written flag
+per lane, the ``EPOCH`` register, the window tag count and two window
+records. The records are described below.
+
+============  ===============================================================
+Record        Content
+============  ===============================================================
+open          the window in progress: band good bits and the lanes that
+              became untrained since its start
+closed        the last ended window until its frame F: tag, F, band cancel
+              bits, lanes cancelled alone, and the apply once taken
+============  ===============================================================
+
+At a window end the open record becomes the closed record. The closed
+record is always retired before the next window end, because F falls
+``2**(P-2)`` frames into the next window.
+
+After a dsp reset every lane is untrained and in bank 0, the epoch is 0 and
+both records are empty. A lane leaves the untrained state only when an apply
+flips it.
+
+4. Normal Operation
+-------------------
+
+A window of subset ``s`` is handled in the steps below.
+
+1. At the last frame boundary of window ``w`` the distributor moves the open
+   record to the closed record and sends ``WINDOW_END`` with the next tag,
+   the band good bits and F.
+2. The front stage takes the ``WINDOW_END``, sets ``front_mask`` to the
+   subset's lanes of each good band that are not in ``window_cancel``, and
+   clears ``window_cancel``. For every lane of ``front_mask`` it reads the loop
+   state from bank ``lane_bank`` (or the default, if ``lane_restart`` is
+   set), computes, writes the new state into the other bank and pushes the
+   five ``WRITE`` entries (``sel`` 0 to 4) of the lane.
+3. The back stage copies ``front_mask`` into ``pending_mask``, pushes
+   ``MASK`` for both bands from it and then ``APPLY`` with the tag, the epoch
+   and F.
+4. The distributor writes each ``WRITE`` into the shadow bank of its lane and
+   takes the ``APPLY`` if its tag and F match the closed record and frame F
+   has not started. At frame F it flips every lane of the masks that is not
+   cancelled, clears their untrained bits, presents them on ``apply_mask``
+   and sends ``OUTCOME``.
+5. On ``OUTCOME`` the engine flips ``lane_bank`` and clears ``lane_restart``
+   of every lane of ``pending_mask`` in each applied band, in one cycle, and
+   the back stage becomes free.
+
+If no good band has a lane in the subset, the window is discarded by the
+engine, no apply is sent and the window counts as discarded in ``WINDOWS``.
+
+4.1 Ordering rules
+~~~~~~~~~~~~~~~~~~
+
+The rules below are required by the protocol. Each FIFO keeps its own order,
+and nothing is assumed about the order of entries in different FIFOs.
+
+1. The engine writes the shadow loop state of a lane before the lane's last
+   ``WRITE`` entry is pushed, and pushes ``APPLY`` only after every ``WRITE``
+   of the window.
+2. Every lane of an apply has all five words written in the same window. The
+   distributor sets the lane's shadow-written flag at ``sel`` 4 and clears it
+   at every flip and crossing reset, and an apply that names a lane without
+   the flag is a protocol error.
+3. At most one apply is outstanding. The back stage pushes the next ``APPLY``
+   only after the ``OUTCOME`` of the previous one.
+4. The distributor answers every ``APPLY`` it takes with exactly one
+   ``OUTCOME`` carrying the same tag and epoch, unless a crossing reset
+   comes first.
+5. Within one frame boundary the distributor sends in this order:
+   ``OUTCOME`` of an apply due at that boundary, ``UNTRAINED`` of a bin flip
+   at that boundary, ``WINDOW_END``.
+6. The engine takes a status entry in every cycle in every state. An entry
+   kind that the state does not expect is a protocol error, which stops the
+   engine until the next comb reset.
+7. An ``UNTRAINED`` entry sets ``lane_restart`` and ``window_cancel`` and
+   removes the same lanes from every window that the engine has taken: the
+   held window, ``front_mask`` and ``pending_mask``, in the cycle it is
+   taken. A flip inside the open window is thus left out of that window, and
+   a flip after a window's end is left out of it wherever it waits.
+8. The front stage starts a window only when its ``WINDOW_END`` has been
+   taken from the status FIFO, even if the correlator's end of window came
+   first. The ``UNTRAINED`` entries ahead of it decide the window's lanes,
+   and the correlator crossing keeps no order with the status FIFO.
+
+4.2 Timing assumptions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The distributor pops one coefficient entry per dsp cycle and the engine pops
+one status entry per comb cycle, so no entry waits in either FIFO across more
+than one frame boundary. The status FIFO takes at most three entries per
+frame boundary, and 8 entries never fill. The 2-bit window tag depends on
+these assumptions, because a stale ``APPLY`` could otherwise meet a record
+with the same tag four windows later.
+
+5. Cancel and Discard Rules
+---------------------------
+
+The rules below refer to window ``w`` with start ``S = w * 2**P``, end
+``E = (w + 1) * 2**P`` and target frame ``F = E + 2**(P-2)``. A band of the
+window is not good, or is cancelled, when the condition holds at any frame
+of the range given. Global conditions apply to both bands.
+
+=================================================  =============  ============  =================
+Condition                                          Range          Scope         Effect
+=================================================  =============  ============  =================
+band frame bad (specification, section 3)          ``[S, E)``     band          band good = 0
+comb not playing, ``TRAIN_ENABLE`` = 0             ``[S, E)``     global        band good = 0
+crossing in reset                                  ``[S, E)``     global        band good = 0
+band frame bad                                     ``[E, F)``     band          band cancelled
+comb not playing, ``TRAIN_ENABLE`` = 0             ``[E, F)``     global        band cancelled
+last strobe check before F failed                  at F           global        band cancelled
+global alignment repeated                          ``[S, F)``     global        records dropped
+lane bin changed or lane enabled                   ``[S, F)``     lane          lane cancelled
+``APPLY`` taken after F started                    after F        apply         overrun
+``APPLY`` tag or F matches no closed record        any            apply         cancelled
+crossing reset                                     ``[S, F)``     global        records dropped
+=================================================  =============  ============  =================
+
+A band that was not good at the window end stays cancelled. A dropped
+record sends no ``OUTCOME`` if no apply was taken. An apply taken into a
+record that is dropped by a global alignment gets ``OUTCOME`` with both band
+bits clear at once, and one dropped by a crossing reset gets none, because
+the status FIFO is in reset. Every cancelled or overrun apply counts in
+``APPLY_ERRORS`` and sets ``EVENT[7]`` (and ``EVENT[3]`` for an overrun).
+
+6. Engine Pipeline
+------------------
+
+The front stage handles one lane per step in the pipeline below.
+
+=======  ==================================================================
+Stage    Action
+=======  ==================================================================
+``RD``   read ``lane_bank`` and ``lane_restart``, issue the loop-state RAM
+         read of the committed bank
+``EX``   compute the new loop state and coefficients (fixed latency)
+``WB``   write the new loop state into the other bank, push the five
+         ``WRITE`` entries, one per cycle
+=======  ==================================================================
+
+The stalls are listed below. There is no bypass, and a table read in the
+cycle of a table write returns the old value.
+
+1. ``WB`` stalls while the coefficient FIFO is full, and the stages behind
+   it stall with it.
+2. ``RD`` of a lane stalls while that lane is set in the back stage's
+   ``pending_mask``.
+3. The back stage pushes ``MASK`` and ``APPLY`` only after ``WB`` of the
+   last lane, and only when no ``OUTCOME`` is outstanding.
+
+The front stage can therefore start window ``w + 1`` while window ``w``
+waits for its outcome. That happens only after an overrun, because the
+``OUTCOME`` of an apply taken in time is sent at F, before the next
+``WINDOW_END``. The outcome of an overrun is always a cancel, so stall 2
+never changes a result under the timing of section 4.2 (the pipeline model
+passes with it removed, ``PLANT = 3``). It is kept so that the pipeline does
+not depend on that timing.
+
+A ``WINDOW_END`` that arrives while the front stage is busy is held. If a
+second one arrives while one is held, both the held window and the window in
+the front stage are abandoned (counted as discarded, no apply), and the new
+one is held, because the frame F of both has passed.
+
+A ``lane_restart`` read as clear in ``RD`` can be set by ``UNTRAINED`` later
+in the same window. Only a bin flip after the ``WINDOW_END`` can cause that,
+which is in ``[S, F)``, so the distributor cancels the lane and rule 7 of
+section 4.1 keeps it out of the commit.
+
+7. Resets
+---------
+
+Both sides of the coefficient FIFO and the status FIFO are reset together by
+a comb reset or a dsp reset. The crossing reset is a handshake: each side
+stays in reset until it has seen the other side in reset, and both leave it
+only after both domain resets are released. The first status entries after
+the crossing reset are the lane state, in the order ``SYNC`` bank band 0,
+bank band 1, untrained band 0, untrained band 1, ``SYNC_DONE``, all taken
+from one dsp cycle.
+
+The effect of each reset alone is given below.
+
+=================  ============================================  =============================================
+Item               comb reset alone                              dsp reset alone
+=================  ============================================  =============================================
+engine control     to ``RESET``, window in progress abandoned    to ``RESET`` by the crossing reset
+engine tables      reloaded from ``SYNC``, ``window_cancel``      reloaded from ``SYNC`` (all untrained)
+                   cleared
+loop-state RAM     kept                                          kept, not used until retrained
+correlator         window in progress lost                       window in progress lost
+both FIFOs         emptied                                       emptied
+distributor        closed and open records dropped, staged       cleared
+                   masks and shadow-written flags cleared
+lane bank bits     kept                                          0
+untrained bits     kept                                          1 for every lane
+``EPOCH``          kept                                          0
+tap RAM contents   kept                                          kept, not used while untrained
+windows            good = 0 for any window overlapping the       none good until the global alignment
+                   crossing reset
+=================  ============================================  =============================================
+
+An apply that reaches frame F before the dsp side sees the crossing reset is
+carried out, and one that does not is dropped. The engine learns which from
+``SYNC``, and because rule 1 of section 4.1 wrote the shadow loop state
+before ``APPLY``, the bank it adopts holds the loop state that matches the
+active coefficients in either case.
+
+8. Collisions
+-------------
+
+The outcome of every pair of requests that can meet on one lane or resource
+is given below.
+
+=============================================  ==============================================================
+Case                                           Outcome
+=============================================  ==============================================================
+host write to coefficients                     not possible, there is no such register
+bin flip at frame ``m`` in ``[S, F)``          lane cancelled alone, ``UNTRAINED`` before the ``OUTCOME``
+bin flip at frame F                            apply lands for the lane, then the lane is untrained,
+                                               ``OUTCOME`` before ``UNTRAINED``
+bin flip while the window is open              lane cancelled alone, the engine restarts it from the
+                                               default at the next window that starts after the flip
+``BIN_FLIP`` write and lane read of            ``LANE_STATE`` shows the state at the read, order free
+``LANE_STATE``
+``REQ_SHIFT`` write and apply                  independent, the shift is not banked
+comb stop or ``TRAIN_ENABLE`` cleared          window not good in ``[S, E)``, apply cancelled in ``[E, F)``
+comb reset during ``WRITE`` entries            entries lost, no apply, shadow contents left partial and
+                                               never flipped (rule 2 of section 4.1)
+comb reset between ``APPLY`` and F             apply dropped unless F comes first, engine follows ``SYNC``
+comb reset after F, ``OUTCOME`` in flight      ``OUTCOME`` lost, the flip is reported by ``SYNC``
+dsp reset during a window                      apply dropped, every lane untrained, engine follows ``SYNC``
+global alignment with an apply taken           ``OUTCOME`` with both band bits clear
+``APPLY`` and frame F in the same cycle        the apply is late, overrun
+``UNTRAINED`` and ``OUTCOME`` in one cycle     cannot happen, one status entry per cycle in the order of
+                                               rule 5 of section 4.1
+``UNTRAINED`` during ``RD`` of the same lane   ``RD`` returns the old value, the lane is cancelled
+=============================================  ==============================================================
+
+9. Model Checking
+-----------------
+
+The protocol is checked with two Murphi models in ``formal/murphi``, run by
+``formal/murphi/run.sh`` (rumur, then ``cc -O2 -mcx16``). Each run has a
+limit of five minutes. The script fails on any violation, deadlock, compile
+error, time-out or missing ``No error found`` line. With ``--plant`` it
+builds each model with one known fault and fails unless the fault is caught
+by the expected check.
+
+=======================  =====================================================
+Model                    Content
+=======================  =====================================================
+``update_messages.m``    both sides at message level, with comb reset, dsp
+                         reset, bin flips, bad frames, global alignment and
+                         late applies as free events
+``engine_pipeline.m``    the engine front and back stages cycle by cycle,
+                         with every table, stall 1 to 3 and the hold
+                         register, against an abstract distributor
+=======================  =====================================================
+
+The models use one band of two lanes, a coefficient FIFO of two entries, a
+status FIFO of three entries, and epochs and window tags modulo 4. The
+subset of a window is set by its tag (both lanes, lane 0, lane 1, both
+lanes), so successive windows have different subsets. The loop state is an
+abstract value modulo 2 that each window advances by one, so a stale or
+uncommitted state always differs from the committed one. The message model
+writes two coefficient words per lane, so a reset can leave a shadow
+partly written, and the pipeline model writes one. The models check the
+following properties.
+
+* Ownership: once the status FIFO is drained, the engine's copy of each
+  lane's bank and untrained bits and the last applied epoch equal the
+  distributor's.
+* Data: every lane that stays in a window reads the loop state that matches
+  its active coefficients (the default if untrained), and at every flip the
+  shadow coefficients equal the loop state in the engine's shadow bank, so a
+  cancelled apply never commits.
+* Order: every status entry is expected by the state that takes it, every
+  ``OUTCOME`` matches the outstanding apply by tag and epoch, no ``WRITE``
+  reaches a lane with an apply taken, and no apply names a lane without a
+  complete shadow.
+* Progress: no state is stuck, and in the runs marked live, the idle state
+  with empty FIFOs can be reached from every state.
+
+Each fault event costs a factor of about 30 in states, so every run has a
+budget of bin flips, resets (comb or dsp) and global alignments. Bad frames,
+window ends, frames F and late applies are unbounded. The runs, measured on
+16 threads, are listed below.
+
+==================  ======  ======  ======  ========  ============  =======
+Run                 Flips   Resets  Aligns  Liveness  States        Time
+==================  ======  ======  ======  ========  ============  =======
+messages_align      0       0       1       yes       4,944,648     39 s
+messages_reset      0       1       0       yes       7,914,968     62 s
+messages_flip       1       0       0       no        28,009,093    26 s
+messages_mixed      1       1       0       no        111,622,553   145 s
+pipeline_flip       1       n/a     n/a     yes       5,837,273     47 s
+pipeline_flip2      2       n/a     n/a     no        38,064,637    141 s
+==================  ======  ======  ======  ========  ============  =======
+
+Run times vary by about a factor of two with the load of the machine, and
+``messages_mixed`` is the closest to the limit. The liveness check of rumur
+is too slow above about 10 million states, so
+the larger runs check safety and stuck states only. The models leave out
+the second band, the frame arithmetic (F is represented by the tag), the
+``MASK`` entries (the masks travel with ``APPLY``), the reserved entry
+kinds, and the serialization of ``SYNC`` (one entry carries every lane). The
+pipeline model has no reset and no global alignment, and it takes the
+distributor's events between comb cycles.
+
+The planted faults below must each be reported.
+
+=====================  ====================================================  ==========================
+Plant                  Fault                                                 Reported as
+=====================  ====================================================  ==========================
+plant_no_sync          engine keeps its tables over a crossing reset and     ownership
+                       no ``SYNC`` is sent
+plant_keep_apply       distributor keeps an apply taken before a crossing    flip without complete
+                       reset                                                 shadow
+plant_untrained_ord    ``UNTRAINED`` sent before ``OUTCOME`` at frame F      ownership
+plant_keep_pending     ``UNTRAINED`` leaves ``pending_mask`` unchanged       ownership
+plant_no_lane_cancel   distributor does not cancel a lane whose bin changed  ownership
+plant_open_window      ``window_cancel`` not applied at ``WINDOW_END``       ownership
+plant_held_window      ``UNTRAINED`` leaves the held window unchanged        ownership
+plant_early_apply      ``APPLY`` pushed while the last lane is in ``EX``     apply without complete
+                                                                             shadow
+plant_pipe_pending     pipeline ignores ``UNTRAINED`` for ``pending_mask``   ownership
+=====================  ====================================================  ==========================
+
+10. Counterexamples and Tests
+-----------------------------
+
+The message model found the two faults below in the first form of this
+protocol. Both are fixed by rule 7 of section 4.1 and step 2 of section 4.
+
+=====================================  =============================================  ======================================
+Case                                   What went wrong                                Rule that fixes it
+=====================================  =============================================  ======================================
+bin flip of a lane in ``[S, E)``,      the engine restarted the lane from the         the engine leaves out of a window
+lane in the next subset                default and put it in the apply, the           every lane whose ``UNTRAINED`` came
+                                       distributor cancelled it, and the band's       after the previous ``WINDOW_END``
+                                       ``OUTCOME`` made the engine commit it, so
+                                       its bank copy differed from the lane's
+bin flip in ``[E, F)`` while the       ``UNTRAINED`` cleared only the front and       ``UNTRAINED`` also removes the lane
+``WINDOW_END`` was held after an       back masks, so the held window later ran       from the held window
+overrun                                with the lane and committed it
+=====================================  =============================================  ======================================
+
+The testbench runs the directed cases below. Each compares the lane state
+(``LANE_STATE``), ``EPOCH``, ``APPLY_ERRORS`` and the link samples with the
+model.
+
+* ``test_flip_in_open_window``: flip the bin of a lane of the next subset in
+  the middle of a window. The lane stays untrained and out of the apply, the
+  other lanes apply, and the lane trains from the default in its next
+  window.
+* ``test_flip_while_window_held``: slow the engine until one apply overruns
+  and the next ``WINDOW_END`` is held, then flip a lane of the held window
+  before its F. The lane is never flipped, and the engine's loop state for
+  it restarts from the default.
+* ``test_flip_at_target_frame``: flip a lane's bin at exactly frame F. The
+  apply lands for the lane, which is untrained from F on.
+* ``test_comb_reset_after_target_frame``: assert a comb reset in the cycles
+  after frame F, before the engine takes ``OUTCOME``. After ``SYNC`` the
+  next window continues from the loop state of the landed apply.
+* ``test_comb_reset_before_target_frame``: assert a comb reset between the
+  ``APPLY`` and F. Nothing flips, ``EPOCH`` is unchanged, and the next apply
+  uses the same epoch.
+* ``test_comb_reset_mid_write``: assert a comb reset in the middle of a
+  lane's ``WRITE`` entries. No lane flips until a later window writes it in
+  full.
+* ``test_dsp_reset_mid_window``: reset the dsp domain with an apply taken.
+  Every lane is untrained, ``EPOCH`` is 0, and training restarts from the
+  defaults after the global alignment.
+* ``test_realign_with_apply_taken``: fail a frame-counter check at a strobe
+  between the apply and F. The ``OUTCOME`` has both band bits clear and no
+  lane flips.
+* ``test_late_apply``: hold the engine until F has passed. The apply is
+  cancelled as an overrun, and the next window applies normally.
