@@ -18,19 +18,27 @@ FIELDS = ["id", "file", "anchor", "operator", "check"]
 # ----------------------------------------------------------------------------
 # Fault operators
 # ----------------------------------------------------------------------------
+def outside_brackets(line, start):
+    return line[:start].count("[") == line[:start].count("]")
+
+
 def op_flip_compare(line):
+    # Only comparisons inside parentheses, so a non-blocking assignment is never taken
     for old, new in (("==", "!="), ("!=", "=="), (">=", "<"), ("<=", ">"), (" < ", " >= "), (" > ", " <= ")):
-        if old in line:
-            return line.replace(old, new, 1)
+        for match in re.finditer(re.escape(old), line):
+            depth = line[:match.start()].count("(") - line[:match.start()].count(")")
+            if depth > 0:
+                return line[:match.start()] + new + line[match.end():]
     return None
 
 
 def op_off_by_one(line):
-    match = re.search(r"(?<![\w'.])(\d+)(?![\w'.])", line)
-    if not match:
-        return None
-    value = int(match.group(1)) + 1
-    return line[:match.start(1)] + str(value) + line[match.end(1):]
+    # Constants in bit selects are skipped, because a wider select is often truncated away
+    for match in re.finditer(r"(?<![\w'.])(\d+)(?![\w'.])", line):
+        if outside_brackets(line, match.start(1)):
+            value = int(match.group(1)) + 1
+            return line[:match.start(1)] + str(value) + line[match.end(1):]
+    return None
 
 
 def op_swap_add_sub(line):
@@ -42,10 +50,16 @@ def op_swap_add_sub(line):
 
 
 def op_invert_condition(line):
-    match = re.search(r"\bif \((.*)\)", line)
+    match = re.search(r"\bif \(", line)
     if not match:
         return None
-    return line[:match.start()] + f"if (!({match.group(1)}))" + line[match.end():]
+    depth = 0
+    for index in range(match.end() - 1, len(line)):
+        depth += {"(": 1, ")": -1}.get(line[index], 0)
+        if depth == 0:
+            condition = line[match.end():index]
+            return line[:match.start()] + f"if (!({condition}))" + line[index + 1:]
+    return None
 
 
 def op_drop_line(line):
