@@ -46,6 +46,7 @@ icarus: cases
 	bash tb/top/run_icarus.sh $(BUILD)/cases/smoke
 
 pins:
+	$(PYTHON) tools/pin_plan.py --check
 	$(PYTHON) tools/check_lpf.py flow/javelina.lpf doc/interface.rst
 
 # ----------------------------------------------------------------------------

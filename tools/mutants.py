@@ -141,6 +141,19 @@ def run(args):
     rows = read_table(args.table)
     if len(rows) < 3:
         raise SystemExit("mutants: fewer than three planted faults")
+    # Every check must pass on the unchanged tree, or a catch means nothing
+    base = ROOT / "build" / "mutants" / "baseline"
+    if base.exists():
+        shutil.rmtree(base)
+    shutil.copytree(ROOT, base, ignore=shutil.ignore_patterns("build", ".git"), symlinks=True)
+    (base / "build").mkdir()
+    for check in sorted({row["check"] for row in rows if not args.only or row["id"] in args.only}):
+        result = subprocess.run(check, shell=True, cwd=base, capture_output=True, text=True, timeout=args.timeout)
+        if result.returncode != 0:
+            print(result.stdout[-2000:], result.stderr[-2000:])
+            raise SystemExit(f"mutants: check fails on the unchanged tree: {check}")
+        print(f"baseline passes: {check}")
+
     caught = missed = 0
     for row in rows:
         if args.only and row["id"] not in args.only:

@@ -143,11 +143,14 @@ FFT twiddles           16 x 36        LUT     ``{W_I, W_Q}(e)``, one copy per
                                               multiplier stage
 =====================  =============  ======  ====================================
 
-The history line is read at the running address ``a`` and written back one
-cycle later at the same address with each segment moved one place on and the
-new sample in segment 0. Every address is revisited after 32 cycles, so the
-read-modify-write never collides. The 16 samples of a slot are the new sample
-and the 15 segments of the word read.
+The history line is read one address ahead of the running address ``a``,
+and the word is held in a fabric register for a cycle before it is used.
+The EBR output is too slow to drive the multiplier inputs directly, so this
+register takes its place. Each word is written back to its address two
+cycles after its read, with each segment moved one place on and the new
+sample in segment 0. The read and write addresses are always two apart, so
+the ports never collide and the memory carries ``no_rw_check``. The 16
+samples of a slot are the new sample and the 15 segments of the word read.
 
 7. Arithmetic
 -------------
@@ -172,26 +175,37 @@ defines them.
 8. Resources and Timing
 -----------------------
 
-The unit alone was synthesized with ``synth_ecp5`` and placed and routed out
-of context for the LFE5U-85F, speed grade 8. The results are listed below.
+The unit alone was synthesized by ``tb/unit/filterbank/synth.sh`` with
+``synth_ecp5`` and placed and routed out of context for the LFE5U-85F with
+the static placer and a 133 MHz target. The results are listed below.
 
 =====================  ============================================
 Item                   Result
 =====================  ============================================
-Logic cells (placed)   3,975 (synthesis: 1,465 LUT4 and 1,066 CCU2C)
-Flip-flops             6,277
+Logic cells (placed)   3,938 (synthesis: 1,428 LUT4 and 1,066 CCU2C)
+Flip-flops             4,334
 DP16KD                 14
 MULT18X18D             32 (16 branches, 4 pre-twiddle, 12 FFT)
-Fmax, seeds 1 to 4     148.6, 149.1, 154.9 and 144.6 MHz (133 MHz
-                       target, static placer)
+Fmax, grade 8          152.7, 158.0 and 153.9 MHz (seeds 1 to 3)
+Fmax, grade 7          127.2, 130.8 and 127.4 MHz (seeds 1 to 3)
 =====================  ============================================
 
-The multiplier registers are written as registers around each product, but
-``synth_ecp5`` maps only the product into the MULT18X18D and leaves its input
-and output registers in the fabric. They account for about 2,300 of the
-flip-flops, and the path from an operand register through the multiplier is
-the critical path on every seed. Hold time is not reported by the
-out-of-context run and is left to the full-design timing.
+Every multiplier is a ``mult18`` instance, so its operand and product
+registers are the input and output registers of the MULT18X18D. The
+synthesis script fails if any MULT18X18D is left without them. Compared with
+the earlier netlist, in which ``synth_ecp5`` left these registers in the
+fabric, this saves 1,943 flip-flops. The earlier netlist reached 148.6,
+149.1 and 154.9 MHz at grade 8 and 126.2, 128.4 and 131.0 MHz at grade 7 on
+the same seeds, so grade 8 gained and grade 7 is about the same.
+
+The critical path on every seed now runs from a prototype table EBR to the
+B input of a branch multiplier (4.3 ns EBR clock to output and 2.2 ns of
+routing at grade 8, 5.1 ns and 2.7 ns at grade 7). The table address is the
+input slot, which is not known a cycle earlier, so this path cannot be given
+a register without a cycle taken from the adder tree. Grade 7 therefore stays
+below the 133 MHz target but well above the 100 MHz dsp clock. Hold time is
+not reported by the out-of-context run and is left to the full-design
+timing.
 
 9. Verification
 ---------------

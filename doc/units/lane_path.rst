@@ -123,6 +123,7 @@ which matches a model whose history starts at zero.
 
 The terms ``q3`` to ``q0`` take three pipeline stages, each Horner step four
 (operand, product, rounding add, saturation) and the gain step four. The
+operand and product registers are those of the MULT18X18D (``mult18``). The
 rounding half and the addend share one adder as ``product + {c, 8000h}``.
 The I and Q paths use four multipliers each.
 
@@ -211,38 +212,52 @@ cycles, and slot 31 leaves 72 cycles after it.
 7. Resources and Timing
 -----------------------
 
-The figures below are for ``BAND = 0``, ``L = 24`` from ``synth_ecp5`` and
-an out-of-context ``nextpnr-ecp5`` run at grade 8 with a 133 MHz target.
-The breakdown comes from synthesizing each stage as its own top.
+The figures below are for ``BAND = 0``, ``L = 24`` and were produced by
+``tb/unit/lanes/synth.sh``, which runs ``synth_ecp5`` on each stage as its
+own top and on the whole unit, then places and routes the unit out of
+context with the static placer and a 133 MHz target. The breakdown by stage
+is listed below.
 
 =============  ======  =====  ====  ======  ======
 Stage          LUT4    CCU2C  EBR   MULT    FF
 =============  ======  =====  ====  ======  ======
-crossbar       1427    9      1     0       997
-farrow         1339    374    4     8       3571
-equalizer      1054    124    7     16      1868
+crossbar       1263    9      1     0       986
+farrow         1336    384    4     8       3255
+equalizer      1305    124    7     16      1112
 requantizer    385     50     0     0       333
-lane_path      4229    591    12    24      6977
+lane_path      4386    581    12    24      5905
 =============  ======  =====  ====  ======  ======
 
 The Farrow also uses 40 ``TRELLIS_DPR16X4`` for its ``{D, f}`` banks, which
-are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 5889
+are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 6022
 ``TRELLIS_COMB`` cells.
+
+Every multiplier is a ``mult18`` instance, and the synthesis script fails if
+any MULT18X18D is left without its input and output registers. Compared with
+the earlier netlist, in which ``synth_ecp5`` left the operand and product
+registers in the fabric, the unit has 1,072 fewer flip-flops and 157 more
+LUT4. The extra LUTs are the equalizer's default-tap and history selects,
+which were folded into the set and reset of the operand registers before.
 
 The maximum frequencies of three placement seeds are listed below.
 
-======  ===========
-Seed    Fmax (MHz)
-======  ===========
-1       139.02
-2       141.26
-3       141.96
-======  ===========
+======  ==================  ==================
+Seed    Grade 8 Fmax (MHz)  Grade 7 Fmax (MHz)
+======  ==================  ==================
+1       159.06              137.25
+2       156.59              135.81
+3       153.05              126.23
+======  ==================  ==================
 
-The critical path on every seed runs from an operand register through a
-multiplier to its product register (3.07 ns in the ``MULT18X18D``). Yosys
-maps the operand and product registers to fabric flip-flops next to the
-multiplier, not into its input and output registers.
+The earlier netlist reached 139.02, 141.26 and 141.96 MHz at grade 8 and
+124.86, 124.77 and 120.42 MHz at grade 7 on the same seeds. No multiplier
+path is critical any more. At grade 8 the worst path is the equalizer adder
+tree after a MULT18X18D output (seed 1), the tap bank select of a
+coefficient write (seed 2) or the register read mux (seed 3). At grade 7 it
+runs through the crossbar bin table on every seed, from the slot read-out
+(seed 1), a bus write (seed 2) or a ``BIN_TABLE`` read into ``rb_rdata``
+(seed 3). Seed 3 misses the 133 MHz target at grade 7 but clears the
+100 MHz dsp clock.
 
 8. Verification
 ---------------

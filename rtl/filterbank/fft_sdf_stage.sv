@@ -145,40 +145,46 @@ module fft_sdf_stage #(
         // the 18-bit multiplier and d_low only adds or subtracts the twiddle.
         logic signed [17:0] operand_i;
         logic signed [17:0] operand_q;
-        logic               low_i;
-        logic               low_q;
         logic signed [17:0] twiddle_i;
         logic signed [17:0] twiddle_q;
+        logic               low_i;
+        logic               low_q;
+        logic signed [17:0] twiddle_i_d;
+        logic signed [17:0] twiddle_q_d;
         logic [3:0]         index_1;
 
         always_ff @(posedge clk) index_1 <= index;
 
-        always_ff @(posedge clk) begin
-            operand_i <= 18'(diff_i_1 >>> 1);
-            operand_q <= 18'(diff_q_1 >>> 1);
-            low_i     <= diff_i_1[0];
-            low_q     <= diff_q_1[0];
-            {twiddle_i, twiddle_q} <= twiddle_rom[index_1];
-        end
+        assign operand_i = 18'(diff_i_1 >>> 1);
+        assign operand_q = 18'(diff_q_1 >>> 1);
+        assign {twiddle_i, twiddle_q} = twiddle_rom[index_1];
 
         logic signed [35:0] product_ii;
         logic signed [35:0] product_qq;
         logic signed [35:0] product_iq;
         logic signed [35:0] product_qi;
+
+        mult18 u_ii (.clk(clk), .a(operand_i), .b(twiddle_i), .p(product_ii));
+        mult18 u_qq (.clk(clk), .a(operand_q), .b(twiddle_q), .p(product_qq));
+        mult18 u_iq (.clk(clk), .a(operand_i), .b(twiddle_q), .p(product_iq));
+        mult18 u_qi (.clk(clk), .a(operand_q), .b(twiddle_i), .p(product_qi));
+
+        // The low terms keep their own copy of the twiddle, because the one
+        // in the multiplier input register cannot be read out.
         logic signed [17:0] masked_ii;
         logic signed [17:0] masked_qq;
         logic signed [17:0] masked_iq;
         logic signed [17:0] masked_qi;
 
         always_ff @(posedge clk) begin
-            product_ii <= operand_i * twiddle_i;
-            product_qq <= operand_q * twiddle_q;
-            product_iq <= operand_i * twiddle_q;
-            product_qi <= operand_q * twiddle_i;
-            masked_ii  <= low_i ? twiddle_i : 18'sd0;
-            masked_qq  <= low_q ? twiddle_q : 18'sd0;
-            masked_iq  <= low_i ? twiddle_q : 18'sd0;
-            masked_qi  <= low_q ? twiddle_i : 18'sd0;
+            low_i       <= diff_i_1[0];
+            low_q       <= diff_q_1[0];
+            twiddle_i_d <= twiddle_i;
+            twiddle_q_d <= twiddle_q;
+            masked_ii   <= low_i ? twiddle_i_d : 18'sd0;
+            masked_qq   <= low_q ? twiddle_q_d : 18'sd0;
+            masked_iq   <= low_i ? twiddle_q_d : 18'sd0;
+            masked_qi   <= low_q ? twiddle_i_d : 18'sd0;
         end
 
         // Flipping the sign bit adds the rounding constant 2**17 for free.

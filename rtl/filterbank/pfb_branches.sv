@@ -25,10 +25,11 @@ module pfb_branches #(
     // Segment q of a line word holds x(n - 32 (q + 1)). Each word is read and
     // written back one segment further on, so the 32-word RAM is a 480-sample
     // tapped delay line.
-    (* ram_style = "block" *) logic [14*SEGMENTS-1:0] line_ram [32];
+    (* ram_style = "block", no_rw_check *) logic [14*SEGMENTS-1:0] line_ram [32];
 
     logic [4:0]              line_addr;
     logic [4:0]              line_addr_d;
+    logic [14*SEGMENTS-1:0]  line_read;
     logic [14*SEGMENTS-1:0]  line_word;
     logic signed [13:0]      sample_d;
     logic [9:0]              filled;
@@ -48,9 +49,14 @@ module pfb_branches #(
         end
     end
 
+    // The word is read one cycle early and registered in the fabric, because
+    // the slow EBR output cannot reach the multiplier inputs in one cycle.
+    // The read runs two addresses ahead of the write, so the two ports never
+    // collide.
     always_ff @(posedge clk) begin
         sample_d  <= in_sample;
-        line_word <= line_ram[line_addr];
+        line_read <= line_ram[line_addr + 5'd1];
+        line_word <= line_read;
         line_ram[line_addr_d] <= {line_word[14*(SEGMENTS-1)-1:0], sample_d};
     end
 
@@ -75,21 +81,24 @@ module pfb_branches #(
     // Multipliers
     // ------------------------------------------------------------------------
 
+    // mult18 holds the operand and product registers, so the operands are
+    // selected combinationally.
     logic signed [13:0] operand_x [TAPS];
-    logic signed [17:0] operand_h [TAPS];
-    logic signed [31:0] product   [TAPS];
+    logic signed [35:0] product   [TAPS];
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int q = 0; q < TAPS; q++) begin
             if (!tap_live[q])
-                operand_x[q] <= '0;
+                operand_x[q] = '0;
             else if (q == 0)
-                operand_x[q] <= sample_d;
+                operand_x[q] = sample_d;
             else
-                operand_x[q] <= line_word[14*(q-1) +: 14];
-            operand_h[q] <= coef[q];
-            product[q]   <= operand_x[q] * operand_h[q];
+                operand_x[q] = line_word[14*(q-1) +: 14];
         end
+    end
+
+    for (genvar q = 0; q < TAPS; q++) begin : g_mult
+        mult18 u_mult (.clk(clk), .a(18'(operand_x[q])), .b(coef[q]), .p(product[q]));
     end
 
     // ------------------------------------------------------------------------

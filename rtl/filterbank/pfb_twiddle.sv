@@ -24,17 +24,11 @@ module pfb_twiddle #(
     (* ram_style = "logic" *) logic [35:0] twiddle_rom [32];
     initial $readmemh(PRETWIDDLE_FILE, twiddle_rom);
 
+    // Slot s carries s' = 31 - s of the fold, so the table is read at ~s.
     logic signed [17:0] twiddle_i;
     logic signed [17:0] twiddle_q;
-    logic signed [17:0] low_d;
-    logic signed [17:0] high_d;
 
-    // Slot s carries s' = 31 - s of the fold, so the table is read at ~s.
-    always_ff @(posedge clk) begin
-        {twiddle_i, twiddle_q} <= twiddle_rom[~in_slot];
-        low_d  <= in_low;
-        high_d <= in_high;
-    end
+    assign {twiddle_i, twiddle_q} = twiddle_rom[~in_slot];
 
     // ------------------------------------------------------------------------
     // Complex multiply
@@ -49,13 +43,14 @@ module pfb_twiddle #(
     logic signed [36:0] sum_i;
     logic signed [36:0] sum_q;
 
+    mult18 u_li (.clk(clk), .a(in_low),  .b(twiddle_i), .p(product_li));
+    mult18 u_hq (.clk(clk), .a(in_high), .b(twiddle_q), .p(product_hq));
+    mult18 u_lq (.clk(clk), .a(in_low),  .b(twiddle_q), .p(product_lq));
+    mult18 u_hi (.clk(clk), .a(in_high), .b(twiddle_i), .p(product_hi));
+
     always_ff @(posedge clk) begin
-        product_li <= low_d * twiddle_i;
-        product_hq <= high_d * twiddle_q;
-        product_lq <= low_d * twiddle_q;
-        product_hi <= high_d * twiddle_i;
-        sum_i      <= 37'(product_li) + 37'(product_hq);
-        sum_q      <= 37'(product_lq) - 37'(product_hi);
+        sum_i <= 37'(product_li) + 37'(product_hq);
+        sum_q <= 37'(product_lq) - 37'(product_hi);
     end
 
     // ------------------------------------------------------------------------

@@ -135,18 +135,22 @@ module equalizer #(
     logic signed [35:0] product [0:15];
 
     // per tap: gI*yI, gQ*yQ, gI*yQ, gQ*yI
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int k = 0; k < 4; k++) begin
-            op_g[4*k]   <= g[k][35:18];
-            op_y[4*k]   <= y[k][35:18];
-            op_g[4*k+1] <= g[k][17:0];
-            op_y[4*k+1] <= y[k][17:0];
-            op_g[4*k+2] <= g[k][35:18];
-            op_y[4*k+2] <= y[k][17:0];
-            op_g[4*k+3] <= g[k][17:0];
-            op_y[4*k+3] <= y[k][35:18];
+            op_g[4*k]   = g[k][35:18];
+            op_y[4*k]   = y[k][35:18];
+            op_g[4*k+1] = g[k][17:0];
+            op_y[4*k+1] = y[k][17:0];
+            op_g[4*k+2] = g[k][35:18];
+            op_y[4*k+2] = y[k][17:0];
+            op_g[4*k+3] = g[k][17:0];
+            op_y[4*k+3] = y[k][35:18];
         end
-        for (int m = 0; m < 16; m++) product[m] <= op_g[m] * op_y[m];
+    end
+
+    // operand and product registers inside mult18
+    for (genvar m = 0; m < 16; m++) begin : g_mult
+        mult18 u_mult (.clk(clk), .a(op_g[m]), .b(op_y[m]), .p(product[m]));
     end
 
     // ------------------------------------------------------------------------

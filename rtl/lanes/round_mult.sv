@@ -10,16 +10,9 @@ module round_mult (
     output logic signed [17:0] y
 );
 
-    // operand and product registers, packed into the multiplier
-    logic signed [17:0] a_reg;
-    logic signed [17:0] b_reg;
     logic signed [35:0] product;
 
-    always_ff @(posedge clk) begin
-        a_reg   <= a;
-        b_reg   <= b;
-        product <= a_reg * b_reg;
-    end
+    mult18 u_mult (.clk(clk), .a(a), .b(b), .p(product));
 
     // The rounding half and the addend share one adder: c sits above bit 16.
     logic signed [17:0] c_delay [1:2];

@@ -113,7 +113,6 @@ module tb_capture #(
         .rst_host      (),
         .rst_dsp_adc   (rst_dsp_adc),
         .rst_dsp_sram  (),
-        .rst_dsp_link  (),
         .rst_dsp_comb  ()
     );
 

@@ -19,7 +19,7 @@ verilator --binary --timing -Wall --top-module tb_filterbank \
     -Mdir "$build/obj" -o tb_filterbank \
     rtl/filterbank/pfb_branches.sv rtl/filterbank/pfb_twiddle.sv \
     rtl/filterbank/fft_sdf_stage.sv rtl/filterbank/fft32_sdf.sv \
-    rtl/filterbank/filterbank.sv tb/unit/filterbank/tb_filterbank.sv > "$build/verilator.log"
+    rtl/filterbank/filterbank.sv rtl/lib/mult18.sv tb/unit/filterbank/tb_filterbank.sv > "$build/verilator.log"
 
 # The committed tables must match their generator
 for name in prototype pretwiddle fft_twiddle; do

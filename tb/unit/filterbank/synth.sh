@@ -10,27 +10,43 @@ mkdir -p "$build"
 cd "$root"
 
 # Synthesis
+# Every MULT18X18D must hold its operand and product registers.
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 yosys -q -l "$build/synth.log" -p "
-    read_slang rtl/filterbank/pfb_branches.sv rtl/filterbank/pfb_twiddle.sv \
+    read_slang -D SYNTHESIS -v $cells \
+               rtl/lib/mult18.sv rtl/filterbank/pfb_branches.sv rtl/filterbank/pfb_twiddle.sv \
                rtl/filterbank/fft_sdf_stage.sv rtl/filterbank/fft32_sdf.sv \
                rtl/filterbank/filterbank.sv --top filterbank
     synth_ecp5 -top filterbank -json $build/filterbank.json
+    select -assert-none t:MULT18X18D r:REG_INPUTA_CLK=CLK0 r:REG_INPUTB_CLK=CLK0 r:REG_OUTPUT_CLK=CLK0 %i %i %d
     tee -o $build/utilization.txt stat
 "
 
 # Place and route, one seed per core
 freq=${FREQ:-133}
-pids=()
-for seed in 1 2 3 4; do
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-        --json "$build/filterbank.json" --placer static --freq "$freq" --seed "$seed" \
-        --report "$build/timing_seed$seed.json" > "$build/pnr_seed$seed.log" 2>&1 &
-    pids+=($!)
+seeds=${SEEDS:-1 2 3}
+for grade in 8 7; do
+    for seed in $seeds; do
+        nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --out-of-context \
+            --json "$build/filterbank.json" --placer static --freq "$freq" --seed "$seed" \
+            --report "$build/timing_g${grade}_s$seed.json" > "$build/pnr_g${grade}_s$seed.log" 2>&1 &
+    done
 done
-status=0
-for pid in "${pids[@]}"; do wait "$pid" || status=1; done
+wait || true
 
-for seed in 1 2 3 4; do
-    echo "seed $seed: $(grep -E "Max frequency for clock" "$build/pnr_seed$seed.log" | tail -1)"
+# Grade 8 must meet the target, grade 7 is reported.
+status=0
+for grade in 8 7; do
+    for seed in $seeds; do
+        log=$build/pnr_g${grade}_s$seed.log
+        fmax=$(grep -E "Max frequency for clock" "$log" | tail -1 | sed -E 's/.*: ([0-9.]+) MHz.*/\1/')
+        if [ -z "$fmax" ]; then
+            echo "grade $grade seed $seed: no timing report"; status=1; continue
+        fi
+        verdict=PASS
+        awk -v f="$fmax" -v t="$freq" 'BEGIN { exit !(f >= t) }' || verdict=FAIL
+        [ "$grade" = 8 ] && [ "$verdict" = FAIL ] && status=1
+        echo "grade $grade seed $seed: $fmax MHz, $verdict at $freq MHz"
+    done
 done
 exit $status

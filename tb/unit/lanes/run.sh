@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 out=${BUILD:-build}/lanes/unit
 mkdir -p "$out"
-rtl=$(ls rtl/lanes/*.sv)
+rtl="$(ls rtl/lanes/*.sv) rtl/lib/mult18.sv"
 vectors=tb/unit/lanes/lanes_vectors.py
 
 # Build and run
