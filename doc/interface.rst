@@ -294,7 +294,12 @@ section 2.1.1 of the specification.
                                                    asserted for ``length`` samples
 ===========  ====================================  ==============================================
 
-A link reset loses frames, which the case lists in ``skip``. A comb reset
+The *link reset window* runs from the start sample of a link reset fault
+to 264 samples after its end, by which time the last reset request (200
+samples of write latency and 64 of hold) has expired. The frames on the wire
+during the window are lost. They lag the sample time by the pin-to-link
+delay of 533 samples (about 17 frames), and the case lists them in ``skip``
+with one frame of margin on each side. A comb reset
 resets both sides of the comb crossings and drops the training records of
 the update protocol. An sram reset stops the comb play-out, which restarts
 at the next comb-period boundary. A host write that starts during a host
@@ -323,10 +328,14 @@ case that breaks one of the rules below.
 1. A host write at sample ``i`` is in force from sample ``i + 200``. A write
    in force 64 samples before the alignment strobe acts from frame 0. A
    later write acts at frame ``m_w = ceil((i + 200 - S) / 32)`` in the model,
-   and the RTL may act up to 8 frames earlier. A case that changes the data
-   path with such a write (``BIN_FLIP``, ``REQ_SHIFT``, ``CONTROL``) lists
-   frames ``m_w - 8`` to ``m_w + 14`` in ``skip``, which covers 13 frames of
-   Farrow and equalizer history.
+   and the RTL may act up to 9 frames earlier. The RTL takes the change at
+   the frame that is being completed when the write arrives over the host
+   crossing, and the crossbar's reorder buffer holds that frame several
+   frames behind the sample time of the write (9 frames measured in
+   ``bin_flip``). A case that changes the data path with such a write
+   (``BIN_FLIP``, ``REQ_SHIFT``, ``CONTROL``) lists frames ``m_w - 10`` to
+   ``m_w + 14`` in ``skip``, which adds one frame of margin and covers 13
+   frames of Farrow and equalizer history.
 2. The global alignment takes place at the first strobe at or after
    ``i + 200`` of the write that sets ``ALIGN_ENABLE``, and no strobe may lie
    in ``[i, i + 264)``.
@@ -351,7 +360,9 @@ The testbench checks the received link frames against ``frames.hex`` as
 follows.
 
 1. Every received frame has a good CRC, inside or outside the compared range
-   and the skip ranges.
+   and the skip ranges. The only exception is a frame whose time on the pins
+   overlaps a link reset window (section 5.1). Such a frame may be cut by
+   the reset and is dropped.
 2. A received frame is matched to the expected frame with the same frame
    counter bits of word 0, so frames lost in a link reset cause no offset.
 3. Every frame from ``first_frame`` to ``last_frame`` outside the skip

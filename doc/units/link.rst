@@ -17,7 +17,8 @@ up the link.
   bands into a 16-frame buffer, adds the status, flag, tag and CRC words and
   releases each frame on the timeline.
 * ``link_tx`` takes the released words into the link domain, gears them 4:1
-  in ``ODDRX2F`` cells and starts the edge clock divider in a fixed phase.
+  in ``ODDRX2F`` cells and starts the edge clock divider in the phase that
+  the crossing needs.
 * ``pps_timer`` (dsp domain) produces the PPS tag of word ``L + 3`` and the
   ``PPS_TAG`` register value.
 
@@ -132,7 +133,9 @@ no wrong one.
 
 A sequencer in the dsp domain starts the divider as listed below. It runs
 after every dsp reset (power-up and relock) and again whenever a window shows
-the wrong phase.
+the wrong phase. Its ``STOP`` and ``RST`` requests pass through two
+flip-flops on the 200 MHz clock and are then applied to ``ECLKSYNCB`` and
+``CLKDIVF`` from a 200 MHz register.
 
 ======  =========================  ========================================
 Step    Duration (dsp cycles)      Action
@@ -144,6 +147,16 @@ CHECK   1                          right phase: LOCKED, otherwise HOLD and
                                    ``phase_restarts`` counts
 LOCKED  until a wrong window       link domain released
 ======  =========================  ========================================
+
+The divider starts on the first edge clock edge after ``RST`` and ``STOP``
+are released, so the start phase is set by the release time on the 200 MHz
+grid. A release from the dsp clock would come at the same point of that grid
+in every attempt, and a start in the wrong phase would then repeat forever.
+The 200 MHz register therefore releases both signals one cycle (5 ns) later
+on every other attempt. Consecutive attempts start the divider in opposite
+phases, and the second attempt is right whenever the first was wrong. The
+attempt parity is cleared by a dsp reset. ``RST`` is released while the edge
+clock is stopped, so it never meets an ``eclk`` edge.
 
 One attempt takes 89 cycles (0.89 us). The detector relies on the insertion
 delay between the primary clock tree and the ``sclk`` tree being less than
@@ -176,8 +189,8 @@ Hold: data delay must exceed skew           1.0 ns      assumed figure
 ==========================================  ==========  ===================
 
 ``lf_first`` is the marker of word 0. After a link reset the link domain
-passes nothing until it captures a word with ``lf_first`` set, so it never
-sends a partial frame.
+passes nothing until it captures a word with ``lf_first`` set, so every
+frame sent after the release is whole.
 
 4.3 Gearing and forwarded clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,7 +226,9 @@ Margin each side                            0.175 ns
 the reset controller). The reset is released on ``sclk`` by the unit's own
 synchronizer, because ``sclk`` is generated here. While it is held, the frame
 pair is low and the data pairs are zero within four ``sclk`` cycles, and the
-clock pair keeps running. When it is released, the link domain waits for
+clock pair keeps running. The reset is asynchronous to the frame, so a frame
+on the wire when it is asserted is cut, with zeros in place of its remaining
+bits. The receiver must discard that frame by its CRC. When it is released, the link domain waits for
 the next word 0 and sends from there. The framer belongs to the dsp domain
 and does not need the link reset, so the next frame leaves the pins with the
 same delay as before. If the framer is reset together with the link, the
@@ -306,7 +321,8 @@ frames, with ``model/link.py``. The cases are listed below.
 ==============================================  ==========================
 Case                                            Check
 ==============================================  ==========================
-Power-up with the divider in the wrong phase    one restart, then locked
+Power-up with the divider in the wrong phase    one restart, the retry
+                                                alone corrects it
 Normal traffic, two PPS edges                   content, CRC, PPS tag
 A frame with a missing slot, three stalled      late status, late count 4
 Release to pin on every frame                   exactly 70 ns
@@ -314,8 +330,8 @@ Link reset in mid-frame, 640 ns                 pins quiet, status low,
                                                 restart on word 0, same
                                                 latency
 Global alignment                                16 idle frames, frame 0
-Relock with two wrong divider starts            three restarts in total,
-                                                same latency
+Relock with two wrong divider starts            two restarts, same
+                                                latency
 ==============================================  ==========================
 
 The script also feeds the checker a frame with one flipped bit and a frame
@@ -332,9 +348,9 @@ ports unconstrained. The results are listed below.
 Unit              Clock                Target     Reached   LUT4  FF
 ================  ===================  =========  ========  ====  =====
 ``link_framer``   dsp                  133 MHz    153 MHz   986   653
-``link_tx``       ``sclk``             133 MHz    367 MHz   83    115
-``link_tx``       200 MHz detector     267 MHz    415 MHz
-``link_tx``       dsp                  133 MHz    243 MHz
+``link_tx``       ``sclk``             133 MHz    321 MHz   87    128
+``link_tx``       200 MHz fabric       267 MHz    382 MHz
+``link_tx``       dsp                  133 MHz    206 MHz
 ``pps_timer``     dsp                  133 MHz    290 MHz   41    60
 ================  ===================  =========  ========  ====  =====
 

@@ -57,7 +57,8 @@ End of reset sequence    lock + 2 us
 Pre-roll                 1.1 ms           ``+preroll_us``
 ADC edge phase           0 ns after a     ``+adc_phase_ns``
                          dsp edge
-CLKDIVF start phase      0                ``+clkdivf_phase``
+CLKDIVF start offset     0 ``CLKI``       ``+clkdivf_phase``
+                         periods
 Time limit               ``t(samples +    ``+timeout_us``
                          4096)``
 =======================  ===============  ======================================
@@ -103,7 +104,8 @@ early, so that ``qspi_cs_n`` rises at the fault's start, and repeated every
 domain for 64 of its cycles. A read 100 samples after the fault checks that
 the host port answers (``ENGINE_CONTROL`` after a comb reset, ``STATUS``
 otherwise). No pin or register resets the host domain alone, so a ``host``
-reset fault is refused by the converter.
+reset fault is refused by the converter. A ``link`` fault also gives the
+receiver its link reset window (interface section 5.1).
 
 3.3 SRAM
 ~~~~~~~~
@@ -132,11 +134,12 @@ Model           Behaviour
                 than 0.1%.
 ``ECLKSYNCB``   ``ECLKO = ECLKI`` while ``STOP`` is low, with ``STOP`` taken
                 at the falling edge.
-``CLKDIVF``     Divide by 2. After ``RST`` the first rising edge of ``CDIVX``
-                comes on the first or second ``CLKI`` edge, set by
-                ``+clkdivf_phase``, so the link's divider-phase check can be
-                run in either phase. A rising ``ALIGNWD`` slips one ``CLKI``
-                cycle.
+``CLKDIVF``     Divide by 2. The first rising edge of ``CDIVX`` comes on
+                the first ``CLKI`` edge after ``RST`` falls, or one ``CLKI``
+                period later with ``+clkdivf_phase=1``, so the start phase
+                follows the release time and the plusarg adds an offset. A
+                release within 0.1 ns of a ``CLKI`` edge is an error. A
+                rising ``ALIGNWD`` slips one ``CLKI`` cycle.
 ``IDDRX1F``     ``Q0`` (rising-edge bit) and ``Q1`` (the following
                 falling-edge bit) change together on the next rising edge.
 ``ODDRX1F``     ``D0`` and ``D1`` taken on the rising edge, ``D0`` out while
@@ -180,6 +183,12 @@ counter bits, taken nearest to the frame after the last one numbered, and
 compared with frame ``f - first_frame`` of ``frames.hex`` if ``f`` is in the
 compared range and outside the skip ranges (interface section 5.3).
 
+A link reset is asynchronous to the frame, so it can cut the frame on the
+wire. A frame with a bad CRC, or a framing error, whose time on the pins
+overlaps a link reset window is counted as cut and dropped. The run reports
+the number of cut frames and framing events and the divider restarts of
+``link_tx`` in one ``INFO`` line. Outside the windows both remain errors.
+
 5.2 Checks
 ~~~~~~~~~~
 
@@ -199,9 +208,11 @@ Case and testbench ``L`` differ         ``case L = ..., testbench built for L = 
 No frame received                       ``no link frame was received``, ``no aligned
                                         link frame was received``
 Compared frame not received             ``N compared frames were never received``
-CRC of any received frame               ``frame after N received: CRC ..., computed ...``
+CRC of a received frame outside a      ``frame after N received: CRC ..., computed ...``
+link reset window
 Frame cut by the next frame pair, or    ``framing: ...``
-frame pair high after word 0
+frame pair high after word 0, outside
+a link reset window
 Frame numbers out of order              ``frame F received after frame G``
 Compared word differs                   ``frame F word W: ..., expected ..., mask ...``
 Delay differs between frames            ``pin-to-link delay ... earlier frames ...``
@@ -244,6 +255,10 @@ Total                                                        533
 
 The last figure is the link latency of the link unit document (70 ns),
 which counts one ``ECLK`` period for the ``ODDRX2F`` model of section 4.
+The delay must be the same with either ``--clkdivf-phase``, because
+``link_tx`` restarts the divider until its phase is right. In the current
+top level the start with offset 0 is wrong and is corrected by one restart,
+and the start with offset 1 is right at once.
 
 6. Four-State Run
 -----------------
@@ -277,6 +292,7 @@ Line                                 Meaning
 ``n read ADDR DATA MASK``            host read, data compared under mask (hex)
 ``n reset_begin ADDR DATA``          ``RESET_REQUEST`` write of a reset fault
 ``n reset_end ADDR``                 status check read after a reset fault
+``n link_reset END``                 link reset window over ``[n, END]``
 ``n gap_begin ADC``, ``gap_end``     ADC clock gap over ``[begin, end)``
 ``n ref_los_begin``, ``_end``        ``ref_los`` high over ``[begin, end)``
 ===================================  ==========================================
@@ -299,7 +315,8 @@ Option                     Effect
 ``--expect-delay N``       required pin-to-link delay in samples
 ``--last-frame N``         end the comparison early
 ``--timeout-us T``         time limit
-``--clkdivf-phase 0|1``    start phase of the link clock divider
+``--clkdivf-phase 0|1``    start offset of the link clock divider in ``CLKI``
+                           periods
 ``--rtl DIR``              run on a copy of the RTL tree, such as a planted-bug
                            copy
 ``+name=value``            passed to the simulation

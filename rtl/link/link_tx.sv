@@ -30,12 +30,15 @@ module link_tx #(
     // Both resets also feed data pins (status copy, ODDRX2F RST).
     /* verilator lint_off SYNCASYNCNET */
     logic        rst_link;
+    logic        divider_reset;
+    /* verilator lint_on SYNCASYNCNET */
 
     sequence_t   state;
     logic [6:0]  wait_count;
+    logic        stop_request;
+    logic        reset_request;
+    logic        attempt_odd;
     logic        eclk_stop;
-    logic        divider_reset;
-    /* verilator lint_on SYNCASYNCNET */
     logic        link_hold;
     logic        phase_ok;
 
@@ -43,16 +46,17 @@ module link_tx #(
         if (rst_dsp) begin
             state          <= HOLD;
             wait_count     <= '0;
-            eclk_stop      <= 1'b1;
-            divider_reset  <= 1'b1;
+            stop_request   <= 1'b1;
+            reset_request  <= 1'b1;
             link_hold      <= 1'b1;
+            attempt_odd    <= 1'b0;
             phase_restarts <= '0;
         end else begin
             wait_count <= wait_count + 1'b1;
             case (state)
                 HOLD: begin
-                    eclk_stop     <= 1'b1;
-                    divider_reset <= 1'b1;
+                    stop_request  <= 1'b1;
+                    reset_request <= 1'b1;
                     link_hold     <= 1'b1;
                     if (wait_count == 7'd15) begin
                         state      <= DIVIDE;
@@ -60,14 +64,14 @@ module link_tx #(
                     end
                 end
                 DIVIDE: begin
-                    divider_reset <= 1'b0;
+                    reset_request <= 1'b0;
                     if (wait_count == 7'd7) begin
                         state      <= RUN;
                         wait_count <= '0;
                     end
                 end
                 RUN: begin
-                    eclk_stop <= 1'b0;
+                    stop_request <= 1'b0;
                     if (wait_count == 7'd63) state <= CHECK;
                 end
                 CHECK: begin
@@ -76,15 +80,17 @@ module link_tx #(
                         state     <= LOCKED;
                         link_hold <= 1'b0;
                     end else begin
-                        state <= HOLD;
+                        state       <= HOLD;
+                        attempt_odd <= ~attempt_odd;
                         if (phase_restarts != '1) phase_restarts <= phase_restarts + 1'b1;
                     end
                 end
                 default: begin
                     wait_count <= '0;
                     if (!phase_ok) begin
-                        state     <= HOLD;
-                        link_hold <= 1'b1;
+                        state       <= HOLD;
+                        link_hold   <= 1'b1;
+                        attempt_odd <= ~attempt_odd;
                         if (phase_restarts != '1) phase_restarts <= phase_restarts + 1'b1;
                     end
                 end
@@ -103,6 +109,54 @@ module link_tx #(
     );
 
     assign link_phase_good = state == LOCKED && !link_held;
+
+    // ========================================================================
+    // Divider start release (200 MHz fabric)
+    // ========================================================================
+    // STOP and RST are released on the 200 MHz clock, one cycle later on every
+    // other attempt. The divider starts on the first edge clock edge after
+    // the release, so each retry moves its phase by one edge clock period.
+    // Released from the dsp clock, every retry would land in the same phase.
+    logic rst_fast;
+    logic stop_seen;
+    logic reset_seen;
+    logic odd_seen;
+    logic stop_late;
+    logic reset_late;
+
+    reset_sync u_fast_reset (
+        .clk  (clk_edge),
+        .arst (rst_dsp),
+        .rst  (rst_fast)
+    );
+
+    cdc_sync #(.WIDTH(2), .RESET_VALUE(1'b1)) u_request_sync (
+        .clk (clk_edge),
+        .rst (rst_fast),
+        .d   ({stop_request, reset_request}),
+        .q   ({stop_seen, reset_seen})
+    );
+
+    cdc_sync u_attempt_sync (
+        .clk (clk_edge),
+        .rst (rst_fast),
+        .d   (attempt_odd),
+        .q   (odd_seen)
+    );
+
+    always_ff @(posedge clk_edge or posedge rst_fast) begin
+        if (rst_fast) begin
+            stop_late     <= 1'b1;
+            reset_late    <= 1'b1;
+            eclk_stop     <= 1'b1;
+            divider_reset <= 1'b1;
+        end else begin
+            stop_late     <= stop_seen;
+            reset_late    <= reset_seen;
+            eclk_stop     <= odd_seen ? stop_late  : stop_seen;
+            divider_reset <= odd_seen ? reset_late : reset_seen;
+        end
+    end
 
     // ========================================================================
     // Edge clock and divided link clock
@@ -129,7 +183,6 @@ module link_tx #(
     // A dsp toggle and a link toggle are both sampled at 200 MHz. The link
     // clock is in the right phase when its toggle moves exactly one fast cycle
     // after the dsp toggle, which puts the link edge midway between dsp edges.
-    logic rst_fast;
     logic dsp_toggle;
     logic link_toggle;
     logic dsp_seen;
@@ -143,12 +196,6 @@ module link_tx #(
     logic phase_ok_fast;
     logic dsp_moved;
     logic link_moved;
-
-    reset_sync u_fast_reset (
-        .clk  (clk_edge),
-        .arst (rst_dsp),
-        .rst  (rst_fast)
-    );
 
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) dsp_toggle <= 1'b0;
@@ -240,7 +287,9 @@ module link_tx #(
         end
     end
 
-    // After a reset the link waits for word 0, so it never sends a partial frame.
+    // After a reset the link waits for word 0. A reset that arrives in
+    // mid-frame still cuts the frame on the wire, and the receiver drops it
+    // by its CRC.
     always_ff @(posedge sclk or posedge rst_link) begin
         if (rst_link) begin
             active   <= 1'b0;

@@ -205,12 +205,15 @@ endmodule
 // ----------------------------------------------------------------------------
 // CLKDIVF
 // ----------------------------------------------------------------------------
-// The first rising edge of CDIVX after RST falls comes on the first or the
-// second rising edge of CLKI, chosen by +clkdivf_phase=0|1, because the
-// hardware does not define it. A rising ALIGNWD holds the output for one
-// extra CLKI period, which slips its phase by half an output period.
-// CDIVX changes with a blocking assignment, so logic on it samples values
-// from before the CLKI edge as it would behind the real divider.
+// The first rising edge of CDIVX comes on the first CLKI edge after RST has
+// fallen, so the start phase follows the release time on the CLKI grid.
+// +clkdivf_phase=1 delays that edge by one CLKI period, because the hardware
+// does not define which edge wins. A release within RECOVERY of a CLKI edge
+// has no defined start at all and is reported as an error. A rising ALIGNWD
+// holds the output for one extra CLKI period, which slips its phase by half
+// an output period. CDIVX changes with a blocking assignment, so logic on it
+// samples values from before the CLKI edge as it would behind the real
+// divider.
 module CLKDIVF #(
     parameter GSR = "DISABLED",
     parameter DIV = "2.0"
@@ -221,15 +224,34 @@ module CLKDIVF #(
     output CDIVX
 );
 
-    integer start_phase = 0;
-    logic   divided     = 1'b0;
-    logic   skip        = 1'b1;
-    logic   align_last  = 1'b0;
+    localparam realtime RECOVERY = 0.1;
+
+    integer  start_phase  = 0;
+    logic    divided      = 1'b0;
+    logic    skip         = 1'b1;
+    logic    align_last   = 1'b0;
+    realtime clock_edge   = -1.0;
+    realtime release_time = -1.0;
 
     initial begin
         if (!$value$plusargs("clkdivf_phase=%d", start_phase)) start_phase = 0;
+        if (start_phase != 0 && start_phase != 1) $fatal(1, "CLKDIVF model: clkdivf_phase %0d", start_phase);
         skip = (start_phase != 0);
         if (DIV != "2.0") $fatal(1, "CLKDIVF model: DIV %s is not modelled", DIV);
+    end
+
+    // Recovery, checked from both sides because the order of the two events
+    // in one time step is free
+    always @(negedge RST) begin
+        release_time = $realtime;
+        if (clock_edge >= 0.0 && $realtime - clock_edge < RECOVERY)
+            $error("CLKDIVF model: RST released %0.3f ns after a CLKI edge", $realtime - clock_edge);
+    end
+
+    always @(posedge CLKI) begin
+        clock_edge = $realtime;
+        if (RST !== 1'b1 && release_time >= 0.0 && $realtime - release_time < RECOVERY)
+            $error("CLKDIVF model: CLKI edge %0.3f ns after RST released", $realtime - release_time);
     end
 
     always @(posedge CLKI or posedge RST) begin

@@ -133,6 +133,11 @@ def convert(case):
                 add(start + offset - WRITE_SAMPLES, "reset_begin %04x %08x" % (RESET_REQUEST, bit))
             check = ENGINE_CONTROL if domain == "comb" else STATUS
             add(end + RESET_CHECK, "reset_end %04x" % check)
+
+            # A link reset may cut the frame on the wire. The window runs to
+            # the point where the last request has been in force and expired.
+            if domain == "link":
+                add(start, "link_reset %d" % (end + WRITE_LATENCY + RESET_REPEAT))
         else:
             raise CaseError("%s: unknown fault kind %r" % (where, kind))
 

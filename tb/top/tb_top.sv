@@ -126,6 +126,8 @@ module tb_top;
     int          pps_list    [$];
     int          ref_los_begin [$];
     int          ref_los_end   [$];
+    int          cut_begin     [$];
+    int          cut_end       [$];
 
     // Host transactions in start order
     localparam int HOST_WRITE  = 0;
@@ -348,6 +350,11 @@ module tb_top;
                             else        gap1_mask[n] = 1'b1;
                         gap_start[a] = -1;
                     end
+                end else if (keyword == "link_reset") begin
+                    code = $fscanf(fd, " %d\n", a);
+                    if (code != 1 || a <= sample) stop_run($sformatf("%s line %0d: link_reset end", path, line));
+                    cut_begin.push_back(sample);
+                    cut_end.push_back(a);
                 end else if (keyword == "ref_los_begin") begin
                     los_start = sample;
                 end else if (keyword == "ref_los_end") begin
@@ -619,6 +626,8 @@ module tb_top;
     longint      last_matched      = -1;
     int          crc_errors        = 0;
     int          framing_errors    = 0;
+    int          cut_frames        = 0;
+    int          cut_framing       = 0;
     bit          received [];
     bit          receive_done      = 1'b0;
 
@@ -643,6 +652,14 @@ module tb_top;
                 if (feedback) crc = crc ^ 32'h04C1_1DB7;
             end
         return ~crc;
+    endfunction
+
+    // A link reset is asynchronous to the frame, so a frame on the wire
+    // while it is asserted may be cut. Such a frame is dropped by its CRC.
+    function automatic bit in_link_reset(input realtime from, input realtime to);
+        foreach (cut_begin[i])
+            if (to >= nominal_time(cut_begin[i]) && from <= nominal_time(cut_end[i])) return 1'b1;
+        return 1'b0;
     endfunction
 
     function automatic bit skipped(input longint frame);
@@ -702,6 +719,11 @@ module tb_top;
     endtask
 
     task automatic framing_event(input string message);
+        if (in_link_reset(frame_start, $realtime)) begin
+            cut_framing++;
+            $display("INFO    %0.3f ns  framing in a link reset: %s", $realtime, message);
+            return;
+        end
         framing_errors++;
         fail($sformatf("framing: %s (after %0d frames)", message, frames_seen));
     endtask
@@ -736,6 +758,12 @@ module tb_top;
             for (int w = 0; w < FRAME_WORDS; w++) $fdisplay(dump_fd, "%08h", frame_words[w]);
 
         computed = frame_crc();
+        if (computed !== frame_words[31] && in_link_reset(start, $realtime)) begin
+            cut_frames++;
+            $display("INFO    %0.3f ns  frame cut by a link reset after %0d received: CRC %08h, computed %08h",
+                     $realtime, frames_seen - 1, frame_words[31], computed);
+            return;
+        end
         if (computed !== frame_words[31]) begin
             crc_errors++;
             fail($sformatf("frame after %0d received: CRC %08h, computed %08h, word 0 %08h",
@@ -913,6 +941,8 @@ module tb_top;
 
         $display("INFO    frames seen %0d, aligned %0d, CRC errors %0d, framing errors %0d, host reads %0d",
                  frames_seen, frames_matched, crc_errors, framing_errors, host_reads);
+        $display("INFO    cut by a link reset: %0d frames, %0d framing events; divider restarts %0d",
+                 cut_frames, cut_framing, dut.u_link_tx.phase_restarts);
         for (int w = 0; w < FRAME_WORDS; w++)
             if (word_misses[w] != 0)
                 $display("INFO    word %2d differs in %0d frames, bits %08h, first in frame %0d: %08h, expected %08h",

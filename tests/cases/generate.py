@@ -9,7 +9,10 @@ import re
 FRAME = 32
 STROBE_PERIOD = 256 * FRAME
 WRITE_SPACING = 64
+WRITE_LATENCY = 200
+RESET_REPEAT = 64
 ALIGN = 2 * STROBE_PERIOD
+PIN_DELAY = 533
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -114,7 +117,12 @@ def case(name, lanes, last_frame, writes, first_frame=0, faults=(), skip=(), dri
 
 
 def write_frame(sample):
-    return -(-(sample + 200 - ALIGN) // FRAME)
+    return -(-(sample + WRITE_LATENCY - ALIGN) // FRAME)
+
+
+def wire_frame(sample):
+    """Frame whose word 0 was the last to reach the pins by `sample`."""
+    return (sample - ALIGN - PIN_DELAY) // FRAME
 
 
 def all_cases():
@@ -147,13 +155,16 @@ def all_cases():
     flip_sample = writes.time
     writes.add(0x0006, 3)
     flip = write_frame(flip_sample)
-    cases.append(case("bin_flip", lanes, 399, writes, seed=6, skip=[(flip - 8, flip + 14)]))
+    cases.append(case("bin_flip", lanes, 399, writes, seed=6, skip=[(flip - 10, flip + 14)]))
 
+    # The frames lost are those on the wire from the reset request until the
+    # last request has expired, one frame more on each side.
     link_start = frame_time(200)
-    link_end = link_start + 640
+    link_length = 640
+    link_release = link_start + link_length + WRITE_LATENCY + RESET_REPEAT
     cases.append(case("reset_link", 24, 399, setup(24), seed=7,
-                      faults=[{"kind": "reset", "domain": "link", "start": link_start, "length": 640}],
-                      skip=[(199, (link_end - ALIGN) // FRAME + 32)]))
+                      faults=[{"kind": "reset", "domain": "link", "start": link_start, "length": link_length}],
+                      skip=[(wire_frame(link_start) - 1, wire_frame(link_release) + 1)]))
 
     comb_start = frame_time(200)
     cases.append(case("reset_comb", 24, 399, setup(24, control=2), seed=8,

@@ -22,8 +22,9 @@ endmodule
 // ----------------------------------------------------------------------------
 // CLKDIVF
 // ----------------------------------------------------------------------------
-// The silicon may start on either edge of ECLK after RST. The testbench sets
-// slip to pick the edge for the next start.
+// The output starts on the first ECLK edge after RST falls, or one edge later
+// if slip is set at that moment, so the testbench can put either start phase
+// on top of the release timing of link_tx.
 module CLKDIVF #(
     parameter GSR = "DISABLED",
     parameter DIV = "2.0"

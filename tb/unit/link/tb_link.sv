@@ -263,10 +263,10 @@ module tb_link;
         $fdisplay(stim, "P %0d", LANES);
 
         // power-up with the divider in the wrong phase
-        u_tx.u_divider.slip = 1'b1;
-        #53 arst_dsp = 1'b0;
-        wait (phase_restarts == 8'd1);
+        // Without slip the first start is wrong here. The retry releases the
+        // divider one edge clock period later, which must correct it.
         u_tx.u_divider.slip = 1'b0;
+        #53 arst_dsp = 1'b0;
         wait_phase("power-up");
         $fdisplay(stim, "C power-up restarts %0d", phase_restarts);
         if (phase_restarts != 8'd1) begin
@@ -324,20 +324,20 @@ module tb_link;
         wait_frames(30);
 
         // relock: dsp reset, divider restarted, wrong phase twice
-        u_tx.u_divider.slip = 1'b1;
+        // Setting slip after the first retry cancels the retry's shift, so
+        // the second start is wrong as well and the third is right.
+        u_tx.u_divider.slip = 1'b0;
         #1 arst_dsp = 1'b1;
         $fdisplay(stim, "X %0.3f", $realtime);
         segment++;
         #200 arst_dsp = 1'b0;
-        wait (phase_restarts == 8'd2);
-        wait (u_tx.state == u_tx.CHECK);
-        @(posedge clk_dsp);
-        u_tx.u_divider.slip = 1'b0;
+        wait (phase_restarts == 8'd1);
+        u_tx.u_divider.slip = 1'b1;
         wait_phase("relock");
         $fdisplay(stim, "Y %0.3f", $realtime);
         $fdisplay(stim, "C relock restarts %0d", phase_restarts);
-        if (phase_restarts != 8'd3) begin
-            $display("FAIL relock: %0d restarts, expected 3", phase_restarts);
+        if (phase_restarts != 8'd2) begin
+            $display("FAIL relock: %0d restarts, expected 2", phase_restarts);
             errors++;
         end
         wait_frames(40);

@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+# ============================================================================
+# loop_vectors.py   lane streams, writes and applies of the whole loop
+# ============================================================================
+
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
+
+from model import loop  # noqa: E402
+from vectors import hex_line, pack, write_lines  # noqa: E402
+
+# Each scenario gives its stimulus and what the model expects of it. Windows
+# are numbered from 0; window w ends at E = (w + 1) * 2**P and applies at
+# F = E + 2**(P-2). "dropped" windows never apply, "overrun" ones count an
+# overrun, "cancelled" ones count a cancelled apply, and "restart" is the
+# window after which a dsp reset makes every lane untrained again.
+def scenario_table(length, lead):
+    e2 = 3 * length
+    f2 = e2 + lead
+    e3 = 4 * length
+    return {
+        "plain": {},
+        "stop": {"stop": (e2 + 10, e2 + 20), "dropped": {2, 3}, "cancelled": 1},
+        "reset_mid_update": {"comb_reset": 32 * (e2 + 10), "dropped": {2, 3}},
+        "test_flip_in_open_window": {"flips": [(length + 100, 0, 1 << 1, True),
+                                               (length + 120, 0, 1 << 2, False)]},
+        "test_flip_at_target_frame": {"flips": [(e3 + lead, 0, 1 << 9, False)]},
+        # the late APPLY meets the record of the next window, so it is cancelled, not overrun
+        "test_flip_while_window_held": {"stall": (e2, e3 + 5), "flips": [(e3 + 2, 0, 1 << 0, True)],
+                                        "dropped": {2}, "cancelled": 1},
+        "test_comb_reset_after_target_frame": {"comb_reset": 32 * (f2 - 1) + 18, "dropped": {3}},
+        "test_comb_reset_before_target_frame": {"comb_reset": 32 * (e2 + 45), "dropped": {2, 3}},
+        "test_comb_reset_mid_write": {"comb_reset_on_write": e2, "dropped": {2, 3}},
+        "test_dsp_reset_mid_window": {"dsp_reset": 32 * (e2 + 45), "dropped": {2, 3}, "restart": 3},
+        "test_realign_with_apply_taken": {"realign": e2 + 45, "dropped": {2, 3}, "cancelled": 1},
+        "test_late_apply": {"stall": (e2, f2 + 10), "dropped": {2}, "overruns": 1},
+    }
+
+
+def untrained_after(applies, flips, end, lanes, channels):
+    """Untrained marks at the end of a window: set by the dsp reset and by flips, cleared by applies."""
+    events = [(a["frame"], 0, a) for a in applies if a["frame"] < end]
+    events += [(frame, 1, (band, mask)) for frame, band, mask in flips if frame < end]
+    untrained = np.ones(channels, dtype=bool)
+    for frame, order, item in sorted(events, key=lambda x: (x[0], x[1])):
+        if order == 0:
+            for band in range(2):
+                for slot in range(lanes):
+                    if item["mask"][band] >> slot & 1:
+                        untrained[band * lanes + slot] = False
+        else:
+            band, mask = item
+            for slot in range(lanes):
+                if mask >> slot & 1:
+                    untrained[band * lanes + slot] = True
+    return untrained
+
+
+def main(argv):
+    out, lanes, period, windows = argv[1], int(argv[2]), int(argv[3]), int(argv[4])
+    scenario = argv[5] if len(argv) > 5 else "plain"
+    rng = np.random.default_rng(int(argv[6]) if len(argv) > 6 else 3)
+    os.makedirs(out, exist_ok=True)
+    length = 1 << period
+    lead = length >> 2
+    frames = windows * length + lead + 40
+    channels = 2 * lanes
+
+    # lane samples: a delayed tone set per lane plus noise, and a few disabled lanes
+    bins = rng.integers(0, 32, size=channels)
+    enabled = rng.random(channels) > 0.1
+    e_i = rng.integers(-3000, 3000, size=(channels, frames))
+    e_q = rng.integers(-3000, 3000, size=(channels, frames))
+    e_i[~enabled] = 0
+    e_q[~enabled] = 0
+
+    lines = []
+    for m in range(frames):
+        for slot in range(32):
+            fields = []
+            for band in range(2):
+                if slot < lanes:
+                    c = band * lanes + slot
+                    fields += [(e_i[c, m], 18), (e_q[c, m], 18), (int(not enabled[c]), 1)]
+                else:
+                    fields += [(0, 18), (0, 18), (1, 1)]
+            lines.append(hex_line(pack(fields)[0], 74))
+    write_lines(os.path.join(out, "loop_lanes.hex"), lines)
+
+    lane_bins = []
+    for band in range(2):
+        word = 0
+        for slot in range(lanes):
+            word |= int(bins[band * lanes + slot]) << (5 * slot)
+        lane_bins.append(hex_line(word, 160))
+    write_lines(os.path.join(out, "loop_bins.hex"), lane_bins)
+
+    table = scenario_table(length, lead)
+    if scenario not in table:
+        raise SystemExit("unknown scenario %s" % scenario)
+    spec = table[scenario]
+    flips = [(frame, band, mask) for frame, band, mask, _ in spec.get("flips", [])]
+    skips = [(frame, band, mask) for frame, band, mask, skip in spec.get("flips", []) if skip]
+    dropped = spec.get("dropped", set())
+
+    def lanes_of(events, first, last):
+        lanes_out = np.zeros(channels, dtype=bool)
+        for frame, band, mask in events:
+            if first <= frame < last:
+                for slot in range(lanes):
+                    if mask >> slot & 1:
+                        lanes_out[band * lanes + slot] = True
+        return lanes_out
+
+    # the model: every lane untrained after the dsp reset
+    registers = loop.default_registers(lanes, period)
+    model = loop.UpdateLoop(lanes, period, registers)
+    groups = []
+    applies = []
+    history = []
+    for w in range(windows):
+        start, end, target = w * length, (w + 1) * length, (w + 1) * length + lead
+        if "restart" in spec and w == spec["restart"] + 1:
+            model = loop.UpdateLoop(lanes, period, registers)
+            history = []
+        state = {"bin": bins, "enabled": enabled, "untrained": untrained_after(history, flips, end, lanes,
+                                                                               channels)}
+        window_writes, apply = model.end_of_window(w, e_i[:, start:end], e_q[:, start:end], state)
+        if apply is None:
+            continue
+        if w in dropped:
+            model.commit(apply, False)
+            continue
+        skipped = lanes_of(flips, start, end) | lanes_of(skips, start, target)
+        kept = [x for x in window_writes if not skipped[x[0] * lanes + x[1]]]
+        cancelled = lanes_of(flips, start, target)
+        mask = [apply["mask"][band] & ~sum(1 << slot for slot in range(lanes) if cancelled[band * lanes + slot])
+                for band in range(2)]
+        effective = {"frame": target, "mask": mask}
+        model.commit(effective, True)
+        history.append(effective)
+        applies.append(effective)
+        groups.append(kept)
+
+    write_lines(os.path.join(out, "loop_writes.hex"),
+                [hex_line(pack([(data, 36), (sel, 3), (slot, 5), (band, 1)])[0], 45)
+                 for group in groups for band, slot, sel, data in group])
+    write_lines(os.path.join(out, "loop_applies.hex"),
+                [hex_line(pack([(a["mask"][0], 32), (a["mask"][1], 32), (a["frame"], 32), (len(g), 16)])[0], 112)
+                 for a, g in zip(applies, groups)])
+    write_lines(os.path.join(out, "loop_flips.hex"),
+                [hex_line(pack([(mask, 32), (band, 1), (frame, 32)])[0], 65) for frame, band, mask in flips]
+                + [hex_line(0, 65)])
+    writes = [x for g in groups for x in g]
+    after_restart = len([a for a in applies if "restart" not in spec or a["frame"] > (spec["restart"] + 1) * length])
+    stop = spec.get("stop", (-1, -1))
+    stall = spec.get("stall", (-1, -1))
+    config = [period, lanes, frames, len(writes), len(applies), spec.get("comb_reset", -1) & 0xFFFFFFFF, len(flips),
+              registers[loop.ENGINE_CONTROL], registers[loop.TARGET_DELAY]]
+    config += [registers[loop.TONE_OFFSET + t] for t in range(4)]
+    config += [registers[loop.FIT_WEIGHT + t] for t in range(4)]
+    config += [registers[loop.CENTER_WEIGHT + t] for t in range(4)]
+    config += [stop[0] & 0xFFFFFFFF, stop[1] & 0xFFFFFFFF, spec.get("cancelled", 0), spec.get("overruns", 0),
+               spec.get("dsp_reset", -1) & 0xFFFFFFFF, spec.get("comb_reset_on_write", -1) & 0xFFFFFFFF,
+               spec.get("realign", -1) & 0xFFFFFFFF, stall[0] & 0xFFFFFFFF, stall[1] & 0xFFFFFFFF, after_restart]
+    write_lines(os.path.join(out, "loop_config.hex"), ["%08x" % v for v in config])
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh   SRAM subsystem unit test with planted faults
+# ============================================================================
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=${BUILD_DIR:-$root/build/sram}/unit
+mkdir -p "$work"
+cd "$work"
+
+models="$root/tb/models/ecp5_ddr.sv $root/tb/models/$root/tb/models/ecp5_delay.sv"
+lib="$root/rtl/lib/cdc_sync.sv $root/rtl/lib/cdc_pulse.sv $root/rtl/lib/cdc_fifo.sv"
+bench="$here/tb_sram.sv $here/sram_model.sv $root/rtl/host/host_bridge.sv"
+
+simulate() {
+    local name=$1 plusargs=$2; shift 2
+    mkdir -p "$name"
+    iverilog -g2012 -o "$name/tb_sram.vvp" -s tb_sram $bench $models $lib "$@" \
+        2> "$name/compile.log" || { cat "$name/compile.log"; return 2; }
+    (cd "$name" && vvp -n tb_sram.vvp $plusargs > sim.log 2>&1) || true
+    grep -q "^PASS tb_sram" "$name/sim.log"
+}
+
+status=0
+echo "--- design"
+if simulate design "" "$root"/rtl/sram/*.sv; then
+    grep -E "^(rate|peak|play-out|DAC)" design/sim.log
+else
+    grep FAIL design/sim.log | head -20
+    status=1
+fi
+
+echo "--- bad input"
+if simulate bad_image "+bad_image" "$root"/rtl/sram/*.sv; then
+    echo "FAIL corrupted comb image was not caught"
+    status=1
+else
+    echo "bad_image caught: $(grep -m1 FAIL bad_image/sim.log)"
+fi
+
+# Each planted fault must make the testbench fail.
+mkdir -p planted
+sed "s/localparam logic \[3:0\] CAPTURE_SLOT = 4'd10;/localparam logic [3:0] CAPTURE_SLOT = 4'd9;/" \
+    "$root/rtl/sram/sram_ctrl.sv" > planted/one_idle_cycle.sv
+sed "s/parameter int START_DELAY = 95/parameter int START_DELAY = 96/" \
+    "$root/rtl/sram/sram_subsystem.sv" > planted/start_delay.sv
+sed "s/capture_address <= confine ? CONFINED_BASE : FULL_BASE;/capture_address <= FULL_BASE;/" \
+    "$root/rtl/sram/capture_ring.sv" > planted/ring_not_moved.sv
+sed "s/assign capture_request = rd_level >= 5'd2 \&\& !move;/assign capture_request = rd_level >= 5'd2;/" \
+    "$root/rtl/sram/capture_ring.sv" > planted/move_race.sv
+
+plant() {
+    local name=$1 planted=$2 original=$3
+    if cmp -s "$planted" "$root/rtl/sram/$original"; then
+        echo "FAIL plant $name did not change $original"
+        status=1
+        return
+    fi
+    local sources=()
+    for file in "$root"/rtl/sram/*.sv; do
+        [ "$(basename "$file")" = "$original" ] && sources+=("$planted") || sources+=("$file")
+    done
+    if simulate "$name" "" "${sources[@]}"; then
+        echo "FAIL plant $name was not caught"
+        status=1
+    else
+        echo "plant $name caught: $(grep -m1 FAIL "$name/sim.log")"
+    fi
+}
+
+echo "--- planted faults"
+plant one_idle_cycle  planted/one_idle_cycle.sv  sram_ctrl.sv
+plant start_delay     planted/start_delay.sv     sram_subsystem.sv
+plant ring_not_moved  planted/ring_not_moved.sv  capture_ring.sv
+
+[ "$status" -eq 0 ] && echo "PASS sram unit test" || echo "FAIL sram unit test"
+exit "$status"
