@@ -170,6 +170,60 @@ Address    Name                Access  Fields
 ``1010h``  ``WINDOWS``         RO      [15:0] windows completed, [31:16] discarded
 =========  ==================  ======  =================================================
 
+3.3 sram domain
+---------------
+
+The addresses ``0400h`` to ``04FFh`` inside the dsp range belong to the sram
+domain. An access to them while the sram domain is in reset ends with the
+error status. Their use is defined in ``doc/units/sram.rst``, and the
+registers are listed below.
+
+=========  ====================  ======  =================================================
+Address    Name                  Access  Fields
+=========  ====================  ======  =================================================
+``0400h``  ``SRAM_CONTROL``      RW      [0] ``CAPTURE_ENABLE``, [8] snapshot band
+``0401h``  ``SRAM_COMMAND``      W       [0] start a snapshot, [1] release the snapshot
+                                         region, [2] restart the capture ring
+``0402h``  ``SRAM_STATUS``       RO      [0] comb playing, [1] comb starting, [2] ring
+                                         confined, [3] snapshot writing, [4] snapshot
+                                         held, [5] host read data valid, [6] host
+                                         access open
+``0403h``  ``SRAM_EVENT``        W1C     [0] play-out underrun, [1] snapshot refused, comb
+                                         active, [2] snapshot refused, length or snapshot
+                                         in progress, [3] snapshot complete, [4] ring
+                                         moved, [5] ring restored, [6] play-out resync,
+                                         [7] capture overflow, [8] snapshot overflow
+``0404h``  ``PLAYOUT_COUNTS``    RO      [15:0] underruns, saturating, [31:16] play-out
+                                         starts
+``0405h``  ``PLAYOUT_MARGIN``    RO/WC   [6:0] lowest prefetch level at a word fetch
+                                         while playing (reset 64), write restarts
+``0408h``  ``CAPTURE_POINTER``   RO      [20:0] next capture address (reset ``020000h``)
+``0409h``  ``CAPTURE_WRAPS``     RO      ring wraps since the last move or restart
+``0410h``  ``CAPTURE_SELECT``    RW      8 entries, select ``j`` at ``0410h + j``:
+                                         [5:0] channel ``c`` (reset ``j``), changed only
+                                         while capture is disabled
+``0418h``  ``SNAPSHOT_LENGTH``   RW      [16:0] frames of 16 words, 1 to 118,784
+                                         (reset 118,784)
+``0419h``  ``SNAPSHOT_POINTER``  RO      [20:0] next snapshot address
+``041Ah``  ``SNAPSHOT_FRAME``    RO      frame counter of the first snapshot sample
+``0420h``  ``HOST_ADDRESS``      RW      [20:0] SRAM word address, a write also reads
+                                         the word into the read buffer
+``0421h``  ``HOST_WDATA_HIGH``   RW      [3:0] bits [35:32] of the next written word
+``0422h``  ``HOST_WDATA``        W       bits [31:0], a write stores the word at
+                                         ``HOST_ADDRESS`` and increments it
+``0423h``  ``HOST_RDATA_HIGH``   RO      [3:0] bits [35:32] of the read buffer
+``0424h``  ``HOST_RDATA``        RO      bits [31:0] of the read buffer, a read
+                                         increments ``HOST_ADDRESS`` and reads the next
+                                         word
+=========  ====================  ======  =================================================
+
+A write to ``HOST_ADDRESS`` or ``HOST_WDATA`` while the previous window
+access is open, and a read of ``HOST_RDATA_HIGH`` or ``HOST_RDATA`` before
+the read buffer is valid, end with the error status and have no effect. The
+buffer is valid within 26 sram cycles of the access that started the read.
+The order of a host access and a capture or snapshot write to the same word
+is free, and every word is read and written whole.
+
 4. Link Frame
 =============
 

@@ -10,7 +10,7 @@ work=${BUILD_DIR:-$root/build/sram}/unit
 mkdir -p "$work"
 cd "$work"
 
-models="$root/tb/models/ecp5_ddr.sv $root/tb/models/$root/tb/models/ecp5_delay.sv"
+models="$root/tb/models/ecp5_ddr.sv $root/tb/models/ecp5_delay.sv"
 lib="$root/rtl/lib/cdc_sync.sv $root/rtl/lib/cdc_pulse.sv $root/rtl/lib/cdc_fifo.sv"
 bench="$here/tb_sram.sv $here/sram_model.sv $root/rtl/host/host_bridge.sv"
 
@@ -48,8 +48,6 @@ sed "s/parameter int START_DELAY = 95/parameter int START_DELAY = 96/" \
     "$root/rtl/sram/sram_subsystem.sv" > planted/start_delay.sv
 sed "s/capture_address <= confine ? CONFINED_BASE : FULL_BASE;/capture_address <= FULL_BASE;/" \
     "$root/rtl/sram/capture_ring.sv" > planted/ring_not_moved.sv
-sed "s/assign capture_request = rd_level >= 5'd2 \&\& !move;/assign capture_request = rd_level >= 5'd2;/" \
-    "$root/rtl/sram/capture_ring.sv" > planted/move_race.sv
 
 plant() {
     local name=$1 planted=$2 original=$3

@@ -1,0 +1,189 @@
+// ============================================================================
+// capture_ring.sv   eight-channel link sample capture into an SRAM ring
+// ============================================================================
+
+module capture_ring #(
+    parameter int L = 24
+) (
+    input  logic              clk_dsp,
+    input  logic              rst_dsp,
+    input  logic [1:0]        rq_valid,
+    input  logic [1:0][4:0]   rq_slot,
+    input  logic [1:0][7:0]   rq_i,
+    input  logic [1:0][7:0]   rq_q,
+    input  logic [1:0]        rq_invalid,
+
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              capture_enable,
+    input  logic [47:0]       capture_select,
+    input  logic              confine,
+    input  logic              restart,
+    output logic              capture_request,
+    output logic [20:0]       capture_address,
+    input  logic              capture_grant,
+    input  logic              capture_pop,
+    output logic [35:0]       capture_wdata,
+    output logic [31:0]       capture_wraps,
+    output logic              ring_moved,
+    output logic              ring_restored,
+    output logic              capture_overflow
+);
+
+    localparam logic [20:0] FULL_BASE     = 21'h020000;
+    localparam logic [20:0] CONFINED_BASE = 21'h1F0000;
+    localparam logic [20:0] LAST_BURST    = 21'h1FFFFE;
+
+    // ========================================================================
+    // dsp side: channel selection and packing
+    // ========================================================================
+    // The selects are changed only while capture is stopped, so each bit is
+    // synchronized alone.
+    logic        enable_dsp;
+    logic [47:0] select_dsp;
+
+    cdc_sync u_enable_sync (
+        .clk (clk_dsp),
+        .rst (rst_dsp),
+        .d   (capture_enable),
+        .q   (enable_dsp)
+    );
+
+    cdc_sync #(.WIDTH(48)) u_select_sync (
+        .clk (clk_dsp),
+        .rst (rst_dsp),
+        .d   (capture_select),
+        .q   (select_dsp)
+    );
+
+    logic [15:0]  sample [8];
+    logic [7:0]   invalid;
+    logic [1:0]   band_done;
+    logic         frame_active;
+    logic [15:0]  emit_sample [8];
+    logic [7:0]   emit_invalid;
+    logic [2:0]   emit_left;
+    logic [1:0]   emit_word;
+    logic         wr_en;
+    logic [35:0]  wr_data;
+    logic         wr_full;
+    logic         wr_overflow;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            for (int j = 0; j < 8; j++) begin
+                sample[j]      <= '0;
+                emit_sample[j] <= '0;
+            end
+            invalid      <= '0;
+            emit_invalid <= '0;
+            band_done    <= '0;
+            frame_active <= 1'b0;
+            emit_left    <= '0;
+            emit_word    <= '0;
+        end else begin
+            // collect the selected lanes of both bands
+            for (int b = 0; b < 2; b++) begin
+                if (rq_valid[b] && 32'(rq_slot[b]) < L) begin
+                    for (int j = 0; j < 8; j++) begin
+                        if (32'(select_dsp[6*j +: 6]) == b * L + 32'(rq_slot[b])) begin
+                            sample[j]  <= {rq_i[b], rq_q[b]};
+                            invalid[j] <= rq_invalid[b];
+                        end
+                    end
+                end
+                if (rq_valid[b] && rq_slot[b] == 5'd31) band_done[b] <= 1'b1;
+            end
+
+            // hand a complete frame to the emitter
+            if (&band_done) begin
+                band_done    <= '0;
+                frame_active <= enable_dsp;
+                if (frame_active) begin
+                    for (int j = 0; j < 8; j++) emit_sample[j] <= sample[j];
+                    emit_invalid <= invalid;
+                    emit_left    <= 3'd4;
+                    emit_word    <= '0;
+                end
+            end else if (emit_left != 3'd0) begin
+                emit_left <= emit_left - 1'b1;
+                emit_word <= emit_word + 1'b1;
+            end
+        end
+    end
+
+    assign wr_en   = emit_left != 3'd0;
+    assign wr_data = {emit_word, emit_invalid[2*emit_word+1], emit_invalid[2*emit_word],
+                      emit_sample[2*emit_word+1], emit_sample[2*emit_word]};
+
+    // ========================================================================
+    // Crossing
+    // ========================================================================
+    logic       overflow_seen;
+    logic [4:0] rd_level;
+
+    cdc_fifo #(
+        .WIDTH      (36),
+        .DEPTH_LOG2 (4)
+    ) u_fifo (
+        .wr_clk       (clk_dsp),
+        .wr_rst       (rst_dsp),
+        .wr_en        (wr_en),
+        .wr_data      (wr_data),
+        .wr_full      (wr_full),
+        .wr_overflow  (wr_overflow),
+        .rd_clk       (clk),
+        .rd_rst       (rst),
+        .rd_en        (capture_pop),
+        .rd_data      (capture_wdata),
+        .rd_empty     (),
+        .rd_underflow (),
+        .rd_level     (rd_level)
+    );
+
+    cdc_pulse u_overflow (
+        .src_clk   (clk_dsp),
+        .src_rst   (rst_dsp),
+        .src_pulse (wr_overflow),
+        .dst_clk   (clk),
+        .dst_rst   (rst),
+        .dst_pulse (overflow_seen)
+    );
+
+    // ========================================================================
+    // Ring pointer
+    // ========================================================================
+    logic confined;
+    logic move;
+
+    assign move            = confine != confined || restart;
+    assign capture_request = rd_level >= 5'd2 && !move;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            confined         <= 1'b0;
+            capture_address  <= FULL_BASE;
+            capture_wraps    <= '0;
+            ring_moved       <= 1'b0;
+            ring_restored    <= 1'b0;
+            capture_overflow <= 1'b0;
+        end else begin
+            confined         <= confine;
+            ring_moved       <= confine && !confined;
+            ring_restored    <= !confine && confined;
+            capture_overflow <= overflow_seen;
+            if (move) begin
+                capture_address <= confine ? CONFINED_BASE : FULL_BASE;
+                capture_wraps   <= '0;
+            end else if (capture_grant) begin
+                if (capture_address == LAST_BURST) begin
+                    capture_address <= confined ? CONFINED_BASE : FULL_BASE;
+                    capture_wraps   <= capture_wraps + 1'b1;
+                end else begin
+                    capture_address <= capture_address + 21'd2;
+                end
+            end
+        end
+    end
+
+endmodule
