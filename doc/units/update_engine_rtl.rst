@@ -1,0 +1,471 @@
+.. ===========================================================================
+.. update_engine_rtl.rst   correlator and update engine microarchitecture
+.. ===========================================================================
+
+Comb Correlator and Update Engine RTL
+=====================================
+
+1. Design
+---------
+
+The update loop is built from the units below, all in ``rtl/engine``. The
+arithmetic is that of the correlator and engine arithmetic document, and
+the messages, tables and resets are those of the update protocol document.
+The tap and the distributor run in the dsp domain, every other unit on
+``clk_comb``. ``update_loop`` holds them all with the two protocol FIFOs and
+is the unit that the top level instantiates next to ``comb_regs``.
+
+====================  ======  ======================================================
+Module                Domain  Function
+====================  ======  ======================================================
+``comb_tap``          dsp     subset selection from both equalizer streams, merge
+                              in channel order, crossing FIFO to the comb domain
+``comb_correlator``   comb    tone phase cache, three four-multiplier processors,
+                              one accumulator RAM per tone, read-out, window end
+``engine_cordic``     comb    vectoring CORDIC, two tones interleaved
+``engine_lane``       comb    reference phase, residual, unwrap, fit, loop filter,
+                              tap table and rotation on one multiplier pair
+``sine_lookup``       comb    quarter-wave table, sine and cosine of a 13-bit phase
+``update_engine``     comb    window control, lane tables, loop-state RAM,
+                              ``WRITE``, ``MASK`` and ``APPLY`` entries
+``coef_distributor``  dsp     coefficient port, pending apply, records, cancel
+                              rules, epoch and error counts, status entries
+``update_loop``       both    the units above, coefficient and status FIFOs
+====================  ======  ======================================================
+
+The sine table ``rtl/gen/sine_table.mem`` is written by
+``rtl/engine/gen_sine_table.py`` from the table of ``model/loop.py``. The
+tap table ``rtl/gen/tap_table.mem`` is written by ``python3 -m model.loop``.
+
+2. Tap and Crossing
+-------------------
+
+2.1 Selection
+~~~~~~~~~~~~~
+
+``comb_tap`` takes the ``eq0_*`` and ``eq1_*`` streams. Each band has a
+three-stage pipeline. The first stage forms the window number
+``w = eq_frame >> P``, the second reduces it modulo 3 with a balanced tree of
+residue adders and looks up the residue and row of channel
+``c = band * L + slot`` in a constant table, and the third pushes the sample
+into the band queue when ``c mod 3 = w mod 3`` and ``slot < L``. Disabled
+lanes of the subset are forwarded as well, so every row of the subset has a
+sample in every frame. The bin of each lane is taken from the active
+crossbar bank (``lane_bin0``, ``lane_bin1``).
+
+The lanes of one band in the subset are three slots apart, so each band
+queue receives at most one sample every three cycles. The merge forwards the
+band 0 queue until the entry flagged as the band's last lane of the frame
+(``slot + 3 >= L``), then the band 1 queue in the same way. The comb domain
+therefore sees every frame in ascending channel order. After band 1's last
+lane of the window's last frame, the merge inserts an end marker.
+
+2.2 Word format
+~~~~~~~~~~~~~~~
+
+The crossing FIFO is 74 bits wide and 32 entries deep. Its word is given
+below.
+
+=========  =====  =====================================================
+Bits       Width  Field
+=========  =====  =====================================================
+[17:0]     18     ``e_i``
+[35:18]    18     ``e_q``
+[36]       1      lane disabled in the active crossbar bank
+[41:37]    5      bin of the lane
+[46:42]    5      lane slot
+[47]       1      band
+[52:48]    5      row ``c / 3`` within the subset
+[68:53]    16     frame number, low bits
+[72:69]    4      ``P``
+[73]       1      end marker (frame and ``P`` fields only)
+=========  =====  =====================================================
+
+2.3 FIFO depth
+~~~~~~~~~~~~~~
+
+A frame carries at most 18 subset samples (``L = 26``) and one end marker,
+written within the frame's 32 dsp cycles. The correlator reads one sample
+in three of every four comb cycles, which is 67.5 M samples/s at 90 MHz and
+60 M samples/s at 80 MHz, against at most 59.4 M words/s (19 per 320 ns) in
+the frame that carries the marker and 56.25 M samples/s otherwise. At
+80 MHz the 19 words of the marker frame are read in 25.3 comb cycles
+(317 ns), so the backlog never grows from frame to frame, and the entries
+present at any time belong to at most two consecutive frames, 38 words at
+the very worst. With the pointer synchronizers, the measured level (which
+counts entries not yet seen as read) peaked at 13 of 32 for ``L = 24`` at
+90 MHz and 15 of 32 for ``L = 26`` at 80 MHz with band 1 seven cycles
+behind band 0. The merge takes ``wr_full`` a cycle late and registers the write, so a
+full FIFO would refuse up to two writes and raise ``overflow``, on which the
+testbench fails.
+
+3. Correlator
+-------------
+
+3.1 Processors
+~~~~~~~~~~~~~~
+
+The correlator registers the head of the crossing FIFO once and takes the
+next word in the same cycle as it consumes the head. It has three processors
+of four ``mult18`` each. Processor
+``p`` takes a sample from the crossing FIFO only in a cycle whose count
+modulo 4 equals ``p``, and it then spends four cycles on the sample, one tone
+per cycle, forming ``e_i C``, ``e_q S``, ``e_q C`` and ``e_i S``. In any cycle
+the three busy processors therefore work on three different tones, and the
+throughput is three samples per four cycles. The 16 real products of one
+sample never share a multiplier cycle with another sample, so 288 products
+per frame (18 lanes) need 24 comb cycles of the 28.8 at 90 MHz and the 25.6
+at 80 MHz.
+
+3.2 Phase cache
+~~~~~~~~~~~~~~~
+
+Every sample of one frame uses the same eight values ``C`` and ``S``, so the
+correlator keeps them in a two-slot cache indexed by the frame's low bit.
+When the first sample of frame ``f`` is taken, the slot of ``f + 1`` is
+filled: ``(o_t * (j << (13 - P))) mod 2**13`` is formed bit-serially for the
+four tones in 13 cycles, which equals the phase index
+``((o_t * j) mod 2**P) << (13 - P)``, and ``sine_lookup`` returns the sine
+and cosine of one tone per cycle. A sample whose frame is not cached (the
+first frame after a reset or a gap) stalls until its slot is filled, which
+takes 22 cycles. The slot being filled last served frame ``f - 1``, whose
+processors finish within four cycles of its last sample, while the first
+cache write comes at least 17 cycles after the first sample of ``f``.
+
+3.3 Accumulators
+~~~~~~~~~~~~~~~~
+
+Each tone has one accumulator RAM of 64 words of 96 bits (``A`` and ``B``),
+addressed by ``{bank, row}`` with ``bank = w mod 2``, in three ``DP16KD``.
+The processor on tone ``t`` reads the word one cycle after its operands are
+registered, and the sum is written back four cycles later. The first frame
+of a window (``j = 0``) writes the increment without the old value, so no
+clearing pass is needed. A word is read and written again only one frame
+later, so the read-modify-write needs no bypass. In every cycle at least one
+tone RAM has a free read port, because at most three processors are busy,
+and the read-out port uses these free cycles. The four tones of a row are
+read in four to five cycles while the next window accumulates in the other
+bank.
+
+3.4 Window end
+~~~~~~~~~~~~~~
+
+At the end marker the correlator waits ten cycles for the last writes and
+raises ``window_done`` with the window's last frame, its bank, the mask of
+rows seen in its last frame and ``window_complete``. A window is complete
+only if row 0 was seen at ``j = 0`` since the reset and the frame numbers
+had no gap. The record of every row (band, slot, bin, enabled) is taken from
+the window's last frame, as the model takes the crossbar state at the last
+frame of the window.
+
+4. Engine Datapath
+------------------
+
+4.1 CORDIC
+~~~~~~~~~~
+
+``engine_cordic`` runs two tones through a loop of two registers. The shift
+of a tone (``x >> i``, ``y >> i``) is formed in the cycle before its add, so
+the iteration path holds the 35-bit barrel shift and the 35-bit add in
+different cycles, and each tone gets one iteration every two cycles. Two
+units give the four phases of a lane in 43 cycles.
+
+4.2 Lane arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+``engine_lane`` computes the rest of the lane with one pair of ``mult18``.
+Its operands are registered once in fabric before the multiplier's own
+registers, so products arrive three cycles after issue. The steps are listed
+below in cycles after ``start``.
+
+========  ==================================================================
+Cycle     Step
+========  ==================================================================
+0         ``(2k + 1) * TARGET_DELAY`` as two 12-bit halves
+4 to 7    ``n_t * TARGET_DELAY mod 2**29`` from the product and the
+          per-window ``o_t * TARGET_DELAY``, rounding, ``rho_t``, ``p_t``
+8 to 11   unwrap, one tone per cycle
+12 to 19  fit products, ``q_t`` split into a signed high part ``q >> 11``
+          and an unsigned low part ``q mod 2**11``, fit and centre weights
+          on the two multipliers
+23 to 25  ``E``, ``Phi``, the gain shift and the loop filter with its clamp
+26 to 30  tap table words (two per cycle) and the sine lookup of
+          ``rnd(psi', 7) mod 8192``
+31 to 38  rotation products, ``G_i C`` and ``G_q C``, then ``G_q S`` and
+          ``G_i S`` for each tap
+42 to 43  rounding (the constant enters with the first product) and
+          saturation of the taps
+44        ``done``
+========  ==================================================================
+
+The four products ``o_t * TARGET_DELAY`` depend only on the registers and
+are formed once per window by ``prepare`` (seven cycles). The tap table
+holds zero in every Q field, so synthesis keeps only the I half and the
+table takes one ``DP16KD``.
+
+5. Engine Control
+-----------------
+
+``update_engine`` takes one status entry per comb cycle, registered once
+after the FIFO, and keeps the tables of the protocol (``lane_bank``,
+``lane_restart``, ``front_mask``, ``pending_mask``) as 64-bit registers
+indexed by ``{band, slot}``, together with ``window_cancel`` and the held
+window's cancel mask of the protocol's message model. The loop-state RAM
+(128 words of 39 bits, ``{bank, band, slot}``) is distributed RAM without a
+reset, so a comb reset keeps both banks of every lane.
+
+The front stage starts on a ``WINDOW_END`` and waits in ``F_MATCH`` for the
+correlator's window whose last frame is ``F - 2**(P-2) - 1``. A window with
+no good band, an incomplete correlator window or a later correlator window
+is discarded. ``front_mask`` is the correlator's enabled lanes of the good
+bands less ``window_cancel``. The capture stage reads each row, skips lanes
+outside ``front_mask`` and runs the CORDICs. The lane stage is the
+protocol's pipeline: ``RD`` stalls while the lane is in ``pending_mask``,
+reads ``lane_bank`` and ``lane_restart`` and the loop state of the
+committed bank, ``EX`` is ``engine_lane`` (46 cycles), and ``WB`` writes the
+other bank with the first ``WRITE`` entry and pushes the five entries, one
+per cycle unless the FIFO is full. The back stage pushes ``MASK`` band 0,
+``MASK`` band 1 and ``APPLY`` with epoch ``last + 1`` once no ``OUTCOME`` is
+outstanding. The registers are taken into a snapshot when the window
+matches, so a host write during the end-of-window work does not split a
+window between two settings.
+
+6. Distributor
+--------------
+
+``coef_distributor`` pops one coefficient entry per dsp cycle, registered
+once after the FIFO. It keeps the bank, untrained and shadow-written bit of
+every lane, the open and closed records, and one bad flag per band for each
+window parity and for the first quarter of each window, taken from the bin
+streams (``fb*_bad``), which run ahead of the crossbar.
+
+Frame boundaries are taken from the crossbar of band 0. Boundary ``m`` is
+16 dsp cycles after the crossbar put out slot 0 of frame ``m - 1``, which is
+12 cycles before it reads slot 0 of frame ``m``. Records, cancels and the
+apply decision are evaluated at the boundary, and the pending apply reaches
+the crossbar two cycles later. An ``APPLY`` is on time if it is taken before
+boundary ``F``. Flips arrive with the crossbar's ``xb*_flip`` at the start
+of their own frame, after that frame's boundary, so an apply due at frame
+``F`` is decided before a flip at ``F``, and a flip at ``E - 1`` is reported
+before the ``WINDOW_END`` of ``E``. A window whose start boundary was not
+seen (the first frame after the alignment or a reset) opens at the
+crossbar's first frame of the window.
+
+An apply that is decided at its boundary stays presented to the lanes until
+its frame has left both equalizers, even through a crossing reset, because
+the distributor's copy of the bank bits has already flipped. An apply that
+is not yet decided is dropped by the reset. A band is reported applied in
+``OUTCOME`` when at least one of its lanes flipped, and ``EPOCH`` advances
+on the same condition, which is what the model counts as an applied
+apply. A late ``APPLY`` that still matches the closed record counts an
+overrun, one that matches no record counts a cancelled apply, and a band
+cancelled at ``F`` with lanes in its mask counts a cancelled apply.
+
+7. Crossings and Resets
+-----------------------
+
+The three FIFOs of the loop are listed below.
+
+====================  ============  ======  =====  ==================================
+FIFO                  Direction     Width   Depth  Reset of the two sides
+====================  ============  ======  =====  ==================================
+subset samples        dsp to comb   74      32     ``rst_dsp_comb``, ``rst_comb``
+coefficient entries   comb to dsp   48      16     ``rst_comb``, ``rst_dsp_comb``
+status entries        dsp to comb   40      8      ``rst_dsp_comb``, ``rst_comb``
+====================  ============  ======  =====  ==================================
+
+``rst_dsp_comb`` is the dsp-side copy of the comb reset from ``reset_ctrl``,
+asserted with every comb or dsp reset and released three dsp cycles after
+the comb domain. It resets the tap, the distributor's records, staged masks
+and shadow flags, and both dsp ends. ``rst_dsp`` alone clears the bank and
+untrained bits, ``EPOCH`` and the counters. After ``rst_dsp_comb`` the
+distributor sends ``SYNC`` and ``SYNC_DONE`` from one snapshot. The engine
+takes no window before ``SYNC_DONE`` and raises ``loop_fault`` (through a
+two-flop synchronizer) on any entry kind that its state does not expect.
+
+8. Ports
+--------
+
+The ports of ``update_loop`` are listed below. The comb registers connect
+one to one to ``comb_regs``, and ``epoch_status``, ``apply_errors``,
+``event_overrun`` (``EVENT[3]``) and ``event_cancel`` (``EVENT[7]``) to
+``host_regs``.
+
+============================  =====  ======  ====================================================
+Port                          Dir    Width   Function
+============================  =====  ======  ====================================================
+``clk_dsp``, ``rst_dsp``      in     1       dsp clock and reset
+``rst_dsp_comb``              in     1       dsp end of the comb crossings
+``period``                    in     4       active ``P``
+``train_enable``              in     1       ``CONTROL`` bit 2
+``comb_playing``              in     1       ``STATUS`` bit 7
+``check_done``                in     1       a strobe check took place
+``check_failed``              in     1       with ``check_done``, the check failed
+``realign``                   in     1       global alignment repeated
+``fb0_*``, ``fb1_*``          in             ``valid``, ``frame``, ``bad`` of the bin streams
+``xb_start``                  in     1       crossbar of band 0 puts out slot 0
+``xb_frame``                  in     32      frame of that slot
+``xb0_*``, ``xb1_*``          in             ``flip`` and ``changed_mask`` of each crossbar
+``lane_bin0``, ``lane_bin1``  in     160     active bin table of each band
+``eq0_*``, ``eq1_*``          in             equalizer streams
+``coef_*``                    out            coefficient port
+``apply_*``                   out            pending apply, masks ``apply_mask0`` and ``apply_mask1``
+``untrained_mask0``, ``1``    out    32      untrained lanes of each band
+``epoch_status``              out    32      ``EPOCH`` register value
+``apply_errors``              out    32      ``APPLY_ERRORS`` register value
+``epoch``                     out    8       epoch for the link frame
+``event_overrun``             out    1       one-cycle event, ``EVENT[3]``
+``event_cancel``              out    1       one-cycle event, ``EVENT[7]``
+``loop_fault``                out    1       tap overflow or protocol error, sticky
+``clk_comb``, ``rst_comb``    in     1       comb clock and reset
+comb registers                in             ``loop_gain_shift`` to ``center_weight``
+``windows``                   out    32      ``WINDOWS`` register value
+============================  =====  ======  ====================================================
+
+9. Schedule
+-----------
+
+The table below gives the end-of-window work in comb cycles for a full
+subset of 18 lanes. The CORDIC stage of one lane runs beside the lane stage
+of the previous lane, so the lane rate is set by the lane stage (46 cycles
+and a few cycles of hand-over).
+
+=======================================  ============  ============
+Item                                     ``P = 8``     ``P = 13``
+=======================================  ============  ============
+End marker to ``window_done``            11            11
+Match, read-out and first CORDIC         about 55      about 55
+Lane stage, 18 lanes at 50 cycles        about 900     about 900
+Back stage and last ``WRITE`` entries    8             8
+Total                                    about 975     about 975
+Frames from window end to ``F``          64            2048
+Comb cycles to ``F`` at 90 MHz           1843          58982
+Comb cycles to ``F`` at 80 MHz           1638          52429
+=======================================  ============  ============
+
+The end marker reaches the comb domain about two frames after the window
+end (equalizer and tap pipelines and the pointer synchronizers). In the
+loop testbench at ``P = 8`` with 16 lanes per subset, the last ``WRITE`` of
+a window reaches the coefficient port 1078 dsp cycles after the window end
+with a 90 MHz comb clock and 1209 cycles with 80 MHz, against 2048 dsp
+cycles to ``F``, so the margin is 970 and 839 dsp cycles. At ``P = 13`` the
+same work uses under 2% of the time to ``F``. The coefficient FIFO is popped
+at one entry per dsp cycle, so the 90 ``WRITE`` entries of a window never
+fill its 16 entries.
+
+10. Fan-out to the Lanes
+------------------------
+
+The engine never drives lane registers. Its ``WRITE`` entries cross in the
+coefficient FIFO, and the distributor replays each one on the coefficient
+port of the internal stream document, one per dsp cycle. Each band's
+``lane_path`` registers the port once and writes the word into the shadow
+bank of one lane-multiplexed RAM: the Farrow ``{D, f}`` banks and the four
+equalizer tap RAMs, addressed by ``{bank, lane}``. The apply is a pending
+mask that each stage compares with its own slot and frame, so the flip of
+all 48 lanes is a bank-bit update in each stage at the frame boundary. The
+path from the engine to the lanes is therefore one FIFO and two port
+registers wide, not 48 register sets, and no net fans out to more than the
+two bands' port registers.
+
+11. Resources and Timing
+------------------------
+
+Each unit was synthesized alone with ``synth_ecp5`` and placed and routed
+out of context with ``nextpnr-ecp5 --placer static`` at grades 8 and 7, two
+seeds each, by ``tb/unit/engine/ooc_timing.sh``. The resources are listed
+below. ``update_engine`` contains both ``engine_cordic`` instances and
+``engine_lane``. The multipliers are ``mult18`` instances, each a
+``MULT18X18D`` with its input and output registers.
+
+======================  =====  =====  ====  ====  =====  ======
+Module                  LUT4   CCU2C  EBR   MULT  DPR16  FF
+======================  =====  =====  ====  ====  =====  ======
+``comb_tap``            845    41     0     0     76     639
+``comb_correlator``     3374   377    14    12    12     4151
+``engine_cordic``       1033   162    0     0     0      308
+``engine_lane``         1833   594    3     2     0      1755
+``update_engine``       5985   957    3     2     80     3624
+``coef_distributor``    1655   146    0     0     0      1206
+``update_loop``         11660  1526   17    14    190    9562
+======================  =====  =====  ====  ====  =====  ======
+
+The correlator and engine together take 9359 LUT4, 1334 CCU2C, 17 EBR and
+14 multipliers, against an estimate of about 8000 LUTs, 18 EBR and 12
+multipliers. Placed as one block, ``update_loop`` takes 16406
+``TRELLIS_COMB`` cells. The two extra multipliers carry the fit and the rotation,
+which the estimate put on the correlator's idle cycles. That sharing gives
+too few products at 80 MHz and 18 lanes (about 1.2 free processor slots per
+frame), and a LUT-only form of the same arithmetic took 4600 LUT4 and
+1160 CCU2C and reached 110 MHz.
+
+The maximum frequencies are listed below. The comb-domain units must reach
+120 MHz at grade 8, the dsp-domain units 133 MHz.
+
+======================  ======  ==================  ==================
+Module                  Target  Grade 8 (MHz)       Grade 7 (MHz)
+======================  ======  ==================  ==================
+``comb_tap``            133     151.4, 156.2        128.5, 133.8
+``comb_correlator``     120     127.9, 127.2        108.2, 103.8
+``engine_cordic``       120     179.6, 165.8        154.1, 152.3
+``engine_lane``         120     128.4, 129.0        105.8, 109.9
+``update_engine``       120     123.8, 121.7        104.7, 103.8
+``coef_distributor``    133     146.3, 136.1        119.6, 117.3
+======================  ======  ==================  ==================
+
+Every unit meets its grade-8 target on both seeds. At grade 7 every
+comb-domain unit passes 90 MHz with at least 15% margin and every dsp-domain
+unit passes 100 MHz, but none keeps the one-third margin.
+
+Placed and routed as one block out of context, ``update_loop`` reaches the
+figures below. The comb clock misses 120 MHz there although every comb unit
+meets it alone. Its worst paths are more than 75% routing and run between
+the units (the status FIFO and the distributor's boundary logic, the
+CORDIC results and the lane stage), so they are a placement matter for the
+top-level floorplan rather than logic depth.
+
+======  ==================  ==================
+Clock   Grade 8 (MHz)       Grade 7 (MHz)
+======  ==================  ==================
+comb    109.4, 116.3        100.7
+dsp     143.5, 139.4        127.6
+======  ==================  ==================
+
+12. Verification
+----------------
+
+``tb/unit/engine/run.sh`` generates the vectors with ``vectors.py``,
+``tap_vectors.py`` and ``loop_vectors.py`` from ``model/loop.py`` and runs
+the Verilator testbenches below. A test passes only when it prints its
+``PASS`` line, no ``FAIL`` line, and a non-zero count of checked items. The
+script then flips one bit of one expected tap word and requires the lane
+test to fail on it.
+
+======================================  ===================================================
+Test                                    Content
+======================================  ===================================================
+``corr8``, ``corr8r``, ``corr13``       correlator alone: 18 rows of random full-scale
+                                        samples with full-scale tones, ``P = 8`` (default
+                                        and random offsets) and ``P = 13``, random FIFO
+                                        bubbles, read-out during the next window
+``cordic``                              248 vectors: synthetic windows, random 48-bit
+                                        ``A`` and ``B``, zero and negative real axis
+``lane``                                264 vectors: synthetic and random phases, random
+                                        registers, both clamps of ``Delta``, ``psi`` wrap
+``tap_L24``, ``tap_L26``                tap, crossing and correlator, 90 and 80 MHz, band 1
+                                        seven cycles late, partial first window
+``plain``, ``plain_80mhz``              whole loop, seven windows at ``P = 8``: every
+                                        ``WRITE`` and every apply frame and mask equal to
+                                        ``UpdateLoop``, ``EPOCH``, ``APPLY_ERRORS``
+``stop``                                ``TRAIN_ENABLE`` low in ``[E, F)``: apply cancelled
+``reset_mid_update``                    comb reset ten frames after a window end
+``test_*``                              the nine directed cases of the update protocol
+                                        document, section 10
+======================================  ===================================================
+
+Each ``test_*`` case and the reset cases check that the windows after the
+event continue bit-exactly like the model, which covers the comb reset in
+mid-update of the design review. The late apply and the held window are
+made by holding the engine's coefficient FIFO full in the testbench. The
+dsp reset case keeps the timeline running, so it does not exercise the
+global alignment that follows a dsp reset in the chip.

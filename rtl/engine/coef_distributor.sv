@@ -1,0 +1,569 @@
+// ============================================================================
+// coef_distributor.sv   coefficient port, applies, cancels and outcomes
+// ============================================================================
+
+module coef_distributor #(
+    parameter int L = 24
+) (
+    input  logic               clk,
+    input  logic               rst,
+    input  logic               rst_cross,
+
+    input  logic [3:0]         period,
+    input  logic               train_enable,
+    input  logic               comb_playing,
+    input  logic               check_done,
+    input  logic               check_failed,
+    input  logic               realign,
+
+    // band frame marks from the bin streams
+    input  logic               fb0_valid,
+    input  logic [31:0]        fb0_frame,
+    input  logic               fb0_bad,
+    input  logic               fb1_valid,
+    input  logic [31:0]        fb1_frame,
+    input  logic               fb1_bad,
+
+    // crossbar frame starts and flips
+    input  logic               xb_start,
+    input  logic [31:0]        xb_frame,
+    input  logic               xb0_flip,
+    input  logic [31:0]        xb0_changed_mask,
+    input  logic               xb1_flip,
+    input  logic [31:0]        xb1_changed_mask,
+
+    // equalizer outputs, to hold the apply until its frame has left
+    input  logic               eq0_valid,
+    input  logic [31:0]        eq0_frame,
+    input  logic               eq1_valid,
+    input  logic [31:0]        eq1_frame,
+
+    // coefficient FIFO, show-ahead read side
+    input  logic [47:0]        entry,
+    input  logic               entry_empty,
+    output logic               entry_pop,
+
+    // status FIFO, write side
+    output logic               status_write,
+    output logic [39:0]        status_entry,
+    input  logic               status_full,
+
+    // coefficient port and pending apply
+    output logic               coef_we,
+    output logic               coef_band,
+    output logic [4:0]         coef_slot,
+    output logic [2:0]         coef_sel,
+    output logic [35:0]        coef_data,
+    output logic               apply_valid,
+    output logic [31:0]        apply_frame,
+    output logic [31:0]        apply_mask0,
+    output logic [31:0]        apply_mask1,
+    output logic [31:0]        untrained_mask0,
+    output logic [31:0]        untrained_mask1,
+
+    // host registers
+    output logic [31:0]        epoch_status,
+    output logic [31:0]        apply_errors,
+    output logic [7:0]         epoch,
+    output logic               event_overrun,
+    output logic               event_cancel,
+    output logic               protocol_error
+);
+
+    localparam logic [63:0] IN_RANGE = {{(32 - L){1'b0}}, {L{1'b1}}, {(32 - L){1'b0}}, {L{1'b1}}};
+
+    // ========================================================================
+    // Lane state, kept through a crossing reset
+    // ========================================================================
+    logic [63:0] bank;
+    logic [63:0] untrained;
+    logic [15:0] applies, overruns, cancels;
+
+    assign untrained_mask0 = untrained[31:0];
+    assign untrained_mask1 = untrained[63:32];
+    assign epoch_status    = {applies, 8'd0, epoch};
+    assign apply_errors    = {cancels, overruns};
+
+    // frame numbers wrap, so order is taken from the signed difference
+    function automatic logic after(input logic [31:0] a, input logic [31:0] b);
+        return $signed(a - b) > 0;
+    endfunction
+
+    // ========================================================================
+    // Frame boundaries
+    // ========================================================================
+    // Boundary m is taken half a frame after the crossbar put out frame m - 1,
+    // twelve cycles before it reads frame m, so an apply decided at the
+    // boundary reaches the crossbar in time.
+    logic [4:0]  boundary_count;
+    logic        boundary_armed;
+    logic        boundary;
+    logic [31:0] boundary_frame;
+    logic [31:0] frame_mask, quarter;
+    logic        window_start;
+    logic        target_match, before_target;
+    logic [31:0] last_boundary;
+    logic        start_unseen;
+
+    assign frame_mask   = (32'd1 << period) - 32'd1;
+    assign quarter      = 32'd1 << (period - 4'd2);
+    assign boundary     = boundary_armed && boundary_count == '0;
+    assign start_unseen = xb_start && xb_frame != last_boundary && (xb_frame & frame_mask) == '0;
+
+    always_ff @(posedge clk or posedge rst_cross) begin
+        if (rst_cross) begin
+            boundary_armed <= 1'b0;
+            boundary_count <= '0;
+            boundary_frame <= '0;
+            last_boundary  <= '1;
+        end else if (xb_start) begin
+            boundary_armed <= 1'b1;
+            boundary_count <= 5'd15;
+            boundary_frame <= xb_frame + 32'd1;
+        end else if (boundary_armed) begin
+            if (boundary_count == '0) begin
+                boundary_armed <= 1'b0;
+                last_boundary  <= boundary_frame;
+            end
+            else                      boundary_count <= boundary_count - 1'b1;
+        end
+    end
+
+    // ========================================================================
+    // Bad frames per band and window parity
+    // ========================================================================
+    logic [1:0] bad_window [2];
+    logic [1:0] bad_head [2];
+
+    for (genvar b = 0; b < 2; b++) begin : g_bad
+        logic        valid, bad;
+        logic [31:0] frame, last;
+        logic        parity;
+
+        assign valid  = b == 0 ? fb0_valid : fb1_valid;
+        assign frame  = b == 0 ? fb0_frame : fb1_frame;
+        assign bad    = b == 0 ? fb0_bad   : fb1_bad;
+        assign parity = frame[5'(period)];
+
+        always_ff @(posedge clk or posedge rst_cross) begin
+            if (rst_cross) begin
+                bad_window[b] <= '0;
+                bad_head[b]   <= '0;
+                last          <= '1;
+            end else if (valid) begin
+                last <= frame;
+                if (frame != last && (frame & frame_mask) == '0) begin
+                    bad_window[b][parity] <= bad;
+                    bad_head[b][parity]   <= bad;
+                end else if (bad) begin
+                    bad_window[b][parity] <= 1'b1;
+                    if ((frame & frame_mask) < quarter) bad_head[b][parity] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // ========================================================================
+    // Records
+    // ========================================================================
+    typedef enum logic [1:0] {CLOSED_EMPTY, CLOSED_WAITING, CLOSED_TAKEN, CLOSED_LATE} closed_t;
+
+    logic        open_clean, open_stopped;
+    logic [63:0] open_untrained;
+    closed_t     closed_state;
+    logic [1:0]  closed_tag;
+    logic [31:0] closed_target;
+    logic [1:0]  closed_cancel;
+    logic        closed_stopped;
+    logic [63:0] closed_lanes;
+    logic [7:0]  closed_epoch;
+    logic [63:0] staged;
+    logic [63:0] shadow;
+    logic [1:0]  tag_count;
+    logic        last_check_failed;
+    logic        stopped;
+    logic [1:0]  good;
+    logic [1:0]  band_ok;
+    logic [63:0] final_mask;
+    logic        resolve;
+
+    assign stopped = !train_enable || !comb_playing;
+    assign resolve = boundary && (closed_state == CLOSED_WAITING || closed_state == CLOSED_TAKEN)
+                     && target_match;
+
+    // The frame compares are registered; both operands settle at least a
+    // dozen cycles before the boundary that uses them.
+    always_ff @(posedge clk) begin
+        window_start  <= (boundary_frame & frame_mask) == '0;
+        target_match  <= boundary_frame == closed_target;
+        before_target <= after(closed_target, boundary_frame);
+    end
+
+    // The outcome of the closed record is formed every cycle and registered.
+    // Its inputs change at most once a frame, far from the boundary.
+    logic       final_any;
+    logic [1:0] final_band;
+
+    always_comb begin
+        for (int b = 0; b < 2; b++)
+            good[b] = open_clean && !open_stopped && !bad_window[b][!boundary_frame[5'(period)]];
+    end
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 2; b++)
+            band_ok[b] <= !closed_cancel[b] && !closed_stopped && !last_check_failed
+                          && !bad_head[b][boundary_frame[5'(period)]];
+        final_mask <= staged & ~closed_lanes & {{32{band_ok[1]}}, {32{band_ok[0]}}};
+        final_band <= {final_mask[63:32] != '0, final_mask[31:0] != '0};
+        final_any  <= final_mask != '0;
+    end
+
+    // ========================================================================
+    // Coefficient entries
+    // ========================================================================
+    logic [1:0]  kind;
+    logic        take_write, take_mask, take_apply;
+    logic        apply_match, apply_on_time;
+
+    // Entries are registered once after the FIFO, off its Gray pointer path.
+    logic        entry_valid;
+    logic [47:0] entry_word;
+
+    always_ff @(posedge clk or posedge rst_cross) begin
+        if (rst_cross) entry_valid <= 1'b0;
+        else           entry_valid <= entry_pop;
+    end
+
+    always_ff @(posedge clk) entry_word <= entry;
+
+    assign entry_pop     = !entry_empty && !protocol_error;
+    assign kind          = entry_word[47:46];
+    assign take_write    = entry_valid && !protocol_error && kind == 2'b00;
+    assign take_mask     = entry_valid && !protocol_error && kind == 2'b01;
+    assign take_apply    = entry_valid && !protocol_error && kind == 2'b10;
+    assign apply_match   = (closed_state == CLOSED_WAITING || closed_state == CLOSED_LATE)
+                           && entry_word[41:40] == closed_tag && entry_word[31:0] == closed_target;
+    assign apply_on_time = closed_state == CLOSED_WAITING && !resolve;
+
+    // ========================================================================
+    // Status entries
+    // ========================================================================
+    logic        outcome_pending;
+    logic [39:0] outcome_entry;
+    logic [1:0]  untrained_pending;
+    logic [31:0] untrained_lanes [2];
+    logic        window_pending;
+    logic [39:0] window_entry;
+    logic [2:0]  sync_step;
+    logic        sync_pending;
+    logic [63:0] sync_bank, sync_untrained;
+    logic [7:0]  sync_epoch;
+
+    always_comb begin
+        status_write = 1'b0;
+        status_entry = '0;
+        if (!status_full) begin
+            if (sync_pending) begin
+                status_write = 1'b1;
+                case (sync_step)
+                    3'd0:    status_entry = {3'b011, 3'd0, 1'b0, 1'b0, sync_bank[31:0]};
+                    3'd1:    status_entry = {3'b011, 3'd0, 1'b0, 1'b1, sync_bank[63:32]};
+                    3'd2:    status_entry = {3'b011, 3'd0, 1'b1, 1'b0, sync_untrained[31:0]};
+                    3'd3:    status_entry = {3'b011, 3'd0, 1'b1, 1'b1, sync_untrained[63:32]};
+                    default: status_entry = {3'b100, 29'd0, sync_epoch};
+                endcase
+            end else if (outcome_pending) begin
+                status_write = 1'b1;
+                status_entry = outcome_entry;
+            end else if (untrained_pending[0]) begin
+                status_write = 1'b1;
+                status_entry = {3'b010, 4'd0, 1'b0, untrained_lanes[0]};
+            end else if (untrained_pending[1]) begin
+                status_write = 1'b1;
+                status_entry = {3'b010, 4'd0, 1'b1, untrained_lanes[1]};
+            end else if (window_pending) begin
+                status_write = 1'b1;
+                status_entry = window_entry;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Control
+    // ========================================================================
+    logic [63:0] flipped;
+    logic        hold_release;
+    logic        present_take, present_resolve, present_drop;
+    logic [31:0] present_frame;
+    logic [63:0] present_mask;
+    logic        cross_reset_seen;
+    logic [1:0]  sent;
+    logic        count_cancel;
+    logic        sync_loaded;
+
+    assign sent[0] = status_write && !sync_pending && !outcome_pending && untrained_pending[0];
+    assign sent[1] = status_write && !sync_pending && !outcome_pending && !untrained_pending[0]
+                     && untrained_pending[1];
+
+
+    assign flipped = {xb1_flip ? xb1_changed_mask : 32'd0, xb0_flip ? xb0_changed_mask : 32'd0} & IN_RANGE;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bank      <= '0;
+            untrained <= IN_RANGE;
+            epoch     <= '0;
+            applies   <= '0;
+            overruns  <= '0;
+            cancels   <= '0;
+        end else begin
+            if (resolve && closed_state == CLOSED_TAKEN) begin
+                bank      <= bank ^ final_mask;
+                untrained <= (untrained & ~final_mask) | flipped;
+                if (final_any) begin
+                    epoch   <= closed_epoch;
+                    applies <= applies + 16'd1;
+                end
+            end else begin
+                untrained <= untrained | flipped;
+            end
+            if (event_overrun) overruns <= overruns + 16'd1;
+            if (count_cancel)  cancels  <= cancels + 16'd1;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst_cross) begin
+        if (rst_cross) begin
+            open_clean        <= 1'b0;
+            open_stopped      <= 1'b0;
+            open_untrained    <= '0;
+            closed_state      <= CLOSED_EMPTY;
+            closed_tag        <= '0;
+            closed_target     <= '0;
+            closed_cancel     <= '0;
+            closed_stopped    <= 1'b0;
+            closed_lanes      <= '0;
+            closed_epoch      <= '0;
+            staged            <= '0;
+            shadow            <= '0;
+            tag_count         <= '0;
+            last_check_failed <= 1'b0;
+            outcome_pending   <= 1'b0;
+            outcome_entry     <= '0;
+            untrained_pending <= '0;
+            untrained_lanes   <= '{default: '0};
+            window_pending    <= 1'b0;
+            window_entry      <= '0;
+            sync_pending      <= 1'b1;
+            sync_step         <= '0;
+            sync_bank         <= '0;
+            sync_untrained    <= '0;
+            sync_epoch        <= '0;
+            present_take      <= 1'b0;
+            present_resolve   <= 1'b0;
+            present_drop      <= 1'b0;
+            present_frame     <= '0;
+            present_mask      <= '0;
+            coef_we           <= 1'b0;
+            coef_band         <= 1'b0;
+            coef_slot         <= '0;
+            coef_sel          <= '0;
+            coef_data         <= '0;
+            event_overrun     <= 1'b0;
+            event_cancel      <= 1'b0;
+            count_cancel      <= 1'b0;
+            sync_loaded       <= 1'b0;
+            protocol_error    <= 1'b0;
+        end else begin
+            event_overrun   <= 1'b0;
+            event_cancel    <= 1'b0;
+            count_cancel    <= 1'b0;
+            coef_we         <= 1'b0;
+            present_take    <= 1'b0;
+            present_resolve <= 1'b0;
+            present_drop    <= 1'b0;
+
+            // lane state after the crossing reset, all from one cycle
+            if (!sync_loaded) begin
+                sync_loaded    <= 1'b1;
+                sync_bank      <= bank;
+                sync_untrained <= untrained;
+                sync_epoch     <= epoch;
+            end
+            if (sync_pending && sync_loaded && !status_full) begin
+                sync_step <= sync_step + 1'b1;
+                if (sync_step == 3'd4) sync_pending <= 1'b0;
+            end
+            if (!sync_pending && status_write) begin
+                if (outcome_pending)           outcome_pending      <= 1'b0;
+                else if (untrained_pending[0]) untrained_pending[0] <= 1'b0;
+                else if (untrained_pending[1]) untrained_pending[1] <= 1'b0;
+                else                           window_pending       <= 1'b0;
+            end
+
+            if (check_done) last_check_failed <= check_failed;
+
+            // flips: the lanes leave the open window and the closed record
+            if (flipped[31:0] != '0) begin
+                untrained_pending[0] <= 1'b1;
+                untrained_lanes[0]   <= (untrained_pending[0] && !sent[0] ? untrained_lanes[0] : 32'd0)
+                                        | flipped[31:0];
+            end
+            if (flipped[63:32] != '0) begin
+                untrained_pending[1] <= 1'b1;
+                untrained_lanes[1]   <= (untrained_pending[1] && !sent[1] ? untrained_lanes[1] : 32'd0)
+                                        | flipped[63:32];
+            end
+            open_untrained <= open_untrained | flipped;
+            if (closed_state != CLOSED_EMPTY) closed_lanes <= closed_lanes | flipped;
+
+            // coefficient entries
+            if (take_write) begin
+                coef_we   <= 1'b1;
+                coef_band <= entry_word[44];
+                coef_slot <= entry_word[43:39];
+                coef_sel  <= entry_word[38:36];
+                coef_data <= entry_word[35:0];
+                if (entry_word[38:36] == 3'd4) shadow[{entry_word[44], entry_word[43:39]}] <= 1'b1;
+            end
+            if (take_mask) begin
+                if (entry_word[44]) staged[63:32] <= entry_word[31:0];
+                else           staged[31:0]  <= entry_word[31:0];
+            end
+            if (entry_valid && kind == 2'b11) protocol_error <= 1'b1;
+
+            if (take_apply) begin
+                if (apply_match && apply_on_time) begin
+                    if ((staged & ~shadow) != '0) protocol_error <= 1'b1;
+                    closed_state  <= CLOSED_TAKEN;
+                    closed_epoch  <= entry_word[39:32];
+                    present_take  <= 1'b1;
+                    present_frame <= entry_word[31:0];
+                    present_mask  <= staged & ~closed_lanes;
+                end else begin
+                    // late or unknown: answered at once with no band applied
+                    outcome_pending <= 1'b1;
+                    outcome_entry   <= {3'b001, 1'b0, entry_word[41:40], 2'b00, apply_match, 23'd0, entry_word[39:32]};
+                    event_cancel    <= 1'b1;
+                    event_overrun   <= apply_match;
+                    count_cancel    <= !apply_match;
+                    if (apply_match) closed_state <= CLOSED_EMPTY;
+                end
+            end
+
+            // frame boundary
+            if (boundary) begin
+                if (closed_state != CLOSED_EMPTY && before_target)
+                    closed_stopped <= closed_stopped || stopped;
+
+                if (resolve) begin
+                    if (closed_state == CLOSED_TAKEN) begin
+                        // a band is applied when it flips at least one lane, as in the model
+                        present_resolve <= 1'b1;
+                        shadow          <= shadow & ~final_mask;
+                        outcome_pending <= 1'b1;
+                        outcome_entry   <= {3'b001, 1'b0, closed_tag, final_band, 24'd0, closed_epoch};
+                        if ((staged[31:0] != '0 && !band_ok[0]) || (staged[63:32] != '0 && !band_ok[1])) begin
+                            event_cancel <= 1'b1;
+                            count_cancel <= 1'b1;
+                        end
+                        closed_state <= CLOSED_EMPTY;
+                    end else begin
+                        closed_state <= CLOSED_LATE;
+                    end
+                end
+
+                if (window_start) begin
+                    window_pending <= 1'b1;
+                    window_entry   <= {3'b000, 1'b0, tag_count + 2'd1, good, boundary_frame + quarter};
+                    tag_count      <= tag_count + 2'd1;
+                    closed_state   <= CLOSED_WAITING;
+                    closed_tag     <= tag_count + 2'd1;
+                    closed_target  <= boundary_frame + quarter;
+                    closed_cancel  <= ~good;
+                    closed_stopped <= stopped;
+                    closed_lanes   <= open_untrained | flipped;
+                    staged         <= '0;
+                    open_clean     <= 1'b1;
+                    open_stopped   <= stopped;
+                    open_untrained <= flipped;
+                end else begin
+                    open_stopped <= open_stopped || stopped;
+                end
+            end
+
+            // a window whose start boundary was missed (first frame after the
+            // alignment or a reset) still opens at its first frame
+            if (start_unseen) begin
+                open_clean     <= 1'b1;
+                open_stopped   <= stopped;
+                open_untrained <= '0;
+            end
+
+
+            // a global alignment drops both records
+            if (realign) begin
+                open_clean   <= 1'b0;
+                closed_state <= CLOSED_EMPTY;
+                staged       <= '0;
+                present_drop <= 1'b1;
+                if (closed_state == CLOSED_TAKEN) begin
+                    outcome_pending <= 1'b1;
+                    outcome_entry   <= {3'b001, 1'b0, closed_tag, 2'b00, 24'd0, closed_epoch};
+                    event_cancel    <= 1'b1;
+                    count_cancel    <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // ========================================================================
+    // Pending apply
+    // ========================================================================
+    // An apply decided at its boundary is carried out even if a crossing
+    // reset follows, because the distributor has already flipped its copy of
+    // the bank bits. Only an apply not yet decided is dropped by the reset.
+    cdc_sync u_cross_reset_sync (
+        .clk (clk),
+        .rst (rst),
+        .d   (rst_cross),
+        .q   (cross_reset_seen)
+    );
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            apply_valid  <= 1'b0;
+            apply_frame  <= '0;
+            apply_mask0  <= '0;
+            apply_mask1  <= '0;
+            hold_release <= 1'b0;
+        end else begin
+            if (present_take) begin
+                apply_valid  <= 1'b1;
+                apply_frame  <= present_frame;
+                apply_mask0  <= present_mask[31:0];
+                apply_mask1  <= present_mask[63:32];
+                hold_release <= 1'b0;
+            end
+            // the closed record's outcome is still registered in the cycle after its boundary
+            if (present_resolve) begin
+                apply_valid  <= final_any;
+                apply_mask0  <= final_mask[31:0];
+                apply_mask1  <= final_mask[63:32];
+                hold_release <= 1'b1;
+            end
+            if (present_drop || (cross_reset_seen && !hold_release)) begin
+                apply_valid  <= 1'b0;
+                hold_release <= 1'b0;
+            end
+
+            // the apply stays up until its frame has left both equalizers
+            if (hold_release && eq0_valid && eq1_valid && after(eq0_frame, apply_frame)
+                && after(eq1_frame, apply_frame)) begin
+                apply_valid  <= 1'b0;
+                hold_release <= 1'b0;
+            end
+        end
+    end
+
+endmodule

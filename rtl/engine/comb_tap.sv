@@ -1,0 +1,257 @@
+// ============================================================================
+// comb_tap.sv   training subset selection and crossing to comb
+// ============================================================================
+
+module comb_tap #(
+    parameter int L = 24
+) (
+    input  logic               clk_dsp,
+    input  logic               rst_dsp,
+
+    input  logic [3:0]         period,
+
+    input  logic               eq0_valid,
+    input  logic [4:0]         eq0_slot,
+    input  logic [31:0]        eq0_frame,
+    input  logic signed [17:0] eq0_i,
+    input  logic signed [17:0] eq0_q,
+    input  logic               eq0_bad,
+    input  logic               eq0_disabled,
+    input  logic               eq0_untrained,
+
+    input  logic               eq1_valid,
+    input  logic [4:0]         eq1_slot,
+    input  logic [31:0]        eq1_frame,
+    input  logic signed [17:0] eq1_i,
+    input  logic signed [17:0] eq1_q,
+    input  logic               eq1_bad,
+    input  logic               eq1_disabled,
+    input  logic               eq1_untrained,
+
+    input  logic [159:0]       lane_bin0,
+    input  logic [159:0]       lane_bin1,
+
+    output logic               overflow,
+
+    input  logic               clk_comb,
+    input  logic               rst_comb,
+    output logic [73:0]        out_data,
+    output logic               out_empty,
+    input  logic               out_pop
+);
+
+    function automatic logic [1:0] residue_add(input logic [1:0] a, input logic [1:0] b);
+        logic [2:0] sum;
+        sum = 3'(a) + 3'(b);
+        return sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
+    endfunction
+
+    // w mod 3, from 2**k mod 3 = 1, 2, 1, 2, ... as a balanced tree
+    function automatic logic [1:0] mod3(input logic [23:0] value);
+        logic [1:0] level0 [12];
+        logic [1:0] level1 [6];
+        logic [1:0] level2 [3];
+        for (int k = 0; k < 12; k++)
+            level0[k] = value[2*k+1] && value[2*k] ? 2'd0 : {value[2*k+1], value[2*k]};
+        for (int k = 0; k < 6; k++) level1[k] = residue_add(level0[2*k], level0[2*k+1]);
+        for (int k = 0; k < 3; k++) level2[k] = residue_add(level1[2*k], level1[2*k+1]);
+        return residue_add(residue_add(level2[0], level2[1]), level2[2]);
+    endfunction
+
+    // ========================================================================
+    // Subset selection, one pipeline per band
+    // ========================================================================
+    logic [75:0] band_word  [2];
+    logic        band_push  [2];
+
+    for (genvar b = 0; b < 2; b++) begin : g_band
+        logic               in_valid, in_disabled;
+        logic [4:0]         in_slot;
+        logic [31:0]        in_frame;
+        logic signed [17:0] in_i, in_q;
+        logic [159:0]       lane_bins;
+
+        assign in_valid    = b == 0 ? eq0_valid    : eq1_valid;
+        assign in_slot     = b == 0 ? eq0_slot     : eq1_slot;
+        assign in_frame    = b == 0 ? eq0_frame    : eq1_frame;
+        assign in_i        = b == 0 ? eq0_i        : eq1_i;
+        assign in_q        = b == 0 ? eq0_q        : eq1_q;
+        assign in_disabled = b == 0 ? eq0_disabled : eq1_disabled;
+        assign lane_bins        = b == 0 ? lane_bin0    : lane_bin1;
+
+        // stage 1: capture and window number
+        logic               s1_valid, s1_disabled;
+        logic [4:0]         s1_slot, s1_bin;
+        logic [15:0]        s1_frame;
+        logic signed [17:0] s1_i, s1_q;
+        logic [23:0]        s1_window;
+        logic               s1_window_last;
+
+        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+            if (rst_dsp) s1_valid <= 1'b0;
+            else         s1_valid <= in_valid && in_slot < 5'(L);
+        end
+
+        always_ff @(posedge clk_dsp) begin
+            s1_slot        <= in_slot;
+            s1_bin         <= lane_bins[5*in_slot +: 5];
+            s1_frame       <= in_frame[15:0];
+            s1_i           <= in_i;
+            s1_q           <= in_q;
+            s1_disabled    <= in_disabled;
+            s1_window      <= 24'(in_frame >> period);
+            s1_window_last <= (in_frame & ((32'd1 << period) - 32'd1)) == ((32'd1 << period) - 32'd1);
+        end
+
+        // stage 2: subset of the window and channel residue
+        logic               s2_valid, s2_disabled, s2_window_last;
+        logic [4:0]         s2_slot, s2_bin, s2_row;
+        logic [15:0]        s2_frame;
+        logic signed [17:0] s2_i, s2_q;
+        logic [1:0]         s2_subset, s2_residue;
+        logic [6:0]         lane_place [32];
+
+        // residue and row of channel b * L + t, a constant table per band
+        for (genvar t = 0; t < 32; t++) begin : g_place
+            assign lane_place[t] = {2'((b * L + t) % 3), 5'((b * L + t) / 3)};
+        end
+
+        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+            if (rst_dsp) s2_valid <= 1'b0;
+            else         s2_valid <= s1_valid;
+        end
+
+        always_ff @(posedge clk_dsp) begin
+            s2_subset      <= mod3(s1_window);
+            {s2_residue, s2_row} <= lane_place[s1_slot];
+            s2_slot        <= s1_slot;
+            s2_bin         <= s1_bin;
+            s2_frame       <= s1_frame;
+            s2_i           <= s1_i;
+            s2_q           <= s1_q;
+            s2_disabled    <= s1_disabled;
+            s2_window_last <= s1_window_last;
+        end
+
+        // stage 3: selection
+        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+            if (rst_dsp) band_push[b] <= 1'b0;
+            else         band_push[b] <= s2_valid && s2_residue == s2_subset;
+        end
+
+        always_ff @(posedge clk_dsp) begin
+            band_word[b] <= {s2_window_last, 32'(s2_slot) + 3 >= L,
+                             1'b0, period, s2_frame, s2_row, 1'(b), s2_slot, s2_bin,
+                             s2_disabled, s2_q, s2_i};
+        end
+    end
+
+    // ========================================================================
+    // Band queues
+    // ========================================================================
+    // A band's lanes are queued while the other band's lanes of the frame are
+    // forwarded, so the comb side sees each frame in channel order.
+    logic [75:0] queue_head [2];
+    logic        queue_empty [2];
+    logic        queue_pop [2];
+    logic        queue_overflow [2];
+
+    for (genvar b = 0; b < 2; b++) begin : g_queue
+        logic [75:0] memory [16];
+        logic [4:0]  write_pointer, read_pointer;
+        logic        full;
+
+        assign full           = (write_pointer - read_pointer) == 5'd16;
+        assign queue_empty[b] = write_pointer == read_pointer;
+        assign queue_head[b]  = memory[read_pointer[3:0]];
+
+        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+            if (rst_dsp) begin
+                write_pointer     <= '0;
+                read_pointer      <= '0;
+                queue_overflow[b] <= 1'b0;
+            end else begin
+                queue_overflow[b] <= band_push[b] && full;
+                if (band_push[b] && !full) write_pointer <= write_pointer + 1'b1;
+                if (queue_pop[b])          read_pointer  <= read_pointer + 1'b1;
+            end
+        end
+
+        always_ff @(posedge clk_dsp) begin
+            if (band_push[b] && !full) memory[write_pointer[3:0]] <= band_word[b];
+        end
+    end
+
+    // ========================================================================
+    // Merge and crossing
+    // ========================================================================
+    logic        turn;
+    logic        end_pending;
+    logic [73:0] end_word;
+    logic        fifo_write;
+    logic [73:0] fifo_word;
+    logic        fifo_full, fifo_full_seen, fifo_overflow;
+    logic [75:0] merge_head;
+    logic        merge_take;
+
+    assign merge_head   = queue_head[turn];
+    // The full flag is taken a cycle late and the write goes out a cycle
+    // later still, to keep the Gray pointer compare and the memory write
+    // enable apart. The FIFO never fills in operation, and a write that
+    // meets a full FIFO is refused by it and reported as an overflow.
+    assign merge_take   = !end_pending && !queue_empty[turn] && !fifo_full_seen;
+    assign queue_pop[0] = merge_take && !turn;
+    assign queue_pop[1] = merge_take && turn;
+    assign fifo_write   = merge_take || (end_pending && !fifo_full_seen);
+    assign fifo_word    = end_pending ? end_word : merge_head[73:0];
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            turn           <= 1'b0;
+            end_pending    <= 1'b0;
+            fifo_full_seen <= 1'b0;
+            end_word    <= '0;
+            overflow    <= 1'b0;
+        end else begin
+            overflow       <= queue_overflow[0] || queue_overflow[1] || fifo_overflow;
+            fifo_full_seen <= fifo_full;
+            if (end_pending && !fifo_full_seen) end_pending <= 1'b0;
+            if (merge_take && merge_head[74]) begin
+                turn <= !turn;
+                if (turn && merge_head[75]) begin
+                    end_pending <= 1'b1;
+                    end_word    <= {1'b1, merge_head[72:53], 53'd0};
+                end
+            end
+        end
+    end
+
+    // The write itself is registered, so the merge decision does not drive
+    // the write enable of every memory slice.
+    logic        crossing_write;
+    logic [73:0] crossing_word;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) crossing_write <= 1'b0;
+        else         crossing_write <= fifo_write;
+    end
+
+    always_ff @(posedge clk_dsp) crossing_word <= fifo_word;
+
+    cdc_fifo #(.WIDTH(74), .DEPTH_LOG2(5)) u_crossing (
+        .wr_clk       (clk_dsp),
+        .wr_rst       (rst_dsp),
+        .wr_en        (crossing_write),
+        .wr_data      (crossing_word),
+        .wr_full      (fifo_full),
+        .wr_overflow  (fifo_overflow),
+        .rd_clk       (clk_comb),
+        .rd_rst       (rst_comb),
+        .rd_en        (out_pop),
+        .rd_data      (out_data),
+        .rd_empty     (out_empty),
+        .rd_underflow (),
+        .rd_level     ()
+    );
+
+endmodule

@@ -1,0 +1,125 @@
+// ============================================================================
+// engine_cordic.sv   vectoring CORDIC, two tones interleaved
+// ============================================================================
+
+module engine_cordic (
+    input  logic               clk,
+    input  logic               rst,
+    input  logic               start,
+    input  logic [95:0]        a,
+    input  logic [95:0]        b,
+    output logic               done,
+    output logic [39:0]        phase
+);
+
+    localparam int STEPS = 20;
+
+    // round(2**20 * atan(2**-i) / (2 pi)), zero beyond the last step
+    localparam logic [17:0] ALPHA [32] = '{
+        18'd131072, 18'd77376, 18'd40884, 18'd20753, 18'd10417,
+        18'd5213,   18'd2607,  18'd1304,  18'd652,   18'd326,
+        18'd163,    18'd81,    18'd41,    18'd20,    18'd10,
+        18'd5,      18'd3,     18'd1,     18'd1,     18'd0,
+        18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0
+    };
+
+    // The two tones circulate through a two-register loop. The shifts of a
+    // tone are formed in the cycle before its add, so no cycle holds both.
+    logic signed [34:0] x_shift_stage, y_shift_stage;
+    logic signed [21:0] z_shift_stage;
+    logic [4:0]         step_shift_stage;
+    logic signed [34:0] x_add_stage, y_add_stage, x_shifted, y_shifted;
+    logic signed [21:0] z_add_stage;
+    logic [4:0]         step_add_stage;
+    logic [5:0]         count;
+    logic               running;
+    logic signed [19:0] result [2];
+
+    function automatic logic signed [34:0] initial_x(input logic signed [47:0] value);
+        logic signed [31:0] x0;
+        x0 = 32'(value >>> 16);
+        return x0 < 0 ? -35'(x0) : 35'(x0);
+    endfunction
+
+    function automatic logic signed [34:0] initial_y(input logic signed [47:0] value_a,
+                                                     input logic signed [47:0] value_b);
+        logic signed [31:0] x0, y0;
+        x0 = 32'(value_a >>> 16);
+        y0 = 32'(value_b >>> 16);
+        return x0 < 0 ? -35'(y0) : 35'(y0);
+    endfunction
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            running          <= 1'b0;
+            done             <= 1'b0;
+            count            <= '0;
+            x_shift_stage    <= '0;
+            y_shift_stage    <= '0;
+            z_shift_stage    <= '0;
+            step_shift_stage <= '0;
+            x_add_stage      <= '0;
+            y_add_stage      <= '0;
+            z_add_stage      <= '0;
+            step_add_stage   <= '0;
+            x_shifted        <= '0;
+            y_shifted        <= '0;
+            result           <= '{default: '0};
+        end else begin
+            done <= 1'b0;
+            if (start) begin
+                // initial half turn of both tones
+                running          <= 1'b1;
+                count            <= '0;
+                x_shift_stage    <= initial_x(a[47:0]);
+                y_shift_stage    <= initial_y(a[47:0], b[47:0]);
+                z_shift_stage    <= a[47] ? 22'sd524288 : 22'sd0;
+                step_shift_stage <= '0;
+                x_add_stage      <= initial_x(a[95:48]);
+                y_add_stage      <= initial_y(a[95:48], b[95:48]);
+                z_add_stage      <= a[95] ? 22'sd524288 : 22'sd0;
+                step_add_stage   <= '0;
+                x_shifted        <= '0;
+                y_shifted        <= '0;
+            end else if (running) begin
+                // shift stage
+                x_add_stage    <= x_shift_stage;
+                y_add_stage    <= y_shift_stage;
+                z_add_stage    <= z_shift_stage;
+                step_add_stage <= step_shift_stage;
+                x_shifted      <= x_shift_stage >>> step_shift_stage;
+                y_shifted      <= y_shift_stage >>> step_shift_stage;
+
+                // add stage
+                if (count == '0) begin
+                    // tone 1 waits one cycle so both tones enter the loop in step
+                    x_shift_stage    <= x_add_stage;
+                    y_shift_stage    <= y_add_stage;
+                    z_shift_stage    <= z_add_stage;
+                    step_shift_stage <= '0;
+                end else if (y_add_stage < 0) begin
+                    x_shift_stage    <= x_add_stage - y_shifted;
+                    y_shift_stage    <= y_add_stage + x_shifted;
+                    z_shift_stage    <= z_add_stage - 22'(ALPHA[step_add_stage]);
+                    step_shift_stage <= step_add_stage + 1'b1;
+                end else begin
+                    x_shift_stage    <= x_add_stage + y_shifted;
+                    y_shift_stage    <= y_add_stage - x_shifted;
+                    z_shift_stage    <= z_add_stage + 22'(ALPHA[step_add_stage]);
+                    step_shift_stage <= step_add_stage + 1'b1;
+                end
+
+                count <= count + 1'b1;
+                if (count == 6'(2 * STEPS))     result[0] <= z_shift_stage[19:0];
+                if (count == 6'(2 * STEPS + 1)) begin
+                    result[1] <= z_shift_stage[19:0];
+                    running   <= 1'b0;
+                    done      <= 1'b1;
+                end
+            end
+        end
+    end
+
+    assign phase = {result[1], result[0]};
+
+endmodule

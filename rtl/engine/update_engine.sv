@@ -1,0 +1,672 @@
+// ============================================================================
+// update_engine.sv   window control, loop state and coefficient messages
+// ============================================================================
+
+module update_engine #(
+    parameter string SINE_FILE = "rtl/gen/sine_table.mem",
+    parameter string TAP_FILE  = "rtl/gen/tap_table.mem"
+) (
+    input  logic               clk,
+    input  logic               rst,
+
+    // comb registers
+    input  logic [2:0]         loop_gain_shift,
+    input  logic               phase_loop_enable,
+    input  logic [23:0]        target_delay,
+    input  logic [55:0]        tone_offset,
+    input  logic [71:0]        fit_weight,
+    input  logic [71:0]        center_weight,
+    output logic [31:0]        windows,
+
+    // correlator
+    input  logic               window_done,
+    input  logic [15:0]        window_frame,
+    input  logic               window_bank,
+    input  logic               window_complete,
+    input  logic [31:0]        window_rows,
+    input  logic [63:0]        window_lanes,
+    input  logic [3:0]         window_period,
+    output logic               read_request,
+    output logic               read_bank,
+    output logic [4:0]         read_row,
+    input  logic               read_valid,
+    input  logic [191:0]       read_a,
+    input  logic [191:0]       read_b,
+    input  logic               read_band,
+    input  logic [4:0]         read_slot,
+    input  logic [4:0]         read_bin,
+
+    // coefficient FIFO, write side
+    output logic               coef_write,
+    output logic [47:0]        coef_entry,
+    input  logic               coef_full,
+
+    // status FIFO, show-ahead read side
+    input  logic [39:0]        status_entry,
+    input  logic               status_empty,
+    output logic               status_pop,
+
+    output logic               protocol_error
+);
+
+    localparam logic [2:0] WINDOW_END = 3'd0;
+    localparam logic [2:0] OUTCOME    = 3'd1;
+    localparam logic [2:0] UNTRAINED  = 3'd2;
+    localparam logic [2:0] SYNC       = 3'd3;
+    localparam logic [2:0] SYNC_DONE  = 3'd4;
+
+    localparam logic [18:0] DEFAULT_DELTA = 19'd262144;
+
+    // ========================================================================
+    // Status entries
+    // ========================================================================
+    logic       take;
+    logic [2:0] kind;
+    logic       synced;
+    logic       take_window, take_outcome, take_untrained, take_sync, take_sync_done;
+    logic       outcome_match;
+
+    // tables
+    logic [63:0] lane_bank;
+    logic [63:0] lane_restart;
+    logic [63:0] front_mask;
+    logic [63:0] pending_mask;
+    logic [7:0]  epoch_last;
+
+    // back stage
+    logic        outstanding;
+    logic [1:0]  back_tag;
+    logic [7:0]  back_epoch;
+
+    // Entries are registered once after the FIFO, off its Gray pointer path.
+    logic        status_valid;
+    logic [39:0] status_word;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) status_valid <= 1'b0;
+        else     status_valid <= status_pop;
+    end
+
+    always_ff @(posedge clk) status_word <= status_entry;
+
+    assign status_pop     = !status_empty && !protocol_error;
+    assign take           = status_valid && !protocol_error;
+    assign kind           = status_word[39:37];
+    assign take_window    = take && synced && kind == WINDOW_END;
+    assign take_outcome   = take && synced && kind == OUTCOME && outcome_match;
+    assign take_untrained = take && synced && kind == UNTRAINED;
+    assign take_sync      = take && !synced && kind == SYNC;
+    assign take_sync_done = take && !synced && kind == SYNC_DONE;
+    assign outcome_match  = outstanding && status_word[35:34] == back_tag && status_word[7:0] == back_epoch;
+
+    function automatic logic [63:0] band_lanes(input logic band, input logic [31:0] lanes);
+        return band ? {lanes, 32'd0} : {32'd0, lanes};
+    endfunction
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            synced         <= 1'b0;
+            protocol_error <= 1'b0;
+        end else if (take) begin
+            if (take_sync_done) synced <= 1'b1;
+            if (!(take_window || take_outcome || take_untrained || take_sync || take_sync_done))
+                protocol_error <= 1'b1;
+        end
+    end
+
+    // ========================================================================
+    // Window hand-over
+    // ========================================================================
+    // A window end waits in the hold register while the front stage is busy.
+    // A second one abandons both, because the frame F of both has passed.
+    logic        front_busy, front_abort;
+    logic        held_valid;
+    logic [1:0]  held_tag, front_tag;
+    logic [1:0]  held_good, front_good;
+    logic [31:0] held_target, front_target;
+    logic [15:0] discarded, completed;
+    logic [63:0] window_cancel, held_cancel, front_cancel;
+    logic [63:0] untrained_lanes, match_lanes;
+
+    assign untrained_lanes = band_lanes(status_word[32], status_word[31:0]);
+
+    assign windows = {discarded, completed};
+
+    logic corr_valid, corr_complete, corr_bank;
+    logic [15:0] corr_frame;
+    logic [31:0] corr_rows;
+    logic [63:0] corr_lanes;
+    logic [3:0]  corr_period;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            corr_valid    <= 1'b0;
+            corr_complete <= 1'b0;
+            corr_bank     <= 1'b0;
+            corr_frame    <= '0;
+            corr_rows     <= '0;
+            corr_lanes    <= '0;
+            corr_period   <= 4'd13;
+        end else if (window_done) begin
+            corr_valid    <= 1'b1;
+            corr_complete <= window_complete;
+            corr_bank     <= window_bank;
+            corr_frame    <= window_frame;
+            corr_rows     <= window_rows;
+            corr_lanes    <= window_lanes;
+            corr_period   <= window_period;
+        end
+    end
+
+    // ========================================================================
+    // Front stage control
+    // ========================================================================
+    typedef enum logic [2:0] {F_IDLE, F_MATCH, F_LANES, F_BACK} front_t;
+
+    front_t      front_state;
+    logic [15:0] last_frame;
+    logic        lanes_done;
+    logic        pipeline_idle;
+    logic        window_ready, window_passed;
+
+    assign front_busy  = front_state != F_IDLE;
+
+    // The window's last frame and its match with the correlator are
+    // registered, so F_MATCH decides one cycle after its inputs settle.
+    logic match_settled;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            last_frame    <= '0;
+            match_settled <= 1'b0;
+            window_ready  <= 1'b0;
+            window_passed <= 1'b0;
+        end else begin
+            last_frame    <= 16'(front_target - (32'd1 << (corr_period - 4'd2)) - 32'd1);
+            match_settled <= front_state == F_MATCH && !window_done && !window_ready && !window_passed;
+            window_ready  <= front_state == F_MATCH && match_settled && corr_valid && corr_frame == last_frame;
+            window_passed <= front_state == F_MATCH && match_settled && corr_valid
+                             && $signed(corr_frame - last_frame) > 0;
+        end
+    end
+    assign match_lanes  = corr_lanes & ~front_cancel & {{32{front_good[1]}}, {32{front_good[0]}}};
+
+    logic [1:0] back_step;
+    logic       back_commit;
+
+    assign back_commit = front_state == F_BACK && !front_abort && front_mask != '0 && back_step == 2'd2
+                         && !coef_full;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            front_state  <= F_IDLE;
+            held_valid   <= 1'b0;
+            held_tag     <= '0;
+            held_good    <= '0;
+            held_target  <= '0;
+            front_tag    <= '0;
+            front_good   <= '0;
+            front_target <= '0;
+            front_mask   <= '0;
+            front_abort  <= 1'b0;
+            window_cancel <= '0;
+            held_cancel  <= '0;
+            front_cancel <= '0;
+            discarded    <= '0;
+            completed    <= '0;
+            pending_mask <= '0;
+            lane_bank    <= '0;
+            lane_restart <= '0;
+            epoch_last   <= '0;
+            outstanding  <= 1'b0;
+            back_tag     <= '0;
+            back_epoch   <= '0;
+            back_step    <= '0;
+        end else if (!protocol_error) begin
+            // lane state after a crossing reset
+            if (take_sync) begin
+                if (status_word[33]) begin
+                    if (status_word[32]) lane_restart[63:32] <= status_word[31:0];
+                    else                  lane_restart[31:0]  <= status_word[31:0];
+                end else begin
+                    if (status_word[32]) lane_bank[63:32] <= status_word[31:0];
+                    else                  lane_bank[31:0]  <= status_word[31:0];
+                end
+            end
+            if (take_sync_done) epoch_last <= status_word[7:0];
+
+            // window ends: lanes untrained since the previous window end are left out
+            if (take_window) begin
+                window_cancel <= '0;
+                if (!front_busy && !held_valid) begin
+                    front_state  <= F_MATCH;
+                    front_tag    <= status_word[35:34];
+                    front_good   <= status_word[33:32];
+                    front_target <= status_word[31:0];
+                    front_cancel <= window_cancel;
+                    front_abort  <= 1'b0;
+                end else if (!front_busy) begin
+                    front_state  <= F_MATCH;
+                    front_tag    <= held_tag;
+                    front_good   <= held_good;
+                    front_target <= held_target;
+                    front_cancel <= held_cancel;
+                    front_abort  <= 1'b0;
+                    held_tag     <= status_word[35:34];
+                    held_good    <= status_word[33:32];
+                    held_target  <= status_word[31:0];
+                    held_cancel  <= window_cancel;
+                end else if (!held_valid) begin
+                    held_valid  <= 1'b1;
+                    held_tag    <= status_word[35:34];
+                    held_good   <= status_word[33:32];
+                    held_target <= status_word[31:0];
+                    held_cancel <= window_cancel;
+                end else begin
+                    held_tag    <= status_word[35:34];
+                    held_good   <= status_word[33:32];
+                    held_target <= status_word[31:0];
+                    held_cancel <= window_cancel;
+                    front_abort <= 1'b1;
+                    discarded   <= discarded + 16'd1;
+                end
+            end
+
+            case (front_state)
+                F_IDLE: begin
+                    if (held_valid && !take_window) begin
+                        held_valid   <= 1'b0;
+                        front_state  <= F_MATCH;
+                        front_tag    <= held_tag;
+                        front_good   <= held_good;
+                        front_target <= held_target;
+                        front_cancel <= held_cancel;
+                        front_abort  <= 1'b0;
+                    end
+                end
+
+                // wait for the correlator's result of the same window
+                F_MATCH: begin
+                    if (front_abort || front_good == '0 || window_passed) begin
+                        front_state <= F_IDLE;
+                        discarded   <= discarded + 16'd1;
+                    end else if (window_ready) begin
+                        front_mask <= match_lanes;
+                        if (!corr_complete || match_lanes == '0) begin
+                            front_state <= F_IDLE;
+                            discarded   <= discarded + 16'd1;
+                        end else begin
+                            front_state <= F_LANES;
+                        end
+                    end
+                end
+
+                F_LANES: begin
+                    if (lanes_done && pipeline_idle) begin
+                        if (front_abort) begin
+                            front_state <= F_IDLE;
+                            discarded   <= discarded + 16'd1;
+                        end else begin
+                            front_state <= F_BACK;
+                            back_step   <= '0;
+                        end
+                    end
+                end
+
+                // MASK, MASK, APPLY once the previous outcome is in
+                F_BACK: begin
+                    if (front_abort) begin
+                        front_state <= F_IDLE;
+                        discarded   <= discarded + 16'd1;
+                    end else if (front_mask == '0 && back_step == '0) begin
+                        front_state <= F_IDLE;
+                        discarded   <= discarded + 16'd1;
+                    end else if ((!outstanding || back_step != '0) && !coef_full) begin
+                        back_step <= back_step + 1'b1;
+                        if (back_step == 2'd2) begin
+                            front_state  <= F_IDLE;
+                            completed    <= completed + 16'd1;
+                            outstanding  <= 1'b1;
+                            back_tag     <= front_tag;
+                            back_epoch   <= epoch_last + 8'd1;
+                            pending_mask <= front_mask;
+                        end
+                    end
+                end
+
+                default: front_state <= F_IDLE;
+            endcase
+
+            // commit with the flips reported by the distributor
+            if (take_outcome) begin
+                outstanding  <= 1'b0;
+                pending_mask <= '0;
+                if (status_word[32]) begin
+                    lane_bank[31:0]    <= lane_bank[31:0] ^ pending_mask[31:0];
+                    lane_restart[31:0] <= lane_restart[31:0] & ~pending_mask[31:0];
+                end
+                if (status_word[33]) begin
+                    lane_bank[63:32]    <= lane_bank[63:32] ^ pending_mask[63:32];
+                    lane_restart[63:32] <= lane_restart[63:32] & ~pending_mask[63:32];
+                end
+                if (status_word[33:32] != '0) epoch_last <= status_word[7:0];
+            end
+
+            // an entry taken in the cycle of a table update applies to the new value
+            if (take_untrained) begin
+                lane_restart  <= lane_restart | untrained_lanes;
+                front_mask    <= (front_state == F_MATCH ? match_lanes : front_mask) & ~untrained_lanes;
+                pending_mask  <= (back_commit ? front_mask : pending_mask) & ~untrained_lanes;
+                window_cancel <= window_cancel | untrained_lanes;
+                front_cancel  <= front_cancel | untrained_lanes;
+                if (held_valid) held_cancel <= held_cancel | untrained_lanes;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Lane capture: read-out and CORDIC
+    // ========================================================================
+    typedef enum logic [2:0] {C_IDLE, C_READ, C_WAIT, C_CHECK, C_CORDIC, C_HAND} capture_t;
+
+    capture_t    capture_state;
+    logic [4:0]  row;
+    logic        cordic_start;
+    logic [1:0]  cordic_done;
+    logic [79:0] phase;
+    logic        buffer_valid;
+    logic        buffer_take;
+    logic [79:0] buffer_phase;
+    logic [5:0]  buffer_lane;
+    logic [4:0]  buffer_bin;
+    logic [5:0]  capture_lane;
+    logic [4:0]  capture_bin;
+    logic [1:0]  cordic_seen;
+    logic        capture_in_front;
+
+    engine_cordic u_cordic0 (
+        .clk   (clk),
+        .rst   (rst),
+        .start (cordic_start),
+        .a     (read_a[95:0]),
+        .b     (read_b[95:0]),
+        .done  (cordic_done[0]),
+        .phase (phase[39:0])
+    );
+
+    engine_cordic u_cordic1 (
+        .clk   (clk),
+        .rst   (rst),
+        .start (cordic_start),
+        .a     (read_a[191:96]),
+        .b     (read_b[191:96]),
+        .done  (cordic_done[1]),
+        .phase (phase[79:40])
+    );
+
+    assign read_bank    = corr_bank;
+    assign read_row     = row;
+    assign cordic_start = capture_state == C_CHECK && capture_in_front;
+    assign lanes_done   = capture_state == C_IDLE;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            capture_state <= C_IDLE;
+            row           <= '0;
+            read_request  <= 1'b0;
+            buffer_valid  <= 1'b0;
+            buffer_phase  <= '0;
+            buffer_lane   <= '0;
+            buffer_bin    <= '0;
+            capture_lane  <= '0;
+            capture_bin   <= '0;
+            cordic_seen   <= '0;
+            capture_in_front <= 1'b0;
+        end else begin
+            read_request <= 1'b0;
+            if (buffer_take) buffer_valid <= 1'b0;
+            case (capture_state)
+                C_IDLE: begin
+                    if (front_state == F_MATCH && window_ready && !front_abort && corr_complete
+                        && match_lanes != '0) begin
+                        capture_state <= C_READ;
+                        row           <= '0;
+                    end
+                end
+
+                C_READ: begin
+                    if (front_abort || row == 5'd31 && !corr_rows[31]) begin
+                        capture_state <= C_IDLE;
+                    end else if (corr_rows[row]) begin
+                        read_request  <= 1'b1;
+                        capture_state <= C_WAIT;
+                    end else begin
+                        row <= row + 1'b1;
+                    end
+                end
+
+                C_WAIT: begin
+                    if (read_valid) begin
+                        capture_lane     <= {read_band, read_slot};
+                        capture_bin      <= read_bin;
+                        capture_in_front <= front_mask[{read_band, read_slot}];
+                        cordic_seen      <= '0;
+                        capture_state    <= C_CHECK;
+                    end
+                end
+
+                C_CHECK: begin
+                    if (capture_in_front) begin
+                        capture_state <= C_CORDIC;
+                    end else begin
+                        capture_state <= row == 5'd31 ? C_IDLE : C_READ;
+                        row           <= row + 1'b1;
+                    end
+                end
+
+                C_CORDIC: begin
+                    cordic_seen <= cordic_seen | cordic_done;
+                    if ((cordic_seen | cordic_done) == 2'b11) capture_state <= C_HAND;
+                end
+
+                C_HAND: begin
+                    if (!buffer_valid || buffer_take) begin
+                        buffer_valid  <= 1'b1;
+                        buffer_phase  <= phase;
+                        buffer_lane   <= capture_lane;
+                        buffer_bin    <= capture_bin;
+                        capture_state <= row == 5'd31 ? C_IDLE : C_READ;
+                        row           <= row + 1'b1;
+                    end
+                end
+
+                default: capture_state <= C_IDLE;
+            endcase
+        end
+    end
+
+    // ========================================================================
+    // Lane stage: RD, EX, WB
+    // ========================================================================
+    typedef enum logic [2:0] {L_IDLE, L_READ, L_START, L_EXECUTE, L_WRITE} lane_t;
+
+    lane_t       lane_state;
+    logic [5:0]  lane;
+    logic [4:0]  lane_bin;
+    logic [79:0] lane_phase;
+    logic        lane_committed_bank;
+    logic        lane_default;
+    (* ram_style = "distributed" *) logic [38:0] loop_state [128];
+    logic [38:0] state_read;
+    logic        lane_prepare, lane_start, lane_busy, lane_done;
+    logic [18:0] new_delta;
+    logic [19:0] new_psi;
+    logic [71:0] taps_i, taps_q;
+    logic [2:0]  write_sel;
+
+    // register snapshot of the window
+    logic [3:0]  snap_period;
+    logic [55:0] snap_offset;
+    logic [23:0] snap_target;
+    logic [71:0] snap_fit, snap_center;
+    logic [2:0]  snap_gain;
+    logic        snap_phase_loop;
+
+    always_ff @(posedge clk) begin
+        if (front_state == F_MATCH && window_ready) begin
+            snap_period     <= corr_period;
+            snap_offset     <= tone_offset;
+            snap_target     <= target_delay;
+            snap_fit        <= fit_weight;
+            snap_center     <= center_weight;
+            snap_gain       <= loop_gain_shift;
+            snap_phase_loop <= phase_loop_enable;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) lane_prepare <= 1'b0;
+        else     lane_prepare <= front_state == F_MATCH && window_ready;
+    end
+
+    engine_lane #(.SINE_FILE(SINE_FILE), .TAP_FILE(TAP_FILE)) u_lane (
+        .clk           (clk),
+        .rst           (rst),
+        .period        (snap_period),
+        .tone_offset   (snap_offset),
+        .target_delay  (snap_target),
+        .fit_weight    (snap_fit),
+        .center_weight (snap_center),
+        .gain_shift    (snap_gain),
+        .phase_loop    (snap_phase_loop),
+        .prepare       (lane_prepare),
+        .start         (lane_start),
+        .busy          (lane_busy),
+        .tone_phase    (lane_phase),
+        .bin           (lane_bin),
+        .delta         (lane_default ? DEFAULT_DELTA : state_read[18:0]),
+        .psi           (lane_default ? 20'd0 : state_read[38:19]),
+        .done          (lane_done),
+        .new_delta     (new_delta),
+        .new_psi       (new_psi),
+        .taps_i        (taps_i),
+        .taps_q        (taps_q),
+        .reference     (),
+        .residual      (),
+        .unwrapped     (),
+        .delay_error   (),
+        .phase_error   ()
+    );
+
+    // The table bits of the buffered lane are looked up a cycle ahead. A lane
+    // in pending_mask waits, and it leaves pending_mask in the cycle its bank
+    // bit changes, so the bank and restart bits taken here are never older
+    // than the stall allows.
+    logic buffer_blocked, buffer_bank, buffer_restart, buffer_settled;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            buffer_blocked <= 1'b1;
+            buffer_bank    <= 1'b0;
+            buffer_restart <= 1'b1;
+            buffer_settled <= 1'b0;
+        end else begin
+            buffer_blocked <= pending_mask[buffer_lane];
+            buffer_bank    <= lane_bank[buffer_lane];
+            buffer_restart <= lane_restart[buffer_lane];
+            buffer_settled <= buffer_valid && !buffer_take;
+        end
+    end
+
+    assign buffer_take   = lane_state == L_IDLE && buffer_valid && buffer_settled && !buffer_blocked
+                           && !lane_prepare && !lane_busy;
+    assign pipeline_idle = lane_state == L_IDLE && !buffer_valid;
+    assign lane_start    = lane_state == L_START;
+
+    // The loop-state RAM has no reset: a comb reset keeps every lane's banks.
+    always_ff @(posedge clk) begin
+        if (lane_state == L_READ) state_read <= loop_state[{lane_committed_bank, lane}];
+        if (lane_state == L_WRITE && write_sel == 3'd0)
+            loop_state[{!lane_committed_bank, lane}] <= {new_psi, new_delta};
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lane_state          <= L_IDLE;
+            lane                <= '0;
+            lane_bin            <= '0;
+            lane_phase          <= '0;
+            lane_committed_bank <= 1'b0;
+            lane_default        <= 1'b1;
+            write_sel           <= '0;
+        end else begin
+            case (lane_state)
+                L_IDLE: begin
+                    if (buffer_take) begin
+                        lane_state          <= L_READ;
+                        lane                <= buffer_lane;
+                        lane_bin            <= buffer_bin;
+                        lane_phase          <= buffer_phase;
+                        lane_committed_bank <= buffer_bank;
+                        lane_default        <= buffer_restart;
+                    end
+                end
+
+                L_READ:    lane_state <= L_START;
+                L_START:   lane_state <= L_EXECUTE;
+
+                L_EXECUTE: begin
+                    if (lane_done) begin
+                        lane_state <= L_WRITE;
+                        write_sel  <= '0;
+                    end
+                end
+
+                // five WRITE entries, the loop state goes with the first
+                L_WRITE: begin
+                    if (!coef_full) begin
+                        write_sel <= write_sel + 1'b1;
+                        if (write_sel == 3'd4) lane_state <= L_IDLE;
+                    end
+                end
+
+                default: lane_state <= L_IDLE;
+            endcase
+        end
+    end
+
+    // ========================================================================
+    // Coefficient entries
+    // ========================================================================
+    logic [35:0] write_data;
+
+    always_comb begin
+        case (write_sel)
+            3'd0:    write_data = {17'd0, new_delta};
+            3'd1:    write_data = {taps_i[17:0],  taps_q[17:0]};
+            3'd2:    write_data = {taps_i[35:18], taps_q[35:18]};
+            3'd3:    write_data = {taps_i[53:36], taps_q[53:36]};
+            default: write_data = {taps_i[71:54], taps_q[71:54]};
+        endcase
+    end
+
+    always_comb begin
+        coef_write = 1'b0;
+        coef_entry = '0;
+        if (!protocol_error && !coef_full) begin
+            if (lane_state == L_WRITE) begin
+                coef_write = 1'b1;
+                coef_entry = {2'b00, 1'b0, lane[5], lane[4:0], write_sel, write_data};
+            end else if (front_state == F_BACK && !front_abort && front_mask != '0
+                         && (!outstanding || back_step != '0)) begin
+                coef_write = 1'b1;
+                case (back_step)
+                    2'd0:    coef_entry = {2'b01, 1'b0, 1'b0, 12'd0, front_mask[31:0]};
+                    2'd1:    coef_entry = {2'b01, 1'b0, 1'b1, 12'd0, front_mask[63:32]};
+                    default: coef_entry = {2'b10, 4'd0, front_tag, epoch_last + 8'd1, front_target};
+                endcase
+            end
+        end
+    end
+
+endmodule
