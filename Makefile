@@ -11,7 +11,7 @@ PYTHON  ?= python3
 TOP     := javelina_top
 DEVICE  := --85k --package CABGA554
 CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
-RTL     := $(shell find rtl -name '*.sv' | sort)
+RTL     := $(shell grep -v '^//' flow/rtl_files.f)
 CASES   := $(basename $(notdir $(wildcard tests/cases/*.json)))
 
 .PHONY: help lint model-test cases unit tb icarus synth pack pins pnr release model mutants ci clean
@@ -55,7 +55,7 @@ pins:
 $(BUILD)/synth/L$(L)/$(TOP).json: $(RTL) $(wildcard rtl/gen/*.mem)
 	@mkdir -p $(dir $@)
 	yosys -q -l $(dir $@)yosys.log -p "read_slang -D SYNTHESIS -v $(CELLS) -G L=$(L) --top $(TOP) $(RTL); \
-	    synth_ecp5 -top $(TOP) -json $@; tee -o $(dir $@)stat.txt stat"
+	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -o $(dir $@)stat.txt stat"
 
 synth: $(BUILD)/synth/L$(L)/$(TOP).json
 

@@ -104,4 +104,6 @@ Signal               Width  Meaning
 
 The equalizer output of every slot is also offered to the correlator port
 (``eq_`` stream), which forwards the lanes of the current training subset to
-the comb domain through its own crossing FIFO.
+the comb domain through its own crossing FIFO. The engine also needs the bin
+of every lane, so the crossbar of each band offers its active table to the
+tap as ``lane_bin`` (32 x 5 bits, slot ``t`` in bits ``[5t+4:5t]``).

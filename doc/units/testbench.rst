@@ -18,16 +18,18 @@ the signal-path cases and line coverage, and in Icarus for the four-state run.
 
 The files are listed below.
 
-============================  ==================================================
-File                          Content
-============================  ==================================================
-``tb/top/tb_top.sv``          stimulus, host model, link receiver and checks
-``tb/top/sram_stub.sv``       pipelined SRAM that keeps ``sram_dq`` defined
-``tb/models/ecp5_*.sv``       behavioural ECP5 primitives (section 4)
-``tb/tools/case_to_cmd.py``   ``case.json`` to command file (section 7)
-``tb/top/run.sh``             Verilator build, run and coverage
-``tb/top/run_icarus.sh``      Icarus four-state run
-============================  ==================================================
+================================  ==============================================
+File                              Content
+================================  ==============================================
+``tb/top/tb_top.sv``              stimulus, host model, link receiver and checks
+``tb/top/sram_stub.sv``           pipelined SRAM that keeps ``sram_dq`` defined
+``tb/models/ecp5_*.sv``           behavioural ECP5 primitives (section 4)
+``tb/tools/case_to_cmd.py``       ``case.json`` to command file (section 7)
+``tb/top/run.sh``                 Verilator build, run and coverage
+``tb/top/run_icarus.sh``          Icarus four-state run
+``tb/gate/run.sh``                netlist build and run (section 9)
+``tb/gate/ecp5_gate_cells.sv``    ``DP16KD`` and ``MULT18X18D`` for the netlist
+================================  ==============================================
 
 2. Timeline
 -----------
@@ -325,3 +327,60 @@ Option                     Effect
 ``tb/top/run_icarus.sh CASE_DIR`` builds the same testbench with
 ``iverilog -g2012`` in ``build/tb/icarus/NAME`` and runs the four-state
 check of section 6.
+
+9. Gate-Level Run
+-----------------
+
+The smoke case also runs on the synthesized netlist. ``tb/gate/run.sh
+CASE_DIR`` calls the ``synth`` target for the ``L`` of the case and writes
+its JSON netlist as Verilog (``write_verilog -noattr``) to
+``build/gate/L24/javelina_top.v``, so the netlist that is simulated is the
+one that is packed. ``tb_top`` is built around it in Verilator with
+``GATE_LEVEL`` defined, and the frames and the pin-to-link delay are checked
+as in section 5. The script fails on a missing file, a build error or any
+failed check. It takes ``--last-frame``, ``--expect-delay``, ``--timeout-us``
+and ``+plusargs`` as ``run.sh`` does.
+
+With ``GATE_LEVEL`` defined, ``javelina_top`` is instantiated without the
+``L`` parameter, because the netlist is built for one ``L`` and has no
+parameters. The divider restart count is not reported, because the netlist
+keeps no ``u_link_tx`` hierarchy.
+
+The cells of the netlist are simulated with the models listed below.
+
+======================================  ========================================
+Cells                                   Model
+======================================  ========================================
+``LUT4``, ``CCU2C``, ``PFUMX``,         Yosys ``ecp5/common_sim.vh`` and
+``L6MUX21``, ``TRELLIS_FF``,            ``ecp5/ccu2c_sim.vh``
+``TRELLIS_DPR16X4``
+``$_TBUF_`` (``qspi_io``)               Yosys ``simcells.v``
+``DP16KD``, ``MULT18X18D``              ``tb/gate/ecp5_gate_cells.sv``
+``EHXPLLL``, ``ECLKSYNCB``,             ``tb/models`` (section 4)
+``CLKDIVF``, ``IDDRX1F``, ``ODDRX1F``,
+``ODDRX2F``, ``DELAYF``, ``DELAYG``
+======================================  ========================================
+
+Yosys ``ecp5/cells_sim.v`` is not read, because it declares ``DP16KD`` as
+an empty black box and has no ``MULT18X18D``. Its two include files are read
+instead, with ``NO_INCLUDES`` defined. ``tb/models/ecp5_io.sv`` is left out
+because the netlist has no I/O buffers and ``common_sim.vh`` has its own
+``TRELLIS_IO``. The ``DP16KD`` model covers the 18-bit true dual-port and
+36-bit pseudo dual-port modes without output registers, and the
+``MULT18X18D`` model covers the multiplier with its input, pipeline and
+output registers. Any other setting stops the run at time 0.
+
+The smoke case gave the results below at ``L = 24`` on 15 cores.
+
+=============================  =================================================
+Measure                        Result
+=============================  =================================================
+Compared frames                400 passed, 0 failed
+Pin-to-link delay              533 samples, measured 533.000 to 533.000
+Received frames                identical to ``received.hex`` of the RTL run
+Verilator build                251 s
+Simulation                     71 s
+=============================  =================================================
+
+With one word of ``frames.hex`` changed, the run reports ``399 passed, 1
+failed`` and exits with status 1.

@@ -75,9 +75,9 @@ Kind             [39:37]   Fields
 The window tag is a 2-bit count of the ``WINDOW_END`` entries sent since the
 dsp reset. The target frame of window ``w`` is
 ``F = (w + 1) * 2**P + 2**(P-2)``, computed by the dsp side and echoed by
-the engine. ``OUTCOME`` band applied means that the band's flips were carried
-out at F, and overrun is set when the apply reached the distributor after F
-had started.
+the engine. ``OUTCOME`` band applied means that at least one lane of the band
+flipped at F, as the model counts an apply, and overrun is set when the
+apply reached the distributor after F had started.
 
 2.3 Epoch
 ~~~~~~~~~

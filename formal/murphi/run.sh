@@ -80,23 +80,24 @@ run_model() {
     rc=$?
     local seconds=$((SECONDS - start))
     local states
-    states=$(grep -Eo '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | awk '{print $1}')
+    # The checker log can hold progress bytes that make grep call it binary
+    states=$(grep -aEo '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | awk '{print $1}')
     local fault
-    fault=$(grep -A2 'The following is the error trace' "$log" | sed -n '3p' | sed 's/^[[:space:]]*//')
+    fault=$(grep -a -A2 'The following is the error trace' "$log" | sed -n '3p' | sed 's/^[[:space:]]*//')
 
     if [ "$rc" = 124 ]; then
         echo "FAIL $name: time-out after ${limit} s"
         return 1
     fi
     if [ "$expect" = - ]; then
-        if [ "$rc" = 0 ] && grep -q 'No error found' "$log"; then
+        if [ "$rc" = 0 ] && grep -aq 'No error found' "$log" && [ -n "$states" ]; then
             printf 'PASS %-22s %10s states %5s s\n' "$name" "${states:-?}" "$seconds"
             return 0
         fi
         echo "FAIL $name: ${fault:-no verdict} (rc $rc, log $log)"
         return 1
     fi
-    if [ "$rc" != 0 ] && grep -q 'error(s) found' "$log" && grep -Fq "$expect" <<<"$fault"; then
+    if [ "$rc" != 0 ] && grep -aq 'error(s) found' "$log" && grep -Fq "$expect" <<<"$fault"; then
         printf 'PASS %-22s caught: %s\n' "$name" "$fault"
         return 0
     fi

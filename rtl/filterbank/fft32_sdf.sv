@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fft32_sdf #(
-    parameter string TWIDDLE_FILE = "rtl/gen/fft_twiddle.mem"
+    parameter TWIDDLE_FILE = "rtl/gen/fft_twiddle.mem"
 ) (
     input  logic               clk,
     input  logic               rst,

@@ -6,8 +6,8 @@
 // the first word of a pair is b, the second is a, the twiddled difference
 // leaves first and the sum is fed back.
 module fft_sdf_stage #(
-    parameter int    STAGE        = 0,
-    parameter string TWIDDLE_FILE = "rtl/gen/fft_twiddle.mem"
+    parameter int STAGE        = 0,
+    parameter     TWIDDLE_FILE = "rtl/gen/fft_twiddle.mem"
 ) (
     input  logic               clk,
     input  logic               rst,

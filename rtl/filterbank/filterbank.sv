@@ -3,9 +3,9 @@
 // ============================================================================
 
 module filterbank #(
-    parameter string PROTOTYPE_FILE  = "rtl/gen/prototype.mem",
-    parameter string PRETWIDDLE_FILE = "rtl/gen/pretwiddle.mem",
-    parameter string TWIDDLE_FILE    = "rtl/gen/fft_twiddle.mem"
+    parameter PROTOTYPE_FILE  = "rtl/gen/prototype.mem",
+    parameter PRETWIDDLE_FILE = "rtl/gen/pretwiddle.mem",
+    parameter TWIDDLE_FILE    = "rtl/gen/fft_twiddle.mem"
 ) (
     input  logic               clk,
     input  logic               rst,

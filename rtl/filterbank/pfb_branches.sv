@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pfb_branches #(
-    parameter string PROTOTYPE_FILE = "rtl/gen/prototype.mem"
+    parameter PROTOTYPE_FILE = "rtl/gen/prototype.mem"
 ) (
     input  logic               clk,
     input  logic               rst,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pfb_twiddle #(
-    parameter string PRETWIDDLE_FILE = "rtl/gen/pretwiddle.mem"
+    parameter PRETWIDDLE_FILE = "rtl/gen/pretwiddle.mem"
 ) (
     input  logic               clk,
     input  logic               rst,

@@ -2,14 +2,15 @@
 // qspi_slave.sv   quad SPI host port, request toggles
 // ============================================================================
 
+/* verilator lint_off PROCASSINIT */
 module qspi_slave (
     input  logic        arst_host,
 
     input  logic        qspi_sck,
     input  logic        qspi_cs_n,
     input  logic [3:0]  qspi_io_in,
-    output logic [3:0]  qspi_io_out,
-    output logic        qspi_io_oe,
+    output logic [3:0]  qspi_io_out = '0,
+    output logic        qspi_io_oe  = 1'b0,
 
     output logic        req_dsp,
     output logic        req_comb,
@@ -46,10 +47,13 @@ module qspi_slave (
     // ========================================================================
     // Transaction
     // ========================================================================
-    logic [5:0]  count;
-    logic [27:0] shift_in;
-    logic [7:0]  command;
-    logic [15:0] address;
+    // The transaction reset is high from power-up without an edge, so the
+    // registers that it clears, and the read data outputs above, carry their
+    // reset values as power-up values, as the GSR sets them.
+    logic [5:0]  count    = '0;
+    logic [27:0] shift_in = '0;
+    logic [7:0]  command  = '0;
+    logic [15:0] address  = '0;
     logic [39:0] shift_out;
     logic [7:0]  command_now;
     logic [15:0] address_now;
@@ -197,3 +201,4 @@ module qspi_slave (
     end
 
 endmodule
+/* verilator lint_on PROCASSINIT */

@@ -267,7 +267,8 @@ module crossbar #(
         read_data     <= buffer[{entry_quarter, entry_bin}];
     end
 
-    tag_t tag [1:4];
+    // Packed, because Icarus cannot select a field of an unpacked struct element.
+    tag_t [4:1] tag;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin

@@ -49,17 +49,19 @@ module equalizer #(
         logic [3:0]  hist;
     } tag_t;
 
-    tag_t tag [0:DEPTH];
+    // Packed, because Icarus cannot select a field of an unpacked struct element.
+    tag_t           tag_in;
+    tag_t [DEPTH:1] tag;
 
-    assign tag[0] = '{valid: fr_valid, slot: fr_slot, frame: fr_frame, bad: fr_bad,
-                      disabled: fr_disabled, untrained: fr_untrained, idle: fr_idle, apply: fr_apply,
-                      hist: fr_hist};
+    assign tag_in = {fr_valid, fr_slot, fr_frame, fr_bad, fr_disabled, fr_untrained, fr_idle,
+                     fr_apply, fr_hist};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (int k = 1; k <= DEPTH; k++) tag[k] <= '0;
+            tag <= '0;
         end else begin
-            for (int k = 1; k <= DEPTH; k++) tag[k] <= tag[k-1];
+            tag[1] <= tag_in;
+            for (int k = 2; k <= DEPTH; k++) tag[k] <= tag[k-1];
         end
     end
 
@@ -70,22 +72,23 @@ module equalizer #(
     logic        bank_now;
     logic        write_bank;
 
-    assign bank_now   = bank[tag[0].slot] ^ (tag[0].valid && tag[0].apply);
-    assign write_bank = !(tag[0].valid && tag[0].slot == coef_slot ? bank_now : bank[coef_slot]);
+    assign bank_now   = bank[tag_in.slot] ^ (tag_in.valid && tag_in.apply);
+    assign write_bank = !(tag_in.valid && tag_in.slot == coef_slot ? bank_now : bank[coef_slot]);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)               bank <= '0;
-        else if (tag[0].valid) bank[tag[0].slot] <= bank_now;
+        else if (tag_in.valid) bank[tag_in.slot] <= bank_now;
     end
 
-    logic [35:0] tap_data [0:3];
+    // Packed for the copy into tap_reg, as bank_data in farrow
+    logic [3:0][35:0] tap_data;
 
     for (genvar k = 0; k < 4; k++) begin : g_tap
         (* ram_style = "block" *) logic [35:0] taps [0:63];
 
         always_ff @(posedge clk) begin
             if (coef_we && coef_tap == 2'(k)) taps[{write_bank, coef_slot}] <= coef_data;
-            tap_data[k] <= taps[{bank_now, tag[0].slot}];
+            tap_data[k] <= taps[{bank_now, tag_in.slot}];
         end
     end
 
@@ -100,11 +103,11 @@ module equalizer #(
     always_ff @(posedge clk) begin
         sample[1]    <= {fr_i, fr_q};
         sample[2]    <= sample[1];
-        history_data <= history[tag[0].slot];
+        history_data <= history[tag_in.slot];
     end
 
-    logic [35:0]  tap_reg [0:3];
-    logic [107:0] history_reg;
+    logic [3:0][35:0] tap_reg;
+    logic [107:0]     history_reg;
 
     always_ff @(posedge clk) begin
         tap_reg     <= tap_data;

@@ -54,17 +54,19 @@ module farrow (
         logic [3:0]  hist;
     } tag_t;
 
-    tag_t tag [0:DEPTH];
+    // Packed, because Icarus cannot select a field of an unpacked struct element.
+    tag_t           tag_in;
+    tag_t [DEPTH:1] tag;
 
-    assign tag[0] = '{valid: xb_valid, slot: xb_slot, frame: xb_frame, bad: xb_bad,
-                      disabled: xb_disabled, untrained: xb_untrained, idle: xb_idle, apply: xb_apply,
-                      seq: xb_seq, hist: xb_hist};
+    assign tag_in = {xb_valid, xb_slot, xb_frame, xb_bad, xb_disabled, xb_untrained, xb_idle,
+                     xb_apply, xb_seq, xb_hist};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (int k = 1; k <= DEPTH; k++) tag[k] <= '0;
+            tag <= '0;
         end else begin
-            for (int k = 1; k <= DEPTH; k++) tag[k] <= tag[k-1];
+            tag[1] <= tag_in;
+            for (int k = 2; k <= DEPTH; k++) tag[k] <= tag[k-1];
         end
     end
 
@@ -75,17 +77,17 @@ module farrow (
     logic        bank_now;
     logic [18:0] coef_mem [0:63];
 
-    assign bank_now = bank[tag[0].slot] ^ (tag[0].valid && tag[0].apply);
+    assign bank_now = bank[tag_in.slot] ^ (tag_in.valid && tag_in.apply);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)               bank <= '0;
-        else if (tag[0].valid) bank[tag[0].slot] <= bank_now;
+        else if (tag_in.valid) bank[tag_in.slot] <= bank_now;
     end
 
     // A write in the cycle its lane flips goes to the new shadow bank.
     logic write_bank;
 
-    assign write_bank = !(tag[0].valid && tag[0].slot == coef_slot ? bank_now : bank[coef_slot]);
+    assign write_bank = !(tag_in.valid && tag_in.slot == coef_slot ? bank_now : bank[coef_slot]);
 
     always_ff @(posedge clk) begin
         if (coef_we) coef_mem[{write_bank, coef_slot}] <= coef_data;
@@ -97,13 +99,13 @@ module farrow (
     logic [2:0]  delay;
     logic [15:0] fraction;
 
-    assign coef = coef_mem[{bank_now, tag[0].slot}];
+    assign coef = coef_mem[{bank_now, tag_in.slot}];
 
     // untrained lanes run at D = 4, f = 0, and so do idle slots, whose RAM
     // words are never written
     logic use_default;
 
-    assign use_default = tag[0].untrained || tag[0].idle;
+    assign use_default = tag_in.untrained || tag_in.idle;
 
     always_ff @(posedge clk) begin
         delay    <= use_default ? 3'd4 : coef[18:16];
@@ -135,9 +137,9 @@ module farrow (
     end
 
     // sample s0 = x(n) is taken from the stream, and history older than reset is zero
-    logic [1:0] select_reg [0:3];
-    logic [3:0] zero_reg;
-    logic       bypass_reg;
+    logic [3:0][1:0] select_reg;
+    logic [3:0]      zero_reg;
+    logic            bypass_reg;
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++) begin
@@ -147,7 +149,10 @@ module farrow (
         bypass_reg <= delay == 3'd0;
     end
 
-    logic [35:0] bank_data [0:3];
+    // Packed, so that bank_reg copies it in one assignment. Icarus cannot copy
+    // an unpacked array, and a copy by element makes yosys infer bank_data as
+    // a memory, after which history no longer maps to EBR.
+    logic [3:0][35:0] bank_data;
 
     for (genvar j = 0; j < 4; j++) begin : g_bank
         (* ram_style = "block" *) logic [35:0] history [0:127];
@@ -160,10 +165,10 @@ module farrow (
     end
 
     // EBR output goes straight to a register, the select mux follows
-    logic [35:0] bank_reg [0:3];
-    logic [1:0]  select_d [0:3];
-    logic [3:0]  zero_d;
-    logic        bypass_d;
+    logic [3:0][35:0] bank_reg;
+    logic [3:0][1:0]  select_d;
+    logic [3:0]       zero_d;
+    logic             bypass_d;
 
     always_ff @(posedge clk) begin
         bank_reg <= bank_data;
@@ -184,8 +189,7 @@ module farrow (
                 s_i[k] <= sample[3][35:18];
                 s_q[k] <= sample[3][17:0];
             end else begin
-                s_i[k] <= bank_reg[select_d[k]][35:18];
-                s_q[k] <= bank_reg[select_d[k]][17:0];
+                {s_i[k], s_q[k]} <= bank_reg[select_d[k]];
             end
         end
     end

@@ -55,7 +55,8 @@ module requantizer (
     // ------------------------------------------------------------------------
     // Stage 1: shift and flags
     // ------------------------------------------------------------------------
-    tag_t               tag [1:DEPTH];
+    // Packed, because Icarus cannot select a field of an unpacked struct element.
+    tag_t [DEPTH:1]     tag;
     logic [3:0]         shift [1:2];
     logic signed [17:0] value_i, value_q;
     logic               disabled_1;

@@ -29,6 +29,11 @@ done
 [ "$rtl_dir" = rtl ] || rtl_dir=$(realpath -m "$rtl_dir")
 cd "$root"
 
+# Sources of the top level
+rtl_files() {
+    sed -e 's://.*$::' -e 's/[[:space:]]*$//' -e '/^$/d' -e "s:^rtl/:$rtl_dir/:" flow/rtl_files.f
+}
+
 for tool in iverilog vvp python3; do
     command -v "$tool" >/dev/null || { echo "run_icarus.sh: $tool is missing" >&2; exit 1; }
 done
@@ -43,11 +48,19 @@ read -r lanes first <<< "$(python3 -c 'import json, sys; c = json.load(open(sys.
 # Build
 out=build/tb/icarus/$name
 mkdir -p "$out"
-mapfile -t rtl < <(find "$rtl_dir" -name '*.sv' | sort | awk '/_pkg\.sv$/ { print; next } { rest[++n] = $0 } END { for (i = 1; i <= n; i++) print rest[i] }')
+mapfile -t rtl < <(rtl_files)
 if ! iverilog -g2012 -s tb_top -P tb_top.L="$lanes" -o "$out/tb_top.vvp" \
         tb/models/*.sv tb/top/sram_stub.sv tb/top/tb_top.sv "${rtl[@]}" > "$out/build.log" 2>&1; then
-    head -40 "$out/build.log" >&2
+    grep -v 'constant selects in always_' "$out/build.log" | head -40 >&2
     echo "run_icarus.sh: Icarus build failed, see $out/build.log" >&2
+    exit 1
+fi
+
+# A listed module that the top level never instantiates means a stale list.
+unused=$(comm -23 <(sed -nE 's/^[[:space:]]*module[[:space:]]+([A-Za-z_][A-Za-z0-9_$]*).*/\1/p' "${rtl[@]}" | sort -u) \
+                  <(sed -nE 's/.*\.scope module, "[^"]*" "([^"]*)".*/\1/p' "$out/tb_top.vvp" | sort -u))
+if [ -n "$unused" ]; then
+    echo "run_icarus.sh: flow/rtl_files.f lists modules that javelina_top does not use:" $unused >&2
     exit 1
 fi
 

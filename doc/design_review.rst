@@ -1,0 +1,85 @@
+.. ===========================================================================
+.. design_review.rst   review findings, fixes and covering tests
+.. ===========================================================================
+
+==========================================
+Javelina PFB Design Review
+==========================================
+
+1. Findings
+===========
+
+The plan was read against the requirements by reviewers who worked concrete
+cases through it. Rows R1 to R12 come from the architecture review, rows R13
+to R18 from a second review of the plan, and rows R19 onwards from the
+specification, model checking and integration work. A row stays open until
+the test or run that covers it exists and passes.
+
+The findings are listed below. Severity is serious or minor.
+
+=====  ========  ====================================================  ====================================================  ==============================================  ========
+ID     Severity  Failing case                                          Fix                                                   Covered by                                      Status
+=====  ========  ====================================================  ====================================================  ==============================================  ========
+R1     serious   A second PLL switched in on reference loss must       The board holds ``REF_10M`` over and reports          ``ref_los`` top-level case; model test          closed
+                 relock on return, and its lock time alone exceeds     ``REF_LOS``. The PLLs never lose lock. Return needs   ``test_loss_and_return[ref_los]``; budget in
+                 the 10 ms realignment limit.                          1 ms and two passing strobe checks.                   the clock plan, section 4
+R2     serious   Two samples per clock at 50 MHz needs about 214       Grade 7 closes by pipelining at the same clocks,      grade-7 place and route                         open
+                 multipliers of the 156 on the device.                 comb clock no lower than 80 MHz.
+R3     serious   One strobe pair served three domains, and the adc0    Three matched strobe pairs, each captured by an       pin plan (three strobe pairs);                  closed
+                 copy crossed the die in fabric.                       I/O register with its own input delay.                ``drift`` top-level case (constant delay
+                                                                                                                             under ADC clock phase wander)
+R4     minor     A five- or six-tap equalizer needs more multipliers   Four taps, four real multipliers per product.         synthesis report: 16 multipliers per            closed
+                 than the estimate.                                                                                          equalizer
+R5     minor     Counting a clock divided by 16 over 1 ms cannot       Divide by 8, 12,500 counts, 80 ppm resolution.        ``tb/unit/capture`` cases ``ppm_a`` and         closed
+                 resolve 200 ppm.                                                                                            ``ppm_b`` (150 and 300 ppm)
+R6     serious   An even-stacked bank makes bin 0 real, so only 31     Odd stacking, 32-point FFT after fold and             ``tests/model/test_filterbank.py`` (every       closed
+                 complex bins exist per band.                          pre-twiddle.                                          bin 0 to 31); ``smoke`` case (every bin on a
+                                                                                                                             lane)
+R7     serious   Lanes trained at different Farrow fractions spread    Group delay over held-out probes within 0.2 of the    ``runs/training`` (0.00040 frame at L = 24)     closed
+                 up to 9.8% of a frame near the passband edge.         channel rate; the tap table fits the Farrow
+                                                                       response at each fraction.
+R8     serious   Training kept running on tone-free windows while      A stopped comb freezes training; windows that         ``tests/model/test_schedule.py`` comb-stop      closed
+                 the comb was stopped for a snapshot.                  overlap it are discarded; play-out restarts only      tests; ``tb/unit/sram`` (play-out stops at a
+                                                                       at a comb-period boundary.                            snapshot, restarts at a boundary)
+R9     minor     The frame table placed samples past word 31.          Samples in words 3 to L + 2, tag in L + 3, CRC in     ``tests/model/test_link.py``; link receiver     closed
+                                                                       31.                                                   of the top-level testbench
+R10    serious   A 1 us clock gap underflowed the FIFO without a loss  Any FIFO fault flags the band in the same cycle;      ``adc_gap_short`` case; ``tb/unit/capture``     closed
+                 and let an apply from the affected window land.       windows with a flagged frame are discarded.           0.5 us and 2 us gaps; model R10 tests
+R11    serious   A comb-domain reset mid-update left loop state        Loop state double-banked and committed with the       Murphi ``messages_reset``; engine unit test     open
+                 advanced without its apply.                           flip; both sides of each comb crossing reset           (see section 2)
+                                                                       together.
+R12    serious   The host reset was released on SCK, so the first      The host logic is released while CS_N is high.        ``tb/unit/host`` first transaction after        closed
+                 command after a reset met a domain in reset.                                                                power-up and after a host reset
+R13    serious   Realigning one band reset the shared frame and comb   A band fault re-arms that band alone; the shared      ``tb/unit/capture`` (band 1 fault, frame        closed
+                 counters while the comb played, so training read a    counters change only at a global realignment, which   counter keeps counting)
+                 false delay.                                          also restarts the comb and cancels open windows.
+R14    serious   CLKDIVF can start in either phase, so the             A phase detector against dsp restarts the divider,    ``smoke`` with ``--clkdivf-phase 0`` and 1      closed
+                 pin-to-link delay could differ by 5 ns between        each retry releasing it one 200 MHz cycle later.      (533 samples both); ``tb/unit/link``
+                 power cycles.
+R15    serious   A lane moved to another bin received the old bin's    A bin change makes the lane untrained: its window     ``tests/model/test_schedule.py`` bin-flip       closed
+                 training result.                                      and apply are cancelled and it uses default           tests; ``tb/unit/lanes`` untrained lanes;
+                                                                       coefficients until trained on the new bin.            Murphi ``messages_flip``
+R16    serious   After realignment, about 40 frames of invalid         The bad mark travels with each frame, and channels    ``tests/model/test_lanes.py`` flush test;       closed
+                 history went out marked valid.                        stay invalid for 32 frames after the last bad         ``tb/unit/lanes``; ``adc_gap_short`` case
+                                                                       frame.
+R17    serious   With a 2.62 ms strobe period, realignment after a     Strobe period limited to 2048 frames; budget of       clock plan section 4; ``ref_los`` case          closed
+                 reference loss took over 10 ms.                       1 ms plus four periods (3.62 ms) leaves 6.38 ms for
+                                                                       the board relock (assumed figure).
+R18    serious   Channel capture and raw snapshot wrote the same       During a snapshot the capture ring is confined to     ``tb/unit/sram`` region check with a            closed
+                 SRAM region.                                          the top 65,536 words; the snapshot keeps              snapshot started while the ring runs
+                                                                       1,900,544 words (38.0 ms).
+R19    minor     The FFT uses 12 multipliers, not 8, so the device     Accepted: 126 of 156 multipliers.                     synthesis report                                closed
+                 total is 126, not 118.
+R20    serious   A bin flip inside the open window was cancelled at    The engine leaves out every lane whose untrained      Murphi ``pipeline_flip``;                       open
+                 the distributor but committed by the engine.          message arrived since the last window end.            ``test_flip_in_open_window``
+R21    serious   A bin flip while a window end was held after an       The untrained message also removes the lane from a    Murphi ``pipeline_flip2``;                      open
+                 overrun let the held window commit the lane.          held window.                                          ``test_flip_while_window_held``
+R22    minor     Status bits and the PPS tag were taken at the frame   The interface states that an event inside frame m     ``ref_los`` case; ``tests/model``               closed
+                 start in RTL but at the event frame in the model.     shows from frame m + 1; model follows.
+R23    minor     A link reset in mid-frame puts a cut frame on the     The receiver discards it by its CRC; the testbench    ``reset_link`` case                             closed
+                 wire.                                                 accepts a bad CRC only inside a link-reset window.
+R24    minor     The host reset is released from dsp after CS_N has    None yet.                                             none                                            open
+                 been high four cycles; a CS_N fall within about
+                 50 ns of the release can break the recovery time of
+                 the first SCK edge.
+=====  ========  ====================================================  ====================================================  ==============================================  ========

@@ -1,0 +1,34 @@
+// ============================================================================
+// rtl_files.f   sources of javelina_top
+// ============================================================================
+rtl/capture/adc_capture.sv
+rtl/capture/align_ctrl.sv
+rtl/capture/clock_monitor.sv
+rtl/capture/ddr_input.sv
+rtl/filterbank/fft32_sdf.sv
+rtl/filterbank/fft_sdf_stage.sv
+rtl/filterbank/filterbank.sv
+rtl/filterbank/pfb_branches.sv
+rtl/filterbank/pfb_twiddle.sv
+rtl/host/comb_regs.sv
+rtl/host/host_bridge.sv
+rtl/host/host_regs.sv
+rtl/host/qspi_slave.sv
+rtl/lanes/crossbar.sv
+rtl/lanes/equalizer.sv
+rtl/lanes/farrow.sv
+rtl/lanes/farrow_path.sv
+rtl/lanes/lane_path.sv
+rtl/lanes/requantizer.sv
+rtl/lanes/round_mult.sv
+rtl/lib/cdc_fifo.sv
+rtl/lib/cdc_pulse.sv
+rtl/lib/cdc_sync.sv
+rtl/lib/mult18.sv
+rtl/lib/reset_sync.sv
+rtl/link/link_framer.sv
+rtl/link/link_tx.sv
+rtl/link/pps_timer.sv
+rtl/top/clocks.sv
+rtl/top/javelina_top.sv
+rtl/top/reset_ctrl.sv
