@@ -14,10 +14,10 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(shell grep -v '^//' flow/rtl_files.f)
 CASES   := $(basename $(notdir $(wildcard tests/cases/*.json)))
 
-.PHONY: help lint model-test cases unit tb icarus synth pack pins pnr release model mutants ci clean
+.PHONY: help lint model-test cases unit tb icarus gate synth pack pins pnr release model mutants ci clean
 
 help:
-	@echo "targets: lint model-test cases unit tb icarus synth pack pins pnr release model mutants ci"
+	@echo "targets: lint model-test cases unit tb icarus gate synth pack pins pnr release model mutants ci"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -44,6 +44,9 @@ tb: cases
 
 icarus: cases
 	bash tb/top/run_icarus.sh $(BUILD)/cases/smoke
+
+gate: cases
+	bash tb/gate/run.sh $(BUILD)/cases/smoke
 
 pins:
 	$(PYTHON) tools/pin_plan.py --check

@@ -53,7 +53,11 @@ module tb_top;
     logic [2:0]  fe_spi_cs_n;
     logic [3:0]  fe_ctrl;
 
+`ifdef GATE_LEVEL
+    javelina_top dut (
+`else
     javelina_top #(.L(L)) dut (
+`endif
         .adc0_clk_p    (adc0_clk_p),
         .adc0_data_p   (adc0_data_p),
         .adc0_strobe_p (adc0_strobe_p),
@@ -941,8 +945,12 @@ module tb_top;
 
         $display("INFO    frames seen %0d, aligned %0d, CRC errors %0d, framing errors %0d, host reads %0d",
                  frames_seen, frames_matched, crc_errors, framing_errors, host_reads);
+`ifdef GATE_LEVEL
+        $display("INFO    cut by a link reset: %0d frames, %0d framing events", cut_frames, cut_framing);
+`else
         $display("INFO    cut by a link reset: %0d frames, %0d framing events; divider restarts %0d",
                  cut_frames, cut_framing, dut.u_link_tx.phase_restarts);
+`endif
         for (int w = 0; w < FRAME_WORDS; w++)
             if (word_misses[w] != 0)
                 $display("INFO    word %2d differs in %0d frames, bits %08h, first in frame %0d: %08h, expected %08h",
