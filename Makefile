@@ -40,7 +40,7 @@ unit:
 	@for t in tb/unit/*/run.sh; do echo "== $$t"; bash $$t || exit 1; done
 
 tb: cases
-	@for c in $(CASES); do bash tb/top/run.sh $(BUILD)/cases/$$c || exit 1; done
+	bash tools/run_cases.sh
 
 icarus: cases
 	bash tb/top/run_icarus.sh $(BUILD)/cases/smoke

@@ -27,14 +27,14 @@ The SRAM is used in its no-bus-latency pipelined mode. Every access loads its
 own address (``sram_adv_n`` low), byte writes are tied off on the board and
 the burst counter of the SRAM is not used. The memory map is given below.
 
-======================  ==========  ==========================================
-Region                  Words       Use
-======================  ==========  ==========================================
-``000000h``-``01FFFFh``   131,072   comb loop, ``16 * 2**P`` words from 0
-``020000h``-``1FFFFFh`` 1,966,080   capture ring, or snapshot and confined ring
-``020000h``-``1EFFFFh`` 1,900,544   snapshot, 118,784 frames (38.0 ms)
-``1F0000h``-``1FFFFFh``    65,536   capture ring while a snapshot is held
-======================  ==========  ==========================================
+=======================  ==========  ============================================
+Region                   Words       Use
+=======================  ==========  ============================================
+``000000h``-``01FFFFh``  131,072     comb loop, ``16 * 2**P`` words from 0
+``020000h``-``1FFFFFh``  1,966,080   capture ring, or snapshot and confined ring
+``020000h``-``1EFFFFh``  1,900,544   snapshot, 118,784 frames (38.0 ms)
+``1F0000h``-``1FFFFFh``  65,536      capture ring while a snapshot is held
+=======================  ==========  ============================================
 
 2. Scheduler
 ============
@@ -288,7 +288,7 @@ Comb start toggle, run, ``P``          dsp to sram  falling-edge launch, 2 flops
 Capture words                          dsp to sram  Gray FIFO, 16 deep (``cdc_fifo``)           10.0 ns
 Snapshot words                         dsp to sram  Gray FIFO, 64 deep (``cdc_fifo``)           10.0 ns
 FIFO overflow                          dsp to sram  toggle, 2 flops (``cdc_pulse``)             10.0 ns
-Capture enable and selects             sram to dsp  2 flops, static while used                 10.0 ns
+Capture enable and selects             sram to dsp  2 flops, static while used                  10.0 ns
 Snapshot run, band and length          sram to dsp  2 flops, static while run                   10.0 ns
 Snapshot first frame                   dsp to sram  2 flops, static after the first word        10.0 ns
 =====================================  ===========  ==========================================  =========

@@ -210,7 +210,7 @@ Case and testbench ``L`` differ         ``case L = ..., testbench built for L = 
 No frame received                       ``no link frame was received``, ``no aligned
                                         link frame was received``
 Compared frame not received             ``N compared frames were never received``
-CRC of a received frame outside a      ``frame after N received: CRC ..., computed ...``
+CRC of a received frame outside a       ``frame after N received: CRC ..., computed ...``
 link reset window
 Frame cut by the next frame pair, or    ``framing: ...``
 frame pair high after word 0, outside

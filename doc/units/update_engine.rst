@@ -223,16 +223,16 @@ With ``obar`` the mean of the offsets and ``V = sum over t of (o_t - obar)**2``
 the weights are the least-squares slope and intercept at the bin centre,
 scaled to the fit of section 7.
 
-===================  =========================================================
-Register             Value
-===================  =========================================================
-``ENGINE_CONTROL``   ``101h`` (``k = 1``, phase loop enabled)
-``TONE_OFFSET[t]``   ``round(s_t * 2**(P-13))`` with ``s = -1501, -500, 500,
-                     1501``
-``FIT_WEIGHT[t]``    ``round(-2**(P+15) * (o_t - obar) / V)``
-``CENTER_WEIGHT[t]`` ``round(2**17 * (1/4 - obar * (o_t - obar) / V))``
-``TARGET_DELAY``     ``round(65536 * (1.5 + 224.5 / 32 + 5 + 1.5))``
-===================  =========================================================
+======================  =========================================================
+Register                Value
+======================  =========================================================
+``ENGINE_CONTROL``      ``101h`` (``k = 1``, phase loop enabled)
+``TONE_OFFSET[t]``      ``round(s_t * 2**(P-13))`` with ``s = -1501, -500, 500,
+                        1501``
+``FIT_WEIGHT[t]``       ``round(-2**(P+15) * (o_t - obar) / V)``
+``CENTER_WEIGHT[t]``    ``round(2**17 * (1/4 - obar * (o_t - obar) / V))``
+``TARGET_DELAY``        ``round(65536 * (1.5 + 224.5 / 32 + 5 + 1.5))``
+======================  =========================================================
 
 The target is the sum of the assumed front-end delay of 1.5 frames, the
 filterbank group delay of 224.5 samples, the Farrow delay at ``D = 4``,
