@@ -120,18 +120,37 @@ Host request toggle                    host to dsp  toggle, 3 flops (``host_brid
 Host request address and data          host to dsp  held stable under the toggle       10.0 ns
 Host answer toggle and data            dsp to host  toggle, held data                  20.0 ns
 Host request and answer                host, comb   as for dsp (``comb_regs``)         11.1 ns
+Host request and answer                host, sram   as for dsp (``host_bridge``)       10.0 ns
 Host reset                             dsp to host  released with CS_N high            none
 Framer word to link                    dsp to link  timed, fixed phase (section 1.3)   timed
-Correlator samples                     dsp to comb  Gray FIFO                          11.1 ns
-Coefficient writes and applies         comb to dsp  Gray FIFO                          10.0 ns
-Comb play-out start                    dsp to sram  toggle, 2 flops                    10.0 ns
+Divider stop, reset and retry parity   dsp to edge  2 flops (``cdc_sync``)             5.0 ns
+dsp and link toggles of the phase      dsp, link    2 flops (``cdc_sync``)             5.0 ns
+detector                               to edge
+Divider phase result                   edge to dsp  2 flops (``cdc_sync``)             10.0 ns
+Link reset level                       link to dsp  2 flops (``cdc_sync``)             10.0 ns
+Correlator samples                     dsp to comb  Gray FIFO, 32 deep (``cdc_fifo``)  11.1 ns
+Status entries                         dsp to comb  Gray FIFO, 8 deep (``cdc_fifo``)   11.1 ns
+Coefficient writes and applies         comb to dsp  Gray FIFO, 16 deep (``cdc_fifo``)  10.0 ns
+Engine protocol error                  comb to dsp  2 flops (``cdc_sync``)             10.0 ns
+Comb reset seen by the distributor     dsp          2 flops (``cdc_sync``)             10.0 ns
+Comb play-out start, run and ``P``     dsp to sram  falling-edge launch, 2 flops       7.0 ns
+Comb playing and comb active           sram to dsp  2 flops (``cdc_sync``)             10.0 ns
+Capture words                          dsp to sram  Gray FIFO, 16 deep (``cdc_fifo``)  10.0 ns
+Snapshot words                         dsp to sram  Gray FIFO, 64 deep (``cdc_fifo``)  10.0 ns
+Capture and snapshot FIFO overflow     dsp to sram  toggle, 2 flops (``cdc_pulse``)    10.0 ns
+Capture enable and selects             sram to dsp  2 flops, static while used         10.0 ns
+Snapshot run, band and length          sram to dsp  2 flops, static while run          10.0 ns
+Snapshot first frame                   dsp to sram  2 flops, static after first word   10.0 ns
 =====================================  ===========  =================================  ==========
 
 The ADC FIFO data are read one cycle after the written word is visible
 through the two pointer flops, so a memory-to-read path shorter than one dsp
-period is safe. The pins listed without a bound are asynchronous at the
-board. The last three rows belong to units that are not built yet, and they
-will use ``cdc_fifo`` and ``cdc_pulse`` in the same way.
+period is safe, and the same holds for every other ``cdc_fifo``. The pins
+listed without a bound are asynchronous at the board. The edge clock runs
+at 200 MHz, so the link phase detector's inputs are bounded by its 5 ns
+period. The comb play-out start is launched on the falling ``clk_dsp`` edge
+and has the 7.5 ns from that edge to the next ``clk_sram`` edge, less
+margin.
 
 3. Resets
 =========
@@ -141,10 +160,11 @@ synchronously to its own clock by ``reset_sync``. Every domain is also held
 in reset while the dsp domain is, so both sides of every crossing with dsp
 are reset together. For each domain other than dsp, ``reset_ctrl`` also
 gives a dsp-side copy of its reset (``rst_dsp_adc``, ``rst_dsp_sram``,
-``rst_dsp_link``, ``rst_dsp_comb``), which holds the dsp end of its crossings
-and releases three dsp cycles after the domain itself. A write from the host
-through ``RESET_REQUEST`` holds the named domain in reset for 64 cycles of its
-own clock. The link domain counts these cycles on ``clk_dsp``, which has the
+``rst_dsp_comb``), which holds the dsp end of its crossings and releases
+three dsp cycles after the domain itself. The link domain has no such copy,
+because the framer runs on ``rst_dsp`` and ``link_tx`` resets both ends of
+its own crossings. A write from the host through ``RESET_REQUEST`` holds the
+named domain in reset for 64 cycles of its own clock. The link domain counts these cycles on ``clk_dsp``, which has the
 link frequency, and ``link_tx`` synchronizes the reset to its divided clock.
 
 The sources and effects of each reset are listed below.
@@ -157,9 +177,11 @@ dsp     PLL R lock low (power-up)       timeline, alignment, signal path,    eve
 adcn    dsp reset, ADCn clock lost,     capture word and marker, both sides  band n not released and its samples bad,
         ``RESET_REQUEST`` bit n         of the band FIFO                     released again at the next strobe after
                                                                              the reset; timeline unchanged
-sram    dsp reset, bit 2                SRAM and DAC outputs idle            ``rst_dsp_sram`` holds the dsp end
-link    dsp reset, bit 3                framer and ``link_tx``, divider      link output stops and restarts at word 0
-                                        phase check                          of a frame; frame counter unchanged
+sram    dsp reset, bit 2                play-out, capture, snapshot, sram    comb not playing until the next comb-period
+                                        registers, SRAM and DAC outputs      boundary after the reset, host access to
+                                        idle, dsp ends by ``rst_dsp_sram``   ``0400h`` to ``04FFh`` ends with an error
+link    dsp reset, bit 3                ``link_tx`` and its divider phase    link output stops and restarts at word 0
+                                        check                                of a frame; frame counter unchanged
 comb    PLL C lock low, dsp reset,      comb registers, correlator, engine   training frozen, no apply, host access to
         bit 4                           and the dsp ends of its crossings    ``1000h`` to ``1FFFh`` ends with an error
 host    dsp reset                       QSPI slave                           a transaction in progress is lost

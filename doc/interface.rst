@@ -123,7 +123,7 @@ Address    Name                Access  Fields
 ``0007h``  ``EVENT``           W1C     [0] band 0 fault, [1] band 1 fault, [2] global
                                        realignment, [3] overrun, [4] reference lost,
                                        [5] ADC0 lost, [6] ADC1 lost, [7] apply cancelled,
-                                       [8] late link frame
+                                       [8] late link frame, [9] update loop fault
 ``0008h``  ``SAT_COUNT0``      RO/WC   band 0 saturated components, write clears
 ``0009h``  ``SAT_COUNT1``      RO/WC   band 1 saturated components, write clears
 ``000Ah``  ``EPOCH``           RO      [7:0] coefficient epoch, [31:16] applies done
@@ -267,7 +267,13 @@ fields from frame ``m + 1``. The reference-lost and ADC-lost bits otherwise
 cover the frames given in section 2.1.1, and a release at a strobe clears
 them in the strobe's own frame. The aligned bit is set in every frame after
 the global alignment. Training frozen is set while ``TRAIN_ENABLE`` is set
-and a loss is flagged, either band frame is bad or the comb is not playing.
+and a loss is flagged, the sample ``32m`` of either band is bad or the comb is
+not playing. The comb counts as playing from the first comb-period boundary
+frame at which ``COMB_RUN`` is set, until ``COMB_RUN`` clears, the play-out
+falls idle (underrun or snapshot) or the sram domain is reset, and it then
+waits for the next boundary. This frame-level flag is ``STATUS`` bit 7 and
+is the one that training uses, while ``SRAM_STATUS`` bit 0 shows the player
+itself, which reaches its first sample about 1 us after the boundary.
 The PPS count is 0 in the frame after the one in which the edge acts, counts
 up by one per frame and is ``FFFFFFh`` before the first edge. The epoch is that of the last apply that landed at or
 before frame ``m``.

@@ -346,9 +346,78 @@ delay and phase fit, the loop filter and the tap computation is given in
 5.1 Pin-to-link delay
 ---------------------
 
-The link framer releases word 0 of frame ``f`` a fixed number of dsp cycles
-after sample ``32f`` enters the filterbank. The number is
-``LINK_RELEASE = 512`` cycles (16 frames, 5.12 us). The link pins follow the
-release after a fixed latency, which is given in ``doc/units/link.rst``. Every stage must deliver the frame before that
-time, and a late word is an error, never a shift. The pin-to-link delay
-derivation is in section 5 of the interface document.
+The link framer releases word 0 of frame ``f`` exactly
+``LINK_RELEASE = 512`` dsp cycles (16 frames, 5.12 us) after sample ``32f``
+enters the filterbank. The delay is set by this release point and never by
+pipeline depth. Every stage must deliver the frame before it, and a late
+word is an error that is counted and flagged, never a shift.
+
+The terms of the delay from an ADC pin to the link pins are listed below, in
+ADC sample periods.
+
+======================================================  =========  ============
+Term                                                    Samples    Source
+======================================================  =========  ============
+dsp strobe capture (IDDRX1F and one register)           2          clock plan
+release point ``R`` after the strobe cycle              12         section 2.1
+framer release after sample ``32f`` enters              512        this section
+link output register, crossing and ``ODDRX2F``          7          link unit
+**ADC pin of sample 32f to word 0 at the link pins**    **533**
+======================================================  =========  ============
+
+Every frame of every case run through the top-level testbench left the link
+533.0 samples (5.33 us) after its first sample reached the ADC pins, with the
+link clock divider started in either phase and after a link reset.
+
+The calibration trains the group delay of every channel, from the comb
+timeline through the front end to the equalizer output, to the common
+``TARGET_DELAY`` of 15.0156 frames (480.5 samples, front end included). The
+delay of a channel from the front-end input to the link pins is therefore
+480.5 + 533 = 1013.5 samples (10.1 us) on every channel, under the limit of
+20 us. Only the release point and the target set this figure, so it is the
+same on both speed grades and after every power cycle.
+
+5.2 Capture FIFO depth and release point
+----------------------------------------
+
+The marked sample is written into the band FIFO one ADC cycle after it is
+captured, and its write pointer reaches the read side through a two-flop
+Gray synchronizer, which takes two to three dsp cycles. It is therefore at
+the head of the FIFO about 5 dsp cycles after the strobe edge at the pins.
+The dsp strobe cycle ``t_s`` follows the edge by 2 cycles, and the release at
+``t_s + R`` with ``R = 12`` comes 14 cycles after the edge. About 9 words
+are then in the FIFO. The 16-word FIFO leaves 6 words of room and 9 words of
+reserve against phase wander between the ADC and dsp clocks, which is under
+one sample at the board. A clock gap empties the FIFO about 9 samples after
+the clock stops, which is the underflow that flags the band.
+
+5.3 Realignment after a loss
+----------------------------
+
+After an ADC clock returns, it is qualified for 1 ms (12,500 counts of the
+clock divided by 8, within 200 ppm) and the band is released at the next
+strobe. After the reference returns, the design waits 1 ms and then needs
+two consecutive passing strobe checks, and a failed check realigns at that
+strobe. With the strobe period limited to 2048 frames (0.655 ms) the worst
+case is 1 ms plus four strobe periods, 3.62 ms, without the host. That
+leaves 6.38 ms of the 10 ms limit for the board's relock of its reference
+distribution, which is an assumed board figure.
+
+5.4 SRAM bandwidth
+------------------
+
+The SRAM controller repeats a fixed round of 16 cycles at 100 MHz. Eight
+cycles carry comb play-out reads or snapshot writes (50 M words/s), two
+carry capture writes (12.5 M words/s) and one a host access (6.25 M
+words/s). The total of 68.75 M words/s stays within the 70 M words/s that a
+70% efficiency leaves, and read/write turnaround takes 12.5% of the cycles.
+A snapshot holds 1,900,544 words (38.0 ms of one band) while the capture
+ring is confined to the top 65,536 words, so the two never share a word.
+
+5.5 Link payload
+----------------
+
+A frame of 32 words of 32 bits is sent in 320 ns on eight pairs at 400 Mb/s,
+a line rate of 3.2 Gb/s. With ``L = 24`` the channel samples take 24 words
+(768 bits per frame, 2.4 Gb/s), and with ``L = 26`` they take 26 words (832
+bits, 2.6 Gb/s) and leave word 30 as the only spare word.

@@ -20,6 +20,15 @@ for grade in $grades; do
             > "$build/pnr_g${grade}_s${seed}.out" 2>&1 &
     done
 done
+
+# Simulations meanwhile
+make cases || status=1
+python3 -m model.cases tests/cases/release/train_full.json "$build/cases/train_full" || status=1
+bash tools/run_cases.sh || status=1
+bash tb/top/run.sh "$build/cases/train_full" --timeout-us 400000 || status=1
+bash tb/top/run.sh "$build/cases/smoke" --coverage || status=1
+make gate || status=1
+make icarus || status=1
 wait
 
 # Figures of every run
@@ -27,13 +36,7 @@ for grade in $grades; do
     for seed in $seeds; do
         run=$build/pnr/L24_g${grade}_s${seed}
         echo "=== grade $grade seed $seed"
-        python3 tools/timing_summary.py "$run/nextpnr.log" "$run/report.json" flow/crossings.tsv || status=1
+        cat "$run/summary.txt" "$run/hold.txt" || status=1
     done
-done
-
-# Full-length simulation and coverage
-make cases || status=1
-for case in build/cases/*/; do
-    bash tb/top/run.sh "$case" --coverage || status=1
 done
 exit $status

@@ -5,6 +5,14 @@ rtl/capture/adc_capture.sv
 rtl/capture/align_ctrl.sv
 rtl/capture/clock_monitor.sv
 rtl/capture/ddr_input.sv
+rtl/engine/coef_distributor.sv
+rtl/engine/comb_correlator.sv
+rtl/engine/comb_tap.sv
+rtl/engine/engine_cordic.sv
+rtl/engine/engine_lane.sv
+rtl/engine/sine_lookup.sv
+rtl/engine/update_engine.sv
+rtl/engine/update_loop.sv
 rtl/filterbank/fft32_sdf.sv
 rtl/filterbank/fft_sdf_stage.sv
 rtl/filterbank/filterbank.sv
@@ -29,6 +37,12 @@ rtl/lib/reset_sync.sv
 rtl/link/link_framer.sv
 rtl/link/link_tx.sv
 rtl/link/pps_timer.sv
+rtl/sram/capture_ring.sv
+rtl/sram/comb_playout.sv
+rtl/sram/snapshot.sv
+rtl/sram/sram_ctrl.sv
+rtl/sram/sram_regs.sv
+rtl/sram/sram_subsystem.sv
 rtl/top/clocks.sv
 rtl/top/javelina_top.sv
 rtl/top/reset_ctrl.sv

@@ -261,11 +261,20 @@ def main(argv=None):
     parser.add_argument("--set", action="append", default=[], metavar="ADDRESS=VALUE",
                         help="override a comb-domain register, hex address")
     parser.add_argument("--short-case", metavar="PATH", help="write the short testbench case and stop")
+    parser.add_argument("--full-case", metavar="PATH", help="write the full-length testbench case and stop")
     parser.add_argument("--out")
     args = parser.parse_args(argv)
     if args.short_case:
         with open(args.short_case, "w") as handle:
             json.dump(short_case(), handle, indent=1)
+            handle.write("\n")
+        return 0
+    if args.full_case:
+        case = short_case(P=13, windows=7)
+        case["name"] = "train_full"
+        case["generator"] = "python3 -m model.train --full-case " + args.full_case
+        with open(args.full_case, "w") as handle:
+            json.dump(case, handle, indent=1)
             handle.write("\n")
         return 0
     if not args.out:

@@ -182,12 +182,12 @@ the static placer and a 133 MHz target. The results are listed below.
 =====================  ============================================
 Item                   Result
 =====================  ============================================
-Logic cells (placed)   3,938 (synthesis: 1,428 LUT4 and 1,066 CCU2C)
-Flip-flops             4,334
+Logic cells (placed)   3,935 (synthesis: 1,425 LUT4 and 1,066 CCU2C)
+Flip-flops             4,374
 DP16KD                 14
 MULT18X18D             32 (16 branches, 4 pre-twiddle, 12 FFT)
-Fmax, grade 8          152.7, 158.0 and 153.9 MHz (seeds 1 to 3)
-Fmax, grade 7          127.2, 130.8 and 127.4 MHz (seeds 1 to 3)
+Fmax, grade 8          157.6, 150.0 and 152.2 MHz (seeds 1 to 3)
+Fmax, grade 7          136.1, 130.9 and 132.2 MHz (seeds 1 to 3)
 =====================  ============================================
 
 Every multiplier is a ``mult18`` instance, so its operand and product
@@ -203,9 +203,20 @@ B input of a branch multiplier (4.3 ns EBR clock to output and 2.2 ns of
 routing at grade 8, 5.1 ns and 2.7 ns at grade 7). The table address is the
 input slot, which is not known a cycle earlier, so this path cannot be given
 a register without a cycle taken from the adder tree. Grade 7 therefore stays
-below the 133 MHz target but well above the 100 MHz dsp clock. Hold time is
+near the 133 MHz target but well above the 100 MHz dsp clock. Hold time is
 not reported by the out-of-context run and is left to the full-design
 timing.
+
+In the full design both filterbanks and the link framer take the same
+timeline. After flattening, synthesis merges registers with equal inputs, so
+the slot tags, the history line address and the frame bookkeeping of the two
+bands would become one set of registers with loads on both sides of the die.
+The registers that take ``tl_slot`` and ``tl_frame`` therefore carry the
+``keep`` attribute, as do the line address and the slot tag line of
+``pfb_branches``, and every register after them differs between the bands.
+The frame bookkeeping works from these registered copies one cycle behind the
+input, with a launch line one stage shorter, so the latency of section 3 is
+unchanged.
 
 9. Verification
 ---------------

@@ -13,7 +13,9 @@ during transactions. ``qspi_slave`` decodes the transactions of section 2 of
 the interface document and passes each access to the register endpoint of
 its target domain. ``host_regs`` serves ``0000h`` to ``0FFFh`` in the dsp
 domain and masters the dsp register bus. ``comb_regs`` serves ``1000h`` to
-``1FFFh`` in the comb domain. Addresses from ``2000h`` go to the dsp
+``1FFFh`` in the comb domain. The addresses ``0400h`` to ``04FFh`` go to a
+third ``host_bridge`` in the sram domain, which masters the bus of
+``sram_regs``, so ``host_regs`` never sees them. Addresses from ``2000h`` go to the dsp
 endpoint, where no unit answers, so they fail. Both endpoints contain the
 same crossing logic, ``host_bridge``.
 
@@ -211,6 +213,10 @@ Port               Dir    Width  Function
 ``done_comb``      in     1      done toggle from ``comb_regs``
 ``answer_comb``    in     32     read data from ``comb_regs``
 ``error_comb``     in     1      error from ``comb_regs``
+``req_sram``       out    1      request toggle to the sram bridge
+``done_sram``      in     1      done toggle from the sram bridge
+``answer_sram``    in     32     read data from the sram bridge
+``error_sram``     in     1      error from the sram bridge
 =================  =====  =====  ============================================
 
 The ports of ``host_regs`` are listed below. The request ports connect to
@@ -239,7 +245,7 @@ Port                    Dir    Width  Function
 ``comb_period``         out    4      ``COMB_PERIOD``
 ``bin_flip``            out    2      flip pulses per band
 ``bin_flip_pending``    in     2      ``BIN_FLIP`` read
-``event_set``           in     9      event pulses, ``EVENT`` bits
+``event_set``           in     10     event pulses, ``EVENT`` bits
 ``sat_count0``, ``1``   in     32     ``SAT_COUNT0``, ``SAT_COUNT1``
 ``sat_clear0``, ``1``   out    1      clear pulses
 ``epoch_status``        in     32     ``EPOCH``

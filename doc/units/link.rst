@@ -72,6 +72,18 @@ and word 31 is the inverted remainder after word 30. Word 0 of frame ``f``
 leaves the framer (``lf_valid`` and ``lf_first`` high) four cycles after the
 release cycle.
 
+The release is prepared one cycle ahead. In slot 31 the framer registers
+whether the next cycle may release (no restart and 15 frame starts seen), and
+at each frame start it registers the frame number that the next frame start
+will release. The release cycle itself only compares ``tl_slot`` and
+``tl_frame`` with the expected values. These timeline registers carry the
+``keep`` attribute, because synthesis would otherwise merge them with the
+equal registers of the two filterbanks and route one copy across the die.
+The status of the header comes from units far from the framer, so it is
+sampled into registers in the cycle given in section 2.1 and written to the
+header memory one cycle later. A release never reads the header entry in
+the cycle after its write.
+
 2.3 Late frames
 ~~~~~~~~~~~~~~~
 

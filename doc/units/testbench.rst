@@ -22,7 +22,8 @@ The files are listed below.
 File                              Content
 ================================  ==============================================
 ``tb/top/tb_top.sv``              stimulus, host model, link receiver and checks
-``tb/top/sram_stub.sv``           pipelined SRAM that keeps ``sram_dq`` defined
+``tb/unit/sram/sram_model.sv``    SRAM with board and pad delays, shared with
+                                  the SRAM unit test
 ``tb/models/ecp5_*.sv``           behavioural ECP5 primitives (section 4)
 ``tb/tools/case_to_cmd.py``       ``case.json`` to command file (section 7)
 ``tb/top/run.sh``                 Verilator build, run and coverage
@@ -112,11 +113,15 @@ receiver its link reset window (interface section 5.1).
 3.3 SRAM
 ~~~~~~~~
 
-The SRAM stub registers the address and controls on every ``sram_clk``
-edge with ``sram_ce_n`` low. It drives read data from 0.5 ns after the
-second edge and takes write data on the second edge, and ``sram_adv_n``
-high continues the burst. It stores 2^17 words and aliases the rest of the
-address space onto them. ``sram_dq`` is pulled low while nobody drives it.
+The SRAM is the model of the SRAM unit test (section 8 of the SRAM
+subsystem document). It delays every FPGA output by 6.0 ns of pad and
+board, drives read data from 4.1 ns after the second SRAM clock edge that
+follows the address and stores all 2M words, so the comb play-out reads its
+loop with the latency of the board. From the end of the reset sequence it
+reports unknown address or control at an SRAM clock edge and unknown write
+data with a ``FAIL`` line, which fails the run. Bus contention is not
+checked here, because the pad enable is not a port. ``sram_dq`` is pulled
+low while nobody drives it.
 
 4. Primitive Models
 -------------------

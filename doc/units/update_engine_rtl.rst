@@ -251,6 +251,15 @@ before the ``WINDOW_END`` of ``E``. A window whose start boundary was not
 seen (the first frame after the alignment or a reset) opens at the
 crossbar's first frame of the window.
 
+The boundary of ``F`` falls while the crossbar still reads slots 20 to 31
+of frame ``F - 1``, so the applied lanes leave ``untrained_mask`` only with
+the next ``xb_start``, which is slot 0 of ``F``. A flip of a lane that is
+already untrained is reported by ``UNTRAINED`` only while a window that can
+still apply is open (clean and not stopped) or closed. Otherwise the engine
+restarts the lane anyway, and the entry would keep the lane out of the
+first window that starts after the flip, as for a bin table flipped before
+the alignment.
+
 An apply that is decided at its boundary stays presented to the lanes until
 its frame has left both equalizers, even through a crossing reset, because
 the distributor's copy of the bank bits has already flipped. An apply that

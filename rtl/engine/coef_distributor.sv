@@ -77,6 +77,7 @@ module coef_distributor #(
     // ========================================================================
     logic [63:0] bank;
     logic [63:0] untrained;
+    logic [63:0] untrained_clear;
     logic [15:0] applies, overruns, cancels;
 
     assign untrained_mask0 = untrained[31:0];
@@ -292,6 +293,7 @@ module coef_distributor #(
     // Control
     // ========================================================================
     logic [63:0] flipped;
+    logic [63:0] reported;
     logic        hold_release;
     logic        present_take, present_resolve, present_drop;
     logic [31:0] present_frame;
@@ -308,25 +310,36 @@ module coef_distributor #(
 
     assign flipped = {xb1_flip ? xb1_changed_mask : 32'd0, xb0_flip ? xb0_changed_mask : 32'd0} & IN_RANGE;
 
+    // A flip of a lane that is already untrained is reported only while a
+    // window that can still apply is open or closed. Otherwise the engine
+    // restarts the lane anyway, and an UNTRAINED would keep it out of the
+    // first window that starts after the flip (a flip before the alignment).
+    assign reported = flipped & ((open_clean && !open_stopped) || closed_state != CLOSED_EMPTY
+                                 ? 64'('1) : ~(untrained & ~untrained_clear));
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            bank      <= '0;
-            untrained <= IN_RANGE;
-            epoch     <= '0;
+            bank            <= '0;
+            untrained       <= IN_RANGE;
+            untrained_clear <= '0;
+            epoch           <= '0;
             applies   <= '0;
             overruns  <= '0;
             cancels   <= '0;
         end else begin
+            // The crossbar is still reading frame F - 1 at the boundary, so
+            // the applied lanes leave the untrained mask with its slot 0 of F.
             if (resolve && closed_state == CLOSED_TAKEN) begin
-                bank      <= bank ^ final_mask;
-                untrained <= (untrained & ~final_mask) | flipped;
+                bank            <= bank ^ final_mask;
+                untrained_clear <= final_mask;
                 if (final_any) begin
                     epoch   <= closed_epoch;
                     applies <= applies + 16'd1;
                 end
-            end else begin
-                untrained <= untrained | flipped;
+            end else if (xb_start) begin
+                untrained_clear <= '0;
             end
+            untrained <= (untrained & ~(xb_start ? untrained_clear : 64'd0)) | flipped;
             if (event_overrun) overruns <= overruns + 16'd1;
             if (count_cancel)  cancels  <= cancels + 16'd1;
         end
@@ -351,7 +364,7 @@ module coef_distributor #(
             outcome_pending   <= 1'b0;
             outcome_entry     <= '0;
             untrained_pending <= '0;
-            untrained_lanes   <= '{default: '0};
+            for (int b = 0; b < 2; b++) untrained_lanes[b] <= '0;
             window_pending    <= 1'b0;
             window_entry      <= '0;
             sync_pending      <= 1'b1;
@@ -387,7 +400,7 @@ module coef_distributor #(
             if (!sync_loaded) begin
                 sync_loaded    <= 1'b1;
                 sync_bank      <= bank;
-                sync_untrained <= untrained;
+                sync_untrained <= untrained & ~untrained_clear;
                 sync_epoch     <= epoch;
             end
             if (sync_pending && sync_loaded && !status_full) begin
@@ -404,15 +417,15 @@ module coef_distributor #(
             if (check_done) last_check_failed <= check_failed;
 
             // flips: the lanes leave the open window and the closed record
-            if (flipped[31:0] != '0) begin
+            if (reported[31:0] != '0) begin
                 untrained_pending[0] <= 1'b1;
                 untrained_lanes[0]   <= (untrained_pending[0] && !sent[0] ? untrained_lanes[0] : 32'd0)
-                                        | flipped[31:0];
+                                        | reported[31:0];
             end
-            if (flipped[63:32] != '0) begin
+            if (reported[63:32] != '0) begin
                 untrained_pending[1] <= 1'b1;
                 untrained_lanes[1]   <= (untrained_pending[1] && !sent[1] ? untrained_lanes[1] : 32'd0)
-                                        | flipped[63:32];
+                                        | reported[63:32];
             end
             open_untrained <= open_untrained | flipped;
             if (closed_state != CLOSED_EMPTY) closed_lanes <= closed_lanes | flipped;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module comb_correlator #(
-    parameter string SINE_FILE = "rtl/gen/sine_table.mem"
+    parameter SINE_FILE = "rtl/gen/sine_table.mem"
 ) (
     input  logic               clk,
     input  logic               rst,
@@ -155,8 +155,10 @@ module comb_correlator #(
             next_pending <= 1'b0;
             next_frame   <= '0;
             next_period  <= '0;
-            cache_valid  <= '{default: 1'b0};
-            cache_tag    <= '{default: '0};
+            for (int k = 0; k < 2; k++) begin
+                cache_valid[k] <= 1'b0;
+                cache_tag[k]   <= '0;
+            end
             for (int t = 0; t < 4; t++) fill_product[t] <= '0;
             for (int k = 0; k < 4; k++) fill_write_tone[k] <= '0;
         end else begin
@@ -511,9 +513,11 @@ module comb_correlator #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            rows             <= '{default: '0};
-            lanes            <= '{default: '0};
-            window_ok        <= '{default: 1'b0};
+            for (int k = 0; k < 2; k++) begin
+                rows[k]      <= '0;
+                lanes[k]     <= '0;
+                window_ok[k] <= 1'b0;
+            end
             window_lanes     <= '0;
             window_period    <= '0;
             last_frame       <= '0;
@@ -536,7 +540,7 @@ module comb_correlator #(
                 last_frame_valid <= 1'b1;
                 // a gap in the frame numbers breaks both windows
                 if (last_frame_valid && head_frame != last_frame && head_frame != last_frame + 16'd1)
-                    window_ok <= '{default: 1'b0};
+                    for (int k = 0; k < 2; k++) window_ok[k] <= 1'b0;
                 if (head_first && head_row == '0) begin
                     rows[head_bank]      <= '0;
                     lanes[head_bank]     <= '0;

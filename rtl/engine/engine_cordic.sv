@@ -15,13 +15,30 @@ module engine_cordic (
     localparam int STEPS = 20;
 
     // round(2**20 * atan(2**-i) / (2 pi)), zero beyond the last step
-    localparam logic [17:0] ALPHA [32] = '{
-        18'd131072, 18'd77376, 18'd40884, 18'd20753, 18'd10417,
-        18'd5213,   18'd2607,  18'd1304,  18'd652,   18'd326,
-        18'd163,    18'd81,    18'd41,    18'd20,    18'd10,
-        18'd5,      18'd3,     18'd1,     18'd1,     18'd0,
-        18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0
-    };
+    function automatic logic [17:0] alpha(input logic [4:0] step);
+        case (step)
+            5'd0:    return 18'd131072;
+            5'd1:    return 18'd77376;
+            5'd2:    return 18'd40884;
+            5'd3:    return 18'd20753;
+            5'd4:    return 18'd10417;
+            5'd5:    return 18'd5213;
+            5'd6:    return 18'd2607;
+            5'd7:    return 18'd1304;
+            5'd8:    return 18'd652;
+            5'd9:    return 18'd326;
+            5'd10:   return 18'd163;
+            5'd11:   return 18'd81;
+            5'd12:   return 18'd41;
+            5'd13:   return 18'd20;
+            5'd14:   return 18'd10;
+            5'd15:   return 18'd5;
+            5'd16:   return 18'd3;
+            5'd17:   return 18'd1;
+            5'd18:   return 18'd1;
+            default: return 18'd0;
+        endcase
+    endfunction
 
     // The two tones circulate through a two-register loop. The shifts of a
     // tone are formed in the cycle before its add, so no cycle holds both.
@@ -64,7 +81,7 @@ module engine_cordic (
             step_add_stage   <= '0;
             x_shifted        <= '0;
             y_shifted        <= '0;
-            result           <= '{default: '0};
+            for (int k = 0; k < 2; k++) result[k] <= '0;
         end else begin
             done <= 1'b0;
             if (start) begin
@@ -100,12 +117,12 @@ module engine_cordic (
                 end else if (y_add_stage < 0) begin
                     x_shift_stage    <= x_add_stage - y_shifted;
                     y_shift_stage    <= y_add_stage + x_shifted;
-                    z_shift_stage    <= z_add_stage - 22'(ALPHA[step_add_stage]);
+                    z_shift_stage    <= z_add_stage - 22'(alpha(step_add_stage));
                     step_shift_stage <= step_add_stage + 1'b1;
                 end else begin
                     x_shift_stage    <= x_add_stage + y_shifted;
                     y_shift_stage    <= y_add_stage - x_shifted;
-                    z_shift_stage    <= z_add_stage + 22'(ALPHA[step_add_stage]);
+                    z_shift_stage    <= z_add_stage + 22'(alpha(step_add_stage));
                     step_shift_stage <= step_add_stage + 1'b1;
                 end
 

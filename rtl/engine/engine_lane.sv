@@ -3,8 +3,8 @@
 // ============================================================================
 
 module engine_lane #(
-    parameter string SINE_FILE = "rtl/gen/sine_table.mem",
-    parameter string TAP_FILE  = "rtl/gen/tap_table.mem"
+    parameter SINE_FILE = "rtl/gen/sine_table.mem",
+    parameter TAP_FILE  = "rtl/gen/tap_table.mem"
 ) (
     input  logic               clk,
     input  logic               rst,
@@ -49,8 +49,10 @@ module engine_lane #(
     logic signed [35:0] product [2];
 
     always_ff @(posedge clk) begin
-        operand_a_q <= operand_a;
-        operand_b_q <= operand_b;
+        for (int k = 0; k < 2; k++) begin
+            operand_a_q[k] <= operand_a[k];
+            operand_b_q[k] <= operand_b[k];
+        end
     end
 
     mult18 u_mult0 (.clk(clk), .a(operand_a_q[0]), .b(operand_b_q[0]), .p(product[0]));
@@ -150,14 +152,16 @@ module engine_lane #(
                 operand_a[1] = 18'({bin, 1'b1});
                 operand_b[1] = 18'({1'b0, delay_high});
             end else if (step >= 6'd12 && step <= 6'd19) begin
-                issue_use    = step[0] ? USE_FIT_HIGH : USE_FIT_LOW;
+                issue_use    = USE_FIT_LOW;
+                if (step[0]) issue_use = USE_FIT_HIGH;
                 issue_index  = 2'((step - 6'd12) >> 1);
                 operand_a[0] = fit_weight[18*issue_index +: 18];
                 operand_a[1] = center_weight[18*issue_index +: 18];
                 operand_b[0] = step[0] ? high_part(q[issue_index]) : low_part(q[issue_index]);
                 operand_b[1] = operand_b[0];
             end else if (step >= 6'd31 && step <= 6'd38) begin
-                issue_use    = step[0] ? USE_ROT_COS : USE_ROT_SIN;
+                issue_use    = USE_ROT_SIN;
+                if (step[0]) issue_use = USE_ROT_COS;
                 issue_index  = 2'((step - 6'd31) >> 1);
                 operand_a[0] = step[0] ? g_i[issue_index] : g_q[issue_index];
                 operand_b[0] = step[0] ? c_value : s_value;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sine_lookup #(
-    parameter string SINE_FILE = "rtl/gen/sine_table.mem"
+    parameter SINE_FILE = "rtl/gen/sine_table.mem"
 ) (
     input  logic               clk,
     input  logic [12:0]        phase,

@@ -3,8 +3,8 @@
 // ============================================================================
 
 module update_engine #(
-    parameter string SINE_FILE = "rtl/gen/sine_table.mem",
-    parameter string TAP_FILE  = "rtl/gen/tap_table.mem"
+    parameter SINE_FILE = "rtl/gen/sine_table.mem",
+    parameter TAP_FILE  = "rtl/gen/tap_table.mem"
 ) (
     input  logic               clk,
     input  logic               rst,
@@ -459,7 +459,8 @@ module update_engine #(
                     if (capture_in_front) begin
                         capture_state <= C_CORDIC;
                     end else begin
-                        capture_state <= row == 5'd31 ? C_IDLE : C_READ;
+                        capture_state <= C_READ;
+                        if (row == 5'd31) capture_state <= C_IDLE;
                         row           <= row + 1'b1;
                     end
                 end
@@ -475,7 +476,8 @@ module update_engine #(
                         buffer_phase  <= phase;
                         buffer_lane   <= capture_lane;
                         buffer_bin    <= capture_bin;
-                        capture_state <= row == 5'd31 ? C_IDLE : C_READ;
+                        capture_state <= C_READ;
+                        if (row == 5'd31) capture_state <= C_IDLE;
                         row           <= row + 1'b1;
                     end
                 end

@@ -3,9 +3,9 @@
 // ============================================================================
 
 module update_loop #(
-    parameter int    L         = 24,
-    parameter string SINE_FILE = "rtl/gen/sine_table.mem",
-    parameter string TAP_FILE  = "rtl/gen/tap_table.mem"
+    parameter int L     = 24,
+    parameter SINE_FILE = "rtl/gen/sine_table.mem",
+    parameter TAP_FILE  = "rtl/gen/tap_table.mem"
 ) (
     // dsp domain
     input  logic               clk_dsp,

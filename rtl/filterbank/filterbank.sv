@@ -84,10 +84,39 @@ module filterbank #(
     // Frame bookkeeping
     // ------------------------------------------------------------------------
 
+    // Timeline entry registers. They are kept so that synthesis does not merge
+    // them with the equal registers of the other band and the link framer,
+    // which would route one shared copy across the die.
+    logic [4:0]  next_slot;
+    logic        in_order;
+    logic        at_start;
+    logic        at_end;
+    logic        sample_bad;
+    logic [31:0] sample_frame;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            next_slot    <= 5'd1;
+            in_order     <= 1'b0;
+            at_start     <= 1'b0;
+            at_end       <= 1'b0;
+            sample_bad   <= 1'b0;
+            sample_frame <= '0;
+        end else begin
+            next_slot    <= tl_slot + 5'd1;
+            in_order     <= tl_slot == next_slot;
+            at_start     <= tl_slot == 5'd0;
+            at_end       <= tl_slot == 5'd31;
+            sample_bad   <= in_bad;
+            sample_frame <= tl_frame;
+        end
+    end
+
     // Only a frame whose 32 slots arrive in consecutive cycles is emitted. The
     // FFT still uses the slot tags of the next 16 cycles to finish it, so a
-    // break in the timeline during that tail marks the frame bad.
-    logic [4:0]  slot_last;
+    // break in the timeline during that tail marks the frame bad. This runs a
+    // cycle behind the input, so the launch line is one stage shorter.
     logic        run;
     logic        bad_seen;
     logic [4:0]  tail_left;
@@ -95,16 +124,14 @@ module filterbank #(
     logic        hold_bad;
     logic [31:0] wait_frame;
     logic        wait_bad;
-    logic [LAUNCH_DEPTH-1:0] launch_line;
+    logic [LAUNCH_DEPTH-2:0] launch_line;
 
-    wire in_step   = tl_slot == slot_last + 5'd1;
-    wire in_run    = tl_slot == 5'd0 || (run && in_step);
-    wire frame_end = tl_slot == 5'd31 && in_run;
-    wire frame_bad = in_bad || (tl_slot != 5'd0 && bad_seen);
+    wire in_run    = at_start || (run && in_order);
+    wire frame_end = at_end && in_run;
+    wire frame_bad = sample_bad || (!at_start && bad_seen);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            slot_last   <= '0;
             run         <= 1'b0;
             bad_seen    <= 1'b0;
             tail_left   <= '0;
@@ -114,21 +141,20 @@ module filterbank #(
             wait_bad    <= 1'b0;
             launch_line <= '0;
         end else begin
-            slot_last   <= tl_slot;
             run         <= in_run;
             bad_seen    <= frame_bad;
-            launch_line <= {launch_line[LAUNCH_DEPTH-2:0], frame_end};
+            launch_line <= {launch_line[LAUNCH_DEPTH-3:0], frame_end};
 
             if (frame_end) begin
                 tail_left  <= 5'd16;
-                hold_frame <= tl_frame;
+                hold_frame <= sample_frame;
                 hold_bad   <= frame_bad;
             end else if (tail_left != 5'd0) begin
                 tail_left <= tail_left - 5'd1;
-                if (!in_step) hold_bad <= 1'b1;
+                if (!in_order) hold_bad <= 1'b1;
             end
 
-            if (launch_line[29]) begin
+            if (launch_line[28]) begin
                 wait_frame <= hold_frame;
                 wait_bad   <= hold_bad;
             end
@@ -139,7 +165,7 @@ module filterbank #(
     // Output frame
     // ------------------------------------------------------------------------
 
-    wire         start = launch_line[LAUNCH_DEPTH-1];
+    wire         start = launch_line[LAUNCH_DEPTH-2];
     logic [4:0]  emit_left;
     logic [31:0] emit_frame;
     logic        emit_bad;

@@ -35,6 +35,8 @@ module pfb_branches #(
     logic [9:0]              filled;
     logic [TAPS-1:0]         tap_live;
 
+    // Kept, so that each band has its own copy near its memories.
+    (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             line_addr   <= '0;
@@ -144,8 +146,10 @@ module pfb_branches #(
     // Slot tag
     // ------------------------------------------------------------------------
 
+    // Kept for the same reason as the line address.
     logic [4:0] slot_line [LATENCY];
 
+    (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             for (int k = 0; k < LATENCY; k++) slot_line[k] <= '0;

@@ -35,7 +35,7 @@ module host_regs #(
     output logic [3:0]   comb_period,
     output logic [1:0]   bin_flip,
     input  logic [1:0]   bin_flip_pending,
-    input  logic [8:0]   event_set,
+    input  logic [9:0]   event_set,
     input  logic [31:0]  sat_count0,
     input  logic [31:0]  sat_count1,
     output logic         sat_clear0,
@@ -110,7 +110,7 @@ module host_regs #(
     localparam logic [15:0] DELAY_LAST    = 16'h0030;
 
     logic [4:0]  control;
-    logic [8:0]  events;
+    logic [9:0]  events;
     logic [4:0]  fe_spi;
     logic [6:0]  delay [17];
     logic        miso;
@@ -162,7 +162,7 @@ module host_regs #(
             delay_load    <= '0;
 
             // An event in the cycle of a clearing write stays set.
-            if (write_hit && rb_addr == EVENT) events <= (events & ~rb_wdata[8:0]) | event_set;
+            if (write_hit && rb_addr == EVENT) events <= (events & ~rb_wdata[9:0]) | event_set;
             else                               events <= events | event_set;
 
             if (write_hit) begin
@@ -203,7 +203,7 @@ module host_regs #(
                     FRAME_COUNT:   own_rdata <= frame_count;
                     COMB_PERIOD:   own_rdata <= {28'd0, comb_period};
                     BIN_FLIP:      own_rdata <= {30'd0, bin_flip_pending};
-                    EVENT:         own_rdata <= {23'd0, events};
+                    EVENT:         own_rdata <= {22'd0, events};
                     SAT_COUNT0:    own_rdata <= sat_count0;
                     SAT_COUNT1:    own_rdata <= sat_count1;
                     EPOCH:         own_rdata <= epoch_status;

@@ -14,6 +14,7 @@ module qspi_slave (
 
     output logic        req_dsp,
     output logic        req_comb,
+    output logic        req_sram,
     output logic        req_write,
     output logic [15:0] req_addr,
     output logic [31:0] req_wdata,
@@ -23,7 +24,10 @@ module qspi_slave (
     input  logic        error_dsp,
     input  logic        done_comb,
     input  logic [31:0] answer_comb,
-    input  logic        error_comb
+    input  logic        error_comb,
+    input  logic        done_sram,
+    input  logic [31:0] answer_sram,
+    input  logic        error_sram
 );
 
     localparam logic [7:0] WRITE = 8'h02;
@@ -83,16 +87,22 @@ module qspi_slave (
     logic        write_made;
     logic        write_sent;
     logic        target_comb;
+    logic        target_sram;
     logic        read_toggle_dsp;
     logic        read_toggle_comb;
+    logic        read_toggle_sram;
     logic        write_toggle_dsp;
     logic        write_toggle_comb;
+    logic        write_toggle_sram;
     logic        checked_dsp;
     logic        checked_comb;
+    logic        checked_sram;
     logic        write_failed;
     logic        done_dsp_seen;
     logic        done_comb_seen;
+    logic        done_sram_seen;
     logic        read_to_comb;
+    logic        read_to_sram;
     logic        answered;
     logic        answer_error;
     logic [31:0] answer;
@@ -111,13 +121,24 @@ module qspi_slave (
         .q   (done_comb_seen)
     );
 
+    cdc_sync u_done_sram_sync (
+        .clk (qspi_sck),
+        .rst (held_reset),
+        .d   (done_sram),
+        .q   (done_sram_seen)
+    );
+
     // Only one of the two toggles moves at a time (SCK edge or CS_N rise),
     // so the exclusive OR seen by the target never glitches.
     assign req_dsp  = read_toggle_dsp  ^ write_toggle_dsp;
     assign req_comb = read_toggle_comb ^ write_toggle_comb;
+    assign req_sram = read_toggle_sram ^ write_toggle_sram;
 
+    // 0400h to 04FFh belong to the sram domain
     assign target_comb  = req_addr[15:12] == 4'h1;
+    assign target_sram  = req_addr[15:8] == 8'h04;
     assign read_to_comb = address_now[15:12] == 4'h1;
+    assign read_to_sram = address_now[15:8] == 8'h04;
 
     // writes leave when CS_N rises
     always_ff @(posedge qspi_cs_n or posedge held_reset) begin
@@ -125,16 +146,30 @@ module qspi_slave (
             write_sent        <= 1'b0;
             write_toggle_dsp  <= 1'b0;
             write_toggle_comb <= 1'b0;
+            write_toggle_sram <= 1'b0;
         end else if (write_sent != write_made) begin
             write_sent <= write_made;
-            if (target_comb) write_toggle_comb <= ~write_toggle_comb;
-            else             write_toggle_dsp  <= ~write_toggle_dsp;
+            if (target_comb)      write_toggle_comb <= ~write_toggle_comb;
+            else if (target_sram) write_toggle_sram <= ~write_toggle_sram;
+            else                  write_toggle_dsp  <= ~write_toggle_dsp;
         end
     end
 
-    assign answered     = target_comb ? done_comb_seen == req_comb : done_dsp_seen == req_dsp;
-    assign answer_error = target_comb ? error_comb  : error_dsp;
-    assign answer       = target_comb ? answer_comb : answer_dsp;
+    always_comb begin
+        if (target_comb) begin
+            answered     = done_comb_seen == req_comb;
+            answer_error = error_comb;
+            answer       = answer_comb;
+        end else if (target_sram) begin
+            answered     = done_sram_seen == req_sram;
+            answer_error = error_sram;
+            answer       = answer_sram;
+        end else begin
+            answered     = done_dsp_seen == req_dsp;
+            answer_error = error_dsp;
+            answer       = answer_dsp;
+        end
+    end
 
     always_ff @(posedge qspi_sck or posedge held_reset) begin
         if (held_reset) begin
@@ -144,8 +179,10 @@ module qspi_slave (
             req_wdata        <= '0;
             read_toggle_dsp  <= 1'b0;
             read_toggle_comb <= 1'b0;
+            read_toggle_sram <= 1'b0;
             checked_dsp      <= 1'b0;
             checked_comb     <= 1'b0;
+            checked_sram     <= 1'b0;
             write_failed     <= 1'b0;
             shift_out        <= '0;
         end else begin
@@ -159,13 +196,18 @@ module qspi_slave (
                     checked_comb <= write_toggle_comb;
                     if (done_comb_seen != req_comb || error_comb) write_failed <= 1'b1;
                 end
+                if (checked_sram != write_toggle_sram) begin
+                    checked_sram <= write_toggle_sram;
+                    if (done_sram_seen != req_sram || error_sram) write_failed <= 1'b1;
+                end
             end
 
             if (count == 6'd5 && command == READ) begin
                 req_write <= 1'b0;
                 req_addr  <= address_now;
-                if (read_to_comb) read_toggle_comb <= ~read_toggle_comb;
-                else              read_toggle_dsp  <= ~read_toggle_dsp;
+                if (read_to_comb)      read_toggle_comb <= ~read_toggle_comb;
+                else if (read_to_sram) read_toggle_sram <= ~read_toggle_sram;
+                else                   read_toggle_dsp  <= ~read_toggle_dsp;
             end
 
             if (count == 6'd13 && command == WRITE) begin

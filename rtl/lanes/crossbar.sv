@@ -44,7 +44,8 @@ module crossbar #(
 
     output logic               xb_flip,
     output logic [31:0]        xb_flip_frame,
-    output logic [31:0]        xb_changed_mask
+    output logic [31:0]        xb_changed_mask,
+    output logic [159:0]       xb_lane_bin
 );
 
     typedef struct packed {
@@ -310,6 +311,15 @@ module crossbar #(
     assign xb_apply     = tag[4].apply;
     assign xb_seq       = tag[4].seq;
     assign xb_hist      = tag[4].hist;
+
+    // active bins of the frame at the output, taken with its slot 0
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            xb_lane_bin <= '0;
+        end else if (tag[3].valid && tag[3].slot == 5'd0) begin
+            for (int t = 0; t < 32; t++) xb_lane_bin[5*t +: 5] <= lane_table[bank][t][4:0];
+        end
+    end
 
     assign xb_flip         = tag[4].flip;
     assign xb_flip_frame   = tag[4].frame;

@@ -62,6 +62,7 @@ module lane_path #(
     output logic               eq_bad,
     output logic               eq_disabled,
     output logic               eq_untrained,
+    output logic [159:0]       lane_bin,
 
     // link samples
     output logic               rq_valid,
@@ -166,6 +167,7 @@ module lane_path #(
     logic [4:0]         xb_slot;
     logic signed [17:0] xb_i, xb_q;
     logic [3:0]         xb_seq, xb_hist;
+    logic [159:0]       xb_lane_bin;
 
     crossbar #(
         .L (L)
@@ -203,7 +205,8 @@ module lane_path #(
         .xb_hist         (xb_hist),
         .xb_flip         (xb_flip),
         .xb_flip_frame   (xb_flip_frame),
-        .xb_changed_mask (xb_changed_mask)
+        .xb_changed_mask (xb_changed_mask),
+        .xb_lane_bin     (xb_lane_bin)
     );
 
     assign xb_start = xb_valid && xb_slot == 5'd0;
@@ -282,6 +285,17 @@ module lane_path #(
         .eq_disabled  (eq_disabled),
         .eq_untrained (eq_untrained)
     );
+
+    // ------------------------------------------------------------------------
+    // Active bins for the correlator tap
+    // ------------------------------------------------------------------------
+    // The table of a frame is handed on after the previous frame's slot 31
+    // has left the equalizer, because the crossbar reads the next frame
+    // while the equalizer still puts out this one.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)                                lane_bin <= '0;
+        else if (!eq_valid || eq_slot == 5'd31) lane_bin <= xb_lane_bin;
+    end
 
     // ------------------------------------------------------------------------
     // Requantizer

@@ -4,7 +4,8 @@
 
 module link_framer #(
     parameter int LANES   = 24,
-    parameter int RELEASE = 512
+    parameter int RELEASE = 512,
+    parameter int EPOCH_LAG = 0
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -171,53 +172,89 @@ module link_framer #(
     // ========================================================================
     // Timeline side
     // ========================================================================
+    // The release is prepared a cycle ahead, and only the slot and frame
+    // checks are left to the release cycle. The registers are kept so that
+    // synthesis does not merge them with the timeline registers of the
+    // filterbanks, which sit far apart on the die.
     logic        started;
-    logic [4:0]  last_slot;
+    logic [4:0]  next_slot;
+    logic        wrap;
     logic [31:0] next_frame;
-    logic        restart;
+    logic [15:0] next_release;
     logic [4:0]  history;
+    logic        ready;
+
+    logic        in_order;
+    logic        frame_match;
+    logic        restart;
     logic        release_now;
 
-    assign restart     = !started || tl_slot != last_slot + 1'b1
-                      || (tl_slot == 5'd0 && tl_frame != next_frame);
-    assign release_now = tl_slot == 5'd0 && !restart && history >= 5'(BUFFERED - 1);
+    assign in_order    = tl_slot == next_slot;
+    assign frame_match = tl_frame == next_frame;
+    assign restart     = !started || !in_order || (wrap && !frame_match);
+    assign release_now = ready && in_order && frame_match;
 
+    (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            started    <= 1'b0;
-            last_slot  <= '0;
-            next_frame <= '0;
-            history    <= '0;
+            started      <= 1'b0;
+            next_slot    <= 5'd1;
+            wrap         <= 1'b0;
+            next_frame   <= '0;
+            next_release <= '0;
+            history      <= '0;
+            ready        <= 1'b0;
         end else begin
             started   <= 1'b1;
-            last_slot <= tl_slot;
-            if (tl_slot == 5'd0) next_frame <= tl_frame + 1'b1;
-            if (restart)                                        history <= '0;
-            else if (tl_slot == 5'd0 && history != 5'(BUFFERED)) history <= history + 1'b1;
+            next_slot <= tl_slot + 1'b1;
+            wrap      <= tl_slot == 5'd31;
+            ready     <= tl_slot == 5'd31 && !restart && history >= 5'(BUFFERED - 1);
+            if (tl_slot == 5'd0) begin
+                next_frame   <= tl_frame + 1'b1;
+                next_release <= tl_frame[15:0] + 16'd1 - 16'(BUFFERED);
+            end
+            if (restart)                                  history <= '0;
+            else if (wrap && history != 5'(BUFFERED))     history <= history + 1'b1;
         end
     end
 
     // per-frame header, sampled when sample 32f enters the filterbank
-    logic [36:0] header [16];
+    logic [28:0] header [16];
+    logic [7:0]  epoch_log [16];
     logic [36:0] header_out;
 
-    assign header_out = header[tl_frame[3:0]];
+    assign header_out = {header[next_release[3:0]], epoch_log[next_release[3:0]]};
+
+    // The epoch of frame f is taken EPOCH_LAG frames after sample 32f,
+    // because its source may decide the apply of a frame after the frame.
+    // The status comes from units across the die, so it is sampled into
+    // registers and written one cycle later. A release never reads an entry
+    // in the cycle after its write.
+    logic        header_we;
+    logic [3:0]  header_index;
+    logic [28:0] header_data;
+    logic [7:0]  epoch_data;
 
     always_ff @(posedge clk) begin
-        if (tl_slot == 5'd0)
-            header[tl_frame[3:0]] <= {training_frozen, aligned, adc1_lost, adc0_lost, ref_lost,
-                                      pps_tag, epoch};
+        header_we <= tl_slot == 5'd0;
+        if (tl_slot == 5'd0) begin
+            header_index <= tl_frame[3:0];
+            header_data  <= {training_frozen, aligned, adc1_lost, adc0_lost, ref_lost, pps_tag};
+            epoch_data   <= epoch;
+        end
+        if (header_we) begin
+            header[header_index]                    <= header_data;
+            epoch_log[header_index - 4'(EPOCH_LAG)] <= epoch_data;
+        end
     end
 
     // completion marks, tagged with frame bits [11:4]
     logic [15:0] complete;
     logic [7:0]  complete_tag [16];
-    logic [15:0] release_frame;
     logic        release_late;
 
-    assign release_frame = tl_frame[15:0] - 16'(BUFFERED);
-    assign release_late  = !complete[tl_frame[3:0]]
-                        || complete_tag[tl_frame[3:0]] != release_frame[11:4];
+    assign release_late = !complete[next_release[3:0]]
+                       || complete_tag[next_release[3:0]] != next_release[11:4];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -258,8 +295,8 @@ module link_framer #(
             if (release_now) begin
                 a_valid    <= 1'b1;
                 a_word     <= '0;
-                a_index    <= tl_frame[3:0];
-                a_frame    <= release_frame;
+                a_index    <= next_release[3:0];
+                a_frame    <= next_release;
                 a_late     <= release_late;
                 a_header   <= header_out;
                 late_event <= release_late;

@@ -13,6 +13,7 @@ module comb_playout #(
     input  logic        comb_run,
     input  logic [3:0]  comb_period,
     output logic        comb_playing_dsp,
+    output logic        comb_active_dsp,
 
     input  logic        clk,
     input  logic        rst,
@@ -74,6 +75,13 @@ module comb_playout #(
         .rst (rst_dsp),
         .d   (comb_playing),
         .q   (comb_playing_dsp)
+    );
+
+    cdc_sync u_active_sync (
+        .clk (clk_dsp),
+        .rst (rst_dsp),
+        .d   (comb_active),
+        .q   (comb_active_dsp)
     );
 
     // ========================================================================

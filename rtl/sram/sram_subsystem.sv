@@ -19,6 +19,7 @@ module sram_subsystem #(
     input  logic              comb_run,
     input  logic [3:0]        comb_period,
     output logic              comb_playing,
+    output logic              comb_active_dsp,
 
     input  logic [1:0]        rq_valid,
     input  logic [1:0][4:0]   rq_slot,
@@ -155,6 +156,7 @@ module sram_subsystem #(
         .comb_run         (comb_run),
         .comb_period      (comb_period),
         .comb_playing_dsp (comb_playing),
+        .comb_active_dsp  (comb_active_dsp),
         .clk              (clk_sram),
         .rst              (rst_sram),
         .snapshot_hold    (snapshot_hold),

@@ -61,7 +61,12 @@ module javelina_top #(
     logic       rst_host;
     logic [1:0] rst_dsp_adc;
     logic       rst_dsp_sram;
+
+    // The distributor also samples this reset as data, to keep an apply
+    // that was decided before the crossing reset.
+    /* verilator lint_off SYNCASYNCNET */
     logic       rst_dsp_comb;
+    /* verilator lint_on SYNCASYNCNET */
 
     logic [1:0] adc_lost;
     logic [4:0] reset_request;
@@ -119,6 +124,8 @@ module javelina_top #(
 
     logic             align_enable;
     logic             realign;
+    logic             check_done;
+    logic             check_failed;
     logic [1:0]       band_fault;
     logic [1:0]       released;
     logic [31:0]      strobes;
@@ -181,8 +188,8 @@ module javelina_top #(
         .in_sample    (in_sample),
         .in_bad       (in_bad),
         .realign      (realign),
-        .strobe_seen  (),
-        .check_failed (),
+        .strobe_seen  (check_done),
+        .check_failed (check_failed),
         .band_fault   (band_fault),
         .released     (released),
         .strobes      (strobes),
@@ -231,6 +238,7 @@ module javelina_top #(
     logic [1:0]              xb_flip;
     logic [1:0][31:0]        xb_flip_frame;
     logic [1:0][31:0]        xb_changed_mask;
+    logic [1:0][159:0]       lane_bin;
 
     logic                    rb_wr;
     logic                    rb_rd;
@@ -316,6 +324,7 @@ module javelina_top #(
             .eq_bad            (eq_bad[b]),
             .eq_disabled       (eq_disabled[b]),
             .eq_untrained      (eq_untrained[b]),
+            .lane_bin          (lane_bin[b]),
             .rq_valid          (rq_valid[b]),
             .rq_slot           (rq_slot[b]),
             .rq_frame          (rq_frame[b]),
@@ -326,41 +335,166 @@ module javelina_top #(
     end
 
     // ========================================================================
-    // Comb domain units, not yet built
+    // Frame-level training conditions
     // ========================================================================
-    // Stand-in for comb_correlator, update_engine and coef_distributor. It
-    // drives their outputs to the values of an engine that never trains.
-    logic [7:0]  epoch;
-    logic [31:0] epoch_status;
-    logic [31:0] apply_errors;
-    logic [31:0] windows;
-    logic        training_frozen;
+    logic        comb_run;
+    logic        train_enable;
+    logic [3:0]  comb_period;
+    logic [3:0]  active_period;
+    logic [12:0] period_mask;
+    logic        comb_active;
+    logic        comb_active_last;
+    logic        comb_drop;
+    logic        comb_boundary;
     logic        comb_playing;
-    logic        apply_overrun;
-    logic        apply_cancelled;
+    logic        playing_now;
+    logic        training_frozen;
+    logic        frozen_frame;
+    logic [7:0]  playing_history;
+    logic [7:0]  train_history;
+    logic [2:0]  loop_next;
+    logic [2:0]  loop_index;
 
-    logic comb_run;
-    logic train_enable;
-
-    always_comb begin : comb_units_idle
-        coef_we         = 1'b0;
-        coef_band       = 1'b0;
-        coef_slot       = '0;
-        coef_sel        = '0;
-        coef_data       = '0;
-        apply_valid     = 1'b0;
-        apply_frame     = '0;
-        apply_mask      = '0;
-        untrained_mask  = '1;
-        epoch           = '0;
-        epoch_status    = '0;
-        apply_errors    = '0;
-        windows         = '0;
-        training_frozen = train_enable;
-        comb_playing    = 1'b0;
-        apply_overrun   = 1'b0;
-        apply_cancelled = 1'b0;
+    // COMB_PERIOD is taken at every global alignment
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp)      active_period <= 4'd13;
+        else if (realign) active_period <= comb_period;
     end
+
+    assign period_mask = 13'((14'd1 << active_period) - 14'd1);
+
+    // The play-out reports PLAY about a microsecond after the boundary, so
+    // the frame-level flag is set by the boundary that requests the start.
+    // The sram side only takes it down, on an sram reset or when the player
+    // falls idle (underrun or snapshot). A resync keeps the player active.
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) comb_active_last <= 1'b0;
+        else         comb_active_last <= comb_active;
+    end
+
+    assign comb_drop     = rst_dsp_sram || (comb_active_last && !comb_active);
+    assign comb_boundary = tl_aligned && (tl_frame[12:0] & period_mask) == '0;
+    assign playing_now   = tl_slot == 5'd0 ? comb_run && !comb_drop && (comb_playing || comb_boundary)
+                                           : comb_playing && !comb_drop;
+
+    // Training frozen describes frame m as sample 32m enters the filterbank.
+    assign training_frozen = train_enable && (ref_lost || (|adc_lost) || (|in_bad) || !playing_now);
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            comb_playing    <= 1'b0;
+            frozen_frame    <= 1'b0;
+            playing_history <= '0;
+            train_history   <= '0;
+        end else begin
+            comb_playing <= playing_now;
+            if (tl_slot == 5'd0) begin
+                frozen_frame                   <= training_frozen;
+                playing_history[tl_frame[2:0]] <= playing_now;
+                train_history[tl_frame[2:0]]   <= train_enable;
+            end else if (!playing_now) begin
+                playing_history[tl_frame[2:0]] <= 1'b0;
+            end
+        end
+    end
+
+    // The distributor decides frame m about two frames after the timeline
+    // has passed it, so it reads the flags of that frame from the history.
+    // It uses them at xb_start (frame xb_frame) and at the boundary that
+    // follows (frame xb_frame + 1).
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp)          loop_next <= '0;
+        else if (xb_start[0]) loop_next <= xb_frame[0][2:0] + 3'd1;
+    end
+
+    assign loop_index = xb_start[0] ? xb_frame[0][2:0] : loop_next;
+
+    // ========================================================================
+    // Update loop
+    // ========================================================================
+    logic [7:0]   epoch;
+    logic [31:0]  epoch_status;
+    logic [31:0]  apply_errors;
+    logic [31:0]  windows;
+    logic         apply_overrun;
+    logic         apply_cancelled;
+    logic         loop_fault;
+    logic [2:0]   loop_gain_shift;
+    logic         phase_loop_enable;
+    logic [23:0]  target_delay;
+    logic [55:0]  tone_offset;
+    logic [71:0]  fit_weight;
+    logic [71:0]  center_weight;
+
+    update_loop #(
+        .L (L)
+    ) u_update_loop (
+        .clk_dsp           (clk_dsp),
+        .rst_dsp           (rst_dsp),
+        .rst_dsp_comb      (rst_dsp_comb),
+        .period            (active_period),
+        .train_enable      (train_history[loop_index]),
+        .comb_playing      (playing_history[loop_index]),
+        .check_done        (check_done),
+        .check_failed      (check_failed),
+        .realign           (realign),
+        .fb0_valid         (fb_valid[0]),
+        .fb0_frame         (fb_frame[0]),
+        .fb0_bad           (fb_bad[0]),
+        .fb1_valid         (fb_valid[1]),
+        .fb1_frame         (fb_frame[1]),
+        .fb1_bad           (fb_bad[1]),
+        .xb_start          (xb_start[0]),
+        .xb_frame          (xb_frame[0]),
+        .xb0_flip          (xb_flip[0]),
+        .xb0_changed_mask  (xb_changed_mask[0]),
+        .xb1_flip          (xb_flip[1]),
+        .xb1_changed_mask  (xb_changed_mask[1]),
+        .lane_bin0         (lane_bin[0]),
+        .lane_bin1         (lane_bin[1]),
+        .eq0_valid         (eq_valid[0]),
+        .eq0_slot          (eq_slot[0]),
+        .eq0_frame         (eq_frame[0]),
+        .eq0_i             (eq_i[0]),
+        .eq0_q             (eq_q[0]),
+        .eq0_bad           (eq_bad[0]),
+        .eq0_disabled      (eq_disabled[0]),
+        .eq0_untrained     (eq_untrained[0]),
+        .eq1_valid         (eq_valid[1]),
+        .eq1_slot          (eq_slot[1]),
+        .eq1_frame         (eq_frame[1]),
+        .eq1_i             (eq_i[1]),
+        .eq1_q             (eq_q[1]),
+        .eq1_bad           (eq_bad[1]),
+        .eq1_disabled      (eq_disabled[1]),
+        .eq1_untrained     (eq_untrained[1]),
+        .coef_we           (coef_we),
+        .coef_band         (coef_band),
+        .coef_slot         (coef_slot),
+        .coef_sel          (coef_sel),
+        .coef_data         (coef_data),
+        .apply_valid       (apply_valid),
+        .apply_frame       (apply_frame),
+        .apply_mask0       (apply_mask[0]),
+        .apply_mask1       (apply_mask[1]),
+        .untrained_mask0   (untrained_mask[0]),
+        .untrained_mask1   (untrained_mask[1]),
+        .epoch_status      (epoch_status),
+        .apply_errors      (apply_errors),
+        .epoch             (epoch),
+        .event_overrun     (apply_overrun),
+        .event_cancel      (apply_cancelled),
+        .loop_fault        (loop_fault),
+        .clk_comb          (clk_comb),
+        .rst_comb          (rst_comb),
+        .loop_gain_shift   (loop_gain_shift),
+        .phase_loop_enable (phase_loop_enable),
+        .target_delay      (target_delay),
+        .tone_offset       (tone_offset),
+        .fit_weight        (fit_weight),
+        .center_weight     (center_weight),
+        .windows           (windows)
+    );
 
     // ========================================================================
     // Link
@@ -385,8 +519,12 @@ module javelina_top #(
         .pps_event ()
     );
 
+    // The distributor decides the apply of frame F at its boundary, about
+    // two and a half frames after sample 32F, so the epoch is taken three
+    // frames late.
     link_framer #(
-        .LANES (L)
+        .LANES     (L),
+        .EPOCH_LAG (3)
     ) u_link_framer (
         .clk             (clk_dsp),
         .rst             (rst_dsp),
@@ -441,6 +579,7 @@ module javelina_top #(
     logic        qspi_io_oe;
     logic        req_dsp;
     logic        req_comb;
+    logic        req_sram;
     logic        req_write;
     logic [15:0] req_addr;
     logic [31:0] req_wdata;
@@ -450,10 +589,14 @@ module javelina_top #(
     logic        done_comb;
     logic [31:0] answer_comb;
     logic        error_comb;
+    logic        done_sram;
+    logic [31:0] answer_sram;
+    logic        error_sram;
     logic [8:0]  status;
-    logic [8:0]  event_set;
+    logic [9:0]  event_set;
     logic [1:0]  adc_lost_last;
     logic        ref_lost_last;
+    logic        loop_fault_last;
 
     assign qspi_io    = qspi_io_oe ? qspi_io_out : 4'bzzzz;
     assign qspi_io_in = qspi_io;
@@ -467,6 +610,7 @@ module javelina_top #(
         .qspi_io_oe  (qspi_io_oe),
         .req_dsp     (req_dsp),
         .req_comb    (req_comb),
+        .req_sram    (req_sram),
         .req_write   (req_write),
         .req_addr    (req_addr),
         .req_wdata   (req_wdata),
@@ -475,24 +619,30 @@ module javelina_top #(
         .error_dsp   (error_dsp),
         .done_comb   (done_comb),
         .answer_comb (answer_comb),
-        .error_comb  (error_comb)
+        .error_comb  (error_comb),
+        .done_sram   (done_sram),
+        .answer_sram (answer_sram),
+        .error_sram  (error_sram)
     );
 
     // status and event bits
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
-            adc_lost_last <= '0;
-            ref_lost_last <= 1'b0;
+            adc_lost_last   <= '0;
+            ref_lost_last   <= 1'b0;
+            loop_fault_last <= 1'b0;
         end else begin
-            adc_lost_last <= adc_lost;
-            ref_lost_last <= ref_lost;
+            adc_lost_last   <= adc_lost;
+            ref_lost_last   <= ref_lost;
+            loop_fault_last <= loop_fault;
         end
     end
 
-    assign status    = {link_phase_good, comb_playing, training_frozen, adc_lost,
+    assign status    = {link_phase_good, comb_playing, frozen_frame, adc_lost,
                         ref_lost, released, tl_aligned};
-    assign event_set = {late_event, apply_cancelled, adc_lost & ~adc_lost_last,
-                        ref_lost && !ref_lost_last, apply_overrun, realign, band_fault};
+    assign event_set = {loop_fault && !loop_fault_last, late_event, apply_cancelled,
+                        adc_lost & ~adc_lost_last, ref_lost && !ref_lost_last, apply_overrun,
+                        realign, band_fault};
 
     host_regs #(
         .LANES (L)
@@ -517,10 +667,10 @@ module javelina_top #(
         .train_enable      (train_enable),
         .untrained_invalid (untrained_invalid),
         .irq_enable        (),
-        .active_period     (4'd13),
+        .active_period     (active_period),
         .status            (status),
         .frame_count       (tl_frame),
-        .comb_period       (),
+        .comb_period       (comb_period),
         .bin_flip          (bin_flip),
         .bin_flip_pending  (bin_flip_pending),
         .event_set         (event_set),
@@ -562,79 +712,79 @@ module javelina_top #(
         .cb_wdata          (),
         .cb_rdata_in       ('0),
         .cb_ack_in         (1'b0),
-        .loop_gain_shift   (),
-        .phase_loop_enable (),
-        .target_delay      (),
-        .tone_offset       (),
-        .fit_weight        (),
-        .center_weight     (),
+        .loop_gain_shift   (loop_gain_shift),
+        .phase_loop_enable (phase_loop_enable),
+        .target_delay      (target_delay),
+        .tone_offset       (tone_offset),
+        .fit_weight        (fit_weight),
+        .center_weight     (center_weight),
         .windows           (windows)
     );
 
     // ========================================================================
-    // SRAM and DAC, held idle
+    // SRAM and DAC
     // ========================================================================
-    // The SRAM clock is forwarded from clk_dsp, which leads clk_sram by
-    // 2.5 ns, so the read data is captured late in its window.
-    logic        sram_dq_unused;
-    logic [35:0] sram_dq_in;
+    logic        sb_wr;
+    logic        sb_rd;
+    logic [15:0] sb_addr;
+    logic [31:0] sb_wdata;
+    logic [31:0] sb_rdata;
+    logic        sb_ack;
 
-    ODDRX1F u_sram_clk (
-        .SCLK (clk_dsp),
-        .RST  (rst_dsp),
-        .D0   (1'b1),
-        .D1   (1'b0),
-        .Q    (sram_clk)
+    host_bridge u_sram_bridge (
+        .clk         (clk_sram),
+        .rst         (rst_sram),
+        .req_toggle  (req_sram),
+        .req_write   (req_write),
+        .req_addr    (req_addr),
+        .req_wdata   (req_wdata),
+        .done_toggle (done_sram),
+        .answer      (answer_sram),
+        .error       (error_sram),
+        .bus_wr      (sb_wr),
+        .bus_rd      (sb_rd),
+        .bus_addr    (sb_addr),
+        .bus_wdata   (sb_wdata),
+        .bus_rdata   (sb_rdata),
+        .bus_ack     (sb_ack)
     );
 
-    always_ff @(posedge clk_sram or posedge rst_sram) begin
-        if (rst_sram) begin
-            sram_addr  <= '0;
-            sram_ce_n  <= 1'b1;
-            sram_we_n  <= 1'b1;
-            sram_oe_n  <= 1'b1;
-            sram_adv_n <= 1'b0;
-        end else begin
-            sram_addr  <= '0;
-            sram_ce_n  <= 1'b1;
-            sram_we_n  <= 1'b1;
-            sram_oe_n  <= 1'b1;
-            sram_adv_n <= 1'b0;
-        end
-    end
-
-    assign sram_dq    = {36{1'bz}};
-    assign sram_dq_in = sram_dq;
-
-    assign sram_dq_unused = ^sram_dq_in;
-
-    // DAC at two's complement zero, clock delayed a quarter period
-    logic dac_clk_early;
-
-    for (genvar i = 0; i < 7; i++) begin : g_dac
-        ODDRX1F u_oddr (
-            .SCLK (clk_sram),
-            .RST  (rst_sram),
-            .D0   (1'b0),
-            .D1   (1'b0),
-            .Q    (dac_data_p[i])
-        );
-    end
-
-    ODDRX1F u_dac_clk (
-        .SCLK (clk_sram),
-        .RST  (rst_sram),
-        .D0   (1'b1),
-        .D1   (1'b0),
-        .Q    (dac_clk_early)
-    );
-
-    DELAYG #(
-        .DEL_MODE  ("USER_DEFINED"),
-        .DEL_VALUE (100)
-    ) u_dac_clk_delay (
-        .A (dac_clk_early),
-        .Z (dac_clk_p)
+    sram_subsystem #(
+        .L (L)
+    ) u_sram (
+        .clk_dsp         (clk_dsp),
+        .rst_dsp         (rst_dsp),
+        .rst_dsp_sram    (rst_dsp_sram),
+        .clk_sram        (clk_sram),
+        .rst_sram        (rst_sram),
+        .tl_slot         (tl_slot),
+        .tl_frame        (tl_frame),
+        .tl_aligned      (tl_aligned),
+        .in_sample       (in_sample),
+        .comb_run        (comb_run),
+        .comb_period     (active_period),
+        .comb_playing    (),
+        .comb_active_dsp (comb_active),
+        .rq_valid        (rq_valid),
+        .rq_slot         (rq_slot),
+        .rq_i            (rq_i),
+        .rq_q            (rq_q),
+        .rq_invalid      (rq_invalid),
+        .rb_wr           (sb_wr),
+        .rb_rd           (sb_rd),
+        .rb_addr         (sb_addr),
+        .rb_wdata        (sb_wdata),
+        .rb_rdata        (sb_rdata),
+        .rb_ack          (sb_ack),
+        .dac_data_p      (dac_data_p),
+        .dac_clk_p       (dac_clk_p),
+        .sram_clk        (sram_clk),
+        .sram_addr       (sram_addr),
+        .sram_dq         (sram_dq),
+        .sram_ce_n       (sram_ce_n),
+        .sram_we_n       (sram_we_n),
+        .sram_oe_n       (sram_oe_n),
+        .sram_adv_n      (sram_adv_n)
     );
 
 endmodule

@@ -64,7 +64,7 @@ fi
 cells=$(yosys-config --datdir)
 sources=("$cells/ecp5/common_sim.vh" "$cells/ecp5/ccu2c_sim.vh" "$cells/simcells.v"
          tb/gate/ecp5_gate_cells.sv tb/models/ecp5_clocks.sv tb/models/ecp5_ddr.sv tb/models/ecp5_delay.sv
-         tb/top/sram_stub.sv tb/top/tb_top.sv "$netlist")
+         tb/unit/sram/sram_model.sv tb/top/tb_top.sv "$netlist")
 for file in "${sources[@]}"; do
     [ -f "$file" ] || { echo "gate run.sh: $file is missing" >&2; exit 1; }
 done

@@ -48,7 +48,7 @@ lanes=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["L"])' 
 # Packages go first because Verilator needs them declared before use.
 mapfile -t rtl < <(find "$rtl_dir" -name '*.sv' | sort | awk '/_pkg\.sv$/ { print; next } { rest[++n] = $0 } END { for (i = 1; i <= n; i++) print rest[i] }')
 [ -f "$rtl_dir/top/javelina_top.sv" ] || { echo "run.sh: $rtl_dir/top/javelina_top.sv is missing" >&2; exit 1; }
-sources=(tb/models/*.sv tb/top/sram_stub.sv tb/top/tb_top.sv "${rtl[@]}")
+sources=(tb/models/*.sv tb/unit/sram/sram_model.sv tb/top/tb_top.sv "${rtl[@]}")
 
 flags=(--binary --timing -O2 --top-module tb_top -GL="$lanes" -Wno-fatal -Wno-lint -Wno-style
        -Wno-MULTITOP -Wno-TIMESCALEMOD)

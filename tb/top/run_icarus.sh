@@ -50,7 +50,7 @@ out=build/tb/icarus/$name
 mkdir -p "$out"
 mapfile -t rtl < <(rtl_files)
 if ! iverilog -g2012 -s tb_top -P tb_top.L="$lanes" -o "$out/tb_top.vvp" \
-        tb/models/*.sv tb/top/sram_stub.sv tb/top/tb_top.sv "${rtl[@]}" > "$out/build.log" 2>&1; then
+        tb/models/*.sv tb/unit/sram/sram_model.sv tb/top/tb_top.sv "${rtl[@]}" > "$out/build.log" 2>&1; then
     grep -v 'constant selects in always_' "$out/build.log" | head -40 >&2
     echo "run_icarus.sh: Icarus build failed, see $out/build.log" >&2
     exit 1

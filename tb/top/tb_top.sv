@@ -91,14 +91,26 @@ module tb_top;
         .fe_ctrl       (fe_ctrl)
     );
 
-    sram_stub sram (
-        .clk   (sram_clk),
-        .addr  (sram_addr),
-        .dq    (sram_dq),
-        .ce_n  (sram_ce_n),
-        .we_n  (sram_we_n),
-        .oe_n  (sram_oe_n),
-        .adv_n (sram_adv_n)
+    // The SRAM model of the unit test, with its board and pad delays. Bus
+    // contention is checked in the unit test, where the pad enable is seen.
+    logic   sram_check = 1'b0;
+    int     sram_errors;
+    longint sram_reads;
+    longint sram_writes;
+
+    sram_model sram (
+        .sram_clk     (sram_clk),
+        .sram_addr    (sram_addr),
+        .sram_dq      (sram_dq),
+        .sram_ce_n    (sram_ce_n),
+        .sram_we_n    (sram_we_n),
+        .sram_oe_n    (sram_oe_n),
+        .sram_adv_n   (sram_adv_n),
+        .fpga_drive   (1'b0),
+        .check_enable (sram_check),
+        .errors       (sram_errors),
+        .reads        (sram_reads),
+        .writes       (sram_writes)
     );
 
     // ========================================================================
@@ -867,6 +879,7 @@ module tb_top;
         #1;
         wait_until(reset_end);
         check_control("at the end of the reset sequence");
+        sram_check = 1'b1;
     end
 
     // ========================================================================

@@ -68,7 +68,11 @@ module tb_host;
         .error_dsp   (error_dsp),
         .done_comb   (done_comb),
         .answer_comb (answer_comb),
-        .error_comb  (error_comb)
+        .error_comb  (error_comb),
+        .req_sram    (),
+        .done_sram   (1'b0),
+        .answer_sram (32'd0),
+        .error_sram  (1'b1)
     );
 
     logic         rb_wr, rb_rd;
@@ -76,7 +80,7 @@ module tb_host;
     logic [31:0]  rb_wdata;
     logic [31:0]  unit_rdata;
     logic         unit_ack;
-    logic [8:0]   event_set = '0;
+    logic [9:0]   event_set = '0;
     logic [1:0]   bin_flip;
     logic         sat_clear0, sat_clear1;
     logic [4:0]   reset_request;
