@@ -503,7 +503,13 @@ def run(case, adc):
     status |= np.where(ref_shown, STATUS_REF_LOST, 0)
     status |= np.where(adc_shown[0], STATUS_ADC0_LOST, 0)
     status |= np.where(adc_shown[1], STATUS_ADC1_LOST, 0)
-    loss = bands.ref_lost | bands.adc_lost[0] | bands.adc_lost[1] | bands.bad[0] | bands.bad[1]
+    # A band counts as bad for the frozen bit when it is bad as sample 32m
+    # enters, so a band that goes bad inside frame m freezes from m + 1.
+    def previous(flags):
+        return np.concatenate(([False], flags[:-1]))
+
+    loss = ref_shown | adc_shown[0] | adc_shown[1]
+    loss = loss | (bands.bad[0] & previous(bands.bad[0])) | (bands.bad[1] & previous(bands.bad[1]))
     frozen = train & (loss | ~bands.comb_playing)
     status |= np.where(frozen, STATUS_FROZEN, 0)
 

@@ -216,9 +216,10 @@ def test_bad_frame_cancels_band(bad_frame):
         expected = [0 if hit else subset_mask(window, 0), subset_mask(window, 1)]
         assert records[window] == (target, expected), "window %d, bad frames %d..%d" % (
             window, bad_frame, release - 1)
+    # the gap acts inside bad_frame, so the status shows it from the next frame
     frozen = status_bits(result, 4)
     m = np.arange(frozen.size)
-    assert frozen.tolist() == ((m >= bad_frame) & (m < release)).astype(np.int64).tolist()
+    assert frozen.tolist() == ((m >= bad_frame + 1) & (m < release)).astype(np.int64).tolist()
 
 
 # ----------------------------------------------------------------------------
