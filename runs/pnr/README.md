@@ -1,0 +1,54 @@
+# Place-and-Route Runs of the Whole Design
+
+Every run places and routes the whole top level on LFE5U-85F CABGA554 with
+`make pnr` (`flow/pnr.sh`: `nextpnr-ecp5 --placer static`, no
+`--timing-allow-fail`, no `--lpf-allow-unconstrained`), checks every clock
+from the routed log, the clock crossings against `flow/crossings.tsv` and
+hold from the SDF with `tools/hold_check.py` (150 ps skew allowance, an
+assumed figure). Figures are the post-route ones.
+
+## Runs
+
+The table below lists each run. Runs 1 to 3 had neither the update loop nor
+the SRAM subsystem in the top level, which held their outputs at idle values.
+
+| Run | Design | Synthesis | Grade | Seed | dsp (MHz) | comb (MHz) | Other clocks | Hold slack | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | `bb47645` plus in-progress multiplier edits | default | 8 | 1 | 97.92 | 195.35 | met | 51 ps | dsp misses |
+| 2 | `63d03ac` plus in-progress multiplier edits | default | 8 | 1 | 90.01 | 191.42 | met | 119 ps | dsp misses |
+| 2b | `e5b8409` | `-nowidelut` | 8 | 1 | 103.83 | 167.59 | met | not run | met |
+| 3 | `3c700e4` | `-nowidelut` | 8 | 2 | 86.87 | 175.01 | met | 116 ps | dsp misses |
+| 3 | `3c700e4` | `-nowidelut` | 7 | 1 | 78.83 | 149.77 | met | 78 ps | dsp misses |
+| 3 | `3c700e4` | `-nowidelut` | 8 | 1 | none | none | none | none | stopped after 30 min of routing |
+
+Run 2b was a synthesis-option comparison on a copy of the sources, without
+the SDF hold check. Utilization of run 3 at grade 8 was 20,994 of 83,640
+logic cells (25.1%), 21,083 flip-flops, 45 of 208 block RAMs, 112 of 156
+multipliers and 119 I/O.
+
+## Cause of the dsp misses
+
+In every run the worst dsp path starts at a registered copy of the
+filterbank timeline (`slot_last` of band 1), runs through a carry-chain
+comparison and then through logic of band 0's filterbank, the link framer
+and a host register, with three quarters of the delay in routing across the
+die:
+
+    clk-to-q  0.40  0.40 Source g_band[1].u_filterbank.slot_last_TRELLIS_FF_Q_4.Q
+    routing   1.64  4.82 Net g_band[0].u_filterbank.hold_bad_... (105,47) -> (80,48)
+    routing   3.01  8.00 Net u_link_framer.ram_wdata_... -> (13,50)
+    routing   2.64 10.83 Net u_link_framer.release_late_... (13,50) -> (51,41)
+    1.94 ns logic, 9.57 ns routing   (run 3, grade 8, seed 2)
+
+Yosys merges identical flip-flops and identical timeline comparisons of
+different units after flattening, so the units share one copy of the
+timeline decode and its fan-out spans the die. Synthesis without wide LUT
+multiplexers (`-nowidelut`) shortened it enough to pass on one seed (run 2b)
+but not on another (run 3). The fix being made is to give each unit its own
+registered timeline decisions, so that no single-cycle path leaves a unit.
+
+## Pictures
+
+`run01_g8_s1_placement.png`, `run02_g8_s1_placement.png` and
+`run03_g8_s2_placement.png` show the density of placed cells (darker is
+denser), made from the placer's SVG by `tools/placement_png.py`.
