@@ -359,7 +359,7 @@ ports unconstrained. The results are listed below.
 ================  ===================  =========  ========  ====  =====
 Unit              Clock                Target     Reached   LUT4  FF
 ================  ===================  =========  ========  ====  =====
-``link_framer``   dsp                  133 MHz    153 MHz   986   653
+``link_framer``   dsp                  133 MHz    145 MHz   1079  713
 ``link_tx``       ``sclk``             133 MHz    321 MHz   87    128
 ``link_tx``       200 MHz fabric       267 MHz    382 MHz
 ``link_tx``       dsp                  133 MHz    206 MHz
