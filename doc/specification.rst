@@ -421,3 +421,31 @@ A frame of 32 words of 32 bits is sent in 320 ns on eight pairs at 400 Mb/s,
 a line rate of 3.2 Gb/s. With ``L = 24`` the channel samples take 24 words
 (768 bits per frame, 2.4 Gb/s), and with ``L = 26`` they take 26 words (832
 bits, 2.6 Gb/s) and leave word 30 as the only spare word.
+
+6. Resources
+============
+
+The resources of each unit are listed below against the requirements'
+estimates. Unit figures come from synthesis of the unit alone, as recorded
+in its own document. A carry cell (``CCU2C``) holds two LUTs and is counted
+as two.
+
+=====================================  =====  ==========  ========  =====  ======
+Unit                                   Count  LUTs each   Estimate  RAMs   Mults
+=====================================  =====  ==========  ========  =====  ======
+Filterbank, 64 bins                    2      3,560       4,000     14     32
+Lane path (crossbar share, Farrow,     2      5,548       8,500     12     24
+equalizer, requantizer)
+Update loop (tap, correlator, engine,  1      14,712      8,000     17     14
+distributor)
+SRAM subsystem                         1      2,934       3,000     0      0
+Link framer                            1      1,079       2,500     1      0
+=====================================  =====  ==========  ========  =====  ======
+
+The whole design, synthesized with ``synth_ecp5 -nowidelut`` at ``L = 24``,
+takes 27,683 LUT4 and 5,442 carry cells (38,567 LUTs against the estimate of
+44,900), 34,490 flip-flops, 70 of 208 block RAMs (34%, against 138 estimated)
+and 126 of 156 multipliers (81%, against 114 estimated). The filterbank FFT
+uses 12 multipliers instead of 8, and the update loop uses 14 instead of 12
+for the fit and the tap rotation. Placed, the design fills 42,918 of 83,640
+logic cells (51%).

@@ -14,7 +14,7 @@ mkdir -p "$out"
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
     --json "$netlist" --lpf flow/javelina.lpf \
-    --placer static --seed "$seed" \
+    --placer static --router router2 --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/javelina.config" \
     --placed-svg "$out/placement.svg" \
