@@ -43,7 +43,7 @@ tb: cases
 	bash tools/run_cases.sh
 
 icarus: cases
-	bash tb/top/run_icarus.sh $(BUILD)/cases/smoke
+	bash tb/top/run_icarus.sh $(BUILD)/cases/smoke --four-state
 
 gate: cases
 	bash tb/gate/run.sh $(BUILD)/cases/smoke

@@ -270,12 +270,110 @@ and the start with offset 1 is right at once.
 6. Four-State Run
 -----------------
 
-In Icarus every variable starts unknown. From the end of the reset sequence
-the testbench checks ``host_irq``, ``link_frame_p``, ``link_clk_p``,
-``link_data_p``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n`` and
-``fe_spi_cs_n`` at that moment and at every change after it, and any X or
-Z fails the run. ``run_icarus.sh`` compares the first 16 frames of the
-range unless ``--last-frame`` is given.
+6.1 Checks
+~~~~~~~~~~
+
+In Icarus every variable starts unknown, so an output that depends on a
+register without a reset or a model without a start value shows X.
+``run_icarus.sh`` builds ``tb_top`` with ``FOUR_STATE`` defined. From the end
+of the reset sequence the testbench checks the outputs below at that moment
+and at every change after it, and any X or Z fails the run. The output clocks
+are watched only in this build, because they wake the check at every edge.
+
+==========================================================  ===================
+Outputs                                                     Watched in
+==========================================================  ===================
+``host_irq``, ``link_frame_p``, ``link_clk_p``,             Icarus and
+``link_data_p``, ``sram_ce_n``, ``sram_we_n``,              Verilator
+``sram_oe_n``, ``fe_spi_cs_n``
+``sram_adv_n``, ``sram_clk``, ``dac_clk_p``,                Icarus
+``fe_spi_sck``
+==========================================================  ===================
+
+The first two host reads (``ID`` and ``PARAM``, section 3.2) must return a
+status byte without X, with the ready bit set and the error bits clear, and
+data equal to the expected value under its mask, with X counted as a
+difference. A ``$readmemh`` that cannot open its file is only reported by
+Icarus, which then runs on with X in the memory, so ``run_icarus.sh`` fails
+on any ``ERROR:`` or ``WARNING:`` line of the simulator.
+
+6.2 Window Run
+~~~~~~~~~~~~~~
+
+``run_icarus.sh CASE_DIR --four-state`` is the run of ``make icarus``. The
+clock monitors hold both ADC domains in reset for their 1 ms gate, and
+Icarus needs about 0.35 s per microsecond of the whole design, so the 1.1 ms
+pre-roll alone would take over six minutes. The window run therefore starts
+the case without pre-roll (``t0`` at 10.02 us) and ends 200 us after time 0.
+Its settings are listed below.
+
+=========================  ==============  ====================================
+Setting                    Value           Option or plusarg
+=========================  ==============  ====================================
+Pre-roll                   0               ``+preroll_us=0``
+End of the run             200 us          ``--window-us``, ``+window_us``
+Compared frames            none
+=========================  ==============  ====================================
+
+In the window the host model makes the first two reads and the case's
+configuration writes, and the smoke case places its first two strobes and a
+PPS edge. The link framer sends frames from the start, aligned ones after
+the strobe at sample 16384, and every frame is checked for CRC, framing and
+order. The ADC-lost flags stay set and the ADC domains stay in reset
+throughout, so no frame is compared with ``frames.hex``, the pin-to-link
+delay is not measured, and the capture logic behind the ADC domain reset is
+not exercised. At least one frame must arrive.
+
+Without ``--four-state`` the script runs the full pre-roll and compares the
+first 16 frames of the range, or up to ``--last-frame``, with the delay of
+533 samples. That run is for use outside CI.
+
+6.3 Start Values
+~~~~~~~~~~~~~~~~
+
+Three start values decide whether the control logic leaves reset known.
+
+* ``EHXPLLL`` drives ``LOCK`` low at time 0 instead of declaring it low, so
+  the reset synchronizers on ``!LOCK`` see a rising edge and assert before
+  the first output clock edge. A declared value gives no event, and every
+  register behind ``rst_dsp`` would stay X until its first clock edge.
+* ``DELAYF`` and ``DELAYG`` take their input at time 0. A strobe pad that
+  stays low until the first strobe would otherwise leave ``strobe_reg`` and
+  ``strobe_last`` of ``align_ctrl`` unknown.
+* ``cdc_sync`` stages start at the reset value, as the GSR leaves them. The
+  request synchronizer of ``host_bridge`` has no reset, and the done toggle
+  takes its value in a power-up reset of three or four ``clk_dsp`` cycles,
+  which ends before an unknown start value is flushed out of three stages.
+
+6.4 Results
+~~~~~~~~~~~
+
+The smoke case gave the results below at ``L = 24``.
+
+=============================  =================================================
+Measure                        Result
+=============================  =================================================
+Window run                     ``PASS``, no unknown control output
+Frames in the window           580 seen, 65 aligned, no CRC or framing error
+Host reads                     ``ID`` and ``PARAM`` correct, status ``A1h``
+Icarus build                   under 1 s
+Simulation                     71 s
+=============================  =================================================
+
+The window run was also made on four planted faults in copies of the RTL,
+and each failed the run with the message below.
+
+=============================================  =================================
+Fault                                          Message
+=============================================  =================================
+``sram_adv_n`` forced to X from 100 us         ``control output unknown after a
+                                               change``
+``fe_spi_sck`` left undriven                   ``control output unknown at the
+                                               end of the reset sequence``
+``ID`` register changed                        ``host read 0000: data 4a504643,
+                                               expected 4a504642``
+Sine table file missing                        ``Icarus reported errors``
+=============================================  =================================
 
 7. Command File
 ---------------

@@ -32,6 +32,8 @@ module host_bridge #(
     logic       finish;
 
     // The synchronizer is never reset, so a domain reset cannot fake a request.
+    // It powers up at zero, as the request toggle does, because the power-up
+    // reset of dsp is over before an unknown start value would be flushed.
     cdc_sync #(.STAGES(3)) u_req_sync (
         .clk (clk),
         .rst (1'b0),

@@ -14,8 +14,12 @@ module cdc_sync #(
 );
 
     // Each bit is synchronized alone, so only single-bit or Gray-coded
-    // buses may be passed through.
+    // buses may be passed through. The stages start at the reset value, as
+    // the GSR leaves them, because host_bridge reads its chain, which has no
+    // reset, in a power-up reset that is shorter than the chain.
     (* keep *) logic [WIDTH-1:0] stage [STAGES];
+
+    initial for (int i = 0; i < STAGES; i++) stage[i] = {WIDTH{RESET_VALUE}};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin

@@ -166,8 +166,14 @@ module EHXPLLL #(
 
 `undef EHXPLLL_OUTPUT
 
-    // Lock is reported after the outputs have started
-    logic lock_out = 1'b0;
+    // Lock is reported after the outputs have started. It is set low at time
+    // 0 rather than declared low, so the reset synchronizers on !LOCK see an
+    // edge and assert before the first output clock edge. The assignment is
+    // non-blocking so that every process is waiting when the edge comes.
+    logic lock_out;
+    /* verilator lint_off INITIALDLY */
+    initial lock_out <= 1'b0;
+    /* verilator lint_on INITIALDLY */
     always @(posedge CLKI or negedge locked) begin
         if (locked !== 1'b1) lock_out <= 1'b0;
         else                 lock_out <= 1'b1;

@@ -42,7 +42,12 @@ module DELAYF #(
         end
     end
 
-    always @(A) z <= #(STEP * setting) A;
+    // The input is taken once at time 0 as well, because a pad that keeps
+    // its start value gives no event.
+    always begin
+        z <= #(STEP * setting) A;
+        @(A);
+    end
 
     assign Z     = z;
     assign CFLAG = (setting == 0 || setting == 127);
@@ -70,7 +75,11 @@ module DELAYG #(
         if (DEL_MODE != "USER_DEFINED") $fatal(1, "DELAYG model: DEL_MODE %s is not modelled", DEL_MODE);
     end
 
-    always @(A) z <= #(STEP * DEL_VALUE) A;
+    // Taken at time 0 as in DELAYF
+    always begin
+        z <= #(STEP * DEL_VALUE) A;
+        @(A);
+    end
 
     assign Z = z;
 

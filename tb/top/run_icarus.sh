@@ -6,7 +6,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
 usage() {
-    echo "usage: tb/top/run_icarus.sh CASE_DIR [--last-frame N] [--rtl DIR] [+plusarg ...]" >&2
+    echo "usage: tb/top/run_icarus.sh CASE_DIR [--four-state] [--window-us T] [--last-frame N] [--rtl DIR] [+plusarg ...]" >&2
     exit 2
 }
 
@@ -15,9 +15,12 @@ case_dir=$(realpath -m "$1")
 shift
 rtl_dir=rtl
 frames=""
+window=""
 plusargs=()
 while [ $# -gt 0 ]; do
     case $1 in
+        --four-state) window=${window:-200} ;;
+        --window-us)  window=$2; shift ;;
         --last-frame) frames=$2; shift ;;
         --rtl)        rtl_dir=${2%/}; shift ;;
         +*)           plusargs+=("$1") ;;
@@ -47,9 +50,10 @@ read -r lanes first <<< "$(python3 -c 'import json, sys; c = json.load(open(sys.
 
 # Build
 out=build/tb/icarus/$name
+[ "$rtl_dir" = rtl ] || out=$out-$(printf '%s' "$rtl_dir" | sha256sum | cut -c1-8)
 mkdir -p "$out"
 mapfile -t rtl < <(rtl_files)
-if ! iverilog -g2012 -s tb_top -P tb_top.L="$lanes" -o "$out/tb_top.vvp" \
+if ! iverilog -g2012 -DFOUR_STATE -s tb_top -P tb_top.L="$lanes" -o "$out/tb_top.vvp" \
         tb/models/*.sv tb/unit/sram/sram_model.sv tb/top/tb_top.sv "${rtl[@]}" > "$out/build.log" 2>&1; then
     grep -v 'constant selects in always_' "$out/build.log" | head -40 >&2
     echo "run_icarus.sh: Icarus build failed, see $out/build.log" >&2
@@ -65,17 +69,31 @@ if [ -n "$unused" ]; then
 fi
 
 # Run
+# The clock monitors hold both ADC domains in reset for their 1 ms gate, so a
+# window run starts the case without the pre-roll and compares no frames.
 python3 tb/tools/case_to_cmd.py "$case_dir" "$out/case.cmd"
+if [ -n "$window" ]; then
+    plusargs=(+preroll_us=0 "+window_us=$window" "${plusargs[@]}")
+else
+    plusargs=("+last_frame=$frames" +expect_delay=533 "${plusargs[@]}")
+fi
+start=$SECONDS
 set +e
-vvp -n "$out/tb_top.vvp" "+case=$case_dir" "+commands=$out/case.cmd" "+last_frame=$frames" +expect_delay=533 \
-    "${plusargs[@]}" > "$out/sim.log" 2>&1
+vvp -n "$out/tb_top.vvp" "+case=$case_dir" "+commands=$out/case.cmd" "${plusargs[@]}" > "$out/sim.log" 2>&1
 status=$?
 set -e
-grep -E '^(ERROR|FATAL|INFO|PASS)|passed, .* failed' "$out/sim.log" | head -60 || true
+grep -E '^(ERROR|FATAL|INFO|PASS|WARNING)|passed, .* failed' "$out/sim.log" | head -60 || true
 
-if [ $status -ne 0 ] || ! grep -qE '^[0-9]+ passed, 0 failed$' "$out/sim.log" ||
-   ! grep -q "^PASS    case $name\$" "$out/sim.log"; then
-    echo "run_icarus.sh: case $name FAILED (exit $status), log in $out/sim.log"
+# Icarus reports a missing memory file and carries on with X
+if grep -qE '^(ERROR|WARNING): ' "$out/sim.log"; then
+    echo "run_icarus.sh: Icarus reported errors, see $out/sim.log"
+    status=1
+fi
+if [ -z "$window" ] && ! grep -qE '^[0-9]+ passed, 0 failed$' "$out/sim.log"; then
+    status=1
+fi
+if [ $status -ne 0 ] || ! grep -q "^PASS    case $name\$" "$out/sim.log"; then
+    echo "run_icarus.sh: case $name FAILED after $((SECONDS - start)) s, log in $out/sim.log"
     exit 1
 fi
-echo "run_icarus.sh: case $name passed, no unknown control output after reset"
+echo "run_icarus.sh: case $name passed in $((SECONDS - start)) s, no unknown control output after reset"

@@ -406,6 +406,7 @@ module tb_top;
     realtime reset_end;
     realtime adc_phase      = 0.0;
     realtime time_limit;
+    realtime window_end     = 0.0;
     int      lock_cycles    = 40;
 
     function automatic realtime nominal_time(input int sample);
@@ -601,7 +602,7 @@ module tb_top;
             fail($sformatf("host read %04h: status %02h, error or no data", address, status));
         else if (status[2])
             fail($sformatf("host read %04h: status %02h reports a failed write", address, status));
-        else if (!status_only && ((value ^ data) & mask) != 0)
+        else if (!status_only && ((value ^ data) & mask) !== 0)
             fail($sformatf("host read %04h: data %08h, expected %08h under mask %08h", address, value, data, mask));
     endtask
 
@@ -800,6 +801,7 @@ module tb_top;
         last_matched = index;
         frames_matched++;
         if (index >= last_frame) receive_done = 1'b1;
+        if (window_end > 0.0) return;
         if (index < first_frame || index > last_frame || skipped(index)) return;
         received[index - first_frame] = 1'b1;
         frame_ok = 1'b1;
@@ -857,8 +859,28 @@ module tb_top;
     // ========================================================================
     // Unknown control outputs
     // ========================================================================
-    logic [16:0] control_outputs;
     int          unknown_errors = 0;
+
+`ifdef FOUR_STATE
+    // The output clocks wake this check at every edge, so only the Icarus
+    // build watches them.
+    logic [21:0] control_outputs;
+
+    assign control_outputs = {host_irq, link_frame_p, link_clk_p, sram_ce_n, sram_we_n, sram_oe_n,
+                              fe_spi_cs_n, link_data_p, sram_adv_n, sram_clk, dac_clk_p, fe_spi_sck};
+
+    task automatic check_control(input string when);
+        if ($realtime >= reset_end && $isunknown(control_outputs)) begin
+            unknown_errors++;
+            if (unknown_errors <= REPORT_LIMIT)
+                fail($sformatf({"control output unknown %s: irq %b frame %b clk %b ce_n %b we_n %b oe_n %b",
+                                " fe_cs_n %b data %b adv_n %b sram_clk %b dac_clk %b fe_sck %b"},
+                               when, host_irq, link_frame_p, link_clk_p, sram_ce_n, sram_we_n, sram_oe_n,
+                               fe_spi_cs_n, link_data_p, sram_adv_n, sram_clk, dac_clk_p, fe_spi_sck));
+        end
+    endtask
+`else
+    logic [16:0] control_outputs;
 
     assign control_outputs = {host_irq, link_frame_p, link_clk_p, sram_ce_n, sram_we_n, sram_oe_n,
                               fe_spi_cs_n, link_data_p};
@@ -872,6 +894,7 @@ module tb_top;
                                fe_spi_cs_n, link_data_p));
         end
     endtask
+`endif
 
     always @(control_outputs) check_control("after a change");
 
@@ -887,6 +910,7 @@ module tb_top;
     // ========================================================================
     initial begin
         real         limit_us;
+        real         window_us;
         string       dump_path;
         real         preroll_us;
         int          short_last;
@@ -922,6 +946,9 @@ module tb_top;
         sample_zero = REF_START + REF_PERIOD * (lock_cycles + 60 + $rtoi(preroll_us * 10.0)) + adc_phase;
         time_limit  = nominal_time(sample_count + 4096);
         if ($value$plusargs("timeout_us=%f", limit_us)) time_limit = limit_us * 1000.0;
+        if ($value$plusargs("window_us=%f", window_us)) window_end = window_us * 1000.0;
+        if (window_end > 0.0 && window_end <= reset_end + 2000.0)
+            stop_run($sformatf("window of %0.1f us ends before the first host reads", window_us));
 
         $display("INFO    case %0s: L %0d, P %0d, %0d samples, frames %0d to %0d of %0d, align at sample %0d",
                  case_name, case_lanes, case_period, sample_count, first_frame, last_frame, expected_frames,
@@ -936,15 +963,37 @@ module tb_top;
             run_host();
         join_none
 
-        fork
-            begin
-                wait_until(time_limit);
-                fail($sformatf("simulation time limit of %0.1f us reached", time_limit / 1000.0));
-            end
-            wait (receive_done);
-        join_any
-        finish_run();
+        if (window_end > 0.0) begin
+            wait_until(window_end);
+            finish_window();
+        end else begin
+            fork
+                begin
+                    wait_until(time_limit);
+                    fail($sformatf("simulation time limit of %0.1f us reached", time_limit / 1000.0));
+                end
+                wait (receive_done);
+            join_any
+            finish_run();
+        end
     end
+
+    // ========================================================================
+    // Short window
+    // ========================================================================
+    // The window ends long before the compared frames, so it checks the
+    // first host reads, the link framing and the control outputs only.
+    task automatic finish_window();
+        if (host_reads < 2) fail($sformatf("%0d of the first two host reads completed", host_reads));
+        if (frames_seen == 0) fail("no link frame was received");
+
+        $display("INFO    window of %0.1f us: frames seen %0d, aligned %0d, CRC errors %0d, framing errors %0d, host reads %0d",
+                 window_end / 1000.0, frames_seen, frames_matched, crc_errors, framing_errors, host_reads);
+        $display("INFO    frames not compared in a window run");
+        if (errors != 0) $fatal(1, "case %0s failed with %0d errors", case_name, errors);
+        $display("PASS    case %0s", case_name);
+        $finish;
+    endtask
 
     task automatic finish_run();
         int missing = 0;
