@@ -197,11 +197,13 @@ with the error bit of the read status or bit 2 for a write.
 
 SCK runs only during a transaction, so the host reset cannot be released on
 SCK. ``reset_ctrl`` releases ``rst_host`` from the dsp domain once
-``qspi_cs_n`` has been seen high for four dsp cycles, and the QSPI slave
-leaves its own reset at the next falling edge of ``qspi_cs_n``, ahead of the
-first SCK edge. The first transaction after every reset is therefore
-accepted. A release can meet a falling edge of CS_N only if CS_N falls within
-about 50 ns after it has been high for the minimum of 200 ns.
+``qspi_cs_n`` has been seen high for four dsp cycles, so the QSPI slave is
+out of reset before the first SCK edge of the next transaction. The first
+transaction after every reset is therefore accepted. If the dsp domain
+leaves reset while CS_N has been high for a long time, the release can fall
+within the 10 ns between the CS_N fall and the first SCK edge of a
+transaction that starts at that moment; that transaction may then be lost,
+and the host must retry an access that returns no valid status.
 
 4. Clock and Reference Loss
 ===========================

@@ -13,7 +13,7 @@ FREQ_PORT = re.compile(r'^FREQUENCY\s+PORT\s+"([^"]+)"\s+([\d.]+)\s*MHZ\s*;', re
 FREQ_NET = re.compile(r'^FREQUENCY\s+NET\s+"([^"]+)"\s+([\d.]+)\s*MHZ\s*;', re.I)
 
 # Clock pins and the internal clocks of the clock plan, in MHz
-PORT_CLOCKS = {"adc0_clk_p": 100.0, "adc1_clk_p": 100.0, "qspi_sck": 50.0, "ref_10m": 10.0, "qspi_cs_n": 10.0}
+PORT_CLOCKS = {"adc0_clk_p": 100.0, "adc1_clk_p": 100.0, "qspi_sck": 50.0, "ref_10m": 10.0}
 NET_CLOCKS = sorted([100.0, 100.0, 100.0, 200.0, 90.0])
 
 

@@ -283,7 +283,6 @@ CLOCKS = [
     ("PORT", "adc1_clk_p", 100.0),
     ("PORT", "qspi_sck", 50.0),
     ("PORT", "ref_10m", 10.0),
-    ("PORT", "qspi_cs_n", 10.0),
     ("NET", "clk_dsp", 100.0),
     ("NET", "clk_sram", 100.0),
     ("NET", "clk_link_edge", 200.0),

@@ -41,7 +41,7 @@ Phase          Edges     Action
 =============  ========  =====================================================
 Command        1, 2      ``02h`` write, ``0Bh`` read, others ignored
 Address        3 to 6    read request issued at edge 6
-Write data     7 to 14   write request issued when CS_N rises
+Write data     7 to 14   write request issued on the last data edge
 Turnaround     7 to 22   answer taken at edge 22
 Read data      23 to 30  driven on the falling edge before each
 Status         31, 32    driven on the falling edge before each
@@ -63,13 +63,14 @@ Symbol      Parameter                               Value
 2.2 Resets
 ~~~~~~~~~~
 
-Every reset of the host domain is released on the falling edge of CS_N,
-because SCK does not run while CS_N is high. The transaction logic is held
-in reset whenever CS_N is high. The state that lives across transactions
-(request toggles, held request, sticky write failure) is held by
-``arst_host`` and released at the next CS_N falling edge. Both are out of
-reset ``t_CSS`` before the first SCK edge, so the first transaction after
-power-up or after a host reset is served.
+SCK does not run while CS_N is high, so no reset of the host domain can be
+released on SCK. The transaction logic is held in reset whenever CS_N is
+high. The state that lives across transactions (request toggles, held
+request, sticky write failure) is held by ``arst_host``, which ``reset_ctrl``
+releases only while CS_N is high. Both are out of reset before the first SCK
+edge, so the first transaction after power-up or after a host reset is
+served. CS_N is used as a reset only, never as a clock, which keeps it off
+the global clock network.
 
 A host reset returns the request toggles to zero. A target whose done toggle
 was one then sees a request with the held registers at zero, a read of
@@ -109,11 +110,12 @@ cycles, and at 6 for the comb domain.
 3.2 Writes
 ~~~~~~~~~~
 
-A write is issued on the rising edge of CS_N by a flip-flop clocked by CS_N,
-so it does not need SCK to complete. The write lands within 160 ns of CS_N
-rising (the table above without the SCK synchronizer), which is less than
-``t_CSW``. A read that follows a write to the same register therefore returns
-the new value.
+A write is issued on its last data edge (edge 14), where its address and
+data are registered together with the request toggle. They stay put until
+the next transaction, long after the target has taken them, and the write
+needs no further SCK edge. The write lands within 160 ns of that edge, which
+is less than ``t_CSW``. A read that follows a write to the same register
+therefore returns the new value.
 
 The outcome of a write is checked at edge 4 of the next transaction. It has
 failed if its done toggle has not come back or if it came back with the error

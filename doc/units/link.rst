@@ -64,8 +64,8 @@ word 0 is the released frame number. Words ``L + 4`` to 30 are zero.
 2.2 Release and CRC
 ~~~~~~~~~~~~~~~~~~~
 
-The read pipeline has four stages. The header and the completion mark are
-read in the release cycle, the buffer word one cycle later, and the words not
+The read pipeline has four stages. The header is read in the release cycle,
+the buffer word one cycle later, and the words not
 taken from the buffer are prepared in parallel, so the buffer output sees one
 multiplexer. The CRC is computed over each outgoing word, 32 bits per clock,
 and word 31 is the inverted remainder after word 30. Word 0 of frame ``f``
@@ -73,9 +73,12 @@ leaves the framer (``lf_valid`` and ``lf_first`` high) four cycles after the
 release cycle.
 
 The release is prepared one cycle ahead. In slot 31 the framer registers
-whether the next cycle may release (no restart and 15 frame starts seen), and
-at each frame start it registers the frame number that the next frame start
-will release. The release cycle itself only compares ``tl_slot`` and
+whether the next cycle may release (no restart and 15 frame starts seen) and
+whether the frame to be released is complete, and at each frame start it
+registers the frame number that the next frame start will release. A
+completion mark written in slot 31 is forwarded into the complete decision,
+so a frame completed in that cycle is released as complete, as if its mark
+had been read in the release cycle. The release cycle itself only compares ``tl_slot`` and
 ``tl_frame`` with the expected values. These timeline registers carry the
 ``keep`` attribute, because synthesis would otherwise merge them with the
 equal registers of the two filterbanks and route one copy across the die.

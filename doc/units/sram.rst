@@ -94,21 +94,26 @@ releases the bus by 39.0 ns and the SRAM drives from 46.0 ns at the earliest.
 2.4 Command pipeline
 --------------------
 
-The command register is loaded in the slot cycle, and the pad registers
-(``ODDRX1F`` with equal inputs) take it one cycle later. Every pad leaves an
-I/O register, so the clock-to-pad figures of the clock plan apply to all of
-them. The stages are counted in ``clk_sram`` cycles from the command
-register.
+The command register is loaded in the slot cycle. A stage of fabric
+registers follows it, and the pad registers (``ODDRX1F`` with equal inputs)
+take that stage one cycle later. Every pad leaves an I/O register, so the
+clock-to-pad figures of the clock plan apply to all of them. The fabric stage
+and a register on the read data are there because the client logic is placed
+far from the SRAM pins in the whole design. Each output enable of the data
+bus has its own flip-flop for the same reason. The stages are counted in
+``clk_sram`` cycles from the command register, and the list below gives them.
 
 =======  ==================================================================
 Stage    Action
 =======  ==================================================================
-1        address and control on the pads, write data taken from the FIFO
-2        write data register loaded
-3        write data and output enable on the pads (SRAM clock edge 3)
-2-5      ``sram_oe_n`` low for a read
-5        read data taken by ``IDDRX1F`` (rising-edge output only)
-7        read data and its valid flag registered for the client
+1        write data taken from the FIFO
+2        address and control on the pads, write data register loaded
+3        write data pad stage loaded
+4        write data and output enable on the pads (SRAM clock edge 4)
+3-6      ``sram_oe_n`` low for a read
+6        read data taken by ``IDDRX1F`` (rising-edge output only)
+7        read data registered at the pins
+9        read data and its valid flag registered for the client
 =======  ==================================================================
 
 The control pads (``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``) have no reset
@@ -186,8 +191,8 @@ clears at once.
 
 The prefetch FIFO holds 64 words, and a burst is requested while the FIFO
 and the reads in flight hold at most 56 words. The restart path flushes the
-reads in flight (at most 16 cycles), waits for the next stream slot (at most
-16 cycles) and receives the first word 8 cycles later, which is 40 cycles
+reads in flight (at most 18 cycles), waits for the next stream slot (at most
+16 cycles) and receives the first word 10 cycles later, which is 44 cycles
 against the 95 of ``START_DELAY``. After that each round delivers 8 words
 while 8 are played, so the lead of the first word is kept. An empty FIFO at a
 word fetch is an underrun, which stops the play-out and sets the event bit,
@@ -257,7 +262,7 @@ writing abandons the snapshot, and its remaining words are dropped.
 
 The host reaches the SRAM through the data window of section 3.3 of the
 interface document. Each SRAM access takes the host slot of the next round,
-so a read word is in ``HOST_RDATA`` within 26 cycles of its request, well
+so a read word is in ``HOST_RDATA`` within 28 cycles of its request, well
 inside one QSPI transaction. The outcomes where requests meet are given
 below.
 

@@ -98,6 +98,7 @@ module clock_monitor #(
     // Reference loss
     // ------------------------------------------------------------------------
     logic [16:0] hold;
+    logic        hold_running;
 
     cdc_sync u_ref_sync (
         .clk (clk_dsp),
@@ -106,12 +107,19 @@ module clock_monitor #(
         .q   (ref_los)
     );
 
+    // hold_running is the registered form of hold != 0, so ref_hold leaves
+    // the monitor through one gate and keeps its cycle timing.
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp)          hold <= '0;
-        else if (ref_los)     hold <= 17'(HOLD_CYCLES);
-        else if (hold != '0)  hold <= hold - 1'b1;
+        if (rst_dsp) begin
+            hold         <= '0;
+            hold_running <= 1'b0;
+        end else begin
+            hold_running <= ref_los || hold[16:1] != '0;
+            if (ref_los)          hold <= 17'(HOLD_CYCLES);
+            else if (hold != '0)  hold <= hold - 1'b1;
+        end
     end
 
-    assign ref_hold = ref_los || hold != '0;
+    assign ref_hold = ref_los || hold_running;
 
 endmodule

@@ -36,16 +36,14 @@ module qspi_slave (
     // ========================================================================
     // Resets
     // ========================================================================
-    // SCK runs only inside a transaction, so every reset of this domain is
-    // released on the falling edge of CS_N, ahead of the first SCK edge.
+    // SCK runs only inside a transaction. The host reset is released by
+    // reset_ctrl only while CS_N is high, so it is clear before the first
+    // SCK edge of the next transaction. CS_N is used as a reset only, never
+    // as a clock, to keep it off the global clock network.
     logic held_reset;
     logic transaction_reset;
 
-    always_ff @(negedge qspi_cs_n or posedge arst_host) begin
-        if (arst_host) held_reset <= 1'b1;
-        else           held_reset <= 1'b0;
-    end
-
+    assign held_reset        = arst_host;
     assign transaction_reset = qspi_cs_n || held_reset;
 
     // ========================================================================
@@ -84,8 +82,8 @@ module qspi_slave (
     // ========================================================================
     // Requests
     // ========================================================================
-    logic        write_made;
-    logic        write_sent;
+    logic        write_to_comb;
+    logic        write_to_sram;
     logic        target_comb;
     logic        target_sram;
     logic        read_toggle_dsp;
@@ -128,8 +126,8 @@ module qspi_slave (
         .q   (done_sram_seen)
     );
 
-    // Only one of the two toggles moves at a time (SCK edge or CS_N rise),
-    // so the exclusive OR seen by the target never glitches.
+    // A transaction moves at most one toggle, on an SCK edge, so the
+    // exclusive OR seen by the target never glitches.
     assign req_dsp  = read_toggle_dsp  ^ write_toggle_dsp;
     assign req_comb = read_toggle_comb ^ write_toggle_comb;
     assign req_sram = read_toggle_sram ^ write_toggle_sram;
@@ -139,21 +137,8 @@ module qspi_slave (
     assign target_sram  = req_addr[15:8] == 8'h04;
     assign read_to_comb = address_now[15:12] == 4'h1;
     assign read_to_sram = address_now[15:8] == 8'h04;
-
-    // writes leave when CS_N rises
-    always_ff @(posedge qspi_cs_n or posedge held_reset) begin
-        if (held_reset) begin
-            write_sent        <= 1'b0;
-            write_toggle_dsp  <= 1'b0;
-            write_toggle_comb <= 1'b0;
-            write_toggle_sram <= 1'b0;
-        end else if (write_sent != write_made) begin
-            write_sent <= write_made;
-            if (target_comb)      write_toggle_comb <= ~write_toggle_comb;
-            else if (target_sram) write_toggle_sram <= ~write_toggle_sram;
-            else                  write_toggle_dsp  <= ~write_toggle_dsp;
-        end
-    end
+    assign write_to_comb = address[15:12] == 4'h1;
+    assign write_to_sram = address[15:8] == 8'h04;
 
     always_comb begin
         if (target_comb) begin
@@ -173,7 +158,9 @@ module qspi_slave (
 
     always_ff @(posedge qspi_sck or posedge held_reset) begin
         if (held_reset) begin
-            write_made       <= 1'b0;
+            write_toggle_dsp  <= 1'b0;
+            write_toggle_comb <= 1'b0;
+            write_toggle_sram <= 1'b0;
             req_write        <= 1'b0;
             req_addr         <= '0;
             req_wdata        <= '0;
@@ -210,11 +197,16 @@ module qspi_slave (
                 else                   read_toggle_dsp  <= ~read_toggle_dsp;
             end
 
+            // The write leaves on its last data edge. Address and data are
+            // registered on the same edge and stay put until the next
+            // transaction, well after the target has taken them.
             if (count == 6'd13 && command == WRITE) begin
-                write_made  <= ~write_made;
                 req_write   <= 1'b1;
                 req_addr    <= address;
                 req_wdata   <= data_now;
+                if (write_to_comb)      write_toggle_comb <= ~write_toggle_comb;
+                else if (write_to_sram) write_toggle_sram <= ~write_toggle_sram;
+                else                    write_toggle_dsp  <= ~write_toggle_dsp;
             end
 
             // read answer at the last turnaround edge

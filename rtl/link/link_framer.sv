@@ -251,10 +251,10 @@ module link_framer #(
     // completion marks, tagged with frame bits [11:4]
     logic [15:0] complete;
     logic [7:0]  complete_tag [16];
+    logic        complete_write;
     logic        release_late;
 
-    assign release_late = !complete[next_release[3:0]]
-                       || complete_tag[next_release[3:0]] != next_release[11:4];
+    assign complete_write = rq0_valid && rq0_slot == 5'd31 && ok_now;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -262,10 +262,26 @@ module link_framer #(
             for (int i = 0; i < 16; i++) complete_tag[i] <= '0;
         end else begin
             if (restart) complete <= '0;
-            else if (rq0_valid && rq0_slot == 5'd31 && ok_now) begin
+            else if (complete_write) begin
                 complete[index_in]     <= 1'b1;
                 complete_tag[index_in] <= rq0_frame[11:4];
             end
+        end
+    end
+
+    // The late decision is registered in slot 31 from the marks as they will
+    // stand in the release cycle, so a completion written in slot 31 is
+    // forwarded. next_release only moves after the release, and a restart
+    // in slot 31 leaves ready low, so the release cycle sees the same value.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            release_late <= 1'b1;
+        else if (tl_slot == 5'd31) begin
+            if (complete_write && index_in == next_release[3:0])
+                release_late <= rq0_frame[11:4] != next_release[11:4];
+            else
+                release_late <= !complete[next_release[3:0]]
+                             || complete_tag[next_release[3:0]] != next_release[11:4];
         end
     end
 

@@ -154,17 +154,20 @@ module sram_ctrl (
     // ========================================================================
     // Command pipeline
     // ========================================================================
-    // Stage k holds the command that was in cmd_* k cycles earlier. The pad
-    // registers take cmd_* one cycle later, so stage 1 is the SRAM cycle.
-    localparam int STAGES = 7;
+    // Stage k holds the command that was in cmd_* k cycles earlier. A stage
+    // of fabric registers sits between cmd_* and the pad registers, so the
+    // SRAM cycle is stage 2. The extra stage lets the pad side be placed at
+    // the pins while the client multiplexers stay near the clients.
+    localparam int STAGES = 8;
 
     logic [STAGES:1]      pipe_valid;
     logic [STAGES:1]      pipe_write;
     logic [1:0]           pipe_client [1:STAGES];
     logic [STAGES:1]      pipe_read;
     logic [35:0]          wdata;
+    logic [35:0]          wdata_pad;
     logic [35:0]          host_held;
-    logic                 drive;
+    logic [35:0]          drive;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -185,17 +188,24 @@ module sram_ctrl (
 
     assign pipe_read      = pipe_valid & ~pipe_write;
 
-    // write data: popped in stage 1, on the pads in stage 2 to 3
-    assign snapshot_pop = pipe_valid[1] && pipe_write[1] && pipe_client[1] == SNAPSHOT;
-    assign capture_pop  = pipe_valid[1] && pipe_write[1] && pipe_client[1] == CAPTURE;
+    // write data: popped in stage 1, on the pads in stage 4
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            snapshot_pop <= 1'b0;
+            capture_pop  <= 1'b0;
+        end else begin
+            snapshot_pop <= cmd_valid && cmd_write && cmd_client == SNAPSHOT;
+            capture_pop  <= cmd_valid && cmd_write && cmd_client == CAPTURE;
+        end
+    end
 
     // The host data is held from the grant, because the register block may
     // take the next word before the pipeline reaches stage 1.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             wdata     <= '0;
+            wdata_pad <= '0;
             host_held <= '0;
-            drive     <= 1'b0;
         end else begin
             if (host_grant) host_held <= host_wdata;
             if (pipe_valid[1] && pipe_write[1]) begin
@@ -205,24 +215,38 @@ module sram_ctrl (
                     default:  wdata <= host_held;
                 endcase
             end
-            drive <= pipe_valid[2] && pipe_write[2];
+            wdata_pad <= wdata;
         end
     end
 
-    // read data: on the pads at the end of stage 4, out of the IDDR in stage 6
+    // The output enable is kept once per pin, so that synthesis does not
+    // merge the copies into one flip-flop with a fan-out along the edge.
+    for (genvar i = 0; i < 36; i++) begin : g_drive
+        (* keep *)
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) drive[i] <= 1'b0;
+            else     drive[i] <= pipe_valid[3] && pipe_write[3];
+        end
+    end
+
+    // read data: on the pads at the end of stage 5, out of the IDDR in
+    // stage 7, registered at the pins and again for the clients
     logic [35:0] dq_in;
     logic [35:0] dq_rise;
     logic [35:0] dq_out;
+    logic [35:0] rdata_pad;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            rdata_pad   <= '0;
             rdata       <= '0;
             comb_rvalid <= 1'b0;
             host_rvalid <= 1'b0;
         end else begin
-            rdata       <= dq_rise;
-            comb_rvalid <= pipe_read[6] && pipe_client[6] == COMB;
-            host_rvalid <= pipe_read[6] && pipe_client[6] == HOST;
+            rdata_pad   <= dq_rise;
+            rdata       <= rdata_pad;
+            comb_rvalid <= pipe_read[8] && pipe_client[8] == COMB;
+            host_rvalid <= pipe_read[8] && pipe_client[8] == HOST;
         end
     end
 
@@ -231,9 +255,25 @@ module sram_ctrl (
     // ========================================================================
     // Every output leaves an I/O register on clk so that clock to pad is the
     // same on every pin. Byte writes are tied low on the board.
-    logic oe_n_next;
+    logic [20:0] pad_address;
+    logic        pad_ce_n;
+    logic        pad_we_n;
+    logic        pad_oe_n;
 
-    assign oe_n_next  = !(pipe_read[2] || pipe_read[3] || pipe_read[4] || pipe_read[5]);
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pad_address <= '0;
+            pad_ce_n    <= 1'b1;
+            pad_we_n    <= 1'b1;
+            pad_oe_n    <= 1'b1;
+        end else begin
+            pad_address <= cmd_address;
+            pad_ce_n    <= !cmd_valid;
+            pad_we_n    <= !(cmd_valid && cmd_write);
+            pad_oe_n    <= !(pipe_read[2] || pipe_read[3] || pipe_read[4] || pipe_read[5]);
+        end
+    end
+
     assign sram_adv_n = 1'b0;
 
     ODDRX1F u_clk_pad (
@@ -248,36 +288,35 @@ module sram_ctrl (
         ODDRX1F u_pad (
             .SCLK (clk),
             .RST  (rst),
-            .D0   (cmd_address[i]),
-            .D1   (cmd_address[i]),
+            .D0   (pad_address[i]),
+            .D1   (pad_address[i]),
             .Q    (sram_addr[i])
         );
     end
 
     // The control pads have no reset of their own, because an ODDRX1F
-    // resets low and that would select the SRAM. Their inputs are high while
-    // the command registers are in reset, so they go idle at the first edge.
+    // resets low and that would select the SRAM. Their inputs reset high,
+    // so they go idle at the first edge.
     ODDRX1F u_ce_pad (
-        .SCLK (clk), .RST (1'b0), .D0 (!cmd_valid), .D1 (!cmd_valid), .Q (sram_ce_n)
+        .SCLK (clk), .RST (1'b0), .D0 (pad_ce_n), .D1 (pad_ce_n), .Q (sram_ce_n)
     );
     ODDRX1F u_we_pad (
-        .SCLK (clk), .RST (1'b0), .D0 (!(cmd_valid && cmd_write)),
-        .D1 (!(cmd_valid && cmd_write)), .Q (sram_we_n)
+        .SCLK (clk), .RST (1'b0), .D0 (pad_we_n), .D1 (pad_we_n), .Q (sram_we_n)
     );
     ODDRX1F u_oe_pad (
-        .SCLK (clk), .RST (1'b0), .D0 (oe_n_next), .D1 (oe_n_next), .Q (sram_oe_n)
+        .SCLK (clk), .RST (1'b0), .D0 (pad_oe_n), .D1 (pad_oe_n), .Q (sram_oe_n)
     );
 
     for (genvar i = 0; i < 36; i++) begin : g_dq
         ODDRX1F u_out (
             .SCLK (clk),
             .RST  (rst),
-            .D0   (wdata[i]),
-            .D1   (wdata[i]),
+            .D0   (wdata_pad[i]),
+            .D1   (wdata_pad[i]),
             .Q    (dq_out[i])
         );
 
-        assign sram_dq[i] = drive ? dq_out[i] : 1'bz;
+        assign sram_dq[i] = drive[i] ? dq_out[i] : 1'bz;
         assign dq_in[i]   = sram_dq[i];
 
         IDDRX1F u_in (

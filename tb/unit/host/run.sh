@@ -30,7 +30,7 @@ fi
 
 # Each planted fault must make the testbench fail.
 mkdir -p planted
-sed 's/always_ff @(negedge qspi_cs_n or posedge arst_host)/always_ff @(posedge qspi_sck or posedge arst_host)/' \
+sed 's/    assign held_reset        = arst_host;/    always_ff @(posedge qspi_sck or posedge arst_host) held_reset <= arst_host ? 1'"'"'b1 : 1'"'"'b0;/' \
     "$root/rtl/host/qspi_slave.sv" > planted/qspi_reset_on_sck.sv
 sed 's/            error       <= 1.b1;/            error       <= 1'"'"'b0;/' \
     "$root/rtl/host/host_bridge.sv" > planted/bridge_accepts_in_reset.sv
