@@ -313,8 +313,8 @@ becomes sample 0 of frame 0.
 -------------------
 
 A case definition is a JSON object with the keys below. ``pps``, ``faults``,
-``drift``, ``skip`` and ``generator`` may be left out, and the model then
-takes an empty list, no drift or no generator.
+``drift``, ``skip``, ``reads`` and ``generator`` may be left out, and the
+model then takes an empty list, no drift or no generator.
 
 ===============  ====================  ========================================================
 Key              Type                  Content
@@ -328,6 +328,8 @@ Key              Type                  Content
 ``strobes``      list of integers      strobe sample indices, ascending
 ``writes``       list of triples       ``[sample, address, data]`` host writes in order, the
                                        QSPI write transaction starting at ``sample``
+``reads``        list of lists         ``[sample, address, expected, mask]`` host reads, the
+                                       QSPI read transaction starting at ``sample``
 ``pps``          list of integers      sample indices of PPS rising edges
 ``faults``       list of objects       faults, in the table below
 ``drift``        object                ``adc0_ns`` and ``adc1_ns``, amplitudes of a sinusoidal
@@ -377,6 +379,18 @@ index.
               ``bins``                          listed bins, time counted from ``S``
 ``function``  ``module``, ``name``, ``args``    ``module.name(case, adc, n, S, **args)``
 ============  ================================  =================================================
+
+Every read checks the status byte of section 2. The data is compared with
+``expected`` on the bits set in ``mask``, and ``expected`` must be zero
+outside them. A read given as ``[sample, address, expected]`` compares all
+32 bits, and one given as ``[sample, address, null]`` checks the status byte
+only. The model ignores reads, because they do not change the frames. The
+expected value of a register that counts time, such as
+``FRAME_COUNT`` or ``SNAPSHOT_FRAME``, is checked under a mask that accepts
+every value of an aligned block holding the window of timing rule 1.
+A host transaction starts at its sample or 200 ns after the previous one
+ends, whichever is later, so a case spaces reads by at least 86 samples
+and writes by at least 50 to keep them at their samples.
 
 5.2 Timing rules
 ----------------

@@ -107,6 +107,24 @@ def convert(case):
         sample, address, data = (integer(v, "writes[%d]" % index) for v in write)
         add(sample, "write %04x %08x" % (address & 0xFFFF, data & 0xFFFFFFFF))
 
+    # A read without an expected value checks the status byte only
+    for index, read in enumerate(case.get("reads", [])):
+        where = "reads[%d]" % index
+        if len(read) not in (3, 4):
+            raise CaseError("%s is not [sample, address, expected] or [sample, address, expected, mask]" % where)
+        sample = integer(read[0], where)
+        address = integer(read[1], where)
+        if read[2] is None:
+            if len(read) == 4 and read[3] not in (0, None):
+                raise CaseError("%s: a mask without an expected value" % where)
+            expected, mask = 0, 0
+        else:
+            expected = integer(read[2], where)
+            mask = integer(read[3], where) if len(read) == 4 else 0xFFFFFFFF
+        if expected & ~mask & 0xFFFFFFFF:
+            raise CaseError("%s: expected value %08x has bits outside mask %08x" % (where, expected, mask))
+        add(sample, "read %04x %08x %08x" % (address & 0xFFFF, expected & 0xFFFFFFFF, mask & 0xFFFFFFFF))
+
     for index, fault in enumerate(case.get("faults", [])):
         where = "faults[%d]" % index
         kind = need(fault, "kind", where)

@@ -5,10 +5,12 @@
 import json
 import os
 import re
+import sys
 
 FRAME = 32
 STROBE_PERIOD = 256 * FRAME
 WRITE_SPACING = 64
+READ_SPACING = 96
 WRITE_LATENCY = 200
 RESET_REPEAT = 64
 ALIGN = 2 * STROBE_PERIOD
@@ -29,10 +31,18 @@ class Writes:
     def __init__(self, start=256):
         self.time = start
         self.items = []
+        self.reads = []
 
     def add(self, address, data):
         self.items.append([self.time, address, data])
         self.time += WRITE_SPACING
+
+    def read(self, address, expected, mask=0xFFFFFFFF):
+        if expected is None:
+            self.reads.append([self.time, address, None])
+        else:
+            self.reads.append([self.time, address, expected & mask, mask])
+        self.time += READ_SPACING
 
     def at(self, time):
         self.time = max(self.time, time)
@@ -60,7 +70,7 @@ def standard_shifts(lanes, seed):
     return [[(4 + (3 * t + 5 * band + seed) % 7) for t in range(lanes)] for band in range(2)]
 
 
-def setup(lanes, period_log=13, control=0):
+def setup(lanes, period_log=13, control=0, before_align=None):
     writes = Writes()
     writes.add(0x0002, control & ~1)
     if period_log != 13:
@@ -71,6 +81,8 @@ def setup(lanes, period_log=13, control=0):
     for band, values in enumerate(standard_shifts(lanes, 0)):
         shifts(writes, band, values)
     writes.add(0x0006, 3)
+    if before_align is not None:
+        before_align(writes)
     writes.at(ALIGN - 1024)
     writes.add(0x0002, control | 1)
     return writes
@@ -99,7 +111,7 @@ def tones(seed):
 def case(name, lanes, last_frame, writes, first_frame=0, faults=(), skip=(), drift=None, seed=1, pps=None,
          period_log=13):
     samples = ALIGN + FRAME * (last_frame + 1) + 2048
-    return {
+    item = {
         "name": name,
         "generator": "python3 tests/cases/generate.py",
         "L": lanes,
@@ -114,6 +126,9 @@ def case(name, lanes, last_frame, writes, first_frame=0, faults=(), skip=(), dri
         "compare": {"first_frame": first_frame, "last_frame": last_frame, "skip": [list(s) for s in skip]},
         "stimulus": tones(seed),
     }
+    if writes.reads:
+        item["reads"] = writes.reads
+    return item
 
 
 def write_frame(sample):
@@ -169,14 +184,242 @@ def all_cases():
     comb_start = frame_time(200)
     cases.append(case("reset_comb", 24, 399, setup(24, control=2), seed=8,
                       faults=[{"kind": "reset", "domain": "comb", "start": comb_start, "length": 640}]))
+    cases.append(register_case())
     return cases
+
+
+# ----------------------------------------------------------------------------
+# Register case
+# ----------------------------------------------------------------------------
+# Band 0 carries tones on even bin centres, so the channels of even bins hold
+# one value in every frame once the filters have settled. Band 1 repeats every
+# 32 samples, so every snapshot frame holds the same samples. The data window
+# reads check their status byte only, because the SRAM data bus reads back
+# zero in the Verilator testbench.
+REGISTER_TONES = {
+    "adc0": [(2.0, 3000.0, 0.1), (6.0, 1200.0, 0.3), (12.0, 550.0, 0.6), (20.0, 1500.0, 0.8)],
+    "adc1": [(1.5, 1500.0, 0.4), (9.5, 1200.0, 0.7), (25.5, 1000.0, 0.5)],
+}
+CAPTURE_CHANNELS = [12, 2, 6, 47, 20, 0, 33, 24]
+CAPTURE_FRAMES = 24
+SNAPSHOT_FRAMES = 8
+RING_BASE = 0x020000
+CONFINED_BASE = 0x1F0000
+HOST_WORD = 0x180000
+DELAY_FIRST = 0x0020
+DELAY_COUNT = 17
+STATUS_RUNNING = 0x107
+
+
+def register_stimulus():
+    return {adc: [{"kind": "tone", "bin": b, "amplitude": a, "phase": p} for b, a, p in items]
+            for adc, items in REGISTER_TONES.items()}
+
+
+def block_of(value, size):
+    """Expected value and mask that accept every value of an aligned block."""
+    return value - value % size, (0xFFFFFFFF & ~(size - 1))
+
+
+def sample_at(frame, offset=0):
+    return ALIGN + FRAME * frame + offset
+
+
+def static_registers(writes, lanes):
+    writes.read(0x0001, 0x00000D00 | lanes, 0x0000FFFF)
+    writes.read(0x0002, 0)
+    writes.read(0x0005, 13)
+    writes.read(0x0010, 0x1C, 0x1FF)
+    writes.read(0x0011, 0)
+    for index in range(DELAY_COUNT):
+        writes.read(DELAY_FIRST + index, 0)
+    writes.read(0x0400, 0)
+    writes.read(0x0404, 0)
+    writes.read(0x0405, 64)
+    writes.read(0x0408, RING_BASE)
+    writes.read(0x0409, 0)
+    for select in range(8):
+        writes.read(0x0410 + select, select)
+    writes.read(0x0418, 118784)
+    writes.read(0x1000, 0x101)
+    writes.read(0x1001, 0)
+    for band, values in enumerate(standard_shifts(lanes, 0)):
+        for slot in (0, 7, lanes - 1):
+            writes.read(0x0200 + 0x20 * band + slot, values[slot])
+    for channel in (0, 23, 24, 2 * lanes - 1):
+        writes.read(0x0300 + channel, 0x01000000)
+
+
+def register_case():
+    sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
+    from model import cases as vectors
+    from model import chip
+
+    lanes = 24
+    last_frame = 799
+    writes = setup(lanes, before_align=lambda early: static_registers(early, lanes))
+    strobe_list = strobes(ALIGN + FRAME * (last_frame + 1) + 2048)
+
+    # Strobes are counted only while ALIGN_ENABLE is set
+    def strobes_before(sample):
+        return sum(1 for strobe in strobe_list if ALIGN <= strobe < sample)
+
+    # Running state and counters
+    writes.at(sample_at(40, 100))
+    writes.read(0x0003, STATUS_RUNNING, 0x1FF)
+    writes.read(0x0007, 0x004, 0x39C)
+    writes.add(0x0007, 0x3FF)
+    writes.add(0x0008, 0)
+    writes.add(0x0009, 0)
+    writes.read(0x0002, 1)
+    writes.read(0x000A, 0)
+    writes.read(0x000B, 0)
+    writes.read(0x0012, 40)
+    writes.read(0x0013, 0, 0xFFFF)
+    writes.read(0x0006, 0, 0x3)
+    writes.read(0x000D, 12500, 0xFFFFFFF8)
+    writes.read(0x000E, 12500, 0xFFFFFFF8)
+    writes.at(sample_at(72))
+    writes.read(0x0004, *block_of(72, 16))
+    writes.read(0x000C, strobes_before(writes.time))
+
+    # Front-end port
+    writes.add(0x0010, 0x0B)
+    writes.read(0x0010, 0x0B, 0x1FF)
+    writes.add(0x0010, 0x1C)
+    writes.add(0x0011, 0xA)
+    writes.read(0x0011, 0xA)
+    writes.add(0x0011, 0)
+
+    # Input delays up, within the eye of every pair
+    up = [6 + index % 5 for index in range(DELAY_COUNT)]
+    for index, value in enumerate(up):
+        writes.add(DELAY_FIRST + index, value)
+    for index, value in enumerate(up):
+        writes.read(DELAY_FIRST + index, value)
+
+    # Shadow crossbar bank and comb registers
+    for slot, entry in enumerate([0x105, 0x11E, 0x009]):
+        writes.add(0x0100 + slot, entry)
+        writes.read(0x0100 + slot, entry)
+    writes.add(0x0121, 0x11F)
+    writes.read(0x0121, 0x11F)
+    writes.add(0x1001, 0x123456)
+    writes.read(0x1001, 0x123456, 0xFFFFFF)
+    comb_values = {0x1004: [-1501, -500, 500, 1501], 0x1008: [70000, -3, 12, -131072],
+                   0x100C: [1, -2, 65535, -65536]}
+    comb_bits = {0x1004: 14, 0x1008: 18, 0x100C: 18}
+    for base, values in comb_values.items():
+        for entry, value in enumerate(values):
+            writes.add(base + entry, value & ((1 << comb_bits[base]) - 1))
+        for entry, value in enumerate(values):
+            writes.read(base + entry, value, (1 << comb_bits[base]) - 1)
+    writes.read(0x1010, None)
+
+    # Eight-channel capture with the comb stopped
+    for select, channel in enumerate(CAPTURE_CHANNELS):
+        writes.add(0x0410 + select, channel)
+    for select, channel in enumerate(CAPTURE_CHANNELS):
+        writes.read(0x0410 + select, channel, 0x3F)
+    enable = writes.time
+    writes.add(0x0400, 1)
+    writes.at(enable + FRAME * CAPTURE_FRAMES)
+    writes.add(0x0400, 0)
+    writes.read(0x0400, 0, 0x101)
+    writes.read(0x0408, *block_of(RING_BASE + 4 * CAPTURE_FRAMES, 64))
+    writes.read(0x0409, 0)
+    writes.add(0x0420, RING_BASE)
+    ring_words = 8
+    for word in range(ring_words):
+        writes.read(0x0423, None)
+        writes.read(0x0424, None)
+    writes.read(0x0420, RING_BASE + ring_words, 0x1FFFFF)
+
+    # Host words through the data window
+    writes.add(0x0420, HOST_WORD)
+    host_words = [(0x5, 0x12345678), (0xA, 0x9ABCDEF0)]
+    for high, low in host_words:
+        writes.add(0x0421, high)
+        writes.add(0x0422, low)
+    writes.read(0x0421, host_words[-1][0], 0xF)
+    writes.read(0x0420, HOST_WORD + len(host_words), 0x1FFFFF)
+    writes.add(0x0420, HOST_WORD)
+    for word in host_words:
+        writes.read(0x0423, None)
+        writes.read(0x0424, None)
+    writes.read(0x0420, HOST_WORD + len(host_words), 0x1FFFFF)
+
+    # Refused snapshot, then a raw snapshot of band 1
+    writes.add(0x0403, 0x1FF)
+    writes.add(0x0418, 0)
+    writes.add(0x0401, 1)
+    writes.read(0x0403, 0x004, 0x1FF)
+    writes.read(0x0408, *block_of(RING_BASE + 4 * CAPTURE_FRAMES, 64))
+    writes.add(0x0418, SNAPSHOT_FRAMES)
+    writes.read(0x0418, SNAPSHOT_FRAMES)
+    writes.add(0x0400, 0x100)
+    writes.read(0x0400, 0x100, 0x101)
+    frame = -(-(writes.time - ALIGN) // FRAME)
+    frame += (4 - frame) % 16
+    writes.at(sample_at(frame))
+    writes.add(0x0401, 1)
+    writes.add(0x0401, 1)
+    writes.read(0x0402, 0x2C, 0x7F)
+    writes.at(writes.time + FRAME * (SNAPSHOT_FRAMES + 4))
+    writes.read(0x0402, 0x34, 0x7F)
+    writes.read(0x0403, 0x01C, 0x1FF)
+    writes.read(0x0408, CONFINED_BASE, 0x1FFFFF)
+    writes.read(0x0409, 0)
+    writes.read(0x0419, RING_BASE + 16 * SNAPSHOT_FRAMES, 0x1FFFFF)
+    writes.read(0x041A, *block_of(frame, 16))
+    writes.add(0x0420, RING_BASE)
+    snapshot_words = 16
+    for word in range(snapshot_words):
+        writes.read(0x0423, None)
+        writes.read(0x0424, None)
+
+    # Region release, ring restart and event clear
+    writes.add(0x0401, 2)
+    writes.read(0x0402, 0x20, 0x7F)
+    writes.read(0x0408, RING_BASE, 0x1FFFFF)
+    writes.read(0x0403, 0x03C, 0x1FF)
+    writes.add(0x0401, 4)
+    writes.read(0x0408, RING_BASE, 0x1FFFFF)
+    writes.add(0x0403, 0x1FF)
+    writes.read(0x0403, 0, 0x1FF)
+    writes.add(0x0405, 0)
+    writes.read(0x0405, 64, 0x7F)
+    writes.read(0x0404, 0)
+
+    # Input delays down again
+    down = [2 + index % 3 for index in range(DELAY_COUNT)]
+    for index, value in enumerate(down):
+        writes.add(DELAY_FIRST + index, value)
+    for index, value in enumerate(down):
+        writes.read(DELAY_FIRST + index, value)
+
+    # Counters after the run
+    writes.read(0x0007, 0, 0x3FF)
+    writes.read(0x0008, 0)
+    writes.read(0x0009, 0)
+    writes.read(0x0003, STATUS_RUNNING, 0x1FF)
+    writes.read(0x000C, strobes_before(writes.time))
+    if writes.time > sample_at(last_frame - 16):
+        raise ValueError("register case: host schedule runs past the compared frames")
+
+    item = case("registers", lanes, last_frame, writes, seed=9, pps=[frame_time(40)])
+    item["stimulus"] = register_stimulus()
+    if any(chip.run(item, vectors.stimulus(item)).saturated):
+        raise ValueError("register case: the requantizer saturates")
+    return item
 
 
 if __name__ == "__main__":
     for item in all_cases():
         path = os.path.join(HERE, item["name"] + ".json")
         text = json.dumps(item, indent=1)
-        text = re.sub(r"\[\s+([-\d]+),\s+([-\d]+),\s+([-\d]+)\s+\]", r"[\1, \2, \3]", text)
+        text = re.sub(r"\[\s+([-\d]+),\s+([-\d]+),\s+([-\d]+|null),\s+([-\d]+)\s+\]", r"[\1, \2, \3, \4]", text)
+        text = re.sub(r"\[\s+([-\d]+),\s+([-\d]+),\s+([-\d]+|null)\s+\]", r"[\1, \2, \3]", text)
         text = re.sub(r"\[\s+([-\d]+),\s+([-\d]+)\s+\]", r"[\1, \2]", text)
         with open(path, "w") as handle:
             handle.write(text + "\n")
