@@ -128,7 +128,8 @@ Address    Name                Access  Fields
 ``0009h``  ``SAT_COUNT1``      RO/WC   band 1 saturated components, write clears
 ``000Ah``  ``EPOCH``           RO      [7:0] coefficient epoch, [31:16] applies done
 ``000Bh``  ``APPLY_ERRORS``    RO      [15:0] overruns, [31:16] cancelled applies
-``000Ch``  ``STROBES``         RO      [15:0] strobes seen, [31:16] failed checks
+``000Ch``  ``STROBES``         RO      [15:0] strobes seen while ``ALIGN_ENABLE``
+                                       is set, [31:16] failed checks
 ``000Dh``  ``ADC0_CLOCK``      RO      ADC0 clock / 8 counted over 1 ms
 ``000Eh``  ``ADC1_CLOCK``      RO      ADC1 clock / 8 counted over 1 ms
 ``000Fh``  ``RESET_REQUEST``   W       [0] adc0, [1] adc1, [2] sram, [3] link,
@@ -149,7 +150,10 @@ Address    Name                Access  Fields
 ``0200h``  ``REQ_SHIFT0``      RW      32 entries: [3:0] requantizer shift, band 0
 ``0220h``  ``REQ_SHIFT1``      RW      same for band 1
 ``0300h``  ``LANE_STATE``      RO      channel ``c`` at ``0300h + c``: [15:0] ``f``,
-                                       [18:16] ``D``, [24] untrained, [25] bank
+                                       [18:16] ``D`` of the active bank, [24]
+                                       untrained, [25] bank; an untrained lane
+                                       runs on the defaults whatever its bank
+                                       holds, and banks read zero after reset
 =========  ==================  ======  =================================================
 
 3.2 comb domain
