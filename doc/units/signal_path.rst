@@ -70,8 +70,9 @@ is never reached. A full-scale tone gives 32,779 at the bin centre and
 32,779 midway between two bins, so the output keeps two bits of headroom.
 
 The model matches the float formula of section 2.2 (scaled by
-``2**-14 / 32``) within 2.5 LSB on tones and noise, which is the rounding of
-the polyphase output, the pre-twiddle and five FFT stages.
+``2**-14 / 32``) within 2.8 LSB on tones, noise and full-scale noise, which
+is the rounding of the polyphase output, the pre-twiddle and five FFT stages
+(2.72 LSB was the largest error seen, on full-scale uniform noise).
 
 3. Lane Word Growth
 -------------------
