@@ -311,17 +311,21 @@ when the reset is asserted may store an undefined word at its address.
 ``tb/unit/sram/run.sh`` runs ``tb_sram`` in Icarus with its own SRAM model,
 which applies the board and pad delays of section 2.5, reports unknown
 inputs at the SRAM clock edges and bus contention, and drives read data only
-inside its valid window. It uses ``P = 8``. The checks are listed below.
+inside its valid window. The model takes its inputs at the edge of
+``sram_clk``, which reaches the SRAM with the same delay as the other
+outputs, and uses blocking updates only, so it runs unchanged in the
+Verilator top-level testbench. The test uses ``P = 8``. The checks are
+listed below.
 
 =================================================  ===========================
 Check                                              Result
 =================================================  ===========================
-comb words on the DAC pins in order, sample 0 at   19,134 samples, both starts
+comb words on the DAC pins in order, sample 0 at   19,591 samples, both starts
 ``t_b + 1002.5 ns``, zero while stopped
-normal mode rates (comb, capture, host)            50.000, 12.507, 5.893
-lowest prefetch level while playing                40 of 64 words
-snapshot mode rates (snapshot, capture, host)      49.680, 12.500, 5.880
-peak FIFO levels (capture, snapshot)               4 of 16, 15 of 64
+normal mode rates (comb, capture, host)            50.013, 12.507, 5.707
+lowest prefetch level while playing                39 of 64 words
+snapshot mode rates (snapshot, capture, host)      49.890, 12.500, 5.700
+peak FIFO levels (capture, snapshot)               4 of 16, 11 of 64
 region check on every command, snapshot started    no overlap, ring wraps at
 while the ring runs                                ``1FFFFFh`` to ``1F0000h``
 snapshot refused while the comb plays              event set, no move

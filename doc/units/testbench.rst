@@ -116,14 +116,24 @@ receiver its link reset window (interface section 5.1).
 ~~~~~~~~
 
 The SRAM is the model of the SRAM unit test (section 8 of the SRAM
-subsystem document). It delays every FPGA output by 6.0 ns of pad and
-board, drives read data from 4.1 ns after the second SRAM clock edge that
-follows the address and stores all 2M words, so the comb play-out reads its
-loop with the latency of the board. From the end of the reset sequence it
+subsystem document). Every FPGA output, ``sram_clk`` included, reaches the
+SRAM 6.0 ns after it leaves the pad, so the model takes address, control and
+write data at the edge of ``sram_clk`` and acts on them 6.0 ns later. It
+drives read data from 4.1 ns after the second SRAM clock edge that follows
+the address and stores all 2M words, so the comb play-out reads its loop
+with the latency of the board. From the end of the reset sequence it
 reports unknown address or control at an SRAM clock edge and unknown write
 data with a ``FAIL`` line, which fails the run. Bus contention is not
 checked here, because the pad enable is not a port. ``sram_dq`` is pulled
 low while nobody drives it.
+
+The model uses neither nonblocking assignments nor intra-assignment delays,
+because Verilator 5.046 handles both differently from Icarus. A delayed
+nonblocking copy takes its right-hand side when the delay ends, and the
+nonblocking updates of a process that forks delayed work are lost when
+another delayed process resumes in the same time step. In the top-level
+build the second effect struck at every SRAM edge, so the model took no
+command and every word read back as zero.
 
 4. Primitive Models
 -------------------
@@ -539,8 +549,9 @@ the case counts them from the alignment strobe. ``LANE_STATE`` of an untrained
 lane shows the bank contents (zero after reset), not the default coefficients
 that the lane uses.
 
-The words read through the data window are checked for their status byte
-only, because in the Verilator build every word reads back as zero, words
-written by the host included. The cause is not yet known. The SRAM model is
-written and read only through ``sram_dq``, which the pads and the model both
-drive.
+The words read through the data window are checked against the bit-exact
+model. A capture word holds the settled values of two selected channels
+and their invalid flags, and the sample of an invalid channel is masked. A
+snapshot word holds two band 1 samples, sign-extended to 18 bits, taken from
+any frame because band 1 repeats every frame. The two host words are read
+back whole.

@@ -193,9 +193,8 @@ def all_cases():
 # ----------------------------------------------------------------------------
 # Band 0 carries tones on even bin centres, so the channels of even bins hold
 # one value in every frame once the filters have settled. Band 1 repeats every
-# 32 samples, so every snapshot frame holds the same samples. The data window
-# reads check their status byte only, because the SRAM data bus reads back
-# zero in the Verilator testbench.
+# 32 samples, so every snapshot frame holds the same samples. Both make the
+# captured words independent of the frame at which a capture starts.
 REGISTER_TONES = {
     "adc0": [(2.0, 3000.0, 0.1), (6.0, 1200.0, 0.3), (12.0, 550.0, 0.6), (20.0, 1500.0, 0.8)],
     "adc1": [(1.5, 1500.0, 0.4), (9.5, 1200.0, 0.7), (25.5, 1000.0, 0.5)],
@@ -209,6 +208,11 @@ HOST_WORD = 0x180000
 DELAY_FIRST = 0x0020
 DELAY_COUNT = 17
 STATUS_RUNNING = 0x107
+
+
+def sign_extend(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
 
 
 def register_stimulus():
@@ -317,9 +321,10 @@ def register_case():
     writes.read(0x1010, None)
 
     # Eight-channel capture with the comb stopped
-    for select, channel in enumerate(CAPTURE_CHANNELS):
+    selects = list(CAPTURE_CHANNELS)
+    for select, channel in enumerate(selects):
         writes.add(0x0410 + select, channel)
-    for select, channel in enumerate(CAPTURE_CHANNELS):
+    for select, channel in enumerate(selects):
         writes.read(0x0410 + select, channel, 0x3F)
     enable = writes.time
     writes.add(0x0400, 1)
@@ -328,6 +333,7 @@ def register_case():
     writes.read(0x0400, 0, 0x101)
     writes.read(0x0408, *block_of(RING_BASE + 4 * CAPTURE_FRAMES, 64))
     writes.read(0x0409, 0)
+    ring_start = len(writes.reads)
     writes.add(0x0420, RING_BASE)
     ring_words = 8
     for word in range(ring_words):
@@ -344,9 +350,9 @@ def register_case():
     writes.read(0x0421, host_words[-1][0], 0xF)
     writes.read(0x0420, HOST_WORD + len(host_words), 0x1FFFFF)
     writes.add(0x0420, HOST_WORD)
-    for word in host_words:
-        writes.read(0x0423, None)
-        writes.read(0x0424, None)
+    for high, low in host_words:
+        writes.read(0x0423, high, 0xF)
+        writes.read(0x0424, low)
     writes.read(0x0420, HOST_WORD + len(host_words), 0x1FFFFF)
 
     # Refused snapshot, then a raw snapshot of band 1
@@ -372,6 +378,7 @@ def register_case():
     writes.read(0x0409, 0)
     writes.read(0x0419, RING_BASE + 16 * SNAPSHOT_FRAMES, 0x1FFFFF)
     writes.read(0x041A, *block_of(frame, 16))
+    snapshot_start = len(writes.reads)
     writes.add(0x0420, RING_BASE)
     snapshot_words = 16
     for word in range(snapshot_words):
@@ -409,8 +416,37 @@ def register_case():
 
     item = case("registers", lanes, last_frame, writes, seed=9, pps=[frame_time(40)])
     item["stimulus"] = register_stimulus()
-    if any(chip.run(item, vectors.stimulus(item)).saturated):
+
+    # Captured words from the model, which holds one value per channel in
+    # the settled frames
+    adc = vectors.stimulus(item)
+    result = chip.run(item, adc)
+    if any(result.saturated):
         raise ValueError("register case: the requantizer saturates")
+    settled = slice(100, None)
+    values = []
+    for channel in selects:
+        sample_i = result.sample_i[settled, channel]
+        sample_q = result.sample_q[settled, channel]
+        if (sample_i != sample_i[0]).any() or (sample_q != sample_q[0]).any():
+            raise ValueError("register case: channel %d changes from frame to frame" % channel)
+        invalid = bool(result.invalid[100, channel])
+        values.append((((int(sample_i[0]) & 0xFF) << 8) | (int(sample_q[0]) & 0xFF), invalid))
+    reads = item["reads"]
+    for word in range(ring_words):
+        k = word % 4
+        low, high = values[2 * k], values[2 * k + 1]
+        mask = (0x0000FFFF if not low[1] else 0) | (0xFFFF0000 if not high[1] else 0)
+        reads[ring_start + 2 * word][2:] = [(k << 2) | (high[1] << 1) | low[1], 0xF]
+        reads[ring_start + 2 * word + 1][2:] = [((high[0] << 16) | low[0]) & mask, mask]
+
+    # Snapshot words from the band 1 samples of any frame
+    for word in range(snapshot_words):
+        first = int(adc[1][ALIGN + 2 * word])
+        second = int(adc[1][ALIGN + 2 * word + 1])
+        packed = ((sign_extend(second, 14) & 0x3FFFF) << 18) | (sign_extend(first, 14) & 0x3FFFF)
+        reads[snapshot_start + 2 * word][2:] = [packed >> 32, 0xF]
+        reads[snapshot_start + 2 * word + 1][2:] = [packed & 0xFFFFFFFF, 0xFFFFFFFF]
     return item
 
 
