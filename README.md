@@ -48,8 +48,82 @@ last line is `ci: N passed, N failed`.
 
 ## Status
 
-Status at the commit that carries this file.
+Figures below come from the commits and runs named with them; the run
+records are in `runs/`.
 
 ### Met
 
+| Item | Figure | Source |
+|---|---|---|
+| Inter-channel group-delay spread after training (model, 48 lanes, two frames of dispersion, held-out probes) | 0.00040 frame (0.128 ns) at L = 24, 0.00046 frame at L = 26, target below 0.01 frame | `runs/training`, commit `4bb93e3` |
+| Top-level cases bit-exact against the model (Verilator) | 9 of 9 pass, including `train_short` (the RTL loop follows the model through seven windows at P = 8) | `tools/run_cases.sh`, commit `72a0817` |
+| Pin-to-link delay | 533 samples (5.33 us) from the ADC pin of sample 32f to word 0 of frame f, constant in every case, from either start phase of the link clock divider and after a link reset; channel delay from the front-end input 1013.5 samples (10.1 us), under 20 us | `doc/specification.rst` section 5.1 |
+| Gate-level smoke run | 400 of 400 frames, delay 533 samples | `make gate`, commit `3c700e4` |
+| Four-state run (Icarus) | no X or Z on any control output after reset, first host reads correct, 200 us of traffic | `make icarus`, commit `72a0817` |
+| Update protocol model check | six Murphi runs, no error; nine planted faults caught | `make model` |
+| Every port pinned with its I/O standard, every clock constrained | 119 port bits, 10 clocks | `make pins` |
+| Out-of-context timing of the signal-path units, grade 8 | filterbank 150-158 MHz, lane path 153-159 MHz, framer 145 MHz (targets 133 MHz) | `runs/ooc` |
+| Hold, from the routed SDF | met on every full run (worst 51 ps with 150 ps assumed skew) | `runs/pnr` |
+| SRAM bandwidth | 50 + 12.5 + 6.25 M words/s in a fixed 16-cycle round, snapshot 38.0 ms, capture and snapshot regions disjoint | `tb/unit/sram` |
+
 ### Open
+
+See the known issues below.
+
+## Known issues
+
+Each entry gives what is missed or weak, the best figure and its cause.
+
+1. **Whole-device timing at grade 8 is not met.** Before the update loop
+   and the SRAM subsystem were in the top level, the dsp clock reached
+   78.8 to 103.8 MHz routed against 100 MHz, and every other clock passed
+   (`runs/pnr`, runs 1 to 3). The cause was a timeline decode that Yosys
+   shares between units, so one single-cycle path spans the die; per-unit
+   kept registers now break it (105.4 to 106.0 MHz on two of three seeds
+   before the integration). With the update loop and the SRAM subsystem in,
+   the router did not converge while a ninth clock net (CS_N) pushed
+   clk_dsp off the global network. CS_N is no longer a clock; the first
+   runs after that fix are recorded in `runs/pnr` with their figures.
+2. **Grade 7 is not closed.** The only whole-design grade-7 run (before
+   integration) reached 78.8 MHz on the dsp clock. Every unit keeps its
+   clock at grade 7 out of context, but not the one-third margin
+   (`runs/ooc`).
+3. **The update loop misses its out-of-context comb target**: 109 and
+   116 MHz against 120 MHz (the clock is 90 MHz), with three quarters of
+   the path delay in routing between its units.
+4. **No standing top-level case checks comb play-out data at the DAC
+   pins.** The comb loop of every case is zero. A scratch run loaded a
+   non-zero loop through the host window and saw it played sample for
+   sample, and the SRAM unit test checks play-out data and its start time.
+5. **Host reset release race.** If the dsp domain leaves reset at the
+   moment a transaction starts (within the 10 ns from the CS_N fall to the
+   first SCK edge), that transaction may be lost; the host must retry an
+   access that returns no valid status (`doc/clocks_resets.rst` 3.1).
+6. **Multipliers**: 126 of 156 (81%) against 118 in the plan. The FFT uses
+   12 per band instead of 8 and the update loop 14 instead of 12.
+7. **26-lane growth** is simulated (`smoke26` passes) but not synthesized,
+   placed or routed at `L = 26`.
+8. **The full-length training case at P = 13** (`tests/cases/release/train_full.json`)
+   is generated but has not been run in RTL; CI runs the short case at
+   P = 8.
+9. **Checks that rest on assumed figures**: the hold check allows 150 ps of
+   clock skew, because nextpnr reports no hold; the crossing bounds are
+   compared with nextpnr's data-path delay, which leaves out clock skew;
+   the SRAM, DAC and board-relock figures and the `ODDRX2F` latency are
+   marked as assumed in their documents.
+10. **The four-state run covers 200 us after reset and compares no
+    frames**, because the 1 ms ADC clock qualification takes over six
+    minutes in Icarus. It checks every control output and the first host
+    reads. The full-compare Icarus mode passes 16 of 16 frames in 365 s and
+    is run outside CI.
+11. **Model limits**: the chip runner does not model overruns, failed
+    strobe checks or a repeated global alignment (it rejects such cases);
+    the probe measurement of the training run uses a floating-point
+    correlator on bit-exact equalizer outputs; the comb image and stimulus
+    tones are computed in floating point, so a regeneration on another
+    machine could move a sample by one LSB (vectors and frames are always
+    generated together); only one front-end shape was trained.
+12. **Shared testbench build**: `tb/top/run.sh` rebuilds one Verilator
+    model when the sources change, so cases run side by side while the RTL
+    is being edited can lose a run. CI and release runs start from a clean
+    checkout, where this cannot happen.

@@ -20,6 +20,9 @@ the SRAM subsystem in the top level, which held their outputs at idle values.
 | 3 | `3c700e4` | `-nowidelut` | 8 | 2 | 86.87 | 175.01 | met | 116 ps | dsp misses |
 | 3 | `3c700e4` | `-nowidelut` | 7 | 1 | 78.83 | 149.77 | met | 78 ps | dsp misses |
 | 3 | `3c700e4` | `-nowidelut` | 8 | 1 | none | none | none | none | stopped after 30 min of routing |
+| 4 | `4459300` (whole design) | `-nowidelut` | 8 | 1, 2 | none | none | none | none | router1 did not converge, 147,000 arcs left after 27 min |
+| 4 | `4459300` | `-nowidelut`, router2 | 8 | 1, 3 | none | none | none | none | router2 stuck at 400 and 1,900 overused wires after 70 and 48 iterations |
+| 5 | `09364ae` | `-nowidelut`, router2 | 8 | 1, 2, 3 | none | none | none | none | clk_dsp on a global; overuse 1,800 to 3,500 after 14 to 102 iterations |
 
 Run 2b was a synthesis-option comparison on a copy of the sources, without
 the SDF hold check. Utilization of run 3 at grade 8 was 20,994 of 83,640
@@ -46,6 +49,26 @@ timeline decode and its fan-out spans the die. Synthesis without wide LUT
 multiplexers (`-nowidelut`) shortened it enough to pass on one seed (run 2b)
 but not on another (run 3). The fix being made is to give each unit its own
 registered timeline decisions, so that no single-cycle path leaves a unit.
+
+## Whole design
+
+Run 4 was the first with the update loop and the SRAM subsystem: 42,918 of
+83,640 logic cells (51%), 34,490 flip-flops, 70 block RAMs, 126
+multipliers. Neither router converged. The log showed nine clock nets
+promoted to global networks but only eight routed on them:
+
+    Info:     routing clock net $glbnet$qspi_cs_n$TRELLIS_IO_IN using global 0
+    ...
+    Info:     routing clock net $glbnet$clk_comb using global 7
+
+clk_dsp, with 34,000 loads, was left to the general routing. The QSPI write
+was issued by a flip-flop clocked on the CS_N rise, which made CS_N the
+ninth clock. The write now leaves on its last SCK edge and CS_N only
+resets, so run 5 has eight clock nets and clk_dsp on global 7. The placer's
+estimates of run 5 were dsp 62.6 to 63.4 MHz, comb 75.9 to 87.9 MHz and
+sram 103.7 to 107.2 MHz, and router2 still left 1,800 to 3,500 overused
+wires after up to 102 iterations. The congested resource had not been
+found when this record was written.
 
 ## Pictures
 
