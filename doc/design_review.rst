@@ -45,8 +45,8 @@ R9     minor     The frame table placed samples past word 31.          Samples i
                                                                        31.                                                   of the top-level testbench
 R10    serious   A 1 us clock gap underflowed the FIFO without a loss  Any FIFO fault flags the band in the same cycle;      ``adc_gap_short`` case; ``tb/unit/capture``     closed
                  and let an apply from the affected window land.       windows with a flagged frame are discarded.           0.5 us and 2 us gaps; model R10 tests
-R11    serious   A comb-domain reset mid-update left loop state        Loop state double-banked and committed with the       Murphi ``messages_reset``; engine unit test     open
-                 advanced without its apply.                           flip; both sides of each comb crossing reset           (see section 2)
+R11    serious   A comb-domain reset mid-update left loop state        Loop state double-banked and committed with the       Murphi ``messages_reset``; ``tb/unit/engine``   closed
+                 advanced without its apply.                           flip; both sides of each comb crossing reset          comb reset in mid-update; ``reset_comb`` case
                                                                        together.
 R12    serious   The host reset was released on SCK, so the first      The host logic is released while CS_N is high.        ``tb/unit/host`` first transaction after        closed
                  command after a reset met a domain in reset.                                                                power-up and after a host reset
@@ -70,16 +70,21 @@ R18    serious   Channel capture and raw snapshot wrote the same       During a 
                                                                        1,900,544 words (38.0 ms).
 R19    minor     The FFT uses 12 multipliers, not 8, so the device     Accepted: 126 of 156 multipliers.                     synthesis report                                closed
                  total is 126, not 118.
-R20    serious   A bin flip inside the open window was cancelled at    The engine leaves out every lane whose untrained      Murphi ``pipeline_flip``;                       open
+R20    serious   A bin flip inside the open window was cancelled at    The engine leaves out every lane whose untrained      Murphi ``pipeline_flip``; ``tb/unit/engine``    closed
                  the distributor but committed by the engine.          message arrived since the last window end.            ``test_flip_in_open_window``
-R21    serious   A bin flip while a window end was held after an       The untrained message also removes the lane from a    Murphi ``pipeline_flip2``;                      open
+R21    serious   A bin flip while a window end was held after an       The untrained message also removes the lane from a    Murphi ``pipeline_flip2``; ``tb/unit/engine``   closed
                  overrun let the held window commit the lane.          held window.                                          ``test_flip_while_window_held``
 R22    minor     Status bits and the PPS tag were taken at the frame   The interface states that an event inside frame m     ``ref_los`` case; ``tests/model``               closed
                  start in RTL but at the event frame in the model.     shows from frame m + 1; model follows.
 R23    minor     A link reset in mid-frame puts a cut frame on the     The receiver discards it by its CRC; the testbench    ``reset_link`` case                             closed
                  wire.                                                 accepts a bad CRC only inside a link-reset window.
-R24    minor     The host reset is released from dsp after CS_N has    None yet.                                             none                                            open
-                 been high four cycles; a CS_N fall within about
-                 50 ns of the release can break the recovery time of
-                 the first SCK edge.
+R24    minor     If the dsp domain leaves reset within the 10 ns       None; the host retries an access that returns no      none                                            open
+                 between a CS_N fall and the first SCK edge, that      valid status (clock plan, section 3.1).
+                 transaction may be lost.
+R25    serious   A write issued on the CS_N rise made CS_N a ninth     Writes leave on their last SCK edge and CS_N only     run 5 log (clk_dsp on global 7); host unit      closed
+                 clock net, and nextpnr left clk_dsp (34,000 loads)    resets, so the design has eight clock nets.           test; every top-level case
+                 off the global network.
+R26    serious   The testbench SRAM model accepted no command under    The model samples at the SRAM clock edge with         ``registers`` case (window reads checked);      closed
+                 Verilator, so the top level read zeros and played a   blocking updates.                                     ``tb/unit/sram``
+                 zero comb unnoticed.
 =====  ========  ====================================================  ====================================================  ==============================================  ========
