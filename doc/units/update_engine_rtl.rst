@@ -93,7 +93,7 @@ the frame that carries the marker and 56.25 M samples/s otherwise. At
 (317 ns), so the backlog never grows from frame to frame, and the entries
 present at any time belong to at most two consecutive frames, 38 words at
 the very worst. With the pointer synchronizers, the measured level (which
-counts entries not yet seen as read) peaked at 13 of 32 for ``L = 24`` at
+counts entries not yet seen as read) peaked at 12 of 32 for ``L = 24`` at
 90 MHz and 15 of 32 for ``L = 26`` at 80 MHz with band 1 seven cycles
 behind band 0. The merge takes ``wr_full`` a cycle late and registers the write, so a
 full FIFO would refuse up to two writes and raise ``overflow``, on which the
@@ -105,9 +105,13 @@ testbench fails.
 3.1 Processors
 ~~~~~~~~~~~~~~
 
-The correlator registers the head of the crossing FIFO once and takes the
-next word in the same cycle as it consumes the head. It has three processors
-of four ``mult18`` each. Processor
+Each word of the crossing FIFO passes a staging register before it enters
+the head register. Its window position (bank, first and last frame of the
+window) and its cache hit are decoded on the way from the staging register
+into the head, so neither the FIFO's memory read nor a frame compare lies in
+front of the dispatch. The staging register takes the next word in the same
+cycle as the head is consumed. The correlator has three processors of four
+``mult18`` each. Processor
 ``p`` takes a sample from the crossing FIFO only in a cycle whose count
 modulo 4 equals ``p``, and it then spends four cycles on the sample, one tone
 per cycle, forming ``e_i C``, ``e_q S``, ``e_q C`` and ``e_i S``. In any cycle
@@ -167,8 +171,13 @@ frame of the window.
 ``engine_cordic`` runs two tones through a loop of two registers. The shift
 of a tone (``x >> i``, ``y >> i``) is formed in the cycle before its add, so
 the iteration path holds the 35-bit barrel shift and the 35-bit add in
-different cycles, and each tone gets one iteration every two cycles. Two
-units give the four phases of a lane in 43 cycles.
+different cycles, and each tone gets one iteration every two cycles. The
+accumulator words are taken into the unit's own registers at ``start`` and
+the loop is loaded one cycle later, so no carry chain follows the
+correlator's read-out registers. Two units give the four phases of a lane in
+44 cycles. Their step and count registers are identical, so the block that
+holds them carries ``(* keep *)`` to stop Yosys from merging the two copies
+into one that drives both shifters.
 
 4.2 Lane arithmetic
 ~~~~~~~~~~~~~~~~~~~
@@ -199,9 +208,16 @@ Cycle     Step
 ========  ==================================================================
 
 The four products ``o_t * TARGET_DELAY`` depend only on the registers and
-are formed once per window by ``prepare`` (seven cycles). The tap table
+are formed once per window by ``prepare`` (seven cycles). The loop state
+``Delta`` and ``psi`` of the lane is copied into the unit at ``start``, so the
+clamp of step 25 starts from local registers. The tap table
 holds zero in every Q field, so synthesis keeps only the I half and the
 table takes one ``DP16KD``.
+
+``sine_lookup`` has a latency of three cycles. The folded quarter-wave
+address goes directly to the address register of the ``DP16KD``, the RAM
+output is registered, and the sign and the peak value are applied in the
+third cycle.
 
 5. Engine Control
 -----------------
@@ -219,16 +235,33 @@ correlator's window whose last frame is ``F - 2**(P-2) - 1``. A window with
 no good band, an incomplete correlator window or a later correlator window
 is discarded. ``front_mask`` is the correlator's enabled lanes of the good
 bands less ``window_cancel``. The capture stage reads each row, skips lanes
-outside ``front_mask`` and runs the CORDICs. The lane stage is the
+outside ``front_mask`` and runs the CORDICs. It starts one cycle after the
+match, and it steps through a shifted copy of the correlator's row mask, so
+neither the 64-lane reduction nor a 32-way row select drives the row
+counter. The buffer between the capture and the lane stage is refilled one
+cycle after it is taken. The lane stage is the
 protocol's pipeline: ``RD`` stalls while the lane is in ``pending_mask``,
 reads ``lane_bank`` and ``lane_restart`` and the loop state of the
 committed bank, ``EX`` is ``engine_lane`` (46 cycles), and ``WB`` writes the
 other bank with the first ``WRITE`` entry and pushes the five entries, one
-per cycle unless the FIFO is full. The back stage pushes ``MASK`` band 0,
+per cycle while the output stage has room. The back stage pushes ``MASK`` band 0,
 ``MASK`` band 1 and ``APPLY`` with epoch ``last + 1`` once no ``OUTCOME`` is
-outstanding. The registers are taken into a snapshot when the window
-matches, so a host write during the end-of-window work does not split a
-window between two settings.
+outstanding. The lane registers of the ``RD`` stage follow the buffer while
+the stage is idle, so ``buffer_take`` drives only the stage's state. The
+next value of ``front_mask`` is formed in one place and registered together
+with a flag that it is non-zero, and the back stage uses the flag instead of
+a 64-bit reduction. The registers are taken into a snapshot when the
+window matches, so a host write during the end-of-window work does not
+split a window between two settings.
+
+Every entry leaves through an output register and a spare register in front
+of the coefficient FIFO. The output register is written to the FIFO when it
+is not full, and the spare register takes an entry that arrives while the
+output register is waiting. The engine holds its lane and back stages while
+the spare register is occupied. The FIFO's full flag therefore drives only
+the write enable and the two register enables, and the entry multiplexer is
+one cycle away from the FIFO memory. Entries reach the FIFO one cycle later
+than they are formed.
 
 6. Distributor
 --------------
@@ -342,11 +375,11 @@ and a few cycles of hand-over).
 =======================================  ============  ============
 Item                                     ``P = 8``     ``P = 13``
 =======================================  ============  ============
-End marker to ``window_done``            11            11
-Match, read-out and first CORDIC         about 55      about 55
+End marker to ``window_done``            12            12
+Match, read-out and first CORDIC         about 57      about 57
 Lane stage, 18 lanes at 50 cycles        about 900     about 900
-Back stage and last ``WRITE`` entries    8             8
-Total                                    about 975     about 975
+Back stage and last ``WRITE`` entries    9             9
+Total                                    about 980     about 980
 Frames from window end to ``F``          64            2048
 Comb cycles to ``F`` at 90 MHz           1843          58982
 Comb cycles to ``F`` at 80 MHz           1638          52429
@@ -355,9 +388,9 @@ Comb cycles to ``F`` at 80 MHz           1638          52429
 The end marker reaches the comb domain about two frames after the window
 end (equalizer and tap pipelines and the pointer synchronizers). In the
 loop testbench at ``P = 8`` with 16 lanes per subset, the last ``WRITE`` of
-a window reaches the coefficient port 1078 dsp cycles after the window end
-with a 90 MHz comb clock and 1209 cycles with 80 MHz, against 2048 dsp
-cycles to ``F``, so the margin is 970 and 839 dsp cycles. At ``P = 13`` the
+a window reaches the coefficient port 1083 dsp cycles after the window end
+with a 90 MHz comb clock and 1216 cycles with 80 MHz, against 2048 dsp
+cycles to ``F``, so the margin is 965 and 832 dsp cycles. At ``P = 13`` the
 same work uses under 2% of the time to ``F``. The coefficient FIFO is popped
 at one entry per dsp cycle, so the 90 ``WRITE`` entries of a window never
 fill its 16 entries.
@@ -391,17 +424,17 @@ below. ``update_engine`` contains both ``engine_cordic`` instances and
 Module                  LUT4   CCU2C  EBR   MULT  DPR16  FF
 ======================  =====  =====  ====  ====  =====  ======
 ``comb_tap``            845    41     0     0     76     639
-``comb_correlator``     3374   377    14    12    12     4151
-``engine_cordic``       1033   162    0     0     0      308
-``engine_lane``         1833   594    3     2     0      1755
-``update_engine``       5985   957    3     2     80     3624
+``comb_correlator``     3543   377    14    12    12     4238
+``engine_cordic``       1186   162    0     0     0      437
+``engine_lane``         1834   596    3     2     0      1806
+``update_engine``       6113   957    3     2     80     4065
 ``coef_distributor``    1655   146    0     0     0      1206
-``update_loop``         11660  1526   17    14    190    9562
+``update_loop``         11916  1528   17    14    190    10154
 ======================  =====  =====  ====  ====  =====  ======
 
-The correlator and engine together take 9359 LUT4, 1334 CCU2C, 17 EBR and
+The correlator and engine together take 9656 LUT4, 1334 CCU2C, 17 EBR and
 14 multipliers, against an estimate of about 8000 LUTs, 18 EBR and 12
-multipliers. Placed as one block, ``update_loop`` takes 16406
+multipliers. Placed as one block, ``update_loop`` takes 16666
 ``TRELLIS_COMB`` cells. The two extra multipliers carry the fit and the rotation,
 which the estimate put on the correlator's idle cycles. That sharing gives
 too few products at 80 MHz and 18 lanes (about 1.2 free processor slots per
@@ -415,30 +448,43 @@ The maximum frequencies are listed below. The comb-domain units must reach
 Module                  Target  Grade 8 (MHz)       Grade 7 (MHz)
 ======================  ======  ==================  ==================
 ``comb_tap``            133     151.4, 156.2        128.5, 133.8
-``comb_correlator``     120     127.9, 127.2        108.2, 103.8
-``engine_cordic``       120     179.6, 165.8        154.1, 152.3
-``engine_lane``         120     128.4, 129.0        105.8, 109.9
-``update_engine``       120     123.8, 121.7        104.7, 103.8
+``comb_correlator``     120     159.2, 162.2        142.6, 138.1
+``engine_cordic``       120     179.6, 182.6        148.3, 155.2
+``engine_lane``         120     138.6, 134.4        119.1, 107.4
+``update_engine``       120     123.6, 123.9        106.6, 105.1
 ``coef_distributor``    133     146.3, 136.1        119.6, 117.3
 ======================  ======  ==================  ==================
 
 Every unit meets its grade-8 target on both seeds. At grade 7 every
 comb-domain unit passes 90 MHz with at least 15% margin and every dsp-domain
-unit passes 100 MHz, but none keeps the one-third margin.
+unit passes 100 MHz. Only the correlator and the CORDIC keep the one-third
+margin at grade 7.
 
 Placed and routed as one block out of context, ``update_loop`` reaches the
-figures below. The comb clock misses 120 MHz there although every comb unit
-meets it alone. Its worst paths are more than 75% routing and run between
-the units (the status FIFO and the distributor's boundary logic, the
-CORDIC results and the lane stage), so they are a placement matter for the
-top-level floorplan rather than logic depth.
+figures below.
 
 ======  ==================  ==================
 Clock   Grade 8 (MHz)       Grade 7 (MHz)
 ======  ==================  ==================
-comb    109.4, 116.3        100.7
-dsp     143.5, 139.4        127.6
+comb    122.2, 120.9        107.0, 104.2
+dsp     129.5, 129.2        112.0, 108.6
 ======  ==================  ==================
+
+The comb paths that limited the whole loop were long in routing, not in
+logic. They ran from the coefficient FIFO's full flag through the entry
+multiplexer into the FIFO memory, from the crossing FIFO's memory read
+through the window decode of the correlator, from the correlator's read-out
+registers through the CORDIC's initial negation, from the sine table's RAM
+output through the sign, and from the 64-lane and 32-row reductions of the
+engine into its row counter and lane stage. Each of these now starts or
+ends at a register inside the unit that does the work, as described in the
+sections above. The worst remaining comb path at grade 8 runs from the
+status entry register through the ``UNTRAINED`` update of ``front_mask`` to
+its non-zero flag, with about 70% of its delay in routing.
+
+The worst dsp path belongs to the crossing FIFO of ``comb_tap``. It runs
+from the read-pointer synchronizer through the FIFO's full flag into the
+write enable of its distributed RAM.
 
 12. Verification
 ----------------
@@ -473,8 +519,8 @@ Test                                    Content
 ======================================  ===================================================
 
 Each ``test_*`` case and the reset cases check that the windows after the
-event continue bit-exactly like the model, which covers the comb reset in
-mid-update of the design review. The late apply and the held window are
+event continue bit-exactly like the model, which covers a comb reset in the
+middle of an update. The late apply and the held window are
 made by holding the engine's coefficient FIFO full in the testbench. The
 dsp reset case keeps the timeline running, so it does not exercise the
 global alignment that follows a dsp reset in the chip.

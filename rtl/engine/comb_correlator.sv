@@ -40,29 +40,36 @@ module comb_correlator #(
     // ========================================================================
     // Head of the sample stream
     // ========================================================================
-    // The FIFO head is registered once, so its memory read and pointer
-    // compare stay out of the dispatch decision.
-    logic [73:0] head_word;
+    // The FIFO word passes a staging register and is decoded on its way into
+    // the head, so the FIFO's memory read and the frame compares stay out of
+    // the dispatch decision.
+    logic [73:0] stage_word, head_word;
+    logic        stage_valid, stage_move;
     logic        head_valid, head_take, head_empty;
 
     logic out_of_reset;
 
-    assign in_pop     = out_of_reset && !in_empty && (!head_valid || head_take);
+    assign stage_move = stage_valid && (!head_valid || head_take);
+    assign in_pop     = out_of_reset && !in_empty && (!stage_valid || stage_move);
     assign head_empty = !head_valid;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             out_of_reset <= 1'b0;
+            stage_valid  <= 1'b0;
             head_valid   <= 1'b0;
         end else begin
             out_of_reset <= 1'b1;
-            if (in_pop)         head_valid <= 1'b1;
-            else if (head_take) head_valid <= 1'b0;
+            if (in_pop)          stage_valid <= 1'b1;
+            else if (stage_move) stage_valid <= 1'b0;
+            if (stage_move)      head_valid  <= 1'b1;
+            else if (head_take)  head_valid  <= 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (in_pop) head_word <= in_data;
+        if (in_pop)     stage_word <= in_data;
+        if (stage_move) head_word  <= stage_word;
     end
 
     logic signed [17:0] head_i, head_q;
@@ -83,16 +90,16 @@ module comb_correlator #(
     assign head_period   = head_word[72:69];
     assign head_end      = head_word[73];
 
-    // window position of the word taken into the head, decoded on the way in
+    // window position of the word taken into the head
     logic [15:0] in_frame, in_mask;
     logic [3:0]  in_period;
 
-    assign in_frame  = in_data[68:53];
-    assign in_period = in_data[72:69];
+    assign in_frame  = stage_word[68:53];
+    assign in_period = stage_word[72:69];
     assign in_mask   = 16'((17'd1 << in_period) - 17'd1);
 
     always_ff @(posedge clk) begin
-        if (in_pop) begin
+        if (stage_move) begin
             head_bank  <= in_frame[in_period];
             head_first <= (in_frame & in_mask) == '0;
             head_last  <= (in_frame & in_mask) == in_mask;
@@ -199,7 +206,8 @@ module comb_correlator #(
                 FILL_MULTIPLY: begin
                     for (int t = 0; t < 4; t++)
                         fill_product[t] <= {fill_product[t][11:0], 1'b0}
-                                         + (fill_scaled[fill_count] ? tone_offset[14*t +: 13] : 13'd0);
+                                         + (fill_scaled[12] ? tone_offset[14*t +: 13] : 13'd0);
+                    fill_scaled <= fill_scaled << 1;
                     if (fill_count == '0) begin
                         fill_state <= FILL_LOOKUP;
                         fill_tone  <= '0;
@@ -228,7 +236,7 @@ module comb_correlator #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)         head_cached <= 1'b0;
-        else if (in_pop) head_cached <= in_cached || (fill_done && {fill_period, fill_frame} == {in_period, in_frame});
+        else if (stage_move) head_cached <= in_cached || (fill_done && {fill_period, fill_frame} == {in_period, in_frame});
         else if (fill_done && {fill_period, fill_frame} == {head_period, head_frame}) head_cached <= 1'b1;
     end
 

@@ -66,74 +66,99 @@ module engine_cordic (
         return x0 < 0 ? -35'(y0) : 35'(y0);
     endfunction
 
+    // The correlator's read-out is taken into local registers at start and
+    // the loop is loaded a cycle later, so no carry chain follows the
+    // read-out registers of the other unit.
+    logic        load;
+    logic [95:0] a_held, b_held;
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            a_held <= a;
+            b_held <= b;
+        end
+    end
+
+    // Each unit keeps its own step and count registers. The two units run in
+    // step, and without keep Yosys merges their control into one copy that
+    // drives both shifters.
+    (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            load             <= 1'b0;
             running          <= 1'b0;
             done             <= 1'b0;
             count            <= '0;
-            x_shift_stage    <= '0;
-            y_shift_stage    <= '0;
-            z_shift_stage    <= '0;
             step_shift_stage <= '0;
-            x_add_stage      <= '0;
-            y_add_stage      <= '0;
-            z_add_stage      <= '0;
             step_add_stage   <= '0;
-            x_shifted        <= '0;
-            y_shifted        <= '0;
-            for (int k = 0; k < 2; k++) result[k] <= '0;
         end else begin
             done <= 1'b0;
-            if (start) begin
-                // initial half turn of both tones
+            load <= start;
+            if (load) begin
                 running          <= 1'b1;
                 count            <= '0;
-                x_shift_stage    <= initial_x(a[47:0]);
-                y_shift_stage    <= initial_y(a[47:0], b[47:0]);
-                z_shift_stage    <= a[47] ? 22'sd524288 : 22'sd0;
                 step_shift_stage <= '0;
-                x_add_stage      <= initial_x(a[95:48]);
-                y_add_stage      <= initial_y(a[95:48], b[95:48]);
-                z_add_stage      <= a[95] ? 22'sd524288 : 22'sd0;
                 step_add_stage   <= '0;
-                x_shifted        <= '0;
-                y_shifted        <= '0;
             end else if (running) begin
-                // shift stage
-                x_add_stage    <= x_shift_stage;
-                y_add_stage    <= y_shift_stage;
-                z_add_stage    <= z_shift_stage;
                 step_add_stage <= step_shift_stage;
-                x_shifted      <= x_shift_stage >>> step_shift_stage;
-                y_shifted      <= y_shift_stage >>> step_shift_stage;
-
-                // add stage
-                if (count == '0) begin
-                    // tone 1 waits one cycle so both tones enter the loop in step
-                    x_shift_stage    <= x_add_stage;
-                    y_shift_stage    <= y_add_stage;
-                    z_shift_stage    <= z_add_stage;
-                    step_shift_stage <= '0;
-                end else if (y_add_stage < 0) begin
-                    x_shift_stage    <= x_add_stage - y_shifted;
-                    y_shift_stage    <= y_add_stage + x_shifted;
-                    z_shift_stage    <= z_add_stage - 22'(alpha(step_add_stage));
-                    step_shift_stage <= step_add_stage + 1'b1;
-                end else begin
-                    x_shift_stage    <= x_add_stage + y_shifted;
-                    y_shift_stage    <= y_add_stage - x_shifted;
-                    z_shift_stage    <= z_add_stage + 22'(alpha(step_add_stage));
-                    step_shift_stage <= step_add_stage + 1'b1;
-                end
-
+                if (count == '0) step_shift_stage <= '0;
+                else             step_shift_stage <= step_add_stage + 1'b1;
                 count <= count + 1'b1;
-                if (count == 6'(2 * STEPS))     result[0] <= z_shift_stage[19:0];
                 if (count == 6'(2 * STEPS + 1)) begin
-                    result[1] <= z_shift_stage[19:0];
-                    running   <= 1'b0;
-                    done      <= 1'b1;
+                    running <= 1'b0;
+                    done    <= 1'b1;
                 end
             end
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            x_shift_stage <= '0;
+            y_shift_stage <= '0;
+            z_shift_stage <= '0;
+            x_add_stage   <= '0;
+            y_add_stage   <= '0;
+            z_add_stage   <= '0;
+            x_shifted     <= '0;
+            y_shifted     <= '0;
+            for (int k = 0; k < 2; k++) result[k] <= '0;
+        end else if (load) begin
+            // initial half turn of both tones
+            x_shift_stage <= initial_x(a_held[47:0]);
+            y_shift_stage <= initial_y(a_held[47:0], b_held[47:0]);
+            z_shift_stage <= a_held[47] ? 22'sd524288 : 22'sd0;
+            x_add_stage   <= initial_x(a_held[95:48]);
+            y_add_stage   <= initial_y(a_held[95:48], b_held[95:48]);
+            z_add_stage   <= a_held[95] ? 22'sd524288 : 22'sd0;
+            x_shifted     <= '0;
+            y_shifted     <= '0;
+        end else if (running) begin
+            // shift stage
+            x_add_stage <= x_shift_stage;
+            y_add_stage <= y_shift_stage;
+            z_add_stage <= z_shift_stage;
+            x_shifted   <= x_shift_stage >>> step_shift_stage;
+            y_shifted   <= y_shift_stage >>> step_shift_stage;
+
+            // add stage
+            if (count == '0) begin
+                // tone 1 waits one cycle so both tones enter the loop in step
+                x_shift_stage <= x_add_stage;
+                y_shift_stage <= y_add_stage;
+                z_shift_stage <= z_add_stage;
+            end else if (y_add_stage < 0) begin
+                x_shift_stage <= x_add_stage - y_shifted;
+                y_shift_stage <= y_add_stage + x_shifted;
+                z_shift_stage <= z_add_stage - 22'(alpha(step_add_stage));
+            end else begin
+                x_shift_stage <= x_add_stage + y_shifted;
+                y_shift_stage <= y_add_stage - x_shifted;
+                z_shift_stage <= z_add_stage + 22'(alpha(step_add_stage));
+            end
+
+            if (count == 6'(2 * STEPS))     result[0] <= z_shift_stage[19:0];
+            if (count == 6'(2 * STEPS + 1)) result[1] <= z_shift_stage[19:0];
         end
     end
 

@@ -232,6 +232,17 @@ module engine_lane #(
     end
     assign busy = running || preparing;
 
+    // loop state of the lane, held locally from start
+    logic [18:0] delta_held;
+    logic [19:0] psi_held;
+
+    always_ff @(posedge clk) begin
+        if (start && !busy) begin
+            delta_held <= delta;
+            psi_held   <= psi;
+        end
+    end
+
     // (4k + t)**2 mod 256
     function automatic logic [7:0] square_low(input logic [6:0] value);
         logic [13:0] sum;
@@ -285,7 +296,7 @@ module engine_lane #(
                     end
                     default: ;
                 endcase
-                if (step == 6'd25) new_psi <= phase_loop ? psi + 20'(phase_shifted) : psi;
+                if (step == 6'd25) new_psi <= phase_loop ? psi_held + 20'(phase_shifted) : psi_held;
             end
         end
     end
@@ -355,7 +366,7 @@ module engine_lane #(
         end
     end
 
-    always_comb delta_difference = 25'(delta) - 25'(error_shifted);
+    always_comb delta_difference = 25'(delta_held) - 25'(error_shifted);
 
     for (genvar t = 0; t < 4; t++) begin : g_debug
         assign reference[20*t +: 20] = rho[t];

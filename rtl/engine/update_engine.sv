@@ -74,6 +74,7 @@ module update_engine #(
     logic [7:0]  epoch_last;
 
     // back stage
+    logic        coef_hold;
     logic        outstanding;
     logic [1:0]  back_tag;
     logic [7:0]  back_epoch;
@@ -191,11 +192,35 @@ module update_engine #(
     end
     assign match_lanes  = corr_lanes & ~front_cancel & {{32{front_good[1]}}, {32{front_good[0]}}};
 
-    logic [1:0] back_step;
-    logic       back_commit;
+    logic [1:0]  back_step;
+    logic        back_commit;
+    logic [63:0] front_mask_next;
+    logic        front_mask_any;
 
-    assign back_commit = front_state == F_BACK && !front_abort && front_mask != '0 && back_step == 2'd2
-                         && !coef_full;
+    assign back_commit = front_state == F_BACK && !front_abort && front_mask_any && back_step == 2'd2
+                         && !coef_hold;
+
+    // front_mask is formed apart, so its non-zero flag can be registered
+    // with it instead of reducing 64 bits in front of the back stage.
+    always_comb begin
+        front_mask_next = front_mask;
+        if (!protocol_error) begin
+            if (front_state == F_MATCH && !(front_abort || front_good == '0 || window_passed) && window_ready)
+                front_mask_next = match_lanes;
+            if (take_untrained)
+                front_mask_next = (front_state == F_MATCH ? match_lanes : front_mask) & ~untrained_lanes;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            front_mask     <= '0;
+            front_mask_any <= 1'b0;
+        end else begin
+            front_mask     <= front_mask_next;
+            front_mask_any <= front_mask_next != '0;
+        end
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -207,7 +232,6 @@ module update_engine #(
             front_tag    <= '0;
             front_good   <= '0;
             front_target <= '0;
-            front_mask   <= '0;
             front_abort  <= 1'b0;
             window_cancel <= '0;
             held_cancel  <= '0;
@@ -291,7 +315,6 @@ module update_engine #(
                         front_state <= F_IDLE;
                         discarded   <= discarded + 16'd1;
                     end else if (window_ready) begin
-                        front_mask <= match_lanes;
                         if (!corr_complete || match_lanes == '0) begin
                             front_state <= F_IDLE;
                             discarded   <= discarded + 16'd1;
@@ -318,10 +341,10 @@ module update_engine #(
                     if (front_abort) begin
                         front_state <= F_IDLE;
                         discarded   <= discarded + 16'd1;
-                    end else if (front_mask == '0 && back_step == '0) begin
+                    end else if (!front_mask_any && back_step == '0) begin
                         front_state <= F_IDLE;
                         discarded   <= discarded + 16'd1;
-                    end else if ((!outstanding || back_step != '0) && !coef_full) begin
+                    end else if ((!outstanding || back_step != '0) && !coef_hold) begin
                         back_step <= back_step + 1'b1;
                         if (back_step == 2'd2) begin
                             front_state  <= F_IDLE;
@@ -355,7 +378,6 @@ module update_engine #(
             // an entry taken in the cycle of a table update applies to the new value
             if (take_untrained) begin
                 lane_restart  <= lane_restart | untrained_lanes;
-                front_mask    <= (front_state == F_MATCH ? match_lanes : front_mask) & ~untrained_lanes;
                 pending_mask  <= (back_commit ? front_mask : pending_mask) & ~untrained_lanes;
                 window_cancel <= window_cancel | untrained_lanes;
                 front_cancel  <= front_cancel | untrained_lanes;
@@ -383,6 +405,8 @@ module update_engine #(
     logic [4:0]  capture_bin;
     logic [1:0]  cordic_seen;
     logic        capture_in_front;
+    logic        lanes_begin;
+    logic [31:0] rows_left;
 
     engine_cordic u_cordic0 (
         .clk   (clk),
@@ -407,7 +431,16 @@ module update_engine #(
     assign read_bank    = corr_bank;
     assign read_row     = row;
     assign cordic_start = capture_state == C_CHECK && capture_in_front;
-    assign lanes_done   = capture_state == C_IDLE;
+    assign lanes_done   = capture_state == C_IDLE && !lanes_begin;
+
+    // The capture starts a cycle after the match, so the 64-lane reduction
+    // and the row mask stay off the row counter. rows_left holds the mask
+    // from the current row up.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) lanes_begin <= 1'b0;
+        else     lanes_begin <= front_state == F_MATCH && window_ready && !front_abort && corr_complete
+                                && match_lanes != '0;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -422,26 +455,28 @@ module update_engine #(
             capture_bin   <= '0;
             cordic_seen   <= '0;
             capture_in_front <= 1'b0;
+            rows_left     <= '0;
         end else begin
             read_request <= 1'b0;
             if (buffer_take) buffer_valid <= 1'b0;
             case (capture_state)
                 C_IDLE: begin
-                    if (front_state == F_MATCH && window_ready && !front_abort && corr_complete
-                        && match_lanes != '0) begin
+                    if (lanes_begin) begin
                         capture_state <= C_READ;
                         row           <= '0;
+                        rows_left     <= corr_rows;
                     end
                 end
 
                 C_READ: begin
-                    if (front_abort || row == 5'd31 && !corr_rows[31]) begin
+                    if (front_abort || row == 5'd31 && !rows_left[0]) begin
                         capture_state <= C_IDLE;
-                    end else if (corr_rows[row]) begin
+                    end else if (rows_left[0]) begin
                         read_request  <= 1'b1;
                         capture_state <= C_WAIT;
                     end else begin
-                        row <= row + 1'b1;
+                        row       <= row + 1'b1;
+                        rows_left <= rows_left >> 1;
                     end
                 end
 
@@ -462,6 +497,7 @@ module update_engine #(
                         capture_state <= C_READ;
                         if (row == 5'd31) capture_state <= C_IDLE;
                         row           <= row + 1'b1;
+                        rows_left     <= rows_left >> 1;
                     end
                 end
 
@@ -470,8 +506,9 @@ module update_engine #(
                     if ((cordic_seen | cordic_done) == 2'b11) capture_state <= C_HAND;
                 end
 
+                // the buffer is refilled a cycle after it is taken, never in the same cycle
                 C_HAND: begin
-                    if (!buffer_valid || buffer_take) begin
+                    if (!buffer_valid) begin
                         buffer_valid  <= 1'b1;
                         buffer_phase  <= phase;
                         buffer_lane   <= capture_lane;
@@ -479,6 +516,7 @@ module update_engine #(
                         capture_state <= C_READ;
                         if (row == 5'd31) capture_state <= C_IDLE;
                         row           <= row + 1'b1;
+                        rows_left     <= rows_left >> 1;
                     end
                 end
 
@@ -592,27 +630,25 @@ module update_engine #(
             loop_state[{!lane_committed_bank, lane}] <= {new_psi, new_delta};
     end
 
+    // The lane registers follow the buffer through L_IDLE, so buffer_take
+    // drives only the state.
+    always_ff @(posedge clk) begin
+        if (lane_state == L_IDLE) begin
+            lane                <= buffer_lane;
+            lane_bin            <= buffer_bin;
+            lane_phase          <= buffer_phase;
+            lane_committed_bank <= buffer_bank;
+            lane_default        <= buffer_restart;
+        end
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            lane_state          <= L_IDLE;
-            lane                <= '0;
-            lane_bin            <= '0;
-            lane_phase          <= '0;
-            lane_committed_bank <= 1'b0;
-            lane_default        <= 1'b1;
-            write_sel           <= '0;
+            lane_state <= L_IDLE;
+            write_sel  <= '0;
         end else begin
             case (lane_state)
-                L_IDLE: begin
-                    if (buffer_take) begin
-                        lane_state          <= L_READ;
-                        lane                <= buffer_lane;
-                        lane_bin            <= buffer_bin;
-                        lane_phase          <= buffer_phase;
-                        lane_committed_bank <= buffer_bank;
-                        lane_default        <= buffer_restart;
-                    end
-                end
+                L_IDLE: if (buffer_take) lane_state <= L_READ;
 
                 L_READ:    lane_state <= L_START;
                 L_START:   lane_state <= L_EXECUTE;
@@ -626,7 +662,7 @@ module update_engine #(
 
                 // five WRITE entries, the loop state goes with the first
                 L_WRITE: begin
-                    if (!coef_full) begin
+                    if (!coef_hold) begin
                         write_sel <= write_sel + 1'b1;
                         if (write_sel == 3'd4) lane_state <= L_IDLE;
                     end
@@ -652,23 +688,56 @@ module update_engine #(
         endcase
     end
 
+    logic        send;
+    logic [47:0] send_entry;
+
+    // The entry is formed whether or not it is sent, so the send
+    // conditions do not reach its 48 bits.
     always_comb begin
-        coef_write = 1'b0;
-        coef_entry = '0;
-        if (!protocol_error && !coef_full) begin
-            if (lane_state == L_WRITE) begin
-                coef_write = 1'b1;
-                coef_entry = {2'b00, 1'b0, lane[5], lane[4:0], write_sel, write_data};
-            end else if (front_state == F_BACK && !front_abort && front_mask != '0
-                         && (!outstanding || back_step != '0)) begin
-                coef_write = 1'b1;
-                case (back_step)
-                    2'd0:    coef_entry = {2'b01, 1'b0, 1'b0, 12'd0, front_mask[31:0]};
-                    2'd1:    coef_entry = {2'b01, 1'b0, 1'b1, 12'd0, front_mask[63:32]};
-                    default: coef_entry = {2'b10, 4'd0, front_tag, epoch_last + 8'd1, front_target};
-                endcase
-            end
+        send = !protocol_error && !coef_hold
+               && (lane_state == L_WRITE || front_state == F_BACK && !front_abort && front_mask_any
+                   && (!outstanding || back_step != '0));
+        if (lane_state == L_WRITE) begin
+            send_entry = {2'b00, 1'b0, lane[5], lane[4:0], write_sel, write_data};
+        end else begin
+            case (back_step)
+                2'd0:    send_entry = {2'b01, 1'b0, 1'b0, 12'd0, front_mask[31:0]};
+                2'd1:    send_entry = {2'b01, 1'b0, 1'b1, 12'd0, front_mask[63:32]};
+                default: send_entry = {2'b10, 4'd0, front_tag, epoch_last + 8'd1, front_target};
+            endcase
         end
+    end
+
+    // ========================================================================
+    // Coefficient output stage
+    // ========================================================================
+    // Entries leave through a register and a spare register, so the FIFO's
+    // full flag reaches neither the lane stage nor the entry multiplexer. The
+    // engine holds while the spare is in use.
+    logic        out_valid, spare_valid;
+    logic [47:0] out_entry, spare_entry;
+
+    assign coef_hold  = spare_valid;
+    assign coef_write = out_valid && !coef_full && !protocol_error;
+    assign coef_entry = out_entry;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            out_valid   <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (!out_valid || !coef_full) begin
+            out_valid   <= spare_valid || send;
+            spare_valid <= 1'b0;
+        end else if (send) begin
+            spare_valid <= 1'b1;
+        end
+    end
+
+    // The spare register is loaded whenever it is free and the output waits,
+    // so its enable does not depend on the send conditions.
+    always_ff @(posedge clk) begin
+        if (!out_valid || !coef_full) out_entry   <= spare_valid ? spare_entry : send_entry;
+        else if (!spare_valid)        spare_entry <= send_entry;
     end
 
 endmodule
