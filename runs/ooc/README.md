@@ -27,13 +27,13 @@ The figures below are the achieved clock per seed, in MHz.
 | snapshot | sram, dsp | 133 | 204.4, 167.1 | not run | `tb/unit/sram/timing.sh` |
 | SRAM subsystem (on its pins) | sram, dsp | 133 | 136.9, 153.4 | not run | `tb/unit/sram/timing.sh` |
 | comb tap | dsp | 133 | 151, 156 | 129, 134 | `tb/unit/engine/ooc_timing.sh` |
-| correlator | comb | 120 | 128, 127 | 108, 104 | `tb/unit/engine/ooc_timing.sh` |
-| CORDIC | comb | 120 | 180, 166 | 154, 152 | `tb/unit/engine/ooc_timing.sh` |
-| engine lane arithmetic | comb | 120 | 128, 129 | 106, 110 | `tb/unit/engine/ooc_timing.sh` |
-| update engine | comb | 120 | 124, 122 | 105, 104 | `tb/unit/engine/ooc_timing.sh` |
+| correlator | comb | 120 | 159, 162 | 143, 138 | `tb/unit/engine/ooc_timing.sh` |
+| CORDIC | comb | 120 | 180, 183 | 148, 155 | `tb/unit/engine/ooc_timing.sh` |
+| engine lane arithmetic | comb | 120 | 139, 134 | 119, 107 | `tb/unit/engine/ooc_timing.sh` |
+| update engine | comb | 120 | 124, 124 | 107, 105 | `tb/unit/engine/ooc_timing.sh` |
 | distributor | dsp | 133 | 146, 136 | 120, 117 | `tb/unit/engine/ooc_timing.sh` |
-| whole update loop | comb | 120 | **109, 116** | 101 | `tb/unit/engine/ooc_timing.sh` |
-| whole update loop | dsp | 133 | 143, 139 | 128 | `tb/unit/engine/ooc_timing.sh` |
+| whole update loop | comb | 120 | 122.2, 120.9 | 107.0, 104.2 | `tb/unit/engine/ooc_timing.sh` |
+| whole update loop | dsp | 133 | **129** | not run | `tb/unit/engine/ooc_timing.sh` |
 
 The SRAM subsystem and the link transmitter cannot be placed out of context,
 because their DDR and delay cells need real pins. They were placed on their
@@ -60,10 +60,17 @@ The lane path first reached 125.4 MHz, limited by the flip decision feeding
 the bin-table look-up into the reorder-buffer address. Taking the flip one
 cycle earlier and registering the table entry gave 139 to 142 MHz.
 
+The whole update loop first reached 109 and 116 MHz on the comb clock, and
+118.5 and 118.3 MHz at commit `1d7a099`, with 65 to 90% of every limiting
+path in routing across a unit boundary or a wide reduction. Output and
+staging registers at the unit boundaries, registered RAM outputs and kept
+CORDIC control registers (commit `1d585e0`) gave 122.2 and 120.9 MHz.
+
 ## Misses
 
-The whole update loop misses its comb target of 120 MHz (109 and 116 MHz),
-with more than three quarters of its paths in routing between its units.
+The whole update loop's dsp side fell from about 135 to 129 MHz against
+133 MHz; the path is the full flag of the comb tap's crossing FIFO
+(`rtl/lib/cdc_fifo.sv`) driving its memory write enable.
 Grade 7 keeps the 100 MHz and 90 MHz clocks on every unit but not the
 one-third margin. Hold time is not reported by out-of-context runs; the
 full-design runs check it from the SDF (`tools/hold_check.py`).
