@@ -88,9 +88,10 @@ Each entry gives what is missed or weak, the best figure and its cause.
    integration) reached 78.8 MHz on the dsp clock. Every unit keeps its
    clock at grade 7 out of context, but not the one-third margin
    (`runs/ooc`).
-3. **The update loop misses its out-of-context comb target**: 109 and
-   116 MHz against 120 MHz (the clock is 90 MHz), with three quarters of
-   the path delay in routing between its units.
+3. **The update loop's dsp side misses its out-of-context target**: 129
+   MHz against 133 MHz, set by the full flag of the comb tap's crossing
+   FIFO driving its memory write enable. Its comb side now reaches 122.2
+   and 120.9 MHz against 120 MHz (`runs/ooc`).
 4. **No standing top-level case checks comb play-out data at the DAC
    pins.** The comb loop of every case is zero. A scratch run loaded a
    non-zero loop through the host window and saw it played sample for
