@@ -74,20 +74,22 @@ See the known issues below.
 
 Each entry gives what is missed or weak, the best figure and its cause.
 
-1. **Whole-device timing at grade 8 is not met.** Before the update loop
-   and the SRAM subsystem were in the top level, the dsp clock reached
-   78.8 to 103.8 MHz routed against 100 MHz, and every other clock passed
-   (`runs/pnr`, runs 1 to 3). The cause was a timeline decode that Yosys
-   shares between units, so one single-cycle path spans the die; per-unit
-   kept registers now break it (105.4 to 106.0 MHz on two of three seeds
-   before the integration). With the update loop and the SRAM subsystem in,
-   the router did not converge while a ninth clock net (CS_N) pushed
-   clk_dsp off the global network. CS_N is no longer a clock; the first
-   runs after that fix are recorded in `runs/pnr` with their figures.
-2. **Grade 7 is not closed.** The only whole-design grade-7 run (before
-   integration) reached 78.8 MHz on the dsp clock. Every unit keeps its
-   clock at grade 7 out of context, but not the one-third margin
-   (`runs/ooc`).
+1. **Whole-device timing at grade 8 is not met.** The landed commit
+   `1d585e0` routes at grade 8 (run 7, seed 1) with dsp 74.77 MHz against
+   100, comb 75.80 against 90 and sram 109.83 against 100; every other
+   clock passes and hold is met (209 ps). Both misses are routing across
+   the die: the comb reset net alone takes 12.5 ns from one register to the
+   whole update loop, and a register-bus write decode that Yosys merged
+   with the lane path's coefficient and bin-table logic takes 11.5 ns of
+   routing on the dsp clock. Per-unit reset copies and kept per-unit
+   decodes are the next fixes. The comb-to-dsp crossing is at 10.05 ns
+   against its 10.0 ns bound. Seeds 2 and 3 had not finished routing when
+   this was written (`runs/pnr`).
+2. **Grade 7 is not closed.** Run 7 at grade 7 (seed 1) reaches dsp
+   60.38, comb 72.92 and sram 83.02 MHz, with hold met and three crossings
+   over their bounds (comb to dsp 10.35 ns, dsp to adc1 14.35 ns, dsp to
+   the 200 MHz detector 5.57 ns). Every unit keeps its clock at grade 7
+   out of context, but not the one-third margin (`runs/ooc`).
 3. **The update loop's dsp side misses its out-of-context target**: 129
    MHz against 133 MHz, set by the full flag of the comb tap's crossing
    FIFO driving its memory write enable. Its comb side now reaches 122.2

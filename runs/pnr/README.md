@@ -23,6 +23,10 @@ the SRAM subsystem in the top level, which held their outputs at idle values.
 | 4 | `4459300` (whole design) | `-nowidelut` | 8 | 1, 2 | none | none | none | none | router1 did not converge, 147,000 arcs left after 27 min |
 | 4 | `4459300` | `-nowidelut`, router2 | 8 | 1, 3 | none | none | none | none | router2 stuck at 400 and 1,900 overused wires after 70 and 48 iterations |
 | 5 | `09364ae` | `-nowidelut`, router2 | 8 | 1, 2, 3 | none | none | none | none | clk_dsp on a global; overuse 1,800 to 3,500 after 14 to 102 iterations |
+| 6 | `1d7a099` plus the update-loop pipelining of `1d585e0` in progress | `-nowidelut`, router2 | 8 | 1 | 74.77 | 75.80 | sram 109.83, others met | not run | routed; dsp and comb miss |
+| 7 | `1d585e0` | `-nowidelut`, router2 | 8 | 1 | 74.77 | 75.80 | sram 109.83, others met | 209 ps | routed; dsp and comb miss; one crossing over its bound |
+| 7 | `1d585e0` | `-nowidelut`, router2 | 7 | 1 | 60.38 | 72.92 | sram 83.02, others met | 78 ps | routed; dsp, comb and sram miss; three crossings over their bounds |
+| 7 | `1d585e0` | `-nowidelut`, router2 | 8 | 2, 3 | none | none | none | none | still routing when this record was written (overuse 592 and 165) |
 
 Run 2b was a synthesis-option comparison on a copy of the sources, without
 the SDF hold check. Utilization of run 3 at grade 8 was 20,994 of 83,640
@@ -70,8 +74,32 @@ sram 103.7 to 107.2 MHz, and router2 still left 1,800 to 3,500 overused
 wires after up to 102 iterations. The congested resource had not been
 found when this record was written.
 
+Run 6 was the first whole-design run to route (overuse reached zero at
+router2 iteration 97), on a snapshot of the working tree taken while the
+update loop was being pipelined. Run 7 is the landed commit `1d585e0`; its
+netlist equals that snapshot's and gave the same figures. Utilization is
+42,998 of 83,640 logic cells (51.4%), 35,158 flip-flops (42.0%), 70 of 208
+block RAMs (33.7%), 126 of 156 multipliers (80.8%) and 119 I/O.
+
+The worst paths of run 7 at grade 8 are routing across the die, not logic:
+
+    comb: u_reset.g_domain[4].held -> rst_comb net 12.51 ns -> u_update_loop.u_engine.front_mask
+          0.68 ns logic, 12.51 ns routing
+    dsp:  g_band[0].u_lane_path.u_farrow.coef_mem output register -> host register bus write
+          decode -> crossbar lane_bin logic -> Farrow coefficient memory
+          1.84 ns logic, 11.54 ns routing
+
+The comb path is the comb-domain reset distributed from one register to
+the whole update loop; it needs per-unit reset copies with synchronous
+release. The dsp path joins the register-bus write decode with the lane
+path's coefficient and bin-table logic after Yosys merged their decodes;
+it needs registered decodes kept per unit. One crossing is over its bound at
+grade 8 (comb to dsp, 10.05 ns against 10.0 ns) and three at grade 7 (comb
+to dsp 10.35 ns, dsp to adc1 14.35 ns, dsp to the 200 MHz detector
+5.57 ns). Hold is met on both grades.
+
 ## Pictures
 
-`run01_g8_s1_placement.png`, `run02_g8_s1_placement.png` and
-`run03_g8_s2_placement.png` show the density of placed cells (darker is
+`run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
+`run03_g8_s2_placement.png` and `run07_g8_s1_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
