@@ -56,14 +56,16 @@ records are in `runs/`.
 | Item | Figure | Source |
 |---|---|---|
 | Inter-channel group-delay spread after training (model, 48 lanes, two frames of dispersion, held-out probes) | 0.00040 frame (0.128 ns) at L = 24, 0.00046 frame at L = 26, target below 0.01 frame | `runs/training`, commit `4bb93e3` |
-| Top-level cases bit-exact against the model (Verilator) | 9 of 9 pass, including `train_short` (the RTL loop follows the model through seven windows at P = 8) | `tools/run_cases.sh`, commit `72a0817` |
+| Top-level cases bit-exact against the model (Verilator) | 10 of 10 pass, including `train_short` (the RTL loop follows the model through seven windows at P = 8) and `registers` (206 checked host reads, SRAM capture and snapshot) | `tools/run_cases.sh`, commit `1d585e0` |
 | Pin-to-link delay | 533 samples (5.33 us) from the ADC pin of sample 32f to word 0 of frame f, constant in every case, from either start phase of the link clock divider and after a link reset; channel delay from the front-end input 1013.5 samples (10.1 us), under 20 us | `doc/specification.rst` section 5.1 |
 | Gate-level smoke run | 400 of 400 frames, delay 533 samples | `make gate`, commit `3c700e4` |
+| RTL line coverage, merged over the ten top-level cases | 95.2% (2,844 of 2,988 lines), target 90% | `tools/coverage.sh`, commit `aee3b47` |
 | Four-state run (Icarus) | no X or Z on any control output after reset, first host reads correct, 200 us of traffic | `make icarus`, commit `72a0817` |
 | Update protocol model check | six Murphi runs, no error; nine planted faults caught | `make model` |
 | Every port pinned with its I/O standard, every clock constrained | 119 port bits, 10 clocks | `make pins` |
-| Out-of-context timing of the signal-path units, grade 8 | filterbank 150-158 MHz, lane path 153-159 MHz, framer 145 MHz (targets 133 MHz) | `runs/ooc` |
-| Hold, from the routed SDF | met on every full run (worst 51 ps with 150 ps assumed skew) | `runs/pnr` |
+| Out-of-context timing, grade 8 | filterbank 150-158 MHz, lane path 153-159 MHz, framer 145 MHz (targets 133 MHz), update loop comb side 120.9-122.2 MHz (target 120 MHz) | `runs/ooc` |
+| Hold, from the routed SDF | met on every routed run (worst 51 ps with 150 ps assumed skew) | `runs/pnr` |
+| CI | 11 stages in 751 s on a clean clone | `.ci/run`, commit `1d585e0` |
 | SRAM bandwidth | 50 + 12.5 + 6.25 M words/s in a fixed 16-cycle round, snapshot 38.0 ms, capture and snapshot regions disjoint | `tb/unit/sram` |
 
 ### Open
