@@ -9,10 +9,10 @@ Javelina PFB Design Review
 1. Findings
 ===========
 
-The plan was read against the requirements by reviewers who worked concrete
-cases through it. Rows R1 to R12 come from the architecture review, rows R13
-to R18 from a second review of the plan, and rows R19 onwards from the
-specification, model checking and integration work. A row stays open until
+Each row gives a failing case worked through the plan or found by a test.
+Rows R1 to R12 come from the architecture review, rows R13 to R18 from a
+second review of the plan, and rows R19 onwards from the specification,
+model checking and integration work. A row stays open until
 the test or run that covers it exists and passes.
 
 The findings are listed below. Severity is serious or minor.
