@@ -85,8 +85,8 @@ Each entry gives what is missed or weak, the best figure and its cause.
    with the lane path's coefficient and bin-table logic takes 11.5 ns of
    routing on the dsp clock. Per-unit reset copies and kept per-unit
    decodes are the next fixes. The comb-to-dsp crossing is at 10.05 ns
-   against its 10.0 ns bound. Seeds 2 and 3 had not finished routing when
-   this was written (`runs/pnr`).
+   against its 10.0 ns bound. Seeds 2 and 3 did not converge in routing
+   (overuse 738 and 1,092 after 66 and 119 router2 iterations, `runs/pnr`).
 2. **Grade 7 is not closed.** Run 7 at grade 7 (seed 1) reaches dsp
    60.38, comb 72.92 and sram 83.02 MHz, with hold met and three crossings
    over their bounds (comb to dsp 10.35 ns, dsp to adc1 14.35 ns, dsp to

@@ -26,7 +26,7 @@ the SRAM subsystem in the top level, which held their outputs at idle values.
 | 6 | `1d7a099` plus the update-loop pipelining of `1d585e0` in progress | `-nowidelut`, router2 | 8 | 1 | 74.77 | 75.80 | sram 109.83, others met | not run | routed; dsp and comb miss |
 | 7 | `1d585e0` | `-nowidelut`, router2 | 8 | 1 | 74.77 | 75.80 | sram 109.83, others met | 209 ps | routed; dsp and comb miss; one crossing over its bound |
 | 7 | `1d585e0` | `-nowidelut`, router2 | 7 | 1 | 60.38 | 72.92 | sram 83.02, others met | 78 ps | routed; dsp, comb and sram miss; three crossings over their bounds |
-| 7 | `1d585e0` | `-nowidelut`, router2 | 8 | 2, 3 | none | none | none | none | still routing when this record was written (overuse 592 and 165) |
+| 7 | `1d585e0` | `-nowidelut`, router2 | 8 | 2, 3 | none | none | none | none | not converged when stopped (overuse 738 and 1,092 after 66 and 119 router2 iterations) |
 
 Run 2b was a synthesis-option comparison on a copy of the sources, without
 the SDF hold check. Utilization of run 3 at grade 8 was 20,994 of 83,640
