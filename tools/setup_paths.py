@@ -234,7 +234,7 @@ def main():
                     time = arrival[pin][clock][0]
                     cell = pin.rpartition("/")[0].replace("\\", "")
                     where = sources.get(cell, sources.get(cell.split("$")[0], ""))
-                    print(f"     {time / 1000:6.2f} {(time - previous) / 1000:+5.2f}  {where:32s} {pin[-60:]}")
+                    print(f"     {time / 1000:6.2f} {(time - previous) / 1000:+5.2f}  {where:32s} {pin[-100:]}")
                     previous = time
         print("  worst paths (slack, cells on the path, start -> end)")
         seen = set()
