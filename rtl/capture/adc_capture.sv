@@ -80,7 +80,8 @@ module adc_capture (
     // ------------------------------------------------------------------------
     cdc_fifo #(
         .WIDTH      (15),
-        .DEPTH_LOG2 (4)
+        .DEPTH_LOG2 (4),
+        .READ_AHEAD (1'b1)
     ) u_fifo (
         .wr_clk       (clk_adc),
         .wr_rst       (rst_adc),

@@ -104,9 +104,34 @@ module align_ctrl #(
         end
     end
 
-    assign decide       = pending && countdown == '0;
-    assign global_pass  = tl_aligned && tl_slot == 5'd31 && tl_frame[7:0] == 8'hFF;
-    assign global_align = decide && !global_pass;
+    // Decision registers
+    // decide, global_pass and global_align are formed a cycle early from the
+    // countdown and the timeline and held in registers, so that each equals
+    // its decode of the current cycle. Every timeline copy loads its own
+    // register of the alignment, because the copies lie across the die.
+    logic decide_next;
+    logic pass_next;
+    logic align_next;
+
+    if (RELEASE < 3) begin : g_release_check
+        $error("align_ctrl: RELEASE must be at least 3 for the early decision");
+    end
+
+    assign decide_next = pending && countdown == 5'd1;
+    assign pass_next   = !global_align && tl_aligned && tl_slot == 5'd30 && tl_frame[7:0] == 8'hFF;
+    assign align_next  = decide_next && !pass_next;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            decide       <= 1'b0;
+            global_pass  <= 1'b0;
+            global_align <= 1'b0;
+        end else begin
+            decide       <= decide_next;
+            global_pass  <= pass_next;
+            global_align <= align_next;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Timeline
@@ -140,6 +165,13 @@ module align_ctrl #(
         logic [4:0]  slot;
         logic [31:0] frame;
         logic        aligned;
+        logic        align_here;
+
+        (* keep *)
+        always_ff @(posedge clk_dsp or posedge rst_copy[c]) begin
+            if (rst_copy[c]) align_here <= 1'b0;
+            else             align_here <= align_next;
+        end
 
         (* keep *)
         always_ff @(posedge clk_dsp or posedge rst_copy[c]) begin
@@ -147,7 +179,7 @@ module align_ctrl #(
                 slot    <= '0;
                 frame   <= '0;
                 aligned <= 1'b0;
-            end else if (global_align) begin
+            end else if (align_here) begin
                 slot    <= '0;
                 frame   <= '0;
                 aligned <= 1'b1;

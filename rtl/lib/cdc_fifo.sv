@@ -5,7 +5,8 @@
 module cdc_fifo #(
     parameter int WIDTH      = 16,
     parameter int DEPTH_LOG2 = 4,
-    parameter int FULL_AHEAD = 0
+    parameter int FULL_AHEAD = 0,
+    parameter bit READ_AHEAD = 1'b0
 ) (
     input  logic                  wr_clk,
     input  logic                  wr_rst,
@@ -112,8 +113,6 @@ module cdc_fifo #(
     // ------------------------------------------------------------------------
 
     assign wr_ptr_at_rd = from_gray(wr_ptr_gray_sync);
-    assign rd_level     = wr_ptr_at_rd - rd_ptr;
-    assign rd_empty     = rd_level == '0;
     assign rd_data      = memory[rd_ptr[DEPTH_LOG2-1:0]];
 
     always_ff @(posedge rd_clk or posedge rd_rst) begin
@@ -130,11 +129,55 @@ module cdc_fifo #(
         end
     end
 
-    cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_ptr_sync (
-        .clk (rd_clk),
-        .rst (rd_rst),
-        .d   (wr_ptr_gray),
-        .q   (wr_ptr_gray_sync)
-    );
+    // Registered read flags
+    // With READ_AHEAD the level and empty flag are registers, formed from
+    // the first synchronizer stage (the last stage's next value) and the
+    // next read pointer, so each equals the decode of the current cycle.
+    // The read enable enters only the final select.
+    if (READ_AHEAD) begin : g_read_ahead
+        logic [DEPTH_LOG2:0] wr_ptr_gray_first;
+        logic [DEPTH_LOG2:0] level_ahead;
+        logic                taken;
+
+        cdc_sync #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(1)) u_wr_ptr_first (
+            .clk (rd_clk),
+            .rst (rd_rst),
+            .d   (wr_ptr_gray),
+            .q   (wr_ptr_gray_first)
+        );
+
+        cdc_sync #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(1)) u_wr_ptr_sync (
+            .clk (rd_clk),
+            .rst (rd_rst),
+            .d   (wr_ptr_gray_first),
+            .q   (wr_ptr_gray_sync)
+        );
+
+        assign level_ahead = from_gray(wr_ptr_gray_first) - rd_ptr;
+        assign taken       = rd_en && !rd_empty;
+
+        always_ff @(posedge rd_clk or posedge rd_rst) begin
+            if (rd_rst) begin
+                rd_level <= '0;
+                rd_empty <= 1'b1;
+            end else if (taken) begin
+                rd_level <= level_ahead - 1'b1;
+                rd_empty <= level_ahead == (DEPTH_LOG2 + 1)'(1);
+            end else begin
+                rd_level <= level_ahead;
+                rd_empty <= level_ahead == '0;
+            end
+        end
+    end else begin : g_read_now
+        cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_ptr_sync (
+            .clk (rd_clk),
+            .rst (rd_rst),
+            .d   (wr_ptr_gray),
+            .q   (wr_ptr_gray_sync)
+        );
+
+        assign rd_level = wr_ptr_at_rd - rd_ptr;
+        assign rd_empty = rd_level == '0;
+    end
 
 endmodule
