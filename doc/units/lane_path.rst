@@ -134,8 +134,9 @@ The last three Farrow outputs of each lane are kept as one 108-bit word per
 lane (three EBRs). The word is read with the slot and rewritten two cycles
 later with the new sample shifted in. The four taps of a lane are read from
 four tap RAMs (one EBR each) addressed by ``{bank, lane}``. The sixteen
-products are summed in two stages of two carry-chain levels, then rounded
-and saturated.
+products are registered in the fabric, because the multipliers lie far
+apart, and then summed in two stages. The second stage also rounds and
+saturates, so the latency is that of section 6.
 
 4.4 Requantizer and flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~

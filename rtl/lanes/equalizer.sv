@@ -164,31 +164,38 @@ module equalizer #(
     // ------------------------------------------------------------------------
     // Adder tree, round and saturate
     // ------------------------------------------------------------------------
+    // The products are registered in the fabric first, because the sixteen
+    // multipliers lie far apart along the column. The final sum shares its
+    // cycle with the saturation, so the latency is unchanged.
+    logic signed [35:0] product_reg [0:15];
+
+    always_ff @(posedge clk) begin
+        for (int m = 0; m < 16; m++) product_reg[m] <= product[m];
+    end
+
     logic signed [39:0] part_i [0:1];
     logic signed [39:0] part_q [0:1];
 
     always_ff @(posedge clk) begin
         for (int h = 0; h < 2; h++) begin
-            part_i[h] <= (40'(product[8*h])   - 40'(product[8*h+1]))
-                       + (40'(product[8*h+4]) - 40'(product[8*h+5]));
-            part_q[h] <= (40'(product[8*h+2]) + 40'(product[8*h+3]))
-                       + (40'(product[8*h+6]) + 40'(product[8*h+7]));
+            part_i[h] <= (40'(product_reg[8*h])   - 40'(product_reg[8*h+1]))
+                       + (40'(product_reg[8*h+4]) - 40'(product_reg[8*h+5]));
+            part_q[h] <= (40'(product_reg[8*h+2]) + 40'(product_reg[8*h+3]))
+                       + (40'(product_reg[8*h+6]) + 40'(product_reg[8*h+7]));
         end
     end
 
     logic signed [39:0] sum_i, sum_q;
 
-    always_ff @(posedge clk) begin
-        sum_i <= part_i[0] + part_i[1] + 40'sd32768;
-        sum_q <= part_q[0] + part_q[1] + 40'sd32768;
-    end
+    assign sum_i = part_i[0] + part_i[1] + 40'sd32768;
+    assign sum_q = part_q[0] + part_q[1] + 40'sd32768;
 
+    // Bits 39 to 33 of the sum are the sign of the 18-bit result exactly when
+    // it fits, so the range test needs no comparator after the adder.
     function automatic logic signed [17:0] saturate(input logic signed [39:0] sum);
-        logic signed [23:0] r;
-        r = 24'(sum >>> 16);
-        if (r > 24'sd131071)       return 18'sd131071;
-        else if (r < -24'sd131072) return -18'sd131072;
-        else                       return 18'(r);
+        if (!sum[39] && sum[38:33] != '0)     return 18'sd131071;
+        else if (sum[39] && sum[38:33] != '1) return -18'sd131072;
+        else                                  return sum[33:16];
     endfunction
 
     always_ff @(posedge clk) begin
