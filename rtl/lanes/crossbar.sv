@@ -42,10 +42,16 @@ module crossbar #(
     output logic [3:0]         xb_seq,
     output logic [3:0]         xb_hist,
 
+    output logic               xb_next_valid,
+    output logic [4:0]         xb_next_slot,
+    output logic               xb_next_apply,
+
     output logic               xb_flip,
-    output logic [31:0]        xb_flip_frame,
-    output logic [31:0]        xb_changed_mask,
-    output logic [159:0]       xb_lane_bin
+    output logic [159:0]       xb_lane_bin,
+
+    output logic               event_start,
+    output logic [31:0]        event_frame,
+    output logic [31:0]        event_changed_mask
 );
 
     typedef struct packed {
@@ -202,56 +208,67 @@ module crossbar #(
     // Lane table
     // ------------------------------------------------------------------------
     // The flip is decided when the frame is complete, one cycle ahead of
-    // slot 0, to keep the bank out of the table look-up path.
-    logic [5:0] lane_table [0:1][0:31];
-    logic       bank;
+    // slot 0. The two banks are held as an active and a shadow table that
+    // swap at a flip, so no bank bit selects in the look-up paths.
+    logic [5:0] active_table [0:31];
+    logic [5:0] shadow_table [0:31];
     logic       flip_now;
-    logic       bank_now;
     logic       frame_flip;
 
-    assign flip_now = done && flip_pending;
-    assign bank_now = bank ^ flip_now;
+    // flip_now is registered from the values that done and flip_pending
+    // take next, so the swap starts at a register.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) flip_now <= 1'b0;
+        else     flip_now <= in_valid && count == 6'd32 && (flip_request || (flip_pending && !flip_now));
+    end
 
     // A host write in the flip cycle lands in the new shadow bank.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (int b = 0; b < 2; b++)
-                for (int t = 0; t < 32; t++) lane_table[b][t] <= '0;
-        end else if (table_we) begin
-            lane_table[!bank_now][table_slot] <= table_wdata;
+            for (int t = 0; t < 32; t++) begin
+                active_table[t] <= '0;
+                shadow_table[t] <= '0;
+            end
+        end else begin
+            for (int t = 0; t < 32; t++) begin
+                if (flip_now) active_table[t] <= shadow_table[t];
+                if (table_we && table_slot == 5'(t)) shadow_table[t] <= table_wdata;
+                else if (flip_now)                   shadow_table[t] <= active_table[t];
+            end
         end
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            bank         <= 1'b0;
             flip_pending <= 1'b0;
             frame_flip   <= 1'b0;
         end else begin
-            bank <= bank_now;
             if (flip_request)  flip_pending <= 1'b1;
             else if (flip_now) flip_pending <= 1'b0;
             if (done) frame_flip <= flip_pending;
         end
     end
 
-    assign table_rdata = lane_table[!bank][table_read_slot];
+    assign table_rdata = shadow_table[table_read_slot];
 
     // changed lanes at a flip
     logic [31:0] changed;
 
     always_comb begin
         for (int t = 0; t < 32; t++) begin
-            changed[t] = t < L && lane_table[!bank][t][5] &&
-                         (!lane_table[bank][t][5] || lane_table[!bank][t][4:0] != lane_table[bank][t][4:0]);
+            changed[t] = t < L && shadow_table[t][5] &&
+                         (!active_table[t][5] || shadow_table[t][4:0] != active_table[t][4:0]);
         end
     end
 
     logic [31:0] frame_changed;
+    logic [31:0] changed_next;
+
+    assign changed_next = !done ? frame_changed : flip_now ? changed : '0;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)       frame_changed <= '0;
-        else if (done) frame_changed <= flip_now ? changed : '0;
+        if (rst) frame_changed <= '0;
+        else     frame_changed <= changed_next;
     end
 
     // ------------------------------------------------------------------------
@@ -262,7 +279,7 @@ module crossbar #(
     logic       untrained;
     logic       in_range;
 
-    assign entry     = lane_table[bank][read_slot];
+    assign entry     = active_table[read_slot];
     assign in_range  = 32'(read_slot) < L;
     assign apply_hit = in_range && apply_valid && apply_frame == read_frame && apply_mask[read_slot];
     assign untrained = in_range && ((untrained_mask[read_slot] && !apply_hit) || frame_changed[read_slot]);
@@ -278,8 +295,10 @@ module crossbar #(
     end
 
     // Packed, because Icarus cannot select a field of an unpacked struct element.
+    // Kept, so that tag[4] is not merged with the event copies below.
     tag_t [4:1] tag;
 
+    (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             for (int k = 1; k <= 4; k++) tag[k] <= '0;
@@ -321,17 +340,39 @@ module crossbar #(
     assign xb_seq       = tag[4].seq;
     assign xb_hist      = tag[4].hist;
 
+    // the slot behind the output, for decisions made a cycle ahead
+    assign xb_next_valid = tag[3].valid;
+    assign xb_next_slot  = tag[3].slot;
+    assign xb_next_apply = tag[3].apply;
+
     // active bins of the frame at the output, taken with its slot 0
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             xb_lane_bin <= '0;
         end else if (tag[3].valid && tag[3].slot == 5'd0) begin
-            for (int t = 0; t < 32; t++) xb_lane_bin[5*t +: 5] <= lane_table[bank][t][4:0];
+            for (int t = 0; t < 32; t++) xb_lane_bin[5*t +: 5] <= active_table[t][4:0];
         end
     end
 
-    assign xb_flip         = tag[4].flip;
-    assign xb_flip_frame   = tag[4].frame;
-    assign xb_changed_mask = tag[4].flip ? frame_changed : '0;
+    assign xb_flip = tag[4].flip;
+
+    // ------------------------------------------------------------------------
+    // Events for the update loop
+    // ------------------------------------------------------------------------
+    // Own copies of the output stage, taken from tag[3], so that the update
+    // loop on the far side of the die gets registers that the placer can put
+    // near it and no decode follows tag[4].
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            event_start        <= 1'b0;
+            event_frame        <= '0;
+            event_changed_mask <= '0;
+        end else begin
+            event_start        <= tag[3].valid && tag[3].slot == 5'd0;
+            event_frame        <= tag[3].frame;
+            event_changed_mask <= tag[3].flip ? changed_next : '0;
+        end
+    end
 
 endmodule

@@ -32,7 +32,15 @@ module equalizer #(
     output logic signed [17:0] eq_q,
     output logic               eq_bad,
     output logic               eq_disabled,
-    output logic               eq_untrained
+    output logic               eq_untrained,
+
+    output logic               loop_valid,
+    output logic [4:0]         loop_slot,
+    output logic [31:0]        loop_frame,
+    output logic               loop_bad,
+    output logic               loop_disabled,
+    output logic               loop_untrained,
+    output logic               loop_last
 );
 
     localparam int DEPTH = 7;
@@ -50,14 +58,15 @@ module equalizer #(
     } tag_t;
 
     // Packed, because Icarus cannot select a field of an unpacked struct element.
-    tag_t           tag_in;
-    tag_t [DEPTH:1] tag;
+    tag_t             tag_in;
+    tag_t [DEPTH-1:1] tag;
 
     assign tag_in = {fr_valid, fr_slot, fr_frame, fr_bad, fr_disabled, fr_untrained, fr_idle,
                      fr_apply, fr_hist};
 
     logic [DEPTH:1] tag_valid;
 
+    (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) tag_valid <= '0;
         else     tag_valid <= {tag_valid[DEPTH-1:1], tag_in.valid};
@@ -67,22 +76,47 @@ module equalizer #(
     // so the pipeline takes no reset fan-out.
     always_ff @(posedge clk) begin
         tag[1] <= tag_in;
-        for (int k = 2; k <= DEPTH; k++) tag[k] <= tag[k-1];
+        for (int k = 2; k < DEPTH; k++) tag[k] <= tag[k-1];
     end
 
     // ------------------------------------------------------------------------
     // Taps, double-banked
     // ------------------------------------------------------------------------
     logic [31:0] bank;
+    logic        flip;
     logic        bank_now;
-    logic        write_bank;
 
-    assign bank_now   = bank[tag_in.slot] ^ (tag_in.valid && tag_in.apply);
-    assign write_bank = !(tag_in.valid && tag_in.slot == coef_slot ? bank_now : bank[coef_slot]);
+    assign flip     = tag_in.valid && tag_in.apply;
+    assign bank_now = bank[tag_in.slot] ^ flip;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)               bank <= '0;
         else if (tag_in.valid) bank[tag_in.slot] <= bank_now;
+    end
+
+    // The bank of a write is chosen in the cycle of the write, as in farrow,
+    // and the tap RAM is written one cycle later from registers. Not reset,
+    // so that a write taken before a reset still lands.
+    logic [3:0]  write_enable;
+    logic        write_bank;
+    logic [4:0]  write_slot;
+    logic [35:0] write_data;
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) write_enable[k] <= coef_we && coef_tap == 2'(k);
+        write_bank <= !(bank[coef_slot] ^ (flip && tag_in.slot == coef_slot));
+        write_slot <= coef_slot;
+        write_data <= coef_data;
+    end
+
+    // A read of the word being written can only come from its lane flipping
+    // into that bank, and it takes the word from the write registers.
+    logic [3:0]  bypass;
+    logic [35:0] bypass_data;
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) bypass[k] <= write_enable[k] && flip && tag_in.slot == write_slot;
+        bypass_data <= write_data;
     end
 
     // Packed for the copy into tap_reg, as bank_data in farrow
@@ -92,7 +126,7 @@ module equalizer #(
         (* ram_style = "block" *) logic [35:0] taps [0:63];
 
         always_ff @(posedge clk) begin
-            if (coef_we && coef_tap == 2'(k)) taps[{write_bank, coef_slot}] <= coef_data;
+            if (write_enable[k]) taps[{write_bank, write_slot}] <= write_data;
             tap_data[k] <= taps[{bank_now, tag_in.slot}];
         end
     end
@@ -115,7 +149,7 @@ module equalizer #(
     logic [107:0]     history_reg;
 
     always_ff @(posedge clk) begin
-        tap_reg     <= tap_data;
+        for (int k = 0; k < 4; k++) tap_reg[k] <= bypass[k] ? bypass_data : tap_data[k];
         history_reg <= history_data;
     end
 
@@ -206,11 +240,39 @@ module equalizer #(
     // ------------------------------------------------------------------------
     // Output
     // ------------------------------------------------------------------------
-    assign eq_valid     = tag_valid[DEPTH];
-    assign eq_slot      = tag[DEPTH].slot;
-    assign eq_frame     = tag[DEPTH].frame;
-    assign eq_bad       = tag[DEPTH].bad;
-    assign eq_disabled  = tag[DEPTH].disabled;
-    assign eq_untrained = tag[DEPTH].untrained;
+    // The output stage feeds the requantizer, and the update loop has its
+    // own copy, so that the two do not share one register across the die.
+    // loop_last marks an idle output or slot 31, decoded a cycle ahead.
+    // Both stages are kept, because yosys would otherwise merge them.
+    assign eq_valid = tag_valid[DEPTH];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        eq_slot      <= tag[DEPTH-1].slot;
+        eq_frame     <= tag[DEPTH-1].frame;
+        eq_bad       <= tag[DEPTH-1].bad;
+        eq_disabled  <= tag[DEPTH-1].disabled;
+        eq_untrained <= tag[DEPTH-1].untrained;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            loop_valid <= 1'b0;
+            loop_last  <= 1'b1;
+        end else begin
+            loop_valid <= tag_valid[DEPTH-1];
+            loop_last  <= !tag_valid[DEPTH-1] || tag[DEPTH-1].slot == 5'd31;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        loop_slot      <= tag[DEPTH-1].slot;
+        loop_frame     <= tag[DEPTH-1].frame;
+        loop_bad       <= tag[DEPTH-1].bad;
+        loop_disabled  <= tag[DEPTH-1].disabled;
+        loop_untrained <= tag[DEPTH-1].untrained;
+    end
 
 endmodule

@@ -19,6 +19,10 @@ module farrow (
     input  logic [3:0]         xb_seq,
     input  logic [3:0]         xb_hist,
 
+    input  logic               xb_next_valid,
+    input  logic [4:0]         xb_next_slot,
+    input  logic               xb_next_apply,
+
     input  logic               coef_we,
     input  logic [4:0]         coef_slot,
     input  logic [18:0]        coef_data,
@@ -79,32 +83,55 @@ module farrow (
     // Delay and fraction, double-banked
     // ------------------------------------------------------------------------
     logic [31:0] bank;
+    logic        flip;
     logic        bank_now;
     logic [18:0] coef_mem [0:63];
 
-    assign bank_now = bank[tag_in.slot] ^ (tag_in.valid && tag_in.apply);
+    assign flip = tag_in.valid && tag_in.apply;
 
+    // bank_now is registered from the bank bits that the next slot will
+    // find, so the read address starts at registers.
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)               bank <= '0;
-        else if (tag_in.valid) bank[tag_in.slot] <= bank_now;
+        if (rst) begin
+            bank     <= '0;
+            bank_now <= 1'b0;
+        end else begin
+            if (tag_in.valid) bank[tag_in.slot] <= bank_now;
+            bank_now <= (tag_in.valid && tag_in.slot == xb_next_slot ? bank_now : bank[xb_next_slot])
+                        ^ (xb_next_valid && xb_next_apply);
+        end
     end
 
-    // A write in the cycle its lane flips goes to the new shadow bank.
-    logic write_bank;
+    // A write in the cycle its lane flips goes to the new shadow bank. The
+    // bank is chosen in the cycle of the write, and the RAM is written one
+    // cycle later from registers, so that no bank decode drives its write
+    // enables.
+    logic        write_pending;
+    logic        write_bank;
+    logic [4:0]  write_slot;
+    logic [18:0] write_data;
 
-    assign write_bank = !(tag_in.valid && tag_in.slot == coef_slot ? bank_now : bank[coef_slot]);
-
+    // Not reset, so that a write taken before a reset still lands, as it
+    // did when the RAM was written in the cycle of the write.
     always_ff @(posedge clk) begin
-        if (coef_we) coef_mem[{write_bank, coef_slot}] <= coef_data;
+        write_pending <= coef_we;
+        write_bank    <= !(bank[coef_slot] ^ (flip && tag_in.slot == coef_slot));
+        write_slot    <= coef_slot;
+        write_data    <= coef_data;
+        if (write_pending) coef_mem[{write_bank, write_slot}] <= write_data;
     end
 
     assign state_data = {bank[state_slot], coef_mem[{bank[state_slot], state_slot}]};
 
+    // The only read that can meet the pending word is that of its lane
+    // flipping into the bank just written, which takes the word directly.
+    logic        write_hit;
     logic [18:0] coef;
     logic [2:0]  delay;
     logic [15:0] fraction;
 
-    assign coef = coef_mem[{bank_now, tag_in.slot}];
+    assign write_hit = write_pending && flip && tag_in.slot == write_slot;
+    assign coef      = write_hit ? write_data : coef_mem[{bank_now, tag_in.slot}];
 
     // untrained lanes run at D = 4, f = 0, and so do idle slots, whose RAM
     // words are never written

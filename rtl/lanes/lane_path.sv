@@ -209,51 +209,58 @@ module lane_path #(
     // ------------------------------------------------------------------------
     logic               xb_valid, xb_bad, xb_disabled, xb_untrained, xb_idle, xb_apply;
     logic [4:0]         xb_slot;
+    logic [31:0]        xb_tag_frame;
     logic signed [17:0] xb_i, xb_q;
     logic [3:0]         xb_seq, xb_hist;
+    logic               xb_next_valid, xb_next_apply;
+    logic [4:0]         xb_next_slot;
     logic [159:0]       xb_lane_bin;
 
     crossbar #(
         .L (L)
     ) u_crossbar (
-        .clk             (clk),
-        .rst             (rst_crossbar),
-        .fb_valid        (fb_valid),
-        .fb_bin          (fb_bin),
-        .fb_i            (fb_i),
-        .fb_q            (fb_q),
-        .fb_frame        (fb_frame),
-        .fb_bad          (fb_bad),
-        .table_we        (req_wr && hit_table),
-        .table_slot      (req_slot),
-        .table_wdata     ({req_wdata[8], req_wdata[4:0]}),
-        .table_read_slot (req_slot),
-        .table_rdata     (table_rdata),
-        .flip_request    (flip_request),
-        .flip_pending    (flip_pending),
-        .apply_valid     (apply_valid_reg),
-        .apply_frame     (apply_frame_reg),
-        .apply_mask      (apply_mask_reg),
-        .untrained_mask  (untrained_mask_reg),
-        .xb_valid        (xb_valid),
-        .xb_slot         (xb_slot),
-        .xb_frame        (xb_frame),
-        .xb_i            (xb_i),
-        .xb_q            (xb_q),
-        .xb_bad          (xb_bad),
-        .xb_disabled     (xb_disabled),
-        .xb_untrained    (xb_untrained),
-        .xb_idle         (xb_idle),
-        .xb_apply        (xb_apply),
-        .xb_seq          (xb_seq),
-        .xb_hist         (xb_hist),
-        .xb_flip         (xb_flip),
-        .xb_flip_frame   (xb_flip_frame),
-        .xb_changed_mask (xb_changed_mask),
-        .xb_lane_bin     (xb_lane_bin)
+        .clk                (clk),
+        .rst                (rst_crossbar),
+        .fb_valid           (fb_valid),
+        .fb_bin             (fb_bin),
+        .fb_i               (fb_i),
+        .fb_q               (fb_q),
+        .fb_frame           (fb_frame),
+        .fb_bad             (fb_bad),
+        .table_we           (req_wr && hit_table),
+        .table_slot         (req_slot),
+        .table_wdata        ({req_wdata[8], req_wdata[4:0]}),
+        .table_read_slot    (req_slot),
+        .table_rdata        (table_rdata),
+        .flip_request       (flip_request),
+        .flip_pending       (flip_pending),
+        .apply_valid        (apply_valid_reg),
+        .apply_frame        (apply_frame_reg),
+        .apply_mask         (apply_mask_reg),
+        .untrained_mask     (untrained_mask_reg),
+        .xb_valid           (xb_valid),
+        .xb_slot            (xb_slot),
+        .xb_frame           (xb_tag_frame),
+        .xb_i               (xb_i),
+        .xb_q               (xb_q),
+        .xb_bad             (xb_bad),
+        .xb_disabled        (xb_disabled),
+        .xb_untrained       (xb_untrained),
+        .xb_idle            (xb_idle),
+        .xb_apply           (xb_apply),
+        .xb_seq             (xb_seq),
+        .xb_hist            (xb_hist),
+        .xb_next_valid      (xb_next_valid),
+        .xb_next_slot       (xb_next_slot),
+        .xb_next_apply      (xb_next_apply),
+        .xb_flip            (xb_flip),
+        .xb_lane_bin        (xb_lane_bin),
+        .event_start        (xb_start),
+        .event_frame        (xb_frame),
+        .event_changed_mask (xb_changed_mask)
     );
 
-    assign xb_start = xb_valid && xb_slot == 5'd0;
+    assign xb_flip_frame = xb_frame;
 
     // ------------------------------------------------------------------------
     // Farrow resampler
@@ -265,69 +272,84 @@ module lane_path #(
     logic [3:0]         fr_hist;
 
     farrow u_farrow (
-        .clk          (clk),
-        .rst          (rst_farrow),
-        .xb_valid     (xb_valid),
-        .xb_slot      (xb_slot),
-        .xb_frame     (xb_frame),
-        .xb_i         (xb_i),
-        .xb_q         (xb_q),
-        .xb_bad       (xb_bad),
-        .xb_disabled  (xb_disabled),
-        .xb_untrained (xb_untrained),
-        .xb_idle      (xb_idle),
-        .xb_apply     (xb_apply),
-        .xb_seq       (xb_seq),
-        .xb_hist      (xb_hist),
-        .coef_we      (farrow_we),
-        .coef_slot    (coef_slot_reg),
-        .coef_data    (coef_data_reg[18:0]),
-        .state_slot   (state_slot),
-        .state_data   (state_data),
-        .fr_valid     (fr_valid),
-        .fr_slot      (fr_slot),
-        .fr_frame     (fr_frame),
-        .fr_i         (fr_i),
-        .fr_q         (fr_q),
-        .fr_bad       (fr_bad),
-        .fr_disabled  (fr_disabled),
-        .fr_untrained (fr_untrained),
-        .fr_idle      (fr_idle),
-        .fr_apply     (fr_apply),
-        .fr_hist      (fr_hist)
+        .clk           (clk),
+        .rst           (rst_farrow),
+        .xb_valid      (xb_valid),
+        .xb_slot       (xb_slot),
+        .xb_frame      (xb_tag_frame),
+        .xb_i          (xb_i),
+        .xb_q          (xb_q),
+        .xb_bad        (xb_bad),
+        .xb_disabled   (xb_disabled),
+        .xb_untrained  (xb_untrained),
+        .xb_idle       (xb_idle),
+        .xb_apply      (xb_apply),
+        .xb_seq        (xb_seq),
+        .xb_hist       (xb_hist),
+        .xb_next_valid (xb_next_valid),
+        .xb_next_slot  (xb_next_slot),
+        .xb_next_apply (xb_next_apply),
+        .coef_we       (farrow_we),
+        .coef_slot     (coef_slot_reg),
+        .coef_data     (coef_data_reg[18:0]),
+        .state_slot    (state_slot),
+        .state_data    (state_data),
+        .fr_valid      (fr_valid),
+        .fr_slot       (fr_slot),
+        .fr_frame      (fr_frame),
+        .fr_i          (fr_i),
+        .fr_q          (fr_q),
+        .fr_bad        (fr_bad),
+        .fr_disabled   (fr_disabled),
+        .fr_untrained  (fr_untrained),
+        .fr_idle       (fr_idle),
+        .fr_apply      (fr_apply),
+        .fr_hist       (fr_hist)
     );
 
     // ------------------------------------------------------------------------
     // Equalizer
     // ------------------------------------------------------------------------
+    logic        equalized_valid, equalized_bad, equalized_disabled, equalized_untrained;
+    logic [4:0]  equalized_slot;
+    logic [31:0] equalized_frame;
+    logic        lane_bin_load;
+
     equalizer #(
         .DEFAULT_TAPS (DEFAULT_TAPS)
     ) u_equalizer (
-        .clk          (clk),
-        .rst          (rst_equalizer),
-        .fr_valid     (fr_valid),
-        .fr_slot      (fr_slot),
-        .fr_frame     (fr_frame),
-        .fr_i         (fr_i),
-        .fr_q         (fr_q),
-        .fr_bad       (fr_bad),
-        .fr_disabled  (fr_disabled),
-        .fr_untrained (fr_untrained),
-        .fr_idle      (fr_idle),
-        .fr_apply     (fr_apply),
-        .fr_hist      (fr_hist),
-        .coef_we      (taps_we),
-        .coef_tap     (taps_sel),
-        .coef_slot    (coef_slot_reg),
-        .coef_data    (coef_data_reg),
-        .eq_valid     (eq_valid),
-        .eq_slot      (eq_slot),
-        .eq_frame     (eq_frame),
-        .eq_i         (eq_i),
-        .eq_q         (eq_q),
-        .eq_bad       (eq_bad),
-        .eq_disabled  (eq_disabled),
-        .eq_untrained (eq_untrained)
+        .clk            (clk),
+        .rst            (rst_equalizer),
+        .fr_valid       (fr_valid),
+        .fr_slot        (fr_slot),
+        .fr_frame       (fr_frame),
+        .fr_i           (fr_i),
+        .fr_q           (fr_q),
+        .fr_bad         (fr_bad),
+        .fr_disabled    (fr_disabled),
+        .fr_untrained   (fr_untrained),
+        .fr_idle        (fr_idle),
+        .fr_apply       (fr_apply),
+        .fr_hist        (fr_hist),
+        .coef_we        (taps_we),
+        .coef_tap       (taps_sel),
+        .coef_slot      (coef_slot_reg),
+        .coef_data      (coef_data_reg),
+        .eq_valid       (equalized_valid),
+        .eq_slot        (equalized_slot),
+        .eq_frame       (equalized_frame),
+        .eq_i           (eq_i),
+        .eq_q           (eq_q),
+        .eq_bad         (equalized_bad),
+        .eq_disabled    (equalized_disabled),
+        .eq_untrained   (equalized_untrained),
+        .loop_valid     (eq_valid),
+        .loop_slot      (eq_slot),
+        .loop_frame     (eq_frame),
+        .loop_bad       (eq_bad),
+        .loop_disabled  (eq_disabled),
+        .loop_untrained (eq_untrained),
+        .loop_last      (lane_bin_load)
     );
 
     // ------------------------------------------------------------------------
@@ -335,10 +357,11 @@ module lane_path #(
     // ------------------------------------------------------------------------
     // The table of a frame is handed on after the previous frame's slot 31
     // has left the equalizer, because the crossbar reads the next frame
-    // while the equalizer still puts out this one.
+    // while the equalizer still puts out this one. lane_bin_load is set
+    // while eq_* is idle or on slot 31.
     always_ff @(posedge clk or posedge rst_requantizer) begin
-        if (rst_requantizer)                    lane_bin <= '0;
-        else if (!eq_valid || eq_slot == 5'd31) lane_bin <= xb_lane_bin;
+        if (rst_requantizer)    lane_bin <= '0;
+        else if (lane_bin_load) lane_bin <= xb_lane_bin;
     end
 
     // ------------------------------------------------------------------------
@@ -347,14 +370,14 @@ module lane_path #(
     requantizer u_requantizer (
         .clk               (clk),
         .rst               (rst_requantizer),
-        .eq_valid          (eq_valid),
-        .eq_slot           (eq_slot),
-        .eq_frame          (eq_frame),
+        .eq_valid          (equalized_valid),
+        .eq_slot           (equalized_slot),
+        .eq_frame          (equalized_frame),
         .eq_i              (eq_i),
         .eq_q              (eq_q),
-        .eq_bad            (eq_bad),
-        .eq_disabled       (eq_disabled),
-        .eq_untrained      (eq_untrained),
+        .eq_bad            (equalized_bad),
+        .eq_disabled       (equalized_disabled),
+        .eq_untrained      (equalized_untrained),
         .shift_table       (shift_table),
         .untrained_invalid (untrained_invalid),
         .sat_clear         (sat_clear),
