@@ -46,7 +46,8 @@ Port                   Dir    Width  Function
 ``rb_addr``            in     16     register address
 ``rb_wdata``           in     32     write data
 ``rb_rdata``           out    32     read data, zero except with a read ack
-``rb_ack``             out    1      ack, two cycles after the strobe
+``rb_ack``             out    1      ack, two cycles after a write strobe
+                                     and four after a read strobe
 ``flip_request``       in     1      ``BIN_FLIP`` bit of this band written 1
 ``flip_pending``       out    1      ``BIN_FLIP`` read value of this band
 ``sat_clear``          in     1      ``SAT_COUNT`` of this band written
@@ -70,10 +71,11 @@ Port                   Dir    Width  Function
 3. Registers
 ------------
 
-The unit decodes the registers below and acks them two cycles after
-``rb_wr`` or ``rb_rd``. It never acks another address and never acks in
-reset. ``BIN_FLIP`` and ``SAT_COUNT`` are decoded by ``host_regs``, which
-drives ``flip_request`` and ``sat_clear``.
+The unit decodes the registers below. It acks a write two cycles after
+``rb_wr`` and a read four cycles after ``rb_rd``, with every field of the
+read sampled in the cycle after ``rb_rd``. It never acks another address
+and never acks in reset. ``BIN_FLIP`` and ``SAT_COUNT`` are decoded by
+``host_regs``, which drives ``flip_request`` and ``sat_clear``.
 
 =============================  ======  ============================================
 Address                        Access  Fields

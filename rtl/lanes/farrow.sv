@@ -121,7 +121,15 @@ module farrow (
         if (write_pending) coef_mem[{write_bank, write_slot}] <= write_data;
     end
 
-    assign state_data = {bank[state_slot], coef_mem[{bank[state_slot], state_slot}]};
+    // Host read, bank select registered, then the word
+    logic       state_bank;
+    logic [4:0] state_slot_reg;
+
+    always_ff @(posedge clk) begin
+        state_bank     <= bank[state_slot];
+        state_slot_reg <= state_slot;
+        state_data     <= {state_bank, coef_mem[{state_bank, state_slot_reg}]};
+    end
 
     // The only read that can meet the pending word is that of its lane
     // flipping into the bank just written, which takes the word directly.

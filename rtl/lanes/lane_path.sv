@@ -100,32 +100,36 @@ module lane_path #(
     logic [15:0] req_addr;
     logic [31:0] req_wdata;
     logic        hit_table, hit_shift, hit_state;
+    logic [31:0] shift_write;
     logic [4:0]  req_slot;
     logic [4:0]  state_slot;
 
     // Kept, so that the two bands never share one bus register or decode.
-    // The address is decoded before the register, so the state read starts
-    // from registered selects.
+    // The address is decoded before the register, so the state read and
+    // the shift writes start from registered selects.
     (* keep *)
     always_ff @(posedge clk or posedge rst_bus) begin
         if (rst_bus) begin
-            req_wr     <= 1'b0;
-            req_rd     <= 1'b0;
-            req_addr   <= '0;
-            req_wdata  <= '0;
-            hit_table  <= 1'b0;
-            hit_shift  <= 1'b0;
-            hit_state  <= 1'b0;
-            state_slot <= '0;
+            req_wr      <= 1'b0;
+            req_rd      <= 1'b0;
+            req_addr    <= '0;
+            req_wdata   <= '0;
+            hit_table   <= 1'b0;
+            hit_shift   <= 1'b0;
+            hit_state   <= 1'b0;
+            shift_write <= '0;
+            state_slot  <= '0;
         end else begin
-            req_wr     <= rb_wr;
-            req_rd     <= rb_rd;
-            req_addr   <= rb_addr;
-            req_wdata  <= rb_wdata;
-            hit_table  <= rb_addr[15:5] == TABLE_BASE[15:5];
-            hit_shift  <= rb_addr[15:5] == SHIFT_BASE[15:5];
-            hit_state  <= rb_addr >= STATE_BASE && rb_addr < STATE_BASE + 16'(L);
-            state_slot <= 5'(rb_addr - STATE_BASE);
+            req_wr      <= rb_wr;
+            req_rd      <= rb_rd;
+            req_addr    <= rb_addr;
+            req_wdata   <= rb_wdata;
+            hit_table   <= rb_addr[15:5] == TABLE_BASE[15:5];
+            hit_shift   <= rb_addr[15:5] == SHIFT_BASE[15:5];
+            hit_state   <= rb_addr >= STATE_BASE && rb_addr < STATE_BASE + 16'(L);
+            for (int t = 0; t < 32; t++)
+                shift_write[t] <= rb_wr && rb_addr == SHIFT_BASE + 16'(t);
+            state_slot  <= 5'(rb_addr - STATE_BASE);
         end
     end
 
@@ -134,19 +138,54 @@ module lane_path #(
     logic [127:0] shift_table;
 
     always_ff @(posedge clk or posedge rst_bus) begin
-        if (rst_bus)                   shift_table <= '0;
-        else if (req_wr && hit_shift) shift_table[4*req_slot +: 4] <= req_wdata[3:0];
+        if (rst_bus) begin
+            shift_table <= '0;
+        end else begin
+            for (int t = 0; t < 32; t++)
+                if (shift_write[t]) shift_table[4*t +: 4] <= req_wdata[3:0];
+        end
     end
 
+    // Reads take four cycles: the table entry, the shift, the untrained bit
+    // and the Farrow bank are sampled in the request cycle as before, the
+    // Farrow word is read from its LUT RAM a cycle later, and the last cycle
+    // selects the word. Writes are still acknowledged after two cycles.
     logic [5:0]  table_rdata;
     logic [19:0] state_data;
+    logic [1:0]  read_stage;
+    logic        read_table, read_shift, read_state;
+    logic [5:0]  table_word;
+    logic [3:0]  shift_word;
+    logic        state_untrained;
     logic [31:0] read_word;
+
+    always_ff @(posedge clk or posedge rst_bus) begin
+        if (rst_bus) begin
+            read_stage      <= '0;
+            read_table      <= 1'b0;
+            read_shift      <= 1'b0;
+            read_state      <= 1'b0;
+            table_word      <= '0;
+            shift_word      <= '0;
+            state_untrained <= 1'b0;
+        end else begin
+            read_stage <= {read_stage[0], req_rd && (hit_table || hit_shift || hit_state)};
+            if (req_rd) begin
+                read_table      <= hit_table;
+                read_shift      <= hit_shift;
+                read_state      <= hit_state;
+                table_word      <= table_rdata;
+                shift_word      <= shift_table[4*req_slot +: 4];
+                state_untrained <= untrained_mask[state_slot];
+            end
+        end
+    end
 
     always_comb begin
         read_word = '0;
-        if (hit_table) read_word = {23'd0, table_rdata[5], 3'd0, table_rdata[4:0]};
-        if (hit_shift) read_word = {28'd0, shift_table[4*req_slot +: 4]};
-        if (hit_state) read_word = {6'd0, state_data[19], untrained_mask[state_slot], 5'd0, state_data[18:0]};
+        if (read_table) read_word = {23'd0, table_word[5], 3'd0, table_word[4:0]};
+        if (read_shift) read_word = {28'd0, shift_word};
+        if (read_state) read_word = {6'd0, state_data[19], state_untrained, 5'd0, state_data[18:0]};
     end
 
     always_ff @(posedge clk or posedge rst_bus) begin
@@ -154,8 +193,8 @@ module lane_path #(
             rb_ack   <= 1'b0;
             rb_rdata <= '0;
         end else begin
-            rb_ack   <= (req_wr || req_rd) && (hit_table || hit_shift || hit_state);
-            rb_rdata <= req_rd ? read_word : '0;
+            rb_ack   <= (req_wr && (hit_table || hit_shift || hit_state)) || read_stage[1];
+            rb_rdata <= read_stage[1] ? read_word : '0;
         end
     end
 

@@ -391,7 +391,8 @@ class Reference:
         self.pending = True
 
     def on_bus(self, cycle, op):
-        # cycle is the request stage; the answer comes one cycle later
+        # cycle is the request stage, where every field of a read is sampled;
+        # a write is answered one cycle later and a read three cycles later
         s = self.s
         addr = op["addr"]
         table_base = 0x0100 + 0x20 * s.band
@@ -430,7 +431,7 @@ class Reference:
                 if word is None:
                     value = ("unwritten", value)
         if value is not None:
-            self.expect_ack[cycle + 1] = value
+            self.expect_ack[cycle + (1 if op["write"] else 3)] = value
 
     def on_coef(self, cycle, op):
         if op["band"] != self.s.band:
@@ -676,7 +677,8 @@ def check(s, meta, ref, log_path):
         if cycle not in ref.expect_flip:
             errors.append("unexpected flip at cycle %d: %s" % (cycle, got_flip[cycle]))
 
-    # register bus: ack exactly two cycles after the request, own addresses only
+    # register bus: ack exactly two cycles after a write strobe and four after a
+    # read strobe, own addresses only
     for cycle, value in ref.expect_ack.items():
         if cycle not in got_ack:
             errors.append("no ack at cycle %d" % cycle)
