@@ -224,43 +224,39 @@ is listed below.
 =============  ======  =====  ====  ======  ======
 Stage          LUT4    CCU2C  EBR   MULT    FF
 =============  ======  =====  ====  ======  ======
-crossbar       1263    9      1     0       986
-farrow         1336    384    4     8       3255
-equalizer      1305    124    7     16      1112
-requantizer    385     50     0     0       333
-lane_path      4386    581    12    24      5905
+crossbar       1074    9      1     0       1220
+farrow         1309    384    4     8       3303
+equalizer      1550    116    7     16      1813
+requantizer    387     50     0     0       333
+lane_path      4521    569    12    24      7169
 =============  ======  =====  ====  ======  ======
 
 The Farrow also uses 40 ``TRELLIS_DPR16X4`` for its ``{D, f}`` banks, which
-are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 6022
+are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 6117
 ``TRELLIS_COMB`` cells.
 
 Every multiplier is a ``mult18`` instance, and the synthesis script fails if
-any MULT18X18D is left without its input and output registers. Compared with
-the earlier netlist, in which ``synth_ecp5`` left the operand and product
-registers in the fabric, the unit has 1,072 fewer flip-flops and 157 more
-LUT4. The extra LUTs are the equalizer's default-tap and history selects,
-which were folded into the set and reset of the operand registers before.
+any MULT18X18D is left without its input and output registers. The
+equalizer registers its products once more in the fabric (576 flip-flops),
+and the update loop ports, the coefficient writes and the register reads
+have registers of their own, because the routes between these points and
+their consumers are long in the full design.
 
 The maximum frequencies of three placement seeds are listed below.
 
 ======  ==================  ==================
 Seed    Grade 8 Fmax (MHz)  Grade 7 Fmax (MHz)
 ======  ==================  ==================
-1       159.06              137.25
-2       156.59              135.81
-3       153.05              126.23
+1       152.23              133.42
+2       156.45              139.51
+3       157.75              137.02
 ======  ==================  ==================
 
-The earlier netlist reached 139.02, 141.26 and 141.96 MHz at grade 8 and
-124.86, 124.77 and 120.42 MHz at grade 7 on the same seeds. No multiplier
-path is critical any more. At grade 8 the worst path is the equalizer adder
-tree after a MULT18X18D output (seed 1), the tap bank select of a
-coefficient write (seed 2) or the register read mux (seed 3). At grade 7 it
-runs through the crossbar bin table on every seed, from the slot read-out
-(seed 1), a bus write (seed 2) or a ``BIN_TABLE`` read into ``rb_rdata``
-(seed 3). Seed 3 misses the 133 MHz target at grade 7 but clears the
-100 MHz dsp clock.
+Without those registers the same seeds reached 159.06, 156.59 and
+153.05 MHz at grade 8 and 137.25, 135.81 and 126.23 MHz at grade 7. At
+grade 8 the worst path is now the equalizer's final sum and saturation
+(seeds 1 and 3) or a tap RAM output through the write bypass into
+``tap_reg`` (seed 2). At grade 7 it is the tap RAM output on every seed.
 
 8. Verification
 ---------------
