@@ -225,11 +225,29 @@ module filterbank #(
     // ------------------------------------------------------------------------
 
     // (-1)**(k m) (-j)**m is a quarter turn for odd m and a sign flip for
-    // odd k and odd m or for m mod 4 >= 2.
-    wire quarter = emit_frame[0];
-    wire flip    = (map_bin[0] && emit_frame[0]) ^ emit_frame[1];
-    wire signed [17:0] turn_i = quarter ? map_q : map_i;
-    wire signed [17:0] turn_q = quarter ? map_i : map_q;
+    // odd k and odd m or for m mod 4 >= 2. Both selects are registered with
+    // the mapped word, from the frame that emit_frame holds next and from
+    // map_bin[0], which is source[4]. Each output half has its own kept
+    // copy, because one select register fans out to 72 multiplexers.
+    logic [1:0] frame_next;
+    logic [1:0] quarter;
+    logic [1:0] flip;
+
+    assign frame_next = start ? wait_frame[1:0] : emit_frame[1:0];
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            quarter <= '0;
+            flip    <= '0;
+        end else begin
+            quarter <= {2{frame_next[0]}};
+            flip    <= {2{(source[4] && frame_next[0]) ^ frame_next[1]}};
+        end
+    end
+
+    wire signed [17:0] turn_i = quarter[0] ? map_q : map_i;
+    wire signed [17:0] turn_q = quarter[1] ? map_i : map_q;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -246,8 +264,8 @@ module filterbank #(
     end
 
     always_ff @(posedge clk) begin
-        fb_i <= flip ? negate(turn_i) : turn_i;
-        fb_q <= (flip ^ quarter) ? negate(turn_q) : turn_q;
+        fb_i <= flip[0] ? negate(turn_i) : turn_i;
+        fb_q <= (flip[1] ^ quarter[1]) ? negate(turn_q) : turn_q;
     end
 
 endmodule
