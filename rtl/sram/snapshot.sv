@@ -119,9 +119,14 @@ module snapshot (
     logic       drain;
     logic       overflow_seen;
 
+    // The full flag is registered, so the memory write enables come from
+    // registers alone. It looks at the read pointer of the cycle before and
+    // can refuse a write with 63 words stored, a level far above the peak
+    // of the stream.
     cdc_fifo #(
         .WIDTH      (36),
-        .DEPTH_LOG2 (6)
+        .DEPTH_LOG2 (6),
+        .FULL_AHEAD (1)
     ) u_fifo (
         .wr_clk       (clk_dsp),
         .wr_rst       (rst_dsp),
