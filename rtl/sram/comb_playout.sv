@@ -162,19 +162,38 @@ module comb_playout #(
 
     state_t      state;
     logic [7:0]  delay_count;
-    logic [3:0]  period;
     logic [17:0] sample_index;
     logic [17:0] last_sample;
+    logic [17:0] phase_sample;
     logic [16:0] read_address;
     logic [16:0] last_address;
+    logic        at_phase;
     logic        load;
     logic        in_phase;
     logic [13:0] dac_sample;
 
-    assign last_sample  = 18'((19'd32 << period) - 19'd1);
-    assign last_address = 17'((18'd16 << period) - 18'd8);
-    assign in_phase     = state == PLAY
-                       && sample_index == 18'((19'd32 << period) - 19'(START_DELAY));
+    // Loop limits of a period, loaded together when the period is taken
+    function automatic logic [17:0] final_sample(input logic [3:0] p);
+        return 18'((19'd32 << p) - 19'd1);
+    endfunction
+
+    function automatic logic [17:0] start_sample(input logic [3:0] p);
+        return 18'((19'd32 << p) - 19'(START_DELAY));
+    endfunction
+
+    function automatic logic [16:0] final_address(input logic [3:0] p);
+        return 17'((18'd16 << p) - 18'd8);
+    endfunction
+
+    // PLAY is entered and kept only by a load, which steps sample_index, and
+    // the limits change only on the way to FLUSH. at_phase therefore holds
+    // the compare for the stepped index, and it is exact in every PLAY cycle.
+    assign in_phase = state == PLAY && at_phase;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) at_phase <= 1'b0;
+        else     at_phase <= (sample_index == last_sample ? 18'd0 : sample_index + 1'b1) == phase_sample;
+    end
 
     assign load       = state == PLAY || (state == PREFILL && delay_count == 8'd0);
     assign fetch      = load && !sample_index[0];
@@ -191,7 +210,9 @@ module comb_playout #(
         if (rst) begin
             state        <= IDLE;
             delay_count  <= '0;
-            period       <= 4'd13;
+            last_sample  <= final_sample(4'd13);
+            phase_sample <= start_sample(4'd13);
+            last_address <= final_address(4'd13);
             sample_index <= '0;
             read_address <= '0;
             dac_sample   <= '0;
@@ -237,11 +258,13 @@ module comb_playout #(
                 state      <= IDLE;
                 dac_sample <= '0;
             end else if (event_seen && !in_phase) begin
-                state       <= FLUSH;
-                delay_count <= 8'(START_DELAY - 1);
-                period      <= period_sync;
-                resync      <= state == PLAY;
-                dac_sample  <= '0;
+                state        <= FLUSH;
+                delay_count  <= 8'(START_DELAY - 1);
+                last_sample  <= final_sample(period_sync);
+                phase_sample <= start_sample(period_sync);
+                last_address <= final_address(period_sync);
+                resync       <= state == PLAY;
+                dac_sample   <= '0;
             end
         end
     end
