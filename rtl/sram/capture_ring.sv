@@ -58,10 +58,84 @@ module capture_ring #(
         .q   (select_dsp)
     );
 
+    // ------------------------------------------------------------------------
+    // Lane register
+    // ------------------------------------------------------------------------
+    // The requantizer streams come from both lane paths, so they are
+    // registered here first, with the enable and selects that go with them.
+    // The collection registers then hold the state of the cycle before, and
+    // the state of this cycle is formed from them and the lane register. The
+    // emitter takes that state, so the FIFO is written in the same cycles as
+    // from unregistered lanes.
+    logic [1:0]       lane_valid;
+    logic [1:0][4:0]  lane_slot;
+    logic [1:0][15:0] lane_sample;
+    logic [1:0]       lane_invalid;
+    logic             enable_last;
+    logic [47:0]      select_last;
+
+    (* keep *)
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            lane_valid   <= '0;
+            lane_slot    <= '0;
+            lane_sample  <= '0;
+            lane_invalid <= '0;
+            enable_last  <= 1'b0;
+            select_last  <= '0;
+        end else begin
+            lane_valid   <= rq_valid;
+            lane_slot    <= rq_slot;
+            for (int b = 0; b < 2; b++) lane_sample[b] <= {rq_i[b], rq_q[b]};
+            lane_invalid <= rq_invalid;
+            enable_last  <= enable_dsp;
+            select_last  <= select_dsp;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Collection
+    // ------------------------------------------------------------------------
+    logic [15:0]  sample_held [8];
+    logic [7:0]   invalid_held;
+    logic [1:0]   band_held;
+    logic         active_held;
     logic [15:0]  sample [8];
     logic [7:0]   invalid;
     logic [1:0]   band_done;
     logic         frame_active;
+
+    always_comb begin
+        for (int j = 0; j < 8; j++) sample[j] = sample_held[j];
+        invalid      = invalid_held;
+        band_done    = band_held;
+        frame_active = active_held;
+
+        // selected lanes of both bands
+        for (int b = 0; b < 2; b++) begin
+            if (lane_valid[b] && 32'(lane_slot[b]) < L) begin
+                for (int j = 0; j < 8; j++) begin
+                    if (32'(select_last[6*j +: 6]) == b * L + 32'(lane_slot[b])) begin
+                        sample[j]  = lane_sample[b];
+                        invalid[j] = lane_invalid[b];
+                    end
+                end
+            end
+            if (lane_valid[b] && lane_slot[b] == 5'd31) band_done[b] = 1'b1;
+        end
+
+        // frame end
+        if (&band_held) begin
+            band_done    = '0;
+            frame_active = enable_last;
+        end else begin
+            if (!enable_last) frame_active = 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Emitter
+    // ------------------------------------------------------------------------
     logic [15:0]  emit_sample [8];
     logic [7:0]   emit_invalid;
     logic [2:0]   emit_left;
@@ -74,45 +148,32 @@ module capture_ring #(
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
             for (int j = 0; j < 8; j++) begin
-                sample[j]      <= '0;
+                sample_held[j] <= '0;
                 emit_sample[j] <= '0;
             end
-            invalid      <= '0;
+            invalid_held <= '0;
+            band_held    <= '0;
+            active_held  <= 1'b0;
             emit_invalid <= '0;
-            band_done    <= '0;
-            frame_active <= 1'b0;
             emit_left    <= '0;
             emit_word    <= '0;
         end else begin
-            // collect the selected lanes of both bands
-            for (int b = 0; b < 2; b++) begin
-                if (rq_valid[b] && 32'(rq_slot[b]) < L) begin
-                    for (int j = 0; j < 8; j++) begin
-                        if (32'(select_dsp[6*j +: 6]) == b * L + 32'(rq_slot[b])) begin
-                            sample[j]  <= {rq_i[b], rq_q[b]};
-                            invalid[j] <= rq_invalid[b];
-                        end
-                    end
-                end
-                if (rq_valid[b] && rq_slot[b] == 5'd31) band_done[b] <= 1'b1;
-            end
+            for (int j = 0; j < 8; j++) sample_held[j] <= sample[j];
+            invalid_held <= invalid;
+            band_held    <= band_done;
+            active_held  <= frame_active;
 
             // hand a frame with capture enabled in every cycle to the emitter
             if (&band_done) begin
-                band_done    <= '0;
-                frame_active <= enable_dsp;
                 if (frame_active && enable_dsp) begin
                     for (int j = 0; j < 8; j++) emit_sample[j] <= sample[j];
                     emit_invalid <= invalid;
                     emit_left    <= 3'd4;
                     emit_word    <= '0;
                 end
-            end else begin
-                if (!enable_dsp) frame_active <= 1'b0;
-                if (emit_left != 3'd0) begin
-                    emit_left <= emit_left - 1'b1;
-                    emit_word <= emit_word + 1'b1;
-                end
+            end else if (emit_left != 3'd0) begin
+                emit_left <= emit_left - 1'b1;
+                emit_word <= emit_word + 1'b1;
             end
         end
     end

@@ -52,7 +52,7 @@ sed "s/assign capture_address = move ? ring_base : ring_pointer;/assign capture_
     "$root/rtl/sram/capture_ring.sv" > planted/grant_at_old_pointer.sv
 sed "s/hit        = !(rb_wr \&\& capture_enable);/hit        = 1'b1;/" \
     "$root/rtl/sram/sram_regs.sv" > planted/select_unlocked.sv
-sed "s/if (!enable_dsp) frame_active <= 1'b0;//" \
+sed "s/if (!enable_last) frame_active = 1'b0;//" \
     "$root/rtl/sram/capture_ring.sv" > planted/frame_after_stop.sv
 
 plant() {

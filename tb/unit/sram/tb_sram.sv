@@ -306,16 +306,16 @@ module tb_sram;
         if (rst_dsp_sram) begin
             select_moved = 0;
         end else begin
-            if (u_dut.u_capture.select_dsp !== select_seen) select_changes++;
+            if (u_dut.u_capture.select_last !== select_seen) select_changes++;
             if (&u_dut.u_capture.band_done) begin
                 if (select_moved && u_dut.u_capture.frame_active && u_dut.u_capture.enable_dsp)
                     fail("capture frame kept across a select change");
                 select_moved = 0;
-            end else if (u_dut.u_capture.select_dsp !== select_seen) begin
+            end else if (u_dut.u_capture.select_last !== select_seen) begin
                 select_moved = 1;
             end
         end
-        select_seen = u_dut.u_capture.select_dsp;
+        select_seen = u_dut.u_capture.select_last;
     end
 
     // window read latency, from the edge that takes the access to the edge
