@@ -62,13 +62,33 @@ module sram_regs (
     localparam logic [7:0] HOST_RDATA_HIGH  = 8'h23;
     localparam logic [7:0] HOST_RDATA       = 8'h24;
 
-    logic       page;
-    logic [7:0] offset;
-    logic       select_hit;
+    // ========================================================================
+    // Bus register
+    // ========================================================================
+    // The bridge sits by the host pins, so the bus is registered here before
+    // it is decoded, and the decode is registered again before the enables.
+    // The acknowledge comes three cycles after the strobe, and the bridge
+    // waits up to eight.
+    logic        bus_wr, bus_rd;
+    logic [15:0] bus_addr;
+    logic [31:0] bus_wdata;
 
-    assign page       = rb_addr[15:8] == 8'h04;
-    assign offset     = rb_addr[7:0];
-    assign select_hit = offset[7:3] == CAPTURE_SELECT[7:3];
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bus_wr <= 1'b0;
+            bus_rd <= 1'b0;
+        end else begin
+            bus_wr <= rb_wr;
+            bus_rd <= rb_rd;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        bus_addr  <= rb_addr;
+        bus_wdata <= rb_wdata;
+    end
 
     // ========================================================================
     // Host data window
@@ -81,7 +101,116 @@ module sram_regs (
     assign window_busy = host_request || fetching;
 
     // ========================================================================
-    // Access
+    // Decode
+    // ========================================================================
+    typedef enum int {
+        READ_SELECT, READ_CONTROL, READ_STATUS, READ_EVENT, READ_COUNTS, READ_MARGIN,
+        READ_CAPTURE_POINTER, READ_WRAPS, READ_LENGTH, READ_SNAPSHOT_POINTER, READ_FRAME,
+        READ_HOST_ADDRESS, READ_WDATA_HIGH, READ_RDATA_HIGH, READ_RDATA, READS
+    } read_t;
+
+    logic             page;
+    logic [7:0]       offset;
+    logic             select_hit;
+    logic             select_locked;
+    logic             window_locked;
+    logic             rdata_ready;
+    logic             hit;
+    logic [READS-1:0] read_choice;
+
+    assign page       = bus_addr[15:8] == 8'h04;
+    assign offset     = bus_addr[7:0];
+    assign select_hit = offset[7:3] == CAPTURE_SELECT[7:3];
+
+    // The selects cross to clk_dsp bit by bit, so a write is refused while
+    // capture runs. Window registers refuse an access while the previous one
+    // is open.
+    assign select_locked = bus_wr && capture_enable;
+    assign window_locked = bus_wr && window_busy;
+    assign rdata_ready   = buffer_valid && !window_busy;
+
+    always_comb begin
+        hit         = 1'b0;
+        read_choice = '0;
+        if (page) begin
+            if (select_hit) begin
+                hit                      = !select_locked;
+                read_choice[READ_SELECT] = 1'b1;
+            end
+            case (offset)
+                SRAM_CONTROL:     begin hit = 1'b1;                  read_choice[READ_CONTROL] = 1'b1; end
+                SRAM_COMMAND:           hit = 1'b1;
+                SRAM_STATUS:      begin hit = 1'b1;                  read_choice[READ_STATUS] = 1'b1; end
+                SRAM_EVENT:       begin hit = 1'b1;                  read_choice[READ_EVENT] = 1'b1; end
+                PLAYOUT_COUNTS:   begin hit = 1'b1;                  read_choice[READ_COUNTS] = 1'b1; end
+                PLAYOUT_MARGIN:   begin hit = 1'b1;                  read_choice[READ_MARGIN] = 1'b1; end
+                CAPTURE_POINTER:  begin hit = 1'b1;                  read_choice[READ_CAPTURE_POINTER] = 1'b1; end
+                CAPTURE_WRAPS:    begin hit = 1'b1;                  read_choice[READ_WRAPS] = 1'b1; end
+                SNAPSHOT_LENGTH:  begin hit = 1'b1;                  read_choice[READ_LENGTH] = 1'b1; end
+                SNAPSHOT_POINTER: begin hit = 1'b1;                  read_choice[READ_SNAPSHOT_POINTER] = 1'b1; end
+                SNAPSHOT_FRAME:   begin hit = 1'b1;                  read_choice[READ_FRAME] = 1'b1; end
+                HOST_ADDRESS:     begin hit = !window_locked;        read_choice[READ_HOST_ADDRESS] = 1'b1; end
+                HOST_WDATA_HIGH:  begin hit = 1'b1;                  read_choice[READ_WDATA_HIGH] = 1'b1; end
+                HOST_WDATA:             hit = !window_locked;
+                HOST_RDATA_HIGH:  begin hit = buffer_valid;          read_choice[READ_RDATA_HIGH] = 1'b1; end
+                HOST_RDATA:       begin hit = bus_rd && rdata_ready; read_choice[READ_RDATA] = 1'b1; end
+                default: ;
+            endcase
+        end
+    end
+
+    // Registered selects
+    // The state that a refusal looks at (capture enable, window open, buffer
+    // valid) changes only through a host access or towards acceptance, so a
+    // decision taken a cycle before the access acts still holds when it acts.
+    // Each write select repeats the refusal of its own register rather than
+    // waiting for the whole hit.
+    logic             access_hit;
+    logic [READS-1:0] read_select;
+    logic [7:0]       write_select;
+    logic             write_control;
+    logic             write_command;
+    logic             write_event;
+    logic             write_margin;
+    logic             write_length;
+    logic             write_host_address;
+    logic             write_wdata_high;
+    logic             write_host_wdata;
+    logic             read_host_rdata;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            access_hit         <= 1'b0;
+            read_select        <= '0;
+            write_select       <= '0;
+            write_control      <= 1'b0;
+            write_command      <= 1'b0;
+            write_event        <= 1'b0;
+            write_margin       <= 1'b0;
+            write_length       <= 1'b0;
+            write_host_address <= 1'b0;
+            write_wdata_high   <= 1'b0;
+            write_host_wdata   <= 1'b0;
+            read_host_rdata    <= 1'b0;
+        end else begin
+            access_hit         <= (bus_wr || bus_rd) && hit;
+            read_select        <= bus_rd && hit ? read_choice : '0;
+            for (int j = 0; j < 8; j++)
+                write_select[j] <= bus_wr && page && select_hit && offset[2:0] == 3'(j) && !select_locked;
+            write_control      <= bus_wr && page && offset == SRAM_CONTROL;
+            write_command      <= bus_wr && page && offset == SRAM_COMMAND;
+            write_event        <= bus_wr && page && offset == SRAM_EVENT;
+            write_margin       <= bus_wr && page && offset == PLAYOUT_MARGIN;
+            write_length       <= bus_wr && page && offset == SNAPSHOT_LENGTH;
+            write_host_address <= bus_wr && page && offset == HOST_ADDRESS && !window_locked;
+            write_wdata_high   <= bus_wr && page && offset == HOST_WDATA_HIGH;
+            write_host_wdata   <= bus_wr && page && offset == HOST_WDATA && !window_locked;
+            read_host_rdata    <= bus_rd && page && offset == HOST_RDATA && rdata_ready;
+        end
+    end
+
+    // ========================================================================
+    // Answer
     // ========================================================================
     logic [5:0]  select [8];
     logic [8:0]  events;
@@ -89,57 +218,38 @@ module sram_regs (
     logic [15:0] starts;
     logic [6:0]  margin;
     logic [31:0] read_value;
-    logic        hit;
 
     for (genvar j = 0; j < 8; j++) begin : g_select
         assign capture_select[6*j +: 6] = select[j];
     end
 
-    // Window registers refuse an access while the previous one is open.
-    always_comb begin
-        hit        = 1'b0;
-        read_value = '0;
-        if (page) begin
-            // The selects cross to clk_dsp bit by bit, so a write is refused
-            // while capture runs.
-            if (select_hit) begin
-                hit        = !(rb_wr && capture_enable);
-                read_value = {26'd0, select[offset[2:0]]};
-            end
-            case (offset)
-                SRAM_CONTROL:     begin hit = 1'b1; read_value = {23'd0, snapshot_band, 7'd0, capture_enable}; end
-                SRAM_COMMAND:     hit = 1'b1;
-                SRAM_STATUS:      begin hit = 1'b1;
-                                  read_value = {25'd0, window_busy, buffer_valid, snapshot_held,
-                                                snapshot_writing, confined,
-                                                comb_active && !comb_playing, comb_playing}; end
-                SRAM_EVENT:       begin hit = 1'b1; read_value = {23'd0, events}; end
-                PLAYOUT_COUNTS:   begin hit = 1'b1; read_value = {starts, underruns}; end
-                PLAYOUT_MARGIN:   begin hit = 1'b1; read_value = {25'd0, margin}; end
-                CAPTURE_POINTER:  begin hit = 1'b1; read_value = {11'd0, capture_pointer}; end
-                CAPTURE_WRAPS:    begin hit = 1'b1; read_value = capture_wraps; end
-                SNAPSHOT_LENGTH:  begin hit = 1'b1; read_value = {15'd0, snapshot_length}; end
-                SNAPSHOT_POINTER: begin hit = 1'b1; read_value = {11'd0, snapshot_pointer}; end
-                SNAPSHOT_FRAME:   begin hit = 1'b1; read_value = snapshot_frame; end
-                HOST_ADDRESS:     begin hit = 1'b1; read_value = {11'd0, host_address}; end
-                HOST_WDATA_HIGH:  begin hit = 1'b1; read_value = {28'd0, host_wdata[35:32]}; end
-                HOST_WDATA:       hit = rb_wr ? !window_busy : 1'b1;
-                HOST_RDATA_HIGH:  begin hit = buffer_valid; read_value = {28'd0, buffer[35:32]}; end
-                HOST_RDATA:       begin hit = rb_rd && buffer_valid && !window_busy;
-                                  read_value = buffer[31:0]; end
-                default: ;
-            endcase
-            if (offset == HOST_ADDRESS && rb_wr && window_busy) hit = 1'b0;
-        end
-    end
+    // The address and write data are held by the bridge for the whole access.
+    assign read_value =
+          ({32{read_select[READ_SELECT]}}           & {26'd0, select[bus_addr[2:0]]})
+        | ({32{read_select[READ_CONTROL]}}          & {23'd0, snapshot_band, 7'd0, capture_enable})
+        | ({32{read_select[READ_STATUS]}}           & {25'd0, window_busy, buffer_valid, snapshot_held,
+                                                       snapshot_writing, confined,
+                                                       comb_active && !comb_playing, comb_playing})
+        | ({32{read_select[READ_EVENT]}}            & {23'd0, events})
+        | ({32{read_select[READ_COUNTS]}}           & {starts, underruns})
+        | ({32{read_select[READ_MARGIN]}}           & {25'd0, margin})
+        | ({32{read_select[READ_CAPTURE_POINTER]}}  & {11'd0, capture_pointer})
+        | ({32{read_select[READ_WRAPS]}}            & capture_wraps)
+        | ({32{read_select[READ_LENGTH]}}           & {15'd0, snapshot_length})
+        | ({32{read_select[READ_SNAPSHOT_POINTER]}} & {11'd0, snapshot_pointer})
+        | ({32{read_select[READ_FRAME]}}            & snapshot_frame)
+        | ({32{read_select[READ_HOST_ADDRESS]}}     & {11'd0, host_address})
+        | ({32{read_select[READ_WDATA_HIGH]}}       & {28'd0, host_wdata[35:32]})
+        | ({32{read_select[READ_RDATA_HIGH]}}       & {28'd0, buffer[35:32]})
+        | ({32{read_select[READ_RDATA]}}            & buffer[31:0]);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             rb_ack   <= 1'b0;
             rb_rdata <= '0;
         end else begin
-            rb_ack   <= (rb_wr || rb_rd) && hit;
-            rb_rdata <= rb_rd && hit ? read_value : 32'd0;
+            rb_ack   <= access_hit;
+            rb_rdata <= read_value;
         end
     end
 
@@ -169,24 +279,21 @@ module sram_regs (
             if (play_start) starts <= starts + 1'b1;
             if (fetch && comb_playing && fetch_level < margin) margin <= fetch_level;
 
-            if (rb_wr && hit) begin
-                if (select_hit) select[offset[2:0]] <= rb_wdata[5:0];
-                case (offset)
-                    SRAM_CONTROL: begin
-                        capture_enable <= rb_wdata[0];
-                        snapshot_band  <= rb_wdata[8];
-                    end
-                    SRAM_COMMAND: begin
-                        snapshot_start   <= rb_wdata[0];
-                        snapshot_release <= rb_wdata[1];
-                        capture_restart  <= rb_wdata[2];
-                    end
-                    SRAM_EVENT:      events          <= (events & ~rb_wdata[8:0]) | event_set;
-                    PLAYOUT_MARGIN:  margin          <= 7'd64;
-                    SNAPSHOT_LENGTH: snapshot_length <= rb_wdata[16:0];
-                    default: ;
-                endcase
+            for (int j = 0; j < 8; j++)
+                if (write_select[j]) select[j] <= bus_wdata[5:0];
+
+            if (write_control) begin
+                capture_enable <= bus_wdata[0];
+                snapshot_band  <= bus_wdata[8];
             end
+            if (write_command) begin
+                snapshot_start   <= bus_wdata[0];
+                snapshot_release <= bus_wdata[1];
+                capture_restart  <= bus_wdata[2];
+            end
+            if (write_event)  events          <= (events & ~bus_wdata[8:0]) | event_set;
+            if (write_margin) margin          <= 7'd64;
+            if (write_length) snapshot_length <= bus_wdata[16:0];
         end
     end
 
@@ -215,23 +322,23 @@ module sram_regs (
                 buffer       <= rdata;
             end
 
-            if (hit && rb_wr && offset == HOST_WDATA_HIGH) host_wdata[35:32] <= rb_wdata[3:0];
+            if (write_wdata_high) host_wdata[35:32] <= bus_wdata[3:0];
 
-            if (hit && rb_wr && offset == HOST_ADDRESS) begin
-                host_address <= rb_wdata[20:0];
+            if (write_host_address) begin
+                host_address <= bus_wdata[20:0];
                 host_request <= 1'b1;
                 host_write   <= 1'b0;
                 buffer_valid <= 1'b0;
             end
 
-            if (hit && rb_wr && offset == HOST_WDATA) begin
-                host_wdata[31:0] <= rb_wdata;
+            if (write_host_wdata) begin
+                host_wdata[31:0] <= bus_wdata;
                 host_request     <= 1'b1;
                 host_write       <= 1'b1;
                 buffer_valid     <= 1'b0;
             end
 
-            if (hit && rb_rd && offset == HOST_RDATA) begin
+            if (read_host_rdata) begin
                 host_address <= host_address + 1'b1;
                 host_request <= 1'b1;
                 host_write   <= 1'b0;

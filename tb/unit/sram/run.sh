@@ -50,7 +50,7 @@ sed "s/assign ring_base       = confine ? CONFINED_BASE : FULL_BASE;/assign ring
     "$root/rtl/sram/capture_ring.sv" > planted/ring_not_moved.sv
 sed "s/assign capture_address = move ? ring_base : ring_pointer;/assign capture_address = ring_pointer;/" \
     "$root/rtl/sram/capture_ring.sv" > planted/grant_at_old_pointer.sv
-sed "s/hit        = !(rb_wr \&\& capture_enable);/hit        = 1'b1;/" \
+sed "s/assign select_locked = bus_wr \&\& capture_enable;/assign select_locked = 1'b0;/" \
     "$root/rtl/sram/sram_regs.sv" > planted/select_unlocked.sv
 sed "s/if (!enable_last) frame_active = 1'b0;//" \
     "$root/rtl/sram/capture_ring.sv" > planted/frame_after_stop.sv

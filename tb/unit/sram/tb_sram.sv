@@ -14,6 +14,11 @@ module tb_sram;
     localparam logic [20:0] HOST_AREA    = 21'h030000;
     localparam int          READ_LATENCY = 27;
 
+    // The host traffic retries a refused window write after the eight-cycle
+    // acknowledge wait, so its rate stays below the slot capacity by an
+    // amount that depends on the access time of the register bus.
+    localparam real         HOST_LOW     = 5.4;
+
     // ========================================================================
     // Clocks and resets
     // ========================================================================
@@ -92,6 +97,7 @@ module tb_sram;
 
     logic        direct_wr    = 1'b0;
     logic        direct_rd    = 1'b0;
+    logic        direct_hold  = 1'b0;
     logic [15:0] direct_addr  = '0;
     logic [31:0] direct_wdata = '0;
 
@@ -101,8 +107,10 @@ module tb_sram;
 
     assign rb_wr    = bridge_wr || direct_wr;
     assign rb_rd    = bridge_rd || direct_rd;
-    assign rb_addr  = direct_wr || direct_rd ? direct_addr : bridge_addr;
-    assign rb_wdata = direct_wr ? direct_wdata : bridge_wdata;
+    // The direct master holds its address and data until its access ends, as
+    // the bridge does.
+    assign rb_addr  = direct_hold ? direct_addr : bridge_addr;
+    assign rb_wdata = direct_hold ? direct_wdata : bridge_wdata;
 
     host_bridge u_bridge (
         .clk         (clk_sram),
@@ -336,7 +344,7 @@ module tb_sram;
                 read_count++;
                 read_started = -1;
             end
-            if (u_dut.u_regs.hit && ((rb_wr && rb_addr == 16'h0420) || (rb_rd && rb_addr == 16'h0424))) begin
+            if (u_dut.u_regs.write_host_address || u_dut.u_regs.read_host_rdata) begin
                 read_started = 0;
                 read_cycles  = 0;
                 read_phases[u_dut.u_ctrl.slot] = 1'b1;
@@ -391,7 +399,7 @@ module tb_sram;
     task automatic direct_write(input logic [15:0] addr, input logic [31:0] data, output bit ok,
                                 input bit from_host = 0);
         take_bus(from_host);
-        direct_wr = 1'b1; direct_addr = addr; direct_wdata = data;
+        direct_wr = 1'b1; direct_hold = 1'b1; direct_addr = addr; direct_wdata = data;
         @(posedge clk_sram); #1;
         direct_wr = 1'b0;
         ok = 0;
@@ -399,13 +407,14 @@ module tb_sram;
             if (rb_ack) ok = 1;
             if (!ok) begin @(posedge clk_sram); #1; end
         end
+        direct_hold = 1'b0;
         bus_lock = 0;
     endtask
 
     task automatic direct_read(input logic [15:0] addr, output logic [31:0] data, output bit ok,
                                input bit from_host = 0);
         take_bus(from_host);
-        direct_rd = 1'b1; direct_addr = addr;
+        direct_rd = 1'b1; direct_hold = 1'b1; direct_addr = addr;
         @(posedge clk_sram); #1;
         direct_rd = 1'b0;
         ok = 0;
@@ -414,6 +423,7 @@ module tb_sram;
             if (rb_ack) begin ok = 1; data = rb_rdata; end
             if (!ok) begin @(posedge clk_sram); #1; end
         end
+        direct_hold = 1'b0;
         bus_lock = 0;
     endtask
 
@@ -595,7 +605,7 @@ module tb_sram;
         #(150_000);
         check_rate("comb", count_comb, $realtime - span_start, 49.5, 50.5);
         check_rate("capture", count_capture, $realtime - span_start, 12.3, 12.7);
-        check_rate("host", count_host, $realtime - span_start, 5.6, 6.25);
+        check_rate("host", count_host, $realtime - span_start, HOST_LOW, 6.25);
         $display("peak FIFO level: capture %0d of 16", capture_peak);
         read_reg(16'h0405, value);
         $display("play-out margin: lowest prefetch level %0d of 64 words", value);
@@ -682,10 +692,19 @@ module tb_sram;
             end
             begin
                 @(negedge rst_sram);
-                #0.3 direct_rd = 1'b1; direct_addr = 16'h0418;
+                #0.3 direct_rd = 1'b1; direct_hold = 1'b1; direct_addr = 16'h0418;
                 @(posedge clk_sram); #0.5 direct_rd = 1'b0;
-                if (rb_ack !== 1'b1 || rb_rdata !== 32'd118784)
-                    fail($sformatf("first access after reset: ack %b data %0d", rb_ack, rb_rdata));
+                ok = 0;
+                for (int i = 0; i < 8 && !ok; i++) begin
+                    if (rb_ack) begin
+                        ok = 1;
+                        if (rb_rdata !== 32'd118784)
+                            fail($sformatf("first access after reset: data %0d", rb_rdata));
+                    end
+                    if (!ok) begin @(posedge clk_sram); #0.5; end
+                end
+                direct_hold = 1'b0;
+                if (!ok) fail("first access after reset not acknowledged");
             end
         join
 
@@ -732,7 +751,7 @@ module tb_sram;
         #(100_000);
         check_rate("snapshot", count_snapshot, $realtime - span_start, 49.5, 50.5);
         check_rate("capture", count_capture, $realtime - span_start, 12.3, 12.7);
-        check_rate("host", count_host, $realtime - span_start, 5.6, 6.25);
+        check_rate("host", count_host, $realtime - span_start, HOST_LOW, 6.25);
         $display("peak FIFO level: capture %0d of 16, snapshot %0d of 64", capture_peak, snapshot_peak);
         read_reg(16'h0409, value);
         if (value !== 32'd1) fail($sformatf("confined ring wrapped %0d times, expected 1", value));
