@@ -168,6 +168,11 @@ Hold within one clock                      SDF check after routing (``hold_check
                                            0.15 ns assumed skew
 =========================================  ============================================
 
+The reset inputs of the I/O registers are timed within their clock like
+those of any other register. The DAC output registers in bank 3 therefore
+take a reset copy of their own (section 3.1), while the SRAM pad registers
+share the copy of the subsystem, which lies by their banks.
+
 3. Resets
 =========
 
@@ -245,7 +250,9 @@ framer, SRAM, frame flags) takes a timeline counter of its own from
 ``align_ctrl``, reset with it.
 
 The table below gives the number of copies of each reset. Datapath
-pipelines reset only their valid bits.
+pipelines reset only their valid bits. The comb play-out and its DAC output
+registers take an sram copy of their own, because the DAC pins in bank 3
+are far from the rest of the subsystem along banks 0 and 1.
 
 ==================  ======  ==================================================
 Reset               Copies  Units
@@ -254,7 +261,8 @@ dsp                 23      captures, alignment, monitor, filterbanks, lane
                             paths (five each), update loop, PPS timer, framer,
                             link transmitter, host registers, SRAM, flags
 comb                4       comb tap, correlator, engine, comb registers
-sram                2       SRAM subsystem, SRAM host bridge
+sram                3       SRAM subsystem, comb play-out and DAC pads, SRAM
+                            host bridge
 dsp side of sram    2       SRAM subsystem, frame flags
 dsp side of comb    3       comb tap, crossing FIFOs, distributor
 ==================  ======  ==================================================

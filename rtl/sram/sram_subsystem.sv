@@ -11,6 +11,7 @@ module sram_subsystem #(
     input  logic              rst_dsp_sram,
     input  logic              clk_sram,
     input  logic              rst_sram,
+    input  logic              rst_playout,
 
     input  logic [4:0]        tl_slot,
     input  logic [31:0]       tl_frame,
@@ -158,7 +159,7 @@ module sram_subsystem #(
         .comb_playing_dsp (comb_playing),
         .comb_active_dsp  (comb_active_dsp),
         .clk              (clk_sram),
-        .rst              (rst_sram),
+        .rst              (rst_playout),
         .snapshot_hold    (snapshot_hold),
         .comb_active      (comb_active),
         .comb_playing     (playing),

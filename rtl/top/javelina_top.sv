@@ -72,7 +72,7 @@ module javelina_top #(
     localparam int DSP_COPIES  = 23;
 
     logic [DSP_COPIES-1:0]       rst_dsp_unit;
-    logic [1:0]                  rst_sram_unit;
+    logic [2:0]                  rst_sram_unit;
     logic [3:0]                  rst_comb_unit;
     logic [1:0]                  rst_dsp_sram_unit;
     logic [2:0]                  rst_dsp_comb_unit;
@@ -89,6 +89,7 @@ module javelina_top #(
     logic                        rst_sram_dsp;
     logic                        rst_flags;
     logic                        rst_sram_bridge;
+    logic                        rst_playout;
     logic                        rst_sram_cross;
     logic                        rst_flags_sram;
     logic [2:0]                  rst_loop_comb;
@@ -109,7 +110,7 @@ module javelina_top #(
     // the link clock. link_tx synchronizes rst_link to its divided clock.
     reset_ctrl #(
         .DSP_COPIES      (DSP_COPIES),
-        .SRAM_COPIES     (2),
+        .SRAM_COPIES     (3),
         .COMB_COPIES     (4),
         .DSP_SRAM_COPIES (2),
         .DSP_COMB_COPIES (3)
@@ -158,6 +159,7 @@ module javelina_top #(
     assign rst_sram_dsp    = rst_dsp_unit[21];
     assign rst_flags       = rst_dsp_unit[22];
     assign rst_sram_bridge = rst_sram_unit[1];
+    assign rst_playout     = rst_sram_unit[2];
     assign rst_sram_cross  = rst_dsp_sram_unit[0];
     assign rst_flags_sram  = rst_dsp_sram_unit[1];
     assign rst_loop_comb   = rst_comb_unit[2:0];
@@ -846,6 +848,7 @@ module javelina_top #(
         .rst_dsp_sram    (rst_sram_cross),
         .clk_sram        (clk_sram),
         .rst_sram        (rst_sram_unit[0]),
+        .rst_playout     (rst_playout),
         .tl_slot         (tl_copy_slot[4]),
         .tl_frame        (tl_copy_frame[4]),
         .tl_aligned      (tl_copy_aligned[4]),

@@ -152,6 +152,7 @@ module tb_sram;
         .rst_dsp_sram (rst_dsp_sram),
         .clk_sram     (clk_sram),
         .rst_sram     (rst_sram),
+        .rst_playout  (rst_sram),
         .tl_slot      (tl_slot),
         .tl_frame     (tl_frame),
         .tl_aligned   (tl_aligned),
