@@ -154,8 +154,9 @@ registers added later.
 4.2 Own registers
 ~~~~~~~~~~~~~~~~~
 
-``host_regs`` owns ``0000h`` to ``0013h`` and ``0020h`` to ``0030h`` and
-answers in one cycle. Writes to read-only registers are acknowledged and
+``host_regs`` owns ``0000h`` to ``0013h`` and ``0020h`` to ``0030h``. It
+registers the bus and then its decode into one-hot selects, so a write takes
+effect and the acknowledge arrives three cycles after the strobe. Writes to read-only registers are acknowledged and
 ignored. The following details are not visible from the register map.
 
 * A ``COMB_PERIOD`` write outside 8 to 13 is ignored.
@@ -318,7 +319,7 @@ below the targets. The results are listed below.
 Unit              Clock         Target     Reached   LUT4  FF
 ================  ============  =========  ========  ====  ====
 ``qspi_slave``    ``qspi_sck``  67 MHz     143 MHz   242   165
-``host_regs``     dsp           133 MHz    164 MHz   879   301
+``host_regs``     dsp           133 MHz    225 MHz   537   361
 ``comb_regs``     comb          120 MHz    204 MHz   451   354
 ================  ============  =========  ========  ====  ====
 

@@ -141,9 +141,8 @@ module host_regs #(
     logic [4:0]  fe_spi;
     logic [6:0]  delay [17];
     logic        miso;
-    logic        write_hit;
-    logic        read_hit;
     logic        is_delay;
+    logic        own_hit;
     logic [4:0]  delay_index;
 
     cdc_sync u_miso_sync (
@@ -159,12 +158,65 @@ module host_regs #(
     assign fe_spi_cs_n = fe_spi[4:2];
 
     assign is_delay    = own_addr >= DELAY_FIRST && own_addr <= DELAY_LAST;
+    assign own_hit     = own_addr <= LINK_LATE || is_delay;
     assign delay_index = own_addr[4:0];
-    assign write_hit   = own_wr && (own_addr <= LINK_LATE || is_delay);
-    assign read_hit    = own_rd && (own_addr <= LINK_LATE || is_delay);
 
     for (genvar i = 0; i < 17; i++) begin : g_delay
         assign delay_steps[7*i +: 7] = delay[i];
+    end
+
+    // ------------------------------------------------------------------------
+    // Registered decode
+    // ------------------------------------------------------------------------
+    // The read multiplexer gathers status from across the die and the written
+    // registers drive pins and pulses far apart, so both start from one-hot
+    // selects in registers. The acknowledge follows them a cycle later.
+    localparam int OWN = 20;
+
+    logic            access_hit;
+    logic [OWN-1:0]  read_select;
+    logic            read_delay;
+    logic            write_control;
+    logic            write_period;
+    logic            write_flip;
+    logic            write_event;
+    logic            write_clear0;
+    logic            write_clear1;
+    logic            write_reset;
+    logic            write_fe_spi;
+    logic            write_fe_ctrl;
+    logic            write_delay;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            access_hit    <= 1'b0;
+            read_select   <= '0;
+            read_delay    <= 1'b0;
+            write_control <= 1'b0;
+            write_period  <= 1'b0;
+            write_flip    <= 1'b0;
+            write_event   <= 1'b0;
+            write_clear0  <= 1'b0;
+            write_clear1  <= 1'b0;
+            write_reset   <= 1'b0;
+            write_fe_spi  <= 1'b0;
+            write_fe_ctrl <= 1'b0;
+            write_delay   <= 1'b0;
+        end else begin
+            access_hit    <= (own_wr || own_rd) && own_hit;
+            for (int k = 0; k < OWN; k++) read_select[k] <= own_rd && own_addr == 16'(k);
+            read_delay    <= own_rd && is_delay;
+            write_control <= own_wr && own_addr == CONTROL;
+            write_period  <= own_wr && own_addr == COMB_PERIOD;
+            write_flip    <= own_wr && own_addr == BIN_FLIP;
+            write_event   <= own_wr && own_addr == EVENT;
+            write_clear0  <= own_wr && own_addr == SAT_COUNT0;
+            write_clear1  <= own_wr && own_addr == SAT_COUNT1;
+            write_reset   <= own_wr && own_addr == RESET_REQUEST;
+            write_fe_spi  <= own_wr && own_addr == FE_SPI;
+            write_fe_ctrl <= own_wr && own_addr == FE_CTRL;
+            write_delay   <= own_wr && is_delay;
+        end
     end
 
     // writes
@@ -189,62 +241,65 @@ module host_regs #(
             delay_load    <= '0;
 
             // An event in the cycle of a clearing write stays set.
-            if (write_hit && own_addr == EVENT) events <= (events & ~own_wdata[9:0]) | event_set;
-            else                               events <= events | event_set;
+            if (write_event) events <= (events & ~own_wdata[9:0]) | event_set;
+            else             events <= events | event_set;
 
-            if (write_hit) begin
-                case (own_addr)
-                    CONTROL:       control       <= own_wdata[4:0];
-                    COMB_PERIOD:   if (own_wdata[3:0] >= 4'd8 && own_wdata[3:0] <= 4'd13)
-                                       comb_period <= own_wdata[3:0];
-                    BIN_FLIP:      bin_flip      <= own_wdata[1:0];
-                    SAT_COUNT0:    sat_clear0    <= 1'b1;
-                    SAT_COUNT1:    sat_clear1    <= 1'b1;
-                    RESET_REQUEST: reset_request <= own_wdata[4:0];
-                    FE_SPI:        fe_spi        <= own_wdata[4:0];
-                    FE_CTRL:       fe_ctrl       <= own_wdata[3:0];
-                    default: ;
-                endcase
-                if (is_delay) begin
-                    delay[delay_index]      <= own_wdata[6:0];
-                    delay_load[delay_index] <= 1'b1;
-                end
+            if (write_control) control <= own_wdata[4:0];
+            if (write_period && own_wdata[3:0] >= 4'd8 && own_wdata[3:0] <= 4'd13)
+                comb_period <= own_wdata[3:0];
+            if (write_flip)    bin_flip      <= own_wdata[1:0];
+            if (write_clear0)  sat_clear0    <= 1'b1;
+            if (write_clear1)  sat_clear1    <= 1'b1;
+            if (write_reset)   reset_request <= own_wdata[4:0];
+            if (write_fe_spi)  fe_spi        <= own_wdata[4:0];
+            if (write_fe_ctrl) fe_ctrl       <= own_wdata[3:0];
+            if (write_delay) begin
+                delay[delay_index]      <= own_wdata[6:0];
+                delay_load[delay_index] <= 1'b1;
             end
         end
     end
 
     // reads
+    logic [31:0] read_value;
+
+    always_comb begin
+        read_value = read_delay ? {25'd0, delay[delay_index]} : 32'd0;
+        for (int k = 0; k < OWN; k++) begin
+            logic [31:0] source;
+            case (16'(k))
+                ID:            source = 32'h4A50_4642;
+                PARAM:         source = {8'd0, 8'(VERSION), 4'd0, active_period, 8'(LANES)};
+                CONTROL:       source = {27'd0, control};
+                STATUS:        source = {23'd0, status};
+                FRAME_COUNT:   source = frame_count;
+                COMB_PERIOD:   source = {28'd0, comb_period};
+                BIN_FLIP:      source = {30'd0, bin_flip_pending};
+                EVENT:         source = {22'd0, events};
+                SAT_COUNT0:    source = sat_count0;
+                SAT_COUNT1:    source = sat_count1;
+                EPOCH:         source = epoch_status;
+                APPLY_ERRORS:  source = apply_errors;
+                STROBES:       source = strobes;
+                ADC0_CLOCK:    source = adc0_clock;
+                ADC1_CLOCK:    source = adc1_clock;
+                FE_SPI:        source = {23'd0, miso, 3'd0, fe_spi};
+                FE_CTRL:       source = {28'd0, fe_ctrl};
+                PPS_TAG:       source = pps_frame;
+                LINK_LATE:     source = {16'd0, link_late};
+                default:       source = '0;
+            endcase
+            read_value = read_value | ({32{read_select[k]}} & source);
+        end
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             own_ack   <= 1'b0;
             own_rdata <= '0;
         end else begin
-            own_ack   <= write_hit || read_hit;
-            own_rdata <= '0;
-            if (read_hit) begin
-                case (own_addr)
-                    ID:            own_rdata <= 32'h4A50_4642;
-                    PARAM:         own_rdata <= {8'd0, 8'(VERSION), 4'd0, active_period, 8'(LANES)};
-                    CONTROL:       own_rdata <= {27'd0, control};
-                    STATUS:        own_rdata <= {23'd0, status};
-                    FRAME_COUNT:   own_rdata <= frame_count;
-                    COMB_PERIOD:   own_rdata <= {28'd0, comb_period};
-                    BIN_FLIP:      own_rdata <= {30'd0, bin_flip_pending};
-                    EVENT:         own_rdata <= {22'd0, events};
-                    SAT_COUNT0:    own_rdata <= sat_count0;
-                    SAT_COUNT1:    own_rdata <= sat_count1;
-                    EPOCH:         own_rdata <= epoch_status;
-                    APPLY_ERRORS:  own_rdata <= apply_errors;
-                    STROBES:       own_rdata <= strobes;
-                    ADC0_CLOCK:    own_rdata <= adc0_clock;
-                    ADC1_CLOCK:    own_rdata <= adc1_clock;
-                    FE_SPI:        own_rdata <= {23'd0, miso, 3'd0, fe_spi};
-                    FE_CTRL:       own_rdata <= {28'd0, fe_ctrl};
-                    PPS_TAG:       own_rdata <= pps_frame;
-                    LINK_LATE:     own_rdata <= {16'd0, link_late};
-                    default:       if (is_delay) own_rdata <= {25'd0, delay[delay_index]};
-                endcase
-            end
+            own_ack   <= access_hit;
+            own_rdata <= read_value;
         end
     end
 

@@ -221,9 +221,9 @@ module tb_host;
     // an event forced into the cycle of the clearing write
     logic collide = 1'b0;
 
-    // The own registers decode a registered copy of the bus, so the event is
-    // raised in the cycle that copy carries the clear.
-    always @(negedge clk_dsp) event_set[5] <= collide && u_host_regs.own_wr && u_host_regs.own_addr == 16'h0007;
+    // The own registers act on a registered decode of the bus, so the event
+    // is raised in the cycle of the registered clear.
+    always @(negedge clk_dsp) event_set[5] <= collide && u_host_regs.write_event;
 
     // answer time in SCK cycles after the read request, worst case per domain
     int answer_wait [2] = '{0, 0};
