@@ -193,7 +193,11 @@ and training discards the window because ``comb_playing`` dropped.
 The dsp half collects the eight selected channels of each frame from the
 requantizer streams of both bands (channel ``c = lane`` of band 0 and
 ``L + lane`` of band 1). When both bands have passed slot 31 it writes four
-words into a 16-deep crossing FIFO. Word ``k`` of a frame is laid out below.
+words into a 16-deep crossing FIFO. The streams come from both lane paths, so
+they are registered at the input of the ring. The collection registers then
+hold the state of the cycle before, and the words are formed from them and
+the input register, so each word enters the FIFO in the same cycle as it
+would without the input register. Word ``k`` of a frame is laid out below.
 
 =========  ====================================================
 Bits       Content
@@ -250,6 +254,9 @@ accepted snapshot starts at the next frame boundary of the timeline, writes
 number of its first sample. Word ``i`` holds sample ``2i`` in bits [17:0]
 and sample ``2i + 1`` in bits [35:18], each sign extended from 14 bits,
 which is the layout of the comb loop image. The crossing FIFO is 64 deep.
+Its full flag is registered and looks at the read pointer of the cycle
+before, so it can refuse a write with 63 words stored, far above the peak
+level of section 8.
 At the end the region is held until it is released. A release during
 writing abandons the snapshot, and its remaining words are dropped.
 
@@ -257,8 +264,10 @@ writing abandons the snapshot, and its remaining words are dropped.
 ==============
 
 The host reaches the SRAM through the data window of section 3.3 of the
-interface document. Each SRAM access takes the host slot of the next round,
-so a read word is in ``HOST_RDATA`` at most 27 cycles after the cycle in
+interface document. ``sram_regs`` registers the bus from the bridge and then
+its decode, so the effect of an access and its acknowledge appear three
+cycles after the bus strobe. Each SRAM access takes the host slot of the
+next round, so a read word is in ``HOST_RDATA`` at most 27 cycles after the cycle in
 which the access that started it is taken, well inside one QSPI
 transaction. The count is two cycles to the registered request, up to 15
 to the host slot, 9 through the command pipeline and one into the buffer. The outcomes where requests meet are given
@@ -281,7 +290,8 @@ without a race behind ``CAPTURE_POINTER``.
 =============================
 
 The crossings of the subsystem are listed below. The dsp ends are reset by
-``rst_dsp_sram`` and the sram ends by ``rst_sram``.
+``rst_dsp_sram`` and the sram ends by ``rst_sram``, of which the play-out and
+the DAC pads take a copy of their own (``rst_playout``).
 
 =====================================  ===========  ==========================================  =========
 Signal                                 Direction    Synchronizer                                Bound
@@ -318,21 +328,21 @@ listed below.
 =================================================  ===========================
 Check                                              Result
 =================================================  ===========================
-comb words on the DAC pins in order, sample 0 at   22,476 samples, both starts
+comb words on the DAC pins in order, sample 0 at   21,814 samples, both starts
 ``t_b + 1002.5 ns``, zero while stopped
-normal mode rates (comb, capture, host)            50.013, 12.507, 5.707
+normal mode rates (comb, capture, host)            50.013, 12.507, 5.507
 lowest prefetch level while playing                39 of 64 words
-snapshot mode rates (snapshot, capture, host)      49.700, 12.500, 5.700
-peak FIFO levels (capture, snapshot)               4 of 16, 14 of 64
+snapshot mode rates (snapshot, capture, host)      49.760, 12.500, 5.600
+peak FIFO levels (capture, snapshot)               4 of 16, 11 of 64
 region check on every command, snapshot started    no overlap, ring wraps at
 while the ring runs                                ``1FFFFFh`` to ``1F0000h``
 snapshot refused while the comb plays              event set, no move
-every capture burst at the next ring address,      3,350 bursts, 16 restarts,
+every capture burst at the next ring address,      3,288 bursts, 16 restarts,
 restarts at each of the 16 phases of the round     one of them on a grant
 select write while capture runs                    refused, select unchanged
 capture stopped, a select written and capture      no written frame spans a
 started again, at eight frame phases               select change
-window reads started at each phase of the round    27 cycles worst, 286 reads
+window reads started at each phase of the round    27 cycles worst, 266 reads
 sram reset in mid-traffic                          playing drops, no ack, no
                                                    FIFO write, error status
 access in the first cycle after the reset          acknowledged, reset value
@@ -340,6 +350,9 @@ access in the first cycle after the reset          acknowledged, reset value
 
 Rates are M words/s over 150 us (normal) and 100 us (snapshot). The snapshot
 window starts at the request, so it includes the wait for the first frame.
+The host rate is set by the testbench master, which retries a refused window
+write after the eight-cycle acknowledge wait, and it must be at least
+5.4 M words/s.
 The script also plants six faults and a corrupted loop word, and each
 must make the testbench fail.
 
@@ -355,19 +368,21 @@ frame kept after capture stopped inside it      select change check
 corrupted word 100 of the loop image            DAC sample 200 check
 ==============================================  ===============================
 
-``tb/unit/sram/timing.sh`` places and routes the units at grade 8. The logic
-units run out of context, and the whole subsystem runs on the pins of the
-project constraints, with its internal ports on free pins.
+``tb/unit/sram/timing.sh`` places and routes the units at grade 8 on seeds 1
+to 3. The logic units run out of context, and the whole subsystem runs on
+the pins of the project constraints, with its internal ports on free pins.
+The table gives the lowest figure of the three seeds.
 
 ==================  ===========  =============  ===========
 Unit                Clock        Fmax (MHz)     Target
 ==================  ===========  =============  ===========
-``sram_regs``       sram         195.8          133
-``capture_ring``    sram, dsp    218.3, 219.7   133
-``snapshot``        sram, dsp    204.4, 167.1   133
-``sram_subsystem``  sram, dsp    147.6, 166.8   133
+``sram_regs``       sram         205.6          133
+``capture_ring``    sram, dsp    199.4, 173.4   133
+``snapshot``        sram, dsp    176.2, 221.4   133
+``sram_subsystem``  sram, dsp    133.3, 144.0   133
 ==================  ===========  =============  ===========
 
-The subsystem synthesizes to 1,966 LUT4 cells, 77 distributed RAM cells
-(``TRELLIS_DPR16X4``), 1,479 flip-flops and no block RAM. Not yet run: a full comb period at ``P = 13``,
+The subsystem synthesizes to 1,726 LUT4 cells, 227 carry cells, 77
+distributed RAM cells (``TRELLIS_DPR16X4``), 1,705 flip-flops and no block
+RAM. Not yet run: a full comb period at ``P = 13``,
 the grade-7 timing, and the crossing bounds from a routed top level.
