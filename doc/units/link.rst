@@ -56,6 +56,13 @@ consecutive cycles, in order, with equal frame numbers. The completion is
 recorded with frame bits [11:4] as a tag, so a stale entry of an earlier
 frame can never pass for the frame being released.
 
+The streams come from lane paths far across the die, so both are registered
+at the framer ports before any decode. The slot checks take one more
+register stage, and the buffer writes and completion marks follow the ports
+by two cycles. A frame counts as complete in its release cycle when its
+slot 31 was on the ports at least four cycles before. In the top level it
+arrives about 340 cycles earlier (section 6 of the lane path document).
+
 The status bits, the PPS tag and the epoch of frame ``f`` are sampled in the
 cycle in which sample ``32f`` enters the filterbank (``tl_slot = 0``,
 ``tl_frame = f``) into a 16-entry header memory. The frame counter field of
@@ -75,17 +82,15 @@ release cycle.
 The release is prepared one cycle ahead. In slot 31 the framer registers
 whether the next cycle may release (no restart and 15 frame starts seen) and
 whether the frame to be released is complete, and at each frame start it
-registers the frame number that the next frame start will release. A
-completion mark written in slot 31 is forwarded into the complete decision,
-so a frame completed in that cycle is released as complete, as if its mark
-had been read in the release cycle. The release cycle itself only compares ``tl_slot`` and
-``tl_frame`` with the expected values. These timeline registers carry the
+registers the frame number that the next frame start will release. The
+release cycle itself only compares ``tl_slot`` and ``tl_frame`` with the
+expected values. These timeline registers carry the
 ``keep`` attribute, because synthesis would otherwise merge them with the
 equal registers of the two filterbanks and route one copy across the die.
 The status of the header comes from units far from the framer, so it is
-sampled into registers in the cycle given in section 2.1 and written to the
-header memory one cycle later. A release never reads the header entry in
-the cycle after its write.
+registered at the ports in every cycle, and the value of the cycle given in
+section 2.1 is written to the header memory one cycle later. A release never
+reads the header entry in the cycle after its write.
 
 2.3 Late frames
 ~~~~~~~~~~~~~~~
@@ -338,7 +343,9 @@ Relock with two wrong divider starts            two restarts, same
 
 The script also feeds the checker a frame with one flipped bit and a frame
 moved by 2.5 ns, and runs the design with a planted CRC polynomial error.
-Each must be rejected, and the run fails otherwise.
+Each must be rejected, and the run fails otherwise. At ``L = 24`` it runs the
+streams with slot 31 on the ports four cycles before the release, where
+every frame must pass, and one cycle later, where the checker must fail.
 
 ``tb/unit/link/timing.sh`` places and routes the units alone on LFE5U-85F,
 CABGA554, grade 8 with the static placer, and fails below the targets.

@@ -68,15 +68,62 @@ module link_framer #(
     // ========================================================================
     // Arrival side
     // ========================================================================
+    // Both streams come from lane paths far across the die, so they are
+    // registered at the ports before any decode, and kept apart from other
+    // registers of the same streams. The buffer writes and the completion
+    // marks run two cycles behind the ports. The release is timed by the
+    // timeline alone, so this moves no output.
+    logic        band0_valid;
+    logic [4:0]  band0_slot;
+    logic [31:0] band0_frame;
+    logic [15:0] band0_sample;
+    logic        band0_invalid;
+    logic        band1_valid;
+    logic [4:0]  band1_slot;
+    logic [31:0] band1_frame;
+    logic [15:0] band1_sample;
+    logic        band1_invalid;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            band0_valid   <= 1'b0;
+            band0_slot    <= '0;
+            band0_frame   <= '0;
+            band0_sample  <= '0;
+            band0_invalid <= 1'b0;
+            band1_valid   <= 1'b0;
+            band1_slot    <= '0;
+            band1_frame   <= '0;
+            band1_sample  <= '0;
+            band1_invalid <= 1'b0;
+        end else begin
+            band0_valid   <= rq0_valid;
+            band0_slot    <= rq0_slot;
+            band0_frame   <= rq0_frame;
+            band0_sample  <= {rq0_i, rq0_q};
+            band0_invalid <= rq0_invalid;
+            band1_valid   <= rq1_valid;
+            band1_slot    <= rq1_slot;
+            band1_frame   <= rq1_frame;
+            band1_sample  <= {rq1_i, rq1_q};
+            band1_invalid <= rq1_invalid;
+        end
+    end
+
+    // The streams follow the timeline, so a write never reaches the frame
+    // under read, and no_rw_check lets the RAM map without the read-first
+    // emulation logic.
+    (* no_rw_check *)
     logic [31:0] frame_ram [512];
     logic        ram_we;
     logic [8:0]  ram_waddr;
     logic [31:0] ram_wdata;
 
-    logic        in_frame;
-    logic        arrival_ok;
-    logic [4:0]  expect_slot;
-    logic [31:0] arrival_frame;
+    logic [3:0]  index_in;
+    logic [4:0]  word0_in;
+    logic [4:0]  word1_in;
+    logic        pair_slot;
     logic [15:0] even0;
     logic [15:0] even1;
     logic [63:0] flags;
@@ -84,37 +131,10 @@ module link_framer #(
     logic [8:0]  defer_addr;
     logic [31:0] defer_data;
 
-    logic        bands_match;
-    logic        ok_now;
-    logic [3:0]  index_in;
-    logic [4:0]  word0_in;
-    logic [4:0]  word1_in;
-
-    assign bands_match = rq1_valid && rq1_slot == rq0_slot && rq1_frame == rq0_frame;
-    assign ok_now      = (rq0_slot == 5'd0) ? bands_match
-                       : arrival_ok && in_frame && bands_match
-                         && rq0_slot == expect_slot && rq0_frame == arrival_frame;
-    assign index_in    = rq0_frame[3:0];
-    assign word0_in    = 5'd3 + {1'b0, rq0_slot[4:1]};
-    assign word1_in    = 5'(3 + LANES / 2) + {1'b0, rq0_slot[4:1]};
-
-    // slot tracking
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            in_frame      <= 1'b0;
-            arrival_ok    <= 1'b0;
-            expect_slot   <= '0;
-            arrival_frame <= '0;
-        end else if (rq0_valid) begin
-            in_frame      <= rq0_slot != 5'd31;
-            arrival_ok    <= ok_now;
-            expect_slot   <= rq0_slot + 1'b1;
-            if (rq0_slot == 5'd0) arrival_frame <= rq0_frame;
-        end else begin
-            in_frame   <= 1'b0;
-            arrival_ok <= 1'b0;
-        end
-    end
+    assign index_in  = band0_frame[3:0];
+    assign word0_in  = 5'd3 + {1'b0, band0_slot[4:1]};
+    assign word1_in  = 5'(3 + LANES / 2) + {1'b0, band0_slot[4:1]};
+    assign pair_slot = band0_valid && band0_slot < 5'(LANES);
 
     // lane pairs and flags
     always_ff @(posedge clk or posedge rst) begin
@@ -127,16 +147,16 @@ module link_framer #(
             defer_data <= '0;
         end else begin
             defer_we <= 1'b0;
-            if (rq0_valid && rq0_slot < 5'(LANES)) begin
-                flags[{1'b0, rq0_slot}]         <= rq0_invalid;
-                flags[6'(LANES) + {1'b0, rq0_slot}] <= rq1_invalid;
-                if (!rq0_slot[0]) begin
-                    even0 <= {rq0_i, rq0_q};
-                    even1 <= {rq1_i, rq1_q};
+            if (pair_slot) begin
+                flags[{1'b0, band0_slot}]             <= band0_invalid;
+                flags[6'(LANES) + {1'b0, band0_slot}] <= band1_invalid;
+                if (!band0_slot[0]) begin
+                    even0 <= band0_sample;
+                    even1 <= band1_sample;
                 end else begin
                     defer_we   <= 1'b1;
                     defer_addr <= {index_in, word1_in};
-                    defer_data <= {even1, rq1_i, rq1_q};
+                    defer_data <= {even1, band1_sample};
                 end
             end
         end
@@ -144,29 +164,80 @@ module link_framer #(
 
     // Band 0 is written in its odd slot and band 1 one cycle later, so the
     // single write port never sees two words at once.
-    always_comb begin
-        ram_we    = 1'b0;
-        ram_waddr = defer_addr;
-        ram_wdata = defer_data;
-        if (rq0_valid && rq0_slot < 5'(LANES) && rq0_slot[0]) begin
-            ram_we    = 1'b1;
-            ram_waddr = {index_in, word0_in};
-            ram_wdata = {even0, rq0_i, rq0_q};
-        end else if (defer_we) begin
-            ram_we    = 1'b1;
-        end else if (rq0_valid && rq0_slot == FLAGS_LOW) begin
-            ram_we    = 1'b1;
-            ram_waddr = {index_in, 5'd1};
-            ram_wdata = flags[31:0];
-        end else if (rq0_valid && rq0_slot == FLAGS_HIGH) begin
-            ram_we    = 1'b1;
-            ram_waddr = {index_in, 5'd2};
-            ram_wdata = flags[63:32];
+    logic write_pair;
+    logic write_defer;
+    logic write_low;
+    logic write_high;
+
+    assign write_pair  = pair_slot && band0_slot[0];
+    assign write_defer = defer_we && !write_pair;
+    assign write_low   = band0_valid && band0_slot == FLAGS_LOW  && !defer_we;
+    assign write_high  = band0_valid && band0_slot == FLAGS_HIGH && !defer_we;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            ram_we    <= 1'b0;
+            ram_waddr <= '0;
+            ram_wdata <= '0;
+        end else begin
+            ram_we    <= write_pair || defer_we || write_low || write_high;
+            ram_wdata <= ({32{write_pair}}  & {even0, band0_sample})
+                       | ({32{write_defer}} & defer_data)
+                       | ({32{write_low}}   & flags[31:0])
+                       | ({32{write_high}}  & flags[63:32]);
+            if (write_defer)     ram_waddr <= defer_addr;
+            else if (write_pair) ram_waddr <= {index_in, word0_in};
+            else                 ram_waddr <= {index_in, write_high ? 5'd2 : 5'd1};
         end
     end
 
     always_ff @(posedge clk) begin
         if (ram_we) frame_ram[ram_waddr] <= ram_wdata;
+    end
+
+    // slot checks
+    // A slot continues the frame when it follows the previous slot of band 0
+    // with the same frame number. Chained from slot 0, this is the same as
+    // comparing every slot with the frame number of slot 0.
+    logic        check_valid;
+    logic        check_pair;
+    logic        check_step;
+    logic        check_first;
+    logic        check_last;
+    logic [4:0]  check_slot;
+    logic [31:0] check_frame;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            check_valid <= 1'b0;
+            check_pair  <= 1'b0;
+            check_step  <= 1'b0;
+            check_first <= 1'b0;
+            check_last  <= 1'b0;
+            check_slot  <= '0;
+            check_frame <= '0;
+        end else begin
+            check_valid <= band0_valid;
+            check_pair  <= band1_valid && band1_slot == band0_slot && band1_frame == band0_frame;
+            check_step  <= band0_slot == check_slot + 1'b1 && band0_frame == check_frame;
+            check_first <= band0_slot == 5'd0;
+            check_last  <= band0_slot == 5'd31;
+            check_slot  <= band0_slot;
+            check_frame <= band0_frame;
+        end
+    end
+
+    // completion
+    logic chain;
+    logic chain_ok;
+    logic complete_write;
+
+    assign chain_ok       = check_valid && check_pair && (check_first || (chain && check_step));
+    assign complete_write = chain_ok && check_last;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) chain <= 1'b0;
+        else     chain <= chain_ok;
     end
 
     // ========================================================================
@@ -227,62 +298,60 @@ module link_framer #(
 
     // The epoch of frame f is taken EPOCH_LAG frames after sample 32f,
     // because its source may decide the apply of a frame after the frame.
-    // The status comes from units across the die, so it is sampled into
-    // registers and written one cycle later. A release never reads an entry
-    // in the cycle after its write.
+    // The status comes from units across the die, so it is registered at
+    // the ports in every cycle, and the value of slot 0 is written one cycle
+    // later. A release never reads an entry in the cycle after its write.
     logic        header_we;
     logic [3:0]  header_index;
+    logic [3:0]  epoch_index;
     logic [28:0] header_data;
     logic [7:0]  epoch_data;
 
     always_ff @(posedge clk) begin
-        header_we <= tl_slot == 5'd0;
-        if (tl_slot == 5'd0) begin
-            header_index <= tl_frame[3:0];
-            header_data  <= {training_frozen, aligned, adc1_lost, adc0_lost, ref_lost, pps_tag};
-            epoch_data   <= epoch;
-        end
+        header_we    <= tl_slot == 5'd0;
+        header_index <= tl_frame[3:0];
+        epoch_index  <= tl_frame[3:0] - 4'(EPOCH_LAG);
+        header_data  <= {training_frozen, aligned, adc1_lost, adc0_lost, ref_lost, pps_tag};
+        epoch_data   <= epoch;
         if (header_we) begin
-            header[header_index]                    <= header_data;
-            epoch_log[header_index - 4'(EPOCH_LAG)] <= epoch_data;
+            header[header_index]   <= header_data;
+            epoch_log[epoch_index] <= epoch_data;
         end
     end
 
     // completion marks, tagged with frame bits [11:4]
+    // The marks follow the arrival registers, so a restart clears them two
+    // cycles late. A slot 31 that reached the ports before the restart is
+    // then cleared, and one that arrived with it is dropped, as at the ports.
     logic [15:0] complete;
     logic [7:0]  complete_tag [16];
-    logic        complete_write;
+    logic [1:0]  restart_delay;
     logic        release_late;
-
-    assign complete_write = rq0_valid && rq0_slot == 5'd31 && ok_now;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            complete <= '0;
+            restart_delay <= '0;
+            complete      <= '0;
             for (int i = 0; i < 16; i++) complete_tag[i] <= '0;
         end else begin
-            if (restart) complete <= '0;
+            restart_delay <= {restart_delay[0], restart};
+            if (restart_delay[1]) complete <= '0;
             else if (complete_write) begin
-                complete[index_in]     <= 1'b1;
-                complete_tag[index_in] <= rq0_frame[11:4];
+                complete[check_frame[3:0]]     <= 1'b1;
+                complete_tag[check_frame[3:0]] <= check_frame[11:4];
             end
         end
     end
 
-    // The late decision is registered in slot 31 from the marks as they will
-    // stand in the release cycle, so a completion written in slot 31 is
-    // forwarded. next_release only moves after the release, and a restart
-    // in slot 31 leaves ready low, so the release cycle sees the same value.
+    // The late decision is registered in slot 31 from the marks as they
+    // stand. next_release only moves after the release, and a restart in
+    // slot 31 leaves ready low, so the release cycle sees the same value.
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             release_late <= 1'b1;
-        else if (tl_slot == 5'd31) begin
-            if (complete_write && index_in == next_release[3:0])
-                release_late <= rq0_frame[11:4] != next_release[11:4];
-            else
-                release_late <= !complete[next_release[3:0]]
-                             || complete_tag[next_release[3:0]] != next_release[11:4];
-        end
+        else if (tl_slot == 5'd31)
+            release_late <= !complete[next_release[3:0]]
+                         || complete_tag[next_release[3:0]] != next_release[11:4];
     end
 
     // ========================================================================

@@ -24,6 +24,25 @@ for lanes in 24 26; do
     python3 "$here/check_link.py" "lanes$lanes/stim.txt" "lanes$lanes/pins.txt" || status=1
 done
 
+# Slot 31 on the ports four cycles before the release is in time, and one
+# cycle later every frame must come out late.
+echo "--- arrival deadline"
+for arrive in 476 477; do
+    mkdir -p "arrive$arrive"
+    iverilog -g2012 -P tb_link.ARRIVE=$arrive -o "arrive$arrive/tb_link.vvp" -s tb_link "${sources[@]}" \
+        2> "arrive$arrive/compile.log" || { cat "arrive$arrive/compile.log"; exit 1; }
+    (cd "arrive$arrive" && vvp -n tb_link.vvp > sim.log) || true
+    if grep -q "^PASS tb_link" "arrive$arrive/sim.log" \
+       && python3 "$here/check_link.py" "arrive$arrive/stim.txt" "arrive$arrive/pins.txt" > "arrive$arrive/check.log"; then
+        result=pass
+    else
+        result=fail
+    fi
+    expected=$([ "$arrive" -eq 476 ] && echo pass || echo fail)
+    echo "ARRIVE = $arrive: $result (expected $expected)"
+    [ "$result" = "$expected" ] || status=1
+done
+
 # the checker must reject a corrupted word and a shifted frame
 echo "--- checker on bad input"
 python3 - <<'PY'
