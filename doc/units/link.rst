@@ -80,11 +80,14 @@ leaves the framer (``lf_valid`` and ``lf_first`` high) four cycles after the
 release cycle.
 
 The release is prepared one cycle ahead. In slot 31 the framer registers
-whether the next cycle may release (no restart and 15 frame starts seen) and
-whether the frame to be released is complete, and at each frame start it
-registers the frame number that the next frame start will release. The
-release cycle itself only compares ``tl_slot`` and ``tl_frame`` with the
-expected values. These timeline registers carry the
+whether the next cycle may release (no restart and 15 frame starts seen),
+whether the frame to be released is complete and whether ``late_count``
+may still count, and at each frame start it registers the frame number that
+the next frame start will release. The release cycle itself only compares
+``tl_slot`` and ``tl_frame`` with the expected values, and the result drives
+only the frame valid bit and the late event and count. The frame number,
+header and late bit of the first stage are loaded in every cycle that may
+release, which is never during a frame. These timeline registers carry the
 ``keep`` attribute, because synthesis would otherwise merge them with the
 equal registers of the two filterbanks and route one copy across the die.
 The status of the header comes from units far from the framer, so it is

@@ -260,10 +260,11 @@ module link_framer #(
     logic        restart;
     logic        release_now;
 
+    // ready is only set in slot 31, so the release cycle expects slot 0
     assign in_order    = tl_slot == next_slot;
     assign frame_match = tl_frame == next_frame;
     assign restart     = !started || !in_order || (wrap && !frame_match);
-    assign release_now = ready && in_order && frame_match;
+    assign release_now = ready && tl_slot == 5'd0 && frame_match;
 
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
@@ -346,12 +347,22 @@ module link_framer #(
     // The late decision is registered in slot 31 from the marks as they
     // stand. next_release only moves after the release, and a restart in
     // slot 31 leaves ready low, so the release cycle sees the same value.
+    // late_count never moves in slot 31, so its saturation is decided there
+    // as well.
+    logic frame_late;
+    logic late_step;
+
+    assign frame_late = !complete[next_release[3:0]]
+                     || complete_tag[next_release[3:0]] != next_release[11:4];
+
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             release_late <= 1'b1;
-        else if (tl_slot == 5'd31)
-            release_late <= !complete[next_release[3:0]]
-                         || complete_tag[next_release[3:0]] != next_release[11:4];
+            late_step    <= 1'b0;
+        end else if (tl_slot == 5'd31) begin
+            release_late <= frame_late;
+            late_step    <= frame_late && late_count != '1;
+        end
     end
 
     // ========================================================================
@@ -365,6 +376,9 @@ module link_framer #(
     logic        a_late;
     logic [36:0] a_header;
 
+    // The frame fields are loaded in every cycle that may release, which
+    // keeps the timeline compare off their enables. ready is only high when
+    // no frame is being read, so the loads never cut a frame.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             a_valid    <= 1'b0;
@@ -377,15 +391,15 @@ module link_framer #(
             late_count <= '0;
         end else begin
             late_event <= 1'b0;
-            if (release_now) begin
-                a_valid    <= 1'b1;
+            if (ready) begin
+                a_valid    <= release_now;
                 a_word     <= '0;
                 a_index    <= next_release[3:0];
                 a_frame    <= next_release;
                 a_late     <= release_late;
                 a_header   <= header_out;
-                late_event <= release_late;
-                if (release_late && late_count != '1) late_count <= late_count + 1'b1;
+                late_event <= release_now && release_late;
+                if (release_now && late_step) late_count <= late_count + 1'b1;
             end else if (a_valid) begin
                 a_word  <= a_word + 1'b1;
                 a_valid <= a_word != 5'd31;
