@@ -95,6 +95,11 @@ registered at the ports in every cycle, and the value of the cycle given in
 section 2.1 is written to the header memory one cycle later. A release never
 reads the header entry in the cycle after its write.
 
+The CRC of a 32-bit word depends only on the sum of the remainder and the
+word, so each remainder bit is the parity of a fixed subset of that sum
+(12 to 17 bits). The remainder is held at ``FFFFFFFFh`` outside a frame, so
+word 0 needs no select in front of the parity trees.
+
 2.3 Late frames
 ~~~~~~~~~~~~~~~
 
@@ -359,7 +364,7 @@ ports unconstrained. The results are listed below.
 ================  ===================  =========  ========  ====  =====
 Unit              Clock                Target     Reached   LUT4  FF
 ================  ===================  =========  ========  ====  =====
-``link_framer``   dsp                  133 MHz    145 MHz   1079  713
+``link_framer``   dsp                  133 MHz    167 MHz   969   799
 ``link_tx``       ``sclk``             133 MHz    321 MHz   87    128
 ``link_tx``       200 MHz fabric       267 MHz    382 MHz
 ``link_tx``       dsp                  133 MHz    206 MHz

@@ -65,6 +65,18 @@ module link_framer #(
         return c;
     endfunction
 
+    // With a word as wide as the CRC, the step depends on crc ^ data only,
+    // and bit k of the result is the parity of that sum under row k.
+    function automatic logic [31:0] crc_row(input int k);
+        logic [31:0] row;
+        logic [31:0] column;
+        for (int j = 0; j < 32; j++) begin
+            column = crc_step(32'd0, 32'd1 << j);
+            row[j] = column[k];
+        end
+        return row;
+    endfunction
+
     // ========================================================================
     // Arrival side
     // ========================================================================
@@ -448,6 +460,7 @@ module link_framer #(
     logic        c_valid;
     logic        c_first;
     logic        c_last;
+    logic        c_hold;
     logic [31:0] c_word;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -455,20 +468,38 @@ module link_framer #(
             c_valid <= 1'b0;
             c_first <= 1'b0;
             c_last  <= 1'b0;
+            c_hold  <= 1'b1;
             c_word  <= '0;
         end else begin
             c_valid <= b_valid;
             c_first <= b_first;
             c_last  <= b_last;
+            c_hold  <= b_last || !b_valid;
             c_word  <= b_use_ram ? ram_q : b_fixed;
         end
     end
 
     logic [31:0] crc;
+    logic [31:0] crc_sum;
+    logic [31:0] crc_next;
+
+    assign crc_sum = crc ^ c_word;
+
+    for (genvar k = 0; k < 32; k++) begin : g_crc
+        localparam logic [31:0] ROW = crc_row(k);
+        assign crc_next[k] = ^(crc_sum & ROW);
+    end
+
+    // The remainder is held at its initial value outside a frame, so word 0
+    // needs no select in front of the parity trees. A frame always follows
+    // the last word of a frame or an idle cycle.
+    always_ff @(posedge clk) begin
+        if (c_hold) crc <= '1;
+        else        crc <= crc_next;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            crc      <= '1;
             lf_valid <= 1'b0;
             lf_first <= 1'b0;
             lf_word  <= '0;
@@ -476,7 +507,6 @@ module link_framer #(
             lf_valid <= c_valid;
             lf_first <= c_first;
             lf_word  <= c_last ? ~crc : c_word;
-            crc      <= crc_step(c_first ? 32'hFFFF_FFFF : crc, c_word);
         end
     end
 
