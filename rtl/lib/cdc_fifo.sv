@@ -113,7 +113,6 @@ module cdc_fifo #(
     // ------------------------------------------------------------------------
 
     assign wr_ptr_at_rd = from_gray(wr_ptr_gray_sync);
-    assign rd_data      = memory[rd_ptr[DEPTH_LOG2-1:0]];
 
     always_ff @(posedge rd_clk or posedge rd_rst) begin
         if (rd_rst) begin
@@ -129,15 +128,31 @@ module cdc_fifo #(
         end
     end
 
-    // Registered read flags
-    // With READ_AHEAD the level and empty flag are registers, formed from
-    // the first synchronizer stage (the last stage's next value) and the
-    // next read pointer, so each equals the decode of the current cycle.
-    // The read enable enters only the final select.
+    // Registered read side
+    // With READ_AHEAD the level, the empty flag and the head word are
+    // registers, formed from the first synchronizer stage (the last stage's
+    // next value) and the next read pointer, so each equals the decode of
+    // the current cycle. The read enable enters only the final selects. The
+    // head word is read from the entry after the head too, and it may be
+    // stale for one cycle only where the FIFO is still empty, because a
+    // word is written before its pointer crosses.
     if (READ_AHEAD) begin : g_read_ahead
-        logic [DEPTH_LOG2:0] wr_ptr_gray_first;
-        logic [DEPTH_LOG2:0] level_ahead;
-        logic                taken;
+        logic [DEPTH_LOG2:0]   wr_ptr_gray_first;
+        logic [DEPTH_LOG2:0]   level_ahead;
+        logic                  taken;
+        logic [DEPTH_LOG2-1:0] after_head;
+        logic [WIDTH-1:0]      head_word;
+
+        always_ff @(posedge rd_clk or posedge rd_rst) begin
+            if (rd_rst)     after_head <= (DEPTH_LOG2)'(1);
+            else if (taken) after_head <= after_head + 1'b1;
+        end
+
+        always_ff @(posedge rd_clk) begin
+            head_word <= taken ? memory[after_head] : memory[rd_ptr[DEPTH_LOG2-1:0]];
+        end
+
+        assign rd_data = head_word;
 
         cdc_sync #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(1)) u_wr_ptr_first (
             .clk (rd_clk),
@@ -178,6 +193,7 @@ module cdc_fifo #(
 
         assign rd_level = wr_ptr_at_rd - rd_ptr;
         assign rd_empty = rd_level == '0;
+        assign rd_data  = memory[rd_ptr[DEPTH_LOG2-1:0]];
     end
 
 endmodule

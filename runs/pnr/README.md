@@ -310,10 +310,70 @@ of its bus.
 | sram, grade 8 | 102.51, 102.05, none, 84.15 | 95.04, 94.63, 84.42, 97.12 |
 | dsp, grade 7 | 73.80, 73.24, 72.43, 70.58 | 63.59, 72.58, 70.95, 67.48 |
 
+## Run 14: every failing endpoint of the release netlist
+
+Run 14 placed and routed the release netlist of run 13 again (commit
+`7f5c98f`, same seeds) and gave the same figures to the last digit, so the
+flow is deterministic for a given netlist and seed. nextpnr reports one
+critical path per clock, so `tools/setup_paths.py` was written to time
+every endpoint from the routed SDF, trace each failing one to its start
+register and group them by the RTL lines of both registers. Its worst slack
+is within 0.12 ns of nextpnr's figure (it takes the larger of the two
+setup fields). On grade 8 it lists 644 to 1,150 failing dsp endpoints per
+seed in about 20 groups, and the same groups appear on every seed:
+
+    seed 1   858 endpoints  -2.626 ns  worst of 17 groups
+       508  -1.490  align_ctrl.sv:94 -> align_ctrl.sv:145    alignment into the timeline copies
+         4  -2.626  cdc_sync.sv:24 -> align_ctrl.sv:196      FIFO level into the band fault
+       200  -0.536  requantizer.sv:65 -> link_framer.sv:259  lane streams into the framer
+        14  -1.082  lane_path.sv:110 -> lane_path.sv:152     lane register read
+        22  -0.562  javelina_top.sv:444 -> coef_distributor.sv:374
+         8  -0.617  coef_distributor.sv:572 -> coef_distributor.sv:572
+
+Every group is control logic between units: the alignment decision, the
+ADC FIFO flags, the register buses, the distributor's frame and period
+decodes and the framer's write control. No filterbank, Farrow or equalizer
+data path misses at grade 8.
+
+## Run 15: alignment decision and FIFO flags from registers
+
+Run 15 (commit `e1dba26`, seeds 1 and 2 at grade 8, seed 1 at grade 7)
+forms `decide`, `global_pass` and `global_align` a cycle early and holds
+them in registers, gives each timeline copy its own alignment register, and
+builds the ADC FIFO level and empty flag from the first synchronizer stage
+(`READ_AHEAD`). The two alignment groups are gone from both seeds.
+
+| Clock | Run 14, seeds 1, 2 | Run 15, seeds 1, 2 |
+|---|---|---|
+| dsp, grade 8 | 80.68, 76.14 | 85.04, 91.88 |
+| comb, grade 8 | 102.16, 96.39 | 101.01, 97.50 |
+| sram, grade 8 | 95.04, 94.63 | 98.71, 98.66 |
+| dsp, grade 7, seed 1 | 63.59 | 75.99 |
+
+## Run 16: lane path
+
+Run 16 (commit `c85495b`, four seeds at grade 8 and two at grade 7) adds
+the registered lane path: the register read in four cycles, registered
+Farrow and equalizer write decisions, an active and a shadow crossbar table,
+the equalizer products registered in the fabric, and a registered
+commutator select in the filterbank. The lane-path groups are gone. What
+remains on every seed is the framer's write control (up to 288 endpoints,
+-1.28 to -3.52 ns), the loop period into the distributor (-0.62 to
+-1.74 ns), and on seeds 2 and 4 the comb clock misses by 0.06 to 0.36 ns
+on the update engine's protocol check into the correlator read.
+
+| Clock | Run 16, seeds 1 to 4 |
+|---|---|
+| dsp, grade 8 | 74.60, 87.06, 81.71, 89.57 |
+| comb, grade 8 | 91.42, 89.29, 100.62, 89.01 |
+| sram, grade 8 | 107.72, 99.42, 110.53, 101.38 |
+| dsp, grade 7, seeds 1, 2 | 77.27, 78.70 |
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
 `run03_g8_s2_placement.png`, `run07_g8_s1_placement.png`,
 `run09_g8_s1_placement.png`, `run10_g8_s1_placement.png`,
-`run11_g8_s1_placement.png` and `run13_g8_s1_placement.png` show the density of placed cells (darker is
+`run11_g8_s1_placement.png`, `run13_g8_s1_placement.png`,
+`run15_g8_s2_placement.png` and `run16_g8_s2_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
