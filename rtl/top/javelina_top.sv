@@ -448,9 +448,27 @@ module javelina_top #(
         else if (realign) loop_period <= comb_period;
     end
 
-    // Decoded bit by bit, so that no carry chain follows the period register
-    always_comb begin
-        for (int i = 0; i < 13; i++) period_mask[i] = 4'(i) < active_period;
+    // Comb-period boundary, a cycle ahead
+    // A frame starts a comb period when the frame before it ends one, so the
+    // test runs on the frame before and is registered for slot 0. A global
+    // alignment restarts the timeline at frame 0, which always starts one,
+    // and realign is high in exactly that slot 0. The period changes only at
+    // the end of that cycle, so the registered mask is current at every
+    // slot 31.
+    logic boundary_ahead;
+
+    (* keep *)
+    always_ff @(posedge clk_dsp or posedge rst_flags) begin
+        if (rst_flags) begin
+            period_mask    <= '1;
+            boundary_ahead <= 1'b0;
+        end else begin
+            period_mask <= '0;
+            for (int p = 0; p < 16; p++)
+                if (active_period == 4'(p))
+                    for (int i = 0; i < 13; i++) period_mask[i] <= i < p;
+            boundary_ahead <= (tl_flags_frame[12:0] & period_mask) == period_mask;
+        end
     end
 
     // The play-out reports PLAY about a microsecond after the boundary, so
@@ -463,7 +481,7 @@ module javelina_top #(
     end
 
     assign comb_drop     = rst_flags_sram || (comb_active_last && !comb_active);
-    assign comb_boundary = tl_flags_aligned && (tl_flags_frame[12:0] & period_mask) == '0;
+    assign comb_boundary = tl_flags_aligned && (realign || boundary_ahead);
     assign playing_now   = tl_flags_slot == 5'd0 ? comb_run && !comb_drop && (comb_playing || comb_boundary)
                                            : comb_playing && !comb_drop;
 
