@@ -9,7 +9,7 @@ module coef_distributor #(
     input  logic               rst,
     input  logic               rst_cross,
 
-    input  logic [3:0]         period,
+    input  logic [3:0]         period,          // in force from the next edge
     input  logic               train_enable,
     input  logic               comb_playing,
     input  logic               check_done,
@@ -104,23 +104,44 @@ module coef_distributor #(
     logic        boundary_armed;
     logic        boundary;
     logic [31:0] boundary_frame;
-    logic [31:0] frame_mask, quarter;
     logic        window_start;
     logic        target_match, before_target;
     logic [31:0] last_boundary;
     logic        start_unseen;
+    logic        boundary_parity;
 
-    // Decoded bit by bit from the period, so that no carry chain lies
-    // between the period register and the frame compares.
-    always_comb begin
-        for (int i = 0; i < 32; i++) begin
-            frame_mask[i] = 4'(i) < period && i < 16;
-            quarter[i]    = i == int'(4'(period - 4'd2));
+    // Period decodes
+    // They are registered here from the value that the period takes at the
+    // next edge, so each equals the decode of the period in force in every
+    // cycle, and no logic lies between the period copy and the frame tests.
+    // The head mask holds bits P - 2 and P - 1, so a frame lies in the first
+    // quarter of its window when it has none of them set. Each bit is
+    // selected by equality with the period, which keeps it to one LUT.
+    logic [15:0] frame_mask, head_mask, quarter, period_bit;
+
+    function automatic logic [63:0] period_decode(input logic [3:0] p);
+        logic [15:0] low, head, first, select;
+        {low, head, first, select} = '0;
+        for (int v = 0; v < 16; v++) begin
+            if (p == 4'(v)) begin
+                for (int i = 0; i < 16; i++) begin
+                    low[i]    = i < v;
+                    first[i]  = i == (v + 14) % 16;
+                    head[i]   = i < v && i >= (v + 14) % 16;
+                    select[i] = i == v;
+                end
+            end
         end
+        return {low, head, first, select};
+    endfunction
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) {frame_mask, head_mask, quarter, period_bit} <= period_decode(4'd13);
+        else     {frame_mask, head_mask, quarter, period_bit} <= period_decode(period);
     end
 
-
-    assign start_unseen = xb_start && xb_frame != last_boundary && (xb_frame & frame_mask) == '0;
+    assign start_unseen    = xb_start && xb_frame != last_boundary && (xb_frame[15:0] & frame_mask) == '0;
+    assign boundary_parity = |(boundary_frame[15:0] & period_bit);
 
     always_ff @(posedge clk or posedge rst_cross) begin
         if (rst_cross) begin
@@ -158,7 +179,7 @@ module coef_distributor #(
         assign valid  = b == 0 ? fb0_valid : fb1_valid;
         assign frame  = b == 0 ? fb0_frame : fb1_frame;
         assign bad    = b == 0 ? fb0_bad   : fb1_bad;
-        assign parity = frame[5'(period)];
+        assign parity = |(frame[15:0] & period_bit);
 
         always_ff @(posedge clk or posedge rst_cross) begin
             if (rst_cross) begin
@@ -167,12 +188,12 @@ module coef_distributor #(
                 last          <= '1;
             end else if (valid) begin
                 last <= frame;
-                if (frame != last && (frame & frame_mask) == '0) begin
+                if (frame != last && (frame[15:0] & frame_mask) == '0) begin
                     bad_window[b][parity] <= bad;
                     bad_head[b][parity]   <= bad;
                 end else if (bad) begin
                     bad_window[b][parity] <= 1'b1;
-                    if ((frame & frame_mask) < quarter) bad_head[b][parity] <= 1'b1;
+                    if ((frame[15:0] & head_mask) == '0) bad_head[b][parity] <= 1'b1;
                 end
             end
         end
@@ -209,7 +230,7 @@ module coef_distributor #(
     // The frame compares are registered; both operands settle at least a
     // dozen cycles before the boundary that uses them.
     always_ff @(posedge clk) begin
-        window_start  <= (boundary_frame & frame_mask) == '0;
+        window_start  <= (boundary_frame[15:0] & frame_mask) == '0;
         target_match  <= boundary_frame == closed_target;
         before_target <= after(closed_target, boundary_frame);
     end
@@ -221,13 +242,13 @@ module coef_distributor #(
 
     always_comb begin
         for (int b = 0; b < 2; b++)
-            good[b] = open_clean && !open_stopped && !bad_window[b][!boundary_frame[5'(period)]];
+            good[b] = open_clean && !open_stopped && !bad_window[b][!boundary_parity];
     end
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < 2; b++)
             band_ok[b] <= !closed_cancel[b] && !closed_stopped && !last_check_failed
-                          && !bad_head[b][boundary_frame[5'(period)]];
+                          && !bad_head[b][boundary_parity];
         final_mask <= staged & ~closed_lanes & {{32{band_ok[1]}}, {32{band_ok[0]}}};
         final_band <= {final_mask[63:32] != '0, final_mask[31:0] != '0};
         final_any  <= final_mask != '0;
@@ -260,7 +281,7 @@ module coef_distributor #(
     assign record_load = boundary && window_start;
 
     always_ff @(posedge clk) begin
-        if (record_load) record_equal <= entry[41:40] == tag_count + 2'd1 && entry[31:0] == boundary_frame + quarter;
+        if (record_load) record_equal <= entry[41:40] == tag_count + 2'd1 && entry[31:0] == boundary_frame + 32'(quarter);
         else             record_equal <= entry[41:40] == closed_tag && entry[31:0] == closed_target;
     end
 
@@ -514,11 +535,11 @@ module coef_distributor #(
 
                 if (window_start) begin
                     window_pending <= 1'b1;
-                    window_entry   <= {3'b000, 1'b0, tag_count + 2'd1, good, boundary_frame + quarter};
+                    window_entry   <= {3'b000, 1'b0, tag_count + 2'd1, good, boundary_frame + 32'(quarter)};
                     tag_count      <= tag_count + 2'd1;
                     closed_state   <= CLOSED_WAITING;
                     closed_tag     <= tag_count + 2'd1;
-                    closed_target  <= boundary_frame + quarter;
+                    closed_target  <= boundary_frame + 32'(quarter);
                     closed_cancel  <= ~good;
                     closed_stopped <= stopped;
                     closed_lanes   <= open_untrained | flipped;

@@ -47,16 +47,40 @@ module comb_tap #(
     endfunction
 
     // w mod 3, from 2**k mod 3 = 1, 2, 1, 2, ... as a balanced tree
-    function automatic logic [1:0] mod3(input logic [23:0] value);
-        logic [1:0] level0 [12];
-        logic [1:0] level1 [6];
-        logic [1:0] level2 [3];
-        for (int k = 0; k < 12; k++)
+    function automatic logic [1:0] mod3(input logic [31:0] value);
+        logic [1:0] level0 [16];
+        logic [1:0] level1 [8];
+        logic [1:0] level2 [4];
+        for (int k = 0; k < 16; k++)
             level0[k] = value[2*k+1] && value[2*k] ? 2'd0 : {value[2*k+1], value[2*k]};
-        for (int k = 0; k < 6; k++) level1[k] = residue_add(level0[2*k], level0[2*k+1]);
-        for (int k = 0; k < 3; k++) level2[k] = residue_add(level1[2*k], level1[2*k+1]);
-        return residue_add(residue_add(level2[0], level2[1]), level2[2]);
+        for (int k = 0; k < 8; k++) level1[k] = residue_add(level0[2*k], level0[2*k+1]);
+        for (int k = 0; k < 4; k++) level2[k] = residue_add(level1[2*k], level1[2*k+1]);
+        return residue_add(residue_add(level2[0], level2[1]), residue_add(level2[2], level2[3]));
     endfunction
+
+    // ========================================================================
+    // Period decodes
+    // ========================================================================
+    // The window number is frame >> P cut to 24 bits. Its residue is that of
+    // the frame bits P to P + 23, negated for odd P because 2**-1 = 2 mod 3.
+    // The decodes are registered, so they belong to the period of the frame
+    // held in stage 1, and no shifter lies behind the period register. Each
+    // bit is selected by equality with the period, which keeps it to one LUT.
+    logic [31:0] window_bits;
+    logic [15:0] window_low;
+    logic        period_odd;
+
+    always_ff @(posedge clk_dsp) begin
+        window_bits <= '0;
+        window_low  <= '0;
+        for (int p = 0; p < 16; p++) begin
+            if (period == 4'(p)) begin
+                for (int k = 0; k < 32; k++) window_bits[k] <= k >= p && k <= p + 23;
+                for (int k = 0; k < 16; k++) window_low[k]  <= k < p;
+            end
+        end
+        period_odd <= period[0];
+    end
 
     // ========================================================================
     // Subset selection, one pipeline per band
@@ -82,10 +106,8 @@ module comb_tap #(
         // stage 1: capture and window number
         logic               s1_valid, s1_disabled;
         logic [4:0]         s1_slot, s1_bin;
-        logic [15:0]        s1_frame;
+        logic [31:0]        s1_frame;
         logic signed [17:0] s1_i, s1_q;
-        logic [23:0]        s1_window;
-        logic               s1_window_last;
 
         always_ff @(posedge clk_dsp or posedge rst_dsp) begin
             if (rst_dsp) s1_valid <= 1'b0;
@@ -95,12 +117,10 @@ module comb_tap #(
         always_ff @(posedge clk_dsp) begin
             s1_slot        <= in_slot;
             s1_bin         <= lane_bins[5*in_slot +: 5];
-            s1_frame       <= in_frame[15:0];
+            s1_frame       <= in_frame;
             s1_i           <= in_i;
             s1_q           <= in_q;
             s1_disabled    <= in_disabled;
-            s1_window      <= 24'(in_frame >> period);
-            s1_window_last <= (in_frame & ((32'd1 << period) - 32'd1)) == ((32'd1 << period) - 32'd1);
         end
 
         // stage 2: subset of the window and channel residue
@@ -109,6 +129,7 @@ module comb_tap #(
         logic [15:0]        s2_frame;
         logic signed [17:0] s2_i, s2_q;
         logic [1:0]         s2_subset, s2_residue;
+        logic [1:0]         window_residue;
         logic [6:0]         lane_place [32];
 
         // residue and row of channel b * L + t, a constant table per band
@@ -121,16 +142,18 @@ module comb_tap #(
             else         s2_valid <= s1_valid;
         end
 
+        assign window_residue = mod3(s1_frame & window_bits);
+
         always_ff @(posedge clk_dsp) begin
-            s2_subset      <= mod3(s1_window);
+            s2_subset      <= period_odd ? {window_residue[0], window_residue[1]} : window_residue;
             {s2_residue, s2_row} <= lane_place[s1_slot];
             s2_slot        <= s1_slot;
             s2_bin         <= s1_bin;
-            s2_frame       <= s1_frame;
+            s2_frame       <= s1_frame[15:0];
             s2_i           <= s1_i;
             s2_q           <= s1_q;
             s2_disabled    <= s1_disabled;
-            s2_window_last <= s1_window_last;
+            s2_window_last <= &(s1_frame[15:0] | ~window_low);
         end
 
         // stage 3: selection

@@ -13,7 +13,7 @@ module update_loop #(
     input  logic               rst_dsp,
     input  logic [RESETS-1:0]  rst_dsp_comb,
 
-    input  logic [3:0]         period,
+    input  logic [3:0]         period,          // in force from the next edge
     input  logic               train_enable,
     input  logic               comb_playing,
     input  logic               check_done,
@@ -98,6 +98,18 @@ module update_loop #(
     assign rst_engine            = rst_comb[2 % RESETS];
 
     // ========================================================================
+    // Period in force
+    // ========================================================================
+    // It resets to the reset value of the period copy outside, with the same
+    // reset, so the two are equal in every cycle.
+    logic [3:0] period_now;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) period_now <= 4'd13;
+        else         period_now <= period;
+    end
+
+    // ========================================================================
     // Tap and correlator
     // ========================================================================
     logic [73:0]  tap_data;
@@ -114,7 +126,7 @@ module update_loop #(
     comb_tap #(.L(L)) u_tap (
         .clk_dsp       (clk_dsp),
         .rst_dsp       (rst_tap_dsp),
-        .period        (period),
+        .period        (period_now),
         .eq0_valid     (eq0_valid),
         .eq0_slot      (eq0_slot),
         .eq0_frame     (eq0_frame),

@@ -434,8 +434,11 @@ module javelina_top #(
     logic [2:0]  loop_index;
 
     // COMB_PERIOD is taken at every global alignment. The update loop has a
-    // copy of its own, so that the period does not cross the die.
+    // copy of its own, so that the period does not cross the die. The loop
+    // registers its period decodes beside their logic, so it is given the
+    // value that the copy takes at the next edge.
     logic [3:0] loop_period;
+    logic [3:0] loop_period_held;
 
     always_ff @(posedge clk_dsp or posedge rst_flags) begin
         if (rst_flags)    active_period <= 4'd13;
@@ -444,9 +447,11 @@ module javelina_top #(
 
     (* keep *)
     always_ff @(posedge clk_dsp or posedge rst_loop) begin
-        if (rst_loop)     loop_period <= 4'd13;
-        else if (realign) loop_period <= comb_period;
+        if (rst_loop)     loop_period_held <= 4'd13;
+        else if (realign) loop_period_held <= comb_period;
     end
+
+    assign loop_period = realign ? comb_period : loop_period_held;
 
     // Comb-period boundary, a cycle ahead
     // A frame starts a comb period when the frame before it ends one, so the
