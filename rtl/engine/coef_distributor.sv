@@ -171,15 +171,40 @@ module coef_distributor #(
     logic [1:0] bad_window [2];
     logic [1:0] bad_head [2];
 
+    // The bin streams are registered on arrival, and the decodes that go
+    // with them are a cycle late as well. The flags are read only at
+    // boundaries, at least a frame after the last sample of the frames that
+    // they cover, so the extra cycle does not show.
+    logic [15:0] frame_mask_late, head_mask_late, period_bit_late;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            frame_mask_late <= 16'h1FFF;
+            head_mask_late  <= 16'h1800;
+            period_bit_late <= 16'h2000;
+        end else begin
+            frame_mask_late <= frame_mask;
+            head_mask_late  <= head_mask;
+            period_bit_late <= period_bit;
+        end
+    end
+
     for (genvar b = 0; b < 2; b++) begin : g_bad
         logic        valid, bad;
         logic [31:0] frame, last;
         logic        parity;
 
-        assign valid  = b == 0 ? fb0_valid : fb1_valid;
-        assign frame  = b == 0 ? fb0_frame : fb1_frame;
-        assign bad    = b == 0 ? fb0_bad   : fb1_bad;
-        assign parity = |(frame[15:0] & period_bit);
+        always_ff @(posedge clk or posedge rst_cross) begin
+            if (rst_cross) valid <= 1'b0;
+            else           valid <= b == 0 ? fb0_valid : fb1_valid;
+        end
+
+        always_ff @(posedge clk) begin
+            frame <= b == 0 ? fb0_frame : fb1_frame;
+            bad   <= b == 0 ? fb0_bad   : fb1_bad;
+        end
+
+        assign parity = |(frame[15:0] & period_bit_late);
 
         always_ff @(posedge clk or posedge rst_cross) begin
             if (rst_cross) begin
@@ -188,12 +213,12 @@ module coef_distributor #(
                 last          <= '1;
             end else if (valid) begin
                 last <= frame;
-                if (frame != last && (frame[15:0] & frame_mask) == '0) begin
+                if (frame != last && (frame[15:0] & frame_mask_late) == '0) begin
                     bad_window[b][parity] <= bad;
                     bad_head[b][parity]   <= bad;
                 end else if (bad) begin
                     bad_window[b][parity] <= 1'b1;
-                    if ((frame[15:0] & head_mask) == '0) bad_head[b][parity] <= 1'b1;
+                    if ((frame[15:0] & head_mask_late) == '0) bad_head[b][parity] <= 1'b1;
                 end
             end
         end
