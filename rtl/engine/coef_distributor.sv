@@ -374,6 +374,8 @@ module coef_distributor #(
     logic [1:0]  sent;
     logic        count_cancel;
     logic        sync_loaded;
+    logic        start_seen, start_dropped, start_stopped, start_open;
+    logic        window_open;
 
     assign sent[0] = status_write && !sync_pending && !outcome_pending && untrained_pending[0];
     assign sent[1] = status_write && !sync_pending && !outcome_pending && !untrained_pending[0]
@@ -386,8 +388,30 @@ module coef_distributor #(
     // window that can still apply is open or closed. Otherwise the engine
     // restarts the lane anyway, and an UNTRAINED would keep it out of the
     // first window that starts after the flip (a flip before the alignment).
-    assign reported = flipped & ((open_clean && !open_stopped) || closed_state != CLOSED_EMPTY
+    assign reported = flipped & (window_open || closed_state != CLOSED_EMPTY
                                  ? 64'('1) : ~(untrained & ~untrained_clear));
+
+    // Missed window start
+    // The first frame after an alignment or a reset opens its window even
+    // though its start boundary was not seen. The frame test is registered
+    // off the crossbar path, so the open record is written a cycle after the
+    // frame start, and window_open gives in that cycle what the record would
+    // already hold. A realign in the frame start cycle still closes it.
+    always_ff @(posedge clk or posedge rst_cross) begin
+        if (rst_cross) begin
+            start_seen    <= 1'b0;
+            start_dropped <= 1'b0;
+            start_stopped <= 1'b0;
+            start_open    <= 1'b0;
+        end else begin
+            start_seen    <= start_unseen;
+            start_dropped <= realign;
+            start_stopped <= stopped;
+            start_open    <= !realign && !stopped;
+        end
+    end
+
+    assign window_open = start_seen ? start_open : open_clean && !open_stopped;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -577,12 +601,11 @@ module coef_distributor #(
                 end
             end
 
-            // a window whose start boundary was missed (first frame after the
-            // alignment or a reset) still opens at its first frame
-            if (start_unseen) begin
-                open_clean     <= 1'b1;
-                open_stopped   <= stopped;
-                open_untrained <= '0;
+            // missed window start, a cycle late
+            if (start_seen) begin
+                if (!start_dropped) open_clean <= 1'b1;
+                open_stopped   <= start_stopped;
+                open_untrained <= flipped;
             end
 
 
