@@ -638,38 +638,65 @@ module coef_distributor #(
         .q   (cross_reset_seen)
     );
 
+    // Release of a resolved apply
+    // The equalizer frames are registered on arrival and compared with a
+    // copy of the apply frame kept here, and the compare is registered too.
+    // The apply then comes down two cycles later than the frames show, when
+    // the crossbar has long passed the apply frame.
+    logic [1:0]  eq_valid_in;
+    logic [31:0] eq_frame_in [2];
+    logic        release_due;
+    (* keep *) logic [31:0] release_frame;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            apply_valid  <= 1'b0;
-            apply_frame  <= '0;
-            apply_mask0  <= '0;
-            apply_mask1  <= '0;
-            hold_release <= 1'b0;
+            eq_valid_in <= '0;
+            release_due <= 1'b0;
+        end else begin
+            eq_valid_in <= {eq1_valid, eq0_valid};
+            release_due <= hold_release && &eq_valid_in && after(eq_frame_in[0], release_frame)
+                           && after(eq_frame_in[1], release_frame);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        eq_frame_in[0] <= eq0_frame;
+        eq_frame_in[1] <= eq1_frame;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            apply_valid   <= 1'b0;
+            apply_frame   <= '0;
+            release_frame <= '0;
+            apply_mask0   <= '0;
+            apply_mask1   <= '0;
+            hold_release  <= 1'b0;
         end else begin
             if (present_take) begin
-                apply_valid  <= 1'b1;
-                apply_frame  <= present_frame;
-                apply_mask0  <= present_mask[31:0];
-                apply_mask1  <= present_mask[63:32];
-                hold_release <= 1'b0;
+                apply_valid   <= 1'b1;
+                apply_frame   <= present_frame;
+                release_frame <= present_frame;
+                apply_mask0   <= present_mask[31:0];
+                apply_mask1   <= present_mask[63:32];
+                hold_release  <= 1'b0;
             end
             // the closed record's outcome is still registered in the cycle after its boundary
             if (present_resolve) begin
-                apply_valid  <= final_any;
-                apply_mask0  <= final_mask[31:0];
-                apply_mask1  <= final_mask[63:32];
-                hold_release <= 1'b1;
+                apply_valid   <= final_any;
+                apply_mask0   <= final_mask[31:0];
+                apply_mask1   <= final_mask[63:32];
+                hold_release  <= 1'b1;
             end
             if (present_drop || (cross_reset_seen && !hold_release)) begin
-                apply_valid  <= 1'b0;
-                hold_release <= 1'b0;
+                apply_valid   <= 1'b0;
+                hold_release  <= 1'b0;
             end
 
             // the apply stays up until its frame has left both equalizers
-            if (hold_release && eq0_valid && eq1_valid && after(eq0_frame, apply_frame)
-                && after(eq1_frame, apply_frame)) begin
-                apply_valid  <= 1'b0;
-                hold_release <= 1'b0;
+            if (hold_release && release_due) begin
+                apply_valid   <= 1'b0;
+                hold_release  <= 1'b0;
             end
         end
     end
