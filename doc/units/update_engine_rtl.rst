@@ -44,14 +44,17 @@ tap table ``rtl/gen/tap_table.mem`` is written by ``python3 -m model.loop``.
 ~~~~~~~~~~~~~
 
 ``comb_tap`` takes the ``eq0_*`` and ``eq1_*`` streams. Each band has a
-three-stage pipeline. The first stage forms the window number
-``w = eq_frame >> P``, the second reduces it modulo 3 with a balanced tree of
-residue adders and looks up the residue and row of channel
-``c = band * L + slot`` in a constant table, and the third pushes the sample
-into the band queue when ``c mod 3 = w mod 3`` and ``slot < L``. Disabled
-lanes of the subset are forwarded as well, so every row of the subset has a
-sample in every frame. The bin of each lane is taken from the active
-crossbar bank (``lane_bin0``, ``lane_bin1``).
+three-stage pipeline. The first stage registers the sample with its whole
+frame number. The second forms ``w mod 3`` of the window number
+``w = eq_frame >> P`` with a balanced tree of residue adders over frame bits
+``P`` to ``P + 23``, negated for odd ``P`` because ``2^-1 = 2 mod 3``, and
+looks up the residue and row of channel ``c = band * L + slot`` in a
+constant table. The third pushes the sample into the band queue when
+``c mod 3 = w mod 3`` and ``slot < L``. The bit masks of ``P`` are
+registered alongside the first stage, so no shifter follows the period
+register. Disabled lanes of the subset are forwarded as well, so every row
+of the subset has a sample in every frame. The bin of each lane is taken
+from the active crossbar bank (``lane_bin0``, ``lane_bin1``).
 
 The lanes of one band in the subset are three slots apart, so each band
 queue receives at most one sample every three cycles. The merge forwards the
@@ -341,10 +344,13 @@ the alignment.
 
 An apply that is decided at its boundary stays presented to the lanes until
 its frame has left both equalizers, even through a crossing reset, because
-the distributor's copy of the bank bits has already flipped. An apply that
-is not yet decided is dropped by the reset. A band is reported applied in
-``OUTCOME`` when at least one of its lanes flipped, and ``EPOCH`` advances
-on the same condition, which is what the model counts as an applied
+the distributor's copy of the bank bits has already flipped. The equalizer
+frames are registered on arrival and their compare with a local copy of the
+apply frame is registered as well, so the apply comes down two cycles after
+the frames have passed it, when the crossbar is a frame or more beyond it.
+An apply that is not yet decided is dropped by the reset. A band is reported
+applied in ``OUTCOME`` when at least one of its lanes flipped, and ``EPOCH``
+advances on the same condition, which is what the model counts as an applied
 apply. A late ``APPLY`` that still matches the closed record counts an
 overrun, one that matches no record counts a cancelled apply, and a band
 cancelled at ``F`` with lanes in its mask counts a cancelled apply.
@@ -392,7 +398,7 @@ Port                          Dir    Width   Function
 ============================  =====  ======  ====================================================
 ``clk_dsp``, ``rst_dsp``      in     1       dsp clock and reset
 ``rst_dsp_comb``              in     1       dsp end of the comb crossings
-``period``                    in     4       active ``P``
+``period``                    in     4       ``P`` in force from the next clock edge
 ``train_enable``              in     1       ``CONTROL`` bit 2
 ``comb_playing``              in     1       ``STATUS`` bit 7
 ``check_done``                in     1       a strobe check took place
@@ -479,13 +485,13 @@ registers.
 ======================  =====  =====  ====  ====  =====  ======
 Module                  LUT4   CCU2C  EBR   MULT  DPR16  FF
 ======================  =====  =====  ====  ====  =====  ======
-``comb_tap``            858    44     0     0     76     640
+``comb_tap``            722    37     0     0     76     654
 ``comb_correlator``     3310   377    14    12    12     4238
 ``engine_cordic``       1042   162    0     0     0      455
 ``engine_lane``         1907   587    3     2     0      1826
 ``update_engine``       6155   953    3     2     80     4126
-``coef_distributor``    1831   146    0     0     0      1272
-``update_loop``         12122  1525   17    14    190    10218
+``coef_distributor``    1773   107    0     0     0      1494
+``update_loop``         12014  1486   17    14    190    10394
 ======================  =====  =====  ====  ====  =====  ======
 
 The correlator and engine together take 9465 LUT4, 1330 CCU2C, 17 EBR and
@@ -498,31 +504,38 @@ frame), and a LUT-only form of the same arithmetic took 4600 LUT4 and
 1160 CCU2C and reached 110 MHz.
 
 The maximum frequencies are listed below. The comb-domain units must reach
-120 MHz at grade 8, the dsp-domain units 133 MHz. The figures of
-``engine_cordic``, ``engine_lane``, ``update_engine``, ``coef_distributor``
-and ``update_loop`` were made on the retimed sources that followed commit
+120 MHz at grade 8, the dsp-domain units 133 MHz. The figures and
+resources of ``comb_tap``, ``coef_distributor`` and ``update_loop`` were
+made at commit ``842a7f7``, which registers the period decodes where they
+are used. Those of ``engine_cordic``, ``engine_lane`` and
+``update_engine`` were made on the retimed sources that followed commit
 ``0c3e141``, the others at commit ``65d054e``.
 
 ======================  ===========  ======  =========================
 Module                  Clock        Target  Grade 8, seeds 1 to 3 (MHz)
 ======================  ===========  ======  =========================
-``comb_tap``            dsp          133     175.9, 167.6, 186.5
-``comb_tap``            comb         120     182.6, 197.9, 180.0
+``comb_tap``            dsp          133     171.0, 172.5, 169.2
+``comb_tap``            comb         120     172.8, 165.1, 170.6
 ``comb_correlator``     comb         120     158.5, 156.9, 165.0
 ``engine_cordic``       comb         120     183.2, 180.6, 180.7
 ``engine_lane``         comb         120     146.6, 156.0, 149.6
 ``update_engine``       comb         120     136.6, 136.2, 130.1
-``coef_distributor``    dsp          133     144.8, 154.7, 147.9
-``update_loop``         dsp          133     140.9, 142.8, 151.7
-``update_loop``         comb         120     135.0, 128.9, 131.3
+``coef_distributor``    dsp          133     162.0, 158.0, 145.8
+``update_loop``         dsp          133     140.7, 152.7, 144.7
+``update_loop``         comb         120     133.2, 125.2, 122.7
 ======================  ===========  ======  =========================
 
-Every unit meets its targets on the three seeds. The comb side of
-``update_loop`` is now limited on every seed by the coefficient FIFO's
-full flag, from the read-pointer synchronizer into the enable of the
-engine's spare entry register, and the dsp side by the distributor's record
-logic into the status entry. Both paths have 2.3 ns or less of logic and
-about 5 to 5.6 ns of routing. Before the retiming of sections 4 to 6, the
+Every unit meets its targets on the three seeds. The dsp side of
+``update_loop`` is limited on every seed by the early ``APPLY`` compare
+into ``record_equal``, from the quarter decode through the target adder or
+from the coefficient FIFO's read pointer. The comb side is limited by a
+different path on each seed: the correlator's fill stage, the angle stage
+of a CORDIC and the coefficient FIFO's full flag into the enable of the
+engine's spare entry register. These paths have 2.9 ns or less of logic
+and 4.2 to 6.5 ns of routing. On seeds 4 to 6 the loop reached 144.5,
+136.5 and 133.5 MHz (dsp) and 128.7, 121.4 and 124.0 MHz (comb), where
+the sources before the period decodes gave 132.6, 136.7 and 135.7 MHz and
+121.9, 124.3 and 126.0 MHz. Before the retiming of sections 4 to 6, the
 comb side reached 111.3, 114.1 and 110.3 MHz at commit ``0c3e141``,
 limited by the square term of ``engine_lane``, and the engine control and
 the lane's operand multiplexer were close behind. The dsp side reached
