@@ -73,12 +73,18 @@ module fft_sdf_stage #(
     logic signed [17:0] pass_q_1;
     logic signed [18:0] diff_i_1;
     logic signed [18:0] diff_q_1;
+    logic               top_i_1;
+    logic               top_q_1;
 
+    // The largest difference, 262143, comes only from 131071 - (-131072), so
+    // its test is made on the inputs, a stage ahead of the halving.
     always_ff @(posedge clk) begin
         pass_i_1 <= held_i;
         pass_q_1 <= held_q;
         diff_i_1 <= 19'(in_i) - 19'(held_i);
         diff_q_1 <= 19'(in_q) - 19'(held_q);
+        top_i_1  <= in_i == 18'sd131071 && held_i == -18'sd131072;
+        top_q_1  <= in_q == 18'sd131071 && held_q == -18'sd131072;
         turn_1   <= index == 4'd8;
         if (!second)                            kind_1 <= PASS;
         else if (index == 4'd0 || index == 4'd8) kind_1 <= EXACT;
@@ -89,12 +95,11 @@ module fft_sdf_stage #(
     // Exact twiddles
     // ------------------------------------------------------------------------
 
-    // rnd(d, 1) clamps only for the largest difference, so a constant compare
-    // replaces the range check.
-    function automatic logic signed [17:0] halve(input logic signed [18:0] value);
+    // rnd(d, 1) clamps only for the largest difference, flagged by top.
+    function automatic logic signed [17:0] halve(input logic signed [18:0] value, input logic top);
         logic signed [19:0] biased;
         biased = 20'(value) + 20'sd1;
-        return value == 19'sd262143 ? 18'sd131071 : 18'(biased >>> 1);
+        return top ? 18'sd131071 : 18'(biased >>> 1);
     endfunction
 
     logic [1:0]         kind_2;
@@ -105,8 +110,8 @@ module fft_sdf_stage #(
     always_ff @(posedge clk) begin
         kind_2   <= kind_1;
         turn_2   <= turn_1;
-        half_i_2 <= kind_1 == PASS ? pass_i_1 : halve(diff_i_1);
-        half_q_2 <= kind_1 == PASS ? pass_q_1 : halve(diff_q_1);
+        half_i_2 <= kind_1 == PASS ? pass_i_1 : halve(diff_i_1, top_i_1);
+        half_q_2 <= kind_1 == PASS ? pass_q_1 : halve(diff_q_1, top_q_1);
     end
 
     // The halved difference is never below -131071, so -j needs no clamp.

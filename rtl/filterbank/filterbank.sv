@@ -33,6 +33,7 @@ module filterbank #(
     // ------------------------------------------------------------------------
 
     logic [4:0]         branch_slot;
+    logic [4:0]         branch_slot_next;
     logic signed [17:0] branch_low;
     logic signed [17:0] branch_high;
     logic [4:0]         twiddle_slot;
@@ -45,26 +46,28 @@ module filterbank #(
     pfb_branches #(
         .PROTOTYPE_FILE (PROTOTYPE_FILE)
     ) branches (
-        .clk       (clk),
-        .rst       (rst),
-        .in_slot   (tl_slot),
-        .in_sample (in_sample),
-        .out_slot  (branch_slot),
-        .out_low   (branch_low),
-        .out_high  (branch_high)
+        .clk           (clk),
+        .rst           (rst),
+        .in_slot       (tl_slot),
+        .in_sample     (in_sample),
+        .out_slot      (branch_slot),
+        .out_slot_next (branch_slot_next),
+        .out_low       (branch_low),
+        .out_high      (branch_high)
     );
 
     pfb_twiddle #(
         .PRETWIDDLE_FILE (PRETWIDDLE_FILE)
     ) twiddle (
-        .clk      (clk),
-        .rst      (rst),
-        .in_slot  (branch_slot),
-        .in_low   (branch_low),
-        .in_high  (branch_high),
-        .out_slot (twiddle_slot),
-        .out_i    (twiddle_i),
-        .out_q    (twiddle_q)
+        .clk          (clk),
+        .rst          (rst),
+        .in_slot      (branch_slot),
+        .in_slot_next (branch_slot_next),
+        .in_low       (branch_low),
+        .in_high      (branch_high),
+        .out_slot     (twiddle_slot),
+        .out_i        (twiddle_i),
+        .out_q        (twiddle_q)
     );
 
     fft32_sdf #(

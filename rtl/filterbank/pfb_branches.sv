@@ -10,6 +10,7 @@ module pfb_branches #(
     input  logic [4:0]         in_slot,
     input  logic signed [13:0] in_sample,
     output logic [4:0]         out_slot,
+    output logic [4:0]         out_slot_next,
     output logic signed [17:0] out_low,
     output logic signed [17:0] out_high
 );
@@ -159,6 +160,7 @@ module pfb_branches #(
         end
     end
 
-    assign out_slot = slot_line[LATENCY-1];
+    assign out_slot      = slot_line[LATENCY-1];
+    assign out_slot_next = slot_line[LATENCY-2];
 
 endmodule

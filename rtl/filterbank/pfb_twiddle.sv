@@ -8,6 +8,7 @@ module pfb_twiddle #(
     input  logic               clk,
     input  logic               rst,
     input  logic [4:0]         in_slot,
+    input  logic [4:0]         in_slot_next,
     input  logic signed [17:0] in_low,
     input  logic signed [17:0] in_high,
     output logic [4:0]         out_slot,
@@ -25,10 +26,24 @@ module pfb_twiddle #(
     initial $readmemh(PRETWIDDLE_FILE, twiddle_rom);
 
     // Slot s carries s' = 31 - s of the fold, so the table is read at ~s.
-    logic signed [17:0] twiddle_i;
-    logic signed [17:0] twiddle_q;
+    // The table is read a cycle early with the next slot and registered
+    // once per multiplier, because the four multipliers lie in different
+    // DSP blocks.
+    logic [35:0]        twiddle_next;
+    logic signed [17:0] b_li;
+    logic signed [17:0] b_hq;
+    logic signed [17:0] b_lq;
+    logic signed [17:0] b_hi;
 
-    assign {twiddle_i, twiddle_q} = twiddle_rom[~in_slot];
+    assign twiddle_next = twiddle_rom[~in_slot_next];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        b_li <= twiddle_next[35:18];
+        b_hi <= twiddle_next[35:18];
+        b_hq <= twiddle_next[17:0];
+        b_lq <= twiddle_next[17:0];
+    end
 
     // ------------------------------------------------------------------------
     // Complex multiply
@@ -43,10 +58,10 @@ module pfb_twiddle #(
     logic signed [36:0] sum_i;
     logic signed [36:0] sum_q;
 
-    mult18 u_li (.clk(clk), .a(in_low),  .b(twiddle_i), .p(product_li));
-    mult18 u_hq (.clk(clk), .a(in_high), .b(twiddle_q), .p(product_hq));
-    mult18 u_lq (.clk(clk), .a(in_low),  .b(twiddle_q), .p(product_lq));
-    mult18 u_hi (.clk(clk), .a(in_high), .b(twiddle_i), .p(product_hi));
+    mult18 u_li (.clk(clk), .a(in_low),  .b(b_li), .p(product_li));
+    mult18 u_hq (.clk(clk), .a(in_high), .b(b_hq), .p(product_hq));
+    mult18 u_lq (.clk(clk), .a(in_low),  .b(b_lq), .p(product_lq));
+    mult18 u_hi (.clk(clk), .a(in_high), .b(b_hi), .p(product_hi));
 
     always_ff @(posedge clk) begin
         sum_i <= 37'(product_li) + 37'(product_hq);

@@ -369,11 +369,41 @@ on the update engine's protocol check into the correlator read.
 | sram, grade 8 | 107.72, 99.42, 110.53, 101.38 |
 | dsp, grade 7, seeds 1, 2 | 77.27, 78.70 |
 
+## Run 17: framer, register buses and SRAM
+
+Run 17 (commit `8ddf44b`) adds the framer's registered lane streams and
+release, the registered decodes of `sram_regs` and `host_regs`, a reset
+copy for the comb play-out and the DAC pads, the registered play-out limits,
+the capture ring input register, a registered full flag on the snapshot
+FIFO and the registered FIFO head word. The sram clock now meets with a
+fifth of margin on every grade-8 seed, and the dsp clock misses by 0.46 to
+1.60 ns on 4 to 76 endpoints, all of them in the loop period and
+comb-period boundary logic of the top level and the distributor, which the
+next change replaces:
+
+    seed 3   4 endpoints  -0.458 ns
+         2  -0.458  javelina_top.sv:446 -> coef_distributor.sv:262
+         2  -0.187  javelina_top.sv:440 -> javelina_top.sv:473
+
+Grade-8 seed 4 stalled in the simulated-annealing refinement after the
+static placer, at iteration 10, as seed 3 did in run 11, and was stopped
+after 20 minutes without progress.
+
+| Clock | Run 17, seeds 1 to 4 |
+|---|---|
+| dsp, grade 8 | 87.97, 92.62, 97.79, stalled |
+| comb, grade 8 | 88.75, 99.57, 98.28, stalled |
+| sram, grade 8 | 122.17, 119.35, 119.90, stalled |
+| dsp, grade 7, seeds 1, 2 | 77.51, 77.07 |
+| comb, grade 7, seeds 1, 2 | 71.99, 86.75 |
+| sram, grade 7, seeds 1, 2 | 99.86, 92.82 |
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
 `run03_g8_s2_placement.png`, `run07_g8_s1_placement.png`,
 `run09_g8_s1_placement.png`, `run10_g8_s1_placement.png`,
 `run11_g8_s1_placement.png`, `run13_g8_s1_placement.png`,
-`run15_g8_s2_placement.png` and `run16_g8_s2_placement.png` show the density of placed cells (darker is
+`run15_g8_s2_placement.png`, `run16_g8_s2_placement.png` and
+`run17_g8_s3_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
