@@ -83,9 +83,18 @@ The release is prepared one cycle ahead. In slot 31 the framer registers
 whether the next cycle may release (no restart and 15 frame starts seen),
 whether the frame to be released is complete and whether ``late_count``
 may still count, and at each frame start it registers the frame number that
-the next frame start will release. The release cycle itself only compares
-``tl_slot`` and ``tl_frame`` with the expected values, and the result drives
-only the frame valid bit and the late event and count. The frame number,
+the next frame start will release. The timeline copy of the framer either
+counts on or clears to slot 0 of frame 0, so after slot 31 the release
+cycle always shows slot 0 and either the expected frame or frame 0. The
+release cycle therefore only tests ``tl_frame`` for a set bit, and both
+cases release at the wrap of the frame counter. The result drives only the
+frame valid bit and the late event and count.
+
+The completion mark of each buffer entry has a registered hit bit, formed
+from the next state of the mark and its tag against the frame to be
+released. The late decision in slot 31 selects one hit bit with a one-hot
+register of the buffer index instead of a 16-to-1 multiplexer of marks and
+tags. The frame number,
 header and late bit of the first stage are loaded in every cycle that may
 release, which is never during a frame. These timeline registers carry the
 ``keep`` attribute, because synthesis would otherwise merge them with the
@@ -364,7 +373,7 @@ ports unconstrained. The results are listed below.
 ================  ===================  =========  ========  ====  =====
 Unit              Clock                Target     Reached   LUT4  FF
 ================  ===================  =========  ========  ====  =====
-``link_framer``   dsp                  133 MHz    167 MHz   969   799
+``link_framer``   dsp                  133 MHz    181 MHz   1076  854
 ``link_tx``       ``sclk``             133 MHz    321 MHz   87    128
 ``link_tx``       200 MHz fabric       267 MHz    382 MHz
 ``link_tx``       dsp                  133 MHz    206 MHz

@@ -215,37 +215,45 @@ module link_framer #(
     logic        check_pair;
     logic        check_step;
     logic        check_first;
-    logic        check_last;
+    logic        check_end;
     logic [4:0]  check_slot;
     logic [31:0] check_frame;
+    logic [15:0] check_entry;
+    logic        check_tag_match;
+    logic [15:0] next_release;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            check_valid <= 1'b0;
-            check_pair  <= 1'b0;
-            check_step  <= 1'b0;
-            check_first <= 1'b0;
-            check_last  <= 1'b0;
-            check_slot  <= '0;
-            check_frame <= '0;
+            check_valid     <= 1'b0;
+            check_pair      <= 1'b0;
+            check_step      <= 1'b0;
+            check_first     <= 1'b0;
+            check_end       <= 1'b0;
+            check_slot      <= '0;
+            check_frame     <= '0;
+            check_entry     <= '0;
+            check_tag_match <= 1'b0;
         end else begin
-            check_valid <= band0_valid;
-            check_pair  <= band1_valid && band1_slot == band0_slot && band1_frame == band0_frame;
-            check_step  <= band0_slot == check_slot + 1'b1 && band0_frame == check_frame;
-            check_first <= band0_slot == 5'd0;
-            check_last  <= band0_slot == 5'd31;
-            check_slot  <= band0_slot;
-            check_frame <= band0_frame;
+            check_valid     <= band0_valid;
+            check_pair      <= band1_valid && band1_slot == band0_slot && band1_frame == band0_frame;
+            check_step      <= band0_slot == check_slot + 1'b1 && band0_frame == check_frame;
+            check_first     <= band0_slot == 5'd0;
+            check_end       <= band0_valid && band0_slot == 5'd31;
+            check_slot      <= band0_slot;
+            check_frame     <= band0_frame;
+            check_entry     <= 16'd1 << index_in;
+            check_tag_match <= band0_frame[11:4] == next_release[11:4];
         end
     end
 
     // completion
+    // Slot 31 never starts a chain, so a frame closes on a continued slot.
     logic chain;
     logic chain_ok;
     logic complete_write;
 
     assign chain_ok       = check_valid && check_pair && (check_first || (chain && check_step));
-    assign complete_write = chain_ok && check_last;
+    assign complete_write = check_end && check_pair && chain && check_step;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) chain <= 1'b0;
@@ -255,52 +263,86 @@ module link_framer #(
     // ========================================================================
     // Timeline side
     // ========================================================================
-    // The release is prepared a cycle ahead, and only the slot and frame
-    // checks are left to the release cycle. The registers are kept so that
-    // synthesis does not merge them with the timeline registers of the
-    // filterbanks, which sit far apart on the die.
+    // The release is prepared a cycle ahead, and only the frame check is left
+    // to the release cycle. The registers are kept so that synthesis does not
+    // merge them with the timeline registers of the filterbanks, which sit
+    // far apart on the die.
     logic        started;
     logic [4:0]  next_slot;
+    logic        before_last;
     logic        wrap;
     logic [31:0] next_frame;
-    logic [15:0] next_release;
+    logic        release_wraps;
     logic [4:0]  history;
     logic        ready;
+    logic        release_always;
+    logic        release_if_on;
+    logic        count_always;
+    logic        count_if_on;
 
     logic        in_order;
     logic        frame_match;
     logic        restart;
-    logic        release_now;
+    logic        may_release;
+    logic        late_full;
+    logic        frame_late;
 
-    // ready is only set in slot 31, so the release cycle expects slot 0
     assign in_order    = tl_slot == next_slot;
     assign frame_match = tl_frame == next_frame;
     assign restart     = !started || !in_order || (wrap && !frame_match);
-    assign release_now = ready && tl_slot == 5'd0 && frame_match;
+
+    // Slot 31 in order never follows a wrap, so no frame compare is needed
+    assign may_release = tl_slot == 5'd31 && before_last && started && history >= 5'(BUFFERED - 1);
 
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            started      <= 1'b0;
-            next_slot    <= 5'd1;
-            wrap         <= 1'b0;
-            next_frame   <= '0;
-            next_release <= '0;
-            history      <= '0;
-            ready        <= 1'b0;
+            started        <= 1'b0;
+            next_slot      <= 5'd1;
+            before_last    <= 1'b0;
+            wrap           <= 1'b0;
+            next_frame     <= '0;
+            release_wraps  <= 1'b0;
+            next_release   <= '0;
+            history        <= '0;
+            ready          <= 1'b0;
+            release_always <= 1'b0;
+            release_if_on  <= 1'b0;
+            count_always   <= 1'b0;
+            count_if_on    <= 1'b0;
         end else begin
-            started   <= 1'b1;
-            next_slot <= tl_slot + 1'b1;
-            wrap      <= tl_slot == 5'd31;
-            ready     <= tl_slot == 5'd31 && !restart && history >= 5'(BUFFERED - 1);
+            started        <= 1'b1;
+            next_slot      <= tl_slot + 1'b1;
+            before_last    <= tl_slot == 5'd30;
+            wrap           <= tl_slot == 5'd31;
+            ready          <= may_release;
+            release_always <= may_release && release_wraps;
+            release_if_on  <= may_release && !release_wraps;
+            count_always   <= may_release && release_wraps && frame_late && !late_full;
+            count_if_on    <= may_release && !release_wraps && frame_late && !late_full;
             if (tl_slot == 5'd0) begin
-                next_frame   <= tl_frame + 1'b1;
-                next_release <= tl_frame[15:0] + 16'd1 - 16'(BUFFERED);
+                next_frame     <= tl_frame + 1'b1;
+                release_wraps  <= &tl_frame;
+                next_release   <= tl_frame[15:0] + 16'd1 - 16'(BUFFERED);
             end
             if (restart)                                  history <= '0;
             else if (wrap && history != 5'(BUFFERED))     history <= history + 1'b1;
         end
     end
+
+    // The timeline copy either counts on or clears to slot 0 of frame 0, so
+    // after slot 31 without a restart the release cycle shows slot 0 and
+    // either next_frame or frame 0. Telling these apart needs only an OR of
+    // the frame bits, and at the frame counter wrap both match.
+    (* keep *) logic frame_low;
+    (* keep *) logic frame_high;
+    logic            release_now;
+    logic            count_now;
+
+    assign frame_low   = |tl_frame[15:0];
+    assign frame_high  = |tl_frame[31:16];
+    assign release_now = release_always || (release_if_on && (frame_low || frame_high));
+    assign count_now   = count_always   || (count_if_on   && (frame_low || frame_high));
 
     // per-frame header, sampled when sample 32f enters the filterbank
     logic [28:0] header [16];
@@ -348,33 +390,47 @@ module link_framer #(
             for (int i = 0; i < 16; i++) complete_tag[i] <= '0;
         end else begin
             restart_delay <= {restart_delay[0], restart};
-            if (restart_delay[1]) complete <= '0;
-            else if (complete_write) begin
-                complete[check_frame[3:0]]     <= 1'b1;
-                complete_tag[check_frame[3:0]] <= check_frame[11:4];
+            for (int i = 0; i < 16; i++) begin
+                if (restart_delay[1]) complete[i] <= 1'b0;
+                else if (complete_write && check_entry[i]) begin
+                    complete[i]     <= 1'b1;
+                    complete_tag[i] <= check_frame[11:4];
+                end
             end
         end
     end
 
-    // The late decision is registered in slot 31 from the marks as they
-    // stand. next_release only moves after the release, and a restart in
-    // slot 31 leaves ready low, so the release cycle sees the same value.
-    // late_count never moves in slot 31, so its saturation is decided there
-    // as well.
-    logic frame_late;
-    logic late_step;
-
-    assign frame_late = !complete[next_release[3:0]]
-                     || complete_tag[next_release[3:0]] != next_release[11:4];
+    // Each entry keeps a registered hit for the frame to be released, formed
+    // from the next state of its mark, so the late decision in slot 31 sees
+    // the marks as they stand and selects one bit. The tag of a new mark is
+    // compared a cycle early, which is safe because next_release holds from
+    // slot 1 until the release. A restart in slot 31 leaves ready low, so the
+    // release cycle sees the same decision. late_count never moves in slot
+    // 30 or 31, so its saturation is decided there as well.
+    logic [15:0] hit;
+    logic [15:0] release_entry;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            release_late <= 1'b1;
-            late_step    <= 1'b0;
-        end else if (tl_slot == 5'd31) begin
-            release_late <= frame_late;
-            late_step    <= frame_late && late_count != '1;
+            hit           <= '0;
+            release_entry <= '0;
+            late_full     <= 1'b0;
+        end else begin
+            release_entry <= 16'd1 << next_release[3:0];
+            late_full     <= &late_count;
+            for (int i = 0; i < 16; i++) begin
+                if (restart_delay[1])                      hit[i] <= 1'b0;
+                else if (complete_write && check_entry[i]) hit[i] <= check_tag_match;
+                else hit[i] <= complete[i] && complete_tag[i] == next_release[11:4];
+            end
         end
+    end
+
+    assign frame_late = (hit & release_entry) == '0;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)                    release_late <= 1'b1;
+        else if (tl_slot == 5'd31)  release_late <= frame_late;
     end
 
     // ========================================================================
@@ -402,16 +458,15 @@ module link_framer #(
             late_event <= 1'b0;
             late_count <= '0;
         end else begin
-            late_event <= 1'b0;
+            late_event <= release_now && release_late;
+            if (count_now) late_count <= late_count + 1'b1;
             if (ready) begin
-                a_valid    <= release_now;
-                a_word     <= '0;
-                a_index    <= next_release[3:0];
-                a_frame    <= next_release;
-                a_late     <= release_late;
-                a_header   <= header_out;
-                late_event <= release_now && release_late;
-                if (release_now && late_step) late_count <= late_count + 1'b1;
+                a_valid  <= release_now;
+                a_word   <= '0;
+                a_index  <= next_release[3:0];
+                a_frame  <= next_release;
+                a_late   <= release_late;
+                a_header <= header_out;
             end else if (a_valid) begin
                 a_word  <= a_word + 1'b1;
                 a_valid <= a_word != 5'd31;
