@@ -33,23 +33,24 @@ that of the specification, step for step, so the result is bit-exact.
 
 The ports are listed below. All of them are in the dsp clock domain.
 
-===============  =====  ===  ====================================================
-Port             Width  Dir  Function
-===============  =====  ===  ====================================================
-``clk``          1      in   dsp clock, 100 MHz
-``rst``          1      in   reset, asserted asynchronously, released
-                             synchronously
-``tl_slot``      5      in   slot of the input sample
-``tl_frame``     32     in   frame of the input sample
-``in_sample``    14     in   band sample, two's complement
-``in_bad``       1      in   the sample is bad
-``fb_valid``     1      out  a bin is present
-``fb_bin``       5      out  bin number ``k``
-``fb_i``         18     out  I of ``c_k(m)``
-``fb_q``         18     out  Q of ``c_k(m)``
-``fb_frame``     32     out  frame number ``m``
-``fb_bad``       1      out  frame ``m`` is bad
-===============  =====  ===  ====================================================
+================  =====  ===  ====================================================
+Port              Width  Dir  Function
+================  =====  ===  ====================================================
+``clk``           1      in   dsp clock, 100 MHz
+``rst``           1      in   reset, asserted asynchronously, released
+                              synchronously
+``tl_slot``       5      in   slot of the input sample
+``tl_slot_next``  5      in   slot of the next cycle's input sample
+``tl_frame``      32     in   frame of the input sample
+``in_sample``     14     in   band sample, two's complement
+``in_bad``        1      in   the sample is bad
+``fb_valid``      1      out  a bin is present
+``fb_bin``        5      out  bin number ``k``
+``fb_i``          18     out  I of ``c_k(m)``
+``fb_q``          18     out  Q of ``c_k(m)``
+``fb_frame``      32     out  frame number ``m``
+``fb_bad``        1      out  frame ``m`` is bad
+================  =====  ===  ====================================================
 
 The table file parameters ``PROTOTYPE_FILE``, ``PRETWIDDLE_FILE`` and
 ``TWIDDLE_FILE`` default to the images in ``rtl/gen`` written by
@@ -182,13 +183,22 @@ the static placer and a 133 MHz target. The results are listed below.
 =====================  ============================================
 Item                   Result
 =====================  ============================================
-Logic cells (placed)   3,935 (synthesis: 1,425 LUT4 and 1,066 CCU2C)
-Flip-flops             4,374
+Logic cells (placed)   4,181 (synthesis: 1,647 LUT4 and 1,076 CCU2C)
+Flip-flops             4,744
 DP16KD                 14
 MULT18X18D             32 (16 branches, 4 pre-twiddle, 12 FFT)
-Fmax, grade 8          157.6, 150.0 and 152.2 MHz (seeds 1 to 3)
-Fmax, grade 7          136.1, 130.9 and 132.2 MHz (seeds 1 to 3)
+Fmax, grade 8          166.6, 171.6 and 178.3 MHz (seeds 1 to 3)
+Fmax, grade 7          151.2, 148.2 and 145.9 MHz (seeds 1 to 3)
 =====================  ============================================
+
+The prototype and pre-twiddle tables are read a cycle ahead with the next
+slot (``tl_slot_next`` from the timeline copy) and their words registered in
+the fabric, and the commutator selects are registered per output half, so
+no table output or wide select reaches a multiplier or an output register in
+the cycle of its read. These registers add 370 flip-flops and no cycle of
+latency. Without the prototype table registers, one seed reached only
+125.7 MHz at grade 8, on the 4.3 ns block RAM output into a multiplier in
+another row.
 
 Every multiplier is a ``mult18`` instance, so its operand and product
 registers are the input and output registers of the MULT18X18D. The

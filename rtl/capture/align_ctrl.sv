@@ -28,6 +28,7 @@ module align_ctrl #(
     output logic [31:0]      tl_frame,
     output logic             tl_aligned,
     output logic [COPIES-1:0][4:0]  copy_slot,
+    output logic [COPIES-1:0][4:0]  copy_slot_next,
     output logic [COPIES-1:0][31:0] copy_frame,
     output logic [COPIES-1:0]       copy_aligned,
     output logic [1:0][13:0] in_sample,
@@ -160,7 +161,9 @@ module align_ctrl #(
     // ------------------------------------------------------------------------
     // Each unit that decodes the timeline gets its own counter, reset with the
     // unit, so that its decodes stay local. Each copy equals the timeline in
-    // every cycle, and keep stops synthesis merging the copies.
+    // every cycle, and keep stops synthesis merging the copies. The slot a
+    // copy takes at the next edge is given too, for units that read a table
+    // a cycle ahead; the reset copy is sampled as data there.
     for (genvar c = 0; c < COPIES; c++) begin : g_copy
         logic [4:0]  slot;
         logic [31:0] frame;
@@ -189,7 +192,8 @@ module align_ctrl #(
             end
         end
 
-        assign copy_slot[c]    = slot;
+        assign copy_slot[c]      = slot;
+        assign copy_slot_next[c] = rst_copy[c] || align_here ? 5'd0 : slot + 5'd1;
         assign copy_frame[c]   = frame;
         assign copy_aligned[c] = aligned;
     end

@@ -8,6 +8,7 @@ module pfb_branches #(
     input  logic               clk,
     input  logic               rst,
     input  logic [4:0]         in_slot,
+    input  logic [4:0]         in_slot_next,
     input  logic signed [13:0] in_sample,
     output logic [4:0]         out_slot,
     output logic [4:0]         out_slot_next,
@@ -68,6 +69,10 @@ module pfb_branches #(
     // ------------------------------------------------------------------------
 
     // Tap q of slot s uses h(32 q + 31 - s), so each table serves two taps.
+    // The tables are read with the next slot and their words registered in
+    // the fabric, as the line words are, so the multipliers see the same
+    // coefficient in the same cycle.
+    logic [TAPS-1:0][17:0] coef_read;
     logic [TAPS-1:0][17:0] coef;
 
     for (genvar b = 0; b < TAPS / 2; b++) begin : g_table
@@ -75,9 +80,13 @@ module pfb_branches #(
         initial $readmemh(PROTOTYPE_FILE, table_rom);
 
         always_ff @(posedge clk) begin
-            coef[2*b]   <= table_rom[{4'(2 * b), ~in_slot}];
-            coef[2*b+1] <= table_rom[{4'(2 * b + 1), ~in_slot}];
+            coef_read[2*b]   <= table_rom[{4'(2 * b), ~in_slot_next}];
+            coef_read[2*b+1] <= table_rom[{4'(2 * b + 1), ~in_slot_next}];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        coef <= coef_read;
     end
 
     // ------------------------------------------------------------------------

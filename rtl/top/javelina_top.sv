@@ -181,6 +181,7 @@ module javelina_top #(
     logic [31:0]      tl_frame;
     logic             tl_aligned;
     logic [5:0][4:0]  tl_copy_slot;
+    logic [5:0][4:0]  tl_copy_slot_next;
     logic [5:0][31:0] tl_copy_frame;
     logic [5:0]       tl_copy_aligned;
     logic [4:0]       tl_flags_slot;
@@ -256,6 +257,7 @@ module javelina_top #(
         .tl_aligned   (tl_aligned),
         .rst_copy     ({rst_flags, rst_sram_dsp, rst_framer, rst_pps, rst_filterbank}),
         .copy_slot    (tl_copy_slot),
+        .copy_slot_next (tl_copy_slot_next),
         .copy_frame   (tl_copy_frame),
         .copy_aligned (tl_copy_aligned),
         .in_sample    (in_sample),
@@ -345,6 +347,7 @@ module javelina_top #(
             .clk       (clk_dsp),
             .rst       (rst_filterbank[b]),
             .tl_slot   (tl_copy_slot[b]),
+            .tl_slot_next (tl_copy_slot_next[b]),
             .tl_frame  (tl_copy_frame[b]),
             .in_sample (in_sample[b]),
             .in_bad    (in_bad[b]),

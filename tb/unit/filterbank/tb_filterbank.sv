@@ -14,6 +14,7 @@ module tb_filterbank #(
     logic               clk;
     logic               rst = 1'b1;
     logic [4:0]         tl_slot = '0;
+    logic [4:0]         tl_slot_next = '0;
     logic [31:0]        tl_frame = '0;
     logic signed [13:0] in_sample = '0;
     logic               in_bad = 1'b0;
@@ -45,8 +46,12 @@ module tb_filterbank #(
     int fields;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] next_rst, next_slot, next_frame, next_sample, next_bad;
+    logic [31:0] ahead_rst, ahead_slot, ahead_frame, ahead_sample, ahead_bad;
     /* verilator lint_on UNUSEDSIGNAL */
+    int          ahead_fields;
 
+    // The filterbank also takes the slot of the next cycle, so the file is
+    // read a line ahead.
     initial begin
         if (!$value$plusargs("stimulus=%s", stimulus_path)) $fatal(1, "no +stimulus");
         if (!$value$plusargs("response=%s", response_path)) $fatal(1, "no +response");
@@ -54,18 +59,27 @@ module tb_filterbank #(
         response = $fopen(response_path, "w");
         if (stimulus == 0 || response == 0) $fatal(1, "cannot open files");
 
-        while (!$feof(stimulus)) begin
-            fields = $fscanf(stimulus, "%h %h %h %h %h\n",
-                             next_rst, next_slot, next_frame, next_sample, next_bad);
-            if (fields != 5) break;
+        fields = $fscanf(stimulus, "%h %h %h %h %h\n",
+                         next_rst, next_slot, next_frame, next_sample, next_bad);
+        while (fields == 5) begin
+            ahead_fields = $fscanf(stimulus, "%h %h %h %h %h\n",
+                                   ahead_rst, ahead_slot, ahead_frame, ahead_sample, ahead_bad);
+            if (ahead_fields != 5) ahead_slot = next_slot + 1;
             @(negedge clk);
-            rst       = next_rst[0];
-            tl_slot   = next_slot[4:0];
-            tl_frame  = next_frame;
-            in_sample = next_sample[13:0];
-            in_bad    = next_bad[0];
+            rst          = next_rst[0];
+            tl_slot      = next_slot[4:0];
+            tl_slot_next = ahead_slot[4:0];
+            tl_frame     = next_frame;
+            in_sample    = next_sample[13:0];
+            in_bad       = next_bad[0];
             @(posedge clk);
             cycle++;
+            fields      = ahead_fields;
+            next_rst    = ahead_rst;
+            next_slot   = ahead_slot;
+            next_frame  = ahead_frame;
+            next_sample = ahead_sample;
+            next_bad    = ahead_bad;
         end
         $fclose(response);
         $finish;
