@@ -54,6 +54,8 @@ module crossbar #(
     output logic [31:0]        event_changed_mask
 );
 
+    localparam logic [31:0] LANES = 32'((64'd1 << L) - 64'd1);
+
     typedef struct packed {
         logic        valid;
         logic [4:0]  slot;
@@ -106,18 +108,35 @@ module crossbar #(
     logic        frame_bad;
 
     // The frame compare is made a cycle ahead, against the value that
-    // write_frame will hold, so new_frame comes from a register.
+    // write_frame will hold, so new_frame comes from a register. done and
+    // flip_now take their own copy of it, because the buffer address keeps
+    // the other one next to the EBR. Both copies are kept.
     logic frame_differs;
+    logic frame_differs_last;
 
+    (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) frame_differs <= 1'b0;
         else     frame_differs <= fb_frame != (in_valid ? in_frame : write_frame);
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) frame_differs_last <= 1'b0;
+        else     frame_differs_last <= fb_frame != (in_valid ? in_frame : write_frame);
     end
 
     assign new_frame = !write_open || frame_differs;
     assign quarter   = new_frame ? write_quarter + 2'd1 : write_quarter;
     assign count     = new_frame ? 6'd1 : write_count + 6'd1;
     assign frame_bad = new_frame ? in_bad : write_bad | in_bad;
+
+    // The bin that completes a frame is one of the open frame that finds 31
+    // bins written, flagged in write_full as the count is stored.
+    logic write_full;
+    logic frame_last;
+
+    assign frame_last = in_valid && write_full && !frame_differs_last;
 
     logic        done;
     logic [1:0]  done_quarter;
@@ -131,6 +150,7 @@ module crossbar #(
             write_quarter <= '0;
             write_count   <= '0;
             write_bad     <= 1'b0;
+            write_full    <= 1'b0;
             done          <= 1'b0;
             done_quarter  <= '0;
             done_frame    <= '0;
@@ -142,8 +162,9 @@ module crossbar #(
                 write_quarter <= quarter;
                 write_count   <= count;
                 write_bad     <= frame_bad;
+                write_full    <= count == 6'd31;
             end
-            done         <= in_valid && count == 6'd32;
+            done         <= frame_last;
             done_quarter <= quarter;
             done_frame   <= in_frame;
             done_bad     <= frame_bad;
@@ -216,10 +237,11 @@ module crossbar #(
     logic       frame_flip;
 
     // flip_now is registered from the values that done and flip_pending
-    // take next, so the swap starts at a register.
+    // take next, so the swap starts at a register. It is only ever set
+    // together with done.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) flip_now <= 1'b0;
-        else     flip_now <= in_valid && count == 6'd32 && (flip_request || (flip_pending && !flip_now));
+        else     flip_now <= frame_last && (flip_request || (flip_pending && !flip_now));
     end
 
     // A host write in the flip cycle lands in the new shadow bank.
@@ -274,15 +296,59 @@ module crossbar #(
     // ------------------------------------------------------------------------
     // Slot lookup
     // ------------------------------------------------------------------------
+    // read_ring holds the active table rotated by read_slot, so that the
+    // entry of the slot being read is always read_ring[0]. It is loaded with
+    // the table that the next frame reads when done is set, and turns by one
+    // slot with read_slot.
+    logic [5:0] read_ring [0:31];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int t = 0; t < 32; t++) read_ring[t] <= '0;
+        end else if (done) begin
+            for (int t = 0; t < 32; t++) read_ring[t] <= flip_now ? shadow_table[t] : active_table[t];
+        end else if (read_active) begin
+            for (int t = 0; t < 32; t++) read_ring[t] <= read_ring[(t + 1) % 32];
+        end
+    end
+
+    // read_hot is read_slot as a one-hot word, limited to the lanes.
+    logic [31:0] read_hot;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)              read_hot <= 32'd1;
+        else if (done)        read_hot <= 32'd1;
+        else if (read_active) read_hot <= {read_hot[30:0], read_hot[31]};
+    end
+
     logic [5:0] entry;
-    logic       apply_hit;
-    logic       untrained;
     logic       in_range;
 
-    assign entry     = active_table[read_slot];
-    assign in_range  = 32'(read_slot) < L;
-    assign apply_hit = in_range && apply_valid && apply_frame == read_frame && apply_mask[read_slot];
-    assign untrained = in_range && ((untrained_mask[read_slot] && !apply_hit) || frame_changed[read_slot]);
+    assign entry    = read_ring[0];
+    assign in_range = 32'(read_slot) < L;
+
+    // The apply and untrained decisions take two cycles. The masks are
+    // sampled with the slot as one bit per group of eight, and the groups
+    // and the frame match are combined into tag[2].
+    logic [3:0] apply_group;
+    logic [3:0] untrained_group;
+    logic [3:0] changed_group;
+    logic       frame_match;
+
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < 4; g++) begin
+            apply_group[g]     <= |(apply_mask[8*g +: 8] & read_hot[8*g +: 8] & LANES[8*g +: 8]);
+            untrained_group[g] <= |(untrained_mask[8*g +: 8] & read_hot[8*g +: 8] & LANES[8*g +: 8]);
+            changed_group[g]   <= |(frame_changed[8*g +: 8] & read_hot[8*g +: 8] & LANES[8*g +: 8]);
+        end
+        frame_match <= apply_valid && apply_frame == read_frame;
+    end
+
+    logic apply_hit;
+    logic untrained;
+
+    assign apply_hit = frame_match && |apply_group;
+    assign untrained = (|untrained_group && !apply_hit) || |changed_group;
 
     logic [4:0]  entry_bin;
     logic [1:0]  entry_quarter;
@@ -308,13 +374,13 @@ module crossbar #(
             tag[1].frame     <= read_frame;
             tag[1].bad       <= read_bad;
             tag[1].disabled  <= !in_range || !entry[5];
-            tag[1].untrained <= untrained;
             tag[1].idle      <= !in_range;
-            tag[1].apply     <= apply_hit;
             tag[1].seq       <= read_seq;
             tag[1].hist      <= hist_now;
             tag[1].flip      <= read_active && read_slot == 5'd0 && frame_flip;
             for (int k = 2; k <= 4; k++) tag[k] <= tag[k-1];
+            tag[2].untrained <= untrained;
+            tag[2].apply     <= apply_hit;
         end
     end
 
