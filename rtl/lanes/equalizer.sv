@@ -20,6 +20,10 @@ module equalizer #(
     input  logic               fr_apply,
     input  logic [3:0]         fr_hist,
 
+    input  logic               fr_next_valid,
+    input  logic [4:0]         fr_next_slot,
+    input  logic               fr_next_apply,
+
     input  logic               coef_we,
     input  logic [1:0]         coef_tap,
     input  logic [4:0]         coef_slot,
@@ -86,12 +90,19 @@ module equalizer #(
     logic        flip;
     logic        bank_now;
 
-    assign flip     = tag_in.valid && tag_in.apply;
-    assign bank_now = bank[tag_in.slot] ^ flip;
+    assign flip = tag_in.valid && tag_in.apply;
 
+    // bank_now is registered from the bank bits that the next slot will
+    // find, as in farrow, so the read address starts at registers.
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)               bank <= '0;
-        else if (tag_in.valid) bank[tag_in.slot] <= bank_now;
+        if (rst) begin
+            bank     <= '0;
+            bank_now <= 1'b0;
+        end else begin
+            if (tag_in.valid) bank[tag_in.slot] <= bank_now;
+            bank_now <= (tag_in.valid && tag_in.slot == fr_next_slot ? bank_now : bank[fr_next_slot])
+                        ^ (fr_next_valid && fr_next_apply);
+        end
     end
 
     // The bank of a write is chosen in the cycle of the write, as in farrow,
@@ -122,8 +133,10 @@ module equalizer #(
     // Packed for the copy into tap_reg, as bank_data in farrow
     logic [3:0][35:0] tap_data;
 
+    // The RAM word of a read that meets a write is never used, because the
+    // bypass replaces it, so no read-during-write logic is built.
     for (genvar k = 0; k < 4; k++) begin : g_tap
-        (* ram_style = "block" *) logic [35:0] taps [0:63];
+        (* ram_style = "block", no_rw_check *) logic [35:0] taps [0:63];
 
         always_ff @(posedge clk) begin
             if (write_enable[k]) taps[{write_bank, write_slot}] <= write_data;
@@ -145,12 +158,20 @@ module equalizer #(
         history_data <= history[tag_in.slot];
     end
 
+    // EBR output goes straight to a register, the bypass follows with the
+    // default taps
     logic [3:0][35:0] tap_reg;
     logic [107:0]     history_reg;
+    logic [3:0]       bypass_reg;
+    logic [35:0]      bypass_data_reg;
+    logic             use_default;
 
     always_ff @(posedge clk) begin
-        for (int k = 0; k < 4; k++) tap_reg[k] <= bypass[k] ? bypass_data : tap_data[k];
-        history_reg <= history_data;
+        tap_reg         <= tap_data;
+        history_reg     <= history_data;
+        bypass_reg      <= bypass;
+        bypass_data_reg <= bypass_data;
+        use_default     <= tag[1].untrained || tag[1].idle;
     end
 
     // history older than reset reads as zero
@@ -162,7 +183,8 @@ module equalizer #(
         for (int k = 1; k < 4; k++)
             y[k] = tag[2].hist >= 4'(k) ? history_reg[108-36*k +: 36] : '0;
         for (int k = 0; k < 4; k++)
-            g[k] = tag[2].untrained || tag[2].idle ? DEFAULT_TAPS[36*k +: 36] : tap_reg[k];
+            g[k] = use_default   ? DEFAULT_TAPS[36*k +: 36] :
+                   bypass_reg[k] ? bypass_data_reg : tap_reg[k];
     end
 
     always_ff @(posedge clk) begin

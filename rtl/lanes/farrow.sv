@@ -40,7 +40,11 @@ module farrow (
     output logic               fr_untrained,
     output logic               fr_idle,
     output logic               fr_apply,
-    output logic [3:0]         fr_hist
+    output logic [3:0]         fr_hist,
+
+    output logic               fr_next_valid,
+    output logic [4:0]         fr_next_slot,
+    output logic               fr_next_apply
 );
 
     localparam int DEPTH = 23;
@@ -194,8 +198,11 @@ module farrow (
     // a memory, after which history no longer maps to EBR.
     logic [3:0][35:0] bank_data;
 
+    // A read meets the write of its own slot only for x(m) at D = 0, which
+    // is taken from the stream instead, so no read-during-write logic is
+    // built.
     for (genvar j = 0; j < 4; j++) begin : g_bank
-        (* ram_style = "block" *) logic [35:0] history [0:127];
+        (* ram_style = "block", no_rw_check *) logic [35:0] history [0:127];
 
         always_ff @(posedge clk) begin
             if (tag_valid[1] && tag[1].seq[1:0] == 2'(j))
@@ -279,5 +286,10 @@ module farrow (
     assign fr_idle      = tag[DEPTH].idle;
     assign fr_apply     = tag[DEPTH].apply;
     assign fr_hist      = tag[DEPTH].hist;
+
+    // the slot behind the output, for decisions made a cycle ahead
+    assign fr_next_valid = tag_valid[DEPTH-1];
+    assign fr_next_slot  = tag[DEPTH-1].slot;
+    assign fr_next_apply = tag[DEPTH-1].apply;
 
 endmodule
