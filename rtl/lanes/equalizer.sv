@@ -221,30 +221,61 @@ module equalizer #(
     // Adder tree, round and saturate
     // ------------------------------------------------------------------------
     // The products are registered in the fabric first, because the sixteen
-    // multipliers lie far apart along the column. The final sum shares its
-    // cycle with the saturation, so the latency is unchanged.
+    // multipliers lie far apart along the column. The final sum of two
+    // operands shares its cycle with the saturation, so the latency is
+    // unchanged.
     logic signed [35:0] product_reg [0:15];
 
     always_ff @(posedge clk) begin
         for (int m = 0; m < 16; m++) product_reg[m] <= product[m];
     end
 
+    // Each half sum adds four products and a constant, which holds the
+    // rounding half in half 0 and, in part_i, the two ones of the negated
+    // products. The rows are counted bit by bit into three rows and reduced
+    // to two, so that one carry chain follows two LUT levels. The result is
+    // exact modulo 2^40, as with the adders it replaces.
+    localparam logic [39:0] HALF [0:1] = '{40'd32768, 40'd0};
+
+    function automatic logic [39:0] add4(input logic [3:0][39:0] row, input logic [39:0] constant);
+        logic [39:0] ones, twos, fours;
+        logic        pair0, pair1, odd0, odd1;
+        logic [2:0]  count;
+        ones  = '0;
+        twos  = '0;
+        fours = '0;
+
+        for (int b = 0; b < 40; b++) begin
+            pair0 = row[0][b] & row[1][b];
+            pair1 = row[2][b] & row[3][b];
+            odd0  = row[0][b] ^ row[1][b];
+            odd1  = row[2][b] ^ row[3][b];
+            count = {pair0 & pair1, pair0 ^ pair1 ^ (odd0 & odd1), odd0 ^ odd1};
+            if (constant[b]) count = {count[2] | (count[1] & count[0]), count[1] ^ count[0], !count[0]};
+            ones[b] = count[0];
+            if (b < 39) twos[b+1]  = count[1];
+            if (b < 38) fours[b+2] = count[2];
+        end
+
+        return (ones ^ twos ^ fours) + (((ones & twos) | (ones & fours) | (twos & fours)) << 1);
+    endfunction
+
     logic signed [39:0] part_i [0:1];
     logic signed [39:0] part_q [0:1];
 
     always_ff @(posedge clk) begin
         for (int h = 0; h < 2; h++) begin
-            part_i[h] <= (40'(product_reg[8*h])   - 40'(product_reg[8*h+1]))
-                       + (40'(product_reg[8*h+4]) - 40'(product_reg[8*h+5]));
-            part_q[h] <= (40'(product_reg[8*h+2]) + 40'(product_reg[8*h+3]))
-                       + (40'(product_reg[8*h+6]) + 40'(product_reg[8*h+7]));
+            part_i[h] <= add4({40'(product_reg[8*h]), ~40'(product_reg[8*h+1]),
+                               40'(product_reg[8*h+4]), ~40'(product_reg[8*h+5])}, HALF[h] + 40'd2);
+            part_q[h] <= add4({40'(product_reg[8*h+2]), 40'(product_reg[8*h+3]),
+                               40'(product_reg[8*h+6]), 40'(product_reg[8*h+7])}, HALF[h]);
         end
     end
 
     logic signed [39:0] sum_i, sum_q;
 
-    assign sum_i = part_i[0] + part_i[1] + 40'sd32768;
-    assign sum_q = part_q[0] + part_q[1] + 40'sd32768;
+    assign sum_i = part_i[0] + part_i[1];
+    assign sum_q = part_q[0] + part_q[1];
 
     // Bits 39 to 33 of the sum are the sign of the 18-bit result exactly when
     // it fits, so the range test needs no comparator after the adder.
