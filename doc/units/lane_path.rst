@@ -107,7 +107,9 @@ A disabled entry and every slot ``t >= L`` give zero data with ``disabled``
 set. The bad mark of the frame is the OR of the ``fb_bad`` of its bins.
 
 The table holds two banks of 32 entries in registers. The host writes and
-reads the shadow bank. A flip request is taken when a frame is complete, so
+reads the shadow bank. The read-out takes each entry from a copy of the
+active bank that is loaded when the frame is complete and turns by one
+entry per slot. A flip request is taken when a frame is complete, so
 every slot of that frame and of the following frames uses the new bank. The
 frame number of the first frame with the new bank and the changed lanes are
 reported on ``xb_flip``.
@@ -137,8 +139,12 @@ lane (three EBRs). The word is read with the slot and rewritten two cycles
 later with the new sample shifted in. The four taps of a lane are read from
 four tap RAMs (one EBR each) addressed by ``{bank, lane}``. The sixteen
 products are registered in the fabric, because the multipliers lie far
-apart, and then summed in two stages. The second stage also rounds and
-saturates, so the latency is that of section 6.
+apart, and then summed in two stages. The first stage also adds the
+rounding half, and the second adds the two half sums and saturates, so the
+latency is that of section 6. A tap read that meets a write to the same
+word is replaced by the written word, so the tap RAMs are built without
+read-during-write logic, and so are the Farrow history banks, whose only
+such read is ``x(m)`` at ``D = 0``.
 
 4.4 Requantizer and flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,15 +230,15 @@ is listed below.
 =============  ======  =====  ====  ======  ======
 Stage          LUT4    CCU2C  EBR   MULT    FF
 =============  ======  =====  ====  ======  ======
-crossbar       1074    9      1     0       1220
-farrow         1309    384    4     8       3303
-equalizer      1550    116    7     16      1813
+crossbar       1341    9      1     0       1454
+farrow         1154    384    4     8       3293
+equalizer      1273    114    7     16      1812
 requantizer    387     50     0     0       333
-lane_path      4521    569    12    24      7169
+lane_path      4336    567    12    24      7376
 =============  ======  =====  ====  ======  ======
 
 The Farrow also uses 40 ``TRELLIS_DPR16X4`` for its ``{D, f}`` banks, which
-are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 6117
+are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 5928
 ``TRELLIS_COMB`` cells.
 
 Every multiplier is a ``mult18`` instance, and the synthesis script fails if
@@ -247,16 +253,16 @@ The maximum frequencies of three placement seeds are listed below.
 ======  ==================  ==================
 Seed    Grade 8 Fmax (MHz)  Grade 7 Fmax (MHz)
 ======  ==================  ==================
-1       152.23              133.42
-2       156.45              139.51
-3       157.75              137.02
+1       175.78              150.35
+2       173.61              151.15
+3       176.99              154.18
 ======  ==================  ==================
 
-Without those registers the same seeds reached 159.06, 156.59 and
-153.05 MHz at grade 8 and 137.25, 135.81 and 126.23 MHz at grade 7. At
-grade 8 the worst path is now the equalizer's final sum and saturation
-(seeds 1 and 3) or a tap RAM output through the write bypass into
-``tap_reg`` (seed 2). At grade 7 it is the tap RAM output on every seed.
+At grade 8 the worst path is the saturation of a Farrow term in
+``farrow_path`` (seeds 1 and 2) or the equalizer's final sum and saturation
+(seed 3). At grade 7 it is the EBR output of the equalizer history through
+its read-during-write select into ``history_reg`` (seeds 1 and 3) or the
+Farrow term saturation (seed 2).
 
 8. Verification
 ---------------
