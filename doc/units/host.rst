@@ -105,7 +105,7 @@ The turnaround gives 16 SCK cycles (320 ns) from edge 6 to edge 22, so the
 margin is 124.5 ns. At the comb floor of 80 MHz the total is 215 ns. In the
 dsp domain (10 ns) the total is 180 ns. The testbench measures the slowest
 answer at 7 SCK cycles for the dsp domain, with a unit answering in four
-cycles, and at 6 for the comb domain.
+cycles, and at 7 for the comb domain.
 
 3.2 Writes
 ~~~~~~~~~~
@@ -168,7 +168,9 @@ ignored. The following details are not visible from the register map.
 * ``FE_SPI`` bit 8 reads ``fe_spi_miso`` through a two-stage synchronizer.
 * ``host_irq`` is registered and is ``IRQ_ENABLE`` and any ``EVENT`` bit.
 
-``comb_regs`` returns the signed fields sign-extended to 32 bits.
+``comb_regs`` registers its bus and decode in the same way, so a comb
+register write takes effect and its acknowledge arrives three comb cycles
+after the strobe. It returns the signed fields sign-extended to 32 bits.
 
 4.3 Ordering
 ~~~~~~~~~~~~
@@ -320,7 +322,7 @@ Unit              Clock         Target     Reached   LUT4  FF
 ================  ============  =========  ========  ====  ====
 ``qspi_slave``    ``qspi_sck``  67 MHz     143 MHz   242   165
 ``host_regs``     dsp           133 MHz    225 MHz   537   361
-``comb_regs``     comb          120 MHz    204 MHz   451   354
+``comb_regs``     comb          120 MHz    233 MHz   283   450
 ================  ============  =========  ========  ====  ====
 
 The ``qspi_sck`` figure includes the half-cycle paths into the falling-edge

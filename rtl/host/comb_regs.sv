@@ -55,8 +55,7 @@ module comb_regs (
     // Bus register
     // ------------------------------------------------------------------------
     // The bridge sits by the host pins and the registers by the update loop,
-    // so the bus is registered once on its way. The bridge waits up to eight
-    // cycles for the acknowledge, which now comes a cycle later.
+    // so the bus is registered once on its way.
     logic        bus_wr, bus_rd;
     logic [15:0] bus_addr;
     logic [31:0] bus_wdata;
@@ -79,24 +78,66 @@ module comb_regs (
     end
 
     // ========================================================================
-    // Registers
+    // Address decode
     // ========================================================================
+    // The decode is registered as well, so the acknowledge reaches the bridge
+    // three cycles after its bus cycle, within the eight that it waits.
     localparam logic [15:0] ENGINE_CONTROL = 16'h1000;
     localparam logic [15:0] TARGET_DELAY   = 16'h1001;
     localparam logic [15:0] WINDOWS        = 16'h1010;
 
+    logic        write_control, write_target;
+    logic [3:0]  write_offset, write_fit, write_center;
+    logic        read_control, read_target, read_windows;
+    logic [3:0]  read_offset, read_fit, read_center;
+    logic        access_hit;
+    logic [31:0] write_data;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            write_control <= 1'b0;
+            write_target  <= 1'b0;
+            write_offset  <= '0;
+            write_fit     <= '0;
+            write_center  <= '0;
+            read_control  <= 1'b0;
+            read_target   <= 1'b0;
+            read_windows  <= 1'b0;
+            read_offset   <= '0;
+            read_fit      <= '0;
+            read_center   <= '0;
+            access_hit    <= 1'b0;
+        end else begin
+            write_control <= bus_wr && bus_addr == ENGINE_CONTROL;
+            write_target  <= bus_wr && bus_addr == TARGET_DELAY;
+            read_control  <= bus_rd && bus_addr == ENGINE_CONTROL;
+            read_target   <= bus_rd && bus_addr == TARGET_DELAY;
+            read_windows  <= bus_rd && bus_addr == WINDOWS;
+            for (int i = 0; i < 4; i++) begin
+                write_offset[i] <= bus_wr && bus_addr == 16'h1004 + 16'(i);
+                write_fit[i]    <= bus_wr && bus_addr == 16'h1008 + 16'(i);
+                write_center[i] <= bus_wr && bus_addr == 16'h100C + 16'(i);
+                read_offset[i]  <= bus_rd && bus_addr == 16'h1004 + 16'(i);
+                read_fit[i]     <= bus_rd && bus_addr == 16'h1008 + 16'(i);
+                read_center[i]  <= bus_rd && bus_addr == 16'h100C + 16'(i);
+            end
+            access_hit <= (bus_wr || bus_rd) && (bus_addr == ENGINE_CONTROL || bus_addr == TARGET_DELAY
+                          || bus_addr >= 16'h1004 && bus_addr <= WINDOWS);
+        end
+    end
+
+    always_ff @(posedge clk) write_data <= bus_wdata;
+
+    // ========================================================================
+    // Registers
+    // ========================================================================
     logic [8:0]  engine_control;
     logic [13:0] offset [4];
     logic [17:0] fit [4];
     logic [17:0] center [4];
-    logic        own_hit;
-    logic [1:0]  entry;
 
     assign loop_gain_shift   = engine_control[2:0];
     assign phase_loop_enable = engine_control[8];
-    assign entry             = bus_addr[1:0];
-    assign own_hit           = bus_addr == ENGINE_CONTROL || bus_addr == TARGET_DELAY
-                            || (bus_addr >= 16'h1004 && bus_addr <= WINDOWS);
 
     for (genvar i = 0; i < 4; i++) begin : g_pack
         assign tone_offset[14*i +: 14]   = offset[i];
@@ -113,17 +154,28 @@ module comb_regs (
                 fit[i]    <= '0;
                 center[i] <= '0;
             end
-        end else if (bus_wr) begin
-            case (bus_addr[15:2])
-                14'h0400: begin
-                    if (bus_addr[1:0] == 2'd0) engine_control <= {bus_wdata[8], 5'd0, bus_wdata[2:0]};
-                    if (bus_addr[1:0] == 2'd1) target_delay   <= bus_wdata[23:0];
-                end
-                14'h0401: offset[entry] <= bus_wdata[13:0];
-                14'h0402: fit[entry]    <= bus_wdata[17:0];
-                14'h0403: center[entry] <= bus_wdata[17:0];
-                default: ;
-            endcase
+        end else begin
+            if (write_control) engine_control <= {write_data[8], 5'd0, write_data[2:0]};
+            if (write_target)  target_delay   <= write_data[23:0];
+            for (int i = 0; i < 4; i++) begin
+                if (write_offset[i]) offset[i] <= write_data[13:0];
+                if (write_fit[i])    fit[i]    <= write_data[17:0];
+                if (write_center[i]) center[i] <= write_data[17:0];
+            end
+        end
+    end
+
+    // read data as an OR of the selected registers
+    logic [31:0] read_data;
+
+    always_comb begin
+        read_data = ({32{read_control}} & {23'd0, engine_control})
+                  | ({32{read_target}}  & {8'd0, target_delay})
+                  | ({32{read_windows}} & windows);
+        for (int i = 0; i < 4; i++) begin
+            read_data |= {32{read_offset[i]}} & 32'(signed'(offset[i]));
+            read_data |= {32{read_fit[i]}}    & 32'(signed'(fit[i]));
+            read_data |= {32{read_center[i]}} & 32'(signed'(center[i]));
         end
     end
 
@@ -132,21 +184,8 @@ module comb_regs (
             own_ack   <= 1'b0;
             own_rdata <= '0;
         end else begin
-            own_ack   <= (bus_wr || bus_rd) && own_hit;
-            own_rdata <= '0;
-            if (bus_rd) begin
-                case (bus_addr[15:2])
-                    14'h0400: begin
-                        if (bus_addr[1:0] == 2'd0) own_rdata <= {23'd0, engine_control};
-                        if (bus_addr[1:0] == 2'd1) own_rdata <= {8'd0, target_delay};
-                    end
-                    14'h0401: own_rdata <= 32'(signed'(offset[entry]));
-                    14'h0402: own_rdata <= 32'(signed'(fit[entry]));
-                    14'h0403: own_rdata <= 32'(signed'(center[entry]));
-                    14'h0404: if (bus_addr[1:0] == 2'd0) own_rdata <= windows;
-                    default: ;
-                endcase
-            end
+            own_ack   <= access_hit;
+            own_rdata <= read_data;
         end
     end
 
