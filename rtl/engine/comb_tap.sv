@@ -259,7 +259,7 @@ module comb_tap #(
 
     always_ff @(posedge clk_dsp) crossing_word <= fifo_word;
 
-    cdc_fifo #(.WIDTH(74), .DEPTH_LOG2(5), .FULL_AHEAD(1)) u_crossing (
+    cdc_fifo #(.WIDTH(74), .DEPTH_LOG2(5), .FULL_AHEAD(1), .READ_AHEAD(1'b1)) u_crossing (
         .wr_clk       (clk_dsp),
         .wr_rst       (rst_dsp),
         .wr_en        (crossing_write),

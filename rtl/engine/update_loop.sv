@@ -239,7 +239,7 @@ module update_loop #(
         .rd_level     ()
     );
 
-    cdc_fifo #(.WIDTH(40), .DEPTH_LOG2(3)) u_status_fifo (
+    cdc_fifo #(.WIDTH(40), .DEPTH_LOG2(3), .READ_AHEAD(1'b1)) u_status_fifo (
         .wr_clk       (clk_dsp),
         .wr_rst       (rst_fifo_dsp),
         .wr_en        (status_write),
