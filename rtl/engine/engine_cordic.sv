@@ -50,6 +50,7 @@ module engine_cordic (
     logic [4:0]         step_add_stage;
     logic [17:0]        alpha_add_stage;
     logic [5:0]         count;
+    logic               count_zero;
     logic               running;
     logic signed [19:0] result [2];
 
@@ -84,6 +85,8 @@ module engine_cordic (
     // step, and without keep Yosys merges their control into one copy that
     // drives both shifters. The angle of the add stage is looked up when its
     // step is loaded, so alpha_add_stage always equals alpha(step_add_stage).
+    // count_zero is loaded with count and always equals count == 0, so the
+    // first-step select of the add stage comes from one register.
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -91,6 +94,7 @@ module engine_cordic (
             running          <= 1'b0;
             done             <= 1'b0;
             count            <= '0;
+            count_zero       <= 1'b1;
             step_shift_stage <= '0;
             step_add_stage   <= '0;
             alpha_add_stage  <= alpha(5'd0);
@@ -100,15 +104,17 @@ module engine_cordic (
             if (load) begin
                 running          <= 1'b1;
                 count            <= '0;
+                count_zero       <= 1'b1;
                 step_shift_stage <= '0;
                 step_add_stage   <= '0;
                 alpha_add_stage  <= alpha(5'd0);
             end else if (running) begin
                 step_add_stage  <= step_shift_stage;
                 alpha_add_stage <= alpha(step_shift_stage);
-                if (count == '0) step_shift_stage <= '0;
-                else             step_shift_stage <= step_add_stage + 1'b1;
-                count <= count + 1'b1;
+                if (count_zero) step_shift_stage <= '0;
+                else            step_shift_stage <= step_add_stage + 1'b1;
+                count      <= count + 1'b1;
+                count_zero <= 6'(count + 1'b1) == '0;
                 if (count == 6'(2 * STEPS + 1)) begin
                     running <= 1'b0;
                     done    <= 1'b1;
@@ -147,7 +153,7 @@ module engine_cordic (
             y_shifted   <= y_shift_stage >>> step_shift_stage;
 
             // add stage
-            if (count == '0) begin
+            if (count_zero) begin
                 // tone 1 waits one cycle so both tones enter the loop in step
                 x_shift_stage <= x_add_stage;
                 y_shift_stage <= y_add_stage;

@@ -82,6 +82,16 @@ module engine_lane #(
         index_d3 <= index_d2;
     end
 
+    // own copies of the index for the two rotation accumulators
+    (* keep *) logic [1:0] rot_index_i;
+    (* keep *) logic [1:0] rot_index_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        rot_index_i <= index_d2;
+        rot_index_q <= index_d2;
+    end
+
     // ========================================================================
     // Tables
     // ========================================================================
@@ -195,12 +205,12 @@ module engine_lane #(
             end
             // the rounding constant of rnd(., 17) enters with the first product
             USE_ROT_COS: begin
-                rot_i[index_d3] <= 37'(product[0]) + 37'sd65536;
-                rot_q[index_d3] <= 37'(product[1]) + 37'sd65536;
+                rot_i[rot_index_i] <= 37'(product[0]) + 37'sd65536;
+                rot_q[rot_index_q] <= 37'(product[1]) + 37'sd65536;
             end
             USE_ROT_SIN: begin
-                rot_i[index_d3] <= rot_i[index_d3] + 37'(product[0]);
-                rot_q[index_d3] <= rot_q[index_d3] - 37'(product[1]);
+                rot_i[rot_index_i] <= rot_i[rot_index_i] + 37'(product[0]);
+                rot_q[rot_index_q] <= rot_q[rot_index_q] - 37'(product[1]);
             end
             default: ;
         endcase
