@@ -312,6 +312,22 @@ the write enable and the two register enables, and the entry multiplexer is
 one cycle away from the FIFO memory. Entries reach the FIFO one cycle later
 than they are formed.
 
+The status decode is kept off the wide enables. The valid bit of the status
+register already excludes an entry popped in the cycle that raises the
+protocol error, and the entry kind is decoded from the FIFO head into
+registers beside the word, so no take signal depends on the error flag.
+Three copies of that flag stop the front stage, ``front_mask`` and the
+entry output, and the flag itself drives only the FIFO pop. The ``OUTCOME``
+match is compared against the FIFO head and the back-stage record of the
+next cycle, and the epoch ``last + 1`` is a register loaded with
+``last``. The front stage decides in ``F_MATCH`` on a registered flag that
+the matched lanes are not empty. The two cycles before a decision are
+``F_MATCH`` as well, so no window end loads the front registers across the
+last edge, and the flag is reduced a cycle early from the correlator's
+lanes of the next cycle less the cancel mask and the lanes of an
+``UNTRAINED`` entry taken in that cycle. Each value equals the logic it
+replaces in every cycle, and the match flag wherever the decision reads it.
+
 6. Distributor
 --------------
 
@@ -375,6 +391,10 @@ subset samples        dsp to comb   74      32     ``rst_dsp_comb``, ``rst_comb`
 coefficient entries   comb to dsp   48      16     ``rst_comb``, ``rst_dsp_comb``
 status entries        dsp to comb   40      8      ``rst_dsp_comb``, ``rst_comb``
 ====================  ============  ======  =====  ==================================
+
+The subset and status FIFOs are built with ``READ_AHEAD``, so their empty
+flag and head word reach the correlator and the engine from registers, with
+the same values as the unregistered forms wherever a word is read.
 
 ``rst_dsp_comb`` is the dsp-side copy of the comb reset from ``reset_ctrl``,
 asserted with every comb or dsp reset and released three dsp cycles after
@@ -568,7 +588,7 @@ script then flips one bit of one expected tap word and requires the lane
 test to fail on it, and it runs the stalled tap test on a copy of the tap
 built with ``FULL_AHEAD = 0`` and requires a refused write.
 
-The loop testbench also checks four registers against the logic that they
+The loop testbench also checks these registers against the logic that they
 replace, in every cycle of every loop test. They are listed below.
 
 =============================  ===============================================
@@ -579,11 +599,24 @@ Register                       Must equal
                                ``closed_tag`` and ``closed_target``
 ``front_mask_any``             ``front_mask != 0``
 ``read_row``                   ``row``
+``take``                       status pop of the cycle before, and no
+                               protocol error
+``kind_*``                     decode of ``status_word[39:37]``
+``outcome_match``              ``outstanding``, and tag and epoch of
+                               ``status_word`` equal to the back-stage record
+``epoch_following``            ``epoch_last + 1``
+``front_halt`` and copies      ``protocol_error``
+``match_any``                  ``match_lanes != 0``, in the decision cycles of
+                               ``F_MATCH`` only
+``count_zero`` (CORDIC)        ``count == 0``
+``rot_index_i``, ``_q``        ``index_d3``
 =============================  ===============================================
 
 The script builds the plain loop test on a copy of the distributor whose
 early ``APPLY`` compare ignores the record loaded at a window start, and it
-requires the ``record_equal`` check to fail. The plain test catches that
+requires the ``record_equal`` check to fail, and on a copy of the engine
+whose following epoch is not advanced by ``SYNC_DONE``, on which the
+``epoch_following`` check must fail. The plain test catches that
 copy in a single cycle, because the FIFO's head seldom holds a word that
 matches either record at a window start, so the check of the record load is
 thin and a formal proof of it has not been made.

@@ -61,9 +61,9 @@ module update_engine #(
     // Status entries
     // ========================================================================
     logic       take;
-    logic [2:0] kind;
     logic       synced;
     logic       take_window, take_outcome, take_untrained, take_sync, take_sync_done;
+    logic       entry_error;
     logic       outcome_match;
 
     // tables
@@ -71,34 +71,45 @@ module update_engine #(
     logic [63:0] lane_restart;
     logic [63:0] front_mask;
     logic [63:0] pending_mask;
-    logic [7:0]  epoch_last;
+    logic [7:0]  epoch_last, epoch_following;
 
     // back stage
     logic        coef_hold;
     logic        outstanding;
+    logic        back_done;
     logic [1:0]  back_tag;
     logic [7:0]  back_epoch;
 
     // Entries are registered once after the FIFO, off its Gray pointer path.
-    logic        status_valid;
+    // take is the valid bit of that register with the error stop applied, so
+    // an entry popped in the cycle that raises protocol_error is dropped here
+    // and the error flag stays off every decode below. The kind is decoded
+    // from the FIFO head into registers beside the word.
     logic [39:0] status_word;
+    logic        kind_window, kind_outcome, kind_untrained, kind_sync, kind_sync_done;
+
+    assign status_pop  = !status_empty && !protocol_error;
+    assign entry_error = take && !(take_window || take_outcome || take_untrained || take_sync || take_sync_done);
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) status_valid <= 1'b0;
-        else     status_valid <= status_pop;
+        if (rst) take <= 1'b0;
+        else     take <= status_pop && !entry_error;
     end
 
-    always_ff @(posedge clk) status_word <= status_entry;
+    always_ff @(posedge clk) begin
+        status_word    <= status_entry;
+        kind_window    <= status_entry[39:37] == WINDOW_END;
+        kind_outcome   <= status_entry[39:37] == OUTCOME;
+        kind_untrained <= status_entry[39:37] == UNTRAINED;
+        kind_sync      <= status_entry[39:37] == SYNC;
+        kind_sync_done <= status_entry[39:37] == SYNC_DONE;
+    end
 
-    assign status_pop     = !status_empty && !protocol_error;
-    assign take           = status_valid && !protocol_error;
-    assign kind           = status_word[39:37];
-    assign take_window    = take && synced && kind == WINDOW_END;
-    assign take_outcome   = take && synced && kind == OUTCOME && outcome_match;
-    assign take_untrained = take && synced && kind == UNTRAINED;
-    assign take_sync      = take && !synced && kind == SYNC;
-    assign take_sync_done = take && !synced && kind == SYNC_DONE;
-    assign outcome_match  = outstanding && status_word[35:34] == back_tag && status_word[7:0] == back_epoch;
+    assign take_window    = take && synced && kind_window;
+    assign take_outcome   = take && synced && kind_outcome && outcome_match;
+    assign take_untrained = take && synced && kind_untrained;
+    assign take_sync      = take && !synced && kind_sync;
+    assign take_sync_done = take && !synced && kind_sync_done;
 
     function automatic logic [63:0] band_lanes(input logic band, input logic [31:0] lanes);
         return band ? {lanes, 32'd0} : {32'd0, lanes};
@@ -108,10 +119,28 @@ module update_engine #(
         if (rst) begin
             synced         <= 1'b0;
             protocol_error <= 1'b0;
-        end else if (take) begin
-            if (take_sync_done) synced <= 1'b1;
-            if (!(take_window || take_outcome || take_untrained || take_sync || take_sync_done))
-                protocol_error <= 1'b1;
+        end else begin
+            if (take_sync_done) synced         <= 1'b1;
+            if (entry_error)    protocol_error <= 1'b1;
+        end
+    end
+
+    // Copies of protocol_error stop the front stage, the front mask and the
+    // entry output, so the flag itself drives only the FIFO pop.
+    (* keep *) logic front_halt;
+    (* keep *) logic mask_halt;
+    (* keep *) logic send_halt;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            front_halt <= 1'b0;
+            mask_halt  <= 1'b0;
+            send_halt  <= 1'b0;
+        end else if (entry_error) begin
+            front_halt <= 1'b1;
+            mask_halt  <= 1'b1;
+            send_halt  <= 1'b1;
         end
     end
 
@@ -200,20 +229,52 @@ module update_engine #(
 
     assign back_commit = front_state == F_BACK && !front_abort && front_mask_any && back_step == 2'd2
                          && !coef_hold;
+    assign back_done   = front_state == F_BACK && !front_abort && back_step == 2'd2 && !coef_hold && !front_halt;
+
+    // The outcome match is compared against the head of the FIFO, which is
+    // the next status word, and against the back-stage record of the next
+    // cycle. It equals outstanding && the tag and epoch compare in every cycle.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)            outcome_match <= 1'b0;
+        else if (back_done) outcome_match <= status_entry[35:34] == front_tag && status_entry[7:0] == epoch_following;
+        else                outcome_match <= outstanding && !take_outcome
+                                             && status_entry[35:34] == back_tag && status_entry[7:0] == back_epoch;
+    end
+
+    // match_any is used only where F_MATCH decides (F_MATCH and window_ready).
+    // The two cycles before are F_MATCH too, so no window end loads the front
+    // registers across the last edge. Only a correlator window end and an
+    // untrained entry can then change match_lanes, and the flag is reduced a
+    // cycle early with both folded in.
+    logic [63:0] lanes_ahead;
+    logic [1:0]  band_any, band_kept, band_untrained;
+
+    assign lanes_ahead = (window_done ? window_lanes : corr_lanes) & ~front_cancel;
+
+    for (genvar b = 0; b < 2; b++) begin : g_band_any
+        assign band_any[b]       = lanes_ahead[32*b +: 32] != '0;
+        assign band_kept[b]      = (lanes_ahead[32*b +: 32] & ~status_word[31:0]) != '0;
+        assign band_untrained[b] = take_untrained && status_word[32] == 1'(b);
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) match_any <= 1'b0;
+        else     match_any <= front_good[0] && (band_untrained[0] ? band_kept[0] : band_any[0])
+                              || front_good[1] && (band_untrained[1] ? band_kept[1] : band_any[1]);
+    end
 
     // front_mask is formed apart, so its non-zero flag can be registered
     // with it instead of reducing 64 bits in front of the back stage. The
     // flag is reduced from each source of the mask beside the selection, so
     // the status decode reaches only the last multiplexer. It relies on
     // front_mask_any being equal to front_mask != 0 in every cycle.
-    assign match_any      = match_lanes != '0;
     assign match_kept_any = (match_lanes & ~untrained_lanes) != '0;
     assign front_kept_any = (front_mask & ~untrained_lanes) != '0;
 
     always_comb begin
         front_mask_next     = front_mask;
         front_mask_next_any = front_mask_any;
-        if (!protocol_error) begin
+        if (!mask_halt) begin
             if (front_state == F_MATCH && !(front_abort || front_good == '0 || window_passed) && window_ready) begin
                 front_mask_next     = match_lanes;
                 front_mask_next_any = match_any;
@@ -237,29 +298,28 @@ module update_engine #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            front_state  <= F_IDLE;
-            held_valid   <= 1'b0;
-            held_tag     <= '0;
-            held_good    <= '0;
-            held_target  <= '0;
-            front_tag    <= '0;
-            front_good   <= '0;
-            front_target <= '0;
-            front_abort  <= 1'b0;
-            window_cancel <= '0;
-            held_cancel  <= '0;
-            front_cancel <= '0;
-            discarded    <= '0;
-            completed    <= '0;
-            pending_mask <= '0;
-            lane_bank    <= '0;
-            lane_restart <= '0;
-            epoch_last   <= '0;
-            outstanding  <= 1'b0;
-            back_tag     <= '0;
-            back_epoch   <= '0;
-            back_step    <= '0;
-        end else if (!protocol_error) begin
+            front_state     <= F_IDLE;
+            held_valid      <= 1'b0;
+            held_tag        <= '0;
+            held_good       <= '0;
+            held_target     <= '0;
+            front_tag       <= '0;
+            front_good      <= '0;
+            front_target    <= '0;
+            front_abort     <= 1'b0;
+            window_cancel   <= '0;
+            held_cancel     <= '0;
+            front_cancel    <= '0;
+            pending_mask    <= '0;
+            lane_bank       <= '0;
+            lane_restart    <= '0;
+            epoch_last      <= '0;
+            epoch_following <= 8'd1;
+            outstanding     <= 1'b0;
+            back_tag        <= '0;
+            back_epoch      <= '0;
+            back_step       <= '0;
+        end else if (!front_halt) begin
             // lane state after a crossing reset
             if (take_sync) begin
                 if (status_word[33]) begin
@@ -270,7 +330,10 @@ module update_engine #(
                     else                  lane_bank[31:0]  <= status_word[31:0];
                 end
             end
-            if (take_sync_done) epoch_last <= status_word[7:0];
+            if (take_sync_done) begin
+                epoch_last      <= status_word[7:0];
+                epoch_following <= status_word[7:0] + 8'd1;
+            end
 
             // window ends: lanes untrained since the previous window end are left out
             if (take_window) begin
@@ -305,7 +368,6 @@ module update_engine #(
                     held_target <= status_word[31:0];
                     held_cancel <= window_cancel;
                     front_abort <= 1'b1;
-                    discarded   <= discarded + 16'd1;
                 end
             end
 
@@ -326,11 +388,9 @@ module update_engine #(
                 F_MATCH: begin
                     if (front_abort || front_good == '0 || window_passed) begin
                         front_state <= F_IDLE;
-                        discarded   <= discarded + 16'd1;
                     end else if (window_ready) begin
                         if (!corr_complete || !match_any) begin
                             front_state <= F_IDLE;
-                            discarded   <= discarded + 16'd1;
                         end else begin
                             front_state <= F_LANES;
                         end
@@ -341,7 +401,6 @@ module update_engine #(
                     if (lanes_done && pipeline_idle) begin
                         if (front_abort) begin
                             front_state <= F_IDLE;
-                            discarded   <= discarded + 16'd1;
                         end else begin
                             front_state <= F_BACK;
                             back_step   <= '0;
@@ -353,18 +412,15 @@ module update_engine #(
                 F_BACK: begin
                     if (front_abort) begin
                         front_state <= F_IDLE;
-                        discarded   <= discarded + 16'd1;
                     end else if (!front_mask_any && back_step == '0) begin
                         front_state <= F_IDLE;
-                        discarded   <= discarded + 16'd1;
                     end else if ((!outstanding || back_step != '0) && !coef_hold) begin
                         back_step <= back_step + 1'b1;
                         if (back_step == 2'd2) begin
                             front_state  <= F_IDLE;
-                            completed    <= completed + 16'd1;
                             outstanding  <= 1'b1;
                             back_tag     <= front_tag;
-                            back_epoch   <= epoch_last + 8'd1;
+                            back_epoch   <= epoch_following;
                             pending_mask <= front_mask;
                         end
                     end
@@ -385,7 +441,10 @@ module update_engine #(
                     lane_bank[63:32]    <= lane_bank[63:32] ^ pending_mask[63:32];
                     lane_restart[63:32] <= lane_restart[63:32] & ~pending_mask[63:32];
                 end
-                if (status_word[33:32] != '0) epoch_last <= status_word[7:0];
+                if (status_word[33:32] != '0) begin
+                    epoch_last      <= status_word[7:0];
+                    epoch_following <= status_word[7:0] + 8'd1;
+                end
             end
 
             // an entry taken in the cycle of a table update applies to the new value
@@ -396,6 +455,29 @@ module update_engine #(
                 front_cancel  <= front_cancel | untrained_lanes;
                 if (held_valid) held_cancel <= held_cancel | untrained_lanes;
             end
+        end
+    end
+
+    // Window counts. The window ends are decoded beside the state update, so
+    // the counter enables do not follow the next-state logic. A cycle in
+    // which a held window is abandoned and the front stage discards its own
+    // counts one discard.
+    logic discard;
+
+    assign discard = !front_halt
+                     && (take_window && front_busy && held_valid
+                         || front_state == F_MATCH && (front_abort || front_good == '0 || window_passed
+                                                       || window_ready && (!corr_complete || !match_any))
+                         || front_state == F_LANES && lanes_done && pipeline_idle && front_abort
+                         || front_state == F_BACK && (front_abort || !front_mask_any && back_step == '0));
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            discarded <= '0;
+            completed <= '0;
+        end else begin
+            if (discard)   discarded <= discarded + 16'd1;
+            if (back_done) completed <= completed + 16'd1;
         end
     end
 
@@ -712,7 +794,7 @@ module update_engine #(
     // The entry is formed whether or not it is sent, so the send
     // conditions do not reach its 48 bits.
     always_comb begin
-        send = !protocol_error && !coef_hold
+        send = !send_halt && !coef_hold
                && (lane_state == L_WRITE || front_state == F_BACK && !front_abort && front_mask_any
                    && (!outstanding || back_step != '0));
         if (lane_state == L_WRITE) begin
@@ -721,7 +803,7 @@ module update_engine #(
             case (back_step)
                 2'd0:    send_entry = {2'b01, 1'b0, 1'b0, 12'd0, front_mask[31:0]};
                 2'd1:    send_entry = {2'b01, 1'b0, 1'b1, 12'd0, front_mask[63:32]};
-                default: send_entry = {2'b10, 4'd0, front_tag, epoch_last + 8'd1, front_target};
+                default: send_entry = {2'b10, 4'd0, front_tag, epoch_following, front_target};
             endcase
         end
     end
@@ -736,7 +818,7 @@ module update_engine #(
     logic [47:0] out_entry, spare_entry;
 
     assign coef_hold  = spare_valid;
-    assign coef_write = out_valid && !coef_full && !protocol_error;
+    assign coef_write = out_valid && !coef_full && !send_halt;
     assign coef_entry = out_entry;
 
     always_ff @(posedge clk or posedge rst) begin

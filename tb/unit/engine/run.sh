@@ -63,6 +63,15 @@ if cmp -s rtl/engine/coef_distributor.sv "$out/plant/coef_distributor.sv"; then
 fi
 engine=($(ls rtl/engine/*.sv | grep -v '/coef_distributor\.sv$') "$out/plant/coef_distributor.sv")
 build loop_plant tb_update_loop -GL=24
+
+# Planted fault: the following epoch is not advanced by a SYNC_DONE entry
+sed "0,/epoch_following <= status_word\[7:0\] + 8'd1;/s//epoch_following <= status_word[7:0];/" \
+    rtl/engine/update_engine.sv > "$out/plant/update_engine.sv"
+if cmp -s rtl/engine/update_engine.sv "$out/plant/update_engine.sv"; then
+    echo "FAIL  plant (epoch_following not found in update_engine.sv)"; exit 1
+fi
+engine=($(ls rtl/engine/*.sv | grep -v '/update_engine\.sv$') "$out/plant/update_engine.sv")
+build loop_plant_epoch tb_update_loop -GL=24
 engine=(rtl/engine/*.sv)
 
 # ----------------------------------------------------------------------------
@@ -134,6 +143,15 @@ if grep -q "^FAIL  registered APPLY match" "$out/plant_record.log"; then
     echo "PASS  plant_record_load   $(grep -m1 '^FAIL' "$out/plant_record.log")"
 else
     echo "FAIL  plant_record_load (an APPLY match without the loaded record went unnoticed)"
+    status=1
+fi
+
+# The loop test must catch the planted fault in its registered status checks.
+"$out/loop_plant_epoch/tb" +dir="$out/loop_plain" +scenario=plain > "$out/plant_epoch.log" 2>&1
+if grep -q "^FAIL  following epoch" "$out/plant_epoch.log"; then
+    echo "PASS  plant_following_epoch   $(grep -m1 '^FAIL' "$out/plant_epoch.log")"
+else
+    echo "FAIL  plant_following_epoch (a stale following epoch went unnoticed)"
     status=1
 fi
 

@@ -238,6 +238,59 @@ module tb_update_loop #(
         end
     end
 
+    // registered status decodes of the engine against the logic they replace
+    logic engine_checked = 1'b0;
+    logic status_popped  = 1'b0;
+
+    always_ff @(posedge clk_comb) begin
+        engine_checked <= !dut.u_engine.rst;
+        status_popped  <= !dut.u_engine.rst && dut.u_engine.status_pop;
+        if (engine_checked && !dut.u_engine.rst) begin
+            if (dut.u_engine.take !== (status_popped && !dut.u_engine.protocol_error)) begin
+                $display("FAIL  registered status take differs from pop and error at cycle %0d", cycle);
+                errors++;
+            end
+            if ({dut.u_engine.kind_window, dut.u_engine.kind_outcome, dut.u_engine.kind_untrained,
+                 dut.u_engine.kind_sync, dut.u_engine.kind_sync_done}
+                !== {dut.u_engine.status_word[39:37] == 3'd0, dut.u_engine.status_word[39:37] == 3'd1,
+                     dut.u_engine.status_word[39:37] == 3'd2, dut.u_engine.status_word[39:37] == 3'd3,
+                     dut.u_engine.status_word[39:37] == 3'd4}) begin
+                $display("FAIL  registered status kind differs from the word at cycle %0d", cycle);
+                errors++;
+            end
+            if (dut.u_engine.outcome_match !== (dut.u_engine.outstanding
+                    && dut.u_engine.status_word[35:34] == dut.u_engine.back_tag
+                    && dut.u_engine.status_word[7:0] == dut.u_engine.back_epoch)) begin
+                $display("FAIL  registered outcome match differs from its compare at cycle %0d", cycle);
+                errors++;
+            end
+            if (dut.u_engine.epoch_following !== dut.u_engine.epoch_last + 8'd1) begin
+                $display("FAIL  following epoch differs from the last epoch at cycle %0d", cycle);
+                errors++;
+            end
+            if ({dut.u_engine.front_halt, dut.u_engine.mask_halt, dut.u_engine.send_halt}
+                !== {3{dut.u_engine.protocol_error}}) begin
+                $display("FAIL  halt copy differs from the protocol error at cycle %0d", cycle);
+                errors++;
+            end
+            if (dut.u_engine.u_cordic0.count_zero !== (dut.u_engine.u_cordic0.count == '0)
+                || dut.u_engine.u_cordic1.count_zero !== (dut.u_engine.u_cordic1.count == '0)) begin
+                $display("FAIL  CORDIC first-step flag differs from its count at cycle %0d", cycle);
+                errors++;
+            end
+            if (dut.u_engine.u_lane.rot_index_i !== dut.u_engine.u_lane.index_d3
+                || dut.u_engine.u_lane.rot_index_q !== dut.u_engine.u_lane.index_d3) begin
+                $display("FAIL  rotation index copy differs from the index at cycle %0d", cycle);
+                errors++;
+            end
+            if (dut.u_engine.front_state == 3'd1 && dut.u_engine.window_ready
+                && dut.u_engine.match_any !== (dut.u_engine.match_lanes != '0)) begin
+                $display("FAIL  registered window match differs from its lanes at cycle %0d", cycle);
+                errors++;
+            end
+        end
+    end
+
     // registered APPLY match against the record, from the second edge on
     logic record_checked = 1'b0;
 
