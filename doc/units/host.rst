@@ -322,7 +322,7 @@ Unit              Clock         Target     Reached   LUT4  FF
 ================  ============  =========  ========  ====  ====
 ``qspi_slave``    ``qspi_sck``  67 MHz     143 MHz   242   165
 ``host_regs``     dsp           133 MHz    225 MHz   537   361
-``comb_regs``     comb          120 MHz    233 MHz   283   450
+``comb_regs``     comb          120 MHz    261 MHz   283   450
 ================  ============  =========  ========  ====  ====
 
 The ``qspi_sck`` figure includes the half-cycle paths into the falling-edge

@@ -121,8 +121,9 @@ module comb_regs (
                 read_fit[i]     <= bus_rd && bus_addr == 16'h1008 + 16'(i);
                 read_center[i]  <= bus_rd && bus_addr == 16'h100C + 16'(i);
             end
-            access_hit <= (bus_wr || bus_rd) && (bus_addr == ENGINE_CONTROL || bus_addr == TARGET_DELAY
-                          || bus_addr >= 16'h1004 && bus_addr <= WINDOWS);
+            // 1000h, 1001h and 1004h to 1010h, without a magnitude compare
+            access_hit <= (bus_wr || bus_rd) && (bus_addr[15:4] == 12'h100 && bus_addr[3:1] != 3'b001
+                                                 || bus_addr == WINDOWS);
         end
     end
 
