@@ -509,9 +509,9 @@ Module                  LUT4   CCU2C  EBR   MULT  DPR16  FF
 ``comb_correlator``     3310   377    14    12    12     4238
 ``engine_cordic``       1042   162    0     0     0      455
 ``engine_lane``         1907   587    3     2     0      1826
-``update_engine``       6155   953    3     2     80     4126
+``update_engine``       6392   953    3     2     80     4136
 ``coef_distributor``    1773   107    0     0     0      1494
-``update_loop``         12014  1486   17    14    190    10394
+``update_loop``         12269  1489   17    14    190    10527
 ======================  =====  =====  ====  ====  =====  ======
 
 The correlator and engine together take 9465 LUT4, 1330 CCU2C, 17 EBR and
@@ -527,9 +527,10 @@ The maximum frequencies are listed below. The comb-domain units must reach
 120 MHz at grade 8, the dsp-domain units 133 MHz. The figures and
 resources of ``comb_tap``, ``coef_distributor`` and ``update_loop`` were
 made at commit ``842a7f7``, which registers the period decodes where they
-are used. Those of ``engine_cordic``, ``engine_lane`` and
-``update_engine`` were made on the retimed sources that followed commit
-``0c3e141``, the others at commit ``65d054e``.
+are used, except those of ``update_engine`` and ``update_loop``, which
+were made with the registered status decode of section 5. Those of
+``engine_cordic`` and ``engine_lane`` were made on the retimed sources that
+followed commit ``0c3e141``, the others at commit ``65d054e``.
 
 ======================  ===========  ======  =========================
 Module                  Clock        Target  Grade 8, seeds 1 to 3 (MHz)
@@ -539,20 +540,27 @@ Module                  Clock        Target  Grade 8, seeds 1 to 3 (MHz)
 ``comb_correlator``     comb         120     158.5, 156.9, 165.0
 ``engine_cordic``       comb         120     183.2, 180.6, 180.7
 ``engine_lane``         comb         120     146.6, 156.0, 149.6
-``update_engine``       comb         120     136.6, 136.2, 130.1
+``update_engine``       comb         120     148.5, 152.6, 150.4
 ``coef_distributor``    dsp          133     162.0, 158.0, 145.8
-``update_loop``         dsp          133     140.7, 152.7, 144.7
-``update_loop``         comb         120     133.2, 125.2, 122.7
+``update_loop``         dsp          133     144.0, 137.0, 139.7
+``update_loop``         comb         120     **112.7**, 141.0, 129.6
 ======================  ===========  ======  =========================
 
-Every unit meets its targets on the three seeds. The dsp side of
-``update_loop`` is limited on every seed by the early ``APPLY`` compare
-into ``record_equal``, from the quarter decode through the target adder or
-from the coefficient FIFO's read pointer. The comb side is limited by a
-different path on each seed: the correlator's fill stage, the angle stage
-of a CORDIC and the coefficient FIFO's full flag into the enable of the
-engine's spare entry register. These paths have 2.9 ns or less of logic
-and 4.2 to 6.5 ns of routing. On seeds 4 to 6 the loop reached 144.5,
+Every unit meets its targets on the three seeds except the comb side of
+``update_loop`` on seed 1, which is limited by the start decision of the
+correlator's phase-cache fill into ``fill_scaled``, with 1.8 ns of logic
+and 7.1 ns of routing through a LUT placed 30 rows away. At grade 7 the
+comb side of ``update_loop`` reaches 104.1, 118.4 and 115.6 MHz, against
+105.5 and 102.3 MHz (seeds 1 and 2) at commit ``ad21e1b``, and
+``update_engine`` alone reaches 128.7, 134.0 and 128.5 MHz, against 118.0
+and 116.6 MHz. In the run at commit ``842a7f7``,
+the dsp side of ``update_loop`` was limited on every seed by the early
+``APPLY`` compare into ``record_equal``, from the quarter decode through
+the target adder or from the coefficient FIFO's read pointer. The comb side
+was limited by a different path on each seed: the correlator's fill stage,
+the angle stage of a CORDIC and the coefficient FIFO's full flag into the
+enable of the engine's spare entry register. These paths have 2.9 ns or
+less of logic and 4.2 to 6.5 ns of routing. On seeds 4 to 6 the loop reached 144.5,
 136.5 and 133.5 MHz (dsp) and 128.7, 121.4 and 124.0 MHz (comb), where
 the sources before the period decodes gave 132.6, 136.7 and 135.7 MHz and
 121.9, 124.3 and 126.0 MHz. Before the retiming of sections 4 to 6, the
