@@ -35,6 +35,8 @@ module clock_monitor #(
         logic        gap_hit;
         logic        gate_end;
         logic [15:0] counted;
+        logic        edge_now;
+        logic        count_ok;
 
         // The divider has its own reset, because it must keep running while
         // its ADC domain is held in reset during a loss.
@@ -59,7 +61,13 @@ module clock_monitor #(
 
         assign gap_hit  = gap == 8'(GAP_CYCLES);
         assign gate_end = gate == 17'(GATE_CYCLES - 1);
-        assign counted  = edges + 16'(divided && !divided_last);
+        assign edge_now = divided && !divided_last;
+        assign counted  = edges + 16'(edge_now);
+
+        // The range test is made on the count before this cycle's edge, so
+        // no adder lies in front of the compares.
+        assign count_ok = edge_now ? edges >= 16'(NOMINAL - TOLERANCE - 1) && edges <= 16'(NOMINAL + TOLERANCE - 1)
+                                   : edges >= 16'(NOMINAL - TOLERANCE) && edges <= 16'(NOMINAL + TOLERANCE);
 
         // Gate restarts at a gap, so a returning clock is qualified exactly
         // one gate after its first edge.
@@ -85,8 +93,7 @@ module clock_monitor #(
                     gate         <= '0;
                     edges        <= '0;
                     adc_count[b] <= 32'(counted);
-                    if (counted >= 16'(NOMINAL - TOLERANCE) && counted <= 16'(NOMINAL + TOLERANCE))
-                        adc_lost[b] <= 1'b0;
+                    if (count_ok) adc_lost[b] <= 1'b0;
                 end else begin
                     gate  <= gate + 1'b1;
                     edges <= counted;
