@@ -98,11 +98,17 @@ module comb_correlator #(
     assign in_period = stage_word[72:69];
     assign in_mask   = 16'((17'd1 << in_period) - 17'd1);
 
+    // The fill's start phase, frame << (13 - P) in 13 bits, is formed as
+    // the word enters the head, so no barrel shift lies behind the fill
+    // start decision.
+    logic [12:0] head_scaled;
+
     always_ff @(posedge clk) begin
         if (stage_move) begin
-            head_bank  <= in_frame[in_period];
-            head_first <= (in_frame & in_mask) == '0;
-            head_last  <= (in_frame & in_mask) == in_mask;
+            head_scaled <= 13'(in_frame << (5'd13 - 5'(in_period)));
+            head_bank   <= in_frame[in_period];
+            head_first  <= (in_frame & in_mask) == '0;
+            head_last   <= (in_frame & in_mask) == in_mask;
         end
     end
 
@@ -138,6 +144,7 @@ module comb_correlator #(
     logic               next_pending;
     logic [15:0]        next_frame;
     logic [3:0]         next_period;
+    logic [12:0]        next_scaled;
     logic               pop_sample;
     logic [15:0]        last_frame;
     logic               last_frame_valid;
@@ -162,6 +169,7 @@ module comb_correlator #(
             next_pending <= 1'b0;
             next_frame   <= '0;
             next_period  <= '0;
+            next_scaled  <= '0;
             for (int k = 0; k < 2; k++) begin
                 cache_valid[k] <= 1'b0;
                 cache_tag[k]   <= '0;
@@ -174,6 +182,7 @@ module comb_correlator #(
                 next_pending <= 1'b1;
                 next_frame   <= head_frame + 16'd1;
                 next_period  <= head_period;
+                next_scaled  <= head_scaled + 13'(13'd1 << (5'd13 - 5'(head_period)));
             end
 
             fill_write <= {fill_write[2:0], 1'b0};
@@ -187,7 +196,7 @@ module comb_correlator #(
                         fill_frame  <= head_frame;
                         fill_period <= head_period;
                         fill_count  <= 4'd12;
-                        fill_scaled <= 13'(head_frame << (5'd13 - 5'(head_period)));
+                        fill_scaled <= head_scaled;
                         cache_valid[head_frame[0]] <= 1'b0;
                         for (int t = 0; t < 4; t++) fill_product[t] <= '0;
                     end else if (next_pending && fill_write == '0) begin
@@ -196,7 +205,7 @@ module comb_correlator #(
                         fill_frame   <= next_frame;
                         fill_period  <= next_period;
                         fill_count   <= 4'd12;
-                        fill_scaled  <= 13'(next_frame << (5'd13 - 5'(next_period)));
+                        fill_scaled  <= next_scaled;
                         cache_valid[next_frame[0]] <= 1'b0;
                         for (int t = 0; t < 4; t++) fill_product[t] <= '0;
                     end
