@@ -124,13 +124,13 @@ module comb_playout #(
     logic [6:0]  write_pointer;
     logic [6:0]  read_pointer;
     logic [6:0]  level;
+    logic        empty;
     logic [6:0]  inflight;
     logic        fifo_clear;
     logic        fifo_write;
     logic        fifo_read;
     logic [35:0] head;
 
-    assign level       = write_pointer - read_pointer;
     assign head        = memory[read_pointer[5:0]];
     assign fetch_level = level;
 
@@ -155,6 +155,23 @@ module comb_playout #(
         end
     end
 
+    // The level is counted beside the pointers, and its zero flag is taken
+    // a cycle ahead, because the underrun test gates every DAC sample.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            level <= '0;
+            empty <= 1'b1;
+        end else if (fifo_clear) begin
+            level <= '0;
+            empty <= 1'b1;
+        end else begin
+            level <= level + 7'(fifo_write) - 7'(fifo_read);
+            if (fifo_write == fifo_read) empty <= level == 7'd0;
+            else if (fifo_read)          empty <= level == 7'd1;
+            else                         empty <= level == 7'h7F;
+        end
+    end
+
     // ========================================================================
     // Sequencer
     // ========================================================================
@@ -162,6 +179,7 @@ module comb_playout #(
 
     state_t      state;
     logic [7:0]  delay_count;
+    logic        delay_done;
     logic [17:0] sample_index;
     logic [17:0] last_sample;
     logic [17:0] phase_sample;
@@ -195,7 +213,7 @@ module comb_playout #(
         else     at_phase <= (sample_index == last_sample ? 18'd0 : sample_index + 1'b1) == phase_sample;
     end
 
-    assign load       = state == PLAY || (state == PREFILL && delay_count == 8'd0);
+    assign load       = state == PLAY || (state == PREFILL && delay_done);
     assign fetch      = load && !sample_index[0];
     assign fifo_read  = load && sample_index[0];
     assign fifo_write = comb_rvalid && (state == PREFILL || state == PLAY);
@@ -210,6 +228,7 @@ module comb_playout #(
         if (rst) begin
             state        <= IDLE;
             delay_count  <= '0;
+            delay_done   <= 1'b1;
             last_sample  <= final_sample(4'd13);
             phase_sample <= start_sample(4'd13);
             last_address <= final_address(4'd13);
@@ -227,10 +246,11 @@ module comb_playout #(
 
             if (comb_grant) read_address <= read_address == last_address ? 17'd0 : read_address + 17'd8;
             if (delay_count != 8'd0) delay_count <= delay_count - 1'b1;
+            delay_done <= delay_count < 8'd2;
 
             // play one sample per cycle, low half of each word first
             if (load) begin
-                if (fetch && level == 7'd0) begin
+                if (fetch && empty) begin
                     state    <= IDLE;
                     underrun <= 1'b1;
                 end else begin
@@ -249,7 +269,7 @@ module comb_playout #(
 
             // A missed prefill is reported as an underrun, although the
             // schedule leaves it no way to happen.
-            if (state == FLUSH && delay_count == 8'd0) begin
+            if (state == FLUSH && delay_done) begin
                 state    <= IDLE;
                 underrun <= 1'b1;
             end
@@ -260,6 +280,7 @@ module comb_playout #(
             end else if (event_seen && !in_phase) begin
                 state        <= FLUSH;
                 delay_count  <= 8'(START_DELAY - 1);
+                delay_done   <= START_DELAY == 1;
                 last_sample  <= final_sample(period_sync);
                 phase_sample <= start_sample(period_sync);
                 last_address <= final_address(period_sync);
