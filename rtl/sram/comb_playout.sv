@@ -182,7 +182,8 @@ module comb_playout #(
     logic        delay_done;
     logic [17:0] sample_index;
     logic [17:0] last_sample;
-    logic [17:0] phase_sample;
+    logic [17:0] phase_before;
+    logic        phase_first;
     logic [16:0] read_address;
     logic [16:0] last_address;
     logic        at_phase;
@@ -199,6 +200,10 @@ module comb_playout #(
         return 18'((19'd32 << p) - 19'(START_DELAY));
     endfunction
 
+    function automatic logic [17:0] before_start(input logic [3:0] p);
+        return 18'((19'd32 << p) - 19'(START_DELAY) - 19'd1);
+    endfunction
+
     function automatic logic [16:0] final_address(input logic [3:0] p);
         return 17'((18'd16 << p) - 18'd8);
     endfunction
@@ -206,11 +211,13 @@ module comb_playout #(
     // PLAY is entered and kept only by a load, which steps sample_index, and
     // the limits change only on the way to FLUSH. at_phase therefore holds
     // the compare for the stepped index, and it is exact in every PLAY cycle.
+    // The step is taken out of the compare by matching the index against
+    // the sample before the start phase.
     assign in_phase = state == PLAY && at_phase;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) at_phase <= 1'b0;
-        else     at_phase <= (sample_index == last_sample ? 18'd0 : sample_index + 1'b1) == phase_sample;
+        else     at_phase <= sample_index == last_sample ? phase_first : sample_index == phase_before;
     end
 
     assign load       = state == PLAY || (state == PREFILL && delay_done);
@@ -230,7 +237,8 @@ module comb_playout #(
             delay_count  <= '0;
             delay_done   <= 1'b1;
             last_sample  <= final_sample(4'd13);
-            phase_sample <= start_sample(4'd13);
+            phase_before <= before_start(4'd13);
+            phase_first  <= start_sample(4'd13) == 18'd0;
             last_address <= final_address(4'd13);
             sample_index <= '0;
             read_address <= '0;
@@ -282,7 +290,8 @@ module comb_playout #(
                 delay_count  <= 8'(START_DELAY - 1);
                 delay_done   <= START_DELAY == 1;
                 last_sample  <= final_sample(period_sync);
-                phase_sample <= start_sample(period_sync);
+                phase_before <= before_start(period_sync);
+                phase_first  <= start_sample(period_sync) == 18'd0;
                 last_address <= final_address(period_sync);
                 resync       <= state == PLAY;
                 dac_sample   <= '0;
