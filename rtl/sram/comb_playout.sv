@@ -45,7 +45,8 @@ module comb_playout #(
     logic        run_level;
     logic [3:0]  period_held;
 
-    assign period_mask = 13'((14'd1 << comb_period) - 14'd1);
+    // Shifted rather than subtracted, so that every bit is one LUT
+    assign period_mask = ~(13'h1FFF << comb_period);
 
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) boundary <= 1'b0;
