@@ -321,7 +321,7 @@ below the targets. The results are listed below.
 Unit              Clock         Target     Reached   LUT4  FF
 ================  ============  =========  ========  ====  ====
 ``qspi_slave``    ``qspi_sck``  67 MHz     143 MHz   242   165
-``host_regs``     dsp           133 MHz    225 MHz   537   361
+``host_regs``     dsp           133 MHz    231 MHz   501   367
 ``comb_regs``     comb          120 MHz    261 MHz   283   450
 ================  ============  =========  ========  ====  ====
 

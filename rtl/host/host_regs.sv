@@ -171,11 +171,13 @@ module host_regs #(
     // The read multiplexer gathers status from across the die and the written
     // registers drive pins and pulses far apart, so both start from one-hot
     // selects in registers. The acknowledge follows them a cycle later.
+    // A delay entry is read out in the decode cycle as well. No write can
+    // land between, because the bridge runs one access at a time.
     localparam int OWN = 20;
 
     logic            access_hit;
     logic [OWN-1:0]  read_select;
-    logic            read_delay;
+    logic [6:0]      delay_value;
     logic            write_control;
     logic            write_period;
     logic            write_flip;
@@ -191,7 +193,7 @@ module host_regs #(
         if (rst) begin
             access_hit    <= 1'b0;
             read_select   <= '0;
-            read_delay    <= 1'b0;
+            delay_value   <= '0;
             write_control <= 1'b0;
             write_period  <= 1'b0;
             write_flip    <= 1'b0;
@@ -205,7 +207,7 @@ module host_regs #(
         end else begin
             access_hit    <= (own_wr || own_rd) && own_hit;
             for (int k = 0; k < OWN; k++) read_select[k] <= own_rd && own_addr == 16'(k);
-            read_delay    <= own_rd && is_delay;
+            delay_value   <= own_rd && is_delay ? delay[delay_index] : 7'd0;
             write_control <= own_wr && own_addr == CONTROL;
             write_period  <= own_wr && own_addr == COMB_PERIOD;
             write_flip    <= own_wr && own_addr == BIN_FLIP;
@@ -264,7 +266,7 @@ module host_regs #(
     logic [31:0] read_value;
 
     always_comb begin
-        read_value = read_delay ? {25'd0, delay[delay_index]} : 32'd0;
+        read_value = {25'd0, delay_value};
         for (int k = 0; k < OWN; k++) begin
             logic [31:0] source;
             case (16'(k))
