@@ -377,12 +377,17 @@ The table gives the lowest figure of the three seeds.
 Unit                Clock        Fmax (MHz)     Target
 ==================  ===========  =============  ===========
 ``sram_regs``       sram         205.6          133
-``capture_ring``    sram, dsp    199.4, 173.4   133
-``snapshot``        sram, dsp    176.2, 221.4   133
-``sram_subsystem``  sram, dsp    133.3, 144.0   133
+``capture_ring``    sram, dsp    200.0, 178.2   133
+``snapshot``        sram, dsp    174.9, 216.5   133
+``sram_subsystem``  sram, dsp    128.6, 170.8   133
 ==================  ===========  =============  ===========
 
-The subsystem synthesizes to 1,726 LUT4 cells, 227 carry cells, 77
-distributed RAM cells (``TRELLIS_DPR16X4``), 1,705 flip-flops and no block
+The subsystem misses its sram target on seeds 1 and 3 (132.3 and 128.6 MHz)
+on a path that exists only in this run. The bus register of ``sram_regs`` is
+placed by the free pins of the bus ports, and its decode is placed at the
+other side of the die. In the top level the bus comes from ``host_regs``.
+
+The subsystem synthesizes to 1,712 LUT4 cells, 218 carry cells, 77
+distributed RAM cells (``TRELLIS_DPR16X4``), 1,713 flip-flops and no block
 RAM. Not yet run: a full comb period at ``P = 13``,
 the grade-7 timing, and the crossing bounds from a routed top level.
