@@ -398,12 +398,48 @@ after 20 minutes without progress.
 | comb, grade 7, seeds 1, 2 | 71.99, 86.75 |
 | sram, grade 7, seeds 1, 2 | 99.86, 92.82 |
 
+## Run 18: update loop decodes; grade 8 met on three seeds
+
+Run 18 placed the netlist of commit `432e50e` (four seeds at grade 8, two
+at grade 7). Beside run 17 it registers the loop period decodes beside the
+distributor logic that uses them, takes the comb-period boundary test a
+cycle ahead in the top level, registers the bin streams and the equalizer
+frames on their arrival at the distributor, compares the apply release
+from registers, reads the pre-twiddle table a cycle ahead with one register
+per multiplier, and tests the FFT halving clamp a stage earlier.
+
+Every clock meets on seeds 1, 2 and 3 at grade 8, with hold met (51 to
+116 ps), no crossing over its bound, no mixed DSP block and a packed
+bitstream each. Seed 4 misses dsp by 1.13 ns on 32 endpoints, inside the
+distributor (its bad-window flags and the coefficient FIFO read side):
+
+    seed 4   32 endpoints  -1.129 ns
+        16  -1.129  coef_distributor.sv:202 -> coef_distributor.sv:209
+         2  -0.943  cdc_fifo.sv:117 -> coef_distributor.sv:308
+         4  -0.648  g_band[0].u_lane_path.u_equalizer -> equalizer.sv:151
+
+At grade 7 the dsp clock misses on 16 and 68 endpoints (seeds 1 and 2),
+in the distributor, the crossbar, the host registers and the framer, and
+the comb clock on the update engine's status decode.
+
+| Clock | Run 18, seeds 1 to 4 |
+|---|---|
+| dsp, grade 8 | 100.46, 109.10, 102.30, 90.80 |
+| comb, grade 8 | 107.08, 92.73, 99.36, 93.98 |
+| sram, grade 8 | 128.77, 116.00, 110.46, 124.38 |
+| dsp, grade 7, seeds 1, 2 | 92.31, 79.28 |
+| comb, grade 7, seeds 1, 2 | 80.65, 82.63 |
+| sram, grade 7, seeds 1, 2 | 103.50, 115.07 |
+
+Run 19 (commit `68b0d41`) was stopped in placement, because a later commit
+superseded its netlist before it finished.
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
 `run03_g8_s2_placement.png`, `run07_g8_s1_placement.png`,
 `run09_g8_s1_placement.png`, `run10_g8_s1_placement.png`,
 `run11_g8_s1_placement.png`, `run13_g8_s1_placement.png`,
-`run15_g8_s2_placement.png`, `run16_g8_s2_placement.png` and
-`run17_g8_s3_placement.png` show the density of placed cells (darker is
+`run15_g8_s2_placement.png`, `run16_g8_s2_placement.png`,
+`run17_g8_s3_placement.png` and `run18_g8_s1_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
