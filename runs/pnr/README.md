@@ -431,7 +431,7 @@ the comb clock on the update engine's status decode.
 | comb, grade 7, seeds 1, 2 | 80.65, 82.63 |
 | sram, grade 7, seeds 1, 2 | 103.50, 115.07 |
 
-Run 19 (commit `68b0d41`) was stopped in placement, because a later commit
+Run 19 (commit `9d5e9d9`) was stopped in placement, because a later commit
 superseded its netlist before it finished.
 
 ## Pictures
