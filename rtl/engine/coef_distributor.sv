@@ -171,10 +171,14 @@ module coef_distributor #(
     logic [1:0] bad_window [2];
     logic [1:0] bad_head [2];
 
-    // The bin streams are registered on arrival, and the decodes that go
-    // with them are a cycle late as well. The flags are read only at
-    // boundaries, at least a frame after the last sample of the frames that
-    // they cover, so the extra cycle does not show.
+    // The bin streams are registered on arrival, with the decodes a cycle
+    // late to match. The frame tests of each sample are registered in turn,
+    // so the flags settle three cycles after the sample. They are read only
+    // at boundaries, a frame or more after the last sample of the frames
+    // that they cover, so the extra cycles do not show. The frame and bad
+    // flag are taken only with a valid sample and kept, because the
+    // crossbar's input register of the same stream would otherwise absorb
+    // them.
     logic [15:0] frame_mask_late, head_mask_late, period_bit_late;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -192,33 +196,51 @@ module coef_distributor #(
     for (genvar b = 0; b < 2; b++) begin : g_bad
         logic        valid, bad;
         logic [31:0] frame, last;
-        logic        parity;
+        logic        tested, tested_bad, restart, in_head, parity;
 
         always_ff @(posedge clk or posedge rst_cross) begin
             if (rst_cross) valid <= 1'b0;
             else           valid <= b == 0 ? fb0_valid : fb1_valid;
         end
 
+        (* keep *)
         always_ff @(posedge clk) begin
-            frame <= b == 0 ? fb0_frame : fb1_frame;
-            bad   <= b == 0 ? fb0_bad   : fb1_bad;
+            if (b == 0 ? fb0_valid : fb1_valid) begin
+                frame <= b == 0 ? fb0_frame : fb1_frame;
+                bad   <= b == 0 ? fb0_bad   : fb1_bad;
+            end
         end
 
-        assign parity = |(frame[15:0] & period_bit_late);
+        // frame tests
+        always_ff @(posedge clk or posedge rst_cross) begin
+            if (rst_cross) begin
+                tested <= 1'b0;
+                last   <= '1;
+            end else begin
+                tested <= valid;
+                if (valid) last <= frame;
+            end
+        end
 
+        always_ff @(posedge clk) begin
+            tested_bad <= bad;
+            restart    <= frame != last && (frame[15:0] & frame_mask_late) == '0;
+            in_head    <= (frame[15:0] & head_mask_late) == '0;
+            parity     <= |(frame[15:0] & period_bit_late);
+        end
+
+        // flags
         always_ff @(posedge clk or posedge rst_cross) begin
             if (rst_cross) begin
                 bad_window[b] <= '0;
                 bad_head[b]   <= '0;
-                last          <= '1;
-            end else if (valid) begin
-                last <= frame;
-                if (frame != last && (frame[15:0] & frame_mask_late) == '0) begin
-                    bad_window[b][parity] <= bad;
-                    bad_head[b][parity]   <= bad;
-                end else if (bad) begin
+            end else if (tested) begin
+                if (restart) begin
+                    bad_window[b][parity] <= tested_bad;
+                    bad_head[b][parity]   <= tested_bad;
+                end else if (tested_bad) begin
                     bad_window[b][parity] <= 1'b1;
-                    if ((frame[15:0] & head_mask_late) == '0) bad_head[b][parity] <= 1'b1;
+                    if (in_head) bad_head[b][parity] <= 1'b1;
                 end
             end
         end
