@@ -143,17 +143,38 @@ module coef_distributor #(
     assign start_unseen    = xb_start && xb_frame != last_boundary && (xb_frame[15:0] & frame_mask) == '0;
     assign boundary_parity = |(boundary_frame[15:0] & period_bit);
 
+    // Boundary frame
+    // The crossbar frame is registered here before the increment, so the
+    // boundary frame is loaded a cycle after the frame start. Its first use
+    // is the boundary, 16 cycles after the start, and the registered
+    // compares that read it settle long before.
+    logic        start_late;
+    logic [31:0] start_frame;
+
+    always_ff @(posedge clk or posedge rst_cross) begin
+        if (rst_cross) start_late <= 1'b0;
+        else           start_late <= xb_start;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (xb_start) start_frame <= xb_frame;
+    end
+
+    always_ff @(posedge clk or posedge rst_cross) begin
+        if (rst_cross) boundary_frame <= '0;
+        else if (start_late) boundary_frame <= start_frame + 32'd1;
+    end
+
     always_ff @(posedge clk or posedge rst_cross) begin
         if (rst_cross) begin
             boundary_armed <= 1'b0;
             boundary_count <= '0;
-            boundary_frame <= '0;
             last_boundary  <= '1;
             boundary       <= 1'b0;
         end else if (xb_start) begin
             boundary_armed <= 1'b1;
             boundary_count <= 5'd15;
-            boundary_frame <= xb_frame + 32'd1;
             boundary       <= 1'b0;
         end else if (boundary_armed) begin
             if (boundary_count == '0) begin

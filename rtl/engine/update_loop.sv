@@ -223,7 +223,7 @@ module update_loop #(
         .protocol_error    (engine_error)
     );
 
-    cdc_fifo #(.WIDTH(48), .DEPTH_LOG2(4)) u_coefficient_fifo (
+    cdc_fifo #(.WIDTH(48), .DEPTH_LOG2(4), .READ_AHEAD(1'b1)) u_coefficient_fifo (
         .wr_clk       (clk_comb),
         .wr_rst       (rst_engine),
         .wr_en        (coef_write),
