@@ -375,33 +375,32 @@ module coef_distributor #(
     logic [63:0] sync_bank, sync_untrained;
     logic [7:0]  sync_epoch;
 
+    // The SYNC word of the current step is a register, and the entry is not
+    // gated by the full flag, so the memory data of the status FIFO comes
+    // from registers through the priority select alone. The FIFO ignores
+    // the entry in cycles without a write.
+    logic [39:0] sync_word;
+
+    function automatic logic [39:0] sync_entry(input logic [2:0] step, input logic [63:0] bank_bits,
+                                               input logic [63:0] untrained_bits, input logic [7:0] epoch_value);
+        case (step)
+            3'd0:    return {3'b011, 3'd0, 1'b0, 1'b0, bank_bits[31:0]};
+            3'd1:    return {3'b011, 3'd0, 1'b0, 1'b1, bank_bits[63:32]};
+            3'd2:    return {3'b011, 3'd0, 1'b1, 1'b0, untrained_bits[31:0]};
+            3'd3:    return {3'b011, 3'd0, 1'b1, 1'b1, untrained_bits[63:32]};
+            default: return {3'b100, 29'd0, epoch_value};
+        endcase
+    endfunction
+
+    assign status_write = !status_full && (sync_pending || outcome_pending || untrained_pending != '0
+                                           || window_pending);
+
     always_comb begin
-        status_write = 1'b0;
-        status_entry = '0;
-        if (!status_full) begin
-            if (sync_pending) begin
-                status_write = 1'b1;
-                case (sync_step)
-                    3'd0:    status_entry = {3'b011, 3'd0, 1'b0, 1'b0, sync_bank[31:0]};
-                    3'd1:    status_entry = {3'b011, 3'd0, 1'b0, 1'b1, sync_bank[63:32]};
-                    3'd2:    status_entry = {3'b011, 3'd0, 1'b1, 1'b0, sync_untrained[31:0]};
-                    3'd3:    status_entry = {3'b011, 3'd0, 1'b1, 1'b1, sync_untrained[63:32]};
-                    default: status_entry = {3'b100, 29'd0, sync_epoch};
-                endcase
-            end else if (outcome_pending) begin
-                status_write = 1'b1;
-                status_entry = outcome_entry;
-            end else if (untrained_pending[0]) begin
-                status_write = 1'b1;
-                status_entry = {3'b010, 4'd0, 1'b0, untrained_lanes[0]};
-            end else if (untrained_pending[1]) begin
-                status_write = 1'b1;
-                status_entry = {3'b010, 4'd0, 1'b1, untrained_lanes[1]};
-            end else if (window_pending) begin
-                status_write = 1'b1;
-                status_entry = window_entry;
-            end
-        end
+        if (sync_pending)              status_entry = sync_word;
+        else if (outcome_pending)      status_entry = outcome_entry;
+        else if (untrained_pending[0]) status_entry = {3'b010, 4'd0, 1'b0, untrained_lanes[0]};
+        else if (untrained_pending[1]) status_entry = {3'b010, 4'd0, 1'b1, untrained_lanes[1]};
+        else                           status_entry = window_entry;
     end
 
     // ========================================================================
@@ -511,6 +510,7 @@ module coef_distributor #(
             sync_bank         <= '0;
             sync_untrained    <= '0;
             sync_epoch        <= '0;
+            sync_word         <= sync_entry(3'd0, '0, '0, '0);
             present_take      <= 1'b0;
             present_resolve   <= 1'b0;
             present_drop      <= 1'b0;
@@ -541,9 +541,11 @@ module coef_distributor #(
                 sync_bank      <= bank;
                 sync_untrained <= untrained & ~untrained_clear;
                 sync_epoch     <= epoch;
+                sync_word      <= sync_entry(3'd0, bank, untrained & ~untrained_clear, epoch);
             end
             if (sync_pending && sync_loaded && !status_full) begin
                 sync_step <= sync_step + 1'b1;
+                sync_word <= sync_entry(sync_step + 1'b1, sync_bank, sync_untrained, sync_epoch);
                 if (sync_step == 3'd4) sync_pending <= 1'b0;
             end
             if (!sync_pending && status_write) begin
