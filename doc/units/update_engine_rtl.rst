@@ -332,14 +332,21 @@ replaces in every cycle, and the match flag wherever the decision reads it.
 --------------
 
 ``coef_distributor`` pops one coefficient entry per dsp cycle, registered
-once after the FIFO. It keeps the bank, untrained and shadow-written bit of
-every lane, the open and closed records, and one bad flag per band for each
-window parity and for the first quarter of each window, taken from the bin
-streams (``fb*_bad``), which run ahead of the crossbar.
+once after the FIFO. The FIFO runs with ``READ_AHEAD``, so its head word and
+empty flag are registers as well. The distributor keeps the bank, untrained
+and shadow-written bit of every lane, the open and closed records, and one
+bad flag per band for each window parity and for the first quarter of each
+window, taken from the bin streams (``fb*_bad``), which run ahead of the
+crossbar. Each bin stream is registered on arrival and the frame tests of
+each sample are registered before they set the flags, which therefore
+settle three cycles after the sample. In every top-level case the flags
+settle nine or more cycles before the boundary that reads them.
 
 Frame boundaries are taken from the crossbar of band 0. Boundary ``m`` is
 16 dsp cycles after the crossbar put out slot 0 of frame ``m - 1``, which is
-12 cycles before it reads slot 0 of frame ``m``. Records, cancels and the
+12 cycles before it reads slot 0 of frame ``m``. The crossbar frame is
+registered on arrival, and the boundary frame is loaded from that register
+14 cycles before the boundary. Records, cancels and the
 apply decision are evaluated at the boundary, and the pending apply reaches
 the crossbar two cycles later. An ``APPLY`` is on time if it is taken before
 boundary ``F``. Flips arrive with the crossbar's ``xb*_flip`` at the start
