@@ -403,6 +403,15 @@ The subset and status FIFOs are built with ``READ_AHEAD``, so their empty
 flag and head word reach the correlator and the engine from registers, with
 the same values as the unregistered forms wherever a word is read.
 
+A status entry is registered once between the distributor and the FIFO,
+because the FIFO memory lies by its comb-side reader, so each entry is
+written one dsp cycle after the distributor sends it. The status FIFO is
+built with ``FULL_AHEAD = 1`` for that register, so it reports full at
+seven entries instead of eight. The coefficient FIFO is built with
+``FULL_AHEAD = 1`` too, so that its full flag reaches the engine's output
+and spare registers from a register. It reports full at 15 entries instead
+of 16. No test fills either FIFO.
+
 ``rst_dsp_comb`` is the dsp-side copy of the comb reset from ``reset_ctrl``,
 asserted with every comb or dsp reset and released three dsp cycles after
 the comb domain. It resets the tap, the distributor's records, staged masks

@@ -691,7 +691,7 @@ module coef_distributor #(
     logic [1:0]  eq_valid_in;
     logic [31:0] eq_frame_in [2];
     logic        release_due;
-    (* keep *) logic [31:0] release_frame;
+    logic [31:0] release_frame;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -709,19 +709,30 @@ module coef_distributor #(
         eq_frame_in[1] <= eq1_frame;
     end
 
+    // The crossbars' apply frame and the copy by the release compare are
+    // kept in blocks of their own, because synthesis merges two registers
+    // with one input unless both are kept.
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)               apply_frame <= '0;
+        else if (present_take) apply_frame <= present_frame;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)               release_frame <= '0;
+        else if (present_take) release_frame <= present_frame;
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             apply_valid   <= 1'b0;
-            apply_frame   <= '0;
-            release_frame <= '0;
             apply_mask0   <= '0;
             apply_mask1   <= '0;
             hold_release  <= 1'b0;
         end else begin
             if (present_take) begin
                 apply_valid   <= 1'b1;
-                apply_frame   <= present_frame;
-                release_frame <= present_frame;
                 apply_mask0   <= present_mask[31:0];
                 apply_mask1   <= present_mask[63:32];
                 hold_release  <= 1'b0;

@@ -223,7 +223,7 @@ module update_loop #(
         .protocol_error    (engine_error)
     );
 
-    cdc_fifo #(.WIDTH(48), .DEPTH_LOG2(4), .READ_AHEAD(1'b1)) u_coefficient_fifo (
+    cdc_fifo #(.WIDTH(48), .DEPTH_LOG2(4), .FULL_AHEAD(1), .READ_AHEAD(1'b1)) u_coefficient_fifo (
         .wr_clk       (clk_comb),
         .wr_rst       (rst_engine),
         .wr_en        (coef_write),
@@ -239,11 +239,24 @@ module update_loop #(
         .rd_level     ()
     );
 
-    cdc_fifo #(.WIDTH(40), .DEPTH_LOG2(3), .READ_AHEAD(1'b1)) u_status_fifo (
+    // Status writes are registered on their way to the crossing FIFO, whose
+    // memory lies by its comb-side reader, and FULL_AHEAD raises the full
+    // flag an entry early for the write held in the register.
+    logic        status_write_held;
+    logic [39:0] status_entry_held;
+
+    always_ff @(posedge clk_dsp or posedge rst_fifo_dsp) begin
+        if (rst_fifo_dsp) status_write_held <= 1'b0;
+        else              status_write_held <= status_write;
+    end
+
+    always_ff @(posedge clk_dsp) status_entry_held <= status_entry;
+
+    cdc_fifo #(.WIDTH(40), .DEPTH_LOG2(3), .FULL_AHEAD(1), .READ_AHEAD(1'b1)) u_status_fifo (
         .wr_clk       (clk_dsp),
         .wr_rst       (rst_fifo_dsp),
-        .wr_en        (status_write),
-        .wr_data      (status_entry),
+        .wr_en        (status_write_held),
+        .wr_data      (status_entry_held),
         .wr_full      (status_full),
         .wr_overflow  (),
         .rd_clk       (clk_comb),
