@@ -252,16 +252,20 @@ framer, SRAM, frame flags) takes a timeline counter of its own from
 The table below gives the number of copies of each reset. Datapath
 pipelines reset only their valid bits. The comb play-out and its DAC output
 registers take an sram copy of their own, because the DAC pins in bank 3
-are far from the rest of the subsystem along banks 0 and 1.
+are far from the rest of the subsystem along banks 0 and 1, and each other
+block of the SRAM subsystem takes one too, because a single copy for them
+reached its loads only after 12.5 ns of routing at grade 7.
 
 ==================  ======  ==================================================
 Reset               Copies  Units
 ==================  ======  ==================================================
-dsp                 23      captures, alignment, monitor, filterbanks, lane
-                            paths (five each), update loop, PPS timer, framer,
-                            link transmitter, host registers, SRAM, flags
+dsp                 25      captures, alignment, monitor, filterbanks (two
+                            each, one for the FFT), lane paths (five each),
+                            update loop, PPS timer, framer, link transmitter,
+                            host registers, SRAM, flags
 comb                4       comb tap, correlator, engine, comb registers
-sram                3       SRAM subsystem, comb play-out and DAC pads, SRAM
+sram                6       SRAM registers, comb play-out and DAC pads,
+                            capture ring, snapshot, SRAM controller, SRAM
                             host bridge
 dsp side of sram    2       SRAM subsystem, frame flags
 dsp side of comb    3       comb tap, crossing FIFOs, distributor

@@ -9,6 +9,7 @@ module filterbank #(
 ) (
     input  logic               clk,
     input  logic               rst,
+    input  logic               rst_fft,
     input  logic [4:0]         tl_slot,
     input  logic [4:0]         tl_slot_next,
     input  logic [31:0]        tl_frame,
@@ -76,7 +77,7 @@ module filterbank #(
         .TWIDDLE_FILE (TWIDDLE_FILE)
     ) fft (
         .clk     (clk),
-        .rst     (rst),
+        .rst     (rst_fft),
         .in_pos  (twiddle_slot),
         .in_i    (twiddle_i),
         .in_q    (twiddle_q),

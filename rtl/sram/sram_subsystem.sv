@@ -12,6 +12,9 @@ module sram_subsystem #(
     input  logic              clk_sram,
     input  logic              rst_sram,
     input  logic              rst_playout,
+    input  logic              rst_ring,
+    input  logic              rst_snapshot,
+    input  logic              rst_ctrl,
 
     input  logic [4:0]        tl_slot,
     input  logic [31:0]       tl_frame,
@@ -188,7 +191,7 @@ module sram_subsystem #(
         .rq_q             (rq_q),
         .rq_invalid       (rq_invalid),
         .clk              (clk_sram),
-        .rst              (rst_sram),
+        .rst              (rst_ring),
         .capture_enable   (capture_enable),
         .capture_select   (capture_select),
         .confine          (confine),
@@ -211,7 +214,7 @@ module sram_subsystem #(
         .tl_frame          (tl_frame),
         .in_sample         (in_sample),
         .clk               (clk_sram),
-        .rst               (rst_sram),
+        .rst               (rst_snapshot),
         .start             (snapshot_start),
         .release_region    (snapshot_release),
         .band              (snapshot_band),
@@ -235,7 +238,7 @@ module sram_subsystem #(
 
     sram_ctrl u_ctrl (
         .clk              (clk_sram),
-        .rst              (rst_sram),
+        .rst              (rst_ctrl),
         .clk_forward      (clk_dsp),
         .rst_forward      (rst_dsp),
         .comb_request     (comb_request),

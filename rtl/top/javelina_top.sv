@@ -69,10 +69,10 @@ module javelina_top #(
     logic [1:0] band_fault;
 
     localparam int LANE_RESETS = 5;
-    localparam int DSP_COPIES  = 23;
+    localparam int DSP_COPIES  = 25;
 
     logic [DSP_COPIES-1:0]       rst_dsp_unit;
-    logic [2:0]                  rst_sram_unit;
+    logic [5:0]                  rst_sram_unit;
     logic [3:0]                  rst_comb_unit;
     logic [1:0]                  rst_dsp_sram_unit;
     logic [2:0]                  rst_dsp_comb_unit;
@@ -80,6 +80,7 @@ module javelina_top #(
     logic                        rst_align;
     logic                        rst_monitor;
     logic [1:0]                  rst_filterbank;
+    logic [1:0]                  rst_fft;
     logic [1:0][LANE_RESETS-1:0] rst_lanes;
     logic                        rst_loop;
     logic                        rst_pps;
@@ -110,7 +111,7 @@ module javelina_top #(
     // the link clock. link_tx synchronizes rst_link to its divided clock.
     reset_ctrl #(
         .DSP_COPIES      (DSP_COPIES),
-        .SRAM_COPIES     (3),
+        .SRAM_COPIES     (6),
         .COMB_COPIES     (4),
         .DSP_SRAM_COPIES (2),
         .DSP_COMB_COPIES (3)
@@ -149,6 +150,7 @@ module javelina_top #(
     assign rst_align       = rst_dsp_unit[2];
     assign rst_monitor     = rst_dsp_unit[3];
     assign rst_filterbank  = rst_dsp_unit[5:4];
+    assign rst_fft         = rst_dsp_unit[24:23];
     assign rst_lanes[0]    = rst_dsp_unit[6 +: LANE_RESETS];
     assign rst_lanes[1]    = rst_dsp_unit[6 + LANE_RESETS +: LANE_RESETS];
     assign rst_loop        = rst_dsp_unit[16];
@@ -346,6 +348,7 @@ module javelina_top #(
         filterbank u_filterbank (
             .clk       (clk_dsp),
             .rst       (rst_filterbank[b]),
+            .rst_fft   (rst_fft[b]),
             .tl_slot   (tl_copy_slot[b]),
             .tl_slot_next (tl_copy_slot_next[b]),
             .tl_frame  (tl_copy_frame[b]),
@@ -875,6 +878,9 @@ module javelina_top #(
         .clk_sram        (clk_sram),
         .rst_sram        (rst_sram_unit[0]),
         .rst_playout     (rst_playout),
+        .rst_ring        (rst_sram_unit[3]),
+        .rst_snapshot    (rst_sram_unit[4]),
+        .rst_ctrl        (rst_sram_unit[5]),
         .tl_slot         (tl_copy_slot[4]),
         .tl_frame        (tl_copy_frame[4]),
         .tl_aligned      (tl_copy_aligned[4]),
