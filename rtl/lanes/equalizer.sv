@@ -162,29 +162,50 @@ module equalizer #(
     // default taps
     logic [3:0][35:0] tap_reg;
     logic [107:0]     history_reg;
-    logic [3:0]       bypass_reg;
-    logic [35:0]      bypass_data_reg;
-    logic             use_default;
 
     always_ff @(posedge clk) begin
-        tap_reg         <= tap_data;
-        history_reg     <= history_data;
-        bypass_reg      <= bypass;
-        bypass_data_reg <= bypass_data;
-        use_default     <= tag[1].untrained || tag[1].idle;
+        tap_reg     <= tap_data;
+        history_reg <= history_data;
+    end
+
+    // Operand select flags, one copy per multiplier, and the bypass word,
+    // one copy per tap. The sixteen multipliers lie far apart along the
+    // column, so a shared flag register would route to all of them. Kept,
+    // because yosys would merge the copies.
+    logic [15:0]      use_default;
+    logic [15:0]      bypass_reg;
+    logic [3:0][35:0] bypass_data_reg;
+
+    for (genvar m = 0; m < 16; m++) begin : g_select
+        (* keep *) logic use_default_copy;
+        (* keep *) logic bypass_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            use_default_copy <= tag[1].untrained || tag[1].idle;
+            bypass_copy      <= bypass[m / 4];
+        end
+
+        assign use_default[m] = use_default_copy;
+        assign bypass_reg[m]  = bypass_copy;
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_bypass
+        (* keep *) logic [35:0] bypass_data_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) bypass_data_copy <= bypass_data;
+
+        assign bypass_data_reg[k] = bypass_data_copy;
     end
 
     // history older than reset reads as zero
     logic [35:0] y [0:3];
-    logic [35:0] g [0:3];
 
     always_comb begin
         y[0] = sample[2];
         for (int k = 1; k < 4; k++)
             y[k] = tag[2].hist >= 4'(k) ? history_reg[108-36*k +: 36] : '0;
-        for (int k = 0; k < 4; k++)
-            g[k] = use_default   ? DEFAULT_TAPS[36*k +: 36] :
-                   bypass_reg[k] ? bypass_data_reg : tap_reg[k];
     end
 
     always_ff @(posedge clk) begin
@@ -199,15 +220,20 @@ module equalizer #(
     logic signed [35:0] product [0:15];
 
     // per tap: gI*yI, gQ*yQ, gI*yQ, gQ*yI
+    function automatic logic [17:0] tap_half(input logic [35:0] word, input int m);
+        return (m % 4 == 0 || m % 4 == 2) ? word[35:18] : word[17:0];
+    endfunction
+
     always_comb begin
+        for (int m = 0; m < 16; m++) begin
+            op_g[m] = use_default[m] ? tap_half(DEFAULT_TAPS[36*(m/4) +: 36], m) :
+                      bypass_reg[m]  ? tap_half(bypass_data_reg[m/4], m) :
+                                       tap_half(tap_reg[m/4], m);
+        end
         for (int k = 0; k < 4; k++) begin
-            op_g[4*k]   = g[k][35:18];
             op_y[4*k]   = y[k][35:18];
-            op_g[4*k+1] = g[k][17:0];
             op_y[4*k+1] = y[k][17:0];
-            op_g[4*k+2] = g[k][35:18];
             op_y[4*k+2] = y[k][17:0];
-            op_g[4*k+3] = g[k][17:0];
             op_y[4*k+3] = y[k][35:18];
         end
     end
