@@ -103,10 +103,12 @@ module lane_path #(
     logic [31:0] shift_write;
     logic [4:0]  req_slot;
     logic [4:0]  state_slot;
+    logic [4:0]  state_slot_farrow;
 
     // Kept, so that the two bands never share one bus register or decode.
     // The address is decoded before the register, so the state read and
-    // the shift writes start from registered selects.
+    // the shift writes start from registered selects. The Farrow bank read
+    // has its own copy of the state slot.
     (* keep *)
     always_ff @(posedge clk or posedge rst_bus) begin
         if (rst_bus) begin
@@ -118,7 +120,8 @@ module lane_path #(
             hit_shift   <= 1'b0;
             hit_state   <= 1'b0;
             shift_write <= '0;
-            state_slot  <= '0;
+            state_slot        <= '0;
+            state_slot_farrow <= '0;
         end else begin
             req_wr      <= rb_wr;
             req_rd      <= rb_rd;
@@ -129,7 +132,8 @@ module lane_path #(
             hit_state   <= rb_addr >= STATE_BASE && rb_addr < STATE_BASE + 16'(L);
             for (int t = 0; t < 32; t++)
                 shift_write[t] <= rb_wr && rb_addr == SHIFT_BASE + 16'(t);
-            state_slot  <= 5'(rb_addr - STATE_BASE);
+            state_slot        <= 5'(rb_addr - STATE_BASE);
+            state_slot_farrow <= 5'(rb_addr - STATE_BASE);
         end
     end
 
@@ -203,7 +207,8 @@ module lane_path #(
     // ------------------------------------------------------------------------
     logic        farrow_we, taps_we;
     logic [1:0]  taps_sel;
-    logic [4:0]  coef_slot_reg;
+    logic [4:0]  coef_slot_farrow;
+    logic [4:0]  coef_slot_equalizer;
     logic [35:0] coef_data_reg;
 
     (* keep *)
@@ -217,11 +222,14 @@ module lane_path #(
         end
     end
 
+    // The Farrow and the equalizer each decode the write bank from the
+    // slot, so each takes its own copy.
     (* keep *)
     always_ff @(posedge clk) begin
-        taps_sel      <= 2'(coef_sel - 3'd1);
-        coef_slot_reg <= coef_slot;
-        coef_data_reg <= coef_data;
+        taps_sel            <= 2'(coef_sel - 3'd1);
+        coef_slot_farrow    <= coef_slot;
+        coef_slot_equalizer <= coef_slot;
+        coef_data_reg       <= coef_data;
     end
 
     // ------------------------------------------------------------------------
@@ -331,9 +339,9 @@ module lane_path #(
         .xb_next_slot  (xb_next_slot),
         .xb_next_apply (xb_next_apply),
         .coef_we       (farrow_we),
-        .coef_slot     (coef_slot_reg),
+        .coef_slot     (coef_slot_farrow),
         .coef_data     (coef_data_reg[18:0]),
-        .state_slot    (state_slot),
+        .state_slot    (state_slot_farrow),
         .state_data    (state_data),
         .fr_valid      (fr_valid),
         .fr_slot       (fr_slot),
@@ -380,7 +388,7 @@ module lane_path #(
         .fr_next_apply  (fr_next_apply),
         .coef_we        (taps_we),
         .coef_tap       (taps_sel),
-        .coef_slot      (coef_slot_reg),
+        .coef_slot      (coef_slot_equalizer),
         .coef_data      (coef_data_reg),
         .eq_valid       (equalized_valid),
         .eq_slot        (equalized_slot),
