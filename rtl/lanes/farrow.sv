@@ -137,12 +137,19 @@ module farrow (
 
     // The only read that can meet the pending word is that of its lane
     // flipping into the bank just written, which takes the word directly.
+    // The hit is decoded a cycle ahead from the next slot and the write,
+    // and gated with xb_valid, which a crossbar reset clears in between.
+    logic        write_match;
     logic        write_hit;
     logic [18:0] coef;
     logic [2:0]  delay;
     logic [15:0] fraction;
 
-    assign write_hit = write_pending && flip && tag_in.slot == write_slot;
+    always_ff @(posedge clk) begin
+        write_match <= coef_we && xb_next_valid && xb_next_apply && xb_next_slot == coef_slot;
+    end
+
+    assign write_hit = write_match && tag_in.valid;
     assign coef      = write_hit ? write_data : coef_mem[{bank_now, tag_in.slot}];
 
     // untrained lanes run at D = 4, f = 0, and so do idle slots, whose RAM
