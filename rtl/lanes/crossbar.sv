@@ -97,7 +97,6 @@ module crossbar #(
     // Four frames are buffered although two would do, so the last read of a
     // frame never meets the first write of the frame after next.
     logic        write_open;
-    logic [31:0] write_frame;
     logic [1:0]  write_quarter;
     logic [5:0]  write_count;
     logic        write_bad;
@@ -107,23 +106,30 @@ module crossbar #(
     logic [5:0]  count;
     logic        frame_bad;
 
-    // The frame compare is made a cycle ahead, against the value that
-    // write_frame will hold, so new_frame comes from a register. done and
-    // flip_now take their own copy of it, because the buffer address keeps
-    // the other one next to the EBR. Both copies are kept.
-    logic frame_differs;
-    logic frame_differs_last;
+    // The frame compare is made a cycle ahead, against next_frame, the frame
+    // of the last bin taken once in_* is written, so new_frame comes from a
+    // register. done and flip_now take their own copy of it, because the
+    // buffer address keeps the other one next to the EBR. Both copies are
+    // kept.
+    logic        frame_differs;
+    logic        frame_differs_last;
+    logic [31:0] next_frame;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)           next_frame <= '0;
+        else if (fb_valid) next_frame <= fb_frame;
+    end
 
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) frame_differs <= 1'b0;
-        else     frame_differs <= fb_frame != (in_valid ? in_frame : write_frame);
+        else     frame_differs <= fb_frame != next_frame;
     end
 
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) frame_differs_last <= 1'b0;
-        else     frame_differs_last <= fb_frame != (in_valid ? in_frame : write_frame);
+        else     frame_differs_last <= fb_frame != next_frame;
     end
 
     assign new_frame = !write_open || frame_differs;
@@ -139,14 +145,17 @@ module crossbar #(
     assign frame_last = in_valid && write_full && !frame_differs_last;
 
     logic        done;
+    (* keep *) logic done_read;
+    logic [3:0]  done_group;
     logic [1:0]  done_quarter;
     logic [31:0] done_frame;
     logic        done_bad;
 
+    // Kept, so that the copies of done below stay apart from it
+    (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             write_open    <= 1'b0;
-            write_frame   <= '0;
             write_quarter <= '0;
             write_count   <= '0;
             write_bad     <= 1'b0;
@@ -158,7 +167,6 @@ module crossbar #(
         end else begin
             if (in_valid) begin
                 write_open    <= 1'b1;
-                write_frame   <= in_frame;
                 write_quarter <= quarter;
                 write_count   <= count;
                 write_bad     <= frame_bad;
@@ -169,6 +177,26 @@ module crossbar #(
             done_frame   <= in_frame;
             done_bad     <= frame_bad;
         end
+    end
+
+    // Own copies of done for the read-out sequencer and for each group of
+    // eight slots in read_ring and read_hot, which spread over the die
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) done_read <= 1'b0;
+        else     done_read <= frame_last;
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : g_done
+        (* keep *) logic done_copy;
+
+        (* keep *)
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) done_copy <= 1'b0;
+            else     done_copy <= frame_last;
+        end
+
+        assign done_group[g] = done_copy;
     end
 
     (* ram_style = "block" *) logic [35:0] buffer [0:127];
@@ -184,11 +212,15 @@ module crossbar #(
     logic [4:0]  read_slot;
     logic [1:0]  read_quarter;
     logic [31:0] read_frame;
+    (* keep *) logic [31:0] match_frame;
+    logic [3:0]  active_group;
     logic        read_bad;
     logic [3:0]  read_seq;
     logic [3:0]  read_hist;
     logic [3:0]  frames_seen;
 
+    // Kept, so that the copy of read_frame stays apart from it
+    (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             read_active  <= 1'b0;
@@ -199,7 +231,7 @@ module crossbar #(
             read_seq     <= '0;
             read_hist    <= '0;
             frames_seen  <= '0;
-        end else if (done) begin
+        end else if (done_read) begin
             read_active  <= 1'b1;
             read_slot    <= '0;
             read_quarter <= done_quarter;
@@ -212,6 +244,27 @@ module crossbar #(
             read_slot <= read_slot + 5'd1;
             if (read_slot == 5'd31) read_active <= 1'b0;
         end
+    end
+
+    // Own copies of read_active for the groups of read_ring and read_hot,
+    // and of read_frame for the apply frame compare
+    for (genvar g = 0; g < 4; g++) begin : g_active
+        (* keep *) logic active_copy;
+
+        (* keep *)
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst)                                    active_copy <= 1'b0;
+            else if (done_group[g])                     active_copy <= 1'b1;
+            else if (active_copy && read_slot == 5'd31) active_copy <= 1'b0;
+        end
+
+        assign active_group[g] = active_copy;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)            match_frame <= '0;
+        else if (done_read) match_frame <= done_frame;
     end
 
     // Sequence wraps modulo 16, history depth saturates at 15.
@@ -305,10 +358,13 @@ module crossbar #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             for (int t = 0; t < 32; t++) read_ring[t] <= '0;
-        end else if (done) begin
-            for (int t = 0; t < 32; t++) read_ring[t] <= flip_now ? shadow_table[t] : active_table[t];
-        end else if (read_active) begin
-            for (int t = 0; t < 32; t++) read_ring[t] <= read_ring[(t + 1) % 32];
+        end else begin
+            for (int t = 0; t < 32; t++) begin
+                if (done_group[t / 8])
+                    read_ring[t] <= flip_now ? shadow_table[t] : active_table[t];
+                else if (active_group[t / 8])
+                    read_ring[t] <= read_ring[(t + 1) % 32];
+            end
         end
     end
 
@@ -316,9 +372,14 @@ module crossbar #(
     logic [31:0] read_hot;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)              read_hot <= 32'd1;
-        else if (done)        read_hot <= 32'd1;
-        else if (read_active) read_hot <= {read_hot[30:0], read_hot[31]};
+        if (rst) begin
+            read_hot <= 32'd1;
+        end else begin
+            for (int t = 0; t < 32; t++) begin
+                if (done_group[t / 8])        read_hot[t] <= t == 0;
+                else if (active_group[t / 8]) read_hot[t] <= read_hot[(t + 31) % 32];
+            end
+        end
     end
 
     logic [5:0] entry;
@@ -341,7 +402,7 @@ module crossbar #(
             untrained_group[g] <= |(untrained_mask[8*g +: 8] & read_hot[8*g +: 8] & LANES[8*g +: 8]);
             changed_group[g]   <= |(frame_changed[8*g +: 8] & read_hot[8*g +: 8] & LANES[8*g +: 8]);
         end
-        frame_match <= apply_valid && apply_frame == read_frame;
+        frame_match <= apply_valid && apply_frame == match_frame;
     end
 
     logic apply_hit;
