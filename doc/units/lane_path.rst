@@ -230,15 +230,15 @@ is listed below.
 =============  ======  =====  ====  ======  ======
 Stage          LUT4    CCU2C  EBR   MULT    FF
 =============  ======  =====  ====  ======  ======
-crossbar       1341    9      1     0       1454
-farrow         1154    384    4     8       3293
-equalizer      1273    114    7     16      1812
+crossbar       1304    9      1     0       1499
+farrow         1174    374    4     8       3294
+equalizer      1419    114    7     16      1947
 requantizer    387     50     0     0       333
-lane_path      4336    567    12    24      7376
+lane_path      4483    557    12    24      7572
 =============  ======  =====  ====  ======  ======
 
 The Farrow also uses 40 ``TRELLIS_DPR16X4`` for its ``{D, f}`` banks, which
-are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 5928
+are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 6051
 ``TRELLIS_COMB`` cells.
 
 Every multiplier is a ``mult18`` instance, and the synthesis script fails if
@@ -253,9 +253,9 @@ The maximum frequencies of three placement seeds are listed below.
 ======  ==================  ==================
 Seed    Grade 8 Fmax (MHz)  Grade 7 Fmax (MHz)
 ======  ==================  ==================
-1       175.78              150.35
-2       173.61              151.15
-3       176.99              154.18
+1       174.09              147.91
+2       169.92              151.54
+3       180.38              153.00
 ======  ==================  ==================
 
 At grade 8 the worst path is the saturation of a Farrow term in
