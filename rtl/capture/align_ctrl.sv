@@ -110,6 +110,8 @@ module align_ctrl #(
     // countdown and the timeline and held in registers, so that each equals
     // its decode of the current cycle. Every timeline copy loads its own
     // register of the alignment, because the copies lie across the die.
+    // Synthesis merges registers with one input unless every one of them is
+    // kept, the original too.
     logic decide_next;
     logic pass_next;
     logic align_next;
@@ -122,6 +124,7 @@ module align_ctrl #(
     assign pass_next   = !global_align && tl_aligned && tl_slot == 5'd30 && tl_frame[7:0] == 8'hFF;
     assign align_next  = decide_next && !pass_next;
 
+    (* keep *)
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
             decide       <= 1'b0;
@@ -168,7 +171,7 @@ module align_ctrl #(
         logic [4:0]  slot;
         logic [31:0] frame;
         logic        aligned;
-        logic        align_here;
+        (* keep *) logic align_here;
 
         (* keep *)
         always_ff @(posedge clk_dsp or posedge rst_copy[c]) begin
