@@ -434,6 +434,62 @@ the comb clock on the update engine's status decode.
 Run 19 (commit `9d5e9d9`) was stopped in placement, because a later commit
 superseded its netlist before it finished.
 
+## Run 20: second round at grade 7
+
+Run 20 (commit `ce9e0d9`) adds a second round of changes aimed at grade 7:
+a registered comb register decode, the update engine's status decode and
+error stop from registers, read-ahead FIFO flags on the comb side, the
+framer's release from a frame OR and registered hit bits, a rotating copy
+of the crossbar table, the equalizer tap RAM without read-during-write
+logic, the prototype tables read a cycle ahead, and the play-out FIFO level
+as a register. The comb clock now meets at grade 7 on both finished seeds
+(93.69 and 95.32 MHz), but dsp fell on every grade-8 seed, to 81.85 to
+98.46 MHz. The report shows why: the distributor's bin-stream registers had
+the same input as the crossbar's frame register, and synthesis had merged
+them into one register between the two units, 7.3 ns of routing from
+either.
+
+    seed 3   34 endpoints  -2.333 ns
+        16  -2.333  coef_distributor.sv:202 -> coef_distributor.sv:209
+         2  -0.956  coef_distributor.sv:667 -> coef_distributor.sv:651
+
+Seeds 1 and 4 at grade 7 and seed 4 at grade 8 were still routing after 35
+minutes and were stopped for run 21.
+
+| Clock | Run 20, grade 8, seeds 1 to 3 | Grade 7, seeds 2, 3 |
+|---|---|---|
+| dsp | 87.44, 98.46, 81.85 | 67.16, 79.35 |
+| comb | 103.77, 101.25, 96.27 | 93.69, 95.32 |
+| sram | 123.29, 119.09, 120.95 | 115.02, 111.56 |
+
+## Run 21: distributor registers of its own
+
+Run 21 (commit `4a9f023`) gives the distributor bin-stream registers of its
+own, registers its frame tests and the crossbar frame before the boundary
+frame, reads the coefficient FIFO ahead and registers the SYNC word. Every
+clock meets on seeds 2 and 3 at grade 8 (dsp 114.77 and 105.80 MHz, the
+best of the flow). Seed 1 misses dsp by 0.48 ns on 8 endpoints and seed 4
+by 1.26 ns on 2; at grade 7 seed 3 misses dsp by 0.39 ns:
+
+    grade 8 seed 1   8 endpoints  -0.484 ns
+         2  -0.484  coef_distributor.sv:486 -> u_update_loop.u_status_fifo
+         2  -0.310  u_capture0 -> align_ctrl.sv:232
+    grade 8 seed 4   2 endpoints  -1.255 ns
+         2  -1.255  coef_distributor.sv:712 -> coef_distributor.sv:696
+    grade 7 seed 3 (sram) 1,018 endpoints  -3.292 ns
+        88  -3.292  reset_copies.sv:23 -> cdc_sync.sv:24
+
+The seed-4 path is the distributor's copy of the apply frame for its release
+compare, which synthesis had merged with the apply frame sent to the
+crossbars; only the copy was kept. On grade-7 seed 3 one sram reset copy
+reached the SRAM blocks after 12.5 ns on one net.
+
+| Clock | Run 21, grade 8, seeds 1 to 4 | Grade 7, seeds 1 to 4 |
+|---|---|---|
+| dsp | 97.47, 114.77, 105.80, 90.72 | 83.28, 94.06, 97.46, 77.86 |
+| comb | 95.35, 110.12, 107.78, 100.85 | 88.67, 74.55, 93.49, 85.73 |
+| sram | 123.40, 125.61, 130.50, 120.05 | 99.91, 112.42, 75.23, 107.11 |
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -441,5 +497,6 @@ superseded its netlist before it finished.
 `run09_g8_s1_placement.png`, `run10_g8_s1_placement.png`,
 `run11_g8_s1_placement.png`, `run13_g8_s1_placement.png`,
 `run15_g8_s2_placement.png`, `run16_g8_s2_placement.png`,
-`run17_g8_s3_placement.png` and `run18_g8_s1_placement.png` show the density of placed cells (darker is
+`run17_g8_s3_placement.png`, `run18_g8_s1_placement.png` and
+`run21_g8_s2_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
