@@ -490,6 +490,46 @@ reached the SRAM blocks after 12.5 ns on one net.
 | comb | 95.35, 110.12, 107.78, 100.85 | 88.67, 74.55, 93.49, 85.73 |
 | sram | 123.40, 125.61, 130.50, 120.05 | 99.91, 112.42, 75.23, 107.11 |
 
+## Run 22: grade 8 met with a seventh of margin
+
+Run 22 (commit `f45cb97`) adds a third lane-path round (kept copies of the
+equalizer's operand selects and bypass words, of the coefficient slot and
+of the crossbar's read sequencer), reset copies for every SRAM block and for
+each FFT, registered status writes before their FIFO, `FULL_AHEAD` on both
+loop FIFOs, and the apply frame and its release copy kept apart. Synthesis
+had also merged three of the six alignment registers of the timeline
+copies, because only the copies were kept; the decision block is kept now.
+
+Every clock meets on seeds 1, 2 and 3 at grade 8, with dsp at 115.10,
+114.18 and 107.40 MHz, hold met (51 to 116 ps), every crossing within its
+bound (the closest is dsp to the link edge clock, 4.22 ns against 5.0 ns
+with skew) and no mixed DSP block. Seed 4 misses dsp on 6 endpoints.
+Grade 7 seed 1 misses dsp by 0.56 ns on 4 endpoints and meets comb and sram;
+seed 3 was still routing at iteration 355 (183 overused wires) and was
+stopped:
+
+    grade 8 seed 4   6 endpoints  -2.472 ns
+         2  -2.472  coef_distributor.sv:486 -> coef_distributor.sv:486
+         2  -1.909  crossbar.sv:118 -> crossbar.sv:130
+    grade 7 seed 1   4 endpoints  -0.559 ns
+         2  -0.559  filterbank.sv:258 -> crossbar.sv:130
+         2  -0.162  align_ctrl.sv:143 -> align_ctrl.sv:177
+    grade 7 seed 4   132 endpoints  -1.434 ns
+         2  -1.434  coef_distributor.sv:164 -> coef_distributor.sv:351
+         2  -1.410  filterbank.sv:258 -> crossbar.sv:130
+        26  -0.995  g_band[0].u_lane_path.u_equalizer (first adder stage)
+        52  -0.414  g_band[0].u_lane_path.u_requantizer -> requantizer.sv:95
+
+The crossbar's frame compare takes the filterbank's frame after a long
+route in both grades, and the distributor's status entry select has one
+route of 9.7 ns on grade-8 seed 4.
+
+| Clock | Run 22, grade 8, seeds 1 to 4 | Grade 7, seeds 1, 2, 4 |
+|---|---|---|
+| dsp | 115.10, 114.18, 107.40, 81.70 | 97.17, 78.43, 89.56 |
+| comb | 105.32, 105.13, 104.09, 104.58 | 90.69, 78.97, 92.52 |
+| sram | 105.94, 133.17, 129.05, 120.28 | 112.55, 105.20, 106.24 |
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -497,6 +537,6 @@ reached the SRAM blocks after 12.5 ns on one net.
 `run09_g8_s1_placement.png`, `run10_g8_s1_placement.png`,
 `run11_g8_s1_placement.png`, `run13_g8_s1_placement.png`,
 `run15_g8_s2_placement.png`, `run16_g8_s2_placement.png`,
-`run17_g8_s3_placement.png`, `run18_g8_s1_placement.png` and
-`run21_g8_s2_placement.png` show the density of placed cells (darker is
+`run17_g8_s3_placement.png`, `run18_g8_s1_placement.png`,
+`run21_g8_s2_placement.png` and `run22_g8_s1_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
