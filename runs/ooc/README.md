@@ -200,3 +200,32 @@ figures of the other units were made without `-nowidelut` and were not
 rerun. The effect of `-nowidelut` alone on the whole loop was not measured.
 Hold time is not reported by out-of-context runs. The full-design runs
 check it from the SDF (`tools/hold_check.py`).
+
+## After the full-design closure
+
+The full-design runs 14 to 22 (`runs/pnr`) changed most units again. The
+units below were rerun out of context with the same scripts, on the commit
+named in each row, at grade 8 (seeds 1 to 3) and at grade 7 where given.
+
+| Unit | Clock | Target | Grade 8 | Grade 7 | Commit |
+|---|---|---|---|---|---|
+| filterbank (one band) | dsp | 133 | 190.59, 190.48, 180.51 | 158.50, 162.28, 158.63 | `f45cb97` |
+| lane path (one band) | dsp | 133 | 174.09, 169.92, 180.38 | 147.91, 151.54, 153.00 | `9b049e2` (lane path as in `f45cb97`) |
+| link framer | dsp | 133 | 181 to 186 | not run | `5f69d75` (framer as in `f45cb97`) |
+| host registers | dsp | 133 | 231 or more | not run | `68cd1eb` (as in `f45cb97`) |
+| comb registers | comb | 120 | 261 to 279 | 237 to 244 | `7e3ce7a` (as in `f45cb97`) |
+| update engine | comb | 120 | 148.5, 152.6, 150.4 | 128.7, 134.0, 128.5 | `4a05b84` (as in `f45cb97`) |
+| correlator | comb | 120 | 167.64, 158.70, 156.72 | not run | `4a9f023` with the fill-start change |
+| distributor | dsp | 133 | 164.20, 159.06, 165.23 | not run | `4a9f023` with the kept apply frame |
+| whole update loop | dsp | 133 | 158.88, 151.31, 149.32 | 133.14, **129.57**, 136.09 | `f45cb97` |
+| whole update loop | comb | 120 | 139.78, 145.67, 135.83 | 122.61, 123.14, **119.40** | `f45cb97` |
+| SRAM subsystem (on its pins) | sram | 133 | **132.3**, met (figure not kept), **128.6** | not run | `e23d437` |
+
+Every unit meets its grade-8 target except the SRAM subsystem on two seeds.
+There the bus register of `sram_regs` is placed by the free pins of its
+bus ports and its decode at the other side of the die, which cannot happen
+in the full design, where the bus comes from a register in the top level
+and the sram clock meets with 6% or more on every routed seed (run 22). The
+SRAM run was not repeated after its reset copies (commit `f991167`), and
+the framer, host and comb register rows were not repeated on `f45cb97`,
+whose RTL of those units is unchanged.
