@@ -100,4 +100,10 @@ R29    minor     After an ADC clock loss a request toggle left odd by  Request r
 R30    minor     The reference loss cleared one cycle after the        The completing check clears it for the band           ``ref_return`` case                             closed
                  second passing check, so the release frame kept       samples in its own cycle; the framer and the flags
                  every channel flagged.                                take it from registers.
+R31    minor     Synthesis merged registers meant as local copies      Every copy and the original are loaded in kept        run 22 (timing); ``align_ctrl`` synthesized     closed
+                 with the original whenever only the copy was kept:    blocks of their own, and the distributor's bin        alone keeps all six alignment registers
+                 the distributor's bin-stream registers with the       streams load only when valid.
+                 crossbar's frame register, three of six timeline
+                 alignment registers, and the release copy with the
+                 apply frame, each then routed across the die.
 =====  ========  ====================================================  ====================================================  ==============================================  ========
