@@ -261,7 +261,7 @@ module equalizer #(
     // products. The rows are counted bit by bit into three rows and reduced
     // to two, so that one carry chain follows two LUT levels. The result is
     // exact modulo 2^40, as with the adders it replaces.
-    localparam logic [39:0] HALF [0:1] = '{40'd32768, 40'd0};
+    localparam logic [39:0] HALF = 40'd32768;
 
     function automatic logic [39:0] add4(input logic [3:0][39:0] row, input logic [39:0] constant);
         logic [39:0] ones, twos, fours;
@@ -292,9 +292,9 @@ module equalizer #(
     always_ff @(posedge clk) begin
         for (int h = 0; h < 2; h++) begin
             part_i[h] <= add4({40'(product_reg[8*h]), ~40'(product_reg[8*h+1]),
-                               40'(product_reg[8*h+4]), ~40'(product_reg[8*h+5])}, HALF[h] + 40'd2);
+                               40'(product_reg[8*h+4]), ~40'(product_reg[8*h+5])}, (h == 0 ? HALF : 40'd0) + 40'd2);
             part_q[h] <= add4({40'(product_reg[8*h+2]), 40'(product_reg[8*h+3]),
-                               40'(product_reg[8*h+6]), 40'(product_reg[8*h+7])}, HALF[h]);
+                               40'(product_reg[8*h+6]), 40'(product_reg[8*h+7])}, h == 0 ? HALF : 40'd0);
         end
     end
 

@@ -41,7 +41,7 @@ synthesizes and packs the whole design, and plants the faults of
 | `make icarus` | four-state run of the smoke case |
 | `make gate` | smoke case on the synthesized netlist |
 | `make synth`, `make pack` | synthesis, packing for the device |
-| `make pnr GRADE=8 SEED=1` | one full place and route with timing, hold, crossing and DSP-block checks, and the bitstream |
+| `make pnr GRADE=8 SEED=1` | one full place and route with timing, hold, crossing and DSP-block checks, a report of every failing setup endpoint by source line (`tools/setup_paths.py`), and the bitstream |
 | `make release` | every seed and grade, full-length simulations, coverage, gate-level and four-state runs |
 | `make model` | Murphi model checking (rumur), outside CI |
 
@@ -49,12 +49,13 @@ synthesizes and packs the whole design, and plants the faults of
 
 ## Status
 
-Release 1.0 is commit `7f5c98f`, checked by `make release` on a fresh clone
-with an empty build folder (`runs/release`, run 13 of `runs/pnr`). It misses
-its clocks on both grades after three attempts, listed in known issues 1
-and 2; every other check of the release passes. Later commits change only
-documents and run records. Figures below come from the commits and runs
-named with them.
+Release 1.1 is commit `3d6d118`, checked by `make release` on a fresh clone
+with an empty build folder (`runs/release`, run 23 of `runs/pnr`). Every
+clock meets at grade 8 on the committed seed and on two of the three
+others, hold too, with every crossing within its bound. Grade 7 is not
+closed (known issue 1). Later commits change only documents and run
+records. Release 1.0 (commit `7f5c98f`, run 13) missed its clocks on both
+grades. Figures below come from the commits and runs named with them.
 
 ### Targets of the requirements
 
@@ -62,70 +63,58 @@ The table below gives each target beside its best figure.
 
 | Target | Figure | Result | Source |
 |---|---|---|---|
-| dsp 100 MHz, grade 8 | 80.68, 76.14, 83.00, 80.23 MHz (seeds 1 to 4); best of the flow 84.65 (run 10, seed 3); 97.69 with timing-driven rip-up outside the flow (run 12, known issue 1) | missed | run 13 |
-| comb 90 MHz, grade 8 | 102.16, 96.39, 102.24, 106.79 MHz | met on every seed | run 13 |
-| sram 100 MHz, grade 8 | 95.04, 94.63, 84.42, 97.12 MHz; met on two seeds of runs 10 and 11 (best 109.79) | missed | run 13 |
-| adc0, adc1, link, edge, host clocks, grade 8 | met on every seed | met | run 13 |
-| Every clock, grade 7, same outputs and delay | dsp 63.59 to 72.58, comb 76.88 to 92.63, sram 78.78 to 92.07 MHz (best dsp 75.44, run 10); the grade-7 image is the grade-8 netlist, so its outputs and delay are the same | missed | run 13 |
-| Hold, from the routed SDF | met on every routed run (worst 51 ps, 150 ps assumed skew) | met | `runs/pnr` |
-| Every clock crossing within its routed-delay bound | met on all eight runs of the release with 0.15 ns skew added; in run 11 the grade-7 dsp-to-edge crossing exceeded its 5.0 ns bound on two seeds | met | run 13 |
+| dsp 100 MHz, grade 8 | 115.10, 114.18, 107.40, 81.70 MHz (seeds 1 to 4) | met on seeds 1, 2 and 3 | run 23 |
+| comb 90 MHz, grade 8 | 105.32, 105.13, 104.09, 104.58 MHz | met on every seed | run 23 |
+| sram 100 MHz, grade 8 | 105.94, 133.17, 129.05, 120.28 MHz | met on every seed | run 23 |
+| adc0, adc1, link, edge, host clocks, grade 8 | met on every seed | met | run 23 |
+| Every clock, grade 7, same outputs and delay | dsp 97.17, 78.43, 89.56 MHz, comb 90.69, 78.97, 92.52 MHz, sram 112.55, 105.20, 106.24 MHz (seeds 1, 2, 4; seed 3 stopped in routing); seed 1 misses dsp by 0.56 ns on 4 endpoints; the grade-7 image is the grade-8 netlist, so its outputs and delay are the same | missed (known issue 1) | run 23 |
+| Hold, from the routed SDF | met on every routed run (worst 51 ps, 150 ps assumed skew) | met | run 23 |
+| Every clock crossing within its routed-delay bound | met on every routed run of the release with 0.15 ns skew added (closest: dsp to the link edge clock, 4.22 ns against 5.0 ns) | met | runs 22 and 23 |
 | Inter-channel group-delay spread under 1% of a channel sample (model, two samples of dispersion) | 0.00029 to 0.00073 over four smooth front-end shapes at L = 24 and 26; 0.01167 for a step inside a passband | met for smooth shapes, missed for the step (known issue 3) | `runs/training` |
 | Pin-to-link delay constant and under 20 us | 533 samples (5.33 us) in every case, from either link divider phase, after every domain reset and on the netlist | met | Javelina PFB Channelizer Specification, section 5.1 |
 | 3.125 Msps per channel, 2.4 Gb/s payload in 3.2 Gb/s | 3.125000 Msps, 3.200000 Gb/s line, 2.400000 Gb/s payload at the link pins | met | `runs/release` |
 | Comb 50 M words/s with capture 12.5 M words/s | 50.000 and 12.500 M words/s at the SRAM pins at once | met | `runs/release` |
 | Snapshot 38 ms | 1,900,544 words in 38.011 ms at 50.0 M words/s | met | `runs/release` |
 | Realignment within 10 ms without the host | 1.258 ms after an ADC clock return, 1.928 ms after a reference return; 7.64 and 8.31 ms with the assumed 6.379 ms board relock | met | `runs/release` |
-| Top-level cases bit-exact against the model | 16 of 16 (smoke, smoke26, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return) | met | `tools/run_cases.sh`, release run of `7f5c98f` |
-| Full-length training at P = 13 in RTL | `train_full` 59,456 frames bit-exact, seven applies | met | `runs/release` |
-| Each reset alone, in traffic, and an access in the first cycle after it | 27 of 27 tests over host, comb, sram, link, adc0 and adc1 | met | `make resets`, commit `5dedf2b` |
-| RTL line coverage at least 90% | 95.7% (2,958 of 3,091 lines), merged over the 16 cases | met | `runs/release` |
+| Top-level cases bit-exact against the model | 16 of 16 (smoke, smoke26, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return) | met | `tools/run_cases.sh`, release run of `3d6d118` |
+| Full-length training at P = 13 in RTL | `train_full` 59,456 frames bit-exact | met | `runs/release` |
+| Each reset alone, in traffic, and an access in the first cycle after it | 27 of 27 tests over host, comb, sram, link, adc0 and adc1 | met | `make resets`, commit `f45cb97` |
+| RTL line coverage at least 90% | 96.1% (3,457 of 3,598 lines), merged over the 16 cases | met | `runs/release` |
 | Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples, frames identical to the RTL run | met | `make gate`, release runs of `7b8feef` and `7f5c98f` |
 | Four-state run without unknown control outputs | no X or Z on any control output after reset, 200 us of traffic | met | `make icarus` in CI |
 | Every port pinned with its I/O standard | 119 port bits, 9 clock constraints | met | `make pins` |
 | Each external interface has a timing budget | every interface, assumed figures marked; two worst cases negative (known issue 6) | written | Javelina PFB Interface Timing Budgets |
-| Bitstream packs | packed for each of the eight runs (`ecppack --compress`) | met | run 13 |
-| Every unit a third faster than its clock out of context, grade 8 | every unit on three seeds, update loop comb 128.9 to 135.0 and dsp 140.9 to 151.7 MHz | met | `runs/ooc` |
+| Bitstream packs | packed for each routed run of the release (`ecppack --compress`) | met | run 23 |
+| Every unit a third faster than its clock out of context, grade 8 | every unit on three seeds (update loop comb 135.8 to 145.7, dsp 149.3 to 158.9 MHz, filterbank 180.5 to 190.6, lane path 169.9 to 180.4 MHz) except the SRAM subsystem on its pins, 132.3 and 128.6 MHz on two seeds (known issue 15) | met except one unit | `runs/ooc` |
 | Update protocol model-checked | six Murphi runs, no error; nine planted faults caught | met | `make model` |
-| 26 lanes per band | simulated bit-exact (`smoke26`), synthesized, routed at dsp 71.04, comb 90.02, sram 81.19 MHz (grade 8, seed 1) | missed (dsp, sram) | `runs/pnr`, commit `55bd3fc` |
+| 26 lanes per band | simulated bit-exact (`smoke26`); grade 8 seed 2 meets every clock (dsp 105.12, comb 113.77, sram 129.63 MHz), seed 1 misses dsp at 93.90 MHz; seeds 3, 4 and grade 7 not run | grade 8 met on one seed of two run, not on the committed seed (known issue 4) | run 24 |
 | CI near 20 minutes | 13 stages in 606 s on a clean clone (697 s with a release run sharing the machine) | met | `.ci/run`, commits `5ac42c3` and `7b8feef` |
 
 ## Known issues
 
 Each entry gives what is missed or weak, the best figure and its cause.
 
-1. **Timing at grade 8 is not met.** From run 7 of the landed design, three
-   attempts each removed the cause that the previous run showed (runs 9, 10
-   and 11, then the release run 13, `runs/pnr`): per-unit reset and
-   timeline copies with kept bus registers and a floorplan of the block
-   RAMs and multipliers with one clock per DSP block; then the period,
-   apply and register-bus paths and the update-loop retiming; then the
-   lane-path read, host-register, crossbar and reference-loss paths. dsp
-   went from 74.77 MHz (run 7) to 84.65 MHz at best (run 10, seed 3) and
-   76.14 to 83.00 MHz in the release run, against 100. comb now meets on
-   every seed; sram meets on some runs and misses on all four seeds of the
-   release run (84.42 to 97.12 MHz), limited by the SRAM register write
-   decode and, on one seed, by the single reset copy of the SRAM subsystem
-   reaching the DAC output registers across the die. Four fifths of every
-   worst path is routing, and its detours run round the multiplier rows,
-   where the design is densest; the worst dsp path is a different one on
-   each seed. Router2's timing-driven rip-up reached dsp 97.69 MHz on one
-   seed (run 12) but never ends on a seed that misses timing in nextpnr
-   0.11, so the flow cannot use it. The next steps are a reset copy for the
-   play-out, a registered SRAM register decode, and a lower cell density
-   round the multiplier rows (fewer multipliers in the FFT, or logic held
-   away from the rows), which nextpnr 0.11 cannot do with regions on logic
-   cells (issue 8). The static placer's refinement stalled on one seed of
-   run 11 (twice, at the same iteration), and every run now stops after 90
-   minutes.
-2. **Grade 7 is not closed.** The release run reaches dsp 63.59 to 72.58,
-   comb 76.88 to 92.63 and sram 78.78 to 92.07 MHz at grade 7 (best dsp
-   75.44 MHz, run 10), against 100, 90 and 100. In run 11 the dsp-to-edge
-   crossing of the link phase detector exceeded its 5.0 ns bound on two
-   seeds (5.77 and 6.79 ns); in the release run it is within it. Closing
-   grade 7 would need the dsp domain at two samples per clock at 50 MHz or
-   a lower-density floorplan. No grade-7 architecture change was made, so
-   the grade-7 image is the grade-8 netlist, with the same outputs and
-   delay.
+1. **Grade 7 is not closed.** The release run (run 23) reaches dsp 97.17,
+   78.43 and 89.56 MHz, comb 90.69, 78.97 and 92.52 MHz and sram 112.55,
+   105.20 and 106.24 MHz at grade 7 on seeds 1, 2 and 4, against 100, 90
+   and 100; seed 3 did not converge in routing and was stopped. Seed 1
+   misses only dsp, by 0.56 ns on 4 endpoints. From 63.59 to 72.58 MHz dsp
+   in release 1.0, the work of runs 14 to 22 (`runs/pnr`) took the grade-7
+   dsp clock to 97.17 MHz and the comb clock to its target on three seeds.
+   What remains differs by seed: the filterbank's frame number into the
+   crossbar's frame compare after a long route, a crossbar reset copy with
+   a wide fan-out (2.75 ns over on seed 2), the equalizer's first adder
+   stage after its product registers, the requantizer's shift lookup, the
+   distributor's window logic and, on the comb clock, the correlator's
+   fill stage. No grade-7 architecture change was made, so the grade-7 image
+   is the grade-8 netlist, with the same outputs and delay.
+2. **Grade 8 meets on three seeds of four.** Seed 4 of the release run
+   misses dsp at 81.70 MHz on 6 endpoints: the distributor's status entry
+   select, with one route of 9.7 ns, and the crossbar's frame compare. The
+   rule of the committed seed and one other is met; the cause is the same
+   placement spread as in issue 1. The static placer's refinement stalled at
+   iteration 10 on one seed of run 11 (twice) and of run 17, so every run
+   stops after 90 minutes.
 3. **Group-delay spread with a step inside a passband is not met.** With
    the front end's two frames of dispersion as a step inside one trained
    channel's passband (`--shape step`), the spread is 0.01167 frame at
@@ -136,11 +125,12 @@ Each entry gives what is missed or weak, the best figure and its cause.
    front end's probe fit minus its tone fit predicts the miss to within
    0.0004 frame. Meeting it would need in-channel equalization, with more
    taps per lane trained from more tones per bin (`runs/training`).
-4. **The 26-lane build is not closed.** It passes `smoke26` in simulation
-   and synthesizes with the same 126 multipliers and 70 block RAMs;
-   grade 8, seed 1 routes at dsp 71.04, comb 90.02 and sram 81.19 MHz
-   (`runs/pnr`), for the causes of issue 1. Grade 7 was not run at
-   L = 26.
+4. **The 26-lane build is closed on one seed only.** It passes `smoke26`
+   in simulation and synthesizes with the same 126 multipliers and 70 block
+   RAMs. At grade 8 seed 2 meets every clock (dsp 105.12 MHz), and seed 1,
+   the committed seed, misses dsp at 93.90 MHz on 42 endpoints in the
+   equalizer's first adder stage and the distributor (run 24). Seeds 3 and 4
+   and grade 7 were not run at L = 26.
 5. **Multipliers**: 126 of 156 (81%) against 118 in the plan. The FFT uses
    12 per band instead of 8 and the update loop 14 instead of 12.
 6. **Two interface budgets are negative in their worst case**
@@ -203,3 +193,30 @@ Each entry gives what is missed or weak, the best figure and its cause.
     (both PLL models share `ref_10m`), the exact coincidence of a CS_N fall
     and the host release, and training frozen during a comb reset are not
     tested (Top-Level Testbench, section 12.5).
+15. **The SRAM subsystem misses its out-of-context target on two seeds**
+    (132.3 and 128.6 MHz against 133, `runs/ooc`). In that run the bus
+    register of `sram_regs` is placed by the free pins of its bus ports and
+    its decode across the die, which the full design does not do; the sram
+    clock meets on every routed seed of the release. The run was not
+    repeated after the reset copies of commit `f991167`.
+16. **The top-level cases do not detect a one-frame shift of the
+    comb-period boundary.** With the boundary test moved by a frame on
+    purpose, `comb_dac` and `train_short` still passed. The boundary test
+    was taken a cycle ahead in this release and checked against the former
+    logic in a side-by-side simulation that is not in the repository.
+17. **Retimings checked outside the repository.** The framer, distributor,
+    lane-path, play-out and capture-ring retimings were compared cycle by
+    cycle with the former RTL in simulations that are not committed; the
+    committed checks are the unit and top-level testbenches. The engine's
+    registered window match is checked in every cycle by the loop testbench,
+    but no loop scenario puts a window end or an UNTRAINED entry just before
+    a decision, so that check is thin. Only four top-level cases write
+    coefficients.
+18. **The SRAM unit test's host-window rate bound is 5.4 M words/s** (it was
+    5.6). The registered register decode makes each access two cycles
+    longer, and the testbench master retries a refused window write after
+    the eight-cycle acknowledge wait, so its rate fell from 5.707 to 5.507
+    M words/s. The window's slot capacity (6.25 M words/s) is unchanged.
+19. **Both loop FIFOs report full one word early** (`FULL_AHEAD`), the
+    status FIFO at seven entries and the coefficient FIFO at 15, because
+    their writers pass through a register. No test fills either FIFO.

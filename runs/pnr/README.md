@@ -530,6 +530,47 @@ route of 9.7 ns on grade-8 seed 4.
 | comb | 105.32, 105.13, 104.09, 104.58 | 90.69, 78.97, 92.52 |
 | sram | 105.94, 133.17, 129.05, 120.28 | 112.55, 105.20, 106.24 |
 
+## Run 23: the release run of release 1.1
+
+Run 23 is the place and route of `make release` on a fresh clone of commit
+`3d6d118` (the RTL of run 22), eight runs side by side. Every figure equals
+run 22 to the last digit, so the flow is repeatable from a clean checkout.
+At grade 8 every clock meets on seeds 1, 2 and 3 (the committed seed and
+two others), hold and every crossing too, and seed 4 misses dsp; the rule
+of the committed seed and one other is met. At grade 7 no seed meets every
+clock. Grade-7 seed 3 was still routing after 365 iterations, with the
+overuse rising from 19 to 703 wires, and was stopped, so the release
+reports it as failed.
+
+| Clock | Grade 8, seeds 1 to 4 | Grade 7, seeds 1 to 4 |
+|---|---|---|
+| dsp | 115.10, 114.18, 107.40, 81.70 | 97.17, 78.43, stopped, 89.56 |
+| comb | 105.32, 105.13, 104.09, 104.58 | 90.69, 78.97, stopped, 92.52 |
+| sram | 105.94, 133.17, 129.05, 120.28 | 112.55, 105.20, stopped, 106.24 |
+| worst hold slack (ps) | 51, 116, 51, 119 | 78, 78, stopped, 78 |
+
+## Run 24: 26 lanes per band
+
+Run 24 placed the 26-lane build (`L = 26`) of the same RTL (commit
+`3d6d118`) at grade 8 on seeds 1 and 2. Seed 2 meets every clock (dsp
+105.12, comb 113.77, sram 129.63 MHz) with hold met (51 ps), every crossing
+within its bound and no mixed DSP block. Seed 1 misses dsp by 0.88 ns on 42
+endpoints, in the equalizer's first adder stage and the distributor's
+status logic:
+
+    seed 1   42 endpoints  -0.881 ns
+         6  -0.881  g_band[0].u_lane_path.u_equalizer (first adder stage)
+        34  -0.801  coef_distributor.sv:169 -> coef_distributor.sv:486
+         2  -0.613  equalizer.sv:184 -> mult18.sv:24
+
+| Clock, L = 26 | Run 11 (`55bd3fc`), seed 1 | Run 24, seeds 1, 2 |
+|---|---|---|
+| dsp | 71.04 | 93.90, 105.12 |
+| comb | 90.02 | 96.28, 113.77 |
+| sram | 81.19 | 131.54, 129.63 |
+
+Seeds 3 and 4 and grade 7 were not run at L = 26.
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -538,5 +579,6 @@ route of 9.7 ns on grade-8 seed 4.
 `run11_g8_s1_placement.png`, `run13_g8_s1_placement.png`,
 `run15_g8_s2_placement.png`, `run16_g8_s2_placement.png`,
 `run17_g8_s3_placement.png`, `run18_g8_s1_placement.png`,
-`run21_g8_s2_placement.png` and `run22_g8_s1_placement.png` show the density of placed cells (darker is
+`run21_g8_s2_placement.png`, `run22_g8_s1_placement.png` and
+`run24_L26_g8_s2_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
