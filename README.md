@@ -49,13 +49,14 @@ synthesizes and packs the whole design, and plants the faults of
 
 ## Status
 
-Release 1.1 is commit `3d6d118`, checked by `make release` on a fresh clone
-with an empty build folder (`runs/release`, run 23 of `runs/pnr`). Every
+Release 1.1 is commit `3a4bd12`, checked by `make release` on a fresh clone
+with an empty build folder (`runs/release`, run 25 of `runs/pnr`). Every
 clock meets at grade 8 on the committed seed and on two of the three
 others, hold too, with every crossing within its bound. Grade 7 is not
 closed (known issue 1). Later commits change only documents and run
 records. Release 1.0 (commit `7f5c98f`, run 13) missed its clocks on both
-grades. Figures below come from the commits and runs named with them.
+grades. Figures below come from the commits and runs named with them; runs
+23 and 25 placed the same netlist and gave the same figures.
 
 ### Targets of the requirements
 
@@ -63,38 +64,38 @@ The table below gives each target beside its best figure.
 
 | Target | Figure | Result | Source |
 |---|---|---|---|
-| dsp 100 MHz, grade 8 | 115.10, 114.18, 107.40, 81.70 MHz (seeds 1 to 4) | met on seeds 1, 2 and 3 | run 23 |
-| comb 90 MHz, grade 8 | 105.32, 105.13, 104.09, 104.58 MHz | met on every seed | run 23 |
-| sram 100 MHz, grade 8 | 105.94, 133.17, 129.05, 120.28 MHz | met on every seed | run 23 |
-| adc0, adc1, link, edge, host clocks, grade 8 | met on every seed | met | run 23 |
-| Every clock, grade 7, same outputs and delay | dsp 97.17, 78.43, 89.56 MHz, comb 90.69, 78.97, 92.52 MHz, sram 112.55, 105.20, 106.24 MHz (seeds 1, 2, 4; seed 3 stopped in routing); seed 1 misses dsp by 0.56 ns on 4 endpoints; the grade-7 image is the grade-8 netlist, so its outputs and delay are the same | missed (known issue 1) | run 23 |
-| Hold, from the routed SDF | met on every routed run (worst 51 ps, 150 ps assumed skew) | met | run 23 |
-| Every clock crossing within its routed-delay bound | met on every routed run of the release with 0.15 ns skew added (closest: dsp to the link edge clock, 4.22 ns against 5.0 ns) | met | runs 22 and 23 |
+| dsp 100 MHz, grade 8 | 115.10, 114.18, 107.40, 81.70 MHz (seeds 1 to 4) | met on seeds 1, 2 and 3 | runs 23, 25 |
+| comb 90 MHz, grade 8 | 105.32, 105.13, 104.09, 104.58 MHz | met on every seed | runs 23, 25 |
+| sram 100 MHz, grade 8 | 105.94, 133.17, 129.05, 120.28 MHz | met on every seed | runs 23, 25 |
+| adc0, adc1, link, edge, host clocks, grade 8 | met on every seed | met | runs 23, 25 |
+| Every clock, grade 7, same outputs and delay | dsp 97.17, 78.43, 89.56 MHz, comb 90.69, 78.97, 92.52 MHz, sram 112.55, 105.20, 106.24 MHz (seeds 1, 2, 4; seed 3 stopped in routing); seed 1 misses dsp by 0.56 ns on 4 endpoints; the grade-7 image is the grade-8 netlist, so its outputs and delay are the same | missed (known issue 1) | runs 23, 25 |
+| Hold, from the routed SDF | met on every routed run (worst 51 ps, 150 ps assumed skew) | met | runs 23, 25 |
+| Every clock crossing within its routed-delay bound | met on every routed run of the release with 0.15 ns skew added (closest: dsp to the link edge clock, 4.22 ns against 5.0 ns) | met | runs 22, 23, 25 |
 | Inter-channel group-delay spread under 1% of a channel sample (model, two samples of dispersion) | 0.00029 to 0.00073 over four smooth front-end shapes at L = 24 and 26; 0.01167 for a step inside a passband | met for smooth shapes, missed for the step (known issue 3) | `runs/training` |
 | Pin-to-link delay constant and under 20 us | 533 samples (5.33 us) in every case, from either link divider phase, after every domain reset and on the netlist | met | Javelina PFB Channelizer Specification, section 5.1 |
 | 3.125 Msps per channel, 2.4 Gb/s payload in 3.2 Gb/s | 3.125000 Msps, 3.200000 Gb/s line, 2.400000 Gb/s payload at the link pins | met | `runs/release` |
 | Comb 50 M words/s with capture 12.5 M words/s | 50.000 and 12.500 M words/s at the SRAM pins at once | met | `runs/release` |
 | Snapshot 38 ms | 1,900,544 words in 38.011 ms at 50.0 M words/s | met | `runs/release` |
 | Realignment within 10 ms without the host | 1.258 ms after an ADC clock return, 1.928 ms after a reference return; 7.64 and 8.31 ms with the assumed 6.379 ms board relock | met | `runs/release` |
-| Top-level cases bit-exact against the model | 16 of 16 (smoke, smoke26, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return) | met | `tools/run_cases.sh`, release run of `3d6d118` |
+| Top-level cases bit-exact against the model | 16 of 16 (smoke, smoke26, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return) | met | `tools/run_cases.sh`, release run of `3a4bd12` |
 | Full-length training at P = 13 in RTL | `train_full` 59,456 frames bit-exact | met | `runs/release` |
 | Each reset alone, in traffic, and an access in the first cycle after it | 27 of 27 tests over host, comb, sram, link, adc0 and adc1 | met | `make resets`, commit `f45cb97` |
 | RTL line coverage at least 90% | 96.1% (3,457 of 3,598 lines), merged over the 16 cases | met | `runs/release` |
-| Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples, frames identical to the RTL run | met | `make gate`, release runs of `7b8feef` and `7f5c98f` |
+| Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples, frames identical to the RTL run | met | `make gate`, release runs of `3d6d118` and `3a4bd12` |
 | Four-state run without unknown control outputs | no X or Z on any control output after reset, 200 us of traffic | met | `make icarus` in CI |
 | Every port pinned with its I/O standard | 119 port bits, 9 clock constraints | met | `make pins` |
 | Each external interface has a timing budget | every interface, assumed figures marked; two worst cases negative (known issue 6) | written | Javelina PFB Interface Timing Budgets |
-| Bitstream packs | packed for each routed run of the release (`ecppack --compress`) | met | run 23 |
+| Bitstream packs | packed for each routed run of the release (`ecppack --compress`) | met | runs 23, 25 |
 | Every unit a third faster than its clock out of context, grade 8 | every unit on three seeds (update loop comb 135.8 to 145.7, dsp 149.3 to 158.9 MHz, filterbank 180.5 to 190.6, lane path 169.9 to 180.4 MHz) except the SRAM subsystem on its pins, 132.3 and 128.6 MHz on two seeds (known issue 15) | met except one unit | `runs/ooc` |
 | Update protocol model-checked | six Murphi runs, no error; nine planted faults caught | met | `make model` |
 | 26 lanes per band | simulated bit-exact (`smoke26`); grade 8 seed 2 meets every clock (dsp 105.12, comb 113.77, sram 129.63 MHz), seed 1 misses dsp at 93.90 MHz; seeds 3, 4 and grade 7 not run | grade 8 met on one seed of two run, not on the committed seed (known issue 4) | run 24 |
-| CI near 20 minutes | 13 stages in 606 s on a clean clone (697 s with a release run sharing the machine) | met | `.ci/run`, commits `5ac42c3` and `7b8feef` |
+| CI near 20 minutes | 13 stages in 719 s on a clean clone with an empty HOME, while a release run shared the machine | met | `.ci/run`, commit `3a4bd12` |
 
 ## Known issues
 
 Each entry gives what is missed or weak, the best figure and its cause.
 
-1. **Grade 7 is not closed.** The release run (run 23) reaches dsp 97.17,
+1. **Grade 7 is not closed.** The release run (runs 23 and 25) reaches dsp 97.17,
    78.43 and 89.56 MHz, comb 90.69, 78.97 and 92.52 MHz and sram 112.55,
    105.20 and 106.24 MHz at grade 7 on seeds 1, 2 and 4, against 100, 90
    and 100; seed 3 did not converge in routing and was stopped. Seed 1

@@ -530,10 +530,12 @@ route of 9.7 ns on grade-8 seed 4.
 | comb | 105.32, 105.13, 104.09, 104.58 | 90.69, 78.97, 92.52 |
 | sram | 105.94, 133.17, 129.05, 120.28 | 112.55, 105.20, 106.24 |
 
-## Run 23: the release run of release 1.1
+## Run 23: a release run of the run 22 RTL
 
 Run 23 is the place and route of `make release` on a fresh clone of commit
-`3d6d118` (the RTL of run 22), eight runs side by side. Every figure equals
+`3d6d118` (the RTL of run 22), eight runs side by side. That release run
+failed its four-state step on an Icarus build error, fixed in commit
+`3a4bd12`, which leaves the netlist identical (run 25). Every figure equals
 run 22 to the last digit, so the flow is repeatable from a clean checkout.
 At grade 8 every clock meets on seeds 1, 2 and 3 (the committed seed and
 two others), hold and every crossing too, and seed 4 misses dsp; the rule
@@ -570,6 +572,15 @@ status logic:
 | sram | 81.19 | 131.54, 129.63 |
 
 Seeds 3 and 4 and grade 7 were not run at L = 26.
+
+## Run 25: the release run of release 1.1
+
+Run 25 is the place and route of `make release` on a fresh clone of commit
+`3a4bd12`, whose netlist is byte-identical to that of run 23. Its figures
+equal those of runs 22 and 23 on every finished seed, and grade-7 seed 3
+again did not converge in routing and was stopped. The grade-8 rule (the
+committed seed and one other) is met on seeds 1, 2 and 3; grade 7 is
+missed.
 
 ## Pictures
 

@@ -2,41 +2,48 @@
 
 ## 1. Runs
 
-`make release` (`flow/release.sh`) ran on a fresh clone of commit `7f5c98f`
-with an empty build folder and `PNR_JOBS=8`, so that the eight place-and-
-route runs went side by side with the simulations. It took 1,515 s. An
-earlier release run of commit `7b8feef` gave the same simulation results;
-its grade 8 seed 3 stalled in placement (run 11 of `runs/pnr`).
+`make release` (`flow/release.sh`) ran on a fresh clone of commit `3a4bd12`
+(release 1.1) with an empty build folder and `PNR_JOBS=8`, so that the
+eight place-and-route runs went side by side with the simulations. It took 1,815 s,
+including the wait for grade-7 seed 3 before it was stopped. An
+earlier release run of commit `3d6d118` failed its four-state step, because
+Icarus does not build an unpacked array parameter that the equalizer had
+gained; every other step of that run passed with the figures below. The fix
+changes no synthesized cell: the netlists of both commits are identical
+byte for byte, so the place-and-route figures of both runs are the same
+(runs 23 and 25 of `runs/pnr`).
 
 The steps of the run are listed below.
 
 | Step | Result | Time |
 |---|---|---|
-| synthesis (`-nowidelut`, L = 24) | passed | 121 s |
-| vectors of the 16 cases and of the two release cases | passed | 10, 16 and 7 s |
-| all 16 cases (`tools/run_cases.sh`) | passed, no known miss | 157 s |
-| `train_full` (P = 13, 59,456 frames) | passed, 7 applies | 126 s |
-| `snapshot_full` (118,875 frames) | passed | 248 s |
-| merged coverage | passed, 95.7% (2,958 of 3,091 lines), target 90% | 163 s |
-| gate-level smoke run | passed, 400 of 400 frames, delay 533 samples | 619 s |
-| four-state run | passed | 46 s |
-| figures (`tools/release_figures.py`) | passed, section 2 | 1 s |
-| place and route, grade 8, seeds 1 to 4 | routed, dsp and sram missed on every seed | |
-| place and route, grade 7, seeds 1 to 4 | routed, missed on every seed | |
-| timing rule per grade (committed seed and one other) | failed on both grades | |
-| bitstream per grade | passed, 4 at grade 8 and 4 at grade 7 | |
+| synthesis (`-nowidelut`, L = 24) | passed | 122 s |
+| vectors of the 16 cases and of the two release cases | passed | 9, 15 and 7 s |
+| all 16 cases (`tools/run_cases.sh`) | passed, no known miss | 185 s |
+| `train_full` (P = 13, 59,456 frames) | passed | 134 s |
+| `snapshot_full` (118,875 frames) | passed | 267 s |
+| merged coverage | passed, 96.1% (3,457 of 3,598 lines), target 90% | 199 s |
+| gate-level smoke run | passed, 400 of 400 frames, delay 533 samples | 785 s |
+| four-state run | passed | 92 s |
+| figures (`tools/release_figures.py`) | passed, section 2 | 0 s |
+| place and route, grade 8, seeds 1 to 4 | met on seeds 1, 2 and 3, dsp missed on seed 4 | |
+| place and route, grade 7, seeds 1 to 4 | missed on every seed; seed 3 stopped in routing | |
+| timing rule per grade (committed seed and one other) | passed at grade 8, failed at grade 7 | |
+| bitstream per grade | passed, 4 at grade 8 and 3 at grade 7 | |
 
-The place-and-route figures are in run 13 of `runs/pnr`. The frames of
-`train_full` carry every channel after each of the seven applies and the
-coefficient epoch of each frame, so the trained lanes are compared with the
-model through their outputs. Their `LANE_STATE` registers were not read.
+Grade-7 seed 3 did not converge in routing (its overuse rose from 19 to
+about 700 wires after iteration 160, as in run 22) and was stopped, so the
+release reports it as missed. The frames of `train_full` carry every
+channel after each apply and the coefficient epoch of each frame, so the
+trained lanes are compared with the model through their outputs. Their
+`LANE_STATE` registers were not read.
 
 ## 2. Stated Rates
 
 The figures below were measured at the pins by the testbench monitors and
 checked by `tools/release_figures.py`, which fails on a missed target or a
-missing log line. The release runs of commits `7b8feef` and `7f5c98f`
-measured the same figures.
+missing log line. The release runs of commits `7b8feef`, `7f5c98f`,
+`3d6d118` and `3a4bd12` measured the same figures.
 
 | Figure | Measured | Target | How it was measured |
 |---|---|---|---|
@@ -121,5 +128,6 @@ folder while the first run kept its own.
 The `LANE_STATE` registers of `train_full` were not compared. The capture
 words of `comb_dac` were counted but not read back, because the `registers`
 case reads the ring. The realignment cases measure one phase of the return
-against the strobes each. Timing is missed on both grades (README known
-issues 1 and 2), so the release run reports its timing rule as failed.
+against the strobes each. Grade 7 is missed on every seed (README known
+issue 1), so the release run reports its grade-7 timing rule as failed;
+grade 8 meets its rule on seeds 1, 2 and 3 and misses on seed 4.
