@@ -259,10 +259,10 @@ reached its loads only after 12.5 ns of routing at grade 7.
 ==================  ======  ==================================================
 Reset               Copies  Units
 ==================  ======  ==================================================
-dsp                 25      captures, alignment, monitor, filterbanks (two
-                            each, one for the FFT), lane paths (five each),
-                            update loop, PPS timer, framer, link transmitter,
-                            host registers, SRAM, flags
+dsp                 39      captures, alignment, monitor, filterbanks (six
+                            each, one for each FFT stage), lane paths (eight
+                            each), update loop, PPS timer, framer, link
+                            transmitter, host registers, SRAM, flags
 comb                4       comb tap, correlator, engine, comb registers
 sram                6       SRAM registers, comb play-out and DAC pads,
                             capture ring, snapshot, SRAM controller, SRAM

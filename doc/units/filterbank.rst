@@ -39,7 +39,7 @@ Port              Width  Dir  Function
 ``clk``           1      in   dsp clock, 100 MHz
 ``rst``           1      in   reset, asserted asynchronously, released
                               synchronously
-``rst_fft``       1      in   copy of ``rst`` for the FFT stages
+``rst_fft``       5      in   copies of ``rst``, one per FFT stage
 ``tl_slot``       5      in   slot of the input sample
 ``tl_slot_next``  5      in   slot of the next cycle's input sample
 ``tl_frame``      32     in   frame of the input sample

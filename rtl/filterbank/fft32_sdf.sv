@@ -6,7 +6,7 @@ module fft32_sdf #(
     parameter TWIDDLE_FILE = "rtl/gen/fft_twiddle.mem"
 ) (
     input  logic               clk,
-    input  logic               rst,
+    input  logic [4:0]         rst,
     input  logic [4:0]         in_pos,
     input  logic signed [17:0] in_i,
     input  logic signed [17:0] in_q,
@@ -29,7 +29,7 @@ module fft32_sdf #(
             .TWIDDLE_FILE (TWIDDLE_FILE)
         ) stage (
             .clk     (clk),
-            .rst     (rst),
+            .rst     (rst[t]),
             .in_pos  (pos[t]),
             .in_i    (data_i[t]),
             .in_q    (data_q[t]),

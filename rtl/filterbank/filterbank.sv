@@ -9,7 +9,7 @@ module filterbank #(
 ) (
     input  logic               clk,
     input  logic               rst,
-    input  logic               rst_fft,
+    input  logic [4:0]         rst_fft,
     input  logic [4:0]         tl_slot,
     input  logic [4:0]         tl_slot_next,
     input  logic [31:0]        tl_frame,

@@ -68,8 +68,9 @@ module javelina_top #(
     logic [4:0] reset_request;
     logic [1:0] band_fault;
 
-    localparam int LANE_RESETS = 5;
-    localparam int DSP_COPIES  = 25;
+    localparam int LANE_RESETS = 8;
+    localparam int FFT_RESETS  = 5;
+    localparam int DSP_COPIES  = 39;
 
     logic [DSP_COPIES-1:0]       rst_dsp_unit;
     logic [5:0]                  rst_sram_unit;
@@ -80,7 +81,7 @@ module javelina_top #(
     logic                        rst_align;
     logic                        rst_monitor;
     logic [1:0]                  rst_filterbank;
-    logic [1:0]                  rst_fft;
+    logic [1:0][FFT_RESETS-1:0]  rst_fft;
     logic [1:0][LANE_RESETS-1:0] rst_lanes;
     logic                        rst_loop;
     logic                        rst_pps;
@@ -150,16 +151,17 @@ module javelina_top #(
     assign rst_align       = rst_dsp_unit[2];
     assign rst_monitor     = rst_dsp_unit[3];
     assign rst_filterbank  = rst_dsp_unit[5:4];
-    assign rst_fft         = rst_dsp_unit[24:23];
     assign rst_lanes[0]    = rst_dsp_unit[6 +: LANE_RESETS];
-    assign rst_lanes[1]    = rst_dsp_unit[6 + LANE_RESETS +: LANE_RESETS];
-    assign rst_loop        = rst_dsp_unit[16];
-    assign rst_pps         = rst_dsp_unit[17];
-    assign rst_framer      = rst_dsp_unit[18];
-    assign rst_link_tx     = rst_dsp_unit[19];
-    assign rst_host_regs   = rst_dsp_unit[20];
-    assign rst_sram_dsp    = rst_dsp_unit[21];
-    assign rst_flags       = rst_dsp_unit[22];
+    assign rst_lanes[1]    = rst_dsp_unit[14 +: LANE_RESETS];
+    assign rst_loop        = rst_dsp_unit[22];
+    assign rst_pps         = rst_dsp_unit[23];
+    assign rst_framer      = rst_dsp_unit[24];
+    assign rst_link_tx     = rst_dsp_unit[25];
+    assign rst_host_regs   = rst_dsp_unit[26];
+    assign rst_sram_dsp    = rst_dsp_unit[27];
+    assign rst_flags       = rst_dsp_unit[28];
+    assign rst_fft[0]      = rst_dsp_unit[29 +: FFT_RESETS];
+    assign rst_fft[1]      = rst_dsp_unit[34 +: FFT_RESETS];
     assign rst_sram_bridge = rst_sram_unit[1];
     assign rst_playout     = rst_sram_unit[2];
     assign rst_sram_cross  = rst_dsp_sram_unit[0];

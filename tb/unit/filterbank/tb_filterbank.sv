@@ -13,7 +13,7 @@ module tb_filterbank #(
 
     logic               clk;
     logic               rst = 1'b1;
-    logic               rst_fft;
+    logic [4:0]         rst_fft;
     logic [4:0]         tl_slot = '0;
     logic [4:0]         tl_slot_next = '0;
     logic [31:0]        tl_frame = '0;
@@ -32,7 +32,7 @@ module tb_filterbank #(
         .TWIDDLE_FILE    (TWIDDLE_FILE)
     ) dut (.*);
 
-    assign rst_fft = rst;
+    assign rst_fft = {5{rst}};
 
     initial clk = 1'b0;
     always #5 clk = !clk;
