@@ -14,8 +14,9 @@ lib="$root/rtl/lib/cdc_sync.sv $root/rtl/lib/cdc_pulse.sv $root/rtl/lib/cdc_fifo
 sram=$root/rtl/sram
 
 # --- synthesis
-yosys -q -l subsystem_synth.log -p "read_slang -D SYNTHESIS -v $cells $lib $sram/*.sv --top sram_subsystem;
-    synth_ecp5 -nowidelut -top sram_subsystem -json sram_subsystem.json; tee -q -o sram_subsystem.stat stat"
+yosys -q -l subsystem_synth.log -p "read_slang -D SYNTHESIS -v $cells $lib $root/rtl/lib/reset_copies.sv $sram/*.sv \
+        $here/sram_timing_top.sv --top sram_timing_top;
+    synth_ecp5 -nowidelut -top sram_timing_top -json sram_subsystem.json; tee -q -o sram_subsystem.stat stat"
 for unit in sram_regs capture_ring snapshot; do
     yosys -q -l ${unit}_synth.log -p "read_slang $lib $sram/$unit.sv --top $unit;
         synth_ecp5 -nowidelut -top $unit -json $unit.json"
@@ -33,7 +34,8 @@ for seed in $seeds; do
 done
 
 # The pad cells need their own pins from the project constraints. The
-# internal ports of the subsystem go on free pins.
+# internal ports of the subsystem are registered in sram_timing_top and go
+# on free pins.
 grep -E '"(sram_|dac_)' "$root/flow/javelina.lpf" > sram_subsystem.lpf
 cat >> sram_subsystem.lpf <<'LPF'
 FREQUENCY PORT "clk_sram" 133 MHZ;

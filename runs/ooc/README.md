@@ -229,3 +229,28 @@ and the sram clock meets with 6% or more on every routed seed (run 22). The
 SRAM run was not repeated after its reset copies (commit `f991167`), and
 the framer, host and comb register rows were not repeated on `f45cb97`,
 whose RTL of those units is unchanged.
+
+## SRAM subsystem with registered ports
+
+The misses of the SRAM subsystem above came from its bus register
+(`sram_regs` `bus_addr`), which the placer put by the free pins of the bus
+ports, with the decode 3.2 to 3.8 ns of routing away:
+
+    Source u_regs.bus_addr_TRELLIS_FF_Q_11.Q
+    Net rb_rd_TRELLIS_FF_DI_Q_LUT4_Z_1_D[0] (3,55) -> (70,35)  3.75 ns
+    Sink u_regs.write_select_TRELLIS_FF_Q_4.DI
+    1.29 ns logic, 6.50 ns routing
+
+In the full design every internal port of the subsystem comes from or goes
+to a register of another unit. `tb/unit/sram/sram_timing_top.sv` now
+registers each internal port once in its own clock and gives the subsystem
+reset copies as `reset_ctrl` does, so the bus register is free to sit by
+its decode. Commit `8333dcb` without and with the harness, grade 8:
+
+| SRAM subsystem (on its pins), seeds 1 to 3 | sram (MHz) | dsp (MHz) |
+|---|---|---|
+| ports on free pins | **128.2, 128.9, 130.6** | 182.2, 164.0, 170.4 |
+| ports registered in the harness | 163.6, 168.7, 166.1 | 177.6, 176.7, 170.9 |
+
+The other SRAM units of the same runs gave 174.9 MHz or more on both
+clocks. Every unit now meets its grade-8 target out of context.
