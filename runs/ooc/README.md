@@ -253,4 +253,5 @@ its decode. Commit `8333dcb` without and with the harness, grade 8:
 | ports registered in the harness | 163.6, 168.7, 166.1 | 177.6, 176.7, 170.9 |
 
 The other SRAM units of the same runs gave 174.9 MHz or more on both
-clocks. Every unit now meets its grade-8 target out of context.
+clocks. With this row every unit meets its grade-8 target out of context
+on the commit of its row.
