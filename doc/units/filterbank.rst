@@ -33,25 +33,26 @@ that of the specification, step for step, so the result is bit-exact.
 
 The ports are listed below. All of them are in the dsp clock domain.
 
-================  =====  ===  ====================================================
-Port              Width  Dir  Function
-================  =====  ===  ====================================================
-``clk``           1      in   dsp clock, 100 MHz
-``rst``           1      in   reset, asserted asynchronously, released
-                              synchronously
-``rst_fft``       5      in   copies of ``rst``, one per FFT stage
-``tl_slot``       5      in   slot of the input sample
-``tl_slot_next``  5      in   slot of the next cycle's input sample
-``tl_frame``      32     in   frame of the input sample
-``in_sample``     14     in   band sample, two's complement
-``in_bad``        1      in   the sample is bad
-``fb_valid``      1      out  a bin is present
-``fb_bin``        5      out  bin number ``k``
-``fb_i``          18     out  I of ``c_k(m)``
-``fb_q``          18     out  Q of ``c_k(m)``
-``fb_frame``      32     out  frame number ``m``
-``fb_bad``        1      out  frame ``m`` is bad
-================  =====  ===  ====================================================
+==================  =====  ===  ====================================================
+Port                Width  Dir  Function
+==================  =====  ===  ====================================================
+``clk``             1      in   dsp clock, 100 MHz
+``rst``             1      in   reset, asserted asynchronously, released
+                                synchronously
+``rst_fft``         5      in   copies of ``rst``, one per FFT stage
+``tl_slot``         5      in   slot of the input sample
+``tl_slot_next``    5      in   slot of the next cycle's input sample
+``tl_frame``        32     in   frame of the input sample
+``in_sample``       14     in   band sample, two's complement
+``in_bad``          1      in   the sample is bad
+``fb_valid``        1      out  a bin is present
+``fb_bin``          5      out  bin number ``k``
+``fb_i``            18     out  I of ``c_k(m)``
+``fb_q``            18     out  Q of ``c_k(m)``
+``fb_frame``        32     out  frame number ``m``
+``fb_frame_next``   32     out  frame number that ``fb_frame`` takes next
+``fb_bad``          1      out  frame ``m`` is bad
+==================  =====  ===  ====================================================
 
 The table file parameters ``PROTOTYPE_FILE``, ``PRETWIDDLE_FILE`` and
 ``TWIDDLE_FILE`` default to the images in ``rtl/gen`` written by
@@ -240,6 +241,7 @@ of section 7, a timeline jump without reset and a reset in the middle of a
 frame. Every bin of every emitted frame is compared bit for bit with the
 functions of ``model/filterbank.py``, applied to the sample history of each
 frame, together with the bin set, the frame number, the bad mark and the
-latency of section 3. The script also checks that the tables in ``rtl/gen``
-match their generator. ``MUTATE=branch_round`` or ``MUTATE=conj_order``
+latency of section 3. The testbench stops if ``fb_frame`` differs from the
+``fb_frame_next`` of the cycle before. The script also checks that the
+tables in ``rtl/gen`` match their generator. ``MUTATE=branch_round`` or ``MUTATE=conj_order``
 changes the reference and must make the test fail.

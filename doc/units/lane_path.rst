@@ -23,6 +23,8 @@ Parameter         Default       Meaning
 ================  ============  ================================================
 ``BAND``          0             band, selects the register addresses
 ``L``             24            lanes of the band (24 or 26)
+``RESETS``        1             copies of the dsp reset on ``rst`` (8 in the
+                                top level)
 ``DEFAULT_TAPS``  table entry   taps of an untrained lane, tap ``k`` in bits
                   at ``f = 0``  ``[36k+35:36k]`` as ``{I, Q}``
 ================  ============  ================================================
@@ -37,36 +39,41 @@ The default of ``DEFAULT_TAPS`` is entry 0 of ``rtl/gen/tap_table.mem``
 The ports are listed below. The stream ports follow the internal stream
 document, and all ports are in the dsp domain.
 
-=====================  =====  =====  ==============================================
-Port                   Dir    Width  Function
-=====================  =====  =====  ==============================================
-``clk``, ``rst``       in     1      dsp clock, reset (asynchronous assert)
-``fb_*``               in            bin stream of the band
-``rb_wr``, ``rb_rd``   in     1      register bus strobes
-``rb_addr``            in     16     register address
-``rb_wdata``           in     32     write data
-``rb_rdata``           out    32     read data, zero except with a read ack
-``rb_ack``             out    1      ack, two cycles after a write strobe
-                                     and four after a read strobe
-``flip_request``       in     1      ``BIN_FLIP`` bit of this band written 1
-``flip_pending``       out    1      ``BIN_FLIP`` read value of this band
-``sat_clear``          in     1      ``SAT_COUNT`` of this band written
-``sat_count``          out    32     saturated components, saturating
-``untrained_invalid``  in     1      ``CONTROL`` bit 3
-``coef_*``             in            coefficient port
-``apply_valid``        in     1      pending apply present
-``apply_frame``        in     32     target frame ``F``
-``apply_mask``         in     32     lanes of this band that flip at ``F``
-``untrained_mask``     in     32     lanes of this band that are untrained
-``xb_start``           out    1      crossbar emits slot 0 of a frame
-``xb_frame``           out    32     frame number at the crossbar output
-``xb_flip``            out    1      the crossbar bank flipped with this frame
-``xb_flip_frame``      out    32     first frame of the new bank
-``xb_changed_mask``    out    32     lanes whose bin changed or that became
-                                     enabled at the flip, valid with ``xb_flip``
-``eq_*``               out           equalizer stream for the correlator
-``rq_*``               out           requantizer stream for the link framer
-=====================  =====  =====  ==============================================
+=====================  =====  ======  ==============================================
+Port                   Dir    Width   Function
+=====================  =====  ======  ==============================================
+``clk``                in     1       dsp clock
+``rst``                in     RESETS  copies of the dsp reset (asynchronous
+                                      assert)
+``fb_*``               in             bin stream of the band, without
+                                      ``fb_frame``
+``fb_frame_next``      in     32      frame number that ``fb_frame`` takes in
+                                      the next cycle
+``rb_wr``, ``rb_rd``   in     1       register bus strobes
+``rb_addr``            in     16      register address
+``rb_wdata``           in     32      write data
+``rb_rdata``           out    32      read data, zero except with a read ack
+``rb_ack``             out    1       ack, two cycles after a write strobe
+                                      and four after a read strobe
+``flip_request``       in     1       ``BIN_FLIP`` bit of this band written 1
+``flip_pending``       out    1       ``BIN_FLIP`` read value of this band
+``sat_clear``          in     1       ``SAT_COUNT`` of this band written
+``sat_count``          out    32      saturated components, saturating
+``untrained_invalid``  in     1       ``CONTROL`` bit 3
+``coef_*``             in             coefficient port
+``apply_valid``        in     1       pending apply present
+``apply_frame``        in     32      target frame ``F``
+``apply_mask``         in     32      lanes of this band that flip at ``F``
+``untrained_mask``     in     32      lanes of this band that are untrained
+``xb_start``           out    1       crossbar emits slot 0 of a frame
+``xb_frame``           out    32      frame number at the crossbar output
+``xb_flip``            out    1       the crossbar bank flipped with this frame
+``xb_flip_frame``      out    32      first frame of the new bank
+``xb_changed_mask``    out    32      lanes whose bin changed or that became
+                                      enabled at the flip, valid with ``xb_flip``
+``eq_*``               out            equalizer stream for the correlator
+``rq_*``               out            requantizer stream for the link framer
+=====================  =====  ======  ==============================================
 
 3. Registers
 ------------
@@ -113,6 +120,11 @@ entry per slot. A flip request is taken when a frame is complete, so
 every slot of that frame and of the following frames uses the new bank. The
 frame number of the first frame with the new bank and the changed lanes are
 reported on ``xb_flip``.
+
+The crossbar registers ``fb_frame_next`` itself, which gives it the frame
+number of the bin in the same cycle as ``fb_*``. The compare with the frame
+of the last bin then starts at registers next to it, instead of at the
+filterbank output on the far side of the route.
 
 4.2 Farrow resampler
 ~~~~~~~~~~~~~~~~~~~~

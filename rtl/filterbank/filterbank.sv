@@ -20,6 +20,7 @@ module filterbank #(
     output logic signed [17:0] fb_i,
     output logic signed [17:0] fb_q,
     output logic [31:0]        fb_frame,
+    output logic [31:0]        fb_frame_next,
     output logic               fb_bad
 );
 
@@ -268,6 +269,9 @@ module filterbank #(
             fb_bad   <= emit_bad;
         end
     end
+
+    // the frame that fb_frame takes next, for registers far from the bank
+    assign fb_frame_next = emit_frame;
 
     always_ff @(posedge clk) begin
         fb_i <= flip[0] ? negate(turn_i) : turn_i;

@@ -12,7 +12,7 @@ module crossbar #(
     input  logic [4:0]         fb_bin,
     input  logic signed [17:0] fb_i,
     input  logic signed [17:0] fb_q,
-    input  logic [31:0]        fb_frame,
+    input  logic [31:0]        fb_frame_next,
     input  logic               fb_bad,
 
     input  logic               table_we,
@@ -78,6 +78,17 @@ module crossbar #(
     logic [35:0]        in_data;
     logic [31:0]        in_frame;
     logic               in_bad;
+
+    // fb_frame_next is the bin frame a cycle ahead, so fb_frame, the frame
+    // of the bin on fb_*, is registered here next to the frame compare and
+    // the long route from the filterbank ends at a register.
+    logic [31:0] fb_frame;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) fb_frame <= '0;
+        else     fb_frame <= fb_frame_next;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) in_valid <= 1'b0;

@@ -18,7 +18,7 @@ module lane_path #(
     input  logic [4:0]         fb_bin,
     input  logic signed [17:0] fb_i,
     input  logic signed [17:0] fb_q,
-    input  logic [31:0]        fb_frame,
+    input  logic [31:0]        fb_frame_next,
     input  logic               fb_bad,
 
     // register bus
@@ -272,7 +272,7 @@ module lane_path #(
         .fb_bin             (fb_bin),
         .fb_i               (fb_i),
         .fb_q               (fb_q),
-        .fb_frame           (fb_frame),
+        .fb_frame_next      (fb_frame_next),
         .fb_bad             (fb_bad),
         .table_we           (req_wr && hit_table),
         .table_slot         (req_slot),

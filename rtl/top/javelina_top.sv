@@ -298,6 +298,7 @@ module javelina_top #(
     logic [1:0][17:0]        fb_i;
     logic [1:0][17:0]        fb_q;
     logic [1:0][31:0]        fb_frame;
+    logic [1:0][31:0]        fb_frame_next;
     logic [1:0]              fb_bad;
 
     logic [1:0]              rq_valid;
@@ -361,6 +362,7 @@ module javelina_top #(
             .fb_i      (fb_i[b]),
             .fb_q      (fb_q[b]),
             .fb_frame  (fb_frame[b]),
+            .fb_frame_next (fb_frame_next[b]),
             .fb_bad    (fb_bad[b])
         );
 
@@ -375,7 +377,7 @@ module javelina_top #(
             .fb_bin            (fb_bin[b]),
             .fb_i              (fb_i[b]),
             .fb_q              (fb_q[b]),
-            .fb_frame          (fb_frame[b]),
+            .fb_frame_next     (fb_frame_next[b]),
             .fb_bad            (fb_bad[b]),
             .rb_wr             (rb_wr),
             .rb_rd             (rb_rd),

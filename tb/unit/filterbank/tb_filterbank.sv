@@ -24,6 +24,7 @@ module tb_filterbank #(
     logic signed [17:0] fb_i;
     logic signed [17:0] fb_q;
     logic [31:0]        fb_frame;
+    logic [31:0]        fb_frame_next;
     logic               fb_bad;
 
     filterbank #(
@@ -95,6 +96,17 @@ module tb_filterbank #(
         if (fb_valid)
             $fwrite(response, "%0d %0d %0d %0d %0d %0d\n",
                     cycle, fb_bin, fb_i, fb_q, fb_frame, fb_bad);
+    end
+
+    // fb_frame_next leads fb_frame by one cycle
+    logic [31:0] frame_ahead;
+
+    always @(posedge clk) frame_ahead <= fb_frame_next;
+
+    always @(negedge clk) begin
+        if (cycle > 1 && fb_frame !== frame_ahead)
+            $fatal(1, "cycle %0d: fb_frame %08x, fb_frame_next a cycle earlier %08x",
+                   cycle, fb_frame, frame_ahead);
     end
 
 endmodule

@@ -18,7 +18,7 @@ module lanes_tb #(
     logic               fb_valid = 1'b0;
     logic [4:0]         fb_bin = '0;
     logic signed [17:0] fb_i = '0, fb_q = '0;
-    logic [31:0]        fb_frame = '0;
+    logic [31:0]        fb_frame = '0, fb_frame_next = '0;
     logic               fb_bad = 1'b0;
     logic               rb_wr = 1'b0, rb_rd = 1'b0;
     logic [15:0]        rb_addr = '0;
@@ -56,7 +56,7 @@ module lanes_tb #(
         .fb_bin            (fb_bin),
         .fb_i              (fb_i),
         .fb_q              (fb_q),
-        .fb_frame          (fb_frame),
+        .fb_frame_next     (fb_frame_next),
         .fb_bad            (fb_bad),
         .rb_wr             (rb_wr),
         .rb_rd             (rb_rd),
@@ -115,8 +115,11 @@ module lanes_tb #(
     // ------------------------------------------------------------------------
     // Drive and log at the falling edge
     // ------------------------------------------------------------------------
-    int    stim, log_file, cycle, fields;
-    string stim_path, log_path;
+    // The lane path takes the bin frame a cycle ahead, so the file is read a
+    // line ahead of the cycle that it drives.
+    int    stim, log_file, cycle, fields, ahead_fields;
+    string stim_path, log_path, line, ahead;
+    logic [31:0] skip [5];
 
     initial begin
         if (!$value$plusargs("stim=%s", stim_path)) $fatal(1, "no +stim");
@@ -125,6 +128,8 @@ module lanes_tb #(
         log_file = $fopen(log_path, "w");
         if (stim == 0 || log_file == 0) $fatal(1, "cannot open files");
         cycle = 0;
+        ahead = "";
+        void'($fgets(ahead, stim));
 
         forever begin
             @(negedge clk);
@@ -147,11 +152,17 @@ module lanes_tb #(
             if (rst && (rq_valid || eq_valid || rb_ack || xb_start))
                 $fdisplay(log_file, "Z %0d output during reset", cycle);
 
-            fields = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+            line  = ahead;
+            ahead = "";
+            void'($fgets(ahead, stim));
+            fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                              rst, fb_valid, fb_bin, fb_i, fb_q, fb_frame, fb_bad,
                              rb_wr, rb_rd, rb_addr, rb_wdata, flip_request, sat_clear, untrained_invalid,
                              coef_we, coef_band, coef_slot, coef_sel, coef_data,
                              apply_valid, apply_frame, apply_mask, u_load, u_value, probe);
+            ahead_fields = $sscanf(ahead, "%h %h %h %h %h %h",
+                                   skip[0], skip[1], skip[2], skip[3], skip[4], fb_frame_next);
+            if (ahead_fields != 6) fb_frame_next = fb_frame;
             if (fields != 25) begin
                 $fdisplay(log_file, "END %0d", cycle);
                 $fclose(log_file);
