@@ -260,6 +260,14 @@ and the update loop ports, the coefficient writes and the register reads
 have registers of their own, because the routes between these points and
 their consumers are long in the full design.
 
+The crossbar takes four of the reset copies. The first resets its input
+register, the frame collection and the read-out sequencer, the second the
+lane tables, the third the read ring and ``read_hot``, and the fourth the
+tags. The event outputs and ``lane_bin`` are reset by a local register that
+the fourth copy sets and that releases them one cycle after the tags. Each
+of them holds or loads its reset value in that cycle, so the late release
+is not seen at the ports.
+
 The maximum frequencies of three placement seeds are listed below.
 
 ======  ==================  ==================

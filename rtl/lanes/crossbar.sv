@@ -6,7 +6,10 @@ module crossbar #(
     parameter int L = 24
 ) (
     input  logic               clk,
-    input  logic               rst,
+    input  logic               rst_input,
+    input  logic               rst_table,
+    input  logic               rst_read,
+    input  logic               rst_output,
 
     input  logic               fb_valid,
     input  logic [4:0]         fb_bin,
@@ -85,14 +88,14 @@ module crossbar #(
     logic [31:0] fb_frame;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) fb_frame <= '0;
-        else     fb_frame <= fb_frame_next;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) fb_frame <= '0;
+        else           fb_frame <= fb_frame_next;
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) in_valid <= 1'b0;
-        else     in_valid <= fb_valid;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) in_valid <= 1'b0;
+        else           in_valid <= fb_valid;
     end
 
     always_ff @(posedge clk) begin
@@ -126,21 +129,21 @@ module crossbar #(
     logic        frame_differs_last;
     logic [31:0] next_frame;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)           next_frame <= '0;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input)     next_frame <= '0;
         else if (fb_valid) next_frame <= fb_frame;
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) frame_differs <= 1'b0;
-        else     frame_differs <= fb_frame != next_frame;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) frame_differs <= 1'b0;
+        else           frame_differs <= fb_frame != next_frame;
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) frame_differs_last <= 1'b0;
-        else     frame_differs_last <= fb_frame != next_frame;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) frame_differs_last <= 1'b0;
+        else           frame_differs_last <= fb_frame != next_frame;
     end
 
     assign new_frame = !write_open || frame_differs;
@@ -164,8 +167,8 @@ module crossbar #(
 
     // Kept, so that the copies of done below stay apart from it
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) begin
             write_open    <= 1'b0;
             write_quarter <= '0;
             write_count   <= '0;
@@ -193,18 +196,18 @@ module crossbar #(
     // Own copies of done for the read-out sequencer and for each group of
     // eight slots in read_ring and read_hot, which spread over the die
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) done_read <= 1'b0;
-        else     done_read <= frame_last;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) done_read <= 1'b0;
+        else           done_read <= frame_last;
     end
 
     for (genvar g = 0; g < 4; g++) begin : g_done
         (* keep *) logic done_copy;
 
         (* keep *)
-        always_ff @(posedge clk or posedge rst) begin
-            if (rst) done_copy <= 1'b0;
-            else     done_copy <= frame_last;
+        always_ff @(posedge clk or posedge rst_read) begin
+            if (rst_read) done_copy <= 1'b0;
+            else          done_copy <= frame_last;
         end
 
         assign done_group[g] = done_copy;
@@ -232,8 +235,8 @@ module crossbar #(
 
     // Kept, so that the copy of read_frame stays apart from it
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) begin
             read_active  <= 1'b0;
             read_slot    <= '0;
             read_quarter <= '0;
@@ -263,8 +266,8 @@ module crossbar #(
         (* keep *) logic active_copy;
 
         (* keep *)
-        always_ff @(posedge clk or posedge rst) begin
-            if (rst)                                    active_copy <= 1'b0;
+        always_ff @(posedge clk or posedge rst_read) begin
+            if (rst_read)                               active_copy <= 1'b0;
             else if (done_group[g])                     active_copy <= 1'b1;
             else if (active_copy && read_slot == 5'd31) active_copy <= 1'b0;
         end
@@ -273,16 +276,16 @@ module crossbar #(
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)            match_frame <= '0;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input)      match_frame <= '0;
         else if (done_read) match_frame <= done_frame;
     end
 
     // Sequence wraps modulo 16, history depth saturates at 15.
     logic [4:0] frames_total;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)                               frames_total <= '0;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input)                          frames_total <= '0;
         else if (done && frames_total != 5'd16) frames_total <= frames_total + 5'd1;
     end
 
@@ -303,14 +306,14 @@ module crossbar #(
     // flip_now is registered from the values that done and flip_pending
     // take next, so the swap starts at a register. It is only ever set
     // together with done.
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) flip_now <= 1'b0;
-        else     flip_now <= frame_last && (flip_request || (flip_pending && !flip_now));
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) flip_now <= 1'b0;
+        else           flip_now <= frame_last && (flip_request || (flip_pending && !flip_now));
     end
 
     // A host write in the flip cycle lands in the new shadow bank.
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_table) begin
+        if (rst_table) begin
             for (int t = 0; t < 32; t++) begin
                 active_table[t] <= '0;
                 shadow_table[t] <= '0;
@@ -324,8 +327,8 @@ module crossbar #(
         end
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_table) begin
+        if (rst_table) begin
             flip_pending <= 1'b0;
             frame_flip   <= 1'b0;
         end else begin
@@ -352,9 +355,9 @@ module crossbar #(
 
     assign changed_next = !done ? frame_changed : flip_now ? changed : '0;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) frame_changed <= '0;
-        else     frame_changed <= changed_next;
+    always_ff @(posedge clk or posedge rst_table) begin
+        if (rst_table) frame_changed <= '0;
+        else           frame_changed <= changed_next;
     end
 
     // ------------------------------------------------------------------------
@@ -366,8 +369,8 @@ module crossbar #(
     // slot with read_slot.
     logic [5:0] read_ring [0:31];
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_read) begin
+        if (rst_read) begin
             for (int t = 0; t < 32; t++) read_ring[t] <= '0;
         end else begin
             for (int t = 0; t < 32; t++) begin
@@ -382,8 +385,8 @@ module crossbar #(
     // read_hot is read_slot as a one-hot word, limited to the lanes.
     logic [31:0] read_hot;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_read) begin
+        if (rst_read) begin
             read_hot <= 32'd1;
         end else begin
             for (int t = 0; t < 32; t++) begin
@@ -437,8 +440,8 @@ module crossbar #(
     tag_t [4:1] tag;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_output) begin
+        if (rst_output) begin
             for (int k = 1; k <= 4; k++) tag[k] <= '0;
         end else begin
             tag[1].valid     <= read_active;
@@ -483,9 +486,21 @@ module crossbar #(
     assign xb_next_slot  = tag[3].slot;
     assign xb_next_apply = tag[3].apply;
 
+    // The event and lane bin registers are released from reset a cycle after
+    // the tags, by a local copy that spares rst_output a route to the update
+    // loop side. Each of them holds or loads its reset value in the first
+    // cycle after the tags are released, so the extra cycle is invisible.
+    logic rst_event;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst_output) begin
+        if (rst_output) rst_event <= 1'b1;
+        else            rst_event <= 1'b0;
+    end
+
     // active bins of the frame at the output, taken with its slot 0
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_event) begin
+        if (rst_event) begin
             xb_lane_bin <= '0;
         end else if (tag[3].valid && tag[3].slot == 5'd0) begin
             for (int t = 0; t < 32; t++) xb_lane_bin[5*t +: 5] <= active_table[t][4:0];
@@ -501,8 +516,8 @@ module crossbar #(
     // loop on the far side of the die gets registers that the placer can put
     // near it and no decode follows tag[4].
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_event) begin
+        if (rst_event) begin
             event_start        <= 1'b0;
             event_frame        <= '0;
             event_changed_mask <= '0;

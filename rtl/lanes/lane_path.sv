@@ -88,6 +88,14 @@ module lane_path #(
     assign rst_equalizer   = rst[3 % RESETS];
     assign rst_requantizer = rst[4 % RESETS];
 
+    // The crossbar takes four copies, one each for its input and frame
+    // collection, its lane tables, its read ring and its tags.
+    logic rst_crossbar_input, rst_crossbar_read, rst_crossbar_output;
+
+    assign rst_crossbar_input  = rst[5 % RESETS];
+    assign rst_crossbar_read   = rst[6 % RESETS];
+    assign rst_crossbar_output = rst[7 % RESETS];
+
     logic        apply_valid_reg;
     logic [31:0] apply_frame_reg;
     logic [31:0] apply_mask_reg;
@@ -267,7 +275,10 @@ module lane_path #(
         .L (L)
     ) u_crossbar (
         .clk                (clk),
-        .rst                (rst_crossbar),
+        .rst_input          (rst_crossbar_input),
+        .rst_table          (rst_crossbar),
+        .rst_read           (rst_crossbar_read),
+        .rst_output         (rst_crossbar_output),
         .fb_valid           (fb_valid),
         .fb_bin             (fb_bin),
         .fb_i               (fb_i),
