@@ -160,6 +160,7 @@ module crossbar #(
 
     logic        done;
     (* keep *) logic done_read;
+    (* keep *) logic done_match;
     logic [3:0]  done_group;
     logic [1:0]  done_quarter;
     logic [31:0] done_frame;
@@ -193,12 +194,19 @@ module crossbar #(
         end
     end
 
-    // Own copies of done for the read-out sequencer and for each group of
-    // eight slots in read_ring and read_hot, which spread over the die
+    // Own copies of done for the read-out sequencer, for match_frame and for
+    // each group of eight slots in read_ring and read_hot, which spread over
+    // the die
     (* keep *)
     always_ff @(posedge clk or posedge rst_input) begin
         if (rst_input) done_read <= 1'b0;
         else           done_read <= frame_last;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) done_match <= 1'b0;
+        else           done_match <= frame_last;
     end
 
     for (genvar g = 0; g < 4; g++) begin : g_done
@@ -277,8 +285,8 @@ module crossbar #(
 
     (* keep *)
     always_ff @(posedge clk or posedge rst_input) begin
-        if (rst_input)      match_frame <= '0;
-        else if (done_read) match_frame <= done_frame;
+        if (rst_input)       match_frame <= '0;
+        else if (done_match) match_frame <= done_frame;
     end
 
     // Sequence wraps modulo 16, history depth saturates at 15.
