@@ -242,15 +242,15 @@ is listed below.
 =============  ======  =====  ====  ======  ======
 Stage          LUT4    CCU2C  EBR   MULT    FF
 =============  ======  =====  ====  ======  ======
-crossbar       1304    9      1     0       1499
+crossbar       1312    9      1     0       1533
 farrow         1174    374    4     8       3294
 equalizer      1419    114    7     16      1947
 requantizer    387     50     0     0       333
-lane_path      4483    557    12    24      7572
+lane_path      4464    557    12    24      7606
 =============  ======  =====  ====  ======  ======
 
 The Farrow also uses 40 ``TRELLIS_DPR16X4`` for its ``{D, f}`` banks, which
-are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 6051
+are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 6032
 ``TRELLIS_COMB`` cells.
 
 Every multiplier is a ``mult18`` instance, and the synthesis script fails if
@@ -273,16 +273,14 @@ The maximum frequencies of three placement seeds are listed below.
 ======  ==================  ==================
 Seed    Grade 8 Fmax (MHz)  Grade 7 Fmax (MHz)
 ======  ==================  ==================
-1       174.09              147.91
-2       169.92              151.54
-3       180.38              153.00
+1       175.65              151.91
+2       175.28              152.32
+3       174.83              152.58
 ======  ==================  ==================
 
-At grade 8 the worst path is the saturation of a Farrow term in
-``farrow_path`` (seeds 1 and 2) or the equalizer's final sum and saturation
-(seed 3). At grade 7 it is the EBR output of the equalizer history through
-its read-during-write select into ``history_reg`` (seeds 1 and 3) or the
-Farrow term saturation (seed 2).
+At both grades the worst path is the saturation of a Farrow term in
+``farrow_path`` (seed 1) or the EBR output of the equalizer history through
+its read-during-write select into ``history_reg`` (seeds 2 and 3).
 
 8. Verification
 ---------------
