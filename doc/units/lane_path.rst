@@ -23,6 +23,8 @@ Parameter         Default       Meaning
 ================  ============  ================================================
 ``BAND``          0             band, selects the register addresses
 ``L``             24            lanes of the band (24 or 26)
+``RESETS``        1             copies of the dsp reset on ``rst`` (8 in the
+                                top level)
 ``DEFAULT_TAPS``  table entry   taps of an untrained lane, tap ``k`` in bits
                   at ``f = 0``  ``[36k+35:36k]`` as ``{I, Q}``
 ================  ============  ================================================
@@ -37,36 +39,41 @@ The default of ``DEFAULT_TAPS`` is entry 0 of ``rtl/gen/tap_table.mem``
 The ports are listed below. The stream ports follow the internal stream
 document, and all ports are in the dsp domain.
 
-=====================  =====  =====  ==============================================
-Port                   Dir    Width  Function
-=====================  =====  =====  ==============================================
-``clk``, ``rst``       in     1      dsp clock, reset (asynchronous assert)
-``fb_*``               in            bin stream of the band
-``rb_wr``, ``rb_rd``   in     1      register bus strobes
-``rb_addr``            in     16     register address
-``rb_wdata``           in     32     write data
-``rb_rdata``           out    32     read data, zero except with a read ack
-``rb_ack``             out    1      ack, two cycles after a write strobe
-                                     and four after a read strobe
-``flip_request``       in     1      ``BIN_FLIP`` bit of this band written 1
-``flip_pending``       out    1      ``BIN_FLIP`` read value of this band
-``sat_clear``          in     1      ``SAT_COUNT`` of this band written
-``sat_count``          out    32     saturated components, saturating
-``untrained_invalid``  in     1      ``CONTROL`` bit 3
-``coef_*``             in            coefficient port
-``apply_valid``        in     1      pending apply present
-``apply_frame``        in     32     target frame ``F``
-``apply_mask``         in     32     lanes of this band that flip at ``F``
-``untrained_mask``     in     32     lanes of this band that are untrained
-``xb_start``           out    1      crossbar emits slot 0 of a frame
-``xb_frame``           out    32     frame number at the crossbar output
-``xb_flip``            out    1      the crossbar bank flipped with this frame
-``xb_flip_frame``      out    32     first frame of the new bank
-``xb_changed_mask``    out    32     lanes whose bin changed or that became
-                                     enabled at the flip, valid with ``xb_flip``
-``eq_*``               out           equalizer stream for the correlator
-``rq_*``               out           requantizer stream for the link framer
-=====================  =====  =====  ==============================================
+=====================  =====  ======  ==============================================
+Port                   Dir    Width   Function
+=====================  =====  ======  ==============================================
+``clk``                in     1       dsp clock
+``rst``                in     RESETS  copies of the dsp reset (asynchronous
+                                      assert)
+``fb_*``               in             bin stream of the band, without
+                                      ``fb_frame``
+``fb_frame_next``      in     32      frame number that ``fb_frame`` takes in
+                                      the next cycle
+``rb_wr``, ``rb_rd``   in     1       register bus strobes
+``rb_addr``            in     16      register address
+``rb_wdata``           in     32      write data
+``rb_rdata``           out    32      read data, zero except with a read ack
+``rb_ack``             out    1       ack, two cycles after a write strobe
+                                      and four after a read strobe
+``flip_request``       in     1       ``BIN_FLIP`` bit of this band written 1
+``flip_pending``       out    1       ``BIN_FLIP`` read value of this band
+``sat_clear``          in     1       ``SAT_COUNT`` of this band written
+``sat_count``          out    32      saturated components, saturating
+``untrained_invalid``  in     1       ``CONTROL`` bit 3
+``coef_*``             in             coefficient port
+``apply_valid``        in     1       pending apply present
+``apply_frame``        in     32      target frame ``F``
+``apply_mask``         in     32      lanes of this band that flip at ``F``
+``untrained_mask``     in     32      lanes of this band that are untrained
+``xb_start``           out    1       crossbar emits slot 0 of a frame
+``xb_frame``           out    32      frame number at the crossbar output
+``xb_flip``            out    1       the crossbar bank flipped with this frame
+``xb_flip_frame``      out    32      first frame of the new bank
+``xb_changed_mask``    out    32      lanes whose bin changed or that became
+                                      enabled at the flip, valid with ``xb_flip``
+``eq_*``               out            equalizer stream for the correlator
+``rq_*``               out            requantizer stream for the link framer
+=====================  =====  ======  ==============================================
 
 3. Registers
 ------------
@@ -113,6 +120,11 @@ entry per slot. A flip request is taken when a frame is complete, so
 every slot of that frame and of the following frames uses the new bank. The
 frame number of the first frame with the new bank and the changed lanes are
 reported on ``xb_flip``.
+
+The crossbar registers ``fb_frame_next`` itself, which gives it the frame
+number of the bin in the same cycle as ``fb_*``. The compare with the frame
+of the last bin then starts at registers next to it, instead of at the
+filterbank output on the far side of the route.
 
 4.2 Farrow resampler
 ~~~~~~~~~~~~~~~~~~~~
@@ -230,15 +242,15 @@ is listed below.
 =============  ======  =====  ====  ======  ======
 Stage          LUT4    CCU2C  EBR   MULT    FF
 =============  ======  =====  ====  ======  ======
-crossbar       1304    9      1     0       1499
+crossbar       1312    9      1     0       1533
 farrow         1174    374    4     8       3294
 equalizer      1419    114    7     16      1947
 requantizer    387     50     0     0       333
-lane_path      4483    557    12    24      7572
+lane_path      4464    557    12    24      7606
 =============  ======  =====  ====  ======  ======
 
 The Farrow also uses 40 ``TRELLIS_DPR16X4`` for its ``{D, f}`` banks, which
-are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 6051
+are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 6032
 ``TRELLIS_COMB`` cells.
 
 Every multiplier is a ``mult18`` instance, and the synthesis script fails if
@@ -248,21 +260,27 @@ and the update loop ports, the coefficient writes and the register reads
 have registers of their own, because the routes between these points and
 their consumers are long in the full design.
 
+The crossbar takes four of the reset copies. The first resets its input
+register, the frame collection and the read-out sequencer, the second the
+lane tables, the third the read ring and ``read_hot``, and the fourth the
+tags. The event outputs and ``lane_bin`` are reset by a local register that
+the fourth copy sets and that releases them one cycle after the tags. Each
+of them holds or loads its reset value in that cycle, so the late release
+is not seen at the ports.
+
 The maximum frequencies of three placement seeds are listed below.
 
 ======  ==================  ==================
 Seed    Grade 8 Fmax (MHz)  Grade 7 Fmax (MHz)
 ======  ==================  ==================
-1       174.09              147.91
-2       169.92              151.54
-3       180.38              153.00
+1       175.65              151.91
+2       175.28              152.32
+3       174.83              152.58
 ======  ==================  ==================
 
-At grade 8 the worst path is the saturation of a Farrow term in
-``farrow_path`` (seeds 1 and 2) or the equalizer's final sum and saturation
-(seed 3). At grade 7 it is the EBR output of the equalizer history through
-its read-during-write select into ``history_reg`` (seeds 1 and 3) or the
-Farrow term saturation (seed 2).
+At both grades the worst path is the saturation of a Farrow term in
+``farrow_path`` (seed 1) or the EBR output of the equalizer history through
+its read-during-write select into ``history_reg`` (seeds 2 and 3).
 
 8. Verification
 ---------------

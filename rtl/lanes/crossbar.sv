@@ -6,13 +6,16 @@ module crossbar #(
     parameter int L = 24
 ) (
     input  logic               clk,
-    input  logic               rst,
+    input  logic               rst_input,
+    input  logic               rst_table,
+    input  logic               rst_read,
+    input  logic               rst_output,
 
     input  logic               fb_valid,
     input  logic [4:0]         fb_bin,
     input  logic signed [17:0] fb_i,
     input  logic signed [17:0] fb_q,
-    input  logic [31:0]        fb_frame,
+    input  logic [31:0]        fb_frame_next,
     input  logic               fb_bad,
 
     input  logic               table_we,
@@ -79,9 +82,20 @@ module crossbar #(
     logic [31:0]        in_frame;
     logic               in_bad;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) in_valid <= 1'b0;
-        else     in_valid <= fb_valid;
+    // fb_frame_next is the bin frame a cycle ahead, so fb_frame, the frame
+    // of the bin on fb_*, is registered here next to the frame compare and
+    // the long route from the filterbank ends at a register.
+    logic [31:0] fb_frame;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) fb_frame <= '0;
+        else           fb_frame <= fb_frame_next;
+    end
+
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) in_valid <= 1'b0;
+        else           in_valid <= fb_valid;
     end
 
     always_ff @(posedge clk) begin
@@ -115,21 +129,21 @@ module crossbar #(
     logic        frame_differs_last;
     logic [31:0] next_frame;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)           next_frame <= '0;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input)     next_frame <= '0;
         else if (fb_valid) next_frame <= fb_frame;
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) frame_differs <= 1'b0;
-        else     frame_differs <= fb_frame != next_frame;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) frame_differs <= 1'b0;
+        else           frame_differs <= fb_frame != next_frame;
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) frame_differs_last <= 1'b0;
-        else     frame_differs_last <= fb_frame != next_frame;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) frame_differs_last <= 1'b0;
+        else           frame_differs_last <= fb_frame != next_frame;
     end
 
     assign new_frame = !write_open || frame_differs;
@@ -146,6 +160,7 @@ module crossbar #(
 
     logic        done;
     (* keep *) logic done_read;
+    (* keep *) logic done_match;
     logic [3:0]  done_group;
     logic [1:0]  done_quarter;
     logic [31:0] done_frame;
@@ -153,8 +168,8 @@ module crossbar #(
 
     // Kept, so that the copies of done below stay apart from it
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) begin
             write_open    <= 1'b0;
             write_quarter <= '0;
             write_count   <= '0;
@@ -179,21 +194,28 @@ module crossbar #(
         end
     end
 
-    // Own copies of done for the read-out sequencer and for each group of
-    // eight slots in read_ring and read_hot, which spread over the die
+    // Own copies of done for the read-out sequencer, for match_frame and for
+    // each group of eight slots in read_ring and read_hot, which spread over
+    // the die
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) done_read <= 1'b0;
-        else     done_read <= frame_last;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) done_read <= 1'b0;
+        else           done_read <= frame_last;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) done_match <= 1'b0;
+        else           done_match <= frame_last;
     end
 
     for (genvar g = 0; g < 4; g++) begin : g_done
         (* keep *) logic done_copy;
 
         (* keep *)
-        always_ff @(posedge clk or posedge rst) begin
-            if (rst) done_copy <= 1'b0;
-            else     done_copy <= frame_last;
+        always_ff @(posedge clk or posedge rst_read) begin
+            if (rst_read) done_copy <= 1'b0;
+            else          done_copy <= frame_last;
         end
 
         assign done_group[g] = done_copy;
@@ -221,8 +243,8 @@ module crossbar #(
 
     // Kept, so that the copy of read_frame stays apart from it
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) begin
             read_active  <= 1'b0;
             read_slot    <= '0;
             read_quarter <= '0;
@@ -252,8 +274,8 @@ module crossbar #(
         (* keep *) logic active_copy;
 
         (* keep *)
-        always_ff @(posedge clk or posedge rst) begin
-            if (rst)                                    active_copy <= 1'b0;
+        always_ff @(posedge clk or posedge rst_read) begin
+            if (rst_read)                               active_copy <= 1'b0;
             else if (done_group[g])                     active_copy <= 1'b1;
             else if (active_copy && read_slot == 5'd31) active_copy <= 1'b0;
         end
@@ -262,16 +284,16 @@ module crossbar #(
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)            match_frame <= '0;
-        else if (done_read) match_frame <= done_frame;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input)       match_frame <= '0;
+        else if (done_match) match_frame <= done_frame;
     end
 
     // Sequence wraps modulo 16, history depth saturates at 15.
     logic [4:0] frames_total;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)                               frames_total <= '0;
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input)                          frames_total <= '0;
         else if (done && frames_total != 5'd16) frames_total <= frames_total + 5'd1;
     end
 
@@ -292,14 +314,14 @@ module crossbar #(
     // flip_now is registered from the values that done and flip_pending
     // take next, so the swap starts at a register. It is only ever set
     // together with done.
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) flip_now <= 1'b0;
-        else     flip_now <= frame_last && (flip_request || (flip_pending && !flip_now));
+    always_ff @(posedge clk or posedge rst_input) begin
+        if (rst_input) flip_now <= 1'b0;
+        else           flip_now <= frame_last && (flip_request || (flip_pending && !flip_now));
     end
 
     // A host write in the flip cycle lands in the new shadow bank.
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_table) begin
+        if (rst_table) begin
             for (int t = 0; t < 32; t++) begin
                 active_table[t] <= '0;
                 shadow_table[t] <= '0;
@@ -313,8 +335,8 @@ module crossbar #(
         end
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_table) begin
+        if (rst_table) begin
             flip_pending <= 1'b0;
             frame_flip   <= 1'b0;
         end else begin
@@ -341,9 +363,9 @@ module crossbar #(
 
     assign changed_next = !done ? frame_changed : flip_now ? changed : '0;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) frame_changed <= '0;
-        else     frame_changed <= changed_next;
+    always_ff @(posedge clk or posedge rst_table) begin
+        if (rst_table) frame_changed <= '0;
+        else           frame_changed <= changed_next;
     end
 
     // ------------------------------------------------------------------------
@@ -355,8 +377,8 @@ module crossbar #(
     // slot with read_slot.
     logic [5:0] read_ring [0:31];
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_read) begin
+        if (rst_read) begin
             for (int t = 0; t < 32; t++) read_ring[t] <= '0;
         end else begin
             for (int t = 0; t < 32; t++) begin
@@ -371,8 +393,8 @@ module crossbar #(
     // read_hot is read_slot as a one-hot word, limited to the lanes.
     logic [31:0] read_hot;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_read) begin
+        if (rst_read) begin
             read_hot <= 32'd1;
         end else begin
             for (int t = 0; t < 32; t++) begin
@@ -426,8 +448,8 @@ module crossbar #(
     tag_t [4:1] tag;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_output) begin
+        if (rst_output) begin
             for (int k = 1; k <= 4; k++) tag[k] <= '0;
         end else begin
             tag[1].valid     <= read_active;
@@ -472,9 +494,21 @@ module crossbar #(
     assign xb_next_slot  = tag[3].slot;
     assign xb_next_apply = tag[3].apply;
 
+    // The event and lane bin registers are released from reset a cycle after
+    // the tags, by a local copy that spares rst_output a route to the update
+    // loop side. Each of them holds or loads its reset value in the first
+    // cycle after the tags are released, so the extra cycle is invisible.
+    logic rst_event;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst_output) begin
+        if (rst_output) rst_event <= 1'b1;
+        else            rst_event <= 1'b0;
+    end
+
     // active bins of the frame at the output, taken with its slot 0
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_event) begin
+        if (rst_event) begin
             xb_lane_bin <= '0;
         end else if (tag[3].valid && tag[3].slot == 5'd0) begin
             for (int t = 0; t < 32; t++) xb_lane_bin[5*t +: 5] <= active_table[t][4:0];
@@ -490,8 +524,8 @@ module crossbar #(
     // loop on the far side of the die gets registers that the placer can put
     // near it and no decode follows tag[4].
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_event) begin
+        if (rst_event) begin
             event_start        <= 1'b0;
             event_frame        <= '0;
             event_changed_mask <= '0;

@@ -18,7 +18,7 @@ module lane_path #(
     input  logic [4:0]         fb_bin,
     input  logic signed [17:0] fb_i,
     input  logic signed [17:0] fb_q,
-    input  logic [31:0]        fb_frame,
+    input  logic [31:0]        fb_frame_next,
     input  logic               fb_bad,
 
     // register bus
@@ -87,6 +87,14 @@ module lane_path #(
     assign rst_farrow      = rst[2 % RESETS];
     assign rst_equalizer   = rst[3 % RESETS];
     assign rst_requantizer = rst[4 % RESETS];
+
+    // The crossbar takes four copies, one each for its input and frame
+    // collection, its lane tables, its read ring and its tags.
+    logic rst_crossbar_input, rst_crossbar_read, rst_crossbar_output;
+
+    assign rst_crossbar_input  = rst[5 % RESETS];
+    assign rst_crossbar_read   = rst[6 % RESETS];
+    assign rst_crossbar_output = rst[7 % RESETS];
 
     logic        apply_valid_reg;
     logic [31:0] apply_frame_reg;
@@ -267,12 +275,15 @@ module lane_path #(
         .L (L)
     ) u_crossbar (
         .clk                (clk),
-        .rst                (rst_crossbar),
+        .rst_input          (rst_crossbar_input),
+        .rst_table          (rst_crossbar),
+        .rst_read           (rst_crossbar_read),
+        .rst_output         (rst_crossbar_output),
         .fb_valid           (fb_valid),
         .fb_bin             (fb_bin),
         .fb_i               (fb_i),
         .fb_q               (fb_q),
-        .fb_frame           (fb_frame),
+        .fb_frame_next      (fb_frame_next),
         .fb_bad             (fb_bad),
         .table_we           (req_wr && hit_table),
         .table_slot         (req_slot),
