@@ -254,7 +254,11 @@ pipelines reset only their valid bits. The comb play-out and its DAC output
 registers take an sram copy of their own, because the DAC pins in bank 3
 are far from the rest of the subsystem along banks 0 and 1, and each other
 block of the SRAM subsystem takes one too, because a single copy for them
-reached its loads only after 12.5 ns of routing at grade 7.
+reached its loads only after 12.5 ns of routing at grade 7. The crossbar
+shares four lane-path copies among its blocks, and its event and lane-bin
+registers take a local register set by one of them, which releases a cycle
+later. Those registers hold their reset values through that cycle anyway,
+because their inputs are still at reset (lane path document).
 
 ==================  ======  ==================================================
 Reset               Copies  Units
