@@ -106,31 +106,40 @@ module align_ctrl #(
     end
 
     // Decision registers
-    // decide, global_pass and global_align are formed a cycle early from the
-    // countdown and the timeline and held in registers, so that each equals
-    // its decode of the current cycle. Every timeline copy loads its own
-    // register of the alignment, because the copies lie across the die.
-    // Synthesis merges registers with one input unless every one of them is
-    // kept, the original too.
+    // decide, global_pass and global_align are each loaded from a register
+    // that holds their next value, and those registers are formed another
+    // cycle ahead from the countdown and the timeline. Every timeline copy
+    // loads the alignment from that register too, because the copies lie
+    // across the die. pass_next leaves out the alignment of its own cycle,
+    // which never meets a decision, because decide_next is never high in two
+    // cycles running. Synthesis merges registers with one input unless every
+    // one of them is kept, the original too.
     logic decide_next;
     logic pass_next;
     logic align_next;
+    logic decide_early;
+    logic pass_early;
 
     if (RELEASE < 3) begin : g_release_check
         $error("align_ctrl: RELEASE must be at least 3 for the early decision");
     end
 
-    assign decide_next = pending && countdown == 5'd1;
-    assign pass_next   = !global_align && tl_aligned && tl_slot == 5'd30 && tl_frame[7:0] == 8'hFF;
-    assign align_next  = decide_next && !pass_next;
+    assign decide_early = pending ? countdown == 5'd2 : strobe_edge && 5'(RELEASE - 2) == 5'd1;
+    assign pass_early   = !global_align && tl_aligned && tl_slot == 5'd29 && tl_frame[7:0] == 8'hFF;
 
     (* keep *)
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
+            decide_next  <= 1'b0;
+            pass_next    <= 1'b0;
+            align_next   <= 1'b0;
             decide       <= 1'b0;
             global_pass  <= 1'b0;
             global_align <= 1'b0;
         end else begin
+            decide_next  <= decide_early;
+            pass_next    <= pass_early;
+            align_next   <= decide_early && !pass_early;
             decide       <= decide_next;
             global_pass  <= pass_next;
             global_align <= align_next;
