@@ -49,7 +49,6 @@ module align_ctrl #(
     logic       strobe_edge;
     logic       pending;
     logic [4:0] countdown;
-    logic       second_pass;
     logic       ref_lost_now;
     logic       decide;
     logic       global_pass;
@@ -58,8 +57,8 @@ module align_ctrl #(
     logic [1:0] band_pass;
     logic [1:0] band_release;
     logic [1:0] fault;
-    logic [1:0] reading;
     logic [1:0] passes;
+    logic       pass_ready;
 
     // ------------------------------------------------------------------------
     // Strobe capture
@@ -229,17 +228,26 @@ module align_ctrl #(
                 rd_en[b] = !rd_empty[b] && !(rd_marker[b] && pending);
         end
 
-        assign reading[b] = (released[b] && !band_lost[b] && !band_reset[b]) || band_release[b];
+        // Faults and taken words
+        // A checked band faults when its FIFO runs empty or over, on a marked
+        // word outside a decision, and on an unmarked word at a decision that
+        // is not a global alignment. A word is taken into the filterbank when
+        // it is read without a fault. The terms from the band's own registers
+        // are formed apart, so the FIFO flags enter only the last two LUT
+        // levels of take.
+        (* keep *) logic checked;
+        (* keep *) logic take_marked;
+        (* keep *) logic take_unmarked;
+        logic overrun;
+        logic take;
 
-        always_comb begin
-            fault[b] = 1'b0;
-            if (released[b] && !band_reset[b]) begin
-                if (rd_empty[b])                              fault[b] = 1'b1;
-                if (overflow[b] || rd_level[b][4])            fault[b] = 1'b1;
-                if (head_marked[b] && !decide)                fault[b] = 1'b1;
-                if (decide && !global_align && !head_marked[b]) fault[b] = 1'b1;
-            end
-        end
+        assign checked       = released[b] && !band_reset[b];
+        assign overrun       = checked && (overflow[b] || rd_level[b][4]);
+        assign take_marked   = decide && (!released[b] || global_align || (!band_reset[b] && !band_lost[b]));
+        assign take_unmarked = checked && !band_lost[b] && (!decide || global_align);
+
+        assign fault[b] = overrun || (checked && (rd_empty[b] || (rd_marker[b] ? !decide : decide && !global_align)));
+        assign take     = !rd_empty[b] && !overrun && (rd_marker[b] ? take_marked : take_unmarked);
 
         always_ff @(posedge clk_dsp or posedge rst_dsp) begin
             if (rst_dsp) begin
@@ -254,7 +262,7 @@ module align_ctrl #(
                 else if (decide)
                     released[b] <= head_marked[b] && (released[b] || band_release[b]);
 
-                if (reading[b] && !fault[b]) begin
+                if (take) begin
                     in_sample[b] <= rd_sample[b];
                     in_bad[b]    <= band_lost[b] || ref_lost_now;
                 end else begin
@@ -275,12 +283,14 @@ module align_ctrl #(
             strobe_seen  <= 1'b0;
             check_failed <= 1'b0;
             passes       <= 2'd2;
+            pass_ready   <= 1'b0;
             strobes      <= '0;
         end else begin
             if (strobe_seen)  strobes[15:0]  <= strobes[15:0] + 1'b1;
             if (check_failed) strobes[31:16] <= strobes[31:16] + 1'b1;
             strobe_seen  <= decide;
             check_failed <= decide && tl_aligned && (!global_pass || !(&band_pass));
+            pass_ready   <= decide_next && pass_next && !ref_hold && passes == 2'd1;
             if (ref_hold)
                 passes <= '0;
             else if (decide && passes != 2'd2)
@@ -292,8 +302,7 @@ module align_ctrl #(
     // samples in its own cycle, so the sample read with it is already good.
     // Every other user takes the loss from registers, a cycle later, which
     // keeps the band FIFOs off their paths.
-    assign second_pass  = decide && !ref_hold && passes == 2'd1 && global_pass && &band_pass;
-    assign ref_lost_now = ref_hold || (passes != 2'd2 && !second_pass);
+    assign ref_lost_now = ref_hold || (passes != 2'd2 && !(pass_ready && &band_pass));
     assign ref_lost     = ref_hold || passes != 2'd2;
 
 endmodule
