@@ -18,16 +18,26 @@ module ddr_input (
     logic       direction;
     logic [1:0] phase;
     logic [6:0] current;
+    logic       load_n;
 
     // ------------------------------------------------------------------------
     // Delay line and capture
     // ------------------------------------------------------------------------
+    // LOADN comes from a kept register of each pin, so the shared reset net
+    // never has to reach the I/O cell directly. It rises a cycle after the
+    // reset ends, which is still a cycle before the first MOVE.
+    (* keep *)
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) load_n <= 1'b0;
+        else         load_n <= 1'b1;
+    end
+
     DELAYF #(
         .DEL_MODE  ("USER_DEFINED"),
         .DEL_VALUE (0)
     ) u_delay (
         .A         (pad),
-        .LOADN     (~rst_dsp),
+        .LOADN     (load_n),
         .MOVE      (move),
         .DIRECTION (direction),
         .Z         (delayed),
