@@ -83,36 +83,7 @@ module host_regs #(
         .bus_ack     (rb_ack_in | own_ack)
     );
 
-    // ------------------------------------------------------------------------
-    // Own bus register
-    // ------------------------------------------------------------------------
-    // The own registers reach the captures, the front-end pins and the
-    // interrupt, so their decode starts from a register of its own. The
-    // bridge waits up to eight cycles for the acknowledge.
-    logic        own_wr, own_rd;
-    logic [15:0] own_addr;
-    logic [31:0] own_wdata;
-
-    (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            own_wr <= 1'b0;
-            own_rd <= 1'b0;
-        end else begin
-            own_wr <= rb_wr;
-            own_rd <= rb_rd;
-        end
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-        own_addr  <= rb_addr;
-        own_wdata <= rb_wdata;
-    end
-
-    // ========================================================================
-    // Own registers
-    // ========================================================================
+    // Own register map
     localparam logic [15:0] ID            = 16'h0000;
     localparam logic [15:0] PARAM         = 16'h0001;
     localparam logic [15:0] CONTROL       = 16'h0002;
@@ -136,14 +107,50 @@ module host_regs #(
     localparam logic [15:0] DELAY_FIRST   = 16'h0020;
     localparam logic [15:0] DELAY_LAST    = 16'h0030;
 
+    // ------------------------------------------------------------------------
+    // Own bus register
+    // ------------------------------------------------------------------------
+    // The own registers reach the captures, the front-end pins and the
+    // interrupt, so their decode starts from a register of its own. The
+    // address compares are registered with it from rb_addr, the addresses up
+    // to LINK_LATE as one-hot selects. The bridge waits up to eight cycles for
+    // the acknowledge.
+    logic        own_wr, own_rd;
+    logic [4:0]  delay_index;
+    logic [31:0] own_wdata;
+    logic [19:0] own_select;
+    logic        own_hit;
+    logic        is_delay;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            own_wr <= 1'b0;
+            own_rd <= 1'b0;
+        end else begin
+            own_wr <= rb_wr;
+            own_rd <= rb_rd;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        delay_index <= rb_addr[4:0];
+        own_wdata   <= rb_wdata;
+        own_select  <= rb_addr <= LINK_LATE ? 20'd1 << rb_addr[4:0] : '0;
+        is_delay    <= rb_addr >= DELAY_FIRST && rb_addr <= DELAY_LAST;
+        own_hit     <= rb_addr <= LINK_LATE || (rb_addr >= DELAY_FIRST && rb_addr <= DELAY_LAST);
+    end
+
+    // ========================================================================
+    // Own registers
+    // ========================================================================
     logic [4:0]  control;
     logic [9:0]  events;
     logic [4:0]  fe_spi;
     logic [6:0]  delay [17];
+    logic [6:0]  delay_copy [17];
     logic        miso;
-    logic        is_delay;
-    logic        own_hit;
-    logic [4:0]  delay_index;
 
     cdc_sync u_miso_sync (
         .clk (clk),
@@ -156,10 +163,6 @@ module host_regs #(
     assign fe_spi_sck  = fe_spi[0];
     assign fe_spi_mosi = fe_spi[1];
     assign fe_spi_cs_n = fe_spi[4:2];
-
-    assign is_delay    = own_addr >= DELAY_FIRST && own_addr <= DELAY_LAST;
-    assign own_hit     = own_addr <= LINK_LATE || is_delay;
-    assign delay_index = own_addr[4:0];
 
     for (genvar i = 0; i < 17; i++) begin : g_delay
         assign delay_steps[7*i +: 7] = delay[i];
@@ -206,17 +209,17 @@ module host_regs #(
             write_delay   <= 1'b0;
         end else begin
             access_hit    <= (own_wr || own_rd) && own_hit;
-            for (int k = 0; k < OWN; k++) read_select[k] <= own_rd && own_addr == 16'(k);
-            delay_value   <= own_rd && is_delay ? delay[delay_index] : 7'd0;
-            write_control <= own_wr && own_addr == CONTROL;
-            write_period  <= own_wr && own_addr == COMB_PERIOD;
-            write_flip    <= own_wr && own_addr == BIN_FLIP;
-            write_event   <= own_wr && own_addr == EVENT;
-            write_clear0  <= own_wr && own_addr == SAT_COUNT0;
-            write_clear1  <= own_wr && own_addr == SAT_COUNT1;
-            write_reset   <= own_wr && own_addr == RESET_REQUEST;
-            write_fe_spi  <= own_wr && own_addr == FE_SPI;
-            write_fe_ctrl <= own_wr && own_addr == FE_CTRL;
+            for (int k = 0; k < OWN; k++) read_select[k] <= own_rd && own_select[k];
+            delay_value   <= own_rd && is_delay ? delay_copy[delay_index] : 7'd0;
+            write_control <= own_wr && own_select[CONTROL[4:0]];
+            write_period  <= own_wr && own_select[COMB_PERIOD[4:0]];
+            write_flip    <= own_wr && own_select[BIN_FLIP[4:0]];
+            write_event   <= own_wr && own_select[EVENT[4:0]];
+            write_clear0  <= own_wr && own_select[SAT_COUNT0[4:0]];
+            write_clear1  <= own_wr && own_select[SAT_COUNT1[4:0]];
+            write_reset   <= own_wr && own_select[RESET_REQUEST[4:0]];
+            write_fe_spi  <= own_wr && own_select[FE_SPI[4:0]];
+            write_fe_ctrl <= own_wr && own_select[FE_CTRL[4:0]];
             write_delay   <= own_wr && is_delay;
         end
     end
@@ -234,7 +237,6 @@ module host_regs #(
             sat_clear1    <= 1'b0;
             reset_request <= '0;
             delay_load    <= '0;
-            for (int i = 0; i < 17; i++) delay[i] <= '0;
         end else begin
             bin_flip      <= '0;
             sat_clear0    <= 1'b0;
@@ -255,10 +257,29 @@ module host_regs #(
             if (write_reset)   reset_request <= own_wdata[4:0];
             if (write_fe_spi)  fe_spi        <= own_wdata[4:0];
             if (write_fe_ctrl) fe_ctrl       <= own_wdata[3:0];
-            if (write_delay) begin
-                delay[delay_index]      <= own_wdata[6:0];
-                delay_load[delay_index] <= 1'b1;
-            end
+            if (write_delay)   delay_load[delay_index] <= 1'b1;
+        end
+    end
+
+    // Delay steps and their readback copy
+    // The steps sit by the input delays on both sides of the die, so reads
+    // take a copy of their own next to the read multiplexer. Both are kept.
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int i = 0; i < 17; i++) delay[i] <= '0;
+        end else if (write_delay) begin
+            delay[delay_index] <= own_wdata[6:0];
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int i = 0; i < 17; i++) delay_copy[i] <= '0;
+        end else if (write_delay) begin
+            delay_copy[delay_index] <= own_wdata[6:0];
         end
     end
 
