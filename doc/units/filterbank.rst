@@ -39,7 +39,7 @@ Port              Width  Dir  Function
 ``clk``           1      in   dsp clock, 100 MHz
 ``rst``           1      in   reset, asserted asynchronously, released
                               synchronously
-``rst_fft``       5      in   copies of ``rst``, one per FFT stage
+``rst_fft``       5      in   copies of ``rst``, one per FFT stage, not used
 ``tl_slot``       5      in   slot of the input sample
 ``tl_slot_next``  5      in   slot of the next cycle's input sample
 ``tl_frame``      32     in   frame of the input sample
@@ -119,11 +119,13 @@ slot 31. If the timeline does not continue with slots 0 to 15 in those
 cycles, the frame is still emitted at its normal time but with ``fb_bad``
 set, because its bins are not valid.
 
-Reset clears the frames in flight and the output. After reset every sample
-older than the reset reads as zero, because a count of the samples written
-since reset masks each tap of the history. A frame is therefore computed as
-if the band had been zero before the first sample after reset, in the same
-way as the model treats samples before the first release.
+Reset clears the frames in flight and the output. The FFT and its slot tags
+carry no reset, because every word of an emitted frame and its tags enter
+after the reset. After reset every sample older than the reset reads as
+zero, because a count of the samples written since reset masks each tap of
+the history. A frame is therefore computed as if the band had been zero
+before the first sample after reset, in the same way as the model treats
+samples before the first release.
 
 6. Memories
 -----------

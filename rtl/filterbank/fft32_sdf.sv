@@ -6,7 +6,9 @@ module fft32_sdf #(
     parameter TWIDDLE_FILE = "rtl/gen/fft_twiddle.mem"
 ) (
     input  logic               clk,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [4:0]         rst,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [4:0]         in_pos,
     input  logic signed [17:0] in_i,
     input  logic signed [17:0] in_q,
@@ -15,6 +17,7 @@ module fft32_sdf #(
     output logic signed [17:0] out_q
 );
 
+    // No stage holds state that needs a reset, so rst is left unused.
     logic [4:0]         pos    [6];
     logic signed [17:0] data_i [6];
     logic signed [17:0] data_q [6];
@@ -29,7 +32,6 @@ module fft32_sdf #(
             .TWIDDLE_FILE (TWIDDLE_FILE)
         ) stage (
             .clk     (clk),
-            .rst     (rst[t]),
             .in_pos  (pos[t]),
             .in_i    (data_i[t]),
             .in_q    (data_q[t]),

@@ -10,7 +10,6 @@ module fft_sdf_stage #(
     parameter     TWIDDLE_FILE = "rtl/gen/fft_twiddle.mem"
 ) (
     input  logic               clk,
-    input  logic               rst,
     input  logic [4:0]         in_pos,
     input  logic signed [17:0] in_i,
     input  logic signed [17:0] in_q,
@@ -234,15 +233,14 @@ module fft_sdf_stage #(
     // Position tag
     // ------------------------------------------------------------------------
 
+    // The tags carry no reset. Every word of an emitted frame enters after
+    // the reset, and its tags travel with it, so older tags only ever meet
+    // words that the filterbank drops.
     logic [4:0] pos_line [LATENCY];
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            for (int k = 0; k < LATENCY; k++) pos_line[k] <= '0;
-        end else begin
-            pos_line[0] <= in_pos;
-            for (int k = 1; k < LATENCY; k++) pos_line[k] <= pos_line[k-1];
-        end
+    always_ff @(posedge clk) begin
+        pos_line[0] <= in_pos;
+        for (int k = 1; k < LATENCY; k++) pos_line[k] <= pos_line[k-1];
     end
 
     assign out_pos = pos_line[LATENCY-1];
