@@ -263,10 +263,10 @@ because their inputs are still at reset (lane path document).
 ==================  ======  ==================================================
 Reset               Copies  Units
 ==================  ======  ==================================================
-dsp                 39      captures, alignment, monitor, filterbanks (six
-                            each, one for each FFT stage), lane paths (eight
-                            each), update loop, PPS timer, framer, link
-                            transmitter, host registers, SRAM, flags
+dsp                 29      captures, alignment, monitor, filterbanks, lane
+                            paths (eight each), update loop, PPS timer,
+                            framer, link transmitter, host registers, SRAM,
+                            flags
 comb                4       comb tap, correlator, engine, comb registers
 sram                6       SRAM registers, comb play-out and DAC pads,
                             capture ring, snapshot, SRAM controller, SRAM

@@ -49,7 +49,6 @@ module align_ctrl #(
     logic       strobe_edge;
     logic       pending;
     logic [4:0] countdown;
-    logic       second_pass;
     logic       ref_lost_now;
     logic       decide;
     logic       global_pass;
@@ -58,8 +57,8 @@ module align_ctrl #(
     logic [1:0] band_pass;
     logic [1:0] band_release;
     logic [1:0] fault;
-    logic [1:0] reading;
     logic [1:0] passes;
+    logic       pass_ready;
 
     // ------------------------------------------------------------------------
     // Strobe capture
@@ -106,31 +105,40 @@ module align_ctrl #(
     end
 
     // Decision registers
-    // decide, global_pass and global_align are formed a cycle early from the
-    // countdown and the timeline and held in registers, so that each equals
-    // its decode of the current cycle. Every timeline copy loads its own
-    // register of the alignment, because the copies lie across the die.
-    // Synthesis merges registers with one input unless every one of them is
-    // kept, the original too.
+    // decide, global_pass and global_align are each loaded from a register
+    // that holds their next value, and those registers are formed another
+    // cycle ahead from the countdown and the timeline. Every timeline copy
+    // loads the alignment from that register too, because the copies lie
+    // across the die. pass_next leaves out the alignment of its own cycle,
+    // which never meets a decision, because decide_next is never high in two
+    // cycles running. Synthesis merges registers with one input unless every
+    // one of them is kept, the original too.
     logic decide_next;
     logic pass_next;
     logic align_next;
+    logic decide_early;
+    logic pass_early;
 
     if (RELEASE < 3) begin : g_release_check
         $error("align_ctrl: RELEASE must be at least 3 for the early decision");
     end
 
-    assign decide_next = pending && countdown == 5'd1;
-    assign pass_next   = !global_align && tl_aligned && tl_slot == 5'd30 && tl_frame[7:0] == 8'hFF;
-    assign align_next  = decide_next && !pass_next;
+    assign decide_early = pending ? countdown == 5'd2 : strobe_edge && 5'(RELEASE - 2) == 5'd1;
+    assign pass_early   = !global_align && tl_aligned && tl_slot == 5'd29 && tl_frame[7:0] == 8'hFF;
 
     (* keep *)
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
+            decide_next  <= 1'b0;
+            pass_next    <= 1'b0;
+            align_next   <= 1'b0;
             decide       <= 1'b0;
             global_pass  <= 1'b0;
             global_align <= 1'b0;
         end else begin
+            decide_next  <= decide_early;
+            pass_next    <= pass_early;
+            align_next   <= decide_early && !pass_early;
             decide       <= decide_next;
             global_pass  <= pass_next;
             global_align <= align_next;
@@ -220,17 +228,26 @@ module align_ctrl #(
                 rd_en[b] = !rd_empty[b] && !(rd_marker[b] && pending);
         end
 
-        assign reading[b] = (released[b] && !band_lost[b] && !band_reset[b]) || band_release[b];
+        // Faults and taken words
+        // A checked band faults when its FIFO runs empty or over, on a marked
+        // word outside a decision, and on an unmarked word at a decision that
+        // is not a global alignment. A word is taken into the filterbank when
+        // it is read without a fault. The terms from the band's own registers
+        // are formed apart, so the FIFO flags enter only the last two LUT
+        // levels of take.
+        (* keep *) logic checked;
+        (* keep *) logic take_marked;
+        (* keep *) logic take_unmarked;
+        logic overrun;
+        logic take;
 
-        always_comb begin
-            fault[b] = 1'b0;
-            if (released[b] && !band_reset[b]) begin
-                if (rd_empty[b])                              fault[b] = 1'b1;
-                if (overflow[b] || rd_level[b][4])            fault[b] = 1'b1;
-                if (head_marked[b] && !decide)                fault[b] = 1'b1;
-                if (decide && !global_align && !head_marked[b]) fault[b] = 1'b1;
-            end
-        end
+        assign checked       = released[b] && !band_reset[b];
+        assign overrun       = checked && (overflow[b] || rd_level[b][4]);
+        assign take_marked   = decide && (!released[b] || global_align || (!band_reset[b] && !band_lost[b]));
+        assign take_unmarked = checked && !band_lost[b] && (!decide || global_align);
+
+        assign fault[b] = overrun || (checked && (rd_empty[b] || (rd_marker[b] ? !decide : decide && !global_align)));
+        assign take     = !rd_empty[b] && !overrun && (rd_marker[b] ? take_marked : take_unmarked);
 
         always_ff @(posedge clk_dsp or posedge rst_dsp) begin
             if (rst_dsp) begin
@@ -245,7 +262,7 @@ module align_ctrl #(
                 else if (decide)
                     released[b] <= head_marked[b] && (released[b] || band_release[b]);
 
-                if (reading[b] && !fault[b]) begin
+                if (take) begin
                     in_sample[b] <= rd_sample[b];
                     in_bad[b]    <= band_lost[b] || ref_lost_now;
                 end else begin
@@ -266,12 +283,14 @@ module align_ctrl #(
             strobe_seen  <= 1'b0;
             check_failed <= 1'b0;
             passes       <= 2'd2;
+            pass_ready   <= 1'b0;
             strobes      <= '0;
         end else begin
             if (strobe_seen)  strobes[15:0]  <= strobes[15:0] + 1'b1;
             if (check_failed) strobes[31:16] <= strobes[31:16] + 1'b1;
             strobe_seen  <= decide;
             check_failed <= decide && tl_aligned && (!global_pass || !(&band_pass));
+            pass_ready   <= decide_next && pass_next && !ref_hold && passes == 2'd1;
             if (ref_hold)
                 passes <= '0;
             else if (decide && passes != 2'd2)
@@ -283,8 +302,7 @@ module align_ctrl #(
     // samples in its own cycle, so the sample read with it is already good.
     // Every other user takes the loss from registers, a cycle later, which
     // keeps the band FIFOs off their paths.
-    assign second_pass  = decide && !ref_hold && passes == 2'd1 && global_pass && &band_pass;
-    assign ref_lost_now = ref_hold || (passes != 2'd2 && !second_pass);
+    assign ref_lost_now = ref_hold || (passes != 2'd2 && !(pass_ready && &band_pass));
     assign ref_lost     = ref_hold || passes != 2'd2;
 
 endmodule

@@ -69,8 +69,7 @@ module javelina_top #(
     logic [1:0] band_fault;
 
     localparam int LANE_RESETS = 8;
-    localparam int FFT_RESETS  = 5;
-    localparam int DSP_COPIES  = 39;
+    localparam int DSP_COPIES  = 29;
 
     logic [DSP_COPIES-1:0]       rst_dsp_unit;
     logic [5:0]                  rst_sram_unit;
@@ -81,7 +80,6 @@ module javelina_top #(
     logic                        rst_align;
     logic                        rst_monitor;
     logic [1:0]                  rst_filterbank;
-    logic [1:0][FFT_RESETS-1:0]  rst_fft;
     logic [1:0][LANE_RESETS-1:0] rst_lanes;
     logic                        rst_loop;
     logic                        rst_pps;
@@ -160,8 +158,6 @@ module javelina_top #(
     assign rst_host_regs   = rst_dsp_unit[26];
     assign rst_sram_dsp    = rst_dsp_unit[27];
     assign rst_flags       = rst_dsp_unit[28];
-    assign rst_fft[0]      = rst_dsp_unit[29 +: FFT_RESETS];
-    assign rst_fft[1]      = rst_dsp_unit[34 +: FFT_RESETS];
     assign rst_sram_bridge = rst_sram_unit[1];
     assign rst_playout     = rst_sram_unit[2];
     assign rst_sram_cross  = rst_dsp_sram_unit[0];
@@ -351,7 +347,6 @@ module javelina_top #(
         filterbank u_filterbank (
             .clk       (clk_dsp),
             .rst       (rst_filterbank[b]),
-            .rst_fft   (rst_fft[b]),
             .tl_slot   (tl_copy_slot[b]),
             .tl_slot_next (tl_copy_slot_next[b]),
             .tl_frame  (tl_copy_frame[b]),
