@@ -122,12 +122,15 @@ module equalizer #(
 
     // A read of the word being written can only come from its lane flipping
     // into that bank, and it takes the word from the write registers.
-    logic [3:0]  bypass;
-    logic [35:0] bypass_data;
+    logic       write_hit;
+    logic       use_default_next;
+    logic [3:0] bypass;
+
+    assign write_hit        = flip && tag_in.slot == write_slot;
+    assign use_default_next = tag_in.untrained || tag_in.idle;
 
     always_ff @(posedge clk) begin
-        for (int k = 0; k < 4; k++) bypass[k] <= write_enable[k] && flip && tag_in.slot == write_slot;
-        bypass_data <= write_data;
+        for (int k = 0; k < 4; k++) bypass[k] <= write_enable[k] && write_hit;
     end
 
     // Packed for the copy into tap_reg, as bank_data in farrow
@@ -158,54 +161,54 @@ module equalizer #(
         history_data <= history[tag_in.slot];
     end
 
-    // EBR output goes straight to a register, the bypass follows with the
-    // default taps
+    // Operand select, one set per tap
+    // alt_data holds the default taps or the bypass word, and tap_reg is
+    // cleared by its sync reset while alt_data is in use. An operand is then
+    // the OR of two registers, so no select flag reaches the multipliers.
+    // Kept, because yosys would merge the flag and word copies.
     logic [3:0][35:0] tap_reg;
-    logic [107:0]     history_reg;
+    logic [3:0][35:0] alt_data;
+
+    for (genvar k = 0; k < 4; k++) begin : g_select
+        (* keep *) logic        clear;
+        (* keep *) logic        use_default;
+        (* keep *) logic [35:0] bypass_data;
+
+        (* keep *)
+        always_ff @(posedge clk) clear <= use_default_next || (write_enable[k] && write_hit);
+
+        (* keep *)
+        always_ff @(posedge clk) use_default <= use_default_next;
+
+        (* keep *)
+        always_ff @(posedge clk) bypass_data <= write_data;
+
+        always_ff @(posedge clk) begin
+            tap_reg[k]  <= clear ? '0 : tap_data[k];
+            alt_data[k] <= use_default ? DEFAULT_TAPS[36*k +: 36] : bypass[k] ? bypass_data : '0;
+        end
+    end
+
+    // History older than its lane's first frames reads as zero. The test
+    // is registered beside the EBR read and clears history_reg by its sync
+    // reset, so the multiplier inputs take no select.
+    logic [3:1]   history_keep;
+    logic [107:0] history_reg;
 
     always_ff @(posedge clk) begin
-        tap_reg     <= tap_data;
-        history_reg <= history_data;
+        for (int k = 1; k < 4; k++) history_keep[k] <= tag_in.hist >= 4'(k);
     end
 
-    // Operand select flags, one copy per multiplier, and the bypass word,
-    // one copy per tap. The sixteen multipliers lie far apart along the
-    // column, so a shared flag register would route to all of them. Kept,
-    // because yosys would merge the copies.
-    logic [15:0]      use_default;
-    logic [15:0]      bypass_reg;
-    logic [3:0][35:0] bypass_data_reg;
-
-    for (genvar m = 0; m < 16; m++) begin : g_select
-        (* keep *) logic use_default_copy;
-        (* keep *) logic bypass_copy;
-
-        (* keep *)
-        always_ff @(posedge clk) begin
-            use_default_copy <= tag[1].untrained || tag[1].idle;
-            bypass_copy      <= bypass[m / 4];
-        end
-
-        assign use_default[m] = use_default_copy;
-        assign bypass_reg[m]  = bypass_copy;
+    always_ff @(posedge clk) begin
+        for (int k = 1; k < 4; k++)
+            history_reg[108-36*k +: 36] <= history_keep[k] ? history_data[108-36*k +: 36] : '0;
     end
 
-    for (genvar k = 0; k < 4; k++) begin : g_bypass
-        (* keep *) logic [35:0] bypass_data_copy;
-
-        (* keep *)
-        always_ff @(posedge clk) bypass_data_copy <= bypass_data;
-
-        assign bypass_data_reg[k] = bypass_data_copy;
-    end
-
-    // history older than reset reads as zero
     logic [35:0] y [0:3];
 
     always_comb begin
         y[0] = sample[2];
-        for (int k = 1; k < 4; k++)
-            y[k] = tag[2].hist >= 4'(k) ? history_reg[108-36*k +: 36] : '0;
+        for (int k = 1; k < 4; k++) y[k] = history_reg[108-36*k +: 36];
     end
 
     always_ff @(posedge clk) begin
@@ -226,9 +229,7 @@ module equalizer #(
 
     always_comb begin
         for (int m = 0; m < 16; m++) begin
-            op_g[m] = use_default[m] ? tap_half(DEFAULT_TAPS[36*(m/4) +: 36], m) :
-                      bypass_reg[m]  ? tap_half(bypass_data_reg[m/4], m) :
-                                       tap_half(tap_reg[m/4], m);
+            op_g[m] = tap_half(tap_reg[m/4] | alt_data[m/4], m);
         end
         for (int k = 0; k < 4; k++) begin
             op_y[4*k]   = y[k][35:18];
