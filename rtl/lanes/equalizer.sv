@@ -31,6 +31,7 @@ module equalizer #(
 
     output logic               eq_valid,
     output logic [4:0]         eq_slot,
+    output logic [4:0]         eq_next_slot,
     output logic [31:0]        eq_frame,
     output logic signed [17:0] eq_i,
     output logic signed [17:0] eq_q,
@@ -338,7 +339,8 @@ module equalizer #(
     // own copy, so that the two do not share one register across the die.
     // loop_last marks an idle output or slot 31, decoded a cycle ahead.
     // Both stages are kept, because yosys would otherwise merge them.
-    assign eq_valid = tag_valid[DEPTH];
+    assign eq_valid     = tag_valid[DEPTH];
+    assign eq_next_slot = tag[DEPTH-1].slot;
 
     (* keep *)
     always_ff @(posedge clk) begin

@@ -363,7 +363,7 @@ module lane_path #(
     // Equalizer
     // ------------------------------------------------------------------------
     logic        equalized_valid, equalized_bad, equalized_disabled, equalized_untrained;
-    logic [4:0]  equalized_slot;
+    logic [4:0]  equalized_slot, equalized_next_slot;
     logic [31:0] equalized_frame;
     logic        lane_bin_load;
 
@@ -392,6 +392,7 @@ module lane_path #(
         .coef_data      (coef_data_reg),
         .eq_valid       (equalized_valid),
         .eq_slot        (equalized_slot),
+        .eq_next_slot   (equalized_next_slot),
         .eq_frame       (equalized_frame),
         .eq_i           (eq_i),
         .eq_q           (eq_q),
@@ -427,6 +428,7 @@ module lane_path #(
         .rst               (rst_requantizer),
         .eq_valid          (equalized_valid),
         .eq_slot           (equalized_slot),
+        .eq_next_slot      (equalized_next_slot),
         .eq_frame          (equalized_frame),
         .eq_i              (eq_i),
         .eq_q              (eq_q),
