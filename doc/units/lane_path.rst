@@ -137,11 +137,17 @@ The I and Q paths use four multipliers each.
 The last three Farrow outputs of each lane are kept as one 108-bit word per
 lane (three EBRs). The word is read with the slot and rewritten two cycles
 later with the new sample shifted in. The four taps of a lane are read from
-four tap RAMs (one EBR each) addressed by ``{bank, lane}``. The sixteen
-products are registered in the fabric, because the multipliers lie far
-apart, and then summed in two stages. The first stage also adds the
-rounding half, and the second adds the two half sums and saturates, so the
-latency is that of section 6. A tap read that meets a write to the same
+four tap RAMs (one EBR each) addressed by ``{bank, lane}``. Each
+multiplier operand is the OR of two registers. One holds the tap word, the
+other the default taps of an untrained or idle lane or the word of a
+bypassed read, and whichever is not used is cleared by its synchronous
+reset. History older than the first frames of a lane is cleared in the same
+way, so no select lies between these registers and the multipliers. The
+sixteen products are summed in three stages. Because the multipliers lie
+far apart, the first stage only counts the four products of each half sum
+bit by bit into three rows, together with the rounding half. The second
+reduces the rows to two and adds them, and the third adds the two half sums
+and saturates, so the latency is that of section 6. A tap read that meets a write to the same
 word is replaced by the written word, so the tap RAMs are built without
 read-during-write logic, and so are the Farrow history banks, whose only
 such read is ``x(m)`` at ``D = 0``.
@@ -150,7 +156,8 @@ such read is ``x(m)`` at ``D = 0``.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requantizer adds the rounding half, shifts and saturates in three
-stages. The band counts frames since its last bad frame, updated with slot
+stages. The shift entry is selected by a slot decoded one cycle ahead, and
+the rounding half is decoded from it before its register. The band counts frames since its last bad frame, updated with slot
 0, and a channel is invalid while that count is below 32, while its lane is
 disabled, or while it is untrained and ``untrained_invalid`` is set. After
 reset the count starts at zero, so the first 32 frames are invalid. A
@@ -232,19 +239,19 @@ Stage          LUT4    CCU2C  EBR   MULT    FF
 =============  ======  =====  ====  ======  ======
 crossbar       1304    9      1     0       1499
 farrow         1174    374    4     8       3294
-equalizer      1419    114    7     16      1947
-requantizer    387     50     0     0       333
-lane_path      4483    557    12    24      7572
+equalizer      1167    116    7     16      1881
+requantizer    363     50     0     0       381
+lane_path      4242    559    12    24      7554
 =============  ======  =====  ====  ======  ======
 
 The Farrow also uses 40 ``TRELLIS_DPR16X4`` for its ``{D, f}`` banks, which
-are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 6051
+are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 5814
 ``TRELLIS_COMB`` cells.
 
 Every multiplier is a ``mult18`` instance, and the synthesis script fails if
 any MULT18X18D is left without its input and output registers. The
-equalizer registers its products once more in the fabric (576 flip-flops),
-and the update loop ports, the coefficient writes and the register reads
+equalizer registers the counted rows of its products (432 flip-flops) and
+keeps a select flag and a bypass word for each tap, and the update loop ports, the coefficient writes and the register reads
 have registers of their own, because the routes between these points and
 their consumers are long in the full design.
 
@@ -253,16 +260,16 @@ The maximum frequencies of three placement seeds are listed below.
 ======  ==================  ==================
 Seed    Grade 8 Fmax (MHz)  Grade 7 Fmax (MHz)
 ======  ==================  ==================
-1       174.09              147.91
-2       169.92              151.54
-3       180.38              153.00
+1       160.18              142.29
+2       172.71              145.88
+3       178.03              153.19
 ======  ==================  ==================
 
-At grade 8 the worst path is the saturation of a Farrow term in
-``farrow_path`` (seeds 1 and 2) or the equalizer's final sum and saturation
-(seed 3). At grade 7 it is the EBR output of the equalizer history through
-its read-during-write select into ``history_reg`` (seeds 1 and 3) or the
-Farrow term saturation (seed 2).
+At grade 8 the worst path is the requantizer's shift entry read into the
+rounding half (seed 1) or the saturation of a Farrow term in ``farrow_path``
+(seeds 2 and 3). At grade 7 it is the same shift entry read (seed 1), the
+Farrow term saturation (seed 2) or the EBR output of the equalizer history
+through its read-during-write select into ``history_reg`` (seed 3).
 
 8. Verification
 ---------------
