@@ -31,6 +31,7 @@ module equalizer #(
 
     output logic               eq_valid,
     output logic [4:0]         eq_slot,
+    output logic [4:0]         eq_next_slot,
     output logic [31:0]        eq_frame,
     output logic signed [17:0] eq_i,
     output logic signed [17:0] eq_q,
@@ -122,12 +123,15 @@ module equalizer #(
 
     // A read of the word being written can only come from its lane flipping
     // into that bank, and it takes the word from the write registers.
-    logic [3:0]  bypass;
-    logic [35:0] bypass_data;
+    logic       write_hit;
+    logic       use_default_next;
+    logic [3:0] bypass;
+
+    assign write_hit        = flip && tag_in.slot == write_slot;
+    assign use_default_next = tag_in.untrained || tag_in.idle;
 
     always_ff @(posedge clk) begin
-        for (int k = 0; k < 4; k++) bypass[k] <= write_enable[k] && flip && tag_in.slot == write_slot;
-        bypass_data <= write_data;
+        for (int k = 0; k < 4; k++) bypass[k] <= write_enable[k] && write_hit;
     end
 
     // Packed for the copy into tap_reg, as bank_data in farrow
@@ -158,54 +162,54 @@ module equalizer #(
         history_data <= history[tag_in.slot];
     end
 
-    // EBR output goes straight to a register, the bypass follows with the
-    // default taps
+    // Operand select, one set per tap
+    // alt_data holds the default taps or the bypass word, and tap_reg is
+    // cleared by its sync reset while alt_data is in use. An operand is then
+    // the OR of two registers, so no select flag reaches the multipliers.
+    // Kept, because yosys would merge the flag and word copies.
     logic [3:0][35:0] tap_reg;
-    logic [107:0]     history_reg;
+    logic [3:0][35:0] alt_data;
+
+    for (genvar k = 0; k < 4; k++) begin : g_select
+        (* keep *) logic        clear;
+        (* keep *) logic        use_default;
+        (* keep *) logic [35:0] bypass_data;
+
+        (* keep *)
+        always_ff @(posedge clk) clear <= use_default_next || (write_enable[k] && write_hit);
+
+        (* keep *)
+        always_ff @(posedge clk) use_default <= use_default_next;
+
+        (* keep *)
+        always_ff @(posedge clk) bypass_data <= write_data;
+
+        always_ff @(posedge clk) begin
+            tap_reg[k]  <= clear ? '0 : tap_data[k];
+            alt_data[k] <= use_default ? DEFAULT_TAPS[36*k +: 36] : bypass[k] ? bypass_data : '0;
+        end
+    end
+
+    // History older than its lane's first frames reads as zero. The test
+    // is registered beside the EBR read and clears history_reg by its sync
+    // reset, so the multiplier inputs take no select.
+    logic [3:1]   history_keep;
+    logic [107:0] history_reg;
 
     always_ff @(posedge clk) begin
-        tap_reg     <= tap_data;
-        history_reg <= history_data;
+        for (int k = 1; k < 4; k++) history_keep[k] <= tag_in.hist >= 4'(k);
     end
 
-    // Operand select flags, one copy per multiplier, and the bypass word,
-    // one copy per tap. The sixteen multipliers lie far apart along the
-    // column, so a shared flag register would route to all of them. Kept,
-    // because yosys would merge the copies.
-    logic [15:0]      use_default;
-    logic [15:0]      bypass_reg;
-    logic [3:0][35:0] bypass_data_reg;
-
-    for (genvar m = 0; m < 16; m++) begin : g_select
-        (* keep *) logic use_default_copy;
-        (* keep *) logic bypass_copy;
-
-        (* keep *)
-        always_ff @(posedge clk) begin
-            use_default_copy <= tag[1].untrained || tag[1].idle;
-            bypass_copy      <= bypass[m / 4];
-        end
-
-        assign use_default[m] = use_default_copy;
-        assign bypass_reg[m]  = bypass_copy;
+    always_ff @(posedge clk) begin
+        for (int k = 1; k < 4; k++)
+            history_reg[108-36*k +: 36] <= history_keep[k] ? history_data[108-36*k +: 36] : '0;
     end
 
-    for (genvar k = 0; k < 4; k++) begin : g_bypass
-        (* keep *) logic [35:0] bypass_data_copy;
-
-        (* keep *)
-        always_ff @(posedge clk) bypass_data_copy <= bypass_data;
-
-        assign bypass_data_reg[k] = bypass_data_copy;
-    end
-
-    // history older than reset reads as zero
     logic [35:0] y [0:3];
 
     always_comb begin
         y[0] = sample[2];
-        for (int k = 1; k < 4; k++)
-            y[k] = tag[2].hist >= 4'(k) ? history_reg[108-36*k +: 36] : '0;
+        for (int k = 1; k < 4; k++) y[k] = history_reg[108-36*k +: 36];
     end
 
     always_ff @(posedge clk) begin
@@ -226,9 +230,7 @@ module equalizer #(
 
     always_comb begin
         for (int m = 0; m < 16; m++) begin
-            op_g[m] = use_default[m] ? tap_half(DEFAULT_TAPS[36*(m/4) +: 36], m) :
-                      bypass_reg[m]  ? tap_half(bypass_data_reg[m/4], m) :
-                                       tap_half(tap_reg[m/4], m);
+            op_g[m] = tap_half(tap_reg[m/4] | alt_data[m/4], m);
         end
         for (int k = 0; k < 4; k++) begin
             op_y[4*k]   = y[k][35:18];
@@ -246,24 +248,22 @@ module equalizer #(
     // ------------------------------------------------------------------------
     // Adder tree, round and saturate
     // ------------------------------------------------------------------------
-    // The products are registered in the fabric first, because the sixteen
-    // multipliers lie far apart along the column. The final sum of two
-    // operands shares its cycle with the saturation, so the latency is
-    // unchanged.
-    logic signed [35:0] product_reg [0:15];
-
-    always_ff @(posedge clk) begin
-        for (int m = 0; m < 16; m++) product_reg[m] <= product[m];
-    end
-
     // Each half sum adds four products and a constant, which holds the
     // rounding half in half 0 and, in part_i, the two ones of the negated
-    // products. The rows are counted bit by bit into three rows and reduced
-    // to two, so that one carry chain follows two LUT levels. The result is
-    // exact modulo 2^40, as with the adders it replaces.
+    // products. The sixteen multipliers lie far apart along the column, so
+    // the four rows are counted bit by bit into three in one LUT level,
+    // straight from the multiplier registers. The next stage reduces the
+    // three rows to two ahead of its carry chain. The result is exact modulo
+    // 2^40.
     localparam logic [39:0] HALF = 40'd32768;
 
-    function automatic logic [39:0] add4(input logic [3:0][39:0] row, input logic [39:0] constant);
+    typedef struct packed {
+        logic [39:0] ones;
+        logic [39:0] twos;
+        logic [39:0] fours;
+    } rows_t;
+
+    function automatic rows_t count4(input logic [3:0][39:0] row, input logic [39:0] constant);
         logic [39:0] ones, twos, fours;
         logic        pair0, pair1, odd0, odd1;
         logic [2:0]  count;
@@ -283,18 +283,34 @@ module equalizer #(
             if (b < 38) fours[b+2] = count[2];
         end
 
-        return (ones ^ twos ^ fours) + (((ones & twos) | (ones & fours) | (twos & fours)) << 1);
+        return {ones, twos, fours};
     endfunction
+
+    function automatic logic [39:0] add3(input rows_t rows);
+        return (rows.ones ^ rows.twos ^ rows.fours)
+             + (((rows.ones & rows.twos) | (rows.ones & rows.fours) | (rows.twos & rows.fours)) << 1);
+    endfunction
+
+    // Packed, because Icarus cannot select a field of an unpacked struct element.
+    rows_t [1:0] rows_i;
+    rows_t [1:0] rows_q;
+
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            rows_i[h] <= count4({40'(product[8*h]), ~40'(product[8*h+1]),
+                                 40'(product[8*h+4]), ~40'(product[8*h+5])}, (h == 0 ? HALF : 40'd0) + 40'd2);
+            rows_q[h] <= count4({40'(product[8*h+2]), 40'(product[8*h+3]),
+                                 40'(product[8*h+6]), 40'(product[8*h+7])}, h == 0 ? HALF : 40'd0);
+        end
+    end
 
     logic signed [39:0] part_i [0:1];
     logic signed [39:0] part_q [0:1];
 
     always_ff @(posedge clk) begin
         for (int h = 0; h < 2; h++) begin
-            part_i[h] <= add4({40'(product_reg[8*h]), ~40'(product_reg[8*h+1]),
-                               40'(product_reg[8*h+4]), ~40'(product_reg[8*h+5])}, (h == 0 ? HALF : 40'd0) + 40'd2);
-            part_q[h] <= add4({40'(product_reg[8*h+2]), 40'(product_reg[8*h+3]),
-                               40'(product_reg[8*h+6]), 40'(product_reg[8*h+7])}, h == 0 ? HALF : 40'd0);
+            part_i[h] <= add3(rows_i[h]);
+            part_q[h] <= add3(rows_q[h]);
         end
     end
 
@@ -323,7 +339,8 @@ module equalizer #(
     // own copy, so that the two do not share one register across the die.
     // loop_last marks an idle output or slot 31, decoded a cycle ahead.
     // Both stages are kept, because yosys would otherwise merge them.
-    assign eq_valid = tag_valid[DEPTH];
+    assign eq_valid     = tag_valid[DEPTH];
+    assign eq_next_slot = tag[DEPTH-1].slot;
 
     (* keep *)
     always_ff @(posedge clk) begin

@@ -374,7 +374,7 @@ module lane_path #(
     // Equalizer
     // ------------------------------------------------------------------------
     logic        equalized_valid, equalized_bad, equalized_disabled, equalized_untrained;
-    logic [4:0]  equalized_slot;
+    logic [4:0]  equalized_slot, equalized_next_slot;
     logic [31:0] equalized_frame;
     logic        lane_bin_load;
 
@@ -403,6 +403,7 @@ module lane_path #(
         .coef_data      (coef_data_reg),
         .eq_valid       (equalized_valid),
         .eq_slot        (equalized_slot),
+        .eq_next_slot   (equalized_next_slot),
         .eq_frame       (equalized_frame),
         .eq_i           (eq_i),
         .eq_q           (eq_q),
@@ -438,6 +439,7 @@ module lane_path #(
         .rst               (rst_requantizer),
         .eq_valid          (equalized_valid),
         .eq_slot           (equalized_slot),
+        .eq_next_slot      (equalized_next_slot),
         .eq_frame          (equalized_frame),
         .eq_i              (eq_i),
         .eq_q              (eq_q),
