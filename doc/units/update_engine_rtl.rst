@@ -621,6 +621,7 @@ Register                       Must equal
 ``boundary``                   ``boundary_armed`` and ``boundary_count == 0``
 ``record_equal``               tag and target of ``entry_word`` equal to
                                ``closed_tag`` and ``closed_target``
+``fill_quiet`` (correlator)    ``fill_write == 0``
 ``front_mask_any``             ``front_mask != 0``
 ``read_row``                   ``row``
 ``take``                       status pop of the cycle before, and no

@@ -67,8 +67,13 @@ module comb_correlator #(
         end
     end
 
+    // The window mask of the staged word is registered beside it, so no
+    // shift and carry chain lies in front of the frame position tests.
+    logic [15:0] stage_mask;
+
     always_ff @(posedge clk) begin
         if (in_pop)     stage_word <= in_data;
+        if (in_pop)     stage_mask <= 16'((17'd1 << in_data[72:69]) - 17'd1);
         if (stage_move) head_word  <= stage_word;
     end
 
@@ -91,12 +96,11 @@ module comb_correlator #(
     assign head_end      = head_word[73];
 
     // window position of the word taken into the head
-    logic [15:0] in_frame, in_mask;
+    logic [15:0] in_frame;
     logic [3:0]  in_period;
 
     assign in_frame  = stage_word[68:53];
     assign in_period = stage_word[72:69];
-    assign in_mask   = 16'((17'd1 << in_period) - 17'd1);
 
     // The fill's start phase, frame << (13 - P) in 13 bits, is formed as
     // the word enters the head, so no barrel shift lies behind the fill
@@ -107,8 +111,8 @@ module comb_correlator #(
         if (stage_move) begin
             head_scaled <= 13'(in_frame << (5'd13 - 5'(in_period)));
             head_bank   <= in_frame[in_period];
-            head_first  <= (in_frame & in_mask) == '0;
-            head_last   <= (in_frame & in_mask) == in_mask;
+            head_first  <= (in_frame & stage_mask) == '0;
+            head_last   <= (in_frame & stage_mask) == stage_mask;
         end
     end
 
@@ -140,6 +144,7 @@ module comb_correlator #(
     logic [12:0]        fill_phase;
     logic [1:0]         fill_tone;
     logic [3:0]         fill_write;
+    logic               fill_quiet;
     logic [1:0]         fill_write_tone [4];
     logic               next_pending;
     logic [15:0]        next_frame;
@@ -158,6 +163,16 @@ module comb_correlator #(
         .cosine (table_cos)
     );
 
+    // Fill start
+    // fill_quiet is fill_write == 0, registered from the shift's next value.
+    // An idle fill loads its count, start phase, frame and period in every
+    // quiet cycle and clears its products in every cycle, so only the state,
+    // the cache valid bit and next_pending wait for the start decision. None
+    // of the loaded values is read before the next start.
+    logic head_ready;
+
+    assign head_ready = !head_empty && !head_end && !head_cached;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             fill_state   <= FILL_IDLE;
@@ -166,6 +181,7 @@ module comb_correlator #(
             fill_count   <= '0;
             fill_tone    <= '0;
             fill_write   <= '0;
+            fill_quiet   <= 1'b1;
             next_pending <= 1'b0;
             next_frame   <= '0;
             next_period  <= '0;
@@ -186,28 +202,27 @@ module comb_correlator #(
             end
 
             fill_write <= {fill_write[2:0], 1'b0};
+            fill_quiet <= fill_write[2:0] == '0 && fill_state != FILL_LOOKUP;
             fill_write_tone[0] <= fill_tone;
             for (int k = 1; k < 4; k++) fill_write_tone[k] <= fill_write_tone[k-1];
 
             case (fill_state)
                 FILL_IDLE: begin
-                    if (!head_empty && !head_end && !head_cached && fill_write == '0) begin
-                        fill_state  <= FILL_MULTIPLY;
-                        fill_frame  <= head_frame;
-                        fill_period <= head_period;
-                        fill_count  <= 4'd12;
-                        fill_scaled <= head_scaled;
+                    fill_count  <= 4'd12;
+                    fill_scaled <= head_ready ? head_scaled : next_scaled;
+                    for (int t = 0; t < 4; t++) fill_product[t] <= '0;
+                    if (fill_quiet) begin
+                        fill_frame  <= head_ready ? head_frame : next_frame;
+                        fill_period <= head_ready ? head_period : next_period;
+                    end
+
+                    if (head_ready && fill_quiet) begin
+                        fill_state <= FILL_MULTIPLY;
                         cache_valid[head_frame[0]] <= 1'b0;
-                        for (int t = 0; t < 4; t++) fill_product[t] <= '0;
-                    end else if (next_pending && fill_write == '0) begin
+                    end else if (next_pending && fill_quiet) begin
                         next_pending <= 1'b0;
                         fill_state   <= FILL_MULTIPLY;
-                        fill_frame   <= next_frame;
-                        fill_period  <= next_period;
-                        fill_count   <= 4'd12;
-                        fill_scaled  <= next_scaled;
                         cache_valid[next_frame[0]] <= 1'b0;
-                        for (int t = 0; t < 4; t++) fill_product[t] <= '0;
                     end
                 end
 

@@ -291,6 +291,14 @@ module tb_update_loop #(
         end
     end
 
+    // correlator fill-quiet flag
+    always_ff @(posedge clk_comb) begin
+        if (!dut.u_correlator.rst && dut.u_correlator.fill_quiet !== (dut.u_correlator.fill_write == '0)) begin
+            $display("FAIL  fill quiet flag differs from the fill writes at cycle %0d", cycle);
+            errors++;
+        end
+    end
+
     // registered APPLY match against the record, from the second edge on
     logic record_checked = 1'b0;
 
