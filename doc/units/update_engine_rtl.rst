@@ -381,7 +381,12 @@ cancelled at ``F`` with lanes in its mask counts a cancelled apply.
 The ``APPLY`` match is a register. The tag and target of the FIFO's head are
 compared in the cycle before the entry register takes the word, against the
 record that the same clock edge leaves in place. That is the record loaded
-at a window start boundary, or else the record held. The register therefore
+at a window start boundary, or else the record held. The tag and target of
+a new record are registers too (``tag_following`` and ``window_target``),
+so no adder lies in front of the compare. The target is formed from the
+boundary frame and the quarter decode, which settle at least a dozen cycles
+before the boundary and change with the period only at a global alignment,
+when both records are dropped. The register therefore
 equals the compare of ``entry_word`` with the closed record in every cycle,
 and the outcome, overrun and cancel decisions of every cycle are those of
 the compare. The loop testbench checks the equality in every cycle.
@@ -621,6 +626,8 @@ Register                       Must equal
 ``boundary``                   ``boundary_armed`` and ``boundary_count == 0``
 ``record_equal``               tag and target of ``entry_word`` equal to
                                ``closed_tag`` and ``closed_target``
+``window_target``              ``boundary_frame + quarter``, at boundaries
+``tag_following``              ``closed_tag + 1``, at boundaries
 ``fill_quiet`` (correlator)    ``fill_write == 0``
 ``front_mask_any``             ``front_mask != 0``
 ``read_row``                   ``row``

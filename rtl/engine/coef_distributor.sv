@@ -283,7 +283,8 @@ module coef_distributor #(
     logic [7:0]  closed_epoch;
     logic [63:0] staged;
     logic [63:0] shadow;
-    logic [1:0]  tag_count;
+    logic [1:0]  tag_following;
+    logic [31:0] window_target;
     logic        last_check_failed;
     logic        stopped;
     logic [1:0]  good;
@@ -295,10 +296,13 @@ module coef_distributor #(
     assign resolve = boundary && (closed_state == CLOSED_WAITING || closed_state == CLOSED_TAKEN)
                      && target_match;
 
-    // The frame compares are registered; both operands settle at least a
-    // dozen cycles before the boundary that uses them.
+    // The frame compares and the target of a new window are registered.
+    // Their operands settle at least a dozen cycles before the boundary that
+    // uses them. The period changes only with a global alignment, which
+    // drops both records.
     always_ff @(posedge clk) begin
         window_start  <= (boundary_frame[15:0] & frame_mask) == '0;
+        window_target <= boundary_frame + 32'(quarter);
         target_match  <= boundary_frame == closed_target;
         before_target <= after(closed_target, boundary_frame);
     end
@@ -349,7 +353,7 @@ module coef_distributor #(
     assign record_load = boundary && window_start;
 
     always_ff @(posedge clk) begin
-        if (record_load) record_equal <= entry[41:40] == tag_count + 2'd1 && entry[31:0] == boundary_frame + 32'(quarter);
+        if (record_load) record_equal <= entry[41:40] == tag_following && entry[31:0] == window_target;
         else             record_equal <= entry[41:40] == closed_tag && entry[31:0] == closed_target;
     end
 
@@ -497,7 +501,7 @@ module coef_distributor #(
             closed_epoch      <= '0;
             staged            <= '0;
             shadow            <= '0;
-            tag_count         <= '0;
+            tag_following     <= 2'd1;
             last_check_failed <= 1'b0;
             outcome_pending   <= 1'b0;
             outcome_entry     <= '0;
@@ -558,15 +562,13 @@ module coef_distributor #(
             if (check_done) last_check_failed <= check_failed;
 
             // flips: the lanes leave the open window and the closed record
-            if (reported[31:0] != '0) begin
-                untrained_pending[0] <= 1'b1;
-                untrained_lanes[0]   <= (untrained_pending[0] && !sent[0] ? untrained_lanes[0] : 32'd0)
-                                        | reported[31:0];
-            end
-            if (reported[63:32] != '0) begin
-                untrained_pending[1] <= 1'b1;
-                untrained_lanes[1]   <= (untrained_pending[1] && !sent[1] ? untrained_lanes[1] : 32'd0)
-                                        | reported[63:32];
+            // The lanes of a band are loaded in every cycle, with no enable
+            // behind the reduction of the reported flips. They are read only
+            // while their UNTRAINED entry is pending.
+            for (int b = 0; b < 2; b++) begin
+                if (reported[32*b +: 32] != '0) untrained_pending[b] <= 1'b1;
+                untrained_lanes[b] <= (untrained_pending[b] && !sent[b] ? untrained_lanes[b] : 32'd0)
+                                      | reported[32*b +: 32];
             end
             open_untrained <= open_untrained | flipped;
             if (closed_state != CLOSED_EMPTY) closed_lanes <= closed_lanes | flipped;
@@ -629,11 +631,11 @@ module coef_distributor #(
 
                 if (window_start) begin
                     window_pending <= 1'b1;
-                    window_entry   <= {3'b000, 1'b0, tag_count + 2'd1, good, boundary_frame + 32'(quarter)};
-                    tag_count      <= tag_count + 2'd1;
+                    window_entry   <= {3'b000, 1'b0, tag_following, good, window_target};
+                    tag_following  <= tag_following + 2'd1;
                     closed_state   <= CLOSED_WAITING;
-                    closed_tag     <= tag_count + 2'd1;
-                    closed_target  <= boundary_frame + 32'(quarter);
+                    closed_tag     <= tag_following;
+                    closed_target  <= window_target;
                     closed_cancel  <= ~good;
                     closed_stopped <= stopped;
                     closed_lanes   <= open_untrained | flipped;

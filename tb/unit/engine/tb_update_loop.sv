@@ -299,6 +299,17 @@ module tb_update_loop #(
         end
     end
 
+    // registered window tag and target against the boundary frame
+    always_ff @(posedge clk_dsp) begin
+        if (dut.u_distributor.boundary
+            && (dut.u_distributor.window_target !== dut.u_distributor.boundary_frame
+                                                    + 32'(dut.u_distributor.quarter)
+                || dut.u_distributor.tag_following !== dut.u_distributor.closed_tag + 2'd1)) begin
+            $display("FAIL  registered window target differs from the boundary frame at cycle %0d", cycle);
+            errors++;
+        end
+    end
+
     // registered APPLY match against the record, from the second edge on
     logic record_checked = 1'b0;
 
