@@ -115,6 +115,14 @@ module update_engine #(
         return band ? {lanes, 32'd0} : {32'd0, lanes};
     endfunction
 
+    // Lanes kept by an UNTRAINED entry
+    // The front mask and its flags read their own copy of the entry's lanes,
+    // inverted and spread over both bands, registered from the FIFO head
+    // beside status_word. status_word itself spreads over the whole engine.
+    logic [63:0] kept_lanes;
+
+    always_ff @(posedge clk) kept_lanes <= ~band_lanes(status_entry[32], status_entry[31:0]);
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             synced         <= 1'b0;
@@ -253,7 +261,7 @@ module update_engine #(
 
     for (genvar b = 0; b < 2; b++) begin : g_band_any
         assign band_any[b]       = lanes_ahead[32*b +: 32] != '0;
-        assign band_kept[b]      = (lanes_ahead[32*b +: 32] & ~status_word[31:0]) != '0;
+        assign band_kept[b]      = (lanes_ahead[32*b +: 32] & kept_lanes[32*b +: 32]) != '0;
         assign band_untrained[b] = take_untrained && status_word[32] == 1'(b);
     end
 
@@ -268,8 +276,8 @@ module update_engine #(
     // flag is reduced from each source of the mask beside the selection, so
     // the status decode reaches only the last multiplexer. It relies on
     // front_mask_any being equal to front_mask != 0 in every cycle.
-    assign match_kept_any = (match_lanes & ~untrained_lanes) != '0;
-    assign front_kept_any = (front_mask & ~untrained_lanes) != '0;
+    assign match_kept_any = (match_lanes & kept_lanes) != '0;
+    assign front_kept_any = (front_mask & kept_lanes) != '0;
 
     always_comb begin
         front_mask_next     = front_mask;
@@ -280,7 +288,7 @@ module update_engine #(
                 front_mask_next_any = match_any;
             end
             if (take_untrained) begin
-                front_mask_next     = (front_state == F_MATCH ? match_lanes : front_mask) & ~untrained_lanes;
+                front_mask_next     = (front_state == F_MATCH ? match_lanes : front_mask) & kept_lanes;
                 front_mask_next_any = front_state == F_MATCH ? match_kept_any : front_kept_any;
             end
         end

@@ -283,6 +283,10 @@ module tb_update_loop #(
                 $display("FAIL  rotation index copy differs from the index at cycle %0d", cycle);
                 errors++;
             end
+            if (dut.u_engine.kept_lanes !== ~dut.u_engine.untrained_lanes) begin
+                $display("FAIL  kept-lane copy differs from the status word at cycle %0d", cycle);
+                errors++;
+            end
             if (dut.u_engine.front_state == 3'd1 && dut.u_engine.window_ready
                 && dut.u_engine.match_any !== (dut.u_engine.match_lanes != '0)) begin
                 $display("FAIL  registered window match differs from its lanes at cycle %0d", cycle);
