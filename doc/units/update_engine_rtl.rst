@@ -629,6 +629,7 @@ Register                       Must equal
 ``window_target``              ``boundary_frame + quarter``, at boundaries
 ``tag_following``              ``closed_tag + 1``, at boundaries
 ``fill_quiet`` (correlator)    ``fill_write == 0``
+``window_done_copy``           ``window_done``
 ``kept_lanes``                 inverse of the lanes of ``status_word``
 ``front_mask_any``             ``front_mask != 0``
 ``read_row``                   ``row``

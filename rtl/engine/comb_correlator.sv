@@ -17,6 +17,7 @@ module comb_correlator #(
 
     // window end
     output logic               window_done,
+    output logic               window_done_copy,
     output logic [15:0]        window_frame,
     output logic               window_bank,
     output logic               window_complete,
@@ -536,6 +537,26 @@ module comb_correlator #(
     logic        end_valid;
     logic        end_match;
 
+    // Window end strobe
+    // The engine's window match reads a copy of its own. Both are kept in
+    // blocks of their own, because synthesis merges two registers with one
+    // input unless both are kept.
+    logic window_end_next;
+
+    assign window_end_next = !pop_end && end_valid && drain == '0;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) window_done <= 1'b0;
+        else     window_done <= window_end_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) window_done_copy <= 1'b0;
+        else     window_done_copy <= window_end_next;
+    end
+
     always_ff @(posedge clk) begin
         if (pop_sample && head_last)
             row_record[{head_bank, head_row}] <= {!head_disabled, head_band, head_slot, head_bin};
@@ -559,14 +580,11 @@ module comb_correlator #(
             end_frame        <= '0;
             end_period       <= '0;
             end_match        <= 1'b0;
-            window_done      <= 1'b0;
             window_frame     <= '0;
             window_bank      <= 1'b0;
             window_complete  <= 1'b0;
             window_rows      <= '0;
         end else begin
-            window_done <= 1'b0;
-
             if (pop_sample) begin
                 last_frame       <= head_frame;
                 last_frame_valid <= 1'b1;
@@ -593,7 +611,6 @@ module comb_correlator #(
             end else if (end_valid) begin
                 if (drain == '0) begin
                     end_valid       <= 1'b0;
-                    window_done     <= 1'b1;
                     window_frame    <= end_frame;
                     window_bank     <= end_frame[end_period];
                     window_complete <= window_ok[end_frame[end_period]] && end_match;

@@ -20,6 +20,7 @@ module update_engine #(
 
     // correlator
     input  logic               window_done,
+    input  logic               window_done_copy,
     input  logic [15:0]        window_frame,
     input  logic               window_bank,
     input  logic               window_complete,
@@ -257,7 +258,7 @@ module update_engine #(
     logic [63:0] lanes_ahead;
     logic [1:0]  band_any, band_kept, band_untrained;
 
-    assign lanes_ahead = (window_done ? window_lanes : corr_lanes) & ~front_cancel;
+    assign lanes_ahead = (window_done_copy ? window_lanes : corr_lanes) & ~front_cancel;
 
     for (genvar b = 0; b < 2; b++) begin : g_band_any
         assign band_any[b]       = lanes_ahead[32*b +: 32] != '0;

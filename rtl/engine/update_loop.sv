@@ -114,7 +114,7 @@ module update_loop #(
     // ========================================================================
     logic [73:0]  tap_data;
     logic         tap_empty, tap_pop, tap_overflow;
-    logic         window_done, window_bank, window_complete;
+    logic         window_done, window_done_copy, window_bank, window_complete;
     logic [15:0]  window_frame;
     logic [31:0]  window_rows;
     logic [63:0]  window_lanes;
@@ -154,29 +154,30 @@ module update_loop #(
     );
 
     comb_correlator #(.SINE_FILE(SINE_FILE)) u_correlator (
-        .clk             (clk_comb),
-        .rst             (rst_correlator),
-        .in_data         (tap_data),
-        .in_empty        (tap_empty),
-        .in_pop          (tap_pop),
-        .tone_offset     (tone_offset),
-        .window_done     (window_done),
-        .window_frame    (window_frame),
-        .window_bank     (window_bank),
-        .window_complete (window_complete),
-        .window_rows     (window_rows),
-        .window_lanes    (window_lanes),
-        .window_period   (window_period),
-        .read_request    (read_request),
-        .read_bank       (read_bank),
-        .read_row        (read_row),
-        .read_valid      (read_valid),
-        .read_a          (read_a),
-        .read_b          (read_b),
-        .read_band       (read_band),
-        .read_slot       (read_slot),
-        .read_bin        (read_bin),
-        .read_enabled    (read_enabled)
+        .clk              (clk_comb),
+        .rst              (rst_correlator),
+        .in_data          (tap_data),
+        .in_empty         (tap_empty),
+        .in_pop           (tap_pop),
+        .tone_offset      (tone_offset),
+        .window_done      (window_done),
+        .window_done_copy (window_done_copy),
+        .window_frame     (window_frame),
+        .window_bank      (window_bank),
+        .window_complete  (window_complete),
+        .window_rows      (window_rows),
+        .window_lanes     (window_lanes),
+        .window_period    (window_period),
+        .read_request     (read_request),
+        .read_bank        (read_bank),
+        .read_row         (read_row),
+        .read_valid       (read_valid),
+        .read_a           (read_a),
+        .read_b           (read_b),
+        .read_band        (read_band),
+        .read_slot        (read_slot),
+        .read_bin         (read_bin),
+        .read_enabled     (read_enabled)
     );
 
     // ========================================================================
@@ -199,6 +200,7 @@ module update_loop #(
         .center_weight     (center_weight),
         .windows           (windows),
         .window_done       (window_done),
+        .window_done_copy  (window_done_copy),
         .window_frame      (window_frame),
         .window_bank       (window_bank),
         .window_complete   (window_complete),

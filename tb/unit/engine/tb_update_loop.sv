@@ -295,10 +295,14 @@ module tb_update_loop #(
         end
     end
 
-    // correlator fill-quiet flag
+    // correlator fill-quiet flag and window end copy
     always_ff @(posedge clk_comb) begin
         if (!dut.u_correlator.rst && dut.u_correlator.fill_quiet !== (dut.u_correlator.fill_write == '0)) begin
             $display("FAIL  fill quiet flag differs from the fill writes at cycle %0d", cycle);
+            errors++;
+        end
+        if (dut.u_correlator.window_done_copy !== dut.u_correlator.window_done) begin
+            $display("FAIL  window end copy differs from the window end at cycle %0d", cycle);
             errors++;
         end
     end
