@@ -283,11 +283,38 @@ module tb_update_loop #(
                 $display("FAIL  rotation index copy differs from the index at cycle %0d", cycle);
                 errors++;
             end
+            if (dut.u_engine.kept_lanes !== ~dut.u_engine.untrained_lanes) begin
+                $display("FAIL  kept-lane copy differs from the status word at cycle %0d", cycle);
+                errors++;
+            end
             if (dut.u_engine.front_state == 3'd1 && dut.u_engine.window_ready
                 && dut.u_engine.match_any !== (dut.u_engine.match_lanes != '0)) begin
                 $display("FAIL  registered window match differs from its lanes at cycle %0d", cycle);
                 errors++;
             end
+        end
+    end
+
+    // correlator fill-quiet flag and window end copy
+    always_ff @(posedge clk_comb) begin
+        if (!dut.u_correlator.rst && dut.u_correlator.fill_quiet !== (dut.u_correlator.fill_write == '0)) begin
+            $display("FAIL  fill quiet flag differs from the fill writes at cycle %0d", cycle);
+            errors++;
+        end
+        if (dut.u_correlator.window_done_copy !== dut.u_correlator.window_done) begin
+            $display("FAIL  window end copy differs from the window end at cycle %0d", cycle);
+            errors++;
+        end
+    end
+
+    // registered window tag and target against the boundary frame
+    always_ff @(posedge clk_dsp) begin
+        if (dut.u_distributor.boundary
+            && (dut.u_distributor.window_target !== dut.u_distributor.boundary_frame
+                                                    + 32'(dut.u_distributor.quarter)
+                || dut.u_distributor.tag_following !== dut.u_distributor.closed_tag + 2'd1)) begin
+            $display("FAIL  registered window target differs from the boundary frame at cycle %0d", cycle);
+            errors++;
         end
     end
 
