@@ -255,14 +255,24 @@ module update_engine #(
     // registers across the last edge. Only a correlator window end and an
     // untrained entry can then change match_lanes, and the flag is reduced a
     // cycle early with both folded in.
-    logic [63:0] lanes_ahead;
+    // Both sources are reduced apart and the window end selects between the
+    // flags, so the window end reaches only the last LUT level.
+    logic [63:0] window_live, corr_live;
     logic [1:0]  band_any, band_kept, band_untrained;
 
-    assign lanes_ahead = (window_done_copy ? window_lanes : corr_lanes) & ~front_cancel;
+    assign window_live = window_lanes & ~front_cancel;
+    assign corr_live   = corr_lanes & ~front_cancel;
 
     for (genvar b = 0; b < 2; b++) begin : g_band_any
-        assign band_any[b]       = lanes_ahead[32*b +: 32] != '0;
-        assign band_kept[b]      = (lanes_ahead[32*b +: 32] & kept_lanes[32*b +: 32]) != '0;
+        logic window_any, window_kept, corr_any, corr_kept;
+
+        assign window_any  = window_live[32*b +: 32] != '0;
+        assign window_kept = (window_live[32*b +: 32] & kept_lanes[32*b +: 32]) != '0;
+        assign corr_any    = corr_live[32*b +: 32] != '0;
+        assign corr_kept   = (corr_live[32*b +: 32] & kept_lanes[32*b +: 32]) != '0;
+
+        assign band_any[b]       = window_done_copy ? window_any : corr_any;
+        assign band_kept[b]      = window_done_copy ? window_kept : corr_kept;
         assign band_untrained[b] = take_untrained && status_word[32] == 1'(b);
     end
 
