@@ -230,29 +230,45 @@ module filterbank #(
     // ------------------------------------------------------------------------
 
     // (-1)**(k m) (-j)**m is a quarter turn for odd m and a sign flip for
-    // odd k and odd m or for m mod 4 >= 2. Both selects are registered with
+    // odd k and odd m or for m mod 4 >= 2. The selects are registered with
     // the mapped word, from the frame that emit_frame holds next and from
-    // map_bin[0], which is source[4]. Each output half has its own kept
-    // copy, because one select register fans out to 72 multiplexers.
+    // map_bin[0], which is source[4]. Each output half has its own turn and
+    // negate registers, each in a kept block, because synthesis merges
+    // registers with one input and one select then fans out to 72 cells.
     logic [1:0] frame_next;
-    logic [1:0] quarter;
-    logic [1:0] flip;
+    logic       quarter_i, quarter_q;
+    logic       negate_i, negate_q;
+    logic       flip_next;
 
     assign frame_next = start ? wait_frame[1:0] : emit_frame[1:0];
+    assign flip_next  = (source[4] && frame_next[0]) ^ frame_next[1];
 
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            quarter <= '0;
-            flip    <= '0;
-        end else begin
-            quarter <= {2{frame_next[0]}};
-            flip    <= {2{(source[4] && frame_next[0]) ^ frame_next[1]}};
-        end
+        if (rst) quarter_i <= 1'b0;
+        else     quarter_i <= frame_next[0];
     end
 
-    wire signed [17:0] turn_i = quarter[0] ? map_q : map_i;
-    wire signed [17:0] turn_q = quarter[1] ? map_i : map_q;
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) quarter_q <= 1'b0;
+        else     quarter_q <= frame_next[0];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) negate_i <= 1'b0;
+        else     negate_i <= flip_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) negate_q <= 1'b0;
+        else     negate_q <= flip_next ^ frame_next[0];
+    end
+
+    wire signed [17:0] turn_i = quarter_i ? map_q : map_i;
+    wire signed [17:0] turn_q = quarter_q ? map_i : map_q;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -272,8 +288,8 @@ module filterbank #(
     assign fb_frame_next = emit_frame;
 
     always_ff @(posedge clk) begin
-        fb_i <= flip[0] ? negate(turn_i) : turn_i;
-        fb_q <= (flip[1] ^ quarter[1]) ? negate(turn_q) : turn_q;
+        fb_i <= negate_i ? negate(turn_i) : turn_i;
+        fb_q <= negate_q ? negate(turn_q) : turn_q;
     end
 
 endmodule
