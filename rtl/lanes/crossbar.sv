@@ -522,7 +522,10 @@ module crossbar #(
     // ------------------------------------------------------------------------
     // Own copies of the output stage, taken from tag[3], so that the update
     // loop on the far side of the die gets registers that the placer can put
-    // near it and no decode follows tag[4].
+    // near it and no decode follows tag[4]. The changed mask is taken from
+    // frame_changed, which changed_next equals here, because done is never
+    // set together with tag[3].flip: tag[3] trails done by four cycles and
+    // the next done is at least 32 bins later. The lane testbench checks it.
     (* keep *)
     always_ff @(posedge clk or posedge rst_event) begin
         if (rst_event) begin
@@ -532,7 +535,7 @@ module crossbar #(
         end else begin
             event_start        <= tag[3].valid && tag[3].slot == 5'd0;
             event_frame        <= tag[3].frame;
-            event_changed_mask <= tag[3].flip ? changed_next : '0;
+            event_changed_mask <= tag[3].flip ? frame_changed : '0;
         end
     end
 
