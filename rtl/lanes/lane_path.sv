@@ -149,6 +149,7 @@ module lane_path #(
 
     logic [127:0] shift_table;
 
+    (* keep *)
     always_ff @(posedge clk or posedge rst_bus) begin
         if (rst_bus) begin
             shift_table <= '0;
@@ -446,7 +447,8 @@ module lane_path #(
         .eq_bad            (equalized_bad),
         .eq_disabled       (equalized_disabled),
         .eq_untrained      (equalized_untrained),
-        .shift_table       (shift_table),
+        .shift_write       (shift_write),
+        .shift_wdata       (req_wdata[3:0]),
         .untrained_invalid (untrained_invalid),
         .sat_clear         (sat_clear),
         .sat_count         (sat_count),

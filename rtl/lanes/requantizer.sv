@@ -16,7 +16,8 @@ module requantizer (
     input  logic               eq_disabled,
     input  logic               eq_untrained,
 
-    input  logic [127:0]       shift_table,
+    input  logic [31:0]        shift_write,
+    input  logic [3:0]         shift_wdata,
     input  logic               untrained_invalid,
     input  logic               sat_clear,
     output logic [31:0]        sat_count,
@@ -75,6 +76,22 @@ module requantizer (
             tag[1].invalid <= 1'b0;
             for (int k = 2; k <= DEPTH; k++) tag[k] <= tag[k-1];
             tag[2].invalid <= good_frames != 6'd32 || disabled_1 || (untrained_1 && untrained_invalid);
+        end
+    end
+
+    // Shift table
+    // The lane path keeps the table for host reads, far from here. This copy
+    // takes the same writes and a reset copy, so it equals that table in
+    // every cycle, and its read stays local.
+    logic [127:0] shift_table;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            shift_table <= '0;
+        end else begin
+            for (int t = 0; t < 32; t++)
+                if (shift_write[t]) shift_table[4*t +: 4] <= shift_wdata;
         end
     end
 
