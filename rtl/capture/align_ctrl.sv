@@ -35,6 +35,7 @@ module align_ctrl #(
     output logic [1:0]       in_bad,
 
     output logic             realign,
+    output logic             realign_loop,
     output logic             strobe_seen,
     output logic             check_failed,
     output logic [1:0]       band_fault,
@@ -148,14 +149,26 @@ module align_ctrl #(
     // ------------------------------------------------------------------------
     // Timeline
     // ------------------------------------------------------------------------
+    // The update loop takes its own copy of realign, because it lies on the
+    // far side of the die from the flags and the reset request.
+    (* keep *)
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) realign <= 1'b0;
+        else         realign <= global_align;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) realign_loop <= 1'b0;
+        else         realign_loop <= global_align;
+    end
+
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
             tl_slot    <= '0;
             tl_frame   <= '0;
             tl_aligned <= 1'b0;
-            realign    <= 1'b0;
         end else begin
-            realign <= global_align;
             if (global_align) begin
                 tl_slot    <= '0;
                 tl_frame   <= '0;

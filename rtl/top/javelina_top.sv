@@ -192,6 +192,7 @@ module javelina_top #(
 
     logic             align_enable;
     logic             realign;
+    logic             realign_loop;
     logic             check_done;
     logic             check_failed;
     logic [1:0]       released;
@@ -263,6 +264,7 @@ module javelina_top #(
         .in_sample    (in_sample),
         .in_bad       (in_bad),
         .realign      (realign),
+        .realign_loop (realign_loop),
         .strobe_seen  (check_done),
         .check_failed (check_failed),
         .band_fault   (band_fault),
@@ -453,10 +455,10 @@ module javelina_top #(
     (* keep *)
     always_ff @(posedge clk_dsp or posedge rst_loop) begin
         if (rst_loop)     loop_period_held <= 4'd13;
-        else if (realign) loop_period_held <= comb_period;
+        else if (realign_loop) loop_period_held <= comb_period;
     end
 
-    assign loop_period = realign ? comb_period : loop_period_held;
+    assign loop_period = realign_loop ? comb_period : loop_period_held;
 
     // Comb-period boundary, a cycle ahead
     // A frame starts a comb period when the frame before it ends one, so the
@@ -556,7 +558,7 @@ module javelina_top #(
         .comb_playing      (playing_history[loop_index]),
         .check_done        (check_done),
         .check_failed      (check_failed),
-        .realign           (realign),
+        .realign           (realign_loop),
         .fb0_valid         (fb_valid[0]),
         .fb0_frame         (fb_frame[0]),
         .fb0_bad           (fb_bad[0]),

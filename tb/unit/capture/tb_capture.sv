@@ -156,6 +156,7 @@ module tb_capture #(
         .in_sample    (in_sample),
         .in_bad       (in_bad),
         .realign      (realign),
+        .realign_loop (),
         .strobe_seen  (strobe_seen),
         .check_failed (check_failed),
         .band_fault   (band_fault),
