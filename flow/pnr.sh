@@ -19,7 +19,8 @@ mkdir -p "$out"
 status=0
 timeout 5400 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
     --json "$netlist" --lpf flow/javelina.lpf \
-    --pre-place flow/floorplan.py --post-route flow/check_dsp_clocks.py \
+    --pre-place flow/floorplan.py --pre-route flow/unit_extent.py \
+    --post-route flow/check_dsp_clocks.py \
     --placer static --router router2 --seed "$seed" \
     --router2-heatmap "$out/congestion" \
     --report "$out/report.json" --detailed-timing-report \
