@@ -168,11 +168,8 @@ such read is ``x(m)`` at ``D = 0``.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requantizer adds the rounding half, shifts and saturates in three
-stages. It holds its own copy of the shift table, written by the same
-strobes as the table that host reads return and reset by a copy of the
-same reset, so both are equal in every cycle and the read stays local. The
-shift entry is selected by a slot decoded one cycle ahead, and the rounding
-half is decoded from it before its register. The band counts frames since its last bad frame, updated with slot
+stages. The shift entry is selected by a slot decoded one cycle ahead, and
+the rounding half is decoded from it before its register. The band counts frames since its last bad frame, updated with slot
 0, and a channel is invalid while that count is below 32, while its lane is
 disabled, or while it is untrained and ``untrained_invalid`` is set. After
 reset the count starts at zero, so the first 32 frames are invalid. A

@@ -350,23 +350,10 @@ module comb_correlator #(
             end
         end
 
-        // Operands
-        // The cache entry of the next cycle's slot and tone is read a cycle
-        // ahead into a register by the multipliers, with a fill write of
-        // this cycle to that entry taken as written.
-        logic               slot_next;
-        logic [1:0]         tone_next;
-        logic               fill_hit;
         logic signed [17:0] cos_value, sin_value;
 
-        assign slot_next = start[p] ? head_frame[0] : slot[p];
-        assign tone_next = start[p] ? 2'd0 : busy[p] ? tone[p] + 2'd1 : tone[p];
-        assign fill_hit  = fill_write[3] && fill_frame[0] == slot_next && fill_write_tone[3] == tone_next;
-
-        always_ff @(posedge clk) begin
-            cos_value <= fill_hit ? table_cos : cache_cos[slot_next][tone_next];
-            sin_value <= fill_hit ? table_sin : cache_sin[slot_next][tone_next];
-        end
+        assign cos_value = cache_cos[slot[p]][tone[p]];
+        assign sin_value = cache_sin[slot[p]][tone[p]];
 
         mult18 u_ic (.clk(clk), .a(sample_i[p]), .b(cos_value), .p(product_ic[p]));
         mult18 u_qs (.clk(clk), .a(sample_q[p]), .b(sin_value), .p(product_qs[p]));

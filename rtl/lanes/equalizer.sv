@@ -31,7 +31,6 @@ module equalizer #(
 
     output logic               eq_valid,
     output logic [4:0]         eq_slot,
-    output logic [4:0]         eq_next_slot,
     output logic [31:0]        eq_frame,
     output logic signed [17:0] eq_i,
     output logic signed [17:0] eq_q,
@@ -248,22 +247,24 @@ module equalizer #(
     // ------------------------------------------------------------------------
     // Adder tree, round and saturate
     // ------------------------------------------------------------------------
+    // The products are registered in the fabric first, because the sixteen
+    // multipliers lie far apart along the column. The final sum of two
+    // operands shares its cycle with the saturation, so the latency is
+    // unchanged.
+    logic signed [35:0] product_reg [0:15];
+
+    always_ff @(posedge clk) begin
+        for (int m = 0; m < 16; m++) product_reg[m] <= product[m];
+    end
+
     // Each half sum adds four products and a constant, which holds the
     // rounding half in half 0 and, in part_i, the two ones of the negated
-    // products. The sixteen multipliers lie far apart along the column, so
-    // the four rows are counted bit by bit into three in one LUT level,
-    // straight from the multiplier registers. The next stage reduces the
-    // three rows to two ahead of its carry chain. The result is exact modulo
-    // 2^40.
+    // products. The rows are counted bit by bit into three rows and reduced
+    // to two, so that one carry chain follows two LUT levels. The result is
+    // exact modulo 2^40, as with the adders it replaces.
     localparam logic [39:0] HALF = 40'd32768;
 
-    typedef struct packed {
-        logic [39:0] ones;
-        logic [39:0] twos;
-        logic [39:0] fours;
-    } rows_t;
-
-    function automatic rows_t count4(input logic [3:0][39:0] row, input logic [39:0] constant);
+    function automatic logic [39:0] add4(input logic [3:0][39:0] row, input logic [39:0] constant);
         logic [39:0] ones, twos, fours;
         logic        pair0, pair1, odd0, odd1;
         logic [2:0]  count;
@@ -283,34 +284,18 @@ module equalizer #(
             if (b < 38) fours[b+2] = count[2];
         end
 
-        return {ones, twos, fours};
+        return (ones ^ twos ^ fours) + (((ones & twos) | (ones & fours) | (twos & fours)) << 1);
     endfunction
-
-    function automatic logic [39:0] add3(input rows_t rows);
-        return (rows.ones ^ rows.twos ^ rows.fours)
-             + (((rows.ones & rows.twos) | (rows.ones & rows.fours) | (rows.twos & rows.fours)) << 1);
-    endfunction
-
-    // Packed, because Icarus cannot select a field of an unpacked struct element.
-    rows_t [1:0] rows_i;
-    rows_t [1:0] rows_q;
-
-    always_ff @(posedge clk) begin
-        for (int h = 0; h < 2; h++) begin
-            rows_i[h] <= count4({40'(product[8*h]), ~40'(product[8*h+1]),
-                                 40'(product[8*h+4]), ~40'(product[8*h+5])}, (h == 0 ? HALF : 40'd0) + 40'd2);
-            rows_q[h] <= count4({40'(product[8*h+2]), 40'(product[8*h+3]),
-                                 40'(product[8*h+6]), 40'(product[8*h+7])}, h == 0 ? HALF : 40'd0);
-        end
-    end
 
     logic signed [39:0] part_i [0:1];
     logic signed [39:0] part_q [0:1];
 
     always_ff @(posedge clk) begin
         for (int h = 0; h < 2; h++) begin
-            part_i[h] <= add3(rows_i[h]);
-            part_q[h] <= add3(rows_q[h]);
+            part_i[h] <= add4({40'(product_reg[8*h]), ~40'(product_reg[8*h+1]),
+                               40'(product_reg[8*h+4]), ~40'(product_reg[8*h+5])}, (h == 0 ? HALF : 40'd0) + 40'd2);
+            part_q[h] <= add4({40'(product_reg[8*h+2]), 40'(product_reg[8*h+3]),
+                               40'(product_reg[8*h+6]), 40'(product_reg[8*h+7])}, h == 0 ? HALF : 40'd0);
         end
     end
 
@@ -339,8 +324,7 @@ module equalizer #(
     // own copy, so that the two do not share one register across the die.
     // loop_last marks an idle output or slot 31, decoded a cycle ahead.
     // Both stages are kept, because yosys would otherwise merge them.
-    assign eq_valid     = tag_valid[DEPTH];
-    assign eq_next_slot = tag[DEPTH-1].slot;
+    assign eq_valid = tag_valid[DEPTH];
 
     (* keep *)
     always_ff @(posedge clk) begin

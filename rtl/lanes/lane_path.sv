@@ -149,7 +149,6 @@ module lane_path #(
 
     logic [127:0] shift_table;
 
-    (* keep *)
     always_ff @(posedge clk or posedge rst_bus) begin
         if (rst_bus) begin
             shift_table <= '0;
@@ -375,7 +374,7 @@ module lane_path #(
     // Equalizer
     // ------------------------------------------------------------------------
     logic        equalized_valid, equalized_bad, equalized_disabled, equalized_untrained;
-    logic [4:0]  equalized_slot, equalized_next_slot;
+    logic [4:0]  equalized_slot;
     logic [31:0] equalized_frame;
     logic        lane_bin_load;
 
@@ -404,7 +403,6 @@ module lane_path #(
         .coef_data      (coef_data_reg),
         .eq_valid       (equalized_valid),
         .eq_slot        (equalized_slot),
-        .eq_next_slot   (equalized_next_slot),
         .eq_frame       (equalized_frame),
         .eq_i           (eq_i),
         .eq_q           (eq_q),
@@ -440,15 +438,13 @@ module lane_path #(
         .rst               (rst_requantizer),
         .eq_valid          (equalized_valid),
         .eq_slot           (equalized_slot),
-        .eq_next_slot      (equalized_next_slot),
         .eq_frame          (equalized_frame),
         .eq_i              (eq_i),
         .eq_q              (eq_q),
         .eq_bad            (equalized_bad),
         .eq_disabled       (equalized_disabled),
         .eq_untrained      (equalized_untrained),
-        .shift_write       (shift_write),
-        .shift_wdata       (req_wdata[3:0]),
+        .shift_table       (shift_table),
         .untrained_invalid (untrained_invalid),
         .sat_clear         (sat_clear),
         .sat_count         (sat_count),

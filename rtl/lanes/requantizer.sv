@@ -8,7 +8,6 @@ module requantizer (
 
     input  logic               eq_valid,
     input  logic [4:0]         eq_slot,
-    input  logic [4:0]         eq_next_slot,
     input  logic [31:0]        eq_frame,
     input  logic signed [17:0] eq_i,
     input  logic signed [17:0] eq_q,
@@ -16,8 +15,7 @@ module requantizer (
     input  logic               eq_disabled,
     input  logic               eq_untrained,
 
-    input  logic [31:0]        shift_write,
-    input  logic [3:0]         shift_wdata,
+    input  logic [127:0]       shift_table,
     input  logic               untrained_invalid,
     input  logic               sat_clear,
     output logic [31:0]        sat_count,
@@ -59,9 +57,7 @@ module requantizer (
     // ------------------------------------------------------------------------
     // Packed, because Icarus cannot select a field of an unpacked struct element.
     tag_t [DEPTH:1]     tag;
-    logic [3:0]         shift_entry;
     logic [3:0]         shift [1:2];
-    logic signed [18:0] half;
     logic signed [17:0] value_i, value_q;
     logic               disabled_1;
     logic               untrained_1;
@@ -79,39 +75,8 @@ module requantizer (
         end
     end
 
-    // Shift table
-    // The lane path keeps the table for host reads, far from here. This copy
-    // takes the same writes and a reset copy, so it equals that table in
-    // every cycle, and its read stays local.
-    logic [127:0] shift_table;
-
-    (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            shift_table <= '0;
-        end else begin
-            for (int t = 0; t < 32; t++)
-                if (shift_write[t]) shift_table[4*t +: 4] <= shift_wdata;
-        end
-    end
-
-    // The slot is decoded a cycle ahead, so the table is read through an
-    // AND-OR of three LUT levels instead of a five-level multiplexer. That
-    // leaves room to decode the rounding half before its register, which
-    // then sits beside the rounding adders.
-    logic [31:0] slot_select;
-
-    always_ff @(posedge clk) slot_select <= 32'd1 << eq_next_slot;
-
-    always_comb begin
-        shift_entry = '0;
-        for (int t = 0; t < 32; t++)
-            if (slot_select[t]) shift_entry = shift_entry | shift_table[4*t +: 4];
-    end
-
     always_ff @(posedge clk) begin
-        shift[1]    <= shift_entry;
-        half        <= shift_entry == 4'd0 ? 19'sd0 : 19'sd1 <<< (shift_entry - 4'd1);
+        shift[1]    <= shift_table[4*eq_slot +: 4];
         value_i     <= eq_i;
         value_q     <= eq_q;
         disabled_1  <= eq_disabled;
@@ -122,7 +87,10 @@ module requantizer (
     // Stage 2: add rounding half, stage 3: arithmetic shift
     // ------------------------------------------------------------------------
     logic signed [18:0] rounded_i, rounded_q;
+    logic signed [18:0] half;
     logic signed [18:0] shifted_i, shifted_q;
+
+    assign half = shift[1] == 4'd0 ? 19'sd0 : 19'sd1 <<< (shift[1] - 4'd1);
 
     always_ff @(posedge clk) begin
         rounded_i <= 19'(value_i) + half;

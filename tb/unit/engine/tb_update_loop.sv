@@ -305,38 +305,7 @@ module tb_update_loop #(
             $display("FAIL  window end copy differs from the window end at cycle %0d", cycle);
             errors++;
         end
-        if (operand_error(0) || operand_error(1) || operand_error(2)) begin
-            $display("FAIL  registered tone operand differs from the cache entry at cycle %0d", cycle);
-            errors++;
-        end
     end
-
-    // A busy processor's registered operands equal the cache entry of its
-    // slot and tone, as the cache read that they replace.
-    function automatic logic operand_error(input int p);
-        logic               busy, slot;
-        logic [1:0]         tone;
-        logic signed [17:0] cos_value, sin_value;
-        case (p)
-            0: begin
-                busy = dut.u_correlator.busy[0]; slot = dut.u_correlator.slot[0]; tone = dut.u_correlator.tone[0];
-                cos_value = dut.u_correlator.g_processor[0].cos_value;
-                sin_value = dut.u_correlator.g_processor[0].sin_value;
-            end
-            1: begin
-                busy = dut.u_correlator.busy[1]; slot = dut.u_correlator.slot[1]; tone = dut.u_correlator.tone[1];
-                cos_value = dut.u_correlator.g_processor[1].cos_value;
-                sin_value = dut.u_correlator.g_processor[1].sin_value;
-            end
-            default: begin
-                busy = dut.u_correlator.busy[2]; slot = dut.u_correlator.slot[2]; tone = dut.u_correlator.tone[2];
-                cos_value = dut.u_correlator.g_processor[2].cos_value;
-                sin_value = dut.u_correlator.g_processor[2].sin_value;
-            end
-        endcase
-        return busy && (cos_value !== dut.u_correlator.cache_cos[slot][tone]
-                        || sin_value !== dut.u_correlator.cache_sin[slot][tone]);
-    endfunction
 
     // registered window tag and target against the boundary frame
     always_ff @(posedge clk_dsp) begin

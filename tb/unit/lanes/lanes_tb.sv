@@ -149,8 +149,6 @@ module lanes_tb #(
                 $fdisplay(log_file, "A %0d %08x", cycle, rb_rdata);
             if (probe)
                 $fdisplay(log_file, "S %0d %08x", cycle, sat_count);
-            if (dut.shift_table !== dut.u_requantizer.shift_table)
-                $fdisplay(log_file, "Z %0d requantizer shift table differs from the lane path's", cycle);
             if (dut.u_crossbar.tag[3].flip && dut.u_crossbar.done)
                 $fdisplay(log_file, "Z %0d frame done with the changed mask of a flip", cycle);
             if (rst && (rq_valid || eq_valid || rb_ack || xb_start))
