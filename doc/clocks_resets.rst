@@ -255,16 +255,15 @@ registers take an sram copy of their own, because the DAC pins in bank 3
 are far from the rest of the subsystem along banks 0 and 1, and each other
 block of the SRAM subsystem takes one too, because a single copy for them
 reached its loads only after 12.5 ns of routing at grade 7. The crossbar
-shares four lane-path copies among its blocks, and its event and lane-bin
-registers take a local register set by one of them, which releases a cycle
-later. Those registers hold their reset values through that cycle anyway,
-because their inputs are still at reset (lane path document).
+takes five lane-path copies, one for each of its blocks, and its event and
+lane-bin registers have one of their own because they lie by the update
+loop.
 
 ==================  ======  ==================================================
 Reset               Copies  Units
 ==================  ======  ==================================================
-dsp                 29      captures, alignment, monitor, filterbanks, lane
-                            paths (eight each), update loop, PPS timer,
+dsp                 31      captures, alignment, monitor, filterbanks, lane
+                            paths (nine each), update loop, PPS timer,
                             framer, link transmitter, host registers, SRAM,
                             flags
 comb                4       comb tap, correlator, engine, comb registers

@@ -155,11 +155,10 @@ other the default taps of an untrained or idle lane or the word of a
 bypassed read, and whichever is not used is cleared by its synchronous
 reset. History older than the first frames of a lane is cleared in the same
 way, so no select lies between these registers and the multipliers. The
-sixteen products are summed in three stages. Because the multipliers lie
-far apart, the first stage only counts the four products of each half sum
-bit by bit into three rows, together with the rounding half. The second
-reduces the rows to two and adds them, and the third adds the two half sums
-and saturates, so the latency is that of section 6. A tap read that meets a write to the same
+sixteen products are registered in the fabric, because the multipliers lie
+far apart, and then summed in two stages. The first stage also adds the
+rounding half, and the second adds the two half sums and saturates, so the
+latency is that of section 6. A tap read that meets a write to the same
 word is replaced by the written word, so the tap RAMs are built without
 read-during-write logic, and so are the Farrow history banks, whose only
 such read is ``x(m)`` at ``D = 0``.
@@ -168,8 +167,7 @@ such read is ``x(m)`` at ``D = 0``.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requantizer adds the rounding half, shifts and saturates in three
-stages. The shift entry is selected by a slot decoded one cycle ahead, and
-the rounding half is decoded from it before its register. The band counts frames since its last bad frame, updated with slot
+stages. The band counts frames since its last bad frame, updated with slot
 0, and a channel is invalid while that count is below 32, while its lane is
 disabled, or while it is untrained and ``untrained_invalid`` is set. After
 reset the count starts at zero, so the first 32 frames are invalid. A
@@ -262,18 +260,16 @@ are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 5814
 
 Every multiplier is a ``mult18`` instance, and the synthesis script fails if
 any MULT18X18D is left without its input and output registers. The
-equalizer registers the counted rows of its products (432 flip-flops) and
-keeps a select flag and a bypass word for each tap, and the update loop ports, the coefficient writes and the register reads
+equalizer registers its products once more in the fabric (576 flip-flops)
+and keeps a select flag and a bypass word for each tap, and the update loop ports, the coefficient writes and the register reads
 have registers of their own, because the routes between these points and
 their consumers are long in the full design.
 
-The crossbar takes four of the reset copies. The first resets its input
+The crossbar takes five of the reset copies. The first resets its input
 register, the frame collection and the read-out sequencer, the second the
-lane tables, the third the read ring and ``read_hot``, and the fourth the
-tags. The event outputs and ``lane_bin`` are reset by a local register that
-the fourth copy sets and that releases them one cycle after the tags. Each
-of them holds or loads its reset value in that cycle, so the late release
-is not seen at the ports.
+lane tables, the third the read ring and ``read_hot``, the fourth the tags
+and the fifth the event outputs and ``lane_bin``, which the placer puts by
+the update loop.
 
 The maximum frequencies of three placement seeds are listed below.
 

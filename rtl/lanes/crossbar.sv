@@ -10,6 +10,7 @@ module crossbar #(
     input  logic               rst_table,
     input  logic               rst_read,
     input  logic               rst_output,
+    input  logic               rst_event,
 
     input  logic               fb_valid,
     input  logic [4:0]         fb_bin,
@@ -493,18 +494,6 @@ module crossbar #(
     assign xb_next_valid = tag[3].valid;
     assign xb_next_slot  = tag[3].slot;
     assign xb_next_apply = tag[3].apply;
-
-    // The event and lane bin registers are released from reset a cycle after
-    // the tags, by a local copy that spares rst_output a route to the update
-    // loop side. Each of them holds or loads its reset value in the first
-    // cycle after the tags are released, so the extra cycle is invisible.
-    logic rst_event;
-
-    (* keep *)
-    always_ff @(posedge clk or posedge rst_output) begin
-        if (rst_output) rst_event <= 1'b1;
-        else            rst_event <= 1'b0;
-    end
 
     // active bins of the frame at the output, taken with its slot 0
     always_ff @(posedge clk or posedge rst_event) begin

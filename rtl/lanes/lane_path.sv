@@ -88,13 +88,15 @@ module lane_path #(
     assign rst_equalizer   = rst[3 % RESETS];
     assign rst_requantizer = rst[4 % RESETS];
 
-    // The crossbar takes four copies, one each for its input and frame
-    // collection, its lane tables, its read ring and its tags.
-    logic rst_crossbar_input, rst_crossbar_read, rst_crossbar_output;
+    // The crossbar takes five copies, one each for its input and frame
+    // collection, its lane tables, its read ring, its tags and its event
+    // outputs, which lie by the update loop.
+    logic rst_crossbar_input, rst_crossbar_read, rst_crossbar_output, rst_crossbar_event;
 
     assign rst_crossbar_input  = rst[5 % RESETS];
     assign rst_crossbar_read   = rst[6 % RESETS];
     assign rst_crossbar_output = rst[7 % RESETS];
+    assign rst_crossbar_event  = rst[8 % RESETS];
 
     logic        apply_valid_reg;
     logic [31:0] apply_frame_reg;
@@ -279,6 +281,7 @@ module lane_path #(
         .rst_table          (rst_crossbar),
         .rst_read           (rst_crossbar_read),
         .rst_output         (rst_crossbar_output),
+        .rst_event          (rst_crossbar_event),
         .fb_valid           (fb_valid),
         .fb_bin             (fb_bin),
         .fb_i               (fb_i),

@@ -68,8 +68,8 @@ module javelina_top #(
     logic [4:0] reset_request;
     logic [1:0] band_fault;
 
-    localparam int LANE_RESETS = 8;
-    localparam int DSP_COPIES  = 29;
+    localparam int LANE_RESETS = 9;
+    localparam int DSP_COPIES  = 31;
 
     logic [DSP_COPIES-1:0]       rst_dsp_unit;
     logic [5:0]                  rst_sram_unit;
@@ -150,14 +150,14 @@ module javelina_top #(
     assign rst_monitor     = rst_dsp_unit[3];
     assign rst_filterbank  = rst_dsp_unit[5:4];
     assign rst_lanes[0]    = rst_dsp_unit[6 +: LANE_RESETS];
-    assign rst_lanes[1]    = rst_dsp_unit[14 +: LANE_RESETS];
-    assign rst_loop        = rst_dsp_unit[22];
-    assign rst_pps         = rst_dsp_unit[23];
-    assign rst_framer      = rst_dsp_unit[24];
-    assign rst_link_tx     = rst_dsp_unit[25];
-    assign rst_host_regs   = rst_dsp_unit[26];
-    assign rst_sram_dsp    = rst_dsp_unit[27];
-    assign rst_flags       = rst_dsp_unit[28];
+    assign rst_lanes[1]    = rst_dsp_unit[15 +: LANE_RESETS];
+    assign rst_loop        = rst_dsp_unit[24];
+    assign rst_pps         = rst_dsp_unit[25];
+    assign rst_framer      = rst_dsp_unit[26];
+    assign rst_link_tx     = rst_dsp_unit[27];
+    assign rst_host_regs   = rst_dsp_unit[28];
+    assign rst_sram_dsp    = rst_dsp_unit[29];
+    assign rst_flags       = rst_dsp_unit[30];
     assign rst_sram_bridge = rst_sram_unit[1];
     assign rst_playout     = rst_sram_unit[2];
     assign rst_sram_cross  = rst_dsp_sram_unit[0];
