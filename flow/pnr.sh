@@ -11,13 +11,15 @@ seed=$4
 mkdir -p "$out"
 
 # Place and route
-# A run that has not finished in 90 minutes fails; the static placer's
-# refinement has been seen to stall on one seed. Timing-driven rip-up
+# A run that has not finished in 60 minutes fails. The static placer's
+# refinement has been seen to stall on one seed, and router2 to diverge on
+# some grade-7 seeds, with the overuse rising again after 100 to 300
+# iterations; a routed run takes 15 to 35 minutes. Timing-driven rip-up
 # (--tmg-ripup) is left out, because router2 of nextpnr 0.11 keeps ripping
 # up while any arc fails its slack and so never ends on a design that
 # misses timing.
 status=0
-timeout 5400 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
+timeout 3600 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
     --json "$netlist" --lpf flow/javelina.lpf \
     --pre-place flow/floorplan.py --pre-route flow/unit_extent.py \
     --post-route flow/check_dsp_clocks.py \
