@@ -582,6 +582,149 @@ again did not converge in routing and was stopped. The grade-8 rule (the
 committed seed and one other) is met on seeds 1, 2 and 3; grade 7 is
 missed.
 
+## Run 26: reset copies per lane-path block
+
+Run 26 (commit `8333dcb`) gives each lane path eight dsp reset copies and
+each FFT stage its own, after the crossbar's single copy had reached about
+400 registers with up to 2.75 ns of negative slack at grade 7 (release
+run, seed 2). Only grade 7 was run. dsp met on seed 1 for the first time
+at grade 7 (102.00 MHz), but comb missed there: the correlator's window
+end reached the engine's window match through the lane select and a
+32-lane reduction, 7.0 ns of routing after the first register:
+
+    grade 7 seed 1   clk_comb, 8 endpoints  -2.124 ns
+         2  -2.124  comb_correlator.sv:531 -> update_engine.sv:260
+    grade 7 seed 2   clk_comb, 28 endpoints  -1.184 ns
+        28  -1.184  comb_correlator.sv:161 -> comb_correlator.sv:161
+
+Seed 3 diverged in routing (overuse 1,008 at iteration 77) and was
+stopped.
+
+## Runs 27 to 29: four rounds of unit retiming
+
+Four units were retimed side by side against the groups of the release
+run, each keeping its ports cycle-exact (16 of 16 cases, 27 reset tests,
+unit tests, four-state run after every merge):
+
+- crossbar: frame taken a cycle ahead from the filterbank (`fb_frame_next`)
+  into a local register beside the frame compare, four reset copies by
+  block, an own done copy for the apply frame;
+- capture, host and FFT: alignment decision registered a cycle earlier,
+  FIFO flags entering the last levels of the take logic, a kept LOADN
+  register by each input delay, host address compares registered with the
+  bus, FFT slot tags without reset;
+- lane path: equalizer operands as the OR of two registers, products
+  counted into rows straight from the multipliers, requantizer half
+  decoded before its register;
+- update loop: fill start enables from a registered quiet flag, window
+  tag and target registered ahead, own UNTRAINED lane copy for the front
+  mask, the engine's window match selecting between flags reduced apart.
+
+Run 27 (commit `07acda0`) placed the first two rounds, run 28 (commit
+`859c9dc`) all four, and run 29 (commit `d65f1be`) added the filterbank's
+commutator selects as four kept registers (synthesis had merged each two-bit
+pair into one register with 72 loads), an own realign copy for the loop, the
+crossbar's changed mask taken from `frame_changed`, correlator operands read
+a cycle ahead and a local copy of the requantizer's shift table.
+
+Three of the changes made their paths worse on the routed die, on every
+seed that routed:
+
+    run 29, grade 7 seed 1   dsp, 128 endpoints  -3.433 ns
+       128  -3.433  requantizer.sv:104 -> requantizer.sv:112
+    run 29, grade 7 seed 3   comb, 150 endpoints  -2.790 ns
+       150  -2.790  comb_correlator.sv:57 -> comb_correlator.sv:366
+    run 29, grade 7 seed 4   dsp
+         2  -2.728  mult18.sv:24 -> equalizer.sv:298
+
+The requantizer's table read now sat between the bus side and the
+datapath, with routes of 4 ns between neighbouring tiles; the correlator's
+dispatch decode reached the new operand registers; and LUTs straight after
+the multiplier outputs took routes of up to 10.4 ns. These three changes
+were backed out in commit `78d040c`. Router2 diverged on two to three of
+the eight seeds of each of these runs.
+
+| Clock, grade 7 | Run 27, seeds 2, 3 | Run 28, seeds 2, 3 | Run 29, seeds 1 to 4 |
+|---|---|---|---|
+| dsp | 95.27, 94.39 | 73.66, 83.08 | 74.44, 93.76, 90.55, 79.53 |
+| comb | 82.07, 95.07 | 90.04, 93.99 | 79.90, 83.22, 73.35, 91.28 |
+| sram | 110.66, 101.63 | 111.73, 100.82 | 102.00, 99.38, 101.44, 109.88 |
+
+Run 28's grade-7 seed 3 also had the dsp to link-edge crossing at 5.46 ns
+against its 5.0 ns bound.
+
+## Run 30: every clock met at grade 7 on one seed
+
+Run 30 (commit `78d040c`) placed the design after the back-out. Grade-7
+seed 3 meets every clock (dsp 102.06, comb 91.53, sram 108.60 MHz), hold
+(78 ps), every crossing (closest dsp to the link edge clock, 4.72 ns
+against 5.0 ns) and has no mixed DSP block; it is the first routed run to
+meet grade 7. `tools/setup_paths.py`, which times the SDF on its own, puts
+six endpoints of that run between -0.08 and -0.02 ns, where nextpnr
+reports them met. Grade-7 seed 2 diverged in routing.
+
+    grade 7 seed 1   dsp 93.71, comb 86.99 MHz
+        36  -0.939  g_band[1].u_lane_path.u_equalizer (first adder stage)
+         2  -0.930  coef_distributor.sv:169 -> coef_distributor.sv:490
+        40  -0.458  reset_copies.sv:23 -> comb_correlator.sv:177
+    grade 7 seed 4   dsp 82.54 MHz
+        26  -2.383  farrow_path.sv:21 -> farrow_path.sv:31 (9.1 ns route)
+    grade 8 seed 1   dsp 92.45 MHz
+         4  -1.049  crossbar.sv:530 -> coef_distributor.sv:490
+
+On grade-8 seed 1 the crossbar's event registers, which now took a local
+late reset from a register of the crossbar, were placed by the crossbar,
+so the long route moved behind them into the distributor; commit
+`9751848` gives them a reset copy of their own again. The correlator's
+scaled start phase had no reset value inside a reset block, so the reset
+copy reached its clock enables (commit `3cbd7ae`).
+
+The congested area of every diverging seed lies at columns 40 to 70 and
+rows 30 to 60. `flow/unit_extent.py`, now run before routing, shows what is
+placed there: band 0's equalizer, whose block RAMs and multipliers the
+placer took from the ends of the band-0 regions nearest the middle, band 1's
+equalizer, the distributor, its status entries, the comb tap and band 1's
+requantizer. A second floorplan that stopped both band regions 15 columns
+short of the middle (band 0 to column 47, band 1 from column 70) raised the
+wirelength after placement by 11 to 15% and diverged on three of four
+grade-7 seeds; seed 1 reached dsp 99.54 and comb 90.91 MHz. It was not
+kept.
+
+| Clock | Run 30, grade 7, seeds 1, 3, 4 | Grade 8, seed 1 | Second floorplan, grade 7 seed 1 |
+|---|---|---|---|
+| dsp | 93.71, 102.06, 82.54 | 92.45 | 99.54 |
+| comb | 86.99, 91.53, 91.12 | 102.60 | 90.91 |
+| sram | 103.09, 108.60, 95.10 | 119.26 | 115.37 |
+
+## Run 31: grade 8 met on every seed
+
+Run 31 (commit `9751848`) gives the crossbar's event registers their own
+reset copy again. Grade 8 meets every clock on all four seeds, with hold
+and every crossing, for the first time: dsp 100.57, 103.57, 108.35 and
+115.61 MHz. Grade-7 seed 3 meets every clock again (dsp 100.55, comb
+91.84, sram 106.95 MHz), seed 4 misses dsp by 0.27 ns and sram by 0.01 ns,
+seed 2 misses dsp in band 0's equalizer adders, and seed 1 diverged in
+routing (overuse 60 at iteration 264, 343 at 292).
+
+    grade 7 seed 2   dsp 76.80 MHz
+        72  -3.289  g_band[0].u_lane_path.u_equalizer -> equalizer.sv:315
+        92  -3.122  g_band[0].u_lane_path.u_equalizer (first adder stage)
+        34  -0.964  g_band[0].u_lane_path.u_requantizer -> requantizer.sv:95
+    grade 7 seed 4   dsp 97.33, sram 99.95 MHz
+        12  -0.274  align_ctrl.sv:198 -> g_band[0].u_filterbank.branches
+         6  -0.273  sram_regs.sv:259 -> comb_playout.sv:235
+
+The equalizer paths of seed 2 have routes of 5.8 and 7.9 ns between two
+registers of the same unit, whose sixteen multipliers the placer spread
+over two multiplier rows and 36 columns.
+
+| Clock | Grade 8, seeds 1 to 4 | Grade 7, seeds 2, 3, 4 |
+|---|---|---|
+| dsp | 100.57, 103.57, 108.35, 115.61 | 76.80, 100.55, 97.33 |
+| comb | 102.88, 109.64, 107.67, 109.24 | 91.90, 91.84, 91.95 |
+| sram | 132.08, 128.88, 122.62, 107.27 | 112.37, 106.95, 99.95 |
+| worst hold slack (ps) | 51, 51, 51, 51 | 78, 78, 78 |
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -590,6 +733,7 @@ missed.
 `run11_g8_s1_placement.png`, `run13_g8_s1_placement.png`,
 `run15_g8_s2_placement.png`, `run16_g8_s2_placement.png`,
 `run17_g8_s3_placement.png`, `run18_g8_s1_placement.png`,
-`run21_g8_s2_placement.png`, `run22_g8_s1_placement.png` and
-`run24_L26_g8_s2_placement.png` show the density of placed cells (darker is
+`run21_g8_s2_placement.png`, `run22_g8_s1_placement.png`,
+`run24_L26_g8_s2_placement.png`, `run30_g7_s3_placement.png` and
+`run31_g8_s1_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
