@@ -247,23 +247,24 @@ is listed below.
 =============  ======  =====  ====  ======  ======
 Stage          LUT4    CCU2C  EBR   MULT    FF
 =============  ======  =====  ====  ======  ======
-crossbar       1312    9      1     0       1533
+crossbar       1222    9      1     0       1516
 farrow         1174    374    4     8       3294
-equalizer      1167    116    7     16      1881
-requantizer    363     50     0     0       381
-lane_path      4242    559    12    24      7554
+equalizer      1181    114    7     16      2025
+requantizer    387     50     0     0       333
+lane_path      4183    577    12    24      7667
 =============  ======  =====  ====  ======  ======
 
 The Farrow also uses 40 ``TRELLIS_DPR16X4`` for its ``{D, f}`` banks, which
-are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 5814
+are duplicated for the ``LANE_STATE`` read port. Placed, the unit takes 5799
 ``TRELLIS_COMB`` cells.
 
 Every multiplier is a ``mult18`` instance, and the synthesis script fails if
-any MULT18X18D is left without its input and output registers. The
-equalizer registers its products once more in the fabric (576 flip-flops)
-and keeps a select flag and a bypass word for each tap, and the update loop ports, the coefficient writes and the register reads
-have registers of their own, because the routes between these points and
-their consumers are long in the full design.
+any MULT18X18D is left without its input and output registers. The equalizer
+registers its products once more in the fabric (576 flip-flops) and keeps a
+select flag and a bypass word for each tap, and the update loop ports, the
+coefficient writes and the register reads have registers of their own,
+because the routes between these points and their consumers are long in the
+full design.
 
 The crossbar takes five of the reset copies. The first resets its input
 register, the frame collection and the read-out sequencer, the second the
@@ -276,16 +277,16 @@ The maximum frequencies of three placement seeds are listed below.
 ======  ==================  ==================
 Seed    Grade 8 Fmax (MHz)  Grade 7 Fmax (MHz)
 ======  ==================  ==================
-1       160.18              142.29
-2       172.71              145.88
-3       178.03              153.19
+1       168.78              152.53
+2       179.95              150.44
+3       168.72              154.11
 ======  ==================  ==================
 
-At grade 8 the worst path is the requantizer's shift entry read into the
-rounding half (seed 1) or the saturation of a Farrow term in ``farrow_path``
-(seeds 2 and 3). At grade 7 it is the same shift entry read (seed 1), the
-Farrow term saturation (seed 2) or the EBR output of the equalizer history
-through its read-during-write select into ``history_reg`` (seed 3).
+At grade 8 the worst path is the saturation of a Farrow term in
+``farrow_path`` (seeds 1 and 3) or the EBR output of the equalizer history
+through its read-during-write select into ``history_reg`` (seed 2). At
+grade 7 it is the Farrow term saturation (seeds 1 and 2) or the same
+history read (seed 3).
 
 8. Verification
 ---------------
