@@ -181,17 +181,18 @@ defines them.
 
 The unit alone was synthesized by ``tb/unit/filterbank/synth.sh`` with
 ``synth_ecp5`` and placed and routed out of context for the LFE5U-85F with
-the static placer and a 133 MHz target. The results are listed below.
+the static placer and a 133 MHz target, at commit ``f002432``. The results
+are listed below.
 
 =====================  ============================================
 Item                   Result
 =====================  ============================================
-Logic cells (placed)   4,181 (synthesis: 1,647 LUT4 and 1,076 CCU2C)
-Flip-flops             4,744
+Logic cells (placed)   4,136
+Flip-flops             4,742
 DP16KD                 14
 MULT18X18D             32 (16 branches, 4 pre-twiddle, 12 FFT)
-Fmax, grade 8          166.6, 171.6 and 178.3 MHz (seeds 1 to 3)
-Fmax, grade 7          151.2, 148.2 and 145.9 MHz (seeds 1 to 3)
+Fmax, grade 8          188.54, 189.86 and 189.18 MHz (seeds 1 to 3)
+Fmax, grade 7          158.91, 158.53 and 149.50 MHz (seeds 1 to 3)
 =====================  ============================================
 
 The prototype and pre-twiddle tables are read a cycle ahead with the next
@@ -211,12 +212,9 @@ fabric, this saves 1,943 flip-flops. The earlier netlist reached 148.6,
 149.1 and 154.9 MHz at grade 8 and 126.2, 128.4 and 131.0 MHz at grade 7 on
 the same seeds, so grade 8 gained and grade 7 is about the same.
 
-The critical path on every seed now runs from a prototype table EBR to the
-B input of a branch multiplier (4.3 ns EBR clock to output and 2.2 ns of
-routing at grade 8, 5.1 ns and 2.7 ns at grade 7). The table address is the
-input slot, which is not known a cycle earlier, so this path cannot be given
-a register without a cycle taken from the adder tree. Grade 7 therefore stays
-near the 133 MHz target but well above the 100 MHz dsp clock. Hold time is
+The critical path of grade-8 seed 1 runs from a prototype table EBR into
+its fabric register (4.26 ns EBR clock to output and 1.04 ns of routing),
+so the unit's margin is set by the EBR output time. Hold time is
 not reported by the out-of-context run and is left to the full-design
 timing.
 
