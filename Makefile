@@ -63,6 +63,7 @@ $(BUILD)/synth/L$(L)/$(TOP).json: $(RTL) $(wildcard rtl/gen/*.mem)
 	@mkdir -p $(dir $@)
 	yosys -q -l $(dir $@)yosys.log -p "read_slang -D SYNTHESIS -v $(CELLS) -G L=$(L) --top $(TOP) $(RTL); \
 	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -o $(dir $@)stat.txt stat"
+	bash tools/check_synth_log.sh $(dir $@)yosys.log || { rm -f $@; exit 1; }
 
 synth: $(BUILD)/synth/L$(L)/$(TOP).json
 

@@ -39,6 +39,7 @@ for entry in "${units[@]}"; do
     yosys -q -l "$out/$top.yosys.log" -p "read_slang -D SYNTHESIS --allow-use-before-declare --top $top $cells $lib $sources; \
         synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -q -o $out/$top.stat stat" \
         || { echo "FAIL  $top synthesis"; status=1; continue; }
+    bash tools/check_synth_log.sh "$out/$top.yosys.log" || { echo "FAIL  $top synthesis"; status=1; continue; }
 
     # ------------------------------------------------------------------------
     # Place and route, up to PARALLEL runs side by side

@@ -21,6 +21,7 @@ yosys -q -l "$build/synth.log" -p "
     select -assert-none t:MULT18X18D r:REG_INPUTA_CLK=CLK0 r:REG_INPUTB_CLK=CLK0 r:REG_OUTPUT_CLK=CLK0 %i %i %d
     tee -o $build/utilization.txt stat
 "
+bash tools/check_synth_log.sh "$build/synth.log" || exit 1
 
 # Place and route, up to PARALLEL runs side by side
 freq=${FREQ:-133}

@@ -19,6 +19,7 @@ yosys -q -l regs_synth.log -p "read_slang $lib $host/host_bridge.sv $host/host_r
     synth_ecp5 -nowidelut -top host_regs -json host_regs.json"
 yosys -q -l comb_synth.log -p "read_slang $lib $host/host_bridge.sv $host/comb_regs.sv --top comb_regs;
     synth_ecp5 -nowidelut -top comb_regs -json comb_regs.json"
+bash "$root/tools/check_synth_log.sh" qspi_synth.log regs_synth.log comb_synth.log || exit 1
 
 # --- place and route, up to PARALLEL runs side by side
 seeds=${SEEDS:-1 2 3}

@@ -30,6 +30,7 @@ wait
 # The statistics are written last, so a missing file is a failed run.
 for top in crossbar farrow equalizer requantizer lane_path; do
     [ -s "$build/$top.stat" ] || { echo "$top: synthesis or multiplier register check failed"; exit 1; }
+    bash tools/check_synth_log.sh "$build/$top.synth.log" || exit 1
 done
 
 printf '%-12s %6s %6s %5s %5s %6s\n' stage LUT4 CCU2C EBR MULT FF

@@ -19,6 +19,7 @@ yosys -q -l pps_synth.log -p "read_slang ${lib[*]} $root/rtl/link/pps_timer.sv -
     synth_ecp5 -nowidelut -top pps_timer -json pps_timer.json"
 yosys -q -l tx_synth.log -p "read_slang ${lib[*]} $cells $root/rtl/link/link_tx.sv --top link_tx;
     synth_ecp5 -nowidelut -top link_tx -json link_tx.json"
+bash "$root/tools/check_synth_log.sh" framer_synth.log pps_synth.log tx_synth.log || exit 1
 
 # --- place and route, up to PARALLEL runs side by side
 seeds=${SEEDS:-1 2 3}

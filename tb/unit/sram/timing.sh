@@ -21,6 +21,8 @@ for unit in sram_regs capture_ring snapshot; do
     yosys -q -l ${unit}_synth.log -p "read_slang $lib $sram/$unit.sv --top $unit;
         synth_ecp5 -nowidelut -top $unit -json $unit.json"
 done
+bash "$root/tools/check_synth_log.sh" subsystem_synth.log sram_regs_synth.log capture_ring_synth.log snapshot_synth.log \
+    || exit 1
 
 # --- place and route, logic units alone, up to PARALLEL runs side by side
 seeds=${SEEDS:-1 2 3}
