@@ -255,3 +255,30 @@ its decode. Commit `8333dcb` without and with the harness, grade 8:
 The other SRAM units of the same runs gave 174.9 MHz or more on both
 clocks. With this row every unit meets its grade-8 target out of context
 on the commit of its row.
+
+## Release RTL of commit `f002432`
+
+The units changed by the grade-7 rounds (`runs/pnr`, runs 26 to 31) were
+rerun out of context with the same scripts on commit `f002432`, the RTL of
+release 1.2. Every figure is in MHz.
+
+| Unit | Clock | Target | Grade 8, seeds 1 to 3 | Grade 7, seeds 1 to 3 |
+|---|---|---|---|---|
+| filterbank (one band) | dsp | 133 | 188.54, 189.86, 189.18 | 158.91, 158.53, 149.50 |
+| lane path (one band) | dsp | 133 | 168.78, 179.95, 168.72 | 152.53, 150.44, 154.11 |
+| whole update loop | dsp | 133 | 149.43, 150.01, 155.28 | **132.93, 130.09, 129.84** |
+| whole update loop | comb | 120 | 127.03, 137.02, 145.92 | **115.71**, 122.47, 125.00 |
+| QSPI slave | host | 67 | 189.1, 166.4, 187.9 | not run |
+| comb registers | comb | 120 | 261.2, 261.2, 279.3 | not run |
+| host registers | dsp | 133 | no valid figure | not run |
+
+Every unit with a valid figure meets its grade-8 target. The host
+registers synthesized alone stop ABC on an assertion
+(`Abc_LitIsCompl: Lit >= 0`), with and without abc9, and Yosys writes the
+netlist anyway; the placed result of that netlist (222 to 246 MHz) is
+therefore not counted. The scripts now fail on such a log
+(`tools/check_synth_log.sh`), and the same check passes on the full design
+at L = 24 and 26. The host registers of release 1.1 synthesize alone
+without the failure; the cause in the retimed decode was not looked for.
+The whole loop misses its grade-7 figures by up to 4%, as before the
+rounds.
