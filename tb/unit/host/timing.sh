@@ -15,7 +15,13 @@ host=$root/rtl/host
 # --- synthesis
 yosys -q -l qspi_synth.log -p "read_slang $lib $host/qspi_slave.sv --top qspi_slave;
     synth_ecp5 -nowidelut -top qspi_slave -json qspi_slave.json"
+# host_regs alone stops yosys-abc 0.69 on an assertion in its last step,
+# &mfs (Abc_LitIsCompl: Lit >= 0), and a netlist mapped before that step
+# would be written anyway. Its LUT mapping runs the default abc9 script
+# without &mfs, so that the log is clean; the whole design maps with the
+# default script.
 yosys -q -l regs_synth.log -p "read_slang $lib $host/host_bridge.sv $host/host_regs.sv --top host_regs;
+    scratchpad -set abc9.script $here/abc9_nomfs.abc;
     synth_ecp5 -nowidelut -top host_regs -json host_regs.json"
 yosys -q -l comb_synth.log -p "read_slang $lib $host/host_bridge.sv $host/comb_regs.sv --top comb_regs;
     synth_ecp5 -nowidelut -top comb_regs -json comb_regs.json"

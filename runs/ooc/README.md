@@ -270,15 +270,19 @@ release 1.2. Every figure is in MHz.
 | whole update loop | comb | 120 | 127.03, 137.02, 145.92 | **115.71**, 122.47, 125.00 |
 | QSPI slave | host | 67 | 189.1, 166.4, 187.9 | not run |
 | comb registers | comb | 120 | 261.2, 261.2, 279.3 | not run |
-| host registers | dsp | 133 | no valid figure | not run |
+| host registers | dsp | 133 | 221.4, 217.1, 197.6 (LUT mapping without `&mfs`) | not run |
 
-Every unit with a valid figure meets its grade-8 target. The host
-registers synthesized alone stop ABC on an assertion
+Every unit meets its grade-8 target. The host registers synthesized alone
+stop ABC on an assertion in the last step of the abc9 script, `&mfs`
 (`Abc_LitIsCompl: Lit >= 0`), with and without abc9, and Yosys writes the
-netlist anyway; the placed result of that netlist (222 to 246 MHz) is
-therefore not counted. The scripts now fail on such a log
+netlist mapped before that step anyway; the placed result of such a
+netlist is not counted. The scripts now fail on such a log
 (`tools/check_synth_log.sh`), and the same check passes on the full design
-at L = 24 and 26. The host registers of release 1.1 synthesize alone
-without the failure; the cause in the retimed decode was not looked for.
-The whole loop misses its grade-7 figures by up to 4%, as before the
-rounds.
+at L = 24 and 26. `tb/unit/host/timing.sh` therefore maps the host
+registers with the default abc9 script less `&mfs`
+(`tb/unit/host/abc9_nomfs.abc`); ABC's `&verify` reports the mapped
+network equivalent, the log is clean, and the row above comes from that
+run (514 to 515 LUTs either way). The host registers of release 1.1
+synthesize alone without the failure; the cause in the retimed decode was
+not looked for. The whole loop misses its grade-7 figures by up to 4%, as
+before the rounds.
