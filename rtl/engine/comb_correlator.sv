@@ -210,7 +210,6 @@ module comb_correlator #(
             case (fill_state)
                 FILL_IDLE: begin
                     fill_count  <= 4'd12;
-                    fill_scaled <= head_ready ? head_scaled : next_scaled;
                     for (int t = 0; t < 4; t++) fill_product[t] <= '0;
                     if (fill_quiet) begin
                         fill_frame  <= head_ready ? head_frame : next_frame;
@@ -232,7 +231,6 @@ module comb_correlator #(
                     for (int t = 0; t < 4; t++)
                         fill_product[t] <= {fill_product[t][11:0], 1'b0}
                                          + (fill_scaled[12] ? tone_offset[14*t +: 13] : 13'd0);
-                    fill_scaled <= fill_scaled << 1;
                     if (fill_count == '0) begin
                         fill_state <= FILL_LOOKUP;
                         fill_tone  <= '0;
@@ -258,6 +256,16 @@ module comb_correlator #(
     end
 
     assign fill_done = fill_write[3] && fill_write_tone[3] == 2'd3;
+
+    // The scaled start phase has no reset, so the domain reset does not
+    // reach its enables. It is loaded in every idle cycle before it is read.
+    always_ff @(posedge clk) begin
+        case (fill_state)
+            FILL_IDLE:     fill_scaled <= head_ready ? head_scaled : next_scaled;
+            FILL_MULTIPLY: fill_scaled <= fill_scaled << 1;
+            default:       ;
+        endcase
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)         head_cached <= 1'b0;
