@@ -23,8 +23,9 @@ ID     Severity  Failing case                                          Fix      
 R1     serious   A second PLL switched in on reference loss must       The board holds ``REF_10M`` over and reports          ``ref_los`` top-level case; model test          closed
                  relock on return, and its lock time alone exceeds     ``REF_LOS``. The PLLs never lose lock. Return needs   ``test_loss_and_return[ref_los]``; budget in
                  the 10 ms realignment limit.                          1 ms and two passing strobe checks.                   the clock plan, section 4
-R2     serious   Two samples per clock at 50 MHz needs about 214       Grade 7 closes by pipelining at the same clocks,      grade-7 place and route                         open
-                 multipliers of the 156 on the device.                 comb clock no lower than 80 MHz.
+R2     serious   Two samples per clock at 50 MHz needs about 214       Grade 7 closes by pipelining at the same clocks,      grade-7 place and route, runs 36 and 37 of      closed
+                 multipliers of the 156 on the device.                 comb clock no lower than 80 MHz.                      ``runs/pnr`` (every clock met on seeds 1 and
+                                                                                                                             3)
 R3     serious   One strobe pair served three domains, and the adc0    Three matched strobe pairs, each captured by an       pin plan (three strobe pairs);                  closed
                  copy crossed the die in fabric.                       I/O register with its own input delay.                ``drift`` top-level case (constant delay
                                                                                                                              under ADC clock phase wander)

@@ -286,3 +286,21 @@ run (514 to 515 LUTs either way). The host registers of release 1.1
 synthesize alone without the failure; the cause in the retimed decode was
 not looked for. The whole loop misses its grade-7 figures by up to 4%, as
 before the rounds.
+
+## Correlator start phase without reset (commit `1ea4581`)
+
+Commit `1ea4581` takes the correlator's scaled start phase out of its
+reset block (`runs/pnr`, run 36). `tb/unit/engine/ooc_timing.sh` with
+`ONLY="comb_correlator update_loop"` on that commit, figures in MHz:
+
+| Unit | Clock | Target | Grade 8, seeds 1 to 3 | Grade 7, seeds 1 to 3 |
+|---|---|---|---|---|
+| correlator | comb | 120 | 160.57, 161.08, 157.98 | 140.08, 133.92, 136.78 |
+| whole update loop | dsp | 133 | 150.49, 144.26, 156.05 | **117.23, 128.93, 132.00** |
+| whole update loop | comb | 120 | 135.94, 137.21, 144.47 | 125.20, 121.02, 120.70 |
+
+Both units meet every grade-8 target. At grade 7 the loop's comb side now
+meets its margin on the three seeds (115.71 to 125.00 before), and its dsp
+side still misses, by up to 12% on seed 1. The other units' RTL is that of
+the section above.
+

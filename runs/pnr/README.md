@@ -725,6 +725,149 @@ over two multiplier rows and 36 columns.
 | sram | 132.08, 128.88, 122.62, 107.27 | 112.37, 106.95, 99.95 |
 | worst hold slack (ps) | 51, 51, 51, 51 | 78, 78, 78 |
 
+## Run 32: a floorplan without the inner multiplier blocks
+
+Run 32 placed the run-31 netlist with a third floorplan: the block-RAM
+regions of the second floorplan of run 30 (band 0 to column 47, band 1
+from column 70) and, in place of its shortened multiplier rows, the band
+regions less their innermost DSP blocks (band 0 rows 34 and 58 at base
+columns 40 and 49, band 1 row 34 at base columns 58 and 69), so that the
+band equalizers could not take multipliers at the middle of the die.
+
+| Clock, grade 7 | Seed 2 | Seed 3 |
+|---|---|---|
+| dsp | 86.90 | 101.94 |
+| comb | 88.34 | 89.54 |
+| sram | 101.97 | 101.64 |
+
+Grade-7 seeds 1 and 4 and grade-8 seed 1 had high overuse in routing and
+were stopped. Seed 3, the seed that met with the committed floorplan,
+now misses comb, and seed 2 misses dsp and comb. The floorplan was not
+kept.
+
+## Run 33: a release run of commit `f002432`
+
+`make release` on a fresh clone of commit `f002432` (the RTL of run 31)
+with an empty build folder placed the same netlist as run 31 and gave the
+same figures on every routed seed: grade 8 met on all four seeds, grade 7
+met on seed 3 only. Grade-7 seed 1 was still diverging (overuse rising) at
+the 60-minute limit of `flow/pnr.sh` and was stopped. The run's logs were
+lost with the machine it ran on; run 35 repeats it.
+
+## Run 34: 26 lanes per band on the release RTL
+
+The RTL of commit `f002432` at L = 26, with the same floorplan:
+
+| Clock | Grade 8 seed 1 | Grade 8 seed 2 | Grade 7 seed 1 |
+|---|---|---|---|
+| dsp | **93.70** | 103.03 | **73.34** |
+| comb | not kept | 108.26 | 94.43 |
+| sram | not kept | 126.49 | 107.76 |
+
+Grade-8 seed 2 meets every clock with hold (116 ps); seed 1, the
+committed seed, misses dsp by 0.90 ns in the equalizer's first adder
+stage, as at L = 24 on some seeds (run 31, grade 7 seed 2). Grade-7 seed 3
+was stopped in routing. Seeds 3 and 4 of grade 8 were not run.
+
+## Run 35: the same netlist on another machine
+
+`make release` on a fresh clone of commit `d153126` (the RTL of `f002432`)
+on another machine of the same kind, with the same Yosys 0.69 and
+nextpnr-ecp5 0.11.1, gave every figure of run 31 to the last digit on the
+seven seeds that routed: grade 8 dsp 100.57, 103.57, 108.35 and 115.61 MHz,
+grade 7 seed 3 dsp 100.55, comb 91.84, sram 106.95 MHz, seed 4 dsp 97.33
+and sram 99.95 MHz, seed 2 dsp 76.80 MHz. Grade-7 seed 1 diverged again
+(overuse 60 at iteration 252) and was stopped at 60 minutes. The flow is
+deterministic for a given netlist and seed across machines too.
+`tools/setup_paths.py` gives the same groups as before:
+
+    grade 8 seed 1   dsp   4  -0.175  coef_distributor.sv:355 -> coef_distributor.sv:490
+    grade 7 seed 3   comb  2  -0.045  update_engine.sv:843 -> update_engine.sv:318
+                     dsp   2  -0.013  clock_monitor.sv:74 -> align_ctrl.sv:265
+
+nextpnr reports these three runs met.
+
+## Run 36: correlator start phase without reset; grade 7 met on the committed seed
+
+Commit `1ea4581` takes the correlator's scaled start phase (`fill_scaled`)
+out of its reset block. It is loaded in every idle cycle before it is
+read, so it needs no reset, and the domain reset copy no longer reaches
+its clock enables (run 30, grade 7 seed 1: `reset_copies.sv:23 ->
+comb_correlator.sv:177`, -0.458 ns). The register had no reset value in
+a reset block, so the reset only held it through its enable logic. The
+synthesized netlist keeps its 40,549 flip-flops (15,702 with a reset) and
+has 82 fewer LUTs (28,314), and every seed placed differently.
+
+| Clock | Grade 8, seeds 1 to 4 | Grade 7, seeds 1 to 4 |
+|---|---|---|
+| dsp | 114.48, 106.08, 105.95, 102.05 | 100.44, **76.73**, 105.05, **92.38** |
+| comb | 105.55, 108.25, 111.82, 104.17 | 98.43, 96.74, 99.05, 90.33 |
+| sram | 118.33, 132.66, 127.34, 103.42 | 110.19, 120.85, 109.73, 103.44 |
+| worst hold slack (ps) | 51, 51, 51, 116 | 78, 78, 78, 78 |
+| dsp to link edge (ns, bound 5.0) | 2.68, 3.71, 2.73, 3.87 | 2.33, 3.08, 4.40, 4.21 |
+
+Every seed routed within the limit. Grade 8 meets every clock, hold and
+every crossing on all four seeds, and grade 7 on seeds 1 and 3, so the
+rule of the committed seed and one other holds on both grades for the
+first time. Every DSP block has one clock on every seed. The grade-7 comb
+clock rose from 91.84 to 91.95 MHz on the seeds of run 31 to 90.33 to
+99.05 MHz. The comb path of run 31's grade-7 seed 3 was in the update
+engine, not in the correlator, so part of the gain comes from the
+different placement of the whole netlist rather than from the removed
+route alone.
+
+    grade 7 seed 2   dsp 76.73 MHz
+         2  -3.301  farrow.sv:81 -> equalizer.sv:97
+         2  -2.183  requantizer.sv:95 -> requantizer.sv:123
+        14  -0.922  coef_distributor.sv:340 -> coef_distributor.sv:490
+    grade 7 seed 4   dsp 92.38 MHz
+        20  -0.825  reset_copies.sv:23 -> g_band[1].u_filterbank.branches
+         6  -0.759  lane_path.sv:123 -> lane_path.sv:176
+
+The margins are thin. The committed seed meets dsp at grade 7 by 0.4%
+(100.44 MHz), and `tools/setup_paths.py`, which times the SDF with the
+larger of the two setup fields and no clock tree, puts four endpoints of
+band 0's equalizer at -0.224 ns on that seed, where nextpnr reports them
+met; grade-8 seed 4 has four filterbank endpoints at -0.031 ns by the same
+tool. The release takes nextpnr's figures.
+
+The same RTL at L = 26 is in the next section.
+
+## Run 36 at 26 lanes per band
+
+The RTL of commit `1ea4581` at L = 26 (`make pnr L=26`), same floorplan:
+
+| Clock | Grade 8, seeds 1, 2, 3 | Grade 7, seed 1 |
+|---|---|---|
+| dsp | **91.60, 92.18, 97.09** | **72.91** |
+| comb | 99.12, 107.56, 111.27 | 106.37 |
+| sram | 133.58, 124.33, 128.88 | **98.89** |
+| worst hold slack (ps) | 51, 151, 116 | 78 |
+
+    grade 8 seed 1   dsp
+        52  -1.148  g_band[0].u_lane_path.u_equalizer (first adder stage)
+         2  -1.042  coef_distributor.sv:490 -> coef_distributor.sv:490
+    grade 8 seed 3   dsp
+        10  -0.300  reset_copies.sv:23 -> link_framer.sv:386
+    grade 7 seed 1   dsp
+       116  -3.716  reset_copies.sv:23 -> link_framer.sv:152
+
+Grade-8 seed 4 diverged in routing (overuse 1,764 wires at iteration 20,
+7,230 at 44) and was stopped by hand. No seed meets dsp. Beside the
+equalizer and distributor paths seen at L = 24, the framer's one reset
+copy (`rst_dsp_unit[26]`) reaches its lane-pair, flag and release
+registers, which grow with the lane count, over routes of up to 3.7 ns at
+grade 7. Splitting that copy, as the lane-path copies were split in run
+26, is the next step at L = 26; it was not made, because it changes the
+L = 24 netlist after its release run.
+
+## Run 37: the release run of release 1.2
+
+`make release` on a fresh clone of commit `1ea4581` with an empty build
+folder (`runs/release`) passed every step. Its eight place-and-route runs
+gave the figures of run 36 to the last digit: grade 8 met on all four
+seeds, grade 7 met on seeds 1 and 3, and both timing rules passed.
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -734,6 +877,6 @@ over two multiplier rows and 36 columns.
 `run15_g8_s2_placement.png`, `run16_g8_s2_placement.png`,
 `run17_g8_s3_placement.png`, `run18_g8_s1_placement.png`,
 `run21_g8_s2_placement.png`, `run22_g8_s1_placement.png`,
-`run24_L26_g8_s2_placement.png`, `run30_g7_s3_placement.png` and
-`run31_g8_s1_placement.png` show the density of placed cells (darker is
+`run24_L26_g8_s2_placement.png`, `run30_g7_s3_placement.png`,
+`run31_g8_s1_placement.png` and `run36_g7_s1_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.

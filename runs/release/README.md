@@ -2,48 +2,47 @@
 
 ## 1. Runs
 
-`make release` (`flow/release.sh`) ran on a fresh clone of commit `3a4bd12`
-(release 1.1) with an empty build folder and `PNR_JOBS=8`, so that the
-eight place-and-route runs went side by side with the simulations. It took 1,815 s,
-including the wait for grade-7 seed 3 before it was stopped. An
-earlier release run of commit `3d6d118` failed its four-state step, because
-Icarus does not build an unpacked array parameter that the equalizer had
-gained; every other step of that run passed with the figures below. The fix
-changes no synthesized cell: the netlists of both commits are identical
-byte for byte, so the place-and-route figures of both runs are the same
-(runs 23 and 25 of `runs/pnr`).
+`make release` (`flow/release.sh`) ran on a fresh clone of commit `1ea4581`
+(release 1.2) with an empty build folder and `PNR_JOBS=8`, so that the
+eight place-and-route runs went side by side with the simulations (run 37
+of `runs/pnr`). It took 2,166 s, while other place-and-route runs shared
+the machine, and no step failed. Its eight place-and-route runs gave the
+figures of run 36, which had placed the same netlist, to the last digit.
 
 The steps of the run are listed below.
 
 | Step | Result | Time |
 |---|---|---|
-| synthesis (`-nowidelut`, L = 24) | passed | 122 s |
-| vectors of the 16 cases and of the two release cases | passed | 9, 15 and 7 s |
-| all 16 cases (`tools/run_cases.sh`) | passed, no known miss | 185 s |
-| `train_full` (P = 13, 59,456 frames) | passed | 134 s |
-| `snapshot_full` (118,875 frames) | passed | 267 s |
-| merged coverage | passed, 96.1% (3,457 of 3,598 lines), target 90% | 199 s |
-| gate-level smoke run | passed, 400 of 400 frames, delay 533 samples | 785 s |
-| four-state run | passed | 92 s |
+| synthesis (`-nowidelut`, L = 24) | passed | 135 s |
+| vectors of the 16 cases and of the two release cases | passed | 16, 27 and 12 s |
+| all 16 cases (`tools/run_cases.sh`) | passed, no known miss | 340 s |
+| `train_full` (P = 13, 59,456 frames) | passed | 193 s |
+| `snapshot_full` (118,875 frames) | passed | 288 s |
+| merged coverage | passed, 96.3% (3,495 of 3,630 lines), target 90% | 217 s |
+| gate-level smoke run | passed, 400 of 400 frames, delay 533 samples | 837 s |
+| four-state run | passed | 100 s |
 | figures (`tools/release_figures.py`) | passed, section 2 | 0 s |
-| place and route, grade 8, seeds 1 to 4 | met on seeds 1, 2 and 3, dsp missed on seed 4 | |
-| place and route, grade 7, seeds 1 to 4 | missed on every seed; seed 3 stopped in routing | |
-| timing rule per grade (committed seed and one other) | passed at grade 8, failed at grade 7 | |
-| bitstream per grade | passed, 4 at grade 8 and 3 at grade 7 | |
+| place and route, grade 8, seeds 1 to 4 | met on every seed | |
+| place and route, grade 7, seeds 1 to 4 | met on seeds 1 and 3, dsp missed on seeds 2 and 4 | |
+| timing rule per grade (committed seed and one other) | passed at both grades | |
+| bitstream per grade | passed, 4 at grade 8 and 4 at grade 7 | |
 
-Grade-7 seed 3 did not converge in routing (its overuse rose from 19 to
-about 700 wires after iteration 160, as in run 22) and was stopped, so the
-release reports it as missed. The frames of `train_full` carry every
-channel after each apply and the coefficient epoch of each frame, so the
-trained lanes are compared with the model through their outputs. Their
-`LANE_STATE` registers were not read.
+Two earlier release runs placed the netlist of the RTL before the
+correlator change (commits `f002432` and `d153126`, runs 33 and 35 of
+`runs/pnr`). Run 35 passed every step except the grade-7 timing rule, in
+3,717 s, most of it waiting for grade-7 seed 1 until its 60-minute limit;
+grade-7 seed 3 was its only seed to meet grade 7. Its rates, depths and
+realignment times (section 2) were the same as those of run 37. The frames
+of `train_full` carry every channel after each apply and the coefficient
+epoch of each frame, so the trained lanes are compared with the model
+through their outputs. Their `LANE_STATE` registers were not read.
 
 ## 2. Stated Rates
 
 The figures below were measured at the pins by the testbench monitors and
 checked by `tools/release_figures.py`, which fails on a missed target or a
 missing log line. The release runs of commits `7b8feef`, `7f5c98f`,
-`3d6d118` and `3a4bd12` measured the same figures.
+`3d6d118`, `3a4bd12`, `d153126` and `1ea4581` measured the same figures.
 
 | Figure | Measured | Target | How it was measured |
 |---|---|---|---|
@@ -52,6 +51,7 @@ missing log line. The release runs of commits `7b8feef`, `7f5c98f`,
 | Link payload | 2.400000 Gb/s | 2.4 Gb/s | 48 channels of 16 bits in each of those frames |
 | Comb play-out | 50.000 M words/s | 50 | 8,192 SRAM reads below `020000h` in two comb periods (163.84 us) of `comb_dac` |
 | Capture during play-out | 12.500 M words/s | 12.5 | 2,048 ring writes in the same window |
+| Comb samples at the DAC pins | 34,518 loop samples played, each equal to the comb loop | all compared | 386,516 samples at the DAC pins in `comb_dac`, each compared with the comb loop while a run plays and with zero otherwise; 2 runs of 2 seen |
 | Snapshot words | 1,900,544 | 1,900,544 | writes from `020000h` to `1EFFFFh` in `snapshot_full` |
 | Snapshot depth | 38.0108 ms | 38.0 ms | first to last snapshot write at the SRAM pins |
 | Snapshot rate | 50.000 M words/s | 50 | words over depth, and 50.000 over 71.68 us of `comb_dac` |
@@ -128,6 +128,7 @@ folder while the first run kept its own.
 The `LANE_STATE` registers of `train_full` were not compared. The capture
 words of `comb_dac` were counted but not read back, because the `registers`
 case reads the ring. The realignment cases measure one phase of the return
-against the strobes each. Grade 7 is missed on every seed (README known
-issue 1), so the release run reports its grade-7 timing rule as failed;
-grade 8 meets its rule on seeds 1, 2 and 3 and misses on seed 4.
+against the strobes each. Grade 7 meets on seeds 1 and 3 and misses dsp on
+seeds 2 and 4 (README known issue 1); the committed grade-7 seed meets dsp
+by 0.4%. The release runs at L = 24 only; the 26-lane build is placed by
+`make pnr L=26` outside the release (`runs/pnr`, runs 34 and 36).
