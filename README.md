@@ -147,7 +147,11 @@ Each entry gives what is missed or weak, the best figure and its cause.
    framer's reset copy 3.72 ns over, and sram 98.89 MHz. On the RTL of
    `f002432` grade-8 seed 2 met every clock (run 34). The framer has one
    reset copy for all its registers, lane pairs included, which the growth
-   to 26 lanes lengthens; it was not split.
+   to 26 lanes lengthens. Four framer copies met grade 8 at L = 26 on seeds
+   1, 2 and 3 (runs 38 and 39, dsp 116.32, 118.67 and 111.72 MHz; seed 4
+   missed comb at 88.83 MHz), but grade 7 still missed dsp by 7 to 17%, and
+   the change moved the L = 24 placement so that grade 7 lost its committed
+   seed, even with one copy kept at L = 24. It was not committed.
 5. **Multipliers**: 126 of 156 (81%) against 118 in the plan. The FFT uses
    12 per band instead of 8 and the update loop 14 instead of 12.
 6. **Two interface budgets are negative in their worst case**

@@ -868,6 +868,36 @@ folder (`runs/release`) passed every step. Its eight place-and-route runs
 gave the figures of run 36 to the last digit: grade 8 met on all four
 seeds, grade 7 met on seeds 1 and 3, and both timing rules passed.
 
+## Runs 38 and 39: four reset copies for the framer
+
+At L = 26 the framer's one reset copy was the failing dsp path on grade-8
+seed 3 and grade-7 seed 1 of run 36. In run 38 the framer took four copies
+of its reset, equal in every cycle (port registers; buffer writes and slot
+checks; release; read pipeline), at both lane counts (`DSP_COPIES` 31 to
+34); in run 39 it took four at L = 26 and one at L = 24. Both passed the
+link unit test, lint and, for run 38, the 16 top-level cases. Neither was
+committed.
+
+| Build | Grade 8, seeds 1 to 4: dsp (comb) | Grade 7: dsp (comb) |
+|---|---|---|
+| run 38, L = 24 | 106.88, 109.51, 110.74, stopped | **90.26 (75.40), 82.75 (80.80)**, 103.55 (**87.01**), stopped (seeds 1 to 4) |
+| run 38, L = 26 | 116.32, 118.67, 111.72, not run | **83.06 (84.77)** (seed 1) |
+| run 39, L = 24 | 108.93, **98.32**, 112.98, 109.23 | stopped, 104.08, **72.62**, **90.38** (seeds 1 to 4) |
+| run 39, L = 26 | 116.32, 118.67, 111.72, 111.79 (comb **88.83**) | **83.06, 84.94, 93.53** (seeds 1 to 3) |
+
+At L = 26 grade 8 now meets every clock on seeds 1, 2 and 3, the committed
+seed among them (run 39 gave run 38's figures on the seeds both ran), with
+hold 51 to 116 ps; grade 7 still misses dsp by 7 to 17%, in the
+distributor and the alignment controller, and comb in the update engine's
+reset copy.
+At L = 24 the change moved the whole placement: synthesis gave a different
+netlist even where the framer kept one copy (75,140 cells against
+75,069), and grade 7 lost its committed seed in both runs (run 38: comb
+75.40 MHz, `reset_copies.sv:23 -> update_engine.sv:318` -2.15 ns; run 39:
+router2 diverged, overuse 677 wires at iteration 30 and 2,479 at 55, and
+was stopped). Grade-8 seed 4 and grade-7 seed 4 of run 38 diverged and
+were stopped. Release 1.2 keeps the framer of commit `1ea4581`.
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
