@@ -143,8 +143,9 @@ Each entry gives what is missed or weak, the best figure and its cause.
    distributor's status select (`coef_distributor.sv` line 490, -1.04 ns)
    and the framer's reset copy into its lane-pair and release registers
    (-0.30 ns); seed 4 diverged in routing (overuse rising from 1,764 wires
-   at iteration 20 to 7,230 at 44) and was stopped. Grade-7 seed 1 reaches dsp 72.91 MHz, with the
-   framer's reset copy 3.72 ns over, and sram 98.89 MHz. On the RTL of
+   at iteration 20 to 7,230 at 44) and was stopped. Grade-7 seed 1 reaches
+   dsp 72.91 MHz, with the framer's reset copy 3.72 ns over, and sram
+   98.89 MHz. On the RTL of
    `f002432` grade-8 seed 2 met every clock (run 34). The framer has one
    reset copy for all its registers, lane pairs included, which the growth
    to 26 lanes lengthens. Four framer copies met grade 8 at L = 26 on seeds
