@@ -908,5 +908,9 @@ were stopped. Release 1.2 keeps the framer of commit `1ea4581`.
 `run17_g8_s3_placement.png`, `run18_g8_s1_placement.png`,
 `run21_g8_s2_placement.png`, `run22_g8_s1_placement.png`,
 `run24_L26_g8_s2_placement.png`, `run30_g7_s3_placement.png`,
-`run31_g8_s1_placement.png` and `run36_g7_s1_placement.png` show the density of placed cells (darker is
+`run31_g8_s1_placement.png`, `run36_g7_s1_placement.png` and
+`run39_L26_g8_s1_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
+Runs 32 to 34 have no picture: their files were lost with the machine they
+ran on. Runs 35 and 37 placed the netlists of runs 31 and 36 with the same
+result.
