@@ -94,7 +94,7 @@ The table below gives each target beside its best figure.
 | Every unit a third faster than its clock out of context, grade 8 | every unit on three seeds (update loop dsp 144.26 to 156.05, comb 135.94 to 144.47, correlator 157.98 to 161.08, filterbank 188.54 to 189.86, lane path 168.72 to 179.95, host registers 197.6 to 221.4, SRAM subsystem with registered ports 163.6 to 168.7 MHz) | met | `runs/ooc` |
 | Update protocol model-checked | six Murphi runs, no error; nine planted faults caught | met | `make model` |
 | 26 lanes per band, both grades | simulated bit-exact (`smoke26`); grade 8 dsp 91.60, 92.18, 97.09 MHz on seeds 1 to 3, seed 4 stopped in routing; grade 7 seed 1 dsp 72.91 MHz | missed (known issue 4) | runs 34, 36 |
-| CI near 20 minutes | 13 stages in 833 s on a clean clone with an empty HOME; twelve place-and-route runs shared the machine in its last six minutes | met | `.ci/run`, commit `6da806c` |
+| CI near 20 minutes | 13 stages in 805 s on a clean clone with an empty HOME, nothing else running | met | `.ci/run`, commit `fe99441` |
 
 ## Known issues
 
