@@ -4,11 +4,15 @@
 # ============================================================================
 import argparse
 import csv
+import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -137,47 +141,132 @@ def draw(args):
         print("\t".join(row[field] for field in FIELDS))
 
 
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# A check must not write outside its own copy, so variables that move a
+# build folder or change what a check does are dropped from its environment.
+SCRUBBED = ("BUILD", "BUILD_DIR", "EXTRA", "MUTATE")
+LINT = ("verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP "
+        "--top-module javelina_top -GL=24 tb/models/*.sv $(grep -v '^//' flow/rtl_files.f)")
+
+
+def copy_tree(work):
+    if work.exists():
+        shutil.rmtree(work)
+    shutil.copytree(ROOT, work, ignore=shutil.ignore_patterns("build", ".git"), symlinks=True)
+    (work / "build").mkdir()
+
+
+def plant(row, work):
+    copy_tree(work)
+    target = work / row["file"]
+    lines, index = find_line(target.read_text(), row["anchor"])
+    mutated = OPERATORS[row["operator"]](lines[index])
+    if mutated is None or mutated == lines[index]:
+        raise SystemExit(f"mutants: {row['id']} operator {row['operator']} does not apply")
+    lines[index] = mutated
+    target.write_text("\n".join(lines))
+
+
+def in_design(path):
+    listed = (ROOT / "flow" / "rtl_files.f").read_text().split()
+    return path in listed
+
+
+def execute(name, command, work, log, timeout, lint=False):
+    environment = {key: value for key, value in os.environ.items() if key not in SCRUBBED}
+    with open(log, "w") as handle:
+        if lint:
+            handle.write(f"$ {LINT}\n")
+            handle.flush()
+            result = subprocess.run(LINT, shell=True, cwd=work, stdout=handle, stderr=subprocess.STDOUT,
+                                    env=environment)
+            if result.returncode != 0:
+                return name, "NO BUILD", 0.0
+        handle.write(f"$ {command}\n")
+        handle.flush()
+
+        # A timed-out check is stopped with its whole process group, simulators included
+        began = time.monotonic()
+        process = subprocess.Popen(command, shell=True, cwd=work, stdout=handle, stderr=subprocess.STDOUT,
+                                   env=environment, start_new_session=True)
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return name, "TIMEOUT", time.monotonic() - began
+    return name, "failed" if code else "passed", time.monotonic() - began
+
+
+def tail(path, count):
+    return "\n".join(Path(path).read_text(errors="replace").splitlines()[-count:])
+
+
 def run(args):
+    began = time.monotonic()
     rows = read_table(args.table)
     if len(rows) < 3:
         raise SystemExit("mutants: fewer than three planted faults")
-    # Every check must pass on the unchanged tree, or a catch means nothing
-    base = ROOT / "build" / "mutants" / "baseline"
-    if base.exists():
-        shutil.rmtree(base)
-    shutil.copytree(ROOT, base, ignore=shutil.ignore_patterns("build", ".git"), symlinks=True)
-    (base / "build").mkdir()
-    for check in sorted({row["check"] for row in rows if not args.only or row["id"] in args.only}):
-        result = subprocess.run(check, shell=True, cwd=base, capture_output=True, text=True, timeout=args.timeout)
-        if result.returncode != 0:
-            print(result.stdout[-2000:], result.stderr[-2000:])
-            raise SystemExit(f"mutants: check fails on the unchanged tree: {check}")
-        print(f"baseline passes: {check}")
+    chosen = [row for row in rows if not args.only or row["id"] in args.only]
+    if args.only and len(chosen) != len(set(args.only)):
+        raise SystemExit(f"mutants: unknown id in {args.only}")
+    top = ROOT / "build" / "mutants"
+    (top / "logs").mkdir(parents=True, exist_ok=True)
+    checks = sorted({row["check"] for row in chosen})
 
-    caught = missed = 0
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
-        work = ROOT / "build" / "mutants" / row["id"]
-        if work.exists():
-            shutil.rmtree(work)
-        shutil.copytree(ROOT, work, ignore=shutil.ignore_patterns("build", ".git"), symlinks=True)
-        (work / "build").mkdir()
-        target = work / row["file"]
-        lines, index = find_line(target.read_text(), row["anchor"])
-        mutated = OPERATORS[row["operator"]](lines[index])
-        if mutated is None or mutated == lines[index]:
-            raise SystemExit(f"mutants: {row['id']} operator {row['operator']} does not apply")
-        lines[index] = mutated
-        target.write_text("\n".join(lines))
-        result = subprocess.run(row["check"], shell=True, cwd=work, capture_output=True, text=True,
-                                timeout=args.timeout)
-        verdict = "caught" if result.returncode != 0 else "MISSED"
-        caught += result.returncode != 0
-        missed += result.returncode == 0
-        print(f"{row['id']:5s} {verdict:7s} {row['operator']:16s} {row['file']}: {row['anchor'][:60]}")
-    print(f"mutants: {caught} passed, {missed} failed")
-    sys.exit(1 if missed else 0)
+    # Copies and planted faults, before any check runs
+    for number, check in enumerate(checks):
+        copy_tree(top / f"baseline{number}")
+    for row in chosen:
+        plant(row, top / row["id"])
+
+    # Every check must pass on the unchanged tree, or a catch means nothing
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(execute, check, check, top / f"baseline{number}",
+                               top / "logs" / f"baseline{number}.log", args.timeout)
+                   for number, check in enumerate(checks)]
+    baseline = {}
+    for number, future in enumerate(futures):
+        check, verdict, seconds = future.result()
+        baseline[check] = seconds
+        print(f"baseline {verdict:7s} {seconds:5.0f} s  {check}", flush=True)
+        if verdict == "passed":
+            shutil.rmtree(top / f"baseline{number}")
+        else:
+            print(tail(top / "logs" / f"baseline{number}.log", 20))
+    failing = [number for number in range(len(checks)) if (top / f"baseline{number}").exists()]
+    if failing:
+        raise SystemExit(f"mutants: {len(failing)} checks fail on the unchanged tree")
+
+    # Longest checks start first, and results are printed in table order
+    order = sorted(chosen, key=lambda row: -baseline[row["check"]])
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {row["id"]: pool.submit(execute, row["id"], row["check"], top / row["id"],
+                                          top / "logs" / f"{row['id']}.log", args.timeout,
+                                          lint=in_design(row["file"]))
+                   for row in order}
+    counts = {}
+    for row in chosen:
+        _, verdict, seconds = futures[row["id"]].result()
+        verdict = {"failed": "caught", "passed": "MISSED"}.get(verdict, verdict)
+        counts[verdict] = counts.get(verdict, 0) + 1
+        if verdict == "caught":
+            shutil.rmtree(top / row["id"])
+        print(f"{row['id']:5s} {verdict:8s} {seconds:5.0f} s  {row['operator']:16s} "
+              f"{row['file']}: {row['anchor'][:60]}")
+        if verdict == "NO BUILD":
+            print(f"      {row['id']} does not build, so it leaves the table")
+        elif verdict == "TIMEOUT":
+            print(f"      {row['id']} ran past {args.timeout} s, which is not a catch")
+
+    caught = counts.pop("caught", 0)
+    others = "".join(f", {count} {verdict.lower()}" for verdict, count in sorted(counts.items()))
+    print(f"mutants: {len(checks)} baselines and {len(chosen)} rows in {time.monotonic() - began:.0f} s, "
+          f"{args.jobs} at a time, logs in {top / 'logs'}")
+    print(f"mutants: {caught} caught{others}")
+    sys.exit(1 if counts else 0)
 
 
 def main():
@@ -193,6 +282,7 @@ def main():
     two.add_argument("table")
     two.add_argument("--only", nargs="*")
     two.add_argument("--timeout", type=int, default=1800)
+    two.add_argument("--jobs", type=int, default=int(os.environ.get("MUTANT_JOBS", 6)))
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 

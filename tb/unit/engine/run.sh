@@ -4,6 +4,13 @@
 # ============================================================================
 set -uo pipefail
 
+design_only=0
+case "${1:-}" in
+    "")            ;;
+    --design-only) design_only=1 ;;
+    *)             echo "usage: $0 [--design-only]" >&2; exit 2 ;;
+esac
+
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/engine
 out=${BUILD_DIR:-$root/build/unit/engine}
@@ -46,33 +53,36 @@ build tap24 tb_comb_tap -GL=24
 build tap26 tb_comb_tap -GL=26
 build loop tb_update_loop -GL=24
 
-# Planted fault: the crossing's full flag loses its one-entry lead
-mkdir -p "$out/plant"
-sed 's/\.FULL_AHEAD(1)/.FULL_AHEAD(0)/' rtl/engine/comb_tap.sv > "$out/plant/comb_tap.sv"
-if cmp -s rtl/engine/comb_tap.sv "$out/plant/comb_tap.sv"; then
-    echo "FAIL  plant (FULL_AHEAD(1) not found in comb_tap.sv)"; exit 1
-fi
-engine=($(ls rtl/engine/*.sv | grep -v '/comb_tap\.sv$') "$out/plant/comb_tap.sv")
-build tap24_plant tb_comb_tap -GL=24
+# The planted faults and the bad input test the testbench, not the design.
+if [ "$design_only" = 0 ]; then
+    # Planted fault: the crossing's full flag loses its one-entry lead
+    mkdir -p "$out/plant"
+    sed 's/\.FULL_AHEAD(1)/.FULL_AHEAD(0)/' rtl/engine/comb_tap.sv > "$out/plant/comb_tap.sv"
+    if cmp -s rtl/engine/comb_tap.sv "$out/plant/comb_tap.sv"; then
+        echo "FAIL  plant (FULL_AHEAD(1) not found in comb_tap.sv)"; exit 1
+    fi
+    engine=($(ls rtl/engine/*.sv | grep -v '/comb_tap\.sv$') "$out/plant/comb_tap.sv")
+    build tap24_plant tb_comb_tap -GL=24
 
-# Planted fault: the early APPLY match misses the record loaded at a window start
-sed "s/assign record_load = boundary && window_start;/assign record_load = 1'b0;/" \
-    rtl/engine/coef_distributor.sv > "$out/plant/coef_distributor.sv"
-if cmp -s rtl/engine/coef_distributor.sv "$out/plant/coef_distributor.sv"; then
-    echo "FAIL  plant (record_load not found in coef_distributor.sv)"; exit 1
-fi
-engine=($(ls rtl/engine/*.sv | grep -v '/coef_distributor\.sv$') "$out/plant/coef_distributor.sv")
-build loop_plant tb_update_loop -GL=24
+    # Planted fault: the early APPLY match misses the record loaded at a window start
+    sed "s/assign record_load = boundary && window_start;/assign record_load = 1'b0;/" \
+        rtl/engine/coef_distributor.sv > "$out/plant/coef_distributor.sv"
+    if cmp -s rtl/engine/coef_distributor.sv "$out/plant/coef_distributor.sv"; then
+        echo "FAIL  plant (record_load not found in coef_distributor.sv)"; exit 1
+    fi
+    engine=($(ls rtl/engine/*.sv | grep -v '/coef_distributor\.sv$') "$out/plant/coef_distributor.sv")
+    build loop_plant tb_update_loop -GL=24
 
-# Planted fault: the following epoch is not advanced by a SYNC_DONE entry
-sed "0,/epoch_following <= status_word\[7:0\] + 8'd1;/s//epoch_following <= status_word[7:0];/" \
-    rtl/engine/update_engine.sv > "$out/plant/update_engine.sv"
-if cmp -s rtl/engine/update_engine.sv "$out/plant/update_engine.sv"; then
-    echo "FAIL  plant (epoch_following not found in update_engine.sv)"; exit 1
+    # Planted fault: the following epoch is not advanced by a SYNC_DONE entry
+    sed "0,/epoch_following <= status_word\[7:0\] + 8'd1;/s//epoch_following <= status_word[7:0];/" \
+        rtl/engine/update_engine.sv > "$out/plant/update_engine.sv"
+    if cmp -s rtl/engine/update_engine.sv "$out/plant/update_engine.sv"; then
+        echo "FAIL  plant (epoch_following not found in update_engine.sv)"; exit 1
+    fi
+    engine=($(ls rtl/engine/*.sv | grep -v '/update_engine\.sv$') "$out/plant/update_engine.sv")
+    build loop_plant_epoch tb_update_loop -GL=24
+    engine=(rtl/engine/*.sv)
 fi
-engine=($(ls rtl/engine/*.sv | grep -v '/update_engine\.sv$') "$out/plant/update_engine.sv")
-build loop_plant_epoch tb_update_loop -GL=24
-engine=(rtl/engine/*.sv)
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -107,6 +117,7 @@ for scenario in $scenarios; do
     check "$scenario" "$out/loop/tb" +dir="$out/loop_$scenario" +scenario="$scenario"
 done
 check loop_plain_80mhz "$out/loop/tb" +dir="$out/loop_plain" +scenario=plain +comb_half=6.25
+[ "$design_only" = 1 ] && exit $status
 
 # ----------------------------------------------------------------------------
 # The checks must fail on a bad input

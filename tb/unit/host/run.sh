@@ -4,6 +4,13 @@
 # ============================================================================
 set -euo pipefail
 
+design_only=0
+case "${1:-}" in
+    "")            ;;
+    --design-only) design_only=1 ;;
+    *)             echo "usage: $0 [--design-only]" >&2; exit 2 ;;
+esac
+
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${BUILD_DIR:-$root/build/link-host}/host
@@ -26,6 +33,11 @@ if simulate design "$root"/rtl/host/*.sv; then
 else
     grep FAIL design/sim.log | head -20
     status=1
+fi
+
+if [ "$design_only" = 1 ]; then
+    [ "$status" -eq 0 ] && echo "PASS host unit test" || echo "FAIL host unit test"
+    exit "$status"
 fi
 
 # Each planted fault must make the testbench fail.

@@ -4,6 +4,13 @@
 # ============================================================================
 set -euo pipefail
 
+design_only=0
+case "${1:-}" in
+    "")            ;;
+    --design-only) design_only=1 ;;
+    *)             echo "usage: $0 [--design-only]" >&2; exit 2 ;;
+esac
+
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${BUILD_DIR:-$root/build/link-host}/link
@@ -42,6 +49,11 @@ for arrive in 476 477; do
     echo "ARRIVE = $arrive: $result (expected $expected)"
     [ "$result" = "$expected" ] || status=1
 done
+
+if [ "$design_only" = 1 ]; then
+    [ "$status" -eq 0 ] && echo "PASS link unit test" || echo "FAIL link unit test"
+    exit "$status"
+fi
 
 # the checker must reject a corrupted word and a shifted frame
 echo "--- checker on bad input"

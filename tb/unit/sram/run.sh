@@ -4,6 +4,13 @@
 # ============================================================================
 set -euo pipefail
 
+design_only=0
+case "${1:-}" in
+    "")            ;;
+    --design-only) design_only=1 ;;
+    *)             echo "usage: $0 [--design-only]" >&2; exit 2 ;;
+esac
+
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${BUILD_DIR:-$root/build/sram}/unit
@@ -30,6 +37,11 @@ if simulate design "" "$root"/rtl/sram/*.sv; then
 else
     grep FAIL design/sim.log | head -20
     status=1
+fi
+
+if [ "$design_only" = 1 ]; then
+    [ "$status" -eq 0 ] && echo "PASS sram unit test" || echo "FAIL sram unit test"
+    exit "$status"
 fi
 
 echo "--- bad input"
