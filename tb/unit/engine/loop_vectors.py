@@ -16,27 +16,32 @@ from vectors import hex_line, pack, write_lines  # noqa: E402
 # Each scenario gives its stimulus and what the model expects of it. Windows
 # are numbered from 0; window w ends at E = (w + 1) * 2**P and applies at
 # F = E + 2**(P-2). "dropped" windows never apply, "overrun" ones count an
-# overrun, "cancelled" ones count a cancelled apply, and "restart" is the
-# window after which a dsp reset makes every lane untrained again.
+# overrun, and "restart" is the window after which a dsp reset makes every
+# lane untrained again. "cancelled" lists the frames [first, last) in which
+# each cancelled apply is counted: at the boundary into F for a band cancelled
+# at F, at the alignment for a taken apply whose record it drops, and when it
+# is taken for a late APPLY that matches no record.
 def scenario_table(length, lead):
     e2 = 3 * length
     f2 = e2 + lead
     e3 = 4 * length
+    f3 = e3 + lead
     return {
         "plain": {},
-        "stop": {"stop": (e2 + 10, e2 + 20), "dropped": {2, 3}, "cancelled": 1},
+        "stop": {"stop": (e2 + 10, e2 + 20), "dropped": {2, 3}, "cancelled": [(f2 - 1, f2 + 1)]},
         "reset_mid_update": {"comb_reset": 32 * (e2 + 10), "dropped": {2, 3}},
         "test_flip_in_open_window": {"flips": [(length + 100, 0, 1 << 1, True),
                                                (length + 120, 0, 1 << 2, False)]},
         "test_flip_at_target_frame": {"flips": [(e3 + lead, 0, 1 << 9, False)]},
         # the late APPLY meets the record of the next window, so it is cancelled, not overrun
         "test_flip_while_window_held": {"stall": (e2, e3 + 5), "flips": [(e3 + 2, 0, 1 << 0, True)],
-                                        "dropped": {2}, "cancelled": 1},
+                                        "dropped": {2}, "cancelled": [(e3 + 5, f3)]},
         "test_comb_reset_after_target_frame": {"comb_reset": 32 * (f2 - 1) + 18, "dropped": {3}},
         "test_comb_reset_before_target_frame": {"comb_reset": 32 * (e2 + 45), "dropped": {2, 3}},
         "test_comb_reset_mid_write": {"comb_reset_on_write": e2, "dropped": {2, 3}},
         "test_dsp_reset_mid_window": {"dsp_reset": 32 * (e2 + 45), "dropped": {2, 3}, "restart": 3},
-        "test_realign_with_apply_taken": {"realign": e2 + 45, "dropped": {2, 3}, "cancelled": 1},
+        "test_realign_with_apply_taken": {"realign": e2 + 45, "dropped": {2, 3},
+                                          "cancelled": [(e2 + 45, e2 + 46)]},
         "test_late_apply": {"stall": (e2, f2 + 10), "dropped": {2}, "overruns": 1},
     }
 
@@ -152,6 +157,9 @@ def main(argv):
     write_lines(os.path.join(out, "loop_applies.hex"),
                 [hex_line(pack([(a["mask"][0], 32), (a["mask"][1], 32), (a["frame"], 32), (len(g), 16)])[0], 112)
                  for a, g in zip(applies, groups)])
+    write_lines(os.path.join(out, "loop_cancels.hex"),
+                [hex_line(pack([(first, 32), (last, 32)])[0], 64) for first, last in spec.get("cancelled", [])]
+                + [hex_line(0, 64)])
     write_lines(os.path.join(out, "loop_flips.hex"),
                 [hex_line(pack([(mask, 32), (band, 1), (frame, 32)])[0], 65) for frame, band, mask in flips]
                 + [hex_line(0, 65)])
@@ -164,7 +172,7 @@ def main(argv):
     config += [registers[loop.TONE_OFFSET + t] for t in range(4)]
     config += [registers[loop.FIT_WEIGHT + t] for t in range(4)]
     config += [registers[loop.CENTER_WEIGHT + t] for t in range(4)]
-    config += [stop[0] & 0xFFFFFFFF, stop[1] & 0xFFFFFFFF, spec.get("cancelled", 0), spec.get("overruns", 0),
+    config += [stop[0] & 0xFFFFFFFF, stop[1] & 0xFFFFFFFF, len(spec.get("cancelled", [])), spec.get("overruns", 0),
                spec.get("dsp_reset", -1) & 0xFFFFFFFF, spec.get("comb_reset_on_write", -1) & 0xFFFFFFFF,
                spec.get("realign", -1) & 0xFFFFFFFF, stall[0] & 0xFFFFFFFF, stall[1] & 0xFFFFFFFF, after_restart]
     write_lines(os.path.join(out, "loop_config.hex"), ["%08x" % v for v in config])

@@ -30,6 +30,7 @@ module tb_update_loop #(
     logic [44:0]  expect_writes [4096];
     logic [111:0] expect_applies [64];
     logic [64:0]  flips [8];
+    logic [63:0]  cancel_frames [8];
     logic [31:0]  config_words [32];
     int           period, frames, write_count, apply_count, reset_cycle, flip_count;
 
@@ -39,6 +40,7 @@ module tb_update_loop #(
         $readmemh({directory, "/loop_writes.hex"}, expect_writes);
         $readmemh({directory, "/loop_applies.hex"}, expect_applies);
         $readmemh({directory, "/loop_flips.hex"}, flips);
+        $readmemh({directory, "/loop_cancels.hex"}, cancel_frames);
         $readmemh({directory, "/loop_config.hex"}, config_words);
         period      = config_words[0];
         frames      = config_words[2];
@@ -209,6 +211,7 @@ module tb_update_loop #(
     int          applies_seen = 0;
     int          last_write_cycle = 0;
     int          worst_margin = 1 << 30;
+    int          cancels_seen = 0;
 
     // cycles in which a protocol FIFO is full
     int coefficient_full_cycles = 0;
@@ -341,6 +344,18 @@ module tb_update_loop #(
             $display("FAIL  overrun at cycle %0d", cycle);
             errors++;
         end
+        // an overrun raises EVENT[7] with EVENT[3], and a cancel alone
+        if (event_cancel && !event_overrun) begin
+            $display("cancel %0d in frame %0d", cancels_seen, xb_frame);
+            if (cancels_seen >= int'(config_words[23]) || xb_frame < cancel_frames[cancels_seen][31:0]
+                || xb_frame >= cancel_frames[cancels_seen][63:32]) begin
+                $display("FAIL  cancel %0d in frame %0d, expected %0d in frames [%0d, %0d)", cancels_seen,
+                         xb_frame, config_words[23], cancel_frames[cancels_seen][31:0],
+                         cancel_frames[cancels_seen][63:32]);
+                errors++;
+            end
+            cancels_seen <= cancels_seen + 1;
+        end
         if (loop_fault) begin
             $display("FAIL  loop fault at cycle %0d", cycle);
             errors++;
@@ -416,6 +431,10 @@ module tb_update_loop #(
         end
         if (epoch != 8'(config_words[30]) || epoch_status[31:16] != 16'(config_words[30])) begin
             $display("FAIL  epoch %0d, applies %0d, expected %0d", epoch, epoch_status[31:16], config_words[30]);
+            errors++;
+        end
+        if (cancels_seen != int'(config_words[23])) begin
+            $display("FAIL  %0d cancel events seen, %0d expected", cancels_seen, config_words[23]);
             errors++;
         end
         if (apply_errors != {16'(config_words[23]), 16'(config_words[24])}) begin
