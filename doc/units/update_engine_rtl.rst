@@ -673,8 +673,12 @@ Test                                    Content
                                         the crossing (section 2.3), so the FIFO fills
 ``plain``, ``plain_80mhz``              whole loop, seven windows at ``P = 8``: every
                                         ``WRITE`` and every apply frame and mask equal to
-                                        ``UpdateLoop``, ``EPOCH``, ``APPLY_ERRORS``
+                                        ``UpdateLoop``, ``EPOCH``, ``APPLY_ERRORS``, and
+                                        each cancel event in the frames of its rule
 ``stop``                                ``TRAIN_ENABLE`` low in ``[E, F)``: apply cancelled
+``band_bad``                            band 0's bin stream bad in ``[E + 10, E + 20)`` of
+                                        window 2: band 0 cancelled at ``F`` with band 1
+                                        applied, and band 0 not good in window 3
 ``reset_mid_update``                    comb reset ten frames after a window end
 ``test_*``                              the nine directed cases of the update protocol
                                         document, section 10

@@ -20,7 +20,10 @@ from vectors import hex_line, pack, write_lines  # noqa: E402
 # lane untrained again. "cancelled" lists the frames [first, last) in which
 # each cancelled apply is counted: at the boundary into F for a band cancelled
 # at F, at the alignment for a taken apply whose record it drops, and when it
-# is taken for a late APPLY that matches no record.
+# is taken for a late APPLY that matches no record. "band_bad" marks the bin
+# stream of one band bad in frames [first, last), which makes the band not
+# good in a window [S, E) that it meets and cancels the band at F when it
+# meets [E, F).
 def scenario_table(length, lead):
     e2 = 3 * length
     f2 = e2 + lead
@@ -43,6 +46,7 @@ def scenario_table(length, lead):
         "test_realign_with_apply_taken": {"realign": e2 + 45, "dropped": {2, 3},
                                           "cancelled": [(e2 + 45, e2 + 46)]},
         "test_late_apply": {"stall": (e2, f2 + 10), "dropped": {2}, "overruns": 1},
+        "band_bad": {"band_bad": (0, e2 + 10, e2 + 20)},
     }
 
 
@@ -111,6 +115,11 @@ def main(argv):
     flips = [(frame, band, mask) for frame, band, mask, _ in spec.get("flips", [])]
     skips = [(frame, band, mask) for frame, band, mask, skip in spec.get("flips", []) if skip]
     dropped = spec.get("dropped", set())
+    band_bad = spec.get("band_bad", (-1, -1, -1))
+    cancels = list(spec.get("cancelled", []))
+
+    def bad_between(band, first, last):
+        return band == band_bad[0] and band_bad[1] < last and first < band_bad[2]
 
     def lanes_of(events, first, last):
         lanes_out = np.zeros(channels, dtype=bool)
@@ -132,7 +141,11 @@ def main(argv):
         if "restart" in spec and w == spec["restart"] + 1:
             model = loop.UpdateLoop(lanes, period, registers)
             history = []
-        state = {"bin": bins, "enabled": enabled, "untrained": untrained_after(history, flips, end, lanes,
+        trained = enabled.copy()
+        for band in range(2):
+            if bad_between(band, start, end):
+                trained[band * lanes:(band + 1) * lanes] = False
+        state = {"bin": bins, "enabled": trained, "untrained": untrained_after(history, flips, end, lanes,
                                                                                channels)}
         window_writes, apply = model.end_of_window(w, e_i[:, start:end], e_q[:, start:end], state)
         if apply is None:
@@ -145,6 +158,11 @@ def main(argv):
         cancelled = lanes_of(flips, start, target)
         mask = [apply["mask"][band] & ~sum(1 << slot for slot in range(lanes) if cancelled[band * lanes + slot])
                 for band in range(2)]
+        for band in range(2):
+            if bad_between(band, end, target):
+                if mask[band]:
+                    cancels.append((target - 1, target + 1))
+                mask[band] = 0
         effective = {"frame": target, "mask": mask}
         model.commit(effective, True)
         history.append(effective)
@@ -158,7 +176,7 @@ def main(argv):
                 [hex_line(pack([(a["mask"][0], 32), (a["mask"][1], 32), (a["frame"], 32), (len(g), 16)])[0], 112)
                  for a, g in zip(applies, groups)])
     write_lines(os.path.join(out, "loop_cancels.hex"),
-                [hex_line(pack([(first, 32), (last, 32)])[0], 64) for first, last in spec.get("cancelled", [])]
+                [hex_line(pack([(first, 32), (last, 32)])[0], 64) for first, last in sorted(cancels)]
                 + [hex_line(0, 64)])
     write_lines(os.path.join(out, "loop_flips.hex"),
                 [hex_line(pack([(mask, 32), (band, 1), (frame, 32)])[0], 65) for frame, band, mask in flips]
@@ -172,9 +190,10 @@ def main(argv):
     config += [registers[loop.TONE_OFFSET + t] for t in range(4)]
     config += [registers[loop.FIT_WEIGHT + t] for t in range(4)]
     config += [registers[loop.CENTER_WEIGHT + t] for t in range(4)]
-    config += [stop[0] & 0xFFFFFFFF, stop[1] & 0xFFFFFFFF, len(spec.get("cancelled", [])), spec.get("overruns", 0),
+    config += [stop[0] & 0xFFFFFFFF, stop[1] & 0xFFFFFFFF, len(cancels), spec.get("overruns", 0),
                spec.get("dsp_reset", -1) & 0xFFFFFFFF, spec.get("comb_reset_on_write", -1) & 0xFFFFFFFF,
                spec.get("realign", -1) & 0xFFFFFFFF, stall[0] & 0xFFFFFFFF, stall[1] & 0xFFFFFFFF, after_restart]
+    config += [band_bad[0] & 0xFFFFFFFF, band_bad[1] & 0xFFFFFFFF, band_bad[2] & 0xFFFFFFFF]
     write_lines(os.path.join(out, "loop_config.hex"), ["%08x" % v for v in config])
     return 0
 

@@ -29,7 +29,8 @@ python3 "$here/tap_vectors.py" "$out/tap24" 24 8 || { echo "FAIL  tap vectors"; 
 python3 "$here/tap_vectors.py" "$out/tap26" 26 8 || { echo "FAIL  tap vectors"; exit 1; }
 scenarios="plain stop reset_mid_update test_flip_in_open_window test_flip_at_target_frame
     test_flip_while_window_held test_comb_reset_after_target_frame test_comb_reset_before_target_frame
-    test_comb_reset_mid_write test_dsp_reset_mid_window test_realign_with_apply_taken test_late_apply"
+    test_comb_reset_mid_write test_dsp_reset_mid_window test_realign_with_apply_taken test_late_apply
+    band_bad"
 for scenario in $scenarios; do
     python3 "$here/loop_vectors.py" "$out/loop_$scenario" 24 8 7 "$scenario" \
         || { echo "FAIL  loop vectors $scenario"; exit 1; }

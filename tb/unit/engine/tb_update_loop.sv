@@ -31,7 +31,7 @@ module tb_update_loop #(
     logic [111:0] expect_applies [64];
     logic [64:0]  flips [8];
     logic [63:0]  cancel_frames [8];
-    logic [31:0]  config_words [32];
+    logic [31:0]  config_words [40];
     int           period, frames, write_count, apply_count, reset_cycle, flip_count;
 
     initial begin
@@ -63,6 +63,7 @@ module tb_update_loop #(
     int   cycle = -64;
     logic running = 1'b0;
     logic train_enable, realign, stalled;
+    logic fb0_bad, fb1_bad;
 
     assign train_enable = !(cycle >= 32 * int'(config_words[21]) && cycle < 32 * int'(config_words[22]));
     assign realign      = xb_start && int'(config_words[27]) >= 0 && xb_frame == config_words[27];
@@ -91,6 +92,8 @@ module tb_update_loop #(
         int position;
         fb_valid    = running && cycle + 40 >= 0;
         fb_frame    = 32'((cycle + 40) / 32);
+        fb0_bad     = int'(config_words[31]) == 0 && fb_frame >= config_words[32] && fb_frame < config_words[33];
+        fb1_bad     = int'(config_words[31]) == 1 && fb_frame >= config_words[32] && fb_frame < config_words[33];
         xb_start    = running && cycle >= 0 && cycle % 32 == 0;
         xb_frame    = 32'(cycle / 32);
         xb0_flip    = 1'b0;
@@ -144,10 +147,10 @@ module tb_update_loop #(
         .realign           (realign),
         .fb0_valid         (fb_valid),
         .fb0_frame         (fb_frame),
-        .fb0_bad           (1'b0),
+        .fb0_bad           (fb0_bad),
         .fb1_valid         (fb_valid),
         .fb1_frame         (fb_frame),
-        .fb1_bad           (1'b0),
+        .fb1_bad           (fb1_bad),
         .xb_start          (xb_start),
         .xb_frame          (xb_frame),
         .xb0_flip          (xb0_flip),
