@@ -1170,3 +1170,77 @@ Case               Content
 ``comb_dac``, ``adc_loss`` and ``ref_return``, compares each rate and time
 with its target and fails on a missed target or a missing line. The figures
 of a release are kept in the release run record.
+
+16. Planted Faults in CI
+------------------------
+
+CI plants every fault of ``tests/mutants.tsv`` in a copy of the tree and
+fails unless the row's check fails on it. Each row names a line by its text
+(the anchor) and one operator of ``tools/mutants.py``. A moved line is
+still found by its anchor, and when the line is renamed or rewritten the
+anchor is changed to the new text, so the same fault follows it. ``tools/mutants.py draw`` picks the line and the operator
+at random with a given seed, from the files given, and only adds rows. The
+table is committed before a new row is run.
+
+``tools/mutants.py run`` first runs each distinct check on an unchanged copy
+and stops if one of them fails. It then runs every row in its own copy,
+six at a time by default (``MUTANT_JOBS`` or ``--jobs``), and prints the
+rows in table order with their check times. Each copy has its own
+``build`` folder, and ``BUILD``, ``BUILD_DIR``, ``EXTRA`` and ``MUTATE`` are
+removed from the environment of a check, so two checks never share an
+output. A row in a design file is first elaborated by Verilator with
+warnings allowed. A row that does not elaborate is reported as not
+building and fails the stage, because such a row leaves the table. A check
+that runs past its time limit (30 minutes) is stopped with its simulators
+and also fails the stage, because a time-out is not a catch. The logs are
+kept in ``build/mutants/logs``, and the copy of every row that was not
+caught is kept for inspection.
+
+Every unit has at least one row whose check is its unit testbench. The
+rows below were drawn from the unit's own files with the seed equal to the
+row number, apart from M1 to M4, which were drawn over the whole design.
+
+=============================  ===================================================  =========
+Unit                           Files drawn from                                     Rows
+=============================  ===================================================  =========
+filterbank                     ``rtl/filterbank/*.sv``                              M5, M18
+crossbar                       ``crossbar.sv``                                      M6
+Farrow resampler               ``farrow.sv``, ``farrow_path.sv``,                   M7
+                               ``round_mult.sv``
+equalizer                      ``equalizer.sv``                                     M8
+requantizer                    ``requantizer.sv``                                   M9
+correlator                     ``comb_correlator.sv``, ``comb_tap.sv``              M10
+update engine                  ``update_engine.sv``, ``engine_lane.sv``,            M11
+                               ``engine_cordic.sv``, ``sine_lookup.sv``
+coefficient distributor        ``coef_distributor.sv``                              M12
+SRAM controller and play-out   ``sram_ctrl.sv``, ``comb_playout.sv``,               M13
+                               ``capture_ring.sv``, ``snapshot.sv``
+link framer                    ``link_framer.sv``                                   M1, M14
+capture and alignment          ``adc_capture.sv``, ``align_ctrl.sv``,               M2, M15
+                               ``ddr_input.sv``
+host registers                 ``host_regs.sv``, ``comb_regs.sv``                   M4, M16
+clock monitors                 ``clock_monitor.sv``                                 M17
+constraints                    ``flow/javelina.lpf``                                M3
+=============================  ===================================================  =========
+
+The SRAM, engine, link and host rows from M5 on run their testbench with
+``--design-only``, which leaves out the testbench's own planted faults and
+bad-input checks. Those test the testbench rather than the design, and
+they take most of the SRAM and engine run times.
+
+The crossbar, Farrow resampler, equalizer and requantizer have no
+testbench of their own. They are checked together through ``lane_path`` by
+the lane-path testbench, whose output comparison against the model catches
+their rows. The correlator, update engine and distributor are checked by
+the engine testbench, the clock monitors by the capture testbench.
+
+M5 is equivalent. It makes the branch filter 17 taps long, but no adder
+takes the 17th product and the first 15 line segments are unchanged, so
+the outputs do not change. The filterbank testbench fails it only because
+its ``-Wall`` build rejects the undriven 17th coefficient, and built with
+``-Wno-fatal`` it compares 433 frames with no error. M5 stays listed and
+M18 was drawn for the filterbank. M12 was missed at first, because no
+loop case cancelled one band alone. The ``band_bad`` case of the engine
+testbench and its check of the frame of every cancel event (Comb
+Correlator and Update Engine RTL, section 12) were added, and M12 is now
+caught.
