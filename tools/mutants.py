@@ -212,6 +212,10 @@ def run(args):
     chosen = [row for row in rows if not args.only or row["id"] in args.only]
     if args.only and len(chosen) != len(set(args.only)):
         raise SystemExit(f"mutants: unknown id in {args.only}")
+    if args.jobs < 1:
+        raise SystemExit("mutants: --jobs must be at least 1")
+    if any(in_design(row["file"]) for row in chosen) and not shutil.which("verilator"):
+        raise SystemExit("mutants: verilator is missing, so no row can be elaborated")
     top = ROOT / "build" / "mutants"
     (top / "logs").mkdir(parents=True, exist_ok=True)
     checks = sorted({row["check"] for row in chosen})
