@@ -1209,8 +1209,8 @@ Farrow resampler               ``farrow.sv``, ``farrow_path.sv``,               
                                ``round_mult.sv``
 equalizer                      ``equalizer.sv``                                     M8
 requantizer                    ``requantizer.sv``                                   M9
-correlator                     ``comb_correlator.sv``, ``comb_tap.sv``              M10
-update engine                  ``update_engine.sv``, ``engine_lane.sv``,            M11
+correlator                     ``comb_correlator.sv``, ``comb_tap.sv``              M10, M19
+update engine                  ``update_engine.sv``, ``engine_lane.sv``,            M11, M20
                                ``engine_cordic.sv``, ``sine_lookup.sv``
 coefficient distributor        ``coef_distributor.sv``                              M12
 SRAM controller and play-out   ``sram_ctrl.sv``, ``comb_playout.sv``,               M13
@@ -1239,7 +1239,10 @@ takes the 17th product and the first 15 line segments are unchanged, so
 the outputs do not change. The filterbank testbench fails it only because
 its ``-Wall`` build rejects the undriven 17th coefficient, and built with
 ``-Wno-fatal`` it compares 433 frames with no error. M5 stays listed and
-M18 was drawn for the filterbank. M12 was missed at first, because no
+M18 was drawn for the filterbank. M10 fell in the comb tap and M11 in
+the sine table, which the correlator and the engine lane share, so M19 was
+drawn from ``comb_correlator.sv`` alone and M20 from the engine's other
+three files. M12 was missed at first, because no
 loop case cancelled one band alone. The ``band_bad`` case of the engine
 testbench and its check of the frame of every cancel event (Comb
 Correlator and Update Engine RTL, section 12) were added, and M12 is now
