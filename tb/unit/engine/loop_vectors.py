@@ -18,10 +18,40 @@ from vectors import hex_line, pack, write_lines  # noqa: E402
 # F = E + 2**(P-2). "dropped" windows never apply, "overrun" ones count an
 # overrun, "cancelled" ones count a cancelled apply, and "restart" is the
 # window after which a dsp reset makes every lane untrained again.
-def scenario_table(length, lead):
+# "coef_hold" and "status_hold" hold the reader of a loop FIFO over a range of
+# dsp cycles; a status hold whose end is -1 is released by the testbench a
+# set number of comb cycles after the end marker of the "focus" window.
+def scenario_table(length, lead, lanes):
     e2 = 3 * length
     f2 = e2 + lead
     e3 = 4 * length
+    subset = [[c for c in range(2 * lanes) if c % 3 == s] for s in range(3)]
+
+    def lane(c):
+        return divmod(c, lanes)
+
+    def flip(frame, c, skip=False):
+        band, slot = lane(c)
+        return (frame, band, 1 << slot, skip)
+
+    # five flips on each band in five frames, enough to fill the status FIFO
+    def fill(first, s):
+        bands = [[c for c in subset[s] if c < lanes][:5], [c for c in subset[s] if c >= lanes][:5]]
+        return [flip(first + k, bands[band][k]) for k in range(5) for band in range(2)]
+
+    # window 2 at P = 8: a lane flipped next to its window end, the last row of the subset
+    edge = max(subset[2])
+    after_end = {"flips": [flip(e2 + 1, edge, True)], "status_hold": (32 * e2 + 4, -1), "focus": (2, edge),
+                 "enable": [edge]}
+    before_end = {"flips": [flip(e2 - 1, edge)], "status_hold": (32 * (e2 - 1) - 8, -1), "focus": (2, edge),
+                  "enable": [edge]}
+
+    # P = 10: coefficient FIFO held for 160 frames after the end of window 1,
+    # status FIFO held for 120 frames around the end of window 3
+    held = {"coef_hold": (32 * 2 * length, 32 * (2 * length + 160)),
+            "status_hold": (32 * (e3 - 60), 32 * (e3 + 60)), "flips": fill(e3 - 50, 2)}
+    late = max(subset[1])
+    target = max(subset[2])
     return {
         "plain": {},
         "stop": {"stop": (e2 + 10, e2 + 20), "dropped": {2, 3}, "cancelled": 1},
@@ -38,6 +68,14 @@ def scenario_table(length, lead):
         "test_dsp_reset_mid_window": {"dsp_reset": 32 * (e2 + 45), "dropped": {2, 3}, "restart": 3},
         "test_realign_with_apply_taken": {"realign": e2 + 45, "dropped": {2, 3}, "cancelled": 1},
         "test_late_apply": {"stall": (e2, f2 + 10), "dropped": {2}, "overruns": 1},
+        "edge_after_end": after_end,
+        "edge_after_end_alone": dict(after_end, alone=2),
+        "edge_before_end": before_end,
+        "edge_before_end_alone": dict(before_end, alone=2),
+        "fifo_full": held,
+        "status_full_window_end": dict(held, flips=held["flips"] + [flip(e3 + 10, late)], enable=[late]),
+        "status_full_target": {"status_hold": (32 * (f2 - 60), 32 * (f2 + 40)), "enable": [target],
+                               "flips": fill(f2 - 50, 1) + [flip(f2 - 5, target)]},
     }
 
 
@@ -70,9 +108,17 @@ def main(argv):
     frames = windows * length + lead + 40
     channels = 2 * lanes
 
+    table = scenario_table(length, lead, lanes)
+    if scenario not in table:
+        raise SystemExit("unknown scenario %s" % scenario)
+    spec = table[scenario]
+
     # lane samples: a delayed tone set per lane plus noise, and a few disabled lanes
     bins = rng.integers(0, 32, size=channels)
     enabled = rng.random(channels) > 0.1
+    enabled[spec.get("enable", [])] = True
+    if "alone" in spec:
+        enabled[[c for c in range(channels) if c % 3 == spec["alone"] % 3 and c not in spec["enable"]]] = False
     e_i = rng.integers(-3000, 3000, size=(channels, frames))
     e_q = rng.integers(-3000, 3000, size=(channels, frames))
     e_i[~enabled] = 0
@@ -99,10 +145,6 @@ def main(argv):
         lane_bins.append(hex_line(word, 160))
     write_lines(os.path.join(out, "loop_bins.hex"), lane_bins)
 
-    table = scenario_table(length, lead)
-    if scenario not in table:
-        raise SystemExit("unknown scenario %s" % scenario)
-    spec = table[scenario]
     flips = [(frame, band, mask) for frame, band, mask, _ in spec.get("flips", [])]
     skips = [(frame, band, mask) for frame, band, mask, skip in spec.get("flips", []) if skip]
     dropped = spec.get("dropped", set())
@@ -142,6 +184,8 @@ def main(argv):
                 for band in range(2)]
         effective = {"frame": target, "mask": mask}
         model.commit(effective, True)
+        if mask == [0, 0]:
+            continue
         history.append(effective)
         applies.append(effective)
         groups.append(kept)
@@ -167,6 +211,13 @@ def main(argv):
     config += [stop[0] & 0xFFFFFFFF, stop[1] & 0xFFFFFFFF, spec.get("cancelled", 0), spec.get("overruns", 0),
                spec.get("dsp_reset", -1) & 0xFFFFFFFF, spec.get("comb_reset_on_write", -1) & 0xFFFFFFFF,
                spec.get("realign", -1) & 0xFFFFFFFF, stall[0] & 0xFFFFFFFF, stall[1] & 0xFFFFFFFF, after_restart]
+    coef_hold = spec.get("coef_hold", (-1, -1))
+    status_hold = spec.get("status_hold", (-1, -1))
+    focus = spec.get("focus")
+    config += [coef_hold[0] & 0xFFFFFFFF, coef_hold[1] & 0xFFFFFFFF,
+               status_hold[0] & 0xFFFFFFFF, status_hold[1] & 0xFFFFFFFF,
+               ((focus[0] + 1) * length + lead) if focus else 0xFFFFFFFF,
+               (32 * (focus[1] // lanes) + focus[1] % lanes) if focus else 0]
     write_lines(os.path.join(out, "loop_config.hex"), ["%08x" % v for v in config])
     return 0
 

@@ -25,12 +25,12 @@ module tb_update_loop #(
     // ========================================================================
     // Vectors
     // ========================================================================
-    logic [73:0]  lanes [100000];
+    logic [73:0]  lanes [1 << 18];
     logic [159:0] lane_bins [2];
     logic [44:0]  expect_writes [4096];
     logic [111:0] expect_applies [64];
-    logic [64:0]  flips [8];
-    logic [31:0]  config_words [32];
+    logic [64:0]  flips [32];
+    logic [31:0]  config_words [48];
     int           period, frames, write_count, apply_count, reset_cycle, flip_count;
 
     initial begin
@@ -71,6 +71,55 @@ module tb_update_loop #(
     always @(stalled) begin
         if (stalled) force dut.u_engine.coef_full = 1'b1;
         else         release dut.u_engine.coef_full;
+    end
+
+    // ========================================================================
+    // Held FIFO readers
+    // ========================================================================
+    // The distributor is held off the coefficient FIFO over a range of dsp
+    // cycles. The engine is held off the status FIFO from a dsp cycle until a
+    // later one, or until a set number of comb cycles after the correlator
+    // took the next end marker (+release).
+    logic coefficient_held;
+    logic status_held = 1'b0;
+    logic status_hold_done = 1'b0;
+    int   release_after = -1;
+    int   marker_cycles = -1;
+
+    initial if (!$value$plusargs("release=%d", release_after)) release_after = -1;
+
+    assign coefficient_held = int'(config_words[31]) >= 0 && cycle >= int'(config_words[31])
+                              && cycle < int'(config_words[32]);
+
+    always @(coefficient_held) begin
+        if (coefficient_held) force dut.u_distributor.entry_empty = 1'b1;
+        else                  release dut.u_distributor.entry_empty;
+    end
+
+    always_ff @(posedge clk_comb) begin
+        if (status_held && (marker_cycles >= 0 || dut.tap_pop && !dut.tap_empty && dut.tap_data[73]))
+            marker_cycles <= marker_cycles + 1;
+        if (!status_held && !status_hold_done && int'(config_words[33]) >= 0 && running
+            && cycle >= int'(config_words[33])) begin
+            status_held <= 1'b1;
+        end else if (status_held && (int'(config_words[34]) >= 0 ? cycle >= int'(config_words[34])
+                                                                 : marker_cycles == release_after)) begin
+            status_held      <= 1'b0;
+            status_hold_done <= 1'b1;
+        end
+    end
+
+    always @(status_held) begin
+        if (status_held) force dut.u_engine.status_empty = 1'b1;
+        else             release dut.u_engine.status_empty;
+    end
+
+    initial begin
+        #1;
+        if (int'(config_words[33]) >= 0 && int'(config_words[34]) < 0 && release_after < 0) begin
+            $display("FAIL  %s: status hold without +release", scenario);
+            errors++;
+        end
     end
 
     always_ff @(posedge clk_dsp) if (running) cycle <= cycle + 1;
@@ -210,12 +259,256 @@ module tb_update_loop #(
     int          last_write_cycle = 0;
     int          worst_margin = 1 << 30;
 
-    // cycles in which a protocol FIFO is full
-    int coefficient_full_cycles = 0;
-    int status_full_cycles = 0;
+    // ------------------------------------------------------------------------
+    // Loop FIFO levels and full flags
+    // ------------------------------------------------------------------------
+    // The flags are compared with the level only where no flag is forced.
+    int coefficient_watch_errors, coefficient_full_cycles, coefficient_flag_checks, coefficient_most;
+    int status_watch_errors, status_full_cycles, status_flag_checks, status_most;
 
-    always_ff @(posedge clk_comb) if (dut.u_coefficient_fifo.wr_full) coefficient_full_cycles++;
-    always_ff @(posedge clk_dsp) if (dut.u_status_fifo.wr_full) status_full_cycles++;
+    fifo_watch #(.NAME("coefficient"), .DEPTH_LOG2(4), .LIMIT(15)) u_coefficient_watch (
+        .clk         (clk_comb),
+        .rst         (rst_comb || rst_dsp_comb),
+        .enable      (!stalled),
+        .wr_ptr      (dut.u_coefficient_fifo.wr_ptr),
+        .rd_ptr      (dut.u_coefficient_fifo.rd_ptr),
+        .wr_full     (dut.u_coefficient_fifo.wr_full),
+        .wr_overflow (dut.u_coefficient_fifo.wr_overflow),
+        .errors      (coefficient_watch_errors),
+        .full_cycles (coefficient_full_cycles),
+        .checks      (coefficient_flag_checks),
+        .most        (coefficient_most)
+    );
+
+    fifo_watch #(.NAME("status"), .DEPTH_LOG2(3), .LIMIT(8)) u_status_watch (
+        .clk         (clk_dsp),
+        .rst         (rst_comb || rst_dsp_comb),
+        .enable      (1'b1),
+        .wr_ptr      (dut.u_status_fifo.wr_ptr),
+        .rd_ptr      (dut.u_status_fifo.rd_ptr),
+        .wr_full     (dut.u_status_fifo.wr_full),
+        .wr_overflow (dut.u_status_fifo.wr_overflow),
+        .errors      (status_watch_errors),
+        .full_cycles (status_full_cycles),
+        .checks      (status_flag_checks),
+        .most        (status_most)
+    );
+
+    // ------------------------------------------------------------------------
+    // Entries across the loop FIFOs
+    // ------------------------------------------------------------------------
+    // Every coefficient entry that the engine forms reaches the distributor
+    // once and in order, and so does every status entry the other way.
+    logic [47:0] coefficient_queue [$];
+    logic [39:0] status_queue [$];
+    int          coefficient_passed = 0;
+    int          status_passed = 0;
+    int          sends_while_full = 0;
+
+    always_ff @(posedge clk_comb) begin
+        if (rst_comb || rst_dsp_comb) begin
+            coefficient_queue.delete();
+        end else if (dut.u_engine.send) begin
+            coefficient_queue.push_back(dut.u_engine.send_entry);
+        end
+    end
+
+    always_ff @(posedge clk_dsp) begin
+        if (rst_comb || rst_dsp_comb) begin
+            coefficient_queue.delete();
+        end else if (dut.u_coefficient_fifo.rd_en && !dut.u_coefficient_fifo.rd_empty) begin
+            if (coefficient_queue.size() == 0 || coefficient_queue[0] !== dut.u_coefficient_fifo.rd_data) begin
+                if (errors < 10)
+                    $display("FAIL  coefficient entry %h taken at cycle %0d, expected %h", dut.u_coefficient_fifo.rd_data,
+                             cycle, coefficient_queue.size() == 0 ? 48'hx : coefficient_queue[0]);
+                errors++;
+            end
+            if (coefficient_queue.size() > 0) void'(coefficient_queue.pop_front());
+            coefficient_passed++;
+        end
+    end
+
+    always_ff @(posedge clk_dsp) begin
+        if (rst_comb || rst_dsp_comb) begin
+            status_queue.delete();
+        end else begin
+            if (dut.u_distributor.status_write) status_queue.push_back(dut.u_distributor.status_entry);
+            if (dut.u_distributor.status_write && dut.u_distributor.status_full) begin
+                $display("FAIL  status entry sent into a full status FIFO at cycle %0d", cycle);
+                errors++;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_comb) begin
+        if (rst_comb || rst_dsp_comb) begin
+            status_queue.delete();
+        end else if (dut.u_status_fifo.rd_en && !dut.u_status_fifo.rd_empty) begin
+            if (status_queue.size() == 0 || status_queue[0] !== dut.u_status_fifo.rd_data) begin
+                if (errors < 10)
+                    $display("FAIL  status entry %h taken at cycle %0d, expected %h", dut.u_status_fifo.rd_data, cycle,
+                             status_queue.size() == 0 ? 40'hx : status_queue[0]);
+                errors++;
+            end
+            if (status_queue.size() > 0) void'(status_queue.pop_front());
+            status_passed++;
+        end
+    end
+
+    // The engine stalls behind a full coefficient FIFO with at most its
+    // output and spare registers loaded.
+    always_ff @(posedge clk_comb) begin
+        if (!dut.u_coefficient_fifo.wr_full || stalled) begin
+            sends_while_full <= 0;
+        end else if (dut.u_engine.send) begin
+            if (sends_while_full >= 2) begin
+                $display("FAIL  engine formed a third entry behind a full coefficient FIFO at cycle %0d", cycle);
+                errors++;
+            end
+            sends_while_full <= sends_while_full + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Status entries in the order in which they arose
+    // ------------------------------------------------------------------------
+    // A flip arises at its frame start, and a WINDOW_END or an OUTCOME when
+    // the distributor decides it. The lanes of one UNTRAINED entry may come
+    // from several flips.
+    int          flip_cycle [64];
+    logic [63:0] flip_waiting = '0;
+    int          other_arise = -(1 << 30);
+    int          arise [2];
+    logic [1:0]  waiting = '0;
+    logic [1:0]  pending_last = '0;
+    string       kind_name [2] = '{"WINDOW_END", "OUTCOME"};
+
+    always_ff @(posedge clk_dsp) begin
+        logic [39:0] word;
+        logic [1:0]  pending;
+        int          kind;
+        word    = dut.u_distributor.status_entry;
+        kind    = int'(word[39:37]);
+        pending = {dut.u_distributor.outcome_pending, dut.u_distributor.window_pending};
+        pending_last <= pending;
+        if (rst_dsp_comb) begin
+            flip_waiting <= '0;
+            waiting      <= '0;
+            other_arise  <= -(1 << 30);
+        end else begin
+            for (int k = 0; k < 2; k++) begin
+                if (pending[k] && !pending_last[k]) begin
+                    waiting[k] <= 1'b1;
+                    arise[k]   <= cycle;
+                end
+            end
+            if (dut.u_distributor.status_write && kind <= 1) begin
+                for (int n = 0; n < 64; n++) begin
+                    if (flip_waiting[n] && flip_cycle[n] < arise[kind]) begin
+                        $display("FAIL  %s arisen at cycle %0d sent before the UNTRAINED of band %0d slot %0d, flipped at frame %0d",
+                                 kind_name[kind], arise[kind], n / 32, n % 32, flip_cycle[n] / 32);
+                        errors++;
+                    end
+                end
+                waiting[kind] <= 1'b0;
+                other_arise   <= arise[kind];
+            end
+            if (dut.u_distributor.status_write && kind == 2) begin
+                for (int n = 0; n < 32; n++) begin
+                    int lane;
+                    lane = 32 * int'(word[32]) + n;
+                    if (word[n]) begin
+                        if (!flip_waiting[lane]) begin
+                            $display("FAIL  UNTRAINED of band %0d slot %0d without a flip at cycle %0d", word[32], n, cycle);
+                            errors++;
+                        end else begin
+                            if (flip_cycle[lane] < other_arise) begin
+                                $display("FAIL  UNTRAINED of band %0d slot %0d, flipped at frame %0d, sent after an entry arisen at cycle %0d",
+                                         word[32], n, flip_cycle[lane] / 32, other_arise);
+                                errors++;
+                            end
+                            for (int k = 0; k < 2; k++) begin
+                                if (waiting[k] && arise[k] < flip_cycle[lane]) begin
+                                    $display("FAIL  UNTRAINED of band %0d slot %0d, flipped at frame %0d, sent before the %s arisen at cycle %0d",
+                                             word[32], n, flip_cycle[lane] / 32, kind_name[k], arise[k]);
+                                    errors++;
+                                end
+                            end
+                        end
+                        flip_waiting[lane] <= 1'b0;
+                    end
+                end
+            end
+            for (int n = 0; n < 64; n++) begin
+                if (n < 32 ? xb0_flip && xb0_changed[n] : xb1_flip && xb1_changed[n - 32]) begin
+                    flip_waiting[n] <= 1'b1;
+                    flip_cycle[n]   <= cycle;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lane ownership
+    // ------------------------------------------------------------------------
+    // Once no status entry is waiting or in flight, the engine's bank and
+    // restart bits of every lane equal the distributor's bank and untrained
+    // bits.
+    int   ownership_quiet = 0;
+    int   ownership_checks = 0;
+    logic ownership_differs = 1'b0;
+
+    always_ff @(posedge clk_comb) begin
+        if (rst_comb || rst_dsp_comb || dut.u_engine.take || !dut.u_engine.synced
+            || dut.u_status_fifo.wr_ptr != dut.u_status_fifo.rd_ptr || dut.status_write_held
+            || dut.u_distributor.sync_pending || dut.u_distributor.outcome_pending
+            || dut.u_distributor.untrained_pending != '0 || dut.u_distributor.window_pending) begin
+            ownership_quiet <= 0;
+        end else begin
+            ownership_quiet <= ownership_quiet + 1;
+            if (ownership_quiet >= 4) begin
+                ownership_checks  <= ownership_checks + 1;
+                ownership_differs <= dut.u_engine.lane_bank !== dut.u_distributor.bank
+                    || dut.u_engine.lane_restart !== (dut.u_distributor.untrained & ~dut.u_distributor.untrained_clear);
+                if (!ownership_differs && (dut.u_engine.lane_bank !== dut.u_distributor.bank
+                    || dut.u_engine.lane_restart !== (dut.u_distributor.untrained & ~dut.u_distributor.untrained_clear))) begin
+                    $display("FAIL  engine lane bits differ from the distributor at cycle %0d: bank %h and %h, untrained %h and %h",
+                             cycle, dut.u_engine.lane_bank, dut.u_distributor.bank, dut.u_engine.lane_restart,
+                             dut.u_distributor.untrained & ~dut.u_distributor.untrained_clear);
+                    errors++;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Events next to the decision of the focus window
+    // ------------------------------------------------------------------------
+    int          comb_count = 0;
+    int          done_at = -1, entry_at = -1, decision_at = -1, untrained_at = -1;
+    logic [31:0] focus_target;
+    int          focus_band, focus_slot;
+
+    assign focus_target = config_words[35];
+    assign focus_band   = int'(config_words[36]) / 32;
+    assign focus_slot   = int'(config_words[36]) % 32;
+
+    always_ff @(posedge clk_comb) begin
+        comb_count <= comb_count + 1;
+        if (int'(focus_target) >= 0) begin
+            if (done_at < 0 && dut.u_correlator.window_done
+                && dut.u_correlator.window_frame == 16'(focus_target - 32'(1 << (period - 2)) - 1))
+                done_at <= comb_count;
+            if (entry_at < 0 && dut.u_engine.take_window && dut.u_engine.status_word[31:0] == focus_target)
+                entry_at <= comb_count;
+            if (decision_at < 0 && dut.u_engine.front_state == 3'd1 && dut.u_engine.window_ready
+                && dut.u_engine.front_target == focus_target)
+                decision_at <= comb_count;
+            if (untrained_at < 0 && dut.u_engine.take_untrained && int'(dut.u_engine.status_word[32]) == focus_band
+                && dut.u_engine.status_word[focus_slot])
+                untrained_at <= comb_count;
+        end
+    end
 
     // registered boundary flag against its counter
     always_ff @(posedge clk_dsp) begin
@@ -422,9 +715,41 @@ module tb_update_loop #(
             $display("FAIL  APPLY_ERRORS %h", apply_errors);
             errors++;
         end
+        errors += coefficient_watch_errors + status_watch_errors;
+        if (int'(config_words[5]) < 0 && int'(config_words[25]) < 0 && int'(config_words[26]) < 0
+            && int'(config_words[27]) < 0 && flip_waiting != '0) begin
+            $display("FAIL  flips never reported by UNTRAINED: %h", flip_waiting);
+            errors++;
+        end
+        if (int'(config_words[31]) >= 0 && (coefficient_full_cycles < 1000 || coefficient_flag_checks < 1000)) begin
+            $display("FAIL  coefficient FIFO full for %0d cycles, flag checked in %0d", coefficient_full_cycles,
+                     coefficient_flag_checks);
+            errors++;
+        end
+        if (int'(config_words[34]) >= 0 && (status_full_cycles < 1000 || status_flag_checks < 1000)) begin
+            $display("FAIL  status FIFO full for %0d cycles, flag checked in %0d", status_full_cycles,
+                     status_flag_checks);
+            errors++;
+        end
+        if (int'(focus_target) >= 0) begin
+            $display("timing  untrained-decision %0d  untrained-window_done %0d  window_entry-window_done %0d  window_entry-decision %0d",
+                     untrained_at - decision_at, untrained_at - done_at, entry_at - done_at, entry_at - decision_at);
+            if (done_at < 0 || entry_at < 0 || decision_at < 0 || untrained_at < 0) begin
+                $display("FAIL  focus window events not all seen: %0d %0d %0d %0d", done_at, entry_at, decision_at,
+                         untrained_at);
+                errors++;
+            end
+        end
         $display("loop %s: %0d applies, %0d writes, windows %h, least margin %0d dsp cycles before F, coefficient and status FIFOs full for %0d and %0d cycles",
                  scenario, applies_seen, seen_count, windows, worst_margin, coefficient_full_cycles,
                  status_full_cycles);
+        $display("fifos %s: at most %0d and %0d entries, %0d and %0d entries passed, flags checked in %0d and %0d cycles, lane bits in %0d",
+                 scenario, coefficient_most, status_most, coefficient_passed, status_passed, coefficient_flag_checks,
+                 status_flag_checks, ownership_checks);
+        if (ownership_checks == 0) begin
+            $display("FAIL  lane bits never compared");
+            errors++;
+        end
         if (errors == 0 && applies_seen > 0) $display("PASS  %s", scenario);
         else                                 $display("FAIL  %s: %0d errors", scenario, errors);
         $finish;
@@ -434,6 +759,72 @@ module tb_update_loop #(
         #30ms;
         $display("FAIL  %s: time-out", scenario);
         $finish;
+    end
+
+endmodule
+
+// ============================================================================
+// Level and full flag of one loop FIFO
+// ============================================================================
+// The flag must equal level >= DEPTH - 1 once the read pointer has held
+// still long enough to cross, because FULL_AHEAD = 1 raises it an entry early.
+module fifo_watch #(
+    parameter string NAME       = "",
+    parameter int    DEPTH_LOG2 = 4,
+    parameter int    LIMIT      = 16
+) (
+    input  logic                clk,
+    input  logic                rst,
+    input  logic                enable,
+    input  logic [DEPTH_LOG2:0] wr_ptr,
+    input  logic [DEPTH_LOG2:0] rd_ptr,
+    input  logic                wr_full,
+    input  logic                wr_overflow,
+    output int                  errors,
+    output int                  full_cycles,
+    output int                  checks,
+    output int                  most
+);
+
+    localparam int DEPTH = 1 << DEPTH_LOG2;
+
+    logic [DEPTH_LOG2:0] level, rd_last;
+    int                  steady;
+
+    assign level = wr_ptr - rd_ptr;
+
+    initial begin
+        errors      = 0;
+        full_cycles = 0;
+        checks      = 0;
+        most        = 0;
+        steady      = 0;
+    end
+
+    always_ff @(posedge clk) begin
+        rd_last <= rd_ptr;
+        steady  <= rst || !enable || rd_ptr != rd_last ? 0 : steady + 1;
+        if (!rst) begin
+            if (int'(level) > most) most <= int'(level);
+            if (int'(level) > LIMIT) begin
+                if (errors < 5) $display("FAIL  %s FIFO holds %0d entries, more than %0d", NAME, level, LIMIT);
+                errors <= errors + 1;
+            end
+            if (wr_overflow) begin
+                if (errors < 5) $display("FAIL  %s FIFO refused a write", NAME);
+                errors <= errors + 1;
+            end
+            if (wr_full && enable) full_cycles <= full_cycles + 1;
+            if (steady >= 4 && rd_ptr == rd_last) begin
+                checks <= checks + 1;
+                if (wr_full !== (int'(level) >= DEPTH - 1)) begin
+                    if (errors < 5)
+                        $display("FAIL  %s FIFO full flag %b at %0d entries, full expected from %0d (%0t)", NAME, wr_full,
+                                 level, DEPTH - 1, $time);
+                    errors <= errors + 1;
+                end
+            end
+        end
     end
 
 endmodule
