@@ -415,7 +415,29 @@ built with ``FULL_AHEAD = 1`` for that register, so it reports full at
 seven entries instead of eight. The coefficient FIFO is built with
 ``FULL_AHEAD = 1`` too, so that its full flag reaches the engine's output
 and spare registers from a register. It reports full at 15 entries instead
-of 16. No test fills either FIFO.
+of 16.
+
+Neither FIFO fills in operation, because both readers take an entry in
+every cycle. A reader that is held anyway must cost time only, never an
+entry. The table below gives the behaviour of each FIFO held full.
+
+====================  ===========  ===========  ============================================
+FIFO                  Full flag    Most held    Writer while the flag is set
+====================  ===========  ===========  ============================================
+coefficient entries   15 entries   15           writes nothing, the engine stalls with at
+                                                most its output and spare registers loaded
+status entries        7 entries    8            sends nothing, the distributor keeps the
+                                                entries that arise and sends them in the
+                                                order in which they arose
+====================  ===========  ===========  ============================================
+
+The eighth status entry is the one already in the register when the flag
+rises. A ``WINDOW_END`` or ``OUTCOME`` entry arises when the distributor
+decides it, and an ``UNTRAINED`` entry at the start of the frame of its
+flip. Consecutive ``UNTRAINED`` entries of one band may be merged into one,
+but no entry may pass another that arose before it, and the frame decisions
+of the distributor never wait for the FIFO. An ``APPLY`` that a stall makes
+late counts an overrun as usual.
 
 ``rst_dsp_comb`` is the dsp-side copy of the comb reset from ``reset_ctrl``,
 asserted with every comb or dsp reset and released three dsp cycles after
@@ -615,7 +637,11 @@ the Verilator testbenches below. A test passes only when it prints its
 ``PASS`` line, no ``FAIL`` line, and a non-zero count of checked items. The
 script then flips one bit of one expected tap word and requires the lane
 test to fail on it, and it runs the stalled tap test on a copy of the tap
-built with ``FULL_AHEAD = 0`` and requires a refused write.
+built with ``FULL_AHEAD = 0`` and requires a refused write. A test listed
+under ``engine`` in ``tests/known_misses.txt`` must fail, and the script
+fails if it passes. ``run.sh fifo`` runs ``fifo_full`` alone, which is the
+check of the planted fault in the full compare of ``cdc_fifo``
+(``tests/mutants.tsv``).
 
 The loop testbench also checks these registers against the logic that they
 replace, in every cycle of every loop test. They are listed below.
@@ -645,6 +671,29 @@ Register                       Must equal
 ``count_zero`` (CORDIC)        ``count == 0``
 ``rot_index_i``, ``_q``        ``index_d3``
 =============================  ===============================================
+
+Every loop test also checks both protocol FIFOs and the entries that
+cross them, as listed below.
+
+======================  ==========================================================
+Check                   Rule
+======================  ==========================================================
+FIFO full flags         equal to a level of at least 15 (coefficient) or 7
+                        (status) entries, counted from the binary pointers,
+                        whenever the read pointer has held still for four write
+                        cycles
+FIFO levels             at most 15 and 8 entries, no write refused
+Entries                 every coefficient entry formed by the engine reaches the
+                        distributor once and in order, and every status entry sent
+                        by the distributor reaches the engine once and in order
+Engine stall            at most two entries formed while the coefficient FIFO
+                        stays full
+Status order            no status entry sent ahead of one that arose before it
+                        (section 7)
+Lane ownership          the engine's ``lane_bank`` and ``lane_restart`` equal the
+                        distributor's bank and untrained bits in every cycle in
+                        which no status entry is waiting or in flight
+======================  ==========================================================
 
 The script builds the plain loop test on a copy of the distributor whose
 early ``APPLY`` compare ignores the record loaded at a window start, and it
@@ -678,12 +727,96 @@ Test                                    Content
 ``reset_mid_update``                    comb reset ten frames after a window end
 ``test_*``                              the nine directed cases of the update protocol
                                         document, section 10
+``fifo_full``                           ``L = 26``, ``P = 10``, six windows: distributor
+                                        held off the coefficient FIFO for 160 frames from
+                                        the end of window 1, engine held off the status
+                                        FIFO for 120 frames around the end of window 3
+                                        with ten flips before that end, so each FIFO stays
+                                        full for thousands of cycles
+``status_full_window_end``              as ``fifo_full``, with a lane of the next subset
+                                        flipped ten frames after the held window end
+``status_full_target``                  status FIFO held for 100 frames around F of
+                                        window 2, with ten flips and a lane of window 2
+                                        flipped five frames before F
+``edge_after_end``, ``edge_late_end``,  ``L = 26``, ``P = 8``: the last lane of window 2's
+``edge_before_end``                     subset flipped one frame after the window end
+                                        (``after``, ``late``) or one frame before it
+                                        (``before``), with the status FIFO held and
+                                        released a set number of comb cycles after the
+                                        end marker, once per release
+``*_alone``                             as above with that lane the only enabled lane of
+                                        the subset, so the flip empties the window
 ======================================  ===================================================
+
+The held FIFO tests must keep each FIFO full for at least 1000 cycles with
+the flag checked in at least 1000 cycles. In ``status_full_window_end`` the
+lane must stay out of window 4, and in ``status_full_target`` the lane must
+be cancelled at F and left out of the engine's commit. Both fail on the
+present RTL and are listed in ``tests/known_misses.txt`` (section 13).
+
+The ``edge_*`` tests hold the engine off the status FIFO from just after
+the ``WINDOW_END`` of window 2 (``after``), or from before it (``late``,
+``before``). The testbench reports the cycles of the ``UNTRAINED`` entry,
+the ``WINDOW_END`` entry and the correlator's window end relative to each
+other and to the decision of ``F_MATCH``, and each family fails unless its
+releases reach the offsets -1, 0 and 1 of each pair below.
+
+=====================  ==================================================
+Family                 Pairs
+=====================  ==================================================
+``edge_after_end``     ``UNTRAINED`` and decision, ``UNTRAINED`` and
+                       window end
+``edge_late_end``      ``WINDOW_END`` and window end, ``UNTRAINED`` and
+                       window end
+``edge_before_end``    ``WINDOW_END`` and window end, ``UNTRAINED`` and
+                       window end
+=====================  ==================================================
+
+The decision comes at least three cycles after both the ``WINDOW_END``
+entry and the correlator's window end, and one status entry is taken per
+cycle, so neither window end can fall one cycle from a decision and an
+``UNTRAINED`` entry never shares a cycle with a ``WINDOW_END``. In every
+case the flipped lane must stay out of the apply of window 2 (no apply at
+all in the ``_alone`` variants) and train from the default state in
+window 5, and every other lane must apply as in the model.
 
 Each ``test_*`` case and the reset cases check that the windows after the
 event continue bit-exactly like the model, which covers a comb reset in the
 middle of an update. The late apply and the held window are
 made by forcing the engine's coefficient FIFO full flag in the testbench,
-so the coefficient and status FIFOs never fill in these tests. The
+so the coefficient and status FIFOs never fill in these tests. The held
+FIFO tests fill them by holding their readers. The
 dsp reset case keeps the timeline running, so it does not exercise the
 global alignment that follows a dsp reset in the chip.
+
+13. Results
+-----------
+
+The held FIFO tests gave the results below in a run of
+``tb/unit/engine/run.sh`` at ``L = 26``. The counts of full cycles are in
+the clock of each FIFO's writer (comb for the coefficient FIFO, dsp for the
+status FIFO).
+
+==========================  ==========================================================
+Test                        Result
+==========================  ==========================================================
+``fifo_full``               pass. Coefficient FIFO full for 4345 comb cycles, status
+                            FIFO for 3428 dsp cycles, at most 15 and 8 entries, every
+                            write and apply as in the model
+``status_full_window_end``  fail. The ``UNTRAINED`` of band 1 slot 23, flipped at
+                            frame 4106, is sent ahead of the ``WINDOW_END`` of frame
+                            4096, which waits behind the full FIFO. The engine then
+                            runs the lane in window 4 and commits it, the distributor
+                            cancels it, and the lane bank bits differ from then on
+``status_full_target``      fail. The ``OUTCOME`` of F = 3328 is sent ahead of the
+                            waiting ``UNTRAINED`` entries of the flips at frames 3282
+                            and 3323, so the engine commits band 1 slot 24, which the
+                            distributor cancelled, and the bank bits of that lane
+                            differ from then on
+==========================  ==========================================================
+
+Both failures come from the distributor keeping one pending entry of each
+kind and sending them by kind (``OUTCOME``, ``UNTRAINED``, ``WINDOW_END``)
+rather than by the order in which they arose. That order is right within one
+frame boundary, which is all that an engine taking an entry in every cycle
+ever sees.

@@ -43,6 +43,8 @@ def scenario_table(length, lead, lanes):
     edge = max(subset[2])
     after_end = {"flips": [flip(e2 + 1, edge, True)], "status_hold": (32 * e2 + 4, -1), "focus": (2, edge),
                  "enable": [edge]}
+    late_end = {"flips": [flip(e2 + 1, edge, True)], "status_hold": (32 * (e2 - 1) + 8, -1), "focus": (2, edge),
+                "enable": [edge]}
     before_end = {"flips": [flip(e2 - 1, edge)], "status_hold": (32 * (e2 - 1) - 8, -1), "focus": (2, edge),
                   "enable": [edge]}
 
@@ -70,6 +72,8 @@ def scenario_table(length, lead, lanes):
         "test_late_apply": {"stall": (e2, f2 + 10), "dropped": {2}, "overruns": 1},
         "edge_after_end": after_end,
         "edge_after_end_alone": dict(after_end, alone=2),
+        "edge_late_end": late_end,
+        "edge_late_end_alone": dict(late_end, alone=2),
         "edge_before_end": before_end,
         "edge_before_end_alone": dict(before_end, alone=2),
         "fifo_full": held,

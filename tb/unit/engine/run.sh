@@ -10,9 +10,72 @@ out=${BUILD_DIR:-$root/build/unit/engine}
 mkdir -p "$out"
 cd "$root"
 
+# "fifo" runs the held loop FIFO test alone, the check of the FIFO flag fault
+group=${1:-all}
+case $group in
+    all | fifo) ;;
+    *) echo "run.sh: unknown group $group" >&2; exit 1 ;;
+esac
+
 for tool in verilator python3; do
     command -v "$tool" >/dev/null || { echo "run.sh: $tool not found" >&2; exit 1; }
 done
+
+# ----------------------------------------------------------------------------
+# Builds and checks
+# ----------------------------------------------------------------------------
+build() {
+    local name=$1 top=$2
+    shift 2
+    verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
+        --top-module "$top" "$@" -Mdir "$out/$name" -o tb \
+        rtl/lib/*.sv "${engine[@]}" "$here/$top.sv" > "$out/$name.build.log" 2>&1 \
+        || { tail -20 "$out/$name.build.log" >&2; echo "FAIL  build $name"; exit 1; }
+}
+
+# A test listed under "engine" in tests/known_misses.txt must fail.
+status=0
+misses=0
+
+check() {
+    local name=$1 binary=$2
+    shift 2
+    local known
+    known=$(awk -v n="$name" '$1 == "engine" && $2 == n' tests/known_misses.txt)
+    if "$binary" "$@" > "$out/$name.log" 2>&1 && grep -q "^PASS  " "$out/$name.log" \
+        && ! grep -q "^FAIL" "$out/$name.log"; then
+        if [ -n "$known" ]; then
+            echo "FAIL  $name passes but is listed as a known miss: update tests/known_misses.txt"
+            status=1
+        else
+            echo "PASS  $name   $(grep -v '^PASS\|^-' "$out/$name.log" | tail -1)"
+        fi
+    elif [ -n "$known" ]; then
+        echo "KNOWN MISS  $name   $(grep -m1 '^FAIL' "$out/$name.log")"
+        misses=$((misses + 1))
+    else
+        echo "FAIL  $name"
+        grep -E "FAIL|Error|error" "$out/$name.log" | head -5
+        status=1
+    fi
+}
+
+engine=(rtl/engine/*.sv)
+
+# Loop FIFOs held full, at P = 10 with 26 lanes
+held="fifo_full status_full_window_end status_full_target"
+[ "$group" = fifo ] && held=fifo_full
+for scenario in $held; do
+    python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 10 6 "$scenario" \
+        || { echo "FAIL  loop vectors $scenario"; exit 1; }
+done
+build loop26 tb_update_loop -GL=26
+for scenario in $held; do
+    check "$scenario" "$out/loop26/tb" +dir="$out/loop26_$scenario" +scenario="$scenario"
+done
+if [ "$group" = fifo ]; then
+    exit $status
+fi
 
 # ----------------------------------------------------------------------------
 # Vectors
@@ -31,16 +94,6 @@ done
 # ----------------------------------------------------------------------------
 # Builds
 # ----------------------------------------------------------------------------
-build() {
-    local name=$1 top=$2
-    shift 2
-    verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
-        --top-module "$top" "$@" -Mdir "$out/$name" -o tb \
-        rtl/lib/*.sv "${engine[@]}" "$here/$top.sv" > "$out/$name.build.log" 2>&1 \
-        || { tail -20 "$out/$name.build.log" >&2; echo "FAIL  build $name"; exit 1; }
-}
-
-engine=(rtl/engine/*.sv)
 build units tb_engine_units
 build tap24 tb_comb_tap -GL=24
 build tap26 tb_comb_tap -GL=26
@@ -77,21 +130,6 @@ engine=(rtl/engine/*.sv)
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-status=0
-
-check() {
-    local name=$1 binary=$2
-    shift 2
-    if "$binary" "$@" > "$out/$name.log" 2>&1 && grep -q "^PASS  " "$out/$name.log" \
-        && ! grep -q "^FAIL" "$out/$name.log"; then
-        echo "PASS  $name   $(grep -v '^PASS\|^-' "$out/$name.log" | tail -1)"
-    else
-        echo "FAIL  $name"
-        grep -E "FAIL|Error|error" "$out/$name.log" | head -5
-        status=1
-    fi
-}
-
 count() {
     python3 -c "import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]])" "$out/vec/counts.json" "$1"
 }
@@ -107,6 +145,44 @@ for scenario in $scenarios; do
     check "$scenario" "$out/loop/tb" +dir="$out/loop_$scenario" +scenario="$scenario"
 done
 check loop_plain_80mhz "$out/loop/tb" +dir="$out/loop_plain" +scenario=plain +comb_half=6.25
+
+# Window 2 at P = 8 with 26 lanes: the status FIFO is released a number of
+# comb cycles after the correlator took the window's end marker, which puts
+# the UNTRAINED entry, the WINDOW_END entry and the correlator's window end
+# next to each other and to the engine's decision. Each family must reach
+# every offset of -1, 0 and 1 that it lists, or it fails.
+edge() {
+    local family=$1 releases=$2
+    shift 2
+    for scenario in "$family" "${family}_alone"; do
+        python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 8 7 "$scenario" \
+            || { echo "FAIL  loop vectors $scenario"; exit 1; }
+        : > "$out/$scenario.timing"
+        for release in $releases; do
+            check "${scenario}_$release" "$out/loop26/tb" +dir="$out/loop26_$scenario" +scenario="$scenario" \
+                +release="$release"
+            grep "^timing" "$out/${scenario}_$release.log" >> "$out/$scenario.timing"
+        done
+        python3 - "$out/$scenario.timing" "$@" <<'PY' || status=1
+import sys
+seen = {}
+for line in open(sys.argv[1]):
+    words = line.split()[1:]
+    for name, value in zip(words[0::2], words[1::2]):
+        seen.setdefault(name, set()).add(int(value))
+name = sys.argv[1].rsplit("/", 1)[1][:-len(".timing")]
+missing = [(pair, offset) for pair in sys.argv[2:] for offset in (-1, 0, 1) if offset not in seen.get(pair, ())]
+if missing:
+    print("FAIL  %s offsets not reached: %s" % (name, ", ".join("%s %+d" % m for m in missing)))
+    sys.exit(1)
+print("PASS  %s offsets %s" % (name, "; ".join("%s %s" % (p, sorted(seen.get(p, ()))) for p in sys.argv[2:])))
+PY
+    done
+}
+
+edge edge_after_end "9 10 11 12 13 14" untrained-decision untrained-window_done
+edge edge_late_end "8 9 10 11" window_entry-window_done untrained-window_done
+edge edge_before_end "8 9 10 11" window_entry-window_done untrained-window_done
 
 # ----------------------------------------------------------------------------
 # The checks must fail on a bad input
@@ -155,4 +231,5 @@ else
     status=1
 fi
 
+echo "run.sh: $misses known misses"
 exit $status

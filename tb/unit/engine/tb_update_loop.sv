@@ -304,6 +304,7 @@ module tb_update_loop #(
     int          coefficient_passed = 0;
     int          status_passed = 0;
     int          sends_while_full = 0;
+    int          most_sends_while_full = 0;
 
     always_ff @(posedge clk_comb) begin
         if (rst_comb || rst_dsp_comb) begin
@@ -366,6 +367,7 @@ module tb_update_loop #(
                 errors++;
             end
             sends_while_full <= sends_while_full + 1;
+            if (sends_while_full + 1 > most_sends_while_full) most_sends_while_full <= sends_while_full + 1;
         end
     end
 
@@ -721,9 +723,10 @@ module tb_update_loop #(
             $display("FAIL  flips never reported by UNTRAINED: %h", flip_waiting);
             errors++;
         end
-        if (int'(config_words[31]) >= 0 && (coefficient_full_cycles < 1000 || coefficient_flag_checks < 1000)) begin
-            $display("FAIL  coefficient FIFO full for %0d cycles, flag checked in %0d", coefficient_full_cycles,
-                     coefficient_flag_checks);
+        if (int'(config_words[31]) >= 0 && (coefficient_full_cycles < 1000 || coefficient_flag_checks < 1000
+                                            || most_sends_while_full == 0)) begin
+            $display("FAIL  coefficient FIFO full for %0d cycles, flag checked in %0d, %0d entries formed behind it",
+                     coefficient_full_cycles, coefficient_flag_checks, most_sends_while_full);
             errors++;
         end
         if (int'(config_words[34]) >= 0 && (status_full_cycles < 1000 || status_flag_checks < 1000)) begin
@@ -743,9 +746,9 @@ module tb_update_loop #(
         $display("loop %s: %0d applies, %0d writes, windows %h, least margin %0d dsp cycles before F, coefficient and status FIFOs full for %0d and %0d cycles",
                  scenario, applies_seen, seen_count, windows, worst_margin, coefficient_full_cycles,
                  status_full_cycles);
-        $display("fifos %s: at most %0d and %0d entries, %0d and %0d entries passed, flags checked in %0d and %0d cycles, lane bits in %0d",
+        $display("fifos %s: at most %0d and %0d entries, %0d and %0d entries passed, flags checked in %0d and %0d cycles, %0d entries formed behind a full FIFO, lane bits in %0d",
                  scenario, coefficient_most, status_most, coefficient_passed, status_passed, coefficient_flag_checks,
-                 status_flag_checks, ownership_checks);
+                 status_flag_checks, most_sends_while_full, ownership_checks);
         if (ownership_checks == 0) begin
             $display("FAIL  lane bits never compared");
             errors++;
@@ -819,8 +822,8 @@ module fifo_watch #(
                 checks <= checks + 1;
                 if (wr_full !== (int'(level) >= DEPTH - 1)) begin
                     if (errors < 5)
-                        $display("FAIL  %s FIFO full flag %b at %0d entries, full expected from %0d (%0t)", NAME, wr_full,
-                                 level, DEPTH - 1, $time);
+                        $display("FAIL  %s FIFO full flag %b at %0d entries at time %0t, full expected from %0d", NAME, wr_full,
+                                 level, $time, DEPTH - 1);
                     errors <= errors + 1;
                 end
             end
