@@ -52,7 +52,7 @@ def scenario_table(length, lead, lanes):
     # status FIFO held for 120 frames around the end of window 3
     held = {"coef_hold": (32 * 2 * length, 32 * (2 * length + 160)),
             "status_hold": (32 * (e3 - 60), 32 * (e3 + 60)), "flips": fill(e3 - 50, 2)}
-    late = max(subset[1])
+    following = max(subset[1])
     target = max(subset[2])
     return {
         "plain": {},
@@ -77,7 +77,8 @@ def scenario_table(length, lead, lanes):
         "edge_before_end": before_end,
         "edge_before_end_alone": dict(before_end, alone=2),
         "fifo_full": held,
-        "status_full_window_end": dict(held, flips=held["flips"] + [flip(e3 + 10, late)], enable=[late]),
+        "status_full_window_end": dict(held, flips=held["flips"] + [flip(e3 + 10, following)],
+                                       enable=[following]),
         "status_full_target": {"status_hold": (32 * (f2 - 60), 32 * (f2 + 40)), "enable": [target],
                                "flips": fill(f2 - 50, 1) + [flip(f2 - 5, target)]},
     }
@@ -188,6 +189,8 @@ def main(argv):
                 for band in range(2)]
         effective = {"frame": target, "mask": mask}
         model.commit(effective, True)
+
+        # every lane cancelled, so nothing flips and no apply is presented
         if mask == [0, 0]:
             continue
         history.append(effective)
