@@ -17,6 +17,7 @@ SETUPHOLD = re.compile(r"\(SETUPHOLD\s+\((?:posedge|negedge)\s+(\S+)\)\s+\((pose
                        + TRIPLE + r"\s+" + TRIPLE + r"\)")
 GLOBAL = re.compile(r"^\\\$gbuf\\\$(.+)/CLKO$")
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK"}
+FALLING = " falling"
 
 
 def value(text):
@@ -49,7 +50,7 @@ def clock_name(net, periods):
 def parse(path, periods):
     arcs = defaultdict(list)
     launches = []
-    checks = []
+    checks = {}
     clock_of = {}
     cell_type = {}
     current = None
@@ -68,6 +69,10 @@ def parse(path, periods):
                 name = clock_name(glob.group(1), periods)
                 if name:
                     clock_of[sink] = name
+                    insertion = max(value(match.group(5)), value(match.group(8)))
+                    if insertion:
+                        raise SystemExit(f"setup_paths: clock {name} reaches {sink} after {insertion:.0f} ps, "
+                                         "and clock insertion delay is not timed")
                 continue
             delay = max(value(match.group(5)), value(match.group(8)))
             arcs[source].append((sink, delay))
@@ -85,23 +90,30 @@ def parse(path, periods):
             continue
         if match := SETUPHOLD.search(line):
             data_pin, edge, clock_pin = match.group(1), match.group(2), match.group(3)
-            # The larger of the two limits is taken, because the order of the
-            # two fields is not trusted.
-            requirement = max(value(match.group(6)), value(match.group(9)))
-            checks.append((f"{current['name']}/{data_pin}", f"{current['name']}/{clock_pin}",
-                           edge, requirement))
+            # Setup is the first field and hold the second, in the SDF order that
+            # nextpnr keeps from the Trellis database. A slice register's hold
+            # field (0.23 to 0.27 ns) is no setup limit.
+            requirement = value(match.group(6))
+            # nextpnr writes one check for each data edge, so an endpoint is
+            # kept once, with the larger limit.
+            key = (f"{current['name']}/{data_pin}", f"{current['name']}/{clock_pin}", edge)
+            checks[key] = max(checks.get(key, requirement), requirement)
     if not cell_type or not launches or not checks or not clock_of:
         raise SystemExit("setup_paths: no cells, launches, checks or global clock loads in the SDF")
     return arcs, launches, checks, clock_of, cell_type
 
 
-def propagate(arcs, launches, clock_of):
-    """Latest arrival per pin and launch clock, with the pin it came from."""
+def propagate(arcs, launches, clock_of, falling_cells=()):
+    """Latest arrival per pin and launch clock edge, with the pin it came from."""
     arrival = defaultdict(dict)
     for clock_pin, out_pin, delay in launches:
         clock = clock_of.get(clock_pin)
         if clock is None:
             continue
+        # The SDF clock-to-output arc carries no edge, so a register launches
+        # on the edge of its own setup checks.
+        if clock_pin.rpartition("/")[0] in falling_cells:
+            clock += FALLING
         if delay > arrival[out_pin].get(clock, (-1.0, None))[0]:
             arrival[out_pin][clock] = (delay, clock_pin)
 
@@ -180,58 +192,66 @@ def main():
     periods = load_periods(args.lpf)
     sources = load_sources(args.netlist) if args.netlist else {}
     arcs, launches, checks, clock_of, cell_type = parse(args.sdf, periods)
-    arrival, loops = propagate(arcs, launches, clock_of)
+    falling_cells = {data_pin.rpartition("/")[0] for data_pin, _, edge in checks if edge == "negedge"}
+    arrival, loops = propagate(arcs, launches, clock_of, falling_cells)
     if loops:
         raise SystemExit(f"setup_paths: {len(loops)} pins on combinational loops, for example {loops[0]}")
 
     results = defaultdict(list)
+    setup_of = {}
     untimed = 0
-    for data_pin, clock_pin, edge, requirement in checks:
+    for (data_pin, clock_pin, edge), requirement in checks.items():
         clock = clock_of.get(clock_pin)
         if clock is None:
             untimed += 1
             continue
         times = arrival.get(data_pin, {})
-        if clock not in times:
-            continue
-        period = periods[clock] if edge == "posedge" else periods[clock] / 2
-        slack = (period - requirement - times[clock][0]) / 1000.0
-        results[clock].append((slack, data_pin))
+        for launch in (clock, clock + FALLING):
+            if launch not in times:
+                continue
+            same_edge = (launch == clock) == (edge == "posedge")
+            period = periods[clock] if same_edge else periods[clock] / 2
+            slack = (period - requirement - times[launch][0]) / 1000.0
+            results[clock].append((slack, data_pin, launch))
+            setup_of[data_pin] = requirement
 
     print(f"setup_paths: {len(checks)} checks, {len(launches)} launch arcs, "
           f"{untimed} checks on cells without a global clock (not timed)")
     for clock in sorted(results):
         rows = sorted(results[clock])
         failing = [row for row in rows if row[0] < args.margin]
-        total = sum(slack for slack, _ in failing if slack < 0)
-        print(f"\n== {clock}  period {periods[clock] / 1000:.3f} ns  endpoints {len(rows)}  "
-              f"below {args.margin:.2f} ns {len(failing)}  worst {rows[0][0]:.3f} ns  total {total:.1f} ns")
-        groups = defaultdict(lambda: [0, 0.0])
+        total = sum(row[0] for row in failing if row[0] < 0)
+        endpoints = len({row[1] for row in rows})
+        below = len({row[1] for row in failing})
+        print(f"\n== {clock}  period {periods[clock] / 1000:.3f} ns  endpoints {endpoints}  "
+              f"below {args.margin:.2f} ns {below}  worst {rows[0][0]:.3f} ns  total {total:.1f} ns")
+        groups = defaultdict(lambda: [0, float("inf")])
         listed = []
-        for slack, pin in failing:
-            path = trace(arrival, pin, clock)
+        for slack, pin, launch in failing:
+            path = trace(arrival, pin, launch)
             start, end = path[0], path[-1]
             key = (place(start, sources, args.depth), place(end, sources, args.depth))
             groups[key][0] += 1
             groups[key][1] = min(groups[key][1], slack)
-            listed.append((slack, path))
+            listed.append((slack, path, launch))
         print("  endpoints  worst_ns  from -> to")
         for key, (count, worst) in sorted(groups.items(), key=lambda item: item[1][1]):
             print(f"  {count:9d} {worst:9.3f}  {key[0]} -> {key[1]}")
         if args.detail:
             shown_groups = defaultdict(int)
             starts = set()
-            for slack, path in listed:
+            for slack, path, launch in listed:
                 key = (place(path[0], sources, args.depth), place(path[-1], sources, args.depth))
                 start = path[0].rpartition("/")[0]
                 if shown_groups[key] >= args.detail or start in starts:
                     continue
                 shown_groups[key] += 1
                 starts.add(start)
-                print(f"  -- {slack:.3f} ns  {key[0]} -> {key[1]}")
+                print(f"  -- {slack:.3f} ns  {key[0]} -> {key[1]}  setup {setup_of[path[-1]] / 1000:.3f} ns"
+                      + (f"  launched{FALLING}" if launch != clock else ""))
                 previous = 0.0
                 for pin in path[1:]:
-                    time = arrival[pin][clock][0]
+                    time = arrival[pin][launch][0]
                     cell = pin.rpartition("/")[0].replace("\\", "")
                     where = sources.get(cell, sources.get(cell.split("$")[0], ""))
                     print(f"     {time / 1000:6.2f} {(time - previous) / 1000:+5.2f}  {where:32s} {pin[-100:]}")
@@ -239,7 +259,7 @@ def main():
         print("  worst paths (slack, cells on the path, start -> end)")
         seen = set()
         shown = 0
-        for slack, path in listed:
+        for slack, path, _ in listed:
             start = path[0].rpartition("/")[0]
             if (start, path[-1]) in seen:
                 continue

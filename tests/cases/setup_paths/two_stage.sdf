@@ -40,14 +40,14 @@
     (CELLTYPE "TRELLIS_FF")
     (INSTANCE u_b.capture_TRELLIS_FF_Q)
     (TIMINGCHECK
-      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (200:200:200))
+      (SETUPHOLD (posedge DI) (posedge CLK) (200:200:200) (0:0:0))
     )
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
     (INSTANCE u_b.near_TRELLIS_FF_Q)
     (TIMINGCHECK
-      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (200:200:200))
+      (SETUPHOLD (posedge DI) (posedge CLK) (200:200:200) (0:0:0))
     )
   )
 )
