@@ -32,11 +32,11 @@ timeout 3600 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
     -l "$out/nextpnr.log" || status=$?
 
 # Figures, also for a failed run
-python3 tools/timing_summary.py --lpf flow/javelina.lpf "$out/nextpnr.log" "$out/report.json" flow/crossings.tsv \
-    > "$out/summary.txt" || status=1
-python3 tools/hold_check.py "$out/javelina.sdf" > "$out/hold.txt" || status=1
 python3 tools/setup_paths.py "$out/javelina.sdf" flow/javelina.lpf --netlist "$netlist" --detail 2 \
     > "$out/setup.txt" || status=1
+python3 tools/timing_summary.py --lpf flow/javelina.lpf --setup "$out/setup.txt" \
+    "$out/nextpnr.log" "$out/report.json" flow/crossings.tsv > "$out/summary.txt" || status=1
+python3 tools/hold_check.py "$out/javelina.sdf" > "$out/hold.txt" || status=1
 cat "$out/summary.txt" "$out/hold.txt"
 grep -E "^== |^ +[0-9]+ +-" "$out/setup.txt" | head -40 || true
 

@@ -9,6 +9,7 @@ from pathlib import Path
 
 FREQ = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 CROSS = re.compile(r"Max delay (posedge|negedge) (\S+)\s+-> (posedge|negedge) (\S+)\s*: ([\d.]+) ns")
+SETUP = re.compile(r"== (\S+)\s+period [\d.]+ ns\s+endpoints \d+\s+below -?[\d.]+ ns \d+\s+worst (-?[\d.]+) ns")
 PLL_ONLY = {"ref_10m"}
 # Clock skew within one global network, an assumed figure shared with the
 # hold check. It is added to every crossing delay before the bound is applied.
@@ -50,6 +51,13 @@ def log_name(name):
     return name
 
 
+def load_setup(path):
+    """Worst slack in ns of each clock in a setup_paths report, and whether it failed."""
+    text = Path(path).read_text()
+    worst = {match.group(1): float(match.group(2)) for match in SETUP.finditer(text)}
+    return worst, "setup_paths: FAIL" in text
+
+
 def load_bounds(path):
     bounds = {}
     for line in Path(path).read_text().splitlines():
@@ -64,11 +72,14 @@ def load_bounds(path):
 
 def main():
     args = sys.argv[1:]
-    lpf = None
-    if len(args) >= 2 and args[0] == "--lpf":
-        lpf, args = args[1], args[2:]
-    if len(args) < 2:
-        raise SystemExit("usage: timing_summary.py [--lpf LPF] NEXTPNR_LOG REPORT_JSON [CROSSING_BOUNDS]")
+    options = {}
+    while len(args) >= 2 and args[0] in ("--lpf", "--setup"):
+        options[args[0]], args = args[1], args[2:]
+    lpf = options.get("--lpf")
+    setup_path = options.get("--setup")
+    if len(args) < 2 or setup_path is None:
+        raise SystemExit("usage: timing_summary.py [--lpf LPF] --setup SETUP_PATHS_REPORT "
+                         "NEXTPNR_LOG REPORT_JSON [CROSSING_BOUNDS]")
     log_path, report_path = Path(args[0]), Path(args[1])
     bound_path = args[2] if len(args) > 2 else None
     failures = []
@@ -81,13 +92,34 @@ def main():
     if not clocks:
         failures.append("log has no clock figures")
 
+    # SDF view
+    # A clock is met only where nextpnr and tools/setup_paths.py both meet it,
+    # until the two views have agreed on every run.
+    setup_worst = {}
+    if not Path(setup_path).exists():
+        failures.append(f"missing SDF setup report {setup_path}")
+    else:
+        setup_worst, setup_failed = load_setup(setup_path)
+        if setup_failed:
+            failures.append(f"SDF setup report {setup_path} reports a failure")
+        if not setup_worst:
+            failures.append(f"SDF setup report {setup_path} has no clock section")
+
     # Clocks
-    print("clock                                     fmax_MHz  target_MHz  margin  result")
+    print("clock                                     fmax_MHz  target_MHz  margin  sdf_slack_ns  result")
     for name, (fmax, status, target) in sorted(clocks.items()):
         margin = fmax / target - 1.0
-        print(f"{name:40s} {fmax:9.2f} {target:11.2f} {margin:+7.1%}  {status}")
+        slack = setup_worst.get(log_name(name))
+        met = status == "PASS" and slack is not None and slack >= 0.0
+        slack_text = f"{slack:12.3f}" if slack is not None else "        none"
+        print(f"{name:40s} {fmax:9.2f} {target:11.2f} {margin:+7.1%}  {slack_text}  {'PASS' if met else 'FAIL'}")
         if status != "PASS":
             failures.append(f"clock {name} at {fmax:.2f} MHz misses {target:.2f} MHz")
+        if slack is None:
+            failures.append(f"clock {name} has no figure in the SDF setup report")
+        elif slack < 0.0:
+            where = ", where nextpnr meets it" if status == "PASS" else ""
+            failures.append(f"clock {name} misses by {-slack:.3f} ns in the SDF setup report{where}")
 
     # Every constrained clock must be in the log. REF_10M only feeds the two
     # PLLs, so nextpnr reports no register domain for it.
@@ -135,7 +167,7 @@ def main():
             print(f"FAIL: {failure}")
         sys.exit(1)
     print()
-    print("timing: every clock met")
+    print("timing: every clock met in nextpnr's log and in the SDF setup report")
 
 
 if __name__ == "__main__":

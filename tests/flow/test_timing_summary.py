@@ -23,7 +23,11 @@ CLOCKS = {
 }
 
 
-def write_run(folder, clocks, crossing_ns=2.0):
+def setup_name(name):
+    return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
+def write_run(folder, clocks, crossing_ns=2.0, setup_slack=None):
     lines = ["Info: Placement", "Info: Max frequency for clock '$glbnet$clk_dsp': 50.00 MHz (FAIL at 100.00 MHz)",
              "Info: Routing"]
     for name, (fmax, target) in clocks.items():
@@ -34,18 +38,26 @@ def write_run(folder, clocks, crossing_ns=2.0):
     log.write_text("\n".join(lines) + "\n")
     report = folder / "report.json"
     report.write_text(json.dumps({"utilization": {"TRELLIS_FF": {"used": 10, "available": 20}}}))
+    setup = folder / "setup.txt"
+    sections = ["setup_paths: 12 checks, 10 launch arcs, 0 checks on cells without a global clock (not timed)"]
+    for name, (fmax, target) in clocks.items():
+        slack = (setup_slack or {}).get(name, 1000 / target - 1000 / fmax)
+        sections.append(f"\n== {setup_name(name)}  period {1000 / target:.3f} ns  endpoints 2  "
+                        f"below 0.00 ns {int(slack < 0)}  worst {slack:.3f} ns  total {min(slack, 0):.1f} ns")
+    setup.write_text("\n".join(sections) + "\n")
     return log, report
 
 
-def run(log, report):
-    return subprocess.run([sys.executable, str(TOOL), "--lpf", str(LPF), str(log), str(report), str(BOUNDS)],
-                          capture_output=True, text=True)
+def run(log, report, setup=None):
+    setup = setup or log.parent / "setup.txt"
+    return subprocess.run([sys.executable, str(TOOL), "--lpf", str(LPF), "--setup", str(setup), str(log),
+                           str(report), str(BOUNDS)], capture_output=True, text=True)
 
 
 def test_every_clock_met_passes(tmp_path):
     result = run(*write_run(tmp_path, CLOCKS))
     assert result.returncode == 0, result.stdout
-    assert "every clock met" in result.stdout
+    assert "every clock met in nextpnr's log and in the SDF setup report" in result.stdout
 
 
 def test_missing_clock_fails(tmp_path):
@@ -84,3 +96,45 @@ def test_unrouted_log_fails(tmp_path):
     result = run(log, report)
     assert result.returncode == 1
     assert "no routing section" in result.stdout
+
+
+# Both views
+def test_clock_missed_in_sdf_view_fails(tmp_path):
+    # nextpnr meets clk_dsp at 100.44 MHz, the SDF view puts it at -0.224 ns.
+    clocks = dict(CLOCKS)
+    clocks["$glbnet$clk_dsp"] = (100.44, 100.0)
+    result = run(*write_run(tmp_path, clocks, setup_slack={"$glbnet$clk_dsp": -0.224}))
+    assert result.returncode == 1
+    assert "clock $glbnet$clk_dsp misses by 0.224 ns in the SDF setup report, where nextpnr meets it" in result.stdout
+    assert "$glbnet$clk_dsp                             100.44      100.00   +0.4%        -0.224  FAIL" in result.stdout
+
+
+def test_clock_missing_from_sdf_view_fails(tmp_path):
+    log, report = write_run(tmp_path, CLOCKS)
+    setup = tmp_path / "setup.txt"
+    setup.write_text("\n".join(line for line in setup.read_text().splitlines() if "== clk_comb " not in line))
+    result = run(log, report)
+    assert result.returncode == 1
+    assert "clock $glbnet$clk_comb has no figure in the SDF setup report" in result.stdout
+
+
+def test_missing_setup_report_fails(tmp_path):
+    log, report = write_run(tmp_path, CLOCKS)
+    result = run(log, report, setup=tmp_path / "none.txt")
+    assert result.returncode == 1
+    assert "missing SDF setup report" in result.stdout
+
+
+def test_failed_setup_report_fails(tmp_path):
+    log, report = write_run(tmp_path, CLOCKS)
+    (tmp_path / "setup.txt").write_text("setup_paths: 0 checks\nsetup_paths: FAIL no timed endpoint\n")
+    result = run(log, report)
+    assert result.returncode == 1
+    assert "has no clock section" in result.stdout
+
+
+def test_setup_report_required():
+    result = subprocess.run([sys.executable, str(TOOL), "--lpf", str(LPF), "log", "report"],
+                            capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "--setup" in result.stderr
