@@ -47,6 +47,7 @@ LVCMOS33 output enable to pad                  2.113-2.542    2.158-2.783    Tre
 ``IDDRX1F`` setup, hold                        0.305, 0.197   0.353, 0.215   Trellis
 ``ODDRX1F`` clock to output                    0.739-0.743    0.861-0.865    Trellis
 Fabric register clock to output                0.329-0.395    0.379-0.460    Trellis
+Fabric register setup (``DI``, ``M``, ``CE``)  0              0              Trellis
 Fabric register hold, reset recovery           0.232, 0.287   0.268, 0.356   Trellis
 PCLK pin to register, primary clock tree       2.0-3.0        2.2-3.3        assumed
 Skew of two PLL clock nets at I/O registers    0.2            0.2            assumed
@@ -95,6 +96,81 @@ Front-end input, PPS, REF_LOS      two-flop synchronizer               ``clk_dsp
 
 The ADC and strobe ``DELAYF`` cells are stepped by the ``DELAY`` registers of
 the interface document. The ``DELAYG`` cells have fixed settings.
+
+1.3 Routed register timing
+--------------------------
+
+The paths between registers inside the device are timed after routing, in
+two views that read the same Trellis figures. nextpnr-ecp5 times the routed
+design itself and gives the worst path of each clock in its log.
+``tools/setup_paths.py`` times every endpoint again from the SDF file that
+nextpnr writes with the routed design. A clock is taken as met only where
+both views meet it (``tools/timing_summary.py``, run by ``flow/pnr.sh``
+after every route), until the two have agreed on every run of a release.
+
+The SDF view applies the rules below, which match the timing model of
+nextpnr-ecp5 0.11.
+
+* A cell or interconnect delay is the maximum of its ``min:typ:max``
+  triple, rise or fall, whichever is larger. nextpnr writes the mean of the
+  minimum and the maximum as the middle figure, so that figure is no corner
+  of the database.
+* The setup requirement is the first field of a ``SETUPHOLD`` check and
+  the hold requirement the second, in the SDF order. nextpnr writes each
+  check once for each data edge, and the endpoint is counted once.
+* The clock insertion delay is zero at the launch and at the capture
+  register. nextpnr-ecp5 gives every net on a global clock network no
+  delay, in its own analysis and in the SDF, so neither view holds clock
+  skew. The tool stops on an SDF whose clock nets carry a delay.
+* A register whose checks are on the falling clock edge launches on that
+  edge, and a path between opposite edges has half a period.
+
+Before the second rule the tool took the larger of the two fields, which
+for a slice register input is its hold figure. On the routed SDFs of run 37
+(``runs/pnr``) it put grade-7 seed 1 and grade-8 seed 4 below their dsp
+clock where nextpnr reported both met. The worst dsp path of each run is
+listed below term by term in ps, from nextpnr's critical path report and
+the SDF entries of the same cells and nets.
+
+==========================================  ============  ============  ==========================
+Term                                        Grade 7       Grade 8       SDF entry
+                                            seed 1        seed 4
+==========================================  ============  ============  ==========================
+Clock insertion, launch and capture         0             0             ``INTERCONNECT`` 0:0:0
+Clock to output                             460           395           ``IOPATH CLK Q``, maximum
+Routing                                     8,204         8,324         ``INTERCONNECT``, maximum
+LUT and carry logic                         1,292         1,080         ``IOPATH``, maximum
+Arrival, both views                         9,956         9,799
+Setup, nextpnr and first field              0             0             ``SETUPHOLD``, ``M`` and
+                                                                        ``DI`` inputs
+Hold, second field                          268           232
+Slack, nextpnr and corrected tool           +44           +201
+Slack, former tool                          -224          -31
+==========================================  ============  ============  ==========================
+
+Every arrival term agrees to the picosecond, and the views differ in the
+setup term alone. The SDF order is the right one for this device model.
+The fields of every check in these SDFs equal the Trellis database entries
+in that order, for example setup 229:292:356 ps and hold 0 on the reset
+input ``LSR`` against setup 0 and hold 215:241:268 ps on ``M`` at grade 7,
+and setup 132 ps and hold 228 ps on the block RAM ``DIB`` inputs. The
+database holds these figures as Lattice Diamond writes them to its own
+SDF. With the first field the tool gives nextpnr's critical path on every
+clock of both runs. On ``qspi_sck`` its worst endpoint is a half-period
+path into the falling-edge output registers, and its worst full-period
+path is the 7.64 ns path that sets nextpnr's figure at grade 7. The endpoints of the grade-7 run are two registers of
+band 0's equalizer (``part_i`` bits on ``M`` inputs), and those of the
+grade-8 run one filterbank register (``filterbank.sv`` line 290, from line
+253) at +0.201 ns and one of band 1's equalizer at +0.229 ns. The former
+tool counted each endpoint twice.
+
+Two limits remain, and they are common to both views. A setup time of
+zero for the slice registers is the database figure, and the ECP5 family
+data sheet was not read (section 1.1). No path timing includes clock skew,
+while the hold check and the crossing check assume 150 ps of it (Javelina
+PFB Clock and Reset Plan, section 2). Only two endpoints of each of these
+runs lie within 0.3 ns of their clock, and the grade-7 pair, at 44 ps,
+would miss with that skew against it.
 
 2. Summary
 ==========
@@ -514,6 +590,10 @@ The items below are unmet or unchecked.
 * Every FPGA figure that is not from the Trellis database is assumed,
   because the ECP5 family data sheet was not consulted. The Trellis figures
   themselves carry no minimum to maximum spread for the I/O registers.
+* Routed register timing holds no clock skew and takes the slice register
+  setup as zero, in nextpnr and in the SDF view alike (section 1.3). The
+  committed grade-7 seed meets dsp by 44 ps, less than the 150 ps of skew
+  that the hold check assumes.
 * The routing between a pin and a fabric register (QSPI, front end,
   ``pps``, ``ref_los``, ``host_irq``) is assumed at 3.0 ns at most. No run
   checks it, because nextpnr does not time pin paths.
