@@ -158,7 +158,8 @@ database holds these figures as Lattice Diamond writes them to its own
 SDF. With the first field the tool gives nextpnr's critical path on every
 clock of both runs. On ``qspi_sck`` its worst endpoint is a half-period
 path into the falling-edge output registers, and its worst full-period
-path is the 7.64 ns path that sets nextpnr's figure at grade 7. The endpoints of the grade-7 run are two registers of
+path is the 7.64 ns path that sets nextpnr's figure at grade 7. At grade 8
+the half-period path itself (3.11 ns) sets it. The endpoints of the grade-7 run are two registers of
 band 0's equalizer (``part_i`` bits on ``M`` inputs), and those of the
 grade-8 run one filterbank register (``filterbank.sv`` line 290, from line
 253) at +0.201 ns and one of band 1's equalizer at +0.229 ns. The former

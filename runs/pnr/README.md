@@ -898,6 +898,45 @@ router2 diverged, overuse 677 wires at iteration 30 and 2,479 at 55, and
 was stopped). Grade-8 seed 4 and grade-7 seed 4 of run 38 diverged and
 were stopped. Release 1.2 keeps the framer of commit `1ea4581`.
 
+## Run 37 timed again: the two timing views
+
+`tools/setup_paths.py` had put two release runs below their dsp clock where
+nextpnr reported them met (run 36). Both runs of run 37 were compared term
+by term, from nextpnr's critical path (`report.json`) and the SDF entries
+of the same cells and nets. Every clock-to-output, LUT, carry and routing
+delay agreed to the picosecond, and the clock nets carry no delay in
+either view. The one difference was the setup term. The tool took the
+larger of the two `SETUPHOLD` fields, and for a slice register input that
+is the hold figure:
+
+    (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (215:241:268))
+    Info:      setup  0.00  9.96 Source g_band[0].u_lane_path.u_equalizer.part_i[0]_TRELLIS_FF_Q_43.M
+
+nextpnr writes setup first and hold second, field for field as the Trellis
+database holds them, so the tool now takes the first field. It also counts
+each endpoint once (nextpnr writes a check for each data edge) and
+launches a register with falling-edge checks on the falling edge. The same
+SDFs, timed again:
+
+| dsp clock, SDF view | Grade 7 seed 1 | Grade 8 seed 4 |
+|---|---|---|
+| former tool | -0.224 ns, 4 endpoints | -0.031 ns, 4 endpoints |
+| corrected tool | +0.044 ns | +0.201 ns |
+| nextpnr | +0.044 ns (100.44 MHz) | +0.201 ns (102.05 MHz) |
+| endpoints below 0.3 ns | 2 (`part_i[0]` of band 0's equalizer) | 2 (`filterbank.sv:290`, band 1's equalizer) |
+
+Every other clock of both runs now agrees with nextpnr's critical path
+too. `flow/pnr.sh` now counts a clock as met only where both views meet
+it. Run on the release's own reports of the former tool, that rule failed
+both runs:
+
+    FAIL: clock $glbnet$clk_dsp misses by 0.224 ns in the SDF setup report, where nextpnr meets it
+
+and on the corrected reports of the same SDFs it passed. No place and
+route was run again for this comparison. Both views still take the setup
+of a slice register as zero and the clock skew as none (Javelina PFB
+Interface Timing Budgets, section 1.3).
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
