@@ -932,10 +932,19 @@ both runs:
 
     FAIL: clock $glbnet$clk_dsp misses by 0.224 ns in the SDF setup report, where nextpnr meets it
 
-and on the corrected reports of the same SDFs it passed. No place and
-route was run again for this comparison. Both views still take the setup
-of a slice register as zero and the clock skew as none (Javelina PFB
-Interface Timing Budgets, section 1.3).
+and on the corrected reports of the same SDFs it passed. Both views still
+take the setup of a slice register as zero and the clock skew as none
+(Javelina PFB Interface Timing Budgets, section 1.3).
+
+One route was made with the new flow, `make pnr L=26 GRADE=8 SEED=1` on
+commit `fbd2a7f` (the RTL of `1ea4581`). It gave the figures of run 36 at
+26 lanes (dsp 91.60 MHz, hold 51 ps), and the two views agreed on every
+clock, dsp at -0.917 ns in both, so the run failed on both:
+
+    FAIL: clock $glbnet$clk_dsp at 91.60 MHz misses 100.00 MHz
+    FAIL: clock $glbnet$clk_dsp misses by 0.917 ns in the SDF setup report
+        18    -0.917  g_band[0].u_lane_path.u_equalizer -> g_band[0].u_lane_path.u_equalizer
+         1    -0.810  coef_distributor.sv:490 -> coef_distributor.sv:490
 
 ## Pictures
 
