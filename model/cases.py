@@ -15,6 +15,13 @@ from .coefficients import round_half_up
 
 ADC_BITS = 14
 
+LANE_STATE = 0x0300
+READ_SPACING = 100
+# A bank flip of frame F reaches LANE_STATE as frame F passes the lane path,
+# within 20 frames of sample 32F entering the filterbank, so the reads keep
+# 32 frames clear of the last change.
+LANE_SETTLE = 32
+
 
 # ----------------------------------------------------------------------------
 # stimulus
@@ -81,19 +88,50 @@ def write_lines(path, values, digits):
         handle.write("\n")
 
 
+# ----------------------------------------------------------------------------
+# LANE_STATE read-back
+# ----------------------------------------------------------------------------
+
+def lane_state_reads(case, result):
+    """Reads of every channel's LANE_STATE from each sample of case["lane_state"], one per READ_SPACING."""
+    reads = []
+    channels = 2 * case["L"]
+    align = result.alignments[0]
+    for first in case.get("lane_state", []):
+        samples = [first + READ_SPACING * c for c in range(channels)]
+        end = samples[-1] + READ_SPACING
+        if end > case["samples"]:
+            raise chip.CaseError("LANE_STATE reads end at sample %d, after the case" % end)
+        low = (first - align) // chip.FRAME - LANE_SETTLE
+        high = (end - align) // chip.FRAME + 1
+        if low < 0 or high >= result.modelled_frames:
+            raise chip.CaseError("LANE_STATE reads over frames %d to %d lie outside the modelled frames"
+                                 % (low, high))
+        changes = [frame for frame, _ in result.lane_states if low < frame <= high]
+        if changes:
+            raise chip.CaseError("lane state changes at frame %d, within the LANE_STATE reads" % changes[0])
+        state = [words for frame, words in result.lane_states if frame <= low][-1]
+        reads += [[sample, LANE_STATE + c, int(state[c]), 0xFFFFFFFF] for c, sample in enumerate(samples)]
+    return reads
+
+
 def build(case, outdir):
     os.makedirs(outdir, exist_ok=True)
     adc = stimulus(case)
     result = chip.run(case, adc)
+    lane_reads = lane_state_reads(case, result)
     write_lines(os.path.join(outdir, "adc0.hex"), adc[0] & 0x3FFF, 4)
     write_lines(os.path.join(outdir, "adc1.hex"), adc[1] & 0x3FFF, 4)
     write_lines(os.path.join(outdir, "frames.hex"), result.frames.reshape(-1).astype(np.int64), 8)
     record = dict(case)
+    if lane_reads:
+        record["reads"] = case.get("reads", []) + lane_reads
     record["derived"] = {
         "align_sample": result.align_sample,
         "frames": int(result.frames.shape[0]),
         "saturated": result.saturated,
         "applies": result.applies,
+        "lane_state_reads": len(lane_reads),
     }
     with open(os.path.join(outdir, "case.json"), "w") as handle:
         json.dump(record, handle, indent=1)

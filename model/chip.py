@@ -75,6 +75,8 @@ class ChipResult:
     register_frames: list = field(default_factory=list)
     alignments: list = field(default_factory=list)
     checks: list = field(default_factory=list)
+    lane_states: list = field(default_factory=list)
+    modelled_frames: int = 0
 
 
 # ----------------------------------------------------------------------------
@@ -515,6 +517,7 @@ class LaneCoefficients:
         self.taps_i = np.tile(default_i, (2, channels, 1))
         self.taps_q = np.tile(default_q, (2, channels, 1))
         self.untrained = np.ones(channels, dtype=np.bool_)
+        self.written = np.zeros((2, channels), dtype=np.bool_)
 
     def active(self):
         lanes = np.arange(self.bank.size)
@@ -541,11 +544,20 @@ class LaneCoefficients:
         if sel == 0:
             self.delay[shadow, channel] = (data >> 16) & 7
             self.fraction[shadow, channel] = data & 0xFFFF
+            self.written[shadow, channel] = True
         elif 1 <= sel <= 4:
             self.taps_i[shadow, channel, sel - 1] = _signed18((data >> 18) & 0x3FFFF)
             self.taps_q[shadow, channel, sel - 1] = _signed18(data & 0x3FFFF)
         else:
             raise CaseError("coefficient select %d" % sel)
+
+    def lane_state(self):
+        """LANE_STATE word of every channel. A Farrow bank never written since reset reads zero."""
+        lanes = np.arange(self.bank.size)
+        written = self.written[self.bank, lanes]
+        delay = np.where(written, self.delay[self.bank, lanes], 0)
+        fraction = np.where(written, self.fraction[self.bank, lanes], 0)
+        return fraction | delay << 16 | self.untrained.astype(np.int64) << 24 | self.bank << 25
 
     def flip(self, channels):
         self.bank[channels] ^= 1
@@ -638,6 +650,7 @@ def run(case, adc, late_applies=()):
     applies = []
     any_bad = [np.concatenate([[0], np.cumsum(bands.bad[b])]) for b in range(2)]
     late_applies = set(late_applies)
+    lane_states = [(0, coefficients.lane_state())]
 
     def bad_in(band, first, last):
         first = max(0, first)
@@ -659,6 +672,9 @@ def run(case, adc, late_applies=()):
             pending = None
         if frame in flip_untrain:
             coefficients.untrained |= flip_untrain[frame]
+        state = coefficients.lane_state()
+        if (state != lane_states[-1][1]).any():
+            lane_states.append((frame, state))
 
         stops = [frames]
         stops += [f for f in flip_untrain if f > frame]
@@ -734,7 +750,8 @@ def run(case, adc, late_applies=()):
     return ChipResult(frames=words, first_frame=first_frame, align_sample=final, invalid=invalid[shown],
                       sample_i=sample_i[shown], sample_q=sample_q[shown], saturated=saturated,
                       epochs=epoch[shown].tolist(), applies=applies, register_frames=registers.applied,
-                      alignments=alignments, checks=bands.checks)
+                      alignments=alignments, checks=bands.checks, lane_states=lane_states,
+                      modelled_frames=frames)
 
 
 def end_of_window(loop, window, start, end, lead, e_i, e_q, coefficients, registers, bands, train, bad_in, lanes,

@@ -257,34 +257,66 @@ def run(L, P, passes, seed, dispersion, report=print, overrides=None, shape="cos
 SHORT_WINDOWS = 7
 WRITE_SPACING = 64
 STROBE_SPACING = 256 * FRAME
+WRITE_LATENCY = 200
+CONTROL = 0x0002
+ALIGN_ENABLE = 1 << 0
+COMB_RUN = 1 << 1
+TRAIN_ENABLE = 1 << 2
+UNTRAINED_INVALID = 1 << 3
+LANE_STATE_AFTER = 40
+LANE_STATE_SPACING = 100
 
 
-def short_case(L=24, P=8, seed=1, windows=SHORT_WINDOWS):
-    """Training case for the top-level testbench: cold start, two passes at P = 8."""
+def short_case(L=24, P=8, seed=1, windows=SHORT_WINDOWS, late_comb=False, name="train_short", generator=""):
+    """Training case for the top-level testbench: cold start, two passes at P = 8.
+
+    With late_comb, training is enabled at the alignment and COMB_RUN lands in
+    the middle of window 0, so the comb starts at the boundary of window 1.
+    Every lane's LANE_STATE is read back after the last apply.
+    """
+    control = ALIGN_ENABLE | TRAIN_ENABLE | UNTRAINED_INVALID | (0 if late_comb else COMB_RUN)
     writes = [(0x0005, P)]
     for band, base in enumerate((0x0100, 0x0120)):
         writes += [(base + slot, bin_number | 0x100) for slot, bin_number in enumerate(lane_bins(L))]
     for base in (0x0200, 0x0220):
         writes += [(base + slot, 6) for slot in range(L)]
     writes += sorted(loop.default_registers(L, P).items())
-    writes += [(0x0006, 3), (0x0002, 0xF)]
+    writes += [(0x0006, 3), (CONTROL, control)]
     timed = [[WRITE_SPACING * (n + 1), address, value] for n, (address, value) in enumerate(writes)]
 
     align = STROBE_SPACING * (1 + timed[-1][0] // STROBE_SPACING)
     period = 1 << P
-    last_frame = windows * period + (period >> 2) + 63
+    skip = []
+    if late_comb:
+        # in force half a frame ahead of the middle frame of window 0
+        landing = period // 2
+        timed.append([align + FRAME * landing - FRAME // 2 - WRITE_LATENCY, CONTROL, control | COMB_RUN])
+        skip.append([landing - 8, landing + 14])
+
+    # LANE_STATE after the last apply, and with late_comb also after the
+    # apply of window 2, when one subset is still untrained
+    lead = period >> 2
+    last_apply = windows * period + lead
+    applies = [3 * period + lead, last_apply] if late_comb else [last_apply]
+    lane_state = [align + FRAME * (frame + LANE_STATE_AFTER) for frame in applies]
+    reads_end = lane_state[-1] + LANE_STATE_SPACING * 2 * L
+    last_frame = max(last_apply + 63, -(-(reads_end - align) // FRAME) + 8)
     samples = align + FRAME * (last_frame + 1) + 1024
     front_end = {"kind": "function", "module": "model.frontend", "name": "case_stimulus",
                  "args": {"seed": seed, "dispersion": 64.0}}
+    compare = {"first_frame": 0, "last_frame": last_frame}
+    if skip:
+        compare["skip"] = skip
     return {
-        "name": "train_short",
-        "generator": "python3 -m model.train --short-case tests/cases/train_short.json",
+        "name": name,
+        "generator": generator,
         "L": L, "P": P, "seed": seed, "samples": samples,
         "strobes": list(range(align, samples - 1024, STROBE_SPACING)),
         "writes": timed,
+        "lane_state": lane_state,
         "stimulus": {"adc0": [front_end, {"kind": "noise", "rms": 1.0}],
                      "adc1": [front_end, {"kind": "noise", "rms": 1.0}]},
-        "compare": {"first_frame": 0, "last_frame": last_frame},
+        "compare": compare,
     }
 
 
@@ -302,16 +334,15 @@ def main(argv=None):
     parser.add_argument("--full-case", metavar="PATH", help="write the full-length testbench case and stop")
     parser.add_argument("--out")
     args = parser.parse_args(argv)
-    if args.short_case:
-        with open(args.short_case, "w") as handle:
-            json.dump(short_case(), handle, indent=1)
-            handle.write("\n")
-        return 0
-    if args.full_case:
-        case = short_case(P=13, windows=7)
-        case["name"] = "train_full"
-        case["generator"] = "python3 -m model.train --full-case " + args.full_case
-        with open(args.full_case, "w") as handle:
+    if args.short_case or args.full_case:
+        path = args.short_case or args.full_case
+        option = "--short-case" if args.short_case else "--full-case"
+        generator = "python3 -m model.train --lanes %d %s %s" % (args.lanes, option, path)
+        if args.short_case:
+            case = short_case(L=args.lanes, late_comb=True, generator=generator)
+        else:
+            case = short_case(L=args.lanes, P=13, windows=7, name="train_full", generator=generator)
+        with open(path, "w") as handle:
             json.dump(case, handle, indent=1)
             handle.write("\n")
         return 0

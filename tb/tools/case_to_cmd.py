@@ -129,6 +129,8 @@ def convert(case, loop=None, loop_path=None):
             mask = integer(read[3], where) if len(read) == 4 else 0xFFFFFFFF
         if expected & ~mask & 0xFFFFFFFF:
             raise CaseError("%s: expected value %08x has bits outside mask %08x" % (where, expected, mask))
+        if not 0 <= sample < samples:
+            raise CaseError("%s: sample %d lies outside the case" % (where, sample))
         add(sample, "read %04x %08x %08x" % (address & 0xFFFF, expected & 0xFFFFFFFF, mask & 0xFFFFFFFF))
 
     for index, fault in enumerate(case.get("faults", [])):

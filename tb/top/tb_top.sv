@@ -581,6 +581,8 @@ module tb_top;
     logic       host_drive  = 1'b0;
     realtime    host_free   = 0.0;
     int         host_reads  = 0;
+    int         host_made   = 0;
+    bit         host_done   = 1'b0;
 
     assign qspi_io = host_drive ? host_nibble : 4'bz;
 
@@ -663,7 +665,9 @@ module tb_top;
                 HOST_READ:   host_read_check(host_address[i], host_data[i], host_mask[i], 1'b0);
                 HOST_STATUS: host_read_check(host_address[i], '0, '0, 1'b1);
             endcase
+            host_made++;
         end
+        host_done = 1'b1;
     endtask
 
     // ========================================================================
@@ -1309,7 +1313,7 @@ module tb_top;
                     wait_until(time_limit);
                     fail($sformatf("simulation time limit of %0.1f us reached", time_limit / 1000.0));
                 end
-                wait (receive_done);
+                wait (receive_done && host_done);
             join_any
             finish_run();
         end
@@ -1341,6 +1345,8 @@ module tb_top;
         foreach (received[i])
             if (!received[i] && !skipped(first_frame + i)) missing++;
         if (missing != 0) fail($sformatf("%0d compared frames were never received", missing));
+        if (host_made != host_kind.size())
+            fail($sformatf("%0d of %0d host transactions of the case were made", host_made, host_kind.size()));
 
         $display("INFO    frames seen %0d, aligned %0d, CRC errors %0d, framing errors %0d, host reads %0d",
                  frames_seen, frames_matched, crc_errors, framing_errors, host_reads);
