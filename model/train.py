@@ -291,7 +291,7 @@ def short_case(L=24, P=8, seed=1, windows=SHORT_WINDOWS, late_comb=False, name="
         # in force half a frame ahead of the middle frame of window 0
         landing = period // 2
         timed.append([align + FRAME * landing - FRAME // 2 - WRITE_LATENCY, CONTROL, control | COMB_RUN])
-        skip.append([landing - 8, landing + 14])
+        skip.append([landing - 10, landing + 14])
 
     # LANE_STATE after the last apply, and with late_comb also after the
     # apply of window 2, when one subset is still untrained

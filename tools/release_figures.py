@@ -12,6 +12,7 @@ REALIGN_LIMIT_MS = 10.0
 SNAPSHOT_WORDS = 1900544
 SNAPSHOT_MS = 38.0
 TOLERANCE = 0.005
+PAYLOAD_GBPS = {48: 2.4, 52: 2.6}
 
 
 class Missing(Exception):
@@ -63,10 +64,15 @@ def main(argv):
         sps = number(text, r"^INFO    link rate: .* ([\d.]+) Msps per channel$", "train_full")
         line = number(text, r"line rate ([\d.]+) Gb/s$", "train_full")
         payload = number(text, r"payload ([\d.]+) Gb/s$", "train_full")
+        channels = int(number(text, r"^INFO    link rate: (\d+) channels of 16 bits per frame", "train_full"))
+        if channels not in PAYLOAD_GBPS:
+            raise Missing(f"train_full: {channels} channels, no payload target")
+        payload_target = PAYLOAD_GBPS[channels]
         span = f"{frames.group(1)} frames in {float(frames.group(2)) / 1000:.3f} ms"
         row("channel rate (Msps)", f"{sps:.6f}", "3.125", near(sps, 3.125), f"train_full, {span}")
         row("link line rate (Gb/s)", f"{line:.6f}", "3.2", near(line, 3.2), "train_full, clock edges x 8 pairs")
-        row("link payload (Gb/s)", f"{payload:.6f}", "2.4", near(payload, 2.4), "train_full, 48 channels x 16 bits")
+        row("link payload (Gb/s)", f"{payload:.6f}", f"{payload_target:g}", near(payload, payload_target),
+            f"train_full, {channels} channels x 16 bits")
 
         # ====================================================================
         # SRAM, comb play-out with capture, then snapshot with capture
