@@ -472,7 +472,8 @@ File            Content
 ``case.json``   the case definition of section 5.1, with a ``derived`` object
                 added by the model: ``align_sample`` (``S``), ``frames``
                 (number of frames in ``frames.hex``), ``saturated`` (saturated
-                components per band) and ``applies`` (one record per apply)
+                components per band), ``applies`` (one record per apply) and
+                ``lane_state_reads`` (reads added for ``lane_state``)
 ``adc0.hex``    ADC0 samples in pin order, one per line, four hex digits, 14-bit
                 two's complement zero-extended
 ``adc1.hex``    same for ADC1
@@ -490,8 +491,9 @@ becomes sample 0 of frame 0.
 -------------------
 
 A case definition is a JSON object with the keys below. ``pps``, ``faults``,
-``drift``, ``skip``, ``reads``, ``dac``, ``measure`` and ``generator`` may be
-left out, and the model then takes an empty list, no drift or no generator.
+``drift``, ``skip``, ``reads``, ``dac``, ``measure``, ``lane_state`` and
+``generator`` may be left out, and the model then takes an empty list, no
+drift or no generator.
 
 ===============  ====================  ========================================================
 Key              Type                  Content
@@ -520,6 +522,9 @@ Key              Type                  Content
                                        comb plays, and zero otherwise
 ``measure``      list of triples       ``[first, last, label]`` sample windows over which the
                                        testbench reports SRAM, link and DAC rates
+``lane_state``   list of integers      samples from which ``LANE_STATE`` of every channel
+                                       ``c`` is read at ``sample + 100 c`` and compared with
+                                       the model
 ``generator``    string                command that wrote the definition
 ===============  ====================  ========================================================
 
@@ -566,7 +571,12 @@ Every read checks the status byte of section 2. The data is compared with
 ``expected`` on the bits set in ``mask``, and ``expected`` must be zero
 outside them. A read given as ``[sample, address, expected]`` compares all
 32 bits, and one given as ``[sample, address, null]`` checks the status byte
-only. The model ignores reads, because they do not change the frames. The
+only. The model ignores reads, because they do not change the frames, but
+adds the reads of ``lane_state`` to ``reads`` in ``case.json``, each with the
+lane's word of section 3.1 under a full mask. A Farrow bank that the engine
+has not written since reset reads zero there. A read outside the case's
+samples is refused, and the testbench ends only after the last host
+transaction of the case. The
 expected value of a register that counts time, such as
 ``FRAME_COUNT`` or ``SNAPSHOT_FRAME``, is checked under a mask that accepts
 every value of an aligned block holding the window of timing rule 1.
@@ -618,6 +628,10 @@ case that breaks one of the rules below.
     in every frame of the comb-period windows that hold frames ``m_w - 32``
     to ``m_w + 2``. The model computes a whole window with the offsets in
     force at its end, and section 3.4 gives what the RTL does instead.
+11. A ``LANE_STATE`` read-back starts at least 32 frames after the last
+    apply or flip that changes a lane, because the bank bit of frame ``F``
+    changes as that frame passes the lane path, and it ends before the next
+    such frame and before the last compared frame.
 
 5.3 Comparison rules
 --------------------

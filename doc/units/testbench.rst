@@ -244,6 +244,8 @@ Delay differs from ``+expect_delay``    ``pin-to-link delay ... expected ...``
 Link data within 0.5 ns of a            ``link data changes ... a link_clk edge``
 ``link_clk_p`` edge
 Host read status or data                ``host read ...``
+Host transaction of the case not made   ``N of M host transactions of the case
+                                        were made``
 Control output X or Z                   ``control output unknown ...``
 DAC sample differs (section 5.4)        ``DAC sample K: ..., expected ...``
 DAC plays past its stop window          ``DAC run N still plays at sample K ...``
@@ -1160,8 +1162,10 @@ are listed below.
 =================  ===========================================================
 Case               Content
 =================  ===========================================================
-``train_full``     training at ``P = 13`` over 59,456 frames (19.0 ms), written
-                   by ``python3 -m model.train --full-case``
+``train_full``     training at ``L = 26`` and ``P = 13`` over 59,604 frames
+                   (19.1 ms) with ``LANE_STATE`` of every channel read back
+                   after the last apply, written by ``python3 -m model.train
+                   --lanes 26 --full-case``
 ``snapshot_full``  a snapshot of all 118,784 frames of band 0 with the
                    capture ring confined, written by ``generate.py``
 =================  ===========================================================
@@ -1170,3 +1174,76 @@ Case               Content
 ``comb_dac``, ``adc_loss`` and ``ref_return``, compares each rate and time
 with its target and fails on a missed target or a missing line. The figures
 of a release are kept in the release run record.
+
+16. Training Case
+-----------------
+
+``train_short`` trains both bands from a cold start at ``L = 26`` and
+``P = 8`` against the synthetic front end of the training run, and is
+written by ``python3 -m model.train --lanes 26 --short-case``.
+``TRAIN_ENABLE`` is set at the alignment while the comb is stopped, and
+``COMB_RUN`` comes into force in frame 128, so the comb starts at the
+boundary of window 1 and windows 1 to 6 train each subset twice. Training
+is frozen while the comb is not playing, so word 0 bit 4 of every frame
+before the boundary is set and the frame-level comb flag is compared at the
+boundary frame itself. Frames 118 to 142 around the ``COMB_RUN`` write are
+skipped (interface section 5.2, rule 1). The steps are listed below.
+
+=====  ===========================================  =========================
+Frame  Event                                        Checked
+=====  ===========================================  =========================
+0      alignment, training on, comb stopped         word 0 bit 4 set
+128    ``COMB_RUN`` in force
+256    comb starts, window 1 opens                  word 0 bit 4 clear from
+                                                    this frame
+576    apply of window 1
+832    apply of window 2
+872                                                 ``LANE_STATE`` of 52
+                                                    channels, subset 0
+                                                    untrained in bank 0, the
+                                                    others in bank 1
+1856   apply of window 6
+1896                                                ``LANE_STATE`` of 52
+                                                    channels, every lane
+                                                    trained, bank 0
+2067   last compared frame
+=====  ===========================================  =========================
+
+The expected ``LANE_STATE`` words come from the model (interface section
+5.1, ``lane_state``). The SRAM holds no comb loop in this case, so the DAC
+plays zero, and the comb-period boundary at the DAC pins is checked by
+``comb_dac`` (section 13), whose runs start at the model's boundary frames.
+A comb-period boundary that the correlator or the distributor takes a frame
+away from the frame counter changes the apply of window 1 at frame 576.
+
+The case gave the results below at commit ``1ab6a64``.
+
+=====================================  =========================================
+Measure                                Result
+=====================================  =========================================
+Link frames                            2,043 passed, 0 failed
+Host reads                             104 ``LANE_STATE`` reads and the two
+                                       first reads, no error
+Simulated time, wall time              1.86 ms, 16 to 21 s after a 75 s build
+=====================================  =========================================
+
+Each check was seen to fail once on a fault planted in a copy of the RTL
+(``--rtl``) or on a changed expected value, as listed below. The first fault
+passed the former ``train_short``, in which the comb started at the
+alignment, and ``comb_dac``.
+
+============================================  ===========================================
+Fault                                         Result
+============================================  ===========================================
+boundary test of the frame flags a frame      frame 255 word 0 bit 4 clear, expected set
+early (``period_mask`` bit 0 left out,
+planted fault ``M40``)
+boundary test of the frame flags a frame      frame 256 word 0 bit 4 set, expected clear,
+late (compare with zero)                      and no apply of window 1 from frame 576
+window start of the distributor also a        no apply of window 1 from frame 576
+frame late (planted fault ``M41``)
+window end of the correlator also a frame     no apply of window 1 from frame 576
+early (``window_low`` bit 0 left out)
+one ``LANE_STATE`` word changed in            ``host read 0305``, data ``0003fd1a``
+``case.json``                                 against ``0003fd1b``
+============================================  ===========================================
