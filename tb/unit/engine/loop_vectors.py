@@ -16,8 +16,14 @@ from vectors import hex_line, pack, write_lines  # noqa: E402
 # Each scenario gives its stimulus and what the model expects of it. Windows
 # are numbered from 0; window w ends at E = (w + 1) * 2**P and applies at
 # F = E + 2**(P-2). "dropped" windows never apply, "overrun" ones count an
-# overrun, "cancelled" ones count a cancelled apply, and "restart" is the
-# window after which a dsp reset makes every lane untrained again.
+# overrun, and "restart" is the window after which a dsp reset makes every
+# lane untrained again. "cancelled" lists the frames [first, last) in which
+# each cancelled apply is counted: at the boundary into F for a band cancelled
+# at F, at the alignment for a taken apply whose record it drops, and when it
+# is taken for a late APPLY that matches no record. "band_bad" marks the bin
+# stream of one band bad in frames [first, last), which makes the band not
+# good in a window [S, E) that it meets and cancels the band at F when it
+# meets [E, F).
 # "coef_hold" and "status_hold" hold the reader of a loop FIFO over a range of
 # dsp cycles; a status hold whose end is -1 is released by the testbench a
 # set number of comb cycles after the end marker of the "focus" window.
@@ -25,6 +31,7 @@ def scenario_table(length, lead, lanes):
     e2 = 3 * length
     f2 = e2 + lead
     e3 = 4 * length
+    f3 = e3 + lead
     subset = [[c for c in range(2 * lanes) if c % 3 == s] for s in range(3)]
 
     def lane(c):
@@ -56,20 +63,22 @@ def scenario_table(length, lead, lanes):
     target = max(subset[2])
     return {
         "plain": {},
-        "stop": {"stop": (e2 + 10, e2 + 20), "dropped": {2, 3}, "cancelled": 1},
+        "stop": {"stop": (e2 + 10, e2 + 20), "dropped": {2, 3}, "cancelled": [(f2 - 1, f2 + 1)]},
         "reset_mid_update": {"comb_reset": 32 * (e2 + 10), "dropped": {2, 3}},
         "test_flip_in_open_window": {"flips": [(length + 100, 0, 1 << 1, True),
                                                (length + 120, 0, 1 << 2, False)]},
         "test_flip_at_target_frame": {"flips": [(e3 + lead, 0, 1 << 9, False)]},
         # the late APPLY meets the record of the next window, so it is cancelled, not overrun
         "test_flip_while_window_held": {"stall": (e2, e3 + 5), "flips": [(e3 + 2, 0, 1 << 0, True)],
-                                        "dropped": {2}, "cancelled": 1},
+                                        "dropped": {2}, "cancelled": [(e3 + 5, f3)]},
         "test_comb_reset_after_target_frame": {"comb_reset": 32 * (f2 - 1) + 18, "dropped": {3}},
         "test_comb_reset_before_target_frame": {"comb_reset": 32 * (e2 + 45), "dropped": {2, 3}},
         "test_comb_reset_mid_write": {"comb_reset_on_write": e2, "dropped": {2, 3}},
         "test_dsp_reset_mid_window": {"dsp_reset": 32 * (e2 + 45), "dropped": {2, 3}, "restart": 3},
-        "test_realign_with_apply_taken": {"realign": e2 + 45, "dropped": {2, 3}, "cancelled": 1},
+        "test_realign_with_apply_taken": {"realign": e2 + 45, "dropped": {2, 3},
+                                          "cancelled": [(e2 + 45, e2 + 46)]},
         "test_late_apply": {"stall": (e2, f2 + 10), "dropped": {2}, "overruns": 1},
+        "band_bad": {"band_bad": (0, e2 + 10, e2 + 20)},
         "edge_after_end": after_end,
         "edge_after_end_alone": dict(after_end, alone=2),
         "edge_late_end": late_end,
@@ -153,6 +162,11 @@ def main(argv):
     flips = [(frame, band, mask) for frame, band, mask, _ in spec.get("flips", [])]
     skips = [(frame, band, mask) for frame, band, mask, skip in spec.get("flips", []) if skip]
     dropped = spec.get("dropped", set())
+    band_bad = spec.get("band_bad", (-1, -1, -1))
+    cancels = list(spec.get("cancelled", []))
+
+    def bad_between(band, first, last):
+        return band == band_bad[0] and band_bad[1] < last and first < band_bad[2]
 
     def lanes_of(events, first, last):
         lanes_out = np.zeros(channels, dtype=bool)
@@ -174,7 +188,11 @@ def main(argv):
         if "restart" in spec and w == spec["restart"] + 1:
             model = loop.UpdateLoop(lanes, period, registers)
             history = []
-        state = {"bin": bins, "enabled": enabled, "untrained": untrained_after(history, flips, end, lanes,
+        trained = enabled.copy()
+        for band in range(2):
+            if bad_between(band, start, end):
+                trained[band * lanes:(band + 1) * lanes] = False
+        state = {"bin": bins, "enabled": trained, "untrained": untrained_after(history, flips, end, lanes,
                                                                                channels)}
         window_writes, apply = model.end_of_window(w, e_i[:, start:end], e_q[:, start:end], state)
         if apply is None:
@@ -187,6 +205,11 @@ def main(argv):
         cancelled = lanes_of(flips, start, target)
         mask = [apply["mask"][band] & ~sum(1 << slot for slot in range(lanes) if cancelled[band * lanes + slot])
                 for band in range(2)]
+        for band in range(2):
+            if bad_between(band, end, target):
+                if mask[band]:
+                    cancels.append((target - 1, target + 1))
+                mask[band] = 0
         effective = {"frame": target, "mask": mask}
         model.commit(effective, True)
 
@@ -203,6 +226,9 @@ def main(argv):
     write_lines(os.path.join(out, "loop_applies.hex"),
                 [hex_line(pack([(a["mask"][0], 32), (a["mask"][1], 32), (a["frame"], 32), (len(g), 16)])[0], 112)
                  for a, g in zip(applies, groups)])
+    write_lines(os.path.join(out, "loop_cancels.hex"),
+                [hex_line(pack([(first, 32), (last, 32)])[0], 64) for first, last in sorted(cancels)]
+                + [hex_line(0, 64)])
     write_lines(os.path.join(out, "loop_flips.hex"),
                 [hex_line(pack([(mask, 32), (band, 1), (frame, 32)])[0], 65) for frame, band, mask in flips]
                 + [hex_line(0, 65)])
@@ -215,7 +241,7 @@ def main(argv):
     config += [registers[loop.TONE_OFFSET + t] for t in range(4)]
     config += [registers[loop.FIT_WEIGHT + t] for t in range(4)]
     config += [registers[loop.CENTER_WEIGHT + t] for t in range(4)]
-    config += [stop[0] & 0xFFFFFFFF, stop[1] & 0xFFFFFFFF, spec.get("cancelled", 0), spec.get("overruns", 0),
+    config += [stop[0] & 0xFFFFFFFF, stop[1] & 0xFFFFFFFF, len(cancels), spec.get("overruns", 0),
                spec.get("dsp_reset", -1) & 0xFFFFFFFF, spec.get("comb_reset_on_write", -1) & 0xFFFFFFFF,
                spec.get("realign", -1) & 0xFFFFFFFF, stall[0] & 0xFFFFFFFF, stall[1] & 0xFFFFFFFF, after_restart]
     coef_hold = spec.get("coef_hold", (-1, -1))
@@ -225,6 +251,7 @@ def main(argv):
                status_hold[0] & 0xFFFFFFFF, status_hold[1] & 0xFFFFFFFF,
                ((focus[0] + 1) * length + lead) if focus else 0xFFFFFFFF,
                (32 * (focus[1] // lanes) + focus[1] % lanes) if focus else 0]
+    config += [band_bad[0] & 0xFFFFFFFF, band_bad[1] & 0xFFFFFFFF, band_bad[2] & 0xFFFFFFFF]
     write_lines(os.path.join(out, "loop_config.hex"), ["%08x" % v for v in config])
     return 0
 

@@ -4,18 +4,21 @@
 # ============================================================================
 set -uo pipefail
 
+# "fifo" runs the held loop FIFO test alone, the check of the FIFO flag fault
+design_only=0
+group=all
+case "${1:-}" in
+    "")            ;;
+    --design-only) design_only=1 ;;
+    fifo)          group=fifo ;;
+    *)             echo "usage: $0 [--design-only | fifo]" >&2; exit 2 ;;
+esac
+
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/engine
 out=${BUILD_DIR:-$root/build/unit/engine}
 mkdir -p "$out"
 cd "$root"
-
-# "fifo" runs the held loop FIFO test alone, the check of the FIFO flag fault
-group=${1:-all}
-case $group in
-    all | fifo) ;;
-    *) echo "run.sh: unknown group $group" >&2; exit 1 ;;
-esac
 
 for tool in verilator python3; do
     command -v "$tool" >/dev/null || { echo "run.sh: $tool not found" >&2; exit 1; }
@@ -85,7 +88,8 @@ python3 "$here/tap_vectors.py" "$out/tap24" 24 8 || { echo "FAIL  tap vectors"; 
 python3 "$here/tap_vectors.py" "$out/tap26" 26 8 || { echo "FAIL  tap vectors"; exit 1; }
 scenarios="plain stop reset_mid_update test_flip_in_open_window test_flip_at_target_frame
     test_flip_while_window_held test_comb_reset_after_target_frame test_comb_reset_before_target_frame
-    test_comb_reset_mid_write test_dsp_reset_mid_window test_realign_with_apply_taken test_late_apply"
+    test_comb_reset_mid_write test_dsp_reset_mid_window test_realign_with_apply_taken test_late_apply
+    band_bad"
 for scenario in $scenarios; do
     python3 "$here/loop_vectors.py" "$out/loop_$scenario" 24 8 7 "$scenario" \
         || { echo "FAIL  loop vectors $scenario"; exit 1; }
@@ -99,33 +103,36 @@ build tap24 tb_comb_tap -GL=24
 build tap26 tb_comb_tap -GL=26
 build loop tb_update_loop -GL=24
 
-# Planted fault: the crossing's full flag loses its one-entry lead
-mkdir -p "$out/plant"
-sed 's/\.FULL_AHEAD(1)/.FULL_AHEAD(0)/' rtl/engine/comb_tap.sv > "$out/plant/comb_tap.sv"
-if cmp -s rtl/engine/comb_tap.sv "$out/plant/comb_tap.sv"; then
-    echo "FAIL  plant (FULL_AHEAD(1) not found in comb_tap.sv)"; exit 1
-fi
-engine=($(ls rtl/engine/*.sv | grep -v '/comb_tap\.sv$') "$out/plant/comb_tap.sv")
-build tap24_plant tb_comb_tap -GL=24
+# The planted faults and the bad input test the testbench, not the design.
+if [ "$design_only" = 0 ]; then
+    # Planted fault: the crossing's full flag loses its one-entry lead
+    mkdir -p "$out/plant"
+    sed 's/\.FULL_AHEAD(1)/.FULL_AHEAD(0)/' rtl/engine/comb_tap.sv > "$out/plant/comb_tap.sv"
+    if cmp -s rtl/engine/comb_tap.sv "$out/plant/comb_tap.sv"; then
+        echo "FAIL  plant (FULL_AHEAD(1) not found in comb_tap.sv)"; exit 1
+    fi
+    engine=($(ls rtl/engine/*.sv | grep -v '/comb_tap\.sv$') "$out/plant/comb_tap.sv")
+    build tap24_plant tb_comb_tap -GL=24
 
-# Planted fault: the early APPLY match misses the record loaded at a window start
-sed "s/assign record_load = boundary && window_start;/assign record_load = 1'b0;/" \
-    rtl/engine/coef_distributor.sv > "$out/plant/coef_distributor.sv"
-if cmp -s rtl/engine/coef_distributor.sv "$out/plant/coef_distributor.sv"; then
-    echo "FAIL  plant (record_load not found in coef_distributor.sv)"; exit 1
-fi
-engine=($(ls rtl/engine/*.sv | grep -v '/coef_distributor\.sv$') "$out/plant/coef_distributor.sv")
-build loop_plant tb_update_loop -GL=24
+    # Planted fault: the early APPLY match misses the record loaded at a window start
+    sed "s/assign record_load = boundary && window_start;/assign record_load = 1'b0;/" \
+        rtl/engine/coef_distributor.sv > "$out/plant/coef_distributor.sv"
+    if cmp -s rtl/engine/coef_distributor.sv "$out/plant/coef_distributor.sv"; then
+        echo "FAIL  plant (record_load not found in coef_distributor.sv)"; exit 1
+    fi
+    engine=($(ls rtl/engine/*.sv | grep -v '/coef_distributor\.sv$') "$out/plant/coef_distributor.sv")
+    build loop_plant tb_update_loop -GL=24
 
-# Planted fault: the following epoch is not advanced by a SYNC_DONE entry
-sed "0,/epoch_following <= status_word\[7:0\] + 8'd1;/s//epoch_following <= status_word[7:0];/" \
-    rtl/engine/update_engine.sv > "$out/plant/update_engine.sv"
-if cmp -s rtl/engine/update_engine.sv "$out/plant/update_engine.sv"; then
-    echo "FAIL  plant (epoch_following not found in update_engine.sv)"; exit 1
+    # Planted fault: the following epoch is not advanced by a SYNC_DONE entry
+    sed "0,/epoch_following <= status_word\[7:0\] + 8'd1;/s//epoch_following <= status_word[7:0];/" \
+        rtl/engine/update_engine.sv > "$out/plant/update_engine.sv"
+    if cmp -s rtl/engine/update_engine.sv "$out/plant/update_engine.sv"; then
+        echo "FAIL  plant (epoch_following not found in update_engine.sv)"; exit 1
+    fi
+    engine=($(ls rtl/engine/*.sv | grep -v '/update_engine\.sv$') "$out/plant/update_engine.sv")
+    build loop_plant_epoch tb_update_loop -GL=24
+    engine=(rtl/engine/*.sv)
 fi
-engine=($(ls rtl/engine/*.sv | grep -v '/update_engine\.sv$') "$out/plant/update_engine.sv")
-build loop_plant_epoch tb_update_loop -GL=24
-engine=(rtl/engine/*.sv)
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -183,6 +190,7 @@ PY
 edge edge_after_end "9 10 11 12 13 14" untrained-decision untrained-window_done
 edge edge_late_end "8 9 10 11" window_entry-window_done untrained-window_done
 edge edge_before_end "8 9 10 11" window_entry-window_done untrained-window_done
+[ "$design_only" = 1 ] && exit $status
 
 # ----------------------------------------------------------------------------
 # The checks must fail on a bad input

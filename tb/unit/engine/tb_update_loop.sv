@@ -30,6 +30,7 @@ module tb_update_loop #(
     logic [44:0]  expect_writes [4096];
     logic [111:0] expect_applies [64];
     logic [64:0]  flips [32];
+    logic [63:0]  cancel_frames [8];
     logic [31:0]  config_words [48];
     int           period, frames, write_count, apply_count, reset_cycle, flip_count;
 
@@ -39,6 +40,7 @@ module tb_update_loop #(
         $readmemh({directory, "/loop_writes.hex"}, expect_writes);
         $readmemh({directory, "/loop_applies.hex"}, expect_applies);
         $readmemh({directory, "/loop_flips.hex"}, flips);
+        $readmemh({directory, "/loop_cancels.hex"}, cancel_frames);
         $readmemh({directory, "/loop_config.hex"}, config_words);
         period      = config_words[0];
         frames      = config_words[2];
@@ -61,6 +63,7 @@ module tb_update_loop #(
     int   cycle = -64;
     logic running = 1'b0;
     logic train_enable, realign, stalled;
+    logic fb0_bad, fb1_bad;
 
     assign train_enable = !(cycle >= 32 * int'(config_words[21]) && cycle < 32 * int'(config_words[22]));
     assign realign      = xb_start && int'(config_words[27]) >= 0 && xb_frame == config_words[27];
@@ -138,6 +141,8 @@ module tb_update_loop #(
         int position;
         fb_valid    = running && cycle + 40 >= 0;
         fb_frame    = 32'((cycle + 40) / 32);
+        fb0_bad     = int'(config_words[37]) == 0 && fb_frame >= config_words[38] && fb_frame < config_words[39];
+        fb1_bad     = int'(config_words[37]) == 1 && fb_frame >= config_words[38] && fb_frame < config_words[39];
         xb_start    = running && cycle >= 0 && cycle % 32 == 0;
         xb_frame    = 32'(cycle / 32);
         xb0_flip    = 1'b0;
@@ -191,10 +196,10 @@ module tb_update_loop #(
         .realign           (realign),
         .fb0_valid         (fb_valid),
         .fb0_frame         (fb_frame),
-        .fb0_bad           (1'b0),
+        .fb0_bad           (fb0_bad),
         .fb1_valid         (fb_valid),
         .fb1_frame         (fb_frame),
-        .fb1_bad           (1'b0),
+        .fb1_bad           (fb1_bad),
         .xb_start          (xb_start),
         .xb_frame          (xb_frame),
         .xb0_flip          (xb0_flip),
@@ -258,6 +263,7 @@ module tb_update_loop #(
     int          applies_seen = 0;
     int          last_write_cycle = 0;
     int          worst_margin = 1 << 30;
+    int          cancels_seen = 0;
 
     // ------------------------------------------------------------------------
     // Loop FIFO levels and full flags
@@ -636,6 +642,18 @@ module tb_update_loop #(
             $display("FAIL  overrun at cycle %0d", cycle);
             errors++;
         end
+        // an overrun raises EVENT[7] with EVENT[3], and a cancel alone
+        if (event_cancel && !event_overrun) begin
+            $display("cancel %0d in frame %0d", cancels_seen, xb_frame);
+            if (cancels_seen >= int'(config_words[23]) || xb_frame < cancel_frames[cancels_seen][31:0]
+                || xb_frame >= cancel_frames[cancels_seen][63:32]) begin
+                $display("FAIL  cancel %0d in frame %0d, expected %0d in frames [%0d, %0d)", cancels_seen,
+                         xb_frame, config_words[23], cancel_frames[cancels_seen][31:0],
+                         cancel_frames[cancels_seen][63:32]);
+                errors++;
+            end
+            cancels_seen <= cancels_seen + 1;
+        end
         if (loop_fault) begin
             $display("FAIL  loop fault at cycle %0d", cycle);
             errors++;
@@ -711,6 +729,10 @@ module tb_update_loop #(
         end
         if (epoch != 8'(config_words[30]) || epoch_status[31:16] != 16'(config_words[30])) begin
             $display("FAIL  epoch %0d, applies %0d, expected %0d", epoch, epoch_status[31:16], config_words[30]);
+            errors++;
+        end
+        if (cancels_seen != int'(config_words[23])) begin
+            $display("FAIL  %0d cancel events seen, %0d expected", cancels_seen, config_words[23]);
             errors++;
         end
         if (apply_errors != {16'(config_words[23]), 16'(config_words[24])}) begin
