@@ -9,7 +9,7 @@ module qspi_slave (
     input  logic        qspi_sck,
     input  logic        qspi_cs_n,
     input  logic [3:0]  qspi_io_in,
-    output logic [3:0]  qspi_io_out = '0,
+    output logic [3:0]  qspi_io_out,
     output logic        qspi_io_oe  = 1'b0,
 
     output logic        req_dsp,
@@ -50,13 +50,13 @@ module qspi_slave (
     // Transaction
     // ========================================================================
     // The transaction reset is high from power-up without an edge, so the
-    // registers that it clears, and the read data outputs above, carry their
+    // registers that it clears, and the output enable above, carry their
     // reset values as power-up values, as the GSR sets them.
-    logic [5:0]  count    = '0;
-    logic [27:0] shift_in = '0;
-    logic [7:0]  command  = '0;
-    logic [15:0] address  = '0;
-    logic [39:0] shift_out;
+    logic [5:0]  count     = '0;
+    logic [27:0] shift_in  = '0;
+    logic [7:0]  command   = '0;
+    logic [15:0] address   = '0;
+    logic [39:0] shift_out = '0;
     logic [7:0]  command_now;
     logic [15:0] address_now;
     logic [31:0] data_now;
@@ -171,7 +171,6 @@ module qspi_slave (
             checked_comb     <= 1'b0;
             checked_sram     <= 1'b0;
             write_failed     <= 1'b0;
-            shift_out        <= '0;
         end else begin
             // outcome of the previous write
             if (count == 6'd3) begin
@@ -209,29 +208,39 @@ module qspi_slave (
                 else                    write_toggle_dsp  <= ~write_toggle_dsp;
             end
 
-            // read answer at the last turnaround edge
-            if (count == 6'd21 && command == READ) begin
-                shift_out    <= {(answered && !answer_error) ? answer : 32'd0,
-                                 4'b1010, 1'b0, write_failed,
-                                 !(answered && !answer_error), answered && !answer_error};
-                write_failed <= 1'b0;
-            end else if (count >= 6'd22) begin
-                shift_out <= {shift_out[35:0], 4'b0000};
-            end
+            // sticky failure reported by this read
+            if (count == 6'd21 && command == READ) write_failed <= 1'b0;
         end
     end
 
     // ========================================================================
-    // Read data, driven on falling edges
+    // Read data
     // ========================================================================
-    always_ff @(negedge qspi_sck or posedge transaction_reset) begin
+    // Each nibble leaves on the rising edge before the one at which the host
+    // samples it, because the clock tree and pad delays take more than half
+    // an SCK period. The top of the shift register drives the pins, so the
+    // first nibble leaves at the edge that takes the answer. The host's hold
+    // rests on the shortest SCK to pad delay.
+    always_ff @(posedge qspi_sck or posedge transaction_reset) begin
         if (transaction_reset) begin
-            qspi_io_oe  <= 1'b0;
-            qspi_io_out <= '0;
-        end else begin
-            qspi_io_oe  <= command == READ && count >= 6'd22 && count <= 6'd31;
-            qspi_io_out <= shift_out[39:36];
+            shift_out <= '0;
+        end else if (count == 6'd21 && command == READ) begin
+            shift_out <= {(answered && !answer_error) ? answer : 32'd0,
+                          4'b1010, 1'b0, write_failed,
+                          !(answered && !answer_error), answered && !answer_error};
+        end else if (count >= 6'd22) begin
+            shift_out <= {shift_out[35:0], 4'b0000};
         end
+    end
+
+    assign qspi_io_out = shift_out[39:36];
+
+    // The enable turns on half a cycle ahead of the first nibble, so that
+    // nibble does not wait for the slower enable path, and turns off on the
+    // falling edge after the last sampling edge.
+    always_ff @(negedge qspi_sck or posedge transaction_reset) begin
+        if (transaction_reset) qspi_io_oe <= 1'b0;
+        else                   qspi_io_oe <= command == READ && count >= 6'd21 && count <= 6'd31;
     end
 
 endmodule
