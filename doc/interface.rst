@@ -58,18 +58,10 @@ Port                   Dir    Width        Function
 The host port is a quad SPI slave in mode 0. Every phase uses all four data
 lines, most significant nibble first, with ``qspi_io[3]`` as the most
 significant bit of each nibble. The host drives on the falling edge of
-``qspi_sck`` and the device samples on the rising edge, and the device drives
-read data on the falling edge.
-
-The host must sample read data, the status byte included, on the falling
-edge of ``qspi_sck`` that ends each cycle, half a cycle after the rising edge
-that a plain mode-0 master uses. A nibble is valid at the host pins from
-11.2 ns (11.9 ns in the grade-7 image) after the falling edge that starts its
-cycle, so rising-edge sampling at 50 MHz fails by 3.2 ns. Sampling on the
-falling edge leaves at least 6.1 ns of setup and 4.9 ns of hold at 50 MHz. A
-host that can only sample on the rising edge must run ``qspi_sck`` at 36 MHz
-or less. The figures are derived in section 8.2 of the interface timing
-budgets, with the board and host figures assumed there.
+``qspi_sck`` and the device samples on the rising edge. The host samples
+read data, the status byte included, on the rising edge, as a plain mode-0
+master does, and the device launches each read nibble one rising edge ahead
+of the edge that samples it (section 2.1).
 
 The transactions are listed below in SCK cycles.
 
@@ -112,6 +104,48 @@ release is either served or ignored, never cut. The host must repeat an
 access that returns no valid status. An ignored write leaves no status, so
 the host must write its settings again after a dsp reset, which returns
 every register to its reset value anyway.
+
+2.1 Read Timing
+---------------
+
+The rising edges of ``qspi_sck`` in a transaction are numbered from 1. A
+read takes its answer at edge 22, and each nibble of the data word and the
+status byte leaves on the rising edge one cycle ahead of the edge at which
+the host samples it. The edges are listed below.
+
+=========================================  ===========  ==========
+Nibbles                                    Launched at  Sampled at
+=========================================  ===========  ==========
+Data word, most significant nibble first   22 to 29     23 to 30
+Status byte, bits 7:4 first                30, 31       31, 32
+=========================================  ===========  ==========
+
+The device drives ``qspi_io`` from the falling edge after edge 21 to the
+falling edge after edge 32, and releases it at once when ``qspi_cs_n`` rises
+or the host port is reset. It drives ``0h`` until the first nibble arrives.
+
+The times at the FPGA pins are listed below, counted from the edge of
+``qspi_sck`` at its pin. They hold at every SCK frequency up to 50 MHz and
+are derived in section 8.2 of the interface timing budgets from the cell
+delays of the Trellis database and an assumed clock tree and routing.
+
+=========  ===============================================  =========  =========
+Symbol     Parameter                                        Grade 8    Grade 7
+=========  ===============================================  =========  =========
+``t_V``    rising edge to the nibble launched there valid,  9.558 ns   10.248 ns
+           max
+``t_HO``   rising edge to the first change of ``qspi_io``,  5.569 ns   5.938 ns
+           min
+``t_EN``   falling edge after edge 21 to ``qspi_io``        9.907 ns   10.598 ns
+           driven, max
+=========  ===============================================  =========  =========
+
+With the board and host figures assumed in the budget (0.2 to 0.8 ns of
+trace each way, 2.0 ns of setup and 1.0 ns of hold at the host), a host
+that samples on the rising edge at 50 MHz has 6.8 ns of setup and 5.0 ns
+of hold (6.2 and 5.3 ns in the grade-7 image). The host may delay its
+sample point by up to 4.9 ns, but a host that samples on the falling edge,
+half a cycle late, fails.
 
 3. Register Map
 ===============

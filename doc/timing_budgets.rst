@@ -85,7 +85,8 @@ SRAM address and controls          ``ODDRX1F`` with equal inputs       ``clk_sra
 ``sram_adv_n``                     none, tied low                      \-               \-
 ``qspi_sck``                       none, drives the primary clock      \-               \-
 ``qspi_io`` in                     fabric, rising edge                 ``qspi_sck``     none
-``qspi_io`` out and enable         fabric, falling edge                ``qspi_sck``     none
+``qspi_io`` out                    fabric, rising edge                 ``qspi_sck``     none
+``qspi_io`` output enable          fabric, falling edge                ``qspi_sck``     none
 ``qspi_cs_n``                      asynchronous reset, two flops       ``clk_dsp``      none
 ``host_irq``                       fabric                              ``clk_dsp``      none
 Front-end outputs                  fabric (``FE_SPI``, ``FE_CTRL``)    ``clk_dsp``      none
@@ -99,8 +100,8 @@ the interface document. The ``DELAYG`` cells have fixed settings.
 2. Summary
 ==========
 
-The smallest margin of each budget is listed below in ns. Two budgets have
-a negative margin in their worst case, and both are open items of section 11.
+The smallest margin of each budget is listed below in ns. One budget has a
+negative margin in its worst case, and it is an open item of section 11.
 
 ==============================================  ========  ========  =======
 Interface                                       Grade 8   Grade 7   Section
@@ -114,8 +115,8 @@ SRAM write (hold)                               1.522     1.366     5
 DAC                                             0.450     0.450     6
 Link                                            0.175     0.175     7
 QSPI, host to FPGA (setup)                      4.351     4.501     8
-QSPI read, host samples on the rising edge      -3.158    -3.848    8
-QSPI read, host samples half a cycle late       4.969     5.338     8
+QSPI read, FPGA to host (setup)                 6.842     6.152     8
+QSPI read, FPGA to host (hold)                  4.969     5.338     8
 Front-end SPI, per host write                   457       457       9
 PPS, ``REF_LOS``, ``REF_10M``                   rules     rules     10
 ==============================================  ========  ========  =======
@@ -342,9 +343,11 @@ Margin each side                            0.175
 The host port runs in mode 0 at up to 50 MHz. ``qspi_sck`` enters PCLKT0_0
 and drives the primary clock tree of the host domain. The host drives
 command, address and write data on the falling edge, and fabric registers
-take them on the rising edge. Fabric registers on the falling edge drive
-the read data and the output enable of ``qspi_io``. ``qspi_cs_n`` is an
-asynchronous reset of the transaction registers. The figures specific to
+take them on the rising edge. Fabric registers on the rising edge drive the
+read data, one cycle ahead of the edge at which the host samples them, and
+a fabric register on the falling edge drives the output enable of
+``qspi_io``. ``qspi_cs_n`` is an asynchronous reset of the transaction
+registers. The figures specific to
 the port are listed below. Times are counted from a rising SCK edge at the
 host, with a period of 20 ns.
 
@@ -385,29 +388,47 @@ inside the 200 ns between transactions.
 8.2 FPGA to host
 ----------------
 
-The read data leave the FPGA pins ``t_V`` after the falling SCK edge at
-the pins, through the input buffer, the clock tree, the register, up to
-3.0 ns of routing and the output buffer. The round trip on the board adds
-0.4 to 1.6 ns.
+Each read nibble leaves its register on the rising SCK edge one cycle
+ahead of the rising edge at which the host samples it, so the nibble
+launched at edge ``n - 1`` is sampled at edge ``n`` (section 2.1 of the
+interface document). A nibble reaches the FPGA pins after the rising SCK
+edge at the pins, through the input buffer, the clock tree, the register,
+up to 3.0 ns of routing and the output buffer. The pins begin to change no
+sooner than ``t_HO`` after the edge and carry the new nibble no later than
+``t_V``. The round trip on the board adds 0.4 to 1.6 ns. Setup takes
+``t_V`` against a whole period, and hold takes ``t_HO`` of the nibble
+launched at the sampling edge itself. The budget is listed below, with the
+grade-8 figures in each formula.
 
 ==========================================================================  ========  ========
 Step                                                                        Grade 8   Grade 7
 ==========================================================================  ========  ========
-``t_V``, earliest, 0.921 + 2.0 + 0.329 + 0.5 + 1.819                        5.569     5.938
-``t_V``, latest, 0.970 + 3.0 + 0.395 + 3.0 + 2.193                          9.558     10.248
-Data at the host after its falling edge, latest, 9.558 + 1.6                11.158    11.848
-Host samples on the next rising edge, 10 - 11.158 - 2.0                     -3.158    -3.848
-Host samples on the next falling edge, setup, 20 - 11.158 - 2.0             6.842     6.152
-Host samples on the next falling edge, hold, 5.569 + 0.4 - 1.0              4.969     5.338
-Highest SCK with rising-edge sampling, 1 / (2 x (11.158 + 2.0)), MHz        38.0      36.1
+``t_HO``, pins change, earliest, 0.921 + 2.0 + 0.329 + 0.5 + 1.819          5.569     5.938
+``t_V``, pins valid, latest, 0.970 + 3.0 + 0.395 + 3.0 + 2.193              9.558     10.248
+Data at the host after the launching edge, latest, 9.558 + 1.6              11.158    11.848
+Setup margin at the next rising edge, 20 - 11.158 - 2.0                     6.842     6.152
+Next data at the host after the sampling edge, earliest, 5.569 + 0.4        5.969     6.338
+Hold margin, 5.969 - 1.0                                                    4.969     5.338
+``t_EN``, pins driven, latest, 0.970 + 3.0 + 0.395 + 3.0 + 2.542            9.907     10.598
+Highest SCK for read data, 1 / (11.158 + 2.0), MHz                          76.0      72.2
 ==========================================================================  ========  ========
 
-At 50 MHz a host that samples read data on the rising SCK edge, as a plain
-mode-0 master does, has a negative margin of 3.2 ns (3.8 ns at grade 7). The
-host must sample half a cycle later, as a master with a delayed sample
-point does, or run SCK at no more than 36 MHz. Placing the read data
-registers in the I/O cells would remove up to 3.0 ns of routing, which
-still leaves the rising-edge case negative.
+A plain mode-0 host therefore meets both sides at 50 MHz on both grades.
+The hold margin rests on the shortest clock tree (2.0 ns) and routing
+(0.5 ns), both assumed. With both at zero it is still 2.469 ns (2.638 ns at
+grade 7), because the input buffer, the register and the output buffer
+alone exceed the host's hold. A host may move its sample point up to
+4.9 ns after the rising edge, but one that samples on the falling edge,
+half a cycle late, misses hold by 5.0 ns (4.7 ns at grade 7). The path
+spans a whole period, so the SCK duty cycle does not enter it.
+
+The output enable turns on at the falling edge after edge 21, half a cycle
+ahead of the first nibble, which leaves at edge 22. The enable takes effect
+at the host no later than ``t_EN`` + 1.6 = 11.507 ns (12.198 ns at grade 7)
+after that falling edge, which is 1.5 ns (2.2 ns) after edge 22, so the
+first nibble is limited by its data path like every other. Until it
+arrives the pins carry ``0h``. The enable turns off at the falling edge
+after edge 32, and the last status nibble keeps the hold of the table.
 
 ``host_irq`` is a level from a ``clk_dsp`` register and has no timing
 relationship to SCK.
@@ -507,8 +528,6 @@ The items below are unmet or unchecked.
 * The ADC strobe copies have a negative margin of 0.19 ns (0.22 ns at
   grade 7) with delay steps 30% short in the worst board phase
   (section 4).
-* A QSPI host that samples read data on the rising SCK edge has a negative
-  margin of 3.2 ns (3.8 ns at grade 7) at 50 MHz (section 8.2).
 * The ADC data budget leaves 26 ps at grade 7 in its delay-range corner
   (section 3.2).
 * Every FPGA figure that is not from the Trellis database is assumed,

@@ -43,9 +43,15 @@ Command        1, 2      ``02h`` write, ``0Bh`` read, others ignored
 Address        3 to 6    read request issued at edge 6
 Write data     7 to 14   write request issued on the last data edge
 Turnaround     7 to 22   answer taken at edge 22
-Read data      23 to 30  driven on the falling edge before each
-Status         31, 32    driven on the falling edge before each
+Read data      23 to 30  launched on the rising edge before each
+Status         31, 32    launched on the rising edge before each
 =============  ========  =====================================================
+
+The top nibble of the read shift register drives ``qspi_io_out``, so the
+first data nibble leaves at edge 22 with the answer. The shift register and
+the output enable are cleared by the transaction reset, so the pins carry
+``0h`` from the enable at the falling edge after edge 21 until edge 22. The
+enable falls at the falling edge after edge 32 or when CS_N rises.
 
 The host timing figures are listed below. ``t_CSS`` is new with this unit,
 and the others come from the interface document.
@@ -57,7 +63,8 @@ Symbol      Parameter                               Value
 ``t_CSS``   CS_N low to first SCK rising edge       10 ns min
 ``t_CSH``   last SCK falling edge to CS_N high      0 ns min
 ``t_CSW``   CS_N high between transactions          200 ns min
-``t_V``     SCK falling edge to read data valid     fabric and pad delay
+``t_V``     SCK rising edge to read data valid      interface 2.1
+``t_HO``    SCK rising edge to read data change     interface 2.1
 ==========  ======================================  =========
 
 2.2 Resets
@@ -315,16 +322,17 @@ taken at edge 10 instead of edge 22.
 
 ``tb/unit/host/timing.sh`` places and routes the units alone, out of
 context, on LFE5U-85F, CABGA554, grade 8 with the static placer, and fails
-below the targets. The results are listed below.
+below the targets. The results of commit ``4a5796b`` are listed below, with
+the LUT4 and FF cells of each synthesized netlist.
 
-================  ============  =========  ========  ====  ====
-Unit              Clock         Target     Reached   LUT4  FF
-================  ============  =========  ========  ====  ====
-``qspi_slave``    ``qspi_sck``  67 MHz     143 MHz   242   165
-``host_regs``     dsp           133 MHz    231 MHz   501   367
-``comb_regs``     comb          120 MHz    261 MHz   283   450
-================  ============  =========  ========  ====  ====
+================  ============  =======  =====================  ====  ===
+Unit              Clock         Target   Reached, seeds 1 to 3  LUT4  FF
+================  ============  =======  =====================  ====  ===
+``qspi_slave``    ``qspi_sck``  67 MHz   187.9, 182.5, 182.7    179   163
+``host_regs``     dsp           133 MHz  221.4, 217.1, 197.6    515   497
+``comb_regs``     comb          120 MHz  261.2, 261.2, 279.3    283   450
+================  ============  =======  =====================  ====  ===
 
-The ``qspi_sck`` figure includes the half-cycle paths into the falling-edge
-output registers. The pad delays of ``t_V`` are not included and need the
-top-level I/O timing.
+The ``qspi_sck`` figure is limited by the half-cycle path into the
+falling-edge output enable register. The pad delays are not included, and
+section 8.2 of the interface timing budgets gives them.
