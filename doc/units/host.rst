@@ -320,6 +320,11 @@ fail it: the persistent reset released on SCK instead of CS_N (the fault of
 design review R12), a bridge that accepts requests in reset, and an answer
 taken at edge 10 instead of edge 22.
 
+The host model samples ``qspi_io`` at each rising edge without pin delays,
+so it checks the edge at which each nibble leaves but cannot tell a
+rising-edge launch from one half a cycle later. The pin times of section
+2.1 of the interface document are not checked by this testbench.
+
 ``tb/unit/host/timing.sh`` places and routes the units alone, out of
 context, on LFE5U-85F, CABGA554, grade 8 with the static placer, and fails
 below the targets. The results of commit ``4a5796b`` are listed below, with
