@@ -321,8 +321,8 @@ design review R12), a bridge that accepts requests in reset, and an answer
 taken at edge 10 instead of edge 22.
 
 The host model samples ``qspi_io`` at each rising edge without pin delays,
-so it checks the edge at which each nibble leaves but cannot tell a
-rising-edge launch from one half a cycle later. The pin times of section
+so it catches a nibble launched a cycle late but cannot tell a rising-edge
+launch from one half a cycle later. The pin times of section
 2.1 of the interface document are not checked by this testbench.
 
 ``tb/unit/host/timing.sh`` places and routes the units alone, out of
