@@ -22,7 +22,7 @@ registers behind the pins but never the pins themselves. Where a pin is
 served by an I/O register the path is fixed by the silicon. Where it is
 served by a fabric register, the routing between pin and register is an
 assumed figure. The report gives that routing without a limit, and
-section 8.3 compares it for the QSPI port in one run.
+section 8.3 compares it for the QSPI port in four runs.
 
 1.1 Sources of figures
 ----------------------
@@ -439,27 +439,28 @@ relationship to SCK.
 
 The flow does not check the pin paths, but nextpnr reports the routed delay
 from each fabric register to its pad cell, and the SDF gives its spread.
-The QSPI figures of ``make pnr GRADE=8 SEED=1`` at L = 24 on commit
-``4a5796b`` are listed below in ns, beside the assumed routing of
-section 1.1. No grade-7 run was made.
+The QSPI figures of ``make pnr GRADE=8 SEED=1`` to ``SEED=4`` at L = 24 on
+commit ``4a5796b`` are listed below in ns, as the range over the four
+seeds, beside the assumed routing of section 1.1. No grade-7 run was made.
 
 =============================================  ==========  ========
 Path                                           Routed      Assumed
 =============================================  ==========  ========
-Read data register to pad                      2.91-3.44   0.5-3.0
-Output enable register to pad                  2.92-3.83   0.5-3.0
-Pad to the first input register or decode LUT  2.31-3.83   0.5-3.0
-``qspi_cs_n`` pad to the transaction reset     3.35-3.84   3.0
+Read data register to pad                      2.77-3.91   0.5-3.0
+Output enable register to pad                  2.80-4.37   0.5-3.0
+Pad to the first input register or decode LUT  2.31-4.30   0.5-3.0
+``qspi_cs_n`` pad to the transaction reset     3.07-4.23   3.0
 =============================================  ==========  ========
 
-The output enable path also passes a 0.18 ns inverter in front of the
-pad's tristate input. With the routed read data figures in place of the
-assumed routing, ``t_V`` is 9.993 ns and ``t_HO`` 7.978 ns, which leaves
-6.407 ns of setup and 7.378 ns of hold at grade 8, so the read budget
-still closes. The input paths exceed the assumed routing by up to 0.83 ns
-before any decode logic, which comes out of the 4.351 ns setup margin of
-section 8.1. The whole input path was not extracted, so that margin is not
-confirmed.
+The output enable path also passes an inverter of about 0.2 ns in front of
+the pad's tristate input. With the routed read data figures in place of
+the assumed routing, ``t_V`` is 10.466 ns and ``t_HO`` 7.842 ns, which
+leaves 5.934 ns of setup and 7.242 ns of hold at grade 8, so the read
+budget still closes. The inputs exceed the assumed routing by up to
+1.30 ns before any decode logic, which comes out of the 4.351 ns setup
+margin of section 8.1, and ``qspi_cs_n`` by up to 1.23 ns, which comes out
+of the 7.66 ns recovery margin. The whole input paths were not extracted,
+so those two margins are not confirmed.
 
 9. Front-End SPI and Controls
 =============================
@@ -563,8 +564,8 @@ The items below are unmet or unchecked.
   themselves carry no minimum to maximum spread for the I/O registers.
 * The routing between a pin and a fabric register (QSPI, front end,
   ``pps``, ``ref_los``, ``host_irq``) is assumed at 3.0 ns at most, and the
-  flow does not check it. The one routed run read for it gave up to
-  3.44 ns on the QSPI read data and 3.83 ns on the QSPI inputs
-  (section 8.3).
+  flow does not check it. Four routed runs at grade 8 gave up to 3.91 ns
+  on the QSPI read data, 4.30 ns on the QSPI inputs and 4.23 ns on
+  ``qspi_cs_n`` (section 8.3).
 * No board simulation, eye measurement or part selection stands behind the
   board and device figures.
