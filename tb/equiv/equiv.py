@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+# ============================================================================
+# equiv.py   retimed unit against its previous version, cycle by cycle
+# ============================================================================
+import argparse
+import fnmatch
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from make_prev import ROOT, HERE, SUFFIX, prev_path, read_table  # noqa: E402
+
+KINDS = {"data": 0, "count": 1, "rare": 2, "const": 3, "pulse": 4, "reset": 5, "valid": 6, "index": 7, "frame": 8}
+RESET_RATE = 3000
+TIME_LIMIT = 1800
+
+
+# ----------------------------------------------------------------------------
+# Options of a table row
+# ----------------------------------------------------------------------------
+def parse_options(row):
+    options = {"params": {"new": {}, "prev": {}}, "clocks": {}, "domains": [], "maps": {"new": {}, "prev": {}},
+               "renamed": {}, "ignore": [], "kinds": [], "const": {}, "streams": [], "seed": 1,
+               "reset_rate": RESET_RATE}
+    for token in row["options"]:
+        key, _, value = token.partition(":")
+        if token.startswith("-G"):
+            side, _, assignment = token[2:].rpartition(":")
+            name, _, number = assignment.partition("=")
+            for target in ([side] if side else ["new", "prev"]):
+                options["params"][target][name] = number
+        elif key == "clock":
+            name, _, timing = value.partition("=")
+            period, _, phase = timing.partition("/")
+            options["clocks"][name] = (float(period), float(phase or 0))
+        elif key == "domain":
+            clock, _, globs = value.partition("=")
+            options["domains"].append((clock, globs.split(",")))
+        elif key in ("new", "prev"):
+            port, _, source = value.partition("=")
+            source, _, delay = source.partition("@")
+            options["maps"][key][port] = (source, int(delay or 0))
+        elif key == "out":
+            new, _, prev = value.partition("=")
+            options["renamed"][new] = prev
+        elif key == "ignore":
+            options["ignore"] += value.split(",")
+        elif key in ("count", "rare", "pulse", "reset", "data"):
+            options["kinds"].append((key, value.split(",")))
+        elif key == "const":
+            port, _, number = value.partition("=")
+            options["const"][port] = int(number, 0)
+        elif key == "stream":
+            # valid, index[/any], frame[@lead]: 32 consecutive cycles a frame
+            parts = value.split(",")
+            stream = {"valid": parts[0], "index": parts[1].split("/")[0], "any": parts[1].endswith("/any"),
+                      "frame": None, "lead": 0}
+            if len(parts) > 2:
+                stream["frame"], _, lead = parts[2].partition("@")
+                stream["lead"] = int(lead or 0)
+            options["streams"].append(stream)
+        elif key == "seed":
+            options["seed"] = int(value)
+        elif key == "resets":
+            options["reset_rate"] = int(value)
+        else:
+            raise SystemExit(f"equiv: {row['name']}: unknown option {token}")
+    return options
+
+
+def matches(name, globs):
+    return any(fnmatch.fnmatchcase(name, glob) for glob in globs)
+
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+def rtl_sources():
+    files = [line.strip() for line in (ROOT / "flow/rtl_files.f").read_text().splitlines()
+             if line.strip() and not line.startswith("//")]
+    return sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb/models").glob("*.sv")) + files
+
+
+def portlist(top, sources, params, work):
+    output = work / f"ports_{top}.txt"
+    output.unlink(missing_ok=True)
+    generics = " ".join(f"-G {name}={value}" for name, value in params.items())
+    script = (f"read_slang {generics} --top {top} {' '.join(sources)}; "
+              f"tee -q -o {output} portlist")
+    result = subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0 or not output.exists():
+        raise SystemExit(f"equiv: ports of {top} not read:\n{result.stdout}{result.stderr}")
+    ports = []
+    for line in output.read_text().splitlines():
+        match = re.fullmatch(r"(input|output|inout) \[(\d+):0\] (\w+)", line.strip())
+        if match:
+            ports.append((match.group(3), match.group(1), int(match.group(2)) + 1))
+        elif line.strip() and not line.startswith("module"):
+            raise SystemExit(f"equiv: unparsed port line of {top}: {line}")
+    if not ports:
+        raise SystemExit(f"equiv: no ports read for {top}")
+    return ports
+
+
+def plan_ports(row, options, new_ports, prev_ports):
+    new_in = {name: width for name, direction, width in new_ports if direction == "input"}
+    prev_in = {name: width for name, direction, width in prev_ports if direction == "input"}
+    new_out = {name: width for name, direction, width in new_ports if direction == "output"}
+    prev_out = {name: width for name, direction, width in prev_ports if direction == "output"}
+    errors = []
+
+    def kind_of(name):
+        kind = "reset" if name.startswith("rst") else "data"
+        for key, globs in options["kinds"]:
+            if matches(name, globs):
+                kind = key
+        if name in options["const"]:
+            kind = "const"
+        for stream in options["streams"]:
+            for role in ("valid", "index", "frame"):
+                if stream[role] == name:
+                    kind = role
+        return kind
+
+    # Clocks and their domains
+    clocks = [name for name in new_in if name.startswith("clk")]
+    if not clocks:
+        raise SystemExit(f"equiv: {row['name']}: no clock port")
+    for name in prev_in:
+        if name.startswith("clk") and name not in clocks and name not in options["maps"]["prev"]:
+            errors.append(f"clock {name} of the previous version has no source")
+
+    def domain_of(name):
+        domain = clocks[0]
+        for clock, globs in options["domains"]:
+            if matches(name, globs):
+                domain = clock
+        return domain
+
+    # Stimulus: one reset bit per domain, then every driven input of the new version
+    stimulus = []
+    offset = 0
+    for clock in clocks:
+        stimulus.append({"name": f"reset_{clock}", "width": 1, "kind": "reset", "domain": clock, "offset": offset,
+                         "group": -1})
+        offset += 1
+    driven = {}
+    for name, width in new_in.items():
+        if name in clocks or name in options["maps"]["new"]:
+            continue
+        kind = kind_of(name)
+        if kind == "reset":
+            continue
+        field = {"name": name, "width": width, "kind": kind, "domain": domain_of(name),
+                 "offset": offset, "value": options["const"].get(name, 0), "group": -1}
+        for number, stream in enumerate(options["streams"]):
+            if name in (stream["valid"], stream["index"], stream["frame"]):
+                field["group"] = number
+                field["value"] = stream["lead"] if name == stream["frame"] else int(stream["any"])
+        stimulus.append(field)
+        driven[name] = width
+        offset += width
+
+    def source_of(side, name, width):
+        if name in clocks:
+            return name
+        if kind_of(name) == "reset":
+            bit = f"stim[{clocks.index(domain_of(name))}]"
+            return f"{{{width}{{{'~' if name.endswith('_n') else ''}{bit}}}}}"
+        if name in options["maps"][side]:
+            source, delay = options["maps"][side][name]
+            if source not in driven:
+                errors.append(f"{side} input {name} is mapped to {source}, which is not a driven input")
+                return "'0"
+            if driven[source] != width:
+                errors.append(f"{side} input {name} is {width} bits, its source {source} {driven[source]}")
+            return f"s_{source}" if delay == 0 else f"d{delay}_{source}"
+        if name in driven:
+            if driven[name] != width:
+                errors.append(f"input {name} is {width} bits in the {side} version, {driven[name]} in the new")
+            return f"s_{name}"
+        errors.append(f"input {name} of the {side} version has no source")
+        return "'0"
+
+    connections = {"new": {}, "prev": {}}
+    for side, inputs in (("new", new_in), ("prev", prev_in)):
+        for name, width in inputs.items():
+            connections[side][name] = source_of(side, name, width)
+
+    # Outputs: same name or renamed, unless ignored
+    compared = []
+    out_offset = 0
+    used_prev = set()
+    for name, width in new_out.items():
+        if matches(name, options["ignore"]):
+            continue
+        prev_name = options["renamed"].get(name, name)
+        if prev_name not in prev_out:
+            errors.append(f"output {name} has no counterpart in the previous version")
+            continue
+        if prev_out[prev_name] != width:
+            errors.append(f"output {name} is {width} bits, {prev_name} of the previous version {prev_out[prev_name]}")
+            continue
+        compared.append({"name": name, "prev": prev_name, "width": width, "offset": out_offset})
+        used_prev.add(prev_name)
+        out_offset += width
+    for name in prev_out:
+        if name not in used_prev and not matches(name, options["ignore"]):
+            errors.append(f"output {name} of the previous version is not compared")
+    for stream in options["streams"]:
+        for role in ("valid", "index", "frame"):
+            if stream[role] and stream[role] not in driven:
+                errors.append(f"stream {role} {stream[role]} is not a driven input")
+    if errors:
+        raise SystemExit(f"equiv: {row['name']}: ports do not pair:\n  " + "\n  ".join(errors))
+    if not compared:
+        raise SystemExit(f"equiv: {row['name']}: no output to compare")
+    delays = sorted({(source, delay) for side in ("new", "prev")
+                     for source, delay in options["maps"][side].values() if delay > 0})
+    return {"clocks": clocks, "stimulus": stimulus, "stim_width": offset, "connections": connections,
+            "compared": compared, "out_width": out_offset, "delays": delays, "domain_of": domain_of}
+
+
+# ----------------------------------------------------------------------------
+# Generated wrapper and driver header
+# ----------------------------------------------------------------------------
+def wrapper(row, options, plan):
+    stim_width = max(plan["stim_width"], 65)
+    out_width = max(plan["out_width"], 65)
+    lines = [f"// equiv_top   {row['name']}, generated by tb/equiv/equiv.py", "",
+             "module equiv_top ("]
+    lines += [f"    input  logic {clock}," for clock in plan["clocks"]]
+    lines += [f"    input  logic [{stim_width - 1}:0] stim,",
+              f"    output logic [{out_width - 1}:0] out_new,",
+              f"    output logic [{out_width - 1}:0] out_prev",
+              ");", ""]
+    for field in plan["stimulus"][len(plan["clocks"]):]:
+        lines.append(f"    wire [{field['width'] - 1}:0] s_{field['name']} = "
+                     f"stim[{field['offset'] + field['width'] - 1}:{field['offset']}];")
+    for source, delay in plan["delays"]:
+        width = next(field["width"] for field in plan["stimulus"] if field["name"] == source)
+        clock = plan["domain_of"](source)
+        reset = f"stim[{plan['clocks'].index(clock)}]"
+        lines += [f"    logic [{width - 1}:0] d{delay}_{source}, t{delay}_{source} [{delay}];",
+                  f"    always_ff @(posedge {clock} or posedge {reset}) begin",
+                  f"        if ({reset}) for (int i = 0; i < {delay}; i++) t{delay}_{source}[i] <= '0;",
+                  "        else begin",
+                  f"            t{delay}_{source}[0] <= s_{source};",
+                  f"            for (int i = 1; i < {delay}; i++) t{delay}_{source}[i] <= t{delay}_{source}[i - 1];",
+                  "        end",
+                  "    end",
+                  f"    assign d{delay}_{source} = t{delay}_{source}[{delay - 1}];"]
+    lines.append("")
+    for side, module in (("new", row["top"]), ("prev", row["top"] + SUFFIX)):
+        params = options["params"][side]
+        header = f"    {module}"
+        if params:
+            header += " #(" + ", ".join(f".{name}({value})" for name, value in params.items()) + ")"
+        lines.append(f"{header} u_{side} (")
+        ports = [f"        .{name}({source})" for name, source in plan["connections"][side].items()]
+        names = [field["name"] if side == "new" else field["prev"] for field in plan["compared"]]
+        ports += [f"        .{name}(out_{side}[{field['offset'] + field['width'] - 1}:{field['offset']}])"
+                  for name, field in zip(names, plan["compared"])]
+        lines.append(",\n".join(ports))
+        lines.append("    );")
+        if plan["out_width"] < out_width:
+            lines.append(f"    assign out_{side}[{out_width - 1}:{plan['out_width']}] = '0;")
+        lines.append("")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def header(row, options, plan):
+    clocks = plan["clocks"]
+    lines = [f"// equiv_ports.h   {row['name']}, generated by tb/equiv/equiv.py", "#pragma once", "",
+             f'static const char *UNIT = "{row["name"]}";',
+             f"static const int SHIFT = {row['shift']};",
+             f"static const int RESET_RATE = {options['reset_rate']};",
+             f"static const int STIM_WIDTH = {plan['stim_width']};",
+             f"static const int OUT_WIDTH = {plan['out_width']};",
+             f"static const int CLOCKS = {len(clocks)};",
+             "static const Clock clocks[] = {"]
+    for clock in clocks:
+        period, phase = options["clocks"].get(clock, (10.0, 0.0))
+        lines.append(f'    {{"{clock}", {round(period * 1000)}, {round(phase * 1000)}}},')
+    lines += ["};", "", "static void set_clock(Vequiv_top *top, int index, int value) {", "    switch (index) {"]
+    lines += [f"    case {index}: top->{clock} = value; break;" for index, clock in enumerate(clocks)]
+    lines += ["    }", "}", "", f"static const int FIELDS = {len(plan['stimulus'])};", "static const Field fields[] = {"]
+    for field in plan["stimulus"]:
+        lines.append(f'    {{"{field["name"]}", {field["offset"]}, {field["width"]}, {KINDS[field["kind"]]}, '
+                     f'{clocks.index(field["domain"])}, {field.get("value", 0)}ULL, {field["group"]}}},')
+    lines += ["};", "", f"static const int OUTPUTS = {len(plan['compared'])};", "static const Field outputs[] = {"]
+    for field in plan["compared"]:
+        lines.append(f'    {{"{field["name"]}", {field["offset"]}, {field["width"]}, 0, 0, 0, -1}},')
+    lines.append("};")
+    return "\n".join(lines) + "\n"
+
+
+# ----------------------------------------------------------------------------
+# Build, run and verdict
+# ----------------------------------------------------------------------------
+def run_unit(row, build, seed=None, plant=None, verbose=False, trace=0):
+    options = parse_options(row)
+    name = row["name"] + (f"_plant_{plant[0]}" if plant else "")
+    work = build / name
+    work.mkdir(parents=True, exist_ok=True)
+    prev_file = prev_path(row)
+    if not prev_file.exists():
+        raise SystemExit(f"equiv: {prev_file.relative_to(ROOT)} is missing (python3 tb/equiv/make_prev.py)")
+
+    sources = rtl_sources()
+    if plant:
+        kind, target, pattern, replacement = plant
+        path = ROOT / target
+        text = path.read_text()
+        changed = text.replace(pattern, replacement, 1)
+        if changed == text:
+            raise SystemExit(f"equiv: plant {kind}: pattern not found in {target}")
+        planted = work / Path(target).name
+        planted.write_text(changed)
+        sources = [str(planted) if source == target else source for source in sources]
+        if str(planted) not in sources:
+            raise SystemExit(f"equiv: plant {kind}: {target} is not a design source")
+
+    new_ports = portlist(row["top"], sources, options["params"]["new"], work)
+    prev_ports = portlist(row["top"] + SUFFIX, sources + [str(prev_file.relative_to(ROOT))],
+                          options["params"]["prev"], work)
+    plan = plan_ports(row, options, new_ports, prev_ports)
+    (work / "equiv_top.sv").write_text(wrapper(row, options, plan))
+    (work / "equiv_ports.h").write_text(header(row, options, plan))
+
+    began = time.time()
+    command = ["verilator", "--cc", "--exe", "--build", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-MULTIDRIVEN", "--x-assign", "0", "--x-initial", "0",
+               "--top-module", "equiv_top", "--Mdir", str(work / "obj"), "-o", "equiv",
+               *(["--trace"] if trace else []), "-CFLAGS", f"-O1 -I{work}", *sources, str(prev_file.relative_to(ROOT)), str(work / "equiv_top.sv"),
+               str(HERE / "equiv_main.cpp")]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    (work / "build.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        print(result.stdout[-3000:] + result.stderr[-3000:])
+        raise SystemExit(f"equiv: {name}: Verilator build failed")
+    built = time.time() - began
+
+    seed = seed if seed is not None else options["seed"]
+    command = [str(work / "obj" / "equiv"), f"+cycles={row['cycles']}", f"+seed={seed}",
+               f"+verilator+seed+{seed}", f"+trace={trace}"]
+    try:
+        result = subprocess.run(command, cwd=work if trace else ROOT, capture_output=True, text=True,
+                                timeout=TIME_LIMIT)
+    except subprocess.TimeoutExpired:
+        print(f"equiv: {name}: stopped after {TIME_LIMIT} s")
+        return False
+    (work / "sim.log").write_text(result.stdout + result.stderr)
+    ran = time.time() - began - built
+    if verbose or result.returncode != 0:
+        print(result.stdout[-4000:] + result.stderr[-2000:], end="")
+
+    # Verdict from the summary line alone
+    summary = re.search(r"^equiv (\S+): (\d+) cycles, (\d+) compares, (\d+) resets, "
+                        r"(\d+) of (\d+) output bits toggled, (\d+) differences$", result.stdout, re.M)
+    if not summary:
+        print(f"equiv: {name}: no summary line (exit {result.returncode})")
+        return False
+    cycles, compares, resets, toggled, bits, differences = map(int, summary.groups()[1:])
+    problems = []
+    if cycles != row["cycles"]:
+        problems.append(f"ran {cycles} of {row['cycles']} cycles")
+    if compares == 0:
+        problems.append("compared nothing")
+    if resets < 2:
+        problems.append("no reset after the first")
+    if toggled == 0:
+        problems.append("no output bit toggled")
+    if differences or result.returncode != 0:
+        problems.append(f"{differences} differences")
+    verdict = "FAIL" if problems else "PASS"
+    print(f"{verdict} {name}: {row['top']} against {row['previous']}, shift {row['shift']}, "
+          f"{cycles} cycles, {resets} resets, {toggled} of {bits} output bits toggled, "
+          f"build {built:.0f} s, run {ran:.0f} s" + (f" ({'; '.join(problems)})" if problems else ""))
+    return not problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="compare retimed units with their previous versions")
+    parser.add_argument("--stage", choices=["ci", "release", "all"], default="all")
+    parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
+    parser.add_argument("--seed", type=int)
+    parser.add_argument("--plant", nargs=4, metavar=("NAME", "FILE", "TEXT", "REPLACEMENT"),
+                        help="change FILE of the new version before the build; the run must then fail")
+    parser.add_argument("-v", "--verbose", action="store_true")
+    parser.add_argument("--trace", type=int, default=0, metavar="CYCLES",
+                        help="waves of the first CYCLES cycles in equiv.vcd of the build folder")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+
+    for tool in ("verilator", "yosys", "git"):
+        if not shutil.which(tool):
+            raise SystemExit(f"equiv: required tool {tool} is missing")
+    rows = read_table()
+    if args.names:
+        unknown = set(args.names) - {row["name"] for row in rows}
+        if unknown:
+            raise SystemExit(f"equiv: unknown unit {' '.join(sorted(unknown))}")
+        rows = [row for row in rows if row["name"] in args.names]
+    elif args.stage != "all":
+        rows = [row for row in rows if row["stage"] == args.stage or args.stage == "release"]
+    if not rows:
+        raise SystemExit("equiv: no unit selected")
+
+    build = (ROOT / args.build / "equiv").resolve()
+    passed = failed = 0
+    for row in rows:
+        if run_unit(row, build, args.seed, args.plant, args.verbose, args.trace):
+            passed += 1
+        else:
+            failed += 1
+    if args.plant:
+        print(f"equiv: planted {args.plant[0]} {'caught' if failed else 'NOT caught'}")
+        sys.exit(0 if failed == len(rows) else 1)
+    print(f"equiv: {passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
