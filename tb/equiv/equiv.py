@@ -15,7 +15,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from make_prev import ROOT, HERE, SUFFIX, prev_path, read_table  # noqa: E402
 
-KINDS = {"data": 0, "count": 1, "rare": 2, "const": 3, "pulse": 4, "reset": 5, "valid": 6, "index": 7, "frame": 8}
+KINDS = {"data": 0, "count": 1, "rare": 2, "const": 3, "pulse": 4, "reset": 5, "valid": 6, "index": 7, "frame": 8,
+         "start": 9, "slow": 10, "low": 11, "high": 12}
 RESET_RATE = 3000
 TIME_LIMIT = 1800
 
@@ -25,7 +26,7 @@ TIME_LIMIT = 1800
 # ----------------------------------------------------------------------------
 def parse_options(row):
     options = {"params": {"new": {}, "prev": {}}, "clocks": {}, "domains": [], "maps": {"new": {}, "prev": {}},
-               "renamed": {}, "ignore": [], "kinds": [], "const": {}, "streams": [], "seed": 1,
+               "renamed": {}, "ignore": [], "kinds": [], "const": {}, "streams": [], "ranges": {}, "gates": {}, "seed": 1,
                "reset_rate": RESET_RATE}
     for token in row["options"]:
         key, _, value = token.partition(":")
@@ -50,20 +51,36 @@ def parse_options(row):
             options["renamed"][new] = prev
         elif key == "ignore":
             options["ignore"] += value.split(",")
-        elif key in ("count", "rare", "pulse", "reset", "data"):
+        elif key in ("count", "rare", "slow", "low", "high", "pulse", "reset", "data"):
             options["kinds"].append((key, value.split(",")))
         elif key == "const":
             port, _, number = value.partition("=")
             options["const"][port] = int(number, 0)
         elif key == "stream":
-            # valid, index[/any], frame[@lead]: 32 consecutive cycles a frame
-            parts = value.split(",")
-            stream = {"valid": parts[0], "index": parts[1].split("/")[0], "any": parts[1].endswith("/any"),
-                      "frame": None, "lead": 0}
-            if len(parts) > 2:
-                stream["frame"], _, lead = parts[2].partition("@")
-                stream["lead"] = int(lead or 0)
-            options["streams"].append(stream)
+            # NAME[@LAG]=VALID,INDEX[/any],FRAME[@LEAD],START with - for a port left out
+            label, _, ports = value.partition("=")
+            label, _, lag = label.partition("@")
+            parts = (ports.split(",") + ["-"] * 4)[:4]
+            start, _, some = parts[3].partition("/")
+            index, _, order = parts[1].partition("/")
+            frame, _, lead = parts[2].partition("@")
+            options["streams"].append({"stream": label.removesuffix("/fixed"), "lag": int(lag or 0),
+                                       "lead": int(lead or 0), "any": order == "any",
+                                       "fixed": label.endswith("/fixed"), "valid": parts[0],
+                                       "index": index, "frame": frame, "start": start,
+                                       "some": int(some.partition("=")[2] or 16) if some.startswith("some") else 0})
+        elif key == "copy":
+            port, _, source = value.partition("=")
+            source, _, delay = source.partition("@")
+            for side in ("new", "prev"):
+                options["maps"][side][port] = (source, int(delay or 0))
+        elif key == "range":
+            port, _, limits = value.partition("=")
+            low, _, high = limits.partition("-")
+            options["ranges"][port] = (int(low, 0), int(high, 0))
+        elif key == "gate":
+            port, _, gate = value.partition("=")
+            options["gates"][port] = gate
         elif key == "seed":
             options["seed"] = int(value)
         elif key == "resets":
@@ -87,14 +104,18 @@ def rtl_sources():
 
 
 def portlist(top, sources, params, work):
+    # Synthesis view with the cell library, because mult18 has no model otherwise
+    cells = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    sources = [source for source in sources if not source.startswith("tb/models/")]
     output = work / f"ports_{top}.txt"
     output.unlink(missing_ok=True)
     generics = " ".join(f"-G {name}={value}" for name, value in params.items())
-    script = (f"read_slang {generics} --top {top} {' '.join(sources)}; "
+    script = (f"read_slang -D SYNTHESIS -v {cells}/ecp5/cells_bb.v {generics} --top {top} {' '.join(sources)}; "
               f"tee -q -o {output} portlist")
     result = subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0 or not output.exists():
-        raise SystemExit(f"equiv: ports of {top} not read:\n{result.stdout}{result.stderr}")
+        detail = [line for line in (result.stdout + result.stderr).splitlines() if "error" in line.lower()]
+        raise SystemExit(f"equiv: ports of {top} not read:\n" + "\n".join(detail[:20]))
     ports = []
     for line in output.read_text().splitlines():
         match = re.fullmatch(r"(input|output|inout) \[(\d+):0\] (\w+)", line.strip())
@@ -122,7 +143,7 @@ def plan_ports(row, options, new_ports, prev_ports):
         if name in options["const"]:
             kind = "const"
         for stream in options["streams"]:
-            for role in ("valid", "index", "frame"):
+            for role in ("valid", "index", "frame", "start"):
                 if stream[role] == name:
                     kind = role
         return kind
@@ -147,7 +168,7 @@ def plan_ports(row, options, new_ports, prev_ports):
     offset = 0
     for clock in clocks:
         stimulus.append({"name": f"reset_{clock}", "width": 1, "kind": "reset", "domain": clock, "offset": offset,
-                         "group": -1})
+                         "group": -1, "lag": 0, "lead": 0, "flags": 0, "range": (0, 0), "gate": None})
         offset += 1
     driven = {}
     for name, width in new_in.items():
@@ -156,12 +177,18 @@ def plan_ports(row, options, new_ports, prev_ports):
         kind = kind_of(name)
         if kind == "reset":
             continue
-        field = {"name": name, "width": width, "kind": kind, "domain": domain_of(name),
-                 "offset": offset, "value": options["const"].get(name, 0), "group": -1}
-        for number, stream in enumerate(options["streams"]):
-            if name in (stream["valid"], stream["index"], stream["frame"]):
-                field["group"] = number
-                field["value"] = stream["lead"] if name == stream["frame"] else int(stream["any"])
+        field = {"name": name, "width": width, "kind": kind, "domain": domain_of(name), "offset": offset,
+                 "value": options["const"].get(name, 0), "group": -1, "lag": 0, "lead": 0, "flags": 0,
+                 "range": options["ranges"].get(name, (0, 0)), "gate": options["gates"].get(name)}
+        labels = list(dict.fromkeys(stream["stream"] for stream in options["streams"]))
+        for stream in options["streams"]:
+            if name in (stream["valid"], stream["index"], stream["frame"], stream["start"]):
+                field.update(group=labels.index(stream["stream"]), lag=stream["lag"],
+                             lead=stream["lead"] if name == stream["frame"] else 0,
+                             flags=int(stream["any"] and name == stream["index"]) | 2 * int(stream["fixed"])
+                             | 4 * int(bool(stream["some"]) and name == stream["start"]))
+                if stream["some"] and name == stream["start"]:
+                    field["value"] = stream["some"]
         stimulus.append(field)
         driven[name] = width
         offset += width
@@ -212,9 +239,12 @@ def plan_ports(row, options, new_ports, prev_ports):
     for name in prev_out:
         if name not in used_prev and not matches(name, options["ignore"]):
             errors.append(f"output {name} of the previous version is not compared")
+    for port, gate in options["gates"].items():
+        if port not in driven or gate not in driven:
+            errors.append(f"gate {port}={gate} names an input that is not driven")
     for stream in options["streams"]:
-        for role in ("valid", "index", "frame"):
-            if stream[role] and stream[role] not in driven:
+        for role in ("valid", "index", "frame", "start"):
+            if stream[role] != "-" and stream[role] not in driven:
                 errors.append(f"stream {role} {stream[role]} is not a driven input")
     if errors:
         raise SystemExit(f"equiv: {row['name']}: ports do not pair:\n  " + "\n  ".join(errors))
@@ -222,7 +252,7 @@ def plan_ports(row, options, new_ports, prev_ports):
         raise SystemExit(f"equiv: {row['name']}: no output to compare")
     delays = sorted({(source, delay) for side in ("new", "prev")
                      for source, delay in options["maps"][side].values() if delay > 0})
-    return {"clocks": clocks, "stimulus": stimulus, "stim_width": offset, "connections": connections,
+    return {"clocks": clocks, "stimulus": stimulus, "outputs": {"new": new_out, "prev": prev_out}, "stim_width": offset, "connections": connections,
             "compared": compared, "out_width": out_offset, "delays": delays, "domain_of": domain_of}
 
 
@@ -258,16 +288,19 @@ def wrapper(row, options, plan):
     lines.append("")
     for side, module in (("new", row["top"]), ("prev", row["top"] + SUFFIX)):
         params = options["params"][side]
+        outputs = plan["outputs"][side]
+        lines += [f"    wire [{width - 1}:0] {side}_{name};" for name, width in outputs.items()]
         header = f"    {module}"
         if params:
             header += " #(" + ", ".join(f".{name}({value})" for name, value in params.items()) + ")"
         lines.append(f"{header} u_{side} (")
         ports = [f"        .{name}({source})" for name, source in plan["connections"][side].items()]
-        names = [field["name"] if side == "new" else field["prev"] for field in plan["compared"]]
-        ports += [f"        .{name}(out_{side}[{field['offset'] + field['width'] - 1}:{field['offset']}])"
-                  for name, field in zip(names, plan["compared"])]
+        ports += [f"        .{name}({side}_{name})" for name in outputs]
         lines.append(",\n".join(ports))
         lines.append("    );")
+        for field in plan["compared"]:
+            name = field["name"] if side == "new" else field["prev"]
+            lines.append(f"    assign out_{side}[{field['offset'] + field['width'] - 1}:{field['offset']}] = {side}_{name};")
         if plan["out_width"] < out_width:
             lines.append(f"    assign out_{side}[{out_width - 1}:{plan['out_width']}] = '0;")
         lines.append("")
@@ -292,11 +325,14 @@ def header(row, options, plan):
     lines += [f"    case {index}: top->{clock} = value; break;" for index, clock in enumerate(clocks)]
     lines += ["    }", "}", "", f"static const int FIELDS = {len(plan['stimulus'])};", "static const Field fields[] = {"]
     for field in plan["stimulus"]:
+        gate = next((index for index, other in enumerate(plan["stimulus"]) if other["name"] == field["gate"]), -1)
         lines.append(f'    {{"{field["name"]}", {field["offset"]}, {field["width"]}, {KINDS[field["kind"]]}, '
-                     f'{clocks.index(field["domain"])}, {field.get("value", 0)}ULL, {field["group"]}}},')
+                     f'{clocks.index(field["domain"])}, {field.get("value", 0)}ULL, {field["group"]}, '
+                     f'{field["lag"]}, {field["lead"]}, {field["flags"]}, {field["range"][0]}ULL, '
+                     f'{field["range"][1]}ULL, {gate}}},')
     lines += ["};", "", f"static const int OUTPUTS = {len(plan['compared'])};", "static const Field outputs[] = {"]
     for field in plan["compared"]:
-        lines.append(f'    {{"{field["name"]}", {field["offset"]}, {field["width"]}, 0, 0, 0, -1}},')
+        lines.append(f'    {{"{field["name"]}", {field["offset"]}, {field["width"]}, 0, 0, 0, -1, 0, 0, 0, 0, 0, -1}},')
     lines.append("};")
     return "\n".join(lines) + "\n"
 
@@ -399,7 +435,7 @@ def main():
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
 
-    for tool in ("verilator", "yosys", "git"):
+    for tool in ("verilator", "yosys", "yosys-config", "git"):
         if not shutil.which(tool):
             raise SystemExit(f"equiv: required tool {tool} is missing")
     rows = read_table()

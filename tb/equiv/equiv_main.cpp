@@ -30,9 +30,12 @@ struct Field {
     int domain;
     uint64_t value;
     int group;
+    int lag, lead, flags;
+    uint64_t low, high;
+    int gate;
 };
 
-enum { DATA, COUNT, RARE, CONST, PULSE, RESET, VALID, INDEX, FRAME };
+enum { DATA, COUNT, RARE, CONST, PULSE, RESET, VALID, INDEX, FRAME, START, SLOW, LOW, HIGH };
 enum { QUIET, ONES, BUSY, MIXED, STREAM };
 
 #include "equiv_ports.h"
@@ -76,19 +79,20 @@ static void print_field(const Bits &value, int width) {
 // Stimulus
 // ----------------------------------------------------------------------------
 // A stream gives 32 consecutive valid cycles a frame, index 0 to 31 in order
-// or permuted, and a frame number that may lead the index by a few cycles.
+// or permuted. Each port of a stream may see it a number of cycles late
+// (lag), and a frame port may lead its valid and index ports.
 struct Stream {
-    int valid = -1, index = -1, frame = -1, domain = 0, lead = 0;
-    bool any = false;
-    int position = -1, gap = 0;
+    int domain = 0;
+    bool any = false, jumps = true;
+    int position = -1, gap = 0, depth = 1, ahead = 0;
     uint64_t number = 0;
     int order[32];
     struct Entry {
-        bool valid;
+        bool valid, first, marked;
         int index;
         uint64_t frame;
     };
-    std::deque<Entry> queue;
+    std::deque<Entry> history;     // back() is the entry of cycle t + ahead
 };
 
 struct Stimulus {
@@ -99,6 +103,8 @@ struct Stimulus {
     int segments = 0;
     std::vector<uint32_t> rate;     // change chance per cycle, in 1/65536
     std::vector<int> period;        // counter step period
+    std::vector<uint32_t> pulse_rate;
+    std::vector<int> span = std::vector<int>(FIELDS, 0);
     std::vector<int64_t> phase;
     std::vector<Bits> pool;         // shared values, four per field
     std::vector<Stream> streams;
@@ -110,11 +116,12 @@ struct Stimulus {
             if ((int)streams.size() <= field.group) streams.resize(field.group + 1);
             Stream &stream = streams[field.group];
             stream.domain = field.domain;
-            if (field.kind == VALID) stream.valid = i;
-            if (field.kind == INDEX) stream.index = i, stream.any = field.value;
-            if (field.kind == FRAME) stream.frame = i, stream.lead = field.value;
+            if (field.kind == INDEX && field.flags & 1) stream.any = true;
+            if (field.flags & 2) stream.jumps = false;
+            stream.ahead = std::max(stream.ahead, field.lead);
+            stream.depth = std::max(stream.depth, field.lag + field.lead + 1);
         }
-        for (auto &stream : streams) stream.queue.assign(stream.lead + 1, Stream::Entry{false, 0, 0});
+        for (auto &stream : streams) stream.history.assign(stream.depth + stream.ahead, Stream::Entry{false, false, false, 0, 0});
     }
 
     uint32_t below(uint32_t limit) { return limit ? random() % limit : 0; }
@@ -169,7 +176,9 @@ struct Stimulus {
         segments++;
         static const uint32_t rates[] = {0, 256, 4096, 32768, 65536};
         static const int periods[] = {1, 1, 2, 4, 32, 512};
+        static const uint32_t pulses[] = {0, 16, 256, 4096};
         rate.assign(FIELDS, 0);
+        pulse_rate.assign(FIELDS, 0);
         period.assign(FIELDS, 1);
         phase.assign(FIELDS, 0);
         pool.assign(FIELDS * 4, Bits());
@@ -193,6 +202,7 @@ struct Stimulus {
             default: rate[i] = 0;
             }
             period[i] = periods[below(6)];
+            pulse_rate[i] = segment_type == QUIET ? 0 : pulses[below(4)];
             phase[i] = below(period[i]);
         }
     }
@@ -211,41 +221,43 @@ struct Stimulus {
     }
 
     void step_stream(Stream &stream, bool held) {
-        Stream::Entry entry{false, (int)below(32), stream.number};
+        Stream::Entry entry{false, false, false, (int)below(32), stream.number};
         if (held) {
+            // A reset clears the units upstream too, so nothing is in flight.
             stream.position = -1;
             stream.gap = below(40);
-            if (below(4) == 0) stream.number = random();
+            if (stream.jumps && below(4) == 0) stream.number = random();
+            entry.frame = stream.number;
+            for (auto &old : stream.history) old = entry;
         } else if (stream.position < 0 && stream.gap > 0) {
             stream.gap--;
         } else {
             if (stream.position < 0) {
                 stream.position = 0;
-                stream.number = below(64) == 0 ? random() : stream.number + 1;
+                stream.number = stream.jumps && below(64) == 0 ? random() : stream.number + 1;
                 for (int k = 0; k < 32; k++) stream.order[k] = k;
                 if (stream.any && below(2))
                     for (int k = 31; k > 0; k--) std::swap(stream.order[k], stream.order[below(k + 1)]);
             }
-            entry = Stream::Entry{true, stream.order[stream.position], stream.number};
+            entry = Stream::Entry{true, stream.position == 0, false, stream.order[stream.position], stream.number};
             if (++stream.position == 32) {
                 stream.position = -1;
                 stream.gap = gap_length();
             }
         }
-        stream.queue.push_back(entry);
-        while ((int)stream.queue.size() > stream.lead + 1) stream.queue.pop_front();
+        stream.history.push_back(entry);
+        stream.history.pop_front();
+    }
 
-        const Stream::Entry &now = stream.queue.front();
-        put_field(bits, fields[stream.valid].offset, 1, Bits(1, now.valid));
-        put_field(bits, fields[stream.index].offset, fields[stream.index].width, masked(Bits(1, now.index), fields[stream.index].width));
-        if (stream.frame >= 0) {
-            const Field &field = fields[stream.frame];
-            uint64_t number = stream.queue.back().frame;
-            Bits value((field.width + 31) / 32, 0);
-            value[0] = number;
-            if (value.size() > 1) value[1] = number >> 32;
-            put_field(bits, field.offset, field.width, masked(value, field.width));
-        }
+    // Entry of cycle t - lag + lead
+    const Stream::Entry &stream_entry(const Stream &stream, int lag, int lead) {
+        return stream.history[stream.history.size() - 1 - stream.ahead - lag + lead];
+    }
+
+    uint64_t limited(int index, uint64_t value) {
+        const Field &field = fields[index];
+        if (field.high > field.low) value = field.low + value % (field.high - field.low + 1);
+        return value;
     }
 
     // Inputs of one domain after its clock edge
@@ -254,7 +266,39 @@ struct Stimulus {
             if (stream.domain == domain) step_stream(stream, held);
         for (int i = 0; i < FIELDS; i++) {
             const Field &field = fields[i];
+            if (field.domain != domain || field.group < 0) continue;
+            const Stream::Entry &entry = stream_entry(streams[field.group], field.lag, field.lead);
+            // A start port marked some pulses at one frame start in value.
+            uint64_t mark = ((entry.frame + 1) * 0x9e3779b97f4a7c15ULL * (i + 1)) >> 32;
+            bool first = field.flags & 4 ? entry.first && mark % field.value == 0 : entry.first;
+            uint64_t value = field.kind == VALID ? entry.valid : field.kind == START ? first
+                             : field.kind == INDEX ? entry.index : entry.frame;
+            Bits word((field.width + 31) / 32, 0);
+            word[0] = value;
+            if (word.size() > 1) word[1] = value >> 32;
+            put_field(bits, field.offset, field.width, masked(word, field.width));
+        }
+
+        // Gated fields last, so that they see the gate of this cycle
+        for (int pass = 0; pass < 2; pass++)
+        for (int i = 0; i < FIELDS; i++) {
+            const Field &field = fields[i];
             if (field.domain != domain || field.kind == RESET || field.group >= 0) continue;
+            if ((field.gate >= 0) != (pass == 1)) continue;
+            if (field.gate >= 0) {
+                // A gated field changes only in a cycle in which its gate is set.
+                const Field &gate = fields[field.gate];
+                Bits open = field_of(bits, gate.offset, gate.width);
+                bool any = false;
+                for (auto word : open) any |= word != 0;
+                if (!any || below(2)) continue;
+                Bits value = new_value(i);
+                uint64_t number = limited(i, value[0] | (value.size() > 1 ? (uint64_t)value[1] << 32 : 0));
+                value[0] = number;
+                if (value.size() > 1) value[1] = number >> 32;
+                put_field(bits, field.offset, field.width, masked(value, field.width));
+                continue;
+            }
             Bits value = field_of(bits, field.offset, field.width);
             switch (field.kind) {
             case CONST:
@@ -274,14 +318,37 @@ struct Stimulus {
                 if (segment_type == QUIET) value.assign(value.size(), 0);
                 else if (chance(32)) value = new_value(i);
                 break;
+            case SLOW:
+                if (chance(4)) value = new_value(i);
+                break;
+            case LOW:
+            case HIGH:
+                // Baseline all zeros or all ones, left now and then for a span
+                if (span[i] > 0) {
+                    if (--span[i] == 0) value.assign(value.size(), field.kind == HIGH ? ~0u : 0);
+                } else {
+                    value.assign(value.size(), field.kind == HIGH ? ~0u : 0);
+                    if (chance(8)) {
+                        span[i] = 1 + below(below(2) ? 32 : 4000);
+                        value = new_value(i);
+                    }
+                }
+                break;
             case PULSE:
                 value.assign(value.size(), 0);
-                if (segment_type == ONES || chance(rate[i] / 4)) value[0] = 1;
+                if (segment_type == ONES || chance(pulse_rate[i])) value[0] = 1;
                 break;
             default:
                 if (segment_type == QUIET) value.assign(value.size(), 0);
                 else if (segment_type == ONES) value.assign(value.size(), ~0u);
                 else if (chance(rate[i])) value = new_value(i);
+            }
+            if (field.high > field.low) {
+                uint64_t number = value[0] | (value.size() > 1 ? (uint64_t)value[1] << 32 : 0);
+                if (number < field.low || number > field.high) number = limited(i, number);
+                value.assign(value.size(), 0);
+                value[0] = number;
+                if (value.size() > 1) value[1] = number >> 32;
             }
             put_field(bits, field.offset, field.width, masked(value, field.width));
         }
@@ -473,6 +540,14 @@ int main(int argc, char **argv) {
 
     int bits = 0;
     for (int i = 0; i < OUT_WIDTH; i++) bits += toggled[i / 32] >> (i % 32) & 1;
+    printf("outputs that never changed:");
+    int quiet = 0;
+    for (int o = 0; o < OUTPUTS; o++) {
+        bool moved = false;
+        for (int i = 0; i < outputs[o].width; i++) moved |= toggled[(outputs[o].offset + i) / 32] >> ((outputs[o].offset + i) % 32) & 1;
+        if (!moved) printf(" %s", outputs[o].name), quiet++;
+    }
+    printf(quiet ? "\n" : " none\n");
     printf("equiv %s: %lld cycles, %lld compares, %lld resets, %d of %d output bits toggled, %lld differences\n", UNIT,
            (long long)main_cycles, (long long)compares, (long long)resets, bits, OUT_WIDTH, (long long)differences);
 #if VM_TRACE
