@@ -60,13 +60,17 @@ def parse_options(row):
             # NAME[@LAG]=VALID,INDEX[/any],FRAME[@LEAD],START with - for a port left out
             label, _, ports = value.partition("=")
             label, _, lag = label.partition("@")
+            lag, *flags = lag.split("/")
+            label = "/".join([label] + flags)
             parts = (ports.split(",") + ["-"] * 4)[:4]
             start, _, some = parts[3].partition("/")
             index, _, order = parts[1].partition("/")
             frame, _, lead = parts[2].partition("@")
-            options["streams"].append({"stream": label.removesuffix("/fixed"), "lag": int(lag or 0),
+            label, *flags = label.split("/")
+            options["streams"].append({"stream": label, "lag": int(lag or 0),
                                        "lead": int(lead or 0), "any": order == "any",
-                                       "fixed": label.endswith("/fixed"), "valid": parts[0],
+                                       "fixed": "fixed" in flags, "steady": "steady" in flags,
+                                       "zero": "zero" in flags, "valid": parts[0],
                                        "index": index, "frame": frame, "start": start,
                                        "some": int(some.partition("=")[2] or 16) if some.startswith("some") else 0})
         elif key == "copy":
@@ -186,7 +190,8 @@ def plan_ports(row, options, new_ports, prev_ports):
                 field.update(group=labels.index(stream["stream"]), lag=stream["lag"],
                              lead=stream["lead"] if name == stream["frame"] else 0,
                              flags=int(stream["any"] and name == stream["index"]) | 2 * int(stream["fixed"])
-                             | 4 * int(bool(stream["some"]) and name == stream["start"]))
+                             | 4 * int(bool(stream["some"]) and name == stream["start"]) | 8 * int(stream["steady"])
+                             | 16 * int(stream["zero"]))
                 if stream["some"] and name == stream["start"]:
                     field["value"] = stream["some"]
         stimulus.append(field)

@@ -83,7 +83,7 @@ static void print_field(const Bits &value, int width) {
 // (lag), and a frame port may lead its valid and index ports.
 struct Stream {
     int domain = 0;
-    bool any = false, jumps = true;
+    bool any = false, jumps = true, steady = false, zero = false;
     int position = -1, gap = 0, depth = 1, ahead = 0;
     uint64_t number = 0;
     int order[32];
@@ -118,6 +118,8 @@ struct Stimulus {
             stream.domain = field.domain;
             if (field.kind == INDEX && field.flags & 1) stream.any = true;
             if (field.flags & 2) stream.jumps = false;
+            if (field.flags & 8) stream.steady = true;
+            if (field.flags & 16) stream.zero = true, stream.jumps = false;
             stream.ahead = std::max(stream.ahead, field.lead);
             stream.depth = std::max(stream.depth, field.lag + field.lead + 1);
         }
@@ -225,10 +227,17 @@ struct Stimulus {
         if (held) {
             // A reset clears the units upstream too, so nothing is in flight.
             stream.position = -1;
-            stream.gap = below(40);
+            stream.gap = stream.steady ? 0 : below(40);
             if (stream.jumps && below(4) == 0) stream.number = random();
             entry.frame = stream.number;
             for (auto &old : stream.history) old = entry;
+        } else if (stream.zero && stream.position > 0 && below(8192) == 0) {
+            // A zero stream restarts at slot 0 of frame 0 from any slot, as the
+            // timeline does at a global alignment.
+            stream.number = 0;
+            for (int k = 0; k < 32; k++) stream.order[k] = k;
+            entry = Stream::Entry{true, true, false, 0, 0};
+            stream.position = 1;
         } else if (stream.position < 0 && stream.gap > 0) {
             stream.gap--;
         } else {
@@ -242,7 +251,7 @@ struct Stimulus {
             entry = Stream::Entry{true, stream.position == 0, false, stream.order[stream.position], stream.number};
             if (++stream.position == 32) {
                 stream.position = -1;
-                stream.gap = gap_length();
+                stream.gap = stream.steady ? 0 : gap_length();
             }
         }
         stream.history.push_back(entry);
@@ -328,9 +337,10 @@ struct Stimulus {
                     if (--span[i] == 0) value.assign(value.size(), field.kind == HIGH ? ~0u : 0);
                 } else {
                     value.assign(value.size(), field.kind == HIGH ? ~0u : 0);
-                    if (chance(8)) {
+                    if (chance(2)) {
                         span[i] = 1 + below(below(2) ? 32 : 4000);
                         value = new_value(i);
+                        if (field.width == 1) value[0] = field.kind == LOW;
                     }
                 }
                 break;
