@@ -26,7 +26,7 @@ TIME_LIMIT = 1800
 # ----------------------------------------------------------------------------
 def parse_options(row):
     options = {"params": {"new": {}, "prev": {}}, "clocks": {}, "domains": [], "maps": {"new": {}, "prev": {}},
-               "renamed": {}, "ignore": [], "kinds": [], "const": {}, "streams": [], "ranges": {}, "gates": {}, "seed": 1,
+               "renamed": {}, "ignore": [], "kinds": [], "const": {}, "streams": [], "ranges": {}, "gates": {}, "when": {}, "timing": False, "seed": 1,
                "reset_rate": RESET_RATE}
     for token in row["options"]:
         key, _, value = token.partition(":")
@@ -85,6 +85,11 @@ def parse_options(row):
         elif key == "gate":
             port, _, gate = value.partition("=")
             options["gates"][port] = gate
+        elif key == "when":
+            port, _, qualifier = value.partition("=")
+            options["when"][port] = qualifier
+        elif key == "timing":
+            options["timing"] = True
         elif key == "seed":
             options["seed"] = int(value)
         elif key == "resets":
@@ -251,6 +256,10 @@ def plan_ports(row, options, new_ports, prev_ports):
         for role in ("valid", "index", "frame", "start"):
             if stream[role] != "-" and stream[role] not in driven:
                 errors.append(f"stream {role} {stream[role]} is not a driven input")
+    compared_names = [field["name"] for field in compared]
+    for port, qualifier in options["when"].items():
+        if port not in compared_names or qualifier.lstrip("!") not in compared_names:
+            errors.append(f"when {port}={qualifier} names an output that is not compared")
     if errors:
         raise SystemExit(f"equiv: {row['name']}: ports do not pair:\n  " + "\n  ".join(errors))
     if not compared:
@@ -336,8 +345,12 @@ def header(row, options, plan):
                      f'{field["lag"]}, {field["lead"]}, {field["flags"]}, {field["range"][0]}ULL, '
                      f'{field["range"][1]}ULL, {gate}}},')
     lines += ["};", "", f"static const int OUTPUTS = {len(plan['compared'])};", "static const Field outputs[] = {"]
+    names = [field["name"] for field in plan["compared"]]
     for field in plan["compared"]:
-        lines.append(f'    {{"{field["name"]}", {field["offset"]}, {field["width"]}, 0, 0, 0, -1, 0, 0, 0, 0, 0, -1}},')
+        qualifier = options["when"].get(field["name"], "")
+        gate = names.index(qualifier.lstrip("!")) if qualifier else -1
+        flags = 2 if qualifier.startswith("!") else 1 if qualifier else 0
+        lines.append(f'    {{"{field["name"]}", {field["offset"]}, {field["width"]}, 0, 0, 0, -1, 0, 0, {flags}, 0, 0, {gate}}},')
     lines.append("};")
     return "\n".join(lines) + "\n"
 
@@ -377,7 +390,8 @@ def run_unit(row, build, seed=None, plant=None, verbose=False, trace=0):
 
     began = time.time()
     command = ["verilator", "--cc", "--exe", "--build", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-MULTIDRIVEN", "--x-assign", "0", "--x-initial", "0",
+               "-Wno-MULTIDRIVEN", "--x-assign", "0", "--x-initial", "0", "--timescale", "1ns/1ps",
+               "--timing" if options["timing"] else "--no-timing",
                "--top-module", "equiv_top", "--Mdir", str(work / "obj"), "-o", "equiv",
                *(["--trace"] if trace else []), "-CFLAGS", f"-O1 -I{work}", *sources, str(prev_file.relative_to(ROOT)), str(work / "equiv_top.sv"),
                str(HERE / "equiv_main.cpp")]

@@ -369,19 +369,20 @@ struct Stimulus {
 // Run
 // ----------------------------------------------------------------------------
 int main(int argc, char **argv) {
-    Verilated::commandArgs(argc, argv);
+    VerilatedContext *context = new VerilatedContext;
+    context->commandArgs(argc, argv);
     const char *arg;
     int64_t cycles = 1000;
     uint64_t seed = 1;
-    if ((arg = Verilated::commandArgsPlusMatch("cycles=")) && *arg) cycles = atoll(arg + 8);
-    if ((arg = Verilated::commandArgsPlusMatch("seed=")) && *arg) seed = strtoull(arg + 6, nullptr, 0);
+    if ((arg = context->commandArgsPlusMatch("cycles=")) && *arg) cycles = atoll(arg + 8);
+    if ((arg = context->commandArgsPlusMatch("seed=")) && *arg) seed = strtoull(arg + 6, nullptr, 0);
     int64_t trace = 0;
-    if ((arg = Verilated::commandArgsPlusMatch("trace=")) && *arg) trace = atoll(arg + 7);
+    if ((arg = context->commandArgsPlusMatch("trace=")) && *arg) trace = atoll(arg + 7);
 
-    Vequiv_top *top = new Vequiv_top;
+    Vequiv_top *top = new Vequiv_top{context};
 #if VM_TRACE
     // Waves of the first trace cycles, for a difference to be looked at
-    Verilated::traceEverOn(true);
+    context->traceEverOn(true);
     VerilatedVcdC *waves = new VerilatedVcdC;
     top->trace(waves, 99);
     waves->open("equiv.vcd");
@@ -447,11 +448,22 @@ int main(int argc, char **argv) {
         }
         compares++;
         if (expected == actual) return;
+        bool differs = false;
         for (int o = 0; o < OUTPUTS; o++) {
             Bits a = field_of(actual, outputs[o].offset, outputs[o].width);
             Bits e = field_of(expected, outputs[o].offset, outputs[o].width);
             if (a == e) continue;
-            if (++differences <= 20) {
+            // A qualified output is compared only while its qualifier, itself
+            // compared, is set (gate 1) or clear (gate 2).
+            if (outputs[o].gate >= 0) {
+                const Field &qualifier = outputs[outputs[o].gate];
+                Bits q = field_of(expected, qualifier.offset, qualifier.width);
+                bool set = false;
+                for (auto word : q) set |= word != 0;
+                if (set != (outputs[o].flags == 1)) continue;
+            }
+            differs = true;
+            if (differences < 20) {
                 printf("difference at %.3f ns, cycle %lld: %s new ", now / 1000.0, (long long)main_cycles, outputs[o].name);
                 print_field(a, outputs[o].width);
                 printf(", previous ");
@@ -459,6 +471,7 @@ int main(int argc, char **argv) {
                 printf("\n");
             }
         }
+        if (differs) differences++;
     };
 
     stimulus.start_segment();
@@ -471,7 +484,14 @@ int main(int argc, char **argv) {
             if (next_edge[c] < when) when = next_edge[c];
             if (reset_change[c] >= 0 && reset_change[c] < when) when = reset_change[c];
         }
+        // Delays inside the primitive models run up to the event
+        while (top->eventsPending() && top->nextTimeSlot() < (uint64_t)when) {
+            context->time(top->nextTimeSlot());
+            top->eval();
+            compare(false);
+        }
         now = when;
+        context->time(now);
 
         // Asynchronous reset changes come between edges
         bool changed = false;
@@ -565,5 +585,6 @@ int main(int argc, char **argv) {
 #endif
     top->final();
     delete top;
+    delete context;
     return differences ? 1 : 0;
 }
