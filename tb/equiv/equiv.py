@@ -26,7 +26,7 @@ TIME_LIMIT = 1800
 # ----------------------------------------------------------------------------
 def parse_options(row):
     options = {"params": {"new": {}, "prev": {}}, "clocks": {}, "domains": [], "maps": {"new": {}, "prev": {}},
-               "renamed": {}, "ignore": [], "kinds": [], "const": {}, "streams": [], "ranges": {}, "gates": {}, "when": {}, "timing": False, "seed": 1,
+               "renamed": {}, "ignore": [], "kinds": [], "const": {}, "streams": [], "ranges": {}, "gates": {}, "when": {}, "late": {}, "timing": False, "seed": 1,
                "reset_rate": RESET_RATE}
     for token in row["options"]:
         key, _, value = token.partition(":")
@@ -47,8 +47,11 @@ def parse_options(row):
             source, _, delay = source.partition("@")
             options["maps"][key][port] = (source, int(delay or 0))
         elif key == "out":
+            # NEW=PREV[@N]: the new output, N cycles late, against the previous one
             new, _, prev = value.partition("=")
+            prev, _, delay = prev.partition("@")
             options["renamed"][new] = prev
+            options["late"][new] = int(delay or 0)
         elif key == "ignore":
             options["ignore"] += value.split(",")
         elif key in ("count", "rare", "slow", "low", "high", "pulse", "reset", "data"):
@@ -314,7 +317,17 @@ def wrapper(row, options, plan):
         lines.append("    );")
         for field in plan["compared"]:
             name = field["name"] if side == "new" else field["prev"]
-            lines.append(f"    assign out_{side}[{field['offset'] + field['width'] - 1}:{field['offset']}] = {side}_{name};")
+            source = f"{side}_{name}"
+            delay = options["late"].get(name, 0) if side == "new" else 0
+            if delay:
+                clock, reset = plan["clocks"][0], "stim[0]"
+                lines += [f"    logic [{field['width'] - 1}:0] late_{name} [{delay}];",
+                          f"    always_ff @(posedge {clock} or posedge {reset}) begin",
+                          f"        if ({reset}) for (int i = 0; i < {delay}; i++) late_{name}[i] <= '0;",
+                          f"        else for (int i = 0; i < {delay}; i++) late_{name}[i] <= i == 0 ? {source} : late_{name}[i - 1];",
+                          "    end"]
+                source = f"late_{name}[{delay - 1}]"
+            lines.append(f"    assign out_{side}[{field['offset'] + field['width'] - 1}:{field['offset']}] = {source};")
         if plan["out_width"] < out_width:
             lines.append(f"    assign out_{side}[{out_width - 1}:{plan['out_width']}] = '0;")
         lines.append("")
