@@ -138,9 +138,10 @@ struct Stimulus {
     Bits counter_value(int width) {
         for (int i = 0; i < FIELDS; i++) {
             int index = below(FIELDS);
-            if (fields[index].kind == COUNT && fields[index].width == width) {
+            if ((fields[index].kind == COUNT || fields[index].kind == FRAME) && fields[index].width == width) {
+                // A frame a little ahead of or behind a counter or stream frame
                 Bits value = field_of(bits, fields[index].offset, width);
-                value[0] += below(5) - 2;
+                value[0] += below(48) - 8;
                 return masked(value, width);
             }
         }
