@@ -3,6 +3,7 @@
 # equiv.py   retimed unit against its previous version, cycle by cycle
 # ============================================================================
 import argparse
+import concurrent.futures
 import fnmatch
 import os
 import re
@@ -371,9 +372,10 @@ def header(row, options, plan):
 # ----------------------------------------------------------------------------
 # Build, run and verdict
 # ----------------------------------------------------------------------------
-def run_unit(row, build, seed=None, plant=None, verbose=False, trace=0):
+def run_unit(row, build, seed=None, plant=None, verbose=False, trace=0, jobs=3, scale=1):
     options = parse_options(row)
     name = row["name"] + (f"_plant_{plant[0]}" if plant else "")
+    cycles_wanted = row["cycles"] * scale
     work = build / name
     work.mkdir(parents=True, exist_ok=True)
     prev_file = prev_path(row)
@@ -402,7 +404,7 @@ def run_unit(row, build, seed=None, plant=None, verbose=False, trace=0):
     (work / "equiv_ports.h").write_text(header(row, options, plan))
 
     began = time.time()
-    command = ["verilator", "--cc", "--exe", "--build", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--cc", "--exe", "--build", "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "--x-assign", "0", "--x-initial", "0", "--timescale", "1ns/1ps",
                "--timing" if options["timing"] else "--no-timing",
                "--top-module", "equiv_top", "--Mdir", str(work / "obj"), "-o", "equiv",
@@ -416,14 +418,14 @@ def run_unit(row, build, seed=None, plant=None, verbose=False, trace=0):
     built = time.time() - began
 
     seed = seed if seed is not None else options["seed"]
-    command = [str(work / "obj" / "equiv"), f"+cycles={row['cycles']}", f"+seed={seed}",
+    command = [str(work / "obj" / "equiv"), f"+cycles={cycles_wanted}", f"+seed={seed}",
                f"+verilator+seed+{seed}", f"+trace={trace}"]
     try:
         result = subprocess.run(command, cwd=work if trace else ROOT, capture_output=True, text=True,
                                 timeout=TIME_LIMIT)
     except subprocess.TimeoutExpired:
-        print(f"equiv: {name}: stopped after {TIME_LIMIT} s")
-        return False
+        print(f"FAIL {name}: stopped after {TIME_LIMIT} s")
+        return False, 0
     (work / "sim.log").write_text(result.stdout + result.stderr)
     ran = time.time() - began - built
     if verbose or result.returncode != 0:
@@ -433,12 +435,12 @@ def run_unit(row, build, seed=None, plant=None, verbose=False, trace=0):
     summary = re.search(r"^equiv (\S+): (\d+) cycles, (\d+) compares, (\d+) resets, "
                         r"(\d+) of (\d+) output bits toggled, (\d+) differences$", result.stdout, re.M)
     if not summary:
-        print(f"equiv: {name}: no summary line (exit {result.returncode})")
-        return False
+        print(f"FAIL {name}: no summary line (exit {result.returncode})")
+        return False, 0
     cycles, compares, resets, toggled, bits, differences = map(int, summary.groups()[1:])
     problems = []
-    if cycles != row["cycles"]:
-        problems.append(f"ran {cycles} of {row['cycles']} cycles")
+    if cycles != cycles_wanted and not differences:
+        problems.append(f"ran {cycles} of {cycles_wanted} cycles")
     if compares == 0:
         problems.append("compared nothing")
     if resets < 2:
@@ -446,21 +448,38 @@ def run_unit(row, build, seed=None, plant=None, verbose=False, trace=0):
     if toggled == 0:
         problems.append("no output bit toggled")
     if differences or result.returncode != 0:
-        problems.append(f"{differences} differences")
+        problems.append(f"{differences} differences from cycle {cycles}")
     verdict = "FAIL" if problems else "PASS"
     print(f"{verdict} {name}: {row['top']} against {row['previous']}, shift {row['shift']}, "
           f"{cycles} cycles, {resets} resets, {toggled} of {bits} output bits toggled, "
           f"build {built:.0f} s, run {ran:.0f} s" + (f" ({'; '.join(problems)})" if problems else ""))
-    return not problems
+    return not problems, differences
+
+
+def read_plants(path=HERE / "plants.tsv"):
+    plants = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise SystemExit(f"{path.name}:{number}: expected 5 fields separated by tabs")
+        plants.append(fields)
+    return plants
 
 
 def main():
     parser = argparse.ArgumentParser(description="compare retimed units with their previous versions")
-    parser.add_argument("--stage", choices=["ci", "release", "all"], default="all")
+    parser.add_argument("--stage", choices=["ci", "release", "all"], default="all",
+                        help="ci: the rows of stage ci; release: every row")
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
     parser.add_argument("--seed", type=int)
+    parser.add_argument("--scale", type=int, default=1, help="cycles of every row times this")
+    parser.add_argument("--plants", action="store_true",
+                        help="also run the planted faults of plants.tsv, each of which must show a difference")
     parser.add_argument("--plant", nargs=4, metavar=("NAME", "FILE", "TEXT", "REPLACEMENT"),
-                        help="change FILE of the new version before the build; the run must then fail")
+                        help="change FILE of the new version before the build; the run must then differ")
+    parser.add_argument("-j", "--jobs", type=int, default=3, help="units built and run at once")
     parser.add_argument("-v", "--verbose", action="store_true")
     parser.add_argument("--trace", type=int, default=0, metavar="CYCLES",
                         help="waves of the first CYCLES cycles in equiv.vcd of the build folder")
@@ -470,27 +489,51 @@ def main():
     for tool in ("verilator", "yosys", "yosys-config", "git"):
         if not shutil.which(tool):
             raise SystemExit(f"equiv: required tool {tool} is missing")
-    rows = read_table()
+    table = read_table()
+    rows = table
     if args.names:
         unknown = set(args.names) - {row["name"] for row in rows}
         if unknown:
             raise SystemExit(f"equiv: unknown unit {' '.join(sorted(unknown))}")
         rows = [row for row in rows if row["name"] in args.names]
-    elif args.stage != "all":
-        rows = [row for row in rows if row["stage"] == args.stage or args.stage == "release"]
-    if not rows:
+    elif args.stage == "ci":
+        rows = [row for row in rows if row["stage"] == "ci"]
+    jobs = [(row, args.plant) for row in rows]
+    if args.plants:
+        by_name = {row["name"]: row for row in table}
+        for name, unit, path, text, replacement in read_plants():
+            if unit not in by_name:
+                raise SystemExit(f"equiv: plant {name} names unknown unit {unit}")
+            jobs.append((by_name[unit], (name, path, text, replacement)))
+    if not jobs:
         raise SystemExit("equiv: no unit selected")
 
+    # Units side by side, each build on one core, three at a time
     build = (ROOT / args.build / "equiv").resolve()
+    workers = min(args.jobs, len(jobs))
+
+    def attempt(job):
+        row, plant = job
+        try:
+            return run_unit(row, build, args.seed, plant, args.verbose, args.trace,
+                            1 if workers > 1 else 3, args.scale)
+        except SystemExit as error:
+            print(f"FAIL {row['name']}: {error}")
+            return False, 0
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        results = list(pool.map(attempt, jobs))
+
+    # A planted fault passes only if the comparison ran and found a difference.
     passed = failed = 0
-    for row in rows:
-        if run_unit(row, build, args.seed, args.plant, args.verbose, args.trace):
-            passed += 1
-        else:
-            failed += 1
-    if args.plant:
-        print(f"equiv: planted {args.plant[0]} {'caught' if failed else 'NOT caught'}")
-        sys.exit(0 if failed == len(rows) else 1)
+    for (row, plant), (ok, differences) in zip(jobs, results):
+        if plant:
+            caught = not ok and differences > 0
+            print(f"{'PASS' if caught else 'FAIL'} plant {plant[0]} in {row['name']}: "
+                  f"{'caught' if caught else 'not caught'}")
+            ok = caught
+        passed += ok
+        failed += not ok
     print(f"equiv: {passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
