@@ -14,10 +14,10 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(shell grep -v '^//' flow/rtl_files.f)
 CASES   := $(basename $(notdir $(wildcard tests/cases/*.json)))
 
-.PHONY: help lint model-test cases unit tb resets icarus gate synth pack pins pnr release model mutants ci clean
+.PHONY: help lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release model mutants ci clean
 
 help:
-	@echo "targets: lint model-test cases unit tb resets icarus gate synth pack pins pnr release model mutants ci"
+	@echo "targets: lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release model mutants ci"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -45,6 +45,9 @@ tb: cases
 
 resets:
 	bash tb/resets/run.sh
+
+equiv:
+	bash tb/equiv/run.sh ci
 
 icarus: cases
 	bash tb/top/run_icarus.sh $(BUILD)/cases/smoke --four-state

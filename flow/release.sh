@@ -67,6 +67,7 @@ step testbench bash tools/run_cases.sh
 step train_full bash tb/top/run.sh "$build/cases/train_full" --timeout-us 30000
 step snapshot_full bash tb/top/run.sh "$build/cases/snapshot_full" --timeout-us 60000
 step coverage bash tools/coverage.sh
+step equiv bash tb/equiv/run.sh release
 step gate make gate BUILD=$build
 step four_state make icarus BUILD=$build
 

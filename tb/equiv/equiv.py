@@ -428,8 +428,10 @@ def run_unit(row, build, seed=None, plant=None, verbose=False, trace=0, jobs=3, 
         return False, 0
     (work / "sim.log").write_text(result.stdout + result.stderr)
     ran = time.time() - began - built
-    if verbose or result.returncode != 0:
+    if verbose or (result.returncode != 0 and not plant):
         print(result.stdout[-4000:] + result.stderr[-2000:], end="")
+    elif plant:
+        print("".join(result.stdout.splitlines(keepends=True)[:2]), end="")
 
     # Verdict from the summary line alone
     summary = re.search(r"^equiv (\S+): (\d+) cycles, (\d+) compares, (\d+) resets, "
@@ -448,8 +450,8 @@ def run_unit(row, build, seed=None, plant=None, verbose=False, trace=0, jobs=3, 
     if toggled == 0:
         problems.append("no output bit toggled")
     if differences or result.returncode != 0:
-        problems.append(f"{differences} differences from cycle {cycles}")
-    verdict = "FAIL" if problems else "PASS"
+        problems.append(f"{differences} differences, stopped at cycle {cycles}")
+    verdict = ("DIFFERS" if problems else "SAME") if plant else ("FAIL" if problems else "PASS")
     print(f"{verdict} {name}: {row['top']} against {row['previous']}, shift {row['shift']}, "
           f"{cycles} cycles, {resets} resets, {toggled} of {bits} output bits toggled, "
           f"build {built:.0f} s, run {ran:.0f} s" + (f" ({'; '.join(problems)})" if problems else ""))
