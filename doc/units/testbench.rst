@@ -1170,3 +1170,193 @@ Case               Content
 ``comb_dac``, ``adc_loss`` and ``ref_return``, compares each rate and time
 with its target and fails on a missed target or a missing line. The figures
 of a release are kept in the release run record.
+
+16. Retiming Equivalence
+------------------------
+
+16.1 Design
+~~~~~~~~~~~
+
+A retiming must leave the ports of its unit cycle-exact, so each one is
+checked by simulating the retimed unit beside its previous version. The
+previous version is taken from git history by ``tb/equiv/make_prev.py``,
+which writes ``tb/equiv/prev/NAME_prev.sv`` from ``git show COMMIT:PATH``
+with every module of the listed files renamed with ``_prev``. The copies are
+committed, each with a header that names the commit, the files and the
+script. ``tb/equiv/equiv.py`` reads the ports of both versions with
+``read_slang`` and ``portlist``, pairs them, and generates a wrapper with
+both instances, which Verilator builds together with the driver
+``tb/equiv/equiv_main.cpp``. Both versions take the same inputs in every
+cycle, and every paired output is compared after every evaluation. With a
+latency shift ``s``, the outputs of the new version at each edge of the
+first clock are compared with those of the previous version ``s`` cycles
+earlier, except while a reset is held and for ``s`` cycles after it.
+
+The files are listed below.
+
+================================  ==============================================
+File                              Content
+================================  ==============================================
+``tb/equiv/units.tsv``            comparisons and stimulus profiles
+``tb/equiv/plants.tsv``           planted faults of the CI run
+``tb/equiv/make_prev.py``         generator of the previous versions
+``tb/equiv/prev/*_prev.sv``       generated previous versions
+``tb/equiv/equiv.py``             port pairing, wrapper, build, verdict
+``tb/equiv/equiv_main.cpp``       clocks, resets, stimulus and compare
+``tb/equiv/run.sh``               ``ci`` and ``release`` runs
+================================  ==============================================
+
+A comparison fails on any difference, and also when it ran fewer cycles
+than its row states, compared nothing, saw no reset after the first, saw no
+output bit change, printed no summary line, did not build or ran past
+1800 s. ``make_prev.py --check`` fails when a committed copy differs from
+what its commit gives or belongs to no row. Both checks need the full git
+history of the checkout.
+
+16.2 Stimulus
+~~~~~~~~~~~~~
+
+Every clock has a period of 10 ns unless its row sets another, and inputs
+change after the rising edge of the clock of their domain (the first clock
+unless the row assigns another). The run is divided into segments. The
+first four are directed and last 200 cycles each: all inputs zero, all
+inputs one, streaming and every input changing in every cycle. The segments
+after them are drawn at random, 64 to 4,063 cycles long, and each gives
+every input its own rate of change. A new value is random, taken from a
+pool shared by the inputs of one width (so that two inputs can be equal),
+zero, all ones, small, one-hot or a frame near that of a stream.
+
+Every reset port is driven from the reset of its clock domain, all bits of
+a copy vector alike. Each domain is held in reset for its first 10 cycles.
+After that a reset is asserted at a random time between clock edges, on
+average once every 3,000 cycles of the domain unless the row sets another
+rate, and is held for 1 to 24 cycles (up to 200 cycles one time in eight).
+One reset in four takes every domain at once. The compare starts when every
+domain has left its first reset. Registers without a reset start at zero in
+both versions, so a reset removed by a retiming is tested by the resets in
+mid-run, after which the previous version holds the reset value and the
+new version its old contents.
+
+A stream gives each frame 32 consecutive valid cycles with its index in
+order (or permuted, as a bin stream may be) and one frame number, with a
+gap between frames that depends on the segment. Each port of a stream can
+see it some cycles late, so the bin, crossbar and equalizer streams of the
+update loop keep the spacing they have in the design. A reset of the
+stream's domain empties it, as it empties the units upstream.
+
+16.3 Table
+~~~~~~~~~~
+
+A row of ``units.tsv`` holds the name, the top module, the files of the
+previous version (globs are matched in the tree of the previous commit), the
+previous commit, the latency shift, the cycles, the stage and the options.
+A line ``@name OPTIONS`` defines a profile that later rows and profiles take
+in as ``@name``. The options are listed below. Ports are named as in the new
+version unless stated.
+
+==============================  ================================================
+Option                          Meaning
+==============================  ================================================
+``-GNAME=V``                    parameter of both versions, ``-Gnew:`` or
+                                ``-Gprev:`` for one
+``clock:CLK=P[/PHASE]``         clock period and phase in ns
+``domain:CLK=PORTS``            inputs and resets that follow ``CLK``
+``prev:PORT=SRC[@N]``           previous version's input from ``SRC`` of the
+                                new, ``N`` cycles late, reset to zero
+``new:PORT=SRC[@N]``            new version's input from another input
+``copy:PORT=SRC[@N]``           both versions' input from another input
+``out:NEW=PREV[@N]``            output compared under another name, the new
+                                one ``N`` cycles late
+``ignore:PORTS``                outputs not compared, with the reason in the
+                                row's comment
+``when:PORT=[!]QUAL``           output compared only while ``QUAL`` is set
+                                (clear with ``!``)
+``stream:S=V,I,F,START``        ports of stream ``S``: valid, index, frame and
+                                frame start, ``-`` for none; ``S@LAG`` sees it
+                                ``LAG`` cycles late, ``F@LEAD`` leads by
+                                ``LEAD``, ``I/any`` is permuted, ``START/some=N``
+                                pulses at one start in ``N``
+``stream:S/FLAG=...``           ``steady`` (no gaps), ``fixed`` (no frame
+                                jumps), ``zero`` (restarts at slot 0 of frame
+                                0 from any slot)
+``pulse:PORTS``                 single-cycle pulses
+``low:PORTS``, ``high:PORTS``   zero or all ones, left now and then for a span
+``slow:PORTS``, ``rare:PORTS``  new value about once in 16,384 or 2,048 cycles
+``count:PORTS``                 counting
+``const:PORT=V``                constant
+``range:PORT=LOW-HIGH``         values within the range
+``gate:PORT=GATE``              changes only in a cycle in which ``GATE`` is
+                                set
+``resets:N``                    mean reset interval in cycles
+``timing``                      build with ``--timing`` for the delays of the
+                                primitive models
+``seed:N``                      seed of the CI run
+==============================  ================================================
+
+A new retiming is added as one row, with the commit before the change as
+the previous commit and a profile of the unit where one exists, for example
+``framer_40 link_framer rtl/link/link_framer.sv abc1234 0 200000 ci
+@framer``. ``python3 tb/equiv/make_prev.py framer_40`` then writes the
+copy, which is committed with the row.
+
+16.4 Running
+~~~~~~~~~~~~
+
+``make equiv`` (CI) checks the copies, runs the rows of stage ``ci`` at
+their cycles with seed 1 and the planted faults of ``plants.tsv``, three
+builds at a time. The ``equiv`` step of ``make release`` runs every row at
+ten times its cycles with seed 2. ``python3 tb/equiv/equiv.py NAME
+--trace N`` writes the waves of the first ``N`` cycles to
+``build/equiv/NAME/equiv.vcd``, and ``--plant NAME FILE TEXT REPLACEMENT``
+runs a row on a copy of the new version with one text replaced.
+
+16.5 Input Rules
+~~~~~~~~~~~~~~~~
+
+Several retimings are cycle-exact only for inputs that the design upstream
+always gives. These rules were found as differences under unconstrained
+stimulus and are stated by the rows as options. They are listed below.
+
+=====================  =========================================================
+Unit, commit           Rule
+=====================  =========================================================
+crossbar ``0631bcc``   ``fb_frame_next`` is ``fb_frame`` a cycle early
+crossbar ``e22fe71``   bins arrive as frames of 32 consecutive cycles, so
+                       ``done`` never meets ``tag[3].flip``
+distributor            ``period`` changes only in a cycle with ``realign``,
+``3cc64fb``            which comes at a frame start of the timeline
+framer ``bc3b869``,    the timeline restarts only at slot 0 of frame 0; with a
+``68b0d41``            jump to another frame at a wrap, the new framer
+                       releases a frame (late) where the former did not
+filterbank             ``fb_bin``, ``fb_i`` and ``fb_q`` are read only with
+``8e89550``            ``fb_valid``, because the FFT slot tags keep their
+                       contents through a reset
+crossbar, lane path    ``xb_untrained`` and ``eq_untrained`` differ only in
+``67aa6d7``            cycles without a valid slot
+ADC capture            FIFO data is read only while not empty
+``8ddf44b``
+distributor            ``status_entry`` is read only with ``status_write``
+``945ab0d``
+=====================  =========================================================
+
+Two changes alter the cycle of a bus access on purpose and are not compared
+cycle by cycle: lane-path register reads take four cycles from ``128b900``
+(``lanes_16`` leaves out ``rb_ack`` and ``rb_rdata``), and own host register
+accesses end two cycles later from ``216d83d``, which has no row.
+
+16.6 Planted Faults
+~~~~~~~~~~~~~~~~~~~
+
+Each CI run plants the faults below in a copy of the new version and fails
+unless the comparison finds a difference.
+
+========  ==================  =======================================  ===========
+Name      Row                 Change                                   First
+                                                                       difference
+========  ==================  =======================================  ===========
+late      ``crossbar_27``     ``event_start`` a cycle late             cycle 68
+                              (``tag[4]`` for ``tag[3]``)
+invert    ``equalizer_28``    operand select ``use_default`` inverted  cycle 70,337
+tag       ``distributor_28``  reset value of ``tag_following`` 2 for   cycle 143
+                              1
+========  ==================  =======================================  ===========
