@@ -1348,7 +1348,8 @@ accesses end two cycles later from ``216d83d``, which has no row.
 ~~~~~~~~~~~~~~~~~~~
 
 Each CI run plants the faults below in a copy of the new version and fails
-unless the comparison finds a difference.
+unless the comparison finds a difference. The first difference is that of
+the CI run.
 
 ========  ==================  =======================================  ===========
 Name      Row                 Change                                   First
@@ -1359,4 +1360,77 @@ late      ``crossbar_27``     ``event_start`` a cycle late             cycle 68
 invert    ``equalizer_28``    operand select ``use_default`` inverted  cycle 70,337
 tag       ``distributor_28``  reset value of ``tag_following`` 2 for   cycle 143
                               1
+shift     ``shift_check``     two synchronizer stages for three        cycle 423
 ========  ==================  =======================================  ===========
+
+``shift_check`` compares three synchronizer stages with two at a shift of
+one cycle and checks the shifted compare itself.
+
+16.7 Results
+~~~~~~~~~~~~
+
+The rows gave the results below in the release stage (``bash tb/equiv/run.sh
+release`` on commit ``1edabaa``, ten times the cycles of each row, seed 2,
+empty build folder, 214 s with three builds at a time). Every row ran its
+cycles without a difference. The Bits column counts the output bits of the
+new version that changed at least once.
+
+==================  ==========  ==========  ======  ========  =======
+Row                 Previous    Cycles      Resets  Bits      Stage
+==================  ==========  ==========  ======  ========  =======
+``loop_28``         4010c62^    4,000,000   83      193/314   ci
+``correlator_28``   4010c62^    2,000,000   691     518/518   ci
+``correlator_36``   1ea4581^    2,000,000   691     518/518   release
+``engine_28``       eca7f43^    2,000,000   698     6/90      release
+``distributor_28``  3cc64fb^    2,000,000   624     93/324    ci
+``distributor_18``  5b6a682^    2,000,000   624     93/324    release
+``crossbar_27``     0631bcc^    2,000,000   657     321/327   ci
+``crossbar_20``     67aa6d7^    2,000,000   657     321/327   release
+``equalizer_28``    27aa16f^    2,000,000   671     119/119   ci
+``lanes_28``        27aa16f^    2,000,000   675     375/456   release
+``lanes_22``        a211e6c^    2,000,000   675     375/456   release
+``lanes_20``        67aa6d7^    2,000,000   675     375/456   release
+``lanes_16``        251f28c^    2,000,000   675     367/423   release
+``filterbank_29``   8e89550^    1,000,000   317     65/107    ci
+``filterbank_16``   c85495b^    1,000,000   317     65/107    release
+``align_27``        dd16483^    2,000,000   718     189/369   ci
+``align_15``        e1dba26^    2,000,000   718     159/339   release
+``capture_15``      e1dba26^    2,000,000   1,632   22/22     release
+``framer_17``       bbf4233^    2,000,000   691     44/51     ci
+``host_27``         5b2bc62^    2,000,000   645     237/248   ci
+``host_20``         de20211^    2,000,000   645     237/248   release
+``playout_17``      bf16fbc^    2,000,000   1,572   33/45     ci
+``ring_17``         9896e68^    2,000,000   1,671   57/93     release
+==================  ==========  ==========  ======  ========  =======
+
+``make equiv`` runs the ten rows of stage ``ci`` at their own cycles, the
+harness check and the four planted faults in about 90 s on an empty build
+folder.
+
+16.8 Limits
+~~~~~~~~~~~
+
+The comparisons cover the retimings that their rows name and no more. The
+points below are not covered or are weakly covered.
+
+1. ``engine_28`` reaches few engine states with unrelated inputs (6 of 90
+   output bits change). The engine is compared in its loop by ``loop_28``,
+   which in CI length reaches coefficient writes, apply offers and
+   cancels, and completed applies only at the release length. No row
+   raises ``event_overrun``.
+2. ``distributor_28`` and ``distributor_18`` never apply, because their
+   coefficient entries do not follow windows. The apply paths of the
+   distributor are compared only in ``loop_28``.
+3. The filterbank, crossbar and lane-path rows drive random sample data,
+   not the model's signals, and the lane-path rows drive one band.
+4. A change that alters the cycle of an access on purpose has no row:
+   ``216d83d`` (own host registers), the SRAM register decode of run 17 and
+   the comb register decodes of run 20. The snapshot FIFO's registered full
+   flag (``b025aad``) refuses a write at 63 words by design and is not
+   compared.
+5. The comb-period boundary of ``javelina_top`` (``c467fd4``), the period
+   decodes of ``d03b6e1`` and the retimings of run 10 and before have no
+   row, because their smallest enclosing module is the top level or their
+   ports changed meaning.
+6. Every clock of a row runs at a fixed period, so the crossings are
+   compared at one ratio of clock phases.
