@@ -1355,12 +1355,12 @@ the CI run.
 Name      Row                 Change                                   First
                                                                        difference
 ========  ==================  =======================================  ===========
-late      ``crossbar_27``     ``event_start`` a cycle late             cycle 68
+late      ``crossbar_27``     ``event_start`` a cycle late             cycle 78
                               (``tag[4]`` for ``tag[3]``)
 invert    ``equalizer_28``    operand select ``use_default`` inverted  cycle 70,337
 tag       ``distributor_28``  reset value of ``tag_following`` 2 for   cycle 143
                               1
-shift     ``shift_check``     two synchronizer stages for three        cycle 423
+shift     ``shift_check``     two synchronizer stages for three        cycle 202
 ========  ==================  =======================================  ===========
 
 ``shift_check`` compares three synchronizer stages with two at a shift of
@@ -1404,8 +1404,8 @@ Row                 Previous    Cycles      Resets  Bits      Stage
 ==================  ==========  ==========  ======  ========  =======
 
 ``make equiv`` runs the ten rows of stage ``ci`` at their own cycles, the
-harness check and the four planted faults in about 90 s on an empty build
-folder.
+harness check and the four planted faults in 92 s on an empty build folder
+(commit ``9c06fbc`` with this document).
 
 16.8 Limits
 ~~~~~~~~~~~
