@@ -26,9 +26,10 @@ TIME_LIMIT = 1800
 # Options of a table row
 # ----------------------------------------------------------------------------
 def parse_options(row):
-    options = {"params": {"new": {}, "prev": {}}, "clocks": {}, "domains": [], "maps": {"new": {}, "prev": {}},
-               "renamed": {}, "ignore": [], "kinds": [], "const": {}, "streams": [], "ranges": {}, "gates": {}, "when": {}, "late": {}, "timing": False, "seed": 1,
-               "reset_rate": RESET_RATE}
+    options = {"params": {"new": {}, "prev": {}}, "maps": {"new": {}, "prev": {}},
+               "clocks": {}, "domains": [], "renamed": {}, "late": {}, "ignore": [], "when": {},
+               "kinds": [], "const": {}, "streams": [], "ranges": {}, "gates": {},
+               "timing": False, "seed": 1, "reset_rate": RESET_RATE}
     for token in row["options"]:
         key, _, value = token.partition(":")
         if token.startswith("-G"):
@@ -61,22 +62,21 @@ def parse_options(row):
             port, _, number = value.partition("=")
             options["const"][port] = int(number, 0)
         elif key == "stream":
-            # NAME[@LAG]=VALID,INDEX[/any],FRAME[@LEAD],START with - for a port left out
+            # NAME[/FLAGS][@LAG]=VALID,INDEX[/any],FRAME[@LEAD],START[/some=N], - for a port left out
             label, _, ports = value.partition("=")
             label, _, lag = label.partition("@")
-            lag, *flags = lag.split("/")
-            label = "/".join([label] + flags)
-            parts = (ports.split(",") + ["-"] * 4)[:4]
-            start, _, some = parts[3].partition("/")
-            index, _, order = parts[1].partition("/")
-            frame, _, lead = parts[2].partition("@")
+            lag, *late_flags = lag.split("/")
             label, *flags = label.split("/")
-            options["streams"].append({"stream": label, "lag": int(lag or 0),
-                                       "lead": int(lead or 0), "any": order == "any",
-                                       "fixed": "fixed" in flags, "steady": "steady" in flags,
-                                       "zero": "zero" in flags, "valid": parts[0],
-                                       "index": index, "frame": frame, "start": start,
-                                       "some": int(some.partition("=")[2] or 16) if some.startswith("some") else 0})
+            flags += late_flags
+            valid, index, frame, start = (ports.split(",") + ["-"] * 4)[:4]
+            index, _, order = index.partition("/")
+            frame, _, lead = frame.partition("@")
+            start, _, some = start.partition("/")
+            options["streams"].append({
+                "stream": label, "lag": int(lag or 0), "lead": int(lead or 0), "any": order == "any",
+                "fixed": "fixed" in flags, "steady": "steady" in flags, "zero": "zero" in flags,
+                "valid": valid, "index": index, "frame": frame, "start": start,
+                "some": int(some.partition("=")[2] or 16) if some.startswith("some") else 0})
         elif key == "copy":
             port, _, source = value.partition("=")
             source, _, delay = source.partition("@")
@@ -117,7 +117,8 @@ def rtl_sources():
 
 
 def portlist(top, sources, params, work):
-    # Synthesis view with the cell library, because mult18 has no model otherwise
+    # Synthesis view with the cell library, which defines the cells of the
+    # primitive models again, so those are left out here
     cells = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
     sources = [source for source in sources if not source.startswith("tb/models/")]
     output = work / f"ports_{top}.txt"
