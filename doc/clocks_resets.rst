@@ -259,14 +259,28 @@ takes five lane-path copies, one for each of its blocks, and its event and
 lane-bin registers have one of their own because they lie by the update
 loop.
 
+A unit whose registers spread over the die splits them between several
+copies, so that no copy fans out across it. The framer takes four (port
+registers, buffer writes and slot checks, release, read pipeline), the
+host registers four (bus side, decode and reads, written registers, delay
+steps by the input pins), and the distributor's pending apply one of its
+own. The two filterbank timeline counters in ``align_ctrl`` take copies of
+their own, because their reset enters the next-slot term that addresses the
+prototype ROMs. The alignment controller reads the band resets
+(``rst_dsp_adc``) and the ADC clock loss flags through copies made for it,
+each loaded as its original is.
+
 ==================  ======  ==================================================
 Reset               Copies  Units
 ==================  ======  ==================================================
-dsp                 31      captures, alignment, monitor, filterbanks, lane
-                            paths (nine each), update loop, PPS timer,
-                            framer, link transmitter, host registers, SRAM,
-                            flags
-comb                4       comb tap, correlator, engine, comb registers
+dsp                 40      captures, alignment, monitor, filterbanks, lane
+                            paths (nine each), update loop, distributor
+                            apply, PPS timer, framer (four), link
+                            transmitter, host registers (four), SRAM, flags,
+                            filterbank timeline counters (two)
+comb                5       comb tap, correlator, engine, engine CORDICs,
+                            comb registers
+dsp side of ADC     2       alignment controller
 sram                6       SRAM registers, comb play-out and DAC pads,
                             capture ring, snapshot, SRAM controller, SRAM
                             host bridge

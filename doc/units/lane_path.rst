@@ -166,8 +166,9 @@ such read is ``x(m)`` at ``D = 0``.
 4.4 Requantizer and flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requantizer adds the rounding half, shifts and saturates in three
-stages. The band counts frames since its last bad frame, updated with slot
+The requantizer looks up the lane's shift, carries it with the sample
+across one register stage to its adders, and then adds the rounding half,
+shifts and saturates in three stages. The band counts frames since its last bad frame, updated with slot
 0, and a channel is invalid while that count is below 32, while its lane is
 disabled, or while it is untrained and ``untrained_invalid`` is set. After
 reset the count starts at zero, so the first 32 frames are invalid. A
@@ -227,13 +228,13 @@ Point         Cycle  Event
 ``FR_FLIP``   38     Farrow bank of slot 0 flips
 ``FR``        61     slot 0 at the Farrow output
 ``EQ_FLIP``   61     equalizer bank of slot 0 flips
-``EQ``        68     slot 0 on ``eq_*``
-``RQ``        72     slot 0 on ``rq_*``
+``EQ``        70     slot 0 on ``eq_*``
+``RQ``        75     slot 0 on ``rq_*``
 ============  =====  ===========================================================
 
 Slot ``t`` follows slot 0 by ``t`` cycles at every point. From the last bin
-of frame ``m`` to slot 0 of frame ``m`` on ``rq_*`` the latency is 41
-cycles, and slot 31 leaves 72 cycles after it.
+of frame ``m`` to slot 0 of frame ``m`` on ``rq_*`` the latency is 44
+cycles, and slot 31 leaves 75 cycles after it.
 
 7. Resources and Timing
 -----------------------

@@ -16,6 +16,7 @@ module clock_monitor #(
     input  logic            ref_los_pin,
 
     output logic [1:0]      adc_lost,
+    output logic [1:0]      adc_lost_align,
     output logic [1:0][31:0] adc_count,
     output logic            ref_los,
     output logic            ref_hold
@@ -99,6 +100,15 @@ module clock_monitor #(
                     edges <= counted;
                 end
             end
+        end
+
+        // Copy for the alignment controller, loaded as adc_lost is, so that
+        // the placer can put it by the take decode on the far side
+        (* keep *)
+        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+            if (rst_dsp)                    adc_lost_align[b] <= 1'b1;
+            else if (gap_hit)               adc_lost_align[b] <= 1'b1;
+            else if (gate_end && count_ok)  adc_lost_align[b] <= 1'b0;
         end
     end
 

@@ -7,6 +7,7 @@ module coef_distributor #(
 ) (
     input  logic               clk,
     input  logic               rst,
+    input  logic               rst_apply,
     input  logic               rst_cross,
 
     input  logic [3:0]         period,          // in force from the next edge
@@ -347,15 +348,20 @@ module coef_distributor #(
     // The tag and target of the next word are compared a cycle early, with
     // the record that the same edge leaves in place (a window start loads a
     // new one), so the APPLY match is a register in front of the outcome.
+    // Both compares are formed apart and kept, so that synthesis cannot
+    // share one comparator behind an operand select, which put the late
+    // boundary term in front of the whole compare.
     logic record_load;
     logic record_equal;
+    (* keep *) logic equal_following;
+    (* keep *) logic equal_closed;
 
     assign record_load = boundary && window_start;
 
-    always_ff @(posedge clk) begin
-        if (record_load) record_equal <= entry[41:40] == tag_following && entry[31:0] == window_target;
-        else             record_equal <= entry[41:40] == closed_tag && entry[31:0] == closed_target;
-    end
+    assign equal_following = entry[41:40] == tag_following && entry[31:0] == window_target;
+    assign equal_closed    = entry[41:40] == closed_tag && entry[31:0] == closed_target;
+
+    always_ff @(posedge clk) record_equal <= record_load ? equal_following : equal_closed;
 
     assign entry_pop     = !entry_empty && !protocol_error;
     assign kind          = entry_word[47:46];
@@ -695,8 +701,8 @@ module coef_distributor #(
     logic        release_due;
     logic [31:0] release_frame;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_apply) begin
+        if (rst_apply) begin
             eq_valid_in <= '0;
             release_due <= 1'b0;
         end else begin
@@ -715,19 +721,19 @@ module coef_distributor #(
     // kept in blocks of their own, because synthesis merges two registers
     // with one input unless both are kept.
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)               apply_frame <= '0;
+    always_ff @(posedge clk or posedge rst_apply) begin
+        if (rst_apply)         apply_frame <= '0;
         else if (present_take) apply_frame <= present_frame;
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)               release_frame <= '0;
+    always_ff @(posedge clk or posedge rst_apply) begin
+        if (rst_apply)         release_frame <= '0;
         else if (present_take) release_frame <= present_frame;
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_apply) begin
+        if (rst_apply) begin
             apply_valid   <= 1'b0;
             apply_mask0   <= '0;
             apply_mask1   <= '0;

@@ -8,6 +8,7 @@ module update_engine #(
 ) (
     input  logic               clk,
     input  logic               rst,
+    input  logic               rst_cordic,
 
     // comb registers
     input  logic [2:0]         loop_gain_shift,
@@ -490,13 +491,21 @@ module update_engine #(
                          || front_state == F_LANES && lanes_done && pipeline_idle && front_abort
                          || front_state == F_BACK && (front_abort || !front_mask_any && back_step == '0));
 
+    // The counts are taken a cycle after their events, because the discard
+    // decode spans the engine and the counters sit by the register read.
+    logic discard_seen, done_seen;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            discarded <= '0;
-            completed <= '0;
+            discard_seen <= 1'b0;
+            done_seen    <= 1'b0;
+            discarded    <= '0;
+            completed    <= '0;
         end else begin
-            if (discard)   discarded <= discarded + 16'd1;
-            if (back_done) completed <= completed + 16'd1;
+            discard_seen <= discard;
+            done_seen    <= back_done;
+            if (discard_seen) discarded <= discarded + 16'd1;
+            if (done_seen)    completed <= completed + 16'd1;
         end
     end
 
@@ -524,7 +533,7 @@ module update_engine #(
 
     engine_cordic u_cordic0 (
         .clk   (clk),
-        .rst   (rst),
+        .rst   (rst_cordic),
         .start (cordic_start),
         .a     (read_a[95:0]),
         .b     (read_b[95:0]),
@@ -534,7 +543,7 @@ module update_engine #(
 
     engine_cordic u_cordic1 (
         .clk   (clk),
-        .rst   (rst),
+        .rst   (rst_cordic),
         .start (cordic_start),
         .a     (read_a[191:96]),
         .b     (read_b[191:96]),

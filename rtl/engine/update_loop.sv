@@ -11,6 +11,7 @@ module update_loop #(
     // dsp domain
     input  logic               clk_dsp,
     input  logic               rst_dsp,
+    input  logic               rst_dsp_apply,
     input  logic [RESETS-1:0]  rst_dsp_comb,
 
     input  logic [3:0]         period,          // in force from the next edge
@@ -75,6 +76,7 @@ module update_loop #(
     // comb domain
     input  logic               clk_comb,
     input  logic [RESETS-1:0]  rst_comb,
+    input  logic               rst_cordic,
     input  logic [2:0]         loop_gain_shift,
     input  logic               phase_loop_enable,
     input  logic [23:0]        target_delay,
@@ -192,6 +194,7 @@ module update_loop #(
     update_engine #(.SINE_FILE(SINE_FILE), .TAP_FILE(TAP_FILE)) u_engine (
         .clk               (clk_comb),
         .rst               (rst_engine),
+        .rst_cordic        (rst_cordic),
         .loop_gain_shift   (loop_gain_shift),
         .phase_loop_enable (phase_loop_enable),
         .target_delay      (target_delay),
@@ -273,6 +276,7 @@ module update_loop #(
     coef_distributor #(.L(L)) u_distributor (
         .clk              (clk_dsp),
         .rst              (rst_dsp),
+        .rst_apply        (rst_dsp_apply),
         .rst_cross        (rst_distributor_cross),
         .period           (period),
         .train_enable     (train_enable),

@@ -4,10 +4,11 @@
 
 module host_regs #(
     parameter int LANES   = 24,
-    parameter int VERSION = 1
+    parameter int VERSION = 1,
+    parameter int RESETS  = 1
 ) (
-    input  logic         clk,
-    input  logic         rst,
+    input  logic              clk,
+    input  logic [RESETS-1:0] rst,
 
     input  logic         req_toggle,
     input  logic         req_write,
@@ -59,6 +60,16 @@ module host_regs #(
     output logic         host_irq
 );
 
+    // The registers take one of RESETS copies of the reset, all equal in
+    // every cycle, by the part they sit in: the bus side, the decode and
+    // reads, the written registers, and the delay steps by the pins.
+    logic rst_bus, rst_decode, rst_write, rst_delay;
+
+    assign rst_bus    = rst[0];
+    assign rst_decode = rst[RESETS > 1 ? 1 : 0];
+    assign rst_write  = rst[RESETS > 2 ? 2 : 0];
+    assign rst_delay  = rst[RESETS > 3 ? 3 : 0];
+
     // ========================================================================
     // Bus master
     // ========================================================================
@@ -67,7 +78,7 @@ module host_regs #(
 
     host_bridge u_bridge (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (rst_bus),
         .req_toggle  (req_toggle),
         .req_write   (req_write),
         .req_addr    (req_addr),
@@ -123,8 +134,8 @@ module host_regs #(
     logic        is_delay;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_bus) begin
+        if (rst_bus) begin
             own_wr <= 1'b0;
             own_rd <= 1'b0;
         end else begin
@@ -154,7 +165,7 @@ module host_regs #(
 
     cdc_sync u_miso_sync (
         .clk (clk),
-        .rst (rst),
+        .rst (rst_write),
         .d   (fe_spi_miso),
         .q   (miso)
     );
@@ -192,8 +203,8 @@ module host_regs #(
     logic            write_fe_ctrl;
     logic            write_delay;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_decode) begin
+        if (rst_decode) begin
             access_hit    <= 1'b0;
             read_select   <= '0;
             delay_value   <= '0;
@@ -225,8 +236,8 @@ module host_regs #(
     end
 
     // writes
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_write) begin
+        if (rst_write) begin
             control       <= 5'b01000;
             comb_period   <= 4'd13;
             fe_spi        <= 5'b11100;
@@ -264,19 +275,40 @@ module host_regs #(
     // Delay steps and their readback copy
     // The steps sit by the input delays on both sides of the die, so reads
     // take a copy of their own next to the read multiplexer. Both are kept.
+    // A write reaches the steps through a register on each side, a cycle
+    // after the copy, because the input delays move one step at a time
+    // towards the value anyway.
+    logic [1:0]       side_write;
+    logic [1:0][4:0]  side_index;
+    logic [1:0][6:0]  side_data;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            for (int i = 0; i < 17; i++) delay[i] <= '0;
-        end else if (write_delay) begin
-            delay[delay_index] <= own_wdata[6:0];
+    always_ff @(posedge clk or posedge rst_delay) begin
+        if (rst_delay) side_write <= '0;
+        else           side_write <= {write_delay && delay_index[3], write_delay && !delay_index[3]};
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        for (int side = 0; side < 2; side++) begin
+            side_index[side] <= delay_index;
+            side_data[side]  <= own_wdata[6:0];
         end
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_delay) begin
+        if (rst_delay) begin
+            for (int i = 0; i < 17; i++) delay[i] <= '0;
+        end else begin
+            for (int i = 0; i < 17; i++)
+                if (side_write[i / 8 % 2] && side_index[i / 8 % 2] == 5'(i)) delay[i] <= side_data[i / 8 % 2];
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst_decode) begin
+        if (rst_decode) begin
             for (int i = 0; i < 17; i++) delay_copy[i] <= '0;
         end else if (write_delay) begin
             delay_copy[delay_index] <= own_wdata[6:0];
@@ -316,8 +348,8 @@ module host_regs #(
         end
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_decode) begin
+        if (rst_decode) begin
             own_ack   <= 1'b0;
             own_rdata <= '0;
         end else begin
@@ -329,8 +361,8 @@ module host_regs #(
     // ========================================================================
     // Interrupt
     // ========================================================================
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) host_irq <= 1'b0;
+    always_ff @(posedge clk or posedge rst_write) begin
+        if (rst_write) host_irq <= 1'b0;
         else     host_irq <= control[4] && events != '0;
     end
 

@@ -20,9 +20,9 @@ module equalizer #(
     input  logic               fr_apply,
     input  logic [3:0]         fr_hist,
 
-    input  logic               fr_next_valid,
-    input  logic [4:0]         fr_next_slot,
-    input  logic               fr_next_apply,
+    input  logic               fr_ahead_valid,
+    input  logic [4:0]         fr_ahead_slot,
+    input  logic               fr_ahead_apply,
 
     input  logic               coef_we,
     input  logic [1:0]         coef_tap,
@@ -47,7 +47,7 @@ module equalizer #(
     output logic               loop_last
 );
 
-    localparam int DEPTH = 7;
+    localparam int DEPTH = 9;
 
     typedef struct packed {
         logic        valid;
@@ -82,6 +82,29 @@ module equalizer #(
         tag[1] <= tag_in;
         for (int k = 2; k < DEPTH; k++) tag[k] <= tag[k-1];
     end
+
+    // The slot behind the input, registered here from the Farrow's look two
+    // slots ahead, so that its decodes start from local registers. The
+    // history RAM has a copy of the slot of its own.
+    logic       fr_next_valid;
+    logic [4:0] fr_next_slot;
+    logic [4:0] history_slot;
+    logic       fr_next_apply;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) fr_next_valid <= 1'b0;
+        else     fr_next_valid <= fr_ahead_valid;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        fr_next_slot  <= fr_ahead_slot;
+        fr_next_apply <= fr_ahead_apply;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) history_slot <= fr_ahead_slot;
 
     // ------------------------------------------------------------------------
     // Taps, double-banked
@@ -150,15 +173,21 @@ module equalizer #(
     // ------------------------------------------------------------------------
     // History y(m-1) .. y(m-3), rewritten once per frame
     // ------------------------------------------------------------------------
+    // The history is read a cycle ahead, at the next slot, and the word is
+    // registered once more by the RAM, so that the RAM output does not cross
+    // to the multipliers in the cycle of its read. The slot read ahead is
+    // never the one written in that cycle, which trails it by three.
     (* ram_style = "block" *) logic [107:0] history [0:31];
+    logic [107:0] history_ahead;
     logic [107:0] history_data;
 
     logic [35:0] sample [1:2];
 
     always_ff @(posedge clk) begin
-        sample[1]    <= {fr_i, fr_q};
-        sample[2]    <= sample[1];
-        history_data <= history[tag_in.slot];
+        sample[1]     <= {fr_i, fr_q};
+        sample[2]     <= sample[1];
+        history_ahead <= history[history_slot];
+        history_data  <= history_ahead;
     end
 
     // Operand select, one set per tap
@@ -247,55 +276,53 @@ module equalizer #(
     // ------------------------------------------------------------------------
     // Adder tree, round and saturate
     // ------------------------------------------------------------------------
-    // The products are registered in the fabric first, because the sixteen
-    // multipliers lie far apart along the column. The final sum of two
-    // operands shares its cycle with the saturation, so the latency is
-    // unchanged.
+    // The products are registered twice in the fabric, once by each
+    // multiplier and once by the adders, because the sixteen multipliers lie
+    // far apart along the column. The final sum of two operands shares its
+    // cycle with the saturation.
+    logic signed [35:0] product_near [0:15];
     logic signed [35:0] product_reg [0:15];
 
+    (* keep *)
     always_ff @(posedge clk) begin
-        for (int m = 0; m < 16; m++) product_reg[m] <= product[m];
+        for (int m = 0; m < 16; m++) product_near[m] <= product[m];
     end
 
-    // Each half sum adds four products and a constant, which holds the
-    // rounding half in half 0 and, in part_i, the two ones of the negated
-    // products. The rows are counted bit by bit into three rows and reduced
-    // to two, so that one carry chain follows two LUT levels. The result is
-    // exact modulo 2^40, as with the adders it replaces.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        for (int m = 0; m < 16; m++) product_reg[m] <= product_near[m];
+    end
+
+    // Each tap's two products of I and of Q are summed by its multipliers,
+    // and the tap sums are added in pairs, so that every adder starts from
+    // registers near it. Tap 0 carries the rounding half, and the I sums of
+    // the negated products their one, through a row of constants compressed
+    // into the tap adder. The result is exact modulo 2^40, as before.
     localparam logic [39:0] HALF = 40'd32768;
 
-    function automatic logic [39:0] add4(input logic [3:0][39:0] row, input logic [39:0] constant);
-        logic [39:0] ones, twos, fours;
-        logic        pair0, pair1, odd0, odd1;
-        logic [2:0]  count;
-        ones  = '0;
-        twos  = '0;
-        fours = '0;
-
-        for (int b = 0; b < 40; b++) begin
-            pair0 = row[0][b] & row[1][b];
-            pair1 = row[2][b] & row[3][b];
-            odd0  = row[0][b] ^ row[1][b];
-            odd1  = row[2][b] ^ row[3][b];
-            count = {pair0 & pair1, pair0 ^ pair1 ^ (odd0 & odd1), odd0 ^ odd1};
-            if (constant[b]) count = {count[2] | (count[1] & count[0]), count[1] ^ count[0], !count[0]};
-            ones[b] = count[0];
-            if (b < 39) twos[b+1]  = count[1];
-            if (b < 38) fours[b+2] = count[2];
-        end
-
-        return (ones ^ twos ^ fours) + (((ones & twos) | (ones & fours) | (twos & fours)) << 1);
+    function automatic logic [39:0] add3(input logic [39:0] a, input logic [39:0] b, input logic [39:0] constant);
+        return (a ^ b ^ constant) + (((a & b) | (a & constant) | (b & constant)) << 1);
     endfunction
+
+    logic signed [39:0] tap_i [0:3];
+    logic signed [39:0] tap_q [0:3];
+
+    always_ff @(posedge clk) begin
+        tap_i[0] <= add3(40'(product_reg[0]), ~40'(product_reg[1]), HALF + 40'd1);
+        tap_q[0] <= add3(40'(product_reg[2]), 40'(product_reg[3]), HALF);
+        for (int k = 1; k < 4; k++) begin
+            tap_i[k] <= 40'(product_reg[4*k]) - 40'(product_reg[4*k+1]);
+            tap_q[k] <= 40'(product_reg[4*k+2]) + 40'(product_reg[4*k+3]);
+        end
+    end
 
     logic signed [39:0] part_i [0:1];
     logic signed [39:0] part_q [0:1];
 
     always_ff @(posedge clk) begin
         for (int h = 0; h < 2; h++) begin
-            part_i[h] <= add4({40'(product_reg[8*h]), ~40'(product_reg[8*h+1]),
-                               40'(product_reg[8*h+4]), ~40'(product_reg[8*h+5])}, (h == 0 ? HALF : 40'd0) + 40'd2);
-            part_q[h] <= add4({40'(product_reg[8*h+2]), 40'(product_reg[8*h+3]),
-                               40'(product_reg[8*h+6]), 40'(product_reg[8*h+7])}, h == 0 ? HALF : 40'd0);
+            part_i[h] <= tap_i[2*h] + tap_i[2*h+1];
+            part_q[h] <= tap_q[2*h] + tap_q[2*h+1];
         end
     end
 

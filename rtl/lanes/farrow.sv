@@ -42,9 +42,9 @@ module farrow (
     output logic               fr_apply,
     output logic [3:0]         fr_hist,
 
-    output logic               fr_next_valid,
-    output logic [4:0]         fr_next_slot,
-    output logic               fr_next_apply
+    output logic               fr_ahead_valid,
+    output logic [4:0]         fr_ahead_slot,
+    output logic               fr_ahead_apply
 );
 
     localparam int DEPTH = 23;
@@ -294,9 +294,10 @@ module farrow (
     assign fr_apply     = tag[DEPTH].apply;
     assign fr_hist      = tag[DEPTH].hist;
 
-    // the slot behind the output, for decisions made a cycle ahead
-    assign fr_next_valid = tag_valid[DEPTH-1];
-    assign fr_next_slot  = tag[DEPTH-1].slot;
-    assign fr_next_apply = tag[DEPTH-1].apply;
+    // Two slots behind the output. The equalizer registers them, so that it
+    // has the slot behind its input for decisions made a cycle ahead.
+    assign fr_ahead_valid = tag_valid[DEPTH-2];
+    assign fr_ahead_slot  = tag[DEPTH-2].slot;
+    assign fr_ahead_apply = tag[DEPTH-2].apply;
 
 endmodule

@@ -35,12 +35,15 @@ module farrow_path (
         n0 <= triple1 <<< 1;
     end
 
+    // The range tests are made on n, beside the rounding adder instead of
+    // behind it. They equal the tests on the rounded value, because every
+    // term stays within 2^21 and n + 4 cannot wrap.
     function automatic logic signed [17:0] round3(input logic signed [22:0] n);
         logic signed [22:0] r;
         r = (n + 23'sd4) >>> 3;
-        if (r > 23'sd131071)       return 18'sd131071;
-        else if (r < -23'sd131072) return -18'sd131072;
-        else                       return 18'(r);
+        if (n >= 23'sd1048572)       return 18'sd131071;
+        else if (n < -23'sd1048580)  return -18'sd131072;
+        else                         return 18'(r);
     endfunction
 
     logic signed [17:0] q3, q2, q1, q0;

@@ -331,8 +331,8 @@ module lane_path #(
     logic [31:0]        fr_frame;
     logic signed [17:0] fr_i, fr_q;
     logic [3:0]         fr_hist;
-    logic               fr_next_valid, fr_next_apply;
-    logic [4:0]         fr_next_slot;
+    logic               fr_ahead_valid, fr_ahead_apply;
+    logic [4:0]         fr_ahead_slot;
 
     farrow u_farrow (
         .clk           (clk),
@@ -368,9 +368,9 @@ module lane_path #(
         .fr_idle       (fr_idle),
         .fr_apply      (fr_apply),
         .fr_hist       (fr_hist),
-        .fr_next_valid (fr_next_valid),
-        .fr_next_slot  (fr_next_slot),
-        .fr_next_apply (fr_next_apply)
+        .fr_ahead_valid (fr_ahead_valid),
+        .fr_ahead_slot  (fr_ahead_slot),
+        .fr_ahead_apply (fr_ahead_apply)
     );
 
     // ------------------------------------------------------------------------
@@ -397,9 +397,9 @@ module lane_path #(
         .fr_idle        (fr_idle),
         .fr_apply       (fr_apply),
         .fr_hist        (fr_hist),
-        .fr_next_valid  (fr_next_valid),
-        .fr_next_slot   (fr_next_slot),
-        .fr_next_apply  (fr_next_apply),
+        .fr_ahead_valid (fr_ahead_valid),
+        .fr_ahead_slot  (fr_ahead_slot),
+        .fr_ahead_apply (fr_ahead_apply),
         .coef_we        (taps_we),
         .coef_tap       (taps_sel),
         .coef_slot      (coef_slot_equalizer),

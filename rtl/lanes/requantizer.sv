@@ -28,7 +28,7 @@ module requantizer (
     output logic               rq_invalid
 );
 
-    localparam int DEPTH = 4;
+    localparam int DEPTH = 5;
 
     typedef struct packed {
         logic        valid;
@@ -84,24 +84,35 @@ module requantizer (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: add rounding half, stage 3: arithmetic shift
+    // Stage 2: carry, stage 3: add rounding half, stage 4: arithmetic shift
     // ------------------------------------------------------------------------
+    // The shift is looked up by the shift table, which the register bus
+    // writes, and carried to the adders in a register of its own.
+    logic [3:0]         shift_far;
+    logic signed [17:0] value_far_i, value_far_q;
     logic signed [18:0] rounded_i, rounded_q;
     logic signed [18:0] half;
     logic signed [18:0] shifted_i, shifted_q;
 
-    assign half = shift[1] == 4'd0 ? 19'sd0 : 19'sd1 <<< (shift[1] - 4'd1);
+    (* keep *)
+    always_ff @(posedge clk) begin
+        shift_far   <= shift[1];
+        value_far_i <= value_i;
+        value_far_q <= value_q;
+    end
+
+    assign half = shift_far == 4'd0 ? 19'sd0 : 19'sd1 <<< (shift_far - 4'd1);
 
     always_ff @(posedge clk) begin
-        rounded_i <= 19'(value_i) + half;
-        rounded_q <= 19'(value_q) + half;
-        shift[2]  <= shift[1];
+        rounded_i <= 19'(value_far_i) + half;
+        rounded_q <= 19'(value_far_q) + half;
+        shift[2]  <= shift_far;
         shifted_i <= rounded_i >>> shift[2];
         shifted_q <= rounded_q >>> shift[2];
     end
 
     // ------------------------------------------------------------------------
-    // Stage 4: saturate and count
+    // Stage 5: saturate and count
     // ------------------------------------------------------------------------
     function automatic logic signed [7:0] clamp(input logic signed [18:0] v);
         if (v > 19'sd127)       return 8'sd127;
@@ -115,8 +126,8 @@ module requantizer (
         if (rst) begin
             saturated <= '0;
         end else begin
-            saturated[0] <= tag[3].valid && (shifted_i > 19'sd127 || shifted_i < -19'sd128);
-            saturated[1] <= tag[3].valid && (shifted_q > 19'sd127 || shifted_q < -19'sd128);
+            saturated[0] <= tag[4].valid && (shifted_i > 19'sd127 || shifted_i < -19'sd128);
+            saturated[1] <= tag[4].valid && (shifted_q > 19'sd127 || shifted_q < -19'sd128);
         end
     end
 

@@ -5,10 +5,11 @@
 module link_framer #(
     parameter int LANES   = 24,
     parameter int RELEASE = 512,
-    parameter int EPOCH_LAG = 0
+    parameter int EPOCH_LAG = 0,
+    parameter int RESETS  = 1
 ) (
-    input  logic        clk,
-    input  logic        rst,
+    input  logic              clk,
+    input  logic [RESETS-1:0] rst,
 
     input  logic [4:0]  tl_slot,
     input  logic [31:0] tl_frame,
@@ -42,6 +43,17 @@ module link_framer #(
     output logic        late_event,
     output logic [15:0] late_count
 );
+
+    // The framer's registers take one of RESETS copies of its reset, all
+    // equal in every cycle (reset_copies), by the part of the framer they
+    // sit in: the port registers, the buffer writes and slot checks, the
+    // release, and the read pipeline. With one copy all four are the same.
+    logic rst_port, rst_write, rst_release, rst_read;
+
+    assign rst_port    = rst[0];
+    assign rst_write   = rst[RESETS > 1 ? 1 : 0];
+    assign rst_release = rst[RESETS > 2 ? 2 : 0];
+    assign rst_read    = rst[RESETS > 3 ? 3 : 0];
 
     localparam int         BUFFERED   = RELEASE / 32;
     localparam int         TAG_WORD   = LANES + 3;
@@ -82,9 +94,9 @@ module link_framer #(
     // ========================================================================
     // Both streams come from lane paths far across the die, so they are
     // registered at the ports before any decode, and kept apart from other
-    // registers of the same streams. The buffer writes and the completion
-    // marks run two cycles behind the ports. The release is timed by the
-    // timeline alone, so this moves no output.
+    // registers of the same streams. The completion marks run two cycles
+    // and the buffer writes three cycles behind the ports. The release is
+    // timed by the timeline alone, so this moves no output.
     logic        band0_valid;
     logic [4:0]  band0_slot;
     logic [31:0] band0_frame;
@@ -97,8 +109,8 @@ module link_framer #(
     logic        band1_invalid;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_port) begin
+        if (rst_port) begin
             band0_valid   <= 1'b0;
             band0_slot    <= '0;
             band0_frame   <= '0;
@@ -133,9 +145,6 @@ module link_framer #(
     logic [31:0] ram_wdata;
 
     logic [3:0]  index_in;
-    logic [4:0]  word0_in;
-    logic [4:0]  word1_in;
-    logic        pair_slot;
     logic [15:0] even0;
     logic [15:0] even1;
     logic [63:0] flags;
@@ -143,14 +152,52 @@ module link_framer #(
     logic [8:0]  defer_addr;
     logic [31:0] defer_data;
 
-    assign index_in  = band0_frame[3:0];
-    assign word0_in  = 5'd3 + {1'b0, band0_slot[4:1]};
-    assign word1_in  = 5'(3 + LANES / 2) + {1'b0, band0_slot[4:1]};
-    assign pair_slot = band0_valid && band0_slot < 5'(LANES);
+    assign index_in = band0_frame[3:0];
+
+    // Write stage
+    // The slot decodes of the buffer writes are registered beside the words,
+    // a cycle behind the port registers, so that no compare lies in front of
+    // the write select.
+    logic        write_slot;
+    logic        write_flags_low;
+    logic        write_flags_high;
+    logic        write_odd;
+    logic [4:0]  write_lane;
+    logic [3:0]  write_index;
+    logic [4:0]  write_word0;
+    logic [4:0]  write_word1;
+    logic [15:0] write_sample0;
+    logic [15:0] write_sample1;
+    logic        write_invalid0;
+    logic        write_invalid1;
+
+    always_ff @(posedge clk or posedge rst_port) begin
+        if (rst_port) begin
+            write_slot       <= 1'b0;
+            write_flags_low  <= 1'b0;
+            write_flags_high <= 1'b0;
+        end else begin
+            write_slot       <= band0_valid && band0_slot < 5'(LANES);
+            write_flags_low  <= band0_valid && band0_slot == FLAGS_LOW;
+            write_flags_high <= band0_valid && band0_slot == FLAGS_HIGH;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_odd      <= band0_slot[0];
+        write_lane     <= band0_slot;
+        write_index    <= band0_frame[3:0];
+        write_word0    <= 5'd3 + {1'b0, band0_slot[4:1]};
+        write_word1    <= 5'(3 + LANES / 2) + {1'b0, band0_slot[4:1]};
+        write_sample0  <= band0_sample;
+        write_sample1  <= band1_sample;
+        write_invalid0 <= band0_invalid;
+        write_invalid1 <= band1_invalid;
+    end
 
     // lane pairs and flags
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_port) begin
+        if (rst_port) begin
             even0      <= '0;
             even1      <= '0;
             flags      <= '0;
@@ -159,16 +206,16 @@ module link_framer #(
             defer_data <= '0;
         end else begin
             defer_we <= 1'b0;
-            if (pair_slot) begin
-                flags[{1'b0, band0_slot}]             <= band0_invalid;
-                flags[6'(LANES) + {1'b0, band0_slot}] <= band1_invalid;
-                if (!band0_slot[0]) begin
-                    even0 <= band0_sample;
-                    even1 <= band1_sample;
+            if (write_slot) begin
+                flags[{1'b0, write_lane}]             <= write_invalid0;
+                flags[6'(LANES) + {1'b0, write_lane}] <= write_invalid1;
+                if (!write_odd) begin
+                    even0 <= write_sample0;
+                    even1 <= write_sample1;
                 end else begin
                     defer_we   <= 1'b1;
-                    defer_addr <= {index_in, word1_in};
-                    defer_data <= {even1, band1_sample};
+                    defer_addr <= {write_index, write_word1};
+                    defer_data <= {even1, write_sample1};
                 end
             end
         end
@@ -181,25 +228,25 @@ module link_framer #(
     logic write_low;
     logic write_high;
 
-    assign write_pair  = pair_slot && band0_slot[0];
+    assign write_pair  = write_slot && write_odd;
     assign write_defer = defer_we && !write_pair;
-    assign write_low   = band0_valid && band0_slot == FLAGS_LOW  && !defer_we;
-    assign write_high  = band0_valid && band0_slot == FLAGS_HIGH && !defer_we;
+    assign write_low   = write_flags_low && !defer_we;
+    assign write_high  = write_flags_high && !defer_we;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_write) begin
+        if (rst_write) begin
             ram_we    <= 1'b0;
             ram_waddr <= '0;
             ram_wdata <= '0;
         end else begin
             ram_we    <= write_pair || defer_we || write_low || write_high;
-            ram_wdata <= ({32{write_pair}}  & {even0, band0_sample})
+            ram_wdata <= ({32{write_pair}}  & {even0, write_sample0})
                        | ({32{write_defer}} & defer_data)
                        | ({32{write_low}}   & flags[31:0])
                        | ({32{write_high}}  & flags[63:32]);
             if (write_defer)     ram_waddr <= defer_addr;
-            else if (write_pair) ram_waddr <= {index_in, word0_in};
-            else                 ram_waddr <= {index_in, write_high ? 5'd2 : 5'd1};
+            else if (write_pair) ram_waddr <= {write_index, write_word0};
+            else                 ram_waddr <= {write_index, write_high ? 5'd2 : 5'd1};
         end
     end
 
@@ -222,8 +269,8 @@ module link_framer #(
     logic        check_tag_match;
     logic [15:0] next_release;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_write) begin
+        if (rst_write) begin
             check_valid     <= 1'b0;
             check_pair      <= 1'b0;
             check_step      <= 1'b0;
@@ -255,8 +302,8 @@ module link_framer #(
     assign chain_ok       = check_valid && check_pair && (check_first || (chain && check_step));
     assign complete_write = check_end && check_pair && chain && check_step;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) chain <= 1'b0;
+    always_ff @(posedge clk or posedge rst_write) begin
+        if (rst_write) chain <= 1'b0;
         else     chain <= chain_ok;
     end
 
@@ -295,8 +342,8 @@ module link_framer #(
     assign may_release = tl_slot == 5'd31 && before_last && started && history >= 5'(BUFFERED - 1);
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_release) begin
+        if (rst_release) begin
             started        <= 1'b0;
             next_slot      <= 5'd1;
             before_last    <= 1'b0;
@@ -383,8 +430,8 @@ module link_framer #(
     logic [1:0]  restart_delay;
     logic        release_late;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_release) begin
+        if (rst_release) begin
             restart_delay <= '0;
             complete      <= '0;
             for (int i = 0; i < 16; i++) complete_tag[i] <= '0;
@@ -410,8 +457,8 @@ module link_framer #(
     logic [15:0] hit;
     logic [15:0] release_entry;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_release) begin
+        if (rst_release) begin
             hit           <= '0;
             release_entry <= '0;
             late_full     <= 1'b0;
@@ -428,8 +475,8 @@ module link_framer #(
 
     assign frame_late = (hit & release_entry) == '0;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)                    release_late <= 1'b1;
+    always_ff @(posedge clk or posedge rst_release) begin
+        if (rst_release)                    release_late <= 1'b1;
         else if (tl_slot == 5'd31)  release_late <= frame_late;
     end
 
@@ -447,8 +494,8 @@ module link_framer #(
     // The frame fields are loaded in every cycle that may release, which
     // keeps the timeline compare off their enables. ready is only high when
     // no frame is being read, so the loads never cut a frame.
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_read) begin
+        if (rst_read) begin
             a_valid    <= 1'b0;
             a_word     <= '0;
             a_index    <= '0;
@@ -487,8 +534,8 @@ module link_framer #(
 
     // Words that do not come from the RAM are prepared a stage early, so
     // the RAM output sees a single multiplexer.
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_read) begin
+        if (rst_read) begin
             b_valid   <= 1'b0;
             b_first   <= 1'b0;
             b_last    <= 1'b0;
@@ -518,8 +565,8 @@ module link_framer #(
     logic        c_hold;
     logic [31:0] c_word;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_read) begin
+        if (rst_read) begin
             c_valid <= 1'b0;
             c_first <= 1'b0;
             c_last  <= 1'b0;
@@ -553,8 +600,8 @@ module link_framer #(
         else        crc <= crc_next;
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_read) begin
+        if (rst_read) begin
             lf_valid <= 1'b0;
             lf_first <= 1'b0;
             lf_word  <= '0;

@@ -65,27 +65,34 @@ module javelina_top #(
     logic       rst_dsp_comb;
 
     logic [1:0] adc_lost;
+    logic [1:0] adc_lost_align;
+    logic [1:0] rst_dsp_adc_align;
     logic [4:0] reset_request;
     logic [1:0] band_fault;
 
     localparam int LANE_RESETS = 9;
-    localparam int DSP_COPIES  = 31;
+    // Copies 30 and up go to units that split their registers between
+    // several copies, so that no copy fans out across the die.
+    localparam int FRAMER_RESETS = 4;
+    localparam int DSP_COPIES    = 40;
 
     logic [DSP_COPIES-1:0]       rst_dsp_unit;
     logic [5:0]                  rst_sram_unit;
-    logic [3:0]                  rst_comb_unit;
+    logic [4:0]                  rst_comb_unit;
     logic [1:0]                  rst_dsp_sram_unit;
     logic [2:0]                  rst_dsp_comb_unit;
     logic [1:0]                  rst_capture;
     logic                        rst_align;
     logic                        rst_monitor;
     logic [1:0]                  rst_filterbank;
+    logic [1:0]                  rst_timeline;
     logic [1:0][LANE_RESETS-1:0] rst_lanes;
     logic                        rst_loop;
+    logic                        rst_loop_apply;
     logic                        rst_pps;
-    logic                        rst_framer;
+    logic [FRAMER_RESETS-1:0]    rst_framer;
     logic                        rst_link_tx;
-    logic                        rst_host_regs;
+    logic [3:0]                  rst_host_regs;
     logic                        rst_sram_dsp;
     logic                        rst_flags;
     logic                        rst_sram_bridge;
@@ -93,6 +100,7 @@ module javelina_top #(
     logic                        rst_sram_cross;
     logic                        rst_flags_sram;
     logic [2:0]                  rst_loop_comb;
+    logic                        rst_loop_cordic;
     logic                        rst_comb_regs;
     logic [2:0]                  rst_loop_cross;
 
@@ -111,7 +119,7 @@ module javelina_top #(
     reset_ctrl #(
         .DSP_COPIES      (DSP_COPIES),
         .SRAM_COPIES     (6),
-        .COMB_COPIES     (4),
+        .COMB_COPIES     (5),
         .DSP_SRAM_COPIES (2),
         .DSP_COMB_COPIES (3)
     ) u_reset (
@@ -133,6 +141,7 @@ module javelina_top #(
         .rst_adc       (rst_adc),
         .rst_host      (rst_host),
         .rst_dsp_adc   (rst_dsp_adc),
+        .rst_dsp_adc_align (rst_dsp_adc_align),
         .rst_dsp_sram  (rst_dsp_sram),
         .rst_dsp_comb  (rst_dsp_comb),
         .rst_dsp_unit      (rst_dsp_unit),
@@ -149,13 +158,17 @@ module javelina_top #(
     assign rst_align       = rst_dsp_unit[2];
     assign rst_monitor     = rst_dsp_unit[3];
     assign rst_filterbank  = rst_dsp_unit[5:4];
+    // The filterbanks' timeline copies take the reset into their next-slot
+    // term, which addresses the prototype ROMs, so they get copies of their own.
+    assign rst_timeline    = rst_dsp_unit[39:38];
     assign rst_lanes[0]    = rst_dsp_unit[6 +: LANE_RESETS];
     assign rst_lanes[1]    = rst_dsp_unit[15 +: LANE_RESETS];
     assign rst_loop        = rst_dsp_unit[24];
+    assign rst_loop_apply  = rst_dsp_unit[34];
     assign rst_pps         = rst_dsp_unit[25];
-    assign rst_framer      = rst_dsp_unit[26];
+    assign rst_framer      = {rst_dsp_unit[33:31], rst_dsp_unit[26]};
     assign rst_link_tx     = rst_dsp_unit[27];
-    assign rst_host_regs   = rst_dsp_unit[28];
+    assign rst_host_regs   = {rst_dsp_unit[37:35], rst_dsp_unit[28]};
     assign rst_sram_dsp    = rst_dsp_unit[29];
     assign rst_flags       = rst_dsp_unit[30];
     assign rst_sram_bridge = rst_sram_unit[1];
@@ -164,6 +177,7 @@ module javelina_top #(
     assign rst_flags_sram  = rst_dsp_sram_unit[1];
     assign rst_loop_comb   = rst_comb_unit[2:0];
     assign rst_comb_regs   = rst_comb_unit[3];
+    assign rst_loop_cordic = rst_comb_unit[4];
     assign rst_loop_cross  = rst_dsp_comb_unit;
 
     // ========================================================================
@@ -245,8 +259,8 @@ module javelina_top #(
         .strobe_delay (delay_steps[118:112]),
         .align_enable (align_enable),
         .ref_hold     (ref_hold),
-        .band_lost    (adc_lost),
-        .band_reset   (rst_dsp_adc),
+        .band_lost    (adc_lost_align),
+        .band_reset   (rst_dsp_adc_align),
         .rd_en        (rd_en),
         .rd_sample    (rd_sample),
         .rd_marker    (rd_marker),
@@ -256,7 +270,7 @@ module javelina_top #(
         .tl_slot      (tl_slot),
         .tl_frame     (tl_frame),
         .tl_aligned   (tl_aligned),
-        .rst_copy     ({rst_flags, rst_sram_dsp, rst_framer, rst_pps, rst_filterbank}),
+        .rst_copy     ({rst_flags, rst_sram_dsp, rst_framer[0], rst_pps, rst_timeline}),
         .copy_slot    (tl_copy_slot),
         .copy_slot_next (tl_copy_slot_next),
         .copy_frame   (tl_copy_frame),
@@ -282,7 +296,8 @@ module javelina_top #(
         .rst_dsp     (rst_monitor),
         .clk_adc     ({adc1_clk_p, adc0_clk_p}),
         .ref_los_pin (ref_los),
-        .adc_lost    (adc_lost),
+        .adc_lost       (adc_lost),
+        .adc_lost_align (adc_lost_align),
         .adc_count   (adc_count),
         .ref_los     (),
         .ref_hold    (ref_hold)
@@ -552,6 +567,7 @@ module javelina_top #(
     ) u_update_loop (
         .clk_dsp           (clk_dsp),
         .rst_dsp           (rst_loop),
+        .rst_dsp_apply     (rst_loop_apply),
         .rst_dsp_comb      (rst_loop_cross),
         .period            (loop_period),
         .train_enable      (train_history[loop_index]),
@@ -608,6 +624,7 @@ module javelina_top #(
         .loop_fault        (loop_fault),
         .clk_comb          (clk_comb),
         .rst_comb          (rst_loop_comb),
+        .rst_cordic        (rst_loop_cordic),
         .loop_gain_shift   (loop_gain_shift),
         .phase_loop_enable (phase_loop_enable),
         .target_delay      (target_delay),
@@ -645,7 +662,8 @@ module javelina_top #(
     // frames late.
     link_framer #(
         .LANES     (L),
-        .EPOCH_LAG (3)
+        .EPOCH_LAG (3),
+        .RESETS    (FRAMER_RESETS)
     ) u_link_framer (
         .clk             (clk_dsp),
         .rst             (rst_framer),
@@ -766,7 +784,8 @@ module javelina_top #(
                         realign, band_fault};
 
     host_regs #(
-        .LANES (L)
+        .LANES  (L),
+        .RESETS (4)
     ) u_host_regs (
         .clk               (clk_dsp),
         .rst               (rst_host_regs),

@@ -30,6 +30,7 @@ module reset_ctrl #(
     output logic       rst_host,
 
     output logic [1:0] rst_dsp_adc,
+    output logic [1:0] rst_dsp_adc_align,
     output logic       rst_dsp_sram,
     output logic       rst_dsp_comb,
 
@@ -161,8 +162,20 @@ module reset_ctrl #(
     logic rst_dsp_sram_next;
     logic rst_dsp_comb_next;
 
-    reset_sync u_dsp_adc0 (.clk(clk_dsp), .arst(rst_adc[0]), .rst(rst_dsp_adc[0]), .rst_next());
-    reset_sync u_dsp_adc1 (.clk(clk_dsp), .arst(rst_adc[1]), .rst(rst_dsp_adc[1]), .rst_next());
+    logic [1:0] rst_dsp_adc_next;
+
+    reset_sync u_dsp_adc0 (.clk(clk_dsp), .arst(rst_adc[0]), .rst(rst_dsp_adc[0]), .rst_next(rst_dsp_adc_next[0]));
+    reset_sync u_dsp_adc1 (.clk(clk_dsp), .arst(rst_adc[1]), .rst(rst_dsp_adc[1]), .rst_next(rst_dsp_adc_next[1]));
+
+    // copies for the alignment controller's take decode
+    for (genvar b = 0; b < 2; b++) begin : g_dsp_adc_copy
+        reset_copies #(.COPIES(1)) u_copy (
+            .clk      (clk_dsp),
+            .arst     (rst_adc[b]),
+            .rst_next (rst_dsp_adc_next[b]),
+            .rst      (rst_dsp_adc_align[b])
+        );
+    end
     reset_sync u_dsp_sram (.clk(clk_dsp), .arst(rst_sram),   .rst(rst_dsp_sram),   .rst_next(rst_dsp_sram_next));
     reset_sync u_dsp_comb (.clk(clk_dsp), .arst(rst_comb),   .rst(rst_dsp_comb),   .rst_next(rst_dsp_comb_next));
 

@@ -187,6 +187,7 @@ module tb_update_loop #(
     update_loop #(.L(L)) dut (
         .clk_dsp           (clk_dsp),
         .rst_dsp           (rst_dsp),
+        .rst_dsp_apply     (rst_dsp),
         .rst_dsp_comb      (rst_dsp_comb),
         .period            (4'(period)),
         .train_enable      (train_enable),
@@ -243,6 +244,7 @@ module tb_update_loop #(
         .loop_fault        (loop_fault),
         .clk_comb          (clk_comb),
         .rst_comb          (rst_comb),
+        .rst_cordic        (rst_comb),
         .loop_gain_shift   (config_words[7][2:0]),
         .phase_loop_enable (config_words[7][8]),
         .target_delay      (config_words[8][23:0]),
