@@ -3,7 +3,7 @@
 # ============================================================================
 
 BUILD   ?= build
-L       ?= 24
+L       ?= 26
 GRADE   ?= 8
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
@@ -44,7 +44,7 @@ tb: cases
 	bash tools/run_cases.sh
 
 resets:
-	bash tb/resets/run.sh
+	L=$(L) bash tb/resets/run.sh
 
 icarus: cases
 	bash tb/top/run_icarus.sh $(BUILD)/cases/smoke --four-state

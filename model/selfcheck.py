@@ -85,11 +85,12 @@ def check_crc():
 
 
 def check_compare():
-    lanes_per_band = 24
+    lanes_per_band = 26
+    channels = 2 * lanes_per_band
     frames = 4
-    invalid = np.zeros((frames, 48), dtype=bool)
+    invalid = np.zeros((frames, channels), dtype=bool)
     invalid[:, 7] = True
-    samples = np.arange(frames * 48).reshape(frames, 48) % 200 - 100
+    samples = np.arange(frames * channels).reshape(frames, channels) % 200 - 100
     expected = link.build_frames(np.arange(10, 10 + frames), np.full(frames, 8), invalid, samples, -samples,
                                  np.arange(frames), np.zeros(frames, dtype=np.int64), lanes_per_band)
     same = link.compare_frames(expected, list(expected), 10, [], lanes_per_band)

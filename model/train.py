@@ -259,7 +259,7 @@ WRITE_SPACING = 64
 STROBE_SPACING = 256 * FRAME
 
 
-def short_case(L=24, P=8, seed=1, windows=SHORT_WINDOWS):
+def short_case(L=26, P=8, seed=1, windows=SHORT_WINDOWS):
     """Training case for the top-level testbench: cold start, two passes at P = 8."""
     writes = [(0x0005, P)]
     for band, base in enumerate((0x0100, 0x0120)):
@@ -291,7 +291,7 @@ def short_case(L=24, P=8, seed=1, windows=SHORT_WINDOWS):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="train the calibration loop against the synthetic front end")
     parser.add_argument("--passes", type=int, default=10)
-    parser.add_argument("--lanes", type=int, default=24)
+    parser.add_argument("--lanes", type=int, default=26)
     parser.add_argument("--comb-period", type=int, default=13, dest="P")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--dispersion", type=float, default=64.0, help="peak-to-peak group delay, samples")

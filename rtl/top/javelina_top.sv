@@ -3,7 +3,7 @@
 // ============================================================================
 
 module javelina_top #(
-    parameter int L = 24
+    parameter int L = 26
 ) (
     input  logic        adc0_clk_p,
     input  logic [6:0]  adc0_data_p,

@@ -137,7 +137,7 @@ endmodule
 // ----------------------------------------------------------------------------
 module tb_resets;
 
-    parameter int L = 24;
+    parameter int L = 26;
 
     localparam realtime SAMPLE_PERIOD = 10.0;
     localparam realtime SAMPLE_ZERO   = 20.0;
@@ -1251,7 +1251,7 @@ module tb_resets;
         strobe_first = align;
         wait_until(nominal_time(align + 300));
         expect_read(STATUS, VALID, 32'h187, 32'h1C7);
-        expect_read(PARAM, VALID, 32'(PERIOD_EXP) << 8, 32'hF00);
+        expect_read(PARAM, VALID, (32'(PERIOD_EXP) << 8) | 32'(L), 32'hFFF);
         timeline_check = 1'b1;
         link_check     = 1'b1;
         end_test();

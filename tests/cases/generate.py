@@ -15,6 +15,8 @@ WRITE_LATENCY = 200
 RESET_REPEAT = 64
 ALIGN = 2 * STROBE_PERIOD
 PIN_DELAY = 533
+LANES = 26
+FORMER_LANES = 24
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -70,12 +72,17 @@ def standard_shifts(lanes, seed):
     return [[(4 + (3 * t + 5 * band + seed) % 7) for t in range(lanes)] for band in range(2)]
 
 
-def setup(lanes, period_log=13, control=0, before_align=None):
+def distinct_tables(lanes):
+    """Every lane enabled, no bin twice in a band, so each of the 2L channels differs."""
+    return [(t, 1) for t in range(lanes)], [((lanes + t) % 32, 1) for t in range(lanes)]
+
+
+def setup(lanes, period_log=13, control=0, before_align=None, tables=standard_tables):
     writes = Writes()
     writes.add(0x0002, control & ~1)
     if period_log != 13:
         writes.add(0x0005, period_log)
-    band0, band1 = standard_tables(lanes)
+    band0, band1 = tables(lanes)
     table(writes, 0, band0)
     table(writes, 1, band1)
     for band, values in enumerate(standard_shifts(lanes, 0)):
@@ -140,23 +147,27 @@ def wire_frame(sample):
     return (sample - ALIGN - PIN_DELAY) // FRAME
 
 
+def smoke_case():
+    return case("smoke", LANES, 399, setup(LANES, tables=distinct_tables))
+
+
 def all_cases():
     cases = []
-    cases.append(case("smoke", 24, 399, setup(24)))
-    cases.append(case("smoke26", 26, 399, setup(26), seed=2))
-    cases.append(case("drift", 24, 399, setup(24), seed=3,
+    cases.append(smoke_case())
+    cases.append(case("smoke24", FORMER_LANES, 399, setup(FORMER_LANES)))
+    cases.append(case("drift", LANES, 399, setup(LANES), seed=3,
                       drift={"adc0_ns": 2.5, "adc1_ns": 1.5, "period_samples": 6000}))
 
     gap_start = frame_time(150)
-    cases.append(case("adc_gap_short", 24, 399, setup(24), seed=4,
+    cases.append(case("adc_gap_short", LANES, 399, setup(LANES), seed=4,
                       faults=[{"kind": "adc_gap", "band": 0, "start": gap_start, "length": 50}]))
 
     los_start = frame_time(150)
-    cases.append(case("ref_los", 24, 3450, setup(24), seed=5, first_frame=100,
+    cases.append(case("ref_los", LANES, 3450, setup(LANES), seed=5, first_frame=100,
                       faults=[{"kind": "ref_los", "start": los_start, "length": 500}]))
 
     # flip at frame 200 with a new shadow table written around frame 100
-    lanes = 24
+    lanes = LANES
     writes = setup(lanes)
     writes.at(ALIGN + FRAME * 100)
     band0, band1 = standard_tables(lanes)
@@ -177,12 +188,12 @@ def all_cases():
     link_start = frame_time(200)
     link_length = 640
     link_release = link_start + link_length + WRITE_LATENCY + RESET_REPEAT
-    cases.append(case("reset_link", 24, 399, setup(24), seed=7,
+    cases.append(case("reset_link", LANES, 399, setup(LANES), seed=7,
                       faults=[{"kind": "reset", "domain": "link", "start": link_start, "length": link_length}],
                       skip=[(wire_frame(link_start) - 1, wire_frame(link_release) + 1)]))
 
     comb_start = frame_time(200)
-    cases.append(case("reset_comb", 24, 399, setup(24, control=2), seed=8,
+    cases.append(case("reset_comb", LANES, 399, setup(LANES, control=2), seed=8,
                       faults=[{"kind": "reset", "domain": "comb", "start": comb_start, "length": 640}]))
     cases.append(strobe_fail_case())
     cases.append(strobe_fail_case("strobe_late", restore=False))
@@ -263,7 +274,7 @@ def strobe_fail_case(name="strobe_fail", restore=True):
     With the delay restored, band 0 is released again at frame 768. Without
     it, band 0 is released there on its late marker and runs one sample late.
     """
-    lanes = 24
+    lanes = LANES
     writes = training_setup(lanes, 8)
     counters = CounterReads(writes)
     writes.at(sample_at(40, 100))
@@ -305,7 +316,7 @@ def realign_case():
     The link framer sends no frame of the first timeline, because it waits 16
     frames after each restart. The odd offset changes the commutator phase.
     """
-    lanes = 24
+    lanes = LANES
     realign = ALIGN + 9 * FRAME
     writes = training_setup(lanes, 8)
     counters = CounterReads(writes)
@@ -339,7 +350,6 @@ REGISTER_TONES = {
     "adc0": [(2.0, 3000.0, 0.1), (6.0, 1200.0, 0.3), (12.0, 550.0, 0.6), (20.0, 1500.0, 0.8)],
     "adc1": [(1.5, 1500.0, 0.4), (9.5, 1200.0, 0.7), (25.5, 1000.0, 0.5)],
 }
-CAPTURE_CHANNELS = [12, 2, 6, 47, 20, 0, 33, 24]
 CAPTURE_FRAMES = 24
 SNAPSHOT_FRAMES = 8
 RING_BASE = 0x020000
@@ -348,6 +358,11 @@ HOST_WORD = 0x180000
 DELAY_FIRST = 0x0020
 DELAY_COUNT = 17
 STATUS_RUNNING = 0x107
+
+
+def capture_channels(lanes):
+    """Eight channels, with the last channel and band 0 lane 24 among them."""
+    return [12, 2, 6, 2 * lanes - 1, 20, 0, 33, 24]
 
 
 def sign_extend(value, bits):
@@ -390,7 +405,7 @@ def static_registers(writes, lanes):
     for band, values in enumerate(standard_shifts(lanes, 0)):
         for slot in (0, 7, lanes - 1):
             writes.read(0x0200 + 0x20 * band + slot, values[slot])
-    for channel in (0, 23, 24, 2 * lanes - 1):
+    for channel in (0, lanes - 1, lanes, 2 * lanes - 1):
         writes.read(0x0300 + channel, 0x01000000)
 
 
@@ -399,7 +414,7 @@ def register_case():
     from model import cases as vectors
     from model import chip
 
-    lanes = 24
+    lanes = LANES
     last_frame = 799
     writes = setup(lanes, before_align=lambda early: static_registers(early, lanes))
     strobe_list = strobes(ALIGN + FRAME * (last_frame + 1) + 2048)
@@ -461,7 +476,7 @@ def register_case():
     writes.read(0x1010, None)
 
     # Eight-channel capture with the comb stopped
-    selects = list(CAPTURE_CHANNELS)
+    selects = capture_channels(lanes)
     for select, channel in enumerate(selects):
         writes.add(0x0410 + select, channel)
     for select, channel in enumerate(selects):
@@ -607,7 +622,7 @@ def comb_case():
     sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
     from model import comb
 
-    lanes = 24
+    lanes = LANES
     last_frame = 8099
     offsets = comb.default_offsets(COMB_P)
     image = comb.loop_image(comb.dac_samples(offsets, COMB_P))
@@ -686,7 +701,7 @@ def long_strobe_case(name, last_frame, seed, fault):
     samples = align + FRAME * (last_frame + 1) + 2048
     fault = dict(fault, start=align + FRAME * fault["start"] + 24)
     pps = [align + FRAME * frame + 24 for frame in (40, 40 + 31250 // FRAME)]
-    item = case(name, 24, last_frame, setup(24), seed=seed, faults=[fault], pps=pps)
+    item = case(name, LANES, last_frame, setup(LANES), seed=seed, faults=[fault], pps=pps)
     item["samples"] = samples
     item["strobes"] = list(range(LONG_STROBE_PERIOD, samples - FRAME, LONG_STROBE_PERIOD))
     return item
@@ -710,7 +725,7 @@ SNAPSHOT_FULL_FRAMES = 118784
 
 
 def snapshot_full_case():
-    lanes = 24
+    lanes = LANES
     writes = setup(lanes)
     writes.at(sample_at(20))
     writes.read(0x0418, SNAPSHOT_FULL_FRAMES)
