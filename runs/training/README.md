@@ -111,3 +111,26 @@ The loop, the delay range and the unwrap are not the cause. The spread holds bet
 The run fails (exit status 1) when the final spread is not below 0.01 frame, and it was seen to fail once on a bad input. With the fit weights negated (`--set 1008=0x2c79b --set 1009=0x395a7 --set 100a=27225 --set 100b=79973` at `P = 8`) the loop diverged to a spread of 10.1 frames and the command exited with 1.
 
 The probe measurement uses a floating-point correlator on the bit-exact equalizer outputs, not the engine's own fixed-point correlator. The training run takes each lane's new coefficients as active from the next window of its subset, which is exact because a subset's apply lands `2**(P-2)` frames into the following window, long before the subset is measured again. The link framer, the flags and the cancel rules are left to the chip-level case runner. Five front-end shapes were run at seed 1 and both lane counts, and at `L = 24` the slope, edge and ripple shapes also at seed 2 and the step at seeds 2 to 5. The step position was not swept in the bit-exact model, and seeds 6 to 10 are a prediction from the front-end phase alone. Dispersion beyond two frames was not run. The shape definitions (peak to peak over the band and over the lanes, the phase integral, the seeding and the step placement) are checked by the model unit tests.
+
+## 8. Five Shapes at 26 Lanes
+
+With 26 lanes per band the product default, the bit-exact model trained the
+five front-end shapes again at `L = 26`, at seeds 1 to 5, 16 passes each, by
+
+    for shape in cosine slope edge ripple step; do
+        for seed in 1 2 3 4 5; do
+            python3 -m model.train --passes 16 --lanes 26 --shape $shape --seed $seed --out runs/training/NAME
+        done
+    done
+
+where `NAME` is `l26_p13` for the cosine shape and `SHAPE_l26_p13` for the others, with `_sSEED` added from seed 2 on. Each run took 22 to 57 s with three running side by side on a loaded machine. The seed-1 runs reproduced the figures of section 5 to the last digit, and their `result.json` files gained the keys that the shape code added. The spread after 16 passes is given below in frames, with the lanes on the bins of `model.train.lane_bins(26)` in both bands.
+
+| Shape  | Seed 1  | Seed 2  | Seed 3  | Seed 4  | Seed 5  | Range over seeds  | Target 0.01 frame |
+|--------|--------:|--------:|--------:|--------:|--------:|------------------:|:-----------------:|
+| cosine | 0.00046 | 0.00039 | 0.00043 | 0.00041 | 0.00046 | 0.00039 to 0.00046 | pass, 5 of 5      |
+| slope  | 0.00042 | 0.00039 | 0.00038 | 0.00036 | 0.00040 | 0.00036 to 0.00042 | pass, 5 of 5      |
+| edge   | 0.00032 | 0.00032 | 0.00038 | 0.00040 | 0.00039 | 0.00032 to 0.00040 | pass, 5 of 5      |
+| ripple | 0.00073 | 0.00086 | 0.00077 | 0.00071 | 0.00071 | 0.00071 to 0.00086 | pass, 5 of 5      |
+| step   | 0.01169 | 0.02068 | 0.01450 | 0.01182 | 0.01248 | 0.01169 to 0.02068 | **fail, 0 of 5**  |
+
+The smooth shapes stay at 0.0009 frame or less on every seed, eleven times below the target or better. The step misses on every seed and every step run exited with status 1. Its spread at seeds 2 to 5 equals the 24-lane figures of section 5 to the fifth digit, and the front end's probe fit minus its tone fit (0.01179, 0.02032, 0.01453, 0.01165 and 0.01249 frame) again accounts for it within 0.0004 frame, so the miss of section 6 does not depend on the lane count. The trained integer delays span `D = 2` to 5 over all 25 runs. Dispersion beyond two frames and step positions other than those the seeds draw were not run.
