@@ -40,8 +40,10 @@ python3 -c 'import numpy' || { echo "release: python3 has no numpy"; exit 1; }
 # ----------------------------------------------------------------------------
 # Synthesis, then place and route of every seed and grade in the background
 # ----------------------------------------------------------------------------
-step synth make synth L=24 BUILD=$build
-netlist=$build/synth/L24/javelina_top.json
+# The release is the 26-lane image, the lane count of every case but smoke24.
+lanes=26
+step synth make synth L=$lanes BUILD=$build
+netlist=$build/synth/L$lanes/javelina_top.json
 
 # Full-size runs take several GB each, so at most PNR_JOBS run at once.
 rm -f "$out/pnr_status"
@@ -49,9 +51,9 @@ pnr_pid=""
 runs=$(for grade in $grades; do for seed in $seeds; do echo "$grade $seed"; done; done)
 if [ -s "$netlist" ] && [ -n "$runs" ]; then
     echo "$runs" | xargs -P "${PNR_JOBS:-4}" -L 1 bash -c '
-        rm -rf "$0/pnr/L24_g$2_s$3"
-        bash flow/pnr.sh "$0/synth/L24/javelina_top.json" "$0/pnr/L24_g$2_s$3" "$2" "$3" > "$1/pnr_g$2_s$3.log" 2>&1
-        echo "$2 $3 $?" >> "$1/pnr_status"' "$build" "$out" &
+        rm -rf "$0/pnr/L$2_g$3_s$4"
+        bash flow/pnr.sh "$0/synth/L$2/javelina_top.json" "$0/pnr/L$2_g$3_s$4" "$3" "$4" > "$1/pnr_g$3_s$4.log" 2>&1
+        echo "$3 $4 $?" >> "$1/pnr_status"' "$build" "$out" "$lanes" &
     pnr_pid=$!
 fi
 
@@ -71,7 +73,7 @@ step gate make gate BUILD=$build
 step four_state make icarus BUILD=$build
 
 # Rates, depths and realignment times from the simulation logs
-step figures python3 tools/release_figures.py "$build/tb/run" "$out/figures.txt"
+step figures python3 tools/release_figures.py --lanes "$lanes" "$build/tb/run" "$out/figures.txt"
 
 # ----------------------------------------------------------------------------
 # Place and route results
@@ -80,7 +82,7 @@ step figures python3 tools/release_figures.py "$build/tb/run" "$out/figures.txt"
 [ -n "$runs" ] || printf '%-24s %-8s not run\n' pnr FAILED | tee -a "$out/steps"
 while read -r grade seed; do
     [ -n "$grade" ] || continue
-    run=$build/pnr/L24_g${grade}_s${seed}
+    run=$build/pnr/L${lanes}_g${grade}_s${seed}
     code=$(awk -v g="$grade" -v s="$seed" '$1 == g && $2 == s { print $3 }' "$out/pnr_status" 2>/dev/null)
     case $code in
         0)  result=met ;;
@@ -111,7 +113,7 @@ for grade in $grades; do
 
     bits=0
     for seed in $seeds; do
-        [ -s "$build/pnr/L24_g${grade}_s${seed}/javelina.bit" ] && bits=$((bits + 1))
+        [ -s "$build/pnr/L${lanes}_g${grade}_s${seed}/javelina.bit" ] && bits=$((bits + 1))
     done
     [ $bits -gt 0 ] && result=passed || result=FAILED
     printf '%-24s %-8s %d bitstreams\n' "ecppack_grade$grade" "$result" $bits | tee -a "$out/steps"

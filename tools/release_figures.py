@@ -12,6 +12,9 @@ REALIGN_LIMIT_MS = 10.0
 SNAPSHOT_WORDS = 1900544
 SNAPSHOT_MS = 38.0
 TOLERANCE = 0.005
+CHANNEL_MSPS = 3.125
+LINE_GBPS = 3.2
+SAMPLE_BITS = 16
 
 
 class Missing(Exception):
@@ -41,10 +44,15 @@ def read_log(runs, name):
 
 
 def main(argv):
+    lanes = 26
+    if len(argv) == 5 and argv[1] == "--lanes" and argv[2] in ("24", "26"):
+        lanes = int(argv[2])
+        argv = argv[:1] + argv[3:]
     if len(argv) != 3:
-        print("usage: release_figures.py RUN_DIR OUTPUT", file=sys.stderr)
+        print("usage: release_figures.py [--lanes 24|26] RUN_DIR OUTPUT", file=sys.stderr)
         return 2
     runs = Path(argv[1])
+    payload_target = 2 * lanes * SAMPLE_BITS * CHANNEL_MSPS / 1000.0
     rows = []
     failures = []
 
@@ -59,14 +67,18 @@ def main(argv):
         # ====================================================================
         text = read_log(runs, "train_full")
         find(text, r"^PASS    case train_full$", "train_full")
+        case_lanes = int(number(text, r"^INFO    case train_full: L (\d+),", "train_full"))
+        row("lanes per band", f"{case_lanes}", f"{lanes}", case_lanes == lanes, "train_full, case header")
         frames = find(text, r"^INFO    link rate: (\d+) frames in ([\d.]+) us", "train_full")
         sps = number(text, r"^INFO    link rate: .* ([\d.]+) Msps per channel$", "train_full")
         line = number(text, r"line rate ([\d.]+) Gb/s$", "train_full")
         payload = number(text, r"payload ([\d.]+) Gb/s$", "train_full")
         span = f"{frames.group(1)} frames in {float(frames.group(2)) / 1000:.3f} ms"
-        row("channel rate (Msps)", f"{sps:.6f}", "3.125", near(sps, 3.125), f"train_full, {span}")
-        row("link line rate (Gb/s)", f"{line:.6f}", "3.2", near(line, 3.2), "train_full, clock edges x 8 pairs")
-        row("link payload (Gb/s)", f"{payload:.6f}", "2.4", near(payload, 2.4), "train_full, 48 channels x 16 bits")
+        row("channel rate (Msps)", f"{sps:.6f}", f"{CHANNEL_MSPS}", near(sps, CHANNEL_MSPS), f"train_full, {span}")
+        row("link line rate (Gb/s)", f"{line:.6f}", f"{LINE_GBPS}", near(line, LINE_GBPS),
+            "train_full, clock edges x 8 pairs")
+        row("link payload (Gb/s)", f"{payload:.6f}", f"{payload_target:.1f}", near(payload, payload_target),
+            f"train_full, {2 * case_lanes} channels x {SAMPLE_BITS} bits")
 
         # ====================================================================
         # SRAM, comb play-out with capture, then snapshot with capture
