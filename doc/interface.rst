@@ -171,12 +171,18 @@ Address    Name                Access  Fields
 ``0120h``  ``BIN_TABLE1``      RW      same for band 1
 ``0200h``  ``REQ_SHIFT0``      RW      32 entries: [3:0] requantizer shift, band 0
 ``0220h``  ``REQ_SHIFT1``      RW      same for band 1
-``0300h``  ``LANE_STATE``      RO      channel ``c`` at ``0300h + c``: [15:0] ``f``,
+``0300h``  ``LANE_STATE``      RO      channel ``c`` at ``0300h + c``, ``0300h`` to
+                                       ``0333h``: [15:0] ``f``,
                                        [18:16] ``D`` of the active bank, [24]
                                        untrained, [25] bank; an untrained lane
                                        runs on the defaults whatever its bank
                                        holds, and banks read zero after reset
 =========  ==================  ======  =================================================
+
+The entries of slots 26 to 31 of ``BIN_TABLE0`` to ``REQ_SHIFT1`` are held
+and read back but carry no lane. ``LANE_STATE`` spans ``2L`` addresses, and
+``0334h`` to ``03FFh`` are unlisted. The 24-lane build of release 1.2 had
+``LANE_STATE`` at ``0300h`` to ``032Fh`` and held slots 24 to 31 idle.
 
 3.2 comb domain
 ---------------
@@ -249,7 +255,9 @@ the read buffer is valid, end with the error status and have no effect. The
 buffer is valid at most 27 ``clk_sram`` cycles after the cycle in which the
 access that started the read is taken.
 The order of a host access and a capture or snapshot write to the same word
-is free, and every word is read and written whole.
+is free, and every word is read and written whole. A ``CAPTURE_SELECT``
+value of 52 to 63 names no channel, and the captured half-word of that
+select is not defined.
 
 3.4 Requests that meet
 ----------------------
@@ -419,25 +427,29 @@ Word          Content
               [1] ADC0 lost, [0] reference lost
 1             invalid flags of channels 0 to 31, bit ``c``
 2             invalid flags of channels 32 to 63, bit ``c - 32``
-3 to L + 2    channel samples, word ``3 + i`` holds channel ``2i`` in [31:16]
+3 to 28       channel samples, word ``3 + i`` holds channel ``2i`` in [31:16]
               and channel ``2i + 1`` in [15:0], each as I in the upper byte
-              and Q in the lower byte
-L + 3         [31:8] frames since the last PPS edge (saturating), [7:0]
+              and Q in the lower byte (band 0 in words 3 to 15, band 1 in
+              words 16 to 28)
+29            [31:8] frames since the last PPS edge (saturating), [7:0]
               coefficient epoch
-L + 4 to 30   zero
+30            zero
 31            CRC-32 over words 0 to 30
 ============  =================================================================
 
 The CRC uses the polynomial ``04C11DB7h``, starts from all ones, takes each
 word most significant bit first, is not reflected and is inverted at the
-end. Flags of channels ``2L`` to 63 are zero.
+end. Flags of channels 52 to 63 are zero. In terms of ``L`` the samples
+take words 3 to ``L + 2``, the PPS word is ``L + 3`` and words ``L + 4`` to
+30 are zero, so the 24-lane build of release 1.2 sent the PPS word as word
+27 and zeros in words 28 to 30.
 
 A frame that is not complete in the framer at its release time is still
 sent in its own slot, marked late by word 0 bit 5, with the flags of every
-channel set and words 3 to ``L + 2`` zero. The rule is given in section 2.3
+channel set and words 3 to 28 zero. The rule is given in section 2.3
 of the link document.
 
-The status bits and word ``L + 3`` describe frame ``m`` as it stands when
+The status bits and word 29 describe frame ``m`` as it stands when
 its sample ``32m`` enters the filterbank, so an asynchronous event that acts
 inside frame ``m`` (section 2.1.1 of the specification) shows in these
 fields from frame ``m + 1``. The reference-lost and ADC-lost bits otherwise
@@ -455,8 +467,8 @@ The PPS count is 0 in the frame after the one in which the edge acts, counts
 up by one per frame and is ``FFFFFFh`` before the first edge. The epoch is that of the last apply that landed at or
 before frame ``m``.
 
-With ``L = 24`` the payload is 768 bits per frame (2.4 Gb/s) and with
-``L = 26`` it is 832 bits (2.6 Gb/s), in a line rate of 3.2 Gb/s.
+The payload is 832 bits per frame (2.6 Gb/s) in a line rate of 3.2 Gb/s.
+The 24-lane build carried 768 bits (2.4 Gb/s).
 
 5. Test Vectors
 ===============

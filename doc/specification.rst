@@ -11,8 +11,11 @@ Javelina PFB Channelizer Specification
 
 The channelizer samples two real IF bands at 100 Msps with 14-bit ADCs and
 delivers ``2L`` complex channels at 3.125 Msps with 8-bit I and Q on one
-source-synchronous LVDS link. ``L`` is 24 lanes per band, and the design is
-built for ``L = 26`` as well. Each band has its own capture, odd-stacked
+source-synchronous LVDS link. ``L`` is 26 lanes per band, so the link
+carries 52 channels. The 24-lane design (48 channels) is the former release
+1.2 build, for which later RTL is not closed. It stays a parameter value that
+simulates bit-exact, and its figures are given where they differ. Each band
+has its own capture, odd-stacked
 64-bin polyphase filterbank, Farrow resampler and four-tap equalizer. A
 crossbar assigns bins to lanes. A comb of calibration tones played by the DAC
 is correlated against the equalizer outputs, and the update engine writes
@@ -34,8 +37,9 @@ Channel             ``c = lane`` for band 0 and ``c = L + lane`` for band 1
 ==================  =====================================================
 
 Every lane-multiplexed unit runs 32 slots per frame at one slot per dsp
-clock. Slot ``t`` carries lane ``t`` for ``t < L`` and is idle otherwise, so
-the growth from 24 to 26 lanes changes no clock or rate.
+clock. Slot ``t`` carries lane ``t`` for ``t < L`` and is idle otherwise
+(slots 26 to 31), so the growth from 24 to 26 lanes changes no clock, rate,
+pin or output format.
 
 1.1 Arithmetic conventions
 --------------------------
@@ -365,9 +369,12 @@ link output register, crossing and ``ODDRX2F``          7          link unit
 **ADC pin of sample 32f to word 0 at the link pins**    **533**
 ======================================================  =========  ============
 
-Every frame of every case run through the top-level testbench left the link
-533.0 samples (5.33 us) after its first sample reached the ADC pins, with the
-link clock divider started in either phase and after a link reset.
+Every frame of the 15 top-level cases at ``L = 26`` left the link 533.0
+samples (5.33 us) after its first sample reached the ADC pins, after a link
+reset too (``tools/run_cases.sh``). In ``drift`` the unrounded figure moved
+from 532.75 to 533.25 samples with the ADC0 wander of 2.5 ns. The
+``smoke24`` case of the 24-lane build gives the same 533 samples, because the
+lane count changes no stage before the release point.
 
 The calibration trains the group delay of every channel, from the comb
 timeline through the front end to the equalizer output, to the common
@@ -418,9 +425,11 @@ ring is confined to the top 65,536 words, so the two never share a word.
 ----------------
 
 A frame of 32 words of 32 bits is sent in 320 ns on eight pairs at 400 Mb/s,
-a line rate of 3.2 Gb/s. With ``L = 24`` the channel samples take 24 words
-(768 bits per frame, 2.4 Gb/s), and with ``L = 26`` they take 26 words (832
-bits, 2.6 Gb/s) and leave word 30 as the only spare word.
+a line rate of 3.2 Gb/s. The 52 channel samples of 16 bits take 26 words
+(words 3 to 28, 13 for each band), which is 832 bits per frame and a payload
+of 2.6 Gb/s. Word 29 carries the PPS count and epoch, and word 30 is the only
+spare word. The 24-lane build of release 1.2 used 24 words (768 bits,
+2.4 Gb/s) and left words 28 to 30 spare.
 
 6. Resources
 ============

@@ -346,6 +346,9 @@ def rst_text(rows, device):
         "the dedicated input of the upper-left PLL, which generates the dsp, sram and",
         "link clocks. Bank 8 carries only the configuration interface.",
         "",
+        "The plan is that of the 26-lane image, and the 24-lane build of release",
+        "1.2 used the same pins, because the lane count changes no port.",
+        "",
         "The use of each bank is summarized below, counting both legs of a pair.",
         "",
     ]

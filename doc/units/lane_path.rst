@@ -22,7 +22,8 @@ once per band with the parameters below.
 Parameter         Default       Meaning
 ================  ============  ================================================
 ``BAND``          0             band, selects the register addresses
-``L``             24            lanes of the band (24 or 26)
+``L``             24            lanes of the band, 26 from the top level
+                                (24 in the former build)
 ``RESETS``        1             copies of the dsp reset on ``rst`` (8 in the
                                 top level)
 ``DEFAULT_TAPS``  table entry   taps of an untrained lane, tap ``k`` in bits

@@ -31,10 +31,11 @@ divider phase rule of section 4 keeps it fixed across power cycles, relocks
 and link resets.
 
 The payload follows from the frame format. Each channel sample is 16 bits,
-so ``2L`` channels give 768 bits per frame at ``L = 24`` and 832 bits at
-``L = 26``. At 3.125 M frames per second this is 2.4 Gb/s and 2.6 Gb/s
-in the line rate of 8 x 400 Mb/s = 3.2 Gb/s. The remaining words carry
-status, flags, tag, CRC and spare zeros.
+so the 52 channels of ``L = 26`` give 832 bits per frame, which at
+3.125 M frames per second is 2.6 Gb/s in the line rate of
+8 x 400 Mb/s = 3.2 Gb/s. The remaining words carry status, flags, tag, CRC
+and one spare zero word. The 24-lane build of release 1.2 carried 768 bits
+(2.4 Gb/s).
 
 2. Framer
 ---------
@@ -283,10 +284,10 @@ figure, to be replaced by the vendor figure). The pin sees word 0 of frame
 6. Ports
 --------
 
-The ports of ``link_framer`` are listed below, with ``LANES`` (24 or 26) as
-its parameter. The ``rq0_`` and ``rq1_`` ports follow the lane stream of the
-internal streams document, each with ``valid``, ``slot``, ``frame``, ``i``,
-``q`` and ``invalid``.
+The ports of ``link_framer`` are listed below, with ``LANES`` (26, or 24 in
+the former build) as its parameter. The ``rq0_`` and ``rq1_`` ports follow
+the lane stream of the internal streams document, each with ``valid``,
+``slot``, ``frame``, ``i``, ``q`` and ``invalid``.
 
 =====================  =====  =====  =======================================
 Port                   Dir    Width  Function

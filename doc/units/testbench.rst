@@ -336,6 +336,33 @@ realignment time runs from the pin time of the return to the start of the
 first aligned frame that shows no lost bit and the channel flags of the
 last frame before the loss, so it includes the pin-to-link delay.
 
+5.6 Lanes
+~~~~~~~~~
+
+Every case but ``smoke24`` runs at ``L = 26``, the lane count of the product.
+The ``smoke`` case enables every lane of both bands, each on a bin of its
+own (band 0 bins 0 to 25, band 1 bins 26 to 31 and 0 to 19), so each of the
+52 channels carries samples of its own and a lane that is swapped, dropped
+or repeated changes a compared word. The other cases use the standard
+tables, in which band 1 repeats bins and its last lane is disabled.
+``smoke24`` is the smoke case of release 1.2 at ``L = 24`` and keeps that
+parameter value simulated.
+
+Two faults were planted in copies of the RTL and run with ``tb/top/run.sh
+build/cases/smoke --rtl DIR``. The results are listed below.
+
+==============================================  ==================================
+Fault                                           Result
+==============================================  ==================================
+lanes 24 and 25 swapped in the crossbar read    ``smoke`` failed, 31 passed and
+ring (``crossbar.sv``, table entries 24 and 25  369 failed, words 15 and 28 from
+exchanged at the load)                          frame 31
+band 0 lane 25 written as zero by the framer    ``smoke`` failed, 250 passed and
+(``link_framer.sv``, slot 25 of the pair word)  150 failed, word 15
+the same swap, ``smoke24``                      passed, because slots 24 and 25
+                                                carry no lane at ``L = 24``
+==============================================  ==================================
+
 6. Four-State Run
 -----------------
 
@@ -484,7 +511,7 @@ Line                                 Meaning
 It first copies the RTL sources and memory files and the testbench sources
 into a private folder, and takes the SHA-256 digest of the tool version,
 the flags, the source list and the copied files. The model of each digest
-has its own folder, ``build/tb/obj/L24-DIGEST``, which is built from the
+has its own folder, ``build/tb/obj/L26-DIGEST``, which is built from the
 copy under a lock and appears by a rename only when it is complete. Cases
 run side by side therefore share a model only when their inputs are the
 same, and a source edited during a run changes the digest of later runs
@@ -525,7 +552,7 @@ check of section 6.
 The smoke case also runs on the synthesized netlist. ``tb/gate/run.sh
 CASE_DIR`` calls the ``synth`` target for the ``L`` of the case and writes
 its JSON netlist as Verilog (``write_verilog -noattr``) to
-``build/gate/L24/javelina_top.v``, so the netlist that is simulated is the
+``build/gate/L26/javelina_top.v``, so the netlist that is simulated is the
 one that is packed. Before the build it runs two checks, each of which stops
 the script on failure:
 
@@ -835,7 +862,8 @@ The testbench numbers the received frames in one ascending sequence, so a
 repeat after frames of the first timeline have left the chip, or one with an
 apply pending, cannot be compared at the top level. Each case runs in
 Verilator in about 16 s. ``strobe_fail`` and ``realign`` pass, and each was
-also run once with the frames of a faulty model and failed as listed below.
+also run once at ``L = 24`` with the frames of a faulty model and failed as
+listed below.
 
 =====================================  ======================================
 Faulty model                           Result
@@ -984,8 +1012,11 @@ progress.
    out, because the pins pass through one more register in the
    ``ODDRX1F``.
 
-``tb/resets/run.sh`` builds the model in ``build/resets/obj`` and writes the
-log to ``build/resets/run``. It fails on a build error, on a run that ends
+``tb/resets/run.sh`` builds the model at the ``L`` of the environment (26
+unless set, ``make resets L=24`` for the former build) in
+``build/resets/obj/L26-rtl`` and writes the log to ``build/resets/run``. The
+alignment test reads ``PARAM`` and checks its lane count. It fails on a
+build error, on a run that ends
 without its list of results, on any failed test that is not listed under
 ``resets`` in ``tests/known_misses.txt``, and on a listed test that passes
 or does not run. ``make resets`` runs it, and CI runs it as the ``resets``
@@ -1003,6 +1034,12 @@ while its dsp-side toggle kept the parity of the earlier ``RESET_REQUEST``
 writes, so the release delivered a stale request and the domain was reset
 again for 65 cycles. The receivers now reset with dsp only. ``make resets``
 took 61 s on 15 cores, most of it in the Verilator build.
+
+At ``L = 26`` the run made the same 256 checks and all 27 tests pass, with
+``PARAM`` [7:0] reading 26 (``make resets``, 64 s with other jobs on the
+machine, 29 s of it simulation). With ``host_regs`` reporting ``L - 2`` in a
+copy of the RTL, the alignment test failed with ``read 0001: data 00010818,
+expected 0000081a under mask 00000fff``.
 
 12.5 Cases not tested
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1134,22 +1171,23 @@ frames, the longest strobe period of the specification, so the realignment
 waits as long for its strobes as the design allows. ``adc_loss`` stops the
 ADC1 clock for 2,012 samples from frame 150, and ``ref_return`` holds
 ``ref_los`` high for 500 samples from frame 150. The realignment time of
-section 5.5 is reported by each run, and the results are given below.
+section 5.5 is reported by each run. The results at ``L = 26``, from
+``tools/run_cases.sh`` on the 26-lane cases, are given below.
 
 ==============  ===========================  =================================
 Case            Realignment from the return  Frames
 ==============  ===========================  =================================
 ``adc_loss``    1.258 ms, frame 4127         4,300 passed, 0 failed
-``ref_return``  1.928 ms, frame 6176         6,299 passed, 1 failed
+``ref_return``  1.928 ms, frame 6175         6,300 passed, 0 failed
 ==============  ===========================  =================================
 
-``ref_return`` is a known miss. Frame 6175 carries every channel flag in
-the RTL, and the model clears them from that frame. The second passing
-strobe check releases the reference at the frame of the strobe (6144), but
-``ref_lost`` falls one cycle after that check, so the first sample of frame
-6144 is still marked bad and the flags stay for one more frame than the
-specification gives. The ``ref_los`` case ends before its reference is
-released, so it never compared that frame.
+Both times are the same as those of the 24-lane build of release 1.2,
+because the lane count changes no alignment or release step. On its first
+run ``ref_return`` failed on frame 6175, because ``ref_lost`` fell one cycle
+after the completing strobe check and the first sample of frame 6144 was
+still marked bad. The fix is recorded in section 4 of the release run
+record. The ``ref_los`` case ends before its reference is released, so it
+never compares that frame.
 
 15. Release Cases
 -----------------
