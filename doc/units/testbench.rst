@@ -444,17 +444,23 @@ Three start values decide whether the control logic leaves reset known.
 6.4 Results
 ~~~~~~~~~~~
 
-The smoke case gave the results below at ``L = 24``.
+The smoke case gave the results below at ``L = 24`` and, after the move to
+26 lanes, at ``L = 26`` (``make icarus``, with other jobs loading the
+machine).
 
-=============================  =================================================
-Measure                        Result
-=============================  =================================================
-Window run                     ``PASS``, no unknown control output
-Frames in the window           580 seen, 65 aligned, no CRC or framing error
-Host reads                     ``ID`` and ``PARAM`` correct, status ``A1h``
-Icarus build                   under 1 s
-Simulation                     71 s
-=============================  =================================================
+=============================  ========================  ========================
+Measure                        ``L = 24``                ``L = 26``
+=============================  ========================  ========================
+Window run                     ``PASS``, no unknown      ``PASS``, no unknown
+                               control output            control output
+Frames in the window           580 seen, 65 aligned, no  580 seen, 65 aligned, no
+                               CRC or framing error      CRC or framing error
+Host reads                     ``ID`` and ``PARAM``      ``ID`` and ``PARAM``
+                               correct, status ``A1h``   (26) correct, status
+                                                         valid without error
+Icarus build                   under 1 s                 under 1 s
+Simulation                     71 s                      184 s
+=============================  ========================  ========================
 
 The window run was also made on four planted faults in copies of the RTL,
 and each failed the run with the message below.
