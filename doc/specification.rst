@@ -437,7 +437,8 @@ spare word. The 24-lane build of release 1.2 used 24 words (768 bits,
 The resources of each unit are listed below against the requirements'
 estimates. Unit figures come from synthesis of the unit alone, as recorded
 in its own document. A carry cell (``CCU2C``) holds two LUTs and is counted
-as two.
+as two. The lane-path and update-loop figures were taken at ``L = 24``, and
+at ``L = 26`` each grows by under 40 LUTs (Resource Run Record, section 2).
 
 =====================================  =====  ==========  ========  =====  ======
 Unit                                   Count  LUTs each   Estimate  RAMs   Mults
@@ -451,10 +452,16 @@ SRAM subsystem                         1      2,934       3,000     0      0
 Link framer                            1      1,079       2,500     1      0
 =====================================  =====  ==========  ========  =====  ======
 
-The whole design, synthesized with ``synth_ecp5 -nowidelut`` at ``L = 24``,
-takes 27,683 LUT4 and 5,442 carry cells (38,567 LUTs against the estimate of
-44,900), 34,490 flip-flops, 70 of 208 block RAMs (34%, against 138 estimated)
-and 126 of 156 multipliers (81%, against 114 estimated). The filterbank FFT
-uses 12 multipliers instead of 8, and the update loop uses 14 instead of 12
-for the fit and the tap rotation. Placed, the design fills 42,918 of 83,640
-logic cells (51%).
+The whole design, synthesized with ``synth_ecp5 -nowidelut`` at ``L = 26``
+(``make synth``), takes 28,439 LUT4 and 5,515 carry cells (39,469 LUTs
+against the estimate of 44,900), 40,591 flip-flops, 70 of 208 block RAMs
+(34%, against 138 estimated) and 126 of 156 multipliers (81%, against 114
+estimated). The filterbank FFT uses 12 multipliers instead of 8, and the
+update loop uses 14 instead of 12 for the fit and the tap rotation. The same
+RTL at ``L = 24``, the build of release 1.2, takes 39,188 LUTs and 40,549
+flip-flops with the same block RAMs and multipliers. Every lane-multiplexed
+unit is sized for 32 slots, so the two extra lanes add no block RAM or
+multiplier, and per unit they add 11 LUTs to each crossbar, 2 to each
+equalizer and none to the Farrow resampler or the framer (Resource Run
+Record, section 2). Placed, the 24-lane netlist of an early run filled
+42,918 of 83,640 logic cells (51%).
