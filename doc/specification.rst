@@ -371,7 +371,8 @@ link output register, crossing and ``ODDRX2F``          7          link unit
 
 Every frame of the 15 top-level cases at ``L = 26`` left the link 533.0
 samples (5.33 us) after its first sample reached the ADC pins, after a link
-reset too (``tools/run_cases.sh``). In ``drift`` the unrounded figure moved
+reset too (``tools/run_cases.sh``), and so did ``smoke`` with the link clock
+divider started in either phase (``--clkdivf-phase 0`` and ``1``). In ``drift`` the unrounded figure moved
 from 532.75 to 533.25 samples with the ADC0 wander of 2.5 ns. The
 ``smoke24`` case of the 24-lane build gives the same 533 samples, because the
 lane count changes no stage before the release point.

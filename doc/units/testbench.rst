@@ -731,6 +731,12 @@ Verilator build                497 s
 Simulation                     107 s to 113 s
 =============================  =================================================
 
+At ``L = 26`` (``make gate`` after the move to 26 lanes, with other jobs
+loading the machine) the smoke case passed 400 of 400 frames on the netlist
+with a delay of 533 samples, measured 533.000 to 533.000, and the received
+frames were identical to those of the RTL run (139,296 lines). The Verilator
+build took 1,120 s and the simulation 149 s.
+
 With word 8 of frame 300 of ``frames.hex`` changed by one bit, the run
 reported ``399 passed, 1 failed`` and exited with status 1. A change in an
 earlier frame can go unseen, because the samples of channels that the frame

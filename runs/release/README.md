@@ -132,3 +132,52 @@ against the strobes each. Grade 7 meets on seeds 1 and 3 and misses dsp on
 seeds 2 and 4 (README known issue 1); the committed grade-7 seed meets dsp
 by 0.4%. The release runs at L = 24 only; the 26-lane build is placed by
 `make pnr L=26` outside the release (`runs/pnr`, runs 34 and 36).
+
+## 7. Simulation Steps at 26 Lanes
+
+From the next release the product is the 26-lane image, so `flow/release.sh`
+synthesizes and places `L = 26`, every case but `smoke24` runs at 26 lanes,
+and `tools/release_figures.py` takes its payload target from the lane count
+(2.6 Gb/s). The simulation steps of the release were run one by one in a
+working tree of the 26-lane change, with other jobs loading the machine
+(load average 20 to 47 on 15 cores). Place and route was not run, and
+`make release` as a whole was not run from a clean checkout. The steps are
+listed below.
+
+| Step | Command | Result | Time |
+|---|---|---|---|
+| all 16 cases | `JOBS=3 bash tools/run_cases.sh` | passed, no known miss | about 6 min |
+| vectors of the release cases | `python3 -m model.cases tests/cases/release/NAME.json build/cases/NAME` | passed | 7.5 and 15.8 s |
+| `train_full` (P = 13, 59,456 frames) | `bash tb/top/run.sh build/cases/train_full --timeout-us 30000` | passed, delay 533 samples | 185 s |
+| `snapshot_full` (118,875 frames) | `bash tb/top/run.sh build/cases/snapshot_full --timeout-us 60000` | passed, delay 533 samples | 474 s |
+| merged coverage | `JOBS=2 bash tools/coverage.sh` | passed, 96.3% (3,495 of 3,630 lines) | 406 s |
+| gate-level smoke run | `make gate` | passed, 400 of 400 frames, delay 533 samples, frames identical to the RTL run | 1,579 s, 1,120 s of it the netlist build |
+| four-state run | `make icarus` | passed | 213 s |
+| figures | `python3 tools/release_figures.py build/tb/run OUT` | passed | 0 s |
+| domain resets | `make resets` | passed, 27 of 27 | 64 s |
+
+The figures below were checked by `tools/release_figures.py` at the pins.
+
+| Figure | Measured | Target | How it was measured |
+|---|---|---|---|
+| Lanes per band | 26 | 26 | case header of `train_full` |
+| Channel rate | 3.125000 Msps | 3.125 Msps | 59,455 frames in 19.0256 ms of `train_full` |
+| Link line rate | 3.200000 Gb/s | 3.2 Gb/s | 7,610,240 `link_clk_p` edges on each of 8 pairs over the same span |
+| Link payload | 2.600000 Gb/s | 2.6 Gb/s | 52 channels of 16 bits in each of those frames |
+| Comb play-out | 50.000 M words/s | 50 | 8,192 SRAM reads in 163.84 us of `comb_dac` |
+| Capture during play-out | 12.500 M words/s | 12.5 | 2,048 ring writes in the same window |
+| Comb samples at the DAC pins | 34,518 loop samples, 2 runs of 2 | all compared | 386,516 samples checked in `comb_dac` |
+| Snapshot words | 1,900,544 | 1,900,544 | writes from `020000h` to `1EFFFFh` in `snapshot_full` |
+| Snapshot depth | 38.0108 ms | 38.0 ms | first to last snapshot write at the SRAM pins |
+| Snapshot rate | 50.000 M words/s | 50 | words over depth |
+| Capture during the snapshot | 12.499 M words/s | 12.5 | 475,208 confined-ring writes |
+| Realignment, ADC1 clock return | 1.258 + 6.379 = 7.637 ms | under 10 ms | `adc_loss`, board relock assumed |
+| Realignment, reference return | 1.928 + 6.379 = 8.307 ms | under 10 ms | `ref_return`, board relock assumed |
+
+Every figure equals that of release 1.2 except the payload, which is the
+2.6 Gb/s that 52 channels give. With `--lanes 24` the same logs fail the
+lanes and payload rows, which is how the check was seen to fail. The timing
+rule of the release now judges the 26-lane netlist, which missed dsp at
+grade 8 on the release RTL (run 36 of `runs/pnr`, README known issue 4), so
+`make release` is expected to fail its timing steps until a closure change
+for 26 lanes lands.
