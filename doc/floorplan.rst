@@ -108,8 +108,11 @@ link     1,753      998        12,040       0            1 of 38
 =======  =========  =========  ===========  ===========  =========
 
 The band regions are filled to about 36% by flip-flops and the loop region
-to 57% by LUTs. Growth to 26 lanes per band lengthens the crossbar, the
-resampler and the equalizer by under a tenth, which adds about 600 LUTs and
-600 flip-flops to each band region and nothing to the others. The band
+to 57% by LUTs. The regions were sized for the crossbar, the resampler and
+the equalizer to grow by up to a tenth at 26 lanes per band, about 600 LUTs
+and 600 flip-flops for each band region. Synthesized, the growth is far
+smaller, because every lane unit is built for 32 slots: each lane path gains
+under 20 LUTs and 7 flip-flops and the update loop 28 LUTs, with no block
+RAM or multiplier (Resource Run Record, section 2). The band
 regions need 56 multipliers each, which the left and right halves of the
 three multiplier rows hold with 22 to 28 to spare.
