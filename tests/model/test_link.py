@@ -127,7 +127,7 @@ def load_case(name):
         return json.load(handle)
 
 
-@pytest.mark.parametrize("name", ["smoke", "smoke26"])
+@pytest.mark.parametrize("name", ["smoke", "smoke24"])
 def test_chip_frames_follow_format(name):
     case = load_case(name)
     count = case["L"]
