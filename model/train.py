@@ -267,7 +267,7 @@ LANE_STATE_AFTER = 40
 LANE_STATE_SPACING = 100
 
 
-def short_case(L=24, P=8, seed=1, windows=SHORT_WINDOWS, late_comb=False, name="train_short", generator=""):
+def short_case(L=26, P=8, seed=1, windows=SHORT_WINDOWS, late_comb=False, name="train_short", generator=""):
     """Training case for the top-level testbench: cold start, two passes at P = 8.
 
     With late_comb, training is enabled at the alignment and COMB_RUN lands in
@@ -323,7 +323,7 @@ def short_case(L=24, P=8, seed=1, windows=SHORT_WINDOWS, late_comb=False, name="
 def main(argv=None):
     parser = argparse.ArgumentParser(description="train the calibration loop against the synthetic front end")
     parser.add_argument("--passes", type=int, default=10)
-    parser.add_argument("--lanes", type=int, default=24)
+    parser.add_argument("--lanes", type=int, default=26)
     parser.add_argument("--comb-period", type=int, default=13, dest="P")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--dispersion", type=float, default=64.0, help="peak-to-peak group delay, samples")
