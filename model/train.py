@@ -303,8 +303,12 @@ def main(argv=None):
     parser.add_argument("--out")
     args = parser.parse_args(argv)
     if args.short_case:
+        case = short_case(L=args.lanes)
+        case["name"] = os.path.splitext(os.path.basename(args.short_case))[0]
+        if args.lanes != 24:
+            case["generator"] = "python3 -m model.train --short-case %s --lanes %d" % (args.short_case, args.lanes)
         with open(args.short_case, "w") as handle:
-            json.dump(short_case(), handle, indent=1)
+            json.dump(case, handle, indent=1)
             handle.write("\n")
         return 0
     if args.full_case:
