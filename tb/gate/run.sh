@@ -6,7 +6,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
 usage() {
-    echo "usage: tb/gate/run.sh CASE_DIR [--last-frame N] [--expect-delay N] [--timeout-us T] [+plusarg ...]" >&2
+    echo "usage: tb/gate/run.sh CASE_DIR [--last-frame N] [--expect-delay N] [--timeout-us T]" >&2
+    echo "                              [--rtl-frames FILE] [+plusarg ...]" >&2
     exit 2
 }
 
@@ -14,12 +15,14 @@ usage() {
 case_dir=$(realpath -m "$1")
 shift
 expect_delay=533
+rtl_frames=""
 plusargs=()
 while [ $# -gt 0 ]; do
     case $1 in
         --last-frame)   plusargs+=("+last_frame=$2"); shift ;;
         --expect-delay) expect_delay=$2; shift ;;
         --timeout-us)   plusargs+=("+timeout_us=$2"); shift ;;
+        --rtl-frames)   rtl_frames=$(realpath -m "$2"); shift ;;
         +*)             plusargs+=("$1") ;;
         *)              usage ;;
     esac
@@ -33,6 +36,10 @@ done
 for file in case.json adc0.hex adc1.hex frames.hex; do
     [ -f "$case_dir/$file" ] || { echo "gate run.sh: $case_dir/$file is missing" >&2; exit 1; }
 done
+if [ -n "$rtl_frames" ] && [ ! -s "$rtl_frames" ]; then
+    echo "gate run.sh: RTL frames $rtl_frames are missing or empty" >&2
+    exit 1
+fi
 name=$(basename "$case_dir")
 lanes=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["L"])' "$case_dir/case.json")
 
@@ -80,7 +87,7 @@ done
 
 flags=(--binary --timing -O2 --top-module tb_top -GL="$lanes" +define+GATE_LEVEL +define+NO_INCLUDES
        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN
-       --output-split 20000 -j 0)
+       --output-split 20000 -j "${GATE_JOBS:-3}")
 
 # ----------------------------------------------------------------------------
 # Build, only when an input changed
@@ -110,6 +117,7 @@ flock -u 9
 run=$out/run/$name
 mkdir -p "$run"
 python3 tb/tools/case_to_cmd.py "$case_dir" "$run/case.cmd"
+rm -f "$run/received.hex"
 
 # Pin-to-link delay in samples, derived in doc/units/testbench.rst
 plusargs+=("+expect_delay=$expect_delay" "+dump=$run/received.hex")
@@ -128,3 +136,14 @@ if [ $status -ne 0 ] || ! grep -qE '^[1-9][0-9]* passed, 0 failed$' "$run/sim.lo
     exit 1
 fi
 echo "gate run.sh: case $name passed on the netlist"
+
+# ----------------------------------------------------------------------------
+# Frames against the RTL run
+# ----------------------------------------------------------------------------
+if [ -n "$rtl_frames" ]; then
+    if ! python3 tb/gate/compare_frames.py "$case_dir" "$rtl_frames" "$run/received.hex"; then
+        echo "gate run.sh: case $name on the netlist differs from the RTL run $rtl_frames"
+        exit 1
+    fi
+    echo "gate run.sh: case $name gives the frames of the RTL run"
+fi
