@@ -68,6 +68,13 @@ step train_full bash tb/top/run.sh "$build/cases/train_full" --timeout-us 30000
 step snapshot_full bash tb/top/run.sh "$build/cases/snapshot_full" --timeout-us 60000
 step coverage bash tools/coverage.sh
 step gate make gate BUILD=$build
+
+# Training through the shadow banks on the 26-lane netlist. A stale RTL dump
+# must never stand in for a failed RTL run, so it is removed first.
+rm -f "$build/tb/run/train_short26/received.hex"
+step train_short26 bash tb/top/run.sh "$build/cases/train_short26"
+step gate_train_short26 bash tb/gate/run.sh "$build/cases/train_short26" \
+    --rtl-frames "$build/tb/run/train_short26/received.hex"
 step four_state make icarus BUILD=$build
 
 # Rates, depths and realignment times from the simulation logs

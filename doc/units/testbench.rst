@@ -33,6 +33,7 @@ File                              Content
 ``tools/release_figures.py``      rates and times of section 15 from the logs
 ``tb/gate/run.sh``                netlist build and run (section 9)
 ``tb/gate/ecp5_gate_cells.sv``    ``DP16KD`` and ``MULT18X18D`` for the netlist
+``tb/gate/compare_frames.py``     netlist frames against the RTL run (section 9.4)
 ``tb/resets/tb_resets.sv``        domain reset testbench (section 12)
 ``tb/resets/run.sh``              its Verilator build, run and verdict
 ================================  ==============================================
@@ -522,11 +523,11 @@ check of section 6.
 9. Gate-Level Run
 -----------------
 
-The smoke case also runs on the synthesized netlist. ``tb/gate/run.sh
-CASE_DIR`` calls the ``synth`` target for the ``L`` of the case and writes
-its JSON netlist as Verilog (``write_verilog -noattr``) to
-``build/gate/L24/javelina_top.v``, so the netlist that is simulated is the
-one that is packed. Before the build it runs two checks, each of which stops
+The smoke case and the training case ``train_short26`` also run on the
+synthesized netlist. ``tb/gate/run.sh CASE_DIR`` calls the ``synth`` target
+for the ``L`` of the case and writes its JSON netlist as Verilog
+(``write_verilog -noattr``) to ``build/gate/LN/javelina_top.v``, so the
+netlist that is simulated is the one that is packed. Before the build it runs two checks, each of which stops
 the script on failure:
 
 * ``tb/gate/check_cells.py`` lists every cell type of the netlist with its
@@ -539,7 +540,11 @@ the script on failure:
 ``GATE_LEVEL`` defined, and the frames and the pin-to-link delay are checked
 as in section 5. The script fails on a missing file, a build error or any
 failed check. It takes ``--last-frame``, ``--expect-delay``, ``--timeout-us``
-and ``+plusargs`` as ``run.sh`` does.
+and ``+plusargs`` as ``run.sh`` does. With ``--rtl-frames FILE`` it also
+compares every frame that the run dumped with ``FILE``, the ``received.hex``
+of the RTL run of the same case (section 9.4), and fails on any difference.
+The Verilator build compiles on ``GATE_JOBS`` cores (3 unless set), so that
+it can run beside place and route at a release.
 
 With ``GATE_LEVEL`` defined, ``javelina_top`` is instantiated without the
 ``L`` parameter, because the netlist is built for one ``L`` and has no
@@ -702,6 +707,99 @@ With word 8 of frame 300 of ``frames.hex`` changed by one bit, the run
 reported ``399 passed, 1 failed`` and exited with status 1. A change in an
 earlier frame can go unseen, because the samples of channels that the frame
 flags as invalid are masked (section 5.2).
+
+9.4 Training Case
+~~~~~~~~~~~~~~~~~
+
+Four cases write coefficients and apply them at a frame boundary through
+the shadow banks, and only ``train_short`` flips the banks of every lane.
+The applies of each case, from the model's record in ``case.json``, are
+listed below.
+
+=========================  ==============================  ==================
+Case                       Applied windows (apply frame)   Lanes flipped
+=========================  ==============================  ==================
+``realign``                0 (320)                         16 of 48
+``strobe_fail``,           0 (320), 2 (832) band 1 only,   24 of 48
+``strobe_late``            window 1 cancelled
+``train_short``            0 to 6 (320 to 1856)            48 of 48 by frame
+                                                           832
+=========================  ==============================  ==================
+
+``train_short26`` is ``train_short`` at ``L = 26``, written by the same
+generator (``python3 -m model.train --short-case PATH --lanes 26``) into
+``tests/cases/release``. It starts cold at ``P = 8`` on the synthetic front
+end with two frames of dispersion, trains windows 0 to 6, and each window
+flips a third of the 52 lanes (18, 17 or 17) at frame ``256 (w + 1) + 64``.
+Every lane of both bands has been applied by frame 832, and most lanes have
+been applied two or three times by frame 1856. All 1920 frames are compared
+with the model.
+
+The netlist run is checked twice. ``run.sh`` compares the compared range
+with ``frames.hex`` as in section 5, and ``compare_frames.py`` compares
+every frame that the netlist run dumped, the unaligned frames before the
+alignment included, with the dump of the RTL run of the same case. Samples
+of invalid channels are not masked there, because both runs simulate one
+design. The comparison fails on any of the faults below.
+
+* A line that is not one 32-bit word, an empty file, or a file that ends
+  inside a frame.
+* A dump that lacks an aligned frame of the compared range, so a file cut
+  at a frame boundary fails even when both dumps are cut alike.
+* Dumps of different lengths, or any word that differs.
+
+``make release`` runs the case in RTL (step ``train_short26``) and then on
+the netlist with ``--rtl-frames`` (step ``gate_train_short26``), after it
+removes the dump of an earlier RTL run. The case gave the results below,
+with place-and-route and simulation jobs of other users running (load 24 to
+35 on 15 cores).
+
+=============================  =================================================
+Measure                        Result
+=============================  =================================================
+Netlist at ``L = 26``          40,591 ``TRELLIS_FF``, 28,439 ``LUT4``, 5,515
+                               ``CCU2C``, 365 ``TRELLIS_DPR16X4``, 126
+                               ``MULT18X18D`` and 70 ``DP16KD`` with the
+                               settings of section 9.1
+Frames against the model       1920 passed, 0 failed, in RTL and on the netlist
+Pin-to-link delay              533 samples, measured 533.000 to 533.000
+Frames against the RTL run     5,617 of 5,617 identical (179,744 words)
+Synthesis                      155 s
+Verilator build, 3 cores       1,311 s
+Netlist simulation             177 s
+RTL run                        22 s, 89 s with its model build
+Step ``gate_train_short26``    219 s with the netlist model built, 1,680 s
+                               from an empty build folder (first run, made
+                               without ``--rtl-frames``)
+=============================  =================================================
+
+The netlist simulation takes three minutes, so the whole case is run. A case
+cut to the three windows that reach every lane (896 frames) would save about
+one minute of a step that the Verilator build dominates.
+
+The comparison was seen to fail on the planted inputs below. The first ran
+the whole script, the others ran ``compare_frames.py`` on the dumps of the
+run above.
+
+=====================================  =========================================
+Input                                  Result
+=====================================  =========================================
+bit 16 of word 10 of frame 400         ``5616 passed, 1 failed``, frame 4097 of
+flipped in a copy of the RTL dump      the dump named, ``run.sh`` exit 1
+RTL dump of ``smoke26``                lacks 1520 of 1920 compared frames
+RTL dump of ``train_short`` at         same length, ``0 passed, 5617 failed``
+``L = 24``                             (word 2 differs from the first frame)
+empty file (either side or both)       ``is empty``; ``run.sh`` stops before
+                                       the build
+netlist dump cut after 100,005 words   ends inside a frame
+both dumps cut after 5,000 frames      lacks 617 of 1920 compared frames
+=====================================  =========================================
+
+The case does not play the comb from the SRAM (its tones come through the
+ADC stimulus), and it has no cancelled apply, no overrun and no
+``LANE_STATE`` read. The release places the ``L = 24`` netlist, so this
+run simulates a second netlist, synthesized at ``L = 26`` for the purpose.
+The ``L = 24`` netlist runs the smoke case only.
 
 10. Register Case
 -----------------
@@ -1164,6 +1262,8 @@ Case               Content
                    by ``python3 -m model.train --full-case``
 ``snapshot_full``  a snapshot of all 118,784 frames of band 0 with the
                    capture ring confined, written by ``generate.py``
+``train_short26``  ``train_short`` at ``L = 26``, run in RTL and on the netlist
+                   (section 9.4)
 =================  ===========================================================
 
 ``tools/release_figures.py`` reads the logs of these cases and of
