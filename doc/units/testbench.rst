@@ -731,8 +731,8 @@ generator (``python3 -m model.train --short-case PATH --lanes 26``) into
 ``tests/cases/release``. It starts cold at ``P = 8`` on the synthetic front
 end with two frames of dispersion, trains windows 0 to 6, and each window
 flips a third of the 52 lanes (18, 17 or 17) at frame ``256 (w + 1) + 64``.
-Every lane of both bands has been applied by frame 832, and most lanes have
-been applied two or three times by frame 1856. All 1920 frames are compared
+Every lane of both bands has been applied by frame 832, and two or three
+times by frame 1856. All 1920 frames are compared
 with the model.
 
 The netlist run is checked twice. ``run.sh`` compares the compared range
@@ -775,7 +775,7 @@ Step ``gate_train_short26``    219 s with the netlist model built, 1,680 s
 
 The netlist simulation takes three minutes, so the whole case is run. A case
 cut to the three windows that reach every lane (896 frames) would save about
-one minute of a step that the Verilator build dominates.
+half a minute of a step that the Verilator build dominates.
 
 The comparison was seen to fail on the planted inputs below. The first ran
 the whole script, the others ran ``compare_frames.py`` on the dumps of the
