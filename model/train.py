@@ -305,8 +305,9 @@ def main(argv=None):
     if args.short_case:
         case = short_case(L=args.lanes)
         case["name"] = os.path.splitext(os.path.basename(args.short_case))[0]
+        case["generator"] = "python3 -m model.train --short-case " + args.short_case
         if args.lanes != 24:
-            case["generator"] = "python3 -m model.train --short-case %s --lanes %d" % (args.short_case, args.lanes)
+            case["generator"] += " --lanes %d" % args.lanes
         with open(args.short_case, "w") as handle:
             json.dump(case, handle, indent=1)
             handle.write("\n")
