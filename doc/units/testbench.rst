@@ -708,6 +708,11 @@ reported ``399 passed, 1 failed`` and exited with status 1. A change in an
 earlier frame can go unseen, because the samples of channels that the frame
 flags as invalid are masked (section 5.2).
 
+With the build on three cores (``GATE_JOBS``), the smoke case at ``L = 24``
+built in 1,288 s and simulated in 138 s at a machine load near 20, passed
+400 of 400 frames, and its 4,353 dumped frames equalled those of the RTL run
+(``compare_frames.py``).
+
 9.4 Training Case
 ~~~~~~~~~~~~~~~~~
 
@@ -776,6 +781,9 @@ Step ``gate_train_short26``    219 s with the netlist model built, 1,680 s
 The netlist simulation takes three minutes, so the whole case is run. A case
 cut to the three windows that reach every lane (896 frames) would save about
 half a minute of a step that the Verilator build dominates.
+A build with the C++ optimization off (``OPT_FAST=-O0``) took 336 s but
+simulated in 656 s, at a lower machine load (8 to 22) and with the same
+frames, so the default build was kept.
 
 The comparison was seen to fail on the planted inputs below. The first ran
 the whole script, the others ran ``compare_frames.py`` on the dumps of the
