@@ -17,21 +17,40 @@ work=${BUILD_DIR:-$root/build/link-host}/host
 mkdir -p "$work"
 cd "$work"
 
-simulate() {
+compile() {
     local name=$1; shift
     mkdir -p "$name"
-    iverilog -g2012 -o "$name/tb_host.vvp" -s tb_host "$here/tb_host.sv" "$root"/rtl/lib/*.sv "$@" \
-        2> "$name/compile.log" || { cat "$name/compile.log"; return 2; }
-    (cd "$name" && vvp -n tb_host.vvp > sim.log) || true
-    grep -q "^PASS tb_host" "$name/sim.log"
+    iverilog -g2012 -o "$name/tb_host.vvp" -s tb_host "$here/tb_host.sv" "$here/pin_path.sv" \
+        "$root"/rtl/lib/*.sv "$@" 2> "$name/compile.log" || { cat "$name/compile.log"; return 2; }
+}
+
+# Every run powers up once, with the pin times of one grade and one SCK trace.
+run() {
+    local name=$1 grade=$2 trace=$3
+    (cd "$name" && vvp -n tb_host.vvp +grade="$grade" +sck_trace="$trace" > "sim_${grade}_$trace.log") || true
+    grep -q "^PASS tb_host" "$name/sim_${grade}_$trace.log"
+}
+
+simulate() {
+    local name=$1; shift
+    compile "$name" "$@" && run "$name" 8 short
 }
 
 status=0
 echo "--- design"
-if simulate design "$root"/rtl/host/*.sv; then
-    tail -n 3 design/sim.log
+if compile design "$root"/rtl/host/*.sv; then
+    for corner in "8 short" "8 long" "7 short" "7 long"; do
+        read -r grade trace <<< "$corner"
+        if run design "$grade" "$trace"; then
+            grep "^read timing" "design/sim_${grade}_$trace.log"
+        else
+            echo "FAIL grade $grade, SCK trace $trace"
+            grep FAIL "design/sim_${grade}_$trace.log" | head -20
+            status=1
+        fi
+    done
+    grep "^transactions" design/sim_8_short.log || true
 else
-    grep FAIL design/sim.log | head -20
     status=1
 fi
 
@@ -48,6 +67,14 @@ sed 's/            error       <= 1.b1;/            error       <= 1'"'"'b0;/' \
     "$root/rtl/host/host_bridge.sv" > planted/bridge_accepts_in_reset.sv
 sed 's/if (count == 6.d21 \&\& command == READ)/if (count == 6'"'"'d9 \&\& command == READ)/' \
     "$root/rtl/host/qspi_slave.sv" > planted/qspi_short_turnaround.sv
+sed 's/    assign qspi_io_out = shift_out\[39:36\];/    always_ff @(negedge qspi_sck) qspi_io_out <= shift_out[39:36];/' \
+    "$root/rtl/host/qspi_slave.sv" > planted/qspi_launch_on_falling.sv
+sed 's/    assign qspi_io_out = shift_out\[39:36\];/    always_ff @(posedge qspi_sck) qspi_io_out <= shift_out[39:36];/' \
+    "$root/rtl/host/qspi_slave.sv" > planted/qspi_launch_late.sv
+sed 's/count >= 6.d21 \&\& count <= 6.d31/count >= 6'"'"'d20 \&\& count <= 6'"'"'d31/' \
+    "$root/rtl/host/qspi_slave.sv" > planted/qspi_enable_early.sv
+sed 's/count >= 6.d21 \&\& count <= 6.d31/count >= 6'"'"'d21 \&\& count <= 6'"'"'d32/' \
+    "$root/rtl/host/qspi_slave.sv" > planted/qspi_release_late.sv
 
 plant() {
     local name=$1 planted=$2 original=$3
@@ -63,8 +90,11 @@ plant() {
     if simulate "$name" "${sources[@]}"; then
         echo "FAIL plant $name was not caught"
         status=1
+    elif ! grep -q FAIL "$name/sim_8_short.log"; then
+        echo "FAIL plant $name did not run"
+        status=1
     else
-        echo "plant $name caught: $(grep -m1 FAIL "$name/sim.log")"
+        echo "plant $name caught: $(grep -m1 FAIL "$name/sim_8_short.log")"
     fi
 }
 
@@ -72,6 +102,10 @@ echo "--- planted faults"
 plant reset_on_sck      planted/qspi_reset_on_sck.sv        qspi_slave.sv
 plant accepts_in_reset  planted/bridge_accepts_in_reset.sv  host_bridge.sv
 plant short_turnaround  planted/qspi_short_turnaround.sv    qspi_slave.sv
+plant launch_on_falling planted/qspi_launch_on_falling.sv   qspi_slave.sv
+plant launch_late       planted/qspi_launch_late.sv         qspi_slave.sv
+plant enable_early      planted/qspi_enable_early.sv        qspi_slave.sv
+plant release_late      planted/qspi_release_late.sv        qspi_slave.sv
 
 [ "$status" -eq 0 ] && echo "PASS host unit test" || echo "FAIL host unit test"
 exit "$status"

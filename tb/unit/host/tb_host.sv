@@ -27,20 +27,85 @@ module tb_host;
     reset_sync u_comb_reset (.clk(clk_comb), .arst(arst_comb), .rst(rst_comb));
 
     // ========================================================================
-    // Host pins
+    // Host, board and FPGA pins
     // ========================================================================
+    // host side
     logic       qspi_sck  = 1'b0;
     logic       qspi_cs_n;
     logic [3:0] host_drive = 4'd0;
     logic       host_drive_en = 1'b0;
+    wire  [3:0] host_pin;
+    wire  [3:0] device_at_host;
+
+    // FPGA side
+    logic       sck_pin = 1'b0;
+    logic       cs_n_pin;
+    wire  [3:0] host_at_fpga;
+    wire  [3:0] device_pin;
+    wire  [3:0] qspi_io;
     logic [3:0] qspi_io_out;
     logic       qspi_io_oe;
-    wire  [3:0] qspi_io;
-    int         contention = 0;
 
-    assign qspi_io = qspi_io_oe ? qspi_io_out : host_drive_en ? host_drive : 4'bzzzz;
+    // board figures
+    localparam realtime TRACE_MIN    = 0.2;
+    localparam realtime TRACE_MAX    = 0.8;
+    localparam realtime HOST_OUT_MIN = 0.5;
+    localparam realtime HOST_OUT_MAX = 4.0;
+    localparam realtime HOST_SETUP   = 2.0;
+    localparam realtime HOST_HOLD    = 1.0;
 
-    always @(qspi_io_oe or host_drive_en) if (qspi_io_oe && host_drive_en) contention++;
+    // pin times of the grade
+    int      grade;
+    realtime t_v, t_ho, t_en;
+    realtime sck_trace;
+
+    always @(qspi_sck)  sck_pin  <= #(sck_trace) qspi_sck;
+    always @(qspi_cs_n) cs_n_pin <= #(sck_trace) qspi_cs_n;
+
+    pin_path u_host_out  (.data(host_drive),  .enable(host_drive_en), .pin(host_pin));
+    pin_path u_trace_out (.data(host_pin),    .enable(1'b1),          .pin(host_at_fpga));
+    pin_path u_device    (.data(qspi_io_out), .enable(qspi_io_oe),    .pin(device_pin));
+    pin_path u_trace_in  (.data(device_pin),  .enable(1'b1),          .pin(device_at_host));
+
+    assign qspi_io = host_at_fpga;
+    assign qspi_io = device_pin;
+
+    function automatic logic overlap(input logic [3:0] a, input logic [3:0] b);
+        for (int i = 0; i < 4; i++) if (a[i] !== 1'bz && b[i] !== 1'bz) return 1'b1;
+        return 1'b0;
+    endfunction
+
+    int contention = 0;
+
+    always @(host_pin or device_at_host) if (overlap(host_pin, device_at_host)) contention++;
+    always @(host_at_fpga or device_pin) if (overlap(host_at_fpga, device_pin))   contention++;
+
+    task automatic set_corner();
+        string trace;
+        if (!$value$plusargs("grade=%d", grade) || !$value$plusargs("sck_trace=%s", trace)
+            || (grade != 8 && grade != 7) || (trace != "short" && trace != "long")) begin
+            $display("FAIL tb_host: needs +grade=8|7 and +sck_trace=short|long");
+            $finish;
+        end
+        t_v       = grade == 8 ? 9.558 : 10.248;
+        t_ho      = grade == 8 ? 5.569 : 5.938;
+        t_en      = grade == 8 ? 9.907 : 10.598;
+        sck_trace = trace == "short" ? TRACE_MIN : TRACE_MAX;
+
+        u_host_out.data_early   = HOST_OUT_MIN;
+        u_host_out.data_late    = HOST_OUT_MAX;
+        u_host_out.enable_early = HOST_OUT_MIN;
+        u_host_out.enable_late  = HOST_OUT_MAX;
+        u_trace_out.data_early  = TRACE_MIN;
+        u_trace_out.data_late   = TRACE_MAX;
+        u_device.data_early     = t_ho;
+        u_device.data_late      = t_v;
+        // No least enable delay is specified, so the pins may turn at the edge.
+        u_device.enable_early   = 0.0;
+        u_device.enable_late    = t_en;
+        u_trace_in.data_early   = TRACE_MIN;
+        u_trace_in.data_late    = TRACE_MAX;
+    endtask
 
     // ========================================================================
     // Device under test
@@ -53,8 +118,8 @@ module tb_host;
 
     qspi_slave u_qspi (
         .arst_host   (arst_host),
-        .qspi_sck    (qspi_sck),
-        .qspi_cs_n   (qspi_cs_n),
+        .qspi_sck    (sck_pin),
+        .qspi_cs_n   (cs_n_pin),
         .qspi_io_in  (qspi_io),
         .qspi_io_out (qspi_io_out),
         .qspi_io_oe  (qspi_io_oe),
@@ -229,7 +294,7 @@ module tb_host;
     int answer_wait [2] = '{0, 0};
     int answer_seen = 0;
 
-    always @(posedge qspi_sck) begin
+    always @(posedge sck_pin) begin
         if (u_qspi.command == 8'h0B && u_qspi.count >= 6 && u_qspi.count <= 21
             && u_qspi.answered && !answer_seen && !u_qspi.answer_error) begin
             answer_seen = 1;
@@ -240,26 +305,147 @@ module tb_host;
     end
 
     // ========================================================================
-    // QSPI host model
+    // Drive window at the FPGA pins
     // ========================================================================
     int errors = 0;
+
+    // Delays are rounded to the 1 ps precision, so the limits allow 1 ps.
+    localparam realtime SLACK = 0.001;
+
+    logic       window_armed = 1'b0;
+    logic       port_ready   = 1'b0;
+    int         pin_edge     = 0;
+    logic [7:0] pin_command  = '0;
+    realtime    enable_edge  = -1.0;
+    realtime    end_of_read  = -1.0;
+    realtime    driven_at    = -1.0;
+    logic [3:0] first_value;
+    logic [3:0] device_pin_was = 4'bzzzz;
+    int         drive_faults = 0;
+
+    task automatic drive_fault(input string what);
+        errors++;
+        drive_faults++;
+        if (drive_faults <= 10) $display("FAIL drive window at %.3f ns: %s", $realtime, what);
+    endtask
+
+    // The window is checked from the first host reset, which ends the
+    // power-up state of the pins.
+    always @(posedge arst_host) begin
+        window_armed = 1'b1;
+        port_ready   = 1'b0;
+        if (end_of_read < 0) end_of_read = $realtime;
+    end
+
+    always @(negedge cs_n_pin) if (window_armed) begin
+        if (device_pin !== 4'bzzzz) drive_fault("driven when CS_N falls");
+        pin_edge    = 0;
+        port_ready  = !arst_host;
+        enable_edge = -1.0;
+        end_of_read = -1.0;
+        driven_at   = -1.0;
+    end
+
+    always @(posedge cs_n_pin) if (end_of_read < 0) end_of_read = $realtime;
+
+    always @(posedge sck_pin) if (cs_n_pin === 1'b0) begin
+        pin_edge++;
+        if (pin_edge <= 2) pin_command = {pin_command[3:0], qspi_io};
+        if (pin_edge == 23 && window_armed && port_ready && pin_command == 8'h0B) begin
+            if (driven_at < 0 || driven_at > enable_edge + t_en + SLACK)
+                drive_fault("not driven t_EN after the falling edge after edge 21");
+            else if (first_value !== 4'h0)
+                drive_fault($sformatf("drives %h ahead of the first nibble", first_value));
+        end
+    end
+
+    always @(negedge sck_pin) if (cs_n_pin === 1'b0) begin
+        if (pin_edge == 21) enable_edge = $realtime;
+        if (pin_edge == 32 && end_of_read < 0) end_of_read = $realtime;
+    end
+
+    always @(device_pin) begin
+        if (window_armed) begin
+            if (device_pin_was === 4'bzzzz && !(cs_n_pin === 1'b0 && port_ready
+                && pin_command == 8'h0B && enable_edge >= 0 && end_of_read < 0))
+                drive_fault($sformatf("driven after edge %0d of command %h", pin_edge, pin_command));
+            if (device_pin === 4'bzzzz && end_of_read < 0)
+                drive_fault($sformatf("released after edge %0d, before the end of the read", pin_edge));
+            if (device_pin === 4'bzzzz && end_of_read >= 0 && $realtime > end_of_read + t_en + SLACK)
+                drive_fault($sformatf("released %.3f ns after the end of the read",
+                                      $realtime - end_of_read));
+            if (!$isunknown(device_pin) && driven_at < 0) begin
+                driven_at   = $realtime;
+                first_value = device_pin;
+            end
+        end
+        device_pin_was = device_pin;
+    end
+
+    // ========================================================================
+    // Read sampling at the host
+    // ========================================================================
+    realtime host_changed  = 0.0;
+    realtime sampled_at    = 0.0;
+    logic    hold_open     = 1'b0;
+    int      sample_edge   = 0;
+    int      samples       = 0;
+    int      timing_faults = 0;
+    realtime setup_least   = 1.0e9;
+    realtime hold_least    = 1.0e9;
+
+    task automatic timing_fault(input string what);
+        errors++;
+        timing_faults++;
+        if (timing_faults <= 10)
+            $display("FAIL read timing at edge %0d, %.3f ns: %s", sample_edge, $realtime, what);
+    endtask
+
+    always @(device_at_host) begin
+        realtime hold;
+        if (hold_open) begin
+            hold_open = 1'b0;
+            hold = $realtime - sampled_at - HOST_HOLD;
+            if (hold < hold_least) hold_least = hold;
+            if (hold < 0) timing_fault($sformatf("hold %.3f ns", hold));
+        end
+        host_changed = $realtime;
+    end
+
+    // ========================================================================
+    // QSPI host model
+    // ========================================================================
     int transactions = 0;
 
-    task automatic sck_cycle(input logic [3:0] nibble, input logic drive, output logic [3:0] seen);
+    task automatic sck_cycle(input logic [3:0] nibble, input logic drive);
         host_drive    = nibble;
         host_drive_en = drive;
         #(SCK_HALF) qspi_sck = 1'b1;
-        seen = qspi_io;
+        #(SCK_HALF) qspi_sck = 1'b0;
+    endtask
+
+    task automatic sample_cycle(input int edge_number, output logic [3:0] seen);
+        realtime setup;
+        host_drive_en = 1'b0;
+        #(SCK_HALF) qspi_sck = 1'b1;
+        seen        = device_at_host;
+        sample_edge = edge_number;
+        sampled_at  = $realtime;
+        hold_open   = 1'b1;
+        samples++;
+        setup = $realtime - host_changed - HOST_SETUP;
+        if (setup < setup_least) setup_least = setup;
+        if ($isunknown(seen)) timing_fault($sformatf("sampled %b", seen));
+        else if (setup < 0)   timing_fault($sformatf("setup %.3f ns", setup));
         #(SCK_HALF) qspi_sck = 1'b0;
     endtask
 
     task automatic begin_transaction(input logic [7:0] command, input logic [15:0] addr);
-        logic [3:0] seen;
         qspi_cs_n = 1'b0;
         transactions++;
-        sck_cycle(command[7:4], 1'b1, seen);
-        sck_cycle(command[3:0], 1'b1, seen);
-        for (int n = 3; n >= 0; n--) sck_cycle(addr[4*n +: 4], 1'b1, seen);
+        sck_cycle(command[7:4], 1'b1);
+        sck_cycle(command[3:0], 1'b1);
+        for (int n = 3; n >= 0; n--) sck_cycle(addr[4*n +: 4], 1'b1);
     endtask
 
     task automatic end_transaction();
@@ -269,9 +455,8 @@ module tb_host;
     endtask
 
     task automatic qspi_write(input logic [15:0] addr, input logic [31:0] data);
-        logic [3:0] seen;
         begin_transaction(8'h02, addr);
-        for (int n = 7; n >= 0; n--) sck_cycle(data[4*n +: 4], 1'b1, seen);
+        for (int n = 7; n >= 0; n--) sck_cycle(data[4*n +: 4], 1'b1);
         end_transaction();
     endtask
 
@@ -279,13 +464,13 @@ module tb_host;
                              output logic [7:0] status);
         logic [3:0] seen;
         begin_transaction(8'h0B, addr);
-        for (int n = 0; n < 16; n++) sck_cycle(4'd0, 1'b0, seen);
+        for (int n = 0; n < 16; n++) sck_cycle(4'd0, 1'b0);
         for (int n = 7; n >= 0; n--) begin
-            sck_cycle(4'd0, 1'b0, seen);
+            sample_cycle(30 - n, seen);
             data[4*n +: 4] = seen;
         end
         for (int n = 1; n >= 0; n--) begin
-            sck_cycle(4'd0, 1'b0, seen);
+            sample_cycle(32 - n, seen);
             status[4*n +: 4] = seen;
         end
         end_transaction();
@@ -323,6 +508,8 @@ module tb_host;
         logic [7:0]  status;
         int          outcome_ok;
         int          outcome_error;
+
+        set_corner();
 
         // power-up: first transaction 5 ns after the host reset ends
         // CS_N rises with the pull-up, which resets the transaction logic
@@ -430,7 +617,7 @@ module tb_host;
         qspi_write(16'h0002, 32'h0000_0005);
         begin_transaction(8'h0B, 16'h0000);
         arst_host = 1'b1;
-        repeat (4) sck_cycle(4'd0, 1'b0, data[3:0]);
+        repeat (4) sck_cycle(4'd0, 1'b0);
         end_transaction();
         arst_host = 1'b0;
         #1 expect_read("first read after host reset", 16'h0002, 32'h0000_0005, OK);
@@ -509,6 +696,10 @@ module tb_host;
         expect_read("after service sweep", 16'h0107, 32'h0000_0007, OK);
 
         check("no bus contention", contention == 0);
+        check("pins released at the end", device_pin === 4'bzzzz);
+        check("read samples taken", samples > 0);
+        $display("read timing, grade %0d, SCK trace %.1f ns: %0d samples, least setup %.3f ns, least hold %.3f ns",
+                 grade, sck_trace, samples, setup_least, hold_least);
         $display("transactions %0d, longest answer %0d SCK cycles (dsp), %0d (comb), of 16",
                  transactions, answer_wait[0], answer_wait[1]);
         if (errors == 0) $display("PASS tb_host");
