@@ -286,9 +286,10 @@ the ``i``-th field from bit 0. ``windows`` (32) is its input.
 6. Verification
 ---------------
 
-``tb/unit/host/run.sh`` runs the testbench ``tb_host`` in Icarus with a QSPI
-host model at 50 MHz, ``host_regs`` with a unit that answers in four cycles
-at ``0100h``, and ``comb_regs`` at 90 MHz. The cases are listed below.
+``tb/unit/host/run.sh`` runs the testbench ``tb_host`` in Icarus with a
+mode-0 QSPI host model at 50 MHz, which samples read data on the rising SCK
+edge, ``host_regs`` with a unit that answers in four cycles at ``0100h``, and
+``comb_regs`` at 90 MHz. The cases are listed below.
 
 =================================================  ===========================
 Case                                               Check
@@ -315,15 +316,72 @@ In four-state simulation the transaction logic leaves X only on an edge of
 ``qspi_cs_n`` or of ``arst_host``, so a testbench must drive ``qspi_cs_n``
 high after time zero, as the pull-up does on the board.
 
-The script then runs the testbench on three planted faults, which must each
-fail it: the persistent reset released on SCK instead of CS_N (the fault of
-design review R12), a bridge that accepts requests in reset, and an answer
-taken at edge 10 instead of edge 22.
+The host and the device see each other through the pin times of section 2.1
+of the interface document and the board figures of section 8 of the
+interface timing budgets. SCK and CS_N reach the device after one board
+trace. Every change of the read data leaves the FPGA pins unknown (X) from
+``t_HO`` to ``t_V`` after the SCK edge at the pins. Every change of the
+output enable leaves them unknown from the edge itself to ``t_EN``, because
+no least enable time is specified, and the disable time is taken as
+``t_EN`` as well. The trace back to the host widens the window by 0.2 to
+0.8 ns, and the host's own outputs change within 0.5 to 4.0 ns and then
+pass their trace. A change that begins before the previous one has settled
+extends the unknown window. The host samples at edges 23 to 32 of every read
+and fails a sample that is unknown or undriven, that changed less than
+2.0 ns before the edge, or that changes less than 1.0 ns after it.
 
-The host model samples ``qspi_io`` at each rising edge without pin delays,
-so it catches a nibble launched a cycle late but cannot tell a rising-edge
-launch from one half a cycle later. The pin times of section
-2.1 of the interface document are not checked by this testbench.
+A monitor at the FPGA pins numbers the SCK edges and decodes the command.
+It fails the device in the following cases:
+
+* the pins are driven outside a read served by the port, before the falling
+  edge after edge 21, or when CS_N falls;
+* the pins carry no known value ``t_EN`` after the falling edge after
+  edge 21, or carry anything but ``0h`` first;
+* the pins are released before the end of the read, which is the falling
+  edge after edge 32, a CS_N rise or a host reset, whichever comes first;
+* the pins are released later than ``t_EN`` after the end of the read.
+
+Both ends of the board are also checked for contention. Every transaction of
+the cases above passes through these checks.
+
+The script runs the testbench four times, once for each grade with the
+shortest and the longest SCK trace, and each run starts from power-up. The
+least margins reported by ``tb/unit/host/run.sh`` on commit ``63e9f26`` are
+listed below. Over the two traces of a grade they equal the setup and hold
+margins of section 8.2 of the interface timing budgets.
+
+=====  =========  =======  ===========  ==========
+Grade  SCK trace  Samples  Least setup  Least hold
+=====  =========  =======  ===========  ==========
+8      0.2 ns     1280     7.442 ns     4.969 ns
+8      0.8 ns     1280     6.842 ns     5.569 ns
+7      0.2 ns     1280     6.752 ns     5.338 ns
+7      0.8 ns     1280     6.152 ns     5.938 ns
+=====  =========  =======  ===========  ==========
+
+The device model has no delays of its own, so the input timing of section
+8.1 of the interface timing budgets is not checked, and the routed pin
+figures of its section 8.3 are not simulated.
+
+The script then runs the testbench on the planted faults below, at grade 8
+with the short SCK trace, and fails unless each of them fails it. A host
+model without pin delays passes ``launch_on_falling``, ``enable_early`` and
+``release_late``.
+
+=====================  ===========================================  ===============================
+Fault                  Change                                       First failure
+=====================  ===========================================  ===============================
+``reset_on_sck``       persistent reset released on SCK instead of  first read undriven at edge 23
+                       CS_N (design review R12)
+``accepts_in_reset``   bridge accepts requests in reset             status ``A1h`` for ``A5h``
+``short_turnaround``   answer taken at edge 10 instead of edge 22   first read zero, ``A2h``
+``launch_on_falling``  each nibble launched on the falling edge     first read unknown at edge 23
+                       after its launching edge
+``launch_late``        each nibble launched at its sampling edge    first read ``04A50464``
+``enable_early``       enable from the falling edge after edge 20   pins driven after edge 20
+``release_late``       enable held until CS_N rises                 released 19.907 ns after the
+                                                                    end of the read
+=====================  ===========================================  ===============================
 
 ``tb/unit/host/timing.sh`` places and routes the units alone, out of
 context, on LFE5U-85F, CABGA554, grade 8 with the static placer, and fails
