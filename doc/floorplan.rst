@@ -116,3 +116,90 @@ under 20 LUTs and 7 flip-flops and the update loop 28 LUTs, with no block
 RAM or multiplier (Resource Run Record, section 2). The band
 regions need 56 multipliers each, which the left and right halves of the
 three multiplier rows hold with 22 to 28 to spare.
+
+4. Timing at 26 Lanes
+=====================
+
+4.1 Causes
+----------
+
+At 26 lanes per band the dsp clock missed at grade 7 by 7 to 17% on the
+RTL of release 1.2, after several rounds of path-by-path retiming in which
+the worst path moved to another unit on every seed. The failing paths of
+every routed seed were therefore sorted by cause with
+``tools/path_causes.py``, which reads the pin-by-pin paths of
+``tools/setup_paths.py``. A path whose start is a reset copy, or whose end
+is a register's reset with no logic before it, is reset fan-out. A path
+from a block RAM or multiplier output is counted as such, one through a
+carry chain as arithmetic, one through two or more LUTs as a control
+decode, and the rest as routing between regions. The share of routing is
+the routed delay over the whole path delay, and a route is long above
+3 ns, a third of the grade-8 period.
+
+The table below sorts the failing paths of runs 36, 38 and 39 (ten routed
+seeds of both grades, timed again with the corrected setup view of the
+Javelina PFB Interface Timing Budgets, section 1.3).
+
+============================  ======  =========  ========  =======  ===========
+Cause                         Groups  Endpoints  Worst     Routing  Long route
+============================  ======  =========  ========  =======  ===========
+reset fan-out                 8       99         -3.716    95%      8 of 8
+block RAM or multiplier out   5       8          -0.774    54%      5 of 5
+arithmetic                    15      112        -1.485    80%      13 of 15
+control decode                17      24         -2.039    87%      15 of 17
+routing between regions       2       8          -1.656    96%      2 of 2
+============================  ======  =========  ========  =======  ===========
+
+Every cause is mostly routing, and nearly every failing path holds one
+route of 3 to 13 ns. The logic depth is not the limit. The paths cross
+from one unit's area to another's, or fan out from one register to loads
+spread across the die, because the multipliers of each unit lie in rows
+across the die (section 1) and pull its logic apart.
+
+4.2 Rules
+---------
+
+The RTL follows the rules below at 26 lanes. None of them changes an
+output bit, the pin-to-link delay or a clock.
+
+1. A reset copy reaches one compact part of a unit. Units that spread
+   over the die take several copies, one for each part (Javelina PFB
+   Clock and Reset Plan, section 3.1).
+2. A signal that crosses between units far apart leaves a register and
+   enters a register, with no logic at either end of the long route. Where
+   the receiving logic needs the value in the same cycle, the receiver
+   keeps a copy loaded as the original is (band resets and ADC loss flags
+   at the alignment controller, the Farrow look-ahead slot at the
+   equalizer). Elsewhere the latency grows and is absorbed by the framer,
+   whose release is timed by the timeline alone (products of the
+   equalizer, the requantizer's lane shift, the delay steps).
+3. A block RAM output is registered before it leaves the RAM's area. The
+   equalizer history is read a slot ahead for this.
+4. Range tests and selects sit beside an adder or compare, not behind it
+   (the Farrow range test, the distributor's APPLY compares).
+
+4.3 Results
+-----------
+
+The runs below were made at 26 lanes with ``flow/pnr.sh``, grade 8 and
+grade 7 on seeds 1 to 4 each. A clock is met only where nextpnr and the
+SDF setup report both meet it.
+
+=====  =========================================  ==================  ===========  ===========
+Run    RTL                                        Grade 8 met         Grade 7 met  Grade 7
+                                                                                   worst dsp
+=====  =========================================  ==================  ===========  ===========
+36     release 1.2                                none (3 routed)     none         -3.716 ns
+38/39  four framer reset copies                   4 of 4              none of 3    -2.039 ns
+40     rules 1, 2 (products), 4                   4 of 4              seed 4       -3.348 ns
+41     rules 1 to 4 (copies, RAM reads ahead)     4 of 4              seed 4       -1.465 ns
+42     tap sums, window counts                    4 of 4              seed 3       -0.574 ns
+43     Farrow RAM words, requantizer tags         2 (2 routed)        none         -0.628 ns
+=====  =========================================  ==================  ===========  ===========
+
+The release RTL is that of run 42. Grade 8 meets every clock on every seed
+with 8 to 24% of dsp margin. Grade 7 meets every clock on seed 3 and misses
+by 0.33 to 0.57 ns on the others, each on one long route of a different
+unit, so the rule of the committed seed and one other is not met at grade 7
+(``runs/pnr``, runs 40 to 44). The placer stalled on three seeds of run 43,
+whose changes were not kept.

@@ -946,6 +946,106 @@ clock, dsp at -0.917 ns in both, so the run failed on both:
         18    -0.917  g_band[0].u_lane_path.u_equalizer -> g_band[0].u_lane_path.u_equalizer
          1    -0.810  coef_distributor.sv:490 -> coef_distributor.sv:490
 
+## Runs 40 to 43: structural rules at 26 lanes
+
+At 26 lanes the release 1.2 RTL missed dsp at grade 7 by 7 to 17%, also
+with four framer reset copies (runs 36, 38 and 39). `tools/path_causes.py`
+sorted the failing paths of those ten routed seeds, timed again with the
+corrected setup view: 99 endpoints of reset fan-out, 112 of arithmetic, 24
+of control decodes, 8 behind block RAM or multiplier outputs and 8 of plain
+routing between regions, each 80 to 96% routing, with one route of 3 to
+13 ns on nearly every path (Javelina PFB Floorplan, section 4). The fixes
+were therefore made as rules for the whole design rather than path by
+path, each without a change of an output bit or of the pin-to-link delay:
+
+- run 40: reset copies split by unit part (framer, host registers, the
+  distributor's pending apply, the engine CORDICs), equalizer products
+  registered twice, Farrow range test beside its adder, distributor APPLY
+  compares kept apart, host delay steps through a register on each side;
+- run 41: band resets and ADC loss flags copied for the alignment
+  controller, filterbank timeline counters on copies of their own,
+  requantizer shift carried in a register, equalizer look-ahead slot
+  registered from the Farrow, equalizer history read a slot ahead, framer
+  slot decodes registered beside the words;
+- run 42: equalizer tap sums before the pair sums, a history slot copy of
+  its own, engine window counts a cycle after their events, and the QSPI
+  read launch of the same commit range (host clock only);
+- run 43: Farrow bank words registered by the RAM and by the select,
+  requantizer tags reset in their valid bits only, crossbar lane-bin load
+  enable a cycle ahead.
+
+The lane path's latency grew from 72 to 75 cycles (Lane Path, section 6),
+and the framer absorbs it: every case keeps the 533-sample delay. The
+table gives each run from `flow/pnr.sh` at 26 lanes, with the dsp and comb
+slack of the SDF setup view (a clock is met only where both views meet it;
+run 40 was timed again with the corrected view).
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack (ns) | comb slack (ns) | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 40 | 8 | 1 | 100.43 | 107.10 | 115.86 | +0.043 | +1.774 | 51 ps | every clock met |
+| 40 | 8 | 2 | 107.23 | 97.88 | 104.93 | +0.674 | +0.894 | 51 ps | every clock met |
+| 40 | 8 | 3 | 105.17 | 95.72 | 126.33 | +0.278 | +0.664 | 116 ps | every clock met |
+| 40 | 8 | 4 | 117.56 | 108.34 | 129.45 | +1.494 | +1.881 | 113 ps | every clock met |
+| 40 | 7 | 1 | 90.93 | 88.94 | 103.51 | -0.998 | -0.133 | 78 ps | comb, dsp miss |
+| 40 | 7 | 2 | 92.54 | 96.65 | 101.28 | -0.806 | +0.764 | 78 ps | dsp miss |
+| 40 | 7 | 3 | 74.92 | 105.65 | 106.34 | -3.348 | +1.646 | 78 ps | dsp miss |
+| 40 | 7 | 4 | 103.54 | 99.03 | 113.40 | +0.342 | +1.013 | 78 ps | every clock met |
+| 41 | 8 | 1 | 114.36 | 111.69 | 115.86 | +1.256 | +2.158 | 51 ps | every clock met |
+| 41 | 8 | 2 | 113.87 | 94.43 | 123.90 | +1.218 | +0.521 | 116 ps | every clock met |
+| 41 | 8 | 3 | 108.23 | 99.90 | 118.51 | +0.760 | +1.101 | 164 ps | every clock met |
+| 41 | 8 | 4 | 118.67 | 111.61 | 118.16 | +1.104 | +2.151 | 116 ps | every clock met |
+| 41 | 7 | 1 | 96.58 | 95.94 | 111.53 | -0.354 | +0.688 | 78 ps | dsp miss |
+| 41 | 7 | 2 | 87.22 | 82.94 | 103.98 | -1.465 | -0.946 | 78 ps | comb, dsp miss |
+| 41 | 7 | 3 | 100.92 | 89.17 | 108.98 | +0.091 | -0.103 | 78 ps | comb miss |
+| 41 | 7 | 4 | 102.29 | 97.07 | 104.17 | +0.224 | +0.809 | 78 ps | every clock met |
+| 42 | 8 | 1 | 113.22 | 106.85 | 120.29 | +1.168 | +1.752 | 116 ps | every clock met |
+| 42 | 8 | 2 | 116.12 | 103.08 | 121.68 | +1.388 | +1.410 | 116 ps | every clock met |
+| 42 | 8 | 3 | 123.78 | 100.95 | 131.65 | +1.910 | +1.205 | 51 ps | every clock met |
+| 42 | 8 | 4 | 114.04 | 106.15 | 127.42 | +1.231 | +1.690 | 51 ps | every clock met |
+| 42 | 7 | 1 | 94.80 | 87.62 | 116.99 | -0.548 | -0.302 | 78 ps | comb, dsp miss |
+| 42 | 7 | 2 | 96.84 | 91.99 | 102.59 | -0.326 | +0.240 | 80 ps | dsp miss |
+| 42 | 7 | 3 | 103.77 | 98.86 | 101.62 | +0.363 | +0.996 | 78 ps | every clock met |
+| 42 | 7 | 4 | 94.57 | 95.36 | 114.72 | -0.574 | +0.624 | 78 ps | dsp miss |
+| 43 | 8 | 1 | none | none | none | none | none | none | placement refinement stalled after its iteration 10; stopped after 14 min |
+| 43 | 8 | 2 | 115.45 | 114.64 | 121.20 | +0.701 | +2.388 | 119 ps | every clock met |
+| 43 | 8 | 3 | none | none | none | none | none | none | placement refinement stalled after its iteration 10; stopped after 14 min |
+| 43 | 8 | 4 | 110.17 | 103.01 | 117.76 | +0.923 | +1.403 | 51 ps | every clock met |
+| 43 | 7 | 1 | none | none | none | none | none | none | placement refinement stalled after its iteration 10; stopped after 14 min |
+| 43 | 7 | 2 | 96.56 | 95.94 | 110.79 | -0.356 | +0.688 | 78 ps | dsp miss |
+| 43 | 7 | 3 | 94.09 | 90.18 | 113.55 | -0.628 | +0.022 | 108 ps | dsp miss |
+| 43 | 7 | 4 | 104.06 | 88.87 | 115.35 | +0.390 | -0.141 | 78 ps | comb miss |
+
+
+Run 40 met every clock at grade 8 on all four seeds for the first time at
+26 lanes, and grade 7 on seed 4. The failing endpoints fell from 259 to 117
+over the same causes, and no path of routing between regions was left.
+Later runs met grade 8 with 8 to 24% of dsp margin on every seed. At grade
+7 the misses of runs 41 and 42 were 0.1 to 1.5 ns, each on a different
+path (the engine's window decode, the distributor's cancel count behind the
+global alignment, a Farrow RAM output, a lane-path reset copy, the
+crossbar's lane-bin enable), and the seed that met moved from 4 to 3.
+
+Run 43 met grade 8 on the two seeds that routed and no clock at grade 7,
+and the static placer stalled after its tenth refinement iteration on seed
+1 at both grades and on grade-8 seed 3, the failure of runs 11 and 17. The
+committed seed cannot stall in a release, so the changes of run 43 were not
+kept. The release RTL is that of run 42: its netlist, synthesized again from
+commit `32f687d` (run 44), placed and routed to the same figures on every
+seed and grade, to the last digit.
+
+Grade 7 thus meets on one seed of four at 26 lanes (seed 3 of run 42),
+against the rule of the committed seed and one other, and the misses of the
+other seeds are 0.33 to 0.57 ns on dsp and 0.30 ns on comb. The failing
+paths of run 42 are one long route each (4.3 to 5.4 ns): the distributor's
+cancel count behind the alignment controller's realign, a Farrow RAM output
+into its bank register, a lane-path reset copy into the requantizer, the
+crossbar's lane-bin enable and the engine's window decode. Run 43's fixes
+for three of them moved the misses to other paths on the seeds that
+routed. What is left is the spread of the design over the multiplier rows
+(Floorplan, sections 1 and 4) rather than one cause.
+
+![Run 42, grade 7 seed 3](run42_L26_g7_s3_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
