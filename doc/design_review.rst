@@ -107,4 +107,45 @@ R31    minor     Synthesis merged registers meant as local copies      Every cop
                  crossbar's frame register, three of six timeline
                  alignment registers, and the release copy with the
                  apply frame, each then routed across the die.
+R32    minor     The SDF setup tool took each slice register's hold    Setup from the first SETUPHOLD field, one check per   ``tests/flow/test_setup_paths.py`` with         closed
+                 field as its setup and counted each endpoint twice,   endpoint, falling-edge launches (Interface Timing     ``register_fields.sdf``; runs 36 and 37 timed
+                 so met runs showed -0.224 and -0.031 ns.              Budgets, section 1.3).                                again
+R33    serious   A clock could pass on nextpnr's figure while the SDF  ``tools/timing_summary.py`` fails a clock unless      ``tests/flow/test_timing_summary.py``; the      closed
+                 view missed it.                                       both views meet it.                                   former reports of run 37 fail
+R34    serious   Neither timing view holds clock skew or a data-sheet  None in the flow. The hold and crossing checks        none                                            open
+                 register setup, so a path met by tens of picoseconds  assume 150 ps of skew; the setup views do not.
+                 may fail on silicon.
+R35    serious   At 26 lanes grade 7 missed dsp by 7 to 17% after      Structural rules (Floorplan, section 4.2): reset      runs 40 to 43 of ``runs/pnr``; release run      open
+                 path-by-path retiming, and the worst path moved to    copies by unit part, registers at both ends of die    (``runs/release``)
+                 another unit on every seed; 80 to 95% of every        crossings, RAM outputs registered in place, compares
+                 failing path was routing.                             beside adders.
+R36    serious   Retimings were compared with the former RTL only in   Equivalence harness ``tb/equiv``: each retimed unit   ``make equiv`` in CI; step ``equiv`` of ``make  closed
+                 simulations outside the repository.                   beside its previous version from git history, cycle   release``
+                                                                       by cycle with a stated shift, random resets.
+R37    serious   A one-frame shift of the comb-period boundary passed  ``train_short`` starts the comb at a later boundary   ``train_short``, planted faults M40 and M41     closed
+                 every case, because the comb always started at the    with training on, and reads ``LANE_STATE`` of every
+                 alignment.                                            channel.
+R38    minor     Neither loop FIFO ever filled in a test.              ``fifo_full`` holds each FIFO full for thousands of   ``tb/unit/engine`` ``fifo_full``; planted       closed
+                                                                       cycles and checks flags, stalls and every entry.      fault M50
+R39    minor     Held full across a window end or a frame F, the       None yet. In operation the engine takes a status      ``status_full_window_end``,                     open
+                 status FIFO lets a later entry overtake an earlier    entry every cycle, so the FIFO does not fill.         ``status_full_target`` (listed misses)
+                 one, and the engine commits a lane that the
+                 distributor cancelled.
+R40    minor     No loop scenario put a window end or an UNTRAINED     Window-end families one cycle apart in each order.    ``tb/unit/engine`` ``edge_*``                   closed
+                 entry next to a decision.
+R41    serious   A fault that inverts the distributor's band-0 cancel  ``band_bad`` case and a check of the frame of every   ``tb/unit/engine`` ``band_bad``; planted fault  closed
+                 test (M12) passed, because no case cancelled one      cancel.                                               M12
+                 band alone.
+R42    serious   At 50 MHz a plain mode-0 host sampled read data half  Read nibbles leave on the rising SCK edge a cycle     ``tb/unit/host`` pin-timing runs at both        closed
+                 a cycle after a falling-edge launch and missed setup  ahead of the host's sampling edge (Interface,         grades; planted fault ``launch_on_falling``
+                 by 3.2 ns (3.8 ns at grade 7).                        section 2.1).
+R43    minor     The read drive window was not checked, so an enable   Drive-window monitor at the FPGA pins.                ``tb/unit/host`` planted faults                 closed
+                 a cycle early or a release at the CS_N rise went                                                            ``enable_early``, ``release_late``
+                 unseen.
+R44    minor     The netlist ran only the smoke case, so the           ``train_short`` runs on the netlist in ``make         step ``gate_train_short``;                      closed
+                 coefficient writes and shadow-bank applies were       release``, every dumped frame against its RTL run.    ``tests/flow/test_compare_frames.py``
+                 never simulated on gates.
+R45    serious   A swap or drop of lanes 24 and 25 passed every        Cases at 26 lanes, with ``smoke`` driving 52          ``smoke``; ``tests/model/test_lane_cases.py``   closed
+                 24-lane case, because those slots are idle at 24      distinct channels.
+                 lanes.
 =====  ========  ====================================================  ====================================================  ==============================================  ========
