@@ -80,3 +80,29 @@ first counted as empty submodules, which left the top without LUTs. The
 hierarchical synthesis was not placed, and `read_slang --keep-hierarchy` is
 marked experimental in its help. The counts were not compared with a
 placed design.
+
+## 5. Release 2.0 RTL
+
+The closure at 26 lanes (Javelina PFB Floorplan, section 4) added register
+stages and reset copies. The same hierarchical synthesis was run on commit
+`421dd47` at `L = 26`, and `make synth` on the same commit for the flattened
+figures. The units that changed are listed below against the 26-lane build
+of the release 1.2 RTL of section 2, as LUTs / flip-flops / `DP16KD` /
+`MULT18X18D`.
+
+| Unit (instance)                          | Release 1.2 RTL, L = 26    | Release 2.0, L = 26        | Change              |
+|------------------------------------------|----------------------------|----------------------------|---------------------|
+| Crossbar, each band                      | 1,258 / 1,523 / 1 / 0      | 1,251 / 1,523 / 1 / 0      | -7 LUTs             |
+| Farrow resampler, each band              | 1,927 / 3,366 / 4 / 8      | 1,954 / 3,366 / 4 / 8      | +27 LUTs            |
+| Equalizer, each band                     | 1,446 / 2,025 / 7 / 16     | 1,160 / 3,105 / 7 / 16     | -286 LUTs, +1,080 FFs |
+| Requantizer, each band                   | 478 / 333 / 0 / 0          | 482 / 412 / 0 / 0          | +4 LUTs, +79 FFs    |
+| Coefficient distributor                  | 2,023 / 1,651 / 0 / 0      | 2,030 / 1,651 / 0 / 0      | +7 LUTs             |
+| Update loop, whole                       | 15,481 / 11,104 / 17 / 14  | 15,475 / 11,106 / 17 / 14  | -6 LUTs, +2 FFs     |
+| Link framer                              | 1,025 / 858 / 1 / 0        | 1,041 / 909 / 1 / 0        | +16 LUTs, +51 FFs   |
+| Whole design, hierarchical               | 40,348 / 41,255 / 70 / 126 | 39,901 / 43,662 / 70 / 126 | -447 LUTs, +2,407 FFs |
+| Whole design, flattened (`make synth`)   | 39,469 / 40,591 / 70 / 126 | 39,104 / 42,912 / 70 / 126 | -365 LUTs, +2,321 FFs |
+
+The equalizer's tap sums replace the compressor rows of its former adder
+tree, which saves LUTs, and its two product registers, tap sums and
+look-ahead copies add the flip-flops. The flattened release netlist holds
+27,310 `LUT4`, 5,897 `CCU2C` and 365 `TRELLIS_DPR16X4`.
