@@ -27,9 +27,9 @@ TIME_LIMIT = 1800
 # ----------------------------------------------------------------------------
 def parse_options(row):
     options = {"params": {"new": {}, "prev": {}}, "maps": {"new": {}, "prev": {}},
-               "clocks": {}, "domains": [], "renamed": {}, "late": {}, "ignore": [], "when": {},
+               "clocks": {}, "domains": [], "renamed": {}, "early": {}, "late": [], "ignore": [], "when": {},
                "kinds": [], "const": {}, "streams": [], "ranges": {}, "gates": {},
-               "timing": False, "seed": 1, "reset_rate": RESET_RATE}
+               "arrays": {}, "timing": False, "seed": 1, "reset_rate": RESET_RATE}
     for token in row["options"]:
         key, _, value = token.partition(":")
         if token.startswith("-G"):
@@ -49,11 +49,20 @@ def parse_options(row):
             source, _, delay = source.partition("@")
             options["maps"][key][port] = (source, int(delay or 0))
         elif key == "out":
-            # NEW=PREV[@N]: the new output, N cycles late, against the previous one
+            # NEW=PREV[@N[/CLK]]: the new output, N cycles of CLK late, against the previous one
             new, _, prev = value.partition("=")
             prev, _, delay = prev.partition("@")
+            delay, _, clock = delay.partition("/")
             options["renamed"][new] = prev
-            options["late"][new] = int(delay or 0)
+            if int(delay or 0):
+                options["early"][new] = (int(delay), clock)
+        elif key == "late":
+            # PORTS=N[/CLK]: new outputs N cycles of CLK after the previous ones
+            globs, _, delay = value.partition("=")
+            delay, _, clock = delay.partition("/")
+            if not delay.isdigit() or int(delay) == 0:
+                raise SystemExit(f"equiv: {row['name']}: {token} needs a delay of at least one cycle")
+            options["late"].append((globs.split(","), int(delay), clock))
         elif key == "ignore":
             options["ignore"] += value.split(",")
         elif key in ("count", "rare", "slow", "low", "high", "pulse", "reset", "data"):
@@ -92,6 +101,10 @@ def parse_options(row):
         elif key == "when":
             port, _, qualifier = value.partition("=")
             options["when"][port] = qualifier
+        elif key == "array":
+            # PORT=N: an input declared as an unpacked array of N elements
+            port, _, count = value.partition("=")
+            options["arrays"][port] = int(count)
         elif key == "timing":
             options["timing"] = True
         elif key == "seed":
@@ -186,7 +199,9 @@ def plan_ports(row, options, new_ports, prev_ports):
         offset += 1
     driven = {}
     for name, width in new_in.items():
-        if name in clocks or name in options["maps"]["new"]:
+        # An input that the new version takes from another input is not
+        # driven, but one that it takes from itself, delayed, is.
+        if name in clocks or options["maps"]["new"].get(name, (name,))[0] != name:
             continue
         kind = kind_of(name)
         if kind == "reset":
@@ -209,8 +224,9 @@ def plan_ports(row, options, new_ports, prev_ports):
         offset += width
 
     def source_of(side, name, width):
+        # Every bit of a clock vector takes the same clock
         if name in clocks:
-            return name
+            return name if width == 1 else f"{{{width}{{{name}}}}}"
         if kind_of(name) == "reset":
             bit = f"stim[{clocks.index(domain_of(name))}]"
             return f"{{{width}{{{'~' if name.endswith('_n') else ''}{bit}}}}}"
@@ -248,12 +264,25 @@ def plan_ports(row, options, new_ports, prev_ports):
         if prev_out[prev_name] != width:
             errors.append(f"output {name} is {width} bits, {prev_name} of the previous version {prev_out[prev_name]}")
             continue
-        compared.append({"name": name, "prev": prev_name, "width": width, "offset": out_offset})
+        # A delayed side is registered in the wrapper on the clock of the output.
+        early, early_clock = options["early"].get(name, (0, ""))
+        late = [(delay, clock) for globs, delay, clock in options["late"] if matches(name, globs)]
+        if early and late:
+            errors.append(f"output {name} is delayed on both sides")
+        delay, clock = late[-1] if late else (early, early_clock)
+        clock = clock or clocks[0]
+        if clock not in clocks:
+            errors.append(f"output {name} is delayed on {clock}, which is not a clock")
+        compared.append({"name": name, "prev": prev_name, "width": width, "offset": out_offset,
+                         "delay": delay, "side": "prev" if late else "new", "clock": clock})
         used_prev.add(prev_name)
         out_offset += width
     for name in prev_out:
         if name not in used_prev and not matches(name, options["ignore"]):
             errors.append(f"output {name} of the previous version is not compared")
+    for port, count in options["arrays"].items():
+        if port not in new_in or new_in[port] % count:
+            errors.append(f"array {port}={count} is not an input of the new version in {count} equal elements")
     for port, gate in options["gates"].items():
         if port not in driven or gate not in driven:
             errors.append(f"gate {port}={gate} names an input that is not driven")
@@ -265,13 +294,22 @@ def plan_ports(row, options, new_ports, prev_ports):
     for port, qualifier in options["when"].items():
         if port not in compared_names or qualifier.lstrip("!") not in compared_names:
             errors.append(f"when {port}={qualifier} names an output that is not compared")
+            continue
+        delays = {(field["delay"], field["side"] if field["delay"] else "", field["clock"] if field["delay"] else "")
+                  for field in compared if field["name"] in (port, qualifier.lstrip("!"))}
+        if len(delays) > 1:
+            errors.append(f"when {port}={qualifier} pairs outputs with different delays")
+    for globs, delay, clock in options["late"]:
+        if not any(matches(name, globs) for name in compared_names):
+            errors.append(f"late:{','.join(globs)} matches no compared output")
     if errors:
         raise SystemExit(f"equiv: {row['name']}: ports do not pair:\n  " + "\n  ".join(errors))
     if not compared:
         raise SystemExit(f"equiv: {row['name']}: no output to compare")
     delays = sorted({(source, delay) for side in ("new", "prev")
                      for source, delay in options["maps"][side].values() if delay > 0})
-    return {"clocks": clocks, "stimulus": stimulus, "outputs": {"new": new_out, "prev": prev_out}, "stim_width": offset, "connections": connections,
+    return {"clocks": clocks, "stimulus": stimulus, "inputs": {"new": new_in, "prev": prev_in},
+            "outputs": {"new": new_out, "prev": prev_out}, "stim_width": offset, "connections": connections,
             "compared": compared, "out_width": out_offset, "delays": delays, "domain_of": domain_of}
 
 
@@ -309,26 +347,39 @@ def wrapper(row, options, plan):
         params = options["params"][side]
         outputs = plan["outputs"][side]
         lines += [f"    wire [{width - 1}:0] {side}_{name};" for name, width in outputs.items()]
+        # Unpacked array inputs take their elements from slices of the flat source
+        connections = dict(plan["connections"][side])
+        for name, count in options["arrays"].items():
+            if name not in connections:
+                continue
+            width = plan["inputs"][side][name]
+            element = width // count
+            lines += [f"    wire [{width - 1}:0] {side}_flat_{name} = {connections[name]};",
+                      f"    wire [{element - 1}:0] {side}_array_{name} [0:{count - 1}];"]
+            lines += [f"    assign {side}_array_{name}[{k}] = {side}_flat_{name}[{element * (k + 1) - 1}:{element * k}];"
+                      for k in range(count)]
+            connections[name] = f"{side}_array_{name}"
         header = f"    {module}"
         if params:
             header += " #(" + ", ".join(f".{name}({value})" for name, value in params.items()) + ")"
         lines.append(f"{header} u_{side} (")
-        ports = [f"        .{name}({source})" for name, source in plan["connections"][side].items()]
+        ports = [f"        .{name}({source})" for name, source in connections.items()]
         ports += [f"        .{name}({side}_{name})" for name in outputs]
         lines.append(",\n".join(ports))
         lines.append("    );")
         for field in plan["compared"]:
             name = field["name"] if side == "new" else field["prev"]
             source = f"{side}_{name}"
-            delay = options["late"].get(name, 0) if side == "new" else 0
+            delay = field["delay"] if field["side"] == side else 0
             if delay:
-                clock, reset = plan["clocks"][0], "stim[0]"
-                lines += [f"    logic [{field['width'] - 1}:0] late_{name} [{delay}];",
-                          f"    always_ff @(posedge {clock} or posedge {reset}) begin",
-                          f"        if ({reset}) for (int i = 0; i < {delay}; i++) late_{name}[i] <= '0;",
-                          f"        else for (int i = 0; i < {delay}; i++) late_{name}[i] <= i == 0 ? {source} : late_{name}[i - 1];",
-                          "    end"]
-                source = f"late_{name}[{delay - 1}]"
+                # No reset, so that reset values pass through as they do in
+                # the unit. The driver leaves these outputs out while a reset
+                # is held and for the delay after it.
+                line = f"{side}_late_{field['name']}"
+                lines += [f"    logic [{field['width'] - 1}:0] {line} [{delay}];",
+                          f"    always_ff @(posedge {field['clock']})",
+                          f"        for (int i = 0; i < {delay}; i++) {line}[i] <= i == 0 ? {source} : {line}[i - 1];"]
+                source = f"{line}[{delay - 1}]"
             lines.append(f"    assign out_{side}[{field['offset'] + field['width'] - 1}:{field['offset']}] = {source};")
         if plan["out_width"] < out_width:
             lines.append(f"    assign out_{side}[{out_width - 1}:{plan['out_width']}] = '0;")
@@ -365,7 +416,8 @@ def header(row, options, plan):
         qualifier = options["when"].get(field["name"], "")
         gate = names.index(qualifier.lstrip("!")) if qualifier else -1
         flags = 2 if qualifier.startswith("!") else 1 if qualifier else 0
-        lines.append(f'    {{"{field["name"]}", {field["offset"]}, {field["width"]}, 0, 0, 0, -1, 0, 0, {flags}, 0, 0, {gate}}},')
+        lines.append(f'    {{"{field["name"]}", {field["offset"]}, {field["width"]}, 0, {clocks.index(field["clock"])}, 0, -1, '
+                     f'{field["delay"]}, 0, {flags}, 0, 0, {gate}}},')
     lines.append("};")
     return "\n".join(lines) + "\n"
 

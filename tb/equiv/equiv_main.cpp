@@ -415,6 +415,7 @@ int main(int argc, char **argv) {
     Bits last_new, toggled((OUT_WIDTH + 31) / 32, 0);
     int64_t compares = 0, differences = 0, masked_until = 0, now = 0;
     int64_t main_cycles = 0;
+    std::vector<int64_t> release_mark(CLOCKS, 0);
 
     auto apply = [&]() {
         for (size_t i = 0; i < stimulus.bits.size() && i < (size_t)((STIM_WIDTH < 65 ? 65 : STIM_WIDTH) + 31) / 32; i++)
@@ -422,7 +423,7 @@ int main(int argc, char **argv) {
         top->eval();
     };
 
-    auto compare = [&](bool at_edge) {
+    auto compare = [&](bool at_edge, unsigned edges) {
         if (!comparing) return;
         Bits out_new = read_bits(top->out_new, OUT_WIDTH);
         Bits out_prev = read_bits(top->out_prev, OUT_WIDTH);
@@ -450,10 +451,19 @@ int main(int argc, char **argv) {
         compares++;
         if (expected == actual) return;
         bool differs = false;
+        bool held = false;
+        for (int c = 0; c < CLOCKS; c++) held |= reset_on[c];
         for (int o = 0; o < OUTPUTS; o++) {
             Bits a = field_of(actual, outputs[o].offset, outputs[o].width);
             Bits e = field_of(expected, outputs[o].offset, outputs[o].width);
             if (a == e) continue;
+            // An output delayed in the wrapper (lag) is compared once a cycle
+            // of its clock, after the inputs, and not while a reset is held or
+            // its delay line still holds values from before the last one.
+            if (outputs[o].lag > 0) {
+                int d = outputs[o].domain;
+                if (!(edges >> d & 1) || held || domain_cycles[d] <= release_mark[d] + outputs[o].lag) continue;
+            }
             // A qualified output is compared only while its qualifier, itself
             // compared, is set (gate 1) or clear (gate 2).
             if (outputs[o].gate >= 0) {
@@ -489,7 +499,7 @@ int main(int argc, char **argv) {
         while (top->eventsPending() && top->nextTimeSlot() < (uint64_t)when) {
             context->time(top->nextTimeSlot());
             top->eval();
-            compare(false);
+            compare(false, 0);
         }
         now = when;
         context->time(now);
@@ -502,12 +512,15 @@ int main(int argc, char **argv) {
             reset_on[c] = !reset_on[c];
             stimulus.reset_field(reset_field[c], reset_on[c]);
             if (reset_on[c]) resets++;
-            else if (SHIFT != 0) masked_until = main_cycles + (SHIFT > 0 ? SHIFT : -SHIFT) + 1;
+            else {
+                if (SHIFT != 0) masked_until = main_cycles + (SHIFT > 0 ? SHIFT : -SHIFT) + 1;
+                for (int d = 0; d < CLOCKS; d++) release_mark[d] = domain_cycles[d];
+            }
             changed = true;
         }
         if (changed) {
             apply();
-            compare(false);
+            compare(false, 0);
         }
 
         std::vector<int> rising;
@@ -519,7 +532,7 @@ int main(int argc, char **argv) {
             if (level[c]) rising.push_back(c);
         }
         top->eval();
-        compare(false);
+        compare(false, 0);
         if (rising.empty()) continue;
 
         for (int c : rising) {
@@ -565,7 +578,9 @@ int main(int argc, char **argv) {
             print_field(read_bits(top->out_new, OUT_WIDTH), OUT_WIDTH);
             printf("\n");
         }
-        compare(main_edge);
+        unsigned edges = 0;
+        for (int c : rising) edges |= 1u << c;
+        compare(main_edge, edges);
         if (differences > 20) break;
     }
 
