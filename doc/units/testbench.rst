@@ -1354,6 +1354,14 @@ latency shift ``s``, the outputs of the new version at each edge of the
 first clock are compared with those of the previous version ``s`` cycles
 earlier, except while a reset is held and for ``s`` cycles after it.
 
+A row can also delay single outputs, where a retiming moves some outputs
+and not others. The delayed side passes through a register chain in the
+wrapper, clocked by the output's own clock and without a reset, so that
+reset values pass through it as they do in the unit. A delayed output is
+compared once in each cycle of its clock, after that cycle's inputs are
+applied, and not while any reset is held or for the length of its chain
+after a reset ends.
+
 The files are listed below.
 
 ================================  ==============================================
@@ -1389,7 +1397,8 @@ pool shared by the inputs of one width (so that two inputs can be equal),
 zero, all ones, small, one-hot or a frame near that of a stream.
 
 Every reset port is driven from the reset of its clock domain, all bits of
-a copy vector alike. Each domain is held in reset for its first 10 cycles.
+a copy vector alike. A clock port of several bits takes the same clock on
+every bit. Each domain is held in reset for its first 10 cycles.
 After that a reset is asserted at a random time between clock edges, on
 average once every 3,000 cycles of the domain unless the row sets another
 rate, and is held for 1 to 24 cycles (up to 200 cycles one time in eight).
@@ -1425,10 +1434,13 @@ Option                          Meaning
 ``domain:CLK=PORTS``            inputs and resets that follow ``CLK``
 ``prev:PORT=SRC[@N]``           previous version's input from ``SRC`` of the
                                 new, ``N`` cycles late, reset to zero
-``new:PORT=SRC[@N]``            new version's input from another input
+``new:PORT=SRC[@N]``            new version's input from another input, or
+                                from itself ``N`` cycles late
 ``copy:PORT=SRC[@N]``           both versions' input from another input
-``out:NEW=PREV[@N]``            output compared under another name, the new
-                                one ``N`` cycles late
+``out:NEW=PREV[@N[/CLK]]``      output compared under another name, the new
+                                one ``N`` cycles of ``CLK`` late
+``late:PORTS=N[/CLK]``          new version's outputs ``N`` cycles of ``CLK``
+                                after the previous version's
 ``ignore:PORTS``                outputs not compared, with the reason in the
                                 row's comment
 ``when:PORT=[!]QUAL``           output compared only while ``QUAL`` is set
@@ -1450,10 +1462,14 @@ Option                          Meaning
 ``gate:PORT=GATE``              changes only in a cycle in which ``GATE`` is
                                 set
 ``resets:N``                    mean reset interval in cycles
+``array:PORT=N``                input declared as an unpacked array of ``N``
+                                elements
 ``timing``                      build with ``--timing`` for the delays of the
                                 primitive models
 ``seed:N``                      seed of the CI run
 ==============================  ================================================
+
+The clock of ``out:`` and ``late:`` is the first clock unless named.
 
 A new retiming is added as one row, with the commit before the change as
 the previous commit and a profile of the unit where one exists, for example
@@ -1499,6 +1515,10 @@ ADC capture            FIFO data is read only while not empty
 ``8ddf44b``
 distributor            ``status_entry`` is read only with ``status_write``
 ``945ab0d``
+equalizer ``208898a``  ``eq_i`` and ``eq_q`` are read only with ``eq_valid``
+lane path ``208898a``  ``lane_bin`` is read only with ``eq_valid``, and
+                       ``rq_slot``, ``rq_frame`` and ``rq_invalid`` only with
+                       ``rq_valid``
 =====================  =========================================================
 
 Two changes alter the cycle of a bus access on purpose and are not compared
@@ -1506,7 +1526,89 @@ cycle by cycle: lane-path register reads take four cycles from ``128b900``
 (``lanes_16`` leaves out ``rb_ack`` and ``rb_rdata``), and own host register
 accesses end two cycles later from ``216d83d``, which has no row.
 
-18.6 Planted Faults
+18.6 Latency Changes of the Closure at 26 Lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closure at 26 lanes (``208898a``) moves several unit outputs by whole
+cycles while the pin-to-link delay stays unchanged, because the framer
+releases by the timeline. Each unit it changed is compared with
+``208898a^`` by a row ending in ``_39``, with the mappings below. The
+earlier rows of the same units (``equalizer_28``, ``lanes_16`` to
+``lanes_28``, ``host_20``, ``host_27``, ``engine_28`` and ``loop_28``) take
+the same mappings, so they go on comparing the present RTL with the
+versions before their own retimings. The units not listed (framer,
+distributor, ``farrow_path``) are compared cycle by cycle at their ports.
+
+================  ==================================  ==========================
+Unit              Outputs of the new version          Inputs
+================  ==================================  ==========================
+equalizer         ``eq_*``, ``loop_*`` two cycles     former ``fr_next_*`` from
+                  later                               ``fr_ahead_*`` a cycle
+                                                      late, ``fr_valid``,
+                                                      ``fr_slot`` and
+                                                      ``fr_apply`` two cycles
+                                                      late
+requantizer       ``rq_*``, ``sat_count`` a cycle     new ``sat_clear`` a cycle
+                  later                               late
+lane path         ``eq_*`` and ``lane_bin`` two       new ``sat_clear`` three
+                  cycles, ``rq_*`` and ``sat_count``  cycles late
+                  three cycles later
+Farrow            ``fr_ahead_*`` a cycle ahead of
+                  the former ``fr_next_*``
+host registers    ``delay_steps`` a cycle later
+update engine,    ``windows`` a comb cycle later      ``rst_cordic`` from the
+update loop                                           comb reset
+clock monitor     ``adc_lost_align`` equal to
+                  ``adc_lost``
+reset controller  ``rst_dsp_adc_align`` equal to
+                  ``rst_dsp_adc``
+================  ==================================  ==========================
+
+The framer, host registers and reset controller are built with the copy
+counts of the top level (``RESETS = 4``, 40 dsp and 5 comb copies), every
+copy driven alike. ``framer_39_limit`` delivers slot 31 of each frame four
+cycles before its release, the least that still counts as complete, to
+test the buffer writes that now follow the ports by three cycles.
+
+The comparisons showed the differences below, which the closure commit
+does not state. Each is in a cycle or value that no consumer reads, and
+each row states it with the option given. The cycles are those of seed 1
+before the option was added.
+
+===================  ==============================  =============================
+Row, cycle           Difference                      Option
+===================  ==============================  =============================
+``equalizer_39``,    ``eq_i`` 0dd17h and ``eq_q``    ``when:eq_i=eq_valid``,
+15,442               20000h against 1ffffh and       ``when:eq_q=eq_valid``
+                     030beh, with ``eq_valid`` low.
+                     The history RAM is read a slot
+                     ahead, and an idle slot read
+                     ahead can be the slot written
+                     in that cycle.
+``lanes_39``, 8,080  ``lane_bin`` loads on           ``late:lane_bin=2``,
+                     ``loop_last``, which is two     ``when:lane_bin=eq_valid``
+                     cycles later on slot 31 and
+                     unchanged while the equalizer
+                     is idle. The comb tap samples
+                     it only with ``eq_valid``.
+``lanes_39``, 14     ``rq_invalid`` 1 against 0 in   ``when:rq_invalid=rq_valid``,
+                     the cycles after a reset, with  also ``rq_slot``,
+                     ``rq_valid`` low. The           ``rq_frame``
+                     requantizer's flags follow the
+                     reset, not the later ``eq_*``.
+``requantizer_39``,  ``sat_count`` 0 against 404h.   ``new:sat_clear=sat_clear@1``
+8,143                Relative to ``rq_*`` the clear
+                     rule is unchanged, so with the
+                     same ``sat_clear`` cycle one
+                     more input sample counts after
+                     the clear.
+===================  ==============================  =============================
+
+``host_regs`` still pulses ``delay_load`` in the cycle after a write, so it
+now leads ``delay_steps`` by a cycle. The top level leaves ``delay_load``
+open.
+
+18.7 Planted Faults
 ~~~~~~~~~~~~~~~~~~~
 
 Each CI run plants the faults below in a copy of the new version and fails
@@ -1519,57 +1621,82 @@ Name      Row                 Change                                   First
 ========  ==================  =======================================  ===========
 late      ``crossbar_27``     ``event_start`` a cycle late             cycle 78
                               (``tag[4]`` for ``tag[3]``)
-invert    ``equalizer_28``    operand select ``use_default`` inverted  cycle 70,337
+invert    ``equalizer_28``    operand select ``use_default`` inverted  cycle 20,158
 tag       ``distributor_28``  reset value of ``tag_following`` 2 for   cycle 143
                               1
 shift     ``shift_check``     two synchronizer stages for three        cycle 202
+early     ``late_check``      two synchronizer stages for three        cycle 202
+ahead     ``ahead_check``     one synchronizer stage for two           cycle 202
 ========  ==================  =======================================  ===========
 
 ``shift_check`` compares three synchronizer stages with two at a shift of
-one cycle and checks the shifted compare itself.
+one cycle and checks the shifted compare itself. ``late_check`` does the
+same with ``late:q=1``, which delays the output of the previous version in
+the wrapper. ``ahead_check`` gives the previous version its input a cycle
+late (``prev:d=d@1``) and delays the output of the new one
+(``out:q=q@1``). Without its ``late:`` option ``late_check`` fails at cycle
+201, and ``equalizer_39`` with ``late:eq_*,loop_*=1`` for 2 fails at cycle
+14, so neither row passes unless its delay is exact. The ``invert`` fault
+went unseen after ``208898a`` only because ``equalizer_28`` no longer
+built.
 
-18.7 Results
+18.8 Results
 ~~~~~~~~~~~~
 
 The rows gave the results below in the release stage (``bash tb/equiv/run.sh
-release`` on commit ``1edabaa``, ten times the cycles of each row, seed 2,
-empty build folder, 214 s with three builds at a time). Every row ran its
-cycles without a difference. The Bits column counts the output bits of the
-new version that changed at least once.
+release`` on commit ``54f87cf``, ten times the cycles of each row, seed 2,
+empty build folder, 314 s with three builds at a time). Every row ran its
+cycles without a difference, and so did the three harness checks. The Bits
+column counts the output bits of the new version that changed at least
+once.
 
-==================  ==========  ==========  ======  ========  =======
-Row                 Previous    Cycles      Resets  Bits      Stage
-==================  ==========  ==========  ======  ========  =======
-``loop_28``         4010c62^    4,000,000   83      193/314   ci
-``correlator_28``   4010c62^    2,000,000   691     518/518   ci
-``correlator_36``   1ea4581^    2,000,000   691     518/518   release
-``engine_28``       eca7f43^    2,000,000   698     6/90      release
-``distributor_28``  3cc64fb^    2,000,000   624     93/324    ci
-``distributor_18``  5b6a682^    2,000,000   624     93/324    release
-``crossbar_27``     0631bcc^    2,000,000   657     321/327   ci
-``crossbar_20``     67aa6d7^    2,000,000   657     321/327   release
-``equalizer_28``    27aa16f^    2,000,000   671     119/119   ci
-``lanes_28``        27aa16f^    2,000,000   675     375/456   release
-``lanes_22``        a211e6c^    2,000,000   675     375/456   release
-``lanes_20``        67aa6d7^    2,000,000   675     375/456   release
-``lanes_16``        251f28c^    2,000,000   675     367/423   release
-``filterbank_29``   8e89550^    1,000,000   317     65/107    ci
-``filterbank_16``   c85495b^    1,000,000   317     65/107    release
-``align_27``        dd16483^    2,000,000   718     189/369   ci
-``align_15``        e1dba26^    2,000,000   718     159/339   release
-``capture_15``      e1dba26^    2,000,000   1,632   22/22     release
-``framer_17``       bbf4233^    2,000,000   691     44/51     ci
-``host_27``         5b2bc62^    2,000,000   645     237/248   ci
-``host_20``         de20211^    2,000,000   645     237/248   release
-``playout_17``      bf16fbc^    2,000,000   1,572   33/45     ci
-``ring_17``         9896e68^    2,000,000   1,671   57/93     release
-==================  ==========  ==========  ======  ========  =======
+====================  ==========  ==========  ======  ========  =======
+Row                   Previous    Cycles      Resets  Bits      Stage
+====================  ==========  ==========  ======  ========  =======
+``loop_28``           4010c62^    4,000,000   83      193/314   ci
+``loop_39``           208898a^    4,000,000   83      193/314   release
+``correlator_28``     4010c62^    2,000,000   691     518/518   ci
+``correlator_36``     1ea4581^    2,000,000   691     518/518   release
+``engine_28``         eca7f43^    2,000,000   698     6/90      release
+``engine_39``         208898a^    2,000,000   677     7/90      release
+``distributor_28``    3cc64fb^    2,000,000   624     93/324    ci
+``distributor_18``    5b6a682^    2,000,000   624     93/324    release
+``distributor_39``    208898a^    2,000,000   624     93/324    release
+``crossbar_27``       0631bcc^    2,000,000   657     321/327   ci
+``crossbar_20``       67aa6d7^    2,000,000   657     321/327   release
+``equalizer_28``      27aa16f^    2,000,000   671     119/119   ci
+``equalizer_39``      208898a^    2,000,000   671     119/119   release
+``requantizer_39``    208898a^    2,000,000   676     68/87     ci
+``farrow_path_39``    208898a^    2,000,000   668     18/18     ci
+``farrow_39``         208898a^    2,000,000   655     110/110   release
+``lanes_39``          208898a^    2,000,000   675     375/456   release
+``lanes_28``          27aa16f^    2,000,000   675     375/456   release
+``lanes_22``          a211e6c^    2,000,000   675     375/456   release
+``lanes_20``          67aa6d7^    2,000,000   675     375/456   release
+``lanes_16``          251f28c^    2,000,000   675     367/423   release
+``filterbank_29``     8e89550^    1,000,000   317     65/107    ci
+``filterbank_16``     c85495b^    1,000,000   317     65/107    release
+``align_27``          dd16483^    2,000,000   718     189/369   ci
+``align_15``          e1dba26^    2,000,000   718     159/339   release
+``capture_15``        e1dba26^    2,000,000   1,632   22/22     release
+``monitor_39``        208898a^    2,000,000   1,685   14/70     ci
+``resets_39``         208898a^    2,000,000   6,340   69/69     ci
+``framer_17``         bbf4233^    2,000,000   691     44/51     ci
+``framer_39``         208898a^    2,000,000   691     44/51     release
+``framer_39_limit``   208898a^    2,000,000   691     34/51     release
+``host_27``           5b2bc62^    2,000,000   645     237/248   ci
+``host_20``           de20211^    2,000,000   645     237/248   release
+``host_39``           208898a^    2,000,000   645     237/248   release
+``playout_17``        bf16fbc^    2,000,000   1,572   33/45     ci
+``ring_17``           9896e68^    2,000,000   1,671   57/93     release
+====================  ==========  ==========  ======  ========  =======
 
-``make equiv`` runs the ten rows of stage ``ci`` at their own cycles, the
-harness check and the four planted faults in 92 s on an empty build folder
-(commit ``9c06fbc`` with this document).
+``make equiv`` runs the 14 rows of stage ``ci`` at their own cycles, the
+two harness checks of that stage and the six planted faults in 113 s on an
+empty build folder (commit ``54f87cf``), against 92 s for the ten rows and
+four faults before ``208898a``.
 
-18.8 Limits
+18.9 Limits
 ~~~~~~~~~~~
 
 The comparisons cover the retimings that their rows name and no more. The
@@ -1596,3 +1723,20 @@ points below are not covered or are weakly covered.
    ports changed meaning.
 6. Every clock of a row runs at a fixed period, so the crossings are
    compared at one ratio of clock phases.
+7. ``monitor_39`` drives both ADC clock inputs with one clock at 10.004 ns
+   and a gate of 64 cycles, so a loss is seen only as the short gaps of
+   that ratio. ``resets_39`` drives both ADC domains with one clock too.
+   The harness resets reach no port of ``reset_ctrl``, which is reset
+   through ``lock_r``, ``lock_c``, ``adc_lost``, ``reset_request`` and
+   ``band_fault`` alone.
+8. The equalizer and lane-path rows compare ``eq_i`` and ``eq_q`` (and the
+   lane path ``lane_bin`` and the ``rq_*`` flags) only in valid cycles
+   since ``208898a`` (section 18.6). A fault that shows only in idle
+   cycles of these outputs is not seen there.
+9. ``framer_39_limit`` delivers every frame whole, so no frame is late and
+   ``late_event`` never changes. With slot 31 three cycles before its
+   release (one cycle under the limit) the present framer and
+   ``208898a^`` both mark the frame late, so ``framer_39`` passes, while
+   ``bbf4233^`` still counted it complete and ``framer_17`` differs
+   (``late_event`` at cycle 523 of seed 1). That arrival is outside the
+   framer's stated timing, so the rows keep their lags.
