@@ -175,8 +175,10 @@ module equalizer #(
     // ------------------------------------------------------------------------
     // The history is read a cycle ahead, at the next slot, and the word is
     // registered once more by the RAM, so that the RAM output does not cross
-    // to the multipliers in the cycle of its read. The slot read ahead is
-    // never the one written in that cycle, which trails it by three.
+    // to the multipliers in the cycle of its read. Within a frame the slot
+    // read ahead is never the one written in that cycle, which trails it by
+    // three. An idle slot after a frame can read a word being written, and
+    // its output is not used.
     (* ram_style = "block" *) logic [107:0] history [0:31];
     logic [107:0] history_ahead;
     logic [107:0] history_data;
