@@ -1046,6 +1046,27 @@ routed. What is left is the spread of the design over the multiplier rows
 
 ![Run 42, grade 7 seed 3](run42_L26_g7_s3_placement.png)
 
+## Run 45: the release run of release 2.0
+
+`make release` on a fresh clone of commit `e57fe29` with an empty build
+folder placed the 26-lane netlist of run 42 again (the commits between
+change tests, documents and one RTL comment), and gave the figures of runs
+42 and 44 to the last digit. Grade 8 met every clock on all four seeds,
+grade 7 on seed 3 only, so the release's timing rule failed at grade 7.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack (ns) | comb slack (ns) | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 45 | 8 | 1 | 113.22 | 106.85 | 120.29 | +1.168 | +1.752 | 116 ps | every clock met |
+| 45 | 8 | 2 | 116.12 | 103.08 | 121.68 | +1.388 | +1.410 | 116 ps | every clock met |
+| 45 | 8 | 3 | 123.78 | 100.95 | 131.65 | +1.910 | +1.205 | 51 ps | every clock met |
+| 45 | 8 | 4 | 114.04 | 106.15 | 127.42 | +1.231 | +1.690 | 51 ps | every clock met |
+| 45 | 7 | 1 | 94.80 | 87.62 | 116.99 | -0.548 | -0.302 | 78 ps | comb, dsp miss |
+| 45 | 7 | 2 | 96.84 | 91.99 | 102.59 | -0.326 | +0.240 | 80 ps | dsp miss |
+| 45 | 7 | 3 | 103.77 | 98.86 | 101.62 | +0.363 | +0.996 | 78 ps | every clock met |
+| 45 | 7 | 4 | 94.57 | 95.36 | 114.72 | -0.574 | +0.624 | 78 ps | dsp miss |
+
+![Run 45, grade 8 seed 1](run45_L26_g8_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1056,8 +1077,10 @@ routed. What is left is the spread of the design over the multiplier rows
 `run17_g8_s3_placement.png`, `run18_g8_s1_placement.png`,
 `run21_g8_s2_placement.png`, `run22_g8_s1_placement.png`,
 `run24_L26_g8_s2_placement.png`, `run30_g7_s3_placement.png`,
-`run31_g8_s1_placement.png`, `run36_g7_s1_placement.png` and
-`run39_L26_g8_s1_placement.png` show the density of placed cells (darker is
+`run31_g8_s1_placement.png`, `run36_g7_s1_placement.png`,
+`run39_L26_g8_s1_placement.png`, `run40_L26_g7_s4_placement.png`,
+`run41_L26_g7_s4_placement.png`, `run42_L26_g7_s3_placement.png`,
+`run43_L26_g7_s4_placement.png` and `run45_L26_g8_s1_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
 ran on. Runs 35 and 37 placed the netlists of runs 31 and 36 with the same
