@@ -2,6 +2,45 @@
 
 ## 1. Runs
 
+### 1.1 Release 2.0
+
+`make release` (`flow/release.sh`) ran on a fresh clone of commit `e57fe29`
+(release 2.0, 26 lanes) with an empty build folder, an empty HOME and
+`PNR_JOBS=8` (run 45 of `runs/pnr`). It took 2,908 s, with a CI run on
+another clone sharing the machine for its first 20 minutes. Every step
+passed except the grade-7 timing rule.
+
+The steps of the run are listed below.
+
+| Step | Result | Time |
+|---|---|---|
+| synthesis (`-nowidelut`, L = 26) | passed | 131 s |
+| vectors of the 16 cases and of the two release cases | passed | 11, 17 and 8 s |
+| all 16 cases (`tools/run_cases.sh`) | passed, no known miss | 202 s |
+| `train_full` (P = 13, 59,604 frames, `LANE_STATE` of 52 channels) | passed | 154 s |
+| `snapshot_full` (118,875 frames) | passed | 325 s |
+| merged coverage | passed, 96.3% (3,528 of 3,663 lines), target 90% | 253 s |
+| retiming equivalence, every row at ten times its cycles | passed, 39 rows | 325 s |
+| gate-level smoke run | passed, 400 of 400 frames, delay 533 samples | 1,201 s |
+| gate-level `train_short` | passed, 2,043 of 2,043 frames against the model, 5,765 of 5,765 dumped frames equal to the RTL run | 196 s |
+| four-state run | passed | 84 s |
+| figures (`tools/release_figures.py`) | passed, section 2 | 0 s |
+| place and route, grade 8, seeds 1 to 4 | met on every seed | |
+| place and route, grade 7, seeds 1 to 4 | met on seed 3; dsp missed on seeds 1, 2 and 4, comb on seed 1 | |
+| timing rule, grade 8 (committed seed and one other) | passed | |
+| timing rule, grade 7 | FAILED (seed 1 misses) | |
+| bitstream per grade | passed, 4 at grade 8 and 4 at grade 7 | |
+
+The figures of section 2 below are those of release 1.2 at 24 lanes; the
+26-lane figures of this run are in section 7, and they equal those of the
+simulation steps run at 26 lanes before it: 3.125000 Msps per channel,
+3.200000 Gb/s line and 2.600000 Gb/s payload, comb play-out 50.000 with
+capture 12.500 M words/s, snapshot 1,900,544 words in 38.011 ms, and
+realignment 1.258 ms after an ADC clock return and 1.928 ms after a
+reference return (7.637 and 8.307 ms with the assumed 6.379 ms relock).
+
+### 1.2 Release 1.2
+
 `make release` (`flow/release.sh`) ran on a fresh clone of commit `1ea4581`
 (release 1.2) with an empty build folder and `PNR_JOBS=8`, so that the
 eight place-and-route runs went side by side with the simulations (run 37
