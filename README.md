@@ -98,7 +98,7 @@ The table below gives each target beside its best figure.
 | Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 45 |
 | Every unit a third faster than its clock out of context, grade 8 | every unit on three seeds at the release 1.2 RTL (update loop dsp 144.26 to 156.05, comb 135.94 to 144.47 MHz); the 26-lane closure was timed on the whole device only | met at release 1.2, not repeated | `runs/ooc` |
 | Update protocol model-checked | six Murphi runs, no error; nine planted faults caught | met | `make model` |
-| CI near 20 minutes | 14 stages in 1,227 s on a clean clone of `e57fe29` with an empty HOME, a release run sharing the machine | met | `.ci/run` |
+| CI near 20 minutes | 14 stages in 1,203 s on a clean clone of commit `8be3d61` with an empty HOME, nothing else running (1,227 s on `e57fe29` beside the release run) | met | `.ci/run` |
 
 ## Known issues
 
