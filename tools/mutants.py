@@ -16,7 +16,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FIELDS = ["id", "file", "anchor", "operator", "check"]
+FIELDS = ["id", "file", "anchor", "operator", "check", "expect"]
+EXPECTED = ("caught", "equivalent", "no build")
 
 
 # ----------------------------------------------------------------------------
@@ -94,9 +95,16 @@ CONSTRAINT_OPERATORS = ["halve_value", "drop_line"]
 # ----------------------------------------------------------------------------
 def read_table(path):
     with open(path, newline="") as handle:
-        rows = [row for row in csv.DictReader(handle, delimiter="\t") if not row["id"].startswith("#")]
+        reader = csv.DictReader(handle, delimiter="\t", restval="")
+        rows = [row for row in reader if not row["id"].startswith("#")]
+    if reader.fieldnames != FIELDS:
+        raise SystemExit(f"mutants: table header {reader.fieldnames}, want {FIELDS}")
+
+    # An empty expect field means the row must be caught
     for row in rows:
-        if set(row) != set(FIELDS) or row["operator"] not in OPERATORS:
+        row["expect"] = row["expect"] or "caught"
+        if None in row or "" in (row[field] for field in FIELDS) or row["operator"] not in OPERATORS \
+                or row["expect"] not in EXPECTED:
             raise SystemExit(f"mutants: bad table row {row}")
     return rows
 
@@ -132,13 +140,15 @@ def draw(args):
         drawn.append({"id": f"M{next_id}", "file": str(path), "anchor": line,
                       "operator": operator, "check": args.check})
         next_id += 1
+    fresh = not Path(args.table).exists() or Path(args.table).stat().st_size == 0
     with open(args.table, "a", newline="") as handle:
-        writer = csv.DictWriter(handle, FIELDS, delimiter="\t")
-        if not rows and Path(args.table).stat().st_size == 0:
-            writer.writeheader()
-        writer.writerows(drawn)
+        writer = csv.writer(handle, delimiter="\t")
+        if fresh:
+            writer.writerow(FIELDS)
+        for row in drawn:
+            writer.writerow([row[field] for field in FIELDS[:-1]])
     for row in drawn:
-        print("\t".join(row[field] for field in FIELDS))
+        print("\t".join(row[field] for field in FIELDS[:-1]))
 
 
 # ----------------------------------------------------------------------------
@@ -183,7 +193,7 @@ def execute(name, command, work, log, timeout, lint=False):
             result = subprocess.run(LINT, shell=True, cwd=work, stdout=handle, stderr=subprocess.STDOUT,
                                     env=environment)
             if result.returncode != 0:
-                return name, "NO BUILD", 0.0
+                return name, "no build", 0.0
         handle.write(f"$ {command}\n")
         handle.flush()
 
@@ -196,8 +206,32 @@ def execute(name, command, work, log, timeout, lint=False):
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            return name, "TIMEOUT", time.monotonic() - began
-    return name, "failed" if code else "passed", time.monotonic() - began
+            return name, "time-out", time.monotonic() - began
+        handle.write(f"$ exit {code}\n")
+    return name, verdict(code, Path(log).read_text(errors="replace")), time.monotonic() - began
+
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
+# A check exits 0 when it passes, 1 when a comparison or an assertion fails
+# and 3 when a build of the design or of its testbench fails. Any other exit,
+# and an exit 1 with a crash in the log, is a check error and never a catch.
+TEST_FAILED = 1
+BUILD_FAILED = 3
+CRASHES = ("Traceback (most recent call last)", "Segmentation fault", "Aborted", "Bus error",
+           "Illegal instruction", "Floating point exception", "Killed", "core dumped",
+           "killed by signal", "Internal Error")
+
+
+def verdict(code, text):
+    if code == 0:
+        return "missed"
+    if code == BUILD_FAILED:
+        return "no build"
+    if code == TEST_FAILED and not any(crash in text for crash in CRASHES):
+        return "caught"
+    return "check error"
 
 
 def tail(path, count):
@@ -233,10 +267,11 @@ def run(args):
                    for number, check in enumerate(checks)]
     baseline = {}
     for number, future in enumerate(futures):
-        check, verdict, seconds = future.result()
+        check, outcome, seconds = future.result()
+        outcome = "passed" if outcome == "missed" else outcome
         baseline[check] = seconds
-        print(f"baseline {verdict:7s} {seconds:5.0f} s  {check}", flush=True)
-        if verdict == "passed":
+        print(f"baseline {outcome:11s} {seconds:5.0f} s  {check}", flush=True)
+        if outcome == "passed":
             shutil.rmtree(top / f"baseline{number}")
         else:
             print(tail(top / "logs" / f"baseline{number}.log", 20))
@@ -251,26 +286,41 @@ def run(args):
                                           top / "logs" / f"{row['id']}.log", args.timeout,
                                           lint=in_design(row["file"]))
                    for row in order}
-    counts = {}
-    for row in chosen:
-        _, verdict, seconds = futures[row["id"]].result()
-        verdict = {"failed": "caught", "passed": "MISSED"}.get(verdict, verdict)
-        counts[verdict] = counts.get(verdict, 0) + 1
-        if verdict == "caught":
-            shutil.rmtree(top / row["id"])
-        print(f"{row['id']:5s} {verdict:8s} {seconds:5.0f} s  {row['operator']:16s} "
-              f"{row['file']}: {row['anchor'][:60]}")
-        if verdict == "NO BUILD":
-            print(f"      {row['id']} does not build, so it leaves the table")
-        elif verdict == "TIMEOUT":
-            print(f"      {row['id']} ran past {args.timeout} s, which is not a catch")
 
-    caught = counts.pop("caught", 0)
-    others = "".join(f", {count} {verdict.lower()}" for verdict, count in sorted(counts.items()))
+    # A row fails the run when its verdict is not the one the table lists
+    listed = {"caught": "caught", "equivalent": "missed", "no build": "no build"}
+    counts = {}
+    off = []
+    for row in chosen:
+        _, outcome, seconds = futures[row["id"]].result()
+        counts[outcome] = counts.get(outcome, 0) + 1
+        note = ""
+        if outcome != listed[row["expect"]]:
+            off.append(row["id"])
+            note = f"  (listed {row['expect']})"
+        elif row["expect"] != "caught":
+            note = f"  (listed {row['expect']})"
+        if outcome == "caught":
+            shutil.rmtree(top / row["id"])
+        print(f"{row['id']:5s} {outcome:11s} {seconds:5.0f} s  {row['operator']:16s} "
+              f"{row['file']}: {row['anchor'][:60]}{note}")
+        if outcome == "no build" and row["id"] in off:
+            print(f"      {row['id']} does not build, which is not a catch; list it as no build "
+                  f"and draw another fault for its unit")
+        elif outcome == "time-out":
+            print(f"      {row['id']} ran past {args.timeout} s, which is not a catch")
+        elif outcome == "check error":
+            print(f"      {row['id']} stopped its check with an error, which is not a catch")
+
+    summary = ", ".join(f"{counts[name]} {name}" for name in ("caught", "missed", "no build", "check error",
+                                                             "time-out") if name in counts)
     print(f"mutants: {len(checks)} baselines and {len(chosen)} rows in {time.monotonic() - began:.0f} s, "
           f"{args.jobs} at a time, logs in {top / 'logs'}")
-    print(f"mutants: {caught} caught{others}")
-    sys.exit(1 if counts else 0)
+    print(f"mutants: {summary}")
+    if off:
+        print(f"mutants: FAIL {len(off)} rows off their listed verdict: {' '.join(off)}")
+        sys.exit(1)
+    print("mutants: every row has its listed verdict")
 
 
 def main():

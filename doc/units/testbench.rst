@@ -1405,9 +1405,10 @@ one ``LANE_STATE`` word changed in            ``host read 0305``, data ``0003fd1
 17. Planted Faults in CI
 ------------------------
 
-CI plants every fault of ``tests/mutants.tsv`` in a copy of the tree and
-fails unless the row's check fails on it. Each row names a line by its text
-(the anchor) and one operator of ``tools/mutants.py``. A moved line is
+CI plants every fault of ``tests/mutants.tsv`` in a copy of the tree, runs
+the row's check on it and fails unless every row gives the verdict that the
+table lists for it (section 17.1). Each row names a line by its text (the
+anchor) and one operator of ``tools/mutants.py``. A moved line is
 still found by its anchor, and when the line is renamed or rewritten the
 anchor is changed to the new text, so the same fault follows it.
 ``tools/mutants.py draw`` picks the line and the operator at random with a
@@ -1421,12 +1422,70 @@ rows in table order with their check times. Each copy has its own
 ``build`` folder, and ``BUILD``, ``BUILD_DIR``, ``EXTRA`` and ``MUTATE`` are
 removed from the environment of a check, so two checks never share an
 output. A row in a design file is first elaborated by Verilator with
-warnings allowed. A row that does not elaborate is reported as not
-building and fails the stage, because such a row leaves the table. A check
-that runs past its time limit (30 minutes) is stopped with its simulators
-and also fails the stage, because a time-out is not a catch. The logs are
-kept in ``build/mutants/logs``, and the copy of every row that was not
-caught is kept for inspection.
+warnings allowed. A check that runs past its time limit (30 minutes) is
+stopped with its simulators. The logs are kept in ``build/mutants/logs``,
+and the copy of every row that was not caught is kept for inspection.
+
+17.1 Verdicts
+~~~~~~~~~~~~~
+
+A fault is caught only when the faulted copy builds and its check then
+fails on a comparison or an assertion. Every check of the table reports
+which of the two failed by its exit status: 0 when it passes, 1 when a
+comparison or an assertion fails, and 3 when a build of the design or of
+its testbench fails. ``tools/mutants.py`` gives each row one of the
+verdicts below.
+
+=============  ==============================================================
+Verdict        Condition
+=============  ==============================================================
+caught         the check exits 1 and its output holds no crash
+missed         the check exits 0
+no build       Verilator does not elaborate the faulted design, or the check
+               exits 3
+check error    any other exit, or an exit 1 whose output holds a Python
+               traceback, a process killed by a signal or a Verilator
+               internal error
+time-out       the check runs past its time limit
+=============  ==============================================================
+
+Only a caught row counts as a catch. The ``expect`` column of the table
+gives the verdict that a row must have. It is empty for a row that must be
+caught, ``equivalent`` for a fault shown to be equivalent, which must be
+missed, and ``no build`` for a row that does not build and is kept on the
+list. A row whose verdict differs from its listed one fails the stage, so a
+build failure is never counted as a catch and a new one fails CI until it
+is listed. A unit whose only rows are equivalent or do not build gets a new
+row from ``tools/mutants.py draw``.
+
+Each check marks its build and its test failures as listed below.
+
+==================================  ================================  ======================================
+Check                               Exit 3                            Exit 1
+==================================  ================================  ======================================
+``tb/unit/capture/run.sh``          Verilator build                   a scenario without its ``PASS`` line
+``tb/unit/engine/run.sh``           any of its Verilator builds       a test without ``PASS`` or with
+                                                                      ``FAIL``, a planted fault not reported
+``tb/unit/filterbank/run.sh``       Verilator build, with ``-Wall``   a bin against the model, a stop of the
+                                    warnings reported, not fatal      simulator
+``tb/unit/host/run.sh``             Icarus compile of the design      a run without ``PASS``, a planted
+                                                                      fault not caught
+``tb/unit/lanes/run.sh``            Verilator build                   a lane output against the reference,
+                                                                      a stop of the simulator
+``tb/unit/link/run.sh``             any of its Icarus compiles        a run without ``PASS``, a pin word
+                                                                      against the stimulus
+``tb/unit/sram/run.sh``             Icarus compile of the design      a run without ``PASS``
+``tb/top/run.sh``                   Verilator build of the model      a frame against the model, a stop of
+                                                                      the simulator, no summary line
+``tools/check_lpf.py``              none                              a constraint against the interface
+                                                                      document
+==================================  ================================  ======================================
+
+Exit 3 is kept for build failures. Every build step of a check ends in its
+own exit 3, because a script that stops on a failed command (``set -e``)
+would otherwise exit with the status of that command. A simulator that
+crashes leaves the shell's report of its signal (``Segmentation fault``,
+``Aborted``) in the output, which makes the row a check error.
 
 Every unit has at least one row whose check is its unit testbench. The
 rows below were drawn from the unit's own files with the seed equal to the
@@ -1475,10 +1534,15 @@ the held loop FIFO test.
 
 M5 is equivalent. It makes the branch filter 17 taps long, but no adder
 takes the 17th product and the first 15 line segments are unchanged, so
-the outputs do not change. The filterbank testbench fails it only because
-its ``-Wall`` build rejects the undriven 17th coefficient, and built with
-``-Wno-fatal`` it compares 433 frames with no error. M5 stays listed and
-M18 was drawn for the filterbank. M10 fell in the comb tap and M11 in
+the outputs do not change. The filterbank testbench was built with
+``-Wall`` and warnings fatal, so it rejected the undriven 17th coefficient
+at its build, and that failure counted as a catch. M18 was drawn for the
+filterbank and also counted through a build failure, because with no
+multiplier generated its products are undriven. The testbench is now
+built with ``-Wall -Wno-fatal``, as the other unit testbenches are, and
+``make lint`` keeps the warnings of the design fatal. M5 then compares 433
+frames with no error and is listed as equivalent, and M18 fails 12,672 of
+the 13,824 compared bins. M10 fell in the comb tap and M11 in
 the sine table, which the correlator and the engine lane share, so M19 was
 drawn from ``comb_correlator.sv`` alone and M20 from the engine's other
 three files. M12 was missed at first, because no

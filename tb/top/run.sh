@@ -89,11 +89,11 @@ else
     echo "run.sh: building $obj"
     if ! (cd "$stage/src" && verilator "${flags[@]}" -Mdir "$stage/obj" -o tb_top "${sources[@]}") \
             > "$stage/build.log" 2>&1; then
-        grep -E '^%Error' "$stage/build.log" | head -40 >&2
+        grep -E '^%Error' "$stage/build.log" | head -40 >&2 || true
         mkdir -p "$build/failed"
         cp "$stage/build.log" "$build/failed/$name.log"
         echo "run.sh: Verilator build failed, see $build/failed/$name.log" >&2
-        exit 1
+        exit 3
     fi
     mv "$stage/obj/tb_top" "$stage/"
     rm -rf "$stage/obj"

@@ -18,7 +18,7 @@ verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
     "$root"/rtl/capture/*.sv \
     "$root/rtl/top/reset_ctrl.sv" \
     "$root/tb/unit/capture/tb_capture.sv" > "$out/build.log" 2>&1 \
-    || { tail -30 "$out/build.log" >&2; echo "run.sh: build failed" >&2; exit 1; }
+    || { tail -30 "$out/build.log" >&2; echo "run.sh: build failed" >&2; exit 3; }
 
 status=0
 for scenario in main ppm_a ppm_b; do
@@ -27,7 +27,7 @@ for scenario in main ppm_a ppm_b; do
         echo "PASS  $scenario"
     else
         echo "FAIL  $scenario"
-        grep -E "FAIL|fatal|Error" "$out/$scenario.log" | head -20
+        grep -E "FAIL|fatal|Error" "$out/$scenario.log" | head -20 || true
         status=1
     fi
 done

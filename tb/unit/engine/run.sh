@@ -33,7 +33,7 @@ build() {
     verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
         --top-module "$top" "$@" -Mdir "$out/$name" -o tb \
         rtl/lib/*.sv "${engine[@]}" "$here/$top.sv" > "$out/$name.build.log" 2>&1 \
-        || { tail -20 "$out/$name.build.log" >&2; echo "FAIL  build $name"; exit 1; }
+        || { tail -20 "$out/$name.build.log" >&2; echo "BUILD FAILED  $name"; exit 3; }
 }
 
 # A test listed under "engine" in tests/known_misses.txt must fail.

@@ -227,8 +227,15 @@ def main():
     stimulus_path = os.path.join(args.build, "stimulus.hex")
     response_path = os.path.join(args.build, "response.txt")
     stim.write(stimulus_path)
-    subprocess.run([args.simulator, "+stimulus=" + stimulus_path, "+response=" + response_path],
-                   check=True, stdout=subprocess.DEVNULL)
+    # A stop on an assertion is a failed test, a signal is a crash
+    code = subprocess.run([args.simulator, "+stimulus=" + stimulus_path, "+response=" + response_path],
+                          stdout=subprocess.DEVNULL).returncode
+    if code < 0:
+        print("filterbank: simulator killed by signal %d" % -code)
+        return 4
+    if code > 0:
+        print("FAIL filterbank: simulator stopped with exit %d" % code)
+        return 1
 
     response = read_response(response_path)
     errors, checked, frames, flagged = compare(stim.rows, response, args.mutate)

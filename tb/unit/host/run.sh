@@ -45,13 +45,14 @@ if compile design "$root"/rtl/host/*.sv; then
             grep "^read timing" "design/sim_${grade}_$trace.log"
         else
             echo "FAIL grade $grade, SCK trace $trace"
-            grep FAIL "design/sim_${grade}_$trace.log" | head -20
+            grep FAIL "design/sim_${grade}_$trace.log" | head -20 || true
             status=1
         fi
     done
     grep "^transactions" design/sim_8_short.log || true
 else
-    status=1
+    echo "run.sh: build failed"
+    exit 3
 fi
 
 if [ "$design_only" = 1 ]; then

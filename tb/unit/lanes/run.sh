@@ -19,7 +19,7 @@ for config in "0 24 1" "1 26 2"; do
     verilator --binary -j 1 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module lanes_tb \
         -GBAND="$band" -GL="$lanes" --Mdir "$dir/obj" -o lanes_tb \
         $rtl tb/unit/lanes/lanes_tb.sv > "$dir/build.log" 2>&1 \
-        || { cat "$dir/build.log"; echo "lanes: verilator build failed"; exit 1; }
+        || { cat "$dir/build.log"; echo "lanes: verilator build failed"; exit 3; }
     python3 $vectors generate --band "$band" --lanes "$lanes" --seed "$seed" --out "$dir"
     "$dir/obj/lanes_tb" +stim="$dir/stim.txt" +log="$dir/log.txt" > "$dir/sim.log"
     python3 $vectors check --band "$band" --lanes "$lanes" --seed "$seed" --out "$dir"

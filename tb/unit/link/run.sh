@@ -24,7 +24,7 @@ for lanes in 24 26; do
     echo "--- L = $lanes"
     mkdir -p "lanes$lanes"
     iverilog -g2012 -P tb_link.LANES=$lanes -o "lanes$lanes/tb_link.vvp" -s tb_link "${sources[@]}" \
-        2> "lanes$lanes/compile.log" || { cat "lanes$lanes/compile.log"; exit 1; }
+        2> "lanes$lanes/compile.log" || { cat "lanes$lanes/compile.log"; echo "run.sh: build failed"; exit 3; }
     (cd "lanes$lanes" && vvp -n tb_link.vvp > sim.log) || status=1
     tail -n 3 "lanes$lanes/sim.log"
     grep -q "^PASS tb_link" "lanes$lanes/sim.log" || status=1
@@ -37,7 +37,7 @@ echo "--- arrival deadline"
 for arrive in 476 477; do
     mkdir -p "arrive$arrive"
     iverilog -g2012 -P tb_link.ARRIVE=$arrive -o "arrive$arrive/tb_link.vvp" -s tb_link "${sources[@]}" \
-        2> "arrive$arrive/compile.log" || { cat "arrive$arrive/compile.log"; exit 1; }
+        2> "arrive$arrive/compile.log" || { cat "arrive$arrive/compile.log"; echo "run.sh: build failed"; exit 3; }
     (cd "arrive$arrive" && vvp -n tb_link.vvp > sim.log) || true
     if grep -q "^PASS tb_link" "arrive$arrive/sim.log" \
        && python3 "$here/check_link.py" "arrive$arrive/stim.txt" "arrive$arrive/pins.txt" > "arrive$arrive/check.log"; then
@@ -85,7 +85,8 @@ if cmp -s planted/link_framer.sv "$root/rtl/link/link_framer.sv"; then
 else
     planted_sources=("$here/tb_link.sv" "$here/io_models.sv" "$root"/rtl/lib/*.sv
                      "$root/rtl/link/link_tx.sv" "$root/rtl/link/pps_timer.sv" planted/link_framer.sv)
-    iverilog -g2012 -o planted/tb_link.vvp -s tb_link "${planted_sources[@]}" 2> planted/compile.log
+    iverilog -g2012 -o planted/tb_link.vvp -s tb_link "${planted_sources[@]}" 2> planted/compile.log \
+        || { cat planted/compile.log; echo "run.sh: build failed"; exit 3; }
     (cd planted && vvp -n tb_link.vvp > sim.log) || true
     if python3 "$here/check_link.py" planted/stim.txt planted/pins.txt > planted/check.log; then
         echo "FAIL planted CRC fault was not caught"

@@ -25,19 +25,20 @@ simulate() {
     local name=$1 plusargs=$2; shift 2
     mkdir -p "$name"
     iverilog -g2012 -o "$name/tb_sram.vvp" -s tb_sram $bench $models $lib "$@" \
-        2> "$name/compile.log" || { cat "$name/compile.log"; return 2; }
+        2> "$name/compile.log" || { cat "$name/compile.log"; return 3; }
     (cd "$name" && vvp -n tb_sram.vvp $plusargs > sim.log 2>&1) || true
     grep -q "^PASS tb_sram" "$name/sim.log"
 }
 
 status=0
 echo "--- design"
-if simulate design "" "$root"/rtl/sram/*.sv; then
-    grep -E "^(rate|peak|play-out|ring|window|capture|DAC)" design/sim.log
-else
-    grep FAIL design/sim.log | head -20
-    status=1
-fi
+outcome=0
+simulate design "" "$root"/rtl/sram/*.sv || outcome=$?
+case $outcome in
+    0) grep -E "^(rate|peak|play-out|ring|window|capture|DAC)" design/sim.log ;;
+    3) echo "run.sh: build failed"; exit 3 ;;
+    *) grep FAIL design/sim.log | head -20 || true; status=1 ;;
+esac
 
 if [ "$design_only" = 1 ]; then
     [ "$status" -eq 0 ] && echo "PASS sram unit test" || echo "FAIL sram unit test"

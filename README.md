@@ -264,13 +264,16 @@ Each entry gives what is missed or weak, the best figure and its cause.
     their writers pass through a register, as the unit document states.
     `fifo_full` holds each FIFO full for thousands of cycles and checks the
     flags at 15 and 7 entries.
-20. **Planted-fault verdicts do not tell a build failure from a
-    mismatch.** A row counts as caught when its check fails after the row
-    elaborates in Verilator with warnings allowed. The filterbank testbench
-    is built with `-Wall`, so M5 and M18 fail at its build; M18 also fails
-    the comparison, and M5 is equivalent (the 17th tap is never summed)
-    and stays listed. No fault operator moves the frame-flag boundary test
-    a frame late; that shift was checked with a hand-planted fault.
+20. **Planted-fault verdicts rest on the exit status of each check.** A
+    row counts as caught only when its faulted copy builds and its check
+    exits 1, and a build failure (exit 3, or no elaboration in Verilator)
+    is a verdict of its own (Top-Level Testbench, section 17.1). A crash is
+    told from a failed comparison only by the shell's report of a signal, a
+    Python traceback or a Verilator internal error in the check's output,
+    so a checker that turns a crash into an ordinary failure would still
+    count it as a catch. M5 is equivalent and listed as such. No fault
+    operator moves the frame-flag boundary test a frame late, and that
+    shift was checked with a hand-planted fault.
 21. **Lane coverage is uneven.** Only `smoke` and the training cases drive
     all 52 channels distinctly; the other cases keep tables in which band
     1 repeats bins and its last lane is disabled. The update-loop unit test
