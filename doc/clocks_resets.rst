@@ -139,10 +139,11 @@ and has the 7.5 ns from that edge to the next ``clk_sram`` edge, less
 margin.
 
 The flow compares each bound with nextpnr's routed data-path delay plus
-0.15 ns of clock skew, the same assumed figure as the hold check. Every
+0.15 ns of clock skew, the same assumed figure as the hold check and the
+setup rule (Javelina PFB Interface Timing Budgets, section 1.3). Every
 crossing starts and ends on a global clock network, so the skew that can
-add to a path is the spread of one network's insertion delay between two
-of its registers. Clock phase between two unrelated clocks plays no part,
+add to a path is the spread of one network's insertion delay between two of
+its registers. Clock phase between two unrelated clocks plays no part,
 because each crossing is synchronized.
 
 2.1 Paths without a timing check

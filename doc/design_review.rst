@@ -112,9 +112,11 @@ R32    minor     The SDF setup tool took each slice register's hold    Setup fro
                  so met runs showed -0.224 and -0.031 ns.              Budgets, section 1.3).                                again
 R33    serious   A clock could pass on nextpnr's figure while the SDF  ``tools/timing_summary.py`` fails a clock unless      ``tests/flow/test_timing_summary.py``; the      closed
                  view missed it.                                       both views meet it.                                   former reports of run 37 fail
-R34    serious   Neither timing view holds clock skew or a data-sheet  None in the flow. The hold and crossing checks        none                                            open
-                 register setup, so a path met by tens of picoseconds  assume 150 ps of skew; the setup views do not.
-                 may fail on silicon.
+R34    serious   Neither timing view holds clock skew or a data-sheet  A clock is met only with 150 ps of setup slack in     ``tests/flow/test_timing_summary.py``; reports  open
+                 register setup, so a path met by tens of picoseconds  both views (``tools/timing_summary.py``), the skew    of run 45 timed again
+                 may fail on silicon.                                  that the hold and crossing checks assume. The skew
+                                                                       is assumed and the register setup is the database
+                                                                       figure.
 R35    serious   At 26 lanes grade 7 missed dsp by 7 to 17% after      Structural rules (Floorplan, section 4.2): reset      runs 40 to 43 of ``runs/pnr``; release run      open
                  path-by-path retiming, and the worst path moved to    copies by unit part, registers at both ends of die    (``runs/release``)
                  another unit on every seed; 80 to 95% of every        crossings, RAM outputs registered in place, compares

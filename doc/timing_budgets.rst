@@ -107,8 +107,19 @@ two views that read the same Trellis figures. nextpnr-ecp5 times the routed
 design itself and gives the worst path of each clock in its log.
 ``tools/setup_paths.py`` times every endpoint again from the SDF file that
 nextpnr writes with the routed design. A clock is taken as met only where
-both views meet it (``tools/timing_summary.py``, run by ``flow/pnr.sh``
-after every route), until the two have agreed on every run of a release.
+the worst path of each view has a setup slack of at least 150 ps, the skew
+within one global network that the hold and crossing checks assume
+(Javelina PFB Clock and Reset Plan, section 2). Neither view holds clock
+skew, so a path met by less could fail on silicon. The rule is applied by
+``tools/timing_summary.py``, which ``flow/pnr.sh`` runs after every route.
+
+nextpnr gives a frequency for each clock, not a slack. Its slack is taken
+as the period less the inverse of that frequency, and as half of that where
+the critical path report of the clock runs between opposite edges, because
+nextpnr doubles the delay of such a path. A clock without a critical path
+report in the log fails. The figure covers only the path that limits the
+frequency, and the SDF view times every endpoint. Both slacks are compared
+in whole picoseconds, the resolution of the two reports.
 
 The SDF view applies the rules below, which match the timing model of
 nextpnr-ecp5 0.11.
@@ -170,10 +181,10 @@ tool counted each endpoint twice.
 Two limits remain, and they are common to both views. A setup time of
 zero for the slice registers is the database figure, and the ECP5 family
 data sheet was not read (section 1.1). No path timing includes clock skew,
-while the hold check and the crossing check assume 150 ps of it (Javelina
-PFB Clock and Reset Plan, section 2). Only two endpoints of each of these
-runs lie within 0.3 ns of their clock, and the grade-7 pair, at 44 ps,
-would miss with that skew against it.
+which the setup rule above covers with its 150 ps of slack, an assumed
+figure and not a measured one. Only two endpoints of each of these runs
+lie within 0.3 ns of their clock, and the grade-7 pair, at 44 ps, fails
+that rule.
 
 2. Summary
 ==========
@@ -641,8 +652,9 @@ The items below are unmet or unchecked.
   themselves carry no minimum to maximum spread for the I/O registers.
 * Routed register timing holds no clock skew and takes the slice register
   setup as zero, in nextpnr and in the SDF view alike (section 1.3). The
-  committed grade-7 seed meets dsp by 44 ps, less than the 150 ps of skew
-  that the hold check assumes.
+  150 ps of setup slack that every clock needs stands for an assumed skew,
+  and the setup of the slice registers is not checked against the data
+  sheet.
 * The routing between a pin and a fabric register (QSPI, front end,
   ``pps``, ``ref_los``, ``host_irq``) is assumed at 3.0 ns at most, and the
   flow does not check it. Four routed runs at grade 8 gave up to 3.91 ns

@@ -9,10 +9,13 @@ from pathlib import Path
 
 FREQ = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 CROSS = re.compile(r"Max delay (posedge|negedge) (\S+)\s+-> (posedge|negedge) (\S+)\s*: ([\d.]+) ns")
+CRITICAL = re.compile(r"Critical path report for clock '([^']+)' \((posedge|negedge) -> (posedge|negedge)\)")
 SETUP = re.compile(r"== (\S+)\s+period [\d.]+ ns\s+endpoints \d+\s+below -?[\d.]+ ns \d+\s+worst (-?[\d.]+) ns")
 PLL_ONLY = {"ref_10m"}
 # Clock skew within one global network, an assumed figure shared with the
-# hold check. It is added to every crossing delay before the bound is applied.
+# hold check. It is added to every crossing delay before the bound is
+# applied, and every clock needs at least this setup slack in both views,
+# because neither view holds clock skew.
 SKEW_NS = 0.15
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL",
              "ECLKSYNCB", "CLKDIVF", "IDDRX1F", "ODDRX1F", "ODDRX2F", "DELAYF", "DELAYG", "DCCA"]
@@ -23,11 +26,12 @@ def parse_log(text):
     blocks = text.split("Info: Routing")
     tail = blocks[-1] if len(blocks) > 1 else text
     clocks = {name: (float(fmax), status, float(target)) for name, fmax, status, target in FREQ.findall(tail)}
+    half = {name: launch != capture for name, launch, capture in CRITICAL.findall(tail)}
     crossings = {}
     for src_edge, src, _, dst, ns in CROSS.findall(tail):
         key = (src, dst) if src_edge == "posedge" else (f"negedge:{src}", dst)
         crossings[key] = max(crossings.get(key, 0.0), float(ns))
-    return clocks, crossings, len(blocks) > 1
+    return clocks, half, crossings, len(blocks) > 1
 
 
 def load_clocks(path):
@@ -49,6 +53,16 @@ def log_name(name):
     if name.endswith("$TRELLIS_IO_IN"):
         name = name[: -len("$TRELLIS_IO_IN")]
     return name
+
+
+def nextpnr_slack(fmax, target, half_period):
+    """Setup slack in ns of the path that sets nextpnr's figure for a clock.
+
+    nextpnr doubles the delay of a path between opposite edges before it
+    takes the frequency, so such a path has half the slack of the period.
+    """
+    slack = 1000.0 / target - 1000.0 / fmax
+    return slack / 2 if half_period else slack
 
 
 def load_setup(path):
@@ -86,7 +100,7 @@ def main():
 
     if not log_path.exists():
         raise SystemExit(f"timing_summary: missing log {log_path}")
-    clocks, crossings, routed = parse_log(log_path.read_text())
+    clocks, half, crossings, routed = parse_log(log_path.read_text())
     if not routed:
         failures.append("log has no routing section")
     if not clocks:
@@ -106,20 +120,33 @@ def main():
             failures.append(f"SDF setup report {setup_path} has no clock section")
 
     # Clocks
-    print("clock                                     fmax_MHz  target_MHz  margin  sdf_slack_ns  result")
+    # Slacks are compared in whole picoseconds, the resolution of both reports.
+    print("clock                                     fmax_MHz  target_MHz  margin  slack_ns  sdf_slack_ns  result")
     for name, (fmax, status, target) in sorted(clocks.items()):
         margin = fmax / target - 1.0
         slack = setup_worst.get(log_name(name))
-        met = status == "PASS" and slack is not None and slack >= 0.0
+        own = nextpnr_slack(fmax, target, half[name]) if name in half else None
+        met = (status == "PASS" and own is not None and round(own, 3) >= SKEW_NS
+               and slack is not None and round(slack, 3) >= SKEW_NS)
+        own_text = f"{own:8.3f}" if own is not None else "    none"
         slack_text = f"{slack:12.3f}" if slack is not None else "        none"
-        print(f"{name:40s} {fmax:9.2f} {target:11.2f} {margin:+7.1%}  {slack_text}  {'PASS' if met else 'FAIL'}")
+        print(f"{name:40s} {fmax:9.2f} {target:11.2f} {margin:+7.1%}  {own_text}  {slack_text}  "
+              f"{'PASS' if met else 'FAIL'}")
         if status != "PASS":
             failures.append(f"clock {name} at {fmax:.2f} MHz misses {target:.2f} MHz")
+        elif own is None:
+            failures.append(f"clock {name} has no critical path report in the log")
+        elif round(own, 3) < SKEW_NS:
+            failures.append(f"clock {name} has {own:.3f} ns of setup slack in nextpnr's figure, "
+                            f"below the {SKEW_NS:.3f} ns skew bar")
         if slack is None:
             failures.append(f"clock {name} has no figure in the SDF setup report")
         elif slack < 0.0:
             where = ", where nextpnr meets it" if status == "PASS" else ""
             failures.append(f"clock {name} misses by {-slack:.3f} ns in the SDF setup report{where}")
+        elif round(slack, 3) < SKEW_NS:
+            failures.append(f"clock {name} has {slack:.3f} ns of setup slack in the SDF setup report, "
+                            f"below the {SKEW_NS:.3f} ns skew bar")
 
     # Every constrained clock must be in the log. REF_10M only feeds the two
     # PLLs, so nextpnr reports no register domain for it.
@@ -167,7 +194,8 @@ def main():
             print(f"FAIL: {failure}")
         sys.exit(1)
     print()
-    print("timing: every clock met in nextpnr's log and in the SDF setup report")
+    print(f"timing: every clock met with at least {SKEW_NS:.3f} ns of setup slack in nextpnr's log "
+          f"and in the SDF setup report")
 
 
 if __name__ == "__main__":

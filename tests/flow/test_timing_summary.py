@@ -27,9 +27,12 @@ def setup_name(name):
     return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
 
 
-def write_run(folder, clocks, crossing_ns=2.0, setup_slack=None):
+def write_run(folder, clocks, crossing_ns=2.0, setup_slack=None, half_period=(), reported=None):
     lines = ["Info: Placement", "Info: Max frequency for clock '$glbnet$clk_dsp': 50.00 MHz (FAIL at 100.00 MHz)",
              "Info: Routing"]
+    for name in clocks if reported is None else reported:
+        capture = "negedge" if name in half_period else "posedge"
+        lines.append(f"Info: Critical path report for clock '{name}' (posedge -> {capture}):")
     for name, (fmax, target) in clocks.items():
         status = "PASS" if fmax >= target else "FAIL"
         lines.append(f"Info: Max frequency for clock '{name}': {fmax:.2f} MHz ({status} at {target:.2f} MHz)")
@@ -57,7 +60,8 @@ def run(log, report, setup=None):
 def test_every_clock_met_passes(tmp_path):
     result = run(*write_run(tmp_path, CLOCKS))
     assert result.returncode == 0, result.stdout
-    assert "every clock met in nextpnr's log and in the SDF setup report" in result.stdout
+    assert "every clock met with at least 0.150 ns of setup slack in nextpnr's log and in the SDF setup report" \
+        in result.stdout
 
 
 def test_missing_clock_fails(tmp_path):
@@ -106,7 +110,8 @@ def test_clock_missed_in_sdf_view_fails(tmp_path):
     result = run(*write_run(tmp_path, clocks, setup_slack={"$glbnet$clk_dsp": -0.224}))
     assert result.returncode == 1
     assert "clock $glbnet$clk_dsp misses by 0.224 ns in the SDF setup report, where nextpnr meets it" in result.stdout
-    assert "$glbnet$clk_dsp                             100.44      100.00   +0.4%        -0.224  FAIL" in result.stdout
+    assert "$glbnet$clk_dsp                             100.44      100.00   +0.4%     0.044        -0.224  FAIL" \
+        in result.stdout
 
 
 def test_clock_missing_from_sdf_view_fails(tmp_path):
@@ -138,3 +143,51 @@ def test_setup_report_required():
                             capture_output=True, text=True)
     assert result.returncode != 0
     assert "--setup" in result.stderr
+
+
+# Skew bar of 150 ps on both views
+def test_nextpnr_slack_below_skew_fails(tmp_path):
+    # 101.00 MHz leaves 0.099 ns at 100 MHz, met but within the skew.
+    clocks = dict(CLOCKS)
+    clocks["$glbnet$clk_dsp"] = (101.0, 100.0)
+    result = run(*write_run(tmp_path, clocks, setup_slack={"$glbnet$clk_dsp": 0.4}))
+    assert result.returncode == 1
+    assert "clock $glbnet$clk_dsp has 0.099 ns of setup slack in nextpnr's figure, below the 0.150 ns skew bar" \
+        in result.stdout
+
+
+def test_sdf_slack_below_skew_fails(tmp_path):
+    result = run(*write_run(tmp_path, CLOCKS, setup_slack={"$glbnet$clk_comb": 0.149}))
+    assert result.returncode == 1
+    assert "clock $glbnet$clk_comb has 0.149 ns of setup slack in the SDF setup report, below the 0.150 ns skew bar" \
+        in result.stdout
+    assert "nextpnr's figure" not in result.stdout
+
+
+def test_slack_at_skew_passes(tmp_path):
+    # 101.52 MHz is 0.150 ns to the picosecond.
+    clocks = dict(CLOCKS)
+    clocks["$glbnet$clk_dsp"] = (101.52, 100.0)
+    result = run(*write_run(tmp_path, clocks, setup_slack={"$glbnet$clk_dsp": 0.150}))
+    assert result.returncode == 0, result.stdout
+    assert "$glbnet$clk_dsp                             101.52      100.00   +1.5%     0.150         0.150  PASS" \
+        in result.stdout
+
+
+def test_half_period_path_has_half_the_slack(tmp_path):
+    # At 50.40 MHz the period leaves 0.159 ns, and a path between opposite edges half of it.
+    clocks = dict(CLOCKS)
+    clocks["$glbnet$qspi_sck$TRELLIS_IO_IN"] = (50.4, 50.0)
+    result = run(*write_run(tmp_path, clocks, setup_slack={"$glbnet$qspi_sck$TRELLIS_IO_IN": 5.0}))
+    assert result.returncode == 0, result.stdout
+    result = run(*write_run(tmp_path, clocks, setup_slack={"$glbnet$qspi_sck$TRELLIS_IO_IN": 5.0},
+                            half_period={"$glbnet$qspi_sck$TRELLIS_IO_IN"}))
+    assert result.returncode == 1
+    assert "clock $glbnet$qspi_sck$TRELLIS_IO_IN has 0.079 ns of setup slack in nextpnr's figure" in result.stdout
+
+
+def test_clock_without_critical_path_fails(tmp_path):
+    reported = [name for name in CLOCKS if name != "$glbnet$clk_sram"]
+    result = run(*write_run(tmp_path, CLOCKS, reported=reported))
+    assert result.returncode == 1
+    assert "clock $glbnet$clk_sram has no critical path report in the log" in result.stdout

@@ -41,7 +41,7 @@ plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N fail
 | `make icarus` | four-state run of the smoke case |
 | `make gate` | smoke case on the synthesized netlist |
 | `make synth`, `make pack` | synthesis, packing for the device |
-| `make pnr GRADE=8 SEED=1` | one full place and route with timing, hold, crossing and DSP-block checks, a report of every failing setup endpoint by source line (`tools/setup_paths.py`), and the bitstream; a clock is met only where nextpnr and that report both meet it |
+| `make pnr GRADE=8 SEED=1` | one full place and route with timing, hold, crossing and DSP-block checks, a report of every failing setup endpoint by source line (`tools/setup_paths.py`), and the bitstream; a clock is met only with 150 ps of setup slack in nextpnr's figure and in that report |
 | `make release` | every seed and grade at 26 lanes, full-length simulations, coverage, retiming equivalence at length, gate-level and four-state runs |
 | `make model` | Murphi model checking (rumur), outside CI |
 
@@ -131,12 +131,15 @@ Each entry gives what is missed or weak, the best figure and its cause.
    nextpnr and `tools/setup_paths.py` agree on every clock of the release
    runs since the tool reads setup from the first `SETUPHOLD` field; it
    had read each slice register's hold field as its setup (Javelina PFB
-   Interface Timing Budgets, section 1.3). A clock counts as met only where
-   both views meet it. Both take the Trellis setup of zero for slice
-   registers and zero clock insertion delay, so a path met by less than
-   the 150 ps of skew that the hold and crossing checks assume could fail
-   on silicon; the closest met dsp endpoint of run 45 at grade 8 has
-   1.168 ns and at grade 7 (seed 3) 0.363 ns. `tools/hold_check.py` still
+   Interface Timing Budgets, section 1.3). Both take the Trellis setup of
+   zero for slice registers and zero clock insertion delay, so a clock
+   counts as met only where both views leave at least the 150 ps of skew
+   that the hold and crossing checks assume. That skew is an assumed
+   figure, and the slice register setup is not checked against the data
+   sheet. Timed again by this rule, the reports of run 45 give the same
+   verdicts; the closest met clock is sram at grade 7 seed 3 with
+   0.159 ns, and the closest met dsp clock has 1.168 ns at grade 8 and
+   0.363 ns at grade 7 (seed 3). `tools/hold_check.py` still
    takes the larger field as the hold limit, which errs on the safe side.
    The static placer stalls after its tenth refinement iteration on some
    netlists and seeds (runs 11, 17 and 43), and router2 diverges on some,

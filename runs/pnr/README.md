@@ -1067,6 +1067,23 @@ grade 7 on seed 3 only, so the release's timing rule failed at grade 7.
 
 ![Run 45, grade 8 seed 1](run45_L26_g8_s1_placement.png)
 
+The reports of run 45 were summarized again by `tools/timing_summary.py`
+after a clock came to need 150 ps of setup slack in both views (Javelina
+PFB Interface Timing Budgets, section 1.3). Every verdict stayed as above.
+In these runs nextpnr's slack and the SDF view's agree to 11 ps on every
+clock but `qspi_sck`, where nextpnr's figure comes from a full-period path
+(11.14 ns at grade 7 seed 1) and the SDF view's worst endpoint is a
+half-period path (5.62 ns). The met clocks closest to the new rule are
+listed below.
+
+| Grade | Seed | Clock | nextpnr slack (ns) | SDF slack (ns) | Result |
+|---|---|---|---|---|---|
+| 7 | 3 | sram | 0.159 | 0.159 | met |
+| 7 | 2 | comb | 0.240 | 0.240 | met |
+| 7 | 2 | sram | 0.252 | 0.252 | met |
+| 7 | 3 | dsp | 0.363 | 0.363 | met |
+| 8 | 1 | dsp | 1.168 | 1.168 | met |
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
