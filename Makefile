@@ -13,11 +13,15 @@ DEVICE  := --85k --package CABGA554
 CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(shell grep -v '^//' flow/rtl_files.f)
 CASES   := $(basename $(notdir $(wildcard tests/cases/*.json)))
+RELEASE_COMMIT ?= e57fe29
+COMPARE ?= $(addprefix $(BUILD)/cases/,$(CASES))
 
-.PHONY: help lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release model mutants ci clean
+.PHONY: help lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release compare-release \
+        model mutants ci clean
 
 help:
-	@echo "targets: lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release model mutants ci"
+	@echo "targets: lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release"
+	@echo "         compare-release model mutants ci"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -54,6 +58,10 @@ icarus: cases
 
 gate: cases
 	bash tb/gate/run.sh $(BUILD)/cases/smoke
+
+# Link frames of every case against the release RTL, run on the same inputs
+compare-release: cases
+	bash tools/compare_release.sh $(COMPARE_OPTIONS) $(RELEASE_COMMIT) $(COMPARE)
 
 pins:
 	$(PYTHON) tools/pin_plan.py --check

@@ -70,6 +70,9 @@ rm -f "$build/tb/run/train_short/received.hex"
 step testbench bash tools/run_cases.sh
 step train_full bash tb/top/run.sh "$build/cases/train_full" --timeout-us 30000
 step snapshot_full bash tb/top/run.sh "$build/cases/snapshot_full" --timeout-us 60000
+step compare_release make compare-release BUILD=$build
+step compare_release_train_full make compare-release BUILD=$build COMPARE="$build/cases/train_full" \
+    COMPARE_OPTIONS="--timeout-us 30000"
 step coverage bash tools/coverage.sh
 step equiv bash tb/equiv/run.sh release
 step gate make gate BUILD=$build

@@ -33,7 +33,8 @@ File                              Content
 ``tools/release_figures.py``      rates and times of section 15 from the logs
 ``tb/gate/run.sh``                netlist build and run (section 9)
 ``tb/gate/ecp5_gate_cells.sv``    ``DP16KD`` and ``MULT18X18D`` for the netlist
-``tb/gate/compare_frames.py``     netlist frames against the RTL run (section 9.4)
+``tb/gate/compare_frames.py``     frames of two runs compared (section 9.4)
+``tools/compare_release.sh``      release frames against the tree (section 15.1)
 ``tb/resets/tb_resets.sv``        domain reset testbench (section 12)
 ``tb/resets/run.sh``              its Verilator build, run and verdict
 ================================  ==============================================
@@ -542,6 +543,8 @@ Option                     Effect
                            periods
 ``--rtl DIR``              run on a copy of the RTL tree, such as a planted-bug
                            copy
+``--out DIR``              folder of the log and the frame dump, in place of
+                           ``build/tb/run/NAME``
 ``+name=value``            passed to the simulation
 =========================  =====================================================
 
@@ -1328,6 +1331,30 @@ Case               Content
 ``comb_dac``, ``adc_loss`` and ``ref_return``, compares each rate and time
 with its target and fails on a missed target or a missing line. The figures
 of a release are kept in the release run record.
+
+15.1 Frames against Release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every later release must send the link frames of release 2.0 (commit
+``e57fe29``), word for word, on every case of ``tests/cases`` and on
+``train_full``. The case inputs can change, so the frames of release 2.0
+are not stored. ``tools/compare_release.sh COMMIT CASE_DIR ...`` instead
+takes the ``rtl`` tree of the commit with ``git archive`` into
+``build/release_rtl``, runs ``tb/top/run.sh`` on each case once with that
+tree (``--rtl``) and once with the working tree, and compares the two
+dumps with ``compare_frames.py`` (section 9.4), unaligned frames included.
+Both runs use the testbench, the models and the case inputs of the working
+tree, so a later change of the top-level ports makes the release build
+fail.
+
+A case fails when either run fails against the model, stops or leaves no
+dump, or when any word of the dumps differs. Each run writes into
+``build/compare_release/COMMIT/CASE`` after its former folder has been
+removed, so a dump from an earlier run is never compared. The runs go
+three at a time (``--jobs`` or ``JOBS``). ``make compare-release`` runs
+every case against ``RELEASE_COMMIT`` (``e57fe29`` in the Makefile), and
+``make release`` runs it for the cases and for ``train_full``. It is not a
+CI stage.
 
 16. Training Case
 -----------------

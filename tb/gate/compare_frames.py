@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare_frames.py   netlist link frames against the RTL run
+# compare_frames.py   link frames of two runs, word for word
 # ============================================================================
 import json
 import re
@@ -69,12 +69,16 @@ def compared_range(case_dir):
 
 
 def main(argv):
+    names = ["RTL", "netlist"]
+    if len(argv) == 7 and argv[1] == "--names":
+        names = argv[2:4]
+        argv = argv[:1] + argv[4:]
     if len(argv) != 4:
-        print("usage: compare_frames.py CASE_DIR RTL_FRAMES NETLIST_FRAMES", file=sys.stderr)
+        print("usage: compare_frames.py [--names FIRST SECOND] CASE_DIR RTL_FRAMES NETLIST_FRAMES", file=sys.stderr)
         return 2
     try:
         name, first, wanted = compared_range(argv[1])
-        runs = {"RTL": read_frames(argv[2]), "netlist": read_frames(argv[3])}
+        runs = {names[0]: read_frames(argv[2]), names[1]: read_frames(argv[3])}
 
         # Both runs must reach every compared frame
         for run, frames in runs.items():
@@ -87,8 +91,8 @@ def main(argv):
         print(f"compare_frames: {error}")
         return 1
 
-    rtl = runs["RTL"]
-    netlist = runs["netlist"]
+    rtl = runs[names[0]]
+    netlist = runs[names[1]]
     differ = []
     for position in range(min(len(rtl), len(netlist))):
         words = [w for w in range(FRAME_WORDS) if rtl[position][w] != netlist[position][w]]
@@ -97,10 +101,10 @@ def main(argv):
             if len(differ) <= SHOWN:
                 w = words[0]
                 print(f"compare_frames: frame {position} of the dump, words {words[:6]}: "
-                      f"word {w} {netlist[position][w]:08x}, RTL {rtl[position][w]:08x}")
+                      f"word {w} {netlist[position][w]:08x}, {names[0]} {rtl[position][w]:08x}")
     count = len(rtl) if len(rtl) == len(netlist) else max(len(rtl), len(netlist))
     if len(rtl) != len(netlist):
-        print(f"compare_frames: the RTL run dumped {len(rtl)} frames, the netlist {len(netlist)}")
+        print(f"compare_frames: the {names[0]} run dumped {len(rtl)} frames, the {names[1]} {len(netlist)}")
     same = min(len(rtl), len(netlist)) - len(differ)
     print(f"compare_frames: {name}: {same} passed, {count - same} failed "
           f"({count} frames in the dump, {len(wanted)} of them compared with the model)")

@@ -7,7 +7,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 
 usage() {
     echo "usage: tb/top/run.sh CASE_DIR [--coverage] [--expect-delay N] [--last-frame N]" >&2
-    echo "                              [--timeout-us T] [--clkdivf-phase 0|1] [--rtl DIR] [+plusarg ...]" >&2
+    echo "                              [--timeout-us T] [--clkdivf-phase 0|1] [--rtl DIR] [--out DIR]" >&2
+    echo "                              [+plusarg ...]" >&2
     exit 2
 }
 
@@ -17,6 +18,7 @@ shift
 coverage=0
 expect_delay=533
 rtl_dir=rtl
+out_dir=""
 plusargs=()
 while [ $# -gt 0 ]; do
     case $1 in
@@ -26,6 +28,7 @@ while [ $# -gt 0 ]; do
         --timeout-us)    plusargs+=("+timeout_us=$2"); shift ;;
         --clkdivf-phase) plusargs+=("+clkdivf_phase=$2"); shift ;;
         --rtl)           rtl_dir=${2%/}; shift ;;
+        --out)           out_dir=$(realpath -m "$2"); shift ;;
         +*)              plusargs+=("$1") ;;
         *)               usage ;;
     esac
@@ -109,6 +112,7 @@ exec 9>&-
 out=$build/run/$name
 [ $coverage = 0 ] || out=$build/run_cov/$name
 [ "$rtl_dir" = rtl ] || out=$out-$(printf '%s' "$rtl_dir" | sha256sum | cut -c1-8)
+[ -z "$out_dir" ] || out=$out_dir
 mkdir -p "$out"
 python3 tb/tools/case_to_cmd.py "$case_dir" "$out/case.cmd"
 if [ $coverage = 1 ]; then

@@ -1,5 +1,5 @@
 # ============================================================================
-# test_compare_frames.py   netlist frames against the RTL run
+# test_compare_frames.py   link frames of two runs, word for word
 # ============================================================================
 import json
 import subprocess
@@ -142,3 +142,15 @@ def test_skipped_frames_need_not_arrive(tmp_path):
     rtl = write(tmp_path / "rtl.hex", kept)
     result = run(case(tmp_path, skip=[[10, 14]]), rtl, rtl)
     assert result.returncode == 0, result.stdout
+
+
+def test_named_runs_report_their_names(tmp_path):
+    changed = frames()
+    changed[LEADING + 5][4] ^= 1
+    result = subprocess.run([sys.executable, str(TOOL), "--names", "release", "tree", str(case(tmp_path)),
+                             str(write(tmp_path / "release.hex", frames())),
+                             str(write(tmp_path / "tree.hex", changed + [frame(COMPARED, 0)]))],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert f"frame {LEADING + 5} of the dump, words [4]" in result.stdout
+    assert "release" in result.stdout and "the release run dumped 43 frames, the tree 44" in result.stdout

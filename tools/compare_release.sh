@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# ============================================================================
+# compare_release.sh   link frames of a released RTL against the tree
+# ============================================================================
+set -uo pipefail
+
+usage() {
+    echo "usage: tools/compare_release.sh [--jobs N] [--timeout-us T] COMMIT CASE_DIR ..." >&2
+    exit 2
+}
+
+jobs=${JOBS:-3}
+options=()
+positional=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --jobs)       jobs=$2; shift ;;
+        --timeout-us) options+=(--timeout-us "$2"); shift ;;
+        -*)           usage ;;
+        *)            positional+=("$1") ;;
+    esac
+    shift
+done
+[ ${#positional[@]} -ge 2 ] || usage
+cd "$(dirname "$0")/.."
+
+for tool in git tar verilator python3 xargs; do
+    command -v "$tool" >/dev/null || { echo "compare_release: $tool is missing"; exit 1; }
+done
+commit=$(git rev-parse --verify --quiet "${positional[0]}^{commit}") \
+    || { echo "compare_release: ${positional[0]} is not a commit"; exit 1; }
+short=${commit:0:7}
+cases=()
+for folder in "${positional[@]:1}"; do
+    [ -f "$folder/case.json" ] || { echo "compare_release: $folder/case.json is missing, run make cases"; exit 1; }
+    cases+=("$(realpath "$folder")")
+done
+
+# ----------------------------------------------------------------------------
+# RTL of the release
+# ----------------------------------------------------------------------------
+release=build/release_rtl/$short
+rm -rf "$release"
+mkdir -p "$release"
+git archive "$commit" rtl | tar -x -C "$release" \
+    || { echo "compare_release: git archive of rtl at $short failed"; exit 1; }
+[ -f "$release/rtl/top/javelina_top.sv" ] || { echo "compare_release: $short has no rtl/top/javelina_top.sv"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Both runs of every case, on the same case inputs and testbench
+# ----------------------------------------------------------------------------
+# Old dumps are removed first, so a run that stops early never leaves a
+# stale dump to be compared.
+out=$(realpath -m build/compare_release/$short)
+for folder in "${cases[@]}"; do
+    rm -rf "$out/$(basename "$folder")"
+    mkdir -p "$out/$(basename "$folder")"
+done
+
+began=$SECONDS
+export out options="${options[*]}" release=$(realpath "$release")
+for folder in "${cases[@]}"; do
+    echo "$folder release $folder tree"
+done | xargs -P "$jobs" -n 2 bash -c '
+    run=$out/$(basename "$0")/$1
+    rtl=""
+    [ "$1" = release ] && rtl="--rtl $release/rtl"
+    bash tb/top/run.sh "$0" $rtl --out "$run" $options > "$run.log" 2>&1
+    echo "$?" > "$run.status"'
+
+# ----------------------------------------------------------------------------
+# Frames, word for word
+# ----------------------------------------------------------------------------
+passed=0
+failed=0
+for folder in "${cases[@]}"; do
+    name=$(basename "$folder")
+    reasons=()
+    for side in release tree; do
+        status=$(cat "$out/$name/$side.status" 2>/dev/null || echo none)
+        [ "$status" = 0 ] || reasons+=("$side run exit $status, log $out/$name/$side.log")
+        [ -s "$out/$name/$side/received.hex" ] || reasons+=("$side run left no dump")
+    done
+    python3 tb/gate/compare_frames.py --names "$short" tree "$folder" \
+        "$out/$name/release/received.hex" "$out/$name/tree/received.hex" > "$out/$name/compare.log" 2>&1 \
+        || reasons+=("$(grep -m1 -E 'frame [0-9]+ of the dump|lacks|missing|dumped|empty|ends inside|not one' \
+                        "$out/$name/compare.log" || tail -1 "$out/$name/compare.log")")
+    summary=$(grep -m1 -E "passed, [0-9]+ failed" "$out/$name/compare.log" | sed 's/^compare_frames: //')
+    if [ ${#reasons[@]} -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ${summary}"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name  ${summary}"
+        printf '      %s\n' "${reasons[@]}"
+    fi
+done
+
+echo "compare_release: $short against the tree, ${#cases[@]} cases in $((SECONDS - began)) s, $jobs runs at a time"
+echo "compare_release: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
