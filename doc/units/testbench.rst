@@ -1354,7 +1354,8 @@ removed, so a dump from an earlier run is never compared. The runs go
 three at a time (``--jobs`` or ``JOBS``). ``make compare-release`` runs
 every case against ``RELEASE_COMMIT`` (``e57fe29`` in the Makefile), and
 ``make release`` runs it for the cases and for ``train_full``. It is not a
-CI stage.
+CI stage, because the 16 cases took 263 s on commit ``099201b`` with three
+runs at a time on a loaded machine (Release Run Record, section 8).
 
 16. Training Case
 -----------------

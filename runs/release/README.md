@@ -220,3 +220,32 @@ rule of the release now judges the 26-lane netlist, which missed dsp at
 grade 8 on the release RTL (run 36 of `runs/pnr`, README known issue 4), so
 `make release` is expected to fail its timing steps until a closure change
 for 26 lanes lands.
+
+## 8. Frames against Release 2.0
+
+`tools/compare_release.sh` ran the release 2.0 RTL (`e57fe29`) and the tree
+of commit `099201b` on the same case inputs (Top-Level Testbench, section
+15.1). The RTL of the two commits is the same, so both runs used one model
+build, and every dumped word was equal.
+
+| Command | Cases | Frames compared word for word | Result | Time |
+|---|---|---|---|---|
+| `make compare-release` | 16 cases of `tests/cases` | 4,333 to 12,053 per case | 16 passed | 263 s |
+| `make compare-release COMPARE=build/cases/train_full COMPARE_OPTIONS="--timeout-us 30000"` | `train_full` | 63,301 | passed | 215 s |
+
+Both times include `make cases` and were taken with three runs at a time
+while other jobs held the load near 60 on 15 cores. The comparison was seen
+to fail on three scratch changes of `link_framer.sv`, none committed. The
+first flipped bit 0 of every band-0 sample of an invalid channel. The
+testbench, which masks those samples, passed `smoke`, `adc_loss` and
+`ref_los` against the model, and the comparison failed them from the first
+frame:
+
+    FAIL  smoke  smoke: 369 passed, 3984 failed (4353 frames in the dump, 400 of them compared with the model)
+          compare_frames: frame 0 of the dump, words [3, 4, 5, 6, 7, 8]: word 3 00010001, e57fe29 00000000
+
+The second moved band 0's first sample word from 3 to 2 (one bit of a
+constant), which failed the tree's run and 391 frames of `smoke`. The third
+dropped a semicolon, and the case failed on the tree's build (exit 3) and
+its missing dump. `make release` now runs both commands above; the release
+itself was not run.
