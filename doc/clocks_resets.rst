@@ -102,6 +102,7 @@ Reset requests                         dsp to each  toggle, 2 flops (``cdc_pulse
 Domain resets to dsp                   each to dsp  ``reset_sync``                     10.0 ns
 dsp reset and ADC loss to adcn         dsp to adcn  ``reset_sync``                     10.0 ns
 Input delay steps                      dsp to pins  none, ``DELAYF`` controls          none
+Strobe ``PHASE`` of ADCn               dsp to adcn  2 flops (``cdc_sync``), static     10.0 ns
 Host request toggle                    host to dsp  toggle, 3 flops (``host_bridge``)  10.0 ns
 Host request address and data          host to dsp  held stable under the toggle       10.0 ns
 Host answer toggle and data            dsp to host  toggle, held data                  20.0 ns
@@ -377,9 +378,14 @@ reference returning.
 5. Strobe Capture
 =================
 
-Each strobe copy passes through ``DELAYF`` into ``IDDRX1F``, and only the
-rising-edge output is used. The dsp copy is registered once more, and the
-strobe cycle ``t_s`` is the first cycle in which that register is high. The
+Each strobe copy passes through ``DELAYF`` into ``IDDRX1F``, and its
+``PHASE`` selects the rising-edge or the falling-edge output (Javelina PFB
+Interface, section 3.5). Both outputs are presented on the same rising
+edge, so the choice adds no crossing and no cycle. The ADC domains take
+the phase through a two-flop synchronizer from the dsp register, a
+quasi-static level written by the host only at board set-up. The dsp copy
+is registered once more, and the strobe cycle ``t_s`` is the first cycle
+in which that register is high. The
 alignment controller then acts at cycle ``t_s + R - 1``, so that the words
 it reads in that cycle enter the filterbank at ``t_s + R``.
 

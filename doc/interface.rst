@@ -196,10 +196,17 @@ Address    Name                Access  Fields
 ``0011h``  ``FE_CTRL``         RW      [3:0] front-end control levels
 ``0012h``  ``PPS_TAG``         RO      frame counter at the last PPS edge
 ``0013h``  ``LINK_LATE``       RO      [15:0] late link frames, saturating
-``0020h``  ``DELAY``           RW      input delay steps (0 to 127): ``0020h`` +
+``0014h``  ``STROBE_EDGES``    RO/WC   strobe edges seen since the last write, which
+                                       clears every bit: [0] ADC0 early, [1] ADC0
+                                       late, [2] ADC1 early, [3] ADC1 late, [4] dsp
+                                       early, [5] dsp late (section 3.5)
+``0020h``  ``DELAY``           RW      [6:0] input delay steps (0 to 127): ``0020h`` +
                                        ``i`` ADC0 pair ``i``, ``0027h`` ADC0 strobe,
                                        ``0028h`` + ``i`` ADC1 pair ``i``, ``002Fh``
-                                       ADC1 strobe, ``0030h`` dsp strobe
+                                       ADC1 strobe, ``0030h`` dsp strobe; [8]
+                                       ``PHASE`` of the three strobe entries, 0 rising
+                                       (reset), 1 falling (section 3.5), and zero in
+                                       the pair entries
 ``0100h``  ``BIN_TABLE0``      RW      32 entries, lane slot ``t`` at ``0100h + t``:
                                        [4:0] bin, [8] enable (shadow bank)
 ``0120h``  ``BIN_TABLE1``      RW      same for band 1
@@ -355,6 +362,10 @@ Case                                                    Outcome
                                                         the value in force
 ``DELAY`` write while the cell is still moving          the cell steps toward the last value written, one step
                                                         per 40 ns, and reaches it within 5.08 us
+``DELAY`` write of ``PHASE``                            in force within 200 ns of the write landing, and an
+                                                        edge of that copy within 200 ns of the change may be
+                                                        marked on either phase
+``STROBE_EDGES`` write and an edge in the same cycle    the bit of that edge stays set
 ``FE_SPI`` write                                        SCK, MOSI and the chip selects change on the same
                                                         ``clk_dsp`` edge, so SCK is moved in a write of its
                                                         own
@@ -442,6 +453,129 @@ comb period after the write. Every window that the write can reach then has a fr
 stopped and is discarded. A change of the offsets comes with new fit
 weights and a new comb loop image anyway, and the loop image cannot change
 in one piece while it plays.
+
+3.5 Strobe capture phase
+------------------------
+
+Each strobe copy passes its ``DELAYF`` into an ``IDDRX1F`` clocked by its
+capture clock, the ADC data clock of its bank for ``adc0_strobe_p`` and
+``adc1_strobe_p`` and ``clk_dsp`` for ``dsp_strobe_p``. The rising capture
+edges are numbered ``t_n`` with the period ``T`` of 10 ns, and sample ``n``
+of a band is the sample whose even bits the data pairs take at ``t_n``.
+``Q0`` holds the strobe level taken at ``t_n`` and ``Q1`` the level taken at
+the falling edge ``t_n + T/2`` that follows it. Both change at the next
+rising edge ``t_(n+1)``, so they are presented in the same cycle as the even
+and odd bits of sample ``n``. This is the behaviour of the ``IDDRX1F``
+models of the testbenches and of the vendor's simulation library for the
+cell. The ECP5 family data sheet was not read.
+
+``PHASE`` of the copy's ``DELAY`` entry selects the output that the marker
+uses, ``Q0`` at 0 as in release 2.0 and ``Q1`` at 1. For an ADC copy the
+marked sample is the sample presented in the first cycle in which the
+selected output is high after a cycle in which it was low. For the dsp
+copy the strobe cycle ``t_s`` is the cycle after that first cycle, as with
+``Q0`` before. With the strobe edge at time ``e`` at the ``IDDRX1F`` input,
+after its delay, a copy marks sample ``n`` (or takes ``t_s`` from cycle
+``n``) as listed below.
+
+=========  ======  =================  ===============================
+``PHASE``  Output  Sampling instants  Marks sample ``n`` for
+=========  ======  =================  ===============================
+0          ``Q0``  ``t_n``            ``t_(n-1) < e <= t_n``
+1          ``Q1``  ``t_n + T/2``      ``t_n - T/2 < e <= t_n + T/2``
+=========  ======  =================  ===============================
+
+The two phases mark the same sample when the edge lies in the half period
+before a rising capture edge. When it lies in the half period after one,
+the falling phase marks one sample earlier than the rising phase.
+
+3.5.1 Edge read-back
+~~~~~~~~~~~~~~~~~~~~
+
+Whatever ``PHASE`` and ``ALIGN_ENABLE`` hold, every copy classes each strobe
+edge by the first cycle in which ``Q0`` or ``Q1`` is high after a cycle in
+which both were low. The edge is *early* when ``Q0`` is high in that cycle,
+so both outputs are high and ``t_n - T/2 < e <= t_n``. It is *late* when only
+``Q1`` is high, so ``t_n < e <= t_n + T/2``. The class sets its bit of
+``STROBE_EDGES``, and a write of any value clears all six bits. An edge of
+an ADC copy is recorded when the band FIFO read side takes the word that
+carries it, within 1 us of the edge at the pins. No edge of that copy is
+recorded while its ADC domain is in reset, and an edge whose word is
+dropped by such a reset is lost. An edge that lies in a capture aperture
+is classed early at some strobes and late at others, so both bits are set
+after a few strobes.
+
+3.5.2 Board set-up
+~~~~~~~~~~~~~~~~~~
+
+The phase and the delay of each strobe copy are chosen once for the board
+when it is brought up, and the host keeps the three pairs with the board's
+other settings. The host writes them after every dsp reset, before it sets
+``ALIGN_ENABLE``, because the reset clears every ``DELAY`` entry. The sweep
+is never repeated on a board in service, because a new sweep of a board
+whose edge lies near a decision point can choose the other side and move
+the pin-to-link delay by one sample. The host finds each edge as follows,
+with ``ALIGN_ENABLE`` clear.
+
+1. For each delay ``d`` from 0 to 127, the host writes ``d`` to the copy's
+   ``DELAY`` entry with either ``PHASE``, waits 6 us for the cell, clears
+   ``STROBE_EDGES``, waits two strobe periods and reads it. The band FIFO is
+   read while ``ALIGN_ENABLE`` is clear, so ADC edges are recorded too. The delay is classed E when only the
+   early bit of the copy is set, L when only the late bit is set, and X when
+   both are. A read with neither bit set is repeated.
+2. The class changes at most once over the range, because 127 steps span
+   less than half a period less an aperture at every step corner
+   (Interface Timing Budgets, section 4). A change is a run of X delays
+   between an E run and an L run, or two neighbouring delays classed E and
+   L. A run of X at one end of the range is a change as well, and the
+   missing class on its far side is the other one, so X followed by L is a
+   change from E to L.
+3. The set-up is taken from the table below. The middle of a change is
+   ``floor((a + b) / 2)``, where ``a`` and ``b`` are the first and last X
+   delays of its run, or the two neighbouring delays where the run is
+   empty.
+
+====================  =========  =====================
+Classes by delay      ``PHASE``  Delay
+====================  =========  =====================
+E, then L             1          middle of the change
+L, then E             0          middle of the change
+E at every delay      0          0
+L at every delay      0          127
+X at every delay      none       the board is rejected
+====================  =========  =====================
+
+The set-up keeps the sample that the rising phase marks at delay 0, and it
+moves the edge away from the sampling instants of the chosen phase. When
+the class changes from E to L, the edge at delay 0 lies in the half period
+before some ``t_n``, where the rising phase marks ``n``, and the chosen
+delay puts it on ``t_n``, where the falling phase marks ``n``. When it
+changes from L to E, the edge at delay 0 lies in the half period after
+``t_(n-1)``, and the chosen delay puts it on ``t_n - T/2``, where the rising
+phase still marks ``n``. Without a change the rising phase marks one sample
+over the whole range, and delay 0 or 127 keeps the edge at least the whole
+delay range from its sampling instants. Where the edge at delay 0 lies in
+the aperture of a rising capture edge, the sample that the rising phase
+marks there is not defined, and the sweep picks one of the two once.
+
+For the strobe timing of the top-level testbench, in which every copy
+reaches its ``IDDRX1F`` a quarter period before the rising capture edge of
+the strobe's sample ``S``, the class changes from E to L at 100 steps.
+``PHASE`` 1 then marks ``S`` at every delay, while ``PHASE`` 0 marks ``S``
+below 100 steps and ``S + 1`` above. The board set-up there is ``PHASE`` 1
+at 99 or 100 steps, depending on how the sweep classes the delay of exactly
+100 steps, and either keeps the 533-sample pin-to-link delay of release 2.0
+(specification, section 5.1).
+
+3.5.3 Hold across relock and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``PHASE`` changes only when the host writes its ``DELAY`` entry, and only a
+dsp reset clears it. ADC clock loss and return, ADC domain resets
+(``RESET_REQUEST`` and band faults), reference loss and return, failed
+strobe checks and global realignments leave the phase and the delay of
+every copy unchanged, so a realignment without the host marks the same
+sample. No logic of the design chooses a phase.
 
 4. Link Frame
 =============
@@ -665,11 +799,13 @@ case that breaks one of the rules below.
 7. The ADC files extend at least 1024 samples past the last compared frame.
 8. The drift changes the sample timing only, never the expected frames. The
    cases keep it within 2.5 ns.
-9. An input delay is at most 80 steps, or at least 120 steps on an ADC
-   strobe copy, whose marker then comes one sample late. No strobe lies
-   within 776 samples after a write to the delay of an ADC strobe copy, and
-   the delay is not taken back below 80 steps while the band is released
-   on a late marker.
+9. An input delay is at most 80 steps. An ADC strobe copy with ``PHASE``
+   0 may also be at 120 steps or more, and its marker then comes one
+   sample late. A strobe copy with ``PHASE`` 1, the dsp copy included, may
+   take any delay, and its marker is on time (section 3.5.2). No strobe
+   lies within 776 samples after a write to the ``DELAY`` entry of a strobe
+   copy. While a band is released on a late marker, its delay is not taken
+   back below 80 steps and its ``PHASE`` is not set.
 10. A ``TONE_OFFSET`` write after the alignment keeps ``TRAIN_ENABLE`` clear
     in every frame of the comb-period windows that hold frames ``m_w - 32``
     to ``m_w + 2``. The model computes a whole window with the offsets in

@@ -71,14 +71,18 @@ edge of the ADC clock, both centered in the data eye. The sample is two's
 complement. Each pair and each strobe copy passes through its own input delay
 (``DELAYF``, 128 steps, set by the host) into an ``IDDRX1F``.
 
-The sample captured in the ADC clock cycle in which the strobe copy of that
-bank is first seen high carries a marker bit. Sample and marker enter a
-16-deep asynchronous FIFO with Gray-coded pointers that crosses to the dsp
-domain.
+Each strobe ``IDDRX1F`` samples its copy at the rising and at the falling
+capture edge, and the copy's ``PHASE`` selects one of the two samples. The
+host chooses the phase and the delay of each copy once for the board, and
+only a host write changes them (Javelina PFB Interface, section 3.5). The
+sample captured in the ADC clock cycle in which the selected sample of that
+bank's strobe copy is first seen high carries a marker bit. Sample and
+marker enter a 16-deep asynchronous FIFO with Gray-coded pointers that
+crosses to the dsp domain.
 
 In the dsp domain the dsp strobe copy defines the strobe cycle ``t_s`` (the
-first dsp cycle in which it is seen high). Alignment is defined on the
-filterbank input timeline as follows.
+first dsp cycle in which its selected sample is seen high). Alignment is
+defined on the filterbank input timeline as follows.
 
 1. At the first strobe after the dsp domain leaves reset with alignment
    enabled, the *global alignment* takes place. At cycle ``t_s + R`` the

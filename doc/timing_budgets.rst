@@ -74,8 +74,8 @@ Ports                              Register at the pin                 Clock    
 =================================  ==================================  ===============  ================
 ``adc0_data_p``, ``adc1_data_p``   ``IDDRX1F``                         ADC data clock   ``DELAYF``, host
 ``adc0_clk_p``, ``adc1_clk_p``     none, drives the primary clock      \-               \-
-ADC strobe copies                  ``IDDRX1F``, rising output only     ADC data clock   ``DELAYF``, host
-``dsp_strobe_p``                   ``IDDRX1F``, rising output only     ``clk_dsp``      ``DELAYF``, host
+ADC strobe copies                  ``IDDRX1F``, output by ``PHASE``    ADC data clock   ``DELAYF``, host
+``dsp_strobe_p``                   ``IDDRX1F``, output by ``PHASE``    ``clk_dsp``      ``DELAYF``, host
 ``dac_data_p``                     ``ODDRX1F``                         ``clk_sram``     none
 ``dac_clk_p``                      ``ODDRX1F`` with inputs 1, 0        ``clk_sram``     ``DELAYG``, 100
 ``link_data_p``, ``link_frame_p``  ``ODDRX2F``                         edge clock       ``DELAYG``, 0
@@ -178,16 +178,15 @@ would miss with that skew against it.
 2. Summary
 ==========
 
-The smallest margin of each budget is listed below in ns. One budget has a
-negative margin in its worst case, and it is an open item of section 11.
+The smallest margin of each budget is listed below in ns. Every budget has
+a positive margin in its worst case.
 
 ==============================================  ========  ========  =======
 Interface                                       Grade 8   Grade 7   Section
 ==============================================  ========  ========  =======
 ADC data, worst delay corner                    0.359     0.026     3
-Strobes, ADC copies, fast delay steps           -0.190    -0.223    4
-Strobes, ADC copies, nominal steps              0.286     0.253     4
-Strobe, dsp copy, fast delay steps              0.110     0.077     4
+Strobes, ADC copies, short delay steps          0.922     0.889     4
+Strobe, dsp copy, short delay steps             1.222     1.189     4
 SRAM read (setup)                               2.989     2.494     5
 SRAM write (hold)                               1.522     1.366     5
 DAC                                             0.450     0.450     6
@@ -270,19 +269,36 @@ The board launches the three strobe copies together from its reference
 distribution, and each arrives at a fixed, board-dependent phase to its
 capture clock: the ``adc0`` and ``adc1`` copies to the ADC data clocks and
 the dsp copy to ``clk_dsp``. Each copy passes its ``DELAYF`` into an
-``IDDRX1F``, and only the rising-edge output is used, so the strobe's rising
-edge is sampled once every 10 ns. The marked sample is the same after every
-power cycle only if that edge stays out of the capture aperture over
-temperature and voltage. The budget assumes that the host sets each strobe
-delay once for the board, and that only drift remains after that.
+``IDDRX1F``, which samples it at the rising capture edge (``Q0``) and at the
+falling edge half a period later (``Q1``). ``PHASE`` selects the output that
+marks the sample (Javelina PFB Interface, section 3.5). The marked sample is
+the same after every power cycle only if the edge stays out of the aperture
+of the chosen output over temperature and voltage. The budget assumes that
+the host chooses the phase and the delay of each copy once for the board by
+the sweep of that section, so that only drift remains after it.
 
-The delay range ``R`` is 127 steps, 3.175 ns at 25 ps per step and
-2.223 ns with steps 30% short, which is less than half the 10 ns period.
-In the worst
-board phase, where the aperture falls in the middle of the range, the edge
-can be moved at most ``R / 2`` from the centre of the aperture, so the
-margin is ``R / 2`` less the drift and half the aperture. The drift of
-each copy is listed below.
+The sweep leaves the edge at a distance ``D`` from the nearest sampling
+instant of the chosen phase, and its table has two kinds of outcome.
+
+* The class changes inside the delay range. The edge is then placed on a
+  sampling instant of the phase that is not chosen, half a period from
+  those of the chosen phase, less the duty-cycle error of the clock
+  (0.25 ns for a 45 to 55% clock, assumed).
+* The class does not change. The rising phase is chosen, and the delay at
+  the end of the range away from its sampling instant keeps the edge at
+  least the whole delay range ``R`` from it.
+
+The worst board phase is therefore the second kind, with ``D = R``, because
+``R`` is less than ``T/2 - 0.25`` ns at every step corner. ``R`` is 127 steps
+of 25 ps plus or minus 30%, which is 2.223 ns short, 3.175 ns nominal and
+4.128 ns long. Even the long range plus a whole aperture (0.568 ns at
+grade 7) stays under ``T/2 - 0.25`` ns, so the sweep meets at most one
+aperture. The margin is
+
+    margin = D - drift - (setup + hold) / 2
+
+with half the aperture of 0.251 ns at grade 8 and 0.284 ns at grade 7. The
+drift of each copy is listed below.
 
 =================================================  ========  ========  ========
 Drift, each side                                   ADC       dsp       Source
@@ -296,26 +312,28 @@ Delay line drift                                   0.05      0.05      assumed
 Total                                              1.05      0.75
 =================================================  ========  ========  ========
 
-Half the aperture is ``(setup + hold) / 2``, 0.251 ns at grade 8 and
-0.284 ns at grade 7. The margins in the worst board phase are listed below.
+The margins in the worst board phase are listed below in ns.
 
-=====================================================  ========  ========
-Case                                                   Grade 8   Grade 7
-=====================================================  ========  ========
-ADC copy, nominal step, 1.588 - 1.05 - aperture / 2    0.286     0.253
-ADC copy, fast step, 1.111 - 1.05 - aperture / 2       -0.190    -0.223
-dsp copy, nominal step, 1.588 - 0.75 - aperture / 2    0.586     0.553
-dsp copy, fast step, 1.111 - 0.75 - aperture / 2       0.110     0.077
-=====================================================  ========  ========
+=======================================  ========  ========  ========  ========
+Case                                     ``D``     Drift     Grade 8   Grade 7
+=======================================  ========  ========  ========  ========
+ADC copy, steps 30% short                2.223     1.05      0.922     0.889
+ADC copy, nominal steps                  3.175     1.05      1.874     1.841
+ADC copy, steps 30% long                 4.128     1.05      2.827     2.794
+dsp copy, steps 30% short                2.223     0.75      1.222     1.189
+dsp copy, nominal steps                  3.175     0.75      2.174     2.141
+dsp copy, steps 30% long                 4.128     0.75      3.127     3.094
+=======================================  ========  ========  ========  ========
 
-The ADC copies have a negative margin when the delay steps are 30% short
-and the board phase is at its worst. The strobe edge can then enter the
-capture aperture as the ADC's own clock-to-data-clock delay drifts, and the
-marked sample can move by one sample between power cycles, which would
-break the fixed pin-to-link delay. Either a board rule that keeps each ADC
-strobe copy at least 1.36 ns (1.40 ns at grade 7) from its capture edge
-with the delay at its set-up value, or a capture on the falling-edge output
-as a second phase, would close it. Neither is in place (section 11).
+Every margin is positive, so no board rule on the strobe edge is needed.
+Where the class changes, ``D`` is at least 4.75 ns and the margin at least
+3.4 ns. With the rising output alone, as in release 2.0, the worst board
+phase put the aperture in the middle of the range, ``D`` was ``R / 2``, and
+the ADC copies had -0.190 ns at grade 8 and -0.223 ns at grade 7 with short
+steps. A capture that chose its phase again at each alignment would not
+reach these margins, because an edge that drifts across the point where
+the choice changes moves the marked sample by one. The choice is therefore
+held until the host writes it (Javelina PFB Interface, section 3.5.3).
 
 5. SRAM
 =======
@@ -631,9 +649,10 @@ glitches and asserted for the whole loss (assumed board rule).
 
 The items below are unmet or unchecked.
 
-* The ADC strobe copies have a negative margin of 0.19 ns (0.22 ns at
-  grade 7) with delay steps 30% short in the worst board phase
-  (section 4).
+* The strobe margins of section 4 rest on the host's one-time sweep and on
+  the ``IDDRX1F`` presenting its falling-edge sample with the rising-edge
+  sample of the same cycle, which was taken from the vendor's simulation
+  library and not from the ECP5 family data sheet.
 * The ADC data budget leaves 26 ps at grade 7 in its delay-range corner
   (section 3.2).
 * Every FPGA figure that is not from the Trellis database is assumed,

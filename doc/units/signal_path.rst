@@ -184,9 +184,12 @@ released on a late marker takes that sample as sample 0, so it runs one
 sample behind its strobe and passes the later checks. Every check
 is recorded in ``ChipResult.checks``, from which the cases derive
 ``STROBES`` and the reference return. The strobe copy of an ADC bank is
-centred on the rising edge like the even data bits, so its marker is taken
-one cycle late when its input delay is 120 steps (3.0 ns) or more. The
-runner takes 80 steps or fewer as on time and refuses the values between.
+centred on the rising edge like the even data bits, so with ``PHASE`` 0 its
+marker is taken one cycle late when its input delay is 120 steps (3.0 ns)
+or more. The runner takes 80 steps or fewer as on time and refuses the
+values between. With ``PHASE`` 1 every delay is on time, because the edge
+then stays within half a period of the rising capture edge (Javelina PFB
+Interface, section 3.5).
 
 The frames of a repeated alignment are numbered from its strobe, which the
 case records as ``align_sample``. The runner keeps one frame axis from the
@@ -208,7 +211,8 @@ strobe off the frame grid                         commutator reset inside a
 marker early at a released band                   band faults a cycle before
                                                   the check
 ``ALIGN_ENABLE`` cleared after the alignment      strobes no longer checked
-dsp strobe or data pair delay above 80 steps      strobe cycle or data moved
+data pair delay above 80 steps                    data moved
+dsp strobe delay above 80 steps at ``PHASE`` 0    strobe cycle moved
 ================================================  ===========================
 
 6. Performance and Checks
