@@ -49,12 +49,15 @@ APPLY_GUARD = 16
 
 # Input delay steps (25 ps) against the strobe and data eye of half a bit
 # period (2.5 ns). A strobe copy delayed past the eye is taken one ADC cycle
-# late. Values near the edge of the eye are refused, because the capture
-# there depends on the board. The delay line moves one step per four dsp
-# cycles after the write latency.
+# late on the rising phase. Values near the edge of the eye are refused,
+# because the capture there depends on the board. On the falling phase the
+# edge stays within half a period of the rising capture edge at every
+# delay, so the marker is on time. The delay line moves one step per four
+# dsp cycles after the write latency.
 EYE_ON_TIME = 80
 EYE_LATE = 120
 DELAY_SETTLE = WRITE_LATENCY + 4 * 128 + MARGIN
+PHASE = 1 << 8
 
 
 class CaseError(ValueError):
@@ -276,7 +279,8 @@ class Registers:
                         self.reset_requests.append({"kind": "reset", "domain": domain,
                                                     "start": sample + WRITE_LATENCY, "length": 64})
             elif DELAY_FIRST <= address <= DELAY_LAST:
-                self.delay_writes.append((sample, address, data & 0x7F))
+                falling = address in STROBE_DELAY + (DSP_STROBE_DELAY,) and bool(data & PHASE)
+                self.delay_writes.append((sample, address, data & 0x7F, falling))
             elif address >= COMB_BLOCK:
                 if frame == 0:
                     self.comb_registers[address] = data
@@ -299,8 +303,8 @@ class Registers:
 
     def markers_late(self, strobes):
         """Per strobe, whether the marker of each band is taken one ADC cycle late."""
-        for sample, address, steps in self.delay_writes:
-            if steps <= EYE_ON_TIME:
+        for sample, address, steps, falling in self.delay_writes:
+            if steps <= EYE_ON_TIME or falling:
                 continue
             if address == DSP_STROBE_DELAY:
                 raise CaseError("dsp strobe delay of %d steps moves the strobe cycle, which the case "
@@ -312,16 +316,17 @@ class Registers:
         late = []
         for strobe in strobes:
             flags = []
-            for address in STROBE_DELAY:
-                steps = 0
-                for sample, written, value in self.delay_writes:
+            for address in STROBE_DELAY + (DSP_STROBE_DELAY,):
+                taken_late = False
+                for sample, written, value, falling in self.delay_writes:
                     if written != address:
                         continue
                     if sample <= strobe < sample + DELAY_SETTLE:
                         raise CaseError("strobe at %d meets the delay write at %d" % (strobe, sample))
                     if sample + DELAY_SETTLE <= strobe:
-                        steps = value
-                flags.append(steps >= EYE_LATE)
+                        taken_late = value >= EYE_LATE and not falling
+                if address != DSP_STROBE_DELAY:
+                    flags.append(taken_late)
             late.append(flags)
         return late
 

@@ -12,6 +12,7 @@ module align_ctrl #(
 
     input  logic             strobe_pad,
     input  logic [6:0]       strobe_delay,
+    input  logic             strobe_phase,
     input  logic             align_enable,
     input  logic             ref_hold,
     input  logic [1:0]       band_lost,
@@ -41,12 +42,16 @@ module align_ctrl #(
     output logic [1:0]       band_fault,
     output logic [1:0]       released,
     output logic [31:0]      strobes,
-    output logic             ref_lost
+    output logic             ref_lost,
+    output logic             edge_early,
+    output logic             edge_late
 );
 
     logic       strobe_rise;
+    logic       strobe_fall;
     logic       strobe_reg;
     logic       strobe_last;
+    logic       strobe_any_last;
     logic       strobe_edge;
     logic       pending;
     logic [4:0] countdown;
@@ -71,17 +76,23 @@ module align_ctrl #(
         .pad         (strobe_pad),
         .clk_capture (clk_dsp),
         .q_rise      (strobe_rise),
-        .q_fall      ()
+        .q_fall      (strobe_fall)
     );
 
     // The strobe cycle t_s is the first cycle with strobe_reg high.
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
         if (rst_dsp) begin
-            strobe_reg  <= 1'b0;
-            strobe_last <= 1'b1;
+            strobe_reg      <= 1'b0;
+            strobe_last     <= 1'b1;
+            strobe_any_last <= 1'b1;
+            edge_early      <= 1'b0;
+            edge_late       <= 1'b0;
         end else begin
-            strobe_reg  <= strobe_rise;
-            strobe_last <= strobe_reg;
+            strobe_reg      <= strobe_phase ? strobe_fall : strobe_rise;
+            strobe_last     <= strobe_reg;
+            strobe_any_last <= strobe_rise || strobe_fall;
+            edge_early      <= strobe_rise && !strobe_any_last;
+            edge_late       <= strobe_fall && !strobe_rise && !strobe_any_last;
         end
     end
 

@@ -56,6 +56,8 @@ module host_regs #(
     input  logic [15:0]  link_late,
     output logic [118:0] delay_steps,
     output logic [16:0]  delay_load,
+    output logic [2:0]   strobe_phase,
+    input  logic [5:0]   strobe_edge_set,
 
     output logic         host_irq
 );
@@ -115,6 +117,7 @@ module host_regs #(
     localparam logic [15:0] FE_CTRL       = 16'h0011;
     localparam logic [15:0] PPS_TAG       = 16'h0012;
     localparam logic [15:0] LINK_LATE     = 16'h0013;
+    localparam logic [15:0] STROBE_EDGES  = 16'h0014;
     localparam logic [15:0] DELAY_FIRST   = 16'h0020;
     localparam logic [15:0] DELAY_LAST    = 16'h0030;
 
@@ -124,12 +127,12 @@ module host_regs #(
     // The own registers reach the captures, the front-end pins and the
     // interrupt, so their decode starts from a register of its own. The
     // address compares are registered with it from rb_addr, the addresses up
-    // to LINK_LATE as one-hot selects. The bridge waits up to eight cycles for
+    // to STROBE_EDGES as one-hot selects. The bridge waits up to eight cycles for
     // the acknowledge.
     logic        own_wr, own_rd;
     logic [4:0]  delay_index;
     logic [31:0] own_wdata;
-    logic [19:0] own_select;
+    logic [20:0] own_select;
     logic        own_hit;
     logic        is_delay;
 
@@ -148,9 +151,9 @@ module host_regs #(
     always_ff @(posedge clk) begin
         delay_index <= rb_addr[4:0];
         own_wdata   <= rb_wdata;
-        own_select  <= rb_addr <= LINK_LATE ? 20'd1 << rb_addr[4:0] : '0;
+        own_select  <= rb_addr <= STROBE_EDGES ? 21'd1 << rb_addr[4:0] : '0;
         is_delay    <= rb_addr >= DELAY_FIRST && rb_addr <= DELAY_LAST;
-        own_hit     <= rb_addr <= LINK_LATE || (rb_addr >= DELAY_FIRST && rb_addr <= DELAY_LAST);
+        own_hit     <= rb_addr <= STROBE_EDGES || (rb_addr >= DELAY_FIRST && rb_addr <= DELAY_LAST);
     end
 
     // ========================================================================
@@ -158,6 +161,7 @@ module host_regs #(
     // ========================================================================
     logic [4:0]  control;
     logic [9:0]  events;
+    logic [5:0]  edges;
     logic [4:0]  fe_spi;
     logic [6:0]  delay [17];
     logic [6:0]  delay_copy [17];
@@ -187,11 +191,12 @@ module host_regs #(
     // selects in registers. The acknowledge follows them a cycle later.
     // A delay entry is read out in the decode cycle as well. No write can
     // land between, because the bridge runs one access at a time.
-    localparam int OWN = 20;
+    localparam int OWN = 21;
 
     logic            access_hit;
     logic [OWN-1:0]  read_select;
-    logic [6:0]      delay_value;
+    logic [8:0]      delay_value;
+    logic            phase_value;
     logic            write_control;
     logic            write_period;
     logic            write_flip;
@@ -202,6 +207,17 @@ module host_regs #(
     logic            write_fe_spi;
     logic            write_fe_ctrl;
     logic            write_delay;
+    logic            write_edges;
+
+    // strobe entries 0027h, 002Fh and 0030h
+    always_comb begin
+        case (delay_index)
+            5'd7:    phase_value = strobe_phase[0];
+            5'd15:   phase_value = strobe_phase[1];
+            5'd16:   phase_value = strobe_phase[2];
+            default: phase_value = 1'b0;
+        endcase
+    end
 
     always_ff @(posedge clk or posedge rst_decode) begin
         if (rst_decode) begin
@@ -218,10 +234,11 @@ module host_regs #(
             write_fe_spi  <= 1'b0;
             write_fe_ctrl <= 1'b0;
             write_delay   <= 1'b0;
+            write_edges   <= 1'b0;
         end else begin
             access_hit    <= (own_wr || own_rd) && own_hit;
             for (int k = 0; k < OWN; k++) read_select[k] <= own_rd && own_select[k];
-            delay_value   <= own_rd && is_delay ? delay_copy[delay_index] : 7'd0;
+            delay_value   <= own_rd && is_delay ? {phase_value, 1'b0, delay_copy[delay_index]} : 9'd0;
             write_control <= own_wr && own_select[CONTROL[4:0]];
             write_period  <= own_wr && own_select[COMB_PERIOD[4:0]];
             write_flip    <= own_wr && own_select[BIN_FLIP[4:0]];
@@ -232,6 +249,7 @@ module host_regs #(
             write_fe_spi  <= own_wr && own_select[FE_SPI[4:0]];
             write_fe_ctrl <= own_wr && own_select[FE_CTRL[4:0]];
             write_delay   <= own_wr && is_delay;
+            write_edges   <= own_wr && own_select[STROBE_EDGES[4:0]];
         end
     end
 
@@ -248,6 +266,8 @@ module host_regs #(
             sat_clear1    <= 1'b0;
             reset_request <= '0;
             delay_load    <= '0;
+            strobe_phase  <= '0;
+            edges         <= '0;
         end else begin
             bin_flip      <= '0;
             sat_clear0    <= 1'b0;
@@ -258,6 +278,7 @@ module host_regs #(
             // An event in the cycle of a clearing write stays set.
             if (write_event) events <= (events & ~own_wdata[9:0]) | event_set;
             else             events <= events | event_set;
+            edges <= (write_edges ? 6'd0 : edges) | strobe_edge_set;
 
             if (write_control) control <= own_wdata[4:0];
             if (write_period && own_wdata[3:0] >= 4'd8 && own_wdata[3:0] <= 4'd13)
@@ -269,6 +290,12 @@ module host_regs #(
             if (write_fe_spi)  fe_spi        <= own_wdata[4:0];
             if (write_fe_ctrl) fe_ctrl       <= own_wdata[3:0];
             if (write_delay)   delay_load[delay_index] <= 1'b1;
+
+            // Only a host write moves a strobe phase, so realignment and
+            // ADC resets keep the board's choice.
+            if (write_delay && delay_index == 5'd7)  strobe_phase[0] <= own_wdata[8];
+            if (write_delay && delay_index == 5'd15) strobe_phase[1] <= own_wdata[8];
+            if (write_delay && delay_index == 5'd16) strobe_phase[2] <= own_wdata[8];
         end
     end
 
@@ -319,7 +346,7 @@ module host_regs #(
     logic [31:0] read_value;
 
     always_comb begin
-        read_value = {25'd0, delay_value};
+        read_value = {23'd0, delay_value};
         for (int k = 0; k < OWN; k++) begin
             logic [31:0] source;
             case (16'(k))
@@ -342,6 +369,7 @@ module host_regs #(
                 FE_CTRL:       source = {28'd0, fe_ctrl};
                 PPS_TAG:       source = pps_frame;
                 LINK_LATE:     source = {16'd0, link_late};
+                STROBE_EDGES:  source = {26'd0, edges};
                 default:       source = '0;
             endcase
             read_value = read_value | ({32{read_select[k]}} & source);

@@ -190,6 +190,8 @@ module javelina_top #(
     logic [1:0]       rd_empty;
     logic [1:0][4:0]  rd_level;
     logic [1:0]       fifo_overflow;
+    logic [2:0]       strobe_phase;
+    logic [5:0]       strobe_edges;
 
     logic [4:0]       tl_slot;
     logic [31:0]      tl_frame;
@@ -216,37 +218,43 @@ module javelina_top #(
     logic [1:0][31:0] adc_count;
 
     adc_capture u_capture0 (
-        .clk_adc     (adc0_clk_p),
-        .rst_adc     (rst_adc[0]),
-        .data_pad    (adc0_data_p),
-        .strobe_pad  (adc0_strobe_p),
-        .clk_dsp     (clk_dsp),
-        .rst_dsp     (rst_capture[0]),
-        .rst_read    (rst_dsp_adc[0]),
-        .delay_steps (delay_steps[55:0]),
-        .rd_en       (rd_en[0]),
-        .rd_sample   (rd_sample[0]),
-        .rd_marker   (rd_marker[0]),
-        .rd_empty    (rd_empty[0]),
-        .rd_level    (rd_level[0]),
-        .overflow    (fifo_overflow[0])
+        .clk_adc      (adc0_clk_p),
+        .rst_adc      (rst_adc[0]),
+        .data_pad     (adc0_data_p),
+        .strobe_pad   (adc0_strobe_p),
+        .clk_dsp      (clk_dsp),
+        .rst_dsp      (rst_capture[0]),
+        .rst_read     (rst_dsp_adc[0]),
+        .delay_steps  (delay_steps[55:0]),
+        .strobe_phase (strobe_phase[0]),
+        .rd_en        (rd_en[0]),
+        .rd_sample    (rd_sample[0]),
+        .rd_marker    (rd_marker[0]),
+        .rd_empty     (rd_empty[0]),
+        .rd_level     (rd_level[0]),
+        .overflow     (fifo_overflow[0]),
+        .edge_early   (strobe_edges[0]),
+        .edge_late    (strobe_edges[1])
     );
 
     adc_capture u_capture1 (
-        .clk_adc     (adc1_clk_p),
-        .rst_adc     (rst_adc[1]),
-        .data_pad    (adc1_data_p),
-        .strobe_pad  (adc1_strobe_p),
-        .clk_dsp     (clk_dsp),
-        .rst_dsp     (rst_capture[1]),
-        .rst_read    (rst_dsp_adc[1]),
-        .delay_steps (delay_steps[111:56]),
-        .rd_en       (rd_en[1]),
-        .rd_sample   (rd_sample[1]),
-        .rd_marker   (rd_marker[1]),
-        .rd_empty    (rd_empty[1]),
-        .rd_level    (rd_level[1]),
-        .overflow    (fifo_overflow[1])
+        .clk_adc      (adc1_clk_p),
+        .rst_adc      (rst_adc[1]),
+        .data_pad     (adc1_data_p),
+        .strobe_pad   (adc1_strobe_p),
+        .clk_dsp      (clk_dsp),
+        .rst_dsp      (rst_capture[1]),
+        .rst_read     (rst_dsp_adc[1]),
+        .delay_steps  (delay_steps[111:56]),
+        .strobe_phase (strobe_phase[1]),
+        .rd_en        (rd_en[1]),
+        .rd_sample    (rd_sample[1]),
+        .rd_marker    (rd_marker[1]),
+        .rd_empty     (rd_empty[1]),
+        .rd_level     (rd_level[1]),
+        .overflow     (fifo_overflow[1]),
+        .edge_early   (strobe_edges[2]),
+        .edge_late    (strobe_edges[3])
     );
 
     // Timeline copies: filterbanks, PPS timer, framer, SRAM, frame flags
@@ -257,6 +265,7 @@ module javelina_top #(
         .rst_dsp      (rst_align),
         .strobe_pad   (dsp_strobe_p),
         .strobe_delay (delay_steps[118:112]),
+        .strobe_phase (strobe_phase[2]),
         .align_enable (align_enable),
         .ref_hold     (ref_hold),
         .band_lost    (adc_lost_align),
@@ -284,7 +293,9 @@ module javelina_top #(
         .band_fault   (band_fault),
         .released     (released),
         .strobes      (strobes),
-        .ref_lost     (ref_lost)
+        .ref_lost     (ref_lost),
+        .edge_early   (strobe_edges[4]),
+        .edge_late    (strobe_edges[5])
     );
 
     assign tl_flags_slot    = tl_copy_slot[5];
@@ -833,6 +844,8 @@ module javelina_top #(
         .link_late         (late_count),
         .delay_steps       (delay_steps),
         .delay_load        (),
+        .strobe_phase      (strobe_phase),
+        .strobe_edge_set   (strobe_edges),
         .host_irq          (host_irq)
     );
 

@@ -217,6 +217,25 @@ def test_delays_beyond_the_model_are_refused(address, steps, message):
         run(make_case(control=ALIGN_ENABLE, writes=[(write_sample(700), address, steps)]))
 
 
+@pytest.mark.parametrize("address", STROBE_DELAY + (DSP_STROBE_DELAY,))
+def test_falling_phase_takes_every_delay_on_time(address):
+    # PHASE 1 at the longest delay marks the same sample as the rising phase
+    # at delay 0, so the frames and the checks are those of the plain case.
+    plain = make_case(control=ALIGN_ENABLE)
+    case = make_case(control=ALIGN_ENABLE, writes=[(write_sample(3 * GRID - 100), address, chip.PHASE | 127)])
+    result = run(case)
+    reference = run(plain)
+    assert [check["passed"] for check in result.checks] == [check["passed"] for check in reference.checks]
+    assert (result.frames == reference.frames).all()
+
+
+def test_rising_phase_late_marker_unchanged_by_other_bits():
+    # Bits other than PHASE above the steps leave the rising phase as it was.
+    writes = [(write_sample(3 * GRID - 100), STROBE_DELAY[0], 0x80 | LATE)]
+    result = run(make_case(control=ALIGN_ENABLE, writes=writes))
+    assert [check["frame"] for check in result.checks if not check["passed"]] == [0, 3 * GRID]
+
+
 def test_align_enable_cleared_is_refused():
     with pytest.raises(chip.CaseError, match="ALIGN_ENABLE cleared"):
         run(make_case(control=ALIGN_ENABLE, writes=[(write_sample(700), 0x0002, 0)]))

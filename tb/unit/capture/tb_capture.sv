@@ -118,20 +118,23 @@ module tb_capture #(
 
     for (genvar b = 0; b < 2; b++) begin : g_capture
         adc_capture u_capture (
-            .clk_adc     (clk_adc[b]),
-            .rst_adc     (rst_adc[b]),
-            .data_pad    (data_pad[b]),
-            .strobe_pad  (strobe_pad[b]),
-            .clk_dsp     (clk_dsp),
-            .rst_dsp     (rst_dsp),
-            .rst_read    (rst_dsp_adc[b]),
-            .delay_steps (delay_steps),
-            .rd_en       (rd_en[b]),
-            .rd_sample   (rd_sample[b]),
-            .rd_marker   (rd_marker[b]),
-            .rd_empty    (rd_empty[b]),
-            .rd_level    (rd_level[b]),
-            .overflow    (overflow[b])
+            .clk_adc      (clk_adc[b]),
+            .rst_adc      (rst_adc[b]),
+            .data_pad     (data_pad[b]),
+            .strobe_pad   (strobe_pad[b]),
+            .clk_dsp      (clk_dsp),
+            .rst_dsp      (rst_dsp),
+            .rst_read     (rst_dsp_adc[b]),
+            .delay_steps  (delay_steps),
+            .strobe_phase (1'b0),
+            .rd_en        (rd_en[b]),
+            .rd_sample    (rd_sample[b]),
+            .rd_marker    (rd_marker[b]),
+            .rd_empty     (rd_empty[b]),
+            .rd_level     (rd_level[b]),
+            .overflow     (overflow[b]),
+            .edge_early   (),
+            .edge_late    ()
         );
     end
 
@@ -140,6 +143,7 @@ module tb_capture #(
         .rst_dsp      (rst_dsp),
         .strobe_pad   (strobe_level),
         .strobe_delay (7'd20),
+        .strobe_phase (1'b0),
         .align_enable (1'b1),
         .ref_hold     (ref_hold),
         .band_lost    (adc_lost),
@@ -162,7 +166,9 @@ module tb_capture #(
         .band_fault   (band_fault),
         .released     (released),
         .strobes      (),
-        .ref_lost     (ref_lost)
+        .ref_lost     (ref_lost),
+        .edge_early   (),
+        .edge_late    ()
     );
 
     clock_monitor u_monitor (
