@@ -21,7 +21,7 @@ verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
     || { tail -30 "$out/build.log" >&2; echo "run.sh: build failed" >&2; exit 1; }
 
 status=0
-for scenario in main ppm_a ppm_b; do
+for scenario in main ppm_a ppm_b phase_late phase_early; do
     if "$out/obj/tb_capture" +scenario=$scenario > "$out/$scenario.log" 2>&1 \
         && grep -q "^PASS  $scenario" "$out/$scenario.log"; then
         echo "PASS  $scenario"

@@ -31,8 +31,11 @@ module tb_capture #(
 
     always #5.0 clk_dsp = ~clk_dsp;
 
+    // The clocks start at PLL lock, because each scenario sets its own
+    // periods and phases at time 0.
     for (genvar b = 0; b < 2; b++) begin : g_adc
         initial begin
+            wait (lock_r);
             #(adc_phase[b]);
             forever begin
                 if (adc_run[b]) begin
@@ -91,6 +94,9 @@ module tb_capture #(
     logic [1:0]       released;
     logic             ref_lost;
     logic [7:0][6:0]  delay_steps;
+    logic [2:0]       phase_select = '0;
+    logic [2:0]       edge_early;
+    logic [2:0]       edge_late;
 
     always_comb for (int i = 0; i < 8; i++) delay_steps[i] = 7'd20;
 
@@ -126,15 +132,15 @@ module tb_capture #(
             .rst_dsp      (rst_dsp),
             .rst_read     (rst_dsp_adc[b]),
             .delay_steps  (delay_steps),
-            .strobe_phase (1'b0),
+            .strobe_phase (phase_select[b]),
             .rd_en        (rd_en[b]),
             .rd_sample    (rd_sample[b]),
             .rd_marker    (rd_marker[b]),
             .rd_empty     (rd_empty[b]),
             .rd_level     (rd_level[b]),
             .overflow     (overflow[b]),
-            .edge_early   (),
-            .edge_late    ()
+            .edge_early   (edge_early[b]),
+            .edge_late    (edge_late[b])
         );
     end
 
@@ -143,7 +149,7 @@ module tb_capture #(
         .rst_dsp      (rst_dsp),
         .strobe_pad   (strobe_level),
         .strobe_delay (7'd20),
-        .strobe_phase (1'b0),
+        .strobe_phase (phase_select[2]),
         .align_enable (1'b1),
         .ref_hold     (ref_hold),
         .band_lost    (adc_lost),
@@ -167,8 +173,8 @@ module tb_capture #(
         .released     (released),
         .strobes      (),
         .ref_lost     (ref_lost),
-        .edge_early   (),
-        .edge_late    ()
+        .edge_early   (edge_early[2]),
+        .edge_late    (edge_late[2])
     );
 
     clock_monitor u_monitor (
@@ -196,6 +202,15 @@ module tb_capture #(
     realtime     realign_time;
     int          last_frame = -1;
     int          frame_at_fault = -1;
+
+    int          early_count [3] = '{0, 0, 0};
+    int          late_count [3] = '{0, 0, 0};
+
+    always @(posedge clk_dsp)
+        for (int c = 0; c < 3; c++) begin
+            if (edge_early[c]) early_count[c]++;
+            if (edge_late[c])  late_count[c]++;
+        end
 
     task automatic fail(input string text);
         errors++;
@@ -333,6 +348,53 @@ module tb_capture #(
         expect_true(releases[0] == 2 && releases[1] == 3, "every release was checked");
     endtask
 
+    // Band 1 and the dsp copy take the falling phase and band 0 the rising
+    // one. Both ADCs run in one phase, so their samples carry equal numbers
+    // and the marks differ by the phase rule alone: by one sample for an edge
+    // in the half period after a rising capture edge, by none in the half
+    // before it.
+    task automatic run_phase(input real clock_phase, input bit late_half);
+        int      offset;
+        realtime first_strobe_time;
+
+        adc_period   = '{10.0, 10.0};
+        adc_phase    = '{clock_phase, clock_phase};
+        phase_select = 3'b110;
+        offset       = late_half ? 1 : 0;
+        #200.0 lock_r = 1'b1;
+
+        // alignment on the chosen phases
+        strobe_at(FIRST_STROBE);
+        #1000.0;
+        first_strobe_time = strobe_time;
+        expect_true(tl_aligned && realigns == 1 && released == 2'b11, "global alignment at the first strobe");
+        expect_true(marked[0] == 14'(marked[1] + offset),
+                    $sformatf("band 0 marks %0d, band 1 marks %0d", marked[0], marked[1]));
+        expect_true(first_strobe_time - FIRST_STROBE == 29.0,
+                    $sformatf("dsp strobe cycle %0.1f ns after the edge", first_strobe_time - FIRST_STROBE));
+        // The dsp copy reaches its IDDRX1F 1.5 ns after a rising edge.
+        for (int c = 0; c < 3; c++)
+            expect_true(late_half || c == 2 ? late_count[c] == 1 && early_count[c] == 0
+                                            : early_count[c] == 1 && late_count[c] == 0,
+                        $sformatf("copy %0d edges: %0d early, %0d late", c, early_count[c], late_count[c]));
+
+        // the choice holds through a band re-arm
+        strobe_at(FIRST_STROBE + STROBE_PERIOD);
+        #20000.0;
+        strobe_extra = 2'b11;
+        #40.0 strobe_extra = 2'b00;
+        #1000.0;
+        expect_true(faults[0] == 1 && faults[1] == 1 && released == 2'b00, "misplaced markers re-arm both bands");
+        strobe_at(FIRST_STROBE + 2 * STROBE_PERIOD);
+        #1000.0;
+        expect_true(released == 2'b11 && realigns == 1 && failed_checks == 0,
+                    "both bands released again, no check failed");
+        expect_true(marked[0] == 14'(marked[1] + offset),
+                    $sformatf("after the re-arm band 0 marks %0d, band 1 marks %0d", marked[0], marked[1]));
+        expect_true(strobe_time - first_strobe_time == 2.0 * STROBE_PERIOD, "dsp strobe cycle on its grid");
+        expect_true(releases[0] == 2 && releases[1] == 2, "every release was checked");
+    endtask
+
     task automatic run_monitor(input real ppm0, input real ppm1);
         adc_period = '{10.0 / (1.0 + ppm0 * 1e-6), 10.0 / (1.0 + ppm1 * 1e-6)};
         adc_phase  = '{2.0, 6.0};
@@ -360,6 +422,8 @@ module tb_capture #(
             "main":    run_main();
             "ppm_a":   run_monitor(150.0, -300.0);
             "ppm_b":   run_monitor(-150.0, 300.0);
+            "phase_late":  run_phase(4.3, 1'b1);
+            "phase_early": run_phase(8.0, 1'b0);
             default:   fail("unknown scenario");
         endcase
         if (errors != 0) $fatal(1, "%0d checks failed", errors);
