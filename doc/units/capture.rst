@@ -97,3 +97,31 @@ and the strobe cycle from ``strobe_reg`` and ``strobe_last`` of
 ``align_ctrl``, and those names are kept. The ``IDDRX1F`` and ``DELAYF``
 models of the unit testbench (``tb/unit/capture/primitives.sv``) behave as
 section 3.5 of the interface document describes, with 25 ps per step.
+
+6. Unit tests
+-------------
+
+``tb/unit/capture/run.sh`` builds the testbench once and runs the
+scenarios below. Each scenario ends with ``PASS NAME`` only when every
+check passed.
+
+===============  ==============================================================
+Scenario         Checks
+===============  ==============================================================
+``main``         alignment, release and checks on the rising phase, a
+                 misplaced marker, a 0.5 us gap and a 2 us clock loss
+``ppm_a``,       clock monitor at 150 and 300 ppm off nominal
+``ppm_b``
+``phase_late``   band 1 and the dsp copy on the falling phase, edges in the
+                 half period after a rising capture edge: band 1 marks one
+                 sample before band 0, ``t_s`` comes one cycle earlier, every
+                 copy is classed late, and both hold through a band re-arm
+``phase_early``  as ``phase_late`` with the ADC edges in the half period
+                 before a rising capture edge, where both phases mark the
+                 same sample and the ADC copies are classed early
+===============  ==============================================================
+
+The clocks of both ADCs have the same phase in the phase scenarios, so
+the two bands number their samples alike. No scenario releases an ADC
+domain reset within three ADC cycles of a strobe edge, so the phase copy
+having no reset is not tested there.

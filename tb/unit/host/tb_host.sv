@@ -154,6 +154,8 @@ module tb_host;
     logic [3:0]   fe_ctrl, comb_period;
     logic [118:0] delay_steps;
     logic [16:0]  delay_load;
+    logic [2:0]   strobe_phase;
+    logic [5:0]   strobe_edge_set = '0;
     logic         align_enable, comb_run, train_enable, untrained_invalid, irq_enable;
     logic         host_irq;
 
@@ -204,6 +206,8 @@ module tb_host;
         .link_late         (16'd3),
         .delay_steps       (delay_steps),
         .delay_load        (delay_load),
+        .strobe_phase      (strobe_phase),
+        .strobe_edge_set   (strobe_edge_set),
         .host_irq          (host_irq)
     );
 
@@ -544,6 +548,26 @@ module tb_host;
         qspi_write(16'h0030, 32'h0000_0055);
         expect_read("DELAY dsp strobe", 16'h0030, 32'h0000_0055, OK);
         check("DELAY output", delay_steps[7*16 +: 7] == 7'h55 && loads == 1);
+
+        // strobe phase and edge read-back
+        check("PHASE reset", strobe_phase == 3'b000);
+        qspi_write(16'h0030, 32'h0000_0155);
+        qspi_write(16'h002F, 32'h0000_0107);
+        qspi_write(16'h0021, 32'h0000_0155);
+        expect_read("DELAY dsp strobe falling", 16'h0030, 32'h0000_0155, OK);
+        expect_read("DELAY ADC1 strobe falling", 16'h002F, 32'h0000_0107, OK);
+        expect_read("DELAY pair has no PHASE", 16'h0021, 32'h0000_0055, OK);
+        check("PHASE outputs", strobe_phase == 3'b110 && delay_steps[7*16 +: 7] == 7'h55);
+        qspi_write(16'h002F, 32'h0000_0007);
+        check("PHASE cleared by a write alone", strobe_phase == 3'b100);
+        expect_read("STROBE_EDGES reset", 16'h0014, 32'h0000_0000, OK);
+        @(posedge clk_dsp) strobe_edge_set <= 6'b100001;
+        @(posedge clk_dsp) strobe_edge_set <= 6'b000000;
+        @(posedge clk_dsp) strobe_edge_set <= 6'b000100;
+        @(posedge clk_dsp) strobe_edge_set <= 6'b000000;
+        expect_read("STROBE_EDGES", 16'h0014, 32'h0000_0025, OK);
+        qspi_write(16'h0014, 32'h0000_0000);
+        expect_read("STROBE_EDGES cleared", 16'h0014, 32'h0000_0000, OK);
         qspi_write(16'h0105, 32'hCAFE_F00D);
         expect_read("slow unit",       16'h0105, 32'hCAFE_F00D, OK);
         expect_read("slow unit other", 16'h0106, 32'h0000_0006, OK);
