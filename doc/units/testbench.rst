@@ -1675,6 +1675,16 @@ lane path ``208898a``  ``lane_bin`` is read only with ``eq_valid``, and
                        ``rq_valid``
 =====================  =========================================================
 
+The strobe phase adds functions that no earlier version has, so the rows
+compare the rest. The alignment and capture rows hold ``strobe_phase`` at
+its reset value, the rising phase of release 2.0, and leave out the edge
+read-back outputs. Each host row is split in two, because ``STROBE_EDGES``
+(``0014h``) and bit 8 of the strobe ``DELAY`` entries are new. The plain row
+accesses ``0000h`` to ``0013h`` with any data, and the ``_delay`` row
+accesses ``0015h`` to ``003Fh`` with data below ``100h``, so only
+``0014h`` and the ``PHASE`` bit go uncompared. The ``PHASE`` and
+``STROBE_EDGES`` functions are checked by the host and capture unit tests.
+
 Two changes alter the cycle of a bus access on purpose and are not compared
 cycle by cycle: lane-path register reads take four cycles from ``128b900``
 (``lanes_16`` leaves out ``rb_ack`` and ``rb_rdata``), and own host register
