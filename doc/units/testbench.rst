@@ -1448,7 +1448,7 @@ coefficient distributor        ``coef_distributor.sv``                          
 SRAM controller and play-out   ``sram_ctrl.sv``, ``comb_playout.sv``,               M13
                                ``capture_ring.sv``, ``snapshot.sv``
 link framer                    ``link_framer.sv``                                   M1, M14
-capture and alignment          ``adc_capture.sv``, ``align_ctrl.sv``,               M2, M15
+capture and alignment          ``adc_capture.sv``, ``align_ctrl.sv``,               M2, M15, M51
                                ``ddr_input.sv``
 host registers                 ``host_regs.sv``, ``comb_regs.sv``                   M4, M16
 clock monitors                 ``clock_monitor.sv``                                 M17
@@ -1465,6 +1465,10 @@ testbench of their own. They are checked together through ``lane_path`` by
 the lane-path testbench, whose output comparison against the model catches
 their rows. The correlator, update engine and distributor are checked by
 the engine testbench, the clock monitors by the capture testbench.
+
+Row M51 was drawn with seed 51 from ``adc_capture.sv`` and ``align_ctrl.sv``,
+which hold the strobe phase logic, and landed on the reset of the band
+capture registers, among them the new edge flags.
 
 Rows M40, M41 and M50 each check one rule and are left out of the table.
 M40 and M41 move the comb-period boundary of the frame flags and the window
