@@ -519,21 +519,28 @@ with ``ALIGN_ENABLE`` clear.
 
 1. For each delay ``d`` from 0 to 127, the host writes ``d`` to the copy's
    ``DELAY`` entry with either ``PHASE``, waits 6 us for the cell, clears
-   ``STROBE_EDGES``, waits two strobe periods and reads it. The band FIFO is
-   read while ``ALIGN_ENABLE`` is clear, so ADC edges are recorded too. The delay is classed E when only the
-   early bit of the copy is set, L when only the late bit is set, and X when
-   both are. A read with neither bit set is repeated.
+   ``STROBE_EDGES``, waits two strobe periods and reads it. The band FIFO
+   is read while ``ALIGN_ENABLE`` is clear, so ADC edges are recorded too.
+   The delay is classed E when only the early bit of the copy is set, L
+   when only the late bit is set, and X when both are. A read with neither
+   bit set is repeated.
 2. The class changes at most once over the range, because 127 steps span
    less than half a period less an aperture at every step corner
-   (Interface Timing Budgets, section 4). A change is a run of X delays
-   between an E run and an L run, or two neighbouring delays classed E and
-   L. A run of X at one end of the range is a change as well, and the
-   missing class on its far side is the other one, so X followed by L is a
-   change from E to L.
-3. The set-up is taken from the table below. The middle of a change is
-   ``floor((a + b) / 2)``, where ``a`` and ``b`` are the first and last X
-   delays of its run, or the two neighbouring delays where the run is
-   empty.
+   (Interface Timing Budgets, section 4). The leading class is the class at
+   delay 0 and the trailing class that at delay 127. An end classed X takes
+   the class that the other end lacks, so X at delay 0 with L at delay 127
+   leads with E. The board is rejected when both ends are X, or when a
+   delay still shows no edge after four reads.
+3. An edge in an aperture can be classed E, L or X at each delay, so the
+   change is not one run. It spans every delay from the first whose class
+   differs from the leading class to the last whose class differs from the
+   trailing class, and its middle is ``floor((a + b) / 2)`` of those two
+   delays ``a`` and ``b``. When both ends have one class and some delays
+   between differ, the edge met an aperture without crossing it, and the
+   change is taken to run to the nearer end of the range. It then runs from
+   ``a`` to 127 when ``a + b`` exceeds 127, and from 0 to ``b`` otherwise,
+   and it leads to the other class beyond that end. The set-up is taken
+   from the table below.
 
 ====================  =========  =====================
 Classes by delay      ``PHASE``  Delay
@@ -542,7 +549,6 @@ E, then L             1          middle of the change
 L, then E             0          middle of the change
 E at every delay      0          0
 L at every delay      0          127
-X at every delay      none       the board is rejected
 ====================  =========  =====================
 
 The set-up keeps the sample that the rising phase marks at delay 0, and it

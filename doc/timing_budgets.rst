@@ -283,7 +283,9 @@ instant of the chosen phase, and its table has two kinds of outcome.
 * The class changes inside the delay range. The edge is then placed on a
   sampling instant of the phase that is not chosen, half a period from
   those of the chosen phase, less the duty-cycle error of the clock
-  (0.25 ns for a 45 to 55% clock, assumed).
+  (0.25 ns for a 45 to 55% clock, assumed). Where the aperture lies at an
+  end of the range, the edge is placed within an aperture of that instant,
+  so ``D`` is at least 5 - 0.25 - 0.568 = 4.182 ns.
 * The class does not change. The rising phase is chosen, and the delay at
   the end of the range away from its sampling instant keeps the edge at
   least the whole delay range ``R`` from it.
@@ -326,8 +328,8 @@ dsp copy, steps 30% long                 4.128     0.75      3.127     3.094
 =======================================  ========  ========  ========  ========
 
 Every margin is positive, so no board rule on the strobe edge is needed.
-Where the class changes, ``D`` is at least 4.75 ns and the margin at least
-3.4 ns. With the rising output alone, as in release 2.0, the worst board
+Where the class changes, ``D`` is at least 4.182 ns and the margin at least
+2.8 ns. With the rising output alone, as in release 2.0, the worst board
 phase put the aperture in the middle of the range, ``D`` was ``R / 2``, and
 the ADC copies had -0.190 ns at grade 8 and -0.223 ns at grade 7 with short
 steps. A capture that chose its phase again at each alignment would not
