@@ -871,13 +871,17 @@ Running state                          ``STATUS`` (``107h``), ``EVENT`` before
                                        ``APPLY_ERRORS``, ``PPS_TAG`` (frame 40),
                                        ``LINK_LATE``, ``BIN_FLIP``, both ADC
                                        clock counts, ``FRAME_COUNT``,
-                                       ``STROBES``
+                                       ``STROBES``, ``STROBE_EDGES`` (every
+                                       copy early, ``15h``), then cleared
 Write and read back                    ``FE_SPI``, ``FE_CTRL``, shadow
                                        ``BIN_TABLE`` entries, the comb weights
                                        and offsets, ``CAPTURE_SELECT``,
                                        ``SNAPSHOT_LENGTH``
 Input delays stepped up, then down     every ``DELAY`` register, with the
-                                       frames compared across the steps
+                                       frames compared across the steps; the
+                                       strobe copies take ``PHASE`` 1 on the
+                                       way up and 0 on the way down, which
+                                       marks the same samples at this timing
 Capture of 24 frames                   ``CAPTURE_POINTER``, ``CAPTURE_WRAPS``,
                                        eight words through the data window
 Host words                             two words written and read through the
@@ -887,7 +891,8 @@ Snapshot of 8 band 1 frames            refusal at length 0 and while writing,
                                        confined and restored, ring restart,
                                        ``SNAPSHOT_POINTER``, ``SNAPSHOT_FRAME``,
                                        16 words through the window
-Counters at the end                    ``EVENT``, ``SAT_COUNT0``,
+Counters at the end                    ``STROBE_EDGES`` set again,
+                                       ``EVENT``, ``SAT_COUNT0``,
                                        ``SAT_COUNT1``, ``STATUS``, ``STROBES``
 =====================================  =========================================
 

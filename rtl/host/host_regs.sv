@@ -127,8 +127,8 @@ module host_regs #(
     // The own registers reach the captures, the front-end pins and the
     // interrupt, so their decode starts from a register of its own. The
     // address compares are registered with it from rb_addr, the addresses up
-    // to STROBE_EDGES as one-hot selects. The bridge waits up to eight cycles for
-    // the acknowledge.
+    // to STROBE_EDGES as one-hot selects. The bridge waits up to eight cycles
+    // for the acknowledge.
     logic        own_wr, own_rd;
     logic [4:0]  delay_index;
     logic [31:0] own_wdata;

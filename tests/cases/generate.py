@@ -357,6 +357,12 @@ CONFINED_BASE = 0x1F0000
 HOST_WORD = 0x180000
 DELAY_FIRST = 0x0020
 DELAY_COUNT = 17
+STROBE_ENTRIES = (7, 15, 16)
+STROBE_PHASE = 1 << 8
+STROBE_EDGES = 0x0014
+# Every strobe copy reaches its IDDRX1F a quarter period before a rising
+# capture edge, so each copy is classed early.
+EARLY_EDGES = 0x15
 STATUS_RUNNING = 0x107
 
 
@@ -441,6 +447,8 @@ def register_case():
     writes.at(sample_at(72))
     writes.read(0x0004, *block_of(72, 16))
     writes.read(0x000C, strobes_before(writes.time))
+    writes.read(STROBE_EDGES, EARLY_EDGES, 0x3F)
+    writes.add(STROBE_EDGES, 0)
 
     # Front-end port
     writes.add(0x0010, 0x0B)
@@ -450,8 +458,9 @@ def register_case():
     writes.read(0x0011, 0xA)
     writes.add(0x0011, 0)
 
-    # Input delays up, within the eye of every pair
-    up = [6 + index % 5 for index in range(DELAY_COUNT)]
+    # Input delays up, within the eye of every pair, with the strobe copies
+    # on the falling phase, which marks the same samples at this strobe timing
+    up = [6 + index % 5 | (STROBE_PHASE if index in STROBE_ENTRIES else 0) for index in range(DELAY_COUNT)]
     for index, value in enumerate(up):
         writes.add(DELAY_FIRST + index, value)
     for index, value in enumerate(up):
@@ -561,6 +570,7 @@ def register_case():
         writes.read(DELAY_FIRST + index, value)
 
     # Counters after the run
+    writes.read(STROBE_EDGES, EARLY_EDGES, 0x3F)
     writes.read(0x0007, 0, 0x3FF)
     writes.read(0x0008, 0)
     writes.read(0x0009, 0)
