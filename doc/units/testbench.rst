@@ -874,13 +874,17 @@ Running state                          ``STATUS`` (``107h``), ``EVENT`` before
                                        ``APPLY_ERRORS``, ``PPS_TAG`` (frame 40),
                                        ``LINK_LATE``, ``BIN_FLIP``, both ADC
                                        clock counts, ``FRAME_COUNT``,
-                                       ``STROBES``
+                                       ``STROBES``, ``STROBE_EDGES`` (every
+                                       copy early, ``15h``), then cleared
 Write and read back                    ``FE_SPI``, ``FE_CTRL``, shadow
                                        ``BIN_TABLE`` entries, the comb weights
                                        and offsets, ``CAPTURE_SELECT``,
                                        ``SNAPSHOT_LENGTH``
 Input delays stepped up, then down     every ``DELAY`` register, with the
-                                       frames compared across the steps
+                                       frames compared across the steps; the
+                                       strobe copies take ``PHASE`` 1 on the
+                                       way up and 0 on the way down, which
+                                       marks the same samples at this timing
 Capture of 24 frames                   ``CAPTURE_POINTER``, ``CAPTURE_WRAPS``,
                                        eight words through the data window
 Host words                             two words written and read through the
@@ -890,7 +894,8 @@ Snapshot of 8 band 1 frames            refusal at length 0 and while writing,
                                        confined and restored, ring restart,
                                        ``SNAPSHOT_POINTER``, ``SNAPSHOT_FRAME``,
                                        16 words through the window
-Counters at the end                    ``EVENT``, ``SAT_COUNT0``,
+Counters at the end                    ``STROBE_EDGES`` set again,
+                                       ``EVENT``, ``SAT_COUNT0``,
                                        ``SAT_COUNT1``, ``STATUS``, ``STROBES``
 =====================================  =========================================
 
@@ -1535,7 +1540,7 @@ coefficient distributor        ``coef_distributor.sv``                          
 SRAM controller and play-out   ``sram_ctrl.sv``, ``comb_playout.sv``,               M13
                                ``capture_ring.sv``, ``snapshot.sv``
 link framer                    ``link_framer.sv``                                   M1, M14
-capture and alignment          ``adc_capture.sv``, ``align_ctrl.sv``,               M2, M15
+capture and alignment          ``adc_capture.sv``, ``align_ctrl.sv``,               M2, M15, M51
                                ``ddr_input.sv``
 host registers                 ``host_regs.sv``, ``comb_regs.sv``                   M4, M16
 clock monitors                 ``clock_monitor.sv``                                 M17
@@ -1552,6 +1557,10 @@ testbench of their own. They are checked together through ``lane_path`` by
 the lane-path testbench, whose output comparison against the model catches
 their rows. The correlator, update engine and distributor are checked by
 the engine testbench, the clock monitors by the capture testbench.
+
+Row M51 was drawn with seed 51 from ``adc_capture.sv`` and ``align_ctrl.sv``,
+which hold the strobe phase logic, and landed on the reset of the band
+capture registers, among them the new edge flags.
 
 Rows M40, M41 and M50 each check one rule and are left out of the table.
 M40 and M41 move the comb-period boundary of the frame flags and the window
@@ -1766,6 +1775,16 @@ lane path ``208898a``  ``lane_bin`` is read only with ``eq_valid``, and
                        ``rq_slot``, ``rq_frame`` and ``rq_invalid`` only with
                        ``rq_valid``
 =====================  =========================================================
+
+The strobe phase adds functions that no earlier version has, so the rows
+compare the rest. The alignment and capture rows hold ``strobe_phase`` at
+its reset value, the rising phase of release 2.0, and leave out the edge
+read-back outputs. Each host row is split in two, because ``STROBE_EDGES``
+(``0014h``) and bit 8 of the strobe ``DELAY`` entries are new. The plain row
+accesses ``0000h`` to ``0013h`` with any data, and the ``_delay`` row
+accesses ``0015h`` to ``003Fh`` with data below ``100h``, so only
+``0014h`` and the ``PHASE`` bit go uncompared. The ``PHASE`` and
+``STROBE_EDGES`` functions are checked by the host and capture unit tests.
 
 Two changes alter the cycle of a bus access on purpose and are not compared
 cycle by cycle: lane-path register reads take four cycles from ``128b900``
