@@ -54,7 +54,8 @@ if verilator --binary --timing -j 0 -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-st
             echo "PASS  strobe_sweep $corner"
         else
             echo "FAIL  strobe_sweep $corner"
-            grep -E "^FAIL|fatal|Error|^boards|^set-ups" "$out/sweep_$corner.log" | head -20
+            grep -E "^boards|^set-ups|^failed checks|fatal|Error" "$out/sweep_$corner.log"
+            grep -E "^FAIL" "$out/sweep_$corner.log" | head -12
             status=1
         fi
     done
