@@ -28,7 +28,7 @@ for scenario in main ppm_a ppm_b; do
         echo "PASS  $scenario"
     else
         echo "FAIL  $scenario"
-        grep -E "FAIL|fatal|Error" "$out/$scenario.log" | head -20
+        grep -E "FAIL|fatal|Error" "$out/$scenario.log" | head -20 || true
         status=1
     fi
 done
@@ -54,13 +54,13 @@ if verilator --binary --timing -j 0 -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-st
             echo "PASS  strobe_sweep $corner"
         else
             echo "FAIL  strobe_sweep $corner"
-            grep -E "^boards|^set-ups|^failed checks|fatal|Error" "$out/sweep_$corner.log"
-            grep -E "^FAIL" "$out/sweep_$corner.log" | head -12
+            grep -E "^boards|^set-ups|^failed checks|fatal|Error" "$out/sweep_$corner.log" || true
+            grep -E "^FAIL" "$out/sweep_$corner.log" | head -12 || true
             status=1
         fi
     done
 else
-    tail -30 "$out/sweep_build.log"
+    tail -30 "$out/sweep_build.log" || true
     echo "FAIL  strobe_sweep build"
     status=1
 fi
