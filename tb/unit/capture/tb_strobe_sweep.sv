@@ -488,6 +488,7 @@ module tb_strobe_sweep;
         int         interval [2];
         int         first_marked [2];
         int         first_interval [2];
+        bit         measured [2] = '{1'b0, 1'b0};
         int         errors_before;
         longint     next;
         string      line;
@@ -571,7 +572,9 @@ module tb_strobe_sweep;
             end
 
             for (int b = 0; b < 2; b++) begin
-                bit expected;
+                int  specified;
+                bit  expected;
+
                 marked[b]   = wrap(longint'(zero_sample[b]) - launched);
                 interval[b] = wrap(zero_cycle - longint'(zero_sample[b]));
                 if (zero_bad[b]) begin
@@ -580,29 +583,32 @@ module tb_strobe_sweep;
                              corner, place, a, b);
                     continue;
                 end
-                if (a == 0) begin
-                    first_marked[b]   = marked[b];
-                    first_interval[b] = interval[b];
-                end else if (marked[b] != first_marked[b] || interval[b] != first_interval[b]) begin
-                    errors++;
-                    $display("FAIL  %s edge %0.3f alignment %0d: band %0d marked %0d delay %0d, at the first %0d and %0d",
-                             corner, place, a, b, marked[b], interval[b], first_marked[b], first_interval[b]);
+
+                // Later alignments against the first release of the band
+                if (measured[b]) begin
+                    if (marked[b] != first_marked[b] || interval[b] != first_interval[b]) begin
+                        errors++;
+                        $display("FAIL  %s edge %0.3f alignment %0d: band %0d marked %0d delay %0d, at the first %0d and %0d",
+                                 corner, place, a, b, marked[b], interval[b], first_marked[b], first_interval[b]);
+                    end
                     continue;
                 end
+                measured[b]       = 1'b1;
+                first_marked[b]   = marked[b];
+                first_interval[b] = interval[b];
 
-                // The dsp copy sets t_s two cycles after the cycle it marks.
-                expected = 1'b1;
+                // First release against the mapping. The dsp copy sets t_s
+                // two cycles after the cycle that it marks.
+                specified = R_SPEC + 2 + expect_marked[2] - expect_marked[b];
+                expected  = 1'b1;
                 if (expect_defined[b] && marked[b] != expect_marked[b]) expected = 1'b0;
                 if (!expect_defined[b] && marked[b] != expect_marked[b] && marked[b] != expect_marked[b] + 1)
                     expected = 1'b0;
-                if (expect_defined[2] && expect_defined[b] &&
-                    interval[b] != R_SPEC + 2 + expect_marked[2] - expect_marked[b])
-                    expected = 1'b0;
-                if (!expected && a == 0) begin
+                if (expect_defined[2] && expect_defined[b] && interval[b] != specified) expected = 1'b0;
+                if (!expected) begin
                     errors++;
                     $display("FAIL  %s edge %0.3f: band %0d marked %0d delay %0d, specified %0d and %0d",
-                             corner, place, b, marked[b], interval[b], expect_marked[b],
-                             R_SPEC + 2 + expect_marked[2] - expect_marked[b]);
+                             corner, place, b, marked[b], interval[b], expect_marked[b], specified);
                 end
             end
         end
