@@ -44,12 +44,12 @@ if verilator --binary --timing -j 0 -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-st
     "$rtl"/capture/*.sv \
     "$root/tb/unit/capture/tb_strobe_sweep.sv" > "$out/sweep_build.log" 2>&1; then
     declare -A sweep
-    for corner in nominal fast; do
+    for corner in nominal short; do
         "$out/sweep/tb_strobe_sweep" +corners=$corner +positions=48 ${SWEEP_ARGS:-} \
             > "$out/sweep_$corner.log" 2>&1 &
         sweep[$corner]=$!
     done
-    for corner in nominal fast; do
+    for corner in nominal short; do
         if wait "${sweep[$corner]}" && grep -q "^PASS  strobe_sweep" "$out/sweep_$corner.log"; then
             echo "PASS  strobe_sweep $corner"
         else

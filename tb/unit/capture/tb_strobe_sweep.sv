@@ -653,7 +653,7 @@ module tb_strobe_sweep;
         // A board takes about 0.45 ms, so four times that per board is a hang.
         fork
             begin
-                #(2.0e6 * real'(positions) * (corners == "both" ? 2.0 : 1.0));
+                #(2.0e6 * real'(positions) * (corners == "all" ? 3.0 : corners == "both" ? 2.0 : 1.0));
                 $fatal(1, "time-out");
             end
         join_none
@@ -664,11 +664,11 @@ module tb_strobe_sweep;
         $display("grade %0d, %0d positions, seed %0d, %s set-up", grade, positions, seed,
                  rising_only ? "rising phase" : "sweep");
         $display("corner  edge     adc0 copy         adc1 copy         dsp copy          marked  delay");
-        for (int k = 0; k < 2; k++) begin
+        for (int k = 0; k < 3; k++) begin
             string corner;
-            corner = k == 0 ? "nominal" : "fast";
-            if (corners != "both" && corners != corner) continue;
-            sweep_board::step = k == 0 ? 0.025 : 0.0175;
+            corner = k == 0 ? "nominal" : k == 1 ? "short" : "long";
+            if (!(corners == corner || corners == "all" || (corners == "both" && k < 2))) continue;
+            sweep_board::step = k == 0 ? 0.025 : k == 1 ? 0.0175 : 0.0325;
             for (int i = 0; i < positions; i++)
                 run_board(corner, 10.0 * real'(i) / real'(positions));
         end
