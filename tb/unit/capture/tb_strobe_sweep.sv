@@ -290,8 +290,8 @@ module tb_strobe_sweep;
             int    enter;
             string runs;
 
-            // Runs of classes, for the count of sweeps that the interface's
-            // table does not cover
+            // Runs of classes, to count the sweeps whose change is not one
+            // run of both
             runs = "";
             for (int n = 0; n < 128; n++)
                 if (n == 0 || classes[c][n] != classes[c][n-1])
@@ -323,10 +323,9 @@ module tb_strobe_sweep;
             end
 
             // The change spans every delay from the first that leaves the
-            // leading class to the last before the trailing class. An edge
-            // in the aperture can be classed early, late or both at each
-            // delay, so the span can hold several changes of class, and an
-            // aperture at one end of the range can end in either class.
+            // leading class to the last before the trailing class. With one
+            // class at both ends, the edge met an aperture without crossing
+            // it, and the change runs to the nearer end of the range.
             phase[c] = 1'b0;
             if (first != last) begin
                 phase[c] = first == EARLY;
@@ -675,7 +674,7 @@ module tb_strobe_sweep;
 
         $display("boards: %0d at risk by the budget, %0d failed, %0d of them not at risk",
                  risky_boards, failed_boards, failed_safe_boards);
-        $display("set-ups rejected %0d, sweeps of a copy outside the interface table %0d", setup_faults, split_changes);
+        $display("set-ups rejected %0d, copy sweeps whose change is not one run of both %0d", setup_faults, split_changes);
         $display("failed checks %0d, samples in the aperture %0d", errors, sweep_board::random_samples);
         if (errors != 0) $fatal(1, "%0d checks failed", errors);
         $display("PASS  strobe_sweep");
