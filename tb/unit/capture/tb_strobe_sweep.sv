@@ -350,6 +350,7 @@ module tb_strobe_sweep;
     longint zero_cycle = 0;
     logic [13:0] zero_sample [2];
     logic [1:0]  zero_bad;
+    logic [13:0] marker_sample [2];
     int     faults        = 0;
     int     checks_failed = 0;
     int     errors        = 0;
@@ -363,13 +364,16 @@ module tb_strobe_sweep;
 
     always @(posedge clk_dsp) cycle = longint'(($realtime - 5.0) / 10.0);
 
-    // Timeline zero and sample order
-    // The marked word of every strobe enters as sample 0 of a frame that is
-    // 0 modulo 256, so the band samples of that cycle give the marked sample
-    // and the delay of each band.
+    // Timeline zero, marked words and sample order
+    // The marked word of every strobe must enter as sample 0 of a frame that
+    // is 0 modulo 256, so the band samples of that cycle give the delay of
+    // each band. The marked sample itself is taken where the FIFO read side
+    // takes a word with its marker.
     always @(negedge clk_dsp) begin
         if (!rst_dsp) begin
             if (check_failed) checks_failed++;
+            for (int b = 0; b < 2; b++)
+                if (rd_en[b] && !rd_empty[b] && rd_marker[b]) marker_sample[b] = rd_sample[b];
             if (tl_aligned && tl_slot == 0 && tl_frame[7:0] == 0) begin
                 zero_cycle  = cycle;
                 zero_sample = '{in_sample[0], in_sample[1]};
@@ -574,12 +578,20 @@ module tb_strobe_sweep;
                 int  specified;
                 bit  expected;
 
-                marked[b]   = wrap(longint'(zero_sample[b]) - launched);
+                // A band that is not released, or that drops out after the
+                // timeline zero, has not taken the marked word at the zero.
+                marked[b]   = wrap(longint'(marker_sample[b]) - launched);
                 interval[b] = wrap(zero_cycle - longint'(zero_sample[b]));
-                if (zero_bad[b]) begin
+                if (zero_bad[b] || in_bad[b]) begin
                     errors++;
                     $display("FAIL  %s edge %0.3f alignment %0d: band %0d not released",
                              corner, place, a, b);
+                    continue;
+                end
+                if (marker_sample[b] != zero_sample[b]) begin
+                    errors++;
+                    $display("FAIL  %s edge %0.3f alignment %0d: band %0d marked %0d, sample %0d at the zero",
+                             corner, place, a, b, marked[b], wrap(longint'(zero_sample[b]) - launched));
                     continue;
                 end
 
