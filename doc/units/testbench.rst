@@ -1894,3 +1894,164 @@ points below are not covered or are weakly covered.
    ``bbf4233^`` still counted it complete and ``framer_17`` differs
    (``late_event`` at cycle 523 of seed 1). That arrival is outside the
    framer's stated timing, so the rows keep their lags.
+
+19. Strobe Sweep
+----------------
+
+19.1 Design
+~~~~~~~~~~~
+
+``tb_strobe_sweep`` (``tb/unit/capture``) checks that the marked sample
+and the pin-to-filterbank delay of each band stay fixed for a board, over
+every phase that the strobe can take to its capture clocks. It drives the
+two ``adc_capture`` units and ``align_ctrl`` with the three strobe copies,
+the ADC data pairs and the host fields ``DELAY`` and ``PHASE`` of each
+copy. The ADC0, ADC1 and dsp clocks run at 10 ns with fixed phases of 1.7,
+4.3 and 5.0 ns. A board is one edge position ``p`` of the ADC0 copy after
+its rising capture edge, with the ADC1 copy at ``p + 10/3`` ns and the dsp
+copy at ``p + 20/3`` ns, each taken modulo the period. ``p`` is placed at
+48 points over the 10 ns period, at each of the two step corners, so each
+copy meets 48 phases per corner.
+
+The sweep has its own ``DELAYF`` and ``IDDRX1F`` models
+(``sweep_primitives.sv``), which take the die figures from the testbench.
+A change of ``D`` inside the aperture of an ``IDDRX1F`` edge gives a bit
+from a seeded generator, so a run repeats exactly for one seed. The
+figures are listed below, from section 4 of the Javelina PFB Interface
+Timing Budgets.
+
+==================================  =================================================
+Figure                              Value in the testbench
+==================================  =================================================
+``DELAYF`` step                     25 ps (nominal) and 17.5 ps (30% short)
+``DELAYF`` at step 0                0.2 ns
+``IDDRX1F`` aperture                0.353 ns setup, 0.215 ns hold (grade 7),
+                                    ``+grade=8`` for 0.305 and 0.197 ns
+Drift, each side                    1.05 ns on the ADC copies, 0.75 ns on the dsp
+                                    copy
+Clock duty cycle                    50%, so the falling edge is 5 ns after the rising
+==================================  =================================================
+
+Each board starts with a reset of every domain. The host then runs the
+set-up of Javelina PFB Interface, section 3.5.2, with alignment off. For
+every delay from 0 to 127 it writes the delay to the three copies, waits
+200 ns (one step takes 40 ns), clears its copy of ``STROBE_EDGES``, sends
+two strobes and reads the classes 1 us later from ``edge_early`` and
+``edge_late``. It takes the phase and the delay of each copy from the
+classes, writes them, waits 6 us and sets ``ALIGN_ENABLE``. The 16
+alignments that follow are listed below. The drift of each copy is set
+before each of them, at one of its limits in 15 and at a random value
+within them in the last, and each copy meets each limit seven times.
+
+=======================  ======  ==================================================
+Event                    Count   Strobe
+=======================  ======  ==================================================
+Power-up                 1       global alignment after the set-up
+ADC relock               1       both ADC domains and FIFO read sides reset, then
+                                 the next strobe on the frame grid
+dsp relock               1       dsp reset, which clears the host fields, the host
+                                 writes them again and sets ``ALIGN_ENABLE``
+Check                    1       strobe on the frame grid, which must pass
+Realignment              12      strobe 1001 cycles off the grid, which repeats the
+                                 global alignment without the host
+=======================  ======  ==================================================
+
+19.2 Checks
+~~~~~~~~~~~
+
+The marked sample ``m`` of each band is read where the FIFO read side
+takes the word with the marker, and is counted from the ADC edge of the
+launch cycle. The marked word must enter the filterbank as sample 0 of a
+frame that is 0 modulo 256, and the delay ``d`` is counted in dsp cycles
+from the rising capture edge of that sample to that cycle. A board passes
+when all of the following hold.
+
+1. At the first release of each band, ``m`` is the sample that the table of
+   Javelina PFB Interface, section 3.5, gives for the chosen phase and
+   delay, and ``d = R + 2 + m_dsp - m`` with ``R = 12``, where ``m_dsp`` is
+   the cycle that the dsp copy marks. Where the edge lies in the aperture of the chosen
+   phase, either neighbour is accepted and ``d`` is not compared.
+2. The chosen setting marks the sample that the rising phase marks at delay
+   0, as section 3.5.2 states, wherever both are defined.
+3. ``m`` and ``d`` of each band are the same at every later alignment.
+4. Both bands are released at the timeline zero of every alignment and
+   still are 400 ns after the strobe, and no band fault, no failed check
+   other than those of the realignments and no gap in the sample order of
+   a released band occur.
+5. The set-up rejects no copy.
+
+A board is *at risk* when the edge at its setting is nearer than the drift
+limit to the aperture of the chosen phase, which is where the budget
+allows a moving mark. The log lists, for each board, the phase, delay and
+that distance for each copy, ``m`` and ``d`` of both bands and the
+verdict.
+
+The testbench built with ``-DRISING_ONLY`` runs on the release 2.0 RTL,
+which has no ``PHASE`` and no edge classes. Its host then puts each delay
+where the edge is farthest from the rising aperture, computed from the
+board figures, and check 2 is left out.
+
+19.3 Running
+~~~~~~~~~~~~
+
+``tb/unit/capture/run.sh`` builds the sweep after the capture scenarios and
+runs the two step corners side by side with 48 positions each. ``RTL_DIR``
+points the build at another RTL tree, ``SWEEP_EXTRA`` adds Verilator
+options and ``SWEEP_ARGS`` plusargs (``+grade``, ``+seed``, ``+positions``).
+Each corner simulates about 23 ms and takes about 31 s.
+
+19.4 Results
+~~~~~~~~~~~~
+
+The runs below used seed 1, 48 positions per corner and the grade-7
+aperture unless stated. The sweep RTL is that of commit ``3a01f3a``, run
+with this testbench merged beside it. Release 2.0 is the RTL of commit
+``2ce52ce``, built with ``-DRISING_ONLY``. The two planted faults were made
+by hand in a copy of ``3a01f3a`` and are not kept. The distance is the
+smallest over all boards and copies from the edge at its setting to the
+aperture of the chosen phase.
+
+==================================================  ========  ===========  ==============  ========
+RTL                                                 Corner    At risk      Boards failed   Distance
+==================================================  ========  ===========  ==============  ========
+``3a01f3a``                                         nominal   0            0 of 48         3.197 ns
+``3a01f3a``                                         short     0            0 of 48         2.364 ns
+``3a01f3a``, grade-8 aperture                       nominal   0            0 of 48         3.178 ns
+``3a01f3a``, grade-8 aperture                       short     0            0 of 48         2.226 ns
+``3a01f3a``                                         long      0            0 of 48         4.239 ns
+``3a01f3a``, seeds 2 and 3                          short     0            0 of 48 each    2.208 ns
+Release 2.0, rising set-up                          nominal   0            0 of 48         1.322 ns
+Release 2.0, rising set-up                          short     4            4 of 48         0.905 ns
+Planted, ADC phase chosen again at every edge       nominal   0            45 of 48
+Planted, ADC phase chosen again at every edge       short     0            45 of 48
+Planted, dsp copy always on ``q_rise``              nominal   0            18 of 48
+Planted, dsp copy always on ``q_rise``              short     0            14 of 48
+==================================================  ========  ===========  ==============  ========
+
+On release 2.0 the four boards that fail are exactly the four at risk, with
+the ADC1 copy 0.905 and 0.957 ns and the ADC0 copy 0.905 and 0.957 ns from
+the rising aperture against 1.05 ns of drift, as the budget of release 2.0
+predicted for short steps. The same four boards failed with seeds 2 and 3.
+The dsp fault fails every board whose dsp copy is set to ``PHASE`` 1. The
+phase fault, which marks as the falling phase does, fails every board but
+three, on which each ADC copy either is set to ``PHASE`` 1 or keeps its edge
+more than the drift from the falling instants.
+
+19.5 Limits
+~~~~~~~~~~~
+
+1. The whole aperture of the timing database gives random bits, which is
+   pessimistic for silicon. Inside it the classes of the set-up sweep are
+   mixed, and 74 to 130 of the 144 copy sweeps of a corner have a change
+   that is not one run of X, which the set-up rule of the interface covers.
+2. The clock duty cycle is 50%, so the 0.25 ns duty-cycle error that the
+   budget charges to the falling instant is not simulated. The delay at
+   step 0 is fixed at 0.2 ns.
+3. Drift moves the strobe edge against its clock. It does not move the ADC
+   data, so the data eye is not part of this test.
+4. The host registers are not in the test. ``STROBE_EDGES``, the ``PHASE``
+   bit of ``DELAY`` and their clearing by a dsp reset are modelled in the
+   testbench, reference loss and return are not simulated, and both ADC
+   domains are relocked together.
+5. The release 2.0 set-up is computed from the board figures, because that
+   RTL has no edge read-back.
