@@ -62,6 +62,6 @@ if verilator --binary --timing -j 0 -O3 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-st
 else
     tail -30 "$out/sweep_build.log" || true
     echo "FAIL  strobe_sweep build"
-    status=1
+    exit 3
 fi
 exit $status
