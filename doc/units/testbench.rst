@@ -1998,7 +1998,9 @@ board figures, and check 2 is left out.
 runs the two step corners side by side with 48 positions each. ``RTL_DIR``
 points the build at another RTL tree, ``SWEEP_EXTRA`` adds Verilator
 options and ``SWEEP_ARGS`` plusargs (``+grade``, ``+seed``, ``+positions``).
-Each corner simulates about 23 ms and takes about 31 s.
+A failed build of the sweep ends the script with exit 3, and a board that
+fails with exit 1. Each corner simulates about 23 ms and takes 31 to 44 s,
+depending on the load of the machine.
 
 19.4 Results
 ~~~~~~~~~~~~
