@@ -1917,14 +1917,15 @@ The sweep has its own ``DELAYF`` and ``IDDRX1F`` models
 (``sweep_primitives.sv``), which take the die figures from the testbench.
 A change of ``D`` inside the aperture of an ``IDDRX1F`` edge gives a bit
 from a seeded generator, so a run repeats exactly for one seed. The
-figures are listed below, from section 4 of the Javelina PFB Interface
-Timing Budgets.
+figures are listed below. The step, the step-0 range, the aperture and the
+drift are those of sections 1.1 and 4 of the Javelina PFB Interface Timing
+Budgets.
 
 ==================================  =================================================
 Figure                              Value in the testbench
 ==================================  =================================================
 ``DELAYF`` step                     25 ps (nominal) and 17.5 ps (30% short)
-``DELAYF`` at step 0                0.2 ns
+``DELAYF`` at step 0                0.2 ns, the middle of 0.1 to 0.3 ns
 ``IDDRX1F`` aperture                0.353 ns setup, 0.215 ns hold (grade 7),
                                     ``+grade=8`` for 0.305 and 0.197 ns
 Drift, each side                    1.05 ns on the ADC copies, 0.75 ns on the dsp
@@ -1969,8 +1970,9 @@ when all of the following hold.
 1. At the first release of each band, ``m`` is the sample that the table of
    Javelina PFB Interface, section 3.5, gives for the chosen phase and
    delay, and ``d = R + 2 + m_dsp - m`` with ``R = 12``, where ``m_dsp`` is
-   the cycle that the dsp copy marks. Where the edge lies in the aperture of the chosen
-   phase, either neighbour is accepted and ``d`` is not compared.
+   the cycle that the dsp copy marks. Where the edge lies in the aperture
+   of the chosen phase, either neighbour is accepted and ``d`` is not
+   compared.
 2. The chosen setting marks the sample that the rising phase marks at delay
    0, as section 3.5.2 states, wherever both are defined.
 3. ``m`` and ``d`` of each band are the same at every later alignment.
