@@ -2008,8 +2008,9 @@ depending on the load of the machine.
 ~~~~~~~~~~~~
 
 The runs below used seed 1, 48 positions per corner and the grade-7
-aperture unless stated. The sweep RTL is that of commit ``3a01f3a``, run
-with this testbench merged beside it. Release 2.0 is the RTL of commit
+aperture unless stated. The RTL with ``PHASE`` is that of commit
+``3a01f3a``, whose capture files are unchanged up to ``53789d3``, with this
+testbench merged beside it. Release 2.0 is the RTL of commit
 ``2ce52ce``, built with ``-DRISING_ONLY``. The two planted faults were made
 by hand in a copy of ``3a01f3a`` and are not kept. The distance is the
 smallest over all boards and copies from the edge at its setting to the
