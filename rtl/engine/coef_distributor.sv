@@ -3,7 +3,7 @@
 // ============================================================================
 
 module coef_distributor #(
-    parameter int L = 24
+    parameter int L = 26
 ) (
     input  logic               clk,
     input  logic               rst,

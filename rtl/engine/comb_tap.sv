@@ -3,7 +3,7 @@
 // ============================================================================
 
 module comb_tap #(
-    parameter int L = 24
+    parameter int L = 26
 ) (
     input  logic               clk_dsp,
     input  logic               rst_dsp,

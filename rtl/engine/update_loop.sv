@@ -3,7 +3,7 @@
 // ============================================================================
 
 module update_loop #(
-    parameter int L     = 24,
+    parameter int L     = 26,
     parameter SINE_FILE = "rtl/gen/sine_table.mem",
     parameter TAP_FILE  = "rtl/gen/tap_table.mem",
     parameter int RESETS = 1

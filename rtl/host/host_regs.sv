@@ -3,7 +3,7 @@
 // ============================================================================
 
 module host_regs #(
-    parameter int LANES   = 24,
+    parameter int LANES   = 26,
     parameter int VERSION = 1,
     parameter int RESETS  = 1
 ) (

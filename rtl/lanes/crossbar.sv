@@ -3,7 +3,7 @@
 // ============================================================================
 
 module crossbar #(
-    parameter int L = 24
+    parameter int L = 26
 ) (
     input  logic               clk,
     input  logic               rst_input,

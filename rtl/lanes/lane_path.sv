@@ -4,7 +4,7 @@
 
 module lane_path #(
     parameter int           BAND = 0,
-    parameter int           L    = 24,
+    parameter int           L    = 26,
     parameter int           RESETS = 1,
     // tap table entry 0 (f = 0, zero phase), tap 3 in the top bits
     parameter logic [143:0] DEFAULT_TAPS = {36'hFAD0C0000, 36'h250600000,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module link_framer #(
-    parameter int LANES   = 24,
+    parameter int LANES   = 26,
     parameter int RELEASE = 512,
     parameter int EPOCH_LAG = 0,
     parameter int RESETS  = 1

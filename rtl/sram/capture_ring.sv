@@ -3,7 +3,7 @@
 // ============================================================================
 
 module capture_ring #(
-    parameter int L = 24
+    parameter int L = 26
 ) (
     input  logic              clk_dsp,
     input  logic              rst_dsp,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sram_subsystem #(
-    parameter int L           = 24,
+    parameter int L           = 26,
     parameter int START_DELAY = 95
 ) (
     input  logic              clk_dsp,
