@@ -537,9 +537,9 @@ becomes sample 0 of frame 0.
 -------------------
 
 A case definition is a JSON object with the keys below. ``pps``, ``faults``,
-``drift``, ``skip``, ``reads``, ``dac``, ``measure``, ``lane_state`` and
-``generator`` may be left out, and the model then takes an empty list, no
-drift or no generator.
+``drift``, ``skip``, ``reads``, ``dac``, ``measure``, ``lane_state``,
+``channels`` and ``generator`` may be left out, and the model then takes an
+empty list, no drift or no generator.
 
 ===============  ====================  ========================================================
 Key              Type                  Content
@@ -571,6 +571,8 @@ Key              Type                  Content
 ``lane_state``   list of integers      samples from which ``LANE_STATE`` of every channel
                                        ``c`` is read at ``sample + 100 c`` and compared with
                                        the model
+``channels``     string                why the case does not drive every channel with samples
+                                       of its own (section 5.3)
 ``generator``    string                command that wrote the definition
 ===============  ====================  ========================================================
 
@@ -617,7 +619,8 @@ Every read checks the status byte of section 2. The data is compared with
 ``expected`` on the bits set in ``mask``, and ``expected`` must be zero
 outside them. A read given as ``[sample, address, expected]`` compares all
 32 bits, and one given as ``[sample, address, null]`` checks the status byte
-only. The model ignores reads, because they do not change the frames, but
+only. One given as ``[sample, address, "error"]`` requires the error bit and
+zero data, as a read of an unlisted address returns (section 3). The model ignores reads, because they do not change the frames, but
 adds the reads of ``lane_state`` to ``reads`` in ``case.json``, each with the
 lane's word of section 3.1 under a full mask. A Farrow bank that the engine
 has not written since reset reads zero there. A read outside the case's
@@ -701,3 +704,11 @@ follows.
 
 ``model.link.compare_frames`` applies the same rules to frames captured from
 a simulation.
+
+A swapped or dropped lane changes a compared word only if its channel
+differs from the others in the compared frames. Each channel is therefore
+taken as its sample in each compared frame, or a mark where its flag hides
+the sample, and every channel of a case must carry a sample other than zero
+and differ from every other channel. A case that cannot meet this gives the
+reason in ``channels``. At ``L = 26`` its lanes 24 and 25 of each band must
+still meet it.

@@ -113,13 +113,21 @@ def convert(case, loop=None, loop_path=None):
         sample, address, data = (integer(v, "writes[%d]" % index) for v in write)
         add(sample, "write %04x %08x" % (address & 0xFFFF, data & 0xFFFFFFFF))
 
-    # A read without an expected value checks the status byte only
+    # A read without an expected value checks the status byte only, and one
+    # that expects "error" checks for the error status and zero data
     for index, read in enumerate(case.get("reads", [])):
         where = "reads[%d]" % index
         if len(read) not in (3, 4):
             raise CaseError("%s is not [sample, address, expected] or [sample, address, expected, mask]" % where)
         sample = integer(read[0], where)
         address = integer(read[1], where)
+        if read[2] == "error":
+            if len(read) != 3:
+                raise CaseError("%s: a mask with an expected error" % where)
+            if not 0 <= sample < samples:
+                raise CaseError("%s: sample %d lies outside the case" % (where, sample))
+            add(sample, "read_error %04x" % (address & 0xFFFF))
+            continue
         if read[2] is None:
             if len(read) == 4 and read[3] not in (0, None):
                 raise CaseError("%s: a mask without an expected value" % where)

@@ -160,6 +160,7 @@ module tb_top;
     localparam int HOST_WRITE  = 0;
     localparam int HOST_READ   = 1;
     localparam int HOST_STATUS = 2;
+    localparam int HOST_ERROR  = 3;
     int          host_kind    [$];
     int          host_sample  [$];
     logic [15:0] host_address [$];
@@ -361,6 +362,14 @@ module tb_top;
                     host_address.push_back(address[15:0]);
                     host_data.push_back(data);
                     host_mask.push_back(mask);
+                end else if (keyword == "read_error") begin
+                    code = $fscanf(fd, " %h\n", address);
+                    if (code != 1) stop_run($sformatf("%s line %0d: read_error address", path, line));
+                    host_kind.push_back(HOST_ERROR);
+                    host_sample.push_back(sample);
+                    host_address.push_back(address[15:0]);
+                    host_data.push_back('0);
+                    host_mask.push_back('0);
                 end else if (keyword == "reset_end") begin
                     code = $fscanf(fd, " %h\n", address);
                     if (code != 1) stop_run($sformatf("%s line %0d: reset_end address", path, line));
@@ -649,6 +658,23 @@ module tb_top;
             fail($sformatf("host read %04h: data %08h, expected %08h under mask %08h", address, value, data, mask));
     endtask
 
+    // An unlisted address reads zero with the error bit set
+    task automatic host_error_check(input logic [15:0] address);
+        logic [31:0] value;
+        logic [7:0]  status;
+
+        host_transfer(1'b1, address, '0, value, status);
+        host_reads++;
+        if ($isunknown(status) || status[7:4] != 4'b1010)
+            fail($sformatf("host read %04h: status byte %02h lacks the 1010b mark", address, status));
+        else if (!status[1])
+            fail($sformatf("host read %04h: status %02h, no error for an unlisted address", address, status));
+        else if (status[2])
+            fail($sformatf("host read %04h: status %02h reports a failed write", address, status));
+        else if (value !== 32'h0)
+            fail($sformatf("host read %04h: data %08h with the error status, expected zero", address, value));
+    endtask
+
     task automatic run_host();
         logic [31:0] unused;
         logic [7:0]  status;
@@ -664,6 +690,7 @@ module tb_top;
                 HOST_WRITE:  host_transfer(1'b0, host_address[i], host_data[i], unused, status);
                 HOST_READ:   host_read_check(host_address[i], host_data[i], host_mask[i], 1'b0);
                 HOST_STATUS: host_read_check(host_address[i], '0, '0, 1'b1);
+                HOST_ERROR:  host_error_check(host_address[i]);
             endcase
             host_made++;
         end

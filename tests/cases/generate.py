@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import numpy as np
+
 FRAME = 32
 STROBE_PERIOD = 256 * FRAME
 WRITE_SPACING = 64
@@ -46,6 +48,10 @@ class Writes:
             self.reads.append([self.time, address, expected & mask, mask])
         self.time += READ_SPACING
 
+    def read_error(self, address):
+        self.reads.append([self.time, address, "error"])
+        self.time += READ_SPACING
+
     def at(self, time):
         self.time = max(self.time, time)
 
@@ -77,12 +83,12 @@ def distinct_tables(lanes):
     return [(t, 1) for t in range(lanes)], [((lanes + t) % 32, 1) for t in range(lanes)]
 
 
-def setup(lanes, period_log=13, control=0, before_align=None, tables=standard_tables):
+def setup(lanes, period_log=13, control=0, before_align=None, tables=None):
     writes = Writes()
     writes.add(0x0002, control & ~1)
     if period_log != 13:
         writes.add(0x0005, period_log)
-    band0, band1 = tables(lanes)
+    band0, band1 = (tables or distinct_tables)(lanes)
     table(writes, 0, band0)
     table(writes, 1, band1)
     for band, values in enumerate(standard_shifts(lanes, 0)):
@@ -103,6 +109,8 @@ def tones(seed):
             {"kind": "tone", "bin": 17.0, "amplitude": 900.0, "phase": 0.2},
             {"kind": "tone", "bin": 22.8, "amplitude": 1200.0, "phase": 0.5},
             {"kind": "tone", "bin": 30.0, "amplitude": 600.0, "phase": 0.9},
+            {"kind": "tone", "bin": 2.3, "amplitude": 1200.0, "phase": 0.4},
+            {"kind": "tone", "bin": 9.6, "amplitude": 1200.0, "phase": 0.8},
             {"kind": "noise", "rms": 250.0},
         ],
         "adc1": [
@@ -110,6 +118,8 @@ def tones(seed):
             {"kind": "tone", "bin": 25.0, "amplitude": 2400.0, "phase": 0.6},
             {"kind": "tone", "bin": 28.4, "amplitude": 1100.0, "phase": 0.1},
             {"kind": "tone", "bin": 31.0, "amplitude": 1500.0, "phase": 0.4},
+            {"kind": "tone", "bin": 6.2, "amplitude": 1200.0, "phase": 0.2},
+            {"kind": "tone", "bin": 13.7, "amplitude": 1200.0, "phase": 0.7},
             {"kind": "noise", "rms": 250.0},
         ],
     }
@@ -148,13 +158,21 @@ def wire_frame(sample):
 
 
 def smoke_case():
-    return case("smoke", LANES, 399, setup(LANES, tables=distinct_tables))
+    return case("smoke", LANES, 399, setup(LANES))
+
+
+def smoke24_case():
+    item = case("smoke24", FORMER_LANES, 399, setup(FORMER_LANES, tables=standard_tables))
+    item["channels"] = ("48 channels only, because the case runs the 24-lane build, which has no lanes 24 and 25. "
+                        "It keeps the tables of release 1.2, in which band 1 repeats bin 31 and disables its "
+                        "last lane.")
+    return item
 
 
 def all_cases():
     cases = []
     cases.append(smoke_case())
-    cases.append(case("smoke24", FORMER_LANES, 399, setup(FORMER_LANES)))
+    cases.append(smoke24_case())
     cases.append(case("drift", LANES, 399, setup(LANES), seed=3,
                       drift={"adc0_ns": 2.5, "adc1_ns": 1.5, "period_samples": 6000}))
 
@@ -167,14 +185,15 @@ def all_cases():
                       faults=[{"kind": "ref_los", "start": los_start, "length": 500}]))
 
     # flip at frame 200 with a new shadow table written around frame 100
+    # Band 0 moves up seven bins and disables lane 5, band 1 runs its bins in
+    # reverse, so every lane changes its bin at the flip.
     lanes = LANES
     writes = setup(lanes)
     writes.at(ALIGN + FRAME * 100)
-    band0, band1 = standard_tables(lanes)
+    band0, band1 = distinct_tables(lanes)
     band0 = [((b + 7) % 32, e) for b, e in band0]
     band0[5] = (band0[5][0], 0)
-    band1[lanes - 1] = (band1[lanes - 1][0], 1)
-    band1[2] = (9, 1)
+    band1 = band1[::-1]
     table(writes, 0, band0)
     table(writes, 1, band1)
     writes.at(ALIGN + FRAME * 200 - 200)
@@ -342,14 +361,15 @@ def realign_case():
 # ----------------------------------------------------------------------------
 # Register case
 # ----------------------------------------------------------------------------
-# Band 0 carries tones on even bin centres, so the channels of even bins hold
-# one value in every frame once the filters have settled. Band 1 repeats every
-# 32 samples, so every snapshot frame holds the same samples. Both make the
-# captured words independent of the frame at which a capture starts.
-REGISTER_TONES = {
-    "adc0": [(2.0, 3000.0, 0.1), (6.0, 1200.0, 0.3), (12.0, 550.0, 0.6), (20.0, 1500.0, 0.8)],
-    "adc1": [(1.5, 1500.0, 0.4), (9.5, 1200.0, 0.7), (25.5, 1000.0, 0.5)],
-}
+# Band 0 carries a tone on the centre of every bin that holds a lane, so each
+# of its channels holds one value in every frame once the filters have
+# settled. Band 1 repeats every 32 samples, so every snapshot frame holds the
+# same samples, and its tones therefore sit on bin edges, which turns each
+# channel by a quarter cycle per frame. Bin 31 of band 1 has no edge tone
+# within reach and holds zero, so channel L + 5 is the band 1 channel that a
+# capture can hold. Both make the captured words independent of the frame at
+# which a capture starts. Each tone is sized to the requantizer shift of its
+# lanes, so that no two channels carry the same samples.
 CAPTURE_FRAMES = 24
 SNAPSHOT_FRAMES = 8
 RING_BASE = 0x020000
@@ -361,8 +381,14 @@ STATUS_RUNNING = 0x107
 
 
 def capture_channels(lanes):
-    """Eight channels, with the last channel and band 0 lane 24 among them."""
-    return [12, 2, 6, 2 * lanes - 1, 20, 0, 33, 24]
+    """Eight selects: band 0 lanes 24 and 25, the held band 1 channel, and two values that name no channel."""
+    return [2 * lanes, 2, 6, 25, 20, 63, lanes + 5, 24]
+
+
+def unlisted_lane_states(lanes):
+    first = 0x0300 + 2 * lanes
+    return sorted({first, first + 1, 0x0300 + lanes + 31, 0x0300 + lanes + 32, 0x0340, 0x0340 + lanes,
+                   0x0380, 0x03C0, 0x03FE, 0x03FF})
 
 
 def sign_extend(value, bits):
@@ -370,9 +396,23 @@ def sign_extend(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def register_stimulus():
-    return {adc: [{"kind": "tone", "bin": b, "amplitude": a, "phase": p} for b, a, p in items]
-            for adc, items in REGISTER_TONES.items()}
+def register_stimulus(lanes):
+    band0, band1 = distinct_tables(lanes)
+    shift0, shift1 = standard_shifts(lanes, 0)
+    bin_shift0 = {entry[0]: shift0[slot] for slot, entry in enumerate(band0)}
+    bin_shift1 = {entry[0]: shift1[slot] for slot, entry in enumerate(band1)}
+    tones = {"adc0": [], "adc1": []}
+    for k in sorted(bin_shift0):
+        amplitude = min(1000.0, 100.0 * 2 ** (bin_shift0[k] - 4))
+        tones["adc0"].append({"kind": "tone", "bin": float(k), "amplitude": amplitude,
+                              "phase": round(0.037 * k * k % 1.0, 3)})
+    for k in range(0, 32, 2):
+        shifts = [bin_shift1[b] for b in (k - 1, k) if b in bin_shift1]
+        if shifts:
+            amplitude = min(900.0, 80.0 * 2 ** (sum(shifts) / len(shifts) - 4))
+            tones["adc1"].append({"kind": "tone", "bin": k - 0.5, "amplitude": amplitude,
+                                  "phase": round(0.053 * k * k % 1.0, 3)})
+    return tones
 
 
 def block_of(value, size):
@@ -415,7 +455,7 @@ def register_case():
     from model import chip
 
     lanes = LANES
-    last_frame = 799
+    last_frame = 899
     writes = setup(lanes, before_align=lambda early: static_registers(early, lanes))
     strobe_list = strobes(ALIGN + FRAME * (last_frame + 1) + 2048)
 
@@ -450,6 +490,14 @@ def register_case():
     writes.read(0x0011, 0xA)
     writes.add(0x0011, 0)
 
+    # LANE_STATE past the last channel reads zero with the error bit. The
+    # addresses include the band 1 slots 26 to 31 and the wraps of a 5, 6 and
+    # 7-bit channel decode.
+    last_state = 0x0300 + 2 * lanes - 1
+    for address in unlisted_lane_states(lanes):
+        writes.read_error(address)
+    writes.read(last_state, 0x01000000)
+
     # Input delays up, within the eye of every pair
     up = [6 + index % 5 for index in range(DELAY_COUNT)]
     for index, value in enumerate(up):
@@ -474,6 +522,11 @@ def register_case():
         for entry, value in enumerate(values):
             writes.read(base + entry, value, (1 << comb_bits[base]) - 1)
     writes.read(0x1010, None)
+
+    # Selects that name no channel are held and read back
+    for value in range(2 * lanes, 64):
+        writes.add(0x0410 + value % 8, value)
+        writes.read(0x0410 + value % 8, value, 0x3F)
 
     # Eight-channel capture with the comb stopped
     selects = capture_channels(lanes)
@@ -553,7 +606,12 @@ def register_case():
     writes.read(0x0405, 64, 0x7F)
     writes.read(0x0404, 0)
 
-    # Input delays down again
+    # Input delays down again, after any strobe that would meet the writes to
+    # the strobe copies (timing rule 9)
+    span = WRITE_SPACING * DELAY_COUNT + 776
+    for strobe in strobe_list:
+        if writes.time <= strobe < writes.time + span:
+            writes.at(strobe + FRAME)
     down = [2 + index % 3 for index in range(DELAY_COUNT)]
     for index, value in enumerate(down):
         writes.add(DELAY_FIRST + index, value)
@@ -570,7 +628,10 @@ def register_case():
         raise ValueError("register case: host schedule runs past the compared frames")
 
     item = case("registers", lanes, last_frame, writes, seed=9, pps=[frame_time(40)])
-    item["stimulus"] = register_stimulus()
+    item["stimulus"] = register_stimulus(lanes)
+    item["channels"] = ("51 distinct channels. Channel %d (band 1 lane 5) holds zero, because the capture needs "
+                        "a band 1 channel that holds one value in every frame, and band 1 must repeat every 32 "
+                        "samples for the snapshot, which leaves only a bin without signal." % (lanes + 5))
 
     # Captured words from the model, which holds one value per channel in
     # the settled frames
@@ -581,19 +642,27 @@ def register_case():
     settled = slice(100, None)
     values = []
     for channel in selects:
+        if channel >= 2 * lanes:
+            values.append(None)
+            continue
         sample_i = result.sample_i[settled, channel]
         sample_q = result.sample_q[settled, channel]
         if (sample_i != sample_i[0]).any() or (sample_q != sample_q[0]).any():
             raise ValueError("register case: channel %d changes from frame to frame" % channel)
         invalid = bool(result.invalid[100, channel])
         values.append((((int(sample_i[0]) & 0xFF) << 8) | (int(sample_q[0]) & 0xFF), invalid))
+    # The half-word and the flag of a select that names no channel are not
+    # defined, so they are left out of the compare.
     reads = item["reads"]
     for word in range(ring_words):
         k = word % 4
         low, high = values[2 * k], values[2 * k + 1]
-        mask = (0x0000FFFF if not low[1] else 0) | (0xFFFF0000 if not high[1] else 0)
-        reads[ring_start + 2 * word][2:] = [(k << 2) | (high[1] << 1) | low[1], 0xF]
-        reads[ring_start + 2 * word + 1][2:] = [((high[0] << 16) | low[0]) & mask, mask]
+        flags = 0xC | (0x1 if low else 0) | (0x2 if high else 0)
+        mask = (0x0000FFFF if low and not low[1] else 0) | (0xFFFF0000 if high and not high[1] else 0)
+        flag_bits = (k << 2) | ((high[1] << 1) if high else 0) | (low[1] if low else 0)
+        halves = ((high[0] << 16) if high else 0) | (low[0] if low else 0)
+        reads[ring_start + 2 * word][2:] = [flag_bits, flags]
+        reads[ring_start + 2 * word + 1][2:] = [halves & mask, mask]
 
     # Snapshot words from the band 1 samples of any frame
     for word in range(snapshot_words):
@@ -748,8 +817,54 @@ def release_cases():
     return [snapshot_full_case()]
 
 
+# ----------------------------------------------------------------------------
+# Channel check
+# ----------------------------------------------------------------------------
+# A lane that is swapped with another or dropped must change a compared
+# frame. Each channel is reduced to its sample in the compared frames, or a
+# mark where its flag hides the sample, and every channel must differ from
+# every other one and carry a sample other than zero. A case that cannot
+# meet this says why in its "channels" entry, and at 26 lanes its last two
+# lanes of each band must still meet it.
+def channel_faults(item, result, focus=None):
+    compare = item["compare"]
+    first, last = compare["first_frame"], compare["last_frame"]
+    kept = np.ones(last - first + 1, dtype=bool)
+    for low, high in compare.get("skip", []):
+        kept[max(low - first, 0):max(high - first + 1, 0)] = False
+    shown = slice(0, last - first + 1)
+    samples = ((result.sample_i[shown] & 0xFF) << 8) | (result.sample_q[shown] & 0xFF)
+    code = np.where(result.invalid[shown], -1, samples)[kept]
+    channels = 2 * item["L"]
+    focus = range(channels) if focus is None else focus
+    faults = ["channel %d carries no sample other than zero" % c for c in focus if not (code[:, c] > 0).any()]
+    for a in range(channels):
+        for b in range(a + 1, channels):
+            if (a in focus or b in focus) and np.array_equal(code[:, a], code[:, b]):
+                faults.append("channels %d and %d carry the same samples" % (a, b))
+    return faults
+
+
+def check_channels(item):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
+    from model import cases as vectors
+    from model import chip
+
+    lanes = item["L"]
+    focus = None
+    if "channels" in item:
+        if lanes != LANES:
+            return
+        focus = [lanes - 2, lanes - 1, 2 * lanes - 2, 2 * lanes - 1]
+    faults = channel_faults(item, chip.run(item, vectors.stimulus(item)), focus)
+    if faults:
+        raise ValueError("%s: %s" % (item["name"], "; ".join(faults[:6])))
+
+
 if __name__ == "__main__":
     listed = [(HERE, item) for item in all_cases()]
+    for _, item in listed:
+        check_channels(item)
     listed += [(os.path.join(HERE, "release"), item) for item in release_cases()]
     for folder, item in listed:
         path = os.path.join(folder, item["name"] + ".json")

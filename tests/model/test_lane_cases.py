@@ -3,10 +3,12 @@
 # ============================================================================
 
 import glob
+import importlib.util
 import json
 import os
 
 import numpy as np
+import pytest
 
 from model import cases as vectors
 from model import chip
@@ -75,3 +77,28 @@ def test_smoke_channels_all_differ():
         for other in range(channel):
             assert np.any(samples[:, channel] != samples[:, other]), \
                 "channels %d and %d carry the same samples" % (other, channel)
+
+
+def generator():
+    path = os.path.join(ROOT, "tests", "cases", "generate.py")
+    spec = importlib.util.spec_from_file_location("case_generator", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+# A case that leaves channels alike says why in "channels", and at 26 lanes
+# its last two lanes of each band must still differ from every channel.
+@pytest.mark.parametrize("path", sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.json"))),
+                         ids=lambda path: os.path.basename(path)[:-5])
+def test_case_channels_differ(path):
+    with open(path) as handle:
+        case = json.load(handle)
+    lanes = case["L"]
+    focus = None
+    if "channels" in case:
+        if lanes != LANES:
+            return
+        focus = [lanes - 2, lanes - 1, 2 * lanes - 2, 2 * lanes - 1]
+    faults = generator().channel_faults(case, chip.run(case, vectors.stimulus(case)), focus)
+    assert not faults, "%s: %s" % (case["name"], "; ".join(faults[:6]))

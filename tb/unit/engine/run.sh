@@ -91,7 +91,7 @@ scenarios="plain stop reset_mid_update test_flip_in_open_window test_flip_at_tar
     test_comb_reset_mid_write test_dsp_reset_mid_window test_realign_with_apply_taken test_late_apply
     band_bad"
 for scenario in $scenarios; do
-    python3 "$here/loop_vectors.py" "$out/loop_$scenario" 24 8 7 "$scenario" \
+    python3 "$here/loop_vectors.py" "$out/loop_$scenario" 26 8 7 "$scenario" \
         || { echo "FAIL  loop vectors $scenario"; exit 1; }
 done
 
@@ -101,7 +101,6 @@ done
 build units tb_engine_units
 build tap24 tb_comb_tap -GL=24
 build tap26 tb_comb_tap -GL=26
-build loop tb_update_loop -GL=24
 
 # The planted faults and the bad input test the testbench, not the design.
 if [ "$design_only" = 0 ]; then
@@ -121,7 +120,7 @@ if [ "$design_only" = 0 ]; then
         echo "FAIL  plant (record_load not found in coef_distributor.sv)"; exit 1
     fi
     engine=($(ls rtl/engine/*.sv | grep -v '/coef_distributor\.sv$') "$out/plant/coef_distributor.sv")
-    build loop_plant tb_update_loop -GL=24
+    build loop_plant tb_update_loop -GL=26
 
     # Planted fault: the following epoch is not advanced by a SYNC_DONE entry
     sed "0,/epoch_following <= status_word\[7:0\] + 8'd1;/s//epoch_following <= status_word[7:0];/" \
@@ -130,7 +129,7 @@ if [ "$design_only" = 0 ]; then
         echo "FAIL  plant (epoch_following not found in update_engine.sv)"; exit 1
     fi
     engine=($(ls rtl/engine/*.sv | grep -v '/update_engine\.sv$') "$out/plant/update_engine.sv")
-    build loop_plant_epoch tb_update_loop -GL=24
+    build loop_plant_epoch tb_update_loop -GL=26
     engine=(rtl/engine/*.sv)
 fi
 
@@ -149,9 +148,9 @@ check tap_L26 "$out/tap26/tb" +dir="$out/tap26" +comb_half=6.25 +skew=7
 check tap_L24_stall "$out/tap24/tb" +dir="$out/tap24" +stall=64
 check tap_L26_stall "$out/tap26/tb" +dir="$out/tap26" +skew=7 +stall=50
 for scenario in $scenarios; do
-    check "$scenario" "$out/loop/tb" +dir="$out/loop_$scenario" +scenario="$scenario"
+    check "$scenario" "$out/loop26/tb" +dir="$out/loop_$scenario" +scenario="$scenario"
 done
-check loop_plain_80mhz "$out/loop/tb" +dir="$out/loop_plain" +scenario=plain +comb_half=6.25
+check loop_plain_80mhz "$out/loop26/tb" +dir="$out/loop_plain" +scenario=plain +comb_half=6.25
 
 # Window 2 at P = 8 with 26 lanes: the status FIFO is released a number of
 # comb cycles after the correlator took the window's end marker, which puts

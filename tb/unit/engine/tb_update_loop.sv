@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tb_update_loop #(
-    parameter int L = 24
+    parameter int L = 26
 );
 
     string directory;

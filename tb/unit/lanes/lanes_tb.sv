@@ -4,7 +4,7 @@
 
 module lanes_tb #(
     parameter int BAND = 0,
-    parameter int L    = 24
+    parameter int L    = 26
 );
 
     logic clk = 1'b0;

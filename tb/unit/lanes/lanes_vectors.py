@@ -733,7 +733,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mode", choices=["generate", "check"])
     parser.add_argument("--band", type=int, default=0)
-    parser.add_argument("--lanes", type=int, default=24)
+    parser.add_argument("--lanes", type=int, default=26)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     parser.add_argument("--broken", action="store_true", help="use a wrong Farrow gain rounding")

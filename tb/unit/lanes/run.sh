@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh   lane path unit test, both bands, 24 and 26 lanes
+# run.sh   lane path unit test, both bands at 26 lanes
 # ============================================================================
 set -euo pipefail
 
@@ -12,7 +12,7 @@ rtl="$(ls rtl/lanes/*.sv) rtl/lib/mult18.sv"
 vectors=tb/unit/lanes/lanes_vectors.py
 
 # Build and run
-for config in "0 24 1" "1 26 2"; do
+for config in "0 26 1" "1 26 2"; do
     read -r band lanes seed <<< "$config"
     dir=$out/b${band}_l${lanes}
     mkdir -p "$dir"
@@ -26,7 +26,7 @@ for config in "0 24 1" "1 26 2"; do
 done
 
 # The check must reject a reference with a wrong rounding.
-if python3 $vectors check --band 0 --lanes 24 --seed 1 --out "$out/b0_l24" --broken > "$out/broken.txt"; then
+if python3 $vectors check --band 0 --lanes 26 --seed 1 --out "$out/b0_l26" --broken > "$out/broken.txt"; then
     cat "$out/broken.txt"
     echo "lanes: check passed against a broken reference"
     exit 1
