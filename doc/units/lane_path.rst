@@ -241,10 +241,11 @@ cycles, and slot 31 leaves 75 cycles after it.
 -----------------------
 
 The figures below are for ``BAND = 0``, ``L = 24`` and were produced by
-``tb/unit/lanes/synth.sh``, which runs ``synth_ecp5`` on each stage as its
-own top and on the whole unit, then places and routes the unit out of
-context with the static placer and a 133 MHz target. The breakdown by stage
-is listed below.
+``tb/unit/lanes/synth.sh`` while 24 was the default of ``L``. The default
+is now 26, so a new run of the script builds 26 lanes. The script runs
+``synth_ecp5`` on each stage as its own top and on the whole unit, then
+places and routes the unit out of context with the static placer and a
+133 MHz target. The breakdown by stage is listed below.
 
 =============  ======  =====  ====  ======  ======
 Stage          LUT4    CCU2C  EBR   MULT    FF
@@ -294,7 +295,7 @@ history read (seed 3).
 ---------------
 
 ``tb/unit/lanes/run.sh`` builds the testbench with Verilator for
-``BAND = 0, L = 24`` and ``BAND = 1, L = 26``. ``lanes_vectors.py`` writes a
+``BAND = 0`` and ``BAND = 1``, both at ``L = 26``. ``lanes_vectors.py`` writes a
 cycle-by-cycle stimulus, and computes the expected Farrow, equalizer and
 requantizer streams with the functions of ``model/lanes.py``, driven frame by
 frame with the table, banks and masks that the stimulus sets. Every slot of

@@ -510,7 +510,8 @@ Comb cycles to ``F`` at 80 MHz           1638          52429
 
 The end marker reaches the comb domain about two frames after the window
 end (equalizer and tap pipelines and the pointer synchronizers). In the
-loop testbench at ``P = 8`` with 16 lanes per subset, the last ``WRITE`` of
+loop testbench at ``P = 8`` with 16 lanes per subset (``L = 24``, the lane
+count of the loop tests at the time), the last ``WRITE`` of
 a window reaches the coefficient port 1083 dsp cycles after the window end
 with a 90 MHz comb clock and 1216 cycles with 80 MHz, against 2048 dsp
 cycles to ``F``, so the margin is 965 and 832 dsp cycles. At ``P = 13`` the
@@ -704,6 +705,11 @@ copy in a single cycle, because the FIFO's head seldom holds a word that
 matches either record at a window start, so the check of the record load is
 thin and a formal proof of it has not been made.
 
+Every loop test runs both bands at ``L = 26``. The vectors disable about
+one lane in ten at random, but never lanes 24 and 25 of a band, so the
+lanes added by the growth are trained in every test except the ``_alone``
+variants. The tests are listed below.
+
 ======================================  ===================================================
 Test                                    Content
 ======================================  ===================================================
@@ -731,7 +737,7 @@ Test                                    Content
 ``reset_mid_update``                    comb reset ten frames after a window end
 ``test_*``                              the nine directed cases of the update protocol
                                         document, section 10
-``fifo_full``                           ``L = 26``, ``P = 10``, six windows: distributor
+``fifo_full``                           ``P = 10``, six windows: distributor
                                         held off the coefficient FIFO for 160 frames from
                                         the end of window 1, engine held off the status
                                         FIFO for 120 frames around the end of window 3
@@ -742,7 +748,7 @@ Test                                    Content
 ``status_full_target``                  status FIFO held for 100 frames around F of
                                         window 2, with ten flips and a lane of window 2
                                         flipped five frames before F
-``edge_after_end``, ``edge_late_end``,  ``L = 26``, ``P = 8``: the last lane of window 2's
+``edge_after_end``, ``edge_late_end``,  ``P = 8``: the last lane of window 2's
 ``edge_before_end``                     subset flipped one frame after the window end
                                         (``after``, ``late``) or one frame before it
                                         (``before``), with the status FIFO held and

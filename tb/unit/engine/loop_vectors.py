@@ -127,9 +127,11 @@ def main(argv):
         raise SystemExit("unknown scenario %s" % scenario)
     spec = table[scenario]
 
-    # lane samples: a delayed tone set per lane plus noise, and a few disabled lanes
+    # lane samples: a delayed tone set per lane plus noise, and a few disabled
+    # lanes, never the last two of a band
     bins = rng.integers(0, 32, size=channels)
     enabled = rng.random(channels) > 0.1
+    enabled[[lanes - 2, lanes - 1, channels - 2, channels - 1]] = True
     enabled[spec.get("enable", [])] = True
     if "alone" in spec:
         enabled[[c for c in range(channels) if c % 3 == spec["alone"] % 3 and c not in spec["enable"]]] = False
