@@ -342,29 +342,52 @@ last frame before the loss, so it includes the pin-to-link delay.
 5.6 Lanes
 ~~~~~~~~~
 
-Every case but ``smoke24`` runs at ``L = 26``, the lane count of the product.
-The ``smoke`` case enables every lane of both bands, each on a bin of its
-own (band 0 bins 0 to 25, band 1 bins 26 to 31 and 0 to 19), so each of the
-52 channels carries samples of its own and a lane that is swapped, dropped
-or repeated changes a compared word. The other cases use the standard
-tables, in which band 1 repeats bins and its last lane is disabled.
-``smoke24`` is the smoke case of release 1.2 at ``L = 24`` and keeps that
-parameter value simulated.
+Every case but ``smoke24`` runs at ``L = 26``, the lane count of the product,
+and enables every lane of both bands, each on a bin of its own (band 0 bins
+0 to 25, band 1 bins 26 to 31 and 0 to 19). The second table of
+``bin_flip`` moves every lane to another bin and disables band 0 lane 5.
+``tests/cases/generate.py`` runs the model on every case it
+writes and fails unless each channel carries a sample other than zero in the
+compared frames and differs from every other channel there (interface,
+section 5.3), and ``tests/model/test_lane_cases.py`` checks every case of
+``tests/cases`` the same way. The stimulus of the signal-path cases has a
+tone near each bin whose lane has a requantizer shift of 10, because noise
+alone rounds to zero there over the few valid frames of ``ref_los``. Two
+cases give a reason in ``channels``, listed below.
 
-Two faults were planted in copies of the RTL and run with ``tb/top/run.sh
-build/cases/smoke --rtl DIR``. The results are listed below.
+=============  ===============================================================
+Case           Reason
+=============  ===============================================================
+``smoke24``    runs the 24-lane build, which has no lanes 24 and 25, with the
+               tables of release 1.2 (band 1 repeats bin 31 and disables its
+               last lane)
+``registers``  channel 31 holds zero, because the capture needs a band 1
+               channel that holds one value in every frame and band 1 repeats
+               every 32 samples for the snapshot (section 10)
+=============  ===============================================================
 
-==============================================  ==================================
-Fault                                           Result
-==============================================  ==================================
-lanes 24 and 25 swapped in the crossbar read    ``smoke`` failed, 31 passed and
-ring (``crossbar.sv``, table entries 24 and 25  369 failed, words 15 and 28 from
-exchanged at the load)                          frame 31
-band 0 lane 25 written as zero by the framer    ``smoke`` failed, 250 passed and
-(``link_framer.sv``, slot 25 of the pair word)  150 failed, word 15
-the same swap, ``smoke24``                      passed, because slots 24 and 25
-                                                carry no lane at ``L = 24``
-==============================================  ==================================
+``tools/lane_faults.sh`` plants two faults in copies of the RTL, both in
+``link_framer.sv`` so that they move exactly the named lanes, and runs every
+case at ``L = 26`` on each copy (``JOBS`` runs at a time, three unless set).
+A case catches a fault only if it fails and its log shows the fault's frame
+word differing, word 28 for band 1 lanes 24 and 25 and word 15 for band 0
+lanes 24 and 25, so a build failure or a time-out is never a catch. The
+script fails on any miss. It was seen to fail once, with the expected word
+of the swap set to 15, on which ``smoke`` was reported as a miss. The
+results on commit ``2246a30`` are listed below.
+
+==========================================  ==================================
+Fault                                       Result
+==========================================  ==================================
+band 1 lanes 24 and 25 swapped, samples     caught by 15 of 15 cases, word 28
+and flags                                   differs in 50 (``ref_los``) to
+                                            7986 (``comb_dac``) frames
+band 0 lane 25 written as zero, flag kept   caught by 15 of 15 cases, word 15
+                                            differs in 18 (``ref_los``) to
+                                            3045 (``comb_dac``) frames
+``smoke24`` (``L = 24``)                    not run, the script reads the
+                                            reason from the case
+==========================================  ==================================
 
 6. Four-State Run
 -----------------
@@ -853,10 +876,15 @@ The ``L = 24`` netlist runs the smoke case only.
 
 The ``registers`` case reads back every register block through the QSPI
 host while the link frames are compared as in every other case. Its band 0
-carries tones on even bin centres and its band 1 repeats every 32 samples,
-without noise, so the channels of even band 0 bins and every snapshot frame
-hold the same values in each frame. The comb stays stopped throughout. The
-steps are listed below in case order.
+carries a tone on the centre of every bin that holds a lane and its band 1
+repeats every 32 samples, without noise, so every band 0 channel and every
+snapshot frame hold the same values in each frame. A 32-sample period puts
+every band 1 tone on a bin edge, which turns the channels beside it by a
+quarter cycle per frame, so bin 31 of band 1 (lane 5, channel 31) is left
+without signal and is the band 1 channel that the capture holds. Each tone
+is sized to the requantizer shift of its lanes, so the other 51 channels
+differ. The comb stays stopped throughout. The steps are listed below in
+case order.
 
 =====================================  =========================================
 Step                                   Checked
@@ -872,14 +900,20 @@ Running state                          ``STATUS`` (``107h``), ``EVENT`` before
                                        ``LINK_LATE``, ``BIN_FLIP``, both ADC
                                        clock counts, ``FRAME_COUNT``,
                                        ``STROBES``
+Unlisted addresses                     ten ``LANE_STATE`` addresses from
+                                       ``0334h`` to ``03FFh``, each with the
+                                       error bit and zero data, then
+                                       ``LANE_STATE`` of channel 51
 Write and read back                    ``FE_SPI``, ``FE_CTRL``, shadow
                                        ``BIN_TABLE`` entries, the comb weights
-                                       and offsets, ``CAPTURE_SELECT``,
-                                       ``SNAPSHOT_LENGTH``
+                                       and offsets, ``CAPTURE_SELECT`` with
+                                       every value from 52 to 63 and the
+                                       capture selects, ``SNAPSHOT_LENGTH``
 Input delays stepped up, then down     every ``DELAY`` register, with the
                                        frames compared across the steps
 Capture of 24 frames                   ``CAPTURE_POINTER``, ``CAPTURE_WRAPS``,
-                                       eight words through the data window
+                                       eight words through the data window,
+                                       with selects 52 and 63 among the eight
 Host words                             two words written and read through the
                                        window, ``HOST_ADDRESS`` after each pass
 Snapshot of 8 band 1 frames            refusal at length 0 and while writing,
@@ -896,9 +930,23 @@ the case counts them from the alignment strobe. ``LANE_STATE`` of an untrained
 lane shows the bank contents (zero after reset), not the default coefficients
 that the lane uses.
 
+The unlisted ``LANE_STATE`` addresses are the first two past the last
+channel, band 1 slots 31 and 32, the wraps of a 6-bit and a 7-bit channel
+decode (``0340h``, ``035Ah``, ``0380h``), ``03C0h`` and the last two
+addresses of the block. Each is read as ``[sample, address, "error"]``
+(interface, section 5.1). The RTL meets both rules. On a copy of
+``lane_path.sv`` whose ``LANE_STATE`` decode spans 32 slots instead of
+``L``, the case failed at ``0334h``, ``0335h`` and ``0339h`` with ``no
+error for an unlisted address``.
+
 The words read through the data window are checked against the bit-exact
 model. A capture word holds the settled values of two selected channels
-and their invalid flags, and the sample of an invalid channel is masked. A
+and their invalid flags, and the sample of an invalid channel is masked.
+The capture selects are band 0 lanes 24 and 25, channels 2, 6 and 20,
+channel 31, and the values 52 and 63, which name no channel. The half-word
+of a select of 52 to 63 is not defined (interface, section 3.3), so it is
+masked together with its invalid flag, and the other half-word, the
+place bits and the ring pointer are checked as usual. A
 snapshot word holds two band 1 samples, sign-extended to 18 bits, taken from
 any frame because band 1 repeats every frame. The two host words are read
 back whole.
