@@ -374,7 +374,7 @@ word differing, word 28 for band 1 lanes 24 and 25 and word 15 for band 0
 lanes 24 and 25, so a build failure or a time-out is never a catch. The
 script fails on any miss. It was seen to fail once, with the expected word
 of the swap set to 15, on which ``smoke`` was reported as a miss. The
-results on commit ``2246a30`` are listed below.
+results with the cases and RTL of commit ``2246a30`` are listed below.
 
 ==========================================  ==================================
 Fault                                       Result
