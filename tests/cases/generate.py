@@ -491,8 +491,8 @@ def register_case():
     writes.add(0x0011, 0)
 
     # LANE_STATE past the last channel reads zero with the error bit. The
-    # addresses include the band 1 slots 26 to 31 and the wraps of a 5, 6 and
-    # 7-bit channel decode.
+    # addresses include band 1 slots 26, 27, 31 and 32 and the wraps of a 5,
+    # 6 and 7-bit channel decode.
     last_state = 0x0300 + 2 * lanes - 1
     for address in unlisted_lane_states(lanes):
         writes.read_error(address)
