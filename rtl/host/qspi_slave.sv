@@ -9,7 +9,8 @@ module qspi_slave (
     input  logic        qspi_sck,
     input  logic        qspi_cs_n,
     input  logic [3:0]  qspi_io_in,
-    output logic [3:0]  qspi_io_out,
+    (* syn_useioff *)
+    output logic [3:0]  qspi_io_out = '0,
     output logic        qspi_io_oe  = 1'b0,
 
     output logic        req_dsp,
@@ -56,14 +57,24 @@ module qspi_slave (
     logic [27:0] shift_in  = '0;
     logic [7:0]  command   = '0;
     logic [15:0] address   = '0;
-    logic [39:0] shift_out = '0;
+    logic [35:0] shift_out = '0;
     logic [7:0]  command_now;
     logic [15:0] address_now;
-    logic [31:0] data_now;
+    logic [27:0] data_high;
+    logic [39:0] answer_word;
+    logic [3:0]  read_nibble;
 
-    assign command_now = {shift_in[3:0], qspi_io_in};
-    assign address_now = {shift_in[11:0], qspi_io_in};
-    assign data_now    = {shift_in[27:0], qspi_io_in};
+    // Each nibble is taken by a register in the I/O cell, so the pin to
+    // register delay does not depend on placement. Every decode below reads
+    // a nibble one edge after its pin edge.
+    (* syn_useioff *)
+    logic [3:0]  pin_nibble = '0;
+
+    always_ff @(posedge qspi_sck) pin_nibble <= qspi_io_in;
+
+    assign command_now = {shift_in[3:0], pin_nibble};
+    assign address_now = {shift_in[11:0], pin_nibble};
+    assign data_high   = {shift_in[23:0], pin_nibble};
 
     always_ff @(posedge qspi_sck or posedge transaction_reset) begin
         if (transaction_reset) begin
@@ -73,9 +84,9 @@ module qspi_slave (
             address  <= '0;
         end else begin
             if (count != '1) count <= count + 1'b1;
-            shift_in <= {shift_in[23:0], qspi_io_in};
-            if (count == 6'd1) command <= command_now;
-            if (count == 6'd5) address <= address_now;
+            shift_in <= {shift_in[23:0], pin_nibble};
+            if (count == 6'd2) command <= command_now;
+            if (count == 6'd6) address <= address_now;
         end
     end
 
@@ -104,6 +115,7 @@ module qspi_slave (
     logic        answered;
     logic        answer_error;
     logic [31:0] answer;
+    logic [27:0] wdata_high;
 
     cdc_sync u_done_dsp_sync (
         .clk (qspi_sck),
@@ -131,6 +143,8 @@ module qspi_slave (
     assign req_dsp  = read_toggle_dsp  ^ write_toggle_dsp;
     assign req_comb = read_toggle_comb ^ write_toggle_comb;
     assign req_sram = read_toggle_sram ^ write_toggle_sram;
+
+    assign req_wdata = {wdata_high, pin_nibble};
 
     // 0400h to 04FFh belong to the sram domain
     assign target_comb  = req_addr[15:12] == 4'h1;
@@ -163,7 +177,7 @@ module qspi_slave (
             write_toggle_sram <= 1'b0;
             req_write        <= 1'b0;
             req_addr         <= '0;
-            req_wdata        <= '0;
+            wdata_high       <= '0;
             read_toggle_dsp  <= 1'b0;
             read_toggle_comb <= 1'b0;
             read_toggle_sram <= 1'b0;
@@ -188,7 +202,7 @@ module qspi_slave (
                 end
             end
 
-            if (count == 6'd5 && command == READ) begin
+            if (count == 6'd6 && command == READ) begin
                 req_write <= 1'b0;
                 req_addr  <= address_now;
                 if (read_to_comb)      read_toggle_comb <= ~read_toggle_comb;
@@ -196,13 +210,16 @@ module qspi_slave (
                 else                   read_toggle_dsp  <= ~read_toggle_dsp;
             end
 
-            // The write leaves on its last data edge. Address and data are
-            // registered on the same edge and stay put until the next
-            // transaction, well after the target has taken them.
+            // The write leaves on its last data edge, which is also the edge
+            // at which the I/O register takes the last nibble. No further
+            // edge comes before CS_N rises, so that register drives the low
+            // nibble of the write data itself. It holds until the first edge
+            // of the next transaction, at least 210 ns later, and the target
+            // takes the data within 160 ns.
             if (count == 6'd13 && command == WRITE) begin
                 req_write   <= 1'b1;
                 req_addr    <= address;
-                req_wdata   <= data_now;
+                wdata_high  <= data_high;
                 if (write_to_comb)      write_toggle_comb <= ~write_toggle_comb;
                 else if (write_to_sram) write_toggle_sram <= ~write_toggle_sram;
                 else                    write_toggle_dsp  <= ~write_toggle_dsp;
@@ -218,22 +235,36 @@ module qspi_slave (
     // ========================================================================
     // Each nibble leaves on the rising edge before the one at which the host
     // samples it, because the clock tree and pad delays take more than half
-    // an SCK period. The top of the shift register drives the pins, so the
-    // first nibble leaves at the edge that takes the answer. The host's hold
-    // rests on the shortest SCK to pad delay.
+    // an SCK period. The pin register sits in the I/O cell and takes the top
+    // nibble of the answer at the edge that takes the answer. The host's
+    // hold rests on the shortest SCK to pad delay.
+    assign answer_word = {(answered && !answer_error) ? answer : 32'd0,
+                          4'b1010, 1'b0, write_failed,
+                          !(answered && !answer_error), answered && !answer_error};
+
     always_ff @(posedge qspi_sck or posedge transaction_reset) begin
         if (transaction_reset) begin
             shift_out <= '0;
         end else if (count == 6'd21 && command == READ) begin
-            shift_out <= {(answered && !answer_error) ? answer : 32'd0,
-                          4'b1010, 1'b0, write_failed,
-                          !(answered && !answer_error), answered && !answer_error};
+            shift_out <= answer_word[35:0];
         end else if (count >= 6'd22) begin
-            shift_out <= {shift_out[35:0], 4'b0000};
+            shift_out <= {shift_out[31:0], 4'b0000};
         end
     end
 
-    assign qspi_io_out = shift_out[39:36];
+    // The I/O cell gives its input and output registers one clock enable
+    // and one reset, and the input register must keep the last write nibble
+    // after CS_N rises. The pin register therefore has neither. It takes
+    // zeros at every edge ahead of the answer, so the pins carry 0h when the
+    // enable turns on, as they did from the reset.
+    always_comb begin
+        if (count == 6'd21 && command == READ) read_nibble = answer_word[39:36];
+        else if (count >= 6'd22)               read_nibble = shift_out[35:32];
+        else                                   read_nibble = '0;
+    end
+
+    // read data pins
+    always_ff @(posedge qspi_sck) qspi_io_out <= read_nibble;
 
     // The enable turns on half a cycle ahead of the first nibble, so that
     // nibble does not wait for the slower enable path, and turns off on the

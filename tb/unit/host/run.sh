@@ -67,9 +67,10 @@ sed 's/            error       <= 1.b1;/            error       <= 1'"'"'b0;/' \
     "$root/rtl/host/host_bridge.sv" > planted/bridge_accepts_in_reset.sv
 sed 's/if (count == 6.d21 \&\& command == READ)/if (count == 6'"'"'d9 \&\& command == READ)/' \
     "$root/rtl/host/qspi_slave.sv" > planted/qspi_short_turnaround.sv
-sed 's/    assign qspi_io_out = shift_out\[39:36\];/    always_ff @(negedge qspi_sck) qspi_io_out <= shift_out[39:36];/' \
+sed 's/    always_ff @(posedge qspi_sck) qspi_io_out <= read_nibble;/    always_ff @(negedge qspi_sck) qspi_io_out <= read_nibble;/' \
     "$root/rtl/host/qspi_slave.sv" > planted/qspi_launch_on_falling.sv
-sed 's/    assign qspi_io_out = shift_out\[39:36\];/    always_ff @(posedge qspi_sck) qspi_io_out <= shift_out[39:36];/' \
+sed -e 's/    logic \[3:0\]  read_nibble;/    logic [3:0]  read_nibble, read_late; always_ff @(posedge qspi_sck) read_late <= read_nibble;/' \
+    -e 's/qspi_io_out <= read_nibble;/qspi_io_out <= read_late;/' \
     "$root/rtl/host/qspi_slave.sv" > planted/qspi_launch_late.sv
 sed 's/count >= 6.d21 \&\& count <= 6.d31/count >= 6'"'"'d20 \&\& count <= 6'"'"'d31/' \
     "$root/rtl/host/qspi_slave.sv" > planted/qspi_enable_early.sv
