@@ -37,7 +37,8 @@ python3 tools/setup_paths.py "$out/javelina.sdf" flow/javelina.lpf --netlist "$n
 python3 tools/timing_summary.py --lpf flow/javelina.lpf --setup "$out/setup.txt" \
     "$out/nextpnr.log" "$out/report.json" flow/crossings.tsv > "$out/summary.txt" || status=1
 python3 tools/hold_check.py "$out/javelina.sdf" > "$out/hold.txt" || status=1
-cat "$out/summary.txt" "$out/hold.txt"
+python3 tools/pin_paths.py "$out/javelina.sdf" flow/javelina.lpf --io-register '^qspi_io' > "$out/pins.txt" || status=1
+cat "$out/summary.txt" "$out/hold.txt" "$out/pins.txt"
 grep -E "^== |^ +[0-9]+ +-" "$out/setup.txt" | head -40 || true
 
 # Bitstream, also for a run that misses timing, so that packing is checked
