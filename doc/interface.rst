@@ -127,25 +127,32 @@ or the host port is reset. It drives ``0h`` until the first nibble arrives.
 The times at the FPGA pins are listed below, counted from the edge of
 ``qspi_sck`` at its pin. They hold at every SCK frequency up to 50 MHz and
 are derived in section 8.2 of the interface timing budgets from the cell
-delays of the Trellis database and an assumed clock tree and routing.
+delays of the Trellis database, an assumed clock tree and the routing
+limits that the flow checks after every route.
 
-=========  ===============================================  =========  =========
-Symbol     Parameter                                        Grade 8    Grade 7
-=========  ===============================================  =========  =========
-``t_V``    rising edge to the nibble launched there valid,  9.558 ns   10.248 ns
-           max
-``t_HO``   rising edge to the first change of ``qspi_io``,  5.569 ns   5.938 ns
-           min
-``t_EN``   falling edge after edge 21 to ``qspi_io``        9.907 ns   10.598 ns
-           driven, max
-=========  ===============================================  =========  =========
+=============  ===============================================  =========  =========
+Symbol         Parameter                                        Grade 8    Grade 7
+=============  ===============================================  =========  =========
+``t_V``        rising edge to the nibble launched there valid,  7.281 ns   7.997 ns
+               max
+``t_HO``       rising edge to the first change of ``qspi_io``,  5.858 ns   6.268 ns
+               min
+``t_EN``       falling edge after edge 21 to ``qspi_io``        11.907 ns  12.598 ns
+               driven, max
+``t_EN_min``   falling edge after edge 21 to ``qspi_io``        5.363 ns   5.693 ns
+               driven, min
+``t_DIS``      falling edge after edge 32 to ``qspi_io``        11.907 ns  12.598 ns
+               released, max
+=============  ===============================================  =========  =========
 
-With the board and host figures assumed in the budget (0.2 to 0.8 ns of
-trace each way, 2.0 ns of setup and 1.0 ns of hold at the host), a host
-that samples on the rising edge at 50 MHz has 6.8 ns of setup and 5.0 ns
-of hold (6.2 and 5.3 ns in the grade-7 image). The host may delay its
-sample point by up to 4.9 ns, but a host that samples on the falling edge,
-half a cycle late, fails.
+The host must release ``qspi_io`` before ``t_EN_min`` and may drive it
+again only after ``qspi_cs_n`` has risen and ``t_CSW`` has passed. With the
+board and host figures assumed in the budget (0.2 to 0.8 ns of trace each
+way, 2.0 ns of setup and 1.0 ns of hold at the host), a host that samples
+on the rising edge at 50 MHz has 9.1 ns of setup and 5.3 ns of hold (8.4
+and 5.7 ns in the grade-7 image). The host may delay its sample point by up
+to 5.2 ns, but a host that samples on the falling edge, half a cycle late,
+fails.
 
 3. Register Map
 ===============

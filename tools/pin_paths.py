@@ -199,7 +199,20 @@ def main():
     parser.add_argument("--ports", default=r"^qspi_", help="regular expression of the ports listed")
     parser.add_argument("--io-register", default="",
                         help="regular expression of ports whose data registers must sit in the I/O cell")
+    parser.add_argument("--limit", action="append", default=[], metavar="PORTS:PATH:NS",
+                        help="largest routed delay allowed on a path (in, out, enable, clock) of the ports")
     args = parser.parse_args()
+
+    limits = []
+    for text in args.limit:
+        pattern, _, rest = text.rpartition(":")
+        pattern, _, path = pattern.rpartition(":")
+        try:
+            limits.append((re.compile(pattern), path, float(rest)))
+        except (re.error, ValueError):
+            raise SystemExit(f"pin_paths: FAIL unparsed limit {text!r}")
+        if not pattern or path not in ("in", "out", "enable", "clock"):
+            raise SystemExit(f"pin_paths: FAIL unparsed limit {text!r}")
 
     ports = [port for port in load_ports(args.lpf) if re.search(args.ports, port)]
     if not ports:
@@ -253,6 +266,13 @@ def main():
     for port, direction, count, kinds, least, largest, worst, launch in rows:
         print(f"{port:20s} {direction:7s} {count:4d}  {kinds:22s} {least:7.3f} {largest:8.3f} "
               f"{launch or '':>6s}  {worst[-90:]}")
+    for pattern, path, limit in limits:
+        matched = [row for row in rows if pattern.search(row[0]) and row[1] == path]
+        if not matched:
+            failures.append(f"limit {pattern.pattern}:{path} matches no pin path")
+        for port, direction, _, _, _, largest, _, _ in matched:
+            if largest > limit:
+                failures.append(f"{port} {direction}: {largest:.3f} ns exceeds the limit of {limit:.3f} ns")
     for failure in failures:
         print(f"pin_paths: FAIL {failure}")
     if failures:

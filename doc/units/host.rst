@@ -40,18 +40,24 @@ listed below.
 Phase          Edges     Action
 =============  ========  =====================================================
 Command        1, 2      ``02h`` write, ``0Bh`` read, others ignored
-Address        3 to 6    read request issued at edge 6
+Address        3 to 6    read request issued at edge 7
 Write data     7 to 14   write request issued on the last data edge
 Turnaround     7 to 22   answer taken at edge 22
 Read data      23 to 30  launched on the rising edge before each
 Status         31, 32    launched on the rising edge before each
 =============  ========  =====================================================
 
-The top nibble of the read shift register drives ``qspi_io_out``, so the
-first data nibble leaves at edge 22 with the answer. The shift register and
-the output enable are cleared by the transaction reset, so the pins carry
-``0h`` from the enable at the falling edge after edge 21 until edge 22. The
-enable falls at the falling edge after edge 32 or when CS_N rises.
+Each ``qspi_io`` pin is served by registers in its I/O cell: an input
+register (``pin_nibble``) and the read data register (``qspi_io_out``), both
+on the rising edge. Every nibble therefore reaches the decode one edge after
+its pin edge, which moves the read request from edge 6 to edge 7. The read
+data register takes the top nibble of the answer at edge 22, so the first
+data nibble leaves with the answer, and the rest of the answer shifts
+through a fabric register behind it. The output enable stays in the fabric
+on the falling edge (section 2.3). The read data register takes ``0h`` at
+every edge before edge 22, so the pins carry ``0h`` from the enable at the
+falling edge after edge 21 until edge 22. The enable falls at the falling
+edge after edge 32 or when CS_N rises.
 
 The host timing figures are listed below. ``t_CSS`` is new with this unit,
 and the others come from the interface document.
@@ -85,6 +91,31 @@ was one then sees a request with the held registers at zero, a read of
 over long before the first request of the next transaction arrives, which
 comes at least 100 ns after CS_N falls.
 
+2.3 Pin registers
+~~~~~~~~~~~~~~~~~
+
+The registers of the I/O cells are written as plain flip-flops with the
+``syn_useioff`` attribute, which nextpnr-ecp5 packs into the I/O cell
+(``SIOLOGIC`` on the top banks) in its ``IREG_OREG`` mode. The rules that
+follow from the cell are listed below.
+
+====================================  ==========================================================
+Rule                                  Consequence
+====================================  ==========================================================
+Input register D from the pad only    every decode reads ``pin_nibble``, one edge later
+One reset and one clock enable        neither register has a reset or an enable, and the read
+per I/O cell                          data register takes ``0h`` instead of holding
+One output clock polarity for the     the output enable, a falling-edge register, stays in the
+data and tristate registers           fabric with its inverter in front of the pad
+``DDR`` tristate cells                ``TSHX2DQA`` needs a DQS group, which the top banks lack
+====================================  ==========================================================
+
+nextpnr-ecp5 0.11 does not report a falling-edge tristate register that
+shares an I/O cell with a rising-edge data register. It sets the cell's
+output clock to the rising edge and writes a configuration without an error,
+so the enable would move half a cycle late. ``tools/pin_paths.py`` runs after
+every route and fails if a ``qspi_io`` data register is not in its I/O cell.
+
 3. Crossings
 ------------
 
@@ -94,7 +125,7 @@ comes at least 100 ns after CS_N falls.
 The request toggle passes a three-stage synchronizer in the target domain,
 so a domain reset of the target can never produce a request. The done toggle
 passes a two-stage synchronizer on SCK. The worst-case read latency, from
-edge 6 to the answer being visible on SCK, is derived below for the comb
+edge 7 to the answer being visible on SCK, is derived below for the comb
 domain at 90 MHz (11.1 ns).
 
 =========================================  ============  =========
@@ -108,20 +139,27 @@ Done synchronizer before edge 22           2 SCK         40.0 ns
 Total                                                    195.5 ns
 =========================================  ============  =========
 
-The turnaround gives 16 SCK cycles (320 ns) from edge 6 to edge 22, so the
-margin is 124.5 ns. At the comb floor of 80 MHz the total is 215 ns. In the
-dsp domain (10 ns) the total is 180 ns. The testbench measures the slowest
-answer at 7 SCK cycles for the dsp domain, with a unit answering in four
-cycles, and at 7 for the comb domain.
+The turnaround gives 15 SCK cycles (300 ns) from edge 7 to edge 22, so the
+margin is 104.5 ns. At the comb floor of 80 MHz the total is 215 ns. In the
+dsp domain (10 ns) the total is 180 ns. The testbench counts the answer time
+from edge 6 and measures the slowest answer at 8 SCK cycles for the dsp
+domain, with a unit answering in four cycles, and at 8 for the comb domain,
+so 7 cycles after the request.
 
 3.2 Writes
 ~~~~~~~~~~
 
 A write is issued on its last data edge (edge 14), where its address and
-data are registered together with the request toggle. They stay put until
-the next transaction, long after the target has taken them, and the write
-needs no further SCK edge. The write lands within 160 ns of that edge, which
-is less than ``t_CSW``. A read that follows a write to the same register
+the first seven data nibbles are registered together with the request
+toggle. The last nibble is taken at the same edge by the input register of
+the I/O cell, and ``req_wdata[3:0]`` is that register itself, because no
+further SCK edge comes before CS_N rises. The input register has no reset,
+since its I/O cell shares one reset with the read data register and it must
+keep the nibble after CS_N rises. It holds until the first SCK edge of the
+next transaction, at least ``t_CSW`` plus ``t_CSS`` (210 ns) after the
+write edge, and the address and the rest of the data stay put until the
+next write. The write lands within 160 ns of its edge, so the target has
+taken the data before the low nibble can change. A read that follows a write to the same register
 therefore returns the new value.
 
 The outcome of a write is checked at edge 4 of the next transaction. It has

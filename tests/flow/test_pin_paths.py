@@ -96,3 +96,19 @@ def test_unmatched_ports_fail():
     result = run(SDF, "--ports", "^sram_")
     assert result.returncode == 1
     assert "no constrained port matches" in result.stderr
+
+
+def test_limits():
+    # the enable of qspi_io[0] takes 3.561 ns, that of qspi_io[1] 2.561 ns
+    assert run(SDF, "--limit", r"qspi_io:enable:3.6").returncode == 0
+    result = run(SDF, "--limit", r"qspi_io:enable:3.0")
+    assert result.returncode == 1
+    assert "FAIL qspi_io[0] enable: 3.561 ns exceeds the limit of 3.000 ns" in result.stdout
+    assert "qspi_io[1] enable:" not in result.stdout
+
+
+def test_limit_without_path_fails():
+    result = run(SDF, "--limit", r"qspi_sck:in:1.0")
+    assert result.returncode == 1
+    assert "limit qspi_sck:in matches no pin path" in result.stdout
+    assert run(SDF, "--limit", r"qspi_io:sideways:1.0").returncode == 1
