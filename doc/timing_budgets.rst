@@ -21,8 +21,9 @@ or clock-to-output constraint, so the routed timing report checks the
 registers behind the pins but never the pins themselves. Where a pin is
 served by an I/O register the path is fixed by the silicon. Where it is
 served by a fabric register, the routing between pin and register is an
-assumed figure. The report gives that routing without a limit, and
-section 8.3 compares it for the QSPI port in four runs.
+assumed figure. For the QSPI port ``tools/pin_paths.py`` reads every such
+path from the routed SDF and holds it to the limits of section 8, and
+section 8.3 gives its figures.
 
 1.1 Sources of figures
 ----------------------
@@ -47,6 +48,8 @@ LVCMOS33 output buffer                         1.819-2.193    1.903-2.433    Tre
 LVCMOS33 output enable to pad                  2.113-2.542    2.158-2.783    Trellis
 ``IDDRX1F`` setup, hold                        0.305, 0.197   0.353, 0.215   Trellis
 ``ODDRX1F`` clock to output                    0.739-0.743    0.861-0.865    Trellis
+I/O cell ``IREG`` setup, hold                  0.317, 0.258   0.378, 0.285   Trellis
+I/O cell ``OREG`` clock to output              1.018          1.109          Trellis
 Fabric register clock to output                0.329-0.395    0.379-0.460    Trellis
 Fabric register setup (``DI``, ``M``, ``CE``)  0              0              Trellis
 Fabric register hold, reset recovery           0.232, 0.287   0.268, 0.356   Trellis
@@ -86,8 +89,8 @@ SRAM address and controls          ``ODDRX1F`` with equal inputs       ``clk_sra
 ``sram_dq`` in                     ``IDDRX1F``, rising output only     ``clk_sram``     none
 ``sram_adv_n``                     none, tied low                      \-               \-
 ``qspi_sck``                       none, drives the primary clock      \-               \-
-``qspi_io`` in                     fabric, rising edge                 ``qspi_sck``     none
-``qspi_io`` out                    fabric, rising edge                 ``qspi_sck``     none
+``qspi_io`` in                     I/O cell ``IREG``, rising edge      ``qspi_sck``     none
+``qspi_io`` out                    I/O cell ``OREG``, rising edge      ``qspi_sck``     none
 ``qspi_io`` output enable          fabric, falling edge                ``qspi_sck``     none
 ``qspi_cs_n``                      asynchronous reset, two flops       ``clk_dsp``      none
 ``host_irq``                       fabric                              ``clk_dsp``      none
@@ -192,9 +195,11 @@ SRAM read (setup)                               2.989     2.494     5
 SRAM write (hold)                               1.522     1.366     5
 DAC                                             0.450     0.450     6
 Link                                            0.175     0.175     7
-QSPI, host to FPGA (setup)                      4.351     4.501     8
-QSPI read, FPGA to host (setup)                 6.842     6.152     8
-QSPI read, FPGA to host (hold)                  4.969     5.338     8
+QSPI, host to FPGA (setup)                      6.984     7.073     8
+QSPI, host to FPGA (hold)                       6.643     6.266     8
+QSPI, ``qspi_cs_n`` recovery                    4.064     4.145     8
+QSPI read, FPGA to host (setup)                 9.119     8.403     8
+QSPI read, FPGA to host (hold)                  5.258     5.668     8
 Front-end SPI, per host write                   457       457       9
 PPS, ``REF_LOS``, ``REF_10M``                   rules     rules     10
 ==============================================  ========  ========  =======
@@ -420,14 +425,16 @@ Margin each side                            0.175
 
 The host port runs in mode 0 at up to 50 MHz. ``qspi_sck`` enters PCLKT0_0
 and drives the primary clock tree of the host domain. The host drives
-command, address and write data on the falling edge, and fabric registers
-take them on the rising edge. Fabric registers on the rising edge drive the
-read data, one cycle ahead of the edge at which the host samples them, and
-a fabric register on the falling edge drives the output enable of
-``qspi_io``. ``qspi_cs_n`` is an asynchronous reset of the transaction
-registers. The figures specific to
-the port are listed below. Times are counted from a rising SCK edge at the
-host, with a period of 20 ns.
+command, address and write data on the falling edge, and the input register
+in the I/O cell of each ``qspi_io`` pin takes them on the rising edge. The
+output register in the same I/O cell drives each read nibble on the rising
+edge, one cycle ahead of the edge at which the host samples it. A fabric
+register on the falling edge drives the output enable through an inverter
+into the tristate input of the pad, because the I/O cell has one output
+clock polarity for its data and tristate registers (Host Port, section
+2.3). ``qspi_cs_n`` is an asynchronous reset of the transaction registers.
+The figures specific to the port are listed below. Times are counted from a
+rising SCK edge at the host, with a period of 20 ns.
 
 =================================================  ========  ========
 Figure                                             Value     Source
@@ -436,6 +443,31 @@ Board trace, each way                              0.2-0.8   assumed
 Host output delay after its falling edge           0.5-4.0   assumed
 Host input setup, hold                             2.0, 1.0  assumed
 =================================================  ========  ========
+
+The pad of each ``qspi_io`` pin reaches its I/O cell registers on fixed
+wires, which nextpnr times at 0.050 ns into the input register and 0.100 ns
+from the output register. These paths are the same in every placement. The
+enable and ``qspi_cs_n`` paths pass fabric routing, and the budget takes
+the limits below for them. ``tools/pin_paths.py`` reads every QSPI pin path
+from the routed SDF after each route (``flow/pnr.sh``) and fails the run if
+a path is missing, if a ``qspi_io`` data register is not in its I/O cell or
+if a path exceeds its limit. The limits are given in ns and include the
+inverter in front of the tristate input and the reset gate of ``qspi_cs_n``.
+
+=================================================  ========
+Path                                               Limit
+=================================================  ========
+``qspi_io`` pad to input register                  0.050
+``qspi_io`` output register to pad                 0.100
+Enable register to the tristate input of the pad   5.000
+``qspi_cs_n`` pad to its first registers           7.000
+=================================================  ========
+
+nextpnr-ecp5 0.11 writes placeholder timing for the I/O cell registers
+(0.5 ns from clock to ``INFF``, 0.1 ns setup on ``TXDATA0`` and ``TSDATA0``,
+no clock-to-output arc to the pad and no check on the pad input). The
+register figures below are therefore the Trellis entries of the ``IREG``
+and ``OREG`` modes (section 1.1).
 
 8.1 Host to FPGA
 ----------------
@@ -446,67 +478,87 @@ grade-8 figures in each formula.
 ==========================================================================  ========  ========
 Step                                                                        Grade 8   Grade 7
 ==========================================================================  ========  ========
-Data at the register, latest, 10 + 4.0 + 0.8 + 0.970 + 3.0                  18.770    18.855
+Data at the register, latest, 10 + 4.0 + 0.8 + 0.970 + 0.050                15.820    15.905
 SCK at the register, earliest, 20 + 0.2 + 0.921 + 2.0                       23.121    23.356
-Setup margin, 23.121 - 18.770 (fabric setup 0)                              4.351     4.501
-Next data at the register, earliest, 30 + 0.5 + 0.2 + 0.921 + 0.5           32.121    32.156
+Setup margin, 23.121 - 15.820 - 0.317                                       6.984     7.073
+Next data at the register, earliest, 30 + 0.5 + 0.2 + 0.921 + 0.050         31.671    31.706
 SCK at the register, latest, 20 + 0.8 + 0.970 + 3.0                         24.770    25.155
-Hold margin, 32.121 - 24.770 - 0.232                                        7.119     6.733
+Hold margin, 31.671 - 24.770 - 0.258                                        6.643     6.266
 ==========================================================================  ========  ========
 
+The write's last nibble stays in the input register, which has no reset,
+until the first SCK edge of the next transaction, and the target takes it
+within 160 ns (Host Port, section 3.2).
+
 ``qspi_cs_n`` must fall at least 10 ns before the first rising SCK edge at
-the host. The reset is removed at the registers at most 5.17 ns (5.26 ns at
-grade 7) after that fall, through 0.8 ns of board, the input buffer,
-3.0 ns of routing and a 0.4 ns gate (assumed). The first SCK edge reaches
-the registers no sooner than 13.12 ns (13.36 ns), so the recovery margin
-is 7.66 ns (7.75 ns) after the 0.287 ns (0.356 ns) recovery time. When
-``qspi_cs_n`` rises, the read drivers are off within 10.3 ns (10.7 ns), far
-inside the 200 ns between transactions.
+the host. The reset is removed at the fabric registers at most 8.770 ns
+(8.855 ns at grade 7) after that fall, through 0.8 ns of board, the input
+buffer and the 7.000 ns limit. The first SCK edge reaches the registers no
+sooner than 13.121 ns (13.356 ns), so the recovery margin is 4.064 ns
+(4.145 ns) after the 0.287 ns (0.356 ns) recovery time. When ``qspi_cs_n``
+rises, the enable register is cleared and the pins are released within
+16.707 ns (17.098 ns), through the same path, a clear time taken equal to
+the clock-to-output time (assumed), the 5.000 ns enable limit and the
+enable buffer. That is far inside the 200 ns between transactions.
 
 8.2 FPGA to host
 ----------------
 
-Each read nibble leaves its register on the rising SCK edge one cycle
-ahead of the rising edge at which the host samples it, so the nibble
+Each read nibble leaves its I/O cell register on the rising SCK edge one
+cycle ahead of the rising edge at which the host samples it, so the nibble
 launched at edge ``n - 1`` is sampled at edge ``n`` (section 2.1 of the
 interface document). A nibble reaches the FPGA pins after the rising SCK
 edge at the pins, through the input buffer, the clock tree, the register,
-up to 3.0 ns of routing and the output buffer. The pins begin to change no
-sooner than ``t_HO`` after the edge and carry the new nibble no later than
-``t_V``. The round trip on the board adds 0.4 to 1.6 ns. Setup takes
-``t_V`` against a whole period, and hold takes ``t_HO`` of the nibble
-launched at the sampling edge itself. The budget is listed below, with the
-grade-8 figures in each formula.
+the 0.100 ns wire and the output buffer. The pins begin to change no sooner
+than ``t_HO`` after the edge and carry the new nibble no later than ``t_V``.
+The round trip on the board adds 0.4 to 1.6 ns. Setup takes ``t_V`` against
+a whole period, and hold takes ``t_HO`` of the nibble launched at the
+sampling edge itself. The enable figures are counted from the falling edge
+that switches the enable. The budget is listed below, with the grade-8
+figures in each formula.
 
 ==========================================================================  ========  ========
 Step                                                                        Grade 8   Grade 7
 ==========================================================================  ========  ========
-``t_HO``, pins change, earliest, 0.921 + 2.0 + 0.329 + 0.5 + 1.819          5.569     5.938
-``t_V``, pins valid, latest, 0.970 + 3.0 + 0.395 + 3.0 + 2.193              9.558     10.248
-Data at the host after the launching edge, latest, 9.558 + 1.6              11.158    11.848
-Setup margin at the next rising edge, 20 - 11.158 - 2.0                     6.842     6.152
-Next data at the host after the sampling edge, earliest, 5.569 + 0.4        5.969     6.338
-Hold margin, 5.969 - 1.0                                                    4.969     5.338
-``t_EN``, pins driven, latest, 0.970 + 3.0 + 0.395 + 3.0 + 2.542            9.907     10.598
-Highest SCK for read data, 1 / (11.158 + 2.0), MHz                          76.0      72.2
+``t_HO``, pins change, earliest, 0.921 + 2.0 + 1.018 + 0.100 + 1.819        5.858     6.268
+``t_V``, pins valid, latest, 0.970 + 3.0 + 1.018 + 0.100 + 2.193            7.281     7.997
+Data at the host after the launching edge, latest, 7.281 + 1.6              8.881     9.597
+Setup margin at the next rising edge, 20 - 8.881 - 2.0                      9.119     8.403
+Next data at the host after the sampling edge, earliest, 5.858 + 0.4        6.258     6.668
+Hold margin, 6.258 - 1.0                                                    5.258     5.668
+``t_EN``, ``t_DIS``, latest, 0.970 + 3.0 + 0.395 + 5.000 + 2.542            11.907    12.598
+``t_EN_min``, least enable time, 0.921 + 2.0 + 0.329 + 0 + 2.113            5.363     5.693
+Highest SCK for read data, 1 / (8.881 + 2.0), MHz                           91.9      86.2
 ==========================================================================  ========  ========
 
-A plain mode-0 host therefore meets both sides at 50 MHz on both grades.
-The hold margin rests on the shortest clock tree (2.0 ns) and routing
-(0.5 ns), both assumed. With both at zero it is still 2.469 ns (2.638 ns at
-grade 7), because the input buffer, the register and the output buffer
-alone exceed the host's hold. A host may move its sample point up to
-4.9 ns after the rising edge, but one that samples on the falling edge,
-half a cycle late, misses hold by 5.0 ns (4.7 ns at grade 7). The path
-spans a whole period, so the SCK duty cycle does not enter it.
+A plain mode-0 host therefore meets both sides at 50 MHz on both grades,
+with every path between the pins and the data registers fixed by the I/O
+cell. The hold margin rests on the shortest clock tree (2.0 ns, assumed).
+With no clock tree it is still 3.258 ns (3.468 ns at grade 7). A host may
+move its sample point up to 5.2 ns after the rising edge, but one that
+samples on the falling edge, half a cycle late, misses hold by 4.7 ns
+(4.3 ns at grade 7). The path spans a whole period, so the SCK duty cycle
+does not enter it.
 
 The output enable turns on at the falling edge after edge 21, half a cycle
 ahead of the first nibble, which leaves at edge 22. The enable takes effect
-at the host no later than ``t_EN`` + 1.6 = 11.507 ns (12.198 ns at grade 7)
-after that falling edge, which is 1.5 ns (2.2 ns) after edge 22, so the
-first nibble is limited by its data path like every other. Until it
-arrives the pins carry ``0h``. The enable turns off at the falling edge
-after edge 32, and the last status nibble keeps the hold of the table.
+at the host no later than ``t_EN`` + 1.6 = 13.507 ns (14.198 ns at grade 7)
+after that falling edge, which is 3.5 ns (4.2 ns) after edge 22 and ahead
+of the first nibble at 8.881 ns (9.597 ns), so the first nibble is limited
+by its data path like every other. Until it arrives the pins carry ``0h``.
+The enable turns off at the falling edge after edge 32 and keeps the last
+status nibble on the pins for at least ``t_EN_min`` after that edge, which
+is 15.4 ns after its sampling edge.
+
+``t_EN_min`` takes no routing at all, so it holds for every placement. The
+pins can be driven 5.363 ns (5.693 ns) after the falling edge after edge 21
+at the FPGA, which is 5.763 ns (6.093 ns) after that edge at the host with
+the shortest trace both ways. The host must have released ``qspi_io`` by
+then (board rule). A host that releases the lines at the falling edge after
+the last address nibble, as the host model of the testbench does, does so
+15 cycles earlier. ``t_DIS`` leaves the lines free at least 182 ns before a
+host can drive them again, in the next transaction after 200 ns of CS_N
+high.
 
 ``host_irq`` is a level from a ``clk_dsp`` register and has no timing
 relationship to SCK.
@@ -514,30 +566,31 @@ relationship to SCK.
 8.3 Routed pin paths
 --------------------
 
-The flow does not check the pin paths, but nextpnr reports the routed delay
-from each fabric register to its pad cell, and the SDF gives its spread.
-The QSPI figures of ``make pnr GRADE=8 SEED=1`` to ``SEED=4`` at L = 24 on
-commit ``4a5796b`` are listed below in ns, as the range over the four
-seeds, beside the assumed routing of section 1.1. No grade-7 run was made.
+The largest routed delay of each QSPI pin path, as ``tools/pin_paths.py``
+reads it from the SDF, is listed below in ns for run 45 (release 2.0,
+commit ``e57fe29``) and for the I/O cell registers (commit ``17652fd``), each
+at grade 8 and grade 7 on seed 1 with L = 26. The figure is the worst pin
+of the four ``qspi_io`` pins.
 
-=============================================  ==========  ========
-Path                                           Routed      Assumed
-=============================================  ==========  ========
-Read data register to pad                      2.77-3.91   0.5-3.0
-Output enable register to pad                  2.80-4.37   0.5-3.0
-Pad to the first input register or decode LUT  2.31-4.30   0.5-3.0
-``qspi_cs_n`` pad to the transaction reset     3.07-4.23   3.0
-=============================================  ==========  ========
+=================================================  ========  ========  ========  ========  ========
+Path                                               Run 45    Run 45    I/O cell  I/O cell  Limit
+                                                   grade 8   grade 7   grade 8   grade 7
+=================================================  ========  ========  ========  ========  ========
+``qspi_io`` pad to first register                  4.395     4.614     0.050     0.050     0.050
+First register to ``qspi_io`` pad                  3.463     4.022     0.100     0.100     0.100
+Enable register to the tristate input              3.777     4.240     4.034     4.462     5.000
+``qspi_cs_n`` pad to its first registers           5.217     5.875     4.612     6.203     7.000
+=================================================  ========  ========  ========  ========  ========
 
-The output enable path also passes an inverter of about 0.2 ns in front of
-the pad's tristate input. With the routed read data figures in place of
-the assumed routing, ``t_V`` is 10.466 ns and ``t_HO`` 7.842 ns, which
-leaves 5.934 ns of setup and 7.242 ns of hold at grade 8, so the read
-budget still closes. The inputs exceed the assumed routing by up to
-1.30 ns before any decode logic, which comes out of the 4.351 ns setup
-margin of section 8.1, and ``qspi_cs_n`` by up to 1.23 ns, which comes out
-of the 7.66 ns recovery margin. The whole input paths were not extracted,
-so those two margins are not confirmed.
+In run 45 the input paths ran through the decode logic into five fabric
+registers per pin and the read data left a fabric register, so the setup
+of section 8.1 and the read figures depended on the placement. The
+shortest enable paths of the new runs are 2.873 ns at grade 8 and 3.102 ns
+at grade 7, so their pins are driven no sooner than 8.236 ns and 8.795 ns
+after the falling edge, later than the ``t_EN_min`` of section 8.2.
+Grade 8 met every clock on that run. Grade 7 missed ``clk_dsp`` by
+0.291 ns in the SRAM capture ring, away from the host port, and met hold
+and every crossing bound.
 
 9. Front-End SPI and Controls
 =============================
@@ -643,10 +696,16 @@ The items below are unmet or unchecked.
   setup as zero, in nextpnr and in the SDF view alike (section 1.3). The
   committed grade-7 seed meets dsp by 44 ps, less than the 150 ps of skew
   that the hold check assumes.
-* The routing between a pin and a fabric register (QSPI, front end,
-  ``pps``, ``ref_los``, ``host_irq``) is assumed at 3.0 ns at most, and the
-  flow does not check it. Four routed runs at grade 8 gave up to 3.91 ns
-  on the QSPI read data, 4.30 ns on the QSPI inputs and 4.23 ns on
-  ``qspi_cs_n`` (section 8.3).
+* The routing between a pin and a fabric register (front end, ``pps``,
+  ``ref_los``, ``host_irq``) is assumed at 3.0 ns at most, and the flow
+  does not check it. The QSPI data pins use I/O cell registers, and the
+  QSPI enable and ``qspi_cs_n`` routes are held to the limits of section 8
+  after every route.
+* The QSPI enable keeps ``t_EN`` and ``t_DIS`` within 11.907 ns
+  (12.598 ns at grade 7) only through its 5.000 ns routing limit, and the
+  host port testbench still models ``t_EN`` as 9.907 ns (10.598 ns), the
+  figure of the former 3.0 ns assumption (section 8.2).
+* The host must release ``qspi_io`` within ``t_EN_min`` of the falling
+  edge after edge 21 (board rule of section 8.2).
 * No board simulation, eye measurement or part selection stands behind the
   board and device figures.

@@ -37,7 +37,10 @@ python3 tools/setup_paths.py "$out/javelina.sdf" flow/javelina.lpf --netlist "$n
 python3 tools/timing_summary.py --lpf flow/javelina.lpf --setup "$out/setup.txt" \
     "$out/nextpnr.log" "$out/report.json" flow/crossings.tsv > "$out/summary.txt" || status=1
 python3 tools/hold_check.py "$out/javelina.sdf" > "$out/hold.txt" || status=1
-python3 tools/pin_paths.py "$out/javelina.sdf" flow/javelina.lpf --io-register '^qspi_io' > "$out/pins.txt" || status=1
+# QSPI pin paths, held to the limits of the timing budget, section 8
+python3 tools/pin_paths.py "$out/javelina.sdf" flow/javelina.lpf --io-register '^qspi_io' \
+    --limit '^qspi_io:in:0.050' --limit '^qspi_io:out:0.100' \
+    --limit '^qspi_io:enable:5.000' --limit '^qspi_cs_n:in:7.000' > "$out/pins.txt" || status=1
 cat "$out/summary.txt" "$out/hold.txt" "$out/pins.txt"
 grep -E "^== |^ +[0-9]+ +-" "$out/setup.txt" | head -40 || true
 

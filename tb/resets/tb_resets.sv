@@ -838,7 +838,7 @@ module tb_resets;
                 host_aim_fire = 1'b1;
             end
             begin
-                host_aim_edge = read ? 6 : 14;
+                host_aim_edge = read ? 7 : 14;
                 host_transfer(read, address, data, read_data, status);
             end
         join

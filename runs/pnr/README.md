@@ -1067,6 +1067,51 @@ grade 7 on seed 3 only, so the release's timing rule failed at grade 7.
 
 ![Run 45, grade 8 seed 1](run45_L26_g8_s1_placement.png)
 
+## QSPI pin registers in the I/O cells
+
+The routed QSPI pin paths of the earlier runs exceeded the 3.0 ns of
+routing that the interface budget assumed, so its setup and `qspi_cs_n`
+recovery margins rested on the placement. Commit `17652fd` moves the
+input and read data registers of each `qspi_io` pin into its I/O cell
+(`syn_useioff` flip-flops, packed by nextpnr-ecp5 0.11 as `IREG_OREG` in
+the `SIOLOGIC` of bank 0) and adds `tools/pin_paths.py` to `flow/pnr.sh`.
+The output enable stays a fabric register on the falling edge, because the
+I/O cell has one output clock polarity for data and tristate. A test
+design with a falling-edge tristate register beside a rising-edge data
+register in one cell was packed and routed without an error, and its
+configuration set the output clock to the rising edge for both, so nextpnr
+0.11 silently moves such an enable half a cycle. `make pnr` ran at grade 8
+and grade 7 on seed 1 side by side with L = 26.
+
+```
+pin_paths: 6 ports matching '^qspi_', delays in ns from pad to register pin or back, routing and logic only
+qspi_cs_n            in        92  TRELLIS_FF               3.054    6.203
+qspi_io[0]           in         1  SIOLOGIC                 0.050    0.050
+qspi_io[0]           out        1  SIOLOGIC                 0.100    0.100      -
+qspi_io[2]           enable     1  TRELLIS_FF               3.619    4.462  0.460
+pin_paths: PASS 14 pin paths
+```
+
+The lines above are from the grade-7 run. The worst QSPI pin paths in ns
+before (run 45, commit `e57fe29`) and after are listed below.
+
+| Path | Run 45 grade 8 | Run 45 grade 7 | `17652fd` grade 8 | `17652fd` grade 7 |
+|---|---|---|---|---|
+| `qspi_io` pad to first register | 4.395 | 4.614 | 0.050 | 0.050 |
+| First register to `qspi_io` pad | 3.463 | 4.022 | 0.100 | 0.100 |
+| Enable register to tristate input | 3.777 | 4.240 | 4.034 | 4.462 |
+| `qspi_cs_n` pad to first registers | 5.217 | 5.875 | 4.612 | 6.203 |
+
+| Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | qspi_sck (MHz) | Hold | Result |
+|---|---|---|---|---|---|---|---|
+| 8 | 1 | 119.77 | 100.80 | 126.65 | 111.07 | 51 ps | every clock met |
+| 7 | 1 | 97.17 | 94.78 | 112.85 | 86.62 | 78 ps | dsp misses by 0.291 ns (`capture_ring.sv` line 78 to 148) |
+
+Both bitstreams packed and every crossing stayed within its bound. The
+grade-7 miss is in the SRAM capture ring, not in the host port, and seed 1
+missed dsp in run 45 as well (94.80 MHz). Seeds 2 to 4 were not run, so the
+change is not closed on the release rule of four seeds.
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
