@@ -1107,7 +1107,11 @@ before (run 45, commit `e57fe29`) and after are listed below.
 | 8 | 1 | 119.77 | 100.80 | 126.65 | 111.07 | 51 ps | every clock met |
 | 7 | 1 | 97.17 | 94.78 | 112.85 | 86.62 | 78 ps | dsp misses by 0.291 ns (`capture_ring.sv` line 78 to 148) |
 
-Both bitstreams packed and every crossing stayed within its bound. The
+The routing limits of the budget were added to `flow/pnr.sh` after these
+runs, and `tools/pin_paths.py` with those limits passed on both SDFs and
+failed on the grade-7 SDF of run 45 (every `qspi_io` data path outside its
+I/O cell and over its limit). Both bitstreams packed and every crossing
+stayed within its bound. The
 grade-7 miss is in the SRAM capture ring, not in the host port, and seed 1
 missed dsp in run 45 as well (94.80 MHz). Seeds 2 to 4 were not run, so the
 change is not closed on the release rule of four seeds.
