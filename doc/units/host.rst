@@ -159,7 +159,9 @@ keep the nibble after CS_N rises. It holds until the first SCK edge of the
 next transaction, at least ``t_CSW`` plus ``t_CSS`` (210 ns) after the
 write edge, and the address and the rest of the data stay put until the
 next write. The write lands within 160 ns of its edge, so the target has
-taken the data before the low nibble can change. A read that follows a write to the same register
+taken the data before the low nibble can change. A host that gives a write
+more than 14 SCK edges changes the low nibble with the next edge, and the
+word written is then undefined. A read that follows a write to the same register
 therefore returns the new value.
 
 The outcome of a write is checked at edge 4 of the next transaction. It has
