@@ -74,7 +74,9 @@ Read       ``0Bh``  4        16            8 out     2 out
 
 The address is a 16-bit word address and data words are 32 bits. A write is
 carried out after its last SCK edge, and the host must keep ``qspi_cs_n``
-high for at least 200 ns before the next transaction. The first rising edge
+high for at least 200 ns before the next transaction. A write has exactly
+14 SCK edges, because a further edge changes the last data nibble before
+the target has taken it. The first rising edge
 of ``qspi_sck`` must follow the falling edge of ``qspi_cs_n`` by at least
 10 ns. A read request is issued after the last address nibble, and the 16
 turnaround cycles give the target domain time to answer.
