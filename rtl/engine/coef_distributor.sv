@@ -387,8 +387,8 @@ module coef_distributor #(
 
     // The SYNC word of the current step is a register, and the entry is not
     // gated by the full flag, so the memory data of the status FIFO comes
-    // from registers through the priority select alone. The FIFO ignores
-    // the entry in cycles without a write.
+    // from registers through the select alone. The FIFO ignores the entry in
+    // cycles without a write.
     logic [39:0] sync_word;
 
     function automatic logic [39:0] sync_entry(input logic [2:0] step, input logic [63:0] bank_bits,
@@ -402,15 +402,89 @@ module coef_distributor #(
         endcase
     endfunction
 
-    assign status_write = !status_full && (sync_pending || outcome_pending || untrained_pending != '0
-                                           || window_pending);
+    // Entries of the last few cycles
+    // Each kind has one slot, and the slots give up one entry per cycle by
+    // the fixed priority below, to the FIFO or to the backlog. Entries reach
+    // the slots at most 16 cycles apart except within one frame start or
+    // boundary, so the slots never hold entries of two such intervals.
+    logic        slot_any;
+    logic [39:0] slot_entry;
+    logic        slot_taken;
+
+    assign slot_any = outcome_pending || untrained_pending != '0 || window_pending;
 
     always_comb begin
-        if (sync_pending)              status_entry = sync_word;
-        else if (outcome_pending)      status_entry = outcome_entry;
-        else if (untrained_pending[0]) status_entry = {3'b010, 4'd0, 1'b0, untrained_lanes[0]};
-        else if (untrained_pending[1]) status_entry = {3'b010, 4'd0, 1'b1, untrained_lanes[1]};
-        else                           status_entry = window_entry;
+        if (outcome_pending)           slot_entry = outcome_entry;
+        else if (untrained_pending[0]) slot_entry = {3'b010, 4'd0, 1'b0, untrained_lanes[0]};
+        else if (untrained_pending[1]) slot_entry = {3'b010, 4'd0, 1'b1, untrained_lanes[1]};
+        else                           slot_entry = window_entry;
+    end
+
+    // Backlog
+    // While the FIFO is full, or older entries still wait, the slot entry is
+    // queued here in its order. An UNTRAINED entry joins the last queued
+    // UNTRAINED of its band when no OUTCOME or WINDOW_END was queued after
+    // it, because entries of the other band commute with it.
+    localparam int BACKLOG = 8;
+
+    logic [39:0] backlog [BACKLOG];
+    logic [2:0]  backlog_read, backlog_write;
+    logic [3:0]  backlog_count;
+    logic        backlog_push, backlog_pop, backlog_join, backlog_overflow;
+    logic [1:0]  join_valid;
+    logic [2:0]  join_index [2];
+    logic        push_untrained, push_band;
+
+    assign backlog_push = !sync_pending && slot_any && (status_full || backlog_count != '0);
+    assign backlog_pop  = !sync_pending && !status_full && backlog_count != '0;
+    assign push_untrained = !outcome_pending && untrained_pending != '0;
+    assign push_band    = !untrained_pending[0];
+    assign backlog_join = push_untrained && join_valid[push_band]
+                          && !(backlog_pop && join_index[push_band] == backlog_read);
+    assign backlog_overflow = backlog_push && !backlog_join && !backlog_pop && backlog_count == 4'(BACKLOG);
+
+    always_ff @(posedge clk) begin
+        if (backlog_push && backlog_join)
+            backlog[join_index[push_band]][31:0] <= backlog[join_index[push_band]][31:0] | slot_entry[31:0];
+        else if (backlog_push && !backlog_overflow)
+            backlog[backlog_write] <= slot_entry;
+    end
+
+    always_ff @(posedge clk or posedge rst_cross) begin
+        if (rst_cross) begin
+            backlog_read  <= '0;
+            backlog_write <= '0;
+            backlog_count <= '0;
+            join_valid    <= '0;
+            join_index[0] <= '0;
+            join_index[1] <= '0;
+        end else begin
+            if (backlog_pop) begin
+                backlog_read <= backlog_read + 1'b1;
+                for (int b = 0; b < 2; b++)
+                    if (join_index[b] == backlog_read) join_valid[b] <= 1'b0;
+            end
+            if (backlog_push && !backlog_join && !backlog_overflow) begin
+                backlog_write <= backlog_write + 1'b1;
+                if (!push_untrained) begin
+                    join_valid <= '0;
+                end else begin
+                    join_valid[push_band] <= 1'b1;
+                    join_index[push_band] <= backlog_write;
+                end
+            end
+            backlog_count <= backlog_count + 4'(backlog_push && !backlog_join && !backlog_overflow)
+                             - 4'(backlog_pop);
+        end
+    end
+
+    assign status_write = !status_full && (sync_pending || backlog_count != '0 || slot_any);
+    assign slot_taken   = !sync_pending && slot_any && (backlog_push || status_write);
+
+    always_comb begin
+        if (sync_pending)               status_entry = sync_word;
+        else if (backlog_count != '0)   status_entry = backlog[backlog_read];
+        else                            status_entry = slot_entry;
     end
 
     // ========================================================================
@@ -429,9 +503,8 @@ module coef_distributor #(
     logic        start_seen, start_dropped, start_stopped, start_open;
     logic        window_open;
 
-    assign sent[0] = status_write && !sync_pending && !outcome_pending && untrained_pending[0];
-    assign sent[1] = status_write && !sync_pending && !outcome_pending && !untrained_pending[0]
-                     && untrained_pending[1];
+    assign sent[0] = slot_taken && !outcome_pending && untrained_pending[0];
+    assign sent[1] = slot_taken && !outcome_pending && !untrained_pending[0] && untrained_pending[1];
 
 
     assign flipped = {xb1_flip ? xb1_changed_mask : 32'd0, xb0_flip ? xb0_changed_mask : 32'd0} & IN_RANGE;
@@ -558,7 +631,7 @@ module coef_distributor #(
                 sync_word <= sync_entry(sync_step + 1'b1, sync_bank, sync_untrained, sync_epoch);
                 if (sync_step == 3'd4) sync_pending <= 1'b0;
             end
-            if (!sync_pending && status_write) begin
+            if (slot_taken) begin
                 if (outcome_pending)           outcome_pending      <= 1'b0;
                 else if (untrained_pending[0]) untrained_pending[0] <= 1'b0;
                 else if (untrained_pending[1]) untrained_pending[1] <= 1'b0;
@@ -593,6 +666,7 @@ module coef_distributor #(
                 else           staged[31:0]  <= entry_word[31:0];
             end
             if (entry_valid && kind == 2'b11) protocol_error <= 1'b1;
+            if (backlog_overflow)             protocol_error <= 1'b1;
 
             if (take_apply) begin
                 if (apply_match && apply_on_time) begin

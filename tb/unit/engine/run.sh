@@ -4,14 +4,16 @@
 # ============================================================================
 set -uo pipefail
 
-# "fifo" runs the held loop FIFO test alone, the check of the FIFO flag fault
+# "fifo" runs the held loop FIFO test alone, the check of the FIFO flag
+# fault, and "held" the three held FIFO tests, the check of the status order
 design_only=0
 group=all
 case "${1:-}" in
     "")            ;;
     --design-only) design_only=1 ;;
     fifo)          group=fifo ;;
-    *)             echo "usage: $0 [--design-only | fifo]" >&2; exit 2 ;;
+    held)          group=held ;;
+    *)             echo "usage: $0 [--design-only | fifo | held]" >&2; exit 2 ;;
 esac
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -76,7 +78,7 @@ build loop26 tb_update_loop -GL=26
 for scenario in $held; do
     check "$scenario" "$out/loop26/tb" +dir="$out/loop26_$scenario" +scenario="$scenario"
 done
-if [ "$group" = fifo ]; then
+if [ "$group" != all ]; then
     exit $status
 fi
 
