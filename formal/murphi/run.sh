@@ -30,6 +30,7 @@ checks=(
     "messages_reset   update_messages  FLIPS=0,RESETS=1,ALIGNS=0  live  -"
     "messages_flip    update_messages  FLIPS=1,RESETS=0,ALIGNS=0  safe  -"
     "messages_mixed   update_messages  FLIPS=1,RESETS=1,ALIGNS=0  safe  -"
+    "messages_stall   update_messages  STALL=1,STAT_DEPTH=1,FLIPS=1,RESETS=0,ALIGNS=0  safe  -"
     "pipeline_flip    engine_pipeline  FLIPS=1                    live  -"
     "pipeline_flip2   engine_pipeline  FLIPS=2                    safe  -"
 )
@@ -43,6 +44,7 @@ plants=(
     "plant_no_lane_cancel update_messages  PLANT=5,FLIPS=1,RESETS=0,ALIGNS=0  safe  ownership"
     "plant_open_window    update_messages  PLANT=6,FLIPS=1,RESETS=0,ALIGNS=0  safe  ownership"
     "plant_held_window    update_messages  PLANT=7,FLIPS=1,RESETS=0,ALIGNS=0  safe  ownership"
+    "plant_fixed_priority update_messages  PLANT=8,STALL=1,STAT_DEPTH=1,FLIPS=1,RESETS=0,ALIGNS=0  safe  ownership"
     "plant_early_apply    engine_pipeline  PLANT=1,FLIPS=0                    safe  without complete shadow"
     "plant_pipe_pending   engine_pipeline  PLANT=2,FLIPS=1                    safe  ownership"
 )

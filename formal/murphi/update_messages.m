@@ -2,9 +2,12 @@
 -- update_messages.m   coefficient update messages, engine and distributor
 -- ============================================================================
 
--- PLANT selects one known fault, 0 for the protocol as specified.
+-- PLANT selects one known fault, 0 for the protocol as specified. STALL
+-- lets status entries wait at the distributor across frame boundaries.
 const
   PLANT       : 0;
+  STALL       : 0;
+  BACKLOG     : 3;
   LANES       : 2;
   WORDS       : 2;
   COEF_DEPTH  : 2;
@@ -23,6 +26,7 @@ type
   epoch_t  : 0..MODULUS-1;
   tag_t    : 0..MODULUS-1;
   mask_t   : array [lane_t] of boolean;
+  banks_t  : array [lane_t] of bank_t;
 
   coef_kind_t : enum { C_WRITE, C_APPLY };
   coef_entry_t : record
@@ -50,6 +54,8 @@ type
 
   coef_index_t : 0..COEF_DEPTH-1;
   stat_index_t : 0..STAT_DEPTH-1;
+  back_index_t : 0..BACKLOG-1;
+  slot_kind_t  : enum { K_OUTCOME, K_UNTRAINED, K_WINDOW_END };
 
   closed_state_t : enum { CL_EMPTY, CL_WAIT_APPLY, CL_TAKEN };
   engine_state_t : enum { E_RESET, E_SYNC_WAIT, E_RUN };
@@ -67,6 +73,13 @@ var
   stat_count  : 0..STAT_DEPTH;
   xing_reset  : boolean;
   xing_seen   : boolean;
+
+  -- status entries waiting at the distributor, in order (STALL = 1), or
+  -- one slot per kind sent by fixed priority (PLANT = 8)
+  backlog       : array [back_index_t] of stat_entry_t;
+  backlog_count : 0..BACKLOG;
+  slot          : array [slot_kind_t] of stat_entry_t;
+  slot_full     : array [slot_kind_t] of boolean;
 
   -- distributor
   dsp_bank        : array [lane_t] of bank_t;
@@ -143,6 +156,16 @@ begin
       if stat_fifo[i].aged then return true; endif;
     endif;
   endfor;
+  for i : back_index_t do
+    if i < backlog_count then
+      if backlog[i].aged then return true; endif;
+    endif;
+  endfor;
+  for k : slot_kind_t do
+    if slot_full[k] then
+      if slot[k].aged then return true; endif;
+    endif;
+  endfor;
   return false;
 end;
 
@@ -155,6 +178,20 @@ begin
   for i : stat_index_t do
     if i < stat_count then stat_fifo[i].aged := true; endif;
   endfor;
+  for i : back_index_t do
+    if i < backlog_count then backlog[i].aged := true; endif;
+  endfor;
+  for k : slot_kind_t do
+    if slot_full[k] then slot[k].aged := true; endif;
+  endfor;
+end;
+
+procedure clear_waiting();
+begin
+  undefine backlog;
+  backlog_count := 0;
+  undefine slot;
+  for k : slot_kind_t do slot_full[k] := false; endfor;
 end;
 
 procedure clear_fifos();
@@ -163,6 +200,7 @@ begin
   coef_count := 0;
   undefine stat_fifo;
   stat_count := 0;
+  clear_waiting();
 end;
 
 procedure push_coef(e : coef_entry_t);
@@ -182,15 +220,117 @@ begin
   undefine coef_fifo[coef_count];
 end;
 
+procedure write_fifo(e : stat_entry_t);
+begin
+  assert stat_count < STAT_DEPTH "status FIFO overflow";
+  stat_fifo[stat_count] := e;
+  stat_count := stat_count + 1;
+end;
+
+function waiting_count(): 0..BACKLOG + 3;
+var n : 0..BACKLOG + 3;
+begin
+  n := backlog_count;
+  for k : slot_kind_t do
+    if slot_full[k] then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function slot_of(k : stat_kind_t): slot_kind_t;
+begin
+  if k = S_OUTCOME then return K_OUTCOME; endif;
+  if k = S_UNTRAINED then return K_UNTRAINED; endif;
+  return K_WINDOW_END;
+end;
+
+-- An UNTRAINED entry joins the last queued one when no other kind follows it.
+procedure queue_entry(e : stat_entry_t);
+var last : 0..BACKLOG;
+begin
+  last := 0;
+  for i : back_index_t do
+    if i < backlog_count then
+      if backlog[i].kind != S_UNTRAINED then last := i + 1; endif;
+    endif;
+  endfor;
+  if e.kind = S_UNTRAINED & last < backlog_count then
+    for l : lane_t do
+      if e.mask[l] then backlog[backlog_count - 1].mask[l] := true; endif;
+    endfor;
+  else
+    assert backlog_count < BACKLOG "status backlog overflow";
+    backlog[backlog_count] := e;
+    backlog_count := backlog_count + 1;
+  endif;
+end;
+
+-- The former writer: one slot per kind, a later entry of the kind replaces
+-- or joins the waiting one.
+procedure slot_entry(e : stat_entry_t);
+var k : slot_kind_t;
+begin
+  k := slot_of(e.kind);
+  if k = K_UNTRAINED & slot_full[k] then
+    for l : lane_t do
+      if e.mask[l] then slot[k].mask[l] := true; endif;
+    endfor;
+  else
+    slot[k] := e;
+    slot_full[k] := true;
+  endif;
+end;
+
 -- Entries pushed into a crossing in reset are lost.
 procedure push_stat(e : stat_entry_t);
+var entry : stat_entry_t;
 begin
+  entry := e;
+  entry.aged := false;
   if !xing_reset then
-    assert stat_count < STAT_DEPTH "status FIFO overflow";
-    stat_fifo[stat_count] := e;
-    stat_fifo[stat_count].aged := false;
-    stat_count := stat_count + 1;
+    if STALL = 0 | (stat_count < STAT_DEPTH & waiting_count() = 0) then
+      write_fifo(entry);
+    elsif PLANT = 8 then
+      slot_entry(entry);
+    else
+      queue_entry(entry);
+    endif;
   endif;
+end;
+
+-- Room for n more entries where the distributor puts them.
+function stat_room(n : 0..2): boolean;
+begin
+  if STALL = 0 then return stat_count + n <= STAT_DEPTH; endif;
+  return waiting_count() + n <= BACKLOG;
+end;
+
+-- The tag stands for F. The RTL compares the whole frame number, so a
+-- window may end only while no window that the engine has yet to apply
+-- carries the same tag.
+function tag_in_use(t : tag_t): boolean;
+begin
+  if front_busy & front_tag = t then return true; endif;
+  if hold_valid & hold_tag = t then return true; endif;
+  for i : coef_index_t do
+    if i < coef_count then
+      if coef_fifo[i].kind = C_APPLY & coef_fifo[i].tag = t then return true; endif;
+    endif;
+  endfor;
+  for i : stat_index_t do
+    if i < stat_count then
+      if stat_fifo[i].kind = S_WINDOW_END & stat_fifo[i].tag = t then return true; endif;
+    endif;
+  endfor;
+  for i : back_index_t do
+    if i < backlog_count then
+      if backlog[i].kind = S_WINDOW_END & backlog[i].tag = t then return true; endif;
+    endif;
+  endfor;
+  if slot_full[K_WINDOW_END] then
+    if slot[K_WINDOW_END].tag = t then return true; endif;
+  endif;
+  return false;
 end;
 
 procedure pop_stat();
@@ -230,7 +370,8 @@ begin
   e.bank := dsp_bank;
   e.mask := dsp_untrained;
   e.epoch := dsp_epoch;
-  push_stat(e);
+  e.aged := false;
+  write_fifo(e);
 end;
 
 procedure clear_closed();
@@ -317,6 +458,7 @@ begin
   endif;
   open_good := false;
   dsp_written := empty_mask();
+  clear_waiting();
   xing_seen := true;
 end;
 
@@ -379,6 +521,7 @@ begin
   resets := 0;
   aligns := 0;
   clear_fifos();
+  assert STALL = 1 | PLANT != 8 "the former writer needs STALL = 1";
 
   for l : lane_t do
     dsp_bank[l] := 0;
@@ -413,7 +556,8 @@ end;
 -- ----------------------------------------------------------------------------
 
 rule "window end"
-  closed_state = CL_EMPTY & !coef_aged() & !stat_aged() & stat_count < STAT_DEPTH
+  closed_state = CL_EMPTY & !coef_aged() & !stat_aged() & stat_room(1)
+  & (STALL = 0 | !tag_in_use(dsp_tag))
 ==>
 var e : stat_entry_t;
 begin
@@ -437,7 +581,7 @@ begin
 end;
 
 rule "frame F"
-  closed_state != CL_EMPTY & !coef_aged() & !stat_aged() & stat_count < STAT_DEPTH
+  closed_state != CL_EMPTY & !coef_aged() & !stat_aged() & stat_room(1)
 ==>
 begin
   age_entries();
@@ -448,7 +592,7 @@ end;
 ruleset l : lane_t do
   rule "frame F with bin flip"
     closed_state = CL_TAKEN & !coef_aged() & !stat_aged()
-    & stat_count + 2 <= STAT_DEPTH & flips < FLIPS
+    & stat_room(2) & flips < FLIPS
   ==>
   var m : mask_t;
   begin
@@ -479,7 +623,7 @@ end;
 
 ruleset l : lane_t do
   rule "bin flip"
-    stat_count < STAT_DEPTH & flips < FLIPS
+    stat_room(1) & flips < FLIPS
   ==>
   begin
     flips := flips + 1;
@@ -488,7 +632,7 @@ ruleset l : lane_t do
 endruleset;
 
 rule "global alignment"
-  stat_count < STAT_DEPTH & !xing_reset & aligns < ALIGNS
+  stat_room(1) & !xing_reset & aligns < ALIGNS
 ==>
 begin
   aligns := aligns + 1;
@@ -560,7 +704,7 @@ end;
 -- ----------------------------------------------------------------------------
 
 rule "distributor takes entry"
-  coef_count > 0 & !xing_reset & stat_count < STAT_DEPTH
+  coef_count > 0 & !xing_reset & stat_room(1)
 ==>
 var e : coef_entry_t;
 begin
@@ -587,6 +731,34 @@ begin
       assert !(closed_state = CL_TAKEN & closed_tag = e.tag) "second apply for one window";
       send_outcome(e.tag, false, e.epoch);
     endif;
+  endif;
+end;
+
+-- The writer waits for room in the status FIFO. The backlog gives up its
+-- oldest entry, the former writer its entry of the highest priority.
+rule "distributor writes status entry"
+  STALL = 1 & !xing_reset & stat_count < STAT_DEPTH & waiting_count() > 0
+==>
+var k : slot_kind_t;
+begin
+  if PLANT = 8 then
+    if slot_full[K_OUTCOME] then
+      k := K_OUTCOME;
+    elsif slot_full[K_UNTRAINED] then
+      k := K_UNTRAINED;
+    else
+      k := K_WINDOW_END;
+    endif;
+    write_fifo(slot[k]);
+    slot_full[k] := false;
+    undefine slot[k];
+  else
+    write_fifo(backlog[0]);
+    for i : back_index_t do
+      if i + 1 < backlog_count then backlog[i] := backlog[i + 1]; endif;
+    endfor;
+    backlog_count := backlog_count - 1;
+    undefine backlog[backlog_count];
   endif;
 end;
 
@@ -738,8 +910,36 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Engine view of the lanes once every status entry in flight is taken.
+procedure drain_entry(e : stat_entry_t; var bank : banks_t; var restart : mask_t;
+                      var pending : mask_t; var epoch : epoch_t);
+begin
+  if e.kind = S_SYNC then
+    bank := e.bank;
+    restart := e.mask;
+    epoch := e.epoch;
+  elsif e.kind = S_UNTRAINED then
+    for l : lane_t do
+      if e.mask[l] then
+        restart[l] := true;
+        pending[l] := false;
+      endif;
+    endfor;
+  elsif e.kind = S_OUTCOME then
+    if e.applied then
+      for l : lane_t do
+        if pending[l] then
+          bank[l] := 1 - bank[l];
+          restart[l] := false;
+        endif;
+      endfor;
+      epoch := e.epoch;
+    endif;
+    pending := empty_mask();
+  endif;
+end;
+
 function drained_matches(): boolean;
-var bank : array [lane_t] of bank_t;
+var bank : banks_t;
 var restart : mask_t;
 var pending : mask_t;
 var epoch : epoch_t;
@@ -749,31 +949,13 @@ begin
   pending := pending_mask;
   epoch := last_epoch;
   for i : stat_index_t do
-    if i < stat_count then
-      if stat_fifo[i].kind = S_SYNC then
-        bank := stat_fifo[i].bank;
-        restart := stat_fifo[i].mask;
-        epoch := stat_fifo[i].epoch;
-      elsif stat_fifo[i].kind = S_UNTRAINED then
-        for l : lane_t do
-          if stat_fifo[i].mask[l] then
-            restart[l] := true;
-            pending[l] := false;
-          endif;
-        endfor;
-      elsif stat_fifo[i].kind = S_OUTCOME then
-        if stat_fifo[i].applied then
-          for l : lane_t do
-            if pending[l] then
-              bank[l] := 1 - bank[l];
-              restart[l] := false;
-            endif;
-          endfor;
-          epoch := stat_fifo[i].epoch;
-        endif;
-        pending := empty_mask();
-      endif;
-    endif;
+    if i < stat_count then drain_entry(stat_fifo[i], bank, restart, pending, epoch); endif;
+  endfor;
+  for i : back_index_t do
+    if i < backlog_count then drain_entry(backlog[i], bank, restart, pending, epoch); endif;
+  endfor;
+  for k : slot_kind_t do
+    if slot_full[k] then drain_entry(slot[k], bank, restart, pending, epoch); endif;
   endfor;
   return bank = dsp_bank & restart = dsp_untrained & epoch = dsp_epoch;
 end;
@@ -785,5 +967,5 @@ invariant "one apply outstanding"
   closed_state = CL_TAKEN -> back_state = B_WAIT | engine_state != E_RUN | xing_reset;
 
 liveness "returns to idle"
-  engine_state = E_RUN & !xing_reset & coef_count = 0 & stat_count = 0
+  engine_state = E_RUN & !xing_reset & coef_count = 0 & stat_count = 0 & waiting_count() = 0
   & !front_busy & !hold_valid & back_state = B_FREE & closed_state = CL_EMPTY;
