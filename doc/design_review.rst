@@ -127,8 +127,8 @@ R37    serious   A one-frame shift of the comb-period boundary passed  ``train_s
                  alignment.                                            channel.
 R38    minor     Neither loop FIFO ever filled in a test.              ``fifo_full`` holds each FIFO full for thousands of   ``tb/unit/engine`` ``fifo_full``; planted       closed
                                                                        cycles and checks flags, stalls and every entry.      fault M50
-R39    minor     Held full across a window end or a frame F, the       None yet. In operation the engine takes a status      ``status_full_window_end``,                     open
-                 status FIFO lets a later entry overtake an earlier    entry every cycle, so the FIFO does not fill.         ``status_full_target`` (listed misses)
+R39    minor     Held full across a window end or a frame F, the       Status entries wait in order in a backlog at the      ``status_full_window_end``,                     closed
+                 status FIFO lets a later entry overtake an earlier    distributor (R46).                                    ``status_full_target``
                  one, and the engine commits a lane that the
                  distributor cancelled.
 R40    minor     No loop scenario put a window end or an UNTRAINED     Window-end families one cycle apart in each order.    ``tb/unit/engine`` ``edge_*``                   closed
@@ -148,4 +148,9 @@ R44    minor     The netlist ran only the smoke case, so the           ``train_s
 R45    serious   A swap or drop of lanes 24 and 25 passed every        Cases at 26 lanes, with ``smoke`` driving 52          ``smoke``; ``tests/model/test_lane_cases.py``   closed
                  24-lane case, because those slots are idle at 24      distinct channels.
                  lanes.
+R46    serious   The status order rested on an engine that takes an    Rule 5 of the update protocol holds at any FIFO       ``status_full_window_end``,                     closed
+                 entry every cycle. The Murphi model never held the    level: an eight-entry backlog keeps the order while   ``status_full_target``; Murphi
+                 status FIFO full, and the distributor kept one entry  the FIFO is full, and an overflow is a protocol       ``messages_stall`` and
+                 per kind, sent by fixed priority.                     error. The ports are unchanged while the FIFO never   ``plant_fixed_priority``; planted fault M51;
+                                                                       fills.                                                equivalence row ``distributor_order``
 =====  ========  ====================================================  ====================================================  ==============================================  ========

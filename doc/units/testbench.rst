@@ -1466,12 +1466,17 @@ the lane-path testbench, whose output comparison against the model catches
 their rows. The correlator, update engine and distributor are checked by
 the engine testbench, the clock monitors by the capture testbench.
 
-Rows M40, M41 and M50 each check one rule and are left out of the table.
+Rows M40, M41, M50 and M51 each check one rule and are left out of the
+table.
 M40 and M41 move the comb-period boundary of the frame flags and the window
 start of the distributor by a frame, and are checked by the training case
 (section 16). M50 truncates the full threshold of ``cdc_fifo`` to two bits
 fewer, which lowers it, and is checked by ``tb/unit/engine/run.sh fifo``,
-the held loop FIFO test.
+the held loop FIFO test. M51 drops the backlog push of the distributor,
+which gives back the former status writer (one entry per kind, sent by
+fixed priority), and is checked by ``tb/unit/engine/run.sh held``, whose
+two held status FIFO tests fail on it. It is not drawn, and its operator
+``drop_line`` is the one of M3.
 
 M5 is equivalent. It makes the branch filter 17 taps long, but no adder
 takes the 17th product and the first 15 line segments are unchanged, so
@@ -1669,6 +1674,10 @@ ADC capture            FIFO data is read only while not empty
 ``8ddf44b``
 distributor            ``status_entry`` is read only with ``status_write``
 ``945ab0d``
+distributor            ``status_full`` is never set, because from this commit
+``82a6cc5``            entries that find the FIFO full leave in their order
+                       through a backlog, where the former writer sent them
+                       by kind (every row of the ``@distributor`` profile)
 equalizer ``208898a``  ``eq_i`` and ``eq_q`` are read only with ``eq_valid``
 lane path ``208898a``  ``lane_bin`` is read only with ``eq_valid``, and
                        ``rq_slot``, ``rq_frame`` and ``rq_invalid`` only with

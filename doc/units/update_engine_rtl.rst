@@ -391,6 +391,27 @@ equals the compare of ``entry_word`` with the closed record in every cycle,
 and the outcome, overrun and cancel decisions of every cycle are those of
 the compare. The loop testbench checks the equality in every cycle.
 
+Status entries are kept in one slot per kind (``OUTCOME``, ``UNTRAINED``
+of each band, ``WINDOW_END``) from the cycle after they arise. The slots
+give up one entry per dsp cycle by the fixed priority ``OUTCOME``,
+``UNTRAINED`` band 0, ``UNTRAINED`` band 1, ``WINDOW_END``. While the
+status FIFO accepts writes and no older entry waits, that entry is written
+at once. Otherwise it is placed at the tail of the backlog, a queue of
+eight 40-bit entries, and the FIFO is written from the head of the backlog
+until it is empty. A frame start and the next boundary are 16 cycles
+apart, and the slots give up an entry in every cycle outside ``SYNC``, so
+the slots never hold entries of two frame starts or boundaries, and the
+backlog keeps the order of rule 5 of the update protocol document, section
+4.1. An
+``UNTRAINED`` entry joins the last queued ``UNTRAINED`` entry of its band
+when no ``OUTCOME`` or ``WINDOW_END`` was queued after it, and when that
+entry is not leaving in the same cycle. A ninth entry that cannot join
+raises ``protocol_error``. The ``SYNC`` entries go first and straight to
+the FIFO, which is empty after the crossing reset. With the FIFO never full
+the backlog stays empty, and the status port gives the same entries in the
+same cycles as the former writer, which sent the slots by priority alone
+(section 13).
+
 7. Crossings and Resets
 -----------------------
 
@@ -426,18 +447,21 @@ FIFO                  Full flag    Most held    Writer while the flag is set
 ====================  ===========  ===========  ============================================
 coefficient entries   15 entries   15           writes nothing, the engine stalls with at
                                                 most its output and spare registers loaded
-status entries        7 entries    8            sends nothing, the distributor keeps the
-                                                entries that arise and sends them in the
-                                                order in which they arose
+status entries        7 entries    8            sends nothing, the distributor keeps up to
+                                                eight entries in its backlog and sends them
+                                                in the order in which they arose
 ====================  ===========  ===========  ============================================
 
 The eighth status entry is the one already in the register when the flag
 rises. A ``WINDOW_END`` or ``OUTCOME`` entry arises when the distributor
 decides it, and an ``UNTRAINED`` entry at the start of the frame of its
 flip. Consecutive ``UNTRAINED`` entries of one band may be merged into one,
-but no entry may pass another that arose before it, and the frame decisions
-of the distributor never wait for the FIFO. An ``APPLY`` that a stall makes
-late counts an overrun as usual.
+but no entry may pass another that arose after an earlier frame start or
+boundary, and the frame decisions of the distributor never wait for the
+FIFO. An ``APPLY`` that a stall makes late counts an overrun as usual. A
+hold that leaves more than eight entries waiting at the distributor raises
+``protocol_error`` and with it ``loop_fault``, so an entry is never lost
+unseen.
 
 ``rst_dsp_comb`` is the dsp-side copy of the comb reset from ``reset_ctrl``,
 asserted with every comb or dsp reset and released three dsp cycles after
@@ -641,7 +665,9 @@ built with ``FULL_AHEAD = 0`` and requires a refused write. A test listed
 under ``engine`` in ``tests/known_misses.txt`` must fail, and the script
 fails if it passes. ``run.sh fifo`` runs ``fifo_full`` alone, which is the
 check of the planted fault in the full compare of ``cdc_fifo``
-(``tests/mutants.tsv``).
+(``tests/mutants.tsv``), and ``run.sh held`` runs the three held FIFO
+tests, the check of the planted fault that restores the former status
+writer.
 
 The loop testbench also checks these registers against the logic that they
 replace, in every cycle of every loop test. They are listed below.
@@ -755,8 +781,8 @@ Test                                    Content
 The held FIFO tests must keep each FIFO full for at least 1000 cycles with
 the flag checked in at least 1000 cycles. In ``status_full_window_end`` the
 lane must stay out of window 4, and in ``status_full_target`` the lane must
-be cancelled at F and left out of the engine's commit. Both fail on the
-present RTL and are listed in ``tests/known_misses.txt`` (section 13).
+be cancelled at F and left out of the engine's commit. Both failed with
+the former status writer and pass with the backlog (section 13).
 
 The ``edge_*`` tests hold the engine off the status FIFO from just after
 the ``WINDOW_END`` of window 2 (``after``), or from before it (``late``,
@@ -797,9 +823,9 @@ global alignment that follows a dsp reset in the chip.
 -----------
 
 The held FIFO tests gave the results below in a run of
-``tb/unit/engine/run.sh`` at ``L = 26``. The counts of full cycles are in
-the clock of each FIFO's writer (comb for the coefficient FIFO, dsp for the
-status FIFO).
+``tb/unit/engine/run.sh`` at ``L = 26`` on commit ``82a6cc5``. The counts of
+full cycles are in the clock of each FIFO's writer (comb for the
+coefficient FIFO, dsp for the status FIFO).
 
 ==========================  ==========================================================
 Test                        Result
@@ -807,20 +833,28 @@ Test                        Result
 ``fifo_full``               pass. Coefficient FIFO full for 4345 comb cycles, status
                             FIFO for 3428 dsp cycles, at most 15 and 8 entries, every
                             write and apply as in the model
-``status_full_window_end``  fail. The ``UNTRAINED`` of band 1 slot 23, flipped at
-                            frame 4106, is sent ahead of the ``WINDOW_END`` of frame
-                            4096, which waits behind the full FIFO. The engine then
-                            runs the lane in window 4 and commits it, the distributor
-                            cancels it, and the lane bank bits differ from then on
-``status_full_target``      fail. The ``OUTCOME`` of F = 3328 is sent ahead of the
-                            waiting ``UNTRAINED`` entries of the flips at frames 3282
-                            and 3323, so the engine commits band 1 slot 24, which the
-                            distributor cancelled, and the bank bits of that lane
-                            differ from then on
+``status_full_window_end``  pass. Status FIFO full for 3428 dsp cycles. The
+                            ``UNTRAINED`` of band 1 slot 23, flipped at frame 4106,
+                            follows the ``WINDOW_END`` of frame 4096, and the lane
+                            stays out of window 4
+``status_full_target``      pass. Status FIFO full for 2787 dsp cycles. The
+                            ``UNTRAINED`` entries of the flips at frames 3282 and
+                            3323 precede the ``OUTCOME`` of F = 3328, and band 1
+                            slot 24 is left out of the engine's commit
 ==========================  ==========================================================
 
-Both failures come from the distributor keeping one pending entry of each
-kind and sending them by kind (``OUTCOME``, ``UNTRAINED``, ``WINDOW_END``)
-rather than by the order in which they arose. That order is right within one
-frame boundary, which is all that an engine taking an entry in every cycle
-ever sees.
+With the former writer, which sent the slots by priority alone, the last
+two tests failed: the ``UNTRAINED`` of frame 4106 was sent ahead of the
+waiting ``WINDOW_END`` of frame 4096, and the ``OUTCOME`` of F = 3328 ahead
+of the waiting ``UNTRAINED`` entries, so in each case the engine committed
+a lane that the distributor had cancelled. That writer is kept as planted
+fault ``M51``, which drops the backlog push, and ``run.sh held`` catches it
+with the same two failures. The largest backlog that these tests reach was
+not recorded.
+
+The distributor is compared with the former writer by the equivalence row
+``distributor_order`` (Top-Level Testbench, section 18) with
+``status_full`` held low, where every port bit must be equal in every
+cycle. In that run (seed 1, 200,000 cycles, 60 resets) no bit differed. A
+copy that sends every slot entry through the backlog, one cycle later,
+fails it.

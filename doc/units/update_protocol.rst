@@ -203,9 +203,21 @@ and nothing is assumed about the order of entries in different FIFOs.
 4. The distributor answers every ``APPLY`` it takes with exactly one
    ``OUTCOME`` carrying the same tag and epoch, unless a crossing reset
    comes first.
-5. Within one frame boundary the distributor sends in this order:
-   ``OUTCOME`` of an apply due at that boundary, ``UNTRAINED`` of a bin flip
-   at that boundary, ``WINDOW_END``.
+5. The distributor sends its status entries in the order in which they
+   arise, whatever the level of the status FIFO. A ``WINDOW_END`` and the
+   ``OUTCOME`` of an apply due at F arise at their frame boundary, an
+   ``UNTRAINED`` at the frame start of its bin flip, and the ``OUTCOME`` of
+   a late or unknown ``APPLY`` or of a global alignment when the
+   distributor decides it. The order of entries that arise after the same
+   frame start or boundary, and before the next one, is free, because such
+   entries commute: they are the ``UNTRAINED`` entries of one frame start,
+   or a ``WINDOW_END`` or ``OUTCOME`` due at one boundary, together with
+   ``OUTCOME`` entries that apply no band (section 8). An
+   ``UNTRAINED`` entry may be merged into an earlier one of the same band
+   only if no ``OUTCOME`` or ``WINDOW_END`` arose between them. Within one
+   frame boundary the order is therefore ``OUTCOME`` of an apply due at
+   that boundary, ``UNTRAINED`` of a bin flip at that boundary,
+   ``WINDOW_END``.
 6. The engine takes a status entry in every cycle in every state. An entry
    kind that the state does not expect is a protocol error, which stops the
    engine until the next comb reset.
@@ -227,7 +239,14 @@ one status entry per comb cycle, so no entry waits in either FIFO across more
 than one frame boundary. The status FIFO takes at most three entries per
 frame boundary, and 8 entries never fill. The 2-bit window tag depends on
 these assumptions, because a stale ``APPLY`` could otherwise meet a record
-with the same tag four windows later.
+with the same tag four windows later. The RTL also compares the target
+frame F, which removes that hazard.
+
+Rule 5 does not depend on these assumptions. An engine that is held off the
+status FIFO costs time only: the distributor keeps the entries that find
+the FIFO full and sends them later in their order. Its store holds eight
+entries (Comb Correlator and Update Engine RTL, section 7), and a hold that
+needs more is a protocol error at the distributor.
 
 5. Cancel and Discard Rules
 ---------------------------
@@ -369,6 +388,13 @@ global alignment with an apply taken           ``OUTCOME`` with both band bits c
 ``APPLY`` and frame F in the same cycle        the apply is late, overrun
 ``UNTRAINED`` and ``OUTCOME`` in one cycle     cannot happen, one status entry per cycle in the order of
                                                rule 5 of section 4.1
+status FIFO full, ``UNTRAINED`` of a flip      ``UNTRAINED`` waits at the distributor and is sent before
+before F waiting at frame F                    the ``OUTCOME`` of F, so the engine leaves the lane out of
+                                               the commit
+status FIFO full, ``WINDOW_END`` waiting at    ``WINDOW_END`` is sent first, so the flip is left out of the
+a later flip                                   next window as well (rule 7 of section 4.1)
+``OUTCOME`` of a late or unknown ``APPLY``     order free, the ``OUTCOME`` has no band applied, so it
+and ``UNTRAINED`` after one frame start        commits no lane
 ``UNTRAINED`` during ``RD`` of the same lane   ``RD`` returns the old value, the lane is cancelled
 =============================================  ==============================================================
 
@@ -394,7 +420,8 @@ Model                    Content
 =======================  =====================================================
 
 The models use one band of two lanes, a coefficient FIFO of two entries, a
-status FIFO of three entries, and epochs and window tags modulo 4. The
+status FIFO of three entries (one in the stalled run), and epochs and
+window tags modulo 4. The
 subset of a window is set by its tag (both lanes, lane 0, lane 1, both
 lanes), so successive windows have different subsets. The loop state is an
 abstract value modulo 2 that each window advances by one, so a stale or
@@ -417,6 +444,21 @@ following properties.
 * Progress: no state is stuck, and in the runs marked live, the idle state
   with empty FIFOs can be reached from every state.
 
+In the stalled run (``STALL = 1``) an entry that finds the status FIFO full,
+or an older entry still waiting, waits at the distributor, and a separate
+event writes it once the FIFO has room. The distributor keeps the waiting
+entries in order, with the merging of rule 5 of section 4.1, in a store of
+three entries. The status FIFO has one entry there, so that it is full
+whenever the engine holds an entry back, and the engine takes entries at
+times of its own choosing. With ``PLANT = 8`` the store is the former
+writer, one entry per kind sent by the priority ``OUTCOME``, ``UNTRAINED``,
+``WINDOW_END``, and the model must report an ownership violation. The
+property checks take the waiting entries as in flight, in the order in
+which the writer will send them. Entries still wait across one frame
+boundary at most, as in section 4.2, and a window may end only while no
+window that the engine has yet to apply carries the same tag, which stands
+for the compare of F that the RTL makes.
+
 Each fault event costs a factor of about 30 in states, so every run has a
 budget of bin flips, resets (comb or dsp) and global alignments. Bad frames,
 window ends, frames F and late applies are unbounded. The runs, measured on
@@ -429,17 +471,27 @@ messages_align      0       0       1       yes       4,944,648     39 s
 messages_reset      0       1       0       yes       7,914,968     62 s
 messages_flip       1       0       0       no        28,009,093    26 s
 messages_mixed      1       1       0       no        111,622,553   145 s
+messages_stall      1       0       0       no        STALL_STATES    STALL_TIME
 pipeline_flip       1       n/a     n/a     yes       5,837,273     47 s
 pipeline_flip2      2       n/a     n/a     no        38,064,637    141 s
 ==================  ======  ======  ======  ========  ============  =======
 
 Run times vary by about a factor of two with the load of the machine, and
-``messages_mixed`` is the closest to the limit. The liveness check of rumur
+``messages_mixed`` is the closest to the limit. The ``messages_stall``
+figures come from ``make model`` on commit ``COMMIT`` with the unit and
+top-level tests running beside it. The liveness check of rumur
 is too slow above about 10 million states, so
 the larger runs check safety and stuck states only. The models leave out
 the second band, the frame arithmetic (F is represented by the tag), the
 ``MASK`` entries (the masks travel with ``APPLY``), the reserved entry
 kinds, and the serialization of ``SYNC`` (one entry carries every lane). The
+stalled run has no reset and no global alignment, holds at most three
+waiting entries against the eight of the RTL, lets no entry wait across
+two frame boundaries, and has no overflow of the store, which the RTL
+reports as a protocol error. A stall without the limit of one boundary
+ran past five minutes in two trials (status FIFO of three and of two
+entries, store of three and of two), so it is not run, and a stall with a
+reset was not tried. The
 pipeline model has no reset and no global alignment, and it takes the
 distributor's events between comb cycles.
 
@@ -460,6 +512,8 @@ plant_held_window      ``UNTRAINED`` leaves the held window unchanged        own
 plant_early_apply      ``APPLY`` pushed while the last lane is in ``EX``     apply without complete
                                                                              shadow
 plant_pipe_pending     pipeline ignores ``UNTRAINED`` for ``pending_mask``   ownership
+plant_fixed_priority   stalled run with the former status writer, one        ownership
+                       entry per kind sent by fixed priority
 =====================  ====================================================  ==========================
 
 10. Counterexamples and Tests
