@@ -849,8 +849,10 @@ waiting ``WINDOW_END`` of frame 4096, and the ``OUTCOME`` of F = 3328 ahead
 of the waiting ``UNTRAINED`` entries, so in each case the engine committed
 a lane that the distributor had cancelled. That writer is kept as planted
 fault ``M51``, which drops the backlog push, and ``run.sh held`` catches it
-with the same two failures. The largest backlog that these tests reach was
-not recorded.
+with the same two failures. The backlog held at most 3, 4 and 3 entries in
+the three tests, counted by a temporary monitor in the RTL that is not part
+of the scripts. No test fills the backlog, so its overflow to
+``protocol_error`` is not simulated.
 
 The distributor is compared with the former writer by the equivalence row
 ``distributor_order`` (Top-Level Testbench, section 18) with

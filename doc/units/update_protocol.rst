@@ -471,15 +471,15 @@ messages_align      0       0       1       yes       4,944,648     39 s
 messages_reset      0       1       0       yes       7,914,968     62 s
 messages_flip       1       0       0       no        28,009,093    26 s
 messages_mixed      1       1       0       no        111,622,553   145 s
-messages_stall      1       0       0       no        STALL_STATES    STALL_TIME
+messages_stall      1       0       0       no        37,951,456    154 s
 pipeline_flip       1       n/a     n/a     yes       5,837,273     47 s
 pipeline_flip2      2       n/a     n/a     no        38,064,637    141 s
 ==================  ======  ======  ======  ========  ============  =======
 
 Run times vary by about a factor of two with the load of the machine, and
 ``messages_mixed`` is the closest to the limit. The ``messages_stall``
-figures come from ``make model`` on commit ``COMMIT`` with the unit and
-top-level tests running beside it. The liveness check of rumur
+figures come from ``make model`` on commit ``c682043`` on a loaded
+machine (load average about 50 on 15 cores). The liveness check of rumur
 is too slow above about 10 million states, so
 the larger runs check safety and stuck states only. The models leave out
 the second band, the frame arithmetic (F is represented by the tag), the

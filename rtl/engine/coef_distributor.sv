@@ -404,9 +404,10 @@ module coef_distributor #(
 
     // Entries of the last few cycles
     // Each kind has one slot, and the slots give up one entry per cycle by
-    // the fixed priority below, to the FIFO or to the backlog. Entries reach
-    // the slots at most 16 cycles apart except within one frame start or
-    // boundary, so the slots never hold entries of two such intervals.
+    // the fixed priority below, to the FIFO or to the backlog. A frame start
+    // and the next boundary are 16 cycles apart, so the slots never hold
+    // entries of two of them, and the priority orders only entries whose
+    // order is free.
     logic        slot_any;
     logic [39:0] slot_entry;
     logic        slot_taken;
