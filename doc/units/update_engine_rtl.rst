@@ -639,6 +639,18 @@ the lane's operand multiplexer were close behind. The dsp side reached
 the run before. Grade 7 figures of these runs are kept with the
 out-of-context run record.
 
+The status backlog of section 6 was timed on seed 1 alone, at commit
+``82a6cc5`` beside the former writer (``2ce52ce``), with the same script.
+Its entries map to distributed RAM, one copy for the FIFO read and one for
+the ``UNTRAINED`` join. The figures are listed below.
+
+======================  =====  =====  =====  =====  =============  =============
+Writer                  LUT4   CCU2C  DPR16  FF     Grade 8 (MHz)  Grade 7 (MHz)
+======================  =====  =====  =====  =====  =============  =============
+former, fixed priority  1768   107    0      1639   180.12         153.14
+backlog                 1892   107    18     1657   175.50         150.22
+======================  =====  =====  =====  =====  =============  =============
+
 The crossing FIFO of ``comb_tap`` no longer appears in any limiting path.
 Before its flags were registered (section 2.3), the dsp side of the whole
 loop reached 117.6, 122.4 and 123.9 MHz with the same flow and seeds, each
