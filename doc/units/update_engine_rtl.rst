@@ -726,8 +726,9 @@ Entries                 every coefficient entry formed by the engine reaches the
                         by the distributor reaches the engine once and in order
 Engine stall            at most two entries formed while the coefficient FIFO
                         stays full
-Status order            no status entry sent ahead of one that arose before it
-                        (section 7)
+Status order            no status entry sent ahead of one that arose before it,
+                        which is stricter than section 7 for entries of one
+                        frame start or boundary
 Lane ownership          the engine's ``lane_bank`` and ``lane_restart`` equal the
                         distributor's bank and untrained bits in every cycle in
                         which no status entry is waiting or in flight

@@ -203,21 +203,21 @@ and nothing is assumed about the order of entries in different FIFOs.
 4. The distributor answers every ``APPLY`` it takes with exactly one
    ``OUTCOME`` carrying the same tag and epoch, unless a crossing reset
    comes first.
-5. The distributor sends its status entries in the order in which they
-   arise, whatever the level of the status FIFO. A ``WINDOW_END`` and the
-   ``OUTCOME`` of an apply due at F arise at their frame boundary, an
-   ``UNTRAINED`` at the frame start of its bin flip, and the ``OUTCOME`` of
-   a late or unknown ``APPLY`` or of a global alignment when the
-   distributor decides it. The order of entries that arise after the same
-   frame start or boundary, and before the next one, is free, because such
-   entries commute: they are the ``UNTRAINED`` entries of one frame start,
-   or a ``WINDOW_END`` or ``OUTCOME`` due at one boundary, together with
-   ``OUTCOME`` entries that apply no band (section 8). An
+5. Whatever the level of the status FIFO, the distributor never sends a
+   status entry ahead of one that arose after an earlier frame start or
+   frame boundary. A ``WINDOW_END`` and the ``OUTCOME`` of an apply due at
+   F arise at their frame boundary, an ``UNTRAINED`` at the frame start of
+   its bin flip, and the ``OUTCOME`` of a late or unknown ``APPLY`` or of a
+   global alignment when the distributor decides it. The order of entries
+   that arise between the same two frame starts or boundaries is free,
+   because such entries commute: they are the ``UNTRAINED`` entries of one
+   frame start, or a ``WINDOW_END`` or ``OUTCOME`` due at one boundary,
+   together with ``OUTCOME`` entries that apply no band (section 8). An
    ``UNTRAINED`` entry may be merged into an earlier one of the same band
-   only if no ``OUTCOME`` or ``WINDOW_END`` arose between them. Within one
-   frame boundary the order is therefore ``OUTCOME`` of an apply due at
-   that boundary, ``UNTRAINED`` of a bin flip at that boundary,
-   ``WINDOW_END``.
+   only if no ``OUTCOME`` or ``WINDOW_END`` arose between them. In
+   particular the ``OUTCOME`` of F precedes the ``UNTRAINED`` of a flip at
+   frame F, the ``UNTRAINED`` of a flip before F precedes the ``OUTCOME`` of
+   F, and a ``WINDOW_END`` precedes the ``UNTRAINED`` of every later flip.
 6. The engine takes a status entry in every cycle in every state. An entry
    kind that the state does not expect is a protocol error, which stops the
    engine until the next comb reset.
