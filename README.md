@@ -41,8 +41,9 @@ plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N fail
 | `make icarus` | four-state run of the smoke case |
 | `make gate` | smoke case on the synthesized netlist |
 | `make synth`, `make pack` | synthesis, packing for the device |
-| `make pnr GRADE=8 SEED=1` | one full place and route with timing, hold, crossing and DSP-block checks, a report of every failing setup endpoint by source line (`tools/setup_paths.py`), and the bitstream; a clock is met only where nextpnr and that report both meet it |
-| `make release` | every seed and grade at 26 lanes, full-length simulations, coverage, retiming equivalence at length, gate-level and four-state runs |
+| `make pnr GRADE=8 SEED=1` | one full place and route with timing, hold, crossing and DSP-block checks, a report of every failing setup endpoint by source line (`tools/setup_paths.py`), and the bitstream; a clock is met only with 150 ps of setup slack in nextpnr's figure and in that report |
+| `make release` | every seed and grade at 26 lanes, full-length simulations, coverage, retiming equivalence at length, gate-level and four-state runs, link frames against release 2.0 |
+| `make compare-release` | link frames of every case from the release 2.0 RTL (`RELEASE_COMMIT`, `e57fe29`) and from the tree on the same inputs, word for word; outside CI |
 | `make model` | Murphi model checking (rumur), outside CI |
 
 `build/` is a link to a folder outside the checkout, made by hand.
@@ -131,12 +132,15 @@ Each entry gives what is missed or weak, the best figure and its cause.
    nextpnr and `tools/setup_paths.py` agree on every clock of the release
    runs since the tool reads setup from the first `SETUPHOLD` field; it
    had read each slice register's hold field as its setup (Javelina PFB
-   Interface Timing Budgets, section 1.3). A clock counts as met only where
-   both views meet it. Both take the Trellis setup of zero for slice
-   registers and zero clock insertion delay, so a path met by less than
-   the 150 ps of skew that the hold and crossing checks assume could fail
-   on silicon; the closest met dsp endpoint of run 45 at grade 8 has
-   1.168 ns and at grade 7 (seed 3) 0.363 ns. `tools/hold_check.py` still
+   Interface Timing Budgets, section 1.3). Both take the Trellis setup of
+   zero for slice registers and zero clock insertion delay, so a clock
+   counts as met only where both views leave at least the 150 ps of skew
+   that the hold and crossing checks assume. That skew is an assumed
+   figure, and the slice register setup is not checked against the data
+   sheet. Timed again by this rule, the reports of run 45 give the same
+   verdicts; the closest met clock is sram at grade 7 seed 3 with
+   0.159 ns, and the closest met dsp clock has 1.168 ns at grade 8 and
+   0.363 ns at grade 7 (seed 3). `tools/hold_check.py` still
    takes the larger field as the hold limit, which errs on the safe side.
    The static placer stalls after its tenth refinement iteration on some
    netlists and seeds (runs 11, 17 and 43), and router2 diverges on some,
@@ -264,13 +268,16 @@ Each entry gives what is missed or weak, the best figure and its cause.
     their writers pass through a register, as the unit document states.
     `fifo_full` holds each FIFO full for thousands of cycles and checks the
     flags at 15 and 7 entries.
-20. **Planted-fault verdicts do not tell a build failure from a
-    mismatch.** A row counts as caught when its check fails after the row
-    elaborates in Verilator with warnings allowed. The filterbank testbench
-    is built with `-Wall`, so M5 and M18 fail at its build; M18 also fails
-    the comparison, and M5 is equivalent (the 17th tap is never summed)
-    and stays listed. No fault operator moves the frame-flag boundary test
-    a frame late; that shift was checked with a hand-planted fault.
+20. **Planted-fault verdicts rest on the exit status of each check.** A
+    row counts as caught only when its faulted copy builds and its check
+    exits 1, and a build failure (exit 3, or no elaboration in Verilator)
+    is a verdict of its own (Top-Level Testbench, section 17.1). A crash is
+    told from a failed comparison only by the shell's report of a signal, a
+    Python traceback or a Verilator internal error in the check's output,
+    so a checker that turns a crash into an ordinary failure would still
+    count it as a catch. M5 is equivalent and listed as such. No fault
+    operator moves the frame-flag boundary test a frame late, and that
+    shift was checked with a hand-planted fault.
 21. **Lane coverage is uneven.** Only `smoke` and the training cases drive
     all 52 channels distinctly; the other cases keep tables in which band
     1 repeats bins and its last lane is disabled. The update-loop unit test
