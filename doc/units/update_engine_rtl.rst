@@ -873,5 +873,5 @@ The distributor is compared with the former writer by the equivalence row
 cycle. In that run (seed 1, 200,000 cycles, 60 resets) no bit differed. A
 copy that sends every slot entry through the backlog, one cycle later,
 fails it. ``make compare-release`` at commit ``d9be89a`` found every link
-frame of the 16 top-level cases
-equal to those of release 2.0 (``e57fe29``), 96,083 frames in all.
+frame of the 16 top-level cases equal to those of release 2.0
+(``e57fe29``), 96,083 frames in all.
