@@ -155,4 +155,27 @@ R46    serious   The status order rested on an engine that takes an    Rule 5 of
                  status FIFO full, and the distributor kept one entry  the FIFO is full, and an overflow is a protocol       ``messages_stall`` and
                  per kind, sent by fixed priority.                     error. The ports are unchanged while the FIFO never   ``plant_fixed_priority``; planted fault M52;
                                                                        fills.                                                equivalence row ``distributor_order``
+R47    serious   In the worst board phase the ADC strobe copies had    Both IDDRX1F outputs are kept. A PHASE bit beside     tb/unit/capture strobe sweep (48 edge           closed
+                 -0.19 ns (grade 8) and -0.22 ns (grade 7) with delay  each strobe delay is chosen once for the board by a   positions at both step corners, 16 alignments
+                 steps 30% short, so the marked sample and the delay   host sweep read through STROBE_EDGES, and only a      each; fails on the rising phase alone and on
+                 could move by one sample between power cycles. A      host write changes it. The worst margin is 0.922 ns   two planted faults); capture phase_late and
+                 capture that picks one of two phases again at each    (grade 8) and 0.889 ns (grade 7).                     phase_early; registers case; planted fault M51
+                 alignment flips where the edge drifts across its
+                 midpoint.
+R48    serious   Routed QSPI pin paths of up to 4.61 ns (inputs),      Input and read-data registers in the I/O cells. The   tools/pin_paths.py in flow/pnr.sh;              closed
+                 4.02 ns (read data) and 5.88 ns (qspi_cs_n) exceeded  enable stays a falling-edge fabric register, with     tests/flow/test_pin_paths.py; tb/unit/host
+                 the assumed 3.0 ns, and the budget gave no least      its route held to 5.0 ns and qspi_cs_n to 7.0 ns by   pin-delay runs; Interface Timing Budgets,
+                 enable or disable time for qspi_io.                   tools/pin_paths.py after every route. t_EN_min and    section 8
+                                                                       t_DIS are budgeted, with a board rule for the host's
+                                                                       release of qspi_io.
+R49    minor     Only smoke drove 52 distinct channels. Elsewhere      Submodule defaults at 26. Update-loop and lane unit   tests/model/test_lane_cases.py; registers       closed
+                 band 1 repeated bins and disabled lane 25, unit       tests at 26 in both bands. Every case at 26 lanes     case; tools/lane_faults.sh (a swap of band 1
+                 tests ran 24 lanes, and unlisted LANE_STATE           puts each lane on its own bin, checked by the         lanes 24 and 25 and a zeroed band 0 lane 25
+                 addresses and CAPTURE_SELECT 52 to 63 were untested.  generator. Unlisted reads and selects 52 to 63 in     caught by all 15 cases at 26 lanes)
+                                                                       registers.
+R50    serious   A planted fault counted as caught when its faulted    A fault is caught only when the design builds and     tests/flow/test_mutants.py; make mutants (22    closed
+                 design did not build. M5 and M18 counted only         its check fails on a comparison or an assertion. A    caught, M5 listed equivalent)
+                 because the filterbank testbench treated warnings as  build failure, a crash and a time-out are verdicts
+                 fatal.                                                of their own, and each row lists the verdict it must
+                                                                       give.
 =====  ========  ====================================================  ====================================================  ==============================================  ========

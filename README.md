@@ -160,21 +160,33 @@ Each entry gives what is missed or weak, the best figure and its cause.
    placement so that seeds 1 and 4 missed dsp (90.51 and 78.31 MHz).
 5. **Multipliers**: 126 of 156 (81%) against 118 in the plan. The FFT uses
    12 per band instead of 8 and the update loop 14 instead of 12.
-6. **One interface budget is negative in its worst case** (Javelina PFB
-   Interface Timing Budgets): the ADC strobe copies with delay steps 30%
-   short (-0.19 ns at grade 8), which needs a board rule on the strobe
-   edge. The ADC data budget leaves 26 ps at grade 7 at the worst delay
-   corner. QSPI read nibbles now leave on the rising SCK edge a cycle ahead
-   of the host's rising sampling edge, so a host that samples half a cycle
-   late, as the former interface asked, misses hold. The routed QSPI pin
-   paths of four grade-8 runs exceed the assumed 3.0 ns (read data 3.91,
-   inputs 4.30, CS_N 4.23 ns); the read budget keeps 5.93 ns, but the
-   host-to-FPGA setup and CS_N recovery margins are not confirmed. The
-   interface gives no least enable time and no disable time for `qspi_io`;
-   the host testbench assumes the enable may act at the SCK edge and the
-   pins are released within `t_EN`, and it does not simulate the host
-   input timing of section 8.1. Every board and device figure of the
-   budgets is assumed.
+6. **Interface budgets rest on board rules and assumed figures** (Javelina
+   PFB Interface Timing Budgets). Every worst case is now non-negative by
+   design or by a stated board rule. The strobe copies use both `IDDRX1F`
+   outputs, and the host chooses the phase and the delay of each copy once
+   for the board (Javelina PFB Interface, section 3.5), which leaves
+   0.922 ns (grade 8) and 0.889 ns (grade 7) on the ADC copies with delay
+   steps 30% short. That margin rests on the set-up sweep not being
+   repeated on a board in service, because a new sweep can move the delay
+   by one sample, and on the `IDDRX1F` giving its falling-edge sample with
+   the rising-edge sample of the same cycle, taken from a simulation
+   library model and not from the ECP5 data sheet. The QSPI data pins use
+   the registers of their I/O cells, so setup (6.98 ns, 7.07 ns at grade
+   7), hold (6.64, 6.27 ns) and read timing hold for every placement. The
+   output enable stays a falling-edge fabric register, because nextpnr
+   0.11 packs a falling-edge tristate register beside a rising-edge data
+   register without error and clocks both on the rising edge;
+   `tools/pin_paths.py` holds its route to 5.0 ns and `qspi_cs_n` to 7.0 ns
+   after every route. The host must release `qspi_io` within `t_EN_min`
+   (5.363 ns, 5.693 ns at grade 7, plus 0.4 ns of trace) of the falling
+   edge after edge 21, and a write must have exactly 14 SCK edges. nextpnr
+   does not time the I/O-cell registers, so their figures come from the
+   Trellis database, and the host testbench still models `t_EN` as
+   9.907 ns against the budget's 11.907 ns. The ADC data budget leaves
+   26 ps at grade 7 at the worst delay corner. Read nibbles leave a cycle
+   ahead of the host's rising sampling edge, so a host that samples half a
+   cycle late misses hold. Every board and device figure of the budgets is
+   assumed.
 7. **Checks that rest on assumed figures**: the hold check and the
    crossing check allow 150 ps of clock skew within a global network,
    because nextpnr reports neither; the SRAM, DAC, link and board-relock
@@ -236,14 +248,19 @@ Each entry gives what is missed or weak, the best figure and its cause.
     with the default script less `&mfs` (`tb/unit/host/abc9_nomfs.abc`,
     `runs/ooc`). The whole design maps with the default script and its log
     has no failed step (`tools/check_synth_log.sh`).
-16. **Status entries can overtake each other while the status FIFO is
-    full.** The distributor keeps one pending entry of each kind and sends
-    OUTCOME, then UNTRAINED, then WINDOW_END. Held full across a window end
-    or a frame F, a later UNTRAINED passes a waiting WINDOW_END, or an
-    OUTCOME passes an earlier UNTRAINED, and the engine then commits a lane
-    that the distributor cancelled (`status_full_window_end`,
-    `status_full_target`, listed misses of `tb/unit/engine`). In operation
-    the engine takes a status entry every cycle, so the FIFO does not fill.
+16. **The status backlog of the distributor is eight entries deep.** While
+    the status FIFO is full, the distributor keeps its status entries in a
+    backlog and sends them in the order of rule 5 (Coefficient Update
+    Protocol, section 4.1); `status_full_window_end` and
+    `status_full_target` pass, and planted fault M52 restores the former
+    fixed-priority writer and fails both. A hold that leaves a ninth entry
+    waiting raises the distributor's protocol error and `loop_fault`. No
+    test fills the backlog (the held tests reach 3 and 4 entries), so that
+    path is not simulated. The stalled Murphi run lets an entry wait across
+    one frame boundary at most, with three waiting entries and no reset or
+    alignment, and `messages_mixed` took 456 s on a loaded machine, over
+    the five-minute rule. In operation the engine takes a status entry
+    every cycle, so the FIFO does not fill.
 17. **Retimings are compared with their former RTL under stated input
     rules.** `make equiv` (CI) and the `equiv` step of `make release` run
     every retiming of runs 15 to 42 beside its previous version from git
@@ -278,10 +295,32 @@ Each entry gives what is missed or weak, the best figure and its cause.
     count it as a catch. M5 is equivalent and listed as such. No fault
     operator moves the frame-flag boundary test a frame late, and that
     shift was checked with a hand-planted fault.
-21. **Lane coverage is uneven.** Only `smoke` and the training cases drive
-    all 52 channels distinctly; the other cases keep tables in which band
-    1 repeats bins and its last lane is disabled. The update-loop unit test
-    runs at 24 lanes, the lane unit test band 0 at 24 and band 1 at 26.
-    Unlisted `LANE_STATE` addresses and `CAPTURE_SELECT` values of 52 to 63
-    are not tested. Submodule parameter defaults are still 24; the top
-    level sets 26.
+21. **Lane coverage.** Every case at 26 lanes puts each lane on its own
+    bin, and `tests/cases/generate.py` and `tests/model/test_lane_cases.py`
+    require every channel to carry a non-zero sample and differ from every
+    other channel in the compared frames. `registers` leaves channel 31 at
+    zero for its capture and `smoke24` runs 24 lanes, each with its reason
+    in the case file. `tools/lane_faults.sh`, run outside CI, showed a swap
+    of band 1 lanes 24 and 25 and a zeroed band 0 lane 25 caught by all 15
+    cases at 26 lanes; both faults are planted only in the framer. The
+    interface leaves the flag of a `CAPTURE_SELECT` of 52 to 63 and bit 0
+    of an error read's status byte unstated, so neither is checked. The
+    host unit test still builds `host_regs` at 24 lanes.
+22. **The strobe sweep test models the capture, not the board.** It
+    (`tb/unit/capture`, Top-Level Testbench, section 19) takes the whole
+    `IDDRX1F` setup and hold window as random, runs the clocks at 50% duty
+    (the budget's 0.25 ns duty-cycle error is not simulated), drives the
+    host fields directly and relocks both ADC domains together. A fault
+    that resets the ADC domain's copy of `PHASE` with the ADC domain is not
+    caught, because no test puts a strobe edge in the three ADC cycles
+    after a reset release. The `PHASE` select adds a LUT in front of each
+    marker register.
+23. **`make compare-release` drives the release 2.0 RTL with the working
+    tree's testbench**, so a later change of the top-level ports will stop
+    the release build, and two runs at once share one extracted RTL
+    folder. It is run by `make release`, not by CI.
+24. **Timing figures live in two tools.** The 150 ps of skew is a constant
+    of `tools/timing_summary.py` and the default of `tools/hold_check.py`.
+    nextpnr's figure covers the one path that sets each clock's frequency,
+    so only the SDF view covers every endpoint. The filterbank testbench
+    builds with warnings not fatal; `make lint` checks the RTL alone.
