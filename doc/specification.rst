@@ -344,6 +344,34 @@ The fixed-point definition of the correlator, the phase extraction, the
 delay and phase fit, the loop filter and the tap computation is given in
 ``doc/units/update_engine.rst``.
 
+4.5 Group delay of a channel
+----------------------------
+
+The group delay of a channel is the least-squares slope of its phase
+against frequency, with uniform weight over the offsets ``|f| <= 0.25`` of
+the channel rate from its bin centre, measured from the comb timeline to the
+equalizer output and given in frames. A receiver that uses the channels as
+sub-bands takes each part of a band from the nearest bin, so its bias in a
+channel comes from the half bin spacing on either side of the centre, where
+the channel filter is flat to 0.001 dB and uniform weight is the weight of
+its power response. These bands of adjacent bins tile each IF band without a
+gap, so no group-delay feature of the front end can fall between channels.
+The inter-channel spread is the largest minus the smallest group delay over
+all channels, and its limit is 0.01 frame (3.2 ns).
+
+The dense probe set measures this definition with 64 probes per bin at the
+offsets ``(2j - 63) * 2**(P-8)`` grid steps (``j = 0..63``, spacing 1/128 of
+the channel rate, out to 0.246), none of them on a training tone at ``P = 13``. The probe
+comb plays them on every bin with the phases ``i*i / 4096`` turns
+(``i = 64k + j``). The group delay of a channel is ``T - 2**P s``, where
+``s`` is the least-squares slope in turns per grid step of the residual
+phases ``phi_j - i*i/4096 + n_j T / 2**P``, unwrapped along ``j``, with
+``phi_j`` the phase of the equalizer output correlated over one comb period
+at grid index ``n_j`` and ``T = TARGET_DELAY / 2**16``. The ten probes of
+the former measure (-0.2, -0.175, -0.125, -0.075 and -0.025 of the channel
+rate and their negatives) weight the band unevenly and are kept as a second
+measure. A spread counts as met only where both measures meet the limit.
+
 5. Delay and Timing
 ===================
 
@@ -377,9 +405,9 @@ from 532.75 to 533.25 samples with the ADC0 wander of 2.5 ns. The
 ``smoke24`` case of the 24-lane build gives the same 533 samples, because the
 lane count changes no stage before the release point.
 
-The calibration trains the group delay of every channel, from the comb
-timeline through the front end to the equalizer output, to the common
-``TARGET_DELAY`` of 15.0156 frames (480.5 samples, front end included). The
+The calibration trains the group delay of every channel (section 4.5),
+from the comb timeline through the front end to the equalizer output, to the
+common ``TARGET_DELAY`` of 15.0156 frames (480.5 samples, front end included). The
 delay of a channel from the front-end input to the link pins is therefore
 480.5 + 533 = 1013.5 samples (10.1 us) on every channel, under the limit of
 20 us. Only the release point and the target set this figure, so it is the
