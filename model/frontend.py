@@ -111,6 +111,12 @@ class Step(Shape):
         self.centre = (self.bin + 0.5) / 64.0 + self.offset * CHANNEL
         self.width = STEP_WIDTH * CHANNEL
 
+    def place(self, offset):
+        if not -STEP_OFFSET <= offset <= STEP_OFFSET:
+            raise ValueError("step offset %r outside +-%g of the channel rate" % (offset, STEP_OFFSET))
+        self.offset = offset
+        self.centre = (self.bin + 0.5) / 64.0 + offset * CHANNEL
+
     def delay(self, f):
         return self.sign * 0.5 * (1.0 + np.tanh((f - self.centre) / self.width))
 
@@ -136,9 +142,11 @@ class FrontEnd:
     """
 
     def __init__(self, band, seed, dispersion=DISPERSION, common=COMMON_DELAY,
-                 ripple_db=RIPPLE_DB, noise_rms=NOISE_RMS, shape="cosine"):
+                 ripple_db=RIPPLE_DB, noise_rms=NOISE_RMS, shape="cosine", step_offset=None):
         if shape not in SHAPES:
             raise ValueError("unknown front-end shape %r" % shape)
+        if step_offset is not None and shape != "step":
+            raise ValueError("a step offset needs the step shape")
         self.band = band
         self.seed = seed
         self.common = common
@@ -148,6 +156,9 @@ class FrontEnd:
 
         # dispersion
         self.shape = SHAPES[shape](rng)
+        if step_offset is not None:
+            # placed after the draws, so the gain ripple of the seed is kept
+            self.shape.place(step_offset)
         grid = np.linspace(0, NYQUIST, 4097)
         variation = self.shape.delay(grid)
         self.delay_scale = dispersion / np.ptp(variation) if dispersion > 0 else 0.0

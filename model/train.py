@@ -20,6 +20,9 @@ FRAME = 32
 HISTORY = 32
 LINK_RELEASE = 512
 PROBE_FRACTIONS = (-0.2, -0.175, -0.125, -0.075, -0.025, 0.025, 0.075, 0.125, 0.175, 0.2)
+DENSE_PROBES = 64
+DENSE_PHASE_DIVISOR = 4096
+TARGET_FRAMES = 0.01
 
 
 def lane_bins(L):
@@ -31,20 +34,45 @@ def probe_offsets(P):
     return [int(v) for v in round_half_up(np.array(PROBE_FRACTIONS) * (1 << P))]
 
 
+def dense_probe_offsets(P, training=None):
+    """Offsets of the dense probes of one bin, grid steps; none may be a training tone."""
+    if not 8 <= P <= 13:
+        raise ValueError("comb period P = %r outside 8 to 13" % (P,))
+    offsets = [(2 * j - DENSE_PROBES + 1) << (P - 8) for j in range(DENSE_PROBES)]
+    clash = sorted(set(offsets) & set(training or []))
+    if clash:
+        raise ValueError("dense probes on training tones at offsets %s" % clash)
+    return offsets
+
+
+def phase_slope(grid, residual):
+    """Least-squares slope, turns per grid step, of residual phases unwrapped along the probes."""
+    grid = np.asarray(grid, dtype=np.float64)
+    residual = np.asarray(residual, dtype=np.float64)
+    if grid.ndim != 1 or grid.shape != residual.shape or grid.size < 3:
+        raise ValueError("need one residual phase for each of at least three probes")
+    if not np.all(np.isfinite(residual)):
+        raise ValueError("residual phase not finite")
+    if not np.all(np.diff(grid) > 0):
+        raise ValueError("probe grid not in ascending order")
+    residual = np.unwrap(residual * 2 * np.pi) / (2 * np.pi)
+    return np.polyfit(grid, residual, 1)[0]
+
+
 # ----------------------------------------------------------------------------
 # probe comb
 # ----------------------------------------------------------------------------
 
-def probe_comb(P):
+def probe_comb(P, offsets=None, divisor=256.0):
     """DAC probe comb on every bin, and the grid index and phase of every probe."""
-    offsets = probe_offsets(P)
+    offsets = probe_offsets(P) if offsets is None else offsets
     grid = []
     phase = []
     for k in range(comb.BINS):
         for t, o in enumerate(offsets):
             i = len(offsets) * k + t
             grid.append(comb.bin_centre(k, P) + o)
-            phase.append((i * i) / 256.0)
+            phase.append((i * i) / divisor)
     grid = np.array(grid)
     phase = np.array(phase)
     u = comb.synthesize(grid, phase, P)
@@ -59,7 +87,7 @@ def probe_comb(P):
 class Bench:
     """Both bands from ADC words to equalizer outputs, with the update loop."""
 
-    def __init__(self, L, P, seed, dispersion, registers=None, shape="cosine"):
+    def __init__(self, L, P, seed, dispersion, registers=None, shape="cosine", dense=False, step_offset=None):
         self.L = L
         self.P = P
         self.frames = 1 << P
@@ -68,11 +96,16 @@ class Bench:
         self.offsets = comb.comb_registers_offsets(self.registers)
         self.target = self.registers[loop.TARGET_DELAY] / 65536.0
 
-        self.front_ends = [FrontEnd(band, seed, dispersion=dispersion, shape=shape) for band in range(2)]
+        self.front_ends = [FrontEnd(band, seed, dispersion=dispersion, shape=shape, step_offset=step_offset)
+                           for band in range(2)]
         training = comb.dac_samples(self.offsets, P)
         probes, self.probe_grid, self.probe_phase = probe_comb(P)
         self.training = [AdcStream(fe, training) for fe in self.front_ends]
         self.probes = [AdcStream(fe, probes) for fe in self.front_ends]
+        self.dense = None
+        if dense:
+            words, grid, phase = probe_comb(P, dense_probe_offsets(P, self.offsets), DENSE_PHASE_DIVISOR)
+            self.dense = ([AdcStream(fe, words) for fe in self.front_ends], grid, phase)
 
         self.engine = loop.UpdateLoop(L, P, self.registers)
         channels = 2 * L
@@ -133,22 +166,34 @@ class Bench:
 
     def probe_delays(self, w):
         """Group delay (frames) of every channel from the probe tones of window w."""
+        return self.measure_delays(self.probes, self.probe_grid, self.probe_phase, w)
+
+    def dense_delays(self, w):
+        """Group delay (frames) of every channel from the dense probes of window w."""
+        return self.measure_delays(*self.dense, w, spectrum=True)
+
+    def measure_delays(self, streams, probe_grid, probe_phase, w, spectrum=False):
         delays = np.zeros(2 * self.L)
         m = np.arange(self.frames)
+        bases = {}
         for band in range(2):
             rows = list(range(band * self.L, (band + 1) * self.L))
-            e_i, e_q = self.lane_outputs(self.probes[band], band, rows, w * self.frames)
+            e_i, e_q = self.lane_outputs(streams[band], band, rows, w * self.frames)
             e = e_i.astype(np.float64) + 1j * e_q
+            transform = np.fft.fft(e, axis=1) if spectrum else None
             for n, c in enumerate(rows):
                 k = self.bins[c]
-                grid = self.probe_grid[k]
+                grid = probe_grid[k]
                 offsets = grid - comb.bin_centre(k, self.P)
-                basis = np.exp(-2j * np.pi * np.outer(offsets, m) / self.frames)
-                measured = np.angle(basis @ e[n]) / (2 * np.pi)
-                residual = measured - self.probe_phase[k] + grid * self.target / self.frames
-                residual = np.unwrap(residual * 2 * np.pi) / (2 * np.pi)
-                slope = np.polyfit(grid.astype(np.float64), residual, 1)[0]
-                delays[c] = self.target - slope * self.frames
+                if spectrum:
+                    measured = np.angle(transform[n, offsets % self.frames]) / (2 * np.pi)
+                else:
+                    key = tuple(offsets)
+                    if key not in bases:
+                        bases[key] = np.exp(-2j * np.pi * np.outer(offsets, m) / self.frames)
+                    measured = np.angle(bases[key] @ e[n]) / (2 * np.pi)
+                residual = measured - probe_phase[k] + grid * self.target / self.frames
+                delays[c] = self.target - phase_slope(grid, residual) * self.frames
         return delays
 
     def front_end_delays(self):
@@ -186,6 +231,21 @@ class Bench:
             out[c] = slopes[0] - slopes[1]
         return out
 
+    def dense_disagreement(self):
+        """Front-end group delay (frames) fitted over the dense probes minus that over the ten probes."""
+        samples = FRAME << self.P
+        offsets = np.array(dense_probe_offsets(self.P))
+        out = np.zeros(2 * self.L)
+        for c in range(2 * self.L):
+            k = self.bins[c]
+            front_end = self.front_ends[c // self.L]
+            slopes = []
+            for grid in (comb.bin_centre(k, self.P) + offsets, self.probe_grid[k]):
+                grid = grid.astype(np.float64)
+                slopes.append(-np.polyfit(grid, front_end.phase(grid / samples), 1)[0] * self.frames)
+            out[c] = slopes[0] - slopes[1]
+        return out
+
 
 # ----------------------------------------------------------------------------
 # run
@@ -197,10 +257,11 @@ def summarize(delays):
             "min_frames": float(delays.min()), "max_frames": float(delays.max())}
 
 
-def run(L, P, passes, seed, dispersion, report=print, overrides=None, shape="cosine"):
+def run(L, P, passes, seed, dispersion, report=print, overrides=None, shape="cosine", dense=False,
+        step_offset=None):
     registers = loop.default_registers(L, P)
     registers.update(overrides or {})
-    bench = Bench(L, P, seed, dispersion, registers, shape)
+    bench = Bench(L, P, seed, dispersion, registers, shape, dense, step_offset)
     front = bench.front_end_delays()
     in_channel = bench.front_end_in_channel()
     disagreement = bench.fit_disagreement()
@@ -212,11 +273,20 @@ def run(L, P, passes, seed, dispersion, report=print, overrides=None, shape="cos
     report("probe fit minus tone fit of the front end: %+.5f to %+.5f frames, peak to peak %.5f"
            % (disagreement.min(), disagreement.max(), np.ptp(disagreement)))
 
+    if dense:
+        dense_front = bench.dense_disagreement()
+        report("dense fit minus probe fit of the front end: %+.5f to %+.5f frames, peak to peak %.5f"
+               % (dense_front.min(), dense_front.max(), np.ptp(dense_front)))
+
     history = []
+    dense_history = []
     w = 0
     delays = bench.probe_delays(0)
     history.append(dict(pass_index=0, windows=0, **summarize(delays)))
     report("pass %2d  spread %.5f frames (%.3f ns)" % (0, history[-1]["spread_frames"], history[-1]["spread_ns"]))
+    if dense:
+        dense_delays = bench.dense_delays(0)
+        dense_history.append(dict(pass_index=0, windows=0, **summarize(dense_delays)))
     for p in range(1, passes + 1):
         start = time.time()
         for _ in range(3):
@@ -224,9 +294,13 @@ def run(L, P, passes, seed, dispersion, report=print, overrides=None, shape="cos
             w += 1
         delays = bench.probe_delays(w)
         history.append(dict(pass_index=p, windows=w, **summarize(delays)))
-        report("pass %2d  spread %.5f frames (%.3f ns)  mean error %+.5f  %.0f s"
-               % (p, history[-1]["spread_frames"], history[-1]["spread_ns"],
-                  float(np.mean(delays) - bench.target), time.time() - start))
+        line = ("pass %2d  spread %.5f frames (%.3f ns)  mean error %+.5f"
+                % (p, history[-1]["spread_frames"], history[-1]["spread_ns"], float(np.mean(delays) - bench.target)))
+        if dense:
+            dense_delays = bench.dense_delays(w)
+            dense_history.append(dict(pass_index=p, windows=w, **summarize(dense_delays)))
+            line += "  dense %.5f" % dense_history[-1]["spread_frames"]
+        report(line + "  %.0f s" % (time.time() - start))
 
     converter = delays - front
     pin_to_link = converter * FRAME + LINK_RELEASE
@@ -247,6 +321,15 @@ def run(L, P, passes, seed, dispersion, report=print, overrides=None, shape="cos
         "adc_to_equalizer_frames": {"min": float(converter.min()), "max": float(converter.max())},
         "pin_to_link_samples_without_capture": {"min": float(pin_to_link.min()), "max": float(pin_to_link.max())},
     }
+    if step_offset is not None:
+        result["step_offset"] = step_offset
+    if dense:
+        result["dense"] = {
+            "history": dense_history,
+            "final": summarize(dense_delays),
+            "channel_delay_frames": [round(float(v), 6) for v in dense_delays],
+            "front_end_dense_minus_probe_frames": [round(float(v), 6) for v in dense_front],
+        }
     return result
 
 
@@ -328,6 +411,9 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--dispersion", type=float, default=64.0, help="peak-to-peak group delay, samples")
     parser.add_argument("--shape", choices=sorted(SHAPES), default="cosine", help="front-end group-delay shape")
+    parser.add_argument("--step-offset", type=float, help="step position from the bin centre, channel rates")
+    parser.add_argument("--dense-probes", action="store_true",
+                        help="also measure with the dense probe set; both spreads must meet the target")
     parser.add_argument("--set", action="append", default=[], metavar="ADDRESS=VALUE",
                         help="override a comb-domain register, hex address")
     parser.add_argument("--short-case", metavar="PATH", help="write the short testbench case and stop")
@@ -355,13 +441,19 @@ def main(argv=None):
 
     os.makedirs(args.out, exist_ok=True)
     result = run(args.lanes, args.P, args.passes, args.seed, args.dispersion,
-                 report=lambda line: print(line, flush=True), overrides=overrides, shape=args.shape)
+                 report=lambda line: print(line, flush=True), overrides=overrides, shape=args.shape,
+                 dense=args.dense_probes, step_offset=args.step_offset)
     with open(os.path.join(args.out, "result.json"), "w") as handle:
         json.dump(result, handle, indent=1)
         handle.write("\n")
     final = result["final"]
     print("final spread %.5f frames (%.3f ns), target below 0.01 frame" % (final["spread_frames"], final["spread_ns"]))
-    return 0 if final["spread_frames"] < 0.01 else 1
+    met = final["spread_frames"] < TARGET_FRAMES
+    if args.dense_probes:
+        dense = result["dense"]["final"]["spread_frames"]
+        print("final spread on the dense probes %.5f frames (%.3f ns)" % (dense, dense * 320.0))
+        met = met and dense < TARGET_FRAMES
+    return 0 if met else 1
 
 
 if __name__ == "__main__":
