@@ -23,14 +23,17 @@ FIT_EDGE = 0.45
 FIT_POINTS = 61
 INNER_EDGE = 0.25
 TAP_LIMIT = (1 << 17) - 1
+NARROW = 17
 
 # tones per bin, equalizer taps, Farrow fraction in use, bulk delay added to
-# the equalizer in frames, weight of the tap fit outside the tones
+# the equalizer in frames, weight of the tap fit outside the tones, and
+# 17-bit equalizer operands (three multipliers for each complex product)
 ATTEMPTS = {
-    "release": dict(tones=4, taps=4, fraction=True, extra=0.0, outer=0.0),
-    "tones": dict(tones=32, taps=4, fraction=True, extra=0.0, outer=0.0),
-    "long": dict(tones=32, taps=12, fraction=True, extra=4.0, outer=0.03),
-    "merged": dict(tones=32, taps=9, fraction=False, extra=2.0, outer=0.01),
+    "release": dict(tones=4, taps=4, fraction=True, extra=0.0, outer=0.0, narrow=False),
+    "tones": dict(tones=32, taps=4, fraction=True, extra=0.0, outer=0.0, narrow=False),
+    "long": dict(tones=32, taps=12, fraction=True, extra=4.0, outer=0.03, narrow=False),
+    "merged": dict(tones=32, taps=9, fraction=False, extra=2.0, outer=0.01, narrow=False),
+    "merged12": dict(tones=32, taps=12, fraction=False, extra=3.5, outer=0.03, narrow=True),
 }
 
 
@@ -115,8 +118,15 @@ def unwrap_tones(p):
 # long equalizer
 # ----------------------------------------------------------------------------
 
-def equalize(y_i, y_q, frames, taps_i, taps_q):
-    """K-tap form of the lane equalizer, taps (lanes, K) in units of 2**-16."""
+def equalize(y_i, y_q, frames, taps_i, taps_q, narrow=False):
+    """K-tap form of the lane equalizer, taps (lanes, K) in units of 2**-16.
+
+    With narrow, samples and taps have 17 bits (taps in units of 2**-15), so
+    the sums of the three-multiplier complex product fit 18-bit operands.
+    """
+    if narrow:
+        y_i = sat(rnd(np.asarray(y_i, dtype=np.int64), 1), NARROW)
+        y_q = sat(rnd(np.asarray(y_q, dtype=np.int64), 1), NARROW)
     taps_i = np.asarray(taps_i, dtype=np.int64)
     taps_q = np.asarray(taps_q, dtype=np.int64)
     lanes = np.arange(y_i.shape[0])[:, None]
@@ -131,13 +141,16 @@ def equalize(y_i, y_q, frames, taps_i, taps_q):
         g_q = taps_q[:, j, None]
         acc_i = acc_i + g_i * h_i - g_q * h_q
         acc_q = acc_q + g_i * h_q + g_q * h_i
-    return sat(rnd(acc_i, 16), 18), sat(rnd(acc_q, 16), 18)
+    shift = 14 if narrow else 16
+    return sat(rnd(acc_i, shift), 18), sat(rnd(acc_q, shift), 18)
 
 
 class TapDesign:
     """Least-squares taps for a response set by the loop state and an in-channel phase correction."""
 
-    def __init__(self, taps, fraction, extra, tone_fractions, outer):
+    def __init__(self, taps, fraction, extra, tone_fractions, outer, narrow=False):
+        self.scale = 32768.0 if narrow else 65536.0
+        self.limit = (1 << (NARROW - 1)) - 1 if narrow else TAP_LIMIT
         self.taps = taps
         self.fraction = fraction
         self.extra = extra
@@ -170,9 +183,9 @@ class TapDesign:
         rotation = np.exp(-2j * np.pi * int(psi) / 2.0 ** 20)
         goal = self.base(self.grid, delta) * rotation * self.correction(self.grid, shape)
         g = self.solve @ goal
-        taps_i = np.clip(round_half_up(65536 * g.real), -TAP_LIMIT - 1, TAP_LIMIT)
-        taps_q = np.clip(round_half_up(65536 * g.imag), -TAP_LIMIT - 1, TAP_LIMIT)
-        g = (taps_i + 1j * taps_q) / 65536.0
+        taps_i = np.clip(round_half_up(self.scale * g.real), -self.limit - 1, self.limit)
+        taps_q = np.clip(round_half_up(self.scale * g.imag), -self.limit - 1, self.limit)
+        g = (taps_i + 1j * taps_q) / self.scale
         response = np.exp(-2j * np.pi * np.outer(self.tones, np.arange(self.taps))) @ g
         realized = -np.angle(response / (self.base(self.tones, delta) * rotation)) / (2 * np.pi)
         realized = np.unwrap(realized * 2 * np.pi) / (2 * np.pi)
@@ -191,7 +204,7 @@ def remove_line(f, values):
 class StudyLoop(loop.UpdateLoop):
     """The engine of model.loop with any tone set and, for a long equalizer, an in-channel correction."""
 
-    def __init__(self, L, P, registers, offsets, taps=4, fraction=True, extra=0.0, outer=0.0):
+    def __init__(self, L, P, registers, offsets, taps=4, fraction=True, extra=0.0, outer=0.0, narrow=False):
         super().__init__(L, P, registers)
         self.offsets = list(offsets)
         self.slope_weights, self.centre_weights = tone_weights(self.offsets, P)
@@ -199,7 +212,7 @@ class StudyLoop(loop.UpdateLoop):
         self.long = taps != 4 or not fraction
         self.tone_fractions = np.array(self.offsets, dtype=np.float64) / (1 << P)
         self.shape = np.zeros((self.channels, len(self.offsets)))
-        self.designer = TapDesign(taps, fraction, extra, self.tone_fractions, outer) if self.long else None
+        self.designer = TapDesign(taps, fraction, extra, self.tone_fractions, outer, narrow) if self.long else None
 
     def default_taps(self):
         if not self.long:
@@ -281,6 +294,7 @@ class StudyBench(train.Bench):
         super().__init__(L, P, seed, dispersion, registers, shape, dense=True, step_offset=step_offset)
         self.attempt = attempt
         self.fraction_in_use = spec["fraction"]
+        self.narrow = False
         if attempt == "release":
             return
 
@@ -289,14 +303,15 @@ class StudyBench(train.Bench):
         words = training_comb(self.offsets, P)
         self.training = [AdcStream(fe, words) for fe in self.front_ends]
         self.engine = StudyLoop(L, P, self.registers, self.offsets, spec["taps"], spec["fraction"], spec["extra"],
-                                spec["outer"])
+                                spec["outer"], spec["narrow"])
+        self.narrow = spec["narrow"]
         default_i, default_q = self.engine.default_taps()
         channels = 2 * L
         self.taps_i = np.tile(np.asarray(default_i, dtype=np.int64).reshape(-1), (channels, 1))
         self.taps_q = np.tile(np.asarray(default_q, dtype=np.int64).reshape(-1), (channels, 1))
 
     def lane_outputs(self, stream, band, channels, first_frame):
-        if self.taps_i.shape[1] == 4:
+        if self.taps_i.shape[1] == 4 and not self.narrow:
             return super().lane_outputs(stream, band, channels, first_frame)
         count = self.frames + train.HISTORY
         x = stream.samples(train.FRAME * (first_frame - train.HISTORY), train.FRAME * count)
@@ -306,7 +321,7 @@ class StudyBench(train.Bench):
         x_q = bins_q[:, self.bins[rows]].T.copy()
         local = np.arange(count)
         y_i, y_q = train.farrow_lanes(x_i, x_q, local, self.delay[rows], self.fraction[rows])
-        e_i, e_q = equalize(y_i, y_q, local, self.taps_i[rows], self.taps_q[rows])
+        e_i, e_q = equalize(y_i, y_q, local, self.taps_i[rows], self.taps_q[rows], self.narrow)
         return e_i[:, train.HISTORY:], e_q[:, train.HISTORY:]
 
     def land(self, writes):

@@ -155,3 +155,16 @@ def test_long_equalizer_design_realizes_a_flat_correction():
     phase = np.unwrap(np.angle(np.exp(-2j * np.pi * np.outer(f, np.arange(12))) @ g))
     delay = -np.polyfit(f, phase / (2 * np.pi), 1)[0]
     assert delay == pytest.approx(loop.EQ_DELAY + 4.0, abs=2e-3)
+
+
+def test_narrow_equalize_matches_the_wide_form_on_even_operands():
+    # samples and taps with a spare low bit give the same output in both forms
+    rng = np.random.default_rng(5)
+    y_i = 2 * rng.integers(-2 ** 15, 2 ** 15, (3, 30))
+    y_q = 2 * rng.integers(-2 ** 15, 2 ** 15, (3, 30))
+    taps_i = rng.integers(-2 ** 15, 2 ** 15, (3, 12))
+    taps_q = rng.integers(-2 ** 15, 2 ** 15, (3, 12))
+    frames = np.arange(30)
+    wide = gdstudy.equalize(y_i, y_q, frames, 2 * taps_i, 2 * taps_q)
+    narrow = gdstudy.equalize(y_i, y_q, frames, taps_i, taps_q, narrow=True)
+    assert np.array_equal(wide[0], narrow[0]) and np.array_equal(wide[1], narrow[1])
