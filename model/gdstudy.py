@@ -19,6 +19,7 @@ from .frontend import AdcStream
 SMOOTH_SHAPES = ("cosine", "slope", "edge", "ripple")
 SEEDS = (1, 2, 3, 4, 5)
 STEP_POSITIONS = 17
+FINE_POSITIONS = 0.1625 + 0.00625 * np.arange(9)
 FIT_EDGE = 0.45
 FIT_POINTS = 61
 INNER_EDGE = 0.25
@@ -368,7 +369,12 @@ def study_run(attempt, shape, seed, step_offset=None, L=26, P=13, passes=16, dis
     }
 
 
-def sweep_jobs(step_only=False, smooth_only=False):
+def sweep_jobs(step_only=False, smooth_only=False, fine=False):
+    if fine:
+        # around the worst offsets of the coarse sweep, and the offsets the seeds draw
+        positions = np.concatenate([-FINE_POSITIONS[::-1], FINE_POSITIONS])
+        return ([("step", seed, float(offset)) for offset in positions for seed in SEEDS]
+                + [("step", seed, None) for seed in SEEDS])
     jobs = []
     if not step_only:
         jobs += [(shape, seed, None) for shape in SMOOTH_SHAPES for seed in SEEDS]
@@ -403,8 +409,9 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--step-offset", type=float)
     parser.add_argument("--passes", type=int, default=16)
-    parser.add_argument("--sweep", choices=("all", "step", "smooth"),
-                        help="smooth shapes and seeds 1 to 5, and the step at 17 positions and seeds 1 to 5")
+    parser.add_argument("--sweep", choices=("all", "step", "smooth", "fine"),
+                        help="smooth shapes and seeds 1 to 5, and the step at 17 positions and seeds 1 to 5; "
+                             "fine is the step at 0.1625 to 0.2125 either side and at the drawn offsets")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", required=True, help="JSON file of the results")
     args = parser.parse_args(argv)
@@ -414,7 +421,7 @@ def main(argv=None):
     if args.shape:
         runs = [study_run(args.attempt, args.shape, args.seed, args.step_offset, passes=args.passes)]
     else:
-        jobs = sweep_jobs(args.sweep == "step", args.sweep == "smooth")
+        jobs = sweep_jobs(args.sweep == "step", args.sweep == "smooth", args.sweep == "fine")
         with ProcessPoolExecutor(max_workers=min(args.jobs, 4)) as pool:
             futures = [pool.submit(study_run, args.attempt, shape, seed, offset, passes=args.passes)
                        for shape, seed, offset in jobs]
