@@ -148,4 +148,10 @@ R44    minor     The netlist ran only the smoke case, so the           ``train_s
 R45    serious   A swap or drop of lanes 24 and 25 passed every        Cases at 26 lanes, with ``smoke`` driving 52          ``smoke``; ``tests/model/test_lane_cases.py``   closed
                  24-lane case, because those slots are idle at 24      distinct channels.
                  lanes.
+R46    serious   A group-delay step inside one passband left 0.0117    Group delay defined over the half bin spacing         ``runs/training`` sections 9 to 12 (every       open
+                 to 0.0207 frame of spread, because the four training  (specification, section 4.5) and measured by 64       offset and seed met in the model);
+                 tones and the ten probes weight its two sides         dense probes beside the ten. For the next release,    ``tests/model/test_group_delay.py``
+                 differently. Measured uniformly over the half bin     32 tones per bin, a folded correlator and a 12-tap
+                 spacing, the ripple shape also misses (0.0285         equalizer in place of the Farrow fraction.
+                 frame).
 =====  ========  ====================================================  ====================================================  ==============================================  ========

@@ -372,6 +372,15 @@ the former measure (-0.2, -0.175, -0.125, -0.075 and -0.025 of the channel
 rate and their negatives) weight the band unevenly and are kept as a second
 measure. A spread counts as met only where both measures meet the limit.
 
+The present design gives each channel one delay and one phase from four
+training tones. In the model it meets the limit on both measures for the
+cosine, slope and edge shapes of the synthetic front end (update engine
+document, section 13), while the ripple shape misses on the dense measure
+and a step inside a passband misses on both (Training Run Record, sections 9
+to 12). The design chosen for a later release trains 32 tones per bin and
+replaces the Farrow fraction with a 12-tap equalizer that also removes the
+in-channel group-delay variation.
+
 5. Delay and Timing
 ===================
 

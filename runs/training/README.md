@@ -134,3 +134,123 @@ where `NAME` is `l26_p13` for the cosine shape and `SHAPE_l26_p13` for the other
 | step   | 0.01169 | 0.02068 | 0.01450 | 0.01182 | 0.01248 | 0.01169 to 0.02068 | **fail, 0 of 5**  |
 
 The smooth shapes stay at 0.0009 frame or less on every seed, eleven times below the target or better. The step misses on every seed and every step run exited with status 1. Its spread at seeds 2 to 5 equals the 24-lane figures of section 5 to the fifth digit, and the front end's probe fit minus its tone fit (0.01179, 0.02032, 0.01453, 0.01165 and 0.01249 frame) again accounts for it within 0.0004 frame, so the miss of section 6 does not depend on the lane count. The trained integer delays span `D = 2` to 5 over all 25 runs. Dispersion beyond two frames and step positions other than those the seeds draw were not run.
+
+## 9. Dense Probe Measure of Release 2.0
+
+Specification section 4.5 now defines the group delay of a channel as the least-squares phase slope with uniform weight over plus or minus 0.25 of the channel rate, the half bin spacing that each channel owns. The 64 dense probes per bin (odd multiples of 32 grid steps at `P = 13`, out to 0.246) measure it beside the ten probes of section 1, which reach only 0.2 and place two of their ten points at each end. `--dense-probes` of `model/train.py` plays the dense probe comb through the same front end and bit-exact path after every pass, takes the probe phases from an FFT of the window, and fails the run unless both spreads are below 0.01 frame. The release 2.0 model was run on the `model/train.py` of commit `d41b989` by
+
+    for shape in cosine slope edge ripple step; do
+        for seed in 1 2 3 4 5; do
+            python3 -m model.train --passes 16 --lanes 26 --shape $shape --seed $seed --dense-probes \
+                --out build/dense/${shape}_s$seed
+        done
+    done
+
+and each `result.json` is kept as `runs/training/dense_release/SHAPE_sSEED.json`. The ten-probe figures equal those of section 8 to the last digit. The spread after 16 passes is given below as ten probes / dense probes, in frames.
+
+| Shape  | Seed 1            | Seed 2            | Seed 3            | Seed 4            | Seed 5            | Verdict, ten / dense |
+|--------|-------------------|-------------------|-------------------|-------------------|-------------------|----------------------|
+| cosine | 0.00046 / 0.00402 | 0.00039 / 0.00403 | 0.00043 / 0.00397 | 0.00041 / 0.00445 | 0.00046 / 0.00428 | met / met            |
+| slope  | 0.00042 / 0.00335 | 0.00039 / 0.00333 | 0.00038 / 0.00331 | 0.00036 / 0.00330 | 0.00040 / 0.00333 | met / met            |
+| edge   | 0.00032 / 0.00791 | 0.00032 / 0.00792 | 0.00038 / 0.00787 | 0.00040 / 0.00772 | 0.00039 / 0.00775 | met / met            |
+| ripple | 0.00073 / 0.02848 | 0.00086 / 0.02842 | 0.00077 / 0.02844 | 0.00071 / 0.02845 | 0.00071 / 0.02845 | met / **missed**     |
+| step   | 0.01169 / 0.08055 | 0.02068 / 0.03206 | 0.01450 / 0.09938 | 0.01182 / 0.07731 | 0.01248 / 0.04166 | **missed** / **missed** |
+
+The new definition alone changes one verdict: the ripple shape, met on the ten probes, misses on the dense probes on every seed. This is a change of measure and not of the design. The four training tones and the ten probes have nearly the same ratio of fourth to second moment of their offsets (0.03059 and 0.03042 squared channel rates), so a group-delay curvature inside a channel cancels between the training and the ten-probe measure (section 6). The dense probes have 0.03748, so curvature no longer cancels. The front end's dense fit minus its ten-probe fit (`front_end_dense_minus_probe_frames`) spans 0.0013 to 0.0016 frame peak to peak for the cosine shape, 0.0071 to 0.0074 for the edge, 0.0277 to 0.0278 for the ripple and 0.048 to 0.084 for the step, and accounts for most of each dense spread. The slope shape has no curvature, and its dense spread of 0.0033 frame is inferred to be the Farrow and tap-table error between 0.2 and 0.25 of the channel rate, where the tap table is not fitted; a run without dispersion was not made to confirm it.
+
+The ten-probe and dense measures of one step channel differ by up to 0.084 frame of the front end alone, so for some step positions no single delay per channel can bring both spreads under 0.01 frame. Only an equalizer that flattens the in-channel group delay makes the two measures agree.
+
+## 10. Attempts at the Step
+
+Each attempt was run on the bit-exact path of `model/gdstudy.py`, which trains like `model/train.py` (`L = 26`, `P = 13`, 16 passes, default loop gain) and measures both spreads after every pass. The step was placed at 17 offsets from -0.25 to +0.25 of the channel rate in steps of 1/32, in the drawn bin of each band, at seeds 1 to 5. The four smooth shapes ran at seeds 1 to 5. That is 105 runs per attempt, made by
+
+    python3 -m model.gdstudy --attempt NAME --sweep all --out runs/training/gd_NAME/sweep.json
+
+with `NAME` one of `tones`, `long`, `merged` and `merged12` (three or four runs side by side). The step sweep of the release model is `--attempt release --sweep step`. The figures of `tones`, `long` and `merged` come from commit `d41b989`, those of `merged12` from `380cac8`, which adds that attempt only, and the release sweep from `39670e2`, which adds only the fine sweep of section 12. Each `sweep.json` holds the command, the settings, the spread of both measures after every pass and a summary.
+
+All three attempts share one comb. Each bin gets 32 training tones, evenly spaced over plus or minus 0.25 of the channel rate at the offsets `(2t - 31) * 2**(P-7)` grid steps, with the comb phases `i*i / 2048` turns (`i = 32k + t`). None of them is a dense probe. The fit weights are the least-squares slope and centre over the 32 offsets, which is the weighting of the definition. The unwrap then holds for delay errors up to 32 frames. The DAC peak is unchanged, so each tone is 4.4 dB weaker than a tone of the four-tone comb.
+
+* **A, `tones`: more tones, one delay.** The equalizer and the Farrow are those of release 2.0, so each channel still gets one delay and one phase, now fitted as the definition weights the band.
+* **B, `long`: a 12-tap equalizer after the Farrow.** The engine splits each lane's unwrapped residual into the line, which drives the delay and phase as before, and the rest, the in-channel shape. The shape is accumulated with the loop gain, and 12 complex taps are fitted by least squares to the tap-table response, the phase rotation and the shape correction at the 32 tones. 28 points from 0.25 to 0.45 of the channel rate with weight 0.03 hold the response outside the band. The shape kept for the next window is the one the rounded taps realize, less its line. The equalizer adds 4 frames of delay.
+* **C, `merged` and `merged12`: an equalizer in place of the Farrow's fraction.** The Farrow keeps only whole frames (`f = 0`), and the equalizer realizes the fraction as well as the shape, so the tap table is not needed. `merged` has 9 taps with four multipliers for each complex product, the most that the free multipliers allow, and weight 0.01 outside the band. `merged12` has 12 taps with 17-bit samples and taps (units of `2**-15`), whose sums fit the 18-bit multiplier ports, so each complex product takes three multipliers. They add 2 and 3.5 frames of delay.
+
+The taps of B and C are solved in floating point in the model and rounded, so their arithmetic is not yet specified bit for bit. The spreads after 16 passes are given below as the maximum over positions and seeds (step) or over shapes and seeds (smooth), ten probes / dense probes, in frames, with the number of runs that met 0.01 frame on both.
+
+| Attempt                     | Step, max            | Step met  | Smooth, max         | Smooth met | Passes to target |
+|-----------------------------|----------------------|-----------|---------------------|------------|-----------------:|
+| release 2.0 (sections 8, 9) | 0.02068 / 0.09938    | 0 of 5    | 0.00086 / 0.02848   | 15 of 20   | never (ripple)   |
+| release 2.0, swept step     | 0.04015 / 0.13656    | 15 of 85  |                     |            | never (step)     |
+| A, `tones`                  | 0.11182 / 0.00078    | 15 of 85  | 0.02923 / 0.00033   | 15 of 20   | never (ripple)   |
+| B, `long`                   | 0.00730 / 0.00038    | 85 of 85  | 0.00051 / 0.00023   | 20 of 20   | 11               |
+| C, `merged` (9 taps)        | 0.01464 / 0.00032    | 77 of 85  | 0.00214 / 0.00014   | 20 of 20   | never (step)     |
+| C, `merged12` (12 taps)     | 0.00854 / 0.00034    | 85 of 85  | 0.00092 / 0.00016   | 20 of 20   | 11               |
+
+The worst step spread over the five seeds at each offset is given below, ten probes / dense probes.
+
+| Offset  | release 2.0     | A, `tones`      | B, `long`       | C, `merged`     | C, `merged12`   |
+|--------:|-----------------|-----------------|-----------------|-----------------|-----------------|
+| -0.2500 | 0.0004 / 0.0090 | 0.0082 / 0.0004 | 0.0006 / 0.0003 | 0.0010 / 0.0003 | 0.0010 / 0.0003 |
+| -0.2188 | 0.0040 / 0.0570 | 0.0519 / 0.0008 | 0.0018 / 0.0003 | 0.0067 / 0.0003 | 0.0019 / 0.0003 |
+| -0.1875 | 0.0252 / 0.1356 | 0.1088 / 0.0008 | 0.0072 / 0.0002 | 0.0145 / 0.0001 | 0.0085 / 0.0001 |
+| -0.1562 | 0.0046 / 0.1073 | 0.1112 / 0.0007 | 0.0045 / 0.0002 | 0.0055 / 0.0001 | 0.0040 / 0.0001 |
+| -0.1250 | 0.0401 / 0.0611 | 0.1004 / 0.0007 | 0.0007 / 0.0002 | 0.0097 / 0.0002 | 0.0013 / 0.0001 |
+| -0.0938 | 0.0257 / 0.0558 | 0.0807 / 0.0006 | 0.0016 / 0.0002 | 0.0089 / 0.0002 | 0.0021 / 0.0002 |
+| -0.0625 | 0.0075 / 0.0660 | 0.0579 / 0.0004 | 0.0018 / 0.0002 | 0.0068 / 0.0001 | 0.0029 / 0.0001 |
+| -0.0312 | 0.0084 / 0.0392 | 0.0305 / 0.0003 | 0.0005 / 0.0002 | 0.0032 / 0.0001 | 0.0006 / 0.0001 |
+| 0.0000  | 0.0004 / 0.0031 | 0.0028 / 0.0002 | 0.0002 / 0.0002 | 0.0032 / 0.0001 | 0.0014 / 0.0002 |
+| +0.0312 | 0.0084 / 0.0393 | 0.0306 / 0.0002 | 0.0006 / 0.0002 | 0.0028 / 0.0001 | 0.0006 / 0.0001 |
+| +0.0625 | 0.0075 / 0.0653 | 0.0575 / 0.0004 | 0.0019 / 0.0002 | 0.0068 / 0.0002 | 0.0029 / 0.0002 |
+| +0.0938 | 0.0259 / 0.0546 | 0.0797 / 0.0005 | 0.0016 / 0.0002 | 0.0087 / 0.0002 | 0.0020 / 0.0002 |
+| +0.1250 | 0.0402 / 0.0606 | 0.0995 / 0.0006 | 0.0007 / 0.0002 | 0.0097 / 0.0001 | 0.0014 / 0.0001 |
+| +0.1562 | 0.0046 / 0.1085 | 0.1118 / 0.0007 | 0.0045 / 0.0002 | 0.0054 / 0.0001 | 0.0044 / 0.0001 |
+| +0.1875 | 0.0253 / 0.1366 | 0.1095 / 0.0008 | 0.0073 / 0.0004 | 0.0146 / 0.0001 | 0.0084 / 0.0001 |
+| +0.2188 | 0.0041 / 0.0579 | 0.0528 / 0.0008 | 0.0018 / 0.0004 | 0.0069 / 0.0002 | 0.0021 / 0.0003 |
+| +0.2500 | 0.0004 / 0.0099 | 0.0091 / 0.0004 | 0.0006 / 0.0003 | 0.0013 / 0.0003 | 0.0009 / 0.0003 |
+
+The release model meets both only with the step at the bin centre or edge. Attempt A brings the dense spread of every shape under 0.0008 frame, but the ten probes then see the step and the ripple as the dense probes saw them before (up to 0.112 and 0.029 frame), so A moves the miss from one measure to the other. It meets both only with the step near the centre or the bin edge. With in-channel equalization the two measures agree. B and `merged12` meet both at every offset and seed, with the worst case near 0.19 of the channel rate, where the step falls between the outer ten probes. The 9-tap `merged` misses at plus or minus 0.1875 on eight runs. The trained integer delays span `D = 2` to 5 in every attempt.
+
+## 11. Costs
+
+The costs below are estimates from the RTL units that each attempt would change, against the release 2.0 netlist of 126 multipliers, 70 block RAMs and 39,104 LUTs (Resource Run Record, section 5). No RTL was written.
+
+The 32-tone comb of all three attempts keeps the 12 correlator multipliers if the correlator is folded. Because the tones lie on a grid of `2**(P-6)` steps, each sample is rotated once by the lowest tone (4 products against 16 today) and added into one of 64 accumulators by its frame number modulo 64. A 64-point FFT of each lane's accumulators at the end of the window gives all 32 tone correlations, in 1,728 cycles for 18 lanes on the two processors that the rotation leaves free. The 576 CORDIC phases take about 3,500 cycles and the fit about 1,200. The accumulators grow from 4 to 64 per lane and bank, from 12 to 24 `DP16KD`. The weights of a symmetric even grid are a ramp and a constant, so the 8 weight registers can give way to two. The comb image keeps its size, because it holds one comb period whatever the tone count.
+
+The equalizer of `rtl/lanes/equalizer.sv` holds one tap RAM per tap and a history RAM of `K - 1` samples, `2K - 1` block RAMs per band (7 at 4 taps), and `4K` multipliers (16). The tap solve of B and C runs in the engine on the FFT processors, about 5,600 products per lane at 12 taps, 101,000 for a subset, which is 12,600 cycles, plus the CORDIC of the realized phases. Its pseudo-inverse (taps by 60 points) and the shape state of 52 lanes take about 6 block RAMs. C drops the Farrow's Horner stages and its 8 multipliers per band, and the tap table of `engine_lane`. The three-multiplier product of `merged12` forms the sample sums after the history read and the tap sums after the tap read, so its RAMs stay 36 bits wide.
+
+The estimates are given below. LUTs are rounded to hundreds and carry an uncertainty of about half of the change. The shortest comb period is the smallest `P` whose window-end budget (`2**(P-2)` frames of 28.8 comb cycles) holds the window-end work.
+
+| Attempt              | Multipliers     | Block RAMs      | LUTs              | Shortest `P` | Training time to target | Front end to link |
+|----------------------|----------------:|----------------:|------------------:|-------------:|------------------------:|------------------:|
+| release 2.0          | 126 of 156      | 70 of 208       | 39,104            | 8            | not reached             | 1013.5 samples    |
+| A, `tones`           | 126 (+0)        | 82 (+12)        | 41,400 (+2,300)   | 10           | not reached             | 1013.5 samples    |
+| B, `long`            | 190 (+64)       | 120 (+50)       | 48,600 (+9,500)   | 12           | 86.5 ms (11 passes)     | 1141.5 samples    |
+| C, `merged`          | 150 (+24)       | 106 (+36)       | 43,800 (+4,700)   | 12           | not reached             | 1077.5 samples    |
+| C, `merged12`        | 150 (+24)       | 118 (+48)       | 46,200 (+7,100)   | 12           | 86.5 ms (11 passes)     | 1125.5 samples    |
+
+B needs 64 more multipliers, more than twice the 30 that are free, so it does not fit the device. `merged12` fits with 6 multipliers to spare and takes 57% of the block RAMs. It passes the LUT estimate of the requirements (44,900) by about 1,300 and uses 55% of the device's LUT4.
+
+The 533-sample pin-to-link delay is set by the release point and does not change in any attempt. The lane path delivers slot 31 of frame `m` under 200 dsp cycles after sample `32f` enters the filterbank (Filterbank, section 3, and Lane Path, section 6), so the 512-cycle release point leaves over 300 cycles for a longer adder tree. What grows is the trained delay from the front-end input to the link, by the equalizer's added delay (4, 2 and 3.5 frames). It stays under 12 us, against the limit of 20 us. The shortest comb period rises from 8 to 10 for A and to 12 for B and C, so `train_short` (`P = 8`) could train none of them, and the testbench would need its training case at `P = 12` or more CORDICs and engine multipliers.
+
+## 12. Choice
+
+Attempt C in its 12-tap form (`merged12`) is chosen for the RTL of a later release. It is the only attempt that meets 0.01 frame on both measures at every step offset and seed and on every smooth shape, and that fits the device's multipliers. B meets the target with a little more margin but needs 190 multipliers of 156. A leaves one delay per channel, so it can satisfy only one measure of the two. The 9-tap form of C fits but misses near 0.19 of the channel rate.
+
+The chosen design contains:
+
+* a comb of 32 tones per bin on a grid of `2**(P-6)` steps, with the comb phases `i*i / 2048` turns and the weights of a uniform least-squares fit;
+* a folded correlator (one rotation per sample, 64 accumulators per lane and bank, a 64-point FFT at the window end) on the present 12 multipliers;
+* a Farrow resampler that delays by whole frames only, and a 12-tap equalizer with 17-bit samples and taps and three multipliers for each complex product;
+* an engine that splits the residual into line and shape and solves the taps from a fixed pseudo-inverse on the correlator's FFT processors, with a shortest comb period of `P = 12`.
+
+The step margin is 15% (0.00854 frame at an offset of 0.1875), and section 13 lists what the model does not yet show.
+
+## 13. Checks and Gaps
+
+`model/train.py --dense-probes` exits with status 1 unless both spreads are below 0.01 frame, and did so on every ripple and step run of section 9. `model/gdstudy.py` exits with status 1 when any run of a sweep misses on either measure, as it did for `tones` and `merged`. The unit tests in `tests/model/test_group_delay.py` check that a linear phase gives its slope on the dense probes, that the uniform fit weights a half-band step by one half, that bad probe sets, phases and step offsets are refused, that the study engine with the four release tones writes exactly what the release engine writes, and that the K-tap and narrow equalizers match the lane equalizer. With the unwrap taken out of `phase_slope`, the linear-phase test failed at a delay of 3.9 frames, and with a wrong shift in the study's reference phase the two engine comparisons failed. Both changes were undone.
+
+The following were not run or not shown:
+
+* No RTL was written, and the costs of section 11 are estimates. The fixed-point form of the tap solve, the folded correlator's FFT and the three-multiplier equalizer were not specified, and the model solves the taps in floating point. Only the equalizer's 17-bit arithmetic is modelled exactly.
+* The comb phases of the 32-tone comb, the weaker tones (4.4 dB) and the noise were run only as in the model's front end (1 LSB rms). Dispersion beyond two frames, a step sharper than 62.5 kHz and two steps in one channel were not run. A sharp enough step defeats any finite tone grid.
+* The equalizer's gain outside plus or minus 0.25 of the channel rate, which the tap fit holds only lightly, was not measured on the bit-exact runs. The floating-point design study gave up to 1.5 (3.5 dB) at 12 taps.
+* The shortest comb period of 12 means that `train_short` at `P = 8` cannot exercise the chosen design, and the choice changes the architecture, so it needs the review that the requirements ask for before any RTL.
