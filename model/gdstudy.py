@@ -344,6 +344,17 @@ def first_pass_below(history, limit=train.TARGET_FRAMES):
     return None
 
 
+def equalizer_gain(bench):
+    """Largest and smallest equalizer gain in dB over all lanes, inside and outside +-0.25 of the channel rate."""
+    scale = 32768.0 if bench.narrow else 65536.0
+    taps = (bench.taps_i + 1j * bench.taps_q) / scale
+    f = np.linspace(-0.5, 0.5, 513)
+    gain = 20 * np.log10(np.abs(taps @ np.exp(-2j * np.pi * np.outer(np.arange(taps.shape[1]), f))))
+    inside = np.abs(f) <= INNER_EDGE
+    return {"inside_db": [round(float(gain[:, inside].min()), 3), round(float(gain[:, inside].max()), 3)],
+            "outside_db": [round(float(gain[:, ~inside].min()), 3), round(float(gain[:, ~inside].max()), 3)]}
+
+
 def study_run(attempt, shape, seed, step_offset=None, L=26, P=13, passes=16, dispersion=64.0):
     bench = StudyBench(L, P, seed, dispersion, shape, step_offset, attempt)
     start = time.time()
@@ -365,6 +376,7 @@ def study_run(attempt, shape, seed, step_offset=None, L=26, P=13, passes=16, dis
         "dense_spread": [round(v, 6) for v in dense],
         "pass_met": None if settled is None else both.index(settled),
         "D": [int(bench.delay.min()), int(bench.delay.max())],
+        "equalizer_gain": equalizer_gain(bench),
         "seconds": round(time.time() - start, 1),
     }
 

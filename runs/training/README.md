@@ -242,7 +242,11 @@ The chosen design contains:
 * a Farrow resampler that delays by whole frames only, and a 12-tap equalizer with 17-bit samples and taps and three multipliers for each complex product;
 * an engine that splits the residual into line and shape and solves the taps from a fixed pseudo-inverse on the correlator's FFT processors, with a shortest comb period of `P = 12`.
 
-The step margin is 15% (0.00854 frame at an offset of 0.1875), and section 13 lists what the model does not yet show.
+A finer sweep around the worst offsets, 0.1625 to 0.2125 either side in steps of 0.00625 at seeds 1 to 5, and the offsets that seeds 1 to 5 draw (95 runs), was made on commit `39670e2` by
+
+    python3 -m model.gdstudy --attempt merged12 --sweep fine --out runs/training/gd_merged12/fine.json
+
+Every run met both measures. The worst was 0.00874 / 0.00014 frame at an offset of -0.19375 (seed 2), a margin of 13%, and the drawn offsets gave 0.0018 to 0.0043 frame. Section 13 lists what the model does not yet show.
 
 ## 13. Checks and Gaps
 
@@ -252,5 +256,5 @@ The following were not run or not shown:
 
 * No RTL was written, and the costs of section 11 are estimates. The fixed-point form of the tap solve, the folded correlator's FFT and the three-multiplier equalizer were not specified, and the model solves the taps in floating point. Only the equalizer's 17-bit arithmetic is modelled exactly.
 * The comb phases of the 32-tone comb, the weaker tones (4.4 dB) and the noise were run only as in the model's front end (1 LSB rms). Dispersion beyond two frames, a step sharper than 62.5 kHz and two steps in one channel were not run. A sharp enough step defeats any finite tone grid.
-* The equalizer's gain outside plus or minus 0.25 of the channel rate, which the tap fit holds only lightly, was not measured on the bit-exact runs. The floating-point design study gave up to 1.5 (3.5 dB) at 12 taps.
+* The tap fit holds the equalizer's gain outside plus or minus 0.25 of the channel rate only lightly. After training, the `merged12` taps stay within -0.13 to +0.28 dB inside that band and reach +2.0 dB outside it with the worst step (`gain_step.json`) and +0.85 dB with the ripple (`gain_ripple.json`). The gains of the other attempts were not recorded.
 * The shortest comb period of 12 means that `train_short` at `P = 8` cannot exercise the chosen design, and the choice changes the architecture, so it needs the review that the requirements ask for before any RTL.
