@@ -156,7 +156,7 @@ and each `result.json` is kept as `runs/training/dense_release/SHAPE_sSEED.json`
 | ripple | 0.00073 / 0.02848 | 0.00086 / 0.02842 | 0.00077 / 0.02844 | 0.00071 / 0.02845 | 0.00071 / 0.02845 | met / **missed**     |
 | step   | 0.01169 / 0.08055 | 0.02068 / 0.03206 | 0.01450 / 0.09938 | 0.01182 / 0.07731 | 0.01248 / 0.04166 | **missed** / **missed** |
 
-The new definition alone changes one verdict: the ripple shape, met on the ten probes, misses on the dense probes on every seed. This is a change of measure and not of the design. The four training tones and the ten probes have nearly the same ratio of fourth to second moment of their offsets (0.03059 and 0.03042 squared channel rates), so a group-delay curvature inside a channel cancels between the training and the ten-probe measure (section 6). The dense probes have 0.03748, so curvature no longer cancels. The front end's dense fit minus its ten-probe fit (`front_end_dense_minus_probe_frames`) spans 0.0013 to 0.0016 frame peak to peak for the cosine shape, 0.0071 to 0.0074 for the edge, 0.0277 to 0.0278 for the ripple and 0.048 to 0.084 for the step, and accounts for most of each dense spread. The slope shape has no curvature, and its dense spread of 0.0033 frame is inferred to be the Farrow and tap-table error between 0.2 and 0.25 of the channel rate, where the tap table is not fitted; a run without dispersion was not made to confirm it.
+The new definition alone changes one verdict. The ripple shape, met on the ten probes, misses on the dense probes on every seed. This is a change of measure and not of the design. The four training tones and the ten probes have nearly the same ratio of fourth to second moment of their offsets (0.03059 and 0.03042 squared channel rates), so a group-delay curvature inside a channel cancels between the training and the ten-probe measure (section 6). The dense probes have 0.03748, so curvature no longer cancels. The front end's dense fit minus its ten-probe fit (`front_end_dense_minus_probe_frames`) spans 0.0013 to 0.0016 frame peak to peak for the cosine shape, 0.0071 to 0.0074 for the edge, 0.0277 to 0.0278 for the ripple and 0.048 to 0.084 for the step, and accounts for most of each dense spread. The slope shape has no curvature, and its dense spread of 0.0033 frame is inferred to be the Farrow and tap-table error between 0.2 and 0.25 of the channel rate, where the tap table is not fitted. A run without dispersion was not made to confirm it.
 
 The ten-probe and dense measures of one step channel differ by up to 0.084 frame of the front end alone, so for some step positions no single delay per channel can bring both spreads under 0.01 frame. Only an equalizer that flattens the in-channel group delay makes the two measures agree.
 
@@ -170,9 +170,9 @@ with `NAME` one of `tones`, `long`, `merged` and `merged12` (three or four runs 
 
 All three attempts share one comb. Each bin gets 32 training tones, evenly spaced over plus or minus 0.25 of the channel rate at the offsets `(2t - 31) * 2**(P-7)` grid steps, with the comb phases `i*i / 2048` turns (`i = 32k + t`). None of them is a dense probe. The fit weights are the least-squares slope and centre over the 32 offsets, which is the weighting of the definition. The unwrap then holds for delay errors up to 32 frames. The DAC peak is unchanged, so each tone is 4.4 dB weaker than a tone of the four-tone comb.
 
-* **A, `tones`: more tones, one delay.** The equalizer and the Farrow are those of release 2.0, so each channel still gets one delay and one phase, now fitted as the definition weights the band.
-* **B, `long`: a 12-tap equalizer after the Farrow.** The engine splits each lane's unwrapped residual into the line, which drives the delay and phase as before, and the rest, the in-channel shape. The shape is accumulated with the loop gain, and 12 complex taps are fitted by least squares to the tap-table response, the phase rotation and the shape correction at the 32 tones. 28 points from 0.25 to 0.45 of the channel rate with weight 0.03 hold the response outside the band. The shape kept for the next window is the one the rounded taps realize, less its line. The equalizer adds 4 frames of delay.
-* **C, `merged` and `merged12`: an equalizer in place of the Farrow's fraction.** The Farrow keeps only whole frames (`f = 0`), and the equalizer realizes the fraction as well as the shape, so the tap table is not needed. `merged` has 9 taps with four multipliers for each complex product, the most that the free multipliers allow, and weight 0.01 outside the band. `merged12` has 12 taps with 17-bit samples and taps (units of `2**-15`), whose sums fit the 18-bit multiplier ports, so each complex product takes three multipliers. They add 2 and 3.5 frames of delay.
+* **A (`tones`), more tones with one delay.** The equalizer and the Farrow are those of release 2.0, so each channel still gets one delay and one phase, now fitted as the definition weights the band.
+* **B (`long`), a 12-tap equalizer after the Farrow.** The engine splits each lane's unwrapped residual into the line, which drives the delay and phase as before, and the rest, the in-channel shape. The shape is accumulated with the loop gain, and 12 complex taps are fitted by least squares to the tap-table response, the phase rotation and the shape correction at the 32 tones. 28 points from 0.25 to 0.45 of the channel rate with weight 0.03 hold the response outside the band. The shape kept for the next window is the one the rounded taps realize, less its line. The equalizer adds 4 frames of delay.
+* **C (`merged` and `merged12`), an equalizer in place of the Farrow's fraction.** The Farrow keeps only whole frames (`f = 0`), and the equalizer realizes the fraction as well as the shape, so the tap table is not needed. `merged` has 9 taps with four multipliers for each complex product, the most that the free multipliers allow, and weight 0.01 outside the band. `merged12` has 12 taps with 17-bit samples and taps (units of `2**-15`), whose sums fit the 18-bit multiplier ports, so each complex product takes three multipliers. They add 2 and 3.5 frames of delay.
 
 The taps of B and C are solved in floating point in the model and rounded, so their arithmetic is not yet specified bit for bit. The spreads after 16 passes are given below as the maximum over positions and seeds (step) or over shapes and seeds (smooth), ten probes / dense probes, in frames, with the number of runs that met 0.01 frame on both.
 
@@ -250,11 +250,11 @@ Every run met both measures. The worst was 0.00874 / 0.00014 frame at an offset 
 
 ## 13. Checks and Gaps
 
-`model/train.py --dense-probes` exits with status 1 unless both spreads are below 0.01 frame, and did so on every ripple and step run of section 9. `model/gdstudy.py` exits with status 1 when any run of a sweep misses on either measure, as it did for `tones` and `merged`. The unit tests in `tests/model/test_group_delay.py` check that a linear phase gives its slope on the dense probes, that the uniform fit weights a half-band step by one half, that bad probe sets, phases and step offsets are refused, that the study engine with the four release tones writes exactly what the release engine writes, and that the K-tap and narrow equalizers match the lane equalizer. With the unwrap taken out of `phase_slope`, the linear-phase test failed at a delay of 3.9 frames, and with a wrong shift in the study's reference phase the two engine comparisons failed. Both changes were undone.
+`model/train.py --dense-probes` exits with status 1 unless both spreads are below 0.01 frame, and did so on every ripple and step run of section 9. `model/gdstudy.py` exits with status 1 when any run of a sweep misses on either measure, as it did for `merged` and for the release sweep. The unit tests in `tests/model/test_group_delay.py` check that a linear phase gives its slope on the dense probes, that the uniform fit weights a half-band step by one half, that bad probe sets, phases and step offsets are refused, that the study engine with the four release tones writes exactly what the release engine writes, and that the K-tap and narrow equalizers match the lane equalizer. With the unwrap taken out of `phase_slope`, the linear-phase test failed at a delay of 3.9 frames, and with a wrong shift in the study's reference phase the two engine comparisons failed. Both changes were undone.
 
 The following were not run or not shown:
 
 * No RTL was written, and the costs of section 11 are estimates. The fixed-point form of the tap solve, the folded correlator's FFT and the three-multiplier equalizer were not specified, and the model solves the taps in floating point. Only the equalizer's 17-bit arithmetic is modelled exactly.
 * The comb phases of the 32-tone comb, the weaker tones (4.4 dB) and the noise were run only as in the model's front end (1 LSB rms). Dispersion beyond two frames, a step sharper than 62.5 kHz and two steps in one channel were not run. A sharp enough step defeats any finite tone grid.
-* The tap fit holds the equalizer's gain outside plus or minus 0.25 of the channel rate only lightly. After training, the `merged12` taps stay within -0.13 to +0.28 dB inside that band and reach +2.0 dB outside it with the worst step (`gain_step.json`) and +0.85 dB with the ripple (`gain_ripple.json`). The gains of the other attempts were not recorded.
+* The tap fit holds the equalizer's gain outside plus or minus 0.25 of the channel rate only lightly. After training, the `merged12` taps stay within -0.13 to +0.28 dB inside that band and reach +2.0 dB outside it with the worst step (`gain_step.json`) and +0.85 dB with the ripple (`gain_ripple.json`, commit `fd3720c`, each file naming its command). The gains of the other attempts were not recorded.
 * The shortest comb period of 12 means that `train_short` at `P = 8` cannot exercise the chosen design, and the choice changes the architecture, so it needs the review that the requirements ask for before any RTL.
