@@ -178,4 +178,10 @@ R50    serious   A planted fault counted as caught when its faulted    A fault i
                  because the filterbank testbench treated warnings as  build failure, a crash and a time-out are verdicts
                  fatal.                                                of their own, and each row lists the verdict it must
                                                                        give.
+R51    serious   A group-delay step inside one passband left 0.0117    Group delay defined over the half bin spacing         ``runs/training`` sections 9 to 12 (every       open
+                 to 0.0207 frame of spread, because the four training  (specification, section 4.5) and measured by 64       offset and seed met in the model);
+                 tones and the ten probes weight its two sides         dense probes beside the ten. For the next release,    ``tests/model/test_group_delay.py``
+                 differently. Measured uniformly over the half bin     32 tones per bin, a folded correlator and a 12-tap
+                 spacing, the ripple shape also misses (0.0285         equalizer in place of the Farrow fraction.
+                 frame).
 =====  ========  ====================================================  ====================================================  ==============================================  ========
