@@ -12,15 +12,16 @@ cd "$root"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 lib="rtl/lib/mult18.sv rtl/lib/cdc_sync.sv rtl/lib/cdc_fifo.sv rtl/lib/cdc_pulse.sv rtl/lib/reset_sync.sv"
 
-# unit, clock targets in MHz, sources
+# unit, clock targets in MHz, lane parameter or -, sources
+lanes=${LANES:-26}
 units=(
-    "comb_correlator  clk:120                  rtl/engine/sine_lookup.sv rtl/engine/comb_correlator.sv"
-    "engine_cordic    clk:120                  rtl/engine/engine_cordic.sv"
-    "engine_lane      clk:120                  rtl/engine/sine_lookup.sv rtl/engine/engine_lane.sv"
-    "comb_tap         clk_dsp:133,clk_comb:120 rtl/engine/comb_tap.sv"
-    "update_engine    clk:120                  rtl/engine/engine_cordic.sv rtl/engine/sine_lookup.sv rtl/engine/engine_lane.sv rtl/engine/update_engine.sv"
-    "coef_distributor clk:133                  rtl/engine/coef_distributor.sv"
-    "update_loop      clk_dsp:133,clk_comb:120 $(ls rtl/engine/*.sv | tr '\n' ' ')"
+    "comb_correlator  clk:120                  -  rtl/engine/sine_lookup.sv rtl/engine/comb_correlator.sv"
+    "engine_cordic    clk:120                  -  rtl/engine/engine_cordic.sv"
+    "engine_lane      clk:120                  -  rtl/engine/sine_lookup.sv rtl/engine/engine_lane.sv"
+    "comb_tap         clk_dsp:133,clk_comb:120 L  rtl/engine/comb_tap.sv"
+    "update_engine    clk:120                  -  rtl/engine/engine_cordic.sv rtl/engine/sine_lookup.sv rtl/engine/engine_lane.sv rtl/engine/update_engine.sv"
+    "coef_distributor clk:133                  L  rtl/engine/coef_distributor.sv"
+    "update_loop      clk_dsp:133,clk_comb:120 L  $(ls rtl/engine/*.sv | tr '\n' ' ')"
 )
 
 # Grade 8 must meet every target, other grades are reported.
@@ -30,13 +31,21 @@ parallel=${PARALLEL:-4}
 
 status=0
 for entry in "${units[@]}"; do
-    read -r top clocks sources <<< "$entry"
+    read -r top clocks lane_parameter sources <<< "$entry"
     if [ -n "${ONLY:-}" ] && ! [[ " $ONLY " == *" $top "* ]]; then continue; fi
+
+    # read_slang ignores an unknown -G, so the parameter is checked by name.
+    overrides=""
+    if [ "$lane_parameter" != - ]; then
+        grep -q "parameter int $lane_parameter " "rtl/engine/$top.sv" \
+            || { echo "FAIL  $top has no parameter $lane_parameter"; status=1; continue; }
+        overrides="-G $lane_parameter=$lanes"
+    fi
 
     # ------------------------------------------------------------------------
     # Synthesis
     # ------------------------------------------------------------------------
-    yosys -q -l "$out/$top.yosys.log" -p "read_slang -D SYNTHESIS --allow-use-before-declare --top $top $cells $lib $sources; \
+    yosys -q -l "$out/$top.yosys.log" -p "read_slang -D SYNTHESIS --allow-use-before-declare $overrides --top $top $cells $lib $sources; \
         synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -q -o $out/$top.stat stat" \
         || { echo "FAIL  $top synthesis"; status=1; continue; }
     bash tools/check_synth_log.sh "$out/$top.yosys.log" || { echo "FAIL  $top synthesis"; status=1; continue; }
@@ -64,7 +73,7 @@ for entry in "${units[@]}"; do
     # ------------------------------------------------------------------------
     cells_line=$(grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_DPR16X4|CCU2C)$" "$out/$top.stat" \
                  | awk '{printf "%s %s  ", $2, $1}')
-    echo "$top  $cells_line"
+    echo "$top  ${overrides:+L=$lanes  }$cells_line"
     for grade in $grades; do
         for seed in $seeds; do
             log="$out/$top.g$grade.s$seed.log"

@@ -12,14 +12,23 @@ cd "$root"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 sources="rtl/lib/mult18.sv $(ls rtl/lanes/*.sv | tr '\n' ' ')"
 
+# Lane count of the crossbar and the whole unit
+# read_slang ignores an unknown -G, so the parameter is checked by name.
+lanes=${LANES:-26}
+for top in crossbar lane_path; do
+    grep -q "parameter int *L " "rtl/lanes/$top.sv" || { echo "$top: no parameter L"; exit 1; }
+done
+
 # Synthesis, each stage alone and the whole unit
 # Every MULT18X18D must hold its operand and product registers.
 parallel=${PARALLEL:-4}
 for top in crossbar farrow equalizer requantizer lane_path; do
     rm -f "$build/$top.stat"
+    overrides=""
+    case $top in crossbar|lane_path) overrides="-G L=$lanes" ;; esac
     while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do wait -n || true; done
     yosys -q -l "$build/$top.synth.log" -p "
-        read_slang -D SYNTHESIS -v $cells $sources --top $top
+        read_slang -D SYNTHESIS -v $cells $sources $overrides --top $top
         synth_ecp5 -nowidelut -top $top -json $build/$top.json
         select -assert-none t:MULT18X18D r:REG_INPUTA_CLK=CLK0 r:REG_INPUTB_CLK=CLK0 r:REG_OUTPUT_CLK=CLK0 %i %i %d
         tee -q -o $build/$top.stat stat
@@ -33,6 +42,7 @@ for top in crossbar farrow equalizer requantizer lane_path; do
     bash tools/check_synth_log.sh "$build/$top.synth.log" || exit 1
 done
 
+echo "L = $lanes"
 printf '%-12s %6s %6s %5s %5s %6s\n' stage LUT4 CCU2C EBR MULT FF
 for top in crossbar farrow equalizer requantizer lane_path; do
     count() { awk -v c="$1" '$2 == c { n = $1 } END { print n + 0 }' "$build/$top.stat"; }

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# timing.sh   link units placed and routed alone, grade 8
+# timing.sh   link units placed and routed alone
 # ============================================================================
 set -euo pipefail
 
@@ -13,7 +13,10 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 lib=("$root/rtl/lib/cdc_sync.sv" "$root/rtl/lib/reset_sync.sv")
 
 # --- synthesis
-yosys -q -l framer_synth.log -p "read_slang ${lib[*]} $root/rtl/link/link_framer.sv --top link_framer;
+# read_slang ignores an unknown -G, so the lane parameter is checked by name.
+lanes=${LANES:-26}
+grep -q "parameter int LANES " "$root/rtl/link/link_framer.sv" || { echo "link_framer: no parameter LANES"; exit 1; }
+yosys -q -l framer_synth.log -p "read_slang ${lib[*]} $root/rtl/link/link_framer.sv -G LANES=$lanes --top link_framer;
     synth_ecp5 -nowidelut -top link_framer -json link_framer.json"
 yosys -q -l pps_synth.log -p "read_slang ${lib[*]} $root/rtl/link/pps_timer.sv --top pps_timer;
     synth_ecp5 -nowidelut -top pps_timer -json pps_timer.json"
@@ -22,6 +25,7 @@ yosys -q -l tx_synth.log -p "read_slang ${lib[*]} $cells $root/rtl/link/link_tx.
 bash "$root/tools/check_synth_log.sh" framer_synth.log pps_synth.log tx_synth.log || exit 1
 
 # --- place and route, up to PARALLEL runs side by side
+grades=${GRADES:-8 7}
 seeds=${SEEDS:-1 2 3}
 parallel=${PARALLEL:-4}
 
@@ -54,24 +58,30 @@ FREQUENCY PORT "clk_edge" 267 MHZ;
 FREQUENCY PORT "clk_dsp"  133 MHZ;
 LPF
 
-for seed in $seeds; do
-    for unit in link_framer pps_timer link_tx; do
-        while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do wait -n || true; done
-        if [ $unit = link_tx ]; then
-            nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --threads 1 --seed $seed \
-                --json link_tx.json --lpf link_tx.lpf --lpf-allow-unconstrained > link_tx_pnr_s$seed.log 2>&1 &
-        else
-            nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --threads 1 \
-                --seed $seed --json $unit.json --freq 133 > ${unit}_pnr_s$seed.log 2>&1 &
-        fi
+for grade in $grades; do
+    for seed in $seeds; do
+        for unit in link_framer pps_timer link_tx; do
+            while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do wait -n || true; done
+            log=${unit}_pnr_g${grade}_s$seed.log
+            if [ $unit = link_tx ]; then
+                nextpnr-ecp5 --85k --package CABGA554 --speed $grade --placer static --threads 1 --seed $seed \
+                    --json link_tx.json --lpf link_tx.lpf --lpf-allow-unconstrained > $log 2>&1 &
+            else
+                nextpnr-ecp5 --85k --package CABGA554 --speed $grade --out-of-context --placer static --threads 1 \
+                    --seed $seed --json $unit.json --freq 133 > $log 2>&1 &
+            fi
+        done
     done
 done
 wait || true
 
 # --- figures against targets, the last report of each clock counts
-SEEDS="$seeds" python3 - <<'PY'
+# Grade 8 must meet every target, other grades are reported.
+echo "link_framer LANES = $lanes"
+GRADES="$grades" SEEDS="$seeds" python3 - <<'PY'
 import os, re, sys
-runs = [(f"{log}_pnr_s{seed}.log", clock, target) for seed in os.environ["SEEDS"].split()
+runs = [(f"{log}_pnr_g{grade}_s{seed}.log", clock, target)
+        for grade in os.environ["GRADES"].split() for seed in os.environ["SEEDS"].split()
         for log, clock, target in [("link_framer", "clk", 133.0), ("pps_timer", "clk", 133.0),
                                    ("link_tx", "sclk", 133.0), ("link_tx", "clk_edge", 267.0),
                                    ("link_tx", "clk_dsp", 133.0)]]
@@ -85,7 +95,7 @@ for log, clock, target in runs:
         status = 1
         continue
     verdict = "PASS" if figures[-1] >= target else "FAIL"
-    status |= verdict == "FAIL"
-    print(f"{verdict} {log:22s} {clock:9s} {figures[-1]:7.1f} MHz (target {target:.0f})")
+    status |= verdict == "FAIL" and "_g8_" in log
+    print(f"{verdict} {log:25s} {clock:9s} {figures[-1]:7.2f} MHz (target {target:.0f})")
 sys.exit(status)
 PY

@@ -6,7 +6,9 @@
 // goes to a register of another unit. Placed alone on its pins, the ports
 // would otherwise land on free pins and drag the subsystem's own bus
 // registers there, so each port is registered once here in its own clock.
-module sram_timing_top (
+module sram_timing_top #(
+    parameter int L = 26
+) (
     input  logic              clk_dsp,
     input  logic              rst_dsp,
     input  logic              clk_sram,
@@ -126,7 +128,9 @@ module sram_timing_top (
     // ------------------------------------------------------------------------
     // Subsystem
     // ------------------------------------------------------------------------
-    sram_subsystem u_subsystem (
+    sram_subsystem #(
+        .L (L)
+    ) u_subsystem (
         .clk_dsp         (clk_dsp),
         .rst_dsp         (rst_dsp_unit[0]),
         .rst_dsp_sram    (rst_dsp_unit[1]),
