@@ -423,10 +423,15 @@ Fault                  Change                                       First failur
                                                                     end of the read
 =====================  ===========================================  ===============================
 
-``tb/unit/host/timing.sh`` places and routes the units alone, out of
-context, on LFE5U-85F, CABGA554, grade 8 with the static placer, and fails
-below the targets. The results of commit ``4a5796b`` are listed below, with
-the LUT4 and FF cells of each synthesized netlist.
+``tb/unit/host/timing.sh`` places and routes the units alone on LFE5U-85F,
+CABGA554, at grades 8 and 7 (``GRADES``) with the static placer, and fails
+below the targets at grade 8. ``host_regs`` and ``comb_regs`` run out of
+context. The data registers of ``qspi_slave`` sit in the I/O cells, which
+nextpnr packs only on constrained pins, so the slave runs on the QSPI pins
+of the project constraints inside ``tb/unit/host/qspi_timing_top.sv``, with
+its requests and answers in shift registers of a dsp clock. The results of
+commit ``4a5796b``, from before the I/O cell registers, are listed below,
+with the LUT4 and FF cells of each synthesized netlist.
 
 ================  ============  =======  =====================  ====  ===
 Unit              Clock         Target   Reached, seeds 1 to 3  LUT4  FF

@@ -241,8 +241,9 @@ cycles, and slot 31 leaves 75 cycles after it.
 -----------------------
 
 The figures below are for ``BAND = 0``, ``L = 24`` and were produced by
-``tb/unit/lanes/synth.sh`` while 24 was the default of ``L``. The default
-is now 26, so a new run of the script builds 26 lanes. The script runs
+``tb/unit/lanes/synth.sh`` while 24 was the default of ``L``. The script
+now passes ``L`` to the crossbar and the whole unit from ``LANES``, which
+is 26 unless set. The script runs
 ``synth_ecp5`` on each stage as its own top and on the whole unit, then
 places and routes the unit out of context with the static placer and a
 133 MHz target. The breakdown by stage is listed below.

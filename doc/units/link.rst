@@ -366,7 +366,9 @@ streams with slot 31 on the ports four cycles before the release, where
 every frame must pass, and one cycle later, where the checker must fail.
 
 ``tb/unit/link/timing.sh`` places and routes the units alone on LFE5U-85F,
-CABGA554, grade 8 with the static placer, and fails below the targets.
+CABGA554, at grades 8 and 7 (``GRADES``) with the static placer, and fails
+below the targets at grade 8. The framer is built with ``LANES`` lanes, 26
+unless set.
 ``link_tx`` contains I/O cells, which nextpnr places only on constrained
 pins, so it runs as a top level with its ten pairs on bank 6 and the other
 ports unconstrained. The results are listed below.

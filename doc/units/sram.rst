@@ -368,10 +368,13 @@ frame kept after capture stopped inside it      select change check
 corrupted word 100 of the loop image            DAC sample 200 check
 ==============================================  ===============================
 
-``tb/unit/sram/timing.sh`` places and routes the units at grade 8 on seeds 1
-to 3. The logic units run out of context, and the whole subsystem runs on
-the pins of the project constraints, with its internal ports on free pins.
-The table gives the lowest figure of the three seeds.
+``tb/unit/sram/timing.sh`` places and routes the units at grades 8 and 7
+(``GRADES``) on seeds 1 to 3, with ``L`` from ``LANES`` (26 unless set), and
+fails below the targets at grade 8. The logic units run out of context, and
+the whole subsystem runs on the pins of the project constraints, with its
+internal ports registered once in ``tb/unit/sram/sram_timing_top.sv``. The
+table gives the lowest grade-8 figure of the three seeds, from the runs
+before that harness.
 
 ==================  ===========  =============  ===========
 Unit                Clock        Fmax (MHz)     Target

@@ -564,7 +564,8 @@ two bands' port registers.
 Each unit was synthesized alone with ``synth_ecp5 -nowidelut``, as the full
 design is, and placed and routed out of context with ``nextpnr-ecp5
 --placer static`` at grade 8 with seeds 1, 2 and 3, by
-``tb/unit/engine/ooc_timing.sh``. Units with two clocks get a target per
+``tb/unit/engine/ooc_timing.sh``. The script passes ``L`` from ``LANES``
+(26 unless set) to ``comb_tap``, ``coef_distributor`` and ``update_loop``. Units with two clocks get a target per
 clock. The resources are listed below. ``update_engine`` contains both
 ``engine_cordic`` instances and ``engine_lane``. The multipliers are
 ``mult18`` instances, each a ``MULT18X18D`` with its input and output
