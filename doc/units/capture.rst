@@ -125,3 +125,18 @@ The clocks of both ADCs have the same phase in the phase scenarios, so
 the two bands number their samples alike. No scenario releases an ADC
 domain reset within three ADC cycles of a strobe edge, so the phase copy
 having no reset is not tested there.
+
+7. Timing
+---------
+
+The delay and DDR cells of both units must sit on their pins, so the units
+cannot be placed out of context. ``tb/unit/capture/timing.sh`` places band
+0's ``adc_capture`` and ``align_ctrl``, with the six timeline copies of the
+top level, on the ADC0 and strobe pins of the project constraints, inside
+``tb/unit/capture/capture_timing_top.sv``. Every other port of the two units
+is a bit of a shift register in its own clock, loaded from one pin or
+shifted out to one, so the ports need no free pins. The dsp clock enters on
+the reference pin. The script runs grades 8 and 7 (``GRADES``) and seeds 1
+to 3 (``SEEDS``), and fails below 133 MHz on either clock at grade 8. Band 1
+and the clock monitor are not placed by it. The figures of the release RTL
+are kept in ``runs/ooc/README.md``.
