@@ -304,3 +304,120 @@ meets its margin on the three seeds (115.71 to 125.00 before), and its dsp
 side still misses, by up to 12% on seed 1. The other units' RTL is that of
 the section above.
 
+
+## Release 2.1 RTL
+
+Every unit of the first table was rerun on commit `2acbd42`, the release
+2.1 RTL candidate. Since the section above, that RTL builds 26 lanes
+everywhere and has gained the ordered status backlog of the distributor,
+the second strobe phase (`adc_capture`, `align_ctrl`, `host_regs`), the
+QSPI data registers in the I/O cells (`qspi_slave`) and the closure
+retiming of runs 40 to 42 (`runs/pnr`). The RTL is that of `main`, and only the scripts
+and their harnesses were changed.
+
+Every script now takes the grade (`GRADES`, 8 and 7 unless set) and the
+lane count (`LANES`, 26 unless set). The count is passed with `-G` to each
+top that has a lane parameter, and the script first checks that the
+parameter exists, because `read_slang` ignores an unknown `-G`. The units
+built with a lane count are listed below. The others have no lane
+parameter.
+
+| Script | Top and parameter | Lanes built |
+|---|---|---|
+| `tb/unit/lanes/synth.sh` | `crossbar`, `lane_path` (`L`) | 26 |
+| `tb/unit/link/timing.sh` | `link_framer` (`LANES`) | 26 |
+| `tb/unit/host/timing.sh` | `host_regs` (`LANES`) | 26 |
+| `tb/unit/sram/timing.sh` | `capture_ring`, `sram_timing_top` (`L`, passed to `sram_subsystem`) | 26 |
+| `tb/unit/engine/ooc_timing.sh` | `comb_tap`, `coef_distributor`, `update_loop` (`L`) | 26 |
+
+Each script reports grade 7 beside grade 8 and fails on a grade-8 miss or
+on a run without a figure. Seeds 1 to 3 were run at both grades, no more
+than three nextpnr runs at a time. Seed 1 at both grades was run twice,
+and both runs gave the same figures.
+
+Two units needed a new run set-up. The QSPI slave no longer placed out of
+context, because nextpnr packs the registers marked `syn_useioff` into I/O
+cells only on constrained pins:
+
+    ERROR: Failed to pack flipflop 'qspi_io_out_TRELLIS_FF_Q_3' with 'syn_useioff' set into IOLOGIC.
+
+`tb/unit/host/timing.sh` now places it on its pins of `flow/javelina.lpf`
+inside `tb/unit/host/qspi_timing_top.sv`, which drives the pins as the top
+level does and holds the answers and requests in shift registers of a dsp
+clock. The input and output registers of the four data pins are then
+packed into their I/O cells (four `SIOLOGIC` cells in `IREG_OREG` mode, read
+from the routed netlist of grade 8, seed 1). The ADC capture and the alignment controller had no script.
+`tb/unit/capture/timing.sh` places band 0's `adc_capture` and `align_ctrl`,
+with the six timeline copies of the top level, on the ADC0 and strobe pins
+inside `tb/unit/capture/capture_timing_top.sv`, where every other port is a
+bit of a shift register in its own clock. It gives the adc clock of the
+capture and the dsp clock of both units together.
+
+The figures are the achieved clock in MHz for seeds 1, 2 and 3. Figures in
+bold are below the target.
+
+| Unit | Clock | Target | Grade 8 | Grade 7 | Commit |
+|---|---|---|---|---|---|
+| filterbank (one band) | dsp | 133 | 188.54, 189.86, 189.18 | 158.91, 158.53, 149.50 | `2acbd42` |
+| lane path (one band) | dsp | 133 | 175.87, 181.19, 180.05 | 152.25, 155.11, 154.94 | `2acbd42` |
+| link framer | dsp | 133 | 185.84, 185.84, 187.37 | 160.26, 158.33, 159.06 | `2acbd42` |
+| link transmitter (on its pins) | link SCLK | 133 | 328.19, 350.75, 347.10 | 301.39, 314.37, 307.50 | `2acbd42` |
+| link transmitter (on its pins) | dsp | 133 | 211.73, 204.33, 274.12 | 185.29, 181.16, 242.72 | `2acbd42` |
+| link phase detector (on its pins) | 200 MHz | 267 | 333.00, 341.41, 353.36 | 302.11, 323.83, 361.79 | `2acbd42` |
+| PPS timer | dsp | 133 | 285.06, 291.04, 278.24 | 254.45, 238.32, 254.97 | `2acbd42` |
+| QSPI slave (on its pins) | host | 67 | 167.39, 166.89, 171.70 | 143.88, 147.69, 154.20 | `2acbd42` |
+| host registers | dsp | 133 | 229.78, 196.70, 205.55 | 206.31, 183.02, 184.60 | `2acbd42` |
+| comb registers | comb | 120 | 261.23, 261.16, 279.33 | 237.42, 243.66, 240.15 | `2acbd42` |
+| SRAM registers | sram | 133 | 211.33, 205.63, 224.77 | 193.39, 184.74, 182.15 | `2acbd42` |
+| capture ring | sram | 133 | 207.73, 219.15, 235.57 | 171.26, 187.72, 194.78 | `2acbd42` |
+| capture ring | dsp | 133 | 175.41, 185.94, 173.46 | 159.67, 157.21, 141.98 | `2acbd42` |
+| snapshot | sram | 133 | 174.89, 177.62, 178.28 | 169.12, 157.36, 158.96 | `2acbd42` |
+| snapshot | dsp | 133 | 216.50, 249.07, 236.02 | 208.64, 212.27, 212.36 | `2acbd42` |
+| SRAM subsystem (on its pins) | sram | 133 | 156.69, 156.03, 161.50 | 140.63, **132.57**, 143.91 | `2acbd42` |
+| SRAM subsystem (on its pins) | dsp | 133 | 152.81, 161.68, 172.65 | 141.32, 140.06, 138.50 | `2acbd42` |
+| comb tap | dsp | 133 | 157.85, 160.08, 157.36 | 148.59, 146.28, 143.12 | `2acbd42` |
+| comb tap | comb | 120 | 174.25, 181.06, 189.54 | 168.89, 149.61, 140.90 | `2acbd42` |
+| correlator | comb | 120 | 160.57, 161.08, 157.98 | 140.08, 133.92, 136.78 | `2acbd42` |
+| CORDIC | comb | 120 | 192.12, 191.31, 188.32 | 166.72, 171.35, 162.76 | `2acbd42` |
+| engine lane arithmetic | comb | 120 | 151.10, 153.23, 153.59 | 130.70, 134.07, 130.68 | `2acbd42` |
+| update engine | comb | 120 | 150.51, 147.45, 149.77 | 137.14, 132.94, 125.91 | `2acbd42` |
+| distributor | dsp | 133 | 166.14, 163.40, 168.32 | 150.74, 142.73, 141.26 | `2acbd42` |
+| whole update loop | comb | 120 | 125.13, 147.73, 138.58 | 123.38, 125.06, **116.20** | `2acbd42` |
+| whole update loop | dsp | 133 | 143.43, 147.60, 148.43 | **124.58**, 133.58, **129.80** | `2acbd42` |
+| ADC capture, band 0 (on its pins) | adc | 133 | 188.96, 188.36, 196.85 | 150.11, 162.81, 171.70 | `2acbd42` |
+| ADC capture and alignment controller (on their pins) | dsp | 133 | 184.81, 196.43, 173.16 | 172.68, 171.41, 149.48 | `2acbd42` |
+
+Every unit meets its grade-8 target on the three seeds. Two units are not
+a third above their clock at grade 7: the whole update loop, on the dsp
+clock on seeds 1 and 3 (124.58 and 129.80 MHz) and on the comb clock on
+seed 3 (116.20 MHz), and the SRAM subsystem on the sram clock on seed 2
+(132.57 MHz).
+
+The loop's dsp misses at grade 7 both end in the comb tap's FIFO write
+enable, reached from the distributor's `start_unseen` and `take_write`
+logic. The comb miss runs through the correlator's `read_band` decode from
+`window_lanes`. Seed 1 (dsp) and seed 3 (comb) give:
+
+    Source u_distributor.event_overrun_..._TRELLIS_FF_Q.Q
+    Sink u_tap.fifo_write_..._TRELLIS_FF_CE_Q_TRELLIS_FF_Q.CE
+    2.12 ns logic, 5.90 ns routing
+
+    Source u_correlator.window_lanes_TRELLIS_FF_Q_13.Q
+    Sink u_correlator.read_band_..._TRELLIS_FF_Q.DI
+    2.12 ns logic, 6.48 ns routing
+
+The SRAM subsystem misses by 0.3% in the bus decode of `sram_regs`, from
+`bus_addr` through the write control and length logic into the snapshot
+band register (1.71 ns logic, 5.84 ns routing). Against the section above,
+the loop's grade-7 dsp figures went from 117.23, 128.93 and 132.00 MHz to
+124.58, 133.58 and 129.80 MHz, and its comb figures from 125.20, 121.02
+and 120.70 MHz to 123.38, 125.06 and 116.20 MHz. The filterbank and the
+correlator give exactly the figures of their earlier records (commits
+`f002432` and `1ea4581`), and their sources have not changed since.
+
+Not checked by these runs: hold time, which out-of-context runs do not
+report; band 1 of the capture and the clock monitor; the pad delays of the
+QSPI and ADC pins, which the interface timing budgets give; and the dsp
+clock of the QSPI harness (564 MHz and more), which times only harness
+registers and has no target. The runs took 37 minutes of wall time on the
+shared machine.
