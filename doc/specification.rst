@@ -358,8 +358,11 @@ equalizer output and given in frames. A receiver that uses the channels as
 sub-bands takes each part of a band from the nearest bin, so its bias in a
 channel comes from the half bin spacing on either side of the centre, where
 the channel filter is flat to 0.001 dB and uniform weight is the weight of
-its power response. These bands of adjacent bins tile each IF band without a
-gap, so no group-delay feature of the front end can fall between channels.
+its power response. The guarantee holds within these bands only. A lane set
+that skips bins (the default 26-lane tables skip bins 3, 8, 13, 18, 23 and
+28) leaves parts of the IF band in no band, and the delivered channel is
+flat out to 0.35 of the channel rate, beyond the band over which its group
+delay is trained and measured.
 The inter-channel spread is the largest minus the smallest group delay over
 all channels, and its limit is 0.01 frame (3.2 ns).
 

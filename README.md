@@ -81,7 +81,7 @@ The table below gives each target beside its best figure.
 | Every clock, grade 7, same outputs and delay | seed 3 meets every clock (dsp 103.77, comb 98.86, sram 101.62 MHz); seeds 1, 2 and 4 miss dsp at 94.80, 96.84 and 94.57 MHz, seed 1 also comb at 87.62 MHz; the grade-7 image is the grade-8 netlist | missed: one seed of four (known issue 1) | run 45 |
 | Hold, from the routed SDF | met on every routed run (worst 51 ps at grade 8, 78 ps at grade 7, 150 ps assumed skew) | met | run 45 |
 | Every clock crossing within its routed-delay bound | met on every routed run with 0.15 ns skew added | met | run 45 |
-| Inter-channel group-delay spread under 1% of a channel sample (model, two samples of dispersion) | 0.00032 to 0.00086 frame over four smooth front-end shapes at L = 26, seeds 1 to 5; 0.01169 to 0.02068 for a step inside a passband | met for smooth shapes, missed for the step (known issue 3) | `runs/training` |
+| Inter-channel group-delay spread under 1% of a channel sample (model, two samples of dispersion) | ten probes: 0.00032 to 0.00086 frame over four smooth front-end shapes at L = 26, seeds 1 to 5, 0.01169 to 0.02068 for a step inside a passband; dense probes (specification, section 4.5): up to 0.0079 for cosine, slope and edge, 0.0285 for ripple, up to 0.099 for the step | met for cosine, slope and edge on both measures; missed for ripple on the dense measure (a change of measure) and for the step on both (known issue 3) | `runs/training` sections 2, 9 to 13 |
 | Pin-to-link delay constant and under 20 us | 533 samples (5.33 us) in every case, from either link divider phase, after every domain reset and on the netlist | met | Javelina PFB Channelizer Specification, section 5.1 |
 | 3.125 Msps per channel, 2.6 Gb/s payload in 3.2 Gb/s | 3.125000 Msps, 3.200000 Gb/s line, 2.600000 Gb/s payload at the link pins (`train_full`, 52 channels) | met | `runs/release` |
 | Comb 50 M words/s with capture 12.5 M words/s | 50.000 and 12.500 M words/s at the SRAM pins at once | met | `runs/release` |
@@ -145,15 +145,21 @@ Each entry gives what is missed or weak, the best figure and its cause.
    The static placer stalls after its tenth refinement iteration on some
    netlists and seeds (runs 11, 17 and 43), and router2 diverges on some,
    so every run stops after 60 minutes and a stopped run counts as missed.
-3. **Group-delay spread with a step inside a passband is not met.** With
-   the front end's two frames of dispersion as a step inside one trained
-   channel's passband (`--shape step`), the spread is 0.01169 frame at
-   L = 26 seed 1 and up to 0.02068 over seeds 2 to 5, against 0.01. The
-   equalizer gives each channel one delay and one phase, so the in-channel
-   variation remains, and the training tones and the probes weight the two
-   sides of the step differently. Meeting it would need in-channel
-   equalization, with more taps per lane trained from more tones per bin
-   (`runs/training`).
+3. **Group-delay spread with a step inside a passband is not met.** On the
+   ten probes it is 0.01169 to 0.02068 frame at the drawn step positions and
+   up to 0.040 swept across the bin, against 0.01; on the dense probes of
+   the specification, section 4.5, it is 0.032 to 0.137. The equalizer
+   gives each channel one delay and one phase, so the in-channel variation
+   remains. Measured on the dense probes the ripple shape misses too, at
+   0.0285 frame on every seed, a change of measure only, and
+   `model.train` without `--dense-probes` judges only the ten probes. Of
+   three attempts in the model (`runs/training`, sections 10 to 13), a
+   12-tap equalizer in place of the Farrow fraction, with 32 tones per bin,
+   meets both measures at every position and seed tried (worst 0.00874)
+   and is chosen for a later release. Its model has a floating-point tap
+   solve, a bank flip that changes the whole-frame delay glitches five
+   output frames, its history outgrows the 32-frame invalid window, and
+   its shortest comb period is 12, so none of it is in the RTL.
 4. **The 24-lane build of the release 2.0 RTL is not closed.** Release 1.2
    (`1ea4581`) is the closed 24-lane image. Later RTL is simulated at 24
    lanes by `smoke24` only; the QSPI change alone moved the 24-lane grade-8
