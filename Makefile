@@ -62,10 +62,14 @@ pins:
 # ----------------------------------------------------------------------------
 # Synthesis and implementation
 # ----------------------------------------------------------------------------
+# Each unit is mapped on its own and flattened afterwards, so that every
+# LUT and flip-flop carries the hdlname of its unit into placement. The
+# floorplan selects cells by it, since net names can cross unit borders.
 $(BUILD)/synth/L$(L)/$(TOP).json: $(RTL) $(wildcard rtl/gen/*.mem)
 	@mkdir -p $(dir $@)
-	yosys -q -l $(dir $@)yosys.log -p "read_slang -D SYNTHESIS -v $(CELLS) -G L=$(L) --top $(TOP) $(RTL); \
-	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -o $(dir $@)stat.txt stat"
+	yosys -q -l $(dir $@)yosys.log -p "read_slang --keep-hierarchy -D SYNTHESIS -v $(CELLS) -G L=$(L) --top $(TOP) $(RTL); \
+	    synth_ecp5 -noflatten -nowidelut -top $(TOP); flatten -scopename; opt_clean; \
+	    write_json $@; tee -o $(dir $@)stat.txt stat"
 	bash tools/check_synth_log.sh $(dir $@)yosys.log || { rm -f $@; exit 1; }
 
 synth: $(BUILD)/synth/L$(L)/$(TOP).json
