@@ -11,7 +11,7 @@ seed=$4
 mkdir -p "$out"
 
 # Place and route
-# A run that has not finished in 60 minutes fails. The static placer's
+# A run that has not finished in 60 minutes (PNR_TIMEOUT seconds) fails. The static placer's
 # refinement has been seen to stall on one seed, and router2 to diverge on
 # some grade-7 seeds, with the overuse rising again after 100 to 300
 # iterations; a routed run takes 15 to 35 minutes. Timing-driven rip-up
@@ -19,7 +19,7 @@ mkdir -p "$out"
 # up while any arc fails its slack and so never ends on a design that
 # misses timing.
 status=0
-timeout 3600 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
+timeout "${PNR_TIMEOUT:-3600}" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
     --json "$netlist" --lpf flow/javelina.lpf \
     --pre-place flow/floorplan.py --pre-route flow/unit_extent.py \
     --post-route flow/check_dsp_clocks.py \

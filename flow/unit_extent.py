@@ -14,8 +14,8 @@ DEPTH = {"g_band[0]": 3, "g_band[1]": 3, "u_update_loop": 2, "u_sram": 2}
 def part_of(cell):
     if "hdlname" not in cell.attrs:
         return "top"
-    scopes = str(cell.attrs["hdlname"]).split(" ")[:-1]
-    if not scopes:
+    scopes = ".".join(str(cell.attrs["hdlname"]).split(" ")[:-1]).split(".")
+    if scopes == [""]:
         return "top"
     return ".".join(scopes[:DEPTH.get(scopes[0], 1)])
 
