@@ -74,7 +74,9 @@ Read       ``0Bh``  4        16            8 out     2 out
 
 The address is a 16-bit word address and data words are 32 bits. A write is
 carried out after its last SCK edge, and the host must keep ``qspi_cs_n``
-high for at least 200 ns before the next transaction. The first rising edge
+high for at least 200 ns before the next transaction. A write has exactly
+14 SCK edges, because a further edge changes the last data nibble before
+the target has taken it. The first rising edge
 of ``qspi_sck`` must follow the falling edge of ``qspi_cs_n`` by at least
 10 ns. A read request is issued after the last address nibble, and the 16
 turnaround cycles give the target domain time to answer.
@@ -127,25 +129,32 @@ or the host port is reset. It drives ``0h`` until the first nibble arrives.
 The times at the FPGA pins are listed below, counted from the edge of
 ``qspi_sck`` at its pin. They hold at every SCK frequency up to 50 MHz and
 are derived in section 8.2 of the interface timing budgets from the cell
-delays of the Trellis database and an assumed clock tree and routing.
+delays of the Trellis database, an assumed clock tree and the routing
+limits that the flow checks after every route.
 
-=========  ===============================================  =========  =========
-Symbol     Parameter                                        Grade 8    Grade 7
-=========  ===============================================  =========  =========
-``t_V``    rising edge to the nibble launched there valid,  9.558 ns   10.248 ns
-           max
-``t_HO``   rising edge to the first change of ``qspi_io``,  5.569 ns   5.938 ns
-           min
-``t_EN``   falling edge after edge 21 to ``qspi_io``        9.907 ns   10.598 ns
-           driven, max
-=========  ===============================================  =========  =========
+=============  ===============================================  =========  =========
+Symbol         Parameter                                        Grade 8    Grade 7
+=============  ===============================================  =========  =========
+``t_V``        rising edge to the nibble launched there valid,  7.281 ns   7.997 ns
+               max
+``t_HO``       rising edge to the first change of ``qspi_io``,  5.858 ns   6.268 ns
+               min
+``t_EN``       falling edge after edge 21 to ``qspi_io``        11.907 ns  12.598 ns
+               driven, max
+``t_EN_min``   falling edge after edge 21 to ``qspi_io``        5.363 ns   5.693 ns
+               driven, min
+``t_DIS``      falling edge after edge 32 to ``qspi_io``        11.907 ns  12.598 ns
+               released, max
+=============  ===============================================  =========  =========
 
-With the board and host figures assumed in the budget (0.2 to 0.8 ns of
-trace each way, 2.0 ns of setup and 1.0 ns of hold at the host), a host
-that samples on the rising edge at 50 MHz has 6.8 ns of setup and 5.0 ns
-of hold (6.2 and 5.3 ns in the grade-7 image). The host may delay its
-sample point by up to 4.9 ns, but a host that samples on the falling edge,
-half a cycle late, fails.
+The host must release ``qspi_io`` before ``t_EN_min`` and may drive it
+again only after ``qspi_cs_n`` has risen and ``t_CSW`` has passed. With the
+board and host figures assumed in the budget (0.2 to 0.8 ns of trace each
+way, 2.0 ns of setup and 1.0 ns of hold at the host), a host that samples
+on the rising edge at 50 MHz has 9.1 ns of setup and 5.3 ns of hold (8.4
+and 5.7 ns in the grade-7 image). The host may delay its sample point by up
+to 5.2 ns, but a host that samples on the falling edge, half a cycle late,
+fails.
 
 3. Register Map
 ===============
@@ -196,10 +205,17 @@ Address    Name                Access  Fields
 ``0011h``  ``FE_CTRL``         RW      [3:0] front-end control levels
 ``0012h``  ``PPS_TAG``         RO      frame counter at the last PPS edge
 ``0013h``  ``LINK_LATE``       RO      [15:0] late link frames, saturating
-``0020h``  ``DELAY``           RW      input delay steps (0 to 127): ``0020h`` +
+``0014h``  ``STROBE_EDGES``    RO/WC   strobe edges seen since the last write, which
+                                       clears every bit: [0] ADC0 early, [1] ADC0
+                                       late, [2] ADC1 early, [3] ADC1 late, [4] dsp
+                                       early, [5] dsp late (section 3.5)
+``0020h``  ``DELAY``           RW      [6:0] input delay steps (0 to 127): ``0020h`` +
                                        ``i`` ADC0 pair ``i``, ``0027h`` ADC0 strobe,
                                        ``0028h`` + ``i`` ADC1 pair ``i``, ``002Fh``
-                                       ADC1 strobe, ``0030h`` dsp strobe
+                                       ADC1 strobe, ``0030h`` dsp strobe; [8]
+                                       ``PHASE`` of the three strobe entries, 0 rising
+                                       (reset), 1 falling (section 3.5), and zero in
+                                       the pair entries
 ``0100h``  ``BIN_TABLE0``      RW      32 entries, lane slot ``t`` at ``0100h + t``:
                                        [4:0] bin, [8] enable (shadow bank)
 ``0120h``  ``BIN_TABLE1``      RW      same for band 1
@@ -355,6 +371,10 @@ Case                                                    Outcome
                                                         the value in force
 ``DELAY`` write while the cell is still moving          the cell steps toward the last value written, one step
                                                         per 40 ns, and reaches it within 5.08 us
+``DELAY`` write of ``PHASE``                            in force within 200 ns of the write landing, and an
+                                                        edge of that copy within 200 ns of the change may be
+                                                        marked on either phase
+``STROBE_EDGES`` write and an edge in the same cycle    the bit of that edge stays set
 ``FE_SPI`` write                                        SCK, MOSI and the chip selects change on the same
                                                         ``clk_dsp`` edge, so SCK is moved in a write of its
                                                         own
@@ -442,6 +462,135 @@ comb period after the write. Every window that the write can reach then has a fr
 stopped and is discarded. A change of the offsets comes with new fit
 weights and a new comb loop image anyway, and the loop image cannot change
 in one piece while it plays.
+
+3.5 Strobe capture phase
+------------------------
+
+Each strobe copy passes its ``DELAYF`` into an ``IDDRX1F`` clocked by its
+capture clock, the ADC data clock of its bank for ``adc0_strobe_p`` and
+``adc1_strobe_p`` and ``clk_dsp`` for ``dsp_strobe_p``. The rising capture
+edges are numbered ``t_n`` with the period ``T`` of 10 ns, and sample ``n``
+of a band is the sample whose even bits the data pairs take at ``t_n``.
+``Q0`` holds the strobe level taken at ``t_n`` and ``Q1`` the level taken at
+the falling edge ``t_n + T/2`` that follows it. Both change at the next
+rising edge ``t_(n+1)``, so they are presented in the same cycle as the even
+and odd bits of sample ``n``. This is the behaviour of the ``IDDRX1F``
+models of the testbenches and of the vendor's simulation library for the
+cell. The ECP5 family data sheet was not read.
+
+``PHASE`` of the copy's ``DELAY`` entry selects the output that the marker
+uses, ``Q0`` at 0 as in release 2.0 and ``Q1`` at 1. For an ADC copy the
+marked sample is the sample presented in the first cycle in which the
+selected output is high after a cycle in which it was low. For the dsp
+copy the strobe cycle ``t_s`` is the cycle after that first cycle, as with
+``Q0`` before. With the strobe edge at time ``e`` at the ``IDDRX1F`` input,
+after its delay, a copy marks sample ``n`` (or takes ``t_s`` from cycle
+``n``) as listed below.
+
+=========  ======  =================  ===============================
+``PHASE``  Output  Sampling instants  Marks sample ``n`` for
+=========  ======  =================  ===============================
+0          ``Q0``  ``t_n``            ``t_(n-1) < e <= t_n``
+1          ``Q1``  ``t_n + T/2``      ``t_n - T/2 < e <= t_n + T/2``
+=========  ======  =================  ===============================
+
+The two phases mark the same sample when the edge lies in the half period
+before a rising capture edge. When it lies in the half period after one,
+the falling phase marks one sample earlier than the rising phase.
+
+3.5.1 Edge read-back
+~~~~~~~~~~~~~~~~~~~~
+
+Whatever ``PHASE`` and ``ALIGN_ENABLE`` hold, every copy classes each strobe
+edge by the first cycle in which ``Q0`` or ``Q1`` is high after a cycle in
+which both were low. The edge is *early* when ``Q0`` is high in that cycle,
+so both outputs are high and ``t_n - T/2 < e <= t_n``. It is *late* when only
+``Q1`` is high, so ``t_n < e <= t_n + T/2``. The class sets its bit of
+``STROBE_EDGES``, and a write of any value clears all six bits. An edge of
+an ADC copy is recorded when the band FIFO read side takes the word that
+carries it, within 1 us of the edge at the pins. No edge of that copy is
+recorded while its ADC domain is in reset, and an edge whose word is
+dropped by such a reset is lost. An edge that lies in a capture aperture
+is classed early at some strobes and late at others, so both bits are set
+after a few strobes.
+
+3.5.2 Board set-up
+~~~~~~~~~~~~~~~~~~
+
+The phase and the delay of each strobe copy are chosen once for the board
+when it is brought up, and the host keeps the three pairs with the board's
+other settings. The host writes them after every dsp reset, before it sets
+``ALIGN_ENABLE``, because the reset clears every ``DELAY`` entry. The sweep
+is never repeated on a board in service, because a new sweep of a board
+whose edge lies near a decision point can choose the other side and move
+the pin-to-link delay by one sample. The host finds each edge as follows,
+with ``ALIGN_ENABLE`` clear.
+
+1. For each delay ``d`` from 0 to 127, the host writes ``d`` to the copy's
+   ``DELAY`` entry with either ``PHASE``, waits 6 us for the cell, clears
+   ``STROBE_EDGES``, waits two strobe periods and reads it. The band FIFO
+   is read while ``ALIGN_ENABLE`` is clear, so ADC edges are recorded too.
+   The delay is classed E when only the early bit of the copy is set, L
+   when only the late bit is set, and X when both are. A read with neither
+   bit set is repeated.
+2. The class changes at most once over the range, because 127 steps span
+   less than half a period less an aperture at every step corner
+   (Interface Timing Budgets, section 4). The leading class is the class at
+   delay 0 and the trailing class that at delay 127. An end classed X takes
+   the class that the other end lacks, so X at delay 0 with L at delay 127
+   leads with E. The board is rejected when both ends are X, or when a
+   delay still shows no edge after four reads.
+3. An edge in an aperture can be classed E, L or X at each delay, so the
+   change is not one run. It spans every delay from the first whose class
+   differs from the leading class to the last whose class differs from the
+   trailing class, and its middle is ``floor((a + b) / 2)`` of those two
+   delays ``a`` and ``b``. When both ends have one class and some delays
+   between differ, the edge met an aperture without crossing it, and the
+   change is taken to run to the nearer end of the range. It then runs from
+   ``a`` to 127 when ``a + b`` exceeds 127, and from 0 to ``b`` otherwise,
+   and it leads to the other class beyond that end. The set-up is taken
+   from the table below.
+
+====================  =========  =====================
+Classes by delay      ``PHASE``  Delay
+====================  =========  =====================
+E, then L             1          middle of the change
+L, then E             0          middle of the change
+E at every delay      0          0
+L at every delay      0          127
+====================  =========  =====================
+
+The set-up keeps the sample that the rising phase marks at delay 0, and it
+moves the edge away from the sampling instants of the chosen phase. When
+the class changes from E to L, the edge at delay 0 lies in the half period
+before some ``t_n``, where the rising phase marks ``n``, and the chosen
+delay puts it on ``t_n``, where the falling phase marks ``n``. When it
+changes from L to E, the edge at delay 0 lies in the half period after
+``t_(n-1)``, and the chosen delay puts it on ``t_n - T/2``, where the rising
+phase still marks ``n``. Without a change the rising phase marks one sample
+over the whole range, and delay 0 or 127 keeps the edge at least the whole
+delay range from its sampling instants. Where the edge at delay 0 lies in
+the aperture of a rising capture edge, the sample that the rising phase
+marks there is not defined, and the sweep picks one of the two once.
+
+For the strobe timing of the top-level testbench, in which every copy
+reaches its ``IDDRX1F`` a quarter period before the rising capture edge of
+the strobe's sample ``S``, the class changes from E to L at 100 steps.
+``PHASE`` 1 then marks ``S`` at every delay, while ``PHASE`` 0 marks ``S``
+below 100 steps and ``S + 1`` above. The board set-up there is ``PHASE`` 1
+at 99 or 100 steps, depending on how the sweep classes the delay of exactly
+100 steps, and either keeps the 533-sample pin-to-link delay of release 2.0
+(specification, section 5.1).
+
+3.5.3 Hold across relock and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``PHASE`` changes only when the host writes its ``DELAY`` entry, and only a
+dsp reset clears it. ADC clock loss and return, ADC domain resets
+(``RESET_REQUEST`` and band faults), reference loss and return, failed
+strobe checks and global realignments leave the phase and the delay of
+every copy unchanged, so a realignment without the host marks the same
+sample. No logic of the design chooses a phase.
 
 4. Link Frame
 =============
@@ -537,9 +686,9 @@ becomes sample 0 of frame 0.
 -------------------
 
 A case definition is a JSON object with the keys below. ``pps``, ``faults``,
-``drift``, ``skip``, ``reads``, ``dac``, ``measure``, ``lane_state`` and
-``generator`` may be left out, and the model then takes an empty list, no
-drift or no generator.
+``drift``, ``skip``, ``reads``, ``dac``, ``measure``, ``lane_state``,
+``channels`` and ``generator`` may be left out, and the model then takes an
+empty list, no drift or no generator.
 
 ===============  ====================  ========================================================
 Key              Type                  Content
@@ -571,6 +720,8 @@ Key              Type                  Content
 ``lane_state``   list of integers      samples from which ``LANE_STATE`` of every channel
                                        ``c`` is read at ``sample + 100 c`` and compared with
                                        the model
+``channels``     string                why the case does not drive every channel with samples
+                                       of its own (section 5.3)
 ``generator``    string                command that wrote the definition
 ===============  ====================  ========================================================
 
@@ -617,7 +768,8 @@ Every read checks the status byte of section 2. The data is compared with
 ``expected`` on the bits set in ``mask``, and ``expected`` must be zero
 outside them. A read given as ``[sample, address, expected]`` compares all
 32 bits, and one given as ``[sample, address, null]`` checks the status byte
-only. The model ignores reads, because they do not change the frames, but
+only. One given as ``[sample, address, "error"]`` requires the error bit and
+zero data, as a read of an unlisted address returns (section 3). The model ignores reads, because they do not change the frames, but
 adds the reads of ``lane_state`` to ``reads`` in ``case.json``, each with the
 lane's word of section 3.1 under a full mask. A Farrow bank that the engine
 has not written since reset reads zero there. A read outside the case's
@@ -665,11 +817,13 @@ case that breaks one of the rules below.
 7. The ADC files extend at least 1024 samples past the last compared frame.
 8. The drift changes the sample timing only, never the expected frames. The
    cases keep it within 2.5 ns.
-9. An input delay is at most 80 steps, or at least 120 steps on an ADC
-   strobe copy, whose marker then comes one sample late. No strobe lies
-   within 776 samples after a write to the delay of an ADC strobe copy, and
-   the delay is not taken back below 80 steps while the band is released
-   on a late marker.
+9. An input delay is at most 80 steps. An ADC strobe copy with ``PHASE``
+   0 may also be at 120 steps or more, and its marker then comes one
+   sample late. A strobe copy with ``PHASE`` 1, the dsp copy included, may
+   take any delay, and its marker is on time (section 3.5.2). No strobe
+   lies within 776 samples after a write to the ``DELAY`` entry of a strobe
+   copy. While a band is released on a late marker, its delay is not taken
+   back below 80 steps and its ``PHASE`` is not set.
 10. A ``TONE_OFFSET`` write after the alignment keeps ``TRAIN_ENABLE`` clear
     in every frame of the comb-period windows that hold frames ``m_w - 32``
     to ``m_w + 2``. The model computes a whole window with the offsets in
@@ -701,3 +855,11 @@ follows.
 
 ``model.link.compare_frames`` applies the same rules to frames captured from
 a simulation.
+
+A swapped or dropped lane changes a compared word only if its channel
+differs from the others in the compared frames. Each channel is therefore
+taken as its sample in each compared frame, or a mark where its flag hides
+the sample, and every channel of a case must carry a sample other than zero
+and differ from every other channel. A case that cannot meet this gives the
+reason in ``channels``. At ``L = 26`` its lanes 24 and 25 of each band must
+still meet it.

@@ -33,7 +33,8 @@ File                              Content
 ``tools/release_figures.py``      rates and times of section 15 from the logs
 ``tb/gate/run.sh``                netlist build and run (section 9)
 ``tb/gate/ecp5_gate_cells.sv``    ``DP16KD`` and ``MULT18X18D`` for the netlist
-``tb/gate/compare_frames.py``     netlist frames against the RTL run (section 9.4)
+``tb/gate/compare_frames.py``     frames of two runs compared (section 9.4)
+``tools/compare_release.sh``      release frames against the tree (section 15.1)
 ``tb/resets/tb_resets.sv``        domain reset testbench (section 12)
 ``tb/resets/run.sh``              its Verilator build, run and verdict
 ================================  ==============================================
@@ -342,29 +343,52 @@ last frame before the loss, so it includes the pin-to-link delay.
 5.6 Lanes
 ~~~~~~~~~
 
-Every case but ``smoke24`` runs at ``L = 26``, the lane count of the product.
-The ``smoke`` case enables every lane of both bands, each on a bin of its
-own (band 0 bins 0 to 25, band 1 bins 26 to 31 and 0 to 19), so each of the
-52 channels carries samples of its own and a lane that is swapped, dropped
-or repeated changes a compared word. The other cases use the standard
-tables, in which band 1 repeats bins and its last lane is disabled.
-``smoke24`` is the smoke case of release 1.2 at ``L = 24`` and keeps that
-parameter value simulated.
+Every case but ``smoke24`` runs at ``L = 26``, the lane count of the product,
+and enables every lane of both bands, each on a bin of its own (band 0 bins
+0 to 25, band 1 bins 26 to 31 and 0 to 19). The second table of
+``bin_flip`` moves every lane to another bin and disables band 0 lane 5.
+``tests/cases/generate.py`` runs the model on every case it
+writes and fails unless each channel carries a sample other than zero in the
+compared frames and differs from every other channel there (interface,
+section 5.3), and ``tests/model/test_lane_cases.py`` checks every case of
+``tests/cases`` the same way. The stimulus of the signal-path cases has a
+tone near each bin whose lane has a requantizer shift of 10, because noise
+alone rounds to zero there over the few valid frames of ``ref_los``. Two
+cases give a reason in ``channels``, listed below.
 
-Two faults were planted in copies of the RTL and run with ``tb/top/run.sh
-build/cases/smoke --rtl DIR``. The results are listed below.
+=============  ===============================================================
+Case           Reason
+=============  ===============================================================
+``smoke24``    runs the 24-lane build, which has no lanes 24 and 25, with the
+               tables of release 1.2 (band 1 repeats bin 31 and disables its
+               last lane)
+``registers``  channel 31 holds zero, because the capture needs a band 1
+               channel that holds one value in every frame and band 1 repeats
+               every 32 samples for the snapshot (section 10)
+=============  ===============================================================
 
-==============================================  ==================================
-Fault                                           Result
-==============================================  ==================================
-lanes 24 and 25 swapped in the crossbar read    ``smoke`` failed, 31 passed and
-ring (``crossbar.sv``, table entries 24 and 25  369 failed, words 15 and 28 from
-exchanged at the load)                          frame 31
-band 0 lane 25 written as zero by the framer    ``smoke`` failed, 250 passed and
-(``link_framer.sv``, slot 25 of the pair word)  150 failed, word 15
-the same swap, ``smoke24``                      passed, because slots 24 and 25
-                                                carry no lane at ``L = 24``
-==============================================  ==================================
+``tools/lane_faults.sh`` plants two faults in copies of the RTL, both in
+``link_framer.sv`` so that they move exactly the named lanes, and runs every
+case at ``L = 26`` on each copy (``JOBS`` runs at a time, three unless set).
+A case catches a fault only if it fails and its log shows the fault's frame
+word differing, word 28 for band 1 lanes 24 and 25 and word 15 for band 0
+lanes 24 and 25, so a build failure or a time-out is never a catch. The
+script fails on any miss. It was seen to fail once, with the expected word
+of the swap set to 15, on which ``smoke`` was reported as a miss. The
+results with the cases and RTL of commit ``2246a30`` are listed below.
+
+==========================================  ==================================
+Fault                                       Result
+==========================================  ==================================
+band 1 lanes 24 and 25 swapped, samples     caught by 15 of 15 cases, word 28
+and flags                                   differs in 50 (``ref_los``) to
+                                            7986 (``comb_dac``) frames
+band 0 lane 25 written as zero, flag kept   caught by 15 of 15 cases, word 15
+                                            differs in 18 (``ref_los``) to
+                                            3045 (``comb_dac``) frames
+``smoke24`` (``L = 24``)                    not run, the script reads the
+                                            reason from the case
+==========================================  ==================================
 
 6. Four-State Run
 -----------------
@@ -542,6 +566,8 @@ Option                     Effect
                            periods
 ``--rtl DIR``              run on a copy of the RTL tree, such as a planted-bug
                            copy
+``--out DIR``              folder of the log and the frame dump, in place of
+                           ``build/tb/run/NAME``
 ``+name=value``            passed to the simulation
 =========================  =====================================================
 
@@ -853,10 +879,15 @@ The ``L = 24`` netlist runs the smoke case only.
 
 The ``registers`` case reads back every register block through the QSPI
 host while the link frames are compared as in every other case. Its band 0
-carries tones on even bin centres and its band 1 repeats every 32 samples,
-without noise, so the channels of even band 0 bins and every snapshot frame
-hold the same values in each frame. The comb stays stopped throughout. The
-steps are listed below in case order.
+carries a tone on the centre of every bin that holds a lane and its band 1
+repeats every 32 samples, without noise, so every band 0 channel and every
+snapshot frame hold the same values in each frame. A 32-sample period puts
+every band 1 tone on a bin edge, which turns the channels beside it by a
+quarter cycle per frame, so bin 31 of band 1 (lane 5, channel 31) is left
+without signal and is the band 1 channel that the capture holds. Each tone
+is sized to the requantizer shift of its lanes, so the other 51 channels
+differ. The comb stays stopped throughout. The steps are listed below in
+case order.
 
 =====================================  =========================================
 Step                                   Checked
@@ -871,15 +902,25 @@ Running state                          ``STATUS`` (``107h``), ``EVENT`` before
                                        ``APPLY_ERRORS``, ``PPS_TAG`` (frame 40),
                                        ``LINK_LATE``, ``BIN_FLIP``, both ADC
                                        clock counts, ``FRAME_COUNT``,
-                                       ``STROBES``
+                                       ``STROBES``, ``STROBE_EDGES`` (every
+                                       copy early, ``15h``), then cleared
+Unlisted addresses                     ten ``LANE_STATE`` addresses from
+                                       ``0334h`` to ``03FFh``, each with the
+                                       error bit and zero data, then
+                                       ``LANE_STATE`` of channel 51
 Write and read back                    ``FE_SPI``, ``FE_CTRL``, shadow
                                        ``BIN_TABLE`` entries, the comb weights
-                                       and offsets, ``CAPTURE_SELECT``,
-                                       ``SNAPSHOT_LENGTH``
+                                       and offsets, ``CAPTURE_SELECT`` with
+                                       every value from 52 to 63 and the
+                                       capture selects, ``SNAPSHOT_LENGTH``
 Input delays stepped up, then down     every ``DELAY`` register, with the
-                                       frames compared across the steps
+                                       frames compared across the steps; the
+                                       strobe copies take ``PHASE`` 1 on the
+                                       way up and 0 on the way down, which
+                                       marks the same samples at this timing
 Capture of 24 frames                   ``CAPTURE_POINTER``, ``CAPTURE_WRAPS``,
-                                       eight words through the data window
+                                       eight words through the data window,
+                                       with selects 52 and 63 among the eight
 Host words                             two words written and read through the
                                        window, ``HOST_ADDRESS`` after each pass
 Snapshot of 8 band 1 frames            refusal at length 0 and while writing,
@@ -887,7 +928,8 @@ Snapshot of 8 band 1 frames            refusal at length 0 and while writing,
                                        confined and restored, ring restart,
                                        ``SNAPSHOT_POINTER``, ``SNAPSHOT_FRAME``,
                                        16 words through the window
-Counters at the end                    ``EVENT``, ``SAT_COUNT0``,
+Counters at the end                    ``STROBE_EDGES`` set again,
+                                       ``EVENT``, ``SAT_COUNT0``,
                                        ``SAT_COUNT1``, ``STATUS``, ``STROBES``
 =====================================  =========================================
 
@@ -896,9 +938,23 @@ the case counts them from the alignment strobe. ``LANE_STATE`` of an untrained
 lane shows the bank contents (zero after reset), not the default coefficients
 that the lane uses.
 
+The unlisted ``LANE_STATE`` addresses are the first two past the last
+channel, band 1 slots 31 and 32, the wraps of a 6-bit and a 7-bit channel
+decode (``0340h``, ``035Ah``, ``0380h``), ``03C0h`` and the last two
+addresses of the block. Each is read as ``[sample, address, "error"]``
+(interface, section 5.1). The RTL meets both rules. On a copy of
+``lane_path.sv`` whose ``LANE_STATE`` decode spans 32 slots instead of
+``L``, the case failed at ``0334h``, ``0335h`` and ``0339h`` with ``no
+error for an unlisted address``.
+
 The words read through the data window are checked against the bit-exact
 model. A capture word holds the settled values of two selected channels
-and their invalid flags, and the sample of an invalid channel is masked. A
+and their invalid flags, and the sample of an invalid channel is masked.
+The capture selects are band 0 lanes 24 and 25, channels 2, 6 and 20,
+channel 31, and the values 52 and 63, which name no channel. The half-word
+of a select of 52 to 63 is not defined (interface, section 3.3), so it is
+masked together with its invalid flag, and the other half-word, the
+place bits and the ring pointer are checked as usual. A
 snapshot word holds two band 1 samples, sign-extended to 18 bits, taken from
 any frame because band 1 repeats every frame. The two host words are read
 back whole.
@@ -1329,6 +1385,31 @@ Case               Content
 with its target and fails on a missed target or a missing line. The figures
 of a release are kept in the release run record.
 
+15.1 Frames against Release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every later release must send the link frames of release 2.0 (commit
+``e57fe29``), word for word, on every case of ``tests/cases`` and on
+``train_full``. The case inputs can change, so the frames of release 2.0
+are not stored. ``tools/compare_release.sh COMMIT CASE_DIR ...`` instead
+takes the ``rtl`` tree of the commit with ``git archive`` into
+``build/release_rtl``, runs ``tb/top/run.sh`` on each case once with that
+tree (``--rtl``) and once with the working tree, and compares the two
+dumps with ``compare_frames.py`` (section 9.4), unaligned frames included.
+Both runs use the testbench, the models and the case inputs of the working
+tree, so a later change of the top-level ports makes the release build
+fail.
+
+A case fails when either run fails against the model, stops or leaves no
+dump, or when any word of the dumps differs. Each run writes into
+``build/compare_release/COMMIT/CASE`` after its former folder has been
+removed, so a dump from an earlier run is never compared. The runs go
+three at a time (``--jobs`` or ``JOBS``). ``make compare-release`` runs
+every case against ``RELEASE_COMMIT`` (``e57fe29`` in the Makefile), and
+``make release`` runs it for the cases and for ``train_full``. It is not a
+CI stage, because the 16 cases took 263 s on commit ``099201b`` with three
+runs at a time on a loaded machine (Release Run Record, section 8).
+
 16. Training Case
 -----------------
 
@@ -1405,9 +1486,10 @@ one ``LANE_STATE`` word changed in            ``host read 0305``, data ``0003fd1
 17. Planted Faults in CI
 ------------------------
 
-CI plants every fault of ``tests/mutants.tsv`` in a copy of the tree and
-fails unless the row's check fails on it. Each row names a line by its text
-(the anchor) and one operator of ``tools/mutants.py``. A moved line is
+CI plants every fault of ``tests/mutants.tsv`` in a copy of the tree, runs
+the row's check on it and fails unless every row gives the verdict that the
+table lists for it (section 17.1). Each row names a line by its text (the
+anchor) and one operator of ``tools/mutants.py``. A moved line is
 still found by its anchor, and when the line is renamed or rewritten the
 anchor is changed to the new text, so the same fault follows it.
 ``tools/mutants.py draw`` picks the line and the operator at random with a
@@ -1421,12 +1503,70 @@ rows in table order with their check times. Each copy has its own
 ``build`` folder, and ``BUILD``, ``BUILD_DIR``, ``EXTRA`` and ``MUTATE`` are
 removed from the environment of a check, so two checks never share an
 output. A row in a design file is first elaborated by Verilator with
-warnings allowed. A row that does not elaborate is reported as not
-building and fails the stage, because such a row leaves the table. A check
-that runs past its time limit (30 minutes) is stopped with its simulators
-and also fails the stage, because a time-out is not a catch. The logs are
-kept in ``build/mutants/logs``, and the copy of every row that was not
-caught is kept for inspection.
+warnings allowed. A check that runs past its time limit (30 minutes) is
+stopped with its simulators. The logs are kept in ``build/mutants/logs``,
+and the copy of every row that was not caught is kept for inspection.
+
+17.1 Verdicts
+~~~~~~~~~~~~~
+
+A fault is caught only when the faulted copy builds and its check then
+fails on a comparison or an assertion. Every check of the table reports
+which of the two failed by its exit status: 0 when it passes, 1 when a
+comparison or an assertion fails, and 3 when a build of the design or of
+its testbench fails. ``tools/mutants.py`` gives each row one of the
+verdicts below.
+
+=============  ==============================================================
+Verdict        Condition
+=============  ==============================================================
+caught         the check exits 1 and its output holds no crash
+missed         the check exits 0
+no build       Verilator does not elaborate the faulted design, or the check
+               exits 3
+check error    any other exit, or an exit 1 whose output holds a Python
+               traceback, a process killed by a signal or a Verilator
+               internal error
+time-out       the check runs past its time limit
+=============  ==============================================================
+
+Only a caught row counts as a catch. The ``expect`` column of the table
+gives the verdict that a row must have. It is empty for a row that must be
+caught, ``equivalent`` for a fault shown to be equivalent, which must be
+missed, and ``no build`` for a row that does not build and is kept on the
+list. A row whose verdict differs from its listed one fails the stage, so a
+build failure is never counted as a catch and a new one fails CI until it
+is listed. A unit whose only rows are equivalent or do not build gets a new
+row from ``tools/mutants.py draw``.
+
+Each check marks its build and its test failures as listed below.
+
+==================================  ================================  ======================================
+Check                               Exit 3                            Exit 1
+==================================  ================================  ======================================
+``tb/unit/capture/run.sh``          Verilator build                   a scenario without its ``PASS`` line
+``tb/unit/engine/run.sh``           any of its Verilator builds       a test without ``PASS`` or with
+                                                                      ``FAIL``, a planted fault not reported
+``tb/unit/filterbank/run.sh``       Verilator build, with ``-Wall``   a bin against the model, a stop of the
+                                    warnings reported, not fatal      simulator
+``tb/unit/host/run.sh``             Icarus compile of the design      a run without ``PASS``, a planted
+                                                                      fault not caught
+``tb/unit/lanes/run.sh``            Verilator build                   a lane output against the reference,
+                                                                      a stop of the simulator
+``tb/unit/link/run.sh``             any of its Icarus compiles        a run without ``PASS``, a pin word
+                                                                      against the stimulus
+``tb/unit/sram/run.sh``             Icarus compile of the design      a run without ``PASS``
+``tb/top/run.sh``                   Verilator build of the model      a frame against the model, a stop of
+                                                                      the simulator, no summary line
+``tools/check_lpf.py``              none                              a constraint against the interface
+                                                                      document
+==================================  ================================  ======================================
+
+Exit 3 is kept for build failures. Every build step of a check ends in its
+own exit 3, because a script that stops on a failed command (``set -e``)
+would otherwise exit with the status of that command. A simulator that
+crashes leaves the shell's report of its signal (``Segmentation fault``,
+``Aborted``) in the output, which makes the row a check error.
 
 Every unit has at least one row whose check is its unit testbench. The
 rows below were drawn from the unit's own files with the seed equal to the
@@ -1448,7 +1588,7 @@ coefficient distributor        ``coef_distributor.sv``                          
 SRAM controller and play-out   ``sram_ctrl.sv``, ``comb_playout.sv``,               M13
                                ``capture_ring.sv``, ``snapshot.sv``
 link framer                    ``link_framer.sv``                                   M1, M14
-capture and alignment          ``adc_capture.sv``, ``align_ctrl.sv``,               M2, M15
+capture and alignment          ``adc_capture.sv``, ``align_ctrl.sv``,               M2, M15, M51
                                ``ddr_input.sv``
 host registers                 ``host_regs.sv``, ``comb_regs.sv``                   M4, M16
 clock monitors                 ``clock_monitor.sv``                                 M17
@@ -1466,19 +1606,33 @@ the lane-path testbench, whose output comparison against the model catches
 their rows. The correlator, update engine and distributor are checked by
 the engine testbench, the clock monitors by the capture testbench.
 
-Rows M40, M41 and M50 each check one rule and are left out of the table.
+Row M51 was drawn with seed 51 from ``adc_capture.sv`` and ``align_ctrl.sv``,
+which hold the strobe phase logic, and landed on the reset of the band
+capture registers, among them the new edge flags.
+
+Rows M40, M41, M50 and M52 each check one rule and are left out of the
+table.
 M40 and M41 move the comb-period boundary of the frame flags and the window
 start of the distributor by a frame, and are checked by the training case
 (section 16). M50 truncates the full threshold of ``cdc_fifo`` to two bits
 fewer, which lowers it, and is checked by ``tb/unit/engine/run.sh fifo``,
-the held loop FIFO test.
+the held loop FIFO test. M52 drops the backlog push of the distributor,
+which gives back the former status writer (one entry per kind, sent by
+fixed priority), and is checked by ``tb/unit/engine/run.sh held``, whose
+two held status FIFO tests fail on it. It is not drawn, and its operator
+``drop_line`` is the one of M3.
 
 M5 is equivalent. It makes the branch filter 17 taps long, but no adder
 takes the 17th product and the first 15 line segments are unchanged, so
-the outputs do not change. The filterbank testbench fails it only because
-its ``-Wall`` build rejects the undriven 17th coefficient, and built with
-``-Wno-fatal`` it compares 433 frames with no error. M5 stays listed and
-M18 was drawn for the filterbank. M10 fell in the comb tap and M11 in
+the outputs do not change. The filterbank testbench was built with
+``-Wall`` and warnings fatal, so it rejected the undriven 17th coefficient
+at its build, and that failure counted as a catch. M18 was drawn for the
+filterbank and also counted through a build failure, because with no
+multiplier generated its products are undriven. The testbench is now
+built with ``-Wall -Wno-fatal``, as the other unit testbenches are, and
+``make lint`` keeps the warnings of the design fatal. M5 then compares 433
+frames with no error and is listed as equivalent, and M18 fails 12,672 of
+the 13,824 compared bins. M10 fell in the comb tap and M11 in
 the sine table, which the correlator and the engine lane share, so M19 was
 drawn from ``comb_correlator.sv`` alone and M20 from the engine's other
 three files. M12 was missed at first, because no
@@ -1669,11 +1823,25 @@ ADC capture            FIFO data is read only while not empty
 ``8ddf44b``
 distributor            ``status_entry`` is read only with ``status_write``
 ``945ab0d``
+distributor            ``status_full`` is never set, because from this commit
+``82a6cc5``            entries that find the FIFO full leave in their order
+                       through a backlog, where the former writer sent them
+                       by kind (every row of the ``@distributor`` profile)
 equalizer ``208898a``  ``eq_i`` and ``eq_q`` are read only with ``eq_valid``
 lane path ``208898a``  ``lane_bin`` is read only with ``eq_valid``, and
                        ``rq_slot``, ``rq_frame`` and ``rq_invalid`` only with
                        ``rq_valid``
 =====================  =========================================================
+
+The strobe phase adds functions that no earlier version has, so the rows
+compare the rest. The alignment and capture rows hold ``strobe_phase`` at
+its reset value, the rising phase of release 2.0, and leave out the edge
+read-back outputs. Each host row is split in two, because ``STROBE_EDGES``
+(``0014h``) and bit 8 of the strobe ``DELAY`` entries are new. The plain row
+accesses ``0000h`` to ``0013h`` with any data, and the ``_delay`` row
+accesses ``0015h`` to ``003Fh`` with data below ``100h``, so only
+``0014h`` and the ``PHASE`` bit go uncompared. The ``PHASE`` and
+``STROBE_EDGES`` functions are checked by the host and capture unit tests.
 
 Two changes alter the cycle of a bus access on purpose and are not compared
 cycle by cycle: lane-path register reads take four cycles from ``128b900``
@@ -1894,3 +2062,169 @@ points below are not covered or are weakly covered.
    ``bbf4233^`` still counted it complete and ``framer_17`` differs
    (``late_event`` at cycle 523 of seed 1). That arrival is outside the
    framer's stated timing, so the rows keep their lags.
+
+19. Strobe Sweep
+----------------
+
+19.1 Design
+~~~~~~~~~~~
+
+``tb_strobe_sweep`` (``tb/unit/capture``) checks that the marked sample
+and the pin-to-filterbank delay of each band stay fixed for a board, over
+every phase that the strobe can take to its capture clocks. It drives the
+two ``adc_capture`` units and ``align_ctrl`` with the three strobe copies,
+the ADC data pairs and the host fields ``DELAY`` and ``PHASE`` of each
+copy. The ADC0, ADC1 and dsp clocks run at 10 ns with fixed phases of 1.7,
+4.3 and 5.0 ns. A board is one edge position ``p`` of the ADC0 copy after
+its rising capture edge, with the ADC1 copy at ``p + 10/3`` ns and the dsp
+copy at ``p + 20/3`` ns, each taken modulo the period. ``p`` is placed at
+48 points over the 10 ns period, at each of the two step corners, so each
+copy meets 48 phases per corner.
+
+The sweep has its own ``DELAYF`` and ``IDDRX1F`` models
+(``sweep_primitives.sv``), which take the die figures from the testbench.
+A change of ``D`` inside the aperture of an ``IDDRX1F`` edge gives a bit
+from a seeded generator, so a run repeats exactly for one seed. The
+figures are listed below. The step, the step-0 range, the aperture and the
+drift are those of sections 1.1 and 4 of the Javelina PFB Interface Timing
+Budgets.
+
+==================================  =================================================
+Figure                              Value in the testbench
+==================================  =================================================
+``DELAYF`` step                     25 ps (nominal) and 17.5 ps (30% short)
+``DELAYF`` at step 0                0.2 ns, the middle of 0.1 to 0.3 ns
+``IDDRX1F`` aperture                0.353 ns setup, 0.215 ns hold (grade 7),
+                                    ``+grade=8`` for 0.305 and 0.197 ns
+Drift, each side                    1.05 ns on the ADC copies, 0.75 ns on the dsp
+                                    copy
+Clock duty cycle                    50%, so the falling edge is 5 ns after the rising
+==================================  =================================================
+
+Each board starts with a reset of every domain. The host then runs the
+set-up of Javelina PFB Interface, section 3.5.2, with alignment off. For
+every delay from 0 to 127 it writes the delay to the three copies, waits
+200 ns (one step takes 40 ns), clears its copy of ``STROBE_EDGES``, sends
+two strobes and reads the classes 1 us later from ``edge_early`` and
+``edge_late``. It takes the phase and the delay of each copy from the
+classes, writes them, waits 6 us and sets ``ALIGN_ENABLE``. The 16
+alignments that follow are listed below. The drift of each copy is set
+before each of them, at one of its limits in 15 and at a random value
+within them in the last, and each copy meets each limit seven times.
+
+=======================  ======  ==================================================
+Event                    Count   Strobe
+=======================  ======  ==================================================
+Power-up                 1       global alignment after the set-up
+ADC relock               1       both ADC domains and FIFO read sides reset, then
+                                 the next strobe on the frame grid
+dsp relock               1       dsp reset, which clears the host fields, the host
+                                 writes them again and sets ``ALIGN_ENABLE``
+Check                    1       strobe on the frame grid, which must pass
+Realignment              12      strobe 1001 cycles off the grid, which repeats the
+                                 global alignment without the host
+=======================  ======  ==================================================
+
+19.2 Checks
+~~~~~~~~~~~
+
+The marked sample ``m`` of each band is read where the FIFO read side
+takes the word with the marker, and is counted from the ADC edge of the
+launch cycle. The marked word must enter the filterbank as sample 0 of a
+frame that is 0 modulo 256, and the delay ``d`` is counted in dsp cycles
+from the rising capture edge of that sample to that cycle. A board passes
+when all of the following hold.
+
+1. At the first release of each band, ``m`` is the sample that the table of
+   Javelina PFB Interface, section 3.5, gives for the chosen phase and
+   delay, and ``d = R + 2 + m_dsp - m`` with ``R = 12``, where ``m_dsp`` is
+   the cycle that the dsp copy marks. Where the edge lies in the aperture
+   of the chosen phase, either neighbour is accepted and ``d`` is not
+   compared.
+2. The chosen setting marks the sample that the rising phase marks at delay
+   0, as section 3.5.2 states, wherever both are defined.
+3. ``m`` and ``d`` of each band are the same at every later alignment.
+4. Both bands are released at the timeline zero of every alignment and
+   still are 400 ns after the strobe, and no band fault, no failed check
+   other than those of the realignments and no gap in the sample order of
+   a released band occur.
+5. The set-up rejects no copy.
+
+A board is *at risk* when the edge at its setting is nearer than the drift
+limit to the aperture of the chosen phase, which is where the budget
+allows a moving mark. The log lists, for each board, the phase, delay and
+that distance for each copy, ``m`` and ``d`` of both bands and the
+verdict.
+
+The testbench built with ``-DRISING_ONLY`` runs on the release 2.0 RTL,
+which has no ``PHASE`` and no edge classes. Its host then puts each delay
+where the edge is farthest from the rising aperture, computed from the
+board figures, and check 2 is left out.
+
+19.3 Running
+~~~~~~~~~~~~
+
+``tb/unit/capture/run.sh`` builds the sweep after the capture scenarios and
+runs the two step corners side by side with 48 positions each. ``RTL_DIR``
+points the build at another RTL tree, ``SWEEP_EXTRA`` adds Verilator
+options and ``SWEEP_ARGS`` plusargs (``+grade``, ``+seed``, ``+positions``).
+A failed build of the sweep ends the script with exit 3, and a board that
+fails with exit 1. Each corner simulates about 23 ms and takes 31 to 44 s,
+depending on the load of the machine.
+
+19.4 Results
+~~~~~~~~~~~~
+
+The runs below used seed 1, 48 positions per corner and the grade-7
+aperture unless stated. The RTL with ``PHASE`` is that of commit
+``3a01f3a``, whose capture files are unchanged up to ``53789d3``, with this
+testbench merged beside it. Release 2.0 is the RTL of commit
+``2ce52ce``, built with ``-DRISING_ONLY``. The two planted faults were made
+by hand in a copy of ``3a01f3a`` and are not kept. The distance is the
+smallest over all boards and copies from the edge at its setting to the
+aperture of the chosen phase.
+
+==================================================  ========  ===========  ==============  ========
+RTL                                                 Corner    At risk      Boards failed   Distance
+==================================================  ========  ===========  ==============  ========
+``3a01f3a``                                         nominal   0            0 of 48         3.197 ns
+``3a01f3a``                                         short     0            0 of 48         2.364 ns
+``3a01f3a``, grade-8 aperture                       nominal   0            0 of 48         3.178 ns
+``3a01f3a``, grade-8 aperture                       short     0            0 of 48         2.226 ns
+``3a01f3a``                                         long      0            0 of 48         4.239 ns
+``3a01f3a``, seeds 2 and 3                          short     0            0 of 48 each    2.208 ns
+Release 2.0, rising set-up                          nominal   0            0 of 48         1.322 ns
+Release 2.0, rising set-up                          short     4            4 of 48         0.905 ns
+Planted, ADC phase chosen again at every edge       nominal   0            45 of 48
+Planted, ADC phase chosen again at every edge       short     0            45 of 48
+Planted, dsp copy always on ``q_rise``              nominal   0            18 of 48
+Planted, dsp copy always on ``q_rise``              short     0            14 of 48
+==================================================  ========  ===========  ==============  ========
+
+On release 2.0 the four boards that fail are exactly the four at risk, with
+the ADC1 copy 0.905 and 0.957 ns and the ADC0 copy 0.905 and 0.957 ns from
+the rising aperture against 1.05 ns of drift, as the budget of release 2.0
+predicted for short steps. The same four boards failed with seeds 2 and 3.
+The dsp fault fails every board whose dsp copy is set to ``PHASE`` 1. The
+phase fault, which marks as the falling phase does, fails every board but
+three, on which each ADC copy either is set to ``PHASE`` 1 or keeps its edge
+more than the drift from the falling instants.
+
+19.5 Limits
+~~~~~~~~~~~
+
+1. The whole aperture of the timing database gives random bits, which is
+   pessimistic for silicon. Inside it the classes of the set-up sweep are
+   mixed, and 74 to 130 of the 144 copy sweeps of a corner have a change
+   that is not one run of X, which the set-up rule of the interface covers.
+2. The clock duty cycle is 50%, so the 0.25 ns duty-cycle error that the
+   budget charges to the falling instant is not simulated. The delay at
+   step 0 is fixed at 0.2 ns.
+3. Drift moves the strobe edge against its clock. It does not move the ADC
+   data, so the data eye is not part of this test.
+4. The host registers are not in the test. ``STROBE_EDGES``, the ``PHASE``
+   bit of ``DELAY`` and their clearing by a dsp reset are modelled in the
+   testbench, reference loss and return are not simulated, and both ADC
+   domains are relocked together.
+5. The release 2.0 set-up is computed from the board figures, because that
+   RTL has no edge read-back.
