@@ -81,12 +81,29 @@ for name, scope, blocks, rect in PARTS:
         ctx.createRectangularRegion(name + "_ram", *rect)
         made.add(name + "_ram")
 
+# Logic regions
+# The logic of the units that carry the remaining failing paths is held in
+# rectangles of its own, which do not overlap. Every other logic cell is free.
+# name          hdlname scope                          columns, rows
+LOGIC_PARTS = [
+    ("b0_cross_logic", "g_band[0].u_lane_path.u_crossbar",      (22, 36, 44, 52)),
+    ("b1_cross_logic", "g_band[1].u_lane_path.u_crossbar",      (64, 36, 86, 52)),
+    ("distributor",    "u_update_loop.u_distributor",           (46, 28, 63, 56)),
+    ("align",          "u_align",                               (52, 14, 63, 24)),
+    ("b0_requant",     "g_band[0].u_lane_path.u_requantizer",   (18, 64, 29, 74)),
+    ("b1_requant",     "g_band[1].u_lane_path.u_requantizer",   (76, 60, 87, 70)),
+]
+
+for name, scope, rect in LOGIC_PARTS:
+    ctx.createRectangularRegion(name, *rect)
+    made.add(name)
+
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
-# Only block RAMs and multipliers are held. Holding every logic cell of a
-# unit made both placers stall in legalisation, so the hard blocks anchor
-# each part's logic instead.
+# Block RAMs and multipliers are held by part, so the hard blocks anchor
+# each part's logic. Holding every logic cell of every unit made both
+# placers stall in legalisation, so logic is held only for LOGIC_PARTS.
 counts = {}
 for cell_name, cell in ctx.cells:
     if cell.type not in ("DP16KD", "MULT18X18D"):
@@ -97,6 +114,41 @@ for cell_name, cell in ctx.cells:
         raise RuntimeError("floorplan: %s %s is in no region" % (cell.type, cell_name))
     ctx.constrainCellToRegion(cell_name, part[0] + kind)
     counts[part[0] + kind] = counts.get(part[0] + kind, 0) + 1
+
+# Carry chains are placed as one cluster from their first cell, and the
+# feed-in cell that nextpnr adds in front of a chain has no hdlname, so it
+# takes the region of the chain it feeds.
+def port_net(cell, port_name):
+    for name, port in cell.ports:
+        if name == port_name:
+            return port.net
+    return None
+
+
+def logic_part(cell):
+    scope = scope_of(cell)
+    hops = 0
+    while not scope and cell.type == "TRELLIS_COMB" and hops < 3:
+        net = port_net(cell, "FCO")
+        users = list(net.users) if net is not None else []
+        if not users:
+            break
+        cell = users[0].cell
+        scope = scope_of(cell)
+        hops += 1
+    for name, part_scope, rect in LOGIC_PARTS:
+        if scope == part_scope or scope.startswith(part_scope + "."):
+            return name
+    return None
+
+
+for cell_name, cell in ctx.cells:
+    if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+        continue
+    name = logic_part(cell)
+    if name is not None:
+        ctx.constrainCellToRegion(cell_name, name)
+        counts[name] = counts.get(name, 0) + 1
 
 for region in sorted(made):
     print("floorplan: region %-14s %4d cells" % (region, counts.get(region, 0)))
