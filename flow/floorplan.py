@@ -11,26 +11,33 @@
 
 # Unit parts
 # Each band runs down its half of the die from its ADC bank to the link
-# bank: polyphase branches on row 10, pretwiddle and FFT on row 34, the
-# Farrow resampler beside them, the equalizer on row 58. The update loop
-# takes the centre of row 58, between the two equalizers it trains.
-# name          hdlname scope                          DSP blocks                                  block RAM rectangle
+# bank: polyphase branches and pretwiddle on row 10, FFT and Farrow
+# resampler on row 34, equalizer on row 58. The update loop takes the
+# centre, between the two equalizers it trains. A region filled to the
+# last multiplier or block RAM made the static placer stall in
+# legalisation (run 49), so every region keeps at least one spare in eight.
+# Parts on one row share a region.
+LEFT  = (4, 13, 22, 31, 40, 49)
+RIGHT = (69, 78, 87, 96, 105, 114)
+
+# name       hdlname scopes                                                     DSP blocks                                       block RAM rectangle
 PARTS = [
-    ("b0_branch",  "g_band[0].u_filterbank.branches",  [(10, c) for c in (4, 13, 22, 31)],        (4, 22, 38, 22)),
-    ("b0_fft",     "g_band[0].u_filterbank.twiddle",   [(34, 4)],                                 None),
-    ("b0_fft",     "g_band[0].u_filterbank.fft",       [(34, c) for c in (13, 22, 31)],           None),
-    ("b0_cross",   "g_band[0].u_lane_path.u_crossbar", [],                                        (40, 46, 47, 46)),
-    ("b0_farrow",  "g_band[0].u_lane_path.u_farrow",   [(34, c) for c in (40, 49)],               (40, 22, 56, 22)),
-    ("b0_eq",      "g_band[0].u_lane_path.u_equalizer",[(58, c) for c in (4, 13, 22, 31)],        (4, 46, 38, 46)),
-    ("b1_branch",  "g_band[1].u_filterbank.branches",  [(10, c) for c in (87, 96, 105, 114)],     (87, 22, 121, 22)),
-    ("b1_fft",     "g_band[1].u_filterbank.twiddle",   [(34, 87)],                                None),
-    ("b1_fft",     "g_band[1].u_filterbank.fft",       [(34, c) for c in (96, 105, 114)],         None),
-    ("b1_cross",   "g_band[1].u_lane_path.u_crossbar", [],                                        (78, 46, 85, 46)),
-    ("b1_farrow",  "g_band[1].u_lane_path.u_farrow",   [(34, c) for c in (69, 78)],               (69, 22, 85, 22)),
-    ("b1_eq",      "g_band[1].u_lane_path.u_equalizer",[(58, c) for c in (78, 87, 96, 105)],      (87, 46, 121, 46)),
-    ("correlator", "u_update_loop.u_correlator",       [(58, c) for c in (40, 49, 58)],           (40, 70, 76, 70)),
-    ("engine",     "u_update_loop.u_engine",           [(58, 69)],                                (58, 46, 76, 46)),
-    ("framer",     "u_link_framer",                    [],                                        (4, 70, 20, 82)),
+    ("b0_front", ["g_band[0].u_filterbank.branches", "g_band[0].u_filterbank.twiddle"],
+                 [(10, c) for c in LEFT],                                       (4, 22, 56, 22)),
+    ("b0_middle", ["g_band[0].u_filterbank.fft", "g_band[0].u_lane_path.u_farrow", "g_band[0].u_lane_path.u_crossbar"],
+                 [(34, c) for c in LEFT],                                       (31, 46, 56, 46)),
+    ("b0_eq",    ["g_band[0].u_lane_path.u_equalizer"],
+                 [(58, c) for c in LEFT[:5]],                                   (4, 46, 29, 46)),
+    ("loop",     ["u_update_loop.u_correlator", "u_update_loop.u_engine"],
+                 [(58, 49), (58, 58), (58, 69), (34, 58)],                      (31, 70, 85, 70)),
+    ("b1_front", ["g_band[1].u_filterbank.branches", "g_band[1].u_filterbank.twiddle"],
+                 [(10, c) for c in RIGHT],                                      (69, 22, 121, 22)),
+    ("b1_middle", ["g_band[1].u_filterbank.fft", "g_band[1].u_lane_path.u_farrow", "g_band[1].u_lane_path.u_crossbar"],
+                 [(34, c) for c in RIGHT],                                      (58, 46, 85, 46)),
+    ("b1_eq",    ["g_band[1].u_lane_path.u_equalizer"],
+                 [(58, c) for c in RIGHT[1:]],                                  (87, 46, 121, 46)),
+    ("framer",   ["u_link_framer"],
+                 [],                                                            (4, 70, 20, 82)),
 ]
 
 # First column of the DSP block that holds a multiplier bel
@@ -49,8 +56,9 @@ def scope_of(cell):
 
 def part_for(scope):
     for part in PARTS:
-        if scope == part[1] or scope.startswith(part[1] + "."):
-            return part
+        for part_scope in part[1]:
+            if scope == part_scope or scope.startswith(part_scope + "."):
+                return part
     return None
 
 
@@ -86,12 +94,6 @@ for name, scope, blocks, rect in PARTS:
 # rectangles of its own, which do not overlap. Every other logic cell is free.
 # name          hdlname scope                          columns, rows
 LOGIC_PARTS = [
-    ("b0_cross_logic", "g_band[0].u_lane_path.u_crossbar",      (22, 36, 44, 52)),
-    ("b1_cross_logic", "g_band[1].u_lane_path.u_crossbar",      (64, 36, 86, 52)),
-    ("distributor",    "u_update_loop.u_distributor",           (46, 28, 63, 56)),
-    ("align",          "u_align",                               (52, 14, 63, 24)),
-    ("b0_requant",     "g_band[0].u_lane_path.u_requantizer",   (18, 64, 29, 74)),
-    ("b1_requant",     "g_band[1].u_lane_path.u_requantizer",   (76, 60, 87, 70)),
 ]
 
 for name, scope, rect in LOGIC_PARTS:
