@@ -94,6 +94,12 @@ for name, scope, blocks, rect in PARTS:
 # rectangles of its own, which do not overlap. Every other logic cell is free.
 # name          hdlname scope                          columns, rows
 LOGIC_PARTS = [
+    ("b0_cross_logic", "g_band[0].u_lane_path.u_crossbar",      (22, 36, 44, 52)),
+    ("b1_cross_logic", "g_band[1].u_lane_path.u_crossbar",      (64, 36, 86, 52)),
+    ("distributor",    "u_update_loop.u_distributor",           (46, 28, 63, 56)),
+    ("align",          "u_align",                               (52, 14, 63, 24)),
+    ("b0_requant",     "g_band[0].u_lane_path.u_requantizer",   (18, 64, 29, 74)),
+    ("b1_requant",     "g_band[1].u_lane_path.u_requantizer",   (76, 60, 87, 70)),
 ]
 
 for name, scope, rect in LOGIC_PARTS:
