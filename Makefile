@@ -70,21 +70,10 @@ pins:
 # ----------------------------------------------------------------------------
 # Synthesis and implementation
 # ----------------------------------------------------------------------------
-# The units below are mapped on their own and flattened afterwards, so
-# that every LUT and flip-flop of a unit carries its hdlname into
-# placement, where the floorplan selects cells by it. Net names can cross
-# unit borders. Smaller modules are flattened into their unit first, so
-# that logic between them is still optimized together.
-UNITS   := pfb_branches* pfb_twiddle* fft32_sdf* crossbar* farrow\$$* equalizer* requantizer* \
-           comb_correlator* comb_tap* update_engine* coef_distributor* align_ctrl* \
-           link_framer* sram_subsystem* adc_capture*
-
 $(BUILD)/synth/L$(L)/$(TOP).json: $(RTL) $(wildcard rtl/gen/*.mem)
 	@mkdir -p $(dir $@)
-	yosys -q -l $(dir $@)yosys.log -p "read_slang --keep-hierarchy -D SYNTHESIS -v $(CELLS) -G L=$(L) --top $(TOP) $(RTL); \
-	    hierarchy -top $(TOP); setattr -mod -set keep_hierarchy 1 $(UNITS); flatten; \
-	    synth_ecp5 -noflatten -nowidelut -top $(TOP); setattr -mod -unset keep_hierarchy; flatten -scopename; opt_clean; \
-	    write_json $@; tee -o $(dir $@)stat.txt stat"
+	yosys -q -l $(dir $@)yosys.log -p "read_slang -D SYNTHESIS -v $(CELLS) -G L=$(L) --top $(TOP) $(RTL); \
+	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -o $(dir $@)stat.txt stat"
 	bash tools/check_synth_log.sh $(dir $@)yosys.log || { rm -f $@; exit 1; }
 
 synth: $(BUILD)/synth/L$(L)/$(TOP).json

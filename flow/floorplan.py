@@ -1,43 +1,34 @@
 # ============================================================================
-# floorplan.py   nextpnr-ecp5 unit part regions, run before placement
+# floorplan.py   nextpnr-ecp5 unit regions, run before placement
 # ============================================================================
 
-# Tile coordinates are those of LFE5U-85F: logic in columns 2 to 124 and
-# rows 2 to 93, multiplier rows at 10, 34 and 58, block RAM rows at 22, 46,
-# 70 and 82. A DSP block is named by its row and the column of its first
-# multiplier (4, 13, 22, 31, 40, 49 left of the centre, 58, 69, 78, 87, 96,
-# 105, 114 right of it), and holds four multipliers on one clock.
-# Cells are selected by the hdlname that synthesis keeps on every cell.
+# The regions and their sizes are derived in the floorplan document. Tile
+# coordinates are those of LFE5U-85F: logic in columns 2 to 124 and rows 2
+# to 93, multiplier rows at 10, 34 and 58, block RAM rows at 22, 46, 70, 82.
 
-# Unit parts
-# Each band runs down its half of the die from its ADC bank to the link
-# bank: polyphase branches and pretwiddle on row 10, FFT and Farrow
-# resampler on row 34, equalizer on row 58. The update loop takes the
-# centre, between the two equalizers it trains. A region filled to the
-# last multiplier or block RAM made the static placer stall in
-# legalisation (run 49), so every region keeps at least one spare in eight.
-# Parts on one row share a region.
-LEFT  = (4, 13, 22, 31, 40, 49)
-RIGHT = (69, 78, 87, 96, 105, 114)
+# Block RAM regions
+# name            x0   y0   x1   y1   cell name prefixes
+RAM_REGIONS = [
+    ("band0",      2,   2,  63,  66, ["g_band[0]."]),
+    ("band1",     62,   2, 124,  66, ["g_band[1]."]),
+    ("loop",      30,  40,  95,  93, ["u_update_loop."]),
+    ("link",       2,  56,  44,  93, ["u_link_framer."]),
+]
 
-# name       hdlname scopes                                                     DSP blocks                                       block RAM rectangle
-PARTS = [
-    ("b0_front", ["g_band[0].u_filterbank.branches", "g_band[0].u_filterbank.twiddle"],
-                 [(10, c) for c in LEFT],                                       (4, 22, 56, 22)),
-    ("b0_middle", ["g_band[0].u_filterbank.fft", "g_band[0].u_lane_path.u_farrow", "g_band[0].u_lane_path.u_crossbar"],
-                 [(34, c) for c in LEFT],                                       (31, 46, 56, 46)),
-    ("b0_eq",    ["g_band[0].u_lane_path.u_equalizer"],
-                 [(58, c) for c in LEFT[:5]],                                   (4, 46, 29, 46)),
-    ("loop",     ["u_update_loop.u_correlator", "u_update_loop.u_engine"],
-                 [(58, 49), (58, 58), (58, 69), (34, 58)],                      (31, 70, 85, 70)),
-    ("b1_front", ["g_band[1].u_filterbank.branches", "g_band[1].u_filterbank.twiddle"],
-                 [(10, c) for c in RIGHT],                                      (69, 22, 121, 22)),
-    ("b1_middle", ["g_band[1].u_filterbank.fft", "g_band[1].u_lane_path.u_farrow", "g_band[1].u_lane_path.u_crossbar"],
-                 [(34, c) for c in RIGHT],                                      (58, 46, 85, 46)),
-    ("b1_eq",    ["g_band[1].u_lane_path.u_equalizer"],
-                 [(58, c) for c in RIGHT[1:]],                                  (87, 46, 121, 46)),
-    ("framer",   ["u_link_framer"],
-                 [],                                                            (4, 70, 20, 82)),
+# Multiplier blocks, by the column of their first multiplier
+# The four multipliers of a DSP block share its clock inputs, and nextpnr
+# 0.11 places multipliers of different clocks in one block without a word.
+# Each clock domain therefore gets whole blocks of its own.
+BAND0_BLOCKS = [(row, base) for row in (10, 34, 58) for base in (4, 13, 22, 31, 40, 49)]
+LOOP_BLOCKS  = [(58, base) for base in (58, 69, 78, 87)]
+BAND1_BLOCKS = ([(row, base) for row in (10, 34) for base in (58, 69, 78, 87, 96, 105, 114)]
+                + [(58, base) for base in (96, 105, 114)])
+
+# name            blocks          cell name prefixes
+MULT_REGIONS = [
+    ("mult_band0", BAND0_BLOCKS, ["g_band[0]."]),
+    ("mult_band1", BAND1_BLOCKS, ["g_band[1]."]),
+    ("mult_loop",  LOOP_BLOCKS,  ["u_update_loop."]),
 ]
 
 # First column of the DSP block that holds a multiplier bel
@@ -48,117 +39,53 @@ def block_of(loc):
     return (loc.y, loc.x - MULT_OFFSET[loc.z])
 
 
-def scope_of(cell):
-    if "hdlname" not in cell.attrs:
-        return ""
-    return ".".join(str(cell.attrs["hdlname"]).split(" ")[:-1])
-
-
-def part_for(scope):
-    for part in PARTS:
-        for part_scope in part[1]:
-            if scope == part_scope or scope.startswith(part_scope + "."):
-                return part
-    return None
-
-
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
+for name, x0, y0, x1, y1, prefixes in RAM_REGIONS:
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
 mult_bels = {}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "MULT18X18D":
         mult_bels.setdefault(block_of(ctx.getBelLocation(bel)), []).append(bel)
 
-used_blocks = {}
-made = set()
-for name, scope, blocks, rect in PARTS:
+for name, blocks, prefixes in MULT_REGIONS:
+    first = ctx.getBelLocation(mult_bels[blocks[0]][0])
+    ctx.createRectangularRegion(name, first.x, first.y, first.x, first.y)
     for block in blocks:
         if len(mult_bels.get(block, [])) != 4:
             raise RuntimeError("floorplan: no DSP block at row %d, column %d" % block)
-        if used_blocks.setdefault(block, name) != name:
-            raise RuntimeError("floorplan: DSP block %s given to %s and %s" % (block, used_blocks[block], name))
-    if blocks and name + "_mult" not in made:
-        first = ctx.getBelLocation(mult_bels[blocks[0]][0])
-        ctx.createRectangularRegion(name + "_mult", first.x, first.y, first.x, first.y)
-        made.add(name + "_mult")
-    for block in blocks:
         for bel in mult_bels[block]:
-            ctx.addBelToRegion(name + "_mult", bel)
-    if rect is not None and name + "_ram" not in made:
-        ctx.createRectangularRegion(name + "_ram", *rect)
-        made.add(name + "_ram")
-
-# Logic regions
-# The logic of the units that carry the remaining failing paths is held in
-# rectangles of its own, which do not overlap. Every other logic cell is free.
-# name          hdlname scope                          columns, rows
-LOGIC_PARTS = [
-    ("b0_cross_logic", "g_band[0].u_lane_path.u_crossbar",      (22, 36, 44, 52)),
-    ("b1_cross_logic", "g_band[1].u_lane_path.u_crossbar",      (64, 36, 86, 52)),
-    ("distributor",    "u_update_loop.u_distributor",           (46, 28, 63, 56)),
-    ("align",          "u_align",                               (52, 14, 63, 24)),
-    ("b0_requant",     "g_band[0].u_lane_path.u_requantizer",   (18, 64, 29, 74)),
-    ("b1_requant",     "g_band[1].u_lane_path.u_requantizer",   (76, 60, 87, 70)),
-]
-
-for name, scope, rect in LOGIC_PARTS:
-    ctx.createRectangularRegion(name, *rect)
-    made.add(name)
+            ctx.addBelToRegion(name, bel)
 
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
-# Block RAMs and multipliers are held by part, so the hard blocks anchor
-# each part's logic. Holding every logic cell of every unit made both
-# placers stall in legalisation, so logic is held only for LOGIC_PARTS.
+# Only block RAMs and multipliers are held in the regions. Every logic cell
+# was tried too (and then only flip-flops), and both placers then stalled
+# in legalisation: a LUT or flip-flop packed with a cell of another region
+# has no legal site. The hard blocks anchor each unit's logic instead,
+# because the placer keeps the logic next to the blocks it feeds.
 counts = {}
 for cell_name, cell in ctx.cells:
-    if cell.type not in ("DP16KD", "MULT18X18D"):
+    if cell.type == "DP16KD":
+        regions = RAM_REGIONS
+    elif cell.type == "MULT18X18D":
+        regions = MULT_REGIONS
+    else:
         continue
-    part = part_for(scope_of(cell))
-    kind = "_mult" if cell.type == "MULT18X18D" else "_ram"
-    if part is None or part[0] + kind not in made:
-        raise RuntimeError("floorplan: %s %s is in no region" % (cell.type, cell_name))
-    ctx.constrainCellToRegion(cell_name, part[0] + kind)
-    counts[part[0] + kind] = counts.get(part[0] + kind, 0) + 1
-
-# Carry chains are placed as one cluster from their first cell, and the
-# feed-in cell that nextpnr adds in front of a chain has no hdlname, so it
-# takes the region of the chain it feeds.
-def port_net(cell, port_name):
-    for name, port in cell.ports:
-        if name == port_name:
-            return port.net
-    return None
-
-
-def logic_part(cell):
-    scope = scope_of(cell)
-    hops = 0
-    while not scope and cell.type == "TRELLIS_COMB" and hops < 3:
-        net = port_net(cell, "FCO")
-        users = list(net.users) if net is not None else []
-        if not users:
+    for region in regions:
+        name, prefixes = region[0], region[-1]
+        if any(cell_name.startswith(prefix) for prefix in prefixes):
+            ctx.constrainCellToRegion(cell_name, name)
+            counts[name] = counts.get(name, 0) + 1
             break
-        cell = users[0].cell
-        scope = scope_of(cell)
-        hops += 1
-    for name, part_scope, rect in LOGIC_PARTS:
-        if scope == part_scope or scope.startswith(part_scope + "."):
-            return name
-    return None
+    else:
+        if cell.type == "MULT18X18D":
+            raise RuntimeError("floorplan: multiplier %s is in no region" % cell_name)
 
-
-for cell_name, cell in ctx.cells:
-    if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
-        continue
-    name = logic_part(cell)
-    if name is not None:
-        ctx.constrainCellToRegion(cell_name, name)
-        counts[name] = counts.get(name, 0) + 1
-
-for region in sorted(made):
-    print("floorplan: region %-14s %4d cells" % (region, counts.get(region, 0)))
-    if counts.get(region, 0) == 0:
-        raise RuntimeError("floorplan: region %s matched no cell" % region)
+for region in RAM_REGIONS + MULT_REGIONS:
+    print("floorplan: region %-10s %4d cells" % (region[0], counts.get(region[0], 0)))
+    if counts.get(region[0], 0) == 0:
+        raise RuntimeError("floorplan: region %s matched no cell" % region[0])

@@ -11,10 +11,11 @@ seed=$4
 mkdir -p "$out"
 
 # Place and route
-# A run that has not finished in 60 minutes (PNR_TIMEOUT seconds) fails. The static placer's
-# refinement has been seen to stall on one seed, and router2 to diverge on
-# some grade-7 seeds, with the overuse rising again after 100 to 300
-# iterations; a routed run takes 15 to 35 minutes. Timing-driven rip-up
+# A run that has not finished in 60 minutes fails (PNR_TIMEOUT, in
+# seconds, sets another limit). The static placer's refinement has been
+# seen to stall on one seed, and router2 to diverge on some grade-7 seeds,
+# with the overuse rising again after 100 to 300 iterations; a routed run
+# takes 15 to 35 minutes on a quiet machine. Timing-driven rip-up
 # (--tmg-ripup) is left out, because router2 of nextpnr 0.11 keeps ripping
 # up while any arc fails its slack and so never ends on a design that
 # misses timing.
