@@ -203,3 +203,95 @@ by 0.33 to 0.57 ns on the others, each on one long route of a different
 unit, so the rule of the committed seed and one other is not met at grade 7
 (``runs/pnr``, runs 40 to 44). The placer stalled on three seeds of run 43,
 whose changes were not kept.
+
+5. Unit Parts and Logic Regions
+===============================
+
+Two floorplans of a different kind from section 4 were tried for grade 7
+and not kept. Release 2.1 keeps the regions of section 2.
+
+5.1 Cell selection by hierarchy
+-------------------------------
+
+Synthesis that flattens the design first names each LUT after a net, and
+a net can carry the name of another unit. For these runs the units named in
+the ``UNITS`` list of the attempt's Makefile were mapped on their own and
+flattened afterwards with ``flatten -scopename``, so every LUT, flip-flop,
+block RAM and multiplier kept the ``hdlname`` of its unit into nextpnr,
+where ``flow/floorplan.py`` and ``flow/unit_extent.py`` read it. Against the
+flat netlist this costs 0.6% more LUTs, 0.8% more flip-flops and 3.8% more
+carry cells. Mapping every module on its own (run 46) cost 2% more LUTs,
+and the SRAM clock then missed at grade 8 (seed 2, 94.13 MHz) and, on a
+path of nine cells through three SRAM modules, at grade 7, so the list holds
+only the units and their parts.
+
+5.2 Anchors by unit part
+------------------------
+
+Each band runs down its half of the die, from its ADC bank to the link
+bank. The multiplier and block RAM regions of the attempt are listed
+below. Exact-fit regions, one per part (run 47 and run 49), made the static
+placer stall in legalisation on eight of nine seeds, so parts on one row
+share a region with at least one spare block in eight.
+
+============  ================================  ======================  ==================
+Region        Parts                             DSP blocks (row: cols)  Block RAMs
+============  ================================  ======================  ==================
+b0_front      band 0 branches, pretwiddle       10: 4 to 49             row 22, 4 to 56
+b0_middle     band 0 FFT, Farrow, crossbar      34: 4 to 49             row 46, 31 to 56
+b0_eq         band 0 equalizer                  58: 4 to 40             row 46, 4 to 29
+loop          correlator, update engine         58: 49 to 69, 34: 58    row 70, 31 to 85
+b1_front      band 1 branches, pretwiddle       10: 69 to 114           row 22, 69 to 121
+b1_middle     band 1 FFT, Farrow, crossbar      34: 69 to 114           row 46, 58 to 85
+b1_eq         band 1 equalizer                  58: 78 to 114           row 46, 87 to 121
+============  ================================  ======================  ==================
+
+The placed extent of each part, as the columns and rows that hold the
+middle 80% of its logic cells and the tiles of that box, is given below for
+grade 7 seed 3 of run 46 (regions of section 2) and seed 1 of run 51 (the
+regions above).
+
+====================================  ======  ====================  =====  ====================  =====
+Part                                  Cells   Run 46 box            Tiles  Run 51 box            Tiles
+====================================  ======  ====================  =====  ====================  =====
+band 0 branches                       1926    4-23, 32-53           440    22-43, 8-21           308
+band 0 FFT                            5542    7-30, 9-39            744    21-43, 18-39          506
+band 0 crossbar                       2774    18-44, 15-62          1296   27-51, 40-56          425
+band 0 Farrow                         5480    8-37, 31-76           1380   4-47, 27-61           1540
+band 0 equalizer                      4265    31-46, 42-65          384    5-27, 47-67           483
+band 0 requantizer                    894     28-59, 23-77          1760   19-56, 24-86          2394
+band 1 branches                       1926    93-108, 11-31         336    78-100, 8-21          322
+band 1 FFT                            5542    105-123, 32-62        589    81-104, 19-38         480
+band 1 crossbar                       2774    67-113, 36-62         1269   68-95, 40-55          448
+band 1 Farrow                         5480    69-110, 25-78         2268   68-121, 28-68         2214
+band 1 equalizer                      4266    65-83, 13-36          456    88-120, 44-64         693
+band 1 requantizer                    895     38-71, 28-77          1700   32-67, 27-85          2124
+correlator                            8283    47-99, 55-90          1908   34-82, 60-78          931
+update engine                         12928   49-108, 62-91         1800   42-107, 62-90         1914
+distributor                           3681    50-64, 41-65          375    54-74, 36-60          525
+comb tap                              1853    35-53, 36-74          741    28-48, 48-81          714
+alignment controller                  1017    20-67, 15-74          2880   14-73, 16-78          3780
+link framer                           1990    8-31, 65-76           288    5-25, 69-80           252
+====================================  ======  ====================  =====  ====================  =====
+
+The parts with multipliers became compact (the crossbars to a third, the
+FFTs and the correlator to about half), but the units without multipliers
+that join the bands and the loop (requantizers, alignment controller) grew,
+and the grade-7 misses moved to the distributor's status backlog, a
+filterbank output stage and the correlator's pop of the tap FIFO. Grade 7
+met on no seed (run 51).
+
+5.3 Logic regions
+-----------------
+
+The logic of the crossbars, the distributor, the alignment controller and
+the requantizers was held in rectangles that do not overlap, sized for a
+fill of about 45%, selected by ``hdlname``. The feed-in cell that nextpnr
+adds in front of a carry chain has no ``hdlname`` and took the region of
+the chain it feeds. The static placer of nextpnr 0.11 then stopped in
+its last legalisation on every seed (runs 50 and 52), as in run 8::
+
+    Info: overlap: COMB=5.9%, FF=3.5%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 54842 cells...
+
+and printed nothing more for 14 minutes, so the runs were stopped.

@@ -1133,6 +1133,86 @@ grade-7 miss is in the SRAM capture ring, not in the host port, and seed 1
 missed dsp in run 45 as well (94.80 MHz). Seeds 2 to 4 were not run, so the
 change is not closed on the release rule of four seeds.
 
+## Runs 46 to 52: anchors by unit part and logic regions
+
+Runs 40 to 43 were all registers on long routes, and each left one 4 to
+5 ns route in a different unit. Runs 46 to 52 tried two changes of another
+kind (Javelina PFB Floorplan, section 5): multipliers and block RAMs held
+by unit part along each band's data flow, and the logic of the units that
+carry the misses held in regions of its own. Both need cells selected by
+their unit, so synthesis kept each unit's `hdlname` on its cells. All ran
+at 26 lanes with `flow/pnr.sh`; several shared the machine with other work
+at a load of up to 50, and some were stopped by the 60-minute limit.
+
+| Run | Commit (flow) | RTL | Synthesis | Floorplan | Outcome |
+|---|---|---|---|---|---|
+| 46 | `9763a5e` | `2ce52ce` (release 2.0) | every module mapped alone | section 2 | 3 of 8 routed within 60 minutes (load 50) |
+| 47 | `53cb525` | `2ce52ce` | every module mapped alone | one exact-fit region per part | grade 7 only; seeds 1 to 3 stalled in static legalisation (over 3,300 iterations), seed 4 routed |
+| 48 | `2acbd42` | `2acbd42` | flat | section 2 | baseline of the release 2.1 RTL |
+| 49 | `6213f5a` + unit list | `2acbd42` | units mapped alone | one exact-fit region per part | all 5 stalled (2,200 iterations, 21% of multipliers overlapping), stopped after 30 minutes |
+| 50 | `4f94bd4` + unit list | `2acbd42` | units mapped alone | as run 49 and logic regions | stalled as run 49, stopped |
+| 51 | `f0a32c4` | `2acbd42` | units mapped alone | part regions by row with spares | routed, below |
+| 52 | `1e437d8` | `2acbd42` | units mapped alone | as run 51 and logic regions | all 5 stopped in strict legalisation for 14 minutes, stopped |
+
+The unit list of runs 49 to 52 is that of commit `49e982f`, and their
+netlist was synthesized by its command from the RTL of `2acbd42`.
+
+The slack columns are the worst setup slack of the SDF view in ns.
+From this release a clock counts as met only where both views leave
+0.150 ns of slack (`tools/timing_summary.py`).
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | Result |
+|---|---|---|---|---|---|---|---|---|
+| 46 | 8 | 2 | 110.83 | 106.55 | 94.13 | +0.977 | +1.726 | sram miss (reset copy into `sram_ctrl`) |
+| 46 | 7 | 2 | 105.78 | 88.03 | 89.87 | +0.546 | -0.249 | comb, sram miss |
+| 46 | 7 | 3 | 90.35 | 97.12 | 96.43 | -1.068 | +0.814 | dsp, sram miss |
+| 47 | 7 | 4 | 108.00 | 83.26 | 88.60 | +0.741 | -0.899 | comb, sram miss |
+| 48 | 8 | 1 | 112.75 | 104.87 | 122.59 | +1.131 | +1.575 | every clock met |
+| 48 | 7 | 1 | 101.34 | 92.18 | 111.26 | +0.132 | +0.263 | dsp below 0.150 ns |
+| 48 | 7 | 2 | 89.88 | 86.23 | 108.50 | -1.126 | -0.486 | comb, dsp miss |
+| 48 | 7 | 3 | 95.38 | 88.69 | 108.66 | -0.484 | -0.164 | comb, dsp miss |
+| 48 | 7 | 4 | 99.85 | 86.90 | 106.36 | -0.015 | -0.397 | comb, dsp miss |
+| 51 | 8 | 1 | 117.47 | 104.17 | 102.53 | +1.487 | +1.511 | every clock met (sram +0.247) |
+| 51 | 7 | 1 | 104.47 | 90.45 | 110.22 | +0.428 | +0.055 | comb below 0.150 ns |
+| 51 | 7 | 2 | 96.39 | 88.63 | 110.71 | -0.374 | -0.172 | comb, dsp miss |
+| 51 | 7 | 3 | 93.42 | 90.11 | 119.52 | -0.704 | +0.013 | comb below 0.150 ns, dsp miss |
+| 51 | 7 | 4 | 91.81 | 92.30 | 111.27 | -0.892 | +0.277 | dsp miss |
+
+The failing paths of the grade-7 seeds, sorted by `tools/path_causes.py`:
+
+| Run | Reset fan-out | Arithmetic | Control decode | Longest routes over 3 ns |
+|---|---|---|---|---|
+| 48 | 13 endpoints, -1.126 ns | 22, -0.397 ns | 13, -0.549 ns | 11 |
+| 51 | none | 17, -0.892 ns | 20, -0.704 ns | 5 |
+
+In run 48 the misses were a filterbank reset copy, the correlator's pop of
+the comb tap FIFO (comb clock, seeds 3 and 4), an equalizer output into
+the comb tap and the distributor's new status backlog (seed 4, -0.015 ns).
+Run 51 removed the reset fan-out and the filterbank reset copy, and made
+the parts with multipliers compact (the crossbars to a third of their
+area, the FFTs and the correlator to about half). Its misses were the
+status backlog's write address (seeds 2 and 4), a filterbank output stage
+(seed 4), an equalizer output into the requantizer (seed 3) and the tap
+FIFO pop (seed 2). The requantizers and the alignment controller, which
+join the parts, spread further. Neither floorplan met grade 7 on any seed,
+the worst clock of the best seed was 0.132 ns (run 48) and 0.055 ns (run
+51), and run 51's grade-8 sram margin fell to 0.247 ns, so release 2.1
+keeps the synthesis and regions of release 2.0.
+
+The logic regions (runs 50 and 52) ended in the static placer's last
+legalisation, the failure of run 8, now with cells selected by unit rather
+than by net name and with regions that do not overlap:
+
+    Info: iter=619 steplen=1.888162 a=311.931976 penalty=[110.93, 110.93, 110.93, 110.93]
+    Info: overlap: COMB=5.9%, FF=3.5%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 54842 cells...
+
+Nothing more was printed for 14 minutes on any of the five seeds. The
+heap placer was not tried with these regions.
+
+![Run 48, grade 7 seed 1](run48_L26_g7_s1_placement.png)
+![Run 51, grade 7 seed 1](run51_L26_g7_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1146,7 +1226,9 @@ change is not closed on the release rule of four seeds.
 `run31_g8_s1_placement.png`, `run36_g7_s1_placement.png`,
 `run39_L26_g8_s1_placement.png`, `run40_L26_g7_s4_placement.png`,
 `run41_L26_g7_s4_placement.png`, `run42_L26_g7_s3_placement.png`,
-`run43_L26_g7_s4_placement.png` and `run45_L26_g8_s1_placement.png` show the density of placed cells (darker is
+`run43_L26_g7_s4_placement.png`, `run45_L26_g8_s1_placement.png`,
+`run46_L26_g7_s3_placement.png`, `run47_L26_g7_s4_placement.png`,
+`run48_L26_g7_s1_placement.png` and `run51_L26_g7_s1_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
 ran on. Runs 35 and 37 placed the netlists of runs 31 and 36 with the same
