@@ -184,4 +184,25 @@ R51    serious   A group-delay step inside one passband left 0.0117    Group del
                  differently. Measured uniformly over the half bin     32 tones per bin, a folded correlator and a 12-tap
                  spacing, the ripple shape also misses (0.0285         equalizer in place of the Farrow fraction.
                  frame).
+R52    serious   Grade 7 still missed on three seeds of four after     Anchors by unit part: multipliers and block RAMs      runs 47, 49 and 51 of runs/pnr; grade 7 met on  open
+                 four rounds of registers on long routes (runs 40 to   held by part along each band's data flow, cells       no seed (best 0.055 ns below the bar on seed
+                 43), each miss one long route in a different unit.    selected by the hdlname that synthesis keeps          1)
+                                                                       (Floorplan, section 5.2). Parts became compact, but
+                                                                       the misses moved to the units that join them; not
+                                                                       kept.
+R53    serious   As R52.                                               Logic of the crossbars, distributor, alignment        runs 50 and 52 of runs/pnr (log excerpt)        open
+                                                                       controller and requantizers held in regions of their
+                                                                       own, selected by hdlname (Floorplan, section 5.3).
+                                                                       The static placer stopped in its last legalisation
+                                                                       on every seed; not kept.
+R54    serious   A ripple of nine cycles across the band meets the     A change of measure, not of the design: the dense     runs/training section 9; README known issue 3   open
+                 spread on the ten probes (0.00086 frame) but misses   probes weight the in-channel curvature differently
+                 it on the dense probes of specification 4.5 (0.0285   from the four training tones. Listed beside the step
+                 frame).                                               shape of R51.
+R55    serious   A global realignment that falls between a resolved    Not fixed. Found by reading the RTL, not simulated.   none yet; README known issue 25                 open
+                 apply and its frame F drops the apply port, so some   A realignment must not drop a resolved apply, and
+                 lanes flip at F and the distributor's bank bits       the model runner and the Murphi model must give the
+                 disagree with the lanes. The model runner refuses a   apply port a state of its own between take, resolve
+                 repeat of the alignment within 16 frames of an apply  and drop.
+                 frame, so no case reaches it.
 =====  ========  ====================================================  ====================================================  ==============================================  ========

@@ -198,13 +198,18 @@ Each entry gives what is missed or weak, the best figure and its cause.
    because nextpnr reports neither; the SRAM, DAC, link and board-relock
    figures and the `ODDRX2F` latency are marked as assumed in their
    documents.
-8. **The floorplan holds only block RAMs and multipliers.** With every
-   logic cell, or the flip-flops alone, held in unit regions, both placers
-   of nextpnr 0.11 stalled in legalisation for over 20 minutes (run 8). A
-   LUT is named after whichever net alias synthesis kept, and nextpnr 0.11
-   times a multiplier that shares a DSP block with another clock on the
-   wrong clock, which the floorplan now avoids and `flow/check_dsp_clocks.py`
-   checks after every route.
+8. **The floorplan holds only block RAMs and multipliers, by band.** Held
+   by unit part instead, with cells selected by the `hdlname` that a
+   synthesis mapping each unit alone keeps, the parts with multipliers
+   became compact but grade 7 met on no seed (run 51), and exact-fit part
+   regions stalled the static placer (runs 47 and 49). With the logic of
+   the crossbars, distributor, alignment controller and requantizers also
+   held in regions of their own, the static placer of nextpnr 0.11 stopped
+   in its last legalisation on every seed (runs 50 and 52), as it did in
+   run 8 with every logic cell held by net name (Javelina PFB Floorplan,
+   section 5). nextpnr 0.11 times a multiplier that shares a DSP block with
+   another clock on the wrong clock, which the floorplan avoids and
+   `flow/check_dsp_clocks.py` checks after every route.
 9. **Host transaction at the end of a dsp reset.** The QSPI slave leaves
    reset only while CS_N is high, so a transaction whose CS_N fall comes
    before the release is ignored whole and the next one is served
@@ -330,3 +335,12 @@ Each entry gives what is missed or weak, the best figure and its cause.
     nextpnr's figure covers the one path that sets each clock's frequency,
     so only the SDF view covers every endpoint. The filterbank testbench
     builds with warnings not fatal; `make lint` checks the RTL alone.
+25. **A global realignment between a resolved apply and its frame drops the
+    apply.** If the alignment controller realigns without the host after
+    the distributor has resolved an apply for frame F and before F, the
+    apply port falls while the crossbar is taking frame F, so some lanes
+    flip at F and the distributor's bank bits disagree with the lanes. This
+    was found by reading the RTL and was not simulated; the model runner
+    refuses a repeat of the alignment within 16 frames of an apply frame,
+    and the Murphi model flips lanes and distributor together, so no test
+    reaches it (review R55).
