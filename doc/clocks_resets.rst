@@ -30,9 +30,12 @@ link edge    ``clk_link_edge``   200 MHz    PLL R CLKOS through ECLKSYNCB in ``l
 link         ``u_link_tx.sclk``  100 MHz    CLKDIVF of the edge clock in ``link_tx``
 comb         ``clk_comb``        90 MHz     PLL C CLKOP
 host         ``qspi_sck``        50 MHz     QSPI clock on PCLKT0_0, only in transactions
+half         ``clk_half``        50 MHz     PLL R CLKOS3, only with ``HALF_RATE = 1``
 ===========  ==================  =========  ==============================================
 
-Every clock has a ``FREQUENCY`` constraint in ``flow/javelina.lpf``.
+Every clock has a ``FREQUENCY`` constraint in ``flow/javelina.lpf``, and
+``clk_half`` has one in the grade-7 build, the only build that has the
+clock.
 
 1.1 PLL settings
 ----------------
@@ -47,6 +50,7 @@ PLL      Output  VCO (MHz)  CLKFB_DIV  DIV   CPHASE      Clock
 PLL R    CLKOP   800        10         8     7 (0 ns)    dsp
 PLL R    CLKOS   800        10         4     3 (0 ns)    link edge
 PLL R    CLKOS2  800        10         8     9 (2.5 ns)  sram
+PLL R    CLKOS3  800        10         16    15 (0 ns)   half
 PLL C    CLKOP   720        9          8     7 (0 ns)    comb
 =======  ======  =========  =========  ====  ==========  =======
 
@@ -78,6 +82,50 @@ divided clock against ``clk_dsp``. In the wrong phase it resets the divider
 and checks again, and it sends no frame until the phase is right. The
 ``link phase good`` bit of ``STATUS`` shows the result. Because the phase is
 always the same, the pin-to-link delay is identical after every power cycle.
+
+1.4 Half-rate clock
+-------------------
+
+``clk_half`` clocks the records and decisions of the coefficient
+distributor in the grade-7 build (Channelizer Specification, section 6).
+CLKOS3 divides the same 800 MHz VCO as CLKOP, by 16 with zero phase, so
+every ``clk_half`` edge coincides with a ``clk_dsp`` edge. Which of two
+consecutive ``clk_dsp`` edges it is, the phase, is not given by the ECP5
+documentation for a new lock, so the design takes it after every dsp reset
+and checks it in every ``clk_half`` cycle. The dsp edges that coincide
+with ``clk_half`` are called even.
+
+The phase is measured with a toggle that ``clk_dsp`` moves on every falling
+edge, reset by the dsp reset. ``clk_half`` samples it 5 ns after each move,
+so the sample is the same at every ``clk_half`` edge and tells the phase.
+The ``clk_half`` side compares every sample with the one before and latches
+a phase error on a change. The dsp side takes the sample through two flops
+16 dsp cycles after ``clk_half`` has left reset, and from then on knows
+which of its edges are even. The sequence is given below.
+
+=====================================  ==========================================================
+Step                                   Action
+=====================================  ==========================================================
+dsp reset asserted                     ``clk_half`` logic, step pipeline and phase taken are
+                                       reset, and the distributor's crossing reset is asserted
+dsp reset released                     the falling-edge toggle starts
+``clk_half`` reset released            by a ``reset_sync`` on ``clk_half``, two of its edges later
+phase taken                            16 dsp cycles after that release, from the synchronized
+                                       sample, which is static by then
+distributor crossing reset released    at the first dsp edge after the phase is taken at which
+                                       ``rst_dsp_comb`` is low too
+phase error (any later change of the   ``STATUS`` bit 9 and ``EVENT`` bit 9 set, a comb-domain
+sample)                                reset requested, the step pipeline and the ``clk_half``
+                                       logic reset at once, and the phase taken again
+=====================================  ==========================================================
+
+The pair registers on the dsp side load only at odd edges and the results
+are captured only at odd edges, so every crossing between ``clk_dsp`` and
+``clk_half`` has 10 ns from launch to capture and 10 ns of hold. With the
+other phase the pairs are formed a cycle later and the distributor's
+results leave it after the same 6 dsp cycles, so the phase never moves a
+result, and no sample passes through ``clk_half``. A PLL R relock resets the
+dsp domain, so the phase is taken again after it.
 
 2. Clock Crossings
 ==================
@@ -118,6 +166,12 @@ Correlator samples                     dsp to comb  Gray FIFO, 32 deep (``cdc_fi
 Status entries                         dsp to comb  Gray FIFO, 8 deep (``cdc_fifo``)   11.1 ns
 Coefficient writes and applies         comb to dsp  Gray FIFO, 16 deep (``cdc_fifo``)  10.0 ns
 Engine protocol error                  comb to dsp  2 flops (``cdc_sync``)             10.0 ns
+Distributor step inputs (pairs)        dsp to half  timed, odd-edge launch (1.4)       10.0 ns
+Distributor step results               half to dsp  timed, odd-edge capture (1.4)      10.0 ns
+Half-rate phase toggle                 dsp falling  timed, static at each sample       5.0 ns
+                                       to half
+Half-rate phase sample and error       half to dsp  2 flops (``cdc_sync``)             10.0 ns
+Reset of the half-rate logic           dsp to half  ``reset_sync``                     10.0 ns
 Comb reset seen by the distributor     dsp          2 flops (``cdc_sync``)             10.0 ns
 Comb play-out start, run and ``P``     dsp to sram  falling-edge launch, 2 flops       7.0 ns
 Comb playing and comb active           sram to dsp  2 flops (``cdc_sync``)             10.0 ns
@@ -137,6 +191,15 @@ at 200 MHz, so the link phase detector's inputs are bounded by its 5 ns
 period. The comb play-out start is launched on the falling ``clk_dsp`` edge
 and has the 7.5 ns from that edge to the next ``clk_sram`` edge, less
 margin.
+
+The two timed crossings of the distributor have no synchronizer, because
+``clk_dsp`` and ``clk_half`` come from one VCO. Their bound leaves the
+10 ns between an odd ``clk_dsp`` edge and the next ``clk_half`` edge, or
+between a ``clk_half`` edge and the next odd edge, so the skew between the
+CLKOP and CLKOS3 networks, which no tool reports, is covered by the margin
+of the bound and by the 10 ns of hold. A testbench assertion checks that
+no pair or capture register loads at an even edge. The phase toggle is
+launched on the falling ``clk_dsp`` edge and has 5 ns.
 
 The flow compares each bound with nextpnr's routed data-path delay plus
 0.15 ns of clock skew, the same assumed figure as the hold check. Every
@@ -322,6 +385,30 @@ transaction whole.
 The release is asynchronous to SCK and is not timed by the flow. It rests
 on CS_N being high at the release and on the CS_N setup, and the reset
 testbench checks both at every release and every SCK edge.
+
+3.3 Half-rate logic
+-------------------
+
+The ``clk_half`` logic of the grade-7 build has no reset domain of its own.
+It belongs to the dsp domain, is reset with it, and leaves reset through a
+``reset_sync`` on ``clk_half``. Its resets are listed below.
+
+==========================  ===================================================================
+Reset                       Effect on the half-rate distributor
+==========================  ===================================================================
+dsp (PLL R lock low)        pipeline, records and lane state reset at once, phase taken again,
+                            distributor crossing reset held until then (section 1.4)
+comb (PLL C lock low,       real-time registers of the distributor cleared at once, records
+dsp reset, bit 4)           reset by the steps of the cycles in which the crossing reset is
+                            high, status writer released 6 dsp cycles after the crossing
+half-rate phase error       comb reset requested, pipeline and ``clk_half`` logic reset at
+                            once, phase taken again
+==========================  ===================================================================
+
+No register of the step pipeline is reset by the crossing reset, because
+the pipeline carries that reset to the records in step with the events
+around it. A reset of the sram, link or an ADC domain does not reach the
+distributor, as in the 100 MHz build.
 
 4. Clock and Reference Loss
 ===========================

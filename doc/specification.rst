@@ -432,7 +432,273 @@ of 2.6 Gb/s. Word 29 carries the PPS count and epoch, and word 30 is the only
 spare word. The 24-lane build of release 1.2 used 24 words (768 bits,
 2.4 Gb/s) and left words 28 to 30 spare.
 
-6. Resources
+6. Half-Rate Distributor Control
+================================
+
+The grade-7 build can run the records and decisions of the coefficient
+distributor on a 50 MHz clock, ``clk_half``. The top-level parameter
+``HALF_RATE`` selects it. It is 0 by default and in the grade-8 build, and
+1 in the grade-7 build. Each ``clk_half`` edge applies the distributor's
+cycle step twice, once for each of two dsp cycles and in their order, so
+every event is decided with the same state and in the same dsp cycle as in
+the 100 MHz distributor. Each result then leaves the distributor exactly
+``D = 6`` dsp cycles later than in the 100 MHz build, whichever phase
+``clk_half`` has. No sample passes through ``clk_half``, and every other
+unit is unchanged apart from the framer's epoch lag (section 6.3), so the
+link outputs are bit-identical and the pin-to-link delay stays 533
+samples. The clock, its phase rule and its
+crossings are given in the clock and reset plan, section 1.4.
+
+The change gives the distributor's records, frame-F compares and outcome
+logic 20 ns. Of the grade-7 misses of release 2.0 it addresses the
+distributor's cancel count behind the global realignment. The crossbar's
+lane-bin enable and the requantizer's reset copy move one lane slot in
+every dsp cycle, the Farrow RAM output feeds multipliers, and the engine's
+window decode is in the comb domain (PLL C), so none of them can use
+``clk_half``.
+
+6.1 Partition
+-------------
+
+The distributor is split into the three parts below. A part in the
+delayed time base runs on ``clk_dsp`` and acts ``D`` cycles after the 100
+MHz distributor would.
+
+================================  ============  ================  =======================================
+Part                              Clock         Time base         Reason
+================================  ============  ================  =======================================
+frame boundary counter, boundary  ``clk_dsp``   real              follows ``xb_start`` cycle by cycle
+frame, missed window start,
+window start and target, period
+decodes
+bad-frame flags of both bands     ``clk_dsp``   real              one test per bin, 32 per frame
+coefficient FIFO pop and entry    ``clk_dsp``   real              one entry per dsp cycle
+register
+untrained mask                    ``clk_dsp``   real              read by the crossbar in every lane slot
+records, entry decode and         ``clk_half``  stepped, two dsp  the long paths of the distributor
+``APPLY`` match, frame-F                        cycles per edge
+compares, band and final masks,
+outcome, window and untrained
+reports, cancel and overrun
+events
+lane bank bits, untrained clear,  ``clk_dsp``   delayed by ``D``  loaded from step results
+epoch, apply and error counters
+apply port (``apply_valid``,      ``clk_dsp``   delayed by ``D``  loaded from step results, and its
+``apply_frame``, masks, release)                                  other inputs are delayed by ``D`` too
+status writer and ``SYNC``        ``clk_dsp``   delayed by ``D``  loaded from step results, and its
+                                                                  crossing reset is released ``D``
+                                                                  cycles late
+================================  ============  ================  =======================================
+
+The untrained mask stays in real time and takes the untrained clear of an
+applied frame F from the delayed lane state. The clear is set by the step
+of the boundary of F and used at the ``xb_start`` of F, 16 cycles later, so
+``D`` must be at most 15. The same spacing keeps every bin flip (always at
+``xb_start``) out of the ``D`` cycles after a resolve, so the untrained
+bits that a flip step reads equal those of the 100 MHz distributor.
+
+6.2 Step pipeline
+-----------------
+
+The dsp edges that coincide with a ``clk_half`` edge are called even.
+The distributor registers the inputs of every dsp cycle and forms a pair
+of the cycles ``c - 1`` and ``c`` at each odd edge. The table follows one
+pair, with ``c`` even and edges numbered so that edge ``n`` opens dsp
+cycle ``n``.
+
+=========  =====================  ============  =====================================
+Edge       Register               Clock         Holds
+=========  =====================  ============  =====================================
+``c + 1``  pair register          ``clk_dsp``   inputs of cycles ``c - 1`` and ``c``
+``c + 2``  step input register    ``clk_half``  the same pair
+``c + 4``  records, step results  ``clk_half``  state after steps ``c - 1`` and ``c``
+``c + 5``  result capture         ``clk_dsp``   results of steps ``c - 1`` and ``c``
+``c + 6``  result registers       ``clk_dsp``   result of step ``c - 1``
+``c + 7``  result registers       ``clk_dsp``   result of step ``c``
+=========  =====================  ============  =====================================
+
+The 100 MHz distributor shows the result of step ``c`` from cycle
+``c + 1``, so every result is ``D = 6`` cycles later. With the other phase
+of ``clk_half`` the pairs are formed one cycle later (cycles ``c`` and
+``c + 1``) and ``D`` is the same. Each crossing starts at a register and
+ends at one, 10 ns after the launching edge.
+
+The step input of one dsp cycle holds the signals below. The pair and step
+input registers take two of them, and no register of the pipeline has the
+crossing reset, which travels in it.
+
+=============================================  ====  ===========================================
+Signal                                         Bits  Note
+=============================================  ====  ===========================================
+``boundary``, ``window_start``,                4     registered in real time as now
+``boundary_parity``, ``stopped``
+``window_target``, ``boundary_frame``          64    stable for at least 12 cycles at a boundary
+band bad flags of the window and head          8     both parities, both bands
+``realign``, ``check_done``, ``check_failed``  3     ``realign`` from ``realign_loop``
+``xb_start``, flipped lanes                    65    flips occur only with ``xb_start``
+untrained bits less the untrained clear        64    for the untrained report of a flip
+missed window start (seen, dropped,            4     as registered now
+stopped, open)
+entry valid and entry word                     49    from the entry register
+show-ahead entry tag and frame                 34    for the ``APPLY`` match a cycle early
+crossing reset level                           1     live level of the distributor's copy
+=============================================  ====  ===========================================
+
+A step result holds the coefficient port word, the taken apply (frame and
+mask), the resolved apply (final mask, ``final_any``, epoch), the drop of
+an apply, the window, outcome and untrained reports, the cancel, overrun
+and count events and the protocol error level, about 400 bits. The
+pipeline therefore adds about 3,900 flip-flops (an estimate, not a
+synthesis figure).
+
+6.3 Output timing
+-----------------
+
+Every result that a unit reads in a given cycle must be in place at that
+cycle with the added ``D``. The boundary of frame F, in cycle ``b``, comes
+90 cycles after sample ``32F`` enters the filterbank (68 cycles of
+filterbank, ``xb_start`` of frame ``F - 1`` 6 cycles later and the 16-cycle
+boundary count), from the latencies of the filterbank and lane path
+documents. The deadlines below follow from it.
+
+=============================  =========  =========  =====================================  =====
+Result                         100 MHz    Half rate  Deadline                               Slack
+=============================  =========  =========  =====================================  =====
+apply port at frame F          ``b + 2``  ``b + 8``  in place in ``b + 11``, taken by the   3
+                                                     lane path register for the crossbar's
+                                                     ``READ`` in ``b + 12``
+untrained clear of F           ``b + 1``  ``b + 7``  ``xb_start`` of F in ``b + 16``        9
+epoch of F, ``EPOCH_LAG = 3``  ``b + 1``  ``b + 7``  framer sample in ``b + 6``             -1
+epoch of F, ``EPOCH_LAG = 4``  ``b + 1``  ``b + 7``  framer sample in ``b + 38``            31
+status entries, coefficient    ``+1``     ``+7``     none at a given cycle                  n/a
+writes, host counters, events
+and ``host_irq``
+=============================  =========  =========  =====================================  =====
+
+With the framer's ``EPOCH_LAG`` of 3 the link would carry the old epoch in
+frame F, so the half-rate build sets it to 4. Frame F then carries the new
+epoch and frame ``F - 1`` the old one, as in the 100 MHz build, because
+epochs change at most once in ``2**P`` frames. The status entries reach an
+asynchronous FIFO and the coefficient writes go to the shadow banks, so
+their cycle never shows at the link, and the engine's deadline for its
+``APPLY`` is counted in frames. The host registers ``EPOCH``,
+``APPLY_ERRORS`` and ``EVENT`` and the ``host_irq`` pin change 60 ns later
+than in the 100 MHz build. The interface gives them no cycle timing, and a
+host read is asynchronous to the dsp clock.
+
+The outputs are bit-identical under the rules below, which hold in
+operation and which the testbench asserts.
+
+* The status FIFO never fills. Its full flag is already asynchronous to the
+  writer, and a full FIFO lets entries overtake each other, a known issue
+  of release 2.0.
+* No protocol error occurs. After one, the coefficient FIFO is popped ``D``
+  cycles longer than in the 100 MHz build, and every entry popped is
+  ignored, as is every entry that the 100 MHz build leaves in the FIFO
+  until the comb reset that empties it.
+
+6.4 Cases
+---------
+
+The cases below are worked in dsp cycles, with ``b`` the cycle of a frame
+boundary.
+
+*Relock of PLL R.* The lock loss resets the dsp domain, and with it the
+pipeline and the ``clk_half`` logic. After lock the phase of ``clk_half``
+may be the other one. It is measured again before the distributor leaves
+its crossing reset, and ``D`` stays 6, so the delay, the training schedule
+and the outputs are those of every other power-up.
+
+*Realignment without the host.* A failed strobe check after a reference
+return makes ``align_ctrl`` repeat the global alignment, as in the 100 MHz
+build. ``realign`` is a bit of the step input of its cycle, so the step
+that drops the records is the same. If it is in cycle ``b + 1`` after a
+resolve at ``b``, the apply port is presented at ``b + 8`` and dropped at
+``b + 9``, six cycles after the 100 MHz build does each, and in both builds
+it is down when the crossbar would read frame F in ``b + 12``. The
+realignment time (section 5.3) is unchanged because the alignment
+controller is.
+
+*Apply at a window end.* An ``APPLY`` popped so that its entry is valid in
+cycle ``b - 1`` is taken by step ``b - 1`` and resolved by step ``b``, and
+one valid in cycle ``b`` is late and counts an overrun, as now. Whether the
+two steps share a ``clk_half`` edge depends on the phase and changes
+nothing. The window end at the last boundary of a window moves the open
+record to the closed one in its own step, and a bin flip, which comes with
+an ``xb_start`` 16 cycles away, is never in the same pair.
+
+*Reset of the dsp domain alone.* Every part of the distributor, the
+pipeline and the ``clk_half`` logic are reset together, and the lane state
+returns to its reset values. ``clk_half`` leaves reset through a
+``reset_sync`` of its own, and the distributor's crossing reset is held
+until the phase has been taken (clock and reset plan, section 1.4), about
+16 dsp cycles. No event reaches the distributor in that time. The first
+``xb_start`` comes at least 106 cycles after the reset (filterbank and
+crossbar latency), the coefficient FIFO is in the crossing reset, and an
+alignment needs ``ALIGN_ENABLE``, which only a host write sets.
+
+*Reset of the comb domain alone.* The crossing reset is asserted
+asynchronously. The real-time registers are cleared at once, and its live
+level enters the step input of every cycle, so the records are reset by
+the step of the cycle in which it is asserted and by every step up to the
+last cycle before its release, as they are now. A resolve of
+an earlier step is carried out, and its ``OUTCOME`` is lost with the
+status FIFO, as now. The status writer leaves reset ``D`` cycles after the
+crossing, so ``SYNC`` takes the lane state after every step before the
+reset, whatever the length of the reset pulse.
+
+*Phase error.* A change of the ``clk_half`` phase while the dsp domain runs
+sets ``STATUS`` bit 9 and ``EVENT`` bit 9, requests a comb-domain reset
+(as ``RESET_REQUEST`` bit 4 does) and resets the pipeline and the
+``clk_half`` logic at once. Steps in flight are lost whole. A lost resolve
+flips neither the crossbar nor the distributor's bank bits, because both
+take it from the same result, and a lost bin-flip report is covered by
+``SYNC``, which takes the real-time untrained mask. The phase is then
+measured again. A phase error is not expected while PLL R stays locked,
+because both outputs divide one VCO.
+
+6.5 Alignment controller
+------------------------
+
+The alignment controller stays on ``clk_dsp``. Its band read takes one FIFO
+word per dsp cycle, and the release falls in cycle ``t_s + R - 1``, whose
+parity to ``clk_half`` is that of the strobe. A strobe in an odd cycle
+would have to release the marked word in an odd cycle, which a 50 MHz
+controller cannot do without reading two words per cycle. That would widen
+the ADC crossing FIFOs and the filterbank input to two samples per clock.
+Its timeline is also the time base of every unit. The realign miss of
+release 2.0 lies in the distributor's logic behind ``realign_loop``, and
+with ``HALF_RATE = 1`` that signal ends at a pair register.
+
+6.6 Model and checks
+--------------------
+
+The message model of the update protocol (Update Protocol, section 9) has
+a half-rate form, ``HALF = 1``, in which every dsp event changes the
+records only at its step, through a pipeline of two events, while its
+real-time effects (FIFO pops, bin flips on the lane state, resets of the
+engine side) happen at once. Its runs and planted faults are listed there.
+Three rules of this section each have a planted fault that breaks them:
+the status writer leaves the crossing reset only after the step of the
+reset, a bin flip never shares the pipeline with a frame-F step, and a
+phase error resets the engine side too.
+
+The rules that verification needs are these.
+
+* Each step input and step result register loads only at its own edge
+  parity (section 6.2), asserted in the testbench.
+* ``D`` is 6 with either phase of ``clk_half``: the top-level cases pass
+  with the PLL model starting ``CLKOS3`` in either phase.
+* The half-rate distributor equals the 100 MHz one with every output
+  shifted by ``D`` except the untrained mask (not shifted) and the
+  coefficient FIFO pop (not compared after a protocol error), in an
+  equivalence row.
+* Every case of section 6.4 is a testbench case, the phase error with a
+  slipped ``CLKOS3`` in the PLL model.
+* The routed crossings and hold are checked at both grades as for every
+  other crossing (clock and reset plan, section 2).
+
+7. Resources
 ============
 
 The resources of each unit are listed below against the requirements'
