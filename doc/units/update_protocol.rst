@@ -462,6 +462,65 @@ plant_early_apply      ``APPLY`` pushed while the last lane is in ``EX``     app
 plant_pipe_pending     pipeline ignores ``UNTRAINED`` for ``pending_mask``   ownership
 =====================  ====================================================  ==========================
 
+9.1 Half-rate form
+~~~~~~~~~~~~~~~~~~
+
+With ``HALF = 1`` the message model follows the half-rate distributor of
+the grade-7 build (Channelizer Specification, section 6). Each dsp event
+that changes the distributor's records (window end, frame F, bad frame,
+the records' part of a bin flip, global alignment, a coefficient entry and
+the crossing reset) enters a pipeline of ``PIPE`` events and takes effect
+only when the ``half-rate step`` rule removes it, in order. What the 100 MHz
+design does in the event's own cycle is still done at once: the FIFO ages
+and pops, the lane's untrained bit and default coefficients at a bin flip,
+and the comb reset of the engine and both FIFOs. A window end records
+whether the crossing was in reset in its own cycle. Frame boundaries and
+bin flips never meet in the pipeline, because they are 16 dsp cycles apart
+and the pipeline holds 6, and a boundary waits until an alignment or a
+crossing reset ahead of it has been stepped. The status writer leaves the
+crossing reset only after the step of the reset, and a ``half-rate phase
+error`` event empties the pipeline, resets the records and resets the
+engine side as a comb reset does. Ownership is compared only with the
+pipeline empty.
+
+The half-rate runs are listed below, measured on a machine shared with
+other jobs (load average 40 to 60 on 15 cores). ``PIPE = 1`` lets one event
+be in flight against every real-time event, and ``PIPE = 2`` also lets an
+``APPLY`` and the frame-F step of its record be in flight together. The
+runs with a bin flip write one coefficient word per lane (``WORDS = 1``) to
+stay within five minutes, so a shadow left partly written by a reset is
+covered by the 100 MHz runs only.
+
+============  ====  =====  =====  ======  ======  ========  ==========  =====
+Run           PIPE  Words  Flips  Resets  Aligns  Liveness  States      Time
+============  ====  =====  =====  ======  ======  ========  ==========  =====
+half_idle     1     2      0      0       0       yes       6,305,772   62 s
+half_pipe2    2     2      0      0       0       no        20,185,580  53 s
+half_align    1     2      0      0       1       no        17,765,898  41 s
+half_reset    1     2      0      1       0       no        26,074,824  65 s
+half_flip     1     1      1      0       0       no        32,331,654  82 s
+half_slip     1     1      1      0       0       no        94,204,063  197 s
+============  ====  =====  =====  ======  ======  ========  ==========  =====
+
+``half_slip`` adds one phase error. With liveness, ``half_align`` and
+``half_reset`` also passed once, in 207 s and 270 s, too close to the limit
+to be kept. The planted faults below break the three rules of the half-rate
+form and must each be reported. ``run.sh`` takes run names after its
+options, to run a subset.
+
+====================  ==================================================  =====================
+Plant                 Fault                                               Reported as
+====================  ==================================================  =====================
+plant_half_release    status writer leaves the crossing reset before the  one apply outstanding
+                      step of the reset, so ``SYNC`` goes out while the
+                      records still hold a taken apply
+plant_half_flip_at_f  a bin flip enters the pipeline behind the frame-F   ownership
+                      step of an apply that names the lane, whose
+                      untrained clear then overrides the flip
+plant_half_slip       a phase error resets the distributor side only, so  sync while running
+                      the engine, still running, gets a second ``SYNC``
+====================  ==================================================  =====================
+
 10. Counterexamples and Tests
 -----------------------------
 

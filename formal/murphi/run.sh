@@ -12,9 +12,10 @@ limit=${MURPHI_LIMIT:-300}
 mode=check
 case "${1:-}" in
     "")      ;;
-    --plant) mode=plant ;;
-    *)       echo "usage: $0 [--plant]" >&2; exit 2 ;;
+    --plant) mode=plant; shift ;;
+    -*)      echo "usage: $0 [--plant] [RUN...]" >&2; exit 2 ;;
 esac
+selected=("$@")
 
 mkdir -p "$build" || exit 1
 for tool in rumur cc timeout; do
@@ -32,6 +33,12 @@ checks=(
     "messages_mixed   update_messages  FLIPS=1,RESETS=1,ALIGNS=0  safe  -"
     "pipeline_flip    engine_pipeline  FLIPS=1                    live  -"
     "pipeline_flip2   engine_pipeline  FLIPS=2                    safe  -"
+    "half_idle        update_messages  HALF=1,PIPE=1,FLIPS=0,RESETS=0,ALIGNS=0          live  -"
+    "half_pipe2       update_messages  HALF=1,PIPE=2,FLIPS=0,RESETS=0,ALIGNS=0          safe  -"
+    "half_align       update_messages  HALF=1,PIPE=1,FLIPS=0,RESETS=0,ALIGNS=1          safe  -"
+    "half_reset       update_messages  HALF=1,PIPE=1,FLIPS=0,RESETS=1,ALIGNS=0          safe  -"
+    "half_flip        update_messages  HALF=1,PIPE=1,WORDS=1,FLIPS=1,RESETS=0,ALIGNS=0  safe  -"
+    "half_slip        update_messages  HALF=1,PIPE=1,WORDS=1,FLIPS=1,RESETS=0,ALIGNS=0,SLIPS=1  safe  -"
 )
 
 # Each planted fault is an earlier or broken form of a rule of the protocol.
@@ -45,6 +52,9 @@ plants=(
     "plant_held_window    update_messages  PLANT=7,FLIPS=1,RESETS=0,ALIGNS=0  safe  ownership"
     "plant_early_apply    engine_pipeline  PLANT=1,FLIPS=0                    safe  without complete shadow"
     "plant_pipe_pending   engine_pipeline  PLANT=2,FLIPS=1                    safe  ownership"
+    "plant_half_release   update_messages  PLANT=8,HALF=1,PIPE=1,FLIPS=0,RESETS=1,ALIGNS=0          safe  one apply outstanding"
+    "plant_half_flip_at_f update_messages  PLANT=9,HALF=1,PIPE=2,WORDS=1,FLIPS=1,RESETS=0,ALIGNS=0  safe  ownership"
+    "plant_half_slip      update_messages  PLANT=10,HALF=1,PIPE=1,FLIPS=0,RESETS=0,ALIGNS=0,SLIPS=1 safe  sync while running"
 )
 
 # ----------------------------------------------------------------------------
@@ -115,15 +125,28 @@ else
     runs=("${plants[@]}")
 fi
 
+matched=0
 for entry in "${runs[@]}"; do
     # shellcheck disable=SC2086
     set -- $entry
     name=$1 model=$2 constants=$3 liveness=$4
     shift 4
     expect="$*"
+    if [ "${#selected[@]}" != 0 ] && ! printf '%s\n' "${selected[@]}" | grep -qx "$name"; then
+        continue
+    fi
+    matched=$((matched + 1))
     run_model "$name" "$model" "$constants" "$liveness" "$expect" || failures=$((failures + 1))
 done
 
+if [ "$matched" = 0 ]; then
+    echo "FAIL: no run selected"
+    exit 1
+fi
+if [ "${#selected[@]}" != 0 ] && [ "$matched" != "${#selected[@]}" ]; then
+    echo "FAIL: $((${#selected[@]} - matched)) named run(s) not found"
+    failures=$((failures + 1))
+fi
 if [ "$failures" != 0 ]; then
     echo "$failures run(s) failed"
     exit 1

@@ -14,6 +14,9 @@ const
   FLIPS       : 1;
   RESETS      : 1;
   ALIGNS      : 1;
+  HALF        : 0;
+  PIPE        : 2;
+  SLIPS       : 0;
 
 type
   lane_t   : 0..LANES-1;
@@ -51,6 +54,16 @@ type
   coef_index_t : 0..COEF_DEPTH-1;
   stat_index_t : 0..STAT_DEPTH-1;
 
+  -- Events on their way from the dsp cycle to the half-rate step
+  step_kind_t : enum { P_WINDOW_END, P_FRAME_F, P_BAD, P_FLIP, P_ALIGN, P_ENTRY, P_XRESET };
+  step_event_t : record
+    kind  : step_kind_t;
+    held  : boolean;
+    lane  : lane_t;
+    entry : coef_entry_t;
+  end;
+  pipe_index_t : 0..PIPE-1;
+
   closed_state_t : enum { CL_EMPTY, CL_WAIT_APPLY, CL_TAKEN };
   engine_state_t : enum { E_RESET, E_SYNC_WAIT, E_RUN };
   back_state_t   : enum { B_FREE, B_WAIT };
@@ -59,6 +72,7 @@ var
   flips       : 0..FLIPS;
   resets      : 0..RESETS;
   aligns      : 0..ALIGNS;
+  slips       : 0..SLIPS;
 
   -- crossings
   coef_fifo   : array [coef_index_t] of coef_entry_t;
@@ -67,6 +81,10 @@ var
   stat_count  : 0..STAT_DEPTH;
   xing_reset  : boolean;
   xing_seen   : boolean;
+
+  -- half-rate step pipeline, in dsp-cycle order
+  pipe        : array [pipe_index_t] of step_event_t;
+  pipe_count  : 0..PIPE;
 
   -- distributor
   dsp_bank        : array [lane_t] of bank_t;
@@ -200,6 +218,61 @@ begin
   endfor;
   stat_count := stat_count - 1;
   undefine stat_fifo[stat_count];
+end;
+
+-- The pipeline never waits, so an event is pushed only where it has room.
+procedure push_step(kind : step_kind_t; l : lane_t; e : coef_entry_t);
+begin
+  assert pipe_count < PIPE "step pipeline overflow";
+  pipe[pipe_count].kind := kind;
+  pipe[pipe_count].held := xing_reset;
+  if kind != P_WINDOW_END then undefine pipe[pipe_count].held; endif;
+  pipe[pipe_count].lane := l;
+  pipe[pipe_count].entry := e;
+  if kind != P_FLIP then undefine pipe[pipe_count].lane; endif;
+  if kind != P_ENTRY then undefine pipe[pipe_count].entry; endif;
+  pipe_count := pipe_count + 1;
+end;
+
+procedure pop_step();
+begin
+  for i : pipe_index_t do
+    if i + 1 < pipe_count then pipe[i] := pipe[i + 1]; endif;
+  endfor;
+  pipe_count := pipe_count - 1;
+  undefine pipe[pipe_count];
+end;
+
+procedure flush_steps();
+begin
+  undefine pipe;
+  pipe_count := 0;
+end;
+
+function pipe_holds(kind : step_kind_t): boolean;
+begin
+  for i : pipe_index_t do
+    if i < pipe_count then
+      if pipe[i].kind = kind then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Frame boundaries are 32 dsp cycles apart and bin flips fall half a frame
+-- from them, while the pipeline holds 6 cycles, so none of these meet in it.
+-- Alignments and crossing resets change the records that the boundary
+-- rules read, so a boundary waits until they have been stepped.
+function boundary_free(): boolean;
+begin
+  return pipe_count < PIPE & !pipe_holds(P_WINDOW_END) & !pipe_holds(P_FRAME_F)
+         & !pipe_holds(P_FLIP) & !pipe_holds(P_ALIGN) & !pipe_holds(P_XRESET);
+end;
+
+function flip_free(): boolean;
+begin
+  return pipe_count < PIPE
+         & (PLANT = 9 | (!pipe_holds(P_WINDOW_END) & !pipe_holds(P_FRAME_F)));
 end;
 
 procedure send_outcome(tag : tag_t; applied : boolean; epoch : epoch_t);
@@ -355,11 +428,49 @@ begin
   clear_closed();
 end;
 
-procedure bin_flip(l : lane_t);
-var m : mask_t;
+-- ----------------------------------------------------------------------------
+-- Distributor steps
+-- ----------------------------------------------------------------------------
+
+-- held: the crossing was in reset in the dsp cycle of the window end.
+procedure window_end_step(held : boolean);
+var e : stat_entry_t;
+begin
+  closed_state := CL_WAIT_APPLY;
+  closed_tag := dsp_tag;
+  closed_bad := !open_good;
+  closed_cancel := open_cancel;
+  undefine closed_epoch;
+  undefine closed_mask;
+
+  undefine e;
+  e.kind := S_WINDOW_END;
+  e.tag := dsp_tag;
+  e.good := open_good;
+  push_stat(e);
+
+  dsp_tag := (dsp_tag + 1) % MODULUS;
+  open_good := !held;
+  open_cancel := empty_mask();
+end;
+
+procedure bad_frame_step();
+begin
+  open_good := false;
+  if closed_state != CL_EMPTY then closed_bad := true; endif;
+end;
+
+-- The lane state and the crossbar take a flip in its own cycle.
+procedure flip_now(l : lane_t);
 begin
   dsp_untrained[l] := true;
   undefine dsp_coef[l][dsp_bank[l]];
+end;
+
+-- The records and the UNTRAINED entry take it at its step.
+procedure flip_step(l : lane_t);
+var m : mask_t;
+begin
   open_cancel[l] := true;
   if closed_state != CL_EMPTY & PLANT != 5 then
     closed_cancel[l] := true;
@@ -367,6 +478,49 @@ begin
   m := empty_mask();
   m[l] := true;
   send_untrained(m);
+end;
+
+procedure alignment_step();
+begin
+  if closed_state = CL_TAKEN then
+    send_outcome(closed_tag, false, closed_epoch);
+  endif;
+  clear_closed();
+  open_good := false;
+end;
+
+procedure entry_step(e : coef_entry_t);
+begin
+  if e.kind = C_WRITE then
+    if closed_state = CL_TAKEN then
+      assert !closed_mask[e.lane] "write to a lane with an apply taken";
+    endif;
+    dsp_coef[e.lane][1 - dsp_bank[e.lane]][e.word] := e.value;
+    if e.word = WORDS - 1 then dsp_written[e.lane] := true; endif;
+  else
+    if closed_state = CL_WAIT_APPLY & closed_tag = e.tag then
+      for l : lane_t do
+        if e.mask[l] then
+          assert dsp_written[l] "apply names a lane without complete shadow";
+        endif;
+      endfor;
+      closed_state := CL_TAKEN;
+      closed_epoch := e.epoch;
+      closed_mask := e.mask;
+    else
+      assert !(closed_state = CL_TAKEN & closed_tag = e.tag) "second apply for one window";
+      send_outcome(e.tag, false, e.epoch);
+    endif;
+  endif;
+end;
+
+-- Engine, FIFOs and the status writer take a comb reset at once.
+procedure comb_reset_now();
+begin
+  clear_fifos();
+  engine_reset();
+  xing_reset := true;
+  xing_seen := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -378,7 +532,9 @@ begin
   flips := 0;
   resets := 0;
   aligns := 0;
+  slips := 0;
   clear_fifos();
+  flush_steps();
 
   for l : lane_t do
     dsp_bank[l] := 0;
@@ -412,42 +568,44 @@ end;
 -- dsp timeline
 -- ----------------------------------------------------------------------------
 
+-- With HALF = 1 an event changes the records only at its half-rate step.
+-- What happens in its own dsp cycle (FIFO ages, pops, lane state, resets of
+-- the engine side) is done here.
 rule "window end"
   closed_state = CL_EMPTY & !coef_aged() & !stat_aged() & stat_count < STAT_DEPTH
+  & (HALF = 0 | boundary_free())
 ==>
-var e : stat_entry_t;
+var none : coef_entry_t;
 begin
   age_entries();
-  closed_state := CL_WAIT_APPLY;
-  closed_tag := dsp_tag;
-  closed_bad := !open_good;
-  closed_cancel := open_cancel;
-  undefine closed_epoch;
-  undefine closed_mask;
-
-  undefine e;
-  e.kind := S_WINDOW_END;
-  e.tag := dsp_tag;
-  e.good := open_good;
-  push_stat(e);
-
-  dsp_tag := (dsp_tag + 1) % MODULUS;
-  open_good := !xing_reset;
-  open_cancel := empty_mask();
+  if HALF = 0 then
+    window_end_step(xing_reset);
+  else
+    undefine none;
+    push_step(P_WINDOW_END, 0, none);
+  endif;
 end;
 
 rule "frame F"
   closed_state != CL_EMPTY & !coef_aged() & !stat_aged() & stat_count < STAT_DEPTH
+  & (HALF = 0 | boundary_free())
 ==>
+var none : coef_entry_t;
 begin
   age_entries();
-  resolve_at_f();
+  if HALF = 0 then
+    resolve_at_f();
+  else
+    undefine none;
+    push_step(P_FRAME_F, 0, none);
+  endif;
 end;
 
 -- A bin flip at the boundary of F itself, where the flip is outside [S, F).
+-- With HALF = 1 the same order is "frame F" stepped, then "bin flip".
 ruleset l : lane_t do
   rule "frame F with bin flip"
-    closed_state = CL_TAKEN & !coef_aged() & !stat_aged()
+    HALF = 0 & closed_state = CL_TAKEN & !coef_aged() & !stat_aged()
     & stat_count + 2 <= STAT_DEPTH & flips < FLIPS
   ==>
   var m : mask_t;
@@ -464,39 +622,56 @@ ruleset l : lane_t do
       dsp_untrained[l] := true;
     else
       resolve_at_f();
-      bin_flip(l);
+      flip_now(l);
+      flip_step(l);
     endif;
   end;
 endruleset;
 
 rule "bad frame"
-  open_good | (closed_state != CL_EMPTY & !closed_bad)
+  (open_good | (closed_state != CL_EMPTY & !closed_bad))
+  & (HALF = 0 | pipe_count < PIPE)
 ==>
+var none : coef_entry_t;
 begin
-  open_good := false;
-  if closed_state != CL_EMPTY then closed_bad := true; endif;
+  if HALF = 0 then
+    bad_frame_step();
+  else
+    undefine none;
+    push_step(P_BAD, 0, none);
+  endif;
 end;
 
 ruleset l : lane_t do
   rule "bin flip"
-    stat_count < STAT_DEPTH & flips < FLIPS
+    stat_count < STAT_DEPTH & flips < FLIPS & (HALF = 0 | flip_free())
   ==>
+  var none : coef_entry_t;
   begin
     flips := flips + 1;
-    bin_flip(l);
+    flip_now(l);
+    if HALF = 0 then
+      flip_step(l);
+    else
+      undefine none;
+      push_step(P_FLIP, l, none);
+    endif;
   end;
 endruleset;
 
 rule "global alignment"
   stat_count < STAT_DEPTH & !xing_reset & aligns < ALIGNS
+  & (HALF = 0 | pipe_count < PIPE)
 ==>
+var none : coef_entry_t;
 begin
   aligns := aligns + 1;
-  if closed_state = CL_TAKEN then
-    send_outcome(closed_tag, false, closed_epoch);
+  if HALF = 0 then
+    alignment_step();
+  else
+    undefine none;
+    push_step(P_ALIGN, 0, none);
   endif;
-  clear_closed();
-  open_good := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -504,14 +679,16 @@ end;
 -- ----------------------------------------------------------------------------
 
 rule "comb reset"
-  resets < RESETS
+  resets < RESETS & (HALF = 0 | pipe_count < PIPE)
 ==>
+var none : coef_entry_t;
 begin
   resets := resets + 1;
-  clear_fifos();
-  engine_reset();
-  xing_reset := true;
-  xing_seen := false;
+  comb_reset_now();
+  if HALF = 1 then
+    undefine none;
+    push_step(P_XRESET, 0, none);
+  endif;
 end;
 
 rule "dsp reset"
@@ -520,6 +697,7 @@ rule "dsp reset"
 begin
   resets := resets + 1;
   clear_fifos();
+  flush_steps();
   engine_reset();
   xing_reset := true;
   xing_seen := true;
@@ -535,22 +713,44 @@ begin
   clear_closed();
 end;
 
+-- A phase error of the half-rate clock resets the half-rate side and the
+-- pipeline at once, and requests a comb reset so that both ends of the
+-- crossing start again. Events in the pipeline are lost.
+rule "half-rate phase error"
+  HALF = 1 & slips < SLIPS
+==>
+begin
+  slips := slips + 1;
+  flush_steps();
+  if PLANT = 10 then
+    xing_reset := true;
+  else
+    comb_reset_now();
+  endif;
+  distributor_xing_reset();
+end;
+
 rule "distributor sees crossing reset"
-  xing_reset & !xing_seen
+  HALF = 0 & xing_reset & !xing_seen
 ==>
 begin
   distributor_xing_reset();
 end;
 
+-- With HALF = 1 the status writer leaves the crossing reset only after the
+-- step of the reset has left the pipeline.
 rule "crossing reset released"
-  xing_reset & xing_seen
+  xing_reset & (xing_seen | (HALF = 1 & PLANT = 8))
 ==>
 begin
   xing_reset := false;
   if PLANT = 1 then
     engine_state := E_RUN;
   else
-    engine_state := E_SYNC_WAIT;
+    -- An engine that no reset reached keeps running (PLANT = 10).
+    if engine_state = E_RESET | PLANT != 10 then
+      engine_state := E_SYNC_WAIT;
+    endif;
     send_sync();
   endif;
 end;
@@ -561,33 +761,37 @@ end;
 
 rule "distributor takes entry"
   coef_count > 0 & !xing_reset & stat_count < STAT_DEPTH
+  & (HALF = 0 | pipe_count < PIPE)
 ==>
 var e : coef_entry_t;
 begin
   e := coef_fifo[0];
   pop_coef();
-
-  if e.kind = C_WRITE then
-    if closed_state = CL_TAKEN then
-      assert !closed_mask[e.lane] "write to a lane with an apply taken";
-    endif;
-    dsp_coef[e.lane][1 - dsp_bank[e.lane]][e.word] := e.value;
-    if e.word = WORDS - 1 then dsp_written[e.lane] := true; endif;
+  if HALF = 0 then
+    entry_step(e);
   else
-    if closed_state = CL_WAIT_APPLY & closed_tag = e.tag then
-      for l : lane_t do
-        if e.mask[l] then
-          assert dsp_written[l] "apply names a lane without complete shadow";
-        endif;
-      endfor;
-      closed_state := CL_TAKEN;
-      closed_epoch := e.epoch;
-      closed_mask := e.mask;
-    else
-      assert !(closed_state = CL_TAKEN & closed_tag = e.tag) "second apply for one window";
-      send_outcome(e.tag, false, e.epoch);
-    endif;
+    push_step(P_ENTRY, 0, e);
   endif;
+end;
+
+-- Two dsp cycles are stepped per half-rate edge, in order, so stepping one
+-- event at a time gives the same sequence.
+rule "half-rate step"
+  HALF = 1 & pipe_count > 0 & stat_count < STAT_DEPTH
+==>
+var ev : step_event_t;
+begin
+  ev := pipe[0];
+  pop_step();
+  switch ev.kind
+  case P_WINDOW_END: window_end_step(ev.held);
+  case P_FRAME_F:    resolve_at_f();
+  case P_BAD:        bad_frame_step();
+  case P_FLIP:       flip_step(ev.lane);
+  case P_ALIGN:      alignment_step();
+  case P_ENTRY:      entry_step(ev.entry);
+  case P_XRESET:     distributor_xing_reset();
+  endswitch;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -779,11 +983,11 @@ begin
 end;
 
 invariant "ownership"
-  (engine_state = E_RUN & !xing_reset) -> drained_matches();
+  (engine_state = E_RUN & !xing_reset & pipe_count = 0) -> drained_matches();
 
 invariant "one apply outstanding"
   closed_state = CL_TAKEN -> back_state = B_WAIT | engine_state != E_RUN | xing_reset;
 
 liveness "returns to idle"
-  engine_state = E_RUN & !xing_reset & coef_count = 0 & stat_count = 0
+  engine_state = E_RUN & !xing_reset & coef_count = 0 & stat_count = 0 & pipe_count = 0
   & !front_busy & !hold_valid & back_state = B_FREE & closed_state = CL_EMPTY;
