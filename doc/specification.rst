@@ -698,6 +698,16 @@ The rules that verification needs are these.
 * The routed crossings and hold are checked at both grades as for every
   other crossing (clock and reset plan, section 2).
 
+The phase unit (``half_phase``) and the step pipeline (``half_rate_pipe``)
+are tested alone by ``tb/unit/half`` against a 100 MHz reference, with an
+order-sensitive toy step in place of the distributor and ``clk_half``
+modelled 1 ns after ``clk_dsp``. Both phases give ``D = 6`` over 19,704
+compared cycles, a slip of ``clk_half`` by one dsp period is flagged 59 ns
+later, and the test fails for a swapped step order, for pair registers
+loaded at the shared edges (caught by the load assertion alone, because
+the zero-delay simulation still gives the right results) and for an
+expected shift of 5 or 7.
+
 7. Resources
 ============
 
