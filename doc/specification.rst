@@ -559,7 +559,11 @@ cycle with the added ``D``. The boundary of frame F, in cycle ``b``, comes
 90 cycles after sample ``32F`` enters the filterbank (68 cycles of
 filterbank, ``xb_start`` of frame ``F - 1`` 6 cycles later and the 16-cycle
 boundary count), from the latencies of the filterbank and lane path
-documents. The deadlines below follow from it.
+documents. The deadlines below follow from it. Display probes added to a
+copy of the RTL of commit ``f4bef3e`` for one run of ``train_short``
+(``P = 8``) confirmed the two tight ones at each of the case's applies:
+the framer took the epoch of frame 576 in cycle ``b + 6``, and the
+crossbar's frame match for it was formed in cycle ``b + 12``.
 
 =============================  =========  =========  =====================================  =====
 Result                         100 MHz    Half rate  Deadline                               Slack
