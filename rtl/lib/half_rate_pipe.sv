@@ -11,6 +11,7 @@ module half_rate_pipe #(
     input  logic                 even_cycle,
     input  logic [IN_WIDTH-1:0]  in_data,
     output logic [OUT_WIDTH-1:0] out_data,
+    output logic [OUT_WIDTH-1:0] out_next,
 
     input  logic                 clk_half,
     input  logic                 rst_half,
@@ -82,8 +83,10 @@ module half_rate_pipe #(
                 capture_first  <= result_first_reg;
                 capture_second <= result_second_reg;
             end
-            out_data <= even_cycle ? capture_second : capture_first;
+            out_data <= out_next;
         end
     end
+
+    assign out_next = even_cycle ? capture_second : capture_first;
 
 endmodule

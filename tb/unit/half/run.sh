@@ -50,5 +50,34 @@ run plant_parity1 plant_parity "+phase=1"               fail
 run delay5        design      "+phase=0 +delay=5"       fail
 run delay7        design      "+phase=1 +delay=7"       fail
 
+# ----------------------------------------------------------------------------
+# Half-rate distributor against the 100 MHz one
+# ----------------------------------------------------------------------------
+command -v verilator >/dev/null || { echo "run.sh: verilator not found" >&2; exit 1; }
+mkdir -p distributor
+verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_distributor -Mdir distributor/obj -o tb \
+    "$root"/rtl/lib/*.sv "$root/rtl/engine/coef_distributor.sv" "$root/rtl/engine/coef_distributor_half.sv" \
+    "$here/tb_distributor.sv" > distributor/build.log 2>&1 \
+    || { tail -20 distributor/build.log; echo "FAIL half unit test: distributor build"; exit 1; }
+
+distributor() {
+    local name=$1 args=$2 expected=$3 result
+    distributor/obj/tb $args > "distributor/$name.log" 2>&1 || true
+    grep -E "^phase" "distributor/$name.log" || true
+    if grep -q "^PASS tb_distributor" "distributor/$name.log"; then result=pass; else result=fail; fi
+    echo "distributor $name: $result (expected $expected)"
+    [ "$result" = "$expected" ] || status=1
+}
+
+distributor phase0_seed1 "+phase=0 +seed=1" pass
+distributor phase1_seed1 "+phase=1 +seed=1" pass
+distributor phase0_seed2 "+phase=0 +seed=2" pass
+distributor phase1_seed3 "+phase=1 +seed=3" pass
+
+# the comparison must reject a shift of 5 or 7
+distributor shift5 "+phase=0 +seed=1 +shift=5 +cycles=200000" fail
+distributor shift7 "+phase=1 +seed=1 +shift=7 +cycles=200000" fail
+
 [ "$status" -eq 0 ] && echo "PASS half unit test" || echo "FAIL half unit test"
 exit "$status"

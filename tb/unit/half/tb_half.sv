@@ -132,6 +132,7 @@ module tb_half;
         .even_cycle    (pipe_even),
         .in_data       (x),
         .out_data      (out_result),
+        .out_next      (),
         .clk_half      (clk_half),
         .rst_half      (rst_half),
         .step_first    (first),
