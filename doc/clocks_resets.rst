@@ -103,21 +103,21 @@ a phase error on a change. The dsp side takes the sample through two flops
 16 dsp cycles after ``clk_half`` has left reset, and from then on knows
 which of its edges are even. The sequence is given below.
 
-=====================================  ==========================================================
-Step                                   Action
-=====================================  ==========================================================
-dsp reset asserted                     ``clk_half`` logic, step pipeline and phase taken are
-                                       reset, and the distributor's crossing reset is asserted
-dsp reset released                     the falling-edge toggle starts
-``clk_half`` reset released            by a ``reset_sync`` on ``clk_half``, two of its edges later
-phase taken                            16 dsp cycles after that release, from the synchronized
-                                       sample, which is static by then
-distributor crossing reset released    at the first dsp edge after the phase is taken at which
-                                       ``rst_dsp_comb`` is low too
-phase error (any later change of the   ``STATUS`` bit 9 and ``EVENT`` bit 9 set, a comb-domain
-sample)                                reset requested, the step pipeline and the ``clk_half``
-                                       logic reset at once, and the phase taken again
-=====================================  ==========================================================
+================================  =========================================================
+Step                              Action
+================================  =========================================================
+dsp reset asserted                ``clk_half`` logic, step pipeline and phase taken are
+                                  reset
+dsp reset released                the falling-edge toggle starts
+``clk_half`` reset released       by a ``reset_sync`` on ``clk_half``, three of its edges
+                                  later
+phase taken                       16 dsp cycles after the ``clk_half`` side has taken two
+                                  samples, from the synchronized sample, which is static by
+                                  then; pairs are formed from the next even cycle
+phase error (any later change of  ``clk_half`` logic held in reset and every distributor
+the sample)                       result read as a reset step until the next dsp reset,
+                                  ``EVENT`` bit 9 set through the update loop fault
+================================  =========================================================
 
 The pair registers on the dsp side load only at odd edges and the results
 are captured only at odd edges, so every crossing between ``clk_dsp`` and

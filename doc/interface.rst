@@ -170,9 +170,7 @@ Address    Name                Access  Fields
 ``0003h``  ``STATUS``          RO      [0] aligned, [1] band 0 released,
                                        [2] band 1 released, [3] reference lost,
                                        [4] ADC0 lost, [5] ADC1 lost, [6] training
-                                       frozen, [7] comb playing, [8] link phase good,
-                                       [9] half-rate phase error (``HALF_RATE = 1``
-                                       only, cleared by a dsp reset)
+                                       frozen, [7] comb playing, [8] link phase good
 ``0004h``  ``FRAME_COUNT``     RO      frame counter
 ``0005h``  ``COMB_PERIOD``     RW      [3:0] ``P``, 8 to 13 (reset 13), taken at the
                                        next global alignment

@@ -436,9 +436,12 @@ spare word. The 24-lane build of release 1.2 used 24 words (768 bits,
 ================================
 
 The grade-7 build can run the records and decisions of the coefficient
-distributor on a 50 MHz clock, ``clk_half``. The top-level parameter
-``HALF_RATE`` selects it. It is 0 by default and in the grade-8 build, and
-1 in the grade-7 build. Each ``clk_half`` edge applies the distributor's
+distributor on a 50 MHz clock, ``clk_half``. The build option
+``HALF_RATE`` selects it (``make HALF_RATE=1``, a define of the same
+name). It is off by default and in the grade-8 build, and on in the
+grade-7 build. It is a define rather than a parameter so that the default
+build keeps its hierarchy and netlist, and the half-rate distributor keeps
+the instance name ``u_distributor``. Each ``clk_half`` edge applies the distributor's
 cycle step twice, once for each of two dsp cycles and in their order, so
 every event is decided with the same state and in the same dsp cycle as in
 the 100 MHz distributor. Each result then leaves the distributor exactly
@@ -634,9 +637,10 @@ an ``xb_start`` 16 cycles away, is never in the same pair.
 *Reset of the dsp domain alone.* Every part of the distributor, the
 pipeline and the ``clk_half`` logic are reset together, and the lane state
 returns to its reset values. ``clk_half`` leaves reset through a
-``reset_sync`` of its own, and the distributor's crossing reset is held
-until the phase has been taken (clock and reset plan, section 1.4), about
-16 dsp cycles. No event reaches the distributor in that time. The first
+``reset_sync`` of its own. No pair is formed until the phase has been
+taken (clock and reset plan, section 1.4), about 30 dsp cycles after the
+release, so the steps start from the reset records. No event reaches the
+distributor in that time, so none is lost. The first
 ``xb_start`` comes at least 106 cycles after the reset (filterbank and
 crossbar latency), the coefficient FIFO is in the crossing reset, and an
 alignment needs ``ALIGN_ENABLE``, which only a host write sets.
@@ -652,14 +656,16 @@ crossing, so ``SYNC`` takes the lane state after every step before the
 reset, whatever the length of the reset pulse.
 
 *Phase error.* A change of the ``clk_half`` phase while the dsp domain runs
-sets ``STATUS`` bit 9 and ``EVENT`` bit 9, requests a comb-domain reset
-(as ``RESET_REQUEST`` bit 4 does) and resets the pipeline and the
-``clk_half`` logic at once. Steps in flight are lost whole. A lost resolve
-flips neither the crossbar nor the distributor's bank bits, because both
-take it from the same result, and a lost bin-flip report is covered by
-``SYNC``, which takes the real-time untrained mask. The phase is then
-measured again. A phase error is not expected while PLL R stays locked,
-because both outputs divide one VCO.
+holds the ``clk_half`` logic in reset and makes every distributor result
+read as a reset step until the next dsp reset, and it raises ``EVENT`` bit
+9 through the update loop fault. No coefficient write, apply or status
+entry follows, so training stops with the coefficients in force, and the
+lane state stays consistent, because a resolve in flight is lost for the
+crossbar and the distributor's bank bits alike. A phase error is not
+expected while PLL R stays locked, because both outputs divide one VCO.
+Recovery without a dsp reset (a comb reset request and a new phase) is
+checked in the message model but not built, and ``STATUS`` has no bit for
+the error yet.
 
 6.5 Alignment controller
 ------------------------
@@ -682,10 +688,10 @@ a half-rate form, ``HALF = 1``, in which every dsp event changes the
 records only at its step, through a pipeline of two events, while its
 real-time effects (FIFO pops, bin flips on the lane state, resets of the
 engine side) happen at once. Its runs and planted faults are listed there.
-Three rules of this section each have a planted fault that breaks them:
-the status writer leaves the crossing reset only after the step of the
-reset, a bin flip never shares the pipeline with a frame-F step, and a
-phase error resets the engine side too.
+Three rules each have a planted fault that breaks them: the status
+writer leaves the crossing reset only after the step of the reset, a bin
+flip never shares the pipeline with a frame-F step, and a phase error that
+is recovered from without a dsp reset must reset the engine side too.
 
 The rules that verification needs are these.
 

@@ -6,6 +6,7 @@ rtl/capture/align_ctrl.sv
 rtl/capture/clock_monitor.sv
 rtl/capture/ddr_input.sv
 rtl/engine/coef_distributor.sv
+rtl/engine/coef_distributor_half.sv
 rtl/engine/comb_correlator.sv
 rtl/engine/comb_tap.sv
 rtl/engine/engine_cordic.sv
@@ -32,6 +33,8 @@ rtl/lanes/round_mult.sv
 rtl/lib/cdc_fifo.sv
 rtl/lib/cdc_pulse.sv
 rtl/lib/cdc_sync.sv
+rtl/lib/half_phase.sv
+rtl/lib/half_rate_pipe.sv
 rtl/lib/mult18.sv
 rtl/lib/reset_copies.sv
 rtl/lib/reset_sync.sv

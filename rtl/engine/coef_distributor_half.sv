@@ -668,14 +668,27 @@ module coef_distributor_half #(
     logic       rst_half;
     logic       phase_taken;
     logic       even_cycle;
+    logic       phase_moved;
+    logic       phase_fault;
     step_in_t   step_first, step_second;
     step_out_t  result_first, result_second;
+    step_out_t  result_pipe_now, result_pipe_next;
     step_out_t  result_now, result_next;
     records_t   records, records_middle;
 
+    // A phase error holds the half-rate side in reset until the next dsp
+    // reset, and every result reads as a reset step, so nothing is applied
+    // or written after it.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)              phase_fault <= 1'b0;
+        else if (phase_moved) phase_fault <= 1'b1;
+    end
+
+    assign phase_error = phase_fault;
+
     reset_sync u_half_reset (
         .clk      (clk_half),
-        .arst     (rst),
+        .arst     (rst || phase_fault),
         .rst      (rst_half),
         .rst_next ()
     );
@@ -687,7 +700,7 @@ module coef_distributor_half #(
         .rst_half    (rst_half),
         .phase_taken (phase_taken),
         .even_cycle  (even_cycle),
-        .phase_error (phase_error)
+        .phase_error (phase_moved)
     );
 
     half_rate_pipe #(.IN_WIDTH($bits(step_in_t)), .OUT_WIDTH($bits(step_out_t))) u_pipe (
@@ -695,8 +708,8 @@ module coef_distributor_half #(
         .rst_dsp       (rst),
         .even_cycle    (even_cycle),
         .in_data       (step_now),
-        .out_data      (result_now),
-        .out_next      (result_next),
+        .out_data      (result_pipe_now),
+        .out_next      (result_pipe_next),
         .clk_half      (clk_half),
         .rst_half      (rst_half),
         .step_first    (step_first),
@@ -704,6 +717,17 @@ module coef_distributor_half #(
         .result_first  (result_first),
         .result_second (result_second)
     );
+
+    always_comb begin
+        result_now  = result_pipe_now;
+        result_next = result_pipe_next;
+        if (phase_fault) begin
+            result_now             = '0;
+            result_next            = '0;
+            result_now.held.reset_step  = 1'b1;
+            result_next.held.reset_step = 1'b1;
+        end
+    end
 
     assign records_middle = step_records(records, step_first);
     assign result_first   = step_results(records, step_first);

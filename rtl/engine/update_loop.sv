@@ -10,6 +10,10 @@ module update_loop #(
 ) (
     // dsp domain
     input  logic               clk_dsp,
+`ifdef HALF_RATE
+    input  logic               clk_half,
+    output logic               half_phase_error,
+`endif
     input  logic               rst_dsp,
     input  logic               rst_dsp_apply,
     input  logic [RESETS-1:0]  rst_dsp_comb,
@@ -273,7 +277,15 @@ module update_loop #(
         .rd_level     ()
     );
 
+    // The half-rate build keeps the instance name, so that the floorplan
+    // selects the same cells.
+`ifdef HALF_RATE
+    coef_distributor_half #(.L(L)) u_distributor (
+        .clk_half         (clk_half),
+        .phase_error      (half_phase_error),
+`else
     coef_distributor #(.L(L)) u_distributor (
+`endif
         .clk              (clk_dsp),
         .rst              (rst_dsp),
         .rst_apply        (rst_dsp_apply),
@@ -337,7 +349,11 @@ module update_loop #(
 
     always_ff @(posedge clk_dsp or posedge rst_distributor_cross) begin
         if (rst_distributor_cross) loop_fault <= 1'b0;
+`ifdef HALF_RATE
+        else if (tap_overflow || distributor_error || engine_error_dsp || half_phase_error) loop_fault <= 1'b1;
+`else
         else if (tap_overflow || distributor_error || engine_error_dsp) loop_fault <= 1'b1;
+`endif
     end
 
 endmodule

@@ -8,6 +8,9 @@ module clocks (
     output logic clk_sram,
     output logic clk_link_edge,
     output logic clk_comb,
+`ifdef HALF_RATE
+    output logic clk_half,
+`endif
     output logic lock_r,
     output logic lock_c
 );
@@ -17,10 +20,15 @@ module clocks (
     // ------------------------------------------------------------------------
     // CPHASE is counted in VCO cycles of 1.25 ns and DIV - 1 is zero phase.
     // CLKOS2 lags CLKOP by two VCO cycles (2.5 ns) for the SRAM read capture.
+    // CLKOS3 is used only by the half-rate build, whose distributor takes its
+    // phase to CLKOP after every reset.
     (* FREQUENCY_PIN_CLKI   = "10" *)
     (* FREQUENCY_PIN_CLKOP  = "100" *)
     (* FREQUENCY_PIN_CLKOS  = "200" *)
     (* FREQUENCY_PIN_CLKOS2 = "100" *)
+`ifdef HALF_RATE
+    (* FREQUENCY_PIN_CLKOS3 = "50" *)
+`endif
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
     (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
@@ -46,6 +54,12 @@ module clocks (
         .CLKOS2_ENABLE    ("ENABLED"),
         .CLKOS2_DIV       (8),
         .CLKOS2_CPHASE    (9),
+`ifdef HALF_RATE
+        .CLKOS3_ENABLE    ("ENABLED"),
+        .CLKOS3_DIV       (16),
+        .CLKOS3_CPHASE    (15),
+        .CLKOS3_FPHASE    (0),
+`endif
         .CLKOS2_FPHASE    (0)
     ) u_pll_r (
         .CLKI         (ref_10m),
@@ -65,7 +79,11 @@ module clocks (
         .CLKOP        (clk_dsp),
         .CLKOS        (clk_link_edge),
         .CLKOS2       (clk_sram),
+`ifdef HALF_RATE
+        .CLKOS3       (clk_half),
+`else
         .CLKOS3       (),
+`endif
         .LOCK         (lock_r),
         .INTLOCK      (),
         .REFCLK       (),

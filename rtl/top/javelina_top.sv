@@ -104,7 +104,15 @@ module javelina_top #(
     logic                        rst_comb_regs;
     logic [2:0]                  rst_loop_cross;
 
+`ifdef HALF_RATE
+    logic clk_half;
+    logic half_phase_error;
+`endif
+
     clocks u_clocks (
+`ifdef HALF_RATE
+        .clk_half      (clk_half),
+`endif
         .ref_10m       (ref_10m),
         .clk_dsp       (clk_dsp),
         .clk_sram      (clk_sram),
@@ -565,6 +573,10 @@ module javelina_top #(
         .L      (L),
         .RESETS (3)
     ) u_update_loop (
+`ifdef HALF_RATE
+        .clk_half          (clk_half),
+        .half_phase_error  (half_phase_error),
+`endif
         .clk_dsp           (clk_dsp),
         .rst_dsp           (rst_loop),
         .rst_dsp_apply     (rst_loop_apply),
@@ -659,10 +671,15 @@ module javelina_top #(
 
     // The distributor decides the apply of frame F at its boundary, about
     // two and a half frames after sample 32F, so the epoch is taken three
-    // frames late.
+    // frames late. The half-rate distributor shows it 6 cycles later, which
+    // is one cycle after that sample, so that build takes it four frames late.
     link_framer #(
         .LANES     (L),
+`ifdef HALF_RATE
+        .EPOCH_LAG (4),
+`else
         .EPOCH_LAG (3),
+`endif
         .RESETS    (FRAMER_RESETS)
     ) u_link_framer (
         .clk             (clk_dsp),

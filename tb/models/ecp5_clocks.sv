@@ -162,7 +162,12 @@ module EHXPLLL #(
     `EHXPLLL_OUTPUT(clock_op,  CLKOP_DIV,  CLKOP_CPHASE,  CLKOP_FPHASE,  CLKOP_ENABLE)
     `EHXPLLL_OUTPUT(clock_os,  CLKOS_DIV,  CLKOS_CPHASE,  CLKOS_FPHASE,  CLKOS_ENABLE)
     `EHXPLLL_OUTPUT(clock_os2, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_ENABLE)
-    `EHXPLLL_OUTPUT(clock_os3, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_ENABLE)
+    // +clkos3_phase=1 starts CLKOS3 one CLKOP period late, because nothing
+    // documents which CLKOP edge a divided output starts on after a lock.
+    integer clkos3_phase = 0;
+    initial if (!$value$plusargs("clkos3_phase=%d", clkos3_phase)) clkos3_phase = 0;
+
+    `EHXPLLL_OUTPUT(clock_os3, CLKOS3_DIV, CLKOS3_CPHASE + clkos3_phase * CLKOP_DIV, CLKOS3_FPHASE, CLKOS3_ENABLE)
 
 `undef EHXPLLL_OUTPUT
 

@@ -65,6 +65,8 @@ mapfile -t rtl < <(find rtl -name '*.sv' | sort | awk '/_pkg\.sv$/ { print; next
 sources=(tb/models/*.sv tb/unit/sram/sram_model.sv tb/top/tb_top.sv "${rtl[@]}")
 flags=(--binary --timing -O2 --top-module tb_top -GL="$lanes" -Wno-fatal -Wno-lint -Wno-style
        -Wno-MULTITOP -Wno-TIMESCALEMOD)
+# HALF_RATE=1 builds the grade-7 form with the distributor on clk_half.
+[ "${HALF_RATE:-0}" = 1 ] && flags+=(-DHALF_RATE)
 kind=obj
 if [ $coverage = 1 ]; then
     flags+=(--coverage-line)
