@@ -870,9 +870,24 @@ module coef_distributor_half #(
     logic [1:0]  sent;
     logic [63:0] untrained_view;
 
+    // The writer also waits for the first results of the pipeline after a
+    // dsp reset, because SYNC takes the untrained bits from them.
+    logic [3:0] fill_count;
+    logic       pipe_ready;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fill_count <= '0;
+            pipe_ready <= 1'b0;
+        end else if (phase_taken && !pipe_ready) begin
+            fill_count <= fill_count + 1'b1;
+            if (fill_count == 4'(D + 2)) pipe_ready <= 1'b1;
+        end
+    end
+
     reset_sync #(.STAGES(D)) u_writer_reset (
         .clk      (clk),
-        .arst     (rst_cross),
+        .arst     (rst_cross || !pipe_ready),
         .rst      (rst_writer),
         .rst_next ()
     );
@@ -890,8 +905,11 @@ module coef_distributor_half #(
         endcase
     endfunction
 
-    assign status_write = !status_full && (sync_pending || outcome_pending || untrained_pending != '0
-                                           || window_pending);
+    // The writer is held in reset longer than the FIFO, so it must not write
+    // while in reset, as the 100 MHz writer never does into a FIFO out of
+    // reset.
+    assign status_write = !rst_writer && !status_full
+                          && (sync_pending || outcome_pending || untrained_pending != '0 || window_pending);
 
     always_comb begin
         if (sync_pending)              status_entry = sync_word;

@@ -74,6 +74,7 @@ distributor phase0_seed1 "+phase=0 +seed=1" pass
 distributor phase1_seed1 "+phase=1 +seed=1" pass
 distributor phase0_seed2 "+phase=0 +seed=2" pass
 distributor phase1_seed3 "+phase=1 +seed=3" pass
+distributor early_cross "+phase=1 +seed=4 +cross_hold=5" pass
 
 # the comparison must reject a shift of 5 or 7
 distributor shift5 "+phase=0 +seed=1 +shift=5 +cycles=200000" fail

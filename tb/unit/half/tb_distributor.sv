@@ -45,11 +45,13 @@ module tb_distributor;
 
     always @(posedge clk) count <= count + 1;
 
-    // The crossing reset is held for 200 cycles after the dsp reset, until
-    // the half-rate phase is taken, and pulses later for 1 to 40 cycles. It
+    // The crossing reset is held for 200 cycles after the dsp reset (or
+    // +cross_hold cycles), and pulses later for 1 to 40 cycles. It
     // is asserted 1 ns before a dsp edge; asserted just after one, the
     // 100 MHz distributor clears its records a cycle earlier than the steps.
-    int   cross_hold = 200;
+    int   cross_hold;
+
+    initial if (!$value$plusargs("cross_hold=%d", cross_hold)) cross_hold = 200;
     logic cross_next = 1'b1;
 
     always @(posedge clk) begin
@@ -298,25 +300,48 @@ module tb_distributor;
     logic   error_seen = 1'b0;
     logic   cross_last = 1'b1;
 
-    // Entries written while the half-rate writer is in reset go to a FIFO
-    // in reset, or to one that the comb reset empties.
-    function automatic ports_t status_free(input ports_t p);
-        ports_t v;
-        v = p;
-        v.status_write = 1'b0;
-        v.status_entry = '0;
-        return v;
-    endfunction
-
     function automatic ports_t shifted_view(input ports_t p);
         ports_t v;
         v = p;
         v.untrained_mask0 = '0;
         v.untrained_mask1 = '0;
         v.entry_pop       = 1'b0;
-        if (!p.status_write) v.status_entry = '0;
+        v.status_write    = 1'b0;
+        v.status_entry    = '0;
         return v;
     endfunction
+
+    // Status entries are compared as a stream, because the FIFO is
+    // asynchronous and the half-rate writer starts later after a dsp reset.
+    // Within each stretch between crossing resets the half-rate stream must
+    // equal the 100 MHz one, less at most the entries of the last D cycles.
+    logic [39:0] full_stream [$];
+    logic [39:0] half_stream [$];
+    int          streamed = 0;
+
+    always @(posedge clk) begin
+        if (!rst && !rst_cross && a.status_write) full_stream.push_back(a.status_entry);
+        if (!rst && !rst_cross && b.status_write) half_stream.push_back(b.status_entry);
+        while (full_stream.size() != 0 && half_stream.size() != 0) begin
+            if (full_stream[0] !== half_stream[0]) begin
+                if (mismatches < 8) $display("status stream mismatch at cycle %0d: half %h, full %h", count,
+                                             half_stream[0], full_stream[0]);
+                mismatches++;
+            end
+            streamed++;
+            void'(full_stream.pop_front());
+            void'(half_stream.pop_front());
+        end
+        if (rst_cross && !cross_last) begin
+            if (half_stream.size() != 0 || full_stream.size() > D) begin
+                if (mismatches < 8) $display("status stream at reset, cycle %0d: %0d half, %0d full left", count,
+                                             half_stream.size(), full_stream.size());
+                mismatches++;
+            end
+            full_stream.delete();
+            half_stream.delete();
+        end
+    end
 
     task automatic show(input int at, input ports_t h, input ports_t f, input ports_t f_now);
         $display("mismatch at cycle %0d", at);
@@ -350,30 +375,24 @@ module tb_distributor;
         if (a.event_cancel)  cancels  <= cancels + 1;
         if (realign)         realigns <= realigns + 1;
         cross_last <= rst_cross;
-        if (rst_cross != cross_last) $display("cycle %0d: crossing reset %b", count, rst_cross);
-        if ($test$plusargs("trace") && count > 70240 && count < 70280)
-            $display("cycle %0d: full write %b %h pop %b perr %b | half write %b %h pop %b perr %b q %0d %0d",
-                     count, a.status_write, a.status_entry, a.entry_pop, a.protocol_error,
-                     b.status_write, b.status_entry, b.entry_pop, b.protocol_error, queue.size(), queue_half.size());
         if (rst_cross && !cross_last) crosses <= crosses + 1;
         if (count > 400) begin
             compared <= compared + 1;
-            half_view = shifted_view(u_half.rst_writer ? status_free(b) : b);
-            full_view = shifted_view(u_half.rst_writer ? status_free(history[(count - shift) % 64])
-                                                       : history[(count - shift) % 64]);
+            half_view = shifted_view(b);
+            full_view = shifted_view(history[(count - shift) % 64]);
             if (half_view !== full_view
                 || b.untrained_mask0 !== a.untrained_mask0 || b.untrained_mask1 !== a.untrained_mask1
                 || (!error_seen && !rst_cross && b.entry_pop !== a.entry_pop) || phase_error) begin
                 if (mismatches < 8) show(count, b, history[(count - shift) % 64], a);
-                mismatches <= mismatches + 1;
+                mismatches++;
             end
         end
     end
 
     initial begin
         repeat (cycles) @(posedge clk);
-        $display("phase %0d seed %0d shift %0d: %0d cycles compared, %0d mismatches; %0d applies, %0d cancels, %0d overruns, %0d realigns, %0d crossing resets, protocol error %0b",
-                 phase, seed, shift, compared, mismatches, applies_seen, cancels, overruns, realigns, crosses, error_seen);
+        $display("phase %0d seed %0d shift %0d: %0d cycles and %0d status entries compared, %0d mismatches; %0d applies, %0d cancels, %0d overruns, %0d realigns, %0d crossing resets, protocol error %0b",
+                 phase, seed, shift, compared, streamed, mismatches, applies_seen, cancels, overruns, realigns, crosses, error_seen);
         if (mismatches == 0 && applies_seen > 8 && cancels > 0 && overruns > 0) $display("PASS tb_distributor");
         else                                                $display("FAIL tb_distributor");
         $finish;
