@@ -539,7 +539,8 @@ Signal                                         Bits  Note
 band bad flags of the window and head          8     both parities, both bands
 ``realign``, ``check_done``, ``check_failed``  3     ``realign`` from ``realign_loop``
 ``xb_start``, flipped lanes                    65    flips occur only with ``xb_start``
-untrained bits less the untrained clear        64    for the untrained report of a flip
+untrained bits, and the same less the          128   for ``SYNC`` and for the untrained report
+untrained clear                                      of a flip
 missed window start (seen, dropped,            4     as registered now
 stopped, open)
 entry valid and entry word                     49    from the entry register
@@ -550,9 +551,10 @@ crossing reset level                           1     live level of the distribut
 A step result holds the coefficient port word, the taken apply (frame and
 mask), the resolved apply (final mask, ``final_any``, epoch), the drop of
 an apply, the window, outcome and untrained reports, the cancel, overrun
-and count events and the protocol error level, about 400 bits. The
-pipeline therefore adds about 3,900 flip-flops (an estimate, not a
-synthesis figure).
+and count events and the protocol error level, about 400 bits. Synthesized
+with ``make synth HALF_RATE=1``, the design takes 3,873 more flip-flops,
+2,366 more LUT4 and 21 more carry cells than with ``HALF_RATE=0`` (46,785
+flip-flops, 29,676 LUT4, 5,918 carry cells). It has not been placed.
 
 6.3 Output timing
 -----------------
@@ -639,8 +641,10 @@ pipeline and the ``clk_half`` logic are reset together, and the lane state
 returns to its reset values. ``clk_half`` leaves reset through a
 ``reset_sync`` of its own. No pair is formed until the phase has been
 taken (clock and reset plan, section 1.4), about 30 dsp cycles after the
-release, so the steps start from the reset records. No event reaches the
-distributor in that time, so none is lost. The first
+release, so the steps start from the reset records, and the status writer
+stays in reset until 9 cycles after that, so that ``SYNC`` takes its
+untrained bits from a step. No event reaches the distributor in that time,
+so none is lost. The first
 ``xb_start`` comes at least 106 cycles after the reset (filterbank and
 crossbar latency), the coefficient FIFO is in the crossing reset, and an
 alignment needs ``ALIGN_ENABLE``, which only a host write sets.
@@ -649,7 +653,17 @@ alignment needs ``ALIGN_ENABLE``, which only a host write sets.
 asynchronously. The real-time registers are cleared at once, and its live
 level enters the step input of every cycle, so the records are reset by
 the step of the cycle in which it is asserted and by every step up to the
-last cycle before its release, as they are now. A resolve of
+last cycle before its release, as they are now. The 100 MHz registers that
+hold the results of the step before are cleared too before any unit
+samples them, so a held result (coefficient write, apply, events) whose
+next step is a reset step is shown cleared. This equals the 100 MHz
+distributor for a reset asserted in the last part of a cycle. Asserted
+just after a dsp edge, the 100 MHz distributor also clears the results of
+the cycle that has just begun, one step more than the half-rate one, which
+acts as if the reset had come up to one cycle later. Status entries
+written in the 6 cycles before the reset are lost in the half-rate build,
+as are those already in the FIFO, and the engine, reset by the same comb
+reset, takes its state from ``SYNC`` in either build. A resolve of
 an earlier step is carried out, and its ``OUTCOME`` is lost with the
 status FIFO, as now. The status writer leaves reset ``D`` cycles after the
 crossing, so ``SYNC`` takes the lane state after every step before the
@@ -698,25 +712,49 @@ The rules that verification needs are these.
 * Each step input and step result register loads only at its own edge
   parity (section 6.2), asserted in the testbench.
 * ``D`` is 6 with either phase of ``clk_half``: the top-level cases pass
-  with the PLL model starting ``CLKOS3`` in either phase.
+  with the PLL model starting ``CLKOS3`` in either phase
+  (``+clkos3_phase=1``).
 * The half-rate distributor equals the 100 MHz one with every output
-  shifted by ``D`` except the untrained mask (not shifted) and the
-  coefficient FIFO pop (not compared after a protocol error), in an
-  equivalence row.
+  shifted by ``D`` except the untrained mask (not shifted), the coefficient
+  FIFO pop (not compared after a protocol error) and the status entries,
+  which are compared as a stream within each stretch between crossing
+  resets.
 * Every case of section 6.4 is a testbench case, the phase error with a
   slipped ``CLKOS3`` in the PLL model.
 * The routed crossings and hold are checked at both grades as for every
   other crossing (clock and reset plan, section 2).
 
-The phase unit (``half_phase``) and the step pipeline (``half_rate_pipe``)
-are tested alone by ``tb/unit/half`` against a 100 MHz reference, with an
-order-sensitive toy step in place of the distributor and ``clk_half``
-modelled 1 ns after ``clk_dsp``. Both phases give ``D = 6`` over 19,704
-compared cycles, a slip of ``clk_half`` by one dsp period is flagged 59 ns
-later, and the test fails for a swapped step order, for pair registers
-loaded at the shared edges (caught by the load assertion alone, because
-the zero-delay simulation still gives the right results) and for an
-expected shift of 5 or 7.
+The checks below were run at the commits of this change.
+
+=====================================================  ==================================================
+Check                                                  Result
+=====================================================  ==================================================
+``tb/unit/half``: phase unit and step pipeline with    ``D = 6`` with both phases over 19,704 cycles, a
+a toy step, ``clk_half`` 1 ns after ``clk_dsp``        slip flagged 59 ns later; fails for a swapped step
+                                                       order, pairs loaded at the shared edges (load
+                                                       assertion only) and a shift of 5 or 7
+``tb/unit/half``: ``coef_distributor_half`` against    no mismatch over 1,000,000 cycles in five runs
+``coef_distributor``, random timeline, engine model,   (both phases, four seeds, one with a 5-cycle
+bad frames, comb stops, flips, realignments, crossing  first crossing reset), each with 26 to 48
+resets and protocol errors                             applies, 40 to 61 cancels and 7 to 12 overruns;
+                                                       fails for a shift of 5 or 7 and for a swapped
+                                                       step order (hand-planted copy)
+Top-level cases with ``HALF_RATE=1``                   ``smoke``, ``train_short``, ``realign``,
+                                                       ``reset_comb`` and ``bin_flip`` bit-exact against
+                                                       the model, delay 533 samples; ``train_short``
+                                                       also with ``+clkos3_phase=1``
+``train_short`` with ``HALF_RATE=1`` and               fails in word 29 of each of the 6 apply frames
+``EPOCH_LAG = 3`` (hand-edited copy)                   with the old epoch, as section 6.3 predicts
+``make lint`` with ``HALF_RATE=0`` and ``1``           no warning
+=====================================================  ==================================================
+
+Not run: the other top-level cases with ``HALF_RATE=1``, the reset
+testbench, the four-state and gate-level runs, and any place and route, so
+no grade-7 timing, crossing or hold figure exists for this change. The
+equivalence comparison sits in ``tb/unit/half`` rather than in
+``tb/equiv``, whose harness drives one dsp clock. The phase error is
+tested in the unit test of the phase unit only, and its ``STATUS`` bit and
+its recovery without a dsp reset are not built.
 
 7. Resources
 ============
