@@ -100,8 +100,8 @@ edge, reset by the dsp reset. ``clk_half`` samples it 5 ns after each move,
 so the sample is the same at every ``clk_half`` edge and tells the phase.
 The ``clk_half`` side compares every sample with the one before and latches
 a phase error on a change. The dsp side takes the sample through two flops
-16 dsp cycles after ``clk_half`` has left reset, and from then on knows
-which of its edges are even. The sequence is given below.
+16 dsp cycles after the ``clk_half`` side reports three samples, and from
+then on knows which of its edges are even. The sequence is given below.
 
 ================================  =========================================================
 Step                              Action
@@ -111,7 +111,7 @@ dsp reset asserted                ``clk_half`` logic, step pipeline and phase ta
 dsp reset released                the falling-edge toggle starts
 ``clk_half`` reset released       by a ``reset_sync`` on ``clk_half``, three of its edges
                                   later
-phase taken                       16 dsp cycles after the ``clk_half`` side has taken two
+phase taken                       16 dsp cycles after the ``clk_half`` side has taken three
                                   samples, from the synchronized sample, which is static by
                                   then; pairs are formed from the next even cycle
 phase error (any later change of  ``clk_half`` logic held in reset and every distributor
@@ -393,17 +393,18 @@ The ``clk_half`` logic of the grade-7 build has no reset domain of its own.
 It belongs to the dsp domain, is reset with it, and leaves reset through a
 ``reset_sync`` on ``clk_half``. Its resets are listed below.
 
-==========================  ===================================================================
-Reset                       Effect on the half-rate distributor
-==========================  ===================================================================
-dsp (PLL R lock low)        pipeline, records and lane state reset at once, phase taken again,
-                            distributor crossing reset held until then (section 1.4)
-comb (PLL C lock low,       real-time registers of the distributor cleared at once, records
-dsp reset, bit 4)           reset by the steps of the cycles in which the crossing reset is
-                            high, status writer released 6 dsp cycles after the crossing
-half-rate phase error       comb reset requested, pipeline and ``clk_half`` logic reset at
-                            once, phase taken again
-==========================  ===================================================================
+=====================  ==================================================================
+Reset                  Effect on the half-rate distributor
+=====================  ==================================================================
+dsp (PLL R lock low)   pipeline, records and lane state reset at once, phase taken again,
+                       steps from the first pair after that, status writer 9 dsp cycles
+                       later (section 1.4)
+comb (PLL C lock low,  real-time registers of the distributor cleared at once, records
+dsp reset, bit 4)      reset by the steps of the cycles in which the crossing reset is
+                       high, status writer released 6 dsp cycles after the crossing
+half-rate phase error  ``clk_half`` logic held in reset and every result read as a reset
+                       step until the next dsp reset
+=====================  ==================================================================
 
 No register of the step pipeline is reset by the crossing reset, because
 the pipeline carries that reset to the records in step with the events
