@@ -739,17 +739,16 @@ bad frames, comb stops, flips, realignments, crossing  first crossing reset), ea
 resets and protocol errors                             applies, 40 to 61 cancels and 7 to 12 overruns;
                                                        fails for a shift of 5 or 7 and for a swapped
                                                        step order (hand-planted copy)
-Top-level cases with ``HALF_RATE=1``                   ``smoke``, ``train_short``, ``realign``,
-                                                       ``reset_comb`` and ``bin_flip`` bit-exact against
-                                                       the model, delay 533 samples; ``train_short``
-                                                       also with ``+clkos3_phase=1``
+``make tb HALF_RATE=1``                                16 of 16 top-level cases bit-exact against the
+                                                       model, delay 533 samples; ``train_short`` also
+                                                       with ``+clkos3_phase=1``
 ``train_short`` with ``HALF_RATE=1`` and               fails in word 29 of each of the 6 apply frames
 ``EPOCH_LAG = 3`` (hand-edited copy)                   with the old epoch, as section 6.3 predicts
 ``make lint`` with ``HALF_RATE=0`` and ``1``           no warning
 =====================================================  ==================================================
 
-Not run: the other top-level cases with ``HALF_RATE=1``, the reset
-testbench, the four-state and gate-level runs, and any place and route, so
+Not run with ``HALF_RATE=1``: the reset testbench, the four-state and
+gate-level runs, full-length training, and any place and route, so
 no grade-7 timing, crossing or hold figure exists for this change. The
 equivalence comparison sits in ``tb/unit/half`` rather than in
 ``tb/equiv``, whose harness drives one dsp clock. The phase error is
