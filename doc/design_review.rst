@@ -12,7 +12,11 @@ Javelina PFB Design Review
 Each row gives a failing case worked through the plan or found by a test.
 Rows R1 to R12 come from the architecture review, rows R13 to R18 from a
 second review of the plan, and rows R19 onwards from the specification,
-model checking and integration work. A row stays open until
+model checking and integration work. Rows P1 to P5 come from a review of
+the plan for the work after release 2.0, rows G1 to G8 from a reading of
+the group-delay design chosen in specification section 4.5, and rows H1 to
+H7 from a reading of the half-rate distributor control (R56), each worked
+through with the requirements beside it. A row stays open until
 the test or run that covers it exists and passes.
 
 The findings are listed below. Severity is serious or minor.
@@ -205,4 +209,88 @@ R55    serious   A global realignment that falls between a resolved    Not fixed
                  disagree with the lanes. The model runner refuses a   apply port a state of its own between take, resolve
                  repeat of the alignment within 16 frames of an apply  and drop.
                  frame, so no case reaches it.
+R56    serious   As R52, for the distributor's cancel count behind     The distributor's records and decisions on a 50 MHz   Murphi half-rate runs and tb/unit/half at       open
+                 the alignment controller's realign (grade 7 seed 1    clock from PLL R, each edge running two dsp steps in  806cc26; rows H1 to H7
+                 of run 45).                                           order, every result six dsp cycles late, the phase
+                                                                       taken after every dsp reset and checked. Written as
+                                                                       a specification, model-checked and simulated (16 of
+                                                                       16 cases bit-exact) on branch half-rate, commit
+                                                                       806cc26; not placed. Not kept after review rows H1
+                                                                       to H7.
+H1     serious   After a dsp reset the crossing reset of the half-     Hold the crossing reset until the phase is taken,     none (branch half-rate not kept)                open
+                 rate distributor is released about 9 cycles after     and test with the release delay of the reset
+                 the dsp reset, before the clock phase is taken        controller instead of 200 cycles.
+                 (about 30 cycles), so the SYNC entry reads every
+                 lane as trained at every power-up and PLL R relock.
+H2     serious   After a phase error the half-rate distributor         Treat a phase error as a PLL R lock loss and reset    none (branch half-rate not kept)                open
+                 repeats one captured result in every cycle until a    the dsp domain; make the slip runs fail on any
+                 PLL R relock, and results of the cycles before the    result before the flag.
+                 flag leave the pipeline, against the specification.
+H3     minor     A resolve lost to a phase error still flips lanes     Covered by the H2 fix; correct the statement.         none                                            open
+                 read before the apply port drops, against the
+                 specification's statement.
+H4     serious   A realignment 4 to 9 cycles after a resolve drops     A realignment must not drop a resolved apply, in      none; R55                                       open
+                 the apply at the crossbar at grade 8 and not in the   both distributors (R55).
+                 half-rate build, so the two grades would differ in
+                 output bits.
+H5     minor     The half-rate parity needs the dsp reset release to   Let the falling-edge flop copy the rising-edge        none                                            open
+                 reach a falling-edge flop within 5 ns; a late         toggle, so the parity does not depend on reset
+                 release inverts the parity unseen.                    timing.
+H6     minor     Icarus 13.0 cannot elaborate the half-rate            Index through a local variable.                       none                                            open
+                 distributor (a hierarchical reference used as an
+                 index in a function), so the four-state run cannot
+                 run on that build.
+H7     minor     The half-rate distributor's testbench has no dsp      Add the cases and correct the counts.                 none                                            open
+                 reset in mid-traffic, no access in the first cycle
+                 after a reset and no slip case, and the plan's reset
+                 counts are wrong.
+G1     serious   In the 12-tap design chosen in specification 4.5, a   Apply D where the equalizer reads its history, or     none (design not in the RTL)                    open
+                 bank flip that moves a lane across a whole frame      hold D with hysteresis and mark the lane invalid for
+                 changes the Farrow's D and the taps together while    12 frames when it changes.
+                 the equalizer holds history made with the old D, so
+                 five frames marked valid carry a skipped and a
+                 repeated sample.
+G2     serious   Specification 4.5 said the bands of adjacent bins     The specification now states that the guarantee       specification, section 4.5                      closed
+                 tile the IF band without a gap; the default 26-lane   holds within the trained band only.
+                 tables skip six bins, and the delivered channel is
+                 flat to 0.35 of the channel rate, beyond the
+                 measured band.
+G3     serious   The README gave the smooth shapes as met although     README target row and known issue 3 corrected.        README known issue 3                            open
+                 the ripple misses the dense measure, and model.train  model.train still judges the ten probes unless asked
+                 without --dense-probes judges only the ten probes.    for both.
+G4     serious   The chosen design has no bit-exact model: its tap     Specify the solve in fixed point and repeat both      none                                            open
+                 solve is floating point, and its worst case keeps     sweeps before any RTL.
+                 13% of margin.
+G5     minor     The model's 12-tap Farrow still runs its rounding     Make the model's Farrow an exact whole-frame delay    none                                            open
+                 stages at fraction 0, which changes some samples, so  for this design and repeat the sweeps.
+                 the described RTL would not match the model.
+G6     minor     The 32-frame invalid window after a bad frame is      Extend the window to 36 frames in the specification,  none                                            open
+                 shorter than the 12-tap history (33 frames at D = 5,  the RTL and the model.
+                 35 at D = 7).
+G7     minor     The chosen design needs a comb period of at least     Restrict the period and add a training case at 12.    none                                            open
+                 12, but the specification allows 8 to 13 and
+                 train_short runs at 8.
+G8     minor     The 13% margin rests on 1 LSB rms of ADC noise; at    State the noise level as a condition of the measure   none                                            open
+                 64 LSB rms the ten-probe spread at the worst step     and judge over several passes.
+                 reads 0.01203 frame on one of the last four passes.
+P1     serious   The closure runs were planned beside the fixes of     The fixes were merged first; the grade-7 baseline     runs 48 and 53 of runs/pnr                      closed
+                 the distributor, the strobe capture and the QSPI      (run 48) and the release run (run 53) are on the
+                 pins, and each fix moves the placement, so closure    shipped RTL. The group-delay design of R51 waits for
+                 figures would come from RTL that does not ship.       a later release that closes both grades again.
+P2     serious   A half-rate clock for the engine's window decode      The half-rate option covered dsp units without        R56; Murphi half-rate runs at 806cc26           closed
+                 cannot come from PLL R, a divided output whose phase  multipliers on PLL R, with the phase taken after
+                 to CLKOP differs between locks moves the delay, and   every lock and checked, the crossing listed with its
+                 nextpnr has no multicycle constraint.                 bound and the Murphi model run before the RTL.
+P3     serious   One multiplier region per unit could not hold a       The filterbank spans two rows, split at its           Floorplan, section 5 (unit extents of runs 46   closed
+                 filterbank (eight DSP blocks against six or seven in  pretwiddle output; cells are selected by the hdlname  and 51)
+                 a half-row), and logic regions selected by net name   kept through synthesis.
+                 would repeat the stall of run 8.
+P4     serious   A strobe capture that chooses one of two phases       The phase is chosen once for the board and held       strobe sweep of tb/unit/capture                 closed
+                 again at each alignment flips where the edge drifts   across relock (R47).
+                 across the midpoint, moving the marked sample by
+                 one.
+P5     serious   A new definition of a channel's group delay could by  Every attempt is measured with the ten probes and     runs/training sections 9 to 13                  closed
+                 itself bring the step shape under the target.         the dense probes and met only where both meet it; a
+                                                                       verdict changed by the definition alone is recorded
+                                                                       as a change of measure (R54).
 =====  ========  ====================================================  ====================================================  ==============================================  ========

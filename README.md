@@ -343,4 +343,6 @@ Each entry gives what is missed or weak, the best figure and its cause.
     was found by reading the RTL and was not simulated; the model runner
     refuses a repeat of the alignment within 16 frames of an apply frame,
     and the Murphi model flips lanes and distributor together, so no test
-    reaches it (review R55).
+    reaches it (review R55). By the same reading, a comb-side crossing
+    reset in the cycle after a resolve cancels the apply at the crossbar
+    after the distributor's bank bits and epoch have flipped.
