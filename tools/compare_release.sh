@@ -71,15 +71,28 @@ done | xargs -P "$jobs" -n 2 bash -c '
 # ----------------------------------------------------------------------------
 # Frames, word for word
 # ----------------------------------------------------------------------------
+changed=$(awk -v c="$short" '$1 == c { printf "%s%s", sep, $2; sep = "|" }' tests/release_changes.tsv)
 passed=0
 failed=0
 for folder in "${cases[@]}"; do
     name=$(basename "$folder")
     reasons=()
+    notes=()
     for side in release tree; do
         status=$(cat "$out/$name/$side.status" 2>/dev/null || echo none)
-        [ "$status" = 0 ] || reasons+=("$side run exit $status, log $out/$name/$side.log")
         [ -s "$out/$name/$side/received.hex" ] || reasons+=("$side run left no dump")
+        [ "$status" = 0 ] && continue
+
+        # A release run may fail only on host reads of registers that
+        # changed since the release, as listed in tests/release_changes.tsv.
+        errors=$(grep -c "^ERROR" "$out/$name/$side.log")
+        others=$(grep "^ERROR" "$out/$name/$side.log" | grep -v -c -E "host read ($changed):")
+        if [ "$side" = release ] && [ "$status" = 1 ] && [ -n "$changed" ] && [ "$errors" -gt 0 ] \
+                && [ "$others" -eq 0 ] && grep -q "^INFO    frames seen" "$out/$name/$side.log"; then
+            notes+=("release run failed only $errors host reads of registers changed since $short")
+        else
+            reasons+=("$side run exit $status, log $out/$name/$side.log")
+        fi
     done
     python3 tb/gate/compare_frames.py --names "$short" tree "$folder" \
         "$out/$name/release/received.hex" "$out/$name/tree/received.hex" > "$out/$name/compare.log" 2>&1 \
@@ -89,6 +102,7 @@ for folder in "${cases[@]}"; do
     if [ ${#reasons[@]} -eq 0 ]; then
         passed=$((passed + 1))
         echo "PASS  $name  ${summary}"
+        [ ${#notes[@]} -eq 0 ] || printf '      %s\n' "${notes[@]}"
     else
         failed=$((failed + 1))
         echo "FAIL  $name  ${summary}"

@@ -1401,7 +1401,12 @@ tree, so a later change of the top-level ports makes the release build
 fail.
 
 A case fails when either run fails against the model, stops or leaves no
-dump, or when any word of the dumps differs. Each run writes into
+dump, or when any word of the dumps differs. The one exception is a
+release run whose only failures are host reads of registers listed for
+that commit in ``tests/release_changes.tsv``, the registers added or
+widened since the release (``STROBE_EDGES`` and the ``PHASE`` bits since
+``e57fe29``, which the ``registers`` case reads). Its frames must still
+equal the tree's. Each run writes into
 ``build/compare_release/COMMIT/CASE`` after its former folder has been
 removed, so a dump from an earlier run is never compared. The runs go
 three at a time (``--jobs`` or ``JOBS``). ``make compare-release`` runs
