@@ -94,11 +94,11 @@ The table below gives each target beside its best figure.
 | Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples; `train_short` on the netlist 2,043 of 2,043 frames, every dumped frame equal to the RTL run | met | `make gate`, release run |
 | Four-state run without unknown control outputs | no X or Z on any control output after reset, 200 us of traffic | met | `make icarus` in CI |
 | Every port pinned with its I/O standard | 119 port bits, 9 clock constraints | met | `make pins` |
-| Each external interface has a timing budget | every interface, assumed figures marked; one worst case negative (known issue 6) | written | Javelina PFB Interface Timing Budgets |
-| QSPI host port at 50 MHz with a plain mode-0 host | setup 6.84 ns and hold 4.97 ns at the host (6.15 and 5.34 ns at grade 7), assumed board figures; tested with the pin delays of the budget | met | Interface Timing Budgets, section 8.2; `tb/unit/host` |
+| Each external interface has a timing budget | every interface, assumed figures marked; every worst case non-negative by design or by a stated board rule (strobe copies 0.922 / 0.889 ns with the phase chosen once for the board; QSPI data in the I/O cells) | written (known issue 6) | Javelina PFB Interface Timing Budgets |
+| QSPI host port at 50 MHz with a plain mode-0 host | data pins in the I/O cells: host-to-FPGA setup 6.98 ns and hold 6.64 ns (7.07 and 6.27 ns at grade 7), read setup 9.12 ns and hold 5.26 ns at the host (8.40 and 5.67 ns); enable and `qspi_cs_n` routes held to 5.0 and 7.0 ns by `tools/pin_paths.py` after every route | met, with the host release rule of known issue 6 | Interface Timing Budgets, section 8; `tb/unit/host` |
 | Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 45 |
-| Every unit a third faster than its clock out of context, grade 8 | every unit on three seeds at the release 1.2 RTL (update loop dsp 144.26 to 156.05, comb 135.94 to 144.47 MHz); the 26-lane closure was timed on the whole device only | met at release 1.2, not repeated | `runs/ooc` |
-| Update protocol model-checked | six Murphi runs, no error; nine planted faults caught | met | `make model` |
+| Every unit a third faster than its clock out of context | every unit at both grades on seeds 1 to 3 at the release 2.1 RTL; grade 8 met by every unit (update loop dsp 143.43 to 148.43, comb 125.13 to 147.73 MHz); at grade 7 the update loop misses dsp on two seeds (124.58, 129.80) and comb on one (116.20), and the SRAM subsystem sram on one (132.57) | met at grade 8, missed by two units at grade 7 (known issue 26) | `runs/ooc`, section "Release 2.1 RTL" |
+| Update protocol model-checked | seven Murphi runs, among them a stalled engine with the status FIFO full, no error; ten planted faults caught, among them the former fixed-priority status writer | met (`messages_mixed` took 456 s on a loaded machine, known issue 16) | `make model` |
 | CI near 20 minutes | 14 stages in 1,203 s on a clean clone of commit `8be3d61` with an empty HOME, nothing else running (1,227 s on `e57fe29` beside the release run) | met | `.ci/run` |
 
 ## Known issues
@@ -346,3 +346,11 @@ Each entry gives what is missed or weak, the best figure and its cause.
     reaches it (review R55). By the same reading, a comb-side crossing
     reset in the cycle after a resolve cancels the apply at the crossbar
     after the distributor's bank bits and epoch have flipped.
+26. **Out of context at grade 7 two units are not a third above their
+    clocks on every seed** (`runs/ooc`, release 2.1 RTL): the whole update
+    loop reaches dsp 124.58 and 129.80 MHz on two seeds of three (the
+    distributor's write decision into the comb tap FIFO's write enable,
+    about 74% routing) and comb 116.20 MHz on one (the correlator's band
+    decode), and the SRAM subsystem sram 132.57 MHz on one (the register
+    bus decode). Every unit meets at grade 8. The capture harness times band
+    0 only, and the QSPI harness times requests and answers on one clock.
