@@ -1213,6 +1213,43 @@ heap placer was not tried with these regions.
 ![Run 48, grade 7 seed 1](run48_L26_g7_s1_placement.png)
 ![Run 51, grade 7 seed 1](run51_L26_g7_s1_placement.png)
 
+## Runs 53 and 54: the release runs of release 2.1
+
+`make release` ran on fresh clones of commit `1c4e75d` (run 53) and of
+`ffce9e3` (run 54), each with an empty build folder, an empty HOME and
+`PNR_JOBS=8`. Both use the flat synthesis and the regions of release 2.0,
+and the RTL of `2acbd42`, so they placed the netlist of run 48. The
+bitstreams of the two runs are equal, file for file, and so are their
+figures, which repeat run 48 on the seeds it ran. Run 53's release failed
+only in the frame comparison, where release 2.0's RTL failed the host reads
+of the registers added since (the frames were equal), which commit
+`ffce9e3` allows for the listed registers.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 54 | 8 | 1 | 112.75 | 104.87 | 122.59 | +1.131 | +1.575 | 51 ps | every clock met |
+| 54 | 8 | 2 | 112.37 | 103.27 | 118.40 | +1.101 | +1.428 | 148 ps | every clock met |
+| 54 | 8 | 3 | 116.96 | 106.13 | 133.42 | +1.450 | +1.689 | 119 ps | every clock met |
+| 54 | 8 | 4 | 117.83 | 107.65 | 131.75 | +1.513 | +1.822 | 51 ps | every clock met |
+| 54 | 7 | 1 | 101.34 | 92.18 | 111.26 | +0.132 | +0.263 | 78 ps | dsp below 0.150 ns |
+| 54 | 7 | 2 | 89.88 | 86.23 | 108.50 | -1.126 | -0.486 | 78 ps | comb, dsp miss |
+| 54 | 7 | 3 | 95.38 | 88.69 | 108.66 | -0.484 | -0.164 | 78 ps | comb, dsp miss |
+| 54 | 7 | 4 | 99.85 | 86.90 | 106.36 | -0.015 | -0.397 | 78 ps | comb, dsp miss |
+
+Grade 8 meets every clock on every seed with at least 1.1 ns of setup
+slack, and grade 7 on no seed. Seed 1 misses only by the rule of this
+release: its dsp slack of 0.132 ns is positive but under the 0.150 ns of
+skew, so `tools/timing_summary.py` fails it:
+
+    FAIL: clock $glbnet$clk_dsp has 0.132 ns of setup slack in nextpnr's figure, below the 0.150 ns skew bar
+    FAIL: clock $glbnet$clk_dsp has 0.132 ns of setup slack in the SDF setup report, below the 0.150 ns skew bar
+
+Release 2.0 met grade 7 on seed 3; the changes of this release moved the
+placement, and its misses are one long route each in other units (runs 48
+and 51 above). The grade-7 image is the grade-8 netlist.
+
+![Run 54, grade 8 seed 1](run54_L26_g8_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1228,7 +1265,8 @@ heap placer was not tried with these regions.
 `run41_L26_g7_s4_placement.png`, `run42_L26_g7_s3_placement.png`,
 `run43_L26_g7_s4_placement.png`, `run45_L26_g8_s1_placement.png`,
 `run46_L26_g7_s3_placement.png`, `run47_L26_g7_s4_placement.png`,
-`run48_L26_g7_s1_placement.png` and `run51_L26_g7_s1_placement.png` show the density of placed cells (darker is
+`run48_L26_g7_s1_placement.png`, `run51_L26_g7_s1_placement.png` and
+`run54_L26_g8_s1_placement.png` show the density of placed cells (darker is
 denser), made from the placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
 ran on. Runs 35 and 37 placed the netlists of runs 31 and 36 with the same
