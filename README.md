@@ -50,16 +50,23 @@ plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N fail
 
 ## Status
 
-Release 2.0 is commit `e57fe29`, the 26-lane image (26 channels per band, 52
-in all), checked by `make release` on a fresh clone with an empty build
-folder (run 45 of `runs/pnr`, `runs/release`). Every clock meets at grade 8
-on all four seeds, hold too, with every crossing within its bound. Grade 7
-meets every clock on seed 3 only, so the rule of the committed seed and one
-other is not met at grade 7 (known issue 1). The grade-7 image is the
-grade-8 netlist, so its outputs and its 533-sample pin-to-link delay are
-the same. Every simulation step of the release passed, with the rates read
-at the pins. Later commits change only documents and run records.
+Release 2.1 is commit `ffce9e3`, the 26-lane image with the ordered status
+backlog of the coefficient distributor, the second strobe phase chosen
+once for the board, the QSPI data registers in the I/O cells, and every
+test at 26 lanes. It was checked by `make release` on a fresh clone with an
+empty build folder (run 54 of `runs/pnr`, `runs/release`). Every clock
+meets at grade 8 on all four seeds with at least 1.1 ns of setup slack in
+both timing views, hold too, with every crossing within its bound. Grade 7
+meets on no seed: seed 1 has 0.132 ns of dsp slack, under the 0.150 ns that
+a met clock needs from this release, and seeds 2 to 4 miss dsp and comb by
+up to 1.126 ns (known issue 1). The grade-7 image is the grade-8 netlist,
+so its outputs and its 533-sample pin-to-link delay are the same, and the
+link frames of every case and of `train_full` equal those of release 2.0
+word for word. Every simulation step of the release passed. Later commits
+change only documents and run records.
 
+Release 2.0 (commit `e57fe29`, run 45) met grade 8 on every seed and grade
+7 on seed 3 only, with the rule of its time (setup slack of zero or more).
 Release 1.2 (commit `1ea4581`, runs 36 and 37) is the former 24-lane image.
 It met every clock at grade 8 on all four seeds and at grade 7 on seeds 1
 and 3, and its figures stand at that commit. Later RTL is built at 24 lanes
@@ -68,66 +75,86 @@ only by the `smoke24` case and is not closed again at 24 lanes. Release 1.1
 release 1.0 (commit `7f5c98f`) missed its clocks on both grades. Figures
 below come from the commits and runs named with them.
 
+### Product images
+
+The table below names the bitstream of each grade. Both come from
+`make release` at commit `ffce9e3` (run 54), and run 53 built the same
+files from the same netlist. One of them alone is rebuilt from the
+committed files by `make synth` and then `make pnr GRADE=8 SEED=1` (or
+`GRADE=7`), which writes `build/pnr/L26_g8_s1/javelina.bit`.
+
+| Grade | Seed | SHA-256 of `javelina.bit` | Figures |
+|---|---|---|---|
+| 8 | 1 | `3dfc13b598fffaa03430d291189d70b25dca9cc5a063d62681042ce884badedb` | dsp 112.75, comb 104.87, sram 122.59 MHz |
+| 7 | 1 | `1556b0a4ba826d5336b8b0f3bd16ee3046c930b80d4638f9c6babf1ddc3d449a` | dsp 101.34 MHz (0.132 ns), comb 92.18, sram 111.26 MHz |
+
+The grade-7 file is the committed seed's, and it does not meet the timing
+rule of this release (known issue 1). No grade-7 bitstream of release 2.1
+is a closed image.
+
 ### Targets of the requirements
 
 The table below gives each target beside its best figure.
 
 | Target | Figure | Result | Source |
 |---|---|---|---|
-| dsp 100 MHz, grade 8, 26 lanes | 113.22, 116.12, 123.78, 114.04 MHz (seeds 1 to 4) | met on every seed | run 45 |
-| comb 90 MHz, grade 8 | 106.85, 103.08, 100.95, 106.15 MHz | met on every seed | run 45 |
-| sram 100 MHz, grade 8 | 120.29, 121.68, 131.65, 127.42 MHz | met on every seed | run 45 |
-| adc0, adc1, link, edge, host clocks, both grades | met on every seed | met | run 45 |
-| Every clock, grade 7, same outputs and delay | seed 3 meets every clock (dsp 103.77, comb 98.86, sram 101.62 MHz); seeds 1, 2 and 4 miss dsp at 94.80, 96.84 and 94.57 MHz, seed 1 also comb at 87.62 MHz; the grade-7 image is the grade-8 netlist | missed: one seed of four (known issue 1) | run 45 |
-| Hold, from the routed SDF | met on every routed run (worst 51 ps at grade 8, 78 ps at grade 7, 150 ps assumed skew) | met | run 45 |
-| Every clock crossing within its routed-delay bound | met on every routed run with 0.15 ns skew added | met | run 45 |
+| dsp 100 MHz, grade 8, 26 lanes | 112.75, 112.37, 116.96, 117.83 MHz (seeds 1 to 4), at least 1.101 ns of slack | met on every seed | run 54 |
+| comb 90 MHz, grade 8 | 104.87, 103.27, 106.13, 107.65 MHz | met on every seed | run 54 |
+| sram 100 MHz, grade 8 | 122.59, 118.40, 133.42, 131.75 MHz | met on every seed | run 54 |
+| adc0, adc1, link, edge, host clocks, both grades | met on every seed with 0.150 ns or more | met | run 54 |
+| Every clock, grade 7, same outputs and delay | no seed meets: seed 1 dsp 101.34 MHz with 0.132 ns of slack (under the 0.150 ns skew bar), comb 92.18; seeds 2, 3 and 4 miss dsp at 89.88, 95.38 and 99.85 MHz and comb at 86.23, 88.69 and 86.90 MHz; three attempts of another kind not kept; the grade-7 image is the grade-8 netlist | missed (known issue 1) | run 54; runs 46 to 52 |
+| Hold, from the routed SDF | met on every routed run (worst 51 ps at grade 8, 78 ps at grade 7, 150 ps assumed skew) | met | run 54 |
+| Every clock crossing within its routed-delay bound | met on every routed run with 0.15 ns skew added | met | run 54 |
 | Inter-channel group-delay spread under 1% of a channel sample (model, two samples of dispersion) | ten probes: 0.00032 to 0.00086 frame over four smooth front-end shapes at L = 26, seeds 1 to 5, 0.01169 to 0.02068 for a step inside a passband; dense probes (specification, section 4.5): up to 0.0079 for cosine, slope and edge, 0.0285 for ripple, up to 0.099 for the step | met for cosine, slope and edge on both measures; missed for ripple on the dense measure (a change of measure) and for the step on both (known issue 3) | `runs/training` sections 2, 9 to 13 |
 | Pin-to-link delay constant and under 20 us | 533 samples (5.33 us) in every case, from either link divider phase, after every domain reset and on the netlist | met | Javelina PFB Channelizer Specification, section 5.1 |
 | 3.125 Msps per channel, 2.6 Gb/s payload in 3.2 Gb/s | 3.125000 Msps, 3.200000 Gb/s line, 2.600000 Gb/s payload at the link pins (`train_full`, 52 channels) | met | `runs/release` |
 | Comb 50 M words/s with capture 12.5 M words/s | 50.000 and 12.500 M words/s at the SRAM pins at once | met | `runs/release` |
 | Snapshot 38 ms | 1,900,544 words in 38.011 ms at 50.0 M words/s | met | `runs/release` |
 | Realignment within 10 ms without the host | 1.258 ms after an ADC clock return, 1.928 ms after a reference return; 7.64 and 8.31 ms with the assumed 6.379 ms board relock | met | `runs/release` |
-| Top-level cases bit-exact against the model, 26 lanes | 16 of 16 (smoke, smoke24, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return); `smoke` drives 52 distinct channels | met | `tools/run_cases.sh`, release run |
+| Top-level cases bit-exact against the model, 26 lanes | 16 of 16 (smoke, smoke24, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return); every case at 26 lanes drives 52 distinct channels, `registers` 51; link frames of every case and of `train_full` equal to release 2.0 word for word | met | `tools/run_cases.sh`, `make compare-release`, run 54 |
 | Full-length training at P = 13 in RTL | `train_full` 59,604 frames bit-exact, with `LANE_STATE` of all 52 channels read back against the model | met | `runs/release` |
 | Each reset alone, in traffic, and an access in the first cycle after it | 27 of 27 tests over host, comb, sram, link, adc0 and adc1, at 26 lanes | met | `make resets` in CI |
-| RTL line coverage at least 90% | 96.3% (3,528 of 3,663 lines), merged over the 16 cases | met | `runs/release` |
+| RTL line coverage at least 90% | 96.1% (3,588 of 3,735 lines), merged over the 16 cases | met | `runs/release` |
 | Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples; `train_short` on the netlist 2,043 of 2,043 frames, every dumped frame equal to the RTL run | met | `make gate`, release run |
 | Four-state run without unknown control outputs | no X or Z on any control output after reset, 200 us of traffic | met | `make icarus` in CI |
 | Every port pinned with its I/O standard | 119 port bits, 9 clock constraints | met | `make pins` |
 | Each external interface has a timing budget | every interface, assumed figures marked; every worst case non-negative by design or by a stated board rule (strobe copies 0.922 / 0.889 ns with the phase chosen once for the board; QSPI data in the I/O cells) | written (known issue 6) | Javelina PFB Interface Timing Budgets |
 | QSPI host port at 50 MHz with a plain mode-0 host | data pins in the I/O cells: host-to-FPGA setup 6.98 ns and hold 6.64 ns (7.07 and 6.27 ns at grade 7), read setup 9.12 ns and hold 5.26 ns at the host (8.40 and 5.67 ns); enable and `qspi_cs_n` routes held to 5.0 and 7.0 ns by `tools/pin_paths.py` after every route | met, with the host release rule of known issue 6 | Interface Timing Budgets, section 8; `tb/unit/host` |
-| Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 45 |
+| Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 54 |
 | Every unit a third faster than its clock out of context | every unit at both grades on seeds 1 to 3 at the release 2.1 RTL; grade 8 met by every unit (update loop dsp 143.43 to 148.43, comb 125.13 to 147.73 MHz); at grade 7 the update loop misses dsp on two seeds (124.58, 129.80) and comb on one (116.20), and the SRAM subsystem sram on one (132.57) | met at grade 8, missed by two units at grade 7 (known issue 26) | `runs/ooc`, section "Release 2.1 RTL" |
 | Update protocol model-checked | seven Murphi runs, among them a stalled engine with the status FIFO full, no error; ten planted faults caught, among them the former fixed-priority status writer | met (`messages_mixed` took 456 s on a loaded machine, known issue 16) | `make model` |
-| CI near 20 minutes | 14 stages in 1,203 s on a clean clone of commit `8be3d61` with an empty HOME, nothing else running (1,227 s on `e57fe29` beside the release run) | met | `.ci/run` |
+| CI near 20 minutes | 14 stages in 1,293 s on a clean clone of commit `07e8cf9` with an empty HOME, beside a release run (2,366 s on `2acbd42` with eight other jobs) | met | `.ci/run` |
 
 ## Known issues
 
 Each entry gives what is missed or weak, the best figure and its cause.
 
-1. **Grade 7 meets on one seed of four at 26 lanes.** Seed 3 meets every
-   clock (dsp 103.77, comb 98.86, sram 101.62 MHz); seeds 1, 2 and 4 miss
-   dsp at 94.80, 96.84 and 94.57 MHz (-0.548, -0.326 and -0.574 ns) and
-   seed 1 comb at 87.62 MHz (run 45). Grade 8 meets with 12 to 24% margin on
-   every seed. After path-by-path retiming, the 26-lane build missed grade
-   7 by 7 to 17% with the worst path in another unit on every seed, so the
-   failing paths of every seed were sorted by cause: 80 to 96% of each was
-   routing, with one route of 3 to 13 ns (Javelina PFB Floorplan, section
-   4). Structural rules for the whole design (reset copies by unit part,
-   registers at both ends of die crossings, RAM outputs registered in
-   place, compares beside adders) were applied in four rounds (runs 40 to
-   43); they took grade 8 from no seed to every seed and the grade-7 misses
-   from up to 3.7 ns to 0.6 ns, but the seed that meets grade 7 moved from 4
-   to 3 and each remaining miss is one 4 to 5 ns route in a different unit
-   (the distributor's cancel count behind the alignment controller's
-   realign, a Farrow RAM output, a lane-path reset copy into the
-   requantizer, the crossbar's lane-bin enable, the engine's window
-   decode). Run 43's fixes for three of those paths moved the misses again
-   and made the static placer stall on three seeds, and were not kept. What
-   limits grade 7 is the spread of every unit over the multiplier rows, not
-   one path. A change of internal clock or parallelism on grade 7, which
-   the requirements allow, was not made, so the grade-7 image is the
-   grade-8 netlist with the same outputs and delay.
+1. **Grade 7 meets on no seed at 26 lanes.** In release 2.1 (run 54) seed 1
+   has 0.132 ns of dsp slack, under the 0.150 ns that a met clock needs
+   from this release (it would have met by the rule of release 2.0), and
+   seeds 2, 3 and 4 miss dsp at 89.88, 95.38 and 99.85 MHz and comb at
+   86.23, 88.69 and 86.90 MHz. Grade 8 meets with 12 to 18% of dsp margin
+   on every seed. Release 2.0 met grade 7 on seed 3; the fixes of this
+   release moved the placement, and each grade-7 miss is again one long
+   route in a different unit (a filterbank reset copy, the correlator's pop
+   of the comb tap FIFO, an equalizer output into the comb tap, the
+   distributor's new status backlog). After four rounds of registers on
+   long routes (runs 40 to 43), three attempts of another kind were made
+   and none was kept. Anchors by unit part, with cells selected by the
+   `hdlname` that a per-unit synthesis keeps, made the parts with
+   multipliers compact but met no seed (run 51, best 0.055 ns under the
+   bar), and exact-fit regions stalled the placer (runs 47 and 49). Logic
+   held in regions of its own made the static placer stop in its last
+   legalisation on every seed (runs 50 and 52). The distributor's control
+   on a 50 MHz clock from PLL R was specified, model-checked and simulated
+   bit-exact on the 16 cases (commit `806cc26`, reachable from the history
+   but not in the tree), but its review found a wrong SYNC after every dsp
+   reset, no recovery from a phase error and a grade difference at a
+   realignment after a resolve (rows H1 to H7), and it was not placed. On
+   every seed of run 54 the grade-7 dsp figure is 0.80 to 0.90 of the
+   grade-8 figure of the same seed, so grade 7 with margin needs a grade-8
+   dsp figure well above 120 MHz on most seeds; what limits it is the spread of the units that
+   join the bands and the loop, not one path.
 2. **Routed timing holds no clock skew and no slice register setup.**
    nextpnr and `tools/setup_paths.py` agree on every clock of the release
    runs since the tool reads setup from the first `SETUPHOLD` field; it
@@ -138,10 +165,10 @@ Each entry gives what is missed or weak, the best figure and its cause.
    that the hold and crossing checks assume. That skew is an assumed
    figure, and the slice register setup is not checked against the data
    sheet. Timed again by this rule, the reports of run 45 give the same
-   verdicts; the closest met clock is sram at grade 7 seed 3 with
-   0.159 ns, and the closest met dsp clock has 1.168 ns at grade 8 and
-   0.363 ns at grade 7 (seed 3). `tools/hold_check.py` still
-   takes the larger field as the hold limit, which errs on the safe side.
+   verdicts. In run 54 the rule fails grade-7 seed 1, whose dsp slack is
+   0.132 ns, and the closest met clock at grade 8 has 1.101 ns.
+   `tools/hold_check.py` still takes the larger field as the hold limit,
+   which errs on the safe side.
    The static placer stalls after its tenth refinement iteration on some
    netlists and seeds (runs 11, 17 and 43), and router2 diverges on some,
    so every run stops after 60 minutes and a stopped run counts as missed.
