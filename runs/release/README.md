@@ -2,7 +2,41 @@
 
 ## 1. Runs
 
-### 1.1 Release 2.0
+### 1.1 Release 2.1
+
+`make release` (`flow/release.sh`) ran on a fresh clone of commit `ffce9e3`
+(release 2.1, 26 lanes) with an empty build folder, an empty HOME and
+`PNR_JOBS=8` (run 54 of `runs/pnr`). It took 3,184 s, the first 20 minutes
+beside the end of run 53. Every step passed except the grade-7 timing rule.
+Run 53, on commit `1c4e75d` with the same RTL, gave the same results and
+bitstreams except that `compare_release` failed on the `registers` case,
+whose release 2.0 run failed six host reads of registers added since
+(every frame equal); commit `ffce9e3` allows those listed registers.
+
+The steps of the run are listed below.
+
+| Step | Result | Time |
+|---|---|---|
+| synthesis (`-nowidelut`, L = 26) | passed | 123 s |
+| vectors of the 16 cases and of the two release cases | passed | 9, 15 and 8 s |
+| all 16 cases (`tools/run_cases.sh`) | passed, no known miss | 195 s |
+| `train_full` (P = 13, 59,604 frames, `LANE_STATE` of 52 channels) | passed | 158 s |
+| `snapshot_full` (118,875 frames) | passed | 291 s |
+| frames of the 16 cases against release 2.0 (`e57fe29`) | passed, every word equal; `registers` with six host reads of changed registers failed on the release side | 248 s |
+| frames of `train_full` against release 2.0 | passed, every word equal | 160 s |
+| merged coverage | passed, 96.1% (3,588 of 3,735 lines), target 90% | 204 s |
+| retiming equivalence, every row at ten times its cycles | passed, 43 rows | 316 s |
+| gate-level smoke run | passed, 400 of 400 frames, delay 533 samples | 1,201 s |
+| gate-level `train_short` | passed, 2,043 of 2,043 frames against the model, 5,765 of 5,765 dumped frames equal to the RTL run | 194 s |
+| four-state run | passed | 61 s |
+| figures (`tools/release_figures.py`) | passed, section 2 | 0 s |
+| place and route, grade 8, seeds 1 to 4 | met on every seed | |
+| place and route, grade 7, seeds 1 to 4 | met on no seed; seed 1 dsp 0.132 ns, under the 0.150 ns bar | |
+| timing rule, grade 8 (committed seed and one other) | passed | |
+| timing rule, grade 7 | failed | |
+| bitstreams | 4 at each grade | |
+
+### 1.2 Release 2.0
 
 `make release` (`flow/release.sh`) ran on a fresh clone of commit `e57fe29`
 (release 2.0, 26 lanes) with an empty build folder, an empty HOME and
@@ -39,7 +73,7 @@ capture 12.500 M words/s, snapshot 1,900,544 words in 38.011 ms, and
 realignment 1.258 ms after an ADC clock return and 1.928 ms after a
 reference return (7.637 and 8.307 ms with the assumed 6.379 ms relock).
 
-### 1.2 Release 1.2
+### 1.3 Release 1.2
 
 `make release` (`flow/release.sh`) ran on a fresh clone of commit `1ea4581`
 (release 1.2) with an empty build folder and `PNR_JOBS=8`, so that the
@@ -81,7 +115,8 @@ through their outputs. Their `LANE_STATE` registers were not read.
 The figures below were measured at the pins by the testbench monitors and
 checked by `tools/release_figures.py`, which fails on a missed target or a
 missing log line. The release runs of commits `7b8feef`, `7f5c98f`,
-`3d6d118`, `3a4bd12`, `d153126` and `1ea4581` measured the same figures.
+`3d6d118`, `3a4bd12`, `d153126` and `1ea4581` measured the same figures,
+and those of `e57fe29` and `ffce9e3` the same at 26 lanes.
 
 | Figure | Measured | Target | How it was measured |
 |---|---|---|---|
