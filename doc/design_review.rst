@@ -210,13 +210,15 @@ R55    serious   A global realignment that falls between a resolved    Not fixed
                  repeat of the alignment within 16 frames of an apply  and drop.
                  frame, so no case reaches it.
 R56    serious   As R52, for the distributor's cancel count behind     The distributor's records and decisions on a 50 MHz   Murphi half-rate runs and tb/unit/half at       open
-                 the alignment controller's realign (grade 7 seed 1    clock from PLL R, each edge running two dsp steps in  806cc26; rows H1 to H7
+                 the alignment controller's realign (grade 7 seed 1    clock from PLL R, each edge running two dsp steps in  806cc26; rows H1 to H7; run 55 of runs/pnr
                  of run 45).                                           order, every result six dsp cycles late, the phase
                                                                        taken after every dsp reset and checked. Written as
                                                                        a specification, model-checked and simulated (16 of
                                                                        16 cases bit-exact) on branch half-rate, commit
-                                                                       806cc26; not placed. Not kept after review rows H1
-                                                                       to H7.
+                                                                       806cc26. Placed in run 55, it lost grade 8 on every
+                                                                       seed and made grade 7 worse, because the select of
+                                                                       the two dsp steps became the worst path. Not kept
+                                                                       after review rows H1 to H7 and run 55.
 H1     serious   After a dsp reset the crossing reset of the half-     Hold the crossing reset until the phase is taken,     none (branch half-rate not kept)                open
                  rate distributor is released about 9 cycles after     and test with the release delay of the reset
                  the dsp reset, before the clock phase is taken        controller instead of 200 cycles.

@@ -102,7 +102,7 @@ The table below gives each target beside its best figure.
 | comb 90 MHz, grade 8 | 104.87, 103.27, 106.13, 107.65 MHz | met on every seed | run 54 |
 | sram 100 MHz, grade 8 | 122.59, 118.40, 133.42, 131.75 MHz | met on every seed | run 54 |
 | adc0, adc1, link, edge, host clocks, both grades | met on every seed with 0.150 ns or more | met | run 54 |
-| Every clock, grade 7, same outputs and delay | no seed meets: seed 1 dsp 101.34 MHz with 0.132 ns of slack (under the 0.150 ns skew bar), comb 92.18; seeds 2, 3 and 4 miss dsp at 89.88, 95.38 and 99.85 MHz and comb at 86.23, 88.69 and 86.90 MHz; three attempts of another kind not kept; the grade-7 image is the grade-8 netlist | missed (known issue 1) | run 54; runs 46 to 52 |
+| Every clock, grade 7, same outputs and delay | no seed meets: seed 1 dsp 101.34 MHz with 0.132 ns of slack (under the 0.150 ns skew bar), comb 92.18; seeds 2, 3 and 4 miss dsp at 89.88, 95.38 and 99.85 MHz and comb at 86.23, 88.69 and 86.90 MHz; three attempts of another kind not kept; the grade-7 image is the grade-8 netlist | missed (known issue 1) | run 54; runs 46 to 52 and 55 |
 | Hold, from the routed SDF | met on every routed run (worst 51 ps at grade 8, 78 ps at grade 7, 150 ps assumed skew) | met | run 54 |
 | Every clock crossing within its routed-delay bound | met on every routed run with 0.15 ns skew added | met | run 54 |
 | Inter-channel group-delay spread under 1% of a channel sample (model, two samples of dispersion) | ten probes: 0.00032 to 0.00086 frame over four smooth front-end shapes at L = 26, seeds 1 to 5, 0.01169 to 0.02068 for a step inside a passband; dense probes (specification, section 4.5): up to 0.0079 for cosine, slope and edge, 0.0285 for ripple, up to 0.099 for the step | met for cosine, slope and edge on both measures; missed for ripple on the dense measure (a change of measure) and for the step on both (known issue 3) | `runs/training` sections 2, 9 to 13 |
@@ -123,7 +123,7 @@ The table below gives each target beside its best figure.
 | Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 54 |
 | Every unit a third faster than its clock out of context | every unit at both grades on seeds 1 to 3 at the release 2.1 RTL; grade 8 met by every unit (update loop dsp 143.43 to 148.43, comb 125.13 to 147.73 MHz); at grade 7 the update loop misses dsp on two seeds (124.58, 129.80) and comb on one (116.20), and the SRAM subsystem sram on one (132.57) | met at grade 8, missed by two units at grade 7 (known issue 26) | `runs/ooc`, section "Release 2.1 RTL" |
 | Update protocol model-checked | seven Murphi runs, among them a stalled engine with the status FIFO full, no error; ten planted faults caught, among them the former fixed-priority status writer | met (`messages_mixed` took 456 s on a loaded machine, known issue 16) | `make model` |
-| CI near 20 minutes | 14 stages in 1,293 s on a clean clone of commit `07e8cf9` with an empty HOME, beside a release run (2,366 s on `2acbd42` with eight other jobs) | met | `.ci/run` |
+| CI near 20 minutes | 14 stages in 1,162 s on a clean clone of commit `246c234` with an empty HOME, beside eight place-and-route runs (1,293 s on `07e8cf9` beside a release run) | met | `.ci/run` |
 
 ## Known issues
 
@@ -150,7 +150,12 @@ Each entry gives what is missed or weak, the best figure and its cause.
    bit-exact on the 16 cases (commit `806cc26`, reachable from the history
    but not in the tree), but its review found a wrong SYNC after every dsp
    reset, no recovery from a phase error and a grade difference at a
-   realignment after a resolve (rows H1 to H7), and it was not placed. On
+   realignment after a resolve (rows H1 to H7). Placed on the release 2.0
+   RTL (run 55), it lost grade 8 on every seed (dsp 85.76 to 99.78 MHz)
+   and left grade 7 worse than run 45 (dsp 75.65 to 91.66 MHz, seed 2 not
+   routed), because the select of the two dsp steps of each half-rate
+   edge fans out from its phase unit into every result word and became
+   the worst path (-3.219 ns). On
    every seed of run 54 the grade-7 dsp figure is 0.80 to 0.90 of the
    grade-8 figure of the same seed, so grade 7 with margin needs a grade-8
    dsp figure well above 120 MHz on most seeds; what limits it is the spread of the units that

@@ -1250,6 +1250,67 @@ and 51 above). The grade-7 image is the grade-8 netlist.
 
 ![Run 54, grade 8 seed 1](run54_L26_g8_s1_placement.png)
 
+## Run 55: the half-rate distributor placed
+
+The half-rate form of the coefficient distributor (review row R56) runs
+its records and decisions on `clk_half`, 50 MHz from the free output of
+PLL R, each edge stepping two dsp cycles. It was specified, model-checked
+and simulated on branch `half-rate` (commit `806cc26`, on the release 2.0
+RTL of run 45) and not kept after review rows H1 to H7. Run 55 placed it
+so that the attempt has figures: `make synth HALF_RATE=1` and
+`make pnr HALF_RATE=1` at `806cc26` on all four seeds of both grades, with
+the floorplan and flat synthesis of release 2.0 (29,676 LUTs, 46,785
+flip-flops, 126 multipliers). Its own `tools/timing_summary.py` found no
+SDF figure for `clk_half`, whose 50 MHz is derived by nextpnr from the PLL
+and is not in the LPF, so the reports were timed again by the tools of
+`246c234` with a copy of the LPF that adds `clk_half` at 50 MHz. The table
+below compares it with run 45, the same RTL with the dsp-clock
+distributor.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | clk_half slack | dsp slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 45 | 8 | 1 to 4 | 113.22 to 123.78 | 100.95 to 106.85 | 120.29 to 131.65 | none | +1.168 or more | 51 ps | every clock met |
+| 55 | 8 | 1 | 95.64 | 104.12 | 122.88 | +8.135 | -0.456 | 119 ps | dsp miss |
+| 55 | 8 | 2 | 85.76 | 102.66 | 116.09 | +8.126 | -1.661 | 116 ps | dsp miss |
+| 55 | 8 | 3 | 96.20 | 98.88 | 109.49 | +7.407 | -0.395 | 51 ps | dsp miss |
+| 55 | 8 | 4 | 99.78 | 106.12 | 118.85 | +7.590 | -0.022 | 51 ps | dsp miss |
+| 45 | 7 | 1 to 4 | 94.57 to 103.77 | 87.62 to 98.86 | 101.62 to 116.99 | none | -0.574 to +0.363 | 78 ps | seed 3 met |
+| 55 | 7 | 1 | 91.66 | 95.23 | 96.90 | +6.202 | -0.910 | 78 ps | dsp, sram miss |
+| 55 | 7 | 2 | none | none | none | none | none | none | router2 diverged (overuse 326 at iteration 70, 15,211 at 100), stopped at 60 minutes |
+| 55 | 7 | 3 | 75.65 | 98.23 | 109.81 | +5.988 | -3.219 | 78 ps | dsp miss |
+| 55 | 7 | 4 | 82.62 | 84.53 | 104.13 | +4.175 | -2.103 | 78 ps | comb, dsp miss |
+
+The `clk_half` domain met by 4.2 ns or more, and every crossing between it
+and `clk_dsp` stayed within its bound with 0.15 ns of skew (at most 5.92 ns
+of 10.0 on the rising edges, 1.48 ns of 5.0 from the falling dsp edge).
+The dsp clock lost grade 8 on every seed and grade 7 got worse on every
+seed that routed. At grade 7 the worst paths were new ones, from the phase
+unit's even-cycle select into the distributor's records (three of the
+worst endpoint groups):
+
+    3    -3.219  half_phase.sv:76 -> coef_distributor_half.sv:926
+   13    -2.915  half_phase.sv:76 -> coef_distributor_half.sv:814
+   51    -1.924  half_phase.sv:76 -> coef_distributor_half.sv:1050
+
+The select says which of the two dsp steps of a `clk_half` edge a cycle
+belongs to. It is decoded from five registers of the phase unit and
+steers the capture of every step input and the multiplexer of every
+result word in `half_rate_pipe`, whose outputs load the distributor's
+dsp-side registers. It is a dsp-domain control decode with the width of
+both words as its fan-out, and it replaced the paths that the attempt was
+to remove. At grade 8 the misses were filterbank
+commutator paths (`filterbank.sv:103 -> filterbank.sv:138`, -1.661 ns on
+seed 2) and the reset copy into the filterbank, which met on every seed of
+run 45; the added logic and clock moved the placement. By
+`tools/path_causes.py` the grade-7 misses were 39 endpoints of control
+decode (worst -3.219 ns), 35 of reset fan-out (-1.946 ns) and 14 of
+arithmetic (-1.262 ns), 81 to 94% of each path in routing. A half-rate
+control needs its phase as a registered copy per record group, and it
+would still carry rows H1 to H7, so the attempt gained nothing and was not
+carried onto the release 2.1 RTL.
+
+![Run 55, grade 7 seed 1](run55_L26_half_g7_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1265,9 +1326,10 @@ and 51 above). The grade-7 image is the grade-8 netlist.
 `run41_L26_g7_s4_placement.png`, `run42_L26_g7_s3_placement.png`,
 `run43_L26_g7_s4_placement.png`, `run45_L26_g8_s1_placement.png`,
 `run46_L26_g7_s3_placement.png`, `run47_L26_g7_s4_placement.png`,
-`run48_L26_g7_s1_placement.png`, `run51_L26_g7_s1_placement.png` and
-`run54_L26_g8_s1_placement.png` show the density of placed cells (darker is
-denser), made from the placer's SVG by `tools/placement_png.py`.
+`run48_L26_g7_s1_placement.png`, `run51_L26_g7_s1_placement.png`,
+`run54_L26_g8_s1_placement.png` and `run55_L26_half_g7_s1_placement.png`
+show the density of placed cells (darker is denser), made from the
+placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
 ran on. Runs 35 and 37 placed the netlists of runs 31 and 36 with the same
 result.
