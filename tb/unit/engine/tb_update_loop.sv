@@ -459,6 +459,181 @@ module tb_update_loop #(
     end
 
     // ------------------------------------------------------------------------
+    // Status entries against rule 5
+    // ------------------------------------------------------------------------
+    // Every waiting entry carries the index of the frame start or boundary at
+    // which it arose, counted in half frames (frame start m is 2m, boundary m
+    // is 2m - 1). No entry may be sent while one of a lower index waits, but
+    // UNTRAINED lanes are not ordered among themselves, because an UNTRAINED
+    // entry may take the lanes of later flips of its band.
+    typedef struct {
+        int kind;
+        int arose;
+        int index;
+    } waiting_entry_t;
+
+    waiting_entry_t separators [$];
+    int             lane_index [64];
+    logic [63:0]    lane_waiting = '0;
+    logic [1:0]     separator_pending_last = '0;
+    logic [1:0]     separator_taken_last = '0;
+    int             rule_checks = 0;
+    int             backlog_most = 0;
+
+    function automatic int half_frame(input int at);
+        return at >= 0 ? at / 16 : -1;
+    endfunction
+
+    always_ff @(posedge clk_dsp) begin
+        logic [39:0] word;
+        logic [1:0]  pending, taken;
+        int          kind, oldest;
+        word    = dut.u_distributor.status_entry;
+        kind    = int'(word[39:37]);
+        pending = {dut.u_distributor.outcome_pending, dut.u_distributor.window_pending};
+        taken   = {dut.u_distributor.slot_taken && dut.u_distributor.outcome_pending,
+                   dut.u_distributor.slot_taken && !dut.u_distributor.outcome_pending
+                   && dut.u_distributor.untrained_pending == '0 && dut.u_distributor.window_pending};
+        separator_pending_last <= pending;
+        separator_taken_last   <= taken;
+        if (int'(dut.u_distributor.backlog_count) > backlog_most) backlog_most <= int'(dut.u_distributor.backlog_count);
+
+        if (rst_dsp_comb) begin
+            separators.delete();
+            lane_waiting <= '0;
+        end else if (running) begin
+            // a slot loaded in the cycle before holds an entry that arose then
+            for (int k = 0; k < 2; k++) begin
+                if (pending[k] && (!separator_pending_last[k] || separator_taken_last[k]))
+                    separators.push_back('{kind: k, arose: cycle - 1, index: half_frame(cycle - 1)});
+            end
+
+            if (dut.u_distributor.status_write && !dut.u_distributor.sync_pending && kind <= 1) begin
+                oldest = -1;
+                foreach (separators[n]) if (oldest < 0 && separators[n].kind == kind) oldest = n;
+                if (oldest < 0) begin
+                    $display("FAIL  rule 5: %s sent at cycle %0d without an entry that arose", kind_name[kind], cycle);
+                    errors++;
+                end else begin
+                    rule_checks++;
+                    foreach (separators[n]) begin
+                        if (n != oldest && separators[n].index < separators[oldest].index) begin
+                            $display("FAIL  rule 5: %s arisen at cycle %0d sent at cycle %0d ahead of the %s arisen at cycle %0d",
+                                     kind_name[kind], separators[oldest].arose, cycle, kind_name[separators[n].kind],
+                                     separators[n].arose);
+                            errors++;
+                        end
+                    end
+                    for (int n = 0; n < 64; n++) begin
+                        if (lane_waiting[n] && lane_index[n] < separators[oldest].index) begin
+                            $display("FAIL  rule 5: %s arisen at cycle %0d sent at cycle %0d ahead of the UNTRAINED of band %0d slot %0d, flipped at frame %0d",
+                                     kind_name[kind], separators[oldest].arose, cycle, n / 32, n % 32, lane_index[n] / 2);
+                            errors++;
+                        end
+                    end
+                    if (kind == 0 && (separators[oldest].arose % 32 != 16
+                                      || word[31:0] != 32'((separators[oldest].arose - 16) / 32 + 1
+                                                           + (1 << (period - 2))))) begin
+                        $display("FAIL  WINDOW_END for frame %0d arisen at cycle %0d, off its window boundary", word[31:0],
+                                 separators[oldest].arose);
+                        errors++;
+                    end
+                    separators.delete(oldest);
+                end
+            end
+
+            if (dut.u_distributor.status_write && !dut.u_distributor.sync_pending && kind == 2) begin
+                for (int n = 0; n < 32; n++) begin
+                    int lane;
+                    lane = 32 * int'(word[32]) + n;
+                    if (word[n] && lane_waiting[lane]) begin
+                        rule_checks++;
+                        foreach (separators[k]) begin
+                            if (separators[k].index < lane_index[lane]) begin
+                                $display("FAIL  rule 5: UNTRAINED of band %0d slot %0d, flipped at frame %0d, sent at cycle %0d ahead of the %s arisen at cycle %0d",
+                                         word[32], n, lane_index[lane] / 2, cycle, kind_name[separators[k].kind],
+                                         separators[k].arose);
+                                errors++;
+                            end
+                        end
+                        lane_waiting[lane] <= 1'b0;
+                    end
+                end
+            end
+
+            for (int n = 0; n < 64; n++) begin
+                if (n < 32 ? xb0_flip && xb0_changed[n] : xb1_flip && xb1_changed[n - 32]) begin
+                    if (!lane_waiting[n]) lane_index[n] <= half_frame(cycle);
+                    lane_waiting[n] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lane banks against the distributor
+    // ------------------------------------------------------------------------
+    // Each lane keeps a bank bit at two stages, the crossbar read of its slot
+    // (12 cycles after the boundary for slot 0) and the equalizer output. At
+    // both, the bank that a lane takes for frame m must equal the
+    // distributor's bank bit after the boundary of m.
+    localparam int STAGES = 2;
+    string       stage_name [STAGES] = '{"crossbar", "equalizer"};
+    logic [63:0] stage_bank [STAGES];
+    logic [63:0] frame_bank [8];
+    int          frame_bank_of [8];
+    int          lane_checks = 0;
+    int          lane_flips [STAGES] = '{0, 0};
+    int          lane_errors = 0;
+
+    always_ff @(posedge clk_dsp) begin
+        int stage_frame [STAGES];
+        int stage_slot [STAGES];
+        logic stage_valid [STAGES];
+        stage_valid[0] = running && cycle + 4 >= 0;
+        stage_frame[0] = (cycle + 4) / 32;
+        stage_slot[0]  = (cycle + 4) % 32;
+        stage_valid[1] = eq_valid[0];
+        stage_frame[1] = int'(eq_frame[0]);
+        stage_slot[1]  = int'(eq_slot[0]);
+
+        if (rst_dsp) begin
+            for (int s = 0; s < STAGES; s++) stage_bank[s] <= '0;
+            for (int k = 0; k < 8; k++) frame_bank_of[k] <= -1;
+        end else begin
+            if (running && cycle >= 0 && cycle % 32 == 24) begin
+                frame_bank[((cycle + 8) / 32) % 8]    <= dut.u_distributor.bank;
+                frame_bank_of[((cycle + 8) / 32) % 8] <= (cycle + 8) / 32;
+            end
+            for (int s = 0; s < STAGES; s++) begin
+                if (stage_valid[s] && stage_slot[s] < L) begin
+                    for (int b = 0; b < 2; b++) begin
+                        int   lane;
+                        logic flip, bank_after;
+                        lane       = 32 * b + stage_slot[s];
+                        flip       = apply_valid && apply_frame == 32'(stage_frame[s])
+                                     && (b == 0 ? apply_mask0[stage_slot[s]] : apply_mask1[stage_slot[s]]);
+                        bank_after = stage_bank[s][lane] ^ flip;
+                        stage_bank[s][lane] <= bank_after;
+                        if (flip) lane_flips[s]++;
+                        if (frame_bank_of[stage_frame[s] % 8] == stage_frame[s]) begin
+                            lane_checks++;
+                            if (bank_after !== frame_bank[stage_frame[s] % 8][lane]) begin
+                                if (lane_errors < 6)
+                                    $display("FAIL  lane band %0d slot %0d on bank %0d at the %s in frame %0d, distributor bank %0d",
+                                             b, stage_slot[s], bank_after, stage_name[s], stage_frame[s],
+                                             frame_bank[stage_frame[s] % 8][lane]);
+                                lane_errors++;
+                                errors++;
+                            end
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Lane ownership
     // ------------------------------------------------------------------------
     // Once no status entry is waiting or in flight, the engine's bank and
@@ -758,6 +933,12 @@ module tb_update_loop #(
                      status_flag_checks);
             errors++;
         end
+        if (int'(config_words[5]) < 0 && int'(config_words[25]) < 0 && int'(config_words[26]) < 0
+            && int'(config_words[27]) < 0 && separators.size() != 0) begin
+            $display("FAIL  %0d WINDOW_END or OUTCOME entries never sent, the first arisen at cycle %0d",
+                     separators.size(), separators[0].arose);
+            errors++;
+        end
         if (int'(focus_target) >= 0) begin
             $display("timing  untrained-decision %0d  untrained-window_done %0d  window_entry-window_done %0d  window_entry-decision %0d",
                      untrained_at - decision_at, untrained_at - done_at, entry_at - done_at, entry_at - decision_at);
@@ -773,6 +954,12 @@ module tb_update_loop #(
         $display("fifos %s: at most %0d and %0d entries, %0d and %0d entries passed, flags checked in %0d and %0d cycles, %0d entries formed behind a full FIFO, lane bits in %0d",
                  scenario, coefficient_most, status_most, coefficient_passed, status_passed, coefficient_flag_checks,
                  status_flag_checks, most_sends_while_full, ownership_checks);
+        $display("order %s: %0d entries checked against rule 5, backlog at most %0d entries, lane banks checked %0d times, %0d and %0d lane flips at the crossbar and equalizer",
+                 scenario, rule_checks, backlog_most, lane_checks, lane_flips[0], lane_flips[1]);
+        if (rule_checks == 0 || lane_checks == 0) begin
+            $display("FAIL  status order or lane banks never checked");
+            errors++;
+        end
         if (ownership_checks == 0) begin
             $display("FAIL  lane bits never compared");
             errors++;
