@@ -27,6 +27,9 @@ from vectors import hex_line, pack, write_lines  # noqa: E402
 # "coef_hold" and "status_hold" hold the reader of a loop FIFO over a range of
 # dsp cycles; a status hold whose end is -1 is released by the testbench a
 # set number of comb cycles after the end marker of the "focus" window.
+# "backlog" is the most status entries that must wait at the distributor, and
+# "fault" the window end whose WINDOW_END is the ninth waiting entry, after
+# which the testbench expects the protocol error and stops.
 def scenario_table(length, lead, lanes):
     e2 = 3 * length
     f2 = e2 + lead
@@ -61,6 +64,18 @@ def scenario_table(length, lead, lanes):
             "status_hold": (32 * (e3 - 60), 32 * (e3 + 60)), "flips": fill(e3 - 50, 2)}
     following = max(subset[1])
     target = max(subset[2])
+
+    # P = 8: status FIFO held from E2 + 8 to E3 + 16 (or E4 + 8), flips of
+    # subset 1 lanes only. Ten entries of frames 780 to 784 fill the FIFO
+    # and leave two waiting, a band 0 flip at 790 joins one of them, and the
+    # OUTCOME of F2, the pair of 840, the WINDOW_END of E3 and the pair of
+    # 1030 bring the backlog to eight. The WINDOW_END of E4 is a ninth.
+    rest = [[c for c in subset[1] if c < lanes], [c for c in subset[1] if c >= lanes]]
+    backlog_frames = [e2 + 12 + k for k in range(5)] + [e2 + 72, e3 + 6]
+    backlog_flips = [flip(frame, rest[band][k]) for k, frame in enumerate(backlog_frames) for band in range(2)]
+    backlog_flips.append(flip(e2 + 22, rest[0][len(backlog_frames)]))
+    backlog = {"status_hold": (32 * (e2 + 8), 32 * (e3 + 16)), "flips": backlog_flips, "backlog": 8,
+               "enable": rest[0][:len(backlog_frames) + 1] + rest[1][:len(backlog_frames)]}
     return {
         "plain": {},
         "stop": {"stop": (e2 + 10, e2 + 20), "dropped": {2, 3}, "cancelled": [(f2 - 1, f2 + 1)]},
@@ -88,6 +103,9 @@ def scenario_table(length, lead, lanes):
         "fifo_full": held,
         "status_full_window_end": dict(held, flips=held["flips"] + [flip(e3 + 10, following)],
                                        enable=[following]),
+        "status_backlog_full": backlog,
+        "status_backlog_overflow": dict(backlog, status_hold=(32 * (e2 + 8), 32 * (e3 + length + 8)),
+                                        fault=e3 + length),
         "status_full_target": {"status_hold": (32 * (f2 - 60), 32 * (f2 + 40)), "enable": [target],
                                "flips": fill(f2 - 50, 1) + [flip(f2 - 5, target)]},
     }
@@ -254,6 +272,7 @@ def main(argv):
                ((focus[0] + 1) * length + lead) if focus else 0xFFFFFFFF,
                (32 * (focus[1] // lanes) + focus[1] % lanes) if focus else 0]
     config += [band_bad[0] & 0xFFFFFFFF, band_bad[1] & 0xFFFFFFFF, band_bad[2] & 0xFFFFFFFF]
+    config += [spec.get("fault", -1) & 0xFFFFFFFF, spec.get("backlog", -1) & 0xFFFFFFFF]
     write_lines(os.path.join(out, "loop_config.hex"), ["%08x" % v for v in config])
     return 0
 

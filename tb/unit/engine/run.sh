@@ -5,7 +5,7 @@
 set -uo pipefail
 
 # "fifo" runs the held loop FIFO test alone, the check of the FIFO flag
-# fault, and "held" the three held FIFO tests, the check of the status order
+# fault, and "held" the held FIFO tests, the check of the status order
 design_only=0
 group=all
 case "${1:-}" in
@@ -67,15 +67,24 @@ check() {
 
 engine=(rtl/engine/*.sv)
 
-# Loop FIFOs held full, at P = 10 with 26 lanes
+# Loop FIFOs held full, at P = 10 with 26 lanes, and the status backlog
+# filled and overflowed at P = 8
 held="fifo_full status_full_window_end status_full_target"
-[ "$group" = fifo ] && held=fifo_full
+backlog="status_backlog_full status_backlog_overflow"
+if [ "$group" = fifo ]; then
+    held=fifo_full
+    backlog=
+fi
 for scenario in $held; do
     python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 10 6 "$scenario" \
         || { echo "FAIL  loop vectors $scenario"; exit 1; }
 done
+for scenario in $backlog; do
+    python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 8 7 "$scenario" \
+        || { echo "FAIL  loop vectors $scenario"; exit 1; }
+done
 build loop26 tb_update_loop -GL=26
-for scenario in $held; do
+for scenario in $held $backlog; do
     check "$scenario" "$out/loop26/tb" +dir="$out/loop26_$scenario" +scenario="$scenario"
 done
 if [ "$group" != all ]; then

@@ -76,6 +76,15 @@ module tb_update_loop #(
         else         release dut.u_engine.coef_full;
     end
 
+    // Backlog overflow
+    // The ninth waiting entry is the WINDOW_END that arises at the boundary
+    // of its window end, 16 cycles after the crossbar put out the frame before.
+    int ninth_arose;
+    int fault_at = -1;
+    int error_at = -1;
+
+    assign ninth_arose = 32 * (int'(config_words[40]) - 1) + 16;
+
     // ========================================================================
     // Held FIFO readers
     // ========================================================================
@@ -831,7 +840,9 @@ module tb_update_loop #(
             end
             cancels_seen <= cancels_seen + 1;
         end
-        if (loop_fault) begin
+        if (loop_fault && fault_at < 0) fault_at <= cycle;
+        if (dut.u_distributor.protocol_error && error_at < 0) error_at <= cycle;
+        if (loop_fault && fault_at < 0 && (int'(config_words[40]) < 0 || cycle <= ninth_arose)) begin
             $display("FAIL  loop fault at cycle %0d", cycle);
             errors++;
         end
@@ -899,45 +910,65 @@ module tb_update_loop #(
             rst_dsp_comb = 1'b0;
         end
 
-        @(posedge clk_dsp iff cycle == 32 * (frames - 2));
-        if (applies_seen != apply_count) begin
-            $display("FAIL  %0d applies seen, %0d expected", applies_seen, apply_count);
-            errors++;
-        end
-        if (epoch != 8'(config_words[30]) || epoch_status[31:16] != 16'(config_words[30])) begin
-            $display("FAIL  epoch %0d, applies %0d, expected %0d", epoch, epoch_status[31:16], config_words[30]);
-            errors++;
-        end
-        if (cancels_seen != int'(config_words[23])) begin
-            $display("FAIL  %0d cancel events seen, %0d expected", cancels_seen, config_words[23]);
-            errors++;
-        end
-        if (apply_errors != {16'(config_words[23]), 16'(config_words[24])}) begin
-            $display("FAIL  APPLY_ERRORS %h", apply_errors);
-            errors++;
-        end
+        @(posedge clk_dsp iff cycle == (int'(config_words[40]) >= 0 ? ninth_arose + 128 : 32 * (frames - 2)));
         errors += coefficient_watch_errors + status_watch_errors;
-        if (int'(config_words[5]) < 0 && int'(config_words[25]) < 0 && int'(config_words[26]) < 0
-            && int'(config_words[27]) < 0 && flip_waiting != '0) begin
-            $display("FAIL  flips never reported by UNTRAINED: %h", flip_waiting);
+        if (int'(config_words[41]) >= 0 && backlog_most != int'(config_words[41])) begin
+            $display("FAIL  status backlog held at most %0d entries, %0d expected", backlog_most, config_words[41]);
             errors++;
         end
-        if (int'(config_words[31]) >= 0 && (coefficient_full_cycles < 1000 || coefficient_flag_checks < 1000
-                                            || most_sends_while_full == 0)) begin
-            $display("FAIL  coefficient FIFO full for %0d cycles, flag checked in %0d, %0d entries formed behind it",
-                     coefficient_full_cycles, coefficient_flag_checks, most_sends_while_full);
-            errors++;
-        end
-        if (int'(config_words[34]) >= 0 && (status_full_cycles < 1000 || status_flag_checks < 1000)) begin
-            $display("FAIL  status FIFO full for %0d cycles, flag checked in %0d", status_full_cycles,
-                     status_flag_checks);
-            errors++;
-        end
-        if (int'(config_words[5]) < 0 && int'(config_words[25]) < 0 && int'(config_words[26]) < 0
-            && int'(config_words[27]) < 0 && separators.size() != 0) begin
-            $display("FAIL  %0d WINDOW_END or OUTCOME entries never sent, the first arisen at cycle %0d",
-                     separators.size(), separators[0].arose);
-            errors++;
+        if (int'(config_words[40]) >= 0) begin
+            // a ninth waiting entry: protocol error and loop fault, sticky
+            $display("overflow %s: ninth entry arose at cycle %0d, protocol error from cycle %0d, loop_fault from cycle %0d",
+                     scenario, ninth_arose, error_at, fault_at);
+            if (error_at <= ninth_arose || error_at > ninth_arose + 16 || fault_at <= ninth_arose
+                || fault_at > ninth_arose + 16) begin
+                $display("FAIL  protocol error and loop_fault not raised within the frame of the ninth entry");
+                errors++;
+            end
+            if (!loop_fault || !dut.u_distributor.protocol_error) begin
+                $display("FAIL  loop_fault %b and protocol error %b did not stay raised", loop_fault,
+                         dut.u_distributor.protocol_error);
+                errors++;
+            end
+        end else begin
+            if (applies_seen != apply_count) begin
+                $display("FAIL  %0d applies seen, %0d expected", applies_seen, apply_count);
+                errors++;
+            end
+            if (epoch != 8'(config_words[30]) || epoch_status[31:16] != 16'(config_words[30])) begin
+                $display("FAIL  epoch %0d, applies %0d, expected %0d", epoch, epoch_status[31:16], config_words[30]);
+                errors++;
+            end
+            if (cancels_seen != int'(config_words[23])) begin
+                $display("FAIL  %0d cancel events seen, %0d expected", cancels_seen, config_words[23]);
+                errors++;
+            end
+            if (apply_errors != {16'(config_words[23]), 16'(config_words[24])}) begin
+                $display("FAIL  APPLY_ERRORS %h", apply_errors);
+                errors++;
+            end
+            if (int'(config_words[5]) < 0 && int'(config_words[25]) < 0 && int'(config_words[26]) < 0
+                && int'(config_words[27]) < 0 && flip_waiting != '0) begin
+                $display("FAIL  flips never reported by UNTRAINED: %h", flip_waiting);
+                errors++;
+            end
+            if (int'(config_words[31]) >= 0 && (coefficient_full_cycles < 1000 || coefficient_flag_checks < 1000
+                                                || most_sends_while_full == 0)) begin
+                $display("FAIL  coefficient FIFO full for %0d cycles, flag checked in %0d, %0d entries formed behind it",
+                         coefficient_full_cycles, coefficient_flag_checks, most_sends_while_full);
+                errors++;
+            end
+            if (int'(config_words[34]) >= 0 && (status_full_cycles < 1000 || status_flag_checks < 1000)) begin
+                $display("FAIL  status FIFO full for %0d cycles, flag checked in %0d", status_full_cycles,
+                         status_flag_checks);
+                errors++;
+            end
+            if (int'(config_words[5]) < 0 && int'(config_words[25]) < 0 && int'(config_words[26]) < 0
+                && int'(config_words[27]) < 0 && separators.size() != 0) begin
+                $display("FAIL  %0d WINDOW_END or OUTCOME entries never sent, the first arisen at cycle %0d",
+                         separators.size(), separators[0].arose);
+                errors++;
+            end
         end
         if (int'(focus_target) >= 0) begin
             $display("timing  untrained-decision %0d  untrained-window_done %0d  window_entry-window_done %0d  window_entry-decision %0d",
