@@ -29,7 +29,8 @@ from vectors import hex_line, pack, write_lines  # noqa: E402
 # set number of comb cycles after the end marker of the "focus" window.
 # "backlog" is the most status entries that must wait at the distributor, and
 # "fault" the window end whose WINDOW_END is the ninth waiting entry, after
-# which the testbench expects the protocol error and stops.
+# which the testbench expects the protocol error and stops. "realign_after"
+# names the F whose resolve the testbench follows with a realign (+realign_after).
 def scenario_table(length, lead, lanes):
     e2 = 3 * length
     f2 = e2 + lead
@@ -106,6 +107,7 @@ def scenario_table(length, lead, lanes):
         "status_backlog_full": backlog,
         "status_backlog_overflow": dict(backlog, status_hold=(32 * (e2 + 8), 32 * (e3 + length + 8)),
                                         fault=e3 + length),
+        "realign_after_resolve": {"realign_after": f2, "dropped": {3}},
         "status_full_target": {"status_hold": (32 * (f2 - 60), 32 * (f2 + 40)), "enable": [target],
                                "flips": fill(f2 - 50, 1) + [flip(f2 - 5, target)]},
     }
@@ -272,7 +274,8 @@ def main(argv):
                ((focus[0] + 1) * length + lead) if focus else 0xFFFFFFFF,
                (32 * (focus[1] // lanes) + focus[1] % lanes) if focus else 0]
     config += [band_bad[0] & 0xFFFFFFFF, band_bad[1] & 0xFFFFFFFF, band_bad[2] & 0xFFFFFFFF]
-    config += [spec.get("fault", -1) & 0xFFFFFFFF, spec.get("backlog", -1) & 0xFFFFFFFF]
+    config += [spec.get("fault", -1) & 0xFFFFFFFF, spec.get("backlog", -1) & 0xFFFFFFFF,
+               spec.get("realign_after", -1) & 0xFFFFFFFF]
     write_lines(os.path.join(out, "loop_config.hex"), ["%08x" % v for v in config])
     return 0
 

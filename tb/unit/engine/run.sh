@@ -163,6 +163,31 @@ for scenario in $scenarios; do
 done
 check loop_plain_80mhz "$out/loop26/tb" +dir="$out/loop_plain" +scenario=plain +comb_half=6.25
 
+# A global realignment 1 to 16 dsp cycles after the resolve of F2, up to the
+# crossbar's slot 0 of F2. The sweep passes only if every offset passes, and
+# its first line names the offsets that fail.
+realign_sweep() {
+    local failed=()
+    for offset in $(seq 1 16); do
+        "$out/loop26/tb" +dir="$out/loop_realign_after_resolve" +scenario=realign_after_resolve \
+            +realign_after="$offset" > "$out/realign_after_resolve_$offset.log" 2>&1
+        grep -q "^PASS  " "$out/realign_after_resolve_$offset.log" \
+            && ! grep -q "^FAIL" "$out/realign_after_resolve_$offset.log" || failed+=("$offset")
+    done
+    if [ ${#failed[@]} -gt 0 ]; then
+        echo "FAIL  realign after resolve fails at offsets ${failed[*]} of 1 to 16"
+        for offset in "${failed[@]}"; do
+            echo "offset $offset: $(grep -m1 '^FAIL' "$out/realign_after_resolve_$offset.log")"
+        done
+    else
+        echo "PASS  realign after resolve at offsets 1 to 16"
+    fi
+}
+
+python3 "$here/loop_vectors.py" "$out/loop_realign_after_resolve" 26 8 7 realign_after_resolve \
+    || { echo "FAIL  loop vectors realign_after_resolve"; exit 1; }
+check realign_after_resolve realign_sweep
+
 # Window 2 at P = 8 with 26 lanes: the status FIFO is released a number of
 # comb cycles after the correlator took the window's end marker, which puts
 # the UNTRAINED entry, the WINDOW_END entry and the correlator's window end

@@ -66,7 +66,6 @@ module tb_update_loop #(
     logic fb0_bad, fb1_bad;
 
     assign train_enable = !(cycle >= 32 * int'(config_words[21]) && cycle < 32 * int'(config_words[22]));
-    assign realign      = xb_start && int'(config_words[27]) >= 0 && xb_frame == config_words[27];
     assign stalled      = int'(config_words[28]) >= 0 && cycle >= 32 * int'(config_words[28])
                           && cycle < 32 * int'(config_words[29]);
 
@@ -84,6 +83,37 @@ module tb_update_loop #(
     int error_at = -1;
 
     assign ninth_arose = 32 * (int'(config_words[40]) - 1) + 16;
+
+    // Realign after a resolve
+    // The realign follows the resolve of one F by +realign_after dsp cycles,
+    // with the timeline running on, so that frame F still reaches the lanes.
+    int realign_after = -1;
+    int resolve_cycle = -1;
+
+    initial begin
+        if (!$value$plusargs("realign_after=%d", realign_after)) realign_after = -1;
+        #1;
+        if (int'(config_words[42]) >= 0 && realign_after < 1) begin
+            $display("FAIL  %s: realign after a resolve without +realign_after", scenario);
+            errors++;
+        end
+    end
+
+    assign realign = xb_start && int'(config_words[27]) >= 0 && xb_frame == config_words[27]
+                     || resolve_cycle >= 0 && cycle == resolve_cycle + realign_after;
+
+    always_ff @(posedge clk_dsp) begin
+        if (resolve_cycle < 0 && int'(config_words[42]) >= 0 && realign_after > 0 && dut.u_distributor.resolve
+            && dut.u_distributor.boundary_frame == config_words[42]) begin
+            if (dut.u_distributor.closed_state != 2'd2) begin
+                $display("FAIL  no apply taken for frame %0d at its resolve", config_words[42]);
+                errors++;
+            end
+            resolve_cycle <= cycle;
+            $display("resolve of frame %0d at cycle %0d, realign at cycle %0d", config_words[42], cycle,
+                     cycle + realign_after);
+        end
+    end
 
     // ========================================================================
     // Held FIFO readers
@@ -964,7 +994,7 @@ module tb_update_loop #(
                 errors++;
             end
             if (int'(config_words[5]) < 0 && int'(config_words[25]) < 0 && int'(config_words[26]) < 0
-                && int'(config_words[27]) < 0 && separators.size() != 0) begin
+                && int'(config_words[27]) < 0 && int'(config_words[42]) < 0 && separators.size() != 0) begin
                 $display("FAIL  %0d WINDOW_END or OUTCOME entries never sent, the first arisen at cycle %0d",
                          separators.size(), separators[0].arose);
                 errors++;
