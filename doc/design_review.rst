@@ -155,10 +155,12 @@ R45    serious   A swap or drop of lanes 24 and 25 passed every        Cases at 
                  24-lane case, because those slots are idle at 24      distinct channels.
                  lanes.
 R46    serious   The status order rested on an engine that takes an    Rule 5 of the update protocol holds at any FIFO       ``status_full_window_end``,                     closed
-                 entry every cycle. The Murphi model never held the    level: an eight-entry backlog keeps the order while   ``status_full_target``; Murphi
-                 status FIFO full, and the distributor kept one entry  the FIFO is full, and an overflow is a protocol       ``messages_stall`` and
-                 per kind, sent by fixed priority.                     error. The ports are unchanged while the FIFO never   ``plant_fixed_priority``; planted fault M52;
-                                                                       fills.                                                equivalence row ``distributor_order``
+                 entry every cycle. The Murphi model never held the    level: an eight-entry backlog keeps the order while   ``status_full_target``,
+                 status FIFO full, and the distributor kept one entry  the FIFO is full, and an overflow is a protocol       ``status_backlog_full`` and
+                 per kind, sent by fixed priority.                     error. The ports are unchanged while the FIFO never   ``status_backlog_overflow``; Murphi
+                                                                       fills.                                                ``messages_stall`` and
+                                                                                                                             ``plant_fixed_priority``; planted fault M52;
+                                                                                                                             equivalence row ``distributor_order``
 R47    serious   In the worst board phase the ADC strobe copies had    Both IDDRX1F outputs are kept. A PHASE bit beside     tb/unit/capture strobe sweep (48 edge           closed
                  -0.19 ns (grade 8) and -0.22 ns (grade 7) with delay  each strobe delay is chosen once for the board by a   positions at both step corners, 16 alignments
                  steps 30% short, so the marked sample and the delay   host sweep read through STROBE_EDGES, and only a      each; fails on the rising phase alone and on
@@ -203,12 +205,14 @@ R54    serious   A ripple of nine cycles across the band meets the     A change 
                  spread on the ten probes (0.00086 frame) but misses   probes weight the in-channel curvature differently
                  it on the dense probes of specification 4.5 (0.0285   from the four training tones. Listed beside the step
                  frame).                                               shape of R51.
-R55    serious   A global realignment that falls between a resolved    Not fixed. Found by reading the RTL, not simulated.   none yet; README known issue 25                 open
-                 apply and its frame F drops the apply port, so some   A realignment must not drop a resolved apply, and
-                 lanes flip at F and the distributor's bank bits       the model runner and the Murphi model must give the
-                 disagree with the lanes. The model runner refuses a   apply port a state of its own between take, resolve
-                 repeat of the alignment within 16 frames of an apply  and drop.
-                 frame, so no case reaches it.
+R55    serious   A global realignment that falls between a resolved    Not fixed. The loop unit test puts a realignment 1    ``realign_after_resolve`` in tb/unit/engine, a  open
+                 apply and its frame F drops the apply port, so some   to 16 dsp cycles after the resolve of an apply and    known miss; README known issue 25
+                 lanes flip at F and the distributor's bank bits       fails at every offset: up to 10 cycles no lane flips
+                 disagree with the lanes. The model runner refuses a   at F, later only the first slots flip at the
+                 repeat of the alignment within 16 frames of an apply  crossbar. A realignment must not drop a resolved
+                 frame, so no case reaches it.                         apply, and the model runner and the Murphi model
+                                                                       must give the apply port a state of its own between
+                                                                       take, resolve and drop.
 R56    serious   As R52, for the distributor's cancel count behind     The distributor's records and decisions on a 50 MHz   Murphi half-rate runs and tb/unit/half at       open
                  the alignment controller's realign (grade 7 seed 1    clock from PLL R, each edge running two dsp steps in  806cc26; rows H1 to H7
                  of run 45).                                           order, every result six dsp cycles late, the phase

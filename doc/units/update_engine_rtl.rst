@@ -680,8 +680,8 @@ under ``engine`` in ``tests/known_misses.txt`` must fail, and the script
 fails if it passes. ``run.sh fifo`` runs ``fifo_full`` alone, which is the
 check of the planted fault in the full compare of ``cdc_fifo``
 (``tests/mutants.tsv``), and ``run.sh held`` runs the three held FIFO
-tests, the check of the planted fault that restores the former status
-writer.
+tests and the two backlog tests, the check of the planted fault that
+restores the former status writer.
 
 The loop testbench also checks these registers against the logic that they
 replace, in every cycle of every loop test. They are listed below.
@@ -731,10 +731,28 @@ Engine stall            at most two entries formed while the coefficient FIFO
 Status order            no status entry sent ahead of one that arose before it,
                         which is stricter than section 7 for entries of one
                         frame start or boundary
+Rule 5                  no ``WINDOW_END`` or ``OUTCOME`` sent while an entry or
+                        ``UNTRAINED`` lane of an earlier frame start or
+                        boundary waits, and no ``UNTRAINED`` lane sent while a
+                        ``WINDOW_END`` or ``OUTCOME`` of an earlier one waits;
+                        every ``WINDOW_END`` arisen at the boundary of its
+                        window end
+Lane banks              the bank that each lane takes for frame ``m`` at the
+                        crossbar read of its slot and at the equalizer output
+                        equals the distributor's bank bit after boundary ``m``
 Lane ownership          the engine's ``lane_bank`` and ``lane_restart`` equal the
                         distributor's bank and untrained bits in every cycle in
                         which no status entry is waiting or in flight
 ======================  ==========================================================
+
+The rule 5 check keeps every waiting entry, not one per kind, so several
+window ends or outcomes can wait at once. It takes the cycle in which an
+entry arose from the distributor's slots, which are loaded in the cycle
+after, and a flip from the crossbar's frame start. The lane bank check
+follows the internal streams document, section 4: the testbench keeps a bank
+bit per lane at two stages, the crossbar read, 12 cycles after the boundary
+for slot 0, and the equalizer output, and flips it where the apply port
+names the lane and the frame.
 
 The script builds the plain loop test on a copy of the distributor whose
 early ``APPLY`` compare ignores the record loaded at a window start, and it
@@ -796,6 +814,20 @@ Test                                    Content
                                         end marker, once per release
 ``*_alone``                             as above with that lane the only enabled lane of
                                         the subset, so the flip empties the window
+``status_backlog_full``                 ``P = 8``: status FIFO held from ``E2 + 8`` to
+                                        ``E3 + 16`` with flips of subset 1 lanes only. The
+                                        ``UNTRAINED`` entries of frames 780 to 783 fill the
+                                        FIFO, and the pair of 784 (joined by a flip at 790),
+                                        the ``OUTCOME`` of ``F2``, the pair of 840, the
+                                        ``WINDOW_END`` of ``E3`` and the pair of 1030 wait in
+                                        the backlog, exactly eight entries
+``status_backlog_overflow``             as ``status_backlog_full``, held to ``E4 + 8``, so
+                                        that the ``WINDOW_END`` of ``E4`` is a ninth waiting
+                                        entry; the test stops four frames after it
+``realign_after_resolve``               ``P = 8``: a realign 1 to 16 dsp cycles after the
+                                        resolve of ``F2``, one run per offset, with the
+                                        frames running on through ``F2``; window 2 must
+                                        apply in full and window 3 is dropped
 ======================================  ===================================================
 
 The held FIFO tests must keep each FIFO full for at least 1000 cycles with
@@ -803,6 +835,20 @@ the flag checked in at least 1000 cycles. In ``status_full_window_end`` the
 lane must stay out of window 4, and in ``status_full_target`` the lane must
 be cancelled at F and left out of the engine's commit. Both failed with
 the former status writer and pass with the backlog (section 13).
+
+``status_backlog_full`` must hold exactly eight entries in the backlog,
+raise no fault and send every entry once in the order of the rule 5 check.
+In ``status_backlog_overflow`` the distributor's ``protocol_error`` and
+``loop_fault`` must be low until the boundary of ``E4``, rise within the 16
+cycles that follow it and stay raised. Neither this document nor the update
+protocol document gives the cycle, so the bound of 16 cycles belongs to the
+test. The ordinary end checks of the model are not made after the fault,
+because the distributor stops taking coefficient entries.
+
+``realign_after_resolve`` passes only if every offset passes. The realign
+arrives on the loop's ``realign`` port, which the top level drives from the
+alignment controller. The testbench keeps the frame numbers running through
+``F``, as in ``test_realign_with_apply_taken``. The test is listed in ``tests/known_misses.txt`` (README known issue 25).
 
 The ``edge_*`` tests hold the engine off the status FIFO from just after
 the ``WINDOW_END`` of window 2 (``after``), or from before it (``late``,
@@ -870,9 +916,45 @@ of the waiting ``UNTRAINED`` entries, so in each case the engine committed
 a lane that the distributor had cancelled. That writer is kept as planted
 fault ``M52``, which drops the backlog push, and ``run.sh held`` catches it
 with the same two failures. The backlog held at most 3, 4 and 3 entries in
-the three tests, counted by a temporary monitor in the RTL that is not part
-of the scripts. No test fills the backlog, so its overflow to
-``protocol_error`` is not simulated.
+the three tests, first counted by a temporary monitor in the RTL and now
+reported by the loop testbench.
+
+The backlog and realignment tests gave the results below in a run of
+``tb/unit/engine/run.sh`` on commit ``b6cf6c2``, which passed 66 checks with
+one known miss in 86 s.
+
+===========================  =========================================================
+Test                         Result
+===========================  =========================================================
+``status_backlog_full``      pass. Status FIFO full for 8227 dsp cycles, eight entries
+                             in the FIFO and eight in the backlog. After the release the
+                             backlog sent the ``UNTRAINED`` entries of frame 784 (band
+                             0 joined by the flip at 790), the ``OUTCOME`` of F = 832,
+                             the pair of 840, the ``WINDOW_END`` of E = 1024 and the
+                             pair of 1030, in that order, and every window applied as
+                             in the model
+``status_backlog_overflow``  pass. The ninth entry arose at cycle 40944 (boundary of
+                             frame 1280), ``protocol_error`` rose at 40946 and
+                             ``loop_fault`` at 40947, and both stayed raised
+``realign_after_resolve``    known miss. Every offset of 1 to 16 fails. With the
+                             realign up to 10 cycles after the resolve, no lane flips at
+                             F = 832 while the distributor's bank bits have flipped.
+                             From 11 cycles the crossbar flips the first slots of F and
+                             the equalizer none
+===========================  =========================================================
+
+Each new check was run once against a copy of the distributor with a fault,
+outside the scripts. With a backlog of seven entries ``status_backlog_full``
+failed with ``loop fault at cycle 32964`` and ``status backlog held at most 7
+entries, 8 expected``. With the backlog read in swapped pairs it failed with
+``rule 5: UNTRAINED of band 0 slot 16, flipped at frame 840, sent at cycle
+33288 ahead of the OUTCOME arisen at cycle 26608``. Without the overflow
+error ``status_backlog_overflow`` failed with ``protocol error and
+loop_fault not raised within the frame of the ninth entry``. The former
+writer (``M52``) fails both backlog tests. A copy that drops the apply port
+at a realign only while no resolved apply is held passed
+``realign_after_resolve`` at every offset, and every other engine test, and
+``run.sh`` then failed because the test is listed as a known miss.
 
 The distributor is compared with the former writer by the equivalence row
 ``distributor_order`` (Top-Level Testbench, section 18) with

@@ -488,7 +488,9 @@ kinds, and the serialization of ``SYNC`` (one entry carries every lane). The
 stalled run has no reset and no global alignment, holds at most three
 waiting entries against the eight of the RTL, lets no entry wait across
 two frame boundaries, and has no overflow of the store, which the RTL
-reports as a protocol error. A stall without the limit of one boundary
+reports as a protocol error. The loop unit tests ``status_backlog_full`` and
+``status_backlog_overflow`` fill the RTL's store across two frame boundaries
+and overflow it (Comb Correlator and Update Engine RTL, section 12). A stall without the limit of one boundary
 ran past five minutes in two trials (status FIFO of three and of two
 entries, store of three and of two), so it is not run, and a stall with a
 reset was not tried. The

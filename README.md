@@ -63,7 +63,7 @@ up to 1.126 ns (known issue 1). The grade-7 image is the grade-8 netlist,
 so its outputs and its 533-sample pin-to-link delay are the same, and the
 link frames of every case and of `train_full` equal those of release 2.0
 word for word. Every simulation step of the release passed. Later commits
-change only documents and run records.
+change only documents, run records and unit tests.
 
 Release 2.0 (commit `e57fe29`, run 45) met grade 8 on every seed and grade
 7 on seed 3 only, with the rule of its time (setup slack of zero or more).
@@ -289,16 +289,18 @@ Each entry gives what is missed or weak, the best figure and its cause.
 16. **The status backlog of the distributor is eight entries deep.** While
     the status FIFO is full, the distributor keeps its status entries in a
     backlog and sends them in the order of rule 5 (Coefficient Update
-    Protocol, section 4.1); `status_full_window_end` and
-    `status_full_target` pass, and planted fault M52 restores the former
-    fixed-priority writer and fails both. A hold that leaves a ninth entry
-    waiting raises the distributor's protocol error and `loop_fault`. No
-    test fills the backlog (the held tests reach 3 and 4 entries), so that
-    path is not simulated. The stalled Murphi run lets an entry wait across
-    one frame boundary at most, with three waiting entries and no reset or
-    alignment, and `messages_mixed` took 456 s on a loaded machine, over
-    the five-minute rule. In operation the engine takes a status entry
-    every cycle, so the FIFO does not fill.
+    Protocol, section 4.1). `status_backlog_full` holds exactly eight
+    entries there (two `UNTRAINED` pairs, the `OUTCOME` of F, a pair, a
+    `WINDOW_END` and a pair) and sends every one in order with no fault,
+    and in `status_backlog_overflow` a ninth entry raises the distributor's
+    protocol error two cycles after its boundary and `loop_fault` three
+    cycles after, both sticky. The documents give no cycle for that error,
+    so the test allows 16. The `EVENT[9]` register bit that `loop_fault`
+    sets is not checked by these unit tests. The stalled Murphi run lets an
+    entry wait across one frame boundary at most, with three waiting
+    entries and no reset or alignment, and `messages_mixed` took 456 s on
+    a loaded machine, over the five-minute rule. In operation the engine
+    takes a status entry every cycle, so the FIFO does not fill.
 17. **Retimings are compared with their former RTL under stated input
     rules.** `make equiv` (CI) and the `equiv` step of `make release` run
     every retiming of runs 15 to 42 beside its previous version from git
@@ -365,14 +367,22 @@ Each entry gives what is missed or weak, the best figure and its cause.
 25. **A global realignment between a resolved apply and its frame drops the
     apply.** If the alignment controller realigns without the host after
     the distributor has resolved an apply for frame F and before F, the
-    apply port falls while the crossbar is taking frame F, so some lanes
-    flip at F and the distributor's bank bits disagree with the lanes. This
-    was found by reading the RTL and was not simulated; the model runner
-    refuses a repeat of the alignment within 16 frames of an apply frame,
-    and the Murphi model flips lanes and distributor together, so no test
-    reaches it (review R55). By the same reading, a comb-side crossing
-    reset in the cycle after a resolve cancels the apply at the crossbar
-    after the distributor's bank bits and epoch have flipped.
+    apply port falls, while the distributor's bank bits and the `OUTCOME`
+    sent to the engine say that the lanes flipped. The loop unit test
+    `realign_after_resolve` puts the realign 1 to 16 dsp cycles after the
+    resolve and fails at every offset. Up to 10 cycles no lane flips at F.
+    From 11 to 16 cycles the crossbar flips the first slots of F and the
+    equalizer none, so the lanes disagree among themselves as well. The
+    test is a known miss in `tests/known_misses.txt`. A copy of the
+    distributor that drops the apply port at a realignment only while no
+    resolved apply is held passes at every offset. That fix is not in the
+    RTL, because review R55 asks for the model runner, which refuses a
+    repeat of the alignment within 16 frames of an apply frame, and the
+    Murphi model, which flips lanes and distributor together, to follow it.
+    By a reading of the RTL that was not
+    simulated, a comb-side crossing reset in the cycle after a resolve
+    cancels the apply at the crossbar after the distributor's bank bits and
+    epoch have flipped.
 26. **Out of context at grade 7 two units are not a third above their
     clocks on every seed** (`runs/ooc`, release 2.1 RTL): the whole update
     loop reaches dsp 124.58 and 129.80 MHz on two seeds of three (the
