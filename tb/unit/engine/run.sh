@@ -5,7 +5,7 @@
 set -uo pipefail
 
 # "fifo" runs the held loop FIFO test alone, the check of the FIFO flag
-# fault, and "held" the three held FIFO tests, the check of the status order
+# fault, and "held" the held FIFO tests, the check of the status order
 design_only=0
 group=all
 case "${1:-}" in
@@ -67,15 +67,24 @@ check() {
 
 engine=(rtl/engine/*.sv)
 
-# Loop FIFOs held full, at P = 10 with 26 lanes
+# Loop FIFOs held full, at P = 10 with 26 lanes, and the status backlog
+# filled and overflowed at P = 8
 held="fifo_full status_full_window_end status_full_target"
-[ "$group" = fifo ] && held=fifo_full
+backlog="status_backlog_full status_backlog_overflow"
+if [ "$group" = fifo ]; then
+    held=fifo_full
+    backlog=
+fi
 for scenario in $held; do
     python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 10 6 "$scenario" \
         || { echo "FAIL  loop vectors $scenario"; exit 1; }
 done
+for scenario in $backlog; do
+    python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 8 7 "$scenario" \
+        || { echo "FAIL  loop vectors $scenario"; exit 1; }
+done
 build loop26 tb_update_loop -GL=26
-for scenario in $held; do
+for scenario in $held $backlog; do
     check "$scenario" "$out/loop26/tb" +dir="$out/loop26_$scenario" +scenario="$scenario"
 done
 if [ "$group" != all ]; then
@@ -153,6 +162,31 @@ for scenario in $scenarios; do
     check "$scenario" "$out/loop26/tb" +dir="$out/loop_$scenario" +scenario="$scenario"
 done
 check loop_plain_80mhz "$out/loop26/tb" +dir="$out/loop_plain" +scenario=plain +comb_half=6.25
+
+# A global realignment 1 to 16 dsp cycles after the resolve of F2, up to the
+# crossbar's slot 0 of F2. The sweep passes only if every offset passes, and
+# its first line names the offsets that fail.
+realign_sweep() {
+    local failed=()
+    for offset in $(seq 1 16); do
+        "$out/loop26/tb" +dir="$out/loop_realign_after_resolve" +scenario=realign_after_resolve \
+            +realign_after="$offset" > "$out/realign_after_resolve_$offset.log" 2>&1
+        grep -q "^PASS  " "$out/realign_after_resolve_$offset.log" \
+            && ! grep -q "^FAIL" "$out/realign_after_resolve_$offset.log" || failed+=("$offset")
+    done
+    if [ ${#failed[@]} -gt 0 ]; then
+        echo "FAIL  realign after resolve fails at offsets ${failed[*]} of 1 to 16"
+        for offset in "${failed[@]}"; do
+            echo "offset $offset: $(grep -m1 '^FAIL' "$out/realign_after_resolve_$offset.log")"
+        done
+    else
+        echo "PASS  realign after resolve at offsets 1 to 16"
+    fi
+}
+
+python3 "$here/loop_vectors.py" "$out/loop_realign_after_resolve" 26 8 7 realign_after_resolve \
+    || { echo "FAIL  loop vectors realign_after_resolve"; exit 1; }
+check realign_after_resolve realign_sweep
 
 # Window 2 at P = 8 with 26 lanes: the status FIFO is released a number of
 # comb cycles after the correlator took the window's end marker, which puts
