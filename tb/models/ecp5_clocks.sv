@@ -104,8 +104,13 @@ module EHXPLLL #(
         if (!$value$plusargs("pll_lock_cycles=%d", lock_cycles)) lock_cycles = 40;
     end
 
+    // A testbench sets lock_loss through a hierarchical reference to make one
+    // PLL lose lock alone, because the PLLs share CLKI and RST is tied low. It
+    // acts as RST does, from the next CLKI edge.
+    bit lock_loss = 1'b0;
+
     always @(posedge CLKI or posedge RST) begin
-        if (RST === 1'b1) begin
+        if (RST === 1'b1 || lock_loss) begin
             locked       <= 1'b0;
             stable_edges <= 0;
         end else begin
