@@ -152,6 +152,7 @@ module tb_resets;
     localparam int      REQUEST_SYNC  = 3;
     localparam int      FRAME_WORDS   = 32;
     localparam int      PERIOD_EXP    = 8;
+    localparam int      LINK_DELAY    = 533;
 
     // Registers
     localparam logic [15:0] ID             = 16'h0000;
@@ -159,12 +160,16 @@ module tb_resets;
     localparam logic [15:0] CONTROL        = 16'h0002;
     localparam logic [15:0] STATUS         = 16'h0003;
     localparam logic [15:0] COMB_PERIOD    = 16'h0005;
+    localparam logic [15:0] EVENT          = 16'h0007;
+    localparam logic [15:0] EPOCH          = 16'h000A;
     localparam logic [15:0] RESET_REQUEST  = 16'h000F;
     localparam logic [15:0] FE_CTRL        = 16'h0011;
     localparam logic [15:0] ENGINE_CONTROL = 16'h1000;
     localparam logic [15:0] TARGET_DELAY   = 16'h1001;
     localparam logic [15:0] SRAM_CONTROL   = 16'h0400;
     localparam logic [15:0] SRAM_STATUS    = 16'h0402;
+    localparam logic [15:0] SRAM_EVENT     = 16'h0403;
+    localparam logic [15:0] PLAYOUT_COUNTS = 16'h0404;
     localparam logic [15:0] HOST_ADDRESS   = 16'h0420;
     localparam logic [15:0] HOST_WDATA     = 16'h0422;
     localparam logic [15:0] HOST_RDATA     = 16'h0424;
@@ -175,13 +180,14 @@ module tb_resets;
     localparam logic [7:0] VALID_FAILED = 8'hA5;
     localparam logic [7:0] NO_STATUS    = 8'hFF;
 
-    // Domains, in the bit order of RESET_REQUEST
+    // Domains, in the bit order of RESET_REQUEST, then those without a bit
     localparam int ADC0 = 0;
     localparam int ADC1 = 1;
     localparam int SRAM = 2;
     localparam int LINK = 3;
     localparam int COMB = 4;
     localparam int HOST = 5;
+    localparam int DSP  = 6;
 
     // ========================================================================
     // Top level
@@ -559,7 +565,7 @@ module tb_resets;
     // ========================================================================
     // Reset monitors
     // ========================================================================
-    int      rises [6] = '{0, 0, 0, 0, 0, 0};
+    int      rises [7] = '{0, 0, 0, 0, 0, 0, 0};
     realtime host_release_time = -100.0;
     realtime host_held_fall    = -100.0;
     realtime dsp_release_time  = -100.0;
@@ -570,6 +576,7 @@ module tb_resets;
     always @(posedge dut.rst_link)   rises[LINK]++;
     always @(posedge dut.rst_comb)   rises[COMB]++;
     always @(posedge dut.rst_host)   rises[HOST]++;
+    always @(posedge dut.rst_dsp)    rises[DSP]++;
 
     always @(negedge dut.u_reset.host_held) host_held_fall = $realtime;
 
@@ -587,8 +594,8 @@ module tb_resets;
     end
 
     // Only the named domain may be reset
-    task automatic check_alone(input int domain, input int prior [6], input string what);
-        for (int d = 0; d < 6; d++) begin
+    task automatic check_alone(input int domain, input int prior [7], input string what);
+        for (int d = 0; d < 7; d++) begin
             if (d == domain)
                 check(rises[d] == prior[d] + 1,
                       $sformatf("%s: %0d resets of the domain, expected 1", what, rises[d] - prior[d]));
@@ -619,6 +626,39 @@ module tb_resets;
         for (int b = 0; b < 2; b++)
             if (timeline_check && dut.released[b] !== 1'b1 && dut.in_bad[b] !== 1'b1)
                 fail($sformatf("band %0d not released but its samples are not flagged bad", b));
+    end
+
+    // ========================================================================
+    // Filterbank input
+    // ========================================================================
+    // The pattern names the sample that enters each filterbank at slot 0.
+    // Its offset from 32 tl_frame is learned once and must never change.
+    localparam longint PATTERN_INVERSE = 5245;
+
+    longint entry_offset [2];
+    bit     entry_known  [2] = '{1'b0, 1'b0};
+
+    always @(posedge dut.clk_dsp) begin
+        longint residue;
+        longint sample;
+        longint offset;
+
+        for (int b = 0; b < 2; b++) begin
+            if (timeline_check && dut.in_bad[b] === 1'b0 && dut.tl_copy_slot[b] == 5'd0) begin
+                residue = ((longint'(dut.in_sample[b]) - 5000 * b - 91 + 65536) * PATTERN_INVERSE) & 16'h3FFF;
+                sample  = sample_now() - ((sample_now() - residue) & 16'h3FFF);
+                offset  = sample - 32 * longint'(dut.tl_copy_frame[b]);
+                if (!entry_known[b]) begin
+                    entry_offset[b] = offset;
+                    entry_known[b]  = 1'b1;
+                    $display("INFO    band %0d: sample %0d enters the filterbank at frame %0d, strobe sample %0d",
+                             b, sample, dut.tl_copy_frame[b], strobe_first);
+                end else if (offset != entry_offset[b]) begin
+                    fail($sformatf("band %0d: sample %0d enters at frame %0d, %0d samples from its place",
+                                   b, sample, dut.tl_copy_frame[b], offset - entry_offset[b]));
+                end
+            end
+        end
     end
 
     // ========================================================================
@@ -686,6 +726,9 @@ module tb_resets;
     realtime     window_last  [$];
     realtime     rx_start     [$];
     int          rx_counter   [$];
+    logic [7:0]  rx_flags     [$];
+    logic [7:0]  rx_epoch     [$];
+    logic [63:0] rx_invalid   [$];
 
     always @(posedge dut.rst_link) begin
         window_first.push_back($realtime);
@@ -733,6 +776,7 @@ module tb_resets;
         int      counter;
         int      slots;
         int      last;
+        realtime delay;
 
         if (frame_crc() !== frame_words[31]) begin
             link_event($sformatf("CRC %08h, computed %08h", frame_words[31], frame_crc()));
@@ -749,8 +793,21 @@ module tb_resets;
                 fail($sformatf("link: frame %0d follows frame %0d after %0d frame times",
                                counter, rx_counter[last], slots));
         end
+
+        // Word 0 against the pin edge of sample S + 32 f, S being the
+        // alignment strobe. The frame pair is sampled a quarter bit after
+        // its edge, so the figure is rounded. The run is shorter than the
+        // counter's wrap.
+        delay = (frame_start - nominal_time(strobe_first + 32 * longint'(counter))) / SAMPLE_PERIOD;
+        if ($rtoi(delay + 0.5) != LINK_DELAY)
+            fail($sformatf("link: frame %0d left %0.2f samples after its first sample, expected %0d",
+                           counter, delay, LINK_DELAY));
+
         rx_start.push_back(frame_start);
         rx_counter.push_back(counter);
+        rx_flags.push_back(frame_words[0][7:0]);
+        rx_epoch.push_back(frame_words[L + 3][7:0]);
+        rx_invalid.push_back({frame_words[2], frame_words[1]});
     endtask
 
     task automatic receive_bit(input logic [7:0] data, input logic frame_bit);
@@ -820,12 +877,8 @@ module tb_resets;
     task automatic aimed_access(input int domain, input int offset, input logic read,
                                 input logic [15:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output logic [7:0] status);
-        int      prior [6];
+        int      prior [7];
         longint  reset_edge;
-        longint  release_edge;
-        longint  landed_edge;
-        bit      in_reset;
-        bit      taken;
 
         prior      = rises;
         reset_edge = domain == SRAM ? sram_probe.reset_edge : comb_probe.reset_edge;
@@ -843,7 +896,16 @@ module tb_resets;
             end
         join
 
-        // the bridge is seen one edge after the landing
+        check_landing(domain, offset, reset_edge, prior);
+    endtask
+
+    // The bridge is seen one edge after the landing
+    task automatic check_landing(input int domain, input int offset, input longint reset_edge, input int prior [7]);
+        longint  release_edge;
+        longint  landed_edge;
+        bit      in_reset;
+        bit      taken;
+
         if (domain == SRAM) begin
             wait (sram_probe.reset_edge != reset_edge);
             wait (sram_probe.release_edge > sram_probe.reset_edge);
@@ -1001,7 +1063,7 @@ module tb_resets;
     int link_calibration = -1;
 
     task automatic test_link(input string name, input int target_index);
-        int      prior [6];
+        int      prior [7];
         int      releases;
         int      first;
         int      slot;
@@ -1040,7 +1102,7 @@ module tb_resets;
     // Comb and sram reset tests
     // ========================================================================
     task automatic test_domain_calibration(input int domain, input string name);
-        int     prior [6];
+        int     prior [7];
         longint reset_edge;
 
         begin_test(name);
@@ -1143,10 +1205,255 @@ module tb_resets;
     endtask
 
     // ========================================================================
+    // PLL C lock loss tests
+    // ========================================================================
+    // PLL C alone loses lock at the first reference edge after lock_loss is
+    // set in its model, and the comb clock stops low until the relock, 40
+    // reference edges after lock_loss clears.
+    localparam realtime LOSS_HOLD    = 3000.0;
+    localparam realtime SHORT_HOLD   = 1000.0;
+    localparam realtime RELOCK_LIMIT = 5000.0;
+
+    longint  pll_c_hold_edges = -1;
+    realtime lock_c_fall      = -1.0;
+    realtime lock_c_rise      = -1.0;
+    longint  comb_edges       = 0;
+    longint  tap_writes       = 0;
+
+    always @(negedge dut.lock_c) lock_c_fall = $realtime;
+    always @(posedge dut.lock_c) lock_c_rise = $realtime;
+    always @(posedge dut.clk_comb) comb_edges++;
+
+    always @(posedge dut.clk_dsp) begin
+        if (dut.u_update_loop.u_tap.crossing_write === 1'b1) tap_writes++;
+    end
+
+    // Loses lock, holds the loss and returns the time of the first comb
+    // clock edge after the relock, which comes one reference period after
+    // the model locks.
+    task automatic pll_c_loss(input realtime hold, output realtime restart);
+        realtime limit;
+        realtime released;
+
+        limit = $realtime + 2.0 * REF_PERIOD;
+        dut.u_clocks.u_pll_c.lock_loss = 1'b1;
+        wait (dut.lock_c === 1'b0 || $realtime > limit);
+        check(dut.lock_c === 1'b0, "PLL C still locked two reference periods after the loss");
+        check(dut.lock_r === 1'b1, "PLL R lost lock with PLL C");
+        wait_until($realtime + 50.0);
+        check(dut.rst_comb === 1'b1, "comb domain not in reset with PLL C unlocked");
+        check(dut.rst_dsp_comb === 1'b1, "dsp ends of the comb crossings not in reset with PLL C unlocked");
+        check(dut.u_update_loop.u_tap.rst_dsp === 1'b1, "comb tap not in reset with PLL C unlocked");
+
+        wait_until(lock_c_fall + hold);
+        dut.u_clocks.u_pll_c.lock_loss = 1'b0;
+        released = $realtime;
+        limit    = released + RELOCK_LIMIT;
+        wait (dut.u_clocks.u_pll_c.locked === 1'b1 || $realtime > limit);
+        check(dut.u_clocks.u_pll_c.locked === 1'b1,
+              $sformatf("PLL C not locked %0.1f us after the loss ended", RELOCK_LIMIT / 1000.0));
+        restart = $realtime + REF_PERIOD;
+    endtask
+
+    // Every frame time from one time to another has its aligned frame, with
+    // the flags, invalid bits and epoch of the frame before
+    task automatic check_frames(input realtime from, input realtime to, input string what);
+        int first;
+        int frames;
+        int gaps;
+        int changes;
+
+        first = -1;
+        foreach (rx_start[i])
+            if (first < 0 && rx_start[i] >= from) first = i;
+        frames  = 0;
+        gaps    = 0;
+        changes = 0;
+        if (first > 0) begin
+            for (int i = first; i < rx_start.size() && rx_start[i] <= to; i++) begin
+                frames++;
+                if (rx_start[i] - rx_start[i - 1] > FRAME_TIME + 1.0) gaps++;
+                if (rx_flags[i] !== rx_flags[first - 1] || rx_epoch[i] !== rx_epoch[first - 1] ||
+                    rx_invalid[i] !== rx_invalid[first - 1])
+                    changes++;
+            end
+        end
+        check(frames >= $rtoi((to - from) / FRAME_TIME) - 1,
+              $sformatf("%s: %0d aligned frames in %0.1f us", what, frames, (to - from) / 1000.0));
+        check(gaps == 0, $sformatf("%s: %0d gaps between frames", what, gaps));
+        check(changes == 0, $sformatf("%s: %0d frames with other flags or epoch than frame %0d",
+                                      what, changes, first > 0 ? rx_counter[first - 1] : -1));
+        $display("INFO    %s: %0d frames without a gap, flags %02h, epoch %0d",
+                 what, frames, first > 0 ? rx_flags[first - 1] : 8'hxx, first > 0 ? rx_epoch[first - 1] : 8'hxx);
+    endtask
+
+    task automatic test_pll_c_alone();
+        int          prior [7];
+        logic [31:0] events;
+        logic [31:0] counts;
+        logic [31:0] epoch;
+        logic [7:0]  status;
+        longint      reset_edge;
+        longint      edges;
+        realtime     from;
+        realtime     restart;
+
+        begin_test("pll_c_lock_loss_alone");
+        host_write(ENGINE_CONTROL, 32'h003);
+        host_write(TARGET_DELAY, 32'h12_3456);
+        host_write(EVENT, 32'h3FF);
+        host_write(SRAM_EVENT, 32'h1FF);
+        host_read(EVENT, events, status);
+        host_read(PLAYOUT_COUNTS, counts, status);
+        host_read(EPOCH, epoch, status);
+        expect_read(TARGET_DELAY, VALID, 32'h12_3456, 32'hFF_FFFF);
+        prior      = rises;
+        reset_edge = comb_probe.reset_edge;
+        from       = $realtime;
+
+        fork
+            pll_c_loss(LOSS_HOLD, restart);
+            begin
+                wait (dut.lock_c === 1'b0);
+                edges = comb_edges;
+                expect_read(STATUS, VALID, 32'h187, 32'h1FF);
+                expect_read(SRAM_STATUS, VALID, 32'h1, 32'h1);
+                expect_read(ENGINE_CONTROL, ERROR, 32'h0, 32'hFFFF_FFFF);
+                host_write(TARGET_DELAY, 32'h55);
+                check(dut.lock_c === 1'b0, "PLL C locked again before the accesses of the loss ended");
+                check(comb_edges == edges, $sformatf("%0d comb clock edges with PLL C unlocked", comb_edges - edges));
+            end
+        join
+
+        // reset held over the relock, then released on the running clock
+        wait (comb_probe.reset_edge != reset_edge);
+        wait (comb_probe.release_edge > comb_probe.reset_edge);
+        pll_c_hold_edges = comb_probe.release_edge - comb_probe.reset_edge;
+        check(lock_c_rise - lock_c_fall < LOSS_HOLD + RELOCK_LIMIT,
+              $sformatf("PLL C unlocked for %0.1f us", (lock_c_rise - lock_c_fall) / 1000.0));
+        check(dut.rst_comb === 1'b0, "comb domain still in reset after the relock");
+        $display("INFO    PLL C unlocked for %0.1f us, comb reset for %0d cycles of the restarted clock",
+                 (lock_c_rise - lock_c_fall) / 1000.0, pll_c_hold_edges);
+
+        expect_read(TARGET_DELAY, VALID_FAILED, 32'h0, 32'hFFFF_FFFF);
+        expect_read(ENGINE_CONTROL, VALID, 32'h101, 32'hFFFF_FFFF);
+        check_alone(COMB, prior, "PLL C lock loss");
+        expect_read(STATUS, VALID, 32'h187, 32'h1FF);
+        expect_read(EVENT, VALID, events, 32'h3FF);
+        expect_read(EPOCH, VALID, epoch, 32'hFFFF_FFFF);
+        expect_read(PLAYOUT_COUNTS, VALID, counts, 32'hFFFF_FFFF);
+        expect_read(SRAM_EVENT, VALID, 32'h0, 32'h041);
+        check_frames(from, $realtime - 2.0 * FRAME_TIME, "PLL C lock loss");
+        end_test();
+    endtask
+
+    // A comb access whose request leaves 10 ns before the reference edge at
+    // which PLL C loses lock, while the correlator samples cross to comb
+    task automatic test_pll_c_mid_access(input string name, input logic read);
+        int          prior [7];
+        logic [31:0] data;
+        logic [7:0]  status;
+        logic [31:0] events;
+        longint      writes;
+        longint      landed_edge;
+        realtime     loss;
+        realtime     from;
+        realtime     restart;
+
+        begin_test(name);
+        host_read(EVENT, events, status);
+        prior  = rises;
+        from   = $realtime;
+        writes = tap_writes;
+        loss   = ref_edge_time(longint'(($realtime - REF_START) / REF_PERIOD) + 20);
+        landed_edge = comb_probe.landed_edge;
+
+        // the request leaves at edge 7 of a read and edge 14 of a write
+        host_cs_at = loss - 10.0 - SCK_PERIOD * (read ? 6.5 : 13.5);
+        fork
+            begin
+                wait_until(loss - REF_PERIOD / 2.0);
+                check(tap_writes > writes, "no correlator samples crossed before the loss");
+                pll_c_loss(SHORT_HOLD, restart);
+            end
+            begin
+                if (read) host_read(ENGINE_CONTROL, data, status);
+                else      host_write(TARGET_DELAY, 32'hAA_AAAA);
+            end
+        join
+        check(lock_c_fall == loss, $sformatf("PLL C lost lock %0.1f ns after the aimed edge", lock_c_fall - loss));
+        if (read)
+            check(status === ERROR && data === '0,
+                  $sformatf("read cut by the lock loss: status %02h data %08h", status, data));
+
+        wait (dut.rst_comb === 1'b0);
+        writes = tap_writes;
+        check(comb_probe.landed_edge == landed_edge || comb_probe.landed_in_reset,
+              "the request reached the comb bridge outside its reset");
+        if (read) expect_read(ENGINE_CONTROL, VALID, 32'h101, 32'hFFFF_FFFF);
+        else      expect_read(TARGET_DELAY, VALID_FAILED, 32'h0, 32'hFFFF_FFFF);
+        check(tap_writes > writes, "no correlator samples crossed after the relock");
+        check_alone(COMB, prior, "PLL C lock loss");
+        expect_read(EVENT, VALID, events, 32'h3FF);
+        check_frames(from, $realtime - 2.0 * FRAME_TIME, "PLL C lock loss");
+        end_test();
+    endtask
+
+    // As aimed_access, with the comb reset made by a PLL C lock loss. The
+    // request is aimed by time, because the clock is stopped until the
+    // restart and the first edges are all in reset.
+    task automatic aimed_loss_access(input int offset, input logic read, input logic [15:0] address,
+                                     input logic [31:0] data, output logic [31:0] read_data,
+                                     output logic [7:0] status);
+        int      prior [7];
+        longint  reset_edge;
+        realtime restart;
+        real     edges;
+
+        prior      = rises;
+        reset_edge = comb_probe.reset_edge;
+        fork
+            begin
+                pll_c_loss(SHORT_HOLD, restart);
+                edges = real'(pll_c_hold_edges) + real'(offset) - real'(REQUEST_SYNC) - 0.5;
+                wait_until(restart + edges * domain_period(COMB));
+                host_aim_fire = 1'b1;
+            end
+            begin
+                host_aim_edge = read ? 7 : 14;
+                host_transfer(read, address, data, read_data, status);
+            end
+        join
+        check_landing(COMB, offset, reset_edge, prior);
+    endtask
+
+    task automatic test_pll_c_aimed();
+        logic [31:0] data;
+        logic [7:0]  status;
+
+        begin_test("pll_c_access_last_reset_cycle");
+        aimed_loss_access(-1, 1'b1, ENGINE_CONTROL, '0, data, status);
+        check(status === ERROR && data === '0, $sformatf("read in the last cycle: status %02h data %08h", status, data));
+        end_test();
+
+        begin_test("pll_c_read_first_cycle");
+        host_write(ENGINE_CONTROL, 32'h002);
+        aimed_loss_access(0, 1'b1, ENGINE_CONTROL, '0, data, status);
+        check(status === VALID && data === 32'h101,
+              $sformatf("read in the first cycle: status %02h data %08h", status, data));
+        end_test();
+
+        begin_test("pll_c_write_first_cycle");
+        aimed_loss_access(0, 1'b0, TARGET_DELAY, 32'h65_4321, data, status);
+        expect_read(TARGET_DELAY, VALID, 32'h65_4321, 32'hFFFF_FFFF);
+        end_test();
+    endtask
+
+    // ========================================================================
     // ADC reset tests
     // ========================================================================
     task automatic test_adc(input int adc, input longint next_strobe);
-        int          prior [6];
+        int          prior [7];
         int          firsts;
         logic [31:0] released;
         logic [31:0] other;
@@ -1181,7 +1488,7 @@ module tb_resets;
     int loss_releases = 0;
 
     task automatic test_adc_clock_loss(input longint gap_end, input longint next_strobe);
-        int      prior [6];
+        int      prior [7];
         int      firsts;
         realtime limit;
         realtime released_at;
@@ -1209,7 +1516,7 @@ module tb_resets;
         expect_read(STATUS, VALID, 32'h03, 32'h37);
         wait_until(nominal_time(next_strobe + 300));
         expect_read(STATUS, VALID, 32'h07, 32'h37);
-        for (int d = 0; d < 6; d++)
+        for (int d = 0; d < 7; d++)
             if (d != ADC1) check(rises[d] == prior[d], $sformatf("domain %0d was reset in the ADC1 clock loss", d));
         loss_resets   = rises[ADC1] - prior[ADC1];
         loss_releases = adc1_probe.first_checked - firsts;
@@ -1225,11 +1532,13 @@ module tb_resets;
     // ========================================================================
     // Run
     // ========================================================================
+    // The tests run in four processes, each starting when the one before
+    // sets sequence_step. Verilator 5.046 splits a long initial process and
+    // then loses the sync variable of a fork in it.
+    int sequence_step = 0;
+
     initial begin
-        realtime     limit;
-        longint      align;
-        logic [31:0] data;
-        logic [7:0]  status;
+        realtime limit;
 
         // host domain first, while the ADC clocks still qualify
         test_host_powerup();
@@ -1247,30 +1556,49 @@ module tb_resets;
         begin_test("alignment");
         host_write(COMB_PERIOD, PERIOD_EXP);
         host_write(CONTROL, 32'hB);
-        align        = sample_now() + 400;
-        strobe_first = align;
-        wait_until(nominal_time(align + 300));
+        strobe_first = sample_now() + 400;
+        wait_until(nominal_time(strobe_first + 300));
         expect_read(STATUS, VALID, 32'h187, 32'h1C7);
         expect_read(PARAM, VALID, (32'(PERIOD_EXP) << 8) | 32'(L), 32'hFFF);
         timeline_check = 1'b1;
         link_check     = 1'b1;
         end_test();
 
-        wait_until(nominal_time(align + 600));
+        wait_until(nominal_time(strobe_first + 600));
         test_link("link_reset_alone", -1);
         test_link("link_first_cycle_word0", 0);
         test_link("link_first_cycle_word1", 1);
+        sequence_step = 1;
+    end
 
+    initial begin
+        wait (sequence_step == 1);
         test_comb();
         test_sram();
 
         // the comb plays again from the next comb-period boundary
         begin_test("sram_reset_comb_restart");
         expect_read(STATUS, VALID, 32'h0, 32'h080);
-        wait_until(nominal_time(align + STROBE_PERIOD + 300));
+        wait_until(nominal_time(strobe_first + STROBE_PERIOD + 300));
         expect_read(STATUS, VALID, 32'h080, 32'h080);
         end_test();
+        sequence_step = 2;
+    end
 
+    initial begin
+        wait (sequence_step == 2);
+        test_pll_c_alone();
+        test_pll_c_mid_access("pll_c_loss_mid_write", 1'b0);
+        test_pll_c_mid_access("pll_c_loss_mid_read", 1'b1);
+        test_pll_c_aimed();
+        sequence_step = 3;
+    end
+
+    initial begin
+        longint align;
+
+        wait (sequence_step == 3);
+        align = strobe_first;
         test_adc(0, align + 2 * STROBE_PERIOD);
         test_adc(1, align + 3 * STROBE_PERIOD);
 
