@@ -490,8 +490,37 @@ module tb_resets;
 
     assign qspi_io = host_drive ? host_nibble : 4'bz;
 
+    // One process drives the pins, so the transfer is compiled once and not
+    // inlined at every call, which keeps each test process short.
+    bit          host_go   = 1'b0;
+    bit          host_done = 1'b0;
+    logic        host_read_request;
+    logic [15:0] host_address;
+    logic [31:0] host_data;
+    logic [31:0] host_read_data;
+    logic [7:0]  host_status;
+
     task automatic host_transfer(input logic read, input logic [15:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data, output logic [7:0] status);
+        host_read_request = read;
+        host_address      = address;
+        host_data         = data;
+        host_done         = 1'b0;
+        host_go           = 1'b1;
+        wait (host_done);
+        read_data = host_read_data;
+        status    = host_status;
+    endtask
+
+    initial forever begin
+        wait (host_go);
+        host_go = 1'b0;
+        pin_transfer(host_read_request, host_address, host_data, host_read_data, host_status);
+        host_done = 1'b1;
+    end
+
+    task automatic pin_transfer(input logic read, input logic [15:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output logic [7:0] status);
         logic [55:0] request;
         logic [3:0]  sampled;
         int          edges;
@@ -905,7 +934,15 @@ module tb_resets;
         longint  landed_edge;
         bit      in_reset;
         bit      taken;
+        realtime limit;
 
+        // A reset that never comes fails here rather than at the time limit
+        limit = $realtime + 2000.0;
+        wait ((domain == SRAM ? sram_probe.reset_edge : comb_probe.reset_edge) != reset_edge || $realtime > limit);
+        if ((domain == SRAM ? sram_probe.reset_edge : comb_probe.reset_edge) == reset_edge) begin
+            fail("the bridge was not reset");
+            return;
+        end
         if (domain == SRAM) begin
             wait (sram_probe.reset_edge != reset_edge);
             wait (sram_probe.release_edge > sram_probe.reset_edge);
@@ -1297,6 +1334,7 @@ module tb_resets;
         longint      edges;
         realtime     from;
         realtime     restart;
+        realtime     limit;
 
         begin_test("pll_c_lock_loss_alone");
         host_write(ENGINE_CONTROL, 32'h003);
@@ -1326,8 +1364,10 @@ module tb_resets;
         join
 
         // reset held over the relock, then released on the running clock
-        wait (comb_probe.reset_edge != reset_edge);
-        wait (comb_probe.release_edge > comb_probe.reset_edge);
+        limit = $realtime + 1000.0;
+        wait ((comb_probe.reset_edge != reset_edge && comb_probe.release_edge > comb_probe.reset_edge) ||
+              $realtime > limit);
+        check(comb_probe.reset_edge != reset_edge, "comb bridge not in reset after the relock");
         pll_c_hold_edges = comb_probe.release_edge - comb_probe.reset_edge;
         check(lock_c_rise - lock_c_fall < LOSS_HOLD + RELOCK_LIMIT,
               $sformatf("PLL C unlocked for %0.1f us", (lock_c_rise - lock_c_fall) / 1000.0));
@@ -1532,9 +1572,10 @@ module tb_resets;
     // ========================================================================
     // Run
     // ========================================================================
-    // The tests run in four processes, each starting when the one before
+    // The tests run in five processes, each starting when the one before
     // sets sequence_step. Verilator 5.046 splits a long initial process and
-    // then loses the sync variable of a fork in it.
+    // then loses the sync variable of a fork in it, so every process must
+    // stay short.
     int sequence_step = 0;
 
     initial begin
@@ -1574,6 +1615,11 @@ module tb_resets;
     initial begin
         wait (sequence_step == 1);
         test_comb();
+        sequence_step = 2;
+    end
+
+    initial begin
+        wait (sequence_step == 2);
         test_sram();
 
         // the comb plays again from the next comb-period boundary
@@ -1582,22 +1628,22 @@ module tb_resets;
         wait_until(nominal_time(strobe_first + STROBE_PERIOD + 300));
         expect_read(STATUS, VALID, 32'h080, 32'h080);
         end_test();
-        sequence_step = 2;
+        sequence_step = 3;
     end
 
     initial begin
-        wait (sequence_step == 2);
+        wait (sequence_step == 3);
         test_pll_c_alone();
         test_pll_c_mid_access("pll_c_loss_mid_write", 1'b0);
         test_pll_c_mid_access("pll_c_loss_mid_read", 1'b1);
         test_pll_c_aimed();
-        sequence_step = 3;
+        sequence_step = 4;
     end
 
     initial begin
         longint align;
 
-        wait (sequence_step == 3);
+        wait (sequence_step == 4);
         align = strobe_first;
         test_adc(0, align + 2 * STROBE_PERIOD);
         test_adc(1, align + 3 * STROBE_PERIOD);
