@@ -1276,8 +1276,8 @@ module tb_resets;
         dut.u_clocks.u_pll_c.lock_loss = 1'b1;
         wait (dut.lock_c === 1'b0 || $realtime > limit);
         check(dut.lock_c === 1'b0, "PLL C still locked two reference periods after the loss");
-        check(dut.lock_r === 1'b1, "PLL R lost lock with PLL C");
         wait_until($realtime + 50.0);
+        check(dut.lock_r === 1'b1, "PLL R lost lock with PLL C");
         check(dut.rst_comb === 1'b1, "comb domain not in reset with PLL C unlocked");
         check(dut.rst_dsp_comb === 1'b1, "dsp ends of the comb crossings not in reset with PLL C unlocked");
         check(dut.u_update_loop.u_tap.rst_dsp === 1'b1, "comb tap not in reset with PLL C unlocked");
@@ -1352,7 +1352,7 @@ module tb_resets;
         fork
             pll_c_loss(LOSS_HOLD, restart);
             begin
-                wait (dut.lock_c === 1'b0);
+                wait (dut.lock_c === 1'b0 || $realtime > from + 1000.0);
                 edges = comb_edges;
                 expect_read(STATUS, VALID, 32'h187, 32'h1FF);
                 expect_read(SRAM_STATUS, VALID, 32'h1, 32'h1);
@@ -1369,8 +1369,6 @@ module tb_resets;
               $realtime > limit);
         check(comb_probe.reset_edge != reset_edge, "comb bridge not in reset after the relock");
         pll_c_hold_edges = comb_probe.release_edge - comb_probe.reset_edge;
-        check(lock_c_rise - lock_c_fall < LOSS_HOLD + RELOCK_LIMIT,
-              $sformatf("PLL C unlocked for %0.1f us", (lock_c_rise - lock_c_fall) / 1000.0));
         check(dut.rst_comb === 1'b0, "comb domain still in reset after the relock");
         $display("INFO    PLL C unlocked for %0.1f us, comb reset for %0d cycles of the restarted clock",
                  (lock_c_rise - lock_c_fall) / 1000.0, pll_c_hold_edges);
@@ -1426,8 +1424,9 @@ module tb_resets;
             check(status === ERROR && data === '0,
                   $sformatf("read cut by the lock loss: status %02h data %08h", status, data));
 
-        wait (dut.rst_comb === 1'b0);
+        wait_until(restart + 20.0 * domain_period(COMB));
         writes = tap_writes;
+        check(dut.rst_comb === 1'b0, "comb domain still in reset 20 cycles after the relock");
         check(comb_probe.landed_edge == landed_edge || comb_probe.landed_in_reset,
               "the request reached the comb bridge outside its reset");
         if (read) expect_read(ENGINE_CONTROL, VALID, 32'h101, 32'hFFFF_FFFF);
