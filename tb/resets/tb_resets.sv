@@ -824,8 +824,8 @@ module tb_resets;
         end
 
         // Word 0 against the pin edge of sample S + 32 f, S being the
-        // alignment strobe. The frame pair is sampled a quarter bit after
-        // its edge, so the figure is rounded. The run is shorter than the
+        // alignment strobe. The frame pair is sampled half a bit after its
+        // edge, so the figure is rounded. The run is shorter than the
         // counter's wrap.
         delay = (frame_start - nominal_time(strobe_first + 32 * longint'(counter))) / SAMPLE_PERIOD;
         if ($rtoi(delay + 0.5) != LINK_DELAY)
