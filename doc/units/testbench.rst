@@ -157,7 +157,9 @@ Model           Behaviour
                 ``FPHASE = 0`` is zero phase, and every VCO period above it
                 delays the output. ``LOCK`` rises after the lock cycles and
                 falls when ``RST`` is high or a ``CLKI`` period moves by more
-                than 0.1%.
+                than 0.1%. A testbench can set the model variable
+                ``lock_loss``, which acts as ``RST`` from the next ``CLKI``
+                edge.
 ``ECLKSYNCB``   ``ECLKO = ECLKI`` while ``STOP`` is low, with ``STOP`` taken
                 at the falling edge.
 ``CLKDIVF``     Divide by 2. The first rising edge of ``CDIVX`` comes on
@@ -1062,7 +1064,11 @@ SRAM model of section 3.3, and needs no case files. ADC ``a`` drives sample
 ``n`` with its rising edge at ``20 + 10n`` ns and the value
 ``(1237 n + 5000 a + 91) mod 16384``, so every FIFO word names its sample.
 The reference can leave out three edges, after which both PLLs lose lock
-and the dsp domain, with every other domain, is reset. The host model
+and the dsp domain, with every other domain, is reset. PLL C alone loses
+lock when the testbench sets ``lock_loss`` in its model
+(``u_clocks.u_pll_c``, section 4). The comb clock then stops low at the
+next reference edge, and PLL C locks again 40 reference edges after
+``lock_loss`` is cleared. The host model
 follows section 3.2 and can also start a transaction at a set time and hold
 SCK low before one edge until the testbench lets it go.
 
@@ -1091,6 +1097,13 @@ which the timeline is in a chosen slot. Its whole path runs on clocks of
 PLL R, so the word that ``link_tx`` takes in its first cycle follows the
 slot with a fixed offset, which the first link reset measures. The next two
 resets aim at word 0 and word 1, and the probe checks the word taken.
+
+After a PLL C lock loss the comb clock restarts on the reference edge that
+follows the model's lock, and the comb reset is sampled high from its first
+edge. The first loss measures the reset length ``N`` in edges of the
+restarted clock. For each aimed access the host stops before its issuing
+edge during the loss, and that edge is raised ``N + d - 3.5`` comb periods
+after the restart, so a request can also land at ``d = -1``.
 
 For the host domain, CS_N falls 1.5 ns before or after the dsp edge at
 which ``reset_ctrl`` lets the host domain go. That edge follows the dsp
@@ -1147,6 +1160,30 @@ Test                                   Reset          Checked
                                                       SRAM word 0, ``HOST_ADDRESS`` reads 1
 ``sram_reset_comb_restart``            bit 2          ``STATUS`` bit 7 low until the next
                                                       comb-period boundary and set after it
+``pll_c_lock_loss_alone``              PLL C lock     comb domain, dsp ends of its crossings and
+                                                      comb tap in reset while PLL R stays locked, no
+                                                      comb clock edge; in the loss ``STATUS``
+                                                      ``187h``, ``SRAM_STATUS`` bit 0 set, a comb
+                                                      read ``A2h`` with zero data and a comb write
+                                                      dropped; after the relock ``TARGET_DELAY`` 0
+                                                      with ``A5h``, ``ENGINE_CONTROL`` ``101h``, and
+                                                      ``STATUS``, ``EVENT``, ``EPOCH`` and
+                                                      ``PLAYOUT_COUNTS`` unchanged, no play-out
+                                                      underrun or resync; every frame time of the
+                                                      test filled, flags, invalid bits and epoch
+                                                      unchanged
+``pll_c_loss_mid_write``               PLL C lock     ``TARGET_DELAY`` write issued 10 ns before the
+                                                      loss while correlator samples cross: not seen
+                                                      by the bridge out of reset, next read 0 with
+                                                      ``A5h``; samples cross again after the relock,
+                                                      ``EVENT`` unchanged, frames as above
+``pll_c_loss_mid_read``                PLL C lock     ``ENGINE_CONTROL`` read issued 10 ns before
+                                                      the loss: ``A2h``, zero data; the next read
+                                                      ``A1h``, ``101h``
+``pll_c_access_last_reset_cycle``      PLL C lock     read at ``d = -1``: ``A2h``, zero data
+``pll_c_read_first_cycle``             PLL C lock     read at ``d = 0``: ``A1h``, ``101h``
+``pll_c_write_first_cycle``            PLL C lock     ``TARGET_DELAY`` written at ``d = 0`` and read
+                                                      back
 ``adc0_reset_alone``,                  bit 0, 1       band out of release and the other released,
 ``adc1_reset_alone``                                  released again at the next strobe, first FIFO
                                                       word
@@ -1166,7 +1203,8 @@ progress.
    10 ns after it while the slave is out of reset. This is the check of the
    asynchronous release of section 3.2 of the clock and reset plan.
 2. A test's reset raises the reset net of its own domain once and no other
-   (``rst_adc``, ``rst_sram``, ``rst_link``, ``rst_comb``, ``rst_host``).
+   (``rst_adc``, ``rst_sram``, ``rst_link``, ``rst_comb``, ``rst_host``,
+   ``rst_dsp``).
 3. Once aligned, ``32 tl_frame + tl_slot`` advances by one in every dsp
    cycle through every reset.
 4. A band out of release has its samples flagged bad.
@@ -1185,6 +1223,16 @@ progress.
    ``sram_we_n`` are high and the DAC data are zero. The first cycle is left
    out, because the pins pass through one more register in the
    ``ODDRX1F``.
+8. Every aligned frame leaves the link pins 533 samples after its first
+   sample, measured as in section 5.3 from the strobe of the alignment.
+9. The sample that enters each filterbank at slot 0 of frame ``f`` keeps
+   the offset from ``32 f`` that it had at the first frame after the
+   alignment.
+
+One host process drives the pins, and the tests run in five processes that
+start one after the other. Verilator 5.046 splits a long initial process
+into several functions and then loses the sync variable of a fork in it, so
+the build fails, and every process must stay short of that size.
 
 ``tb/resets/run.sh`` builds the model at the ``L`` of the environment (26
 unless set, ``make resets L=24`` for the former build) in
@@ -1215,6 +1263,18 @@ machine, 29 s of it simulation). With ``host_regs`` reporting ``L - 2`` in a
 copy of the RTL, the alignment test failed with ``read 0001: data 00010818,
 expected 0000081a under mask 00000fff``.
 
+At commit ``f839ad9``, with the PLL C tests, the run made 421 counted
+checks in 2.34 ms of simulated time, and all 33 tests pass. In
+``pll_c_lock_loss_alone`` PLL C is unlocked for 7.2 us (3 us held, then 40
+reference edges to relock), and the comb reset is sampled high at the
+first five edges of the restarted clock (``N = 5``). Every aligned frame
+left the link 533.12 samples after its first sample, the frame pair being
+sampled half a bit after its edge, and sample ``S + 32 f`` entered both
+filterbanks at slot 0 of frame ``f`` throughout. With a fresh build and a
+load average of 9 on the machine, ``make resets`` took 57 s, 26 s of it
+simulation, against 35 s for the 27 tests of commit ``410df1b`` under the
+same load.
+
 12.5 Cases not tested
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1222,16 +1282,24 @@ The cases below are not made by this testbench.
 
 1. The host domain has no reset of its own. It is reset only with the dsp
    domain, which the testbench resets by a reference gap.
-2. A PLL C lock loss alone cannot be made, because both PLL models take
-   ``ref_10m`` and their ``RST`` inputs are tied low. The comb domain is
-   reset here by ``RESET_REQUEST`` and with the dsp domain.
+2. A PLL C lock loss is made by ``lock_loss`` in the model and not by a
+   disturbed reference, so the lock detector itself is not tested. The
+   interface has no status or event bit for the PLL C lock, so the host
+   sees a loss only as comb accesses that end with the error status and as
+   comb registers back at their reset values.
 3. A reference gap stands for a PLL R lock loss. The board holds the
    reference over, so in the field the dsp domain is reset only at power-up.
 4. A CS_N fall within the pulse width of the asynchronous clear cannot be
    simulated, because the models have no pulse width.
-5. Training frozen and the absence of applies in a comb reset, and the
-   play-out data after an sram reset, are not checked, because the comb is
-   not trained in this run.
+5. Training frozen and the absence of applies in a comb reset or a PLL C
+   lock loss, and the play-out data after an sram reset, are not checked,
+   because the comb is not trained in this run. The epoch is checked to
+   stay unchanged, which it would without training too. Note that the
+   clock and reset plan lists training frozen among the effects of a comb
+   reset, while the interface sets the frozen bit (``STATUS`` bit 6, frame
+   word 0 bit 4) only while ``TRAIN_ENABLE`` is set and a loss, a bad
+   sample or a stopped comb is flagged. With ``TRAIN_ENABLE`` clear the
+   testbench checks that the bit stays low.
 6. A link reset does not repeat the divider phase check of section 1.3 of
    the clock and reset plan, because the check runs from the dsp reset. The
    testbench checks only ``STATUS`` bit 8 in and after the reset.
@@ -1270,6 +1338,44 @@ SRAM chip enable low in reset                 SRAM idle check
 ADC1 loss not holding the ADC1 domain         ``adc1_clock_loss``
 destination of the request crossing reset     ``adc1_single_reset_after_loss``
 by the domain's base reset (the old design)
+comb reset not taken from the PLL C lock      every PLL C test: comb domain, dsp ends and
+                                              comb tap not in reset, ``ENGINE_CONTROL``
+                                              read back ``3h`` and ``TARGET_DELAY`` kept,
+                                              ``EVENT`` bit 9 set, the cut write carried
+                                              out after the relock, bridge not reset
+dsp reset by the PLL C lock too               every PLL C test: dsp (domain 6) and every
+                                              other domain reset, reads without status,
+                                              no aligned frame in the test, timeline
+PLL R ``RST`` driven by the PLL C lock        PLL R lost lock with PLL C, comb still in
+                                              reset 20 cycles after the relock, no
+                                              correlator samples after it, aimed
+                                              landings, no aligned frame
+dsp ends of the comb crossings reset with     every PLL C test: dsp ends and comb tap not
+dsp only                                      in reset, no correlator samples after the
+                                              relock
+sram reset by the PLL C lock too              ``STATUS`` bit 7 low and ``SRAM_STATUS``
+                                              ``A2h`` in the loss, ``PLAYOUT_COUNTS``,
+                                              sram reset as well
+link reset by the PLL C lock too              fewer frames and one gap in each loss, link
+                                              reset as well, ``link_frames``
+training frozen raised by the comb reset      ``STATUS`` ``1C7h`` in the loss, frames
+                                              with other flags in the first three PLL C
+                                              tests
+comb read answered without the comb answer    comb read in the loss and the cut read
+toggle                                        ``A1h`` with the last answer
+comb bridge keeps a request seen in reset     the write of the loss carried out
+                                              (``55h``), ``pll_c_read_first_cycle`` not
+                                              started at the landing edge, and the comb
+                                              and sram access tests
+comb tap never writes the crossing            no correlator samples before the loss or
+                                              after the relock
+one more link word register in ``link_tx``    every aligned frame 534.12 samples after
+                                              its first sample
+PLL model ignoring ``lock_loss``              PLL C still locked two reference periods
+                                              after the loss, comb not in reset
+PLL model outputs running while unlocked      268 comb clock edges with PLL C unlocked,
+                                              aimed PLL C accesses landing 268 cycles
+                                              late
 ============================================  ===========================================
 
 One more fault, the link ``active`` flag reset to 1, is equivalent: the
@@ -1280,6 +1386,16 @@ reset length, the first-write edge and data of the ADC probe, the band
 release, the ADC1 loss status, both SRAM window words, the SRAM idle count,
 the ignored-read edge count, the frame total, the qualification limit and
 the time limit. ``run.sh`` also fails when the RTL tree is missing.
+
+For the PLL C tests the faults in the two PLL model rows were planted in a
+copy of the model, and the expected values changed were the filterbank
+entry offset (every frame then fails ``-1 samples from its place``), the
+relock limit (3 us), ``EPOCH``, ``SRAM_EVENT`` and, with 10 lock cycles, a
+hold of 100 ns, after which PLL C locks again before the reads of the loss
+end. A fault that moved the framer's release slot stopped every frame and
+was replaced by the extra ``link_tx`` register. Changing the framer
+``RELEASE`` parameter from 512 to 513 is equivalent, because the framer
+uses only ``RELEASE / 32``.
 
 13. Comb Play-out Case
 ----------------------

@@ -113,7 +113,7 @@ The table below gives each target beside its best figure.
 | Realignment within 10 ms without the host | 1.258 ms after an ADC clock return, 1.928 ms after a reference return; 7.64 and 8.31 ms with the assumed 6.379 ms board relock | met | `runs/release` |
 | Top-level cases bit-exact against the model, 26 lanes | 16 of 16 (smoke, smoke24, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return); every case at 26 lanes drives 52 distinct channels, `registers` 51; link frames of every case and of `train_full` equal to release 2.0 word for word | met | `tools/run_cases.sh`, `make compare-release`, run 54 |
 | Full-length training at P = 13 in RTL | `train_full` 59,604 frames bit-exact, with `LANE_STATE` of all 52 channels read back against the model | met | `runs/release` |
-| Each reset alone, in traffic, and an access in the first cycle after it | 27 of 27 tests over host, comb, sram, link, adc0 and adc1, at 26 lanes | met | `make resets` in CI |
+| Each reset alone, in traffic, and an access in the first cycle after it | 33 of 33 tests over host, comb (by request and by a PLL C lock loss), sram, link, adc0 and adc1, at 26 lanes | met | `make resets` in CI |
 | RTL line coverage at least 90% | 96.1% (3,588 of 3,735 lines), merged over the 16 cases | met | `runs/release` |
 | Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples; `train_short` on the netlist 2,043 of 2,043 frames, every dumped frame equal to the RTL run | met | `make gate`, release run |
 | Four-state run without unknown control outputs | no X or Z on any control output after reset, 200 us of traffic | met | `make icarus` in CI |
@@ -281,10 +281,13 @@ Each entry gives what is missed or weak, the best figure and its cause.
     lane applied through the shadow banks, every dumped frame against the
     RTL run); no netlist case plays the comb from the SRAM or cancels or
     overruns an apply.
-14. **Cases the reset testbench cannot make**: a PLL C lock loss alone
-    (both PLL models share `ref_10m`), the exact coincidence of a CS_N fall
-    and the host release, and training frozen during a comb reset are not
-    tested (Top-Level Testbench, section 12.5).
+14. **Cases the reset testbench cannot make**: the exact coincidence of a
+    CS_N fall and the host release, and training frozen during a comb reset
+    or a PLL C lock loss, are not tested. A PLL C lock loss is made in the
+    PLL model and not by a disturbed reference. The interface gives the
+    host no PLL C lock bit, so a loss shows only as comb accesses that end
+    with the error status and comb registers back at their reset values
+    (Top-Level Testbench, section 12.5).
 15. **The host registers are timed alone with a changed LUT mapping.**
     Synthesized alone, `host_regs` stops yosys-abc 0.69 on an assertion in
     the `&mfs` step of the abc9 script, so its out-of-context run maps it
