@@ -1279,6 +1279,7 @@ module tb_resets;
         wait_until($realtime + 50.0);
         check(dut.lock_r === 1'b1, "PLL R lost lock with PLL C");
         check(dut.rst_comb === 1'b1, "comb domain not in reset with PLL C unlocked");
+        check(&dut.rst_comb_unit === 1'b1, $sformatf("comb unit resets %b with PLL C unlocked", dut.rst_comb_unit));
         check(dut.rst_dsp_comb === 1'b1, "dsp ends of the comb crossings not in reset with PLL C unlocked");
         check(dut.u_update_loop.u_tap.rst_dsp === 1'b1, "comb tap not in reset with PLL C unlocked");
 
