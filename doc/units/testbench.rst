@@ -1160,18 +1160,18 @@ Test                                   Reset          Checked
                                                       SRAM word 0, ``HOST_ADDRESS`` reads 1
 ``sram_reset_comb_restart``            bit 2          ``STATUS`` bit 7 low until the next
                                                       comb-period boundary and set after it
-``pll_c_lock_loss_alone``              PLL C lock     comb domain, dsp ends of its crossings and
-                                                      comb tap in reset while PLL R stays locked, no
-                                                      comb clock edge; in the loss ``STATUS``
-                                                      ``187h``, ``SRAM_STATUS`` bit 0 set, a comb
-                                                      read ``A2h`` with zero data and a comb write
-                                                      dropped; after the relock ``TARGET_DELAY`` 0
-                                                      with ``A5h``, ``ENGINE_CONTROL`` ``101h``, and
-                                                      ``STATUS``, ``EVENT``, ``EPOCH`` and
-                                                      ``PLAYOUT_COUNTS`` unchanged, no play-out
-                                                      underrun or resync; every frame time of the
-                                                      test filled, flags, invalid bits and epoch
-                                                      unchanged
+``pll_c_lock_loss_alone``              PLL C lock     comb domain with its five unit copies, dsp
+                                                      ends of its crossings and comb tap in reset
+                                                      while PLL R stays locked, no comb clock edge;
+                                                      in the loss ``STATUS`` ``187h``,
+                                                      ``SRAM_STATUS`` bit 0 set, a comb read ``A2h``
+                                                      with zero data and a comb write dropped; after
+                                                      the relock ``TARGET_DELAY`` 0 with ``A5h``,
+                                                      ``ENGINE_CONTROL`` ``101h``, and ``STATUS``,
+                                                      ``EVENT``, ``EPOCH`` and ``PLAYOUT_COUNTS``
+                                                      unchanged, no play-out underrun or resync;
+                                                      every frame time of the test filled, flags,
+                                                      invalid bits and epoch unchanged
 ``pll_c_loss_mid_write``               PLL C lock     ``TARGET_DELAY`` write issued 10 ns before the
                                                       loss while correlator samples cross: not seen
                                                       by the bridge out of reset, next read 0 with
@@ -1263,17 +1263,17 @@ machine, 29 s of it simulation). With ``host_regs`` reporting ``L - 2`` in a
 copy of the RTL, the alignment test failed with ``read 0001: data 00010818,
 expected 0000081a under mask 00000fff``.
 
-At commit ``f839ad9``, with the PLL C tests, the run made 421 counted
+At commit ``7318ca0``, with the PLL C tests, the run made 427 counted
 checks in 2.34 ms of simulated time, and all 33 tests pass. In
 ``pll_c_lock_loss_alone`` PLL C is unlocked for 7.2 us (3 us held, then 40
 reference edges to relock), and the comb reset is sampled high at the
 first five edges of the restarted clock (``N = 5``). Every aligned frame
 left the link 533.12 samples after its first sample, the frame pair being
 sampled half a bit after its edge, and sample ``S + 32 f`` entered both
-filterbanks at slot 0 of frame ``f`` throughout. With a fresh build and a
-load average of 9 on the machine, ``make resets`` took 57 s, 26 s of it
-simulation, against 35 s for the 27 tests of commit ``410df1b`` under the
-same load.
+filterbanks at slot 0 of frame ``f`` throughout. With a fresh build,
+``make resets`` took 43 s, 26 s of it simulation, against 33 s for the 27
+tests of commit ``410df1b`` run just after it (load average 4 to 5). With
+a load average of 9 the two took 57 and 35 s.
 
 12.5 Cases not tested
 ~~~~~~~~~~~~~~~~~~~~~
