@@ -148,9 +148,9 @@ R42    serious   At 50 MHz a plain mode-0 host sampled read data half  Read nibb
 R43    minor     The read drive window was not checked, so an enable   Drive-window monitor at the FPGA pins.                ``tb/unit/host`` planted faults                 closed
                  a cycle early or a release at the CS_N rise went                                                            ``enable_early``, ``release_late``
                  unseen.
-R44    minor     The netlist ran only the smoke case, so the           ``train_short`` runs on the netlist in ``make         step ``gate_train_short``;                      closed
-                 coefficient writes and shadow-bank applies were       release``, every dumped frame against its RTL run.    ``tests/flow/test_compare_frames.py``
-                 never simulated on gates.
+R44    minor     The netlist ran only the smoke case, so the           Every case runs on the netlist in ``make release``,   step ``gate_cases`` (``tb/gate/run_cases.sh``,  closed
+                 coefficient writes and shadow-bank applies were       every dumped frame against its RTL run                16 cases at 83f7003);
+                 never simulated on gates.                             (``train_short`` alone until release 2.1).            ``tests/flow/test_compare_frames.py``
 R45    serious   A swap or drop of lanes 24 and 25 passed every        Cases at 26 lanes, with ``smoke`` driving 52          ``smoke``; ``tests/model/test_lane_cases.py``   closed
                  24-lane case, because those slots are idle at 24      distinct channels.
                  lanes.

@@ -66,7 +66,7 @@ for file in tests/cases/release/*.json; do
     step "model_$name" python3 -m model.cases "$file" "$build/cases/$name"
 done
 # A stale RTL dump must never stand in for a failed RTL run
-rm -f "$build/tb/run/train_short/received.hex"
+rm -f "$build"/tb/run/*/received.hex
 step testbench bash tools/run_cases.sh
 step train_full bash tb/top/run.sh "$build/cases/train_full" --timeout-us 30000
 step snapshot_full bash tb/top/run.sh "$build/cases/snapshot_full" --timeout-us 60000
@@ -77,10 +77,9 @@ step coverage bash tools/coverage.sh
 step equiv bash tb/equiv/run.sh release
 step gate make gate BUILD=$build
 
-# Training through the shadow banks on the netlist, frame for frame against
-# the RTL run of the testbench step
-step gate_train_short bash tb/gate/run.sh "$build/cases/train_short" \
-    --rtl-frames "$build/tb/run/train_short/received.hex"
+# Every case on the netlist, frame for frame against the RTL run of the
+# testbench step
+step gate_cases bash tb/gate/run_cases.sh "$build/cases" "$build/tb/run"
 step four_state make icarus BUILD=$build
 
 # Rates, depths and realignment times from the simulation logs

@@ -586,8 +586,7 @@ check of section 6.
 9. Gate-Level Run
 -----------------
 
-The smoke case and the training case ``train_short`` also run on the
-synthesized netlist. ``tb/gate/run.sh CASE_DIR`` calls the ``synth`` target
+Every top-level case also runs on the synthesized netlist. ``tb/gate/run.sh CASE_DIR`` calls the ``synth`` target
 for the ``L`` of the case and writes its JSON netlist as Verilog
 (``write_verilog -noattr``) to ``build/gate/LN/javelina_top.v``, so the
 netlist that is simulated is the one that is packed. Before the build it runs two checks, each of which stops
@@ -819,8 +818,8 @@ design. The comparison fails on any of the faults below.
 * Dumps of different lengths, or any word that differs.
 
 ``make release`` runs the case on the netlist with ``--rtl-frames`` (step
-``gate_train_short``) against the dump of its RTL run in the testbench step,
-which the release removes before that step. The figures below were measured
+``gate_cases``, section 9.5) against the dump of its RTL run in the
+testbench step, which the release removes before that step. The figures below were measured
 on ``train_short26``, a copy of the case at ``L = 26`` written before
 ``train_short`` itself moved to 26 lanes (commit ``11b0929``), with other
 place-and-route and simulation jobs running (load 24 to 35 on 15 cores).
@@ -875,6 +874,60 @@ ADC stimulus), and it has no cancelled apply, no overrun and no
 ``LANE_STATE`` read. The release places the ``L = 24`` netlist, so this
 run simulates a second netlist, synthesized at ``L = 26`` for the purpose.
 The ``L = 24`` netlist runs the smoke case only.
+
+9.5 Every Case
+~~~~~~~~~~~~~~
+
+``tb/gate/run_cases.sh CASES_DIR RTL_RUN_DIR [CASE ...]`` runs every case of
+``tests/cases`` (or the cases named) on the netlist of its ``L``, eight at a
+time (``GATE_CASE_JOBS``), each with ``--rtl-frames`` set to the dump of its
+RTL run, and fails unless every case passes against the model and gives the
+frames of its RTL run. It fails before any run when a case folder or an RTL
+dump is missing. ``make release`` runs it as step ``gate_cases``. The cases
+that play the comb from the SRAM (``comb_dac``), cancel an apply
+(``strobe_fail``, ``strobe_late``), flip a lane's bin (``bin_flip``) and read
+``LANE_STATE`` (``registers``, ``train_short``) reach the netlist in this
+step. No case overruns an apply, because no case input can slow the update
+engine.
+
+The results below were measured at commit ``83f7003`` with the ``L = 26``
+netlist model already built and the ``L = 24`` netlist synthesized and built
+in the run, at a machine load of 9 to 16 on 15 cores.
+
+===================  ============  ===========================  ==========
+Case                 Frames        Netlist dump against RTL     Simulation
+===================  ============  ===========================  ==========
+``adc_gap_short``    400 of 400    equal                        140 s
+``adc_loss``         4300 of 4300  equal                        309 s
+``bin_flip``         375 of 375    equal                        147 s
+``comb_dac``         8025 of 8025  equal                        391 s
+``drift``            400 of 400    equal                        160 s
+``realign``          420 of 420    equal                        144 s
+``ref_los``          3351 of 3351  equal                        239 s
+``ref_return``       6300 of 6300  equal                        386 s
+``registers``        900 of 900    equal                        151 s
+``reset_comb``       400 of 400    equal                        136 s
+``reset_link``       369 of 369    equal                        128 s
+``smoke``            400 of 400    equal                        122 s
+``smoke24``          400 of 400    equal                        not recorded
+``strobe_fail``      900 of 900    equal                        155 s
+``strobe_late``      900 of 900    equal                        151 s
+``train_short``      2043 of 2043  equal                        178 s
+===================  ============  ===========================  ==========
+
+The step took 1,787 s, most of it the ``L = 24`` synthesis and Verilator
+build. On ``comb_dac`` the netlist played 34,518 loop samples in two runs
+from the SRAM model, and 386,516 DAC samples were checked.
+
+The step was seen to fail on two bad inputs. With a case named whose RTL
+dump is missing (``drift``), it stopped before any run. With bit 16 of word
+10 of frame 300 flipped in a copy of the RTL dump of ``smoke``, beside an
+intact copy for ``bin_flip``, ``smoke`` passed 400 of 400 frames against
+the model and failed the dump comparison, and the step failed::
+
+   compare_frames: frame 300 of the dump, words [10]: word 10 00000000, RTL 00010000
+   FAIL  smoke  (exit 1) 400 passed, 0 failed
+   gate cases: 1 passed, 1 failed
 
 10. Register Case
 -----------------

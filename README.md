@@ -63,7 +63,8 @@ up to 1.126 ns (known issue 1). The grade-7 image is the grade-8 netlist,
 so its outputs and its 533-sample pin-to-link delay are the same, and the
 link frames of every case and of `train_full` equal those of release 2.0
 word for word. Every simulation step of the release passed. Later commits
-change only documents, run records and unit tests.
+change no RTL: they add tests, run every case on the netlist and change
+documents and run records.
 
 Release 2.0 (commit `e57fe29`, run 45) met grade 8 on every seed and grade
 7 on seed 3 only, with the rule of its time (setup slack of zero or more).
@@ -115,7 +116,7 @@ The table below gives each target beside its best figure.
 | Full-length training at P = 13 in RTL | `train_full` 59,604 frames bit-exact, with `LANE_STATE` of all 52 channels read back against the model | met | `runs/release` |
 | Each reset alone, in traffic, and an access in the first cycle after it | 33 of 33 tests over host, comb (by request and by a PLL C lock loss), sram, link, adc0 and adc1, at 26 lanes | met | `make resets` in CI |
 | RTL line coverage at least 90% | 96.1% (3,588 of 3,735 lines), merged over the 16 cases | met | `runs/release` |
-| Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples; `train_short` on the netlist 2,043 of 2,043 frames, every dumped frame equal to the RTL run | met | `make gate`, release run |
+| Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples (run 54); every one of the 16 cases on the netlist of the release 2.1 RTL, each dumped frame equal to its RTL run (commit `83f7003`, outside `make release`) | met | `make gate`, `tb/gate/run_cases.sh`, `runs/release` section 9 |
 | Four-state run without unknown control outputs | no X or Z on any control output after reset, 200 us of traffic | met | `make icarus` in CI |
 | Every port pinned with its I/O standard | 119 port bits, 9 clock constraints | met | `make pins` |
 | Each external interface has a timing budget | every interface, assumed figures marked; every worst case non-negative by design or by a stated board rule (strobe copies 0.922 / 0.889 ns with the phase chosen once for the board; QSPI data in the I/O cells) | written (known issue 6) | Javelina PFB Interface Timing Budgets |
@@ -277,10 +278,12 @@ Each entry gives what is missed or weak, the best figure and its cause.
     reset priority over the clock enable as the Yosys memory mapping
     assumes, and it is checked against a reference built on the same
     description. Neither point was checked against the ECP5 memory usage
-    guide or the silicon. The netlist runs `smoke` and `train_short` (every
-    lane applied through the shadow banks, every dumped frame against the
-    RTL run); no netlist case plays the comb from the SRAM or cancels or
-    overruns an apply.
+    guide or the silicon. Every case runs on the netlist against its RTL
+    run (step `gate_cases` from the next release, run once at commit
+    `83f7003`), `comb_dac` playing the comb from the SRAM model and
+    `strobe_fail` and `strobe_late` cancelling an apply, but no case
+    overruns an apply on the netlist, because no case input can slow the
+    update engine.
 14. **Cases the reset testbench cannot make**: the exact coincidence of a
     CS_N fall and the host release, and training frozen during a comb reset
     or a PLL C lock loss, are not tested. A PLL C lock loss is made in the

@@ -284,3 +284,25 @@ constant), which failed the tree's run and 391 frames of `smoke`. The third
 dropped a semicolon, and the case failed on the tree's build (exit 3) and
 its missing dump. `make release` now runs both commands above; the release
 itself was not run.
+
+## 9. Every Case on the Netlist
+
+From the next release the step `gate_cases` (`tb/gate/run_cases.sh`) runs
+every case of `tests/cases` on the netlist of its lane count in place of
+the `train_short` step, each against the model and against the dump of its
+RTL run. It ran outside `make release` at commit `83f7003`, whose RTL is
+that of release 2.1, after `make tb` and `make gate` in the same build
+folder, so the 26-lane netlist model was already built (1,122 s) and the
+24-lane netlist was synthesized and built in the step. Other jobs held the
+load at 9 to 16 on 15 cores.
+
+| Command | Cases | Result | Time |
+|---|---|---|---|
+| `make gate` | `smoke` | passed, 400 of 400 frames, delay 533 samples | 1,122 s build, 138 s simulation |
+| `bash tb/gate/run_cases.sh build/cases build/tb/run` | 16 | 16 passed, every dumped frame equal to the RTL run | 1,787 s |
+
+`comb_dac` played 34,518 loop samples from the SRAM model on the netlist,
+`strobe_fail` and `strobe_late` cancelled an apply, and `ref_return`, the
+longest after `comb_dac`, passed 6,300 frames. The cases and their times
+are in Top-Level Testbench, section 9.5. `make release` as a whole was not
+run with the new step.
