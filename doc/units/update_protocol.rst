@@ -477,7 +477,11 @@ pipeline_flip2      2       n/a     n/a     no        38,064,637    141 s
 ==================  ======  ======  ======  ========  ============  =======
 
 Run times vary by about a factor of two with the load of the machine, and
-``messages_mixed`` is the closest to the limit. The ``messages_stall``
+``messages_mixed`` is the closest to the limit. At commit ``83f7003`` the
+seven runs took 31, 45, 22, 97, 31, 35 and 28 s in the order of the table,
+with the same state counts, the first four at a machine load near 2 and
+the others beside a CI run and a release run. The planted faults below
+took 59 s together beside the same runs. The ``messages_stall``
 figures come from ``make model`` on commit ``c682043`` on a loaded
 machine (load average about 50 on 15 cores). The liveness check of rumur
 is too slow above about 10 million states, so

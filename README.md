@@ -123,7 +123,7 @@ The table below gives each target beside its best figure.
 | QSPI host port at 50 MHz with a plain mode-0 host | data pins in the I/O cells: host-to-FPGA setup 6.98 ns and hold 6.64 ns (7.07 and 6.27 ns at grade 7), read setup 9.12 ns and hold 5.26 ns at the host (8.40 and 5.67 ns); enable and `qspi_cs_n` routes held to 5.0 and 7.0 ns by `tools/pin_paths.py` after every route | met, with the host release rule of known issue 6 | Interface Timing Budgets, section 8; `tb/unit/host` |
 | Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 54 |
 | Every unit a third faster than its clock out of context | every unit at both grades on seeds 1 to 3 at the release 2.1 RTL; grade 8 met by every unit (update loop dsp 143.43 to 148.43, comb 125.13 to 147.73 MHz); at grade 7 the update loop misses dsp on two seeds (124.58, 129.80) and comb on one (116.20), and the SRAM subsystem sram on one (132.57) | met at grade 8, missed by two units at grade 7 (known issue 26) | `runs/ooc`, section "Release 2.1 RTL" |
-| Update protocol model-checked | seven Murphi runs, among them a stalled engine with the status FIFO full, no error; ten planted faults caught, among them the former fixed-priority status writer | met (`messages_mixed` took 456 s on a loaded machine, known issue 16) | `make model` |
+| Update protocol model-checked | seven Murphi runs, among them a stalled engine with the status FIFO full, no error; ten planted faults caught, among them the former fixed-priority status writer | met (`messages_mixed` 97 s at a load near 2, 456 s at a load near 50, known issue 16) | `make model` |
 | CI near 20 minutes | 14 stages in 1,162 s on a clean clone of commit `246c234` with an empty HOME, beside eight place-and-route runs (1,293 s on `07e8cf9` beside a release run) | met | `.ci/run` |
 
 ## Known issues
@@ -309,9 +309,11 @@ Each entry gives what is missed or weak, the best figure and its cause.
     so the test allows 16. The `EVENT[9]` register bit that `loop_fault`
     sets is not checked by these unit tests. The stalled Murphi run lets an
     entry wait across one frame boundary at most, with three waiting
-    entries and no reset or alignment, and `messages_mixed` took 456 s on
-    a loaded machine, over the five-minute rule. In operation the engine
-    takes a status entry every cycle, so the FIFO does not fill.
+    entries and no reset or alignment. `messages_mixed` took 456 s on a
+    machine at a load near 50, over the five-minute rule, and 97 s at a
+    load near 2 (commit `83f7003`, Coefficient Update Protocol, section
+    9). In operation the engine takes a status entry every cycle, so the
+    FIFO does not fill.
 17. **Retimings are compared with their former RTL under stated input
     rules.** `make equiv` (CI) and the `equiv` step of `make release` run
     every retiming of runs 15 to 42 beside its previous version from git
