@@ -44,7 +44,7 @@ plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N fail
 | `make pnr GRADE=8 SEED=1` | one full place and route with timing, hold, crossing and DSP-block checks, a report of every failing setup endpoint by source line (`tools/setup_paths.py`), and the bitstream; a clock is met only with 150 ps of setup slack in nextpnr's figure and in that report |
 | `make release` | every seed and grade at 26 lanes, full-length simulations, coverage, retiming equivalence at length, gate-level and four-state runs, link frames against release 2.0 |
 | `make compare-release` | link frames of every case from the release 2.0 RTL (`RELEASE_COMMIT`, `e57fe29`) and from the tree on the same inputs, word for word; outside CI |
-| `make model` | Murphi model checking (rumur), outside CI |
+| `make model` | Murphi model checking (rumur, from the Debian package `rumur`), outside CI |
 
 `build/` is a link to a folder outside the checkout, made by hand.
 

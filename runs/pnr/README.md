@@ -1177,6 +1177,19 @@ From this release a clock counts as met only where both views leave
 | 51 | 7 | 2 | 96.39 | 88.63 | 110.71 | -0.374 | -0.172 | comb, dsp miss |
 | 51 | 7 | 3 | 93.42 | 90.11 | 119.52 | -0.704 | +0.013 | comb below 0.150 ns, dsp miss |
 | 51 | 7 | 4 | 91.81 | 92.30 | 111.27 | -0.892 | +0.277 | dsp miss |
+| 56 | 8 | 1 | 117.47 | 104.17 | 102.53 | +1.487 | +1.511 | every clock met (sram +0.247), as run 51 |
+| 56 | 8 | 2 | 112.79 | 102.18 | 139.78 | +1.134 | +1.324 | every clock met |
+| 56 | 8 | 3 | 123.24 | 111.61 | 132.66 | +1.886 | +2.151 | every clock met |
+| 56 | 8 | 4 | 113.48 | 101.49 | 127.67 | +1.188 | +1.258 | every clock met |
+
+Run 51 placed grade 8 on seed 1 only. Run 56 placed its netlist again at
+grade 8 on all four seeds, in a worktree of `f0a32c4` with the synthesis
+command of `49e982f`, on another machine. Seed 1 repeated run 51 to the
+last digit, and seeds 2 to 4 met every clock with at least 1.134 ns of dsp
+slack (hold 51 to 116 ps), so the part regions keep grade 8 on every seed.
+Against run 54, which placed the netlist of run 48 on every seed, the
+grade-8 dsp figure rose on seeds 1 to 3 and fell on seed 4, and the sram
+margin of seed 1 stays the smallest.
 
 The failing paths of the grade-7 seeds, sorted by `tools/path_causes.py`:
 
