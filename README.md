@@ -54,7 +54,9 @@ Release 2.1 is commit `ffce9e3`, the 26-lane image with the ordered status
 backlog of the coefficient distributor, the second strobe phase chosen
 once for the board, the QSPI data registers in the I/O cells, and every
 test at 26 lanes. It was checked by `make release` on a fresh clone with an
-empty build folder (run 54 of `runs/pnr`, `runs/release`). Every clock
+empty build folder (run 54 of `runs/pnr`, `runs/release`), and again on
+another machine at commit `8713bcb` with every case on the netlist (run
+57, the same figures and bit-identical product images). Every clock
 meets at grade 8 on all four seeds with at least 1.1 ns of setup slack in
 both timing views, hold too, with every crossing within its bound. Grade 7
 meets on no seed: seed 1 has 0.132 ns of dsp slack, under the 0.150 ns that

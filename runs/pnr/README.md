@@ -1226,7 +1226,7 @@ heap placer was not tried with these regions.
 ![Run 48, grade 7 seed 1](run48_L26_g7_s1_placement.png)
 ![Run 51, grade 7 seed 1](run51_L26_g7_s1_placement.png)
 
-## Runs 53 and 54: the release runs of release 2.1
+## Runs 53, 54 and 57: the release runs of release 2.1
 
 `make release` ran on fresh clones of commit `1c4e75d` (run 53) and of
 `ffce9e3` (run 54), each with an empty build folder, an empty HOME and
@@ -1262,6 +1262,14 @@ placement, and its misses are one long route each in other units (runs 48
 and 51 above). The grade-7 image is the grade-8 netlist.
 
 ![Run 54, grade 8 seed 1](run54_L26_g8_s1_placement.png)
+
+Run 57 is `make release` on a fresh clone of commit `8713bcb`, whose RTL
+and flow are those of `ffce9e3`, on another machine with an empty build
+folder and HOME and `PNR_JOBS=8`. Every seed of both grades gave the
+figures and hold slacks of run 54 to the last digit, and the two product
+images have the SHA-256 sums of run 54 (`3dfc13b5...badedb` at grade 8,
+`1556b0a4...c3d449a` at grade 7). The eight runs took about 20 minutes
+beside the simulation steps.
 
 ## Run 55: the half-rate distributor placed
 

@@ -13,7 +13,20 @@ bitstreams except that `compare_release` failed on the `registers` case,
 whose release 2.0 run failed six host reads of registers added since
 (every frame equal); commit `ffce9e3` allows those listed registers.
 
-The steps of the run are listed below.
+`make release` ran again on a fresh clone of commit `8713bcb` (run 57),
+with the RTL and flow of `ffce9e3` and the new step `gate_cases`, on
+another machine with an empty build folder, an empty HOME and
+`PNR_JOBS=8`. It took 5,186 s. Every step passed except the grade-7
+timing rule, with the figures of run 54: the 16 cases, `train_full`
+(59,604 frames), `snapshot_full` (118,875), both frame comparisons with
+release 2.0, coverage 96.1% (3,588 of 3,735 lines), 43 equivalence rows,
+`make gate` (1,290 s with the netlist build), `gate_cases` (16 of 16
+cases on the netlist with every dumped frame equal to the RTL run,
+1,920 s), the four-state run (107 s) and the figures of section 2. Place
+and route repeated run 54 on every seed, and the bitstreams of the product
+images are bit-identical to those of run 54.
+
+The steps of run 54 are listed below.
 
 | Step | Result | Time |
 |---|---|---|
