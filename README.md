@@ -126,7 +126,7 @@ The table below gives each target beside its best figure.
 | Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 54 |
 | Every unit a third faster than its clock out of context | every unit at both grades on seeds 1 to 3 at the release 2.1 RTL; grade 8 met by every unit (update loop dsp 143.43 to 148.43, comb 125.13 to 147.73 MHz); at grade 7 the update loop misses dsp on two seeds (124.58, 129.80) and comb on one (116.20), and the SRAM subsystem sram on one (132.57) | met at grade 8, missed by two units at grade 7 (known issue 26) | `runs/ooc`, section "Release 2.1 RTL" |
 | Update protocol model-checked | seven Murphi runs, among them a stalled engine with the status FIFO full, no error; ten planted faults caught, among them the former fixed-priority status writer | met (`messages_mixed` 97 s at a load near 2, 456 s at a load near 50, known issue 16) | `make model` |
-| CI near 20 minutes | 14 stages in 1,162 s on a clean clone of commit `246c234` with an empty HOME, beside eight place-and-route runs (1,293 s on `07e8cf9` beside a release run) | met | `.ci/run` |
+| CI near 20 minutes | 14 stages in 1,294 s on a clean clone of commit `8713bcb` with an empty HOME, beside a release run (1,162 s on `246c234` beside eight place-and-route runs) | met | `.ci/run` |
 
 ## Known issues
 
