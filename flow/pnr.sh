@@ -19,12 +19,14 @@ mkdir -p "$out"
 # (--tmg-ripup) is left out, because router2 of nextpnr 0.11 keeps ripping
 # up while any arc fails its slack and so never ends on a design that
 # misses timing.
+# PLACER selects the placer (static unless set); PLACER_OPTS adds placer
+# settings, for the placement comparisons of runs/pnr.
 status=0
 timeout "${PNR_TIMEOUT:-3600}" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
     --json "$netlist" --lpf flow/javelina.lpf \
     --pre-place flow/floorplan.py --pre-route flow/unit_extent.py \
     --post-route flow/check_dsp_clocks.py \
-    --placer static --router router2 --seed "$seed" \
+    --placer "${PLACER:-static}" ${PLACER_OPTS:-} --router router2 --seed "$seed" \
     --router2-heatmap "$out/congestion" \
     --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/javelina.config" \
