@@ -315,3 +315,210 @@ and 27, which carry a lane at both ``L = 24`` and ``L = 26`` in the training
 run, so the step always falls inside the passband of a trained channel. The
 equalizer sets one delay and one phase per channel, so group-delay variation
 inside a channel's passband is not removed.
+
+14. Window-End Schedule of the 12-Tap Equalizer
+-----------------------------------------------
+
+The equalizer chosen for the next release (Training Run Record, sections 11
+and 12) trains 12 taps per lane from 32 tones per bin. Its correlator is
+folded: each sample is rotated once by the lowest tone on one processor of
+four ``mult18`` and added into one of 64 accumulators of its lane and bank.
+At the end of the window every lane of the subset passes the seven steps of
+section 14.1. The two other correlator processors (eight ``mult18``) carry
+the FFT and the tap solve, the CORDIC gives the phases of the measured and
+of the realized tone responses, and the multiplier pair of ``engine_lane``
+carries the fit and the shape update. The rotation of the next window runs
+beside all of them. The figures of this section come from
+``model/window_end.py``, which schedules the steps cycle by cycle from the
+lane, tone and tap counts, the CORDIC option, the comb clock and ``P``.
+
+14.1 Work per lane
+~~~~~~~~~~~~~~~~~~
+
+The steps of one lane are listed below with the resource that each holds.
+Products are real ``18 x 18`` products. The FFT counts every butterfly of a
+radix-2 64-point transform as one complex product, trivial twiddles
+included. The tap solve forms the goal at the 60 fit points (the 32 tones
+and 28 points outside them) from three complex factors as the model does,
+multiplies it by the fixed pseudo-inverse of 12 taps by 60 points, and
+evaluates the realized response at the 32 tones, which gives
+``4 * 12 * (60 + 32) + 12 * 60 = 5136`` products.
+
+===============  ==========  =================================  ========  ===============
+Step             Resource    Work                               Products  Comb cycles
+===============  ==========  =================================  ========  ===============
+FFT              processors  64 points, 192 butterflies         768       96
+Tone phases      CORDIC      32 vectoring phases                          352 (32 + 22)
+Fit              lane pair   reference, residual, unwrap, fit,  128       67
+                             loop filter, line and shape split
+Tap solve        processors  goal, pseudo-inverse, response     5,136     642
+Realized phases  CORDIC      32 vectoring phases                          352 (32 + 22)
+Shape and state  lane pair   shape of the rounded taps, loop              36
+                             state
+Writes           output      13 ``WRITE`` entries                         13
+===============  ==========  =================================  ========  ===============
+
+The CORDIC column gives the present pair of ``engine_cordic`` units, four
+phases in 44 cycles, and in parentheses a pipelined CORDIC that takes one
+phase per cycle and returns it 22 cycles later. The fit takes its products
+two at a time, as ``engine_lane`` does today. Whatever the CORDIC, a lane
+holds the processors for 738 cycles, so 18 lanes hold them for 13,284.
+
+14.2 CORDIC options
+~~~~~~~~~~~~~~~~~~~
+
+Each throughput option is an RTL change of ``engine_cordic``, and the
+options are listed below with their cost. The present unit was synthesized
+alone with ``synth_ecp5 -nowidelut`` and gave 1,035 ``LUT4``, 162 ``CCU2C``
+and 456 flip-flops, with a ``CCU2C`` counted as two LUTs. A pipelined CORDIC
+unrolls the iterations into stages with fixed shifts, so it has no barrel
+shifter. Its figures are estimates at two LUTs and one flip-flop per bit of
+a sign-selected adder, with ``x`` and ``y`` built for iterations 0 to 17,
+``z`` for 0 to 18 (iteration 19 adds zero), the half turn, and a 12-bit tag
+per stage. The pipelined options were not synthesized.
+
+==============  ========================================  =====  =====  ============
+Option          RTL change                                LUTs   FFs    Cycles per
+                                                                        phase
+==============  ========================================  =====  =====  ============
+``iterative2``  none, two units as today                  2,718  912    11
+``iterative4``  four units                                5,436  1,824  5.5
+``pipelined1``  one pipeline of 19 stages in place of     3,496  2,000  1
+                both units
+``pipelined2``  two pipelines                             6,992  4,000  0.5
+==============  ========================================  =====  =====  ============
+
+``pipelined1`` costs 778 LUTs and 1,088 flip-flops more than today's pair.
+
+14.3 Schedule
+~~~~~~~~~~~~~
+
+Each resource serves the oldest lane that is ready, and a lane enters the
+FFT only while fewer than the allowed number of lanes are in flight, from
+their FFT to their last write. With one lane in flight the steps run one
+after another, as in the present engine. The release uses ``pipelined1``
+with two lanes in flight. The FFT, tone phases and fit of the next lane
+then run during the tap solve of the current one, and the lanes move in
+pairs. Each pair takes 1,501 cycles against its 1,476 cycles on the
+processors, which wait for the phases and fit of the pair's second lane, so
+they are idle for 225 cycles in all. The steps of the first four lanes and
+of the last are listed below in comb cycles from the first accumulator
+read.
+
+====  ===============  ==========  ======  ======
+Lane  Step             Resource    Start   Ready
+====  ===============  ==========  ======  ======
+0     FFT              processors  0       96
+0     tone phases      CORDIC      96      150
+0     fit              lane pair   150     217
+0     tap solve        processors  217     859
+0     realized phases  CORDIC      859     913
+0     shape and state  lane pair   913     949
+0     writes           output      949     962
+1     FFT              processors  96      192
+1     tone phases      CORDIC      192     246
+1     fit              lane pair   246     313
+1     tap solve        processors  859     1501
+1     realized phases  CORDIC      1501    1555
+1     shape and state  lane pair   1555    1591
+1     writes           output      1591    1604
+2     FFT              processors  1501    1597
+2     tap solve        processors  1718    2360
+2     writes           output      2450    2463
+3     FFT              processors  1604    1700
+3     tap solve        processors  2360    3002
+3     writes           output      3092    3105
+17    FFT              processors  12111   12207
+17    tap solve        processors  12867   13509
+17    writes           output      13599   13612
+====  ===============  ==========  ======  ======
+
+The solves start 642 and 859 cycles apart in turn, and the pipeline holds
+the CORDIC for only 32 cycles of each pass, so no lane waits for it.
+
+Before the first read the end marker arrives about two frames after the
+window end (section 9 of the update engine RTL document), ``window_done``
+follows 12 cycles later and the match and first read take 10 cycles. After
+the last write the back stage pushes ``MASK``, ``MASK`` and ``APPLY`` in 9
+cycles and the coefficient FIFO takes 5 dsp cycles to the distributor. The
+window end of the chosen schedule therefore takes 13,706 comb cycles at
+90 MHz and 13,699 at 80 MHz from the window end to the ``APPLY`` at the
+distributor.
+
+14.4 Budget
+~~~~~~~~~~~
+
+The work must be done between the window end and frame ``F``,
+``2**(P-2)`` frames later, which at ``P = 12`` is 29,491 comb cycles at
+90 MHz, 28,087 at 85.7 MHz and 26,214 at 80 MHz. A schedule holds when it
+uses at most 90% of the budget, because the fixed-point form of the tap
+solve is not yet specified. The share of the budget used at ``P = 12`` is
+listed below for each schedule and clock.
+
+=================  =========  ======  ========  ======  ======
+CORDIC             In flight  Cycles  90 MHz    85.7    80 MHz
+=================  =========  ======  ========  ======  ======
+``iterative2``     1          28,138  95.4%     100.2%  107.3%
+``iterative2``     2          18,734  63.5%     66.7%   71.4%
+``iterative2``     3          16,421  55.7%     58.5%   62.6%
+``iterative4``     1          21,802  73.9%     77.6%   83.1%
+``pipelined1``     1          17,410  59.0%     62.0%   66.4%
+``pipelined1``     2          13,706  46.5%     48.8%   52.3%
+``pipelined2``     2          13,546  45.9%     48.2%   51.6%
+=================  =========  ======  ========  ======  ======
+
+The cycles are those at 90 MHz. The fixed latencies take 3 to 7 cycles
+fewer at the lower clocks. The present engine's order, one lane at a time
+with today's CORDIC, overruns at 80 MHz and leaves under 5% at 90 MHz.
+Every other row holds at every clock. A second pipeline gains 160 cycles,
+because the processors then set the pace.
+
+At ``P = 11`` the budget is 14,746 comb cycles at 90 MHz and 13,107 at
+80 MHz. The processors alone need 13,284 cycles, so no CORDIC option and no
+number of lanes in flight reaches ``P = 11`` at 80 MHz (``pipelined2`` with
+three lanes in flight uses 102.7%), and at 90 MHz the best uses 91.3%,
+which does not hold. The shortest comb period is therefore ``P = 12`` at
+every candidate clock, and a shorter one needs more processor multipliers
+than the six that the chosen design leaves free.
+
+The result depends on the tap solve. With the training record's estimate of
+5,600 products per lane, the chosen schedule uses 50.0% at 90 MHz and 56.2%
+at 80 MHz. A solve whose operands exceed the 18-bit multiplier ports, so
+that each product takes two partial products, uses 85.7% and 96.3%, which
+holds at 90 MHz only.
+
+14.5 Loop FIFOs and correlator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rates of the loop are listed below for 26 lanes per band, two bands and
+12 taps.
+
+============================  ==========================================================
+Item                          Figure
+============================  ==========================================================
+Entries per window            237, which are 18 lanes of 13 ``WRITE`` entries, two
+                              ``MASK`` and an ``APPLY``
+Coefficient FIFO writes       bursts of 13 at one per comb cycle, 642 and 859 cycles
+                              apart in turn
+Coefficient FIFO level        at most 5 of 15, because the distributor takes one entry
+                              per dsp cycle
+Distributor port              237 dsp cycles per window, 0.18% of a window at ``P = 12``
+Correlator samples            19 words per frame (18 lanes and the end marker), one per
+                              comb cycle on the rotation processor
+Rotation processor            66.0% busy at 90 MHz, 69.3% at 85.7 MHz, 74.2% at 80 MHz
+Correlator capacity           90, 85.7 and 80 M samples/s against 59.4 M words/s in the
+                              frame that carries the marker
+============================  ==========================================================
+
+The ``sel`` field of a ``WRITE`` grows to four bits for 13 selects. The
+17-bit taps leave two bits of the 36-bit data field free, so the entry
+stays 48 bits wide. The status FIFO carries the same entries as today.
+
+The schedule rests on four conditions of the RTL that are not designed yet.
+The two accumulator banks must lie in separate ``DP16KD``, so that the FFT
+reads the finished bank at one word per cycle while the rotation writes the
+other. The FFT working memory must serve four reads and four writes per
+cycle for two butterflies. The FFT and solve operands must fit 18 bits,
+after a block scaling of the 48-bit accumulators. Each lane in flight keeps
+its tone phases, fit results and shape goal, about 2 Kbit, in a buffer of
+its own.
