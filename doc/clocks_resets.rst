@@ -401,3 +401,138 @@ A global alignment re-arms both bands at the strobe that caused it, and a
 band whose marked word is at its FIFO head is released at that same strobe,
 as at the first alignment. The comb-period position is ``tl_frame`` modulo
 ``2**P``, so clearing the frame counter also clears it.
+
+6. Comb Clock of the Grade-7 Image
+==================================
+
+The comb clock is 90 MHz on both grades. The requirements allow a lower
+comb clock on the grade-7 image alone. This section gives the clocks that
+PLL C can make, the window-end schedule of the 12-tap equalizer at each of
+them (Comb Correlator and Update Engine, section 14), and the changes
+without which a lower clock would let the two images differ.
+
+6.1 Candidates
+--------------
+
+PLL C feeds back from CLKOP, so its output is ``10 MHz * CLKFB_DIV /
+CLKI_DIV``, with a PFD of at least 3.125 MHz and a VCO of 400 to 800 MHz
+(the limits that ``ecppll`` applies). The candidates are listed below with
+the window end of the chosen schedule (a pipelined CORDIC with two lanes in
+flight) as a share of its budget, and the load of the correlator's rotation
+processor.
+
+==========  ========  =========  ===  ========  ========  ========  ========
+Clock       CLKI_DIV  CLKFB_DIV  DIV  VCO       P = 12    P = 11    Rotation
+==========  ========  =========  ===  ========  ========  ========  ========
+90 MHz      1         9          8    720 MHz   46.5%     93.0%     66.0%
+85.7 MHz    7         60         7    600 MHz   48.8%     97.6%     69.3%
+85 MHz      2         17         8    680 MHz   49.2%     98.4%     69.9%
+80 MHz      1         8          9    720 MHz   52.3%     104.5%    74.2%
+==========  ========  =========  ===  ========  ========  ========  ========
+
+No divider gives 85.7 MHz from the 720 MHz VCO, and the setting in its row
+needs a PFD of 1.43 MHz, below the limit, so 85.7 MHz cannot be made. For
+that target ``ecppll`` returns 85 MHz (CLKI_DIV = 2, CLKFB_DIV = 17, a VCO
+of 595 MHz with DIV = 7). With CLKI_DIV = 2 the PFD runs on every second
+reference edge, so the phase of the comb clock against ``clk_dsp`` can
+differ between two locks.
+
+The chosen schedule holds at ``P = 12`` at every candidate, with at most
+52.3% of the budget. ``P = 11`` holds at none. The eight processor
+multipliers alone need 13,284 comb cycles, more than the 13,107 that 80 MHz
+gives, and at 90 MHz the best schedule uses 91.3%, more than the 90%
+allowed. The
+shortest comb period is therefore ``P = 12`` on both grades, at 90 MHz and
+at 80 MHz alike. With the present CORDIC and one lane at a time the window
+end takes 28,138 comb cycles, 95.4% of the budget at 90 MHz and 107.3% at
+80 MHz, so a lower grade-7 comb clock is possible only with the chosen
+schedule or another row that holds in section 14.4 of the update engine
+document.
+
+Lowering the comb clock does not by itself close grade 7. The grade-7 comb
+misses of release 2.1 (-0.164 to -0.486 ns at 90 MHz on seeds 2 to 4) are
+smaller than the 1.389 ns that an 80 MHz period adds, but the dsp domain
+misses on every seed and is not changed by it.
+
+6.2 Counts of comb cycles seen outside the comb domain
+------------------------------------------------------
+
+The two images give bit-identical outputs only if no count of comb cycles
+reaches the link or the host. The places in the RTL where one does today
+are listed below with the change that counts it in dsp cycles. The times
+are counted from the dsp cycle of the request.
+
+========================  ======================================  ========================================
+Place                     Count today and what it shows           Change
+========================  ======================================  ========================================
+``reset_ctrl``, comb      65 comb cycles, from 2 or 3 comb        a dsp counter loaded with 80 by
+request hold (``hold``    cycles after the request. The comb      ``RESET_REQUEST`` bit 4, whose level
+on ``clk_comb``)          domain is released 744 to 756 ns        asserts the comb reset at once and is
+                          after the request at 90 MHz and 838     released in the comb domain by
+                          to 850 ns at 80 MHz, and host           ``reset_sync``, so the comb domain is
+                          accesses to ``1000h`` to ``1FFFh``      held at least 64 of its cycles at
+                          fail until then                         80 MHz
+``rst_dsp_comb`` and its  ``reset_sync`` on ``clk_dsp`` from      asserted with the dsp counter and
+three copies              ``rst_comb``, released three dsp        released 8 dsp cycles after it ends,
+                          cycles after the comb domain, 764 to    which is after the comb release at
+                          786 ns and 858 to 880 ns after the      every candidate (three comb cycles and
+                          request. The release frame sets the     one of phase, 50 ns at 80 MHz), and
+                          tap's first frame, the distributor's    never taken from ``rst_comb``
+                          ``SYNC``, the first complete window
+                          and the cancel of an apply whose
+                          ``[E, F)`` meets the reset
+``reset_ctrl``, comb      three comb cycles after ``rst_dsp``     the dsp counter also starts when the
+base reset                or the return of the PLL C lock,        PLL C lock, synchronized into dsp,
+(``u_base``)              then three dsp cycles. After a dsp      returns. After a dsp reset nothing
+                          reset the alignment comes later, so     changes
+                          only a PLL C relock shows it
+``host_bridge`` in        refuses every request while its         reset from the dsp counter as well.
+``comb_regs``             reset is high and overwrites an         An access within three comb cycles
+                          answer that the reset meets before      (37.5 ns at 80 MHz) of the release is
+                          edge 22, so the refused accesses        order free on both images
+                          follow the hold above
+``update_engine``,        taken at the match, at least 15 comb    comb register writes only while
+register snapshot         cycles after the end marker arrives,    ``TRAIN_ENABLE`` is clear, as for
+                          about two frames after the window end.  ``TONE_OFFSET``, or carried to the
+                          A comb register write near the match    engine in the subset FIFO in order
+                          is used for one window on one image     with the samples
+                          and for the next on the other
+========================  ======================================  ========================================
+
+The counter of 80 dsp cycles holds the comb domain for 72 comb cycles at
+90 MHz and 64 at 80 MHz, and the release synchronizer adds three, so no
+comb unit is held for fewer than the 65 cycles of today. ``rst_dsp_comb`` then ends exactly 88 dsp cycles after the request
+on both images, and the model, which holds a requested reset for 64
+samples today, takes that count.
+
+The comb-cycle counts below reach no output. The host bridge's request
+synchronizer, bus cycle and time-out of 8 comb cycles take 195.5 ns at
+90 MHz and 215 ns at 80 MHz from edge 7, against the 300 ns to edge 22, so
+a read answers at both clocks with 85 ns to spare (Host Port, section 3.1).
+The window end takes at most 52.3% of its budget, so the ``APPLY`` is on
+time at both clocks in operation. The coefficient and status FIFOs never
+fill, because each reader takes an entry every cycle. The engine's
+protocol error reaches ``loop_fault`` a few nanoseconds later at 80 MHz,
+and only on a fault.
+
+6.3 Conditions for a lower clock
+--------------------------------
+
+A grade-7 comb clock below 90 MHz is allowed only when every condition
+below holds.
+
+* The window end follows a schedule that holds in section 14.4 of the
+  update engine document at that clock, and a loop testbench case runs it
+  at that clock with every ``APPLY`` on time.
+* The counts of section 6.2 are in dsp cycles, the interface gives the
+  ``RESET_REQUEST`` comb hold in dsp cycles, and the model takes the new
+  hold.
+* PLL C and the ``FREQUENCY`` of ``clk_comb`` are set per grade. The
+  grade-7 image is then no longer the grade-8 netlist, so its bit identity
+  is shown by a comb reset swept across a window start and an apply frame
+  and by a comb read swept across the release, on both builds.
+* The comb crossing bounds of section 2 are one comb period of the grade,
+  12.5 ns at 80 MHz.
+
+Until then both grades run the comb clock at 90 MHz, and ``P = 12`` is the
+shortest comb period of both.
