@@ -368,14 +368,14 @@ holds the processors for 738 cycles, so 18 lanes hold them for 13,284.
 ~~~~~~~~~~~~~~~~~~~
 
 Each throughput option is an RTL change of ``engine_cordic``, and the
-options are listed below with their cost. The present unit was synthesized
-alone with ``synth_ecp5 -nowidelut`` and gave 1,035 ``LUT4``, 162 ``CCU2C``
+options are listed below with their cost. One present unit, synthesized
+alone with ``synth_ecp5 -nowidelut``, gave 1,035 ``LUT4``, 162 ``CCU2C``
 and 456 flip-flops, with a ``CCU2C`` counted as two LUTs. A pipelined CORDIC
 unrolls the iterations into stages with fixed shifts, so it has no barrel
 shifter. Its figures are estimates at two LUTs and one flip-flop per bit of
 a sign-selected adder, with ``x`` and ``y`` built for iterations 0 to 17,
 ``z`` for 0 to 18 (iteration 19 adds zero), the half turn, and a 12-bit tag
-per stage. The pipelined options were not synthesized.
+per register stage. The pipelined options were not synthesized.
 
 ==============  ========================================  =====  =====  ============
 Option          RTL change                                LUTs   FFs    Cycles per
@@ -383,7 +383,7 @@ Option          RTL change                                LUTs   FFs    Cycles p
 ==============  ========================================  =====  =====  ============
 ``iterative2``  none, two units as today                  2,718  912    11
 ``iterative4``  four units                                5,436  1,824  5.5
-``pipelined1``  one pipeline of 19 stages in place of     3,496  2,000  1
+``pipelined1``  one pipeline of 20 stages in place of     3,496  2,000  1
                 both units
 ``pipelined2``  two pipelines                             6,992  4,000  0.5
 ==============  ========================================  =====  =====  ============
@@ -455,9 +455,9 @@ uses at most 90% of the budget, because the fixed-point form of the tap
 solve is not yet specified. The share of the budget used at ``P = 12`` is
 listed below for each schedule and clock.
 
-=================  =========  ======  ========  ======  ======
-CORDIC             In flight  Cycles  90 MHz    85.7    80 MHz
-=================  =========  ======  ========  ======  ======
+=================  =========  ======  ========  ========  ======
+CORDIC             In flight  Cycles  90 MHz    85.7 MHz  80 MHz
+=================  =========  ======  ========  ========  ======
 ``iterative2``     1          28,138  95.4%     100.2%  107.3%
 ``iterative2``     2          18,734  63.5%     66.7%   71.4%
 ``iterative2``     3          16,421  55.7%     58.5%   62.6%
@@ -465,7 +465,7 @@ CORDIC             In flight  Cycles  90 MHz    85.7    80 MHz
 ``pipelined1``     1          17,410  59.0%     62.0%   66.4%
 ``pipelined1``     2          13,706  46.5%     48.8%   52.3%
 ``pipelined2``     2          13,546  45.9%     48.2%   51.6%
-=================  =========  ======  ========  ======  ======
+=================  =========  ======  ========  ========  ======
 
 The cycles are those at 90 MHz. The fixed latencies take 3 to 7 cycles
 fewer at the lower clocks. The present engine's order, one lane at a time
