@@ -455,17 +455,17 @@ uses at most 90% of the budget, because the fixed-point form of the tap
 solve is not yet specified. The share of the budget used at ``P = 12`` is
 listed below for each schedule and clock.
 
-=================  =========  ======  ========  ========  ======
-CORDIC             In flight  Cycles  90 MHz    85.7 MHz  80 MHz
-=================  =========  ======  ========  ========  ======
-``iterative2``     1          28,138  95.4%     100.2%  107.3%
-``iterative2``     2          18,734  63.5%     66.7%   71.4%
-``iterative2``     3          16,421  55.7%     58.5%   62.6%
-``iterative4``     1          21,802  73.9%     77.6%   83.1%
-``pipelined1``     1          17,410  59.0%     62.0%   66.4%
-``pipelined1``     2          13,706  46.5%     48.8%   52.3%
-``pipelined2``     2          13,546  45.9%     48.2%   51.6%
-=================  =========  ======  ========  ========  ======
+================  ==========  =======  =======  =========  =======
+CORDIC            In flight   Cycles   90 MHz   85.7 MHz   80 MHz
+================  ==========  =======  =======  =========  =======
+``iterative2``    1           28,138   95.4%    100.2%     107.3%
+``iterative2``    2           18,734   63.5%    66.7%      71.4%
+``iterative2``    3           16,421   55.7%    58.5%      62.6%
+``iterative4``    1           21,802   73.9%    77.6%      83.1%
+``pipelined1``    1           17,410   59.0%    62.0%      66.4%
+``pipelined1``    2           13,706   46.5%    48.8%      52.3%
+``pipelined2``    2           13,546   45.9%    48.2%      51.6%
+================  ==========  =======  =======  =========  =======
 
 The cycles are those at 90 MHz. The fixed latencies take 3 to 7 cycles
 fewer at the lower clocks. The present engine's order, one lane at a time
