@@ -441,9 +441,8 @@ The chosen schedule holds at ``P = 12`` at every candidate, with at most
 52.3% of the budget. ``P = 11`` holds at none. The eight processor
 multipliers alone need 13,284 comb cycles, more than the 13,107 that 80 MHz
 gives, and at 90 MHz the best schedule uses 91.3%, more than the 90%
-allowed. The
-shortest comb period is therefore ``P = 12`` on both grades, at 90 MHz and
-at 80 MHz alike. With the present CORDIC and one lane at a time the window
+allowed. The shortest comb period is therefore ``P = 12`` on both grades,
+at 90 MHz and at 80 MHz alike. With the present CORDIC and one lane at a time the window
 end takes 28,138 comb cycles, 95.4% of the budget at 90 MHz and 107.3% at
 80 MHz, so a lower grade-7 comb clock is possible only with the chosen
 schedule or another row that holds in section 14.4 of the update engine
@@ -501,14 +500,16 @@ register snapshot         cycles after the end marker arrives,    ``TRAIN_ENABLE
 
 The counter of 80 dsp cycles holds the comb domain for 72 comb cycles at
 90 MHz and 64 at 80 MHz, and the release synchronizer adds three, so no
-comb unit is held for fewer than the 65 cycles of today. ``rst_dsp_comb`` then ends exactly 88 dsp cycles after the request
-on both images, and the model, which holds a requested reset for 64
-samples today, takes that count.
+comb unit is held for fewer than the 65 cycles of today.
+``rst_dsp_comb`` then ends exactly 88 dsp cycles after the request on both
+images, and the model, which holds a requested reset for 64 samples today,
+takes that count.
 
-The comb-cycle counts below reach no output. The host bridge's request
+The other comb-cycle counts reach no output. The host bridge's request
 synchronizer, bus cycle and time-out of 8 comb cycles take 195.5 ns at
 90 MHz and 215 ns at 80 MHz from edge 7, against the 300 ns to edge 22, so
-a read answers at both clocks with 85 ns to spare (Host Port, section 3.1).
+a read answers at both clocks with at least 85 ns to spare (Host Port,
+section 3.1).
 The window end takes at most 52.3% of its budget, so the ``APPLY`` is on
 time at both clocks in operation. The coefficient and status FIFOs never
 fill, because each reader takes an entry every cycle. The engine's
