@@ -98,6 +98,7 @@ ADCn FIFO overflow                     adcn to dsp  toggle, 2 flops (``cdc_pulse
 ADCn clock divided by 8                adcn to dsp  2 flops (``cdc_sync``)             10.0 ns
 ``ref_los``, ``pps``, ``fe_spi_miso``  pin to dsp   2 flops                            none
 ``qspi_cs_n``                          pin to dsp   2 flops                            none
+PLL C ``LOCK`` for ``STATUS``          PLL to dsp   2 flops (``cdc_sync``)             none
 Reset requests                         dsp to each  toggle, 2 flops (``cdc_pulse``)    one period
 Domain resets to dsp                   each to dsp  ``reset_sync``                     10.0 ns
 dsp reset and ADC loss to adcn         dsp to adcn  ``reset_sync``                     10.0 ns
@@ -133,7 +134,9 @@ Snapshot first frame                   dsp to sram  2 flops, static after first 
 The ADC FIFO data are read one cycle after the written word is visible
 through the two pointer flops, so a memory-to-read path shorter than one dsp
 period is safe, and the same holds for every other ``cdc_fifo``. The pins
-listed without a bound are asynchronous at the board. The edge clock runs
+listed without a bound are asynchronous at the board, and so is the PLL C
+``LOCK`` output, which nextpnr reports as an ``<async>`` source that the
+crossing check does not bound. The edge clock runs
 at 200 MHz, so the link phase detector's inputs are bounded by its 5 ns
 period. The comb play-out start is launched on the falling ``clk_dsp`` edge
 and has the 7.5 ns from that edge to the next ``clk_sram`` edge, less
@@ -209,8 +212,10 @@ sram    dsp reset, bit 2                play-out, capture, snapshot, sram    com
                                         idle, dsp ends by ``rst_dsp_sram``   ``0400h`` to ``04FFh`` ends with an error
 link    dsp reset, bit 3                ``link_tx`` and its divider phase    link output stops and restarts at word 0
                                         check                                of a frame; frame counter unchanged
-comb    PLL C lock low, dsp reset,      comb registers, correlator, engine   training frozen, no apply, host access to
-        bit 4                           and the dsp ends of its crossings    ``1000h`` to ``1FFFh`` ends with an error
+comb    PLL C lock low, dsp reset,      comb registers, correlator, engine   no training window used and no apply
+        bit 4                           and the dsp ends of its crossings    (specification, section 4.6), host access
+                                                                             to ``1000h`` to ``1FFFh`` ends with an
+                                                                             error
 host    dsp reset                       QSPI slave                           a transaction in progress is lost, one
                                                                              begun before the release is ignored
 ======  ==============================  ===================================  ========================================
@@ -375,6 +380,23 @@ Board relock of the ADC clock (assumed)        at most 6.379 ms
 
 The board must therefore relock its ADC clocks within 6.3 ms of the
 reference returning.
+
+4.4 PLL C lock
+--------------
+
+The comb domain is held in reset while the ``LOCK`` output of PLL C is low.
+``reset_ctrl`` asserts the comb reset and the dsp ends of the comb
+crossings asynchronously as ``LOCK`` falls. When ``LOCK`` rises the comb
+reset is released by its ``reset_sync`` 4 or 5 ``clk_comb`` cycles later,
+and the dsp ends 3 ``clk_dsp`` cycles after that, at most 96 ns after
+``LOCK``. No other domain is reset. ``STATUS`` bit 9 shows ``LOCK`` through a
+two-flop synchronizer in the dsp domain, and ``EVENT`` bit 10 is set at each
+loss (Javelina PFB Interface, section 3.6). Training across the loss is
+given in section 4.6 of the specification.
+
+The board keeps ``ref_10m`` running on its local oscillator, so PLL C is
+not expected to lose lock in service. A loss is made in the testbenches by
+the PLL model alone.
 
 5. Strobe Capture
 =================

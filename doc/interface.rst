@@ -179,7 +179,8 @@ Address    Name                Access  Fields
 ``0003h``  ``STATUS``          RO      [0] aligned, [1] band 0 released,
                                        [2] band 1 released, [3] reference lost,
                                        [4] ADC0 lost, [5] ADC1 lost, [6] training
-                                       frozen, [7] comb playing, [8] link phase good
+                                       frozen, [7] comb playing, [8] link phase good,
+                                       [9] PLL C locked (section 3.6)
 ``0004h``  ``FRAME_COUNT``     RO      frame counter
 ``0005h``  ``COMB_PERIOD``     RW      [3:0] ``P``, 8 to 13 (reset 13), taken at the
                                        next global alignment
@@ -188,7 +189,8 @@ Address    Name                Access  Fields
 ``0007h``  ``EVENT``           W1C     [0] band 0 fault, [1] band 1 fault, [2] global
                                        realignment, [3] overrun, [4] reference lost,
                                        [5] ADC0 lost, [6] ADC1 lost, [7] apply cancelled,
-                                       [8] late link frame, [9] update loop fault
+                                       [8] late link frame, [9] update loop fault,
+                                       [10] PLL C lock lost (section 3.6)
 ``0008h``  ``SAT_COUNT0``      RO/WC   band 0 saturated components, write clears
 ``0009h``  ``SAT_COUNT1``      RO/WC   band 1 saturated components, write clears
 ``000Ah``  ``EPOCH``           RO      [7:0] coefficient epoch, [31:16] applies done
@@ -334,6 +336,9 @@ Several bits in one ``RESET_REQUEST`` write             the named domains are re
 ``RESET_REQUEST`` while that domain is still held       the 64-cycle hold restarts from the new request
 ``RESET_REQUEST`` of an ADC domain with its clock lost  no further effect, the loss already holds the domain
                                                         in reset
+Access to the comb domain while PLL C is unlocked       refused with the error status until the dsp ends of
+                                                        the comb crossings leave reset, at most 96 ns after
+                                                        ``LOCK`` returns (section 3.6)
 Write to a read-only register                           acknowledged and ignored, except the cases of the sram
                                                         domain below
 ======================================================  ======================================================
@@ -344,6 +349,8 @@ The cases of the dsp domain registers are listed below.
 Case                                                    Outcome
 ======================================================  ======================================================
 ``EVENT`` write and an event in the same cycle          the event bit stays set, whatever the written mask
+``EVENT`` bit 10 cleared while PLL C is unlocked        the bit stays clear until the lock has returned and
+                                                        is lost again
 ``SAT_COUNTn`` write and a saturation of the band       the clear acts one cycle after the write, and the count
                                                         restarts from the saturations of that cycle, so none is
                                                         lost
@@ -591,6 +598,53 @@ dsp reset clears it. ADC clock loss and return, ADC domain resets
 strobe checks and global realignments leave the phase and the delay of
 every copy unchanged, so a realignment without the host marks the same
 sample. No logic of the design chooses a phase.
+
+3.6 PLL C Lock
+--------------
+
+PLL C clocks the comb domain, which is held in reset while the ``LOCK``
+output of the PLL is low (section 4.4 of the clock and reset plan).
+``STATUS`` bit 9 shows ``LOCK`` in the dsp domain, and ``EVENT`` bit 10 is
+set at each loss. ``LOCK`` reaches ``clk_dsp`` through a two-flop
+synchronizer (``cdc_sync``). The first flop takes a change at the next
+``clk_dsp`` edge, or one edge later when it resolves late, and the second
+flop passes it on at the edge after that. The delays are listed below in
+``clk_dsp`` cycles from the ``LOCK`` edge to the first cycle in which a read
+returns the new value.
+
+==========  ======================  ==========
+``LOCK``    Register                dsp cycles
+==========  ======================  ==========
+falls       ``STATUS`` bit 9 is 0   1 to 3
+falls       ``EVENT`` bit 10 is 1   2 to 4
+rises       ``STATUS`` bit 9 is 1   1 to 3
+==========  ======================  ==========
+
+Bit 9 follows ``LOCK`` alone, so after a loss it returns when ``LOCK``
+returns. The comb domain leaves reset 4 or 5 ``clk_comb`` cycles after
+``LOCK`` rises, and the dsp ends of the comb crossings 3 ``clk_dsp`` cycles
+after that, at most 96 ns after ``LOCK``. A transaction starts at least
+``t_CSW`` (200 ns) after the read before it, so a comb access in any
+transaction after a read that shows bit 9 set is served, unless PLL C loses
+lock again. The comb registers then hold their reset values, and section
+4.6 of the specification gives what training does across the loss.
+
+``EVENT`` bit 10 is sticky and cleared by writing 1 to it, as the other
+event bits are. It raises ``host_irq`` while ``IRQ_ENABLE`` is set, as every
+event does. It is set by a fall of the synchronized lock, so a low pulse of
+``LOCK`` shorter than one ``clk_dsp`` cycle can leave both bits unchanged
+although the pulse resets the comb domain. The PLL raises ``LOCK`` only once
+it has locked again, which takes 40 reference edges (4 us) in the PLL model
+of the testbenches. The ECP5 figure was not read.
+
+A dsp reset clears the synchronizer and ``EVENT``, and the host port gives
+no answer during it (section 2). From the second ``clk_dsp`` edge after the
+release the synchronizer shows ``LOCK``, which is before the host port is
+released (section 3.2 of the clock and reset plan), so the first read after
+a dsp reset returns the lock. ``EVENT`` bit 10 reads 0 after every dsp
+reset. PLL C locking after the release, at power-up too, sets no event, and
+neither does a PLL C that is already unlocked at the release, because only
+a fall of the lock seen after the release sets the bit.
 
 4. Link Frame
 =============

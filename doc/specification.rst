@@ -388,6 +388,72 @@ to 12). The design chosen for a later release trains 32 tones per bin and
 replaces the Farrow fraction with a 12-tap equalizer that also removes the
 in-channel group-delay variation.
 
+4.6 Training across a comb-domain reset
+---------------------------------------
+
+A comb-domain reset, requested by ``RESET_REQUEST`` bit 4 or caused by a
+loss of the PLL C lock, suspends training without the host. ``TRAIN_ENABLE``
+keeps its value. The lanes keep their coefficients, bank bits and untrained
+bits, ``EPOCH`` is kept, and the engine keeps the loop state of every lane,
+so training resumes from the state of the last apply (update protocol
+document, section 7). The window in progress in the correlator is lost, and
+the comb registers, ``WINDOWS`` included, return to their reset values.
+
+The training-frozen flag (``STATUS`` bit 6 and link word 0 bit 4) does not
+show a comb-domain reset. The RTL sets it only while ``TRAIN_ENABLE`` is set
+and a loss, a bad sample or a stopped comb is flagged (Javelina PFB
+Interface, section 4), so it reads 0 through a comb reset or a PLL C loss
+that meets none of these, and the channel flags do not change either.
+
+Frames are counted here on the frame counter, frame ``m`` being the frame
+whose sample ``32m`` enters the filterbank. ``m_0`` is the frame in which the
+comb domain enters reset and ``m_1`` the frame in which the dsp ends of the
+comb crossings leave it. For a PLL C loss ``m_0`` is the frame in which
+``LOCK`` falls, and ``m_1`` is the frame in which ``LOCK`` returns or the
+next one, because the dsp ends leave reset within 96 ns of the return
+(Javelina PFB Interface, section 3.6). Window ``w`` holds frames
+``w * 2**P`` to ``(w + 1) * 2**P - 1`` and applies at
+``F_w = (w + 1) * 2**P + 2**(P-2)``. The distributor takes each frame about
+three frames after the frame counter has passed it. Its boundary of frame
+``m`` comes 90 dsp cycles after sample ``32m`` enters the filterbank, and
+the crossbar puts out slot 0 of frame ``m`` 106 cycles after that sample.
+With every other condition of section 4.2 met, a window has the outcome
+listed below.
+
+===================================================  =============================
+Comb reset against window ``w``                      Outcome of window ``w``
+===================================================  =============================
+``m_1 <= w * 2**P`` or ``m_0 >= F_w + 4``            trained, its apply lands at
+                                                     ``F_w``
+a frame from ``w * 2**P + 4`` to ``F_w + 1`` lies    no apply
+in ``[m_0, m_1]``
+any other                                            either outcome
+===================================================  =============================
+
+Training therefore resumes with the first window that starts in frame
+``m_1`` or later, which is the first full window after the reset. A reset
+that begins after frame ``F_(w-1) + 3`` and ends before frame
+``(w + 1) * 2**P`` costs window ``w`` alone. Window ``w`` gives no apply,
+window ``w + 1`` trains subset ``(w + 1) mod 3`` as usual, and the lanes
+keep the coefficients of ``F_(w-1)`` until ``F_(w+1)``. At ``P = 8`` with
+``w = 2`` such a reset lies within frames 580 to 767, window 2 would have
+applied at frame 832, and the next apply lands at frame 1088.
+
+The first window after the reset is computed with the comb registers in
+force at its end, which are their reset values unless the host has written
+them again. The host therefore clears ``TRAIN_ENABLE`` when ``EVENT`` bit 10
+is set or a comb access fails, waits for ``STATUS`` bit 9, writes the comb
+registers again and sets ``TRAIN_ENABLE`` under the ``TONE_OFFSET`` rule of
+section 3.4 of the interface document. Training then resumes with the first
+window that has ``TRAIN_ENABLE`` set from its start to its apply frame
+(rule 5 of section 4.2). A host that leaves ``TRAIN_ENABLE`` set gets the
+apply of a window computed with the reset values.
+
+The frame figures above come from the latencies of the lane path and the
+distributor RTL, and no testbench had checked them when they were written.
+The case runner of the model keeps the comb registers across a comb reset,
+so no top-level case trains across one.
+
 5. Delay and Timing
 ===================
 

@@ -214,6 +214,9 @@ ignored. The following details are not visible from the register map.
   of ``delay_load``. There are 17 entries (``0020h`` to ``0030h``).
 * ``FE_SPI`` bit 8 reads ``fe_spi_miso`` through a two-stage synchronizer.
 * ``host_irq`` is registered and is ``IRQ_ENABLE`` and any ``EVENT`` bit.
+* ``pll_c_locked`` is the PLL C lock, synchronized to ``clk_dsp`` in the top
+  level. It is ``STATUS`` bit 9, and its fall, registered once, sets
+  ``EVENT`` bit 10.
 
 ``comb_regs`` registers its bus and decode in the same way, so a comb
 register write takes effect and its acknowledge arrives three comb cycles
@@ -293,11 +296,12 @@ Port                    Dir    Width  Function
 ``irq_enable``          out    1      ``CONTROL`` [4]
 ``active_period``       in     4      ``PARAM`` [11:8]
 ``status``              in     9      ``STATUS`` [8:0]
+``pll_c_locked``        in     1      ``STATUS`` [9], sets ``EVENT`` [10]
 ``frame_count``         in     32     ``FRAME_COUNT``
 ``comb_period``         out    4      ``COMB_PERIOD``
 ``bin_flip``            out    2      flip pulses per band
 ``bin_flip_pending``    in     2      ``BIN_FLIP`` read
-``event_set``           in     10     event pulses, ``EVENT`` bits
+``event_set``           in     10     event pulses, ``EVENT`` [9:0]
 ``sat_count0``, ``1``   in     32     ``SAT_COUNT0``, ``SAT_COUNT1``
 ``sat_clear0``, ``1``   out    1      clear pulses
 ``epoch_status``        in     32     ``EPOCH``
