@@ -32,6 +32,7 @@ module host_regs #(
     output logic         irq_enable,
     input  logic [3:0]   active_period,
     input  logic [8:0]   status,
+    input  logic         pll_c_locked,
     input  logic [31:0]  frame_count,
     output logic [3:0]   comb_period,
     output logic [1:0]   bin_flip,
@@ -160,7 +161,7 @@ module host_regs #(
     // Own registers
     // ========================================================================
     logic [4:0]  control;
-    logic [9:0]  events;
+    logic [10:0] events;
     logic [5:0]  edges;
     logic [4:0]  fe_spi;
     logic [6:0]  delay [17];
@@ -253,9 +254,18 @@ module host_regs #(
         end
     end
 
+    // PLL C lock loss
+    // The lock is seen low after every dsp reset, so only a fall after the
+    // reset counts as a loss.
+    logic        locked_last;
+    logic [10:0] event_pulses;
+
+    assign event_pulses = {locked_last && !pll_c_locked, event_set};
+
     // writes
     always_ff @(posedge clk or posedge rst_write) begin
         if (rst_write) begin
+            locked_last   <= 1'b0;
             control       <= 5'b01000;
             comb_period   <= 4'd13;
             fe_spi        <= 5'b11100;
@@ -274,10 +284,11 @@ module host_regs #(
             sat_clear1    <= 1'b0;
             reset_request <= '0;
             delay_load    <= '0;
+            locked_last   <= pll_c_locked;
 
             // An event in the cycle of a clearing write stays set.
-            if (write_event) events <= (events & ~own_wdata[9:0]) | event_set;
-            else             events <= events | event_set;
+            if (write_event) events <= (events & ~own_wdata[10:0]) | event_pulses;
+            else             events <= events | event_pulses;
             edges <= (write_edges ? 6'd0 : edges) | strobe_edge_set;
 
             if (write_control) control <= own_wdata[4:0];
@@ -353,11 +364,11 @@ module host_regs #(
                 ID:            source = 32'h4A50_4642;
                 PARAM:         source = {8'd0, 8'(VERSION), 4'd0, active_period, 8'(LANES)};
                 CONTROL:       source = {27'd0, control};
-                STATUS:        source = {23'd0, status};
+                STATUS:        source = {22'd0, pll_c_locked, status};
                 FRAME_COUNT:   source = frame_count;
                 COMB_PERIOD:   source = {28'd0, comb_period};
                 BIN_FLIP:      source = {30'd0, bin_flip_pending};
-                EVENT:         source = {22'd0, events};
+                EVENT:         source = {21'd0, events};
                 SAT_COUNT0:    source = sat_count0;
                 SAT_COUNT1:    source = sat_count1;
                 EPOCH:         source = epoch_status;

@@ -744,6 +744,7 @@ module javelina_top #(
     logic        error_sram;
     logic [8:0]  status;
     logic [9:0]  event_set;
+    logic        pll_c_locked;
     logic [1:0]  adc_lost_last;
     logic        ref_lost_last;
     logic        loop_fault_last;
@@ -788,6 +789,13 @@ module javelina_top #(
         end
     end
 
+    cdc_sync u_lock_c_sync (
+        .clk (clk_dsp),
+        .rst (rst_flags),
+        .d   (lock_c),
+        .q   (pll_c_locked)
+    );
+
     assign status    = {link_phase_good, comb_playing, frozen_frame, adc_lost,
                         ref_lost, released, tl_flags_aligned};
     assign event_set = {loop_fault && !loop_fault_last, late_event, apply_cancelled,
@@ -820,6 +828,7 @@ module javelina_top #(
         .irq_enable        (),
         .active_period     (active_period),
         .status            (status),
+        .pll_c_locked      (pll_c_locked),
         .frame_count       (tl_flags_frame),
         .comb_period       (comb_period),
         .bin_flip          (bin_flip),

@@ -182,6 +182,7 @@ module tb_host;
         .irq_enable        (irq_enable),
         .active_period     (4'd13),
         .status            (9'h1A5),
+        .pll_c_locked      (1'b1),
         .frame_count       (32'h0001_2345),
         .comb_period       (comb_period),
         .bin_flip          (bin_flip),
@@ -531,7 +532,7 @@ module tb_host;
         check("CONTROL outputs", {irq_enable, untrained_invalid, train_enable, comb_run,
                                   align_enable} == 5'b10111);
         expect_read("PARAM",           16'h0001, 32'h0001_0D18, OK);
-        expect_read("STATUS",          16'h0003, 32'h0000_01A5, OK);
+        expect_read("STATUS",          16'h0003, 32'h0000_03A5, OK);
         expect_read("FRAME_COUNT",     16'h0004, 32'h0001_2345, OK);
         expect_read("COMB_PERIOD",     16'h0005, 32'h0000_000D, OK);
         qspi_write(16'h0005, 32'h0000_0009);
