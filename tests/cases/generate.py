@@ -21,6 +21,12 @@ LANES = 26
 FORMER_LANES = 24
 HERE = os.path.dirname(os.path.abspath(__file__))
 
+# STATUS and EVENT fields. PLL C is locked in every case, so STATUS bit 9
+# reads 1 and EVENT bit 10, its loss, reads 0.
+STATUS_FIELDS = 0x3FF
+EVENT_FIELDS = 0x7FF
+PLL_C_LOCKED = 0x200
+
 
 def frame_time(frame, offset=24):
     """Pin time of an asynchronous event acting in the middle of `frame`."""
@@ -234,8 +240,8 @@ def all_cases():
 TRAIN_CONTROL = 0x6
 ADC0_STROBE_DELAY = 0x0027
 LATE_STEPS = 120
-STATUS_TRAINING = 0x187
-STATUS_BAND0_DOWN = 0x1C5
+STATUS_TRAINING = PLL_C_LOCKED | 0x187
+STATUS_BAND0_DOWN = PLL_C_LOCKED | 0x1C5
 COUNTERS = {"strobes": 0x000C, "epoch": 0x000A, "errors": 0x000B}
 
 
@@ -298,24 +304,24 @@ def strobe_fail_case(name="strobe_fail", restore=True):
     counters = CounterReads(writes)
     writes.at(sample_at(40, 100))
     writes.add(0x0007, 0x3FF)
-    writes.read(0x0003, STATUS_TRAINING, 0x1FF)
+    writes.read(0x0003, STATUS_TRAINING, STATUS_FIELDS)
     writes.at(sample_at(400))
     writes.add(ADC0_STROBE_DELAY, LATE_STEPS)
     writes.read(ADC0_STROBE_DELAY, LATE_STEPS)
 
     writes.at(sample_at(540))
-    writes.read(0x0003, STATUS_BAND0_DOWN, 0x1FF)
-    writes.read(0x0007, 0x001, 0x3FF)
+    writes.read(0x0003, STATUS_BAND0_DOWN, STATUS_FIELDS)
+    writes.read(0x0007, 0x001, EVENT_FIELDS)
     counters.read("strobes")
     writes.at(sample_at(600))
     if restore:
         writes.add(ADC0_STROBE_DELAY, 0)
     writes.at(sample_at(640))
-    writes.read(0x0007, 0x081, 0x3FF)
+    writes.read(0x0007, 0x081, EVENT_FIELDS)
     counters.read("errors", "epoch")
 
     writes.at(sample_at(800))
-    writes.read(0x0003, STATUS_TRAINING, 0x1FF)
+    writes.read(0x0003, STATUS_TRAINING, STATUS_FIELDS)
     counters.read("strobes")
     writes.at(sample_at(870))
     counters.read("epoch", "errors")
@@ -341,12 +347,12 @@ def realign_case():
     counters = CounterReads(writes)
     writes.at(realign + FRAME * 40 + 100)
     writes.add(0x0007, 0x3FF)
-    writes.read(0x0003, STATUS_TRAINING, 0x1FF)
+    writes.read(0x0003, STATUS_TRAINING, STATUS_FIELDS)
     counters.read("strobes")
     writes.at(realign + FRAME * 66)
     writes.read(0x0004, *block_of(66, 8))
     writes.at(realign + FRAME * 380)
-    writes.read(0x0007, 0, 0x3FF)
+    writes.read(0x0007, 0, EVENT_FIELDS)
     counters.read("epoch", "errors")
 
     item = case("realign", lanes, 419, writes, seed=11, pps=[realign + FRAME * 40 + 24], period_log=8)
@@ -383,7 +389,7 @@ STROBE_EDGES = 0x0014
 # Every strobe copy reaches its IDDRX1F a quarter period before a rising
 # capture edge, so each copy is classed early.
 EARLY_EDGES = 0x15
-STATUS_RUNNING = 0x107
+STATUS_RUNNING = PLL_C_LOCKED | 0x107
 
 
 def capture_channels(lanes):
@@ -471,8 +477,8 @@ def register_case():
 
     # Running state and counters
     writes.at(sample_at(40, 100))
-    writes.read(0x0003, STATUS_RUNNING, 0x1FF)
-    writes.read(0x0007, 0x004, 0x39C)
+    writes.read(0x0003, STATUS_RUNNING, STATUS_FIELDS)
+    writes.read(0x0007, 0x004, EVENT_FIELDS & ~0x063)
     writes.add(0x0007, 0x3FF)
     writes.add(0x0008, 0)
     writes.add(0x0009, 0)
@@ -629,10 +635,10 @@ def register_case():
 
     # Counters after the run
     writes.read(STROBE_EDGES, EARLY_EDGES, 0x3F)
-    writes.read(0x0007, 0, 0x3FF)
+    writes.read(0x0007, 0, EVENT_FIELDS)
     writes.read(0x0008, 0)
     writes.read(0x0009, 0)
-    writes.read(0x0003, STATUS_RUNNING, 0x1FF)
+    writes.read(0x0003, STATUS_RUNNING, STATUS_FIELDS)
     writes.read(0x000C, strobes_before(writes.time))
     if writes.time > sample_at(last_frame - 16):
         raise ValueError("register case: host schedule runs past the compared frames")
