@@ -135,8 +135,7 @@ The ADC FIFO data are read one cycle after the written word is visible
 through the two pointer flops, so a memory-to-read path shorter than one dsp
 period is safe, and the same holds for every other ``cdc_fifo``. The pins
 listed without a bound are asynchronous at the board, and so is the PLL C
-``LOCK`` output, which nextpnr reports as an ``<async>`` source that the
-crossing check does not bound. The edge clock runs
+``LOCK`` output, which nextpnr does not time (section 2.1). The edge clock runs
 at 200 MHz, so the link phase detector's inputs are bounded by its 5 ns
 period. The comb play-out start is launched on the falling ``clk_dsp`` edge
 and has the 7.5 ns from that edge to the next ``clk_sram`` edge, less
@@ -164,6 +163,8 @@ Path                                       Covered by
 =========================================  ============================================
 PLL lock to the reset registers            asynchronous assert only; release is timed
                                            from the first ``reset_sync`` register
+PLL C lock to its ``STATUS`` synchronizer  2 flops on ``clk_dsp``, a level that changes only
+                                           at a loss and at the relock
 Input pins to their first register         timing budget of the interface (Interface
 (ADC, strobes, QSPI, front-end SPI,        Timing Budgets) and the 2-flop synchronizers
 ``ref_los``, ``pps``)                      of the asynchronous pins
