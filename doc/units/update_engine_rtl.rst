@@ -839,10 +839,10 @@ the former status writer and pass with the backlog (section 13).
 ``status_backlog_full`` must hold exactly eight entries in the backlog,
 raise no fault and send every entry once in the order of the rule 5 check.
 In ``status_backlog_overflow`` the distributor's ``protocol_error`` and
-``loop_fault`` must be low until the boundary of ``E4``, rise within the 16
-cycles that follow it and stay raised. Neither this document nor the update
-protocol document gives the cycle, so the bound of 16 cycles belongs to the
-test. The ordinary end checks of the model are not made after the fault,
+``loop_fault`` must be low until the boundary of ``E4``, rise exactly two and
+three cycles after it and stay raised. The ``WINDOW_END`` of ``E4`` is alone
+in the slots, so these are the cycles of section 4.3 of the update protocol
+document. The ordinary end checks of the model are not made after the fault,
 because the distributor stops taking coefficient entries.
 
 ``realign_after_resolve`` passes only if every offset passes. The realign

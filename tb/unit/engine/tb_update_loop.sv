@@ -78,6 +78,11 @@ module tb_update_loop #(
     // Backlog overflow
     // The ninth waiting entry is the WINDOW_END that arises at the boundary
     // of its window end, 16 cycles after the crossbar put out the frame before.
+    // Alone in the slots it overflows in the next cycle, and protocol_error
+    // and loop_fault follow one and two cycles after that.
+    localparam int ERROR_AFTER = 2;
+    localparam int FAULT_AFTER = 3;
+
     int ninth_arose;
     int fault_at = -1;
     int error_at = -1;
@@ -950,9 +955,9 @@ module tb_update_loop #(
             // a ninth waiting entry: protocol error and loop fault, sticky
             $display("overflow %s: ninth entry arose at cycle %0d, protocol error from cycle %0d, loop_fault from cycle %0d",
                      scenario, ninth_arose, error_at, fault_at);
-            if (error_at <= ninth_arose || error_at > ninth_arose + 16 || fault_at <= ninth_arose
-                || fault_at > ninth_arose + 16) begin
-                $display("FAIL  protocol error and loop_fault not raised within the frame of the ninth entry");
+            if (error_at != ninth_arose + ERROR_AFTER || fault_at != ninth_arose + FAULT_AFTER) begin
+                $display("FAIL  protocol error %0d and loop_fault %0d cycles after the ninth entry, expected %0d and %0d",
+                         error_at - ninth_arose, fault_at - ninth_arose, ERROR_AFTER, FAULT_AFTER);
                 errors++;
             end
             if (!loop_fault || !dut.u_distributor.protocol_error) begin
