@@ -34,12 +34,14 @@ done
 mapfile -t rtl < <(find "$rtl_dir" -name '*.sv' | sort)
 sources=(tb/models/*.sv tb/unit/sram/sram_model.sv tb/resets/tb_resets.sv "${rtl[@]}")
 lanes=${L:-26}
-flags=(--binary --timing -O2 --build-jobs 0 --top-module tb_resets -GL="$lanes" -Wno-fatal -Wno-lint -Wno-style
-       -Wno-MULTITOP -Wno-TIMESCALEMOD)
+period=${P:-8}
+flags=(--binary --timing -O2 --build-jobs "${JOBS:-0}" --top-module tb_resets -GL="$lanes" -GP="$period" -Wno-fatal -Wno-lint
+       -Wno-style -Wno-MULTITOP -Wno-TIMESCALEMOD)
 
 tag=rtl
 [ "$rtl_dir" = rtl ] || tag=$(printf '%s' "$rtl_dir" | sha256sum | cut -c1-8)
 tag=L$lanes-$tag
+[ "$period" = 8 ] || tag=$tag-P$period
 obj=build/resets/obj/$tag
 digest=$( { verilator --version; printf '%s\n' "${flags[@]}" "${sources[@]}"; cat "${sources[@]}" "$rtl_dir"/gen/*.mem; } | sha256sum | cut -d' ' -f1)
 if [ -x "$obj/tb_resets" ] && [ "$(cat "$obj/inputs.sha256" 2>/dev/null)" = "$digest" ]; then
@@ -103,4 +105,4 @@ if [ $bad -ne 0 ]; then
     echo "run.sh: tb_resets FAILED, log in $out/sim.log"
     exit 1
 fi
-echo "run.sh: tb_resets passed at L = $lanes, $(grep -c '^PASS' <<< "$results") tests passed, $misses known misses"
+echo "run.sh: tb_resets passed at L = $lanes and P = $period, $(grep -c '^PASS' <<< "$results") tests passed, $misses known misses"

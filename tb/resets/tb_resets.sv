@@ -138,6 +138,7 @@ endmodule
 module tb_resets;
 
     parameter int L = 26;
+    parameter int P = 8;
 
     localparam realtime SAMPLE_PERIOD = 10.0;
     localparam realtime SAMPLE_ZERO   = 20.0;
@@ -151,8 +152,10 @@ module tb_resets;
     localparam int      STROBE_PERIOD = 8192;
     localparam int      REQUEST_SYNC  = 3;
     localparam int      FRAME_WORDS   = 32;
-    localparam int      PERIOD_EXP    = 8;
     localparam int      LINK_DELAY    = 533;
+    localparam longint  WINDOW        = longint'(1) << P;
+    localparam longint  LEAD          = longint'(1) << (P - 2);
+    localparam realtime TIME_LIMIT    = 3.0e6 + 16.0 * WINDOW * FRAME_TIME;
 
     // Registers
     localparam logic [15:0] ID             = 16'h0000;
@@ -160,12 +163,17 @@ module tb_resets;
     localparam logic [15:0] CONTROL        = 16'h0002;
     localparam logic [15:0] STATUS         = 16'h0003;
     localparam logic [15:0] COMB_PERIOD    = 16'h0005;
+    localparam logic [15:0] BIN_FLIP       = 16'h0006;
     localparam logic [15:0] EVENT          = 16'h0007;
     localparam logic [15:0] EPOCH          = 16'h000A;
     localparam logic [15:0] RESET_REQUEST  = 16'h000F;
     localparam logic [15:0] FE_CTRL        = 16'h0011;
     localparam logic [15:0] ENGINE_CONTROL = 16'h1000;
     localparam logic [15:0] TARGET_DELAY   = 16'h1001;
+    localparam logic [15:0] WINDOWS        = 16'h1010;
+    localparam logic [15:0] BIN_TABLE0     = 16'h0100;
+    localparam logic [15:0] BIN_TABLE1     = 16'h0120;
+    localparam logic [15:0] LANE_STATE     = 16'h0300;
     localparam logic [15:0] SRAM_CONTROL   = 16'h0400;
     localparam logic [15:0] SRAM_STATUS    = 16'h0402;
     localparam logic [15:0] SRAM_EVENT     = 16'h0403;
@@ -361,6 +369,19 @@ module tb_resets;
 
     function automatic longint sample_now();
         return longint'($rtoi(($realtime - SAMPLE_ZERO) / SAMPLE_PERIOD));
+    endfunction
+
+    // Frame f of the timeline starts with pin sample S + 32 f
+    function automatic realtime frame_time(input longint frame);
+        return nominal_time(strobe_first + 32 * frame);
+    endfunction
+
+    function automatic longint frame_now();
+        return (sample_now() - strobe_first) / 32;
+    endfunction
+
+    function automatic longint strobe_after(input longint sample);
+        return strobe_first + (sample - strobe_first + STROBE_PERIOD - 1) / STROBE_PERIOD * STROBE_PERIOD;
     endfunction
 
     // ========================================================================
@@ -758,6 +779,7 @@ module tb_resets;
     logic [7:0]  rx_flags     [$];
     logic [7:0]  rx_epoch     [$];
     logic [63:0] rx_invalid   [$];
+    longint      rx_frame     [$];
 
     always @(posedge dut.rst_link) begin
         window_first.push_back($realtime);
@@ -837,6 +859,7 @@ module tb_resets;
         rx_flags.push_back(frame_words[0][7:0]);
         rx_epoch.push_back(frame_words[L + 3][7:0]);
         rx_invalid.push_back({frame_words[2], frame_words[1]});
+        rx_frame.push_back(last < 0 ? longint'(counter) : rx_frame[last] + ((counter - rx_counter[last]) & 16'hFFFF));
     endtask
 
     task automatic receive_bit(input logic [7:0] data, input logic frame_bit);
@@ -1490,6 +1513,116 @@ module tb_resets;
     endtask
 
     // ========================================================================
+    // PLL C lock bits
+    // ========================================================================
+    // A read takes its value at the dsp edge at which the read select of
+    // host_regs is set. A first read with CS_N falling 3 ns after a dsp edge
+    // gives the offset from CS_N to that edge, and later reads keep the same
+    // phase, so each can be placed on a chosen dsp edge.
+    localparam int      STATUS_SELECT = 3;
+    localparam int      EVENT_SELECT  = 7;
+    localparam int      LOCK_LATENCY  = 3;
+    localparam int      EVENT_LATENCY = 4;
+    localparam realtime DSP_PERIOD    = 10.0;
+
+    realtime dsp_edge_time    = 0.0;
+    realtime read_sample_time = -1.0;
+    realtime read_offset      = -1.0;
+    realtime relock_time      = -1.0;
+
+    always @(posedge dut.clk_dsp) begin
+        dsp_edge_time = $realtime;
+        if (dut.u_host_regs.read_select[STATUS_SELECT] === 1'b1 || dut.u_host_regs.read_select[EVENT_SELECT] === 1'b1)
+            read_sample_time = $realtime;
+    end
+
+    // n-th dsp edge after a time, n = 0 being the last edge at or before it
+    function automatic realtime dsp_edge(input realtime when, input int n);
+        return dsp_edge_time + DSP_PERIOD * ($floor((when - dsp_edge_time + 0.001) / DSP_PERIOD) + n);
+    endfunction
+
+    task automatic placed_read(input logic [15:0] address, input realtime sample_edge,
+                               output logic [31:0] data, output logic [7:0] status);
+        host_cs_at = sample_edge - read_offset;
+        host_read(address, data, status);
+        check(read_sample_time > sample_edge - 0.5 && read_sample_time < sample_edge + 0.5,
+              $sformatf("read %04h sampled at %0.2f ns, aimed at %0.2f ns", address, read_sample_time, sample_edge));
+    endtask
+
+    task automatic test_pll_c_lock_bits();
+        logic [31:0] data;
+        logic [7:0]  status;
+        realtime     loss;
+        realtime     restart;
+
+        begin_test("pll_c_lock_bits");
+        wait_until(host_free + CS_HIGH_MIN + 20.0);
+        host_cs_at = dsp_edge($realtime, 2) + 3.0;
+        host_read(STATUS, data, status);
+        read_offset = read_sample_time - host_cs_fall;
+        check(status === VALID && data[9] === 1'b1, $sformatf("STATUS %08h with status %02h before the loss", data, status));
+        host_write(EVENT, 32'h400);
+        expect_read(EVENT, VALID, 32'h0, 32'h400);
+        relock_time = lock_c_rise - lock_c_fall;
+
+        // First loss: STATUS bit 9 clear at the latency after the fall and
+        // set at the latency after the return, which comes as in the loss of
+        // the test before
+        loss = ref_edge_time(longint'(($realtime - REF_START) / REF_PERIOD) + 20);
+        fork
+            begin
+                wait_until(loss - REF_PERIOD / 2.0);
+                pll_c_loss(SHORT_HOLD, restart);
+            end
+            begin
+                placed_read(STATUS, dsp_edge(loss, LOCK_LATENCY), data, status);
+                check(status === VALID && data[9] === 1'b0,
+                      $sformatf("STATUS %08h with status %02h %0d dsp cycles after the loss", data, status, LOCK_LATENCY));
+                expect_read(EVENT, VALID, 32'h400, 32'h400);
+                placed_read(STATUS, dsp_edge(loss + relock_time, LOCK_LATENCY), data, status);
+                check(status === VALID && data[9] === 1'b1,
+                      $sformatf("STATUS %08h with status %02h %0d dsp cycles after the relock", data, status, LOCK_LATENCY));
+            end
+        join
+        wait (lock_c_rise > loss || $realtime > loss + 2.0 * relock_time);
+        check(lock_c_fall == loss && lock_c_rise == loss + relock_time,
+              $sformatf("PLL C unlocked from %0.1f to %0.1f ns, aimed at %0.1f to %0.1f ns", lock_c_fall, lock_c_rise,
+                        loss, loss + relock_time));
+        expect_read(ENGINE_CONTROL, VALID, 32'h101, 32'hFFFF_FFFF);
+        expect_read(EVENT, VALID, 32'h400, 32'h400);
+        host_write(EVENT, 32'h400);
+        expect_read(EVENT, VALID, 32'h0, 32'h400);
+
+        // Second loss: EVENT bit 10 set at its latency, bit 9 still clear in
+        // the last cycle before the return, and a clear in the loss holds
+        loss = ref_edge_time(longint'(($realtime - REF_START) / REF_PERIOD) + 20);
+        fork
+            begin
+                wait_until(loss - REF_PERIOD / 2.0);
+                pll_c_loss(SHORT_HOLD, restart);
+            end
+            begin
+                placed_read(EVENT, dsp_edge(loss, EVENT_LATENCY), data, status);
+                check(status === VALID && data[10] === 1'b1,
+                      $sformatf("EVENT %08h with status %02h %0d dsp cycles after the loss", data, status, EVENT_LATENCY));
+                host_write(EVENT, 32'h400);
+                expect_read(EVENT, VALID, 32'h0, 32'h400);
+                placed_read(STATUS, dsp_edge(loss + relock_time, 0), data, status);
+                check(status === VALID && data[9] === 1'b0,
+                      $sformatf("STATUS %08h with status %02h in the cycle of the relock", data, status));
+            end
+        join
+        wait (lock_c_rise > loss || $realtime > loss + 2.0 * relock_time);
+        check(lock_c_rise == loss + relock_time, $sformatf("PLL C locked again at %0.1f ns, aimed at %0.1f ns",
+                                                           lock_c_rise, loss + relock_time));
+        expect_read(STATUS, VALID, 32'h200, 32'h200);
+        expect_read(EVENT, VALID, 32'h0, 32'h400);
+        $display("INFO    read value taken %0.1f ns after CS_N falls, PLL C relocks %0.1f us after the loss",
+                 read_offset, relock_time / 1000.0);
+        end_test();
+    endtask
+
+    // ========================================================================
     // ADC reset tests
     // ========================================================================
     task automatic test_adc(input int adc, input longint next_strobe);
@@ -1570,6 +1703,251 @@ module tb_resets;
     endtask
 
     // ========================================================================
+    // Training across a comb reset and a PLL C lock loss
+    // ========================================================================
+    // Lanes 0 to 2 of each band are enabled, so every subset of the schedule
+    // holds one lane of each band (channels 0, 1, 2, L, L + 1, L + 2).
+    localparam int TRAINED_LANES = 3;
+
+    longint  training_from     = -1;
+    realtime comb_release_time = -1.0;
+
+    always @(negedge dut.rst_comb) comb_release_time = $realtime;
+
+    function automatic longint target_frame(input longint window);
+        return (window + 1) * WINDOW + LEAD;
+    endfunction
+
+    function automatic int trained_channel(input int index);
+        return index < TRAINED_LANES ? index : L + index - TRAINED_LANES;
+    endfunction
+
+    // Index of the first received frame at or after a frame, or -1
+    function automatic int frame_index(input longint frame);
+        for (int i = 0; i < rx_frame.size(); i++)
+            if (rx_frame[i] >= frame) return i;
+        return -1;
+    endfunction
+
+    // First frame in (from, to] whose link epoch differs from that of the
+    // frame before it, -1 if none, -2 if frame to has not been received
+    function automatic longint epoch_change(input longint from, input longint to);
+        int first;
+        first = frame_index(from);
+        if (first < 0 || rx_frame[rx_frame.size() - 1] < to) return -2;
+        for (int i = first + 1; i < rx_frame.size() && rx_frame[i] <= to; i++)
+            if (rx_epoch[i] !== rx_epoch[i - 1]) return rx_frame[i];
+        return -1;
+    endfunction
+
+    task automatic training_setup();
+        for (int t = 0; t < TRAINED_LANES; t++) begin
+            host_write(BIN_TABLE0 + 16'(t), 32'h100 | 32'(4 + t));
+            host_write(BIN_TABLE1 + 16'(t), 32'h100 | 32'(4 + t));
+        end
+        host_write(BIN_FLIP, 32'h3);
+        host_write(CONTROL, 32'hF);
+        expect_read(BIN_FLIP, VALID, 32'h0, 32'h3);
+        training_from = (frame_now() + 16) / WINDOW + 1;
+        $display("INFO    training from window %0d (frame %0d), P = %0d", training_from,
+                 training_from * WINDOW, P);
+    endtask
+
+    // The reset lands in window w, half way between the end of window w - 1
+    // and its frame F, so that the apply of w - 1 is pending. Window w is
+    // cut, and w + 1 is the first full window after the reset.
+    task automatic test_training_reset(input string name, input bit pll);
+        int          prior [7];
+        longint      window;
+        longint      resume;
+        longint      target;
+        longint      changed;
+        logic [31:0] lanes [2 * TRAINED_LANES];
+        logic [31:0] epoch;
+        logic [31:0] data;
+        logic [7:0]  status;
+        realtime     reset_time;
+        realtime     restart;
+        int          index;
+        int          subset;
+
+        begin_test(name);
+        window = (frame_now() + 64) / WINDOW + 1;
+        if (window < training_from + 1) window = training_from + 1;
+        resume = window + 1;
+        target = target_frame(resume);
+
+        // state before the reset, after the last apply that comes before it
+        wait_until(frame_time(target_frame(window - 2) + 40));
+        host_read(EPOCH, epoch, status);
+        check(status === VALID, $sformatf("read %04h: status %02h", EPOCH, status));
+        for (int i = 0; i < 2 * TRAINED_LANES; i++) begin
+            host_read(LANE_STATE + 16'(trained_channel(i)), lanes[i], status);
+            check(status === VALID, $sformatf("read of LANE_STATE %0d: status %02h", trained_channel(i), status));
+        end
+        prior = rises;
+        check($realtime < frame_time(window * WINDOW + LEAD / 2), "state before the reset read too late");
+
+        wait_until(frame_time(window * WINDOW + LEAD / 2));
+        reset_time = $realtime;
+        if (pll) begin
+            pll_c_loss(LOSS_HOLD, restart);
+        end else begin
+            host_write(RESET_REQUEST, 32'(1) << COMB);
+            expect_read(STATUS, VALID, 32'h187, 32'h1FF);
+        end
+        wait (comb_release_time > reset_time || $realtime > reset_time + 20000.0);
+        check(comb_release_time > reset_time && comb_release_time < frame_time(resume * WINDOW),
+              $sformatf("comb domain not released in window %0d", window));
+        check_alone(COMB, prior, name);
+        $display("INFO    comb reset from frame %0d to frame %0d, window %0d pending with F = %0d",
+                 frame_now() - $rtoi(($realtime - reset_time) / FRAME_TIME), $rtoi((comb_release_time - frame_time(0)) / FRAME_TIME),
+                 window - 1, target_frame(window - 1));
+
+        // Frozen up to F of the first full window after the reset. The reads
+        // end before that window does, because WINDOWS counts a window when
+        // its APPLY is sent.
+        wait_until(frame_time((resume + 1) * WINDOW - 32));
+        expect_read(EPOCH, VALID, epoch, 32'hFFFF_FFFF);
+        expect_read(WINDOWS, VALID, 32'h0001_0000, 32'hFFFF_FFFF);
+        for (int i = 0; i < 2 * TRAINED_LANES; i++)
+            expect_read(LANE_STATE + 16'(trained_channel(i)), VALID, lanes[i], 32'hFFFF_FFFF);
+
+        // the apply of window w + 1 lands at its F, and none before it
+        wait_until(frame_time(target + 40));
+        changed = epoch_change(window * WINDOW, target + 16);
+        check(changed == target, $sformatf("first link epoch change after frame %0d at frame %0d, expected F = %0d",
+                                           window * WINDOW, changed, target));
+        index = frame_index(target);
+        check(index >= 0 && rx_frame[index] == target && rx_epoch[index] == epoch[7:0] + 8'd1,
+              $sformatf("link epoch at F = %0d is %0d, expected %0d", target, index >= 0 ? rx_epoch[index] : 8'hxx,
+                        epoch[7:0] + 8'd1));
+        expect_read(EPOCH, VALID, {epoch[31:16] + 16'd1, 8'd0, epoch[7:0] + 8'd1}, 32'hFFFF_00FF);
+        expect_read(WINDOWS, VALID, 32'h0001_0001, 32'hFFFF_FFFF);
+        subset = int'(resume % 3);
+        for (int i = 0; i < 2 * TRAINED_LANES; i++) begin
+            if (trained_channel(i) % 3 == subset) begin
+                host_read(LANE_STATE + 16'(trained_channel(i)), data, status);
+                check(status === VALID && data[25] !== lanes[i][25] && data[24] === 1'b0,
+                      $sformatf("LANE_STATE %0d: %08h after F = %0d, %08h before, status %02h",
+                                trained_channel(i), data, target, lanes[i], status));
+            end else begin
+                expect_read(LANE_STATE + 16'(trained_channel(i)), VALID, lanes[i], 32'hFFFF_FFFF);
+            end
+        end
+        $display("INFO    %s: no apply from frame %0d, window %0d applied at F = %0d with epoch %0d",
+                 name, window * WINDOW, resume, target, epoch[7:0] + 8'd1);
+        end_test();
+    endtask
+
+    // ========================================================================
+    // Status backlog overflow
+    // ========================================================================
+    // The status FIFO hold forces the engine's view of the FIFO empty, so
+    // the engine takes no status entry and the FIFO fills. Each flip of the
+    // two tables makes one UNTRAINED entry per band, and entries of one band
+    // join in the backlog until a WINDOW_END follows them.
+    localparam int ERROR_AFTER_BOUNDARY = 2;
+    localparam int FAULT_AFTER_BOUNDARY = 3;
+    localparam int EVENT_AFTER_BOUNDARY = 4;
+
+    bit status_hold = 1'b0;
+
+    always @(status_hold) begin
+        if (status_hold) force dut.u_update_loop.u_engine.status_empty = 1'b1;
+        else             release dut.u_update_loop.u_engine.status_empty;
+    end
+
+    longint boundary_cycle   = -1;
+    longint error_cycle      = -1;
+    longint fault_cycle      = -1;
+    longint event_cycle      = -1;
+    longint dsp_cycle        = 0;
+    int     backlog_most     = 0;
+
+    always @(posedge dut.clk_dsp) begin
+        dsp_cycle++;
+        if (status_hold) begin
+            if (int'(dut.u_update_loop.u_distributor.backlog_count) > backlog_most)
+                backlog_most = int'(dut.u_update_loop.u_distributor.backlog_count);
+            if (dut.u_update_loop.u_distributor.boundary === 1'b1 && dut.u_update_loop.u_distributor.window_start === 1'b1)
+                boundary_cycle = dsp_cycle;
+            if (dut.u_update_loop.u_distributor.protocol_error === 1'b1 && error_cycle < 0) error_cycle = dsp_cycle;
+            if (dut.loop_fault === 1'b1 && fault_cycle < 0) fault_cycle = dsp_cycle;
+            if (dut.u_host_regs.events[9] === 1'b1 && event_cycle < 0) event_cycle = dsp_cycle;
+        end
+    end
+
+    task automatic flip_tables();
+        host_write(BIN_FLIP, 32'h3);
+        expect_read(BIN_FLIP, VALID, 32'h0, 32'h3);
+    endtask
+
+    task automatic test_backlog_overflow();
+        logic [31:0] epoch;
+        logic [31:0] data;
+        logic [7:0]  status;
+        longint      window;
+        longint      overflow;
+
+        begin_test("status_backlog_overflow_event");
+        host_write(CONTROL, 32'hB);
+        for (int t = 0; t < TRAINED_LANES; t++) begin
+            host_write(BIN_TABLE0 + 16'(t), 32'h100 | 32'(10 + t));
+            host_write(BIN_TABLE1 + 16'(t), 32'h100 | 32'(10 + t));
+        end
+        host_write(EVENT, 32'h3FF);
+        expect_read(EVENT, VALID, 32'h0, 32'h200);
+        host_read(EPOCH, epoch, status);
+        host_read(STATUS, data, status);
+
+        // Training is off, so no OUTCOME arises. Four flips fill the FIFO,
+        // and each later window adds a pair and its WINDOW_END, which makes
+        // the WINDOW_END of the third boundary the ninth waiting entry.
+        window = frame_now() / WINDOW + 1;
+        overflow = (window + 3) * WINDOW;
+        wait_until(frame_time(window * WINDOW + 8));
+        status_hold = 1'b1;
+        repeat (5) flip_tables();
+        check(dut.u_update_loop.status_full === 1'b1, "status FIFO not full after five flips");
+        for (int k = 1; k < 3; k++) begin
+            wait_until(frame_time((window + k) * WINDOW + 8));
+            flip_tables();
+        end
+        wait_until(frame_time(overflow - 16));
+        check(backlog_most == 8, $sformatf("status backlog held at most %0d entries before the ninth, 8 expected",
+                                           backlog_most));
+        expect_read(EVENT, VALID, 32'h0, 32'h200);
+
+        wait_until(frame_time(overflow + 16));
+        expect_read(EVENT, VALID, 32'h200, 32'h200);
+        expect_read(EPOCH, VALID, epoch, 32'hFFFF_FFFF);
+        expect_read(STATUS, VALID, data, 32'hFFFF_FFFF);
+        $display("INFO    ninth entry at the boundary of frame %0d (dsp cycle %0d): protocol error %0d, loop_fault %0d, EVENT[9] %0d cycles after",
+                 overflow, boundary_cycle, error_cycle - boundary_cycle, fault_cycle - boundary_cycle,
+                 event_cycle - boundary_cycle);
+        check(error_cycle - boundary_cycle == ERROR_AFTER_BOUNDARY,
+              $sformatf("protocol error %0d cycles after the boundary, expected %0d", error_cycle - boundary_cycle,
+                        ERROR_AFTER_BOUNDARY));
+        check(fault_cycle - boundary_cycle == FAULT_AFTER_BOUNDARY,
+              $sformatf("loop_fault %0d cycles after the boundary, expected %0d", fault_cycle - boundary_cycle,
+                        FAULT_AFTER_BOUNDARY));
+        check(event_cycle - boundary_cycle == EVENT_AFTER_BOUNDARY,
+              $sformatf("EVENT[9] %0d cycles after the boundary, expected %0d", event_cycle - boundary_cycle,
+                        EVENT_AFTER_BOUNDARY));
+
+        // a comb reset clears the fault, and EVENT[9] stays set until written
+        status_hold = 1'b0;
+        host_write(RESET_REQUEST, 32'(1) << COMB);
+        wait_until($realtime + 2000.0);
+        check(dut.loop_fault === 1'b0, "loop_fault still raised after the comb reset");
+        expect_read(EVENT, VALID, 32'h200, 32'h200);
+        host_write(EVENT, 32'h200);
+        expect_read(EVENT, VALID, 32'h0, 32'h200);
+        end_test();
+    endtask
+
+    // ========================================================================
     // Run
     // ========================================================================
     // The tests run in five processes, each starting when the one before
@@ -1595,12 +1973,12 @@ module tb_resets;
             finish_run();
         end
         begin_test("alignment");
-        host_write(COMB_PERIOD, PERIOD_EXP);
+        host_write(COMB_PERIOD, P);
         host_write(CONTROL, 32'hB);
         strobe_first = sample_now() + 400;
         wait_until(nominal_time(strobe_first + 300));
         expect_read(STATUS, VALID, 32'h187, 32'h1C7);
-        expect_read(PARAM, VALID, (32'(PERIOD_EXP) << 8) | 32'(L), 32'hFFF);
+        expect_read(PARAM, VALID, (32'(P) << 8) | 32'(L), 32'hFFF);
         timeline_check = 1'b1;
         link_check     = 1'b1;
         end_test();
@@ -1625,7 +2003,7 @@ module tb_resets;
         // the comb plays again from the next comb-period boundary
         begin_test("sram_reset_comb_restart");
         expect_read(STATUS, VALID, 32'h0, 32'h080);
-        wait_until(nominal_time(strobe_first + STROBE_PERIOD + 300));
+        wait_until(nominal_time(strobe_first + 32 * (frame_now() / WINDOW + 1) * WINDOW + 300));
         expect_read(STATUS, VALID, 32'h080, 32'h080);
         end_test();
         sequence_step = 3;
@@ -1641,15 +2019,30 @@ module tb_resets;
     end
 
     initial begin
-        longint align;
+        longint next;
 
         wait (sequence_step == 4);
-        align = strobe_first;
-        test_adc(0, align + 2 * STROBE_PERIOD);
-        test_adc(1, align + 3 * STROBE_PERIOD);
+        test_adc(0, strobe_after(sample_now() + 600));
+        next = strobe_after(sample_now() + 600);
+        test_adc(1, next);
 
         // the qualification time lies midway between strobes
-        test_adc_clock_loss(align + 3 * STROBE_PERIOD + 2400, align + 16 * STROBE_PERIOD);
+        test_adc_clock_loss(next + 2400, next + 13 * STROBE_PERIOD);
+        sequence_step = 5;
+    end
+
+    initial begin
+        wait (sequence_step == 5);
+        test_pll_c_lock_bits();
+        training_setup();
+        test_training_reset("training_comb_reset", 1'b0);
+        test_training_reset("training_pll_c_loss", 1'b1);
+        sequence_step = 6;
+    end
+
+    initial begin
+        wait (sequence_step == 6);
+        test_backlog_overflow();
 
         begin_test("link_frames");
         check(rx_start.size() > 4000, $sformatf("%0d aligned frames received", rx_start.size()));
@@ -1675,8 +2068,8 @@ module tb_resets;
 
     // time limit
     initial begin
-        #(3.0e6);
-        fail("time limit of 3 ms reached");
+        #(TIME_LIMIT);
+        fail($sformatf("time limit of %0.2f ms reached", TIME_LIMIT / 1.0e6));
         results.push_back("FAIL    time_limit");
         finish_run();
     end
