@@ -1244,6 +1244,23 @@ Test                                   Reset          Checked
                                        stopped for 3  gate after the clock returns, first FIFO word,
                                        us             band released at the next strobe
 ``adc1_single_reset_after_loss``       as above       one reset and one release per loss
+``pll_c_lock_bits``                    PLL C lock,    ``STATUS`` bit 9 read 0 at the third dsp edge
+                                       twice          after ``LOCK`` falls, 0 in the cycle of the
+                                                      return and 1 at the third edge after it;
+                                                      ``EVENT`` bit 10 read 1 at the fourth edge
+                                                      after the fall and kept until written 1, a
+                                                      clear in the loss kept after the relock; a
+                                                      comb read after bit 9 reads 1 is served
+``training_comb_reset``                bit 4          section 12.7; a known miss
+``training_pll_c_loss``                PLL C lock     section 12.7
+``status_backlog_overflow_event``      bit 4 at the   status FIFO hold (section 12.7): eight entries
+                                       end            in the backlog, ``EVENT`` bit 9 read 0 before
+                                                      the ninth and 1 after it, ``protocol_error``,
+                                                      ``loop_fault`` and ``EVENT`` bit 9 exactly 2,
+                                                      3 and 4 dsp cycles after its boundary,
+                                                      ``EPOCH`` and ``STATUS`` unchanged; after a
+                                                      comb reset ``loop_fault`` is low and bit 9
+                                                      stays set until written 1
 ``link_frames``                        none           more than 4,000 aligned frames received
 ``between_tests``, ``capture_probes``  none           errors outside a test, errors of the ADC
                                                       probes
@@ -1282,14 +1299,18 @@ progress.
    the offset from ``32 f`` that it had at the first frame after the
    alignment.
 
-One host process drives the pins, and the tests run in five processes that
+One host process drives the pins, and the tests run in seven processes that
 start one after the other. Verilator 5.046 splits a long initial process
 into several functions and then loses the sync variable of a fork in it, so
 the build fails, and every process must stay short of that size.
 
 ``tb/resets/run.sh`` builds the model at the ``L`` of the environment (26
-unless set, ``make resets L=24`` for the former build) in
-``build/resets/obj/L26-rtl`` and writes the log to ``build/resets/run``. The
+unless set, ``make resets L=24`` for the former build) and the comb period
+exponent ``P`` (8 unless set) in ``build/resets/obj/L26-rtl`` (with ``-P12``
+added for ``P = 12``) and writes the log to ``build/resets/run``. Every
+frame of the training tests and the comb-period boundary of
+``sram_reset_comb_restart`` are derived from ``P``, and the ADC tests take
+the strobes that follow them, so the run passes at every ``P``. The
 alignment test reads ``PARAM`` and checks its lane count. It fails on a
 build error, on a run that ends
 without its list of results, on any failed test that is not listed under
@@ -1337,22 +1358,22 @@ The cases below are not made by this testbench.
    domain, which the testbench resets by a reference gap.
 2. A PLL C lock loss is made by ``lock_loss`` in the model and not by a
    disturbed reference, so the lock detector itself is not tested. The
-   interface has no status or event bit for the PLL C lock, so the host
-   sees a loss only as comb accesses that end with the error status and as
-   comb registers back at their reset values.
+   lower bounds of the lock bit latencies (one dsp cycle for ``STATUS`` bit
+   9, two for ``EVENT`` bit 10) and a ``LOCK`` pulse shorter than a dsp
+   cycle are not checked, and neither is the lock bit across a dsp reset.
 3. A reference gap stands for a PLL R lock loss. The board holds the
    reference over, so in the field the dsp domain is reset only at power-up.
 4. A CS_N fall within the pulse width of the asynchronous clear cannot be
    simulated, because the models have no pulse width.
-5. Training frozen and the absence of applies in a comb reset or a PLL C
-   lock loss, and the play-out data after an sram reset, are not checked,
-   because the comb is not trained in this run. The epoch is checked to
-   stay unchanged, which it would without training too. Note that the
-   clock and reset plan lists training frozen among the effects of a comb
-   reset, while the interface sets the frozen bit (``STATUS`` bit 6, frame
-   word 0 bit 4) only while ``TRAIN_ENABLE`` is set and a loss, a bad
-   sample or a stopped comb is flagged. With ``TRAIN_ENABLE`` clear the
-   testbench checks that the bit stays low.
+5. The play-out data after an sram reset are not checked. The training
+   tests of section 12.7 train on the testbench's sample pattern, not on a
+   comb, so they check frames, epochs and lane states, never coefficient
+   values against the model. They make one reset position per kind (half
+   way between the end of a window and its frame F), with the comb
+   registers left at their reset values, and the reset ending before the
+   next window starts. The outcomes that the specification (section 4.6)
+   leaves free, a reset within four frames of a window start or of F, are
+   not made.
 6. A link reset does not repeat the divider phase check of section 1.3 of
    the clock and reset plan, because the check runs from the dsp reset. The
    testbench checks only ``STATUS`` bit 8 in and after the reset.
@@ -1449,6 +1470,122 @@ end. A fault that moved the framer's release slot stopped every frame and
 was replaced by the extra ``link_tx`` register. Changing the framer
 ``RELEASE`` parameter from 512 to 513 is equivalent, because the framer
 uses only ``RELEASE / 32``.
+
+12.7 Training and Status Backlog Tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last three processes train the loop in the running testbench. Lanes 0
+to 2 of both bands are enabled with ``BIN_FLIP`` and ``CONTROL`` is set to
+``Fh``, so every subset of the schedule holds one lane of each band
+(channels 0, 1, 2, ``L``, ``L + 1`` and ``L + 2``). The engine trains on the
+sample pattern, which is enough for windows, applies and epochs. Window
+``w`` applies at ``F_w = (w + 1) * 2**P + 2**(P-2)`` (specification,
+section 4.2), and every frame below is derived from ``P``.
+
+Each training test picks the first window ``w`` that starts at least 64
+frames ahead and follows a full trained window, reads ``EPOCH`` and the
+``LANE_STATE`` of the six channels at least 40 frames after ``F_(w-2)``,
+and resets the comb domain at frame ``w * 2**P + 2**(P-3)``, half way
+between the end of window ``w - 1`` and its ``F``. ``training_comb_reset``
+writes ``RESET_REQUEST`` bit 4, and ``training_pll_c_loss`` makes a PLL C
+lock loss of 3 us. The checks follow section 4.6 of the specification.
+
+1. The comb domain leaves reset before window ``w + 1`` starts, and no
+   other domain is reset.
+2. From 32 frames before the end of window ``w + 1``, ``EPOCH``, the six
+   ``LANE_STATE`` words and ``WINDOWS`` (one window discarded, none
+   completed since the reset) read as before the reset, so the pending
+   apply of window ``w - 1`` and the cut window ``w`` gave nothing.
+3. The link epoch is the same in every frame from ``w * 2**P`` to
+   ``F_(w+1) - 1`` and one more from frame ``F_(w+1)``, exactly.
+4. 40 frames after ``F_(w+1)``, ``EPOCH`` shows one more apply, ``WINDOWS``
+   one completed window, and the two lanes of subset ``(w + 1) mod 3`` have
+   flipped their bank bit and are trained, while the other four read as
+   before.
+
+``WINDOWS`` counts a window when its ``APPLY`` is sent, a few frames after
+the window ends, which is why the reads of step 2 end before that.
+
+``status_backlog_overflow_event`` clears ``TRAIN_ENABLE``, so no apply and
+no ``OUTCOME`` arise, and sets the testbench variable ``status_hold``
+from frame 8 of a window. The hold forces ``status_empty`` of the engine
+(``u_update_loop.u_engine``) high, so the engine takes no status entry. A
+second table on the same lanes makes every ``BIN_FLIP`` give one
+``UNTRAINED`` entry per band. Four flips fill the status FIFO with eight
+entries, a fifth puts a pair in the backlog, and one flip after each of
+the next two window ends adds a ``WINDOW_END`` and a pair. The third
+``WINDOW_END`` is then the ninth waiting entry, alone in the slots, so the
+cycles of section 4.3 of the update protocol document apply to it.
+``EVENT``, ``EPOCH`` and ``STATUS`` are read over the host port, and probes
+give the boundary cycle (``boundary`` with ``window_start`` in the
+distributor) and the first cycles of ``protocol_error``, ``loop_fault`` and
+``EVENT`` bit 9 in ``host_regs``. The hold is then released and the comb
+domain reset by ``RESET_REQUEST`` bit 4, which clears the fault.
+
+``pll_c_lock_bits`` places reads on chosen dsp edges. A read takes its
+register value at the edge at which ``host_regs`` has its read select set,
+197 ns after CS_N falls when CS_N falls 3 ns after a dsp edge. Later reads
+fall at the same phase, and each checks that its value was taken at the
+edge it aimed at. The lock falls on a reference edge chosen ahead, and it
+returns 5.2 us later, as in the loss of ``pll_c_write_first_cycle``.
+
+The results at ``L = 26`` are listed below (``make resets`` at ``P = 8``
+on the RTL of this branch and on the RTL with the PLL C lock bit).
+
+=================================  ====================================  ====================================
+Test                               RTL of this branch                    RTL with the lock bit
+=================================  ====================================  ====================================
+``pll_c_lock_bits``                fails, no bit 9 or 10 (``STATUS``     pass, read value taken 197 ns after
+                                   ``187h``, ``EVENT`` ``42h``)          CS_N falls, relock after 5.2 us
+``training_comb_reset``            known miss                            known miss
+``training_pll_c_loss``            pass, reset in frames 5408 to 5430,   pass, the same frames
+                                   window 22 applied at F = 5952
+``status_backlog_overflow_event``  pass, ninth entry at frame 6912,      pass, the same cycles
+                                   2, 3 and 4 cycles
+=================================  ====================================  ====================================
+
+In ``training_comb_reset`` the comb domain is reset in frames 4640 to 4643,
+with window 17 pending for F = 4672, and no window ends afterwards, so no
+apply lands at F = 5184 of window 19 and ``WINDOWS`` still reads
+``00010000h`` after it. Probes showed that after the reset the correlator
+works several frames behind the subset samples, misses its tone phase
+cache on nearly every frame, and takes about 2 samples per frame of the 17
+that the tap offers. The subset FIFO stays full, the tap drops the rest, and
+the gaps in the frame numbers break every window. It does not recover until
+the PLL C loss of the next test resets the loop again. The same reset at
+frames 5408 and 4896 in other orders of the tests, and the PLL C loss,
+left the correlator at full rate, so the failure depends on the state at
+the reset, which was not found. The test is listed in
+``tests/known_misses.txt``.
+
+With ``P = 12`` (``P=12 bash tb/resets/run.sh``) on the RTL of this branch,
+the comb reset in frames 12800 to 12803 failed in the same way (no apply at
+F = 21504), ``training_pll_c_loss`` applied window 7 at F = 33792, and the
+ninth entry came at the boundary of frame 49152 with the same 2, 3 and 4
+cycles. That run simulated 16.8 ms and took 4 min 48 s with its build at a
+load average near 30. At ``P = 8`` the run simulates 3.25 ms against 2.34 ms
+before. ``make resets`` took 58 s for a form without ``pll_c_lock_bits``
+against 44 s for the former tests, both with a fresh build at a load
+average near 14, and 2 min 41 s for the final form at a load near 30, which
+was not timed at the lower load.
+
+The new checks were each seen to fail once, on the faults below, in copies
+of the testbench or of the RTL with the lock bit.
+
+=========================================  ==============================================
+Fault                                      Failing checks
+=========================================  ==============================================
+RTL without ``STATUS`` bit 9 and           every read of ``pll_c_lock_bits``
+``EVENT`` bit 10 (this branch)
+lock latencies expected as 1 dsp cycle     the three placed reads after a lock edge
+apply expected from window ``w + 2``       frozen ``EPOCH``, ``WINDOWS`` and ``LANE_STATE``
+                                           reads (the apply of ``w + 1`` seen), link epoch
+                                           change at F of ``w + 1`` instead of ``w + 2``
+overflow cycles expected one later         ``protocol_error``, ``loop_fault`` and ``EVENT``
+                                           bit 9 cycle checks
+``loop_fault`` not setting ``EVENT``       both ``EVENT`` bit 9 reads after the overflow
+bit 9 in ``javelina_top``                  and the bit 9 cycle
+=========================================  ==============================================
 
 13. Comb Play-out Case
 ----------------------
