@@ -85,7 +85,7 @@ while read -r verdict name; do
     if [ "$verdict" = FAIL ]; then
         if grep -qx "$name" <<< "$known"; then
             misses=$((misses + 1))
-            echo "run.sh: KNOWN MISS $name: $(awk -v n="$name" '$1 == "resets" && $2 == n { $1 = $2 = ""; print }' tests/known_misses.txt)"
+            echo "KNOWN MISS  $name  $(awk -v n="$name" '$1 == "resets" && $2 == n { $1 = $2 = ""; print }' tests/known_misses.txt)"
         else
             echo "run.sh: test $name FAILED"
             bad=1
