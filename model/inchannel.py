@@ -30,7 +30,9 @@ SOLVE_FIRST_TONE = 14
 OUTER_WEIGHT = 0.03
 SOLVE_SCALE = 18
 SOLVE_BITS = 18
-RESPONSE_SHIFT = 12
+RESPONSE_SHIFT = 6
+CORDIC_SHIFT = 6
+TURN_STEP = 804
 PROTOTYPE_FRAMES = 16
 HISTORY_FRAMES = 1 + DELAY_MAX + TAPS - 1
 FLAG_SPAN = PROTOTYPE_FRAMES + HISTORY_FRAMES
@@ -302,8 +304,11 @@ def goal(delta, psi, shape):
     shape = np.asarray(shape, dtype=np.int64)
     source = np.clip(np.arange(SOLVE_POINTS) - SOLVE_FIRST_TONE, 0, TONES - 1)
     theta = wrap(-(line_phase(solve_points(), delta, psi) + shape[..., source]), 20)
-    r = rnd(theta, 7) & 8191
-    return loop.cos13(r), loop.sin13(r)
+    r = rnd(theta, 7)
+    residue = (theta - (r << 7)) * TURN_STEP
+    c = loop.cos13(r & 8191)
+    s = loop.sin13(r & 8191)
+    return sat(c - rnd(s * residue, 27), 18), sat(s + rnd(c * residue, 27), 18)
 
 
 def solve_taps(delta, psi, shape):
@@ -357,7 +362,7 @@ class InChannelLoop(loop.UpdateLoop):
     def measure(self, e_i, e_q, bins):
         target = self.registers[loop.TARGET_DELAY] & 0xFFFFFF
         x_i, x_q = correlate(e_i, e_q)
-        phase = cordic(x_i, x_q)
+        phase = cordic(x_i << CORDIC_SHIFT, x_q << CORDIC_SHIFT)
         reference = np.array([reference_phases(k, target, self.P) for k in bins])
         return wrap(phase - reference, 20)
 
