@@ -379,14 +379,308 @@ the former measure (-0.2, -0.175, -0.125, -0.075 and -0.025 of the channel
 rate and their negatives) weight the band unevenly and are kept as a second
 measure. A spread counts as met only where both measures meet the limit.
 
+The spread is judged in the model against the synthetic front end of the
+update engine document, section 13, with 1 LSB rms of ADC noise on each
+band, as the largest spread of the last four passes of a 16-pass training.
+A figure taken at another noise level is reported with that level and does
+not decide the target.
+
 The present design gives each channel one delay and one phase from four
 training tones. In the model it meets the limit on both measures for the
 cosine, slope and edge shapes of the synthetic front end (update engine
 document, section 13), while the ripple shape misses on the dense measure
 and a step inside a passband misses on both (Training Run Record, sections 9
-to 12). The design chosen for a later release trains 32 tones per bin and
+to 12). The design chosen for release 3.0 trains 32 tones per bin and
 replaces the Farrow fraction with a 12-tap equalizer that also removes the
-in-channel group-delay variation.
+in-channel group-delay variation (section 4.6).
+
+4.6 In-channel equalizer loop (release 3.0)
+-------------------------------------------
+
+Release 3.0 equalizes the response inside each channel. The comb carries 32
+tones per bin, the correlator folds each window into 64 accumulators per
+lane and transforms them at the window end, and the engine splits each
+lane's residual phases into a line, which drives the delay and phase loops
+of section 4.4, and a shape, which it accumulates and removes with a 12-tap
+equalizer. The Farrow resampler of section 2.4 gives way to a whole-frame
+delay, and the equalizer realizes the fraction as well. Every step below is
+integer arithmetic with the operators of section 1.1, and ``>>`` is an
+arithmetic right shift. The bit-exact model is ``model/inchannel.py``. No
+RTL of this design exists yet, and sections 2.4, 2.5, 3 and 4.1 to 4.4
+describe release 2.1.
+
+The comb period ``P`` must be 12 or 13, because the window-end work of
+section 4.6.8 does not fit the ``2**(P-2)`` frames before ``F`` at a
+shorter period.
+
+4.6.1 Comb
+~~~~~~~~~~
+
+Bin ``k`` carries the tones ``t = 0..31`` at the offsets
+``o_t = (2t - 31) * 2**(P-7)`` grid steps from its centre, evenly spaced
+over plus or minus 0.25 of the channel rate, with the comb index
+``i = 32k + t`` and the phase ``i*i / 2048`` turns. The grid index of tone
+``i`` is ``(2i + 1) * 2**(P-7)``, so every tone is an odd multiple of
+``1/4096`` cycle per sample and the comb repeats every 4096 samples (128
+frames) at either period. No tone lies on a dense probe of section 4.5.
+
+One repeat of the comb is
+
+.. math::
+
+   u(s) = \sum_{i=0}^{1023} \mathrm{cos13}\left(2 \left(\left((2i + 1) s
+          + 2 i^2\right) \bmod 4096\right)\right), \qquad
+   x(s) = \left\lfloor \frac{2 \cdot 7372\, u(s) + M}{2 M} \right\rfloor
+
+for ``s = 0..4095``, with ``cos13`` the sine table of the update engine
+document, section 3, and ``M`` the largest ``|u(s)|``. The loop image holds
+``x(s mod 4096)`` for ``s = 0 .. 32 * 2**P - 1`` in the word format of that
+document, section 2. ``u`` fits 28 bits. The integer image differs from a
+floating-point synthesis of the same tones in 28 of the 4096 words, by one
+LSB each.
+
+4.6.2 Lane path
+~~~~~~~~~~~~~~~
+
+Each lane keeps the crossbar samples ``x(m)`` narrowed to
+``h(m) = sat(rnd(x(m), 1), 17)``, I and Q apart. The equalizer output of
+frame ``m`` is
+
+.. math::
+
+   e(m) = \mathrm{sat}\left(\mathrm{rnd}\left(\sum_{u=0}^{11}
+          g_u(m)\, h(m - 1 - D(m) - u),\ 14\right),\ 18\right)
+
+where ``D(m)`` (0 to 7) and the taps ``g_u(m)`` are those of the bank that
+is active in frame ``m``. The taps are 17-bit complex in units of
+``2**-15``. The whole-frame delay is exact (``e(m) = 2 h(m - 1 - D)`` for a
+unit tap ``g_0 = 32768``), and no Farrow rounding stage remains. Each
+complex product is formed by three multipliers on 18-bit operands:
+``k1 = g_i (h_i + h_q)``, ``k2 = h_i (g_q - g_i)``,
+``k3 = h_q (g_i + g_q)``, with the real part ``k1 - k3`` and the imaginary
+part ``k1 + k2``. The sample sum is formed after the history read and the
+tap sums after the tap read. The result equals the four-multiplier product
+exactly.
+
+The word widths are listed below.
+
+==============================  ======  ===================================
+Quantity                        Bits    Note
+==============================  ======  ===================================
+``h``, I and Q                  17      history word 34 bits
+``g_u``, I and Q                17      tap word ``{I[16:0], Q[16:0]}``
+``h_i + h_q``, tap sums         18      multiplier ports
+``k1``, ``k2``, ``k3``          35
+accumulator, I and Q            39      12 complex products
+``e``, I and Q                  18      as in release 2.1
+==============================  ======  ===================================
+
+D is applied where the equalizer reads its history, so a bank flip changes
+``D`` and the taps on the same samples. When the trained delay crosses a
+whole frame, the new bank's ``D`` is one frame larger or smaller and its
+taps are shifted by one tap the other way, so the output at the flip is the
+same delay seen through two nearly equal responses and no sample is skipped
+or repeated. The model test ``test_trained_delay_crosses_frame_boundaries``
+trains a lane from ``D = 4`` to ``D = 3`` and back to ``D = 4`` and finds
+the output error at each flip no larger than in the 400 frames on either
+side, while the same lane with ``D`` applied ahead of the history shows an
+error more than ten times larger at each flip.
+
+The newest sample that a lane reads is ``h(m - 1)`` and the oldest
+``h(m - 19)`` at ``D = 7``. A bad input frame ``b`` reaches the filterbank
+outputs of frames ``b`` to ``b + 15`` and the equalizer outputs of frames
+``b + 1 + D`` to ``b + 27 + D``. The invalid window of section 3 is
+therefore 35 frames in this design: channel ``c`` of frame ``m`` is marked
+invalid if its band had a bad frame in ``[m - 34, m]``.
+
+The total delay of the lane path is ``1 + D + 5 + f / 2**16`` frames, so
+``TARGET_DELAY`` is the value of the update engine document, section 11,
+plus 3.5 frames, 1,213,440 (18.515625 frames). The default coefficients of a
+lane are ``D = 4`` and the taps of section 4.6.7 for ``Delta = 4 * 2**16``,
+``psi = 0`` and a zero shape, which are a delay of five frames within 2 LSB.
+
+4.6.3 Folded correlator
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame ``j`` of window ``w`` (``j = m - w * 2**P``) of a subset lane is
+rotated by ``31 j / 128`` turns, which moves the lowest tone to zero, and
+added into accumulator ``j mod 64``. With
+``r = ((31 j) mod 128) << 6``, ``C = cos13(r)`` and ``S = sin13(r)``:
+
+* ``v_i(j) = sat(rnd(e_i C - e_q S, 17), 18)``,
+* ``v_q(j) = sat(rnd(e_q C + e_i S, 17), 18)``,
+* ``A(n) = sum over j with j mod 64 = n of v(j)``, for ``n = 0..63``.
+
+Each accumulator adds ``2**(P-6)`` samples of 18 bits, so 25 bits hold it
+at ``P = 13`` without a wrap. The 64 accumulators of a lane then go through
+a 64-point FFT in six radix-2 decimation-in-frequency stages on a vector in
+natural order. Stage ``t`` (``t = 0..5``) has span ``d = 32 >> t``. For each
+pair of positions ``i`` and ``i + d`` with ``(i mod 2d) < d`` and
+``e = (i mod d) * 2**t`` it computes
+
+* ``a' = sat(rnd(a + b, 1), 26)``,
+* ``b' = sat(rnd((a - b) * W(e), 18), 26)`` with
+  ``W(e) = round(131071 * exp(-j 2 pi e / 64))``, the complex product
+  rounded as a whole in each component.
+
+For ``e = 0`` the second output is ``sat(rnd(a - b, 1), 26)``, and for
+``e = 16`` it is ``-j`` times that value. After the last stage the element
+at position ``i`` holds ``X(bitrev6(i))``, and ``X(t)`` for ``t = 0..31`` is
+the correlation of tone ``t``,
+``X(t) = sum over j of e(j) exp(-j 2 pi o_t j / 2**P) / 64`` up to the
+roundings and the twiddle scale. Every stage halves, so the complex
+magnitude never grows past that of the input and the saturations never act.
+A tone of amplitude ``a`` gives ``|X(t)|`` close to ``2**(P-6) a``.
+
+The word widths are listed below.
+
+==============================  ======  ===================================
+Quantity                        Bits    Note
+==============================  ======  ===================================
+``v``, I and Q                  18      one rotation per sample
+``A(n)``, I and Q               25      ``P = 13``, 24 at ``P = 12``
+FFT data, I and Q               26      halved at every stage
+``(a - b) W``, I and Q          45      27 x 18-bit products, summed
+``W(e)``, I and Q               18      32 entries
+==============================  ======  ===================================
+
+4.6.4 Phases and residual
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tone phase ``phi_t`` is the CORDIC of the update engine document,
+section 5, on ``x0 = X_i(t) << 6`` and ``y0 = X_q(t) << 6`` (32 bits), with
+the same 20 iterations and 35-bit registers. The shift keeps the truncation
+of the CORDIC below the rounding of the FFT. With ``i = 32k + t`` and
+``n_t = (2k + 1) * 2**(P-2) + o_t``:
+
+* ``rho_t = wrap(512 * i * i - rnd(n_t * TARGET_DELAY, P - 4), 20)``,
+* ``p_t = wrap(phi_t - rho_t, 20)``,
+* ``q_0 = p_0`` and ``q_t = q_(t-1) + wrap(p_t - p_(t-1), 20)``.
+
+The unwrap is unambiguous for delay errors up to 32 frames, and ``q`` fits
+26 bits.
+
+4.6.5 Line and shape
+~~~~~~~~~~~~~~~~~~~~
+
+With the ramp ``x_t = 2t - 31`` (``sum of x_t**2 = 10912``) the line of the
+unwrapped phases is
+
+* ``mu = rnd(sum over t of q_t, 5)``,
+* ``sigma = rnd((sum over t of x_t q_t) * 24600, 14)``, the slope per ramp
+  step in units of ``2**-14``, with ``24600 = round(2**28 / 10912)``,
+* ``lambda_t = mu + rnd(x_t * sigma, 14)``.
+
+The delay error is ``E = rnd(-sigma, 11)`` (frames x ``2**16``), the phase
+error is ``Phi = wrap(mu, 20)`` (turns x ``2**20``) and the measured shape
+is ``z_t = q_t - lambda_t``. The same split, applied to any 32 unwrapped
+phases, is used again in section 4.6.7. The sums take 31 and 35 bits and the
+product 50 bits.
+
+4.6.6 Loop filter and shape state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``Delta`` and ``psi`` follow the loop filter of the update engine document,
+section 8, with ``E`` and ``Phi`` of section 4.6.5. Each lane also keeps a
+shape ``s_t`` (``t = 0..31``, 20 bits, turns x ``2**20``), zero for an
+untrained lane. The engine asks the taps for
+``s'_t = sat(s_t + (z_t >> k), 20)`` and keeps as the lane's new shape the
+one that the rounded taps realize (section 4.6.7), less its line. The new
+shape is pending like ``Delta`` and ``psi`` and is committed with the
+lane's flip. Keeping the realized shape stops the loop from accumulating a
+shape that twelve taps cannot make.
+
+4.6.7 Tap solve
+~~~~~~~~~~~~~~~
+
+The taps are solved at 60 points ``x_p = 2p - 59`` (``p = 0..59``), at
+``x_p / 128`` of the channel rate. Points 14 to 45 are the tones, and the
+28 outer points reach 0.46 of the channel rate and hold the response
+outside the band. The pseudo-inverse table ``Pi`` (12 by 60, 18-bit complex
+in units of ``2**-18``) is ``round(2**18 * pinv(V B) V)`` with
+``B[p, u] = exp(-j 2 pi x_p u / 128)`` and ``V`` diagonal, 1 at the tones
+and 0.03 at the outer points. Its largest component is 93,693. The model
+computes it once in floating point and rounds it, and a later RTL takes the
+same words.
+
+For the new state ``Delta'``, ``psi'`` and the asked shape ``s'``, the goal
+phase at point ``p`` is
+
+.. math::
+
+   \theta_p = \mathrm{wrap}\left(-\left(\mathrm{rnd}\left(x_p \left(
+              (\Delta' \bmod 2^{16}) + 5 \cdot 2^{16}\right), 3\right)
+              + \psi' + s'_{c(p)}\right), 20\right)
+
+with ``c(p) = min(max(p - 14, 0), 31)``, so an outer point takes the shape
+of the nearest tone. With ``r = rnd(theta_p, 7)``,
+``delta = (theta_p - 128 r) * 804``, ``C = cos13(r mod 8192)`` and
+``S = sin13(r mod 8192)``, the goal is
+``G_p = sat(C - rnd(S * delta, 27), 18) + j sat(S + rnd(C * delta, 27), 18)``.
+The correction by ``delta`` (``804 = round(2 pi * 128)``) carries the seven
+phase bits below the sine table's index, so the 18-bit rounding of ``G_p``
+is its only error (under ``10**-6`` turn).
+The taps are
+
+.. math::
+
+   g_u = \mathrm{sat}\left(\mathrm{rnd}\left(\sum_{p=0}^{59} \Pi[u, p]\,
+         G_p,\ 20\right),\ 17\right)
+
+I and Q apart. The realized response at tone ``t`` is
+``H_t = sum over u of g_u (C - j S)`` with ``C`` and ``S`` at the index
+``((x_t u) mod 128) << 6``, and its phase ``eta_t`` is the CORDIC of
+section 4.6.4 on ``x0 = H_i >> 6``, ``y0 = H_q >> 6``. The realized shape
+is ``wrap(-(eta_t + rnd(x_t ((Delta' mod 2**16) + 5 * 2**16), 3) + psi'), 20)``,
+unwrapped along the tones, less its line (section 4.6.5), saturated to 20
+bits.
+
+The word widths are listed below.
+
+==============================  ======  ===================================
+Quantity                        Bits    Note
+==============================  ======  ===================================
+``Pi``, I and Q                 18      720 words of 36 bits
+``theta_p``                     20      turns x ``2**20``
+``delta``                       17      ``|theta_p - 128 r| <= 64``
+``G_p``, I and Q                18
+tap sum, I and Q                42      60 complex products
+``g_u``, I and Q                17      units of ``2**-15``
+``H_t``, I and Q                39      12 complex products
+shape ``s_t``                   20      32 per lane
+==============================  ======  ===================================
+
+The taps are within 3 LSB of a floating-point solve on the same points
+with an exact goal, and their phase response at the tones is within 0.002
+turn of the floating-point design of the training study.
+
+4.6.8 Writes, schedule and budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of window ``w`` the engine writes 13 words for each enabled lane
+of the subset in ascending channel order: ``sel = 0`` with ``Delta'`` and
+``sel = 1`` to ``12`` with taps 0 to 11 in the 34-bit tap word. The lane
+takes only ``D = Delta' >> 16``. The apply and its rules are those of
+section 4.2.
+
+The window-end work for 18 lanes on the two correlator processors that the
+rotation leaves free (eight ``mult18``) and four CORDICs is estimated below,
+in comb cycles at 90 MHz. The 27-bit FFT operands take two partial products
+each.
+
+=====================================  ==============  ====================
+Item                                   Products        Comb cycles
+=====================================  ==============  ====================
+FFT, 98 non-trivial butterflies/lane   14,112          1,764
+Tap solve, response, goal and line     84,000          10,500
+CORDIC, 1,152 phases of 20 steps       none            5,760
+Total, done one after the other                        18,024
+Budget to ``F`` at ``P = 12``                          29,491
+Budget to ``F`` at ``P = 11``                          14,746
+=====================================  ==============  ====================
+
+The work does not fit at ``P = 11``. At ``P = 12`` it leaves about 11,500
+cycles for the 234 coefficient writes, the FIFO and the crossing.
 
 5. Delay and Timing
 ===================
