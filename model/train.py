@@ -403,7 +403,7 @@ def short_case(L=26, P=8, seed=1, windows=SHORT_WINDOWS, late_comb=False, name="
     }
 
 
-def main(argv=None):
+def build_parser():
     parser = argparse.ArgumentParser(description="train the calibration loop against the synthetic front end")
     parser.add_argument("--passes", type=int, default=10)
     parser.add_argument("--lanes", type=int, default=26)
@@ -413,13 +413,27 @@ def main(argv=None):
     parser.add_argument("--shape", choices=sorted(SHAPES), default="cosine", help="front-end group-delay shape")
     parser.add_argument("--step-offset", type=float, help="step position from the bin centre, channel rates")
     parser.add_argument("--dense-probes", action="store_true",
-                        help="also measure with the dense probe set; both spreads must meet the target")
+                        help="both measures, the default, kept for the commands of earlier runs")
+    parser.add_argument("--ten-probes-only", action="store_true",
+                        help="measure and judge the ten probes only")
     parser.add_argument("--set", action="append", default=[], metavar="ADDRESS=VALUE",
                         help="override a comb-domain register, hex address")
     parser.add_argument("--short-case", metavar="PATH", help="write the short testbench case and stop")
     parser.add_argument("--full-case", metavar="PATH", help="write the full-length testbench case and stop")
     parser.add_argument("--out")
+    return parser
+
+
+def judges_dense(args):
+    return not args.ten_probes_only
+
+
+def main(argv=None):
+    parser = build_parser()
     args = parser.parse_args(argv)
+    if args.dense_probes and args.ten_probes_only:
+        parser.error("--dense-probes and --ten-probes-only exclude each other")
+    dense = judges_dense(args)
     if args.short_case or args.full_case:
         path = args.short_case or args.full_case
         option = "--short-case" if args.short_case else "--full-case"
@@ -442,17 +456,17 @@ def main(argv=None):
     os.makedirs(args.out, exist_ok=True)
     result = run(args.lanes, args.P, args.passes, args.seed, args.dispersion,
                  report=lambda line: print(line, flush=True), overrides=overrides, shape=args.shape,
-                 dense=args.dense_probes, step_offset=args.step_offset)
+                 dense=dense, step_offset=args.step_offset)
     with open(os.path.join(args.out, "result.json"), "w") as handle:
         json.dump(result, handle, indent=1)
         handle.write("\n")
     final = result["final"]
     print("final spread %.5f frames (%.3f ns), target below 0.01 frame" % (final["spread_frames"], final["spread_ns"]))
     met = final["spread_frames"] < TARGET_FRAMES
-    if args.dense_probes:
-        dense = result["dense"]["final"]["spread_frames"]
-        print("final spread on the dense probes %.5f frames (%.3f ns)" % (dense, dense * 320.0))
-        met = met and dense < TARGET_FRAMES
+    if dense:
+        spread = result["dense"]["final"]["spread_frames"]
+        print("final spread on the dense probes %.5f frames (%.3f ns)" % (spread, spread * 320.0))
+        met = met and spread < TARGET_FRAMES
     return 0 if met else 1
 
 

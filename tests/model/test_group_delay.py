@@ -168,3 +168,22 @@ def test_narrow_equalize_matches_the_wide_form_on_even_operands():
     wide = gdstudy.equalize(y_i, y_q, frames, 2 * taps_i, 2 * taps_q)
     narrow = gdstudy.equalize(y_i, y_q, frames, taps_i, taps_q, narrow=True)
     assert np.array_equal(wide[0], narrow[0]) and np.array_equal(wide[1], narrow[1])
+
+
+# ----------------------------------------------------------------------------
+# measures judged by the training run
+# ----------------------------------------------------------------------------
+
+def judged_measures(argv):
+    return train.judges_dense(train.build_parser().parse_args(argv + ["--out", "unused"]))
+
+
+def test_training_run_judges_both_measures_by_default():
+    assert judged_measures([])
+    assert judged_measures(["--dense-probes"])
+    assert not judged_measures(["--ten-probes-only"])
+
+
+def test_training_run_refuses_both_measure_options_at_once():
+    with pytest.raises(SystemExit):
+        train.main(["--dense-probes", "--ten-probes-only", "--out", "unused"])

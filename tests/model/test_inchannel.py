@@ -396,3 +396,37 @@ def test_bad_frame_reaches_exactly_the_flag_span():
     differs = np.flatnonzero(np.any((outputs[0][0] != outputs[1][0]) | (outputs[0][1] != outputs[1][1]), axis=0))
     assert differs.min() == bad + 1 + inchannel.DELAY_MAX
     assert differs.max() - bad + 1 == inchannel.FLAG_SPAN == 35
+
+
+# ----------------------------------------------------------------------------
+# engine writes and commit
+# ----------------------------------------------------------------------------
+
+def test_engine_writes_thirteen_words_per_lane_and_commits_the_shape_with_the_flip():
+    L = 4
+    engine = inchannel.InChannelLoop(L, P, inchannel.registers(L, P))
+    rng = np.random.default_rng(51)
+    state = {"bin": np.array([2, 9, 17, 30] * 2), "untrained": np.zeros(2 * L, dtype=bool)}
+    e_i = rng.integers(-3000, 3000, (2 * L, 1 << P))
+    e_q = rng.integers(-3000, 3000, (2 * L, 1 << P))
+    writes, apply = engine.end_of_window(0, e_i, e_q, state)
+    channels = engine.subset(0)
+    assert len(writes) == 13 * len(channels)
+    assert [w[2] for w in writes[:13]] == list(range(13))
+    assert apply["frame"] == (1 << P) + (1 << (P - 2))
+    pending = engine.pending["shape"]
+    taps_i, taps_q = inchannel.solve_taps(engine.pending["delta"], engine.pending["psi"],
+                                          sat_shape(engine.last["measured"] >> 1))
+    for n in range(len(channels)):
+        for u in range(inchannel.TAPS):
+            assert inchannel.unpack_tap(writes[13 * n + 1 + u][3]) == (taps_i[n, u], taps_q[n, u])
+
+    # only band 0 flips
+    engine.commit({"frame": apply["frame"], "mask": [apply["mask"][0], 0]}, True)
+    for n, c in enumerate(channels):
+        expected = pending[n] if c < L else np.zeros(inchannel.TONES)
+        assert np.array_equal(engine.shape[c], expected)
+
+
+def sat_shape(shape):
+    return np.clip(shape, -(1 << 19), (1 << 19) - 1)
