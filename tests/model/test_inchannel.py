@@ -421,11 +421,11 @@ def test_engine_writes_thirteen_words_per_lane_and_commits_the_shape_with_the_fl
         for u in range(inchannel.TAPS):
             assert inchannel.unpack_tap(writes[13 * n + 1 + u][3]) == (taps_i[n, u], taps_q[n, u])
 
-    # only band 0 flips
-    engine.commit({"frame": apply["frame"], "mask": [apply["mask"][0], 0]}, True)
-    for n, c in enumerate(channels):
-        expected = pending[n] if c < L else np.zeros(inchannel.TONES)
-        assert np.array_equal(engine.shape[c], expected)
+    # band 0 slot 0 is cancelled alone, slot 3 and band 1 slot 2 flip
+    assert channels == [0, 3, 6] and apply["mask"] == [0b1001, 0b100]
+    engine.commit({"frame": apply["frame"], "mask": [0b1000, 0b100]}, True)
+    assert not engine.shape[0].any()
+    assert np.array_equal(engine.shape[3], pending[1]) and np.array_equal(engine.shape[6], pending[2])
 
 
 def sat_shape(shape):
