@@ -480,11 +480,11 @@ D is applied where the equalizer reads its history, so a bank flip changes
 whole frame, the new bank's ``D`` is one frame larger or smaller and its
 taps are shifted by one tap the other way, so the output at the flip is the
 same delay seen through two nearly equal responses and no sample is skipped
-or repeated. The model test ``test_trained_delay_crosses_frame_boundaries``
-trains a lane from ``D = 4`` to ``D = 3`` and back to ``D = 4`` and finds
-the output error at each flip no larger than in the 400 frames on either
-side, while the same lane with ``D`` applied ahead of the history shows an
-error more than ten times larger at each flip.
+or repeated. A model test trains one lane from ``D = 4`` to ``D = 3`` and back to
+``D = 4``. Within 16 frames of each flip its output error against the ideal
+delayed tones must stay under 1.5 times the largest error 16 to 400 frames
+either side, and it is 0.97 times at both flips. The same lane with ``D``
+applied ahead of the history gives 21.4 and 8.6 times.
 
 The newest sample that a lane reads is ``h(m - 1)`` and the oldest
 ``h(m - 19)`` at ``D = 7``. A bad input frame ``b`` reaches the filterbank

@@ -2,6 +2,8 @@
 # test_inchannel.py   in-channel loop against its floating-point form
 # ============================================================================
 
+import hashlib
+
 import numpy as np
 import pytest
 
@@ -174,6 +176,18 @@ def random_states(rng, count):
         vee = depth * np.abs(x - corner) / 62.0
         shape[n] = np.round((vee - np.polyval(np.polyfit(x, vee, 1), x)) * 2 ** 20)
     return delta, psi, shape
+
+
+def digest(words):
+    return hashlib.sha256(np.ascontiguousarray(words, dtype="<i8").tobytes()).hexdigest()
+
+
+def test_tables_made_in_floating_point_keep_their_words():
+    # the comb and the pseudo-inverse come from floating point and are rounded;
+    # these digests are those of the sweeps in the training run record
+    assert digest(inchannel.comb_pattern()) == "635e195f4bfac7fe46af5972548ce4fa4b47c5b9a8e1f5dbdb8d14f1bf509e9e"
+    assert digest(np.stack(inchannel.solve_table())) == \
+        "f91bd9fc7d2df5ab01f2d0ef42230b9da6c18ddb6984f3ba51c0a60703ccf920"
 
 
 def test_solve_table_fits_18_bits():

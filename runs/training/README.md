@@ -258,3 +258,82 @@ The following were not run or not shown:
 * The comb phases of the 32-tone comb, the weaker tones (4.4 dB) and the noise were run only as in the model's front end (1 LSB rms). Dispersion beyond two frames, a step sharper than 62.5 kHz and two steps in one channel were not run. A sharp enough step defeats any finite tone grid.
 * The tap fit holds the equalizer's gain outside plus or minus 0.25 of the channel rate only lightly. After training, the `merged12` taps stay within -0.13 to +0.28 dB inside that band and reach +2.0 dB outside it with the worst step (`gain_step.json`) and +0.85 dB with the ripple (`gain_ripple.json`, commit `fd3720c`, each file naming its command). The gains of the other attempts were not recorded.
 * The shortest comb period of 12 means that `train_short` at `P = 8` cannot exercise the chosen design, and the choice changes the architecture, so it needs the review that the requirements ask for before any RTL.
+
+## 14. Bit-Exact In-Channel Loop
+
+The `merged12` design of section 12 is now specified in integer arithmetic (specification, section 4.6) and modelled bit for bit in `model/inchannel.py`. `model/inchannel_train.py` trains it as `model/gdstudy.py` does (`L = 26`, `P = 13`, 16 passes, default loop gain, 1 LSB rms of ADC noise) and measures both spreads after every pass. Against the floating-point study the model changes the following: the comb image is computed from the sine table, the correlator folds each window into 64 accumulators and transforms them with the 64-point FFT of the specification, the phases come from the CORDIC, the line and shape are split with integer weights, and the taps are solved from the rounded pseudo-inverse at 60 points on the grid of 1/128 of the channel rate (the study held the outside of the band at 28 points spaced 0.015). The whole-frame delay is exact and applied where the equalizer reads its history. Each window starts 40 frames of history earlier instead of 32, because the 12-tap path reaches 34 frames back at `D = 4`, so the study's first frames of each window began from a partly empty filterbank history. A run counts as met when both measures are under 0.01 frame on every one of the last four passes, the rule that specification section 4.5 now states.
+
+The sweeps were made on commit `31fca70`, worst first, four runs side by side at a machine load of 10 to 23, each run taking 14 to 49 s, by
+
+    python3 -m model.inchannel_train --sweep step --jobs 4 --out runs/training/inchannel/step.json
+    python3 -m model.inchannel_train --sweep smooth --jobs 4 --out runs/training/inchannel/smooth.json
+    python3 -m model.inchannel_train --sweep fine --jobs 4 --out runs/training/inchannel/fine.json
+
+and every one of the 200 runs met both measures. The worst step spread over the five seeds at each offset is given below, ten probes / dense probes, in frames, as judged (the largest of the last four passes), at pass 16, and from the floating-point study at pass 16 (`gd_merged12/sweep.json`, section 10).
+
+| Offset   | Bit-exact, last four passes | Bit-exact, pass 16 | Floating point, pass 16 | Met    |
+|---------:|-----------------------------|--------------------|-------------------------|--------|
+| -0.25000 | 0.00110 / 0.00042           | 0.00110 / 0.00034  | 0.00098 / 0.00030       | 5 of 5 |
+| -0.21875 | 0.00199 / 0.00048           | 0.00189 / 0.00030  | 0.00191 / 0.00032       | 5 of 5 |
+| -0.18750 | 0.00870 / 0.00049           | 0.00857 / 0.00012  | 0.00854 / 0.00015       | 5 of 5 |
+| -0.15625 | 0.00396 / 0.00051           | 0.00392 / 0.00012  | 0.00398 / 0.00013       | 5 of 5 |
+| -0.12500 | 0.00144 / 0.00047           | 0.00118 / 0.00015  | 0.00130 / 0.00015       | 5 of 5 |
+| -0.09375 | 0.00211 / 0.00045           | 0.00210 / 0.00020  | 0.00210 / 0.00019       | 5 of 5 |
+| -0.06250 | 0.00297 / 0.00046           | 0.00291 / 0.00015  | 0.00287 / 0.00013       | 5 of 5 |
+| -0.03125 | 0.00093 / 0.00045           | 0.00065 / 0.00012  | 0.00059 / 0.00012       | 5 of 5 |
+| 0.00000  | 0.00152 / 0.00047           | 0.00140 / 0.00015  | 0.00138 / 0.00015       | 5 of 5 |
+| +0.03125 | 0.00092 / 0.00047           | 0.00066 / 0.00014  | 0.00062 / 0.00014       | 5 of 5 |
+| +0.06250 | 0.00306 / 0.00049           | 0.00297 / 0.00015  | 0.00293 / 0.00016       | 5 of 5 |
+| +0.09375 | 0.00216 / 0.00046           | 0.00199 / 0.00017  | 0.00201 / 0.00020       | 5 of 5 |
+| +0.12500 | 0.00143 / 0.00052           | 0.00127 / 0.00015  | 0.00137 / 0.00014       | 5 of 5 |
+| +0.15625 | 0.00434 / 0.00050           | 0.00434 / 0.00015  | 0.00442 / 0.00013       | 5 of 5 |
+| +0.18750 | 0.00871 / 0.00048           | 0.00852 / 0.00014  | 0.00844 / 0.00014       | 5 of 5 |
+| +0.21875 | 0.00236 / 0.00045           | 0.00212 / 0.00030  | 0.00205 / 0.00031       | 5 of 5 |
+| +0.25000 | 0.00101 / 0.00046           | 0.00101 / 0.00033  | 0.00091 / 0.00034       | 5 of 5 |
+
+The smooth shapes are given below in the same way, as the worst of seeds 1 to 5.
+
+| Shape  | Bit-exact, last four passes | Bit-exact, pass 16 | Floating point, pass 16 | Met    |
+|--------|-----------------------------|--------------------|-------------------------|--------|
+| cosine | 0.00083 / 0.00032           | 0.00064 / 0.00012  | 0.00056 / 0.00013       | 5 of 5 |
+| slope  | 0.00074 / 0.00031           | 0.00062 / 0.00013  | 0.00055 / 0.00014       | 5 of 5 |
+| edge   | 0.00071 / 0.00024           | 0.00067 / 0.00010  | 0.00054 / 0.00012       | 5 of 5 |
+| ripple | 0.00115 / 0.00022           | 0.00097 / 0.00015  | 0.00092 / 0.00016       | 5 of 5 |
+
+The fine sweep of section 12 (95 runs) met on every run. Its worst run is the step at +0.19375 at seed 5, 0.00890 / 0.00036 frame over the last four passes, and it is the worst of all 200 runs. That leaves a margin of 11.0% to the target, against 13% in floating point (0.00874 at -0.19375, seed 2, which reads 0.00887 here). The drawn offsets of seeds 1 to 5 gave 0.0018 to 0.0044 frame.
+
+At pass 16 the bit-exact ten-probe spread is within -0.00018 to +0.00017 frame of the floating-point spread of the same run over all 200 runs, and the dense spread within 0.00008. The dense figures judged over the last four passes are up to 0.00052 against 0.00034 at pass 16, because the shape still settles with `k = 1` after pass 12. The ten-probe spread moves by up to 0.0004 frame between the last four passes. Every run reached both measures under 0.01 frame by pass 11, and the trained delays span `D = 2` to 5.
+
+### 14.1 Noise and Comb Period
+
+The worst offsets of the fine sweep, plus and minus 0.19375 at seeds 1 to 5, were trained again at 64 LSB rms of ADC noise, and the two worst runs also alone at 1 LSB, on the same commit, by
+
+    python3 -m model.inchannel_train --shape step --seed SEED --step-offset OFFSET --noise 64 \
+        --out runs/training/inchannel/noise64/step_sSEED_OFFSET.json
+    python3 -m model.inchannel_train --shape step --seed SEED --step-offset OFFSET --noise 1 \
+        --out runs/training/inchannel/noise1_sSEED.json
+
+The figures are given below as ten probes / dense probes over the last four passes.
+
+| Offset, seed   | 1 LSB rms         | 64 LSB rms        | Ten probes, passes 13 to 16 at 64 LSB | Met at 64 LSB |
+|----------------|-------------------|-------------------|---------------------------------------|:-------------:|
+| +0.19375, 5    | 0.00890 / 0.00036 | 0.00879 / 0.00211 | 0.00855, 0.00879, 0.00719, 0.00618    | yes           |
+| -0.19375, 2    | 0.00887 / 0.00049 | 0.01199 / 0.00181 | 0.01199, 0.00873, 0.00792, 0.00887    | **no**        |
+| +0.19375, 1    |                   | 0.01052 / 0.00185 | 0.00828, 0.00846, 0.01052, 0.00831    | **no**        |
+| -0.19375, 1    |                   | 0.00974 / 0.00209 | 0.00821, 0.00974, 0.00768, 0.00645    | yes           |
+| other six runs |                   | 0.00667 to 0.00905 / up to 0.00207 |                      | yes           |
+
+At 64 LSB rms two of the ten runs miss on one pass each, and the ten-probe figure of one run scatters by up to 0.0041 frame from pass to pass. The measure of specification section 4.5 is taken at 1 LSB, so these runs do not decide the target, but the 11% margin does not hold against that noise. The probe windows carry the same noise as the training windows, and the share of the scatter that is measurement rather than trained state was not separated.
+
+The two worst runs were also trained at `P = 12`, the shortest period of the design, with `--comb-period 12` (`runs/training/inchannel/p12`). They gave 0.00893 / 0.00037 (+0.19375, seed 5) and 0.00889 / 0.00046 frame (-0.19375, seed 2), so the shorter window costs under 0.0001 frame.
+
+### 14.2 Checks and Gaps
+
+`model/inchannel_train.py` exits with status 1 unless every run of a sweep meets both measures over the last four passes. It exited with 1 on the 64 LSB run at -0.19375, seed 2, which was run again alone to read the status and gave the same figures to the last digit. `tests/model/test_inchannel.py` compares the integer comb, correlator, FFT, CORDIC, line split, tap solve and realized shape with floating-point forms within stated bounds, checks the three-multiplier product and the exact whole-frame delay bit for bit, trains one lane across a whole frame from `D = 4` to 3 and back to 4 with no glitch at either flip, and finds that a bad input frame changes the outputs of exactly 35 frames at `D = 7`. Each of eight faults planted in the model and in `model.train` made its test fail.
+
+The following were not run or not shown:
+
+* No RTL was written. The training bench, like that of section 7, takes each lane's new coefficients as active for the whole next window of its subset and leaves the flags and cancel rules aside, so a flip inside a window is exercised only by the lane test.
+* The pseudo-inverse table and the twiddles are rounded from floating point when the model loads. A test holds their digests, but they were computed on one machine only.
+* Dispersion beyond two frames, a step sharper than 62.5 kHz, two steps in one channel and the noise levels between 1 and 64 LSB were not run. `P = 12` was run only at the two worst offsets.
+* The probe measure is still a floating-point correlator on the bit-exact outputs, and the front end is floating point, as in section 7.
