@@ -337,3 +337,20 @@ The following were not run or not shown:
 * The pseudo-inverse table and the twiddles are rounded from floating point when the model loads. A test holds their digests, but they were computed on one machine only.
 * Dispersion beyond two frames, a step sharper than 62.5 kHz, two steps in one channel and the noise levels between 1 and 64 LSB were not run. `P = 12` was run only at the two worst offsets.
 * The probe measure is still a floating-point correlator on the bit-exact outputs, and the front end is floating point, as in section 7.
+
+### 14.3 Resources Implied
+
+The integer design fixes the word widths and memory sizes of specification section 4.6, and the table below sets what they imply beside the estimates of section 11. Figures are per design, both bands, with the unit breakdown of release 2.0 (126 multipliers, 70 `DP16KD`). No RTL was written, so the bank arrangement is an assumption and LUTs were not estimated again.
+
+| Item                                  | Section 11 estimate | Integer design                                             |
+|---------------------------------------|--------------------:|------------------------------------------------------------|
+| Multipliers                           | 150 of 156          | 150: filterbanks 64, equalizers 72 (12 taps x 3, both bands), update loop 14 |
+| Equalizer `DP16KD`, per band          | 23                  | 28: 12 tap RAMs (768 words x 34 bits), 16 history banks (640 words x 34 bits used) |
+| Lane path `DP16KD`, both bands        |                     | 58, against 24 (the Farrow banks and 4-tap equalizer go)   |
+| Correlator accumulators               | 24 `DP16KD`         | 12 `DP16KD`: 2,304 words x 50 bits (52 for the FFT in place) |
+| Shape state, pending shape, solve     | about 6 `DP16KD`    | 8: 1,664 and 576 words x 20 bits, 720 words x 36 bits; the tap table goes |
+| Block RAMs, whole design              | 118 of 208          | 111 of 208 (53%)                                           |
+| Window-end work at 90 MHz             | about 19,000 cycles (its items summed) | 18,024 cycles, `P = 12` or 13           |
+| LUTs                                  | about 46,200        | not estimated again                                        |
+
+The history banks follow the Farrow's banking by frame number, here modulo 16, so the 12 samples of one lane lie in 12 different banks and are read in one cycle. Banking modulo 12 would save four `DP16KD` per band. The accumulators stay at 12 `DP16KD`, because the folded correlator keeps 64 words of 50 bits per lane and bank where the release keeps four of 96. The widest accumulators are 39 bits in the equalizer and the tap response, 42 bits in the tap solve and 45 bits in the FFT products, and the correlator accumulators shrink from 48 to 25 bits.
