@@ -214,7 +214,7 @@ sram    dsp reset, bit 2                play-out, capture, snapshot, sram    com
 link    dsp reset, bit 3                ``link_tx`` and its divider phase    link output stops and restarts at word 0
                                         check                                of a frame; frame counter unchanged
 comb    PLL C lock low, dsp reset,      comb registers, correlator, engine   no training window used and no apply
-        bit 4                           and the dsp ends of its crossings    (specification, section 4.6), host access
+        bit 4                           and the dsp ends of its crossings    (specification, section 4.7), host access
                                                                              to ``1000h`` to ``1FFFh`` ends with an
                                                                              error
 host    dsp reset                       QSPI slave                           a transaction in progress is lost, one
@@ -393,7 +393,7 @@ and the dsp ends 3 ``clk_dsp`` cycles after that, at most 96 ns after
 ``LOCK``. No other domain is reset. ``STATUS`` bit 9 shows ``LOCK`` through a
 two-flop synchronizer in the dsp domain, and ``EVENT`` bit 10 is set at each
 loss (Javelina PFB Interface, section 3.6). Training across the loss is
-given in section 4.6 of the specification.
+given in section 4.7 of the specification.
 
 The board keeps ``ref_10m`` running on its local oscillator, so PLL C is
 not expected to lose lock in service. A loss is made in the testbenches by

@@ -627,7 +627,7 @@ after that, at most 96 ns after ``LOCK``. A transaction starts at least
 ``t_CSW`` (200 ns) after the read before it, so a comb access in any
 transaction after a read that shows bit 9 set is served, unless PLL C loses
 lock again. The comb registers then hold their reset values, and section
-4.6 of the specification gives what training does across the loss.
+4.7 of the specification gives what training does across the loss.
 
 ``EVENT`` bit 10 is sticky and cleared by writing 1 to it, as the other
 event bits are. It raises ``host_irq`` while ``IRQ_ENABLE`` is set, as every

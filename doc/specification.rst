@@ -682,7 +682,7 @@ Budget to ``F`` at ``P = 11``                          14,746
 The work does not fit at ``P = 11``. At ``P = 12`` it leaves about 11,500
 cycles for the 234 coefficient writes, the FIFO and the crossing.
 
-4.6 Training across a comb-domain reset
+4.7 Training across a comb-domain reset
 ---------------------------------------
 
 A comb-domain reset, requested by ``RESET_REQUEST`` bit 4 or caused by a

@@ -1371,7 +1371,7 @@ The cases below are not made by this testbench.
    values against the model. They make one reset position per kind (half
    way between the end of a window and its frame F), with the comb
    registers left at their reset values, and the reset ending before the
-   next window starts. The outcomes that the specification (section 4.6)
+   next window starts. The outcomes that the specification (section 4.7)
    leaves free, a reset within four frames of a window start or of F, are
    not made.
 6. A link reset does not repeat the divider phase check of section 1.3 of
@@ -1488,7 +1488,7 @@ frames ahead and follows a full trained window, reads ``EPOCH`` and the
 and resets the comb domain at frame ``w * 2**P + 2**(P-3)``, half way
 between the end of window ``w - 1`` and its ``F``. ``training_comb_reset``
 writes ``RESET_REQUEST`` bit 4, and ``training_pll_c_loss`` makes a PLL C
-lock loss of 3 us. The checks follow section 4.6 of the specification.
+lock loss of 3 us. The checks follow section 4.7 of the specification.
 
 1. The comb domain leaves reset before window ``w + 1`` starts, and no
    other domain is reset.
