@@ -103,8 +103,12 @@ defined on the filterbank input timeline as follows.
    comb share them.
 5. A failed commutator or frame-counter check repeats the global alignment at
    that strobe. The comb play-out restarts at the same strobe, every open
-   training window and pending apply is cancelled, and both bands are
-   re-armed.
+   training window and every apply not yet resolved is cancelled, and both
+   bands are re-armed. An apply that the distributor resolved before the
+   realignment reached it completes at its frame F in every stage and slot
+   (Coefficient Update Protocol, section 5.1). For a strobe on the frame
+   grid at timeline frame ``F + k`` the apply completes for ``k >= 3`` and
+   is cancelled for ``k <= 2``.
 
 2.1.1 Loss and return
 ~~~~~~~~~~~~~~~~~~~~~
@@ -327,8 +331,9 @@ Training runs over windows of one comb period. Window ``w`` covers frames
 5. An apply is cancelled, per band or globally, if any frame in
    ``[w * 2**P, F)`` was bad for that band, if the last strobe check before
    ``F`` failed, if the comb was not playing at any frame of that range, if
-   training was disabled, or if the global alignment was repeated. A lane
-   that became untrained in that range is cancelled alone.
+   training was disabled, or if the global alignment was repeated before
+   the distributor resolved the apply (section 2.1). A lane that became
+   untrained in that range is cancelled alone.
 
 The exact arithmetic of the correlator and the update engine is given in
 section 4.4. Outputs depend only on frame numbers, never on the speed of the

@@ -246,7 +246,50 @@ Rule 5 does not depend on these assumptions. An engine that is held off the
 status FIFO costs time only: the distributor keeps the entries that find
 the FIFO full and sends them later in their order. Its store holds eight
 entries (Comb Correlator and Update Engine RTL, section 7), and a hold that
-needs more is a protocol error at the distributor.
+needs more is a protocol error at the distributor (section 4.3).
+
+4.3 Status backlog overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A status entry arises in the dsp cycle of its event and waits in the slot of
+its kind from the next cycle. The events are listed below.
+
+===================================  ================================================
+Entry                                Event cycle
+===================================  ================================================
+``WINDOW_END``, ``OUTCOME`` of F     the boundary cycle (section 5.1)
+``UNTRAINED``                        the cycle of ``xb_start`` with the flip
+``OUTCOME`` of a late or unknown     the cycle in which the ``APPLY`` entry is taken
+``APPLY``
+``OUTCOME`` of a dropped apply       the cycle of ``realign``
+===================================  ================================================
+
+In every cycle after the ``SYNC`` entries have been sent, the occupied slot of
+highest priority (``OUTCOME``, ``UNTRAINED`` band 0, ``UNTRAINED`` band 1,
+``WINDOW_END``) gives up its entry. The entry goes to the status FIFO if the
+FIFO is not full and the backlog is empty, and to the backlog otherwise,
+where an ``UNTRAINED`` entry may join the last ``UNTRAINED`` entry of its
+band (rule 5 of section 4.1). The backlog overflows in a cycle in which an
+entry goes to it while it holds eight entries, the entry joins none of
+them and none leaves, because the FIFO is full.
+
+The distributor's ``protocol_error`` is high from the cycle after the
+overflow cycle and ``loop_fault`` from the cycle after that. Both stay high
+until the next crossing reset. The overflowing entry is lost, and the
+distributor takes no coefficient entry while ``protocol_error`` is high.
+For an entry that is alone in the slots, the overflow cycle is the cycle
+after its event, so ``protocol_error`` rises two cycles and ``loop_fault``
+three cycles after the event (the boundary cycle for a ``WINDOW_END``).
+Every entry of higher priority that leaves the slots first delays the
+overflow by one cycle.
+
+``loop_fault`` sets ``EVENT[9]`` (Javelina PFB Interface, section 3.1)
+through the rising-edge detector of the top level. The event bit is set from
+the cycle after ``loop_fault`` rises, which is four cycles after the event
+of an entry alone in the slots, and ``host_irq`` rises one cycle later if
+``IRQ_ENABLE`` is set. A register read samples ``EVENT`` two dsp cycles
+after its bus strobe (``rb_rd``), so a read whose strobe comes in the cycle
+after the overflow cycle or later returns the bit set.
 
 5. Cancel and Discard Rules
 ---------------------------
@@ -254,23 +297,24 @@ needs more is a protocol error at the distributor.
 The rules below refer to window ``w`` with start ``S = w * 2**P``, end
 ``E = (w + 1) * 2**P`` and target frame ``F = E + 2**(P-2)``. A band of the
 window is not good, or is cancelled, when the condition holds at any frame
-of the range given. Global conditions apply to both bands.
+of the range given. Global conditions apply to both bands. The range
+"before the resolve" is counted in dsp cycles (section 5.1).
 
-=================================================  =============  ============  =================
-Condition                                          Range          Scope         Effect
-=================================================  =============  ============  =================
-band frame bad (specification, section 3)          ``[S, E)``     band          band good = 0
-comb not playing, ``TRAIN_ENABLE`` = 0             ``[S, E)``     global        band good = 0
-crossing in reset                                  ``[S, E)``     global        band good = 0
-band frame bad                                     ``[E, F)``     band          band cancelled
-comb not playing, ``TRAIN_ENABLE`` = 0             ``[E, F)``     global        band cancelled
-last strobe check before F failed                  at F           global        band cancelled
-global alignment repeated                          ``[S, F)``     global        records dropped
-lane bin changed or lane enabled                   ``[S, F)``     lane          lane cancelled
-``APPLY`` taken after F started                    after F        apply         overrun
-``APPLY`` tag or F matches no closed record        any            apply         cancelled
-crossing reset                                     ``[S, F)``     global        records dropped
-=================================================  =============  ============  =================
+=================================================  ==================  ============  =================
+Condition                                          Range               Scope         Effect
+=================================================  ==================  ============  =================
+band frame bad (specification, section 3)          ``[S, E)``          band          band good = 0
+comb not playing, ``TRAIN_ENABLE`` = 0             ``[S, E)``          global        band good = 0
+crossing in reset                                  ``[S, E)``          global        band good = 0
+band frame bad                                     ``[E, F)``          band          band cancelled
+comb not playing, ``TRAIN_ENABLE`` = 0             ``[E, F)``          global        band cancelled
+last strobe check before F failed                  at F                global        band cancelled
+global alignment repeated                          before the resolve  global        records dropped
+lane bin changed or lane enabled                   ``[S, F)``          lane          lane cancelled
+``APPLY`` taken after F started                    after F             apply         overrun
+``APPLY`` tag or F matches no closed record        any                 apply         cancelled
+crossing reset                                     before the resolve  global        records dropped
+=================================================  ==================  ============  =================
 
 A band that was not good at the window end stays cancelled. A dropped
 record sends no ``OUTCOME`` if no apply was taken. An apply taken into a
@@ -278,6 +322,83 @@ record that is dropped by a global alignment gets ``OUTCOME`` with both band
 bits clear at once, and one dropped by a crossing reset gets none, because
 the status FIFO is in reset. Every cancelled or overrun apply counts in
 ``APPLY_ERRORS`` and sets ``EVENT[7]`` (and ``EVENT[3]`` for an overrun).
+A global alignment or a crossing reset after the resolve drops only the open
+record and leaves the resolved apply in force (section 5.1).
+
+5.1 Resolve
+~~~~~~~~~~~
+
+The distributor takes frame boundary ``m`` in one dsp cycle, the *boundary
+cycle* of ``m``. It comes 16 cycles after ``xb_start`` of frame ``m - 1``
+and 12 cycles before the crossbar reads slot 0 of ``m``. The boundary cycle
+``r`` of F is the *resolve* of the apply for F. At the clock edge that ends
+it the distributor flips the bank bits of the applied lanes, takes the
+epoch and queues the ``OUTCOME``, and the untrained bits of those lanes
+clear with slot 0 of F. The apply port carries the final masks from cycle
+``r + 2``. An apply is resolved if its record still holds it at that edge,
+and nothing that happens later withdraws it.
+
+The outcome of a global alignment (``realign`` high in cycle ``t``) and of a
+crossing reset around the resolve is given below.
+
+======================================  =================================================================
+Event                                   Outcome
+======================================  =================================================================
+``realign`` with ``t < r``, an apply    The closed record is dropped. Its ``OUTCOME`` has both band bits
+taken                                   clear, arises in cycle ``t`` and counts in ``APPLY_ERRORS`` and
+                                        ``EVENT[7]``. ``apply_valid`` is low from cycle ``t + 2``, before
+                                        the crossbar reads F, so no lane flips.
+``realign`` in the cycle in which an    As above. The ``APPLY`` counts as taken before the realignment.
+``APPLY`` is taken
+``realign`` with ``t >= r``             The apply completes at F with the ``OUTCOME`` of the resolve.
+                                        The port and masks stay up until the release below, and every
+                                        lane of the final masks flips at F in the crossbar, the
+                                        resampler and the equalizer, in every slot of F. Only the open
+                                        record is dropped.
+crossing reset asserted before the      The records are dropped with no ``OUTCOME``, and the bank bits
+clock edge that ends cycle ``r``        and the epoch stay as they were.
+crossing reset asserted after that      The apply completes at F as for ``t >= r``. An ``OUTCOME`` not
+edge, until the release                 yet written into the status FIFO is lost with it, and ``SYNC``
+                                        reports the flipped bank bits and the new epoch.
+======================================  =================================================================
+
+A realignment in the resolve cycle itself therefore counts as after the
+resolve. The dsp side of the crossing reset is asserted asynchronously, so
+its position is stated against the clock edge. The distributor drops an
+apply port that holds no resolved apply when the synchronized copy of the
+crossing reset rises, two to three cycles after the assertion.
+
+The apply port is released after frame F has left both equalizers.
+``apply_valid`` is low from the third cycle after the first cycle in which
+``eq0`` and ``eq1`` both carry a valid sample of a frame other than F, each
+having carried F in a cycle after the resolve. Only equality with F is
+tested, so the release does not depend on the order of frame numbers. In
+the chip the release comes 83 cycles after the resolve, when frame F + 1
+reaches the equalizer outputs.
+
+At a global alignment the frames already in the lane path keep their
+numbers and pass every stage. Frame 0 of the new count enters the filterbank
+in the cycle of ``realign``, the crossbar reads it 102 cycles later and the
+equalizers put it out 138 cycles later, behind frame F + 1 of the old count.
+After a realignment with ``t >= r`` the port is therefore released before
+any frame of the new count reaches the crossbar, and a held apply can never
+flip a lane a second time when the new count passes F.
+
+In timeline frames, the global alignment of a strobe at timeline frame
+``s`` (specification, section 2.1) raises ``realign`` in the cycle ``c_s``
+in which sample ``32 s`` would enter the filterbank. The first bin of frame
+``m`` leaves the filterbank at ``c_m + 68`` (Filterbank, section 3), the
+crossbar reads slot 0 at ``c_m + 102`` (Lane Path, section 6), and the
+boundary cycle of ``m`` is ``c_m + 90``. A realignment at timeline frame
+``F + k`` therefore reaches the distributor ``32 k - 90`` cycles after the
+resolve of F. For a strobe on the frame grid, ``k <= 2`` lands before the
+resolve (26 cycles before it for ``k = 2``) and drops the apply, and
+``k = 3``, 4 and 5 land 6, 38 and 70 cycles after it, so the apply
+completes. The figures hold at 24 and 26 lanes, because every
+lane-multiplexed unit runs 32 slots. In a simulation of the ``realign``
+case the boundary cycle of frame 6 came 6 cycles before the realignment at
+frame 9, and frame 0 of the new count left the crossbar 106 cycles after
+it.
 
 6. Engine Pipeline
 ------------------
@@ -354,8 +475,8 @@ windows            good = 0 for any window overlapping the       none good until
                    crossing reset
 =================  ============================================  =============================================
 
-An apply that reaches frame F before the dsp side sees the crossing reset is
-carried out, and one that does not is dropped. The engine learns which from
+An apply resolved before the crossing reset is asserted is carried out, and
+one that is not is dropped (section 5.1). The engine learns which from
 ``SYNC``, and because rule 1 of section 4.1 wrote the shadow loop state
 before ``APPLY``, the bank it adopts holds the loop state that matches the
 active coefficients in either case.
@@ -381,10 +502,16 @@ bin flip while the window is open              lane cancelled alone, the engine 
 comb stop or ``TRAIN_ENABLE`` cleared          window not good in ``[S, E)``, apply cancelled in ``[E, F)``
 comb reset during ``WRITE`` entries            entries lost, no apply, shadow contents left partial and
                                                never flipped (rule 2 of section 4.1)
-comb reset between ``APPLY`` and F             apply dropped unless F comes first, engine follows ``SYNC``
+comb reset between ``APPLY`` and F             apply dropped unless asserted after the resolve of F (section
+                                               5.1), engine follows ``SYNC``
 comb reset after F, ``OUTCOME`` in flight      ``OUTCOME`` lost, the flip is reported by ``SYNC``
 dsp reset during a window                      apply dropped, every lane untrained, engine follows ``SYNC``
-global alignment with an apply taken           ``OUTCOME`` with both band bits clear
+global alignment with an apply taken, before   ``OUTCOME`` with both band bits clear, no lane flips
+the resolve of F
+global alignment in or after the resolve       apply completes at F in every stage and slot, ``OUTCOME``
+cycle of F                                     as resolved (section 5.1)
+global alignment and ``APPLY`` in one cycle    ``APPLY`` taken, then dropped with ``OUTCOME`` with both
+                                               band bits clear
 ``APPLY`` and frame F in the same cycle        the apply is late, overrun
 ``UNTRAINED`` and ``OUTCOME`` in one cycle     cannot happen, one status entry per cycle in the order of
                                                rule 5 of section 4.1
