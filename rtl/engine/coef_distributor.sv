@@ -332,7 +332,7 @@ module coef_distributor #(
     // ========================================================================
     logic [1:0]  kind;
     logic        take_write, take_mask, take_apply;
-    logic        apply_match, apply_on_time;
+    logic        apply_match, apply_on_time, take_on_time;
 
     // Entries are registered once after the FIFO, off its Gray pointer path.
     logic        entry_valid;
@@ -370,6 +370,7 @@ module coef_distributor #(
     assign take_apply    = entry_valid && !protocol_error && kind == 2'b10;
     assign apply_match   = (closed_state == CLOSED_WAITING || closed_state == CLOSED_LATE) && record_equal;
     assign apply_on_time = closed_state == CLOSED_WAITING && !resolve;
+    assign take_on_time  = take_apply && apply_match && apply_on_time;
 
     // ========================================================================
     // Status entries
@@ -596,7 +597,6 @@ module coef_distributor #(
             sync_epoch        <= '0;
             sync_word         <= sync_entry(3'd0, '0, '0, '0);
             present_take      <= 1'b0;
-            present_resolve   <= 1'b0;
             present_drop      <= 1'b0;
             present_frame     <= '0;
             present_mask      <= '0;
@@ -616,7 +616,6 @@ module coef_distributor #(
             count_cancel    <= 1'b0;
             coef_we         <= 1'b0;
             present_take    <= 1'b0;
-            present_resolve <= 1'b0;
             present_drop    <= 1'b0;
 
             // lane state after the crossing reset, all from one cycle
@@ -670,7 +669,7 @@ module coef_distributor #(
             if (backlog_overflow)             protocol_error <= 1'b1;
 
             if (take_apply) begin
-                if (apply_match && apply_on_time) begin
+                if (take_on_time) begin
                     if ((staged & ~shadow) != '0) protocol_error <= 1'b1;
                     closed_state  <= CLOSED_TAKEN;
                     closed_epoch  <= entry_word[39:32];
@@ -696,7 +695,6 @@ module coef_distributor #(
                 if (resolve) begin
                     if (closed_state == CLOSED_TAKEN) begin
                         // a band is applied when it flips at least one lane, as in the model
-                        present_resolve <= 1'b1;
                         shadow          <= shadow & ~final_mask;
                         outcome_pending <= 1'b1;
                         outcome_entry   <= {3'b001, 1'b0, closed_tag, final_band, 24'd0, closed_epoch};
@@ -737,15 +735,19 @@ module coef_distributor #(
             end
 
 
-            // a global alignment drops both records
+            // A global alignment drops the records that are not resolved. An
+            // apply resolved in the same cycle keeps its outcome, and an APPLY
+            // taken in the same cycle is answered as dropped, because the
+            // record that would answer it is gone.
             if (realign) begin
                 open_clean   <= 1'b0;
                 closed_state <= CLOSED_EMPTY;
                 staged       <= '0;
                 present_drop <= 1'b1;
-                if (closed_state == CLOSED_TAKEN) begin
+                if (closed_state == CLOSED_TAKEN && !resolve || take_on_time) begin
                     outcome_pending <= 1'b1;
-                    outcome_entry   <= {3'b001, 1'b0, closed_tag, 2'b00, 24'd0, closed_epoch};
+                    outcome_entry   <= {3'b001, 1'b0, closed_tag, 2'b00, 24'd0,
+                                        take_on_time ? entry_word[39:32] : closed_epoch};
                     event_cancel    <= 1'b1;
                     count_cancel    <= 1'b1;
                 end
@@ -757,8 +759,11 @@ module coef_distributor #(
     // Pending apply
     // ========================================================================
     // An apply decided at its boundary is carried out even if a crossing
-    // reset follows, because the distributor has already flipped its copy of
-    // the bank bits. Only an apply not yet decided is dropped by the reset.
+    // reset or a global alignment follows, because the distributor has
+    // already flipped its copy of the bank bits. Only an apply not yet
+    // decided is dropped. The resolve is registered on the dsp reset alone,
+    // so that a crossing reset asserted just after the boundary cannot clear
+    // it before the apply port takes the final masks.
     cdc_sync u_cross_reset_sync (
         .clk (clk),
         .rst (rst),
@@ -766,24 +771,38 @@ module coef_distributor #(
         .q   (cross_reset_seen)
     );
 
+    always_ff @(posedge clk or posedge rst_apply) begin
+        if (rst_apply) present_resolve <= 1'b0;
+        else           present_resolve <= resolve && closed_state == CLOSED_TAKEN;
+    end
+
     // Release of a resolved apply
-    // The equalizer frames are registered on arrival and compared with a
-    // copy of the apply frame kept here, and the compare is registered too.
-    // The apply then comes down two cycles later than the frames show, when
-    // the crossbar has long passed the apply frame.
+    // Frame F has left an equalizer once it has put out F and then another
+    // frame. Only equality with F is tested, because a global alignment
+    // restarts the frame count behind F and a new count would pass F again.
+    // The equalizer frames are registered on arrival and the release is
+    // registered too, so the apply comes down three cycles after both
+    // equalizers show the next frame, when the crossbar has long passed F.
     logic [1:0]  eq_valid_in;
     logic [31:0] eq_frame_in [2];
+    logic [1:0]  eq_at_target;
+    logic [1:0]  target_seen;
     logic        release_due;
     logic [31:0] release_frame;
+
+    for (genvar b = 0; b < 2; b++) begin : g_release
+        assign eq_at_target[b] = eq_frame_in[b] == release_frame;
+    end
 
     always_ff @(posedge clk or posedge rst_apply) begin
         if (rst_apply) begin
             eq_valid_in <= '0;
+            target_seen <= '0;
             release_due <= 1'b0;
         end else begin
             eq_valid_in <= {eq1_valid, eq0_valid};
-            release_due <= hold_release && &eq_valid_in && after(eq_frame_in[0], release_frame)
-                           && after(eq_frame_in[1], release_frame);
+            target_seen <= hold_release ? target_seen | (eq_valid_in & eq_at_target) : 2'b00;
+            release_due <= hold_release && &(target_seen & eq_valid_in & ~eq_at_target);
         end
     end
 
@@ -807,6 +826,8 @@ module coef_distributor #(
         else if (present_take) release_frame <= present_frame;
     end
 
+    // A resolved apply is held through a global alignment and a crossing
+    // reset until its frame has left both equalizers.
     always_ff @(posedge clk or posedge rst_apply) begin
         if (rst_apply) begin
             apply_valid   <= 1'b0;
@@ -820,19 +841,17 @@ module coef_distributor #(
                 apply_mask1   <= present_mask[63:32];
                 hold_release  <= 1'b0;
             end
+
             // the closed record's outcome is still registered in the cycle after its boundary
             if (present_resolve) begin
                 apply_valid   <= final_any;
                 apply_mask0   <= final_mask[31:0];
                 apply_mask1   <= final_mask[63:32];
                 hold_release  <= 1'b1;
-            end
-            if (present_drop || (cross_reset_seen && !hold_release)) begin
+            end else if (!hold_release && (present_drop || cross_reset_seen)) begin
                 apply_valid   <= 1'b0;
-                hold_release  <= 1'b0;
             end
 
-            // the apply stays up until its frame has left both equalizers
             if (hold_release && release_due) begin
                 apply_valid   <= 1'b0;
                 hold_release  <= 1'b0;
