@@ -42,10 +42,11 @@ CONTROL_RESET = UNTRAINED_INVALID
 
 RESET_DOMAINS = ("adc0", "adc1", "sram", "link", "comb")
 
-# A repeated global alignment keeps this many frames from an apply frame,
-# because the distributor decides each frame a few frames after the
-# timeline has passed it.
-APPLY_GUARD = 16
+# The distributor resolves the apply of frame F this many dsp cycles after
+# sample 32 F enters the filterbank. A repeated global alignment at frame
+# F + k reaches it 32 k - 90 cycles after the resolve, so one at F + 2 or
+# earlier drops the apply and one at F + 3 or later leaves it in force.
+RESOLVE_DELAY = 90
 
 # Input delay steps (25 ps) against the strobe and data eye of half a bit
 # period (2.5 ns). A strobe copy delayed past the eye is taken one ADC cycle
@@ -664,14 +665,16 @@ def run(case, adc, late_applies=()):
 
     frame = 0
     while frame < frames:
-        # an apply due at a flip frame lands before the flip marks the lane untrained
+        # An apply due at a flip frame lands before the flip marks the lane
+        # untrained. A repeated alignment that reaches the distributor before
+        # the resolve drops it, although its strobe comes after F.
         if pending is not None and pending["target"] == frame:
-            for check in bands.checks:
-                if check["realign"] and 0 <= check["frame"] - frame < APPLY_GUARD:
-                    raise CaseError("global alignment at frame %d lies too close to the apply frame %d"
-                                    % (check["frame"], frame))
-            applies.append(resolve_apply(pending, coefficients, bands, train, flip_untrain, lanes, bad_in, loop,
-                                         late_applies))
+            if any(check["realign"] and 0 < FRAME * (check["frame"] - frame) < RESOLVE_DELAY
+                   for check in bands.checks):
+                applies.append(drop_apply(pending, loop))
+            else:
+                applies.append(resolve_apply(pending, coefficients, bands, train, flip_untrain, lanes, bad_in,
+                                             loop, late_applies))
             if applies[-1]["applied"]:
                 epoch_count += 1
             pending = None
@@ -700,9 +703,6 @@ def run(case, adc, late_applies=()):
         # apply, and the windows restart with the frame counter.
         if loop is not None and timeline.restarts_at(stop):
             if pending is not None:
-                if pending["target"] - stop < APPLY_GUARD:
-                    raise CaseError("global alignment at frame %d lies too close to the apply frame %d"
-                                    % (stop, pending["target"]))
                 applies.append(drop_apply(pending, loop))
                 pending = None
             loop.discard_window(timeline.counter_at(stop - 1) // period)

@@ -196,9 +196,12 @@ case records as ``align_sample``. The runner keeps one frame axis from the
 first alignment, so the filterbank history, the band marks and the lane
 state carry over, while the commutator correction, the comb-period
 boundaries and the training windows follow the reset counter. The open
-window is dropped and a pending apply is cancelled. The distributor decides
-each frame a few frames behind the timeline, so a repeat within 16 frames
-of an apply frame is refused.
+window is dropped. The distributor resolves the apply of frame F 90 dsp
+cycles after sample ``32 F`` enters the filterbank (Coefficient Update
+Protocol, section 5.1), so a repeat at timeline frame F + 2 or earlier
+cancels the apply, and one at F + 3 or later leaves it in force with its
+flip at F. ``tests/model/test_strobes.py`` runs a repeat at every frame from
+F - 2 to F + 6.
 
 The runner refuses the strobe inputs below, because their outcome is not
 modelled.

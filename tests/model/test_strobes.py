@@ -165,9 +165,36 @@ def test_realign_drops_pending_apply():
     assert epoch[target_frame(0)] == 1
 
 
-def test_realign_next_to_apply_frame_is_refused():
-    with pytest.raises(chip.CaseError, match="too close to the apply frame"):
-        run(realigned(make_case(), 310))
+@pytest.mark.parametrize("offset", range(-2, 7))
+def test_realign_next_to_apply_frame(offset):
+    # A repeat at F + 3 or later reaches the distributor after the resolve
+    # of F, so the apply lands at F. One at F + 2 or earlier drops it.
+    target = target_frame(0)
+    frame = target + offset
+    result = run(realigned(make_case(), frame))
+    first = result.applies[0]
+    assert first["window"] == 0 and first["sample"] == ALIGN + 32 * target
+    flips = [state for at, state in result.lane_states if target <= at < frame]
+    channels = 2 * LANES
+    if offset >= 3:
+        assert first["applied"] and not first["cancelled"] and first["reason"] is None
+        assert first["mask"] == [subset_mask(0, 0), subset_mask(0, 1)]
+        assert [at for at, _ in result.lane_states if target <= at < frame] == [target]
+        subset = np.array([c % 3 == 0 for c in range(channels)])
+        assert ((flips[0] >> 25 & 1) == subset).all() and ((flips[0] >> 24 & 1) != subset).all()
+        assert link_epoch(result)[0] == 1
+    else:
+        assert first["reason"] == "global alignment" and first["cancelled"]
+        assert first["mask"] == [0, 0] and not first["applied"]
+        assert flips == []
+        assert link_epoch(result)[0] == 0
+
+    # the open window is dropped, and the windows restart with the counter
+    rest = result.applies[1:]
+    assert [(r["window"], r["frame"], r["mask"]) for r in rest[:2]] == [
+        (window, target_frame(window), [subset_mask(window, 0), subset_mask(window, 1)]) for window in range(2)]
+    epoch = link_epoch(result)
+    assert epoch[target_frame(0)] == epoch[0] + 1
 
 
 def test_commutator_failure_is_refused():
