@@ -366,12 +366,19 @@ first window that starts after the flip, as for a bin table flipped before
 the alignment.
 
 An apply that is decided at its boundary stays presented to the lanes until
-its frame has left both equalizers, even through a crossing reset, because
-the distributor's copy of the bank bits has already flipped. The equalizer
-frames are registered on arrival and their compare with a local copy of the
-apply frame is registered as well, so the apply comes down two cycles after
-the frames have passed it, when the crossbar is a frame or more beyond it.
-An apply that is not yet decided is dropped by the reset. A band is reported
+its frame has left both equalizers, even through a crossing reset or a
+global alignment, because the distributor's copy of the bank bits has
+already flipped (update protocol document, section 5.1). The decision
+reaches the apply port through ``present_resolve``, which only the dsp reset
+clears, so a crossing reset asserted just after the boundary cannot
+withdraw it. The equalizer frames are registered on arrival and compared
+with a local copy of the apply frame for equality only. Once each
+equalizer has put out the apply frame, the first cycle in which both carry
+another frame releases the apply three cycles later, when the crossbar is a
+frame or more beyond it. A global alignment restarts the frame count behind
+the apply frame, and a release that waited for a later frame number would
+hold the apply until the new count passed it. An apply that is not yet
+decided is dropped by the reset or the alignment. A band is reported
 applied in ``OUTCOME`` when at least one of its lanes flipped, and ``EPOCH``
 advances on the same condition, which is what the model counts as an applied
 apply. A late ``APPLY`` that still matches the closed record counts an
@@ -955,6 +962,28 @@ writer (``M52``) fails both backlog tests. A copy that drops the apply port
 at a realign only while no resolved apply is held passed
 ``realign_after_resolve`` at every offset, and every other engine test, and
 ``run.sh`` then failed because the test is listed as a known miss.
+
+The distributor of commit ``4dc0735`` holds a resolved apply through a
+realignment and a crossing reset (update protocol document, section 5.1).
+In a run of ``run.sh`` at that commit ``realign_after_resolve`` passed at
+every offset of 1 to 16 and the 66 other checks passed, and the script
+failed only because the test is still listed as a known miss. Three further
+cases were run once in copies of the loop testbench outside the scripts,
+with the results below.
+
+=======================================  ====================================  ======================
+Case                                     Former distributor                    Commit ``4dc0735``
+=======================================  ====================================  ======================
+realign in the resolve cycle of F2       cancel counted at 831, lanes on bank  pass
+                                         0 at F2 against distributor bank 1
+comb reset asserted just after the       lanes on bank 0 at F2 against         pass
+edge that ends the resolve cycle         distributor bank 1
+realign in the cycle of the ``APPLY``    no ``OUTCOME``, 2 applies of 5, the   pass
+take of F2                               engine never applied again
+=======================================  ====================================  ======================
+
+A comb reset asserted in the resolve cycle itself drops the apply with
+either version, as section 5.1 of the update protocol document states.
 
 The distributor is compared with the former writer by the equivalence row
 ``distributor_order`` (Top-Level Testbench, section 18) with
