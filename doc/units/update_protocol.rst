@@ -261,7 +261,8 @@ Entry                                Event cycle
 ``UNTRAINED``                        the cycle of ``xb_start`` with the flip
 ``OUTCOME`` of a late or unknown     the cycle in which the ``APPLY`` entry is taken
 ``APPLY``
-``OUTCOME`` of a dropped apply       the cycle of ``realign``
+``OUTCOME`` of a dropped apply       the cycle of ``realign``, or the cycle after it
+                                     for an ``APPLY`` taken in the cycle of ``realign``
 ===================================  ================================================
 
 In every cycle after the ``SYNC`` entries have been sent, the occupied slot of
@@ -348,8 +349,8 @@ Event                                   Outcome
 taken                                   clear, arises in cycle ``t`` and counts in ``APPLY_ERRORS`` and
                                         ``EVENT[7]``. ``apply_valid`` is low from cycle ``t + 2``, before
                                         the crossbar reads F, so no lane flips.
-``realign`` in the cycle in which an    As above. The ``APPLY`` counts as taken before the realignment.
-``APPLY`` is taken
+``realign`` in the cycle in which an    As above, except that the ``OUTCOME`` arises in cycle ``t + 1``.
+``APPLY`` is taken                      The ``APPLY`` counts as taken before the realignment.
 ``realign`` with ``t >= r``             The apply completes at F with the ``OUTCOME`` of the resolve.
                                         The port and masks stay up until the release below, and every
                                         lane of the final masks flips at F in the crossbar, the

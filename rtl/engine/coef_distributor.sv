@@ -496,6 +496,7 @@ module coef_distributor #(
     logic [63:0] reported;
     logic        hold_release;
     logic        present_take, present_resolve, present_drop;
+    logic        realign_take;
     logic [31:0] present_frame;
     logic [63:0] present_mask;
     logic        cross_reset_seen;
@@ -598,6 +599,7 @@ module coef_distributor #(
             sync_word         <= sync_entry(3'd0, '0, '0, '0);
             present_take      <= 1'b0;
             present_drop      <= 1'b0;
+            realign_take      <= 1'b0;
             present_frame     <= '0;
             present_mask      <= '0;
             coef_we           <= 1'b0;
@@ -735,22 +737,23 @@ module coef_distributor #(
             end
 
 
-            // A global alignment drops the records that are not resolved. An
-            // apply resolved in the same cycle keeps its outcome, and an APPLY
-            // taken in the same cycle is answered as dropped, because the
-            // record that would answer it is gone.
+            // A global alignment drops the records that are not resolved, and
+            // an apply resolved in the same cycle keeps its outcome. An APPLY
+            // taken in the same cycle is answered as dropped a cycle later,
+            // from the tag and epoch that the take left in the record, so the
+            // entry compares stay off the outcome register.
+            realign_take <= realign && take_on_time;
             if (realign) begin
                 open_clean   <= 1'b0;
                 closed_state <= CLOSED_EMPTY;
                 staged       <= '0;
                 present_drop <= 1'b1;
-                if (closed_state == CLOSED_TAKEN && !resolve || take_on_time) begin
-                    outcome_pending <= 1'b1;
-                    outcome_entry   <= {3'b001, 1'b0, closed_tag, 2'b00, 24'd0,
-                                        take_on_time ? entry_word[39:32] : closed_epoch};
-                    event_cancel    <= 1'b1;
-                    count_cancel    <= 1'b1;
-                end
+            end
+            if (realign && closed_state == CLOSED_TAKEN && !resolve || realign_take) begin
+                outcome_pending <= 1'b1;
+                outcome_entry   <= {3'b001, 1'b0, closed_tag, 2'b00, 24'd0, closed_epoch};
+                event_cancel    <= 1'b1;
+                count_cancel    <= 1'b1;
             end
         end
     end
