@@ -963,7 +963,7 @@ at a realign only while no resolved apply is held passed
 ``realign_after_resolve`` at every offset, and every other engine test, and
 ``run.sh`` then failed because the test is listed as a known miss.
 
-The distributor of commit ``4dc0735`` holds a resolved apply through a
+The distributor of commit ``395c47b`` holds a resolved apply through a
 realignment and a crossing reset (update protocol document, section 5.1).
 In a run of ``run.sh`` at that commit ``realign_after_resolve`` passed at
 every offset of 1 to 16 and the 66 other checks passed, and the script
@@ -972,7 +972,7 @@ cases were run once in copies of the loop testbench outside the scripts,
 with the results below.
 
 =======================================  ====================================  ======================
-Case                                     Former distributor                    Commit ``4dc0735``
+Case                                     Former distributor                    Commit ``395c47b``
 =======================================  ====================================  ======================
 realign in the resolve cycle of F2       cancel counted at 831, lanes on bank  pass
                                          0 at F2 against distributor bank 1
@@ -984,6 +984,20 @@ take of F2                               engine never applied again
 
 A comb reset asserted in the resolve cycle itself drops the apply with
 either version, as section 5.1 of the update protocol document states.
+
+Synthesized alone at ``L = 26`` the distributor of ``395c47b`` takes 1,940
+LUT4, 75 carry cells and 1,672 flip-flops, against 1,911, 107 and 1,669
+before, because the release compares frames for equality instead of order.
+``tb/unit/engine/ooc_timing.sh`` was run on seed 1 only. The distributor
+reached 168.27 MHz at grade 8 and 140.88 MHz at grade 7 (166.14 and 150.74
+MHz before, 141.26 to 150.74 MHz at grade 7 over the three seeds of the
+release 2.1 RTL), and the whole loop reached dsp 151.10 and comb 137.97 MHz
+at grade 8 and dsp 121.58 and comb 118.93 MHz at grade 7, against 143.43,
+125.13, 124.58 and 123.38 MHz for the release 2.1 RTL on the same seed. The
+grade-7 dsp path of the loop runs from the status FIFO's full flag through
+the status write decision into the backlog (1.47 ns logic, 6.31 ns
+routing), logic that this change does not touch, so one seed does not
+separate the change from the placement.
 
 The distributor is compared with the former writer by the equivalence row
 ``distributor_order`` (Top-Level Testbench, section 18) with
