@@ -29,9 +29,55 @@ from vectors import hex_line, pack, write_lines  # noqa: E402
 # set number of comb cycles after the end marker of the "focus" window.
 # "backlog" is the most status entries that must wait at the distributor, and
 # "fault" the window end whose WINDOW_END is the ninth waiting entry, after
-# which the testbench expects the protocol error and stops. "realign_after"
-# names the F whose resolve the testbench follows with a realign (+realign_after).
-def scenario_table(length, lead, lanes):
+# which the testbench expects the protocol error and stops. "events" lists
+# realigns and crossing resets placed a signed number of dsp cycles from the
+# resolve of an F, each with the outcome that the protocol gives it.
+REALIGN, CROSSING_RESET = 0, 1
+
+# First offset from the resolve cycle that leaves the apply in force
+# (Coefficient Update Protocol, section 5.1). A realign in the resolve cycle
+# counts as after it. A crossing reset is asserted inside its cycle, so one
+# in the resolve cycle comes before the edge that ends it.
+FIRST_KEPT = {REALIGN: 0, CROSSING_RESET: 1}
+
+
+def sweep(length, lead, kind, offsets):
+    """One event per offset at F of windows 2, 4, 6 and so on.
+
+    Each event drops the window open at its F, so the window after it trains
+    the next F. An event before the resolve drops the window of F as well, and
+    a realign then answers its taken apply with a cancel in the frame after it.
+    """
+    events, dropped, cancelled = [], set(), []
+    for n, offset in enumerate(offsets):
+        window = 2 + 2 * n
+        target = (window + 1) * length + lead
+        kept = offset >= FIRST_KEPT[kind]
+        events.append((kind, target, offset, kept))
+        dropped.add(window + 1)
+        if not kept:
+            dropped.add(window)
+            if kind == REALIGN:
+                seen = (32 * (target - 1) + 16 + offset + 1) // 32
+                cancelled.append((seen, seen + 1))
+    return {"events": events, "dropped": dropped, "cancelled": cancelled, "windows": 2 * len(offsets) + 3,
+            "repeat": 2 * length}
+
+
+# Offsets of the sweeps: from two cycles before the boundary of F - 1 to the
+# cycle after the release of the apply port in the chip (83 cycles after the
+# resolve), which is later than the equalizer's last busy slot of F (64) and
+# the release in this testbench (71), and a few cycles on each side of a
+# crossing reset in the cycle after the resolve.
+REALIGN_OFFSETS = range(-34, 85)
+RESET_OFFSETS = range(-2, 5)
+
+
+def sweep_part(offsets, part, parts):
+    return list(offsets)[part::parts]
+
+
+def scenario_table(length, lead, lanes, part=0, parts=1):
     e2 = 3 * length
     f2 = e2 + lead
     e3 = 4 * length
@@ -107,7 +153,8 @@ def scenario_table(length, lead, lanes):
         "status_backlog_full": backlog,
         "status_backlog_overflow": dict(backlog, status_hold=(32 * (e2 + 8), 32 * (e3 + length + 8)),
                                         fault=e3 + length),
-        "realign_after_resolve": {"realign_after": f2, "dropped": {3}},
+        "realign_after_resolve": sweep(length, lead, REALIGN, sweep_part(REALIGN_OFFSETS, part, parts)),
+        "comb_reset_after_resolve": sweep(length, lead, CROSSING_RESET, sweep_part(RESET_OFFSETS, part, parts)),
         "status_full_target": {"status_hold": (32 * (f2 - 60), 32 * (f2 + 40)), "enable": [target],
                                "flips": fill(f2 - 50, 1) + [flip(f2 - 5, target)]},
     }
@@ -136,16 +183,21 @@ def main(argv):
     out, lanes, period, windows = argv[1], int(argv[2]), int(argv[3]), int(argv[4])
     scenario = argv[5] if len(argv) > 5 else "plain"
     rng = np.random.default_rng(int(argv[6]) if len(argv) > 6 else 3)
+    part, parts = (int(x) for x in argv[7].split("/")) if len(argv) > 7 else (0, 1)
     os.makedirs(out, exist_ok=True)
     length = 1 << period
     lead = length >> 2
-    frames = windows * length + lead + 40
     channels = 2 * lanes
 
-    table = scenario_table(length, lead, lanes)
+    table = scenario_table(length, lead, lanes, part, parts)
     if scenario not in table:
         raise SystemExit("unknown scenario %s" % scenario)
     spec = table[scenario]
+    windows = spec.get("windows", windows)
+    frames = windows * length + lead + 40
+
+    # A sweep repeats its lane samples, so the file stays small at any P.
+    repeat = spec.get("repeat", frames)
 
     # lane samples: a delayed tone set per lane plus noise, and a few disabled
     # lanes, never the last two of a band
@@ -155,13 +207,13 @@ def main(argv):
     enabled[spec.get("enable", [])] = True
     if "alone" in spec:
         enabled[[c for c in range(channels) if c % 3 == spec["alone"] % 3 and c not in spec["enable"]]] = False
-    e_i = rng.integers(-3000, 3000, size=(channels, frames))
-    e_q = rng.integers(-3000, 3000, size=(channels, frames))
+    e_i = rng.integers(-3000, 3000, size=(channels, repeat))
+    e_q = rng.integers(-3000, 3000, size=(channels, repeat))
     e_i[~enabled] = 0
     e_q[~enabled] = 0
 
     lines = []
-    for m in range(frames):
+    for m in range(repeat):
         for slot in range(32):
             fields = []
             for band in range(2):
@@ -172,6 +224,8 @@ def main(argv):
                     fields += [(0, 18), (0, 18), (1, 1)]
             lines.append(hex_line(pack(fields)[0], 74))
     write_lines(os.path.join(out, "loop_lanes.hex"), lines)
+    e_i = np.tile(e_i, (1, -(-frames // repeat)))[:, :frames]
+    e_q = np.tile(e_q, (1, -(-frames // repeat)))[:, :frames]
 
     lane_bins = []
     for band in range(2):
@@ -274,8 +328,11 @@ def main(argv):
                ((focus[0] + 1) * length + lead) if focus else 0xFFFFFFFF,
                (32 * (focus[1] // lanes) + focus[1] % lanes) if focus else 0]
     config += [band_bad[0] & 0xFFFFFFFF, band_bad[1] & 0xFFFFFFFF, band_bad[2] & 0xFFFFFFFF]
-    config += [spec.get("fault", -1) & 0xFFFFFFFF, spec.get("backlog", -1) & 0xFFFFFFFF,
-               spec.get("realign_after", -1) & 0xFFFFFFFF]
+    events = spec.get("events", [])
+    config += [spec.get("fault", -1) & 0xFFFFFFFF, spec.get("backlog", -1) & 0xFFFFFFFF, len(events), repeat]
+    write_lines(os.path.join(out, "loop_events.hex"),
+                [hex_line(pack([(target, 32), (offset, 16), (kind, 2), (int(kept), 1)])[0], 51)
+                 for kind, target, offset, kept in events] + [hex_line(0, 51)])
     write_lines(os.path.join(out, "loop_config.hex"), ["%08x" % v for v in config])
     return 0
 

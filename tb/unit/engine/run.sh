@@ -5,7 +5,8 @@
 set -uo pipefail
 
 # "fifo" runs the held loop FIFO test alone, the check of the FIFO flag
-# fault, and "held" the held FIFO tests, the check of the status order
+# fault, "held" the held FIFO tests, the check of the status order, and
+# "realign" the two sweeps around a resolve (SWEEP_P sets their P)
 design_only=0
 group=all
 case "${1:-}" in
@@ -13,7 +14,8 @@ case "${1:-}" in
     --design-only) design_only=1 ;;
     fifo)          group=fifo ;;
     held)          group=held ;;
-    *)             echo "usage: $0 [--design-only | fifo | held]" >&2; exit 2 ;;
+    realign)       group=realign ;;
+    *)             echo "usage: $0 [--design-only | fifo | held | realign]" >&2; exit 2 ;;
 esac
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -34,7 +36,7 @@ build() {
     shift 2
     verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
         --top-module "$top" "$@" -Mdir "$out/$name" -o tb \
-        rtl/lib/*.sv "${engine[@]}" "$here/$top.sv" > "$out/$name.build.log" 2>&1 \
+        rtl/lib/*.sv "${engine[@]}" rtl/lanes/*.sv "$here/$top.sv" > "$out/$name.build.log" 2>&1 \
         || { tail -20 "$out/$name.build.log" >&2; echo "BUILD FAILED  $name"; exit 3; }
 }
 
@@ -74,6 +76,9 @@ backlog="status_backlog_full status_backlog_overflow"
 if [ "$group" = fifo ]; then
     held=fifo_full
     backlog=
+elif [ "$group" = realign ]; then
+    held=
+    backlog=
 fi
 for scenario in $held; do
     python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 10 6 "$scenario" \
@@ -87,6 +92,46 @@ build loop26 tb_update_loop -GL=26
 for scenario in $held $backlog; do
     check "$scenario" "$out/loop26/tb" +dir="$out/loop26_$scenario" +scenario="$scenario"
 done
+
+# Realigns and crossing resets next to the resolve of an F, one event every
+# two windows, the offsets of each sweep dealt over a few runs (SWEEP_RUNS
+# sets the realign runs). A sweep passes only if every run passes, and its
+# first line names the first failed offset of each failed run.
+resolve_sweep() {
+    local scenario=$1 parts=$2 failed=() offsets=""
+    for part in $(seq 0 $((parts - 1))); do
+        local log=$out/${scenario}_$part.log
+        "$out/loop26/tb" +dir="$out/loop_${scenario}_$part" +scenario="$scenario" > "$log" 2>&1
+        grep -q "^PASS  " "$log" && ! grep -q "^FAIL" "$log" || failed+=("$part")
+        offsets+=$(grep -m1 "^offsets" "$log" | sed -n 's/.*first failed at \(-*[0-9]*\).*/ \1/p')
+    done
+    if [ ${#failed[@]} -gt 0 ]; then
+        echo "FAIL  $scenario first fails at offsets${offsets:- unknown} of ${#failed[@]} of $parts runs (P = $sweep_period)"
+        for part in "${failed[@]}"; do
+            echo "run $part: $(grep -m1 '^FAIL' "$out/${scenario}_$part.log")"
+        done
+    else
+        echo "PASS  $scenario at every offset in $parts runs (P = $sweep_period)"
+    fi
+}
+
+sweep_period=${SWEEP_P:-8}
+if [ "$group" = all ] || [ "$group" = realign ]; then
+    for sweep in realign_after_resolve:${SWEEP_RUNS:-4} comb_reset_after_resolve:1; do
+        scenario=${sweep%:*}
+        parts=${sweep#*:}
+        for part in $(seq 0 $((parts - 1))); do
+            python3 "$here/loop_vectors.py" "$out/loop_${scenario}_$part" 26 "$sweep_period" 0 "$scenario" 3 \
+                "$part/$parts" || { echo "FAIL  loop vectors $scenario"; exit 1; }
+        done
+        check "$scenario" resolve_sweep "$scenario" "$parts"
+    done
+fi
+if [ "$group" = realign ]; then
+    echo "run.sh: $misses known misses"
+    exit $status
+fi
+
 if [ "$group" != all ]; then
     exit $status
 fi
@@ -162,31 +207,6 @@ for scenario in $scenarios; do
     check "$scenario" "$out/loop26/tb" +dir="$out/loop_$scenario" +scenario="$scenario"
 done
 check loop_plain_80mhz "$out/loop26/tb" +dir="$out/loop_plain" +scenario=plain +comb_half=6.25
-
-# A global realignment 1 to 16 dsp cycles after the resolve of F2, up to the
-# crossbar's slot 0 of F2. The sweep passes only if every offset passes, and
-# its first line names the offsets that fail.
-realign_sweep() {
-    local failed=()
-    for offset in $(seq 1 16); do
-        "$out/loop26/tb" +dir="$out/loop_realign_after_resolve" +scenario=realign_after_resolve \
-            +realign_after="$offset" > "$out/realign_after_resolve_$offset.log" 2>&1
-        grep -q "^PASS  " "$out/realign_after_resolve_$offset.log" \
-            && ! grep -q "^FAIL" "$out/realign_after_resolve_$offset.log" || failed+=("$offset")
-    done
-    if [ ${#failed[@]} -gt 0 ]; then
-        echo "FAIL  realign after resolve fails at offsets ${failed[*]} of 1 to 16"
-        for offset in "${failed[@]}"; do
-            echo "offset $offset: $(grep -m1 '^FAIL' "$out/realign_after_resolve_$offset.log")"
-        done
-    else
-        echo "PASS  realign after resolve at offsets 1 to 16"
-    fi
-}
-
-python3 "$here/loop_vectors.py" "$out/loop_realign_after_resolve" 26 8 7 realign_after_resolve \
-    || { echo "FAIL  loop vectors realign_after_resolve"; exit 1; }
-check realign_after_resolve realign_sweep
 
 # Window 2 at P = 8 with 26 lanes: the status FIFO is released a number of
 # comb cycles after the correlator took the window's end marker, which puts

@@ -27,12 +27,13 @@ module tb_update_loop #(
     // ========================================================================
     logic [73:0]  lanes [1 << 18];
     logic [159:0] lane_bins [2];
-    logic [44:0]  expect_writes [4096];
-    logic [111:0] expect_applies [64];
+    logic [44:0]  expect_writes [16384];
+    logic [111:0] expect_applies [256];
     logic [64:0]  flips [32];
-    logic [63:0]  cancel_frames [8];
+    logic [63:0]  cancel_frames [256];
+    logic [50:0]  events [256];
     logic [31:0]  config_words [48];
-    int           period, frames, write_count, apply_count, reset_cycle, flip_count;
+    int           period, frames, write_count, apply_count, reset_cycle, flip_count, event_count, repeat_frames;
 
     initial begin
         $readmemh({directory, "/loop_lanes.hex"}, lanes);
@@ -42,12 +43,21 @@ module tb_update_loop #(
         $readmemh({directory, "/loop_flips.hex"}, flips);
         $readmemh({directory, "/loop_cancels.hex"}, cancel_frames);
         $readmemh({directory, "/loop_config.hex"}, config_words);
-        period      = config_words[0];
-        frames      = config_words[2];
-        write_count = config_words[3];
-        apply_count = config_words[4];
-        reset_cycle = config_words[5];
-        flip_count  = config_words[6];
+        $readmemh({directory, "/loop_events.hex"}, events);
+        period        = config_words[0];
+        frames        = config_words[2];
+        write_count   = config_words[3];
+        apply_count   = config_words[4];
+        reset_cycle   = config_words[5];
+        flip_count    = config_words[6];
+        event_count   = config_words[42];
+        repeat_frames = config_words[43];
+        if (32 * repeat_frames > $size(lanes) || apply_count > $size(expect_applies)
+            || write_count > $size(expect_writes) || event_count >= $size(events)
+            || int'(config_words[23]) > $size(cancel_frames)) begin
+            $display("FAIL  %s: vectors larger than the testbench tables", scenario);
+            $finish;
+        end
     end
 
     // ========================================================================
@@ -84,36 +94,69 @@ module tb_update_loop #(
 
     assign ninth_arose = 32 * (int'(config_words[40]) - 1) + 16;
 
-    // Realign after a resolve
-    // The realign follows the resolve of one F by +realign_after dsp cycles,
-    // with the timeline running on, so that frame F still reaches the lanes.
-    int realign_after = -1;
-    int resolve_cycle = -1;
+    // Events next to a resolve
+    // Each event lands a signed number of dsp cycles from the resolve of its
+    // F, which the distributor makes at the boundary 16 cycles after the
+    // crossbar put out frame F - 1. A realign is high for its whole cycle, a
+    // crossing reset is asserted 3 ns into its cycle.
+    localparam int REALIGN = 0;
 
-    initial begin
-        if (!$value$plusargs("realign_after=%d", realign_after)) realign_after = -1;
-        #1;
-        if (int'(config_words[42]) >= 0 && realign_after < 1) begin
-            $display("FAIL  %s: realign after a resolve without +realign_after", scenario);
-            errors++;
-        end
-    end
+    function automatic int resolve_of(input logic [31:0] target);
+        return 32 * (int'(target) - 1) + 16;
+    endfunction
 
-    assign realign = xb_start && int'(config_words[27]) >= 0 && xb_frame == config_words[27]
-                     || resolve_cycle >= 0 && cycle == resolve_cycle + realign_after;
+    function automatic int event_at(input int n);
+        return resolve_of(events[n][31:0]) + int'($signed(events[n][47:32]));
+    endfunction
+
+    int   realign_next = 0;
+    logic realign_event;
+    int   resolve_next = 0;
+    int   resolves_seen = 0;
+
+    assign realign_event = realign_next < event_count && cycle == event_at(realign_next);
 
     always_ff @(posedge clk_dsp) begin
-        if (resolve_cycle < 0 && int'(config_words[42]) >= 0 && realign_after > 0 && dut.u_distributor.resolve
-            && dut.u_distributor.boundary_frame == config_words[42]) begin
-            if (dut.u_distributor.closed_state != 2'd2) begin
-                $display("FAIL  no apply taken for frame %0d at its resolve", config_words[42]);
-                errors++;
+        if (realign_next < event_count && (int'(events[realign_next][49:48]) != REALIGN
+                                           || cycle >= event_at(realign_next)))
+            realign_next <= realign_next + 1;
+    end
+
+    // The resolve of each event's F must come in its predicted cycle with an
+    // apply taken, or never for an event that drops the record first.
+    always_ff @(posedge clk_dsp) begin
+        if (event_count > 0 && dut.u_distributor.resolve) begin
+            for (int n = 0; n < event_count; n++) begin
+                if (dut.u_distributor.boundary_frame == events[n][31:0]) begin
+                    resolves_seen++;
+                    if (cycle != resolve_of(events[n][31:0]) || dut.u_distributor.closed_state != 2'd2
+                        || !events[n][50]) begin
+                        $display("FAIL  resolve of frame %0d at cycle %0d, state %0d, predicted at cycle %0d %s",
+                                 events[n][31:0], cycle, dut.u_distributor.closed_state,
+                                 resolve_of(events[n][31:0]), events[n][50] ? "with an apply taken" : "never");
+                        errors++;
+                    end
+                end
             end
-            resolve_cycle <= cycle;
-            $display("resolve of frame %0d at cycle %0d, realign at cycle %0d", config_words[42], cycle,
-                     cycle + realign_after);
         end
     end
+
+    // Errors are charged to the event whose span holds them, from two frames
+    // before it to two frames before the next one.
+    int event_errors [256];
+    int event_span = 0;
+    int span_errors = 0;
+
+    always_ff @(posedge clk_dsp) begin
+        if (event_span < event_count && cycle == (event_span + 1 < event_count ? event_at(event_span + 1) - 64
+                                                                               : 32 * (frames - 2) - 1)) begin
+            event_errors[event_span] <= errors - span_errors;
+            span_errors <= errors;
+            event_span  <= event_span + 1;
+        end
+    end
+
+    assign realign = xb_start && int'(config_words[27]) >= 0 && xb_frame == config_words[27] || realign_event;
 
     // ========================================================================
     // Held FIFO readers
@@ -202,7 +245,7 @@ module tb_update_loop #(
         position = cycle - 20;
         for (int b = 0; b < 2; b++) begin
             logic [73:0] word;
-            word           = position >= 0 && position < 32 * frames ? lanes[position] : '0;
+            word           = position >= 0 && position < 32 * frames ? lanes[position % (32 * repeat_frames)] : '0;
             eq_valid[b]    = running && position >= 0 && position < 32 * frames;
             eq_slot[b]     = 5'(position % 32);
             eq_frame[b]    = 32'(position / 32);
@@ -297,9 +340,105 @@ module tb_update_loop #(
     );
 
     // ========================================================================
+    // Lane paths
+    // ========================================================================
+    // A lane path of each band takes the coefficient and apply ports, so the
+    // banks of its crossbar, Farrow resampler and equalizer are seen. Its bin
+    // stream leads the crossbar reads by 38 cycles, which puts its frame
+    // starts on xb_start, as at the top level, and its samples are zero.
+    localparam int LANE_STAGES = 3;
+    string lane_stage_name [LANE_STAGES] = '{"crossbar", "resampler", "equalizer"};
+
+    logic        lane_fb_valid;
+    logic [4:0]  lane_fb_bin;
+    logic [31:0] lane_fb_frame_next;
+    logic        lane_start [2];
+    logic [31:0] lane_start_frame [2];
+    logic        lane_valid [2][LANE_STAGES];
+    logic [4:0]  lane_slot [2][LANE_STAGES];
+    logic [31:0] lane_frame [2][LANE_STAGES];
+    logic        lane_flip [2][LANE_STAGES];
+    logic        lane_bank_now [2][LANE_STAGES];
+
+    assign lane_fb_valid      = running && cycle + 38 >= 0;
+    assign lane_fb_bin        = 5'((cycle + 38) % 32);
+    assign lane_fb_frame_next = 32'((cycle + 39) / 32);
+
+    for (genvar b = 0; b < 2; b++) begin : g_lanes
+        lane_path #(.BAND(b), .L(L)) u_lane_path (
+            .clk               (clk_dsp),
+            .rst               (rst_dsp),
+            .fb_valid          (lane_fb_valid),
+            .fb_bin            (lane_fb_bin),
+            .fb_i              (18'sd0),
+            .fb_q              (18'sd0),
+            .fb_frame_next     (lane_fb_frame_next),
+            .fb_bad            (1'b0),
+            .rb_wr             (1'b0),
+            .rb_rd             (1'b0),
+            .rb_addr           (16'd0),
+            .rb_wdata          (32'd0),
+            .rb_rdata          (),
+            .rb_ack            (),
+            .flip_request      (1'b0),
+            .flip_pending      (),
+            .sat_clear         (1'b0),
+            .sat_count         (),
+            .untrained_invalid (1'b0),
+            .coef_we           (coef_we),
+            .coef_band         (coef_band),
+            .coef_slot         (coef_slot),
+            .coef_sel          (coef_sel),
+            .coef_data         (coef_data),
+            .apply_valid       (apply_valid),
+            .apply_frame       (apply_frame),
+            .apply_mask        (b == 0 ? apply_mask0 : apply_mask1),
+            .untrained_mask    (b == 0 ? untrained_mask0 : untrained_mask1),
+            .xb_start          (lane_start[b]),
+            .xb_frame          (lane_start_frame[b]),
+            .xb_flip           (),
+            .xb_flip_frame     (),
+            .xb_changed_mask   (),
+            .eq_valid          (),
+            .eq_slot           (),
+            .eq_frame          (),
+            .eq_i              (),
+            .eq_q              (),
+            .eq_bad            (),
+            .eq_disabled       (),
+            .eq_untrained      (),
+            .lane_bin          (),
+            .rq_valid          (),
+            .rq_slot           (),
+            .rq_frame          (),
+            .rq_i              (),
+            .rq_q              (),
+            .rq_invalid        ()
+        );
+
+        // The crossbar keeps no bank, so its stage reports the apply bit of
+        // each slot read, and the testbench keeps the bank.
+        assign lane_valid[b][0]    = u_lane_path.u_crossbar.xb_valid;
+        assign lane_slot[b][0]     = u_lane_path.u_crossbar.xb_slot;
+        assign lane_frame[b][0]    = u_lane_path.u_crossbar.xb_frame;
+        assign lane_flip[b][0]     = u_lane_path.u_crossbar.xb_apply;
+        assign lane_bank_now[b][0] = 1'b0;
+        assign lane_valid[b][1]    = u_lane_path.u_farrow.tag_in.valid;
+        assign lane_slot[b][1]     = u_lane_path.u_farrow.tag_in.slot;
+        assign lane_frame[b][1]    = u_lane_path.u_farrow.tag_in.frame;
+        assign lane_flip[b][1]     = u_lane_path.u_farrow.flip;
+        assign lane_bank_now[b][1] = u_lane_path.u_farrow.bank_now;
+        assign lane_valid[b][2]    = u_lane_path.u_equalizer.tag_in.valid;
+        assign lane_slot[b][2]     = u_lane_path.u_equalizer.tag_in.slot;
+        assign lane_frame[b][2]    = u_lane_path.u_equalizer.tag_in.frame;
+        assign lane_flip[b][2]     = u_lane_path.u_equalizer.flip;
+        assign lane_bank_now[b][2] = u_lane_path.u_equalizer.bank_now;
+    end
+
+    // ========================================================================
     // Checks
     // ========================================================================
-    logic [44:0] seen_writes [8192];
+    logic [44:0] seen_writes [16384];
     int          seen_count = 0;
     int          applies_seen = 0;
     int          last_write_cycle = 0;
@@ -673,6 +812,184 @@ module tb_update_loop #(
     end
 
     // ------------------------------------------------------------------------
+    // Lane path banks, distributor banks and outcomes against the model
+    // ------------------------------------------------------------------------
+    // Every slot of a lane at each stage of the lane paths must use the bank
+    // that the distributor holds after the boundary of its frame, the
+    // distributor's bank bits must follow the model's applies, and each lane
+    // must flip at each stage exactly as often as the applies name it. The
+    // bank and flip counts are not checked across a dsp reset or after a
+    // protocol error.
+    logic [63:0] crossbar_bank;
+    int          path_flips [LANE_STAGES][64];
+    int          path_checks = 0;
+    int          path_errors = 0;
+    int          settled = 0;
+    logic [63:0] model_bank = '0;
+    int          model_next = 0;
+    int          bank_checks = 0;
+    logic        bank_checked;
+
+    assign bank_checked = int'(config_words[25]) < 0 && int'(config_words[40]) < 0;
+
+    initial for (int s = 0; s < LANE_STAGES; s++) for (int n = 0; n < 64; n++) path_flips[s][n] = 0;
+
+    always_ff @(posedge clk_dsp) begin
+        settled <= rst_dsp ? 0 : settled + 1;
+        if (rst_dsp) begin
+            crossbar_bank <= '0;
+        end else begin
+            // frame starts of the lane paths on the testbench timeline
+            if (running && settled > 96) begin
+                for (int b = 0; b < 2; b++) begin
+                    if (lane_start[b] !== xb_start || xb_start && lane_start_frame[b] !== xb_frame) begin
+                        if (path_errors < 6)
+                            $display("FAIL  band %0d lane path frame start %b of frame %0d at cycle %0d, xb_start %b of frame %0d",
+                                     b, lane_start[b], lane_start_frame[b], cycle, xb_start, xb_frame);
+                        path_errors++;
+                        errors++;
+                    end
+                end
+            end
+
+            for (int b = 0; b < 2; b++) begin
+                for (int s = 0; s < LANE_STAGES; s++) begin
+                    if (lane_valid[b][s] && int'(lane_slot[b][s]) < L) begin
+                        int   lane, frame;
+                        logic used;
+                        lane  = 32 * b + int'(lane_slot[b][s]);
+                        frame = int'(lane_frame[b][s]);
+                        used  = s == 0 ? crossbar_bank[lane] ^ lane_flip[b][s] : lane_bank_now[b][s];
+                        if (s == 0) crossbar_bank[lane] <= used;
+                        if (lane_flip[b][s]) path_flips[s][lane]++;
+                        if (frame >= 0 && frame_bank_of[frame % 8] == frame) begin
+                            path_checks++;
+                            if (used !== frame_bank[frame % 8][lane]) begin
+                                if (path_errors < 6)
+                                    $display("FAIL  lane band %0d slot %0d on bank %0d at the lane path %s in frame %0d, distributor bank %0d",
+                                             b, lane_slot[b][s], used, lane_stage_name[s], frame,
+                                             frame_bank[frame % 8][lane]);
+                                path_errors++;
+                                errors++;
+                            end
+                        end
+                    end
+                end
+            end
+        end
+
+        // the model's bank bits, flipped in the cycle after each resolve
+        if (bank_checked && model_next < apply_count
+            && cycle == resolve_of(expect_applies[model_next][95:64]) + 1) begin
+            model_bank <= model_bank ^ expect_applies[model_next][63:0];
+            model_next <= model_next + 1;
+        end
+        if (bank_checked && running && cycle >= 0 && cycle % 32 == 24) begin
+            bank_checks++;
+            if (dut.u_distributor.bank !== model_bank) begin
+                if (path_errors < 6)
+                    $display("FAIL  distributor bank bits %h in frame %0d, %h after the model's applies",
+                             dut.u_distributor.bank, xb_frame, model_bank);
+                path_errors++;
+                errors++;
+            end
+        end
+    end
+
+    // Apply port of each of the model's applies, from the cycle r + 2 after
+    // its resolve r to its release, which must come in the third cycle after
+    // the first cycle in which both equalizer streams carry a frame other
+    // than F, each having carried F after r.
+    int   port_next = 0;
+    int   port_leave = -1;
+    logic port_seen [2] = '{1'b0, 1'b0};
+    int   port_checks = 0;
+
+    always_ff @(posedge clk_dsp) begin
+        if (bank_checked && port_next < apply_count) begin
+            logic [31:0] target;
+            int          resolved;
+            target   = expect_applies[port_next][95:64];
+            resolved = resolve_of(target);
+            if (cycle > resolved) begin
+                if (port_leave < 0 && eq_valid[0] && eq_valid[1] && eq_frame[0] != target
+                    && eq_frame[1] != target && port_seen[0] && port_seen[1])
+                    port_leave = cycle;
+                for (int b = 0; b < 2; b++) if (eq_valid[b] && eq_frame[b] == target) port_seen[b] = 1'b1;
+            end
+            if (cycle >= resolved + 2 && (port_leave < 0 || cycle < port_leave + 3)) begin
+                port_checks++;
+                if (!apply_valid || apply_frame != target || {apply_mask1, apply_mask0} != expect_applies[port_next][63:0]) begin
+                    if (path_errors < 6)
+                        $display("FAIL  apply port %b frame %0d masks %h %h at cycle %0d, %0d after the resolve of frame %0d",
+                                 apply_valid, apply_frame, apply_mask1, apply_mask0, cycle, cycle - resolved, target);
+                    path_errors++;
+                    errors++;
+                end
+            end
+            if (port_leave >= 0 && cycle == port_leave + 3) begin
+                if (apply_valid) begin
+                    $display("FAIL  apply port of frame %0d still up at cycle %0d, %0d after the resolve", target, cycle,
+                             cycle - resolved);
+                    errors++;
+                end
+                port_next++;
+                port_leave = -1;
+                port_seen  = '{1'b0, 1'b0};
+            end
+        end
+    end
+
+    // The OUTCOME of an apply taken in time must give the bands that the
+    // model applies at its F, or none.
+    logic        taken_valid = 1'b0;
+    logic [31:0] taken_frame;
+    int          outcome_of [256];
+    logic        outcome_failed [256];
+    int          outcome_checks = 0;
+
+    initial for (int n = 0; n < 256; n++) outcome_of[n] = -1;
+
+    function automatic logic [1:0] model_bands(input logic [31:0] target);
+        for (int k = 0; k < apply_count; k++)
+            if (expect_applies[k][95:64] == target)
+                return {expect_applies[k][63:32] != '0, expect_applies[k][31:0] != '0};
+        return 2'b00;
+    endfunction
+
+    always_ff @(posedge clk_dsp) begin
+        logic [39:0] word;
+        word = dut.u_distributor.status_entry;
+        if (rst_dsp_comb) begin
+            taken_valid <= 1'b0;
+        end else begin
+            if (dut.u_distributor.present_take) begin
+                taken_valid <= 1'b1;
+                taken_frame <= dut.u_distributor.present_frame;
+            end
+            if (dut.u_distributor.status_write && !dut.u_distributor.sync_pending && word[39:37] == 3'd1
+                && taken_valid) begin
+                outcome_checks++;
+                if (word[33:32] !== model_bands(taken_frame)) begin
+                    $display("FAIL  OUTCOME of frame %0d with bands %b at cycle %0d, the model applies %b",
+                             taken_frame, word[33:32], cycle, model_bands(taken_frame));
+                    errors++;
+                end
+                for (int n = 0; n < event_count; n++)
+                    if (events[n][31:0] == taken_frame) outcome_of[n] = int'(word[33:32]);
+                taken_valid <= 1'b0;
+            end
+        end
+    end
+
+    function automatic int sum_flips(input int s);
+        int total;
+        total = 0;
+        for (int n = 0; n < 64; n++) total += path_flips[s][n];
+        return total;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Lane ownership
     // ------------------------------------------------------------------------
     // Once no status entry is waiting or in flight, the engine's bank and
@@ -693,12 +1010,15 @@ module tb_update_loop #(
             if (ownership_quiet >= 4) begin
                 ownership_checks  <= ownership_checks + 1;
                 ownership_differs <= dut.u_engine.lane_bank !== dut.u_distributor.bank
-                    || dut.u_engine.lane_restart !== (dut.u_distributor.untrained & ~dut.u_distributor.untrained_clear);
+                    || dut.u_engine.lane_restart !== (dut.u_distributor.untrained & ~dut.u_distributor.untrained_clear)
+                    || dut.u_engine.epoch_last !== dut.u_distributor.epoch;
                 if (!ownership_differs && (dut.u_engine.lane_bank !== dut.u_distributor.bank
-                    || dut.u_engine.lane_restart !== (dut.u_distributor.untrained & ~dut.u_distributor.untrained_clear))) begin
-                    $display("FAIL  engine lane bits differ from the distributor at cycle %0d: bank %h and %h, untrained %h and %h",
+                    || dut.u_engine.lane_restart !== (dut.u_distributor.untrained & ~dut.u_distributor.untrained_clear)
+                    || dut.u_engine.epoch_last !== dut.u_distributor.epoch)) begin
+                    $display("FAIL  engine lane bits differ from the distributor at cycle %0d: bank %h and %h, untrained %h and %h, epoch %0d and %0d",
                              cycle, dut.u_engine.lane_bank, dut.u_distributor.bank, dut.u_engine.lane_restart,
-                             dut.u_distributor.untrained & ~dut.u_distributor.untrained_clear);
+                             dut.u_distributor.untrained & ~dut.u_distributor.untrained_clear, dut.u_engine.epoch_last,
+                             dut.u_distributor.epoch);
                     errors++;
                 end
             end
@@ -926,6 +1246,25 @@ module tb_update_loop #(
             repeat (3) @(posedge clk_dsp);
             rst_dsp_comb = 1'b0;
         end
+        for (int n = 0; n < event_count; n++) begin
+            if (int'(events[n][49:48]) == REALIGN) continue;
+            // crossing reset from the comb side, as a comb reset alone
+            do begin
+                @(posedge clk_dsp);
+                #1;
+            end while (cycle < event_at(n));
+            if (cycle != event_at(n)) begin
+                $display("FAIL  crossing reset %0d due at cycle %0d, reached at %0d", n, event_at(n), cycle);
+                errors++;
+            end
+            #2;
+            rst_comb     = 1'b1;
+            rst_dsp_comb = 1'b1;
+            repeat (64) @(posedge clk_comb);
+            rst_comb = 1'b0;
+            repeat (3) @(posedge clk_dsp);
+            rst_dsp_comb = 1'b0;
+        end
         if (int'(config_words[25]) >= 0) begin
             // dsp reset, which resets every domain with it
             @(posedge clk_dsp iff cycle == int'(config_words[25]));
@@ -994,11 +1333,79 @@ module tb_update_loop #(
                 errors++;
             end
             if (int'(config_words[5]) < 0 && int'(config_words[25]) < 0 && int'(config_words[26]) < 0
-                && int'(config_words[27]) < 0 && int'(config_words[42]) < 0 && separators.size() != 0) begin
+                && int'(config_words[27]) < 0 && event_count == 0 && separators.size() != 0) begin
                 $display("FAIL  %0d WINDOW_END or OUTCOME entries never sent, the first arisen at cycle %0d",
                          separators.size(), separators[0].arose);
                 errors++;
             end
+        end
+        if (int'(config_words[40]) < 0) begin
+            int kept;
+            kept = 0;
+            for (int n = 0; n < event_count; n++) begin
+                logic [1:0] want;
+                want = events[n][50] ? model_bands(events[n][31:0]) : 2'b00;
+                if (events[n][50]) kept++;
+                if (events[n][50] && want == 2'b00) begin
+                    $display("FAIL  event %0d keeps the apply of frame %0d, which the model does not apply", n,
+                             events[n][31:0]);
+                    errors++;
+                end
+                outcome_failed[n] = int'(events[n][49:48]) == REALIGN ? outcome_of[n] != int'(want)
+                                                                     : outcome_of[n] >= 0 && outcome_of[n] != int'(want);
+                if (outcome_failed[n]) begin
+                    $display("FAIL  event %0d at offset %0d from the resolve of frame %0d: OUTCOME %0d, expected bands %b",
+                             n, $signed(events[n][47:32]), events[n][31:0], outcome_of[n], want);
+                    errors++;
+                end
+            end
+            if (resolves_seen != kept) begin
+                $display("FAIL  %0d resolves of event frames, %0d expected", resolves_seen, kept);
+                errors++;
+            end
+            if (path_checks == 0) begin
+                $display("FAIL  lane path banks never checked");
+                errors++;
+            end
+            if (bank_checked) begin
+                if (port_next != apply_count) begin
+                    $display("FAIL  apply port released for %0d of %0d applies", port_next, apply_count);
+                    errors++;
+                end
+                if (model_next != apply_count || bank_checks == 0) begin
+                    $display("FAIL  distributor bank bits checked %0d times over %0d of %0d applies", bank_checks,
+                             model_next, apply_count);
+                    errors++;
+                end
+                for (int n = 0; n < 64; n++) begin
+                    int want;
+                    want = 0;
+                    for (int k = 0; k < apply_count; k++) want += int'(expect_applies[k][n]);
+                    for (int s = 0; s < LANE_STAGES; s++) begin
+                        if (path_flips[s][n] != want) begin
+                            if (path_errors < 12)
+                                $display("FAIL  band %0d slot %0d flipped %0d times at the lane path %s, %0d applies name it",
+                                         n / 32, n % 32, path_flips[s][n], lane_stage_name[s], want);
+                            path_errors++;
+                            errors++;
+                        end
+                    end
+                end
+            end
+            // A failed event leaves the lanes and the engine apart from the
+            // model, so the events after it are not judged.
+            if (event_count > 0) begin
+                int first;
+                first = -1;
+                for (int n = event_count - 1; n >= 0; n--)
+                    if (n >= event_span || event_errors[n] != 0 || outcome_failed[n]) first = n;
+                if (first < 0) $display("offsets %s: none failed", scenario);
+                else           $display("offsets %s: first failed at %0d, %0d later events not judged", scenario,
+                                        $signed(events[first][47:32]), event_count - 1 - first);
+            end
+            $display("lanes %s: %0d events, %0d lane path slots and %0d distributor banks checked, %0d OUTCOME entries checked, %0d, %0d and %0d lane flips at the lane path crossbar, resampler and equalizer",
+                     scenario, event_count, path_checks, bank_checks, outcome_checks, sum_flips(0), sum_flips(1),
+                     sum_flips(2));
         end
         if (int'(focus_target) >= 0) begin
             $display("timing  untrained-decision %0d  untrained-window_done %0d  window_entry-window_done %0d  window_entry-decision %0d",
@@ -1031,7 +1438,8 @@ module tb_update_loop #(
     end
 
     initial begin
-        #30ms;
+        #1;
+        #(10ns * (32 * frames + 100000));
         $display("FAIL  %s: time-out", scenario);
         $finish;
     end
