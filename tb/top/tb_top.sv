@@ -838,6 +838,8 @@ module tb_top;
     endfunction
 
     int          dump_fd           = 0;
+    localparam int EARLIER_COUNT   = 256;
+    int          earlier_frames    = 0;
 
     task automatic check_frame(input realtime start);
         logic [31:0] computed;
@@ -874,6 +876,15 @@ module tb_top;
             return;
         end
         if (!frame_words[0][3]) return;
+
+        // A repeated alignment can leave frames of the earlier count at the
+        // pins well ahead of frame 0 of the final count, which leaves 533
+        // samples after the final alignment strobe. They are counted and not
+        // compared, because the model numbers frames from the final alignment.
+        if (start < edge_time(0, align_sample + EARLIER_COUNT)) begin
+            earlier_frames++;
+            return;
+        end
 
         index        = frame_number(frame_words[0][23:8]);
         if (last_matched >= 0 && index <= last_matched)
@@ -1273,6 +1284,116 @@ module tb_top;
     end
 
     // ========================================================================
+    // Lane banks against the distributor
+    // ========================================================================
+    // At every frame boundary of each stage, when slot 0 of the next frame
+    // reaches it, the bank of every lane in the crossbar, the Farrow
+    // resampler and the equalizer must equal the bank that the distributor
+    // recorded at the boundary of the frame that has just passed. The
+    // crossbar keeps no bank, so the testbench keeps one from the apply bit
+    // of each slot that it puts out. A frame without a record, such as frame
+    // 0 after a repeated alignment, whose boundary the distributor never
+    // takes, is not checked. The gate-level and four-state builds leave the
+    // check out.
+`ifndef GATE_LEVEL
+`ifndef FOUR_STATE
+    localparam int          BANK_STAGES = 3;
+    localparam logic [31:0] LANE_MASK   = 32'((64'd1 << L) - 64'd1);
+
+    string       bank_stage_name [BANK_STAGES] = '{"crossbar", "resampler", "equalizer"};
+    logic [63:0] bank_record [8];
+    longint      bank_record_of [8];
+    logic        record_due = 1'b0;
+    logic [31:0] record_frame;
+    longint      bank_checks [BANK_STAGES] = '{0, 0, 0};
+    int          bank_errors = 0;
+    logic [63:0] crossbar_bank = '0;
+    longint      stage_last [2][BANK_STAGES];
+
+    logic        stage_valid [2][BANK_STAGES];
+    logic [4:0]  stage_slot [2][BANK_STAGES];
+    logic [31:0] stage_frame [2][BANK_STAGES];
+    logic [31:0] stage_bank [2][BANK_STAGES];
+    logic        crossbar_apply [2];
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+        assign stage_valid[b][0] = dut.g_band[b].u_lane_path.u_crossbar.xb_valid;
+        assign stage_slot[b][0]  = dut.g_band[b].u_lane_path.u_crossbar.xb_slot;
+        assign stage_frame[b][0] = dut.g_band[b].u_lane_path.u_crossbar.xb_frame;
+        assign stage_bank[b][0]  = crossbar_bank[32*b +: 32];
+        assign crossbar_apply[b] = dut.g_band[b].u_lane_path.u_crossbar.xb_apply;
+        assign stage_valid[b][1] = dut.g_band[b].u_lane_path.u_farrow.tag_in.valid;
+        assign stage_slot[b][1]  = dut.g_band[b].u_lane_path.u_farrow.tag_in.slot;
+        assign stage_frame[b][1] = dut.g_band[b].u_lane_path.u_farrow.tag_in.frame;
+        assign stage_bank[b][1]  = dut.g_band[b].u_lane_path.u_farrow.bank;
+        assign stage_valid[b][2] = dut.g_band[b].u_lane_path.u_equalizer.tag_in.valid;
+        assign stage_slot[b][2]  = dut.g_band[b].u_lane_path.u_equalizer.tag_in.slot;
+        assign stage_frame[b][2] = dut.g_band[b].u_lane_path.u_equalizer.tag_in.frame;
+        assign stage_bank[b][2]  = dut.g_band[b].u_lane_path.u_equalizer.bank;
+    end
+
+    initial begin
+        for (int k = 0; k < 8; k++) bank_record_of[k] = -1;
+        for (int b = 0; b < 2; b++) for (int s = 0; s < BANK_STAGES; s++) stage_last[b][s] = -1;
+    end
+
+    always @(posedge dut.clk_dsp) begin
+        if (dut.rst_dsp) begin
+            for (int k = 0; k < 8; k++) bank_record_of[k] = -1;
+            for (int b = 0; b < 2; b++) for (int s = 0; s < BANK_STAGES; s++) stage_last[b][s] = -1;
+            crossbar_bank = '0;
+            record_due    = 1'b0;
+        end else begin
+            // the bank bits after each boundary, taken in the cycle after it
+            if (record_due) begin
+                bank_record[record_frame % 8]    = dut.u_update_loop.u_distributor.bank;
+                bank_record_of[record_frame % 8] = record_frame;
+            end
+            record_due   = dut.u_update_loop.u_distributor.boundary;
+            record_frame = dut.u_update_loop.u_distributor.boundary_frame;
+
+            for (int b = 0; b < 2; b++) begin
+                for (int s = 0; s < BANK_STAGES; s++) begin
+                    if (!stage_valid[b][s]) continue;
+                    if (stage_slot[b][s] == 5'd0 && stage_last[b][s] >= 0 && stage_frame[b][s] != stage_last[b][s]
+                        && bank_record_of[stage_last[b][s] % 8] == stage_last[b][s]) begin
+                        logic [31:0] want;
+                        want = bank_record[stage_last[b][s] % 8][32*b +: 32];
+                        bank_checks[s]++;
+                        if ((stage_bank[b][s] & LANE_MASK) !== (want & LANE_MASK)) begin
+                            bank_errors++;
+                            if (bank_errors <= REPORT_LIMIT)
+                                fail($sformatf("band %0d %s banks %08h after frame %0d, distributor %08h", b,
+                                               bank_stage_name[s], stage_bank[b][s] & LANE_MASK,
+                                               stage_last[b][s], want & LANE_MASK));
+                            else
+                                errors++;
+                        end
+                    end
+                    stage_last[b][s] = stage_frame[b][s];
+                end
+                if (stage_valid[b][0] && crossbar_apply[b] && int'(stage_slot[b][0]) < L)
+                    crossbar_bank[32 * b + int'(stage_slot[b][0])] ^= 1'b1;
+            end
+        end
+    end
+
+    task automatic report_banks();
+        $display("INFO    lane banks equal to the distributor at %0d, %0d and %0d frame boundaries of the crossbar, resampler and equalizer",
+                 bank_checks[0], bank_checks[1], bank_checks[2]);
+        if (bank_checks[0] == 0 || bank_checks[1] == 0 || bank_checks[2] == 0)
+            fail("lane banks never compared with the distributor");
+    endtask
+`else
+    task automatic report_banks();
+    endtask
+`endif
+`else
+    task automatic report_banks();
+    endtask
+`endif
+
+    // ========================================================================
     // Run
     // ========================================================================
     initial begin
@@ -1393,6 +1514,9 @@ module tb_top;
         report_link_rate();
         report_realignment();
         report_dac();
+        report_banks();
+        if (earlier_frames != 0)
+            $display("INFO    %0d frames of an earlier count not compared", earlier_frames);
         $display("%0d passed, %0d failed", frames_passed, frames_failed + missing);
 
         // Coverage data is written only after $finish, so a coverage run
