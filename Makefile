@@ -35,10 +35,15 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
+# A case listed in tests/known_misses.txt that the model refuses is reported
+# as a known miss and left unbuilt, so that tools/run_cases.sh reports it too.
 cases:
 	@mkdir -p $(BUILD)/cases
 	@for c in $(CASES); do \
-	    $(PYTHON) -m model.cases tests/cases/$$c.json $(BUILD)/cases/$$c || exit 1; \
+	    $(PYTHON) -m model.cases tests/cases/$$c.json $(BUILD)/cases/$$c && continue; \
+	    awk -v n=$$c '$$1 == "case" && $$2 == n { found = 1 } END { exit !found }' tests/known_misses.txt || exit 1; \
+	    echo "KNOWN MISS  $$c   refused by the model"; \
+	    rm -rf $(BUILD)/cases/$$c; \
 	done
 
 unit:

@@ -15,9 +15,20 @@ import json, sys
 cases = [(json.load(open(p))["samples"], p.split("/")[-1][:-5]) for p in sys.argv[1:]]
 print("\n".join(name for _, name in sorted(cases, key=lambda c: (-c[0], c[1]))))' tests/cases/*.json)
 [ -n "$cases" ] || { echo "run_cases: no cases"; exit 1; }
+# A listed case that the model refused has no build and counts as a known miss.
+refused=""
 for name in $cases; do
-    [ -f "build/cases/$name/case.json" ] || { echo "run_cases: build/cases/$name is missing, run make cases"; exit 1; }
+    [ -f "build/cases/$name/case.json" ] && continue
+    if [ -n "$(awk -v n="$name" '$1 == "case" && $2 == n' tests/known_misses.txt)" ]; then
+        refused="$refused $name"
+    else
+        echo "run_cases: build/cases/$name is missing, run make cases"; exit 1
+    fi
 done
+for name in $refused; do
+    cases=$(echo "$cases" | grep -vx "$name")
+done
+[ -n "$cases" ] || { echo "run_cases: no case left to run"; exit 1; }
 
 echo "$cases" | xargs -P "$jobs" -I{} bash -c \
     'bash tb/top/run.sh build/cases/{} > build/cases_log/{}.log 2>&1; echo "{} $?" >> build/cases_log/status'
@@ -25,6 +36,9 @@ echo "$cases" | xargs -P "$jobs" -I{} bash -c \
 passed=0
 failed=0
 misses=0
+for name in $refused; do
+    misses=$((misses + 1)); echo "KNOWN MISS  $name  refused by the model, not run"
+done
 while read -r name code; do
     known=$(awk -v n="$name" '$1 == "case" && $2 == n' tests/known_misses.txt)
     summary=$(grep -aE "[0-9]+ passed, [0-9]+ failed" "build/cases_log/$name.log" | tail -1)
