@@ -217,6 +217,7 @@ def all_cases():
     cases.append(strobe_fail_case())
     cases.append(strobe_fail_case("strobe_late", restore=False))
     cases.append(realign_case())
+    cases.append(realign_after_apply_case())
     cases.append(register_case())
     cases.append(comb_case())
     cases.append(adc_loss_case())
@@ -355,6 +356,48 @@ def realign_case():
     result = counters.resolve(item)
     if result.alignments != [ALIGN, realign]:
         raise ValueError("realign: global alignments at %s" % result.alignments)
+    return item
+
+
+# A strobe off the 256-frame grid at timeline frame F + k of the first apply
+# reaches the distributor 32 k - 90 dsp cycles after it resolves F, and the
+# lane path flips F in the crossbar 12 to 37 cycles and in the equalizer 39 to
+# 64 cycles after the resolve (Coefficient Update Protocol, section 5.1). At
+# k = 3 the realign comes 6 cycles after the resolve, before the crossbar
+# reads slot 0 of F, where the former distributor dropped the whole apply. At
+# k = 4 (38 cycles) the crossbar has read every slot of F, so only the apply
+# port is cut short, and k = 5 (70 cycles) comes after the equalizer's last
+# flip. The case reads every LANE_STATE after the repeat, when the lanes of
+# the first subset must hold the trained bank.
+LANE_STATE_SPACING = 100
+
+
+def realign_after_apply_case(name="realign_apply", period_log=8, step=3):
+    """Training at P = period_log with a host-less realignment at frame F + step of the first apply."""
+    lanes = LANES
+    period = 1 << period_log
+    target = period + (period >> 2)
+    realign = sample_at(target + step)
+    writes = training_setup(lanes, period_log)
+    counters = CounterReads(writes)
+    writes.at(realign + FRAME * 20)
+    writes.add(0x0007, 0x3FF)
+    counters.read("strobes", "epoch", "errors")
+    lane_state = realign + FRAME * 40
+    last_frame = 40 + -(-LANE_STATE_SPACING * 2 * lanes // FRAME) + 8
+
+    item = case(name, lanes, last_frame, writes, seed=14, pps=[realign + FRAME * 30 + 24], period_log=period_log)
+    item["samples"] += realign - ALIGN
+    item["strobes"] = ([STROBE_PERIOD] + list(range(ALIGN, realign, STROBE_PERIOD))
+                       + list(range(realign, item["samples"] - FRAME, STROBE_PERIOD)))
+    item["lane_state"] = [lane_state]
+    item["stimulus"] = comb_stimulus()
+    result = counters.resolve(item)
+    if result.alignments != [ALIGN, realign]:
+        raise ValueError("%s: global alignments at %s" % (name, result.alignments))
+    first = result.applies[0]
+    if first["sample"] != sample_at(target) or not first["applied"]:
+        raise ValueError("%s: the apply of frame %d did not land" % (name, target))
     return item
 
 
