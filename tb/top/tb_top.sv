@@ -1379,8 +1379,8 @@ module tb_top;
     end
 
     task automatic report_banks();
-        $display("INFO    lane banks equal to the distributor at %0d, %0d and %0d frame boundaries of the crossbar, resampler and equalizer",
-                 bank_checks[0], bank_checks[1], bank_checks[2]);
+        $display("INFO    lane banks compared with the distributor at %0d, %0d and %0d frame boundaries of the crossbar, resampler and equalizer, %0d differed",
+                 bank_checks[0], bank_checks[1], bank_checks[2], bank_errors);
         if (bank_checks[0] == 0 || bank_checks[1] == 0 || bank_checks[2] == 0)
             fail("lane banks never compared with the distributor");
     endtask

@@ -822,12 +822,15 @@ module tb_update_loop #(
     // protocol error.
     logic [63:0] crossbar_bank;
     int          path_flips [LANE_STAGES][64];
+    int          flip_first [LANE_STAGES] = '{1 << 30, 1 << 30, 1 << 30};
+    int          flip_last [LANE_STAGES] = '{-(1 << 30), -(1 << 30), -(1 << 30)};
     int          path_checks = 0;
     int          path_errors = 0;
     int          settled = 0;
     logic [63:0] model_bank = '0;
     int          model_next = 0;
     int          bank_checks = 0;
+    int          bank_errors = 0;
     logic        bank_checked;
 
     assign bank_checked = int'(config_words[25]) < 0 && int'(config_words[40]) < 0;
@@ -861,7 +864,13 @@ module tb_update_loop #(
                         frame = int'(lane_frame[b][s]);
                         used  = s == 0 ? crossbar_bank[lane] ^ lane_flip[b][s] : lane_bank_now[b][s];
                         if (s == 0) crossbar_bank[lane] <= used;
-                        if (lane_flip[b][s]) path_flips[s][lane]++;
+                        if (lane_flip[b][s]) begin
+                            path_flips[s][lane]++;
+                            if (cycle - resolve_of(lane_frame[b][s]) < flip_first[s])
+                                flip_first[s] = cycle - resolve_of(lane_frame[b][s]);
+                            if (cycle - resolve_of(lane_frame[b][s]) > flip_last[s])
+                                flip_last[s] = cycle - resolve_of(lane_frame[b][s]);
+                        end
                         if (frame >= 0 && frame_bank_of[frame % 8] == frame) begin
                             path_checks++;
                             if (used !== frame_bank[frame % 8][lane]) begin
@@ -887,10 +896,10 @@ module tb_update_loop #(
         if (bank_checked && running && cycle >= 0 && cycle % 32 == 24) begin
             bank_checks++;
             if (dut.u_distributor.bank !== model_bank) begin
-                if (path_errors < 6)
+                if (bank_errors < 6)
                     $display("FAIL  distributor bank bits %h in frame %0d, %h after the model's applies",
                              dut.u_distributor.bank, xb_frame, model_bank);
-                path_errors++;
+                bank_errors++;
                 errors++;
             end
         end
@@ -904,6 +913,7 @@ module tb_update_loop #(
     int   port_leave = -1;
     logic port_seen [2] = '{1'b0, 1'b0};
     int   port_checks = 0;
+    int   port_errors = 0;
 
     always_ff @(posedge clk_dsp) begin
         if (bank_checked && port_next < apply_count) begin
@@ -920,10 +930,10 @@ module tb_update_loop #(
             if (cycle >= resolved + 2 && (port_leave < 0 || cycle < port_leave + 3)) begin
                 port_checks++;
                 if (!apply_valid || apply_frame != target || {apply_mask1, apply_mask0} != expect_applies[port_next][63:0]) begin
-                    if (path_errors < 6)
+                    if (port_errors < 6)
                         $display("FAIL  apply port %b frame %0d masks %h %h at cycle %0d, %0d after the resolve of frame %0d",
                                  apply_valid, apply_frame, apply_mask1, apply_mask0, cycle, cycle - resolved, target);
-                    path_errors++;
+                    port_errors++;
                     errors++;
                 end
             end
@@ -1403,6 +1413,8 @@ module tb_update_loop #(
                 else           $display("offsets %s: first failed at %0d, %0d later events not judged", scenario,
                                         $signed(events[first][47:32]), event_count - 1 - first);
             end
+            $display("flips %s: %0d to %0d cycles after the resolve at the lane path crossbar output, %0d to %0d at the resampler, %0d to %0d at the equalizer",
+                     scenario, flip_first[0], flip_last[0], flip_first[1], flip_last[1], flip_first[2], flip_last[2]);
             $display("lanes %s: %0d events, %0d lane path slots and %0d distributor banks checked, %0d OUTCOME entries checked, %0d, %0d and %0d lane flips at the lane path crossbar, resampler and equalizer",
                      scenario, event_count, path_checks, bank_checks, outcome_checks, sum_flips(0), sum_flips(1),
                      sum_flips(2));
