@@ -256,8 +256,18 @@ DAC plays past its stop window          ``DAC run N still plays at sample K ...`
 DAC run not started                     ``N of M DAC runs started``
 No loop sample played at the DAC        ``no comb sample was played at the DAC``
 Loss never shown at the link            ``... loss at sample N never flagged ...``
+Lane bank of a stage differs from the   ``band B STAGE banks ... after frame F``
+distributor (section 5.7)
+Lane banks never compared               ``lane banks never compared``
 Time limit reached                      ``simulation time limit of ... us reached``
 ======================================  ==============================================
+
+An aligned frame whose word 0 reaches the pins less than 256 samples after
+the final alignment strobe belongs to the count before a repeated alignment.
+The model numbers frames from the final alignment only, so such frames are
+counted (``frames of an earlier count not compared``) and not compared. In
+``realign`` no frame of the earlier count reaches the pins, and in
+``realign_apply`` about 307 do (section 11).
 
 5.3 Pin-to-link delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -391,6 +401,25 @@ band 0 lane 25 written as zero, flag kept   caught by 15 of 15 cases, word 15
 ``smoke24`` (``L = 24``)                    not run, the script reads the
                                             reason from the case
 ==========================================  ==================================
+
+5.7 Lane banks
+~~~~~~~~~~~~~~
+
+The distributor holds the bank bit of every lane, and each lane path keeps
+its own copies in the Farrow resampler and the equalizer, which flip with
+the apply bit that the crossbar attaches to each slot it reads. The
+crossbar keeps no bank, so the testbench keeps one per lane from the apply
+bits of the crossbar output. In the cycle after each boundary the testbench
+records the distributor's bank bits for the frame of that boundary. When
+slot 0 of the next frame reaches a stage, the banks of every lane below
+``L`` in that stage must equal the record of the frame that has just
+passed. A frame without a record is not checked, which is the case for
+frame 0 after a repeated alignment, because the distributor takes no
+boundary into it. Every case must make the check at least once in each
+stage, and a case makes it at 8,714 to 24,156 boundaries per stage. The
+check is left out of the gate-level and four-state builds, which have no
+such hierarchy. It failed on the release 2.1 distributor in
+``realign_apply`` (section 11) and passed in every other case.
 
 6. Four-State Run
 -----------------
@@ -1103,6 +1132,60 @@ ignored                                word 0 by the training-frozen bit
 on the first timeline's frame numbers
 =====================================  ======================================
 
+``realign_apply`` trains at ``P = 8`` like ``strobe_fail`` and places one
+strobe off the 256-frame grid at timeline frame 323, three frames after
+F = 320 of window 0, with no loss flagged. The frame-counter check fails
+there and the alignment repeats, and the later strobes follow its grid. Its
+``realign`` reaches the distributor ``32 k - 90`` cycles after the resolve
+of F for a strobe at ``F + k`` (Coefficient Update Protocol, section 5.1),
+6 cycles after it for ``k = 3``. A lane path reads slot ``s`` of F at the
+crossbar 12 + ``s`` cycles after the resolve and passes its apply bit on
+with the slot, so slots 0 to 25 flip at the crossbar output and the
+resampler 16 to 41 cycles and at the equalizer 39 to 64 cycles after the
+resolve. A realign at ``k = 3`` comes before every flip of F, where the
+release 2.1 distributor dropped the whole apply. At ``k = 4`` (38 cycles)
+the crossbar has already read every slot, and at ``k = 5`` (70 cycles) the
+equalizer has taken them all, so on the lane path only the apply port is
+cut short there, and both variants passed on the release 2.1 RTL. The case
+therefore uses ``k = 3``. The steps are listed below, with frames of the
+second count from the repeat.
+
+=====  ===========================================  =========================
+Frame  Event                                        Checked
+=====  ===========================================  =========================
+320    window 0 applies (first count), realign 6
+       cycles after the resolve
+0      global alignment repeated at timeline
+       frame 323, open window dropped
+20     ``EVENT`` cleared                            ``STROBES`` ``10003h``,
+                                                    ``EPOCH`` ``10001h``,
+                                                    ``APPLY_ERRORS`` 0
+40                                                  ``LANE_STATE`` of every
+                                                    channel, the lanes of
+                                                    subset 0 on bank 1
+=====  ===========================================  =========================
+
+About 307 frames of the first count leave the pins before the repeat and
+are not compared (section 5.2). The case compares frames 0 to 211 of the
+second count and is 35,552 samples long. It is generated with a model runner
+that accepts a realignment after the resolve, and it is a listed miss while
+the model and distributor of this tree are those of release 2.1. The
+results below come from ``tb/top/run.sh`` at ``L = 26``.
+
+==================================  =========================================
+RTL and model                       Result
+==================================  =========================================
+release 2.1 distributor, ``k = 3``  fails, 0 of 212 frames pass, every lane
+                                    of subset 0 on bank 0 after frame 320 in
+                                    all three stages against bank 1 in the
+                                    distributor, and every ``LANE_STATE`` of
+                                    subset 0 differs
+release 2.1 distributor, ``k = 4``  passes, 212 of 212 frames
+and ``k = 5``
+fixed distributor, ``k = 3``        passes, 212 of 212 frames, 9,024 lane
+                                    bank checks per stage
+==================================  =========================================
+
 12. Reset Testbench
 -------------------
 
@@ -1784,8 +1867,8 @@ Row M51 was drawn with seed 51 from ``adc_capture.sv`` and ``align_ctrl.sv``,
 which hold the strobe phase logic, and landed on the reset of the band
 capture registers, among them the new edge flags.
 
-Rows M40, M41, M50 and M52 each check one rule and are left out of the
-table.
+Rows M40, M41, M50, M52 and M53 each check one rule and are left out of
+the table.
 M40 and M41 move the comb-period boundary of the frame flags and the window
 start of the distributor by a frame, and are checked by the training case
 (section 16). M50 truncates the full threshold of ``cdc_fifo`` to two bits
@@ -1794,7 +1877,13 @@ the held loop FIFO test. M52 drops the backlog push of the distributor,
 which gives back the former status writer (one entry per kind, sent by
 fixed priority), and is checked by ``tb/unit/engine/run.sh held``, whose
 two held status FIFO tests fail on it. It is not drawn, and its operator
-``drop_line`` is the one of M3.
+``drop_line`` is the one of M3. M53 inverts the condition under which the
+distributor drops its apply port, so that the port falls while a resolved
+apply is held, and is checked by ``tb/unit/engine/run.sh realign`` (section
+20). No operator of the table removes the hold term alone, which would give
+back exactly the drop of release 2.1 at a realignment, so the row also
+drops a held apply without one, and both sweeps fail at the first apply.
+The release 2.1 distributor itself fails both sweeps (section 20.3).
 
 M5 is equivalent. It makes the branch filter 17 taps long, but no adder
 takes the 17th product and the first 15 line segments are unchanged, so
@@ -2402,3 +2491,138 @@ more than the drift from the falling instants.
    domains are relocked together.
 5. The release 2.0 set-up is computed from the board figures, because that
    RTL has no edge read-back.
+
+20. Realignment and Reset Sweeps around a Resolve
+-------------------------------------------------
+
+20.1 Design
+~~~~~~~~~~~
+
+The loop testbench ``tb/unit/engine/tb_update_loop.sv`` runs the update
+loop against ``UpdateLoop`` of the model with the timeline running on
+through a realignment. Two scenarios place events a signed number of dsp
+cycles from the resolve ``r`` of an F, the boundary cycle 16 cycles after
+``xb_start`` of frame ``F - 1`` (Coefficient Update Protocol, section 5.1).
+``realign_after_resolve`` raises ``realign`` for one cycle, and
+``comb_reset_after_resolve`` asserts the comb reset and the dsp side of the
+crossing reset 3 ns into the cycle, holds them for 64 comb cycles and
+releases the dsp side three dsp cycles after the comb side. Window 2 and
+every second window after it carry one event at its F, and each event drops
+the window that is open at F, so the window after it trains the next one.
+All frames of an event are derived from ``P``. An event that comes before
+the resolve drops the window of F as well, and a realign then answers the
+taken apply with an ``OUTCOME`` that applies no band in the cycle of the
+realign. A realign in the resolve cycle and a crossing reset asserted after
+the edge that ends it leave the apply in force. The offsets are listed
+below.
+
+============================  ======================  =========================
+Scenario                      Offsets from ``r``      Runs at ``P = 8``
+============================  ======================  =========================
+``realign_after_resolve``     -34 to 84, every cycle  4, the offsets dealt in
+                                                      turn, 63 windows or fewer
+                                                      each
+``comb_reset_after_resolve``  -2 to 4, every cycle    1, 17 windows
+============================  ======================  =========================
+
+The realign offsets cross the boundaries of ``F - 1`` (``r - 32``), F,
+``F + 1`` and ``F + 2`` (``r + 64``). The last one lies past the release
+of the apply port in the chip, 83 cycles after the resolve (Coefficient
+Update Protocol, section 5.1), past the release in this testbench, whose
+equalizer stream runs 52 cycles ahead of the lane path's (71 cycles), and
+past the last flip of F in the lane path. That figure follows from the lane
+path RTL. The crossbar reads slot ``s`` of F ``12 + s`` cycles after the
+resolve, with the port value of the cycle before, because ``lane_path``
+registers the port and the crossbar registers the frame match. The slot
+leaves the crossbar four cycles after the read and enters the Farrow
+resampler, whose bank flips in that cycle, and the equalizer takes it after
+the 23 stages of the Farrow tag pipeline. Slot 25, the last busy slot at
+``L = 26``, therefore flips at the equalizer 64 cycles after the resolve and
+leaves it 9 cycles later. The testbench measures the flips, 16 to 41
+cycles after the resolve at the crossbar output and the resampler and 39
+to 64 cycles at the equalizer.
+
+A lane path of each band (``lane_path``) takes the loop's coefficient and
+apply ports beside the loop. Its bin stream leads the crossbar reads by 38
+cycles, so its frame starts fall on ``xb_start``, and the testbench fails
+if they ever differ. ``run.sh`` builds the loop testbench once, and every
+loop test carries the checks below.
+
+=====================================  ==========================================================
+Check                                  Failure message
+=====================================  ==========================================================
+Bank of a lane at the crossbar output  ``lane band B slot S on bank N at the lane path STAGE``
+(kept by the testbench from the apply
+bits), the resampler or the
+equalizer, in every slot, against the
+distributor's bank bits after the
+boundary of its frame
+Flips of a lane at each stage against  ``band B slot S flipped N times at the lane path STAGE``
+the applies of the model that name it
+Distributor's bank bits in every       ``distributor bank bits ... after the model's applies``
+frame against the model's applies
+Band bits of each ``OUTCOME`` of an    ``OUTCOME of frame F with bands ...``
+apply taken in time
+Apply port from ``r + 2`` to its       ``apply port ... N after the resolve of frame F``,
+release, with the final masks, and     ``apply port of frame F still up ...``
+low from the third cycle after both
+equalizer streams first carry a frame
+other than F
+Resolve of each event's F in its       ``resolve of frame F at cycle ...``
+predicted cycle with an apply taken,
+or never
+Epoch of the engine against the        ``engine lane bits differ from the distributor``
+distributor once no status entry
+waits, with the lane bits
+=====================================  ==========================================================
+
+The bank, flip and port checks are not made across a dsp reset or after a
+protocol error. A failed event leaves the lanes and the engine apart from
+the model, so the testbench names the first failed offset of a run and does
+not judge the events after it. ``SWEEP_RUNS`` deals the realign offsets over
+more runs, one offset each with ``SWEEP_RUNS=119``.
+
+20.2 Running
+~~~~~~~~~~~~
+
+``bash tb/unit/engine/run.sh`` runs both sweeps with the other loop tests,
+and ``bash tb/unit/engine/run.sh realign`` runs them alone. ``SWEEP_P`` sets
+their ``P`` (8 unless set). Both are listed in ``tests/known_misses.txt``
+while the distributor is that of release 2.1.
+
+20.3 Results
+~~~~~~~~~~~~
+
+The table below gives the results of ``run.sh realign`` with the loop
+testbench of this section on the distributor of release 2.1 and on the fixed
+distributor, whose apply port holds a resolved apply through a realignment
+and a crossing reset until its release.
+
+===========================================  ===================================================
+Run                                          Result
+===========================================  ===================================================
+release 2.1, ``realign_after_resolve``,      fails at every offset from 0 to 68 and passes at
+one offset per run                           -34 to -1 and 69 to 84. From 0 to 33 the lanes miss
+                                             F in part or whole at the crossbar, the resampler
+                                             and the equalizer while the bank bits have
+                                             flipped (at 0 the ``OUTCOME`` also applies no
+                                             band), from 34 to 68 the lanes flip in full and
+                                             the port falls before its release
+release 2.1, ``comb_reset_after_resolve``,   fails at offset 1 alone, the cycle after the
+one offset per run                           resolve, where the port falls 4 cycles after the
+                                             resolve and no lane flips, and passes at -2 to 0
+                                             and 2 to 4. Its single run of the script stops
+                                             judging at offset 1
+fixed distributor, both sweeps               pass at every offset, with 392 to 409 flips per
+                                             stage in each realign run, and so does every other
+                                             engine test. ``run.sh`` then fails, because both
+                                             are listed as known misses
+===========================================  ===================================================
+
+On the fixed distributor at a machine load near 28 on 15 cores,
+``run.sh realign`` took 38 s with its build at ``P = 8``. With
+``SWEEP_P=12`` it took 3 min 56 s, each realign run about 50 s of
+simulation over 63 windows of 4096 frames, and both sweeps passed with the
+same flip cycles as at ``P = 8``. Not tested: a realign in the cycle in which
+an ``APPLY`` is taken, and a crossing reset from the dsp side alone.
+

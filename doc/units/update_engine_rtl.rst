@@ -824,10 +824,13 @@ Test                                    Content
 ``status_backlog_overflow``             as ``status_backlog_full``, held to ``E4 + 8``, so
                                         that the ``WINDOW_END`` of ``E4`` is a ninth waiting
                                         entry; the test stops four frames after it
-``realign_after_resolve``               ``P = 8``: a realign 1 to 16 dsp cycles after the
-                                        resolve of ``F2``, one run per offset, with the
-                                        frames running on through ``F2``; window 2 must
-                                        apply in full and window 3 is dropped
+``realign_after_resolve``               ``P = 8``: a realign at every offset from 34 dsp
+                                        cycles before to 84 after the resolve of an F,
+                                        one every two windows in four runs, with lane
+                                        paths of both bands beside the loop (Top-Level
+                                        Testbench, section 20)
+``comb_reset_after_resolve``            as above with a crossing reset from the comb side
+                                        2 cycles before to 4 after the resolve, one run
 ======================================  ===================================================
 
 The held FIFO tests must keep each FIFO full for at least 1000 cycles with
@@ -845,10 +848,13 @@ protocol document gives the cycle, so the bound of 16 cycles belongs to the
 test. The ordinary end checks of the model are not made after the fault,
 because the distributor stops taking coefficient entries.
 
-``realign_after_resolve`` passes only if every offset passes. The realign
-arrives on the loop's ``realign`` port, which the top level drives from the
-alignment controller. The testbench keeps the frame numbers running through
-``F``, as in ``test_realign_with_apply_taken``. The test is listed in ``tests/known_misses.txt`` (README known issue 25).
+``realign_after_resolve`` and ``comb_reset_after_resolve`` pass only if every
+offset passes. The realign arrives on the loop's ``realign`` port, which the
+top level drives from the alignment controller. The testbench keeps the
+frame numbers running through ``F``, as in ``test_realign_with_apply_taken``.
+Both tests are listed in ``tests/known_misses.txt`` (README known issue 25)
+until the distributor holds a resolved apply, and their checks and results
+are given in the Top-Level Testbench document, section 20.
 
 The ``edge_*`` tests hold the engine off the status FIFO from just after
 the ``WINDOW_END`` of window 2 (``after``), or from before it (``late``,
@@ -940,7 +946,9 @@ Test                         Result
                              realign up to 10 cycles after the resolve, no lane flips at
                              F = 832 while the distributor's bank bits have flipped.
                              From 11 cycles the crossbar flips the first slots of F and
-                             the equalizer none
+                             the equalizer none. This was the former test, whose
+                             equalizer stage sampled the apply port itself; the sweep
+                             of section 12 replaces it
 ===========================  =========================================================
 
 Each new check was run once against a copy of the distributor with a fault,

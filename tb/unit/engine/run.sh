@@ -111,7 +111,8 @@ resolve_sweep() {
             echo "run $part: $(grep -m1 '^FAIL' "$out/${scenario}_$part.log")"
         done
     else
-        echo "PASS  $scenario at every offset in $parts runs (P = $sweep_period)"
+        echo "$(grep -h "^lanes" "$out/${scenario}"_*.log | awk '{ n += $3 } END { print n }') events in $parts runs at P = $sweep_period, none failed"
+        echo "PASS  $scenario at every offset"
     fi
 }
 
