@@ -1332,6 +1332,63 @@ carried onto the release 2.1 RTL.
 
 ![Run 55, grade 7 seed 1](run55_L26_half_g7_s1_placement.png)
 
+## Runs 58 and 59: the HeAP placer on the release 2.1 netlist
+
+Run 58 placed the netlist of run 54 (release 2.1, synthesis of `ffce9e3`)
+with nextpnr 0.11's timing-driven HeAP placer and its default settings
+(`PLACER=heap make pnr`, commit `a24fb58`), on all four seeds of both
+grades, with the regions, router and checks of the release flow. Every
+miss of run 54 is one long route, 85 to 96% of each failing path in
+routing (`tools/path_causes.py` on run 57: reset fan-out 13 endpoints at
+-1.126 ns, control decode 13 at -0.549 ns, arithmetic 22 at -0.397 ns),
+so a placer that weighs critical nets while it spreads could shorten them.
+
+HeAP spread the cells over the whole die, to its corners, where the static
+placer leaves the edges free (pictures below). After refinement its
+wirelength was 596,316 to 672,255 against 393,298 to 424,102 for the static
+placer on the same seeds, 41 to 62% more, and on the five seeds that finished it the placer's own estimate of the
+dsp clock was lower (58.94 to 87.71 MHz against 83.74 to 106.12 for the
+static placer on those seeds).
+Three seeds of eight stalled in the refinement and had not reached the
+router at 60 minutes. The other five routed slowly, with more wire and an
+overuse that did not fall, where the static placements converge in 40 to
+129 iterations and under five minutes:
+
+| Run | Grade | Seed | HeAP (s) | Wirelength after refinement | Router at 60 minutes | Result |
+|---|---|---|---|---|---|---|
+| 58 | 7 | 1 | 241 | 638,398 | iteration 17, 1,086,532 wires, overuse 10,137 | not routed |
+| 58 | 7 | 2 | 191 | 638,899 at iteration 15, not finished | not reached | refinement stalled |
+| 58 | 7 | 3 | 193 | 596,316 | iteration 21, 1,083,108 wires, overuse 11,134 | not routed |
+| 58 | 7 | 4 | 253 | 614,837 | iteration 15, 1,081,074 wires, overuse 12,867 | not routed |
+| 58 | 8 | 1 | 287 | 628,456 | iteration 12, 1,068,004 wires, overuse 8,054 | not routed |
+| 58 | 8 | 2 | 178 | 672,255 at iteration 15, not finished | not reached | refinement stalled |
+| 58 | 8 | 3 | 189 | 639,027 | iteration 11, 1,075,125 wires, overuse 16,197 | not routed |
+| 58 | 8 | 4 | 238 | 646,636 at iteration 10, not finished | not reached | refinement stalled |
+
+The runs were stopped at 60 minutes, the limit of `flow/pnr.sh`, on a
+machine at a load of 14 to 29. The overuse of every routed seed rose again
+after its tenth iteration, so none was near the end.
+
+Run 59 tried settings of the HeAP placer chosen from these reports. The
+spreading more than doubled the solved wirelength on every seed (for
+example 413,249 solved, 713,227 spread and 848,670 legal at iteration 8 of
+grade 7 seed 1), and the router met a congested placement, so a lower
+target density (`--placer-heap-beta 0.7`) was run on all eight seeds of run
+58. Its placements were equal to those of run 58, line for line of the
+placer log, through 5 to 10 iterations on every seed, and the runs were
+stopped. Short placements of grade 7 seed 2 without routing then showed
+which settings act at all in this build: `--placer-heap-beta 0.5` and
+`--placer-heap-critexp 4` left the first four iterations unchanged to the
+last digit, `--placer-heap-timingweight 30` stopped the placer in its
+strict legalisation (no legal bel for a flip-flop of the band-0 lane path
+after 10,001 attempts), and `--placer-heap-alpha 0.2` changed the placement
+but made it worse (927,018 legal at iteration 4 against 849,274). No
+setting of HeAP that acts was found that reaches the static placer's
+wirelength, and the static placer of nextpnr 0.11 takes no setting of its
+own from the command line, so the release flow keeps `--placer static`.
+
+![Run 58, grade 7 seed 1](run58_L26_heap_g7_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1348,7 +1405,8 @@ carried onto the release 2.1 RTL.
 `run43_L26_g7_s4_placement.png`, `run45_L26_g8_s1_placement.png`,
 `run46_L26_g7_s3_placement.png`, `run47_L26_g7_s4_placement.png`,
 `run48_L26_g7_s1_placement.png`, `run51_L26_g7_s1_placement.png`,
-`run54_L26_g8_s1_placement.png` and `run55_L26_half_g7_s1_placement.png`
+`run54_L26_g8_s1_placement.png`, `run55_L26_half_g7_s1_placement.png` and
+`run58_L26_heap_g7_s1_placement.png`
 show the density of placed cells (darker is denser), made from the
 placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
