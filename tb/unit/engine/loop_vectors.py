@@ -31,14 +31,17 @@ from vectors import hex_line, pack, write_lines  # noqa: E402
 # "fault" the window end whose WINDOW_END is the ninth waiting entry, after
 # which the testbench expects the protocol error and stops. "events" lists
 # realigns and crossing resets placed a signed number of dsp cycles from the
-# resolve of an F, each with the outcome that the protocol gives it.
-REALIGN, CROSSING_RESET = 0, 1
+# resolve of an F, each with the outcome that the protocol gives it. A
+# realign of kind TAKE_REALIGN is placed instead from the cycle in which the
+# distributor takes the APPLY of F, and DSP_CROSSING_RESET asserts the dsp
+# side of the crossing reset without the comb reset.
+REALIGN, CROSSING_RESET, TAKE_REALIGN, DSP_CROSSING_RESET = 0, 1, 2, 3
 
 # First offset from the resolve cycle that leaves the apply in force
 # (Coefficient Update Protocol, section 5.1). A realign in the resolve cycle
 # counts as after it. A crossing reset is asserted inside its cycle, so one
 # in the resolve cycle comes before the edge that ends it.
-FIRST_KEPT = {REALIGN: 0, CROSSING_RESET: 1}
+FIRST_KEPT = {REALIGN: 0, CROSSING_RESET: 1, DSP_CROSSING_RESET: 1}
 
 
 def sweep(length, lead, kind, offsets):
@@ -64,6 +67,23 @@ def sweep(length, lead, kind, offsets):
             "repeat": 2 * length}
 
 
+def take_sweep(length, lead, offsets):
+    """One realign per offset from the APPLY take of F of windows 2, 5, 8 and so on.
+
+    The realign drops the record of F and the open window, and the window
+    after them must apply as usual. Its cancel is counted between E and F.
+    """
+    events, dropped, cancelled = [], set(), []
+    for n, offset in enumerate(offsets):
+        window = 2 + 3 * n
+        target = (window + 1) * length + lead
+        events.append((TAKE_REALIGN, target, offset, False))
+        dropped |= {window, window + 1}
+        cancelled.append((target - lead, target))
+    return {"events": events, "dropped": dropped, "cancelled": cancelled, "windows": 3 * len(offsets) + 2,
+            "repeat": 2 * length}
+
+
 # Offsets of the sweeps: from two cycles before the boundary of F - 1 to the
 # cycle after the release of the apply port in the chip (83 cycles after the
 # resolve), which is later than the equalizer's last busy slot of F (64) and
@@ -71,6 +91,7 @@ def sweep(length, lead, kind, offsets):
 # crossing reset in the cycle after the resolve.
 REALIGN_OFFSETS = range(-34, 85)
 RESET_OFFSETS = range(-2, 5)
+TAKE_OFFSETS = range(-2, 3)
 
 
 def sweep_part(offsets, part, parts):
@@ -155,6 +176,8 @@ def scenario_table(length, lead, lanes, part=0, parts=1):
                                         fault=e3 + length),
         "realign_after_resolve": sweep(length, lead, REALIGN, sweep_part(REALIGN_OFFSETS, part, parts)),
         "comb_reset_after_resolve": sweep(length, lead, CROSSING_RESET, sweep_part(RESET_OFFSETS, part, parts)),
+        "dsp_reset_after_resolve": sweep(length, lead, DSP_CROSSING_RESET, sweep_part(RESET_OFFSETS, part, parts)),
+        "realign_at_take": take_sweep(length, lead, sweep_part(TAKE_OFFSETS, part, parts)),
         "status_full_target": {"status_hold": (32 * (f2 - 60), 32 * (f2 + 40)), "enable": [target],
                                "flips": fill(f2 - 50, 1) + [flip(f2 - 5, target)]},
     }

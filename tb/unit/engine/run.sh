@@ -6,7 +6,7 @@ set -uo pipefail
 
 # "fifo" runs the held loop FIFO test alone, the check of the FIFO flag
 # fault, "held" the held FIFO tests, the check of the status order, and
-# "realign" the two sweeps around a resolve (SWEEP_P sets their P)
+# "realign" the sweeps around a resolve and an APPLY take (SWEEP_P sets their P)
 design_only=0
 group=all
 case "${1:-}" in
@@ -95,8 +95,10 @@ done
 
 # Realigns and crossing resets next to the resolve of an F, one event every
 # two windows, the offsets of each sweep dealt over a few runs (SWEEP_RUNS
-# sets the realign runs). A sweep passes only if every run passes, and its
-# first line names the first failed offset of each failed run.
+# sets the realign runs), and realigns next to the APPLY take of an F, one
+# every three windows. A sweep passes only if every run passes, and its
+# first line names the first failed offset of each failed run. The dsp side
+# of the crossing reset alone runs one offset per run.
 resolve_sweep() {
     local scenario=$1 parts=$2 failed=() offsets=""
     for part in $(seq 0 $((parts - 1))); do
@@ -118,7 +120,8 @@ resolve_sweep() {
 
 sweep_period=${SWEEP_P:-8}
 if [ "$group" = all ] || [ "$group" = realign ]; then
-    for sweep in realign_after_resolve:${SWEEP_RUNS:-4} comb_reset_after_resolve:1; do
+    for sweep in realign_after_resolve:${SWEEP_RUNS:-4} comb_reset_after_resolve:1 realign_at_take:1 \
+                 dsp_reset_after_resolve:7; do
         scenario=${sweep%:*}
         parts=${sweep#*:}
         for part in $(seq 0 $((parts - 1))); do

@@ -104,7 +104,10 @@ module tb_update_loop #(
     // F, which the distributor makes at the boundary 16 cycles after the
     // crossbar put out frame F - 1. A realign is high for its whole cycle, a
     // crossing reset is asserted 3 ns into its cycle.
-    localparam int REALIGN = 0;
+    localparam int REALIGN            = 0;
+    localparam int CROSSING_RESET     = 1;
+    localparam int TAKE_REALIGN       = 2;
+    localparam int DSP_CROSSING_RESET = 3;
 
     function automatic int resolve_of(input logic [31:0] target);
         return 32 * (int'(target) - 1) + 16;
@@ -112,6 +115,12 @@ module tb_update_loop #(
 
     function automatic int event_at(input int n);
         return resolve_of(events[n][31:0]) + int'($signed(events[n][47:32]));
+    endfunction
+
+    // a realign at an APPLY take falls between E and F
+    function automatic int span_at(input int n);
+        if (int'(events[n][49:48]) == TAKE_REALIGN) return 32 * (int'(events[n][31:0]) - (1 << (period - 2)));
+        return event_at(n);
     endfunction
 
     int   realign_next = 0;
@@ -153,7 +162,7 @@ module tb_update_loop #(
     int span_errors = 0;
 
     always_ff @(posedge clk_dsp) begin
-        if (event_span < event_count && cycle == (event_span + 1 < event_count ? event_at(event_span + 1) - 64
+        if (event_span < event_count && cycle == (event_span + 1 < event_count ? span_at(event_span + 1) - 64
                                                                                : 32 * (frames - 2) - 1)) begin
             event_errors[event_span] <= errors - span_errors;
             span_errors <= errors;
@@ -161,7 +170,145 @@ module tb_update_loop #(
         end
     end
 
-    assign realign = xb_start && int'(config_words[27]) >= 0 && xb_frame == config_words[27] || realign_event;
+    // Realigns next to an APPLY take
+    // From the MASK of band 0 that opens the apply of an event's F, the
+    // distributor is held off the coefficient FIFO until that MASK, the MASK
+    // of band 1 and the APPLY all wait in it, and for TAKE_LEAD cycles more.
+    // It then takes one entry per cycle, so the APPLY is taken three cycles
+    // after the pop of that MASK and a realign can come before it. The pop is
+    // watched rather than predicted, because a released force reaches the
+    // distributor a cycle late in Verilator. The OUTCOME must
+    // arise in the cycle of the take for an earlier realign, in the cycle
+    // after it for a realign in that cycle, and in the cycle of a later one.
+    localparam int TAKE_LEAD = 2;
+
+    typedef enum logic [1:0] {TAKE_WAIT, TAKE_FILL, TAKE_HELD, TAKE_PLACED} take_t;
+
+    take_t       take_state = TAKE_WAIT;
+    int          take_next = 0;
+    int          take_fill = 0;
+    int          take_release, take_cycle, take_realign_at, take_arise, take_end;
+    logic        take_armed, take_hold, take_realign, head_mask;
+    logic [47:0] take_entry;
+    logic        take_failed [256];
+
+    initial for (int n = 0; n < 256; n++) take_failed[n] = 1'b0;
+
+    assign head_mask    = dut.u_coefficient_fifo.rd_level != '0 && dut.u_coefficient_fifo.rd_data[47:46] == 2'b01
+                          && !dut.u_coefficient_fifo.rd_data[44];
+    assign take_armed   = take_next < event_count && int'(events[take_next][49:48]) == TAKE_REALIGN
+                          && cycle >= 32 * (int'(events[take_next][31:0]) - (1 << (period - 2)));
+    assign take_hold    = take_armed && (take_state == TAKE_WAIT && head_mask || take_state == TAKE_FILL
+                                         || take_state == TAKE_HELD && cycle < take_release);
+    assign take_realign = take_armed && take_state == TAKE_PLACED && cycle == take_realign_at;
+
+    always @(take_hold) begin
+        if (take_hold) force dut.u_distributor.entry_empty = 1'b1;
+        else           release dut.u_distributor.entry_empty;
+    end
+
+    always_ff @(posedge clk_dsp) begin
+        int          offset, placed_take, placed_realign, placed_arise;
+        logic [31:0] target;
+        target = events[take_next][31:0];
+        offset = int'($signed(events[take_next][47:32]));
+        if (take_next < event_count && int'(events[take_next][49:48]) != TAKE_REALIGN) begin
+            take_next <= take_next + 1;
+        end else if (take_armed) begin
+            case (take_state)
+                TAKE_WAIT: begin
+                    if (head_mask) take_state <= TAKE_FILL;
+                    take_fill <= 0;
+                end
+                TAKE_FILL: begin
+                    take_fill <= take_fill + 1;
+                    if (int'(dut.u_coefficient_fifo.rd_level) >= 3) begin
+                        take_state   <= TAKE_HELD;
+                        take_release <= cycle + TAKE_LEAD + 1;
+                    end else if (take_fill > 64) begin
+                        $display("FAIL  apply of frame %0d: MASK, MASK and APPLY not all in the FIFO by cycle %0d",
+                                 target, cycle);
+                        take_failed[take_next] = 1'b1;
+                        errors++;
+                        take_state <= TAKE_WAIT;
+                        take_next  <= take_next + 1;
+                    end
+                end
+                TAKE_HELD: begin
+                    if (cycle >= take_release && dut.u_distributor.entry_pop) begin
+                        placed_take    = cycle + 3;
+                        placed_realign = placed_take + offset;
+                        placed_arise   = offset < 0 ? placed_take : offset == 0 ? placed_take + 1 : placed_realign;
+                        take_state      <= TAKE_PLACED;
+                        take_cycle      <= placed_take;
+                        take_realign_at <= placed_realign;
+                        take_arise      <= placed_arise;
+                        take_end        <= placed_arise + 1 > (offset > 0 ? placed_realign : placed_take) + 2
+                                           ? placed_arise + 1 : (offset > 0 ? placed_realign : placed_take) + 2;
+                        if (offset < -2 || dut.u_coefficient_fifo.rd_data[47:46] != 2'b01
+                            || dut.u_coefficient_fifo.rd_data[44] || int'(dut.u_coefficient_fifo.rd_level) < 3) begin
+                            $display("FAIL  apply of frame %0d: head %h at %0d entries when released, offset %0d",
+                                     target, dut.u_coefficient_fifo.rd_data, dut.u_coefficient_fifo.rd_level, offset);
+                            take_failed[take_next] = 1'b1;
+                            errors++;
+                        end
+                    end else if (cycle > take_release + 4) begin
+                        $display("FAIL  apply of frame %0d: distributor not released by cycle %0d", target, cycle);
+                        take_failed[take_next] = 1'b1;
+                        errors++;
+                        take_state <= TAKE_WAIT;
+                        take_next  <= take_next + 1;
+                    end
+                end
+                default: begin
+                    if (cycle == take_cycle) begin
+                        take_entry <= dut.u_distributor.entry_word;
+                        if (!dut.u_distributor.take_apply || dut.u_distributor.entry_word[31:0] != target) begin
+                            $display("FAIL  APPLY of frame %0d not taken at cycle %0d, entry %h", target, cycle,
+                                     dut.u_distributor.entry_word);
+                            take_failed[take_next] = 1'b1;
+                            errors++;
+                        end
+                    end
+                    if (cycle > take_cycle && cycle <= take_arise
+                        && (dut.u_distributor.outcome_pending || event_cancel)) begin
+                        $display("FAIL  realign %0d cycles from the APPLY take of frame %0d: OUTCOME %b and cancel %b at cycle %0d, before the OUTCOME due from cycle %0d",
+                                 offset, target, dut.u_distributor.outcome_pending, event_cancel, cycle,
+                                 take_arise + 1);
+                        take_failed[take_next] = 1'b1;
+                        errors++;
+                    end
+                    if (cycle == take_arise + 1) begin
+                        if (!dut.u_distributor.outcome_pending || !event_cancel
+                            || dut.u_distributor.outcome_entry[39:37] != 3'd1
+                            || dut.u_distributor.outcome_entry[35:31] != {take_entry[41:40], 3'b000}
+                            || dut.u_distributor.outcome_entry[7:0] != take_entry[39:32]) begin
+                            $display("FAIL  realign %0d cycles from the APPLY take of frame %0d: OUTCOME %b entry %h and cancel %b at cycle %0d, expected tag %0d epoch %0d and no band",
+                                     offset, target, dut.u_distributor.outcome_pending, dut.u_distributor.outcome_entry,
+                                     event_cancel, cycle, take_entry[41:40], take_entry[39:32]);
+                            take_failed[take_next] = 1'b1;
+                            errors++;
+                        end
+                    end
+                    if (cycle >= (offset > 0 ? take_realign_at : take_cycle) + 2 && apply_valid) begin
+                        $display("FAIL  realign %0d cycles from the APPLY take of frame %0d: apply port up at cycle %0d",
+                                 offset, target, cycle);
+                        take_failed[take_next] = 1'b1;
+                        errors++;
+                    end
+                    if (cycle == take_end) begin
+                        $display("take %0d: APPLY of frame %0d taken at cycle %0d, realign at %0d, OUTCOME from %0d",
+                                 take_next, target, take_cycle, take_realign_at, take_arise + 1);
+                        take_state <= TAKE_WAIT;
+                        take_next  <= take_next + 1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    assign realign = xb_start && int'(config_words[27]) >= 0 && xb_frame == config_words[27] || realign_event
+                     || take_realign;
 
     // ========================================================================
     // Held FIFO readers
@@ -1208,7 +1355,8 @@ module tb_update_loop #(
         if (loop_fault && fault_at < 0) fault_at <= cycle;
         if (dut.u_distributor.protocol_error && error_at < 0) error_at <= cycle;
         if (loop_fault && fault_at < 0 && (int'(config_words[40]) < 0 || cycle <= ninth_arose)) begin
-            $display("FAIL  loop fault at cycle %0d", cycle);
+            $display("FAIL  loop fault at cycle %0d, from the tap %b, distributor %b, engine %b", cycle,
+                     dut.tap_overflow, dut.distributor_error, dut.engine_error_dsp);
             errors++;
         end
         if (xb_start && apply_valid && apply_frame == xb_frame) begin
@@ -1262,8 +1410,9 @@ module tb_update_loop #(
             rst_dsp_comb = 1'b0;
         end
         for (int n = 0; n < event_count; n++) begin
-            if (int'(events[n][49:48]) == REALIGN) continue;
-            // crossing reset from the comb side, as a comb reset alone
+            if (int'(events[n][49:48]) == REALIGN || int'(events[n][49:48]) == TAKE_REALIGN) continue;
+            // crossing reset from the comb side, as a comb reset alone, or
+            // its dsp side alone
             do begin
                 @(posedge clk_dsp);
                 #1;
@@ -1273,7 +1422,7 @@ module tb_update_loop #(
                 errors++;
             end
             #2;
-            rst_comb     = 1'b1;
+            if (int'(events[n][49:48]) == CROSSING_RESET) rst_comb = 1'b1;
             rst_dsp_comb = 1'b1;
             repeat (64) @(posedge clk_comb);
             rst_comb = 1'b0;
@@ -1366,9 +1515,17 @@ module tb_update_loop #(
                              events[n][31:0]);
                     errors++;
                 end
-                outcome_failed[n] = int'(events[n][49:48]) == REALIGN ? outcome_of[n] != int'(want)
-                                                                     : outcome_of[n] >= 0 && outcome_of[n] != int'(want);
-                if (outcome_failed[n]) begin
+                if (int'(events[n][49:48]) == TAKE_REALIGN && n >= take_next) begin
+                    $display("FAIL  event %0d: no APPLY of frame %0d taken to place the realign", n, events[n][31:0]);
+                    take_failed[n] = 1'b1;
+                    errors++;
+                end
+                case (int'(events[n][49:48]))
+                    REALIGN:      outcome_failed[n] = outcome_of[n] != int'(want);
+                    TAKE_REALIGN: outcome_failed[n] = take_failed[n] || outcome_of[n] >= 0 && outcome_of[n] != 0;
+                    default:      outcome_failed[n] = outcome_of[n] >= 0 && outcome_of[n] != int'(want);
+                endcase
+                if (outcome_failed[n] && int'(events[n][49:48]) != TAKE_REALIGN) begin
                     $display("FAIL  event %0d at offset %0d from the resolve of frame %0d: OUTCOME %0d, expected bands %b",
                              n, $signed(events[n][47:32]), events[n][31:0], outcome_of[n], want);
                     errors++;
