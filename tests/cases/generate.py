@@ -224,6 +224,8 @@ def all_cases():
     cases.append(strobe_fail_case("strobe_late", restore=False))
     cases.append(realign_case())
     cases.append(realign_after_apply_case())
+    cases.append(realign_after_apply_case("realign_drop", step=2))
+    cases.append(strobe_at_target_case())
     cases.append(register_case())
     cases.append(comb_case())
     cases.append(adc_loss_case())
@@ -246,8 +248,11 @@ STATUS_BAND0_DOWN = PLL_C_LOCKED | 0x1C5
 COUNTERS = {"strobes": 0x000C, "epoch": 0x000A, "errors": 0x000B}
 
 
-def comb_stimulus():
-    comb = {"kind": "comb", "amplitude": 60.0, "offsets": [-47, -16, 16, 47]}
+def comb_stimulus(period_log=8):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
+    from model import loop
+
+    comb = {"kind": "comb", "amplitude": 60.0, "offsets": loop.default_offsets(period_log)}
     return {adc: [comb, {"kind": "noise", "rms": 30.0}] for adc in ("adc0", "adc1")}
 
 
@@ -374,7 +379,8 @@ def realign_case():
 # k = 4 (38 cycles) the crossbar has read every slot of F, so only the apply
 # port is cut short, and k = 5 (70 cycles) comes after the equalizer's last
 # flip. The case reads every LANE_STATE after the repeat, when the lanes of
-# the first subset must hold the trained bank.
+# the first subset must hold the trained bank. At k = 2 (realign_drop) the
+# realign comes 26 cycles before the resolve, so they must stay on bank 0.
 LANE_STATE_SPACING = 100
 
 
@@ -402,8 +408,37 @@ def realign_after_apply_case(name="realign_apply", period_log=8, step=3):
     if result.alignments != [ALIGN, realign]:
         raise ValueError("%s: global alignments at %s" % (name, result.alignments))
     first = result.applies[0]
-    if first["sample"] != sample_at(target) or not first["applied"]:
-        raise ValueError("%s: the apply of frame %d did not land" % (name, target))
+    if first["sample"] != sample_at(target) or first["applied"] != (step >= 3):
+        raise ValueError("%s: the apply of frame %d %s" % (name, target, "did not land" if step >= 3 else "landed"))
+    return item
+
+
+# At P >= 10 every F lies on the 256-frame strobe grid. The ADC0 strobe copy
+# is delayed past the eye after the check at E, so band 0 fails its check at
+# the strobe of F itself, 90 dsp cycles before the resolve of F.
+def strobe_at_target_case(name="strobe_at_target", period_log=10):
+    """Training at P = period_log with a failed band 0 check at the strobe of F of window 0."""
+    lanes = LANES
+    period = 1 << period_log
+    end = period
+    target = period + (period >> 2)
+    writes = training_setup(lanes, period_log)
+    counters = CounterReads(writes)
+    writes.at(sample_at(40, 100))
+    writes.add(0x0007, 0x3FF)
+    writes.at(sample_at(end + 64))
+    writes.add(ADC0_STROBE_DELAY, LATE_STEPS)
+    writes.at(sample_at(target + 20))
+    counters.read("strobes", "epoch", "errors")
+
+    item = case(name, lanes, target + 40, writes, seed=15, pps=[frame_time(40)], period_log=period_log)
+    item["stimulus"] = comb_stimulus(period_log)
+    result = counters.resolve(item)
+    failed = [check["frame"] for check in result.checks if any(check["band_failed"])]
+    if failed != [target]:
+        raise ValueError("%s: band checks failed at frames %s, not at %d" % (name, failed, target))
+    if not [record for record in result.applies if record["sample"] == sample_at(target)]:
+        raise ValueError("%s: no apply for frame %d" % (name, target))
     return item
 
 
