@@ -1168,9 +1168,8 @@ Frame  Event                                        Checked
 About 307 frames of the first count leave the pins before the repeat and
 are not compared (section 5.2). The case compares frames 0 to 211 of the
 second count and is 35,552 samples long. It is generated with a model runner
-that accepts a realignment after the resolve, and it is a listed miss while
-the model and distributor of this tree are those of release 2.1. The
-results below come from ``tb/top/run.sh`` at ``L = 26``.
+that accepts a realignment after the resolve. The results below come from
+``tb/top/run.sh`` at ``L = 26``.
 
 ==================================  =========================================
 RTL and model                       Result
@@ -1185,6 +1184,63 @@ and ``k = 5``
 fixed distributor, ``k = 3``        passes, 212 of 212 frames, 9,024 lane
                                     bank checks per stage
 ==================================  =========================================
+
+``realign_drop`` is ``realign_apply`` with the strobe at timeline frame 322,
+``k = 2``, which reaches the distributor 26 cycles before the resolve of
+F = 320. The apply must then be dropped with an ``OUTCOME`` that applies
+no band, so ``EPOCH`` reads 0, ``APPLY_ERRORS`` ``10000h`` and every
+``LANE_STATE`` of subset 0 shows bank 0. The model runner drops an apply
+when the repeat reaches the distributor less than ``RESOLVE_DELAY`` (90)
+cycles after sample ``32 F`` enters the filterbank, that is ``32 k`` cycles
+after it, so ``realign_drop`` fails for a value of 64 or less and
+``realign_apply`` for one above 96. The case compares frames 0 to 211 of
+the second count, is 35,520 samples long and passes, 212 of 212 frames, in
+8.3 s of simulation. With ``RESOLVE_DELAY`` set to 60 in a copy of the
+model, 0 of 212 frames passed and every ``LANE_STATE`` of subset 0
+differed.
+
+``strobe_at_target`` trains at ``P = 10``, where F = 1280 of window 0 lies
+on the 256-frame strobe grid, as every F does for ``P >= 10``. The ADC0
+strobe copy is delayed by 120 steps after the check at E = 1024, so band 0
+fails its check at the strobe of F itself, whose ``check_done`` reaches the
+distributor about 90 cycles before the resolve of F. The steps are listed
+below.
+
+=====  ===========================================  =========================
+Frame  Event                                        Checked
+=====  ===========================================  =========================
+40     ``EVENT`` cleared
+1088   ADC0 strobe delay set to 120 steps
+1280   band 0 check fails at the strobe of F,
+       band 0 bad and zero, apply of window 0 due
+1300                                                ``STROBES`` ``10006h``,
+                                                    ``EPOCH`` and
+                                                    ``APPLY_ERRORS`` from the
+                                                    model
+1320   last compared frame
+=====  ===========================================  =========================
+
+The model's runner takes the last check at a frame before F
+(``last_check_before``), which is the passing check at 1024, and lands the
+apply, so it expects ``EPOCH`` ``10001h`` and ``APPLY_ERRORS`` 0. The
+distributor takes every check decided before the resolve, including the one
+at F, and cancels the apply of both bands. The case is 60,704 samples long
+and fails in 10.6 s of simulation. Frames 0 to 1279 pass, and the 41 frames
+from 1280 differ in the band 1 channels, because band 0 is bad and zero in
+both, and the host reads give ``EPOCH`` 0 and ``APPLY_ERRORS`` ``10000h``.
+The case is listed in ``tests/known_misses.txt``.
+
+The documents do not settle which is right. The cancel rules of the update
+protocol give the condition as "last strobe check before F failed" over the
+range "at F" (Coefficient Update Protocol, section 5), and the
+specification cancels an apply "if the last strobe check before ``F``
+failed" (Javelina PFB Channelizer Specification, section 4.2). Read by
+frames, as the ranges ``[S, E)`` and ``[E, F)`` of that table are, the
+check at the strobe of F is not before F and the model is right. Read in
+dsp cycles, as the rows "before the resolve" are, that check comes about 90
+cycles before the resolve and the RTL is right. Strobes at ``F + 1`` and
+``F + 2`` lie off the 256-frame grid and realign instead, so the check at F
+is the only band check in question.
 
 12. Reset Testbench
 -------------------
@@ -2722,10 +2778,11 @@ more runs, one offset each with ``SWEEP_RUNS=119``.
 20.2 Running
 ~~~~~~~~~~~~
 
-``bash tb/unit/engine/run.sh`` runs both sweeps with the other loop tests,
-and ``bash tb/unit/engine/run.sh realign`` runs them alone. ``SWEEP_P`` sets
-their ``P`` (8 unless set). Both are listed in ``tests/known_misses.txt``
-while the distributor is that of release 2.1.
+``bash tb/unit/engine/run.sh`` runs both sweeps, and the two tests of
+sections 20.4 and 20.5, with the other loop tests, and
+``bash tb/unit/engine/run.sh realign`` runs these four alone. ``SWEEP_P``
+sets their ``P`` (8 unless set). Of the four, ``dsp_reset_after_resolve``
+alone is listed in ``tests/known_misses.txt``.
 
 20.3 Results
 ~~~~~~~~~~~~
@@ -2760,6 +2817,81 @@ On the fixed distributor at a machine load near 28 on 15 cores,
 ``run.sh realign`` took 38 s with its build at ``P = 8``. With
 ``SWEEP_P=12`` it took 3 min 56 s, each realign run about 50 s of
 simulation over 63 windows of 4096 frames, and both sweeps passed with the
-same flip cycles as at ``P = 8``. Not tested: a realign in the cycle in which
-an ``APPLY`` is taken, and a crossing reset from the dsp side alone.
+same flip cycles as at ``P = 8``.
+
+20.4 Realign at an APPLY take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``realign_at_take`` raises ``realign`` once from 2 cycles before to 2
+cycles after the cycle ``T`` in which the distributor takes the ``APPLY``
+of an F, at window 2 and every third window after it, so that the window
+after each event trains and applies as usual. ``T`` depends on the comb
+clock, so the testbench fixes it in advance. From the ``MASK`` of band 0
+that opens the apply, it forces the distributor's ``entry_empty`` high
+until that ``MASK``, the ``MASK`` of band 1 and the ``APPLY`` all wait in
+the coefficient FIFO, and for two cycles more. The distributor then takes
+one entry per cycle, so the ``APPLY`` is taken three cycles after the pop
+of the first ``MASK``. The testbench watches that pop rather than
+predicting it, because Verilator lets a released force reach the
+distributor one cycle late. The outcome of a realign in cycle ``t`` at
+each offset is given below (Coefficient Update Protocol, sections 4.3 and
+5.1).
+
+==========  ==================================  ====================================
+Offset      ``OUTCOME`` arises                  ``apply_valid``
+==========  ==================================  ====================================
+-2, -1      in ``T``, as the answer to an       never raised
+            ``APPLY`` that matches no record
+0           in ``T + 1``                        never raised
+1, 2        in ``t``                            low from ``t + 2``
+==========  ==================================  ====================================
+
+Each event must give exactly that ``OUTCOME`` in its slot from the cycle
+after it arises, with both band bits clear and the tag and epoch of the
+``APPLY``, and ``event_cancel`` (``EVENT[7]``) in the same cycle and not
+before. The checks of section 20.1 then require no resolve of F and no flip
+of any lane at any stage, and ``APPLY_ERRORS`` must count one cancel per
+event, between E and F. With five events over 17 windows, windows 0 and 1
+and the window after each event must apply, 7 applies in all.
+
+The test passes at every offset in one run of 0.8 s of simulation. It was
+seen to fail on the two copies of the distributor below, each at offset 0.
+
+===========================================  ==============================================
+Copy of the distributor                      Result
+===========================================  ==============================================
+commit ``395c47b^``, whose ``OUTCOME`` of    ``OUTCOME`` and cancel one cycle early, in the
+an ``APPLY`` taken in the realign cycle      cycle after the take
+arises in that cycle
+``realign_take`` term removed from the       no ``OUTCOME``, so the engine's back stage
+``OUTCOME`` condition                        waits and no later apply reaches the port
+===========================================  ==============================================
+
+20.5 dsp Side of the Crossing Reset Alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dsp_reset_after_resolve`` asserts ``rst_dsp_comb`` alone 3 ns into its
+cycle, 2 cycles before to 4 after the resolve of F, holds it for 64 comb
+cycles and three dsp cycles, and leaves ``rst_comb`` low. It expects what
+``comb_reset_after_resolve`` expects, because the crossing reset is a
+handshake in which each side stays in reset until it has seen the other in
+reset (Coefficient Update Protocol, section 7). ``update_loop`` has separate
+ports for the two sides, so the testbench can make this reset. In the chip
+``reset_ctrl`` asserts ``rst_dsp_comb`` only from the comb reset, and a dsp
+reset holds every domain (Javelina PFB Clock and Reset Plan, section 3), so
+the chip cannot make it. A failed event leaves the engine apart from the
+model, so each of the seven offsets has a run of its own, 0.3 to 0.4 s of
+simulation each.
+
+The test fails at every offset and is listed in ``tests/known_misses.txt``.
+Up to the release of the dsp side every check passes, so the apply of F is
+dropped at offsets -2 to 0 and completes at 1 to 4 in every lane and stage,
+as section 5.1 of the update protocol states. At the release the comb end
+of the coefficient FIFO still holds its write pointer and counts 30 entries
+against the reset read pointer, and the distributor takes 30 stale entries.
+The engine, never reset, reads stale status entries and raises its protocol
+error, and ``loop_fault`` follows within two cycles of the release, so
+training stops until the next comb reset. The first messages of each run
+are ``coefficient FIFO holds 30 entries, more than 15`` and ``loop fault at
+cycle N, from the tap 0, distributor 0, engine 1``.
 

@@ -838,6 +838,12 @@ Test                                    Content
                                         Testbench, section 20)
 ``comb_reset_after_resolve``            as above with a crossing reset from the comb side
                                         2 cycles before to 4 after the resolve, one run
+``dsp_reset_after_resolve``             as above with ``rst_dsp_comb`` alone, one run per
+                                        offset, a listed miss
+``realign_at_take``                     ``P = 8``: a realign 2 cycles before to 2 after
+                                        the ``APPLY`` take of an F, one every three
+                                        windows, the take fixed by a short hold of the
+                                        coefficient FIFO reader
 ======================================  ===================================================
 
 The held FIFO tests must keep each FIFO full for at least 1000 cycles with
