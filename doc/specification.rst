@@ -329,11 +329,14 @@ Training runs over windows of one comb period. Window ``w`` covers frames
 4. An apply that reaches the distributor after frame ``F`` has started is
    cancelled and counts an overrun.
 5. An apply is cancelled, per band or globally, if any frame in
-   ``[w * 2**P, F)`` was bad for that band, if the last strobe check before
-   ``F`` failed, if the comb was not playing at any frame of that range, if
-   training was disabled, or if the global alignment was repeated before
-   the distributor resolved the apply (section 2.1). A lane that became
-   untrained in that range is cancelled alone.
+   ``[w * 2**P, F)`` was bad for that band, if the comb was not playing at
+   any frame of that range, if training was disabled, if the last strobe
+   check decided before the resolve of ``F`` failed, or if the global
+   alignment was repeated before the distributor resolved the apply
+   (section 2.1). That check is the one at the strobe of frame ``F`` itself
+   when ``F`` lies on the strobe grid, or the last one before it. With a
+   strobe every 256 frames, every ``F`` lies on the grid for ``P >= 10``.
+   A lane that became untrained in that range is cancelled alone.
 
 The exact arithmetic of the correlator and the update engine is given in
 section 4.4. Outputs depend only on frame numbers, never on the speed of the

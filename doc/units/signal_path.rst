@@ -159,11 +159,15 @@ Condition                                      Frames          Cancels
 band frame bad                                 ``[S, F)``      band
 comb not playing or ``TRAIN_ENABLE`` clear     ``[S, F)``      both bands
 comb reset (crossing reset)                    ``[S, F)``      both bands
-last strobe check before ``F`` failed          at ``F``        both bands
+last strobe check up to ``F`` failed           at ``F``        both bands
 global alignment repeated                      ``[S, F)``      both bands
 ``APPLY`` late (``late_applies``)              after ``F``     both bands
 bin changed or lane enabled by a flip          ``[S, F)``      lane
 =============================================  ==============  ==============
+
+The strobe check row includes a check at the strobe of ``F`` itself, because
+the distributor has it before the resolve of ``F`` (Coefficient Update
+Protocol, section 5).
 
 An apply that lands moves the epoch up by one. A flip at frame ``F`` itself
 comes after the apply, so the lane flips and is then untrained. Each apply

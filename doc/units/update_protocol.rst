@@ -309,13 +309,20 @@ comb not playing, ``TRAIN_ENABLE`` = 0             ``[S, E)``          global   
 crossing in reset                                  ``[S, E)``          global        band good = 0
 band frame bad                                     ``[E, F)``          band          band cancelled
 comb not playing, ``TRAIN_ENABLE`` = 0             ``[E, F)``          global        band cancelled
-last strobe check before F failed                  at F                global        band cancelled
+last strobe check failed                           before the resolve  global        band cancelled
 global alignment repeated                          before the resolve  global        records dropped
 lane bin changed or lane enabled                   ``[S, F)``          lane          lane cancelled
 ``APPLY`` taken after F started                    after F             apply         overrun
 ``APPLY`` tag or F matches no closed record        any                 apply         cancelled
 crossing reset                                     before the resolve  global        records dropped
 =================================================  ==================  ============  =================
+
+The strobe check row takes the last strobe check decided before the resolve
+of F, which is the check at the strobe of frame F itself when F lies on the
+strobe grid, or the last one before it. The check at F is decided as sample
+``32 F`` enters the filterbank, about 90 dsp cycles before the resolve, so it
+counts. A strobe at F + 1 or F + 2 also reaches the distributor before the
+resolve, but it lies off the grid and repeats the global alignment instead.
 
 A band that was not good at the window end stays cancelled. A dropped
 record sends no ``OUTCOME`` if no apply was taken. An apply taken into a
