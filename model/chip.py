@@ -824,8 +824,10 @@ def check_write_skips(case, registers, period, timeline):
                 raise CaseError("frame %d follows the write at %d and must be skipped" % (m, sample))
 
 
-def last_check_before(checks, frame):
-    before = [check for check in checks if check["aligned"] and check["frame"] < frame]
+def last_check_before_resolve(checks, frame):
+    # The check at the strobe of F is decided about 90 dsp cycles before the
+    # distributor resolves F, so it counts when F lies on the strobe grid.
+    before = [check for check in checks if check["aligned"] and check["frame"] <= frame]
     return before[-1] if before else None
 
 
@@ -843,7 +845,7 @@ def resolve_apply(pending, coefficients, bands, train, flip_untrain, lanes, bad_
     start, end, target = pending["start"], pending["end"], pending["target"]
     issued = [int(pending["mask"][0]), int(pending["mask"][1])]
     masks = [issued[band] if pending["good"][band] else 0 for band in range(2)]
-    check = last_check_before(bands.checks, target)
+    check = last_check_before_resolve(bands.checks, target)
     reason = None
     if bands.comb_reset[start:target].any():
         reason = "crossing reset"

@@ -37,10 +37,11 @@ def event_sample(frame):
     return ALIGN + 32 * frame + 24
 
 
-def make_case(control=TRAINING, writes=(), faults=(), windows=WINDOWS):
-    frames = windows * PERIOD + LEAD + 8
+def make_case(control=TRAINING, writes=(), faults=(), windows=WINDOWS, period_log=PERIOD_LOG):
+    period = 1 << period_log
+    frames = windows * period + (period >> 2) + 8
     samples = ALIGN + 32 * frames + 2048
-    table = [[64, 0x0005, PERIOD_LOG]]
+    table = [[64, 0x0005, period_log]]
     time = 128
     for band in range(2):
         for slot in range(LANES):
@@ -56,7 +57,7 @@ def make_case(control=TRAINING, writes=(), faults=(), windows=WINDOWS):
         table.append([sample, address, data])
     comb = {"kind": "comb", "amplitude": 40.0, "offsets": [-47, -16, 16, 47]}
     return {
-        "name": "schedule", "L": LANES, "P": PERIOD_LOG, "seed": 3, "samples": samples,
+        "name": "schedule", "L": LANES, "P": period_log, "seed": 3, "samples": samples,
         "strobes": list(range(ALIGN, samples - 64, STROBE_SPACING)),
         "writes": table, "faults": list(faults),
         "compare": {"first_frame": 0, "last_frame": frames - 1, "skip": skip},

@@ -7,8 +7,8 @@ import pytest
 
 from model import chip
 from model.cases import stimulus
-from test_schedule import (ALIGN, ALIGN_ENABLE, LANES, PERIOD, STROBE_SPACING, event_sample, landed, link_epoch,
-                           make_case, run, status_bits, subset_mask, target_frame, write_sample)
+from test_schedule import (ALIGN, ALIGN_ENABLE, LANES, PERIOD, PERIOD_LOG, STROBE_SPACING, event_sample, landed,
+                           link_epoch, make_case, run, status_bits, subset_mask, target_frame, write_sample)
 
 GRID = STROBE_SPACING // 32
 STROBE_DELAY = (0x0027, 0x002F)
@@ -85,6 +85,60 @@ def test_failed_check_cancels_the_next_apply():
     epoch = link_epoch(result)
     assert epoch[target_frame(2)] == epoch[target_frame(2) - 1] == 2
     assert epoch[target_frame(3)] == 3
+
+
+# ----------------------------------------------------------------------------
+# last check before the resolve
+# ----------------------------------------------------------------------------
+# At P = 10 the target F = 1280 of window 0 lies on the strobe grid, and the
+# check at its own strobe is decided before the distributor resolves F. At
+# P = 8 the target F = 832 of window 2 lies between the grid strobes at 768
+# and 1024.
+
+ON_GRID_LOG = 10
+
+
+def first_apply(result, window):
+    return [record for record in result.applies if record["window"] == window][0]
+
+
+@pytest.mark.parametrize("period_log, window, failed", [
+    (ON_GRID_LOG, 0, 5 * GRID),
+    (PERIOD_LOG, 2, 3 * GRID),
+])
+def test_last_check_before_resolve_cancels_apply(period_log, window, failed):
+    period = 1 << period_log
+    target = (window + 1) * period + (period >> 2)
+    clean = run(make_case(windows=window + 2, period_log=period_log))
+    result = run(make_case(windows=window + 2, period_log=period_log, writes=late_strobe(0, failed)))
+    assert [check["frame"] for check in result.checks if any(check["band_failed"])] == [failed]
+    assert max(check["frame"] for check in result.checks if check["frame"] <= target) == failed
+
+    assert first_apply(clean, window)["applied"]
+    record = first_apply(result, window)
+    assert record["frame"] == target and record["sample"] == ALIGN + 32 * target
+    assert record["reason"] == "strobe check" and record["cancelled"] and not record["overrun"]
+    assert record["mask"] == [0, 0] and not record["applied"]
+
+    epoch = link_epoch(result)
+    assert epoch[target] == epoch[target - 1] == window
+    assert link_epoch(clean)[target] == window + 1
+
+
+def test_release_at_target_passes_for_the_resolve():
+    # Band 0 fails at E = 1024 and is released again by the strobe of F,
+    # whose passing check is the last one before the resolve. Band 0 is still
+    # cancelled by its bad frames in [E, F), and band 1 applies.
+    period = 1 << ON_GRID_LOG
+    target = period + (period >> 2)
+    result = run(make_case(windows=2, period_log=ON_GRID_LOG, writes=late_strobe(0, 4 * GRID)))
+    assert [check["frame"] for check in result.checks if any(check["band_failed"])] == [4 * GRID]
+    assert [check["passed"] for check in result.checks if check["frame"] == target] == [True]
+
+    record = first_apply(result, 0)
+    assert record["reason"] is None and record["cancelled"] and record["applied"]
+    assert record["mask"] == [0, subset_mask(0, 1)]
+    assert link_epoch(result)[target] == 1
 
 
 def test_failed_check_restarts_reference_qualification():
