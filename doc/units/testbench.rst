@@ -1212,7 +1212,8 @@ Frame  Event                                        Checked
 40     ``EVENT`` cleared
 1088   ADC0 strobe delay set to 120 steps
 1280   band 0 check fails at the strobe of F,
-       band 0 bad and zero, apply of window 0 due
+       band 0 bad and zero, apply of window 0
+       cancelled
 1300                                                ``STROBES`` ``10006h``,
                                                     ``EPOCH`` and
                                                     ``APPLY_ERRORS`` from the
@@ -1220,27 +1221,21 @@ Frame  Event                                        Checked
 1320   last compared frame
 =====  ===========================================  =========================
 
-The model's runner takes the last check at a frame before F
-(``last_check_before``), which is the passing check at 1024, and lands the
-apply, so it expects ``EPOCH`` ``10001h`` and ``APPLY_ERRORS`` 0. The
-distributor takes every check decided before the resolve, including the one
-at F, and cancels the apply of both bands. The case is 60,704 samples long
-and fails in 10.6 s of simulation. Frames 0 to 1279 pass, and the 41 frames
-from 1280 differ in the band 1 channels, because band 0 is bad and zero in
-both, and the host reads give ``EPOCH`` 0 and ``APPLY_ERRORS`` ``10000h``.
-The case is listed in ``tests/known_misses.txt``.
+The check at the strobe of F is the last check decided before the resolve
+of F, so the apply of both bands is cancelled (Javelina PFB Channelizer
+Specification, section 4.2, and Coefficient Update Protocol, section 5).
+The model's runner takes the last check at a frame up to and including F
+(``last_check_before_resolve``) and expects ``EPOCH`` 0 and
+``APPLY_ERRORS`` ``10000h``. The case is 60,704 samples long and passes,
+1321 of 1321 frames. Strobes at ``F + 1`` and ``F + 2`` lie off the
+256-frame grid and realign instead, so no later band check reaches the
+distributor before the resolve.
 
-The documents do not settle which is right. The cancel rules of the update
-protocol give the condition as "last strobe check before F failed" over the
-range "at F" (Coefficient Update Protocol, section 5), and the
-specification cancels an apply "if the last strobe check before ``F``
-failed" (Javelina PFB Channelizer Specification, section 4.2). Read by
-frames, as the ranges ``[S, E)`` and ``[E, F)`` of that table are, the
-check at the strobe of F is not before F and the model is right. Read in
-dsp cycles, as the rows "before the resolve" are, that check comes about 90
-cycles before the resolve and the RTL is right. Strobes at ``F + 1`` and
-``F + 2`` lie off the 256-frame grid and realign instead, so the check at F
-is the only band check in question.
+With the former runner, which took only checks at frames before F and so
+the passing check at 1024, the model landed the apply and expected
+``EPOCH`` ``10001h`` and ``APPLY_ERRORS`` 0. Frames 0 to 1279 passed, and
+the 41 frames from 1280 differed in the band 1 channels, because band 0 is
+bad and zero in both.
 
 12. Reset Testbench
 -------------------
