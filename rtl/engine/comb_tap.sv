@@ -85,8 +85,19 @@ module comb_tap #(
     // ========================================================================
     // Subset selection, one pipeline per band
     // ========================================================================
-    logic [75:0] band_word  [2];
-    logic        band_push  [2];
+    // After a reset each band passes whole frames only, and band 1 starts
+    // at the first slot 0 that it takes once band 0 has started. Band 1 is
+    // never ahead of band 0 and less than a frame behind, so both start at
+    // the same frame. A band that resumed in mid-frame would leave the merge
+    // a frame out of step between the bands until the next reset.
+    logic [75:0] band_word   [2];
+    logic        band_push   [2];
+    logic        band_first  [2];
+    logic        band_open   [2];
+    logic        band_begin  [2];
+
+    assign band_begin[0] = band_first[0];
+    assign band_begin[1] = band_first[1] && (band_open[0] || band_first[0]);
 
     for (genvar b = 0; b < 2; b++) begin : g_band
         logic               in_valid, in_disabled;
@@ -104,7 +115,7 @@ module comb_tap #(
         assign lane_bins        = b == 0 ? lane_bin0    : lane_bin1;
 
         // stage 1: capture and window number
-        logic               s1_valid, s1_disabled;
+        logic               s1_valid, s1_disabled, s1_slot_zero;
         logic [4:0]         s1_slot, s1_bin;
         logic [31:0]        s1_frame;
         logic signed [17:0] s1_i, s1_q;
@@ -121,6 +132,14 @@ module comb_tap #(
             s1_i           <= in_i;
             s1_q           <= in_q;
             s1_disabled    <= in_disabled;
+            s1_slot_zero   <= in_slot == '0;
+        end
+
+        assign band_first[b] = s1_valid && s1_slot_zero;
+
+        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+            if (rst_dsp)            band_open[b] <= 1'b0;
+            else if (band_begin[b]) band_open[b] <= 1'b1;
         end
 
         // stage 2: subset of the window and channel residue
@@ -139,7 +158,7 @@ module comb_tap #(
 
         always_ff @(posedge clk_dsp or posedge rst_dsp) begin
             if (rst_dsp) s2_valid <= 1'b0;
-            else         s2_valid <= s1_valid;
+            else         s2_valid <= s1_valid && (band_open[b] || band_begin[b]);
         end
 
         assign window_residue = mod3(s1_frame & window_bits);
