@@ -158,6 +158,38 @@ check tap_L24 "$out/tap24/tb" +dir="$out/tap24"
 check tap_L26 "$out/tap26/tb" +dir="$out/tap26" +comb_half=6.25 +skew=7
 check tap_L24_stall "$out/tap24/tb" +dir="$out/tap24" +stall=64
 check tap_L26_stall "$out/tap26/tb" +dir="$out/tap26" +skew=7 +stall=50
+
+# Both sides of the tap reset in frame 100 of windows 1, 2 and 3, one subset
+# each, with the dsp side released in each of the 32 cycles of a frame. The
+# sweep passes only if every run passes, and its first line names the
+# window and phase of each run that fails. It runs at L = 26 only, because
+# at L = 24 both bands end every subset on the same slot.
+reset_sweep() {
+    local binary=$1 directory=$2
+    shift 2
+    local failed=() runs=0 log
+    for window in 1 2 3; do
+        for phase in $(seq 0 31); do
+            log="$out/reset_sweep_$(basename "$directory")_${window}_$phase.log"
+            runs=$((runs + 1))
+            if "$binary" +dir="$directory" +reset_window="$window" +reset_phase="$phase" "$@" > "$log" 2>&1 \
+                && grep -q "^PASS  " "$log" && ! grep -q "^FAIL" "$log"; then
+                rm -f "$log"
+            else
+                failed+=("$window/$phase")
+            fi
+        done
+    done
+    if [ ${#failed[@]} -gt 0 ]; then
+        echo "FAIL  reset sweep fails at window/phase ${failed[*]}, logs in $out/reset_sweep_*"
+    else
+        echo "PASS  reset sweep"
+        echo "$runs resets, every window after each complete and equal to the model"
+    fi
+}
+
+check tap_L26_reset reset_sweep "$out/tap26/tb" "$out/tap26"
+check tap_L26_skew_reset reset_sweep "$out/tap26/tb" "$out/tap26" +skew=7
 for scenario in $scenarios; do
     check "$scenario" "$out/loop26/tb" +dir="$out/loop_$scenario" +scenario="$scenario"
 done

@@ -11,6 +11,8 @@ module tb_comb_tap #(
     int    band_skew;
     int    stall_length;
     int    stall_period;
+    int    reset_window;
+    int    reset_phase;
     int    errors = 0;
     int    windows_checked = 0;
     int    max_level = 0;
@@ -28,6 +30,8 @@ module tb_comb_tap #(
         if (!$value$plusargs("skew=%d", band_skew)) band_skew = 0;
         if (!$value$plusargs("stall=%d", stall_length)) stall_length = 0;
         if (!$value$plusargs("stall_period=%d", stall_period)) stall_period = 400;
+        if (!$value$plusargs("reset_window=%d", reset_window)) reset_window = -1;
+        if (!$value$plusargs("reset_phase=%d", reset_phase)) reset_phase = 0;
     end
 
     always #5.0 clk_dsp = !clk_dsp;
@@ -175,7 +179,9 @@ module tb_comb_tap #(
     logic [73:0] crossing_words [$];
 
     always_ff @(posedge clk_dsp) begin
-        if (!rst_dsp) begin
+        if (rst_dsp) begin
+            crossing_words.delete();
+        end else begin
             if (dut_tap.u_crossing.wr_blocked) full_cycles++;
             if (dut_tap.u_crossing.wr_en && dut_tap.u_crossing.wr_blocked) begin
                 if (errors < 10) $display("FAIL  crossing write refused at cycle %0d", cycle);
@@ -223,13 +229,13 @@ module tb_comb_tap #(
         repeat (5) @(posedge clk_dsp);
         streaming = 1'b1;
 
-        while (windows_checked < last_window) begin
+        while (windows_checked < last_window - (reset_window > 0 ? 1 : 0)) begin
             int w, index;
             @(posedge clk_comb iff window_done);
             w = int'(window_frame) >> period;
-            if (w == 0) begin
+            if (w == 0 || w == reset_window) begin
                 if (window_complete) begin
-                    $display("FAIL  partial window 0 reported complete");
+                    $display("FAIL  partial window %0d reported complete", w);
                     errors++;
                 end
                 continue;
@@ -270,6 +276,32 @@ module tb_comb_tap #(
         if (errors == 0) $display("PASS  tap_L%0d", L);
         else             $display("FAIL  tap_L%0d: %0d errors", L, errors);
         $finish;
+    end
+
+    // ========================================================================
+    // Reset in mid-stream
+    // ========================================================================
+    // Both sides are reset in frame 100 of the reset window, and the dsp side
+    // is released reset_phase cycles into a frame of band 0, three cycles
+    // after the comb side, as reset_ctrl does. The cut window must not be
+    // complete, and every later window must equal the model.
+    initial begin
+        int release_cycle;
+        wait (config_words[0] != '0);
+        if (reset_window > 0) begin
+            release_cycle = 32 * ((reset_window << config_words[0]) + 100 - int'(config_words[2])) + reset_phase;
+            @(posedge clk_dsp iff cycle == release_cycle - 40);
+            @(negedge clk_dsp);
+            rst_dsp  = 1'b1;
+            rst_comb = 1'b1;
+            @(posedge clk_dsp iff cycle == release_cycle - 3);
+            @(negedge clk_comb);
+            rst_comb = 1'b0;
+            @(posedge clk_dsp iff cycle == release_cycle);
+            @(negedge clk_dsp);
+            rst_dsp = 1'b0;
+            $display("reset released at cycle %0d, phase %0d of window %0d", release_cycle, reset_phase, reset_window);
+        end
     end
 
     initial begin
