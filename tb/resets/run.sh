@@ -53,7 +53,7 @@ else
     if ! verilator "${flags[@]}" -Mdir "$obj" -o tb_resets "${sources[@]}" > "$obj/build.log" 2>&1; then
         grep -E '^%Error' "$obj/build.log" | head -40 >&2
         echo "run.sh: Verilator build failed, see $obj/build.log" >&2
-        exit 1
+        exit 3
     fi
     echo "$digest" > "$obj/inputs.sha256"
 fi
