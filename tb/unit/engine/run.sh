@@ -165,12 +165,12 @@ check tap_L26_stall "$out/tap26/tb" +dir="$out/tap26" +skew=7 +stall=50
 # window and phase of each run that fails. It runs at L = 26 only, because
 # at L = 24 both bands end every subset on the same slot.
 reset_sweep() {
-    local binary=$1 directory=$2
-    shift 2
+    local name=$1 binary=$2 directory=$3
+    shift 3
     local failed=() runs=0 log
     for window in 1 2 3; do
         for phase in $(seq 0 31); do
-            log="$out/reset_sweep_$(basename "$directory")_${window}_$phase.log"
+            log="$out/${name}_${window}_$phase.log"
             runs=$((runs + 1))
             if "$binary" +dir="$directory" +reset_window="$window" +reset_phase="$phase" "$@" > "$log" 2>&1 \
                 && grep -q "^PASS  " "$log" && ! grep -q "^FAIL" "$log"; then
@@ -181,15 +181,15 @@ reset_sweep() {
         done
     done
     if [ ${#failed[@]} -gt 0 ]; then
-        echo "FAIL  reset sweep fails at window/phase ${failed[*]}, logs in $out/reset_sweep_*"
+        echo "FAIL  reset sweep fails at window/phase ${failed[*]}, logs in $out/${name}_*"
     else
         echo "PASS  reset sweep"
         echo "$runs resets, every window after each complete and equal to the model"
     fi
 }
 
-check tap_L26_reset reset_sweep "$out/tap26/tb" "$out/tap26"
-check tap_L26_skew_reset reset_sweep "$out/tap26/tb" "$out/tap26" +skew=7
+check tap_L26_reset reset_sweep tap_L26_reset "$out/tap26/tb" "$out/tap26"
+check tap_L26_skew_reset reset_sweep tap_L26_skew_reset "$out/tap26/tb" "$out/tap26" +skew=7
 for scenario in $scenarios; do
     check "$scenario" "$out/loop26/tb" +dir="$out/loop_$scenario" +scenario="$scenario"
 done
