@@ -1251,7 +1251,7 @@ Test                                   Reset          Checked
                                                       after the fall and kept until written 1, a
                                                       clear in the loss kept after the relock; a
                                                       comb read after bit 9 reads 1 is served
-``training_comb_reset``                bit 4          section 12.7; a known miss
+``training_comb_reset``                bit 4          section 12.7
 ``training_pll_c_loss``                PLL C lock     section 12.7
 ``status_backlog_overflow_event``      bit 4 at the   status FIFO hold (section 12.7): eight entries
                                        end            in the backlog, ``EVENT`` bit 9 read 0 before
@@ -1545,24 +1545,43 @@ Test                               RTL of this branch                    RTL wit
 =================================  ====================================  ====================================
 
 In ``training_comb_reset`` the comb domain is reset in frames 4640 to 4643,
-with window 17 pending for F = 4672, and no window ends afterwards, so no
-apply lands at F = 5184 of window 19 and ``WINDOWS`` still reads
-``00010000h`` after it. Probes showed that after the reset the correlator
-works several frames behind the subset samples, misses its tone phase
-cache on nearly every frame, and takes about 2 samples per frame of the 17
-that the tap offers. The subset FIFO stays full, the tap drops the rest, and
-the gaps in the frame numbers break every window. It does not recover until
-the PLL C loss of the next test resets the loop again. The same reset at
-frames 5408 and 4896 in other orders of the tests, and the PLL C loss,
-left the correlator at full rate, so the failure depends on the state at
-the reset, which was not found. The test is listed in
-``tests/known_misses.txt``.
+with window 17 pending for F = 4672. On both RTLs of the table no window ended
+afterwards, so no apply landed at F = 5184 of window 19 and ``WINDOWS``
+still read ``00010000h`` after it. The correlator worked several frames
+behind the subset samples, missed its tone phase cache on nearly every
+frame and took about 2 of the 17 samples per frame, the subset FIFO stayed
+full, and the tap dropped the rest, until the PLL C loss of the next test
+reset the loop again.
+
+The cause lay in the tap. Its dsp side (``rst_dsp_comb``) was last sampled
+high at the dsp edge of 2,514,260 ns, which fell after band 0's last lane
+of subset 0 in frame 4638 (slot 24) and before band 1's (slot 25). Band 1's
+queue then began with slot 25 of frame 4638 and band 0's with frame 4639,
+and the merge, which changes band at each last-lane flag, sent band 1 one
+frame behind band 0 from then on (4639, 4638, 4640, 4639 and so on). Every
+change of band stepped the frame number back, so the two-slot phase cache
+was refilled for nearly every group of samples, and the frame gaps broke
+every window. The release cycle within the frame, not the frame number, is
+what set it off, which is why other reset positions and the PLL C loss
+passed. The tap now starts both bands with a whole frame after its reset
+(Comb Correlator and Update Engine RTL, section 2.1). At commit ``b30d1b3``
+``training_comb_reset`` passes, with window 19 applied at F = 5184 as the
+first epoch change after frame 4608, and ``training_pll_c_loss`` then
+applies window 22 at F = 5952 with an epoch one higher than before. All 37
+tests pass (609 checks) in 59 s with the build. The engine unit tests
+sweep the release over every cycle of a frame (``tap_L26_reset``), because
+this testbench does not place the release cycle of a ``RESET_REQUEST``.
+Planted fault M53 (section 17) gives back the former start and is caught by
+this test.
 
 With ``P = 12`` (``P=12 bash tb/resets/run.sh``) on the RTL of this branch,
 the comb reset in frames 12800 to 12803 failed in the same way (no apply at
 F = 21504), ``training_pll_c_loss`` applied window 7 at F = 33792, and the
 ninth entry came at the boundary of frame 49152 with the same 2, 3 and 4
-cycles. That run simulated 16.8 ms and took 4 min 48 s with its build at a
+cycles. With the tap start (commit ``b30d1b3``) the same run passes all 37
+tests in 3 min 41 s with its build at a load average near 25, and
+``training_comb_reset`` applies window 4 at F = 21504 with ``EPOCH`` one
+higher. That run simulated 16.8 ms and took 4 min 48 s with its build at a
 load average near 30. At ``P = 8`` the run simulates 3.25 ms against 2.34 ms
 before. ``make resets`` took 58 s for a form without ``pll_c_lock_bits``
 against 44 s for the former tests, both with a fresh build at a load
@@ -1867,6 +1886,9 @@ Check                               Exit 3                            Exit 1
 ``tb/unit/link/run.sh``             any of its Icarus compiles        a run without ``PASS``, a pin word
                                                                       against the stimulus
 ``tb/unit/sram/run.sh``             Icarus compile of the design      a run without ``PASS``
+``tb/resets/run.sh``                Verilator build                   a failed test that is not a known
+                                                                      miss, a known miss that passes, no
+                                                                      results
 ``tb/top/run.sh``                   Verilator build of the model      a frame against the model, a stop of
                                                                       the simulator, no summary line
 ``tools/check_lpf.py``              none                              a constraint against the interface
@@ -1921,8 +1943,8 @@ Row M51 was drawn with seed 51 from ``adc_capture.sv`` and ``align_ctrl.sv``,
 which hold the strobe phase logic, and landed on the reset of the band
 capture registers, among them the new edge flags.
 
-Rows M40, M41, M50 and M52 each check one rule and are left out of the
-table.
+Rows M40, M41, M50, M52 and M53 each check one rule and are left out of
+the table.
 M40 and M41 move the comb-period boundary of the frame flags and the window
 start of the distributor by a frame, and are checked by the training case
 (section 16). M50 truncates the full threshold of ``cdc_fifo`` to two bits
@@ -1931,7 +1953,12 @@ the held loop FIFO test. M52 drops the backlog push of the distributor,
 which gives back the former status writer (one entry per kind, sent by
 fixed priority), and is checked by ``tb/unit/engine/run.sh held``, whose
 two held status FIFO tests fail on it. It is not drawn, and its operator
-``drop_line`` is the one of M3.
+``drop_line`` is the one of M3. M53 inverts the start condition of the comb
+tap's bands (Comb Correlator and Update Engine RTL, section 2.1), so a band
+opens in the first cycle after the reset, as before the start was added,
+and is checked by ``tb/resets/run.sh``, whose ``training_comb_reset`` then
+fails. It is not drawn either. ``tools/mutants.py run --only M53`` caught it
+in 63 s, 127 s with its baseline.
 
 M5 is equivalent. It makes the branch filter 17 taps long, but no adder
 takes the 17th product and the first 15 line segments are unchanged, so

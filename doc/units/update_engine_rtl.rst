@@ -63,6 +63,29 @@ band 0 queue until the entry flagged as the band's last lane of the frame
 therefore sees every frame in ascending channel order. After band 1's last
 lane of the window's last frame, the merge inserts an end marker.
 
+The merge keeps this order only if both band queues begin with the same
+frame. After a reset of the tap each band therefore passes whole frames
+only. Band 0 starts with the first slot 0 that its first stage takes, and
+band 1 with the first slot 0 that it takes in the same cycle as band 0 or
+later. Each start sets a register of its band, which gates the valid bit of
+the second stage, so neither the selection nor the merge gains logic depth.
+Band 1 may lag band 0 by less than a frame but must never lead it. At the
+top level both bands put out each slot in the same cycle, and the tap tests
+run band 1 up to seven cycles late.
+
+Without the start, a release that falls between the last subset lanes of
+the two bands in one frame puts the rest of that frame into one queue and
+the next frame into the other, and the merge stays a frame out of step
+until the next reset. With band 1 a frame behind (subsets 0 and 2 at
+``L = 26``), the frame number seen by the correlator steps back at every
+change of band, so the phase cache misses on nearly every frame, the
+correlator takes about two samples per frame, the crossing and band queues
+overflow and no later window is complete. With band 1 a frame ahead
+(subset 1), the end marker comes before band 0's lanes of the window's last
+frame, so the last of them are missing from the window's row mask. At ``L = 26`` one or two of
+the 32 release cycles of a frame do this when the bands are in step, and
+five to eight when band 1 is seven cycles late.
+
 2.2 Word format
 ~~~~~~~~~~~~~~~
 
@@ -466,7 +489,8 @@ unseen.
 ``rst_dsp_comb`` is the dsp-side copy of the comb reset from ``reset_ctrl``,
 asserted with every comb or dsp reset and released three dsp cycles after
 the comb domain. It resets the tap, the distributor's records, staged masks
-and shadow flags, and both dsp ends. ``rst_dsp`` alone clears the bank and
+and shadow flags, and both dsp ends. The tap then starts with the first
+whole frame of both bands (section 2.1). ``rst_dsp`` alone clears the bank and
 untrained bits, ``EPOCH`` and the counters. After ``rst_dsp_comb`` the
 distributor sends ``SYNC`` and ``SYNC_DONE`` from one snapshot. The engine
 takes no window before ``SYNC_DONE`` and raises ``loop_fault`` (through a
@@ -784,6 +808,12 @@ Test                                    Content
                                         word checked across the crossing
 ``tap_L24_stall``, ``tap_L26_stall``    as above at 90 MHz with the correlator held off
                                         the crossing (section 2.3), so the FIFO fills
+``tap_L26_reset``,                      tap and correlator reset on both sides in frame
+``tap_L26_skew_reset``                  100 of window 1, 2 or 3, the dsp side released
+                                        in each of the 32 cycles of a frame, 96 runs with
+                                        band 1 in step or seven cycles late. The cut
+                                        window must not be complete and every later
+                                        window must equal the model
 ``plain``, ``plain_80mhz``              whole loop, seven windows at ``P = 8``: every
                                         ``WRITE`` and every apply frame and mask equal to
                                         ``UpdateLoop``, ``EPOCH``, ``APPLY_ERRORS``, and
@@ -955,6 +985,21 @@ writer (``M52``) fails both backlog tests. A copy that drops the apply port
 at a realign only while no resolved apply is held passed
 ``realign_after_resolve`` at every offset, and every other engine test, and
 ``run.sh`` then failed because the test is listed as a known miss.
+
+The tap reset sweeps gave the results below in a run of
+``tb/unit/engine/run.sh`` on commit ``f379a55``, and on the tap before the
+start of section 2.1 with the same testbench. A run is named by its window
+and the release cycle within the frame.
+
+======================  ===================  =============================================
+Test                    Tap with the start   Tap before the start
+======================  ===================  =============================================
+``tap_L26_reset``       96 of 96 pass        4 runs fail: 1/24 and 1/25 (window 2 rows
+                                             ``0001ff7f``, band 0 slot 23 missing),
+                                             2/24 and 3/25 (tap overflow)
+``tap_L26_skew_reset``  96 of 96 pass        21 runs fail: 1/26 to 1/30, 2/24 to 2/31,
+                                             3/0 and 3/25 to 3/31
+======================  ===================  =============================================
 
 The distributor is compared with the former writer by the equivalence row
 ``distributor_order`` (Top-Level Testbench, section 18) with
