@@ -85,11 +85,10 @@ module comb_tap #(
     // ========================================================================
     // Subset selection, one pipeline per band
     // ========================================================================
-    // After a reset each band passes whole frames only, and band 1 starts
-    // at the first slot 0 that it takes once band 0 has started. Band 1 is
-    // never ahead of band 0 and less than a frame behind, so both start at
-    // the same frame. A band that resumed in mid-frame would leave the merge
-    // a frame out of step between the bands until the next reset.
+    // After a reset each band passes whole frames only, band 1 from its first
+    // slot 0 once band 0 has started, so both queues begin with one frame as
+    // long as band 1 never leads band 0. A start in mid-frame would leave the
+    // merge a frame out of step between the bands until the next reset.
     logic [75:0] band_word   [2];
     logic        band_push   [2];
     logic        band_first  [2];
