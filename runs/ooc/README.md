@@ -421,3 +421,56 @@ QSPI and ADC pins, which the interface timing budgets give; and the dsp
 clock of the QSPI harness (564 MHz and more), which times only harness
 registers and has no target. The runs took 37 minutes of wall time on the
 shared machine.
+
+
+## Comb tap start after a reset (commit `b30d1b3`)
+
+Commit `b30d1b3` makes each band of `comb_tap` pass whole frames only after
+a reset, band 1 from its first slot 0 once band 0 has started (Comb
+Correlator and Update Engine RTL, section 2.1). It adds two start registers
+and two slot-0 registers, and the valid bit of the second stage takes two
+more inputs. `tb/unit/engine/ooc_timing.sh` with `ONLY=comb_tap` and with
+`ONLY=update_loop` was run on that RTL and, in a copy of the tree with the
+former `comb_tap.sv`, on the RTL before it, with the same script. Figures
+in MHz:
+
+| Unit | Clock | Target | RTL | Grade 8, seeds 1 to 3 | Grade 7, seeds 1 to 3 |
+|---|---|---|---|---|---|
+| comb tap | dsp | 133 | before | 157.85, 160.08, 157.36 | 148.59, 146.28, 143.12 |
+| comb tap | dsp | 133 | with the start | 164.02, 167.79, 152.49 | 143.88, 137.91, 141.60 |
+| comb tap | comb | 120 | before | 174.25, 181.06, 189.54 | 168.89, 149.61, 140.90 |
+| comb tap | comb | 120 | with the start | 169.52, 181.16, 170.39 | 151.17, 150.01, 148.90 |
+| whole update loop | dsp | 133 | before | 143.43, 147.60, 148.43 | **124.58**, 133.58, **129.80** |
+| whole update loop | dsp | 133 | with the start | 138.35, 142.63, 144.40 | **122.16, 126.55, 125.22** |
+| whole update loop | comb | 120 | before | 125.13, 147.73, 138.58 | 123.38, 125.06, **116.20** |
+| whole update loop | comb | 120 | with the start | 141.36, 142.92, 132.80 | 125.60, **118.71**, 122.52 |
+
+The runs before the change give exactly the figures of the release 2.1
+section above. The tap alone grows from 726 to 735 `LUT4` and from 734 to
+738 flip-flops, and the whole loop from 12333 to 12392 `LUT4` and from
+10909 to 10913 flip-flops. No limiting path passes through the new
+registers. The tap's dsp paths are the window residue tree into
+`s2_subset` and the band queue pointers into the crossing FIFO's level, as
+before. Every dsp path of the loop at grade 7 is the distributor's status
+decision, from `start_unseen` and `record_equal` through the slot and
+backlog select into a clock enable, with the logic of the former path and
+a longer route:
+
+    grade 7 seed 1, with the start
+    Source u_distributor.stopped_..._TRELLIS_FF_Q.Q
+    Sink   ..._LUT4_D_2_Z_TRELLIS_FF_CE.CE
+    2.14 ns logic, 6.06 ns routing
+
+    grade 7 seed 1, before
+    Source u_distributor.event_overrun_..._TRELLIS_FF_Q.Q
+    Sink   u_tap.fifo_write_..._TRELLIS_FF_DI_Q_LUT4_D_Z_T...
+    2.14 ns logic, 5.91 ns routing
+
+The comb side is limited by the engine's status decode (`kind_untrained`)
+and the correlator's head decode, where the correlator's `read_band`
+decode limited it before. Grade 8 meets every target on both RTLs. At
+grade 7 the loop now misses dsp on three seeds instead of two and comb on
+seed 2 instead of seed 3, which is placement spread on paths that the
+change does not touch (README known issue 26). The change was not placed
+in the whole design, and hold was not checked. Each loop run took about
+six minutes of wall time with four runs side by side.
