@@ -677,6 +677,11 @@ former, fixed priority  1768   107    0      1639   180.12         153.14
 backlog                 1892   107    18     1657   175.50         150.22
 ======================  =====  =====  =====  =====  =============  =============
 
+The start of section 2.1 adds 9 ``LUT4`` and 4 flip-flops to ``comb_tap``,
+and no limiting path of the tap or of the whole loop passes through it
+(Out-of-Context Timing of the Units, section "Comb tap start after a
+reset").
+
 The crossing FIFO of ``comb_tap`` no longer appears in any limiting path.
 Before its flags were registered (section 2.3), the dsp side of the whole
 loop reached 117.6, 122.4 and 123.9 MHz with the same flow and seeds, each
