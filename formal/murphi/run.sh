@@ -8,13 +8,17 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MURPHI_BUILD:-$here/../../build/murphi}
 limit=${MURPHI_LIMIT:-300}
+threads=${MURPHI_THREADS:-${JOBS:-0}}
 
 mode=check
+if [ "${1:-}" = --plant ]; then
+    mode=plant
+    shift
+fi
 case "${1:-}" in
-    "")      ;;
-    --plant) mode=plant ;;
-    *)       echo "usage: $0 [--plant]" >&2; exit 2 ;;
+    -*) echo "usage: $0 [--plant] [run ...]" >&2; exit 2 ;;
 esac
+selected=("$@")
 
 mkdir -p "$build" || exit 1
 for tool in rumur cc timeout; do
@@ -72,7 +76,7 @@ run_model() {
         sed -i '/^liveness/,$d' "$source"
     fi
 
-    rumur --quiet --deadlock-detection stuck --output "$build/$name.c" "$source" \
+    rumur --quiet --threads "$threads" --deadlock-detection stuck --output "$build/$name.c" "$source" \
         || { echo "FAIL $name: rumur"; return 1; }
     cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread \
         || { echo "FAIL $name: cc"; return 1; }
@@ -117,12 +121,20 @@ else
     runs=("${plants[@]}")
 fi
 
+# A named run that is not in the list fails, so a typo never passes.
+for want in "${selected[@]}"; do
+    printf '%s\n' "${runs[@]}" | grep -q "^$want " || { echo "FAIL $want: no such run"; failures=$((failures + 1)); }
+done
+
 for entry in "${runs[@]}"; do
     # shellcheck disable=SC2086
     set -- $entry
     name=$1 model=$2 constants=$3 liveness=$4
     shift 4
     expect="$*"
+    if [ "${#selected[@]}" != 0 ] && ! printf '%s\n' "${selected[@]}" | grep -qx "$name"; then
+        continue
+    fi
     run_model "$name" "$model" "$constants" "$liveness" "$expect" || failures=$((failures + 1))
 done
 
