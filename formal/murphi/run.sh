@@ -35,6 +35,10 @@ checks=(
     "messages_flip    update_messages  FLIPS=1,RESETS=0,ALIGNS=0  safe  -"
     "messages_mixed   update_messages  FLIPS=1,RESETS=1,ALIGNS=0  safe  -"
     "messages_stall   update_messages  STALL=1,STAT_DEPTH=1,FLIPS=1,RESETS=0,ALIGNS=0  safe  -"
+    "messages_lanes_align  update_messages  SPLIT=1,FLIPS=0,RESETS=0,ALIGNS=1  live  -"
+    "messages_lanes_reset  update_messages  SPLIT=1,FLIPS=0,RESETS=1,ALIGNS=0  live  -"
+    "messages_lanes_mixed  update_messages  SPLIT=1,FLIPS=0,RESETS=1,ALIGNS=1  safe  -"
+    "messages_lanes_flip   update_messages  SPLIT=1,FLIPS=1,RESETS=0,ALIGNS=0  safe  -"
     "pipeline_flip    engine_pipeline  FLIPS=1                    live  -"
     "pipeline_flip2   engine_pipeline  FLIPS=2                    safe  -"
 )
@@ -49,6 +53,8 @@ plants=(
     "plant_open_window    update_messages  PLANT=6,FLIPS=1,RESETS=0,ALIGNS=0  safe  ownership"
     "plant_held_window    update_messages  PLANT=7,FLIPS=1,RESETS=0,ALIGNS=0  safe  ownership"
     "plant_fixed_priority update_messages  PLANT=8,STALL=1,STAT_DEPTH=1,FLIPS=1,RESETS=0,ALIGNS=0  safe  ownership"
+    "plant_realign_drop   update_messages  PLANT=9,SPLIT=1,FLIPS=0,RESETS=0,ALIGNS=1  safe  lane banks"
+    "plant_reset_drop     update_messages  PLANT=10,SPLIT=1,FLIPS=0,RESETS=1,ALIGNS=0  safe  lane banks"
     "plant_early_apply    engine_pipeline  PLANT=1,FLIPS=0                    safe  without complete shadow"
     "plant_pipe_pending   engine_pipeline  PLANT=2,FLIPS=1                    safe  ownership"
 )

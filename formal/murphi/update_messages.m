@@ -4,9 +4,12 @@
 
 -- PLANT selects one known fault, 0 for the protocol as specified. STALL
 -- lets status entries wait at the distributor across frame boundaries.
+-- SPLIT lets the lane stages take frame F slot by slot after the resolve.
 const
   PLANT       : 0;
   STALL       : 0;
+  SPLIT       : 0;
+  STAGES      : 2;
   BACKLOG     : 3;
   LANES       : 2;
   WORDS       : 2;
@@ -20,6 +23,7 @@ const
 
 type
   lane_t   : 0..LANES-1;
+  stage_t  : 0..STAGES-1;
   word_t   : 0..WORDS-1;
   bank_t   : 0..1;
   value_t  : 0..VALUES-1;
@@ -59,6 +63,7 @@ type
 
   closed_state_t : enum { CL_EMPTY, CL_WAIT_APPLY, CL_TAKEN };
   engine_state_t : enum { E_RESET, E_SYNC_WAIT, E_RUN };
+  port_state_t   : enum { PORT_DOWN, PORT_RESOLVED, PORT_UP };
   back_state_t   : enum { B_FREE, B_WAIT };
 
 var
@@ -96,6 +101,13 @@ var
   closed_cancel   : mask_t;
   closed_epoch    : epoch_t;
   closed_mask     : mask_t;
+
+  -- apply port and lane stages (crossbar, then equalizer), each with its
+  -- own bank bits and the next slot of F that it takes
+  port_state      : port_state_t;
+  port_mask       : mask_t;
+  stage_bank      : array [stage_t] of banks_t;
+  stage_next      : array [stage_t] of 0..LANES;
 
   -- engine
   engine_state    : engine_state_t;
@@ -411,6 +423,42 @@ begin
   pending_mask := empty_mask();
 end;
 
+procedure drop_port();
+begin
+  port_state := PORT_DOWN;
+  undefine port_mask;
+end;
+
+-- Frame F has been resolved and the last stage has yet to take it.
+function lanes_taking(): boolean;
+begin
+  return stage_next[STAGES - 1] < LANES;
+end;
+
+-- Each stage takes the slots of F in order, behind the stage before it.
+function stage_may_take(s : stage_t): boolean;
+begin
+  if stage_next[s] = LANES | port_state = PORT_RESOLVED then return false; endif;
+  if s = 0 then return true; endif;
+  return stage_next[s - 1] > stage_next[s];
+end;
+
+-- The lanes take F with the resolve, or later slot by slot behind the port.
+procedure present_apply(m : mask_t);
+begin
+  if SPLIT = 0 then
+    for s : stage_t do
+      for l : lane_t do
+        if m[l] then stage_bank[s][l] := 1 - stage_bank[s][l]; endif;
+      endfor;
+    endfor;
+  else
+    port_mask := m;
+    if PLANT = 10 then port_state := PORT_RESOLVED; else port_state := PORT_UP; endif;
+    for s : stage_t do stage_next[s] := 0; endfor;
+  endif;
+end;
+
 -- Subsets by tag: both lanes, lane 0, lane 1, both lanes.
 function subset_of(tag : tag_t; l : lane_t): boolean;
 begin
@@ -460,6 +508,7 @@ begin
   dsp_written := empty_mask();
   clear_waiting();
   xing_seen := true;
+  if PLANT = 10 & port_state = PORT_RESOLVED then drop_port(); endif;
 end;
 
 -- Reference for a lane's loop state: what its active coefficients hold.
@@ -495,6 +544,7 @@ begin
     send_outcome(closed_tag, !closed_bad, closed_epoch);
   endif;
   clear_closed();
+  if !mask_empty(flipped) then present_apply(flipped); endif;
 end;
 
 procedure bin_flip(l : lane_t);
@@ -539,6 +589,13 @@ begin
   open_cancel := empty_mask();
   clear_closed();
 
+  port_state := PORT_DOWN;
+  undefine port_mask;
+  for s : stage_t do
+    stage_bank[s] := dsp_bank;
+    stage_next[s] := LANES;
+  endfor;
+
   xing_reset := true;
   xing_seen := true;
   engine_state := E_RESET;
@@ -557,7 +614,7 @@ end;
 
 rule "window end"
   closed_state = CL_EMPTY & !coef_aged() & !stat_aged() & stat_room(1)
-  & (STALL = 0 | !tag_in_use(dsp_tag))
+  & (STALL = 0 | !tag_in_use(dsp_tag)) & !lanes_taking()
 ==>
 var e : stat_entry_t;
 begin
@@ -613,6 +670,38 @@ ruleset l : lane_t do
   end;
 endruleset;
 
+-- Lane stages
+-- The crossbar reads slot 0 of F twelve cycles after the boundary and the
+-- equalizer follows it, so both take F well before the next window end.
+-- Each stage reads the apply port at its own slot. The RTL resampler and
+-- equalizer follow the crossbar's apply tag instead, which is one of the
+-- orders taken here.
+ruleset s : stage_t do
+  rule "lane stage takes slot of F"
+    SPLIT = 1 & stage_may_take(s)
+  ==>
+  var l : lane_t;
+  begin
+    l := stage_next[s];
+    if port_state = PORT_UP then
+      if port_mask[l] then stage_bank[s][l] := 1 - stage_bank[s][l]; endif;
+    endif;
+    stage_next[s] := stage_next[s] + 1;
+    if s = STAGES - 1 & stage_next[s] = LANES & port_state != PORT_DOWN then
+      drop_port();
+    endif;
+  end;
+endruleset;
+
+-- The former distributor took the resolved masks into its port register a
+-- cycle after the resolve, and a crossing reset in that cycle lost them.
+rule "distributor holds resolved apply"
+  port_state = PORT_RESOLVED
+==>
+begin
+  port_state := PORT_UP;
+end;
+
 rule "bad frame"
   open_good | (closed_state != CL_EMPTY & !closed_bad)
 ==>
@@ -623,7 +712,7 @@ end;
 
 ruleset l : lane_t do
   rule "bin flip"
-    stat_room(1) & flips < FLIPS
+    stat_room(1) & flips < FLIPS & stage_next[0] = LANES
   ==>
   begin
     flips := flips + 1;
@@ -641,6 +730,7 @@ begin
   endif;
   clear_closed();
   open_good := false;
+  if PLANT = 9 & port_state != PORT_DOWN then drop_port(); endif;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -677,6 +767,11 @@ begin
   open_good := false;
   open_cancel := empty_mask();
   clear_closed();
+  drop_port();
+  for s : stage_t do
+    stage_bank[s] := dsp_bank;
+    stage_next[s] := LANES;
+  endfor;
 end;
 
 rule "distributor sees crossing reset"
@@ -715,6 +810,9 @@ begin
     if closed_state = CL_TAKEN then
       assert !closed_mask[e.lane] "write to a lane with an apply taken";
     endif;
+    for s : stage_t do
+      assert stage_next[s] > e.lane | stage_next[s] = LANES "write to a lane before it has taken F";
+    endfor;
     dsp_coef[e.lane][1 - dsp_bank[e.lane]][e.word] := e.value;
     if e.word = WORDS - 1 then dsp_written[e.lane] := true; endif;
   else
@@ -938,11 +1036,8 @@ begin
   endif;
 end;
 
-function drained_matches(): boolean;
-var bank : banks_t;
-var restart : mask_t;
+procedure drain_all(var bank : banks_t; var restart : mask_t; var epoch : epoch_t);
 var pending : mask_t;
-var epoch : epoch_t;
 begin
   bank := lane_bank;
   restart := lane_restart;
@@ -957,15 +1052,44 @@ begin
   for k : slot_kind_t do
     if slot_full[k] then drain_entry(slot[k], bank, restart, pending, epoch); endif;
   endfor;
+end;
+
+function drained_matches(): boolean;
+var bank : banks_t;
+var restart : mask_t;
+var epoch : epoch_t;
+begin
+  drain_all(bank, restart, epoch);
   return bank = dsp_bank & restart = dsp_untrained & epoch = dsp_epoch;
+end;
+
+-- Every stage runs each lane on the distributor's bank, and the engine's
+-- committed loop state is that bank.
+function lane_banks_match(): boolean;
+var bank : banks_t;
+var restart : mask_t;
+var epoch : epoch_t;
+begin
+  for s : stage_t do
+    if stage_bank[s] != dsp_bank then return false; endif;
+  endfor;
+  if engine_state = E_RUN & !xing_reset then
+    drain_all(bank, restart, epoch);
+    return bank = stage_bank[0];
+  endif;
+  return true;
 end;
 
 invariant "ownership"
   (engine_state = E_RUN & !xing_reset) -> drained_matches();
+
+invariant "lane banks once every stage has taken F"
+  !lanes_taking() -> lane_banks_match();
 
 invariant "one apply outstanding"
   closed_state = CL_TAKEN -> back_state = B_WAIT | engine_state != E_RUN | xing_reset;
 
 liveness "returns to idle"
   engine_state = E_RUN & !xing_reset & coef_count = 0 & stat_count = 0 & waiting_count() = 0
-  & !front_busy & !hold_valid & back_state = B_FREE & closed_state = CL_EMPTY;
+  & !front_busy & !hold_valid & back_state = B_FREE & closed_state = CL_EMPTY
+  & !lanes_taking();
