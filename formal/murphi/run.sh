@@ -82,7 +82,13 @@ run_model() {
         sed -i '/^liveness/,$d' "$source"
     fi
 
-    rumur --quiet --threads "$threads" --deadlock-detection stuck --output "$build/$name.c" "$source" \
+    # A planted fault can break more than one check, and with several
+    # threads the first to be found depends on their timing, so a planted
+    # fault runs on one thread.
+    local count=$threads
+    [ "$expect" = - ] || count=1
+
+    rumur --quiet --threads "$count" --deadlock-detection stuck --output "$build/$name.c" "$source" \
         || { echo "FAIL $name: rumur"; return 1; }
     cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread \
         || { echo "FAIL $name: cc"; return 1; }
