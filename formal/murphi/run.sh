@@ -55,6 +55,7 @@ plants=(
     "plant_fixed_priority update_messages  PLANT=8,STALL=1,STAT_DEPTH=1,FLIPS=1,RESETS=0,ALIGNS=0  safe  ownership"
     "plant_realign_drop   update_messages  PLANT=9,SPLIT=1,FLIPS=0,RESETS=0,ALIGNS=1  safe  lane banks"
     "plant_reset_drop     update_messages  PLANT=10,SPLIT=1,FLIPS=0,RESETS=1,ALIGNS=0  safe  lane banks"
+    "plant_align_no_outcome update_messages  PLANT=11,FLIPS=0,RESETS=0,ALIGNS=1  live  returns to idle"
     "plant_early_apply    engine_pipeline  PLANT=1,FLIPS=0                    safe  without complete shadow"
     "plant_pipe_pending   engine_pipeline  PLANT=2,FLIPS=1                    safe  ownership"
 )
@@ -102,6 +103,7 @@ run_model() {
     states=$(grep -aEo '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | awk '{print $1}')
     local fault
     fault=$(grep -a -A2 'The following is the error trace' "$log" | sed -n '3p' | sed 's/^[[:space:]]*//')
+    [ -n "$fault" ] || fault=$(grep -a -m1 -o 'liveness property ".*" violated' "$log")
 
     if [ "$rc" = 124 ]; then
         echo "FAIL $name: time-out after ${limit} s"

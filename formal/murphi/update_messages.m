@@ -725,7 +725,7 @@ rule "global alignment"
 ==>
 begin
   aligns := aligns + 1;
-  if closed_state = CL_TAKEN then
+  if closed_state = CL_TAKEN & PLANT != 11 then
     send_outcome(closed_tag, false, closed_epoch);
   endif;
   clear_closed();
