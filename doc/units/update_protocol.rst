@@ -406,14 +406,19 @@ The protocol is checked with two Murphi models in ``formal/murphi``, run by
 limit of five minutes. The script fails on any violation, deadlock, compile
 error, time-out or missing ``No error found`` line. With ``--plant`` it
 builds each model with one known fault and fails unless the fault is caught
-by the expected check.
+by the expected check. Runs may be named on the command line, and a name
+that is not in the list fails. The checker takes ``MURPHI_THREADS`` threads,
+or ``JOBS`` if only that is set, and one per core otherwise.
+
+The models are listed below.
 
 =======================  =====================================================
 Model                    Content
 =======================  =====================================================
 ``update_messages.m``    both sides at message level, with comb reset, dsp
                          reset, bin flips, bad frames, global alignment and
-                         late applies as free events
+                         late applies as free events, and with ``SPLIT = 1``
+                         the lane stages taking frame F after the resolve
 ``engine_pipeline.m``    the engine front and back stages cycle by cycle,
                          with every table, stall 1 to 3 and the hold
                          register, against an abstract distributor
@@ -427,12 +432,35 @@ lanes), so successive windows have different subsets. The loop state is an
 abstract value modulo 2 that each window advances by one, so a stale or
 uncommitted state always differs from the committed one. The message model
 writes two coefficient words per lane, so a reset can leave a shadow
-partly written, and the pipeline model writes one. The models check the
-following properties.
+partly written, and the pipeline model writes one.
+
+With ``SPLIT = 1`` the message model takes frame F in the two parts of
+section 5.1. The resolve flips the distributor's bank bits, takes the
+epoch, queues the ``OUTCOME`` and raises the apply port with the final
+mask. Two lane stages, the crossbar and then the equalizer, take the two
+slots of F in order, and the equalizer takes a slot only after the crossbar
+has taken it. A stage flips the bank of a slot if the port is up and names
+the lane, and the port is released when the equalizer has taken the last
+slot. A global alignment, a crossing reset, a dsp reset and every engine and
+FIFO step can fall between any two of these steps, and a bin flip can fall
+once the crossbar has taken F. Each stage reads the port at its own slot,
+as the loop testbench predicts the lane banks. The RTL resampler and
+equalizer follow the apply tag that the crossbar gives each slot instead,
+which is one of the orders that the model takes. The next window may end
+only after the equalizer has taken F, which stands for the
+``3 * 2**(P-2)`` frames from F to the next window end against the 83 cycles
+from the resolve to the release. With ``SPLIT = 0`` both stages flip in the
+resolve, and every former run keeps its state count.
+
+The models check the following properties.
 
 * Ownership: once the status FIFO is drained, the engine's copy of each
   lane's bank and untrained bits and the last applied epoch equal the
   distributor's.
+* Lane banks: once the equalizer has taken F, each stage holds every lane in
+  the distributor's bank, and so does the engine's copy once the status FIFO
+  is drained. A resolved apply thus flips every lane of its mask in both
+  stages and both slots, whatever falls between the resolve and the take.
 * Data: every lane that stays in a window reads the loop state that matches
   its active coefficients (the default if untrained), and at every flip the
   shadow coefficients equal the loop state in the engine's shadow bank, so a
@@ -440,7 +468,10 @@ following properties.
 * Order: every status entry is expected by the state that takes it, every
   ``OUTCOME`` matches the outstanding apply by tag and epoch, no ``WRITE``
   reaches a lane with an apply taken, and no apply names a lane without a
-  complete shadow.
+  complete shadow. No ``WRITE`` reaches a lane between the resolve and the
+  take of F by both stages, because a stage writes into the bank that it is
+  about to flip into. With the window end allowed during the take, the model
+  reaches such a ``WRITE`` (a run outside the script).
 * Progress: no state is stuck, and in the runs marked live, the idle state
   with empty FIFOs can be reached from every state.
 
@@ -461,66 +492,114 @@ for the compare of F that the RTL makes.
 
 Each fault event costs a factor of about 30 in states, so every run has a
 budget of bin flips, resets (comb or dsp) and global alignments. Bad frames,
-window ends, frames F and late applies are unbounded. The runs, measured on
-16 threads, are listed below.
+window ends, frames F and late applies are unbounded. The runs are listed
+below with their times on 16 threads at earlier commits and on 4 threads at
+commit ``5a0ddf5``.
 
-==================  ======  ======  ======  ========  ============  =======
-Run                 Flips   Resets  Aligns  Liveness  States        Time
-==================  ======  ======  ======  ========  ============  =======
-messages_align      0       0       1       yes       4,944,648     39 s
-messages_reset      0       1       0       yes       7,914,968     62 s
-messages_flip       1       0       0       no        28,009,093    26 s
-messages_mixed      1       1       0       no        111,622,553   145 s
-messages_stall      1       0       0       no        37,951,456    154 s
-pipeline_flip       1       n/a     n/a     yes       5,837,273     47 s
-pipeline_flip2      2       n/a     n/a     no        38,064,637    141 s
-==================  ======  ======  ======  ========  ============  =======
+====================  =====  =====  ======  ======  ========  ===========  ==========  =========
+Run                   Split  Flips  Resets  Aligns  Liveness  States       16 threads  4 threads
+====================  =====  =====  ======  ======  ========  ===========  ==========  =========
+messages_align        0      0      0       1       yes       4,944,648    39 s        44 s
+messages_reset        0      0      1       0       yes       7,914,968    62 s        68 s
+messages_flip         0      1      0       0       no        28,009,093   26 s        99 s
+messages_mixed        0      1      1       0       no        111,622,553  145 s       443 s
+messages_stall        0      1      0       0       no        37,951,456   154 s       139 s
+messages_lanes_align  1      0      0       1       yes       4,953,488    not run     46 s
+messages_lanes_reset  1      0      1       0       yes       7,936,188    not run     73 s
+messages_lanes_mixed  1      0      1       1       no        20,372,664   not run     77 s
+messages_lanes_flip   1      1      0       0       no        28,068,123   not run     98 s
+pipeline_flip         n/a    1      n/a     n/a     yes       5,837,273    47 s        41 s
+pipeline_flip2        n/a    2      n/a     n/a     no        38,064,637   141 s       77 s
+====================  =====  =====  ======  ======  ========  ===========  ==========  =========
 
-Run times vary by about a factor of two with the load of the machine, and
-``messages_mixed`` is the closest to the limit. At commit ``83f7003`` the
-seven runs took 31, 45, 22, 97, 31, 35 and 28 s in the order of the table,
-with the same state counts, the first four at a machine load near 2 and
-the others beside a CI run and a release run. The planted faults below
-took 59 s together beside the same runs. The ``messages_stall``
-figures come from ``make model`` on commit ``c682043`` on a loaded
-machine (load average about 50 on 15 cores). The liveness check of rumur
-is too slow above about 10 million states, so
-the larger runs check safety and stuck states only. The models leave out
-the second band, the frame arithmetic (F is represented by the tag), the
-``MASK`` entries (the masks travel with ``APPLY``), the reserved entry
-kinds, and the serialization of ``SYNC`` (one entry carries every lane). The
-stalled run has no reset and no global alignment, holds at most three
-waiting entries against the eight of the RTL, lets no entry wait across
-two frame boundaries, and has no overflow of the store, which the RTL
-reports as a protocol error. The loop unit tests ``status_backlog_full`` and
-``status_backlog_overflow`` fill the RTL's store across two frame boundaries
-and overflow it (Comb Correlator and Update Engine RTL, section 12). A stall without the limit of one boundary
-ran past five minutes in two trials (status FIFO of three and of two
-entries, store of three and of two), so it is not run, and a stall with a
-reset was not tried. The
-pipeline model has no reset and no global alignment, and it takes the
-distributor's events between comb cycles.
+Run times vary by about a factor of two with the load of the machine and by
+more with the number of threads. At commit ``83f7003`` the seven former runs
+took 31, 45, 22, 97, 31, 35 and 28 s on 16 threads in the order of the
+table, with the same state counts, the first four at a machine load near 2
+and the others beside a CI run and a release run. The ``messages_stall``
+figure on 16 threads comes from ``make model`` on commit ``c682043`` at a
+load average of about 50 on 15 cores. The 4-thread figures come from one run
+of ``formal/murphi/run.sh`` and of its ``--plant`` form with ``JOBS=4``, at
+a load average of 6 to 30 on 15 cores. There ``messages_mixed`` ran past the
+limit, and run alone with the limit raised to 900 s it took 443 s at a load
+of 12 to 17, so on 4 threads it does not meet the five-minute rule. The
+planted faults took 154 s together, each on one thread. The liveness check
+of rumur is too slow above about 10 million states, so the larger runs check
+safety and stuck states only.
 
-The planted faults below must each be reported.
+The models leave out the second band, the frame arithmetic (F is
+represented by the tag), the ``MASK`` entries (the masks travel with
+``APPLY``), the reserved entry kinds, and the serialization of ``SYNC`` (one
+entry carries every lane). The stalled run has no reset and no global
+alignment, holds at most three waiting entries against the eight of the
+RTL, lets no entry wait across two frame boundaries, and has no overflow of
+the store, which the RTL reports as a protocol error. The loop unit tests
+``status_backlog_full`` and ``status_backlog_overflow`` fill the RTL's store
+across two frame boundaries and overflow it (Comb Correlator and Update
+Engine RTL, section 12). A stall without the limit of one boundary ran past
+five minutes in two trials (status FIFO of three and of two entries, store
+of three and of two), so it is not run, and a stall with a reset was not
+tried. The pipeline model has no reset and no global alignment, and it
+takes the distributor's events between comb cycles.
 
-=====================  ====================================================  ==========================
-Plant                  Fault                                                 Reported as
-=====================  ====================================================  ==========================
-plant_no_sync          engine keeps its tables over a crossing reset and     ownership
-                       no ``SYNC`` is sent
-plant_keep_apply       distributor keeps an apply taken before a crossing    flip without complete
-                       reset                                                 shadow
-plant_untrained_ord    ``UNTRAINED`` sent before ``OUTCOME`` at frame F      ownership
-plant_keep_pending     ``UNTRAINED`` leaves ``pending_mask`` unchanged       ownership
-plant_no_lane_cancel   distributor does not cancel a lane whose bin changed  ownership
-plant_open_window      ``window_cancel`` not applied at ``WINDOW_END``       ownership
-plant_held_window      ``UNTRAINED`` leaves the held window unchanged        ownership
-plant_early_apply      ``APPLY`` pushed while the last lane is in ``EX``     apply without complete
-                                                                             shadow
-plant_pipe_pending     pipeline ignores ``UNTRAINED`` for ``pending_mask``   ownership
-plant_fixed_priority   stalled run with the former status writer, one        ownership
-                       entry per kind sent by fixed priority
-=====================  ====================================================  ==========================
+The runs with the lane stages leave out the resampler, which takes F
+between the two stages in the same way, and with one band they leave out
+the release condition over both equalizers. Without frame numbers they do
+not check the release by equality with F, nor that a new count after a
+realignment reaches the crossbar only after the release, which section 5.1
+derives from the cycle counts of the lane path. The cycle positions of
+section 5.1 are not modelled either. A realignment or a crossing reset is
+either before the resolve or after it, so the outcome of each order is
+checked, but not which order the RTL gives two events of one cycle (the
+resolve cycle, an ``APPLY`` taken in the cycle of ``realign``). The lane
+stages are not in the stalled run, and no run has bin flips together with
+resets or alignments at ``SPLIT = 1``.
+
+The planted faults below must each be reported. A planted fault can break
+more than one check, and with several threads the first one found depends
+on their timing, so the planted faults run on one thread.
+
+======================  ====================================================  ==========================
+Plant                   Fault                                                 Reported as
+======================  ====================================================  ==========================
+plant_no_sync           engine keeps its tables over a crossing reset and     ownership
+                        no ``SYNC`` is sent
+plant_keep_apply        distributor keeps an apply taken before a crossing    flip without complete
+                        reset                                                 shadow
+plant_untrained_ord     ``UNTRAINED`` sent before ``OUTCOME`` at frame F      ownership
+plant_keep_pending      ``UNTRAINED`` leaves ``pending_mask`` unchanged       ownership
+plant_no_lane_cancel    distributor does not cancel a lane whose bin changed  ownership
+plant_open_window       ``window_cancel`` not applied at ``WINDOW_END``       ownership
+plant_held_window       ``UNTRAINED`` leaves the held window unchanged        ownership
+plant_fixed_priority    stalled run with the former status writer, one        ownership
+                        entry per kind sent by fixed priority
+plant_realign_drop      a global alignment after the resolve drops the apply  lane banks
+                        port before the lanes have taken F (release 2.1)
+plant_reset_drop        a crossing reset after the resolve, before the        lane banks
+                        distributor holds the final masks, drops the apply
+                        port (release 2.1)
+plant_align_no_outcome  a global alignment drops a taken apply with no        returns to idle
+                        ``OUTCOME``, as release 2.1 did for an ``APPLY``      (liveness)
+                        taken in the cycle of ``realign``
+plant_early_apply       ``APPLY`` pushed while the last lane is in ``EX``     apply without complete
+                                                                              shadow
+plant_pipe_pending      pipeline ignores ``UNTRAINED`` for ``pending_mask``   ownership
+======================  ====================================================  ==========================
+
+The counterexamples of the three new faults are short. In
+``plant_realign_drop`` an apply of lane 0 is resolved, the crossbar takes
+both slots of F, a global alignment drops the port, and the equalizer takes
+F on the old bank, while the distributor and the engine, which took the
+``OUTCOME``, hold the new one. A run of the same fault with a witness
+invariant, outside the script, showed that the model also reaches slot 0
+flipped in both stages and slot 1 in neither, with both lanes in the apply
+and the alignment between the two slots. That is what the RTL gives,
+because its later stages follow the crossbar. In ``plant_reset_drop`` the comb reset
+comes after the resolve and before the distributor holds the masks, neither
+stage flips, the ``OUTCOME`` is lost with the status FIFO, and ``SYNC``
+gives the engine the flipped bank. In ``plant_align_no_outcome`` the back
+stage waits for an ``OUTCOME`` that never comes, so the engine applies no
+later window. Only the liveness runs can report that fault.
 
 10. Counterexamples and Tests
 -----------------------------
