@@ -15,8 +15,10 @@ second review of the plan, and rows R19 onwards from the specification,
 model checking and integration work. Rows P1 to P5 come from a review of
 the plan for the work after release 2.0, rows G1 to G8 from a reading of
 the group-delay design chosen in specification section 4.5, and rows H1 to
-H7 from a reading of the half-rate distributor control (R56), each worked
-through with the requirements beside it. A row stays open until
+H7 from a reading of the half-rate distributor control (R56), and rows Q1
+to Q5 from a review of the plan for the work after release 2.1, each worked
+through with the requirements beside it. Rows G9 and G10 come from the
+bit-exact model of the in-channel design. A row stays open until
 the test or run that covers it exists and passes.
 
 The findings are listed below. Severity is serious or minor.
@@ -205,14 +207,14 @@ R54    serious   A ripple of nine cycles across the band meets the     A change 
                  spread on the ten probes (0.00086 frame) but misses   probes weight the in-channel curvature differently
                  it on the dense probes of specification 4.5 (0.0285   from the four training tones. Listed beside the step
                  frame).                                               shape of R51.
-R55    serious   A global realignment that falls between a resolved    Not fixed. The loop unit test puts a realignment 1    ``realign_after_resolve`` in tb/unit/engine, a  open
-                 apply and its frame F drops the apply port, so some   to 16 dsp cycles after the resolve of an apply and    known miss; README known issue 25
-                 lanes flip at F and the distributor's bank bits       fails at every offset: up to 10 cycles no lane flips
-                 disagree with the lanes. The model runner refuses a   at F, later only the first slots flip at the
-                 repeat of the alignment within 16 frames of an apply  crossbar. A realignment must not drop a resolved
-                 frame, so no case reaches it.                         apply, and the model runner and the Murphi model
-                                                                       must give the apply port a state of its own between
-                                                                       take, resolve and drop.
+R55    serious   A global realignment that falls between a resolved    A resolved apply is held through a global alignment   realign_after_resolve (-34 to +84 cycles) and   closed
+                 apply and its frame F dropped the apply port, so      and a crossing reset and released when F has left     comb_reset_after_resolve in tb/unit/engine;
+                 some lanes flipped at F while the distributor's bank  both equalizers, by equality with F (Coefficient      cases realign_apply (F + 3) and realign_drop
+                 bits, epoch and OUTCOME said that all had (release    Update Protocol, section 5.1). The model runner       (F + 2); lane-bank check of tb_top; Murphi
+                 2.1). The model runner refused a repeat of the        drops the apply for a repeat at timeline frame F + k  messages_lanes_*, plants plant_realign_drop
+                 alignment within 16 frames of an apply frame, so no   with k <= 2 and lands it for k >= 3. The Murphi       and plant_reset_drop; planted fault M53
+                 case reached it.                                      message model splits F into the resolve and the take
+                                                                       of F by the lane stages.
 R56    serious   As R52, for the distributor's cancel count behind     The distributor's records and decisions on a 50 MHz   Murphi half-rate runs and tb/unit/half at       open
                  the alignment controller's realign (grade 7 seed 1    clock from PLL R, each edge running two dsp steps in  806cc26; rows H1 to H7; run 55 of runs/pnr
                  of run 45).                                           order, every result six dsp cycles late, the phase
@@ -223,6 +225,39 @@ R56    serious   As R52, for the distributor's cancel count behind     The distr
                                                                        seed and made grade 7 worse, because the select of
                                                                        the two dsp steps became the worst path. Not kept
                                                                        after review rows H1 to H7 and run 55.
+R57    serious   A global alignment in the cycle in which the          The take counts as before the alignment, and the      realign_at_take in tb/unit/engine; Murphi       closed
+                 distributor took an APPLY sent no OUTCOME, so the     OUTCOME with both band bits clear is sent one cycle   plant_align_no_outcome (liveness)
+                 engine waited for ever and training stopped until a   later (Coefficient Update Protocol, section 5.1).
+                 reset.
+R58    minor     A PLL C lock loss showed only as failed comb          STATUS bit 9 shows the lock through a two-flop        pll_c_lock_bits, training_pll_c_loss and        closed
+                 accesses and comb registers at their reset values,    synchronizer and EVENT bit 10 records each loss       training_comb_reset in tb/resets; every case
+                 and the host could not tell when training resumed.    (Javelina PFB Interface, section 3.6). Specification  reads bit 9 set and bit 10 clear
+                                                                       section 4.7 gives the window that resumes training.
+R59    serious   A comb reset whose dsp release fell between the two   After a reset each band of the comb tap passes whole  training_comb_reset in tb/resets;               closed
+                 bands' last subset lanes of a frame left the comb     frames, band 1 from its first slot 0 once band 0 has  tap_L26_reset and tap_L26_skew_reset in
+                 tap's merge a frame out of step. The correlator then  started (Comb Correlator and Update Engine RTL,       tb/unit/engine; planted fault M54
+                 missed its phase cache on every frame and no window   section 2.1).
+                 ended (training_comb_reset at frames 4640 to 4643),
+                 or rows of the last frame were lost.
+R60    minor     A band check that failed at the strobe of F (F on     The rule is the last strobe check decided before the  case strobe_at_target; tests/model              closed
+                 the strobe grid, P >= 10) cancelled the apply in the  resolve of F, which is the check at the strobe of F   test_last_check_before_resolve_cancels_apply
+                 RTL, which counts every check decided before the      itself on the grid (specification, section 4.2). The
+                 resolve, while the model counted only checks at       model runner follows the RTL, which is unchanged.
+                 frames before F.
+R61    minor     The dsp side of the crossing reset asserted without   None. reset_ctrl asserts rst_dsp_comb only with       dsp_reset_after_resolve in tb/unit/engine, a    open
+                 the comb side leaves stale loop FIFO pointers, and    rst_comb, so the chip cannot make this reset. The     listed miss
+                 the engine's protocol error raises loop_fault at its  loop has no crossing handshake of its own.
+                 release.
+R62    minor     A comb reset or PLL C loss returns the comb           None in the RTL. Specification section 4.7 asks the   none                                            open
+                 registers to their reset values while TRAIN_ENABLE    host to clear TRAIN_ENABLE on EVENT bit 10 or a
+                 stays set, so the first full window after it is       failed comb access and to write the comb registers
+                 computed with zero tone offsets, fit weights and      again.
+                 target delay unless the host writes them again.
+R63    minor     The model holds a requested comb reset for 64         None yet. A hold counted in dsp cycles (Clock and     none                                            open
+                 samples, while the RTL releases rst_dsp_comb 76 to    Reset Plan, section 6) would let the model state the
+                 79 dsp cycles after the request at 90 MHz, so the     release cycle exactly.
+                 two can disagree on the release frame near a frame
+                 boundary.
 H1     serious   After a dsp reset the crossing reset of the half-     Hold the crossing reset until the phase is taken,     none (branch half-rate not kept)                open
                  rate distributor is released about 9 cycles after     and test with the release delay of the reset
                  the dsp reset, before the clock phase is taken        controller instead of 200 cycles.
@@ -250,9 +285,9 @@ H7     minor     The half-rate distributor's testbench has no dsp      Add the c
                  reset in mid-traffic, no access in the first cycle
                  after a reset and no slip case, and the plan's reset
                  counts are wrong.
-G1     serious   In the 12-tap design chosen in specification 4.5, a   Apply D where the equalizer reads its history, or     none (design not in the RTL)                    open
-                 bank flip that moves a lane across a whole frame      hold D with hysteresis and mark the lane invalid for
-                 changes the Farrow's D and the taps together while    12 frames when it changes.
+G1     serious   In the 12-tap design chosen in specification 4.5, a   D is applied where the equalizer reads its history    tests/model/test_inchannel.py (a lane trained   open
+                 bank flip that moves a lane across a whole frame      (specification, section 4.6.2), so a D step and the   from D = 4 to 3 and back, error 0.97 of either
+                 changes the Farrow's D and the taps together while    matching tap shift give a continuous output.          side); no RTL yet
                  the equalizer holds history made with the old D, so
                  five frames marked valid carry a skipped and a
                  repeated sample.
@@ -261,24 +296,33 @@ G2     serious   Specification 4.5 said the bands of adjacent bins     The speci
                  tables skip six bins, and the delivered channel is
                  flat to 0.35 of the channel rate, beyond the
                  measured band.
-G3     serious   The README gave the smooth shapes as met although     README target row and known issue 3 corrected.        README known issue 3                            open
-                 the ripple misses the dense measure, and model.train  model.train still judges the ten probes unless asked
-                 without --dense-probes judges only the ten probes.    for both.
-G4     serious   The chosen design has no bit-exact model: its tap     Specify the solve in fixed point and repeat both      none                                            open
-                 solve is floating point, and its worst case keeps     sweeps before any RTL.
-                 13% of margin.
-G5     minor     The model's 12-tap Farrow still runs its rounding     Make the model's Farrow an exact whole-frame delay    none                                            open
-                 stages at fraction 0, which changes some samples, so  for this design and repeat the sweeps.
+G3     serious   The README gave the smooth shapes as met although     README target row and known issue 3 corrected.        tests/model test_group_delay.py                 closed
+                 the ripple misses the dense measure, and model.train  model.train judges both measures unless
+                 without --dense-probes judged only the ten probes.    --ten-probes-only is given.
+G4     serious   The chosen design had no bit-exact model: its tap     Specified in integer arithmetic (specification,       runs/training section 14;                       closed
+                 solve was floating point, and its worst case kept     section 4.6) and modelled bit for bit                 tests/model/test_inchannel.py
+                 13% of margin.                                        (model/inchannel.py); all 200 runs of the step,
+                                                                       smooth-shape and fine sweeps meet both measures,
+                                                                       worst 0.00890 frame (11.0% margin).
+G5     minor     The model's 12-tap Farrow still ran its rounding      The whole-frame delay is exact at every D from 0 to   tests/model/test_inchannel.py                   closed
+                 stages at fraction 0, which changed some samples, so  7 in the integer model.
                  the described RTL would not match the model.
-G6     minor     The 32-frame invalid window after a bad frame is      Extend the window to 36 frames in the specification,  none                                            open
-                 shorter than the 12-tap history (33 frames at D = 5,  the RTL and the model.
-                 35 at D = 7).
-G7     minor     The chosen design needs a comb period of at least     Restrict the period and add a training case at 12.    none                                            open
-                 12, but the specification allows 8 to 13 and
-                 train_short runs at 8.
-G8     minor     The 13% margin rests on 1 LSB rms of ADC noise; at    State the noise level as a condition of the measure   none                                            open
-                 64 LSB rms the ten-probe spread at the worst step     and judge over several passes.
-                 reads 0.01203 frame on one of the last four passes.
+G6     minor     The 32-frame invalid window after a bad frame is      The window of the in-channel design is 35 frames      tests/model/test_inchannel.py (one bad input    closed
+                 shorter than the 12-tap history (33 frames at D = 5,  (specification, section 4.6.2); the RTL and chip      frame changes exactly 35 output frames at D =
+                 35 at D = 7).                                         model follow with release 3.0.                        7)
+G7     minor     The chosen design needs a comb period of at least     The in-channel model and specification section 4.6    model/window_end.py; none for the cases         open
+                 12, but the specification allowed 8 to 13 and         refuse P < 12; the window-end schedule holds P = 12
+                 train_short runs at 8.                                on both grades (Q5). The cases at P = 8 are not yet
+                                                                       moved (Q1).
+G8     minor     The 13% margin rests on 1 LSB rms of ADC noise; at    The noise level and the last four passes are          runs/training section 14.1                      closed
+                 64 LSB rms the ten-probe spread at the worst step     conditions of the measure (specification, section
+                 read 0.01203 frame on one of the last four passes.    4.5); the worst offsets were run at 64 LSB rms (G9).
+G9     minor     At 64 LSB rms of ADC noise the worst step offsets     None. The measure is defined at 1 LSB rms; a longer   runs/training section 14.1                      open
+                 miss on one of the last four passes in 2 of 10 runs   judging window or a lower loop gain were not tried.
+                 (0.01199 frame at -0.19375, seed 2).
+G10    minor     The pseudo-inverse table and the comb pattern of the  Commit them as generated tables with their generator  tests/model/test_inchannel.py (digests)         open
+                 in-channel model are computed in floating point at    before the RTL; a test pins their digests meanwhile.
+                 load.
 P1     serious   The closure runs were planned beside the fixes of     The fixes were merged first; the grade-7 baseline     runs 48 and 53 of runs/pnr                      closed
                  the distributor, the strobe capture and the QSPI      (run 48) and the release run (run 53) are on the
                  pins, and each fix moves the placement, so closure    shipped RTL. The group-delay design of R51 waits for
@@ -299,4 +343,25 @@ P5     serious   A new definition of a channel's group delay could by  Every att
                  itself bring the step shape under the target.         the dense probes and met only where both meet it; a
                                                                        verdict changed by the definition alone is recorded
                                                                        as a change of measure (R54).
+Q1     serious   A shortest comb period of 12 refuses the P = 8        Every test and case below the floor is to be listed   none yet (test list of release 3.0)             open
+                 writes of train_short, strobe_fail, strobe_late,      with its new period, events and length; new tests
+                 realign and comb_dac, and every engine unit test at   take P as a parameter (the realignment sweeps and
+                 8 or 10 would overrun.                                the reset testbench run at P = 12 as well).
+Q2     serious   A realignment 20 dsp cycles after a resolve comes     A resolved apply completes at F in every stage and    Murphi messages_lanes_*; realign_after_resolve  closed
+                 after the engine has taken the OUTCOME and after      slot, and the realignment drops only unresolved
+                 frame F of the first slots has left the resampler on  records (R55).
+                 the new bank, so a resolved apply cannot be
+                 withdrawn without a new status kind.
+Q3     serious   An ADC clock loss cannot realign between a resolve    The case realign_apply uses an unflagged strobe off   case realign_apply; realign_after_resolve       closed
+                 and F, and a unit sweep of 0 to 20 cycles misses the  the grid at F + 3; the unit sweep runs from 34
+                 equalizer's flips at 39 to 64 cycles after the        cycles before to 84 after the resolve.
+                 resolve.
+Q4     serious   With the comb clock at 80 MHz on grade 7 only, the    Every comb-cycle count seen outside the comb domain   none (reset sweep on both builds not written)   open
+                 64-comb-cycle reset hold lasts 800 ns against 711 ns  is listed with its change to a count of dsp cycles
+                 at 90 MHz, so a window start or a comb read near the  (Clock and Reset Plan, section 6). Not in the RTL:
+                 release differs between the images.                   the grade-7 comb clock is not lowered.
+Q5     serious   The release 3.0 window end with today's CORDIC is     A pipelined CORDIC with two lanes in flight takes     model/window_end.py,                            open
+                 about 28,500 comb cycles, 97% of the P = 12 budget    13,706 cycles, 46.5% at 90 MHz and 52.3% at 80 MHz,   tests/model/test_window_end.py; not in the RTL
+                 at 90 MHz and over it at 80 MHz.                      so P = 12 holds on both grades (Comb Correlator and
+                                                                       Update Engine, section 14).
 =====  ========  ====================================================  ====================================================  ==============================================  ========
