@@ -180,21 +180,26 @@ Each entry gives what is missed or weak, the best figure and its cause.
    The static placer stalls after its tenth refinement iteration on some
    netlists and seeds (runs 11, 17 and 43), and router2 diverges on some,
    so every run stops after 60 minutes and a stopped run counts as missed.
-3. **Group-delay spread with a step inside a passband is not met.** On the
-   ten probes it is 0.01169 to 0.02068 frame at the drawn step positions and
-   up to 0.040 swept across the bin, against 0.01; on the dense probes of
-   the specification, section 4.5, it is 0.032 to 0.137. The equalizer
-   gives each channel one delay and one phase, so the in-channel variation
-   remains. Measured on the dense probes the ripple shape misses too, at
-   0.0285 frame on every seed, a change of measure only, and
-   `model.train` without `--dense-probes` judges only the ten probes. Of
-   three attempts in the model (`runs/training`, sections 10 to 13), a
-   12-tap equalizer in place of the Farrow fraction, with 32 tones per bin,
-   meets both measures at every position and seed tried (worst 0.00874)
-   and is chosen for a later release. Its model has a floating-point tap
-   solve, a bank flip that changes the whole-frame delay glitches five
-   output frames, its history outgrows the 32-frame invalid window, and
-   its shortest comb period is 12, so none of it is in the RTL.
+3. **Group-delay spread with a step inside a passband is not met by the
+   RTL.** The equalizer of the RTL gives each channel one delay and one
+   phase, so the in-channel variation remains: on the ten probes the step
+   gives 0.01169 to 0.02068 frame at the drawn positions and up to 0.040
+   swept across the bin, against 0.01, and 0.032 to 0.137 on the dense
+   probes of the specification, section 4.5, where the ripple misses too
+   (0.0285 frame, a change of measure). The in-channel design chosen for a
+   later release (a 12-tap equalizer in place of the Farrow fraction, 32
+   tones per bin) is now specified in integer arithmetic (specification,
+   section 4.6) and modelled bit for bit in `model/inchannel.py`. On that
+   model all 200 runs of the step sweep (17 offsets, seeds 1 to 5), the
+   four smooth shapes and the fine sweep of 95 runs meet both measures on
+   each of the last four passes at 1 LSB rms of ADC noise, worst 0.00890
+   frame (11.0% margin), and at 64 LSB rms 2 of 10 runs at the worst
+   offsets miss on one pass (up to 0.01199, review G9) (`runs/training`,
+   section 14). The design has no RTL. Its window end needs a pipelined
+   CORDIC and two lanes in flight to fit `P = 12` (known issue 27), its
+   pseudo-inverse table and comb pattern are computed in floating point at
+   load (G10), and the cases and engine tests below `P = 12` are not yet
+   moved (Q1).
 4. **The 24-lane build of the release 2.0 RTL is not closed.** Release 1.2
    (`1ea4581`) is the closed 24-lane image. Later RTL is simulated at 24
    lanes by `smoke24` only; the QSPI change alone moved the 24-lane grade-8
@@ -257,9 +262,15 @@ Each entry gives what is missed or weak, the best figure and its cause.
     minutes in Icarus. It checks every control output and the first host
     reads.
 11. **Model limits**: the chip runner rejects a strobe off the frame grid
-    (a failed commutator check), a marker that comes early at a released
-    band and a repeat of the global alignment within 16 frames of an apply
-    frame. No case input can slow the update engine, so overruns are
+    (a failed commutator check) other than a repeat of the global
+    alignment, and a marker that comes early at a released band. A repeat
+    at timeline frame F + k drops the apply of F for k <= 2 and lands it
+    for k >= 3 (cases `realign_drop` and `realign_apply`); the signal path
+    document's cancel table still gives that row as `[S, F)`. An apply is
+    cancelled by the last strobe check decided before its resolve, which
+    is the check at the strobe of F when F lies on the grid
+    (`strobe_at_target`); a check at F that releases a band is covered by
+    a model test and one RTL run outside the cases. No case input can slow the update engine, so overruns are
     checked by the model tests and the engine unit test only; the loop
     FIFOs are filled only in the loop unit test (`fifo_full`). The
     testbench numbers the link frames in one ascending sequence, so the
@@ -287,12 +298,21 @@ Each entry gives what is missed or weak, the best figure and its cause.
     overruns an apply on the netlist, because no case input can slow the
     update engine.
 14. **Cases the reset testbench cannot make**: the exact coincidence of a
-    CS_N fall and the host release, and training frozen during a comb reset
-    or a PLL C lock loss, are not tested. A PLL C lock loss is made in the
-    PLL model and not by a disturbed reference. The interface gives the
-    host no PLL C lock bit, so a loss shows only as comb accesses that end
-    with the error status and comb registers back at their reset values
-    (Top-Level Testbench, section 12.5).
+    CS_N fall and the host release is not tested. A PLL C lock loss is made
+    in the PLL model and not by a disturbed reference. The host sees a loss
+    as `STATUS` bit 9 low and the sticky `EVENT` bit 10 (Javelina PFB
+    Interface, section 3.6), read over QSPI at their latencies in
+    `pll_c_lock_bits`; a `LOCK` low pulse shorter than one dsp cycle can
+    reset the comb domain without either bit. Training across a comb reset
+    and across a PLL C loss resumes with the first full window and applies
+    at its F (`training_comb_reset`, `training_pll_c_loss`, at `P = 8` in
+    CI and once at `P = 12`), each at one release cycle per run. The release
+    cycle within a frame is swept in the comb tap unit test only
+    (`tap_L26_reset`, 32 cycles by 3 subsets). After a reset each band of
+    the tap starts with a whole frame, which needs band 1 never to lead
+    band 0 and to lag it by less than a frame; a band queue overflow, which
+    raises `loop_fault`, can still leave the merge a frame out of step until
+    the next comb reset.
 15. **The host registers are timed alone with a changed LUT mapping.**
     Synthesized alone, `host_regs` stops yosys-abc 0.69 on an assertion in
     the `&mfs` step of the abc9 script, so its out-of-context run maps it
@@ -303,19 +323,21 @@ Each entry gives what is missed or weak, the best figure and its cause.
     the status FIFO is full, the distributor keeps its status entries in a
     backlog and sends them in the order of rule 5 (Coefficient Update
     Protocol, section 4.1). `status_backlog_full` holds exactly eight
-    entries there (two `UNTRAINED` pairs, the `OUTCOME` of F, a pair, a
-    `WINDOW_END` and a pair) and sends every one in order with no fault,
-    and in `status_backlog_overflow` a ninth entry raises the distributor's
-    protocol error two cycles after its boundary and `loop_fault` three
-    cycles after, both sticky. The documents give no cycle for that error,
-    so the test allows 16. The `EVENT[9]` register bit that `loop_fault`
-    sets is not checked by these unit tests. The stalled Murphi run lets an
-    entry wait across one frame boundary at most, with three waiting
-    entries and no reset or alignment. `messages_mixed` took 456 s on a
-    machine at a load near 50, over the five-minute rule, and 97 s at a
-    load near 2 (commit `83f7003`, Coefficient Update Protocol, section
-    9). In operation the engine takes a status entry every cycle, so the
-    FIFO does not fill.
+    entries there and sends every one in order with no fault. A ninth entry
+    raises the distributor's protocol error two cycles and `loop_fault`
+    three cycles after the event of an entry alone in the slots (section
+    4.3), checked exactly in `status_backlog_overflow`, and `EVENT[9]` is
+    set a cycle later, read over QSPI in `status_backlog_overflow_event` of
+    the reset testbench through the `status_hold` force, which holds the
+    engine's `status_empty` high (Top-Level Testbench, section 12.7). No
+    case input can stall the engine at the top level. The stalled Murphi
+    run lets an entry wait across one frame boundary at most, with three
+    waiting entries and no reset or alignment. `messages_mixed` (111,622,553
+    states) took 97 to 145 s on every core, 443 s on four checker threads
+    at a load near 15 and 456 s at a load near 50, so it fits the
+    five-minute rule only on an idle machine with every core
+    (Coefficient Update Protocol, section 9). In operation the engine takes
+    a status entry every cycle, so the FIFO does not fill.
 17. **Retimings are compared with their former RTL under stated input
     rules.** `make equiv` (CI) and the `equiv` step of `make release` run
     every retiming of runs 15 to 42 beside its previous version from git
@@ -379,25 +401,24 @@ Each entry gives what is missed or weak, the best figure and its cause.
     nextpnr's figure covers the one path that sets each clock's frequency,
     so only the SDF view covers every endpoint. The filterbank testbench
     builds with warnings not fatal; `make lint` checks the RTL alone.
-25. **A global realignment between a resolved apply and its frame drops the
-    apply.** If the alignment controller realigns without the host after
-    the distributor has resolved an apply for frame F and before F, the
-    apply port falls, while the distributor's bank bits and the `OUTCOME`
-    sent to the engine say that the lanes flipped. The loop unit test
-    `realign_after_resolve` puts the realign 1 to 16 dsp cycles after the
-    resolve and fails at every offset. Up to 10 cycles no lane flips at F.
-    From 11 to 16 cycles the crossbar flips the first slots of F and the
-    equalizer none, so the lanes disagree among themselves as well. The
-    test is a known miss in `tests/known_misses.txt`. A copy of the
-    distributor that drops the apply port at a realignment only while no
-    resolved apply is held passes at every offset. That fix is not in the
-    RTL, because review R55 asks for the model runner, which refuses a
-    repeat of the alignment within 16 frames of an apply frame, and the
-    Murphi model, which flips lanes and distributor together, to follow it.
-    By a reading of the RTL that was not
-    simulated, a comb-side crossing reset in the cycle after a resolve
-    cancels the apply at the crossbar after the distributor's bank bits and
-    epoch have flipped.
+25. **A realignment near an apply, what is left.** A resolved apply is
+    held through a global alignment and a crossing reset (Coefficient
+    Update Protocol, section 5.1; review R55, closed). The sweeps
+    `realign_after_resolve` (-34 to +84 cycles) and
+    `comb_reset_after_resolve`, `realign_at_take` and the cases
+    `realign_apply` and `realign_drop` pass, and every case checks the bank
+    of each lane in crossbar, resampler and equalizer against the
+    distributor at every frame boundary. What remains: the dsp side of the
+    crossing reset alone, which the chip cannot make, ends in `loop_fault`
+    (`dsp_reset_after_resolve`, a listed miss, R61). The Murphi message
+    model (`SPLIT = 1`) leaves out the resampler, the second band, frame
+    numbers (the release by equality with F, a new count passing F) and the
+    order of two events in one dsp cycle, and it relies on the next window
+    ending after the lanes have taken F. Only its liveness runs catch a
+    lost `OUTCOME`. The unit sweep's synthetic equalizer stream runs 52
+    cycles ahead of a real lane path, so its release comes at r + 71
+    against r + 83 in the chip, and the top-level lane-bank check is left
+    out of the gate-level and four-state builds.
 26. **Out of context at grade 7 two units are not a third above their
     clocks on every seed** (`runs/ooc`, release 2.1 RTL): the whole update
     loop reaches dsp 124.58 and 129.80 MHz on two seeds of three (the
@@ -406,3 +427,28 @@ Each entry gives what is missed or weak, the best figure and its cause.
     decode), and the SRAM subsystem sram 132.57 MHz on one (the register
     bus decode). Every unit meets at grade 8. The capture harness times band
     0 only, and the QSPI harness times requests and answers on one clock.
+27. **The window end of the in-channel design rests on RTL changes not yet
+    made.** With a pipelined CORDIC (one phase per cycle) and two lanes in
+    flight, the window end takes 13,706 comb cycles, 46.5% of the `P = 12`
+    budget at 90 MHz and 52.3% at 80 MHz, so one shortest period of 12
+    holds for both grades; today's order would take 28,138 cycles (107.3%
+    at 80 MHz), and `P = 11` holds at no clock (Comb Correlator and Update
+    Engine, section 14; `runs/schedule`). The pipeline's 3,496 LUTs and
+    2,000 flip-flops are estimated, the FFT working memory and lane buffers
+    are not designed, and with operands over 18 bits the schedule uses
+    96.3% at 80 MHz. A lower grade-7 comb clock would also need every
+    comb-cycle count seen outside the comb domain counted in dsp cycles and
+    a grade-7 netlist of its own (Clock and Reset Plan, section 6); none of
+    it is in the RTL.
+28. **A comb reset leaves training enabled with the comb registers at their
+    reset values** (review R62). The first full window after a comb reset or
+    a PLL C loss is computed with zero tone offsets, fit weights and
+    `TARGET_DELAY` unless the host clears `TRAIN_ENABLE` and writes them
+    again (specification, section 4.7). The training-frozen flag does not
+    show the reset, and the model's case runner keeps the comb registers
+    across a comb reset, so no top-level case trains across one.
+29. **The model's comb reset hold is counted in samples** (review R63). The
+    model holds a requested comb reset for 64 samples, while the RTL
+    releases `rst_dsp_comb` 76 to 79 dsp cycles after the request at 90 MHz,
+    so the two could disagree on the release frame of a request near a
+    frame boundary. No case shows it.
