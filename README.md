@@ -50,6 +50,17 @@ plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N fail
 
 ## Status
 
+Release 2.1 (commit `ffce9e3`) is the latest release; its figures follow
+below. The RTL after it (run 61 of `runs/pnr`, commit `5d7ebc9`) holds a
+resolved apply through a global realignment and a crossing reset, gives the
+host a PLL C lock bit and loss event, and restarts the comb tap with whole
+frames after a reset, so that training resumes after a comb reset at any
+release cycle. On that RTL grade 8 meets every clock on all four seeds (dsp
+102.20, 105.70, 121.48, 111.98 MHz, least slack 0.215 ns) and grade 7 on no
+seed (known issue 1); 19 of 19 cases are bit-exact against the model, and
+CI passed on a fresh clone of `5d7ebc9` in 1,851 s with one listed miss.
+No `make release` has been run on it, so it is not a release.
+
 Release 2.1 is commit `ffce9e3`, the 26-lane image with the ordered status
 backlog of the coefficient distributor, the second strobe phase chosen
 once for the board, the QSPI data registers in the I/O cells, and every
@@ -115,8 +126,9 @@ The table below gives each target beside its best figure.
 | Snapshot 38 ms | 1,900,544 words in 38.011 ms at 50.0 M words/s | met | `runs/release` |
 | Realignment within 10 ms without the host | 1.258 ms after an ADC clock return, 1.928 ms after a reference return; 7.64 and 8.31 ms with the assumed 6.379 ms board relock | met | `runs/release` |
 | Top-level cases bit-exact against the model, 26 lanes | 16 of 16 (smoke, smoke24, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return); every case at 26 lanes drives 52 distinct channels, `registers` 51; link frames of every case and of `train_full` equal to release 2.0 word for word | met | `tools/run_cases.sh`, `make compare-release`, run 54 |
+| Top-level cases on the RTL after release 2.1 | 19 of 19, the 16 above and `realign_apply`, `realign_drop` and `strobe_at_target`, with the lane bank of every stage checked against the distributor at every frame boundary | met | `tools/run_cases.sh`, CI on `5d7ebc9` |
 | Full-length training at P = 13 in RTL | `train_full` 59,604 frames bit-exact, with `LANE_STATE` of all 52 channels read back against the model | met | `runs/release` |
-| Each reset alone, in traffic, and an access in the first cycle after it | 33 of 33 tests over host, comb (by request and by a PLL C lock loss), sram, link, adc0 and adc1, at 26 lanes | met | `make resets` in CI |
+| Each reset alone, in traffic, and an access in the first cycle after it | 37 of 37 tests over host, comb (by request and by a PLL C lock loss), sram, link, adc0 and adc1, at 26 lanes, with the PLL C lock bit, training across a comb reset and a PLL C loss, and `EVENT[9]` after a backlog overflow (RTL after release 2.1) | met | `make resets` in CI |
 | RTL line coverage at least 90% | 96.1% (3,588 of 3,735 lines), merged over the 16 cases | met | `runs/release` |
 | Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples (run 54); every one of the 16 cases on the netlist of the release 2.1 RTL, each dumped frame equal to its RTL run (commit `83f7003`, outside `make release`) | met | `make gate`, `tb/gate/run_cases.sh`, `runs/release` section 9 |
 | Four-state run without unknown control outputs | no X or Z on any control output after reset, 200 us of traffic | met | `make icarus` in CI |
@@ -126,7 +138,7 @@ The table below gives each target beside its best figure.
 | Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 54 |
 | Every unit a third faster than its clock out of context | every unit at both grades on seeds 1 to 3 at the release 2.1 RTL; grade 8 met by every unit (update loop dsp 143.43 to 148.43, comb 125.13 to 147.73 MHz); at grade 7 the update loop misses dsp on two seeds (124.58, 129.80) and comb on one (116.20), and the SRAM subsystem sram on one (132.57) | met at grade 8, missed by two units at grade 7 (known issue 26) | `runs/ooc`, section "Release 2.1 RTL" |
 | Update protocol model-checked | seven Murphi runs, among them a stalled engine with the status FIFO full, no error; ten planted faults caught, among them the former fixed-priority status writer | met (`messages_mixed` 97 s at a load near 2, 456 s at a load near 50, known issue 16) | `make model` |
-| CI near 20 minutes | 14 stages in 1,294 s on a clean clone of commit `8713bcb` with an empty HOME, beside a release run (1,162 s on `246c234` beside eight place-and-route runs) | met | `.ci/run` |
+| CI near 20 minutes | 14 stages in 1,851 s on a clean clone of commit `5d7ebc9` with an empty HOME, after eight place-and-route runs (1,319 s on `c8b76ae`, 1,294 s on `8713bcb`) | met within the 180-minute limit, over the 20-minute aim | `.ci/run` |
 
 ## Known issues
 
@@ -163,6 +175,17 @@ Each entry gives what is missed or weak, the best figure and its cause.
    grade-8 figure of the same seed, so grade 7 with margin needs a grade-8
    dsp figure well above 120 MHz on most seeds; what limits it is the spread of the units that
    join the bands and the loop, not one path.
+   The timing-driven HeAP placer of nextpnr 0.11 was compared on the
+   release 2.1 netlist (runs 58 and 59): it spread the cells to the die's
+   corners with 41 to 62% more wire, and no seed of either grade routed
+   within 60 minutes; its density and criticality settings do not act in
+   this build, a timing weight of 30 stops its legalisation and alpha 0.2
+   made it worse, so the flow keeps the static placer. On the RTL after
+   release 2.1 (run 61) grade 7 again meets on no seed (seed 4 dsp +0.126
+   and comb +0.082 ns, under the bar; seeds 1 to 3 miss by up to 1.037 ns
+   in the comb correlator, the update engine and the filterbank). A lower
+   grade-7 comb clock (known issue 27) and a change of clocking or
+   parallelism in the dsp units were not tried.
 2. **Routed timing holds no clock skew and no slice register setup.**
    nextpnr and `tools/setup_paths.py` agree on every clock of the release
    runs since the tool reads setup from the first `SETUPHOLD` field; it

@@ -1389,6 +1389,55 @@ own from the command line, so the release flow keeps `--placer static`.
 
 ![Run 58, grade 7 seed 1](run58_L26_heap_g7_s1_placement.png)
 
+## Runs 60 and 61: the RTL after release 2.1
+
+Run 60 placed and routed commit `698c406` (the distributor that holds a
+resolved apply through a realignment, the PLL C lock bit) and run 61 commit
+`5d7ebc9`, which adds the whole-frame start of the comb tap after a reset,
+with the release flow (`make synth`, `make pnr`, static placer) on all four
+seeds of both grades. Both netlists grew by 20 and 63 cells over release
+2.1 (77,117 cells in run 61). In run 60 seed 1 of both grades stalled in
+the static placer's refinement after its tenth iteration and was stopped
+at 60 minutes.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 60 | 8 | 1 | none | none | none | none | none | none | refinement stalled |
+| 60 | 8 | 2 | 113.51 | 103.11 | 121.94 | +1.190 | +1.413 | 119 ps | every clock met |
+| 60 | 8 | 3 | 107.03 | 95.57 | 120.80 | +0.657 | +0.648 | 116 ps | every clock met |
+| 60 | 8 | 4 | 102.98 | 99.31 | 124.52 | +0.289 | +1.042 | 119 ps | every clock met |
+| 60 | 7 | 1 | none | none | none | none | none | none | refinement stalled |
+| 60 | 7 | 2 | 98.97 | 93.75 | 106.16 | -0.104 | +0.444 | 78 ps | dsp miss |
+| 60 | 7 | 3 | 81.10 | 92.37 | 114.30 | -2.330 | +0.285 | 78 ps | dsp miss |
+| 60 | 7 | 4 | 103.31 | 91.05 | 106.75 | +0.320 | +0.128 | 78 ps | comb below 0.150 ns |
+| 61 | 8 | 1 | 102.20 | 94.36 | 118.64 | +0.215 | +0.513 | 51 ps | every clock met |
+| 61 | 8 | 2 | 105.70 | 107.10 | 125.74 | +0.539 | +1.774 | 116 ps | every clock met |
+| 61 | 8 | 3 | 121.48 | 109.05 | 130.65 | +1.768 | +1.941 | 51 ps | every clock met |
+| 61 | 8 | 4 | 111.98 | 108.18 | 128.42 | +1.070 | +1.867 | 119 ps | every clock met |
+| 61 | 7 | 1 | 98.71 | 83.28 | 102.77 | -0.131 | -0.897 | 78 ps | comb, dsp miss |
+| 61 | 7 | 2 | 100.64 | 82.32 | 99.40 | +0.064 | -1.037 | 78 ps | comb, sram miss, dsp below 0.150 ns |
+| 61 | 7 | 3 | 99.32 | 98.24 | 110.60 | -0.068 | +0.932 | 78 ps | dsp miss |
+| 61 | 7 | 4 | 101.28 | 90.67 | 111.37 | +0.126 | +0.082 | 78 ps | comb, dsp below 0.150 ns |
+
+Grade 8 keeps every clock on every seed of run 61, with less margin than
+release 2.1 on seed 1 (dsp +0.215 ns against +1.131 ns). Grade 7 meets on
+no seed. Seed 4 misses only by the 150 ps bar, and the worst failing groups
+of the others are again single routes in different units:
+
+    7    -0.897  update_engine.sv:96 -> update_engine.sv:319      (seed 1, comb)
+   34    -1.037  comb_correlator.sv:75 -> comb_correlator.sv:177  (seed 2, comb)
+    8    -0.068  filterbank.sv:253 -> filterbank.sv:290           (seed 3, dsp)
+
+In run 60 seed 3 the distributor's status backlog took the worst dsp path
+(48 endpoints, `coef_distributor.sv:572 -> u_update_loop.u_distributor.backlog`,
+-2.330 ns). A backlog held in flip-flops with one-hot pointers was timed out
+of context with `tb/unit/engine/ooc_timing.sh` on seeds 1 to 3, outside
+the tree: it took the backlog off every worst path and raised
+grade 7, but lowered the update loop at grade 8 on two seeds of three
+(140.19 and 140.98 against 151.10 and 154.01 MHz), so it was not merged.
+
+![Run 61, grade 7 seed 1](run61_L26_g7_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1405,8 +1454,8 @@ own from the command line, so the release flow keeps `--placer static`.
 `run43_L26_g7_s4_placement.png`, `run45_L26_g8_s1_placement.png`,
 `run46_L26_g7_s3_placement.png`, `run47_L26_g7_s4_placement.png`,
 `run48_L26_g7_s1_placement.png`, `run51_L26_g7_s1_placement.png`,
-`run54_L26_g8_s1_placement.png`, `run55_L26_half_g7_s1_placement.png` and
-`run58_L26_heap_g7_s1_placement.png`
+`run54_L26_g8_s1_placement.png`, `run55_L26_half_g7_s1_placement.png`,
+`run58_L26_heap_g7_s1_placement.png` and `run61_L26_g7_s1_placement.png`
 show the density of placed cells (darker is denser), made from the
 placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
