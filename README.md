@@ -137,7 +137,7 @@ The table below gives each target beside its best figure.
 | QSPI host port at 50 MHz with a plain mode-0 host | data pins in the I/O cells: host-to-FPGA setup 6.98 ns and hold 6.64 ns (7.07 and 6.27 ns at grade 7), read setup 9.12 ns and hold 5.26 ns at the host (8.40 and 5.67 ns); enable and `qspi_cs_n` routes held to 5.0 and 7.0 ns by `tools/pin_paths.py` after every route | met, with the host release rule of known issue 6 | Interface Timing Budgets, section 8; `tb/unit/host` |
 | Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 54 |
 | Every unit a third faster than its clock out of context | every unit at both grades on seeds 1 to 3 at the release 2.1 RTL; grade 8 met by every unit (update loop dsp 143.43 to 148.43, comb 125.13 to 147.73 MHz); at grade 7 the update loop misses dsp on two seeds (124.58, 129.80) and comb on one (116.20), and the SRAM subsystem sram on one (132.57) | met at grade 8, missed by two units at grade 7 (known issue 26) | `runs/ooc`, section "Release 2.1 RTL" |
-| Update protocol model-checked | seven Murphi runs, among them a stalled engine with the status FIFO full, no error; ten planted faults caught, among them the former fixed-priority status writer | met (`messages_mixed` 97 s at a load near 2, 456 s at a load near 50, known issue 16) | `make model` |
+| Update protocol model-checked | eleven Murphi runs, among them the split of frame F into the resolve and the lane stages' take of F with a realignment, a crossing reset and a bin flip between them, no error; thirteen planted faults caught, among them the former drop of a resolved apply (commit `fe7d0a4`, every core) | met (`messages_mixed` 177 s on every core, 443 s on four threads, known issue 16) | `make model` |
 | CI near 20 minutes | 14 stages in 1,851 s on a clean clone of commit `5d7ebc9` with an empty HOME, after eight place-and-route runs (1,319 s on `c8b76ae`, 1,294 s on `8713bcb`) | met within the 180-minute limit, over the 20-minute aim | `.ci/run` |
 
 ## Known issues
