@@ -28,7 +28,7 @@ dsp          ``clk_dsp``         100 MHz    PLL R CLKOP
 sram         ``clk_sram``        100 MHz    PLL R CLKOS2, 2.5 ns after CLKOP
 link edge    ``clk_link_edge``   200 MHz    PLL R CLKOS through ECLKSYNCB in ``link_tx``
 link         ``u_link_tx.sclk``  100 MHz    CLKDIVF of the edge clock in ``link_tx``
-comb         ``clk_comb``        90 MHz     PLL C CLKOP
+comb         ``clk_comb``        90 MHz     PLL C CLKOP, 80 MHz in the grade-7 image
 host         ``qspi_sck``        50 MHz     QSPI clock on PCLKT0_0, only in transactions
 ===========  ==================  =========  ==============================================
 
@@ -47,12 +47,15 @@ PLL      Output  VCO (MHz)  CLKFB_DIV  DIV   CPHASE      Clock
 PLL R    CLKOP   800        10         8     7 (0 ns)    dsp
 PLL R    CLKOS   800        10         4     3 (0 ns)    link edge
 PLL R    CLKOS2  800        10         8     9 (2.5 ns)  sram
-PLL C    CLKOP   720        9          8     7 (0 ns)    comb
+PLL C    CLKOP   720        9          8     7 (0 ns)    comb, 90 MHz
+PLL C    CLKOP   720        8          9     8 (0 ns)    comb, 80 MHz
 =======  ======  =========  =========  ====  ==========  =======
 
 PLL R is placed in the upper-left corner, next to its dedicated input and
-the link bank. The lowest comb clock from the 720 MHz VCO with a whole
-divider is 80 MHz (divide by 9), which is the floor for any later change.
+the link bank. The parameter ``COMB_MHZ`` of ``javelina_top`` (90 or 80)
+selects the PLL C row, and the grade-7 image is built with 80 (section 6).
+The lowest comb clock from the 720 MHz VCO with a whole divider is 80 MHz
+(divide by 9), which is the floor for any later change.
 
 1.2 SRAM and DAC clock phase
 ----------------------------
@@ -190,10 +193,12 @@ gives a dsp-side copy of its reset (``rst_dsp_adc``, ``rst_dsp_sram``,
 ``rst_dsp_comb``), which holds the dsp end of its crossings and releases
 three dsp cycles after the domain itself. The link domain has no such copy,
 because the framer runs on ``rst_dsp`` and ``link_tx`` resets both ends of
-its own crossings. A write from the host through ``RESET_REQUEST`` holds the
-named domain in reset for 64 cycles of its own clock, and so does a band
-fault (a failed strobe check, a FIFO underflow or overflow, a misplaced
-marker) for its ADC domain. The reset empties the band FIFO, so the marked
+its own crossings. A write from the host through ``RESET_REQUEST`` holds an
+ADC, sram or link domain in reset for 64 cycles of its own clock, and so
+does a band fault (a failed strobe check, a FIFO underflow or overflow, a
+misplaced marker) for its ADC domain. The comb domain is held for a count of
+dsp cycles instead (section 3.3), so that its release is the same on both
+comb clocks. The reset empties the band FIFO, so the marked
 word of the next strobe reaches the FIFO head with the whole skew margin of
 the release decision, as after power-up. The link domain counts these cycles on ``clk_dsp``, which has the
 link frequency, and ``link_tx`` synchronizes the reset to its divided clock.
@@ -214,7 +219,7 @@ sram    dsp reset, bit 2                play-out, capture, snapshot, sram    com
 link    dsp reset, bit 3                ``link_tx`` and its divider phase    link output stops and restarts at word 0
                                         check                                of a frame; frame counter unchanged
 comb    PLL C lock low, dsp reset,      comb registers, correlator, engine   no training window used and no apply
-        bit 4                           and the dsp ends of its crossings    (specification, section 4.7), host access
+        bit 4 (section 3.3)             and the dsp ends of its crossings    (specification, section 4.7), host access
                                                                              to ``1000h`` to ``1FFFh`` ends with an
                                                                              error
 host    dsp reset                       QSPI slave                           a transaction in progress is lost, one
@@ -235,9 +240,11 @@ Domain       Access at the boundary
 ===========  =================================================================
 adcn         the capture register takes its first word from the pins in the
              first cycle and writes it to the empty FIFO in the next
-sram, comb   a host request that the bridge first sees in the last reset
+sram         a host request that the bridge first sees in the last reset
              cycle ends with the error status, and one first seen in the
              first cycle is served
+comb         as for sram at the bridge, whose release is set by the dsp
+             count of section 3.3
 link         the frame whose word 0 is taken in the first cycle goes out
              whole, and a frame already begun is dropped until the next
              word 0
@@ -331,6 +338,43 @@ The release is asynchronous to SCK and is not timed by the flow. It rests
 on CS_N being high at the release and on the CS_N setup, and the reset
 testbench checks both at every release and every SCK edge.
 
+3.3 Comb reset hold
+-------------------
+
+The comb domain is held by a counter in ``reset_ctrl`` that runs on
+``clk_dsp``, so that the comb release, the dsp ends of the comb crossings
+and the error window of the comb host bridge fall in the same dsp cycles on
+the 90 MHz and the 80 MHz comb clock. Cycle ``t`` is the dsp cycle in which
+``host_regs`` presents ``RESET_REQUEST`` bit 4 to ``reset_ctrl``. The hold
+is listed below.
+
+============================  =========================================================
+Signal                        Level
+============================  =========================================================
+comb hold (dsp flop)          high in dsp cycles ``t + 1`` to ``t + 80``
+comb domain reset             asserted asynchronously from the hold flop in cycle
+                              ``t + 1``, released by ``reset_sync`` on ``clk_comb``
+                              2 or 3 comb cycles after the hold falls
+``rst_dsp_comb`` and copies   high in dsp cycles ``t + 1`` to ``t + 88``, low from
+                              ``t + 89``
+============================  =========================================================
+
+A request in a later cycle ``t'`` while the hold is high restarts it, and
+both signals then end at ``t' + 80`` and ``t' + 88``. Eighty dsp cycles hold
+the comb domain for 72 comb cycles at 90 MHz and 64 at 80 MHz. The dsp ends
+are released 8 dsp cycles after the hold, which is after the comb release
+on both clocks (at most three comb cycles and one of phase, 50 ns at
+80 MHz), so every crossing has its comb side running when its dsp side
+starts. The loss of the PLL C lock starts the same hold (section 4.4), and
+the dsp reset clears it, because the comb domain is reset with dsp anyway.
+
+The comb host bridge runs on ``clk_comb`` with the comb domain reset, and a
+request from the host crosses to it through three flops. A comb access
+whose request leaves the host port more than 30 ns before the end of dsp
+cycle ``t + 80`` ends with the error status, one that leaves it more than
+30 ns after is served, and one in between may end either way on either
+image. Section 3.4 of the interface document gives the host's view.
+
 4. Clock and Reference Loss
 ===========================
 
@@ -387,10 +431,13 @@ reference returning.
 
 The comb domain is held in reset while the ``LOCK`` output of PLL C is low.
 ``reset_ctrl`` asserts the comb reset and the dsp ends of the comb
-crossings asynchronously as ``LOCK`` falls. When ``LOCK`` rises the comb
-reset is released by its ``reset_sync`` 4 or 5 ``clk_comb`` cycles later,
-and the dsp ends 3 ``clk_dsp`` cycles after that, at most 96 ns after
-``LOCK``. No other domain is reset. ``STATUS`` bit 9 shows ``LOCK`` through a
+crossings asynchronously as ``LOCK`` falls. The two-flop synchronizer of
+``STATUS`` bit 9 loads the hold counter of section 3.3 in every dsp cycle
+in which it reads ``LOCK`` low, so the first dsp cycle ``u`` in which it
+reads ``LOCK`` high counts as a request at ``t = u``. The comb domain is
+then released 2 or 3 comb cycles after cycle ``u + 80`` and the dsp ends
+from cycle ``u + 89``, at most 92 dsp cycles (0.92 us) after ``LOCK``
+rises. No other domain is reset. ``STATUS`` bit 9 shows ``LOCK`` through a
 two-flop synchronizer in the dsp domain, and ``EVENT`` bit 10 is set at each
 loss (Javelina PFB Interface, section 3.6). Training across the loss is
 given in section 4.7 of the specification.
@@ -428,11 +475,13 @@ as at the first alignment. The comb-period position is ``tl_frame`` modulo
 6. Comb Clock of the Grade-7 Image
 ==================================
 
-The comb clock is 90 MHz on both grades. The requirements allow a lower
-comb clock on the grade-7 image alone. This section gives the clocks that
-PLL C can make, the window-end schedule of the 12-tap equalizer at each of
-them (Comb Correlator and Update Engine, section 14), and the changes
-without which a lower clock would let the two images differ.
+The grade-8 image runs the comb clock at 90 MHz and the grade-7 image at
+80 MHz (PLL C divided by 9), which the requirements allow for the grade-7
+image alone. The two images are the same RTL built with ``COMB_MHZ`` 90 and
+80. This section gives the clocks that PLL C can make, the window-end
+schedule at each of them (Comb Correlator and Update Engine, section 14),
+and the changes that keep the outputs and the host's view of the two images
+identical.
 
 6.1 Candidates
 --------------
@@ -480,83 +529,68 @@ misses on every seed and is not changed by it.
 ------------------------------------------------------
 
 The two images give bit-identical outputs only if no count of comb cycles
-reaches the link or the host. The places in the RTL where one does today
-are listed below with the change that counts it in dsp cycles. The times
-are counted from the dsp cycle of the request.
+reaches the link or the host. The places where one did in release 2.1 are
+listed below with the change that removes it. The times are counted from
+the dsp cycle of the request.
 
 ========================  ======================================  ========================================
-Place                     Count today and what it shows           Change
+Place                     Release 2.1                             Now
 ========================  ======================================  ========================================
-``reset_ctrl``, comb      65 comb cycles, from 2 or 3 comb        a dsp counter loaded with 80 by
-request hold (``hold``    cycles after the request. The comb      ``RESET_REQUEST`` bit 4, whose level
-on ``clk_comb``)          domain is released 744 to 756 ns        asserts the comb reset at once and is
-                          after the request at 90 MHz and 838     released in the comb domain by
-                          to 850 ns at 80 MHz, and host           ``reset_sync``, so the comb domain is
-                          accesses to ``1000h`` to ``1FFFh``      held at least 64 of its cycles at
-                          fail until then                         80 MHz
-``rst_dsp_comb`` and its  ``reset_sync`` on ``clk_dsp`` from      asserted with the dsp counter and
-three copies              ``rst_comb``, released three dsp        released 8 dsp cycles after it ends,
-                          cycles after the comb domain, 764 to    which is after the comb release at
-                          786 ns and 858 to 880 ns after the      every candidate (three comb cycles and
-                          request. The release frame sets the     one of phase, 50 ns at 80 MHz), and
-                          tap's first frame, the distributor's    never taken from ``rst_comb``
-                          ``SYNC``, the first complete window
-                          and the cancel of an apply whose
-                          ``[E, F)`` meets the reset
-``reset_ctrl``, comb      three comb cycles after ``rst_dsp``     the dsp counter also starts when the
-base reset                or the return of the PLL C lock,        PLL C lock, synchronized into dsp,
-(``u_base``)              then three dsp cycles. After a dsp      returns. After a dsp reset nothing
-                          reset the alignment comes later, so     changes
-                          only a PLL C relock shows it
-``host_bridge`` in        refuses every request while its         reset from the dsp counter as well.
-``comb_regs``             reset is high and overwrites an         An access within three comb cycles
-                          answer that the reset meets before      (37.5 ns at 80 MHz) of the release is
-                          edge 22, so the refused accesses        order free on both images
-                          follow the hold above
-``update_engine``,        taken at the match, at least 15 comb    comb register writes only while
-register snapshot         cycles after the end marker arrives,    ``TRAIN_ENABLE`` is clear, as for
-                          about two frames after the window end.  ``TONE_OFFSET``, or carried to the
-                          A comb register write near the match    engine in the subset FIFO in order
-                          is used for one window on one image     with the samples
-                          and for the next on the other
+comb request hold         65 comb cycles on ``clk_comb`` from 2   80 dsp cycles (section 3.3)
+                          or 3 comb cycles after the request,
+                          released 744 to 756 ns after it at
+                          90 MHz and 838 to 850 ns at 80 MHz
+``rst_dsp_comb`` and its  ``reset_sync`` on ``clk_dsp`` from      high from ``t + 1`` to ``t + 88`` on
+three copies              ``rst_comb``, three dsp cycles after    both images (section 3.3). Its release
+                          the comb release. The release frame     frame sets the tap's first frame, the
+                          sets the tap's first frame, the         distributor's ``SYNC``, the first
+                          distributor's ``SYNC``, the first       complete window and the cancel of an
+                          complete window and the cancel of an    apply whose ``[E, F)`` meets the reset
+                          apply whose ``[E, F)`` meets the reset
+comb base reset after a   3 comb cycles after the return of the   the dsp count from the synchronized
+PLL C relock              lock, then three dsp cycles             lock (section 4.4)
+comb host bridge          refuses requests while the comb reset   released by the dsp count, with an
+                          is high, released by the comb count     order-free window of 30 ns either side
+                                                                  (section 3.3)
+engine register snapshot  taken at the match, about two frames    comb register writes are refused until
+                          after the window end, so a comb         ``TRAIN_ENABLE`` has been clear for
+                          register write near the match could     1024 dsp cycles (Javelina PFB
+                          be used for one window on one image     Interface, section 3.4), long after
+                          and for the next on the other           the match of the last window
 ========================  ======================================  ========================================
-
-The counter of 80 dsp cycles holds the comb domain for 72 comb cycles at
-90 MHz and 64 at 80 MHz, and the release synchronizer adds three, so no
-comb unit is held for fewer than the 65 cycles of today.
-``rst_dsp_comb`` then ends exactly 88 dsp cycles after the request on both
-images, and the model, which holds a requested reset for 64 samples today,
-takes that count.
 
 The other comb-cycle counts reach no output. The host bridge's request
 synchronizer, bus cycle and time-out of 8 comb cycles take 195.5 ns at
 90 MHz and 215 ns at 80 MHz from edge 7, against the 300 ns to edge 22, so
 a read answers at both clocks with at least 85 ns to spare (Host Port,
-section 3.1).
-The window end takes at most 52.3% of its budget, so the ``APPLY`` is on
-time at both clocks in operation. The coefficient and status FIFOs never
-fill, because each reader takes an entry every cycle. The engine's
-protocol error reaches ``loop_fault`` a few nanoseconds later at 80 MHz,
-and only on a fault.
+section 3.1). The window end of release 2.1 at ``P = 8`` and ``L = 26``
+takes about 1,000 comb cycles against 1,638 to ``F`` at 80 MHz (update
+engine RTL document, section 9), and that of the 12-tap equalizer at most
+52.3% of its budget at ``P = 12``, so the ``APPLY`` is on time at both
+clocks. The coefficient and status FIFOs never fill, because each reader
+takes an entry every cycle. The engine's protocol error reaches
+``loop_fault`` a few nanoseconds later at 80 MHz, and only on a fault.
 
-6.3 Conditions for a lower clock
---------------------------------
+6.3 Bit identity of the two images
+----------------------------------
 
-A grade-7 comb clock below 90 MHz is allowed only when every condition
-below holds.
+The grade-7 image is not the grade-8 netlist, so its identity with the
+grade-8 image is shown in simulation with ``COMB_MHZ = 80`` and the PLL
+model, as listed below.
 
-* The window end follows a schedule that holds in section 14.4 of the
-  update engine document at that clock, and a loop testbench case runs it
-  at that clock with every ``APPLY`` on time.
-* The counts of section 6.2 are in dsp cycles, the interface gives the
-  ``RESET_REQUEST`` comb hold in dsp cycles, and the model takes the new
-  hold.
-* PLL C and the ``FREQUENCY`` of ``clk_comb`` are set per grade. The
-  grade-7 image is then no longer the grade-8 netlist, so its bit identity
-  is shown by a comb reset swept across a window start and an apply frame
-  and by a comb read swept across the release, on both builds.
-* The comb crossing bounds of section 2 are one comb period of the grade,
-  12.5 ns at 80 MHz.
+=================================================  ==================================================
+Check                                              Outcome required on both comb clocks
+=================================================  ==================================================
+Every case and ``train_full``                      link frames equal word for word to the 90 MHz run
+Comb reset request swept across a window start     the same windows, applies and ``WINDOWS`` counts
+and across an apply frame
+Comb read swept across the release of section 3.3  the same status outside the 60 ns order-free window
+Comb register write swept across the 1024-cycle    the same status outside its order-free window
+limit after ``TRAIN_ENABLE`` clears
+Loop testbench at 80 MHz                           every ``APPLY`` on time
+=================================================  ==================================================
 
-Until then both grades run the comb clock at 90 MHz, and ``P = 12`` is the
-shortest comb period of both.
+The place-and-route flow takes the ``clk_comb`` frequency of the image
+from the grade. The comb crossing bounds of section 2 stay at the 90 MHz
+period on both images, which is stricter than the 12.5 ns that 80 MHz
+allows.

@@ -200,8 +200,9 @@ Address    Name                Access  Fields
 ``000Dh``  ``ADC0_CLOCK``      RO      ADC0 clock / 8 counted over 1 ms
 ``000Eh``  ``ADC1_CLOCK``      RO      ADC1 clock / 8 counted over 1 ms
 ``000Fh``  ``RESET_REQUEST``   W       [0] adc0, [1] adc1, [2] sram, [3] link,
-                                       [4] comb: hold the domain in reset for 64
-                                       cycles of its clock
+                                       [4] comb: hold the domain in reset, an ADC,
+                                       sram or link domain for 64 cycles of its
+                                       clock and the comb domain for 80 dsp cycles
 ``0010h``  ``FE_SPI``          RW      [0] SCK, [1] MOSI, [4:2] CS_N (reset 7),
                                        [8] MISO (RO)
 ``0011h``  ``FE_CTRL``         RW      [3:0] front-end control levels
@@ -331,14 +332,18 @@ Read without valid status, target not in reset          the target may still car
                                                         domain is undefined
 Access to a domain after ``RESET_REQUEST`` names it     refused with the error status while the domain is
                                                         held, which ends within 1 us of the write landing
-Several bits in one ``RESET_REQUEST`` write             the named domains are reset together, each for 64
-                                                        cycles of its own clock
-``RESET_REQUEST`` while that domain is still held       the 64-cycle hold restarts from the new request
+Several bits in one ``RESET_REQUEST`` write             the named domains are reset together, each for its
+                                                        own hold
+``RESET_REQUEST`` while that domain is still held       the hold restarts from the new request
+Comb access near the end of a comb hold                 refused or served by the time at which the request
+                                                        leaves the host port, with 30 ns either side of the
+                                                        comb release order free (clock and reset plan,
+                                                        section 3.3)
 ``RESET_REQUEST`` of an ADC domain with its clock lost  no further effect, the loss already holds the domain
                                                         in reset
-Access to the comb domain while PLL C is unlocked       refused with the error status until the dsp ends of
-                                                        the comb crossings leave reset, at most 96 ns after
-                                                        ``LOCK`` returns (section 3.6)
+Access to the comb domain while PLL C is unlocked       refused with the error status until the comb domain
+                                                        leaves reset, at most 0.92 us after ``LOCK`` returns
+                                                        (section 3.6)
 Write to a read-only register                           acknowledged and ignored, except the cases of the sram
                                                         domain below
 ======================================================  ======================================================
@@ -443,32 +448,42 @@ a released region. A capture burst holds two words of one frame, so a moved
 ring can start with words 2 and 3 of a frame, and bits [35:34] of each word
 give its place in the frame.
 
-The cases of the comb domain registers are listed below.
+The comb registers are written only while training is stopped. A write to
+``ENGINE_CONTROL``, ``TARGET_DELAY``, ``TONE_OFFSET``, ``FIT_WEIGHT`` or
+``CENTER_WEIGHT`` is taken once ``TRAIN_ENABLE`` has been clear for 1024
+dsp cycles (32 frames, 10.24 us) after the write that cleared it, or since
+the dsp reset. The dsp domain counts those cycles and passes a write-open
+level to the comb bridge through a two-flop synchronizer. A write that
+reaches the bridge before the level is set ends with the error bit (bit 2 of
+the write status) and changes nothing. A write whose request leaves the host
+port within 60 ns after the end of the 1024th cycle may end either way, on
+either comb clock. ``WINDOWS`` and the reads of every comb register are
+served at any time.
+
+The limit places every comb register write after the match of the last
+window that ended with ``TRAIN_ENABLE`` set, which comes about two frames
+after its end, so the window whose computation takes a new value never
+depends on the comb clock. The cases of the comb domain registers are
+listed below.
 
 ======================================================  ======================================================
 Case                                                    Outcome
 ======================================================  ======================================================
-``TONE_OFFSET`` write while training runs               the correlator takes the new offsets from the next
-                                                        frame whose tone phases it prepares, one frame ahead,
-                                                        and the engine when it matches the end of a window.
-                                                        The window in which the write lands, and the next one
-                                                        when the write lands in the last frame of a window,
-                                                        are computed from two sets of offsets, and their
-                                                        updates are applied to the lanes as usual
-Any other comb register write                           taken by the engine when it matches the end of a
-                                                        window, so no end-of-window computation mixes two
-                                                        settings, and the window in which the write lands is
-                                                        computed with the new value
+Comb register write with ``TRAIN_ENABLE`` set, or       refused with the error bit
+cleared less than 1024 dsp cycles before
+``TRAIN_ENABLE`` set again within one comb period       the correlator takes the new offsets from the next
+after a taken ``TONE_OFFSET`` write                     frame whose tone phases it prepares, one frame ahead,
+                                                        so a window that starts within a frame of the write
+                                                        can be computed from two sets of offsets
+Any other taken write                                   used from the first window that ends after it with
+                                                        ``TRAIN_ENABLE`` set in every frame
 ======================================================  ======================================================
 
-``TONE_OFFSET`` is therefore written while ``TRAIN_ENABLE`` is clear. The
-host clears ``TRAIN_ENABLE`` at least 32 frames (10.24 us) before the write,
-because the correlator works on frames some way behind the write (the
-pin-to-link delay alone is 17 frames), and sets it again no sooner than one
-comb period after the write. Every window that the write can reach then has a frame with training
-stopped and is discarded. A change of the offsets comes with new fit
-weights and a new comb loop image anyway, and the loop image cannot change
-in one piece while it plays.
+The host therefore sets ``TRAIN_ENABLE`` again no sooner than one comb
+period after a ``TONE_OFFSET`` write. Every window that holds the write then
+has a frame with training stopped and is discarded. A change of the offsets
+comes with new fit weights and a new comb loop image anyway, and the loop
+image cannot change in one piece while it plays.
 
 3.5 Strobe capture phase
 ------------------------
@@ -621,12 +636,11 @@ rises       ``STATUS`` bit 9 is 1   1 to 3
 ==========  ======================  ==========
 
 Bit 9 follows ``LOCK`` alone, so after a loss it returns when ``LOCK``
-returns. The comb domain leaves reset 4 or 5 ``clk_comb`` cycles after
-``LOCK`` rises, and the dsp ends of the comb crossings 3 ``clk_dsp`` cycles
-after that, at most 96 ns after ``LOCK``. A transaction starts at least
-``t_CSW`` (200 ns) after the read before it, so a comb access in any
-transaction after a read that shows bit 9 set is served, unless PLL C loses
-lock again. The comb registers then hold their reset values, and section
+returns. The comb domain is then held for 80 more dsp cycles from the first
+cycle in which bit 9 reads 1, and the dsp ends of the comb crossings for 88
+(section 4.4 of the clock and reset plan), at most 0.92 us after ``LOCK``.
+A comb access is therefore served only from 1 us after a read that shows
+bit 9 set, unless PLL C loses lock again. The comb registers then hold their reset values, and section
 4.7 of the specification gives what training does across the loss.
 
 ``EVENT`` bit 10 is sticky and cleared by writing 1 to it, as the other

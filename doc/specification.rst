@@ -711,9 +711,9 @@ Frames are counted here on the frame counter, frame ``m`` being the frame
 whose sample ``32m`` enters the filterbank. ``m_0`` is the frame in which the
 comb domain enters reset and ``m_1`` the frame in which the dsp ends of the
 comb crossings leave it. For a PLL C loss ``m_0`` is the frame in which
-``LOCK`` falls, and ``m_1`` is the frame in which ``LOCK`` returns or the
-next one, because the dsp ends leave reset within 96 ns of the return
-(Javelina PFB Interface, section 3.6). Window ``w`` holds frames
+``LOCK`` falls, and ``m_1`` is at most three frames after the frame in
+which ``LOCK`` returns, because the dsp ends leave reset at most 0.92 us
+after the return (Javelina PFB Interface, section 3.6). Window ``w`` holds frames
 ``w * 2**P`` to ``(w + 1) * 2**P - 1`` and applies at
 ``F_w = (w + 1) * 2**P + 2**(P-2)``. The distributor takes each frame about
 three frames after the frame counter has passed it. Its boundary of frame
@@ -745,7 +745,7 @@ The first window after the reset is computed with the comb registers in
 force at its end, which are their reset values unless the host has written
 them again. The host therefore clears ``TRAIN_ENABLE`` when ``EVENT`` bit 10
 is set or a comb access fails, waits for ``STATUS`` bit 9, writes the comb
-registers again and sets ``TRAIN_ENABLE`` under the ``TONE_OFFSET`` rule of
+registers again once ``TRAIN_ENABLE`` has been clear for 1024 dsp cycles and sets ``TRAIN_ENABLE`` under the ``TONE_OFFSET`` rule of
 section 3.4 of the interface document. Training then resumes with the first
 window that has ``TRAIN_ENABLE`` set from its start to its apply frame
 (rule 5 of section 4.2). A host that leaves ``TRAIN_ENABLE`` set gets the
