@@ -1438,6 +1438,35 @@ grade 7, but lowered the update loop at grade 8 on two seeds of three
 
 ![Run 61, grade 7 seed 1](run61_L26_g7_s1_placement.png)
 
+## Run 62: grade 7 of run 61 timed with an 80 MHz comb clock
+
+The grade-7 image is to run the comb clock at 80 MHz (Javelina PFB Clock
+and Reset Plan, section 6). Before that RTL existed, run 62 placed and
+routed the run-61 netlist (`5d7ebc9`, the same RTL as `5d96cab`) on all four
+grade-7 seeds with one change to the constraint file, `FREQUENCY NET
+"clk_comb" 80.0 MHz`, and the PLL C dividers still at 90 MHz. nextpnr logs
+"constraining clock net 'clk_comb' to 80.00 MHz" and a warning that it
+overrides the constraint that it derives from the PLL, and it checks the
+comb clock against 80 MHz. Neither the static placer nor router2 is driven
+by that constraint here: every routed configuration is byte for byte that of
+run 61, so run 62 is run 61 judged at 80 MHz.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack at 80 MHz | Result |
+|---|---|---|---|---|---|---|---|---|
+| 62 | 7 | 1 | 98.71 | 83.28 | 102.77 | -0.131 | +0.492 | dsp miss |
+| 62 | 7 | 2 | 100.64 | 82.32 | 99.40 | +0.064 | +0.352 | sram miss, dsp below 0.150 ns |
+| 62 | 7 | 3 | 99.32 | 98.24 | 110.60 | -0.068 | +2.321 | dsp miss |
+| 62 | 7 | 4 | 101.28 | 90.67 | 111.37 | +0.126 | +1.471 | dsp below 0.150 ns |
+
+The comb clock meets 80 MHz with at least 0.352 ns on every seed, so the
+lower clock removes every grade-7 comb miss of run 61 (-0.897 and -1.037 ns
+at 90 MHz on seeds 1 and 2). The dsp domain is unchanged and misses the bar
+on every seed, by 0.024 to 0.281 ns; its worst groups are those of run 61
+(`equalizer.sv:344` on seed 1, `filterbank.sv:253 -> filterbank.sv:290` on
+seed 3). The sram miss of seed 2 (-0.060 ns, an sram reset copy) is also
+that of run 61. Hold is met with 78 ps on every seed. The picture is that of
+run 61.
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
