@@ -18,7 +18,8 @@ the group-delay design chosen in specification section 4.5, and rows H1 to
 H7 from a reading of the half-rate distributor control (R56), and rows Q1
 to Q5 from a review of the plan for the work after release 2.1, each worked
 through with the requirements beside it. Rows G9 and G10 come from the
-bit-exact model of the in-channel design. A row stays open until
+bit-exact model of the in-channel design, and rows E1 to E12 from a
+reading of the in-channel design by fixed-point cases before its RTL. A row stays open until
 the test or run that covers it exists and passes.
 
 The findings are listed below. Severity is serious or minor.
@@ -344,9 +345,11 @@ P5     serious   A new definition of a channel's group delay could by  Every att
                                                                        verdict changed by the definition alone is recorded
                                                                        as a change of measure (R54).
 Q1     serious   A shortest comb period of 12 refuses the P = 8        Every test and case below the floor is to be listed   none yet (test list of release 3.0)             open
-                 writes of train_short, strobe_fail, strobe_late,      with its new period, events and length; new tests
-                 realign and comb_dac, and every engine unit test at   take P as a parameter (the realignment sweeps and
-                 8 or 10 would overrun.                                the reset testbench run at P = 12 as well).
+                 writes of train_short, strobe_fail, strobe_late,      with its new period, events and length (a one-apply
+                 realign, realign_apply, realign_drop and comb_dac,    case at P = 12 needs at least 5,120 frames); new
+                 and the P = 10 of strobe_at_target, and every engine  tests take P as a parameter (the realignment sweeps
+                 unit test at 8 or 10 and the reset testbench at 8     and the reset testbench run at P = 12 as well).
+                 would overrun.
 Q2     serious   A realignment 20 dsp cycles after a resolve comes     A resolved apply completes at F in every stage and    Murphi messages_lanes_*; realign_after_resolve  closed
                  after the engine has taken the OUTCOME and after      slot, and the realignment drops only unresolved
                  frame F of the first slots has left the resampler on  records (R55).
@@ -361,7 +364,84 @@ Q4     serious   With the comb clock at 80 MHz on grade 7 only, the    Every com
                  at 90 MHz, so a window start or a comb read near the  (Clock and Reset Plan, section 6). Not in the RTL:
                  release differs between the images.                   the grade-7 comb clock is not lowered.
 Q5     serious   The release 3.0 window end with today's CORDIC is     A pipelined CORDIC with two lanes in flight takes     model/window_end.py,                            open
-                 about 28,500 comb cycles, 97% of the P = 12 budget    13,706 cycles, 46.5% at 90 MHz and 52.3% at 80 MHz,   tests/model/test_window_end.py; not in the RTL
-                 at 90 MHz and over it at 80 MHz.                      so P = 12 holds on both grades (Comb Correlator and
-                                                                       Update Engine, section 14).
+                 28,138 comb cycles, 95.4% of the P = 12 budget at 90  13,706 cycles, 46.5% at 90 MHz and 52.3% at 80 MHz,   tests/model/test_window_end.py; not in the RTL
+                 MHz and 107.3% at 80 MHz.                             so P = 12 holds on both grades (Comb Correlator and
+                                                                       Update Engine, section 14); the FFT operand widths
+                                                                       and memory are still to be designed (E5).
+E1     serious   A comb reset or a PLL C loss returns TARGET_DELAY to  A comb reset clears TRAIN_ENABLE, or TARGET_DELAY     tools/inchannel_disturbances.py (fails today,   open
+                 0 while TRAIN_ENABLE keeps its value (specification   resets to the nominal 1,213,440; the model's case     not in CI)
+                 4.7). The in-channel residual (4.6.4) takes           runner resets the comb registers too. To be chosen
+                 TARGET_DELAY with fixed ramp weights, so the first    with the release 3.0 RTL.
+                 window after the reset gives E = +18.516 frames on
+                 every lane of its subset and a spread of 4.81 frames
+                 (worst step) and 5.06 (cosine), about 35 ms to
+                 settle under 0.01 at P = 12. In release 2.1 the
+                 zeroed fit weights make that window harmless (R62).
+E2     serious   COMB_PERIOD accepts 8 to 13. At P = 11 the            The release 3.0 interface refuses a period below 12   model/window_end.py figures; no test yet        open
+                 in-channel window end takes 93.0% of its budget at    with a stated error, and the engine opens no window
+                 90 MHz and 104.5% at 80 MHz, so the grade-7 image     below it.
+                 overruns every apply where the grade-8 image lands
+                 them, and the images differ; at P <= 10 both
+                 overrun.
+E3     serious   The committed shape state of the in-channel loop      Bank the shape with the loop state (2 x 52 x 32 x 20  tools/inchannel_disturbances.py (spread only)   open
+                 (runs/training 14.3) is copied, not banked with the   bits, 7 block RAMs in place of 6), its shadow
+                 lane, while the protocol makes the committed loop     written before the lane's last WRITE.
+                 state the bank named by lane_bank (Coefficient
+                 Update Protocol 1 and 7). A crossing reset after the
+                 resolve of F loses the OUTCOME; SYNC reports the
+                 flipped banks, the line state follows them and the
+                 shape stays old or half-copied.
+E4     minor     Specification 4.6.8 (four CORDICs, 84,000 products,   Restate 4.6.8 from section 14.                        none                                            open
+                 18,024 cycles in sequence, 234 writes) disagrees
+                 with Comb Correlator and Update Engine section 14
+                 (5,136 products per lane, 13,706 cycles as chosen,
+                 237 entries), and runs/training 14.3 repeats 4.6.8.
+E5     minor     Section 14.5 of the update engine document assumes    Correct 14.5, then design and count the FFT memory    none (arithmetic of the review)                 open
+                 18-bit FFT operands after a block scaling that the    before the RTL.
+                 bit-exact specification (4.6.3: 25-bit accumulators,
+                 26-bit FFT data) does not have. Each butterfly then
+                 takes 8 partial products: 13,724 to 14,363 cycles
+                 (52.3 to 54.8% at 80 MHz), or 18,665 (71.2%) with
+                 the FFT in place in the two-port accumulator RAM.
+                 The FFT working memory is in neither the block RAM
+                 nor the LUT count.
+E6     minor     Each band needs 68 multipliers (32 filterbank, 36     Derive the floorplan again and show a full region     none                                            open
+                 equalizer) and the loop 14, against floorplan         placing on every seed before the RTL.
+                 regions of 72, 68 and 16, with 6 spare on the
+                 device, so one band region is exactly full; exactly
+                 full regions stalled the placer on 8 of 9 seeds
+                 (runs 47 and 49).
+E7     minor     The estimate of about 46,200 LUTs starts from 39,104  Estimate again with those parts and record the        make synth at 5d96cab                           open
+                 (release 2.0; 39,181 at 5d96cab) and leaves out the   figure.
+                 pipelined CORDIC (+778 LUTs), the FFT memory and the
+                 lane buffers, so the total is at least about 47,050,
+                 over the 44,900 of the requirements.
+E8     minor     Applies are cancelled only for bad frames in [S, F),  Count bad frames in [S - 34, E) against the band, or  tools/inchannel_disturbances.py                 open
+                 but the lane path reaches 34 frames before S, so a    state the gap.
+                 band released by a strobe at a window start trains
+                 on zero history. Measured: error -0.0032 to +0.0026
+                 frame, spread after the pass at most 0.00872, under
+                 0.01.
+E9     minor     After a bin change with UNTRAINED_INVALID clear, the  Mark the lane invalid for the 35-frame span after a   none                                            open
+                 12-tap history holds old-bin samples for 12 + D       bin change, or clear its history.
+                 frames (16 at D = 4, against 11 in release 2.1); the
+                 first 5 frames are wholly the old bin and go out
+                 marked valid.
+E10    minor     TARGET_DELAY goes from 15.015625 to 18.515625         Update specification 5.1 and the README with release  none                                            open
+                 frames, so the front-end-to-link delay becomes        3.0 and state the change in its notes.
+                 1125.5 samples, not the 1013.5 of specification 5.1
+                 and the README, and a receiver's bias moves by 1.12
+                 us.
+E11    minor     The APPLY of the in-channel loop reaches the          List it in Clock and Reset Plan 6.2 as order free,    none                                            open
+                 distributor 152.3 us after the window end at 90 MHz   or count both cases alike at a realignment.
+                 and 171.2 us at 80 MHz; a realignment in the 18.9 us
+                 between finds it taken on grade 8 and not on grade
+                 7, so APPLY_ERRORS and EVENT[7] can differ between
+                 the images while the link outputs agree.
+E12    minor     Documents not brought to 12 taps: the realized-phase  Correct the listed sections with the release 3.0      tools/inchannel_widths.py (widths held in a     open
+                 CORDIC input can formally need 33 bits against 32     RTL.                                                  bit-exact run)
+                 (28 seen); protocol 2.1 keeps a 3-bit sel; rule
+                 4.1/2 says five words; update engine 10 and 11 keep
+                 old counts and TARGET_DELAY 984,064; TONE_OFFSET,
+                 FIT_WEIGHT and CENTER_WEIGHT are unused by 4.6.
 =====  ========  ====================================================  ====================================================  ==============================================  ========
