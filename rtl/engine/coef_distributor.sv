@@ -445,30 +445,11 @@ module coef_distributor #(
                           && !(backlog_pop && join_index[push_band] == backlog_read);
     assign backlog_overflow = backlog_push && !backlog_join && !backlog_pop && backlog_count == 4'(BACKLOG);
 
-    // Writes are registered and land in the memory a cycle later, so the
-    // push and join decisions end at registers and never drive its write
-    // port. A read of the head while its word is still registered takes the
-    // registered word. A join never reads the memory, because the lanes of
-    // the last queued UNTRAINED entry of each band are kept beside it.
-    logic        store_valid;
-    logic [2:0]  store_index;
-    logic [39:0] store_word;
-    logic [1:0][31:0] join_lanes;
-    logic [39:0] backlog_head;
-
-    assign backlog_head = store_valid && store_index == backlog_read ? store_word : backlog[backlog_read];
-
-    always_ff @(posedge clk or posedge rst_cross) begin
-        if (rst_cross) store_valid <= 1'b0;
-        else           store_valid <= backlog_push && (backlog_join || !backlog_overflow);
-    end
-
     always_ff @(posedge clk) begin
-        store_index <= backlog_join ? join_index[push_band] : backlog_write;
-        store_word  <= backlog_join ? {slot_entry[39:32], join_lanes[push_band] | slot_entry[31:0]} : slot_entry;
-        if (backlog_push && push_untrained && (backlog_join || !backlog_overflow))
-            join_lanes[push_band] <= (backlog_join ? join_lanes[push_band] : 32'd0) | slot_entry[31:0];
-        if (store_valid) backlog[store_index] <= store_word;
+        if (backlog_push && backlog_join)
+            backlog[join_index[push_band]][31:0] <= backlog[join_index[push_band]][31:0] | slot_entry[31:0];
+        else if (backlog_push && !backlog_overflow)
+            backlog[backlog_write] <= slot_entry;
     end
 
     always_ff @(posedge clk or posedge rst_cross) begin
@@ -504,7 +485,7 @@ module coef_distributor #(
 
     always_comb begin
         if (sync_pending)               status_entry = sync_word;
-        else if (backlog_count != '0)   status_entry = backlog_head;
+        else if (backlog_count != '0)   status_entry = backlog[backlog_read];
         else                            status_entry = slot_entry;
     end
 
@@ -585,21 +566,6 @@ module coef_distributor #(
             untrained <= (untrained & ~(xb_start ? untrained_clear : 64'd0)) | flipped;
             if (event_overrun) overruns <= overruns + 16'd1;
             if (count_cancel)  cancels  <= cancels + 16'd1;
-        end
-    end
-
-    // The check that every lane of an on-time APPLY has its last tap written
-    // is registered with the take and raises the protocol error a cycle
-    // later, so the 64-bit reduction does not meet the take decision.
-    logic apply_checked, apply_unwritten;
-
-    always_ff @(posedge clk or posedge rst_cross) begin
-        if (rst_cross) begin
-            apply_checked   <= 1'b0;
-            apply_unwritten <= 1'b0;
-        end else begin
-            apply_checked   <= take_apply && take_on_time;
-            apply_unwritten <= (staged & ~shadow) != '0;
         end
     end
 
@@ -703,10 +669,10 @@ module coef_distributor #(
             end
             if (entry_valid && kind == 2'b11) protocol_error <= 1'b1;
             if (backlog_overflow)             protocol_error <= 1'b1;
-            if (apply_checked && apply_unwritten) protocol_error <= 1'b1;
 
             if (take_apply) begin
                 if (take_on_time) begin
+                    if ((staged & ~shadow) != '0) protocol_error <= 1'b1;
                     closed_state  <= CLOSED_TAKEN;
                     closed_epoch  <= entry_word[39:32];
                     present_take  <= 1'b1;

@@ -220,17 +220,9 @@ module filterbank #(
         end
     end
 
-    // Both signs of each mapped word are registered, so the output stage
-    // below is a select without a carry chain. The negation of a negated
-    // -2**17 is -2**17 + 1, as two saturating negations give.
-    logic signed [17:0] map_neg_i;
-    logic signed [17:0] map_neg_q;
-
     always_ff @(posedge clk) begin
-        map_i     <= fft_i;
-        map_q     <= source[4] ? fft_q : negate(fft_q);
-        map_neg_i <= negate(fft_i);
-        map_neg_q <= source[4] ? negate(fft_q) : negate(negate(fft_q));
+        map_i <= fft_i;
+        map_q <= source[4] ? fft_q : negate(fft_q);
     end
 
     // ------------------------------------------------------------------------
@@ -275,10 +267,8 @@ module filterbank #(
         else     negate_q <= flip_next ^ frame_next[0];
     end
 
-    wire signed [17:0] turn_i     = quarter_i ? map_q : map_i;
-    wire signed [17:0] turn_q     = quarter_q ? map_i : map_q;
-    wire signed [17:0] turn_neg_i = quarter_i ? map_neg_q : map_neg_i;
-    wire signed [17:0] turn_neg_q = quarter_q ? map_neg_i : map_neg_q;
+    wire signed [17:0] turn_i = quarter_i ? map_q : map_i;
+    wire signed [17:0] turn_q = quarter_q ? map_i : map_q;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -298,8 +288,8 @@ module filterbank #(
     assign fb_frame_next = emit_frame;
 
     always_ff @(posedge clk) begin
-        fb_i <= negate_i ? turn_neg_i : turn_i;
-        fb_q <= negate_q ? turn_neg_q : turn_q;
+        fb_i <= negate_i ? negate(turn_i) : turn_i;
+        fb_q <= negate_q ? negate(turn_q) : turn_q;
     end
 
 endmodule

@@ -22,7 +22,6 @@ module crossbar #(
     input  logic               table_we,
     input  logic [4:0]         table_slot,
     input  logic [5:0]         table_wdata,
-    input  logic               table_read,
     input  logic [4:0]         table_read_slot,
     output logic [5:0]         table_rdata,
 
@@ -348,25 +347,7 @@ module crossbar #(
         end
     end
 
-    // Host read of the shadow table. The strobe and slot are copies of the
-    // bus request registers, loaded from the same bus, so the read select
-    // starts at registers next to the table.
-    logic       host_read_strobe;
-    logic [4:0] host_read_slot;
-
-    (* keep *)
-    always_ff @(posedge clk or posedge rst_table) begin
-        if (rst_table) host_read_strobe <= 1'b0;
-        else           host_read_strobe <= table_read;
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) host_read_slot <= table_read_slot;
-
-    always_ff @(posedge clk or posedge rst_table) begin
-        if (rst_table)             table_rdata <= '0;
-        else if (host_read_strobe) table_rdata <= shadow_table[host_read_slot];
-    end
+    assign table_rdata = shadow_table[table_read_slot];
 
     // changed lanes at a flip
     logic [31:0] changed;

@@ -31,7 +31,6 @@ module equalizer #(
 
     output logic               eq_valid,
     output logic [4:0]         eq_slot,
-    output logic [4:0]         eq_slot_next,
     output logic [31:0]        eq_frame,
     output logic signed [17:0] eq_i,
     output logic signed [17:0] eq_q,
@@ -48,7 +47,7 @@ module equalizer #(
     output logic               loop_last
 );
 
-    localparam int DEPTH = 10;
+    localparam int DEPTH = 9;
 
     typedef struct packed {
         logic        valid;
@@ -334,27 +333,17 @@ module equalizer #(
     assign sum_i = part_i[0] + part_i[1];
     assign sum_q = part_q[0] + part_q[1];
 
-    // The sum is registered before the range test, so that a detour in front
-    // of the adder never meets the saturation logic in the same cycle. Only
-    // bits 39 to 16 are kept, because the lower bits are rounded away.
-    logic signed [39:16] total_i, total_q;
-
-    always_ff @(posedge clk) begin
-        total_i <= sum_i[39:16];
-        total_q <= sum_q[39:16];
-    end
-
     // Bits 39 to 33 of the sum are the sign of the 18-bit result exactly when
     // it fits, so the range test needs no comparator after the adder.
-    function automatic logic signed [17:0] saturate(input logic signed [39:16] sum);
+    function automatic logic signed [17:0] saturate(input logic signed [39:0] sum);
         if (!sum[39] && sum[38:33] != '0)     return 18'sd131071;
         else if (sum[39] && sum[38:33] != '1) return -18'sd131072;
         else                                  return sum[33:16];
     endfunction
 
     always_ff @(posedge clk) begin
-        eq_i <= saturate(total_i);
-        eq_q <= saturate(total_q);
+        eq_i <= saturate(sum_i);
+        eq_q <= saturate(sum_q);
     end
 
     // ------------------------------------------------------------------------
@@ -364,8 +353,7 @@ module equalizer #(
     // own copy, so that the two do not share one register across the die.
     // loop_last marks an idle output or slot 31, decoded a cycle ahead.
     // Both stages are kept, because yosys would otherwise merge them.
-    assign eq_valid     = tag_valid[DEPTH];
-    assign eq_slot_next = tag[DEPTH-1].slot;
+    assign eq_valid = tag_valid[DEPTH];
 
     (* keep *)
     always_ff @(posedge clk) begin

@@ -129,18 +129,8 @@ module farrow (
     logic       state_bank;
     logic [4:0] state_slot_reg;
 
-    // The host read takes a copy of the bank bits, loaded as bank is, so its
-    // select does not share the bank register with the slot reads.
-    logic [31:0] bank_copy;
-
-    (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)               bank_copy <= '0;
-        else if (tag_in.valid) bank_copy[tag_in.slot] <= bank_now;
-    end
-
     always_ff @(posedge clk) begin
-        state_bank     <= bank_copy[state_slot];
+        state_bank     <= bank[state_slot];
         state_slot_reg <= state_slot;
         state_data     <= {state_bank, coef_mem[{state_bank, state_slot_reg}]};
     end

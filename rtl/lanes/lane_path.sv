@@ -168,6 +168,7 @@ module lane_path #(
     logic [19:0] state_data;
     logic [1:0]  read_stage;
     logic        read_table, read_shift, read_state;
+    logic [5:0]  table_word;
     logic [3:0]  shift_word;
     logic        state_untrained;
     logic [31:0] read_word;
@@ -178,6 +179,7 @@ module lane_path #(
             read_table      <= 1'b0;
             read_shift      <= 1'b0;
             read_state      <= 1'b0;
+            table_word      <= '0;
             shift_word      <= '0;
             state_untrained <= 1'b0;
         end else begin
@@ -186,6 +188,7 @@ module lane_path #(
                 read_table      <= hit_table;
                 read_shift      <= hit_shift;
                 read_state      <= hit_state;
+                table_word      <= table_rdata;
                 shift_word      <= shift_table[4*req_slot +: 4];
                 state_untrained <= untrained_mask[state_slot];
             end
@@ -194,7 +197,7 @@ module lane_path #(
 
     always_comb begin
         read_word = '0;
-        if (read_table) read_word = {23'd0, table_rdata[5], 3'd0, table_rdata[4:0]};
+        if (read_table) read_word = {23'd0, table_word[5], 3'd0, table_word[4:0]};
         if (read_shift) read_word = {28'd0, shift_word};
         if (read_state) read_word = {6'd0, state_data[19], state_untrained, 5'd0, state_data[18:0]};
     end
@@ -288,8 +291,7 @@ module lane_path #(
         .table_we           (req_wr && hit_table),
         .table_slot         (req_slot),
         .table_wdata        ({req_wdata[8], req_wdata[4:0]}),
-        .table_read         (rb_rd),
-        .table_read_slot    (rb_addr[4:0]),
+        .table_read_slot    (req_slot),
         .table_rdata        (table_rdata),
         .flip_request       (flip_request),
         .flip_pending       (flip_pending),
@@ -375,7 +377,7 @@ module lane_path #(
     // Equalizer
     // ------------------------------------------------------------------------
     logic        equalized_valid, equalized_bad, equalized_disabled, equalized_untrained;
-    logic [4:0]  equalized_slot, equalized_slot_next;
+    logic [4:0]  equalized_slot;
     logic [31:0] equalized_frame;
     logic        lane_bin_load;
 
@@ -404,7 +406,6 @@ module lane_path #(
         .coef_data      (coef_data_reg),
         .eq_valid       (equalized_valid),
         .eq_slot        (equalized_slot),
-        .eq_slot_next   (equalized_slot_next),
         .eq_frame       (equalized_frame),
         .eq_i           (eq_i),
         .eq_q           (eq_q),
@@ -440,7 +441,6 @@ module lane_path #(
         .rst               (rst_requantizer),
         .eq_valid          (equalized_valid),
         .eq_slot           (equalized_slot),
-        .eq_slot_next      (equalized_slot_next),
         .eq_frame          (equalized_frame),
         .eq_i              (eq_i),
         .eq_q              (eq_q),

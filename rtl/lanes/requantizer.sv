@@ -8,7 +8,6 @@ module requantizer (
 
     input  logic               eq_valid,
     input  logic [4:0]         eq_slot,
-    input  logic [4:0]         eq_slot_next,
     input  logic [31:0]        eq_frame,
     input  logic signed [17:0] eq_i,
     input  logic signed [17:0] eq_q,
@@ -76,16 +75,8 @@ module requantizer (
         end
     end
 
-    // The shift is looked up with a copy of eq_slot loaded as eq_slot is,
-    // so the route from the equalizer ends at a register and the table
-    // select starts here.
-    logic [4:0] lookup_slot;
-
-    (* keep *)
-    always_ff @(posedge clk) lookup_slot <= eq_slot_next;
-
     always_ff @(posedge clk) begin
-        shift[1]    <= shift_table[4*lookup_slot +: 4];
+        shift[1]    <= shift_table[4*eq_slot +: 4];
         value_i     <= eq_i;
         value_q     <= eq_q;
         disabled_1  <= eq_disabled;

@@ -24,10 +24,10 @@ READ_START = 34       # crossbar reads slot 0, apply and untrained mask sampled
 XB_OUT = 38           # xb slot 0 leaves the crossbar
 FARROW_FLIP = 38      # Farrow bank of slot t flips in cycle FARROW_FLIP + t
 FR_OUT = 61           # fr slot 0
-EQ_OUT = 71           # eq slot 0
-SHIFT_SAMPLE = 71     # requantizer reads the shift of slot t
-FLAG_SAMPLE = 72      # requantizer reads UNTRAINED_INVALID for slot t
-RQ_OUT = 76           # rq slot 0
+EQ_OUT = 70           # eq slot 0
+SHIFT_SAMPLE = 70     # requantizer reads the shift of slot t
+FLAG_SAMPLE = 71      # requantizer reads UNTRAINED_INVALID for slot t
+RQ_OUT = 75           # rq slot 0
 
 FIELDS = ("rst fb_valid fb_bin fb_i fb_q fb_frame fb_bad rb_wr rb_rd rb_addr rb_wdata "
           "flip_request sat_clear untrained_invalid coef_we coef_band coef_slot coef_sel "
