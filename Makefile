@@ -5,6 +5,7 @@
 BUILD   ?= build
 L       ?= 26
 GRADE   ?= 8
+COMB_MHZ ?= 90
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 PYTHON  ?= python3
@@ -17,11 +18,11 @@ RELEASE_COMMIT ?= e57fe29
 COMPARE ?= $(addprefix $(BUILD)/cases/,$(CASES))
 
 .PHONY: help lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release compare-release \
-        model mutants ci clean
+        compare-images model mutants ci clean
 
 help:
 	@echo "targets: lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release"
-	@echo "         compare-release model mutants ci"
+	@echo "         compare-release compare-images model mutants ci"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -29,6 +30,9 @@ help:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	    -Wno-PINCONNECTEMPTY -Wno-MULTITOP --top-module $(TOP) -GL=$(L) \
+	    tb/models/*.sv $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    -Wno-PINCONNECTEMPTY -Wno-MULTITOP --top-module $(TOP) -GL=$(L) -GCOMB_MHZ=80 \
 	    tb/models/*.sv $(RTL)
 	yosys -q -p "read_slang -D SYNTHESIS -v $(CELLS) -G L=$(L) --top $(TOP) $(RTL)"
 
@@ -68,6 +72,10 @@ gate: cases
 compare-release: cases
 	bash tools/compare_release.sh $(COMPARE_OPTIONS) $(RELEASE_COMMIT) $(COMPARE)
 
+# Link frames of every case at COMB_MHZ = 80 against the 90 MHz run
+compare-images: cases
+	bash tools/compare_images.sh $(COMPARE_OPTIONS) $(COMPARE)
+
 pins:
 	$(PYTHON) tools/pin_plan.py --check
 	$(PYTHON) tools/check_lpf.py flow/javelina.lpf doc/interface.rst
@@ -75,20 +83,31 @@ pins:
 # ----------------------------------------------------------------------------
 # Synthesis and implementation
 # ----------------------------------------------------------------------------
-$(BUILD)/synth/L$(L)/$(TOP).json: $(RTL) $(wildcard rtl/gen/*.mem)
-	@mkdir -p $(dir $@)
-	yosys -q -l $(dir $@)yosys.log -p "read_slang -D SYNTHESIS -v $(CELLS) -G L=$(L) --top $(TOP) $(RTL); \
-	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -o $(dir $@)stat.txt stat"
-	bash tools/check_synth_log.sh $(dir $@)yosys.log || { rm -f $@; exit 1; }
+# One netlist per comb clock. The grade-7 image is built with COMB_MHZ = 80
+# in L$(L)_c80, the grade-8 image with 90 in L$(L).
+synth_dir = $(BUILD)/synth/L$(L)$(if $(filter 90,$(1)),,_c$(1))
+GRADE_MHZ := $(if $(filter 7,$(GRADE)),80,90)
+NETLIST   := $(call synth_dir,$(COMB_MHZ))/$(TOP).json
+GRADE_NETLIST := $(call synth_dir,$(GRADE_MHZ))/$(TOP).json
 
-synth: $(BUILD)/synth/L$(L)/$(TOP).json
+define synth_rule
+$(call synth_dir,$(1))/$(TOP).json: $(RTL) $(wildcard rtl/gen/*.mem)
+	@mkdir -p $$(dir $$@)
+	yosys -q -l $$(dir $$@)yosys.log -p "read_slang -D SYNTHESIS -v $(CELLS) -G L=$(L) -G COMB_MHZ=$(1) --top $(TOP) $(RTL); \
+	    synth_ecp5 -nowidelut -top $(TOP) -json $$@; tee -o $$(dir $$@)stat.txt stat"
+	bash tools/check_synth_log.sh $$(dir $$@)yosys.log || { rm -f $$@; exit 1; }
+endef
 
-pack: synth pins
-	nextpnr-ecp5 $(DEVICE) --speed $(GRADE) --json $(BUILD)/synth/L$(L)/$(TOP).json \
-	    --lpf flow/javelina.lpf --pack-only -l $(BUILD)/synth/L$(L)/pack.log
+$(foreach mhz,$(sort 90 80 $(COMB_MHZ)),$(eval $(call synth_rule,$(mhz))))
 
-pnr: synth pins
-	bash flow/pnr.sh $(BUILD)/synth/L$(L)/$(TOP).json $(BUILD)/pnr/L$(L)_g$(GRADE)_s$(SEED) $(GRADE) $(SEED)
+synth: $(NETLIST)
+
+pack: $(GRADE_NETLIST) pins
+	nextpnr-ecp5 $(DEVICE) --speed $(GRADE) --json $(GRADE_NETLIST) \
+	    --lpf flow/javelina.lpf --pack-only -l $(dir $(GRADE_NETLIST))pack.log
+
+pnr: $(GRADE_NETLIST) pins
+	bash flow/pnr.sh $(GRADE_NETLIST) $(BUILD)/pnr/L$(L)_g$(GRADE)_s$(SEED) $(GRADE) $(SEED)
 
 release:
 	bash flow/release.sh

@@ -2,7 +2,9 @@
 // clocks.sv   PLL R and PLL C from the 10 MHz reference
 // ============================================================================
 
-module clocks (
+module clocks #(
+    parameter int COMB_MHZ = 90
+) (
     input  logic ref_10m,
     output logic clk_dsp,
     output logic clk_sram,
@@ -75,8 +77,18 @@ module clocks (
     // ------------------------------------------------------------------------
     // PLL C   VCO 720 MHz
     // ------------------------------------------------------------------------
+    // The grade-7 image divides by 9 for 80 MHz, the grade-8 image by 8.
+    if (COMB_MHZ != 90 && COMB_MHZ != 80) begin : g_comb_mhz
+        $error("clocks: COMB_MHZ is %0d, PLL C makes 90 or 80 MHz", COMB_MHZ);
+    end
+
+    localparam int    COMB_FEEDBACK = COMB_MHZ == 80 ? 8 : 9;
+    localparam int    COMB_DIVIDER  = COMB_MHZ == 80 ? 9 : 8;
+    localparam int    COMB_PHASE    = COMB_DIVIDER - 1;
+    localparam string COMB_PIN_MHZ  = COMB_MHZ == 80 ? "80" : "90";
+
     (* FREQUENCY_PIN_CLKI  = "10" *)
-    (* FREQUENCY_PIN_CLKOP = "90" *)
+    (* FREQUENCY_PIN_CLKOP = COMB_PIN_MHZ *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
     (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
@@ -89,11 +101,11 @@ module clocks (
         .OUTDIVIDER_MUXC  ("DIVC"),
         .OUTDIVIDER_MUXD  ("DIVD"),
         .CLKI_DIV         (1),
-        .CLKFB_DIV        (9),
+        .CLKFB_DIV        (COMB_FEEDBACK),
         .FEEDBK_PATH      ("CLKOP"),
         .CLKOP_ENABLE     ("ENABLED"),
-        .CLKOP_DIV        (8),
-        .CLKOP_CPHASE     (7),
+        .CLKOP_DIV        (COMB_DIVIDER),
+        .CLKOP_CPHASE     (COMB_PHASE),
         .CLKOP_FPHASE     (0)
     ) u_pll_c (
         .CLKI         (ref_10m),

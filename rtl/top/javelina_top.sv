@@ -3,7 +3,8 @@
 // ============================================================================
 
 module javelina_top #(
-    parameter int L = 26
+    parameter int L        = 26,
+    parameter int COMB_MHZ = 90
 ) (
     input  logic        adc0_clk_p,
     input  logic [6:0]  adc0_data_p,
@@ -104,7 +105,9 @@ module javelina_top #(
     logic                        rst_comb_regs;
     logic [2:0]                  rst_loop_cross;
 
-    clocks u_clocks (
+    clocks #(
+        .COMB_MHZ (COMB_MHZ)
+    ) u_clocks (
         .ref_10m       (ref_10m),
         .clk_dsp       (clk_dsp),
         .clk_sram      (clk_sram),
