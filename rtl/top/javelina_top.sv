@@ -117,6 +117,17 @@ module javelina_top #(
         .lock_c        (lock_c)
     );
 
+    // STATUS bit 9 and the comb hold share one lock synchronizer, so the
+    // hold ends a fixed count after the first cycle in which bit 9 reads 1.
+    logic pll_c_locked;
+
+    cdc_sync u_lock_c_sync (
+        .clk (clk_dsp),
+        .rst (rst_flags),
+        .d   (lock_c),
+        .q   (pll_c_locked)
+    );
+
     // The link request counter runs on clk_dsp, which has the frequency of
     // the link clock. link_tx synchronizes rst_link to its divided clock.
     reset_ctrl #(
@@ -133,6 +144,7 @@ module javelina_top #(
         .clk_adc       ({adc1_clk_p, adc0_clk_p}),
         .lock_r        (lock_r),
         .lock_c        (lock_c),
+        .lock_c_seen   (pll_c_locked),
         .adc_lost      (adc_lost),
         .reset_request (reset_request),
         .band_fault    (band_fault),
@@ -747,7 +759,6 @@ module javelina_top #(
     logic        error_sram;
     logic [8:0]  status;
     logic [9:0]  event_set;
-    logic        pll_c_locked;
     logic [1:0]  adc_lost_last;
     logic        ref_lost_last;
     logic        loop_fault_last;
@@ -791,13 +802,6 @@ module javelina_top #(
             loop_fault_last <= loop_fault;
         end
     end
-
-    cdc_sync u_lock_c_sync (
-        .clk (clk_dsp),
-        .rst (rst_flags),
-        .d   (lock_c),
-        .q   (pll_c_locked)
-    );
 
     assign status    = {link_phase_good, comb_playing, frozen_frame, adc_lost,
                         ref_lost, released, tl_flags_aligned};

@@ -16,6 +16,7 @@ module reset_ctrl #(
     input  logic [1:0] clk_adc,
     input  logic       lock_r,
     input  logic       lock_c,
+    input  logic       lock_c_seen,
 
     input  logic [1:0] adc_lost,
     input  logic [4:0] reset_request,
@@ -66,17 +67,16 @@ module reset_ctrl #(
     // Every domain is in reset while dsp is, so both sides of each crossing
     // with dsp are reset together. The request counter is cleared only by
     // the base reset, to avoid holding the domain in its own reset.
-    logic [4:0] domain_clk;
-    logic [4:0] domain_arst;
-    logic [4:0] domain_rst;
-    logic [4:0] domain_base;
-    logic [4:0] domain_next;
+    logic [3:0] domain_clk;
+    logic [3:0] domain_arst;
+    logic [3:0] domain_rst;
+    logic [3:0] domain_base;
+    logic [3:0] domain_next;
 
-    assign domain_clk  = {clk_comb, clk_link, clk_sram, clk_adc[1], clk_adc[0]};
-    assign domain_arst = {rst_dsp || !lock_c, rst_dsp, rst_dsp,
-                          rst_dsp || adc_lost[1], rst_dsp || adc_lost[0]};
+    assign domain_clk  = {clk_link, clk_sram, clk_adc[1], clk_adc[0]};
+    assign domain_arst = {rst_dsp, rst_dsp, rst_dsp || adc_lost[1], rst_dsp || adc_lost[0]};
 
-    for (genvar d = 0; d < 5; d++) begin : g_domain
+    for (genvar d = 0; d < 4; d++) begin : g_domain
         logic       base_rst;
         logic       receive_rst;
         logic       request_seen;
@@ -154,7 +154,43 @@ module reset_ctrl #(
     assign rst_adc  = domain_rst[1:0];
     assign rst_sram = domain_rst[2];
     assign rst_link = domain_rst[3];
-    assign rst_comb = domain_rst[4];
+
+    // ------------------------------------------------------------------------
+    // comb hold
+    // ------------------------------------------------------------------------
+    // The comb hold is counted on clk_dsp, so that the comb release and the
+    // dsp ends of its crossings fall in the same dsp cycles at either comb
+    // clock. The STATUS synchronizer of the PLL C lock reloads the count in
+    // every cycle in which it reads low, so a relock starts the same hold.
+    localparam int COMB_HOLD = 80;
+
+    logic [6:0] comb_count;
+    logic       comb_load;
+    logic       comb_hold;
+    logic       comb_arst;
+    logic       rst_comb_next;
+
+    assign comb_load = reset_request[4] || !lock_c_seen;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) begin
+            comb_count <= '0;
+            comb_hold  <= 1'b0;
+        end else begin
+            if (comb_load)            comb_count <= 7'(COMB_HOLD);
+            else if (comb_count != 0) comb_count <= comb_count - 1'b1;
+            comb_hold <= comb_load || comb_count > 1;
+        end
+    end
+
+    assign comb_arst = comb_hold || !lock_c || rst_dsp;
+
+    reset_sync u_comb (
+        .clk      (clk_comb),
+        .arst     (comb_arst),
+        .rst      (rst_comb),
+        .rst_next (rst_comb_next)
+    );
 
     // ------------------------------------------------------------------------
     // dsp sides of the crossings
@@ -177,7 +213,15 @@ module reset_ctrl #(
         );
     end
     reset_sync u_dsp_sram (.clk(clk_dsp), .arst(rst_sram),   .rst(rst_dsp_sram),   .rst_next(rst_dsp_sram_next));
-    reset_sync u_dsp_comb (.clk(clk_dsp), .arst(rst_comb),   .rst(rst_dsp_comb),   .rst_next(rst_dsp_comb_next));
+
+    // The dsp ends of the comb crossings leave reset 8 dsp cycles after the
+    // hold, which is after the comb release at 80 MHz too.
+    reset_sync #(.STAGES(8)) u_dsp_comb (
+        .clk      (clk_dsp),
+        .arst     (comb_arst),
+        .rst      (rst_dsp_comb),
+        .rst_next (rst_dsp_comb_next)
+    );
 
     // ------------------------------------------------------------------------
     // Per-unit copies
@@ -191,8 +235,8 @@ module reset_ctrl #(
 
     reset_copies #(.COPIES(COMB_COPIES)) u_comb_copies (
         .clk      (clk_comb),
-        .arst     (domain_base[4]),
-        .rst_next (domain_next[4]),
+        .arst     (comb_arst),
+        .rst_next (rst_comb_next),
         .rst      (rst_comb_unit)
     );
 
@@ -205,7 +249,7 @@ module reset_ctrl #(
 
     reset_copies #(.COPIES(DSP_COMB_COPIES)) u_dsp_comb_copies (
         .clk      (clk_dsp),
-        .arst     (rst_comb),
+        .arst     (comb_arst),
         .rst_next (rst_dsp_comb_next),
         .rst      (rst_dsp_comb_unit)
     );
