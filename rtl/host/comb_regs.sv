@@ -14,6 +14,9 @@ module comb_regs (
     output logic [31:0]  answer,
     output logic         error,
 
+    // A testbench of the registers alone may leave the gate open.
+    input  logic         write_open = 1'b1,
+
     output logic         cb_wr,
     output logic         cb_rd,
     output logic [15:0]  cb_addr,
@@ -52,22 +55,38 @@ module comb_regs (
     );
 
     // ------------------------------------------------------------------------
+    // Write gate
+    // ------------------------------------------------------------------------
+    logic writable;
+
+    cdc_sync u_open_sync (
+        .clk (clk),
+        .rst (rst),
+        .d   (write_open),
+        .q   (writable)
+    );
+
+    // ------------------------------------------------------------------------
     // Bus register
     // ------------------------------------------------------------------------
     // The bridge sits by the host pins and the registers by the update loop,
-    // so the bus is registered once on its way.
-    logic        bus_wr, bus_rd;
+    // so the bus is registered once on its way. A write that the gate
+    // refuses goes on as bus_refused, which only WINDOWS acknowledges, so
+    // the bridge ends it with the error bit and no register changes.
+    logic        bus_wr, bus_rd, bus_refused;
     logic [15:0] bus_addr;
     logic [31:0] bus_wdata;
 
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            bus_wr <= 1'b0;
-            bus_rd <= 1'b0;
+            bus_wr      <= 1'b0;
+            bus_rd      <= 1'b0;
+            bus_refused <= 1'b0;
         end else begin
-            bus_wr <= cb_wr;
-            bus_rd <= cb_rd;
+            bus_wr      <= cb_wr && writable;
+            bus_rd      <= cb_rd;
+            bus_refused <= cb_wr && !writable;
         end
     end
 
@@ -123,7 +142,8 @@ module comb_regs (
             end
             // 1000h, 1001h and 1004h to 1010h, without a magnitude compare
             access_hit <= (bus_wr || bus_rd) && (bus_addr[15:4] == 12'h100 && bus_addr[3:1] != 3'b001
-                                                 || bus_addr == WINDOWS);
+                                                 || bus_addr == WINDOWS)
+                          || bus_refused && bus_addr == WINDOWS;
         end
     end
 

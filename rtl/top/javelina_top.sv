@@ -803,6 +803,24 @@ module javelina_top #(
         end
     end
 
+    // comb register write gate
+    // Comb register writes are taken only once TRAIN_ENABLE has been clear
+    // for 1024 dsp cycles, so that no window can use a value written near
+    // its match, whose comb cycle differs between the two images.
+    logic [10:0] train_clear_cycles;
+    logic        comb_write_open;
+
+    always_ff @(posedge clk_dsp or posedge rst_flags) begin
+        if (rst_flags) begin
+            train_clear_cycles <= 11'd1024;
+            comb_write_open    <= 1'b1;
+        end else begin
+            if (train_enable)                 train_clear_cycles <= '0;
+            else if (!train_clear_cycles[10]) train_clear_cycles <= train_clear_cycles + 1'b1;
+            comb_write_open <= !train_enable && train_clear_cycles >= 11'd1023;
+        end
+    end
+
     assign status    = {link_phase_good, comb_playing, frozen_frame, adc_lost,
                         ref_lost, released, tl_flags_aligned};
     assign event_set = {loop_fault && !loop_fault_last, late_event, apply_cancelled,
@@ -875,6 +893,7 @@ module javelina_top #(
         .done_toggle       (done_comb),
         .answer            (answer_comb),
         .error             (error_comb),
+        .write_open        (comb_write_open),
         .cb_wr             (),
         .cb_rd             (),
         .cb_addr           (),

@@ -90,8 +90,10 @@ def distinct_tables(lanes):
 
 
 def setup(lanes, period_log=13, control=0, before_align=None, tables=None):
+    # TRAIN_ENABLE is set with ALIGN_ENABLE, after the comb registers, which
+    # the write gate refuses while training is enabled.
     writes = Writes()
-    writes.add(0x0002, control & ~1)
+    writes.add(0x0002, control & ~5)
     if period_log != 13:
         writes.add(0x0005, period_log)
     band0, band1 = (tables or distinct_tables)(lanes)
