@@ -5,8 +5,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${JOBS:-4}
-mkdir -p build/cases_log
-rm -f build/cases_log/*
+
+# COMB_MHZ = 80 runs the grade-7 image, with logs of its own
+export COMB_MHZ=${COMB_MHZ:-90}
+case $COMB_MHZ in
+    90) log=build/cases_log ;;
+    80) log=build/cases_log_c80 ;;
+    *)  echo "run_cases: COMB_MHZ is $COMB_MHZ, the images run at 90 or 80"; exit 1 ;;
+esac
+mkdir -p "$log"
+rm -f "$log"/*
 
 # Longest cases first. The first run builds the model and the others wait
 # for it on the lock of run.sh.
@@ -30,8 +38,9 @@ for name in $refused; do
 done
 [ -n "$cases" ] || { echo "run_cases: no case left to run"; exit 1; }
 
+export log
 echo "$cases" | xargs -P "$jobs" -I{} bash -c \
-    'bash tb/top/run.sh build/cases/{} > build/cases_log/{}.log 2>&1; echo "{} $?" >> build/cases_log/status'
+    'bash tb/top/run.sh build/cases/{} > "$log/{}.log" 2>&1; echo "{} $?" >> "$log/status"'
 
 passed=0
 failed=0
@@ -41,7 +50,7 @@ for name in $refused; do
 done
 while read -r name code; do
     known=$(awk -v n="$name" '$1 == "case" && $2 == n' tests/known_misses.txt)
-    summary=$(grep -aE "[0-9]+ passed, [0-9]+ failed" "build/cases_log/$name.log" | tail -1)
+    summary=$(grep -aE "[0-9]+ passed, [0-9]+ failed" "$log/$name.log" | tail -1)
     if [ "$code" = 0 ] && [ -z "$known" ]; then
         passed=$((passed + 1)); echo "PASS        $name  $summary"
     elif [ "$code" != 0 ] && [ -n "$known" ]; then
@@ -49,15 +58,15 @@ while read -r name code; do
     elif [ "$code" = 0 ]; then
         failed=$((failed + 1)); echo "FAIL        $name passes but is listed as a known miss"
     else
-        failed=$((failed + 1)); echo "FAIL        $name  $summary"; tail -20 "build/cases_log/$name.log"
+        failed=$((failed + 1)); echo "FAIL        $name  $summary"; tail -20 "$log/$name.log"
     fi
-done < <(sort build/cases_log/status)
+done < <(sort "$log/status")
 
-ran=$(wc -l < build/cases_log/status)
+ran=$(wc -l < "$log/status")
 listed=$(echo "$cases" | wc -l)
 if [ "$ran" -ne "$listed" ]; then
     failed=$((failed + 1)); echo "FAIL        $ran of $listed cases reported a result"
 fi
-echo "cases: $misses known misses"
+echo "cases: comb clock $COMB_MHZ MHz, $misses known misses"
 echo "cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

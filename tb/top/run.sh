@@ -45,7 +45,15 @@ done
 [ -f "$rtl_dir/top/javelina_top.sv" ] || { echo "run.sh: $rtl_dir/top/javelina_top.sv is missing" >&2; exit 1; }
 name=$(basename "$case_dir")
 lanes=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["L"])' "$case_dir/case.json")
-build=$root/build/tb
+
+# The 80 MHz comb clock of the grade-7 image builds and runs in a folder of
+# its own, so that both images can be simulated side by side.
+comb_mhz=${COMB_MHZ:-90}
+case $comb_mhz in
+    90) build=$root/build/tb ;;
+    80) build=$root/build/tb_c80 ;;
+    *)  echo "run.sh: COMB_MHZ is $comb_mhz, the images run at 90 or 80" >&2; exit 2 ;;
+esac
 
 # ----------------------------------------------------------------------------
 # Sources, copied before they are read
@@ -66,7 +74,7 @@ ls "$stage"/src/rtl/gen/*.mem > /dev/null 2>&1 || { echo "run.sh: no memory file
 cd "$stage/src"
 mapfile -t rtl < <(find rtl -name '*.sv' | sort | awk '/_pkg\.sv$/ { print; next } { rest[++n] = $0 } END { for (i = 1; i <= n; i++) print rest[i] }')
 sources=(tb/models/*.sv tb/unit/sram/sram_model.sv tb/top/tb_top.sv "${rtl[@]}")
-flags=(--binary --timing -O2 --top-module tb_top -GL="$lanes" -Wno-fatal -Wno-lint -Wno-style
+flags=(--binary --timing -O2 --top-module tb_top -GL="$lanes" -GCOMB_MHZ="$comb_mhz" -Wno-fatal -Wno-lint -Wno-style
        -Wno-MULTITOP -Wno-TIMESCALEMOD)
 kind=obj
 if [ $coverage = 1 ]; then

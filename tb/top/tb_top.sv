@@ -6,7 +6,8 @@
 
 module tb_top;
 
-    parameter int L = 24;
+    parameter int L        = 24;
+    parameter int COMB_MHZ = 90;
 
     localparam realtime SAMPLE_PERIOD = 10.0;
     localparam realtime REF_PERIOD    = 100.0;
@@ -60,7 +61,7 @@ module tb_top;
 `ifdef GATE_LEVEL
     javelina_top dut (
 `else
-    javelina_top #(.L(L)) dut (
+    javelina_top #(.L(L), .COMB_MHZ(COMB_MHZ)) dut (
 `endif
         .adc0_clk_p    (adc0_clk_p),
         .adc0_data_p   (adc0_data_p),
