@@ -41,18 +41,24 @@ python3 -c 'import numpy' || { echo "release: python3 has no numpy"; exit 1; }
 # Synthesis, then place and route of every seed and grade in the background
 # ----------------------------------------------------------------------------
 # The release is the 26-lane image, the lane count of every case but smoke24.
+# Grade 8 is routed on the 90 MHz comb clock netlist and grade 7 on the
+# 80 MHz one (L26_c80).
 lanes=26
 step synth make synth L=$lanes BUILD=$build
+step synth_c80 make synth L=$lanes BUILD=$build COMB_MHZ=80
 netlist=$build/synth/L$lanes/javelina_top.json
+netlist_c80=$build/synth/L${lanes}_c80/javelina_top.json
 
 # Full-size runs take several GB each, so at most PNR_JOBS run at once.
 rm -f "$out/pnr_status"
 pnr_pid=""
 runs=$(for grade in $grades; do for seed in $seeds; do echo "$grade $seed"; done; done)
-if [ -s "$netlist" ] && [ -n "$runs" ]; then
+if [ -s "$netlist" ] && [ -s "$netlist_c80" ] && [ -n "$runs" ]; then
     echo "$runs" | xargs -P "${PNR_JOBS:-4}" -L 1 bash -c '
         rm -rf "$0/pnr/L$2_g$3_s$4"
-        bash flow/pnr.sh "$0/synth/L$2/javelina_top.json" "$0/pnr/L$2_g$3_s$4" "$3" "$4" > "$1/pnr_g$3_s$4.log" 2>&1
+        image=L$2
+        [ "$3" = 7 ] && image=L$2_c80
+        bash flow/pnr.sh "$0/synth/$image/javelina_top.json" "$0/pnr/L$2_g$3_s$4" "$3" "$4" > "$1/pnr_g$3_s$4.log" 2>&1
         echo "$3 $4 $?" >> "$1/pnr_status"' "$build" "$out" "$lanes" &
     pnr_pid=$!
 fi
@@ -66,9 +72,17 @@ for file in tests/cases/release/*.json; do
     step "model_$name" python3 -m model.cases "$file" "$build/cases/$name"
 done
 # A stale RTL dump must never stand in for a failed RTL run
-rm -f "$build"/tb/run/*/received.hex
+rm -f "$build"/tb/run/*/received.hex "$build"/tb_c80/run/*/received.hex
 step testbench bash tools/run_cases.sh
 step train_full bash tb/top/run.sh "$build/cases/train_full" --timeout-us 30000
+
+# The grade-7 image, every case and train_full at the 80 MHz comb clock,
+# frame for frame against the 90 MHz runs
+step testbench_c80 env COMB_MHZ=80 bash tools/run_cases.sh
+step train_full_c80 env COMB_MHZ=80 bash tb/top/run.sh "$build/cases/train_full" --timeout-us 30000
+compared=$(for file in tests/cases/*.json; do echo "$build/cases/$(basename "$file" .json)"; done)
+step compare_images bash tools/compare_images.sh --dumps "$build/tb/run" "$build/tb_c80/run" \
+    $compared "$build/cases/train_full"
 step snapshot_full bash tb/top/run.sh "$build/cases/snapshot_full" --timeout-us 60000
 step compare_release make compare-release BUILD=$build
 step compare_release_train_full make compare-release BUILD=$build COMPARE="$build/cases/train_full" \
