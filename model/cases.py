@@ -132,6 +132,7 @@ def build(case, outdir):
         "saturated": result.saturated,
         "applies": result.applies,
         "lane_state_reads": len(lane_reads),
+        "refused": result.refused,
     }
     with open(os.path.join(outdir, "case.json"), "w") as handle:
         json.dump(record, handle, indent=1)

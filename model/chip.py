@@ -33,6 +33,11 @@ BIN_TABLE = (0x0100, 0x0120)
 REQ_SHIFT = (0x0200, 0x0220)
 COMB_BLOCK = 0x1000
 TONE_OFFSET = 0x1004
+WINDOWS = 0x1010
+
+# Reset values of the comb registers, which the engine uses until the host
+# writes them: ENGINE_CONTROL 101h and zero elsewhere
+COMB_RESET = {0x1000: 0x101, 0x1001: 0, **{address: 0 for address in range(0x1004, 0x1010)}}
 
 ALIGN_ENABLE = 1 << 0
 COMB_RUN = 1 << 1
@@ -41,6 +46,21 @@ UNTRAINED_INVALID = 1 << 3
 CONTROL_RESET = UNTRAINED_INVALID
 
 RESET_DOMAINS = ("adc0", "adc1", "sram", "link", "comb")
+
+# A RESET_REQUEST write at sample i reaches reset_ctrl in dsp cycle
+# t = i + 34 of the testbench timeline, and the comb request holds the dsp
+# ends of the comb crossings in cycles t + 1 to t + 88 at either comb clock.
+RESET_HOLD = 64
+COMB_REQUEST_START = 35
+COMB_REQUEST_HOLD = 88
+
+# Comb register writes are taken once TRAIN_ENABLE has been clear for 1024
+# dsp cycles. Counted from the sample of the write that cleared it, a comb
+# write is refused up to GATE_REFUSED samples later and taken from
+# GATE_TAKEN on. Between the two the RTL is order free (the gate's
+# synchronizer and the routed crossings), so the runner rejects the case.
+GATE_REFUSED = 1025
+GATE_TAKEN = 1032
 
 # The distributor resolves the apply of frame F this many dsp cycles after
 # sample 32 F enters the filterbank. A repeated global alignment at frame
@@ -80,6 +100,7 @@ class ChipResult:
     alignments: list = field(default_factory=list)
     checks: list = field(default_factory=list)
     lane_states: list = field(default_factory=list)
+    refused: list = field(default_factory=list)
     modelled_frames: int = 0
 
 
@@ -237,6 +258,7 @@ class Registers:
         self.comb_registers = {}
         self.comb_writes = []
         self.reset_requests = []
+        self.refused = []
         self.delay_writes = []
         self.period = 13
         self.applied = []
@@ -244,8 +266,24 @@ class Registers:
         banks = [[np.zeros((2, 32), dtype=np.int64), np.zeros((2, 32), dtype=np.bool_)] for _ in range(2)]
         active = [0, 0]
         flip_frames = [[], []]
+        training = False
+        cleared = None
         for sample, address, data in writes:
             frame = timeline.write_frame(sample)
+
+            # comb register write gate
+            if COMB_BLOCK <= address < COMB_BLOCK + 0x1000 and address != WINDOWS:
+                if training or (cleared is not None and sample - cleared <= GATE_REFUSED):
+                    self.refused.append((sample, address, data))
+                    continue
+                if cleared is not None and sample - cleared < GATE_TAKEN:
+                    raise CaseError("comb register write at %d lies %d samples after TRAIN_ENABLE was "
+                                    "cleared, where the write gate is order free" % (sample, sample - cleared))
+            if address == CONTROL:
+                if training and not data & TRAIN_ENABLE:
+                    cleared = sample
+                training = bool(data & TRAIN_ENABLE)
+
             self.applied.append((sample, address, data, frame))
             if address == CONTROL:
                 if frame > 0 and not data & ALIGN_ENABLE:
@@ -276,9 +314,14 @@ class Registers:
                         self.untrained_from[band].append((frame, changed.copy()))
             elif address == RESET_REQUEST:
                 for bit, domain in enumerate(RESET_DOMAINS):
-                    if (data >> bit) & 1:
-                        self.reset_requests.append({"kind": "reset", "domain": domain,
-                                                    "start": sample + WRITE_LATENCY, "length": 64})
+                    if not (data >> bit) & 1:
+                        continue
+                    if domain == "comb":
+                        start, length = sample + COMB_REQUEST_START, COMB_REQUEST_HOLD
+                    else:
+                        start, length = sample + WRITE_LATENCY, RESET_HOLD
+                    self.reset_requests.append({"kind": "reset", "domain": domain, "start": start,
+                                                "length": length})
             elif DELAY_FIRST <= address <= DELAY_LAST:
                 falling = address in STROBE_DELAY + (DSP_STROBE_DELAY,) and bool(data & PHASE)
                 self.delay_writes.append((sample, address, data & 0x7F, falling))
@@ -642,7 +685,7 @@ def run(case, adc, late_applies=()):
         raise CaseError("the case enables training but model/loop.py is absent")
     loop = None
     if loop_module is not None:
-        loop = loop_module.UpdateLoop(lanes, period_log, dict(registers.comb_registers))
+        loop = loop_module.UpdateLoop(lanes, period_log, {**COMB_RESET, **registers.comb_registers})
 
     coefficients = LaneCoefficients(channels)
     y_i = np.zeros((channels, frames), dtype=np.int64)
@@ -756,7 +799,7 @@ def run(case, adc, late_applies=()):
                       sample_i=sample_i[shown], sample_q=sample_q[shown], saturated=saturated,
                       epochs=epoch[shown].tolist(), applies=applies, register_frames=registers.applied,
                       alignments=alignments, checks=bands.checks, lane_states=lane_states,
-                      modelled_frames=frames)
+                      refused=[list(write) for write in registers.refused], modelled_frames=frames)
 
 
 def end_of_window(loop, window, start, end, lead, e_i, e_q, coefficients, registers, bands, train, bad_in, lanes,

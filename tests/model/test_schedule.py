@@ -5,7 +5,7 @@
 import numpy as np
 import pytest
 
-from model import chip
+from model import chip, loop
 from model.cases import stimulus
 
 LANES = 24
@@ -48,6 +48,10 @@ def make_case(control=TRAINING, writes=(), faults=(), windows=WINDOWS, period_lo
             table.append([time, 0x0100 + 0x20 * band + slot, ((slot + 5 * band) % 32) | 0x100])
             time += 32
     table.append([time, 0x0006, 3])
+    # comb registers as a host programs them, before training is enabled
+    for address, value in sorted(loop.default_registers(LANES, period_log).items()):
+        time += 32
+        table.append([time, address, value])
     table.append([time + 32, 0x0002, control])
     assert time + 32 + 264 <= ALIGN
     skip = []
