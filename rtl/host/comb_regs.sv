@@ -57,11 +57,13 @@ module comb_regs (
     // ------------------------------------------------------------------------
     // Write gate
     // ------------------------------------------------------------------------
+    // The synchronizer runs through the comb reset, so that a write in the
+    // first cycle after the release sees the level of the dsp domain.
     logic writable;
 
-    cdc_sync u_open_sync (
+    cdc_sync #(.RESET_VALUE(1'b0)) u_open_sync (
         .clk (clk),
-        .rst (rst),
+        .rst (1'b0),
         .d   (write_open),
         .q   (writable)
     );
