@@ -124,6 +124,8 @@ Status entries                         dsp to comb  Gray FIFO, 8 deep (``cdc_fif
 Coefficient writes and applies         comb to dsp  Gray FIFO, 16 deep (``cdc_fifo``)  10.0 ns
 Engine protocol error                  comb to dsp  2 flops (``cdc_sync``)             10.0 ns
 Comb reset seen by the distributor     dsp          2 flops (``cdc_sync``)             10.0 ns
+Comb hold to the comb reset            dsp to comb  ``reset_sync`` (section 3.3)       11.1 ns
+Comb register write-open level         dsp to comb  2 flops (``cdc_sync``)             11.1 ns
 Comb play-out start, run and ``P``     dsp to sram  falling-edge launch, 2 flops       7.0 ns
 Comb playing and comb active           sram to dsp  2 flops (``cdc_sync``)             10.0 ns
 Capture words                          dsp to sram  Gray FIFO, 16 deep (``cdc_fifo``)  10.0 ns
@@ -191,7 +193,8 @@ in reset while the dsp domain is, so both sides of every crossing with dsp
 are reset together. For each domain other than dsp, ``reset_ctrl`` also
 gives a dsp-side copy of its reset (``rst_dsp_adc``, ``rst_dsp_sram``,
 ``rst_dsp_comb``), which holds the dsp end of its crossings and releases
-three dsp cycles after the domain itself. The link domain has no such copy,
+three dsp cycles after the domain itself, or for the comb domain eight dsp
+cycles after the hold of section 3.3. The link domain has no such copy,
 because the framer runs on ``rst_dsp`` and ``link_tx`` resets both ends of
 its own crossings. A write from the host through ``RESET_REQUEST`` holds an
 ADC, sram or link domain in reset for 64 cycles of its own clock, and so
@@ -359,21 +362,31 @@ comb domain reset             asserted asynchronously from the hold flop in cycl
                               ``t + 89``
 ============================  =========================================================
 
-A request in a later cycle ``t'`` while the hold is high restarts it, and
-both signals then end at ``t' + 80`` and ``t' + 88``. Eighty dsp cycles hold
+A request in a later cycle ``t'`` while either signal is high restarts it,
+and both then end at ``t' + 80`` and ``t' + 88``. In the testbench, whose
+SCK edges fall on dsp edges, ``t`` is 34 dsp cycles after the CS_N fall of
+the ``RESET_REQUEST`` write, on both comb clocks. Eighty dsp cycles hold
 the comb domain for 72 comb cycles at 90 MHz and 64 at 80 MHz. The dsp ends
 are released 8 dsp cycles after the hold, which is after the comb release
 on both clocks (at most three comb cycles and one of phase, 50 ns at
 80 MHz), so every crossing has its comb side running when its dsp side
 starts. The loss of the PLL C lock starts the same hold (section 4.4), and
 the dsp reset clears it, because the comb domain is reset with dsp anyway.
+The lock synchronizer is reset with dsp as well and reads ``LOCK`` low in
+the first two cycles after the dsp release, so after every dsp reset the
+comb domain is held for 80 more dsp cycles from the first cycle in which it
+reads ``LOCK`` high.
 
 The comb host bridge runs on ``clk_comb`` with the comb domain reset, and a
 request from the host crosses to it through three flops. A comb access
 whose request leaves the host port more than 30 ns before the end of dsp
 cycle ``t + 80`` ends with the error status, one that leaves it more than
 30 ns after is served, and one in between may end either way on either
-image. Section 3.4 of the interface document gives the host's view.
+image. The bridge decides at the fourth comb edge after the request and the
+reset leaves it at the third comb edge after the hold falls, so the window
+is one comb period either side of the release, widened by the 11.1 ns
+routing bound of each crossing to 23.6 ns at 80 MHz, within the 30 ns
+given. Section 3.4 of the interface document gives the host's view.
 
 4. Clock and Reference Loss
 ===========================

@@ -455,10 +455,15 @@ dsp cycles (32 frames, 10.24 us) after the write that cleared it, or since
 the dsp reset. The dsp domain counts those cycles and passes a write-open
 level to the comb bridge through a two-flop synchronizer. A write that
 reaches the bridge before the level is set ends with the error bit (bit 2 of
-the write status) and changes nothing. A write whose request leaves the host
-port within 60 ns after the end of the 1024th cycle may end either way, on
-either comb clock. ``WINDOWS`` and the reads of every comb register are
-served at any time.
+the write status) and changes nothing. The request of a write leaves the
+host port at its last SCK edge (edge 14). A write whose request leaves
+within 50 ns before the end of the 1024th cycle may end either way, on
+either comb clock, one that leaves earlier is refused and one that leaves
+later is served. ``TRAIN_ENABLE`` reads clear from 6 to 8 dsp cycles after
+the edge 14 of the write that cleared it, so counted between the edges 14 of
+the two writes a comb register write is refused up to 10.25 us and served
+from 10.32 us. ``WINDOWS`` and the reads of every comb register are served
+at any time.
 
 The limit places every comb register write after the match of the last
 window that ended with ``TRAIN_ENABLE`` set, which comes about two frames
@@ -735,8 +740,10 @@ File            Content
 ``case.json``   the case definition of section 5.1, with a ``derived`` object
                 added by the model: ``align_sample`` (``S``), ``frames``
                 (number of frames in ``frames.hex``), ``saturated`` (saturated
-                components per band), ``applies`` (one record per apply) and
-                ``lane_state_reads`` (reads added for ``lane_state``)
+                components per band), ``applies`` (one record per apply),
+                ``lane_state_reads`` (reads added for ``lane_state``) and
+                ``refused`` (comb register writes refused by the write gate,
+                rule 12 of section 5.2)
 ``adc0.hex``    ADC0 samples in pin order, one per line, four hex digits, 14-bit
                 two's complement zero-extended
 ``adc1.hex``    same for ADC1
@@ -892,14 +899,32 @@ case that breaks one of the rules below.
    lies within 776 samples after a write to the ``DELAY`` entry of a strobe
    copy. While a band is released on a late marker, its delay is not taken
    back below 80 steps and its ``PHASE`` is not set.
-10. A ``TONE_OFFSET`` write after the alignment keeps ``TRAIN_ENABLE`` clear
-    in every frame of the comb-period windows that hold frames ``m_w - 32``
-    to ``m_w + 2``. The model computes a whole window with the offsets in
-    force at its end, and section 3.4 gives what the RTL does instead.
+10. A ``TONE_OFFSET`` write after the alignment that the write gate takes
+    (rule 12) keeps ``TRAIN_ENABLE`` clear in every frame of the comb-period
+    windows that hold frames ``m_w - 32`` to ``m_w + 2``, so training is set
+    again only after the last of them. The model computes a whole window
+    with the offsets in force at its end, and section 3.4 gives what the
+    RTL does instead.
 11. A ``LANE_STATE`` read-back starts at least 32 frames after the last
     apply or flip that changes a lane, because the bank bit of frame ``F``
     changes as that frame passes the lane path, and it ends before the next
     such frame and before the last compared frame.
+12. A write to ``ENGINE_CONTROL``, ``TARGET_DELAY``, ``TONE_OFFSET``,
+    ``FIT_WEIGHT`` or ``CENTER_WEIGHT`` at sample ``i`` is refused while
+    ``TRAIN_ENABLE`` is set and while ``i <= i_c + 1025``, where ``i_c`` is
+    the sample of the write that cleared ``TRAIN_ENABLE``. It is taken when
+    ``TRAIN_ENABLE`` has been clear since the dsp reset or ``i >= i_c + 1032``.
+    A case with such a write from ``i_c + 1026`` to ``i_c + 1031``, where
+    the RTL is order free (section 3.4), is rejected. The model drops a
+    refused write and lists it in ``derived``, and the engine uses the reset
+    values of the comb registers until they are written. The testbench
+    fails the next read after a refused write, because its status has bit 2
+    set.
+13. A ``RESET_REQUEST`` write of the comb domain at sample ``i`` holds the
+    dsp ends of the comb crossings from sample ``i + 35`` to ``i + 122``,
+    dsp cycles ``t + 1`` to ``t + 88`` of section 3.3 of the clock and reset
+    plan with ``t = i + 34`` in the testbench, and both ends follow rule 4.
+    A request of another domain is held from ``i + 200`` for 64 samples.
 
 5.3 Comparison rules
 --------------------

@@ -140,8 +140,10 @@ Total                                                    195.5 ns
 =========================================  ============  =========
 
 The turnaround gives 15 SCK cycles (300 ns) from edge 7 to edge 22, so the
-margin is 104.5 ns. At the comb floor of 80 MHz the total is 215 ns. In the
-dsp domain (10 ns) the total is 180 ns. The testbench counts the answer time
+margin is 104.5 ns. The grade-7 image runs the comb clock at 80 MHz
+(12.5 ns), where the total is 215 ns and the margin 85 ns. A comb write that
+the write gate refuses (section 4.4) ends on the time-out, which the table
+already counts. In the dsp domain (10 ns) the total is 180 ns. The testbench counts the answer time
 from edge 6 and measures the slowest answer at 8 SCK cycles for the dsp
 domain, with a unit answering in four cycles, and at 8 for the comb domain,
 so 7 cycles after the request.
@@ -208,8 +210,9 @@ ignored. The following details are not visible from the register map.
 
 * A ``COMB_PERIOD`` write outside 8 to 13 is ignored.
 * ``BIN_FLIP``, ``SAT_COUNT0``, ``SAT_COUNT1`` and ``RESET_REQUEST`` writes
-  produce one-cycle pulses. The 64-cycle hold of a reset request is made by
-  the reset controller.
+  produce one-cycle pulses. The hold of a reset request, 64 cycles of the
+  domain clock or 80 dsp cycles for the comb domain, is made by the reset
+  controller.
 * A ``DELAY`` write updates the 7-bit step of its entry and pulses its bit
   of ``delay_load``. There are 17 entries (``0020h`` to ``0030h``).
 * ``FE_SPI`` bit 8 reads ``fe_spi_miso`` through a two-stage synchronizer.
@@ -221,6 +224,34 @@ ignored. The following details are not visible from the register map.
 ``comb_regs`` registers its bus and decode in the same way, so a comb
 register write takes effect and its acknowledge arrives three comb cycles
 after the strobe. It returns the signed fields sign-extended to 32 bits.
+
+4.4 Comb write gate
+~~~~~~~~~~~~~~~~~~~
+
+The top level counts the dsp cycles in which ``TRAIN_ENABLE`` is clear, up to
+1024, and sets ``comb_write_open`` from the cycle after the 1024th. The
+count is cleared in every cycle in which ``TRAIN_ENABLE`` is set and starts
+at 1024 after the dsp reset, so the gate is open until training is first
+enabled. ``comb_regs`` takes the level (``write_open``) through a two-flop
+synchronizer that the comb reset does not clear, so that a write in the
+first cycle after a comb reset sees the level, and samples it at its bus
+register, the cycle after the bridge's bus strobe. A write to ``1000h`` to
+``100Fh`` while it reads low is passed on as refused. It changes no
+register and gets no acknowledge, so the bridge ends it on its time-out
+with the error bit and the host sees status bit 2 at its next read. A
+refused write to ``WINDOWS`` is acknowledged and ignored, as every write to
+a read-only register is, and reads are never gated.
+
+The request of a write crosses to the comb domain through three flops and
+two more registers before the sample, and the level through two, so the
+gate is order free for a request that leaves the host port from three comb
+periods to one before the end of the 1024th cycle, widened by the 11.1 ns
+routing bound of each crossing. That is 48.6 ns before the end to the end
+itself on either clock (Javelina PFB Interface, section 3.4). In the
+testbench, where the SCK edges fall on dsp edges, a write issued 1,028
+samples after the write that cleared ``TRAIN_ENABLE`` was served at 80 MHz
+and refused at 90 MHz, and writes at 1,027 or fewer were refused and at
+1,029 or more served on both.
 
 4.3 Ordering
 ~~~~~~~~~~~~
@@ -325,7 +356,10 @@ Port                    Dir    Width  Function
 comb domain, and the register outputs ``loop_gain_shift`` (3),
 ``phase_loop_enable``, ``target_delay`` (24), ``tone_offset`` (4 x 14),
 ``fit_weight`` (4 x 18) and ``center_weight`` (4 x 18), with entry ``i`` in
-the ``i``-th field from bit 0. ``windows`` (32) is its input.
+the ``i``-th field from bit 0. ``windows`` (32) and ``write_open`` (the dsp
+level of section 4.4) are its inputs. ``write_open`` defaults to 1, so a
+testbench of the registers alone may leave it open, and the top level
+always connects it.
 
 6. Verification
 ---------------
@@ -355,6 +389,10 @@ Reads across the end of a comb reset, 24 offsets   as above
 dsp reset of 30 ns during a slow read, 24 offsets  served after edge 22,
                                                    refused before it
 =================================================  ===========================
+
+``tb_host`` leaves ``write_open`` at its default, so the comb write gate of
+section 4.4 is not checked by this testbench. Its order-free window was
+measured in a top-level run of 18 write offsets at each comb clock.
 
 In four-state simulation the transaction logic leaves X only on an edge of
 ``qspi_cs_n`` or of ``arst_host``, so a testbench must drive ``qspi_cs_n``
