@@ -79,13 +79,20 @@ module clocks #(
     // ------------------------------------------------------------------------
     // The grade-7 image divides by 9 for 80 MHz, the grade-8 image by 8.
     if (COMB_MHZ != 90 && COMB_MHZ != 80) begin : g_comb_mhz
-        $error("clocks: COMB_MHZ is %0d, PLL C makes 90 or 80 MHz", COMB_MHZ);
+        $fatal(1, "clocks: PLL C makes a COMB_MHZ of 90 or 80 only");
     end
 
-    localparam int    COMB_FEEDBACK = COMB_MHZ == 80 ? 8 : 9;
-    localparam int    COMB_DIVIDER  = COMB_MHZ == 80 ? 9 : 8;
-    localparam int    COMB_PHASE    = COMB_DIVIDER - 1;
-    localparam string COMB_PIN_MHZ  = COMB_MHZ == 80 ? "80" : "90";
+    localparam int COMB_FEEDBACK = COMB_MHZ == 80 ? 8 : 9;
+    localparam int COMB_DIVIDER  = COMB_MHZ == 80 ? 9 : 8;
+    localparam int COMB_PHASE    = COMB_DIVIDER - 1;
+
+    // Only synthesis reads the frequency attribute. Icarus cannot give a
+    // string parameter a chosen value, so simulation leaves it empty.
+`ifdef SYNTHESIS
+    localparam string COMB_PIN_MHZ = COMB_MHZ == 80 ? "80" : "90";
+`else
+    localparam string COMB_PIN_MHZ = "";
+`endif
 
     (* FREQUENCY_PIN_CLKI  = "10" *)
     (* FREQUENCY_PIN_CLKOP = COMB_PIN_MHZ *)
