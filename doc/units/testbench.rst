@@ -35,6 +35,8 @@ File                              Content
 ``tb/gate/ecp5_gate_cells.sv``    ``DP16KD`` and ``MULT18X18D`` for the netlist
 ``tb/gate/compare_frames.py``     frames of two runs compared (section 9.4)
 ``tools/compare_release.sh``      release frames against the tree (section 15.1)
+``tools/compare_images.sh``       frames at the 80 and 90 MHz comb clocks
+                                  (section 15.2)
 ``tb/resets/tb_resets.sv``        domain reset testbench (section 12)
 ``tb/resets/run.sh``              its Verilator build, run and verdict
 ================================  ==============================================
@@ -604,7 +606,14 @@ Option                     Effect
 
 ``tools/run_cases.sh`` runs every case of ``tests/cases``, longest first, in
 ``JOBS`` parallel runs (4 unless set), and compares the results with the
-known misses. ``tools/coverage.sh`` runs every case with ``--coverage``,
+known misses.
+
+Both scripts build the image of ``COMB_MHZ`` from the environment, 90 unless
+set. With ``COMB_MHZ=80`` the testbench is built with the grade-7 comb clock
+(the ``COMB_MHZ`` parameter of ``tb_top`` and ``javelina_top``, which the PLL
+model follows), and every folder named above under ``build/tb`` is under
+``build/tb_c80`` instead, with the case logs of ``run_cases.sh`` in
+``build/cases_log_c80``. Any other value is refused. ``tools/coverage.sh`` runs every case with ``--coverage``,
 merges the data and fails below the target of 90% of the RTL lines or when
 a case writes no coverage data.
 
@@ -1873,6 +1882,44 @@ every case against ``RELEASE_COMMIT`` (``e57fe29`` in the Makefile), and
 ``make release`` runs it for the cases and for ``train_full``. It is not a
 CI stage, because the 16 cases took 263 s on commit ``099201b`` with three
 runs at a time on a loaded machine (Release Run Record, section 8).
+
+15.2 Frames at the 80 MHz Comb Clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade-7 image runs the comb clock at 80 MHz and must send the link
+frames of the 90 MHz image word for word (Clock and Reset Plan, section
+6.3). ``tools/compare_images.sh [CASE_DIR ...]`` runs each case at both
+clocks into ``build/compare_images/CASE/c90`` and ``c80``, every case of
+``tests/cases`` unless named, and compares the two dumps with
+``compare_frames.py``, unaligned frames included. With ``--dumps RUNS_90
+RUNS_80`` it compares the dumps that two passes of ``run_cases.sh`` left in
+``build/tb/run`` and ``build/tb_c80/run`` without running anything. A case
+fails on any differing word, a missing or empty dump, a line that is not one
+32-bit word, or a run that fails against the model unless the case is a
+listed known miss. ``make compare-images`` runs every case at both clocks,
+and ``make release`` compares the two ``run_cases.sh`` passes and
+``train_full``.
+
+The results are listed below. They ran on the RTL of commit ``d878f3f``,
+and the 90 MHz ``train_full`` on that of ``c8b4508``, which differs only in
+an attribute that simulation does not read.
+
+====================================  ==============================================
+Run                                   Result
+====================================  ==============================================
+``run_cases.sh``, 90 MHz              19 of 19 cases pass against the model
+``run_cases.sh``, 80 MHz              19 of 19 cases pass against the model
+``compare_images.sh --dumps``         19 of 19 cases equal word for word, 4,333 to
+                                      12,053 frames a case
+``train_full`` at 90 and 80 MHz       59,604 frames pass against the model at
+                                      each clock, and the 63,301 frames of the two
+                                      dumps are equal word for word
+Corrupted word, line ``zz12`` and a   each case fails with the word, the line or the
+missing 80 MHz dump                   missing file named
+====================================  ==============================================
+
+An 80 MHz pass of the 19 cases took about 2.5 minutes with three runs at a
+time, its model build included, and the comparison 9 s.
 
 16. Training Case
 -----------------
