@@ -3,7 +3,8 @@
 // ============================================================================
 
 module javelina_top #(
-    parameter int L = 26
+    parameter int L        = 26,
+    parameter int COMB_MHZ = 90
 ) (
     input  logic        adc0_clk_p,
     input  logic [6:0]  adc0_data_p,
@@ -104,7 +105,9 @@ module javelina_top #(
     logic                        rst_comb_regs;
     logic [2:0]                  rst_loop_cross;
 
-    clocks u_clocks (
+    clocks #(
+        .COMB_MHZ (COMB_MHZ)
+    ) u_clocks (
         .ref_10m       (ref_10m),
         .clk_dsp       (clk_dsp),
         .clk_sram      (clk_sram),
@@ -112,6 +115,17 @@ module javelina_top #(
         .clk_comb      (clk_comb),
         .lock_r        (lock_r),
         .lock_c        (lock_c)
+    );
+
+    // STATUS bit 9 and the comb hold share one lock synchronizer, so the
+    // hold ends a fixed count after the first cycle in which bit 9 reads 1.
+    logic pll_c_locked;
+
+    cdc_sync u_lock_c_sync (
+        .clk (clk_dsp),
+        .rst (rst_flags),
+        .d   (lock_c),
+        .q   (pll_c_locked)
     );
 
     // The link request counter runs on clk_dsp, which has the frequency of
@@ -130,6 +144,7 @@ module javelina_top #(
         .clk_adc       ({adc1_clk_p, adc0_clk_p}),
         .lock_r        (lock_r),
         .lock_c        (lock_c),
+        .lock_c_seen   (pll_c_locked),
         .adc_lost      (adc_lost),
         .reset_request (reset_request),
         .band_fault    (band_fault),
@@ -744,7 +759,6 @@ module javelina_top #(
     logic        error_sram;
     logic [8:0]  status;
     logic [9:0]  event_set;
-    logic        pll_c_locked;
     logic [1:0]  adc_lost_last;
     logic        ref_lost_last;
     logic        loop_fault_last;
@@ -789,12 +803,23 @@ module javelina_top #(
         end
     end
 
-    cdc_sync u_lock_c_sync (
-        .clk (clk_dsp),
-        .rst (rst_flags),
-        .d   (lock_c),
-        .q   (pll_c_locked)
-    );
+    // comb register write gate
+    // Comb register writes are taken only once TRAIN_ENABLE has been clear
+    // for 1024 dsp cycles, so that no window can use a value written near
+    // its match, whose comb cycle differs between the two images.
+    logic [10:0] train_clear_cycles;
+    logic        comb_write_open;
+
+    always_ff @(posedge clk_dsp or posedge rst_flags) begin
+        if (rst_flags) begin
+            train_clear_cycles <= 11'd1024;
+            comb_write_open    <= 1'b1;
+        end else begin
+            if (train_enable)                 train_clear_cycles <= '0;
+            else if (!train_clear_cycles[10]) train_clear_cycles <= train_clear_cycles + 1'b1;
+            comb_write_open <= !train_enable && train_clear_cycles >= 11'd1023;
+        end
+    end
 
     assign status    = {link_phase_good, comb_playing, frozen_frame, adc_lost,
                         ref_lost, released, tl_flags_aligned};
@@ -868,6 +893,7 @@ module javelina_top #(
         .done_toggle       (done_comb),
         .answer            (answer_comb),
         .error             (error_comb),
+        .write_open        (comb_write_open),
         .cb_wr             (),
         .cb_rd             (),
         .cb_addr           (),
