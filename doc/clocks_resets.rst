@@ -446,11 +446,11 @@ The comb domain is held in reset while the ``LOCK`` output of PLL C is low.
 ``reset_ctrl`` asserts the comb reset and the dsp ends of the comb
 crossings asynchronously as ``LOCK`` falls. The two-flop synchronizer of
 ``STATUS`` bit 9 loads the hold counter of section 3.3 in every dsp cycle
-in which it reads ``LOCK`` low, so the first dsp cycle ``u`` in which it
-reads ``LOCK`` high counts as a request at ``t = u``. The comb domain is
-then released 2 or 3 comb cycles after cycle ``u + 80`` and the dsp ends
-from cycle ``u + 89``, at most 92 dsp cycles (0.92 us) after ``LOCK``
-rises. No other domain is reset. ``STATUS`` bit 9 shows ``LOCK`` through a
+in which it reads ``LOCK`` low. With ``u`` the first dsp cycle in which
+it reads ``LOCK`` high, the last load comes in cycle ``u - 1``, which
+counts as a request at ``t = u - 1``. The comb domain is then released 2 or
+3 comb cycles after cycle ``u + 79`` and the dsp ends from cycle ``u + 88``,
+at most 91 dsp cycles (0.91 us) after ``LOCK`` rises. No other domain is reset. ``STATUS`` bit 9 shows ``LOCK`` through a
 two-flop synchronizer in the dsp domain, and ``EVENT`` bit 10 is set at each
 loss (Javelina PFB Interface, section 3.6). Training across the loss is
 given in section 4.7 of the specification.

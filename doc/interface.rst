@@ -342,7 +342,7 @@ Comb access near the end of a comb hold                 refused or served by the
 ``RESET_REQUEST`` of an ADC domain with its clock lost  no further effect, the loss already holds the domain
                                                         in reset
 Access to the comb domain while PLL C is unlocked       refused with the error status until the comb domain
-                                                        leaves reset, at most 0.92 us after ``LOCK`` returns
+                                                        leaves reset, at most 0.91 us after ``LOCK`` returns
                                                         (section 3.6)
 Write to a read-only register                           acknowledged and ignored, except the cases of the sram
                                                         domain below
@@ -641,9 +641,10 @@ rises       ``STATUS`` bit 9 is 1   1 to 3
 ==========  ======================  ==========
 
 Bit 9 follows ``LOCK`` alone, so after a loss it returns when ``LOCK``
-returns. The comb domain is then held for 80 more dsp cycles from the first
-cycle in which bit 9 reads 1, and the dsp ends of the comb crossings for 88
-(section 4.4 of the clock and reset plan), at most 0.92 us after ``LOCK``.
+returns. The comb domain is then held through the 79th dsp cycle after the
+first cycle in which bit 9 reads 1, and the dsp ends of the comb crossings
+through the 87th (section 4.4 of the clock and reset plan), at most 0.91 us
+after ``LOCK``.
 A comb access is therefore served only from 1 us after a read that shows
 bit 9 set, unless PLL C loses lock again. The comb registers then hold their reset values, and section
 4.7 of the specification gives what training does across the loss.

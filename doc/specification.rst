@@ -712,7 +712,7 @@ whose sample ``32m`` enters the filterbank. ``m_0`` is the frame in which the
 comb domain enters reset and ``m_1`` the frame in which the dsp ends of the
 comb crossings leave it. For a PLL C loss ``m_0`` is the frame in which
 ``LOCK`` falls, and ``m_1`` is at most three frames after the frame in
-which ``LOCK`` returns, because the dsp ends leave reset at most 0.92 us
+which ``LOCK`` returns, because the dsp ends leave reset at most 0.91 us
 after the return (Javelina PFB Interface, section 3.6). Window ``w`` holds frames
 ``w * 2**P`` to ``(w + 1) * 2**P - 1`` and applies at
 ``F_w = (w + 1) * 2**P + 2**(P-2)``. The distributor takes each frame about
