@@ -13,15 +13,16 @@ DEVICE  := --85k --package CABGA554
 CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(shell grep -v '^//' flow/rtl_files.f)
 CASES   := $(basename $(notdir $(wildcard tests/cases/*.json)))
+CASES_P12 := $(basename $(notdir $(wildcard tests/cases/p12/*.json)))
 RELEASE_COMMIT ?= e57fe29
 COMPARE ?= $(addprefix $(BUILD)/cases/,$(CASES))
 
 .PHONY: help lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release compare-release \
-        model mutants ci clean
+        model mutants ci clean cases-p12 tb-p12
 
 help:
 	@echo "targets: lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release"
-	@echo "         compare-release model mutants ci"
+	@echo "         compare-release model mutants ci cases-p12 tb-p12"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -51,6 +52,16 @@ unit:
 
 tb: cases
 	bash tools/run_cases.sh
+
+# Training cases moved to the comb period floor of release 3.0, outside CI
+cases-p12:
+	@mkdir -p $(BUILD)/cases/p12
+	@for c in $(CASES_P12); do \
+	    $(PYTHON) -m model.cases tests/cases/p12/$$c.json $(BUILD)/cases/p12/$$c || exit 1; \
+	done
+
+tb-p12: cases-p12
+	bash tools/run_cases.sh tests/cases/p12
 
 resets:
 	L=$(L) bash tb/resets/run.sh

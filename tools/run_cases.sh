@@ -5,24 +5,35 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${JOBS:-4}
-mkdir -p build/cases_log
-rm -f build/cases_log/*
+
+# A folder below tests/cases (tests/cases/p12) runs its own cases, built in
+# the same folder below build/cases, and its misses are listed as FOLDER/NAME.
+source=${1:-tests/cases}
+source=${source%/}
+case $source in
+    tests/cases)   part="" ;;
+    tests/cases/*) part=${source#tests/cases/}/ ;;
+    *)             echo "run_cases: $source is not tests/cases or a folder below it"; exit 1 ;;
+esac
+logs=build/cases_log/$part
+mkdir -p "$logs"
+rm -f "$logs"/*.log "$logs"/status
 
 # Longest cases first. The first run builds the model and the others wait
 # for it on the lock of run.sh.
 cases=$(python3 -c '
 import json, sys
 cases = [(json.load(open(p))["samples"], p.split("/")[-1][:-5]) for p in sys.argv[1:]]
-print("\n".join(name for _, name in sorted(cases, key=lambda c: (-c[0], c[1]))))' tests/cases/*.json)
+print("\n".join(name for _, name in sorted(cases, key=lambda c: (-c[0], c[1]))))' "$source"/*.json)
 [ -n "$cases" ] || { echo "run_cases: no cases"; exit 1; }
 # A listed case that the model refused has no build and counts as a known miss.
 refused=""
 for name in $cases; do
-    [ -f "build/cases/$name/case.json" ] && continue
-    if [ -n "$(awk -v n="$name" '$1 == "case" && $2 == n' tests/known_misses.txt)" ]; then
+    [ -f "build/cases/$part$name/case.json" ] && continue
+    if [ -n "$(awk -v n="$part$name" '$1 == "case" && $2 == n' tests/known_misses.txt)" ]; then
         refused="$refused $name"
     else
-        echo "run_cases: build/cases/$name is missing, run make cases"; exit 1
+        echo "run_cases: build/cases/$part$name is missing, run make cases"; exit 1
     fi
 done
 for name in $refused; do
@@ -30,30 +41,35 @@ for name in $refused; do
 done
 [ -n "$cases" ] || { echo "run_cases: no case left to run"; exit 1; }
 
-echo "$cases" | xargs -P "$jobs" -I{} bash -c \
-    'bash tb/top/run.sh build/cases/{} > build/cases_log/{}.log 2>&1; echo "{} $?" >> build/cases_log/status'
+# The default folders of run.sh serve tests/cases alone
+export part logs
+echo "$cases" | xargs -P "$jobs" -I{} bash -c '
+    out=(); [ -z "$part" ] || out=(--out "build/tb/run/$part{}")
+    began=$SECONDS
+    bash tb/top/run.sh "build/cases/$part{}" "${out[@]}" > "$logs/{}.log" 2>&1
+    echo "{} $? $((SECONDS - began))" >> "$logs/status"'
 
 passed=0
 failed=0
 misses=0
 for name in $refused; do
-    misses=$((misses + 1)); echo "KNOWN MISS  $name  refused by the model, not run"
+    misses=$((misses + 1)); echo "KNOWN MISS  $part$name  refused by the model, not run"
 done
-while read -r name code; do
-    known=$(awk -v n="$name" '$1 == "case" && $2 == n' tests/known_misses.txt)
-    summary=$(grep -aE "[0-9]+ passed, [0-9]+ failed" "build/cases_log/$name.log" | tail -1)
+while read -r name code seconds; do
+    known=$(awk -v n="$part$name" '$1 == "case" && $2 == n' tests/known_misses.txt)
+    summary=$(grep -aE "[0-9]+ passed, [0-9]+ failed" "$logs/$name.log" | tail -1)
     if [ "$code" = 0 ] && [ -z "$known" ]; then
-        passed=$((passed + 1)); echo "PASS        $name  $summary"
+        passed=$((passed + 1)); echo "PASS        $part$name  $summary  ($seconds s)"
     elif [ "$code" != 0 ] && [ -n "$known" ]; then
-        misses=$((misses + 1)); echo "KNOWN MISS  $name  $summary"
+        misses=$((misses + 1)); echo "KNOWN MISS  $part$name  $summary  ($seconds s)"
     elif [ "$code" = 0 ]; then
-        failed=$((failed + 1)); echo "FAIL        $name passes but is listed as a known miss"
+        failed=$((failed + 1)); echo "FAIL        $part$name passes but is listed as a known miss"
     else
-        failed=$((failed + 1)); echo "FAIL        $name  $summary"; tail -20 "build/cases_log/$name.log"
+        failed=$((failed + 1)); echo "FAIL        $part$name  $summary"; tail -20 "$logs/$name.log"
     fi
-done < <(sort build/cases_log/status)
+done < <(sort "$logs/status")
 
-ran=$(wc -l < build/cases_log/status)
+ran=$(wc -l < "$logs/status")
 listed=$(echo "$cases" | wc -l)
 if [ "$ran" -ne "$listed" ]; then
     failed=$((failed + 1)); echo "FAIL        $ran of $listed cases reported a result"

@@ -2,6 +2,7 @@
 # generate.py   writes the signal-path case definitions
 # ============================================================================
 
+import argparse
 import json
 import os
 import re
@@ -299,57 +300,71 @@ class CounterReads:
         return result
 
 
-def strobe_fail_case(name="strobe_fail", restore=True):
-    """ADC0 strobe copy delayed past the eye from frame 512, so band 0 fails its check there.
+def strobe_fail_case(name="strobe_fail", restore=True, period_log=8):
+    """ADC0 strobe copy delayed past the eye for the last strobe at or before F of window 1.
 
-    With the delay restored, band 0 is released again at frame 768. Without
-    it, band 0 is released there on its late marker and runs one sample late.
+    Band 0 fails its check there (frame 512 at P = 8, F itself from P = 10),
+    so the apply of window 1 is cancelled. With the delay restored, band 0 is
+    released again at the next strobe. Without it, band 0 is released there
+    on its late marker and runs one sample late.
     """
     lanes = LANES
-    writes = training_setup(lanes, 8)
+    period = 1 << period_log
+    target1 = 2 * period + (period >> 2)
+    target2 = 3 * period + (period >> 2)
+    grid = STROBE_PERIOD // FRAME
+    failing = target1 - target1 % grid
+    writes = training_setup(lanes, period_log)
     counters = CounterReads(writes)
     writes.at(sample_at(40, 100))
     writes.add(0x0007, 0x3FF)
     writes.read(0x0003, STATUS_TRAINING, STATUS_FIELDS)
-    writes.at(sample_at(400))
+    writes.at(sample_at(failing - 112))
     writes.add(ADC0_STROBE_DELAY, LATE_STEPS)
     writes.read(ADC0_STROBE_DELAY, LATE_STEPS)
 
-    writes.at(sample_at(540))
+    # From P = 10 the failed check is the one at F, so the cancel of that
+    # apply (EVENT bit 7) is already set at the first read.
+    writes.at(sample_at(failing + 28))
     writes.read(0x0003, STATUS_BAND0_DOWN, STATUS_FIELDS)
-    writes.read(0x0007, 0x001, EVENT_FIELDS)
+    writes.read(0x0007, 0x081 if failing == target1 else 0x001, EVENT_FIELDS)
     counters.read("strobes")
-    writes.at(sample_at(600))
+    writes.at(sample_at(failing + 88))
     if restore:
         writes.add(ADC0_STROBE_DELAY, 0)
-    writes.at(sample_at(640))
+    writes.at(sample_at(max(target1 + 64, failing + 128)))
     writes.read(0x0007, 0x081, EVENT_FIELDS)
     counters.read("errors", "epoch")
 
-    writes.at(sample_at(800))
+    writes.at(sample_at(failing + grid + 32))
     writes.read(0x0003, STATUS_TRAINING, STATUS_FIELDS)
     counters.read("strobes")
-    writes.at(sample_at(870))
+    writes.at(sample_at(target2 + 38))
     counters.read("epoch", "errors")
 
-    item = case(name, lanes, 899, writes, seed=10, pps=[frame_time(40)], period_log=8)
-    item["stimulus"] = comb_stimulus()
+    item = case(name, lanes, target2 + 67, writes, seed=10, pps=[frame_time(40)], period_log=period_log)
+    item["stimulus"] = comb_stimulus(period_log)
     result = counters.resolve(item)
     failed = [check["frame"] for check in result.checks if any(check["band_failed"])]
-    if failed != [512]:
-        raise ValueError("%s: band checks failed at frames %s, not at 512" % (name, failed))
+    if failed != [failing]:
+        raise ValueError("%s: band checks failed at frames %s, not at %d" % (name, failed, failing))
+    cancelled = [record for record in result.applies if record["sample"] == sample_at(target1)]
+    if not cancelled or cancelled[0]["reason"] != "strobe check":
+        raise ValueError("%s: the strobe check does not cancel the apply of frame %d" % (name, target1))
     return item
 
 
-def realign_case():
+def realign_case(period_log=8):
     """Strobe nine frames after the alignment, so the frame-counter check fails and the alignment repeats.
 
     The link framer sends no frame of the first timeline, because it waits 16
     frames after each restart. The odd offset changes the commutator phase.
     """
     lanes = LANES
+    period = 1 << period_log
+    target = period + (period >> 2)
     realign = ALIGN + 9 * FRAME
-    writes = training_setup(lanes, 8)
+    writes = training_setup(lanes, period_log)
     counters = CounterReads(writes)
     writes.at(realign + FRAME * 40 + 100)
     writes.add(0x0007, 0x3FF)
@@ -357,13 +372,14 @@ def realign_case():
     counters.read("strobes")
     writes.at(realign + FRAME * 66)
     writes.read(0x0004, *block_of(66, 8))
-    writes.at(realign + FRAME * 380)
+    writes.at(realign + FRAME * (target + 60))
     writes.read(0x0007, 0, EVENT_FIELDS)
     counters.read("epoch", "errors")
 
-    item = case("realign", lanes, 419, writes, seed=11, pps=[realign + FRAME * 40 + 24], period_log=8)
+    item = case("realign", lanes, target + 99, writes, seed=11, pps=[realign + FRAME * 40 + 24],
+                period_log=period_log)
     item["strobes"] = [STROBE_PERIOD, ALIGN] + list(range(realign, item["samples"] - FRAME, STROBE_PERIOD))
-    item["stimulus"] = comb_stimulus()
+    item["stimulus"] = comb_stimulus(period_log)
     result = counters.resolve(item)
     if result.alignments != [ALIGN, realign]:
         raise ValueError("realign: global alignments at %s" % result.alignments)
@@ -403,7 +419,7 @@ def realign_after_apply_case(name="realign_apply", period_log=8, step=3):
     item["strobes"] = ([STROBE_PERIOD] + list(range(ALIGN, realign, STROBE_PERIOD))
                        + list(range(realign, item["samples"] - FRAME, STROBE_PERIOD)))
     item["lane_state"] = [lane_state]
-    item["stimulus"] = comb_stimulus()
+    item["stimulus"] = comb_stimulus(period_log)
     result = counters.resolve(item)
     if result.alignments != [ALIGN, realign]:
         raise ValueError("%s: global alignments at %s" % (name, result.alignments))
@@ -414,19 +430,19 @@ def realign_after_apply_case(name="realign_apply", period_log=8, step=3):
 
 
 # At P >= 10 every F lies on the 256-frame strobe grid. The ADC0 strobe copy
-# is delayed past the eye after the check at E, so band 0 fails its check at
-# the strobe of F itself, 90 dsp cycles before the resolve of F.
+# is delayed past the eye after the check one strobe before F (the check at E
+# for P = 10), so band 0 fails its check at the strobe of F itself, 90 dsp
+# cycles before the resolve of F.
 def strobe_at_target_case(name="strobe_at_target", period_log=10):
     """Training at P = period_log with a failed band 0 check at the strobe of F of window 0."""
     lanes = LANES
     period = 1 << period_log
-    end = period
     target = period + (period >> 2)
     writes = training_setup(lanes, period_log)
     counters = CounterReads(writes)
     writes.at(sample_at(40, 100))
     writes.add(0x0007, 0x3FF)
-    writes.at(sample_at(end + 64))
+    writes.at(sample_at(target - STROBE_PERIOD // FRAME + 64))
     writes.add(ADC0_STROBE_DELAY, LATE_STEPS)
     writes.at(sample_at(target + 20))
     counters.read("strobes", "epoch", "errors")
@@ -771,32 +787,34 @@ def register_case():
 # ----------------------------------------------------------------------------
 # Comb play-out case
 # ----------------------------------------------------------------------------
-# The model's comb loop at P = 8 is written word by word through the host
-# window and played twice, with the eight-channel capture running, and the
-# player is stopped for a snapshot in between. Bits [35:32] of the loop words
-# are never played, so HOST_WDATA_HIGH keeps its reset value.
+# The model's comb loop (P = 8 in the case of this release) is written word
+# by word through the host window and played twice, with the eight-channel
+# capture running, and the player is stopped for a snapshot in between. Bits
+# [35:32] of the loop words are never played, so HOST_WDATA_HIGH keeps its
+# reset value. The first run starts on the next multiple of 40 frames after
+# the load, and the last run plays 420 frames from its boundary.
 COMB_P = 8
-COMB_PERIOD_FRAMES = 1 << COMB_P
 LOAD_SPACING = 50
 COMB_SNAPSHOT_FRAMES = 256
+LAST_RUN_FRAMES = 420
 
 
-def comb_case():
+def comb_case(period_log=COMB_P):
     sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
     from model import comb
 
     lanes = LANES
-    last_frame = 8099
-    offsets = comb.default_offsets(COMB_P)
-    image = comb.loop_image(comb.dac_samples(offsets, COMB_P))
-    writes = setup(lanes, period_log=COMB_P)
+    period_frames = 1 << period_log
+    offsets = comb.default_offsets(period_log)
+    image = comb.loop_image(comb.dac_samples(offsets, period_log))
+    writes = setup(lanes, period_log=period_log)
     skip = []
 
     def comb_run(on):
         writes.add(0x0002, 3 if on else 1)
         frame = write_frame(writes.items[-1][0])
-        position = frame % COMB_PERIOD_FRAMES
-        if position <= 8 or position >= COMB_PERIOD_FRAMES - 2:
+        position = frame % period_frames
+        if position <= 8 or position >= period_frames - 2:
             raise ValueError("comb case: COMB_RUN write lands next to a comb-period boundary")
         skip.append((frame - 10, frame + 14))
 
@@ -810,19 +828,19 @@ def comb_case():
 
     # First play-out with the capture running
     writes.add(0x0400, 1)
-    writes.at(sample_at(6440))
+    writes.at(sample_at(-(-(writes.time - ALIGN) // (40 * FRAME)) * 40))
     comb_run(True)
-    first_start = -(-write_frame(writes.items[-1][0]) // COMB_PERIOD_FRAMES) * COMB_PERIOD_FRAMES
-    measure = [[sample_at(first_start + 32), sample_at(first_start + 32 + 2 * COMB_PERIOD_FRAMES),
+    first_start = -(-write_frame(writes.items[-1][0]) // period_frames) * period_frames
+    measure = [[sample_at(first_start + 32), sample_at(first_start + 32 + 2 * period_frames),
                 "playout_capture"]]
-    writes.at(sample_at(first_start + 40 + 2 * COMB_PERIOD_FRAMES))
+    writes.at(sample_at(first_start + 40 + 2 * period_frames))
     writes.read(0x0402, 0x1, 0x3)
     writes.add(0x0401, 1)
     writes.read(0x0403, 0x002, 0x00E)
     writes.add(0x0403, 0x1FF)
 
     # Stop, snapshot of band 0, release
-    writes.at(sample_at(first_start + 3 * COMB_PERIOD_FRAMES - 120))
+    writes.at(sample_at(first_start + 3 * period_frames - 120))
     comb_run(False)
     writes.add(0x0418, COMB_SNAPSHOT_FRAMES)
     writes.add(0x0401, 1)
@@ -835,8 +853,9 @@ def comb_case():
     writes.add(0x0403, 0x1FF)
 
     # Restart at the next boundary and play to the end
-    writes.at(sample_at(-(-(snapshot_start + COMB_SNAPSHOT_FRAMES + 40) // COMB_PERIOD_FRAMES)
-                        * COMB_PERIOD_FRAMES - 40))
+    last_start = -(-(snapshot_start + COMB_SNAPSHOT_FRAMES + 40) // period_frames) * period_frames
+    last_frame = last_start + LAST_RUN_FRAMES - 1
+    writes.at(sample_at(last_start - 40))
     comb_run(True)
     writes.at(sample_at(last_frame - 200))
     writes.read(0x0404, 0x00020000, 0xFFFFFFFF)
@@ -844,8 +863,8 @@ def comb_case():
     if writes.time > sample_at(last_frame - 16):
         raise ValueError("comb case: host schedule runs past the compared frames")
 
-    item = case("comb_dac", lanes, last_frame, writes, seed=10, skip=skip, period_log=COMB_P)
-    item["dac"] = {"P": COMB_P, "offsets": offsets}
+    item = case("comb_dac", lanes, last_frame, writes, seed=10, skip=skip, period_log=period_log)
+    item["dac"] = {"P": period_log, "offsets": offsets}
     item["measure"] = measure
     return item
 
@@ -955,17 +974,63 @@ def check_channels(item):
         raise ValueError("%s: %s" % (item["name"], "; ".join(faults[:6])))
 
 
-if __name__ == "__main__":
+# ----------------------------------------------------------------------------
+# Training cases at a longer comb period
+# ----------------------------------------------------------------------------
+# Each case that trains, with its events moved to the same place against the
+# window ends E and apply frames F of the given period. They are written
+# into tests/cases/pP, apart from the cases of this release.
+def period_cases(period_log):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
+    from model import train
+
+    generator = "python3 tests/cases/generate.py --period %d" % period_log
+    cases = [train.short_case(L=LANES, P=period_log, late_comb=True, name="train_short"),
+             strobe_fail_case(period_log=period_log),
+             strobe_fail_case("strobe_late", restore=False, period_log=period_log),
+             realign_case(period_log),
+             realign_after_apply_case(period_log=period_log),
+             realign_after_apply_case("realign_drop", period_log=period_log, step=2),
+             strobe_at_target_case(period_log=period_log),
+             comb_case(period_log)]
+    for item in cases:
+        item["generator"] = generator
+    return cases
+
+
+def write_case(folder, item):
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, item["name"] + ".json")
+    text = json.dumps(item, indent=1)
+    text = re.sub(r"\[\s+([-\d]+),\s+([-\d]+),\s+([-\d]+|null),\s+([-\d]+)\s+\]", r"[\1, \2, \3, \4]", text)
+    text = re.sub(r"\[\s+([-\d]+),\s+([-\d]+),\s+([-\d]+|null)\s+\]", r"[\1, \2, \3]", text)
+    text = re.sub(r"\[\s+([-\d]+),\s+([-\d]+)\s+\]", r"[\1, \2]", text)
+    with open(path, "w") as handle:
+        handle.write(text + "\n")
+    print(path)
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="write the case definitions")
+    parser.add_argument("--period", type=int, choices=(12, 13),
+                        help="write the training cases at this comb period into tests/cases/pP instead")
+    args = parser.parse_args(argv)
+    if args.period is not None:
+        items = period_cases(args.period)
+        for item in items:
+            check_channels(item)
+        for item in items:
+            write_case(os.path.join(HERE, "p%d" % args.period), item)
+        return 0
+
     listed = [(HERE, item) for item in all_cases()]
     for _, item in listed:
         check_channels(item)
     listed += [(os.path.join(HERE, "release"), item) for item in release_cases()]
     for folder, item in listed:
-        path = os.path.join(folder, item["name"] + ".json")
-        text = json.dumps(item, indent=1)
-        text = re.sub(r"\[\s+([-\d]+),\s+([-\d]+),\s+([-\d]+|null),\s+([-\d]+)\s+\]", r"[\1, \2, \3, \4]", text)
-        text = re.sub(r"\[\s+([-\d]+),\s+([-\d]+),\s+([-\d]+|null)\s+\]", r"[\1, \2, \3]", text)
-        text = re.sub(r"\[\s+([-\d]+),\s+([-\d]+)\s+\]", r"[\1, \2]", text)
-        with open(path, "w") as handle:
-            handle.write(text + "\n")
-        print(path)
+        write_case(folder, item)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
