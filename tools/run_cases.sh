@@ -44,9 +44,9 @@ done
 # The default folders of run.sh serve tests/cases alone
 export part logs
 echo "$cases" | xargs -P "$jobs" -I{} bash -c '
-    out=(); [ -z "$part" ] || out=(--out "build/tb/run/$part{}")
+    out=(); [ -z "$part" ] || out=(--out "build/tb/run/${part}{}")
     began=$SECONDS
-    bash tb/top/run.sh "build/cases/$part{}" "${out[@]}" > "$logs/{}.log" 2>&1
+    bash tb/top/run.sh "build/cases/${part}{}" "${out[@]}" > "$logs/{}.log" 2>&1
     echo "{} $? $((SECONDS - began))" >> "$logs/status"'
 
 passed=0
