@@ -93,6 +93,9 @@ REALIGN_OFFSETS = range(-34, 85)
 RESET_OFFSETS = range(-2, 5)
 TAKE_OFFSETS = range(-2, 3)
 
+# Frames of lane samples that tb_update_loop holds (1 << 18 words)
+LANE_TABLE_FRAMES = 8192
+
 
 def sweep_part(offsets, part, parts):
     return list(offsets)[part::parts]
@@ -136,10 +139,11 @@ def scenario_table(length, lead, lanes, part=0, parts=1):
     # P = 8: status FIFO held from E2 + 8 to E3 + 16 (or E4 + 8), flips of
     # subset 1 lanes only. Ten entries of frames 780 to 784 fill the FIFO
     # and leave two waiting, a band 0 flip at 790 joins one of them, and the
-    # OUTCOME of F2, the pair of 840, the WINDOW_END of E3 and the pair of
-    # 1030 bring the backlog to eight. The WINDOW_END of E4 is a ninth.
+    # OUTCOME of F2, the pair of 840 (F2 + 8), the WINDOW_END of E3 and the
+    # pair of 1030 bring the backlog to eight. The WINDOW_END of E4 is a
+    # ninth. The pair must follow the OUTCOME, or it joins the waiting pair.
     rest = [[c for c in subset[1] if c < lanes], [c for c in subset[1] if c >= lanes]]
-    backlog_frames = [e2 + 12 + k for k in range(5)] + [e2 + 72, e3 + 6]
+    backlog_frames = [e2 + 12 + k for k in range(5)] + [f2 + 8, e3 + 6]
     backlog_flips = [flip(frame, rest[band][k]) for k, frame in enumerate(backlog_frames) for band in range(2)]
     backlog_flips.append(flip(e2 + 22, rest[0][len(backlog_frames)]))
     backlog = {"status_hold": (32 * (e2 + 8), 32 * (e3 + 16)), "flips": backlog_flips, "backlog": 8,
@@ -219,8 +223,9 @@ def main(argv):
     windows = spec.get("windows", windows)
     frames = windows * length + lead + 40
 
-    # A sweep repeats its lane samples, so the file stays small at any P.
-    repeat = spec.get("repeat", frames)
+    # A sweep repeats its lane samples, so the file stays small at any P, and
+    # so does any run longer than the testbench's lane table.
+    repeat = spec.get("repeat", min(frames, LANE_TABLE_FRAMES))
 
     # lane samples: a delayed tone set per lane plus noise, and a few disabled
     # lanes, never the last two of a band

@@ -6,7 +6,9 @@ set -uo pipefail
 
 # "fifo" runs the held loop FIFO test alone, the check of the FIFO flag
 # fault, "held" the held FIFO tests, the check of the status order, and
-# "realign" the sweeps around a resolve and an APPLY take (SWEEP_P sets their P)
+# "realign" the sweeps around a resolve and an APPLY take (SWEEP_P sets their
+# P). P=12 runs every loop, tap and correlator test at that comb period in
+# place of 8 and 10, in build/unit/engine_p12.
 design_only=0
 group=all
 case "${1:-}" in
@@ -20,7 +22,14 @@ esac
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/engine
-out=${BUILD_DIR:-$root/build/unit/engine}
+period=${P:-}
+case $period in
+    "")              out=${BUILD_DIR:-$root/build/unit/engine} ;;
+    8|9|10|11|12|13) out=${BUILD_DIR:-$root/build/unit/engine_p$period} ;;
+    *)               echo "run.sh: P must be 8 to 13" >&2; exit 2 ;;
+esac
+loop_period=${period:-8}
+held_period=${period:-10}
 mkdir -p "$out"
 cd "$root"
 
@@ -47,7 +56,7 @@ misses=0
 check() {
     local name=$1 binary=$2
     shift 2
-    local known
+    local known began=$SECONDS
     known=$(awk -v n="$name" '$1 == "engine" && $2 == n' tests/known_misses.txt)
     if "$binary" "$@" > "$out/$name.log" 2>&1 && grep -q "^PASS  " "$out/$name.log" \
         && ! grep -q "^FAIL" "$out/$name.log"; then
@@ -55,13 +64,13 @@ check() {
             echo "FAIL  $name passes but is listed as a known miss: update tests/known_misses.txt"
             status=1
         else
-            echo "PASS  $name   $(grep -v '^PASS\|^-' "$out/$name.log" | tail -1)"
+            echo "PASS  $name   $(grep -v '^PASS\|^-' "$out/$name.log" | tail -1)   ($((SECONDS - began)) s)"
         fi
     elif [ -n "$known" ]; then
-        echo "KNOWN MISS  $name   $(grep -m1 '^FAIL' "$out/$name.log")"
+        echo "KNOWN MISS  $name   $(grep -m1 '^FAIL' "$out/$name.log")   ($((SECONDS - began)) s)"
         misses=$((misses + 1))
     else
-        echo "FAIL  $name"
+        echo "FAIL  $name   ($((SECONDS - began)) s)"
         grep -E "FAIL|Error|error" "$out/$name.log" | head -5
         status=1
     fi
@@ -70,7 +79,7 @@ check() {
 engine=(rtl/engine/*.sv)
 
 # Loop FIFOs held full, at P = 10 with 26 lanes, and the status backlog
-# filled and overflowed at P = 8
+# filled and overflowed at P = 8 (both at P when it is set)
 held="fifo_full status_full_window_end status_full_target"
 backlog="status_backlog_full status_backlog_overflow"
 if [ "$group" = fifo ]; then
@@ -81,11 +90,11 @@ elif [ "$group" = realign ]; then
     backlog=
 fi
 for scenario in $held; do
-    python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 10 6 "$scenario" \
+    python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 "$held_period" 6 "$scenario" \
         || { echo "FAIL  loop vectors $scenario"; exit 1; }
 done
 for scenario in $backlog; do
-    python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 8 7 "$scenario" \
+    python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 "$loop_period" 7 "$scenario" \
         || { echo "FAIL  loop vectors $scenario"; exit 1; }
 done
 build loop26 tb_update_loop -GL=26
@@ -118,7 +127,7 @@ resolve_sweep() {
     fi
 }
 
-sweep_period=${SWEEP_P:-8}
+sweep_period=${SWEEP_P:-$loop_period}
 if [ "$group" = all ] || [ "$group" = realign ]; then
     for sweep in realign_after_resolve:${SWEEP_RUNS:-4} comb_reset_after_resolve:1 realign_at_take:1 \
                  dsp_reset_after_resolve:7; do
@@ -143,15 +152,15 @@ fi
 # ----------------------------------------------------------------------------
 # Vectors
 # ----------------------------------------------------------------------------
-python3 "$here/vectors.py" "$out/vec" 1 || { echo "FAIL  vectors"; exit 1; }
-python3 "$here/tap_vectors.py" "$out/tap24" 24 8 || { echo "FAIL  tap vectors"; exit 1; }
-python3 "$here/tap_vectors.py" "$out/tap26" 26 8 || { echo "FAIL  tap vectors"; exit 1; }
+python3 "$here/vectors.py" "$out/vec" 1 "$loop_period" || { echo "FAIL  vectors"; exit 1; }
+python3 "$here/tap_vectors.py" "$out/tap24" 24 "$loop_period" || { echo "FAIL  tap vectors"; exit 1; }
+python3 "$here/tap_vectors.py" "$out/tap26" 26 "$loop_period" || { echo "FAIL  tap vectors"; exit 1; }
 scenarios="plain stop reset_mid_update test_flip_in_open_window test_flip_at_target_frame
     test_flip_while_window_held test_comb_reset_after_target_frame test_comb_reset_before_target_frame
     test_comb_reset_mid_write test_dsp_reset_mid_window test_realign_with_apply_taken test_late_apply
     band_bad"
 for scenario in $scenarios; do
-    python3 "$here/loop_vectors.py" "$out/loop_$scenario" 26 8 7 "$scenario" \
+    python3 "$here/loop_vectors.py" "$out/loop_$scenario" 26 "$loop_period" 7 "$scenario" \
         || { echo "FAIL  loop vectors $scenario"; exit 1; }
 done
 
@@ -200,7 +209,7 @@ count() {
     python3 -c "import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]])" "$out/vec/counts.json" "$1"
 }
 
-for test in corr8 corr8r corr13 cordic lane; do
+for test in corr$loop_period corr${loop_period}r corr13 cordic lane; do
     check "$test" "$out/units/tb" +test=$test +dir="$out/vec" +count="$(count $test)"
 done
 check tap_L24 "$out/tap24/tb" +dir="$out/tap24"
@@ -244,16 +253,22 @@ for scenario in $scenarios; do
 done
 check loop_plain_80mhz "$out/loop26/tb" +dir="$out/loop_plain" +scenario=plain +comb_half=6.25
 
-# Window 2 at P = 8 with 26 lanes: the status FIFO is released a number of
-# comb cycles after the correlator took the window's end marker, which puts
+# Window 2 at P = 8 (or at P when set) with 26 lanes: the status FIFO is
+# released a number of comb cycles after the correlator took the window's end marker, which puts
 # the UNTRAINED entry, the WINDOW_END entry and the correlator's window end
 # next to each other and to the engine's decision. Each family must reach
 # every offset of -1, 0 and 1 that it lists, or it fails.
 edge() {
     local family=$1 releases=$2
     shift 2
+
+    # At another P the comb clock meets the window end at another phase, so
+    # each family takes one release more on either side
+    if [ -n "$period" ]; then
+        releases="$((${releases%% *} - 1)) $releases $((${releases##* } + 1))"
+    fi
     for scenario in "$family" "${family}_alone"; do
-        python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 8 7 "$scenario" \
+        python3 "$here/loop_vectors.py" "$out/loop26_$scenario" 26 "$loop_period" 7 "$scenario" \
             || { echo "FAIL  loop vectors $scenario"; exit 1; }
         : > "$out/$scenario.timing"
         for release in $releases; do

@@ -128,7 +128,7 @@ def lane_record(phi, k, period, offsets, target, slope, centre, delta, psi, gain
     return hex_line(line_in, 360), hex_line(line_out, 480)
 
 
-def arithmetic_cases(out, rng):
+def arithmetic_cases(out, rng, short=8):
     cordic_in, cordic_out, lane_in, lane_out = [], [], [], []
 
     def add_cordic(a, b):
@@ -142,7 +142,7 @@ def arithmetic_cases(out, rng):
         lane_in.append(line_in)
         lane_out.append(line_out)
 
-    for period in (8, 13):
+    for period in (short, 13):
         registers = loop.default_registers(24, period)
         offsets = comb_registers_offsets(registers)
         slope, centre = loop.fit_weights(offsets, period)
@@ -191,12 +191,14 @@ def main(argv):
     out = argv[1]
     os.makedirs(out, exist_ok=True)
     rng = np.random.default_rng(int(argv[2]) if len(argv) > 2 else 1)
+    short = int(argv[3]) if len(argv) > 3 else 8
     counts = {}
-    counts["corr8"] = correlator_case(out, "corr8", 8, default_offsets(8), 3, rng, tone_rows=((3, 1),))
+    name = "corr%d" % short
+    counts[name] = correlator_case(out, name, short, default_offsets(short), 3, rng, tone_rows=((3, 1),))
     offsets = sorted(int(v) for v in rng.integers(-(1 << 13), 1 << 13, size=4))
-    counts["corr8r"] = correlator_case(out, "corr8r", 8, offsets, 2, rng)
+    counts[name + "r"] = correlator_case(out, name + "r", short, offsets, 2, rng)
     counts["corr13"] = correlator_case(out, "corr13", 13, default_offsets(13), 2, rng, tone_rows=((5, 2), (17, 0)))
-    counts["cordic"], counts["lane"] = arithmetic_cases(out, rng)
+    counts["cordic"], counts["lane"] = arithmetic_cases(out, rng, short)
     with open(os.path.join(out, "counts.json"), "w") as handle:
         json.dump(counts, handle)
     return 0
