@@ -11,9 +11,19 @@ case "${1:-}" in
     *)             echo "usage: $0 [--design-only]" >&2; exit 2 ;;
 esac
 
+# P=12 plays the comb loop of that period in place of P = 8, in its own folder
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${BUILD_DIR:-$root/build/sram}/unit
+period=()
+if [ -n "${P:-}" ]; then
+    case $P in
+        8|9|10|11|12|13) ;;
+        *) echo "run.sh: P must be 8 to 13" >&2; exit 2 ;;
+    esac
+    work=${work}_p$P
+    period=(-P "tb_sram.P=$P")
+fi
 mkdir -p "$work"
 cd "$work"
 
@@ -24,7 +34,7 @@ bench="$here/tb_sram.sv $here/sram_model.sv $root/rtl/host/host_bridge.sv"
 simulate() {
     local name=$1 plusargs=$2; shift 2
     mkdir -p "$name"
-    iverilog -g2012 -o "$name/tb_sram.vvp" -s tb_sram $bench $models $lib "$@" \
+    iverilog -g2012 "${period[@]}" -o "$name/tb_sram.vvp" -s tb_sram $bench $models $lib "$@" \
         2> "$name/compile.log" || { cat "$name/compile.log"; return 3; }
     (cd "$name" && vvp -n tb_sram.vvp $plusargs > sim.log 2>&1) || true
     grep -q "^PASS tb_sram" "$name/sim.log"

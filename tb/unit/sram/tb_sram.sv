@@ -4,10 +4,11 @@
 
 `timescale 1ns/1ps
 
-module tb_sram;
+module tb_sram #(
+    parameter int           P            = 8
+);
 
     localparam int          L            = 24;
-    localparam int          P            = 8;
     localparam int          SAMPLES      = 32 << P;
     localparam realtime     DAC_OFFSET   = 1002.5;
     localparam int          SNAP_FRAMES  = 512;
@@ -797,8 +798,9 @@ module tb_sram;
         $finish;
     end
 
+    // Two waits for a comb-period boundary grow with P, so the limit does too
     initial begin
-        #(1_000_000);
+        #(1_000_000 + 30 * ((32 << P) - (32 << 8)));
         fail("timeout");
         $finish;
     end
