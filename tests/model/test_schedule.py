@@ -2,14 +2,17 @@
 # test_schedule.py   training windows, apply frames and discard rules
 # ============================================================================
 
+import os
+
 import numpy as np
 import pytest
 
 from model import chip
 from model.cases import stimulus
 
+# P=12 in the environment runs every test at that comb period
 LANES = 24
-PERIOD_LOG = 8
+PERIOD_LOG = int(os.environ.get("P", "8"))
 PERIOD = 1 << PERIOD_LOG
 LEAD = PERIOD >> 2
 ALIGN = 8192
@@ -75,6 +78,10 @@ def subset_mask(window, band):
 
 def target_frame(window):
     return (window + 1) * PERIOD + LEAD
+
+
+def end_frame(window):
+    return (window + 1) * PERIOD
 
 
 def landed(result):
@@ -153,10 +160,10 @@ def check_frozen(result, stop, restart):
 
 
 def test_comb_stop_inside_window():
-    stop, restart = 600, 900
+    stop, restart = target_frame(1) + 24, target_frame(2) + 68
     result = run(comb_case(stop, restart))
     boundary = check_frozen(result, stop, restart)
-    assert boundary == 1024
+    assert boundary == end_frame(3)
     records = landed(result)
     for window in range(WINDOWS):
         overlap = window * PERIOD < boundary and target_frame(window) > stop
@@ -169,10 +176,10 @@ def test_comb_stop_inside_window():
 
 
 def test_comb_stop_between_window_end_and_target():
-    stop, restart = 1060, 1150
+    stop, restart = end_frame(3) + 36, target_frame(3) + 62
     result = run(comb_case(stop, restart))
     boundary = check_frozen(result, stop, restart)
-    assert boundary == 1280
+    assert boundary == end_frame(4)
     records = landed(result)
     assert 3 in records, "window 3 ended clean, so its apply must be issued and then cancelled"
     assert records[3] == (target_frame(3), [0, 0])
@@ -183,9 +190,9 @@ def test_comb_stop_between_window_end_and_target():
 
 def test_comb_restart_waits_for_period_boundary():
     # a restart just after a boundary must wait a whole period
-    stop, restart = 300, 524
+    stop, restart = target_frame(0) - 20, end_frame(1) + 12
     result = run(comb_case(stop, restart))
-    assert check_frozen(result, stop, restart) == 768
+    assert check_frozen(result, stop, restart) == end_frame(2)
     records = landed(result)
     assert [w for w in records if any(records[w][1])] == [3, 4, 5]
 
@@ -206,7 +213,8 @@ def release_frame(bad_frame):
     return -(-end // STROBE_SPACING) * grid
 
 
-@pytest.mark.parametrize("bad_frame", [600, 1020, 1025, 1087, 1088])
+@pytest.mark.parametrize("bad_frame", [target_frame(1) + 24, end_frame(3) - 4, end_frame(3) + 1, target_frame(3) - 1,
+                                       target_frame(3)])
 def test_bad_frame_cancels_band(bad_frame):
     result = run(gap_case(bad_frame))
     release = release_frame(bad_frame)
@@ -227,7 +235,7 @@ def test_bad_frame_cancels_band(bad_frame):
 # crossbar flips
 # ----------------------------------------------------------------------------
 
-@pytest.mark.parametrize("flip", [1050, 1088])
+@pytest.mark.parametrize("flip", [end_frame(3) + 26, target_frame(3)])
 def test_bin_flip_cancels_lane_alone(flip):
     lane = 3
     writes = []

@@ -69,9 +69,13 @@ def test_failed_check_freezes_from_its_own_frame():
     assert spans(status_bits(result, 4)) == [(3 * GRID, 4 * GRID)]
 
 
+def last_strobe_before(frame):
+    return frame - frame % GRID
+
+
 def test_failed_check_cancels_the_next_apply():
     # The check at frame 768 is the last one before F of window 2 (832).
-    result = run(make_case(writes=late_strobe(0, 3 * GRID)))
+    result = run(make_case(writes=late_strobe(0, last_strobe_before(target_frame(2)))))
     records = landed(result)
     assert records[2] == (target_frame(2), [0, 0])
     record = [r for r in result.applies if r["window"] == 2][0]
@@ -93,22 +97,20 @@ def test_failed_check_cancels_the_next_apply():
 # At P = 10 the target F = 1280 of window 0 lies on the strobe grid, and the
 # check at its own strobe is decided before the distributor resolves F. At
 # P = 8 the target F = 832 of window 2 lies between the grid strobes at 768
-# and 1024.
+# and 1024. From P = 10 every F lies on the grid.
 
-ON_GRID_LOG = 10
+ON_GRID_LOG = max(10, PERIOD_LOG)
 
 
 def first_apply(result, window):
     return [record for record in result.applies if record["window"] == window][0]
 
 
-@pytest.mark.parametrize("period_log, window, failed", [
-    (ON_GRID_LOG, 0, 5 * GRID),
-    (PERIOD_LOG, 2, 3 * GRID),
-])
-def test_last_check_before_resolve_cancels_apply(period_log, window, failed):
+@pytest.mark.parametrize("period_log, window", [(ON_GRID_LOG, 0), (PERIOD_LOG, 2)])
+def test_last_check_before_resolve_cancels_apply(period_log, window):
     period = 1 << period_log
     target = (window + 1) * period + (period >> 2)
+    failed = last_strobe_before(target)
     clean = run(make_case(windows=window + 2, period_log=period_log))
     result = run(make_case(windows=window + 2, period_log=period_log, writes=late_strobe(0, failed)))
     assert [check["frame"] for check in result.checks if any(check["band_failed"])] == [failed]
@@ -131,8 +133,8 @@ def test_release_at_target_passes_for_the_resolve():
     # cancelled by its bad frames in [E, F), and band 1 applies.
     period = 1 << ON_GRID_LOG
     target = period + (period >> 2)
-    result = run(make_case(windows=2, period_log=ON_GRID_LOG, writes=late_strobe(0, 4 * GRID)))
-    assert [check["frame"] for check in result.checks if any(check["band_failed"])] == [4 * GRID]
+    result = run(make_case(windows=2, period_log=ON_GRID_LOG, writes=late_strobe(0, target - GRID)))
+    assert [check["frame"] for check in result.checks if any(check["band_failed"])] == [target - GRID]
     assert [check["passed"] for check in result.checks if check["frame"] == target] == [True]
 
     record = first_apply(result, 0)
@@ -203,7 +205,7 @@ def test_realign_inside_window_restarts_training():
 
 
 def test_realign_drops_pending_apply():
-    frame = 300
+    frame = target_frame(0) - 20
     result = run(realigned(make_case(), frame))
     dropped = result.applies[0]
     assert dropped["window"] == 0 and dropped["reason"] == "global alignment"
