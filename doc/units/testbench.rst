@@ -2918,3 +2918,223 @@ training stops until the next comb reset. The first messages of each run
 are ``coefficient FIFO holds 30 entries, more than 15`` and ``loop fault at
 cycle N, from the tap 0, distributor 0, engine 1``.
 
+21. Tests at the Comb Period Floor
+----------------------------------
+
+21.1 Design
+~~~~~~~~~~~
+
+Release 3.0 refuses a comb period below ``P = 12`` (Comb Correlator and
+Update Engine, section 14.4), so every test and case that runs at ``P = 8``
+or ``10`` today has a version at ``P = 12``, which the present RTL and model
+already accept. A version keeps each event at the same offset from the
+window end ``E = (w + 1) 2**P`` or the apply frame ``F = E + 2**(P-2)`` of
+its window, and every such frame is derived from ``P`` in its generator. The
+cases of ``tests/cases`` are unchanged, and every script runs as before
+unless ``P`` is set.
+
+The strobe grid stays at 256 frames, so from ``P = 10`` every F lies on a
+strobe and the last check before a resolve is the check at F itself. A
+failed check that cancels an apply is therefore placed at the last strobe at
+or before F of window 1, which is frame 512 at ``P = 8`` and F = 9,216 at
+``P = 12``. In ``strobe_fail`` and ``strobe_late`` the cancel of F then
+comes in the frame of the failed check, so ``EVENT`` bit 7 is already set at
+the first read after it.
+
+21.2 Running
+~~~~~~~~~~~~
+
+The versions at ``P = 12`` are run by the commands below. None of them is a
+CI stage.
+
+====================================================  ========================================================
+Command                                               Runs
+====================================================  ========================================================
+``python3 tests/cases/generate.py --period 12``       writes the eight training cases into ``tests/cases/p12``
+``make tb-p12``                                       ``make cases-p12``, then ``tools/run_cases.sh
+                                                      tests/cases/p12``, logs in ``build/cases_log/p12`` and
+                                                      ``build/tb/run/p12``
+``P=12 bash tb/unit/engine/run.sh``                   every loop, tap and correlator test, in
+                                                      ``build/unit/engine_p12``
+``P=12 bash tb/resets/run.sh``                        the reset testbench of section 12
+``P=12 bash tb/unit/sram/run.sh``                     the SRAM unit test, in ``build/sram/unit_p12``
+``P=12 python3 -m pytest FILES``                      the model's window and strobe tests,
+                                                      ``tests/model/test_schedule.py`` and
+                                                      ``tests/model/test_strobes.py``
+====================================================  ========================================================
+
+At a set ``P`` each edge family of the loop testbench takes one release more
+on either side, because the comb clock meets the window end at another
+phase (the offsets of ``edge_after_end`` came one comb cycle later at
+``P = 12``). A loop run longer than the 8,192-frame lane table of
+``tb_update_loop`` repeats its lane samples, as the sweeps of section 20 do.
+The time limit of the SRAM unit test grows by 30 ns for each sample of comb
+period above ``P = 8``.
+
+21.3 Tests and Placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below lists every test below ``P = 12``, found by a search of the
+case files, run scripts, testbenches and model tests for the comb period.
+Where two figures are given, the first is today's and the second the one at
+``P = 12``. Frames count from the alignment (from the repeat in the
+``realign`` cases), and times are wall-clock seconds of the run alone, or of
+the whole group, on 15 cores at a load of 4 to 8, with cases three at a
+time. The last column proposes where each ``P = 12`` version runs once the
+shorter periods are refused.
+
+============================  =====  ===  ============================================  ===================  ===========  =======
+Test                          Today  3.0  Events (frames)                               Length               Time (s)     Place
+============================  =====  ===  ============================================  ===================  ===========  =======
+``train_short``               8      12   COMB_RUN in force 128 / 2,048, comb from E0   75,392 / 966,272     17 / 98      CI
+                                          256 / 4,096, applies at F1 576 / 9,216, F2    samples
+                                          832 / 13,312 and F6 1,856 / 29,696,
+                                          LANE_STATE from F2 + 40 and F6 + 40
+``strobe_fail``               8      12   delay set 400 / 9,104, failed check           47,232 / 446,592     14 / 51      CI
+                                          512 / 9,216, F1 576 / 9,216 cancelled, delay  samples
+                                          cleared 600 / 9,304, band 0 released
+                                          768 / 9,472, F2 832 / 13,312 for band 1
+                                          alone
+``strobe_late``               8      12   as ``strobe_fail`` without the clear, band 0  47,232 / 446,592     13 / 52      release
+                                          released on its late marker 768 / 9,472       samples
+``realign``                   8      12   repeat 9 frames after the alignment, F0 of    31,872 / 185,472     11 / 32      CI
+                                          the second count 320 / 5,120, reads at        samples
+                                          F0 + 60
+``realign_apply``             8      12   repeat at F0 + 3, 323 / 5,123, LANE_STATE 40  35,552 / 189,152     12 / 24      CI
+                                          frames later                                  samples
+``realign_drop``              8      12   repeat at F0 + 2, 322 / 5,122                 35,520 / 189,120     13 / 22      CI
+                                                                                        samples
+``strobe_at_target``          10     12   delay set at F0 - 192, 1,088 / 4,928, failed  60,704 / 183,584     13 / 30      CI
+                                          check at F0 1,280 / 5,120                     samples
+``comb_dac``                  8      12   loop of 4,096 / 65,536 words loaded from      277,632 / 3,964,032  43 / 365     release
+                                          frame 20, COMB_RUN 6,440 / 102,440, two       samples
+                                          periods from 6,656 / 106,496, stop
+                                          7,304 / 118,664, 256-frame snapshot, restart
+                                          at 7,680 / 122,880, last frame
+                                          8,099 / 123,299
+loop scenarios (13)           8      12   events at the same offsets from E2, F2, E3    1,896 / 29,736       8 / 110      CI
+                                          and F3 (E2 + 10 to E2 + 45, F2 - 1, F3,       frames
+                                          F3 + 5)
+``loop_plain_80mhz``          8      12   ``plain`` with the comb clock at 80 MHz       1,896 / 29,736       0 / 7        CI
+                                                                                        frames
+edge families (6)             8      12   flip at E2 - 1 or E2 + 1, status FIFO         28 / 40 runs of      14 / 296     release
+                                          released 8 to 14 comb cycles after the end    1,896 / 29,736
+                                          marker (7 to 15 at 12)                        frames
+held FIFO tests (3)           10     12   coefficient FIFO held E1 to E1 + 160, status  6,440 / 25,640       7 / 23       CI
+                                          FIFO E3 - 60 to E3 + 60 and F2 - 60 to        frames
+                                          F2 + 40
+backlog tests (2)             8      12   status FIFO held E2 + 8 to E3 + 16 (E4 + 8),  1,896 / 29,736       1 / 13       CI
+                                          flips E2 + 12 to E2 + 16, E2 + 22, F2 + 8     frames
+                                          and E3 + 6, ninth entry at E4
+``realign_after_resolve``     8      12   realign -34 to +84 dsp cycles from the        4 runs of            17 / 261     release
+                                          resolve of F of windows 2, 4 and on, 119      16,232 / 259,112
+                                          events                                        frames
+``comb_reset_after_resolve``  8      12   crossing reset -2 to +4 cycles from the       4,456 / 70,696       2 / 21       CI
+                                          resolve, 7 events                             frames
+``realign_at_take``           8      12   realign -2 to +2 cycles from the APPLY take,  4,456 / 70,696       2 / 19       CI
+                                          5 events                                      frames
+``dsp_reset_after_resolve``   8      12   ``rst_dsp_comb`` alone -2 to +4 cycles from   7 runs of            4 / 37       CI
+                                          the resolve, one event per run (listed miss)  1,384 / 21,544
+                                                                                        frames
+correlator and lane tests     8      12   ``corr8`` and ``corr8r`` become ``corr12``    768 / 12,288 frames  0 / 0        CI
+                                          and ``corr12r``, lane records at 8 / 12 and
+                                          13
+tap tests (4)                 8      12   windows 1 to 4 of the tap, with and without   1,064 / 16,424       1 / 10       CI
+                                          stalls                                        frames
+tap reset sweeps (2)          8      12   tap reset in frame 100 of windows 1 to 3 at   96 runs of           32 / 342     release
+                                          each of 32 release cycles                     1,064 / 16,424
+                                                                                        frames
+reset testbench               8      12   comb reset 4,640 / 12,800 with F              3.3 / 17 ms          100 / 314    CI
+                                          4,672 / 13,312 pending, apply at              simulated
+                                          5,184 / 21,504, PLL C loss 5,408 / 25,088,
+                                          apply at 5,952 / 33,792, ninth backlog entry
+                                          at 6,912 / 49,152
+SRAM unit test                8      12   loop of 4,096 / 65,536 words played from a    1 / 4.7 ms time      23 / 100     CI
+                                          comb-period boundary (82 us / 1.31 ms)        limit
+SRAM planted faults (7)       8      12   as the SRAM unit test                         1 / 4.7 ms time      117 / not    release
+                                                                                        limit                run
+``test_schedule`` (17)        8      12   comb stops F1 + 24 to F2 + 68, E3 + 36 to     1,608 / 25,608       9 / 82       CI
+                                          F3 + 62 and F0 - 20 to E1 + 12, bad frames    frames
+                                          F1 + 24, E3 - 4, E3 + 1, F3 - 1 and F3,
+                                          flips E3 + 26 and F3
+``test_strobes`` (34)         8, 10  12   failed check at the last strobe at or before  1,608 / 25,608       19 / 190     release
+                                          F2 (768 / 13,312) and at F0 of P = 10         frames
+                                          (1,280 / 5,120), repeats at F0 - 20 and
+                                          F0 - 2 to F0 + 6
+============================  =====  ===  ============================================  ===================  ===========  =======
+
+With this placement CI would take about 2,400 s against 1,851 s on commit
+``5d7ebc9``. The cases stage grows by about 25 s, the testbench by 45 s
+(``train_short`` at 98 s is the longest case and runs first), the engine
+unit tests by 140 s, the SRAM unit test by 60 s with its bad image (timed
+as the design run) and without its planted faults, the reset testbench by
+230 s and the model tests by 55 s. The release run takes the rest, about
+1,500 s of single runs and about 600 s more for the SRAM planted faults,
+which were not timed at ``P = 12``. CI already misses its 20-minute aim by
+about 650 s, mostly in the planted-fault stage (917 s), so the aim can be
+met only by moving about 1,200 s of other work out of CI.
+
+The proposal keeps in CI an apply cancelled by a failed check
+(``strobe_fail``), the failed check at F (``strobe_at_target``), both
+backlog tests, the reset testbench and a case that trains from a cold start
+over six windows with their applies (``train_short``). It moves to the
+release run the repeats of these checks at more release cycles or offsets
+(edge families, ``realign_after_resolve``, tap reset sweeps), the second
+strobe case (``strobe_late``), the strobe model tests and ``comb_dac``,
+whose 65,536-word load over QSPI takes 33 ms of the 40 ms it simulates.
+
+21.4 Results
+~~~~~~~~~~~~
+
+The results of the ``P = 12`` runs on the present RTL are listed below.
+
+============================  ================================================================================
+Run                           Result
+============================  ================================================================================
+cases, three at a time        8 of 8 cases bit-exact against the model in 366 s, ``comb_dac`` with 123,225
+                              frames and ``train_short`` with 29,883, and ``realign`` in a run of its own after
+                              its bad input (below)
+engine unit tests             every test passes, ``dsp_reset_after_resolve`` fails as its listed miss, the bad
+                              input and the three planted faults are caught, 1,221 s with the builds (199 s at
+                              P = 8)
+reset testbench               37 of 37 tests pass, 17 ms simulated in 282 s, 314 s with the build
+SRAM unit test, design run    passes, comb 50.013 M words/s, 21,814 DAC samples checked, 100 s
+model tests                   48 of 51 pass in 272 s, and the three that fail are listed below
+============================  ================================================================================
+
+Three model test points have no form at ``P = 12``, because every F lies on
+the strobe grid. A 40-sample ADC0 gap that acts in F3 - 1 = 17,407 or in
+F3 = 17,408 returns within the guard of the strobe at F3 (sample 565,248),
+so the model refuses both ``test_bad_frame_cancels_band`` points. A repeat
+at F0 itself (``test_realign_next_to_apply_frame[0]``) is a strobe of the
+grid, not a realignment, so the apply lands where the test expects it to be
+dropped. Neither is a fault of the RTL or the model, and the tests stay as
+they are.
+
+The first runs at ``P = 12`` failed on four faults of the tests themselves,
+each fixed with no change at ``P = 8``. The first ``EVENT`` read of
+``strobe_fail`` and ``strobe_late`` expected bit 7 clear (section 21.1). The
+backlog pair of frame 840 was placed at E2 + 72 in place of F2 + 8, so at
+``P = 12`` it came before the ``OUTCOME`` of F2 and joined the waiting pair,
+and the backlog held at most 6 entries (7 in ``status_backlog_overflow``,
+whose ninth entry then never arose). ``edge_after_end`` missed offset +1 of
+``untrained-decision``, and the SRAM unit test stopped at its 1 ms limit.
+``tools/run_cases.sh tests/cases/p12`` failed ``realign`` with one expected
+word of frame 93 changed in its build and passed it on the clean build.
+
+21.5 Not Moved
+~~~~~~~~~~~~~~
+
+The tests below also use a period under 12 and have no ``P = 12`` version.
+
+1. ``test_frontend.py`` computes the fit disagreement of the front-end
+   shapes with a training bench at ``P = 8``, and ``test_group_delay.py``
+   compares the study model with the release engine at ``P = 8`` in three
+   tests.
+2. The host unit test writes ``COMB_PERIOD`` 9 and reads it back, and writes
+   7 as its out-of-range value. Release 3.0 refuses 9 as well.
+3. The retiming equivalence rows drive the period at random over 8 to 9
+   (``@loop``) and 8 to 13 (``@loop_streams``, ``@playout``).
+4. ``test_inchannel.py`` checks that the in-channel model refuses 8 and 11,
+   and ``test_window_end.py`` that the window end misses its budget at
+   ``P = 11``. Both check the floor itself and stay as they are.
