@@ -975,11 +975,11 @@ def check_channels(item):
 
 
 # ----------------------------------------------------------------------------
-# Training cases at a longer comb period
+# Cases at a longer comb period
 # ----------------------------------------------------------------------------
-# Each case that trains, with its events moved to the same place against the
-# window ends E and apply frames F of the given period. They are written
-# into tests/cases/pP, apart from the cases of this release.
+# The cases that run below P = 12 in tests/cases are made again at the given
+# period, with their events at the same offsets from the window ends E and
+# the apply frames F, and written into tests/cases/pP.
 def period_cases(period_log):
     sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
     from model import train
