@@ -1467,6 +1467,65 @@ seed 3). The sram miss of seed 2 (-0.060 ns, an sram reset copy) is also
 that of run 61. Hold is met with 78 ps on every seed. The picture is that of
 run 61.
 
+## Runs 63 and 64: the grade-7 image on its own 80 MHz comb clock
+
+The grade-7 image now runs the comb clock at 80 MHz and the grade-8 image
+at 90 MHz, from the same RTL built with `COMB_MHZ` 80 and 90 (Javelina PFB
+Clock and Reset Plan, section 6). `make synth` writes the two netlists to
+`L26_c80` and `L26`, and `flow/pnr.sh` routes grade 7 on the first with
+`clk_comb` at 80.0 MHz in the run's own constraint file, after checking
+that the netlist's PLL C matches the grade. Both runs used the release flow
+(static placer) on all four seeds of both grades. Run 63 placed commit
+`baa315a`, run 64 commit `a3fa130`, which adds the comb write-gate
+synchronizer that the comb reset no longer clears and the PLL C frequency
+attribute under `SYNTHESIS` only. The RTL change since run 61 is the comb
+hold counted in dsp cycles and the comb register write gate.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 63 | 8 | 1 | 119.36 | 103.34 | 131.44 | +1.622 | +1.434 | +2.392 | 116 ps | every clock met |
+| 63 | 8 | 2 | 116.47 | 97.59 | 123.33 | +1.414 | +0.864 | +1.892 | 119 ps | every clock met |
+| 63 | 8 | 3 | 117.33 | 102.08 | 132.70 | +1.477 | +1.315 | +2.464 | 113 ps | every clock met |
+| 63 | 8 | 4 | 109.97 | 110.39 | 119.25 | +0.907 | +2.052 | +1.614 | 51 ps | every clock met |
+| 63 | 7 | 1 | 99.58 | 80.08 | 107.16 | -0.042 | +0.012 | +0.668 | 78 ps | dsp miss, comb below 0.150 ns |
+| 63 | 7 | 2 | 90.93 | 91.32 | 101.85 | -0.997 | +1.549 | +0.182 | 78 ps | dsp miss |
+| 63 | 7 | 3 | 90.56 | 84.44 | 101.81 | -1.042 | +0.657 | +0.178 | 78 ps | dsp miss |
+| 63 | 7 | 4 | 101.81 | 91.65 | 106.55 | +0.178 | +1.589 | +0.615 | 108 ps | every clock met |
+| 64 | 8 | 1 | 115.11 | 101.15 | 119.77 | +1.313 | +1.225 | +1.651 | 116 ps | every clock met |
+| 64 | 8 | 2 | 126.66 | 96.10 | 120.74 | +2.105 | +0.705 | +1.718 | 116 ps | every clock met |
+| 64 | 8 | 3 | 108.40 | 109.67 | 118.75 | +0.775 | +1.993 | +1.579 | 119 ps | every clock met |
+| 64 | 8 | 4 | 101.86 | 108.34 | 119.75 | +0.183 | +1.881 | +1.649 | 51 ps | every clock met |
+| 64 | 7 | 1 | 109.05 | 93.29 | 102.29 | +0.830 | +1.781 | +0.224 | 78 ps | every clock met |
+| 64 | 7 | 2 | 104.31 | 95.45 | 109.84 | +0.413 | +2.023 | +0.896 | 78 ps | every clock met |
+| 64 | 7 | 3 | 96.68 | 94.43 | 102.20 | -0.343 | +1.910 | +0.215 | 78 ps | dsp miss |
+| 64 | 7 | 4 | 97.90 | 80.40 | 105.25 | -0.215 | +0.062 | +0.499 | 108 ps | dsp miss, comb below 0.150 ns |
+
+In run 64 grade 7 meets every clock with at least 150 ps of setup slack in
+both timing views on seeds 1 and 2, the committed seed and one other, with
+hold met and every crossing within its bound, and grade 8 meets on every
+seed. This is the first run since release 2.0 that meets grade 7 on the
+committed seed. The nextpnr and SDF slacks agree on every clock of both
+seeds, and the QSPI pin paths pass. Seed 1 of grade 7 has the least sram
+slack, 0.224 ns.
+
+The margin is that of a placement, not of the design. Seeds 3 and 4 of run
+64 and three seeds of run 63 miss by up to 1.042 ns, each on one long route
+in a different unit again:
+
+    18   -0.343  comb_tap.sv:209 -> comb_tap.sv:249          (run 64, seed 3)
+     2   -0.215  capture_ring.sv:78 -> capture_ring.sv:148   (run 64, seed 4)
+     6   -0.998  crossbar.sv:452 -> farrow.sv:161            (run 63, seed 2)
+    90   -1.043  reset_copies.sv:23 -> requantizer.sv:65     (run 63, seed 3)
+
+Lowering the comb clock removed the comb misses (every comb slack of run 64
+is at least 0.062 ns at 80 MHz, and the grade-8 comb slack is unchanged).
+It did not act on the dsp paths, which the two runs place differently
+although their RTL differs in one synchronizer. The register stages of the
+Javelina PFB Floorplan, section 6, are the specified next step for the dsp
+domain and are not in the RTL.
+
+![Run 64, grade 7 seed 1](run64_L26_g7_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1484,7 +1543,8 @@ run 61.
 `run46_L26_g7_s3_placement.png`, `run47_L26_g7_s4_placement.png`,
 `run48_L26_g7_s1_placement.png`, `run51_L26_g7_s1_placement.png`,
 `run54_L26_g8_s1_placement.png`, `run55_L26_half_g7_s1_placement.png`,
-`run58_L26_heap_g7_s1_placement.png` and `run61_L26_g7_s1_placement.png`
+`run58_L26_heap_g7_s1_placement.png`, `run61_L26_g7_s1_placement.png` and
+`run64_L26_g7_s1_placement.png`
 show the density of placed cells (darker is denser), made from the
 placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
