@@ -254,11 +254,23 @@ R62    minor     A comb reset or PLL C loss returns the comb           None in t
                  stays set, so the first full window after it is       failed comb access and to write the comb registers
                  computed with zero tone offsets, fit weights and      again.
                  target delay unless the host writes them again.
-R63    minor     The model holds a requested comb reset for 64         None yet. A hold counted in dsp cycles (Clock and     none                                            open
-                 samples, while the RTL releases rst_dsp_comb 76 to    Reset Plan, section 6) would let the model state the
-                 79 dsp cycles after the request at 90 MHz, so the     release cycle exactly.
-                 two can disagree on the release frame near a frame
-                 boundary.
+R63    minor     The model held a requested comb reset for 64          The comb hold is counted in dsp cycles: rst_dsp_comb  comb_hold_exact at 90 and 80 MHz; tests/model   closed
+                 samples, while the RTL released rst_dsp_comb 76 to    high in t + 1 to t + 88 on both comb clocks (Clock    test_case_rules; 19 cases at both clocks
+                 79 dsp cycles after the request at 90 MHz and later   and Reset Plan, section 3.3), and the model holds
+                 at 80 MHz, so the two could disagree on the release   the dsp ends from sample i + 35 for 88 samples
+                 frame near a frame boundary.                          (interface 5.2, rule 13).
+R64    serious   With the comb clock of the grade-7 image at 80 MHz,   Comb register writes are taken only once              comb_write_gate_closed, comb_write_gate_sweep,  closed
+                 a comb register write near the engine's match, about  TRAIN_ENABLE has been clear for 1024 dsp cycles       comb_reset_window_sweep,
+                 two frames after a window end, was used for that      (interface 3.4), refused with the write error         comb_read_release_sweep,
+                 window on one image and for the next on the other,    before; the comb hold and the dsp ends of the comb    sweeps_same_at_both_clocks (tb/resets, both
+                 and the comb request hold of 64 comb cycles released  crossings are counted in dsp cycles, and a PLL C      clocks); planted faults M55 to M57
+                 the comb domain 94 ns later at 80 MHz than at 90      relock starts the same hold (Clock and Reset Plan
+                 MHz.                                                  3.3, 4.4).
+R65    serious   Grade 7 met on no seed after release 2.1 (run 61:     The grade-7 image runs the comb clock at 80 MHz from  runs 62 to 64 of runs/pnr (run 64: seeds 1 and  closed
+                 comb -0.897 and -1.037 ns at 90 MHz on seeds 1 and    a netlist of its own (COMB_MHZ = 80, Clock and Reset  2 meet every grade-7 clock, dsp +0.830 and
+                 2, dsp -0.131 to +0.126 ns); the timing-driven HeAP   Plan, section 6), with link frames equal to the       +0.413 ns); compare_images.sh 19 of 19 and
+                 placer spread the design with 41 to 62% more wire     grade-8 image; the flow keeps the static placer.      train_full
+                 and routed no seed (runs 58, 59).
 H1     serious   After a dsp reset the crossing reset of the half-     Hold the crossing reset until the phase is taken,     none (branch half-rate not kept)                open
                  rate distributor is released about 9 cycles after     and test with the release delay of the reset
                  the dsp reset, before the clock phase is taken        controller instead of 200 cycles.
@@ -359,10 +371,10 @@ Q3     serious   An ADC clock loss cannot realign between a resolve    The case 
                  and F, and a unit sweep of 0 to 20 cycles misses the  the grid at F + 3; the unit sweep runs from 34
                  equalizer's flips at 39 to 64 cycles after the        cycles before to 84 after the resolve.
                  resolve.
-Q4     serious   With the comb clock at 80 MHz on grade 7 only, the    Every comb-cycle count seen outside the comb domain   none (reset sweep on both builds not written)   open
-                 64-comb-cycle reset hold lasts 800 ns against 711 ns  is listed with its change to a count of dsp cycles
-                 at 90 MHz, so a window start or a comb read near the  (Clock and Reset Plan, section 6). Not in the RTL:
-                 release differs between the images.                   the grade-7 comb clock is not lowered.
+Q4     serious   With the comb clock at 80 MHz on grade 7 only, the    Every comb-cycle count seen outside the comb domain   tb/resets comb_reset_window_sweep and           closed
+                 64-comb-cycle reset hold lasts 800 ns against 711 ns  is counted in dsp cycles (Clock and Reset Plan,       comb_read_release_sweep at both clocks;
+                 at 90 MHz, so a window start or a comb read near the  sections 3.3 and 6.2) and comb register writes are    compare_images.sh 19 of 19 and train_full;
+                 release differs between the images.                   gated (R64); the grade-7 image runs at 80 MHz.        runs 63 and 64
 Q5     serious   The release 3.0 window end with today's CORDIC is     A pipelined CORDIC with two lanes in flight takes     model/window_end.py,                            open
                  28,138 comb cycles, 95.4% of the P = 12 budget at 90  13,706 cycles, 46.5% at 90 MHz and 52.3% at 80 MHz,   tests/model/test_window_end.py; not in the RTL
                  MHz and 107.3% at 80 MHz.                             so P = 12 holds on both grades (Comb Correlator and

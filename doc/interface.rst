@@ -641,9 +641,10 @@ rises       ``STATUS`` bit 9 is 1   1 to 3
 ==========  ======================  ==========
 
 Bit 9 follows ``LOCK`` alone, so after a loss it returns when ``LOCK``
-returns. The comb domain is then held through the 79th dsp cycle after the
-first cycle in which bit 9 reads 1, and the dsp ends of the comb crossings
-through the 87th (section 4.4 of the clock and reset plan), at most 0.91 us
+returns. The comb hold then stays high through the 79th dsp cycle after the
+first cycle in which bit 9 reads 1, the comb domain is released 2 or 3 comb
+cycles later, and the dsp ends of the comb crossings stay in reset through
+the 87th (section 4.4 of the clock and reset plan), at most 0.91 us
 after ``LOCK``.
 A comb access is therefore served only from 1 us after a read that shows
 bit 9 set, unless PLL C loses lock again. The comb registers then hold their reset values, and section

@@ -144,48 +144,29 @@ The table below gives each target beside its best figure.
 
 Each entry gives what is missed or weak, the best figure and its cause.
 
-1. **Grade 7 meets on no seed at 26 lanes.** In release 2.1 (run 54) seed 1
-   has 0.132 ns of dsp slack, under the 0.150 ns that a met clock needs
-   from this release (it would have met by the rule of release 2.0), and
-   seeds 2, 3 and 4 miss dsp at 89.88, 95.38 and 99.85 MHz and comb at
-   86.23, 88.69 and 86.90 MHz. Grade 8 meets with 12 to 18% of dsp margin
-   on every seed. Release 2.0 met grade 7 on seed 3; the fixes of this
-   release moved the placement, and each grade-7 miss is again one long
-   route in a different unit (a filterbank reset copy, the correlator's pop
-   of the comb tap FIFO, an equalizer output into the comb tap, the
-   distributor's new status backlog). After four rounds of registers on
-   long routes (runs 40 to 43), three attempts of another kind were made
-   and none was kept. Anchors by unit part, with cells selected by the
-   `hdlname` that a per-unit synthesis keeps, made the parts with
-   multipliers compact but met no seed (run 51, best 0.055 ns under the
-   bar), and exact-fit regions stalled the placer (runs 47 and 49). Logic
-   held in regions of its own made the static placer stop in its last
-   legalisation on every seed (runs 50 and 52). The distributor's control
-   on a 50 MHz clock from PLL R was specified, model-checked and simulated
-   bit-exact on the 16 cases (commit `806cc26`, reachable from the history
-   but not in the tree), but its review found a wrong SYNC after every dsp
-   reset, no recovery from a phase error and a grade difference at a
-   realignment after a resolve (rows H1 to H7). Placed on the release 2.0
-   RTL (run 55), it lost grade 8 on every seed (dsp 85.76 to 99.78 MHz)
-   and left grade 7 worse than run 45 (dsp 75.65 to 91.66 MHz, seed 2 not
-   routed), because the select of the two dsp steps of each half-rate
-   edge fans out from its phase unit into every result word and became
-   the worst path (-3.219 ns). On
-   every seed of run 54 the grade-7 dsp figure is 0.80 to 0.90 of the
-   grade-8 figure of the same seed, so grade 7 with margin needs a grade-8
-   dsp figure well above 120 MHz on most seeds; what limits it is the spread of the units that
-   join the bands and the loop, not one path.
-   The timing-driven HeAP placer of nextpnr 0.11 was compared on the
-   release 2.1 netlist (runs 58 and 59): it spread the cells to the die's
-   corners with 41 to 62% more wire, and no seed of either grade routed
-   within 60 minutes; its density and criticality settings do not act in
-   this build, a timing weight of 30 stops its legalisation and alpha 0.2
-   made it worse, so the flow keeps the static placer. On the RTL after
-   release 2.1 (run 61) grade 7 again meets on no seed (seed 4 dsp +0.126
-   and comb +0.082 ns, under the bar; seeds 1 to 3 miss by up to 1.037 ns
-   in the comb correlator, the update engine and the filterbank). A lower
-   grade-7 comb clock (known issue 27) and a change of clocking or
-   parallelism in the dsp units were not tried.
+1. **Grade 7 meets on two seeds of four, by its placement.** The grade-7
+   image runs the comb clock at 80 MHz from a netlist of its own
+   (`COMB_MHZ = 80`). In run 64 (commit `a3fa130`) it meets every clock with
+   at least 150 ps on seeds 1 and 2 (dsp +0.830 and +0.413 ns, comb +1.781
+   and +2.023, sram +0.224 and +0.896) and misses on seeds 3 and 4 (dsp
+   -0.343 and -0.215 ns; comb +0.062 ns on seed 4, under the bar). Run 63,
+   whose RTL differs by one synchronizer, met seed 4 alone, with dsp misses
+   of up to 1.042 ns on the others. The 80 MHz comb clock removed every
+   grade-7 comb miss (run 62 timed the routes of run 61 at 80 MHz: comb
+   +0.352 ns or more), but the dsp clock, which cannot be lowered, still
+   misses on single long routes that move with every placement (the comb
+   tap, the capture ring, the crossbar's table read, a requantizer reset
+   copy). Every dsp group below the bar in runs 60 and 61 has one routed hop
+   of 3 to 7 ns ahead of two to six LUT levels (Javelina PFB Floorplan,
+   section 6). Earlier attempts: four rounds of registers on long routes
+   (runs 40 to 43), anchors by unit part (run 51), exact-fit and logic
+   regions, which stalled the placer (runs 47, 49, 50 and 52), a half-rate
+   distributor on a 50 MHz clock, which lost grade 8 (run 55, rows H1 to
+   H7), and the HeAP placer, which used 41 to 62% more wire and routed no
+   seed in 60 minutes (runs 58 and 59). A lane-path clock locked to the
+   frame cannot be made within `ecppll`'s limits for 26, 28 or 30 slots
+   per frame. Seven register stages on the failing paths are specified
+   (Floorplan, section 6.4) and are not in the RTL.
 2. **Routed timing holds no clock skew and no slice register setup.**
    nextpnr and `tools/setup_paths.py` agree on every clock of the release
    runs since the tool reads setup from the first `SETUPHOLD` field; it
@@ -304,11 +285,18 @@ Each entry gives what is missed or weak, the best figure and its cause.
     could move a sample by one LSB (vectors and frames are always generated
     together). The step position of the front-end shapes was not swept in
     the bit-exact model.
-12. **A `TONE_OFFSET` write during training splits a window.** The
-    correlator uses the live offsets and the engine takes them at the end
-    of the window, which the model does not follow, so the interface asks
-    the host to keep training off around such a write and the model
-    rejects a case that breaks the rule.
+12. **Comb register writes are gated, with an order-free window.** A write
+    to a comb loop register is refused until `TRAIN_ENABLE` has been clear
+    for 1024 dsp cycles (Javelina PFB Interface, section 3.4), so no window
+    mixes two settings on either image. A write whose request leaves the
+    host port within 50 ns before the end of the 1024th cycle may end either
+    way, and the two images can then differ; the bridge release after a
+    comb reset has such a window of 30 ns either side. The host must still
+    keep `TRAIN_ENABLE` clear for a comb period after a `TONE_OFFSET` write,
+    because the correlator takes the offsets one frame ahead. The
+    top-level testbench fails the read after a refused write, so no case
+    holds one; the gate is tested in the reset testbench. The host unit
+    testbench leaves the gate open.
 13. **The gate-level runs rest on the Yosys description of the block
     RAM.** The `DP16KD` model places narrow words and gives the synchronous
     reset priority over the clock enable as the Yosys memory mapping
@@ -447,7 +435,8 @@ Each entry gives what is missed or weak, the best figure and its cause.
     loop reaches dsp 124.58 and 129.80 MHz on two seeds of three (the
     distributor's write decision into the comb tap FIFO's write enable,
     about 74% routing) and comb 116.20 MHz on one (the correlator's band
-    decode), and the SRAM subsystem sram 132.57 MHz on one (the register
+    decode, judged against 90 MHz; the grade-7 image now runs the comb clock
+    at 80 MHz, of which 116.20 MHz is 45% above), and the SRAM subsystem sram 132.57 MHz on one (the register
     bus decode). Every unit meets at grade 8. The capture harness times band
     0 only, and the QSPI harness times requests and answers on one clock.
 27. **The window end of the in-channel design rests on RTL changes not yet
@@ -459,19 +448,51 @@ Each entry gives what is missed or weak, the best figure and its cause.
     Engine, section 14; `runs/schedule`). The pipeline's 3,496 LUTs and
     2,000 flip-flops are estimated, the FFT working memory and lane buffers
     are not designed, and with operands over 18 bits the schedule uses
-    96.3% at 80 MHz. A lower grade-7 comb clock would also need every
-    comb-cycle count seen outside the comb domain counted in dsp cycles and
-    a grade-7 netlist of its own (Clock and Reset Plan, section 6); none of
-    it is in the RTL.
+    96.3% at 80 MHz. The fixed-point reading of the design (review rows E4
+    and E5) found that the FFT operands are wider than 18 bits, which puts
+    the window end at 52.3 to 54.8% at 80 MHz, or 71.2% with the FFT in
+    place in the accumulator memory, and that the FFT memory is not yet
+    designed or counted.
 28. **A comb reset leaves training enabled with the comb registers at their
     reset values** (review R62). The first full window after a comb reset or
     a PLL C loss is computed with zero tone offsets, fit weights and
     `TARGET_DELAY` unless the host clears `TRAIN_ENABLE` and writes them
     again (specification, section 4.7). The training-frozen flag does not
     show the reset, and the model's case runner keeps the comb registers
-    across a comb reset, so no top-level case trains across one.
-29. **The model's comb reset hold is counted in samples** (review R63). The
-    model holds a requested comb reset for 64 samples, while the RTL
-    releases `rst_dsp_comb` 76 to 79 dsp cycles after the request at 90 MHz,
-    so the two could disagree on the release frame of a request near a
-    frame boundary. No case shows it.
+    across a comb reset, so no top-level case trains across one. In the
+    in-channel design of the next release the same window moves every lane
+    of its subset by about 5 frames, because `TARGET_DELAY` resets to 0
+    (review row E1, `tools/inchannel_disturbances.py`, which fails and is
+    not run in CI).
+29. **The comb reset hold of the model rests on the testbench's write
+    latency.** The model holds the dsp ends of the comb crossings from
+    sample `i + 35` for 88 samples after a `RESET_REQUEST` write at `i`,
+    the RTL's dsp cycles `t + 1` to `t + 88` with `t = i + 34` as measured
+    in the testbench (interface 5.2, rule 13). A comb `reset` fault made of
+    repeated requests is modelled from its start and end, while the RTL
+    holds about 30 samples longer. After every dsp reset the comb domain is
+    held about 82 dsp cycles, because the PLL C lock synchronizer reads low
+    for two cycles after the release. The retiming row `resets_39` no longer
+    compares the comb outputs of `reset_ctrl`, whose hold is a change of
+    behaviour; the reset testbench checks them.
+30. **Tests below the comb-period floor of the next release.** Every case
+    and test that runs below `P = 12` has a `P = 12` version outside CI
+    (`tests/cases/p12` from `generate.py --period 12`, `make tb-p12`, and
+    `P=12` for the engine, reset and SRAM scripts and two model tests;
+    Top-Level Testbench, section 21). On the present RTL all pass but three
+    model-test points that have no form at `P = 12`, where every apply frame
+    lies on the strobe grid. With the placement proposed there, CI would
+    take about 2,400 s (estimated from single runs). `test_frontend`,
+    `test_group_delay`, the host test's period write and the equivalence
+    rows that draw P from 8 are not moved, and the SRAM planted faults were
+    not run at `P = 12`.
+31. **The in-channel design has open review rows before its RTL** (rows E1
+    to E12): training on reset comb registers (E1), periods below 12 that
+    the interface still accepts and at which the two images would differ
+    (E2), a shape state that is not banked with the lane (E3), documents
+    that disagree on the window-end work and FFT widths (E4, E5, E12), a
+    band multiplier region that would be exactly full (E6), a LUT estimate
+    of at least about 47,050 against the 44,900 of the requirements (E7),
+    history before a band's release (E8), old-bin samples marked valid after
+    a bin change (E9), a front-end-to-link delay of 1125.5 samples (E10) and
+    an `APPLY` that reaches the distributor 18.9 us later at 80 MHz (E11).
