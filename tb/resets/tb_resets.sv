@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// The dsp flop of the comb reset hold
+`ifndef COMB_HOLD
+`define COMB_HOLD dut.u_reset.comb_hold
+`endif
+
 // ----------------------------------------------------------------------------
 // Host bridge probe
 // ----------------------------------------------------------------------------
@@ -137,14 +142,16 @@ endmodule
 // ----------------------------------------------------------------------------
 module tb_resets;
 
-    parameter int L = 26;
-    parameter int P = 8;
+    parameter int L        = 26;
+    parameter int P        = 8;
+    parameter int COMB_MHZ = 90;
 
     localparam realtime SAMPLE_PERIOD = 10.0;
     localparam realtime SAMPLE_ZERO   = 20.0;
     localparam realtime REF_PERIOD    = 100.0;
     localparam realtime REF_START     = 20.0;
     localparam realtime SCK_PERIOD    = 20.0;
+    localparam realtime COMB_CYCLE    = 1000.0 / COMB_MHZ;
     localparam realtime CS_HIGH_MIN   = 200.0;
     localparam realtime CS_SETUP      = 10.0;
     localparam realtime FRAME_TIME    = 320.0;
@@ -155,7 +162,7 @@ module tb_resets;
     localparam int      LINK_DELAY    = 533;
     localparam longint  WINDOW        = longint'(1) << P;
     localparam longint  LEAD          = longint'(1) << (P - 2);
-    localparam realtime TIME_LIMIT    = 3.0e6 + 16.0 * WINDOW * FRAME_TIME;
+    localparam realtime TIME_LIMIT    = 5.0e6 + 160.0 * WINDOW * FRAME_TIME;
 
     // Registers
     localparam logic [15:0] ID             = 16'h0000;
@@ -232,7 +239,7 @@ module tb_resets;
     logic [2:0]  fe_spi_cs_n;
     logic [3:0]  fe_ctrl;
 
-    javelina_top #(.L(L)) dut (
+    javelina_top #(.L(L), .COMB_MHZ(COMB_MHZ)) dut (
         .adc0_clk_p    (adc0_clk_p),
         .adc0_data_p   (adc0_data_p),
         .adc0_strobe_p (adc0_strobe_p),
@@ -656,6 +663,200 @@ module tb_resets;
     endtask
 
     // ========================================================================
+    // Comb hold
+    // ========================================================================
+    // Levels are taken at the falling clk_dsp edge, each being that of the
+    // dsp cycle begun at the rising edge before it. Cycle t is the cycle in
+    // which host_regs presents RESET_REQUEST bit 4. A cycle in which the lock
+    // synchronizer reads low, and the first one in which it reads high again,
+    // count as requests too. The checks start once the comb side is idle
+    // after a dsp reset, because the dsp reset clears the hold.
+    localparam int      HOLD_END       = 80;
+    localparam int      CROSSING_END   = 88;
+    localparam realtime RELOCK_RELEASE = 920.0;
+    localparam realtime DSP_PERIOD     = 10.0;
+
+    longint  dsp_count          = 0;
+    realtime dsp_count_time     = 0.0;
+    realtime comb_edges_seen [4] = '{-1.0, -1.0, -1.0, -1.0};
+    int      comb_edge_index    = 0;
+
+    always @(posedge dut.clk_dsp) begin
+        dsp_count++;
+        dsp_count_time = $realtime;
+    end
+
+    always @(posedge dut.clk_comb) begin
+        comb_edges_seen[comb_edge_index % 4] = $realtime;
+        comb_edge_index++;
+    end
+
+    // Start of a dsp cycle, past or future
+    function automatic realtime cycle_time(input longint cycle);
+        return dsp_count_time + DSP_PERIOD * real'(cycle - dsp_count);
+    endfunction
+
+    longint  hold_start         = -1000;
+    bit      hold_armed         = 1'b0;
+    longint  hold_requests      = 0;
+    longint  request_cycle      = -1;
+    longint  request_cycles [$];
+    longint  relocks            = 0;
+    longint  relock_cycle       = -1;
+    realtime lock_rise_time     = -1.0;
+    logic    lock_seen_last     = 1'b0;
+    logic    hold_last          = 1'b0;
+    logic    crossing_last      = 1'b0;
+    logic    comb_last          = 1'b0;
+    logic    train_last         = 1'b0;
+    int      hold_rises         = 0;
+    longint  hold_rise_cycle    = -1;
+    longint  hold_fall_cycle    = -1;
+    int      crossing_rises     = 0;
+    longint  crossing_rise_cycle = -1;
+    longint  crossing_fall_cycle = -1;
+    realtime crossing_fall_time = -1.0;
+    real     comb_release_cycles = -1.0;
+    longint  frame_enter        = -1;
+    longint  frame_leave        = -1;
+    int      crossing_releases  = 0;
+    longint  train_clears       = 0;
+    longint  train_clear_cycle  = -1;
+    longint  position_offset    = 0;
+    longint  hold_checked       = 0;
+
+    always @(posedge dut.lock_c) lock_rise_time = $realtime;
+
+    // Errors of the cycle checks are a result of their own, comb_hold_cycles,
+    // so that a wrong hold does not fail every comb test with it.
+    int hold_errors = 0;
+
+    task automatic hold_fail(input string message);
+        hold_errors++;
+        if (hold_errors <= 30) $display("ERROR   %0.3f ns  comb_hold_cycles: %s", $realtime, message);
+    endtask
+
+    always @(negedge dut.clk_dsp) begin
+        longint cycle;
+        longint since;
+        bit     lock_low;
+        bit     hold_due;
+        bit     crossing_due;
+        logic   hold_now;
+        logic   crossing_now;
+
+        cycle        = dsp_count;
+        since        = cycle - hold_start;
+        lock_low     = dut.lock_c !== 1'b1;
+        hold_due     = since >= 1 && since <= HOLD_END;
+        crossing_due = (since >= 1 && since <= CROSSING_END) || lock_low;
+        hold_now     = `COMB_HOLD;
+        crossing_now = dut.rst_dsp_comb;
+        position_offset = longint'(dut.tl_frame) * 32 + longint'(dut.tl_slot) - cycle;
+
+        // transitions
+        if (hold_now === 1'b1 && hold_last !== 1'b1) begin
+            hold_rises++;
+            hold_rise_cycle = cycle;
+        end
+        if (hold_now !== 1'b1 && hold_last === 1'b1) hold_fall_cycle = cycle;
+        if (crossing_now === 1'b1 && crossing_last !== 1'b1) begin
+            crossing_rises++;
+            crossing_rise_cycle = cycle;
+        end
+        if (crossing_now !== 1'b1 && crossing_last === 1'b1) begin
+            crossing_releases++;
+            crossing_fall_cycle = cycle;
+            crossing_fall_time  = dsp_count_time;
+            frame_leave         = longint'(dut.tl_frame);
+        end
+        if (dut.rst_comb === 1'b1 && comb_last !== 1'b1) frame_enter = longint'(dut.tl_frame);
+        if (dut.train_enable !== 1'b1 && train_last === 1'b1) begin
+            train_clears++;
+            train_clear_cycle = cycle;
+        end
+        hold_last     = hold_now;
+        crossing_last = crossing_now;
+        comb_last     = dut.rst_comb;
+        train_last    = dut.train_enable;
+
+        // levels against the last request before this cycle
+        if (hold_armed && dut.rst_dsp === 1'b0) begin
+            hold_checked++;
+            if (hold_now !== hold_due)
+                hold_fail($sformatf("comb hold %b in cycle %0d after the request, expected %b", hold_now, since, hold_due));
+            if (crossing_now !== crossing_due)
+                hold_fail($sformatf("rst_dsp_comb %b in cycle %0d after the request, expected %b", crossing_now, since,
+                                    crossing_due));
+            if (dut.rst_dsp_comb_unit !== {3{crossing_now}})
+                hold_fail($sformatf("rst_dsp_comb copies %b with rst_dsp_comb %b", dut.rst_dsp_comb_unit, crossing_now));
+            if ((hold_due || lock_low) && dut.rst_comb !== 1'b1)
+                hold_fail($sformatf("comb domain out of reset in cycle %0d after the request", since));
+            if (!hold_due && !lock_low && since > HOLD_END + 5 && dut.rst_comb !== 1'b0)
+                hold_fail($sformatf("comb domain in reset in cycle %0d after the request", since));
+        end
+
+        // requests seen in this cycle
+        if (dut.rst_dsp !== 1'b0) begin
+            hold_armed     = 1'b0;
+            hold_start     = -1000;
+            lock_seen_last = 1'b0;
+        end else begin
+            if (dut.reset_request[COMB] === 1'b1) begin
+                hold_start    = cycle;
+                request_cycle = cycle;
+                request_cycles.push_back(cycle);
+                hold_requests++;
+            end
+            if (dut.pll_c_locked !== 1'b1) begin
+                hold_start = cycle;
+            end else if (lock_seen_last !== 1'b1) begin
+                hold_start   = cycle;
+                relock_cycle = cycle;
+                relocks++;
+            end
+            lock_seen_last = dut.pll_c_locked;
+            if (!hold_armed && cycle - hold_start > CROSSING_END && hold_now === 1'b0 && crossing_now === 1'b0 &&
+                dut.rst_comb === 1'b0)
+                hold_armed = 1'b1;
+        end
+    end
+
+    // The comb release is timed from the rising clk_dsp edge at which the
+    // hold falls, in clk_comb periods.
+    always @(negedge dut.rst_comb) begin
+        comb_release_cycles = ($realtime - cycle_time(hold_start + HOLD_END + 1)) / COMB_CYCLE;
+        if (hold_armed && dut.rst_dsp === 1'b0 && dut.lock_c === 1'b1 &&
+            (comb_release_cycles < 2.0 - 0.001 || comb_release_cycles > 3.0 + 0.001))
+            hold_fail($sformatf("comb domain released %0.3f clk_comb cycles after the hold fell, expected 2 to 3",
+                                comb_release_cycles));
+    end
+
+    always @(negedge dut.rst_dsp_comb) begin
+        if (hold_armed && hold_start == relock_cycle && $realtime - lock_rise_time > RELOCK_RELEASE)
+            hold_fail($sformatf("rst_dsp_comb released %0.1f ns after LOCK rose, limit %0.1f ns",
+                                $realtime - lock_rise_time, RELOCK_RELEASE));
+    end
+
+    // Time of the first clk_comb edge at which the comb domain reset is
+    // sampled low after a request in cycle t. The reset falls at the third
+    // edge after the hold, as three reset_sync stages give it.
+    function automatic realtime comb_first_cycle(input longint t);
+        realtime fall;
+        realtime last;
+        longint  steps;
+        fall  = cycle_time(t + HOLD_END + 1);
+        last  = comb_edges_seen[(comb_edge_index + 3) % 4];
+        steps = longint'($ceil((fall + 0.0005 - last) / COMB_CYCLE));
+        return last + COMB_CYCLE * real'(steps + 3);
+    endfunction
+
+    // First dsp cycle of a timeline position (32 frames + slot)
+    function automatic longint position_cycle(input longint position);
+        return position - position_offset;
+    endfunction
+
+    // ========================================================================
     // Timeline
     // ========================================================================
     // Once aligned, the frame counter and slot advance by one position per
@@ -923,7 +1124,7 @@ module tb_resets;
     endfunction
 
     function automatic realtime domain_period(input int domain);
-        return domain == SRAM ? 10.0 : 100.0 / 9.0;
+        return domain == SRAM ? 10.0 : COMB_CYCLE;
     endfunction
 
     task automatic aimed_access(input int domain, input int offset, input logic read,
@@ -931,15 +1132,23 @@ module tb_resets;
                                 output logic [31:0] read_data, output logic [7:0] status);
         int      prior [7];
         longint  reset_edge;
+        longint  requests;
 
         prior      = rises;
         reset_edge = domain == SRAM ? sram_probe.reset_edge : comb_probe.reset_edge;
+        requests   = hold_requests;
         host_write(RESET_REQUEST, 32'(1) << domain);
         fork
             begin
-                do domain_edge(domain); while (domain_reset(domain) !== 1'b1);
-                repeat (hold_edges[domain] + offset - REQUEST_SYNC - 1) domain_edge(domain);
-                #(domain_period(domain) / 2.0);
+                if (domain == SRAM) begin
+                    do domain_edge(domain); while (domain_reset(domain) !== 1'b1);
+                    repeat (hold_edges[domain] + offset - REQUEST_SYNC - 1) domain_edge(domain);
+                    #(domain_period(domain) / 2.0);
+                end else begin
+                    // the comb hold is counted in dsp cycles from t
+                    wait (hold_requests > requests);
+                    wait_until(comb_first_cycle(request_cycle) + COMB_CYCLE * (real'(offset - REQUEST_SYNC) - 0.5));
+                end
                 host_aim_fire = 1'b1;
             end
             begin
@@ -1178,10 +1387,19 @@ module tb_resets;
             wait (comb_probe.release_edge > comb_probe.reset_edge);
             hold_edges[domain] = comb_probe.release_edge - comb_probe.reset_edge;
         end
-        check(hold_edges[domain] >= 64,
-              $sformatf("reset held for %0d cycles, expected at least 64", hold_edges[domain]));
+        if (domain == SRAM) begin
+            check(hold_edges[domain] >= 64,
+                  $sformatf("reset held for %0d cycles, expected at least 64", hold_edges[domain]));
+            $display("INFO    sram held for %0d of its cycles", hold_edges[domain]);
+        end else begin
+            wait (crossing_fall_cycle > request_cycle);
+            check(hold_rise_cycle == request_cycle + 1 && hold_fall_cycle == request_cycle + HOLD_END + 1,
+                  $sformatf("comb hold high in cycles t + %0d to t + %0d, expected t + 1 to t + %0d",
+                            hold_rise_cycle - request_cycle, hold_fall_cycle - 1 - request_cycle, HOLD_END));
+            $display("INFO    comb held for %0d of its cycles, %0d dsp cycles", hold_edges[domain],
+                     hold_fall_cycle - hold_rise_cycle);
+        end
         check_alone(domain, prior, "reset request");
-        $display("INFO    %s held for %0d of its cycles", domain == SRAM ? "sram" : "comb", hold_edges[domain]);
     endtask
 
     task automatic test_comb();
@@ -1388,7 +1606,7 @@ module tb_resets;
         join
 
         // reset held over the relock, then released on the running clock
-        limit = $realtime + 1000.0;
+        limit = $realtime + REF_PERIOD + RELOCK_RELEASE + 100.0;
         wait ((comb_probe.reset_edge != reset_edge && comb_probe.release_edge > comb_probe.reset_edge) ||
               $realtime > limit);
         check(comb_probe.reset_edge != reset_edge, "comb bridge not in reset after the relock");
@@ -1448,9 +1666,10 @@ module tb_resets;
             check(status === ERROR && data === '0,
                   $sformatf("read cut by the lock loss: status %02h data %08h", status, data));
 
-        wait_until(restart + 20.0 * domain_period(COMB));
+        wait_until(restart + RELOCK_RELEASE);
         writes = tap_writes;
-        check(dut.rst_comb === 1'b0, "comb domain still in reset 20 cycles after the relock");
+        check(dut.rst_comb === 1'b0 && dut.rst_dsp_comb === 1'b0,
+              $sformatf("comb domain still in reset %0.1f ns after the relock", RELOCK_RELEASE));
         check(comb_probe.landed_edge == landed_edge || comb_probe.landed_in_reset,
               "the request reached the comb bridge outside its reset");
         if (read) expect_read(ENGINE_CONTROL, VALID, 32'h101, 32'hFFFF_FFFF);
@@ -1463,23 +1682,24 @@ module tb_resets;
     endtask
 
     // As aimed_access, with the comb reset made by a PLL C lock loss. The
-    // request is aimed by time, because the clock is stopped until the
-    // restart and the first edges are all in reset.
+    // release is counted from the first dsp cycle in which the lock
+    // synchronizer reads high.
     task automatic aimed_loss_access(input int offset, input logic read, input logic [15:0] address,
                                      input logic [31:0] data, output logic [31:0] read_data,
                                      output logic [7:0] status);
         int      prior [7];
         longint  reset_edge;
         realtime restart;
-        real     edges;
+        longint  count;
 
         prior      = rises;
         reset_edge = comb_probe.reset_edge;
+        count      = relocks;
         fork
             begin
                 pll_c_loss(SHORT_HOLD, restart);
-                edges = real'(pll_c_hold_edges) + real'(offset) - real'(REQUEST_SYNC) - 0.5;
-                wait_until(restart + edges * domain_period(COMB));
+                wait (relocks > count);
+                wait_until(comb_first_cycle(relock_cycle) + COMB_CYCLE * (real'(offset - REQUEST_SYNC) - 0.5));
                 host_aim_fire = 1'b1;
             end
             begin
@@ -1523,7 +1743,6 @@ module tb_resets;
     localparam int      EVENT_SELECT  = 7;
     localparam int      LOCK_LATENCY  = 3;
     localparam int      EVENT_LATENCY = 4;
-    localparam realtime DSP_PERIOD    = 10.0;
 
     realtime dsp_edge_time    = 0.0;
     realtime read_sample_time = -1.0;
@@ -1588,6 +1807,10 @@ module tb_resets;
         check(lock_c_fall == loss && lock_c_rise == loss + relock_time,
               $sformatf("PLL C unlocked from %0.1f to %0.1f ns, aimed at %0.1f to %0.1f ns", lock_c_fall, lock_c_rise,
                         loss, loss + relock_time));
+
+        // the comb domain is held for 0.92 us more, so a comb access is
+        // served from 1 us after the read that shows the lock
+        wait_until(read_sample_time + 1000.0);
         expect_read(ENGINE_CONTROL, VALID, 32'h101, 32'hFFFF_FFFF);
         expect_read(EVENT, VALID, 32'h400, 32'h400);
         host_write(EVENT, 32'h400);
@@ -1948,9 +2171,423 @@ module tb_resets;
     endtask
 
     // ========================================================================
+    // Comb hold and comb register gate
+    // ========================================================================
+    // A transfer whose request edge (7 of a read, 14 of a write) rises at a
+    // set time. CS_N falls 25 ns ahead of the last edge before it.
+    task automatic timed_transfer(input logic read, input logic [15:0] address, input logic [31:0] data,
+                                  input realtime edge_time, output logic [31:0] read_data,
+                                  output logic [7:0] status);
+        int edge_number;
+
+        edge_number = read ? 7 : 14;
+        host_cs_at  = edge_time - SCK_PERIOD * (real'(edge_number) - 0.5) - 25.0;
+        check(host_cs_at >= host_free + CS_HIGH_MIN,
+              $sformatf("request edge at %0.3f ns is too close to the transaction before", edge_time));
+        fork
+            begin
+                wait (host_aim_wait);
+                check($realtime <= edge_time, $sformatf("request edge reached %0.3f ns late", $realtime - edge_time));
+                wait_until(edge_time);
+                host_aim_fire = 1'b1;
+            end
+            begin
+                host_aim_edge = edge_number;
+                host_transfer(read, address, data, read_data, status);
+            end
+        join
+    endtask
+
+    task automatic wait_request(input longint count);
+        realtime limit;
+        limit = $realtime + 1000.0;
+        wait (hold_requests > count || $realtime > limit);
+        check(hold_requests > count, "RESET_REQUEST bit 4 never reached reset_ctrl");
+    endtask
+
+    // Comb reset request, a second one inside its hold, and a PLL C loss,
+    // each checked cycle by cycle by the comb hold monitor as well
+    task automatic test_comb_hold_exact();
+        int      prior [7];
+        longint  count;
+        longint  first;
+        longint  second;
+        int      rises_before;
+        realtime restart;
+
+        begin_test("comb_hold_exact");
+        check(hold_armed, "comb hold monitor not armed");
+
+        // one request
+        prior = rises;
+        count = hold_requests;
+        host_write(RESET_REQUEST, 32'(1) << COMB);
+        wait_request(count);
+        first = request_cycle;
+        wait_until(cycle_time(first + CROSSING_END + 20));
+        check(hold_rise_cycle == first + 1 && hold_fall_cycle == first + HOLD_END + 1,
+              $sformatf("hold high in t + %0d to t + %0d, expected t + 1 to t + %0d", hold_rise_cycle - first,
+                        hold_fall_cycle - 1 - first, HOLD_END));
+        check(crossing_rise_cycle == first + 1 && crossing_fall_cycle == first + CROSSING_END + 1,
+              $sformatf("rst_dsp_comb high in t + %0d to t + %0d, expected t + 1 to t + %0d",
+                        crossing_rise_cycle - first, crossing_fall_cycle - 1 - first, CROSSING_END));
+        check(comb_release_cycles >= 2.0 - 0.001 && comb_release_cycles <= 3.0 + 0.001,
+              $sformatf("comb domain released %0.3f comb cycles after the hold", comb_release_cycles));
+        check_alone(COMB, prior, "comb reset request");
+        $display("INFO    request at t = %0d: hold t + 1 to t + %0d, rst_dsp_comb t + 1 to t + %0d, comb released %0.3f clk_comb cycles after the hold",
+                 first, hold_fall_cycle - 1 - first, crossing_fall_cycle - 1 - first, comb_release_cycles);
+
+        // a second request inside the hold restarts it
+        prior        = rises;
+        count        = hold_requests;
+        rises_before = hold_rises;
+        host_write(RESET_REQUEST, 32'(1) << COMB);
+        host_write(RESET_REQUEST, 32'(1) << COMB);
+        wait_request(count + 1);
+        first  = request_cycles[request_cycles.size() - 2];
+        second = request_cycles[request_cycles.size() - 1];
+        check(second - first < HOLD_END, $sformatf("second request %0d cycles after the first", second - first));
+        wait_until(cycle_time(second + CROSSING_END + 20));
+        check(hold_rises == rises_before + 1, $sformatf("hold rose %0d times for two requests", hold_rises - rises_before));
+        check(hold_rise_cycle == first + 1 && hold_fall_cycle == second + HOLD_END + 1,
+              $sformatf("hold high in t + %0d to t' + %0d, expected t + 1 to t' + %0d", hold_rise_cycle - first,
+                        hold_fall_cycle - 1 - second, HOLD_END));
+        check(crossing_rise_cycle == first + 1 && crossing_fall_cycle == second + CROSSING_END + 1,
+              $sformatf("rst_dsp_comb high in t + %0d to t' + %0d, expected t + 1 to t' + %0d",
+                        crossing_rise_cycle - first, crossing_fall_cycle - 1 - second, CROSSING_END));
+        check_alone(COMB, prior, "two comb reset requests");
+        $display("INFO    requests at t and t + %0d: hold to t' + %0d, rst_dsp_comb to t' + %0d",
+                 second - first, hold_fall_cycle - 1 - second, crossing_fall_cycle - 1 - second);
+
+        // PLL C loss, counted from the first cycle u that reads the lock
+        prior = rises;
+        count = relocks;
+        pll_c_loss(SHORT_HOLD, restart);
+        wait (relocks > count);
+        wait_until(cycle_time(relock_cycle + CROSSING_END + 20));
+        check(relock_cycle >= 0 && cycle_time(relock_cycle) - lock_rise_time > 0.0 &&
+              cycle_time(relock_cycle) - lock_rise_time < 3.0 * DSP_PERIOD + 0.5,
+              $sformatf("lock synchronizer high %0.1f ns after LOCK", cycle_time(relock_cycle) - lock_rise_time));
+        check(hold_fall_cycle == relock_cycle + HOLD_END + 1,
+              $sformatf("hold high to u + %0d, expected u + %0d", hold_fall_cycle - 1 - relock_cycle, HOLD_END));
+        check(crossing_fall_cycle == relock_cycle + CROSSING_END + 1,
+              $sformatf("rst_dsp_comb low from u + %0d, expected u + %0d", crossing_fall_cycle - relock_cycle,
+                        CROSSING_END + 1));
+        check(crossing_fall_time - lock_rise_time <= RELOCK_RELEASE,
+              $sformatf("rst_dsp_comb released %0.1f ns after LOCK", crossing_fall_time - lock_rise_time));
+        check(comb_release_cycles >= 2.0 - 0.001 && comb_release_cycles <= 3.0 + 0.001,
+              $sformatf("comb domain released %0.3f comb cycles after the hold", comb_release_cycles));
+        check_alone(COMB, prior, "PLL C lock loss");
+        $display("INFO    PLL C relock: u %0.1f ns after LOCK, hold to u + %0d, rst_dsp_comb low from u + %0d, %0.1f ns after LOCK",
+                 cycle_time(relock_cycle) - lock_rise_time, hold_fall_cycle - 1 - relock_cycle,
+                 crossing_fall_cycle - relock_cycle, crossing_fall_time - lock_rise_time);
+        end_test();
+    endtask
+
+    // A read of ENGINE_CONTROL whose request edge is swept across the end of
+    // dsp cycle t + 80. Outside 30 ns either side the outcome is fixed.
+    localparam realtime ORDER_FREE = 30.0;
+
+    task automatic test_comb_read_release_sweep();
+        logic [31:0] data;
+        logic [7:0]  status;
+        longint      count;
+        realtime     offset;
+        realtime     last_refused;
+        realtime     first_served;
+        bit          served;
+        bit          refused;
+
+        begin_test("comb_read_release_sweep");
+        last_refused = -1.0e9;
+        first_served = 1.0e9;
+        for (int step = -28; step <= 28; step++) begin
+            offset = 2.5 * real'(step);
+            count  = hold_requests;
+            host_write(RESET_REQUEST, 32'(1) << COMB);
+            wait_request(count);
+            timed_transfer(1'b1, ENGINE_CONTROL, '0, cycle_time(request_cycle + HOLD_END + 1) + offset, data, status);
+            served  = status === VALID && data === 32'h101;
+            refused = status === ERROR && data === 32'h0;
+            check(served || refused, $sformatf("read %0.1f ns from the release: status %02h data %08h", offset, status, data));
+            if (offset < -ORDER_FREE) check(refused, $sformatf("read served %0.1f ns before the release", -offset));
+            if (offset > ORDER_FREE)  check(!refused, $sformatf("read refused %0.1f ns after the release", offset));
+            if (refused && offset > last_refused) last_refused = offset;
+            if (served && offset < first_served)  first_served = offset;
+            $display("SWEEP   comb_read_release %0.1f %0d %s", offset, offset >= -ORDER_FREE && offset <= ORDER_FREE,
+                     served ? "served" : refused ? "refused" : $sformatf("status_%02h", status));
+        end
+        $display("INFO    comb read at %0d MHz: refused up to %0.1f ns, served from %0.1f ns after the end of cycle t + %0d",
+                 COMB_MHZ, last_refused, first_served, HOLD_END);
+        end_test();
+    endtask
+
+    // Comb register writes against TRAIN_ENABLE. The limit is the end of the
+    // 1024th cycle with the enable clear, and a write whose request edge
+    // comes up to 60 ns after it may go either way.
+    localparam int      WRITE_GATE      = 1024;
+    localparam realtime WRITE_GATE_FREE = 60.0;
+
+    task automatic test_comb_write_gate_sweep();
+        logic [31:0] control;
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [31:0] held [2];
+        logic [31:0] mask;
+        logic [15:0] address;
+        logic [7:0]  status;
+        longint      count;
+        realtime     offset;
+        realtime     last_refused [2];
+        realtime     first_taken [2];
+        bit          taken;
+        bit          refused;
+        int          index;
+
+        begin_test("comb_write_gate_sweep");
+        host_read(CONTROL, control, status);
+        check(status === VALID, $sformatf("read of CONTROL: status %02h", status));
+        control = control & ~32'h4;
+        host_read(ENGINE_CONTROL, held[0], status);
+        host_read(TARGET_DELAY, held[1], status);
+
+        // refused while TRAIN_ENABLE is set, and reads are served meanwhile
+        host_write(CONTROL, control | 32'h4);
+        wait_until($realtime + DSP_PERIOD * (WRITE_GATE + 100));
+        host_write(ENGINE_CONTROL, held[0] ^ 32'h104);
+        expect_read(ENGINE_CONTROL, VALID_FAILED, held[0], 32'hFFFF_FFFF);
+        host_write(TARGET_DELAY, held[1] ^ 32'h5A_5A5A);
+        expect_read(TARGET_DELAY, VALID_FAILED, held[1], 32'hFFFF_FFFF);
+        expect_read(WINDOWS, VALID, 32'h0, 32'h0);
+
+        index = 0;
+        for (int r = 0; r < 2; r++) begin
+            address         = r == 0 ? ENGINE_CONTROL : TARGET_DELAY;
+            mask            = r == 0 ? 32'h107 : 32'hFF_FFFF;
+            last_refused[r] = -1.0e9;
+            first_taken[r]  = 1.0e9;
+            for (int step = -10; step <= 24; step++) begin
+                offset = 5.0 * real'(step);
+                value  = r == 0 ? (32'(index % 2) << 8) | 32'(index % 7 + 1) : 32'h10_0000 + 32'h111 * 32'(index);
+                index++;
+                host_write(CONTROL, control | 32'h4);
+                count = train_clears;
+                host_write(CONTROL, control);
+                wait (train_clears > count);
+                expect_read(address, VALID, held[r], 32'hFFFF_FFFF);
+                timed_transfer(1'b0, address, value, cycle_time(train_clear_cycle + WRITE_GATE) + offset, data, status);
+                host_read(address, data, status);
+                taken   = status === VALID && data === (value & mask);
+                refused = status === VALID_FAILED && data === held[r];
+                check(taken || refused, $sformatf("%04h written %0.1f ns from the limit: status %02h data %08h",
+                                                  address, offset, status, data));
+                if (offset < 0.0)             check(refused, $sformatf("%04h written %0.1f ns before the limit was taken", address, -offset));
+                if (offset > WRITE_GATE_FREE) check(taken, $sformatf("%04h written %0.1f ns after the limit was refused", address, offset));
+                if (refused && offset > last_refused[r]) last_refused[r] = offset;
+                if (taken && offset < first_taken[r])    first_taken[r] = offset;
+                if (taken) held[r] = data;
+                $display("SWEEP   comb_write_gate_%04h %0.1f %0d %s", address, offset,
+                         offset >= 0.0 && offset <= WRITE_GATE_FREE, taken ? "taken" : refused ? "refused" :
+                         $sformatf("status_%02h", status));
+            end
+            $display("INFO    %04h at %0d MHz: refused up to %0.1f ns, taken from %0.1f ns after the end of cycle %0d",
+                     address, COMB_MHZ, last_refused[r], first_taken[r], WRITE_GATE);
+        end
+        end_test();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Comb reset against the training windows
+    // ------------------------------------------------------------------------
+    // Each reset is placed in a chosen dsp cycle t and judged by the frames
+    // m_0 and m_1 that it takes on the frame counter. Windows w - 1 and w are
+    // judged against both this reset and the one before it, one trained
+    // outcome of the table being enough to fix neither.
+    localparam int SETTLED = 36;
+
+    longint      request_latency = -1;
+    longint      sweep_enter     = -1000000;
+    longint      sweep_leave     = -1000000;
+    longint      sweep_read      = -1;
+    logic [31:0] sweep_epoch;
+    logic [31:0] sweep_windows;
+    logic [31:0] sweep_lanes [2 * TRAINED_LANES];
+    int          sweep_either    = 0;
+    int          sweep_landed    = 0;
+
+    task automatic comb_reset_in_cycle(input longint target);
+        logic [31:0] unused_data;
+        logic [7:0]  unused_status;
+        longint      count;
+        longint      fired;
+
+        count = hold_requests;
+        fired = target - (request_latency < 0 ? 40 : request_latency);
+        timed_transfer(1'b0, RESET_REQUEST, 32'(1) << COMB, cycle_time(fired) + DSP_PERIOD / 2.0, unused_data,
+                       unused_status);
+        wait_request(count);
+        if (request_latency < 0) begin
+            request_latency = request_cycle - fired;
+            $display("INFO    RESET_REQUEST reaches reset_ctrl %0d dsp cycles after the cycle of SCK edge 14",
+                     request_latency);
+        end else begin
+            check(request_cycle == target, $sformatf("request in cycle %0d, aimed at %0d", request_cycle, target));
+        end
+    endtask
+
+    function automatic int window_outcome(input longint window, input longint enter, input longint leave);
+        longint start;
+        longint target;
+        start  = window * WINDOW;
+        target = target_frame(window);
+        if (leave <= start || enter >= target + 4) return 1;
+        if ((enter > start + 4 ? enter : start + 4) <= (leave < target + 1 ? leave : target + 1)) return 0;
+        return -1;
+    endfunction
+
+    function automatic int both_outcomes(input int first, input int second);
+        if (first == 0 || second == 0) return 0;
+        if (first == 1 && second == 1) return 1;
+        return -1;
+    endfunction
+
+    task automatic read_training_state();
+        logic [7:0] status;
+        host_read(EPOCH, sweep_epoch, status);
+        check(status === VALID, $sformatf("read of EPOCH: status %02h", status));
+        host_read(WINDOWS, sweep_windows, status);
+        check(status === VALID, $sformatf("read of WINDOWS: status %02h", status));
+        for (int i = 0; i < 2 * TRAINED_LANES; i++) begin
+            host_read(LANE_STATE + 16'(trained_channel(i)), sweep_lanes[i], status);
+            check(status === VALID, $sformatf("read of LANE_STATE %0d: status %02h", trained_channel(i), status));
+        end
+    endtask
+
+    // One reset in the cycle at a timeline position, judged at window w
+    task automatic window_reset(input string sweep, input longint window, input longint position, input longint offset);
+        logic [31:0] epoch;
+        logic [31:0] lanes [2 * TRAINED_LANES];
+        longint      enter;
+        longint      leave;
+        longint      last;
+        int          expected [2];
+        bit          landed [2];
+        int          stray;
+        int          flips;
+        int          first;
+        string       line;
+
+        epoch = sweep_epoch;
+        lanes = sweep_lanes;
+        check(cycle_time(position_cycle(position)) > $realtime + 1000.0,
+              $sformatf("%s %0d: the reset cycle is too close", sweep, offset));
+        comb_reset_in_cycle(position_cycle(position));
+        wait (crossing_fall_cycle > request_cycle);
+        enter = frame_enter;
+        leave = frame_leave;
+
+        wait_until(cycle_time(position_cycle(32 * (target_frame(window) + SETTLED))));
+        read_training_state();
+        last = target_frame(window) + 16;
+        check(rx_frame.size() > 0 && rx_frame[rx_frame.size() - 1] >= last,
+              $sformatf("link frame %0d not received", last));
+
+        // link epoch changes since the last read, at F of w - 1 or w only
+        landed = '{1'b0, 1'b0};
+        stray  = 0;
+        first  = frame_index(sweep_read);
+        for (int i = first + 1; first >= 0 && i < rx_frame.size() && rx_frame[i] <= last; i++) begin
+            if (rx_epoch[i] === rx_epoch[i - 1]) continue;
+            if (rx_frame[i] == target_frame(window - 1))  landed[0] = 1'b1;
+            else if (rx_frame[i] == target_frame(window)) landed[1] = 1'b1;
+            else stray++;
+        end
+        check(first >= 0 && stray == 0, $sformatf("%s %0d: %0d epoch changes off the apply frames", sweep, offset, stray));
+
+        for (int k = 0; k < 2; k++) begin
+            expected[k] = both_outcomes(window_outcome(window - 1 + k, enter, leave),
+                                        window_outcome(window - 1 + k, sweep_enter, sweep_leave));
+            if (expected[k] >= 0)
+                check(landed[k] == expected[k][0],
+                      $sformatf("%s %0d: window %0d %s, m_0 = S + %0d, m_1 = S + %0d", sweep, offset, window - 1 + k,
+                                landed[k] ? "applied" : "gave no apply", enter - (window - 1 + k) * WINDOW,
+                                leave - (window - 1 + k) * WINDOW));
+            else
+                sweep_either++;
+        end
+        sweep_landed += landed[0] + landed[1];
+
+        // registers follow the link
+        check(sweep_epoch[7:0] == epoch[7:0] + 8'(landed[0] + landed[1]) &&
+              sweep_epoch[31:16] == epoch[31:16] + 16'(landed[0] + landed[1]),
+              $sformatf("%s %0d: EPOCH %08h after %08h with %0d applies", sweep, offset, sweep_epoch, epoch,
+                        landed[0] + landed[1]));
+        for (int i = 0; i < 2 * TRAINED_LANES; i++) begin
+            flips = 0;
+            for (int k = 0; k < 2; k++)
+                if (landed[k] && trained_channel(i) % 3 == int'((window - 1 + k) % 3)) flips++;
+            if (flips == 0)
+                check(sweep_lanes[i] === lanes[i], $sformatf("%s %0d: LANE_STATE %0d %08h, %08h before without an apply",
+                                                             sweep, offset, trained_channel(i), sweep_lanes[i], lanes[i]));
+            else
+                check(sweep_lanes[i][25] !== lanes[i][25] && sweep_lanes[i][24] === 1'b0,
+                      $sformatf("%s %0d: LANE_STATE %0d %08h, %08h before an apply", sweep, offset,
+                                trained_channel(i), sweep_lanes[i], lanes[i]));
+        end
+        check(sweep_windows[15:0] == (sweep == "start" ? 16'(landed[1]) : 16'd0),
+              $sformatf("%s %0d: WINDOWS %08h with window %0d %s", sweep, offset, sweep_windows, window,
+                        landed[1] ? "applied" : "not applied"));
+
+        line = $sformatf("SWEEP   comb_reset_window_%s %0d 0 m0 %0d m1 %0d expected %0d %0d applied %0d %0d epoch %08h windows %08h lanes",
+                         sweep, offset, enter - window * WINDOW, leave - window * WINDOW, expected[0], expected[1],
+                         landed[0], landed[1], sweep_epoch, sweep_windows);
+        foreach (sweep_lanes[i]) line = {line, $sformatf(" %08h", sweep_lanes[i])};
+        $display("%s", line);
+
+        sweep_enter = enter;
+        sweep_leave = leave;
+        sweep_read  = last;
+    endtask
+
+    // Offsets in dsp cycles from sample 32 S of a window start, and from
+    // sample 32 F of an apply frame. The table fixes the outcome for
+    // t <= 32 S - 58 and t >= 32 S + 39 at a start, and for t <= 32 F + 62
+    // and t >= 32 F + 127 at an apply frame, so the steps are 4 cycles
+    // inside and around those ranges.
+    task automatic test_comb_reset_window_sweep();
+        longint window;
+        longint offset;
+
+        begin_test("comb_reset_window_sweep");
+        check(P == 8, $sformatf("the sweep offsets are set for P = 8, not %0d", P));
+
+        // calibration, then a clean window before the first offset
+        window = (longint'(dut.tl_frame) + 16) / WINDOW + 2;
+        comb_reset_in_cycle(position_cycle(32 * (window * WINDOW + LEAD)));
+        window += 3;
+        wait_until(cycle_time(position_cycle(32 * (target_frame(window - 2) + SETTLED))));
+        read_training_state();
+        sweep_read = target_frame(window - 2) + 16;
+        sweep_enter = frame_enter;
+        sweep_leave = frame_leave;
+
+        for (offset = -72; offset <= 52; offset += 4) begin
+            window_reset("start", window, 32 * window * WINDOW + offset, offset);
+            window += 2;
+        end
+        for (offset = -16; offset <= 148; offset += (offset < 56 ? 8 : 4)) begin
+            window_reset("apply", window, 32 * target_frame(window) + offset, offset);
+            window += 2;
+        end
+        $display("INFO    comb reset sweep at %0d MHz: %0d windows applied, %0d outcomes left open by the table",
+                 COMB_MHZ, sweep_landed, sweep_either);
+        end_test();
+    endtask
+
+    // ========================================================================
     // Run
     // ========================================================================
-    // The tests run in five processes, each starting when the one before
+    // The tests run in a chain of processes, each starting when the one before
     // sets sequence_step. Verilator 5.046 splits a long initial process and
     // then loses the sync variable of a fork in it, so every process must
     // stay short.
@@ -1993,6 +2630,18 @@ module tb_resets;
     initial begin
         wait (sequence_step == 1);
         test_comb();
+        sequence_step = 11;
+    end
+
+    initial begin
+        wait (sequence_step == 11);
+        test_comb_hold_exact();
+        sequence_step = 12;
+    end
+
+    initial begin
+        wait (sequence_step == 12);
+        test_comb_read_release_sweep();
         sequence_step = 2;
     end
 
@@ -2037,12 +2686,24 @@ module tb_resets;
         training_setup();
         test_training_reset("training_comb_reset", 1'b0);
         test_training_reset("training_pll_c_loss", 1'b1);
+        sequence_step = 51;
+    end
+
+    initial begin
+        wait (sequence_step == 51);
+        test_comb_reset_window_sweep();
         sequence_step = 6;
     end
 
     initial begin
         wait (sequence_step == 6);
         test_backlog_overflow();
+        sequence_step = 61;
+    end
+
+    initial begin
+        wait (sequence_step == 61);
+        test_comb_write_gate_sweep();
 
         begin_test("link_frames");
         check(rx_start.size() > 4000, $sformatf("%0d aligned frames received", rx_start.size()));
@@ -2055,11 +2716,13 @@ module tb_resets;
     task automatic finish_run();
         results.push_back($sformatf("%s between_tests", stray_errors == 0 ? "PASS   " : "FAIL   "));
         results.push_back($sformatf("%s capture_probes", adc0_probe.errors + adc1_probe.errors == 0 ? "PASS   " : "FAIL   "));
+        results.push_back($sformatf("%s comb_hold_cycles", hold_errors == 0 && hold_armed ? "PASS   " : "FAIL   "));
         $display("INFO    %0d checks", checks);
         $display("RESULTS");
         foreach (results[i]) $display("%s", results[i]);
-        if (errors != 0 || adc0_probe.errors != 0 || adc1_probe.errors != 0) begin
-            $display("FAIL    tb_resets with %0d errors", errors + adc0_probe.errors + adc1_probe.errors);
+        $display("INFO    comb hold checked in %0d dsp cycles, %0d errors", hold_checked, hold_errors);
+        if (errors != 0 || adc0_probe.errors != 0 || adc1_probe.errors != 0 || hold_errors != 0 || !hold_armed) begin
+            $display("FAIL    tb_resets with %0d errors", errors + adc0_probe.errors + adc1_probe.errors + hold_errors);
             $fatal(1, "tb_resets failed");
         end
         $display("PASS    tb_resets");
