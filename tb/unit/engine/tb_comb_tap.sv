@@ -281,21 +281,22 @@ module tb_comb_tap #(
     // ========================================================================
     // Reset in mid-stream
     // ========================================================================
-    // Both sides are reset in frame 100 of the reset window, and the dsp side
-    // is released reset_phase cycles into a frame of band 0, three cycles
-    // after the comb side, as reset_ctrl does. The cut window must not be
+    // Both sides are reset as by the comb hold of reset_ctrl. The comb side
+    // is released at the third clk_comb edge after dsp cycle 80 of the hold,
+    // and the dsp side after cycle 88, in frame 100 of the reset window and
+    // reset_phase cycles into a frame of band 0. The cut window must not be
     // complete, and every later window must equal the model.
     initial begin
         int release_cycle;
         wait (config_words[0] != '0);
         if (reset_window > 0) begin
             release_cycle = 32 * ((reset_window << config_words[0]) + 100 - int'(config_words[2])) + reset_phase;
-            @(posedge clk_dsp iff cycle == release_cycle - 40);
+            @(posedge clk_dsp iff cycle == release_cycle - 88);
             @(negedge clk_dsp);
             rst_dsp  = 1'b1;
             rst_comb = 1'b1;
-            @(posedge clk_dsp iff cycle == release_cycle - 3);
-            @(negedge clk_comb);
+            @(posedge clk_dsp iff cycle == release_cycle - 8);
+            repeat (3) @(posedge clk_comb);
             rst_comb = 1'b0;
             @(posedge clk_dsp iff cycle == release_cycle);
             @(negedge clk_dsp);

@@ -1387,6 +1387,28 @@ module tb_update_loop #(
         end
     end
 
+    // The comb reset hold of reset_ctrl: both resets asserted at once, the
+    // comb domain released by three clk_comb stages after 80 dsp cycles and
+    // the dsp ends of the crossings after 88
+    localparam int HOLD_END     = 80;
+    localparam int CROSSING_END = 88;
+
+    task automatic comb_hold(input bit comb_side);
+        if (comb_side) rst_comb = 1'b1;
+        rst_dsp_comb = 1'b1;
+        repeat (HOLD_END) @(posedge clk_dsp);
+        fork
+            begin
+                repeat (3) @(posedge clk_comb);
+                rst_comb = 1'b0;
+            end
+            begin
+                repeat (CROSSING_END - HOLD_END) @(posedge clk_dsp);
+                rst_dsp_comb = 1'b0;
+            end
+        join
+    endtask
+
     initial begin
         repeat (4) @(posedge clk_dsp);
         rst_dsp = 1'b0;
@@ -1398,16 +1420,11 @@ module tb_update_loop #(
         running = 1'b1;
 
         if (reset_cycle >= 0 || int'(config_words[26]) >= 0) begin
-            // comb reset alone, held 64 comb cycles as by RESET_REQUEST
+            // comb reset alone, held as by RESET_REQUEST
             if (reset_cycle >= 0) @(posedge clk_dsp iff cycle == reset_cycle);
             else @(posedge clk_dsp iff cycle > 32 * int'(config_words[26]) && coef_we && coef_sel == 3'd2);
             $display("comb reset at cycle %0d", cycle);
-            rst_comb     = 1'b1;
-            rst_dsp_comb = 1'b1;
-            repeat (64) @(posedge clk_comb);
-            rst_comb = 1'b0;
-            repeat (3) @(posedge clk_dsp);
-            rst_dsp_comb = 1'b0;
+            comb_hold(1'b1);
         end
         for (int n = 0; n < event_count; n++) begin
             if (int'(events[n][49:48]) == REALIGN || int'(events[n][49:48]) == TAKE_REALIGN) continue;
@@ -1422,12 +1439,7 @@ module tb_update_loop #(
                 errors++;
             end
             #2;
-            if (int'(events[n][49:48]) == CROSSING_RESET) rst_comb = 1'b1;
-            rst_dsp_comb = 1'b1;
-            repeat (64) @(posedge clk_comb);
-            rst_comb = 1'b0;
-            repeat (3) @(posedge clk_dsp);
-            rst_dsp_comb = 1'b0;
+            comb_hold(int'(events[n][49:48]) == CROSSING_RESET);
         end
         if (int'(config_words[25]) >= 0) begin
             // dsp reset, which resets every domain with it
