@@ -96,7 +96,8 @@ wait "${pids[@]}" || true
 # Verdict
 # ----------------------------------------------------------------------------
 # A test listed in tests/known_misses.txt under "resets" may fail, and must.
-known=$(awk '$1 == "resets" { print $2 }' tests/known_misses.txt)
+known=$(awk '$1 == "resets" && $2 != "sweeps_same_at_both_clocks" { print $2 }' tests/known_misses.txt)
+known_compare=$(awk '$1 == "resets" && $2 == "sweeps_same_at_both_clocks" { $1 = $2 = ""; print }' tests/known_misses.txt)
 bad=0
 for clock in $clocks; do
     out=build/resets/run/$(tag_of "$clock")
@@ -134,11 +135,18 @@ for clock in $clocks; do
 done
 
 # The sweeps give the same outcome on both comb clocks, except where a line
-# is marked as inside its order-free window (third field 1).
+# is marked as inside its order-free window (third field 1). The comparison
+# is the result sweeps_same_at_both_clocks, which may be a listed miss.
 if [ "$(wc -w <<< "$clocks")" = 2 ]; then
     if bash tb/resets/same_outcomes.sh "build/resets/run/$(tag_of 90)/sim.log" "build/resets/run/$(tag_of 80)/sim.log"; then
-        :
+        if [ -n "$known_compare" ]; then
+            echo "run.sh: sweeps_same_at_both_clocks passes but is listed as a known miss: update tests/known_misses.txt"
+            bad=1
+        fi
+    elif [ -n "$known_compare" ]; then
+        echo "KNOWN MISS  sweeps_same_at_both_clocks $known_compare"
     else
+        echo "run.sh: test sweeps_same_at_both_clocks FAILED"
         bad=1
     fi
 else

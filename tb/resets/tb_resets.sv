@@ -697,6 +697,7 @@ module tb_resets;
     endfunction
 
     longint  hold_start         = -1000;
+    bit      hold_by_lock       = 1'b0;
     bit      hold_armed         = 1'b0;
     longint  hold_requests      = 0;
     longint  request_cycle      = -1;
@@ -727,13 +728,20 @@ module tb_resets;
 
     always @(posedge dut.lock_c) lock_rise_time = $realtime;
 
-    // Errors of the cycle checks are a result of their own, comb_hold_cycles,
-    // so that a wrong hold does not fail every comb test with it.
-    int hold_errors = 0;
+    // Errors of the cycle checks are results of their own, so that a wrong
+    // hold does not fail every comb test with it: comb_hold_cycles after a
+    // RESET_REQUEST and comb_relock_cycles after a PLL C lock loss.
+    int hold_errors   = 0;
+    int relock_errors = 0;
 
     task automatic hold_fail(input string message);
-        hold_errors++;
-        if (hold_errors <= 30) $display("ERROR   %0.3f ns  comb_hold_cycles: %s", $realtime, message);
+        if (hold_by_lock || dut.lock_c !== 1'b1) begin
+            relock_errors++;
+            if (relock_errors <= 20) $display("ERROR   %0.3f ns  comb_relock_cycles: %s", $realtime, message);
+        end else begin
+            hold_errors++;
+            if (hold_errors <= 20) $display("ERROR   %0.3f ns  comb_hold_cycles: %s", $realtime, message);
+        end
     endtask
 
     always @(negedge dut.clk_dsp) begin
@@ -804,14 +812,17 @@ module tb_resets;
         end else begin
             if (dut.reset_request[COMB] === 1'b1) begin
                 hold_start    = cycle;
+                hold_by_lock  = 1'b0;
                 request_cycle = cycle;
                 request_cycles.push_back(cycle);
                 hold_requests++;
             end
             if (dut.pll_c_locked !== 1'b1) begin
-                hold_start = cycle;
+                hold_start   = cycle;
+                hold_by_lock = 1'b1;
             end else if (lock_seen_last !== 1'b1) begin
                 hold_start   = cycle;
+                hold_by_lock = 1'b1;
                 relock_cycle = cycle;
                 relocks++;
             end
@@ -1132,11 +1143,13 @@ module tb_resets;
                                 output logic [31:0] read_data, output logic [7:0] status);
         int      prior [7];
         longint  reset_edge;
+        longint  landed_before;
         longint  requests;
 
-        prior      = rises;
-        reset_edge = domain == SRAM ? sram_probe.reset_edge : comb_probe.reset_edge;
-        requests   = hold_requests;
+        prior         = rises;
+        reset_edge    = domain == SRAM ? sram_probe.reset_edge : comb_probe.reset_edge;
+        landed_before = domain == SRAM ? sram_probe.landed_edge : comb_probe.landed_edge;
+        requests      = hold_requests;
         host_write(RESET_REQUEST, 32'(1) << domain);
         fork
             begin
@@ -1157,11 +1170,12 @@ module tb_resets;
             end
         join
 
-        check_landing(domain, offset, reset_edge, prior);
+        check_landing(domain, offset, reset_edge, landed_before, prior);
     endtask
 
     // The bridge is seen one edge after the landing
-    task automatic check_landing(input int domain, input int offset, input longint reset_edge, input int prior [7]);
+    task automatic check_landing(input int domain, input int offset, input longint reset_edge,
+                                 input longint landed_before, input int prior [7]);
         longint  release_edge;
         longint  landed_edge;
         bit      in_reset;
@@ -1178,6 +1192,8 @@ module tb_resets;
         if (domain == SRAM) begin
             wait (sram_probe.reset_edge != reset_edge);
             wait (sram_probe.release_edge > sram_probe.reset_edge);
+            limit = $realtime + 2000.0;
+            wait (sram_probe.landed_edge != landed_before || $realtime > limit);
             wait (sram_probe.edge_count > sram_probe.landed_edge + 1);
             release_edge = sram_probe.release_edge;
             landed_edge  = sram_probe.landed_edge;
@@ -1186,6 +1202,10 @@ module tb_resets;
         end else begin
             wait (comb_probe.reset_edge != reset_edge);
             wait (comb_probe.release_edge > comb_probe.reset_edge);
+
+            // a write returns before its request reaches the bridge
+            limit = $realtime + 2000.0;
+            wait (comb_probe.landed_edge != landed_before || $realtime > limit);
             wait (comb_probe.edge_count > comb_probe.landed_edge + 1);
             release_edge = comb_probe.release_edge;
             landed_edge  = comb_probe.landed_edge;
@@ -1690,11 +1710,13 @@ module tb_resets;
         int      prior [7];
         longint  reset_edge;
         realtime restart;
+        longint  landed_before;
         longint  count;
 
-        prior      = rises;
-        reset_edge = comb_probe.reset_edge;
-        count      = relocks;
+        prior         = rises;
+        reset_edge    = comb_probe.reset_edge;
+        landed_before = comb_probe.landed_edge;
+        count         = relocks;
         fork
             begin
                 pll_c_loss(SHORT_HOLD, restart);
@@ -1707,7 +1729,7 @@ module tb_resets;
                 host_transfer(read, address, data, read_data, status);
             end
         join
-        check_landing(COMB, offset, reset_edge, prior);
+        check_landing(COMB, offset, reset_edge, landed_before, prior);
     endtask
 
     task automatic test_pll_c_aimed();
@@ -2259,7 +2281,10 @@ module tb_resets;
         $display("INFO    requests at t and t + %0d: hold to t' + %0d, rst_dsp_comb to t' + %0d",
                  second - first, hold_fall_cycle - 1 - second, crossing_fall_cycle - 1 - second);
 
+        end_test();
+
         // PLL C loss, counted from the first cycle u that reads the lock
+        begin_test("comb_hold_relock");
         prior = rises;
         count = relocks;
         pll_c_loss(SHORT_HOLD, restart);
@@ -2344,7 +2369,7 @@ module tb_resets;
         bit          refused;
         int          index;
 
-        begin_test("comb_write_gate_sweep");
+        begin_test("comb_write_gate_closed");
         host_read(CONTROL, control, status);
         check(status === VALID, $sformatf("read of CONTROL: status %02h", status));
         control = control & ~32'h4;
@@ -2359,7 +2384,9 @@ module tb_resets;
         host_write(TARGET_DELAY, held[1] ^ 32'h5A_5A5A);
         expect_read(TARGET_DELAY, VALID_FAILED, held[1], 32'hFFFF_FFFF);
         expect_read(WINDOWS, VALID, 32'h0, 32'h0);
+        end_test();
 
+        begin_test("comb_write_gate_sweep");
         index = 0;
         for (int r = 0; r < 2; r++) begin
             address         = r == 0 ? ENGINE_CONTROL : TARGET_DELAY;
@@ -2717,12 +2744,16 @@ module tb_resets;
         results.push_back($sformatf("%s between_tests", stray_errors == 0 ? "PASS   " : "FAIL   "));
         results.push_back($sformatf("%s capture_probes", adc0_probe.errors + adc1_probe.errors == 0 ? "PASS   " : "FAIL   "));
         results.push_back($sformatf("%s comb_hold_cycles", hold_errors == 0 && hold_armed ? "PASS   " : "FAIL   "));
+        results.push_back($sformatf("%s comb_relock_cycles", relock_errors == 0 && hold_armed ? "PASS   " : "FAIL   "));
         $display("INFO    %0d checks", checks);
         $display("RESULTS");
         foreach (results[i]) $display("%s", results[i]);
-        $display("INFO    comb hold checked in %0d dsp cycles, %0d errors", hold_checked, hold_errors);
-        if (errors != 0 || adc0_probe.errors != 0 || adc1_probe.errors != 0 || hold_errors != 0 || !hold_armed) begin
-            $display("FAIL    tb_resets with %0d errors", errors + adc0_probe.errors + adc1_probe.errors + hold_errors);
+        $display("INFO    comb hold checked in %0d dsp cycles, %0d errors after requests, %0d after relocks",
+                 hold_checked, hold_errors, relock_errors);
+        if (errors != 0 || adc0_probe.errors != 0 || adc1_probe.errors != 0 || hold_errors != 0 || relock_errors != 0 ||
+            !hold_armed) begin
+            $display("FAIL    tb_resets with %0d errors", errors + adc0_probe.errors + adc1_probe.errors + hold_errors +
+                     relock_errors);
             $fatal(1, "tb_resets failed");
         end
         $display("PASS    tb_resets");

@@ -108,6 +108,7 @@ module tb_capture #(
         .clk_adc       (clk_adc),
         .lock_r        (lock_r),
         .lock_c        (1'b1),
+        .lock_c_seen   (1'b1),
         .adc_lost      (adc_lost),
         .reset_request (5'b0),
         .qspi_cs_n     (1'b1),
