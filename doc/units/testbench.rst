@@ -1270,12 +1270,17 @@ the domain's reset is sampled low.
 
 A host bridge first sees a request at the fourth edge of its clock after
 the SCK edge that issues it (three synchronizer flops, then the edge that
-samples the last). The first sram or comb reset measures the reset length
-``N`` in edges of the domain clock. For each aimed access the testbench
+samples the last). The first sram reset measures the reset length ``N`` in
+edges of the domain clock. For each aimed sram access the testbench
 requests the reset again, counts ``N + d - 4`` edges from the first edge at
 which the reset is sampled high and raises the issuing SCK edge half a
 clock period later, so that the bridge sees the request at the release edge
-plus ``d``. The bridge probe then checks the landing edge, that the bridge
+plus ``d``. The comb hold is counted in dsp cycles, so its length in comb
+edges depends on the phase of the two clocks. For a comb access the
+testbench takes the request cycle ``t`` from ``host_regs`` (section 12.8),
+computes the first comb edge at which the reset is sampled low, the fourth
+``clk_comb`` edge after the dsp edge that ends cycle ``t + 80``, and raises
+the issuing SCK edge ``d - 3.5`` comb periods from it. The bridge probe then checks the landing edge, that the bridge
 was in reset there for ``d < 0``, and for ``d >= 0`` that it started the bus
 cycle at that edge.
 
@@ -1287,10 +1292,10 @@ resets aim at word 0 and word 1, and the probe checks the word taken.
 
 After a PLL C lock loss the comb clock restarts on the reference edge that
 follows the model's lock, and the comb reset is sampled high from its first
-edge. The first loss measures the reset length ``N`` in edges of the
-restarted clock. For each aimed access the host stops before its issuing
-edge during the loss, and that edge is raised ``N + d - 3.5`` comb periods
-after the restart, so a request can also land at ``d = -1``.
+edge. For each aimed access the host stops before its issuing edge during
+the loss, and that edge is placed as for a request, with ``t`` taken as the
+first dsp cycle ``u`` in which the lock synchronizer reads high (clock and
+reset plan, section 4.4), so a request can also land at ``d = -1``.
 
 For the host domain, CS_N falls 1.5 ns before or after the dsp edge at
 which ``reset_ctrl`` lets the host domain go. That edge follows the dsp
@@ -1327,7 +1332,12 @@ Test                                   Reset          Checked
 ``link_first_cycle_word1``             bit 3          word 1 taken, that frame dropped and the next
                                                       one whole
 ``comb_reset_alone``                   bit 4          ``ENGINE_CONTROL`` and ``TARGET_DELAY`` back
-                                                      to their reset values
+                                                      to their reset values, hold high in cycles
+                                                      ``t + 1`` to ``t + 80``
+``comb_hold_exact``                    bit 4, twice   section 12.8
+``comb_hold_relock``                   PLL C lock     section 12.8
+``comb_read_release_sweep``            bit 4, 57      section 12.8
+                                       times
 ``comb_access_in_reset``               bit 4          read at ``d = -16``: ``A2h``, zero data; write
                                                       there dropped, next read ``A5h``
 ``comb_access_last_reset_cycle``       bit 4          read at ``d = -1``: ``A2h``, zero data
@@ -1384,9 +1394,12 @@ Test                                   Reset          Checked
                                                       ``EVENT`` bit 10 read 1 at the fourth edge
                                                       after the fall and kept until written 1, a
                                                       clear in the loss kept after the relock; a
-                                                      comb read after bit 9 reads 1 is served
+                                                      comb read 1 us after the read that shows
+                                                      bit 9 is served
 ``training_comb_reset``                bit 4          section 12.7
 ``training_pll_c_loss``                PLL C lock     section 12.7
+``comb_reset_window_sweep``            bit 4, 66      section 12.8
+                                       times
 ``status_backlog_overflow_event``      bit 4 at the   status FIFO hold (section 12.7): eight entries
                                        end            in the backlog, ``EVENT`` bit 9 read 0 before
                                                       the ninth and 1 after it, ``protocol_error``,
@@ -1395,9 +1408,16 @@ Test                                   Reset          Checked
                                                       ``EPOCH`` and ``STATUS`` unchanged; after a
                                                       comb reset ``loop_fault`` is low and bit 9
                                                       stays set until written 1
+``comb_write_gate_closed``             none           section 12.8
+``comb_write_gate_sweep``              none           section 12.8
 ``link_frames``                        none           more than 4,000 aligned frames received
 ``between_tests``, ``capture_probes``  none           errors outside a test, errors of the ADC
                                                       probes
+``comb_hold_cycles``,                  every comb     errors of the comb hold monitor after a
+``comb_relock_cycles``                 reset          request and after a PLL C relock
+                                                      (section 12.8)
+``sweeps_same_at_both_clocks``         none           the sweep outcomes of the 90 MHz and 80 MHz
+                                                      runs (section 12.8)
 =====================================  =============  ==============================================
 
 The checks below run throughout, and an error counts against the test in
@@ -1433,15 +1453,19 @@ progress.
    the offset from ``32 f`` that it had at the first frame after the
    alignment.
 
-One host process drives the pins, and the tests run in seven processes that
-start one after the other. Verilator 5.046 splits a long initial process
+One host process drives the pins, and the tests run in eleven processes
+that start one after the other. Verilator 5.046 splits a long initial process
 into several functions and then loses the sync variable of a fork in it, so
 the build fails, and every process must stay short of that size.
 
 ``tb/resets/run.sh`` builds the model at the ``L`` of the environment (26
 unless set, ``make resets L=24`` for the former build) and the comb period
 exponent ``P`` (8 unless set) in ``build/resets/obj/L26-rtl`` (with ``-P12``
-added for ``P = 12``) and writes the log to ``build/resets/run``. Every
+added for ``P = 12``) and writes the log to ``build/resets/run``. It builds
+and runs the 90 MHz and the 80 MHz comb clock (``COMB_MHZ`` of
+``javelina_top``, ``-C80`` added to the folder names) side by side, unless
+``COMB_MHZ`` in the environment names one, and then compares their sweeps
+with ``tb/resets/same_outcomes.sh``. Every
 frame of the training tests and the comb-period boundary of
 ``sram_reset_comb_restart`` are derived from ``P``, and the ADC tests take
 the strobes that follow them, so the run passes at every ``P``. The
@@ -1505,9 +1529,9 @@ The cases below are not made by this testbench.
    values against the model. They make one reset position per kind (half
    way between the end of a window and its frame F), with the comb
    registers left at their reset values, and the reset ending before the
-   next window starts. The outcomes that the specification (section 4.7)
-   leaves free, a reset within four frames of a window start or of F, are
-   not made.
+   next window starts. The comb reset sweep of section 12.8 places resets
+   in the outcomes that the specification (section 4.7) leaves free, at
+   ``P = 8`` only.
 6. A link reset does not repeat the divider phase check of section 1.3 of
    the clock and reset plan, because the check runs from the dsp reset. The
    testbench checks only ``STATUS`` bit 8 in and after the reset.
@@ -1739,6 +1763,132 @@ overflow cycles expected one later         ``protocol_error``, ``loop_fault`` an
 ``loop_fault`` not setting ``EVENT``       both ``EVENT`` bit 9 reads after the overflow
 bit 9 in ``javelina_top``                  and the bit 9 cycle
 =========================================  ==============================================
+
+12.8 Comb Hold and Comb Register Gate Tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These tests check section 3.3 and 4.4 of the clock and reset plan and the
+comb register write gate of interface section 3.4. Each runs at both comb
+clocks, with the comb period ``P`` and the comb clock as parameters of the
+testbench. Cycle ``t`` is the dsp cycle in which ``host_regs`` presents
+``RESET_REQUEST`` bit 4 (``reset_request[4]`` high), and every level is
+read at the falling ``clk_dsp`` edge, so it is the level of the cycle begun
+at the rising edge before it.
+
+A monitor runs through the whole testbench from the first idle comb hold
+after the dsp reset. Every cycle with a request, every cycle in which the
+lock synchronizer (``pll_c_locked``) reads low and the first one in which
+it reads high again start a hold. Against the last such cycle ``t`` the
+monitor checks, in every dsp cycle, the levels listed below.
+
+==================================  ===============================================
+Signal                              Checked level
+==================================  ===============================================
+hold flop (``u_reset.comb_hold``)   high exactly in ``t + 1`` to ``t + 80``
+``rst_dsp_comb`` and its 3 copies   high exactly in ``t + 1`` to ``t + 88``, or
+                                    while ``LOCK`` is low
+``rst_comb``                        high while the hold is, released 2 to 3
+                                    ``clk_comb`` periods after the dsp edge that
+                                    ends ``t + 80``, and low from ``t + 86``
+``rst_dsp_comb`` after a relock     released at most 0.92 us after ``LOCK`` rises
+==================================  ===============================================
+
+The release delay is timed from that dsp edge, which reads "2 or 3 comb
+cycles" of section 3.3 as a time. ``reset_sync`` has three stages, so the
+comb domain is released at the third ``clk_comb`` edge after the hold
+falls, and the bridge serves from the fourth. Errors after a request count
+as ``comb_hold_cycles`` and errors after a relock as ``comb_relock_cycles``.
+
+The tests are listed below.
+
+============================  =====================================================================
+Test                          Drives and checks
+============================  =====================================================================
+``comb_hold_exact``           one request: hold from ``t + 1`` to ``t + 80``, ``rst_dsp_comb`` to
+                              ``t + 88``, comb release 2 to 3 comb periods after the hold; two
+                              requests 49 cycles apart: one hold from ``t + 1`` to ``t' + 80``
+                              and ``rst_dsp_comb`` to ``t' + 88``; only the comb domain reset
+``comb_hold_relock``          a PLL C loss of 1 us: ``u`` 1 to 3 dsp cycles after ``LOCK``, hold to
+                              ``u + 80``, ``rst_dsp_comb`` low from ``u + 89`` and at most 0.92 us
+                              after ``LOCK``
+``comb_read_release_sweep``   57 requests, each followed by an ``ENGINE_CONTROL`` read whose edge 7
+                              comes from -70 to +70 ns of the end of cycle ``t + 80`` in steps of
+                              2.5 ns: ``A2h`` with zero data before -30 ns, ``A1h`` with ``101h``
+                              after +30 ns, one of the two between
+``comb_reset_window_sweep``   training as in section 12.7, one request every two windows at
+                              ``P = 8``: 32 offsets of ``t`` from -72 to +52 cycles of sample
+                              ``32 S`` of a window start (step 4), 33 from -16 to +148 of sample
+                              ``32 F`` (step 8 to 56, then 4); windows ``w - 1`` and ``w`` judged
+                              by the table of specification section 4.7 with ``m_0`` and ``m_1``
+                              taken from ``rst_comb`` and ``rst_dsp_comb``, against this reset and
+                              the one before; the link epoch changes only at those ``F``,
+                              ``EPOCH`` counts the applies, the lanes of an applied subset flip
+                              their bank bit and the others keep their ``LANE_STATE`` word,
+                              ``WINDOWS`` [15:0] is 1 after a start offset that applied and 0
+                              otherwise
+``comb_write_gate_closed``    ``TRAIN_ENABLE`` set for 1,124 cycles: writes of ``ENGINE_CONTROL``
+                              and ``TARGET_DELAY`` refused (``A5h``, value kept), ``WINDOWS``
+                              read served
+``comb_write_gate_sweep``     ``TRAIN_ENABLE`` set and cleared before each write, a read served in
+                              the closed gate, then the write with edge 14 from -50 to +120 ns of
+                              the end of the 1024th clear cycle in steps of 5 ns, for
+                              ``ENGINE_CONTROL`` and ``TARGET_DELAY``: refused before the limit,
+                              taken and read back after 60 ns
+============================  =====================================================================
+
+Each sweep prints one ``SWEEP`` line per offset, marked when the offset is
+inside an order-free window, and ``tb/resets/same_outcomes.sh`` requires
+every unmarked line of the 90 MHz run to equal that of the 80 MHz run.
+Every line of the comb reset sweep is compared, including its ``EPOCH``,
+``WINDOWS`` and ``LANE_STATE`` words. The result is
+``sweeps_same_at_both_clocks``.
+
+The comb reset sweep uses ``P = 8``, the shortest period that
+``COMB_PERIOD`` accepts, so that 66 resets fit in 11.0 ms of simulated time.
+Every frame bound of the table is a function of ``P``, and the window end
+of the present engine at ``P = 8`` meets ``F`` at both clocks (update engine
+RTL document, section 9), so a longer period would test the same bounds
+more slowly. The shortest period of the later in-channel design, ``P = 12``,
+was not run.
+
+The measured boundaries on the RTL of commit ``74e459a`` are listed below.
+Offsets are counted from the end of the dsp cycle named.
+
+=====================================  ====================================  ====================================
+Sweep                                  90 MHz                                80 MHz
+=====================================  ====================================  ====================================
+comb read, end of ``t + 80``           refused to -10 ns except -7.5 ns,     refused to -10 ns, served from
+                                       served from -2.5 ns                   -7.5 ns
+``ENGINE_CONTROL`` write, end of       refused to -25 ns, taken from         refused to -35 ns, taken from
+cycle 1024                             -20 ns                                -30 ns
+``TARGET_DELAY`` write, end of cycle   refused to -35 ns, taken from         refused to -35 ns, taken from
+1024                                   -30 ns                                -30 ns
+window start, ``t - 32 S``             applied to +16, none from +20         the same
+apply frame, ``t - 32 F``              none to +88, applied from +92         the same
+=====================================  ====================================  ====================================
+
+At a window start the last applying offset has ``m_1 = S + 2`` and the first
+cut one ``m_1 = S + 3``, and at an apply frame the first applying offset
+has ``m_0 = F + 2``, both inside the ranges that the table leaves free. The
+39 applied windows, every ``EPOCH``, ``WINDOWS`` and ``LANE_STATE`` word and
+every read outside the 60 ns window are the same at both clocks. The writes
+are not, and neither are the relock cycles of section 4.4: the results and
+their causes are listed in ``tests/known_misses.txt``.
+
+On the RTL before the comb hold change (commit ``5d96cab``, built with the
+parameter and the 80 MHz PLL C setting added in a scratch copy and the
+comb-clock hold flop probed), ``comb_hold_exact`` fails at both clocks
+(hold to ``t + 76`` at 90 MHz and ``t + 85`` at 80 MHz),
+``comb_write_gate_closed`` and ``comb_write_gate_sweep`` fail (every write
+taken from -50 ns, also with ``TRAIN_ENABLE`` set), and
+``comb_read_release_sweep`` fails at 90 MHz (every read served from
+-70 ns) but passes at 80 MHz, where the 65 comb cycles of that hold end
+near ``t + 81`` (refused to +7.5 ns, served from +2.5 ns).
+``comb_reset_window_sweep`` passes its own checks at both clocks, because
+it judges each window by the frames in which its reset was measured, and
+``sweeps_same_at_both_clocks`` fails on four of its offsets (``m_1``,
+``WINDOWS``, ``EPOCH`` and ``LANE_STATE`` differ) and on the reads at -35
+and -40 ns.
 
 13. Comb Play-out Case
 ----------------------
