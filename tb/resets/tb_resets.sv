@@ -2227,8 +2227,8 @@ module tb_resets;
         check(hold_requests > count, "RESET_REQUEST bit 4 never reached reset_ctrl");
     endtask
 
-    // Comb reset request, a second one inside its hold, and a PLL C loss,
-    // each checked cycle by cycle by the comb hold monitor as well
+    // Comb reset request, a second one inside its hold, then a PLL C loss in
+    // a test of its own, each checked by the comb hold monitor as well
     task automatic test_comb_hold_exact();
         int      prior [7];
         longint  count;
@@ -2428,8 +2428,8 @@ module tb_resets;
     // ------------------------------------------------------------------------
     // Each reset is placed in a chosen dsp cycle t and judged by the frames
     // m_0 and m_1 that it takes on the frame counter. Windows w - 1 and w are
-    // judged against both this reset and the one before it, one trained
-    // outcome of the table being enough to fix neither.
+    // judged against both this reset and the one before it, and either reset
+    // can take a window's apply away.
     localparam int SETTLED = 36;
 
     longint      request_latency = -1;
