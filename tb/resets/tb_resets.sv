@@ -668,12 +668,13 @@ module tb_resets;
     // Levels are taken at the falling clk_dsp edge, each being that of the
     // dsp cycle begun at the rising edge before it. Cycle t is the cycle in
     // which host_regs presents RESET_REQUEST bit 4. A cycle in which the lock
-    // synchronizer reads low, and the first one in which it reads high again,
-    // count as requests too. The checks start once the comb side is idle
-    // after a dsp reset, because the dsp reset clears the hold.
+    // synchronizer reads low counts as a request too, so after a relock the
+    // last one is u - 1, u being the first cycle that reads high. The checks
+    // start once the comb side is idle after a dsp reset, because the dsp
+    // reset clears the hold.
     localparam int      HOLD_END       = 80;
     localparam int      CROSSING_END   = 88;
-    localparam realtime RELOCK_RELEASE = 920.0;
+    localparam realtime RELOCK_RELEASE = 910.0;
     localparam realtime DSP_PERIOD     = 10.0;
 
     longint  dsp_count          = 0;
@@ -821,8 +822,6 @@ module tb_resets;
                 hold_start   = cycle;
                 hold_by_lock = 1'b1;
             end else if (lock_seen_last !== 1'b1) begin
-                hold_start   = cycle;
-                hold_by_lock = 1'b1;
                 relock_cycle = cycle;
                 relocks++;
             end
@@ -844,7 +843,7 @@ module tb_resets;
     end
 
     always @(negedge dut.rst_dsp_comb) begin
-        if (hold_armed && hold_start == relock_cycle && $realtime - lock_rise_time > RELOCK_RELEASE)
+        if (hold_armed && hold_by_lock && relock_cycle == hold_start + 1 && $realtime - lock_rise_time > RELOCK_RELEASE)
             hold_fail($sformatf("rst_dsp_comb released %0.1f ns after LOCK rose, limit %0.1f ns",
                                 $realtime - lock_rise_time, RELOCK_RELEASE));
     end
@@ -1702,8 +1701,8 @@ module tb_resets;
     endtask
 
     // As aimed_access, with the comb reset made by a PLL C lock loss. The
-    // release is counted from the first dsp cycle in which the lock
-    // synchronizer reads high.
+    // release is counted from t = u - 1, the last dsp cycle in which the
+    // lock synchronizer reads low.
     task automatic aimed_loss_access(input int offset, input logic read, input logic [15:0] address,
                                      input logic [31:0] data, output logic [31:0] read_data,
                                      output logic [7:0] status);
@@ -1721,7 +1720,7 @@ module tb_resets;
             begin
                 pll_c_loss(SHORT_HOLD, restart);
                 wait (relocks > count);
-                wait_until(comb_first_cycle(relock_cycle) + COMB_CYCLE * (real'(offset - REQUEST_SYNC) - 0.5));
+                wait_until(comb_first_cycle(relock_cycle - 1) + COMB_CYCLE * (real'(offset - REQUEST_SYNC) - 0.5));
                 host_aim_fire = 1'b1;
             end
             begin
@@ -1830,7 +1829,7 @@ module tb_resets;
               $sformatf("PLL C unlocked from %0.1f to %0.1f ns, aimed at %0.1f to %0.1f ns", lock_c_fall, lock_c_rise,
                         loss, loss + relock_time));
 
-        // the comb domain is held for 0.92 us more, so a comb access is
+        // the comb domain is held for 0.91 us more, so a comb access is
         // served from 1 us after the read that shows the lock
         wait_until(read_sample_time + 1000.0);
         expect_read(ENGINE_CONTROL, VALID, 32'h101, 32'hFFFF_FFFF);
@@ -2293,19 +2292,19 @@ module tb_resets;
         check(relock_cycle >= 0 && cycle_time(relock_cycle) - lock_rise_time > 0.0 &&
               cycle_time(relock_cycle) - lock_rise_time < 3.0 * DSP_PERIOD + 0.5,
               $sformatf("lock synchronizer high %0.1f ns after LOCK", cycle_time(relock_cycle) - lock_rise_time));
-        check(hold_fall_cycle == relock_cycle + HOLD_END + 1,
-              $sformatf("hold high to u + %0d, expected u + %0d", hold_fall_cycle - 1 - relock_cycle, HOLD_END));
-        check(crossing_fall_cycle == relock_cycle + CROSSING_END + 1,
+        check(hold_fall_cycle == relock_cycle + HOLD_END,
+              $sformatf("hold high to u + %0d, expected u + %0d", hold_fall_cycle - 1 - relock_cycle, HOLD_END - 1));
+        check(crossing_fall_cycle == relock_cycle + CROSSING_END,
               $sformatf("rst_dsp_comb low from u + %0d, expected u + %0d", crossing_fall_cycle - relock_cycle,
-                        CROSSING_END + 1));
+                        CROSSING_END));
         check(crossing_fall_time - lock_rise_time <= RELOCK_RELEASE,
               $sformatf("rst_dsp_comb released %0.1f ns after LOCK", crossing_fall_time - lock_rise_time));
         check(comb_release_cycles >= 2.0 - 0.001 && comb_release_cycles <= 3.0 + 0.001,
               $sformatf("comb domain released %0.3f comb cycles after the hold", comb_release_cycles));
         check_alone(COMB, prior, "PLL C lock loss");
-        $display("INFO    PLL C relock: u %0.1f ns after LOCK, hold to u + %0d, rst_dsp_comb low from u + %0d, %0.1f ns after LOCK",
+        $display("INFO    PLL C relock: u %0.1f ns after LOCK, hold to u + %0d, rst_dsp_comb low from u + %0d, %0.1f ns after LOCK, comb released %0.3f clk_comb cycles after the hold",
                  cycle_time(relock_cycle) - lock_rise_time, hold_fall_cycle - 1 - relock_cycle,
-                 crossing_fall_cycle - relock_cycle, crossing_fall_time - lock_rise_time);
+                 crossing_fall_cycle - relock_cycle, crossing_fall_time - lock_rise_time, comb_release_cycles);
         end_test();
     endtask
 
@@ -2349,9 +2348,9 @@ module tb_resets;
 
     // Comb register writes against TRAIN_ENABLE. The limit is the end of the
     // 1024th cycle with the enable clear, and a write whose request edge
-    // comes up to 60 ns after it may go either way.
+    // comes up to 50 ns before it may go either way.
     localparam int      WRITE_GATE      = 1024;
-    localparam realtime WRITE_GATE_FREE = 60.0;
+    localparam realtime WRITE_GATE_FREE = 50.0;
 
     task automatic test_comb_write_gate_sweep();
         logic [31:0] control;
@@ -2393,7 +2392,7 @@ module tb_resets;
             mask            = r == 0 ? 32'h107 : 32'hFF_FFFF;
             last_refused[r] = -1.0e9;
             first_taken[r]  = 1.0e9;
-            for (int step = -10; step <= 24; step++) begin
+            for (int step = -16; step <= 6; step++) begin
                 offset = 5.0 * real'(step);
                 value  = r == 0 ? (32'(index % 2) << 8) | 32'(index % 7 + 1) : 32'h10_0000 + 32'h111 * 32'(index);
                 index++;
@@ -2408,13 +2407,13 @@ module tb_resets;
                 refused = status === VALID_FAILED && data === held[r];
                 check(taken || refused, $sformatf("%04h written %0.1f ns from the limit: status %02h data %08h",
                                                   address, offset, status, data));
-                if (offset < 0.0)             check(refused, $sformatf("%04h written %0.1f ns before the limit was taken", address, -offset));
-                if (offset > WRITE_GATE_FREE) check(taken, $sformatf("%04h written %0.1f ns after the limit was refused", address, offset));
+                if (offset < -WRITE_GATE_FREE) check(refused, $sformatf("%04h written %0.1f ns before the limit was taken", address, -offset));
+                if (offset > 0.0)              check(taken, $sformatf("%04h written %0.1f ns after the limit was refused", address, offset));
                 if (refused && offset > last_refused[r]) last_refused[r] = offset;
                 if (taken && offset < first_taken[r])    first_taken[r] = offset;
                 if (taken) held[r] = data;
                 $display("SWEEP   comb_write_gate_%04h %0.1f %0d %s", address, offset,
-                         offset >= 0.0 && offset <= WRITE_GATE_FREE, taken ? "taken" : refused ? "refused" :
+                         offset >= -WRITE_GATE_FREE && offset <= 0.0, taken ? "taken" : refused ? "refused" :
                          $sformatf("status_%02h", status));
             end
             $display("INFO    %04h at %0d MHz: refused up to %0.1f ns, taken from %0.1f ns after the end of cycle %0d",
