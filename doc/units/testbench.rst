@@ -1302,9 +1302,11 @@ resets aim at word 0 and word 1, and the probe checks the word taken.
 After a PLL C lock loss the comb clock restarts on the reference edge that
 follows the model's lock, and the comb reset is sampled high from its first
 edge. For each aimed access the host stops before its issuing edge during
-the loss, and that edge is placed as for a request, with ``t`` taken as the
-first dsp cycle ``u`` in which the lock synchronizer reads high (clock and
-reset plan, section 4.4), so a request can also land at ``d = -1``.
+the loss, and that edge is placed as for a request with ``t = u - 1``,
+where ``u`` is the first dsp cycle in which the lock synchronizer reads
+high. The last load of the hold comes in the cycle before ``u`` (clock and
+reset plan, section 4.4). Because the host waits, a request can also land
+at ``d = -1``.
 
 For the host domain, CS_N falls 1.5 ns before or after the dsp edge at
 which ``reset_ctrl`` lets the host domain go. That edge follows the dsp
@@ -1785,10 +1787,10 @@ read at the falling ``clk_dsp`` edge, so it is the level of the cycle begun
 at the rising edge before it.
 
 A monitor runs through the whole testbench from the first idle comb hold
-after the dsp reset. Every cycle with a request, every cycle in which the
-lock synchronizer (``pll_c_locked``) reads low and the first one in which
-it reads high again start a hold. Against the last such cycle ``t`` the
-monitor checks, in every dsp cycle, the levels listed below.
+after the dsp reset. Every cycle with a request and every cycle in which
+the lock synchronizer (``pll_c_locked``) reads low start a hold, so after a
+relock the last start is ``t = u - 1``. Against the last such cycle ``t``
+the monitor checks, in every dsp cycle, the levels listed below.
 
 ==================================  ===============================================
 Signal                              Checked level
@@ -1799,7 +1801,7 @@ hold flop (``u_reset.comb_hold``)   high exactly in ``t + 1`` to ``t + 80``
 ``rst_comb``                        high while the hold is, released 2 to 3
                                     ``clk_comb`` periods after the dsp edge that
                                     ends ``t + 80``, and low from ``t + 86``
-``rst_dsp_comb`` after a relock     released at most 0.92 us after ``LOCK`` rises
+``rst_dsp_comb`` after a relock     released at most 0.91 us after ``LOCK`` rises
 ==================================  ===============================================
 
 The release delay is timed from that dsp edge, which reads "2 or 3 comb
@@ -1818,8 +1820,8 @@ Test                          Drives and checks
                               requests 49 cycles apart: one hold from ``t + 1`` to ``t' + 80``
                               and ``rst_dsp_comb`` to ``t' + 88``; only the comb domain reset
 ``comb_hold_relock``          a PLL C loss of 1 us: ``u`` 1 to 3 dsp cycles after ``LOCK``, hold to
-                              ``u + 80``, ``rst_dsp_comb`` low from ``u + 89`` and at most 0.92 us
-                              after ``LOCK``
+                              ``u + 79``, ``rst_dsp_comb`` low from ``u + 88`` and at most 0.91 us
+                              after ``LOCK``, comb release 2 to 3 comb periods after the hold
 ``comb_read_release_sweep``   57 requests, each followed by an ``ENGINE_CONTROL`` read whose edge 7
                               comes from -70 to +70 ns of the end of cycle ``t + 80`` in steps of
                               2.5 ns: ``A2h`` with zero data before -30 ns, ``A1h`` with ``101h``
@@ -1839,10 +1841,10 @@ Test                          Drives and checks
                               and ``TARGET_DELAY`` refused (``A5h``, value kept), ``WINDOWS``
                               read served
 ``comb_write_gate_sweep``     ``TRAIN_ENABLE`` set and cleared before each write, a read served in
-                              the closed gate, then the write with edge 14 from -50 to +120 ns of
+                              the closed gate, then the write with edge 14 from -80 to +30 ns of
                               the end of the 1024th clear cycle in steps of 5 ns, for
-                              ``ENGINE_CONTROL`` and ``TARGET_DELAY``: refused before the limit,
-                              taken and read back after 60 ns
+                              ``ENGINE_CONTROL`` and ``TARGET_DELAY``: refused before -50 ns,
+                              taken and read back after the end of the cycle
 ============================  =====================================================================
 
 Each sweep prints one ``SWEEP`` line per offset, marked when the offset is
@@ -1860,18 +1862,24 @@ RTL document, section 9), so a longer period would test the same bounds
 more slowly. The shortest period of the later in-channel design, ``P = 12``,
 was not run.
 
-The measured boundaries on the RTL of commit ``74e459a`` are listed below.
-Offsets are counted from the end of the dsp cycle named.
+Every test of the reset testbench passes at both comb clocks on the RTL
+of commit ``7cbb3c7``, which keeps the write-open synchronizer of
+``comb_regs`` running through the comb reset. After each relock the lock
+synchronizer reads high 20 ns after ``LOCK``, the hold is high to
+``u + 79`` and ``rst_dsp_comb`` is low from ``u + 88``, 900 ns after
+``LOCK``. The comb domain is then released 2.2 comb periods after the hold
+at 90 MHz and 2.4 at 80 MHz. The measured boundaries of the sweeps are listed
+below, with offsets counted from the end of the dsp cycle named.
 
 =====================================  ====================================  ====================================
 Sweep                                  90 MHz                                80 MHz
 =====================================  ====================================  ====================================
-comb read, end of ``t + 80``           refused to -10 ns except -7.5 ns,     refused to -10 ns, served from
-                                       served from -2.5 ns                   -7.5 ns
-``ENGINE_CONTROL`` write, end of       refused to -25 ns, taken from         refused to -35 ns, taken from
-cycle 1024                             -20 ns                                -30 ns
-``TARGET_DELAY`` write, end of cycle   refused to -35 ns, taken from         refused to -35 ns, taken from
-1024                                   -30 ns                                -30 ns
+comb read, end of ``t + 80``           refused to -10 ns and at -5 ns,       refused to -10 ns, served from
+                                       served at -7.5 ns and from -2.5 ns    -7.5 ns
+``ENGINE_CONTROL`` write, end of       refused to -30 ns, taken from         refused to -30 ns, taken from
+cycle 1024                             -25 ns                                -25 ns
+``TARGET_DELAY`` write, end of cycle   refused to -25 ns, taken from         refused to -30 ns, taken from
+1024                                   -20 ns                                -25 ns
 window start, ``t - 32 S``             applied to +16, none from +20         the same
 apply frame, ``t - 32 F``              none to +88, applied from +92         the same
 =====================================  ====================================  ====================================
@@ -1880,9 +1888,19 @@ At a window start the last applying offset has ``m_1 = S + 2`` and the first
 cut one ``m_1 = S + 3``, and at an apply frame the first applying offset
 has ``m_0 = F + 2``, both inside the ranges that the table leaves free. The
 39 applied windows, every ``EPOCH``, ``WINDOWS`` and ``LANE_STATE`` word and
-every read outside the 60 ns window are the same at both clocks. The writes
-are not, and neither are the relock cycles of section 4.4: the results and
-their causes are listed in ``tests/known_misses.txt``.
+every read and write outside its window are the same at both clocks, 121
+offsets in all. Inside the windows the clocks differ at two offsets, the read at
+-5 ns and the ``TARGET_DELAY`` write at -25 ns. Every write boundary lies
+20 to 30 ns before the end of cycle 1024, inside the 50 ns of interface
+section 3.4. The write boundaries are 5 ns from those measured on the RTL
+of commit ``74e459a``, whose sweep began at -50 ns. The phase of
+``clk_comb`` at each write is not logged, so the cause of that shift was
+not checked.
+
+Each clock made 2,770 counted checks in 14.97 ms of simulated time. With
+both models built afresh, ``make resets`` took 356 s on the shared machine
+(load average 8 to 28), of which 102 s were the two Verilator builds and
+255 s the two runs side by side.
 
 On the RTL before the comb hold change (commit ``5d96cab``, built with the
 parameter and the 80 MHz PLL C setting added in a scratch copy and the
