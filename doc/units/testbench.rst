@@ -1897,6 +1897,13 @@ of commit ``74e459a``, whose sweep began at -50 ns. The phase of
 ``clk_comb`` at each write is not logged, so the cause of that shift was
 not checked.
 
+The planted faults M55 to M57 are caught at both clocks, M55 and M56 by
+``comb_hold_relock`` and ``comb_relock_cycles`` among others (hold to
+``u + 80``, ``rst_dsp_comb`` low from ``u + 89``), and M57 by the two write
+gate tests (writes taken from -80 ns). With the write-open level set six
+dsp cycles late in a scratch copy of the RTL, ``comb_write_gate_sweep``
+failed at 90 MHz on every write from +5 to +30 ns, which were refused.
+
 Each clock made 2,770 counted checks in 14.97 ms of simulated time. With
 both models built afresh, ``make resets`` took 356 s on the shared machine
 (load average 8 to 28), of which 102 s were the two Verilator builds and
