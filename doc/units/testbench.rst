@@ -1898,8 +1898,9 @@ of commit ``74e459a``, whose sweep began at -50 ns. The phase of
 not checked.
 
 The planted faults M55 to M57 are caught at both clocks, M55 and M56 by
-``comb_hold_relock`` and ``comb_relock_cycles`` among others (hold to
-``u + 80``, ``rst_dsp_comb`` low from ``u + 89``), and M57 by the two write
+``comb_hold_relock`` and ``comb_relock_cycles`` among others (both with
+``rst_dsp_comb`` low from ``u + 89``, M56 also with the hold to ``u + 80``),
+and M57 by the two write
 gate tests (writes taken from -80 ns). With the write-open level set six
 dsp cycles late in a scratch copy of the RTL, ``comb_write_gate_sweep``
 failed at 90 MHz on every write from +5 to +30 ns, which were refused.
