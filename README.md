@@ -15,8 +15,9 @@ a bit-exact NumPy model beside it.
 
 It installs what it needs, lints and elaborates the design, checks the
 documents, runs the model's self-check and unit tests, the flow-check
-tests, the unit testbenches, the top-level cases against the model, the
-domain reset testbench, the retiming equivalence rows, the four-state run,
+tests, the unit testbenches, the top-level cases against the model and
+again on the grade-7 image (80 MHz comb clock) frame for frame against the
+first run, the domain reset testbench at both comb clocks, the retiming equivalence rows, the four-state run,
 the pin and constraint checks, synthesizes and packs the whole design, and
 plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N failed`.
 
@@ -40,9 +41,11 @@ plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N fail
 | `make lint`, `make model-test`, `make unit`, `make tb`, `make resets`, `make equiv`, `make mutants` | checks run by CI |
 | `make icarus` | four-state run of the smoke case |
 | `make gate` | smoke case on the synthesized netlist |
-| `make synth`, `make pack` | synthesis, packing for the device |
+| `make synth`, `make pack` | synthesis (`COMB_MHZ=80` for the grade-7 netlist in `L26_c80`), packing for the device |
 | `make pnr GRADE=8 SEED=1` | one full place and route with timing, hold, crossing and DSP-block checks, a report of every failing setup endpoint by source line (`tools/setup_paths.py`), and the bitstream; a clock is met only with 150 ps of setup slack in nextpnr's figure and in that report |
 | `make release` | every seed and grade at 26 lanes, full-length simulations, coverage, retiming equivalence at length, gate-level and four-state runs, link frames against release 2.0 |
+| `make compare-images` | link frames of every case at the 80 MHz comb clock of the grade-7 image against the 90 MHz run, word for word |
+| `make cases-p12`, `make tb-p12` | the cases below the comb-period floor of the next release at `P = 12`, outside CI |
 | `make compare-release` | link frames of every case from the release 2.0 RTL (`RELEASE_COMMIT`, `e57fe29`) and from the tree on the same inputs, word for word; outside CI |
 | `make model` | Murphi model checking (rumur, from the Debian package `rumur`), outside CI |
 
