@@ -301,7 +301,12 @@ cycle-by-cycle stimulus, and computes the expected Farrow, equalizer and
 requantizer streams with the functions of ``model/lanes.py``, driven frame by
 frame with the table, banks and masks that the stimulus sets. Every slot of
 the ``fr``, ``eq`` and ``rq`` streams, every flip event, every bus ack and
-the saturation counter at probe points are compared bit for bit. Four of the
+the saturation counter at probe points are compared bit for bit. With each
+busy slot on ``eq_*``, ``lane_bin`` must give the bin of the table active
+in that slot's frame, and the script fails if no compared slot has a new
+bin. A frame before a flip that already carries the new table fails it,
+which happens when ``xb_lane_bin`` loads a cycle early or the equalizer
+takes a cycle more. Four of the
 clears are placed in cycles that saturate and read back one cycle later.
 Each flip request in traffic is followed by a table write while the flip is
 pending, and the script fails unless some table reads return an entry older

@@ -45,6 +45,7 @@ module lanes_tb #(
     logic signed [17:0] eq_i, eq_q;
     logic               rq_valid, rq_invalid;
     logic signed [7:0]  rq_i, rq_q;
+    logic [159:0]       lane_bin;
 
     lane_path #(
         .BAND (BAND),
@@ -91,6 +92,7 @@ module lanes_tb #(
         .eq_bad            (eq_bad),
         .eq_disabled       (eq_disabled),
         .eq_untrained      (eq_untrained),
+        .lane_bin          (lane_bin),
         .rq_valid          (rq_valid),
         .rq_slot           (rq_slot),
         .rq_frame          (rq_frame),
@@ -139,6 +141,8 @@ module lanes_tb #(
             if (eq_valid)
                 $fdisplay(log_file, "E %0d %08x %0d %0d %0d %0d %0d %0d", cycle, eq_frame, eq_slot, eq_i, eq_q,
                           eq_bad, eq_disabled, eq_untrained);
+            if (eq_valid && 32'(eq_slot) < L)
+                $fdisplay(log_file, "B %0d %0d %0d", cycle, eq_slot, lane_bin[5*eq_slot +: 5]);
             if (dut.fr_valid)
                 $fdisplay(log_file, "F %0d %08x %0d %0d %0d", cycle, dut.fr_frame, dut.fr_slot, dut.fr_i, dut.fr_q);
             if (xb_start)

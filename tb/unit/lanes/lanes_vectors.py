@@ -330,6 +330,7 @@ class Reference:
         self.taps_ram = [[[None] * 4 for _ in range(SLOTS)] for _ in range(2)]
         self.expect_rq = {}
         self.expect_eq = {}
+        self.expect_bin = {}
         self.expect_fr = {}
         self.expect_flip = {}
         self.expect_ack = {}
@@ -571,6 +572,8 @@ class Reference:
                 untrained = bool((f["U"] >> t) & 1) if t < self.L else False
                 self.expect_eq[f["W"] + EQ_OUT + t] = (f["number"], t, e_i, e_q, int(f["bad"]),
                                                       int(disabled[t, n]), int(untrained))
+                if t < self.L:
+                    self.expect_bin[f["W"] + EQ_OUT + t] = (t, f["table"][t][1])
                 shift = self.shift_at(t, f["W"] + SHIFT_SAMPLE + t, phase_start)
                 r, sat_flags = lane_model.requantize(np.array([e_i, e_q], dtype=np.int64), shift)
                 invalid = bool(recent[n]) or bool(disabled[t, n]) or \
@@ -617,6 +620,7 @@ class Reference:
 def check(s, meta, ref, log_path):
     errors = []
     got_fr, got_rq, got_eq, got_flip, got_ack, got_probe, starts = {}, {}, {}, {}, {}, {}, {}
+    got_bin = {}
     ended = False
     with open(log_path) as handle:
         for line in handle:
@@ -630,6 +634,8 @@ def check(s, meta, ref, log_path):
                 got_fr[cycle] = (int(w[2], 16), int(w[3]), int(w[4]), int(w[5]))
             elif kind == "E":
                 got_eq[cycle] = (int(w[2], 16), int(w[3]), int(w[4]), int(w[5]), int(w[6]), int(w[7]), int(w[8]))
+            elif kind == "B":
+                got_bin[cycle] = (int(w[2]), int(w[3]))
             elif kind == "X":
                 got_flip[cycle] = (int(w[2], 16), int(w[3], 16))
             elif kind == "A":
@@ -668,6 +674,12 @@ def check(s, meta, ref, log_path):
     compare("fr", ref.expect_fr, got_fr, FR_OUT)
     compare("rq", ref.expect_rq, got_rq, RQ_OUT)
     compare("eq", ref.expect_eq, got_eq, EQ_OUT)
+    compare("lane_bin", ref.expect_bin, got_bin, EQ_OUT)
+    bin_changes = sum(1 for cycle, value in ref.expect_bin.items()
+                      if cycle in got_bin and cycle - SLOTS in ref.expect_bin
+                      and ref.expect_bin[cycle - SLOTS] != value)
+    if bin_changes == 0:
+        errors.append("no lane changed its bin at the equalizer output, the lane_bin check is empty")
 
     for cycle, value in ref.expect_flip.items():
         if got_flip.get(cycle) != value:
@@ -721,7 +733,8 @@ def check(s, meta, ref, log_path):
     for f in s.frames:
         if f["W"] + XB_OUT in starts and starts[f["W"] + XB_OUT] != f["number"]:
             errors.append("xb_start frame mismatch at %d" % (f["W"] + XB_OUT))
-    summary = dict(rq=len(got_rq), eq=len(got_eq), flips=len(got_flip), acks=len(got_ack),
+    summary = dict(rq=len(got_rq), eq=len(got_eq), bins=len(got_bin), bin_changes=bin_changes,
+                   flips=len(got_flip), acks=len(got_ack),
                    probes=len(got_probe), applies=ref.apply_checks, clears_met=met,
                    pending_writes=ref.table_cases["pending_writes"], stale_reads=ref.table_cases["stale_reads"],
                    saturated=sum(ref.saturations.get(c, 0) for c in got_rq),
@@ -754,6 +767,7 @@ def main():
              summary["acks"], summary["probes"], summary["saturated"], summary["clears_met"], summary["invalid"]))
     print("  bin table: %d writes while a flip was pending, %d reads of an entry older than the last write"
           % (summary["pending_writes"], summary["stale_reads"]))
+    print("  lane_bin: %d busy slots compared, %d of them on a new bin" % (summary["bins"], summary["bin_changes"]))
     for number, lanes, sensitive, _ in summary["applies"]:
         print("  apply at frame %08x: %d lanes, %d with a changed output at that frame" % (number, lanes, sensitive))
     if not any(sens > 0 for _, _, sens, _ in summary["applies"]):
