@@ -19,7 +19,9 @@ H7 from a reading of the half-rate distributor control (R56), and rows Q1
 to Q5 from a review of the plan for the work after release 2.1, each worked
 through with the requirements beside it. Rows G9 and G10 come from the
 bit-exact model of the in-channel design, and rows E1 to E12 from a
-reading of the in-channel design by fixed-point cases before its RTL. A row stays open until
+reading of the in-channel design by fixed-point cases before its RTL, and
+rows D1 to D10 from a reading of the grade-7 register stages of the
+floorplan document, section 6, before their RTL. A row stays open until
 the test or run that covers it exists and passes.
 
 The findings are listed below. Severity is serious or minor.
@@ -456,4 +458,43 @@ E12    minor     Documents not brought to 12 taps: the realized-phase  Correct t
                  4.1/2 says five words; update engine 10 and 11 keep
                  old counts and TARGET_DELAY 984,064; TONE_OFFSET,
                  FIT_WEIGHT and CENTER_WEIGHT are unused by 4.6.
+D1     serious   Register stage R1 of the Floorplan, section 6.4       Load xb_lane_bin from tag[4], or lane_bin at an       tb/unit/lanes lane_bin check of every busy      open
+                 (equalizer sum registered) loads the equalizer's      output slot of L or more.                             equalizer slot (fails on 2ed7aad, passes on
+                 lane_bin in a cycle in which xb_lane_bin has already                                                        main)
+                 taken the table of frame f + 2, so frame F - 1
+                 before each flip carries the bins of F into the comb
+                 tap (801 lane_bin errors on the prototype 2ed7aad).
+D2     serious   R1, R3 and R4 break the CI equivalence rows           Profile changes for R1, R3 and R4, and a harness      make equiv with each new row seen failing on a  open
+                 equalizer_28, crossbar_27 and requantizer_39, and R5  option or order-based comparison of status entries    planted fault
+                 breaks distributor_28, distributor_order and          for R5, before the RTL.
+                 loop_28, which no uniform latency shift repairs; the
+                 plan does not say so.
+D3     minor     R1 moves the apply-port release from r + 83 to r +    Update Coefficient Update Protocol 5.1 and 9, the     realign_after_resolve                           open
+                 84 and the equalizers' frame 0 of a new count to 139  testbench document and the realignment sweep (-34 to
+                 cycles, and section 6.5 confuses this with the comb   +85).
+                 tap's release.
+D4     minor     The framer margin under R1 is 337 cycles, not about   Correct the figure.                                   none needed                                     open
+                 339.
+D5     minor     R5 as a slot stage delays status entries a cycle,     Add the stage to the quiet condition, move the        engine suite and make resets (passed on a       open
+                 and status_backlog_full and status_backlog_overflow   protocol error, loop_fault and EVENT[9] cycles to     sketch with these changes)
+                 then fail, because the loop testbench's quiet         +3, +4 and +5, and update the documents and known
+                 condition cannot see an OUTCOME in the stage.         issue 16.
+D6     minor     The resources and form of R5 in section 6.6 belong    Specify both and record the slot-stage runs           a directed pop-after-push test                  open
+                 to the rejected join form; the slot stage's reset     (distributor dsp 153.47, 145.99, 149.45 MHz at grade
+                 and load condition are not stated.                    7).
+D7     minor     R6 moves a check that no test reaches: with the       A loop test that drops one lane's last WRITE before   new loop test                                   open
+                 check deleted the engine suite still passes.          its APPLY, and a planted fault that deletes the
+                                                                       check.
+D8     minor     Section 6.3 covers only a PLL's feedback output: a    Rewrite section 6.3; the rejection stands on the      none                                            open
+                 secondary output of a free EHXPLLL makes a            crossings that such a clock needs.
+                 frame-locked clock for every S from 24 to 32 (S =
+                 26: CLKFB 13, CLKOP 5, CLKOS 8, VCO 650 MHz), though
+                 with an arbitrary phase to clk_dsp at each lock.
+D9     minor     R7 puts the capture ring's slot compares on the       Take rq_slot_next from the requantizer as R3 does,    ring_17 cycle-exact; place and route            open
+                 route from the band-1 requantizer, the family that    register it, compare and register the match bits by
+                 misses in run 64 seed 4.                              the lane register.
+D10    minor     Run 64 meets grade 7 on seeds 1 and 2 without the     Judge section 6 again against runs 63 and 64 and      make pnr, both grades, seeds 1 to 4             open
+                 change, and only R7 touches any of its misses or run  take a change only if grade 7 seeds 1 and 2 stay
+                 63's; runs 40 to 43 added registers of the same kind  met; record its out-of-context runs in runs/ooc.
+                 and the misses moved.
 =====  ========  ====================================================  ====================================================  ==============================================  ========
