@@ -76,6 +76,12 @@ mapfile -t rtl < <(find rtl -name '*.sv' | sort | awk '/_pkg\.sv$/ { print; next
 sources=(tb/models/*.sv tb/unit/sram/sram_model.sv tb/top/tb_top.sv "${rtl[@]}")
 flags=(--binary --timing -O2 --top-module tb_top -GL="$lanes" -GCOMB_MHZ="$comb_mhz" -Wno-fatal -Wno-lint -Wno-style
        -Wno-MULTITOP -Wno-TIMESCALEMOD)
+# RTL before the grade-7 image (make compare-release) has no COMB_MHZ and
+# runs the comb clock at 90 MHz only.
+if ! grep -q 'COMB_MHZ' rtl/top/javelina_top.sv; then
+    [ "$comb_mhz" = 90 ] || { echo "run.sh: $rtl_dir has no COMB_MHZ, so it runs at 90 MHz only" >&2; exit 2; }
+    flags+=(-DTOP_WITHOUT_COMB_MHZ)
+fi
 kind=obj
 if [ $coverage = 1 ]; then
     flags+=(--coverage-line)

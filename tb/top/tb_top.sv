@@ -60,6 +60,8 @@ module tb_top;
 
 `ifdef GATE_LEVEL
     javelina_top dut (
+`elsif TOP_WITHOUT_COMB_MHZ
+    javelina_top #(.L(L)) dut (
 `else
     javelina_top #(.L(L), .COMB_MHZ(COMB_MHZ)) dut (
 `endif
