@@ -53,18 +53,24 @@ plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N fail
 
 ## Status
 
-Release 2.1 (commit `ffce9e3`) is the latest release; its figures follow
-below. The RTL after it (run 61 of `runs/pnr`, commit `5d7ebc9`) holds a
-resolved apply through a global realignment and a crossing reset, gives the
-host a PLL C lock bit and loss event, and restarts the comb tap with whole
-frames after a reset, so that training resumes after a comb reset at any
-release cycle. On that RTL grade 8 meets every clock on all four seeds (dsp
-102.20, 105.70, 121.48, 111.98 MHz, least slack 0.215 ns) and grade 7 on no
-seed (known issue 1); 19 of 19 cases are bit-exact against the model, and
-CI passed on a fresh clone of `5d7ebc9` in 1,851 s with one listed miss.
-No `make release` has been run on it, so it is not a release.
+Release 2.2 (commit `769f2d2`) is the latest release; its figures follow
+below. It runs the comb clock of the grade-7 image at 80 MHz from a netlist
+of its own (`COMB_MHZ = 80`), counts the comb reset hold in dsp cycles and
+refuses comb register writes until training has been stopped for 1024 dsp
+cycles, so that the two images give the same link frames and the same host
+view. It also holds a resolved apply through a global realignment and a
+crossing reset, gives the host a PLL C lock bit and loss event, restarts the
+comb tap with whole frames after a reset, and states the cycles of a
+status backlog overflow. `make release` ran on a fresh clone with an empty
+build folder and HOME (run 65 of `runs/pnr`, `runs/release` section 1.1).
+Grade 8 meets every clock on all four seeds (dsp 115.11, 126.66, 108.40,
+101.86 MHz, least slack 0.183 ns) and grade 7 on seeds 1 and 2, the
+committed seed and one other (dsp +0.830 and +0.413 ns, comb +1.781 and
++2.023 ns at 80 MHz), with hold and every crossing met; seeds 3 and 4 miss
+(known issue 1). The 19 cases and `train_full` give the same link frames
+on both images word for word, and the same frames as release 2.0.
 
-Release 2.1 is commit `ffce9e3`, the 26-lane image with the ordered status
+Release 2.1 (commit `ffce9e3`) was the 26-lane image with the ordered status
 backlog of the coefficient distributor, the second strobe phase chosen
 once for the board, the QSPI data registers in the I/O cells, and every
 test at 26 lanes. It was checked by `make release` on a fresh clone with an
@@ -78,9 +84,7 @@ a met clock needs from this release, and seeds 2 to 4 miss dsp and comb by
 up to 1.126 ns (known issue 1). The grade-7 image is the grade-8 netlist,
 so its outputs and its 533-sample pin-to-link delay are the same, and the
 link frames of every case and of `train_full` equal those of release 2.0
-word for word. Every simulation step of the release passed. Later commits
-change no RTL: they add tests, run every case on the netlist and change
-documents and run records.
+word for word. Every simulation step of the release passed.
 
 Release 2.0 (commit `e57fe29`, run 45) met grade 8 on every seed and grade
 7 on seed 3 only, with the rule of its time (setup slack of zero or more).
@@ -95,19 +99,21 @@ below come from the commits and runs named with them.
 ### Product images
 
 The table below names the bitstream of each grade. Both come from
-`make release` at commit `ffce9e3` (run 54), and run 53 built the same
-files from the same netlist. One of them alone is rebuilt from the
-committed files by `make synth` and then `make pnr GRADE=8 SEED=1` (or
-`GRADE=7`), which writes `build/pnr/L26_g8_s1/javelina.bit`.
+`make release` at commit `769f2d2` (run 65), and run 64 built the same
+files from the same netlists. The two images are the same RTL built with
+`COMB_MHZ` 90 (grade 8) and 80 (grade 7). One of them alone is rebuilt from
+the committed files by `make pnr GRADE=8 SEED=1` (or `GRADE=7`), which
+synthesizes the netlist of the grade and writes
+`build/pnr/L26_g8_s1/javelina.bit`.
 
-| Grade | Seed | SHA-256 of `javelina.bit` | Figures |
-|---|---|---|---|
-| 8 | 1 | `3dfc13b598fffaa03430d291189d70b25dca9cc5a063d62681042ce884badedb` | dsp 112.75, comb 104.87, sram 122.59 MHz |
-| 7 | 1 | `1556b0a4ba826d5336b8b0f3bd16ee3046c930b80d4638f9c6babf1ddc3d449a` | dsp 101.34 MHz (0.132 ns), comb 92.18, sram 111.26 MHz |
+| Grade | Comb clock | Seed | SHA-256 of `javelina.bit` | Figures |
+|---|---|---|---|---|
+| 8 | 90 MHz | 1 | `ce46abb76951ee8856c151d030bef5c0b69191992a6d40493db84b203e6c3d50` | dsp 115.11, comb 101.15, sram 119.77 MHz |
+| 7 | 80 MHz | 1 | `590c998a5153bcfdf6af0ef5e4927316e238b3f7b43cec62626d2b75d7f3d4a3` | dsp 109.05, comb 93.29, sram 102.29 MHz (least slack 0.224 ns) |
 
-The grade-7 file is the committed seed's, and it does not meet the timing
-rule of this release (known issue 1). No grade-7 bitstream of release 2.1
-is a closed image.
+Both images meet every clock with at least 150 ps of setup slack in both
+timing views, hold and every crossing. Seed 2 of grade 7 meets as well
+(SHA-256 `938063ec0cd98a0db0bf6d6813e6fead08a54867c1a93ed1fe891628eb9c5dd0`).
 
 ### Targets of the requirements
 
@@ -115,13 +121,13 @@ The table below gives each target beside its best figure.
 
 | Target | Figure | Result | Source |
 |---|---|---|---|
-| dsp 100 MHz, grade 8, 26 lanes | 112.75, 112.37, 116.96, 117.83 MHz (seeds 1 to 4), at least 1.101 ns of slack | met on every seed | run 54 |
-| comb 90 MHz, grade 8 | 104.87, 103.27, 106.13, 107.65 MHz | met on every seed | run 54 |
-| sram 100 MHz, grade 8 | 122.59, 118.40, 133.42, 131.75 MHz | met on every seed | run 54 |
-| adc0, adc1, link, edge, host clocks, both grades | met on every seed with 0.150 ns or more | met | run 54 |
-| Every clock, grade 7, same outputs and delay | no seed meets: seed 1 dsp 101.34 MHz with 0.132 ns of slack (under the 0.150 ns skew bar), comb 92.18; seeds 2, 3 and 4 miss dsp at 89.88, 95.38 and 99.85 MHz and comb at 86.23, 88.69 and 86.90 MHz; three attempts of another kind not kept; the grade-7 image is the grade-8 netlist | missed (known issue 1) | run 54; runs 46 to 52 and 55 |
-| Hold, from the routed SDF | met on every routed run (worst 51 ps at grade 8, 78 ps at grade 7, 150 ps assumed skew) | met | run 54 |
-| Every clock crossing within its routed-delay bound | met on every routed run with 0.15 ns skew added | met | run 54 |
+| dsp 100 MHz, grade 8, 26 lanes | 115.11, 126.66, 108.40, 101.86 MHz (seeds 1 to 4), at least 0.183 ns of slack | met on every seed | run 65 |
+| comb 90 MHz, grade 8 | 101.15, 96.10, 109.67, 108.34 MHz | met on every seed | run 65 |
+| sram 100 MHz, grade 8 | 119.77, 120.74, 118.75, 119.75 MHz | met on every seed | run 65 |
+| adc0, adc1, link, edge, host clocks, both grades | met on every seed with 0.150 ns or more | met | run 65 |
+| Every clock, grade 7, same outputs and delay | seeds 1 and 2 meet every clock with the comb clock at 80 MHz (dsp 109.05 and 104.31 MHz, +0.830 and +0.413 ns; comb 93.29 and 95.45 MHz; sram 102.29 and 109.84 MHz, least slack 0.224 ns); seeds 3 and 4 miss dsp by 0.343 and 0.215 ns; link frames of the 19 cases and `train_full` equal to the grade-8 image word for word | met on the committed seed and one other (known issue 1) | run 65; `compare_images` in `make release` and CI |
+| Hold, from the routed SDF | met on every routed run (worst 51 ps at grade 8, 78 ps at grade 7, 150 ps assumed skew) | met | run 65 |
+| Every clock crossing within its routed-delay bound | met on every routed run with 0.15 ns skew added, the comb bounds at the 90 MHz period on both images | met | run 65 |
 | Inter-channel group-delay spread under 1% of a channel sample (model, two samples of dispersion) | ten probes: 0.00032 to 0.00086 frame over four smooth front-end shapes at L = 26, seeds 1 to 5, 0.01169 to 0.02068 for a step inside a passband; dense probes (specification, section 4.5): up to 0.0079 for cosine, slope and edge, 0.0285 for ripple, up to 0.099 for the step | met for cosine, slope and edge on both measures; missed for ripple on the dense measure (a change of measure) and for the step on both (known issue 3) | `runs/training` sections 2, 9 to 13 |
 | Pin-to-link delay constant and under 20 us | 533 samples (5.33 us) in every case, from either link divider phase, after every domain reset and on the netlist | met | Javelina PFB Channelizer Specification, section 5.1 |
 | 3.125 Msps per channel, 2.6 Gb/s payload in 3.2 Gb/s | 3.125000 Msps, 3.200000 Gb/s line, 2.600000 Gb/s payload at the link pins (`train_full`, 52 channels) | met | `runs/release` |
@@ -129,9 +135,9 @@ The table below gives each target beside its best figure.
 | Snapshot 38 ms | 1,900,544 words in 38.011 ms at 50.0 M words/s | met | `runs/release` |
 | Realignment within 10 ms without the host | 1.258 ms after an ADC clock return, 1.928 ms after a reference return; 7.64 and 8.31 ms with the assumed 6.379 ms board relock | met | `runs/release` |
 | Top-level cases bit-exact against the model, 26 lanes | 16 of 16 (smoke, smoke24, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return); every case at 26 lanes drives 52 distinct channels, `registers` 51; link frames of every case and of `train_full` equal to release 2.0 word for word | met | `tools/run_cases.sh`, `make compare-release`, run 54 |
-| Top-level cases on the RTL after release 2.1 | 19 of 19, the 16 above and `realign_apply`, `realign_drop` and `strobe_at_target`, with the lane bank of every stage checked against the distributor at every frame boundary | met | `tools/run_cases.sh`, CI on `5d7ebc9` |
+| Top-level cases on both images | 19 of 19 at the 90 and at the 80 MHz comb clock, the 16 above and `realign_apply`, `realign_drop` and `strobe_at_target`, with the lane bank of every stage checked against the distributor at every frame boundary; every frame equal between the two images | met | `tools/run_cases.sh`, `tools/compare_images.sh`, CI |
 | Full-length training at P = 13 in RTL | `train_full` 59,604 frames bit-exact, with `LANE_STATE` of all 52 channels read back against the model | met | `runs/release` |
-| Each reset alone, in traffic, and an access in the first cycle after it | 37 of 37 tests over host, comb (by request and by a PLL C lock loss), sram, link, adc0 and adc1, at 26 lanes, with the PLL C lock bit, training across a comb reset and a PLL C loss, and `EVENT[9]` after a backlog overflow (RTL after release 2.1) | met | `make resets` in CI |
+| Each reset alone, in traffic, and an access in the first cycle after it | 45 of 45 results at the 90 and at the 80 MHz comb clock over host, comb (by request and by a PLL C lock loss), sram, link, adc0 and adc1, at 26 lanes, among them the dsp-counted comb hold (to t + 80 and t + 88 after a request, u + 79 and u + 88 after a relock), the comb register write gate, a comb reset swept over a window start and an apply frame and a comb read swept over the release, with equal outcomes on both clocks outside their order-free windows | met | `make resets` in CI |
 | RTL line coverage at least 90% | 96.1% (3,588 of 3,735 lines), merged over the 16 cases | met | `runs/release` |
 | Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples (run 54); every one of the 16 cases on the netlist of the release 2.1 RTL, each dumped frame equal to its RTL run (commit `83f7003`, outside `make release`) | met | `make gate`, `tb/gate/run_cases.sh`, `runs/release` section 9 |
 | Four-state run without unknown control outputs | no X or Z on any control output after reset, 200 us of traffic | met | `make icarus` in CI |
