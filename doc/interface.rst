@@ -764,7 +764,7 @@ becomes sample 0 of frame 0.
 
 A case definition is a JSON object with the keys below. ``pps``, ``faults``,
 ``drift``, ``skip``, ``reads``, ``dac``, ``measure``, ``lane_state``,
-``channels`` and ``generator`` may be left out, and the model then takes an
+``channels``, ``changed`` and ``generator`` may be left out, and the model then takes an
 empty list, no drift or no generator.
 
 ===============  ====================  ========================================================
@@ -800,6 +800,8 @@ Key              Type                  Content
 ``channels``     string                why the case does not drive every channel with samples
                                        of its own (section 5.3)
 ``generator``    string                command that wrote the definition
+``changed``      object                release commit to the reason why the case's link frames
+                                       differ from that release's (``make compare-release``)
 ===============  ====================  ========================================================
 
 The fault objects are listed below. Their effect on the bands is given in

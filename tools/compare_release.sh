@@ -78,6 +78,33 @@ for folder in "${cases[@]}"; do
     name=$(basename "$folder")
     reasons=()
     notes=()
+
+    # A case whose frames differ from the release by design names the
+    # release and the reason in its "changed" entry. Its tree run must pass
+    # and its frames must differ, so that the entry cannot go stale.
+    listed=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("changed", {}).get(sys.argv[2], ""))' \
+                 "$folder/case.json" "$short")
+    if [ -n "$listed" ]; then
+        status=$(cat "$out/$name/tree.status" 2>/dev/null || echo none)
+        [ "$status" = 0 ] || reasons+=("tree run exit $status, log $out/$name/tree.log")
+        [ -s "$out/$name/release/received.hex" ] || reasons+=("release run left no dump")
+        if python3 tb/gate/compare_frames.py --names "$short" tree "$folder" \
+                "$out/$name/release/received.hex" "$out/$name/tree/received.hex" > "$out/$name/compare.log" 2>&1; then
+            reasons+=("listed as changed since $short, but every frame is equal")
+        fi
+        summary=$(grep -m1 -E "passed, [0-9]+ failed" "$out/$name/compare.log" | sed 's/^compare_frames: //')
+        if [ ${#reasons[@]} -eq 0 ]; then
+            passed=$((passed + 1))
+            echo "CHANGED  $name  ${summary}"
+            echo "      $listed"
+        else
+            failed=$((failed + 1))
+            echo "FAIL  $name  ${summary}"
+            printf '      %s\n' "${reasons[@]}"
+        fi
+        continue
+    fi
+
     for side in release tree; do
         status=$(cat "$out/$name/$side.status" 2>/dev/null || echo none)
         [ -s "$out/$name/$side/received.hex" ] || reasons+=("$side run left no dump")

@@ -428,6 +428,9 @@ def realign_after_apply_case(name="realign_apply", period_log=8, step=3):
     first = result.applies[0]
     if first["sample"] != sample_at(target) or first["applied"] != (step >= 3):
         raise ValueError("%s: the apply of frame %d %s" % (name, target, "did not land" if step >= 3 else "landed"))
+    if step >= 3:
+        item["changed"] = {"e57fe29": "release 2.0 drops a resolved apply at a realignment after its resolve, "
+                                      "so its lanes keep the old coefficients from frame %d" % target}
     return item
 
 
