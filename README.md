@@ -53,7 +53,7 @@ plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N fail
 
 ## Status
 
-Release 2.2 (commit `769f2d2`) is the latest release; its figures follow
+Release 2.2 (commit `c202c15`) is the latest release; its figures follow
 below. It runs the comb clock of the grade-7 image at 80 MHz from a netlist
 of its own (`COMB_MHZ = 80`), counts the comb reset hold in dsp cycles and
 refuses comb register writes until training has been stopped for 1024 dsp
@@ -99,7 +99,7 @@ below come from the commits and runs named with them.
 ### Product images
 
 The table below names the bitstream of each grade. Both come from
-`make release` at commit `769f2d2` (run 65), and run 64 built the same
+`make release` at commit `c202c15` (run 65), and run 64 built the same
 files from the same netlists. The two images are the same RTL built with
 `COMB_MHZ` 90 (grade 8) and 80 (grade 7). One of them alone is rebuilt from
 the committed files by `make pnr GRADE=8 SEED=1` (or `GRADE=7`), which
@@ -134,12 +134,12 @@ The table below gives each target beside its best figure.
 | Comb 50 M words/s with capture 12.5 M words/s | 50.000 and 12.500 M words/s at the SRAM pins at once | met | `runs/release` |
 | Snapshot 38 ms | 1,900,544 words in 38.011 ms at 50.0 M words/s | met | `runs/release` |
 | Realignment within 10 ms without the host | 1.258 ms after an ADC clock return, 1.928 ms after a reference return; 7.64 and 8.31 ms with the assumed 6.379 ms board relock | met | `runs/release` |
-| Top-level cases bit-exact against the model, 26 lanes | 16 of 16 (smoke, smoke24, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return); every case at 26 lanes drives 52 distinct channels, `registers` 51; link frames of every case and of `train_full` equal to release 2.0 word for word | met | `tools/run_cases.sh`, `make compare-release`, run 54 |
+| Top-level cases bit-exact against the model, 26 lanes | 19 of 19 (smoke, smoke24, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return, realign_apply, realign_drop, strobe_at_target); every case at 26 lanes drives 52 distinct channels, `registers` 51; link frames of every case and of `train_full` equal to release 2.0 word for word, except `realign_apply`, whose apply release 2.0 drops | met | `tools/run_cases.sh`, `make compare-release`, run 65 |
 | Top-level cases on both images | 19 of 19 at the 90 and at the 80 MHz comb clock, the 16 above and `realign_apply`, `realign_drop` and `strobe_at_target`, with the lane bank of every stage checked against the distributor at every frame boundary; every frame equal between the two images | met | `tools/run_cases.sh`, `tools/compare_images.sh`, CI |
-| Full-length training at P = 13 in RTL | `train_full` 59,604 frames bit-exact, with `LANE_STATE` of all 52 channels read back against the model | met | `runs/release` |
+| Full-length training at P = 13 in RTL | `train_full` 59,604 frames bit-exact at the 90 and at the 80 MHz comb clock, with `LANE_STATE` of all 52 channels read back against the model, and every frame equal between the two | met | `runs/release` section 1.1 |
 | Each reset alone, in traffic, and an access in the first cycle after it | 45 of 45 results at the 90 and at the 80 MHz comb clock over host, comb (by request and by a PLL C lock loss), sram, link, adc0 and adc1, at 26 lanes, among them the dsp-counted comb hold (to t + 80 and t + 88 after a request, u + 79 and u + 88 after a relock), the comb register write gate, a comb reset swept over a window start and an apply frame and a comb read swept over the release, with equal outcomes on both clocks outside their order-free windows | met | `make resets` in CI |
-| RTL line coverage at least 90% | 96.1% (3,588 of 3,735 lines), merged over the 16 cases | met | `runs/release` |
-| Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples (run 54); every one of the 16 cases on the netlist of the release 2.1 RTL, each dumped frame equal to its RTL run (commit `83f7003`, outside `make release`) | met | `make gate`, `tb/gate/run_cases.sh`, `runs/release` section 9 |
+| RTL line coverage at least 90% | 96.2% (3,620 of 3,763 lines), merged over the 19 cases at the 90 MHz comb clock | met | `runs/release` section 1.1 |
+| Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples; every one of the 19 cases on the 90 MHz netlist, each dumped frame equal to its RTL run; the 80 MHz netlist is not simulated at gate level | met | `make gate`, `tb/gate/run_cases.sh` in `make release` (run 65) |
 | Four-state run without unknown control outputs | no X or Z on any control output after reset, 200 us of traffic | met | `make icarus` in CI |
 | Every port pinned with its I/O standard | 119 port bits, 9 clock constraints | met | `make pins` |
 | Each external interface has a timing budget | every interface, assumed figures marked; every worst case non-negative by design or by a stated board rule (strobe copies 0.922 / 0.889 ns with the phase chosen once for the board; QSPI data in the I/O cells) | written (known issue 6) | Javelina PFB Interface Timing Budgets |
@@ -147,7 +147,7 @@ The table below gives each target beside its best figure.
 | Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 54 |
 | Every unit a third faster than its clock out of context | every unit at both grades on seeds 1 to 3 at the release 2.1 RTL; grade 8 met by every unit (update loop dsp 143.43 to 148.43, comb 125.13 to 147.73 MHz); at grade 7 the update loop misses dsp on two seeds (124.58, 129.80) and comb on one (116.20), and the SRAM subsystem sram on one (132.57) | met at grade 8, missed by two units at grade 7 (known issue 26) | `runs/ooc`, section "Release 2.1 RTL" |
 | Update protocol model-checked | eleven Murphi runs, among them the split of frame F into the resolve and the lane stages' take of F with a realignment, a crossing reset and a bin flip between them, no error; thirteen planted faults caught, among them the former drop of a resolved apply (commit `fe7d0a4`, every core) | met (`messages_mixed` 177 s on every core, 443 s on four threads, known issue 16) | `make model` |
-| CI near 20 minutes | 14 stages in 1,851 s on a clean clone of commit `5d7ebc9` with an empty HOME, after eight place-and-route runs (1,319 s on `c8b76ae`, 1,294 s on `8713bcb`) | met within the 180-minute limit, over the 20-minute aim | `.ci/run` |
+| CI near 20 minutes | 15 stages in 3,509 s on a clean clone of commit `dc0d597` with an empty HOME, beside two release runs on the same machine (mutants 1,687 s, unit tests 584 s, resets at both comb clocks 287 s, the grade-7 cases 219 s); 1,851 s on `5d7ebc9` before the grade-7 image | met within the 180-minute limit, over the 20-minute aim (known issue 32) | `.ci/run` |
 
 ## Known issues
 
@@ -505,3 +505,10 @@ Each entry gives what is missed or weak, the best figure and its cause.
     history before a band's release (E8), old-bin samples marked valid after
     a bin change (E9), a front-end-to-link delay of 1125.5 samples (E10) and
     an `APPLY` that reaches the distributor 18.9 us later at 80 MHz (E11).
+32. **CI takes about an hour on a loaded machine.** On `dc0d597` it took
+    3,509 s beside two release runs: the planted faults take 1,687 s (four
+    of them run the reset testbench, at 90 MHz alone), the unit tests
+    584 s, and the reset testbench now runs at both comb clocks (287 s) and
+    every case again on the grade-7 image (219 s). The `P = 12` versions of
+    known issue 30 would add about 550 s more. The stages are not split
+    between CI and the release run beyond what is listed there.

@@ -1526,6 +1526,16 @@ domain and are not in the RTL.
 
 ![Run 64, grade 7 seed 1](run64_L26_g7_s1_placement.png)
 
+## Run 65: release 2.2
+
+`make release` placed and routed commit `c202c15` on all four seeds of both
+grades, from a fresh clone with an empty build folder (`runs/release`,
+section 1.1). Its netlists are those of run 64, whose RTL it carries, and
+every seed repeated run 64: grade 8 meets on every seed and grade 7 on
+seeds 1 and 2, and the bitstreams of grade 8 seed 1 and grade 7 seeds 1 and
+2 are bit-identical to run 64's. A release run on commit `769f2d2` (the
+same netlists) gave the same place-and-route results.
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
