@@ -68,7 +68,9 @@ Grade 8 meets every clock on all four seeds (dsp 115.11, 126.66, 108.40,
 committed seed and one other (dsp +0.830 and +0.413 ns, comb +1.781 and
 +2.023 ns at 80 MHz), with hold and every crossing met; seeds 3 and 4 miss
 (known issue 1). The 19 cases and `train_full` give the same link frames
-on both images word for word, and the same frames as release 2.0.
+on both images word for word, and the same frames as release 2.0 but for
+`realign_apply`, whose resolved apply release 2.0 drops. CI passed on a
+fresh clone of `c202c15` in 3,268 s with one listed miss.
 
 Release 2.1 (commit `ffce9e3`) was the 26-lane image with the ordered status
 backlog of the coefficient distributor, the second strobe phase chosen
@@ -147,7 +149,7 @@ The table below gives each target beside its best figure.
 | Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 54 |
 | Every unit a third faster than its clock out of context | every unit at both grades on seeds 1 to 3 at the release 2.1 RTL; grade 8 met by every unit (update loop dsp 143.43 to 148.43, comb 125.13 to 147.73 MHz); at grade 7 the update loop misses dsp on two seeds (124.58, 129.80) and comb on one (116.20), and the SRAM subsystem sram on one (132.57) | met at grade 8, missed by two units at grade 7 (known issue 26) | `runs/ooc`, section "Release 2.1 RTL" |
 | Update protocol model-checked | eleven Murphi runs, among them the split of frame F into the resolve and the lane stages' take of F with a realignment, a crossing reset and a bin flip between them, no error; thirteen planted faults caught, among them the former drop of a resolved apply (commit `fe7d0a4`, every core) | met (`messages_mixed` 177 s on every core, 443 s on four threads, known issue 16) | `make model` |
-| CI near 20 minutes | 15 stages in 3,509 s on a clean clone of commit `dc0d597` with an empty HOME, beside two release runs on the same machine (mutants 1,687 s, unit tests 584 s, resets at both comb clocks 287 s, the grade-7 cases 219 s); 1,851 s on `5d7ebc9` before the grade-7 image | met within the 180-minute limit, over the 20-minute aim (known issue 32) | `.ci/run` |
+| CI near 20 minutes | 15 stages in 3,268 s on a clean clone of commit `c202c15` with an empty HOME, beside a release run on the same machine (mutants 1,489 s, unit tests 523 s, resets at both comb clocks 328 s, the grade-7 cases 249 s); 3,509 s on `dc0d597`; 1,851 s on `5d7ebc9` before the grade-7 image | met within the 180-minute limit, over the 20-minute aim (known issue 32) | `.ci/run` |
 
 ## Known issues
 
@@ -505,10 +507,11 @@ Each entry gives what is missed or weak, the best figure and its cause.
     history before a band's release (E8), old-bin samples marked valid after
     a bin change (E9), a front-end-to-link delay of 1125.5 samples (E10) and
     an `APPLY` that reaches the distributor 18.9 us later at 80 MHz (E11).
-32. **CI takes about an hour on a loaded machine.** On `dc0d597` it took
-    3,509 s beside two release runs: the planted faults take 1,687 s (four
-    of them run the reset testbench, at 90 MHz alone), the unit tests
-    584 s, and the reset testbench now runs at both comb clocks (287 s) and
-    every case again on the grade-7 image (219 s). The `P = 12` versions of
+32. **CI takes about an hour on a loaded machine.** On `c202c15` it took
+    3,268 s beside a release run (3,509 s on `dc0d597` beside two): the
+    planted faults take 1,489 s (four of them run the reset testbench, at
+    90 MHz alone), the unit tests 523 s, and the reset testbench now runs
+    at both comb clocks (328 s) and every case again on the grade-7 image
+    (249 s). No CI run on an idle machine was timed. The `P = 12` versions of
     known issue 30 would add about 550 s more. The stages are not split
     between CI and the release run beyond what is listed there.

@@ -13,17 +13,17 @@ timing rule of both grades. The steps are listed below.
 
 | Step | Result | Time |
 |---|---|---|
-| synthesis, 90 and 80 MHz netlists | passed | SYNTH |
-| all 19 cases at 90 MHz (`tools/run_cases.sh`) | passed, no known miss | TB |
-| `train_full` at 90 MHz (59,604 frames, `LANE_STATE` of 52 channels) | passed | TF |
-| all 19 cases and `train_full` at 80 MHz | passed | TB80, TF80 |
-| frames at 80 MHz against 90 MHz (`compare_images`) | passed, every word of the 19 cases and `train_full` equal | CI80 |
-| `snapshot_full` | passed | SNAP |
-| frames of the 19 cases against release 2.0 (`e57fe29`) | passed, every word equal but `realign_apply`, whose 212 compared frames differ as its `changed` entry states (release 2.0 drops the resolved apply) | CMP |
-| frames of `train_full` against release 2.0 | passed, every word equal | CMPT |
-| merged coverage | passed, COV | COVT |
-| retiming equivalence at ten times each row | passed, EQROWS rows | EQT |
-| gate-level smoke run | passed, 400 of 400 frames, delay 533 samples | GATE |
+| synthesis, 90 and 80 MHz netlists | passed | 157 and 162 s |
+| all 19 cases at 90 MHz (`tools/run_cases.sh`) | passed, no known miss | 290 s |
+| `train_full` at 90 MHz (59,604 frames, `LANE_STATE` of 52 channels) | passed | 189 s |
+| all 19 cases and `train_full` at 80 MHz | passed | 251 and 194 s |
+| frames at 80 MHz against 90 MHz (`compare_images`) | passed, every word of the 19 cases and `train_full` equal | 13 s |
+| `snapshot_full` (118,875 frames) | passed | 345 s |
+| frames of the 19 cases against release 2.0 (`e57fe29`) | passed, every word equal but `realign_apply`, whose 212 compared frames differ as its `changed` entry states (release 2.0 drops the resolved apply) | 336 s |
+| frames of `train_full` against release 2.0 | passed, every word equal | 209 s |
+| merged coverage | passed, 96.2% (3,620 of 3,763 lines), target 90% | 256 s |
+| retiming equivalence at ten times each row | passed, 43 rows | 371 s |
+| gate-level smoke run | passed, 400 of 400 frames, delay 533 samples | 1,378 s |
 | every case on the netlist against its RTL run | GATECASES | GCT |
 | four-state run | FOUR | FOURT |
 | place and route, grade 8, seeds 1 to 4 | met on every seed | |
