@@ -321,7 +321,10 @@ Each entry gives what is missed or weak, the best figure and its cause.
     update engine.
 14. **Cases the reset testbench cannot make**: the exact coincidence of a
     CS_N fall and the host release is not tested. A PLL C lock loss is made
-    in the PLL model and not by a disturbed reference. The host sees a loss
+    in the PLL model and not by a disturbed reference, and the model
+    relocks with the lock synchronizer high 20 ns after `LOCK` every time,
+    so the relock bound of 0.91 us is reached at 900 ns only and each write
+    gate offset is tried at one comb clock phase. The host sees a loss
     as `STATUS` bit 9 low and the sticky `EVENT` bit 10 (Javelina PFB
     Interface, section 3.6), read over QSPI at their latencies in
     `pll_c_lock_bits`; a `LOCK` low pulse shorter than one dsp cycle can
