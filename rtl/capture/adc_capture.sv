@@ -19,6 +19,7 @@ module adc_capture (
     output logic            rd_marker,
     output logic            rd_empty,
     output logic [4:0]      rd_level,
+    output logic [4:0]      rd_level_fall,
     output logic            overflow,
     output logic            edge_early,
     output logic            edge_late
@@ -109,21 +110,23 @@ module adc_capture (
     cdc_fifo #(
         .WIDTH      (17),
         .DEPTH_LOG2 (4),
-        .READ_AHEAD (1'b1)
+        .READ_AHEAD (1'b1),
+        .FALL_LEVEL (1'b1)
     ) u_fifo (
-        .wr_clk       (clk_adc),
-        .wr_rst       (rst_adc),
-        .wr_en        (write_enable),
-        .wr_data      ({late, early, marker, word}),
-        .wr_full      (),
-        .wr_overflow  (wr_overflow),
-        .rd_clk       (clk_dsp),
-        .rd_rst       (rst_read),
-        .rd_en        (rd_en),
-        .rd_data      ({rd_late, rd_early, rd_marker, rd_sample}),
-        .rd_empty     (rd_empty),
-        .rd_underflow (),
-        .rd_level     (rd_level)
+        .wr_clk        (clk_adc),
+        .wr_rst        (rst_adc),
+        .wr_en         (write_enable),
+        .wr_data       ({late, early, marker, word}),
+        .wr_full       (),
+        .wr_overflow   (wr_overflow),
+        .rd_clk        (clk_dsp),
+        .rd_rst        (rst_read),
+        .rd_en         (rd_en),
+        .rd_data       ({rd_late, rd_early, rd_marker, rd_sample}),
+        .rd_empty      (rd_empty),
+        .rd_underflow  (),
+        .rd_level      (rd_level),
+        .rd_level_fall (rd_level_fall)
     );
 
     // Edge classes at the read side

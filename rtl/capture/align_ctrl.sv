@@ -23,6 +23,7 @@ module align_ctrl #(
     input  logic [1:0]       rd_marker,
     input  logic [1:0]       rd_empty,
     input  logic [1:0][4:0]  rd_level,
+    input  logic [1:0][4:0]  rd_level_fall,
     input  logic [1:0]       overflow,
 
     output logic [4:0]       tl_slot,
@@ -253,9 +254,9 @@ module align_ctrl #(
         end
 
         // Faults and taken words
-        // A checked band faults when its FIFO runs empty or over, on a marked
-        // word outside a decision, and on an unmarked word at a decision that
-        // is not a global alignment. A word is taken into the filterbank when
+        // A checked band faults when its FIFO runs empty or over, when its
+        // clock gap check fires, on a marked word outside a decision, and on
+        // an unmarked word at a decision that is not a global alignment. A word is taken into the filterbank when
         // it is read without a fault. The terms from the band's own registers
         // are formed apart, so the FIFO flags enter only the last two LUT
         // levels of take.
@@ -264,14 +265,53 @@ module align_ctrl #(
         (* keep *) logic take_unmarked;
         logic overrun;
         logic take;
+        logic gap;
 
         assign checked       = released[b] && !band_reset[b];
-        assign overrun       = checked && (overflow[b] || rd_level[b][4]);
+        assign overrun       = checked && (overflow[b] || rd_level[b][4] || gap);
         assign take_marked   = decide && (!released[b] || global_align || (!band_reset[b] && !band_lost[b]));
         assign take_unmarked = checked && !band_lost[b] && (!decide || global_align);
 
         assign fault[b] = overrun || (checked && (rd_empty[b] || (rd_marker[b] ? !decide : decide && !global_align)));
         assign take     = !rd_empty[b] && !overrun && (rd_marker[b] ? take_marked : take_unmarked);
+
+        // Clock gap check
+        // A released band reads a word in every cycle, so its FIFO level
+        // moves only with the phase of the ADC clock against clk_dsp. The
+        // sum of the levels seen on both edges of clk_dsp places that phase
+        // in steps of half a cycle. A phase wander within 2.5 ns either way
+        // spans at most two adjacent steps, and every missing sample moves
+        // the sum by two steps, so a band whose sum has spread over three
+        // steps since its release has lost samples. The sum settles within
+        // three cycles of the release.
+        logic [5:0] phase_code;
+        logic [5:0] code_low;
+        logic [5:0] code_high;
+        logic [1:0] settle;
+
+        always_ff @(posedge clk_dsp) phase_code <= 6'(rd_level[b]) + 6'(rd_level_fall[b]);
+
+        always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+            if (rst_dsp) begin
+                settle    <= '0;
+                code_low  <= '0;
+                code_high <= '0;
+                gap       <= 1'b0;
+            end else begin
+                if (!checked)            settle <= '0;
+                else if (settle != 2'd3) settle <= settle + 1'b1;
+
+                if (settle != 2'd3) begin
+                    code_low  <= phase_code;
+                    code_high <= phase_code;
+                end else begin
+                    if (phase_code < code_low)  code_low  <= phase_code;
+                    if (phase_code > code_high) code_high <= phase_code;
+                end
+
+                gap <= checked && settle == 2'd3 && (phase_code + 6'd2 <= code_high || phase_code >= code_low + 6'd2);
+            end
+        end
 
         always_ff @(posedge clk_dsp or posedge rst_dsp) begin
             if (rst_dsp) begin

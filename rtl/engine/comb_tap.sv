@@ -59,13 +59,38 @@ module comb_tap #(
     endfunction
 
     // ========================================================================
-    // Period decodes
+    // Period of each frame
     // ========================================================================
+    // A global alignment changes the period at any slot of the frame then
+    // passing the tap, so the period is taken with slot 0 of band 0 and held
+    // for the whole frame. The bands run slot for slot in step, so every
+    // word of a frame, in both bands, is decoded with one period. A frame of
+    // the old timeline that starts after the alignment takes the new period,
+    // and its window is one that the alignment cancels.
+    logic       frame_start;
+    logic [3:0] frame_period;
+    logic [3:0] period_next;
+
+    assign frame_start = eq0_valid && eq0_slot == '0;
+    assign period_next = frame_start ? period : frame_period;
+
+    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+        if (rst_dsp) frame_period <= 4'd13;
+        else         frame_period <= period_next;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk_dsp) begin
+        if (!rst_dsp && (eq1_valid != eq0_valid || eq0_valid && eq1_slot != eq0_slot))
+            $fatal(1, "comb_tap: the band streams are out of step");
+    end
+`endif
+
+    // Period decodes
     // The window number is frame >> P cut to 24 bits. Its residue is that of
     // the frame bits P to P + 23, negated for odd P because 2**-1 = 2 mod 3.
-    // The decodes are registered, so they belong to the period of the frame
-    // held in stage 1, and no shifter lies behind the period register. Each
-    // bit is selected by equality with the period, which keeps it to one LUT.
+    // The decodes are registered from the period of the word entering stage
+    // 1, so no shifter lies behind the period register.
     logic [31:0] window_bits;
     logic [15:0] window_low;
     logic        period_odd;
@@ -74,12 +99,12 @@ module comb_tap #(
         window_bits <= '0;
         window_low  <= '0;
         for (int p = 0; p < 16; p++) begin
-            if (period == 4'(p)) begin
+            if (period_next == 4'(p)) begin
                 for (int k = 0; k < 32; k++) window_bits[k] <= k >= p && k <= p + 23;
                 for (int k = 0; k < 16; k++) window_low[k]  <= k < p;
             end
         end
-        period_odd <= period[0];
+        period_odd <= period_next[0];
     end
 
     // ========================================================================
@@ -147,6 +172,7 @@ module comb_tap #(
         logic [15:0]        s2_frame;
         logic signed [17:0] s2_i, s2_q;
         logic [1:0]         s2_subset, s2_residue;
+        logic [3:0]         s2_period;
         logic [1:0]         window_residue;
         logic [6:0]         lane_place [32];
 
@@ -172,6 +198,7 @@ module comb_tap #(
             s2_q           <= s1_q;
             s2_disabled    <= s1_disabled;
             s2_window_last <= &(s1_frame[15:0] | ~window_low);
+            s2_period      <= frame_period;
         end
 
         // stage 3: selection
@@ -182,7 +209,7 @@ module comb_tap #(
 
         always_ff @(posedge clk_dsp) begin
             band_word[b] <= {s2_window_last, 32'(s2_slot) + 3 >= L,
-                             1'b0, period, s2_frame, s2_row, 1'(b), s2_slot, s2_bin,
+                             1'b0, s2_period, s2_frame, s2_row, 1'(b), s2_slot, s2_bin,
                              s2_disabled, s2_q, s2_i};
         end
     end
@@ -278,19 +305,20 @@ module comb_tap #(
     always_ff @(posedge clk_dsp) crossing_word <= fifo_word;
 
     cdc_fifo #(.WIDTH(74), .DEPTH_LOG2(5), .FULL_AHEAD(1), .READ_AHEAD(1'b1)) u_crossing (
-        .wr_clk       (clk_dsp),
-        .wr_rst       (rst_dsp),
-        .wr_en        (crossing_write),
-        .wr_data      (crossing_word),
-        .wr_full      (fifo_full),
-        .wr_overflow  (fifo_overflow),
-        .rd_clk       (clk_comb),
-        .rd_rst       (rst_comb),
-        .rd_en        (out_pop),
-        .rd_data      (out_data),
-        .rd_empty     (out_empty),
-        .rd_underflow (),
-        .rd_level     ()
+        .wr_clk        (clk_dsp),
+        .wr_rst        (rst_dsp),
+        .wr_en         (crossing_write),
+        .wr_data       (crossing_word),
+        .wr_full       (fifo_full),
+        .wr_overflow   (fifo_overflow),
+        .rd_clk        (clk_comb),
+        .rd_rst        (rst_comb),
+        .rd_en         (out_pop),
+        .rd_data       (out_data),
+        .rd_empty      (out_empty),
+        .rd_underflow  (),
+        .rd_level      (),
+        .rd_level_fall ()
     );
 
 endmodule

@@ -229,19 +229,20 @@ module update_loop #(
     );
 
     cdc_fifo #(.WIDTH(48), .DEPTH_LOG2(4), .FULL_AHEAD(1), .READ_AHEAD(1'b1)) u_coefficient_fifo (
-        .wr_clk       (clk_comb),
-        .wr_rst       (rst_engine),
-        .wr_en        (coef_write),
-        .wr_data      (coef_entry),
-        .wr_full      (coef_full),
-        .wr_overflow  (),
-        .rd_clk       (clk_dsp),
-        .rd_rst       (rst_fifo_dsp),
-        .rd_en        (coef_pop),
-        .rd_data      (coef_head),
-        .rd_empty     (coef_empty),
-        .rd_underflow (),
-        .rd_level     ()
+        .wr_clk        (clk_comb),
+        .wr_rst        (rst_engine),
+        .wr_en         (coef_write),
+        .wr_data       (coef_entry),
+        .wr_full       (coef_full),
+        .wr_overflow   (),
+        .rd_clk        (clk_dsp),
+        .rd_rst        (rst_fifo_dsp),
+        .rd_en         (coef_pop),
+        .rd_data       (coef_head),
+        .rd_empty      (coef_empty),
+        .rd_underflow  (),
+        .rd_level      (),
+        .rd_level_fall ()
     );
 
     // Status writes are registered on their way to the crossing FIFO, whose
@@ -258,19 +259,20 @@ module update_loop #(
     always_ff @(posedge clk_dsp) status_entry_held <= status_entry;
 
     cdc_fifo #(.WIDTH(40), .DEPTH_LOG2(3), .FULL_AHEAD(1), .READ_AHEAD(1'b1)) u_status_fifo (
-        .wr_clk       (clk_dsp),
-        .wr_rst       (rst_fifo_dsp),
-        .wr_en        (status_write_held),
-        .wr_data      (status_entry_held),
-        .wr_full      (status_full),
-        .wr_overflow  (),
-        .rd_clk       (clk_comb),
-        .rd_rst       (rst_engine),
-        .rd_en        (status_pop),
-        .rd_data      (status_head),
-        .rd_empty     (status_empty),
-        .rd_underflow (),
-        .rd_level     ()
+        .wr_clk        (clk_dsp),
+        .wr_rst        (rst_fifo_dsp),
+        .wr_en         (status_write_held),
+        .wr_data       (status_entry_held),
+        .wr_full       (status_full),
+        .wr_overflow   (),
+        .rd_clk        (clk_comb),
+        .rd_rst        (rst_engine),
+        .rd_en         (status_pop),
+        .rd_data       (status_head),
+        .rd_empty      (status_empty),
+        .rd_underflow  (),
+        .rd_level      (),
+        .rd_level_fall ()
     );
 
     coef_distributor #(.L(L)) u_distributor (

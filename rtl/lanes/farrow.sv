@@ -125,6 +125,17 @@ module farrow (
         if (write_pending) coef_mem[{write_bank, write_slot}] <= write_data;
     end
 
+    // Words written since reset
+    // The RAM keeps its words through a reset, so the host view reads zero
+    // for a word that the engine has not written since, as the datapath
+    // runs untrained lanes on the defaults anyway.
+    logic [63:0] written;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)                written <= '0;
+        else if (write_pending) written[{write_bank, write_slot}] <= 1'b1;
+    end
+
     // Host read, bank select registered, then the word
     logic       state_bank;
     logic [4:0] state_slot_reg;
@@ -132,7 +143,8 @@ module farrow (
     always_ff @(posedge clk) begin
         state_bank     <= bank[state_slot];
         state_slot_reg <= state_slot;
-        state_data     <= {state_bank, coef_mem[{state_bank, state_slot_reg}]};
+        state_data     <= {state_bank, written[{state_bank, state_slot_reg}]
+                                       ? coef_mem[{state_bank, state_slot_reg}] : 19'd0};
     end
 
     // The only read that can meet the pending word is that of its lane

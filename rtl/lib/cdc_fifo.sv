@@ -6,7 +6,8 @@ module cdc_fifo #(
     parameter int WIDTH      = 16,
     parameter int DEPTH_LOG2 = 4,
     parameter int FULL_AHEAD = 0,
-    parameter bit READ_AHEAD = 1'b0
+    parameter bit READ_AHEAD = 1'b0,
+    parameter bit FALL_LEVEL = 1'b0
 ) (
     input  logic                  wr_clk,
     input  logic                  wr_rst,
@@ -21,7 +22,8 @@ module cdc_fifo #(
     output logic [WIDTH-1:0]      rd_data,
     output logic                  rd_empty,
     output logic                  rd_underflow,
-    output logic [DEPTH_LOG2:0]   rd_level
+    output logic [DEPTH_LOG2:0]   rd_level,
+    output logic [DEPTH_LOG2:0]   rd_level_fall
 );
 
     localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -130,14 +132,13 @@ module cdc_fifo #(
 
     // Registered read side
     // With READ_AHEAD the level, the empty flag and the head word are
-    // registers, formed from the first synchronizer stage (the last stage's
-    // next value) and the next read pointer, so each equals the decode of
-    // the current cycle. The read enable enters only the final selects. The
-    // head word is read from the entry after the head too, and it may be
-    // stale for one cycle only where the FIFO is still empty, because a
-    // word is written before its pointer crosses.
+    // registers, formed from the pointer after both synchronizer stages and
+    // the read pointer after the read of the cycle.
+    // The read enable enters only the final selects. The head word is read
+    // from the entry after the head too, and it may be stale for one cycle
+    // only where the FIFO is still empty, because a word is written before
+    // its pointer crosses.
     if (READ_AHEAD) begin : g_read_ahead
-        logic [DEPTH_LOG2:0]   wr_ptr_gray_first;
         logic [DEPTH_LOG2:0]   level_ahead;
         logic                  taken;
         logic [DEPTH_LOG2-1:0] after_head;
@@ -154,21 +155,14 @@ module cdc_fifo #(
 
         assign rd_data = head_word;
 
-        cdc_sync #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(1)) u_wr_ptr_first (
+        cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_ptr_sync (
             .clk (rd_clk),
             .rst (rd_rst),
             .d   (wr_ptr_gray),
-            .q   (wr_ptr_gray_first)
-        );
-
-        cdc_sync #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(1)) u_wr_ptr_sync (
-            .clk (rd_clk),
-            .rst (rd_rst),
-            .d   (wr_ptr_gray_first),
             .q   (wr_ptr_gray_sync)
         );
 
-        assign level_ahead = from_gray(wr_ptr_gray_first) - rd_ptr;
+        assign level_ahead = wr_ptr_at_rd - rd_ptr;
         assign taken       = rd_en && !rd_empty;
 
         always_ff @(posedge rd_clk or posedge rd_rst) begin
@@ -194,6 +188,43 @@ module cdc_fifo #(
         assign rd_level = wr_ptr_at_rd - rd_ptr;
         assign rd_empty = rd_level == '0;
         assign rd_data  = memory[rd_ptr[DEPTH_LOG2-1:0]];
+    end
+
+    // Level seen on the falling edge
+    // The write pointer is synchronized on the falling edge of rd_clk as
+    // well and taken over on the rising edge half a cycle later, so this
+    // level differs from rd_level only by where the write clock's phase
+    // falls against the two edges.
+    if (FALL_LEVEL) begin : g_fall_level
+        (* keep *) logic [DEPTH_LOG2:0] fall_stage [2];
+        (* keep *) logic [DEPTH_LOG2:0] fall_taken;
+
+        initial begin
+            fall_stage[0] = '0;
+            fall_stage[1] = '0;
+        end
+
+        always_ff @(negedge rd_clk or posedge rd_rst) begin
+            if (rd_rst) begin
+                fall_stage[0] <= '0;
+                fall_stage[1] <= '0;
+            end else begin
+                fall_stage[0] <= wr_ptr_gray;
+                fall_stage[1] <= fall_stage[0];
+            end
+        end
+
+        always_ff @(posedge rd_clk or posedge rd_rst) begin
+            if (rd_rst) begin
+                fall_taken    <= '0;
+                rd_level_fall <= '0;
+            end else begin
+                fall_taken    <= fall_stage[1];
+                rd_level_fall <= from_gray(fall_taken) - (rd_ptr + (DEPTH_LOG2 + 1)'(rd_en && !rd_empty));
+            end
+        end
+    end else begin : g_no_fall_level
+        assign rd_level_fall = '0;
     end
 
 endmodule

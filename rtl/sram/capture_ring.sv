@@ -192,19 +192,20 @@ module capture_ring #(
         .WIDTH      (36),
         .DEPTH_LOG2 (4)
     ) u_fifo (
-        .wr_clk       (clk_dsp),
-        .wr_rst       (rst_dsp),
-        .wr_en        (wr_en),
-        .wr_data      (wr_data),
-        .wr_full      (wr_full),
-        .wr_overflow  (wr_overflow),
-        .rd_clk       (clk),
-        .rd_rst       (rst),
-        .rd_en        (capture_pop),
-        .rd_data      (capture_wdata),
-        .rd_empty     (),
-        .rd_underflow (),
-        .rd_level     (rd_level)
+        .wr_clk        (clk_dsp),
+        .wr_rst        (rst_dsp),
+        .wr_en         (wr_en),
+        .wr_data       (wr_data),
+        .wr_full       (wr_full),
+        .wr_overflow   (wr_overflow),
+        .rd_clk        (clk),
+        .rd_rst        (rst),
+        .rd_en         (capture_pop),
+        .rd_data       (capture_wdata),
+        .rd_empty      (),
+        .rd_underflow  (),
+        .rd_level      (rd_level),
+        .rd_level_fall ()
     );
 
     cdc_pulse u_overflow (

@@ -176,9 +176,17 @@ module comb_playout #(
     // ========================================================================
     // Sequencer
     // ========================================================================
-    typedef enum logic [1:0] {IDLE, FLUSH, PREFILL, PLAY} state_t;
+    // Bit 2 is comb_active and bit 1 comb_playing, each a register of its
+    // own, because both cross to clk_dsp and a decode of two bits that
+    // change at one edge could glitch into the synchronizer.
+    typedef enum logic [2:0] {
+        IDLE    = 3'b000,
+        FLUSH   = 3'b100,
+        PREFILL = 3'b101,
+        PLAY    = 3'b110
+    } state_t;
 
-    state_t      state;
+    (* fsm_encoding = "none" *) state_t state;
     logic [7:0]  delay_count;
     logic        delay_done;
     logic [17:0] sample_index;
@@ -229,8 +237,8 @@ module comb_playout #(
 
     assign comb_request = (state == PREFILL || state == PLAY) && level + inflight <= 7'd56;
     assign comb_address = {4'd0, read_address};
-    assign comb_active  = state != IDLE;
-    assign comb_playing = state == PLAY;
+    assign comb_active  = state[2];
+    assign comb_playing = state[1];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin

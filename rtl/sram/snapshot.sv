@@ -128,19 +128,20 @@ module snapshot (
         .DEPTH_LOG2 (6),
         .FULL_AHEAD (1)
     ) u_fifo (
-        .wr_clk       (clk_dsp),
-        .wr_rst       (rst_dsp),
-        .wr_en        (wr_en),
-        .wr_data      (wr_data),
-        .wr_full      (),
-        .wr_overflow  (wr_overflow),
-        .rd_clk       (clk),
-        .rd_rst       (rst),
-        .rd_en        (snapshot_pop || drain),
-        .rd_data      (snapshot_wdata),
-        .rd_empty     (rd_empty),
-        .rd_underflow (),
-        .rd_level     (rd_level)
+        .wr_clk        (clk_dsp),
+        .wr_rst        (rst_dsp),
+        .wr_en         (wr_en),
+        .wr_data       (wr_data),
+        .wr_full       (),
+        .wr_overflow   (wr_overflow),
+        .rd_clk        (clk),
+        .rd_rst        (rst),
+        .rd_en         (snapshot_pop || drain),
+        .rd_data       (snapshot_wdata),
+        .rd_empty      (rd_empty),
+        .rd_underflow  (),
+        .rd_level      (rd_level),
+        .rd_level_fall ()
     );
 
     cdc_pulse u_overflow (

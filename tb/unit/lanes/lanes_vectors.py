@@ -325,8 +325,11 @@ class Reference:
         self.L = s.L
         taps_i, taps_q = loop_model.default_taps()
         self.default_taps = [(int(taps_i[j]), int(taps_q[j])) for j in range(4)]
-        # RAM contents survive a reset, so they live outside the phase state
+        # RAM contents survive a reset, so they live outside the phase state.
+        # The host view shows only the delay words written since the last
+        # reset, and reads zero for the others.
         self.delay_ram = [[None] * SLOTS for _ in range(2)]
+        self.delay_written = set()
         self.taps_ram = [[[None] * 4 for _ in range(SLOTS)] for _ in range(2)]
         self.expect_rq = {}
         self.expect_eq = {}
@@ -384,6 +387,7 @@ class Reference:
         self.frames = []
 
     def on_reset(self, cycle, span):
+        self.delay_written = set()
         self.finish_phase()
         self.new_phase(initial_u=self.s.u_loads[[r[0] for r in self.s.resets].index(span[0])][1])
         self.reset_span = span
@@ -426,11 +430,9 @@ class Reference:
                 value = 0
             else:
                 bank = self.farrow_bank_at(t, cycle)
-                word = self.delay_ram[bank][t]
+                word = self.delay_ram[bank][t] if (bank, t) in self.delay_written else 0
                 u = self.untrained_at(cycle)
-                value = ((bank << 25) | (((u >> t) & 1) << 24) | (word if word is not None else 0))
-                if word is None:
-                    value = ("unwritten", value)
+                value = (bank << 25) | (((u >> t) & 1) << 24) | word
         if value is not None:
             self.expect_ack[cycle + (1 if op["write"] else 3)] = value
 
@@ -441,6 +443,8 @@ class Reference:
         bank = 1 - self.bank[t]
         if op["sel"] == 0:
             self.delay_ram[bank][t] = op["data"] & 0x7FFFF
+            if not self.in_reset(cycle):
+                self.delay_written.add((bank, t))
         elif op["sel"] <= 4:
             self.taps_ram[bank][t][op["sel"] - 1] = split36(op["data"])
 
