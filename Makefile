@@ -19,10 +19,10 @@ RELEASE_COMMIT ?= e57fe29
 COMPARE ?= $(addprefix $(BUILD)/cases/,$(CASES))
 
 .PHONY: help lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release compare-release \
-        compare-images model mutants ci clean cases-p12 tb-p12
+        compare-images model mutants ci clean cases-p12 tb-p12 cdc
 
 help:
-	@echo "targets: lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release"
+	@echo "targets: lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release cdc"
 	@echo "         compare-release compare-images model mutants ci cases-p12 tb-p12"
 
 # ----------------------------------------------------------------------------
@@ -86,6 +86,17 @@ compare-release: cases
 # Link frames of every case at COMB_MHZ = 80 against the 90 MHz run
 compare-images: cases
 	bash tools/compare_images.sh $(COMPARE_OPTIONS) $(COMPARE)
+
+# Clock crossings of both comb clocks, on the netlist before mapping
+cdc:
+	@status=0; for mhz in 90 80; do \
+	    dir=$(BUILD)/cdc/L$(L)_c$$mhz; mkdir -p $$dir; echo "== COMB_MHZ = $$mhz"; \
+	    yosys -q -l $$dir/yosys.log -p "read_slang -D SYNTHESIS -v $(CELLS) -G L=$(L) -G COMB_MHZ=$$mhz \
+	        --top $(TOP) $(RTL); hierarchy -top $(TOP); proc; flatten; opt_clean; write_json $$dir/$(TOP).json" \
+	    && bash tools/check_synth_log.sh $$dir/yosys.log \
+	    && $(PYTHON) tools/check_cdc.py $$dir/$(TOP).json --exceptions flow/cdc_exceptions.tsv \
+	        --report $$dir/crossings.txt || status=1; \
+	done; exit $$status
 
 pins:
 	$(PYTHON) tools/pin_plan.py --check
