@@ -184,6 +184,45 @@ those of any other register. The DAC output registers in bank 3 therefore
 take a reset copy of their own (section 3.1), while the SRAM pad registers
 share the copy of the subsystem, which lies by their banks.
 
+2.2 Structural check
+--------------------
+
+``make cdc`` reads the design before technology mapping, at both comb
+clocks, and ``tools/check_cdc.py`` checks every path from a register of one
+clock to a register of another. The clock of a register is found by tracing
+its clock pin back through inverters and ``ECLKSYNCB`` to a top-level input,
+a PLL output or the ``CLKDIVF`` output. A register on the falling edge or on
+an inverted copy of a clock belongs to that clock, so a path between the two
+edges of one clock is timed by nextpnr and is not a crossing. A clock pin
+that traces to any other logic stops the check with an error. I/O
+registers, multipliers and memory ports count as registers of their clock,
+and ``DELAYF`` and ``DELAYG`` pass their data input only.
+
+Each path between clocks must meet the rules below.
+
+====  ======================================================================
+Rule  Requirement
+====  ======================================================================
+1     The first register of the receiving clock takes its D input straight
+      from a register of the sending clock. Only an enable or a synchronous
+      reset driven from the receiving clock may lie between them.
+2     The output of that register feeds only the D input of one second
+      register on the same clock edge.
+3     A bus of two or more bits through such synchronizers is Gray-coded or
+      static while it is used. Bits taken by one receiving register, or
+      taken from one sending register into one clock, form one bus.
+====  ======================================================================
+
+The check cannot tell a Gray code from the netlist, so every bus of rule 3
+is listed with its reason. A path that follows another scheme of section 2,
+such as a FIFO memory read, data held under a synchronized toggle, the
+asynchronous reset of a reset synchronizer or the timed framer path, passes
+only through an entry of ``flow/cdc_exceptions.tsv`` that names the rule it
+replaces and gives the reason. An entry that waives nothing fails the check.
+Paths from input pins and from the PLL ``LOCK`` outputs start at no register
+and are not checked, and neither are the control pins of ``DELAYF``,
+``ECLKSYNCB`` and ``CLKDIVF``.
+
 3. Resets
 =========
 
