@@ -94,7 +94,8 @@ stated otherwise.
 =====================================  ===========  =================================  ==========
 Signal                                 Direction    Synchronizer                       Bound
 =====================================  ===========  =================================  ==========
-ADCn FIFO write pointer                adcn to dsp  Gray, 2 flops (``cdc_fifo``)       10.0 ns
+ADCn FIFO write pointer                adcn to dsp  Gray, 2 flops on each ``clk_dsp``  10.0 ns
+                                                    edge (``cdc_fifo``)
 ADCn FIFO read pointer                 dsp to adcn  Gray, 2 flops (``cdc_fifo``)       10.0 ns
 ADCn FIFO memory to read data          adcn to dsp  covered by the write pointer       10.0 ns
 ADCn FIFO overflow                     adcn to dsp  toggle, 2 flops (``cdc_pulse``)    10.0 ns
@@ -127,7 +128,8 @@ Comb reset seen by the distributor     dsp          2 flops (``cdc_sync``)      
 Comb hold to the comb reset            dsp to comb  ``reset_sync`` (section 3.3)       11.1 ns
 Comb register write-open level         dsp to comb  2 flops (``cdc_sync``)             11.1 ns
 Comb play-out start, run and ``P``     dsp to sram  falling-edge launch, 2 flops       7.0 ns
-Comb playing and comb active           sram to dsp  2 flops (``cdc_sync``)             10.0 ns
+Comb playing and comb active           sram to dsp  state register bits, 2 flops       10.0 ns
+                                                    (``cdc_sync``)
 Capture words                          dsp to sram  Gray FIFO, 16 deep (``cdc_fifo``)  10.0 ns
 Snapshot words                         dsp to sram  Gray FIFO, 64 deep (``cdc_fifo``)  10.0 ns
 Capture and snapshot FIFO overflow     dsp to sram  toggle, 2 flops (``cdc_pulse``)    10.0 ns
@@ -444,9 +446,21 @@ within two of 12,500. That window is 200 ppm less a count, so a clock within
 qualification the ADC domain is released, and the band is released at the
 next strobe.
 
-A gap too short to be a loss empties or fills the band FIFO. A FIFO underflow,
-an overflow or a misplaced marker flags the band in the same cycle and
-re-arms that band alone, as for a failed strobe check.
+A released band reads one word per cycle, so its FIFO level moves only
+with the phase of the ADC clock against ``clk_dsp``. The write pointer is
+synchronized on both edges of ``clk_dsp`` (two flops on each), and the sum
+of the two levels places that phase in steps of 5 ns. ``align_ctrl`` keeps
+the lowest and highest sum from three cycles after the release. A phase
+wander within 2.5 ns either way of its mean spans at most two adjacent
+steps, while every missing sample moves the sum by two steps, so a spread of
+three steps is a clock gap. The check flags the band about 6 samples after
+its clock stops, for a gap of any length and before the first missing
+sample leaves the FIFO. A wander of more than 5 ns from end to end can flag
+a band without a gap.
+
+The clock gap check, a FIFO underflow, an overflow or a misplaced marker
+flags the band in the same cycle and re-arms that band alone, as for a
+failed strobe check.
 
 4.2 Reference
 -------------

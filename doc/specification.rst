@@ -135,8 +135,9 @@ ADC domain reset                  as a clock gap with ``n < 100``               
                                   checks at or after ``tau + n + 100000``
 ================================  ==============================================  ===========================================
 
-A clock gap underflows the FIFO about 8 samples after the clock stops, and
-its first missing sample is the first bad one. A gap of 100 samples (1 us)
+A clock gap of any length flags a released band about 6 samples after the
+clock stops, before the first missing sample leaves the band FIFO (Clock and
+Reset Plan, section 4.1). A gap of 100 samples (1 us)
 or more declares the clock lost, and its return is qualified for 100,000
 samples (1 ms) before the band can be released. After a reference loss the
 ADC clocks keep running on the held-over reference, so the strobe checks
@@ -316,6 +317,9 @@ unambiguous over a delay error of four frames.
 Training runs over windows of one comb period. Window ``w`` covers frames
 ``[w * 2**P, (w + 1) * 2**P)`` of the frame counter and trains subset
 ``w mod 3``, which holds every channel ``c`` with ``c mod 3 = w mod 3``.
+``P`` is the period taken at the global alignment that restarted the frame
+counter, and every unit decodes the window of a frame with that ``P``,
+whatever the sample phase of the alignment strobe.
 
 1. The correlator accumulates the window's equalizer outputs of the subset
    against the four tones of each channel's bin.
@@ -801,15 +805,16 @@ same on both speed grades and after every power cycle.
 ----------------------------------------
 
 The marked sample is written into the band FIFO one ADC cycle after it is
-captured, and its write pointer reaches the read side through a two-flop
-Gray synchronizer, which takes two to three dsp cycles. It is therefore at
-the head of the FIFO about 5 dsp cycles after the strobe edge at the pins.
+captured, and its write pointer reaches the registered level and empty flag
+of the read side through a two-flop Gray synchronizer, which takes three to
+four dsp cycles. It is therefore at the head of the FIFO about 6 dsp cycles
+after the strobe edge at the pins.
 The dsp strobe cycle ``t_s`` follows the edge by 2 cycles, and the release at
 ``t_s + R`` with ``R = 12`` comes 14 cycles after the edge. About 9 words
 are then in the FIFO. The 16-word FIFO leaves 6 words of room and 9 words of
 reserve against phase wander between the ADC and dsp clocks, which is under
-one sample at the board. A clock gap empties the FIFO about 9 samples after
-the clock stops, which is the underflow that flags the band.
+one sample at the board. A clock gap is found by the level check of the
+Clock and Reset Plan, section 4.1, long before the FIFO runs empty.
 
 5.3 Realignment after a loss
 ----------------------------

@@ -50,9 +50,15 @@ frame number. The second forms ``w mod 3`` of the window number
 ``P`` to ``P + 23``, negated for odd ``P`` because ``2^-1 = 2 mod 3``, and
 looks up the residue and row of channel ``c = band * L + slot`` in a
 constant table. The third pushes the sample into the band queue when
-``c mod 3 = w mod 3`` and ``slot < L``. The bit masks of ``P`` are
-registered alongside the first stage, so no shifter follows the period
-register. Disabled lanes of the subset are forwarded as well, so every row
+``c mod 3 = w mod 3`` and ``slot < L``. The period of each frame is taken
+with slot 0 of band 0 and held to the frame's last slot, and both bands run
+slot for slot in step, so every word of a frame in both bands is decoded
+and tagged with one ``P``. A global alignment changes ``P`` at any slot of
+the frame then passing the tap, and a frame of the old timeline that starts
+after the alignment takes the new ``P``. Its window is one that the
+alignment cancels. The bit masks of ``P`` are registered alongside the first
+stage from the period of the word entering it, so no shifter follows the
+period register. Disabled lanes of the subset are forwarded as well, so every row
 of the subset has a sample in every frame. The bin of each lane is taken
 from the active crossbar bank (``lane_bin0``, ``lane_bin1``).
 
