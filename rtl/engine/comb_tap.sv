@@ -62,49 +62,26 @@ module comb_tap #(
     // Period of each frame
     // ========================================================================
     // A global alignment changes the period at any slot of the frame then
-    // passing the tap, so the period is taken with slot 0 of band 0 and held
-    // for the whole frame. The bands run slot for slot in step, so every
+    // passing the tap, so each band takes the period with its slot 0 and
+    // holds it for the whole frame. Band 1 runs up to a frame behind band 0
+    // and takes the period that band 0 took for the same frame, so every
     // word of a frame, in both bands, is decoded with one period. A frame of
     // the old timeline that starts after the alignment takes the new period,
     // and its window is one that the alignment cancels.
-    logic       frame_start;
-    logic [3:0] frame_period;
-    logic [3:0] period_next;
+    logic [3:0] frame_period [2];
+    logic [3:0] period_next  [2];
 
-    assign frame_start = eq0_valid && eq0_slot == '0;
-    assign period_next = frame_start ? period : frame_period;
+    assign period_next[0] = eq0_valid && eq0_slot == '0 ? period : frame_period[0];
+    assign period_next[1] = eq1_valid && eq1_slot == '0 ? period_next[0] : frame_period[1];
 
     always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp) frame_period <= 4'd13;
-        else         frame_period <= period_next;
-    end
-
-`ifndef SYNTHESIS
-    always_ff @(posedge clk_dsp) begin
-        if (!rst_dsp && (eq1_valid != eq0_valid || eq0_valid && eq1_slot != eq0_slot))
-            $fatal(1, "comb_tap: the band streams are out of step");
-    end
-`endif
-
-    // Period decodes
-    // The window number is frame >> P cut to 24 bits. Its residue is that of
-    // the frame bits P to P + 23, negated for odd P because 2**-1 = 2 mod 3.
-    // The decodes are registered from the period of the word entering stage
-    // 1, so no shifter lies behind the period register.
-    logic [31:0] window_bits;
-    logic [15:0] window_low;
-    logic        period_odd;
-
-    always_ff @(posedge clk_dsp) begin
-        window_bits <= '0;
-        window_low  <= '0;
-        for (int p = 0; p < 16; p++) begin
-            if (period_next == 4'(p)) begin
-                for (int k = 0; k < 32; k++) window_bits[k] <= k >= p && k <= p + 23;
-                for (int k = 0; k < 16; k++) window_low[k]  <= k < p;
-            end
+        if (rst_dsp) begin
+            frame_period[0] <= 4'd13;
+            frame_period[1] <= 4'd13;
+        end else begin
+            frame_period[0] <= period_next[0];
+            frame_period[1] <= period_next[1];
         end
-        period_odd <= period_next[0];
     end
 
     // ========================================================================
@@ -136,7 +113,29 @@ module comb_tap #(
         assign in_i        = b == 0 ? eq0_i        : eq1_i;
         assign in_q        = b == 0 ? eq0_q        : eq1_q;
         assign in_disabled = b == 0 ? eq0_disabled : eq1_disabled;
-        assign lane_bins        = b == 0 ? lane_bin0    : lane_bin1;
+        assign lane_bins   = b == 0 ? lane_bin0    : lane_bin1;
+
+        // Period decodes
+        // The window number is frame >> P cut to 24 bits. Its residue is
+        // that of the frame bits P to P + 23, negated for odd P because
+        // 2**-1 = 2 mod 3. The decodes are registered from the period of the
+        // word entering stage 1, so no shifter lies behind the period
+        // register.
+        logic [31:0] window_bits;
+        logic [15:0] window_low;
+        logic        period_odd;
+
+        always_ff @(posedge clk_dsp) begin
+            window_bits <= '0;
+            window_low  <= '0;
+            for (int p = 0; p < 16; p++) begin
+                if (period_next[b] == 4'(p)) begin
+                    for (int k = 0; k < 32; k++) window_bits[k] <= k >= p && k <= p + 23;
+                    for (int k = 0; k < 16; k++) window_low[k]  <= k < p;
+                end
+            end
+            period_odd <= period_next[b][0];
+        end
 
         // stage 1: capture and window number
         logic               s1_valid, s1_disabled, s1_slot_zero;
@@ -198,7 +197,7 @@ module comb_tap #(
             s2_q           <= s1_q;
             s2_disabled    <= s1_disabled;
             s2_window_last <= &(s1_frame[15:0] | ~window_low);
-            s2_period      <= frame_period;
+            s2_period      <= frame_period[b];
         end
 
         // stage 3: selection

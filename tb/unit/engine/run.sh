@@ -293,9 +293,9 @@ PY
     done
 }
 
-edge edge_after_end "9 10 11 12 13 14" untrained-decision untrained-window_done
-edge edge_late_end "8 9 10 11" window_entry-window_done untrained-window_done
-edge edge_before_end "8 9 10 11" window_entry-window_done untrained-window_done
+edge edge_after_end "10 11 12 13 14 15" untrained-decision untrained-window_done
+edge edge_late_end "9 10 11 12" window_entry-window_done untrained-window_done
+edge edge_before_end "9 10 11 12" window_entry-window_done untrained-window_done
 [ "$design_only" = 1 ] && exit $status
 
 # ----------------------------------------------------------------------------
