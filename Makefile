@@ -15,15 +15,17 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(shell grep -v '^//' flow/rtl_files.f)
 CASES   := $(basename $(notdir $(wildcard tests/cases/*.json)))
 CASES_P12 := $(basename $(notdir $(wildcard tests/cases/p12/*.json)))
+CASES_ALIGN := $(basename $(notdir $(wildcard tests/cases/align/*.json)))
+JOBS_ALIGN ?= $(shell nproc)
 RELEASE_COMMIT ?= e57fe29
 COMPARE ?= $(addprefix $(BUILD)/cases/,$(CASES))
 
 .PHONY: help lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release compare-release \
-        compare-images model mutants ci clean cases-p12 tb-p12
+        compare-images model mutants ci clean cases-p12 tb-p12 cases-align tb-align
 
 help:
 	@echo "targets: lint model-test cases unit tb resets equiv icarus gate synth pack pins pnr release"
-	@echo "         compare-release compare-images model mutants ci cases-p12 tb-p12"
+	@echo "         compare-release compare-images model mutants ci cases-p12 tb-p12 cases-align tb-align"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -66,6 +68,21 @@ cases-p12:
 
 tb-p12: cases-p12
 	bash tools/run_cases.sh tests/cases/p12
+
+# Alignment strobe at every sample phase of a frame after a comb-period
+# change, run on both images side by side and compared frame by frame
+cases-align:
+	@mkdir -p $(BUILD)/cases/align
+	@printf '%s\n' $(CASES_ALIGN) | xargs -P $(JOBS_ALIGN) -I{} \
+	    $(PYTHON) -m model.cases tests/cases/align/{}.json $(BUILD)/cases/align/{}
+
+tb-align: cases-align
+	@JOBS=$$(( ($(JOBS_ALIGN) + 1) / 2 )) bash tools/run_cases.sh tests/cases/align > $(BUILD)/tb_align_c90.log 2>&1 & \
+	    JOBS=$$(( $(JOBS_ALIGN) / 2 )) COMB_MHZ=80 bash tools/run_cases.sh tests/cases/align > $(BUILD)/tb_align_c80.log 2>&1; \
+	    second=$$?; wait $$!; first=$$?; \
+	    cat $(BUILD)/tb_align_c90.log $(BUILD)/tb_align_c80.log; \
+	    bash tools/compare_images.sh --dumps $(BUILD)/tb/run $(BUILD)/tb_c80/run $(addprefix $(BUILD)/cases/align/,$(CASES_ALIGN)); \
+	    compare=$$?; [ $$first = 0 ] && [ $$second = 0 ] && [ $$compare = 0 ]
 
 resets:
 	L=$(L) bash tb/resets/run.sh

@@ -42,6 +42,16 @@ for folder in "${folders[@]}"; do
 done
 [ ${#cases[@]} -gt 0 ] || { echo "compare_images: no case"; exit 1; }
 
+# A case in a folder below build/cases is named FOLDER/NAME, as its dumps
+# and its entries in tests/known_misses.txt are.
+built=$(realpath -m build/cases)
+case_name() {
+    case $1 in
+        "$built"/*/*) echo "${1#"$built"/}" ;;
+        *)            basename "$1" ;;
+    esac
+}
+
 # ----------------------------------------------------------------------------
 # Both images of every case
 # ----------------------------------------------------------------------------
@@ -53,26 +63,31 @@ out=$(realpath -m build/compare_images)
 began=$SECONDS
 if [ ${#dumps[@]} = 0 ]; then
     for folder in "${cases[@]}"; do
-        rm -rf "$out/$(basename "$folder")"
-        mkdir -p "$out/$(basename "$folder")"
+        rm -rf "$out/$(case_name "$folder")"
+        mkdir -p "$out/$(case_name "$folder")"
     done
     export out options="${options[*]}"
     for folder in "${cases[@]}"; do
-        echo "$folder 90 $folder 80"
-    done | xargs -P "$jobs" -n 2 bash -c '
-        run=$out/$(basename "$0")/c$1
-        COMB_MHZ=$1 bash tb/top/run.sh "$0" --out "$run" $options > "$run.log" 2>&1
+        echo "$folder $(case_name "$folder") 90"
+        echo "$folder $(case_name "$folder") 80"
+    done | xargs -P "$jobs" -n 3 bash -c '
+        run=$out/$1/c$2
+        COMB_MHZ=$2 bash tb/top/run.sh "$0" --out "$run" $options > "$run.log" 2>&1
         echo "$?" > "$run.status"'
 fi
 
 # ----------------------------------------------------------------------------
 # Frames, word for word
 # ----------------------------------------------------------------------------
+# An "images" entry of tests/known_misses.txt lists a case whose frames
+# differ between the images today.
 passed=0
 failed=0
+misses=0
 for folder in "${cases[@]}"; do
-    name=$(basename "$folder")
+    name=$(case_name "$folder")
     known=$(awk -v n="$name" '$1 == "case" && $2 == n' tests/known_misses.txt)
+    differ=$(awk -v n="$name" '$1 == "images" && $2 == n { $1 = $2 = ""; print }' tests/known_misses.txt)
     reasons=()
     mkdir -p "$out/$name"
     if [ ${#dumps[@]} = 0 ]; then
@@ -80,7 +95,8 @@ for folder in "${cases[@]}"; do
         second=$out/$name/c80/received.hex
         for image in c90 c80; do
             status=$(cat "$out/$name/$image.status" 2>/dev/null || echo none)
-            if [ "$status" != 0 ] && [ -z "$known" ]; then
+            known_here=$known$(awk -v n="$name" -v k="case${image#c}" '$1 == k && $2 == n' tests/known_misses.txt)
+            if [ "$status" != 0 ] && [ -z "$known_here" ]; then
                 reasons+=("$image run exit $status, log $out/$name/$image.log")
             fi
         done
@@ -94,7 +110,16 @@ for folder in "${cases[@]}"; do
         || reasons+=("$(grep -m1 -E 'frame [0-9]+ of the dump|lacks|missing|dumped|empty|ends inside|not one' \
                         "$out/$name/compare.log" || tail -1 "$out/$name/compare.log")")
     summary=$(grep -m1 -E "passed, [0-9]+ failed" "$out/$name/compare.log" | sed 's/^compare_frames: //')
-    if [ ${#reasons[@]} -eq 0 ]; then
+    if [ -n "$differ" ]; then
+        if [ ${#reasons[@]} -eq 0 ]; then
+            failed=$((failed + 1))
+            echo "FAIL  $name  passes but is listed as a known miss of the images"
+        else
+            misses=$((misses + 1))
+            echo "KNOWN MISS  $name  ${summary}"
+            printf '      %s\n' "${reasons[@]}"
+        fi
+    elif [ ${#reasons[@]} -eq 0 ]; then
         passed=$((passed + 1))
         echo "PASS  $name  ${summary}"
     else
@@ -105,5 +130,5 @@ for folder in "${cases[@]}"; do
 done
 
 echo "compare_images: 80 MHz against 90 MHz comb clock, ${#cases[@]} cases in $((SECONDS - began)) s"
-echo "compare_images: $passed passed, $failed failed"
+echo "compare_images: $passed passed, $misses known misses, $failed failed"
 [ "$failed" -eq 0 ]

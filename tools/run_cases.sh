@@ -63,7 +63,7 @@ for name in $refused; do
     misses=$((misses + 1)); echo "KNOWN MISS  $part$name  refused by the model, not run"
 done
 while read -r name code seconds; do
-    known=$(awk -v n="$part$name" '$1 == "case" && $2 == n' tests/known_misses.txt)
+    known=$(awk -v n="$part$name" -v k="case$COMB_MHZ" '($1 == "case" || $1 == k) && $2 == n' tests/known_misses.txt)
     summary=$(grep -aE "[0-9]+ passed, [0-9]+ failed" "$logs/$name.log" | tail -1)
     if [ "$code" = 0 ] && [ -z "$known" ]; then
         passed=$((passed + 1)); echo "PASS        $part$name  $summary  ($seconds s)"

@@ -233,6 +233,7 @@ def all_cases():
     cases.append(comb_case())
     cases.append(adc_loss_case())
     cases.append(ref_return_case())
+    cases += [short_gap_case(length) for length in SHORT_GAPS]
     return cases
 
 
@@ -248,7 +249,7 @@ ADC0_STROBE_DELAY = 0x0027
 LATE_STEPS = 120
 STATUS_TRAINING = PLL_C_LOCKED | 0x187
 STATUS_BAND0_DOWN = PLL_C_LOCKED | 0x1C5
-COUNTERS = {"strobes": 0x000C, "epoch": 0x000A, "errors": 0x000B}
+COUNTERS = {"strobes": 0x000C, "epoch": 0x000A, "errors": 0x000B, "windows": 0x1010}
 
 
 def comb_stimulus(period_log=8):
@@ -271,7 +272,7 @@ def training_setup(lanes, period_log):
 
 
 class CounterReads:
-    """Reads of STROBES, EPOCH and APPLY_ERRORS whose values come from the model."""
+    """Reads of STROBES, EPOCH, APPLY_ERRORS and WINDOWS whose values come from the model."""
 
     def __init__(self, writes):
         self.writes = writes
@@ -297,8 +298,12 @@ class CounterReads:
             cancelled = sum(1 for record in done if record["cancelled"])
             value = {"strobes": len(checks) | (failed << 16),
                      "epoch": (landed & 0xFF) | (landed << 16),
-                     "errors": overruns | (cancelled << 16)}[kind]
-            item["reads"][index][2:] = [value, 0xFFFFFFFF]
+                     "errors": overruns | (cancelled << 16),
+                     "windows": len(done) & 0xFFFF}[kind]
+            # Only the completed count of WINDOWS is compared, because the
+            # model does not count the discarded windows.
+            mask = 0xFFFF if kind == "windows" else 0xFFFFFFFF
+            item["reads"][index][2:] = [value, mask]
         return result
 
 
@@ -903,6 +908,120 @@ def ref_return_case():
 
 
 # ----------------------------------------------------------------------------
+# Short clock gap cases
+# ----------------------------------------------------------------------------
+# A gap shorter than the FIFO level at the release leaves words in the FIFO,
+# so only the level tells that samples are missing. Each case stops the ADC0
+# clock in frame 100 and the ADC1 clock in frame 170, and both bands are
+# released again at the strobe of frame 256.
+SHORT_GAPS = (1, 4, 8)
+GAP_FRAMES = (100, 170)
+STATUS_BAND1_DOWN = PLL_C_LOCKED | 0x103
+STATUS_BOTH_DOWN = PLL_C_LOCKED | 0x101
+
+
+def short_gap_case(length):
+    lanes = LANES
+    writes = setup(lanes)
+    faults = [{"kind": "adc_gap", "band": band, "start": frame_time(frame), "length": length}
+              for band, frame in enumerate(GAP_FRAMES)]
+    writes.at(sample_at(40, 100))
+    writes.add(0x0007, 0x3FF)
+    writes.read(0x0007, 0, EVENT_FIELDS)
+    writes.read(0x0003, STATUS_RUNNING, STATUS_FIELDS)
+
+    # Band 0 down, then band 1 with band 0 still down
+    writes.at(sample_at(GAP_FRAMES[0] + 8))
+    writes.read(0x0007, 0x001, EVENT_FIELDS)
+    writes.read(0x0003, STATUS_BAND0_DOWN & ~0x0C0, STATUS_FIELDS)
+    writes.add(0x0007, 0x001)
+    writes.at(sample_at(GAP_FRAMES[1] + 8))
+    writes.read(0x0007, 0x002, EVENT_FIELDS)
+    writes.read(0x0003, STATUS_BOTH_DOWN, STATUS_FIELDS)
+    writes.add(0x0007, 0x002)
+
+    # Both released at the strobe of frame 256
+    writes.at(sample_at(STROBE_PERIOD // FRAME + 8))
+    writes.read(0x0003, STATUS_RUNNING, STATUS_FIELDS)
+    writes.read(0x0007, 0, EVENT_FIELDS)
+    return case("adc_gap_%d" % length, lanes, 319, writes, seed=16 + length, faults=faults)
+
+
+# ----------------------------------------------------------------------------
+# Alignment phase cases
+# ----------------------------------------------------------------------------
+# COMB_PERIOD is written as 8 before the alignment, which changes the comb
+# period from 13 to 8 in the cycle of the global alignment. The alignment
+# strobe S takes each sample phase of a frame, and of the reference period,
+# in turn, and training starts in the middle of window 0, so that windows 1
+# to 3 apply at their frames F and train every lane once. Each case runs on
+# both images, whose frames must be equal.
+PHASE_FIRST = 14001
+PHASE_EXTRA = (14034,)
+PHASE_P = 8
+PHASE_WINDOWS = (1, 2, 3)
+COUNTER_LAG = 24
+
+
+def align_phase_case(align):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
+    from model import loop
+
+    lanes = LANES
+    period = 1 << PHASE_P
+    lead = period >> 2
+    writes = Writes()
+    writes.add(0x0002, 0)
+    writes.add(0x0005, PHASE_P)
+    band0, band1 = distinct_tables(lanes)
+    table(writes, 0, band0)
+    table(writes, 1, band1)
+    for band, values in enumerate(standard_shifts(lanes, 0)):
+        shifts(writes, band, values)
+    writes.add(0x0006, 3)
+    for address, value in sorted(loop.default_registers(lanes, PHASE_P).items()):
+        writes.add(address, value)
+    if writes.time > align - 1024:
+        raise ValueError("align_%d: set-up writes run past the alignment" % align)
+    writes.at(align - 1024)
+    writes.add(0x0002, 1)
+
+    # COMB_RUN and TRAIN_ENABLE in force half a frame ahead of the middle
+    # frame of window 0
+    landing = period // 2
+    writes.at(align + FRAME * landing - FRAME // 2 - WRITE_LATENCY)
+    writes.add(0x0002, 1 | TRAIN_CONTROL)
+    skip = [(landing - 10, landing + 14)]
+
+    counters = CounterReads(writes)
+    targets = [(window + 1) * period + lead for window in PHASE_WINDOWS]
+    for target in targets:
+        writes.at(align + FRAME * (target + COUNTER_LAG))
+        counters.read("epoch", "errors", "windows")
+        if writes.time >= align + FRAME * (target + period - lead):
+            raise ValueError("align_%d: counter reads reach the next window end" % align)
+
+    last_frame = targets[-1] + COUNTER_LAG + 16
+    item = case("align_%d" % align, lanes, last_frame, writes, seed=align % 97, skip=skip,
+                pps=[align + FRAME * 40 + 24], period_log=PHASE_P)
+    item["samples"] = align + FRAME * (last_frame + 1) + 2048
+    item["strobes"] = list(range(align, item["samples"] - FRAME, STROBE_PERIOD))
+    item["stimulus"] = comb_stimulus(PHASE_P)
+    item["generator"] = "python3 tests/cases/generate.py --align-phases"
+    result = counters.resolve(item)
+    if result.alignments != [align]:
+        raise ValueError("align_%d: global alignments at %s" % (align, result.alignments))
+    landed = [record["sample"] for record in result.applies if record["applied"]]
+    if landed != [align + FRAME * target for target in targets]:
+        raise ValueError("align_%d: applies landed at samples %s" % (align, landed))
+    return item
+
+
+def align_phase_cases():
+    return [align_phase_case(align) for align in list(range(PHASE_FIRST, PHASE_FIRST + FRAME)) + list(PHASE_EXTRA)]
+
+
+# ----------------------------------------------------------------------------
 # Release cases
 # ----------------------------------------------------------------------------
 # A snapshot of the full 118,784 frames of band 0, with the capture ring
@@ -1019,7 +1138,16 @@ def main(argv):
     parser = argparse.ArgumentParser(description="write the case definitions")
     parser.add_argument("--period", type=int, choices=(12, 13),
                         help="write the training cases at this comb period into tests/cases/pP instead")
+    parser.add_argument("--align-phases", action="store_true",
+                        help="write the alignment phase cases into tests/cases/align instead")
     args = parser.parse_args(argv)
+    if args.align_phases:
+        items = align_phase_cases()
+        for item in items:
+            check_channels(item)
+        for item in items:
+            write_case(os.path.join(HERE, "align"), item)
+        return 0
     if args.period is not None:
         items = period_cases(args.period)
         for item in items:
