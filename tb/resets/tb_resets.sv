@@ -2085,6 +2085,56 @@ module tb_resets;
     endtask
 
     // ========================================================================
+    // Lane banks after a PLL R relock
+    // ========================================================================
+    // The reference stops for 1 us, so that both PLLs relock and the dsp
+    // domain is reset. By then every subset has been trained in several
+    // windows, so both banks of each trained lane hold written values, and
+    // every LANE_STATE must read the reset value once the host is released.
+    localparam longint REF_GAP_EDGES = 10;
+    localparam int     MIN_APPLIES   = 6;
+
+    task automatic test_lane_state_after_relock();
+        logic [31:0] epoch;
+        logic [31:0] data;
+        logic [7:0]  status;
+        longint      first;
+        realtime     limit;
+
+        begin_test("lane_state_after_relock");
+        host_read(EPOCH, epoch, status);
+        check(status === VALID && int'(epoch[31:16]) >= MIN_APPLIES,
+              $sformatf("EPOCH %08h with status %02h before the gap, at least %0d applies needed", epoch, status,
+                        MIN_APPLIES));
+        for (int i = 0; i < 2 * TRAINED_LANES; i++) begin
+            host_read(LANE_STATE + 16'(trained_channel(i)), data, status);
+            check(status === VALID && data[18:0] !== 19'd0,
+                  $sformatf("LANE_STATE %0d: %08h with status %02h before the gap, expected a written bank",
+                            trained_channel(i), data, status));
+            $display("INFO    LANE_STATE %0d before the gap: %08h", trained_channel(i), data);
+        end
+
+        timeline_check = 1'b0;
+        link_check     = 1'b0;
+        first          = longint'(($realtime + 400.0 - REF_START) / REF_PERIOD) + 2;
+        ref_skip_first = first;
+        ref_skip_last  = first + REF_GAP_EDGES - 1;
+        limit          = $realtime + 200000.0;
+        wait (dut.rst_dsp === 1'b1 || $realtime > limit);
+        check(dut.rst_dsp === 1'b1, "no dsp reset after the reference gap");
+        if (dut.rst_dsp === 1'b1) begin
+            wait_dsp_release();
+            if (dut.rst_host !== 1'b0) @(negedge dut.rst_host);
+            wait_until($realtime + 100.0);
+            $display("INFO    reference stopped from edge %0d for %0d edges, dsp released at %0.1f ns", first,
+                     REF_GAP_EDGES, dsp_release_time);
+            for (int c = 0; c < 2 * L; c++)
+                expect_read(LANE_STATE + 16'(c), VALID, 32'h0100_0000, 32'hFFFF_FFFF);
+        end
+        end_test();
+    endtask
+
+    // ========================================================================
     // Status backlog overflow
     // ========================================================================
     // The status FIFO hold forces the engine's view of the FIFO empty, so
@@ -2736,6 +2786,8 @@ module tb_resets;
         $display("INFO    %0d aligned frames, %0d events of frames cut by link resets", rx_start.size(), cut_events);
         end_test();
 
+        // last, because the dsp reset restarts the timeline
+        test_lane_state_after_relock();
         finish_run();
     end
 
