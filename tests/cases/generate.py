@@ -944,7 +944,10 @@ def short_gap_case(length):
     writes.at(sample_at(STROBE_PERIOD // FRAME + 8))
     writes.read(0x0003, STATUS_RUNNING, STATUS_FIELDS)
     writes.read(0x0007, 0, EVENT_FIELDS)
-    return case("adc_gap_%d" % length, lanes, 319, writes, seed=16 + length, faults=faults)
+    item = case("adc_gap_%d" % length, lanes, 319, writes, seed=16 + length, faults=faults)
+    item["changed"] = {"e57fe29": "release 2.0 flags no band on an ADC clock gap shorter than the FIFO "
+                                  "level, so its frames after each gap carry clear flags"}
+    return item
 
 
 # ----------------------------------------------------------------------------
