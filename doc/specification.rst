@@ -124,12 +124,13 @@ delivers zero samples, and every one of them is bad.
 ================================  ==============================================  ===========================================
 Event (start ``tau``, length n)   Band state                                      Status
 ================================  ==============================================  ===========================================
-ADC clock gap, ``n < 100``        band bad from the frame of ``tau``, released    none
+ADC clock gap, ``n < 96``         band bad from the frame of ``tau``, released    none
                                   at the first strobe at or after ``tau + n``
 ADC clock gap, ``n >= 100``       band bad from the frame of ``tau``, released    ADC lost from the frame of ``tau + 100``
                                   at the first strobe at or after                 up to the frame before the frame of
                                   ``tau + n + 100000``                            ``tau + n + 100000``
-ADC domain reset                  as a clock gap with ``n < 100``                 none
+ADC domain reset                  as a clock gap with ``n < 96``, without a band  none
+                                  fault event
 ``REF_LOS`` asserted              both bands bad from the frame of ``tau`` up to  reference lost over the same frames
                                   the second of two consecutive passing strobe
                                   checks at or after ``tau + n + 100000``
@@ -138,12 +139,15 @@ ADC domain reset                  as a clock gap with ``n < 100``               
 A clock gap underflows the FIFO about 8 samples after the clock stops, and
 its first missing sample is the first bad one. A gap of 100 samples (1 us)
 or more declares the clock lost, and its return is qualified for 100,000
-samples (1 ms) before the band can be released. After a reference loss the
-ADC clocks keep running on the held-over reference, so the strobe checks
-pass. The flags clear at the second of two consecutive passing checks after
-the 1 ms qualification, and a failed check re-arms alignment at that strobe.
-With the strobe period limited to 2048 frames (0.655 ms) this takes at most
-1 ms plus three strobe periods (2.97 ms) after the reference returns.
+samples (1 ms) before the band can be released. A gap of 96 to 99 samples
+takes either row, because the loss is found after 100 dsp cycles without a
+toggle of the ADC clock divided by 8, which toggles every 4 samples. After a
+reference loss the ADC clocks keep running on the held-over reference, so
+the strobe checks pass. The flags clear at the second of two consecutive
+passing checks after the 1 ms qualification, and a failed check re-arms
+alignment at that strobe. With the strobe period limited to 2048 frames
+(0.655 ms) this takes at most 1 ms plus three strobe periods (2.97 ms) after
+the reference returns.
 
 Both ADC clocks count as lost from the dsp reset until their first
 qualification, 1 ms after the reset ends, so a band is first released at a
