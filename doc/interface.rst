@@ -161,7 +161,8 @@ fails.
 
 Registers of the dsp domain are at ``0000h`` to ``0FFFh`` and those of the
 comb domain at ``1000h`` to ``1FFFh``. Unlisted addresses read zero with the
-error bit set. Reset values are zero unless given.
+error bit set. Write-only registers read zero without the error bit. Reset
+values are zero unless given.
 
 3.1 dsp domain
 --------------
@@ -187,16 +188,20 @@ Address    Name                Access  Fields
 ``0006h``  ``BIN_FLIP``        W/RO    [0] band 0, [1] band 1: flip the crossbar bank
                                        at the next frame boundary; reads pending bits
 ``0007h``  ``EVENT``           W1C     [0] band 0 fault, [1] band 1 fault, [2] global
-                                       realignment, [3] overrun, [4] reference lost,
-                                       [5] ADC0 lost, [6] ADC1 lost, [7] apply cancelled,
-                                       [8] late link frame, [9] update loop fault,
-                                       [10] PLL C lock lost (section 3.6)
+                                       alignment, the first one included, [3] overrun,
+                                       [4] reference lost, [5] ADC0 lost, [6] ADC1 lost,
+                                       [7] apply cancelled, [8] late link frame,
+                                       [9] update loop fault, [10] PLL C lock lost
+                                       (section 3.6), bits 5 and 6 are set by every
+                                       dsp reset
 ``0008h``  ``SAT_COUNT0``      RO/WC   band 0 saturated components, write clears
 ``0009h``  ``SAT_COUNT1``      RO/WC   band 1 saturated components, write clears
 ``000Ah``  ``EPOCH``           RO      [7:0] coefficient epoch, [31:16] applies done
 ``000Bh``  ``APPLY_ERRORS``    RO      [15:0] overruns, [31:16] cancelled applies
 ``000Ch``  ``STROBES``         RO      [15:0] strobes seen while ``ALIGN_ENABLE``
-                                       is set, [31:16] failed checks
+                                       is set, [31:16] strobes whose commutator,
+                                       frame-counter or released-band check failed,
+                                       a band fault before the strobe not counted
 ``000Dh``  ``ADC0_CLOCK``      RO      ADC0 clock / 8 counted over 1 ms
 ``000Eh``  ``ADC1_CLOCK``      RO      ADC1 clock / 8 counted over 1 ms
 ``000Fh``  ``RESET_REQUEST``   W       [0] adc0, [1] adc1, [2] sram, [3] link,
@@ -276,8 +281,10 @@ Address    Name                  Access  Fields
 ``0403h``  ``SRAM_EVENT``        W1C     [0] play-out underrun, [1] snapshot refused, comb
                                          active, [2] snapshot refused, length or snapshot
                                          in progress, [3] snapshot complete, [4] ring
-                                         moved, [5] ring restored, [6] play-out resync,
-                                         [7] capture overflow, [8] snapshot overflow
+                                         moved by an accepted snapshot, [5] ring
+                                         restored by a release, a restart raising
+                                         neither, [6] play-out resync, [7] capture
+                                         overflow, [8] snapshot overflow
 ``0404h``  ``PLAYOUT_COUNTS``    RO      [15:0] underruns, saturating, [31:16] play-out
                                          starts
 ``0405h``  ``PLAYOUT_MARGIN``    RO/WC   [6:0] lowest prefetch level at a word fetch
@@ -289,7 +296,8 @@ Address    Name                  Access  Fields
                                          only while ``CAPTURE_ENABLE`` is clear
 ``0418h``  ``SNAPSHOT_LENGTH``   RW      [16:0] frames of 16 words, 1 to 118,784
                                          (reset 118,784)
-``0419h``  ``SNAPSHOT_POINTER``  RO      [20:0] next snapshot address
+``0419h``  ``SNAPSHOT_POINTER``  RO      [20:0] next snapshot address (reset
+                                         ``020000h``)
 ``041Ah``  ``SNAPSHOT_FRAME``    RO      frame counter of the first snapshot sample
 ``0420h``  ``HOST_ADDRESS``      RW      [20:0] SRAM word address, a write also reads
                                          the word into the read buffer
@@ -425,7 +433,8 @@ Snapshot band or length write during a snapshot         no effect on the snapsho
                                                         when a snapshot is accepted
 ``SRAM_COMMAND`` with start and release set             the start is taken if it is accepted, otherwise the
                                                         release
-Snapshot start while a snapshot is held                 accepted, the held snapshot is overwritten
+Snapshot start while a snapshot is held                 accepted, the held snapshot is overwritten, and the
+                                                        ring stays confined without a move
 Ring move in the cycle of a capture grant               the two words of that grant are written at the base of
                                                         the moved ring, and the pointer continues after them,
                                                         so no capture word is lost or written outside the ring
@@ -443,10 +452,10 @@ Write to ``HOST_RDATA_HIGH``                            acknowledged and ignored
 Bits [35:32] of a word must therefore be read before its ``HOST_RDATA``.
 ``HOST_WDATA_HIGH`` keeps its value and is used by every following
 ``HOST_WDATA`` write. The selects are changed by clearing
-``CAPTURE_ENABLE`` first. A ring move is a restart, an accepted snapshot or
-a released region. A capture burst holds two words of one frame, so a moved
-ring can start with words 2 and 3 of a frame, and bits [35:34] of each word
-give its place in the frame.
+``CAPTURE_ENABLE`` first. A ring move is a restart, a snapshot accepted
+while none is held, or a released region. A capture burst holds two words
+of one frame, so a moved ring can start with words 2 and 3 of a frame, and
+bits [35:34] of each word give its place in the frame.
 
 The comb registers are written only while training is stopped. A write to
 ``ENGINE_CONTROL``, ``TARGET_DELAY``, ``TONE_OFFSET``, ``FIT_WEIGHT`` or

@@ -234,14 +234,16 @@ moves as follows.
 2. The snapshot writes from ``020000h`` upward and ends at ``1EFFFFh`` at
    most, and its first write is at least one frame later.
 3. The ring stays confined while the snapshot is written and while the
-   region is held afterwards, so the host can read the snapshot.
+   region is held afterwards, so the host can read the snapshot. A snapshot
+   accepted while the region is held leaves the ring where it is.
 4. When the host releases the region (``SRAM_COMMAND`` bit 1), the pointer
    moves back to ``020000h``, the wrap count is cleared, ring confined clears
    and the ring restored event is raised.
 
 A restart command (``SRAM_COMMAND`` bit 2) moves the pointer to the base of
-the current ring in the same way. A move can fall between the two bursts of
-a frame, so the moved ring can start with words 2 and 3 of a frame.
+the current ring in the same way, without an event. A move can fall between
+the two bursts of a frame, so the moved ring can start with words 2 and 3 of
+a frame.
 
 5. Snapshot
 ===========
