@@ -218,7 +218,9 @@ adcn    dsp reset, ADCn clock lost,     capture word and marker, both sides  ban
         n fault                                                              the reset; timeline unchanged
 sram    dsp reset, bit 2                play-out, capture, snapshot, sram    comb not playing until the next comb-period
                                         registers, SRAM and DAC outputs      boundary after the reset, host access to
-                                        idle, dsp ends by ``rst_dsp_sram``   ``0400h`` to ``04FFh`` ends with an error
+                                        idle, ``dac_clk_p`` held low,        ``0400h`` to ``04FFh`` ends with an error
+                                        ``sram_clk`` running outside a dsp
+                                        reset, dsp ends by ``rst_dsp_sram``
 link    dsp reset, bit 3                ``link_tx`` and its divider phase    link output stops and restarts at word 0
                                         check                                of a frame; frame counter unchanged
 comb    PLL C lock low, dsp reset,      comb registers, correlator, engine   no training window used and no apply
