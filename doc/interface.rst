@@ -385,7 +385,9 @@ Case                                                    Outcome
 ``REQ_SHIFT`` write                                     not banked, acts from the next sample of that lane at
                                                         the requantizer (timing rule 1 of section 5.2)
 ``LANE_STATE`` read and a flip or apply of the lane     the state at the read, order free
-``CONTROL`` write                                       all bits act in the same cycle
+``CONTROL`` write                                       all bits change in the same cycle, and
+                                                        ``UNTRAINED_INVALID`` acts at the requantizer as a
+                                                        ``REQ_SHIFT`` write does
 ``COMB_PERIOD`` write outside 8 to 13                   acknowledged without error and ignored
 ``COMB_PERIOD`` write                                   taken at the next global alignment, ``PARAM`` shows
                                                         the value in force
@@ -879,15 +881,17 @@ case that breaks one of the rules below.
 
 1. A host write at sample ``i`` is in force from sample ``i + 200``. A write
    in force 64 samples before the alignment strobe acts from frame 0. A
-   later write acts at frame ``m_w = ceil((i + 200 - S) / 32)`` in the model,
-   and the RTL may act up to 9 frames earlier. The RTL takes the change at
-   the frame that is being completed when the write arrives over the host
-   crossing, and the crossbar's reorder buffer holds that frame several
-   frames behind the sample time of the write (9 frames measured in
-   ``bin_flip``). A case that changes the data path with such a write
-   (``BIN_FLIP``, ``REQ_SHIFT``, ``CONTROL``) lists frames ``m_w - 10`` to
-   ``m_w + 14`` in ``skip``, which adds one frame of margin and covers 13
-   frames of Farrow and equalizer history.
+   later write acts at frame ``m_w = ceil((i + 200 - S) / 32)`` in the model.
+   The RTL takes the change at the frame that the unit is passing when the
+   write arrives over the host crossing, and that frame lags the sample time
+   of the write. The RTL therefore acts up to 9 frames earlier for
+   ``BIN_FLIP``, at the crossbar's reorder buffer, and up to 11 for
+   ``REQ_SHIFT`` and ``CONTROL``. ``REQ_SHIFT`` and ``UNTRAINED_INVALID``
+   act at the requantizer from the lane at which the write arrives, so one
+   frame can hold both settings. A case that changes the data path with
+   such a write lists frames ``m_w - 10`` (``BIN_FLIP``) or ``m_w - 12``
+   (``REQ_SHIFT``, ``CONTROL``) to ``m_w + 14`` in ``skip``, which adds one
+   frame of margin and covers 13 frames of Farrow and equalizer history.
 2. The global alignment takes place at the first strobe at or after
    ``i + 200`` of the write that sets ``ALIGN_ENABLE``, and no strobe may lie
    in ``[i, i + 264)``. ``ALIGN_ENABLE`` stays set after the alignment.

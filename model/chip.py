@@ -80,6 +80,13 @@ EYE_LATE = 120
 DELAY_SETTLE = WRITE_LATENCY + 4 * 128 + MARGIN
 PHASE = 1 << 8
 
+# The RTL takes a flip up to 9 frames before the model's write frame, and a
+# REQ_SHIFT or CONTROL write up to 11, because the requantizer lags the
+# crossbar. The skip ranges add one frame of margin.
+SKIP_BEFORE_FLIP = 10
+SKIP_BEFORE_REQUANTIZER = 12
+SKIP_AFTER = 14
+
 
 class CaseError(ValueError):
     pass
@@ -840,6 +847,7 @@ def check_write_skips(case, registers, period, timeline):
     control = CONTROL_RESET
     for sample, address, data, frame in registers.applied:
         changes = address == BIN_FLIP or any(base <= address < base + 32 for base in REQ_SHIFT)
+        before = SKIP_BEFORE_FLIP if address == BIN_FLIP else SKIP_BEFORE_REQUANTIZER
         if address == CONTROL:
             changes = data != control
             if (data & COMB_RUN) and not (control & COMB_RUN) and frame > 0:
@@ -860,8 +868,8 @@ def check_write_skips(case, registers, period, timeline):
                 raise CaseError("TONE_OFFSET write at %d meets a window with TRAIN_ENABLE set" % sample)
         if not changes or frame == 0:
             continue
-        low = max(first, frame - 8 - timeline.offset)
-        high = min(last, frame + 14 - timeline.offset)
+        low = max(first, frame - before - timeline.offset)
+        high = min(last, frame + SKIP_AFTER - timeline.offset)
         for m in range(low, high + 1):
             if not any(a <= m <= b for a, b in skips):
                 raise CaseError("frame %d follows the write at %d and must be skipped" % (m, sample))

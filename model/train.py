@@ -10,7 +10,7 @@ import time
 
 import numpy as np
 
-from . import comb, loop
+from . import chip, comb, loop
 from .coefficients import round_half_up
 from .filterbank import filterbank
 from .frontend import SHAPES, AdcStream, FrontEnd
@@ -374,7 +374,7 @@ def short_case(L=26, P=8, seed=1, windows=SHORT_WINDOWS, late_comb=False, name="
         # in force half a frame ahead of the middle frame of window 0
         landing = period // 2
         timed.append([align + FRAME * landing - FRAME // 2 - WRITE_LATENCY, CONTROL, control | COMB_RUN])
-        skip.append([landing - 10, landing + 14])
+        skip.append([landing - chip.SKIP_BEFORE_REQUANTIZER, landing + chip.SKIP_AFTER])
 
     # LANE_STATE after the last apply, and with late_comb also after the
     # apply of window 2, when one subset is still untrained

@@ -2108,7 +2108,7 @@ written by ``python3 -m model.train --lanes 26 --short-case``.
 boundary of window 1 and windows 1 to 6 train each subset twice. Training
 is frozen while the comb is not playing, so word 0 bit 4 of every frame
 before the boundary is set and the frame-level comb flag is compared at the
-boundary frame itself. Frames 118 to 142 around the ``COMB_RUN`` write are
+boundary frame itself. Frames 116 to 142 around the ``COMB_RUN`` write are
 skipped (interface section 5.2, rule 1). The steps are listed below.
 
 =====  ===========================================  =========================

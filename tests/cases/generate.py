@@ -806,7 +806,7 @@ LAST_RUN_FRAMES = 420
 
 def comb_case(period_log=COMB_P):
     sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
-    from model import comb
+    from model import chip, comb
 
     lanes = LANES
     period_frames = 1 << period_log
@@ -821,7 +821,7 @@ def comb_case(period_log=COMB_P):
         position = frame % period_frames
         if position <= 8 or position >= period_frames - 2:
             raise ValueError("comb case: COMB_RUN write lands next to a comb-period boundary")
-        skip.append((frame - 10, frame + 14))
+        skip.append((frame - chip.SKIP_BEFORE_REQUANTIZER, frame + chip.SKIP_AFTER))
 
     # Loop image through the host window
     writes.at(sample_at(20))

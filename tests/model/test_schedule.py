@@ -60,7 +60,7 @@ def make_case(control=TRAINING, writes=(), faults=(), windows=WINDOWS, period_lo
     skip = []
     for sample, address, data in writes:
         frame = -(-(sample + 200 - ALIGN) // 32)
-        skip.append([frame - 8, frame + 14])
+        skip.append([frame - chip.SKIP_BEFORE_REQUANTIZER, frame + chip.SKIP_AFTER])
         table.append([sample, address, data])
     comb = {"kind": "comb", "amplitude": 40.0, "offsets": [-47, -16, 16, 47]}
     return {
