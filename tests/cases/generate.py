@@ -968,7 +968,7 @@ COUNTER_LAG = 24
 
 def align_phase_case(align):
     sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
-    from model import loop
+    from model import chip, loop
 
     lanes = LANES
     period = 1 << PHASE_P
@@ -994,7 +994,7 @@ def align_phase_case(align):
     landing = period // 2
     writes.at(align + FRAME * landing - FRAME // 2 - WRITE_LATENCY)
     writes.add(0x0002, 1 | TRAIN_CONTROL)
-    skip = [(landing - 10, landing + 14)]
+    skip = [(landing - chip.SKIP_BEFORE_REQUANTIZER, landing + chip.SKIP_AFTER)]
 
     counters = CounterReads(writes)
     targets = [(window + 1) * period + lead for window in PHASE_WINDOWS]
