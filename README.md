@@ -17,8 +17,10 @@ It installs what it needs, lints and elaborates the design, checks the
 documents, runs the model's self-check and unit tests, the flow-check
 tests, the unit testbenches, the top-level cases against the model and
 again on the grade-7 image (80 MHz comb clock) frame for frame against the
-first run, the domain reset testbench at both comb clocks, the retiming equivalence rows, the four-state run,
-the pin and constraint checks, synthesizes and packs the whole design, and
+first run, the alignment strobe at every sample phase of a frame on both
+images, the domain reset testbench at both comb clocks, the retiming
+equivalence rows, the four-state run, the pin and constraint checks and the
+structural clock-crossing check, synthesizes and packs the whole design, and
 plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N failed`.
 
 ## Layout
@@ -39,6 +41,8 @@ plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N fail
 | Target | What it does |
 |---|---|
 | `make lint`, `make model-test`, `make unit`, `make tb`, `make resets`, `make equiv`, `make mutants` | checks run by CI |
+| `make tb-align` | the 33 alignment phase cases of `tests/cases/align` on both images, frame for frame against the model and between the images (CI) |
+| `make cdc` | structural clock-crossing check of the netlist before mapping at both comb clocks, with the listed exceptions of `flow/cdc_exceptions.tsv` (CI) |
 | `make icarus` | four-state run of the smoke case |
 | `make gate` | smoke case on the synthesized netlist |
 | `make synth`, `make pack` | synthesis (`COMB_MHZ=80` for the grade-7 netlist in `L26_c80`), packing for the device |
@@ -52,6 +56,22 @@ plants the faults of `tests/mutants.tsv`. Its last line is `ci: N passed, N fail
 `build/` is a link to a folder outside the checkout, made by hand.
 
 ## Status
+
+The tree after release 2.2 mends five faults of its RTL. The comb tap
+holds the comb period of each frame from the frame's slot 0, so training
+applies every window at every sample phase of the alignment strobe after a
+`COMB_PERIOD` change, with the same frames on both images (33 alignment
+cases). A released band is flagged on an ADC clock gap of any length,
+from one sample, by a check of its FIFO level seen on both `clk_dsp` edges
+(`adc_gap_1`, `adc_gap_4`, `adc_gap_8`). `LANE_STATE` reads zero for a
+Farrow word not written since the last dsp reset (`lane_state_after_relock`
+of the reset testbench, and the lanes unit test). Every show-ahead FIFO
+decodes its write pointer after two synchronizer flops, and `comb_active`
+and `comb_playing` leave the play-out as state register bits, which the new
+structural crossing check (`make cdc`) confirms for every crossing of the
+design. Each new test failed on the RTL of release 2.2. This RTL has not
+been placed and routed in full or released yet, so the product images
+below are still those of release 2.2 (known issue 33).
 
 Release 2.2 (commit `c202c15`) is the latest release; its figures follow
 below. It runs the comb clock of the grade-7 image at 80 MHz from a netlist
@@ -518,3 +538,39 @@ Each entry gives what is missed or weak, the best figure and its cause.
     (249 s). No CI run on an idle machine was timed. The `P = 12` versions of
     known issue 30 would add about 550 s more. The stages are not split
     between CI and the release run beyond what is listed there.
+33. **The RTL after release 2.2 is not closed or released.** The mends of
+    the comb-period hold, the clock gap check, the Farrow read-back and the
+    crossings change the RTL of both images, and no full place and route
+    of them has finished with a record in `runs/pnr`. The release checks
+    (`make release`, with the bars of release 2.2) have not run on it, so
+    its timing at both grades, the gate-level runs and the frames against
+    release 2.0 are open. Its simulation checks are those of CI.
+34. **The clock gap check rests on the phase wander of the ADC clocks.**
+    It allows a wander within 2.5 ns either way of the mean (the `drift`
+    case). A wander of more than 5 ns from end to end, or a sampling
+    aperture that straddles both edges at once, can fault a band with no
+    gap, and the band is then released at the next strobe. It adds a
+    falling-edge synchronizer of the band FIFO write pointer, whose path to
+    the rising edge has half a period.
+35. **A frame of the old timeline after a global alignment takes the new
+    comb period at the tap.** Its window is one that the alignment cancels,
+    and the distributor decodes the frames it sees with the period in
+    force, so neither reaches an output. The alignment sweep covers one
+    reference phase for each sample phase, because `S mod 10` follows
+    `S mod 32` over consecutive strobe samples.
+36. **The crossing check is structural and partly by listed exception.**
+    It reads the netlist before mapping, so a LUT that mapping put in front
+    of a synchronizer would not be seen. Gray coding of a bus is taken from
+    its written exception, not proven. Paths from pins, PLL `LOCK` outputs
+    and the control pins of `DELAYF`, `ECLKSYNCB` and `CLKDIVF` are not
+    checked. The exclusive OR of the read and write toggles in front of
+    each host request synchronizer is excepted, because a transaction moves
+    one toggle at one SCK edge; that was read from the RTL, not simulated.
+    `SNAPSHOT_FRAME` can read a mix of two frame numbers while it changes,
+    and the snapshot band and length are static only because host
+    transactions cannot change them while a snapshot starts.
+37. **Case rules behind the documents.** The model accepts an ADC clock gap
+    of 96 to 99 samples, which the RTL may declare a loss, and no case rule
+    refuses one. The `P = 12` case files of `tests/cases/p12` do not all
+    match their generator (the first `CONTROL` write and the `changed`
+    entry of `realign_apply`); their runs pass as committed.
