@@ -59,32 +59,6 @@ module comb_tap #(
     endfunction
 
     // ========================================================================
-    // Period of each frame
-    // ========================================================================
-    // A global alignment changes the period at any slot of the frame then
-    // passing the tap, so each band takes the period with its slot 0 and
-    // holds it for the whole frame. Band 1 runs up to a frame behind band 0
-    // and takes the period that band 0 took for the same frame, so every
-    // word of a frame, in both bands, is decoded with one period. A frame of
-    // the old timeline that starts after the alignment takes the new period,
-    // and its window is one that the alignment cancels.
-    logic [3:0] frame_period [2];
-    logic [3:0] period_next  [2];
-
-    assign period_next[0] = eq0_valid && eq0_slot == '0 ? period : frame_period[0];
-    assign period_next[1] = eq1_valid && eq1_slot == '0 ? period_next[0] : frame_period[1];
-
-    always_ff @(posedge clk_dsp or posedge rst_dsp) begin
-        if (rst_dsp) begin
-            frame_period[0] <= 4'd13;
-            frame_period[1] <= 4'd13;
-        end else begin
-            frame_period[0] <= period_next[0];
-            frame_period[1] <= period_next[1];
-        end
-    end
-
-    // ========================================================================
     // Subset selection, one pipeline per band
     // ========================================================================
     // After a reset each band passes whole frames only, band 1 from its first
@@ -100,6 +74,53 @@ module comb_tap #(
     assign band_begin[0] = band_first[0];
     assign band_begin[1] = band_first[1] && (band_open[0] || band_first[0]);
 
+    // Period of each frame
+    // A global alignment changes the period at any slot of the frame then
+    // passing the tap, so each band takes the period with its slot 0 and
+    // holds it for the whole frame. Band 1 runs up to a frame behind band 0
+    // and takes the period that band 0 took for the same frame, so every
+    // word of a frame, in both bands, is decoded with one period. A frame of
+    // the old timeline that starts after the alignment takes the new period,
+    // and its window is one that the alignment cancels. The decodes of the
+    // period are registered, and the selects below start at stage 1
+    // registers, so no logic lies between the equalizer and stage 1 but the
+    // slot test.
+    //
+    // The window number is frame >> P cut to 24 bits. Its residue is that of
+    // the frame bits P to P + 23, negated for odd P because 2**-1 = 2 mod 3.
+    typedef struct packed {
+        logic [3:0]  period;
+        logic [31:0] window_bits;
+        logic [15:0] window_low;
+    } decode_t;
+
+    function automatic decode_t period_decode(input logic [3:0] p);
+        decode_t decode;
+        decode        = '0;
+        decode.period = p;
+        for (int v = 0; v < 16; v++) begin
+            if (p == 4'(v)) begin
+                for (int k = 0; k < 32; k++) decode.window_bits[k] = k >= v && k <= v + 23;
+                for (int k = 0; k < 16; k++) decode.window_low[k]  = k < v;
+            end
+        end
+        return decode;
+    endfunction
+
+    decode_t decode_now;
+    decode_t decode_word  [2];
+    decode_t decode_frame [2];
+
+    always_ff @(posedge clk_dsp) decode_now <= period_decode(period);
+
+    assign decode_word[0] = band_first[0] ? decode_now : decode_frame[0];
+    assign decode_word[1] = band_first[1] ? (band_first[0] ? decode_now : decode_frame[0]) : decode_frame[1];
+
+    always_ff @(posedge clk_dsp) begin
+        decode_frame[0] <= decode_word[0];
+        decode_frame[1] <= decode_word[1];
+    end
+
     for (genvar b = 0; b < 2; b++) begin : g_band
         logic               in_valid, in_disabled;
         logic [4:0]         in_slot;
@@ -114,28 +135,6 @@ module comb_tap #(
         assign in_q        = b == 0 ? eq0_q        : eq1_q;
         assign in_disabled = b == 0 ? eq0_disabled : eq1_disabled;
         assign lane_bins   = b == 0 ? lane_bin0    : lane_bin1;
-
-        // Period decodes
-        // The window number is frame >> P cut to 24 bits. Its residue is
-        // that of the frame bits P to P + 23, negated for odd P because
-        // 2**-1 = 2 mod 3. The decodes are registered from the period of the
-        // word entering stage 1, so no shifter lies behind the period
-        // register.
-        logic [31:0] window_bits;
-        logic [15:0] window_low;
-        logic        period_odd;
-
-        always_ff @(posedge clk_dsp) begin
-            window_bits <= '0;
-            window_low  <= '0;
-            for (int p = 0; p < 16; p++) begin
-                if (period_next[b] == 4'(p)) begin
-                    for (int k = 0; k < 32; k++) window_bits[k] <= k >= p && k <= p + 23;
-                    for (int k = 0; k < 16; k++) window_low[k]  <= k < p;
-                end
-            end
-            period_odd <= period_next[b][0];
-        end
 
         // stage 1: capture and window number
         logic               s1_valid, s1_disabled, s1_slot_zero;
@@ -185,10 +184,11 @@ module comb_tap #(
             else         s2_valid <= s1_valid && (band_open[b] || band_begin[b]);
         end
 
-        assign window_residue = mod3(s1_frame & window_bits);
+        assign window_residue = mod3(s1_frame & decode_word[b].window_bits);
 
         always_ff @(posedge clk_dsp) begin
-            s2_subset      <= period_odd ? {window_residue[0], window_residue[1]} : window_residue;
+            s2_subset      <= decode_word[b].period[0] ? {window_residue[0], window_residue[1]}
+                                                       : window_residue;
             {s2_residue, s2_row} <= lane_place[s1_slot];
             s2_slot        <= s1_slot;
             s2_bin         <= s1_bin;
@@ -196,8 +196,8 @@ module comb_tap #(
             s2_i           <= s1_i;
             s2_q           <= s1_q;
             s2_disabled    <= s1_disabled;
-            s2_window_last <= &(s1_frame[15:0] | ~window_low);
-            s2_period      <= frame_period[b];
+            s2_window_last <= &(s1_frame[15:0] | ~decode_word[b].window_low);
+            s2_period      <= decode_word[b].period;
         end
 
         // stage 3: selection
