@@ -1536,6 +1536,47 @@ seeds 1 and 2, and the bitstreams of grade 8 seed 1 and grade 7 seeds 1 and
 2 are bit-identical to run 64's. A release run on commit `769f2d2` (the
 same netlists) gave the same place-and-route results.
 
+## Run 66: the RTL after release 2.2
+
+A `make release` on a fresh clone of commit `786d742` placed and routed
+all four seeds of both grades with the static placer. The commit holds the
+mends of the comb period per frame at the tap, the clock gap check on both
+`clk_dsp` edges, the Farrow read-back after a reset, the two-flop pointer
+decode of every show-ahead FIFO and the play-out state bits. The release
+run was stopped after its place and route, because the dsp clock missed on
+six seeds of eight, so its later steps did not run.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 66 | 8 | 1 | 88.04 | 114.44 | 117.80 | -1.359 | +2.373 | +1.511 | 116 ps | dsp miss |
+| 66 | 8 | 2 | 95.90 | 105.76 | 135.28 | -0.428 | +1.656 | +2.608 | 116 ps | dsp miss |
+| 66 | 8 | 3 | 103.41 | 116.92 | 131.27 | +0.330 | +2.558 | +2.382 | 113 ps | every clock met |
+| 66 | 8 | 4 | 105.12 | 106.15 | 115.19 | +0.487 | +1.690 | +1.319 | 51 ps | every clock met |
+| 66 | 7 | 1 | 85.79 | 92.86 | 105.91 | -1.656 | +1.731 | +0.558 | 80 ps | dsp miss |
+| 66 | 7 | 2 | 86.96 | 92.50 | 107.01 | -1.499 | +1.689 | +0.655 | 78 ps | dsp miss |
+| 66 | 7 | 3 | 84.68 | 93.29 | 94.90 | -1.809 | +1.781 | -0.537 | 78 ps | dsp and sram miss |
+| 66 | 7 | 4 | 80.01 | 93.67 | 108.31 | -2.498 | +1.824 | +0.767 | 78 ps | dsp miss |
+
+Every failing dsp endpoint group but three small ones of grade 7 seed 1
+(filterbank, -0.362 ns, and capture ring, -0.063 ns) is one path. It runs
+from the slot register of the band 0 equalizer across the die to the
+period decodes of the comb tap. The per-frame period had put the slot test,
+the period select and the decode between them, where release 2.2 had the
+slot test alone:
+
+    30   -1.359  equalizer.sv:379 -> comb_tap.sv:128   (grade 8, seed 1)
+    56   -1.656  equalizer.sv:379 -> comb_tap.sv:128   (grade 7, seed 1)
+    44   -2.498  equalizer.sv:379 -> comb_tap.sv:128   (grade 7, seed 4)
+
+Commit `c2bb8f0` registers the decodes of the period each cycle and
+selects the decode of a word with the registered slot tests of stage 1, so
+the path from the equalizer ends at stage 1 after the slot test again. The
+crossings were within their bounds on every seed, and the added
+falling-edge synchronizer of the band FIFOs did not appear among the
+failing paths.
+
+![Run 66, grade 7 seed 1](run66_L26_g7_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
