@@ -540,11 +540,14 @@ Each entry gives what is missed or weak, the best figure and its cause.
     between CI and the release run beyond what is listed there.
 33. **The RTL after release 2.2 is not closed or released.** The mends of
     the comb-period hold, the clock gap check, the Farrow read-back and the
-    crossings change the RTL of both images, and no full place and route
-    of them has finished with a record in `runs/pnr`. The release checks
-    (`make release`, with the bars of release 2.2) have not run on it, so
-    its timing at both grades, the gate-level runs and the frames against
-    release 2.0 are open. Its simulation checks are those of CI.
+    crossings change the RTL of both images. Their first place and route
+    (run 66 of `runs/pnr`, commit `786d742`) missed dsp on six seeds of
+    eight, by up to 2.498 ns, on one new path from the equalizer's slot
+    register to the period decodes of the comb tap, which commit `c2bb8f0`
+    cuts. The release checks (`make release`, with the bars of release 2.2)
+    have not run on it, so its timing at both grades, the gate-level runs
+    and the frames against release 2.0 are open. Its simulation checks are
+    those of CI.
 34. **The clock gap check rests on the phase wander of the ADC clocks.**
     It allows a wander within 2.5 ns either way of the mean (the `drift`
     case). A wander of more than 5 ns from end to end, or a sampling
