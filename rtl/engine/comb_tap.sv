@@ -95,21 +95,23 @@ module comb_tap #(
     } decode_t;
 
     function automatic decode_t period_decode(input logic [3:0] p);
-        decode_t decode;
-        decode        = '0;
-        decode.period = p;
+        logic [31:0] bits;
+        logic [15:0] low;
+        bits = '0;
+        low  = '0;
         for (int v = 0; v < 16; v++) begin
             if (p == 4'(v)) begin
-                for (int k = 0; k < 32; k++) decode.window_bits[k] = k >= v && k <= v + 23;
-                for (int k = 0; k < 16; k++) decode.window_low[k]  = k < v;
+                for (int k = 0; k < 32; k++) bits[k] = k >= v && k <= v + 23;
+                for (int k = 0; k < 16; k++) low[k]  = k < v;
             end
         end
-        return decode;
+        return {p, bits, low};
     endfunction
 
-    decode_t decode_now;
-    decode_t decode_word  [2];
-    decode_t decode_frame [2];
+    // Packed, because Icarus cannot select a field of an unpacked struct element.
+    decode_t       decode_now;
+    decode_t [1:0] decode_word;
+    decode_t [1:0] decode_frame;
 
     always_ff @(posedge clk_dsp) decode_now <= period_decode(period);
 
