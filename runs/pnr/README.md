@@ -1577,6 +1577,47 @@ failing paths.
 
 ![Run 66, grade 7 seed 1](run66_L26_g7_s1_placement.png)
 
+## Run 67: the tap's period decodes registered
+
+Commit `c2bb8f0` was placed and routed on all four seeds of both grades
+with `flow/pnr.sh` and the static placer, from netlists synthesized in the
+working tree. Seeds still running when the session ended are marked as not
+finished. Commit `89401ba`, which follows, declares the tap's decode arrays
+packed for Icarus, and its netlist is not byte-identical to this one, so
+these figures are those of `c2bb8f0`.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 67 | 8 | 1 | 105.40 | 104.47 | 121.97 | +0.512 | +1.539 | +1.801 | 51 ps | every clock met |
+| 67 | 8 | 2 | 110.80 | 107.20 | 107.90 | +0.975 | +1.783 | +0.732 | 135 ps | every clock met |
+| 67 | 8 | 3 | not finished |
+| 67 | 8 | 4 | 111.51 | 54.37 | 120.12 | +0.516 | -7.281 | +1.675 | 51 ps | comb miss |
+| 67 | 7 | 1 | 93.96 | 94.54 | 107.26 | -0.643 | +1.922 | +0.677 | 78 ps | dsp miss |
+| 67 | 7 | 2 | 90.08 | 97.25 | 95.87 | -1.101 | +2.217 | -0.431 | 78 ps | dsp miss, sram miss |
+| 67 | 7 | 3 | 86.88 | 95.34 | 111.51 | -1.510 | +2.011 | +1.032 | 78 ps | dsp miss |
+| 67 | 7 | 4 | not finished |
+
+Grade 8 now meets every clock on seeds 1 and 2, the committed seed and one
+other. Seed 4 misses comb on one route of 11.07 ns inside the update
+engine (`update_engine.sv:101 -> update_engine.sv:319`), a unit that this
+change does not touch. Grade 7 misses dsp on every finished seed:
+
+    16   -0.643  coef_distributor.sv:572 -> distributor backlog   (seed 1)
+    12   -0.552  farrow.sv:143 -> farrow                            (seed 1)
+     2   -1.101  comb_tap.sv:145 -> comb_tap.sv:189                (seed 2)
+     2   -1.510  comb_tap.sv:145 -> comb_tap.sv:189                (seed 3)
+
+The distributor path lies in a unit that this change does not touch. The
+comb tap path now runs from the registered slot test of stage 1
+through the decode select and the residue tree to the subset register,
+one or two LUT levels longer than in release 2.2. It can be cut by forming
+the residue for each candidate decode in parallel and selecting the
+residues, or by registering the select one stage earlier. The Farrow path
+is the `LANE_STATE` read with the written-since-reset bit in front of the
+word select. Neither is in the RTL yet, and no grade-7 seed meets.
+
+![Run 67, grade 7 seed 1](run67_L26_g7_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
