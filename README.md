@@ -69,9 +69,11 @@ of the reset testbench, and the lanes unit test). Every show-ahead FIFO
 decodes its write pointer after two synchronizer flops, and `comb_active`
 and `comb_playing` leave the play-out as state register bits, which the new
 structural crossing check (`make cdc`) confirms for every crossing of the
-design. Each new test failed on the RTL of release 2.2. This RTL has not
-been placed and routed in full or released yet, so the product images
-below are still those of release 2.2 (known issue 33).
+design. Each new test failed on the RTL of release 2.2. Its place and
+route (run 67 of `runs/pnr`, commit `c2bb8f0`) meets every clock at grade 8
+on seeds 1 and 2 and misses dsp at grade 7 on every finished seed, and no
+release run has passed on it, so the product images below are still those
+of release 2.2 (known issue 33).
 
 Release 2.2 (commit `c202c15`) is the latest release; its figures follow
 below. It runs the comb clock of the grade-7 image at 80 MHz from a netlist
@@ -544,10 +546,18 @@ Each entry gives what is missed or weak, the best figure and its cause.
     (run 66 of `runs/pnr`, commit `786d742`) missed dsp on six seeds of
     eight, by up to 2.498 ns, on one new path from the equalizer's slot
     register to the period decodes of the comb tap, which commit `c2bb8f0`
-    cuts. The release checks (`make release`, with the bars of release 2.2)
-    have not run on it, so its timing at both grades, the gate-level runs
-    and the frames against release 2.0 are open. Its simulation checks are
-    those of CI.
+    cuts. Run 67 (`c2bb8f0`) meets grade 8 on seeds 1 and 2 (dsp +0.512
+    and +0.975 ns); seed 4 misses comb on one 11.07 ns route in the update
+    engine, and seed 3 did not finish. Grade 7 misses dsp on seeds 1 to 3
+    (-0.643, -1.101, -1.510 ns): the tap's decode select in front of its
+    residue tree, the `LANE_STATE` read with the written bit of the
+    Farrow, and the distributor backlog; seed 4 did not finish. Forming
+    the residue of each candidate decode in parallel is the next step for
+    the tap. The final commit's netlist differs from run 67's by the packed
+    declaration of the tap's decodes. The release checks (`make release`,
+    with the bars of release 2.2) have not passed on it, so its timing at
+    both grades, the gate-level runs and the frames against release 2.0
+    are open. Its simulation checks are those of CI.
 34. **The clock gap check rests on the phase wander of the ADC clocks.**
     It allows a wander within 2.5 ns either way of the mean (the `drift`
     case). A wander of more than 5 ns from end to end, or a sampling
