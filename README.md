@@ -539,7 +539,10 @@ Each entry gives what is missed or weak, the best figure and its cause.
     at both comb clocks (328 s) and every case again on the grade-7 image
     (249 s). No CI run on an idle machine was timed. The `P = 12` versions of
     known issue 30 would add about 550 s more. The stages are not split
-    between CI and the release run beyond what is listed there.
+    between CI and the release run beyond what is listed there. The
+    alignment sweep (about 170 s measured alone) and the crossing check
+    (about 20 s) came later, and planted fault M10 took 1,613 s in a run of
+    its own; no full CI of the present tree was timed.
 33. **The RTL after release 2.2 is not closed or released.** The mends of
     the comb-period hold, the clock gap check, the Farrow read-back and the
     crossings change the RTL of both images. Their first place and route

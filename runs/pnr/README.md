@@ -1582,7 +1582,7 @@ failing paths.
 Commit `c2bb8f0` was placed and routed on all four seeds of both grades
 with `flow/pnr.sh` and the static placer, from netlists synthesized in the
 working tree. Seeds still running when the session ended are marked as not
-finished. Commit `89401ba`, which follows, declares the tap's decode arrays
+finished. Commit `eb9d62a`, which follows, declares the tap's decode arrays
 packed for Icarus, and its netlist is not byte-identical to this one, so
 these figures are those of `c2bb8f0`.
 
