@@ -46,8 +46,10 @@ module comb_tap #(
         return sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
     endfunction
 
-    // w mod 3, from 2**k mod 3 = 1, 2, 1, 2, ... as a balanced tree
-    function automatic logic [1:0] mod3(input logic [31:0] value);
+    // Residues mod 3 of the low and high halves of a word, from
+    // 2**k mod 3 = 1, 2, 1, 2, ... as balanced trees. 2**16 mod 3 = 1, so the
+    // residue of the word is the sum of the two.
+    function automatic logic [3:0] mod3_halves(input logic [31:0] value);
         logic [1:0] level0 [16];
         logic [1:0] level1 [8];
         logic [1:0] level2 [4];
@@ -55,7 +57,7 @@ module comb_tap #(
             level0[k] = value[2*k+1] && value[2*k] ? 2'd0 : {value[2*k+1], value[2*k]};
         for (int k = 0; k < 8; k++) level1[k] = residue_add(level0[2*k], level0[2*k+1]);
         for (int k = 0; k < 4; k++) level2[k] = residue_add(level1[2*k], level1[2*k+1]);
-        return residue_add(residue_add(level2[0], level2[1]), residue_add(level2[2], level2[3]));
+        return {residue_add(level2[2], level2[3]), residue_add(level2[0], level2[1])};
     endfunction
 
     // ========================================================================
@@ -84,7 +86,11 @@ module comb_tap #(
     // and its window is one that the alignment cancels. The decodes of the
     // period are registered, and the selects below start at stage 1
     // registers, so no logic lies between the equalizer and stage 1 but the
-    // slot test.
+    // slot test. The window residue is formed under every decode a word can
+    // take (the new one, band 0's frame and, in band 1, its own frame) in
+    // parallel, and the slot tests pick one after the residue trees: stage 2
+    // registers the halves of each residue and the pick, and stage 3 compares
+    // the residue under each decode and takes the one picked.
     //
     // The window number is frame >> P cut to 24 bits. Its residue is that of
     // the frame bits P to P + 23, negated for odd P because 2**-1 = 2 mod 3.
@@ -115,8 +121,16 @@ module comb_tap #(
 
     always_ff @(posedge clk_dsp) decode_now <= period_decode(period);
 
-    assign decode_word[0] = band_first[0] ? decode_now : decode_frame[0];
-    assign decode_word[1] = band_first[1] ? (band_first[0] ? decode_now : decode_frame[0]) : decode_frame[1];
+    // Candidate decodes of a word: 0 the new period, 1 band 0's frame,
+    // 2 band 1's frame
+    decode_t [2:0] decode_candidate;
+    logic    [1:0] decode_pick [2];
+
+    assign decode_candidate = {decode_frame[1], decode_frame[0], decode_now};
+    assign decode_pick[0]   = band_first[0] ? 2'd0 : 2'd1;
+    assign decode_pick[1]   = band_first[1] ? (band_first[0] ? 2'd0 : 2'd1) : 2'd2;
+    assign decode_word[0]   = decode_candidate[decode_pick[0]];
+    assign decode_word[1]   = decode_candidate[decode_pick[1]];
 
     always_ff @(posedge clk_dsp) begin
         decode_frame[0] <= decode_word[0];
@@ -171,9 +185,10 @@ module comb_tap #(
         logic [4:0]         s2_slot, s2_bin, s2_row;
         logic [15:0]        s2_frame;
         logic signed [17:0] s2_i, s2_q;
-        logic [1:0]         s2_subset, s2_residue;
+        logic [1:0]         s2_residue, s2_pick;
         logic [3:0]         s2_period;
-        logic [1:0]         window_residue;
+        logic [3:0]         s2_halves [3];
+        logic [2:0]         window_last, subset_match;
         logic [6:0]         lane_place [32];
 
         // residue and row of channel b * L + t, a constant table per band
@@ -186,11 +201,14 @@ module comb_tap #(
             else         s2_valid <= s1_valid && (band_open[b] || band_begin[b]);
         end
 
-        assign window_residue = mod3(s1_frame & decode_word[b].window_bits);
+        for (genvar c = 0; c < 3; c++) begin : g_last
+            assign window_last[c] = &(s1_frame[15:0] | ~decode_candidate[c].window_low);
+        end
 
         always_ff @(posedge clk_dsp) begin
-            s2_subset      <= decode_word[b].period[0] ? {window_residue[0], window_residue[1]}
-                                                       : window_residue;
+            for (int c = 0; c < 3; c++)
+                s2_halves[c] <= mod3_halves(s1_frame & decode_candidate[c].window_bits);
+            s2_pick        <= decode_pick[b];
             {s2_residue, s2_row} <= lane_place[s1_slot];
             s2_slot        <= s1_slot;
             s2_bin         <= s1_bin;
@@ -198,14 +216,23 @@ module comb_tap #(
             s2_i           <= s1_i;
             s2_q           <= s1_q;
             s2_disabled    <= s1_disabled;
-            s2_window_last <= &(s1_frame[15:0] | ~decode_word[b].window_low);
+            s2_window_last <= window_last[decode_pick[b]];
             s2_period      <= decode_word[b].period;
         end
 
-        // stage 3: selection
+        // stage 3: selection, the subset of the window under each candidate
+        // decode against the lane residue, s2_period being the picked one's
+        for (genvar c = 0; c < 3; c++) begin : g_match
+            logic [1:0] window_residue, subset;
+
+            assign window_residue  = residue_add(s2_halves[c][3:2], s2_halves[c][1:0]);
+            assign subset          = s2_period[0] ? {window_residue[0], window_residue[1]} : window_residue;
+            assign subset_match[c] = subset == s2_residue;
+        end
+
         always_ff @(posedge clk_dsp or posedge rst_dsp) begin
             if (rst_dsp) band_push[b] <= 1'b0;
-            else         band_push[b] <= s2_valid && s2_residue == s2_subset;
+            else         band_push[b] <= s2_valid && subset_match[s2_pick];
         end
 
         always_ff @(posedge clk_dsp) begin

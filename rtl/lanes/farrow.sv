@@ -136,15 +136,28 @@ module farrow (
         else if (write_pending) written[{write_bank, write_slot}] <= 1'b1;
     end
 
-    // Host read, bank select registered, then the word
+    // Host read, bank select registered, then the word. The written bits of
+    // both banks of the slot are registered with the bank select, including
+    // a write that sets one at that edge, so they equal the written bits of
+    // the next cycle, in which the word is read.
     logic       state_bank;
     logic [4:0] state_slot_reg;
+    logic [1:0] state_written;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state_written <= '0;
+        end else begin
+            for (int k = 0; k < 2; k++)
+                state_written[k] <= written[{1'(k), state_slot}]
+                                    || (write_pending && write_bank == 1'(k) && write_slot == state_slot);
+        end
+    end
 
     always_ff @(posedge clk) begin
         state_bank     <= bank[state_slot];
         state_slot_reg <= state_slot;
-        state_data     <= {state_bank, written[{state_bank, state_slot_reg}]
-                                       ? coef_mem[{state_bank, state_slot_reg}] : 19'd0};
+        state_data     <= {state_bank, state_written[state_bank] ? coef_mem[{state_bank, state_slot_reg}] : 19'd0};
     end
 
     // The only read that can meet the pending word is that of its lane
