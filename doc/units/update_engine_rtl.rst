@@ -45,20 +45,26 @@ tap table ``rtl/gen/tap_table.mem`` is written by ``python3 -m model.loop``.
 
 ``comb_tap`` takes the ``eq0_*`` and ``eq1_*`` streams. Each band has a
 three-stage pipeline. The first stage registers the sample with its whole
-frame number. The second forms ``w mod 3`` of the window number
-``w = eq_frame >> P`` with a balanced tree of residue adders over frame bits
-``P`` to ``P + 23``, negated for odd ``P`` because ``2^-1 = 2 mod 3``, and
-looks up the residue and row of channel ``c = band * L + slot`` in a
-constant table. The third pushes the sample into the band queue when
-``c mod 3 = w mod 3`` and ``slot < L``. The period of each frame is taken
+frame number. The residue ``w mod 3`` of the window number
+``w = eq_frame >> P`` is the sum of residues over frame bits ``P`` to
+``P + 23``, negated for odd ``P`` because ``2^-1 = 2 mod 3``. The second
+stage registers the residues of the two 16-bit halves of the masked frame
+number, each from a balanced tree of residue adders, and looks up the
+residue and row of channel ``c = band * L + slot`` in a constant table.
+The third adds the halves, negates for odd ``P`` and pushes the sample into
+the band queue when ``c mod 3 = w mod 3`` and ``slot < L``. The period of each frame is taken
 with slot 0 of band 0 and held to the frame's last slot, and both bands run
 slot for slot in step, so every word of a frame in both bands is decoded
 and tagged with one ``P``. A global alignment changes ``P`` at any slot of
 the frame then passing the tap, and a frame of the old timeline that starts
 after the alignment takes the new ``P``. Its window is one that the
-alignment cancels. The bit masks of ``P`` are registered alongside the first
-stage from the period of the word entering it, so no shifter follows the
-period register. Disabled lanes of the subset are forwarded as well, so every row
+alignment cancels. The bit masks of each ``P`` are registered from the
+period input every cycle, and held per band for the frame. A word can take
+one of three masks: the new period at band 0's slot 0, band 0's frame
+period, or, in band 1, its own frame period. Both stages form the residues
+under every one of them in parallel and take the one that the registered
+slot tests of the first stage pick after the trees, so the pick adds no
+logic in front of them. Disabled lanes of the subset are forwarded as well, so every row
 of the subset has a sample in every frame. The bin of each lane is taken
 from the active crossbar bank (``lane_bin0``, ``lane_bin1``).
 
@@ -611,7 +617,7 @@ registers.
 ======================  =====  =====  ====  ====  =====  ======
 Module                  LUT4   CCU2C  EBR   MULT  DPR16  FF
 ======================  =====  =====  ====  ====  =====  ======
-``comb_tap``            722    37     0     0     76     654
+``comb_tap``            1058   46     0     0     76     853
 ``comb_correlator``     3310   377    14    12    12     4238
 ``engine_cordic``       1042   162    0     0     0      455
 ``engine_lane``         1907   587    3     2     0      1826
@@ -633,7 +639,9 @@ The maximum frequencies are listed below. The comb-domain units must reach
 120 MHz at grade 8, the dsp-domain units 133 MHz. The figures and
 resources of ``comb_tap``, ``coef_distributor`` and ``update_loop`` were
 made at commit ``842a7f7``, which registers the period decodes where they
-are used, except those of ``update_engine`` and ``update_loop``, which
+are used, except those of ``comb_tap``, made at commit ``26a1714`` with
+the residues under every candidate period, and those of ``update_engine``
+and ``update_loop``, which
 were made with the registered status decode of section 5. Those of
 ``engine_cordic`` and ``engine_lane`` were made on the retimed sources that
 followed commit ``0c3e141``, the others at commit ``65d054e``.
@@ -641,8 +649,8 @@ followed commit ``0c3e141``, the others at commit ``65d054e``.
 ======================  ===========  ======  =========================
 Module                  Clock        Target  Grade 8, seeds 1 to 3 (MHz)
 ======================  ===========  ======  =========================
-``comb_tap``            dsp          133     171.0, 172.5, 169.2
-``comb_tap``            comb         120     172.8, 165.1, 170.6
+``comb_tap``            dsp          133     185.3, 172.6, 182.3
+``comb_tap``            comb         120     200.2, 203.1, 203.9
 ``comb_correlator``     comb         120     158.5, 156.9, 165.0
 ``engine_cordic``       comb         120     183.2, 180.6, 180.7
 ``engine_lane``         comb         120     146.6, 156.0, 149.6
@@ -677,6 +685,11 @@ the lane's operand multiplexer were close behind. The dsp side reached
 ``APPLY`` match of the distributor, which had given 125.3 and 132.8 MHz in
 the run before. Grade 7 figures of these runs are kept with the
 out-of-context run record.
+
+At grade 7 ``comb_tap`` of commit ``26a1714`` reaches 155.3, 152.0 and
+167.4 MHz on the dsp clock (seeds 1 to 3), where commit ``e9015e0``, which
+picked the period mask before a single residue tree, gave 122.4, 133.2 and
+129.9 MHz.
 
 The status backlog of section 6 was timed on seed 1 alone, at commit
 ``82a6cc5`` beside the former writer (``2ce52ce``), with the same script.
