@@ -9,6 +9,7 @@ module filterbank #(
 ) (
     input  logic               clk,
     input  logic               rst,
+    input  logic               rst_out,      // a copy of rst, for the frame and output registers
     input  logic [4:0]         tl_slot,
     input  logic [4:0]         tl_slot_next,
     input  logic [31:0]        tl_frame,
@@ -135,8 +136,8 @@ module filterbank #(
     wire frame_end = at_end && in_run;
     wire frame_bad = sample_bad || (!at_start && bad_seen);
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) begin
             run         <= 1'b0;
             bad_seen    <= 1'b0;
             tail_left   <= '0;
@@ -176,8 +177,8 @@ module filterbank #(
     logic        emit_bad;
     wire         emit_now = start || emit_left != 5'd0;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) begin
             emit_left  <= '0;
             emit_frame <= '0;
             emit_bad   <= 1'b0;
@@ -205,13 +206,16 @@ module filterbank #(
     logic [4:0]         map_bin;
     logic signed [17:0] map_i;
     logic signed [17:0] map_q;
+    logic signed [17:0] map_neg_i;
+    logic signed [17:0] map_neg_q;
+    logic signed [17:0] fft_neg_q;
 
     always_comb begin
         for (int b = 0; b < 5; b++) source[b] = !fft_pos[4-b];
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) begin
             map_valid <= 1'b0;
             map_bin   <= '0;
         end else begin
@@ -220,9 +224,16 @@ module filterbank #(
         end
     end
 
+    // The mapped word is registered with its negation, so that no adder lies
+    // behind the turn and negate selects. negate(negate(x)) is x except for
+    // the most negative value, which becomes -131071.
+    assign fft_neg_q = negate(fft_q);
+
     always_ff @(posedge clk) begin
-        map_i <= fft_i;
-        map_q <= source[4] ? fft_q : negate(fft_q);
+        map_i     <= fft_i;
+        map_q     <= source[4] ? fft_q : fft_neg_q;
+        map_neg_i <= negate(fft_i);
+        map_neg_q <= source[4] ? fft_neg_q : (fft_q == -18'sd131072 ? -18'sd131071 : fft_q);
     end
 
     // ------------------------------------------------------------------------
@@ -244,34 +255,32 @@ module filterbank #(
     assign flip_next  = (source[4] && frame_next[0]) ^ frame_next[1];
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) quarter_i <= 1'b0;
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) quarter_i <= 1'b0;
         else     quarter_i <= frame_next[0];
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) quarter_q <= 1'b0;
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) quarter_q <= 1'b0;
         else     quarter_q <= frame_next[0];
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) negate_i <= 1'b0;
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) negate_i <= 1'b0;
         else     negate_i <= flip_next;
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) negate_q <= 1'b0;
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) negate_q <= 1'b0;
         else     negate_q <= flip_next ^ frame_next[0];
     end
 
-    wire signed [17:0] turn_i = quarter_i ? map_q : map_i;
-    wire signed [17:0] turn_q = quarter_q ? map_i : map_q;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) begin
             fb_valid <= 1'b0;
             fb_bin   <= '0;
             fb_frame <= '0;
@@ -287,9 +296,11 @@ module filterbank #(
     // the frame that fb_frame takes next, for registers far from the bank
     assign fb_frame_next = emit_frame;
 
+    // fb_i is the turned word, map_q on a quarter turn and map_i otherwise,
+    // negated on negate_i, and fb_q likewise.
     always_ff @(posedge clk) begin
-        fb_i <= negate_i ? negate(turn_i) : turn_i;
-        fb_q <= negate_q ? negate(turn_q) : turn_q;
+        fb_i <= quarter_i ? (negate_i ? map_neg_q : map_q) : (negate_i ? map_neg_i : map_i);
+        fb_q <= quarter_q ? (negate_q ? map_neg_i : map_i) : (negate_q ? map_neg_q : map_q);
     end
 
 endmodule

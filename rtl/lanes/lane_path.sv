@@ -80,13 +80,14 @@ module lane_path #(
 
     // One reset copy for each large block, so that no reset net spans the
     // whole lane path
-    logic rst_bus, rst_crossbar, rst_farrow, rst_equalizer, rst_requantizer;
+    logic rst_bus, rst_crossbar, rst_farrow, rst_equalizer, rst_requantizer, rst_requantizer_far;
 
     assign rst_bus         = rst[0];
     assign rst_crossbar    = rst[1 % RESETS];
     assign rst_farrow      = rst[2 % RESETS];
     assign rst_equalizer   = rst[3 % RESETS];
     assign rst_requantizer = rst[4 % RESETS];
+    assign rst_requantizer_far = rst[9 % RESETS];
 
     // The crossbar takes five copies, one each for its input and frame
     // collection, its lane tables, its read ring, its tags and its event
@@ -439,6 +440,7 @@ module lane_path #(
     requantizer u_requantizer (
         .clk               (clk),
         .rst               (rst_requantizer),
+        .rst_far           (rst_requantizer_far),
         .eq_valid          (equalized_valid),
         .eq_slot           (equalized_slot),
         .eq_frame          (equalized_frame),

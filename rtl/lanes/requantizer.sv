@@ -5,6 +5,7 @@
 module requantizer (
     input  logic               clk,
     input  logic               rst,
+    input  logic               rst_far,
 
     input  logic               eq_valid,
     input  logic [4:0]         eq_slot,
@@ -57,22 +58,33 @@ module requantizer (
     // ------------------------------------------------------------------------
     // Packed, because Icarus cannot select a field of an unpacked struct element.
     tag_t [DEPTH:1]     tag;
+    tag_t [2:1]         tag_near;
+    tag_t [DEPTH:3]     tag_far;
     logic [3:0]         shift [1:2];
     logic signed [17:0] value_i, value_q;
     logic               disabled_1;
     logic               untrained_1;
 
+    // The tag line runs from the equalizer to the link framer, so its later
+    // stages take a reset copy of their own, which equals rst in every cycle.
+    assign tag = {tag_far, tag_near};
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (int k = 1; k <= DEPTH; k++) tag[k] <= '0;
+            tag_near <= '0;
         end else begin
-            tag[1].valid   <= eq_valid;
-            tag[1].slot    <= eq_slot;
-            tag[1].frame   <= eq_frame;
-            tag[1].invalid <= 1'b0;
-            for (int k = 2; k <= DEPTH; k++) tag[k] <= tag[k-1];
-            tag[2].invalid <= good_frames != 6'd32 || disabled_1 || (untrained_1 && untrained_invalid);
+            tag_near[1].valid   <= eq_valid;
+            tag_near[1].slot    <= eq_slot;
+            tag_near[1].frame   <= eq_frame;
+            tag_near[1].invalid <= 1'b0;
+            tag_near[2]         <= tag_near[1];
+            tag_near[2].invalid <= good_frames != 6'd32 || disabled_1 || (untrained_1 && untrained_invalid);
         end
+    end
+
+    always_ff @(posedge clk or posedge rst_far) begin
+        if (rst_far) tag_far <= '0;
+        else         tag_far <= {tag_far[DEPTH-1:3], tag_near[2]};
     end
 
     always_ff @(posedge clk) begin

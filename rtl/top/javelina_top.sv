@@ -71,11 +71,11 @@ module javelina_top #(
     logic [4:0] reset_request;
     logic [1:0] band_fault;
 
-    localparam int LANE_RESETS = 9;
+    localparam int LANE_RESETS = 10;
     // Copies 30 and up go to units that split their registers between
     // several copies, so that no copy fans out across the die.
     localparam int FRAMER_RESETS = 4;
-    localparam int DSP_COPIES    = 40;
+    localparam int DSP_COPIES    = 44;
 
     logic [DSP_COPIES-1:0]       rst_dsp_unit;
     logic [5:0]                  rst_sram_unit;
@@ -86,6 +86,7 @@ module javelina_top #(
     logic                        rst_align;
     logic                        rst_monitor;
     logic [1:0]                  rst_filterbank;
+    logic [1:0]                  rst_filterbank_out;
     logic [1:0]                  rst_timeline;
     logic [1:0][LANE_RESETS-1:0] rst_lanes;
     logic                        rst_loop;
@@ -173,11 +174,12 @@ module javelina_top #(
     assign rst_align       = rst_dsp_unit[2];
     assign rst_monitor     = rst_dsp_unit[3];
     assign rst_filterbank  = rst_dsp_unit[5:4];
+    assign rst_filterbank_out = rst_dsp_unit[41:40];
     // The filterbanks' timeline copies take the reset into their next-slot
     // term, which addresses the prototype ROMs, so they get copies of their own.
     assign rst_timeline    = rst_dsp_unit[39:38];
-    assign rst_lanes[0]    = rst_dsp_unit[6 +: LANE_RESETS];
-    assign rst_lanes[1]    = rst_dsp_unit[15 +: LANE_RESETS];
+    assign rst_lanes[0]    = {rst_dsp_unit[42], rst_dsp_unit[6 +: 9]};
+    assign rst_lanes[1]    = {rst_dsp_unit[43], rst_dsp_unit[15 +: 9]};
     assign rst_loop        = rst_dsp_unit[24];
     assign rst_loop_apply  = rst_dsp_unit[34];
     assign rst_pps         = rst_dsp_unit[25];
@@ -394,6 +396,7 @@ module javelina_top #(
         filterbank u_filterbank (
             .clk       (clk_dsp),
             .rst       (rst_filterbank[b]),
+            .rst_out   (rst_filterbank_out[b]),
             .tl_slot   (tl_copy_slot[b]),
             .tl_slot_next (tl_copy_slot_next[b]),
             .tl_frame  (tl_copy_frame[b]),
