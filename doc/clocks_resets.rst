@@ -324,8 +324,10 @@ A unit whose registers spread over the die splits them between several
 copies, so that no copy fans out across it. The framer takes four (port
 registers, buffer writes and slot checks, release, read pipeline), the
 host registers four (bus side, decode and reads, written registers, delay
-steps by the input pins), and the distributor's pending apply one of its
-own. The two filterbank timeline counters in ``align_ctrl`` take copies of
+steps by the input pins), the distributor's pending apply one of its own,
+each filterbank two (polyphase branches and pre-twiddle, frame bookkeeping
+and output registers) and each requantizer two (first two tag stages and
+counters, later tag stages by the framer). The two filterbank timeline counters in ``align_ctrl`` take copies of
 their own, because their reset enters the next-slot term that addresses the
 prototype ROMs. The alignment controller reads the band resets
 (``rst_dsp_adc``) and the ADC clock loss flags through copies made for it,
@@ -334,9 +336,9 @@ each loaded as its original is.
 ==================  ======  ==================================================
 Reset               Copies  Units
 ==================  ======  ==================================================
-dsp                 40      captures, alignment, monitor, filterbanks, lane
-                            paths (nine each), update loop, distributor
-                            apply, PPS timer, framer (four), link
+dsp                 44      captures, alignment, monitor, filterbanks (two
+                            each), lane paths (ten each), update loop,
+                            distributor apply, PPS timer, framer (four), link
                             transmitter, host registers (four), SRAM, flags,
                             filterbank timeline counters (two)
 comb                5       comb tap, correlator, engine, engine CORDICs,

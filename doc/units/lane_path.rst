@@ -24,7 +24,7 @@ Parameter         Default       Meaning
 ``BAND``          0             band, selects the register addresses
 ``L``             24            lanes of the band, 26 from the top level
                                 (24 in the former build)
-``RESETS``        1             copies of the dsp reset on ``rst`` (8 in the
+``RESETS``        1             copies of the dsp reset on ``rst`` (10 in the
                                 top level)
 ``DEFAULT_TAPS``  table entry   taps of an untrained lane, tap ``k`` in bits
                   at ``f = 0``  ``[36k+35:36k]`` as ``{I, Q}``
@@ -270,7 +270,9 @@ coefficient writes and the register reads have registers of their own,
 because the routes between these points and their consumers are long in the
 full design.
 
-The crossbar takes five of the reset copies. The first resets its input
+The requantizer takes two of the reset copies, the fifth for its first two
+tag stages and counters and the tenth for tag stages 3 to 5, which lie
+towards the link framer. The crossbar takes five of the reset copies. The first resets its input
 register, the frame collection and the read-out sequencer, the second the
 lane tables, the third the read ring and ``read_hot``, the fourth the tags
 and the fifth the event outputs and ``lane_bin``, which the placer puts by
