@@ -1618,6 +1618,49 @@ word select. Neither is in the RTL yet, and no grade-7 seed meets.
 
 ![Run 67, grade 7 seed 1](run67_L26_g7_s1_placement.png)
 
+## Run 68: the tap's residues under every candidate period
+
+Commit `26a1714` was placed and routed on all four seeds of both grades with
+`flow/pnr.sh` and the static placer, from netlists synthesized in the
+working tree at that commit. The commit forms the tap's window residue
+under every period a word can take and picks one after the trees, and
+registers the Farrow written bits with the bank select. Each run took
+about 33 minutes with the eight side by side.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 68 | 8 | 1 | 109.93 | 103.66 | 125.75 | +0.903 | +1.464 | +2.048 | 116 ps | every clock met |
+| 68 | 8 | 2 | 109.21 | 107.42 | 117.10 | +0.843 | +1.802 | +1.460 | 116 ps | every clock met |
+| 68 | 8 | 3 | 105.27 | 104.08 | 114.31 | +0.501 | +1.503 | +1.252 | 135 ps | every clock met |
+| 68 | 8 | 4 | 117.84 | 96.63 | 136.04 | +1.514 | +0.762 | +2.649 | 116 ps | every clock met |
+| 68 | 7 | 1 | 94.42 | 98.60 | 105.97 | -0.591 | +2.358 | +0.563 | 108 ps | dsp miss |
+| 68 | 7 | 2 | 91.79 | 83.35 | 105.02 | -0.894 | +0.502 | +0.478 | 78 ps | dsp miss |
+| 68 | 7 | 3 | 92.44 | 88.35 | 110.00 | -0.818 | +1.181 | +0.909 | 78 ps | dsp miss |
+| 68 | 7 | 4 | 96.81 | 87.09 | 110.83 | -0.330 | +1.018 | +0.977 | 78 ps | dsp miss |
+
+Grade 8 meets every clock on all four seeds, with hold met and every
+crossing within its bound. No failing path of any seed passes through the
+tap or the Farrow read-back. Grade 7 misses dsp on every seed, on four
+causes in units that the change does not touch (failing endpoints and
+worst SDF slack in ns):
+
+    13   -0.591  reset_copies.sv:23 -> filterbank.sv:273, :138    (seed 1, one 9.78 ns route to LSR)
+    39   -0.818  reset_copies.sv:23 -> requantizer.sv:65          (seed 3, one 10.00 ns route to LSR)
+    10   -0.895  coef_distributor.sv:455 -> distributor backlog   (seed 2)
+     1   -0.329  coef_distributor.sv:572 -> distributor backlog   (seed 4)
+   2-4   -0.163 to -0.258  filterbank.sv:253 -> filterbank.sv:290 (seeds 1 to 3)
+
+The first two are the reset removal of one reset copy whose loads, the
+filterbank's frame registers and the requantizer's tag line, stretch from
+their unit towards the link framer. The last is the quarter-turn register
+through the turn select and an 18-bit negation into `fb_i` and `fb_q`,
+with a route of 4.4 to 5.4 ns from the register. The distributor path
+runs from the backlog control through the join decision into the write
+address and data of the backlog's LUT RAM, 5 to 6 LUT levels with routes
+of up to 3.25 ns.
+
+![Run 68, grade 7 seed 1](run68_L26_g7_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1635,8 +1678,9 @@ word select. Neither is in the RTL yet, and no grade-7 seed meets.
 `run46_L26_g7_s3_placement.png`, `run47_L26_g7_s4_placement.png`,
 `run48_L26_g7_s1_placement.png`, `run51_L26_g7_s1_placement.png`,
 `run54_L26_g8_s1_placement.png`, `run55_L26_half_g7_s1_placement.png`,
-`run58_L26_heap_g7_s1_placement.png`, `run61_L26_g7_s1_placement.png` and
-`run64_L26_g7_s1_placement.png`
+`run58_L26_heap_g7_s1_placement.png`, `run61_L26_g7_s1_placement.png`,
+`run64_L26_g7_s1_placement.png` and
+`run68_L26_g7_s1_placement.png`
 show the density of placed cells (darker is denser), made from the
 placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
