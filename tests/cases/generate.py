@@ -186,8 +186,10 @@ def all_cases():
                       drift={"adc0_ns": 2.5, "adc1_ns": 1.5, "period_samples": 6000}))
 
     gap_start = frame_time(150)
-    cases.append(case("adc_gap_short", LANES, 399, setup(LANES), seed=4,
-                      faults=[{"kind": "adc_gap", "band": 0, "start": gap_start, "length": 50}]))
+    gap_short = case("adc_gap_short", LANES, 399, setup(LANES), seed=4,
+                     faults=[{"kind": "adc_gap", "band": 0, "start": gap_start, "length": 50}])
+    gap_short["changed"] = {"e57fe29": RESTART_CHANGE}
+    cases.append(gap_short)
 
     los_start = frame_time(150)
     cases.append(case("ref_los", LANES, 3450, setup(LANES), seed=5, first_frame=100,
@@ -887,6 +889,11 @@ def comb_case(period_log=COMB_P):
 # it can for its strobes.
 LONG_STROBE_PERIOD = 2048 * FRAME
 
+# Frames of a band restarted after an ADC clock gap or loss, flagged in both
+# versions, whose samples differ from those of release 2.0
+RESTART_CHANGE = ("release 2.0 decodes the band FIFO's write pointer one synchronizer flop earlier, "
+                  "so the samples of a restarted band differ in frames that flag all of its channels")
+
 
 def long_strobe_case(name, last_frame, seed, fault):
     align = LONG_STROBE_PERIOD
@@ -900,7 +907,9 @@ def long_strobe_case(name, last_frame, seed, fault):
 
 
 def adc_loss_case():
-    return long_strobe_case("adc_loss", 4299, 11, {"kind": "adc_gap", "band": 1, "start": 150, "length": 2012})
+    item = long_strobe_case("adc_loss", 4299, 11, {"kind": "adc_gap", "band": 1, "start": 150, "length": 2012})
+    item["changed"] = {"e57fe29": RESTART_CHANGE}
+    return item
 
 
 def ref_return_case():
