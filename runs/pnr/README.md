@@ -1661,6 +1661,71 @@ of up to 3.25 ns.
 
 ![Run 68, grade 7 seed 1](run68_L26_g7_s1_placement.png)
 
+## Run 69: reset copies split and the filterbank negation registered
+
+Commit `1e8fa83` registers the filterbank's mapped words with their
+negations, so that `fb_i` and `fb_q` are selects without an adder, and
+gives the filterbank's frame and output registers and the requantizer's
+tag stages 3 to 5 reset copies of their own. It was placed and routed on
+all four seeds of both grades from the working tree at that commit, about
+19 minutes per run with the eight side by side, and again by the release
+run on a fresh clone of `e5ce546` (same RTL), which gave the same figures
+on every seed.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 69 | 8 | 1 | 114.81 | 97.08 | 120.16 | +1.290 | +0.810 | +1.678 | 51 ps | every clock met |
+| 69 | 8 | 2 | 123.20 | 112.45 | 123.87 | +1.883 | +2.218 | +1.927 | 116 ps | every clock met |
+| 69 | 8 | 3 | 116.71 | 106.25 | 125.39 | +1.432 | +1.699 | +2.025 | 51 ps | every clock met |
+| 69 | 8 | 4 | 119.42 | 110.77 | 128.04 | +1.626 | +2.083 | +2.190 | 119 ps | every clock met |
+| 69 | 7 | 1 | 91.78 | 73.64 | 109.06 | -0.896 | -1.080 | +0.831 | 78 ps | dsp and comb miss |
+| 69 | 7 | 2 | 90.53 | 97.63 | 106.36 | -0.523 | +2.257 | +0.598 | 78 ps | dsp miss |
+| 69 | 7 | 3 | 105.53 | 87.57 | 105.19 | +0.524 | +1.081 | +0.493 | 78 ps | every clock met |
+| 69 | 7 | 4 | 85.65 | 94.32 | 106.51 | -1.675 | +1.898 | +0.611 | 78 ps | dsp miss |
+
+Grade 8 meets on every seed with at least 0.810 ns of slack on every clock.
+Grade 7 meets on seed 3 alone. The filterbank negation path is gone from
+every seed, and so is the requantizer copy. The failing groups:
+
+    38   -0.896  reset_copies.sv:23 -> filterbank.sv:139, :180, :282  (seed 1)
+    15   -1.079  comb_correlator.sv:57 -> comb_correlator.sv:338     (seed 1, comb, one 7.55 ns route)
+     1   -0.523  reset_copies.sv:23 -> comb_playout.sv:60            (seed 2, and two more paths into the same register)
+    91   -1.675  capture_ring.sv:78 -> capture_ring.sv:148           (seed 4)
+
+The new copy of band 0's filterbank frame registers (copy 40) reaches its
+194 loads after 2.4 to 10.1 ns (median 7.1 ns, SDF of seed 1), where the
+copy of band 1 reaches its loads after 0.5 to 4.3 ns. The 32-bit frame
+registers of band 0 (`hold_frame`, `wait_frame`, `emit_frame`,
+`fb_frame`) stretch from the timeline copy to the distributor, which reads
+`fb_frame`, and their bits take 2.6 to 10.1 ns each.
+
+![Run 69, grade 7 seed 1](run69_L26_g7_s1_placement.png)
+
+## Run 70: three reset copies for the filterbank frame registers
+
+Commit `a64a902` splits the filterbank's frame and output copy into three
+(frame tracker; emit, bin map and turn; output registers). Grade 7 alone
+was placed and routed, beside the release run.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 70 | 7 | 1 | 96.13 | 87.97 | 114.23 | -0.403 | +1.132 | +1.246 | 108 ps | dsp miss |
+| 70 | 7 | 2 | 101.54 | 90.87 | 92.54 | +0.152 | +1.495 | -0.806 | 80 ps | sram miss |
+| 70 | 7 | 3 | 95.67 | 95.56 | 111.88 | -0.453 | +2.035 | +1.062 | 80 ps | dsp miss |
+| 70 | 7 | 4 | 87.21 | 91.39 | 103.06 | -1.467 | +1.558 | +0.297 | 78 ps | dsp miss |
+
+No filterbank path fails on any seed. The failing groups:
+
+     1   -0.403  crossbar.sv:288 -> crossbar.sv:422         (seed 1, 5.68 ns route into the distributor's LUTs and back)
+     8   -0.806  sram_regs.sv:259 -> comb_playout.sv:243    (seed 2, sram)
+     4   -0.453  cdc_fifo.sv:74 -> distributor backlog      (seed 3)
+    94   -1.466  coef_distributor.sv:455 -> distributor backlog  (seed 4)
+
+The distributor backlog path has now failed on five grade-7 seeds of runs
+67, 68 and 70: from the backlog control or the status FIFO's full flag
+through the join decision into the address and data of the backlog's LUT
+RAM.
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1679,8 +1744,9 @@ of up to 3.25 ns.
 `run48_L26_g7_s1_placement.png`, `run51_L26_g7_s1_placement.png`,
 `run54_L26_g8_s1_placement.png`, `run55_L26_half_g7_s1_placement.png`,
 `run58_L26_heap_g7_s1_placement.png`, `run61_L26_g7_s1_placement.png`,
-`run64_L26_g7_s1_placement.png` and
-`run68_L26_g7_s1_placement.png`
+`run64_L26_g7_s1_placement.png`,
+`run68_L26_g7_s1_placement.png` and
+`run69_L26_g7_s1_placement.png`
 show the density of placed cells (darker is denser), made from the
 placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
