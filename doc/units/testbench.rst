@@ -2391,7 +2391,10 @@ than its row states, compared nothing, saw no reset after the first, saw no
 output bit change, printed no summary line, did not build or ran past
 1800 s. ``make_prev.py --check`` fails when a committed copy differs from
 what its commit gives or belongs to no row. Both checks need the full git
-history of the checkout.
+history of the checkout. A row of stage ``retired`` compares with a version
+from before a change of behaviour; the release run skips it and prints a
+``SKIPPED`` line naming it, and ``units.tsv`` gives the reason and the row
+that covers the unit since.
 
 18.2 Stimulus
 ~~~~~~~~~~~~~

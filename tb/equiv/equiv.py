@@ -526,7 +526,8 @@ def read_plants(path=HERE / "plants.tsv"):
 def main():
     parser = argparse.ArgumentParser(description="compare retimed units with their previous versions")
     parser.add_argument("--stage", choices=["ci", "release", "all"], default="all",
-                        help="ci: the rows of stage ci; release: every row")
+                        help="ci: the rows of stage ci; release: every row but the retired ones, "
+                             "which are listed as skipped")
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
     parser.add_argument("--seed", type=int)
     parser.add_argument("--scale", type=int, default=1, help="cycles of every row times this")
@@ -553,6 +554,11 @@ def main():
         rows = [row for row in rows if row["name"] in args.names]
     elif args.stage == "ci":
         rows = [row for row in rows if row["stage"] == "ci"]
+    else:
+        for row in rows:
+            if row["stage"] == "retired":
+                print(f"SKIPPED {row['name']}: retired row, see tb/equiv/units.tsv line {row['line']}")
+        rows = [row for row in rows if row["stage"] != "retired"]
     jobs = [(row, args.plant) for row in rows]
     if args.plants:
         by_name = {row["name"]: row for row in table}

@@ -45,8 +45,8 @@ def read_table(path=TABLE):
         if len(fields) < 7:
             raise SystemExit(f"{path.name}:{number}: expected at least 7 fields, got {len(fields)}")
         name, top, files, previous, shift, cycles, stage = fields[:7]
-        if stage not in ("ci", "release"):
-            raise SystemExit(f"{path.name}:{number}: stage must be ci or release, not {stage}")
+        if stage not in ("ci", "release", "retired"):
+            raise SystemExit(f"{path.name}:{number}: stage must be ci, release or retired, not {stage}")
         options = []
         for token in fields[7].split() if len(fields) > 7 else []:
             if token.startswith("@"):
