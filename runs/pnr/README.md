@@ -1726,6 +1726,29 @@ The distributor backlog path has now failed on five grade-7 seeds of runs
 through the join decision into the address and data of the backlog's LUT
 RAM.
 
+## Run 71: the distributor's backlog write registered
+
+Commit `6352379` adds to run 70 the backlog write of the coefficient
+distributor made a cycle after its decision, from registers holding the
+address, the entry and the join, with the written word bypassed to a read
+of its entry. Grade 7 alone was placed and routed, beside the release run
+of `e5ce546`.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 71 | 7 | 1 | 101.28 | 97.48 | 111.83 | +0.126 | +2.241 | +1.058 | 78 ps | dsp below 0.150 ns |
+| 71 | 7 | 2 | not finished | | | | | | | static placer stalled after refinement iteration 10; stopped after 50 minutes |
+| 71 | 7 | 3 | 105.81 | 94.79 | 113.22 | +0.549 | +1.950 | +1.168 | 78 ps | every clock met |
+| 71 | 7 | 4 | 98.76 | 88.38 | 106.04 | -0.126 | +1.185 | +0.570 | 78 ps | dsp miss |
+
+No backlog path fails. Seed 1 has no failing endpoint and 0.126 ns of dsp
+slack, 24 ps under the bar. Seed 4 misses on the distributor's apply
+record compare into the enable of `present_frame` (`coef_distributor.sv:341
+-> :593`, one 5.82 ns route) and a timeline copy into band 1's prototype
+ROM address (`align_ctrl.sv:216 -> filterbank`, -0.114 ns).
+
+![Run 71, grade 7 seed 1](run71_L26_g7_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1745,8 +1768,9 @@ RAM.
 `run54_L26_g8_s1_placement.png`, `run55_L26_half_g7_s1_placement.png`,
 `run58_L26_heap_g7_s1_placement.png`, `run61_L26_g7_s1_placement.png`,
 `run64_L26_g7_s1_placement.png`,
-`run68_L26_g7_s1_placement.png` and
-`run69_L26_g7_s1_placement.png`
+`run68_L26_g7_s1_placement.png`,
+`run69_L26_g7_s1_placement.png` and
+`run71_L26_g7_s1_placement.png`
 show the density of placed cells (darker is denser), made from the
 placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
