@@ -325,8 +325,8 @@ copies, so that no copy fans out across it. The framer takes four (port
 registers, buffer writes and slot checks, release, read pipeline), the
 host registers four (bus side, decode and reads, written registers, delay
 steps by the input pins), the distributor's pending apply one of its own,
-each filterbank four (polyphase branches and pre-twiddle, frame tracker,
-emit and bin map, output registers) and each requantizer two (first two tag stages and
+each filterbank two (polyphase branches and pre-twiddle, frame bookkeeping
+and output registers) and each requantizer two (first two tag stages and
 counters, later tag stages by the framer). The two filterbank timeline counters in ``align_ctrl`` take copies of
 their own, because their reset enters the next-slot term that addresses the
 prototype ROMs. The alignment controller reads the band resets
@@ -336,7 +336,7 @@ each loaded as its original is.
 ==================  ======  ==================================================
 Reset               Copies  Units
 ==================  ======  ==================================================
-dsp                 48      captures, alignment, monitor, filterbanks (four
+dsp                 44      captures, alignment, monitor, filterbanks (two
                             each), lane paths (ten each), update loop,
                             distributor apply, PPS timer, framer (four), link
                             transmitter, host registers (four), SRAM, flags,

@@ -39,10 +39,8 @@ Port                Width  Dir  Function
 ``clk``             1      in   dsp clock, 100 MHz
 ``rst``             1      in   reset, asserted asynchronously, released
                                 synchronously
-``rst_out``         3      in   copies of ``rst``: bit 0 for the frame
-                                tracker, bit 1 for the emit, bin map and
-                                turn registers, bit 2 for the output
-                                registers
+``rst_out``         1      in   copy of ``rst`` for the frame bookkeeping,
+                                bin map and output registers
 ``tl_slot``         5      in   slot of the input sample
 ``tl_slot_next``    5      in   slot of the next cycle's input sample
 ``tl_frame``        32     in   frame of the input sample

@@ -448,12 +448,7 @@ backlog keeps the order of rule 5 of the update protocol document, section
 ``UNTRAINED`` entry joins the last queued ``UNTRAINED`` entry of its band
 when no ``OUTCOME`` or ``WINDOW_END`` was queued after it, and when that
 entry is not leaving in the same cycle. A ninth entry that cannot join
-raises ``protocol_error``. The backlog's RAM is written a cycle after the
-decision, from registers that hold the address, the entry and whether it
-joins, so that no decision lies in front of the RAM's ports. A join ORs the
-entry into the word that the RAM holds in the cycle of the write, which is
-the word it held in the cycle of the decision, and a read of the head in
-the cycle of a write to it takes the written word. The ``SYNC`` entries go first and straight to
+raises ``protocol_error``. The ``SYNC`` entries go first and straight to
 the FIFO, which is empty after the crossing reset. With the FIFO never full
 the backlog stays empty, and the status port gives the same entries in the
 same cycles as the former writer, which sent the slots by priority alone

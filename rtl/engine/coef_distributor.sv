@@ -445,31 +445,11 @@ module coef_distributor #(
                           && !(backlog_pop && join_index[push_band] == backlog_read);
     assign backlog_overflow = backlog_push && !backlog_join && !backlog_pop && backlog_count == 4'(BACKLOG);
 
-    // The write is decided in one cycle and made in the next from registers,
-    // so that no decision lies in front of the RAM's address and data. A
-    // join takes the entry as the RAM holds it in the cycle of the write,
-    // which is what it held in the cycle of the decision before. A read of
-    // the entry under write takes the written word.
-    logic        backlog_we;
-    logic [2:0]  backlog_waddr;
-    logic        backlog_wjoin;
-    logic [39:0] backlog_wentry;
-    logic [39:0] backlog_old;
-    logic [39:0] backlog_wdata;
-
     always_ff @(posedge clk) begin
-        backlog_we     <= backlog_push && (backlog_join || !backlog_overflow);
-        backlog_waddr  <= backlog_join ? join_index[push_band] : backlog_write;
-        backlog_wjoin  <= backlog_join;
-        backlog_wentry <= slot_entry;
-    end
-
-    assign backlog_old   = backlog[backlog_waddr];
-    assign backlog_wdata = backlog_wjoin ? {backlog_old[39:32], backlog_old[31:0] | backlog_wentry[31:0]}
-                                         : backlog_wentry;
-
-    always_ff @(posedge clk) begin
-        if (backlog_we) backlog[backlog_waddr] <= backlog_wdata;
+        if (backlog_push && backlog_join)
+            backlog[join_index[push_band]][31:0] <= backlog[join_index[push_band]][31:0] | slot_entry[31:0];
+        else if (backlog_push && !backlog_overflow)
+            backlog[backlog_write] <= slot_entry;
     end
 
     always_ff @(posedge clk or posedge rst_cross) begin
@@ -505,8 +485,7 @@ module coef_distributor #(
 
     always_comb begin
         if (sync_pending)               status_entry = sync_word;
-        else if (backlog_count != '0)   status_entry = backlog_we && backlog_waddr == backlog_read
-                                                       ? backlog_wdata : backlog[backlog_read];
+        else if (backlog_count != '0)   status_entry = backlog[backlog_read];
         else                            status_entry = slot_entry;
     end
 

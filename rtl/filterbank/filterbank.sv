@@ -9,7 +9,7 @@ module filterbank #(
 ) (
     input  logic               clk,
     input  logic               rst,
-    input  logic [2:0]         rst_out,      // copies of rst: frame tracker, emit and bin map, output
+    input  logic               rst_out,      // a copy of rst, for the frame and output registers
     input  logic [4:0]         tl_slot,
     input  logic [4:0]         tl_slot_next,
     input  logic [31:0]        tl_frame,
@@ -136,8 +136,8 @@ module filterbank #(
     wire frame_end = at_end && in_run;
     wire frame_bad = sample_bad || (!at_start && bad_seen);
 
-    always_ff @(posedge clk or posedge rst_out[0]) begin
-        if (rst_out[0]) begin
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) begin
             run         <= 1'b0;
             bad_seen    <= 1'b0;
             tail_left   <= '0;
@@ -177,8 +177,8 @@ module filterbank #(
     logic        emit_bad;
     wire         emit_now = start || emit_left != 5'd0;
 
-    always_ff @(posedge clk or posedge rst_out[1]) begin
-        if (rst_out[1]) begin
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) begin
             emit_left  <= '0;
             emit_frame <= '0;
             emit_bad   <= 1'b0;
@@ -214,8 +214,8 @@ module filterbank #(
         for (int b = 0; b < 5; b++) source[b] = !fft_pos[4-b];
     end
 
-    always_ff @(posedge clk or posedge rst_out[1]) begin
-        if (rst_out[1]) begin
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) begin
             map_valid <= 1'b0;
             map_bin   <= '0;
         end else begin
@@ -255,32 +255,32 @@ module filterbank #(
     assign flip_next  = (source[4] && frame_next[0]) ^ frame_next[1];
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst_out[1]) begin
-        if (rst_out[1]) quarter_i <= 1'b0;
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) quarter_i <= 1'b0;
         else     quarter_i <= frame_next[0];
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst_out[1]) begin
-        if (rst_out[1]) quarter_q <= 1'b0;
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) quarter_q <= 1'b0;
         else     quarter_q <= frame_next[0];
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst_out[1]) begin
-        if (rst_out[1]) negate_i <= 1'b0;
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) negate_i <= 1'b0;
         else     negate_i <= flip_next;
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst_out[1]) begin
-        if (rst_out[1]) negate_q <= 1'b0;
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) negate_q <= 1'b0;
         else     negate_q <= flip_next ^ frame_next[0];
     end
 
 
-    always_ff @(posedge clk or posedge rst_out[2]) begin
-        if (rst_out[2]) begin
+    always_ff @(posedge clk or posedge rst_out) begin
+        if (rst_out) begin
             fb_valid <= 1'b0;
             fb_bin   <= '0;
             fb_frame <= '0;

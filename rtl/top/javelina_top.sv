@@ -75,7 +75,7 @@ module javelina_top #(
     // Copies 30 and up go to units that split their registers between
     // several copies, so that no copy fans out across the die.
     localparam int FRAMER_RESETS = 4;
-    localparam int DSP_COPIES    = 48;
+    localparam int DSP_COPIES    = 44;
 
     logic [DSP_COPIES-1:0]       rst_dsp_unit;
     logic [5:0]                  rst_sram_unit;
@@ -86,7 +86,7 @@ module javelina_top #(
     logic                        rst_align;
     logic                        rst_monitor;
     logic [1:0]                  rst_filterbank;
-    logic [1:0][2:0]             rst_filterbank_out;
+    logic [1:0]                  rst_filterbank_out;
     logic [1:0]                  rst_timeline;
     logic [1:0][LANE_RESETS-1:0] rst_lanes;
     logic                        rst_loop;
@@ -174,8 +174,7 @@ module javelina_top #(
     assign rst_align       = rst_dsp_unit[2];
     assign rst_monitor     = rst_dsp_unit[3];
     assign rst_filterbank  = rst_dsp_unit[5:4];
-    assign rst_filterbank_out[0] = {rst_dsp_unit[46], rst_dsp_unit[44], rst_dsp_unit[40]};
-    assign rst_filterbank_out[1] = {rst_dsp_unit[47], rst_dsp_unit[45], rst_dsp_unit[41]};
+    assign rst_filterbank_out = rst_dsp_unit[41:40];
     // The filterbanks' timeline copies take the reset into their next-slot
     // term, which addresses the prototype ROMs, so they get copies of their own.
     assign rst_timeline    = rst_dsp_unit[39:38];

@@ -13,9 +13,9 @@ module tb_filterbank #(
 
     logic               clk;
     logic               rst = 1'b1;
-    logic [2:0]         rst_out;
+    logic               rst_out;
 
-    assign rst_out = {3{rst}};
+    assign rst_out = rst;
     logic [4:0]         tl_slot = '0;
     logic [4:0]         tl_slot_next = '0;
     logic [31:0]        tl_frame = '0;
