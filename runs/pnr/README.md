@@ -1663,14 +1663,17 @@ of up to 3.25 ns.
 
 ## Run 69: reset copies split and the filterbank negation registered
 
-Commit `1e8fa83` registers the filterbank's mapped words with their
+This is the place and route of the present RTL. Commit `1e8fa83` registers the filterbank's mapped words with their
 negations, so that `fb_i` and `fb_q` are selects without an adder, and
 gives the filterbank's frame and output registers and the requantizer's
 tag stages 3 to 5 reset copies of their own. It was placed and routed on
 all four seeds of both grades from the working tree at that commit, about
 19 minutes per run with the eight side by side, and again by the release
-run on a fresh clone of `e5ce546` (same RTL), which gave the same figures
-on every seed.
+run on a fresh clone of `e5ce546` (same RTL), which gave the same
+netlists and bit-identical bitstreams (grade 8 seed 1 SHA-256
+`b899284a978497fdc5a65b04ce2de847848cbf38c45fc7c9e44d2ddefa1bac41`, grade 7
+seed 3 `c2a478a45c0db0347b5b46d9ec797d1921f5f7f0b44004e558803e5b450a86d2`).
+Every crossing is within its bound on every seed.
 
 | Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -1748,6 +1751,33 @@ record compare into the enable of `present_frame` (`coef_distributor.sv:341
 ROM address (`align_ctrl.sv:216 -> filterbank`, -0.114 ns).
 
 ![Run 71, grade 7 seed 1](run71_L26_g7_s1_placement.png)
+
+## Run 72: the release run of commit `0e953f4`
+
+`make release` on a fresh clone of `0e953f4` (the RTL of run 71, with
+`PNR_JOBS=8`) placed and routed both grades. Grade 7 repeated run 71 on
+seeds 1, 3 and 4. The release run was stopped after its place and route,
+with seed 2 of each grade still in the static placer's refinement, because
+grade 8 missed on the committed seed.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 72 | 8 | 1 | 123.26 | 89.04 | 122.88 | +1.887 | -0.120 | +1.862 | 148 ps | comb miss |
+| 72 | 8 | 2 | not finished | | | | | | | stopped in placement |
+| 72 | 8 | 3 | 113.68 | 111.32 | 132.07 | +1.203 | +2.128 | +2.428 | 113 ps | every clock met |
+| 72 | 8 | 4 | 115.42 | 107.63 | 116.25 | +1.336 | +1.820 | +1.398 | 51 ps | every clock met |
+| 72 | 7 | 1 | 101.28 | 97.48 | 111.83 | +0.126 | +2.241 | +1.058 | 78 ps | dsp below 0.150 ns |
+| 72 | 7 | 2 | not finished | | | | | | | stopped in placement |
+| 72 | 7 | 3 | 105.81 | 94.79 | 113.22 | +0.549 | +1.950 | +1.168 | 78 ps | every clock met |
+| 72 | 7 | 4 | 98.76 | 88.38 | 106.04 | -0.126 | +1.185 | +0.570 | 78 ps | dsp miss |
+
+Grade 8 seed 1 misses comb by 0.120 ns on one endpoint of the update
+engine's front-end control (`update_engine.sv:319 -> :319`, routes of 4.20
+and 3.11 ns), a unit that neither change touches. The RTL of `1e8fa83`
+(run 69) meets every clock at grade 8 on all four seeds, so commit
+`40e598e` returns the RTL to it, and the figures of run 69 stand for the
+tree. The filterbank split and the backlog write stay in the history of
+merge `7c06b43`.
 
 ## Pictures
 
