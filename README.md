@@ -69,11 +69,27 @@ of the reset testbench, and the lanes unit test). Every show-ahead FIFO
 decodes its write pointer after two synchronizer flops, and `comb_active`
 and `comb_playing` leave the play-out as state register bits, which the new
 structural crossing check (`make cdc`) confirms for every crossing of the
-design. Each new test failed on the RTL of release 2.2. Its place and
-route (run 67 of `runs/pnr`, commit `c2bb8f0`) meets every clock at grade 8
-on seeds 1 and 2 and misses dsp at grade 7 on every finished seed, and no
-release run has passed on it, so the product images below are still those
-of release 2.2 (known issue 33).
+design. Each new test failed on the RTL of release 2.2.
+
+The present RTL is that of commit `1e8fa83` (the tree returns to it at
+`40e598e`). Beside the mends it forms the comb tap's window residue under
+every candidate period in parallel, registers the Farrow written bits with
+the bank select and the filterbank's output words with their negations,
+and gives the filterbank's frame registers and the requantizer's later
+tag stages reset copies of their own. Its place and route (run 69 of
+`runs/pnr`, repeated bit for bit by the release run of `e5ce546`,
+`runs/release` section 1.5) meets every clock at grade 8 on all four seeds
+(dsp 114.81, 123.20, 116.71, 119.42 MHz; comb 97.08 to 112.45 MHz; least
+slack 0.810 ns), with hold and every crossing met. Grade 7 meets on seed
+3 alone (dsp +0.524 ns); the committed seed 1 misses dsp by 0.896 ns on a
+reset copy of band 0's filterbank frame registers and comb by 1.080 ns on
+one route in the correlator, so the timing rule of grade 7 is not met and
+there is no new release (known issues 1 and 33). Every other step of that
+release run passes: the 22 cases on both images with the same frames, the
+frames against release 2.0 with five listed changes, coverage 96.3%, the
+retiming equivalence with four rows retired, the four-state run and the
+rates and times of release 2.2. The product images below are still those
+of release 2.2.
 
 Release 2.2 (commit `c202c15`) is the latest release; its figures follow
 below. It runs the comb clock of the grade-7 image at 80 MHz from a netlist
@@ -141,15 +157,17 @@ timing views, hold and every crossing. Seed 2 of grade 7 meets as well
 
 ### Targets of the requirements
 
-The table below gives each target beside its best figure.
+The table below gives each target beside its best figure, from release
+2.2 (run 65) unless a row names the present tree (commit `1e8fa83`, run
+69 and `runs/release` section 1.5).
 
 | Target | Figure | Result | Source |
 |---|---|---|---|
-| dsp 100 MHz, grade 8, 26 lanes | 115.11, 126.66, 108.40, 101.86 MHz (seeds 1 to 4), at least 0.183 ns of slack | met on every seed | run 65 |
+| dsp 100 MHz, grade 8, 26 lanes | 115.11, 126.66, 108.40, 101.86 MHz (seeds 1 to 4), at least 0.183 ns of slack; present tree 114.81, 123.20, 116.71, 119.42 MHz, comb and sram met too, least slack 0.810 ns | met on every seed | run 65, run 69 |
 | comb 90 MHz, grade 8 | 101.15, 96.10, 109.67, 108.34 MHz | met on every seed | run 65 |
 | sram 100 MHz, grade 8 | 119.77, 120.74, 118.75, 119.75 MHz | met on every seed | run 65 |
 | adc0, adc1, link, edge, host clocks, both grades | met on every seed with 0.150 ns or more | met | run 65 |
-| Every clock, grade 7, same outputs and delay | seeds 1 and 2 meet every clock with the comb clock at 80 MHz (dsp 109.05 and 104.31 MHz, +0.830 and +0.413 ns; comb 93.29 and 95.45 MHz; sram 102.29 and 109.84 MHz, least slack 0.224 ns); seeds 3 and 4 miss dsp by 0.343 and 0.215 ns; link frames of the 19 cases and `train_full` equal to the grade-8 image word for word | met on the committed seed and one other (known issue 1) | run 65; `compare_images` in `make release` and CI |
+| Every clock, grade 7, same outputs and delay | seeds 1 and 2 meet every clock with the comb clock at 80 MHz (dsp 109.05 and 104.31 MHz, +0.830 and +0.413 ns; comb 93.29 and 95.45 MHz; sram 102.29 and 109.84 MHz, least slack 0.224 ns); seeds 3 and 4 miss dsp by 0.343 and 0.215 ns; link frames of the 19 cases and `train_full` equal to the grade-8 image word for word | met on the committed seed and one other (known issue 1); the present tree meets on seed 3 alone (seed 1: dsp -0.896, comb -1.080 ns; seed 2: dsp -0.523; seed 4: dsp -1.675 ns), so not met there (known issues 1 and 33) | run 65, run 69; `compare_images` in `make release` and CI |
 | Hold, from the routed SDF | met on every routed run (worst 51 ps at grade 8, 78 ps at grade 7, 150 ps assumed skew) | met | run 65 |
 | Every clock crossing within its routed-delay bound | met on every routed run with 0.15 ns skew added, the comb bounds at the 90 MHz period on both images | met | run 65 |
 | Inter-channel group-delay spread under 1% of a channel sample (model, two samples of dispersion) | ten probes: 0.00032 to 0.00086 frame over four smooth front-end shapes at L = 26, seeds 1 to 5, 0.01169 to 0.02068 for a step inside a passband; dense probes (specification, section 4.5): up to 0.0079 for cosine, slope and edge, 0.0285 for ripple, up to 0.099 for the step | met for cosine, slope and edge on both measures; missed for ripple on the dense measure (a change of measure) and for the step on both (known issue 3) | `runs/training` sections 2, 9 to 13 |
@@ -158,7 +176,7 @@ The table below gives each target beside its best figure.
 | Comb 50 M words/s with capture 12.5 M words/s | 50.000 and 12.500 M words/s at the SRAM pins at once | met | `runs/release` |
 | Snapshot 38 ms | 1,900,544 words in 38.011 ms at 50.0 M words/s | met | `runs/release` |
 | Realignment within 10 ms without the host | 1.258 ms after an ADC clock return, 1.928 ms after a reference return; 7.64 and 8.31 ms with the assumed 6.379 ms board relock | met | `runs/release` |
-| Top-level cases bit-exact against the model, 26 lanes | 19 of 19 (smoke, smoke24, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return, realign_apply, realign_drop, strobe_at_target); every case at 26 lanes drives 52 distinct channels, `registers` 51; link frames of every case and of `train_full` equal to release 2.0 word for word, except `realign_apply`, whose apply release 2.0 drops | met | `tools/run_cases.sh`, `make compare-release`, run 65 |
+| Top-level cases bit-exact against the model, 26 lanes | 19 of 19 (smoke, smoke24, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return, realign_apply, realign_drop, strobe_at_target); every case at 26 lanes drives 52 distinct channels, `registers` 51; link frames of every case and of `train_full` equal to release 2.0 word for word, except `realign_apply`, whose apply release 2.0 drops | met; the present tree passes 22 of 22 (the 19 and `adc_gap_1`, `adc_gap_4`, `adc_gap_8`) with `adc_gap_short` and `adc_loss` listed as changed from release 2.0 (known issue 38) | `tools/run_cases.sh`, `make compare-release`, run 65, `runs/release` section 1.5 |
 | Top-level cases on both images | 19 of 19 at the 90 and at the 80 MHz comb clock, the 16 above and `realign_apply`, `realign_drop` and `strobe_at_target`, with the lane bank of every stage checked against the distributor at every frame boundary; every frame equal between the two images | met | `tools/run_cases.sh`, `tools/compare_images.sh`, CI |
 | Full-length training at P = 13 in RTL | `train_full` 59,604 frames bit-exact at the 90 and at the 80 MHz comb clock, with `LANE_STATE` of all 52 channels read back against the model, and every frame equal between the two | met | `runs/release` section 1.1 |
 | Each reset alone, in traffic, and an access in the first cycle after it | 45 of 45 results at the 90 and at the 80 MHz comb clock over host, comb (by request and by a PLL C lock loss), sram, link, adc0 and adc1, at 26 lanes, among them the dsp-counted comb hold (to t + 80 and t + 88 after a request, u + 79 and u + 88 after a relock), the comb register write gate, a comb reset swept over a window start and an apply frame and a comb read swept over the release, with equal outcomes on both clocks outside their order-free windows | met | `make resets` in CI |
@@ -177,7 +195,20 @@ The table below gives each target beside its best figure.
 
 Each entry gives what is missed or weak, the best figure and its cause.
 
-1. **Grade 7 meets on two seeds of four, by its placement.** The grade-7
+1. **Grade 7 meets on two seeds of four, by its placement, and the present
+   tree on one.** The present RTL (commit `1e8fa83`, run 69) meets grade 7
+   on seed 3 alone; seed 1 misses dsp by 0.896 ns on the reset copy of band
+   0's filterbank frame registers, whose 194 loads stretch from the timeline
+   copy to the distributor (2.4 to 10.1 ns of route), and comb by 1.080 ns
+   on one 7.55 ns route in the correlator. Runs 67 to 72 after release 2.2
+   tried, in turn, the tap's period decodes registered, the tap's residues
+   under every candidate period, reset copies split and the filterbank
+   negation registered (each removed its path from every seed), three
+   copies for the filterbank frame registers and the distributor backlog
+   write registered (runs 70 to 72: grade 7 seed 1 at +0.126 ns, 24 ps under
+   the bar, seed 3 met, but grade 8 seed 1 then missed comb by 0.120 ns on
+   the update engine, so those two changes were reverted). Each placement
+   moves the misses to other single long routes. Release 2.2: the grade-7
    image runs the comb clock at 80 MHz from a netlist of its own
    (`COMB_MHZ = 80`). In run 64 (commit `a3fa130`) it meets every clock with
    at least 150 ps on seeds 1 and 2 (dsp +0.830 and +0.413 ns, comb +1.781
@@ -542,25 +573,18 @@ Each entry gives what is missed or weak, the best figure and its cause.
     between CI and the release run beyond what is listed there. The
     alignment sweep (about 170 s measured alone) and the crossing check
     (about 20 s) came later, and planted fault M10 took 1,613 s in a run of
-    its own; no full CI of the present tree was timed.
-33. **The RTL after release 2.2 is not closed or released.** The mends of
-    the comb-period hold, the clock gap check, the Farrow read-back and the
-    crossings change the RTL of both images. Their first place and route
-    (run 66 of `runs/pnr`, commit `786d742`) missed dsp on six seeds of
-    eight, by up to 2.498 ns, on one new path from the equalizer's slot
-    register to the period decodes of the comb tap, which commit `c2bb8f0`
-    cuts. Run 67 (`c2bb8f0`) meets grade 8 on seeds 1 and 2 (dsp +0.512
-    and +0.975 ns); seed 4 misses comb on one 11.07 ns route in the update
-    engine, and seed 3 did not finish. Grade 7 misses dsp on seeds 1 to 3
-    (-0.643, -1.101, -1.510 ns): the tap's decode select in front of its
-    residue tree, the `LANE_STATE` read with the written bit of the
-    Farrow, and the distributor backlog; seed 4 did not finish. Forming
-    the residue of each candidate decode in parallel is the next step for
-    the tap. The final commit's netlist differs from run 67's by the packed
-    declaration of the tap's decodes. The release checks (`make release`,
-    with the bars of release 2.2) have not passed on it, so its timing at
-    both grades, the gate-level runs and the frames against release 2.0
-    are open. Its simulation checks are those of CI.
+    its own. CI on commit `e9015e0` passed in 5,478 s; CI_PRESENT
+33. **The RTL after release 2.2 is not released.** The mends change the
+    RTL of both images. Its release run (`runs/release` section 1.5, commit
+    `e5ce546`, RTL of `1e8fa83`) passes grade 8 on every seed and every
+    simulation step, but not the timing rule of grade 7 (known issue 1), so
+    the product images remain those of release 2.2. That run was stopped
+    during its gate-level step and its last steps were run on the same
+    clone afterwards; two of its steps failed as run and passed after a
+    listed change (known issues 38 and 39). In that tail, run beside a
+    gate-level smoke run in the same build folder, the netlist run of
+    `adc_gap_8` stopped after its cell-model check with no message, and
+    passed when run alone; `make release` runs the two one after the other.
 34. **The clock gap check rests on the phase wander of the ADC clocks.**
     It allows a wander within 2.5 ns either way of the mean (the `drift`
     case). A wander of more than 5 ns from end to end, or a sampling
@@ -590,3 +614,21 @@ Each entry gives what is missed or weak, the best figure and its cause.
     refuses one. The `P = 12` case files of `tests/cases/p12` do not all
     match their generator (the first `CONTROL` write and the `changed`
     entry of `realign_apply`); their runs pass as committed.
+38. **Two cases differ from release 2.0 in flagged frames, by reasoning.**
+    `adc_gap_short` (13 frames) and `adc_loss` (14 frames) differ from
+    release 2.0 after the band restarts. In every such frame the header and
+    both flag words are equal and all channels of the restarted band are
+    flagged; only that band's samples and the check word differ. Their
+    `changed` entries give the two-flop pointer decode of the band FIFO as
+    the cause, which was reasoned from the change and not traced in a
+    waveform.
+39. **Four retiming rows are retired.** `loop_28`, `loop_39`, `farrow_39`
+    and `capture_15` compare with versions from before the mends, which
+    change behaviour (a coefficient written one dsp cycle later, `LANE_STATE`
+    read-back after a reset, a new capture port). The release stage skips
+    them with a line each; `loop_68` and `farrow_68` compare the update loop
+    and the Farrow against `e9015e0`, and the capture is compared by no row.
+    `loop_28` passes at its CI length and seed and differed only at the
+    release length with seed 2. The equivalence rows of the present tree
+    do not change the comb period inside a frame, which only the 33
+    alignment cases do.

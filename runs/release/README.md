@@ -161,6 +161,49 @@ of `train_full` carry every channel after each apply and the coefficient
 epoch of each frame, so the trained lanes are compared with the model
 through their outputs. Their `LANE_STATE` registers were not read.
 
+### 1.5 The RTL after release 2.2 (commit `e5ce546`, not a release)
+
+`make release` ran on a fresh clone of commit `e5ce546` with an empty build
+folder and HOME and `PNR_JOBS=8`, beside other runs. Its RTL is that of
+`1e8fa83` and of the present tree (`40e598e` returns to it), and its
+netlists and bitstreams are bit-identical to those of run 69 of
+`runs/pnr`. The run was stopped during its gate-level step, and its last
+four steps were then run on the same clone and build folder, the gate-level
+smoke run and the netlist cases side by side.
+The steps are listed below.
+
+| Step | Result | Time |
+|---|---|---|
+| synthesis, 90 and 80 MHz netlists | passed | 234 and 256 s |
+| all 22 cases at 90 MHz | passed, no known miss | 401 s |
+| `train_full` at 90 MHz | passed | 335 s |
+| all 22 cases and `train_full` at 80 MHz | passed | 447 and 235 s |
+| frames at 80 MHz against 90 MHz (`compare_images`) | passed, every word equal | 20 s |
+| `snapshot_full` | passed | 483 s |
+| frames of the 22 cases against release 2.0 (`e57fe29`) | failed on `adc_gap_short` (13 frames) and `adc_loss` (14 frames); the 20 others passed, `adc_gap_1`, `adc_gap_4`, `adc_gap_8` and `realign_apply` as listed changes | 537 s |
+| the same two cases again with their `changed` entries (commit `52d0365`, `make compare-release` in the main checkout) | passed, both listed changes | 174 s |
+| frames of `train_full` against release 2.0 | passed, every word equal | 300 s |
+| merged coverage | passed, 96.3% (3,679 of 3,822 lines) | 465 s |
+| retiming equivalence at ten times each row | failed on `loop_28`, `loop_39`, `farrow_39` and `capture_15`, which compare with versions before the mends; 43 rows passed | 811 s |
+| the same stage with those four rows retired (`bash tb/equiv/run.sh release` in the main checkout at commit `40e598e`, RTL of `1e8fa83`) | passed, 43 rows, 4 retired rows listed as skipped | |
+| gate-level smoke run | passed, 400 of 400 frames, delay 533 samples | |
+| every case on the netlist against its RTL run | 21 of 22 passed with every dumped frame equal; `adc_gap_8` stopped after the cell-model check with exit 1 and no message, while a gate-level smoke run shared the cell-model folder; run alone afterwards it passed, 4,273 frames equal to its RTL run | about 3,500 s |
+| four-state run | passed, no unknown control output after reset | 215 s |
+| rates, depths and realignment times | passed (section 2) | |
+| place and route, grade 8, seeds 1 to 4 | met on every seed | |
+| place and route, grade 7, seeds 1 to 4 | met on seed 3 only | |
+| timing rule, grade 8 (committed seed and one other) | passed | |
+| timing rule, grade 7 | failed: seed 1 misses dsp by 0.896 ns and comb by 1.080 ns | |
+
+In the 27 differing frames of `adc_gap_short` and `adc_loss` the header
+and both flag words are equal, every channel of the restarted band is
+flagged, and only that band's sample words and the check word differ. The
+pin-to-link delay is 533 samples in every case (`smoke`, 400 frames). The
+rates and times of section 2 are unchanged: 3.125000 Msps, 3.200000 Gb/s
+line and 2.600000 Gb/s payload, comb 50.000 with capture 12.500 M words/s,
+snapshot 1,900,544 words in 38.011 ms, realignment 1.258 and 1.928 ms plus
+the assumed 6.379 ms relock.
+
 ## 2. Stated Rates
 
 The figures below were measured at the pins by the testbench monitors and
