@@ -86,7 +86,7 @@ reset copy of band 0's filterbank frame registers and comb by 1.080 ns on
 one route in the correlator, so the timing rule of grade 7 is not met and
 there is no new release (known issues 1 and 33). Every other step of that
 release run passes: the 22 cases on both images with the same frames, the
-frames against release 2.0 with five listed changes, coverage 96.3%, the
+frames against release 2.0 with six listed changes, coverage 96.3%, the
 retiming equivalence with four rows retired, the four-state run and the
 rates and times of release 2.2. The product images below are still those
 of release 2.2.
