@@ -573,7 +573,14 @@ Each entry gives what is missed or weak, the best figure and its cause.
     between CI and the release run beyond what is listed there. The
     alignment sweep (about 170 s measured alone) and the crossing check
     (about 20 s) came later, and planted fault M10 took 1,613 s in a run of
-    its own. CI on commit `e9015e0` passed in 5,478 s; CI_PRESENT
+    its own. CI on commit `e9015e0` passed in 5,478 s. On a fresh clone of
+    `40e598e` (present RTL) 16 of 17 stages passed in 5,996 s beside other
+    runs (unit tests 841 s, resets 472 s, images 430 s, testbench 371 s,
+    equiv 297 s), and the planted faults failed after 2,775 s: M10, the
+    flipped period compare of the comb tap, ran past the 1,800 s limit in
+    the engine unit tests, with every other fault on its listed verdict.
+    M10 now runs the alignment case `align_14001`, as M59 does, and is caught in 138 s alone;
+    no full CI of the final commit was timed.
 33. **The RTL after release 2.2 is not released.** The mends change the
     RTL of both images. Its release run (`runs/release` section 1.5, commit
     `e5ce546`, RTL of `1e8fa83`) passes grade 8 on every seed and every
