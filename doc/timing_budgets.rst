@@ -484,6 +484,9 @@ from the routed SDF after each route (``flow/pnr.sh``) and fails the run if
 a path is missing, if a ``qspi_io`` data register is not in its I/O cell or
 if a path exceeds its limit. The limits are given in ns and include the
 inverter in front of the tristate input and the reset gate of ``qspi_cs_n``.
+Before routing, ``flow/enable_place.py`` moves each enable inverter to the
+free logic tile nearest its pin and the enable register to the one nearest
+the middle of the four pins, because nextpnr does not time the enable.
 
 =================================================  ========
 Path                                               Limit

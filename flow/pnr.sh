@@ -39,17 +39,20 @@ fi
 # seen to stall on one seed, and router2 to diverge on some grade-7 seeds,
 # with the overuse rising again after 100 to 300 iterations; a routed run
 # takes 15 to 35 minutes on a quiet machine. Timing-driven rip-up
-# (--tmg-ripup) is left out, because router2 of nextpnr 0.11 keeps ripping
-# up while any arc fails its slack and so never ends on a design that
-# misses timing.
+# (--tmg-ripup) reroutes the arcs that fail their slack, which removes the
+# single detours that the grade-7 dsp misses come from. It stops once
+# router2's own estimate has no failing arc, so a run that still misses
+# ends as well.
+# The QSPI enable register and its inverters are moved beside their pins
+# before routing (flow/enable_place.py), because nextpnr does not time them.
 # PLACER selects the placer (static unless set); PLACER_OPTS adds placer
 # settings, for the placement comparisons of runs/pnr.
 status=0
 timeout "${PNR_TIMEOUT:-3600}" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
     --json "$netlist" --lpf "$lpf" \
-    --pre-place flow/floorplan.py --pre-route flow/unit_extent.py \
+    --pre-place flow/floorplan.py --pre-route flow/unit_extent.py --pre-route flow/enable_place.py \
     --post-route flow/check_dsp_clocks.py \
-    --placer "${PLACER:-static}" ${PLACER_OPTS:-} --router router2 --seed "$seed" \
+    --placer "${PLACER:-static}" ${PLACER_OPTS:-} --router router2 --tmg-ripup --seed "$seed" \
     --router2-heatmap "$out/congestion" \
     --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/javelina.config" \

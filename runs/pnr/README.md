@@ -7,7 +7,10 @@ from the routed log, the clock crossings against `flow/crossings.tsv` and
 hold from the SDF with `tools/hold_check.py` (150 ps skew allowance, an
 assumed figure). From run 9 it also places with `flow/floorplan.py`, checks
 every DSP block for one clock with `flow/check_dsp_clocks.py`, and from run
-11 packs a bitstream whatever the timing. Figures are the post-route ones.
+11 packs a bitstream whatever the timing. From run 73 the router rips up
+arcs that fail their slack (`--tmg-ripup`), and from run 74 the QSPI enable
+register is moved before routing by `flow/enable_place.py` (in its present
+form from run 75). Figures are the post-route ones.
 
 ## Runs
 
@@ -1779,6 +1782,123 @@ and 3.11 ns), a unit that neither change touches. The RTL of `1e8fa83`
 tree. The filterbank split and the backlog write stay in the history of
 merge `7c06b43`.
 
+## Run 73: timing-driven rip-up on the netlists of run 69
+
+The netlists of run 69 (commit `1e8fa83`) were placed and routed again on
+all four seeds of both grades with `flow/pnr.sh` and `--tmg-ripup` added to
+the nextpnr command. The placements are those of run 69, because the
+option acts on the router alone. Router2 ended on every seed after 44 to
+107 iterations, about 22 minutes per run with the eight side by side, so
+the earlier note that it never ends on a design that misses timing does
+not hold for these netlists: seed 2 of grade 7 still misses and ended as
+well.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 73 | 8 | 1 | 114.81 | 97.08 | 120.16 | +1.290 | +0.810 | +1.678 | 51 ps | every clock met |
+| 73 | 8 | 2 | 123.20 | 112.45 | 123.87 | +1.883 | +2.218 | +1.927 | 116 ps | every clock met |
+| 73 | 8 | 3 | 116.71 | 106.25 | 125.39 | +1.432 | +1.699 | +2.025 | 51 ps | every clock met |
+| 73 | 8 | 4 | 119.42 | 110.77 | 128.04 | +1.626 | +2.083 | +2.190 | 119 ps | every clock met |
+| 73 | 7 | 1 | 101.82 | 88.44 | 107.78 | +0.179 | +1.193 | +0.722 | 78 ps | every clock met; QSPI enable 5.071 ns over 5.000 |
+| 73 | 7 | 2 | 90.40 | 94.79 | 106.42 | -0.531 | +1.950 | +0.603 | 78 ps | dsp miss; QSPI enable 5.095 ns over 5.000 |
+| 73 | 7 | 3 | 101.52 | 98.94 | 105.45 | +0.150 | +2.393 | +0.517 | 78 ps | every clock met, dsp at the bar |
+| 73 | 7 | 4 | 102.97 | 94.32 | 106.51 | +0.288 | +1.898 | +0.611 | 78 ps | every clock met |
+
+No grade-8 arc failed during routing, so grade 8 routed as in run 69 and
+its bitstreams are bit-identical to those of run 69. At grade 7 the rip-up
+removed the long routes behind the misses of seeds 1 and 4 (run 69: dsp
+-0.896 and -1.675 ns, comb -1.080 ns), and took seed 3 from +0.524 to
++0.150 ns. It stops once its own estimate has no failing arc, without
+aiming at the 150 ps bar. Seed 2 still misses on the falling-edge
+`period_held` register of the play-out, a half-cycle path:
+
+     1   -0.531  reset_copies.sv:23 -> comb_playout.sv:60
+     1   -0.420  comb_playout.sv:51 -> comb_playout.sv:60
+
+The QSPI enable of seeds 1 and 2 exceeds the 5.000 ns routing limit of
+the Interface Timing Budgets, section 8, in run 73 and equally in run 69,
+whose record did not list it (`tools/pin_paths.py` fails those runs). The
+route runs from the enable register, placed by its host-port loads,
+through the inverter of `qspi_io[0]` to the tristate input. Run 74 moves
+the register and the inverters beside their pins before routing.
+
+## Run 74: the QSPI enable register moved beside its pins
+
+The netlists of run 69 were placed and routed again with `--tmg-ripup` and
+a second pre-route script, which moved the QSPI enable register (with the
+LUT of its data input, which shares its slice) from the host-port logic at
+columns 53 to 59 to the free logic tile nearest the middle of the four
+`qspi_io` pins (columns 4 to 9, rows 2 and 3). The inverters in front of
+the tristate inputs lay within two columns of their pins on every seed. The first
+two attempts of this run stopped before routing: the script called
+`isBelLocationValid` without its second argument, and then moved the
+register without the LUT that drives its `DI` input inside the slice, so
+that arc could not be routed.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 74 | 8 | 1 | 112.73 | 113.79 | 114.63 | +1.129 | +2.323 | +1.276 | 51 ps | every clock met |
+| 74 | 8 | 2 | 117.87 | 106.01 | 117.04 | +1.516 | +1.678 | +1.456 | 116 ps | every clock met |
+| 74 | 8 | 3 | 106.17 | 89.43 | 127.58 | +0.581 | -0.071 | +2.162 | 51 ps | comb miss |
+| 74 | 8 | 4 | 100.55 | 114.89 | 125.91 | +0.055 | +2.407 | +2.058 | 119 ps | dsp below 0.150 ns |
+| 74 | 7 | 1 | 101.65 | 92.41 | 108.77 | +0.162 | +1.679 | +0.806 | 108 ps | every clock met; `qspi_cs_n` 7.661 ns over 7.000 |
+| 74 | 7 | 2 | 90.19 | 90.65 | 108.47 | -0.544 | +1.469 | +0.781 | 78 ps | dsp miss |
+| 74 | 7 | 3 | 103.15 | 91.24 | 102.86 | +0.305 | +1.540 | +0.278 | 78 ps | every clock met; `qspi_cs_n` 7.212 ns over 7.000 |
+| 74 | 7 | 4 | 102.06 | 89.13 | 107.67 | +0.202 | +1.280 | +0.712 | 78 ps | every clock met |
+
+The enable paths fell to 0.8 to 2.0 ns on every seed. The moved register,
+however, is cleared by the `qspi_cs_n` reset gate (`qspi_cs_n ||
+held_reset`), which stays among its 91 other loads in the host-port logic,
+and the route from that gate back to the pins took the `qspi_cs_n` path of
+grade-7 seeds 1 and 3 over its 7.000 ns limit. Grade 7 thus met every
+clock on seeds 1, 3 and 4 again, but passed the pin paths only on seed 4.
+Grade 8 seed 3 missed comb on one correlator path
+(`comb_correlator.sv:57 -> u_tap.u_crossing`, -0.071 ns) and seed 4 kept
+0.055 ns of dsp slack, both with the routing perturbed by the five moved
+cells. Seed 2 of grade 7 missed on the play-out's falling-edge register as
+in run 73.
+
+## Run 75: the enable register between its pins and its reset gate
+
+`flow/enable_place.py` now moves the enable register to the free tile
+nearest the middle between the centre of the four `qspi_io` pins and the
+`qspi_cs_n` reset gate, so that the enable limit (5.000 ns) and the
+`qspi_cs_n` limit (7.000 ns) share that distance. The register went from
+columns 53 to 59 to columns 28 to 33, rows 2 to 9. The netlists are again
+those of run 69, routed with `--tmg-ripup`, about 25 minutes per run with
+the eight side by side.
+
+| Run | Grade | Seed | dsp (MHz) | comb (MHz) | sram (MHz) | dsp slack | comb slack | sram slack | Hold | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 75 | 8 | 1 | 121.67 | 114.10 | 122.01 | +1.781 | +2.347 | +1.804 | 51 ps | every clock met |
+| 75 | 8 | 2 | 113.33 | 107.18 | 123.87 | +1.176 | +1.781 | +1.927 | 116 ps | every clock met |
+| 75 | 8 | 3 | 112.46 | 104.42 | 118.20 | +1.108 | +1.534 | +1.540 | 51 ps | every clock met |
+| 75 | 8 | 4 | 117.23 | 103.12 | 125.91 | +1.470 | +1.414 | +2.058 | 119 ps | every clock met |
+| 75 | 7 | 1 | 104.88 | 87.24 | 104.33 | +0.465 | +1.037 | +0.415 | 78 ps | every clock met |
+| 75 | 7 | 2 | 80.91 | 92.76 | 106.03 | -1.180 | +1.719 | +0.569 | 78 ps | dsp miss |
+| 75 | 7 | 3 | 103.00 | 88.25 | 104.92 | +0.291 | +1.169 | +0.469 | 108 ps | every clock met |
+| 75 | 7 | 4 | 98.44 | 94.41 | 113.29 | -0.158 | +1.908 | +1.173 | 78 ps | dsp miss |
+
+Grade 8 meets every clock on all four seeds and grade 7 on seeds 1 and 3,
+the committed seed and one other, with at least 150 ps of setup slack in
+both timing views, hold met, every crossing within its bound and every
+QSPI pin path within its limit. The worst pin paths in ns are listed below.
+
+| Path | Limit | Grade 8, seeds 1 to 4 | Grade 7, seeds 1 to 4 |
+|---|---|---|---|
+| enable register to tristate input | 5.000 | 2.888, 2.558, 2.658, 3.064 | 3.401, 2.900, 3.146, 3.138 |
+| `qspi_cs_n` pad to its registers | 7.000 | 5.042, 5.209, 4.745, 4.878 | 6.272, 6.438, 5.480, 6.224 |
+
+Seed 2 of grade 7 misses on the play-out's falling-edge `period_held`
+register again (`reset_copies.sv:23 -> comb_playout.sv:60`, -1.180 ns), a
+half-cycle path that has failed on this seed in runs 69, 73, 74 and 75.
+Seed 4 misses on the distributor's status slots into the backlog
+(`coef_distributor.sv:572 -> backlog`, -0.158 ns, four endpoints), the
+family of runs 67, 68 and 70. Seed 1's dsp slack of +0.465 ns is the
+largest that seed has had since run 64.
+
+![Run 75, grade 7 seed 1](run75_L26_g7_s1_placement.png)
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,
@@ -1799,8 +1919,8 @@ merge `7c06b43`.
 `run58_L26_heap_g7_s1_placement.png`, `run61_L26_g7_s1_placement.png`,
 `run64_L26_g7_s1_placement.png`,
 `run68_L26_g7_s1_placement.png`,
-`run69_L26_g7_s1_placement.png` and
-`run71_L26_g7_s1_placement.png`
+`run69_L26_g7_s1_placement.png`,
+`run71_L26_g7_s1_placement.png` and `run75_L26_g7_s1_placement.png`
 show the density of placed cells (darker is denser), made from the
 placer's SVG by `tools/placement_png.py`.
 Runs 32 to 34 have no picture: their files were lost with the machine they
