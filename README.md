@@ -76,20 +76,23 @@ The present RTL is that of commit `1e8fa83` (the tree returns to it at
 every candidate period in parallel, registers the Farrow written bits with
 the bank select and the filterbank's output words with their negations,
 and gives the filterbank's frame registers and the requantizer's later
-tag stages reset copies of their own. Its place and route (run 69 of
-`runs/pnr`, repeated bit for bit by the release run of `e5ce546`,
-`runs/release` section 1.5) meets every clock at grade 8 on all four seeds
-(dsp 114.81, 123.20, 116.71, 119.42 MHz; comb 97.08 to 112.45 MHz; least
-slack 0.810 ns), with hold and every crossing met. Grade 7 meets on seed
-3 alone (dsp +0.524 ns); the committed seed 1 misses dsp by 0.896 ns on a
-reset copy of band 0's filterbank frame registers and comb by 1.080 ns on
-one route in the correlator, so the timing rule of grade 7 is not met and
-there is no new release (known issues 1 and 33). Every other step of that
-release run passes: the 22 cases on both images with the same frames, the
-frames against release 2.0 with six listed changes, coverage 96.3%, the
-retiming equivalence with four rows retired, the four-state run and the
-rates and times of release 2.2. The product images below are still those
-of release 2.2.
+tag stages reset copies of their own. From commit `a993e3e` the place and
+route rips up arcs that fail their slack (`--tmg-ripup`) and moves the
+QSPI enable register between its pins and its reset gate before routing
+(`flow/enable_place.py`). With that flow, run 75 of `runs/pnr` (the
+netlists of run 69) meets every clock at grade 8 on all four seeds (dsp
+121.67, 113.33, 112.46, 117.23 MHz; least slack 1.108 ns) and at grade 7
+on seeds 1 and 3, the committed seed and one other (dsp +0.465 and +0.291
+ns, comb +1.037 and +1.169 ns, sram +0.415 and +0.469 ns), with hold,
+every crossing and every QSPI pin path within its limit. Seeds 2 and 4 of
+grade 7 miss dsp by 1.180 and 0.158 ns (known issue 1). The simulation
+steps of the release ran on this RTL in the release run of `e5ce546`
+(`runs/release` section 1.5): the 22 cases on both images with the same
+frames, the frames against release 2.0 with six listed changes, coverage
+96.3%, the retiming equivalence with four rows retired, the four-state run
+and the rates and times of release 2.2. A release run of `a993e3e` with
+the new flow has not finished yet, and the product images below are still
+those of release 2.2.
 
 Release 2.2 (commit `c202c15`) is the latest release; its figures follow
 below. It runs the comb clock of the grade-7 image at 80 MHz from a netlist
@@ -163,11 +166,11 @@ The table below gives each target beside its best figure, from release
 
 | Target | Figure | Result | Source |
 |---|---|---|---|
-| dsp 100 MHz, grade 8, 26 lanes | 115.11, 126.66, 108.40, 101.86 MHz (seeds 1 to 4), at least 0.183 ns of slack; present tree 114.81, 123.20, 116.71, 119.42 MHz, comb and sram met too, least slack 0.810 ns | met on every seed | run 65, run 69 |
+| dsp 100 MHz, grade 8, 26 lanes | 115.11, 126.66, 108.40, 101.86 MHz (seeds 1 to 4), at least 0.183 ns of slack; present tree 121.67, 113.33, 112.46, 117.23 MHz, comb and sram met too, least slack 1.108 ns | met on every seed | run 65, run 75 |
 | comb 90 MHz, grade 8 | 101.15, 96.10, 109.67, 108.34 MHz | met on every seed | run 65 |
 | sram 100 MHz, grade 8 | 119.77, 120.74, 118.75, 119.75 MHz | met on every seed | run 65 |
 | adc0, adc1, link, edge, host clocks, both grades | met on every seed with 0.150 ns or more | met | run 65 |
-| Every clock, grade 7, same outputs and delay | seeds 1 and 2 meet every clock with the comb clock at 80 MHz (dsp 109.05 and 104.31 MHz, +0.830 and +0.413 ns; comb 93.29 and 95.45 MHz; sram 102.29 and 109.84 MHz, least slack 0.224 ns); seeds 3 and 4 miss dsp by 0.343 and 0.215 ns; link frames of the 19 cases and `train_full` equal to the grade-8 image word for word | met on the committed seed and one other (known issue 1); the present tree meets on seed 3 alone (seed 1: dsp -0.896, comb -1.080 ns; seed 2: dsp -0.523; seed 4: dsp -1.675 ns), so not met there (known issues 1 and 33) | run 65, run 69; `compare_images` in `make release` and CI |
+| Every clock, grade 7, same outputs and delay | seeds 1 and 2 meet every clock with the comb clock at 80 MHz (dsp 109.05 and 104.31 MHz, +0.830 and +0.413 ns; comb 93.29 and 95.45 MHz; sram 102.29 and 109.84 MHz, least slack 0.224 ns); seeds 3 and 4 miss dsp by 0.343 and 0.215 ns; link frames of the 19 cases and `train_full` equal to the grade-8 image word for word | met on the committed seed and one other (known issue 1); the present tree meets on seeds 1 and 3 (dsp 104.88 and 103.00 MHz, +0.465 and +0.291 ns; comb 87.24 and 88.25 MHz; sram 104.33 and 104.92 MHz, least slack 0.291 ns) and misses on seeds 2 and 4 (dsp -1.180 and -0.158 ns) | run 65, run 75; `compare_images` in `make release` and CI |
 | Hold, from the routed SDF | met on every routed run (worst 51 ps at grade 8, 78 ps at grade 7, 150 ps assumed skew) | met | run 65 |
 | Every clock crossing within its routed-delay bound | met on every routed run with 0.15 ns skew added, the comb bounds at the 90 MHz period on both images | met | run 65 |
 | Inter-channel group-delay spread under 1% of a channel sample (model, two samples of dispersion) | ten probes: 0.00032 to 0.00086 frame over four smooth front-end shapes at L = 26, seeds 1 to 5, 0.01169 to 0.02068 for a step inside a passband; dense probes (specification, section 4.5): up to 0.0079 for cosine, slope and edge, 0.0285 for ripple, up to 0.099 for the step | met for cosine, slope and edge on both measures; missed for ripple on the dense measure (a change of measure) and for the step on both (known issue 3) | `runs/training` sections 2, 9 to 13 |
@@ -195,42 +198,33 @@ The table below gives each target beside its best figure, from release
 
 Each entry gives what is missed or weak, the best figure and its cause.
 
-1. **Grade 7 meets on two seeds of four, by its placement, and the present
-   tree on one.** The present RTL (commit `1e8fa83`, run 69) meets grade 7
-   on seed 3 alone; seed 1 misses dsp by 0.896 ns on the reset copy of band
-   0's filterbank frame registers, whose 194 loads stretch from the timeline
-   copy to the distributor (2.4 to 10.1 ns of route), and comb by 1.080 ns
-   on one 7.55 ns route in the correlator. Runs 67 to 72 after release 2.2
-   tried, in turn, the tap's period decodes registered, the tap's residues
-   under every candidate period, reset copies split and the filterbank
-   negation registered (each removed its path from every seed), three
-   copies for the filterbank frame registers and the distributor backlog
-   write registered (runs 70 to 72: grade 7 seed 1 at +0.126 ns, 24 ps under
-   the bar, seed 3 met, but grade 8 seed 1 then missed comb by 0.120 ns on
-   the update engine, so those two changes were reverted). Each placement
-   moves the misses to other single long routes. Release 2.2: the grade-7
-   image runs the comb clock at 80 MHz from a netlist of its own
-   (`COMB_MHZ = 80`). In run 64 (commit `a3fa130`) it meets every clock with
-   at least 150 ps on seeds 1 and 2 (dsp +0.830 and +0.413 ns, comb +1.781
-   and +2.023, sram +0.224 and +0.896) and misses on seeds 3 and 4 (dsp
-   -0.343 and -0.215 ns; comb +0.062 ns on seed 4, under the bar). Run 63,
-   whose RTL differs by one synchronizer, met seed 4 alone, with dsp misses
-   of up to 1.042 ns on the others. The 80 MHz comb clock removed every
-   grade-7 comb miss (run 62 timed the routes of run 61 at 80 MHz: comb
-   +0.352 ns or more), but the dsp clock, which cannot be lowered, still
-   misses on single long routes that move with every placement (the comb
-   tap, the capture ring, the crossbar's table read, a requantizer reset
-   copy). Every dsp group below the bar in runs 60 and 61 has one routed hop
-   of 3 to 7 ns ahead of two to six LUT levels (Javelina PFB Floorplan,
-   section 6). Earlier attempts: four rounds of registers on long routes
-   (runs 40 to 43), anchors by unit part (run 51), exact-fit and logic
+1. **Grade 7 meets on two seeds of four, by its placement.** With the
+   flow of commit `a993e3e` (run 75, RTL of `1e8fa83`) grade 7 meets every
+   clock on seeds 1 and 3 (dsp +0.465 and +0.291 ns) and misses dsp on
+   seed 2 by 1.180 ns and on seed 4 by 0.158 ns. Seed 2 fails on the
+   play-out's falling-edge `period_held` register (reset copy to
+   `comb_playout.sv:60`), a half-cycle path that has failed on that seed
+   in runs 69, 73, 74 and 75; seed 4 on the distributor's status slots into
+   the backlog (`coef_distributor.sv:572`), the family of runs 67, 68 and
+   70. Without timing-driven rip-up the same netlists met seed 3 alone
+   (run 69: seed 1 dsp -0.896 and comb -1.080 ns on single long routes);
+   rip-up alone met seeds 1, 3 and 4 (run 73) but stops once its own
+   estimate has no failing arc, so margins of 0.150 to 0.465 ns are what
+   it leaves, and each moved cell changes which seeds meet (run 74). Runs
+   67 to 72 tried RTL stages on the paths of the day (the tap's period
+   decodes and residues, reset copies, the filterbank negation, three
+   filterbank copies and the distributor backlog write, the last two
+   reverted after grade 8 seed 1 missed comb). Release 2.2 met grade 7 on
+   seeds 1 and 2 (run 64). Every dsp group below the bar since run 60 has
+   one routed hop of 3 to 7 ns ahead of two to six LUT levels (Javelina
+   PFB Floorplan, section 6). Earlier attempts: four rounds of registers on
+   long routes (runs 40 to 43), anchors by unit part (run 51), logic
    regions, which stalled the placer (runs 47, 49, 50 and 52), a half-rate
-   distributor on a 50 MHz clock, which lost grade 8 (run 55, rows H1 to
-   H7), and the HeAP placer, which used 41 to 62% more wire and routed no
-   seed in 60 minutes (runs 58 and 59). A lane-path clock locked to the
-   frame cannot be made within `ecppll`'s limits for 26, 28 or 30 slots
-   per frame. Seven register stages on the failing paths are specified
-   (Floorplan, section 6.4) and are not in the RTL.
+   distributor, which lost grade 8 (run 55), and the HeAP placer, which
+   routed no seed in 60 minutes (runs 58 and 59). A lane-path clock locked
+   to the frame cannot be made within `ecppll`'s limits for 26, 28 or 30
+   slots per frame. The register stages R1 and R3 to R7 of the Floorplan,
+   section 6.4, are not in the RTL.
 2. **Routed timing holds no clock skew and no slice register setup.**
    nextpnr and `tools/setup_paths.py` agree on every clock of the release
    runs since the tool reads setup from the first `SETUPHOLD` field; it
@@ -248,6 +242,9 @@ Each entry gives what is missed or weak, the best figure and its cause.
    The static placer stalls after its tenth refinement iteration on some
    netlists and seeds (runs 11, 17 and 43), and router2 diverges on some,
    so every run stops after 60 minutes and a stopped run counts as missed.
+   The rip-up of router2 works from its own delay estimate, which can
+   differ from the final figures: grade 8 seed 3 of run 74 ended with no
+   failing arc in that estimate and missed comb by 0.071 ns.
 3. **Group-delay spread with a step inside a passband is not met by the
    RTL.** The equalizer of the RTL gives each channel one delay and one
    phase, so the in-channel variation remains: on the ten probes the step
@@ -639,3 +636,26 @@ Each entry gives what is missed or weak, the best figure and its cause.
     release length with seed 2. The equivalence rows of the present tree
     do not change the comb period inside a frame, which only the 33
     alignment cases do.
+40. **The QSPI enable placement is a distance rule.** nextpnr times
+    neither the enable route nor the `qspi_cs_n` reset gate, so
+    `flow/enable_place.py` moves the enable register to the free tile
+    midway, by tile count, between its pins and the gate, and
+    `tools/pin_paths.py` checks both limits after every route. In run 75
+    the enable took at most 3.401 ns of 5.000 and `qspi_cs_n` at most
+    6.438 ns of 7.000. The gate stays among its 91 other loads in the
+    host-port logic, so the `qspi_cs_n` margin rests on where the placer
+    puts that logic. In runs 69 and 73 the enable route of grade-7 seeds 1
+    and 2 was 5.071 and 5.095 ns, over its limit, which the run 69 record
+    did not list.
+41. **Findings from reading, not checked by simulation.** In the update
+    engine, an `UNTRAINED` entry taken in the cycle in which a held window
+    moves into the idle front stage leaves the front stage with its old
+    cancel mask plus the untrained lanes, not the held window's own cancel
+    mask; it would cancel too many lanes of that window. No test reaches
+    that cycle and the model was not consulted. The retiming rows
+    `lanes_16` to `lanes_39` drive host reads over addresses 0 to 1023,
+    and in 40,000 traced cycles of such a row no read returned a written
+    entry, so their
+    comparison of host reads is empty. The distributor rows never see an
+    on-time `APPLY`, so the distributor's apply path is compared only
+    through the update-loop rows.
