@@ -648,14 +648,15 @@ Each entry gives what is missed or weak, the best figure and its cause.
     and 2 was 5.071 and 5.095 ns, over its limit, which the run 69 record
     did not list.
 41. **Findings from reading, not checked by simulation.** In the update
-    engine, an `UNTRAINED` entry taken in the cycle in which a held window
-    moves into the idle front stage leaves the front stage with its old
-    cancel mask plus the untrained lanes, not the held window's own cancel
-    mask; it would cancel too many lanes of that window. No test reaches
-    that cycle and the model was not consulted. The retiming rows
-    `lanes_16` to `lanes_39` drive host reads over addresses 0 to 1023,
-    and in 40,000 traced cycles of such a row no read returned a written
-    entry, so their
-    comparison of host reads is empty. The distributor rows never see an
-    on-time `APPLY`, so the distributor's apply path is compared only
-    through the update-loop rows.
+    engine (`update_engine.sv`), an `UNTRAINED` entry taken in the cycle in
+    which a held window moves into the idle front stage overrides the
+    front stage's load of the held window's cancel mask, so the window
+    takes the former front mask with the untrained lanes added. That mask
+    also holds the lanes that only the earlier window left out, so lanes
+    of the held window would be cancelled that the rule keeps. Whether a
+    test reaches that cycle was not checked, and the model was not
+    consulted. The retiming rows `lanes_16` to `lanes_39` drive host reads
+    over addresses 0 to 1023, and in 40,000 traced cycles of such a row no
+    read returned a written entry, so their comparison of host reads is
+    empty. The distributor rows never see an on-time `APPLY`, so the
+    distributor's apply path is compared only through the update-loop rows.
