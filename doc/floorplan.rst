@@ -613,3 +613,28 @@ with ``tools/setup_paths.py --margin 0.5``, and a family that falls below
 the bar is added to section 6.1 with its tiles. The retiming equivalence
 rows of ``make equiv`` need a row for each of R1 to R7, with the shift of
 one cycle on the equalizer outputs for R1.
+
+6.8 Routing with timing-driven rip-up
+-------------------------------------
+
+Since commit ``a993e3e`` the router rips up the arcs that fail their slack
+(``--tmg-ripup``), which reroutes most of the detours of section 6.2. The
+RTL of commit ``1e8fa83``, which holds R2 alone, then meets every clock at
+grade 7 on seeds 1 and 3 and at grade 8 on every seed (run 75 of
+``runs/pnr``). The two grade-7 misses of that run are listed below.
+
+=====  =======  ===================================================  ===================
+Seed   Slack    Start and end (RTL line)                             Family
+=====  =======  ===================================================  ===================
+2      -1.180   reset copy to ``comb_playout.sv:60``, the falling-   play-out period,
+                edge ``period_held`` register                        half a cycle
+4      -0.158   ``coef_distributor.sv:572`` status slots to the      R5
+                backlog write port
+=====  =======  ===================================================  ===================
+
+The stages of section 6.4 other than R2 remain specified and are not in
+the RTL. The play-out path is not among them. It can be cut by a
+rising-edge register beside the play-out that takes the period when the
+boundary is decided, so that the falling-edge register copies a register
+and nothing else. The reset of the falling-edge registers still has half
+a cycle.
