@@ -71,32 +71,31 @@ and `comb_playing` leave the play-out as state register bits, which the new
 structural crossing check (`make cdc`) confirms for every crossing of the
 design. Each new test failed on the RTL of release 2.2.
 
-The present RTL is that of commit `1e8fa83` (the tree returns to it at
-`40e598e`). Beside the mends it forms the comb tap's window residue under
-every candidate period in parallel, registers the Farrow written bits with
-the bank select and the filterbank's output words with their negations,
-and gives the filterbank's frame registers and the requantizer's later
-tag stages reset copies of their own. From commit `a993e3e` the place and
+Release 2.3 (commit `a993e3e`) is the latest release. Its RTL is that of
+commit `1e8fa83`, which beside the mends forms the comb tap's window
+residue under every candidate period in parallel, registers the Farrow
+written bits with the bank select and the filterbank's output words with
+their negations, and gives the filterbank's frame registers and the
+requantizer's later tag stages reset copies of their own. Its place and
 route rips up arcs that fail their slack (`--tmg-ripup`) and moves the
 QSPI enable register between its pins and its reset gate before routing
-(`flow/enable_place.py`). With that flow, run 75 of `runs/pnr` (the
-netlists of run 69) meets every clock at grade 8 on all four seeds (dsp
-121.67, 113.33, 112.46, 117.23 MHz; least slack 1.108 ns) and at grade 7
-on seeds 1 and 3, the committed seed and one other (dsp +0.465 and +0.291
-ns, comb +1.037 and +1.169 ns, sram +0.415 and +0.469 ns), with hold,
-every crossing and every QSPI pin path within its limit. Seeds 2 and 4 of
-grade 7 miss dsp by 1.180 and 0.158 ns (known issue 1). The simulation
-steps of the release ran on this RTL in the release run of `e5ce546`
-(`runs/release` section 1.5): the 22 cases on both images with the same
-frames, the frames against release 2.0 with six listed changes, coverage
-96.3%, the retiming equivalence with four rows retired, the four-state run
-and the rates and times of release 2.2. A release run of `a993e3e` with
-the new flow has not finished yet, and the product images below are still
-those of release 2.2.
+(`flow/enable_place.py`). `make release` ran on a fresh clone with an
+empty build folder and HOME (run 76 of `runs/pnr`, `runs/release` section
+1.6), and its bitstreams are bit-identical to those of run 75. Grade 8
+meets every clock on all four seeds (dsp 121.67, 113.33, 112.46, 117.23
+MHz; comb 103.12 to 114.10 MHz; least slack 1.108 ns) and grade 7 on
+seeds 1 and 3, the committed seed and one other (dsp +0.465 and +0.291 ns,
+comb +1.037 and +1.169 ns at 80 MHz, sram +0.415 and +0.469 ns), with
+hold, every crossing and every QSPI pin path within its limit. Seeds 2
+and 4 of grade 7 miss dsp by 1.180 and 0.158 ns (known issue 1). Every
+simulation step passed: the 22 cases and `train_full` on both images with
+the same frames, `snapshot_full`, the frames against release 2.0 with six
+listed changes, coverage 96.3%, the retiming equivalence with four rows
+retired, the gate-level smoke run and every case on the netlist, the
+four-state run and the rates and times of release 2.2.
 
-Release 2.2 (commit `c202c15`) is the latest release; its figures follow
-below. It runs the comb clock of the grade-7 image at 80 MHz from a netlist
-of its own (`COMB_MHZ = 80`), counts the comb reset hold in dsp cycles and
+Release 2.2 (commit `c202c15`) came before it. It runs the comb clock of
+the grade-7 image at 80 MHz from a netlist of its own (`COMB_MHZ = 80`), counts the comb reset hold in dsp cycles and
 refuses comb register writes until training has been stopped for 1024 dsp
 cycles, so that the two images give the same link frames and the same host
 view. It also holds a resolved apply through a global realignment and a
@@ -142,7 +141,7 @@ below come from the commits and runs named with them.
 ### Product images
 
 The table below names the bitstream of each grade. Both come from
-`make release` at commit `c202c15` (run 65), and run 64 built the same
+`make release` at commit `a993e3e` (run 76), and run 75 built the same
 files from the same netlists. The two images are the same RTL built with
 `COMB_MHZ` 90 (grade 8) and 80 (grade 7). One of them alone is rebuilt from
 the committed files by `make pnr GRADE=8 SEED=1` (or `GRADE=7`), which
@@ -151,45 +150,46 @@ synthesizes the netlist of the grade and writes
 
 | Grade | Comb clock | Seed | SHA-256 of `javelina.bit` | Figures |
 |---|---|---|---|---|
-| 8 | 90 MHz | 1 | `ce46abb76951ee8856c151d030bef5c0b69191992a6d40493db84b203e6c3d50` | dsp 115.11, comb 101.15, sram 119.77 MHz |
-| 7 | 80 MHz | 1 | `590c998a5153bcfdf6af0ef5e4927316e238b3f7b43cec62626d2b75d7f3d4a3` | dsp 109.05, comb 93.29, sram 102.29 MHz (least slack 0.224 ns) |
+| 8 | 90 MHz | 1 | `e6b0f4976e4103bc857186b51ec9419187b2e9d33b9b799408a68ccbe22c0264` | dsp 121.67, comb 114.10, sram 122.01 MHz |
+| 7 | 80 MHz | 1 | `84c7c59066cd6aa8f7cbe81b8e7d076c4a675ea76ec1528692d260d3457f1b5c` | dsp 104.88, comb 87.24, sram 104.33 MHz (least slack 0.415 ns) |
 
 Both images meet every clock with at least 150 ps of setup slack in both
-timing views, hold and every crossing. Seed 2 of grade 7 meets as well
-(SHA-256 `938063ec0cd98a0db0bf6d6813e6fead08a54867c1a93ed1fe891628eb9c5dd0`).
+timing views, hold, every crossing and every QSPI pin path. Seed 3 of
+grade 7 meets as well (SHA-256
+`cb4ea4f394b14bb53ecd92a322a73d83929ab6f0fd94e5e3413eb0809c5a3eee`).
 
 ### Targets of the requirements
 
 The table below gives each target beside its best figure, from release
-2.2 (run 65) unless a row names the present tree (commit `1e8fa83`, run
-69 and `runs/release` section 1.5).
+2.3 (commit `a993e3e`, run 76 and `runs/release` section 1.6) unless a row
+names another run.
 
 | Target | Figure | Result | Source |
 |---|---|---|---|
-| dsp 100 MHz, grade 8, 26 lanes | 115.11, 126.66, 108.40, 101.86 MHz (seeds 1 to 4), at least 0.183 ns of slack; present tree 121.67, 113.33, 112.46, 117.23 MHz, comb and sram met too, least slack 1.108 ns | met on every seed | run 65, run 75 |
-| comb 90 MHz, grade 8 | 101.15, 96.10, 109.67, 108.34 MHz | met on every seed | run 65 |
-| sram 100 MHz, grade 8 | 119.77, 120.74, 118.75, 119.75 MHz | met on every seed | run 65 |
-| adc0, adc1, link, edge, host clocks, both grades | met on every seed with 0.150 ns or more | met | run 65 |
-| Every clock, grade 7, same outputs and delay | seeds 1 and 2 meet every clock with the comb clock at 80 MHz (dsp 109.05 and 104.31 MHz, +0.830 and +0.413 ns; comb 93.29 and 95.45 MHz; sram 102.29 and 109.84 MHz, least slack 0.224 ns); seeds 3 and 4 miss dsp by 0.343 and 0.215 ns; link frames of the 19 cases and `train_full` equal to the grade-8 image word for word | met on the committed seed and one other (known issue 1); the present tree meets on seeds 1 and 3 (dsp 104.88 and 103.00 MHz, +0.465 and +0.291 ns; comb 87.24 and 88.25 MHz; sram 104.33 and 104.92 MHz, least slack 0.291 ns) and misses on seeds 2 and 4 (dsp -1.180 and -0.158 ns) | run 65, run 75; `compare_images` in `make release` and CI |
-| Hold, from the routed SDF | met on every routed run (worst 51 ps at grade 8, 78 ps at grade 7, 150 ps assumed skew) | met | run 65 |
-| Every clock crossing within its routed-delay bound | met on every routed run with 0.15 ns skew added, the comb bounds at the 90 MHz period on both images | met | run 65 |
+| dsp 100 MHz, grade 8, 26 lanes | 121.67, 113.33, 112.46, 117.23 MHz (seeds 1 to 4), at least 1.108 ns of slack | met on every seed | run 76 |
+| comb 90 MHz, grade 8 | 114.10, 107.18, 104.42, 103.12 MHz | met on every seed | run 76 |
+| sram 100 MHz, grade 8 | 122.01, 123.87, 118.20, 125.91 MHz | met on every seed | run 76 |
+| adc0, adc1, link, edge, host clocks, both grades | met on every seed with 1.341 ns or more | met | run 76 |
+| Every clock, grade 7, same outputs and delay | seeds 1 and 3 meet every clock with the comb clock at 80 MHz (dsp 104.88 and 103.00 MHz, +0.465 and +0.291 ns; comb 87.24 and 88.25 MHz; sram 104.33 and 104.92 MHz, least slack 0.291 ns); seeds 2 and 4 miss dsp by 1.180 and 0.158 ns; link frames of the 22 cases and `train_full` equal to the grade-8 image word for word | met on the committed seed and one other (known issue 1) | run 76; `compare_images` in `make release` and CI |
+| Hold, from the routed SDF | met on every routed run (worst 51 ps at grade 8, 78 ps at grade 7, 150 ps assumed skew) | met | run 76 |
+| Every clock crossing within its routed-delay bound | met on every routed run with 0.15 ns skew added, the comb bounds at the 90 MHz period on both images (the tightest 5.11 of 7.00 ns) | met | run 76 |
 | Inter-channel group-delay spread under 1% of a channel sample (model, two samples of dispersion) | ten probes: 0.00032 to 0.00086 frame over four smooth front-end shapes at L = 26, seeds 1 to 5, 0.01169 to 0.02068 for a step inside a passband; dense probes (specification, section 4.5): up to 0.0079 for cosine, slope and edge, 0.0285 for ripple, up to 0.099 for the step | met for cosine, slope and edge on both measures; missed for ripple on the dense measure (a change of measure) and for the step on both (known issue 3) | `runs/training` sections 2, 9 to 13 |
 | Pin-to-link delay constant and under 20 us | 533 samples (5.33 us) in every case, from either link divider phase, after every domain reset and on the netlist | met | Javelina PFB Channelizer Specification, section 5.1 |
 | 3.125 Msps per channel, 2.6 Gb/s payload in 3.2 Gb/s | 3.125000 Msps, 3.200000 Gb/s line, 2.600000 Gb/s payload at the link pins (`train_full`, 52 channels) | met | `runs/release` |
 | Comb 50 M words/s with capture 12.5 M words/s | 50.000 and 12.500 M words/s at the SRAM pins at once | met | `runs/release` |
 | Snapshot 38 ms | 1,900,544 words in 38.011 ms at 50.0 M words/s | met | `runs/release` |
 | Realignment within 10 ms without the host | 1.258 ms after an ADC clock return, 1.928 ms after a reference return; 7.64 and 8.31 ms with the assumed 6.379 ms board relock | met | `runs/release` |
-| Top-level cases bit-exact against the model, 26 lanes | 19 of 19 (smoke, smoke24, drift, adc_gap_short, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return, realign_apply, realign_drop, strobe_at_target); every case at 26 lanes drives 52 distinct channels, `registers` 51; link frames of every case and of `train_full` equal to release 2.0 word for word, except `realign_apply`, whose apply release 2.0 drops | met; the present tree passes 22 of 22 (the 19 and `adc_gap_1`, `adc_gap_4`, `adc_gap_8`) with `adc_gap_short` and `adc_loss` listed as changed from release 2.0 (known issue 38) | `tools/run_cases.sh`, `make compare-release`, run 65, `runs/release` section 1.5 |
-| Top-level cases on both images | 19 of 19 at the 90 and at the 80 MHz comb clock, the 16 above and `realign_apply`, `realign_drop` and `strobe_at_target`, with the lane bank of every stage checked against the distributor at every frame boundary; every frame equal between the two images | met | `tools/run_cases.sh`, `tools/compare_images.sh`, CI |
-| Full-length training at P = 13 in RTL | `train_full` 59,604 frames bit-exact at the 90 and at the 80 MHz comb clock, with `LANE_STATE` of all 52 channels read back against the model, and every frame equal between the two | met | `runs/release` section 1.1 |
+| Top-level cases bit-exact against the model, 26 lanes | 22 of 22 (smoke, smoke24, drift, adc_gap_short, adc_gap_1, adc_gap_4, adc_gap_8, ref_los, bin_flip, reset_link, reset_comb, train_short, registers, strobe_fail, strobe_late, realign, comb_dac, adc_loss, ref_return, realign_apply, realign_drop, strobe_at_target); every case at 26 lanes drives 52 distinct channels, `registers` 51; link frames of every case and of `train_full` equal to release 2.0 word for word, except the six listed changes (`realign_apply`, whose apply release 2.0 drops, the three clock gap cases, and `adc_gap_short` and `adc_loss` in flagged frames, known issue 38) | met | `tools/run_cases.sh`, `make compare-release`, `runs/release` section 1.6 |
+| Top-level cases on both images | 22 of 22 at the 90 and at the 80 MHz comb clock, with the lane bank of every stage checked against the distributor at every frame boundary; every frame equal between the two images | met | `tools/run_cases.sh`, `tools/compare_images.sh`, CI |
+| Full-length training at P = 13 in RTL | `train_full` 59,604 frames bit-exact at the 90 and at the 80 MHz comb clock, with `LANE_STATE` of all 52 channels read back against the model, and every frame equal between the two | met | `runs/release` sections 1.1 and 1.6 |
 | Each reset alone, in traffic, and an access in the first cycle after it | 45 of 45 results at the 90 and at the 80 MHz comb clock over host, comb (by request and by a PLL C lock loss), sram, link, adc0 and adc1, at 26 lanes, among them the dsp-counted comb hold (to t + 80 and t + 88 after a request, u + 79 and u + 88 after a relock), the comb register write gate, a comb reset swept over a window start and an apply frame and a comb read swept over the release, with equal outcomes on both clocks outside their order-free windows | met | `make resets` in CI |
-| RTL line coverage at least 90% | 96.2% (3,620 of 3,763 lines), merged over the 19 cases at the 90 MHz comb clock | met | `runs/release` section 1.1 |
-| Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples; every one of the 19 cases on the 90 MHz netlist, each dumped frame equal to its RTL run; the 80 MHz netlist is not simulated at gate level | met | `make gate`, `tb/gate/run_cases.sh` in `make release` (run 65) |
+| RTL line coverage at least 90% | 96.3% (3,679 of 3,822 lines), merged over the 22 cases at the 90 MHz comb clock | met | `runs/release` section 1.6 |
+| Smoke test on the synthesized netlist | 400 of 400 frames, delay 533 samples; every one of the 22 cases on the 90 MHz netlist, each dumped frame equal to its RTL run; the 80 MHz netlist is not simulated at gate level (known issue 33) | met | `make gate`, `tb/gate/run_cases.sh` in `make release` (run 76) |
 | Four-state run without unknown control outputs | no X or Z on any control output after reset, 200 us of traffic | met | `make icarus` in CI |
 | Every port pinned with its I/O standard | 119 port bits, 9 clock constraints | met | `make pins` |
 | Each external interface has a timing budget | every interface, assumed figures marked; every worst case non-negative by design or by a stated board rule (strobe copies 0.922 / 0.889 ns with the phase chosen once for the board; QSPI data in the I/O cells) | written (known issue 6) | Javelina PFB Interface Timing Budgets |
 | QSPI host port at 50 MHz with a plain mode-0 host | data pins in the I/O cells: host-to-FPGA setup 6.98 ns and hold 6.64 ns (7.07 and 6.27 ns at grade 7), read setup 9.12 ns and hold 5.26 ns at the host (8.40 and 5.67 ns); enable and `qspi_cs_n` routes held to 5.0 and 7.0 ns by `tools/pin_paths.py` after every route | met, with the host release rule of known issue 6 | Interface Timing Budgets, section 8; `tb/unit/host` |
-| Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 54 |
+| Bitstream packs | packed for each routed run of the release (`ecppack --compress`), 4 at each grade | met | run 76 |
 | Every unit a third faster than its clock out of context | every unit at both grades on seeds 1 to 3 at the release 2.1 RTL; grade 8 met by every unit (update loop dsp 143.43 to 148.43, comb 125.13 to 147.73 MHz); at grade 7 the update loop misses dsp on two seeds (124.58, 129.80) and comb on one (116.20), and the SRAM subsystem sram on one (132.57) | met at grade 8, missed by two units at grade 7 (known issue 26) | `runs/ooc`, section "Release 2.1 RTL" |
 | Update protocol model-checked | eleven Murphi runs, among them the split of frame F into the resolve and the lane stages' take of F with a realignment, a crossing reset and a bin flip between them, no error; thirteen planted faults caught, among them the former drop of a resolved apply (commit `fe7d0a4`, every core) | met (`messages_mixed` 177 s on every core, 443 s on four threads, known issue 16) | `make model` |
 | CI near 20 minutes | 15 stages in 3,268 s on a clean clone of commit `c202c15` with an empty HOME, beside a release run on the same machine (mutants 1,489 s, unit tests 523 s, resets at both comb clocks 328 s, the grade-7 cases 249 s); 3,509 s on `dc0d597`; 1,851 s on `5d7ebc9` before the grade-7 image | met within the 180-minute limit, over the 20-minute aim (known issue 32) | `.ci/run` |
@@ -578,17 +578,14 @@ Each entry gives what is missed or weak, the best figure and its cause.
     the engine unit tests, with every other fault on its listed verdict.
     M10 now runs the alignment case `align_14001`, as M59 does, and is caught in 138 s alone;
     no full CI of the final commit was timed.
-33. **The RTL after release 2.2 is not released.** The mends change the
-    RTL of both images. Its release run (`runs/release` section 1.5, commit
-    `e5ce546`, RTL of `1e8fa83`) passes grade 8 on every seed and every
-    simulation step, but not the timing rule of grade 7 (known issue 1), so
-    the product images remain those of release 2.2. That run was stopped
-    during its gate-level step and its last steps were run on the same
-    clone afterwards; two of its steps failed as run and passed after a
-    listed change (known issues 38 and 39). In that tail, run beside a
-    gate-level smoke run in the same build folder, the netlist run of
-    `adc_gap_8` stopped after its cell-model check with no message, and
-    passed when run alone; `make release` runs the two one after the other.
+33. **The gate-level steps simulate the grade-8 netlist only.** Release
+    2.3 ran every case on the 90 MHz netlist; the 80 MHz netlist of the
+    grade-7 image is simulated in RTL only (`compare_images`). The netlist
+    builds are single-threaded and took 2,145 s for 26 lanes in the release
+    run. In the release run of `e5ce546`, run beside a gate-level smoke
+    run in the same build folder, the netlist run of `adc_gap_8` stopped
+    after its cell-model check with no message and passed when run alone;
+    `make release` runs the two one after the other.
 34. **The clock gap check rests on the phase wander of the ADC clocks.**
     It allows a wander within 2.5 ns either way of the mean (the `drift`
     case). A wander of more than 5 ns from end to end, or a sampling

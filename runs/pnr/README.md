@@ -1899,6 +1899,22 @@ largest that seed has had since run 64.
 
 ![Run 75, grade 7 seed 1](run75_L26_g7_s1_placement.png)
 
+## Run 76: release 2.3
+
+`make release` on a fresh clone of commit `a993e3e` with an empty build
+folder and HOME and `PNR_JOBS=8` (`runs/release`, section 1.6) synthesized
+netlists byte-identical to those of run 69 and placed and routed all four
+seeds of both grades. Every bitstream is bit-identical to that of the same
+seed in run 75, so the figures of run 75 are those of the release: grade 8
+meets every clock on all four seeds and grade 7 on seeds 1 and 3, with
+hold, every crossing and every QSPI pin path within its limit.
+
+| Grade | Seed | SHA-256 of `javelina.bit` |
+|---|---|---|
+| 8 | 1 | `e6b0f4976e4103bc857186b51ec9419187b2e9d33b9b799408a68ccbe22c0264` |
+| 7 | 1 | `84c7c59066cd6aa8f7cbe81b8e7d076c4a675ea76ec1528692d260d3457f1b5c` |
+| 7 | 3 | `cb4ea4f394b14bb53ecd92a322a73d83929ab6f0fd94e5e3413eb0809c5a3eee` |
+
 ## Pictures
 
 `run01_g8_s1_placement.png`, `run02_g8_s1_placement.png`,

@@ -204,6 +204,41 @@ line and 2.600000 Gb/s payload, comb 50.000 with capture 12.500 M words/s,
 snapshot 1,900,544 words in 38.011 ms, realignment 1.258 and 1.928 ms plus
 the assumed 6.379 ms relock.
 
+### 1.6 Release 2.3
+
+`make release` ran on a fresh clone of commit `a993e3e` (release 2.3, RTL
+of `1e8fa83`) with an empty build folder and HOME and `PNR_JOBS=8` (run 76
+of `runs/pnr`), on an otherwise idle machine, in 10,661 s. Its netlists
+are byte-identical to those of run 69 and its bitstreams to those of run
+75. Every step passed, and so did the timing rule of both grades. The
+steps are listed below.
+
+| Step | Result | Time |
+|---|---|---|
+| synthesis, 90 and 80 MHz netlists | passed | 254 and 221 s |
+| all 22 cases at 90 MHz | passed, no known miss | 411 s |
+| `train_full` at 90 MHz | passed | 274 s |
+| all 22 cases and `train_full` at 80 MHz | passed | 425 and 272 s |
+| frames at 80 MHz against 90 MHz (`compare_images`) | passed, every word equal | 23 s |
+| `snapshot_full` | passed | 472 s |
+| frames of the 22 cases against release 2.0 (`e57fe29`) | passed, every word equal but the six listed changes (`realign_apply`, `adc_gap_1`, `adc_gap_4`, `adc_gap_8`, `adc_gap_short`, `adc_loss`) | 562 s |
+| frames of `train_full` against release 2.0 | passed, every word equal | 321 s |
+| merged coverage | passed, 96.3% (3,679 of 3,822 lines) | 545 s |
+| retiming equivalence at ten times each row | passed, 43 rows, 4 retired rows listed as skipped | 750 s |
+| gate-level smoke run | passed, 400 of 400 frames, delay 533 samples | 2,446 s, of which 2,145 s building the netlist model |
+| every case on the netlist against its RTL run | passed, 22 of 22, every dumped frame equal | 3,335 s |
+| four-state run | passed, no unknown control output after reset | 226 s |
+| rates, depths and realignment times | passed (section 2) | |
+| place and route, grade 8, seeds 1 to 4 | met on every seed | |
+| place and route, grade 7, seeds 1 to 4 | met on seeds 1 and 3, missed dsp on seeds 2 and 4 | |
+| timing rule, both grades (committed seed and one other) | passed | |
+
+The pin-to-link delay is 533 samples in every case. The rates and times
+of section 2 are unchanged: 3.125000 Msps, 3.200000 Gb/s line and 2.600000
+Gb/s payload, comb 50.000 with capture 12.500 M words/s, snapshot
+1,900,544 words in 38.011 ms, realignment 1.258 and 1.928 ms plus the
+assumed 6.379 ms relock.
+
 ## 2. Stated Rates
 
 The figures below were measured at the pins by the testbench monitors and
@@ -296,10 +331,10 @@ folder while the first run kept its own.
 The `LANE_STATE` registers of `train_full` were not compared. The capture
 words of `comb_dac` were counted but not read back, because the `registers`
 case reads the ring. The realignment cases measure one phase of the return
-against the strobes each. Grade 7 meets on seeds 1 and 3 and misses dsp on
-seeds 2 and 4 (README known issue 1); the committed grade-7 seed meets dsp
-by 0.4%. The release runs at L = 24 only; the 26-lane build is placed by
-`make pnr L=26` outside the release (`runs/pnr`, runs 34 and 36).
+against the strobes each. Grade 7 meets on seeds 1 and 3 of release 2.3 and
+misses dsp on seeds 2 and 4 (README known issue 1). The gate-level steps
+simulate the 90 MHz netlist only. The release builds 26 lanes; the 24-lane
+build is reached only by the `smoke24` case.
 
 ## 7. Simulation Steps at 26 Lanes
 
